@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RUN     := $(BUILD)/$(DESIGN)_seed$(SEED)
 NETLIST := $(BUILD)/$(DESIGN).json
 
-.PHONY: all synth pnr pack picture smoke ooc pins pins-check primitives test lint lint-slang \
+.PHONY: all synth pnr pack picture timing-check release-pnr smoke ooc pins pins-check primitives test lint lint-slang \
   units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters \
   ci-pnr ports-check docs-check
 
@@ -40,6 +40,28 @@ pack: pnr
 picture: pnr
 	$(STAGE) $(RUN).picture.key --inputs $(RUN).placed.svg --outputs $(RUN).placed.png -- \
 	  python3 tools/placement_png.py $(RUN).placed.svg $(RUN).placed.png 512
+
+# routed timing of one seed: clocks, hold and the listed clock crossings
+timing-check: pnr
+	python3 tools/check_timing.py $(RUN).pnr.log doc/clock_crossings.rst > $(RUN).timing.txt; \
+	  status=$$?; cat $(RUN).timing.txt; exit $$status
+
+# release runs: four seeds side by side, every one checked and reported
+RELEASE_SEEDS ?= 1 2 3 4
+
+# the committed seed and at least one other must pass
+release-pnr: synth
+	-$(MAKE) -k -j4 $(addprefix release-seed-,$(RELEASE_SEEDS))
+	@passed=0; for seed in $(RELEASE_SEEDS); do \
+	  file=$(BUILD)/$(DESIGN)_seed$$seed.timing.txt; \
+	  if grep -q "^timing check passed" $$file 2>/dev/null; then result=passed; passed=$$((passed + 1)); else result=FAILED; fi; \
+	  echo "seed $$seed: $$result"; \
+	  if [ $$seed = $(SEED) ] && [ $$result != passed ]; then committed=failed; fi; \
+	done; \
+	test -z "$$committed" -a $$passed -ge 2
+
+release-seed-%:
+	$(MAKE) SEED=$* timing-check
 
 # flow check on the clock and input infrastructure alone
 smoke:
