@@ -12,8 +12,8 @@ module phase_tracker (
 );
 
   // Window positions 0 to 6 hold the previous word's newest samples and 7 to
-  // 14 the current word, oldest first. A bit can be decided at centre 5 to 12;
-  // a centre of 13 to 18 is carried to the next word as centre - 8.
+  // 14 the current word, oldest first. A bit with nominal centre p is voted
+  // at p, p - 1 or p - 2 and is decided here when that vote ends by 14.
 
   logic [14:0] window;
   logic        window_valid;
@@ -29,148 +29,165 @@ module phase_tracker (
     end
   end
 
-  // per-position votes, steps and falling edges
-  logic [12:5] vote_next, suspect_next, erratic_next, early_next, late_next;
-  logic [14:6] falling_next;
+  // per-position edges, votes and advances
+  logic [14:5]      value_next, suspect_next, erratic_next, decidable_next;
+  logic [14:5][1:0] early_next;
+  logic [14:5][7:3] advance_next;
+  logic [14:6]      falling_next;
 
-  // The three samples before a centre tell its edges at +1 and +2, and the
-  // same three samples tell the edges at -2 and -1 of the centre three later.
   always_comb begin
-    logic [2:0]  ones;
-    logic [12:2] edge_any, edge_both;
-    logic        middle_edge;
+    logic [12:3] ones_vote, ones_suspect;
+    logic [4:0]  edges;
+    logic [2:0]  ones, total;
+    logic        pair;
+    int          offset;
 
-    for (int i = 6; i <= 14; i++)
-      falling_next[i] = window[i-1] & ~window[i];
+    for (int t = 6; t <= 14; t++)
+      falling_next[t] = window[t-1] & ~window[t];
 
-    for (int p = 2; p <= 12; p++) begin
-      edge_any[p]  = window[p-2] != window[p-1] || window[p-1] != window[p];
-      edge_both[p] = window[p-2] == window[p] && window[p-1] != window[p];
+    for (int v = 3; v <= 12; v++) begin
+      ones = 3'(window[v-2]) + 3'(window[v-1]) + 3'(window[v]) + 3'(window[v+1]) + 3'(window[v+2]);
+      ones_vote[v]    = ones >= 3'd3;
+      ones_suspect[v] = ones == 3'd2 || ones == 3'd3;
     end
 
-    for (int p = 5; p <= 12; p++) begin
-      ones = 3'(window[p-2]) + 3'(window[p-1]) + 3'(window[p]) + 3'(window[p+1]) + 3'(window[p+2]);
-      vote_next[p]    = ones >= 3'd3;
-      suspect_next[p] = ones == 3'd2 || ones == 3'd3;
+    for (int p = 5; p <= 14; p++) begin
+      for (int i = 0; i < 5; i++)
+        edges[i] = window[p-5+i] != window[p-4+i];
+      total = 3'(edges[0]) + 3'(edges[1]) + 3'(edges[2]) + 3'(edges[3]) + 3'(edges[4]);
 
-      middle_edge     = window[p-3] != window[p-2];
-      erratic_next[p] = edge_both[p-3] || edge_both[p] || (edge_any[p-3] && (middle_edge || edge_any[p]))
-                        || (middle_edge && edge_any[p]);
-      early_next[p]   = edge_any[p-3] && !edge_both[p-3] && !middle_edge && !edge_any[p];
-      late_next[p]    = edge_any[p] && !edge_both[p] && !middle_edge && !edge_any[p-3];
+      // Two edges three or more samples apart bound a bit shortened by a
+      // step, so the earlier one is taken as its leading edge.
+      pair = total == 3'd2 && ((edges[0] && (edges[3] || edges[4])) || (edges[1] && edges[4]));
+
+      offset = 0;
+      if (total == 3'd1)
+        for (int i = 0; i < 5; i++)
+          if (edges[i])
+            offset = i - 2;
+      if (pair)
+        offset = edges[0] ? -2 : -1;
+
+      erratic_next[p]   = total >= 3'd2 && !pair;
+      advance_next[p]   = 5'(1 << (offset + 2));
+      early_next[p]     = offset < 0 ? 2'(-offset) : 2'd0;
+      decidable_next[p] = p - (offset < 0 ? -offset : 0) <= 12;
+
+      value_next[p]   = 1'b0;
+      suspect_next[p] = 1'b0;
+      for (int m = 0; m <= 2; m++)
+        if (early_next[p] == 2'(m) && p - m >= 3 && p - m <= 12) begin
+          value_next[p]   = ones_vote[p-m];
+          suspect_next[p] = ones_suspect[p-m];
+        end
     end
   end
 
-  logic [12:5] vote, suspect, erratic, early, late;
-  logic [14:6] falling;
-  logic        table_valid;
+  logic [14:5]      value, suspect, erratic, decidable;
+  logic [14:5][1:0] early;
+  logic [14:5][7:3] advance;
+  logic [14:6]      falling;
+  logic             table_valid;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       table_valid <= 1'b0;
-      vote        <= '0;
+      value       <= '0;
       suspect     <= '0;
       erratic     <= '0;
+      decidable   <= '0;
       early       <= '0;
-      late        <= '0;
+      advance     <= '0;
       falling     <= '0;
     end else begin
       table_valid <= window_valid;
-      vote        <= vote_next;
+      value       <= value_next;
       suspect     <= suspect_next;
       erratic     <= erratic_next;
+      decidable   <= decidable_next;
       early       <= early_next;
-      late        <= late_next;
+      advance     <= advance_next;
       falling     <= falling_next;
     end
   end
 
-  // Every path is computed for every possible start, so the state loop only
-  // selects. A next state is one-hot over [10:4]: bit 4 means searching from
-  // position 7 of the next word, bits 5 to 10 a pending centre. A count code
-  // is 0, 1 or 2 for that frame bit, or 3 for the stop bit.
-
-  // two bits that do not end a frame, from centres 5 to 12
-  logic [12:5]       pass_double, follow_value, follow_suspect, follow_erratic;
-  logic [12:5][10:4] pass_state;
-
-  always_comb begin
-    logic [18:13] pending;
-    logic         step, stays;
-
-    for (int p = 5; p <= 12; p++) begin
-      pending           = '0;
-      pass_double[p]    = 1'b0;
-      follow_value[p]   = 1'b0;
-      follow_suspect[p] = 1'b0;
-      follow_erratic[p] = 1'b0;
-      for (int s = 4; s <= 6; s++) begin
-        step = s == 4 ? early[p] : s == 6 ? late[p] : ~early[p] & ~late[p];
-        if (p + s > 12) begin
-          pending[p+s] = pending[p+s] | step;
-        end else begin
-          pass_double[p]    = pass_double[p] | step;
-          follow_value[p]   = follow_value[p] | (step & vote[p+s]);
-          follow_suspect[p] = follow_suspect[p] | (step & suspect[p+s]);
-          follow_erratic[p] = follow_erratic[p] | (step & erratic[p+s]);
-          for (int r = 4; r <= 6; r++) begin
-            stays = step & (r == 4 ? early[p+s] : r == 6 ? late[p+s] : ~early[p+s] & ~late[p+s]);
-            pending[p+s+r] = pending[p+s+r] | stays;
-          end
-        end
-      end
-      pass_state[p] = {pending, 1'b0};
-    end
-  end
+  // A state code is 0 for a search from position 7 of the next word and
+  // 1 to 7 for a pending centre 5 to 11. A count code of 0, 1 or 2 names the
+  // frame bit that comes next.
 
   // Start edge searches from positions 6 to 15, newest first: a search from t
-  // either finds its edge at t or is the search from t + 1. A false start at
-  // t + 2 continues as the search from t + 3. Each bit of these chains uses
-  // only higher bits; split_var keeps Verilator from reporting a loop.
-  logic [15:6]       hunt_first_valid /* verilator split_var */;
-  logic [15:6]       hunt_first_value /* verilator split_var */;
-  logic [15:6]       hunt_first_suspect /* verilator split_var */;
-  logic [15:6]       hunt_first_erratic /* verilator split_var */;
-  logic [15:6]       hunt_second_valid /* verilator split_var */;
-  logic [15:6]       hunt_second_value /* verilator split_var */;
-  logic [15:6]       hunt_second_suspect /* verilator split_var */;
-  logic [15:6]       hunt_second_erratic /* verilator split_var */;
-  logic [15:6]       hunt_second_data /* verilator split_var */;
-  logic [15:6][10:4] hunt_state;
-  logic [15:6][1:0]  hunt_code;
+  // either finds its edge at t or is the search from t + 1, and a false start
+  // at t + 2 continues as the search from t + 3. split_var keeps Verilator
+  // from reporting a loop.
+  logic [15:6]      hunt_first_valid /* verilator split_var */;
+  logic [15:6]      hunt_first_value /* verilator split_var */;
+  logic [15:6]      hunt_first_suspect /* verilator split_var */;
+  logic [15:6]      hunt_first_erratic /* verilator split_var */;
+  logic [15:6]      hunt_second_valid /* verilator split_var */;
+  logic [15:6]      hunt_second_value /* verilator split_var */;
+  logic [15:6]      hunt_second_suspect /* verilator split_var */;
+  logic [15:6]      hunt_second_erratic /* verilator split_var */;
+  logic [15:6]      hunt_second_data /* verilator split_var */;
+  logic [15:6][2:0] hunt_state /* verilator split_var */;
+  logic [15:6][1:0] hunt_code /* verilator split_var */;
 
-  assign hunt_state[15]  = 7'b000_0001;
-  assign hunt_code[15]   = 2'd0;
+  assign hunt_state[15] = 3'd0;
+  assign hunt_code[15]  = 2'd0;
   assign {hunt_first_valid[15], hunt_first_value[15], hunt_first_suspect[15], hunt_first_erratic[15]} = '0;
   assign {hunt_second_valid[15], hunt_second_value[15], hunt_second_suspect[15], hunt_second_erratic[15]} = '0;
   assign hunt_second_data[15] = 1'b0;
 
+  // the same results in plain arrays, for reads at computed positions
+  logic [15:6][2:0] searched_state;
+  logic [15:6][1:0] searched_code;
+  logic [15:6][3:0] searched_first;
+  logic [15:6][4:0] searched_second;
+
+  for (genvar t = 15; t >= 6; t--) begin : searched
+    assign searched_state[t]  = hunt_state[t];
+    assign searched_code[t]   = hunt_code[t];
+    assign searched_first[t]  = {hunt_first_valid[t], hunt_first_value[t], hunt_first_suspect[t], hunt_first_erratic[t]};
+    assign searched_second[t] = {hunt_second_valid[t], hunt_second_value[t], hunt_second_suspect[t],
+                                 hunt_second_erratic[t], hunt_second_data[t]};
+  end
+
   for (genvar t = 14; t >= 6; t--) begin : search
-    logic [10:4] found_state;
-    logic [1:0]  found_code;
-    logic [3:0]  found_first, found_second;
-    logic        found_data;
+    logic [2:0] found_state;
+    logic [1:0] found_code;
+    logic [3:0] found_first, found_second;
+    logic       found_data;
 
     if (t + 2 > 12) begin : beyond
-      assign found_state  = 7'(1 << (t + 2 - 12));
+      assign found_state  = 3'(t - 10);
       assign found_code   = 2'd0;
       assign found_first  = '0;
       assign found_second = '0;
       assign found_data   = 1'b0;
     end else begin : decided
+      // the start bit is never moved, so its first data bit is at t + 7
+      localparam int DATA = t + 7;
+
       always_comb begin
-        if (vote[t+2]) begin
+        found_first = {1'b1, value[t+2], suspect[t+2], erratic[t+2]};
+        if (value[t+2]) begin
           found_state  = hunt_state[t+3];
           found_code   = hunt_code[t+3];
-          found_first  = {1'b1, 1'b1, suspect[t+2], erratic[t+2]};
           found_second = {hunt_first_valid[t+3], hunt_first_value[t+3], hunt_first_suspect[t+3], hunt_first_erratic[t+3]};
           found_data   = 1'b0;
+        end else if (DATA <= 14 && decidable[DATA <= 14 ? DATA : 14]) begin
+          found_state  = 3'd0;
+          for (int a = 3; a <= 7; a++)
+            if (advance[DATA <= 14 ? DATA : 14][a])
+              found_state = 3'(DATA + a - 12);
+          found_code   = 2'd2;
+          found_second = {1'b1, value[DATA <= 14 ? DATA : 14], suspect[DATA <= 14 ? DATA : 14],
+                          erratic[DATA <= 14 ? DATA : 14]};
+          found_data   = 1'b1;
         end else begin
-          found_state  = pass_state[t+2];
-          found_code   = pass_double[t+2] ? 2'd2 : 2'd1;
-          found_first  = {1'b1, 1'b0, suspect[t+2], erratic[t+2]};
-          found_second = {pass_double[t+2], follow_value[t+2], follow_suspect[t+2], follow_erratic[t+2]};
-          found_data   = pass_double[t+2];
+          found_state  = 3'(DATA - 12);
+          found_code   = 2'd1;
+          found_second = '0;
+          found_data   = 1'b0;
         end
       end
     end
@@ -184,52 +201,106 @@ module phase_tracker (
     assign hunt_second_data[t] = falling[t] ? found_data : hunt_second_data[t+1];
   end
 
-  // paths from a pending centre for each kind of bit
-  logic [10:5][10:4] parity_state_next, start_state_next;
-  logic [10:5][1:0]  parity_code_next, start_code_next;
-  logic [10:5]       parity_start_valid_next, parity_start_value_next, parity_start_suspect_next, parity_start_erratic_next;
+  // Paths from each pending centre: up to three tracked bits, the centre they
+  // leave pending, and the search that follows if a bit ends the frame. A
+  // resume position below 6 needs a vote that ended in the previous word,
+  // which that word would have decided, so it is clamped.
+  logic [11:5][1:0] taken_next;
+  logic [11:5][2:0] carry_state_next;
+  logic [11:5][3:0] second_bit_next, third_bit_next;
+  logic [11:5][2:0] end_state_next [3];
+  logic [11:5][1:0] end_code_next [3];
+  logic [11:5][3:0] end_first_next [2];
+  logic [11:5][4:0] end_second_next;
 
-  for (genvar q = 5; q <= 10; q++) begin : pending_centre
-    logic [6:4]       step;
-    logic [6:4][10:4] stop_choice;
-    logic [6:4][1:0]  code_choice;
-    logic [6:4][3:0]  start_choice;
+  always_comb begin
+    int second_at, third_at, after_at, resume;
 
-    assign step = {late[q], ~early[q] & ~late[q], early[q]};
+    second_at = 0;
+    third_at  = 0;
+    after_at  = 0;
 
-    for (genvar s = 4; s <= 6; s++) begin : parity_step
-      if (q + s > 12) begin : carried
-        assign stop_choice[s]  = {7{step[s]}} & 7'(1 << (q + s - 12));
-        assign code_choice[s]  = {2{step[s]}};
-        assign start_choice[s] = '0;
-      end else begin : stopped
-        assign stop_choice[s]  = {7{step[s]}} & hunt_state[q+s+1];
-        assign code_choice[s]  = {2{step[s]}} & hunt_code[q+s+1];
-        assign start_choice[s] = {4{step[s]}} & {hunt_first_valid[q+s+1], hunt_first_value[q+s+1],
-                                                 hunt_first_suspect[q+s+1], hunt_first_erratic[q+s+1]};
+    for (int q = 5; q <= 11; q++) begin
+      taken_next[q]       = 2'd1;
+      carry_state_next[q] = '0;
+      second_bit_next[q]  = '0;
+      third_bit_next[q]   = '0;
+      for (int j = 0; j < 3; j++) begin
+        end_state_next[j][q] = '0;
+        end_code_next[j][q]  = '0;
+      end
+      end_first_next[0][q] = '0;
+      end_first_next[1][q] = '0;
+      end_second_next[q]   = '0;
+
+      resume = q + 1 - int'(early[q]);
+      if (resume < 6)
+        resume = 6;
+      for (int t = 6; t <= 13; t++)
+        if (resume == t) begin
+          end_state_next[0][q] = searched_state[t];
+          end_code_next[0][q]  = searched_code[t];
+          end_first_next[0][q] = searched_first[t];
+          end_second_next[q]   = searched_second[t];
+        end
+
+      for (int a = 3; a <= 7; a++) begin
+        second_at = q + a;
+        if (advance[q][a]) begin
+          if (second_at > 14 || !decidable[second_at > 14 ? 14 : second_at]) begin
+            carry_state_next[q] = 3'(second_at - 12);
+          end else begin
+            taken_next[q]      = 2'd2;
+            second_bit_next[q] = {1'b1, value[second_at], suspect[second_at], erratic[second_at]};
+            resume = second_at + 1 - int'(early[second_at]);
+            for (int t = 7; t <= 15; t++)
+              if (resume == t) begin
+                end_state_next[1][q] = searched_state[t];
+                end_code_next[1][q]  = searched_code[t];
+                end_first_next[1][q] = searched_first[t];
+              end
+
+            for (int b = 3; b <= 7; b++) begin
+              third_at = second_at + b;
+              if (advance[second_at][b]) begin
+                if (third_at > 14 || !decidable[third_at > 14 ? 14 : third_at]) begin
+                  carry_state_next[q] = 3'(third_at - 12);
+                end else begin
+                  taken_next[q]     = 2'd3;
+                  third_bit_next[q] = {1'b1, value[third_at], suspect[third_at], erratic[third_at]};
+                  resume = third_at + 1 - int'(early[third_at]);
+                  for (int t = 10; t <= 15; t++)
+                    if (resume == t) begin
+                      end_state_next[2][q] = searched_state[t];
+                      end_code_next[2][q]  = searched_code[t];
+                    end
+                  for (int c = 3; c <= 7; c++) begin
+                    after_at = third_at + c;
+                    if (advance[third_at][c])
+                      carry_state_next[q] = 3'(after_at - 12);
+                  end
+                end
+              end
+            end
+          end
+        end
       end
     end
-
-    assign parity_state_next[q] = stop_choice[4] | stop_choice[5] | stop_choice[6];
-    assign parity_code_next[q]  = code_choice[4] | code_choice[5] | code_choice[6];
-    assign {parity_start_valid_next[q], parity_start_value_next[q], parity_start_suspect_next[q], parity_start_erratic_next[q]} =
-           start_choice[4] | start_choice[5] | start_choice[6];
-
-    assign start_state_next[q] = vote[q] ? hunt_state[q+1] : pass_state[q];
-    assign start_code_next[q]  = vote[q] ? hunt_code[q+1] : (pass_double[q] ? 2'd2 : 2'd1);
   end
 
-  logic [10:5]       here_value, here_suspect, here_erratic;
-  logic [10:5]       follow_valid_kept, follow_value_kept, follow_suspect_kept, follow_erratic_kept;
-  logic [10:5][10:4] track_state, parity_state, start_state;
-  logic [10:5]       track_extra;
-  logic [10:5][1:0]  parity_code, start_code;
-  logic [10:5]       parity_start_valid, parity_start_value, parity_start_suspect, parity_start_erratic;
-  logic [11:6]       first_valid, first_value, first_suspect, first_erratic;
-  logic [11:6]       second_valid, second_value, second_suspect, second_erratic, second_data;
-  logic [11:6][10:4] stop_state;
-  logic [11:6][1:0]  stop_code;
-  logic              path_valid;
+  logic [11:5]      here_value, here_suspect, here_erratic;
+  logic [11:5][1:0] taken;
+  logic [11:5][2:0] carry_state;
+  logic [11:5][3:0] second_bit, third_bit;
+  logic [11:5][2:0] end_state [3];
+  logic [11:5][1:0] end_code [3];
+  logic [11:5][3:0] end_first [2];
+  logic [11:5][4:0] end_second;
+  logic [2:0]       search_state;
+  logic [1:0]       search_code;
+  logic [3:0]       search_first;
+  logic [4:0]       search_second;
+  logic             path_valid;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)
@@ -239,71 +310,71 @@ module phase_tracker (
   end
 
   always_ff @(posedge clock) begin
-    here_value           <= vote[10:5];
-    here_suspect         <= suspect[10:5];
-    here_erratic         <= erratic[10:5];
-    follow_valid_kept    <= pass_double[10:5];
-    follow_value_kept    <= follow_value[10:5];
-    follow_suspect_kept  <= follow_suspect[10:5];
-    follow_erratic_kept  <= follow_erratic[10:5];
-    track_state          <= pass_state[10:5];
-    track_extra          <= pass_double[10:5];
-    parity_state         <= parity_state_next;
-    parity_code          <= parity_code_next;
-    start_state          <= start_state_next;
-    start_code           <= start_code_next;
-    parity_start_valid   <= parity_start_valid_next;
-    parity_start_value   <= parity_start_value_next;
-    parity_start_suspect <= parity_start_suspect_next;
-    parity_start_erratic <= parity_start_erratic_next;
-    first_valid          <= hunt_first_valid[11:6];
-    first_value          <= hunt_first_value[11:6];
-    first_suspect        <= hunt_first_suspect[11:6];
-    first_erratic        <= hunt_first_erratic[11:6];
-    second_valid         <= hunt_second_valid[11:6];
-    second_value         <= hunt_second_value[11:6];
-    second_suspect       <= hunt_second_suspect[11:6];
-    second_erratic       <= hunt_second_erratic[11:6];
-    second_data          <= hunt_second_data[11:6];
-    stop_state           <= hunt_state[11:6];
-    stop_code            <= hunt_code[11:6];
+    here_value    <= value[11:5];
+    here_suspect  <= suspect[11:5];
+    here_erratic  <= erratic[11:5];
+    taken         <= taken_next;
+    carry_state   <= carry_state_next;
+    second_bit    <= second_bit_next;
+    third_bit     <= third_bit_next;
+    end_state     <= end_state_next;
+    end_code      <= end_code_next;
+    end_first     <= end_first_next;
+    end_second    <= end_second_next;
+    search_state  <= searched_state[7];
+    search_code   <= searched_code[7];
+    search_first  <= searched_first[7];
+    search_second <= searched_second[7];
   end
 
   // state loop
   logic        hunting;
-  logic [10:5] centre;
+  logic [11:5] centre;
   logic [11:0] count;
-  logic [10:4] chosen_state;
-  logic [1:0]  chosen_code;
-  logic        chosen_extra, middle;
+  logic [11:5] ended_first, ended_second, ended_third;
+  logic [2:0]  chosen_state;
+  logic [1:0]  chosen_code, chosen_taken;
+  logic        chosen_shift;
   logic [11:0] count_next;
 
   always_comb begin
-    middle       = ~hunting & ~count[0] & ~count[10] & ~count[11];
-    chosen_state = {7{hunting}} & stop_state[7];
-    chosen_code  = {2{hunting}} & stop_code[7];
-    chosen_extra = 1'b0;
-    for (int q = 5; q <= 10; q++) begin
-      chosen_state = chosen_state
-                   | ({7{centre[q] & middle}}   & track_state[q])
-                   | ({7{centre[q] & count[0]}}  & start_state[q])
-                   | ({7{centre[q] & count[10]}} & parity_state[q])
-                   | ({7{centre[q] & count[11]}} & stop_state[q+1]);
-      chosen_code  = chosen_code
-                   | ({2{centre[q] & count[0]}}  & start_code[q])
-                   | ({2{centre[q] & count[10]}} & parity_code[q])
-                   | ({2{centre[q] & count[11]}} & stop_code[q+1]);
-      chosen_extra = chosen_extra | (centre[q] & track_extra[q]);
+    chosen_state = {3{hunting}} & search_state;
+    chosen_code  = {2{hunting}} & search_code;
+    chosen_taken = '0;
+    chosen_shift = 1'b0;
+    for (int q = 5; q <= 11; q++) begin
+      ended_first[q]  = count[11] | (count[0] & here_value[q]);
+      ended_second[q] = count[10] & (taken[q] >= 2'd2);
+      ended_third[q]  = count[9] & (taken[q] == 2'd3);
+      if (centre[q]) begin
+        if (ended_first[q]) begin
+          chosen_state = chosen_state | end_state[0][q];
+          chosen_code  = chosen_code | end_code[0][q];
+        end else if (ended_second[q]) begin
+          chosen_state = chosen_state | end_state[1][q];
+          chosen_code  = chosen_code | end_code[1][q];
+        end else if (ended_third[q]) begin
+          chosen_state = chosen_state | end_state[2][q];
+          chosen_code  = chosen_code | end_code[2][q];
+        end else begin
+          chosen_state = chosen_state | carry_state[q];
+          chosen_taken = chosen_taken | taken[q];
+          chosen_shift = 1'b1;
+        end
+      end
     end
 
-    if (middle)
-      count_next = chosen_extra ? {count[9:0], 2'b00} : {count[10:0], 1'b0};
+    if (chosen_shift)
+      case (chosen_taken)
+        2'd1:    count_next = {count[10:0], 1'b0};
+        2'd2:    count_next = {count[9:0], 2'b00};
+        default: count_next = {count[8:0], 3'b000};
+      endcase
     else
       case (chosen_code)
         2'd0:    count_next = 12'h001;
         2'd1:    count_next = 12'h002;
-        2'd2:    count_next = 12'h004;
-        default: count_next = 12'h800;
+        default: count_next = 12'h004;
       endcase
   end
 
@@ -313,19 +384,18 @@ module phase_tracker (
       centre  <= '0;
       count   <= 12'h001;
     end else if (path_valid) begin
-      hunting <= chosen_state[4];
-      centre  <= chosen_state[10:5];
+      hunting <= chosen_state == 3'd0;
+      for (int q = 5; q <= 11; q++)
+        centre[q] <= chosen_state == 3'(q - 4);
       count   <= count_next;
     end
   end
 
   // decided bits of this word
   logic [3:0] count_binary;
-  logic       here_vote, here_weak, here_edges;
-  logic       follow_ok, follow_vote, follow_weak, follow_edges;
-  logic       first_ok, first_vote, first_weak, first_edges;
-  logic       second_ok, second_vote, second_weak, second_edges, second_index;
-  logic       after_ok, after_vote, after_weak, after_edges;
+  logic [3:0] here_bit, second_tracked, third_tracked, first_searched, after_stop;
+  logic [4:0] second_searched;
+  logic       stop_first, stop_second;
   logic [2:0] slot_valid, slot_value, slot_suspect, slot_erratic;
   logic [2:0][3:0] slot_index;
 
@@ -335,33 +405,25 @@ module phase_tracker (
       if (count[i])
         count_binary = 4'(i);
 
-    {here_vote, here_weak, here_edges} = '0;
-    {follow_ok, follow_vote, follow_weak, follow_edges} = '0;
-    {first_ok, first_vote, first_weak, first_edges} = '0;
-    {second_ok, second_vote, second_weak, second_edges, second_index} = '0;
-    {after_ok, after_vote, after_weak, after_edges} = '0;
-    for (int q = 5; q <= 10; q++) begin
-      here_vote    = here_vote    | (centre[q] & here_value[q]);
-      here_weak    = here_weak    | (centre[q] & here_suspect[q]);
-      here_edges   = here_edges   | (centre[q] & here_erratic[q]);
-      follow_ok    = follow_ok    | (centre[q] & follow_valid_kept[q]);
-      follow_vote  = follow_vote  | (centre[q] & follow_value_kept[q]);
-      follow_weak  = follow_weak  | (centre[q] & follow_suspect_kept[q]);
-      follow_edges = follow_edges | (centre[q] & follow_erratic_kept[q]);
-      first_ok     = first_ok     | (centre[q] & first_valid[q+1]);
-      first_vote   = first_vote   | (centre[q] & first_value[q+1]);
-      first_weak   = first_weak   | (centre[q] & first_suspect[q+1]);
-      first_edges  = first_edges  | (centre[q] & first_erratic[q+1]);
-      second_ok    = second_ok    | (centre[q] & second_valid[q+1]);
-      second_vote  = second_vote  | (centre[q] & second_value[q+1]);
-      second_weak  = second_weak  | (centre[q] & second_suspect[q+1]);
-      second_edges = second_edges | (centre[q] & second_erratic[q+1]);
-      second_index = second_index | (centre[q] & second_data[q+1]);
-      after_ok     = after_ok     | (centre[q] & parity_start_valid[q]);
-      after_vote   = after_vote   | (centre[q] & parity_start_value[q]);
-      after_weak   = after_weak   | (centre[q] & parity_start_suspect[q]);
-      after_edges  = after_edges  | (centre[q] & parity_start_erratic[q]);
-    end
+    here_bit        = '0;
+    second_tracked  = '0;
+    third_tracked   = '0;
+    first_searched  = '0;
+    second_searched = '0;
+    after_stop      = '0;
+    stop_first      = 1'b0;
+    stop_second     = 1'b0;
+    for (int q = 5; q <= 11; q++)
+      if (centre[q]) begin
+        here_bit        = here_bit | {1'b1, here_value[q], here_suspect[q], here_erratic[q]};
+        second_tracked  = second_tracked | second_bit[q];
+        third_tracked   = third_tracked | third_bit[q];
+        first_searched  = first_searched | end_first[0][q];
+        second_searched = second_searched | end_second[q];
+        after_stop      = after_stop | end_first[1][q];
+        stop_first      = stop_first | ended_first[q];
+        stop_second     = stop_second | ended_second[q];
+      end
 
     slot_valid   = '0;
     slot_value   = '0;
@@ -370,32 +432,27 @@ module phase_tracker (
     slot_index   = '0;
 
     if (hunting) begin
-      slot_valid[0]   = first_valid[7];
-      slot_value[0]   = first_value[7];
-      slot_suspect[0] = first_suspect[7];
-      slot_erratic[0] = first_erratic[7];
-      slot_valid[1]   = second_valid[7];
-      slot_value[1]   = second_value[7];
-      slot_suspect[1] = second_suspect[7];
-      slot_erratic[1] = second_erratic[7];
-      slot_index[1]   = {3'd0, second_data[7]};
+      {slot_valid[0], slot_value[0], slot_suspect[0], slot_erratic[0]} = search_first;
+      {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = search_second[4:1];
+      slot_index[1] = {3'd0, search_second[0]};
     end else begin
-      slot_valid[0]   = 1'b1;
-      slot_value[0]   = here_vote;
-      slot_suspect[0] = here_weak;
-      slot_erratic[0] = here_edges;
-      slot_index[0]   = count_binary;
+      {slot_valid[0], slot_value[0], slot_suspect[0], slot_erratic[0]} = here_bit;
+      slot_index[0] = count_binary;
 
       // after a stop bit or a false start, the searched path follows
-      if (count[11] || (count[0] && here_vote)) begin
-        {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = {first_ok, first_vote, first_weak, first_edges};
-        {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = {second_ok, second_vote, second_weak, second_edges};
-        slot_index[2] = {3'd0, second_index};
+      if (stop_first) begin
+        {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = first_searched;
+        {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = second_searched[4:1];
+        slot_index[2] = {3'd0, second_searched[0]};
       end else begin
-        {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = {follow_ok, follow_vote, follow_weak, follow_edges};
+        {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = second_tracked;
         slot_index[1] = count_binary + 4'd1;
-        if (count[10])
-          {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = {after_ok, after_vote, after_weak, after_edges};
+        if (stop_second) begin
+          {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = after_stop;
+        end else begin
+          {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = third_tracked;
+          slot_index[2] = count_binary + 4'd2;
+        end
       end
     end
   end

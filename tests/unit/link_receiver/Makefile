@@ -23,7 +23,7 @@ lint:
 
 $(BUILD)/verilator/link_receiver_tb: $(RTL) $(BENCH)
 	mkdir -p $(BUILD)/verilator
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
+	verilator --binary -j 4 --timing --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
 	  --top-module link_receiver_tb -Mdir $(BUILD)/verilator -o link_receiver_tb $(RTL) $(BENCH)
 
 $(BUILD)/icarus/link_receiver_tb.vvp: $(RTL) $(BENCH)
@@ -57,7 +57,7 @@ planted:
 	  ! cmp -s $(PLANTED)/$$fault/phase_tracker.sv ../../../rtl/link/phase_tracker.sv || \
 	  ! cmp -s $(PLANTED)/$$fault/deframer.sv ../../../rtl/link/deframer.sv || exit 1; \
 	  files=$$(for f in $(notdir $(RTL)); do echo $(PLANTED)/$$fault/$$f; done); \
-	  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
+	  verilator --binary -j 4 --timing --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
 	    --top-module link_receiver_tb -Mdir $(PLANTED)/$$fault/obj -o link_receiver_tb $$files $(BENCH) > /dev/null || exit 1; \
 	  if ./run_cases.sh $(PLANTED)/$$fault/obj/link_receiver_tb cases_short.txt $(PLANTED)/$$fault/logs; then \
 	    echo "planted fault $$fault was not caught"; exit 1; \

@@ -51,6 +51,9 @@ module link_receiver_tb;
   bit [17:0] dut_words[$];
   bit [17:0] golden_words[$];
   int        decisions_per_word[$];
+  int        golden_votes[$];
+  bit        golden_values[$];
+  string     line_file, dump_file;
   int        stop_start_words;
 
   // word record: frame_valid, byte, flag, parity_error, locked, repaired, parity, framing, erratic[2], unlock
@@ -187,6 +190,47 @@ module link_receiver_tb;
     end
   endtask
 
+  // samples from a file, 32 a line in hexadecimal, oldest in bit 0
+  task automatic load_line();
+    int        file;
+    bit [31:0] value;
+    file = $fopen(line_file, "r");
+    if (file == 0)
+      $fatal(1, "cannot open %s", line_file);
+    while ($fscanf(file, "%h", value) == 1)
+      for (int i = 0; i < 32; i++)
+        line.push_back(value[i]);
+    $fclose(file);
+    if (line.size() == 0)
+      $fatal(1, "no samples in %s", line_file);
+  endtask
+
+  // golden decisions and delivered frames, by sample of the loaded line
+  task automatic write_dump(int mismatches);
+    int file, offset, line_zero, stream_zero;
+    line_zero = 0;
+    while (line_zero < line.size() && line[line_zero] != 1'b0)
+      line_zero++;
+    stream_zero = 0;
+    while (stream_zero < stream.size() && stream[stream_zero] != 1'b0)
+      stream_zero++;
+    offset = line_zero - stream_zero;
+    for (int k = 0; k < stream.size(); k++)
+      if (k + offset < 0 || stream[k] != (k + offset < line.size() ? line[k + offset] : 1'b1))
+        $fatal(1, "receiver stream differs from the line at sample %0d", k);
+    file = $fopen(dump_file, "w");
+    if (file == 0)
+      $fatal(1, "cannot open %s", dump_file);
+    $fdisplay(file, "offset %0d", offset);
+    foreach (golden_votes[i])
+      $fdisplay(file, "d %0d %0d", golden_votes[i], golden_values[i]);
+    foreach (dut_words[w])
+      if (dut_words[w][17])
+        $fdisplay(file, "f %0d %h %0d %0d", 8 * w + 7, dut_words[w][16:9], dut_words[w][8], dut_words[w][7]);
+    $fdisplay(file, "end %0d", mismatches);
+    $fclose(file);
+  endtask
+
   task automatic flip_samples(int bit_number, int from, int count);
     int first;
     first = int'($ceil(bounds[bit_number]));
@@ -201,7 +245,8 @@ module link_receiver_tb;
   endfunction
 
   task automatic run_golden();
-    int        words, hunting, search, centre, index, level, ones, edge_count, edge_offset, next_centre, word;
+    int        words, hunting, search, centre, index, level, ones, edge_count, edge_offset, earliest, next_centre, word;
+    int        vote;
     bit        is_locked, value, marginal, wild, frame_wild;
     bit [10:1] frame_value, frame_suspect;
     bit        fv, fl, pe, rp, pa, fr, ul;
@@ -237,27 +282,39 @@ module link_receiver_tb;
             if (hunting != 0)
               break;
           end
-          if (centre + 2 != m)
+          if (centre > m)
             break;
 
-          // decide the bit at centre
-          decided++;
-          ones = 0;
-          for (int i = -2; i <= 2; i++)
-            ones += sample_at(centre + i);
-          value = ones >= 3;
-          marginal  = ones == 2 || ones == 3;
+          // edges before the bit, then its vote position
           edge_count  = 0;
           edge_offset = 0;
+          earliest    = 3;
           for (int d = -2; d <= 2; d++)
             if (sample_at(centre - 3 + d) != sample_at(centre - 2 + d)) begin
               edge_count++;
               edge_offset = d;
+              if (earliest == 3)
+                earliest = d;
             end
+          if (edge_count == 2 && edge_offset - earliest >= 3) begin
+            edge_count  = 1;
+            edge_offset = earliest;
+          end
+          vote = (edge_count == 1 && edge_offset < 0) ? centre + edge_offset : centre;
+          if (vote + 2 != m)
+            break;
+
+          // decide the bit at vote
+          decided++;
+          ones = 0;
+          for (int i = -2; i <= 2; i++)
+            ones += sample_at(vote + i);
+          value = ones >= 3;
+          marginal  = ones == 2 || ones == 3;
           wild = edge_count >= 2;
-          next_centre = centre + 5;
-          if (edge_count == 1 && edge_offset < 0) next_centre = centre + 4;
-          if (edge_count == 1 && edge_offset > 0) next_centre = centre + 6;
+          next_centre = (edge_count == 1) ? centre + 5 + edge_offset : centre + 5;
+          golden_votes.push_back(vote);
+          golden_values.push_back(value);
 
           if (wild) begin
             er++;
@@ -275,7 +332,7 @@ module link_receiver_tb;
             end
             if (value) begin
               hunting = 1;
-              search  = centre + 1;
+              search  = vote + 1;
             end else begin
               frame_wild = wild;
               index  = 1;
@@ -290,7 +347,7 @@ module link_receiver_tb;
           end else begin
             frame_wild = frame_wild | wild;
             hunting = 1;
-            search  = centre + 1;
+            search  = vote + 1;
             index   = 0;
             stop_decided = 1;
             if (!value) begin
@@ -396,7 +453,10 @@ module link_receiver_tb;
     stop_start_words = 0;
     void'($urandom(seed));
 
-    build_line();
+    if ($value$plusargs("line=%s", line_file))
+      load_line();
+    else
+      build_line();
 
     #(95 + $urandom_range(20));
     sample_reset = 1'b0;
@@ -446,6 +506,9 @@ module link_receiver_tb;
     for (int i = 0; i < sent.size() && i < delivered.size(); i++)
       if (delivered[i] != sent[i])
         wrong_total++;
+
+    if ($value$plusargs("dump=%s", dump_file))
+      write_dump(mismatches);
 
     $display("words %0d compared %0d mismatches %0d", stream.size() / 8, compared, mismatches);
     $display("frames sent %0d delivered %0d lost %0d wrong %0d", sent.size(), delivered_total, lost_total, wrong_total);
