@@ -37,10 +37,9 @@ module phase_tracker (
 
   always_comb begin
     logic [12:3] ones_vote, ones_suspect;
-    logic [4:0]  edges;
+    logic [4:0]  edges, moved;
     logic [2:0]  ones, total;
     logic        pair;
-    int          offset;
 
     for (int t = 6; t <= 14; t++)
       falling_next[t] = window[t-1] & ~window[t];
@@ -60,23 +59,27 @@ module phase_tracker (
       // step, so the earlier one is taken as its leading edge.
       pair = total == 3'd2 && ((edges[0] && (edges[3] || edges[4])) || (edges[1] && edges[4]));
 
-      offset = 0;
       if (total == 3'd1)
-        for (int i = 0; i < 5; i++)
-          if (edges[i])
-            offset = i - 2;
-      if (pair)
-        offset = edges[0] ? -2 : -1;
+        moved = edges;
+      else if (pair)
+        moved = edges[0] ? 5'b00001 : 5'b00010;
+      else
+        moved = 5'b00100;
 
-      erratic_next[p]   = total >= 3'd2 && !pair;
-      advance_next[p]   = 5'(1 << (offset + 2));
-      early_next[p]     = offset < 0 ? 2'(-offset) : 2'd0;
-      decidable_next[p] = p - (offset < 0 ? -offset : 0) <= 12;
+      erratic_next[p] = total >= 3'd2 && !pair;
+      advance_next[p] = moved;
+      early_next[p]   = {moved[0], moved[1]};
+      if (p == 13)
+        decidable_next[p] = moved[0] | moved[1];
+      else if (p == 14)
+        decidable_next[p] = moved[0];
+      else
+        decidable_next[p] = 1'b1;
 
       value_next[p]   = 1'b0;
       suspect_next[p] = 1'b0;
       for (int m = 0; m <= 2; m++)
-        if (early_next[p] == 2'(m) && p - m >= 3 && p - m <= 12) begin
+        if (p - m >= 3 && p - m <= 12 && (m == 2 ? moved[0] : m == 1 ? moved[1] : ~moved[0] & ~moved[1])) begin
           value_next[p]   = ones_vote[p-m];
           suspect_next[p] = ones_suspect[p-m];
         end
@@ -201,90 +204,70 @@ module phase_tracker (
     assign hunt_second_data[t] = falling[t] ? found_data : hunt_second_data[t+1];
   end
 
-  // Paths from each pending centre: up to three tracked bits, the centre they
-  // leave pending, and the search that follows if a bit ends the frame. A
-  // resume position below 6 needs a vote that ended in the previous word,
-  // which that word would have decided, so it is clamped.
-  logic [11:5][1:0] taken_next;
-  logic [11:5][2:0] carry_state_next;
-  logic [11:5][3:0] second_bit_next, third_bit_next;
-  logic [11:5][2:0] end_state_next [3];
-  logic [11:5][1:0] end_code_next [3];
-  logic [11:5][3:0] end_first_next [2];
-  logic [11:5][4:0] end_second_next;
+  // Tracked paths from each position, newest first: a bit at p is followed
+  // by the bit at p + advance, whose own path is already known. A frame that
+  // ends at p resumes its search after the vote. A resume position below 6
+  // needs a vote that ended in the previous word, which that word would have
+  // decided, so it is clamped.
+  logic [14:5][2:0] resume_state, follow_state, carry_next;
+  logic [14:5][1:0] resume_code, follow_code;
+  logic [14:5][3:0] resume_first, follow_bit, later_bit;
+  // only positions 5 to 11 of these are kept
+  // verilator lint_off UNUSEDSIGNAL
+  logic [14:5][2:0] later_state;
+  logic [14:5][1:0] later_code;
+  logic [14:5][3:0] follow_first;
+  logic [14:5][4:0] resume_second;
+  // verilator lint_on UNUSEDSIGNAL
+
+  for (genvar p = 5; p <= 14; p++) begin : resume_search
+    localparam int LATE  = p + 1;
+    localparam int HERE  = p < 6 ? 6 : p;
+    localparam int EARLY = p - 1 < 6 ? 6 : p - 1;
+
+    logic late, here, prior;
+
+    assign late   = early[p] == 2'd0;
+    assign here   = early[p] == 2'd1;
+    assign prior = early[p] == 2'd2;
+
+    assign resume_state[p]  = ({3{late}} & searched_state[LATE]) | ({3{here}} & searched_state[HERE])
+                            | ({3{prior}} & searched_state[EARLY]);
+    assign resume_code[p]   = ({2{late}} & searched_code[LATE]) | ({2{here}} & searched_code[HERE])
+                            | ({2{prior}} & searched_code[EARLY]);
+    assign resume_first[p]  = ({4{late}} & searched_first[LATE]) | ({4{here}} & searched_first[HERE])
+                            | ({4{prior}} & searched_first[EARLY]);
+    assign resume_second[p] = ({5{late}} & searched_second[LATE]) | ({5{here}} & searched_second[HERE])
+                            | ({5{prior}} & searched_second[EARLY]);
+  end
 
   always_comb begin
-    int second_at, third_at, after_at, resume;
+    logic taken_here, carried;
 
-    second_at = 0;
-    third_at  = 0;
-    after_at  = 0;
-
-    for (int q = 5; q <= 11; q++) begin
-      taken_next[q]       = 2'd1;
-      carry_state_next[q] = '0;
-      second_bit_next[q]  = '0;
-      third_bit_next[q]   = '0;
-      for (int j = 0; j < 3; j++) begin
-        end_state_next[j][q] = '0;
-        end_code_next[j][q]  = '0;
-      end
-      end_first_next[0][q] = '0;
-      end_first_next[1][q] = '0;
-      end_second_next[q]   = '0;
-
-      resume = q + 1 - int'(early[q]);
-      if (resume < 6)
-        resume = 6;
-      for (int t = 6; t <= 13; t++)
-        if (resume == t) begin
-          end_state_next[0][q] = searched_state[t];
-          end_code_next[0][q]  = searched_code[t];
-          end_first_next[0][q] = searched_first[t];
-          end_second_next[q]   = searched_second[t];
+    for (int p = 14; p >= 5; p--) begin
+      follow_bit[p]   = '0;
+      later_bit[p]    = '0;
+      follow_state[p] = '0;
+      follow_code[p]  = '0;
+      follow_first[p] = '0;
+      later_state[p]  = '0;
+      later_code[p]   = '0;
+      carry_next[p]   = '0;
+      for (int a = 3; a <= 7; a++)
+        if (p + a <= 14) begin
+          taken_here      = advance[p][a] & decidable[p+a];
+          carried         = advance[p][a] & ~decidable[p+a];
+          follow_bit[p]   = follow_bit[p] | ({4{taken_here}} & {1'b1, value[p+a], suspect[p+a], erratic[p+a]});
+          later_bit[p]    = later_bit[p] | ({4{taken_here}} & follow_bit[p+a]);
+          follow_state[p] = follow_state[p] | ({3{taken_here}} & resume_state[p+a]);
+          follow_code[p]  = follow_code[p] | ({2{taken_here}} & resume_code[p+a]);
+          follow_first[p] = follow_first[p] | ({4{taken_here}} & resume_first[p+a]);
+          later_state[p]  = later_state[p] | ({3{taken_here}} & follow_state[p+a]);
+          later_code[p]   = later_code[p] | ({2{taken_here}} & follow_code[p+a]);
+          carry_next[p]   = carry_next[p] | ({3{taken_here}} & carry_next[p+a]) | ({3{carried}} & 3'(p + a - 12));
+        end else begin
+          carry_next[p]   = carry_next[p] | ({3{advance[p][a]}} & 3'(p + a - 12));
         end
-
-      for (int a = 3; a <= 7; a++) begin
-        second_at = q + a;
-        if (advance[q][a]) begin
-          if (second_at > 14 || !decidable[second_at > 14 ? 14 : second_at]) begin
-            carry_state_next[q] = 3'(second_at - 12);
-          end else begin
-            taken_next[q]      = 2'd2;
-            second_bit_next[q] = {1'b1, value[second_at], suspect[second_at], erratic[second_at]};
-            resume = second_at + 1 - int'(early[second_at]);
-            for (int t = 7; t <= 15; t++)
-              if (resume == t) begin
-                end_state_next[1][q] = searched_state[t];
-                end_code_next[1][q]  = searched_code[t];
-                end_first_next[1][q] = searched_first[t];
-              end
-
-            for (int b = 3; b <= 7; b++) begin
-              third_at = second_at + b;
-              if (advance[second_at][b]) begin
-                if (third_at > 14 || !decidable[third_at > 14 ? 14 : third_at]) begin
-                  carry_state_next[q] = 3'(third_at - 12);
-                end else begin
-                  taken_next[q]     = 2'd3;
-                  third_bit_next[q] = {1'b1, value[third_at], suspect[third_at], erratic[third_at]};
-                  resume = third_at + 1 - int'(early[third_at]);
-                  for (int t = 10; t <= 15; t++)
-                    if (resume == t) begin
-                      end_state_next[2][q] = searched_state[t];
-                      end_code_next[2][q]  = searched_code[t];
-                    end
-                  for (int c = 3; c <= 7; c++) begin
-                    after_at = third_at + c;
-                    if (advance[third_at][c])
-                      carry_state_next[q] = 3'(after_at - 12);
-                  end
-                end
-              end
-            end
-          end
-        end
-      end
     end
   end
 
@@ -313,14 +296,20 @@ module phase_tracker (
     here_value    <= value[11:5];
     here_suspect  <= suspect[11:5];
     here_erratic  <= erratic[11:5];
-    taken         <= taken_next;
-    carry_state   <= carry_state_next;
-    second_bit    <= second_bit_next;
-    third_bit     <= third_bit_next;
-    end_state     <= end_state_next;
-    end_code      <= end_code_next;
-    end_first     <= end_first_next;
-    end_second    <= end_second_next;
+    for (int q = 5; q <= 11; q++)
+      taken[q] <= 2'd1 + 2'(follow_bit[q][3]) + 2'(later_bit[q][3]);
+    carry_state   <= carry_next[11:5];
+    second_bit    <= follow_bit[11:5];
+    third_bit     <= later_bit[11:5];
+    end_state[0]  <= resume_state[11:5];
+    end_state[1]  <= follow_state[11:5];
+    end_state[2]  <= later_state[11:5];
+    end_code[0]   <= resume_code[11:5];
+    end_code[1]   <= follow_code[11:5];
+    end_code[2]   <= later_code[11:5];
+    end_first[0]  <= resume_first[11:5];
+    end_first[1]  <= follow_first[11:5];
+    end_second    <= resume_second[11:5];
     search_state  <= searched_state[7];
     search_code   <= searched_code[7];
     search_first  <= searched_first[7];

@@ -14,7 +14,11 @@ BENCH := link_receiver_tb.sv
 # one scenario a line: name, then plusargs
 CASES := cases.txt
 
-.PHONY: all lint verilator icarus test test-icarus planted ooc clean
+# phase step sweep, decoded by the reference model's receiver
+MODEL := $(ROOT)/model/reference
+SWEEP := $(BUILD)/sweep/phase_sweep
+
+.PHONY: all lint verilator icarus test test-icarus sweep sweep-full planted ooc clean
 
 all: lint test
 
@@ -34,8 +38,19 @@ verilator: $(BUILD)/verilator/link_receiver_tb
 
 icarus: $(BUILD)/icarus/link_receiver_tb.vvp
 
-test: verilator
+$(SWEEP): phase_sweep.cpp $(MODEL)/receiver.cpp $(MODEL)/common.cpp $(wildcard $(MODEL)/*.hpp)
+	mkdir -p $(dir $@)
+	g++ -std=c++17 -O2 -Wall -Wextra -I$(MODEL) phase_sweep.cpp $(MODEL)/receiver.cpp $(MODEL)/common.cpp -o $@
+
+test: verilator $(SWEEP)
 	./run_cases.sh $(BUILD)/verilator/link_receiver_tb $(CASES) $(BUILD)/verilator
+	./run_sweep.sh short $(SWEEP) $(BUILD)/verilator/link_receiver_tb $(BUILD)/sweep/short
+
+sweep: verilator $(SWEEP)
+	./run_sweep.sh short $(SWEEP) $(BUILD)/verilator/link_receiver_tb $(BUILD)/sweep/short
+
+sweep-full: verilator $(SWEEP)
+	./run_sweep.sh full $(SWEEP) $(BUILD)/verilator/link_receiver_tb $(BUILD)/sweep/full
 
 test-icarus: icarus
 	./run_cases.sh "vvp -n $(BUILD)/icarus/link_receiver_tb.vvp" cases_short.txt $(BUILD)/icarus
@@ -44,24 +59,32 @@ clean:
 	rm -rf $(BUILD)
 
 # Each planted fault is built from a patched copy of the RTL and must make
-# the short case list fail.
+# the short case list or the short phase step sweep fail.
 PLANTED := $(BUILD)/planted
+FAULTS  := false_start stop_erratic short_bit sign_only vote_unmoved resume_centre
 
-planted:
-	rm -rf $(PLANTED) && mkdir -p $(PLANTED)/false_start $(PLANTED)/stop_erratic
-	cp $(RTL) $(PLANTED)/false_start/
+planted: $(SWEEP)
+	rm -rf $(PLANTED)
+	for fault in $(FAULTS); do mkdir -p $(PLANTED)/$$fault && cp $(RTL) $(PLANTED)/$$fault/; done
 	sed -i 's/found_state  = hunt_state\[t+3\];/found_state  = hunt_state[t+4];/' $(PLANTED)/false_start/phase_tracker.sv
-	cp $(RTL) $(PLANTED)/stop_erratic/
 	sed -i 's/if (ended) trailing = trailing + 2.d1;/if (1) trailing = trailing + 2'"'"'d1;/' $(PLANTED)/stop_erratic/deframer.sv
-	for fault in false_start stop_erratic; do \
-	  ! cmp -s $(PLANTED)/$$fault/phase_tracker.sv ../../../rtl/link/phase_tracker.sv || \
-	  ! cmp -s $(PLANTED)/$$fault/deframer.sv ../../../rtl/link/deframer.sv || exit 1; \
+	sed -i 's/pair = total == 3.d2 && /pair = 1'"'"'b0 \&\& /' $(PLANTED)/short_bit/phase_tracker.sv
+	sed -i 's/advance_next\[p\]   = 5.(1 << (offset + 2));/advance_next[p]   = 5'"'"'(1 << ((offset > 0) - (offset < 0) + 2));/' \
+	  $(PLANTED)/sign_only/phase_tracker.sv
+	sed -i 's/if (early_next\[p\] == 2.(m) \&\& /if (m == 0 \&\& /' $(PLANTED)/vote_unmoved/phase_tracker.sv
+	sed -i 's/resume = q + 1 - int.(early\[q\]);/resume = q + 1;/' $(PLANTED)/resume_centre/phase_tracker.sv
+	for fault in $(FAULTS); do \
+	  if cmp -s $(PLANTED)/$$fault/phase_tracker.sv ../../../rtl/link/phase_tracker.sv && \
+	     cmp -s $(PLANTED)/$$fault/deframer.sv ../../../rtl/link/deframer.sv; then \
+	    echo "planted fault $$fault did not change the RTL"; exit 1; fi; \
 	  files=$$(for f in $(notdir $(RTL)); do echo $(PLANTED)/$$fault/$$f; done); \
 	  verilator --binary -j 4 --timing --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
 	    --top-module link_receiver_tb -Mdir $(PLANTED)/$$fault/obj -o link_receiver_tb $$files $(BENCH) > /dev/null || exit 1; \
-	  if ./run_cases.sh $(PLANTED)/$$fault/obj/link_receiver_tb cases_short.txt $(PLANTED)/$$fault/logs; then \
-	    echo "planted fault $$fault was not caught"; exit 1; \
-	  else echo "planted fault $$fault caught"; fi; \
+	  if ! ./run_cases.sh $(PLANTED)/$$fault/obj/link_receiver_tb cases_short.txt $(PLANTED)/$$fault/logs > $(PLANTED)/$$fault/cases.log; then \
+	    echo "planted fault $$fault caught by the short cases: $$(grep -c FAIL $(PLANTED)/$$fault/cases.log) failed"; \
+	  elif ! ./run_sweep.sh short $(SWEEP) $(PLANTED)/$$fault/obj/link_receiver_tb $(PLANTED)/$$fault/sweep > $(PLANTED)/$$fault/sweep.log; then \
+	    echo "planted fault $$fault caught by the phase step sweep"; \
+	  else echo "planted fault $$fault was not caught"; exit 1; fi; \
 	done
 
 # out-of-context placement, one nextpnr run a seed

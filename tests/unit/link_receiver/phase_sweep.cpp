@@ -440,16 +440,22 @@ int main(int argc, char** argv) {
   Decoder specified;
   specified.run(line);
 
-  int disagreements = 0;
-  if (earlier.decisions.size() != model_decisions.size() || earlier.delivered.size() != model_delivered.size())
-    ++disagreements;
-  for (size_t i = 0; i < std::min(earlier.decisions.size(), model_decisions.size()); ++i)
-    if (earlier.decisions[i].centre != model_decisions[i].centre) {
-      ++disagreements;
-      break;
-    }
-  std::printf("%zu points, %zu samples; decoder with the earlier rule %s the reference model\n", points.size(),
-              line.size(), disagreements ? "DISAGREES with" : "agrees with");
+  // The model must follow one of the two rules exactly, decision by decision.
+  auto same_decisions = [&](const Decoder& decoder) {
+    if (decoder.decisions.size() != model_decisions.size() || decoder.delivered.size() != model_delivered.size())
+      return false;
+    for (size_t i = 0; i < model_decisions.size(); ++i)
+      if (decoder.decisions[i].centre != model_decisions[i].centre ||
+          decoder.decisions[i].value != model_decisions[i].value)
+        return false;
+    return true;
+  };
+  const char* model_rule = same_decisions(specified) ? "the specified rule"
+                           : same_decisions(earlier) ? "the earlier rule"
+                                                     : nullptr;
+  int disagreements = model_rule ? 0 : 1;
+  std::printf("%zu points, %zu samples; the reference model follows %s\n", points.size(), line.size(),
+              model_rule ? model_rule : "NEITHER rule");
 
   Table model_table, specified_table, rtl_table;
   std::vector<std::string> misses;
@@ -480,7 +486,7 @@ int main(int argc, char** argv) {
                   point.frame_bit[bit], marks.c_str());
     }
   }
-  print("reference model (earlier rule)", model_table);
+  print("reference model", model_table);
   print("specified rule, this program", specified_table);
 
   int failed = disagreements;
