@@ -209,81 +209,53 @@ module phase_tracker (
   // ends at p resumes its search after the vote. A resume position below 6
   // needs a vote that ended in the previous word, which that word would have
   // decided, so it is clamped.
-  logic [14:5][2:0] resume_state, follow_state, carry_next;
-  logic [14:5][1:0] resume_code, follow_code;
-  logic [14:5][3:0] resume_first, follow_bit, later_bit;
+  logic [14:5][3:0] resume_at, follow_resume, follow_bit;
+  logic [14:5][2:0] carry_next;
   // only positions 5 to 11 of these are kept
   // verilator lint_off UNUSEDSIGNAL
-  logic [14:5][2:0] later_state;
-  logic [14:5][1:0] later_code;
-  logic [14:5][3:0] follow_first;
-  logic [14:5][4:0] resume_second;
+  logic [14:5][3:0] later_resume, later_bit;
   // verilator lint_on UNUSEDSIGNAL
-
-  for (genvar p = 5; p <= 14; p++) begin : resume_search
-    localparam int LATE  = p + 1;
-    localparam int HERE  = p < 6 ? 6 : p;
-    localparam int EARLY = p - 1 < 6 ? 6 : p - 1;
-
-    logic late, here, prior;
-
-    assign late   = early[p] == 2'd0;
-    assign here   = early[p] == 2'd1;
-    assign prior = early[p] == 2'd2;
-
-    assign resume_state[p]  = ({3{late}} & searched_state[LATE]) | ({3{here}} & searched_state[HERE])
-                            | ({3{prior}} & searched_state[EARLY]);
-    assign resume_code[p]   = ({2{late}} & searched_code[LATE]) | ({2{here}} & searched_code[HERE])
-                            | ({2{prior}} & searched_code[EARLY]);
-    assign resume_first[p]  = ({4{late}} & searched_first[LATE]) | ({4{here}} & searched_first[HERE])
-                            | ({4{prior}} & searched_first[EARLY]);
-    assign resume_second[p] = ({5{late}} & searched_second[LATE]) | ({5{here}} & searched_second[HERE])
-                            | ({5{prior}} & searched_second[EARLY]);
-  end
 
   always_comb begin
     logic taken_here, carried;
 
     for (int p = 14; p >= 5; p--) begin
-      follow_bit[p]   = '0;
-      later_bit[p]    = '0;
-      follow_state[p] = '0;
-      follow_code[p]  = '0;
-      follow_first[p] = '0;
-      later_state[p]  = '0;
-      later_code[p]   = '0;
-      carry_next[p]   = '0;
+      case (early[p])
+        2'd0:    resume_at[p] = 4'(p + 1);
+        2'd1:    resume_at[p] = 4'(p < 6 ? 6 : p);
+        default: resume_at[p] = 4'(p - 1 < 6 ? 6 : p - 1);
+      endcase
+
+      follow_bit[p]    = '0;
+      later_bit[p]     = '0;
+      follow_resume[p] = '0;
+      later_resume[p]  = '0;
+      carry_next[p]    = '0;
       for (int a = 3; a <= 7; a++)
         if (p + a <= 14) begin
-          taken_here      = advance[p][a] & decidable[p+a];
-          carried         = advance[p][a] & ~decidable[p+a];
-          follow_bit[p]   = follow_bit[p] | ({4{taken_here}} & {1'b1, value[p+a], suspect[p+a], erratic[p+a]});
-          later_bit[p]    = later_bit[p] | ({4{taken_here}} & follow_bit[p+a]);
-          follow_state[p] = follow_state[p] | ({3{taken_here}} & resume_state[p+a]);
-          follow_code[p]  = follow_code[p] | ({2{taken_here}} & resume_code[p+a]);
-          follow_first[p] = follow_first[p] | ({4{taken_here}} & resume_first[p+a]);
-          later_state[p]  = later_state[p] | ({3{taken_here}} & follow_state[p+a]);
-          later_code[p]   = later_code[p] | ({2{taken_here}} & follow_code[p+a]);
-          carry_next[p]   = carry_next[p] | ({3{taken_here}} & carry_next[p+a]) | ({3{carried}} & 3'(p + a - 12));
+          taken_here       = advance[p][a] & decidable[p+a];
+          carried          = advance[p][a] & ~decidable[p+a];
+          follow_bit[p]    = follow_bit[p] | ({4{taken_here}} & {1'b1, value[p+a], suspect[p+a], erratic[p+a]});
+          later_bit[p]     = later_bit[p] | ({4{taken_here}} & follow_bit[p+a]);
+          follow_resume[p] = follow_resume[p] | ({4{taken_here}} & resume_at[p+a]);
+          later_resume[p]  = later_resume[p] | ({4{taken_here}} & follow_resume[p+a]);
+          carry_next[p]    = carry_next[p] | ({3{taken_here}} & carry_next[p+a]) | ({3{carried}} & 3'(p + a - 12));
         end else begin
-          carry_next[p]   = carry_next[p] | ({3{advance[p][a]}} & 3'(p + a - 12));
+          carry_next[p]    = carry_next[p] | ({3{advance[p][a]}} & 3'(p + a - 12));
         end
     end
   end
 
-  logic [11:5]      here_value, here_suspect, here_erratic;
-  logic [11:5][1:0] taken;
-  logic [11:5][2:0] carry_state;
-  logic [11:5][3:0] second_bit, third_bit;
-  logic [11:5][2:0] end_state [3];
-  logic [11:5][1:0] end_code [3];
-  logic [11:5][3:0] end_first [2];
-  logic [11:5][4:0] end_second;
-  logic [2:0]       search_state;
-  logic [1:0]       search_code;
-  logic [3:0]       search_first;
-  logic [4:0]       search_second;
-  logic             path_valid;
+  logic [11:5]       here_value, here_suspect, here_erratic;
+  logic [11:5][1:0]  taken;
+  logic [11:5][2:0]  carry_state;
+  logic [11:5][3:0]  second_bit, third_bit;
+  logic [11:5][3:0]  end_at [3];
+  logic [15:6][2:0]  search_state;
+  logic [15:6][1:0]  search_code;
+  logic [15:6][3:0]  search_first;
+  logic [15:6][4:0]  search_second;
+  logic              path_valid;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)
@@ -301,19 +273,13 @@ module phase_tracker (
     carry_state   <= carry_next[11:5];
     second_bit    <= follow_bit[11:5];
     third_bit     <= later_bit[11:5];
-    end_state[0]  <= resume_state[11:5];
-    end_state[1]  <= follow_state[11:5];
-    end_state[2]  <= later_state[11:5];
-    end_code[0]   <= resume_code[11:5];
-    end_code[1]   <= follow_code[11:5];
-    end_code[2]   <= later_code[11:5];
-    end_first[0]  <= resume_first[11:5];
-    end_first[1]  <= follow_first[11:5];
-    end_second    <= resume_second[11:5];
-    search_state  <= searched_state[7];
-    search_code   <= searched_code[7];
-    search_first  <= searched_first[7];
-    search_second <= searched_second[7];
+    end_at[0]     <= resume_at[11:5];
+    end_at[1]     <= follow_resume[11:5];
+    end_at[2]     <= later_resume[11:5];
+    search_state  <= searched_state;
+    search_code   <= searched_code;
+    search_first  <= searched_first;
+    search_second <= searched_second;
   end
 
   // state loop
@@ -321,39 +287,45 @@ module phase_tracker (
   logic [11:5] centre;
   logic [11:0] count;
   logic [11:5] ended_first, ended_second, ended_third;
+  logic [3:0]  chosen_resume;
   logic [2:0]  chosen_state;
   logic [1:0]  chosen_code, chosen_taken;
-  logic        chosen_shift;
+  logic        ended;
   logic [11:0] count_next;
 
   always_comb begin
-    chosen_state = {3{hunting}} & search_state;
-    chosen_code  = {2{hunting}} & search_code;
-    chosen_taken = '0;
-    chosen_shift = 1'b0;
+    chosen_resume = hunting ? 4'd7 : 4'd0;
+    chosen_taken  = '0;
+    ended         = hunting;
+    chosen_state  = '0;
     for (int q = 5; q <= 11; q++) begin
       ended_first[q]  = count[11] | (count[0] & here_value[q]);
       ended_second[q] = count[10] & (taken[q] >= 2'd2);
       ended_third[q]  = count[9] & (taken[q] == 2'd3);
       if (centre[q]) begin
-        if (ended_first[q]) begin
-          chosen_state = chosen_state | end_state[0][q];
-          chosen_code  = chosen_code | end_code[0][q];
-        end else if (ended_second[q]) begin
-          chosen_state = chosen_state | end_state[1][q];
-          chosen_code  = chosen_code | end_code[1][q];
-        end else if (ended_third[q]) begin
-          chosen_state = chosen_state | end_state[2][q];
-          chosen_code  = chosen_code | end_code[2][q];
-        end else begin
-          chosen_state = chosen_state | carry_state[q];
-          chosen_taken = chosen_taken | taken[q];
-          chosen_shift = 1'b1;
-        end
+        ended = ended | ended_first[q] | ended_second[q] | ended_third[q];
+        if (ended_first[q])
+          chosen_resume = chosen_resume | end_at[0][q];
+        else if (ended_second[q])
+          chosen_resume = chosen_resume | end_at[1][q];
+        else if (ended_third[q])
+          chosen_resume = chosen_resume | end_at[2][q];
+        chosen_state = chosen_state | carry_state[q];
+        chosen_taken = chosen_taken | taken[q];
       end
     end
 
-    if (chosen_shift)
+    chosen_code = '0;
+    if (ended) begin
+      chosen_state = '0;
+      for (int t = 6; t <= 15; t++)
+        if (chosen_resume == 4'(t)) begin
+          chosen_state = search_state[t];
+          chosen_code  = search_code[t];
+        end
+    end
+
+    if (!ended)
       case (chosen_taken)
         2'd1:    count_next = {count[10:0], 1'b0};
         2'd2:    count_next = {count[9:0], 2'b00};
@@ -384,6 +356,7 @@ module phase_tracker (
   logic [3:0] count_binary;
   logic [3:0] here_bit, second_tracked, third_tracked, first_searched, after_stop;
   logic [4:0] second_searched;
+  logic [3:0] stop_resume, second_resume;
   logic       stop_first, stop_second;
   logic [2:0] slot_valid, slot_value, slot_suspect, slot_erratic;
   logic [2:0][3:0] slot_index;
@@ -394,25 +367,35 @@ module phase_tracker (
       if (count[i])
         count_binary = 4'(i);
 
-    here_bit        = '0;
-    second_tracked  = '0;
-    third_tracked   = '0;
+    here_bit       = '0;
+    second_tracked = '0;
+    third_tracked  = '0;
+    stop_resume    = hunting ? 4'd7 : 4'd0;
+    second_resume  = '0;
+    stop_first     = 1'b0;
+    stop_second    = 1'b0;
+    for (int q = 5; q <= 11; q++)
+      if (centre[q]) begin
+        here_bit       = here_bit | {1'b1, here_value[q], here_suspect[q], here_erratic[q]};
+        second_tracked = second_tracked | second_bit[q];
+        third_tracked  = third_tracked | third_bit[q];
+        stop_resume    = stop_resume | end_at[0][q];
+        second_resume  = second_resume | end_at[1][q];
+        stop_first     = stop_first | ended_first[q];
+        stop_second    = stop_second | ended_second[q];
+      end
+
     first_searched  = '0;
     second_searched = '0;
     after_stop      = '0;
-    stop_first      = 1'b0;
-    stop_second     = 1'b0;
-    for (int q = 5; q <= 11; q++)
-      if (centre[q]) begin
-        here_bit        = here_bit | {1'b1, here_value[q], here_suspect[q], here_erratic[q]};
-        second_tracked  = second_tracked | second_bit[q];
-        third_tracked   = third_tracked | third_bit[q];
-        first_searched  = first_searched | end_first[0][q];
-        second_searched = second_searched | end_second[q];
-        after_stop      = after_stop | end_first[1][q];
-        stop_first      = stop_first | ended_first[q];
-        stop_second     = stop_second | ended_second[q];
+    for (int t = 6; t <= 15; t++) begin
+      if (stop_resume == 4'(t)) begin
+        first_searched  = search_first[t];
+        second_searched = search_second[t];
       end
+      if (second_resume == 4'(t))
+        after_stop = search_first[t];
+    end
 
     slot_valid   = '0;
     slot_value   = '0;
@@ -421,9 +404,9 @@ module phase_tracker (
     slot_index   = '0;
 
     if (hunting) begin
-      {slot_valid[0], slot_value[0], slot_suspect[0], slot_erratic[0]} = search_first;
-      {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = search_second[4:1];
-      slot_index[1] = {3'd0, search_second[0]};
+      {slot_valid[0], slot_value[0], slot_suspect[0], slot_erratic[0]} = first_searched;
+      {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = second_searched[4:1];
+      slot_index[1] = {3'd0, second_searched[0]};
     end else begin
       {slot_valid[0], slot_value[0], slot_suspect[0], slot_erratic[0]} = here_bit;
       slot_index[0] = count_binary;
