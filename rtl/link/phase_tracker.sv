@@ -66,6 +66,13 @@ module phase_tracker (
       else
         moved = 5'b00100;
 
+      // A pending centre of 5 or 6 was not decided in the previous word, so
+      // its vote cannot lie earlier than 5. Its other moves are dropped.
+      if (p == 5)
+        moved = moved & 5'b11100;
+      if (p == 6)
+        moved = moved & 5'b11110;
+
       erratic_next[p] = total >= 3'd2 && !pair;
       advance_next[p] = moved;
       early_next[p]   = {moved[0], moved[1]};
