@@ -58,46 +58,87 @@ result does not depend on where the 8-sample word boundaries fall.
 Phase tracking and voting
 -------------------------
 
-The receiver has two modes, HUNT and TRACK, and a centre index c that points
-at the middle sample of the next bit to decide.
+The receiver has two modes, HUNT and TRACK, and a nominal centre c that
+points at the middle sample of the next bit to decide.
 
 In HUNT the receiver searches for a start edge, the first index n at or after
 the search start with s[n-1] = 1 and s[n] = 0. It then sets c = n + 2 and
 enters TRACK. After reset the search starts at the first sample, and samples
 before the first one count as 1 (idle).
 
-In TRACK the bit with centre c is decided as soon as s[c+2] has arrived:
+In TRACK each bit is handled in these steps:
 
-* The value is the majority of s[c-2] to s[c+2]. A 3-to-2 vote marks the bit
-  suspect.
-* Edges are looked for in the boundary region before the bit. For d from -2 to
-  +2, an edge at offset d exists when s[c-3+d] differs from s[c-2+d]. If there
-  is exactly one edge and its offset is not zero, the phase moves one sample
-  towards it, so the next centre is c + 5 + sign(d). With no edge, or an edge
-  at offset zero, the next centre is c + 5. With two or more edges the bit is
-  erratic and the next centre is c + 5.
+* Edges are looked for in the boundary region before the bit. For d from -2
+  to +2, an edge at offset d exists when s[c-3+d] differs from s[c-2+d].
+* The bit's offset e is taken from these edges. With exactly one edge, e is
+  its offset. With exactly two edges whose offsets differ by three or more
+  (the pairs -2 and +1, -2 and +2, -1 and +2), e is the offset of the earlier
+  edge. In every other case e = 0, and a bit with two or more edges that are
+  not such a pair is erratic.
+* The vote centre v is c + e when e is negative and c otherwise. The bit is
+  decided as soon as s[v+2] has arrived. Its value is the majority of s[v-2]
+  to s[v+2], and a 3-to-2 vote marks the bit suspect.
+* The next centre is c + 5 + e.
 * The bit is passed to the deframer. When the deframer returns to idle,
   after a stop bit, a framing error or a start bit decided as 1 (a false
   start, which is not counted), the receiver enters HUNT with the search
-  starting at c + 1.
+  starting at v + 1.
 
-A settled phase puts the bit boundary between s[c-3] and s[c-2]. An
-undamaged bit whose boundary has moved by up to two samples from a settled
-phase is still decided correctly, and the next edge corrects the phase by one
-sample per bit. A phase step of up to two samples therefore loses or doubles
-no bit when the two clocks have the same frequency. A frequency offset f also
-moves the phase between edges, by 5 f samples per bit, or 0.05 samples over
-the longest run of equal bits in a frame at 0.1 % and 0.5 samples at 1 %. A
-two-sample step that meets a phase already at the edge of the settled range
-can then cost one frame, reported as a framing or parity error. A step of
-three or more samples makes the vote of that bit fail and can double or lose
-one bit. The start-edge search recentres the phase on every frame that
-follows an idle bit or a stop bit, so within one frame of 12 bits a frequency
-offset of up to 2 % is tracked. The testbench covers ±1 %.
+A settled phase puts the bit boundary between s[c-3] and s[c-2], where e = 0.
+An edge at offset e moves the next centre by the whole offset, so every edge
+recentres the tracker exactly as the start-edge search does. An early edge
+also moves the vote onto the bit's own samples. A late edge leaves the vote at
+c, so that no decision waits for samples after s[c+2]. A bit that starts two
+samples late is therefore voted 3 to 2 and marked suspect when the bit before
+it differs. Two edges three or more samples apart bound a bit that a step has
+shortened to three or four samples. Taking the earlier edge votes that bit on
+its own samples, where treating it as erratic would lose it.
 
-In each trk cycle eight samples arrive, and up to three bits are decided: two
-bits of a frame and the next start bit, or a start bit after one or two false
-starts.
+A decision lies at least three samples after the one before it, because the
+next centre is at least c + 3 and a search resumes after the vote. In each
+trk cycle eight samples arrive, so up to three bits are decided: three bits of
+a frame, a stop bit and the start of the next frame with its first data bit,
+or a start bit after one or two false starts.
+
+Phase steps and frequency offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because every edge recentres the tracker, a bit is lost or doubled only
+through the length of one run of equal bits. A run of n bits between two
+edges that spans L samples is decoded as exactly n bits when::
+
+   5 n - 2 <= L <= 5 n + 2
+
+A run that ends with a stop bit needs only the lower bound, because the search
+for the next start edge begins after the stop bit's vote. A run outside these
+bounds is nearer in length to n - 1 or n + 1 bits of five samples, so no
+sample group can decide the bit, and a receiver that does not know of the step
+must lose or double one bit of that run.
+
+A front-end frequency offset f makes a bit 5 (1 + f) samples long. A phase
+step of k samples before the edge that ends a run of n bits, together with
+edge jitter that shifts the two edges of the run by j1 and j2 samples, gives
+the run a length of R = 5 n (1 + f) + k + j2 - j1 samples between the edges.
+L is R rounded up or down, depending on where the first edge falls between two
+sample instants. Every start phase is therefore decoded when::
+
+   abs(5 n f + k + j2 - j1) <= 2
+
+Some start phases lose or double a bit when the left side exceeds 2. The
+longest run in a frame is 10 bits (a start bit, the byte 00h and a flag of 0),
+over which an offset of 1 % moves the phase by 0.5 samples.
+
+A step of one sample meets the bound for every run of a frame at every
+offset within ±1 % when the jitter adds at most 0.5 samples. A step of two
+samples meets it only when the drift over the run and the jitter do not add
+to the step. A late step (k = +2) can double a bit when the front end's bits
+are longer than five samples (f > 0), and an early step (k = -2) can lose one
+when they are shorter (f < 0). The start phases that fail then form a
+fraction of about 5 n abs(f) of all phases, which is half of them for the
+10-bit run at 1 %. With no offset and no jitter, a two-sample step loses or
+doubles no bit. A step of
+three or more samples always puts L outside the bounds and loses or doubles
+one bit.
 
 Deframing, repair and lock
 --------------------------
@@ -131,7 +172,7 @@ not. A reset is not a loss of lock, so the lock status falls on reset without
 an unlock strobe. A reset of the sample clock domain alone also restarts the
 receiver, unlocked and searching, because its sample stream has a gap. Each strobe is a single pulse per trk cycle, except the erratic count, which
 gives the number of erratic bits decided in that cycle (0 to 3). A bit is decided in the trk cycle
-that delivers its sample s[c+2], and the first 8-sample word after a reset of
+that delivers its sample s[v+2], and the first 8-sample word after a reset of
 the receiver holds s[0] to s[7].
 
 Front-end words

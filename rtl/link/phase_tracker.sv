@@ -211,58 +211,51 @@ module phase_tracker (
     assign hunt_second_data[t] = falling[t] ? found_data : hunt_second_data[t+1];
   end
 
-  // Tracked paths from each position, newest first: a bit at p is followed
-  // by the bit at p + advance, whose own path is already known. A frame that
-  // ends at p resumes its search after the vote. A resume position below 6
-  // needs a vote that ended in the previous word, which that word would have
-  // decided, so it is clamped.
-  logic [14:5][3:0] resume_at, follow_resume, follow_bit;
-  logic [14:5][2:0] carry_next;
-  // only positions 5 to 11 of these are kept
-  // verilator lint_off UNUSEDSIGNAL
-  logic [14:5][3:0] later_resume, later_bit;
-  // verilator lint_on UNUSEDSIGNAL
+  // Tracked paths from each pending centre: the positions of up to two more
+  // bits in this word and the centre left pending after them. Positions 12
+  // to 14 cannot be followed in this word.
+  logic [11:5][14:8]  follow_at;
+  logic [11:5][14:11] later_at;
+  logic [14:5][2:0]   carry_next;
 
   always_comb begin
     logic taken_here, carried;
 
     for (int p = 14; p >= 5; p--) begin
-      case (early[p])
-        2'd0:    resume_at[p] = 4'(p + 1);
-        2'd1:    resume_at[p] = 4'(p < 6 ? 6 : p);
-        default: resume_at[p] = 4'(p - 1 < 6 ? 6 : p - 1);
-      endcase
-
-      follow_bit[p]    = '0;
-      later_bit[p]     = '0;
-      follow_resume[p] = '0;
-      later_resume[p]  = '0;
-      carry_next[p]    = '0;
+      carry_next[p] = '0;
       for (int a = 3; a <= 7; a++)
         if (p + a <= 14) begin
-          taken_here       = advance[p][a] & decidable[p+a];
-          carried          = advance[p][a] & ~decidable[p+a];
-          follow_bit[p]    = follow_bit[p] | ({4{taken_here}} & {1'b1, value[p+a], suspect[p+a], erratic[p+a]});
-          later_bit[p]     = later_bit[p] | ({4{taken_here}} & follow_bit[p+a]);
-          follow_resume[p] = follow_resume[p] | ({4{taken_here}} & resume_at[p+a]);
-          later_resume[p]  = later_resume[p] | ({4{taken_here}} & follow_resume[p+a]);
-          carry_next[p]    = carry_next[p] | ({3{taken_here}} & carry_next[p+a]) | ({3{carried}} & 3'(p + a - 12));
+          taken_here    = advance[p][a] & decidable[p+a];
+          carried       = advance[p][a] & ~decidable[p+a];
+          carry_next[p] = carry_next[p] | ({3{taken_here}} & carry_next[p+a]) | ({3{carried}} & 3'(p + a - 12));
         end else begin
-          carry_next[p]    = carry_next[p] | ({3{advance[p][a]}} & 3'(p + a - 12));
+          carry_next[p] = carry_next[p] | ({3{advance[p][a]}} & 3'(p + a - 12));
+        end
+    end
+
+    for (int q = 11; q >= 5; q--) begin
+      follow_at[q] = '0;
+      later_at[q]  = '0;
+      for (int a = 3; a <= 7; a++)
+        if (q + a <= 14) begin
+          follow_at[q][q+a] = advance[q][a] & decidable[q+a];
+          if (q + a <= 11)
+            later_at[q] = later_at[q] | ({4{follow_at[q][q+a]}} & follow_at[q+a][14:11]);
         end
     end
   end
 
-  logic [11:5]       here_value, here_suspect, here_erratic;
-  logic [11:5][1:0]  taken;
-  logic [11:5][2:0]  carry_state;
-  logic [11:5][3:0]  second_bit, third_bit;
-  logic [11:5][3:0]  end_at [3];
-  logic [15:6][2:0]  search_state;
-  logic [15:6][1:0]  search_code;
-  logic [15:6][3:0]  search_first;
-  logic [15:6][4:0]  search_second;
-  logic              path_valid;
+  logic [14:5]        here_value, here_suspect, here_erratic;
+  logic [14:5][1:0]   here_early;
+  logic [11:5][1:0]   taken;
+  logic [11:5][2:0]   carry_state;
+  logic [11:5][14:8]  second_at;
+  logic [11:5][14:11] third_at;
+  logic [15:6][2:0]   search_state;
+  logic [15:6][1:0]   search_code;
+  logic [15:6][3:0]   search_first;
+  logic [15:6][4:0]   search_second;
+  logic               path_valid;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)
@@ -272,64 +265,78 @@ module phase_tracker (
   end
 
   always_ff @(posedge clock) begin
-    here_value    <= value[11:5];
-    here_suspect  <= suspect[11:5];
-    here_erratic  <= erratic[11:5];
+    here_value    <= value;
+    here_suspect  <= suspect;
+    here_erratic  <= erratic;
+    here_early    <= early;
     for (int q = 5; q <= 11; q++)
-      taken[q] <= 2'd1 + 2'(follow_bit[q][3]) + 2'(later_bit[q][3]);
+      taken[q] <= 2'd1 + 2'(|follow_at[q]) + 2'(|later_at[q]);
     carry_state   <= carry_next[11:5];
-    second_bit    <= follow_bit[11:5];
-    third_bit     <= later_bit[11:5];
-    end_at[0]     <= resume_at[11:5];
-    end_at[1]     <= follow_resume[11:5];
-    end_at[2]     <= later_resume[11:5];
+    second_at     <= follow_at;
+    third_at      <= later_at;
     search_state  <= searched_state;
     search_code   <= searched_code;
     search_first  <= searched_first;
     search_second <= searched_second;
   end
 
+  // A frame that ends with the bit at p resumes its search after the vote,
+  // at p + 1, p or p - 1. A resume position below 6 needs a vote that ended
+  // in the previous word, which that word would have decided, so it is
+  // clamped.
+  function automatic logic [15:6] resume_from(logic [14:5] at, logic [14:5][1:0] moved);
+    resume_from = '0;
+    for (int p = 5; p <= 14; p++) begin
+      resume_from[p+1]                 = resume_from[p+1] | (at[p] & moved[p] == 2'd0);
+      resume_from[p < 6 ? 6 : p]       = resume_from[p < 6 ? 6 : p] | (at[p] & moved[p] == 2'd1);
+      resume_from[p - 1 < 6 ? 6 : p - 1] = resume_from[p - 1 < 6 ? 6 : p - 1] | (at[p] & moved[p] == 2'd2);
+    end
+  endfunction
+
   // state loop
   logic        hunting;
   logic [11:5] centre;
   logic [11:0] count;
   logic [11:5] ended_first, ended_second, ended_third;
-  logic [3:0]  chosen_resume;
+  logic [14:5] stop_here, stop_next, stop_last;
+  logic [15:6] resume_first, resume_second, resume_third, resume;
   logic [2:0]  chosen_state;
   logic [1:0]  chosen_code, chosen_taken;
   logic        ended;
   logic [11:0] count_next;
 
   always_comb begin
-    chosen_resume = hunting ? 4'd7 : 4'd0;
-    chosen_taken  = '0;
-    ended         = hunting;
-    chosen_state  = '0;
+    chosen_taken = '0;
+    chosen_state = '0;
+    stop_here    = '0;
+    stop_next    = '0;
+    stop_last    = '0;
     for (int q = 5; q <= 11; q++) begin
       ended_first[q]  = count[11] | (count[0] & here_value[q]);
       ended_second[q] = count[10] & (taken[q] >= 2'd2);
       ended_third[q]  = count[9] & (taken[q] == 2'd3);
+      stop_here[q]    = centre[q] & ended_first[q];
+      stop_next[14:8] = stop_next[14:8] | ({7{centre[q] & ~ended_first[q] & ended_second[q]}} & second_at[q]);
+      stop_last[14:11] = stop_last[14:11] | ({4{centre[q] & ~ended_first[q] & ended_third[q]}} & third_at[q]);
       if (centre[q]) begin
-        ended = ended | ended_first[q] | ended_second[q] | ended_third[q];
-        if (ended_first[q])
-          chosen_resume = chosen_resume | end_at[0][q];
-        else if (ended_second[q])
-          chosen_resume = chosen_resume | end_at[1][q];
-        else if (ended_third[q])
-          chosen_resume = chosen_resume | end_at[2][q];
         chosen_state = chosen_state | carry_state[q];
         chosen_taken = chosen_taken | taken[q];
       end
     end
 
+    resume_first  = resume_from(stop_here, here_early) | {8'd0, hunting, 1'b0};
+    resume_second = resume_from(stop_next, here_early);
+    resume_third  = resume_from(stop_last, here_early);
+    resume        = resume_first | resume_second | resume_third;
+    ended         = |resume;
+
     chosen_code = '0;
     if (ended) begin
       chosen_state = '0;
-      for (int t = 6; t <= 15; t++)
-        if (chosen_resume == 4'(t)) begin
-          chosen_state = search_state[t];
-          chosen_code  = search_code[t];
-        end
+      for (int t = 6; t <= 15; t++) begin
+        chosen_state = chosen_state | ({3{resume[t]}} & search_state[t]);
+        chosen_code  = chosen_code | ({2{resume[t]}} & search_code[t]);
+      end
     end
 
     if (!ended)
@@ -360,12 +367,13 @@ module phase_tracker (
   end
 
   // decided bits of this word
-  logic [3:0] count_binary;
-  logic [3:0] here_bit, second_tracked, third_tracked, first_searched, after_stop;
-  logic [4:0] second_searched;
-  logic [3:0] stop_resume, second_resume;
-  logic       stop_first, stop_second;
-  logic [2:0] slot_valid, slot_value, slot_suspect, slot_erratic;
+  logic [3:0]  count_binary;
+  logic [3:0]  here_bit, second_tracked, third_tracked, first_searched, after_stop;
+  logic [4:0]  second_searched;
+  logic [14:8] second_pick;
+  logic [14:11] third_pick;
+  logic        stop_first, stop_second;
+  logic [2:0]  slot_valid, slot_value, slot_suspect, slot_erratic;
   logic [2:0][3:0] slot_index;
 
   always_comb begin
@@ -374,34 +382,34 @@ module phase_tracker (
       if (count[i])
         count_binary = 4'(i);
 
-    here_bit       = '0;
-    second_tracked = '0;
-    third_tracked  = '0;
-    stop_resume    = hunting ? 4'd7 : 4'd0;
-    second_resume  = '0;
-    stop_first     = 1'b0;
-    stop_second    = 1'b0;
+    here_bit    = '0;
+    second_pick = '0;
+    third_pick  = '0;
+    stop_first  = 1'b0;
+    stop_second = 1'b0;
     for (int q = 5; q <= 11; q++)
       if (centre[q]) begin
-        here_bit       = here_bit | {1'b1, here_value[q], here_suspect[q], here_erratic[q]};
-        second_tracked = second_tracked | second_bit[q];
-        third_tracked  = third_tracked | third_bit[q];
-        stop_resume    = stop_resume | end_at[0][q];
-        second_resume  = second_resume | end_at[1][q];
-        stop_first     = stop_first | ended_first[q];
-        stop_second    = stop_second | ended_second[q];
+        here_bit    = here_bit | {1'b1, here_value[q], here_suspect[q], here_erratic[q]};
+        second_pick = second_pick | second_at[q];
+        third_pick  = third_pick | third_at[q];
+        stop_first  = stop_first | ended_first[q];
+        stop_second = stop_second | ended_second[q];
       end
+
+    second_tracked = {|second_pick, 3'b000};
+    for (int p = 8; p <= 14; p++)
+      second_tracked = second_tracked | ({4{second_pick[p]}} & {1'b0, here_value[p], here_suspect[p], here_erratic[p]});
+    third_tracked = {|third_pick, 3'b000};
+    for (int p = 11; p <= 14; p++)
+      third_tracked = third_tracked | ({4{third_pick[p]}} & {1'b0, here_value[p], here_suspect[p], here_erratic[p]});
 
     first_searched  = '0;
     second_searched = '0;
     after_stop      = '0;
     for (int t = 6; t <= 15; t++) begin
-      if (stop_resume == 4'(t)) begin
-        first_searched  = search_first[t];
-        second_searched = search_second[t];
-      end
-      if (second_resume == 4'(t))
-        after_stop = search_first[t];
+      first_searched  = first_searched | ({4{resume_first[t]}} & search_first[t]);
+      second_searched = second_searched | ({5{resume_first[t]}} & search_second[t]);
+      after_stop      = after_stop | ({4{resume_second[t]}} & search_first[t]);
     end
 
     slot_valid   = '0;
