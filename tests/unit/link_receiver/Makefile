@@ -68,11 +68,11 @@ planted: $(SWEEP)
 	for fault in $(FAULTS); do mkdir -p $(PLANTED)/$$fault && cp $(RTL) $(PLANTED)/$$fault/; done
 	sed -i 's/found_state  = hunt_state\[t+3\];/found_state  = hunt_state[t+4];/' $(PLANTED)/false_start/phase_tracker.sv
 	sed -i 's/if (ended) trailing = trailing + 2.d1;/if (1) trailing = trailing + 2'"'"'d1;/' $(PLANTED)/stop_erratic/deframer.sv
-	sed -i 's/pair = total == 3.d2 && /pair = 1'"'"'b0 \&\& /' $(PLANTED)/short_bit/phase_tracker.sv
-	sed -i 's/advance_next\[p\]   = 5.(1 << (offset + 2));/advance_next[p]   = 5'"'"'(1 << ((offset > 0) - (offset < 0) + 2));/' \
+	sed -i 's/pair = total == 3.d2 \&\& /pair = 1'"'"'b0 \&\& /' $(PLANTED)/short_bit/phase_tracker.sv
+	sed -i 's/advance_next\[p\] = moved;/advance_next[p] = {1'"'"'b0, moved[4] | moved[3], moved[2], moved[1] | moved[0], 1'"'"'b0};/' \
 	  $(PLANTED)/sign_only/phase_tracker.sv
-	sed -i 's/if (early_next\[p\] == 2.(m) \&\& /if (m == 0 \&\& /' $(PLANTED)/vote_unmoved/phase_tracker.sv
-	sed -i 's/resume = q + 1 - int.(early\[q\]);/resume = q + 1;/' $(PLANTED)/resume_centre/phase_tracker.sv
+	sed -i 's/(m == 2 ? moved\[0\] : m == 1 ? moved\[1\] : ~moved\[0\] \& ~moved\[1\])/(m == 0)/' $(PLANTED)/vote_unmoved/phase_tracker.sv
+	sed -i 's/(at\[p\] \& moved\[p\] == 2.d0)/at[p]/; s/(at\[p\] \& moved\[p\] == 2.d[12])/1'"'"'b0/' $(PLANTED)/resume_centre/phase_tracker.sv
 	for fault in $(FAULTS); do \
 	  if cmp -s $(PLANTED)/$$fault/phase_tracker.sv ../../../rtl/link/phase_tracker.sv && \
 	     cmp -s $(PLANTED)/$$fault/deframer.sv ../../../rtl/link/deframer.sv; then \

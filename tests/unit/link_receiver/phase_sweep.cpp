@@ -84,7 +84,7 @@ void build_point(Point& point, std::mt19937& random, std::vector<uint8_t>& line)
     levels.push_back(1);
     frame_bit.push_back(-1);
   }
-  add_frame(0x3c, 0);
+  add_frame(0x3c, 1);
   int stepped_bit = int(levels.size()) + point.position;
   point.stepped = 1;
   add_frame(pattern_table[point.pattern][0], pattern_table[point.pattern][1]);
