@@ -118,9 +118,9 @@ void build_point(Point& point, std::mt19937& random, std::vector<uint8_t>& line)
   point.levels = levels;
   point.frame_bit = frame_bit;
 
-  // Every run of equal bits inside a frame must span 5 n - 2 to 5 n + 2
-  // samples for its n bits to be told apart; the run that ends with a stop
-  // bit needs only the lower bound.
+  // A run of n equal bits inside a frame is told apart only when it spans
+  // 5 n - 2 to 5 n + 2 samples. The run that ends with a stop bit needs only
+  // the lower bound.
   size_t i = 0;
   while (i < levels.size()) {
     size_t j = i;
@@ -245,7 +245,6 @@ struct Decoder {
 struct Score {
   int lost = 0;
   int doubled = 0;
-  int wrong = 0;
   int frames_lost = 0;
 };
 
@@ -336,7 +335,7 @@ Sweep make_sweep(const std::string& kind) {
 }
 
 struct Row {
-  int points = 0, lost = 0, doubled = 0, wrong = 0, frames = 0, undecidable = 0, missed = 0;
+  int points = 0, lost = 0, doubled = 0, frames = 0, undecidable = 0, missed = 0;
 };
 
 using Table = std::map<std::tuple<int, int, int>, Row>;
@@ -346,37 +345,36 @@ void add(Table& table, const Point& point, const Score& score) {
   ++row.points;
   row.lost += score.lost;
   row.doubled += score.doubled;
-  row.wrong += score.wrong;
   row.frames += score.frames_lost;
-  bool failed = score.lost || score.doubled || score.wrong || score.frames_lost;
+  bool failed = score.lost || score.doubled || score.frames_lost;
   if (!point.decidable) ++row.undecidable;
   if (failed && point.decidable) ++row.missed;
 }
 
 void print(const char* title, const Table& table) {
   std::printf("%s\n", title);
-  std::printf("%5s %7s %6s %7s %5s %7s %5s %7s %11s %6s\n", "step", "offset", "jitter", "points", "lost",
-              "doubled", "wrong", "frames", "undecidable", "missed");
+  std::printf("%5s %7s %6s %7s %5s %7s %7s %11s %6s\n", "step", "offset", "jitter", "points", "lost", "doubled",
+              "frames", "undecidable", "missed");
   Row total;
   for (auto& [key, row] : table) {
     auto [size, ppm, jitter] = key;
-    std::printf("%+5d %+6.1f%% %6.1f %7d %5d %7d %5d %7d %11d %6d\n", size, ppm / 1.0e4, jitter / 100.0, row.points,
-                row.lost, row.doubled, row.wrong, row.frames, row.undecidable, row.missed);
+    std::printf("%+5d %+6.1f%% %6.1f %7d %5d %7d %7d %11d %6d\n", size, ppm / 1.0e4, jitter / 100.0, row.points,
+                row.lost, row.doubled, row.frames, row.undecidable, row.missed);
     total.points += row.points;
     total.lost += row.lost;
     total.doubled += row.doubled;
-    total.wrong += row.wrong;
     total.frames += row.frames;
     total.undecidable += row.undecidable;
     total.missed += row.missed;
   }
-  std::printf("%5s %7s %6s %7d %5d %7d %5d %7d %11d %6d\n", "all", "", "", total.points, total.lost, total.doubled,
-              total.wrong, total.frames, total.undecidable, total.missed);
+  std::printf("%5s %7s %6s %7d %5d %7d %7d %11d %6d\n", "all", "", "", total.points, total.lost, total.doubled,
+              total.frames, total.undecidable, total.missed);
 }
 
 void usage() {
   std::fprintf(stderr,
-               "usage: phase_sweep short|full [--write DIR] [--score DIR] [--misses FILE]\n");
+               "usage: phase_sweep short|full [--write DIR] [--score DIR] [--misses FILE] [--show POINT]\n"
+               "POINT is step,ppm,jitter,bit,phase,pattern, for example 2,10000,30,6,5,1\n");
   std::exit(2);
 }
 
@@ -463,11 +461,11 @@ int main(int argc, char** argv) {
     add(model_table, point, score_point(point, model_decisions, model_delivered));
     Score score = score_point(point, specified.decisions, specified.delivered);
     add(specified_table, point, score);
-    if (score.lost || score.doubled || score.wrong || score.frames_lost) {
+    if (score.lost || score.doubled || score.frames_lost) {
       std::ostringstream text;
       text << "step " << point.size << " ppm " << point.ppm << " jitter " << point.jitter << " bit "
            << point.position << " phase " << point.phase << " pattern " << point.pattern << " lost " << score.lost
-           << " doubled " << score.doubled << " wrong " << score.wrong << " frames " << score.frames_lost
+           << " doubled " << score.doubled << " frames " << score.frames_lost
            << (point.decidable ? " decidable" : " undecidable");
       misses.push_back(text.str());
     }
@@ -567,8 +565,7 @@ int main(int argc, char** argv) {
     if (mismatches != 0 || !same) failed = 1;
     for (auto& [key, row] : rtl_table) {
       const Row& other = specified_table[key];
-      if (row.lost != other.lost || row.doubled != other.doubled || row.wrong != other.wrong ||
-          row.frames != other.frames) {
+      if (row.lost != other.lost || row.doubled != other.doubled || row.frames != other.frames) {
         std::printf("error: receiver and specified rule differ at step %d offset %d jitter %d\n", std::get<0>(key),
                     std::get<1>(key), std::get<2>(key));
         failed = 1;
