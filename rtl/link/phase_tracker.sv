@@ -216,33 +216,44 @@ module phase_tracker (
   // to 14 cannot be followed in this word.
   logic [11:5][14:8]  follow_at;
   logic [11:5][14:11] later_at;
-  logic [14:5][2:0]   carry_next;
+  logic [14:5][2:0]   carry_next /* verilator split_var */;
 
-  always_comb begin
-    logic taken_here, carried;
+  for (genvar p = 5; p <= 14; p++) begin : chain
+    logic [7:3][2:0] carried;
 
-    for (int p = 14; p >= 5; p--) begin
-      carry_next[p] = '0;
-      for (int a = 3; a <= 7; a++)
-        if (p + a <= 14) begin
-          taken_here    = advance[p][a] & decidable[p+a];
-          carried       = advance[p][a] & ~decidable[p+a];
-          carry_next[p] = carry_next[p] | ({3{taken_here}} & carry_next[p+a]) | ({3{carried}} & 3'(p + a - 12));
-        end else begin
-          carry_next[p] = carry_next[p] | ({3{advance[p][a]}} & 3'(p + a - 12));
-        end
+    for (genvar a = 3; a <= 7; a++) begin : move
+      if (p + a <= 14) begin : near
+        assign carried[a] = ({3{advance[p][a] & decidable[p+a]}} & carry_next[p+a])
+                          | ({3{advance[p][a] & ~decidable[p+a]}} & 3'(p + a - 12));
+      end else begin : far
+        assign carried[a] = {3{advance[p][a]}} & 3'(p + a - 12);
+      end
     end
 
-    for (int q = 11; q >= 5; q--) begin
-      follow_at[q] = '0;
-      later_at[q]  = '0;
-      for (int a = 3; a <= 7; a++)
-        if (q + a <= 14) begin
-          follow_at[q][q+a] = advance[q][a] & decidable[q+a];
-          if (q + a <= 11)
-            later_at[q] = later_at[q] | ({4{follow_at[q][q+a]}} & follow_at[q+a][14:11]);
-        end
+    assign carry_next[p] = carried[3] | carried[4] | carried[5] | carried[6] | carried[7];
+  end
+
+  for (genvar q = 5; q <= 11; q++) begin : tracked
+    logic [7:3][14:11] later;
+
+    for (genvar a = 3; a <= 7; a++) begin : move
+      if (q + a <= 14) begin : near
+        assign follow_at[q][q+a] = advance[q][a] & decidable[q+a];
+      end
+      if (q + a <= 11) begin : again
+        assign later[a] = {4{follow_at[q][q+a]}} & follow_at[q+a][14:11];
+      end else begin : last
+        assign later[a] = '0;
+      end
     end
+
+    for (genvar p = 8; p <= 14; p++) begin : unused
+      if (p < q + 3 || p > q + 7) begin : outside
+        assign follow_at[q][p] = 1'b0;
+      end
+    end
+
+    assign later_at[q] = later[3] | later[4] | later[5] | later[6] | later[7];
   end
 
   logic [14:5]        here_value, here_suspect, here_erratic;

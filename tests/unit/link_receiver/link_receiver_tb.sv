@@ -207,7 +207,8 @@ module link_receiver_tb;
 
   // golden decisions and delivered frames, by sample of the loaded line
   task automatic write_dump(int mismatches);
-    int file, offset, line_zero, stream_zero;
+    int        file, offset, line_zero, stream_zero;
+    bit [17:0] record;
     line_zero = 0;
     while (line_zero < line.size() && line[line_zero] != 1'b0)
       line_zero++;
@@ -224,9 +225,11 @@ module link_receiver_tb;
     $fdisplay(file, "offset %0d", offset);
     foreach (golden_votes[i])
       $fdisplay(file, "d %0d %0d", golden_votes[i], golden_values[i]);
-    foreach (dut_words[w])
-      if (dut_words[w][17])
-        $fdisplay(file, "f %0d %h %0d %0d", 8 * w + 7, dut_words[w][16:9], dut_words[w][8], dut_words[w][7]);
+    foreach (dut_words[w]) begin
+      record = dut_words[w];
+      if (record[17])
+        $fdisplay(file, "f %0d %h %0d %0d", 8 * w + 7, record[16:9], record[8], record[7]);
+    end
     $fdisplay(file, "end %0d", mismatches);
     $fclose(file);
   endtask
