@@ -22,28 +22,28 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json link_rec
 
 ## Results
 
-The recentring tracker (commit d36dce4, unchanged since) was placed on seeds 1 to 3 with nextpnr-0.11.1 and Yosys 0.69. The static placer was not rerun.
+The recentring tracker (commit 5fcfdb3) was placed on seeds 1 to 3 with nextpnr-0.11.1 and Yosys 0.69. The static placer was not rerun.
 
 | Seed | Placer | sample_clock | track_clock |
 |---|---|---|---|
-| 1 | heap | 256.48 MHz | 104.67 MHz |
-| 2 | heap | 259.61 MHz | 106.41 MHz |
-| 3 | heap | 276.63 MHz | 102.67 MHz |
+| 1 | heap | 255.23 MHz | 106.86 MHz |
+| 2 | heap | 267.81 MHz | 104.71 MHz |
+| 3 | heap | 262.12 MHz | 106.19 MHz |
 
 Every run meets both constraints. The utilisation is the same for every seed.
 
 ```
 Info:           TRELLIS_FF:     489/  83640     0%
-Info:         TRELLIS_COMB:    1159/  83640     1%
-Info: Max frequency for clock 'sample_clock': 256.48 MHz (PASS at 133.33 MHz)
-Info: Max frequency for clock  'track_clock': 104.67 MHz (PASS at 66.67 MHz)
+Info:         TRELLIS_COMB:    1181/  83640     1%
+Info: Max frequency for clock 'sample_clock': 255.23 MHz (PASS at 133.33 MHz)
+Info: Max frequency for clock  'track_clock': 106.86 MHz (PASS at 66.67 MHz)
 ```
 
-`make ooc UNIT=link_receiver FREQ=66.7` (both clocks at 66.7 MHz, seed 1) gave the same 104.67 MHz on track_clock and 256.48 MHz on sample_clock.
+`make ooc UNIT=link_receiver FREQ=66.7` (both clocks at 66.7 MHz, seed 1) gave the same 106.86 MHz on track_clock and 255.23 MHz on sample_clock.
 
-Synthesis gives 1,095 LUT4, 15 CCU2C, 191 PFUMX, 53 L6MUX21, 2 TRELLIS_DPR16X4 and 489 flip-flops. Synthesized alone, the phase tracker takes 843 LUT4 and 320 flip-flops, and the deframer 240 LUT4, 6 CCU2C and 92 flip-flops. The deframer is unchanged, but inside the receiver it now sees any frame index in all three slots, which costs about 90 LUT4 more than before.
+Synthesis gives 1,117 LUT4, 15 CCU2C, 212 PFUMX, 59 L6MUX21, 2 TRELLIS_DPR16X4 and 489 flip-flops. Synthesized alone, the phase tracker takes 941 LUT4 and 320 flip-flops, and the deframer 240 LUT4, 6 CCU2C and 92 flip-flops. The deframer is unchanged, but inside the receiver it now sees any frame index in all three slots, which costs about 90 LUT4 more than before.
 
-The worst track_clock path (seed 1, 9.54 ns, 3.01 ns logic and 6.53 ns routing) runs from a state register of the tracker through the slot selection into the registered erratic flag of a decided bit. It is outside the state loop. The sample_clock paths are unchanged.
+The worst track_clock path (seed 1, 9.36 ns, 2.87 ns logic and 6.49 ns routing) is the tracker's state loop, from the frame bit count through the selection of the next centre back to the state registers. It leaves 38 % of margin at 66.7 MHz. On the version before the last one the worst path ran through the slot selection into the decided bits instead. The sample_clock paths are unchanged.
 
 ## Before and after
 
@@ -54,9 +54,9 @@ The first version enumerated every start-edge search as a sum of products over a
 | enumerated searches | earlier | 853 | 917 | 523 | 152.39 MHz | 124.69 MHz |
 | search chains | earlier | 729 | 793 | 478 | 151.98 MHz | 122.76 MHz |
 | search chains | current | 738 | 802 | 489 | 250.19 MHz | 119.45 MHz |
-| recentring | current | 1,095 | 1,159 | 489 | 256.48 MHz | 104.67 MHz |
+| recentring | current | 1,117 | 1,181 | 489 | 255.23 MHz | 106.86 MHz |
 
-The recentring tracker is 357 cells (45 %) larger than the search-chain tracker with the same tools. The growth comes from the advances of three and seven samples, which allow three tracked bits in a word, from the vote that moves with an early edge, and from the deframer's third slot. Four intermediate versions were synthesized on the way, with the tracker alone at 1,524, 1,135, 1,047 and 994 LUT4. Selecting the later bits and searches after the centre instead of for each centre gave the largest cut.
+The recentring tracker is 379 cells (47 %) larger than the search-chain tracker with the same tools. The growth comes from the advances of three and seven samples, which allow three tracked bits in a word, from the vote that moves with an early edge, and from the deframer's third slot. Five intermediate versions were synthesized on the way, with the tracker alone at 1,524, 1,135, 1,047, 994 and 843 LUT4. Selecting the later bits and searches after the centre instead of for each centre gave the largest cut. The last step wrote the tracked-path chains as generate blocks, which Icarus needs. It is the same logic, but synthesis maps it to 22 more LUT4 in the receiver (1,095 before).
 
 ## Unit bench
 
@@ -66,4 +66,4 @@ The recentring tracker is 357 cells (45 %) larger than the search-chain tracker 
 
 ## Not met or not checked
 
-The per-link estimate of about 600 LUTs is not met, and the receiver is 45 % larger than before. 1,159 TRELLIS_COMB per link gives about 37,100 for 32 links against 19,200, or 11,400 more than the search-chain tracker. Added to the 66,402 cells of run 5 this is about 77,800 cells, 93 % of the device. The whole design was not synthesized or placed with the new tracker, so its fit and the trk timing of run 5 were not rechecked. Hold time was not checked, since the out-of-context flow routes clocks on general routing. The unit was placed alone, so the placement of 16 receivers in one bank region was not checked. The reference model still follows the earlier rule, so the comparison of the receiver with the model was not run.
+The per-link estimate of about 600 LUTs is not met, and the receiver is 47 % larger than before. 1,181 TRELLIS_COMB per link gives about 37,800 for 32 links against 19,200, or 12,100 more than the search-chain tracker. Added to the 66,402 cells of run 5 this is about 78,500 cells, 94 % of the device. The whole design was not synthesized or placed with the new tracker, so its fit and the trk timing of run 5 were not rechecked. Hold time was not checked, since the out-of-context flow routes clocks on general routing. The unit was placed alone, so the placement of 16 receivers in one bank region was not checked. The reference model still follows the earlier rule, so the comparison of the receiver with the model was not run.
