@@ -33,7 +33,7 @@ Every edge now recentres the tracker by its whole offset (next centre c + 5 + e)
 
 ## Results
 
-The full sweep at commit ef8e824 printed:
+The full sweep printed this at commit ef8e824, and the same counts again at 5fcfdb3:
 
 ```
 107520 points, 31287040 samples; the reference model follows the earlier rule
