@@ -96,9 +96,8 @@ its own samples, where treating it as erratic would lose it.
 
 A decision lies at least three samples after the one before it, because the
 next centre is at least c + 3 and a search resumes after the vote. In each
-trk cycle eight samples arrive, so up to three bits are decided: three bits of
-a frame, a stop bit and the start of the next frame with its first data bit,
-or a start bit after one or two false starts.
+trk cycle eight samples arrive, so up to three bits are decided, either of one
+frame or across the end of one frame and the start of the next.
 
 Phase steps and frequency offset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,9 +135,9 @@ are longer than five samples (f > 0), and an early step (k = -2) can lose one
 when they are shorter (f < 0). The start phases that fail then form a
 fraction of about 5 n abs(f) of all phases, which is half of them for the
 10-bit run at 1 %. With no offset and no jitter, a two-sample step loses or
-doubles no bit. A step of
-three or more samples always puts L outside the bounds and loses or doubles
-one bit.
+doubles no bit. A step of three or more samples loses or doubles a bit at
+every start phase unless the drift or the jitter over the run works against
+it.
 
 Deframing, repair and lock
 --------------------------
