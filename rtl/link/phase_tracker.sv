@@ -67,7 +67,8 @@ module phase_tracker (
         moved = 5'b00100;
 
       // A pending centre of 5 or 6 was not decided in the previous word, so
-      // its vote cannot lie earlier than 5. Its other moves are dropped.
+      // its vote lies at 5 or later. Moves that would put it earlier are
+      // dropped to save logic.
       if (p == 5)
         moved = moved & 5'b11100;
       if (p == 6)
@@ -213,7 +214,8 @@ module phase_tracker (
 
   // Tracked paths from each pending centre: the positions of up to two more
   // bits in this word and the centre left pending after them. Positions 12
-  // to 14 cannot be followed in this word.
+  // to 14 cannot be followed in this word. A carry past centre 11 wraps, but
+  // it only comes from a bit that is not decided here and is never selected.
   logic [11:5][14:8]  follow_at;
   logic [11:5][14:11] later_at;
   logic [14:5][2:0]   carry_next /* verilator split_var */;
