@@ -84,34 +84,41 @@ void Receiver::run(const std::vector<uint8_t>& samples) {
     FrameRecord frame;
     int index = 0;
     bool ended = false;
-    while (centre + 2 < count) {
+    while (centre < count) {
+      int edges = 0;
+      int first = 0;
+      int last = 0;
+      for (int d = -2; d <= 2; ++d) {
+        if (sample(centre - 3 + d) != sample(centre - 2 + d)) {
+          if (edges == 0) first = d;
+          last = d;
+          ++edges;
+        }
+      }
+
+      // two edges three or more apart bound a shortened bit, which starts at the earlier one
+      bool bounded = edges == 2 && last - first >= 3;
+      int offset = edges == 1 || bounded ? first : 0;
+      bool erratic = edges >= 2 && !bounded;
+      int64_t vote = centre + std::min(offset, 0);
+      if (vote + 2 >= count) break;
+
       int ones = 0;
-      for (int k = -2; k <= 2; ++k) ones += sample(centre + k);
+      for (int k = -2; k <= 2; ++k) ones += sample(vote + k);
       int value = ones >= 3;
       bool suspect = ones == 2 || ones == 3;
 
-      int edges = 0;
-      int offset = 0;
-      for (int d = -2; d <= 2; ++d) {
-        if (sample(centre - 3 + d) != sample(centre - 2 + d)) {
-          ++edges;
-          offset = d;
-        }
-      }
-      bool erratic = edges >= 2;
-      int64_t next = centre + samples_per_bit;
-      if (edges == 1 && offset != 0) next += offset > 0 ? 1 : -1;
-
       bit_centres.push_back(centre);
-      frame.sample = centre + 2;
+      vote_centres.push_back(vote);
+      frame.sample = vote + 2;
       if (erratic) {
         ++counters.erratic;
         frame.erratic |= uint16_t(1u << index);
-        count_lock_error(centre + 2);
+        count_lock_error(vote + 2);
       }
 
       if (index == 0 && value == 1) {
-        search = centre + 1;
+        search = vote + 1;
         ended = true;
         break;
       }
@@ -121,11 +128,11 @@ void Receiver::run(const std::vector<uint8_t>& samples) {
       ++index;
       if (index == 12) {
         finish_frame(frame);
-        search = centre + 1;
+        search = vote + 1;
         ended = true;
         break;
       }
-      centre = next;
+      centre += samples_per_bit + offset;
     }
     if (!ended) break;
   }

@@ -71,40 +71,126 @@ void test_offset_frame() {
   expect(receiver.frames.size() == 1 && receiver.frames[0].byte == 0x3c, "offset frame byte");
 }
 
-void test_phase_step_forward(int step) {
-  // byte 0x50 puts 1, 0, 1 on frame bits 5, 6 and 7, so every boundary around the step has an edge
+std::vector<uint8_t> lone_frame(uint8_t byte, bool flag, const std::vector<int>& lengths) {
   std::vector<uint8_t> samples(20, 1);
-  std::vector<int> lengths = even_lengths();
-  lengths[5] += step;
-  append_frame(samples, frame_bits(0x50, false), lengths);
+  append_frame(samples, frame_bits(byte, flag), lengths);
   samples.insert(samples.end(), 20, 1);
-  Receiver receiver(4);
-  receiver.run(samples);
-  std::string name = "phase step " + std::to_string(step);
-  expect(receiver.frames.size() == 1, name + " frame count", std::to_string(receiver.frames.size()));
-  if (receiver.frames.empty()) return;
-  expect(receiver.frames[0].byte == 0x50 && !receiver.frames[0].flag && !receiver.frames[0].parity_error,
-         name + " byte");
-
-  // the bit after the step is decided 3:2 at 52, then the edges at offsets +2 and +1 move the phase
-  std::vector<int64_t> expected = {22, 27, 32, 37, 42, 47, 52, 58, 64, 69, 74, 79};
-  expect(receiver.bit_centres == expected, name + " centres");
-  expect(receiver.counters.erratic == 0, name + " no erratic bit");
+  return samples;
 }
 
-void test_phase_step_back() {
-  std::vector<uint8_t> samples(20, 1);
-  std::vector<int> lengths = even_lengths();
-  lengths[5] -= 2;
-  append_frame(samples, frame_bits(0x50, false), lengths);
-  samples.insert(samples.end(), 20, 1);
-  Receiver receiver(4);
-  receiver.run(samples);
+bool decoded(const Receiver& receiver, uint8_t byte, bool flag) {
+  return receiver.frames.size() == 1 && !receiver.frames[0].framing && receiver.frames[0].byte == byte &&
+         receiver.frames[0].flag == flag && !receiver.frames[0].parity_error && !receiver.frames[0].repaired;
+}
 
-  // the short bit spans 45 to 47, then edges at offsets -2 and -1 pull the phase back by two
-  std::vector<int64_t> expected = {22, 27, 32, 37, 42, 47, 52, 56, 60, 65, 70, 75};
-  expect(receiver.frames.size() == 1 && receiver.frames[0].byte == 0x50, "phase step -2 byte");
-  expect(receiver.bit_centres == expected, "phase step -2 centres");
+std::string list(const std::vector<int64_t>& values) {
+  std::string text;
+  for (int64_t value : values) text += std::to_string(value) + " ";
+  return text;
+}
+
+void test_two_sample_step() {
+  // byte 0x50 puts 0 1 0 1 0 on frame bits 4 to 8, so every boundary around the step has an edge
+  std::vector<int> lengths = even_lengths();
+  lengths[5] = 7;
+  Receiver late(4);
+  late.run(lone_frame(0x50, false, lengths));
+  std::vector<int64_t> centres = {22, 27, 32, 37, 42, 47, 52, 59, 64, 69, 74, 79};
+  expect(decoded(late, 0x50, false), "late step byte");
+  expect(late.bit_centres == centres, "late step centres", list(late.bit_centres));
+  expect(late.vote_centres == centres, "late step votes at the nominal centre", list(late.vote_centres));
+  expect(!late.frames.empty() && late.frames[0].suspect == 0x40 && late.counters.erratic == 0,
+         "late step bit voted 3:2");
+
+  // bit 5 lasts three samples, and bit 6 is voted on its own samples from 48 to 52
+  lengths[5] = 3;
+  Receiver early(4);
+  early.run(lone_frame(0x50, false, lengths));
+  centres = {22, 27, 32, 37, 42, 47, 52, 55, 60, 65, 70, 75};
+  std::vector<int64_t> votes = {22, 27, 32, 37, 42, 47, 50, 55, 60, 65, 70, 75};
+  expect(decoded(early, 0x50, false), "early step byte");
+  expect(early.bit_centres == centres, "early step centres", list(early.bit_centres));
+  expect(early.vote_centres == votes, "early step votes", list(early.vote_centres));
+  expect(!early.frames.empty() && early.frames[0].suspect == 0x20 && early.frames[0].sample == 77,
+         "early step decision sample");
+
+  // the 9-bit run of zeros after the step is two samples long or short, so the step must be taken up whole at
+  // the run's first edge
+  lengths = even_lengths();
+  lengths[1] = 7;
+  lengths[4] = 6;
+  lengths[8] = 6;
+  Receiver longer(4);
+  longer.run(lone_frame(0x01, false, lengths));
+  expect(decoded(longer, 0x01, false), "late step before a long run");
+
+  lengths = even_lengths();
+  lengths[1] = 3;
+  lengths[4] = 4;
+  lengths[8] = 4;
+  Receiver shorter(4);
+  shorter.run(lone_frame(0x01, false, lengths));
+  expect(decoded(shorter, 0x01, false), "early step before a short run");
+}
+
+void test_bounded_bit() {
+  // bit 6 of byte 0x50 shortened to three or four samples, with its edges at offsets -1 and +2, -2 and +2, -2 and +1
+  struct Case {
+    int fifth, sixth;
+    int64_t vote, next;
+  };
+  for (const Case& bounded : {Case{4, 3, 51, 56}, Case{3, 4, 50, 55}, Case{3, 3, 50, 55}}) {
+    std::vector<int> lengths = even_lengths();
+    lengths[5] = bounded.fifth;
+    lengths[6] = bounded.sixth;
+    Receiver receiver(4);
+    receiver.run(lone_frame(0x50, false, lengths));
+    std::string name = "bounded bit " + std::to_string(bounded.fifth) + " " + std::to_string(bounded.sixth);
+    expect(decoded(receiver, 0x50, false) && receiver.counters.erratic == 0, name + " byte");
+    expect(receiver.vote_centres.size() == 12 && receiver.vote_centres[6] == bounded.vote &&
+               receiver.bit_centres[7] == bounded.next,
+           name + " vote and next centre", list(receiver.vote_centres));
+  }
+
+  // a third edge makes the bit erratic and leaves its vote at the nominal centre
+  std::vector<int> lengths = even_lengths();
+  lengths[5] = 3;
+  lengths[6] = 3;
+  std::vector<uint8_t> samples = lone_frame(0x50, false, lengths);
+  samples[52] = 0;
+  Receiver third(4);
+  third.run(samples);
+  expect(third.frames.size() == 1 && third.frames[0].erratic == 0x40 && third.vote_centres.size() == 12 &&
+             third.vote_centres[6] == 52 && third.bit_centres[7] == 57,
+         "three edges erratic", list(third.vote_centres));
+}
+
+void test_restart_after_stop() {
+  // the stop bit lasts three samples after a short parity bit, and the next start edge is the sample after its vote
+  struct Case {
+    int parity;
+    int64_t decision, centre;
+  };
+  for (const Case& restart : {Case{4, 78, 79}, Case{3, 77, 78}}) {
+    std::vector<int> lengths = even_lengths();
+    lengths[10] = restart.parity;
+    lengths[11] = 3;
+    std::vector<uint8_t> samples(20, 1);
+    append_frame(samples, frame_bits(0x01, false), lengths);
+    append_frame(samples, frame_bits(0xa5, true), even_lengths());
+    samples.insert(samples.end(), 20, 1);
+    Receiver receiver(4);
+    receiver.run(samples);
+    std::string name = "restart after a " + std::to_string(restart.parity) + "-sample parity bit";
+    expect(receiver.frames.size() == 2 && receiver.counters.erratic == 0 && receiver.counters.framing == 0,
+           name + " frame count", std::to_string(receiver.frames.size()));
+    if (receiver.frames.size() != 2) continue;
+    expect(receiver.frames[0].byte == 0x01 && receiver.frames[0].sample == restart.decision,
+           name + " stop bit decision", std::to_string(receiver.frames[0].sample));
+    expect(receiver.frames[1].byte == 0xa5 && receiver.frames[1].flag && !receiver.frames[1].parity_error &&
+               receiver.bit_centres.size() == 24 && receiver.bit_centres[12] == restart.centre,
+           name + " next frame", list(receiver.bit_centres));
+  }
 }
 
 std::vector<uint8_t> lock_prefix() {
@@ -141,8 +227,8 @@ void test_two_suspects() {
   append_frame(samples, frame_bits(0x3c, true), even_lengths());
   samples.insert(samples.end(), 20, 1);
   for (size_t n = start + 16; n <= start + 18; ++n) samples[n] ^= 1;
-  // frame bit 1 (data bit 0, a zero) weak: 0 0 1 1 0
-  for (size_t n = start + 7; n <= start + 8; ++n) samples[n] ^= 1;
+  // frame bit 9 (the flag, a one) starts two samples late, a 3:2 vote for the right value
+  for (size_t n = start + 45; n <= start + 46; ++n) samples[n] ^= 1;
   Receiver receiver(4);
   receiver.run(samples);
   expect(receiver.frames.size() == 2, "two suspects frame count");
@@ -727,8 +813,9 @@ void test_package(const std::string& path) {
 int main(int argc, char** argv) {
   test_single_frame();
   test_offset_frame();
-  test_phase_step_forward(2);
-  test_phase_step_back();
+  test_two_sample_step();
+  test_bounded_bit();
+  test_restart_after_stop();
   test_repair();
   test_two_suspects();
   test_framing_and_lock();
