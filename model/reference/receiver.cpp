@@ -108,8 +108,8 @@ void Receiver::run(const std::vector<uint8_t>& samples) {
       int value = ones >= 3;
       bool suspect = ones == 2 || ones == 3;
 
-      bit_centres.push_back(centre);
-      vote_centres.push_back(vote);
+      bit_centres.push_back(vote);
+      nominal_centres.push_back(centre);
       frame.sample = vote + 2;
       if (erratic) {
         ++counters.erratic;

@@ -37,7 +37,7 @@ class Receiver {
   std::vector<FrameRecord> frames;
   std::vector<ReceiverOutput> outputs;
   std::vector<int64_t> bit_centres;
-  std::vector<int64_t> vote_centres;
+  std::vector<int64_t> nominal_centres;
   Counters counters;
   bool locked = false;
 

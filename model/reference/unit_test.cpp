@@ -97,8 +97,8 @@ void test_two_sample_step() {
   late.run(lone_frame(0x50, false, lengths));
   std::vector<int64_t> centres = {22, 27, 32, 37, 42, 47, 52, 59, 64, 69, 74, 79};
   expect(decoded(late, 0x50, false), "late step byte");
-  expect(late.bit_centres == centres, "late step centres", list(late.bit_centres));
-  expect(late.vote_centres == centres, "late step votes at the nominal centre", list(late.vote_centres));
+  expect(late.nominal_centres == centres, "late step centres", list(late.nominal_centres));
+  expect(late.bit_centres == centres, "late step votes at the nominal centre", list(late.bit_centres));
   expect(!late.frames.empty() && late.frames[0].suspect == 0x40 && late.counters.erratic == 0,
          "late step bit voted 3:2");
 
@@ -109,8 +109,8 @@ void test_two_sample_step() {
   centres = {22, 27, 32, 37, 42, 47, 52, 55, 60, 65, 70, 75};
   std::vector<int64_t> votes = {22, 27, 32, 37, 42, 47, 50, 55, 60, 65, 70, 75};
   expect(decoded(early, 0x50, false), "early step byte");
-  expect(early.bit_centres == centres, "early step centres", list(early.bit_centres));
-  expect(early.vote_centres == votes, "early step votes", list(early.vote_centres));
+  expect(early.nominal_centres == centres, "early step centres", list(early.nominal_centres));
+  expect(early.bit_centres == votes, "early step votes", list(early.bit_centres));
   expect(!early.frames.empty() && early.frames[0].suspect == 0x20 && early.frames[0].sample == 77,
          "early step decision sample");
 
@@ -147,9 +147,9 @@ void test_bounded_bit() {
     receiver.run(lone_frame(0x50, false, lengths));
     std::string name = "bounded bit " + std::to_string(bounded.fifth) + " " + std::to_string(bounded.sixth);
     expect(decoded(receiver, 0x50, false) && receiver.counters.erratic == 0, name + " byte");
-    expect(receiver.vote_centres.size() == 12 && receiver.vote_centres[6] == bounded.vote &&
-               receiver.bit_centres[7] == bounded.next,
-           name + " vote and next centre", list(receiver.vote_centres));
+    expect(receiver.bit_centres.size() == 12 && receiver.bit_centres[6] == bounded.vote &&
+               receiver.nominal_centres[7] == bounded.next,
+           name + " vote and next centre", list(receiver.bit_centres));
   }
 
   // a third edge makes the bit erratic and leaves its vote at the nominal centre
@@ -160,9 +160,9 @@ void test_bounded_bit() {
   samples[52] = 0;
   Receiver third(4);
   third.run(samples);
-  expect(third.frames.size() == 1 && third.frames[0].erratic == 0x40 && third.vote_centres.size() == 12 &&
-             third.vote_centres[6] == 52 && third.bit_centres[7] == 57,
-         "three edges erratic", list(third.vote_centres));
+  expect(third.frames.size() == 1 && third.frames[0].erratic == 0x40 && third.bit_centres.size() == 12 &&
+             third.bit_centres[6] == 52 && third.nominal_centres[7] == 57,
+         "three edges erratic", list(third.bit_centres));
 }
 
 void test_restart_after_stop() {
@@ -188,8 +188,8 @@ void test_restart_after_stop() {
     expect(receiver.frames[0].byte == 0x01 && receiver.frames[0].sample == restart.decision,
            name + " stop bit decision", std::to_string(receiver.frames[0].sample));
     expect(receiver.frames[1].byte == 0xa5 && receiver.frames[1].flag && !receiver.frames[1].parity_error &&
-               receiver.bit_centres.size() == 24 && receiver.bit_centres[12] == restart.centre,
-           name + " next frame", list(receiver.bit_centres));
+               receiver.nominal_centres.size() == 24 && receiver.nominal_centres[12] == restart.centre,
+           name + " next frame", list(receiver.nominal_centres));
   }
 }
 
