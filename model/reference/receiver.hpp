@@ -36,6 +36,7 @@ class Receiver {
 
   std::vector<FrameRecord> frames;
   std::vector<ReceiverOutput> outputs;
+  // vote centre of every decided bit, ahead of its nominal centre after an early edge
   std::vector<int64_t> bit_centres;
   std::vector<int64_t> nominal_centres;
   Counters counters;
