@@ -15,10 +15,14 @@ module command_driver (
   bit      check_commands = 1'b0;
   int      mismatches = 0;
 
-  // clock stop, counted in crossings of the stream
+  // clock stop, counted in crossings of the stream, which go on counting while the clock is stopped
   longint  stop_crossing = -1;
+  longint  stop_crossings = 0;
   real     stop_length = 0.0;
   bit      stopped = 1'b0;
+  bit      restarted = 1'b0;
+  realtime stop_time = -1.0;
+  realtime restart_time = -1.0;
 
   // stream, one entry per crossing that is not idle (accept 0, broadcast 1)
   longint  entry_crossing [$];
@@ -40,7 +44,7 @@ module command_driver (
     // the pll model keeps the first period it measures, so the offset is rounded to a whole picosecond period
     if ($value$plusargs("machine_ppm=%f", value)) period = $floor(25000.0 / (1.0 + value * 1.0e-6) + 0.5) / 1000.0;
     if ($value$plusargs("machine_stop_us=%f", value)) stop_crossing = longint'(value * 1000.0 / 25.0);
-    if ($value$plusargs("machine_stop_length_us=%f", value)) stop_length = value * 1000.0;
+    if ($value$plusargs("machine_stop_length_us=%f", value)) stop_crossings = longint'(value * 1000.0 / 25.0);
 
     if ($value$plusargs("case=%s", directory)) begin
       file = $fopen({directory, "/trigger.txt"}, "r");
@@ -65,7 +69,27 @@ module command_driver (
       end
       $fclose(file);
       if (crossings < 0) $fatal(1, "trigger file has no end line");
+
+      // a clock stop of the scenario replaces one given by plusargs
+      file = $fopen({directory, "/actions.txt"}, "r");
+      if (file != 0) begin
+        string  kind;
+        string  rest;
+        longint length;
+
+        while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
+          if (kind == "stop") begin
+            fields = $fscanf(file, "%d", length);
+            stop_crossing = crossing;
+            stop_crossings = length;
+          end else begin
+            fields = $fgets(rest, file);
+          end
+        end
+        $fclose(file);
+      end
     end
+    stop_length = stop_crossings * 25.0;
   end
 
   // bits of the crossing at the head of the stream
@@ -87,6 +111,10 @@ module command_driver (
     end
   endtask
 
+  function automatic bit halted();
+    return stop_crossing >= 0 && current >= stop_crossing && current < stop_crossing + stop_crossings;
+  endfunction
+
   // the accept bit is on the pin around the rising edge and the broadcast bit around the falling edge
   realtime origin = 0.0;
   longint  quarter = 0;
@@ -101,7 +129,7 @@ module command_driver (
     trigger_in = 1'b0;
     origin = $realtime;
     forever begin
-      machine_clock_in = 1'b1;
+      machine_clock_in = !halted();
       step();
       trigger_in = current_broadcast;
       step();
@@ -112,12 +140,15 @@ module command_driver (
         current = -1;
         finished = 1'b1;
       end
-      if (stop_crossing >= 0 && current == stop_crossing && !stopped) begin
+      if (halted() && !stopped) begin
         stopped = 1'b1;
-        trigger_in = 1'b0;
-        $display("command driver: machine clock stopped at %0.3f us for %0.3f us", $realtime / 1000.0, stop_length / 1000.0);
-        #(stop_length);
-        origin = $realtime - quarter * period / 4.0;
+        stop_time = $realtime + period / 4.0;
+        $display("command driver: machine clock stops at %0.3f us for %0.3f us", stop_time / 1000.0, stop_length / 1000.0);
+      end
+      if (stopped && !restarted && !halted()) begin
+        restarted = 1'b1;
+        restart_time = $realtime + period / 4.0;
+        $display("command driver: machine clock restarts at %0.3f us", restart_time / 1000.0);
       end
       if (current < 0 && start_requested && start_time < 0.0) begin
         current = 0;
@@ -134,9 +165,11 @@ module command_driver (
   int broadcast_frame = 0;
   int event_resets = 0;
   int resyncs = 0;
+  realtime last_event_reset = -1.0;
+  realtime last_resync = -1.0;
 
   always @(negedge machine_clock_in) begin
-    if (current >= 0) begin
+    if (current >= 0 && !halted()) begin
       if (broadcast_position < 0) begin
         if (!trigger_in) begin
           broadcast_position = 0;
@@ -148,8 +181,14 @@ module command_driver (
         if (broadcast_position == 6) begin
           broadcast_position = -1;
           if ($countones(broadcast_frame[4:0]) % 2 == 1 && broadcast_frame[5]) begin
-            if (broadcast_frame[3:0] == 2) event_resets++;
-            if (broadcast_frame[3:0] == 3) resyncs++;
+            if (broadcast_frame[3:0] == 2) begin
+              event_resets++;
+              last_event_reset = $realtime;
+            end
+            if (broadcast_frame[3:0] == 3) begin
+              resyncs++;
+              last_resync = $realtime;
+            end
           end
         end
       end

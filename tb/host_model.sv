@@ -33,6 +33,17 @@ module host_model (
   int  drop_ack = -1;
   int  duplicate = -1;
   int  corrupt_request = 0;
+  real ack_hold_from = -1.0;
+  real ack_hold_until = -1.0;
+  bit  beyond_bound = 1'b0;
+  int  attempts = 4;
+
+  // timed read
+  int          timed_tag = -1;
+  logic [15:0] timed_address;
+  logic [31:0] timed_value;
+  bit          timed_seen = 1'b0;
+  realtime     timed_reply = 0.0;
 
   // results
   int errors = 0;
@@ -64,6 +75,7 @@ module host_model (
     if ($value$plusargs("drop_ack=%d", number)) drop_ack = number;
     if ($value$plusargs("duplicate=%d", number)) duplicate = number;
     if ($value$plusargs("rx_clock_ppm=%f", value)) phy.period = 8.0 / (1.0 + value * 1.0e-6);
+    beyond_bound = $test$plusargs("beyond_bound");
 
     // a slow host acknowledges at the interface bound
     if ($test$plusargs("slow_host")) begin
@@ -535,8 +547,9 @@ module host_model (
   initial begin : acknowledge
     forever begin
       #200;
+      if ($realtime >= ack_hold_from && $realtime < ack_hold_until) continue;
       if (ack_wanted || (unacked > 0 && (unacked >= ack_every || $realtime - first_unacked >= ack_delay))) begin
-        if ($realtime - first_unacked > 400000.0 && unacked > 0)
+        if ($realtime - first_unacked > 400000.0 && unacked > 0 && !beyond_bound && ack_hold_from < 0.0)
           error("the host kept a datagram unacknowledged for more than 0.4 ms");
         acks_made++;
         if (acks_made == drop_ack) begin
@@ -603,7 +616,7 @@ module host_model (
     end
 
     // a request lost while sys is in reset gets no reply, so it is sent again
-    for (int attempt = 0; attempt < 4 && !done; attempt++) begin
+    for (int attempt = 0; attempt < attempts && !done; attempt++) begin
       pending_tag = next_tag;
       next_tag++;
       reply_seen = 1'b0;
@@ -624,7 +637,7 @@ module host_model (
       done = reply_seen && blocks_seen == blocks_expected;
       if (!done) $display("host: request %0d got no complete reply at %0.3f us", pending_tag, $realtime / 1000.0);
     end
-    if (!done) error("register request failed four times");
+    if (!done && attempts == 4) error("register request failed four times");
     pending_tag = -1;
     busy = 1'b0;
   endtask
@@ -635,6 +648,15 @@ module host_model (
     tag = get16(DATAGRAM + 2);
     register_replies++;
     if (phy.frame[DATAGRAM+1] != 8'd0 || get32(DATAGRAM + 4) != 32'd0) error("register reply flags or number are not zero");
+    if (tag == timed_tag && !timed_seen) begin
+      if (count != 8 || phy.frame[PAYLOAD] != OPERATION_READ || get16(PAYLOAD + 2) != timed_address)
+        error($sformatf("reply to the timed read %0d does not echo its request", tag));
+      timed_value = get32(PAYLOAD + 4);
+      timed_seen = 1'b1;
+      timed_reply = $realtime;
+      if (register_log != 0) $fwrite(register_log, "reply %0d %0d %04x %08x\n", tag, OPERATION_READ, timed_address, timed_value);
+      return;
+    end
     if (tag != pending_tag || reply_seen) begin
       $display("host: register reply with tag %0d is not awaited", tag);
       return;
@@ -696,6 +718,30 @@ module host_model (
       $fwrite(register_log, "\n");
     end
     blocks_seen++;
+  endtask
+
+  // one read outside the request sequence, sent while the port is held so that it can leave on a chosen edge
+  task automatic queue_timed_read(input logic [15:0] address);
+    timed_tag = next_tag;
+    next_tag++;
+    timed_address = address;
+    timed_seen = 1'b0;
+    begin_datagram(DATAGRAM_REQUEST, 16'(timed_tag), 32'd0);
+    put8(OPERATION_READ);
+    put8(8'd0);
+    put16(address);
+    put32(32'd0);
+    end_datagram();
+  endtask
+
+  // a write that must not be repeated, such as a reset, is sent once
+  task automatic write_once(input logic [15:0] address, input logic [31:0] value, output bit done);
+    wait (!busy);
+    attempts = 1;
+    clear_operations();
+    add_operation(OPERATION_WRITE, 8'd0, address, value);
+    transact(done);
+    attempts = 4;
   endtask
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] value);

@@ -84,6 +84,10 @@ module rgmii_port (
 
   int         queued_length = 0;
 
+  // a held port starts no frame, so that the next one can be placed on a chosen clock edge
+  bit         hold = 1'b0;
+  realtime    last_start = 0.0;
+
   task automatic send_byte(input logic [7:0] value);
     transmit_bytes.push_back(value);
     queued_length++;
@@ -94,6 +98,10 @@ module rgmii_port (
     queued_length = 0;
     frames_queued++;
   endtask
+
+  function automatic bit transmit_idle();
+    return remaining == 0 && frames_queued == frames_sent && idle >= minimum_gap;
+  endfunction
 
   initial begin
     transmit_clock = 1'b0;
@@ -112,9 +120,10 @@ module rgmii_port (
   always @(negedge transmit_clock) begin
     #(period / 4.0);
     current_valid = 1'b0;
-    if (remaining == 0 && frames_queued != frames_sent && idle >= minimum_gap) begin
+    if (remaining == 0 && frames_queued != frames_sent && idle >= minimum_gap && !hold) begin
       remaining = transmit_lengths.pop_front();
       frames_sent++;
+      last_start = $realtime;
     end
     if (remaining > 0) begin
       current_byte = transmit_bytes.pop_front();

@@ -6,6 +6,15 @@
 `ifndef TB_INPUTS
 `define TB_INPUTS dut.input_cells
 `endif
+`ifndef TB_PORTS
+`define TB_PORTS dut
+`endif
+`ifndef TB_NETWORK
+`define TB_NETWORK dut.network
+`endif
+`ifndef TB_THROTTLE
+`define TB_THROTTLE dut.trigger_throttle
+`endif
 
 module tb_top;
 
@@ -107,6 +116,18 @@ module tb_top;
   );
 `endif
 
+  // throttle timing against the occupancy the throttle sees
+`ifdef TB_NO_PROBES
+  throttle_monitor throttle_timing (
+    .clock(osc_25m), .occupancy(9'd0), .tts_ready, .tts_warning, .tts_busy, .tts_out_of_sync
+  );
+`else
+  throttle_monitor throttle_timing (
+    .clock(`TB_PORTS.system_clock), .occupancy(`TB_THROTTLE.trigger_count),
+    .tts_ready, .tts_warning, .tts_busy, .tts_out_of_sync
+  );
+`endif
+
   host_model host (
     .rgmii_txc, .rgmii_txd, .rgmii_tx_ctl, .rgmii_rxc, .rgmii_rxd, .rgmii_rx_ctl
   );
@@ -127,6 +148,10 @@ module tb_top;
   int     bad_requests = 0;
   logic [31:0] frames_bad;
   logic [31:0] requests_dropped;
+  logic [31:0] triggers_lost;
+  bit          left_ready = 1'b0;
+
+  always @(negedge tts_ready) if (commands.start_time >= 0.0 && $realtime > commands.start_time) left_ready = 1'b1;
 
   task automatic error(input string text);
     errors++;
@@ -184,8 +209,215 @@ module tb_top;
       #(commands.stop_length);
       wait_status(32'h00000030, 32'h00000030, 2.0e6, "the machine clock after the stop");
       host.write_register(16'h0002, 32'h00000001);
+      resynced_at = $realtime;
       $display("tb: resync written at %0.3f us", $realtime / 1000.0);
     end
+  end
+
+  // domain resets as the design probes show them
+  function automatic logic reset_level(input string domain);
+`ifdef TB_NO_PROBES
+    return 1'bx;
+`else
+    case (domain)
+      "sclk_l": return `TB_CLOCKS.sample_reset_left;
+      "sclk_r": return `TB_CLOCKS.sample_reset_right;
+      "trk_l":  return `TB_CLOCKS.track_reset_left;
+      "trk_r":  return `TB_CLOCKS.track_reset_right;
+      "sys":    return `TB_CLOCKS.system_reset;
+      "mach":   return `TB_CLOCKS.machine_reset;
+      "eth":    return `TB_CLOCKS.ethernet_reset;
+      "rx":     return `TB_NETWORK.receive_reset;
+      "sdr":    return `TB_CLOCKS.sdram_reset;
+      default:  return 1'bx;
+    endcase
+`endif
+  endfunction
+
+  function automatic real domain_period(input string domain);
+    case (domain)
+      "sclk_l", "sclk_r": return 10.0;
+      "trk_l", "trk_r":   return 20.0;
+      "mach":             return 25.0;
+      "eth", "rx":        return 8.0;
+      "sdr":              return 10.0;
+      default:            return 1000.0 / 60.0;
+    endcase
+  endfunction
+
+  function automatic int domain_bit(input string domain);
+    case (domain)
+      "sclk_l": return 2;
+      "sclk_r": return 3;
+      "trk_l":  return 4;
+      "trk_r":  return 5;
+      "sys":    return 6;
+      "mach":   return 7;
+      "eth":    return 8;
+      "rx":     return 9;
+      "sdr":    return 10;
+      default:  return -1;
+    endcase
+  endfunction
+
+  // latency from the first byte of a request at the pins to its strobe on sys, taken from the ID read
+  real     request_latency = 0.0;
+  realtime last_request = 0.0;
+  int      timed_accesses = 0;
+  int      first_cycle_accesses = 0;
+  realtime disturbed_at = -1.0;
+  realtime resynced_at = -1.0;
+
+`ifndef TB_NO_PROBES
+  always @(posedge `TB_PORTS.system_clock) if (`TB_PORTS.register_request === 1'b1) last_request = $realtime;
+`endif
+
+  task automatic wait_reset(input string domain, input logic level, input real limit, output bit seen);
+    real waited;
+
+    waited = 0.0;
+    while (reset_level(domain) !== level && waited < limit) begin
+      #0.5;
+      waited += 0.5;
+    end
+    seen = reset_level(domain) === level;
+  endtask
+
+  // A reset of one domain, then a STATUS read that reaches the register port in the first sys cycle after
+  // the reset ends. The bench holds the read at the PHY and lets it go so that its strobe, one measured
+  // request latency later, falls just after the predicted release. rx and eth take the read on the pins
+  // in their own first cycle instead, because their reset sits in front of the register port.
+  task automatic reset_domain(input string domain);
+    bit          seen;
+    bit          done;
+    realtime     asserted;
+    realtime     released;
+    realtime     start;
+    real         period;
+    real         offset;
+    logic [31:0] status;
+
+    period = domain_period(domain);
+    disturbed_at = (domain == "sys" || domain == "mach") ? $realtime : disturbed_at;
+    fork
+      begin
+        host.write_once(16'h0002, 32'd1 << domain_bit(domain), done);
+        if (!done) error($sformatf("the reset write of %s got no reply", domain));
+      end
+      begin
+`ifdef TB_NO_PROBES
+        #20000;
+        host.read_register(16'h0003, status);
+`else
+        wait_reset(domain, 1'b1, 100000.0, seen);
+        asserted = $realtime;
+        if (!seen) error($sformatf("the %s reset did not start within 100 us of its write", domain));
+        host.phy.hold = 1'b1;
+        wait (host.phy.transmit_idle());
+        host.queue_timed_read(16'h0003);
+        if (domain == "rx" || domain == "eth") begin
+          wait_reset(domain, 1'b0, 10000.0, seen);
+          released = $realtime;
+          @(posedge rgmii_rxc);
+          host.phy.hold = 1'b0;
+        end else begin
+          #(asserted + 2560.0 + 1.5 * period - request_latency - $realtime);
+          host.phy.hold = 1'b0;
+          wait_reset(domain, 1'b0, 10000.0, seen);
+          released = $realtime;
+        end
+        start = $realtime;
+        if (!seen) error($sformatf("the %s reset did not end within 10 us", domain));
+        while (!host.timed_seen && $realtime - start < 500000.0) #100;
+        timed_accesses++;
+        if (!host.timed_seen) begin
+          error($sformatf("the STATUS read after the %s reset got no reply", domain));
+        end else begin
+          status = host.timed_value;
+          offset = (last_request - released) / (1000.0 / 60.0);
+          if (domain == "rx" || domain == "eth") begin
+            $display("tb: %s reset from %0.3f to %0.3f us, STATUS read on the pins %0.1f ns after the release, STATUS %08x",
+                     domain, asserted / 1000.0, released / 1000.0, host.phy.last_start - released, status);
+            if (host.phy.last_start - released <= 8.0 + 2.0) first_cycle_accesses++;
+          end else begin
+            $display("tb: %s reset from %0.3f to %0.3f us, STATUS read strobed %0.2f sys cycles after the release, STATUS %08x",
+                     domain, asserted / 1000.0, released / 1000.0, offset, status);
+            if (offset > 0.0 && offset <= 1.0) first_cycle_accesses++;
+          end
+          if ((domain == "sys" || domain == "mach") && status[10:9] != 2'b11)
+            error($sformatf("STATUS %08x after the %s reset does not ask for a resync and an event counter reset", status, domain));
+          if (domain != "sys" && domain != "mach" && disturbed_at < 0.0 && status[10:9] != 2'b00)
+            error($sformatf("STATUS %08x after the %s reset asks for a resync or an event counter reset", status, domain));
+        end
+        host.timed_tag = -1;
+`endif
+      end
+    join
+  endtask
+
+  // host actions during the stream, one "CROSSING ACTION ..." a line
+  task automatic run_actions();
+    integer      file;
+    longint      crossing;
+    string       kind;
+    string       name;
+    logic [31:0] address;
+    logic [31:0] value;
+    longint      length;
+    int          fields;
+    realtime     due;
+
+    file = $fopen({case_directory, "/actions.txt"}, "r");
+    if (file == 0) return;
+    while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
+      if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
+      else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
+      else if (kind == "reset") fields = $fscanf(file, "%s", name);
+      else fields = $fscanf(file, "%d", length);
+      if (kind == "stop") continue;
+      due = commands.start_time + crossing * 25.0;
+      if ($realtime > due + 5000.0)
+        $display("tb: %s %s due at %0.3f us starts late at %0.3f us", kind, name, due / 1000.0, $realtime / 1000.0);
+      if ($realtime < due) #(due - $realtime);
+      if (kind == "write") begin
+        host.write_register(address[15:0], value);
+        if (address == 32'h0002 && value[0]) resynced_at = $realtime;
+        $display("tb: %s written with %08x at %0.3f us", name, value, $realtime / 1000.0);
+      end else if (kind == "read") begin
+        host.read_register(address[15:0], value);
+        $display("tb: %s reads %08x at %0.3f us", name, value, $realtime / 1000.0);
+      end else if (kind == "reset") begin
+        reset_domain(name);
+      end else begin
+        error({"unknown action ", kind});
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // Out of Sync from 1 us after a machine clock stop until the resync and the event counter reset after it
+  initial begin
+    realtime ended;
+
+    wait (commands.stopped);
+    #(commands.stop_time + 1000.0 - $realtime);
+    if (tts_out_of_sync !== 1'b1) error("throttle not in Out of Sync 1 us after the machine clock stopped");
+    disturbed_at = commands.stop_time;
+    fork
+      begin
+        wait (commands.restarted && commands.last_event_reset > commands.restart_time && resynced_at > commands.restart_time);
+        ended = $realtime;
+      end
+      begin
+        forever begin
+          @(tts_out_of_sync);
+          if (!(commands.restarted && commands.last_event_reset > commands.restart_time &&
+                resynced_at > commands.restart_time) && tts_out_of_sync !== 1'b1)
+            error($sformatf("throttle left Out of Sync at %0.3f us before the resync and the event counter reset",
+                            $realtime / 1000.0));
+        end
+      end
+    join_any
   end
 
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input real limit, input string what);
@@ -223,12 +455,12 @@ module tb_top;
   endtask
 
   task automatic save_counters();
-    string  names [0:12];
+    string  names [0:13];
     integer file;
     bit     done;
 
     names = '{"repaired", "parity", "framing", "erratic", "unlock", "format", "max_words", "fifo_full",
-              "unlock_in_event", "timeout", "misaligned", "beyond", "slow"};
+              "unlock_in_event", "timeout", "misaligned", "beyond", "slow", "resync_cut"};
     host.clear_operations();
     host.add_operation(OPERATION_BLOCK, 8'd255, 16'h1000, 32'd0);
     host.add_operation(OPERATION_BLOCK, 8'd255, 16'h1100, 32'd0);
@@ -238,10 +470,10 @@ module tb_top;
     file = $fopen({output_directory, "/counters.txt"}, "w");
     for (int link = 0; link < 32; link++)
       // the erratic count is split over kinds 3, 13 and 14
-      for (int kind = 0; kind < 13; kind++)
+      for (int kind = 0; kind < 14; kind++)
         $fwrite(file, "%0d %s %0d\n", link, names[kind], kind == 3 ?
                 host.block_words[16 * link + 3] + host.block_words[16 * link + 13] + host.block_words[16 * link + 14] :
-                host.block_words[16 * link + kind]);
+                kind == 13 ? host.block_words[16 * link + 15] : host.block_words[16 * link + kind]);
     $fclose(file);
   endtask
 
@@ -250,6 +482,7 @@ module tb_top;
     bit          done;
     real         limit;
     real         waited;
+    int          number;
 
     if (!$value$plusargs("case=%s", case_directory)) $fatal(1, "tb: no +case= directory");
     void'($value$plusargs("output=%s", output_directory));
@@ -270,6 +503,8 @@ module tb_top;
     host.configure();
     host.read_register(16'h0000, value);
     if (value !== 32'h48444151) error($sformatf("ID reads %08x", value));
+    request_latency = last_request - host.phy.last_start;
+    $display("tb: register request latency %0.1f ns from the pins to the sys strobe", request_latency);
     host.read_register(16'h0001, value);
     $display("tb: version %08x at %0.3f us", value, $realtime / 1000.0);
     wait_status(32'h000001f0, 32'h000001f0, 2.0e6, "the plls and the machine clock");
@@ -290,6 +525,13 @@ module tb_top;
     right_links.start_time = commands.start_time;
     $display("tb: stream of %0d crossings and %0d triggers starts at %0.3f us",
              commands.crossings, commands.triggers, commands.start_time / 1000.0);
+    if ($value$plusargs("stall_host_from_us=%f", limit)) host.ack_hold_from = commands.start_time + limit * 1000.0;
+    if ($value$plusargs("stall_host_until_us=%f", limit)) host.ack_hold_until = commands.start_time + limit * 1000.0;
+    throttle_timing.enabled = 1'b1;
+    host.read_register(16'h0051, triggers_lost);
+    fork
+      run_actions();
+    join_none
     limit = commands.crossings * 25.0 + commands.stop_length + 1.0e6;
     waited = 0.0;
     while (!(commands.finished && left_links.finished && right_links.finished) && waited < limit) begin
@@ -315,9 +557,20 @@ module tb_top;
 
     host.read_register(16'h0003, value);
     $display("tb: status %08x at the end", value);
-    if (commands.event_resets > 0 && !commands.stopped && (value[3] || value[11:9] != 0))
+    if (commands.event_resets > 0 && (disturbed_at < 0.0 || (commands.last_event_reset > disturbed_at &&
+        (resynced_at > disturbed_at || commands.last_resync > disturbed_at))) && (value[3] || value[11:9] != 0))
       error($sformatf("status %08x shows the event numbering out of step after %0d event counter resets",
                       value, commands.event_resets));
+    if ($test$plusargs("leave_ready") && !left_ready) error("the throttle never left Ready");
+    if ($value$plusargs("triggers_lost=%d", number)) begin
+      host.read_register(16'h0051, value);
+      if (value - triggers_lost != number) error($sformatf("%0d triggers lost, %0d expected", value - triggers_lost, number));
+    end
+    if (throttle_timing.errors > 0) error($sformatf("%0d throttle changes late on the pins", throttle_timing.errors));
+    $display("tb: %0d occupancy threshold crossings, longest %0.0f ns to the pins", throttle_timing.crossings,
+             throttle_timing.longest);
+    if (timed_accesses > 0)
+      $display("tb: %0d of %0d accesses after a reset in the first cycle", first_cycle_accesses, timed_accesses);
     host.read_register(16'h0054, value);
     if (value - frames_bad != bad_frames) error($sformatf("FRAMES_BAD rose by %0d for %0d bad frames", value - frames_bad, bad_frames));
     host.read_register(16'h0055, value);

@@ -8,7 +8,7 @@ endif
 TB_RTL := $(sort $(shell find rtl -name '*.sv'))
 TB_DESIGN ?= $(filter %_pkg.sv,$(TB_RTL)) $(filter-out %_pkg.sv,$(TB_RTL))
 TB_BENCH := tb/rgmii_port.sv tb/host_model.sv tb/link_driver.sv tb/command_driver.sv \
-  tb/sdram_model.sv tb/tb_top.sv
+  tb/throttle_monitor.sv tb/sdram_model.sv tb/tb_top.sv
 TB_PRIMITIVES := $(sort $(wildcard sim/primitives/*.v))
 TB_SOURCES := $(TB_PRIMITIVES) tb/frame_pkg.sv $(TB_DESIGN) $(TB_BENCH)
 TB_DEFINES ?=

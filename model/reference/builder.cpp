@@ -25,12 +25,24 @@ Corners both(double first, double second) {
 Builder::Builder(const Registers& registers, const Timing& timing,
                  const std::vector<TriggerEntry>& triggers,
                  const std::vector<std::vector<LinkEvent>>& events,
-                 const std::vector<ObservedFragment>* observed)
-    : registers_(registers), timing_(timing), triggers_(triggers), events_(events), observed_(observed) {
+                 const std::vector<ObservedFragment>* observed,
+                 const std::vector<Window>& windows, const std::vector<bool>& lost)
+    : registers_(registers), timing_(timing), triggers_(triggers), events_(events), observed_(observed),
+      windows_(windows), lost_(lost) {
   for (auto& state : state_) state.credit = both(registers_.wait_burst, registers_.wait_burst);
   for (int link = 0; link < links; ++link) removal[link].resize(events_[link].size(), both(never, never));
 
-  first_pop_ = trigger_visible(0);
+  // triggers that a flush or a reset removes from the trigger fifo never reach the builder
+  lost_.resize(triggers_.size(), false);
+  kept_before_.assign(triggers_.size() + 1, 0);
+  last_kept_.assign(triggers_.size() + 1, -1);
+  for (size_t index = 0; index < triggers_.size(); ++index) {
+    kept_before_[index + 1] = kept_before_[index] + (lost_[index] ? 0 : 1);
+    last_kept_[index + 1] = lost_[index] ? last_kept_[index] : int(index);
+  }
+  resume_ = both(0.0, 0.0);
+
+  first_pop_ = trigger_visible(next_kept(size_t(-1)));
   first_pop_[0] += timing_.pop_cycles_min * sys_ns;
   first_pop_[1] += timing_.pop_cycles_max * sys_ns;
 
@@ -66,9 +78,62 @@ int Builder::newest_count(double time, int corner) const {
 
 bool Builder::newest_event(double time, int corner, uint32_t& event) const {
   int count = newest_count(time, corner);
-  if (count == 0) return false;
-  event = triggers_[size_t(count - 1)].event & 0xfff;
+  int index = last_kept_[size_t(count)];
+  if (index < 0) return false;
+  event = triggers_[size_t(index)].event & 0xfff;
   return true;
+}
+
+int Builder::occupancy(double time, int corner, size_t trigger) const {
+  int count = newest_count(time, corner);
+  return std::max(0, kept_before_[size_t(count)] - kept_before_[std::min(trigger + 1, triggers_.size())]);
+}
+
+size_t Builder::next_kept(size_t trigger) const {
+  size_t index = trigger + 1;
+  while (index < triggers_.size() && lost_[index]) ++index;
+  return index;
+}
+
+void Builder::note_dropped(int link, const LinkEvent& event, Corners when) {
+  if (!event.error) return;
+  Dropped dropped;
+  dropped.when = when;
+  dropped.event = event.number;
+  for (uint32_t word : event.words)
+    if (word_type(word) == 5) {
+      dropped.code = int((word >> 20) & 15);
+      break;
+    }
+  dropped_[link].push_back(dropped);
+}
+
+// events removed before the trigger was taken are reported in its fragment, later ones in the next
+void Builder::report_dropped(size_t fragment, int link, Corners pop) {
+  auto& list = dropped_[link];
+  if (list.empty()) return;
+  size_t before = 0;
+  bool unsure = false;
+  for (const auto& dropped : list) {
+    bool early = dropped.when[0] < pop[0] && dropped.when[1] < pop[1];
+    bool late = dropped.when[0] >= pop[0] && dropped.when[1] >= pop[1];
+    if (early && !unsure) ++before;
+    if (!early && !late) unsure = true;
+    if (!early) break;
+  }
+  if (unsure) {
+    const ObservedFragment* observed = observation(fragment);
+    int observed_choice = observed ? int(observed->sections[link].dropped) : -1;
+    int choice = decide(fragment, link, "dropped error word", {"absent", "present"}, before > 0, 1, observed_choice);
+    if (before == 0 && choice == 1) before = 1;
+    if (before > 0 && before < list.size() && !(list[before].when[0] >= pop[0] && list[before].when[1] >= pop[1]))
+      problems.push_back("the count of the code 11 word of link " + std::to_string(link) + " in fragment " +
+                         std::to_string(fragment) + " depends on timing");
+  }
+  if (before == 0) return;
+  int count = int(std::min<size_t>(before, 15));
+  current_->push_back({error_word(link, error_dropped, (list.front().code << 4) | count, list.front().event)});
+  list.erase(list.begin(), list.begin() + long(before));
 }
 
 const ObservedFragment* Builder::observation(size_t fragment) const {
@@ -79,7 +144,7 @@ const ObservedFragment* Builder::observation(size_t fragment) const {
 int Builder::decide(size_t fragment, int link, const std::string& kind,
                     const std::vector<std::string>& choices, bool certain, int certain_choice,
                     int observed_choice) {
-  if (certain || fragment >= triggers_.size()) return certain_choice;
+  if (certain || fragment == size_t(-1)) return certain_choice;
   Decision decision;
   decision.fragment = fragment;
   decision.link = link;
@@ -104,6 +169,7 @@ void Builder::emit(std::vector<PredictedWord>& words, PredictedWord word, Corner
   words.push_back(word);
   time[0] += sys_ns;
   time[1] += sys_ns;
+  emitted_.push_back(time);
 
   // the slow corner stalls when a slow drain would have filled the fragment buffer
   double per_word = 1000.0 / timing_.drain_words_per_us;
@@ -144,6 +210,7 @@ void Builder::advance_blocked(size_t fragment, int link, Corners time, int obser
     if (!any_arrived) break;
     if (!any_rejoin) {
       ++blocked_dropped[link];
+      note_dropped(link, event, taken);
       remove(link, taken);
       continue;
     }
@@ -172,6 +239,7 @@ void Builder::advance_blocked(size_t fragment, int link, Corners time, int obser
     }
     if (all_arrived && !all_rejoin) {
       ++blocked_dropped[link];
+      note_dropped(link, event, taken);
       remove(link, taken);
       continue;
     }
@@ -184,7 +252,7 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
   const auto& queue = events_[link];
   const ObservedFragment* observed = observation(fragment);
   const LinkSection* section = observed ? &observed->sections[link] : nullptr;
-  uint32_t trigger = triggers_[fragment].event & 0xfff;
+  uint32_t trigger = triggers_[trigger_].event & 0xfff;
   std::ostringstream text;
   text << "fragment " << fragment << " link " << link << ": ";
 
@@ -192,7 +260,13 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
   Corners look = time;
   Corners wait_start = both(never, never);
   double timeout = (registers_.link_timeout + 2) * sys_ns;
-  Corners later = trigger_visible(fragment + 1);
+  Corners later = trigger_visible(next_kept(trigger_));
+  VisitRecord record;
+  record.link = link;
+  record.first_word = current_->size();
+  record.state = state;
+  record.counters = counters[link];
+  record.dropped = dropped_[link].size();
   Corners end = start;
   bool block_after = false;
   bool slow_out = false;
@@ -203,6 +277,7 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
       if (queue[state.head].block) block_after = true;
       ++stale_dropped[link];
       text << "stale " << queue[state.head].number << ", ";
+      note_dropped(link, queue[state.head], look);
       remove(link, look);
     }
 
@@ -246,6 +321,7 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
     if (outcome != 0) {
       wait_start = begin;
       end = outcome == 1 ? deadline : slow;
+      record.errors = true;
       current_->push_back({error_word(link, outcome == 1 ? error_timeout : error_slow, 0, trigger)});
       if (outcome == 1) ++counters[link].timeout;
       else ++counters[link].slow;
@@ -267,7 +343,7 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
       for (int variant = 0; variant < 4; ++variant) {
         int corner = variant / 2;
         double when = look[corner] + (variant % 2 ? timing_.guard : -timing_.guard);
-        int left = std::max(0, newest_count(when, corner) - int(fragment) - 1);
+        int left = occupancy(when, corner, trigger_);
         beyond[variant] = distance > uint32_t(left);
       }
       bool beyond_agree = beyond[0] == beyond[1] && beyond[0] == beyond[2] && beyond[0] == beyond[3];
@@ -282,16 +358,22 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
         ++counters[link].beyond;
         if (event.block) block_after = true;
         text << "beyond " << event.number << ", ";
+        record.errors = true;
+        note_dropped(link, event, look);
         remove(link, look);
         continue;
       }
+      record.errors = true;
       current_->push_back({error_word(link, error_misaligned, int(event.number & 0xff), trigger)});
       ++counters[link].misaligned;
       text << "ahead " << event.number;
       break;
     }
 
+    record.copy_first = current_->size();
+    record.copy_event = event.number;
     for (uint32_t word : event.words) current_->push_back({word});
+    record.copy_end = current_->size();
     if (event.block) block_after = true;
     copied = true;
     text << "copied " << event.words.size() << " words";
@@ -315,21 +397,156 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
   time = end;
   time[1] += (copied ? timing_.switch_cycles_max : 1.0) * sys_ns;
   trace.push_back(text.str());
+  visits_.push_back(record);
+}
+
+void Builder::apply_window(const Window& window) {
+  std::ostringstream text;
+  text.precision(0);
+  text << std::fixed << window.kind << " from " << window.start_low << "/" << window.start_high << " to "
+       << window.end_low << "/" << window.end_high << " (" << window.origin << ")";
+  trace.push_back(text.str());
+  double latest_drain = drain_end_;
+
+  if (window.kind == "eth") {
+    if (latest_drain > window.start_low) problems.push_back("datagrams may be in flight at the " + window.origin);
+    restart_next_ = true;
+    return;
+  }
+  bool all = window.kind == "flush" || window.kind == "sys";
+  bool side = window.kind == "trk_l" || window.kind == "trk_r";
+  if (!all && !side) return;
+  if (window.kind == "sys" && latest_drain > window.start_low)
+    problems.push_back("datagrams may be in the fragment buffer at the " + window.origin);
+
+  // every event completed before the input fifo closed is dropped with it, without a count
+  for (int link = 0; link < links; ++link) {
+    if (!affects_link(window, link)) continue;
+    LinkState& state = state_[link];
+    const auto& queue = events_[link];
+    while (state.head < queue.size() && double(queue[state.head].last_sample) * sample_ns < window.end_high)
+      remove(link, both(window.start_low, window.start_high));
+    if (all) {
+      state.blocked = false;
+      state.credit = both(registers_.wait_burst, registers_.wait_burst);
+    }
+  }
+  if (all) {
+    resume_[0] = std::max(resume_[0], window.end_low);
+    resume_[1] = std::max(resume_[1], window.end_high);
+  }
+}
+
+void Builder::flush_cut(size_t fragment, const Window& window, size_t section_end) {
+  std::vector<PredictedWord>& words = fragments.back();
+  auto position = [&](int corner, double time) {
+    size_t index = 0;
+    while (index < emitted_.size() && emitted_[index][corner] <= time) ++index;
+    if (index == 1) index = 2;
+    return std::min(index, section_end);
+  };
+  size_t low = section_end, high = 0;
+  for (int corner = 0; corner < 2; ++corner)
+    for (double time : {window.start_low, window.start_high}) {
+      low = std::min(low, position(corner, time));
+      high = std::max(high, position(corner, time));
+    }
+  if (low >= section_end) return;
+
+  // the cut as the fragment of the log shows it, when timing alone does not settle it
+  auto cut_length = [&](size_t index) -> size_t {
+    if (index == 0) return 0;
+    if (index >= section_end) return words.size();
+    size_t length = index + 1;
+    for (const auto& visit : visits_)
+      if (visit.copy_end > visit.copy_first && index > visit.copy_first && index < visit.copy_end) ++length;
+    return length;
+  };
+  size_t index = low;
+  if (high > low) {
+    std::vector<std::string> choices;
+    for (size_t candidate = low; candidate <= high; ++candidate) choices.push_back("at word " + std::to_string(candidate));
+    int observed_choice = -1;
+    const ObservedFragment* observed = observation(fragment);
+    if (observed) {
+      bool same = !observed->words.empty() && observed->words[0] == words[0].value;
+      for (size_t candidate = low; candidate <= high && observed_choice < 0; ++candidate)
+        if ((same && cut_length(candidate) == observed->words.size()) || (!same && candidate == 0))
+          observed_choice = int(candidate - low);
+    }
+    index = low + size_t(decide(fragment, -1, "flush cut", choices, false, 0, observed_choice));
+    decisions.back().detail = "words " + std::to_string(low) + " to " + std::to_string(high);
+  }
+  if (index >= section_end) return;
+
+  // visits after the cut never happened, and one cut inside its copy keeps its removal
+  while (!visits_.empty() && visits_.back().first_word >= index) {
+    const VisitRecord& visit = visits_.back();
+    state_[visit.link] = visit.state;
+    counters[visit.link] = visit.counters;
+    dropped_[visit.link].resize(visit.dropped);
+    visits_.pop_back();
+  }
+  bool inside_copy = false;
+  uint32_t copy_event = 0;
+  size_t copy_first = 0;
+  if (!visits_.empty()) {
+    const VisitRecord& visit = visits_.back();
+    if (visit.copy_end > visit.copy_first && index > visit.copy_first && index < visit.copy_end) {
+      inside_copy = true;
+      copy_event = visit.copy_event;
+      copy_first = visit.copy_first;
+    } else if (index < visit.copy_end || (visit.errors && visit.copy_end == 0)) {
+      problems.push_back("a flush inside the visit of link " + std::to_string(visit.link) + " in fragment " +
+                         std::to_string(fragment) + " is not modelled");
+    }
+  }
+  for (int link = 0; link < links; ++link)
+    while (!dropped_[link].empty() && std::min(dropped_[link].back().when[0], dropped_[link].back().when[1]) > window.start_low)
+      dropped_[link].pop_back();
+
+  words.resize(index);
+  if (index == 0) {
+    trace.push_back("fragment " + std::to_string(fragment) + " discarded by the flush");
+    return;
+  }
+  if (inside_copy)
+    words.push_back({(type_trailer << 29) | (1u << 27) | ((copy_event & 0xfff) << 12) |
+                     uint32_t((index - copy_first + 1) & 0xfff)});
+  uint32_t count = uint32_t(words.size() + 1);
+  words.push_back({0xf0000000u | (1u << 24) | (count & 0xfffff)});
+  trace.push_back("fragment " + std::to_string(fragment) + " cut by the flush at word " + std::to_string(index));
 }
 
 void Builder::run() {
   Corners free = both(0.0, 0.0);
-  for (size_t fragment = 0; fragment < triggers_.size(); ++fragment) {
-    const TriggerEntry& trigger = triggers_[fragment];
-    const ObservedFragment* observed = observation(fragment);
-    fragments.emplace_back();
-    std::vector<PredictedWord>& words = fragments.back();
-    current_ = &words;
+  size_t next_window = 0;
+  size_t fragment = 0;
+  pops.assign(triggers_.size(), both(never, never));
+  for (size_t index = 0; index < triggers_.size(); ++index) {
+    if (lost_[index]) continue;
+    trigger_ = index;
+    const TriggerEntry& trigger = triggers_[index];
 
-    // pop the trigger
-    Corners shown = trigger_visible(fragment);
+    // pop the trigger, after any flush or reset that certainly came first
+    Corners shown = trigger_visible(index);
     Corners time = both(std::max(shown[0], free[0]) + timing_.pop_cycles_min * sys_ns,
                         std::max(shown[1], free[1]) + timing_.pop_cycles_max * sys_ns);
+    while (next_window < windows_.size() && windows_[next_window].start_high < std::min(time[0], time[1])) {
+      apply_window(windows_[next_window++]);
+      for (int corner = 0; corner < 2; ++corner)
+        time[corner] = std::max(time[corner], resume_[corner] + (corner ? timing_.pop_cycles_max : timing_.pop_cycles_min) * sys_ns);
+    }
+    pops[index] = time;
+    const ObservedFragment* observed = observation(fragment);
+    fragments.emplace_back();
+    restart_before.push_back(restart_next_);
+    restart_next_ = false;
+    emitted_.clear();
+    visits_.clear();
+    std::vector<PredictedWord>& words = fragments.back();
+    current_ = &words;
+    Corners pop = time;
     for (auto& state : state_)
       for (int corner = 0; corner < 2; ++corner)
         state.credit[corner] =
@@ -346,7 +563,7 @@ void Builder::run() {
       high = 0;
       for (int builder = 0; builder < 2; ++builder)
         for (int latency = 0; latency < 2; ++latency) {
-          int count = std::max(0, newest_count(when[builder], latency) - int(fragment) - 1);
+          int count = occupancy(when[builder], latency, index);
           low = std::min(low, count);
           high = std::max(high, count);
         }
@@ -360,19 +577,19 @@ void Builder::run() {
     emit(words, {0xe0000000u | (trigger.event & 0xffffff)}, time);
     emit(words, {0xe1000000u | (trigger.bunch & 0xfff), 1, occupancy_low, occupancy_high}, time);
 
-    // link data
+    // link data, each link's place led by its code 11 word
     for (int link = 0; link < links; ++link) {
-      if (!((registers_.link_enable >> link) & 1)) continue;
-      if (state_[link].blocked) {
-        trace.push_back("fragment " + std::to_string(fragment) + " link " + std::to_string(link) + ": blocked");
-        continue;
-      }
       size_t before = words.size();
-      visit(fragment, link, time);
+      report_dropped(fragment, link, pop);
+      if (((registers_.link_enable >> link) & 1) && state_[link].blocked)
+        trace.push_back("fragment " + std::to_string(fragment) + " link " + std::to_string(link) + ": blocked");
+      else if ((registers_.link_enable >> link) & 1)
+        visit(fragment, link, time);
       std::vector<PredictedWord> added(words.begin() + long(before), words.end());
       words.resize(before);
       for (auto& word : added) emit(words, word, time);
     }
+    size_t section_end = words.size();
 
     // summary words
     uint32_t blocked = 0;
@@ -395,8 +612,8 @@ void Builder::run() {
       if (!((registers_.link_enable >> link) & 1)) continue;
       const auto& queue = events_[link];
       long written[2] = {0, 0}, started[2] = {0, 0};
-      for (size_t index = state_[link].head; index < queue.size(); ++index) {
-        const LinkEvent& event = queue[index];
+      for (size_t event_index = state_[link].head; event_index < queue.size(); ++event_index) {
+        const LinkEvent& event = queue[event_index];
         Corners event_shown = visible(event);
         for (int corner = 0; corner < 2; ++corner) {
           if (event_shown[corner] <= time[corner]) written[corner] += long(event.words.size());
@@ -423,12 +640,40 @@ void Builder::run() {
     // fragment trailer
     uint32_t count = uint32_t(words.size() + 1);
     emit(words, {0xf0000000u | (count & 0xfffff)}, time);
+
+    // a flush or reset that may have come while the fragment was built
+    double latest = std::max(time[0], time[1]);
+    while (next_window < windows_.size() && windows_[next_window].start_low <= latest) {
+      const Window& window = windows_[next_window++];
+      if (window.kind == "flush") {
+        flush_cut(fragment, window, section_end);
+      } else if (window.kind == "sys" || window.kind == "eth") {
+        problems.push_back("the " + window.origin + " may meet fragment " + std::to_string(fragment));
+      } else if (window.kind == "trk_l" || window.kind == "trk_r") {
+        for (const auto& visit : visits_)
+          if (affects_link(window, visit.link) && visit.copy_end > visit.copy_first)
+            problems.push_back("the " + window.origin + " may meet the copy of link " + std::to_string(visit.link) +
+                               " in fragment " + std::to_string(fragment));
+      }
+      apply_window(window);
+    }
     free = time;
+    for (int corner = 0; corner < 2; ++corner) free[corner] = std::max(free[corner], resume_[corner]);
+
+    // a fragment discarded by a flush before its header leaves nothing in the log
+    if (fragments.back().empty()) {
+      restart_next_ = restart_next_ || restart_before.back();
+      fragments.pop_back();
+      restart_before.pop_back();
+      continue;
+    }
+    ++fragment;
   }
+  while (next_window < windows_.size()) apply_window(windows_[next_window++]);
 
   // blocked read sides go on dropping after the last trigger
   for (int link = 0; link < links; ++link)
-    if (state_[link].blocked) advance_blocked(triggers_.size(), link, both(never, never), -1);
+    if (state_[link].blocked) advance_blocked(size_t(-1), link, both(never, never), -1);
 }
 
 }

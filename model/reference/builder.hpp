@@ -7,6 +7,7 @@
 #include "checker.hpp"
 #include "common.hpp"
 #include "observation.hpp"
+#include "stream.hpp"
 #include "trigger.hpp"
 
 namespace reference {
@@ -51,11 +52,14 @@ class Builder {
  public:
   Builder(const Registers& registers, const Timing& timing, const std::vector<TriggerEntry>& triggers,
           const std::vector<std::vector<LinkEvent>>& events,
-          const std::vector<ObservedFragment>* observed);
+          const std::vector<ObservedFragment>* observed,
+          const std::vector<Window>& windows = {}, const std::vector<bool>& lost = {});
 
   void run();
 
   std::vector<std::vector<PredictedWord>> fragments;
+  std::vector<bool> restart_before;
+  std::vector<Corners> pops;
   std::vector<std::string> trace;
   std::vector<Decision> decisions;
   Counters counters[links];
@@ -72,9 +76,35 @@ class Builder {
     Corners credit;
   };
 
+  // an event with the error flag removed without being copied, reported by a code 11 word
+  struct Dropped {
+    Corners when;
+    int code = 0;
+    uint32_t event = 0;
+  };
+
+  // state of one link before its visit, so that a flush can take the visit back
+  struct VisitRecord {
+    int link = 0;
+    size_t first_word = 0;
+    size_t copy_first = 0;
+    size_t copy_end = 0;
+    uint32_t copy_event = 0;
+    bool errors = false;
+    LinkState state;
+    Counters counters;
+    size_t dropped = 0;
+  };
+
   Corners visible(const LinkEvent& event) const;
   Corners trigger_visible(size_t index) const;
   int newest_count(double time, int corner) const;
+  int occupancy(double time, int corner, size_t trigger) const;
+  size_t next_kept(size_t trigger) const;
+  void note_dropped(int link, const LinkEvent& event, Corners when);
+  void report_dropped(size_t fragment, int link, Corners pop);
+  void apply_window(const Window& window);
+  void flush_cut(size_t fragment, const Window& window, size_t section_end);
   bool newest_event(double time, int corner, uint32_t& event) const;
   int decide(size_t fragment, int link, const std::string& kind, const std::vector<std::string>& choices,
              bool certain, int certain_choice, int observed_choice);
@@ -90,6 +120,16 @@ class Builder {
   const std::vector<TriggerEntry>& triggers_;
   const std::vector<std::vector<LinkEvent>>& events_;
   const std::vector<ObservedFragment>* observed_;
+  std::vector<Window> windows_;
+  std::vector<bool> lost_;
+  std::vector<int> kept_before_;
+  std::vector<int> last_kept_;
+  size_t trigger_ = 0;
+  std::vector<Corners> emitted_;
+  std::vector<VisitRecord> visits_;
+  std::vector<Dropped> dropped_[links];
+  bool restart_next_ = false;
+  Corners resume_;
   LinkState state_[links];
   Corners first_pop_;
   double drain_end_ = 0.0;

@@ -7,8 +7,47 @@ namespace reference {
 
 void Checker::note(int64_t sample, const std::string& text) { actions.push_back({sample, text}); }
 
+void Checker::begin_window(const CheckerWindow& window, int64_t sample) {
+  if (in_event_) {
+    if (window.resync) {
+      ++counters.resync_cut;
+      if (!resync_pending_) resync_event_ = current_.number;
+      resync_pending_ = true;
+      note(sample, "resync cut event " + std::to_string(current_.number));
+    } else {
+      note(sample, "event " + std::to_string(current_.number) + " abandoned by a reset");
+    }
+    in_event_ = false;
+  }
+  note(sample, "input fifo closed by " + window.origin);
+  discarding_ = true;
+  assembly_bytes_ = 0;
+  stray_ = false;
+  pending_cause_ = 0;
+}
+
 void Checker::run(const std::vector<ReceiverOutput>& outputs) {
+  size_t next = 0;
+  bool begun = false;
   for (const ReceiverOutput& output : outputs) {
+    // words that meet a closed input fifo are dropped, headers included
+    double time = double(output.sample) * sample_ns;
+    bool dropped = false;
+    while (next < windows.size() && time >= windows[next].start_low) {
+      const CheckerWindow& window = windows[next];
+      if (time < window.start_high || (time >= window.end_low && time < window.end_high))
+        problems.push_back("link " + std::to_string(link_) + " frame at sample " + std::to_string(output.sample) +
+                           " meets an edge of the " + window.origin);
+      if (!begun) begin_window(window, output.sample);
+      begun = true;
+      if (time < window.end_high) {
+        dropped = true;
+        break;
+      }
+      ++next;
+      begun = false;
+    }
+    if (dropped) continue;
     if (output.kind == ReceiverOutput::unlock) unlock(output.sample);
     else byte(output);
   }
@@ -145,6 +184,12 @@ void Checker::open(uint32_t header, bool parity_error, int64_t sample) {
   marked_words_ = parity_error ? 1 : 0;
   current_.words.push_back((header & ~(0x1fu << 24)) | (uint32_t(link_) << 24));
   note(sample, "header " + std::to_string(current_.number));
+
+  if (resync_pending_) {
+    current_.words.push_back(error_word(link_, error_resync_cut, 0, resync_event_));
+    current_.error = true;
+    resync_pending_ = false;
+  }
 
   if (pending_cause_) {
     format_word(pending_cause_);

@@ -24,6 +24,16 @@ struct CheckerAction {
   std::string text;
 };
 
+// a span in which the input FIFO takes no writes, from a flush (resync) or a reset, in ns from t0
+struct CheckerWindow {
+  double start_low = 0.0;
+  double start_high = 0.0;
+  double end_low = 0.0;
+  double end_high = 0.0;
+  bool resync = false;
+  std::string origin;
+};
+
 class Checker {
  public:
   Checker(int link, const Registers& registers) : link_(link), registers_(registers) {}
@@ -33,6 +43,8 @@ class Checker {
   std::vector<LinkEvent> events;
   std::vector<std::pair<int64_t, uint32_t>> words;
   std::vector<CheckerAction> actions;
+  std::vector<CheckerWindow> windows;
+  std::vector<std::string> problems;
   Counters counters;
 
  private:
@@ -49,6 +61,7 @@ class Checker {
   void cut(int code, int64_t sample);
   void finish(int64_t sample);
   void note(int64_t sample, const std::string& text);
+  void begin_window(const CheckerWindow& window, int64_t sample);
 
   int link_;
   Registers registers_;
@@ -65,6 +78,8 @@ class Checker {
   bool format_written_ = false;
   int received_words_ = 0;
   int marked_words_ = 0;
+  bool resync_pending_ = false;
+  uint32_t resync_event_ = 0;
 };
 
 }

@@ -22,6 +22,61 @@ const std::vector<std::pair<std::string, uint32_t>>& register_addresses() {
   return table;
 }
 
+const std::vector<std::pair<std::string, uint32_t>>& host_addresses() {
+  static const std::vector<std::pair<std::string, uint32_t>> table = {
+      {"ID", 0x00},           {"VERSION", 0x01},          {"CONTROL", 0x02},       {"STATUS", 0x03},
+      {"LINK_LOCKED", 0x04},  {"LINK_BLOCKED", 0x05},     {"WARNING_SET", 0x30},   {"WARNING_CLEAR", 0x31},
+      {"BUSY_SET", 0x32},     {"BUSY_CLEAR", 0x33},       {"FULL_LINKS_SET", 0x34}, {"FULL_LINKS_CLEAR", 0x35},
+      {"FULL_EVENTS", 0x36},  {"EVENT_NUMBER", 0x38},     {"TRIGGER_PEAK", 0x39},  {"TRIGGERS", 0x50},
+      {"TRIGGERS_LOST", 0x51}, {"COMMAND_ERRORS", 0x52},  {"FRAGMENTS", 0x53},     {"FRAMES_BAD", 0x54},
+      {"REQUESTS_DROPPED", 0x55}, {"MESSAGES_IGNORED", 0x56}, {"RETRANSMITS", 0x57}};
+  return table;
+}
+
+bool address_of(const std::string& name, uint32_t& address) {
+  for (auto* table : {&register_addresses(), &host_addresses()})
+    for (auto& entry : *table)
+      if (entry.first == name) {
+        address = entry.second;
+        return true;
+      }
+  return false;
+}
+
+const std::vector<std::string>& domain_names() {
+  static const std::vector<std::string> names = {"sclk_l", "sclk_r", "trk_l", "trk_r", "sys",
+                                                 "mach",   "eth",    "rx",    "sdr"};
+  return names;
+}
+
+int domain_bit(const std::string& name) {
+  const auto& names = domain_names();
+  for (size_t k = 0; k < names.size(); ++k)
+    if (names[k] == name) return int(k) + 2;
+  return -1;
+}
+
+std::vector<HostAction> read_stream_actions(const std::string& path) {
+  std::vector<HostAction> actions;
+  std::ifstream input(path);
+  if (!input) return actions;
+  std::string line;
+  while (std::getline(input, line)) {
+    if (line.empty() || line[0] == '#') continue;
+    std::istringstream fields(line);
+    HostAction action;
+    fields >> action.crossing >> action.kind;
+    if (action.kind == "write") fields >> std::hex >> action.address >> action.value >> action.name;
+    else if (action.kind == "read") fields >> std::hex >> action.address >> action.name;
+    else if (action.kind == "reset") fields >> action.name;
+    else if (action.kind == "stop") fields >> action.length;
+    else fail(path + ": unknown action " + line);
+    if (fields.fail()) fail(path + ": bad action " + line);
+    actions.push_back(action);
+  }
+  return actions;
+}
+
 bool Registers::set(const std::string& name, uint32_t value) {
   if (name == "LINK_TIMEOUT") link_timeout = value & 0xfffff;
   else if (name == "MAX_WORDS") max_words = value & 0xfff;
@@ -39,7 +94,7 @@ bool Registers::set(const std::string& name, uint32_t value) {
 const std::vector<std::string>& counter_names() {
   static const std::vector<std::string> names = {
       "repaired",  "parity",          "framing", "erratic",    "unlock", "format", "max_words",
-      "fifo_full", "unlock_in_event", "timeout", "misaligned", "beyond", "slow"};
+      "fifo_full", "unlock_in_event", "timeout", "misaligned", "beyond", "slow", "resync_cut"};
   return names;
 }
 
@@ -57,6 +112,7 @@ uint64_t& counter_field(Counters& counters, const std::string& name) {
   if (name == "misaligned") return counters.misaligned;
   if (name == "beyond") return counters.beyond;
   if (name == "slow") return counters.slow;
+  if (name == "resync_cut") return counters.resync_cut;
   fail("unknown counter " + name);
 }
 

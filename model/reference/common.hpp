@@ -37,6 +37,8 @@ enum ErrorCode {
   error_format = 7,
   error_beyond = 8,
   error_slow = 9,
+  error_resync_cut = 10,
+  error_dropped = 11,
 };
 
 enum FormatCause {
@@ -76,6 +78,7 @@ struct Counters {
   uint64_t misaligned = 0;
   uint64_t beyond = 0;
   uint64_t slow = 0;
+  uint64_t resync_cut = 0;
 };
 
 const std::vector<std::string>& counter_names();
@@ -100,6 +103,21 @@ CommandBits read_commands(const std::string& path);
 void write_commands(const std::string& path, const CommandBits& commands);
 
 const std::vector<std::pair<std::string, uint32_t>>& register_addresses();
+const std::vector<std::pair<std::string, uint32_t>>& host_addresses();
+bool address_of(const std::string& name, uint32_t& address);
+
+// host actions during the stream, at the start of a crossing
+struct HostAction {
+  int64_t crossing = 0;
+  std::string kind;
+  uint32_t address = 0;
+  uint32_t value = 0;
+  std::string name;
+  int64_t length = 0;
+};
+const std::vector<std::string>& domain_names();
+int domain_bit(const std::string& name);
+std::vector<HostAction> read_stream_actions(const std::string& path);
 Registers read_host_actions(const std::string& path);
 
 std::string hex8(uint32_t value);

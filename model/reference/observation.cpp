@@ -62,6 +62,10 @@ std::vector<ObservedFragment> observe_fragments(const std::vector<Datagram>& dat
       } else if (type == 5) {
         int code = int((word >> 20) & 15);
         LinkSection& section = fragment.sections[link];
+        if (code == error_dropped) {
+          section.dropped = true;
+          continue;
+        }
         section.present = true;
         if (code == error_timeout) section.timeout = true;
         if (code == error_slow) section.slow = true;

@@ -20,6 +20,7 @@ struct LinkSection {
   bool timeout = false;
   bool slow = false;
   bool misaligned = false;
+  bool dropped = false;
   std::vector<int> beyond;
   int event = -1;
 };

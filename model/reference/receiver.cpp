@@ -73,11 +73,19 @@ void Receiver::run(const std::vector<uint8_t>& samples) {
   auto sample = [&](int64_t n) -> int { return n < 0 ? 1 : samples[size_t(n)]; };
 
   int64_t search = 0;
+  size_t next_reset = 0;
   while (true) {
     // hunt for a start edge
     int64_t edge = search;
     while (edge < count && !(sample(edge - 1) == 1 && sample(edge) == 0)) ++edge;
     if (edge >= count) break;
+
+    // a trk reset leaves the receiver hunting and unlocked, and only falls on an idle line
+    while (next_reset < resets.size() && resets[next_reset] <= edge) {
+      locked = false;
+      lock_counter_ = 0;
+      ++next_reset;
+    }
     int64_t centre = edge + 2;
 
     // track one frame

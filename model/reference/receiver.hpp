@@ -37,6 +37,7 @@ class Receiver {
   std::vector<FrameRecord> frames;
   std::vector<ReceiverOutput> outputs;
   std::vector<int64_t> bit_centres;
+  std::vector<int64_t> resets;
   Counters counters;
   bool locked = false;
 

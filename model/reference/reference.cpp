@@ -11,6 +11,7 @@
 #include "common.hpp"
 #include "observation.hpp"
 #include "receiver.hpp"
+#include "stream.hpp"
 #include "trigger.hpp"
 
 using namespace reference;
@@ -88,20 +89,36 @@ int main(int argc, char** argv) {
     }
   }
   CommandBits commands = read_commands(input + "/trigger.txt");
+  std::vector<HostAction> actions = read_stream_actions(input + "/actions.txt");
+  StreamPlan plan = plan_machine(actions);
   TriggerDecoder decoder;
-  decoder.run(commands);
+  decoder.run(commands, plan.machine);
+  plan_windows(actions, decoder, registers, plan);
 
-  std::vector<std::string> problems;
-  for (const auto& broadcast : decoder.broadcasts)
-    if (broadcast.valid && broadcast.command == 3 && !decoder.entries.empty() &&
-        broadcast.crossing > decoder.entries.front().crossing)
-      problems.push_back("resync after the first trigger is not modelled");
+  std::vector<std::string> problems = decoder.problems;
+  for (const auto& problem : plan.problems) problems.push_back(problem);
 
-  // the newest trigger is taken as the last trigger fifo entry, which holds while the numbering is consecutive
-  for (const auto& broadcast : decoder.broadcasts)
-    if (broadcast.valid && broadcast.command == 2 && !decoder.entries.empty() &&
-        broadcast.crossing > decoder.entries.front().crossing)
-      problems.push_back("event counter reset after the first trigger is not modelled");
+  // the newest trigger is taken as the last trigger fifo entry, which holds while the numbering is consecutive,
+  // so an event counter reset needs an empty trigger fifo, which a flush or a reset after the last trigger gives
+  for (const auto& broadcast : decoder.broadcasts) {
+    if (!broadcast.valid || broadcast.command != 2) continue;
+    int64_t previous = -1;
+    for (const auto& entry : decoder.entries)
+      if (entry.crossing < broadcast.crossing) previous = entry.crossing;
+    if (previous < 0) continue;
+    bool emptied = false;
+    for (const auto& window : plan.windows)
+      if ((window.kind == "flush" || window.kind == "sys" || window.kind == "mach") &&
+          window.start_low > double(previous) * crossing_ns && window.end_high < double(broadcast.crossing) * crossing_ns)
+        emptied = true;
+    if (!emptied) problems.push_back("event counter reset at crossing " + std::to_string(broadcast.crossing) +
+                                     " with triggers that may still be queued is not modelled");
+  }
+  std::vector<Window> builder_windows;
+  for (const auto& window : plan.windows)
+    if (window.kind != "mach" && window.kind != "sclk_l" && window.kind != "sclk_r" && window.kind != "rx" &&
+        window.kind != "sdr")
+      builder_windows.push_back(window);
 
   // links
   std::vector<std::vector<LinkEvent>> events(links);
@@ -111,9 +128,32 @@ int main(int argc, char** argv) {
     if (samples.size() != commands.accept.size() * samples_per_crossing)
       fail("link " + std::to_string(link) + " sample count does not match the trigger stream");
     Receiver receiver(registers.lock_limit);
-    receiver.run(samples);
     Checker checker(link, registers);
+    for (const auto& window : plan.windows) {
+      if (!affects_link(window, link)) continue;
+      CheckerWindow closed;
+      closed.start_low = window.start_low;
+      closed.start_high = window.start_high;
+      closed.end_low = window.end_low;
+      closed.end_high = window.end_high;
+      closed.resync = window.kind == "flush";
+      closed.origin = window.origin;
+      if (window.kind != "sclk_l" && window.kind != "sclk_r") checker.windows.push_back(closed);
+      if (window.kind == "trk_l" || window.kind == "trk_r") receiver.resets.push_back(int64_t(window.end_high / sample_ns));
+
+      // the receiver side of a sclk or trk reset is modelled on an idle line only
+      if (window.kind == "flush" || window.kind == "sys") continue;
+      int64_t from = std::max<int64_t>(0, int64_t((window.start_low - 400.0) / sample_ns));
+      int64_t to = std::min<int64_t>(int64_t(samples.size()), int64_t((window.end_high + 100.0) / sample_ns));
+      for (int64_t n = from; n < to; ++n)
+        if (!samples[size_t(n)]) {
+          problems.push_back("the " + window.origin + " meets traffic on link " + std::to_string(link));
+          break;
+        }
+    }
+    receiver.run(samples);
     checker.run(receiver.outputs);
+    for (const auto& problem : checker.problems) problems.push_back(problem);
     char name[32];
     std::snprintf(name, sizeof name, "/link%02d.trace", link);
     write_link_trace(output + name, receiver, checker);
@@ -123,13 +163,44 @@ int main(int argc, char** argv) {
     counters[link].max_words = checker.counters.max_words;
     counters[link].fifo_full = checker.counters.fifo_full;
     counters[link].unlock_in_event = checker.counters.unlock_in_event;
+    counters[link].resync_cut = checker.counters.resync_cut;
   }
 
   // builder
   std::vector<Datagram> datagrams;
   std::vector<ObservedFragment> observed;
   if (!observe.empty()) observed = observe_fragments(read_datagrams(observe));
-  Builder builder(registers, timing, decoder.entries, events, observe.empty() ? nullptr : &observed);
+  // triggers still queued when a flush or a reset starts are lost, which the pop times of the builder show
+  std::vector<bool> lost(decoder.entries.size(), false);
+  std::vector<std::string> lost_problems;
+  for (int pass = 0; pass < 8; ++pass) {
+    Builder trial(registers, timing, decoder.entries, events, nullptr, builder_windows, lost);
+    trial.run();
+    std::vector<bool> next(decoder.entries.size(), false);
+    lost_problems.clear();
+    for (size_t index = 0; index < decoder.entries.size(); ++index) {
+      double arrival = double(decoder.entries[index].crossing) * crossing_ns;
+      for (const auto& window : plan.windows) {
+        if (window.kind != "flush" && window.kind != "sys" && window.kind != "mach") continue;
+        if (window.touches(arrival)) {
+          if (window.certainly_inside(arrival)) next[index] = true;
+          else lost_problems.push_back("trigger " + std::to_string(index + 1) + " arrives at an edge of the " + window.origin);
+          continue;
+        }
+        if (arrival > window.start_low) continue;
+        double early = std::min(trial.pops[index][0], trial.pops[index][1]);
+        double late = std::max(trial.pops[index][0], trial.pops[index][1]);
+        if (early > window.start_high) next[index] = true;
+        else if (late >= window.start_low && window.kind != "flush")
+          lost_problems.push_back("trigger " + std::to_string(index + 1) + " may be taken before or after the " + window.origin);
+      }
+    }
+    if (next == lost) break;
+    lost = next;
+  }
+  for (auto& problem : lost_problems) problems.push_back(problem);
+
+  Builder builder(registers, timing, decoder.entries, events, observe.empty() ? nullptr : &observed, builder_windows, lost);
   builder.run();
   for (auto& problem : builder.problems) problems.push_back(problem);
 
@@ -150,11 +221,15 @@ int main(int argc, char** argv) {
   // prediction
   std::ofstream prediction(output + "/prediction.txt");
   uint64_t sequence = 0;
-  for (const auto& fragment : builder.fragments) {
+  uint64_t datagram_count = 0;
+  for (size_t index = 0; index < builder.fragments.size(); ++index) {
+    const auto& fragment = builder.fragments[index];
+    if (builder.restart_before[index]) sequence = 0;
     size_t parts = (fragment.size() + datagram_words - 1) / datagram_words;
     for (size_t part = 0; part < parts; ++part) {
       int flags = (part == 0 ? 1 : 0) | (part + 1 == parts ? 2 : 0);
       prediction << sequence++ << " " << flags;
+      ++datagram_count;
       size_t end = std::min(fragment.size(), (part + 1) * datagram_words);
       for (size_t index = part * datagram_words; index < end; ++index) prediction << " " << token(fragment[index]);
       prediction << "\n";
@@ -168,6 +243,7 @@ int main(int argc, char** argv) {
     total.misaligned = builder.counters[link].misaligned;
     total.beyond = builder.counters[link].beyond;
     total.slow = builder.counters[link].slow;
+    total.resync_cut = counters[link].resync_cut;
     for (const auto& name : counter_names())
       counter_file << link << " " << name << " " << counter_field(total, name) << "\n";
   }
@@ -193,7 +269,9 @@ int main(int argc, char** argv) {
     else ++unresolved;
   }
 
-  std::cout << "reference: " << decoder.entries.size() << " triggers, " << sequence << " datagrams, "
+  size_t lost_count = size_t(std::count(lost.begin(), lost.end(), true));
+  std::cout << "reference: " << decoder.entries.size() << " triggers, " << lost_count << " lost, "
+            << builder.fragments.size() << " fragments, " << datagram_count << " datagrams, "
             << resolved << " decisions observed, " << unresolved << " decisions unresolved\n";
   for (size_t k = 0; k < problems.size() && k < 10; ++k) std::cout << "problem: " << problems[k] << "\n";
   if (problems.size() > 10) std::cout << "problem: " << problems.size() - 10 << " more\n";

@@ -86,6 +86,7 @@ struct Scenario {
   std::vector<std::pair<std::string, uint32_t>> registers;
   std::vector<std::pair<std::string, double>> timing;
   CommandBits commands;
+  std::vector<HostAction> actions;
   LinkSpec specs[links];
 };
 
@@ -198,6 +199,35 @@ Scenario parse(const std::string& path) {
         double gap = -mean * std::log(std::max(random.uniform(), 1e-12));
         cursor += std::max(minimum, long(std::llround(gap)));
       }
+    } else if (key == "write" || key == "read") {
+      need(key == "write" ? 3 : 2);
+      HostAction action;
+      action.crossing = cursor;
+      action.kind = key;
+      action.name = words[1];
+      if (!address_of(words[1], action.address)) {
+        if (words[1].rfind("0x", 0) != 0) fail(where() + "unknown register " + words[1]);
+        action.address = uint32_t(std::stoul(words[1], nullptr, 16));
+      }
+      if (key == "write") action.value = uint32_t(std::stoul(words[2], nullptr, 0));
+      scenario.actions.push_back(action);
+    } else if (key == "reset") {
+      need(2);
+      if (domain_bit(words[1]) < 0) fail(where() + "unknown domain " + words[1]);
+      HostAction action;
+      action.crossing = cursor;
+      action.kind = "reset";
+      action.name = words[1];
+      scenario.actions.push_back(action);
+    } else if (key == "clock_stop") {
+      need(2);
+      HostAction action;
+      action.crossing = cursor;
+      action.kind = "stop";
+      action.length = long(std::llround(std::stod(words[1]) * 1000.0 / crossing_ns));
+      if (action.length < 1) fail(where() + "clock stop shorter than a crossing");
+      scenario.actions.push_back(action);
+      cursor += action.length;
     } else if (key == "link") {
       need(3);
       for (int link : selection(words[1])) {
@@ -533,6 +563,32 @@ int main(int argc, char** argv) {
 
   std::ofstream timing(directory + "/timing.txt");
   for (auto& entry : scenario.timing) timing << entry.first << " " << entry.second << "\n";
+
+  // no command can be sent while the machine clock is stopped
+  for (auto& action : scenario.actions) {
+    if (action.kind != "stop") continue;
+    for (int64_t crossing = action.crossing; crossing < action.crossing + action.length; ++crossing)
+      if (size_t(crossing) < scenario.commands.accept.size() &&
+          (scenario.commands.accept[size_t(crossing)] || !scenario.commands.broadcast[size_t(crossing)])) {
+        std::cerr << "stimulus: crossing " << crossing << " carries a command while the machine clock is stopped\n";
+        return 1;
+      }
+  }
+  std::ofstream actions(directory + "/actions.txt");
+  for (auto& action : scenario.actions) {
+    char text[96];
+    if (action.kind == "write")
+      std::snprintf(text, sizeof text, "%lld write %04x %08x %s\n", (long long)action.crossing, action.address,
+                    action.value, action.name.c_str());
+    else if (action.kind == "read")
+      std::snprintf(text, sizeof text, "%lld read %04x %s\n", (long long)action.crossing, action.address,
+                    action.name.c_str());
+    else if (action.kind == "reset")
+      std::snprintf(text, sizeof text, "%lld reset %s\n", (long long)action.crossing, action.name.c_str());
+    else
+      std::snprintf(text, sizeof text, "%lld stop %lld\n", (long long)action.crossing, (long long)action.length);
+    actions << text;
+  }
 
   std::ofstream host(directory + "/host.txt");
   for (auto& entry : scenario.registers) {

@@ -2,15 +2,38 @@
 
 namespace reference {
 
-void TriggerDecoder::run(const CommandBits& commands) {
+void TriggerDecoder::run(const CommandBits& commands, const std::vector<MachineReset>& resets) {
   uint32_t bunch = 0;
   uint32_t event = 0;
   int position = -1;
   uint32_t frame = 0;
+  bool bunch_known = true;
+  size_t next = 0;
 
   for (size_t crossing = 0; crossing < commands.accept.size(); ++crossing) {
+    int64_t now = int64_t(crossing);
+    bool command = commands.accept[crossing] || !commands.broadcast[crossing];
+
+    // a mach reset clears the decoder and both counters, and the bunch counter restarts at a crossing the model cannot place
+    while (next < resets.size() && now > resets[next].end_high) {
+      event = 0;
+      bunch = 0;
+      position = -1;
+      bunch_known = false;
+      ++next;
+    }
+    if (next < resets.size() && now >= resets[next].start_low) {
+      bool certain = now >= resets[next].start_high && now < resets[next].end_low;
+      if (command && !certain)
+        problems.push_back("crossing " + std::to_string(crossing) + " carries a command at the edge of a mach reset");
+      continue;
+    }
+
     if (commands.accept[crossing]) {
       event = (event + 1) & 0xffffff;
+      if (!bunch_known)
+        problems.push_back("trigger at crossing " + std::to_string(crossing) +
+                           " comes after a mach reset and before a bunch counter reset");
       entries.push_back({int64_t(crossing), event, bunch});
     }
 
@@ -26,16 +49,17 @@ void TriggerDecoder::run(const CommandBits& commands) {
       ++position;
       if (position == 7) {
         position = -1;
-        int command = int(frame & 15);
+        int code = int(frame & 15);
         int ones = 0;
         for (int k = 0; k < 5; ++k) ones += (frame >> k) & 1;
         bool valid = (ones & 1) && ((frame >> 5) & 1);
-        broadcasts.push_back({int64_t(crossing), command, valid});
+        broadcasts.push_back({int64_t(crossing), code, valid});
         if (!valid) {
           ++bad_commands;
-        } else if (command == 1) {
+        } else if (code == 1) {
           bunch_reset = true;
-        } else if (command == 2) {
+          bunch_known = true;
+        } else if (code == 2) {
           event = 0;
         }
       }

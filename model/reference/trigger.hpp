@@ -1,6 +1,7 @@
 #pragma once
 
 #include <cstdint>
+#include <string>
 #include <vector>
 
 #include "common.hpp"
@@ -19,11 +20,20 @@ struct BroadcastRecord {
   bool valid = false;
 };
 
+// crossings in which the mach domain is held in reset, with the uncertain edges of that span
+struct MachineReset {
+  int64_t start_low = 0;
+  int64_t start_high = 0;
+  int64_t end_low = 0;
+  int64_t end_high = 0;
+};
+
 struct TriggerDecoder {
-  void run(const CommandBits& commands);
+  void run(const CommandBits& commands, const std::vector<MachineReset>& resets = {});
 
   std::vector<TriggerEntry> entries;
   std::vector<BroadcastRecord> broadcasts;
+  std::vector<std::string> problems;
   uint64_t bad_commands = 0;
 };
 

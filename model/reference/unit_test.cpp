@@ -625,8 +625,9 @@ void test_rejoin() {
   expected = fragment_words(triggers, 1, {0xc0000003u});
   expect(bench.values(builder, 1) == expected, "blocked links skipped", hex_list(bench.values(builder, 1)));
 
-  // link 0 rejoined with event 2, which is removed and not copied
+  // link 0 rejoined with event 2, which is removed and not copied, and link 1 reports its dropped error event
   std::vector<uint32_t> body = events[0][1].words;
+  body.push_back(error_word(1, error_dropped, 0x01, 2));
   body.push_back(0xc0000002u);
   expected = fragment_words(triggers, 2, body);
   expect(bench.values(builder, 2) == expected, "rejoining event removed and next trigger copied",

@@ -1,0 +1,136 @@
+#include "stream.hpp"
+
+#include <algorithm>
+#include <cstring>
+
+namespace reference {
+
+namespace {
+
+// assumed host and control timing, in ns
+constexpr double write_low = 600.0;
+constexpr double write_high = 10000.0;
+constexpr double reply_low = 500.0;
+constexpr double reply_high = 3000.0;
+constexpr double reset_length = 2560.0;
+constexpr double reset_spread = 200.0;
+constexpr double broadcast_low = 25.0;
+constexpr double broadcast_high = 500.0;
+constexpr double flush_low = 100.0;
+constexpr double flush_high = 2000.0;
+constexpr double stop_detect_low = 200.0;
+constexpr double stop_detect_high = 1000.0;
+constexpr double relock_low = 164000.0;
+constexpr double relock_high = 172000.0;
+
+Window span(const std::string& kind, double low, double high, double length_low, double length_high,
+            const std::string& origin) {
+  Window window;
+  window.kind = kind;
+  window.start_low = low;
+  window.start_high = high;
+  window.end_low = low + length_low;
+  window.end_high = high + length_high;
+  window.origin = origin;
+  return window;
+}
+
+}
+
+bool affects_link(const Window& window, int link) {
+  if (window.kind == "trk_l" || window.kind == "sclk_l") return link < 16;
+  if (window.kind == "trk_r" || window.kind == "sclk_r") return link >= 16;
+  return window.kind == "flush" || window.kind == "sys";
+}
+
+StreamPlan plan_machine(const std::vector<HostAction>& actions) {
+  StreamPlan plan;
+  for (const auto& action : actions) {
+    double due = double(action.crossing) * crossing_ns;
+    Window window;
+    if (action.kind == "stop") {
+      double restart = double(action.crossing + action.length) * crossing_ns;
+      window = span("mach", due + stop_detect_low, due + stop_detect_high, 0.0, 0.0, "machine clock stop");
+      window.end_low = restart + relock_low;
+      window.end_high = restart + relock_high;
+    } else if (action.kind == "reset" && action.name == "mach") {
+      window = span("mach", due + write_low, due + write_high, reset_length, reset_length + reset_spread, "mach reset");
+    } else {
+      continue;
+    }
+    plan.windows.push_back(window);
+    MachineReset reset;
+    reset.start_low = int64_t(window.start_low / crossing_ns);
+    reset.start_high = int64_t(window.start_high / crossing_ns) + 1;
+    reset.end_low = int64_t(window.end_low / crossing_ns);
+    reset.end_high = int64_t(window.end_high / crossing_ns) + 1;
+    plan.machine.push_back(reset);
+  }
+  std::sort(plan.machine.begin(), plan.machine.end(),
+            [](const MachineReset& a, const MachineReset& b) { return a.start_low < b.start_low; });
+  return plan;
+}
+
+void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& decoder, const Registers& registers,
+                  StreamPlan& plan) {
+  std::vector<Window> flushes;
+
+  // resync broadcasts that the decoder took
+  for (const auto& broadcast : decoder.broadcasts) {
+    if (!broadcast.valid || broadcast.command != 3) continue;
+    bool in_reset = false;
+    for (const auto& reset : plan.machine)
+      if (broadcast.crossing >= reset.start_low && broadcast.crossing <= reset.end_high) in_reset = true;
+    if (in_reset) continue;
+    double time = double(broadcast.crossing + 1) * crossing_ns;
+    flushes.push_back(span("flush", time + broadcast_low, time + broadcast_high, flush_low, flush_high,
+                           "resync broadcast at crossing " + std::to_string(broadcast.crossing)));
+  }
+
+  for (const auto& action : actions) {
+    double due = double(action.crossing) * crossing_ns;
+    std::string origin = action.kind + " " + action.name + " at crossing " + std::to_string(action.crossing);
+    if (action.kind == "reset") {
+      if (action.name == "mach") continue;
+      bool after_reply = action.name == "sys" || action.name == "eth" || action.name == "rx";
+      double low = due + write_low + (after_reply ? reply_low : 0.0);
+      double high = due + write_high + (after_reply ? reply_high : 0.0);
+      plan.windows.push_back(span(action.name, low, high, reset_length, reset_length + reset_spread, origin));
+      continue;
+    }
+    if (action.kind != "write") continue;
+    if (action.address == 0x02) {
+      if (action.value & 1) flushes.push_back(span("flush", due + write_low, due + write_high, flush_low, flush_high, origin));
+      if (action.value & 2) plan.problems.push_back("a counter clear during the stream is not modelled (" + origin + ")");
+      if (action.value & 0x7fc) plan.problems.push_back("write reset bits with a reset line, not a CONTROL write (" + origin + ")");
+      if (action.value & 0x30000) plan.problems.push_back("spy and playback are not modelled (" + origin + ")");
+      continue;
+    }
+    for (const auto& known : register_addresses()) {
+      if (known.second != action.address) continue;
+      Registers changed = registers;
+      changed.set(known.first, action.value);
+      if (std::memcmp(&changed, &registers, sizeof changed) != 0)
+        plan.problems.push_back("a builder setting changed during the stream is not modelled (" + origin + ")");
+    }
+  }
+
+  // a resync that arrives during a flush joins it
+  std::sort(flushes.begin(), flushes.end(), [](const Window& a, const Window& b) { return a.start_low < b.start_low; });
+  std::vector<Window> joined_flushes;
+  for (const auto& flush : flushes) {
+    if (!joined_flushes.empty() && flush.start_low <= joined_flushes.back().end_high) {
+      Window& joined = joined_flushes.back();
+      if (flush.start_high > joined.end_low)
+        plan.problems.push_back("a resync may or may not join the flush before it (" + flush.origin + ")");
+      joined.end_high = std::max(joined.end_high, flush.end_high);
+      continue;
+    }
+    joined_flushes.push_back(flush);
+  }
+  for (const auto& flush : joined_flushes) plan.windows.push_back(flush);
+  std::stable_sort(plan.windows.begin(), plan.windows.end(),
+                   [](const Window& a, const Window& b) { return a.start_low < b.start_low; });
+}
+
+}

@@ -1,0 +1,37 @@
+#pragma once
+
+#include <string>
+#include <vector>
+
+#include "common.hpp"
+#include "trigger.hpp"
+
+namespace reference {
+
+// A flush or the reset of one domain during the stream, in ns from t0. It starts between start_low and
+// start_high and ends between end_low and end_high.
+struct Window {
+  std::string kind;
+  double start_low = 0.0;
+  double start_high = 0.0;
+  double end_low = 0.0;
+  double end_high = 0.0;
+  std::string origin;
+
+  bool certainly_inside(double time) const { return time >= start_high && time < end_low; }
+  bool touches(double time) const { return time >= start_low && time < end_high; }
+};
+
+struct StreamPlan {
+  std::vector<MachineReset> machine;
+  std::vector<Window> windows;
+  std::vector<std::string> problems;
+};
+
+StreamPlan plan_machine(const std::vector<HostAction>& actions);
+void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& decoder, const Registers& registers,
+                  StreamPlan& plan);
+
+bool affects_link(const Window& window, int link);
+
+}
