@@ -9,7 +9,6 @@ namespace reference {
 namespace {
 
 constexpr double never = std::numeric_limits<double>::infinity();
-constexpr int held_words = 32;
 
 bool stale(uint32_t distance) { return distance > uint32_t(stale_limit); }
 
@@ -174,9 +173,11 @@ void Builder::emit(std::vector<PredictedWord>& words, PredictedWord word, Corner
   // the slow corner stalls when a slow drain would have filled the fragment buffer
   double per_word = 1000.0 / timing_.drain_words_per_us;
   double backlog = (drain_end_ - time[1]) / per_word;
-  double room = fragment_buffer_words - held_words;
+  double room = timing_.room_words;
   if (backlog >= room) time[1] = drain_end_ - room * per_word;
   drain_end_ = std::max(drain_end_, time[1]) + per_word;
+  for (const auto& stop : timing_.drain_stops)
+    if (drain_end_ > stop.first && drain_end_ - per_word < stop.second) drain_end_ = stop.second + per_word;
 }
 
 void Builder::block(int link, Corners time) {
@@ -579,6 +580,11 @@ void Builder::run() {
 
     // link data, each link's place led by its code 11 word
     for (int link = 0; link < links; ++link) {
+      // a trk reset that certainly started empties the input fifos of its side before the builder looks
+      while (next_window < windows_.size() &&
+             (windows_[next_window].kind == "trk_l" || windows_[next_window].kind == "trk_r") &&
+             windows_[next_window].end_high < std::min(time[0], time[1]))
+        apply_window(windows_[next_window++]);
       size_t before = words.size();
       report_dropped(fragment, link, pop);
       if (((registers_.link_enable >> link) & 1) && state_[link].blocked)
@@ -651,7 +657,8 @@ void Builder::run() {
         problems.push_back("the " + window.origin + " may meet fragment " + std::to_string(fragment));
       } else if (window.kind == "trk_l" || window.kind == "trk_r") {
         for (const auto& visit : visits_)
-          if (affects_link(window, visit.link) && visit.copy_end > visit.copy_first)
+          if (affects_link(window, visit.link) && visit.copy_end > visit.copy_first &&
+              std::max(emitted_[visit.copy_end - 1][0], emitted_[visit.copy_end - 1][1]) >= window.start_low)
             problems.push_back("the " + window.origin + " may meet the copy of link " + std::to_string(visit.link) +
                                " in fragment " + std::to_string(fragment));
       }

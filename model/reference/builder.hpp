@@ -21,7 +21,9 @@ struct Timing {
   double pop_cycles_max = 24.0;
   double switch_cycles_max = 2.0;
   double drain_words_per_us = 20.0;
+  double room_words = fragment_buffer_words - 32;
   double guard = 200.0;
+  std::vector<std::pair<double, double>> drain_stops;
 };
 
 // corner 0 has fast triggers, a fast builder and slow links, corner 1 the opposite

@@ -69,7 +69,7 @@ std::vector<HostAction> read_stream_actions(const std::string& path) {
     if (action.kind == "write") fields >> std::hex >> action.address >> action.value >> action.name;
     else if (action.kind == "read") fields >> std::hex >> action.address >> action.name;
     else if (action.kind == "reset") fields >> action.name;
-    else if (action.kind == "stop") fields >> action.length;
+    else if (action.kind == "stop" || action.kind == "stall") fields >> action.length;
     else fail(path + ": unknown action " + line);
     if (fields.fail()) fail(path + ": bad action " + line);
     actions.push_back(action);

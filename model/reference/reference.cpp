@@ -83,6 +83,7 @@ int main(int argc, char** argv) {
     double value;
     while (settings >> name >> value) {
       if (name == "drain") timing.drain_words_per_us = value;
+      else if (name == "room") timing.room_words = value;
       else if (name == "link_latency_min") timing.link_latency_min = value;
       else if (name == "link_latency_max") timing.link_latency_max = value;
       else fail("unknown timing setting " + name);
@@ -91,6 +92,9 @@ int main(int argc, char** argv) {
   CommandBits commands = read_commands(input + "/trigger.txt");
   std::vector<HostAction> actions = read_stream_actions(input + "/actions.txt");
   StreamPlan plan = plan_machine(actions);
+  for (const auto& action : actions)
+    if (action.kind == "stall")
+      timing.drain_stops.push_back({double(action.crossing) * crossing_ns, double(action.crossing + action.length) * crossing_ns});
   TriggerDecoder decoder;
   decoder.run(commands, plan.machine);
   plan_windows(actions, decoder, registers, plan);

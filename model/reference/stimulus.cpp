@@ -158,6 +158,9 @@ Scenario parse(const std::string& path) {
     if (key == "seed") {
       need(2);
       scenario.seed = std::stoull(words[1]);
+    } else if (key == "room") {
+      need(2);
+      scenario.timing.push_back({"room", std::stod(words[1])});
     } else if (key == "drain") {
       need(2);
       scenario.timing.push_back({"drain", std::stod(words[1])});
@@ -219,6 +222,13 @@ Scenario parse(const std::string& path) {
       action.kind = "reset";
       action.name = words[1];
       scenario.actions.push_back(action);
+    } else if (key == "ack_stall") {
+      need(2);
+      HostAction action;
+      action.crossing = cursor;
+      action.kind = "stall";
+      action.length = long(std::llround(std::stod(words[1]) * 1000.0 / crossing_ns));
+      scenario.actions.push_back(action);
     } else if (key == "clock_stop") {
       need(2);
       HostAction action;
@@ -227,7 +237,6 @@ Scenario parse(const std::string& path) {
       action.length = long(std::llround(std::stod(words[1]) * 1000.0 / crossing_ns));
       if (action.length < 1) fail(where() + "clock stop shorter than a crossing");
       scenario.actions.push_back(action);
-      cursor += action.length;
     } else if (key == "link") {
       need(3);
       for (int link : selection(words[1])) {
@@ -326,6 +335,7 @@ Scenario parse(const std::string& path) {
       fail(where() + "unknown keyword " + key);
     }
   }
+  for (auto& action : scenario.actions) cursor = std::max(cursor, long(action.crossing + action.length));
   if (scenario.commands.accept.size() < size_t(cursor)) {
     scenario.commands.accept.resize(size_t(cursor), 0);
     scenario.commands.broadcast.resize(size_t(cursor), 1);
@@ -586,7 +596,8 @@ int main(int argc, char** argv) {
     else if (action.kind == "reset")
       std::snprintf(text, sizeof text, "%lld reset %s\n", (long long)action.crossing, action.name.c_str());
     else
-      std::snprintf(text, sizeof text, "%lld stop %lld\n", (long long)action.crossing, (long long)action.length);
+      std::snprintf(text, sizeof text, "%lld %s %lld\n", (long long)action.crossing, action.kind.c_str(),
+                    (long long)action.length);
     actions << text;
   }
 

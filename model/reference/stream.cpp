@@ -9,9 +9,9 @@ namespace {
 
 // assumed host and control timing, in ns
 constexpr double write_low = 600.0;
-constexpr double write_high = 10000.0;
+constexpr double write_high = 3000.0;
 constexpr double reply_low = 500.0;
-constexpr double reply_high = 3000.0;
+constexpr double reply_high = 2000.0;
 constexpr double reset_length = 2560.0;
 constexpr double reset_spread = 200.0;
 constexpr double broadcast_low = 25.0;
