@@ -369,12 +369,27 @@ module tb_top;
 
     file = $fopen({case_directory, "/actions.txt"}, "r");
     if (file == 0) return;
+
+    // the host withholds its acknowledgements during a stall
     while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
       if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
       else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
       else if (kind == "reset") fields = $fscanf(file, "%s", name);
       else fields = $fscanf(file, "%d", length);
-      if (kind == "stop") continue;
+      if (kind == "stall") begin
+        host.ack_hold_from = commands.start_time + crossing * 25.0;
+        host.ack_hold_until = host.ack_hold_from + length * 25.0;
+      end
+    end
+    $fclose(file);
+
+    file = $fopen({case_directory, "/actions.txt"}, "r");
+    while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
+      if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
+      else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
+      else if (kind == "reset") fields = $fscanf(file, "%s", name);
+      else fields = $fscanf(file, "%d", length);
+      if (kind == "stop" || kind == "stall") continue;
       due = commands.start_time + crossing * 25.0;
       if ($realtime > due + 5000.0)
         $display("tb: %s %s due at %0.3f us starts late at %0.3f us", kind, name, due / 1000.0, $realtime / 1000.0);
@@ -525,8 +540,6 @@ module tb_top;
     right_links.start_time = commands.start_time;
     $display("tb: stream of %0d crossings and %0d triggers starts at %0.3f us",
              commands.crossings, commands.triggers, commands.start_time / 1000.0);
-    if ($value$plusargs("stall_host_from_us=%f", limit)) host.ack_hold_from = commands.start_time + limit * 1000.0;
-    if ($value$plusargs("stall_host_until_us=%f", limit)) host.ack_hold_until = commands.start_time + limit * 1000.0;
     throttle_timing.enabled = 1'b1;
     host.read_register(16'h0051, triggers_lost);
     fork

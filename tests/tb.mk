@@ -63,8 +63,19 @@ $(TB_SELFTEST): tb/frame_pkg.sv tb/rgmii_port.sv tb/host_model.sv tb/device_emul
 	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module host_selftest \
 	  -Mdir $(dir $@) -o Vhost_selftest $^ > $(dir $@)verilator.log 2>&1 || { tail -n 40 $(dir $@)verilator.log; exit 1; }
 
-tb-selftest: $(TB_SELFTEST) reference
+TB_THROTTLE_SELFTEST := $(TB_BUILD)/selftest/Vthrottle_selftest
+
+$(TB_THROTTLE_SELFTEST): tb/throttle_monitor.sv tb/throttle_selftest.sv
+	@mkdir -p $(dir $@)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module throttle_selftest \
+	  -Mdir $(dir $@)throttle -o ../Vthrottle_selftest $^ > $(dir $@)throttle.log 2>&1 || { tail -n 40 $(dir $@)throttle.log; exit 1; }
+
+# the throttle monitor passes a throttle within 1 us and fails a late one and one that never shows Busy
+tb-selftest: $(TB_SELFTEST) $(TB_THROTTLE_SELFTEST) reference
 	sh tb/selftest.sh $(TB_SELFTEST)
+	$(TB_THROTTLE_SELFTEST) +delay_ns=900
+	! $(TB_THROTTLE_SELFTEST) +delay_ns=1100
+	! $(TB_THROTTLE_SELFTEST) +never_busy
 
 # short four-state run, no unknown control output after reset
 TB_ICARUS := $(TB_BUILD)/icarus/tb_top.vvp

@@ -43,8 +43,12 @@ The drivers and checks use these signals inside the design. The instance paths a
 |---|---|---|
 | `TB_CLOCKS` | `dut.clock_generation` | `edge_clock_left`, `edge_clock_right`, `sample_clock_left`, `sample_clock_right`, `gearing_reset_left`, `gearing_reset_right`, `machine_clock`, `machine_reset` |
 | `TB_INPUTS` | `dut.input_cells` | `link_samples`, `command_bits` |
+| `TB_CLOCKS` (resets) | `dut.clock_generation` | `sample_reset_left`, `sample_reset_right`, `track_reset_left`, `track_reset_right`, `system_reset`, `ethernet_reset`, `sdram_reset` |
+| `TB_NETWORK` | `dut.network` | `receive_reset` |
+| `TB_PORTS` | `dut` | `system_clock`, `register_request` |
+| `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count` |
 
-With `TB_DEFINES=-DTB_NO_PROBES`, for a netlist without these names, the edge clock comes from a copy of the side PLL on `osc_25m` inside the testbench, and both sampling checks are off.
+With `TB_DEFINES=-DTB_NO_PROBES`, for a netlist without these names, the edge clock comes from a copy of the side PLL on `osc_25m` inside the testbench, both sampling checks and the throttle timing check are off, and the read after a reset is sent 20 us after the reset write instead of at its end.
 
 ## Sequence
 
@@ -55,11 +59,26 @@ With `TB_DEFINES=-DTB_NO_PROBES`, for a netlist without these names, the edge cl
 | clocks | polls STATUS until MACHINE_CLOCK, MACHINE_PLL and the three local PLL bits are set (limit 2 ms) |
 | scenario | applies every `write` line of `host.txt` |
 | resync | writes RESYNC to CONTROL and polls STATUS until RESYNC_NEEDED and FLUSH are clear (limit 100 us) |
-| stream | starts the trigger and link streams at t0 and waits for their end |
+| stream | starts the trigger and link streams at t0, carries out `actions.txt` at the crossings it names, and waits for the end of the streams |
 | drain | waits until no data datagram has arrived for `quiet_us` (default 100 us), every datagram is acknowledged and none waits for a missing one (limit 3 ms) |
 | read-back | reads STATUS, FRAMES_BAD, REQUESTS_DROPPED and the 512 error counters, the counters with two block reads of 256 words |
 
-After the stream, STATUS must show the event numbering in step (OUT_OF_SYNC, RESYNC_NEEDED, COUNT_RESET_NEEDED and FLUSH clear) when the trigger stream carried a valid event counter reset and the machine clock was not stopped. FRAMES_BAD and REQUESTS_DROPPED must have risen by exactly the number of bad frames and malformed requests the host sent after the resync.
+After the stream, STATUS must show the event numbering in step (OUT_OF_SYNC, RESYNC_NEEDED, COUNT_RESET_NEEDED and FLUSH clear) when the trigger stream carried a valid event counter reset and, after the last machine clock stop, sys reset or mach reset, an event counter reset and a resync. FRAMES_BAD and REQUESTS_DROPPED must have risen by exactly the number of bad frames and malformed requests the host sent after the resync.
+
+## Actions during the stream
+
+An action is started at its crossing, or when the action before it has finished. A register write or read is one request, repeated as usual when no reply arrives. A reset is a CONTROL write of its bit that is sent once, because a repeat would reset the domain again, and it must be answered. The bench then waits for the domain's reset to rise (within 100 us), holds the PHY, queues a STATUS read and lets it go at a chosen edge:
+
+| Domain | The read leaves the PHY |
+|---|---|
+| rx, eth | on the first `rgmii_rxc` edge after the domain's reset has fallen, so the frame enters the receive path in its first cycle out of reset |
+| every other | at the rise of the reset plus 64 osc cycles plus one and a half cycles of the domain, minus the request latency measured on the ID read, so that the request's strobe on sys falls in the first sys cycle after the reset ends |
+
+The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot place the strobe on sys exactly, because the receive path crosses from rx to eth and to sys through FIFOs whose synchronizers add up to one cycle on each side, and because the release is predicted from the reset's rise. It therefore prints, for each reset, the release time and how many sys cycles after it the strobe came, and counts the reads that met the first cycle. The STATUS read must be answered. After a sys or mach reset it must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after any other reset, while no earlier stop or reset has disturbed the numbering, neither.
+
+A machine clock stop holds `machine_clock_in` low for its crossings while the stream goes on. `tts_out_of_sync` must be high 1 us after the last edge and stay high until the clock is back and both an event counter reset and a resync write have been sent after it.
+
+A stall keeps the host from sending any acknowledgement, even for a duplicate, between its two times.
 
 ## Host model
 
@@ -102,13 +121,16 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 | `+duplicate=N` | | data datagram N is requested again right after its delivery, so a duplicate arrives |
 | `+rx_clock_ppm=X` | 0 | frequency offset of `rgmii_rxc` |
 | `+machine_ppm=X` | 0 | frequency offset of the machine clock, rounded to a whole picosecond period because the PLL model keeps the first period it measures |
-| `+machine_stop_us=T` | | stop the machine clock before the crossing at stream time T |
-| `+machine_stop_length_us=T` | 0 | length of the stop |
+| `+machine_stop_us=T` | | stop the machine clock at the crossing at stream time T, when the case has no `stop` action |
+| `+machine_stop_length_us=T` | 0 | length of the stop, during which the crossings go on counting |
 | `+resync_after_stop` | | write RESYNC once the machine clock and its PLL are back after the stop |
 | `+bad_frames=N` | 0 | register requests with a bad FCS sent after the resync |
 | `+bad_requests=N` | 0 | register requests with a 12-byte payload sent after the resync |
 | `+wait_phy_reset` | | send nothing before `phy_reset_n` is high |
 | `+no_probes` | | no gearbox and command bit checks |
+| `+beyond_bound` | | no error when the host keeps a datagram unacknowledged longer than 0.4 ms |
+| `+leave_ready` | | the throttle must leave Ready at least once after the stream starts |
+| `+triggers_lost=N` | | TRIGGERS_LOST must rise by exactly N during the stream |
 
 ## Outputs
 
@@ -116,14 +138,16 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 
 `registers.log` has one line per operation of a register reply, `reply TAG OPCODE ADDRESS DATA` with the tag and opcode in decimal and the address and data in hexadecimal, and one line per block read reply, `block TAG ADDRESS COUNT WORD...`.
 
-`counters.txt` has the compare tool's counter format, one line `LINK NAME VALUE` for each link and each kind 0 to 12. Kind 8, which the model does not predict, is named `unlock_in_event`.
+`counters.txt` has the compare tool's counter format, one line `LINK NAME VALUE` for each link and each kind 0 to 12 and 15. Kind 8 is named `unlock_in_event` and kind 15 `resync_cut`.
 
 `throttle.log` lists every change of the throttle lines as the time in microseconds and the state (`ready`, `warning`, `busy`, `out_of_sync`). Exactly one line must be high at any time once the lines are first defined.
 
 ## Other checks
 
+From the start of the stream, `throttle_monitor` follows the trigger FIFO occupancy that the throttle sees (`trigger_count`) with the default thresholds and their hysteresis. Each time the Busy or Warning flag that the occupancy gives changes, the throttle lines must show the new state (Out of Sync also counts) within 1 us, or the run fails. The run prints the number of changes and the longest time to the pins.
+
 Once the design has answered the first ARP request, the throttle lines, `phy_reset_n`, `rgmii_tx_ctl`, `mdc` and the SDRAM command pins are sampled every microsecond and must carry no unknown value. Every link file must hold ten samples per crossing of the trigger file, and the run must deliver at least one data datagram.
 
 ## Self-test
 
-`tb/host_selftest.sv` connects the host model to `tb/device_emulator.sv`, a behavioural device that answers ARP and register requests from a small register file and sends the datagrams of a prediction file with a window, a resend queue and a retransmit timer. `tb/selftest.sh` runs it clean, with host losses, with a slow host, and once for each planted fault of the emulator (`+fault=NAME`, placed at data datagram or register reply `+fault_at=N`). A faulty run passes the self-test only when the simulation fails with the expected message, or, for a corrupted data word, when the compare tool fails.
+`tb/host_selftest.sv` connects the host model to `tb/device_emulator.sv`, a behavioural device that answers ARP and register requests from a small register file and sends the datagrams of a prediction file with a window, a resend queue and a retransmit timer. `tb/selftest.sh` runs it clean, with host losses, with a slow host, and once for each planted fault of the emulator (`+fault=NAME`, placed at data datagram or register reply `+fault_at=N`). A faulty run passes the self-test only when the simulation fails with the expected message, or, for a corrupted data word, when the compare tool fails. `tb/throttle_selftest.sv` drives the throttle monitor from a throttle model that shows its state after 0.9 us, which must pass, after 1.1 us, and never in Busy, both of which must fail.

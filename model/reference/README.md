@@ -28,6 +28,7 @@ All files start at a common instant t0. Sample n of every link is taken at t0 + 
 | `linkNN.samples` | samples of link NN (00 to 31) |
 | `trigger.txt` | trigger command stream |
 | `host.txt` | register writes made before t0 |
+| `actions.txt` | host actions during the stream and machine clock stops |
 | `timing.txt` | timing settings of the model for this scenario, often empty |
 | `intent.txt` | events the emulator sent, for reading only |
 
@@ -36,6 +37,16 @@ A sample file holds one line per 32 samples. A line of eight hexadecimal digits 
 The trigger file lists only the crossings that differ from idle, one per line as `CROSSING ACCEPT BROADCAST` in decimal, in ascending order. Its last line `end N` gives the number of crossings in the file.
 
 A host file line `write AAAA DDDDDDDD NAME` is a register write of the hexadecimal data D to the hexadecimal address A. The name is for reading only.
+
+An action file line starts with the crossing at whose start the action is due, counted from t0:
+
+| Line | Action |
+|---|---|
+| `C write AAAA DDDDDDDD NAME` | register write |
+| `C read AAAA NAME` | register read, whose value is printed and not checked |
+| `C reset DOMAIN` | CONTROL write of the reset bit of the domain, then a STATUS read timed to the end of that reset |
+| `C stop N` | the machine clock pin stops for N crossings, which go on counting |
+| `C stall N` | the host sends no acknowledgement for N crossings |
 
 ## Scenario files
 
@@ -46,12 +57,18 @@ A scenario is a list of lines, each a keyword and its values. Text after `#` is 
 | `seed N` | seed of every random choice |
 | `register NAME VALUE` | register write before t0 (LINK_TIMEOUT, MAX_WORDS, ALMOST_FULL, LOCK_LIMIT, WAIT_CREDIT, WAIT_BURST, REJOIN_MARGIN, TRIGGER_WARN, LINK_ENABLE) |
 | `drain WORDS` | slowest fragment drain the model assumes, in words per microsecond (default 20) |
+| `room WORDS` | words the slow corner can hand to the sender before it stalls (default 8,160, the fragment buffer) |
 | `tail US` | idle time after the last activity (default 200) |
 | `idle US` | advance the cursor |
 | `broadcast NAME` | broadcast frame at the cursor: `bunch_reset`, `event_reset`, `resync`, or `bad` (an event counter reset with wrong parity) |
 | `periodic N US` | N triggers, US apart |
 | `burst N CROSSINGS` | N triggers, CROSSINGS apart |
 | `poisson N KHZ [MINIMUM]` | N triggers with exponential spacing, at least MINIMUM crossings apart (default 3) |
+| `write NAME VALUE` | register write at the cursor, by name (`CONTROL`, `WARNING_SET`, `LINK_TIMEOUT`, ...) or hexadecimal address `0xAAAA` |
+| `read NAME` | register read at the cursor |
+| `reset DOMAIN` | reset of one domain at the cursor: `sclk_l`, `sclk_r`, `trk_l`, `trk_r`, `sys`, `mach`, `eth`, `rx` or `sdr` |
+| `clock_stop US` | the machine clock stops at the cursor for US, without moving the cursor |
+| `ack_stall US` | the host withholds acknowledgements from the cursor on for US, without moving the cursor |
 | `link SELECTION PROPERTY...` | front-end properties of `all`, one link `N` or a range `A-B` |
 
 Link properties follow each other on one line. Events are named by their trigger's ordinal E, counting from 1. Word W counts from the header (0), byte B from the first byte sent (0), and frame bit from the start bit (0) to the stop bit (11).
@@ -82,7 +99,7 @@ Link properties follow each other on one line. Events are named by their trigger
 | `bad_count E` | trailer word count of E one too high |
 | `bad_flag E W B` | byte B of word W sent with the wrong flag, with correct parity |
 
-A fault that names a word the event does not have stops the generator with an error.
+A fault that names a word the event does not have stops the generator with an error, and so does a trigger or broadcast inside a machine clock stop. The front ends take their event and bunch numbers from the trigger stream alone, so a reset or clock loss of the concentrator leaves them counting until the next broadcast.
 
 ## Datagram log
 
@@ -96,7 +113,7 @@ SEQUENCE is the datagram's sequence number and FLAGS its flags byte, both in dec
 
 The prediction `prediction.txt` has the same form. A predicted word can carry a range for a field that depends on timing, as `e1000253:occupancy=0-3` (bits 20 to 12 must lie in the range, the rest must match) or `d2000000:value=49-60` (bits 8 to 0). `compare PREDICTION LOG` stops at the first difference, prints it with the words around it, and exits with status 1. `compare --realize PREDICTION` writes a log with every range at its low end.
 
-The predicted counters are in `counters.txt`, one line `LINK NAME VALUE` per link and counter. The names are repaired, parity, framing, erratic, unlock, format, max_words, fifo_full, unlock_in_event, timeout, misaligned, beyond and slow. When the testbench writes the counters it read in the same form, `compare PREDICTION LOG COUNTERS OBSERVED_COUNTERS` checks them too.
+The predicted counters are in `counters.txt`, one line `LINK NAME VALUE` per link and counter. The names are repaired, parity, framing, erratic, unlock, format, max_words, fifo_full, unlock_in_event, timeout, misaligned, beyond, slow and resync_cut (kind 15). When the testbench writes the counters it read in the same form, `compare PREDICTION LOG COUNTERS OBSERVED_COUNTERS` checks them too.
 
 ## Traces
 
@@ -128,11 +145,39 @@ A decision on which all evaluations agree is predicted. The others are listed in
 | a blocked link rejoined before the summary words | its bit in the summary word |
 | input FIFO above ALMOST_FULL | warning words of kind 1 |
 | trigger FIFO above TRIGGER_WARN | warning word of kind 2 |
+| word of a fragment at which a flush cuts it | length of that fragment in the log |
+| an error event dropped just before or after a trigger was taken | code 11 word of that link |
 
 The trigger FIFO occupancy in fragment header 1 and the value of a kind 2 warning are never taken as a whole from the log. They are predicted as a range over both corners, and the compare tool checks only that the observed value lies in it. Every other field is predicted exactly.
 
 A blocked link takes part in a fragment only when it rejoined before the builder took that fragment's trigger. The event that unblocks it is removed and never copied.
 
-The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, and a resync or an event counter reset after the first trigger, which it does not model. Flushes are not modelled either, so the builder's truncated trailer and the cut fragment trailer are never predicted. The fragment buffer is taken as full when fewer than 32 words are free, and its limit on outstanding descriptors is left to the drain figure. The newest trigger is taken as the last trigger FIFO entry visible on sys, which equals the current trigger plus the occupancy only while the event numbers are consecutive. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
+## Flushes and resets
 
-Every scenario in `tests/cases` is predicted without any settled decision except `slow_link`, where the trigger at which the credit runs out is taken from the log.
+The actions and the resync broadcasts give each flush and each reset of one domain a span in which it starts and a span in which it ends. These figures are assumed:
+
+| Figure | Range |
+|---|---|
+| register write, from the action's crossing to its execution on sys | 0.6 to 3.0 µs |
+| reset of sys, eth or rx, after the reply to its write has left | 0.5 to 2.0 µs more |
+| reset of one domain | 2.56 to 2.76 µs |
+| resync broadcast, from the end of its frame to sys | 25 to 500 ns |
+| flush | 0.1 to 2.0 µs |
+| machine clock loss, from the last edge to the mach reset | 0.2 to 1.0 µs |
+| relock, from the first edge after a stop to the end of the mach reset | 164 to 172 µs |
+
+| Domain | Model |
+|---|---|
+| flush | trigger FIFO emptied, input FIFOs emptied of every event completed before the flush ends, blocked flags cleared, credits at WAIT_BURST, the fragment in progress cut (trailer bit 24, with a builder truncated trailer inside a copy), an event open in a checker cut with a code 10 word after the next header of that link and a count of kind 15, frames inside the flush dropped, headers included |
+| sys | as a flush without the cut and without code 10, on a builder that has finished and drained its fragments |
+| mach | commands inside the reset ignored, event counter from zero, triggers still queued lost, and the bunch number unknown until a bunch counter reset |
+| trk_l, trk_r | receivers of the side hunting and unlocked, an open event abandoned, input FIFOs of the side emptied, at the time the builder reaches each link, on an idle line only |
+| sclk_l, sclk_r | no effect, on an idle line only |
+| eth | sequence numbers from zero at the next fragment, with no datagram in flight |
+| rx, sdr | no effect on the data |
+
+An error event that a read side removes without copying it (stale, beyond, or removed while its link is blocked) is reported by a code 11 word in the place of its link in the first fragment whose trigger is taken after the removal. The word counts the events since the last such word, up to 15, and carries the first error code and event number of the first of them.
+
+The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side, a sys or eth reset that may meet a fragment or a datagram in flight, a flush inside a visit that has written error words, a counter clear or a change of a builder setting during the stream. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
+
+Every scenario in `tests/cases` that has no stall, burst, flush or slow host is predicted without any settled decision except `slow_link`, where the trigger at which the credit runs out is taken from the log, and `reset_sclk_l`, where one rejoin is taken from the log.
