@@ -507,6 +507,7 @@ void Builder::flush_cut(size_t fragment, const Window& window, size_t section_en
       dropped_[link].pop_back();
 
   words.resize(index);
+  cut_ = true;
   if (index == 0) {
     trace.push_back("fragment " + std::to_string(fragment) + " discarded by the flush");
     return;
@@ -517,6 +518,7 @@ void Builder::flush_cut(size_t fragment, const Window& window, size_t section_en
   uint32_t count = uint32_t(words.size() + 1);
   words.push_back({0xf0000000u | (1u << 24) | (count & 0xfffff)});
   trace.push_back("fragment " + std::to_string(fragment) + " cut by the flush at word " + std::to_string(index));
+  cut_ = true;
 }
 
 void Builder::run() {
@@ -647,8 +649,9 @@ void Builder::run() {
     uint32_t count = uint32_t(words.size() + 1);
     emit(words, {0xf0000000u | (count & 0xfffff)}, time);
 
-    // a flush or reset that may have come while the fragment was built
+    // a flush or reset that may have come while the fragment was built, and a cut fragment ends with the flush
     double latest = std::max(time[0], time[1]);
+    cut_ = false;
     while (next_window < windows_.size() && windows_[next_window].start_low <= latest) {
       const Window& window = windows_[next_window++];
       if (window.kind == "flush") {
@@ -663,6 +666,7 @@ void Builder::run() {
                                " in fragment " + std::to_string(fragment));
       }
       apply_window(window);
+      if (cut_) time = both(window.start_low, window.start_high);
     }
     free = time;
     for (int corner = 0; corner < 2; ++corner) free[corner] = std::max(free[corner], resume_[corner]);

@@ -131,6 +131,7 @@ class Builder {
   std::vector<VisitRecord> visits_;
   std::vector<Dropped> dropped_[links];
   bool restart_next_ = false;
+  bool cut_ = false;
   Corners resume_;
   LinkState state_[links];
   Corners first_pop_;
