@@ -170,11 +170,26 @@ void Builder::emit(std::vector<PredictedWord>& words, PredictedWord word, Corner
   time[1] += sys_ns;
   emitted_.push_back(time);
 
-  // the slow corner stalls when a slow drain would have filled the fragment buffer
+  // the slow corner stalls when a slow drain would have filled the fragment buffer, and the drain waits out a host stall
   double per_word = 1000.0 / timing_.drain_words_per_us;
-  double backlog = (drain_end_ - time[1]) / per_word;
+  auto draining = [&](double from, double to) {
+    double span = std::max(0.0, to - from);
+    for (const auto& stop : timing_.drain_stops)
+      span -= std::max(0.0, std::min(to, stop.second) - std::max(from, stop.first));
+    return span;
+  };
   double room = timing_.room_words;
-  if (backlog >= room) time[1] = drain_end_ - room * per_word;
+  if (draining(time[1], drain_end_) / per_word >= room) {
+    double work = room * per_word;
+    double start = drain_end_;
+    while (work > 0.0) {
+      double step = std::min(work, 1000.0);
+      double from = start - step;
+      work -= draining(from, start);
+      start = from;
+    }
+    time[1] = start;
+  }
   drain_end_ = std::max(drain_end_, time[1]) + per_word;
   for (const auto& stop : timing_.drain_stops)
     if (drain_end_ > stop.first && drain_end_ - per_word < stop.second) drain_end_ = stop.second + per_word;
