@@ -285,7 +285,8 @@ module tb_top;
 
   // A reset of one domain, then a STATUS read that reaches the register port in the first sys cycle after
   // the reset ends. The bench holds the read at the PHY and lets it go so that its strobe, one measured
-  // request latency later, falls just after the predicted release. rx and eth take the read on the pins
+  // request latency later, falls just after the predicted release, which the reset synchronizer places
+  // three cycles of the domain after the 64 osc cycles of the request. rx and eth take the read on the pins
   // in their own first cycle instead, because their reset sits in front of the register port.
   task automatic reset_domain(input string domain);
     bit          seen;
@@ -321,7 +322,7 @@ module tb_top;
           @(posedge rgmii_rxc);
           host.phy.hold = 1'b0;
         end else begin
-          #(asserted + 2560.0 + 1.5 * period - request_latency - $realtime);
+          #(asserted + 2560.0 + 3.0 * period + 8.0 - request_latency - $realtime);
           host.phy.hold = 1'b0;
           wait_reset(domain, 1'b0, 10000.0, seen);
           released = $realtime;
@@ -395,8 +396,8 @@ module tb_top;
         $display("tb: %s %s due at %0.3f us starts late at %0.3f us", kind, name, due / 1000.0, $realtime / 1000.0);
       if ($realtime < due) #(due - $realtime);
       if (kind == "write") begin
-        host.write_register(address[15:0], value);
         if (address == 32'h0002 && value[0]) resynced_at = $realtime;
+        host.write_register(address[15:0], value);
         $display("tb: %s written with %08x at %0.3f us", name, value, $realtime / 1000.0);
       end else if (kind == "read") begin
         host.read_register(address[15:0], value);

@@ -72,7 +72,7 @@ An action is started at its crossing, or when the action before it has finished.
 | Domain | The read leaves the PHY |
 |---|---|
 | rx, eth | on the first `rgmii_rxc` edge after the domain's reset has fallen, so the frame enters the receive path in its first cycle out of reset |
-| every other | at the rise of the reset plus 64 osc cycles plus one and a half cycles of the domain, minus the request latency measured on the ID read, so that the request's strobe on sys falls in the first sys cycle after the reset ends |
+| every other | at the rise of the reset plus 64 osc cycles and three cycles of the domain, minus the request latency measured on the ID read, so that the request's strobe on sys falls in the first sys cycle after the reset ends |
 
 The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot place the strobe on sys exactly, because the receive path crosses from rx to eth and to sys through FIFOs whose synchronizers add up to one cycle on each side, and because the release is predicted from the reset's rise. It therefore prints, for each reset, the release time and how many sys cycles after it the strobe came, and counts the reads that met the first cycle. The STATUS read must be answered. After a sys or mach reset it must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after any other reset, while no earlier stop or reset has disturbed the numbering, neither.
 
