@@ -648,6 +648,14 @@ void Builder::run() {
       bool agree = true;
       for (int corner = 0; corner < 2; ++corner)
         agree = agree && (written[corner] > limit) == present && (started[corner] > limit) == present;
+
+      // the levels are compared from the end of the link section on, so a level up to 34 cycles old may
+      // still hold an event copied shortly before, counted in words because the slow corner stretches time
+      for (const auto& visit : visits_)
+        if (visit.link == link && visit.copy_end > visit.copy_first && section_end - visit.copy_end < 34)
+          for (int corner = 0; corner < 2; ++corner)
+            if ((written[corner] + long(visit.copy_end - visit.copy_first) > limit) != present)
+              agree = false;
       int observed_choice = observed ? int((observed->almost_full >> link) & 1) : -1;
       if (decide(fragment, link, "almost full warning", {"absent", "present"}, agree, present, observed_choice))
         emit(words, {0xd1000000u | uint32_t(link)}, time);

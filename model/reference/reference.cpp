@@ -209,16 +209,24 @@ int main(int argc, char** argv) {
   for (auto& problem : builder.problems) problems.push_back(problem);
 
   // input fifo occupancy assumed by the checker
+  long slow_full = 0;
   for (int link = 0; link < links; ++link) {
     const auto& queue = events[link];
     for (size_t index = 0; index < queue.size(); ++index) {
       double header = double(queue[index].header_sample) * sample_ns;
-      long earlier = 0;
-      for (size_t before = 0; before < index; ++before)
+      long earlier = 0, earlier_fast = 0;
+      for (size_t before = 0; before < index; ++before) {
         if (std::max(builder.removal[link][before][0], builder.removal[link][before][1]) > header) earlier += long(queue[before].words.size());
-      if (earlier > 0 && earlier + long(queue[index].words.size()) + closing_entries > fifo_entries)
+        if (builder.removal[link][before][0] > header) earlier_fast += long(queue[before].words.size());
+      }
+      long needed = long(queue[index].words.size()) + closing_entries;
+
+      // a full fifo that only the slow corner reaches would still show as code 3 words in the compare
+      if (earlier_fast > 0 && earlier_fast + needed > fifo_entries)
         problems.push_back("link " + std::to_string(link) + " event " + std::to_string(queue[index].number) +
                            " may meet a full input fifo");
+      else if (earlier > 0 && earlier + needed > fifo_entries)
+        ++slow_full;
     }
   }
 
@@ -277,6 +285,8 @@ int main(int argc, char** argv) {
   std::cout << "reference: " << decoder.entries.size() << " triggers, " << lost_count << " lost, "
             << builder.fragments.size() << " fragments, " << datagram_count << " datagrams, "
             << resolved << " decisions observed, " << unresolved << " decisions unresolved\n";
+  if (slow_full)
+    std::cout << "note: " << slow_full << " events meet a full input fifo in the slow corner only\n";
   for (size_t k = 0; k < problems.size() && k < 10; ++k) std::cout << "problem: " << problems[k] << "\n";
   if (problems.size() > 10) std::cout << "problem: " << problems.size() - 10 << " more\n";
   if (!problems.empty()) return 1;
