@@ -43,8 +43,10 @@ the test or run that covers it.
      - A resync flushes the trigger FIFO, every input FIFO and checker, and
        clears the blocked flags. Out of Sync clears only when the flush has
        finished. A head more than 256 triggers ahead is stale.
-     - tests/unit/control (clock stop and relock); no top-level case yet
-     - unit passes
+     - tests/cases/dr3_clock_stop (clock stopped for 100 us with 20 triggers
+       pending, register access during the stop, relock, event counter reset
+       and resync, then 1,000 events), tests/cases/short, tests/unit/control
+     - STATE_DR3
    * - DR-4
      - With the builder stalled, a link holds 40 events of 52 bytes. A burst
        of 40 triggers makes its front end owe 40 more, so the 1,024-entry
@@ -53,8 +55,11 @@ the test or run that covers it.
      - Busy follows the trigger FIFO occupancy, which counts data still owed.
        The Busy threshold plus the triggers within 1 us and within the
        reaction time stays at or below 77, from assumed external figures.
-     - tests/unit/control (throttle transitions and latency); no top-level burst case yet
-     - unit passes
+     - tests/cases/dr4_burst (bursts of 4 triggers in 6 us into 52-byte
+       events with the host stalled, ended 2 us after Busy, occupancy to pins
+       checked against 1 us, no trigger or input FIFO lost),
+       tests/unit/control
+     - STATE_DR4
    * - DR-5
      - With the word limit at 300 and 260 words on every link, a fragment
        needs 8,320 words, more than the 8,192-word fragment buffer, and the
@@ -83,8 +88,10 @@ the test or run that covers it.
        the same clock, and neither they nor the scanners and their FIFOs
        take a trk or sys reset, so no domain reset alone adds or loses a
        count.
-     - tests/unit/counters (trk reset alone in mid-traffic); no top-level case yet
-     - unit passes
+     - tests/cases/reset_trk_l, tests/cases/reset_trk_r (each trk domain reset
+       alone while the other side sends, every counter compared),
+       tests/unit/counters
+     - STATE_DR7
    * - DR-8
      - A spy tapped after the sender captures resent datagrams, register
        replies and played-back data, and playback can overwrite its own
@@ -111,8 +118,11 @@ the test or run that covers it.
      - The interface specification requires an acknowledgement within 0.4 ms
        and at least every 32 datagrams, and the host model runs at that
        bound.
-     - tests/cases/dr10_host_bound (100 kHz, acknowledgements every 32 datagrams within 0.39 ms, throttle held in Ready); the slower-host half is not written
-     - passes
+     - tests/cases/dr10_host_bound (100 kHz, acknowledgements every 32
+       datagrams within 0.39 ms, throttle held in Ready),
+       tests/cases/dr10_slow_host (acknowledgements every 1 ms, throttle
+       leaves Ready, no datagram or trigger lost)
+     - STATE_DR10
    * - DR-11
      - Bank 4 has 14 pins, while the SDRAM address, bank select, clock and
        command signals are 20. The bottom edge has 27 pins against the 56 of
@@ -140,8 +150,9 @@ the test or run that covers it.
      - high
      - Out of Sync holds until a flush has finished and an event counter
        reset broadcast has arrived since relock.
-     - tests/unit/control (register resync after a clock loss keeps Out of Sync)
-     - unit passes
+     - tests/cases/dr3_clock_stop (Out of Sync from 1 us after the stop until
+       the resync and the event counter reset), tests/unit/control
+     - STATE_R22
    * - R2-3
      - A resync flushes the FIFOs but leaves the builder on an old trigger.
        An input FIFO reset during a copy loses the trailer of the event being
@@ -150,8 +161,10 @@ the test or run that covers it.
      - The builder joins the flush first and closes its fragment with a cut
        trailer. It writes a truncated trailer when the FIFO it copies from is
        reset.
-     - tests/unit/event_builder (flush mid-copy), tests/unit/link_checker (flush in an event)
-     - unit passes
+     - tests/cases/resync_wait (resync while the builder waits on a link whose
+       event is open in its checker), tests/cases/resync_copy (resync during
+       a 252-word copy), tests/unit/event_builder, tests/unit/link_checker
+     - STATE_R23
    * - R2-4
      - Two flipped bits in an event number pass parity. The link then holds
        an event ahead of the trigger for up to 256 triggers and finally

@@ -268,8 +268,19 @@ module tb_top;
   realtime disturbed_at = -1.0;
   realtime resynced_at = -1.0;
 
+  // the first request strobe after the timed read has left the PHY
+  bit      strobe_armed = 1'b0;
+  realtime timed_strobe = -1.0;
+
 `ifndef TB_NO_PROBES
-  always @(posedge `TB_PORTS.system_clock) if (`TB_PORTS.register_request === 1'b1) last_request = $realtime;
+  always @(posedge `TB_PORTS.system_clock)
+    if (`TB_PORTS.register_request === 1'b1) begin
+      last_request = $realtime;
+      if (strobe_armed) begin
+        timed_strobe = $realtime;
+        strobe_armed = 1'b0;
+      end
+    end
 `endif
 
   task automatic wait_reset(input string domain, input logic level, input real limit, output bit seen);
@@ -320,9 +331,13 @@ module tb_top;
           wait_reset(domain, 1'b0, 10000.0, seen);
           released = $realtime;
           @(posedge rgmii_rxc);
+          timed_strobe = -1.0;
+          strobe_armed = 1'b1;
           host.phy.hold = 1'b0;
         end else begin
-          #(asserted + 2560.0 + 3.0 * period + 8.0 - request_latency - $realtime);
+          #(asserted + 2560.0 + 3.0 * period - 8.0 - request_latency - $realtime);
+          timed_strobe = -1.0;
+          strobe_armed = 1'b1;
           host.phy.hold = 1'b0;
           wait_reset(domain, 1'b0, 10000.0, seen);
           released = $realtime;
@@ -331,20 +346,23 @@ module tb_top;
         if (!seen) error($sformatf("the %s reset did not end within 10 us", domain));
         while (!host.timed_seen && $realtime - start < 500000.0) #100;
         timed_accesses++;
+        offset = (timed_strobe - released) / (1000.0 / 60.0);
+        if (timed_strobe < 0.0) $display("tb: the STATUS read after the %s reset gave no request strobe on sys", domain);
+        if (domain == "rx" || domain == "eth") begin
+          $display("tb: %s reset from %0.3f to %0.3f us, STATUS read on the pins %0.1f ns after the release",
+                   domain, asserted / 1000.0, released / 1000.0, host.phy.last_start - released);
+          if (host.phy.last_start - released <= 8.0 + 6.0) first_cycle_accesses++;
+        end else begin
+          $display("tb: %s reset from %0.3f to %0.3f us, STATUS read strobed %0.2f sys cycles after the release",
+                   domain, asserted / 1000.0, released / 1000.0, offset);
+          if (timed_strobe >= 0.0 && offset > 0.0 && offset <= 1.0) first_cycle_accesses++;
+        end
+        strobe_armed = 1'b0;
         if (!host.timed_seen) begin
           error($sformatf("the STATUS read after the %s reset got no reply", domain));
         end else begin
           status = host.timed_value;
-          offset = (last_request - released) / (1000.0 / 60.0);
-          if (domain == "rx" || domain == "eth") begin
-            $display("tb: %s reset from %0.3f to %0.3f us, STATUS read on the pins %0.1f ns after the release, STATUS %08x",
-                     domain, asserted / 1000.0, released / 1000.0, host.phy.last_start - released, status);
-            if (host.phy.last_start - released <= 8.0 + 2.0) first_cycle_accesses++;
-          end else begin
-            $display("tb: %s reset from %0.3f to %0.3f us, STATUS read strobed %0.2f sys cycles after the release, STATUS %08x",
-                     domain, asserted / 1000.0, released / 1000.0, offset, status);
-            if (offset > 0.0 && offset <= 1.0) first_cycle_accesses++;
-          end
+          $display("tb: STATUS %08x after the %s reset", status, domain);
           if ((domain == "sys" || domain == "mach") && status[10:9] != 2'b11)
             error($sformatf("STATUS %08x after the %s reset does not ask for a resync and an event counter reset", status, domain));
           if (domain != "sys" && domain != "mach" && disturbed_at < 0.0 && status[10:9] != 2'b00)

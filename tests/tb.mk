@@ -31,12 +31,24 @@ $(TB_MODEL):
 	verilator $(TB_VERILATOR_FLAGS) -Mdir $(dir $@) -o Vtb_top $(TB_SOURCES) > $(dir $@)verilator.log 2>&1 \
 	  || { tail -n 40 $(dir $@)verilator.log; rm -f $@; exit 1; }
 
-# one line per case, then the closing count; a model that does not build fails every case
+# one block per case with its wall time, then the closing count; a model that does not build fails every case
+# TB_PARALLEL cases run side by side
+TB_PARALLEL ?= 1
+
 define tb_run
 	@$(MAKE) --no-print-directory -f tests/tb.mk tb-model || { echo "0 passed, $(words $(1)) failed"; exit 1; }
+	@mkdir -p $(TB_BUILD)/results
+	@rm -f $(foreach name,$(1),$(TB_BUILD)/results/$(name).status)
+	@printf '%s\n' $(1) | xargs -P $(TB_PARALLEL) -I CASE sh -c 'start=$$(date +%s); \
+	  sh tb/run_case.sh CASE $(TB_MODEL) > $(TB_BUILD)/results/CASE.log 2>&1; \
+	  echo $$? $$(( $$(date +%s) - start )) > $(TB_BUILD)/results/CASE.status'
 	@passed=0; failed=0; \
 	for name in $(1); do \
-	  if sh tb/run_case.sh $$name $(TB_MODEL); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  cat $(TB_BUILD)/results/$$name.log; \
+	  status=1; seconds=0; \
+	  [ -f $(TB_BUILD)/results/$$name.status ] && read status seconds < $(TB_BUILD)/results/$$name.status; \
+	  echo "case $$name: $$seconds s wall"; \
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -8,7 +8,7 @@ The testbench drives `concentrator_top` through its pins only. Front-end link st
 make -f tests/tb.mk tb-smoke            # a few clean events
 make -f tests/tb.mk tb-short            # the CI case: short frames, stalls, link errors, drifting clocks, host losses
 make -f tests/tb.mk tb-case CASE=name   # any tests/cases/name.scenario
-make -f tests/tb.mk tb-cases            # every scenario
+make -f tests/tb.mk tb-cases            # every scenario, TB_PARALLEL=4 for four side by side
 make -f tests/tb.mk tb-selftest         # host model against the device emulator, clean and with planted faults
 make -f tests/tb.mk tb-icarus           # the smoke case in Icarus, four-state
 ```
@@ -21,7 +21,7 @@ The Verilator model is built once for each set of sources and flags and is kept 
 4. runs `reference --observe` on the datagram log, so that decisions which only timing settles follow the design, and
 5. runs `compare` on the datagrams and the counters.
 
-A case fails on a missing tool or file, a non-zero exit of any step, a simulation that runs longer than `TB_WALL_LIMIT` seconds (default 3,600), a testbench error, a missing pass line, or a compare that found no datagram. The targets end with the line `N passed, N failed`.
+Each case's output goes to `build/tb/results/NAME.log` and is printed in the order of the cases with its wall time. A case fails on a missing tool or file, a non-zero exit of any step, a simulation that runs longer than `TB_WALL_LIMIT` seconds (default 3,600), a testbench error, a missing pass line, or a compare that found no datagram. The targets end with the line `N passed, N failed`.
 
 A file `tests/cases/NAME.tb` may hold plusargs for the case, one per line, with `#` comments.
 
