@@ -268,11 +268,24 @@ module tb_top;
   realtime disturbed_at = -1.0;
   realtime resynced_at = -1.0;
 
-  // the first request strobe after the timed read has left the PHY
+  // the first request strobe after the timed read has left the PHY, on sys and where the eth side stages it
   bit      strobe_armed = 1'b0;
+  bit      stage_armed = 1'b0;
   realtime timed_strobe = -1.0;
+  realtime timed_stage = -1.0;
+  realtime last_stage = 0.0;
+  real     stage_latency = 0.0;
 
 `ifndef TB_NO_PROBES
+  always @(posedge `TB_NETWORK.ethernet_clock)
+    if (`TB_NETWORK.stage_start === 1'b1) begin
+      last_stage = $realtime;
+      if (stage_armed) begin
+        timed_stage = $realtime;
+        stage_armed = 1'b0;
+      end
+    end
+
   always @(posedge `TB_PORTS.system_clock)
     if (`TB_PORTS.register_request === 1'b1) begin
       last_request = $realtime;
@@ -294,10 +307,10 @@ module tb_top;
     seen = reset_level(domain) === level;
   endtask
 
-  // A reset of one domain, then a STATUS read that reaches the register port in the first sys cycle after
-  // the reset ends. The bench holds the read at the PHY and lets it go so that its strobe, one measured
-  // request latency later, falls just after the predicted release, which the reset synchronizer places
-  // three cycles of the domain after the 64 osc cycles of the request. rx and eth take the read on the pins
+  // A reset of one domain, then a STATUS read that the eth side stages for the register port in the first
+  // eth cycle after the reset ends. The bench holds the read at the PHY and lets it go one measured staging
+  // latency before the predicted release, which the reset synchronizer places three cycles of the domain
+  // after the 64 osc cycles of the request. rx and eth take the read on the pins
   // in their own first cycle instead, because their reset sits in front of the register port.
   task automatic reset_domain(input string domain);
     bit          seen;
@@ -332,12 +345,16 @@ module tb_top;
           released = $realtime;
           @(posedge rgmii_rxc);
           timed_strobe = -1.0;
+          timed_stage = -1.0;
           strobe_armed = 1'b1;
+          stage_armed = 1'b1;
           host.phy.hold = 1'b0;
         end else begin
-          #(asserted + 2560.0 + 3.0 * period - 8.0 - request_latency - $realtime);
+          #(asserted + 2560.0 + 3.0 * period + 4.0 - stage_latency - $realtime);
           timed_strobe = -1.0;
+          timed_stage = -1.0;
           strobe_armed = 1'b1;
+          stage_armed = 1'b1;
           host.phy.hold = 1'b0;
           wait_reset(domain, 1'b0, 10000.0, seen);
           released = $realtime;
@@ -346,18 +363,18 @@ module tb_top;
         if (!seen) error($sformatf("the %s reset did not end within 10 us", domain));
         while (!host.timed_seen && $realtime - start < 500000.0) #100;
         timed_accesses++;
-        offset = (timed_strobe - released) / (1000.0 / 60.0);
         if (timed_strobe < 0.0) $display("tb: the STATUS read after the %s reset gave no request strobe on sys", domain);
         if (domain == "rx" || domain == "eth") begin
           $display("tb: %s reset from %0.3f to %0.3f us, STATUS read on the pins %0.1f ns after the release",
                    domain, asserted / 1000.0, released / 1000.0, host.phy.last_start - released);
           if (host.phy.last_start - released <= 8.0 + 6.0) first_cycle_accesses++;
         end else begin
-          $display("tb: %s reset from %0.3f to %0.3f us, STATUS read strobed %0.2f sys cycles after the release",
-                   domain, asserted / 1000.0, released / 1000.0, offset);
-          if (timed_strobe >= 0.0 && offset > 0.0 && offset <= 1.0) first_cycle_accesses++;
+          $display("tb: %s reset from %0.3f to %0.3f us, STATUS read staged on eth %0.1f ns and strobed on sys %0.1f ns after the release",
+                   domain, asserted / 1000.0, released / 1000.0, timed_stage - released, timed_strobe - released);
+          if (timed_stage >= released && timed_stage - released <= 8.0) first_cycle_accesses++;
         end
         strobe_armed = 1'b0;
+        stage_armed = 1'b0;
         if (!host.timed_seen) begin
           error($sformatf("the STATUS read after the %s reset got no reply", domain));
         end else begin
@@ -538,7 +555,9 @@ module tb_top;
     host.read_register(16'h0000, value);
     if (value !== 32'h48444151) error($sformatf("ID reads %08x", value));
     request_latency = last_request - host.phy.last_start;
-    $display("tb: register request latency %0.1f ns from the pins to the sys strobe", request_latency);
+    stage_latency = last_stage - host.phy.last_start;
+    $display("tb: register request latency %0.1f ns from the pins to the eth stage, %0.1f ns to the sys strobe",
+             stage_latency, request_latency);
     host.read_register(16'h0001, value);
     $display("tb: version %08x at %0.3f us", value, $realtime / 1000.0);
     wait_status(32'h000001f0, 32'h000001f0, 2.0e6, "the plls and the machine clock");

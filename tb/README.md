@@ -44,7 +44,7 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_CLOCKS` | `dut.clock_generation` | `edge_clock_left`, `edge_clock_right`, `sample_clock_left`, `sample_clock_right`, `gearing_reset_left`, `gearing_reset_right`, `machine_clock`, `machine_reset` |
 | `TB_INPUTS` | `dut.input_cells` | `link_samples`, `command_bits` |
 | `TB_CLOCKS` (resets) | `dut.clock_generation` | `sample_reset_left`, `sample_reset_right`, `track_reset_left`, `track_reset_right`, `system_reset`, `ethernet_reset`, `sdram_reset` |
-| `TB_NETWORK` | `dut.network` | `receive_reset` |
+| `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start` |
 | `TB_PORTS` | `dut` | `system_clock`, `register_request` |
 | `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count` |
 
@@ -72,9 +72,9 @@ An action is started at its crossing, or when the action before it has finished.
 | Domain | The read leaves the PHY |
 |---|---|
 | rx, eth | on the first `rgmii_rxc` edge after the domain's reset has fallen, so the frame enters the receive path in its first cycle out of reset |
-| every other | at the rise of the reset plus 64 osc cycles and three cycles of the domain, minus the request latency measured on the ID read, so that the request's strobe on sys falls in the first sys cycle after the reset ends |
+| every other | at the rise of the reset plus 64 osc cycles, three cycles of the domain and 4 ns, minus the staging latency measured on the ID read, so that the eth side stages the request for the register port (`stage_start`) in the first eth cycle after the reset ends |
 
-The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot place the strobe on sys exactly, because the receive path crosses from rx to eth and to sys through FIFOs whose synchronizers add up to one cycle on each side, and because the release is predicted from the reset's rise. It therefore prints, for each reset, the release time and how many sys cycles after it the strobe came, and counts the reads that met the first cycle. The STATUS read must be answered. After a sys or mach reset it must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after any other reset, while no earlier stop or reset has disturbed the numbering, neither.
+The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot place the staging exactly, because the receive path crosses from rx to eth through a FIFO whose synchronizer adds up to one eth cycle, and because the release is predicted from the reset's rise. It therefore prints, for each reset, the release time and how long after it the request was staged on eth and strobed on sys, and counts the reads staged in the first eth cycle. The STATUS read must be answered. After a sys or mach reset it must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after any other reset, while no earlier stop or reset has disturbed the numbering, neither.
 
 A machine clock stop holds `machine_clock_in` low for its crossings while the stream goes on. `tts_out_of_sync` must be high 1 us after the last edge and stay high until the clock is back and both an event counter reset and a resync write have been sent after it.
 
