@@ -40,9 +40,16 @@ $(REFERENCE_BUILD)/cases/%/prediction.txt: $(REFERENCE_BUILD)/cases/%/trigger.tx
 reference-clean:
 	rm -rf $(REFERENCE_BUILD)
 
-# the compare tool passes a realized prediction and fails on one corrupted word
+# the compare tool passes a realized prediction and fails on one corrupted word; the generator refuses a
+# trigger inside a clock stop, and the model a reset that meets traffic it cannot place
 reference-check: $(REFERENCE_BUILD)/cases/short/prediction.txt $(REFERENCE_BIN)/compare
 	$(REFERENCE_BIN)/compare --realize $< > $(REFERENCE_BUILD)/cases/short/clean.log
 	$(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log
 	awk 'NR == 120 { $$20 = "4000002a" } { print }' $(REFERENCE_BUILD)/cases/short/clean.log > $(REFERENCE_BUILD)/cases/short/corrupt.log
 	! $(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/corrupt.log
+	mkdir -p $(REFERENCE_BUILD)/cases/bad_stop $(REFERENCE_BUILD)/cases/bad_reset
+	printf 'idle 5\nclock_stop 10\nperiodic 2 1\nlink all words 2\n' > $(REFERENCE_BUILD)/cases/bad_stop.scenario
+	! $(REFERENCE_BIN)/stimulus $(REFERENCE_BUILD)/cases/bad_stop.scenario $(REFERENCE_BUILD)/cases/bad_stop
+	printf 'idle 5\nperiodic 4 2\nreset sclk_l\nidle 20\nlink all words 4 latency 0-1\n' > $(REFERENCE_BUILD)/cases/bad_reset.scenario
+	$(REFERENCE_BIN)/stimulus $(REFERENCE_BUILD)/cases/bad_reset.scenario $(REFERENCE_BUILD)/cases/bad_reset
+	! $(REFERENCE_BIN)/reference --input $(REFERENCE_BUILD)/cases/bad_reset --output $(REFERENCE_BUILD)/cases/bad_reset
