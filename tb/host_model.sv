@@ -548,7 +548,8 @@ module host_model (
     forever begin
       #200;
       if ($realtime >= ack_hold_from && $realtime < ack_hold_until) continue;
-      if (ack_wanted || (unacked > 0 && (unacked >= ack_every || $realtime - first_unacked >= ack_delay))) begin
+      // a host beyond the bound answers a duplicate only on its own schedule
+      if ((ack_wanted && !beyond_bound) || (unacked > 0 && (unacked >= ack_every || $realtime - first_unacked >= ack_delay))) begin
         if ($realtime - first_unacked > 400000.0 && unacked > 0 && !beyond_bound && ack_hold_from < 0.0)
           error("the host kept a datagram unacknowledged for more than 0.4 ms");
         acks_made++;

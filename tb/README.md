@@ -128,7 +128,7 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 | `+bad_requests=N` | 0 | register requests with a 12-byte payload sent after the resync |
 | `+wait_phy_reset` | | send nothing before `phy_reset_n` is high |
 | `+no_probes` | | no gearbox and command bit checks |
-| `+beyond_bound` | | no error when the host keeps a datagram unacknowledged longer than 0.4 ms |
+| `+beyond_bound` | | no error when the host keeps a datagram unacknowledged longer than 0.4 ms, and a duplicate is acknowledged only on the host's own schedule |
 | `+leave_ready` | | the throttle must leave Ready at least once after the stream starts |
 | `+triggers_lost=N` | | TRIGGERS_LOST must rise by exactly N during the stream |
 
