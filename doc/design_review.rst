@@ -46,7 +46,7 @@ the test or run that covers it.
      - tests/cases/dr3_clock_stop (clock stopped for 100 us with 20 triggers
        pending, register access during the stop, relock, event counter reset
        and resync, then 1,000 events), tests/cases/short, tests/unit/control
-     - STATE_DR3
+     - passes in dr3_clock_stop; short fails on a code 11 word not yet built
    * - DR-4
      - With the builder stalled, a link holds 40 events of 52 bytes. A burst
        of 40 triggers makes its front end owe 40 more, so the 1,024-entry
@@ -59,7 +59,7 @@ the test or run that covers it.
        events with the host stalled, ended 2 us after Busy, occupancy to pins
        checked against 1 us, no trigger or input FIFO lost),
        tests/unit/control
-     - STATE_DR4
+     - passes
    * - DR-5
      - With the word limit at 300 and 260 words on every link, a fragment
        needs 8,320 words, more than the 8,192-word fragment buffer, and the
@@ -91,7 +91,7 @@ the test or run that covers it.
      - tests/cases/reset_trk_l, tests/cases/reset_trk_r (each trk domain reset
        alone while the other side sends, every counter compared),
        tests/unit/counters
-     - STATE_DR7
+     - passes
    * - DR-8
      - A spy tapped after the sender captures resent datagrams, register
        replies and played-back data, and playback can overwrite its own
@@ -122,7 +122,7 @@ the test or run that covers it.
        datagrams within 0.39 ms, throttle held in Ready),
        tests/cases/dr10_slow_host (acknowledgements every 1 ms, throttle
        leaves Ready, no datagram or trigger lost)
-     - STATE_DR10
+     - both pass
    * - DR-11
      - Bank 4 has 14 pins, while the SDRAM address, bank select, clock and
        command signals are 20. The bottom edge has 27 pins against the 56 of
@@ -152,7 +152,7 @@ the test or run that covers it.
        reset broadcast has arrived since relock.
      - tests/cases/dr3_clock_stop (Out of Sync from 1 us after the stop until
        the resync and the event counter reset), tests/unit/control
-     - STATE_R22
+     - passes
    * - R2-3
      - A resync flushes the FIFOs but leaves the builder on an old trigger.
        An input FIFO reset during a copy loses the trailer of the event being
@@ -164,7 +164,7 @@ the test or run that covers it.
      - tests/cases/resync_wait (resync while the builder waits on a link whose
        event is open in its checker), tests/cases/resync_copy (resync during
        a 252-word copy), tests/unit/event_builder, tests/unit/link_checker
-     - STATE_R23
+     - resync_copy passes; resync_wait fails, the resync cut word (code 10) is not yet built
    * - R2-4
      - Two flipped bits in an event number pass parity. The link then holds
        an event ahead of the trigger for up to 256 triggers and finally
