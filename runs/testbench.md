@@ -4,32 +4,78 @@ Each case drives the real top level through its pins from the reference
 model's sample and trigger streams, lets the RGMII host model collect the
 data datagrams, and compares every datagram and every error counter with the
 model's prediction (`make -f tests/tb.mk tb-case CASE=name`). Verilator 5.046
-simulates about 25 us of design time per second of wall time.
+simulates about 25 us of design time per second of wall time on an idle
+machine and about 12 us with four cases side by side on the shared machine.
 
-The cases were last run on two commits. Commit 0e60838 differs from f99cd0b
-only in the Ethernet sender's select stage, which a lockstep bench shows to
-behave the same in every cycle.
+## Run on commit 78913f2
 
-| Case | Commit | Datagrams | Fragments | Simulated | Wall time | Result |
+Every case was run with `make -f tests/tb.mk tb-cases TB_PARALLEL=4` on
+commit 78913f2. The RTL on that commit does not yet have the resync cut word
+(code 10), the dropped event word (code 11), replies to the source of the
+request, or resets of sys, eth and rx that wait for the reply to their write.
+The cases that meet these features fail, and they stay in as listed misses.
+dr10_slow_host was run again on commit 56e1b23, after the host model and the
+case's drain figure were corrected, and that run is the one in the table.
+
+| Case | Covers | Datagrams | Fragments | Simulated | Wall time | Result |
 |---|---|---|---|---|---|---|
-| smoke | 0e60838 | 8 | 8 | 0.63 ms | 25 s | pass |
-| short | 0e60838 | 200 | 200 | 5.04 ms | 198 s | pass |
-| dr1_rejoin | f99cd0b | 90 | 90 | 2.27 ms | 90 s | pass |
-| dr1_rejoin_order | 0e60838 | 40 | 40 | 1.27 ms | 52 s | pass |
-| dr2_cuts | f99cd0b | 60 | 60 | 2.87 ms | 105 s | pass |
-| dr2_fifo_full | 0e60838 | 19 | 16 | 1.58 ms | 62 s | pass |
-| dr5_large | 0e60838 | 69 | 3 | 1.68 ms | 66 s | pass |
-| dr6_rate | 0e60838 | 1,000 | 1,000 | 10.67 ms | 412 s | pass |
-| dr6_drop | 0e60838 | 50 | 50 | 0.85 ms | 39 s | pass |
-| dr10_host_bound | 0e60838 | 1,000 | 1,000 | 10.35 ms | 392 s | pass |
-| slow_link | f99cd0b | 300 | 300 | 5.16 ms | 192 s | pass |
-| event_number | f99cd0b | 80 | 80 | 2.07 ms | 88 s | pass |
+| smoke | all links, clean | 8 | 8 | 0.63 ms | 49 s | pass |
+| short | CI case, now with a trk_r reset and a 20 us clock stop | 220 | 220 | 5.83 ms | 401 s | fails, one code 11 word missing |
+| dr1_rejoin | DR-1 | 90 | 90 | 2.27 ms | 210 s | pass |
+| dr1_rejoin_order | DR-1 | 40 | 40 | 1.27 ms | 125 s | pass |
+| dr2_cuts | DR-2 | 60 | 60 | 2.87 ms | 270 s | pass |
+| dr2_fifo_full | DR-2 | 19 | 16 | 1.58 ms | 161 s | pass |
+| dr3_clock_stop | DR-3, R2-2 | 1,101 | 1,101 | 12.06 ms | 990 s | pass |
+| dr4_burst | DR-4 | 248 | 124 | 3.13 ms | 295 s | pass |
+| dr5_large | DR-5 | 69 | 3 | 1.68 ms | 176 s | pass |
+| dr6_rate | DR-6 | 1,000 | 1,000 | 10.67 ms | 822 s | pass |
+| dr6_drop | DR-6 | 50 | 50 | 0.85 ms | 95 s | pass |
+| dr10_host_bound | DR-10, host at the bound | 1,000 | 1,000 | 10.35 ms | 979 s | pass |
+| dr10_slow_host | DR-10, host beyond the bound, on commit 56e1b23 | 250 | 250 | 4.88 ms | 260 s | pass |
+| event_number | R2-4 | 80 | 80 | 2.07 ms | 164 s | fails, two code 11 words missing |
+| slow_link | R2-1 | 300 | 300 | 5.16 ms | 289 s | pass |
+| resync_wait | R2-3, resync while the builder waits | 70 | 70 | 1.32 ms | 101 s | fails, code 10 word and kind 15 count missing |
+| resync_copy | R2-3, resync during a copy | 20 | 20 | 1.07 ms | 77 s | pass |
+| reset_sclk_l | sclk_l reset alone | 80 | 80 | 2.10 ms | 137 s | pass |
+| reset_sclk_r | sclk_r reset alone | 80 | 80 | 2.10 ms | 163 s | pass |
+| reset_trk_l | trk_l reset alone, DR-7 | 80 | 80 | 2.10 ms | 165 s | pass |
+| reset_trk_r | trk_r reset alone, DR-7 | 80 | 80 | 2.10 ms | 162 s | pass |
+| reset_sys | sys reset alone | 80 | 80 | 2.17 ms | 183 s | fails, see below |
+| reset_mach | mach reset alone | 80 | 80 | 2.15 ms | 181 s | pass |
+| reset_eth | eth reset alone | 80 | 80 | 2.16 ms | 177 s | fails, reset write unanswered |
+| reset_rx | rx reset alone | 80 | 80 | 2.16 ms | 139 s | fails, reset write unanswered, sequence restarts |
 
-The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
-passed on commit 136862a with no unknown value on a control output after
-reset.
+The STATUS read after each reset was answered except after the sys reset.
+The bench placed the read so that the eth side staged it for the register
+port 4.5 to 19.5 ns after the domain's reset ended, which is the first eth
+cycle for mach, and the second or third for trk and sclk. For rx and eth the
+read left the PHY 13.5 ns after the release, in the first rx cycle. The
+throttle monitor saw 4 occupancy crossings in dr4_burst, the longest 50 ns
+from the occupancy to the pins, and no input FIFO full or lost trigger was
+counted. In dr10_slow_host the host acknowledged twice in 4.9 ms, and the
+throttle went to Warning at 1.70 ms and to Busy at 1.91 ms of simulated time
+without a lost datagram or trigger.
 
-Failures on the way, and what followed:
+short now simulates 5.83 ms against 5.04 ms before, 16 % more, which puts it
+near 230 s on an idle machine. It took 401 s here with three other cases
+beside it, so the CI time was not measured again.
+
+## Failures
+
+| Case | Failure | Cause |
+|---|---|---|
+| short, event_number | a predicted code 11 word is missing (link 17 of event_number, detail 0x71, event 46) | the builder does not yet write code 11 for an error event that a read side drops |
+| resync_wait | the code 10 word after the header of link 7's next event is missing, and kind 15 of link 7 reads 0 | the checker does not yet write the resync cut word or count kind 15 |
+| reset_eth | the CONTROL write of the reset gets no reply | the eth reset starts at once instead of after the reply has left (README, known issue 8). The datagrams, with the sequence restarting at zero, match the model |
+| reset_rx | the write gets no reply, and the sequence numbers restart at zero after the reset | issue 8, and the top level resets the whole eth domain for an rx reset (`ethernet_reset_request` takes `reset_request_receive`), where the specification resets only the receive side |
+| reset_sys | the reset write gets no reply, the frame being sent at the reset has a bad FCS and its IPv4 identification is skipped, the STATUS read after the reset is never staged or answered, and the resync write, delayed by 500 us waiting for the reply, cuts a fragment in mid-traffic | issue 8 for the reply and the spoiled frame, which was being sent when the reset started at once. The read never reached the eth stage. In the RTL, `stage_room` of the register bridge needs the write side of the request FIFO ready, which returns only after the FIFO's reset handshake, so a request that reaches the stage in the first cycles after the release is dropped, while the specification says it waits and is served. This cause was read from the RTL and not traced in the run |
+
+With the code 10 and code 11 words taken out of the resolved prediction and the
+kind 15 count set to zero, short, event_number and resync_wait match in every
+other datagram and counter. That comparison was made by hand and is not a
+pass.
+
+## Fixes on the way
 
 | Case | Failure | Cause | Fix |
 |---|---|---|---|
@@ -38,3 +84,30 @@ Failures on the way, and what followed:
 | short | one format error word missing before an unlock word | a frame delivered in the cycle lock fell was dropped, which depends on where the 8-sample words fall | the frame is taken before the unlock, design and model |
 | all but smoke | error counters read zero | counters not yet connected | counters unit added |
 | dr10_host_bound | host model reported acknowledgements later than 0.4 ms | the case set the host's delay to the bound itself | delay set to 0.39 ms |
+| dr3_clock_stop, short | Out of Sync reported as left too early | the bench took the resync time when the reply to its write came back, after the flush had ended | the time is taken when the write starts |
+| resync_wait | occupancy 1 predicted after the cut fragment, 0 observed | the model let the builder finish the cut fragment before taking the next trigger | a cut fragment ends with the flush |
+| dr4_burst | occupancy and kind 1 warnings outside the prediction | the slow corner counted the host stall as backlog and drained sooner than the design, and a level compared before the copy of a late link was taken as settled | backlog counted in words outside the stall, room set to 16,000 words, such a level taken from the log |
+| dr4_burst | input FIFOs overflowed, 49 events on each link | the first trial sent 180 triggers, long after Busy | bursts end 2 us after Busy reached the pins, the central trigger's assumed reaction time |
+| dr10_slow_host | the throttle never left Ready on commit 78913f2 | the host answered the duplicates of the retransmit timer at once, so it acknowledged every 0.5 ms and the window never filled | a host beyond the bound answers duplicates on its own schedule, and acknowledges every 2 ms |
+| dr10_slow_host | occupancy 113 observed against a predicted 0 to 68 | a drain of 8 words per us in the slow corner outran a host that releases the window only every 2 ms | drain figure set to 5 |
+
+## Checks shown to fail
+
+| Check | Bad input | Result |
+|---|---|---|
+| throttle monitor | throttle shown 1.1 us late, and one that never shows Busy (`tb-selftest`) | fails, 3 and 1 late changes |
+| `+leave_ready` | smoke, which stays in Ready | fails, "the throttle never left Ready" |
+| `+triggers_lost=N` | smoke with N = 1 | fails, "0 triggers lost, 1 expected" |
+| read after a reset | reset_sys on commit 78913f2 | fails, no reply |
+| reset write reply | reset_sys, reset_eth, reset_rx | fails, no reply |
+| stimulus, clock stop | a trigger inside a clock stop (`reference-check`) | the generator exits with status 1 |
+| model, reset on traffic | a sclk reset while links send (`reference-check`) | the model exits with status 1 |
+
+The check that Out of Sync holds after a clock stop fired in the first runs
+of dr3_clock_stop and short, on a bench fault (above), and was not seen to
+fail on a design fault. The STATUS flags after a sys or mach reset were
+checked in reset_mach, which passed, and were not seen to fail.
+
+The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`) was
+not run again. It passed on commit 136862a with no unknown value on a control
+output after reset.
