@@ -8,7 +8,7 @@ endif
 TB_RTL := $(sort $(shell find rtl -name '*.sv'))
 TB_DESIGN ?= $(filter %_pkg.sv,$(TB_RTL)) $(filter-out %_pkg.sv,$(TB_RTL))
 TB_BENCH := tb/rgmii_port.sv tb/host_model.sv tb/link_driver.sv tb/command_driver.sv \
-  tb/sdram_model.sv tb/tb_top.sv
+  tb/throttle_monitor.sv tb/sdram_model.sv tb/tb_top.sv
 TB_PRIMITIVES := $(sort $(wildcard sim/primitives/*.v))
 TB_SOURCES := $(TB_PRIMITIVES) tb/frame_pkg.sv $(TB_DESIGN) $(TB_BENCH)
 TB_DEFINES ?=
@@ -31,12 +31,24 @@ $(TB_MODEL):
 	verilator $(TB_VERILATOR_FLAGS) -Mdir $(dir $@) -o Vtb_top $(TB_SOURCES) > $(dir $@)verilator.log 2>&1 \
 	  || { tail -n 40 $(dir $@)verilator.log; rm -f $@; exit 1; }
 
-# one line per case, then the closing count; a model that does not build fails every case
+# one block per case with its wall time, then the closing count; a model that does not build fails every case
+# TB_PARALLEL cases run side by side
+TB_PARALLEL ?= 1
+
 define tb_run
 	@$(MAKE) --no-print-directory -f tests/tb.mk tb-model || { echo "0 passed, $(words $(1)) failed"; exit 1; }
+	@mkdir -p $(TB_BUILD)/results
+	@rm -f $(foreach name,$(1),$(TB_BUILD)/results/$(name).status)
+	@printf '%s\n' $(1) | xargs -P $(TB_PARALLEL) -I CASE sh -c 'start=$$(date +%s); \
+	  sh tb/run_case.sh CASE $(TB_MODEL) > $(TB_BUILD)/results/CASE.log 2>&1; \
+	  echo $$? $$(( $$(date +%s) - start )) > $(TB_BUILD)/results/CASE.status'
 	@passed=0; failed=0; \
 	for name in $(1); do \
-	  if sh tb/run_case.sh $$name $(TB_MODEL); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  cat $(TB_BUILD)/results/$$name.log; \
+	  status=1; seconds=0; \
+	  [ -f $(TB_BUILD)/results/$$name.status ] && read status seconds < $(TB_BUILD)/results/$$name.status; \
+	  echo "case $$name: $$seconds s wall"; \
+	  if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -63,8 +75,19 @@ $(TB_SELFTEST): tb/frame_pkg.sv tb/rgmii_port.sv tb/host_model.sv tb/device_emul
 	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module host_selftest \
 	  -Mdir $(dir $@) -o Vhost_selftest $^ > $(dir $@)verilator.log 2>&1 || { tail -n 40 $(dir $@)verilator.log; exit 1; }
 
-tb-selftest: $(TB_SELFTEST) reference
+TB_THROTTLE_SELFTEST := $(TB_BUILD)/selftest/Vthrottle_selftest
+
+$(TB_THROTTLE_SELFTEST): tb/throttle_monitor.sv tb/throttle_selftest.sv
+	@mkdir -p $(dir $@)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module throttle_selftest \
+	  -Mdir $(dir $@)throttle -o ../Vthrottle_selftest $^ > $(dir $@)throttle.log 2>&1 || { tail -n 40 $(dir $@)throttle.log; exit 1; }
+
+# the throttle monitor passes a throttle within 1 us and fails a late one and one that never shows Busy
+tb-selftest: $(TB_SELFTEST) $(TB_THROTTLE_SELFTEST) reference
 	sh tb/selftest.sh $(TB_SELFTEST)
+	$(TB_THROTTLE_SELFTEST) +delay_ns=900
+	! $(TB_THROTTLE_SELFTEST) +delay_ns=1100
+	! $(TB_THROTTLE_SELFTEST) +never_busy
 
 # short four-state run, no unknown control output after reset
 TB_ICARUS := $(TB_BUILD)/icarus/tb_top.vvp

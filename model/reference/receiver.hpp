@@ -39,6 +39,7 @@ class Receiver {
   // vote centre of every decided bit, ahead of its nominal centre after an early edge
   std::vector<int64_t> bit_centres;
   std::vector<int64_t> nominal_centres;
+  std::vector<int64_t> resets;
   Counters counters;
   bool locked = false;
 
