@@ -25,6 +25,8 @@ package daq_pkg;
   localparam logic [3:0] ERR_FORMAT       = 4'd7;
   localparam logic [3:0] ERR_BEYOND       = 4'd8;
   localparam logic [3:0] ERR_SLOW_LINK    = 4'd9;
+  localparam logic [3:0] ERR_RESYNC_CUT   = 4'd10;
+  localparam logic [3:0] ERR_DROPPED      = 4'd11;
 
   // format causes
   localparam logic [7:0] FORMAT_ASSEMBLY  = 8'd1;

@@ -16,6 +16,7 @@ module link_checker
   output logic        count_max_words,
   output logic        count_fifo_full,
   output logic        count_unlock_cut,
+  output logic        count_resync_cut,
 
   input  logic        system_clock,
   input  logic        system_reset,
@@ -190,12 +191,14 @@ module link_checker
 
   // sequencer
   logic       format_recorded, format_owed, outside_pending, event_error;
+  logic       resync_pending, resync_owed;
+  logic [11:0] cut_event;
   logic [7:0] format_cause, outside_cause;
   logic       close_format, close_parity, close_truncated, close_block;
   logic [3:0] close_cut;
   logic       ready_state, abandon;
 
-  assign ready_state = state == IDLE || state == DISCARD || (state == OPEN && !format_owed);
+  assign ready_state = state == IDLE || state == DISCARD || (state == OPEN && !format_owed && !resync_owed);
   assign abandon = !fifo_ready && (state == IDLE || state == OPEN || state == CLOSE);
 
   always_comb begin
@@ -215,8 +218,9 @@ module link_checker
   end
 
   // entry written this cycle
-  typedef enum logic [2:0] {
-    NO_ENTRY, HEADER_ENTRY, DATA_ENTRY, FORMAT_ENTRY, PARITY_ENTRY, CUT_ENTRY, TRAILER_ENTRY, TRUNCATED_ENTRY
+  typedef enum logic [3:0] {
+    NO_ENTRY, HEADER_ENTRY, DATA_ENTRY, FORMAT_ENTRY, PARITY_ENTRY, CUT_ENTRY, TRAILER_ENTRY, TRUNCATED_ENTRY,
+    RESYNC_ENTRY
   } entry_type;
 
   entry_type   entry;
@@ -233,7 +237,9 @@ module link_checker
             entry = HEADER_ENTRY;
         end
         OPEN: begin
-          if (format_owed) begin
+          if (resync_owed) begin
+            entry = RESYNC_ENTRY;
+          end else if (format_owed) begin
             entry = FORMAT_ENTRY;
           end else if (take_error) begin
             if (!format_recorded) begin
@@ -275,6 +281,7 @@ module link_checker
       FORMAT_ENTRY:    entry_data = {4'b0000, TYPE_ERROR, link_number, ERR_FORMAT, format_detail, event_number};
       PARITY_ENTRY:    entry_data = {4'b0000, TYPE_ERROR, link_number, ERR_PARITY, parity_count, event_number};
       CUT_ENTRY:       entry_data = {4'b0000, TYPE_ERROR, link_number, close_cut, 8'd0, event_number};
+      RESYNC_ENTRY:    entry_data = {4'b0000, TYPE_ERROR, link_number, ERR_RESYNC_CUT, 8'd0, cut_event};
       TRUNCATED_ENTRY: entry_data = {1'b0, close_block, 2'b11, TYPE_TRAILER, parity_count != 8'd0, 4'b1000,
                                      event_number, 1'b0, written_number};
       default:         entry_data = {2'b00, event_error, 1'b1, TYPE_TRAILER, parity_count != 8'd0, 4'b0000,
@@ -296,7 +303,7 @@ module link_checker
         written_number <= written_number + 11'd1;
       if (entry == HEADER_ENTRY)
         event_error <= 1'b0;
-      else if (entry == FORMAT_ENTRY || entry == PARITY_ENTRY || entry == CUT_ENTRY)
+      else if (entry == FORMAT_ENTRY || entry == PARITY_ENTRY || entry == CUT_ENTRY || entry == RESYNC_ENTRY)
         event_error <= 1'b1;
     end
   end
@@ -316,6 +323,10 @@ module link_checker
       count_max_words  <= 1'b0;
       count_fifo_full  <= 1'b0;
       count_unlock_cut <= 1'b0;
+      count_resync_cut <= 1'b0;
+      resync_pending   <= 1'b0;
+      resync_owed      <= 1'b0;
+      cut_event        <= '0;
       outside_pending  <= 1'b0;
       outside_cause    <= '0;
       format_recorded  <= 1'b0;
@@ -335,6 +346,7 @@ module link_checker
       count_max_words  <= 1'b0;
       count_fifo_full  <= 1'b0;
       count_unlock_cut <= 1'b0;
+      count_resync_cut <= 1'b0;
       flush_done       <= state == FLUSH_DONE && flush;
 
       if (abandon) begin
@@ -367,6 +379,7 @@ module link_checker
                   format_owed     <= outside_pending;
                   format_cause    <= outside_cause;
                   outside_pending <= 1'b0;
+                  resync_owed     <= resync_pending;
                   state           <= OPEN;
                 end
               end else if (state == IDLE) begin
@@ -381,6 +394,12 @@ module link_checker
 
           OPEN: begin
             if (flush) begin
+              // the cut is reported after the next header, because the fifo
+              // reset below removes every word written for this event
+              count_resync_cut <= 1'b1;
+              resync_pending   <= 1'b1;
+              if (!resync_pending)
+                cut_event <= event_number;
               close_format    <= 1'b0;
               close_parity    <= parity_count != 8'd0;
               close_cut       <= '0;
@@ -388,6 +407,9 @@ module link_checker
               close_block     <= 1'b0;
               close_next      <= FLUSH_RESET;
               state           <= CLOSE;
+            end else if (resync_owed) begin
+              resync_owed    <= 1'b0;
+              resync_pending <= 1'b0;
             end else if (format_owed) begin
               format_owed <= 1'b0;
             end else if (take_unlock) begin

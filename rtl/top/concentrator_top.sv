@@ -129,6 +129,10 @@ module concentrator_top
   logic [31:0]        count_repaired, count_parity, count_framing, count_unlock;
   logic [31:0][1:0]   count_erratic;
   logic [31:0]        count_format, count_max_words, count_fifo_full, count_unlock_cut;
+  // counted as kind 15 once the counters take it
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]        count_resync_cut;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [32*36-1:0]   link_data;
   logic [31:0]        link_valid, link_read;
   logic [32*11-1:0]   link_count;
@@ -191,6 +195,7 @@ module concentrator_top
       .count_max_words    (count_max_words[link]),
       .count_fifo_full    (count_fifo_full[link]),
       .count_unlock_cut   (count_unlock_cut[link]),
+      .count_resync_cut   (count_resync_cut[link]),
       .system_clock       (system_clock),
       .system_reset       (system_reset),
       .read_enable        (link_read[link]),

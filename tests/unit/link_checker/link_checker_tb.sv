@@ -22,7 +22,7 @@ module link_checker_tb;
   logic [11:0] max_words = 12'd256;
   logic        flush = 1'b0;
   logic        flush_done;
-  logic        count_format, count_max_words, count_fifo_full, count_unlock_cut;
+  logic        count_format, count_max_words, count_fifo_full, count_unlock_cut, count_resync_cut;
   logic        read_enable, read_valid;
   logic [35:0] read_data;
   logic [10:0] read_count;
@@ -31,7 +31,7 @@ module link_checker_tb;
     .track_clock, .track_reset, .link_number(LINK),
     .frame_valid, .frame_byte, .frame_flag, .frame_parity_error, .locked,
     .max_words, .flush, .flush_done,
-    .count_format, .count_max_words, .count_fifo_full, .count_unlock_cut,
+    .count_format, .count_max_words, .count_fifo_full, .count_unlock_cut, .count_resync_cut,
     .system_clock, .system_reset, .read_enable, .read_data, .read_valid, .read_count);
 
   // front-end words
@@ -83,7 +83,7 @@ module link_checker_tb;
   bit          boundary_check = 1'b1;
   bit          monitor_on = 1'b0;
   int          gap = 6;
-  int          format_count = 0, max_count = 0, full_count = 0, unlock_count = 0;
+  int          format_count = 0, max_count = 0, full_count = 0, unlock_count = 0, resync_count = 0;
 
   task automatic fail(input string message);
     $display("  error at %0t: %s", $time, message);
@@ -121,6 +121,7 @@ module link_checker_tb;
     if (count_max_words)  max_count++;
     if (count_fifo_full)  full_count++;
     if (count_unlock_cut) unlock_count++;
+    if (count_resync_cut) resync_count++;
     if (monitor_on && dut.fifo_write)
       written.push_back(dut.fifo_data);
   end
@@ -177,10 +178,13 @@ module link_checker_tb;
     max_count    = 0;
     full_count   = 0;
     unlock_count = 0;
+    resync_count = 0;
   endtask
 
-  task automatic end_case(input int formats, input int runaways, input int fulls, input int unlocks);
+  task automatic end_case(input int formats, input int runaways, input int fulls, input int unlocks,
+                          input int resyncs = 0);
     wait_drained();
+    if (resync_count != resyncs)  fail($sformatf("resync cut count %0d, expected %0d", resync_count, resyncs));
     if (format_count != formats)  fail($sformatf("format count %0d, expected %0d", format_count, formats));
     if (max_count != runaways)    fail($sformatf("max words count %0d, expected %0d", max_count, runaways));
     if (full_count != fulls)      fail($sformatf("fifo full count %0d, expected %0d", full_count, fulls));
@@ -474,9 +478,15 @@ module link_checker_tb;
     reader_on = 1'b1;
     send_word(measurement(162, 1));
     send_word(trailer(162, 4));
-    expect_event(1, 2);
+    expected.push_back(stored_header(1, 3));
+    expected.push_back(stored_error(ERR_RESYNC_CUT, 0, 162));
+    expected.push_back(stored_data(measurement(1, 0), 1'b0));
+    expected.push_back(stored_data(measurement(1, 1), 1'b0));
+    expected.push_back(stored_trailer(1, 4, 1'b0, 1'b1));
     send_event(1, 2);
     wait_drained();
+    if (resync_count != 1)
+      fail($sformatf("resync cut count %0d after the cut, expected 1", resync_count));
 
     // a flush outside an event empties the fifo as well
     reader_on = 1'b0;
@@ -496,7 +506,48 @@ module link_checker_tb;
     reader_on = 1'b1;
     expect_event(3, 1);
     send_event(3, 1);
-    end_case(0, 0, 0, 0);
+    end_case(0, 0, 0, 0, 1);
+  endtask
+
+  task automatic flush_now();
+    flush = 1'b1;
+    wait_flush_done(1'b1);
+    repeat (4) @(posedge track_clock);
+    flush <= 1'b0;
+    wait_flush_done(1'b0);
+  endtask
+
+  task automatic repeated_cuts();
+    start_case("second resync cut before the next header");
+    // the second flush arrives in the cycle after the header is taken, before
+    // the cut word of the first is written
+    send_word(header(4095, 12));
+    send_word(measurement(4095, 0));
+    flush_now();
+    fork
+      send_word(header(180, 540));
+      begin
+        wait (dut.resync_owed === 1'b1);
+        flush = 1'b1;
+      end
+    join
+    wait_flush_done(1'b1);
+    repeat (4) @(posedge track_clock);
+    flush <= 1'b0;
+    wait_flush_done(1'b0);
+    send_word(measurement(180, 0));
+    send_word(trailer(180, 3));
+
+    // a stray byte after the cut is discarded without a format error
+    send_byte(8'h12, 1'b0, 1'b0);
+    expected.push_back(stored_header(181, 543));
+    expected.push_back(stored_error(ERR_RESYNC_CUT, 0, 4095));
+    expected.push_back(stored_data(measurement(181, 0), 1'b0));
+    expected.push_back(stored_trailer(181, 3, 1'b0, 1'b1));
+    send_event(181, 1);
+    expect_event(182, 1);
+    send_event(182, 1);
+    end_case(0, 0, 0, 0, 2);
   endtask
 
   task automatic resets_alone();
@@ -548,6 +599,7 @@ module link_checker_tb;
     unknown_and_order();
     fifo_full();
     flush_in_event();
+    repeated_cuts();
     resets_alone();
 
     if (errors == 0) begin
