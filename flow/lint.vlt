@@ -18,3 +18,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'event
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'bunch_counter'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'trigger_write_count'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'full_links'*"
+// the domain resets also feed the input FIFOs' local reset stages as data
+lint_off -rule SYNCASYNCNET -file "*rtl/link/link_checker.sv" -match "*track_reset*"
+lint_off -rule SYNCASYNCNET -file "*rtl/builder/link_read_side.sv" -match "*read_side.reset*"

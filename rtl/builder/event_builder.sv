@@ -78,6 +78,7 @@ module event_builder
 
   // builder side registers
   logic [3:0]  state;
+  logic [4:0]  current;
   logic [23:0] event_number;
   logic [11:0] bunch_number, last_event, newest_event;
   logic [8:0]  occupancy, trigger_count_seen;
@@ -119,11 +120,13 @@ module event_builder
   end
 
   // read sides
-  logic [31:0] select, drop_command, block_command, unblock_command;
+  logic [31:0] select, drop_command, block_command, unblock_command, report_command;
   logic [1:0]  side_status [LINKS];
   logic [11:0] side_value [LINKS];
   logic [31:0] side_blocked, side_request, side_copy_valid, side_copy_abort;
   logic [32:0] side_copy_word [LINKS];
+  logic [31:0] side_report_pending, side_report_valid;
+  logic [19:0] side_report_detail [LINKS];
 
   for (genvar i = 0; i < LINKS; i++) begin : side
     link_read_side read_side (
@@ -134,15 +137,18 @@ module event_builder
       .trigger_active(group_active[i/8]),
       .enable(group_enable[i/8][i%8]), .flush(group_flush[i/8]), .hold(group_hold[i/8]),
       .copy(select[i]), .drop(drop_command[i]), .block(block_command[i]), .unblock(unblock_command[i]),
+      .report(report_command[i]),
       .status(side_status[i]), .head_value(side_value[i]), .rejoin_request(side_request[i]),
       .blocked(side_blocked[i]),
-      .copy_valid(side_copy_valid[i]), .copy_word(side_copy_word[i]), .copy_abort(side_copy_abort[i]));
+      .copy_valid(side_copy_valid[i]), .copy_word(side_copy_word[i]), .copy_abort(side_copy_abort[i]),
+      .report_pending(side_report_pending[i]), .report_valid(side_report_valid[i]),
+      .report_detail(side_report_detail[i]));
   end
 
   // fan-in registers
   logic [1:0]  status_seen [LINKS];
   logic [11:0] value_seen [LINKS];
-  logic [31:0] blocked_seen, request_seen;
+  logic [31:0] blocked_seen, request_seen, report_seen;
 
   always_ff @(posedge system_clock or posedge system_reset) begin
     if (system_reset) begin
@@ -152,6 +158,7 @@ module event_builder
       end
       blocked_seen <= '0;
       request_seen <= '0;
+      report_seen  <= '0;
     end else begin
       for (int i = 0; i < LINKS; i++) begin
         status_seen[i] <= side_status[i];
@@ -159,6 +166,7 @@ module event_builder
       end
       blocked_seen <= side_blocked;
       request_seen <= side_request;
+      report_seen  <= side_report_pending;
     end
   end
 
@@ -203,35 +211,40 @@ module event_builder
   assign link_blocked = blocked_seen;
 
   // copy return, or-ed by group then merged
-  logic [GROUPS-1:0] group_valid, group_abort;
+  // report details are zero unless valid and need no gating
+  logic [GROUPS-1:0] group_valid, group_abort, group_report;
   logic [32:0]       group_word [GROUPS];
   logic [32:0]       group_merge [GROUPS];
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_merge[g] = '0;
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < 8; k++) begin
         if (side_copy_valid[8*g + k])
           group_merge[g] = group_merge[g] | side_copy_word[8*g + k];
+        group_merge[g][19:0] = group_merge[g][19:0] | side_report_detail[8*g + k];
+      end
     end
   end
 
   always_ff @(posedge system_clock or posedge system_reset) begin
     if (system_reset) begin
-      group_valid <= '0;
-      group_abort <= '0;
+      group_valid  <= '0;
+      group_abort  <= '0;
+      group_report <= '0;
       for (int g = 0; g < GROUPS; g++)
         group_word[g] <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         group_word[g]  <= group_merge[g];
-        group_valid[g] <= |side_copy_valid[8*g +: 8];
-        group_abort[g] <= |side_copy_abort[8*g +: 8];
+        group_valid[g]  <= |side_copy_valid[8*g +: 8] || |side_report_valid[8*g +: 8];
+        group_abort[g]  <= |side_copy_abort[8*g +: 8];
+        group_report[g] <= |side_report_valid[8*g +: 8];
       end
     end
   end
 
-  logic returned_valid, returned_last, returned_abort;
+  logic returned_valid, returned_last, returned_abort, returned_report;
 
   always_comb begin
     returned_last = 1'b0;
@@ -241,6 +254,7 @@ module event_builder
 
   assign returned_valid = |group_valid;
   assign returned_abort = |group_abort;
+  assign returned_report = |group_report;
 
   // own words, delayed to line up with copied words
   logic        emit, emit_end;
@@ -267,8 +281,11 @@ module event_builder
   logic        output_valid, output_end;
   logic [31:0] output_word, output_merge;
 
+  // a returned report carries the detail and event fields only
   always_comb begin
     output_merge = own_word[2];
+    if (returned_report)
+      output_merge = output_merge | {TYPE_ERROR, current, ERR_DROPPED, 20'd0};
     for (int g = 0; g < GROUPS; g++)
       if (group_valid[g])
         output_merge = output_merge | group_word[g][31:0];
@@ -332,7 +349,7 @@ module event_builder
 
   // link visit
   logic [31:0] pending, fresh, blocked_commanded;
-  logic [4:0]  current, following;
+  logic [4:0]  following;
   logic        visiting, timer_expired, credit_zero, copying, truncate_pending, copy_closed;
   logic [19:0] wait_timer, credit, credit_gain, credit_start;
   logic [20:0] credit_sum;
@@ -341,7 +358,8 @@ module event_builder
   logic [19:0] fragment_words;
   logic [1:0]  current_status;
   logic [7:0]  current_head;
-  logic        current_known, current_skip, current_beyond;
+  logic        current_known, current_skip, current_beyond, current_report;
+  logic        reporting, reported;
 
   logic [19:0] credit_memory [LINKS];
 
@@ -354,12 +372,14 @@ module event_builder
       current_head   <= '0;
       current_skip   <= 1'b0;
       current_beyond <= 1'b0;
+      current_report <= 1'b0;
       credit_start   <= '0;
     end else begin
       current_status <= status_seen[current];
       current_head   <= event_number[7:0] + value_seen[current][7:0];
       current_skip   <= blocked_seen[current] || !enable_seen[current];
       current_beyond <= value_seen[current][8:0] > trigger_count_seen;
+      current_report <= report_seen[current];
       credit_start   <= credit_gain;
     end
   end
@@ -367,7 +387,7 @@ module event_builder
   assign credit_gain    = fresh[current] || credit_sum > {1'b0, wait_burst_seen} ? wait_burst_seen : credit_sum[19:0];
 
   // decision
-  logic       decide, resolve, start_copy, issue_drop, issue_block, stop_copy;
+  logic       decide, resolve, start_copy, issue_drop, issue_block, issue_report, stop_copy;
   logic [3:0] error_code;
   logic [3:0] state_next;
 
@@ -389,6 +409,7 @@ module event_builder
     start_copy  = 1'b0;
     issue_drop  = 1'b0;
     issue_block = 1'b0;
+    issue_report = 1'b0;
     stop_copy   = copying && (returned_last || returned_abort);
     error_code  = '0;
     state_next  = state;
@@ -426,13 +447,13 @@ module event_builder
       STATE_LINKS:
         if (flush_seen) begin
           stop_copy = copying;
-          if (copying && !returned_last)
+          if ((copying && !returned_last) || (reporting && !returned_report))
             state_next = STATE_DRAIN;
           else if (truncate_pending)
             state_next = STATE_TRUNCATE;
           else
             state_next = STATE_CUT;
-        end else if (hold || (copying && !returned_last)) begin
+        end else if (hold || (copying && !returned_last) || (reporting && !returned_report)) begin
           state_next = STATE_LINKS;
         end else if (truncate_pending) begin
           emit      = 1'b1;
@@ -441,6 +462,8 @@ module event_builder
           state_next = STATE_LINKS;
         end else if (pending == '0) begin
           state_next = STATE_SUMMARY;
+        end else if (current_report && !reported) begin
+          issue_report = 1'b1;
         end else begin
           decide = 1'b1;
           if (current_skip)
@@ -576,7 +599,8 @@ module event_builder
       if (trigger_read)
         fragment_words <= '0;
       else
-        fragment_words <= fragment_words + 20'(emit) + 20'(returned_valid && (copying || state == STATE_DRAIN));
+        fragment_words <= fragment_words + 20'(emit) +
+                        20'(returned_valid && (copying || reporting || state == STATE_DRAIN));
     end
   end
 
@@ -602,6 +626,9 @@ module event_builder
       select            <= '0;
       drop_command      <= '0;
       block_command     <= '0;
+      report_command    <= '0;
+      reporting         <= 1'b0;
+      reported          <= 1'b0;
       copying           <= 1'b0;
       copy_words        <= '0;
       copy_closed       <= 1'b0;
@@ -614,17 +641,18 @@ module event_builder
       count_beyond      <= '0;
       count_slow        <= '0;
     end else begin
-      drop_command  <= '0;
-      block_command <= '0;
+      drop_command   <= '0;
+      block_command  <= '0;
+      report_command <= '0;
       count_timeout    <= '0;
       count_misaligned <= '0;
       count_beyond     <= '0;
       count_slow       <= '0;
 
-      // links of this trigger
+      // links of this trigger, and skipped links that owe a report
       if (state == STATE_HEADER_BUNCH && !hold) begin
-        pending           <= enable_seen & ~blocked_seen;
-        current           <= lowest(enable_seen & ~blocked_seen);
+        pending           <= (enable_seen & ~blocked_seen) | report_seen;
+        current           <= lowest((enable_seen & ~blocked_seen) | report_seen);
         fresh             <= fresh | ~(enable_seen & ~blocked_seen);
         blocked_commanded <= '0;
       end else if (resolve) begin
@@ -657,6 +685,22 @@ module event_builder
         holdoff <= holdoff - 3'd1;
 
       current_known <= !(resolve || (state == STATE_HEADER_BUNCH && !hold));
+
+      // dropped event report
+      // only a report pending when the builder reaches the link is served,
+      // so it comes first in the link's place and at most once per fragment
+      if (issue_report) begin
+        report_command[current] <= 1'b1;
+        reporting               <= 1'b1;
+        reported                <= 1'b1;
+      end else begin
+        if (returned_report || state == STATE_FLUSHED)
+          reporting <= 1'b0;
+        if (resolve || state == STATE_HEADER_BUNCH)
+          reported <= 1'b0;
+        else if (decide)
+          reported <= 1'b1;
+      end
 
       // rejoin refused
       if (rejoin_asked && !rejoin_allowed)
@@ -691,7 +735,7 @@ module event_builder
         end
         if (returned_valid)
           copy_words <= copy_words + 12'd1;
-        if (returned_last)
+        if (returned_last || issue_report)
           copy_closed <= 1'b1;
       end
 

@@ -19,6 +19,7 @@ module link_read_side
   input  logic        drop,
   input  logic        block,
   input  logic        unblock,
+  input  logic        report,
 
   output logic [1:0]  status,
   output logic [11:0] head_value,
@@ -27,7 +28,11 @@ module link_read_side
 
   output logic        copy_valid,
   output logic [32:0] copy_word,
-  output logic        copy_abort
+  output logic        copy_abort,
+
+  output logic        report_pending,
+  output logic        report_valid,
+  output logic [19:0] report_detail
 );
 
   // local copies of the fan-out
@@ -35,7 +40,7 @@ module link_read_side
   // carries the event number itself for the rejoin check
   logic [11:0] reference_event;
   logic        event_mode_zero;
-  logic        trigger_active_q, enable_q, flush_q, hold_q, copy_q, drop_q, block_q, unblock_q;
+  logic        trigger_active_q, enable_q, flush_q, hold_q, copy_q, drop_q, block_q, unblock_q, report_q;
 
   always_ff @(posedge clock) begin
     if (blocked)
@@ -55,6 +60,7 @@ module link_read_side
       drop_q           <= 1'b0;
       block_q          <= 1'b0;
       unblock_q        <= 1'b0;
+      report_q         <= 1'b0;
     end else begin
       event_mode_zero  <= blocked;
       trigger_active_q <= trigger_active;
@@ -65,6 +71,7 @@ module link_read_side
       drop_q           <= drop;
       block_q          <= block;
       unblock_q        <= unblock;
+      report_q         <= report;
     end
   end
 
@@ -93,10 +100,11 @@ module link_read_side
   logic copying, copy_done, drop_pending, zero_drop;
   logic start_copy, start_drop, continue_copy, reset_seen;
   logic retired, retired_block, retired_clean;
+  logic report_request;
 
   assign start_copy = !mid_event && copy_q && !copy_done && !flush_q && !hold_q && fifo_valid;
 
-  assign start_drop = !mid_event && !copy_q && !flush_q &&
+  assign start_drop = !mid_event && !copy_q && !flush_q && !report_request &&
                       ((blocked && event_mode_zero && !rejoin_request && !retired && fifo_valid) ||
                        (head_known && trigger_active_q && (!enable_q || drop_pending || drop_q || head_stale)));
 
@@ -157,6 +165,63 @@ module link_read_side
   always_ff @(posedge clock) begin
     retired_block <= fifo_data[FLAG_BLOCK];
     retired_clean <= !fifo_data[FLAG_ERROR] && !fifo_data[FLAG_BLOCK] && zero_drop && !start_drop;
+  end
+
+  // dropped events with errors
+  // the fields describe the first such event and are filled while the count
+  // is zero; a report waits for the event being dropped to end, and no new
+  // drop starts meanwhile, so the count never misses an event
+  logic       dropping, dropped_word, code_found, serve_report;
+  logic [3:0] dropped_count, dropped_code;
+  logic [11:0] dropped_event;
+
+  assign dropped_word = fifo_read && (start_drop || (mid_event && dropping));
+  assign serve_report = report_request && !mid_event && !hold_q && !flush_q;
+  assign report_pending = dropped_count != 4'd0;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      dropping       <= 1'b0;
+      report_request <= 1'b0;
+      dropped_count  <= '0;
+      dropped_code   <= '0;
+      dropped_event  <= '0;
+      code_found     <= 1'b0;
+      report_valid   <= 1'b0;
+    end else begin
+      if (start_drop)
+        dropping <= !fifo_data[FLAG_LAST];
+      else if ((fifo_read && fifo_data[FLAG_LAST]) || reset_seen)
+        dropping <= 1'b0;
+
+      if (serve_report || flush_q)
+        report_request <= 1'b0;
+      else if (report_q)
+        report_request <= 1'b1;
+
+      if (serve_report)
+        dropped_count <= '0;
+      else if (dropped_word && fifo_data[FLAG_LAST] && fifo_data[FLAG_ERROR] && dropped_count != 4'd15)
+        dropped_count <= dropped_count + 4'd1;
+
+      if (dropped_word && dropped_count == 4'd0) begin
+        if (start_drop) begin
+          dropped_event <= fifo_data[23:12];
+          dropped_code  <= '0;
+          code_found    <= 1'b0;
+        end else if (fifo_data[31:29] == TYPE_ERROR && !code_found) begin
+          dropped_code <= fifo_data[23:20];
+          code_found   <= 1'b1;
+        end
+      end
+
+      report_valid <= serve_report;
+    end
+  end
+
+  // zero unless serving, so the builder can or the links together
+  always_ff @(posedge clock) begin
+    report_detail <= serve_report ? {dropped_code, dropped_count, dropped_event} : 20'd0;
   end
 
   // block and rejoin, one cycle after the last word has gone

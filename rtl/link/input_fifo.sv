@@ -1,7 +1,8 @@
 module input_fifo #(
   parameter int WIDTH     = 36,
   parameter int ADDR_BITS = 10,
-  parameter int LAST_BIT  = 32
+  parameter int LAST_BIT  = 32,
+  parameter int RESET_STAGES = 2
 ) (
   input  logic                 write_clock,
   input  logic                 write_reset,
@@ -21,6 +22,21 @@ module input_fifo #(
 
   localparam int DEPTH = 1 << ADDR_BITS;
 
+  // local reset stages
+  // the domain resets reach all 32 links from one synchronizer each, so they
+  // pass through plain registers here and no reset net has to cross the chip
+  // in one cycle; the registers start set, like the synchronizers behind them
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic [RESET_STAGES-1:0] write_reset_stages = '1;
+  (* keep *) logic [RESET_STAGES-1:0] read_reset_stages = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge write_clock)
+    write_reset_stages <= {write_reset_stages[RESET_STAGES-2:0], write_reset};
+
+  always_ff @(posedge read_clock)
+    read_reset_stages <= {read_reset_stages[RESET_STAGES-2:0], read_reset};
+
   // shared reset
   // clear comes from a write side register, so it resets both sides like
   // either domain reset and needs to be held for one write cycle only
@@ -28,7 +44,7 @@ module input_fifo #(
   logic write_domain_reset, read_domain_reset;
   logic read_released_seen, write_released_seen;
 
-  assign reset_any = write_reset | read_reset | clear;
+  assign reset_any = write_reset_stages[RESET_STAGES-1] | read_reset_stages[RESET_STAGES-1] | clear;
 
   reset_sync write_reset_sync (.clock(write_clock), .reset_in(reset_any), .reset_out(write_domain_reset));
   reset_sync read_reset_sync  (.clock(read_clock),  .reset_in(reset_any), .reset_out(read_domain_reset));

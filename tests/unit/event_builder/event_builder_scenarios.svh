@@ -23,7 +23,10 @@
   end
 
   task automatic expect_link(input int f, input int link, input int number, input int error_code = 0,
-                             input int detail = -1);
+                             input int detail = -1, input int dropped_word = -1);
+    if (fragment_link_dropped[f][link] != dropped_word)
+      fail($sformatf("fragment %0d (event %0d) link %0d: dropped event word %05h, expected %05h", f,
+                     fragment_event[f], link, fragment_link_dropped[f][link], dropped_word));
     if (fragment_link_event[f][link] != number)
       fail($sformatf("fragment %0d (event %0d) link %0d: data %0d, expected %0d", f, fragment_event[f], link,
                      fragment_link_event[f][link], number));
@@ -95,7 +98,7 @@
     wait_fragments(1);
     expect_fragment(0, 3, 32'd1 << 8);
     for (int i = 0; i < LINKS; i++)
-      expect_link(0, i, i == 8 ? -1 : 3);
+      expect_link(0, i, i == 8 ? -1 : 3, 0, -1, i == 8 ? dropped(0, 1, 2) : -1);
     if (link_popped_events[5] != 3 || link_popped_events[6] != 2 || link_popped_events[8] != 1)
       fail("stale events not removed");
     if (!link_blocked[8])
@@ -145,9 +148,11 @@
         expect_link(0, 7, -1, ERR_MISALIGNED, 21);
       else if (i == 9)
         expect_link(0, 9, 20, ERR_BEYOND, 120);
+      else if (i == 10)
+        expect_link(0, 10, 20, 0, -1, dropped(0, 1, 1020));
       else
         expect_link(0, i, 20);
-      expect_link(1, i, 21);
+      expect_link(1, i, 21, 0, -1, i == 9 ? dropped(0, 1, 120) : -1);
     end
     if (link_popped_events[10] != 3)
       fail("far event on link 10 not removed as stale");
@@ -478,6 +483,56 @@
     finish_scenario("first cycle after reset");
   endtask
 
+  task automatic scenario_dropped;
+    restart();
+    link_timeout = 20'd200;
+    link_enable = ~(32'd1 << 25);
+    put_event(25, 77, 2, 1'b1, 1'b0, -1, ERR_PARITY);
+    for (int i = 0; i < LINKS; i++)
+      if (i != 12 && i != 25)
+        put_event(i, 200, 2, 1'b0, 1'b0);
+    put_trigger(200);
+    wait_fragments(1);
+
+    // a blocked link removes seventeen events with errors, the count stops at
+    // fifteen and the first event's first error word gives code and number
+    for (int n = 0; n < 17; n++)
+      put_event(12, 300 + n, 1, 1'b1, 1'b0, -1, n == 0 ? ERR_UNLOCK : ERR_MAX_WORDS);
+    wait_cycles(600);
+    for (int i = 0; i < LINKS; i++)
+      if (i != 12 && i != 25)
+        put_event(i, 201, 2, 1'b0, 1'b0);
+    put_trigger(201);
+    wait_fragments(2);
+
+    put_event(12, 400, 3, 1'b1, 1'b1, -1, ERR_FORMAT);
+    put_event(12, 401, 0, 1'b1, 1'b0);
+    put_event(12, 402, 2, 1'b0, 1'b0, -1, ERR_PARITY);
+    wait_cycles(200);
+    for (int t = 202; t < 204; t++) begin
+      for (int i = 0; i < LINKS; i++)
+        if (i != 12 && i != 25)
+          put_event(i, t, 2, 1'b0, 1'b0);
+      put_trigger(t);
+      wait_fragments(t - 199);
+    end
+
+    for (int f = 0; f < 4; f++) begin
+      expect_fragment(f, 200 + f, 32'd1 << 12);
+      for (int i = 0; i < LINKS; i++)
+        if (i == 12)
+          expect_link(f, 12, -1, f == 0 ? ERR_TIMEOUT : 0, -1,
+                      f == 1 ? dropped(ERR_UNLOCK, 15, 300) : f == 2 ? dropped(ERR_FORMAT, 2, 400) : -1);
+        else if (i == 25)
+          expect_link(f, 25, -1, 0, -1, f == 1 ? dropped(ERR_PARITY, 1, 77) : -1);
+        else
+          expect_link(f, i, 200 + f);
+    end
+    if (link_popped_events[12] != 20 || link_popped_events[25] != 1)
+      fail("events of the blocked and the disabled link not removed");
+    finish_scenario("dropped");
+  endtask
+
   task automatic run_scenarios(input string name);
     if (name == "all" || name == "first_cycle")  scenario_first_cycle();
     if (name == "all" || name == "matching")     scenario_matching();
@@ -489,4 +544,5 @@
     if (name == "all" || name == "large")        scenario_large_fragment();
     if (name == "all" || name == "back_pressure") scenario_back_pressure();
     if (name == "all" || name == "ethernet_reset") scenario_ethernet_reset();
+    if (name == "all" || name == "dropped")      scenario_dropped();
   endtask

@@ -86,6 +86,14 @@ module event_builder_tb;
     return {TYPE_TRAILER, 5'd0, 12'(number), 12'(count)};
   endfunction
 
+  function automatic logic [31:0] checker_error(input int link, input int code, input int number);
+    return {TYPE_ERROR, 5'(link), 4'(code), 8'd0, 12'(number)};
+  endfunction
+
+  function automatic int dropped(input int code, input int count, input int number);
+    return (code << 16) | (count << 12) | (number & 4095);
+  endfunction
+
   // input fifo models
   logic [35:0] link_memory [LINKS][LINK_DEPTH];
   int link_written [LINKS];
@@ -96,17 +104,23 @@ module event_builder_tb;
   int link_popped_events [LINKS];
   logic [31:0] link_read_sampled;
 
+  // a non-zero error code puts a checker error word after the header
   task automatic put_event(input int link, input int number, input int measurements,
-                           input logic error_flag, input logic block_flag, input int trailer_number = -1);
-    int count;
-    count = measurements + 2;
+                           input logic error_flag, input logic block_flag, input int trailer_number = -1,
+                           input int error_code = 0);
+    int count, first;
+    first = error_code != 0 ? 2 : 1;
+    count = measurements + first + 1;
     if (link_reset_hold[link] != 0)
       return;
     if (link_written[link] + count - link_taken[link] > LINK_DEPTH)
       fail($sformatf("link %0d model fifo overflow", link));
     link_memory[link][link_written[link] % LINK_DEPTH] = {4'b0000, front_header(link, number)};
+    if (error_code != 0)
+      link_memory[link][(link_written[link] + 1) % LINK_DEPTH] = {4'b0000, checker_error(link, error_code, number)};
     for (int k = 0; k < measurements; k++)
-      link_memory[link][(link_written[link] + 1 + k) % LINK_DEPTH] = {4'b0000, front_measurement(link, number, k)};
+      link_memory[link][(link_written[link] + first + k) % LINK_DEPTH] =
+        {4'b0000, front_measurement(link, number, k)};
     link_memory[link][(link_written[link] + count - 1) % LINK_DEPTH] =
       {1'b0, block_flag, error_flag, 1'b1, front_trailer(trailer_number < 0 ? number : trailer_number, count)};
     link_written[link] += count;
@@ -281,6 +295,7 @@ module event_builder_tb;
   logic fragment_link_truncated [MAX_FRAGMENTS][LINKS];
   int   fragment_link_errors [MAX_FRAGMENTS][LINKS];
   int   fragment_link_detail [MAX_FRAGMENTS][LINKS];
+  int   fragment_link_dropped [MAX_FRAGMENTS][LINKS];
   logic [31:0] fragment_summary [MAX_FRAGMENTS];
   logic [31:0] fragment_warned [MAX_FRAGMENTS];
   int   fragment_trigger_warning [MAX_FRAGMENTS];
@@ -292,6 +307,7 @@ module event_builder_tb;
   int   parse_event_link = -1;
   int   parse_event_number = 0;
   int   parse_event_index = 0;
+  int   parse_event_errors = 0;
   int   parse_section = 0;
   int   last_write_cycle = 0;
   logic strict_gaps = 1'b0;
@@ -325,6 +341,7 @@ module event_builder_tb;
           fragment_link_truncated[f][i] = 1'b0;
           fragment_link_errors[f][i] = 0;
           fragment_link_detail[f][i] = 0;
+          fragment_link_dropped[f][i] = -1;
         end
         parse_start = spy_count - 1;
         parse_state = 1;
@@ -363,7 +380,12 @@ module event_builder_tb;
             if (!word[27] && word != front_trailer(parse_event_number, parse_event_index))
               fail($sformatf("link %0d trailer %h", parse_event_link, word));
             parse_event_link = -1;
-          end else if (word != front_measurement(parse_event_link, parse_event_number, parse_event_index - 2)) begin
+          end else if (word[31:29] == TYPE_ERROR && parse_event_index == 2) begin
+            if (word != checker_error(parse_event_link, int'(word[23:20]), parse_event_number))
+              fail($sformatf("link %0d checker error word %h", parse_event_link, word));
+            parse_event_errors++;
+          end else if (word != front_measurement(parse_event_link, parse_event_number,
+                                                 parse_event_index - 2 - parse_event_errors)) begin
             fail($sformatf("link %0d event %0d word %0d is %h", parse_event_link, parse_event_number,
                            parse_event_index - 1, word));
           end
@@ -380,6 +402,12 @@ module event_builder_tb;
           parse_event_link = parse_link;
           parse_event_number = int'(word[23:12]);
           parse_event_index = 1;
+          parse_event_errors = 0;
+        end else if (word[31:29] == TYPE_ERROR && word[23:20] == ERR_DROPPED && parse_section == 0) begin
+          if (int'(word[28:24]) <= parse_link)
+            fail($sformatf("dropped event word %h not first for its link", word));
+          parse_link = int'(word[28:24]);
+          fragment_link_dropped[f][parse_link] = int'(word[19:0]);
         end else if (word[31:29] == TYPE_ERROR && parse_section == 0) begin
           if (int'(word[28:24]) < parse_link || fragment_link_event[f][int'(word[28:24])] >= 0)
             fail("error word out of order");

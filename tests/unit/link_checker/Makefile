@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build/link_checker
 RTL := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv \
        $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/link/input_fifo.sv $(ROOT)/rtl/link/link_checker.sv
 
-.PHONY: test verilator icarus lint mutants ooc
+.PHONY: test verilator icarus lint mutants ooc spread
 
 test: lint verilator icarus
 
@@ -31,3 +31,13 @@ ooc:
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 --threads 1 \
 	  --json $(BUILD)/ooc/link_checker.json --pre-pack ooc_clocks.py \
 	  --report $(BUILD)/ooc/report.json --log $(BUILD)/ooc/nextpnr.log
+
+# four checkers in the corners, their domain resets from the centre
+SPREAD := $(BUILD)/spread
+
+spread:
+	mkdir -p $(SPREAD)
+	TMPDIR=/tmp yosys -q -l $(SPREAD)/yosys.log -p "read_slang $(RTL) reset_spread.sv --top reset_spread; synth_ecp5 -top reset_spread -json $(SPREAD)/reset_spread.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 --threads 1 \
+	  --json $(SPREAD)/reset_spread.json --pre-pack reset_spread.py \
+	  --report $(SPREAD)/report.json --log $(SPREAD)/nextpnr.log --quiet
