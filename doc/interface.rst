@@ -235,7 +235,7 @@ Address        Name                Acc.  Default      Contents
 0x0011         MAX_WORDS           RW    256          11-0, words per event
 0x0012         ALMOST_FULL         RW    768          10-0, input FIFO entries
 0x0013         LOCK_LIMIT          RW    4            3-0, lock counter limit
-0x0014         WAIT_CREDIT         RW    600          19-0, sys cycles per trigger
+0x0014         WAIT_CREDIT         RW    331          19-0, sys cycles per trigger
 0x0015         WAIT_BURST          RW    12000        19-0, sys cycles
 0x0016         REJOIN_MARGIN       RW    8            11-0, triggers
 0x0017         TRIGGER_WARN        RW    48           8-0, trigger FIFO entries

@@ -225,8 +225,8 @@ resync              a resync flush arrives inside an event
 
 The word that causes a runaway or FIFO full cut is not stored. MAX_WORDS must
 be at least 2. A header in an event is a format error (cause 4), and the new
-header opens its event at once. A resync cut writes no error word and is not
-counted.
+header opens its event at once. Each resync cut gives one pulse on the resync
+cut strobe (count_resync_cut), which the counters count as kind 15.
 
 The words that close an event are written in this order: the format error
 word for a trailer mismatch or a header in the event, the parity error word,
@@ -260,7 +260,16 @@ its sides is in reset, the checker abandons an open event and discards the
 words up to the next header. Nothing is written or counted for the abandoned
 event, because the reset has already removed its earlier words. A resync flush
 closes an open event as listed above and then resets the input FIFO. The
-words written for a resync cut therefore do not reach the builder.
+words written for a resync cut therefore do not reach the builder, and the
+checker keeps the cut pending instead. It writes a resync cut error word
+(code 10) right after the header of the next accepted event, in the same way
+as a format error outside an event. Its detail is 0 and its event field holds
+the low 12 bits of the cut event's header event number. A second cut before
+that header keeps the first cut's event number and is counted as well. The
+word sets the error flag of the event that carries it. The input FIFO is
+still empty when that header arrives, so the entries kept free for the
+closing words are not reduced. A pending cut is cleared when its word is
+written and by a trk reset.
 
 Input FIFO
 ----------
@@ -282,6 +291,19 @@ Bit    Name      Meaning
 The write side publishes its Gray-coded write pointer to the read side only
 when it writes a last word. The read side therefore sees complete events
 only, and a non-empty FIFO always holds at least one whole event.
+
+The sys and trk resets come from one synchronizer per domain and reach all
+32 links. Each input FIFO passes them through two registers of their own
+domain, placed with the link, before they enter its shared reset, so that no
+reset net has to cross the device within one cycle. The registers are set at
+configuration. A domain reset therefore reaches the FIFO two cycles of its
+domain after it is asserted, and only while that domain's clock runs. Neither
+port accepts a transfer until both sides have left reset, as for every
+dual-clock FIFO. After a sys reset ends, the write port accepts words 7 trk
+cycles later and the read port 7 sys cycles later. After a trk reset ends,
+the figures are 7 trk and 8 sys cycles. These are the unit testbench's
+figures at 50 and 60 MHz, and each is two cycles more than without the
+registers.
 
 Error, summary and warning words
 --------------------------------
@@ -314,6 +336,10 @@ Code  Error                   Written by  Detail and event fields
 7     format                  checker     format cause, header event
 8     event beyond trigger    builder     head event bits 7-0, trigger event
 9     slow link               builder     0, trigger event
+10    resync cut              checker     0, cut event
+11    dropped event error     builder     19-16 code of the first error word,
+                                          15-12 events (saturating at 15),
+                                          first event
 ====  ======================  ==========  ======================================
 
 Format causes are 1 word assembly, 2 unknown type, 3 order (a word other than
@@ -321,10 +347,13 @@ a header outside an event), 4 header in event, 5 trailer event number and 6
 trailer word count. One format error word is written per event, with the cause
 of the first format error found.
 
-An error word is written once, in the event where the error was found. A
-checker error word is placed before the trailer of the event. A builder error
-word is placed before the link's event data, or alone when the link has no
-event for the trigger.
+An error word is written once. A checker error word is placed before the
+trailer of the event in which the error was found. The words for a format
+error outside an event and for a resync cut follow the header of the next
+accepted event instead. A builder error word is placed before the link's
+event data, or alone when the link has no event for the trigger. The dropped
+event error word comes first in the link's place and reports events removed
+earlier (see Event builder).
 
 A summary word is written in every fragment for each group of eight links
 (group 0 holds links 0 to 7) that has at least one blocked link. Warning words
@@ -440,9 +469,29 @@ reported as beyond while N lags.
 The builder takes LINK_ENABLE, LINK_TIMEOUT, WAIT_CREDIT, WAIT_BURST,
 REJOIN_MARGIN, ALMOST_FULL and TRIGGER_WARN when it pops a trigger. A
 register write takes effect from the next fragment. A disabled link gets no
-words in the fragment, is not blocked (disabling a link clears its blocked
+words in the fragment other than a dropped event error word, is not blocked (disabling a link clears its blocked
 flag) and is left out of the almost-full count and the warning words. Its read
 side drops all events at its head to keep its input FIFO from filling.
+
+A read side can remove an event without copying any of its words: a stale
+event, a beyond event, an event of a disabled link, and every event removed
+while the link is blocked. Each such event whose last word carries the error
+flag is counted by the read side, up to 15. For the first of them since the
+link's last dropped event error word, the read side also keeps the code of
+its first error word (type 1010 or 1011), or 0 if it has none, and the low 12
+bits of its header event number. When the builder reaches a link whose count
+is not zero, it first writes one dropped event error word (code 11) with the
+code in bits 19 to 16, the count in bits 15 to 12 and the event number in
+bits 11 to 0, and the read side's count starts again from zero. The word is
+the first in the link's place, and the link's other words follow as usual. A
+blocked or disabled link is visited for the word, and otherwise skipped, when
+its count is not zero at the fragment header. An event removed after the
+builder has reached the link, such as a beyond event, is reported in a later
+fragment, so a link gets at most one such word per fragment. While a report
+is requested the read side starts no new removal, and it answers once the
+event it is removing has ended. The wait timer and the credit of the link
+start after the word. A flush cancels a report that the read side has not
+answered and keeps the count, and a sys reset clears it.
 
 A reset or a flush sets all wait credits to WAIT_BURST. A credit gains
 WAIT_CREDIT when a trigger is popped, before the builder waits on any link for
@@ -683,20 +732,30 @@ side drops it. At the ALMOST_FULL default of 768 entries, 254 entries or 19
 events of the largest size are still free.
 
 The builder copies one word per sys cycle, spends at most two idle cycles per
-link switch (64 per fragment) and is allowed 8 cycles for the trigger pop and
-the event number fan-out.
+link switch (64 per fragment) and takes 9 cycles for the trigger pop, the
+event number fan-out and the start of the link section.
 
 ==============================  ============  ======  ====================
 Fragment                        Words         Cycles  Share of 600 cycles
 ==============================  ============  ======  ====================
-average, 24 bytes per link      196           268     45 %
-largest, 52 bytes on all links  419           491     82 %
+average, 24 bytes per link      196           269     45 %
+largest, 52 bytes on all links  419           492     82 %
 ==============================  ============  ======  ====================
 
 The requirements give 784 bytes (196 words) for the average fragment. Two
 header words, 32 events of 6 words and a trailer make 195 words (780 bytes)
 when the fragment has no summary or warning word. The requirements' figure
 includes one such word and is kept.
+
+A slow link that stays within its wait credit must not hold the builder below
+100 kHz at average events. At 100 kHz the builder has 600 sys cycles per
+trigger. An average fragment takes 2 header words, 32 link visits of 6 words
+and 2 switch cycles each (256 cycles), one summary or warning word, the
+trailer and the 9 cycles of the start, which is 269 cycles. A link may
+therefore wait 600 - 269 = 331 cycles per trigger, and this is the WAIT_CREDIT
+default. A link that waits its whole credit on every trigger keeps the
+builder at exactly 600 cycles per fragment, and any longer wait runs the
+credit down towards the slow link word.
 
 Each data datagram costs 74 bytes of line time besides its fragment words.
 
@@ -735,7 +794,7 @@ The 32-bit SDRAM at 100 MHz moves 400 MB/s, and 280 MB/s at 70 % efficiency,
 which includes refresh and row changes. Spy writes of 78.4 MB/s and a
 readback of the same rate use 56 % of it. The 32 MB hold 2^25 / 784 = 42,799
 average fragments, 0.43 s at 100 kHz, which the requirements round to about
-42,000. The builder writes up to one word per sys cycle (240 MB/s) for 491
+42,000. The builder writes up to one word per sys cycle (240 MB/s) for 492
 cycles (8.2 us) per largest fragment. With a readback running, the SDRAM takes
 201.6 MB/s of spy writes, and the spy FIFO must absorb 38.4 MB/s for 8.2 us,
 79 words. It has 512 entries.
@@ -1114,6 +1173,7 @@ when events reach sys, and a reference model predicts them only if it follows
 the timing of the trigger FIFO and the builder: the occupancy in fragment
 header 1, the warning words, whether a link is empty, matching or ahead when
 the builder reaches it (and with it the misalignment, timeout and slow link
-words, the blocked flags and summary words), and the throttle state. Where a
+words, the blocked flags and summary words), the fragment that carries a
+dropped event error word, and the throttle state. Where a
 model does not follow that timing, the testbench chooses traffic in which these
 cases are decided by wide margins and checks the rest against the rules above.

@@ -107,7 +107,7 @@ package daq_pkg;
   localparam logic [11:0] MAX_WORDS_DEFAULT     = 12'd256;
   localparam logic [10:0] ALMOST_FULL_DEFAULT   = 11'd768;
   localparam logic [3:0]  LOCK_LIMIT_DEFAULT    = 4'd4;
-  localparam logic [19:0] WAIT_CREDIT_DEFAULT   = 20'd600;
+  localparam logic [19:0] WAIT_CREDIT_DEFAULT   = 20'd331;
   localparam logic [19:0] WAIT_BURST_DEFAULT    = 20'd12000;
   localparam logic [11:0] REJOIN_MARGIN_DEFAULT = 12'd8;
   localparam logic [8:0]  TRIGGER_WARN_DEFAULT  = 9'd48;

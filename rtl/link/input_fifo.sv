@@ -26,15 +26,16 @@ module input_fifo #(
   // the domain resets reach all 32 links from one synchronizer each, so they
   // pass through plain registers here and no reset net has to cross the chip
   // in one cycle; the registers start set, like the synchronizers behind them
+  // keep stops synthesis from merging the identical stages of all links
   /* verilator lint_off PROCASSINIT */
-  (* keep *) logic [RESET_STAGES-1:0] write_reset_stages = '1;
-  (* keep *) logic [RESET_STAGES-1:0] read_reset_stages = '1;
+  logic [RESET_STAGES-1:0] write_reset_stages = '1;
+  logic [RESET_STAGES-1:0] read_reset_stages = '1;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge write_clock)
+  (* keep *) always_ff @(posedge write_clock)
     write_reset_stages <= {write_reset_stages[RESET_STAGES-2:0], write_reset};
 
-  always_ff @(posedge read_clock)
+  (* keep *) always_ff @(posedge read_clock)
     read_reset_stages <= {read_reset_stages[RESET_STAGES-2:0], read_reset};
 
   // shared reset

@@ -480,7 +480,7 @@ module control_tb;
     expect_register(REG_MAX_WORDS, 32'd256);
     expect_register(REG_ALMOST_FULL, 32'd768);
     expect_register(REG_LOCK_LIMIT, 32'd4);
-    expect_register(REG_WAIT_CREDIT, 32'd600);
+    expect_register(REG_WAIT_CREDIT, 32'd331);
     expect_register(REG_WAIT_BURST, 32'd12000);
     expect_register(REG_REJOIN_MARGIN, 32'd8);
     expect_register(REG_TRIGGER_WARN, 32'd48);

@@ -533,6 +533,68 @@
     finish_scenario("dropped");
   endtask
 
+  // cycles the builder spends waiting on the reactive link
+  int reactive_wait = 0;
+
+  always @(posedge system_clock)
+    if (reactive_link >= 0 && dut.visiting && dut.current == 5'(reactive_link))
+      reactive_wait++;
+
+  task automatic scenario_rate;
+    int first, span, slowest, start;
+    restart();
+    strict_gaps = 1'b1;
+
+    // back to back, average events of six words on every link; link 0 holds
+    // events far ahead, so every fragment has one warning word and 196 words
+    almost_full = 11'd200;
+    for (int t = 0; t < 160; t++)
+      put_event(0, (t < 20 ? 500 : 580) + t, 4, 1'b0, 1'b0);
+    for (int t = 0; t < 20; t++)
+      for (int i = 1; i < LINKS; i++)
+        put_event(i, 500 + t, 4, 1'b0, 1'b0);
+    for (int t = 0; t < 20; t++)
+      put_trigger(500 + t);
+    wait_fragments(20);
+    span = fragment_first_cycle[19] - fragment_first_cycle[4];
+    $display("average fragment: %0d words, %0d cycles apart back to back", spy_count / 20, span / 15);
+    if (spy_count != 20 * 196 || span != 15 * (600 - int'(WAIT_CREDIT_DEFAULT)))
+      fail($sformatf("%0d words in 20 fragments, %0d cycles apart", spy_count, span / 15));
+
+    // 100 kHz, and link 13 answers only when its whole credit is used
+    strict_gaps = 1'b0;
+    reactive_link = 13;
+    reactive_delay = int'(wait_credit) - 6;
+    reactive_wait = 0;
+    first = fragments;
+    slowest = 0;
+    for (int t = 0; t < 100; t++) begin
+      start = cycle;
+      for (int i = 1; i < LINKS; i++)
+        if (i != 13)
+          put_event(i, 600 + t, 4, 1'b0, 1'b0);
+      put_trigger(600 + t);
+      wait_cycles(600 - (cycle - start));
+    end
+    wait_fragments(first + 100);
+    reactive_link = -1;
+    for (int f = first; f < first + 100; f++) begin
+      expect_fragment(f, 600 + f - first);
+      if (fragment_occupancy[f] != 0 || fragment_warned[f] != 32'd1)
+        fail($sformatf("fragment %0d found %0d triggers queued, warned %h", f, fragment_occupancy[f],
+                       fragment_warned[f]));
+      for (int i = 0; i < LINKS; i++)
+        expect_link(f, i, 600 + f - first);
+      if (fragment_last_cycle[f] - fragment_first_cycle[f] > slowest)
+        slowest = fragment_last_cycle[f] - fragment_first_cycle[f];
+    end
+    $display("slow link: waited %0d cycles per trigger against a credit of %0d, longest fragment %0d cycles",
+             reactive_wait / 100, wait_credit, slowest);
+    if (reactive_wait < 100 * int'(wait_credit))
+      fail("the slow link did not use its whole credit");
+    finish_scenario("rate");
+  endtask
+
   task automatic run_scenarios(input string name);
     if (name == "all" || name == "first_cycle")  scenario_first_cycle();
     if (name == "all" || name == "matching")     scenario_matching();
@@ -545,4 +607,5 @@
     if (name == "all" || name == "back_pressure") scenario_back_pressure();
     if (name == "all" || name == "ethernet_reset") scenario_ethernet_reset();
     if (name == "all" || name == "dropped")      scenario_dropped();
+    if (name == "all" || name == "rate")         scenario_rate();
   endtask

@@ -22,14 +22,14 @@ def run(index, row):
     folder = build / str(index)
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
-    for file in builder:
-        text = (root / "rtl" / "builder" / file).read_text()
+    for file in common + builder:
+        text = (root / "rtl" / ("common" if file in common else "builder") / file).read_text()
         if file == name:
             if text.count(original) != 1:
                 return index, "BROKEN", f"{original!r} found {text.count(original)} times in {name}"
             text = text.replace(original, replacement)
         (folder / file).write_text(text)
-    sources = [str(root / "rtl" / "common" / f) for f in common] + [str(folder / f) for f in builder]
+    sources = [str(folder / f) for f in common + builder]
     sources.append(str(here / "event_builder_tb.sv"))
     compiled = subprocess.run(["iverilog", "-g2012", "-I", str(here), "-o", str(folder / "tb.vvp")] + sources,
                               capture_output=True, text=True)

@@ -39,5 +39,5 @@ spread:
 	mkdir -p $(SPREAD)
 	TMPDIR=/tmp yosys -q -l $(SPREAD)/yosys.log -p "read_slang $(RTL) reset_spread.sv --top reset_spread; synth_ecp5 -top reset_spread -json $(SPREAD)/reset_spread.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 --threads 1 \
-	  --json $(SPREAD)/reset_spread.json --pre-pack reset_spread.py \
-	  --report $(SPREAD)/report.json --log $(SPREAD)/nextpnr.log --quiet
+	  --json $(SPREAD)/reset_spread.json --pre-place reset_spread.py \
+	  --detailed-timing-report --report $(SPREAD)/report.json --log $(SPREAD)/nextpnr.log --quiet

@@ -550,6 +550,32 @@ module link_checker_tb;
     end_case(0, 0, 0, 0, 2);
   endtask
 
+  // cycles from the end of a domain reset until each fifo port accepts
+  int write_release, read_release;
+
+  task automatic time_release(input bit track_side);
+    fork
+      begin
+        write_release = 0;
+        @(posedge track_clock);
+        while (!dut.fifo_ready) begin
+          write_release++;
+          @(posedge track_clock);
+        end
+      end
+      begin
+        read_release = 0;
+        @(posedge system_clock);
+        while (!dut.fifo.write_released_seen) begin
+          read_release++;
+          @(posedge system_clock);
+        end
+      end
+    join
+    $display("  %s reset released: write port after %0d trk cycles, read port after %0d sys cycles",
+             track_side ? "trk" : "sys", write_release, read_release);
+  endtask
+
   task automatic resets_alone();
     start_case("reset of each side alone in an event");
     send_word(header(170, 510));
@@ -558,6 +584,7 @@ module link_checker_tb;
     system_reset <= 1'b1;
     repeat (3) @(posedge system_clock);
     system_reset <= 1'b0;
+    time_release(1'b0);
     send_word(measurement(170, 1));
     send_word(trailer(170, 4));
     expect_event(171, 1);
@@ -570,6 +597,7 @@ module link_checker_tb;
     track_reset <= 1'b1;
     repeat (3) @(posedge track_clock);
     track_reset <= 1'b0;
+    time_release(1'b1);
     send_word(measurement(172, 1));
     send_word(trailer(172, 4));
     expect_event(173, 1);

@@ -1,19 +1,44 @@
-# four checkers in the corners of the device and the reset synchronizers in
-# its centre, so the domain resets cross the chip as in the full design
+# the reset synchronizers in the top left corner and the four checkers in the
+# other corners and the centre, so the domain resets cross the chip as in the
+# full design
 ctx.addClock("track_clock", 66.7)
 ctx.addClock("system_clock", 80)
 
-locations = [ctx.getBelLocation(bel) for bel in ctx.getBels()]
-width = max(location.x for location in locations) + 1
-height = max(location.y for location in locations) + 1
-corners = [(2, 2), (width - 24, 2), (2, height - 26), (width - 24, height - 26)]
-for i, (x, y) in enumerate(corners):
-    ctx.createRectangularRegion(f"corner{i}", x, y, x + 21, y + 23)
-centre = (width // 2, height // 2)
-ctx.createRectangularRegion("centre", centre[0] - 2, centre[1] - 2, centre[0] + 2, centre[1] + 2)
+# tile grid of the LFE5U-85F
+width, height = 126, 95
+places = [(width - 24, 2), (2, height - 26), (width - 24, height - 26), (width // 2 - 11, height // 2 - 12)]
+for i, (x, y) in enumerate(places):
+    ctx.createRectangularRegion(f"link{i}", x, y, x + 21, y + 23)
+ctx.createRectangularRegion("source", 2, 2, 6, 6)
 
-for name, cell in ctx.cells:
+
+def link_of(name):
     if name.startswith("links[") and "]." in name:
-        ctx.constrainCellToRegion(name, f"corner{int(name[6:name.index(']')])}")
-    elif name.startswith("track_sync") or name.startswith("system_sync"):
-        ctx.constrainCellToRegion(name, "centre")
+        return int(name[6:name.index("]")])
+    return None
+
+
+def is_source(name, cell):
+    if name.startswith("track_sync") or name.startswith("system_sync"):
+        return True
+    # the last synchronizer flop can take the name of a link's reset input
+    for port_name, port in cell.ports:
+        if port_name in ("M", "DI") and port.net is not None and \
+                port.net.name.startswith(("track_sync", "system_sync")):
+            return True
+    return False
+
+
+# cells that packing created take the link of a net they connect to
+for name, cell in ctx.cells:
+    if is_source(name, cell):
+        ctx.constrainCellToRegion(name, "source")
+        continue
+    link = link_of(name)
+    if link is None and name.startswith("$nextpnr"):
+        for port_name, port in cell.ports:
+            if port.net is not None and link_of(port.net.name) is not None:
+                link = link_of(port.net.name)
+                break
+    if link is not None:
+        ctx.constrainCellToRegion(name, f"link{link}")
