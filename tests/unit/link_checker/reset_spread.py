@@ -40,5 +40,6 @@ for name, cell in ctx.cells:
             if port.net is not None and link_of(port.net.name) is not None:
                 link = link_of(port.net.name)
                 break
-    if link is not None:
+    # the reset stages are left to the placer, as in the full design
+    if link is not None and "reset_stages" not in name:
         ctx.constrainCellToRegion(name, f"link{link}")
