@@ -299,11 +299,10 @@ reset net has to cross the device within one cycle. The registers are set at
 configuration. A domain reset therefore reaches the FIFO two cycles of its
 domain after it is asserted, and only while that domain's clock runs. Neither
 port accepts a transfer until both sides have left reset, as for every
-dual-clock FIFO. After a sys reset ends, the write port accepts words 7 trk
-cycles later and the read port 7 sys cycles later. After a trk reset ends,
-the figures are 7 trk and 8 sys cycles. These are the unit testbench's
-figures at 50 and 60 MHz, and each is two cycles more than without the
-registers.
+dual-clock FIFO. The registers delay the release by two cycles of the reset's
+own domain. Counted from the first clock edge after the reset ends, the write
+port accepts words within 8 trk cycles and the read port within 8 sys
+cycles.
 
 Error, summary and warning words
 --------------------------------

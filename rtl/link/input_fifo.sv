@@ -23,10 +23,9 @@ module input_fifo #(
   localparam int DEPTH = 1 << ADDR_BITS;
 
   // local reset stages
-  // the domain resets reach all 32 links from one synchronizer each, so they
-  // pass through plain registers here and no reset net has to cross the chip
-  // in one cycle; the registers start set, like the synchronizers behind them
-  // keep stops synthesis from merging the identical stages of all links
+  // each domain reset comes from one synchronizer for all 32 links, so it is
+  // registered here first and no reset net has to cross the chip in one
+  // cycle; keep stops synthesis from merging the registers of all links
   /* verilator lint_off PROCASSINIT */
   logic [RESET_STAGES-1:0] write_reset_stages = '1;
   logic [RESET_STAGES-1:0] read_reset_stages = '1;

@@ -36,9 +36,53 @@ Both clocks meet their targets. The logic exceeds the 3,500 LUT estimate by 71 %
 | 3 | 95.2 MHz | 127.6 MHz | 5,824 | the prepared outcomes were built as two chained adders | addition registered one cycle earlier |
 | 4 | 96.3 MHz | 158.1 MHz | 5,675 | adder and zero test still ahead of the fetch select | fetch limited to every second cycle, so the word count may lag one cycle |
 | 5 | 97.9 MHz | 221.9 MHz | 5,746 | | disabled links emptied only once a trigger has been taken, after the testbench showed events lost in the first cycles after reset |
-| 6 | 91.8 MHz | 178.3 MHz | 5,989 | | |
+| 6 | 91.8 MHz | 178.3 MHz | 5,989 | | dropped event error word, WAIT_CREDIT default 331 |
+| 7 | 99.4 MHz | 176.1 MHz | 6,928 | visited-link register through the next-link encoder back to itself | |
 
 The first run's figures are the estimates after placement, because its routed figures were not kept. The other figures are after routing. A word every second ethernet_clock cycle is 250 MB/s, four times the rate at which the MAC takes bytes.
+
+## Dropped event errors and the wait credit
+
+Run 7 is commit 5a4d9e3. The read sides now count the events with errors
+that they remove without copying, and the builder writes one dropped event
+error word (code 11) for such a link in its place. The same commit sets the
+WAIT_CREDIT default to 331 sys cycles.
+
+```
+Info: Max frequency for clock 'ethernet_clock': 176.06 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock   'system_clock': 99.35 MHz (PASS at 80.00 MHz)
+Info:     Total LUT4s:      6928/83640     8%
+Info:      Total DFFs:      4755/83640     5%
+```
+
+| Figure | Run 6 | Run 7 |
+|---|---|---|
+| system_clock | 91.75 MHz | 99.35 MHz |
+| ethernet_clock | 178.32 MHz | 176.06 MHz |
+| Total LUT4s | 5,989 | 6,928 |
+| TRELLIS_FF | 3,244 | 4,755 |
+| DP16KD | 16 | 16 |
+
+The worst sys path now runs from the register of the visited link through
+the encoder of the next pending link and back, 10.1 ns with 7.4 ns of
+routing. The split of the new cells is in runs/area.md.
+
+The unit testbench (`make test` in tests/unit/event_builder) has two new
+scenarios. `dropped` removes seventeen events with errors on a blocked link
+and one on a disabled link and checks the count, code and event number of
+each word, and `misaligned` now checks that the beyond event is reported in
+the next fragment. `rate` measures the builder and the wait credit:
+
+```
+average fragment: 196 words, 269 cycles apart back to back
+slow link: waited 331 cycles per trigger against a credit of 331, longest fragment 597 cycles
+scenario rate: 120 fragments, 23720 words, 120 datagrams, 0 errors so far
+```
+
+With triggers every 600 cycles and link 13 answering only after it has
+waited its whole credit, every one of 100 fragments found no trigger queued
+and carried all 32 links. The planted fault that restores the old default of
+600 cycles makes the scenario fail (tests/unit/event_builder/mutants.txt).
 
 ## Where the logic goes
 

@@ -1,0 +1,102 @@
+# Builder and checker area
+
+The requirements estimate 3,500 LUTs for the event builder, merge arbiter and
+fragment buffer, and 450 for each link checker with its input FIFO. Out of
+context the builder took 5,989 logic cells on commit 2a27292 and takes 6,928
+on commit 5a4d9e3, after the dropped event error word was added. A checker
+takes 557 (553 before the resync cut word). The estimates are kept as they
+are, and this record shows where the cells go.
+
+## Runs
+
+The totals come from the flow's own synthesis, which flattens the design,
+and from nextpnr out of context (`make ooc` in tests/unit/event_builder and
+tests/unit/link_checker). The split by module comes from a second synthesis
+that keeps the hierarchy, with the flow's synthesis command otherwise
+unchanged:
+
+    yosys -p "read_slang --keep-hierarchy <unit sources> --top event_builder; \
+      synth_ecp5 -noflatten -top event_builder; tee -o event_builder.stat stat"
+
+Keeping the hierarchy stops abc from merging logic across module
+boundaries, so the module figures add up to more than the flattened total.
+They show proportions, not the cells that the device will use.
+
+| Unit | Commit | LUT4 | CCU2C | PFUMX | L6MUX21 | Flip-flops | Logic cells (nextpnr) |
+|---|---|---|---|---|---|---|---|
+| builder | 2a27292 | 5,177 | 358 | 696 | 85 | 3,244 | 5,989 |
+| builder | 5a4d9e3 | 6,116 | 358 | 733 | 65 | 4,755 | 7,162 (6,928 LUT4) |
+| checker | 2a27292 | 399 | 56 | | | 270 | 553 |
+| checker | 5a4d9e3 | 403 | 56 | | | 289 | 557 |
+
+For the builder the earlier record counts nextpnr's "Total LUT4s", which is
+the figure of 5,989. On 5a4d9e3 nextpnr reports 6,928 LUT4s in 7,162
+TRELLIS_COMB cells, the difference being the carry cells.
+
+    Info:     Total LUT4s:      6928/83640     8%
+    Info:      Total DFFs:      4755/83640     5%
+    Info:         TRELLIS_COMB:    7162/  83640     8%
+
+## Builder by module
+
+Hierarchy kept, LUT4 and CCU2C per module:
+
+| Module | Instances | LUT4 each (2a27292) | LUT4 each (5a4d9e3) | CCU2C each | Flip-flops each (2a27292, 5a4d9e3) |
+|---|---|---|---|---|---|
+| event_builder, own logic | 1 | 3,222 | 3,660 | 120 | 1,650, 1,721 |
+| link_read_side | 32 | 58 | 81 | 6 | 48, 93 |
+| fragment_buffer, own logic | 1 | 119 | 119 | 46 | 121, 121 |
+| Gray decoders of the fragment buffer | 3 | 40, 9, 9 | 40, 9, 9 | 0 | 0 |
+| synchronizers of the fragment buffer | 7 | 0 | 0 | 0 | 61 in all |
+| whole builder | | 5,255 | 6,429 | 358 | 3,369, 4,880 |
+
+The builder's own logic takes about 60 % of the LUTs and the 32 read sides
+about 30 %. The earlier record splits the builder's own logic further by
+removing one block at a time: the copy return from 32 links (680 LUT4), the
+rejoin and level scan multiplexers (640), the multiplexers of the visited
+link's status and distance (330), the per-link error strobes (120) and the
+arbiter state with its wait timer, credits, link vectors and fan-out
+(1,500). Each of these serves all 32 links, which the estimate did not
+allow for.
+
+The dropped event error word adds about 940 LUT4 and 1,510 flip-flops out of
+context. Each read side gains 23 LUT4 and 45 flip-flops for its event count,
+the first event's code and number, the report handshake and the 20-bit
+report register. The report register is zero unless it is sending and maps
+onto the flip-flops' synchronous reset, which was checked on a small test
+design (20 flip-flops and one LUT4). The builder gains the or of the 32 report
+registers into the copy return, the pending-report vector and its
+multiplexer.
+
+## Checker by module
+
+| Module | LUT4 (2a27292) | LUT4 (5a4d9e3) | CCU2C | Flip-flops (2a27292, 5a4d9e3) |
+|---|---|---|---|---|
+| link_checker, own logic | 377 | 455 | 32 | 172, 187 |
+| input_fifo, own logic | 71 | 71 | 24 | 44, 48 |
+| two Gray decoders | 28 each | 28 each | 0 | 0 |
+| synchronizers | 0 | 0 | 0 | 54 |
+
+With the hierarchy kept the checker's own logic grows by 78 LUT4 for the
+resync cut word, flattened by 4. The entry selection has nine sources where
+it had eight, and abc builds the wider selection differently when it cannot
+merge it with the FIFO's count.
+
+## Re-implementations tried
+
+A 32-bit lowest-set-bit encoder, as the builder uses three times, was
+synthesized alone in three forms: the present loop (80 LUT4, 26 PFUMX,
+16 L6MUX21), a form that isolates the lowest bit with an add (74 LUT4 and 16
+CCU2C) and a binary search by halves (68 LUT4). The halving form saves about
+12 LUT4 per use but returns 31 rather than 0 for an empty vector. The
+register of the visited link takes that value after the last link, so the
+two forms are not equal cycle by cycle, and it was not taken.
+
+The 11-bit Gray decoders take 28 LUT4 and 18 multiplexer cells each when
+kept apart, where a chain of three-input exclusive-ors would need 10 LUT4.
+Flattened, abc merges them with the subtractions that follow, and the gain
+there was not measured. They are in rtl/common and shared by every
+dual-clock FIFO, so they were left unchanged.
+
+No change that keeps the behaviour and saves cells was found in the time
+available, and the builder and checker remain above their estimates.
