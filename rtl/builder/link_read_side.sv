@@ -184,6 +184,9 @@ module link_read_side
       dropping       <= 1'b0;
       report_request <= 1'b0;
       dropped_count  <= '0;
+      dropped_code   <= '0;
+      dropped_event  <= '0;
+      code_found     <= 1'b0;
       report_valid   <= 1'b0;
     end else begin
       if (start_drop)
@@ -201,21 +204,18 @@ module link_read_side
       else if (dropped_word && fifo_data[FLAG_LAST] && fifo_data[FLAG_ERROR] && dropped_count != 4'd15)
         dropped_count <= dropped_count + 4'd1;
 
-      report_valid <= serve_report;
-    end
-  end
-
-  // the fields are read only while the count is not zero, so they need no reset
-  always_ff @(posedge clock) begin
-    if (dropped_word && dropped_count == 4'd0) begin
-      if (start_drop) begin
-        dropped_event <= fifo_data[23:12];
-        dropped_code  <= '0;
-        code_found    <= 1'b0;
-      end else if (fifo_data[31:29] == TYPE_ERROR && !code_found) begin
-        dropped_code <= fifo_data[23:20];
-        code_found   <= 1'b1;
+      if (dropped_word && dropped_count == 4'd0) begin
+        if (start_drop) begin
+          dropped_event <= fifo_data[23:12];
+          dropped_code  <= '0;
+          code_found    <= 1'b0;
+        end else if (fifo_data[31:29] == TYPE_ERROR && !code_found) begin
+          dropped_code <= fifo_data[23:20];
+          code_found   <= 1'b1;
+        end
       end
+
+      report_valid <= serve_report;
     end
   end
 

@@ -98,5 +98,11 @@ Flattened, abc merges them with the subtractions that follow, and the gain
 there was not measured. They are in rtl/common and shared by every
 dual-clock FIFO, so they were left unchanged.
 
+Taking the reset off the read side's dropped event fields, which are read
+only while the count is not zero, took one read side synthesized alone from
+81 to 77 LUT4 (commit b142a89). Flattened, the builder grew instead, from
+6,928 to 6,944 LUT4s with sys at 93.2 MHz against 99.4 MHz, so the change was
+taken back.
+
 No change that keeps the behaviour and saves cells was found in the time
 available, and the builder and checker remain above their estimates.
