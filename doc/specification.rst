@@ -294,8 +294,10 @@ only, and a non-empty FIFO always holds at least one whole event.
 
 The sys and trk resets come from one synchronizer per domain and reach all
 32 links. Each input FIFO passes them through two registers of their own
-domain, placed with the link, before they enter its shared reset, so that no
-reset net has to cross the device within one cycle. The registers are set at
+domain, placed with the link, before they enter its shared reset. The net
+from the synchronizer across the device then ends on a register and has a
+cycle to itself, and the shared reset logic and the synchronizers behind it
+are reached from the local registers. The registers are set at
 configuration. A domain reset therefore reaches the FIFO two cycles of its
 domain after it is asserted, and only while that domain's clock runs. Neither
 port accepts a transfer until both sides have left reset, as for every
@@ -468,8 +470,9 @@ reported as beyond while N lags.
 The builder takes LINK_ENABLE, LINK_TIMEOUT, WAIT_CREDIT, WAIT_BURST,
 REJOIN_MARGIN, ALMOST_FULL and TRIGGER_WARN when it pops a trigger. A
 register write takes effect from the next fragment. A disabled link gets no
-words in the fragment other than a dropped event error word, is not blocked (disabling a link clears its blocked
-flag) and is left out of the almost-full count and the warning words. Its read
+words in the fragment other than a dropped event error word, is not blocked
+(disabling a link clears its blocked flag) and is left out of the almost-full
+count and the warning words. Its read
 side drops all events at its head to keep its input FIFO from filling.
 
 A read side can remove an event without copying any of its words: a stale

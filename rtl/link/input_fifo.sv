@@ -24,8 +24,9 @@ module input_fifo #(
 
   // local reset stages
   // each domain reset comes from one synchronizer for all 32 links, so it is
-  // registered here first and no reset net has to cross the chip in one
-  // cycle; keep stops synthesis from merging the registers of all links
+  // registered here and the net across the chip ends on a register, with the
+  // reset logic behind it local; keep stops synthesis from merging the
+  // registers of all links
   /* verilator lint_off PROCASSINIT */
   logic [RESET_STAGES-1:0] write_reset_stages = '1;
   logic [RESET_STAGES-1:0] read_reset_stages = '1;

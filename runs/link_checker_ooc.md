@@ -95,6 +95,12 @@ wrapper and constraints were run on the RTL before the change.
 | between the two registers | | 0.82 to 2.72 ns |
 | shared-reset LUT to the FIFO synchronizers' reset pins | 6.18 to 9.59 ns | 2.11 to 2.49 ns |
 
+A trial with three registers (RESET_STAGES = 3) shortened the first net only
+from 7.00 to 6.00 ns, because the placer does not spread a chain of
+registers that already meets timing. Two are kept. The net from the
+synchronizer to the first register therefore still spans the distance in
+one cycle, but it carries no logic and ends on a plain register.
+
 The cross-domain figures are the reset paths into the other domain's
 synchronizer, which now start from the local registers. The net delays come
 from nextpnr's detailed timing report. In the run before the change, the
