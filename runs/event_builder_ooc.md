@@ -84,6 +84,23 @@ waited its whole credit, every one of 100 fragments found no trigger queued
 and carried all 32 links. The planted fault that restores the old default of
 600 cycles makes the scenario fail (tests/unit/event_builder/mutants.txt).
 
+The top-level slow_link case (`make -f tests/tb.mk tb-case CASE=slow_link`,
+link 20 needing 15.6 us per event at 100 kHz) was run against the reference
+model on commit b142a89, whose builder behaves as run 7. It fails:
+
+```
+mismatch at datagram 37 word 122 (log line 38, fragment 37)
+  expected 340262f1 (header link 20 event 38)
+  observed b4900026 (error link 20 code 9 detail 0 event 38)
+```
+
+The design runs out of link 20's credit at event 38 with the new default,
+while the reference model still uses 600 cycles, the only default the case
+does not set. The same scenario with `register WAIT_CREDIT 331` added, run
+once on commit 3e5d199 from a copy that was not kept, matches the model in
+all 300 fragments (`compare: 300 datagrams, 300 fragments match`). The case
+is expected to pass once the model takes the new default.
+
 ## Where the logic goes
 
 The split was measured by synthesizing the builder with the read sides replaced by a black box and by removing one block at a time.
