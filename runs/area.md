@@ -2,10 +2,10 @@
 
 The requirements estimate 3,500 LUTs for the event builder, merge arbiter and
 fragment buffer, and 450 for each link checker with its input FIFO. Out of
-context the builder took 5,989 logic cells on commit 2a27292 and takes 6,928
-on commit 5a4d9e3, after the dropped event error word was added. A checker
-takes 557 (553 before the resync cut word). The estimates are kept as they
-are, and this record shows where the cells go.
+context nextpnr counted 5,989 LUT4s in the builder on commit 2a27292 and
+counts 6,928 on commit 5a4d9e3, after the dropped event error word was
+added. A checker takes 557 logic cells (553 before the resync cut word). The
+estimates are kept as they are, and this record shows where the cells go.
 
 ## Runs
 
@@ -22,16 +22,16 @@ Keeping the hierarchy stops abc from merging logic across module
 boundaries, so the module figures add up to more than the flattened total.
 They show proportions, not the cells that the device will use.
 
-| Unit | Commit | LUT4 | CCU2C | PFUMX | L6MUX21 | Flip-flops | Logic cells (nextpnr) |
-|---|---|---|---|---|---|---|---|
-| builder | 2a27292 | 5,177 | 358 | 696 | 85 | 3,244 | 5,989 |
-| builder | 5a4d9e3 | 6,116 | 358 | 733 | 65 | 4,755 | 7,162 (6,928 LUT4) |
-| checker | 2a27292 | 399 | 56 | | | 270 | 553 |
-| checker | 5a4d9e3 | 403 | 56 | | | 289 | 557 |
+| Unit | Commit | LUT4 | CCU2C | PFUMX | L6MUX21 | Flip-flops | LUT4s (nextpnr) | TRELLIS_COMB |
+|---|---|---|---|---|---|---|---|---|
+| builder | 2a27292 | 5,177 | 358 | 696 | 85 | 3,244 | 5,989 | not kept |
+| builder | 5a4d9e3 | 6,116 | 358 | 733 | 65 | 4,755 | 6,928 | 7,162 |
+| checker | 2a27292 | 399 | 56 | | | 270 | not kept | 553 |
+| checker | 5a4d9e3 | 403 | 56 | | | 289 | 515 | 557 |
 
-For the builder the earlier record counts nextpnr's "Total LUT4s", which is
-the figure of 5,989. On 5a4d9e3 nextpnr reports 6,928 LUT4s in 7,162
-TRELLIS_COMB cells, the difference being the carry cells.
+The first five figures are the flattened synthesis statistics. nextpnr
+counts the carry cells as LUT4s too, and TRELLIS_COMB adds the cells that
+hold only a multiplexer.
 
     Info:     Total LUT4s:      6928/83640     8%
     Info:      Total DFFs:      4755/83640     5%
@@ -64,8 +64,8 @@ context. Each read side gains 23 LUT4 and 45 flip-flops for its event count,
 the first event's code and number, the report handshake and the 20-bit
 report register. The report register is zero unless it is sending and maps
 onto the flip-flops' synchronous reset, which was checked on a small test
-design (20 flip-flops and one LUT4). The builder gains the or of the 32 report
-registers into the copy return, the pending-report vector and its
+design (20 flip-flops and one LUT4). The builder gains the OR of the 32
+report registers into the copy return, the pending-report vector and its
 multiplexer.
 
 ## Checker by module
@@ -79,8 +79,8 @@ multiplexer.
 
 With the hierarchy kept the checker's own logic grows by 78 LUT4 for the
 resync cut word, flattened by 4. The entry selection has nine sources where
-it had eight, and abc builds the wider selection differently when it cannot
-merge it with the FIFO's count.
+it had eight, and kept apart from the FIFO it grows more than when
+flattened.
 
 ## Re-implementations tried
 
@@ -93,7 +93,7 @@ register of the visited link takes that value after the last link, so the
 two forms are not equal cycle by cycle, and it was not taken.
 
 The 11-bit Gray decoders take 28 LUT4 and 18 multiplexer cells each when
-kept apart, where a chain of three-input exclusive-ors would need 10 LUT4.
+kept apart, where a chain of exclusive-ors would need about 10 LUT4.
 Flattened, abc merges them with the subtractions that follow, and the gain
 there was not measured. They are in rtl/common and shared by every
 dual-clock FIFO, so they were left unchanged.
