@@ -101,6 +101,20 @@ once on commit 3e5d199 from a copy that was not kept, matches the model in
 all 300 fragments (`compare: 300 datagrams, 300 fragments match`). The case
 is expected to pass once the model takes the new default.
 
+On commit 3e5d199 the smoke case passes and the short case fails at the
+first dropped event error word, which the reference model does not write
+yet:
+
+```
+mismatch at datagram 16 word 23 (log line 17, fragment 16)
+  expected 280117cd (header link 8 event 17)
+  observed a8b71090 (error link 8 code 11 detail 113 event 144)
+```
+
+The word reports one removed event of link 8 (event 144) whose first error
+word had code 7. The short case stays failing until the model writes the
+resync cut and dropped event error words.
+
 ## Where the logic goes
 
 The split was measured by synthesizing the builder with the read sides replaced by a black box and by removing one block at a time.
