@@ -55,7 +55,7 @@ struct Registers {
   uint32_t max_words = 256;
   uint32_t almost_full = 768;
   uint32_t lock_limit = 4;
-  uint32_t wait_credit = 600;
+  uint32_t wait_credit = 331;
   uint32_t wait_burst = 12000;
   uint32_t rejoin_margin = 8;
   uint32_t trigger_warn = 48;
