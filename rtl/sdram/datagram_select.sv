@@ -1,0 +1,111 @@
+module datagram_select (
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        builder_reset,
+  input  logic        want_playback,
+
+  // fragment buffer: a read pulse follows the cycle a value is taken
+  input  logic        builder_datagram_valid,
+  input  logic [8:0]  builder_datagram_words,
+  input  logic        builder_datagram_first,
+  input  logic        builder_datagram_last,
+  output logic        builder_datagram_read,
+  input  logic [31:0] builder_word_data,
+  input  logic        builder_word_valid,
+  output logic        builder_word_read,
+
+  // playback buffer: a value is taken in the cycle it is shown
+  input  logic        playback_ready,
+  input  logic        playback_descriptor_valid,
+  input  logic [8:0]  playback_descriptor_words,
+  input  logic        playback_descriptor_first,
+  input  logic        playback_descriptor_last,
+  output logic        playback_descriptor_take,
+  input  logic        playback_word_valid,
+  input  logic [31:0] playback_word_data,
+  output logic        playback_word_take,
+
+  // ethernet unit, same protocol as the fragment buffer
+  output logic        datagram_valid,
+  output logic [8:0]  datagram_words,
+  output logic        datagram_first,
+  output logic        datagram_last,
+  input  logic        datagram_read,
+  output logic [31:0] word_data,
+  output logic        word_valid,
+  input  logic        word_read
+);
+
+  logic        playback_selected, in_fragment;
+  logic [9:0]  owed;
+  logic        descriptor_load, word_load, source_lost;
+  logic [31:0] builder_word, playback_word;
+  logic [8:0]  datagram_words_in;
+
+  assign datagram_words_in = playback_selected ? playback_descriptor_words : builder_datagram_words;
+
+  // a source is changed only between fragments, once its words are all out
+  assign source_lost = playback_selected ? !playback_ready : builder_reset;
+
+  assign descriptor_load = !datagram_valid && !builder_datagram_read &&
+                           (playback_selected ? playback_descriptor_valid : builder_datagram_valid);
+  assign word_load = owed != '0 && (!word_valid || word_read) && !builder_word_read &&
+                     (playback_selected ? playback_word_valid : builder_word_valid);
+
+  assign playback_descriptor_take = descriptor_load && playback_selected;
+  assign playback_word_take       = word_load && playback_selected;
+
+  // each source has its own word register, so no multiplexer sits behind a block ram
+  assign word_data = playback_selected ? playback_word : builder_word;
+
+  always_ff @(posedge clock) begin
+    if (word_load && !playback_selected)
+      builder_word <= builder_word_data;
+    if (word_load && playback_selected)
+      playback_word <= playback_word_data;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      playback_selected     <= 1'b0;
+      in_fragment                <= 1'b0;
+      owed                  <= '0;
+      datagram_valid        <= 1'b0;
+      datagram_words        <= '0;
+      datagram_first        <= 1'b0;
+      datagram_last         <= 1'b0;
+      word_valid            <= 1'b0;
+      builder_datagram_read <= 1'b0;
+      builder_word_read     <= 1'b0;
+    end else begin
+      builder_datagram_read <= descriptor_load && !playback_selected;
+      builder_word_read     <= word_load && !playback_selected;
+
+      if (descriptor_load) begin
+        datagram_valid <= 1'b1;
+        datagram_words <= playback_selected ? playback_descriptor_words : builder_datagram_words;
+        datagram_first <= playback_selected ? playback_descriptor_first : builder_datagram_first;
+        datagram_last  <= playback_selected ? playback_descriptor_last  : builder_datagram_last;
+        in_fragment         <= !(playback_selected ? playback_descriptor_last : builder_datagram_last);
+      end else if (datagram_read)
+        datagram_valid <= 1'b0;
+
+      if (word_load)
+        word_valid <= 1'b1;
+      else if (word_read)
+        word_valid <= 1'b0;
+
+      // words owed for descriptors already shown
+      if (source_lost) begin
+        owed   <= '0;
+        in_fragment <= 1'b0;
+      end else
+        owed <= owed + (descriptor_load ? {1'b0, datagram_words_in} : 10'd0) - {9'd0, word_load};
+
+      if (!in_fragment && owed == '0 && !descriptor_load && !builder_datagram_read && !word_valid &&
+          want_playback != playback_selected)
+        playback_selected <= want_playback;
+    end
+  end
+
+endmodule

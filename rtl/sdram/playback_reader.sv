@@ -1,0 +1,211 @@
+module playback_reader (
+  input  logic        clock,
+  input  logic        reset,
+
+  input  logic        enable,
+  input  logic [22:0] region_start,
+  input  logic [23:0] region_end,
+  input  logic [23:0] period,
+  input  logic [15:0] repeat_passes,
+
+  output logic        burst_request,
+  output logic [19:0] burst_block,
+  input  logic        burst_grant,
+  input  logic        read_valid,
+  input  logic [2:0]  read_index,
+  input  logic [31:0] read_word,
+
+  // playback buffer write side
+  input  logic        buffer_ready,
+  input  logic        buffer_room,
+  input  logic        buffer_empty,
+  output logic        buffer_write,
+  output logic [31:0] buffer_word,
+  output logic        buffer_end,
+
+  output logic        running,
+  output logic [31:0] fragments
+);
+
+  typedef enum logic [1:0] {IDLE, SCAN, PLAY, DRAIN} state_type;
+
+  state_type   state;
+  logic        enable_before, start_pending;
+  logic [22:0] address, scan_last;
+  logic [23:0] play_end;
+  logic [19:0] fetch_block, scan_low;
+  logic [1:0]  outstanding;
+  logic [15:0] passes;
+  logic [23:0] period_timer;
+  logic        in_fragment, scan_found;
+
+  // blocks in flight, oldest first
+  logic [19:0] flight_first, flight_second;
+  logic [22:0] word_address;
+  logic        burst_done, expected, header, trailer, period_elapsed, scan_hit, want_read;
+
+  assign burst_done     = read_valid && read_index == 3'd7;
+  assign word_address   = {flight_first, read_index};
+  assign expected       = read_valid && word_address == address && {1'b0, address} < play_end;
+  assign header         = read_word[31:24] == 8'he0;
+  assign trailer        = read_word[31:28] == 4'hf;
+  assign period_elapsed = period_timer >= period;
+  assign scan_hit       = read_valid && trailer && word_address >= region_start && {1'b0, word_address} < region_end;
+  assign want_read      = buffer_room && (in_fragment || period_elapsed) && {1'b0, address} < play_end;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      state         <= IDLE;
+      enable_before <= 1'b1;
+      start_pending <= 1'b0;
+      address       <= '0;
+      play_end      <= '0;
+      fetch_block   <= '0;
+      scan_low      <= '0;
+      outstanding   <= '0;
+      flight_first  <= '0;
+      flight_second <= '0;
+      passes        <= '0;
+      period_timer  <= '0;
+      in_fragment   <= 1'b0;
+      scan_found    <= 1'b0;
+      scan_last     <= '0;
+      burst_request <= 1'b0;
+      burst_block   <= '0;
+      buffer_write  <= 1'b0;
+      buffer_word   <= '0;
+      buffer_end    <= 1'b0;
+      running       <= 1'b0;
+      fragments     <= '0;
+    end else begin
+      enable_before <= enable;
+      buffer_write  <= 1'b0;
+      buffer_end    <= 1'b0;
+      if (enable && !enable_before)
+        start_pending <= 1'b1;
+      else if (!enable)
+        start_pending <= 1'b0;
+      if (!period_elapsed)
+        period_timer <= period_timer + 1'b1;
+
+      // bursts in flight
+      if (burst_grant)
+        burst_request <= 1'b0;
+      case ({burst_grant, burst_done})
+        2'b10: begin
+          if (outstanding == 2'd0) flight_first <= burst_block;
+          else                     flight_second <= burst_block;
+        end
+        2'b01: flight_first <= flight_second;
+        2'b11: begin
+          if (outstanding == 2'd1) flight_first <= burst_block;
+          else begin
+            flight_first  <= flight_second;
+            flight_second <= burst_block;
+          end
+        end
+        default: ;
+      endcase
+      outstanding <= outstanding + 2'(burst_grant) - 2'(burst_done);
+
+      case (state)
+        IDLE: begin
+          if (start_pending) begin
+            start_pending <= 1'b0;
+            running       <= 1'b1;
+            fragments     <= '0;
+            passes        <= '0;
+            period_timer  <= period;
+            scan_found    <= 1'b0;
+            if ({1'b0, region_start} < region_end) begin
+              fetch_block <= 20'((region_end - 1'b1) >> 3);
+              scan_low    <= region_start[22:3];
+              state       <= SCAN;
+            end else
+              state <= DRAIN;
+          end
+        end
+
+        // search down from the end for the last trailer, which ends every pass
+        SCAN: begin
+          if (!burst_request && outstanding == 2'd0) begin
+            burst_request <= 1'b1;
+            burst_block   <= fetch_block;
+          end
+          if (scan_hit) begin
+            scan_found <= 1'b1;
+            scan_last  <= word_address;
+          end
+          if (burst_done) begin
+            if (scan_found || scan_hit) begin
+              play_end <= {1'b0, scan_hit ? word_address : scan_last} + 1'b1;
+              address  <= region_start;
+              state    <= PLAY;
+            end else if (flight_first == scan_low)
+              state <= DRAIN;
+            else
+              fetch_block <= flight_first - 1'b1;
+          end
+        end
+
+        // one burst at the word wanted next, and one more behind it
+        PLAY: begin
+          if (want_read && !burst_request && outstanding == 2'd0) begin
+            burst_request <= 1'b1;
+            burst_block   <= address[22:3];
+            fetch_block   <= address[22:3] + 1'b1;
+          end else if (want_read && !burst_request && outstanding == 2'd1 && {1'b0, fetch_block, 3'b000} < play_end) begin
+            burst_request <= 1'b1;
+            burst_block   <= fetch_block;
+            fetch_block   <= fetch_block + 1'b1;
+          end
+
+          // words are taken in address order, and any other word is dropped
+          if (expected) begin
+            if (in_fragment) begin
+              buffer_write <= 1'b1;
+              buffer_word  <= read_word;
+              buffer_end   <= trailer;
+              address      <= address + 1'b1;
+              if (trailer) begin
+                in_fragment <= 1'b0;
+                fragments   <= fragments + 1'b1;
+              end
+            end else if (header && enable && period_elapsed) begin
+              buffer_write <= 1'b1;
+              buffer_word  <= read_word;
+              address      <= address + 1'b1;
+              in_fragment  <= 1'b1;
+              period_timer <= '0;
+            end else if (!header)
+              address <= address + 1'b1;
+          end
+
+          // a fragment cut by a reset of the buffer is given up, and its rest skipped
+          if (!buffer_ready)
+            in_fragment <= 1'b0;
+
+          if (!in_fragment && !enable)
+            state <= DRAIN;
+          else if ({1'b0, address} == play_end && !in_fragment) begin
+            address <= region_start;
+            passes  <= passes + 1'b1;
+            if (repeat_passes != '0 && passes + 1'b1 == repeat_passes)
+              state <= DRAIN;
+          end
+        end
+
+        // running stays set until the eth side has taken every word
+        DRAIN: begin
+          if (outstanding == 2'd0 && !burst_request && buffer_empty) begin
+            running <= 1'b0;
+            state   <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

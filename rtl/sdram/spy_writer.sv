@@ -1,0 +1,106 @@
+module spy_writer (
+  input  logic         clock,
+  input  logic         reset,
+
+  input  logic [22:0]  spy_start,
+  input  logic [23:0]  spy_end,
+  input  logic [1:0]   spy_mode,
+
+  // entries from the spy fifo: a word, or a restart mark
+  input  logic         entry_valid,
+  input  logic         entry_restart,
+  input  logic [31:0]  entry_word,
+  output logic         entry_read,
+
+  output logic         burst_request,
+  output logic [19:0]  burst_block,
+  output logic [7:0]   burst_mask,
+  output logic [255:0] burst_data,
+  input  logic         burst_grant,
+
+  output logic [22:0]  pointer,
+  output logic [31:0]  fragments,
+  output logic         wrapped,
+  output logic         ring_full,
+  output logic         busy
+);
+
+  localparam int FLUSH_IDLE = 15;
+
+  // block being filled
+  logic [19:0] fill_block;
+  logic [7:0]  fill_mask;
+  logic [3:0]  idle_count;
+  logic [22:0] next_pointer;
+  logic        at_end, take, flush;
+
+  assign at_end       = {1'b0, pointer} + 24'd1 == spy_end;
+  assign next_pointer = at_end ? spy_start : pointer + 1'b1;
+
+  // a word is taken while no burst waits; the block goes out when it is full,
+  // when the next word belongs elsewhere, at a restart, or after a quiet spell
+  assign take  = entry_valid && !burst_request && !(entry_restart && fill_mask != '0);
+  assign flush = fill_mask != '0 && !burst_request &&
+                 ((entry_valid && entry_restart) || idle_count == 4'(FLUSH_IDLE));
+
+  assign entry_read = take;
+  assign busy       = fill_mask != '0 || burst_request || entry_valid;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      pointer         <= '0;
+      fragments       <= '0;
+      wrapped         <= 1'b0;
+      ring_full       <= 1'b0;
+      fill_block      <= '0;
+      fill_mask       <= '0;
+      idle_count      <= '0;
+      burst_request   <= 1'b0;
+      burst_block     <= '0;
+      burst_mask      <= '0;
+      burst_data      <= '0;
+    end else begin
+      if (burst_grant)
+        burst_request <= 1'b0;
+
+      if (entry_valid || fill_mask == '0)
+        idle_count <= '0;
+      else if (idle_count != 4'(FLUSH_IDLE))
+        idle_count <= idle_count + 1'b1;
+
+      if (flush) begin
+        burst_request <= 1'b1;
+        burst_block   <= fill_block;
+        burst_mask    <= fill_mask;
+        fill_mask     <= '0;
+      end
+
+      if (take && entry_restart) begin
+        pointer   <= spy_start;
+        fragments <= '0;
+        wrapped   <= 1'b0;
+        ring_full <= 1'b0;
+      end else if (take && !ring_full) begin
+        burst_data[32*pointer[2:0] +: 32] <= entry_word;
+        fill_block <= pointer[22:3];
+        pointer    <= next_pointer;
+        if (entry_word[31:28] == 4'hf)
+          fragments <= fragments + 1'b1;
+        if (at_end) begin
+          wrapped   <= spy_mode != 2'd1;
+          ring_full <= spy_mode == 2'd1;
+        end
+
+        // the block leaves with this word when it completes or the ring turns
+        if (pointer[2:0] == 3'd7 || at_end) begin
+          burst_request <= 1'b1;
+          burst_block   <= pointer[22:3];
+          burst_mask    <= fill_mask | (8'd1 << pointer[2:0]);
+          fill_mask     <= '0;
+        end else
+          fill_mask <= fill_mask | (8'd1 << pointer[2:0]);
+      end
+    end
+  end
+
+endmodule
