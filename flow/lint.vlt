@@ -4,13 +4,6 @@ lint_off -file "*build/sim/*"
 lint_off -rule UNUSEDPARAM -file "*rtl/common/daq_pkg.sv"
 lint_off -rule UNUSEDPARAM -file "*rtl/control/register_map_pkg.sv"
 lint_off -rule UNUSEDPARAM -file "*rtl/eth/ethernet_pkg.sv"
-// kept for the SDRAM controller, spy and playback, which are not built yet
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'sdram_clock'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'sdram_reset'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'spy_enable'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'playback_enable'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'forward_write'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'forward_write_data'*"
 // status outputs that no register reads yet
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'local_clocks_ready'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'bunch_reset_seen'*"

@@ -248,6 +248,10 @@ module concentrator_top
   logic [31:0] count_timeout, count_misaligned, count_beyond, count_slow;
   logic        fragment_write;
   logic [31:0] fragment_word;
+  logic        builder_datagram_valid, builder_datagram_first, builder_datagram_last, builder_datagram_read;
+  logic [8:0]  builder_datagram_words;
+  logic [31:0] builder_word_data;
+  logic        builder_word_valid, builder_word_read;
   logic        datagram_valid, datagram_first, datagram_last, datagram_read;
   logic [8:0]  datagram_words;
   logic [31:0] word_data;
@@ -282,14 +286,14 @@ module concentrator_top
     .fragment_word    (fragment_word),
     .ethernet_clock   (ethernet_clock),
     .ethernet_reset   (ethernet_reset),
-    .datagram_valid   (datagram_valid),
-    .datagram_words   (datagram_words),
-    .datagram_first   (datagram_first),
-    .datagram_last    (datagram_last),
-    .datagram_read    (datagram_read),
-    .word_data        (word_data),
-    .word_valid       (word_valid),
-    .word_read        (word_read)
+    .datagram_valid   (builder_datagram_valid),
+    .datagram_words   (builder_datagram_words),
+    .datagram_first   (builder_datagram_first),
+    .datagram_last    (builder_datagram_last),
+    .datagram_read    (builder_datagram_read),
+    .word_data        (builder_word_data),
+    .word_valid       (builder_word_valid),
+    .word_read        (builder_word_read)
   );
 
   // ethernet
@@ -337,18 +341,6 @@ module concentrator_top
     .status_counts          (ethernet_status)
   );
 
-  // sdram, held inactive until its controller exists
-  assign sdram_clk   = 1'b0;
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = 2'b00;
-  assign sdram_a     = 12'h000;
-  assign sdram_dqm   = 4'hf;
-  assign sdram_dq    = 32'hzzzzzzzz;
-
   // control
   // the Ethernet unit does not yet report replies in flight, so a reset of
   // sys, eth or rx written by register starts at once and its reply is lost
@@ -369,6 +361,9 @@ module concentrator_top
   logic        trigger_lost, trailer_written;
   logic        counter_reply, counter_clear_running;
   logic [31:0] counter_read_data;
+  logic        sdram_reply;
+  logic [31:0] sdram_read_data;
+  logic [4:0]  sdram_status;
 
   registers register_file (
     .system_clock          (system_clock),
@@ -388,8 +383,8 @@ module concentrator_top
     .counter_reply         (counter_reply),
     .counter_read_data     (counter_read_data),
     .sdram_request         (sdram_request),
-    .sdram_reply           (sdram_request),
-    .sdram_read_data       (32'h0),
+    .sdram_reply           (sdram_reply),
+    .sdram_read_data       (sdram_read_data),
     .link_enable           (link_enable),
     .link_timeout          (link_timeout),
     .max_words             (max_words),
@@ -429,11 +424,60 @@ module concentrator_top
     .count_reset_needed    (count_reset_needed),
     .flush_in_progress     (flush_in_progress),
     .counter_clear_running (counter_clear_running),
-    .sdram_status          (5'b0),
+    .sdram_status          (sdram_status),
     .trigger_count         (trigger_count),
     .newest_event          (newest_event),
     .link_locked           (link_locked),
     .link_blocked          (link_blocked)
+  );
+
+  // sdram: spy, playback and the selection of datagrams for the sender
+  sdram_unit sdram (
+    .oscillator_reset       (oscillator_reset),
+    .system_clock           (system_clock),
+    .system_reset           (system_reset),
+    .fragment_write         (fragment_write),
+    .fragment_word          (fragment_word),
+    .spy_enable             (spy_enable),
+    .playback_enable        (playback_enable),
+    .register_request       (sdram_request),
+    .register_write         (forward_write),
+    .register_address       (forward_address),
+    .register_write_data    (forward_write_data),
+    .register_reply         (sdram_reply),
+    .register_read_data     (sdram_read_data),
+    .status                 (sdram_status),
+    .ethernet_clock         (ethernet_clock),
+    .ethernet_reset         (ethernet_reset),
+    .builder_datagram_valid (builder_datagram_valid),
+    .builder_datagram_words (builder_datagram_words),
+    .builder_datagram_first (builder_datagram_first),
+    .builder_datagram_last  (builder_datagram_last),
+    .builder_datagram_read  (builder_datagram_read),
+    .builder_word_data      (builder_word_data),
+    .builder_word_valid     (builder_word_valid),
+    .builder_word_read      (builder_word_read),
+    .datagram_valid         (datagram_valid),
+    .datagram_words         (datagram_words),
+    .datagram_first         (datagram_first),
+    .datagram_last          (datagram_last),
+    .datagram_read          (datagram_read),
+    .word_data              (word_data),
+    .word_valid             (word_valid),
+    .word_read              (word_read),
+    .sdram_clock            (sdram_clock),
+    .sdram_clock_shifted    (sdram_clock),
+    .sdram_reset            (sdram_reset),
+    .sdram_clk              (sdram_clk),
+    .sdram_cke              (sdram_cke),
+    .sdram_cs_n             (sdram_cs_n),
+    .sdram_ras_n            (sdram_ras_n),
+    .sdram_cas_n            (sdram_cas_n),
+    .sdram_we_n             (sdram_we_n),
+    .sdram_ba               (sdram_ba),
+    .sdram_a                (sdram_a),
+    .sdram_dqm              (sdram_dqm),
+    .sdram_dq               (sdram_dq)
   );
 
   // newest built event
