@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RUN     := $(BUILD)/$(DESIGN)_seed$(SEED)
 NETLIST := $(BUILD)/$(DESIGN).json
 
-.PHONY: all synth pnr pack picture smoke ooc pins pins-check primitives test lint lint-slang \
+.PHONY: all synth pnr pack picture smoke ooc ooc-sdram pins pins-check primitives test lint lint-slang \
   units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters \
   ci-pnr ports-check docs-check
 
@@ -52,9 +52,15 @@ ooc:
 	$(STAGE) $(BUILD)/ooc_$(UNIT).synth.key --inputs $(SOURCES) flow/synth.tcl --outputs $(BUILD)/ooc_$(UNIT).json -- \
 	  env TOP=$(UNIT) OUTPUT=$(BUILD)/ooc_$(UNIT).json SOURCES="$(SOURCES)" \
 	  yosys -q -l $(BUILD)/ooc_$(UNIT).synth.log -c flow/synth.tcl
-	$(STAGE) $(BUILD)/ooc_$(UNIT)_$(FREQ).pnr.key --inputs $(BUILD)/ooc_$(UNIT).json --outputs $(BUILD)/ooc_$(UNIT)_$(FREQ).report.json -- \
+	$(STAGE) $(BUILD)/ooc_$(UNIT)_$(FREQ).pnr.key --inputs $(BUILD)/ooc_$(UNIT).json $(OOC_CLOCKS) --outputs $(BUILD)/ooc_$(UNIT)_$(FREQ).report.json -- \
 	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc_$(UNIT).json --out-of-context --freq $(FREQ) --seed $(SEED) \
+	  $(if $(OOC_CLOCKS),--pre-pack $(OOC_CLOCKS)) \
 	  --report $(BUILD)/ooc_$(UNIT)_$(FREQ).report.json --log $(BUILD)/ooc_$(UNIT)_$(FREQ).pnr.log --quiet
+
+# the sdram unit with its pin cells replaced by fabric registers, a clock each
+ooc-sdram:
+	$(MAKE) ooc UNIT=sdram_unit FREQ=133 OOC_CLOCKS=flow/sdram_ooc_clocks.py \
+	  SOURCES="$(filter-out rtl/sdram/sdram_pins.sv,$(RTL)) flow/sdram_out_of_context_pins.sv"
 
 # board map
 pins:

@@ -137,6 +137,102 @@ margin                                                 0.2 ns
 If the device's window proves narrower, the PHY's receive delay is turned on
 by its strap and the DELAYG mode is changed to the centred one.
 
+SDRAM timing budget
+-------------------
+
+The SDRAM runs at 100 MHz on sdr with CAS latency 2. Every address, command,
+mask and data output leaves through an output register in its I/O cell (an
+ODDRX1F with both inputs equal), and every data input is taken by the rising
+edge register of an IDDRX1F. The data output enable comes from a fabric
+register. Write bursts have an idle bus cycle on both sides, so the enable has
+a whole cycle of margin. The SDRAM clock leaves through an ODDRX1F of its own
+with inputs 0 and 1, so it is the inverted sdr clock and rises in the middle of
+every command and data cycle. The clock and the signals it samples pass through
+the same cell type, and their output delays cancel.
+
+Figures marked as assumed are to be confirmed against the SDRAM data sheet, the
+device data sheet and the board. nextpnr does not report pad delays, so the
+FPGA figures below are assumed as well. The figures taken from the routed
+design are in the last table, from the out-of-context run of the unit
+(runs/sdram_ooc.md) until the full design is routed.
+
+=====================================  ==============  =========================
+Part figure (assumed, -7 part)         Value           Cycles at 100 MHz
+=====================================  ==============  =========================
+tRCD, activate to read or write        20 ns           2
+tRP, precharge                         20 ns           2
+tRAS, activate to precharge, minimum   42 ns           5 (at least 10 are used)
+tRC, activate to activate              63 ns           7 (at least 13 are used)
+tWR, write recovery                    15 ns           2
+tRFC, refresh                          70 ns           7
+tMRD, mode register                    2 clocks        2
+tAC, access time at CAS latency 2      6.0 ns
+tOH, output hold                       2.7 ns
+tIS, tIH, input setup and hold         1.5 ns, 0.8 ns
+power-up wait                          200 us          20,000
+=====================================  ==============  =========================
+
+The part needs 8,192 refreshes in 64 ms, one every 7.8 us, and the controller
+refreshes every 750 cycles (7.5 us).
+
+On the SDRAM inputs the clock edge comes half a cycle after the FPGA output
+registers change.
+
+=====================================================  ==========  ==========
+Output item                                            Setup       Hold
+=====================================================  ==========  ==========
+nominal clock edge after the data change               5.0 ns      5.0 ns
+duty-cycle distortion of sdr (assumed)                 -0.2 ns     -0.2 ns
+clock pin against other pins, same cell (assumed)      -0.3 ns     -0.3 ns
+clock arrival, bank 3 against bank 4 (assumed)         -0.3 ns     -0.3 ns
+board mismatch (assumed)                               -0.1 ns     -0.1 ns
+window at the SDRAM                                    4.1 ns      4.1 ns
+SDRAM requirement, tIS and tIH (assumed)               1.5 ns      0.8 ns
+margin                                                 2.6 ns      3.3 ns
+=====================================================  ==========  ==========
+
+A read word leaves the SDRAM tAC after the clock edge that follows the one it
+is latched on. Taken from an sdr rising edge S, the SDRAM clock edge reaches
+the SDRAM at S + 5.0 ns plus the output delay and the trace, and the word is
+valid at the FPGA pin from S + 16.0 ns to S + 22.7 ns. The input register takes
+it at S + 20.0 ns.
+
+=====================================================  ==========
+Read item                                              Value
+=====================================================  ==========
+half cycle to the SDRAM clock edge                     5.0 ns
+FPGA output delay, clock pin (assumed)                 4.0 ns
+trace to the SDRAM and back (assumed, 0.5 ns each)     1.0 ns
+tAC, first valid instant after S                       16.0 ns
+tOH plus one cycle, last valid instant after S         22.7 ns
+input register setup and hold (assumed)                0.5 ns, 1.0 ns
+setup margin at S + 20.0 ns                            3.5 ns
+hold margin at S + 20.0 ns                             1.7 ns
+=====================================================  ==========
+
+The cycle in which a read word is taken is not fixed in the design. After
+power-on the controller writes eight known words to the training block (words
+0x7ffff8 to 0x7fffff) and reads them back with a capture delay of 0, 1, 2 and
+3 cycles in turn, and keeps the first delay that returns all eight words. On
+the board the budget above gives a delay of 1. A simulation without pin delays
+gives 0. If no delay passes, 1 is used. Training chooses the cycle but not the
+position inside it, so a board whose output delay or traces move the window by
+more than the hold margin needs the SDRAM clock at a later phase. The Ethernet
+PLL's free CLKOS3 output can carry it, and the unit takes it on its
+sdram_clock_shifted input.
+
+=====================================================  ===================
+Figure from the routed design                          Out-of-context run
+=====================================================  ===================
+sdr, worst path between registers                      see runs/sdram_ooc.md
+clock arrival at the I/O cells of banks 3 and 4        not measured
+data output enable, fabric register to the pad         not measured
+=====================================================  ===================
+
+The out-of-context run replaces the pin cells by fabric registers, so it
+gives no figure for the cells themselves. These rows are filled from the full
+place and route.
+
 Datagram types
 --------------
 
@@ -391,9 +487,32 @@ resync together                 there is one flush and Out of Sync clears once. 
 counter read while the scanner  The read returns the value before or after the visit.
 updates it                      The order is free.
 aperture read and spy write     The read returns the old or the new word. The order is
-to one SDRAM word               free.
+to one SDRAM word               free. The read-ahead can hold the word from before a spy
+                                write made after it was fetched.
 SPY_ENABLE and PLAYBACK_ENABLE  Playback runs and the spy does not start.
 set by one write
 register request while sys is   The request is dropped without a reply and counted.
 in reset
+aperture write and a later      The write discards the read-ahead. A read that follows
+aperture read of the same word  it, after SDRAM_ADDRESS is set back to that word,
+                                returns the new value.
+aperture write and spy write    Each is a burst that writes its own words only. The one
+to one SDRAM word or block      the controller serves last is kept, and the spy goes
+                                first when both wait. Other words of the block are not
+                                changed.
+aperture access while the       The access waits until the SDRAM is initialized again
+SDRAM is reset or initialized   and is then served.
+register access, spy writes     Each burst is served whole. Refresh goes first, then the
+and playback reads on one bank  spy, playback and register access. Register access
+                                waits while spy or playback bursts wait, which the spy
+                                FIFO and the playback buffer bound to a few
+                                microseconds.
+PLAYBACK_ENABLE set while the   The spy completes that fragment. Playback reads each
+spy finishes a fragment         word as it is when its burst is read, so a region that
+                                overlaps the fragment gives either state. The host
+                                waits for SPY_RUNNING to clear before it starts a
+                                playback of the capture.
+SPY_ENABLE cleared and set      The capture in progress ends after the fragment's
+within one fragment             trailer, and the new capture starts at SPY_START with
+                                the next fragment header 0.
 ==============================  ===========================================================

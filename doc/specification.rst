@@ -960,6 +960,70 @@ the spy as clearing spy enable does, and the spy cannot start while playback
 is enabled. A playback therefore does not enter a capture or overwrite its
 source.
 
+The controller runs the SDRAM with CAS latency 2 and sequential bursts of
+eight for reads and writes. Word address bits 22-21 select the bank, bits 20-9
+the row and bits 8-0 the column. Every access is one burst over an aligned
+block of eight words with auto precharge, and the byte masks leave out the
+words that a write does not carry. A read burst occupies the SDRAM for 13 sdr
+cycles and a write burst for 14, which gives 246 MB/s for reads and 229 MB/s
+for writes. That is below the 280 MB/s of the requirements' 70 % efficiency.
+With the 39.2 MB/s of block reads that a 100 kHz run leaves on the line, spy
+writes get 84 % of the SDRAM, 192 MB/s, and the spy FIFO absorbs
+(240 - 192) MB/s for 8.2 us, 99 words. With a readback of 78.4 MB/s it absorbs
+172 words. Both fit in its 512 entries. A refresh is made every 750 sdr cycles
+(7.5 us) and takes the SDRAM for 7 cycles.
+
+After power-on the controller waits 200 us, precharges all banks, makes two
+refreshes and loads the mode register. It then writes eight known words to
+words 0x7ffff8 to 0x7fffff and reads them back to choose the cycle in which
+read data is taken (interface specification, SDRAM timing budget). The
+contents of those eight words are lost at power-on. After an sdr reset alone
+the controller skips the wait and the training, keeps the chosen cycle and
+loses no word. SDRAM_READY is set when the controller is ready for accesses.
+
+The spy writer fills one block of eight words at a time and writes it when
+it is full, when the ring turns at SPY_END, at a restart, or 15 sdr cycles
+after the last word came. SPY_POINTER can therefore run up to eight words
+ahead of the SDRAM for 150 ns. An error word is a word whose bits 31-29 are
+101. In mode 3 the capture stops after the trailer of the SPY_COUNT-th
+fragment that follows the first fragment with an error word, and with a
+SPY_COUNT of zero it stops after that fragment itself. In mode 2 a SPY_COUNT of
+zero captures one fragment. In mode 1 the writer drops every word after the
+one at SPY_END - 1, SPY_WRAPPED stays clear, and SPY_RUNNING clears when the
+ring is full. SPY_START must be below SPY_END. SPY_RUNNING is set from the time
+spy enable is set until the capture has stopped and its last word is in the
+SDRAM. A restart, by setting spy enable again, waits for the trailer of a
+fragment that is being captured, so the old capture keeps whole fragments.
+
+Aperture reads are served from a read-ahead of 16 words that the unit fetches
+from SDRAM_ADDRESS on, in bursts of eight, whenever eight entries are free. A
+block read over the aperture therefore returns one word per register access
+without waiting for the SDRAM. A write of SDRAM_ADDRESS, an aperture write and
+a reset of sys or sdr discard the read-ahead, and it starts again at
+SDRAM_ADDRESS. An aperture write is answered once the SDRAM has taken the word.
+An aperture access after an sdr reset waits until SDRAM_READY is set again.
+Register access has the lowest priority, so it waits behind the spy and
+playback.
+
+Playback plays the region from PLAYBACK_START to PLAYBACK_END - 1, and
+PLAYBACK_START must be below PLAYBACK_END. When playback enable is set, the
+reader clears PLAYBACK_FRAGMENTS and searches down from the end of the region
+for its last trailer. Each pass then ends after that trailer, and a region
+without a trailer plays nothing. Between fragments the reader skips every word
+other than a fragment header 0. A fragment starts when its header 0 is read
+and PLAYBACK_PERIOD sdr cycles have passed since the start of the previous
+one, and PLAYBACK_FRAGMENTS counts each trailer passed on. The playback buffer
+holds 1,024 words and 16 datagram descriptors and splits a fragment into
+datagrams of at most 366 words, as the fragment buffer does. Clearing playback
+enable ends the playback after the fragment in progress. PLAYBACK_RUNNING is
+set from playback enable until the Ethernet side has taken the last word, and
+the sender takes playback datagrams while it is set.
+
+A reset of sdr stops the spy and playback, and each starts again only when
+its enable is set again. A reset of sys stops the spy in the same way. A reset
+of eth drops the playback fragment being written to the playback buffer, and
+the reader skips its rest, so only whole fragments are sent.
+
 Registers
 ---------
 

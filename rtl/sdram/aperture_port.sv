@@ -20,7 +20,7 @@ module aperture_port (
   output logic         access_write,
   output logic [19:0]  access_block,
   output logic [7:0]   access_mask,
-  output logic [255:0] access_data,
+  output logic [31:0]  access_word,
   input  logic         access_grant,
   input  logic         read_valid,
   input  logic [2:0]   read_index,
@@ -47,7 +47,7 @@ module aperture_port (
       access_write   <= 1'b0;
       access_block   <= '0;
       access_mask    <= '0;
-      access_data    <= '0;
+      access_word    <= '0;
       ahead_write    <= 1'b0;
       ahead_entry    <= '0;
     end else begin
@@ -68,7 +68,7 @@ module aperture_port (
           access_write   <= 1'b1;
           access_block   <= command_address[22:3];
           access_mask    <= 8'd1 << command_address[2:0];
-          access_data    <= {8{command_data}};
+          access_word    <= command_data;
         end
       end else if (fetching && ahead_ready && !access_request && !reading && !command_valid &&
                    ahead_used <= 5'(AHEAD_DEPTH - 8)) begin

@@ -24,7 +24,7 @@ module sdram_controller #(
   input  logic         access_write,
   input  logic [19:0]  access_block,
   input  logic [7:0]   access_mask,
-  input  logic [255:0] access_data,
+  input  logic [31:0]  access_word,
   output logic         access_grant,
 
   // read bursts, eight words in consecutive cycles
@@ -193,19 +193,45 @@ module sdram_controller #(
   state_type    state;
   logic [14:0]  wait_count;
   logic         init_second;
-  logic         burst_write, burst_playback, burst_training, training_wrote;
+  logic         burst_write, burst_playback, burst_training, burst_spy, training_wrote;
   logic [19:0]  burst_block;
   logic [255:0] burst_data;
+  logic [31:0]  burst_word;
   logic [7:0]   burst_mask;
-  logic [2:0]   data_left;
+  logic [2:0]   data_left, data_index;
+  logic [31:0]  next_word;
+
+  // only the spy sends eight different words; a training or register write
+  // word is formed as it goes out
+  always_comb begin
+    if (burst_spy)
+      next_word = burst_data[31:0];
+    else if (burst_training)
+      next_word = training_word(data_index);
+    else
+      next_word = burst_word;
+  end
 
   logic choose_refresh, choose_training, choose_spy, choose_playback, choose_access;
+  logic load_burst, shift_burst;
 
   assign choose_refresh  = refresh_due;
   assign choose_training = !refresh_due && !ready;
   assign choose_spy      = !refresh_due && ready && spy_request;
   assign choose_playback = !refresh_due && ready && !spy_request && playback_request;
   assign choose_access   = !refresh_due && ready && !spy_request && !playback_request && access_request;
+
+  // the spy's eight words, kept apart from the sequencer so that they need
+  // only a load and a shift
+  assign load_burst  = state == IDLE && wait_count == '0 && !choose_refresh && choose_spy;
+  assign shift_burst = data_left != '0 || (state == ACCESS && wait_count == '0 && burst_write);
+
+  always_ff @(posedge clock) begin
+    if (load_burst)
+      burst_data <= spy_data;
+    else if (shift_burst)
+      burst_data <= {32'd0, burst_data[255:32]};
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -224,10 +250,12 @@ module sdram_controller #(
       burst_write     <= 1'b0;
       burst_playback  <= 1'b0;
       burst_training  <= 1'b0;
+      burst_spy       <= 1'b0;
       burst_block     <= '0;
-      burst_data      <= '0;
+      burst_word      <= '0;
       burst_mask      <= '0;
       data_left       <= '0;
+      data_index      <= '0;
       issue_read      <= 1'b0;
       issue_playback  <= 1'b0;
       issue_training  <= 1'b0;
@@ -260,11 +288,11 @@ module sdram_controller #(
       // rest of a write burst
       if (data_left != '0) begin
         pin_drive      <= 1'b1;
-        pin_write_data <= burst_data[31:0];
+        pin_write_data <= next_word;
         pin_mask       <= {4{!burst_mask[0]}};
-        burst_data     <= {32'd0, burst_data[255:32]};
         burst_mask     <= {1'b0, burst_mask[7:1]};
         data_left      <= data_left - 1'b1;
+        data_index     <= data_index + 1'b1;
       end
 
       case (state)
@@ -318,27 +346,26 @@ module sdram_controller #(
               refresh_taken <= 1'b1;
             end else if (choose_training || choose_spy || choose_playback || choose_access) begin
               burst_training <= choose_training;
+              burst_spy      <= choose_spy;
               burst_write    <= choose_spy || (choose_access && access_write) || (choose_training && !training_wrote);
               burst_playback <= choose_playback;
               spy_grant      <= choose_spy;
               playback_grant <= choose_playback;
               access_grant   <= choose_access;
+              burst_word     <= access_word;
+              data_index     <= '0;
               if (choose_training) begin
                 burst_block <= TRAINING_BLOCK;
                 burst_mask  <= 8'hff;
-                for (int i = 0; i < 8; i++)
-                  burst_data[32*i +: 32] <= training_word(3'(i));
               end else if (choose_spy) begin
                 burst_block <= spy_block;
                 burst_mask  <= spy_mask;
-                burst_data  <= spy_data;
               end else if (choose_playback) begin
                 burst_block <= playback_block;
                 burst_mask  <= 8'hff;
               end else begin
                 burst_block <= access_block;
                 burst_mask  <= access_mask;
-                burst_data  <= access_data;
               end
               state <= OPEN;
             end
@@ -360,11 +387,11 @@ module sdram_controller #(
             pin_address <= {3'b010, burst_block[5:0], 3'b000};
             if (burst_write) begin
               pin_drive      <= 1'b1;
-              pin_write_data <= burst_data[31:0];
+              pin_write_data <= next_word;
               pin_mask       <= {4{!burst_mask[0]}};
-              burst_data     <= {32'd0, burst_data[255:32]};
               burst_mask     <= {1'b0, burst_mask[7:1]};
               data_left      <= 3'd7;
+              data_index     <= data_index + 1'b1;
             end
             issue_read     <= !burst_write;
             issue_playback <= !burst_write && burst_playback;

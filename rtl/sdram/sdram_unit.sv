@@ -328,7 +328,8 @@ module sdram_unit (
   logic         spy_request, spy_grant, playback_request, playback_grant, access_request, access_write, access_grant;
   logic [19:0]  spy_block, playback_block, access_block;
   logic [7:0]   spy_mask, access_mask;
-  logic [255:0] spy_data, access_data;
+  logic [255:0] spy_data;
+  logic [31:0]  access_word;
   logic         read_valid, read_for_playback;
   logic [2:0]   read_index;
   logic [31:0]  read_word;
@@ -373,7 +374,7 @@ module sdram_unit (
     .access_write    (access_write),
     .access_block    (access_block),
     .access_mask     (access_mask),
-    .access_data     (access_data),
+    .access_word     (access_word),
     .access_grant    (access_grant),
     .read_valid      (read_valid && !read_for_playback),
     .read_index      (read_index),
@@ -497,7 +498,7 @@ module sdram_unit (
     .access_write      (access_write),
     .access_block      (access_block),
     .access_mask       (access_mask),
-    .access_data       (access_data),
+    .access_word       (access_word),
     .access_grant      (access_grant),
     .read_valid        (read_valid),
     .read_for_playback (read_for_playback),
