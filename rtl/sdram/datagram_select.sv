@@ -14,7 +14,7 @@ module datagram_select (
   input  logic        builder_word_valid,
   output logic        builder_word_read,
 
-  // playback buffer: a value is taken in the cycle it is shown
+  // playback buffer: a value is removed by a take in the cycle after it is used
   input  logic        playback_ready,
   input  logic        playback_descriptor_valid,
   input  logic [8:0]  playback_descriptor_words,
@@ -47,13 +47,12 @@ module datagram_select (
   // a source is changed only between fragments, once its words are all out
   assign source_lost = playback_selected ? !playback_ready : builder_reset;
 
-  assign descriptor_load = !datagram_valid && !builder_datagram_read &&
+  // both sources are told a value was taken in the next cycle, which keeps
+  // their fifo enables off the decision path
+  assign descriptor_load = !datagram_valid && !builder_datagram_read && !playback_descriptor_take &&
                            (playback_selected ? playback_descriptor_valid : builder_datagram_valid);
-  assign word_load = owed != '0 && (!word_valid || word_read) && !builder_word_read &&
+  assign word_load = owed != '0 && (!word_valid || word_read) && !builder_word_read && !playback_word_take &&
                      (playback_selected ? playback_word_valid : builder_word_valid);
-
-  assign playback_descriptor_take = descriptor_load && playback_selected;
-  assign playback_word_take       = word_load && playback_selected;
 
   // each source has its own word register, so no multiplexer sits behind a block ram
   assign word_data = playback_selected ? playback_word : builder_word;
@@ -75,11 +74,15 @@ module datagram_select (
       datagram_first        <= 1'b0;
       datagram_last         <= 1'b0;
       word_valid            <= 1'b0;
-      builder_datagram_read <= 1'b0;
-      builder_word_read     <= 1'b0;
+      builder_datagram_read    <= 1'b0;
+      builder_word_read        <= 1'b0;
+      playback_descriptor_take <= 1'b0;
+      playback_word_take       <= 1'b0;
     end else begin
-      builder_datagram_read <= descriptor_load && !playback_selected;
-      builder_word_read     <= word_load && !playback_selected;
+      builder_datagram_read    <= descriptor_load && !playback_selected;
+      builder_word_read        <= word_load && !playback_selected;
+      playback_descriptor_take <= descriptor_load && playback_selected;
+      playback_word_take       <= word_load && playback_selected;
 
       if (descriptor_load) begin
         datagram_valid <= 1'b1;
@@ -102,8 +105,8 @@ module datagram_select (
       end else
         owed <= owed + (descriptor_load ? {1'b0, datagram_words_in} : 10'd0) - {9'd0, word_load};
 
-      if (!in_fragment && owed == '0 && !descriptor_load && !builder_datagram_read && !word_valid &&
-          want_playback != playback_selected)
+      if (!in_fragment && owed == '0 && !descriptor_load && !builder_datagram_read && !playback_descriptor_take &&
+          !word_valid && want_playback != playback_selected)
         playback_selected <= want_playback;
     end
   end

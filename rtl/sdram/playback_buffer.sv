@@ -23,26 +23,69 @@ module playback_buffer
   output logic        read_ready
 );
 
-  // words, one block ram pair
-  logic        words_ready, words_full;
-  logic [10:0] words_used, words_available;
-  logic        words_read_ready;
+  // words
+  // the block ram stays on sdr, and a small fifo in distributed ram crosses
+  // to eth, so that no block ram output has to meet the eth clock
+  logic        words_read_ready, store_read_ready;
+  logic        store_ready, store_full, store_valid, store_take;
+  logic [10:0] store_used, store_available;
+  logic [31:0] store_word;
+  logic        stage_valid, stage_push;
+  logic [31:0] stage_word;
+  logic        cross_ready, cross_full;
+  logic [4:0]  cross_used, cross_available;
 
-  async_fifo #(.WIDTH(32), .ADDR_BITS(10)) words (
+  async_fifo #(.WIDTH(32), .ADDR_BITS(10)) store (
     .write_clock  (sdram_clock),
     .write_reset  (sdram_reset),
-    .write_ready  (words_ready),
+    .write_ready  (store_ready),
     .write_enable (write_enable),
     .write_data   (write_word),
-    .write_full   (words_full),
-    .write_count  (words_used),
+    .write_full   (store_full),
+    .write_count  (store_used),
+    .read_clock   (sdram_clock),
+    .read_reset   (ethernet_reset),
+    .read_ready   (store_read_ready),
+    .read_enable  (store_take),
+    .read_data    (store_word),
+    .read_valid   (store_valid),
+    .read_count   (store_available)
+  );
+
+  assign stage_push = stage_valid && cross_ready && !cross_full;
+  assign store_take = store_valid && (!stage_valid || stage_push);
+
+  always_ff @(posedge sdram_clock) begin
+    if (store_take)
+      stage_word <= store_word;
+  end
+
+  always_ff @(posedge sdram_clock or posedge sdram_reset) begin
+    if (sdram_reset)
+      stage_valid <= 1'b0;
+    else if (!store_ready)
+      stage_valid <= 1'b0;
+    else if (store_take)
+      stage_valid <= 1'b1;
+    else if (stage_push)
+      stage_valid <= 1'b0;
+  end
+
+  async_fifo #(.WIDTH(32), .ADDR_BITS(4)) crossing (
+    .write_clock  (sdram_clock),
+    .write_reset  (sdram_reset),
+    .write_ready  (cross_ready),
+    .write_enable (stage_push),
+    .write_data   (stage_word),
+    .write_full   (cross_full),
+    .write_count  (cross_used),
     .read_clock   (ethernet_clock),
     .read_reset   (ethernet_reset),
     .read_ready   (words_read_ready),
     .read_enable  (word_take),
     .read_data    (word_data),
     .read_valid   (word_valid),
-    .read_count   (words_available)
+    .read_count   (cross_available)
   );
 
   // datagram descriptors, split as the fragment buffer splits
@@ -71,12 +114,12 @@ module playback_buffer
     .read_count   (descriptors_available)
   );
 
-  assign write_ready = words_ready && descriptors_ready;
+  assign write_ready = store_ready && cross_ready && descriptors_ready;
 
   // room for two bursts in flight and the datagrams they can close
-  assign room  = write_ready && words_used <= 11'd1000 && descriptors_used <= 5'd12 &&
-                 !words_full && !descriptors_full;
-  assign empty = words_used == '0 && descriptors_used == '0;
+  assign room  = write_ready && store_used <= 11'd1000 && descriptors_used <= 5'd12 &&
+                 !store_full && !descriptors_full;
+  assign empty = store_used == '0 && !stage_valid && cross_used == '0 && descriptors_used == '0;
 
   always_ff @(posedge sdram_clock or posedge sdram_reset) begin
     if (sdram_reset) begin
@@ -96,7 +139,7 @@ module playback_buffer
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{words_available, descriptors_available};
+  assign unused = ^{store_available, cross_available, descriptors_available, store_read_ready};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

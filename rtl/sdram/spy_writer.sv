@@ -7,10 +7,9 @@ module spy_writer (
   input  logic [1:0]   spy_mode,
 
   // entries from the spy fifo: a word, or a restart mark
-  input  logic         entry_valid,
-  input  logic         entry_restart,
-  input  logic [31:0]  entry_word,
-  output logic         entry_read,
+  input  logic         fifo_valid,
+  input  logic [32:0]  fifo_entry,
+  output logic         fifo_read,
 
   output logic         burst_request,
   output logic [19:0]  burst_block,
@@ -26,6 +25,26 @@ module spy_writer (
 );
 
   localparam int FLUSH_IDLE = 15;
+
+  // the fifo's block ram output goes straight into a register
+  logic        entry_valid, entry_restart, entry_read;
+  logic [31:0] entry_word;
+
+  assign fifo_read = fifo_valid && (!entry_valid || entry_read);
+
+  always_ff @(posedge clock) begin
+    if (fifo_read)
+      {entry_restart, entry_word} <= fifo_entry;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      entry_valid <= 1'b0;
+    else if (fifo_read)
+      entry_valid <= 1'b1;
+    else if (entry_read)
+      entry_valid <= 1'b0;
+  end
 
   // block being filled
   logic [19:0] fill_block;
