@@ -40,18 +40,19 @@ module datagram_select (
   logic [9:0]  owed;
   logic        descriptor_load, word_load, source_lost;
   logic [31:0] builder_word, playback_word;
-  logic [8:0]  datagram_words_in;
+  logic        descriptor_taken, word_taken;
 
-  assign datagram_words_in = playback_selected ? playback_descriptor_words : builder_datagram_words;
+  assign descriptor_taken = builder_datagram_read || playback_descriptor_take;
+  assign word_taken       = builder_word_read || playback_word_take;
 
   // a source is changed only between fragments, once its words are all out
   assign source_lost = playback_selected ? !playback_ready : builder_reset;
 
   // both sources are told a value was taken in the next cycle, which keeps
   // their fifo enables off the decision path
-  assign descriptor_load = !datagram_valid && !builder_datagram_read && !playback_descriptor_take &&
+  assign descriptor_load = !datagram_valid && !descriptor_taken &&
                            (playback_selected ? playback_descriptor_valid : builder_datagram_valid);
-  assign word_load = owed != '0 && (!word_valid || word_read) && !builder_word_read && !playback_word_take &&
+  assign word_load = owed != '0 && (!word_valid || word_read) && !word_taken &&
                      (playback_selected ? playback_word_valid : builder_word_valid);
 
   // each source has its own word register, so no multiplexer sits behind a block ram
@@ -98,14 +99,16 @@ module datagram_select (
       else if (word_read)
         word_valid <= 1'b0;
 
-      // words owed for descriptors already shown
+      // words owed for descriptors already shown, counted from the take
+      // pulses; two loads are never in successive cycles, so the late count
+      // never lets one word too many through
       if (source_lost) begin
-        owed   <= '0;
+        owed        <= '0;
         in_fragment <= 1'b0;
       end else
-        owed <= owed + (descriptor_load ? {1'b0, datagram_words_in} : 10'd0) - {9'd0, word_load};
+        owed <= owed + (descriptor_taken ? {1'b0, datagram_words} : 10'd0) - {9'd0, word_taken};
 
-      if (!in_fragment && owed == '0 && !descriptor_load && !builder_datagram_read && !playback_descriptor_take &&
+      if (!in_fragment && owed == '0 && !descriptor_load && !descriptor_taken && !word_taken &&
           !word_valid && want_playback != playback_selected)
         playback_selected <= want_playback;
     end

@@ -116,10 +116,18 @@ module playback_buffer
 
   assign write_ready = store_ready && cross_ready && descriptors_ready;
 
-  // room for two bursts in flight and the datagrams they can close
-  assign room  = write_ready && store_used <= 11'd1000 && descriptors_used <= 5'd12 &&
-                 !store_full && !descriptors_full;
-  assign empty = store_used == '0 && !stage_valid && cross_used == '0 && descriptors_used == '0;
+  // room for two bursts in flight and the datagrams they can close, judged
+  // a cycle late, which the margin covers
+  always_ff @(posedge sdram_clock or posedge sdram_reset) begin
+    if (sdram_reset) begin
+      room  <= 1'b0;
+      empty <= 1'b1;
+    end else begin
+      room  <= write_ready && store_used <= 11'd1000 && descriptors_used <= 5'd12 &&
+               !store_full && !descriptors_full;
+      empty <= store_used == '0 && !stage_valid && !write_enable && cross_used == '0 && descriptors_used == '0;
+    end
+  end
 
   always_ff @(posedge sdram_clock or posedge sdram_reset) begin
     if (sdram_reset) begin

@@ -44,6 +44,12 @@ module playback_reader (
   logic [22:0] word_address;
   logic        burst_done, expected, header, trailer, period_elapsed, scan_hit, want_read;
 
+  // judged a cycle late; a burst asked for in that cycle is only read in vain
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) want_read <= 1'b0;
+    else       want_read <= state == PLAY && buffer_room && (in_fragment || period_elapsed) && {1'b0, address} < play_end;
+  end
+
   assign burst_done     = read_valid && read_index == 3'd7;
   assign word_address   = {flight_first, read_index};
   assign expected       = read_valid && word_address == address && {1'b0, address} < play_end;
@@ -51,7 +57,6 @@ module playback_reader (
   assign trailer        = read_word[31:28] == 4'hf;
   assign period_elapsed = period_timer >= period;
   assign scan_hit       = read_valid && trailer && word_address >= region_start && {1'b0, word_address} < region_end;
-  assign want_read      = buffer_room && (in_fragment || period_elapsed) && {1'b0, address} < play_end;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
