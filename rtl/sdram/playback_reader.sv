@@ -31,8 +31,8 @@ module playback_reader (
 
   state_type   state;
   logic        enable_before, start_pending;
-  logic [22:0] address, scan_last;
-  logic [23:0] play_end;
+  logic [22:0] address, scan_last, last_trailer;
+  logic        address_inside;
   logic [19:0] fetch_block, scan_low;
   logic [1:0]  outstanding;
   logic [15:0] passes;
@@ -47,12 +47,12 @@ module playback_reader (
   // judged a cycle late; a burst asked for in that cycle is only read in vain
   always_ff @(posedge clock or posedge reset) begin
     if (reset) want_read <= 1'b0;
-    else       want_read <= state == PLAY && buffer_room && (in_fragment || period_elapsed) && {1'b0, address} < play_end;
+    else       want_read <= state == PLAY && buffer_room && (in_fragment || period_elapsed) && address_inside;
   end
 
   assign burst_done     = read_valid && read_index == 3'd7;
   assign word_address   = {flight_first, read_index};
-  assign expected       = read_valid && word_address == address && {1'b0, address} < play_end;
+  assign expected       = read_valid && word_address == address && address_inside;
   assign header         = read_word[31:24] == 8'he0;
   assign trailer        = read_word[31:28] == 4'hf;
   assign period_elapsed = period_timer >= period;
@@ -64,7 +64,8 @@ module playback_reader (
       enable_before <= 1'b1;
       start_pending <= 1'b0;
       address       <= '0;
-      play_end      <= '0;
+      address_inside <= 1'b0;
+      last_trailer  <= '0;
       fetch_block   <= '0;
       scan_low      <= '0;
       outstanding   <= '0;
@@ -143,9 +144,10 @@ module playback_reader (
           end
           if (burst_done) begin
             if (scan_found || scan_hit) begin
-              play_end <= {1'b0, scan_hit ? word_address : scan_last} + 1'b1;
-              address  <= region_start;
-              state    <= PLAY;
+              last_trailer   <= scan_hit ? word_address : scan_last;
+              address        <= region_start;
+              address_inside <= 1'b1;
+              state          <= PLAY;
             end else if (flight_first == scan_low)
               state <= DRAIN;
             else
@@ -159,7 +161,7 @@ module playback_reader (
             burst_request <= 1'b1;
             burst_block   <= address[22:3];
             fetch_block   <= address[22:3] + 1'b1;
-          end else if (want_read && !burst_request && outstanding == 2'd1 && {1'b0, fetch_block, 3'b000} < play_end) begin
+          end else if (want_read && !burst_request && outstanding == 2'd1 && fetch_block <= last_trailer[22:3]) begin
             burst_request <= 1'b1;
             burst_block   <= fetch_block;
             fetch_block   <= fetch_block + 1'b1;
@@ -167,6 +169,8 @@ module playback_reader (
 
           // words are taken in address order, and any other word is dropped
           if (expected) begin
+            // the region ends after its last trailer
+            address_inside <= address != last_trailer;
             if (in_fragment) begin
               buffer_write <= 1'b1;
               buffer_word  <= read_word;
@@ -184,6 +188,8 @@ module playback_reader (
               period_timer <= '0;
             end else if (!header)
               address <= address + 1'b1;
+            else
+              address_inside <= 1'b1;
           end
 
           // a fragment cut by a reset of the buffer is given up, and its rest skipped
@@ -192,9 +198,10 @@ module playback_reader (
 
           if (!in_fragment && !enable)
             state <= DRAIN;
-          else if ({1'b0, address} == play_end && !in_fragment) begin
-            address <= region_start;
-            passes  <= passes + 1'b1;
+          else if (!address_inside && !in_fragment) begin
+            address        <= region_start;
+            address_inside <= 1'b1;
+            passes         <= passes + 1'b1;
             if (repeat_passes != '0 && passes + 1'b1 == repeat_passes)
               state <= DRAIN;
           end
