@@ -192,6 +192,7 @@ module sdram_controller #(
 
   state_type    state;
   logic [14:0]  wait_count;
+  logic         wait_zero;
   logic         init_second;
   logic         burst_write, burst_playback, burst_training, burst_spy, training_wrote;
   logic [19:0]  burst_block;
@@ -221,22 +222,24 @@ module sdram_controller #(
   assign choose_playback = !refresh_due && ready && !spy_request && playback_request;
   assign choose_access   = !refresh_due && ready && !spy_request && !playback_request && access_request;
 
-  // the spy's eight words, kept apart from the sequencer so that they need
-  // only a load and a shift
-  assign load_burst  = state == IDLE && wait_count == '0 && !choose_refresh && choose_spy;
-  assign shift_burst = data_left != '0 || (state == ACCESS && wait_count == '0 && burst_write);
+  // The spy's eight words are kept apart from the sequencer, so they need
+  // only a load and a shift. They are loaded in the cycle of the grant, while
+  // the spy writer still holds them.
+  assign load_burst  = state == OPEN && burst_spy;
+  assign shift_burst = data_left != '0 || (state == ACCESS && wait_zero && burst_write);
 
   always_ff @(posedge clock) begin
     if (load_burst)
       burst_data <= spy_data;
     else if (shift_burst)
-      burst_data <= {32'd0, burst_data[255:32]};
+      burst_data <= {burst_data[31:0], burst_data[255:32]};
   end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       state           <= POWER_WAIT;
       wait_count      <= '0;
+      wait_zero       <= 1'b1;
       power_counting  <= 1'b0;
       init_second     <= 1'b0;
       initialized     <= 1'b0;
@@ -282,8 +285,11 @@ module sdram_controller #(
       spy_grant      <= 1'b0;
       playback_grant <= 1'b0;
       access_grant   <= 1'b0;
-      if (wait_count != '0)
+      // the zero flag is kept beside the count, so no compare sits in the sequencer's path
+      if (!wait_zero) begin
         wait_count <= wait_count - 1'b1;
+        wait_zero  <= wait_count == 15'd1;
+      end
 
       // rest of a write burst
       if (data_left != '0) begin
@@ -303,7 +309,8 @@ module sdram_controller #(
           else if (!power_counting) begin
             power_counting <= 1'b1;
             wait_count     <= 15'(POWER_UP_CYCLES);
-          end else if (wait_count == '0)
+            wait_zero      <= 1'b0;
+          end else if (wait_zero)
             power_done <= 1'b1;
         end
 
@@ -312,13 +319,15 @@ module sdram_controller #(
           pin_command     <= PRECHARGE;
           pin_address[10] <= 1'b1;
           wait_count      <= PRECHARGE_WAIT;
+          wait_zero       <= 1'b0;
           state           <= INIT_REFRESH;
         end
 
         INIT_REFRESH: begin
-          if (wait_count == '0) begin
+          if (wait_zero) begin
             pin_command <= REFRESH;
             wait_count  <= REFRESH_WAIT;
+            wait_zero   <= 1'b0;
             init_second <= 1'b1;
             if (init_second)
               state <= MODE_LOAD;
@@ -326,11 +335,12 @@ module sdram_controller #(
         end
 
         MODE_LOAD: begin
-          if (wait_count == '0) begin
+          if (wait_zero) begin
             pin_command <= MODE;
             pin_bank    <= 2'b00;
             pin_address <= MODE_VALUE;
             wait_count  <= MODE_WAIT;
+            wait_zero   <= 1'b0;
             initialized <= 1'b1;
             ready       <= trained;
             state       <= IDLE;
@@ -339,10 +349,11 @@ module sdram_controller #(
 
         // arbitration, once per burst
         IDLE: begin
-          if (wait_count == '0) begin
+          if (wait_zero) begin
             if (choose_refresh) begin
               pin_command   <= REFRESH;
               wait_count    <= REFRESH_WAIT;
+              wait_zero     <= 1'b0;
               refresh_taken <= 1'b1;
             end else if (choose_training || choose_spy || choose_playback || choose_access) begin
               burst_training <= choose_training;
@@ -378,11 +389,12 @@ module sdram_controller #(
           pin_bank    <= burst_block[19:18];
           pin_address <= burst_block[17:6];
           wait_count  <= ROW_TO_COLUMN;
+          wait_zero   <= 1'b0;
           state       <= ACCESS;
         end
 
         ACCESS: begin
-          if (wait_count == '0) begin
+          if (wait_zero) begin
             pin_command <= burst_write ? WRITE : READ;
             pin_address <= {3'b010, burst_block[5:0], 3'b000};
             if (burst_write) begin
@@ -397,12 +409,13 @@ module sdram_controller #(
             issue_playback <= !burst_write && burst_playback;
             issue_training <= !burst_write && burst_training;
             wait_count     <= burst_write ? WRITE_RECOVERY : READ_RECOVERY;
+            wait_zero      <= 1'b0;
             state          <= RECOVER;
           end
         end
 
         RECOVER: begin
-          if (wait_count == '0) begin
+          if (wait_zero) begin
             if (burst_training && burst_write)
               training_wrote <= 1'b1;
             if (burst_training && !burst_write)
