@@ -53,7 +53,13 @@ module spy_writer (
   logic [22:0] next_pointer;
   logic        at_end, take, flush;
 
-  assign at_end       = {1'b0, pointer} + 24'd1 == spy_end;
+  // the last word of the ring is kept as a register, since the settings only
+  // change while the spy is stopped
+  logic [23:0] ring_last;
+
+  always_ff @(posedge clock) ring_last <= spy_end - 1'b1;
+
+  assign at_end       = {1'b0, pointer} == ring_last;
   assign next_pointer = at_end ? spy_start : pointer + 1'b1;
 
   // a word is taken while no burst waits; the block goes out when it is full,
