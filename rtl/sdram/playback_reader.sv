@@ -55,7 +55,6 @@ module playback_reader (
   assign expected       = read_valid && word_address == address && address_inside;
   assign header         = read_word[31:24] == 8'he0;
   assign trailer        = read_word[31:28] == 4'hf;
-  assign period_elapsed = period_timer >= period;
   assign scan_hit       = read_valid && trailer && word_address >= region_start && {1'b0, word_address} < region_end;
 
   always_ff @(posedge clock or posedge reset) begin
@@ -73,6 +72,7 @@ module playback_reader (
       flight_second <= '0;
       passes        <= '0;
       period_timer  <= '0;
+      period_elapsed <= 1'b0;
       in_fragment   <= 1'b0;
       scan_found    <= 1'b0;
       scan_last     <= '0;
@@ -91,8 +91,10 @@ module playback_reader (
         start_pending <= 1'b1;
       else if (!enable)
         start_pending <= 1'b0;
+      // the period compare is registered; a start clears it directly
       if (!period_elapsed)
         period_timer <= period_timer + 1'b1;
+      period_elapsed <= period_timer >= period;
 
       // bursts in flight
       if (burst_grant)
@@ -122,6 +124,7 @@ module playback_reader (
             fragments     <= '0;
             passes        <= '0;
             period_timer  <= period;
+            period_elapsed <= 1'b1;
             scan_found    <= 1'b0;
             if ({1'b0, region_start} < region_end) begin
               fetch_block <= 20'((region_end - 1'b1) >> 3);
@@ -184,8 +187,9 @@ module playback_reader (
               buffer_write <= 1'b1;
               buffer_word  <= read_word;
               address      <= address + 1'b1;
-              in_fragment  <= 1'b1;
-              period_timer <= '0;
+              in_fragment    <= 1'b1;
+              period_timer   <= '0;
+              period_elapsed <= 1'b0;
             end else if (!header)
               address <= address + 1'b1;
             else
