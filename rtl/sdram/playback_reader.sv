@@ -45,9 +45,18 @@ module playback_reader (
   logic        burst_done, expected, header, trailer, period_elapsed, scan_hit, want_read;
 
   // judged a cycle late; a burst asked for in that cycle is only read in vain
+  logic fetch_inside, last_pass;
+
   always_ff @(posedge clock or posedge reset) begin
-    if (reset) want_read <= 1'b0;
-    else       want_read <= state == PLAY && buffer_room && (in_fragment || period_elapsed) && address_inside;
+    if (reset) begin
+      want_read    <= 1'b0;
+      fetch_inside <= 1'b0;
+      last_pass    <= 1'b0;
+    end else begin
+      want_read    <= state == PLAY && buffer_room && (in_fragment || period_elapsed) && address_inside;
+      fetch_inside <= fetch_block <= last_trailer[22:3];
+      last_pass    <= repeat_passes != '0 && passes + 1'b1 == repeat_passes;
+    end
   end
 
   assign burst_done     = read_valid && read_index == 3'd7;
@@ -164,7 +173,7 @@ module playback_reader (
             burst_request <= 1'b1;
             burst_block   <= address[22:3];
             fetch_block   <= address[22:3] + 1'b1;
-          end else if (want_read && !burst_request && outstanding == 2'd1 && fetch_block <= last_trailer[22:3]) begin
+          end else if (want_read && !burst_request && outstanding == 2'd1 && fetch_inside) begin
             burst_request <= 1'b1;
             burst_block   <= fetch_block;
             fetch_block   <= fetch_block + 1'b1;
@@ -206,7 +215,7 @@ module playback_reader (
             address        <= region_start;
             address_inside <= 1'b1;
             passes         <= passes + 1'b1;
-            if (repeat_passes != '0 && passes + 1'b1 == repeat_passes)
+            if (last_pass)
               state <= DRAIN;
           end
         end
