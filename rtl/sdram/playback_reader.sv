@@ -44,6 +44,28 @@ module playback_reader (
   logic [22:0] word_address;
   logic        burst_done, expected, header, trailer, period_elapsed, scan_hit, want_read;
 
+  // Words are judged one cycle after they arrive. Their address is compared
+  // then with the address and the one after it, and the choice follows
+  // whether the address has stepped since; after a jump the word is dropped
+  // and read again.
+  logic        taken_valid, taken_header, taken_trailer, match_same, match_next, stepped, jumped;
+  logic [31:0] taken_word;
+
+  always_ff @(posedge clock) begin
+    taken_word    <= read_word;
+    taken_header  <= header;
+    taken_trailer <= trailer;
+    match_same    <= word_address == address;
+    match_next    <= word_address == address + 1'b1;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) taken_valid <= 1'b0;
+    else       taken_valid <= read_valid;
+  end
+
+  assign expected = taken_valid && !jumped && (stepped ? match_next : match_same) && address_inside;
+
   // judged a cycle late; a burst asked for in that cycle is only read in vain
   logic fetch_inside, last_pass;
 
@@ -61,7 +83,6 @@ module playback_reader (
 
   assign burst_done     = read_valid && read_index == 3'd7;
   assign word_address   = {flight_first, read_index};
-  assign expected       = read_valid && word_address == address && address_inside;
   assign header         = read_word[31:24] == 8'he0;
   assign trailer        = read_word[31:28] == 4'hf;
   assign scan_hit       = read_valid && trailer && word_address >= region_start && {1'b0, word_address} < region_end;
@@ -70,6 +91,8 @@ module playback_reader (
     if (reset) begin
       state         <= IDLE;
       enable_before <= 1'b1;
+      stepped       <= 1'b0;
+      jumped        <= 1'b0;
       start_pending <= 1'b0;
       address       <= '0;
       address_inside <= 1'b0;
@@ -94,6 +117,8 @@ module playback_reader (
       fragments     <= '0;
     end else begin
       enable_before <= enable;
+      stepped       <= 1'b0;
+      jumped        <= 1'b0;
       buffer_write  <= 1'b0;
       buffer_end    <= 1'b0;
       if (enable && !enable_before)
@@ -158,6 +183,7 @@ module playback_reader (
             if (scan_found || scan_hit) begin
               last_trailer   <= scan_hit ? word_address : scan_last;
               address        <= region_start;
+              jumped         <= 1'b1;
               address_inside <= 1'b1;
               state          <= PLAY;
             end else if (flight_first == scan_low)
@@ -185,23 +211,26 @@ module playback_reader (
             address_inside <= address != last_trailer;
             if (in_fragment) begin
               buffer_write <= 1'b1;
-              buffer_word  <= read_word;
-              buffer_end   <= trailer;
+              buffer_word  <= taken_word;
+              buffer_end   <= taken_trailer;
               address      <= address + 1'b1;
-              if (trailer) begin
+              stepped      <= 1'b1;
+              if (taken_trailer) begin
                 in_fragment <= 1'b0;
                 fragments   <= fragments + 1'b1;
               end
-            end else if (header && enable && period_elapsed) begin
-              buffer_write <= 1'b1;
-              buffer_word  <= read_word;
-              address      <= address + 1'b1;
+            end else if (taken_header && enable && period_elapsed) begin
+              buffer_write   <= 1'b1;
+              buffer_word    <= taken_word;
+              address        <= address + 1'b1;
+              stepped        <= 1'b1;
               in_fragment    <= 1'b1;
               period_timer   <= '0;
               period_elapsed <= 1'b0;
-            end else if (!header)
+            end else if (!taken_header) begin
               address <= address + 1'b1;
-            else
+              stepped <= 1'b1;
+            end else
               address_inside <= 1'b1;
           end
 
@@ -214,6 +243,7 @@ module playback_reader (
           else if (!address_inside && !in_fragment) begin
             address        <= region_start;
             address_inside <= 1'b1;
+            jumped         <= 1'b1;
             passes         <= passes + 1'b1;
             if (last_pass)
               state <= DRAIN;
