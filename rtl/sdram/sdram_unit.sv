@@ -315,11 +315,21 @@ module sdram_unit (
   logic [15:0] playback_repeat_sdram;
   logic        playback_enable_sdram;
 
-  sync_static #(.WIDTH(136), .RESET_VALUE({23'd0, 24'h800000, 2'd0, 23'd0, 24'd0, 24'd1000, 16'd0})) settings_copy (
-    .clock(sdram_clock), .reset(sdram_reset),
-    .d({spy_start, spy_end, spy_mode, playback_start, playback_end, playback_period, playback_repeat}),
-    .q({spy_start_sdram, spy_end_sdram, spy_mode_sdram, playback_start_sdram, playback_end_sdram,
-        playback_period_sdram, playback_repeat_sdram}));
+  // one copy per register keeps each agreement compare short
+  sync_static #(.WIDTH(23)) spy_start_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(spy_start), .q(spy_start_sdram));
+  sync_static #(.WIDTH(24), .RESET_VALUE(24'h800000)) spy_end_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(spy_end), .q(spy_end_sdram));
+  sync_static #(.WIDTH(2)) spy_mode_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(spy_mode), .q(spy_mode_sdram));
+  sync_static #(.WIDTH(23)) playback_start_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(playback_start), .q(playback_start_sdram));
+  sync_static #(.WIDTH(24)) playback_end_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(playback_end), .q(playback_end_sdram));
+  sync_static #(.WIDTH(24), .RESET_VALUE(24'd1000)) playback_period_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(playback_period), .q(playback_period_sdram));
+  sync_static #(.WIDTH(16)) playback_repeat_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(playback_repeat), .q(playback_repeat_sdram));
 
   sync_bits playback_enable_sync (.clock(sdram_clock), .reset(sdram_reset), .d(playback_enable), .q(playback_enable_sdram));
 
