@@ -48,21 +48,32 @@ module playback_reader (
   // then with the address and the one after it, and the choice follows
   // whether the address has stepped since; after a jump the word is dropped
   // and read again.
-  logic        taken_valid, taken_header, taken_trailer, match_same, match_next, stepped, jumped;
+  logic        taken_valid, taken_done, taken_header, taken_trailer, taken_in_region;
+  logic        match_same, match_next, stepped, jumped, scan_busy;
   logic [31:0] taken_word;
+  logic [22:0] taken_address;
 
   always_ff @(posedge clock) begin
-    taken_word    <= read_word;
-    taken_header  <= header;
-    taken_trailer <= trailer;
-    match_same    <= word_address == address;
-    match_next    <= word_address == address + 1'b1;
+    taken_word      <= read_word;
+    taken_address   <= word_address;
+    taken_header    <= header;
+    taken_trailer   <= trailer;
+    taken_in_region <= word_address >= region_start && {1'b0, word_address} < region_end;
+    match_same      <= word_address == address;
+    match_next      <= word_address == address + 1'b1;
   end
 
   always_ff @(posedge clock or posedge reset) begin
-    if (reset) taken_valid <= 1'b0;
-    else       taken_valid <= read_valid;
+    if (reset) begin
+      taken_valid <= 1'b0;
+      taken_done  <= 1'b0;
+    end else begin
+      taken_valid <= read_valid;
+      taken_done  <= burst_done;
+    end
   end
+
+  assign scan_hit = taken_valid && taken_trailer && taken_in_region;
 
   assign expected = taken_valid && !jumped && (stepped ? match_next : match_same) && address_inside;
 
@@ -85,7 +96,6 @@ module playback_reader (
   assign word_address   = {flight_first, read_index};
   assign header         = read_word[31:24] == 8'he0;
   assign trailer        = read_word[31:28] == 4'hf;
-  assign scan_hit       = read_valid && trailer && word_address >= region_start && {1'b0, word_address} < region_end;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -107,6 +117,7 @@ module playback_reader (
       period_elapsed <= 1'b0;
       in_fragment   <= 1'b0;
       scan_found    <= 1'b0;
+      scan_busy     <= 1'b0;
       scan_last     <= '0;
       burst_request <= 1'b0;
       burst_block   <= '0;
@@ -171,25 +182,27 @@ module playback_reader (
 
         // search down from the end for the last trailer, which ends every pass
         SCAN: begin
-          if (!burst_request && outstanding == 2'd0) begin
+          if (!burst_request && !scan_busy) begin
             burst_request <= 1'b1;
             burst_block   <= fetch_block;
+            scan_busy     <= 1'b1;
           end
           if (scan_hit) begin
             scan_found <= 1'b1;
-            scan_last  <= word_address;
+            scan_last  <= taken_address;
           end
-          if (burst_done) begin
+          if (taken_done) begin
+            scan_busy <= 1'b0;
             if (scan_found || scan_hit) begin
-              last_trailer   <= scan_hit ? word_address : scan_last;
+              last_trailer   <= scan_hit ? taken_address : scan_last;
               address        <= region_start;
-              jumped         <= 1'b1;
               address_inside <= 1'b1;
+              jumped         <= 1'b1;
               state          <= PLAY;
-            end else if (flight_first == scan_low)
+            end else if (taken_address[22:3] == scan_low)
               state <= DRAIN;
             else
-              fetch_block <= flight_first - 1'b1;
+              fetch_block <= taken_address[22:3] - 1'b1;
           end
         end
 
