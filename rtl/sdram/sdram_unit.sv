@@ -272,6 +272,7 @@ module sdram_unit (
   end
 
   // spy tap and fifo
+  logic [4:0]  sdram_status;
   logic        spy_capturing, spy_overflow;
   logic        spy_fifo_ready, spy_fifo_full, spy_fifo_write;
   logic [32:0] spy_fifo_entry, spy_fifo_head;
@@ -292,6 +293,7 @@ module sdram_unit (
     .playback_enable (playback_enable),
     .spy_mode        (spy_mode),
     .spy_count       (spy_count),
+    .ring_full       (sdram_status[3]),
     .fifo_ready      (spy_fifo_ready),
     .fifo_full       (spy_fifo_full),
     .fifo_write      (spy_fifo_write),
@@ -550,15 +552,13 @@ module sdram_unit (
   // the spy runs from its start until its last word is in the sdram; the
   // writer's busy flag is set in the cycle it takes a word, so it is seen no
   // later than the fifo count that drops with that word
-  logic [4:0] sdram_status;
-
   sync_bits #(.WIDTH(5)) status_sync (
     .clock(system_clock), .reset(system_reset),
     .d({playback_running, spy_ring_full, spy_wrapped, spy_busy, ready}),
     .q(sdram_status));
 
   assign status = {sdram_status[4], spy_overflow, sdram_status[2],
-                   (spy_capturing && !sdram_status[3]) || spy_fifo_used != '0 || sdram_status[1],
+                   spy_capturing || spy_fifo_used != '0 || sdram_status[1],
                    sdram_status[0]};
 
 endmodule

@@ -9,6 +9,7 @@ module spy_tap (
   input  logic        playback_enable,
   input  logic [1:0]  spy_mode,
   input  logic [23:0] spy_count,
+  input  logic        ring_full,
 
   // spy fifo write side
   input  logic        fifo_ready,
@@ -24,7 +25,7 @@ module spy_tap (
 
   state_type   state;
   logic        enabled, enabled_before, restart_pending, stop_pending;
-  logic        in_fragment, error_fragment, counting;
+  logic        in_fragment, error_fragment, counting, full_armed;
   logic [23:0] counted;
   logic        header, trailer, error_word, word_taken, last_fragment;
 
@@ -51,6 +52,7 @@ module spy_tap (
       error_fragment  <= 1'b0;
       counting        <= 1'b0;
       counted         <= '0;
+      full_armed      <= 1'b0;
       overflow        <= 1'b0;
       fifo_write      <= 1'b0;
       fifo_entry      <= '0;
@@ -60,6 +62,11 @@ module spy_tap (
 
       if (fragment_write)
         in_fragment <= header || (in_fragment && !trailer);
+
+      // a full ring counts only once the writer has shown it clear after the
+      // restart mark, so the flag of the previous capture never stops this one
+      if (!ring_full)
+        full_armed <= 1'b1;
 
       // a new capture waits for the end of a fragment in progress
       if (enabled && !enabled_before) begin
@@ -76,10 +83,11 @@ module spy_tap (
         error_fragment  <= 1'b0;
         counting        <= 1'b0;
         counted         <= '0;
+        full_armed      <= 1'b0;
         state           <= ARMED;
       end else if (state != STOPPED) begin
-        if (!fifo_ready) begin
-          // a fifo reset stops the capture at once
+        if (!fifo_ready || (full_armed && ring_full)) begin
+          // a fifo reset or a full ring stops the capture at once
           state <= STOPPED;
         end else if (word_taken && fifo_full) begin
           state    <= STOPPED;
