@@ -153,8 +153,8 @@ the same cell type, and their output delays cancel.
 Figures marked as assumed are to be confirmed against the SDRAM data sheet, the
 device data sheet and the board. nextpnr does not report pad delays, so the
 FPGA figures below are assumed as well. The figures taken from the routed
-design are in the last table, from the out-of-context run of the unit
-(runs/sdram_ooc.md) until the full design is routed.
+design are in the last table. They come from the out-of-context run of the
+unit until the full design is routed.
 
 =====================================  ==============  =========================
 Part figure (assumed, -7 part)         Value           Cycles at 100 MHz
@@ -221,17 +221,17 @@ more than the hold margin needs the SDRAM clock at a later phase. The Ethernet
 PLL's free CLKOS3 output can carry it, and the unit takes it on its
 sdram_clock_shifted input.
 
-=====================================================  ===================
+=====================================================  =========================
 Figure from the routed design                          Out-of-context run
-=====================================================  ===================
-sdr, worst path between registers                      see runs/sdram_ooc.md
+=====================================================  =========================
+sdr, worst path between registers (limit 10.0 ns)      6.79 ns, seed 1
 clock arrival at the I/O cells of banks 3 and 4        not measured
 data output enable, fabric register to the pad         not measured
-=====================================================  ===================
+=====================================================  =========================
 
-The out-of-context run replaces the pin cells by fabric registers, so it
-gives no figure for the cells themselves. These rows are filled from the full
-place and route.
+The out-of-context run (runs/sdram_ooc.md) replaces the pin cells by fabric
+registers, so it gives no figure for the cells themselves, and these rows are
+filled from the full place and route.
 
 Datagram types
 --------------

@@ -1,0 +1,65 @@
+# SDRAM unit, out-of-context placement
+
+The SDRAM unit (rtl/sdram) was synthesized with Yosys `synth_ecp5` and placed and routed out of context with nextpnr-ecp5 on the LFE5U-85F-7 in CABGA554. The clock targets carry a third of margin: sdram_clock and sdram_clock_shifted at 133 MHz for 100 MHz, system_clock at 80 MHz for 60 MHz and ethernet_clock at 166 MHz for 125 MHz. They are set in flow/sdram_ooc_clocks.py. The run is
+
+    make ooc-sdram            # seed 1
+    make ooc-sdram SEED=2
+
+which calls `make ooc UNIT=sdram_unit FREQ=133` with the clock file and writes build/flow/ooc_sdram_unit_133.*. nextpnr cannot pack I/O registers without pads, so flow/sdram_out_of_context_pins.sv replaces the pin cells (ODDRX1F and IDDRX1F) by fabric registers of the same widths, and the data outputs, which have no pad to reach, are kept by attribute. The I/O timing is covered by the interface budget instead.
+
+## Result
+
+Commit 3da24d5.
+
+| Figure | Seed 1 | Seed 2 | Target or budget |
+|---|---|---|---|
+| sdram_clock | 147.25 MHz | 140.69 MHz | 133 MHz |
+| ethernet_clock | 200.36 MHz | 195.50 MHz | 166 MHz |
+| system_clock | 150.72 MHz | 150.38 MHz | 80 MHz |
+| Total LUT4s (nextpnr) | 3,933 | | 2,300 (estimate) |
+| of which carry and distributed RAM | 674 and 140 | | |
+| TRELLIS_COMB | 4,103 | | |
+| TRELLIS_FF | 3,400 | | |
+| DP16KD | 3 | | 6 (estimate) |
+| TRELLIS_RAMW | 35 | | |
+
+    Info: Max frequency for clock      'ethernet_clock': 200.36 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock        'system_clock': 150.72 MHz (PASS at 80.00 MHz)
+    Info: Max frequency for clock         'sdram_clock': 147.25 MHz (PASS at 133.01 MHz)
+    Info: Max delay posedge ethernet_clock -> posedge sdram_clock   : 1.46 ns
+    Info: Max delay posedge sdram_clock    -> posedge ethernet_clock: 2.01 ns
+    Info: Max delay posedge sdram_clock    -> posedge system_clock  : 3.10 ns
+    Info: Max delay posedge system_clock   -> posedge sdram_clock   : 2.61 ns
+
+Every clock meets its target on both seeds. The worst sdr path on seed 1 is the read of the spy FIFO block RAM into the spy writer's entry register, 6.79 ns, of which 4.85 ns is the RAM's clock-to-output without its output register. The logic is 71 % above the estimate of 2,300 LUTs. The estimate is kept. The unit uses three block RAMs: the 512-entry spy FIFO and the two that hold the 1,024 words of the playback buffer.
+
+## Runs that decided something
+
+| Run | Commit | sdr | eth | sys | Cause of the worst path | Change that followed |
+|---|---|---|---|---|---|---|
+| 0 | | not placed | | | the stand-in pins drove the data with a tristate, which nextpnr cannot place out of context | data outputs kept by attribute, inputs read only |
+| 1 | 12ba95a | 101.8 MHz | 161.3 MHz | 140.2 MHz | spy FIFO RAM read straight into the writer's decisions; on eth, the selection's decision drove the playback FIFO enables | FIFO output registered; playback RAM kept on sdr behind a small crossing FIFO; playback values taken with a pulse |
+| 2 | ded5bcf | 112.9 MHz | 159.5 MHz | 132.2 MHz | playback buffer room from the pointer difference into the reader's burst request; owed-word adder behind the descriptor load | room and the burst wish judged a cycle late; owed words counted from the take pulses |
+| 3 | 963e8b1 | 119.5 MHz | 192.8 MHz | 144.6 MHz | region-end compare feeding the address adder | region end kept as a flag beside the address |
+| 4 | 82bbe99 | 109.4 MHz | 191.7 MHz | 141.9 MHz | controller wait count compared with zero, then the burst load enable fanned out to 256 registers | zero flag beside the count; spy burst loaded in the grant cycle |
+| 5 | 7088916 | 127.6 MHz | 181.3 MHz | 140.8 MHz | ring end found by adding one to the spy pointer and comparing | compare with a registered last word |
+| 6 | a57242c | 130.3 MHz | 202.2 MHz | 147.0 MHz | playback period compare | compare registered |
+| 7 | e9b8d78 | 130.3 MHz | 204.8 MHz | 151.5 MHz | fetch limit and pass count compares | both registered |
+| 8 | 3d73c60 | 130.6 MHz | 205.2 MHz | 152.5 MHz | word address compare ahead of the playback decisions, five levels with long routes | words judged a cycle later against the address and the one after it |
+| 9 | 2ce789a | 126.6 MHz | 197.0 MHz | 166.9 MHz | agreement compare of the 136-bit settings copy, fanned out to its enables | one copy per register |
+| 10 | f6de811 | 132.5 MHz | 192.9 MHz | 144.4 MHz | region compare of scanned words | scanned words judged in the same later stage |
+| 11 | c4faa97 | 142.1 MHz | 204.4 MHz | 150.3 MHz | spy FIFO RAM read into the entry register | none |
+| 12 | 3da24d5 | 147.3 MHz | 200.4 MHz | 150.7 MHz | as run 11 | none |
+
+Before run 1 the controller copied its write burst through a priority chain in the sequencer, and synthesis of the controller alone gave 3,454 LUTs. With the spy's eight words in a register of their own that only loads and shifts it took 602.
+
+## Pin cells
+
+A separate trial placed the pin module alone on the frozen pin map with a counter driving it (a wrapper kept outside the repository). nextpnr packed all 56 SDRAM pins into I/O cells, 42 IOLOGIC in bank 3 and 14 SIOLOGIC in bank 4, with the DQ input and output registers sharing each cell.
+
+    Info: 	             IOLOGIC:      42/    224    18%
+    Info: 	            SIOLOGIC:      14/    141     9%
+
+## Not checked
+
+The full design was not synthesized or placed with the unit, so the figures of the pin cells, the clock arrival at banks 3 and 4 and the data output enable path are not measured. Hold timing was not examined. Only two seeds were run. The read capture delay chosen by training was seen to be 0 with a pin model without delays and 1 with 4 ns added on every output and on the data lines in both directions, in a scratch testbench that is not part of the repository.
