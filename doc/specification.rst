@@ -983,7 +983,7 @@ loses no word. SDRAM_READY is set when the controller is ready for accesses.
 
 The spy writer fills one block of eight words at a time and writes it when
 it is full, when the ring turns at SPY_END, at a restart, or 15 sdr cycles
-after the last word came. SPY_POINTER can therefore run up to eight words
+after the last word came. SPY_POINTER can therefore run up to seven words
 ahead of the SDRAM for 150 ns. An error word is a word whose bits 31-29 are
 101. In mode 3 the capture stops after the trailer of the SPY_COUNT-th
 fragment that follows the first fragment with an error word, and with a

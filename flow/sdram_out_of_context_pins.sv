@@ -1,6 +1,3 @@
-// fabric stand-in for the sdram pin cells, used only for out-of-context
-// placement, where nextpnr cannot pack I/O registers without pads
-
 module sdram_pins (
   input  logic        sdram_clock,
   input  logic        sdram_clock_shifted,
@@ -24,7 +21,9 @@ module sdram_pins (
   inout  wire  [31:0] sdram_dq
 );
 
-  // the data outputs have no pad to reach here, so they are kept as they are
+  // Fabric registers stand in for the pin cells, because nextpnr cannot pack
+  // I/O registers without pads. The data outputs have no pad to reach, so
+  // they are kept by attribute.
   logic        clock_level;
   (* keep *) logic        release_bus;
   (* keep *) logic [31:0] data_out;

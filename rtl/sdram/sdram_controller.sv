@@ -68,9 +68,9 @@ module sdram_controller #(
   localparam logic [14:0] WRITE_RECOVERY = 15'd9;
 
   // Read data reaches the input cell's output four cycles after the read
-  // command register when the pins have no delay, and one cycle later on the
-  // board (interface specification, SDRAM timing budget). A training burst
-  // after power-on picks the delay, so both cases read correctly.
+  // command register when the pins have no delay, and a cycle later with the
+  // board's pin and trace delays. A training burst after power-on picks the
+  // delay, so both read correctly.
   localparam logic [1:0]  CAPTURE_DEFAULT = 2'd1;
   localparam logic [19:0] TRAINING_BLOCK  = 20'hfffff;
 

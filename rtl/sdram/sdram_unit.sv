@@ -310,7 +310,7 @@ module sdram_unit (
     .read_enable(spy_entry_read), .read_data(spy_fifo_head), .read_valid(spy_entry_valid),
     .read_count(spy_fifo_available));
 
-  // settings used on sdr; they are changed only while the spy or playback is idle
+  // settings on sdr
   logic [22:0] spy_start_sdram, playback_start_sdram;
   logic [23:0] spy_end_sdram, playback_end_sdram, playback_period_sdram;
   logic [1:0]  spy_mode_sdram;
@@ -333,7 +333,19 @@ module sdram_unit (
   sync_static #(.WIDTH(16)) playback_repeat_copy (
     .clock(sdram_clock), .reset(sdram_reset), .d(playback_repeat), .q(playback_repeat_sdram));
 
-  sync_bits playback_enable_sync (.clock(sdram_clock), .reset(sdram_reset), .d(playback_enable), .q(playback_enable_sdram));
+  // the enable is held back until settings written just before it have
+  // passed their own synchronizers, which take two cycles more
+  logic       playback_enable_synced;
+  logic [3:0] playback_enable_delay;
+
+  sync_bits playback_enable_sync (.clock(sdram_clock), .reset(sdram_reset), .d(playback_enable), .q(playback_enable_synced));
+
+  always_ff @(posedge sdram_clock or posedge sdram_reset) begin
+    if (sdram_reset) playback_enable_delay <= '0;
+    else             playback_enable_delay <= {playback_enable_delay[2:0], playback_enable_synced};
+  end
+
+  assign playback_enable_sdram = playback_enable_delay[3];
 
   // controller ports
   logic         ready;
