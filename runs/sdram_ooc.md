@@ -9,29 +9,29 @@ which calls `make ooc UNIT=sdram_unit FREQ=133` with the clock file and writes b
 
 ## Result
 
-Commit 3da24d5.
+Commit 9af1170.
 
 | Figure | Seed 1 | Seed 2 | Target or budget |
 |---|---|---|---|
-| sdram_clock | 147.25 MHz | 140.69 MHz | 133 MHz |
-| ethernet_clock | 200.36 MHz | 195.50 MHz | 166 MHz |
-| system_clock | 150.72 MHz | 150.38 MHz | 80 MHz |
-| Total LUT4s (nextpnr) | 3,933 | | 2,300 (estimate) |
+| sdram_clock | 146.99 MHz | 145.58 MHz | 133 MHz |
+| ethernet_clock | 205.00 MHz | 192.57 MHz | 166 MHz |
+| system_clock | 149.41 MHz | 135.23 MHz | 80 MHz |
+| Total LUT4s (nextpnr) | 3,790 | | 2,300 (estimate) |
 | of which carry and distributed RAM | 674 and 140 | | |
-| TRELLIS_COMB | 4,103 | | |
-| TRELLIS_FF | 3,400 | | |
+| TRELLIS_COMB | 3,960 | | |
+| TRELLIS_FF | 3,404 | | |
 | DP16KD | 3 | | 6 (estimate) |
 | TRELLIS_RAMW | 35 | | |
 
-    Info: Max frequency for clock      'ethernet_clock': 200.36 MHz (PASS at 166.00 MHz)
-    Info: Max frequency for clock        'system_clock': 150.72 MHz (PASS at 80.00 MHz)
-    Info: Max frequency for clock         'sdram_clock': 147.25 MHz (PASS at 133.01 MHz)
-    Info: Max delay posedge ethernet_clock -> posedge sdram_clock   : 1.46 ns
-    Info: Max delay posedge sdram_clock    -> posedge ethernet_clock: 2.01 ns
-    Info: Max delay posedge sdram_clock    -> posedge system_clock  : 3.10 ns
-    Info: Max delay posedge system_clock   -> posedge sdram_clock   : 2.61 ns
+    Info: Max frequency for clock      'ethernet_clock': 205.00 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock        'system_clock': 149.41 MHz (PASS at 80.00 MHz)
+    Info: Max frequency for clock         'sdram_clock': 146.99 MHz (PASS at 133.01 MHz)
+    Info: Max delay posedge ethernet_clock -> posedge sdram_clock   : 1.64 ns
+    Info: Max delay posedge sdram_clock    -> posedge ethernet_clock: 2.14 ns
+    Info: Max delay posedge sdram_clock    -> posedge system_clock  : 2.95 ns
+    Info: Max delay posedge system_clock   -> posedge sdram_clock   : 1.97 ns
 
-Every clock meets its target on both seeds. The worst sdr path on seed 1 is the read of the spy FIFO block RAM into the spy writer's entry register, 6.79 ns, of which 4.85 ns is the RAM's clock-to-output without its output register. The logic is 71 % above the estimate of 2,300 LUTs. The estimate is kept. The unit uses three block RAMs: the 512-entry spy FIFO and the two that hold the 1,024 words of the playback buffer.
+Every clock meets its target on both seeds. The worst sdr path on seed 1 is the read of the spy FIFO block RAM into the spy writer's entry register, 6.80 ns, of which 5.05 ns is the RAM's clock-to-output without its output register. The logic is 65 % above the estimate of 2,300 LUTs. The estimate is kept. The unit uses three block RAMs: the 512-entry spy FIFO and the two that hold the 1,024 words of the playback buffer.
 
 ## Runs that decided something
 
@@ -49,7 +49,8 @@ Every clock meets its target on both seeds. The worst sdr path on seed 1 is the 
 | 9 | 2ce789a | 126.6 MHz | 197.0 MHz | 166.9 MHz | agreement compare of the 136-bit settings copy, fanned out to its enables | one copy per register |
 | 10 | f6de811 | 132.5 MHz | 192.9 MHz | 144.4 MHz | region compare of scanned words | scanned words judged in the same later stage |
 | 11 | c4faa97 | 142.1 MHz | 204.4 MHz | 150.3 MHz | spy FIFO RAM read into the entry register | none |
-| 12 | 3da24d5 | 147.3 MHz | 200.4 MHz | 150.7 MHz | as run 11 | none |
+| 12 | 3da24d5 | 147.3 MHz | 200.4 MHz | 150.7 MHz | as run 11 | playback enable held back four cycles behind the settings |
+| 13 | 9af1170 | 147.0 MHz | 205.0 MHz | 149.4 MHz | as run 11 | none |
 
 Before run 1 the controller copied its write burst through a priority chain in the sequencer, and synthesis of the controller alone gave 3,454 LUTs. With the spy's eight words in a register of their own that only loads and shifts it took 602.
 
