@@ -996,9 +996,10 @@ SDRAM. A restart, by setting spy enable again, waits for the trailer of a
 fragment that is being captured, so the old capture keeps whole fragments.
 
 Aperture reads are served from a read-ahead of 16 words that the unit fetches
-from SDRAM_ADDRESS on, in bursts of eight, whenever eight entries are free. A
-block read over the aperture therefore returns one word per register access
-without waiting for the SDRAM. A write of SDRAM_ADDRESS, an aperture write and
+from SDRAM_ADDRESS on, in bursts of eight, whenever eight entries are free.
+Once its first words are in, a block read over the aperture therefore returns
+one word per register access without waiting for the SDRAM, unless spy or
+playback bursts hold the SDRAM. A write of SDRAM_ADDRESS, an aperture write and
 a reset of sys or sdr discard the read-ahead, and it starts again at
 SDRAM_ADDRESS. An aperture write is answered once the SDRAM has taken the word.
 An aperture access after an sdr reset waits until SDRAM_READY is set again.
