@@ -170,7 +170,7 @@ module sdram_unit (
   assign bus_idle     = bus_state == BUS_IDLE;
   assign current      = ahead_valid && ahead_head[35:32] == epoch;
   assign stale        = ahead_valid && ahead_head[35:32] != epoch;
-  assign command_free = command_ready && !command_full && !command_write_enable;
+  assign command_free = command_ready && command_ready_before && !command_full && !command_write_enable;
   assign send_write   = bus_state == BUS_WRITE && !write_sent && command_free;
   assign send_fetch   = !send_write && fetch_needed && command_free &&
                         (bus_state == BUS_READ || (bus_idle && !register_request));
