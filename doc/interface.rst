@@ -224,7 +224,7 @@ sdram_clock_shifted input.
 =====================================================  =========================
 Figure from the routed design                          Out-of-context run
 =====================================================  =========================
-sdr, worst path between registers (limit 10.0 ns)      6.80 ns, seed 1
+sdr, worst path between registers (limit 10.0 ns)      6.96 ns, seed 1
 clock arrival at the I/O cells of banks 3 and 4        not measured
 data output enable, fabric register to the pad         not measured
 =====================================================  =========================

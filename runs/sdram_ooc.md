@@ -9,29 +9,29 @@ which calls `make ooc UNIT=sdram_unit FREQ=133` with the clock file and writes b
 
 ## Result
 
-Commit 9af1170.
+Commit cb86c81.
 
 | Figure | Seed 1 | Seed 2 | Target or budget |
 |---|---|---|---|
-| sdram_clock | 146.99 MHz | 145.58 MHz | 133 MHz |
-| ethernet_clock | 205.00 MHz | 192.57 MHz | 166 MHz |
-| system_clock | 149.41 MHz | 135.23 MHz | 80 MHz |
-| Total LUT4s (nextpnr) | 3,790 | | 2,300 (estimate) |
+| sdram_clock | 143.78 MHz | 141.88 MHz | 133 MHz |
+| ethernet_clock | 194.70 MHz | 199.64 MHz | 166 MHz |
+| system_clock | 158.81 MHz | 145.71 MHz | 80 MHz |
+| Total LUT4s (nextpnr) | 3,740 | | 2,300 (estimate) |
 | of which carry and distributed RAM | 674 and 140 | | |
-| TRELLIS_COMB | 3,960 | | |
+| TRELLIS_COMB | 3,910 | | |
 | TRELLIS_FF | 3,404 | | |
 | DP16KD | 3 | | 6 (estimate) |
 | TRELLIS_RAMW | 35 | | |
 
-    Info: Max frequency for clock      'ethernet_clock': 205.00 MHz (PASS at 166.00 MHz)
-    Info: Max frequency for clock        'system_clock': 149.41 MHz (PASS at 80.00 MHz)
-    Info: Max frequency for clock         'sdram_clock': 146.99 MHz (PASS at 133.01 MHz)
-    Info: Max delay posedge ethernet_clock -> posedge sdram_clock   : 1.64 ns
-    Info: Max delay posedge sdram_clock    -> posedge ethernet_clock: 2.14 ns
-    Info: Max delay posedge sdram_clock    -> posedge system_clock  : 2.95 ns
-    Info: Max delay posedge system_clock   -> posedge sdram_clock   : 1.97 ns
+    Info: Max frequency for clock      'ethernet_clock': 194.70 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock        'system_clock': 158.81 MHz (PASS at 80.00 MHz)
+    Info: Max frequency for clock         'sdram_clock': 143.78 MHz (PASS at 133.01 MHz)
+    Info: Max delay posedge ethernet_clock -> posedge sdram_clock   : 1.27 ns
+    Info: Max delay posedge sdram_clock    -> posedge ethernet_clock: 2.00 ns
+    Info: Max delay posedge sdram_clock    -> posedge system_clock  : 2.97 ns
+    Info: Max delay posedge system_clock   -> posedge sdram_clock   : 1.40 ns
 
-Every clock meets its target on both seeds. The worst sdr path on seed 1 is the read of the spy FIFO block RAM into the spy writer's entry register, 6.80 ns, of which 5.05 ns is the RAM's clock-to-output without its output register. The logic is 65 % above the estimate of 2,300 LUTs. The estimate is kept. The unit uses three block RAMs: the 512-entry spy FIFO and the two that hold the 1,024 words of the playback buffer.
+Every clock meets its target on both seeds. The worst sdr path on seed 1 runs from the controller's grant through the spy writer's take to the read enable of the spy FIFO block RAM, 6.96 ns in six logic levels. The read of that RAM into the writer's entry register comes close behind, with 5.05 ns of clock-to-output because an inferred block RAM has no output register. The logic is 63 % above the estimate of 2,300 LUTs. The estimate is kept. The unit uses three block RAMs: the 512-entry spy FIFO and the two that hold the 1,024 words of the playback buffer.
 
 ## Runs that decided something
 
@@ -50,7 +50,8 @@ Every clock meets its target on both seeds. The worst sdr path on seed 1 is the 
 | 10 | f6de811 | 132.5 MHz | 192.9 MHz | 144.4 MHz | region compare of scanned words | scanned words judged in the same later stage |
 | 11 | c4faa97 | 142.1 MHz | 204.4 MHz | 150.3 MHz | spy FIFO RAM read into the entry register | none |
 | 12 | 3da24d5 | 147.3 MHz | 200.4 MHz | 150.7 MHz | as run 11 | playback enable held back four cycles behind the settings |
-| 13 | 9af1170 | 147.0 MHz | 205.0 MHz | 149.4 MHz | as run 11 | none |
+| 13 | 9af1170 | 147.0 MHz | 205.0 MHz | 149.4 MHz | as run 11 | first read-ahead command held a cycle, after a scratch testbench hung on an aperture read right after a sys reset |
+| 14 | cb86c81 | 143.8 MHz | 194.7 MHz | 158.8 MHz | spy writer take into the spy FIFO read enable | none |
 
 Before run 1 the controller copied its write burst through a priority chain in the sequencer, and synthesis of the controller alone gave 3,454 LUTs. With the spy's eight words in a register of their own that only loads and shifts it took 602.
 
