@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module sdram_model (
+module sdram_model #(
+  parameter bit STOP_ON_ERROR = 1'b1
+) (
   input  logic        clock,
   input  logic        clock_enable,
   input  logic        chip_select_n,
@@ -13,200 +15,405 @@ module sdram_model (
   inout  wire  [31:0] data
 );
 
-  // read data is driven this long after the edge before the one that takes it
-  localparam real OUTPUT_DELAY = 2.5;
+  // ASSUMED part figures, a 256 Mb x32 SDR SDRAM run at 100 MHz
+  localparam real POWER_UP         = 100000.0;
+  localparam int  INIT_REFRESHES   = 8;
+  localparam int  MODE_CYCLES      = 2;
+  localparam real ROW_TO_COLUMN    = 20.0;
+  localparam real PRECHARGE_TIME   = 20.0;
+  localparam real ACTIVE_MIN       = 42.0;
+  localparam real ACTIVE_MAX       = 100000.0;
+  localparam real ROW_CYCLE        = 70.0;
+  localparam real BANK_TO_BANK     = 15.0;
+  localparam real WRITE_RECOVERY   = 15.0;
+  localparam real REFRESH_TIME     = 70.0;
+  localparam real REFRESH_INTERVAL = 64.0e6 / 8192.0;
+  localparam real ACCESS_TIME      = 6.0;
+  localparam real OUTPUT_HOLD      = 2.5;
 
-  // assumed part figures at 100 MHz, in clock cycles except where named
-  localparam int  ROW_TO_COLUMN = 2;
-  localparam int  PRECHARGE_TIME = 2;
-  localparam int  REFRESH_TIME = 7;
-  localparam real POWER_UP = 100000.0;
-  localparam real REFRESH_GAP = 70200.0;
+  localparam real SLACK = 0.01;
+
+  localparam logic [2:0] ACTIVATE = 3'b011, READ = 3'b101, WRITE = 3'b100, PRECHARGE = 3'b010,
+                         REFRESH = 3'b001, MODE = 3'b000, TERMINATE = 3'b110, NOP = 3'b111;
 
   logic [31:0] memory [0:(1<<23)-1];
+
+  // mode register
+  int latency = 2;
+  int burst = 8;
+  bit interleaved = 1'b0;
+  bit single_writes = 1'b0;
+
+  // results seen by the benches
+  int      errors = 0;
+  int      refreshes = 0;
+  realtime longest_refresh_gap = 0.0;
+  bit      ready = 1'b0;
+
+  // bank state
+  bit          row_open [0:3];
   logic [11:0] open_row [0:3];
-  int          latency = 2;
-  int          burst = 8;
-  int          errors = 0;
+  realtime     activated [0:3];
+  realtime     precharged [0:3];
+  realtime     written [0:3];
+  bit          auto_pending [0:3];
+  realtime     auto_start [0:3];
+  bit          long_reported [0:3];
+
+  // command history
+  longint  cycle = 0;
+  realtime first_edge = -1.0;
+  realtime refreshed = -1.0e9;
+  longint  mode_cycle = -100;
+  realtime last_refresh = -1.0;
+  bit      late_reported = 1'b0;
+  bit      powered = 1'b0;
+  bit      precharged_all = 1'b0;
+  int      init_refreshes = 0;
+  bit      mode_loaded = 1'b0;
+  bit      suspend_reported = 1'b0;
 
   // burst in progress
   bit          reading = 1'b0;
   bit          writing = 1'b0;
-  logic [22:0] burst_address;
-  int          burst_left = 0;
-  int          read_delay = 0;
-  logic [31:0] read_data [$];
-  logic [3:0]  mask_delayed [0:1];
+  logic [1:0]  burst_bank;
+  logic [22:0] burst_start;
+  int          burst_beat = 0;
+  int          burst_length = 0;
+  bit          burst_auto = 1'b0;
 
-  // the word read at edge k is on the pins from OUTPUT_DELAY after edge k + latency - 1
-  logic [31:0] pipeline [0:3];
-  bit          pipeline_valid [0:3];
-  logic [31:0] drive_data = 32'd0;
-  bit          driving = 1'b0;
+  // read pipeline, slot n holds the word taken at the edge n cycles ahead
+  logic [31:0] slot_word [0:7];
+  bit          slot_valid [0:7];
+  logic [3:0]  mask_history [0:2];
 
-  // command history for the checks
-  longint      cycle = 0;
-  bit          row_open [0:3];
-  longint      activated [0:3];
-  longint      precharged [0:3];
-  longint      refreshed = -1000;
-  realtime     last_refresh = -1.0;
-  realtime     longest_refresh_gap = 0.0;
-  bit          mode_loaded = 1'b0;
-  int          refreshes = 0;
+  logic [31:0] drive_word = 32'd0;
+  logic [3:0]  drive_lanes = 4'd0;
 
-  assign data = driving ? drive_data : 32'bz;
+  // efficiency counts, taken while measuring is set
+  bit      measuring = 1'b0;
+  longint  measured_cycles = 0;
+  longint  data_cycles = 0;
+  longint  busy_cycles = 0;
+  longint  measured_refreshes = 0;
+  longint  measured_activates = 0;
+  realtime busy_until = 0.0;
+
+  for (genvar lane = 0; lane < 4; lane++)
+    assign data[8*lane +: 8] = drive_lanes[lane] ? drive_word[8*lane +: 8] : 8'bz;
 
   initial begin
     for (int index = 0; index < 4; index++) begin
-      open_row[index] = 12'd0;
       row_open[index] = 1'b0;
-      activated[index] = -1000;
-      precharged[index] = -1000;
+      open_row[index] = 12'd0;
+      activated[index] = -1.0e9;
+      precharged[index] = -1.0e9;
+      written[index] = -1.0e9;
+      auto_pending[index] = 1'b0;
+      auto_start[index] = -1.0e9;
+      long_reported[index] = 1'b0;
     end
-    mask_delayed[0] = 4'd0;
-    mask_delayed[1] = 4'd0;
-    for (int stage = 0; stage < 4; stage++) pipeline_valid[stage] = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      slot_word[index] = 32'd0;
+      slot_valid[index] = 1'b0;
+    end
+    for (int index = 0; index < 3; index++) mask_history[index] = 4'hf;
   end
-
-  function automatic logic [22:0] next_column(input logic [22:0] current);
-    logic [8:0] column;
-
-    column = current[8:0];
-    if (burst >= 512) column = column + 9'd1;
-    else column = (column & ~9'(burst - 1)) | ((column + 9'd1) & 9'(burst - 1));
-    return {current[22:9], column};
-  endfunction
 
   task automatic error(input string text);
     errors++;
     if (errors <= 10) $display("sdram: error at %0.3f us: %s", $realtime / 1000.0, text);
+    if (STOP_ON_ERROR) $fatal(1, "sdram: timing violation");
   endtask
 
   task automatic final_check();
-    if (mode_loaded && (last_refresh < 0.0 || $realtime - last_refresh > REFRESH_GAP))
+    if (mode_loaded && $realtime - last_refresh > REFRESH_INTERVAL)
       error("no refresh at the end of the run");
   endtask
 
-  task automatic check(input logic [2:0] command);
-    if (command != 3'b111 && $realtime < POWER_UP) error("command before the power-up wait");
-    if (!mode_loaded && (command == 3'b011 || command == 3'b101 || command == 3'b100)) error("access before the mode register is loaded");
-    if (command != 3'b111 && cycle - refreshed < REFRESH_TIME) error("command inside the refresh time");
-    case (command)
-      3'b011: begin
+  task automatic start_measure();
+    measuring = 1'b1;
+    measured_cycles = 0;
+    data_cycles = 0;
+    busy_cycles = 0;
+    measured_refreshes = 0;
+    measured_activates = 0;
+  endtask
+
+  function automatic bit since(input realtime start, input real minimum);
+    return $realtime - start >= minimum - SLACK;
+  endfunction
+
+  function automatic logic [22:0] beat_address(input logic [22:0] start, input int beat);
+    logic [8:0] column, offset;
+
+    offset = 9'(beat);
+    if (burst >= 512) column = start[8:0] + offset;
+    else if (interleaved) column = (start[8:0] & ~9'(burst - 1)) | ((start[8:0] ^ offset) & 9'(burst - 1));
+    else column = (start[8:0] & ~9'(burst - 1)) | ((start[8:0] + offset) & 9'(burst - 1));
+    return {start[22:9], column};
+  endfunction
+
+  // internal precharge of an auto precharge burst
+  task automatic start_auto(input int target, input realtime start);
+    if (start - activated[target] < ACTIVE_MIN - SLACK)
+      error($sformatf("auto precharge of bank %0d %0.1f ns after its activate", target, start - activated[target]));
+    row_open[target] = 1'b0;
+    auto_pending[target] = 1'b1;
+    auto_start[target] = start;
+    precharged[target] = start;
+  endtask
+
+  task automatic end_burst(input realtime last_beat);
+    if (writing) written[burst_bank] = last_beat;
+    if (burst_auto) begin
+      if (writing) start_auto(burst_bank, last_beat + WRITE_RECOVERY);
+      else start_auto(burst_bank, last_beat + 10.0);
+    end
+    reading = 1'b0;
+    writing = 1'b0;
+    burst_auto = 1'b0;
+  endtask
+
+  task automatic check_idle(input string what);
+    for (int index = 0; index < 4; index++) begin
+      if (row_open[index]) error($sformatf("%s with bank %0d open", what, index));
+      else if (!since(precharged[index], PRECHARGE_TIME))
+        error($sformatf("%s %0.1f ns after the precharge of bank %0d", what, $realtime - precharged[index], index));
+    end
+    if (reading || writing) error($sformatf("%s during a burst", what));
+  endtask
+
+  task automatic close_bank(input int target);
+    if (!since(activated[target], ACTIVE_MIN))
+      error($sformatf("precharge of bank %0d %0.1f ns after its activate", target, $realtime - activated[target]));
+    if (!since(written[target], WRITE_RECOVERY))
+      error($sformatf("precharge of bank %0d %0.1f ns after write data", target, $realtime - written[target]));
+    row_open[target] = 1'b0;
+    precharged[target] = $realtime;
+  endtask
+
+  task automatic command(input logic [2:0] code);
+    if (!powered) begin
+      if ($realtime - first_edge < POWER_UP - SLACK)
+        error($sformatf("command %b %0.3f us after the first clock, before the power-up wait", code,
+                        ($realtime - first_edge) / 1000.0));
+      powered = 1'b1;
+    end
+    if (!precharged_all && !(code == PRECHARGE && address[10]))
+      error($sformatf("command %b before the precharge of all banks that starts the initialisation", code));
+    if (cycle - mode_cycle < MODE_CYCLES)
+      error($sformatf("command %b %0d cycles after the mode register load", code, cycle - mode_cycle));
+    if (code != TERMINATE && !since(refreshed, REFRESH_TIME))
+      error($sformatf("command %b %0.1f ns after a refresh", code, $realtime - refreshed));
+    if (code != PRECHARGE && code != REFRESH && code != MODE && code != TERMINATE && !ready)
+      error($sformatf("command %b before the initialisation has finished", code));
+
+    case (code)
+      ACTIVATE: begin
+        if (auto_pending[bank] && !since(auto_start[bank], PRECHARGE_TIME))
+          error($sformatf("activate of bank %0d during its auto precharge", bank));
         if (row_open[bank]) error($sformatf("activate of bank %0d with a row open", bank));
-        if (cycle - precharged[bank] < PRECHARGE_TIME) error($sformatf("activate of bank %0d inside the precharge time", bank));
-        row_open[bank] = 1'b1;
-        activated[bank] = cycle;
-      end
-      3'b101, 3'b100: begin
-        if (!row_open[bank]) error($sformatf("access to bank %0d without an open row", bank));
-        if (cycle - activated[bank] < ROW_TO_COLUMN) error($sformatf("access to bank %0d inside the activate time", bank));
-        if (address[10]) begin
-          row_open[bank] = 1'b0;
-          precharged[bank] = cycle + burst;
-        end
-      end
-      3'b010: begin
+        if (!since(precharged[bank], PRECHARGE_TIME))
+          error($sformatf("activate of bank %0d %0.1f ns after its precharge", bank, $realtime - precharged[bank]));
+        if (!since(activated[bank], ROW_CYCLE))
+          error($sformatf("activate of bank %0d %0.1f ns after its last activate", bank, $realtime - activated[bank]));
         for (int index = 0; index < 4; index++)
-          if (address[10] || bank == index) begin
-            row_open[index] = 1'b0;
-            precharged[index] = cycle;
-          end
+          if (index != bank && !since(activated[index], BANK_TO_BANK))
+            error($sformatf("activate of bank %0d %0.1f ns after the activate of bank %0d", bank,
+                            $realtime - activated[index], index));
+        row_open[bank] = 1'b1;
+        open_row[bank] = address;
+        activated[bank] = $realtime;
+        written[bank] = -1.0e9;
+        auto_pending[bank] = 1'b0;
+        long_reported[bank] = 1'b0;
+        if (measuring) measured_activates++;
+        if (busy_until < $realtime + ROW_TO_COLUMN) busy_until = $realtime + ROW_TO_COLUMN;
       end
-      3'b001: begin
-        for (int index = 0; index < 4; index++) if (row_open[index]) error("refresh with a row open");
-        if (last_refresh >= 0.0 && $realtime - last_refresh > longest_refresh_gap) longest_refresh_gap = $realtime - last_refresh;
-        if (mode_loaded && last_refresh >= 0.0 && $realtime - last_refresh > REFRESH_GAP)
-          error($sformatf("%0.3f us between refreshes", ($realtime - last_refresh) / 1000.0));
+
+      READ, WRITE: begin
+        if (!row_open[bank]) error($sformatf("access to bank %0d without an open row", bank));
+        else if (!since(activated[bank], ROW_TO_COLUMN))
+          error($sformatf("access to bank %0d %0.1f ns after its activate", bank, $realtime - activated[bank]));
+        if ((reading || writing) && burst_auto)
+          error("burst with auto precharge interrupted");
+        if (reading || writing) end_burst($realtime - 10.0);
+        burst_bank = bank;
+        burst_start = {bank, open_row[bank], address[8:0]};
+        burst_beat = 0;
+        burst_length = code == WRITE && single_writes ? 1 : burst;
+        burst_auto = address[10];
+        reading = code == READ;
+        writing = code == WRITE;
+        if (code == READ && busy_until < $realtime + 10.0 * latency) busy_until = $realtime + 10.0 * latency;
+      end
+
+      PRECHARGE: begin
+        if (address[10]) precharged_all = 1'b1;
+        if ((reading || writing) && (address[10] || bank == burst_bank)) begin
+          if (burst_auto) error("precharge during a burst with auto precharge");
+          end_burst($realtime - 10.0);
+        end
+        for (int index = 0; index < 4; index++)
+          if ((address[10] || bank == index) && row_open[index]) close_bank(index);
+        if (busy_until < $realtime + PRECHARGE_TIME) busy_until = $realtime + PRECHARGE_TIME;
+      end
+
+      REFRESH: begin
+        check_idle("refresh");
+        if (last_refresh >= 0.0 && ready) begin
+          if ($realtime - last_refresh > longest_refresh_gap) longest_refresh_gap = $realtime - last_refresh;
+          if ($realtime - last_refresh > REFRESH_INTERVAL + SLACK && !late_reported)
+            error($sformatf("%0.3f us between refreshes", ($realtime - last_refresh) / 1000.0));
+        end
+        late_reported = 1'b0;
         last_refresh = $realtime;
-        refreshed = cycle;
+        refreshed = $realtime;
         refreshes++;
+        if (!ready) init_refreshes++;
+        if (measuring) measured_refreshes++;
+        if (busy_until < $realtime + REFRESH_TIME) busy_until = $realtime + REFRESH_TIME;
       end
-      3'b000: begin
-        for (int index = 0; index < 4; index++) if (row_open[index]) error("mode register load with a row open");
+
+      MODE: begin
+        check_idle("mode register load");
+        if (address[11:10] != 2'b00 || address[8:7] != 2'b00)
+          error($sformatf("reserved mode register bits set in %h", address));
+        if (address[6:4] != 3'd2 && address[6:4] != 3'd3)
+          error($sformatf("cas latency %0d", address[6:4]));
+        if (address[2:0] == 3'd4 || address[2:0] == 3'd5 || address[2:0] == 3'd6)
+          error($sformatf("reserved burst length code %0d", address[2:0]));
+        if (address[2:0] == 3'd7 && address[3])
+          error("full page burst with interleaved order");
+        latency = address[6:4];
+        burst = address[2:0] == 3'd7 ? 512 : 1 << address[2:0];
+        interleaved = address[3];
+        single_writes = address[9];
         mode_loaded = 1'b1;
+        mode_cycle = cycle;
+        if (busy_until < $realtime + 10.0 * MODE_CYCLES) busy_until = $realtime + 10.0 * MODE_CYCLES;
       end
+
+      TERMINATE: begin
+        if (burst_auto && (reading || writing)) error("burst terminate of a burst with auto precharge");
+        if (reading || writing) end_burst($realtime - 10.0);
+      end
+
       default: ;
     endcase
+
+    if (!ready && mode_loaded && init_refreshes >= INIT_REFRESHES) ready = 1'b1;
   endtask
 
   always @(posedge clock) begin
-    logic [3:0] command;
+    logic [2:0]  code;
+    logic [22:0] location;
     logic [31:0] word;
+    logic [3:0]  pins;
+    logic [13:0] selection;
+    bit          write_beat, masked;
 
-    command = {chip_select_n, row_strobe_n, column_strobe_n, write_enable_n};
-    mask_delayed[1] = mask_delayed[0];
-    mask_delayed[0] = mask;
-
-    // write data of the burst in progress
-    if (writing && clock_enable === 1'b1) begin
-      word = memory[burst_address];
-      for (int lane = 0; lane < 4; lane++) if (!mask[lane]) word[8*lane +: 8] = data[8*lane +: 8];
-      memory[burst_address] = word;
-      burst_address = next_column(burst_address);
-      burst_left--;
-      if (burst_left == 0) writing = 1'b0;
-    end
-
-    // read data of the burst in progress, queued for the latency
-    if (reading && clock_enable === 1'b1) begin
-      read_data.push_back(memory[burst_address]);
-      burst_address = next_column(burst_address);
-      burst_left--;
-      if (burst_left == 0) reading = 1'b0;
-    end
-
+    if (first_edge < 0.0) first_edge = $realtime;
     cycle++;
-    if (clock_enable === 1'b1 && command[3] === 1'b0) begin
-      if ($isunknown(command)) error("unknown command");
-      check(command[2:0]);
-      case (command[2:0])
-        3'b011: open_row[bank] = address;
-        3'b101, 3'b100: begin
-          burst_address = {bank, open_row[bank], address[8:0]};
-          burst_left = burst;
-          reading = command[2:0] == 3'b101;
-          writing = command[2:0] == 3'b100;
-          if (reading) read_delay = latency;
-          if (writing) begin
-            read_data.delete();
-            word = memory[burst_address];
-            for (int lane = 0; lane < 4; lane++) if (!mask[lane]) word[8*lane +: 8] = data[8*lane +: 8];
-            memory[burst_address] = word;
-            burst_address = next_column(burst_address);
-            burst_left--;
-            if (burst_left == 0) writing = 1'b0;
-          end else begin
-            read_data.delete();
-            read_data.push_back(memory[burst_address]);
-            burst_address = next_column(burst_address);
-            burst_left--;
-            if (burst_left == 0) reading = 1'b0;
-          end
-        end
-        3'b110, 3'b010: begin
-          reading = 1'b0;
-          writing = 1'b0;
-        end
-        3'b000: begin
-          latency = address[6:4];
-          burst = address[2:0] == 3'b111 ? 512 : 1 << address[2:0];
-          if (latency != 2 && latency != 3) error($sformatf("cas latency %0d", latency));
-        end
-        default: ;
-      endcase
+    mask_history[2] = mask_history[1];
+    mask_history[1] = mask_history[0];
+    mask_history[0] = mask;
+    for (int index = 0; index < 7; index++) begin
+      slot_word[index] = slot_word[index+1];
+      slot_valid[index] = slot_valid[index+1];
+    end
+    slot_valid[7] = 1'b0;
+
+    // refresh interval and longest row, checked on every edge
+    if (ready && last_refresh >= 0.0 && $realtime - last_refresh > REFRESH_INTERVAL + SLACK && !late_reported) begin
+      late_reported = 1'b1;
+      error($sformatf("no refresh for %0.3f us", ($realtime - last_refresh) / 1000.0));
+    end
+    for (int index = 0; index < 4; index++)
+      if (row_open[index] && !long_reported[index] && $realtime - activated[index] > ACTIVE_MAX) begin
+        long_reported[index] = 1'b1;
+        error($sformatf("row of bank %0d open for more than %0.1f us", index, ACTIVE_MAX / 1000.0));
+      end
+    for (int index = 0; index < 4; index++)
+      if (auto_pending[index] && $realtime >= auto_start[index]) auto_pending[index] = 1'b0;
+
+    code = NOP;
+    if (clock_enable !== 1'b1) begin
+      if (powered && $isunknown(clock_enable) && !suspend_reported) begin
+        suspend_reported = 1'b1;
+        error("unknown clock enable");
+      end
+    end else if (chip_select_n !== 1'b1) begin
+      // icarus reports any concatenation as unknown, so the pins are copied first
+      pins = {chip_select_n, row_strobe_n, column_strobe_n, write_enable_n};
+      selection = {address, bank};
+      if ($isunknown(pins))
+        error("unknown command");
+      else
+        code = pins[2:0];
+      if (code != NOP && code != TERMINATE && code != REFRESH && $isunknown(selection))
+        error($sformatf("unknown address with command %b", code));
     end
 
-    for (int stage = 3; stage > 0; stage--) begin
-      pipeline[stage] = pipeline[stage-1];
-      pipeline_valid[stage] = pipeline_valid[stage-1];
+    // a new command ends the burst before its own first beat
+    if (code != NOP) command(code);
+
+    // burst beat of this edge
+    write_beat = 1'b0;
+    masked = 1'b1;
+    if ((reading || writing) && clock_enable === 1'b1) begin
+      write_beat = writing;
+      location = beat_address(burst_start, burst_beat);
+      if (writing) begin
+        if ($isunknown(mask)) error("unknown byte mask in a write burst");
+        word = memory[location];
+        for (int lane = 0; lane < 4; lane++)
+          if (mask[lane] === 1'b0) begin
+            if ($isunknown(data[8*lane +: 8])) error($sformatf("write data lane %0d not driven", lane));
+            word[8*lane +: 8] = data[8*lane +: 8];
+            masked = 1'b0;
+          end
+        memory[location] = word;
+        written[burst_bank] = $realtime;
+      end else begin
+        slot_word[latency] = memory[location];
+        slot_valid[latency] = 1'b1;
+      end
+      burst_beat++;
+      if (burst_beat == burst_length) end_burst($realtime);
     end
-    pipeline_valid[0] = read_data.size() > 0;
-    pipeline[0] = pipeline_valid[0] ? read_data.pop_front() : 32'd0;
-    #(OUTPUT_DELAY);
-    driving = pipeline_valid[latency < 2 ? 0 : latency - 1] && !mask_delayed[1][0];
-    drive_data = pipeline[latency < 2 ? 0 : latency - 1];
+
+    // efficiency counts
+    if (measuring) begin
+      measured_cycles++;
+      if ((write_beat && !masked) || (slot_valid[0] && mask_history[2] != 4'hf)) data_cycles++;
+      if (code != NOP || write_beat || slot_valid[0] || $realtime < busy_until - SLACK) busy_cycles++;
+    end
+    if (write_beat && !masked && busy_until < $realtime + WRITE_RECOVERY) busy_until = $realtime + WRITE_RECOVERY;
+
+    // read data for the next edge, masked by the byte masks of two edges before it
+    #(OUTPUT_HOLD);
+    drive_lanes = 4'd0;
+    #(ACCESS_TIME - OUTPUT_HOLD);
+    if (slot_valid[1]) begin
+      drive_word = slot_word[1];
+      drive_lanes = ~mask_history[1];
+      #0.1;
+      check_bus();
+    end
+  end
+
+  // bus turnaround, the controller must not drive while the part does
+  task automatic check_bus();
+    for (int lane = 0; lane < 4; lane++)
+      if (drive_lanes[lane] && data[8*lane +: 8] !== drive_word[8*lane +: 8])
+        error($sformatf("data lane %0d driven by the controller during read data", lane));
+  endtask
+
+  always @(data) begin
+    #0.05;
+    if (drive_lanes != 4'd0) check_bus();
   end
 
 endmodule

@@ -1,0 +1,54 @@
+ROOT  := ../../..
+BUILD := $(ROOT)/build/sdram
+
+COMMON := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/sync_static.sv \
+          $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/async_fifo.sv
+UNIT   := $(sort $(filter %_pkg.sv,$(wildcard $(ROOT)/rtl/sdram/*.sv))) \
+          $(sort $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/sdram/*.sv)))
+PRIMITIVES := $(sort $(wildcard $(ROOT)/sim/primitives/*.v))
+RTL    := $(COMMON) $(UNIT)
+BENCH  := $(PRIMITIVES) $(RTL) $(ROOT)/rtl/builder/fragment_buffer.sv $(ROOT)/tb/sdram_model.sv
+MODEL  := $(ROOT)/tb/sdram_model.sv
+
+VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+
+export TMPDIR := /tmp
+
+.PHONY: test lint model verilator icarus mutants
+
+test: lint model verilator
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module sdram_unit lint.vlt $(PRIMITIVES) $(RTL)
+
+# every check of the sdram model against a command sequence with one violation
+model:
+	mkdir -p $(BUILD)/model
+	$(VERILATOR) --top-module sdram_model_tb -Mdir $(BUILD)/model $(MODEL) sdram_model_tb.sv > $(BUILD)/model.log
+	@passed=0; failed=0; \
+	while IFS='	' read -r name phrase; do \
+	  $(BUILD)/model/Vsdram_model_tb +violation=$$name > $(BUILD)/model_$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "$$phrase" $(BUILD)/model_$$name.log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "model case $$name: expected '$$phrase'"; tail -n 5 $(BUILD)/model_$$name.log; \
+	  fi; \
+	done < model_cases.txt; \
+	echo "sdram model: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+verilator:
+	mkdir -p $(BUILD)/verilator
+	$(VERILATOR) --top-module sdram_tb -Mdir $(BUILD)/verilator $(BENCH) sdram_tb.sv > $(BUILD)/verilator.log
+	$(BUILD)/verilator/Vsdram_tb | tee $(BUILD)/sdram_tb.log
+	grep -q '^sdram: [0-9]* passed, 0 failed' $(BUILD)/sdram_tb.log
+
+icarus:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/sdram_tb.vvp $(BENCH) sdram_tb.sv
+	vvp -n $(BUILD)/sdram_tb.vvp | tee $(BUILD)/sdram_icarus.log
+	grep -q '^sdram: [0-9]* passed, 0 failed' $(BUILD)/sdram_icarus.log
+
+mutants:
+	python3 $(ROOT)/tools/mutants.py mutants.txt sdram_tb.sv $(BUILD)/mutants $(BENCH)
