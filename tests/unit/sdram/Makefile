@@ -2,15 +2,18 @@ ROOT  := ../../..
 BUILD := $(ROOT)/build/sdram
 
 COMMON := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/sync_static.sv \
-          $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/async_fifo.sv
+          $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/async_fifo.sv \
+          $(ROOT)/rtl/eth/snapshot_bridge.sv
 UNIT   := $(sort $(filter %_pkg.sv,$(wildcard $(ROOT)/rtl/sdram/*.sv))) \
           $(sort $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/sdram/*.sv)))
 PRIMITIVES := $(sort $(wildcard $(ROOT)/sim/primitives/*.v))
 RTL    := $(COMMON) $(UNIT)
-BENCH  := $(PRIMITIVES) $(RTL) $(ROOT)/rtl/builder/fragment_buffer.sv $(ROOT)/tb/sdram_model.sv
 MODEL  := $(ROOT)/tb/sdram_model.sv
+BENCH  := $(PRIMITIVES) $(RTL) $(ROOT)/rtl/builder/fragment_buffer.sv $(MODEL)
 
-VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+# the case sequence is one long coroutine, and verilator 5.046 loses a fork's
+# join variable when it splits that function, so functions are kept whole
+VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0
 
 export TMPDIR := /tmp
 
