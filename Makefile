@@ -14,7 +14,7 @@ RUN     := $(BUILD)/$(DESIGN)_seed$(SEED)
 NETLIST := $(BUILD)/$(DESIGN).json
 
 .PHONY: all synth pnr pack picture smoke ooc ooc-sdram pins pins-check primitives test lint lint-slang \
-  units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters \
+  units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram \
   ci-pnr ports-check docs-check
 
 all: pack
@@ -88,7 +88,7 @@ include tests/tb.mk
 include model/model.mk
 
 CI_CHECKS := lint lint-slang docs-check pins-check primitives reference-test tb-selftest \
-  unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters \
+  unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram \
   tb-smoke tb-short
 CI_CHAIN := synth ports-check ci-pnr
 
@@ -106,7 +106,7 @@ lint-slang:
 docs-check:
 	python3 tools/check_docs.py doc/*.rst
 
-units: unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters
+units: unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram
 
 unit-receiver:
 	$(MAKE) -C tests/unit/link_receiver lint test
@@ -122,6 +122,8 @@ unit-control:
 	$(MAKE) -C tests/unit/control test
 unit-counters:
 	$(MAKE) -C tests/unit/counters test
+unit-sdram:
+	$(MAKE) -C tests/unit/sdram test
 
 # every top-level port has a pin and an I/O standard in the frozen map
 ports-check: synth

@@ -1,7 +1,9 @@
 `timescale 1ns / 1ps
 
 module sdram_model #(
-  parameter bit STOP_ON_ERROR = 1'b1
+  parameter bit  STOP_ON_ERROR = 1'b1,
+  parameter real BOARD_DELAY   = 0.0,
+  parameter real RETURN_DELAY  = 0.0
 ) (
   input  logic        clock,
   input  logic        clock_enable,
@@ -15,21 +17,39 @@ module sdram_model #(
   inout  wire  [31:0] data
 );
 
-  // ASSUMED part figures, a 256 Mb x32 SDR SDRAM run at 100 MHz
-  localparam real POWER_UP         = 100000.0;
-  localparam int  INIT_REFRESHES   = 8;
+  // pins as the part sees them, after the FPGA output delay and the trace
+  wire        clock_in, enable_in, select_in, row_in, column_in, write_in;
+  wire [11:0] address_in;
+  wire [1:0]  bank_in;
+  wire [3:0]  mask_in;
+  wire [31:0] data_in;
+
+  assign #(BOARD_DELAY) clock_in = clock;
+  assign #(BOARD_DELAY) {enable_in, select_in, row_in, column_in, write_in} =
+    {clock_enable, chip_select_n, row_strobe_n, column_strobe_n, write_enable_n};
+  assign #(BOARD_DELAY) address_in = address;
+  assign #(BOARD_DELAY) bank_in = bank;
+  assign #(BOARD_DELAY) mask_in = mask;
+  assign #(BOARD_DELAY) data_in = data;
+
+  // ASSUMED part figures, a 256 Mb x32 SDR SDRAM of the -7 grade run at 100 MHz,
+  // in ns unless named otherwise
+  localparam real POWER_UP         = 200000.0;
+  localparam int  INIT_REFRESHES   = 2;
   localparam int  MODE_CYCLES      = 2;
   localparam real ROW_TO_COLUMN    = 20.0;
   localparam real PRECHARGE_TIME   = 20.0;
   localparam real ACTIVE_MIN       = 42.0;
   localparam real ACTIVE_MAX       = 100000.0;
-  localparam real ROW_CYCLE        = 70.0;
+  localparam real ROW_CYCLE        = 63.0;
   localparam real BANK_TO_BANK     = 15.0;
   localparam real WRITE_RECOVERY   = 15.0;
   localparam real REFRESH_TIME     = 70.0;
   localparam real REFRESH_INTERVAL = 64.0e6 / 8192.0;
   localparam real ACCESS_TIME      = 6.0;
-  localparam real OUTPUT_HOLD      = 2.5;
+  localparam real OUTPUT_HOLD      = 2.7;
+  localparam real INPUT_SETUP      = 1.5;
+  localparam real INPUT_HOLD       = 0.8;
 
   localparam real SLACK = 0.01;
 
@@ -72,6 +92,10 @@ module sdram_model #(
   int      init_refreshes = 0;
   bit      mode_loaded = 1'b0;
   bit      suspend_reported = 1'b0;
+  realtime control_changed = -1.0e9;
+  realtime data_changed = -1.0e9;
+  realtime last_edge = -1.0e9;
+  bit      write_edge = 1'b0;
 
   // burst in progress
   bit          reading = 1'b0;
@@ -162,6 +186,7 @@ module sdram_model #(
     auto_pending[target] = 1'b1;
     auto_start[target] = start;
     precharged[target] = start;
+    if (busy_until < start + PRECHARGE_TIME) busy_until = start + PRECHARGE_TIME;
   endtask
 
   task automatic end_burst(input realtime last_beat);
@@ -200,7 +225,7 @@ module sdram_model #(
                         ($realtime - first_edge) / 1000.0));
       powered = 1'b1;
     end
-    if (!precharged_all && !(code == PRECHARGE && address[10]))
+    if (!precharged_all && !(code == PRECHARGE && address_in[10]))
       error($sformatf("command %b before the precharge of all banks that starts the initialisation", code));
     if (cycle - mode_cycle < MODE_CYCLES)
       error($sformatf("command %b %0d cycles after the mode register load", code, cycle - mode_cycle));
@@ -211,52 +236,52 @@ module sdram_model #(
 
     case (code)
       ACTIVATE: begin
-        if (auto_pending[bank] && !since(auto_start[bank], PRECHARGE_TIME))
-          error($sformatf("activate of bank %0d during its auto precharge", bank));
-        if (row_open[bank]) error($sformatf("activate of bank %0d with a row open", bank));
-        if (!since(precharged[bank], PRECHARGE_TIME))
-          error($sformatf("activate of bank %0d %0.1f ns after its precharge", bank, $realtime - precharged[bank]));
-        if (!since(activated[bank], ROW_CYCLE))
-          error($sformatf("activate of bank %0d %0.1f ns after its last activate", bank, $realtime - activated[bank]));
+        if (auto_pending[bank_in] && !since(auto_start[bank_in], PRECHARGE_TIME))
+          error($sformatf("activate of bank %0d during its auto precharge", bank_in));
+        if (row_open[bank_in]) error($sformatf("activate of bank %0d with a row open", bank_in));
+        if (!since(precharged[bank_in], PRECHARGE_TIME))
+          error($sformatf("activate of bank %0d %0.1f ns after its precharge", bank_in, $realtime - precharged[bank_in]));
+        if (!since(activated[bank_in], ROW_CYCLE))
+          error($sformatf("activate of bank %0d %0.1f ns after its last activate", bank_in, $realtime - activated[bank_in]));
         for (int index = 0; index < 4; index++)
-          if (index != bank && !since(activated[index], BANK_TO_BANK))
-            error($sformatf("activate of bank %0d %0.1f ns after the activate of bank %0d", bank,
+          if (index != bank_in && !since(activated[index], BANK_TO_BANK))
+            error($sformatf("activate of bank %0d %0.1f ns after the activate of bank %0d", bank_in,
                             $realtime - activated[index], index));
-        row_open[bank] = 1'b1;
-        open_row[bank] = address;
-        activated[bank] = $realtime;
-        written[bank] = -1.0e9;
-        auto_pending[bank] = 1'b0;
-        long_reported[bank] = 1'b0;
+        row_open[bank_in] = 1'b1;
+        open_row[bank_in] = address_in;
+        activated[bank_in] = $realtime;
+        written[bank_in] = -1.0e9;
+        auto_pending[bank_in] = 1'b0;
+        long_reported[bank_in] = 1'b0;
         if (measuring) measured_activates++;
         if (busy_until < $realtime + ROW_TO_COLUMN) busy_until = $realtime + ROW_TO_COLUMN;
       end
 
       READ, WRITE: begin
-        if (!row_open[bank]) error($sformatf("access to bank %0d without an open row", bank));
-        else if (!since(activated[bank], ROW_TO_COLUMN))
-          error($sformatf("access to bank %0d %0.1f ns after its activate", bank, $realtime - activated[bank]));
+        if (!row_open[bank_in]) error($sformatf("access to bank %0d without an open row", bank_in));
+        else if (!since(activated[bank_in], ROW_TO_COLUMN))
+          error($sformatf("access to bank %0d %0.1f ns after its activate", bank_in, $realtime - activated[bank_in]));
         if ((reading || writing) && burst_auto)
           error("burst with auto precharge interrupted");
         if (reading || writing) end_burst($realtime - 10.0);
-        burst_bank = bank;
-        burst_start = {bank, open_row[bank], address[8:0]};
+        burst_bank = bank_in;
+        burst_start = {bank_in, open_row[bank_in], address_in[8:0]};
         burst_beat = 0;
         burst_length = code == WRITE && single_writes ? 1 : burst;
-        burst_auto = address[10];
+        burst_auto = address_in[10];
         reading = code == READ;
         writing = code == WRITE;
         if (code == READ && busy_until < $realtime + 10.0 * latency) busy_until = $realtime + 10.0 * latency;
       end
 
       PRECHARGE: begin
-        if (address[10]) precharged_all = 1'b1;
-        if ((reading || writing) && (address[10] || bank == burst_bank)) begin
+        if (address_in[10]) precharged_all = 1'b1;
+        if ((reading || writing) && (address_in[10] || bank_in == burst_bank)) begin
           if (burst_auto) error("precharge during a burst with auto precharge");
           end_burst($realtime - 10.0);
         end
         for (int index = 0; index < 4; index++)
-          if ((address[10] || bank == index) && row_open[index]) close_bank(index);
+          if ((address_in[10] || bank_in == index) && row_open[index]) close_bank(index);
         if (busy_until < $realtime + PRECHARGE_TIME) busy_until = $realtime + PRECHARGE_TIME;
       end
 
@@ -278,18 +303,18 @@ module sdram_model #(
 
       MODE: begin
         check_idle("mode register load");
-        if (address[11:10] != 2'b00 || address[8:7] != 2'b00)
-          error($sformatf("reserved mode register bits set in %h", address));
-        if (address[6:4] != 3'd2 && address[6:4] != 3'd3)
-          error($sformatf("cas latency %0d", address[6:4]));
-        if (address[2:0] == 3'd4 || address[2:0] == 3'd5 || address[2:0] == 3'd6)
-          error($sformatf("reserved burst length code %0d", address[2:0]));
-        if (address[2:0] == 3'd7 && address[3])
+        if (address_in[11:10] != 2'b00 || address_in[8:7] != 2'b00)
+          error($sformatf("reserved mode register bits set in %h", address_in));
+        if (address_in[6:4] != 3'd2 && address_in[6:4] != 3'd3)
+          error($sformatf("cas latency %0d", address_in[6:4]));
+        if (address_in[2:0] == 3'd4 || address_in[2:0] == 3'd5 || address_in[2:0] == 3'd6)
+          error($sformatf("reserved burst length code %0d", address_in[2:0]));
+        if (address_in[2:0] == 3'd7 && address_in[3])
           error("full page burst with interleaved order");
-        latency = address[6:4];
-        burst = address[2:0] == 3'd7 ? 512 : 1 << address[2:0];
-        interleaved = address[3];
-        single_writes = address[9];
+        latency = address_in[6:4];
+        burst = address_in[2:0] == 3'd7 ? 512 : 1 << address_in[2:0];
+        interleaved = address_in[3];
+        single_writes = address_in[9];
         mode_loaded = 1'b1;
         mode_cycle = cycle;
         if (busy_until < $realtime + 10.0 * MODE_CYCLES) busy_until = $realtime + 10.0 * MODE_CYCLES;
@@ -306,7 +331,7 @@ module sdram_model #(
     if (!ready && mode_loaded && init_refreshes >= INIT_REFRESHES) ready = 1'b1;
   endtask
 
-  always @(posedge clock) begin
+  always @(posedge clock_in) begin
     logic [2:0]  code;
     logic [22:0] location;
     logic [31:0] word;
@@ -316,9 +341,11 @@ module sdram_model #(
 
     if (first_edge < 0.0) first_edge = $realtime;
     cycle++;
+    if (powered && $realtime - control_changed < INPUT_SETUP - SLACK)
+      error($sformatf("command or address changed %0.2f ns before the clock edge", $realtime - control_changed));
     mask_history[2] = mask_history[1];
     mask_history[1] = mask_history[0];
-    mask_history[0] = mask;
+    mask_history[0] = mask_in;
     for (int index = 0; index < 7; index++) begin
       slot_word[index] = slot_word[index+1];
       slot_valid[index] = slot_valid[index+1];
@@ -339,15 +366,15 @@ module sdram_model #(
       if (auto_pending[index] && $realtime >= auto_start[index]) auto_pending[index] = 1'b0;
 
     code = NOP;
-    if (clock_enable !== 1'b1) begin
-      if (powered && $isunknown(clock_enable) && !suspend_reported) begin
+    if (enable_in !== 1'b1) begin
+      if (powered && $isunknown(enable_in) && !suspend_reported) begin
         suspend_reported = 1'b1;
         error("unknown clock enable");
       end
-    end else if (chip_select_n !== 1'b1) begin
+    end else if (select_in !== 1'b1) begin
       // icarus reports any concatenation as unknown, so the pins are copied first
-      pins = {chip_select_n, row_strobe_n, column_strobe_n, write_enable_n};
-      selection = {address, bank};
+      pins = {select_in, row_in, column_in, write_in};
+      selection = {address_in, bank_in};
       if ($isunknown(pins))
         error("unknown command");
       else
@@ -362,16 +389,18 @@ module sdram_model #(
     // burst beat of this edge
     write_beat = 1'b0;
     masked = 1'b1;
-    if ((reading || writing) && clock_enable === 1'b1) begin
+    if ((reading || writing) && enable_in === 1'b1) begin
       write_beat = writing;
       location = beat_address(burst_start, burst_beat);
       if (writing) begin
-        if ($isunknown(mask)) error("unknown byte mask in a write burst");
+        if ($isunknown(mask_in)) error("unknown byte mask in a write burst");
+        if ($realtime - data_changed < INPUT_SETUP - SLACK)
+          error($sformatf("write data changed %0.2f ns before the clock edge", $realtime - data_changed));
         word = memory[location];
         for (int lane = 0; lane < 4; lane++)
-          if (mask[lane] === 1'b0) begin
-            if ($isunknown(data[8*lane +: 8])) error($sformatf("write data lane %0d not driven", lane));
-            word[8*lane +: 8] = data[8*lane +: 8];
+          if (mask_in[lane] === 1'b0) begin
+            if ($isunknown(data_in[8*lane +: 8])) error($sformatf("write data lane %0d not driven", lane));
+            word[8*lane +: 8] = data_in[8*lane +: 8];
             masked = 1'b0;
           end
         memory[location] = word;
@@ -384,6 +413,9 @@ module sdram_model #(
       if (burst_beat == burst_length) end_burst($realtime);
     end
 
+    last_edge = $realtime;
+    write_edge = write_beat;
+
     // efficiency counts
     if (measuring) begin
       measured_cycles++;
@@ -393,7 +425,7 @@ module sdram_model #(
     if (write_beat && !masked && busy_until < $realtime + WRITE_RECOVERY) busy_until = $realtime + WRITE_RECOVERY;
 
     // read data for the next edge, masked by the byte masks of two edges before it
-    #(OUTPUT_HOLD);
+    #(OUTPUT_HOLD + RETURN_DELAY);
     drive_lanes = 4'd0;
     #(ACCESS_TIME - OUTPUT_HOLD);
     if (slot_valid[1]) begin
@@ -402,6 +434,19 @@ module sdram_model #(
       #0.1;
       check_bus();
     end
+  end
+
+  // input setup and hold
+  always @(enable_in, select_in, row_in, column_in, write_in, address_in, bank_in, mask_in) begin
+    if (powered && $realtime - last_edge < INPUT_HOLD - SLACK)
+      error($sformatf("command or address changed %0.2f ns after the clock edge", $realtime - last_edge));
+    control_changed = $realtime;
+  end
+
+  always @(data_in) begin
+    if (write_edge && $realtime - last_edge < INPUT_HOLD - SLACK)
+      error($sformatf("write data changed %0.2f ns after the clock edge", $realtime - last_edge));
+    data_changed = $realtime;
   end
 
   // bus turnaround, the controller must not drive while the part does

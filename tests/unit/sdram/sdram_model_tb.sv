@@ -31,13 +31,17 @@ module sdram_model_tb;
                          REFRESH = 3'b001, MODE = 3'b000;
 
   // a command is set half a cycle before its edge and removed just after it
+  real setup_delay = 0.0;
+  real hold_time = 1.0;
+
   task automatic issue(input logic [2:0] code, input logic [1:0] target, input logic [11:0] value);
     @(negedge clock);
+    #(setup_delay);
     {chip_select_n, row_strobe_n, column_strobe_n, write_enable_n} = {1'b0, code};
     bank = target;
     address = value;
     @(posedge clock);
-    #1 {chip_select_n, row_strobe_n, column_strobe_n, write_enable_n} = 4'b0111;
+    #(hold_time) {chip_select_n, row_strobe_n, column_strobe_n, write_enable_n} = 4'b0111;
   endtask
 
   task automatic idle(input int cycles);
@@ -58,12 +62,14 @@ module sdram_model_tb;
     drive = 1'b1;
     mask = 4'h0;
     for (int beat = 0; beat < 8; beat++) begin
+      if (violation == "write_setup" && beat == 3) #4;
       write_data = pattern(beat);
       if (early_precharge && beat == 7) begin
         {chip_select_n, row_strobe_n, column_strobe_n, write_enable_n} = {1'b0, PRECHARGE};
         address = 12'd0;
       end
       @(posedge clock);
+      if (violation == "write_hold" && beat == 2) #0.5 write_data = 32'hffffffff;
       #1 {chip_select_n, row_strobe_n, column_strobe_n, write_enable_n} = 4'b0111;
       if (beat < 7) @(negedge clock);
     end
@@ -139,7 +145,7 @@ module sdram_model_tb;
   initial begin
     void'($value$plusargs("violation=%s", violation));
 
-    initialise(violation == "init_refreshes" ? 7 : 8, violation == "power_up" ? 9900 : 10010,
+    initialise(violation == "init_refreshes" ? 1 : 2, violation == "power_up" ? 19900 : 20010,
                violation == "mode_gap" ? 0 : 1, violation == "cas_latency" ? 12'h013 : 12'h023);
 
     // row to column, write recovery and active time on bank 0
@@ -176,7 +182,11 @@ module sdram_model_tb;
       issue(PRECHARGE, 2'd2, 12'd0);
       idle(1);
     end
+    if (violation == "input_setup") setup_delay = 4.0;
+    if (violation == "input_hold") hold_time = 0.5;
     issue(ACTIVATE, 2'd2, 12'd1);
+    setup_delay = 0.0;
+    hold_time = 1.0;
     idle(4);
     if (violation == "closed_row") issue(READ, 2'd3, 12'd0);
     if (violation == "open_row") issue(ACTIVATE, 2'd2, 12'd3);

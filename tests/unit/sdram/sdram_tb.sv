@@ -13,11 +13,20 @@ module sdram_tb;
   localparam int  BRIDGE_GAP = 5;
   localparam real RESET_LENGTH = 2560.0;
 
-  // the sdram pin clock is taken from the shifted clock by the unit
+  // the top level feeds the sdr clock to both clock inputs
 `ifndef SDRAM_SHIFT
   `define SDRAM_SHIFT 0.0
 `endif
   localparam real SHIFT = `SDRAM_SHIFT;
+
+  // board between the pins and the part, the assumed FPGA output delay and
+  // trace of the interface's SDRAM timing budget
+`ifndef SDRAM_BOARD
+  `define SDRAM_BOARD 4.5
+`endif
+`ifndef SDRAM_RETURN
+  `define SDRAM_RETURN 0.5
+`endif
 
   // clocks and resets
   logic system_clock = 1'b0, ethernet_clock = 1'b0, sdram_clock = 1'b0, sdram_clock_shifted = 1'b0;
@@ -89,7 +98,7 @@ module sdram_tb;
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
   );
 
-  sdram_model part (
+  sdram_model #(.BOARD_DELAY(`SDRAM_BOARD), .RETURN_DELAY(`SDRAM_RETURN)) part (
     .clock(sdram_clk), .clock_enable(sdram_cke), .chip_select_n(sdram_cs_n), .row_strobe_n(sdram_ras_n),
     .column_strobe_n(sdram_cas_n), .write_enable_n(sdram_we_n), .address(sdram_a), .bank(sdram_ba),
     .mask(sdram_dqm), .data(sdram_dq)
@@ -182,8 +191,14 @@ module sdram_tb;
   // the block read of the bridge, one aperture address after the other
   logic [31:0] block [0:255];
 
+  // icarus loses an output argument bound to an array element, so each word goes through a variable
   task automatic read_block(input int count);
-    for (int index = 0; index < count; index++) read_register(APERTURE + 16'(index % 256), block[index]);
+    logic [31:0] word;
+
+    for (int index = 0; index < count; index++) begin
+      read_register(APERTURE + 16'(index % 256), word);
+      block[index] = word;
+    end
   endtask
 
   // expected sdram contents of the region under test, offset from its start
@@ -630,22 +645,22 @@ module sdram_tb;
     end_case();
   endtask
 
+  // back-to-back fragments before the sdram is ready fill the spy FIFO
   task automatic check_overflow();
-
-    // back-to-back fragments before the sdram is ready fill the spy FIFO
     start_case("spy overflow");
     first_word = fed.size();
     enable_spy();
     for (int index = 0; index < 4; index++) feed_new(FRAGMENT_WORDS, 1'b0);
     #1000;
     expect_status(SPY_OVERFLOW, 1'b1, "SPY_OVERFLOW");
-    expect_status(SPY_RUNNING, 1'b0, "SPY_RUNNING after the overflow");
     wait_status(SDRAM_READY, 1'b1, 400000.0, "SDRAM_READY");
-    #20000;
+    wait_status(SPY_RUNNING, 1'b0, 20000.0, "the end of the capture once its words are written");
     read_register(SPY_POINTER, value);
     $display("  %0d words captured before the overflow", value);
-    if (value < 400 || value > 512) error($sformatf("SPY_POINTER %0d after the overflow of a 512-entry FIFO", value));
-    if (value <= 512) begin
+
+    // the 512 FIFO entries and the writer's block of eight with its stage
+    if (value < 500 || value > 528) error($sformatf("SPY_POINTER %0d after the overflow of a 512-entry FIFO", value));
+    if (value <= 528) begin
       ring_image(first_word, first_word + value, 16384);
       compare_region(23'd0, value, "overflow capture");
     end
@@ -681,9 +696,8 @@ module sdram_tb;
     end_case();
   endtask
 
+  // capture at 100 kHz with the bridge reading back at full rate
   task automatic check_capture();
-
-    // capture at 100 kHz with the bridge reading back at full rate
     start_case("capture at 100 kHz with readback");
     set_ring(23'h010000, 24'h800000, 0, 1024);
     enable_spy();
@@ -724,9 +738,8 @@ module sdram_tb;
     end_case();
   endtask
 
+  // ring modes on a ring of 1,000 words
   task automatic check_mode_0();
-
-    // ring modes on a ring of 1,000 words
     start_case("spy mode 0, wrap at SPY_END");
     set_ring(23'h300000, 24'h300000 + 24'(ring), 0, 1024);
     enable_spy();
@@ -760,8 +773,9 @@ module sdram_tb;
     #2000;
     expect_status(SPY_RUNNING, 1'b0, "SPY_RUNNING");
     check_register(SPY_FRAGMENTS, ring / FRAGMENT_WORDS, "SPY_FRAGMENTS");
+    expect_status(SPY_WRAPPED, 1'b0, "SPY_WRAPPED with the ring full");
     read_register(SPY_POINTER, value);
-    $display("  SPY_POINTER %h, SPY_WRAPPED %b with the ring full", value, status[SPY_WRAPPED]);
+    $display("  SPY_POINTER %h with the ring full", value);
     ring_image(first_word, first_word + ring, ring);
     compare_region(23'h300000, ring, "ring");
     disable_spy();
@@ -805,9 +819,8 @@ module sdram_tb;
     end_case();
   endtask
 
+  // playback region of three fragments, 196, 500 and 800 words
   task automatic check_playback();
-
-    // playback region of three fragments, 196, 500 and 800 words
     start_case("playback at two periods");
     set_ring(23'h400000, 24'h800000, 2, 3);
     enable_spy();
@@ -841,13 +854,13 @@ module sdram_tb;
     check_spacing(2000, 3);
     play_times.delete();
     write_register(PLAYBACK_PERIOD, 3500);
-    write_register(PLAYBACK_REPEAT, 1);
-    expect_played(first_fragment, 3, 1);
+    write_register(PLAYBACK_REPEAT, 2);
+    expect_played(first_fragment, 3, 2);
     @(negedge system_clock);
     playback_enable = 1'b1;
     wait_status(PLAYBACK_RUNNING, 1'b1, 20000.0, "PLAYBACK_RUNNING");
-    wait_status(PLAYBACK_RUNNING, 1'b0, 300000.0, "the end of one pass");
-    check_register(PLAYBACK_FRAGMENTS, 3, "PLAYBACK_FRAGMENTS");
+    wait_status(PLAYBACK_RUNNING, 1'b0, 400000.0, "the end of two passes");
+    check_register(PLAYBACK_FRAGMENTS, 6, "PLAYBACK_FRAGMENTS");
     @(negedge system_clock);
     playback_enable = 1'b0;
     feed_new(FRAGMENT_WORDS, 1'b0);
@@ -857,9 +870,8 @@ module sdram_tb;
     end_case();
   endtask
 
+  // playback set while the spy runs stops the capture, which keeps its words
   task automatic check_playback_stops_spy();
-
-    // playback set while the spy runs stops the capture, which keeps its words
     start_case("playback during a capture");
     set_ring(23'h500000, 24'h800000, 0, 1024);
     write_register(PLAYBACK_PERIOD, 2000);
@@ -919,9 +931,8 @@ module sdram_tb;
     end_case();
   endtask
 
+  // an aperture read of the word the spy is writing returns the old or the new word
   task automatic check_read_collision();
-
-    // an aperture read of the word the spy is writing returns the old or the new word
     start_case("aperture read against a spy write");
     write_register(SDRAM_ADDRESS, 32'h600000 + 100);
     write_register(APERTURE, 32'h0badcafe);
@@ -947,11 +958,77 @@ module sdram_tb;
     end_case();
   endtask
 
-  task automatic check_sdr_reset_capture();
+  // an aperture write and a spy write to one block each write their own words only
+  task automatic check_write_collision();
+    start_case("aperture write against a spy write");
+    set_ring(23'h610000, 24'h800000, 2, 1);
+    enable_spy();
+    first_word = fed.size();
+    fork
+      feed_new(FRAGMENT_WORDS, 1'b0);
+      begin
+        repeat (140) @(negedge system_clock);
+        write_register(SDRAM_ADDRESS, 32'h610000 + 150);
+        write_register(APERTURE, 32'h5eed0150);
+        write_register(SDRAM_ADDRESS, 32'h610000 + 199);
+        write_register(APERTURE, 32'h5eed0199);
+      end
+    join
+    #2000;
+    disable_spy();
+    write_register(SDRAM_ADDRESS, 32'h610000 + 144);
+    for (int index = 144; index < 152; index++) begin
+      read_register(APERTURE, value);
+      if (index == 150) begin
+        if (value !== 32'h5eed0150 && value !== fed[first_word + index])
+          error($sformatf("word 150 is %h, neither the aperture word nor the spy word %h", value, fed[first_word + index]));
+      end else begin
+        expect_value($sformatf("spy word %0d next to the aperture write", index), value, fed[first_word + index]);
+      end
+    end
+    write_register(SDRAM_ADDRESS, 32'h610000 + 199);
+    read_register(APERTURE, value);
+    expect_value("aperture word beyond the capture", value, 32'h5eed0199);
+    drain(200000.0);
+    end_case();
+  endtask
 
-    // resets, each in mid-traffic and followed by an access in the first sys cycle after it
+  // clearing and setting spy enable within one fragment ends the capture after
+  // that fragment and starts a new one at SPY_START with the next
+  task automatic check_restart();
+    start_case("spy enable cleared and set within one fragment");
+    set_ring(23'h620000, 24'h800000, 0, 1024);
+    enable_spy();
+    first_word = fed.size();
+    feed_new(FRAGMENT_WORDS, 1'b0);
+    fork
+      feed_new(FRAGMENT_WORDS, 1'b0);
+      begin
+        repeat (60) @(negedge system_clock);
+        spy_enable = 1'b0;
+        repeat (2) @(negedge system_clock);
+        spy_enable = 1'b1;
+      end
+    join
+    #3000;
+    feed_new(FRAGMENT_WORDS, 1'b0);
+    #2000;
+    disable_spy();
+    wait_status(SPY_RUNNING, 1'b0, 20000.0, "the end of the capture");
+    check_register(SPY_FRAGMENTS, 1, "SPY_FRAGMENTS of the new capture");
+    check_register(SPY_POINTER, 32'h620000 + FRAGMENT_WORDS, "SPY_POINTER of the new capture");
+    ring_image(first_word, first_word + 2 * FRAGMENT_WORDS, 16384);
+    for (int index = 0; index < FRAGMENT_WORDS; index++) image[index] = fed[first_word + 2 * FRAGMENT_WORDS + index];
+    compare_region(23'h620000, 2 * FRAGMENT_WORDS, "old and new capture");
+    drain(200000.0);
+    end_case();
+  endtask
+
+  // resets, each in mid-traffic and followed by an access in the first sys cycle after it
+  task automatic check_sdr_reset_capture();
     start_case("sdr reset in mid-capture");
     set_ring(23'h010000, 24'h800000, 0, 1024);
+    write_register(SDRAM_ADDRESS, 32'h200000);
     enable_spy();
     first_word = fed.size();
     run_traffic(3);
@@ -963,8 +1040,9 @@ module sdram_tb;
       end
     join
     @(negedge system_clock);
-    access(1'b0, SPY_START, 32'd0, value, 0);
-    expect_value("SPY_START read in the first cycle after the sdr reset", value, 32'h010000);
+    access(1'b0, APERTURE, 32'd0, value, 0);
+    expect_value("aperture read in the first cycle after the sdr reset", value, readback_image[0]);
+    check_register(SPY_START, 32'h010000, "SPY_START after the sdr reset");
     expect_status(SPY_RUNNING, 1'b0, "SPY_RUNNING after the sdr reset");
     wait_status(SDRAM_READY, 1'b1, 400000.0, "SDRAM_READY after the sdr reset");
     ring_image(first_word, first_word + 3 * FRAGMENT_WORDS, 16384);
@@ -1097,6 +1175,8 @@ module sdram_tb;
     check_playback_stops_spy();
     check_enable_together();
     check_read_collision();
+    check_write_collision();
+    check_restart();
     check_sdr_reset_capture();
     check_sdr_reset_playback();
     check_sys_reset();
