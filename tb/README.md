@@ -124,6 +124,34 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 
 Once the design has answered the first ARP request, the throttle lines, `phy_reset_n`, `rgmii_tx_ctl`, `mdc` and the SDRAM command pins are sampled every microsecond and must carry no unknown value. Every link file must hold ten samples per crossing of the trigger file, and the run must deliver at least one data datagram.
 
+## SDRAM model
+
+`tb/sdram_model.sv` holds a 256 Mb x32 SDR SDRAM with the part figures of the interface specification's SDRAM timing budget, which are assumed. It follows the mode register (CAS latency 2 or 3, burst length 1 to 8 or a full page, sequential or interleaved order, single-location writes), masks read data with DQM two cycles ahead and write data in the same cycle, and carries out auto precharge, burst terminate and the truncation of a burst by a later command. Every violation below is an error, and the run stops at the first one unless the instance sets `STOP_ON_ERROR` to zero.
+
+| Check | Rule |
+|---|---|
+| power-up | no command other than NOP within 200 us of the first clock edge |
+| initialisation | a precharge of all banks comes first, then two refreshes and a mode register load in either order, before any activate, read or write |
+| tMRD | two cycles from a mode register load to the next command |
+| tRCD | 20 ns from an activate to a read or write of that bank |
+| tRP | 20 ns from a precharge, or from the start of an auto precharge, to an activate, refresh or mode register load |
+| tRAS | 42 ns from an activate to the precharge of that bank, auto precharge included, and a row open for at most 100 us |
+| tRC, tRRD | 63 ns between activates of one bank, 15 ns between activates of different banks |
+| tWR | 15 ns from the last write data of a bank to its precharge, and an auto precharge starts 15 ns after the last word |
+| tRFC | 70 ns from a refresh to the next command |
+| refresh interval | from the end of the initialisation, at most 64 ms / 8,192 = 7.8125 us between two refreshes and from the last refresh to the end of the run |
+| mode register | CAS latency 2 or 3, a defined burst length, reserved bits zero |
+| bank state | no activate of an open bank, no read or write of a closed one, no refresh or mode register load with a row open |
+| tIS, tIH | commands, addresses, masks and write data stable 1.5 ns before and 0.8 ns after the clock edge |
+| bus turnaround | no lane driven by the controller while the part drives read data on it |
+| write data | no unknown value on an unmasked lane of a write beat |
+
+Read data is driven from tAC (6.0 ns) after the clock edge until tOH (2.7 ns) after the next one, and the bus is released between words. The parameters `BOARD_DELAY` and `RETURN_DELAY` put a delay between the pins and the part, which the SDRAM unit bench sets to the budget's 4.0 ns output delay plus 0.5 ns of trace, and 0.5 ns of trace back. The top-level testbench uses no delay.
+
+Verilator resolves two drivers of one lane as their OR, so there a controller that drives only zeros against read data is not seen. Icarus sees every contention as an unknown value.
+
+`tests/unit/sdram/sdram_model_tb.sv` drives a legal command sequence and one planted violation of each check in turn (`tests/unit/sdram/model_cases.txt`), and `make -C tests/unit/sdram model` requires the legal run to pass and every other run to report its violation.
+
 ## Self-test
 
 `tb/host_selftest.sv` connects the host model to `tb/device_emulator.sv`, a behavioural device that answers ARP and register requests from a small register file and sends the datagrams of a prediction file with a window, a resend queue and a retransmit timer. `tb/selftest.sh` runs it clean, with host losses, with a slow host, and once for each planted fault of the emulator (`+fault=NAME`, placed at data datagram or register reply `+fault_at=N`). A faulty run passes the self-test only when the simulation fails with the expected message, or, for a corrupted data word, when the compare tool fails.
