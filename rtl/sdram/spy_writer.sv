@@ -7,10 +7,9 @@ module spy_writer (
   input  logic [1:0]   spy_mode,
 
   // entries from the spy fifo: a word, or a restart mark
-  input  logic         entry_valid,
-  input  logic         entry_restart,
-  input  logic [31:0]  entry_word,
-  output logic         entry_read,
+  input  logic         fifo_valid,
+  input  logic [32:0]  fifo_entry,
+  output logic         fifo_read,
 
   output logic         burst_request,
   output logic [19:0]  burst_block,
@@ -27,6 +26,26 @@ module spy_writer (
 
   localparam int FLUSH_IDLE = 15;
 
+  // the fifo's block ram output goes straight into a register
+  logic        entry_valid, entry_restart, entry_read;
+  logic [31:0] entry_word;
+
+  assign fifo_read = fifo_valid && (!entry_valid || entry_read);
+
+  always_ff @(posedge clock) begin
+    if (fifo_read)
+      {entry_restart, entry_word} <= fifo_entry;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      entry_valid <= 1'b0;
+    else if (fifo_read)
+      entry_valid <= 1'b1;
+    else if (entry_read)
+      entry_valid <= 1'b0;
+  end
+
   // block being filled
   logic [19:0] fill_block;
   logic [7:0]  fill_mask;
@@ -34,7 +53,13 @@ module spy_writer (
   logic [22:0] next_pointer;
   logic        at_end, take, flush;
 
-  assign at_end       = {1'b0, pointer} + 24'd1 == spy_end;
+  // the last word of the ring is kept as a register, since the settings only
+  // change while the spy is stopped
+  logic [23:0] ring_last;
+
+  always_ff @(posedge clock) ring_last <= spy_end - 1'b1;
+
+  assign at_end       = {1'b0, pointer} == ring_last;
   assign next_pointer = at_end ? spy_start : pointer + 1'b1;
 
   // a word is taken while no burst waits; the block goes out when it is full,
