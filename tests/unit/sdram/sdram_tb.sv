@@ -438,6 +438,18 @@ module sdram_tb;
     return 1'b1;
   endfunction
 
+  // the received fragment against the played one after skipping some
+  function automatic bit same_played(input int skip);
+    int start;
+
+    start = 0;
+    for (int index = 0; index < skip; index++) start += play_lengths[index];
+    if (received.size() != play_lengths[skip]) return 1'b0;
+    for (int index = 0; index < received.size(); index++)
+      if (received[index] !== play_words[start + index]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic check_split();
     int rest;
 
@@ -456,13 +468,20 @@ module sdram_tb;
   // each fragment must be the next live or the next played one; lost live
   // fragments are skipped only after a reset
   task automatic fragment_done();
-    int dropped;
+    int dropped, skipped;
 
     fragments_received++;
     check_split();
-    if (play_lengths.size() != 0 && same_fragment(play_lengths[0], 1'b1)) begin
-      for (int index = 0; index < play_lengths[0]; index++) void'(play_words.pop_front());
-      void'(play_lengths.pop_front());
+    skipped = 0;
+    if (resync)
+      while (skipped < 3 && skipped < play_lengths.size() && !same_played(skipped)) skipped++;
+    if (skipped < play_lengths.size() && same_played(skipped)) begin
+      for (int count = 0; count <= skipped; count++) begin
+        for (int index = 0; index < play_lengths[0]; index++) void'(play_words.pop_front());
+        void'(play_lengths.pop_front());
+      end
+      if (skipped != 0) $display("  %0.3f us: %0d played fragments lost to the reset", $realtime / 1000.0, skipped);
+      resync = 1'b0;
       play_times.push_back(fragment_time);
       in_playback_run = play_lengths.size() != 0;
     end else begin
@@ -670,7 +689,6 @@ module sdram_tb;
   endtask
 
   task automatic check_aperture();
-
     start_case("aperture write and read");
     write_register(SDRAM_ADDRESS, 32'h200000);
     clear_image();
@@ -763,7 +781,6 @@ module sdram_tb;
   endtask
 
   task automatic check_mode_1();
-
     start_case("spy mode 1, stop when full");
     set_ring(23'h300000, 24'h300000 + 24'(ring), 1, 1024);
     enable_spy();
@@ -783,7 +800,6 @@ module sdram_tb;
   endtask
 
   task automatic check_mode_2();
-
     start_case("spy mode 2, SPY_COUNT fragments");
     set_ring(23'h300000, 24'h300000 + 24'(ring), 2, 3);
     enable_spy();
@@ -800,7 +816,6 @@ module sdram_tb;
   endtask
 
   task automatic check_mode_3();
-
     start_case("spy mode 3, SPY_COUNT fragments after an error word");
     set_ring(23'h300000, 24'h300000 + 24'(ring), 3, 2);
     enable_spy();
@@ -907,7 +922,6 @@ module sdram_tb;
   endtask
 
   task automatic check_enable_together();
-
     start_case("spy and playback enabled together");
     read_register(SPY_POINTER, pointer_before);
     play_times.delete();
@@ -1059,7 +1073,6 @@ module sdram_tb;
   endtask
 
   task automatic check_sdr_reset_playback();
-
     start_case("sdr reset in mid-playback");
     write_register(PLAYBACK_PERIOD, 2000);
     write_register(PLAYBACK_REPEAT, 0);
@@ -1095,7 +1108,6 @@ module sdram_tb;
   endtask
 
   task automatic check_sys_reset();
-
     start_case("sys reset in mid-capture");
     set_ring(23'h010000, 24'h800000, 0, 1024);
     enable_spy();
@@ -1125,7 +1137,6 @@ module sdram_tb;
   endtask
 
   task automatic check_eth_reset();
-
     start_case("eth reset in mid-traffic");
     set_ring(23'h010000, 24'h800000, 0, 1024);
     enable_spy();
@@ -1148,6 +1159,45 @@ module sdram_tb;
     check_register(SPY_FRAGMENTS, 6, "SPY_FRAGMENTS across the eth reset");
     ring_image(first_word, fed.size(), 16384);
     compare_region(23'h010000, fed.size() - first_word, "capture across the eth reset");
+    drain(400000.0);
+    end_case();
+  endtask
+
+  // an eth reset drops the played fragment in the playback buffer, and only whole ones follow
+  task automatic check_eth_reset_playback();
+    start_case("eth reset in mid-playback");
+    write_register(PLAYBACK_PERIOD, 2000);
+    write_register(PLAYBACK_REPEAT, 0);
+    play_times.delete();
+    expect_played(first_fragment, 3, 3);
+    @(negedge system_clock);
+    playback_enable = 1'b1;
+    started = $realtime;
+    while ((play_times.size() < 2 || received.size() < 100) && $realtime - started < 200000.0) #100;
+    if (received.size() < 100) error("no third played fragment to cut");
+    fork
+      reset_domain(1);
+      begin
+        wait (ethernet_reset === 1'b1);
+        wait (ethernet_reset === 1'b0);
+        @(negedge system_clock);
+        access(1'b0, PLAYBACK_REPEAT, 32'd0, value, 0);
+        expect_value("PLAYBACK_REPEAT read in the first cycle after the eth reset", value, 32'd0);
+      end
+    join
+    started = $realtime;
+    while (play_times.size() < 5 && $realtime - started < 200000.0) #1000;
+    if (play_times.size() < 5) error($sformatf("%0d played fragments, playback did not go on after the eth reset",
+                                               play_times.size()));
+    expect_status(PLAYBACK_RUNNING, 1'b1, "PLAYBACK_RUNNING after the eth reset");
+    @(negedge system_clock);
+    playback_enable = 1'b0;
+    wait_status(PLAYBACK_RUNNING, 1'b0, 100000.0, "the end of the playback");
+    #30000;
+    play_lengths.delete();
+    play_words.delete();
+    in_playback_run = 1'b0;
+    run_traffic(2);
     drain(400000.0);
     end_case();
   endtask
@@ -1181,6 +1231,7 @@ module sdram_tb;
     check_sdr_reset_playback();
     check_sys_reset();
     check_eth_reset();
+    check_eth_reset_playback();
 
     part.final_check();
     if (part.errors != 0) failed++;
