@@ -280,8 +280,11 @@ module sdram_model #(
           if (burst_auto) error("precharge during a burst with auto precharge");
           end_burst($realtime - 10.0);
         end
+        // bank states are unknown until the initialisation ends, so every
+        // precharge then starts its tRP
         for (int index = 0; index < 4; index++)
           if ((address_in[10] || bank_in == index) && row_open[index]) close_bank(index);
+          else if ((address_in[10] || bank_in == index) && !ready) precharged[index] = $realtime;
         if (busy_until < $realtime + PRECHARGE_TIME) busy_until = $realtime + PRECHARGE_TIME;
       end
 

@@ -133,7 +133,7 @@ module sdram_model_tb;
   task automatic initialise(input int refreshes, input int power_up, input int mode_gap, input logic [11:0] mode);
     idle(power_up);
     if (violation != "no_precharge_all") issue(PRECHARGE, 2'd0, 12'h400);
-    idle(2);
+    idle(violation == "init_precharge" ? 0 : 2);
     for (int index = 0; index < refreshes; index++) begin
       issue(REFRESH, 2'd0, 12'd0);
       idle(6);
