@@ -353,20 +353,13 @@ module sdram_tb;
   int          words_left = 0;
   int          stalled = 0;
   bit          word_pending = 1'b0;
-  bit          datagram_is_first, datagram_is_last;
+  bit          datagram_is_last;
   int          datagram_size;
   bit          expect_first = 1'b1;
   logic [31:0] received [$];
   int          datagram_sizes [$];
   realtime     fragment_time;
   realtime     last_activity = 0.0;
-  int          fragments_received = 0;
-  int          sink_errors = 0;
-
-  task automatic sink_error(input string text);
-    sink_errors++;
-    error(text);
-  endtask
 
   always @(posedge ethernet_clock or posedge ethernet_reset) begin
     if (ethernet_reset) begin
@@ -385,7 +378,7 @@ module sdram_tb;
       word_pending <= 1'b0;
       stalled <= sink_state == WORDS && !(word_valid === 1'b1) ? stalled + 1 : 0;
       if (stalled == 2500) begin
-        sink_error($sformatf("datagram stalled with %0d of %0d words left", words_left, datagram_size));
+        error($sformatf("datagram stalled with %0d of %0d words left", words_left, datagram_size));
         sink_state <= TAKE;
         expect_first = 1'b1;
         resync = 1'b1;
@@ -395,18 +388,17 @@ module sdram_tb;
       case (sink_state)
         TAKE:
           if (datagram_valid === 1'b1) begin
-            datagram_is_first = datagram_first;
             datagram_is_last = datagram_last;
             datagram_size = datagram_words;
-            if (datagram_first && !expect_first) sink_error("first flag inside a fragment");
-            if (!datagram_first && expect_first) sink_error("fragment without a first flag");
+            if (datagram_first && !expect_first) error("first flag inside a fragment");
+            if (!datagram_first && expect_first) error("fragment without a first flag");
             if (datagram_first) begin
               fragment_time = $realtime;
               if (received.size() != 0) received.delete();
               datagram_sizes.delete();
             end
             if (datagram_words == 9'd0 || datagram_words > 9'(DATAGRAM_WORDS))
-              sink_error($sformatf("datagram of %0d words", datagram_words));
+              error($sformatf("datagram of %0d words", datagram_words));
             datagram_sizes.push_back(datagram_words);
             expect_first = datagram_last;
             datagram_read <= 1'b1;
@@ -459,18 +451,17 @@ module sdram_tb;
 
       wanted = rest > DATAGRAM_WORDS ? DATAGRAM_WORDS : rest;
       if (datagram_sizes[index] != wanted)
-        sink_error($sformatf("datagram %0d of a %0d-word fragment has %0d words, expected %0d",
+        error($sformatf("datagram %0d of a %0d-word fragment has %0d words, expected %0d",
                              index, received.size(), datagram_sizes[index], wanted));
       rest -= datagram_sizes[index];
     end
   endtask
 
-  // each fragment must be the next live or the next played one; lost live
+  // each fragment must be the next live or the next played one, and lost
   // fragments are skipped only after a reset
   task automatic fragment_done();
     int dropped, skipped;
 
-    fragments_received++;
     check_split();
     skipped = 0;
     if (resync)
@@ -485,7 +476,7 @@ module sdram_tb;
       play_times.push_back(fragment_time);
       in_playback_run = play_lengths.size() != 0;
     end else begin
-      if (in_playback_run) sink_error("live fragment inside a playback run");
+      if (in_playback_run) error("live fragment inside a playback run");
       dropped = 0;
       while (resync && live_lengths.size() != 0 && !same_fragment(live_lengths[0], 1'b0)) begin
         for (int index = 0; index < live_lengths[0]; index++) void'(live_words.pop_front());
@@ -498,7 +489,7 @@ module sdram_tb;
         if (dropped != 0) $display("  %0.3f us: %0d live fragments lost to the reset", $realtime / 1000.0, dropped);
         resync = 1'b0;
       end else begin
-        sink_error($sformatf("received fragment of %0d words (header %h) is neither the next live nor the next played one",
+        error($sformatf("received fragment of %0d words (header %h) is neither the next live nor the next played one",
                              received.size(), received.size() != 0 ? received[0] : 32'd0));
       end
     end

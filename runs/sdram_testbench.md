@@ -1,0 +1,45 @@
+# SDRAM unit testbench runs
+
+The bench in tests/unit/sdram drives the SDRAM unit with its own fragment source through the real fragment buffer, a sink that takes datagrams and words as the Ethernet sender does, register accesses paced like the register bridge, and tb/sdram_model.sv on the pins. Between the pins and the part it puts the assumed board of the interface specification's SDRAM timing budget, 4.5 ns from the FPGA to the part and 0.5 ns back. Every word read back or received is compared with the words the source fed. The runs below used the SDRAM unit of commit e9b8d78, merged into the testbench branch.
+
+## Results
+
+`make -C tests/unit/sdram verilator` ends with `sdram: 17 passed, 2 failed`, and the Icarus run (`make -C tests/unit/sdram icarus`, 12 captured fragments in place of 30) gives the same two failures. The SDRAM model reported no timing violation in either run.
+
+| Case | Result |
+|---|---|
+| register defaults | pass |
+| spy overflow (spy enabled before the SDRAM is ready) | pass, 521 words captured |
+| aperture write and read, wrap of SDRAM_ADDRESS at 2^23 | pass |
+| capture at 100 kHz with readback | fail, efficiency 60.5 % against 70 % |
+| spy modes 0 to 3 | pass |
+| playback at two periods | fail, each fragment starts about 15 sdr cycles after PLAYBACK_PERIOD |
+| playback during a capture | pass |
+| spy and playback enabled together | pass |
+| aperture read against a spy write | pass |
+| aperture write against a spy write | pass |
+| spy enable cleared and set within one fragment | pass |
+| sdr reset in mid-capture and in mid-playback | pass |
+| sys reset in mid-capture | pass |
+| eth reset in mid-traffic and in mid-playback | pass |
+
+```
+case playback at two periods
+  2529.699 us: fragment 3 repeats 60.528 us after its last pass, expected 60.000 us
+  2529.699 us: fragment 4 repeats 60.456 us after its last pass, expected 60.000 us
+  2752.458 us: fragment 3 repeats 105.464 us after its last pass, expected 105.000 us
+```
+
+The efficiency miss is recorded in runs/sdram_efficiency.md. The playback reader asks for the burst that holds the next fragment header only once the period has passed, and it starts the next period when that header arrives, so each start is late by the read latency and the lateness adds up. The specification asks for a new fragment every PLAYBACK_PERIOD sdr cycles while the sender is ready, and the sink here is always ready. The check compares the start of a fragment with its start one pass earlier, which removes the different times that fragments of 196, 500 and 800 words need to fill their first datagram, and it allows 200 ns per pass.
+
+## Board delay
+
+Without the board delay (`-DSDRAM_BOARD=0.0 -DSDRAM_RETURN=0.0`) every word read from the SDRAM came back as zero, and all data cases failed. With the budget's tAC of 6.0 ns and tOH of 2.7 ns a word is at the FPGA pin from 11.0 ns to 17.7 ns after the sdr edge that issued its clock, so neither the edge at 10 ns nor the one at 20 ns takes it, and read training cannot pass. The timing budget states that a simulation without pin delays selects a capture delay of 0, which holds only for an access time below 5 ns. The top-level testbench puts no delay on the SDRAM pins, so it would read wrong SDRAM data if a case read any.
+
+## Model checks
+
+`make -C tests/unit/sdram model` runs the model against a legal command sequence and against 25 sequences with one planted violation each, and all 26 give the expected result. A planted fault in the unit's controller that issued a refresh one cycle after the precharge of all banks at power-on was at first not reported, because the model started tRP only for banks it knew to be open. The model now starts tRP at every precharge before the initialisation has ended, and the self-test has a case for it.
+
+## Not checked
+
+The readback reached 26 MB/s, paced by the bridge, so a readback at the 78.4 MB/s of the budget was not run. The unit's sdram_clock_shifted input was driven in phase with sdram_clock, as the top level does, and no later clock phase was tried. A sys reset during playback was not run. The register path is the bench's own model of the bridge and the register file, not their RTL. Setup and hold at the part are checked in a simulation without output delays, so they show the half-cycle placement of the SDRAM clock and nothing about the pads. Clock enable is taken in the cycle it is sampled, so clock suspend and power-down are not modelled.
