@@ -584,6 +584,15 @@ module sdram_tb;
       end
   endtask
 
+  // spacing is judged in a case of its own, so that the playback case still
+  // shows the played contents when the timing is off
+  int spacing_errors = 0;
+
+  task automatic spacing_error(input string text);
+    spacing_errors++;
+    $display("  %0.3f us: %s", $realtime / 1000.0, text);
+  endtask
+
   task automatic check_spacing(input int period, input int region_fragments);
     realtime span;
 
@@ -594,13 +603,13 @@ module sdram_tb;
     for (int index = 1; index < play_times.size(); index++) begin
       span = play_times[index] - play_times[index - 1];
       if (span < 10.0 * period - 5000.0 || span > 10.0 * period + 5000.0)
-        error($sformatf("played fragments %0d and %0d start %0.3f us apart, period %0.3f us", index - 1, index,
+        spacing_error($sformatf("played fragments %0d and %0d start %0.3f us apart, period %0.3f us", index - 1, index,
                         span / 1000.0, period / 100.0));
     end
     for (int index = region_fragments; index < play_times.size(); index++) begin
       span = play_times[index] - play_times[index - region_fragments];
       if (span < 10.0 * period * region_fragments - 200.0 || span > 10.0 * period * region_fragments + 200.0)
-        error($sformatf("fragment %0d repeats %0.3f us after its last pass, expected %0.3f us", index,
+        spacing_error($sformatf("fragment %0d repeats %0.3f us after its last pass, expected %0.3f us", index,
                         span / 1000.0, period * region_fragments / 100.0));
     end
     span = (play_times[play_times.size() - 1] - play_times[0]) / (play_times.size() - 1);
@@ -873,6 +882,12 @@ module sdram_tb;
     drain(200000.0);
     if (play_lengths.size() != 0) error($sformatf("%0d played fragments missing", play_lengths.size()));
     check_spacing(3500, 3);
+    end_case();
+  endtask
+
+  task automatic check_playback_spacing();
+    start_case("playback start-to-start spacing");
+    if (spacing_errors != 0) error($sformatf("%0d played fragment starts off PLAYBACK_PERIOD", spacing_errors));
     end_case();
   endtask
 
@@ -1213,6 +1228,7 @@ module sdram_tb;
     check_mode_2();
     check_mode_3();
     check_playback();
+    check_playback_spacing();
     check_playback_stops_spy();
     check_enable_together();
     check_read_collision();
