@@ -44,23 +44,65 @@ module playback_reader (
   logic [22:0] word_address;
   logic        burst_done, expected, header, trailer, period_elapsed, scan_hit, want_read;
 
-  // judged a cycle late; a burst asked for in that cycle is only read in vain
+  // Words are judged one cycle after they arrive. Their address is compared
+  // then with the address and the one after it, and the choice follows
+  // whether the address has stepped since; after a jump the word is dropped
+  // and read again.
+  logic        taken_valid, taken_done, taken_header, taken_trailer, taken_in_region;
+  logic        match_same, match_next, stepped, jumped, scan_busy;
+  logic [31:0] taken_word;
+  logic [22:0] taken_address;
+
+  always_ff @(posedge clock) begin
+    taken_word      <= read_word;
+    taken_address   <= word_address;
+    taken_header    <= header;
+    taken_trailer   <= trailer;
+    taken_in_region <= word_address >= region_start && {1'b0, word_address} < region_end;
+    match_same      <= word_address == address;
+    match_next      <= word_address == address + 1'b1;
+  end
+
   always_ff @(posedge clock or posedge reset) begin
-    if (reset) want_read <= 1'b0;
-    else       want_read <= state == PLAY && buffer_room && (in_fragment || period_elapsed) && address_inside;
+    if (reset) begin
+      taken_valid <= 1'b0;
+      taken_done  <= 1'b0;
+    end else begin
+      taken_valid <= read_valid;
+      taken_done  <= burst_done;
+    end
+  end
+
+  assign scan_hit = taken_valid && taken_trailer && taken_in_region;
+
+  assign expected = taken_valid && !jumped && (stepped ? match_next : match_same) && address_inside;
+
+  // judged a cycle late; a burst asked for in that cycle is only read in vain
+  logic fetch_inside, last_pass;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      want_read    <= 1'b0;
+      fetch_inside <= 1'b0;
+      last_pass    <= 1'b0;
+    end else begin
+      want_read    <= state == PLAY && buffer_room && (in_fragment || period_elapsed) && address_inside;
+      fetch_inside <= fetch_block <= last_trailer[22:3];
+      last_pass    <= repeat_passes != '0 && passes + 1'b1 == repeat_passes;
+    end
   end
 
   assign burst_done     = read_valid && read_index == 3'd7;
   assign word_address   = {flight_first, read_index};
-  assign expected       = read_valid && word_address == address && address_inside;
   assign header         = read_word[31:24] == 8'he0;
   assign trailer        = read_word[31:28] == 4'hf;
-  assign scan_hit       = read_valid && trailer && word_address >= region_start && {1'b0, word_address} < region_end;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       state         <= IDLE;
       enable_before <= 1'b1;
+      stepped       <= 1'b0;
+      jumped        <= 1'b0;
       start_pending <= 1'b0;
       address       <= '0;
       address_inside <= 1'b0;
@@ -75,6 +117,7 @@ module playback_reader (
       period_elapsed <= 1'b0;
       in_fragment   <= 1'b0;
       scan_found    <= 1'b0;
+      scan_busy     <= 1'b0;
       scan_last     <= '0;
       burst_request <= 1'b0;
       burst_block   <= '0;
@@ -85,6 +128,8 @@ module playback_reader (
       fragments     <= '0;
     end else begin
       enable_before <= enable;
+      stepped       <= 1'b0;
+      jumped        <= 1'b0;
       buffer_write  <= 1'b0;
       buffer_end    <= 1'b0;
       if (enable && !enable_before)
@@ -137,24 +182,27 @@ module playback_reader (
 
         // search down from the end for the last trailer, which ends every pass
         SCAN: begin
-          if (!burst_request && outstanding == 2'd0) begin
+          if (!burst_request && !scan_busy) begin
             burst_request <= 1'b1;
             burst_block   <= fetch_block;
+            scan_busy     <= 1'b1;
           end
           if (scan_hit) begin
             scan_found <= 1'b1;
-            scan_last  <= word_address;
+            scan_last  <= taken_address;
           end
-          if (burst_done) begin
+          if (taken_done) begin
+            scan_busy <= 1'b0;
             if (scan_found || scan_hit) begin
-              last_trailer   <= scan_hit ? word_address : scan_last;
+              last_trailer   <= scan_hit ? taken_address : scan_last;
               address        <= region_start;
               address_inside <= 1'b1;
+              jumped         <= 1'b1;
               state          <= PLAY;
-            end else if (flight_first == scan_low)
+            end else if (taken_address[22:3] == scan_low)
               state <= DRAIN;
             else
-              fetch_block <= flight_first - 1'b1;
+              fetch_block <= taken_address[22:3] - 1'b1;
           end
         end
 
@@ -164,7 +212,7 @@ module playback_reader (
             burst_request <= 1'b1;
             burst_block   <= address[22:3];
             fetch_block   <= address[22:3] + 1'b1;
-          end else if (want_read && !burst_request && outstanding == 2'd1 && fetch_block <= last_trailer[22:3]) begin
+          end else if (want_read && !burst_request && outstanding == 2'd1 && fetch_inside) begin
             burst_request <= 1'b1;
             burst_block   <= fetch_block;
             fetch_block   <= fetch_block + 1'b1;
@@ -176,23 +224,26 @@ module playback_reader (
             address_inside <= address != last_trailer;
             if (in_fragment) begin
               buffer_write <= 1'b1;
-              buffer_word  <= read_word;
-              buffer_end   <= trailer;
+              buffer_word  <= taken_word;
+              buffer_end   <= taken_trailer;
               address      <= address + 1'b1;
-              if (trailer) begin
+              stepped      <= 1'b1;
+              if (taken_trailer) begin
                 in_fragment <= 1'b0;
                 fragments   <= fragments + 1'b1;
               end
-            end else if (header && enable && period_elapsed) begin
-              buffer_write <= 1'b1;
-              buffer_word  <= read_word;
-              address      <= address + 1'b1;
+            end else if (taken_header && enable && period_elapsed) begin
+              buffer_write   <= 1'b1;
+              buffer_word    <= taken_word;
+              address        <= address + 1'b1;
+              stepped        <= 1'b1;
               in_fragment    <= 1'b1;
               period_timer   <= '0;
               period_elapsed <= 1'b0;
-            end else if (!header)
+            end else if (!taken_header) begin
               address <= address + 1'b1;
-            else
+              stepped <= 1'b1;
+            end else
               address_inside <= 1'b1;
           end
 
@@ -205,8 +256,9 @@ module playback_reader (
           else if (!address_inside && !in_fragment) begin
             address        <= region_start;
             address_inside <= 1'b1;
+            jumped         <= 1'b1;
             passes         <= passes + 1'b1;
-            if (repeat_passes != '0 && passes + 1'b1 == repeat_passes)
+            if (last_pass)
               state <= DRAIN;
           end
         end

@@ -272,6 +272,7 @@ module sdram_unit (
   end
 
   // spy tap and fifo
+  logic [4:0]  sdram_status;
   logic        spy_capturing, spy_overflow;
   logic        spy_fifo_ready, spy_fifo_full, spy_fifo_write;
   logic [32:0] spy_fifo_entry, spy_fifo_head;
@@ -292,6 +293,7 @@ module sdram_unit (
     .playback_enable (playback_enable),
     .spy_mode        (spy_mode),
     .spy_count       (spy_count),
+    .ring_full       (sdram_status[3]),
     .fifo_ready      (spy_fifo_ready),
     .fifo_full       (spy_fifo_full),
     .fifo_write      (spy_fifo_write),
@@ -308,20 +310,42 @@ module sdram_unit (
     .read_enable(spy_entry_read), .read_data(spy_fifo_head), .read_valid(spy_entry_valid),
     .read_count(spy_fifo_available));
 
-  // settings used on sdr; they are changed only while the spy or playback is idle
+  // settings on sdr
   logic [22:0] spy_start_sdram, playback_start_sdram;
   logic [23:0] spy_end_sdram, playback_end_sdram, playback_period_sdram;
   logic [1:0]  spy_mode_sdram;
   logic [15:0] playback_repeat_sdram;
   logic        playback_enable_sdram;
 
-  sync_static #(.WIDTH(136), .RESET_VALUE({23'd0, 24'h800000, 2'd0, 23'd0, 24'd0, 24'd1000, 16'd0})) settings_copy (
-    .clock(sdram_clock), .reset(sdram_reset),
-    .d({spy_start, spy_end, spy_mode, playback_start, playback_end, playback_period, playback_repeat}),
-    .q({spy_start_sdram, spy_end_sdram, spy_mode_sdram, playback_start_sdram, playback_end_sdram,
-        playback_period_sdram, playback_repeat_sdram}));
+  // one copy per register keeps each agreement compare short
+  sync_static #(.WIDTH(23)) spy_start_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(spy_start), .q(spy_start_sdram));
+  sync_static #(.WIDTH(24), .RESET_VALUE(24'h800000)) spy_end_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(spy_end), .q(spy_end_sdram));
+  sync_static #(.WIDTH(2)) spy_mode_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(spy_mode), .q(spy_mode_sdram));
+  sync_static #(.WIDTH(23)) playback_start_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(playback_start), .q(playback_start_sdram));
+  sync_static #(.WIDTH(24)) playback_end_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(playback_end), .q(playback_end_sdram));
+  sync_static #(.WIDTH(24), .RESET_VALUE(24'd1000)) playback_period_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(playback_period), .q(playback_period_sdram));
+  sync_static #(.WIDTH(16)) playback_repeat_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(playback_repeat), .q(playback_repeat_sdram));
 
-  sync_bits playback_enable_sync (.clock(sdram_clock), .reset(sdram_reset), .d(playback_enable), .q(playback_enable_sdram));
+  // the enable is held back until settings written just before it have
+  // passed their own synchronizers, which take two cycles more
+  logic       playback_enable_synced;
+  logic [3:0] playback_enable_delay;
+
+  sync_bits playback_enable_sync (.clock(sdram_clock), .reset(sdram_reset), .d(playback_enable), .q(playback_enable_synced));
+
+  always_ff @(posedge sdram_clock or posedge sdram_reset) begin
+    if (sdram_reset) playback_enable_delay <= '0;
+    else             playback_enable_delay <= {playback_enable_delay[2:0], playback_enable_synced};
+  end
+
+  assign playback_enable_sdram = playback_enable_delay[3];
 
   // controller ports
   logic         ready;
@@ -540,15 +564,13 @@ module sdram_unit (
   // the spy runs from its start until its last word is in the sdram; the
   // writer's busy flag is set in the cycle it takes a word, so it is seen no
   // later than the fifo count that drops with that word
-  logic [4:0] sdram_status;
-
   sync_bits #(.WIDTH(5)) status_sync (
     .clock(system_clock), .reset(system_reset),
     .d({playback_running, spy_ring_full, spy_wrapped, spy_busy, ready}),
     .q(sdram_status));
 
   assign status = {sdram_status[4], spy_overflow, sdram_status[2],
-                   (spy_capturing && !sdram_status[3]) || spy_fifo_used != '0 || sdram_status[1],
+                   spy_capturing || spy_fifo_used != '0 || sdram_status[1],
                    sdram_status[0]};
 
 endmodule
