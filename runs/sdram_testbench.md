@@ -1,10 +1,10 @@
 # SDRAM unit testbench runs
 
-The bench in tests/unit/sdram drives the SDRAM unit with its own fragment source through the real fragment buffer, a sink that takes datagrams and words as the Ethernet sender does, register accesses paced like the register bridge, and tb/sdram_model.sv on the pins. Between the pins and the part it puts the assumed board of the interface specification's SDRAM timing budget, 4.5 ns from the FPGA to the part and 0.5 ns back. Every word read back or received is compared with the words the source fed. The runs below used the SDRAM unit of commit e9b8d78, merged into the testbench branch.
+The bench in tests/unit/sdram drives the SDRAM unit with its own fragment source through the real fragment buffer, a sink that takes datagrams and words as the Ethernet sender does, register accesses paced like the register bridge, and tb/sdram_model.sv on the pins. Between the pins and the part it puts the assumed board of the interface specification's SDRAM timing budget, 4.5 ns from the FPGA to the part and 0.5 ns back. Every word read back or received is compared with the words the source fed. The runs below used the SDRAM unit of commit 602a5fd, merged into the testbench branch.
 
 ## Results
 
-`make -C tests/unit/sdram verilator` ends with `sdram: 17 passed, 2 failed`, and the Icarus run (`make -C tests/unit/sdram icarus`, 12 captured fragments in place of 30) gives the same two failures. The SDRAM model reported no timing violation in either run.
+`make -C tests/unit/sdram verilator` ends with `sdram: 17 passed, 3 failed`, and the Icarus run (`make -C tests/unit/sdram icarus`, 12 captured fragments in place of 30) gives the same three failures. The SDRAM model reported no timing violation in either run. With the unit of commit e9b8d78 the sdr reset in mid-playback still passed.
 
 | Case | Result |
 |---|---|
@@ -13,13 +13,15 @@ The bench in tests/unit/sdram drives the SDRAM unit with its own fragment source
 | aperture write and read, wrap of SDRAM_ADDRESS at 2^23 | pass |
 | capture at 100 kHz with readback | fail, efficiency 60.5 % against 70 % |
 | spy modes 0 to 3 | pass |
-| playback at two periods | fail, each fragment starts about 15 sdr cycles after PLAYBACK_PERIOD |
+| playback at two periods (contents, PLAYBACK_REPEAT, datagram sizes, live data after it) | pass |
+| playback start-to-start spacing | fail, each fragment starts about 15 sdr cycles after PLAYBACK_PERIOD |
 | playback during a capture | pass |
 | spy and playback enabled together | pass |
 | aperture read against a spy write | pass |
 | aperture write against a spy write | pass |
 | spy enable cleared and set within one fragment | pass |
-| sdr reset in mid-capture and in mid-playback | pass |
+| sdr reset in mid-capture | pass |
+| sdr reset in mid-playback | fail, playback starts again with its enable still set |
 | sys reset in mid-capture | pass |
 | eth reset in mid-traffic and in mid-playback | pass |
 
@@ -30,7 +32,16 @@ case playback at two periods
   2752.458 us: fragment 3 repeats 105.464 us after its last pass, expected 105.000 us
 ```
 
-The efficiency miss is recorded in runs/sdram_efficiency.md. The playback reader asks for the burst that holds the next fragment header only once the period has passed, and it starts the next period when that header arrives, so each start is late by the read latency and the lateness adds up. The specification asks for a new fragment every PLAYBACK_PERIOD sdr cycles while the sender is ready, and the sink here is always ready. The check compares the start of a fragment with its start one pass earlier, which removes the different times that fragments of 196, 500 and 800 words need to fill their first datagram, and it allows 200 ns per pass.
+```
+case sdr reset in mid-playback
+  3452.995 us: PLAYBACK_RUNNING after the sdr reset is 1, expected 0
+  3457.876 us: live fragment inside a playback run
+  3457.876 us: received fragment of 196 words (header e000003e) is neither the next live nor the next played one
+```
+
+The efficiency miss is recorded in runs/sdram_efficiency.md. The playback reader asks for the burst that holds the next fragment header only once the period has passed, and it starts the next period when that header arrives, so each start is late by the read latency and the lateness adds up. The specification asks for a new fragment every PLAYBACK_PERIOD sdr cycles while the sender is ready, and the sink here is always ready. The spacing is judged in its own case so that the playback case still checks the contents. The check compares the start of a fragment with its start one pass earlier, which removes the different times that fragments of 196, 500 and 800 words need to fill their first datagram, and it allows 200 ns per pass.
+
+In the sdr reset case playback enable stays set through the reset and is cleared 2 us after it. The specification says that a reset of sdr stops playback and that it starts again only when its enable is set again. The unit of commit 602a5fd still shows PLAYBACK_RUNNING 2 us after the reset, and a 196-word fragment of the region then arrives where the bench expects either the rest of the interrupted pass or nothing.
 
 ## Board delay
 
