@@ -32,8 +32,9 @@ module sdram_model #(
   assign #(BOARD_DELAY) mask_in = mask;
   assign #(BOARD_DELAY) data_in = data;
 
-  // ASSUMED part figures, a 256 Mb x32 SDR SDRAM of the -7 grade run at 100 MHz,
-  // in ns unless named otherwise
+  // assumed part figures of a -7 grade 256 Mb x32 SDR SDRAM at 100 MHz, in ns
+  // unless named otherwise. The interface specification's SDRAM timing budget
+  // gives all of them but tRRD (BANK_TO_BANK) and the tRAS maximum.
   localparam real POWER_UP         = 200000.0;
   localparam int  INIT_REFRESHES   = 2;
   localparam int  MODE_CYCLES      = 2;
