@@ -51,6 +51,28 @@ Without the board delay (`-DSDRAM_BOARD=0.0 -DSDRAM_RETURN=0.0`) every word read
 
 `make -C tests/unit/sdram model` runs the model against a legal command sequence and against 25 sequences with one planted violation each, and all 26 give the expected result. A planted fault in the unit's controller that issued a refresh one cycle after the precharge of all banks at power-on was at first not reported, because the model started tRP only for banks it knew to be open. The model now starts tRP at every precharge before the initialisation has ended, and the self-test has a case for it.
 
+## Planted faults
+
+`make -C tests/unit/sdram mutants` runs the bench in Icarus once for each row of tests/unit/sdram/mutants.txt on a copy of the unit of commit 602a5fd, and every row was caught. Because the unchanged unit already fails the efficiency, playback spacing and sdr reset in mid-playback cases, the table gives for each fault the cases that pass on the unchanged unit and failed with the fault, or the model's first error for a fault that stopped the run.
+
+| Fault | Caught by |
+|---|---|
+| row to column one cycle short | model: `access to bank 3 10.0 ns after its activate` |
+| precharge time one cycle short | model: `refresh 10.0 ns after the precharge of bank 0` |
+| refresh interval too long (790 cycles) | model: `no refresh for 7.820 us` |
+| data bus never released | model: `data lane 0 driven by the controller during read data` |
+| aperture write of the whole block | aperture write and read, aperture write against a spy write, sdr reset in mid-capture |
+| ring wraps one word late | spy mode 0 |
+| mode 3 one fragment late | spy mode 3 |
+| playback period one microsecond long | no case beyond those that already fail |
+| aperture address kept | aperture write and read, aperture read against a spy write |
+| wrap flag in mode 1 | spy mode 1 |
+| overflow bit lost | spy overflow |
+| one playback pass more | playback at two periods, playback during a capture, spy and playback enabled together |
+| played datagram one word long | playback at two periods, playback during a capture, spy and playback enabled together, eth reset in mid-playback |
+
+The long playback period is seen only by the spacing case, which fails on the unchanged unit as well, so that row shows nothing until the unit keeps PLAYBACK_PERIOD. The short tRCD and tRP faults were first planted in the wait counts. When the controller gained a zero flag beside its wait count, a count of zero came to mean a wait of 32,768 cycles and the first of them was caught as a missing refresh, so both faults now set the zero flag at the start of the wait.
+
 ## Not checked
 
 The readback reached 26 MB/s, paced by the bridge, so a readback at the 78.4 MB/s of the budget was not run. The unit's sdram_clock_shifted input was driven in phase with sdram_clock, as the top level does, and no later clock phase was tried. A sys reset during playback was not run. The register path is the bench's own model of the bridge and the register file, not their RTL. Setup and hold at the part are checked in a simulation without output delays, so they show the half-cycle placement of the SDRAM clock and nothing about the pads. Clock enable is taken in the cycle it is sampled, so clock suspend and power-down are not modelled.
