@@ -71,7 +71,7 @@ Without the board delay (`-DSDRAM_BOARD=0.0 -DSDRAM_RETURN=0.0`) every word read
 | one playback pass more | playback at two periods, playback during a capture, spy and playback enabled together |
 | played datagram one word long | playback at two periods, playback during a capture, spy and playback enabled together, eth reset in mid-playback |
 
-The long playback period is seen only by the spacing case, which fails on the unchanged unit as well, so that row shows nothing until the unit keeps PLAYBACK_PERIOD. The short tRCD and tRP faults were first planted in the wait counts. When the controller gained a zero flag beside its wait count, a count of zero came to mean a wait of 32,768 cycles and the first of them was caught as a missing refresh, so both faults now set the zero flag at the start of the wait.
+The long playback period is seen only by the spacing case, which fails on the unchanged unit as well, so that row shows nothing until the unit keeps PLAYBACK_PERIOD. The short tRCD and tRP faults were first planted in the wait counts. When the controller gained a zero flag beside its wait count, a count of zero came to mean a wait of 32,768 cycles, and the bench saw a missing refresh and a late SDRAM_READY in place of the short waits. Both faults now set the zero flag at the start of the wait.
 
 ## Not checked
 
