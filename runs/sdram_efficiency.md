@@ -1,6 +1,6 @@
 # SDRAM efficiency with spy writes and readback at 100 kHz
 
-The SDRAM unit bench (`make -C tests/unit/sdram verilator`) measures the efficiency in its case "capture at 100 kHz with readback". The spy captures 30 average fragments of 196 words, one every 10 us, while a second process reads 512 words back over the aperture without pause, each request 5 sys cycles after the previous reply as the register bridge issues them. The SDRAM model counts every sdr cycle of the 291.6 us window. The runs used the SDRAM unit of commit 12ba95a and again of commit 602a5fd, merged into the testbench branch, and gave the same counts.
+The SDRAM unit bench (`make -C tests/unit/sdram verilator`) measures the efficiency in its case "capture at 100 kHz with readback". The spy captures 30 average fragments of 196 words, one every 10 us, while a second process reads 512 words back over the aperture without pause, each request 5 sys cycles after the previous reply as the register bridge issues them. The SDRAM model counts every sdr cycle of the 291.6 us window. The runs used the SDRAM unit of commit 12ba95a and again of commit 110dc83, merged into the testbench branch, and gave the same counts.
 
 A cycle is a data cycle when a write beat has an unmasked lane or read data with an unmasked lane is on the bus. A cycle is busy when it is a data cycle, when a command other than NOP is issued, or when it lies inside a wait that a command starts: tRCD after an activate, the CAS latency after a read, tWR after the last write data, tRP after a precharge or the start of an auto precharge, tRFC after a refresh and tMRD after a mode register load. Efficiency is data cycles over busy cycles, so refresh and the row change of every burst are included. Idle cycles, in which the controller has nothing to do, are left out, because the spy and the readback together need only a quarter of the SDRAM.
 

@@ -1,6 +1,6 @@
 # SDRAM unit testbench runs
 
-The bench in tests/unit/sdram drives the SDRAM unit with its own fragment source through the real fragment buffer, a sink that takes datagrams and words as the Ethernet sender does, register accesses paced like the register bridge, and tb/sdram_model.sv on the pins. Between the pins and the part it puts the assumed board of the interface specification's SDRAM timing budget, 4.5 ns from the FPGA to the part and 0.5 ns back. Every word read back or received is compared with the words the source fed. The runs below used the SDRAM unit of commit 602a5fd, merged into the testbench branch.
+The bench in tests/unit/sdram drives the SDRAM unit with its own fragment source through the real fragment buffer, a sink that takes datagrams and words as the Ethernet sender does, register accesses paced like the register bridge, and tb/sdram_model.sv on the pins. Between the pins and the part it puts the assumed board of the interface specification's SDRAM timing budget, 4.5 ns from the FPGA to the part and 0.5 ns back. Every word read back or received is compared with the words the source fed. The runs below used the SDRAM unit of commit 110dc83, merged into the testbench branch.
 
 ## Results
 
@@ -9,7 +9,7 @@ The bench in tests/unit/sdram drives the SDRAM unit with its own fragment source
 | Case | Result |
 |---|---|
 | register defaults | pass |
-| spy overflow (spy enabled before the SDRAM is ready) | pass, 521 words captured |
+| spy overflow (spy enabled before the SDRAM is ready) | pass, 522 words captured |
 | aperture write and read, wrap of SDRAM_ADDRESS at 2^23 | pass |
 | capture at 100 kHz with readback | fail, efficiency 60.5 % against 70 % |
 | spy modes 0 to 3 | pass |
@@ -41,7 +41,7 @@ case sdr reset in mid-playback
 
 The efficiency miss is recorded in runs/sdram_efficiency.md. The playback reader asks for the burst that holds the next fragment header only once the period has passed, and it starts the next period when that header arrives, so each start is late by the read latency and the lateness adds up. The specification asks for a new fragment every PLAYBACK_PERIOD sdr cycles while the sender is ready, and the sink here is always ready. The spacing is judged in its own case so that the playback case still checks the contents. The check compares the start of a fragment with its start one pass earlier, which removes the different times that fragments of 196, 500 and 800 words need to fill their first datagram, and it allows 200 ns per pass.
 
-In the sdr reset case playback enable stays set through the reset and is cleared 2 us after it. The specification says that a reset of sdr stops playback and that it starts again only when its enable is set again. The unit of commit 602a5fd still shows PLAYBACK_RUNNING 2 us after the reset, and a 196-word fragment of the region then arrives where the bench expects either the rest of the interrupted pass or nothing.
+In the sdr reset case playback enable stays set through the reset and is cleared 2 us after it. The specification says that a reset of sdr stops playback and that it starts again only when its enable is set again. The unit of commit 110dc83 still shows PLAYBACK_RUNNING 2 us after the reset, and a 196-word fragment of the region then arrives where the bench expects either the rest of the interrupted pass or nothing.
 
 ## Board delay
 
@@ -53,7 +53,7 @@ Without the board delay (`-DSDRAM_BOARD=0.0 -DSDRAM_RETURN=0.0`) every word read
 
 ## Planted faults
 
-`make -C tests/unit/sdram mutants` runs the bench in Icarus once for each row of tests/unit/sdram/mutants.txt on a copy of the unit of commit 602a5fd, and every row was caught. Because the unchanged unit already fails the efficiency, playback spacing and sdr reset in mid-playback cases, the table gives for each fault the cases that pass on the unchanged unit and failed with the fault, or the model's first error for a fault that stopped the run.
+`make -C tests/unit/sdram mutants` runs the bench in Icarus once for each row of tests/unit/sdram/mutants.txt on a copy of the unit of commit 110dc83, and every row was caught. Because the unchanged unit already fails the efficiency, playback spacing and sdr reset in mid-playback cases, the table gives for each fault the cases that pass on the unchanged unit and failed with the fault, or the model's first error for a fault that stopped the run.
 
 | Fault | Caught by |
 |---|---|
