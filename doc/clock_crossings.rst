@@ -60,4 +60,11 @@ eth      sys      Gray FIFO, fragment buffer read side and request FIFO,
                   quasi-static status counts, reset of the counters' view
 eth      rx       reset, Gray FIFO read pointer of the receive FIFO
 rx       eth      Gray FIFO, receive FIFO
+sys      sdr      Gray FIFO, spy FIFO and aperture command FIFO, two-flop
+                  playback enable, quasi-static spy and playback settings
+sdr      sys      Gray FIFO, read-ahead FIFO of the aperture, quasi-static
+                  capture counts, two-flop status
+sdr      eth      Gray FIFO, playback FIFO and its descriptors, two-flop
+                  playback running
+eth      sdr      Gray FIFO read pointers of the playback FIFOs
 =======  =======  ==============================================================
