@@ -61,7 +61,10 @@ grep -q '^tb: PASS' "$work/simulation.log" || verdict "failed, no pass line from
 [ -s "$output/datagrams.log" ] || verdict "failed, no datagram log"
 
 # timing decisions of the builder resolved from what was seen
-"$bin/reference" --input "$stimulus" --output "$resolved" --observe "$output/datagrams.log" > "$work/resolved.log" 2>&1 \
+bench=/dev/null
+[ -f "tests/cases/$name.tb" ] && bench=tests/cases/$name.tb
+"$bin/reference" --input "$stimulus" --output "$resolved" --observe "$output/datagrams.log" --bench "$bench" \
+  > "$work/resolved.log" 2>&1 \
   || { cat "$work/resolved.log"; verdict "failed, reference model with the observed fragments"; }
 
 "$bin/compare" "$resolved/prediction.txt" "$output/datagrams.log" "$resolved/counters.txt" "$output/counters.txt" \

@@ -507,14 +507,19 @@ module tb_top;
 
   task automatic save_counters();
     string  names [0:13];
+    string  global_names [0:7];
     integer file;
     bit     done;
 
     names = '{"repaired", "parity", "framing", "erratic", "unlock", "format", "max_words", "fifo_full",
               "unlock_in_event", "timeout", "misaligned", "beyond", "slow", "resync_cut"};
+    global_names = '{"triggers", "triggers_lost", "command_errors", "fragments", "frames_bad", "requests_dropped",
+                     "messages_ignored", "retransmits"};
     host.clear_operations();
     host.add_operation(OPERATION_BLOCK, 8'd255, 16'h1000, 32'd0);
     host.add_operation(OPERATION_BLOCK, 8'd255, 16'h1100, 32'd0);
+    host.add_operation(OPERATION_BLOCK, 8'd7, 16'h0050, 32'd0);
+    host.add_operation(OPERATION_BLOCK, 8'd31, 16'h0220, 32'd0);
     host.transact(done);
     if (!done) return;
     if (output_directory == "") return;
@@ -525,6 +530,10 @@ module tb_top;
         $fwrite(file, "%0d %s %0d\n", link, names[kind], kind == 3 ?
                 host.block_words[16 * link + 3] + host.block_words[16 * link + 13] + host.block_words[16 * link + 14] :
                 kind == 13 ? host.block_words[16 * link + 15] : host.block_words[16 * link + kind]);
+
+    // global counters from 0x0050, then the input fifo peaks
+    foreach (global_names[index]) $fwrite(file, "global %s %0d\n", global_names[index], host.block_words[512 + index]);
+    for (int link = 0; link < 32; link++) $fwrite(file, "peak %0d %0d\n", link, host.block_words[520 + link]);
     $fclose(file);
   endtask
 

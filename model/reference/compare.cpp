@@ -73,33 +73,80 @@ void context(const Datagram& datagram, size_t index, const char* label) {
               << (k == index ? "  <--" : "") << "\n";
 }
 
+struct Count {
+  uint64_t low = 0;
+  uint64_t high = 0;
+  int line = 0;
+};
+
+// lines "LINK NAME VALUE", "global NAME VALUE" and "peak LINK VALUE", where a predicted VALUE can be LOW-HIGH
+std::map<std::string, Count> read_counts(const std::string& path, bool ranges) {
+  std::ifstream input(path);
+  if (!input) fail("cannot read " + path);
+  std::map<std::string, Count> table;
+  std::string line;
+  for (int number = 1; std::getline(input, line); ++number) {
+    std::istringstream fields(line);
+    std::string first, second, value, rest;
+    if (!(fields >> first)) continue;
+    bool parsed = bool(fields >> second >> value) && !(fields >> rest);
+    char* end = nullptr;
+    if (parsed && first != "global" && first != "peak") {
+      std::strtoul(first.c_str(), &end, 10);
+      parsed = *end == 0;
+    }
+    Count count;
+    count.line = number;
+    size_t dash = value.find('-');
+    if (parsed && dash != std::string::npos && !ranges) parsed = false;
+    if (parsed) {
+      std::string low = value.substr(0, dash), high = dash == std::string::npos ? low : value.substr(dash + 1);
+      count.low = std::strtoull(low.c_str(), &end, 10);
+      parsed = !low.empty() && *end == 0;
+      count.high = std::strtoull(high.c_str(), &end, 10);
+      parsed = parsed && !high.empty() && *end == 0 && count.low <= count.high;
+    }
+    if (!parsed) fail(path + ":" + std::to_string(number) + ": cannot read counter line '" + line + "'");
+    std::string key = first + " " + second;
+    if (table.count(key)) fail(path + ":" + std::to_string(number) + ": " + key + " given twice");
+    table[key] = count;
+  }
+  return table;
+}
+
 int compare_counters(const std::string& expected_path, const std::string& observed_path) {
-  auto load = [](const std::string& path) {
-    std::ifstream input(path);
-    if (!input) fail("cannot read " + path);
-    std::map<std::pair<int, std::string>, uint64_t> table;
-    int link;
-    std::string name;
-    uint64_t value;
-    while (input >> link >> name >> value) table[{link, name}] = value;
-    return table;
-  };
-  auto expected = load(expected_path);
-  auto observed = load(observed_path);
+  auto expected = read_counts(expected_path, true);
+  auto observed = read_counts(observed_path, false);
+
+  // a prediction without the global counters or a peak would leave them unchecked
+  for (const char* name : {"triggers", "triggers_lost", "command_errors", "fragments", "frames_bad",
+                           "requests_dropped", "messages_ignored", "retransmits"})
+    if (!expected.count(std::string("global ") + name)) fail(expected_path + " predicts no global " + name);
+  for (int link = 0; link < 32; ++link)
+    if (!expected.count("peak " + std::to_string(link))) fail(expected_path + " predicts no peak of link " + std::to_string(link));
+
+  int failures = 0;
   for (const auto& entry : expected) {
     auto found = observed.find(entry.first);
+    const Count& want = entry.second;
     if (found == observed.end()) {
-      std::cerr << "counter link " << entry.first.first << " " << entry.first.second << " missing from "
-                << observed_path << "\n";
-      return 1;
-    }
-    if (found->second != entry.second) {
-      std::cerr << "counter link " << entry.first.first << " " << entry.first.second << ": expected "
-                << entry.second << ", observed " << found->second << "\n";
-      return 1;
+      std::cerr << "counter " << entry.first << " missing from " << observed_path << "\n";
+      ++failures;
+    } else if (found->second.low < want.low || found->second.low > want.high) {
+      std::cerr << "counter " << entry.first << ": expected " << want.low;
+      if (want.high != want.low) std::cerr << " to " << want.high;
+      std::cerr << ", observed " << found->second.low << "\n";
+      ++failures;
     }
   }
-  return 0;
+  for (const auto& entry : observed)
+    if (!expected.count(entry.first)) {
+      std::cerr << "counter " << entry.first << " in " << observed_path << " has no prediction\n";
+      ++failures;
+    }
+  if (failures == 0)
+    std::cout << "compare: " << expected.size() << " counters match\n";
+  return failures ? 1 : 0;
 }
 
 }

@@ -1,7 +1,9 @@
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <fstream>
 #include <iostream>
+#include <map>
 #include <sstream>
 #include <string>
 #include <vector>
@@ -18,11 +20,18 @@ using namespace reference;
 
 namespace {
 
+// RESEND_TIMEOUT at its default of 62,500 eth cycles
+constexpr double resend_timeout_us = 500.0;
+
 std::string token(const PredictedWord& word) {
   std::string text = hex8(word.value);
   if (word.field == 1) text += ":occupancy=" + std::to_string(word.low) + "-" + std::to_string(word.high);
   if (word.field == 2) text += ":value=" + std::to_string(word.low) + "-" + std::to_string(word.high);
   return text;
+}
+
+std::string span(uint64_t low, uint64_t high) {
+  return low == high ? std::to_string(low) : std::to_string(low) + "-" + std::to_string(high);
 }
 
 void write_link_trace(const std::string& path, const Receiver& receiver, const Checker& checker) {
@@ -55,7 +64,7 @@ void write_link_trace(const std::string& path, const Receiver& receiver, const C
 }
 
 int main(int argc, char** argv) {
-  std::string input, output, observe;
+  std::string input, output, observe, bench;
   Timing timing;
   for (int k = 1; k < argc; ++k) {
     std::string argument = argv[k];
@@ -66,6 +75,7 @@ int main(int argc, char** argv) {
     if (argument == "--input") input = value();
     else if (argument == "--output") output = value();
     else if (argument == "--observe") observe = value();
+    else if (argument == "--bench") bench = value();
     else if (argument == "--link-latency") {
       std::istringstream range(value());
       char dash;
@@ -74,7 +84,8 @@ int main(int argc, char** argv) {
     else fail("unknown argument " + argument);
   }
   if (input.empty() || output.empty())
-    fail("usage: reference --input DIR --output DIR [--observe LOG] [--link-latency MIN-MAX] [--drain WORDS]");
+    fail("usage: reference --input DIR --output DIR [--observe LOG] [--bench PLUSARGS] [--link-latency MIN-MAX] "
+         "[--drain WORDS]");
 
   Registers registers = read_host_actions(input + "/host.txt");
   {
@@ -258,6 +269,79 @@ int main(int argc, char** argv) {
     total.resync_cut = counters[link].resync_cut;
     for (const auto& name : counter_names())
       counter_file << link << " " << name << " " << counter_field(total, name) << "\n";
+  }
+
+  // host behaviour of the case, from the plusargs the testbench is given
+  std::map<std::string, std::string> host;
+  if (!bench.empty()) {
+    std::ifstream file(bench);
+    if (!file) fail("cannot read " + bench);
+    std::string line, word;
+    while (std::getline(file, line)) {
+      std::istringstream words(line.substr(0, line.find('#')));
+      while (words >> word) {
+        if (word[0] != '+') fail(bench + ": " + word + " is not a plusarg");
+        size_t equals = word.find('=');
+        host[word.substr(1, equals == std::string::npos ? std::string::npos : equals - 1)] =
+            equals == std::string::npos ? "" : word.substr(equals + 1);
+      }
+    }
+  }
+  auto host_value = [&](const std::string& name, double otherwise) {
+    auto found = host.find(name);
+    return found == host.end() ? otherwise : std::stod(found->second);
+  };
+
+  // a trigger that meets the write port of the trigger fifo in a flush or a sys reset is counted as lost
+  uint64_t refused = 0;
+  for (const auto& entry : decoder.entries)
+    for (const auto& window : plan.windows)
+      if ((window.kind == "flush" || window.kind == "sys") && window.certainly_inside(double(entry.crossing) * crossing_ns)) {
+        ++refused;
+        break;
+      }
+
+  // The retransmit timer can fire only where the host holds an acknowledgement near RESEND_TIMEOUT, and
+  // then at most once per timeout. A reset of sys, eth or rx can drop or repeat one message of each kind.
+  uint64_t bad_frames = uint64_t(host_value("bad_frames", 0));
+  uint64_t bad_requests = uint64_t(host_value("bad_requests", 0));
+  uint64_t losses = host.count("drop_data") + host.count("duplicate");
+  double hold_us = host.count("slow_host") ? 380.0 : host_value("ack_delay_us", 10.0);
+  uint64_t resets = 0;
+  for (const auto& action : actions) {
+    if (action.kind == "stall") hold_us = std::max(hold_us, double(action.length) * crossing_ns / 1000.0);
+    if (action.kind == "reset" && (action.name == "sys" || action.name == "eth" || action.name == "rx")) ++resets;
+  }
+  double run_us = double(commands.accept.size()) * crossing_ns / 1000.0 + 3000.0;
+  uint64_t timer = hold_us > 0.8 * resend_timeout_us ? uint64_t(std::ceil(run_us / resend_timeout_us)) : 0;
+  uint64_t retransmits_high = 2 * losses + timer + 4 * resets;
+  uint64_t repeats = losses + timer + host.count("drop_ack");
+  uint64_t ignored_high = (repeats ? retransmits_high + repeats : 0) + 4 * resets;
+
+  counter_file << "global triggers " << decoder.entries.size() - refused << "\n"
+               << "global triggers_lost " << refused << "\n"
+               << "global command_errors " << decoder.bad_commands << "\n"
+               << "global fragments " << builder.fragments.size() << "\n"
+               << "global frames_bad " << span(bad_frames, bad_frames + resets) << "\n"
+               << "global requests_dropped " << span(bad_requests, bad_requests + resets) << "\n"
+               << "global messages_ignored " << span(0, ignored_high) << "\n"
+               << "global retransmits " << span(losses, retransmits_high) << "\n";
+
+  // Every event is whole in its input fifo before it can be read, so the largest one sets the low end of the
+  // peak. The high end adds every earlier event that the later corner has not removed by the pin time of its header.
+  for (int link = 0; link < links; ++link) {
+    const auto& queue = events[link];
+    uint64_t low = 0, high = 0;
+    for (size_t index = 0; index < queue.size(); ++index) {
+      double header = double(queue[index].header_sample) * sample_ns;
+      uint64_t held = queue[index].words.size();
+      for (size_t before = 0; before < index; ++before)
+        if (std::max(builder.removal[link][before][0], builder.removal[link][before][1]) + timing.guard > header)
+          held += queue[before].words.size();
+      low = std::max<uint64_t>(low, queue[index].words.size());
+      high = std::max<uint64_t>(high, std::min<uint64_t>(held, fifo_entries));
+    }
+    counter_file << "peak " << link << " " << span(low, high) << "\n";
   }
 
   std::ofstream trigger_file(output + "/triggers.txt");
