@@ -302,7 +302,7 @@ int main(int argc, char** argv) {
       }
 
   // The retransmit timer can fire only where the host holds an acknowledgement near RESEND_TIMEOUT, and
-  // then at most once per timeout. A reset of sys, eth or rx can drop or repeat one message of each kind.
+  // then at most once per timeout. The margin of four messages for a sys, eth or rx reset is assumed.
   uint64_t bad_frames = uint64_t(host_value("bad_frames", 0));
   uint64_t bad_requests = uint64_t(host_value("bad_requests", 0));
   uint64_t losses = host.count("drop_data") + host.count("duplicate");
@@ -316,7 +316,7 @@ int main(int argc, char** argv) {
   uint64_t timer = hold_us > 0.8 * resend_timeout_us ? uint64_t(std::ceil(run_us / resend_timeout_us)) : 0;
   uint64_t retransmits_high = 2 * losses + timer + 4 * resets;
   uint64_t repeats = losses + timer + host.count("drop_ack");
-  uint64_t ignored_high = (repeats ? retransmits_high + repeats : 0) + 4 * resets;
+  uint64_t ignored_high = (repeats ? 2 * losses + timer + repeats : 0) + 4 * resets;
 
   counter_file << "global triggers " << decoder.entries.size() - refused << "\n"
                << "global triggers_lost " << refused << "\n"

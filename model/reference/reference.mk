@@ -40,13 +40,20 @@ $(REFERENCE_BUILD)/cases/%/prediction.txt: $(REFERENCE_BUILD)/cases/%/trigger.tx
 reference-clean:
 	rm -rf $(REFERENCE_BUILD)
 
-# the compare tool passes a realized prediction and fails on one corrupted word; the generator refuses a
+# the compare tool passes a realized prediction and fails on one corrupted word, and passes the low ends of the
+# predicted counters but fails one missing or doubled global counter; the generator refuses a
 # trigger inside a clock stop, and the model a reset that meets traffic it cannot place
 reference-check: $(REFERENCE_BUILD)/cases/short/prediction.txt $(REFERENCE_BIN)/compare
 	$(REFERENCE_BIN)/compare --realize $< > $(REFERENCE_BUILD)/cases/short/clean.log
 	$(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log
 	awk 'NR == 120 { $$20 = "4000002a" } { print }' $(REFERENCE_BUILD)/cases/short/clean.log > $(REFERENCE_BUILD)/cases/short/corrupt.log
 	! $(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/corrupt.log
+	cd $(REFERENCE_BUILD)/cases/short && awk '{ sub(/-[0-9]+$$/, "", $$3); print }' counters.txt > counters.log \
+	  && grep -v '^global fragments' counters.log > missing.log \
+	  && awk '$$1 == "global" && $$2 == "fragments" { $$3 = 2 * $$3 } { print }' counters.log > doubled.log
+	$(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log $(REFERENCE_BUILD)/cases/short/counters.txt $(REFERENCE_BUILD)/cases/short/counters.log
+	! $(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log $(REFERENCE_BUILD)/cases/short/counters.txt $(REFERENCE_BUILD)/cases/short/missing.log
+	! $(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log $(REFERENCE_BUILD)/cases/short/counters.txt $(REFERENCE_BUILD)/cases/short/doubled.log
 	mkdir -p $(REFERENCE_BUILD)/cases/bad_stop $(REFERENCE_BUILD)/cases/bad_reset
 	printf 'idle 5\nclock_stop 10\nperiodic 2 1\nlink all words 2\n' > $(REFERENCE_BUILD)/cases/bad_stop.scenario
 	! $(REFERENCE_BIN)/stimulus $(REFERENCE_BUILD)/cases/bad_stop.scenario $(REFERENCE_BUILD)/cases/bad_stop

@@ -18,8 +18,8 @@ The Verilator model is built once for each set of sources and flags and is kept 
 1. expands the scenario with `stimulus` into `stimulus/`,
 2. predicts it with `reference`,
 3. runs the simulation with `+case=stimulus/` and writes the logs into `output/`,
-4. runs `reference --observe` on the datagram log, so that decisions which only timing settles follow the design, and
-5. runs `compare` on the datagrams and the counters.
+4. runs `reference --observe` on the datagram log, so that decisions which only timing settles follow the design, with the case's plusargs given by `--bench` for the Ethernet counts, and
+5. runs `compare` on the datagrams and the counters, where a predicted counter that is missing from the log fails the case.
 
 Each case's output goes to `build/tb/results/NAME.log` and is printed in the order of the cases with its wall time. A case fails on a missing tool or file, a non-zero exit of any step, a simulation that runs longer than `TB_WALL_LIMIT` seconds (default 3,600), a testbench error, a missing pass line, or a compare that found no datagram. The targets end with the line `N passed, N failed`.
 
@@ -61,7 +61,7 @@ With `TB_DEFINES=-DTB_NO_PROBES`, for a netlist without these names, the edge cl
 | resync | writes RESYNC to CONTROL and polls STATUS until RESYNC_NEEDED and FLUSH are clear (limit 100 us) |
 | stream | starts the trigger and link streams at t0, carries out `actions.txt` at the crossings it names, and waits for the end of the streams |
 | drain | waits until no data datagram has arrived for `quiet_us` (default 100 us), every datagram is acknowledged and none waits for a missing one (limit 3 ms) |
-| read-back | reads STATUS, FRAMES_BAD, REQUESTS_DROPPED and the 512 error counters, the counters with two block reads of 256 words |
+| read-back | reads STATUS, FRAMES_BAD, REQUESTS_DROPPED, the 512 error counters, the eight global counters and the 32 OCCUPANCY_PEAK registers, the last three with block reads of 256, 256, 8 and 32 words |
 
 After the stream, STATUS must show the event numbering in step (OUT_OF_SYNC, RESYNC_NEEDED, COUNT_RESET_NEEDED and FLUSH clear) when the trigger stream carried a valid event counter reset and, after the last machine clock stop, sys reset or mach reset, an event counter reset and a resync. FRAMES_BAD and REQUESTS_DROPPED must have risen by exactly the number of bad frames and malformed requests the host sent after the resync.
 
@@ -138,7 +138,7 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 
 `registers.log` has one line per operation of a register reply, `reply TAG OPCODE ADDRESS DATA` with the tag and opcode in decimal and the address and data in hexadecimal, and one line per block read reply, `block TAG ADDRESS COUNT WORD...`.
 
-`counters.txt` has the compare tool's counter format, one line `LINK NAME VALUE` for each link and each kind 0 to 12 and 15. Kind 8 is named `unlock_in_event` and kind 15 `resync_cut`.
+`counters.txt` has the compare tool's counter format, one line `LINK NAME VALUE` for each link and each kind 0 to 12 and 15. Kind 8 is named `unlock_in_event` and kind 15 `resync_cut`. They are followed by one line `global NAME VALUE` for each register from 0x0050 to 0x0057 (`triggers`, `triggers_lost`, `command_errors`, `fragments`, `frames_bad`, `requests_dropped`, `messages_ignored`, `retransmits`) and one line `peak LINK VALUE` for each OCCUPANCY_PEAK. The values are read after the drain and are totals since power-on, because no case clears the counters.
 
 `throttle.log` lists every change of the throttle lines as the time in microseconds and the state (`ready`, `warning`, `busy`, `out_of_sync`). Exactly one line must be high at any time once the lines are first defined.
 

@@ -115,6 +115,22 @@ The prediction `prediction.txt` has the same form. A predicted word can carry a 
 
 The predicted counters are in `counters.txt`, one line `LINK NAME VALUE` per link and counter. The names are repaired, parity, framing, erratic, unlock, format, max_words, fifo_full, unlock_in_event, timeout, misaligned, beyond, slow and resync_cut (kind 15). When the testbench writes the counters it read in the same form, `compare PREDICTION LOG COUNTERS OBSERVED_COUNTERS` checks them too.
 
+The link counters are followed by the global counters, one line `global NAME VALUE` each, and by the peak input FIFO occupancy of each link, `peak LINK VALUE`. They count from power-on, and no case clears them. A value that depends on timing which the model does not follow is predicted as a range `LOW-HIGH`, and the observed value must lie in it. The compare tool fails on a counter line it cannot read, on a predicted counter missing from the log, on an observed one without a prediction, and on a prediction that lacks a global counter or a peak. `reference --bench FILE` reads the plusargs of the case (tests/cases/NAME.tb), because the Ethernet counts follow from what the host model does.
+
+| Counter | Prediction |
+|---|---|
+| triggers | trigger FIFO entries written, every decoded trigger outside a mach reset less the lost ones |
+| triggers_lost | triggers that arrive certainly inside a flush or a sys reset, when the write port of the trigger FIFO is not ready |
+| command_errors | broadcast frames with a parity or stop bit error, outside a mach reset |
+| fragments | fragments built, cut ones included |
+| frames_bad | `+bad_frames`, up to one more for each sys, eth or rx reset |
+| requests_dropped | `+bad_requests`, up to one more for each sys, eth or rx reset |
+| retransmits | from L to 2 L + T + 4 R |
+| messages_ignored | 0 for a host without losses, otherwise 0 to 3 L + 2 T + A + 4 R |
+| peak | from the largest event of the link to the sum of that event and every earlier one not yet removed |
+
+L is the number of datagrams that the host loses (`+drop_data`) or asks for again (`+duplicate`), A the number of lost acknowledgements (`+drop_ack`) and R the number of sys, eth and rx resets. Each loss needs at least one resend, and a resend request repeated after `resend_wait_us` can add a second. The retransmit timer can fire only when the host holds an acknowledgement for more than 400 us (0.8 of the default RESEND_TIMEOUT of 0.5 ms) through `+ack_delay_us`, `+slow_host` or a stall, and T is then the length of the stream plus 3 ms of drain in units of RESEND_TIMEOUT. Every copy that arrives can prompt an acknowledgement that repeats base, and every resend request can find its datagram released, which gives the high end of messages_ignored. The margin of four messages for each sys, eth or rx reset is assumed, not derived, and covers an acknowledgement, a resend request and a register request that meet the reset. The high end of a peak takes an earlier event as present when the later corner removes it less than the guard time before the header of the event reaches the pins. An event that the builder never removes counts as present to the end, so the high end is capped at 1,024 entries.
+
 ## Traces
 
 | File | Contents |
