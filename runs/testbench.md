@@ -111,3 +111,98 @@ checked in reset_mach, which passed, and were not seen to fail.
 The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`) was
 not run again. It passed on commit 136862a with no unknown value on a control
 output after reset.
+
+## Global counters and input FIFO peaks
+
+The bench used to read only the error counters, and FRAMES_BAD, REQUESTS_DROPPED
+and TRIGGERS_LOST as differences over the stream, and the model predicted none
+of the global counters. Planted fault F03 of tests/faults/faults.tsv sets the
+reset value of `trigger_write` in rtl/trigger/trigger_decoder.sv to one. The
+lost-trigger strobe is then high for the whole mach reset at power-on, and
+TRIGGERS_LOST reads 6,561 after the smoke case, which still passed.
+
+The read-back request now also reads the eight global counters from 0x0050 and
+the 32 OCCUPANCY_PEAK registers, and writes them after the error counters in
+counters.txt. The model predicts each of them, as a range where timing decides,
+and the compare tool fails a case on a counter line that is missing, unread or
+without a prediction. The rules and ranges are given in model/reference/README.md.
+
+| Fault | Change | Smoke, bench of commit 50e84a3 | Smoke, bench of commit e4363ec |
+|---|---|---|---|
+| F03 | `trigger_write <= 1'b1` in the mach reset | passes | fails, `counter global triggers_lost: expected 0, observed 6561` |
+| fragments counted twice | `global_step[3] = 8'(fragment_written) << 1;` in rtl/counters/counters.sv | not run | fails, `counter global fragments: expected 8, observed 16` |
+
+Each fault was planted in a copy of the tracked files with its own build
+folder, F03 with `plant_faults.py plant F03` from the fault table, and the
+second by hand. `make planted` was not run. `reference-check` now also shows
+the counter compare failing on a log without the fragments line and on one
+with the fragments count doubled.
+
+## Run on commit 5146143
+
+Every case was run with `make -f tests/tb.mk tb-cases TB_PARALLEL=4`, and 18
+passed and 7 failed in 28 minutes. The global counters and the peaks matched
+their predictions in every case that reached the counter compare, which are
+the 18 that passed and resync_wait. The observed values are in the table, as
+triggers, lost triggers, command errors, fragments, frames bad, requests
+dropped, messages ignored and retransmits.
+
+| Case | Global counters | Predicted where not exact | Peaks | Result |
+|---|---|---|---|---|
+| smoke | 8 0 0 8 0 0 0 0 | | 5 to 6 | pass |
+| short | 220 0 0 220 2 1 0 2 | ignored 0 to 7, retransmits 2 to 4 | 0 to 34 | pass |
+| dr1_rejoin | 90 0 0 90 0 0 0 0 | | 6 to 13 | pass |
+| dr1_rejoin_order | 40 0 0 40 0 0 0 0 | | 6 | pass |
+| dr2_cuts | 60 0 0 60 0 0 0 0 | | 7 to 41 | pass |
+| dr2_fifo_full | 16 0 0 16 0 0 0 0 | | 7 to 1,022 | pass |
+| dr3_clock_stop | 1,120 0 0 1,101 0 0 0 0 | | 114 | pass |
+| dr4_burst | 124 0 0 124 0 0 0 2 | ignored 0 to 20, retransmits 0 to 10 | 936 | pass |
+| dr5_large | 3 0 0 3 0 0 10 20 | | 260 | fails, bad FCS on sent frames |
+| dr6_rate | 1,000 0 0 1,000 0 0 0 0 | | 13 to 60 | pass |
+| dr6_drop | 50 0 0 50 0 0 0 0 | | 46 to 72 | pass |
+| dr10_host_bound | 1,000 0 0 1,000 0 0 0 0 | | 18 to 24 | pass |
+| dr10_slow_host | 250 0 0 250 0 0 0 9 | ignored 0 to 24, retransmits 0 to 12 | 672 | pass |
+| event_number | 80 0 0 80 0 0 0 0 | | 5 to 6 | fails, link timeout word not predicted |
+| slow_link | 300 0 0 300 0 0 0 0 | | 26 to 132 | pass |
+| resync_wait | 70 0 0 70 0 0 0 0 | | 6 to 13 | fails, kind 15 of link 7 reads 0 |
+| resync_copy | 20 0 0 20 0 0 0 0 | | 6 to 252 | pass |
+| reset_sclk_l | 80 0 0 80 0 0 0 0 | | 6 to 12 | pass |
+| reset_sclk_r | 80 0 0 80 0 0 0 0 | | 6 to 12 | fails, summary word for link 18 not predicted |
+| reset_trk_l | 80 0 0 80 0 0 0 0 | | 6 to 7 | pass |
+| reset_trk_r | 80 0 0 80 0 0 0 0 | | 6 to 12 | pass |
+| reset_sys | 80 0 0 80 0 0 0 0 | frames bad and requests dropped 0 to 1, ignored and retransmits 0 to 4 | 6 to 7 | fails, reset write unanswered |
+| reset_mach | 80 0 0 80 0 0 0 0 | | 6 | pass |
+| reset_eth | 80 0 0 80 0 0 0 0 | frames bad and requests dropped 0 to 1, ignored and retransmits 0 to 4 | 6 | fails, reset write unanswered |
+| reset_rx | 80 0 0 80 0 0 0 0 | frames bad and requests dropped 0 to 1, ignored and retransmits 0 to 4 | 6 | fails, reset write unanswered |
+
+The peaks column gives the lowest and highest peak over the 32 links. In
+cases without a backlog the predicted range is a single value. The ranges of
+the reset cases come from the model run by hand after the failed simulation.
+
+short and event_number now have the code 11 word, and short passes.
+resync_wait now has the code 10 word and fails only on the kind 15 count, as
+listed above. reset_sys, reset_eth and reset_rx fail on the unanswered reset
+write of known issue 8. Three cases fail for reasons that are new since commit
+78913f2, and a copy of commit 50e84a3, without this change, fails each of them
+in the same way:
+
+- dr5_large fails in the simulation with 25 host errors, bad frame check
+  sequences and skipped IPv4 identifications on datagrams sent by the design,
+  and 67 of 69 datagrams delivered.
+- event_number gets a link timeout word for link 17 at event 31 in fragment
+  30 that the model does not predict.
+- reset_sclk_r gets a summary word for group 2 with link 18 blocked in
+  fragment 4 that the model does not predict.
+
+For event_number and reset_sclk_r the model of commit 50e84a3 also gives a
+prediction identical to the one compared here. The causes of the three were
+not traced. For reset_eth the datagrams and every counter matched when the
+compare was run by hand. In dr5_large the design resent the spoiled frames,
+and RETRANSMITS (20) and MESSAGES_IGNORED (10) lie outside the predicted zero,
+which the case does not reach because the simulation fails first.
+
+No case loses a trigger or carries a bad broadcast frame, so TRIGGERS_LOST and
+COMMAND_ERRORS were checked only at zero. The margin for a sys, eth or rx
+reset was never checked, because those cases fail before the compare. The
+four-state run (`tb-icarus`) was not run, because Icarus rejects
+tb/rgmii_port.sv and tb/tb_top.sv on commit 50e84a3 already.
