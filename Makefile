@@ -15,7 +15,7 @@ NETLIST := $(BUILD)/$(DESIGN).json
 
 .PHONY: all synth pnr pack picture smoke ooc pins pins-check primitives test lint lint-slang \
   units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters \
-  ci-pnr ports-check docs-check
+  ci-pnr ports-check docs-check planted
 
 all: pack
 
@@ -83,7 +83,7 @@ include model/model.mk
 
 CI_CHECKS := lint lint-slang docs-check pins-check primitives reference-test tb-selftest \
   unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters \
-  tb-smoke tb-short
+  tb-smoke tb-short planted
 CI_CHAIN := synth ports-check ci-pnr
 
 test:
@@ -99,6 +99,12 @@ lint-slang:
 
 docs-check:
 	python3 tools/check_docs.py doc/*.rst
+
+# every row of the fault table in its own copy; an RTL row takes two cores
+PLANTED_CORES ?= 12
+
+planted:
+	python3 tools/plant_faults.py check --cores $(PLANTED_CORES)
 
 units: unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters
 

@@ -89,8 +89,8 @@ def preceding(lines, index):
     return ""
 
 
+# line index of an anchor, or the reason it finds none
 def resolve(lines, pattern, context):
-    """Index of the line the anchor names, or an error text."""
     regex = re.compile(pattern)
     matches = [i for i, line in enumerate(lines) if regex.search(line)]
     if len(matches) == 1:
@@ -108,7 +108,6 @@ def resolve(lines, pattern, context):
 
 
 def unique_span(line, start, end):
-    """Widen [start, end) until its text occurs once in the line."""
     while line.count(line[start:end]) > 1:
         start, end = max(0, start - 1), min(len(line), end + 1)
     return start, end
@@ -143,7 +142,6 @@ def balanced(text, open_at):
 
 
 def regions(code):
-    """Expression spans of a line: if conditions and right-hand sides."""
     spans = []
     rest_from = 0
     for match in IF_OPEN.finditer(code):
@@ -173,7 +171,6 @@ def complement(width, base, digits):
 
 
 def rtl_faults(line):
-    """Every (operator, start, end, replacement) that applies to one RTL line."""
     code = code_of(line)
     if not code.strip() or code.lstrip().startswith("."):
         return []
@@ -259,8 +256,8 @@ def constraint_faults(line, balls, rng):
 DEVICE_OPTIONS = [("--85k", "--45k"), ("--package CABGA554", "--package CABGA381"), ("--speed 7", "--speed 6")]
 
 
+# the nextpnr options that continuous integration runs
 def ci_pnr_lines(lines):
-    """Lines of the Makefile that carry nextpnr options run by continuous integration."""
     chosen = [i for i, line in enumerate(lines) if re.match(r"^DEVICE\s*:=", line)]
     inside = False
     for i, line in enumerate(lines):
@@ -364,7 +361,6 @@ def draw(arguments):
 # planting
 
 def plant(row, copy):
-    """Apply one row to a copy; returns an error text or None."""
     path = copy / row["file"]
     if not path.is_file():
         return f"no file {row['file']}"
