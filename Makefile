@@ -83,11 +83,12 @@ include model/model.mk
 
 CI_CHECKS := lint lint-slang docs-check pins-check primitives reference-test tb-selftest \
   unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters \
-  tb-smoke tb-short planted
+  tb-smoke tb-short
 CI_CHAIN := synth ports-check ci-pnr
 
+# the planted faults run as a chain of their own beside the other two
 test:
-	bash tools/run_checks.sh $(CI_CHECKS) -- $(CI_CHAIN)
+	bash tools/run_checks.sh $(CI_CHECKS) -- $(CI_CHAIN) -- planted
 
 LINT_SOURCES := flow/lint.vlt $(RTL) $(sort $(wildcard sim/primitives/*.v))
 
@@ -100,8 +101,9 @@ lint-slang:
 docs-check:
 	python3 tools/check_docs.py doc/*.rst
 
-# every row of the fault table in its own copy; an RTL row takes two cores
-PLANTED_CORES ?= 12
+# every row of the fault table in its own copy; an RTL row takes two cores,
+# and ten leave the foreground checks and the synthesis chain theirs in CI
+PLANTED_CORES ?= 10
 
 planted:
 	python3 tools/plant_faults.py check --cores $(PLANTED_CORES)

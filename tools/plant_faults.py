@@ -592,7 +592,7 @@ def main():
     drawing.add_argument("--flow", type=int, default=0)
     checking = commands.add_parser("check", help="plant every row in a copy and run its target")
     checking.add_argument("--rows", nargs="*", help="only these rows")
-    checking.add_argument("--cores", type=int, default=int(os.environ.get("PLANTED_CORES", "12")))
+    checking.add_argument("--cores", type=int, default=int(os.environ.get("PLANTED_CORES", "10")))
     checking.add_argument("--limit", type=int, default=1500, help="seconds per row")
     checking.add_argument("--case-limit", type=int, default=900, help="seconds per testbench case")
     checking.add_argument("--clean-pnr", action="store_true", help="also place and route the clean copy")

@@ -1,17 +1,16 @@
 #!/bin/bash
 # runs each named make target as a check and prints one tally line;
-# targets given after -- run side by side with the others
+# each group of targets after a -- runs in turn, side by side with the others
 set -u
 
 cd "$(dirname "$0")/.."
 mkdir -p build/checks
 
 foreground=()
-background=()
-target_list=foreground
+chains=()
 for argument in "$@"; do
-  if [ "$argument" = "--" ]; then target_list=background; continue; fi
-  eval "$target_list+=(\"\$argument\")"
+  if [ "$argument" = "--" ]; then chains+=(""); continue; fi
+  if [ ${#chains[@]} -eq 0 ]; then foreground+=("$argument"); else chains[-1]+=" $argument"; fi
 done
 
 run_check() {
@@ -42,9 +41,10 @@ report() {
 
 rm -f build/checks/*.result
 
-# the long chain starts first
-(for check in "${background[@]}"; do run_check "$check"; done) &
-chain=$!
+# the long chains start first
+for chain in "${chains[@]}"; do
+  (for check in $chain; do run_check "$check"; done) &
+done
 
 passed=0
 failed=0
@@ -54,8 +54,10 @@ for check in "${foreground[@]}"; do
   report "$check"
 done
 
-wait "$chain"
-for check in "${background[@]}"; do report "$check"; done
+wait
+for chain in "${chains[@]}"; do
+  for check in $chain; do report "$check"; done
+done
 
 echo
 for check in "${failures[@]}"; do echo "failed: $check"; done

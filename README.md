@@ -57,7 +57,7 @@ Other targets:
 | `make pnr SEED=n`, `make pack`, `make picture` | full-size place and route on one seed, failing on any missed clock |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context |
 | `make pins`, `make pins-check` | regenerate or check the LPF from its rules |
-| `make planted` | plant every fault of tests/faults/faults.tsv in its own copy and fail unless its check catches it; part of `make test`, on `PLANTED_CORES` cores (12) |
+| `make planted` | plant every fault of tests/faults/faults.tsv in its own copy and fail unless its check catches it; part of `make test`, on `PLANTED_CORES` cores (10) |
 
 ## Status
 

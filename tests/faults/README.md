@@ -113,6 +113,6 @@ The check fails when any of these holds:
 - the clean copy fails a target
 - fewer than three RTL rows, one constraint row and one flow row are in force
 
-Copies run side by side up to `PLANTED_CORES` cores (12 by default), an RTL
+Copies run side by side up to `PLANTED_CORES` cores (10 by default), an RTL
 row counting two because Verilator compiles its model with two jobs. The logs
 are build/planted/NAME.log.
