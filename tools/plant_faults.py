@@ -523,12 +523,11 @@ def check(arguments):
                             f"{counts['flow']} flow rows in force, at least 3, 1 and 1 are needed")
 
     clean_flow = ["synth", "ports-check"] + (["ci-pnr"] if arguments.clean_pnr else [])
-    tasks = [Task("clean-flow", None, clean_flow, 1),
-             Task("clean-tb", None, ["tb-smoke", "tb-short"], 2),
-             Task("clean-pins", None, ["pins-check"], 1)]
-    for row in active:
-        kind = category(row["file"])
-        tasks.append(Task(row["id"], row, row["target"].split(), 2 if kind == "rtl" else 1))
+    # quick rows first, then the long clean runs that others wait on
+    tasks = [Task("clean-pins", None, ["pins-check"], 1)]
+    tasks += [Task(row["id"], row, row["target"].split(), 1) for row in active if category(row["file"]) != "rtl"]
+    tasks += [Task("clean-flow", None, clean_flow, 1), Task("clean-tb", None, ["tb-smoke", "tb-short"], 2)]
+    tasks += [Task(row["id"], row, row["target"].split(), 2) for row in active if category(row["file"]) == "rtl"]
 
     planted = Planted(arguments)
     pending = list(tasks)
