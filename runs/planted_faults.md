@@ -1,0 +1,110 @@
+# Planted faults
+
+The fault table tests/faults/faults.tsv was drawn with seed 1 by
+`python3 tools/plant_faults.py draw --seed 1 --rtl 3 --constraints 1 --flow 1`
+and committed on its own in commit d250bf6, before any planted run. The
+operators, the table and the check are described in tests/faults/README.md.
+
+| Row | Operator | File | Change | Target |
+|---|---|---|---|---|
+| F01 | invert-condition | rtl/builder/event_builder.sv | `if (rejoin_asked && !rejoin_allowed)` negated | tb-smoke, tb-short |
+| F02 | invert-condition | rtl/link/link_checker.sv | `else if (take_word && !runaway)` negated | tb-smoke, tb-short |
+| F03 | swap-constant | rtl/trigger/trigger_decoder.sv | reset value of `trigger_write` from `1'b0` to `1'b1` | tb-smoke, tb-short |
+| F04 | move-pin | constraints/concentrator.lpf | `sdram_dq[17]` from R24 to W24, a free ball of bank 3 | pins-check, ports-check |
+| F05 | drop-step | flow/synth.tcl | the `read_slang` command removed | synth, ports-check, ci-pnr |
+
+## Runs
+
+Both runs were made on a machine shared with other builds, with the core
+limit below. The first ran `python3 tools/plant_faults.py check --cores 4`
+on commit d250bf6. The second ran `make planted PLANTED_CORES=3` on commit
+51aabc6, whose table is the same, while `make ci-pnr` of the same commit ran
+beside it. Times are wall-clock seconds per copy.
+
+| Copy | Run 1 | Time | Run 2 | Time |
+|---|---|---|---|---|
+| clean-pins (pins-check) | passes | 0 | passes | 0 |
+| clean-tb (tb-smoke, tb-short) | passes | 348 | passes | 422 |
+| clean-flow (synth, ports-check) | passes | 409 | passes | 611 |
+| F01 | caught by tb-smoke | 143 | caught by tb-smoke | 145 |
+| F02 | caught by tb-smoke | 176 | caught by tb-smoke | 175 |
+| F03 | not caught | 375 | not caught | 462 |
+| F04 | caught by pins-check | 0 | caught by pins-check | 0 |
+| F05 | caught by synth | 0 | caught by synth | 0 |
+| whole check | fails, 4 of 5 caught | 867 | fails, 4 of 5 caught | 1,206 |
+
+The lines that decided each catch, from build/planted/NAME.log:
+
+    F01  mismatch at datagram 0 word 2 (log line 1, fragment 0)
+           expected[2] 200010d1  <--
+           observed[2] c00000ff  <--
+    F02  mismatch at datagram 0 (log line 1, fragment 0): expected sequence 0 flags 3, observed sequence 0 flags 1
+    F04  make_pins: out of date with the rules and database: constraints/concentrator.lpf
+    F05  ERROR: Module `concentrator_top' not found!
+
+The clean copy gave `make_pins: 110 ports on 144 balls, checked`,
+`110 ports, 110 pins, 0 errors` from ports-check, and
+`compare: 200 datagrams, 200 fragments match` for the short case. Every RTL
+copy built its own model under its own build folder, and each model key
+differed from the clean one.
+
+## F03, a fault the testbench does not see
+
+With the reset value of `trigger_write` at one, the write strobe of the
+trigger FIFO is high for the whole mach reset. The FIFO refuses the write
+because its write side is still in reset, so no trigger is added and every
+fragment still matches the model. The lost-trigger strobe
+(`trigger_write && (!trigger_write_ready || trigger_full)`) is high in the
+same cycles, however, and its precounter is cleared only by the power-on
+reset, which on mach ends long before the watchdog releases the mach domain.
+The TRIGGERS_LOST register therefore counts triggers that never existed.
+
+The effect was confirmed in scratch copies of the clean and F03 trees, with
+a `final` display of the register added to the top level and the smoke case
+run:
+
+| Copy | Lost-trigger strobes | TRIGGERS_LOST at the end |
+|---|---|---|
+| clean | 0 | 0 |
+| F03 | 6,585 | 6,561 |
+
+The fault is observable at the register interface, so it is not equivalent
+and stays in the table as an active row. The top-level testbench reads
+FRAMES_BAD and REQUESTS_DROPPED but none of the global counters from
+TRIGGERS to FRAGMENTS, and the reference model does not predict them. The fix
+is for the testbench to read those counters at the end of a case and for the
+model to predict them, which changes tb/ and model/ and is not part of this
+change. Until then `make planted`, and with it `make test`, fails on F03.
+
+## Time in continuous integration
+
+The planted check runs as a third chain of tools/run_checks.sh, beside the
+foreground checks and the synthesis chain, on `PLANTED_CORES` (10 by default)
+of the 15 cores. With ten cores every copy of this table starts at once, so
+the check takes about as long as its longest copy, the clean synthesis at
+about 7 min. The foreground checks took 18 min 49 s here on commit c220d5b,
+with the top-level model already built (tb-short alone 355 s). In CI the
+model is compiled as well, which adds about 100 s. The last full CI run took
+23 min, set by synthesis and place and route. Had the planted check been
+added to the foreground instead, it would have followed those 20 min.
+
+| Part of `make test` | Before | With the planted check |
+|---|---|---|
+| foreground checks | 18 min 49 s, measured here | unchanged |
+| synthesis chain | synthesis 5 min, place and route 16 min (commit 922d95f) | unchanged |
+| planted chain | none | about 7 min, estimated from the copy times above |
+| whole run | 23 min on commit 922d95f | expected unchanged, not measured |
+
+## Not run or not checked
+
+- A full `make test` with the planted chain was not run, because it needs
+  more cores than this machine allowed. The CI time above is an estimate.
+- The clean copy's `ci-pnr` is not part of `make planted`. It is the CI
+  chain's own `ci-pnr` on the same inputs. In run 2 `make ci-pnr` was run in
+  the working tree of commit 51aabc6, whose synthesis key equals the clean
+  copy's. It passed in 24 min 39 s with every clock met, the same
+  frequencies as run 5 of the place and route record (eth 130.06 MHz against
+  125 MHz, sys 77.04 MHz against 60 MHz).
+- F05 was caught by synthesis, so its later targets `ports-check` and
+  `ci-pnr` were not run. No flow row reached `ci-pnr` in this table.
+- No row has been shown equivalent, so no further draw was made.
