@@ -76,13 +76,30 @@ is for the testbench to read those counters at the end of a case and for the
 model to predict them, which changes tb/ and model/ and is not part of this
 change. Until then `make planted`, and with it `make test`, fails on F03.
 
+## Flow faults tried outside the table
+
+Three flow faults that the draw can give but did not were tried by hand in
+copies of the clean tree with its netlist, to see how `ci-pnr` answers. They
+are not rows of the table. Each failed in packing, within 10 s of the start
+of nextpnr:
+
+| Change | nextpnr |
+|---|---|
+| `--lpf $(LPF)` removed | `IOLOGIC functionality (DDR, DELAY, DQS, etc) can only be used with pin-constrained PIO` |
+| `--85k` to `--45k` | `IO pin 'sdram_ba[1]$tr_io' constrained to pin 'AA26', which does not exist for package 'CABGA554'` |
+| `CABGA554` to `CABGA381` | `IO pin 'trigger_in$tr_io' constrained to pin 'V3', which does not exist for package 'CABGA381'` |
+
+`--speed 7` to `--speed 6` was not tried. `ci-pnr` allows missed timing, so
+it would pass after a full place and route, and only the release target
+`make pnr` could fail on it.
+
 ## Time in continuous integration
 
 The planted check runs as a third chain of tools/run_checks.sh, beside the
 foreground checks and the synthesis chain, on `PLANTED_CORES` (10 by default)
 of the 15 cores. With ten cores every copy of this table starts at once, so
-the check takes about as long as its longest copy, the clean synthesis at
-about 7 min. The foreground checks took 18 min 49 s here on commit c220d5b,
+the check takes about as long as its longest copy, the clean synthesis, which
+took 409 s and 611 s in the two runs here. The foreground checks took 18 min 49 s here on commit c220d5b,
 with the top-level model already built (tb-short alone 355 s). In CI the
 model is compiled as well, which adds about 100 s. The last full CI run took
 23 min, set by synthesis and place and route. Had the planted check been
@@ -92,7 +109,7 @@ added to the foreground instead, it would have followed those 20 min.
 |---|---|---|
 | foreground checks | 18 min 49 s, measured here | unchanged |
 | synthesis chain | synthesis 5 min, place and route 16 min (commit 922d95f) | unchanged |
-| planted chain | none | about 7 min, estimated from the copy times above |
+| planted chain | none | 7 to 10 min, estimated from the copy times above |
 | whole run | 23 min on commit 922d95f | expected unchanged, not measured |
 
 ## Not run or not checked
@@ -100,9 +117,10 @@ added to the foreground instead, it would have followed those 20 min.
 - A full `make test` with the planted chain was not run, because it needs
   more cores than this machine allowed. The CI time above is an estimate.
 - The clean copy's `ci-pnr` is not part of `make planted`. It is the CI
-  chain's own `ci-pnr` on the same inputs. In run 2 `make ci-pnr` was run in
-  the working tree of commit 51aabc6, whose synthesis key equals the clean
-  copy's. It passed in 24 min 39 s with every clock met, the same
+  chain's own `ci-pnr` on the same inputs. It was run once in the working
+  tree of commit c220d5b, whose design, constraint and flow files are those
+  of 51aabc6 and whose synthesis key equals the clean copy's, partly beside
+  run 2. It passed in 24 min 39 s with every clock met, the same
   frequencies as run 5 of the place and route record (eth 130.06 MHz against
   125 MHz, sys 77.04 MHz against 60 MHz).
 - F05 was caught by synthesis, so its later targets `ports-check` and

@@ -32,7 +32,7 @@ rows, numbered on from the last one.
 | off-by-one | RTL | a compare `<`, `<=`, `>` or `>=` becomes its neighbour (`<` and `<=`, `>` and `>=`) |
 | swap-constant | RTL | a sized literal is replaced by its complement within its width, and `'0` and `'1` are exchanged |
 | drop-reset-term | RTL | a reset signal is taken out of a condition, or an `if` on a reset alone is never taken |
-| stuck-at | RTL | the value assigned on the line is held at `'0` or `'1` |
+| stuck-at | RTL | the value assigned on the line is held at `'0` or `'1`, where it is not a literal already |
 | move-pin | constraints | a port goes to another ball of the same bank, an unused one where the bank has one |
 | change-iostandard | constraints | LVDS becomes LVCMOS25, LVCMOS33 becomes LVCMOS25, LVCMOS25 becomes LVCMOS33 |
 | drop-pin | constraints | the LOCATE line of a port is removed |
