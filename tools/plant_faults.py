@@ -377,6 +377,8 @@ def plant(row, copy):
         lines[index] = "\n"
     else:
         lines[index] = line.replace(row["operand"], row["replacement"])
+    if "".join(lines) == text:
+        return "the fault changes nothing"
     path.write_text("".join(lines))
     return None
 
@@ -453,6 +455,8 @@ class Planted:
         log.write_text("")
         try:
             self.run_targets(task, copy, log, deadline)
+        except (OSError, subprocess.SubprocessError) as error:
+            task.result, task.detail = "cannot run", str(error)
         finally:
             task.seconds = int(time.time() - start)
             if task.name == "clean-flow":
