@@ -15,23 +15,23 @@ operators, the table and the check are described in tests/faults/README.md.
 
 ## Runs
 
-Both runs were made on a machine shared with other builds, with the core
-limit below. The first ran `python3 tools/plant_faults.py check --cores 4`
-on commit d250bf6. The second ran `make planted PLANTED_CORES=3` on commit
-51aabc6, whose table is the same, while `make ci-pnr` of the same commit ran
-beside it. Times are wall-clock seconds per copy.
+The runs were made on a machine shared with other builds, with the core
+limit given. Run 1 was `python3 tools/plant_faults.py check --cores 4` on
+commit d250bf6, run 2 `make planted PLANTED_CORES=3` on commit 51aabc6, and
+run 3 `make planted PLANTED_CORES=4` on commit c87f496. The table is the same
+in all three, and so are the results. Times are wall-clock seconds per copy.
 
-| Copy | Run 1 | Time | Run 2 | Time |
+| Copy | Result | Run 1 | Run 2 | Run 3 |
 |---|---|---|---|---|
-| clean-pins (pins-check) | passes | 0 | passes | 0 |
-| clean-tb (tb-smoke, tb-short) | passes | 348 | passes | 422 |
-| clean-flow (synth, ports-check) | passes | 409 | passes | 611 |
-| F01 | caught by tb-smoke | 143 | caught by tb-smoke | 145 |
-| F02 | caught by tb-smoke | 176 | caught by tb-smoke | 175 |
-| F03 | not caught | 375 | not caught | 462 |
-| F04 | caught by pins-check | 0 | caught by pins-check | 0 |
-| F05 | caught by synth | 0 | caught by synth | 0 |
-| whole check | fails, 4 of 5 caught | 867 | fails, 4 of 5 caught | 1,206 |
+| clean-pins (pins-check) | passes | 0 | 0 | 0 |
+| clean-tb (tb-smoke, tb-short) | passes | 348 | 422 | 421 |
+| clean-flow (synth, ports-check) | passes | 409 | 611 | 532 |
+| F01 | caught by tb-smoke | 143 | 145 | 130 |
+| F02 | caught by tb-smoke | 176 | 175 | 185 |
+| F03 | not caught | 375 | 462 | 405 |
+| F04 | caught by pins-check | 0 | 0 | 0 |
+| F05 | caught by synth | 0 | 0 | 0 |
+| whole check | fails, 4 of 5 caught | 867 | 1,206 | 958 |
 
 The lines that decided each catch, from build/planted/NAME.log:
 
@@ -99,7 +99,7 @@ The planted check runs as a third chain of tools/run_checks.sh, beside the
 foreground checks and the synthesis chain, on `PLANTED_CORES` (10 by default)
 of the 15 cores. With ten cores every copy of this table starts at once, so
 the check takes about as long as its longest copy, the clean synthesis, which
-took 409 s and 611 s in the two runs here. The foreground checks took 18 min 49 s here on commit c220d5b,
+took 409 s to 611 s in the runs here. The foreground checks took 18 min 49 s here on commit c220d5b,
 with the top-level model already built (tb-short alone 355 s). In CI the
 model is compiled as well, which adds about 100 s. The last full CI run took
 23 min, set by synthesis and place and route. Had the planted check been
@@ -118,8 +118,8 @@ added to the foreground instead, it would have followed those 20 min.
   more cores than this machine allowed. The CI time above is an estimate.
 - The clean copy's `ci-pnr` is not part of `make planted`. It is the CI
   chain's own `ci-pnr` on the same inputs. It was run once in the working
-  tree of commit c220d5b, whose design, constraint and flow files are those
-  of 51aabc6 and whose synthesis key equals the clean copy's, partly beside
+  tree of commit c220d5b, whose RTL, constraints, synthesis script and
+  `ci-pnr` recipe are those of c87f496 and whose synthesis key equals the clean copy's, partly beside
   run 2. It passed in 24 min 39 s with every clock met, the same
   frequencies as run 5 of the place and route record (eth 130.06 MHz against
   125 MHz, sys 77.04 MHz against 60 MHz).
