@@ -118,9 +118,9 @@ added to the foreground instead, it would have followed those 20 min.
   more cores than this machine allowed. The CI time above is an estimate.
 - The clean copy's `ci-pnr` is not part of `make planted`. It is the CI
   chain's own `ci-pnr` on the same inputs. It was run once in the working
-  tree of commit c220d5b, whose RTL, constraints, synthesis script and
-  `ci-pnr` recipe are those of c87f496 and whose synthesis key equals the clean copy's, partly beside
-  run 2. It passed in 24 min 39 s with every clock met, the same
+  tree of commit c220d5b, partly beside run 2. That commit has the RTL,
+  constraints, synthesis script and `ci-pnr` recipe of c87f496, and its
+  synthesis key equals the clean copy's. It passed in 24 min 39 s with every clock met, the same
   frequencies as run 5 of the place and route record (eth 130.06 MHz against
   125 MHz, sys 77.04 MHz against 60 MHz).
 - F05 was caught by synthesis, so its later targets `ports-check` and
