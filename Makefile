@@ -15,7 +15,7 @@ NETLIST := $(BUILD)/$(DESIGN).json
 
 .PHONY: all synth pnr pack picture timing-check release-pnr smoke ooc ooc-sdram pins pins-check primitives test lint lint-slang \
   units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram \
-  ci-pnr ports-check docs-check
+  ci-pnr ports-check docs-check planted
 
 all: pack
 
@@ -114,8 +114,9 @@ CI_CHECKS := lint lint-slang docs-check pins-check primitives reference-test tb-
   tb-smoke tb-short
 CI_CHAIN := synth ports-check ci-pnr
 
+# the planted faults run as a chain of their own beside the other two
 test:
-	bash tools/run_checks.sh $(CI_CHECKS) -- $(CI_CHAIN)
+	bash tools/run_checks.sh $(CI_CHECKS) -- $(CI_CHAIN) -- planted
 
 LINT_SOURCES := flow/lint.vlt $(RTL) $(sort $(wildcard sim/primitives/*.v))
 
@@ -127,6 +128,13 @@ lint-slang:
 
 docs-check:
 	python3 tools/check_docs.py doc/*.rst
+
+# every row of the fault table in its own copy; an RTL row takes two cores,
+# and ten leave the foreground checks and the synthesis chain theirs in CI
+PLANTED_CORES ?= 10
+
+planted:
+	python3 tools/plant_faults.py check --cores $(PLANTED_CORES)
 
 units: unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram
 
