@@ -17,6 +17,7 @@ module counters
   input  logic [LINKS-1:0]    count_max_words,
   input  logic [LINKS-1:0]    count_fifo_full,
   input  logic [LINKS-1:0]    count_unlock_cut,
+  input  logic [LINKS-1:0]    count_resync_cut,
 
   // builder strobes
   input  logic [LINKS-1:0]    count_timeout,
@@ -30,7 +31,6 @@ module counters
   input  logic                trigger_lost,
   input  logic                command_error,
   input  logic                fragment_written,
-  input  logic                ethernet_reset,
   input  logic [31:0]         ethernet_status,
 
   input  logic [LINKS*11-1:0] link_count,
@@ -46,7 +46,6 @@ module counters
 );
 
   localparam int SIDE_LINKS = LINKS / 2;
-  localparam int TRACK_KINDS = 11;
   localparam int BUILDER_SLOTS = 128;
 
   // power-on resets
@@ -60,20 +59,21 @@ module counters
   reset_sync machine_power_sync (.clock(machine_clock), .reset_in(oscillator_reset), .reset_out(machine_power_reset));
 
   // receiver and checker strobes by link and kind
-  // kinds 13 and 14 take the second and third erratic bit of a trk cycle
-  logic [LINKS-1:0][TRACK_KINDS-1:0] track_strobe;
+  // kinds 13 and 14 take the second and third erratic bit of a trk cycle,
+  // and the builder kinds 9 to 12 stay zero here
+  logic [LINKS-1:0][15:0] track_strobe;
 
   for (genvar link = 0; link < LINKS; link++) begin : track_strobes
-    assign track_strobe[link] = {count_erratic[link] == 2'd3, count_erratic[link][1], count_unlock_cut[link],
-                                 count_fifo_full[link], count_max_words[link], count_format[link], count_unlock[link],
-                                 count_erratic[link] != 2'd0, count_framing[link], count_parity[link],
-                                 count_repaired[link]};
+    assign track_strobe[link] = {count_resync_cut[link], count_erratic[link] == 2'd3, count_erratic[link][1], 4'd0,
+                                 count_unlock_cut[link], count_fifo_full[link], count_max_words[link],
+                                 count_format[link], count_unlock[link], count_erratic[link] != 2'd0,
+                                 count_framing[link], count_parity[link], count_repaired[link]};
   end
 
   // side scanners and crossings
   logic        clear_toggle;
   logic        left_write, right_write, left_ready, right_ready;
-  logic [18:0] left_record, right_record, left_head, right_head;
+  logic [26:0] left_record, right_record, left_head, right_head;
   logic [4:0]  left_used, right_used;
   logic        left_valid, right_valid, left_take, right_take;
 
@@ -88,13 +88,13 @@ module counters
     .record_write(right_write), .record(right_record));
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(19), .ADDR_BITS(4)) left_fifo (
+  async_fifo #(.WIDTH(27), .ADDR_BITS(4)) left_fifo (
     .write_clock(track_clock_left), .write_reset(left_power_reset), .write_ready(left_ready),
     .write_enable(left_write), .write_data(left_record), .write_full(), .write_count(left_used),
     .read_clock(system_clock), .read_reset(system_power_reset), .read_ready(),
     .read_enable(left_take), .read_data(left_head), .read_valid(left_valid), .read_count());
 
-  async_fifo #(.WIDTH(19), .ADDR_BITS(4)) right_fifo (
+  async_fifo #(.WIDTH(27), .ADDR_BITS(4)) right_fifo (
     .write_clock(track_clock_right), .write_reset(right_power_reset), .write_ready(right_ready),
     .write_enable(right_write), .write_data(right_record), .write_full(), .write_count(right_used),
     .read_clock(system_clock), .read_reset(system_power_reset), .read_ready(),
@@ -194,57 +194,91 @@ module counters
       builder_copy[builder_slot] <= builder_value;
   end
 
+  // builder kinds 9 to 12 lie in pairs 4 to 6
+  logic [2:0] builder_pair;
+
+  always_comb
+    case (builder_slot[1:0])
+      2'd0:    builder_pair = 3'd4;
+      2'd3:    builder_pair = 3'd6;
+      default: builder_pair = 3'd5;
+    endcase
+
   // record of this turn
-  logic       select_valid, select_clear, select_last;
+  // a record carries the even and the odd kind of one pair, and each
+  // source writes only the halves it owns, so the side and the builder
+  // never update one counter
+  logic       select_valid, select_clear, select_last, select_even_owned, select_odd_owned;
   logic [1:0] select_source;
-  logic [8:0] select_slot, select_difference;
+  logic [7:0] select_word;
+  logic [8:0] select_even, select_odd;
 
   always_comb begin
     select_source = turn;
     case (turn)
       2'd0: begin
-        select_valid      = left_valid;
-        {select_clear, select_last} = left_head[18:17];
-        select_slot       = {1'b0, left_head[16:9]};
-        select_difference = left_head[8:0];
+        select_valid = left_valid;
+        {select_clear, select_last} = left_head[26:25];
+        select_word  = {1'b0, left_head[24:18]};
+        select_odd   = left_head[17:9];
+        select_even  = left_head[8:0];
       end
       2'd1: begin
-        select_valid      = right_valid;
-        {select_clear, select_last} = right_head[18:17];
-        select_slot       = {1'b1, right_head[16:9]};
-        select_difference = right_head[8:0];
+        select_valid = right_valid;
+        {select_clear, select_last} = right_head[26:25];
+        select_word  = {1'b1, right_head[24:18]};
+        select_odd   = right_head[17:9];
+        select_even  = right_head[8:0];
       end
       default: begin
-        select_valid      = builder_difference != '0 || builder_clearing;
-        select_clear      = builder_clearing;
-        select_last       = builder_clear_left == 8'd1;
-        select_slot       = {builder_slot[6:2], 4'd9 + 4'(builder_slot[1:0])};
-        select_difference = builder_difference;
+        select_valid = builder_difference != '0 || builder_clearing;
+        select_clear = builder_clearing;
+        select_last  = builder_clear_left == 8'd1;
+        select_word  = {builder_slot[6:2], builder_pair};
+        select_odd   = builder_slot[0] ? 9'd0 : builder_difference;
+        select_even  = builder_slot[0] ? builder_difference : 9'd0;
       end
     endcase
+
+    if (turn == 2'd2) begin
+      select_even_owned = builder_slot[0];
+      select_odd_owned  = !builder_slot[0];
+    end else begin
+      select_even_owned = select_word[2:0] != 3'd6;
+      select_odd_owned  = select_word[2:0] != 3'd4;
+    end
   end
 
-  // update of the counter block
-  // records of one slot are at least 128 apart, so the read, add and write
-  // need no forwarding
-  (* no_rw_check *) logic [31:0] count_memory [512];
+  // update of the counter blocks, even kinds in one and odd kinds in the other
+  // records of one counter are at least 112 records apart, so the read,
+  // add and write need no forwarding
+  (* no_rw_check *) logic [31:0] count_even [256];
+  (* no_rw_check *) logic [31:0] count_odd [256];
 
   initial
-    for (int i = 0; i < 512; i++)
-      count_memory[i] = '0;
+    for (int i = 0; i < 256; i++) begin
+      count_even[i] = '0;
+      count_odd[i]  = '0;
+    end
 
   logic        merge_valid, merge_clear, merge_last, read_valid, read_clear, read_last;
   logic        update_valid, update_clear, update_last;
   logic [1:0]  merge_source, read_source, update_source;
-  logic [8:0]  merge_slot, read_slot, update_slot;
-  logic [8:0]  merge_difference, read_difference, update_difference;
-  logic [31:0] count_read, host_read, update_count, updated_count;
+  logic [1:0]  merge_owned, read_owned, update_owned;
+  logic [7:0]  merge_word, read_word, update_word;
+  logic [8:0]  merge_even, merge_odd, read_even, read_odd, update_even, update_odd;
+  logic [31:0] even_read, odd_read, host_even, host_odd;
+  logic [31:0] update_even_count, update_odd_count, updated_even, updated_odd;
 
   always_ff @(posedge system_clock) begin
-    count_read <= count_memory[merge_slot];
-    host_read  <= count_memory[forward_address[8:0]];
-    if (update_valid)
-      count_memory[update_slot] <= updated_count;
+    even_read <= count_even[merge_word];
+    odd_read  <= count_odd[merge_word];
+    host_even <= count_even[forward_address[8:1]];
+    host_odd  <= count_odd[forward_address[8:1]];
+    if (update_valid && update_owned[0])
+      count_even[update_word] <= updated_even;
+    if (update_valid && update_owned[1])
+      count_odd[update_word] <= updated_odd;
   end
 
   always_ff @(posedge system_clock or posedge system_power_reset) begin
@@ -253,58 +287,73 @@ module counters
       merge_clear       <= 1'b0;
       merge_last        <= 1'b0;
       merge_source      <= '0;
-      merge_slot        <= '0;
-      merge_difference  <= '0;
+      merge_owned       <= '0;
+      merge_word        <= '0;
+      merge_even        <= '0;
+      merge_odd         <= '0;
       read_valid        <= 1'b0;
       read_clear        <= 1'b0;
       read_last         <= 1'b0;
       read_source       <= '0;
-      read_slot         <= '0;
-      read_difference   <= '0;
+      read_owned        <= '0;
+      read_word         <= '0;
+      read_even         <= '0;
+      read_odd          <= '0;
       update_valid      <= 1'b0;
       update_clear      <= 1'b0;
       update_last       <= 1'b0;
       update_source     <= '0;
-      update_slot       <= '0;
-      update_difference <= '0;
-      update_count      <= '0;
+      update_owned      <= '0;
+      update_word       <= '0;
+      update_even       <= '0;
+      update_odd        <= '0;
+      update_even_count <= '0;
+      update_odd_count  <= '0;
     end else begin
       merge_valid       <= select_valid;
       merge_clear       <= select_clear;
       merge_last        <= select_last;
       merge_source      <= select_source;
-      merge_slot        <= select_slot;
-      merge_difference  <= select_difference;
+      merge_owned       <= {select_odd_owned, select_even_owned};
+      merge_word        <= select_word;
+      merge_even        <= select_even;
+      merge_odd         <= select_odd;
 
       read_valid        <= merge_valid;
       read_clear        <= merge_clear;
       read_last         <= merge_last;
       read_source       <= merge_source;
-      read_slot         <= merge_slot;
-      read_difference   <= merge_difference;
+      read_owned        <= merge_owned;
+      read_word         <= merge_word;
+      read_even         <= merge_even;
+      read_odd          <= merge_odd;
 
       update_valid      <= read_valid;
       update_clear      <= read_clear;
       update_last       <= read_last;
       update_source     <= read_source;
-      update_slot       <= read_slot;
-      update_difference <= read_difference;
-      update_count      <= count_read;
+      update_owned      <= read_owned;
+      update_word       <= read_word;
+      update_even       <= read_even;
+      update_odd        <= read_odd;
+      update_even_count <= even_read;
+      update_odd_count  <= odd_read;
     end
   end
 
-  logic [32:0] sum;
-
-  assign sum = {1'b0, update_count} + 33'(update_difference);
-
-  always_comb begin
-    if (update_clear)
-      updated_count = '0;
+  function automatic logic [31:0] counted(input logic [31:0] count, input logic [8:0] difference, input logic clear);
+    logic [32:0] sum;
+    sum = {1'b0, count} + 33'(difference);
+    if (clear)
+      counted = '0;
     else if (sum[32])
-      updated_count = '1;
+      counted = '1;
     else
-      updated_count = sum[31:0];
-  end
+      counted = sum[31:0];
+  endfunction
+
+  assign updated_even = counted(update_even_count, update_even, update_clear);
+  assign updated_odd  = counted(update_odd_count, update_odd, update_clear);
 
   // turns, builder visits and clear passes
   // a clear during a pass starts another pass when this one ends, so a
@@ -362,22 +411,9 @@ module counters
   end
 
   // ethernet counts
-  // the ethernet unit clears its counts on a sys or eth reset, so its
-  // values are taken without counting until a fresh snapshot has arrived
-  logic            ethernet_reset_seen, settle_reset;
-  logic [5:0]      settle;
+  // they are free-running and cleared only at power-on, so the copy taken
+  // on every cycle gives the difference across a sys or eth reset as well
   logic [3:0][7:0] ethernet_copy;
-
-  reset_sync ethernet_reset_sync (.clock(system_clock), .reset_in(ethernet_reset), .reset_out(ethernet_reset_seen));
-
-  assign settle_reset = system_power_reset || system_reset || ethernet_reset_seen;
-
-  always_ff @(posedge system_clock or posedge settle_reset) begin
-    if (settle_reset)
-      settle <= '1;
-    else if (settle != '0)
-      settle <= settle - 6'd1;
-  end
 
   // global counters
   logic [7:0][7:0]  global_step;
@@ -389,7 +425,7 @@ module counters
       global_step[i] = {4'd0, machine_value[i] - machine_copy[i]};
     global_step[3] = 8'(fragment_written);
     for (int i = 0; i < 4; i++)
-      global_step[4+i] = settle != '0 ? 8'd0 : ethernet_status[8*i +: 8] - ethernet_copy[i];
+      global_step[4+i] = ethernet_status[8*i +: 8] - ethernet_copy[i];
     for (int i = 0; i < 8; i++)
       global_sum[i] = {1'b0, global_count[i]} + 33'(global_step[i]);
   end
@@ -413,24 +449,34 @@ module counters
   end
 
   // occupancy peaks
+  // the power-on reset is taken synchronously here, so that it shares the
+  // flip-flop reset with the clear and a peak needs no logic beyond the
+  // carry chain of its comparison
   logic [LINKS-1:0][10:0] occupancy, peak;
+  logic                   peak_clear;
 
-  assign occupancy = link_count;
+  assign occupancy  = link_count;
+  assign peak_clear = system_power_reset || counter_clear;
 
-  always_ff @(posedge system_clock or posedge system_power_reset) begin
-    if (system_power_reset)
-      peak <= '0;
-    else
-      for (int i = 0; i < LINKS; i++)
-        if (counter_clear)
-          peak[i] <= '0;
-        else if (occupancy[i] > peak[i])
-          peak[i] <= occupancy[i];
+  for (genvar link = 0; link < LINKS; link++) begin : peaks
+    logic        below;
+    logic [10:0] highest;
+
+    assign below = 1'(({1'b0, highest} - {1'b0, occupancy[link]}) >> 11);
+
+    always_ff @(posedge system_clock) begin
+      if (peak_clear)
+        highest <= '0;
+      else if (below)
+        highest <= occupancy[link];
+    end
+
+    assign peak[link] = highest;
   end
 
   // register reads
   // the reply follows the request by two cycles, and a read that meets the
-  // merger's write of its slot returns the new value
+  // merger's write of its counter returns the new value
   logic        request_taken, host_collision;
   logic [31:0] host_forward, global_selected;
   logic [10:0] occupancy_selected;
@@ -443,16 +489,21 @@ module counters
       global_selected    <= '0;
       occupancy_selected <= '0;
     end else begin
-      host_collision     <= update_valid && update_slot == forward_address[8:0];
-      host_forward       <= updated_count;
+      host_collision     <= update_valid && update_owned[forward_address[0]] && update_word == forward_address[8:1];
+      host_forward       <= forward_address[0] ? updated_odd : updated_even;
       global_selected    <= forward_address[3] ? 32'd0 : global_count[forward_address[2:0]];
       occupancy_selected <= forward_address[5] ? peak[forward_address[4:0]] : occupancy[forward_address[4:0]];
     end
   end
 
+  logic host_odd_selected;
+
+  always_ff @(posedge system_clock)
+    host_odd_selected <= forward_address[0];
+
   always_comb begin
     if (forward_address[15:9] == 7'h08)
-      read_value = host_collision ? host_forward : host_read;
+      read_value = host_collision ? host_forward : host_odd_selected ? host_odd : host_even;
     else if (forward_address[15:6] == 10'h008)
       read_value = {21'd0, occupancy_selected};
     else if (forward_address[15:4] == 12'h005)

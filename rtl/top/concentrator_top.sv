@@ -474,6 +474,11 @@ module concentrator_top
 
   assign trigger_lost = trigger_write && (!trigger_write_ready || trigger_full);
 
+  // resync cuts are counted once the checkers report them
+  logic [31:0] count_resync_cut;
+
+  assign count_resync_cut = '0;
+
   counters error_counters (
     .system_clock          (system_clock),
     .system_reset          (system_reset),
@@ -489,6 +494,7 @@ module concentrator_top
     .count_max_words       (count_max_words),
     .count_fifo_full       (count_fifo_full),
     .count_unlock_cut      (count_unlock_cut),
+    .count_resync_cut      (count_resync_cut),
     .count_timeout         (count_timeout),
     .count_misaligned      (count_misaligned),
     .count_beyond          (count_beyond),
@@ -498,7 +504,6 @@ module concentrator_top
     .trigger_lost          (trigger_lost),
     .command_error         (command_error),
     .fragment_written      (trailer_written),
-    .ethernet_reset        (ethernet_reset),
     .ethernet_status       (ethernet_status),
     .link_count            (link_count),
     .counter_clear         (counter_clear),

@@ -17,7 +17,7 @@ module counters_tb;
 
   logic [LINKS-1:0] count_repaired, count_parity, count_framing, count_unlock;
   logic [LINKS-1:0][1:0] erratic_amount;
-  logic [LINKS-1:0] count_format, count_max_words, count_fifo_full, count_unlock_cut;
+  logic [LINKS-1:0] count_format, count_max_words, count_fifo_full, count_unlock_cut, count_resync_cut;
   logic [LINKS-1:0] count_timeout = '0, count_misaligned = '0, count_beyond = '0, count_slow = '0;
   logic             trigger_written, trigger_lost, command_error, fragment_written;
   logic [31:0]      ethernet_status = '0;
@@ -42,6 +42,7 @@ module counters_tb;
     .count_max_words       (count_max_words),
     .count_fifo_full       (count_fifo_full),
     .count_unlock_cut      (count_unlock_cut),
+    .count_resync_cut      (count_resync_cut),
     .count_timeout         (count_timeout),
     .count_misaligned      (count_misaligned),
     .count_beyond          (count_beyond),
@@ -51,7 +52,6 @@ module counters_tb;
     .trigger_lost          (trigger_lost),
     .command_error         (command_error),
     .fragment_written      (fragment_written),
-    .ethernet_reset        (ethernet_reset),
     .ethernet_status       (ethernet_status),
     .link_count            (link_count),
     .counter_clear         (counter_clear),
@@ -62,9 +62,9 @@ module counters_tb;
     .counter_read_data     (counter_read_data)
   );
 
-  // a clear pass takes 3 sys cycles per side slot and per record queued
-  // ahead of it, plus the crossings
-  localparam int CLEAR_LEAST = 3 * 176;
+  // a clear pass takes at least the 128 builder visits of 3 sys cycles, and
+  // at most the bound of the old single-kind records
+  localparam int CLEAR_LEAST = 3 * 128;
   localparam int CLEAR_MOST  = 3 * (176 + 16) + 16;
 
   // bookkeeping
@@ -93,8 +93,9 @@ module counters_tb;
 
   // receiver and checker strobes
   // the kinds other than erratic fire once per 7 cycles, which is faster
-  // than one frame; erratic mode 0 gives one erratic bit per cycle, mode 1
-  // three, the highest rate, and mode 2 walks 0 to 3 per link
+  // than one frame, and resync cuts once per 11; erratic mode 0 gives one
+  // erratic bit per cycle, mode 1 three, the highest rate, and mode 2 walks
+  // 0 to 3 per link
   int left_cycle = 0, right_cycle = 0;
   int erratic_mode = 1;
 
@@ -128,6 +129,8 @@ module counters_tb;
         if (fire)
           expected[16 * link + kind]++;
       end
+      count_resync_cut[link] <= active && (cycle + 2 * link) % 11 == 0;
+      expected[16 * link + 15] += longint'(active && (cycle + 2 * link) % 11 == 0);
       bits = active ? erratic_bits(cycle, link) : 0;
       erratic_amount[link] <= 2'(bits);
       expected[16 * link + 3]  += longint'(bits >= 1);
@@ -192,10 +195,10 @@ module counters_tb;
   end
 
   // fragments and ethernet counts on sys
-  // the ethernet counts wrap at 256, go to zero on an eth reset and read
-  // zero during a sys reset, and reach sys as a snapshot every 8 cycles
+  // the ethernet counts wrap at 256, stop during an eth reset and keep
+  // their value through it and through a sys reset, and reach sys as a
+  // snapshot every 8 cycles
   logic [31:0] ethernet_source = '0;
-  bit ethernet_quiet = 0;
   int snapshot_cycle = 0, sys_cycle = 0;
 
   always @(posedge system_clock) begin
@@ -208,16 +211,14 @@ module counters_tb;
     global_expected[3] += longint'(fragment);
 
     for (int i = 0; i < 4; i++) begin
-      bump = global_traffic && !ethernet_quiet && !ethernet_reset && $urandom % 8 < 1 + i;
-      next_source[8*i +: 8] = ethernet_reset ? 8'd0 : ethernet_source[8*i +: 8] + 8'(bump);
+      bump = global_traffic && !ethernet_reset && $urandom % 8 < 1 + i;
+      next_source[8*i +: 8] = ethernet_source[8*i +: 8] + 8'(bump);
       global_expected[4 + i] += longint'(bump);
     end
     ethernet_source <= next_source;
 
     snapshot_cycle++;
-    if (system_reset)
-      ethernet_status <= '0;
-    else if (snapshot_cycle % 8 == 0)
+    if (snapshot_cycle % 8 == 0)
       ethernet_status <= ethernet_source;
   end
 
@@ -315,7 +316,8 @@ module counters_tb;
   endtask
 
   // a read that meets the scanner's write of its slot must return the
-  // written value
+  // written value; the reads repeat every 13 sys cycles, which is prime to
+  // the 336 cycles between two updates of one counter at the highest rate
   bit collision_watch = 0;
   int collisions = 0;
   logic [31:0] collision_value;
@@ -324,9 +326,10 @@ module counters_tb;
   // the monitors look at the falling edge, where the values that the next
   // rising edge takes are settled
   always @(negedge system_clock) begin
-    if (collision_watch && counter_request && dut.update_valid && dut.update_slot == forward_address[8:0]) begin
+    if (collision_watch && counter_request && dut.update_valid && dut.update_owned[forward_address[0]]
+        && dut.update_word == forward_address[8:1]) begin
       collision_pending = 1'b1;
-      collision_value   = dut.updated_count;
+      collision_value   = forward_address[0] ? dut.updated_odd : dut.updated_even;
     end
     if (counter_reply && collision_pending) begin
       collision_pending = 1'b0;
@@ -355,14 +358,16 @@ module counters_tb;
   int largest_erratic = 0, largest_other = 0;
 
   always @(posedge track_clock_left) begin
-    if (dut.left_write && !dut.left_record[18]) begin
-      int kind, difference;
-      kind = int'(dut.left_record[12:9]);
-      difference = int'(dut.left_record[8:0]);
-      if (kind == 3 || kind >= 13) begin
-        if (difference > largest_erratic) largest_erratic = difference;
-      end else if (difference > largest_other)
-        largest_other = difference;
+    if (dut.left_write && !dut.left_record[26]) begin
+      for (int half = 0; half < 2; half++) begin
+        int kind, difference;
+        kind = 2 * int'(dut.left_record[20:18]) + half;
+        difference = int'(half == 1 ? dut.left_record[17:9] : dut.left_record[8:0]);
+        if (kind == 3 || kind == 13 || kind == 14) begin
+          if (difference > largest_erratic) largest_erratic = difference;
+        end else if (difference > largest_other)
+          largest_other = difference;
+      end
     end
   end
 
@@ -424,23 +429,14 @@ module counters_tb;
 
     start_case("sys reset and eth reset alone in mid-traffic");
     run_traffic(5);
-    // the last counts must reach a snapshot before the reset
-    ethernet_quiet = 1;
-    wait_sys(30);
     system_reset = 1;
     #2560;
     @(posedge system_clock);
     system_reset = 0;
-    #2000;
-    ethernet_quiet = 0;
     run_traffic(5);
-    ethernet_quiet = 1;
-    wait_sys(30);
     ethernet_reset = 1;
-    #200;
+    #2560;
     ethernet_reset = 0;
-    #2000;
-    ethernet_quiet = 0;
     run_traffic(5);
     stop_traffic;
     check_all("resets");
@@ -466,8 +462,8 @@ module counters_tb;
     track_traffic = 1;
     collision_watch = 1;
     previous = 0;
-    for (int i = 0; i < 600; i++) begin
-      wait_sys(i % 2);
+    for (int i = 0; i < 1500; i++) begin
+      wait_sys(int'(i % 4 == 0));
       read_register(16'h1000 + 16'(16 * 3 + 3), value);
       if (value < previous)
         fail($sformatf("counter went back from %0d to %0d", previous, value));
@@ -548,8 +544,8 @@ module counters_tb;
     counter_clear <= 1'b0;
     wait (!counter_clear_running);
     #20000;
-    dut.count_memory[16 * 7 + 3]  = 32'hffff_fff0;
-    dut.count_memory[16 * 20 + 14] = 32'hffff_ff80;
+    dut.count_odd[8 * 7 + 1]   = 32'hffff_fff0;
+    dut.count_even[8 * 20 + 7] = 32'hffff_ff80;
     dut.global_count[0] = 32'hffff_fffe;
     run_traffic(3);
     stop_traffic;
