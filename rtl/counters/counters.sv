@@ -394,7 +394,7 @@ module counters
   assign counter_clear_running = clear_pending != '0 || clear_again;
 
   // trigger counts from mach
-  logic [2:0][3:0] machine_gray, machine_seen, machine_value, machine_copy;
+  logic [2:0][3:0] machine_gray, machine_seen, machine_value;
 
   gray_precounter #(.WIDTH(4)) triggers_precounter (
     .clock(machine_clock), .reset(machine_power_reset), .strobe(trigger_written), .gray(machine_gray[0]));
@@ -410,42 +410,72 @@ module counters
     gray_to_binary #(.WIDTH(4)) decode (.gray(machine_seen[i]), .binary(machine_value[i]));
   end
 
-  // ethernet counts
-  // they are free-running and cleared only at power-on, so the copy taken
-  // on every cycle gives the difference across a sys or eth reset as well
-  logic [3:0][7:0] ethernet_copy;
+  // global sources
+  // every source runs freely, the ethernet counts included, which only the
+  // power-on reset clears in the ethernet unit
+  logic [3:0]      fragment_total;
+  logic [7:0][7:0] source_value, source_copy;
 
-  // global counters
-  logic [7:0][7:0]  global_step;
-  logic [7:0][31:0] global_count;
-  logic [32:0]      global_sum [8];
+  always_ff @(posedge system_clock or posedge system_power_reset) begin
+    if (system_power_reset)
+      fragment_total <= '0;
+    else
+      fragment_total <= fragment_total + 4'(fragment_written);
+  end
 
   always_comb begin
     for (int i = 0; i < 3; i++)
-      global_step[i] = {4'd0, machine_value[i] - machine_copy[i]};
-    global_step[3] = 8'(fragment_written);
+      source_value[i] = {4'd0, machine_value[i]};
+    source_value[3] = {4'd0, fragment_total};
     for (int i = 0; i < 4; i++)
-      global_step[4+i] = ethernet_status[8*i +: 8] - ethernet_copy[i];
+      source_value[4+i] = ethernet_status[8*i +: 8];
+  end
+
+  // global counters
+  // one counter per sys cycle, in turn, adds the change of its source since
+  // its previous turn. A clear marks every counter fresh and takes new
+  // copies of the sources, and a fresh counter reads zero and restarts from
+  // the change at its next turn.
+  logic [2:0]  global_index;
+  logic [7:0]  global_fresh;
+  logic [7:0]  global_step;
+  logic [32:0] global_sum;
+  logic [31:0] global_next;
+  logic        global_clear;
+
+  (* no_rw_check *) logic [31:0] global_memory [8];
+
+  initial
     for (int i = 0; i < 8; i++)
-      global_sum[i] = {1'b0, global_count[i]} + 33'(global_step[i]);
+      global_memory[i] = '0;
+
+  assign global_clear = system_power_reset || counter_clear;
+
+  always_comb begin
+    global_step = source_value[global_index] - source_copy[global_index];
+    if (global_index < 3'd4)
+      global_step[7:4] = '0;
+    global_sum = (global_fresh[global_index] ? 33'd0 : {1'b0, global_memory[global_index]}) + 33'(global_step);
+    global_next = global_sum[32] ? '1 : global_sum[31:0];
+  end
+
+  always_ff @(posedge system_clock) begin
+    global_memory[global_index] <= global_next;
+
+    if (global_clear) begin
+      global_fresh <= '1;
+      source_copy  <= source_value;
+    end else begin
+      global_fresh[global_index] <= 1'b0;
+      source_copy[global_index]  <= source_value[global_index];
+    end
   end
 
   always_ff @(posedge system_clock or posedge system_power_reset) begin
-    if (system_power_reset) begin
-      machine_copy  <= '0;
-      ethernet_copy <= '0;
-      global_count  <= '0;
-    end else begin
-      machine_copy  <= machine_value;
-      ethernet_copy <= ethernet_status;
-      for (int i = 0; i < 8; i++)
-        if (counter_clear)
-          global_count[i] <= '0;
-        else if (global_sum[i][32])
-          global_count[i] <= '1;
-        else
-          global_count[i] <= global_sum[i][31:0];
-    end
+    if (system_power_reset)
+      global_index <= '0;
+    else
+      global_index <= global_index + 3'd1;
   end
 
   // occupancy peaks
@@ -491,7 +521,8 @@ module counters
     end else begin
       host_collision     <= update_valid && update_owned[forward_address[0]] && update_word == forward_address[8:1];
       host_forward       <= forward_address[0] ? updated_odd : updated_even;
-      global_selected    <= forward_address[3] ? 32'd0 : global_count[forward_address[2:0]];
+      global_selected    <= forward_address[3] || global_fresh[forward_address[2:0]] ? 32'd0
+                                                                          : global_memory[forward_address[2:0]];
       occupancy_selected <= forward_address[5] ? peak[forward_address[4:0]] : occupancy[forward_address[4:0]];
     end
   end

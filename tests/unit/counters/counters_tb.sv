@@ -488,6 +488,12 @@ module counters_tb;
     clear_cycles = 0;
     @(posedge system_clock);
     for (int i = 0; i < 8; i++) global_late[i] = global_expected[i];
+    // a global counter read at once holds no count from before the clear
+    read_register(16'h0050, value);
+    if (longint'(value) > global_expected[0] - global_early[0])
+      fail($sformatf("trigger counter reads %0d just after the clear, counted since %0d", value,
+                     global_expected[0] - global_early[0]));
+    clear_cycles = 3;
     while (counter_clear_running) begin
       @(posedge system_clock);
       clear_cycles++;
@@ -546,7 +552,7 @@ module counters_tb;
     #20000;
     dut.count_odd[8 * 7 + 1]   = 32'hffff_fff0;
     dut.count_even[8 * 20 + 7] = 32'hffff_ff80;
-    dut.global_count[0] = 32'hffff_fffe;
+    dut.global_memory[0] = 32'hffff_fffe;
     run_traffic(3);
     stop_traffic;
     read_register(16'h1000 + 16'(16 * 7 + 3), value);
