@@ -433,12 +433,13 @@ module counters
 
   // global counters
   // one counter per sys cycle, in turn, adds the change of its source since
-  // its previous turn. A clear marks every counter fresh and takes new
-  // copies of the sources, and a fresh counter reads zero and restarts from
-  // the change at its next turn.
-  logic [2:0]  global_index;
+  // its previous turn, and the change is taken a cycle ahead of the addition.
+  // A clear marks every counter fresh, takes new copies of the sources and
+  // drops the change in flight, and a fresh counter reads zero and restarts
+  // from the change at its next turn.
+  logic [2:0]  step_index, global_index;
   logic [7:0]  global_fresh;
-  logic [7:0]  global_step;
+  logic [7:0]  step_value, global_step;
   logic [32:0] global_sum;
   logic [31:0] global_next;
   logic        global_clear;
@@ -452,9 +453,9 @@ module counters
   assign global_clear = system_power_reset || counter_clear;
 
   always_comb begin
-    global_step = source_value[global_index] - source_copy[global_index];
-    if (global_index < 3'd4)
-      global_step[7:4] = '0;
+    step_value = source_value[step_index] - source_copy[step_index];
+    if (step_index < 3'd4)
+      step_value[7:4] = '0;
     global_sum = (global_fresh[global_index] ? 33'd0 : {1'b0, global_memory[global_index]}) + 33'(global_step);
     global_next = global_sum[32] ? '1 : global_sum[31:0];
   end
@@ -465,17 +466,22 @@ module counters
     if (global_clear) begin
       global_fresh <= '1;
       source_copy  <= source_value;
+      global_step  <= '0;
     end else begin
       global_fresh[global_index] <= 1'b0;
-      source_copy[global_index]  <= source_value[global_index];
+      source_copy[step_index]    <= source_value[step_index];
+      global_step                <= step_value;
     end
   end
 
   always_ff @(posedge system_clock or posedge system_power_reset) begin
-    if (system_power_reset)
-      global_index <= '0;
-    else
-      global_index <= global_index + 3'd1;
+    if (system_power_reset) begin
+      step_index   <= '0;
+      global_index <= 3'd7;
+    end else begin
+      step_index   <= step_index + 3'd1;
+      global_index <= step_index;
+    end
   end
 
   // occupancy peaks

@@ -121,8 +121,16 @@ module side_scanner #(
         assign kind_strobe[link] = strobe[link][kind];
       end
 
-      assign early_row  = early[row];
-      assign strobe_row = kind_strobe[row];
+      // the links are combined through the one-hot row select, which maps
+      // to about half the LUTs of an indexed select
+      always_comb begin
+        early_row  = '0;
+        strobe_row = 1'b0;
+        for (int link = 0; link < LINKS; link++) begin
+          early_row  = early_row | (early[link] & {EARLY_WIDTH{row_select[link]}});
+          strobe_row = strobe_row | (kind_strobe[link] && row_select[link]);
+        end
+      end
 
       initial
         for (int i = 0; i < LINKS; i++)
