@@ -285,8 +285,10 @@ Address        Name                Acc.  Default      Contents
 =============  ==================  ====  ===========  ===============================================
 
 The device MAC default is 02:48:44:41:51:00. The counters at 0x0050 to 0x0057,
-the peaks and the error counters are cleared by a counter clear. The error
-counter kinds are listed in the specification, section Counters.
+the peaks and the error counters are cleared by a counter clear. A reset of
+one domain alone neither adds nor drops a count. The error counter kinds are
+listed in the specification, section Counters, and kind 15 of each link
+counts its resync cuts.
 
 CONTROL fields
 ~~~~~~~~~~~~~~

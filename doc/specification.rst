@@ -812,99 +812,163 @@ counts is almost full.
 Counters
 --------
 
-Error counters are 32 bits wide and stop at 2^32 - 1. They are kept in one
-block RAM on sys with 512 slots, slot 16 x link + kind.
+Error counters are 32 bits wide and stop at 2^32 - 1. Counter 16 x link +
+kind is kept on sys in one of two block RAMs, the even kinds in one and the
+odd kinds in the other, at word 8 x link + kind / 2. The two counters of a
+word form a pair, so pair p holds kinds 2p and 2p + 1.
 
-====  ==================  ========  ======================
-Kind  Counts              Source    Pre-counter width
-====  ==================  ========  ======================
-0     repaired frames     receiver  7
-1     unrepaired parity   receiver  7
-2     framing errors      receiver  7
-3     first erratic bit   receiver  9
+====  ==================  ========  ===========  ===========
+Kind  Counts              Source    Pre-counter  Accumulator
+====  ==================  ========  ===========  ===========
+0     repaired frames     receiver  2            7
+1     unrepaired parity   receiver  2            7
+2     framing errors      receiver  2            7
+3     first erratic bit   receiver  4            9
       of a trk cycle
-4     losses of lock      receiver  7
-5     format errors       checker   7
-6     maximum words       checker   7
-7     input FIFO full     checker   7
-8     unlock in event     checker   7
+4     losses of lock      receiver  2            7
+5     format errors       checker   2            7
+6     maximum words       checker   2            7
+7     input FIFO full     checker   2            7
+8     unlock in event     checker   2            7
 9     link timeouts       builder   9
 10    misalignments       builder   9
 11    beyond trigger      builder   9
 12    slow link           builder   9
-13    second erratic bit  receiver  9
+13    second erratic bit  receiver  4            9
       of a trk cycle
-14    third erratic bit   receiver  9
+14    third erratic bit   receiver  4            9
       of a trk cycle
-====  ==================  ========  ======================
+15    resync cuts         checker   2            7
+====  ==================  ========  ===========  ===========
 
 The number of erratic bits of a link is the sum of kinds 3, 13 and 14. Up to
 three erratic bits are decided in one trk cycle, and each erratic bit of a
-cycle has its own pre-counter. Kind 15 is unused and reads zero. The format
-error counter counts each format error found, while the error word reports
-only the first of an event.
+cycle has its own pre-counter. The format error counter counts each format
+error found, while the error word reports only the first of an event. Kind 15
+counts the events that a resync flush cut short, from one strobe per link and
+cut on the trk clock of the link's side.
+
+Side counting
+~~~~~~~~~~~~~
 
 Each side of the chip counts its own links on its own trk clock, links 0 to
-15 on trk_l and 16 to 31 on trk_r. A side keeps a binary pre-counter for each
-link and each of kinds 0 to 8, 13 and 14, 176 in all, which a strobe advances
-by one. A side scanner visits one pre-counter per trk cycle, in order of link
-and kind. When the pre-counter holds a count, the scanner writes a record
-with the link, the kind and the count into a 16-entry dual-clock FIFO to sys,
-and the pre-counter starts again from the strobe of that cycle. A visit that
-finds the FIFO without room for a record is repeated, and the pre-counter
-keeps counting meanwhile, so no count is dropped.
+15 on trk_l and 16 to 31 on trk_r. A side keeps a pre-counter in flip-flops
+for each link and each of kinds 0 to 8 and 13 to 15, 192 in all, which a
+strobe advances by one. A row visit takes one link per trk cycle in turn, so
+each link is visited every 16 cycles. The visit takes the link's twelve
+pre-counters together with the strobes of that cycle and clears the
+pre-counters. In the next cycle the twelve counts are added to the link's row
+of accumulators, which is held in distributed RAM with one row per link.
+
+Between two visits a pre-counter holds the strobes of 15 cycles. Kinds 3, 13
+and 14 count at most once per trk cycle, at most 15 times, in 4 bits. The
+other kinds count at most once per frame. A frame lasts 150 ns, at least 7
+trk cycles with a phase step and the largest tracked frequency offset, so
+these kinds count at most 3 times, in 2 bits.
+
+The accumulators are drained by pairs, pairs 0 to 4, 6 and 7 of every link,
+112 in all. The drain goes through the links of pair 0, then those of pair
+1 and so on, and drains a pair in the cycle when the row visit adds to that
+link's row. When
+either count of the pair, the additions of that cycle included, is not zero,
+a record with the link, the pair and both counts is written into a 16-entry
+dual-clock FIFO to sys, and both accumulators start again from zero. A pair
+with both counts zero is passed over. When the FIFO has no room, the pair
+waits for the next visit of its link, 16 cycles later, and its accumulators
+keep counting meanwhile, so no count is dropped. The builder kinds 9 to 12
+are zero in every side record.
 
 ===========  =====  ===========================================
 Record bits  Width  Contents
 ===========  =====  ===========================================
-18           1      clearing visit
-17           1      last visit of a clear pass
-16-13        4      link within the side
-12-9         4      kind
-8-0          9      count
+26           1      clearing visit
+25           1      last visit of a clear pass
+24-21        4      link within the side
+20-18        3      pair
+17-9         9      count of kind 2 x pair + 1
+8-0          9      count of kind 2 x pair
 ===========  =====  ===========================================
+
+Merger
+~~~~~~
 
 The builder strobes of kinds 9 to 12 advance pre-counters on sys modulo 2^9,
 held in a small RAM with a copy of each. A merger on sys works in turns of
 three cycles. It takes a record from the left FIFO in the first cycle, a
 record from the right FIFO in the second, and visits one builder pre-counter
 in the third, where the difference to its copy is the count and the
-pre-counter value becomes the new copy. A builder pre-counter is visited every
-384 sys cycles (6.4 us). The merger adds each count to its counter and writes
-the counter back three cycles later. Two records of one slot are at least 128
-records apart, so the update needs no forwarding.
+pre-counter value becomes the new copy. A builder pre-counter is visited
+every 384 sys cycles (6.4 us). The merger adds the two counts of a record to
+the two counters of its word and writes them back three cycles later. A side
+record writes only kinds 0 to 8 and 13 to 15, and a builder visit writes only
+its own kind, so the sides and the builder never update the same counter. Two
+records of one counter are at least 112 records apart, so the update needs no
+forwarding.
 
 A side FIFO gives up one record every three sys cycles (50 ns). Between two
-records of a slot the side writes 176 records, and the FIFO holds at most 16,
-so a slot is visited at least every 9.0 us including the crossing. The widths
-cover the largest count in that time. Kinds 0 to 2 and 4 to 8 count at most
-once per frame (150 ns), at most 60 times. Each of kinds 3, 13 and 14 counts
-at most once per trk cycle, at most 450 times. Kinds 9 to 12 count at most
-once per two sys cycles, because an event or a link visit takes at least two,
-at most 192 times between visits.
+records of a pair the side writes at most 111 other records, which the
+merger takes in 5.6 us. Stepping over empty pairs costs at most one trk cycle
+each (2.2 us in all), and a pair that found the FIFO full waits 16 trk cycles
+(0.32 us). A slot is therefore visited at least every 9.0 us including the
+crossing. The accumulator widths cover the largest count in that time
+together with the 16 cycles of the pre-counter, 466 trk cycles. Kinds 3, 13
+and 14 count at most 466 times, in 9 bits, and the other side kinds at most
+67 times, in 7 bits. Kinds 9 to 12 count at most once per two sys cycles,
+because an event or a link visit takes at least two, at most 192 times
+between visits.
 
-A counter clear starts a clear pass. Each side marks its next 176 visits as
-clearing, and the merger its next 128 builder visits. A clearing visit writes a record
-even when the count is zero, and the merger sets that counter to zero and
-drops the count. A strobe before the slot's clearing visit is therefore
-dropped and one after it is counted. The pass ends when the last clearing
-record of both sides and of the builder has been written, at most 592 sys
-cycles (9.9 us) after the clear, and COUNTER_CLEAR in STATUS is set while it
-runs. A clear during a pass starts another pass when it ends. The pass needs
-both trk clocks running. A read during the pass returns the old value or the
+Clear pass
+~~~~~~~~~~
+
+A counter clear starts a clear pass. Each side marks its next 112 drains as
+clearing, and the merger its next 128 builder visits. A clearing drain writes
+a record even when both counts are zero, and the merger sets the counters
+that the record writes to zero and drops the counts. A strobe up to the row
+visit before the clearing drain of its pair is therefore dropped, and one
+after it is counted. The pass ends when the last clearing record of both
+sides and of the builder has been written, at most 592 sys cycles (9.9 us)
+after the clear, and COUNTER_CLEAR in STATUS is set while it runs. The
+builder visits alone take 384 sys cycles, so a pass lasts at least that long.
+A clear during a pass starts another pass when it ends. The pass needs both
+trk clocks running. A read during the pass returns the old value or the
 cleared one. The global counters and the peak occupancies are cleared when
 the pass starts.
 
-The pre-counters, the builder copies and the counters start at zero at
-configuration and take no reset. The scanners, the FIFOs and the merger take
-only the power-on reset. A trk or sys reset therefore neither adds nor drops
-counts, and one side is never cleared alone. A power-on reset clears the
-FIFOs and drops the counts they hold.
+Resets
+~~~~~~
+
+The pre-counters, the accumulators, the builder copies and the counters start
+at zero at configuration and take no reset. The row visits, the drains, the
+FIFOs and the merger take only the power-on reset. A trk or sys reset
+therefore neither adds nor drops counts, and one side is never cleared alone.
+A power-on reset clears the FIFOs and drops the counts they hold.
+
+Global counters
+~~~~~~~~~~~~~~~
 
 Besides the error counters, sys keeps global 32-bit counters (triggers,
-lost triggers, command errors, fragments and the Ethernet counts), the input
-FIFO occupancy of each link and its peak, and the peak trigger FIFO
+lost triggers, command errors, fragments and the four Ethernet counts), the
+input FIFO occupancy of each link and its peak, and the peak trigger FIFO
 occupancy. The interface specification lists their addresses.
+
+Every global counter has a free-running source. The three trigger counts come
+from 4-bit Gray pre-counters on mach, and the fragments from a 4-bit counter
+on sys. The Ethernet unit delivers its four counts on sys as 8-bit values
+(status_counts) that run freely and are cleared only by the power-on reset.
+The global counters are held in distributed RAM and are brought up to date
+one per sys cycle in turn. Each adds the change of its source since its
+previous turn, eight sys cycles (133 ns) before, taken modulo the width of
+the source. In that time a trigger count advances at most 7 times (one
+trigger per 25 ns crossing and one held back by the synchronizer) and the
+fragment count at most 8 times, within the 15 that 4 bits can show. A read
+returns a count that is up to eight sys cycles old.
+
+The sources, their copies and the global counters take only the power-on
+reset, so a reset of sys, mach or eth alone neither adds nor drops a global
+count. A clear takes new copies of all sources and marks every global counter
+fresh. A fresh counter reads zero and restarts from the change of its source
+at its next turn, which gives the same counts as clearing all counters at
+once.
 
 Spy and playback
 ----------------
