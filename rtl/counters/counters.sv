@@ -432,11 +432,10 @@ module counters
   end
 
   // global counters
-  // one counter per sys cycle, in turn, adds the change of its source since
-  // its previous turn, and the change is taken a cycle ahead of the addition.
-  // A clear marks every counter fresh, takes new copies of the sources and
-  // drops the change in flight, and a fresh counter reads zero and restarts
-  // from the change at its next turn.
+  // one counter per sys cycle adds the change of its source since its
+  // previous turn, and the change is taken a cycle ahead of the addition
+  // a clear marks every counter fresh, takes new copies of the sources and
+  // drops the change in flight, and a fresh counter reads zero until its turn
   logic [2:0]  step_index, global_index;
   logic [7:0]  global_fresh;
   logic [7:0]  step_value, global_step;

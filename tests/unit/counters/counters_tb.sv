@@ -319,9 +319,9 @@ module counters_tb;
   // written value; the reads repeat every 13 sys cycles, which is prime to
   // the 336 cycles between two updates of one counter at the highest rate
   bit collision_watch = 0;
-  int collisions = 0;
+  int collisions_odd = 0, collisions_even = 0;
   logic [31:0] collision_value;
-  bit collision_pending = 0;
+  bit collision_pending = 0, collision_odd = 0;
 
   // the monitors look at the falling edge, where the values that the next
   // rising edge takes are settled
@@ -329,11 +329,15 @@ module counters_tb;
     if (collision_watch && counter_request && dut.update_valid && dut.update_owned[forward_address[0]]
         && dut.update_word == forward_address[8:1]) begin
       collision_pending = 1'b1;
+      collision_odd     = forward_address[0];
       collision_value   = forward_address[0] ? dut.updated_odd : dut.updated_even;
     end
     if (counter_reply && collision_pending) begin
       collision_pending = 1'b0;
-      collisions++;
+      if (collision_odd)
+        collisions_odd++;
+      else
+        collisions_even++;
       if (counter_read_data != collision_value)
         fail($sformatf("read meeting the update returned %0d, written %0d", counter_read_data, collision_value));
     end
@@ -372,7 +376,7 @@ module counters_tb;
   end
 
   initial begin
-    logic [31:0] value, previous;
+    logic [31:0] value, previous, previous_even;
     int clear_cycles;
 
     counter_request = 0;
@@ -461,17 +465,26 @@ module counters_tb;
     start_case("read meeting the scanner");
     track_traffic = 1;
     collision_watch = 1;
+    // kinds 2 and 3 of link 3 share one record, so both banks are read
     previous = 0;
+    previous_even = 0;
     for (int i = 0; i < 1500; i++) begin
       wait_sys(int'(i % 4 == 0));
-      read_register(16'h1000 + 16'(16 * 3 + 3), value);
-      if (value < previous)
-        fail($sformatf("counter went back from %0d to %0d", previous, value));
-      previous = value;
+      read_register(16'h1000 + 16'(16 * 3 + 2 + i % 2), value);
+      if (i % 2 == 1) begin
+        if (value < previous)
+          fail($sformatf("odd counter went back from %0d to %0d", previous, value));
+        previous = value;
+      end else begin
+        if (value < previous_even)
+          fail($sformatf("even counter went back from %0d to %0d", previous_even, value));
+        previous_even = value;
+      end
     end
     collision_watch = 0;
-    if (collisions == 0)
-      fail("no read met the scanner's update");
+    $display("  %0d odd and %0d even reads met an update", collisions_odd, collisions_even);
+    if (collisions_odd == 0 || collisions_even == 0)
+      fail($sformatf("reads met %0d odd and %0d even updates", collisions_odd, collisions_even));
     stop_traffic;
     check_all("collision reads");
     end_case;
