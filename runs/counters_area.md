@@ -76,11 +76,57 @@ Two versions were placed on the way. The side rebuild alone, with an indexed sel
 
 ## Testbench
 
-The unit testbench passes under Verilator and Icarus. It now drives kind 15 on every link, and its Ethernet source keeps its counts through sys and eth resets, which are applied in mid-counting with every counter compared afterwards. At the highest rate the largest erratic record is 288, which uses the top bit of the 9-bit accumulator, and the largest other record 42. A clear pass takes 385 sys cycles, against 576 before, because a side now drains 112 pairs instead of 176 slots. The lower limit of the clear case was lowered from 528 to the 384 cycles of the builder visits.
+The unit testbench (`make -C tests/unit/counters test`) passes under Verilator and Icarus. It now drives kind 15 on every link, and its Ethernet source keeps its counts through sys and eth resets. Both resets are applied in mid-counting, and every counter is compared afterwards. At the highest rate the largest erratic record is 288, which uses the top bit of the 9-bit accumulator, and the largest other record 42. A clear pass takes 385 sys cycles, against 576 before, because a side now drains 112 pairs instead of 176 slots. The lower limit of the clear case was lowered from 528 to the 384 cycles of the builder visits. A global counter read just after a clear is now checked as well.
 
-The case of a read that meets the scanner's update found no collision at first. An update of one counter now comes every 336 sys cycles at the highest rate, a multiple of the 7-cycle period of the reads, so the two never met. The reads now repeat every 13 cycles.
+The case of a read that meets the scanner's update found no collision at first. An update of one counter now comes every 336 sys cycles at the highest rate, a multiple of the 7-cycle period of the reads, so the two never met. The reads now repeat every 13 cycles and alternate between kinds 2 and 3 of link 3, which share one record, and 2 reads of each bank meet an update.
 
-Planted faults: the list in tests/unit/counters/mutants.txt follows the rewritten lines. Two rows left it because their logic is gone (the strobe of the read cycle, which the old scanner added apart from the strobe of the take, and the settle window of the Ethernet counts). The new rows cover the row pre-counter widths, the pair order, the clear of an odd kind after its take, the halves a side may write, the place of kind 12, the forwarding of the odd bank, kind 15 and the global counter turns.
+The top-level cases smoke and short (`make -f tests/tb.mk tb-smoke`, `tb-short`) pass on commit 2288105, with 8 and 200 datagrams matching the reference model. No top-level case resets a single domain.
+
+## Planted faults
+
+The list in tests/unit/counters/mutants.txt follows the rewritten lines. Two rows left it because their logic is gone: the strobe of the read cycle, which the old scanner added apart from the strobe of the take, and the settle window of the Ethernet counts. The new rows cover the row pre-counter widths, the pair order, the clear of an odd kind after its take, the halves a side may write, the place of kind 12, the forwarding of each bank, kind 15 and the global counter turns. `make -C tests/unit/counters fault`, in which the side takes the trk reset, fails the trk reset case as it must (348 errors).
+
+| Planted fault | Commit | Cases that fail |
+|---|---|---|
+| read misses the update | 2288105 | read meeting the scanner |
+| visit misses the builder write | 5a2afb1 | sys reset and eth reset alone in mid-traffic, builder slot every cycle, saturation |
+| builder strobes back to back | 5a2afb1 | builder slot every cycle, read meeting the scanner |
+| erratic pre-counter narrow | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 5 more |
+| third erratic pre-counter narrow | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 6 more |
+| frame pre-counter narrow | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 5 more |
+| second and third erratic bits swapped | 5a2afb1 | erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic, sys reset and eth reset alone in mid-traffic and 2 more |
+| erratic bit 3 as one | 5a2afb1 | erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic, sys reset and eth reset alone in mid-traffic and 2 more |
+| record misses the strobe of the take | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 3 more |
+| record written without room | 2288105* | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 2 more |
+| room counts one entry too many | 2288105* | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 3 more |
+| no retry | 2288105 | counter clear during counting, second clear during a pass |
+| side crossing follows the sys reset | 2288105 | sys reset and eth reset alone in mid-traffic, builder slot every cycle, read meeting the scanner |
+| merger follows the sys reset | 5a2afb1 | sys reset and eth reset alone in mid-traffic, builder slot every cycle, read meeting the scanner |
+| turns overlap | 2288105* | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 2 more |
+| clear record adds | 2288105 | counter clear during counting, second clear during a pass |
+| side clear pass short | 2288105 | counter clear during counting, second clear during a pass |
+| builder clear pass short | 2288105 | counter clear during counting, second clear during a pass |
+| pass ends at the first side | 2288105 | counter clear during counting |
+| clear during a pass lost | 2288105 | second clear during a pass |
+| clear visits only nonzero slots | 2288105 | saturation |
+| clear keeps global counters | 2288105 | counter clear during counting, second clear during a pass |
+| no saturation | 2288105 | saturation |
+| peak kept by clear | 2288105 | counter clear during counting, second clear during a pass |
+| lost triggers counted as triggers | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 5 more |
+| row pre-counter narrow for erratic bits | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 6 more |
+| row pre-counter narrow for frames | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 5 more |
+| drain skips pair 6 | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 5 more |
+| odd kind kept after its take | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 5 more |
+| side writes the builder half | 5a2afb1 | builder slot every cycle, read meeting the scanner, second clear during a pass |
+| builder kind 12 in pair 5 | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 5 more |
+| collision forwards the even bank | 2288105 | read meeting the scanner |
+| resync cuts not counted | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 5 more |
+| global counters follow the sys reset | 5a2afb1 | sys reset and eth reset alone in mid-traffic, builder slot every cycle, read meeting the scanner |
+| every global copy taken at each turn | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 5 more |
+| fresh global counter reads its old value | 5a2afb1 | counter clear during counting |
+| collision forwards the odd bank | 2288105 | read meeting the scanner |
+
+Each row was run with tools/mutants.py on the commit named, 5a2afb1 or 2288105, which differ only in comments of the RTL and in the read case of the testbench. The first run on 5a2afb1 stopped twice, when the runner's 900 s limit ended the Icarus run of "turns overlap" and of "record written without room", and the rows after them were run again on 2288105. The three rows marked * hit that limit again, with a load average of about 16 on the 15 cores. Their compiled copies were then run directly with `vvp`, and the cases listed had failed by the time of this record, while the runs themselves had not yet ended.
 
 ## Not checked
 
