@@ -6,7 +6,7 @@ Both figures come from
 
     make -C tests/unit/counters ooc
 
-which runs `read_slang` and `synth_ecp5`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1`. The flow's own target, `make ooc UNIT=counters FREQ=80`, gave the same 11,672 logic cells on the old design. The breakdowns below come from the same sources read with `read_slang --keep-hierarchy` and synthesized with `synth_ecp5 -noflatten`, followed by `stat`. The share of one structure inside a module was found by synthesizing a copy of the module with that structure removed and taking the difference. After packing, a CCU2C fills two logic cells and a TRELLIS_DPR16X4 four, and a flip-flop that no LUT of its own slice drives takes one more.
+which runs `read_slang` and `synth_ecp5`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1`. The flow's own target, `make ooc UNIT=counters FREQ=80`, gave the same 11,672 logic cells on the old design. The breakdowns below come from the same sources read with `read_slang --keep-hierarchy` and synthesized with `synth_ecp5 -noflatten`, followed by `stat`. The share of one structure inside a module was found by synthesizing a copy of the module with that structure removed and taking the difference. After packing, a CCU2C fills two logic cells and a TRELLIS_DPR16X4 four.
 
 ## Results
 
@@ -130,4 +130,4 @@ Each row was run with tools/mutants.py on the commit named, 5a2afb1 or 2288105, 
 
 ## Not checked
 
-Full-design synthesis and place and route were not run. Only seed 1 was placed, and hold was not examined. The Ethernet unit still clears its counts on an eth reset and its sys copy on a sys reset, so in the full design a reset of either domain alone can add up to 256 false counts to each Ethernet counter until that unit delivers free-running counts. count_resync_cut is tied to zero in the top level until the checkers drive it. The 2-bit pre-counters rely on the frame kinds being at least 7 trk cycles apart, which the testbench drives exactly but no testbench of the receiver or the checker states as a bound.
+Full-design synthesis and place and route were not run. The changed structure has not been through the design review that doc/design_review.rst records. Only seed 1 was placed, and hold was not examined. The Ethernet unit still clears its counts on an eth reset and its sys copy on a sys reset, so in the full design a reset of either domain alone can add up to 256 false counts to each Ethernet counter until that unit delivers free-running counts. count_resync_cut is tied to zero in the top level until the checkers drive it. The 2-bit pre-counters rely on the frame kinds being at least 7 trk cycles apart, which the testbench drives exactly but no testbench of the receiver or the checker states as a bound.
