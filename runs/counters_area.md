@@ -97,12 +97,12 @@ The list in tests/unit/counters/mutants.txt follows the rewritten lines. Two row
 | second and third erratic bits swapped | 5a2afb1 | erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic, sys reset and eth reset alone in mid-traffic and 2 more |
 | erratic bit 3 as one | 5a2afb1 | erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic, sys reset and eth reset alone in mid-traffic and 2 more |
 | record misses the strobe of the take | 5a2afb1 | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 3 more |
-| record written without room | 2288105* | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 2 more |
-| room counts one entry too many | 2288105* | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 3 more |
+| record written without room | 2288105* | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 3 more, then the watchdog |
+| room counts one entry too many | 2288105* | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 4 more, then the watchdog |
 | no retry | 2288105 | counter clear during counting, second clear during a pass |
 | side crossing follows the sys reset | 2288105 | sys reset and eth reset alone in mid-traffic, builder slot every cycle, read meeting the scanner |
 | merger follows the sys reset | 5a2afb1 | sys reset and eth reset alone in mid-traffic, builder slot every cycle, read meeting the scanner |
-| turns overlap | 2288105* | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 2 more |
+| turns overlap | 2288105* | highest rate on all links, erratic bits 2 and 3 per cycle, trk reset alone in mid-traffic and 3 more, then the watchdog |
 | clear record adds | 2288105 | counter clear during counting, second clear during a pass |
 | side clear pass short | 2288105 | counter clear during counting, second clear during a pass |
 | builder clear pass short | 2288105 | counter clear during counting, second clear during a pass |
@@ -126,7 +126,7 @@ The list in tests/unit/counters/mutants.txt follows the rewritten lines. Two row
 | fresh global counter reads its old value | 5a2afb1 | counter clear during counting |
 | collision forwards the odd bank | 2288105 | read meeting the scanner |
 
-Each row was run with tools/mutants.py on the commit named, 5a2afb1 or 2288105, which differ only in comments of the RTL and in the read case of the testbench. The first run on 5a2afb1 stopped twice, when the runner's 900 s limit ended the Icarus run of "turns overlap" and of "record written without room", and the rows after them were run again on 2288105. The three rows marked * hit that limit again, with a load average of about 16 on the 15 cores. Their compiled copies were then run directly with `vvp`, and the cases listed had failed by the time of this record, while the runs themselves had not yet ended.
+Each row was run with tools/mutants.py on the commit named, 5a2afb1 or 2288105, which differ only in comments of the RTL and in the read case of the testbench. The first run on 5a2afb1 stopped twice, when the runner's 900 s limit ended the Icarus run of "turns overlap" and of "record written without room", and the rows after them were run again on 2288105. The three rows marked * hit that limit again, with a load average of about 16 on the 15 cores. Their compiled copies were then run directly with `vvp`. Each failed the cases listed, hung in the case after them and was ended by the testbench's 5 ms watchdog with exit code 1.
 
 ## Not checked
 
