@@ -61,6 +61,7 @@ module host_model (
   int arp_replies = 0;
 
   integer datagram_log = 0;
+  integer time_log = 0;
   integer register_log = 0;
 
   initial begin
@@ -86,6 +87,10 @@ module host_model (
     if ($value$plusargs("datagram_log=%s", path)) begin
       datagram_log = $fopen(path, "w");
       if (datagram_log == 0) fail({"cannot write ", path});
+    end
+    if ($value$plusargs("datagram_times=%s", path)) begin
+      time_log = $fopen(path, "w");
+      if (time_log == 0) fail({"cannot write ", path});
     end
     if ($value$plusargs("register_log=%s", path)) begin
       register_log = $fopen(path, "w");
@@ -480,6 +485,10 @@ module host_model (
     end
     store(slot, count, flags, sequence_number);
 
+    // first copy on the pins, from the preamble to the end of the frame
+    if (time_log != 0)
+      $fwrite(time_log, "%0d %0.1f %0.1f\n", sequence_number, $realtime - 8.0 * phy.frame_length, $realtime);
+
     if (distance > 0) begin
       buffered++;
       for (logic [31:0] missing = expected; missing != sequence_number; missing++) begin
@@ -829,6 +838,7 @@ module host_model (
     if (fragment_open) error("the last fragment was not completed");
     if (datagram_log != 0) $fflush(datagram_log);
     if (register_log != 0) $fflush(register_log);
+    if (time_log != 0) $fflush(time_log);
   endtask
 
 endmodule

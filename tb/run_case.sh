@@ -52,6 +52,7 @@ fi
 
 timeout "$limit" $simulator +case="$stimulus" +output="$output" \
   +datagram_log="$output/datagrams.log" +register_log="$output/registers.log" \
+  +spy_log="$output/spy.log" +datagram_times="$output/times.log" \
   $options "$@" > "$work/simulation.log" 2>&1
 status=$?
 tail -n 6 "$work/simulation.log"
@@ -61,7 +62,8 @@ grep -q '^tb: PASS' "$work/simulation.log" || verdict "failed, no pass line from
 [ -s "$output/datagrams.log" ] || verdict "failed, no datagram log"
 
 # timing decisions of the builder resolved from what was seen
-"$bin/reference" --input "$stimulus" --output "$resolved" --observe "$output/datagrams.log" > "$work/resolved.log" 2>&1 \
+"$bin/reference" --input "$stimulus" --output "$resolved" --observe "$output/datagrams.log" \
+  --spy "$output/spy.log" > "$work/resolved.log" 2>&1 \
   || { cat "$work/resolved.log"; verdict "failed, reference model with the observed fragments"; }
 
 "$bin/compare" "$resolved/prediction.txt" "$output/datagrams.log" "$resolved/counters.txt" "$output/counters.txt" \
@@ -70,4 +72,19 @@ status=$?
 cat "$work/compare.log"
 [ $status -eq 0 ] || verdict "failed, compare"
 grep -q '^compare: [1-9][0-9]* datagrams' "$work/compare.log" || verdict "failed, no datagram compared"
+
+# spy readback and playback spacing, where the case has them
+if [ -s "$resolved/spy_prediction.txt" ]; then
+  [ -s "$output/spy.log" ] || verdict "failed, no spy readback log"
+  "$bin/compare" --spy "$resolved/spy_prediction.txt" "$output/spy.log" > "$work/spy_compare.log" 2>&1
+  status=$?
+  cat "$work/spy_compare.log"
+  [ $status -eq 0 ] || verdict "failed, spy readback compare"
+fi
+if [ -s "$resolved/spacing.txt" ]; then
+  "$bin/compare" --spacing "$resolved/spacing.txt" "$output/times.log" > "$work/spacing.log" 2>&1
+  status=$?
+  cat "$work/spacing.log"
+  [ $status -eq 0 ] || verdict "failed, playback spacing"
+fi
 verdict passed

@@ -315,6 +315,7 @@ module tb_top;
   task automatic reset_domain(input string domain);
     bit          seen;
     bit          done;
+    bit          answered;
     realtime     asserted;
     realtime     released;
     realtime     start;
@@ -326,7 +327,7 @@ module tb_top;
     disturbed_at = (domain == "sys" || domain == "mach") ? $realtime : disturbed_at;
     fork
       begin
-        host.write_once(16'h0002, 32'd1 << domain_bit(domain), done);
+        host.write_once(16'h0002, (32'd1 << domain_bit(domain)) | control_held, done);
         if (!done) error($sformatf("the reset write of %s got no reply", domain));
       end
       begin
@@ -384,12 +385,87 @@ module tb_top;
             error($sformatf("STATUS %08x after the %s reset does not ask for a resync and an event counter reset", status, domain));
           if (domain != "sys" && domain != "mach" && disturbed_at < 0.0 && status[10:9] != 2'b00)
             error($sformatf("STATUS %08x after the %s reset asks for a resync or an event counter reset", status, domain));
+          if (domain == "sdr" && (status[14] || status[17]))
+            error($sformatf("STATUS %08x after the sdr reset shows the spy or playback running", status));
+          if (domain == "sdr") begin
+            host.clear_operations();
+            host.add_operation(OPERATION_WRITE, 8'd0, 16'h0046, 32'd0);
+            host.add_operation(OPERATION_READ, 8'd0, 16'h0100, 32'd0);
+            host.transact(answered);
+            if (!answered) error("the aperture read after the sdr reset got no reply");
+            else $display("tb: aperture read after the sdr reset answered at %0.3f us", $realtime / 1000.0);
+          end
         end
         host.timed_tag = -1;
 `endif
       end
     join
   endtask
+
+  // spy readback over the aperture, in requests of one SDRAM_ADDRESS write and up to four block reads
+  integer spy_log = 0;
+  string  spy_path = "";
+  real    data_rate = 0.0;
+
+  task automatic spy_read(input logic [22:0] first, input longint count);
+    logic [31:0] status;
+    logic [22:0] address;
+    longint      left;
+    int          blocks;
+    int          words;
+    int          delivered;
+    bit          done;
+    realtime     start;
+    real         elapsed;
+    int          expected;
+
+    wait_status(32'h00006000, 32'h00002000, 2.0e6, "the end of the capture and a ready SDRAM");
+    start = $realtime;
+    delivered = host.delivered;
+    address = first;
+    left = count;
+    while (left > 0) begin
+      host.clear_operations();
+      host.add_operation(OPERATION_WRITE, 8'd0, 16'h0046, {9'd0, address});
+      blocks = 0;
+      words = 0;
+      while (blocks < 4 && left - words > 0) begin
+        int length;
+
+        length = left - words > 256 ? 256 : int'(left - words);
+        host.add_operation(OPERATION_BLOCK, 8'(length - 1), 16'h0100, 32'd0);
+        words += length;
+        blocks++;
+      end
+      host.transact(done);
+      if (!done) begin
+        error($sformatf("spy readback at word %06x got no complete reply", address));
+        return;
+      end
+      if (spy_log != 0)
+        for (int index = 0; index < words; index++) $fwrite(spy_log, "%06x %08x\n", 23'(address + index), host.block_words[index]);
+      address += 23'(words);
+      left -= words;
+    end
+    elapsed = $realtime - start;
+    delivered = host.delivered - delivered;
+    $display("tb: spy readback of %0d words from %06x in %0.1f us, %0.1f MB/s, %0d data datagrams delivered meanwhile",
+             count, first, elapsed / 1000.0, 4.0 * count * 1000.0 / elapsed, delivered);
+
+    // data datagrams must keep the trigger rate while the readback runs
+    if (data_rate > 0.0) begin
+      expected = int'(elapsed * data_rate * 1.0e-6) - 2;
+      if (delivered < expected)
+        error($sformatf("%0d data datagrams during the spy readback, at least %0d expected at %0.0f kHz",
+                        delivered, expected, data_rate));
+    end
+    if (spy_log != 0) $fflush(spy_log);
+  endtask
+
+  bit actions_done = 1'b0;
+
+  // the enables of CONTROL are held as written, so a reset write carries them along
+  logic [31:0] control_held = 32'd0;
 
   // host actions during the stream, one "CROSSING ACTION ..." a line
   task automatic run_actions();
@@ -404,13 +480,17 @@ module tb_top;
     realtime     due;
 
     file = $fopen({case_directory, "/actions.txt"}, "r");
-    if (file == 0) return;
+    if (file == 0) begin
+      actions_done = 1'b1;
+      return;
+    end
 
     // the host withholds its acknowledgements during a stall
     while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
       if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
       else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
       else if (kind == "reset") fields = $fscanf(file, "%s", name);
+      else if (kind == "spy_read") fields = $fscanf(file, "%h %d", address, length);
       else fields = $fscanf(file, "%d", length);
       if (kind == "stall") begin
         host.ack_hold_from = commands.start_time + crossing * 25.0;
@@ -424,6 +504,7 @@ module tb_top;
       if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
       else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
       else if (kind == "reset") fields = $fscanf(file, "%s", name);
+      else if (kind == "spy_read") fields = $fscanf(file, "%h %d", address, length);
       else fields = $fscanf(file, "%d", length);
       if (kind == "stop" || kind == "stall") continue;
       due = commands.start_time + crossing * 25.0;
@@ -432,6 +513,7 @@ module tb_top;
       if ($realtime < due) #(due - $realtime);
       if (kind == "write") begin
         if (address == 32'h0002 && value[0]) resynced_at = $realtime;
+        if (address == 32'h0002) control_held = value & 32'h00030000;
         host.write_register(address[15:0], value);
         $display("tb: %s written with %08x at %0.3f us", name, value, $realtime / 1000.0);
       end else if (kind == "read") begin
@@ -439,11 +521,14 @@ module tb_top;
         $display("tb: %s reads %08x at %0.3f us", name, value, $realtime / 1000.0);
       end else if (kind == "reset") begin
         reset_domain(name);
+      end else if (kind == "spy_read") begin
+        spy_read(address[22:0], length);
       end else begin
         error({"unknown action ", kind});
       end
     end
     $fclose(file);
+    actions_done = 1'b1;
   endtask
 
   // Out of Sync from 1 us after a machine clock stop until the resync and the event counter reset after it
@@ -541,6 +626,8 @@ module tb_top;
     void'($value$plusargs("bad_frames=%d", bad_frames));
     void'($value$plusargs("bad_requests=%d", bad_requests));
     if (output_directory != "") throttle_log = $fopen({output_directory, "/throttle.log"}, "w");
+    if ($value$plusargs("spy_log=%s", spy_path)) spy_log = $fopen(spy_path, "w");
+    void'($value$plusargs("data_rate_khz=%f", data_rate));
     left_links.check_samples = !$test$plusargs("no_probes");
     right_links.check_samples = !$test$plusargs("no_probes");
     commands.check_commands = !$test$plusargs("no_probes");
@@ -597,6 +684,14 @@ module tb_top;
       if (right_links.length[index] != commands.crossings * 10)
         error($sformatf("link %0d has %0d samples for %0d crossings", 16 + index, right_links.length[index], commands.crossings));
     end
+
+    // a readback can outlast the stream
+    waited = 0.0;
+    while (!actions_done && waited < 1.0e7) begin
+      #1000;
+      waited += 1000.0;
+    end
+    if (!actions_done) error("the host actions did not end within 10 ms of the stream");
 
     // drain
     waited = 0.0;

@@ -559,6 +559,7 @@ void Builder::run() {
     const ObservedFragment* observed = observation(fragment);
     fragments.emplace_back();
     restart_before.push_back(restart_next_);
+    fragment_trigger.push_back(index);
     restart_next_ = false;
     emitted_.clear();
     visits_.clear();
@@ -699,6 +700,7 @@ void Builder::run() {
       restart_next_ = restart_next_ || restart_before.back();
       fragments.pop_back();
       restart_before.pop_back();
+      fragment_trigger.pop_back();
       continue;
     }
     ++fragment;

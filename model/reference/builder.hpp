@@ -61,6 +61,7 @@ class Builder {
 
   std::vector<std::vector<PredictedWord>> fragments;
   std::vector<bool> restart_before;
+  std::vector<size_t> fragment_trigger;
   std::vector<Corners> pops;
   std::vector<std::string> trace;
   std::vector<Decision> decisions;

@@ -29,7 +29,10 @@ const std::vector<std::pair<std::string, uint32_t>>& host_addresses() {
       {"BUSY_SET", 0x32},     {"BUSY_CLEAR", 0x33},       {"FULL_LINKS_SET", 0x34}, {"FULL_LINKS_CLEAR", 0x35},
       {"FULL_EVENTS", 0x36},  {"EVENT_NUMBER", 0x38},     {"TRIGGER_PEAK", 0x39},  {"TRIGGERS", 0x50},
       {"TRIGGERS_LOST", 0x51}, {"COMMAND_ERRORS", 0x52},  {"FRAGMENTS", 0x53},     {"FRAMES_BAD", 0x54},
-      {"REQUESTS_DROPPED", 0x55}, {"MESSAGES_IGNORED", 0x56}, {"RETRANSMITS", 0x57}};
+      {"REQUESTS_DROPPED", 0x55}, {"MESSAGES_IGNORED", 0x56}, {"RETRANSMITS", 0x57},
+      {"SPY_START", 0x40},    {"SPY_END", 0x41},          {"SPY_MODE", 0x42},      {"SPY_COUNT", 0x43},
+      {"SPY_POINTER", 0x44},  {"SPY_FRAGMENTS", 0x45},    {"SDRAM_ADDRESS", 0x46}, {"PLAYBACK_START", 0x48},
+      {"PLAYBACK_END", 0x49}, {"PLAYBACK_PERIOD", 0x4a},  {"PLAYBACK_REPEAT", 0x4b}, {"PLAYBACK_FRAGMENTS", 0x4c}};
   return table;
 }
 
@@ -69,6 +72,7 @@ std::vector<HostAction> read_stream_actions(const std::string& path) {
     if (action.kind == "write") fields >> std::hex >> action.address >> action.value >> action.name;
     else if (action.kind == "read") fields >> std::hex >> action.address >> action.name;
     else if (action.kind == "reset") fields >> action.name;
+    else if (action.kind == "spy_read") fields >> std::hex >> action.address >> std::dec >> action.value;
     else if (action.kind == "stop" || action.kind == "stall") fields >> action.length;
     else fail(path + ": unknown action " + line);
     if (fields.fail()) fail(path + ": bad action " + line);

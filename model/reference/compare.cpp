@@ -4,6 +4,8 @@
 #include <map>
 #include <sstream>
 #include <string>
+#include <vector>
+#include <algorithm>
 
 #include "common.hpp"
 #include "observation.hpp"
@@ -102,9 +104,90 @@ int compare_counters(const std::string& expected_path, const std::string& observ
   return 0;
 }
 
+// readback words, one "ADDRESS WORD" a line, against the predicted ring
+int compare_readback(const std::string& expected_path, const std::string& observed_path) {
+  auto load = [](const std::string& path) {
+    std::ifstream input(path);
+    if (!input) fail("cannot read " + path);
+    std::vector<std::pair<std::string, std::string>> lines;
+    std::string address, word;
+    while (input >> address >> word) lines.push_back({address, word});
+    return lines;
+  };
+  auto expected = load(expected_path);
+  auto observed = load(observed_path);
+  for (size_t index = 0; index < expected.size(); ++index) {
+    if (index >= observed.size()) {
+      std::cerr << "spy mismatch: readback ends after " << observed.size() << " words, expected " << expected.size() << "\n";
+      return 1;
+    }
+    Expected word = parse(expected[index].second);
+    uint32_t value = uint32_t(std::strtoul(observed[index].second.c_str(), nullptr, 16));
+    if (expected[index].first == observed[index].first && matches(word, value)) continue;
+    std::cerr << "spy mismatch at readback word " << index << ", SDRAM word " << observed[index].first << "\n"
+              << "  expected " << expected[index].first << " " << expected[index].second << " (" << describe(word.value) << ")\n"
+              << "  observed " << observed[index].first << " " << observed[index].second << " (" << describe(value) << ")\n";
+    for (size_t k = index >= 4 ? index - 4 : 0; k < expected.size() && k < observed.size() && k <= index + 4; ++k)
+      std::cerr << "  [" << k << "] expected " << expected[k].second << " observed " << observed[k].second
+                << (k == index ? "  <--" : "") << "\n";
+    return 1;
+  }
+  if (observed.size() > expected.size()) {
+    std::cerr << "spy mismatch: readback has " << observed.size() - expected.size() << " words more than expected\n";
+    return 1;
+  }
+  std::cout << "compare: " << expected.size() << " spy words match\n";
+  return 0;
+}
+
+// Start-to-start spacing of played fragments on the pins. A fragment starts no earlier than the period after the
+// one before it, and no later than the period or the end of the one before it on the line, within the tolerance.
+int compare_spacing(const std::string& spacing_path, const std::string& times_path) {
+  constexpr double tolerance = 1000.0;
+  constexpr double gap = 96.0;
+  std::ifstream times(times_path);
+  if (!times) fail("cannot read " + times_path);
+  std::map<uint64_t, std::pair<double, double>> frames;
+  uint64_t sequence;
+  double start, end;
+  while (times >> sequence >> start >> end) frames.insert({sequence, {start, end}});
+  std::ifstream input(spacing_path);
+  if (!input) fail("cannot read " + spacing_path);
+  uint64_t first, next, last;
+  double period;
+  int pairs = 0;
+  double shortest = 1e18, longest = 0.0;
+  while (input >> first >> next >> last >> period) {
+    if (!frames.count(first) || !frames.count(next) || !frames.count(last)) {
+      std::cerr << "spacing: no time for datagram " << first << ", " << next << " or " << last << "\n";
+      return 1;
+    }
+    double spacing = frames[next].first - frames[first].first;
+    double busy = frames[last].second + gap - frames[first].first;
+    double allowed = std::max(period, busy) + tolerance;
+    shortest = std::min(shortest, spacing);
+    longest = std::max(longest, spacing);
+    if (spacing < period - tolerance || spacing > allowed) {
+      std::cerr << "spacing mismatch: played datagrams " << first << " and " << next << " start " << spacing
+                << " ns apart for a period of " << period << " ns, the first fragment ends on the line after "
+                << busy << " ns\n";
+      return 1;
+    }
+    ++pairs;
+  }
+  if (pairs == 0) {
+    std::cerr << "spacing: no pair of played fragments\n";
+    return 1;
+  }
+  std::cout << "compare: " << pairs << " playback spacings between " << shortest << " and " << longest << " ns\n";
+  return 0;
+}
+
 }
 
 int main(int argc, char** argv) {
+  if (argc == 4 && std::string(argv[1]) == "--spy") return compare_readback(argv[2], argv[3]);
+  if (argc == 4 && std::string(argv[1]) == "--spacing") return compare_spacing(argv[2], argv[3]);
   // a prediction with every ranged field at its low end, as a log that must compare clean
   if (argc == 3 && std::string(argv[1]) == "--realize") {
     for (const auto& datagram : read_datagrams(argv[2])) {
@@ -118,7 +201,7 @@ int main(int argc, char** argv) {
     return 0;
   }
   if (argc != 3 && argc != 5) {
-    std::cerr << "usage: compare PREDICTION LOG [EXPECTED_COUNTERS OBSERVED_COUNTERS] | compare --realize PREDICTION\n";
+    std::cerr << "usage: compare PREDICTION LOG [EXPECTED_COUNTERS OBSERVED_COUNTERS] | compare --realize PREDICTION | compare --spy PREDICTION READBACK | compare --spacing SPACING TIMES\n";
     return 2;
   }
   std::vector<Datagram> expected = read_datagrams(argv[1]);

@@ -11,19 +11,13 @@
 #include "common.hpp"
 #include "observation.hpp"
 #include "receiver.hpp"
+#include "spy.hpp"
 #include "stream.hpp"
 #include "trigger.hpp"
 
 using namespace reference;
 
 namespace {
-
-std::string token(const PredictedWord& word) {
-  std::string text = hex8(word.value);
-  if (word.field == 1) text += ":occupancy=" + std::to_string(word.low) + "-" + std::to_string(word.high);
-  if (word.field == 2) text += ":value=" + std::to_string(word.low) + "-" + std::to_string(word.high);
-  return text;
-}
 
 void write_link_trace(const std::string& path, const Receiver& receiver, const Checker& checker) {
   std::ofstream output(path);
@@ -55,7 +49,7 @@ void write_link_trace(const std::string& path, const Receiver& receiver, const C
 }
 
 int main(int argc, char** argv) {
-  std::string input, output, observe;
+  std::string input, output, observe, readback;
   Timing timing;
   for (int k = 1; k < argc; ++k) {
     std::string argument = argv[k];
@@ -66,6 +60,7 @@ int main(int argc, char** argv) {
     if (argument == "--input") input = value();
     else if (argument == "--output") output = value();
     else if (argument == "--observe") observe = value();
+    else if (argument == "--spy") readback = value();
     else if (argument == "--link-latency") {
       std::istringstream range(value());
       char dash;
@@ -74,7 +69,7 @@ int main(int argc, char** argv) {
     else fail("unknown argument " + argument);
   }
   if (input.empty() || output.empty())
-    fail("usage: reference --input DIR --output DIR [--observe LOG] [--link-latency MIN-MAX] [--drain WORDS]");
+    fail("usage: reference --input DIR --output DIR [--observe LOG] [--spy READBACK] [--link-latency MIN-MAX] [--drain WORDS]");
 
   Registers registers = read_host_actions(input + "/host.txt");
   {
@@ -98,6 +93,8 @@ int main(int argc, char** argv) {
   TriggerDecoder decoder;
   decoder.run(commands, plan.machine);
   plan_windows(actions, decoder, registers, plan);
+  Spy spy(actions, plan.windows);
+  for (const auto& stop : spy.drain_stops()) timing.drain_stops.push_back(stop);
 
   std::vector<std::string> problems = decoder.problems;
   for (const auto& problem : plan.problems) problems.push_back(problem);
@@ -173,7 +170,7 @@ int main(int argc, char** argv) {
   // builder
   std::vector<Datagram> datagrams;
   std::vector<ObservedFragment> observed;
-  if (!observe.empty()) observed = observe_fragments(read_datagrams(observe));
+  if (!observe.empty()) observed = observe_fragments(spy.separate(read_datagrams(observe)));
   // triggers still queued when a flush or a reset starts are lost, which the pop times of the builder show
   std::vector<bool> lost(decoder.entries.size(), false);
   std::vector<std::string> lost_problems;
@@ -207,6 +204,8 @@ int main(int argc, char** argv) {
   Builder builder(registers, timing, decoder.entries, events, observe.empty() ? nullptr : &observed, builder_windows, lost);
   builder.run();
   for (auto& problem : builder.problems) problems.push_back(problem);
+  spy.run(builder, readback);
+  for (auto& problem : spy.problems) problems.push_back(problem);
 
   // input fifo occupancy assumed by the checker
   long slow_full = 0;
@@ -232,21 +231,11 @@ int main(int argc, char** argv) {
 
   // prediction
   std::ofstream prediction(output + "/prediction.txt");
-  uint64_t sequence = 0;
-  uint64_t datagram_count = 0;
-  for (size_t index = 0; index < builder.fragments.size(); ++index) {
-    const auto& fragment = builder.fragments[index];
-    if (builder.restart_before[index]) sequence = 0;
-    size_t parts = (fragment.size() + datagram_words - 1) / datagram_words;
-    for (size_t part = 0; part < parts; ++part) {
-      int flags = (part == 0 ? 1 : 0) | (part + 1 == parts ? 2 : 0);
-      prediction << sequence++ << " " << flags;
-      ++datagram_count;
-      size_t end = std::min(fragment.size(), (part + 1) * datagram_words);
-      for (size_t index = part * datagram_words; index < end; ++index) prediction << " " << token(fragment[index]);
-      prediction << "\n";
-    }
-  }
+  size_t datagram_count = spy.write_prediction(prediction, builder);
+  std::ofstream readback_file(output + "/spy_prediction.txt");
+  spy.write_readbacks(readback_file);
+  std::ofstream spacing_file(output + "/spacing.txt");
+  spy.write_spacing(spacing_file);
 
   std::ofstream counter_file(output + "/counters.txt");
   for (int link = 0; link < links; ++link) {
@@ -280,6 +269,9 @@ int main(int argc, char** argv) {
     if (decision.resolved) ++resolved;
     else ++unresolved;
   }
+  for (const auto& decision : spy.decisions) decision_file << decision << "\n";
+  resolved += spy.resolved;
+  unresolved += spy.unresolved;
 
   size_t lost_count = size_t(std::count(lost.begin(), lost.end(), true));
   std::cout << "reference: " << decoder.entries.size() << " triggers, " << lost_count << " lost, "

@@ -214,6 +214,15 @@ Scenario parse(const std::string& path) {
       }
       if (key == "write") action.value = uint32_t(std::stoul(words[2], nullptr, 0));
       scenario.actions.push_back(action);
+    } else if (key == "spy_read") {
+      need(3);
+      HostAction action;
+      action.crossing = cursor;
+      action.kind = "spy_read";
+      action.address = uint32_t(std::stoul(words[1], nullptr, 16)) & 0x7fffff;
+      action.value = uint32_t(std::stoul(words[2], nullptr, 0));
+      if (action.value == 0) fail(where() + "spy_read of no words");
+      scenario.actions.push_back(action);
     } else if (key == "reset") {
       need(2);
       if (domain_bit(words[1]) < 0) fail(where() + "unknown domain " + words[1]);
@@ -595,6 +604,9 @@ int main(int argc, char** argv) {
                     action.name.c_str());
     else if (action.kind == "reset")
       std::snprintf(text, sizeof text, "%lld reset %s\n", (long long)action.crossing, action.name.c_str());
+    else if (action.kind == "spy_read")
+      std::snprintf(text, sizeof text, "%lld spy_read %06x %u\n", (long long)action.crossing, action.address,
+                    action.value);
     else
       std::snprintf(text, sizeof text, "%lld %s %lld\n", (long long)action.crossing, action.kind.c_str(),
                     (long long)action.length);

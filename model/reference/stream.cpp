@@ -103,7 +103,6 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
       if (action.value & 1) flushes.push_back(span("flush", due + write_low, due + write_high, flush_low, flush_high, origin));
       if (action.value & 2) plan.problems.push_back("a counter clear during the stream is not modelled (" + origin + ")");
       if (action.value & 0x7fc) plan.problems.push_back("write reset bits with a reset line, not a CONTROL write (" + origin + ")");
-      if (action.value & 0x30000) plan.problems.push_back("spy and playback are not modelled (" + origin + ")");
       continue;
     }
     for (const auto& known : register_addresses()) {

@@ -1,0 +1,517 @@
+#include "spy.hpp"
+
+#include <algorithm>
+#include <cstdlib>
+#include <fstream>
+#include <set>
+#include <sstream>
+
+namespace reference {
+
+namespace {
+
+constexpr double write_low = 600.0;
+constexpr double write_high = 3000.0;
+
+// the spy enable and the playback enable reach sys and sdr through synchronizers
+constexpr double enable_slack = 2000.0;
+
+// a spy word still in the spy fifo or the block buffer at an sdr reset is lost
+constexpr double reset_reach = 10000.0;
+
+bool is_header0(uint32_t word) { return (word >> 24) == 0xe0; }
+bool is_trailer(uint32_t word) { return (word >> 28) == 0xf; }
+bool is_error(uint32_t word) { return (word >> 29) == 5; }
+
+std::string format_word(const PredictedWord& word) {
+  std::string text = hex8(word.value);
+  if (word.field == 1) text += ":occupancy=" + std::to_string(word.low) + "-" + std::to_string(word.high);
+  if (word.field == 2) text += ":value=" + std::to_string(word.low) + "-" + std::to_string(word.high);
+  return text;
+}
+
+std::string hex6(uint32_t value) {
+  char text[16];
+  std::snprintf(text, sizeof text, "%06x", value & 0x7fffff);
+  return text;
+}
+
+}
+
+bool matches_word(const PredictedWord& word, uint32_t observed) {
+  uint32_t field = 0;
+  int shift = 0;
+  if (word.field == 1) {
+    field = 0x1ff;
+    shift = 12;
+  } else if (word.field == 2) {
+    field = 0x1ff;
+  }
+  uint32_t mask = ~(field << shift);
+  if ((observed & mask) != (word.value & mask)) return false;
+  if (!field) return true;
+  int value = int((observed >> shift) & field);
+  return value >= word.low && value <= word.high;
+}
+
+Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& windows) {
+  uint32_t spy_start = 0, spy_end = 0x800000, spy_mode = 0, spy_count = 1024;
+  uint32_t play_start = 0, play_end = 0, play_period = 1000, play_repeat = 0;
+  bool spy = false, play = false;
+  int capture = -1, session = -1;
+  size_t offset = 0;
+
+  for (const auto& action : actions) {
+    std::string origin = action.kind + " " + action.name + " at crossing " + std::to_string(action.crossing);
+    if (action.kind == "spy_read") {
+      Readback read;
+      read.crossing = action.crossing;
+      read.address = action.address & 0x7fffff;
+      read.words = action.value;
+      read.offset = offset;
+      offset += read.words;
+      readbacks.push_back(read);
+      continue;
+    }
+    if (action.kind == "reset" && (action.name == "sdr" || action.name == "sys")) {
+      if (action.name == "sys") {
+        if (capture >= 0 || session >= 0) problems.push_back("a sys reset during a capture or a playback is not modelled (" + origin + ")");
+        continue;
+      }
+      Window reset;
+      for (const auto& window : windows)
+        if (window.kind == "sdr" && window.origin.find("crossing " + std::to_string(action.crossing)) != std::string::npos)
+          reset = window;
+      if (capture >= 0) {
+        captures[size_t(capture)].stop = "sdr";
+        captures[size_t(capture)].stop_crossing = action.crossing;
+        captures[size_t(capture)].reset = reset;
+        capture = -1;
+      }
+      if (session >= 0) {
+        sessions[size_t(session)].end = "sdr";
+        sessions[size_t(session)].end_crossing = action.crossing;
+        session = -1;
+      }
+      continue;
+    }
+    if (action.kind != "write") continue;
+
+    // settings
+    switch (action.address) {
+      case 0x40: spy_start = action.value & 0x7fffff; break;
+      case 0x41: spy_end = action.value & 0xffffff; break;
+      case 0x42: spy_mode = action.value & 3; break;
+      case 0x43: spy_count = action.value & 0xffffff; break;
+      case 0x48: play_start = action.value & 0x7fffff; break;
+      case 0x49: play_end = action.value & 0xffffff; break;
+      case 0x4a: play_period = action.value & 0xffffff; break;
+      case 0x4b: play_repeat = action.value & 0xffff; break;
+      default: break;
+    }
+    if ((action.address >= 0x40 && action.address <= 0x43 && capture >= 0) ||
+        (action.address >= 0x48 && action.address <= 0x4b && session >= 0))
+      problems.push_back("a spy or playback setting changed while it is in use is not modelled (" + origin + ")");
+    if (action.address != 0x02) continue;
+
+    // enables
+    bool next_spy = (action.value >> 16) & 1;
+    bool next_play = (action.value >> 17) & 1;
+    if (next_play && !play) {
+      if (capture >= 0) {
+        captures[size_t(capture)].stop = "playback";
+        captures[size_t(capture)].stop_crossing = action.crossing;
+        capture = -1;
+      }
+      Session started;
+      started.crossing = action.crossing;
+      started.start = play_start;
+      started.stop = play_end;
+      started.period = play_period;
+      started.repeat = play_repeat;
+      if (play_end <= play_start) problems.push_back("a playback region that does not start below its end (" + origin + ")");
+      sessions.push_back(started);
+      session = int(sessions.size()) - 1;
+    }
+    if (!next_play && play && session >= 0) {
+      sessions[size_t(session)].end = "clear";
+      sessions[size_t(session)].end_crossing = action.crossing;
+      session = -1;
+    }
+    if (!next_spy && spy && capture >= 0) {
+      captures[size_t(capture)].stop = "clear";
+      captures[size_t(capture)].stop_crossing = action.crossing;
+      capture = -1;
+    }
+    if (next_spy && spy && play && !next_play)
+      problems.push_back("a spy enable held across the end of a playback is not modelled (" + origin + ")");
+    if (next_spy && !spy && !next_play) {
+      Capture started;
+      started.crossing = action.crossing;
+      started.start = spy_start;
+      started.end = spy_end;
+      started.mode = spy_mode;
+      started.count = spy_count;
+      if (spy_end <= spy_start) problems.push_back("a spy ring that does not start below its end (" + origin + ")");
+      captures.push_back(started);
+      capture = int(captures.size()) - 1;
+    }
+    spy = next_spy;
+    play = next_play;
+  }
+
+  // the first readback that covers the start of a capture settles it
+  for (auto& capture : captures)
+    for (size_t index = 0; index < readbacks.size(); ++index) {
+      const Readback& read = readbacks[index];
+      if (read.crossing <= capture.crossing || read.crossing <= capture.stop_crossing) continue;
+      if (capture.start >= read.address && capture.start < read.address + read.words) {
+        capture.read = index;
+        break;
+      }
+    }
+}
+
+std::vector<std::pair<double, double>> Spy::drain_stops() const {
+  std::vector<std::pair<double, double>> stops;
+  for (const auto& session : sessions) {
+    double from = double(session.crossing) * crossing_ns;
+    double to = session.end_crossing >= 0 ? double(session.end_crossing) * crossing_ns + write_high : from + 1.0e6;
+    stops.push_back({from, to});
+  }
+  return stops;
+}
+
+std::vector<Datagram> Spy::separate(const std::vector<Datagram>& log) {
+  std::vector<Datagram> live;
+  std::set<std::string> seen;
+  size_t live_fragments = 0;
+  bool last_played = false;
+  observed_groups_ = true;
+  for (size_t index = 0; index < log.size();) {
+    size_t end = index;
+    std::string key;
+    while (end < log.size()) {
+      for (const auto& token : log[end].tokens) key += token + " ";
+      bool last = log[end].flags & 2;
+      ++end;
+      if (last) break;
+      if (end < log.size() && (log[end].flags & 1)) break;
+    }
+    bool played = !seen.insert(key).second;
+    if (played) {
+      if (!last_played) groups_.push_back({live_fragments, 0});
+      ++groups_.back().count;
+    } else {
+      for (size_t k = index; k < end; ++k) live.push_back(log[k]);
+      ++live_fragments;
+    }
+    last_played = played;
+    index = end;
+  }
+  return live;
+}
+
+void Spy::fill(const Capture& capture, const Builder& builder, Image& image) const {
+  uint32_t address = capture.start;
+  size_t written = 0;
+  size_t ring = capture.end > capture.start ? capture.end - capture.start : 0;
+  bool external = capture.stop == "clear" || capture.stop == "playback";
+  int64_t error_fragment = -1;
+  for (size_t fragment = capture.first; fragment < builder.fragments.size(); ++fragment) {
+    if (external && fragment > capture.last) return;
+    for (const auto& word : builder.fragments[fragment]) {
+      if (capture.stop == "sdr" && written >= capture.words) return;
+      if (capture.mode == 1 && written >= ring) return;
+      image[address] = word;
+      ++written;
+      if (++address == capture.end) address = capture.start;
+      if (capture.mode == 3 && error_fragment < 0 && is_error(word.value)) error_fragment = int64_t(fragment);
+    }
+    size_t captured = fragment - capture.first + 1;
+    if (capture.mode == 2 && captured >= std::max<uint32_t>(1, capture.count)) return;
+    if (capture.mode == 3 && error_fragment >= 0 && fragment - size_t(error_fragment) >= capture.count) return;
+  }
+}
+
+size_t Spy::agreement(const Readback& read, const Image& image) const {
+  for (size_t k = 0; k < read.words; ++k) {
+    auto found = image.find((read.address + uint32_t(k)) & 0x7fffff);
+    PredictedWord expected = found == image.end() ? PredictedWord{} : found->second;
+    if (read.offset + k >= observed_.size() || !matches_word(expected, observed_[read.offset + k])) return k;
+  }
+  return read.words;
+}
+
+void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
+  Capture& capture = captures[index];
+  size_t count = builder.fragments.size();
+  auto pop_min = [&](size_t fragment) {
+    const Corners& pop = builder.pops[builder.fragment_trigger[fragment]];
+    return std::min(pop[0], pop[1]);
+  };
+  auto pop_max = [&](size_t fragment) {
+    const Corners& pop = builder.pops[builder.fragment_trigger[fragment]];
+    return std::max(pop[0], pop[1]);
+  };
+  std::string label = "capture " + std::to_string(index) + " at crossing " + std::to_string(capture.crossing);
+  if (count == 0) {
+    problems.push_back(label + " has no fragment to capture");
+    return;
+  }
+
+  // first fragment, the next header 0 after the enable reaches sys
+  double due = double(capture.crossing) * crossing_ns;
+  std::vector<size_t> firsts;
+  for (size_t fragment = 0; fragment < count; ++fragment)
+    if (pop_max(fragment) >= due + write_low && (fragment == 0 || pop_min(fragment - 1) <= due + write_high + enable_slack))
+      firsts.push_back(fragment);
+  if (firsts.empty()) {
+    problems.push_back(label + " starts after the last fragment");
+    return;
+  }
+
+  // stop, after the fragment in progress, or at a word that an sdr reset cuts
+  std::vector<size_t> stops = {0};
+  if (capture.stop == "clear" || capture.stop == "playback") {
+    double stop = double(capture.stop_crossing) * crossing_ns;
+    stops.clear();
+    for (size_t fragment = firsts.front(); fragment < count; ++fragment)
+      if (pop_min(fragment) <= stop + write_high + enable_slack &&
+          (fragment + 1 == count || pop_max(fragment + 1) >= stop + write_low))
+        stops.push_back(fragment);
+    if (stops.empty()) stops.push_back(count - 1);
+  } else if (capture.stop == "sdr") {
+    stops.clear();
+    size_t word = 0;
+    for (size_t fragment = firsts.front(); fragment < count; ++fragment) {
+      bool near = pop_min(fragment) <= capture.reset.start_high &&
+                  (fragment + 1 == count || pop_max(fragment + 1) >= capture.reset.start_low - reset_reach);
+      for (size_t k = 0; k < builder.fragments[fragment].size(); ++k, ++word)
+        if (near) stops.push_back(word);
+      if (near) stops.push_back(word);
+    }
+    if (stops.empty()) stops.push_back(0);
+  }
+
+  // the readback settles what the timing leaves open
+  bool open = firsts.size() > 1 || stops.size() > 1;
+  const Readback* read = capture.read < readbacks.size() ? &readbacks[capture.read] : nullptr;
+  size_t best = 0, best_first = firsts.front(), best_stop = stops.front();
+  bool settled = false;
+  if (read && have_log_) {
+    for (size_t first : firsts) {
+      for (size_t stop : stops) {
+        Capture trial = capture;
+        trial.first = first;
+        trial.last = stop;
+        trial.words = stop;
+        if (capture.stop == "sdr" && first != firsts.front()) {
+          // the word count runs from the first fragment in the candidates
+          size_t before = 0;
+          for (size_t fragment = firsts.front(); fragment < first; ++fragment) before += builder.fragments[fragment].size();
+          if (stop < before) continue;
+          trial.words = stop - before;
+        }
+        if ((capture.stop == "clear" || capture.stop == "playback") && stop < first) continue;
+        Image candidate = image;
+        fill(trial, builder, candidate);
+        size_t agreed = agreement(*read, candidate);
+        if (agreed > best || !settled) {
+          best = agreed;
+          best_first = first;
+          best_stop = capture.stop == "sdr" ? trial.words : stop;
+          settled = true;
+        }
+        if (agreed == read->words) break;
+      }
+      if (best == read->words) break;
+    }
+  }
+  capture.first = best_first;
+  capture.last = best_stop;
+  capture.words = best_stop;
+  fill(capture, builder, image);
+
+  std::string choice = "first fragment " + std::to_string(capture.first) + " of " + std::to_string(firsts.front()) +
+                       "-" + std::to_string(firsts.back());
+  if (capture.stop == "clear" || capture.stop == "playback")
+    choice += ", last fragment " + std::to_string(capture.last) + " of " + std::to_string(stops.front()) + "-" +
+              std::to_string(stops.back()) + " (" + capture.stop + ")";
+  if (capture.stop == "sdr")
+    choice += ", " + std::to_string(capture.words) + " words before the sdr reset, of " + std::to_string(stops.front()) +
+              "-" + std::to_string(stops.back());
+  if (open && settled) {
+    decisions.push_back(label + " " + choice + " observed");
+    ++resolved;
+  } else if (open) {
+    decisions.push_back(label + " " + choice + " unresolved");
+    ++unresolved;
+  }
+}
+
+std::vector<Fragment> Spy::play(const Session& session, const Image& image) const {
+  auto word_at = [&](uint32_t address) {
+    auto found = image.find(address);
+    return found == image.end() ? PredictedWord{} : found->second;
+  };
+  std::vector<Fragment> pass;
+  if (session.stop <= session.start) return pass;
+
+  // each pass ends after the last trailer of the region
+  int64_t last = -1;
+  for (int64_t address = int64_t(session.stop) - 1; address >= int64_t(session.start); --address)
+    if (is_trailer(word_at(uint32_t(address)).value)) {
+      last = address;
+      break;
+    }
+  Fragment current;
+  bool inside = false;
+  for (int64_t address = session.start; address <= last; ++address) {
+    PredictedWord word = word_at(uint32_t(address));
+    if (!inside) {
+      if (!is_header0(word.value)) continue;
+      inside = true;
+      current.clear();
+    }
+    current.push_back(word);
+    if (is_trailer(word.value)) {
+      pass.push_back(current);
+      inside = false;
+    }
+  }
+  return pass;
+}
+
+void Spy::run(const Builder& builder, const std::string& readback_log) {
+  {
+    std::ifstream input(readback_log);
+    std::string address, word;
+    while (input >> address >> word) observed_.push_back(uint32_t(std::strtoul(word.c_str(), nullptr, 16)));
+    have_log_ = !readback_log.empty() && !observed_.empty();
+  }
+  size_t expected_words = 0;
+  for (const auto& read : readbacks) expected_words += read.words;
+  if (have_log_ && observed_.size() != expected_words)
+    problems.push_back("the readback log holds " + std::to_string(observed_.size()) + " words for " +
+                       std::to_string(expected_words) + " read");
+
+  // captures in order, each on the image the earlier ones left
+  std::vector<Image> after(captures.size());
+  Image image;
+  for (size_t index = 0; index < captures.size(); ++index) {
+    decide_capture(index, builder, image);
+    after[index] = image;
+  }
+  auto image_before = [&](int64_t crossing) {
+    Image none;
+    for (size_t index = captures.size(); index-- > 0;)
+      if (captures[index].crossing < crossing) return after[index];
+    return none;
+  };
+
+  for (auto& read : readbacks) {
+    Image seen = image_before(read.crossing);
+    for (uint32_t k = 0; k < read.words; ++k) {
+      auto found = seen.find((read.address + k) & 0x7fffff);
+      read.expected.push_back(found == seen.end() ? PredictedWord{} : found->second);
+      read.written.push_back(found != seen.end());
+    }
+  }
+
+  // playback of the image each playback starts on
+  for (size_t index = 0; index < sessions.size(); ++index) {
+    Session& session = sessions[index];
+    session.pass = play(session, image_before(session.crossing + 1));
+    std::string label = "playback " + std::to_string(index) + " at crossing " + std::to_string(session.crossing);
+    if (session.pass.empty()) problems.push_back(label + " finds no whole fragment in its region");
+    size_t limit = session.repeat ? session.pass.size() * session.repeat : SIZE_MAX;
+
+    // a limited playback that certainly ends before its clear is predicted whole
+    double duration = double(std::max<size_t>(1, session.pass.size() * std::max<uint32_t>(1, session.repeat))) *
+                      std::max(double(session.period) * 10.0, 8000.0) + 100000.0;
+    bool whole = session.repeat && (session.end_crossing < 0 ||
+                                    double(session.end_crossing - session.crossing) * crossing_ns > duration);
+    const Group* group = observed_groups_ && index < groups_.size() ? &groups_[index] : nullptr;
+    if (whole) {
+      session.count = limit;
+    } else if (group) {
+      session.count = std::min(limit, group->count);
+      decisions.push_back(label + " played " + std::to_string(session.count) + " fragments before its " +
+                          session.end + " observed");
+      ++resolved;
+    } else {
+      double span = session.end_crossing >= 0 ? double(session.end_crossing - session.crossing) * crossing_ns : 1.0e5;
+      session.count = std::min(limit, size_t(std::max(1.0, span / std::max(double(session.period) * 10.0, 8000.0))));
+      decisions.push_back(label + " played " + std::to_string(session.count) + " fragments before its " +
+                          session.end + " unresolved");
+      ++unresolved;
+    }
+    if (group) {
+      session.position = group->position;
+      decisions.push_back(label + " starts after live fragment " + std::to_string(session.position) + " observed");
+      ++resolved;
+    } else {
+      double due = double(session.crossing) * crossing_ns + write_high;
+      size_t position = 0;
+      while (position < builder.fragments.size() && position < builder.fragment_trigger.size() &&
+             builder.pops[builder.fragment_trigger[position]][1] < due)
+        ++position;
+      session.position = position;
+      decisions.push_back(label + " starts after live fragment " + std::to_string(session.position) + " unresolved");
+      ++unresolved;
+    }
+  }
+  if (observed_groups_ && groups_.size() > sessions.size())
+    problems.push_back("the log repeats fragments in " + std::to_string(groups_.size()) + " runs for " +
+                       std::to_string(sessions.size()) + " playbacks");
+}
+
+size_t Spy::write_prediction(std::ostream& output, const Builder& builder) const {
+  uint64_t sequence = 0;
+  size_t count = 0;
+  first_sequence_.assign(sessions.size(), {});
+  last_sequence_.assign(sessions.size(), {});
+  auto put = [&](const Fragment& fragment) {
+    size_t parts = (fragment.size() + datagram_words - 1) / datagram_words;
+    for (size_t part = 0; part < parts; ++part) {
+      int flags = (part == 0 ? 1 : 0) | (part + 1 == parts ? 2 : 0);
+      output << sequence++ << " " << flags;
+      ++count;
+      size_t end = std::min(fragment.size(), (part + 1) * datagram_words);
+      for (size_t index = part * datagram_words; index < end; ++index) output << " " << format_word(fragment[index]);
+      output << "\n";
+    }
+  };
+  auto put_session = [&](size_t index) {
+    const Session& session = sessions[index];
+    for (size_t k = 0; k < session.count && !session.pass.empty(); ++k) {
+      first_sequence_[index].push_back(sequence);
+      put(session.pass[k % session.pass.size()]);
+      last_sequence_[index].push_back(sequence - 1);
+    }
+  };
+  size_t next = 0;
+  for (size_t index = 0; index < builder.fragments.size(); ++index) {
+    while (next < sessions.size() && sessions[next].position <= index) put_session(next++);
+    if (builder.restart_before[index]) sequence = 0;
+    put(builder.fragments[index]);
+  }
+  while (next < sessions.size()) put_session(next++);
+  return count;
+}
+
+void Spy::write_readbacks(std::ostream& output) const {
+  for (const auto& read : readbacks)
+    for (size_t k = 0; k < read.words; ++k)
+      output << hex6(read.address + uint32_t(k)) << " " << format_word(read.expected[k]) << "\n";
+}
+
+void Spy::write_spacing(std::ostream& output) const {
+  for (size_t index = 0; index < sessions.size() && index < first_sequence_.size(); ++index)
+    for (size_t k = 0; k + 1 < first_sequence_[index].size(); ++k)
+      output << first_sequence_[index][k] << " " << first_sequence_[index][k + 1] << " " << last_sequence_[index][k]
+             << " " << double(sessions[index].period) * 10.0 << "\n";
+}
+
+}

@@ -1,0 +1,105 @@
+#pragma once
+
+#include <cstdint>
+#include <map>
+#include <ostream>
+#include <string>
+#include <vector>
+
+#include "builder.hpp"
+#include "common.hpp"
+#include "observation.hpp"
+#include "stream.hpp"
+
+namespace reference {
+
+using Fragment = std::vector<PredictedWord>;
+
+// one capture, from the spy enable to its stop
+struct Capture {
+  int64_t crossing = 0;
+  uint32_t start = 0;
+  uint32_t end = 0x800000;
+  uint32_t mode = 0;
+  uint32_t count = 1024;
+  std::string stop = "rule";
+  int64_t stop_crossing = -1;
+  Window reset;
+  size_t first = 0;
+  size_t last = 0;
+  size_t words = 0;
+  size_t read = SIZE_MAX;
+};
+
+// one playback, from the playback enable to its end
+struct Session {
+  int64_t crossing = 0;
+  int64_t end_crossing = -1;
+  std::string end = "repeat";
+  uint32_t start = 0;
+  uint32_t stop = 0;
+  uint32_t period = 1000;
+  uint32_t repeat = 0;
+  std::vector<Fragment> pass;
+  size_t count = 0;
+  size_t position = 0;
+};
+
+struct Readback {
+  int64_t crossing = 0;
+  uint32_t address = 0;
+  uint32_t words = 0;
+  size_t offset = 0;
+  std::vector<PredictedWord> expected;
+  std::vector<bool> written;
+};
+
+class Spy {
+ public:
+  Spy(const std::vector<HostAction>& actions, const std::vector<Window>& windows);
+
+  // playback holds the live fragments back, which the slow corner takes as a stop of its drain
+  std::vector<std::pair<double, double>> drain_stops() const;
+
+  // played fragments are exact repeats of fragments delivered before, so they are taken out of the log
+  std::vector<Datagram> separate(const std::vector<Datagram>& log);
+
+  void run(const Builder& builder, const std::string& readback_log);
+  size_t write_prediction(std::ostream& output, const Builder& builder) const;
+  void write_readbacks(std::ostream& output) const;
+  void write_spacing(std::ostream& output) const;
+
+  std::vector<Capture> captures;
+  std::vector<Session> sessions;
+  std::vector<Readback> readbacks;
+  std::vector<std::string> decisions;
+  std::vector<std::string> problems;
+  int unresolved = 0;
+  int resolved = 0;
+
+ private:
+  using Image = std::map<uint32_t, PredictedWord>;
+
+  void decide_capture(size_t index, const Builder& builder, Image& image);
+  void fill(const Capture& capture, const Builder& builder, Image& image) const;
+  std::vector<Fragment> play(const Session& session, const Image& image) const;
+  size_t agreement(const Readback& readback, const Image& image) const;
+
+  std::vector<uint32_t> observed_;
+  bool have_log_ = false;
+
+  struct Group {
+    size_t position = 0;
+    size_t count = 0;
+  };
+  std::vector<Group> groups_;
+  bool observed_groups_ = false;
+
+  // first datagram sequence of every played fragment, as written
+  mutable std::vector<std::vector<uint64_t>> first_sequence_;
+  mutable std::vector<std::vector<uint64_t>> last_sequence_;
+};
+
+bool matches_word(const PredictedWord& word, uint32_t observed);
+
+}
