@@ -47,6 +47,7 @@ An action file line starts with the crossing at whose start the action is due, c
 | `C reset DOMAIN` | CONTROL write of the reset bit of the domain, then a STATUS read timed to the end of that reset |
 | `C stop N` | the machine clock pin stops for N crossings, which go on counting |
 | `C stall N` | the host sends no acknowledgement for N crossings |
+| `C spy_read AAAAAA N` | once the spy has stopped and the SDRAM is ready, N SDRAM words read from the hexadecimal word address A over the aperture |
 
 ## Scenario files
 
@@ -69,6 +70,7 @@ A scenario is a list of lines, each a keyword and its values. Text after `#` is 
 | `reset DOMAIN` | reset of one domain at the cursor: `sclk_l`, `sclk_r`, `trk_l`, `trk_r`, `sys`, `mach`, `eth`, `rx` or `sdr` |
 | `clock_stop US` | the machine clock stops at the cursor for US, without moving the cursor |
 | `ack_stall US` | the host withholds acknowledgements from the cursor on for US, without moving the cursor |
+| `spy_read ADDRESS WORDS` | readback of WORDS SDRAM words from the hexadecimal word ADDRESS at the cursor, without moving the cursor |
 | `link SELECTION PROPERTY...` | front-end properties of `all`, one link `N` or a range `A-B` |
 
 Link properties follow each other on one line. Events are named by their trigger's ordinal E, counting from 1. Word W counts from the header (0), byte B from the first byte sent (0), and frame bit from the start bit (0) to the stop bit (11).
@@ -152,6 +154,40 @@ The trigger FIFO occupancy in fragment header 1 and the value of a kind 2 warnin
 
 A blocked link takes part in a fragment only when it rejoined before the builder took that fragment's trigger. The event that unblocks it is removed and never copied.
 
+## Spy and playback
+
+The spy and playback are set up with `write` lines for their registers (`SPY_START` to `PLAYBACK_REPEAT`) and for the enables in CONTROL (bit 16 for the spy, bit 17 for playback). The model keeps an image of the SDRAM words that the captures wrote, and every word outside it is taken as zero, which is what the SDRAM model holds after power-on. The image is written from the builder's fragments, so resent datagrams, register replies and played fragments never enter it.
+
+A capture starts when a CONTROL write sets the spy enable while playback is off. It writes the words of every fragment from its first one on to SPY_START, SPY_START + 1 and so on, and wraps at SPY_END. It stops at the first of these:
+
+| Stop | Last word captured |
+|---|---|
+| mode 1 | the word at SPY_END - 1, without wrapping |
+| mode 2 | the trailer of fragment SPY_COUNT, or of the first fragment for a SPY_COUNT of zero |
+| mode 3 | the trailer of the SPY_COUNT-th fragment after the first fragment with an error word (bits 31 to 29 equal to 101) |
+| spy enable cleared, or playback enabled | the trailer of the fragment in progress |
+| sdr reset | any word, the rest is lost |
+
+A playback starts when a CONTROL write sets the playback enable. It reads the image as the captures before it left it. The pass runs from PLAYBACK_START to the last word of the region whose top nibble is 1111, skips every word outside a fragment until a word whose top byte is 0xE0, and ends each fragment at the next word with a top nibble of 1111. The pass is repeated PLAYBACK_REPEAT times, or without end when that is zero, until the playback enable is cleared or sdr is reset. Each played fragment is split into datagrams as a live one, and the played datagrams take their sequence numbers in the same series.
+
+Every `spy_read` is predicted from the image left by the captures that started before it, in `spy_prediction.txt` as one line `ADDRESS WORD` per word, with the ranges of the datagram prediction. The testbench writes what it read in the same form, and `compare --spy PREDICTION READBACK` checks it word by word.
+
+For each pair of played fragments that follow each other, `spacing.txt` holds the sequence numbers of their first datagrams, that of the last datagram of the earlier one and PLAYBACK_PERIOD in ns. `compare --spacing SPACING TIMES` takes the pin times of the first copy of every data datagram from the testbench and requires that the later fragment starts at least the period after the earlier one, and at most the longer of the period and the time that the earlier fragment held the line, with 1 us allowed either way for the path from the reader to the pins.
+
+The model takes these decisions from what the testbench saw, in `reference --observe LOG --spy READBACK`:
+
+| Decision | Range | Taken from |
+|---|---|---|
+| first fragment of a capture | fragments popped between 0.6 us and 5.0 us after the enable's crossing | the first readback that covers SPY_START |
+| last fragment of a capture stopped by a clear or a playback | fragments in progress 0.6 to 5.0 us after the write's crossing | the same readback |
+| word at which an sdr reset cuts a capture | the words of the fragments popped from 10 us before the reset's earliest start to its latest start | the same readback |
+| fragments played before a clear or an sdr reset | up to PLAYBACK_REPEAT passes | the datagram log |
+| live fragment after which a playback starts | any | the datagram log |
+
+A playback limited by PLAYBACK_REPEAT whose clear comes more than its passes at the longer of the period and 8 us, plus 100 us, after its start is predicted whole. Played fragments are found in the datagram log as exact repeats of a fragment delivered before, which live fragments never are, and they are taken out before the builder's decisions are settled. The runs of repeats must follow the playbacks one to one. A playback holds live fragments back, so the slow corner takes the time from its enable until 3 us after its clear as a stop of the drain.
+
+The model reports as a problem a spy setting written during its capture, a playback setting written during its playback, a spy enable held across the end of a playback, and a sys reset during a capture or a playback.
+
 ## Flushes and resets
 
 The actions and the resync broadcasts give each flush and each reset of one domain a span in which it starts and a span in which it ends. These figures are assumed:
@@ -174,10 +210,11 @@ The actions and the resync broadcasts give each flush and each reset of one doma
 | trk_l, trk_r | receivers of the side hunting and unlocked, an open event abandoned, input FIFOs of the side emptied, at the time the builder reaches each link, on an idle line only |
 | sclk_l, sclk_r | no effect, on an idle line only |
 | eth | sequence numbers from zero at the next fragment, with no datagram in flight |
-| rx, sdr | no effect on the data |
+| rx | no effect on the data |
+| sdr | no effect on the live data, the capture cut and the playback ended (see Spy and playback) |
 
 An error event that a read side removes without copying it (stale, beyond, or removed while its link is blocked) is reported by a code 11 word in the place of its link in the first fragment whose trigger is taken after the removal. The word counts the events since the last such word, up to 15, and carries the first error code and event number of the first of them.
 
 The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side, a sys or eth reset that may meet a fragment or a datagram in flight, a flush inside a visit that has written error words, a counter clear or a change of a builder setting during the stream. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
 
-Without a log, every scenario in `tests/cases` is predicted without an open decision except `slow_link` (the trigger at which the credit runs out), `reset_sclk_l` (one rejoin), `resync_copy` (the word at which the flush cuts the copy), and `dr4_burst` and `dr10_slow_host`, where the kind 1 warnings depend on how long the host holds the builder back. In those two cases the slow corner takes `room` and `drain` figures below what the design reaches, so that the occupancy ranges cover it.
+Without a log, every scenario in `tests/cases` is predicted without an open decision except `slow_link` (the trigger at which the credit runs out), `reset_sclk_l` (one rejoin), `resync_copy` (the word at which the flush cuts the copy), the spy and playback cases, whose first captured fragment and playback positions only the readback and the log settle, and `dr4_burst` and `dr10_slow_host`, where the kind 1 warnings depend on how long the host holds the builder back. In those two cases the slow corner takes `room` and `drain` figures below what the design reaches, so that the occupancy ranges cover it.
