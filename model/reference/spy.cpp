@@ -338,9 +338,12 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
   if (capture.stop == "clear" || capture.stop == "playback")
     choice += ", last fragment " + std::to_string(capture.last) + " of " + std::to_string(stops.front()) + "-" +
               std::to_string(stops.back()) + " (" + capture.stop + ")";
-  if (capture.stop == "sdr")
-    choice += ", " + std::to_string(capture.words) + " words before the sdr reset, of " + std::to_string(stops.front()) +
-              "-" + std::to_string(stops.back());
+  if (capture.stop == "sdr") {
+    size_t before = 0;
+    for (size_t fragment = firsts.front(); fragment < capture.first; ++fragment) before += builder.fragments[fragment].size();
+    choice += ", " + std::to_string(capture.words) + " words before the sdr reset, of " +
+              std::to_string(stops.front() > before ? stops.front() - before : 0) + "-" + std::to_string(stops.back() - before);
+  }
   if (open && settled) {
     decisions.push_back(label + " " + choice + " observed");
     ++resolved;

@@ -19,7 +19,7 @@ The Verilator model is built once for each set of sources and flags and is kept 
 2. predicts it with `reference`,
 3. runs the simulation with `+case=stimulus/` and writes the logs into `output/`,
 4. runs `reference --observe` on the datagram log, so that decisions which only timing settles follow the design, and
-5. runs `compare` on the datagrams and the counters.
+5. runs `compare` on the datagrams and the counters, and, where the case has a spy readback or played fragments, on the readback and on the spacing of the played fragments.
 
 Each case's output goes to `build/tb/results/NAME.log` and is printed in the order of the cases with its wall time. A case fails on a missing tool or file, a non-zero exit of any step, a simulation that runs longer than `TB_WALL_LIMIT` seconds (default 3,600), a testbench error, a missing pass line, or a compare that found no datagram. The targets end with the line `N passed, N failed`.
 
@@ -74,11 +74,15 @@ An action is started at its crossing, or when the action before it has finished.
 | rx, eth | on the first `rgmii_rxc` edge after the domain's reset has fallen, so the frame enters the receive path in its first cycle out of reset |
 | every other | at the rise of the reset plus 64 osc cycles, three cycles of the domain and 4 ns, minus the staging latency measured on the ID read, so that the eth side stages the request for the register port (`stage_start`) in the first eth cycle after the reset ends |
 
-The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot place the staging exactly, because the receive path crosses from rx to eth through a FIFO whose synchronizer adds up to one eth cycle, and because the release is predicted from the reset's rise. It therefore prints, for each reset, the release time and how long after it the request was staged on eth and strobed on sys, and counts the reads staged in the first eth cycle. The STATUS read must be answered. After a sys or mach reset it must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after any other reset, while no earlier stop or reset has disturbed the numbering, neither.
+The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot place the staging exactly, because the receive path crosses from rx to eth through a FIFO whose synchronizer adds up to one eth cycle, and because the release is predicted from the reset's rise. It therefore prints, for each reset, the release time and how long after it the request was staged on eth and strobed on sys, and counts the reads staged in the first eth cycle. The STATUS read must be answered. After a sys or mach reset it must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after any other reset, while no earlier stop or reset has disturbed the numbering, neither. After an sdr reset it must show SPY_RUNNING and PLAYBACK_RUNNING clear, and an aperture read sent once that read is answered must be answered as well.
+
+The reset write carries the spy and playback enables as the last CONTROL write of the stream left them, so that a reset alone does not clear them.
 
 A machine clock stop holds `machine_clock_in` low for its crossings while the stream goes on. `tts_out_of_sync` must be high 1 us after the last edge and stay high until the clock is back and both an event counter reset and a resync write have been sent after it.
 
 A stall keeps the host from sending any acknowledgement, even for a duplicate, between its two times.
+
+A spy readback first polls STATUS every 10 us until SPY_RUNNING is clear and SDRAM_READY is set (limit 2 ms). It then sends requests that each write SDRAM_ADDRESS and make up to four block reads of 256 words over the aperture, and writes every word it read to the readback log. The run prints the readback rate and the data datagrams delivered meanwhile. The bench waits for the last action to finish (limit 10 ms) before it drains.
 
 ## Host model
 
@@ -129,8 +133,12 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 | `+wait_phy_reset` | | send nothing before `phy_reset_n` is high |
 | `+no_probes` | | no gearbox and command bit checks |
 | `+beyond_bound` | | no error when the host keeps a datagram unacknowledged longer than 0.4 ms, and a duplicate is acknowledged only on the host's own schedule |
+| `+stay_ready` | | the throttle must show Ready from the start of the stream to the end of the run |
 | `+leave_ready` | | the throttle must leave Ready at least once after the stream starts |
 | `+triggers_lost=N` | | TRIGGERS_LOST must rise by exactly N during the stream |
+| `+spy_log=FILE` | | words of every spy readback |
+| `+datagram_times=FILE` | | pin times of the first copy of every data datagram |
+| `+data_rate_khz=R` | | during each spy readback at least R data datagrams per ms must be delivered, less two |
 
 ## Outputs
 
@@ -139,6 +147,10 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 `registers.log` has one line per operation of a register reply, `reply TAG OPCODE ADDRESS DATA` with the tag and opcode in decimal and the address and data in hexadecimal, and one line per block read reply, `block TAG ADDRESS COUNT WORD...`.
 
 `counters.txt` has the compare tool's counter format, one line `LINK NAME VALUE` for each link and each kind 0 to 12 and 15. Kind 8 is named `unlock_in_event` and kind 15 `resync_cut`.
+
+`spy.log` has one line `ADDRESS WORD` per word read back, the SDRAM word address in six and the word in eight hexadecimal digits.
+
+`times.log` has one line `SEQUENCE START END` per data datagram, the sequence number and the times in ns at which the first copy received began (preamble included) and ended on the pins.
 
 `throttle.log` lists every change of the throttle lines as the time in microseconds and the state (`ready`, `warning`, `busy`, `out_of_sync`). Exactly one line must be high at any time once the lines are first defined.
 
