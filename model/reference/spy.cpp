@@ -10,8 +10,15 @@ namespace reference {
 
 namespace {
 
+// The host takes its actions one after the other. A register access is executed 0.6 to 3.0 us after it starts
+// and the next one starts 1.2 to 10 us after it, because the reply can wait behind a data frame.
 constexpr double write_low = 600.0;
 constexpr double write_high = 3000.0;
+constexpr double reply_low = 1200.0;
+constexpr double reply_high = 10000.0;
+constexpr double reset_busy_low = 5000.0;
+constexpr double reset_busy_high = 60000.0;
+constexpr double never = 1.0e18;
 
 // the spy enable and the playback enable reach sys and sdr through synchronizers
 constexpr double enable_slack = 2000.0;
@@ -61,8 +68,24 @@ Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& wind
   int capture = -1, session = -1;
   size_t offset = 0;
 
+  double free_low = 0.0, free_high = 0.0;
   for (const auto& action : actions) {
     std::string origin = action.kind + " " + action.name + " at crossing " + std::to_string(action.crossing);
+    double due = double(action.crossing) * crossing_ns;
+    double start_low = std::max(due, free_low);
+    double start_high = std::max(due, free_high);
+    double done_low = start_low + write_low;
+    double done_high = start_high + write_high;
+    if (action.kind == "write" || action.kind == "read") {
+      free_low = start_low + reply_low;
+      free_high = start_high + reply_high;
+    } else if (action.kind == "reset") {
+      free_low = start_low + reset_busy_low;
+      free_high = start_high + reset_busy_high;
+    } else if (action.kind == "spy_read") {
+      free_low = start_low + reply_low;
+      free_high = never;
+    }
     if (action.kind == "spy_read") {
       Readback read;
       read.crossing = action.crossing;
@@ -86,11 +109,15 @@ Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& wind
         captures[size_t(capture)].stop = "sdr";
         captures[size_t(capture)].stop_crossing = action.crossing;
         captures[size_t(capture)].reset = reset;
+        captures[size_t(capture)].stop_low = reset.start_low;
+        captures[size_t(capture)].stop_high = reset.start_high;
         capture = -1;
       }
       if (session >= 0) {
         sessions[size_t(session)].end = "sdr";
         sessions[size_t(session)].end_crossing = action.crossing;
+        sessions[size_t(session)].end_low = reset.start_low;
+        sessions[size_t(session)].end_high = reset.end_high;
         session = -1;
       }
       continue;
@@ -121,10 +148,14 @@ Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& wind
       if (capture >= 0) {
         captures[size_t(capture)].stop = "playback";
         captures[size_t(capture)].stop_crossing = action.crossing;
+        captures[size_t(capture)].stop_low = done_low;
+        captures[size_t(capture)].stop_high = done_high;
         capture = -1;
       }
       Session started;
       started.crossing = action.crossing;
+      started.start_low = done_low;
+      started.start_high = done_high;
       started.start = play_start;
       started.stop = play_end;
       started.period = play_period;
@@ -136,11 +167,15 @@ Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& wind
     if (!next_play && play && session >= 0) {
       sessions[size_t(session)].end = "clear";
       sessions[size_t(session)].end_crossing = action.crossing;
+      sessions[size_t(session)].end_low = done_low;
+      sessions[size_t(session)].end_high = done_high;
       session = -1;
     }
     if (!next_spy && spy && capture >= 0) {
       captures[size_t(capture)].stop = "clear";
       captures[size_t(capture)].stop_crossing = action.crossing;
+      captures[size_t(capture)].stop_low = done_low;
+      captures[size_t(capture)].stop_high = done_high;
       capture = -1;
     }
     if (next_spy && spy && play && !next_play)
@@ -148,6 +183,8 @@ Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& wind
     if (next_spy && !spy && !next_play) {
       Capture started;
       started.crossing = action.crossing;
+      started.enable_low = done_low;
+      started.enable_high = done_high;
       started.start = spy_start;
       started.end = spy_end;
       started.mode = spy_mode;
@@ -175,8 +212,8 @@ Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& wind
 std::vector<std::pair<double, double>> Spy::drain_stops() const {
   std::vector<std::pair<double, double>> stops;
   for (const auto& session : sessions) {
-    double from = double(session.crossing) * crossing_ns;
-    double to = session.end_crossing >= 0 ? double(session.end_crossing) * crossing_ns + write_high : from + 1.0e6;
+    double from = session.start_low;
+    double to = session.end_crossing >= 0 ? session.end_high : from + 1.0e6;
     stops.push_back({from, to});
   }
   return stops;
@@ -261,10 +298,10 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
   }
 
   // first fragment, the next header 0 after the enable reaches sys
-  double due = double(capture.crossing) * crossing_ns;
   std::vector<size_t> firsts;
   for (size_t fragment = 0; fragment < count; ++fragment)
-    if (pop_max(fragment) >= due + write_low && (fragment == 0 || pop_min(fragment - 1) <= due + write_high + enable_slack))
+    if (pop_max(fragment) >= capture.enable_low &&
+        (fragment == 0 || pop_min(fragment - 1) <= capture.enable_high + enable_slack))
       firsts.push_back(fragment);
   if (firsts.empty()) {
     problems.push_back(label + " starts after the last fragment");
@@ -274,11 +311,10 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
   // stop, after the fragment in progress, or at a word that an sdr reset cuts
   std::vector<size_t> stops = {0};
   if (capture.stop == "clear" || capture.stop == "playback") {
-    double stop = double(capture.stop_crossing) * crossing_ns;
     stops.clear();
     for (size_t fragment = firsts.front(); fragment < count; ++fragment)
-      if (pop_min(fragment) <= stop + write_high + enable_slack &&
-          (fragment + 1 == count || pop_max(fragment + 1) >= stop + write_low))
+      if (pop_min(fragment) <= capture.stop_high + enable_slack &&
+          (fragment + 1 == count || pop_max(fragment + 1) >= capture.stop_low))
         stops.push_back(fragment);
     if (stops.empty()) stops.push_back(count - 1);
   } else if (capture.stop == "sdr") {
@@ -433,8 +469,7 @@ void Spy::run(const Builder& builder, const std::string& readback_log) {
     // a limited playback that certainly ends before its clear is predicted whole
     double duration = double(std::max<size_t>(1, session.pass.size() * std::max<uint32_t>(1, session.repeat))) *
                       std::max(double(session.period) * 10.0, 8000.0) + 100000.0;
-    bool whole = session.repeat && (session.end_crossing < 0 ||
-                                    double(session.end_crossing - session.crossing) * crossing_ns > duration);
+    bool whole = session.repeat && (session.end_crossing < 0 || session.end_low - session.start_high > duration);
     const Group* group = observed_groups_ && index < groups_.size() ? &groups_[index] : nullptr;
     if (whole) {
       session.count = limit;
@@ -444,7 +479,7 @@ void Spy::run(const Builder& builder, const std::string& readback_log) {
                           session.end + " observed");
       ++resolved;
     } else {
-      double span = session.end_crossing >= 0 ? double(session.end_crossing - session.crossing) * crossing_ns : 1.0e5;
+      double span = session.end_crossing >= 0 ? session.end_low - session.start_low : 1.0e5;
       session.count = std::min(limit, size_t(std::max(1.0, span / std::max(double(session.period) * 10.0, 8000.0))));
       decisions.push_back(label + " played " + std::to_string(session.count) + " fragments before its " +
                           session.end + " unresolved");
@@ -455,7 +490,7 @@ void Spy::run(const Builder& builder, const std::string& readback_log) {
       decisions.push_back(label + " starts after live fragment " + std::to_string(session.position) + " observed");
       ++resolved;
     } else {
-      double due = double(session.crossing) * crossing_ns + write_high;
+      double due = session.start_high;
       size_t position = 0;
       while (position < builder.fragments.size() && position < builder.fragment_trigger.size() &&
              builder.pops[builder.fragment_trigger[position]][1] < due)

@@ -18,6 +18,10 @@ using Fragment = std::vector<PredictedWord>;
 // one capture, from the spy enable to its stop
 struct Capture {
   int64_t crossing = 0;
+  double enable_low = 0.0;
+  double enable_high = 0.0;
+  double stop_low = 0.0;
+  double stop_high = 0.0;
   uint32_t start = 0;
   uint32_t end = 0x800000;
   uint32_t mode = 0;
@@ -34,6 +38,10 @@ struct Capture {
 // one playback, from the playback enable to its end
 struct Session {
   int64_t crossing = 0;
+  double start_low = 0.0;
+  double start_high = 0.0;
+  double end_low = 0.0;
+  double end_high = 0.0;
   int64_t end_crossing = -1;
   std::string end = "repeat";
   uint32_t start = 0;

@@ -174,12 +174,14 @@ Every `spy_read` is predicted from the image left by the captures that started b
 
 For each pair of played fragments that follow each other, `spacing.txt` holds the sequence numbers of their first datagrams, that of the last datagram of the earlier one and PLAYBACK_PERIOD in ns. `compare --spacing SPACING TIMES` takes the pin times of the first copy of every data datagram from the testbench and requires that the later fragment starts at least the period after the earlier one, and at most the longer of the period and the time that the earlier fragment held the line, with 1 us allowed either way for the path from the reader to the pins.
 
+The host takes its actions one after the other, so a write can be executed well after its crossing when other actions come before it. The model takes each register access as executed 0.6 to 3.0 us after it starts, and the next action as starting 1.2 to 10 us after it, because the reply can wait behind a data frame. A reset occupies the host for 5 to 60 us, and nothing is assumed about the end of a readback.
+
 The model takes these decisions from what the testbench saw, in `reference --observe LOG --spy READBACK`:
 
 | Decision | Range | Taken from |
 |---|---|---|
-| first fragment of a capture | fragments popped between 0.6 us and 5.0 us after the enable's crossing | the first readback that covers SPY_START |
-| last fragment of a capture stopped by a clear or a playback | fragments in progress 0.6 to 5.0 us after the write's crossing | the same readback |
+| first fragment of a capture | fragments popped while the enable write can be executed, and up to 2 us later | the first readback that covers SPY_START |
+| last fragment of a capture stopped by a clear or a playback | fragments in progress while that write can be executed, and up to 2 us later | the same readback |
 | word at which an sdr reset cuts a capture | the words of the fragments popped from 10 us before the reset's earliest start to its latest start | the same readback |
 | fragments played before a clear or an sdr reset | up to PLAYBACK_REPEAT passes | the datagram log |
 | live fragment after which a playback starts | any | the datagram log |
