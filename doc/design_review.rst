@@ -99,8 +99,12 @@ the test or run that covers it.
      - medium
      - The spy copies fragments at the builder output and is stopped during
        playback.
-     - not written, the spy is not built
-     - open
+     - tests/cases/spy_ring_full (a full ring captured at 100 kHz during
+       resends and register reads, read back over the aperture word by word
+       against the model's fragments), tests/cases/playback_spy_stop
+       (playback of the ring enabled while the spy runs, ring read back
+       afterwards), tests/cases/playback_period
+     - passes
    * - DR-9
      - Data takes 85.8 MB/s of the line at 100 kHz. A full-rate spy readout
        through prioritized register replies adds 81.9 MB/s, data falls to
@@ -108,8 +112,11 @@ the test or run that covers it.
      - medium
      - Register replies go first, data datagrams next and block read replies
        last.
-     - not written, the spy is not built; reply priority in tests/unit/ethernet
-     - open
+     - tests/cases/spy_readback_rate (8,192 words read back over the
+       aperture during a 100 kHz run, data datagrams at the trigger rate and
+       the throttle held in Ready); reply priority in tests/unit/ethernet
+     - passes, but block reads over the aperture reach only 31 MB/s, so the
+       line is not loaded to the 81.9 MB/s of the failing case
    * - DR-10
      - The 64 KB resend window holds 82 datagrams of 792 bytes, 0.82 ms at
        100 kHz. A host that acknowledges every millisecond allows 65.5 MB/s

@@ -22,7 +22,7 @@ TB_MODEL := $(TB_BUILD)/model/$(TB_KEY)/Vtb_top
 
 TB_CASES ?= $(basename $(notdir $(wildcard tests/cases/*.scenario)))
 
-.PHONY: tb-model tb-smoke tb-short tb-case tb-cases tb-selftest tb-icarus
+.PHONY: tb-model tb-smoke tb-short tb-case tb-cases tb-sdram tb-selftest tb-icarus
 
 tb-model: $(TB_MODEL)
 
@@ -66,6 +66,11 @@ tb-case: reference
 
 tb-cases: reference
 	$(call tb_run,$(TB_CASES))
+
+TB_SDRAM_CASES := spy_ring_full spy_readback_rate playback_period playback_spy_stop spy_reset_sdr playback_reset_sdr
+
+tb-sdram: reference
+	$(call tb_run,$(TB_SDRAM_CASES))
 
 # host model against the device emulator, once clean and once for each planted fault
 TB_SELFTEST := $(TB_BUILD)/selftest/Vhost_selftest

@@ -9,6 +9,7 @@ make -f tests/tb.mk tb-smoke            # a few clean events
 make -f tests/tb.mk tb-short            # the CI case: short frames, stalls, link errors, drifting clocks, host losses
 make -f tests/tb.mk tb-case CASE=name   # any tests/cases/name.scenario
 make -f tests/tb.mk tb-cases            # every scenario, TB_PARALLEL=4 for four side by side
+make -f tests/tb.mk tb-sdram            # the spy and playback cases
 make -f tests/tb.mk tb-selftest         # host model against the device emulator, clean and with planted faults
 make -f tests/tb.mk tb-icarus           # the smoke case in Icarus, four-state
 ```
