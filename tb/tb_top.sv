@@ -351,7 +351,10 @@ module tb_top;
           stage_armed = 1'b1;
           host.phy.hold = 1'b0;
         end else begin
-          #(asserted + 2560.0 + 3.0 * period + 4.0 - stage_latency - $realtime);
+          // The sdr release comes 1 ns before the synchronizer's prediction, and with the 4 ns margin the read
+          // was staged 9.5 ns after it, in the second eth cycle. sdr therefore takes the margin one eth cycle lower.
+          offset = domain == "sdr" ? -4.0 : 4.0;
+          #(asserted + 2560.0 + 3.0 * period + offset - stage_latency - $realtime);
           timed_strobe = -1.0;
           timed_stage = -1.0;
           strobe_armed = 1'b1;
