@@ -111,3 +111,85 @@ checked in reset_mach, which passed, and were not seen to fail.
 The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`) was
 not run again. It passed on commit 136862a with no unknown value on a control
 output after reset.
+
+## Spy and playback cases on commit 5792f95
+
+The spy and playback cases were run with `make -f tests/tb.mk tb-sdram
+TB_PARALLEL=3` on commit 5792f95, whose RTL is that of the SDRAM branch at
+110dc83. Each case compares the datagrams and counters with the model, every
+word read back over the aperture with the model's image of the ring, and the
+start-to-start spacing of the played fragments on the pins with
+PLAYBACK_PERIOD. Each fragment holds 196 words (32 links of 24 bytes), so one
+fragment is one datagram and takes 6.8 us on the line.
+
+| Case | Covers | Datagrams | Played | Readback | Simulated | Wall time | Result |
+|---|---|---|---|---|---|---|---|
+| spy_ring_full | mode 1 ring of 8,192 words filled at 100 kHz during a dropped datagram, a duplicate, a lost acknowledgement and register reads, DR-8 | 60 | 0 | 8,448 words | 2.00 ms | 127 s | pass |
+| spy_readback_rate | mode 3, 40 fragments after an error word, read back during 100 kHz, DR-9 | 200 | 0 | 8,192 words | 2.47 ms | 158 s | pass |
+| playback_period | 8 captured fragments played twice at 20 us, then without a pass limit at 4 us and cleared, live triggers waiting meanwhile | 69 | 26 | 4,096 words | 1.73 ms | 105 s | pass |
+| playback_spy_stop | playback of a mode 0 ring enabled while the spy captures it, DR-8 | 72 | 12 | 8,192 words | 2.06 ms | 106 s | pass |
+| spy_reset_sdr | sdr reset alone in mid-capture, spy enable left set | 40 | 0 | 8,192 words | 1.74 ms | 89 s | pass |
+| playback_reset_sdr | sdr reset alone in mid-playback, playback enable left set | 42 | 7 | 4,096 words | 1.29 ms | 65 s | fails, playback restarts after the reset |
+
+In spy_readback_rate the readback of 8,192 words took 1,070 us at 30.6 MB/s,
+and 106 data datagrams were delivered in that time for 107 triggers. The
+throttle stayed in Ready from the start of the stream and no trigger was lost.
+With the line idle the same block reads ran at 31.0 to 31.2 MB/s in every
+other case, so the readback is limited by the register bridge, which issues one
+register access per word and takes about 7.7 sys cycles for each, and not by
+the line or the SDRAM. DR-9 puts a full-rate readback at 81.9 MB/s, so this
+case does not load the line as far as the failing case of the review. Data
+priority over block read replies is covered at that load only by the unit
+bench of the Ethernet unit.
+
+In playback_period the spacing of the 15 fragments played at 20 us lay between
+20.03 and 20.26 us. At 4 us the sender was not ready, and the 9 spacings
+equalled the 6.83 us that each fragment held the line. Live data resumed after
+each playback with the next whole fragment, and the second playback played 10
+fragments before it was cleared. In playback_spy_stop the capture ended with
+fragment 32, the one in progress when the CONTROL write took effect 28 us
+after its crossing behind four other writes. The ring read back afterwards
+held fragments 1 to 32 and zeros behind them, so neither the live fragments
+held back during playback nor the played ones entered it.
+
+In spy_reset_sdr the reset cut the capture after 3,704 words, at a block of
+eight words, and the ring after that word was never written again, although
+the spy enable stayed set and 20 more fragments were built. The STATUS read
+after the reset was staged on eth 1.5 ns after the release, in the first eth
+cycle, and showed SPY_RUNNING clear and SDRAM_READY set. An aperture read
+right after it was answered.
+
+### Decisions taken from the runs
+
+| Case | Decision | Range | Observed |
+|---|---|---|---|
+| every case | first captured fragment | fragments 1 to 4 or 1 to 5 | fragment 1 |
+| playback_period | fragments played before the clear at 4 us | no limit | 10 |
+| playback_spy_stop | last captured fragment | 30 to 34 | 32 |
+| playback_spy_stop | fragments played before the clear | no limit | 12 |
+| spy_reset_sdr | words captured before the reset | 3,315 to 3,900 | 3,704 |
+| playback_reset_sdr | fragments played before the reset | no limit | 2 |
+
+The position of each playback in the datagram stream is taken from the log in
+every case.
+
+### Failure
+
+| Case | Failure | Cause |
+|---|---|---|
+| playback_reset_sdr | the STATUS read in the first cycle after the sdr reset shows PLAYBACK_RUNNING (000221f1), and after 18 live fragments the playback starts again from the first fragment of the region and plays 5 fragments until the enable is cleared. The model reports a second run of repeated fragments for one playback, and compare stops at datagram 32 (played event 2 where live event 31 is due) | in rtl/sdram/sdram_unit.sv the playback enable reaches the reader through `playback_enable_sync` and the four-stage `playback_enable_delay`, both reset to zero by the sdr reset. After the reset the held PLAYBACK_ENABLE therefore arrives as a new rising edge, and the reader's `enable_before`, which resets to one to prevent exactly this, sees the edge a few cycles later. The specification requires that playback start again only when its enable is set again. The cause was read from the RTL and matches the timing in the run, and it was not traced in a waveform |
+
+### Checks shown to fail
+
+| Check | Bad input | Result |
+|---|---|---|
+| readback compare | one word inside the capture of spy_reset_sdr changed to 4000002a, the decisions taken again from that readback | `compare --spy` stops at readback word 99 |
+| readback compare | the word after the capture of spy_reset_sdr changed to a header 0 | `compare --spy` stops at readback word 3,704 |
+| spacing compare | one played fragment of playback_period moved 1.5 us earlier, and another 3 us later | each fails, 18.74 and 23.24 us for a period of 20 us |
+| data rate during a readback | playback_period with `+data_rate_khz=100`, whose readback runs after the stream | fails, 6 datagrams where 50 are due |
+| run state after an sdr reset | playback_reset_sdr on the RTL above | fails, PLAYBACK_RUNNING set |
+| played fragments against playbacks | the log of playback_reset_sdr | the model reports two runs of repeats for one playback |
+
+The aperture read after an sdr reset was answered in both reset cases and was
+not seen to fail. The throttle check of `+stay_ready` was not seen to fail in
+these cases.
