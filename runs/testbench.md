@@ -120,7 +120,7 @@ TB_PARALLEL=3` on commit 5792f95, whose RTL is that of the SDRAM branch at
 word read back over the aperture with the model's image of the ring, and the
 start-to-start spacing of the played fragments on the pins with
 PLAYBACK_PERIOD. Each fragment holds 196 words (32 links of 24 bytes), so one
-fragment is one datagram and takes 6.8 us on the line.
+fragment is one datagram and takes 6.74 us on the line.
 
 | Case | Covers | Datagrams | Played | Readback | Simulated | Wall time | Result |
 |---|---|---|---|---|---|---|---|
@@ -142,9 +142,10 @@ case does not load the line as far as the failing case of the review. Data
 priority over block read replies is covered at that load only by the unit
 bench of the Ethernet unit.
 
-In playback_period the spacing of the 15 fragments played at 20 us lay between
-20.03 and 20.26 us. At 4 us the sender was not ready, and the 9 spacings
-equalled the 6.83 us that each fragment held the line. Live data resumed after
+In playback_period the 15 spacings of the fragments played at 20 us lay
+between 20.03 and 20.26 us. At 4 us the sender was not ready, and the 9
+spacings lay between 6.83 and 7.50 us, against the 6.74 us that each fragment
+holds the line and its 96 ns gap. Live data resumed after
 each playback with the next whole fragment, and the second playback played 10
 fragments before it was cleared. In playback_spy_stop the capture ended with
 fragment 32, the one in progress when the CONTROL write took effect 28 us
