@@ -10,6 +10,7 @@
 #include "checker.hpp"
 #include "common.hpp"
 #include "receiver.hpp"
+#include "spy.hpp"
 #include "trigger.hpp"
 
 using namespace reference;
@@ -723,6 +724,127 @@ void test_package(const std::string& path) {
   expect(value("TRIGGER_WARN_DEFAULT") == long(defaults.trigger_warn), "package trigger warn");
 }
 
+// fragments of three words, header 0, a data word and a trailer, popped 10 us apart
+struct SpyBench {
+  Registers registers;
+  Timing timing;
+  std::vector<TriggerEntry> triggers;
+  std::vector<std::vector<LinkEvent>> events = std::vector<std::vector<LinkEvent>>(links);
+  Builder builder{registers, timing, triggers, events, nullptr};
+
+  explicit SpyBench(size_t count, int error_fragment = -1) {
+    for (size_t index = 0; index < count; ++index) {
+      uint32_t data = index == size_t(error_fragment) ? error_word(3, error_parity, 0, uint32_t(index)) : 0x20000000u | uint32_t(index);
+      builder.fragments.push_back({{0xe0000000u | uint32_t(index)}, {data}, {0xf0000003u}});
+      builder.restart_before.push_back(false);
+      builder.fragment_trigger.push_back(index);
+      Corners pop;
+      pop[0] = pop[1] = 40000.0 + 10000.0 * double(index);
+      builder.pops.push_back(pop);
+    }
+  }
+};
+
+HostAction spy_write(int64_t crossing, uint32_t address, uint32_t value) {
+  HostAction action;
+  action.crossing = crossing;
+  action.kind = "write";
+  action.address = address;
+  action.value = value;
+  return action;
+}
+
+HostAction spy_read(int64_t crossing, uint32_t address, uint32_t words) {
+  HostAction action;
+  action.crossing = crossing;
+  action.kind = "spy_read";
+  action.address = address;
+  action.value = words;
+  return action;
+}
+
+std::vector<uint32_t> readback(const Spy& spy, size_t index) {
+  std::vector<uint32_t> words;
+  for (const auto& word : spy.readbacks[index].expected) words.push_back(word.value);
+  return words;
+}
+
+void test_spy_modes() {
+  // mode 2 with a count of zero keeps one fragment
+  {
+    SpyBench bench(6);
+    Spy spy({spy_write(0, 0x40, 16), spy_write(0, 0x41, 64), spy_write(0, 0x42, 2), spy_write(0, 0x43, 0),
+             spy_write(0, 0x02, 0x10000), spy_read(8000, 16, 6)},
+            {});
+    spy.run(bench.builder, "");
+    std::vector<uint32_t> expected = {0xe0000000u, 0x20000000u, 0xf0000003u, 0, 0, 0};
+    expect(readback(spy, 0) == expected, "spy mode 2 count 0");
+  }
+
+  // mode 3 stops one fragment after the one with the error word
+  {
+    SpyBench bench(6, 1);
+    Spy spy({spy_write(0, 0x40, 0), spy_write(0, 0x41, 64), spy_write(0, 0x42, 3), spy_write(0, 0x43, 1),
+             spy_write(0, 0x02, 0x10000), spy_read(8000, 0, 12)},
+            {});
+    spy.run(bench.builder, "");
+    std::vector<uint32_t> words = readback(spy, 0);
+    expect(words[6] == 0xe0000002u && words[8] == 0xf0000003u && words[9] == 0, "spy mode 3 count 1");
+  }
+
+  // mode 1 keeps the first ring of words and does not wrap
+  {
+    SpyBench bench(6);
+    Spy spy({spy_write(0, 0x40, 8), spy_write(0, 0x41, 13), spy_write(0, 0x42, 1), spy_write(0, 0x02, 0x10000),
+             spy_read(8000, 8, 6)},
+            {});
+    spy.run(bench.builder, "");
+    std::vector<uint32_t> expected = {0xe0000000u, 0x20000000u, 0xf0000003u, 0xe0000001u, 0x20000001u, 0};
+    expect(readback(spy, 0) == expected, "spy mode 1 ring full");
+  }
+
+  // mode 0 wraps until the enable is cleared, after the fragment in progress
+  {
+    SpyBench bench(6);
+    Spy spy({spy_write(0, 0x40, 0), spy_write(0, 0x41, 4), spy_write(0, 0x42, 0), spy_write(0, 0x02, 0x10000),
+             spy_write(2400, 0x02, 0), spy_read(8000, 0, 5)},
+            {});
+    spy.run(bench.builder, "");
+    expect(spy.captures.size() == 1 && spy.captures[0].stop == "clear", "spy mode 0 stop by clear");
+    std::vector<uint32_t> expected = {0xf0000003u, 0xf0000003u, 0xe0000002u, 0x20000002u, 0};
+    expect(readback(spy, 0) == expected, "spy mode 0 wraps at SPY_END");
+  }
+}
+
+void test_playback_pass() {
+  // a capture of three fragments played twice, then a playback that begins in mid-fragment
+  SpyBench bench(3);
+  Spy spy({spy_write(0, 0x40, 1), spy_write(0, 0x41, 64), spy_write(0, 0x42, 2), spy_write(0, 0x43, 3),
+           spy_write(0, 0x02, 0x10000), spy_write(4000, 0x48, 0), spy_write(4000, 0x49, 20), spy_write(4000, 0x4b, 2),
+           spy_write(4000, 0x02, 0x20000), spy_write(40000, 0x02, 0), spy_write(40000, 0x48, 3),
+           spy_write(40000, 0x02, 0x20000), spy_write(48000, 0x02, 0), spy_read(56000, 0, 16)},
+          {});
+  spy.run(bench.builder, "");
+  expect(spy.sessions.size() == 2, "playback sessions");
+  expect(spy.sessions[0].pass.size() == 3 && spy.sessions[0].count == 6, "playback repeat of a whole pass");
+  expect(spy.sessions[1].pass.size() == 2 && spy.sessions[1].pass[0][0].value == 0xe0000001u,
+         "playback skips to the next header 0");
+  expect(spy.sessions[0].pass[2].size() == 3 && spy.sessions[0].pass[2][2].value == 0xf0000003u,
+         "playback ends a fragment at its trailer");
+
+  // a played fragment is a repeat of one delivered before
+  std::vector<Datagram> log;
+  for (int k : {0, 1, 0, 1, 2}) {
+    Datagram datagram;
+    datagram.flags = 3;
+    datagram.tokens = {hex8(0xe0000000u | uint32_t(k)), "f0000001"};
+    log.push_back(datagram);
+  }
+  Spy separate({}, {});
+  std::vector<Datagram> live = separate.separate(log);
+  expect(live.size() == 3 && live[2].tokens[0] == "e0000002", "played fragments taken out of the log");
+}
+
 }
 
 int main(int argc, char** argv) {
@@ -745,6 +867,8 @@ int main(int argc, char** argv) {
   test_trigger_decoder();
   test_rejoin();
   test_beyond();
+  test_spy_modes();
+  test_playback_pass();
   test_package(argc > 1 ? argv[1] : "rtl/common/daq_pkg.sv");
   std::cout << passed << " passed, " << failed << " failed\n";
   return failed ? 1 : 0;
