@@ -186,6 +186,17 @@ int compare_spacing(const std::string& spacing_path, const std::string& times_pa
 }
 
 int main(int argc, char** argv) {
+  // a readback with every ranged field at its low end
+  if (argc == 3 && std::string(argv[1]) == "--realize-spy") {
+    std::ifstream input(argv[2]);
+    if (!input) fail(std::string("cannot read ") + argv[2]);
+    std::string address, token;
+    while (input >> address >> token) {
+      Expected word = parse(token);
+      std::cout << address << " " << hex8((word.value & word.mask) | ((word.low & word.field) << word.shift)) << "\n";
+    }
+    return 0;
+  }
   if (argc == 4 && std::string(argv[1]) == "--spy") return compare_readback(argv[2], argv[3]);
   if (argc == 4 && std::string(argv[1]) == "--spacing") return compare_spacing(argv[2], argv[3]);
   // a prediction with every ranged field at its low end, as a log that must compare clean
@@ -201,7 +212,7 @@ int main(int argc, char** argv) {
     return 0;
   }
   if (argc != 3 && argc != 5) {
-    std::cerr << "usage: compare PREDICTION LOG [EXPECTED_COUNTERS OBSERVED_COUNTERS] | compare --realize PREDICTION | compare --spy PREDICTION READBACK | compare --spacing SPACING TIMES\n";
+    std::cerr << "usage: compare PREDICTION LOG [EXPECTED_COUNTERS OBSERVED_COUNTERS] | compare --realize PREDICTION | compare --realize-spy PREDICTION | compare --spy PREDICTION READBACK | compare --spacing SPACING TIMES\n";
     return 2;
   }
   std::vector<Datagram> expected = read_datagrams(argv[1]);

@@ -40,13 +40,29 @@ $(REFERENCE_BUILD)/cases/%/prediction.txt: $(REFERENCE_BUILD)/cases/%/trigger.tx
 reference-clean:
 	rm -rf $(REFERENCE_BUILD)
 
-# the compare tool passes a realized prediction and fails on one corrupted word; the generator refuses a
-# trigger inside a clock stop, and the model a reset that meets traffic it cannot place
-reference-check: $(REFERENCE_BUILD)/cases/short/prediction.txt $(REFERENCE_BIN)/compare
+# the compare tool passes a realized prediction and fails on one corrupted word, likewise for a spy readback,
+# and it passes played fragments exactly one period apart and fails one that starts 1.5 us early; the generator
+# refuses a trigger inside a clock stop, and the model a reset that meets traffic it cannot place
+SPY_CHECK := $(REFERENCE_BUILD)/cases/spy_ring_full
+PLAYBACK_CHECK := $(REFERENCE_BUILD)/cases/playback_period
+
+reference-check: $(REFERENCE_BUILD)/cases/short/prediction.txt $(SPY_CHECK)/prediction.txt $(PLAYBACK_CHECK)/prediction.txt \
+  $(REFERENCE_BIN)/compare
 	$(REFERENCE_BIN)/compare --realize $< > $(REFERENCE_BUILD)/cases/short/clean.log
 	$(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log
 	awk 'NR == 120 { $$20 = "4000002a" } { print }' $(REFERENCE_BUILD)/cases/short/clean.log > $(REFERENCE_BUILD)/cases/short/corrupt.log
 	! $(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/corrupt.log
+	$(REFERENCE_BIN)/compare --realize-spy $(SPY_CHECK)/spy_prediction.txt > $(SPY_CHECK)/clean_spy.log
+	$(REFERENCE_BIN)/compare --spy $(SPY_CHECK)/spy_prediction.txt $(SPY_CHECK)/clean_spy.log
+	awk 'NR == 100 { $$2 = "4000002a" } { print }' $(SPY_CHECK)/clean_spy.log > $(SPY_CHECK)/corrupt_spy.log
+	! $(REFERENCE_BIN)/compare --spy $(SPY_CHECK)/spy_prediction.txt $(SPY_CHECK)/corrupt_spy.log
+	awk 'BEGIN { time = 0 } { start[$$1] = time; time += $$4; start[$$2] = time } \
+	  END { for (s in start) printf "%d %d %d\n", s, start[s], start[s] + 6736 }' \
+	  $(PLAYBACK_CHECK)/spacing.txt > $(PLAYBACK_CHECK)/clean_times.log
+	$(REFERENCE_BIN)/compare --spacing $(PLAYBACK_CHECK)/spacing.txt $(PLAYBACK_CHECK)/clean_times.log
+	awk 'NR == FNR { if (FNR == 1) late = $$2; next } $$1 == late { $$2 -= 1500 } { print }' \
+	  $(PLAYBACK_CHECK)/spacing.txt $(PLAYBACK_CHECK)/clean_times.log > $(PLAYBACK_CHECK)/early_times.log
+	! $(REFERENCE_BIN)/compare --spacing $(PLAYBACK_CHECK)/spacing.txt $(PLAYBACK_CHECK)/early_times.log
 	mkdir -p $(REFERENCE_BUILD)/cases/bad_stop $(REFERENCE_BUILD)/cases/bad_reset
 	printf 'idle 5\nclock_stop 10\nperiodic 2 1\nlink all words 2\n' > $(REFERENCE_BUILD)/cases/bad_stop.scenario
 	! $(REFERENCE_BIN)/stimulus $(REFERENCE_BUILD)/cases/bad_stop.scenario $(REFERENCE_BUILD)/cases/bad_stop

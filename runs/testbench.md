@@ -119,12 +119,14 @@ TB_PARALLEL=3` on commit 5792f95, whose RTL is that of the SDRAM branch at
 110dc83. Each case compares the datagrams and counters with the model, every
 word read back over the aperture with the model's image of the ring, and the
 start-to-start spacing of the played fragments on the pins with
-PLAYBACK_PERIOD. Each fragment holds 196 words (32 links of 24 bytes), so one
+PLAYBACK_PERIOD. spy_wrap was added afterwards and run alone on the same
+testbench and RTL. Each fragment holds 196 words (32 links of 24 bytes), so one
 fragment is one datagram and takes 6.74 us on the line.
 
 | Case | Covers | Datagrams | Played | Readback | Simulated | Wall time | Result |
 |---|---|---|---|---|---|---|---|
 | spy_ring_full | mode 1 ring of 8,192 words filled at 100 kHz during a dropped datagram, a duplicate, a lost acknowledgement and register reads, DR-8 | 60 | 0 | 8,448 words | 2.00 ms | 127 s | pass |
+| spy_wrap | mode 0 ring of 2,048 words overwritten by 29 fragments, enable cleared in mid-traffic | 40 | 0 | 2,304 words | 1.00 ms | 61 s | pass |
 | spy_readback_rate | mode 3, 40 fragments after an error word, read back during 100 kHz, DR-9 | 200 | 0 | 8,192 words | 2.47 ms | 158 s | pass |
 | playback_period | 8 captured fragments played twice at 20 us, then without a pass limit at 4 us and cleared, live triggers waiting meanwhile | 69 | 26 | 4,096 words | 1.73 ms | 105 s | pass |
 | playback_spy_stop | playback of a mode 0 ring enabled while the spy captures it, DR-8 | 72 | 12 | 8,192 words | 2.06 ms | 106 s | pass |
@@ -153,6 +155,10 @@ after its crossing behind four other writes. The ring read back afterwards
 held fragments 1 to 32 and zeros behind them, so neither the live fragments
 held back during playback nor the played ones entered it.
 
+In spy_wrap the STATUS read after the clear showed SPY_WRAPPED set and
+SPY_RUNNING clear (0000a1f1), and the readback held the last fragments of
+the capture over the earlier ones, with the words after SPY_END untouched.
+
 In spy_reset_sdr the reset cut the capture after 3,704 words, at a block of
 eight words, and the ring after that word was never written again, although
 the spy enable stayed set and 20 more fragments were built. The STATUS read
@@ -165,6 +171,7 @@ right after it was answered.
 | Case | Decision | Range | Observed |
 |---|---|---|---|
 | every case | first captured fragment | fragments 1 to 4 or 1 to 5 | fragment 1 |
+| spy_wrap | last captured fragment | 29 to 30 | 29 |
 | playback_period | fragments played before the clear at 4 us | no limit | 10 |
 | playback_spy_stop | last captured fragment | 30 to 34 | 32 |
 | playback_spy_stop | fragments played before the clear | no limit | 12 |
@@ -184,6 +191,9 @@ every case.
 
 | Check | Bad input | Result |
 |---|---|---|
+| readback compare | a realized readback of spy_ring_full with word 99 changed (`reference-check`) | `compare --spy` passes the clean readback and stops at word 99 of the other |
+| spacing compare | pin times exactly one period apart for the pairs of playback_period, one fragment then 1.5 us early (`reference-check`) | `compare --spacing` passes the first and fails the second, 18.5 us for 20 us |
+| spy rules of the model | mode 2 changed to keep at least two fragments | `reference-test` fails "spy mode 2 count 0" |
 | readback compare | one word inside the capture of spy_reset_sdr changed to 4000002a, the decisions taken again from that readback | `compare --spy` stops at readback word 99 |
 | readback compare | the word after the capture of spy_reset_sdr changed to a header 0 | `compare --spy` stops at readback word 3,704 |
 | spacing compare | one played fragment of playback_period moved 1.5 us earlier, and another 3 us later | each fails, 18.74 and 23.24 us for a period of 20 us |
