@@ -220,6 +220,7 @@ std::vector<std::pair<double, double>> Spy::drain_stops() const {
 }
 
 std::vector<Datagram> Spy::separate(const std::vector<Datagram>& log) {
+  if (sessions.empty()) return log;
   std::vector<Datagram> live;
   std::set<std::string> seen;
   size_t live_fragments = 0;

@@ -840,8 +840,7 @@ void test_playback_pass() {
     datagram.tokens = {hex8(0xe0000000u | uint32_t(k)), "f0000001"};
     log.push_back(datagram);
   }
-  Spy separate({}, {});
-  std::vector<Datagram> live = separate.separate(log);
+  std::vector<Datagram> live = spy.separate(log);
   expect(live.size() == 3 && live[2].tokens[0] == "e0000002", "played fragments taken out of the log");
 }
 
