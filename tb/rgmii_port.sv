@@ -99,10 +99,6 @@ module rgmii_port (
     frames_queued++;
   endtask
 
-  function automatic bit transmit_idle();
-    return remaining == 0 && frames_queued == frames_sent && idle >= minimum_gap;
-  endfunction
-
   initial begin
     transmit_clock = 1'b0;
     transmit_data = 4'd0;

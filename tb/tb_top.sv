@@ -202,6 +202,10 @@ module tb_top;
 
   always @(posedge phy_reset_n) $display("tb: phy_reset_n rises at %0.3f us", $realtime / 1000.0);
 
+  // the last disturbance of the event numbering and the resync after it
+  realtime disturbed_at = -1.0;
+  realtime resynced_at = -1.0;
+
   // after a machine clock stop the mach domain needs a resync once it is back
   initial begin
     wait (commands.stopped);
@@ -213,6 +217,9 @@ module tb_top;
       $display("tb: resync written at %0.3f us", $realtime / 1000.0);
     end
   end
+
+  // the enables of CONTROL are held as written, so a reset write carries them along
+  logic [31:0] control_held = 32'd0;
 
   // domain resets as the design probes show them
   function automatic logic reset_level(input string domain);
@@ -265,8 +272,6 @@ module tb_top;
   realtime last_request = 0.0;
   int      timed_accesses = 0;
   int      first_cycle_accesses = 0;
-  realtime disturbed_at = -1.0;
-  realtime resynced_at = -1.0;
 
   // the first request strobe after the timed read has left the PHY, on sys and where the eth side stages it
   bit      strobe_armed = 1'b0;
@@ -339,7 +344,8 @@ module tb_top;
         asserted = $realtime;
         if (!seen) error($sformatf("the %s reset did not start within 100 us of its write", domain));
         host.phy.hold = 1'b1;
-        wait (host.phy.transmit_idle());
+        wait (host.phy.remaining == 0 && host.phy.frames_queued == host.phy.frames_sent &&
+              host.phy.idle >= host.phy.minimum_gap);
         host.queue_timed_read(16'h0003);
         if (domain == "rx" || domain == "eth") begin
           wait_reset(domain, 1'b0, 10000.0, seen);
@@ -466,9 +472,6 @@ module tb_top;
   endtask
 
   bit actions_done = 1'b0;
-
-  // the enables of CONTROL are held as written, so a reset write carries them along
-  logic [31:0] control_held = 32'd0;
 
   // host actions during the stream, one "CROSSING ACTION ..." a line
   task automatic run_actions();
