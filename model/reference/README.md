@@ -163,7 +163,7 @@ A capture starts when a CONTROL write sets the spy enable while playback is off.
 | Stop | Last word captured |
 |---|---|
 | mode 1 | the word at SPY_END - 1, without wrapping |
-| mode 2 | the trailer of fragment SPY_COUNT, or of the first fragment for a SPY_COUNT of zero |
+| mode 2 | the trailer of the SPY_COUNT-th fragment, or of the first one for a SPY_COUNT of zero |
 | mode 3 | the trailer of the SPY_COUNT-th fragment after the first fragment with an error word (bits 31 to 29 equal to 101) |
 | spy enable cleared, or playback enabled | the trailer of the fragment in progress |
 | sdr reset | any word, the rest is lost |
@@ -186,7 +186,7 @@ The model takes these decisions from what the testbench saw, in `reference --obs
 | fragments played before a clear or an sdr reset | up to PLAYBACK_REPEAT passes | the datagram log |
 | live fragment after which a playback starts | any | the datagram log |
 
-A playback limited by PLAYBACK_REPEAT whose clear comes more than its passes at the longer of the period and 8 us, plus 100 us, after its start is predicted whole. In a scenario with a playback, played fragments are found in the datagram log as exact repeats of a fragment delivered before, which live fragments never are, and they are taken out before the builder's decisions are settled. The runs of repeats must follow the playbacks one to one. A playback holds live fragments back, so the slow corner takes the time from its enable until 3 us after its clear as a stop of the drain.
+A playback limited by PLAYBACK_REPEAT whose clear comes more than its passes at the longer of the period and 8 us, plus 100 us, after its start is predicted whole. In a scenario with a playback, played fragments are found in the datagram log as exact repeats of a fragment delivered before, which live fragments never are, and they are taken out before the builder's decisions are settled. The runs of repeats must follow the playbacks one to one. A playback holds live fragments back, so the slow corner takes the time from the earliest execution of its enable to the latest of its clear as a stop of the drain.
 
 The model reports as a problem a spy setting written during its capture, a playback setting written during its playback, a spy enable held across the end of a playback, and a sys reset during a capture or a playback.
 
