@@ -112,26 +112,27 @@ The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`) was
 not run again. It passed on commit 136862a with no unknown value on a control
 output after reset.
 
-## Spy and playback cases on commit 5792f95
+## Spy and playback cases on commit b855445
 
 The spy and playback cases were run with `make -f tests/tb.mk tb-sdram
-TB_PARALLEL=3` on commit 5792f95, whose RTL is that of the SDRAM branch at
-110dc83. Each case compares the datagrams and counters with the model, every
+TB_PARALLEL=2` on commit b855445, whose RTL is that of the SDRAM branch at
+110dc83. An earlier run on commit 5792f95, without spy_wrap and before the
+Icarus changes of the testbench, gave the same datagrams, readbacks, spacings
+and decisions. Each case compares the datagrams and counters with the model, every
 word read back over the aperture with the model's image of the ring, and the
 start-to-start spacing of the played fragments on the pins with
-PLAYBACK_PERIOD. spy_wrap was added afterwards and run alone on the same
-testbench and RTL. Each fragment holds 196 words (32 links of 24 bytes), so one
+PLAYBACK_PERIOD. Each fragment holds 196 words (32 links of 24 bytes), so one
 fragment is one datagram and takes 6.74 us on the line.
 
 | Case | Covers | Datagrams | Played | Readback | Simulated | Wall time | Result |
 |---|---|---|---|---|---|---|---|
-| spy_ring_full | mode 1 ring of 8,192 words filled at 100 kHz during a dropped datagram, a duplicate, a lost acknowledgement and register reads, DR-8 | 60 | 0 | 8,448 words | 2.00 ms | 127 s | pass |
-| spy_wrap | mode 0 ring of 2,048 words overwritten by 29 fragments, enable cleared in mid-traffic | 40 | 0 | 2,304 words | 1.00 ms | 61 s | pass |
-| spy_readback_rate | mode 3, 40 fragments after an error word, read back during 100 kHz, DR-9 | 200 | 0 | 8,192 words | 2.47 ms | 158 s | pass |
-| playback_period | 8 captured fragments played twice at 20 us, then without a pass limit at 4 us and cleared, live triggers waiting meanwhile | 69 | 26 | 4,096 words | 1.73 ms | 105 s | pass |
-| playback_spy_stop | playback of a mode 0 ring enabled while the spy captures it, DR-8 | 72 | 12 | 8,192 words | 2.06 ms | 106 s | pass |
-| spy_reset_sdr | sdr reset alone in mid-capture, spy enable left set | 40 | 0 | 8,192 words | 1.74 ms | 89 s | pass |
-| playback_reset_sdr | sdr reset alone in mid-playback, playback enable left set | 42 | 7 | 4,096 words | 1.29 ms | 65 s | fails, playback restarts after the reset |
+| spy_ring_full | mode 1 ring of 8,192 words filled at 100 kHz during a dropped datagram, a duplicate, a lost acknowledgement and register reads, DR-8 | 60 | 0 | 8,448 words | 2.00 ms | 120 s | pass |
+| spy_wrap | mode 0 ring of 2,048 words overwritten by 29 fragments, enable cleared in mid-traffic | 40 | 0 | 2,304 words | 1.00 ms | 63 s | pass |
+| spy_readback_rate | mode 3, 40 fragments after an error word, read back during 100 kHz, DR-9 | 200 | 0 | 8,192 words | 2.47 ms | 153 s | pass |
+| playback_period | 8 captured fragments played twice at 20 us, then without a pass limit at 4 us and cleared, live triggers waiting meanwhile | 69 | 26 | 4,096 words | 1.73 ms | 109 s | pass |
+| playback_spy_stop | playback of a mode 0 ring enabled while the spy captures it, DR-8 | 72 | 12 | 8,192 words | 2.06 ms | 123 s | pass |
+| spy_reset_sdr | sdr reset alone in mid-capture, spy enable left set | 40 | 0 | 8,192 words | 1.74 ms | 101 s | pass |
+| playback_reset_sdr | sdr reset alone in mid-playback, playback enable left set | 42 | 7 | 4,096 words | 1.29 ms | 78 s | fails, playback restarts after the reset |
 
 In spy_readback_rate the readback of 8,192 words took 1,070 us at 30.6 MB/s,
 and 106 data datagrams were delivered in that time for 107 triggers. The
@@ -204,3 +205,9 @@ every case.
 The aperture read after an sdr reset was answered in both reset cases and was
 not seen to fail. The throttle check of `+stay_ready` was not seen to fail in
 these cases.
+
+On the same commit `make reference-test` (132 tests), `make -f
+model/reference/reference.mk reference-check`, `make -f tests/tb.mk
+tb-selftest` and `make -f tests/tb.mk tb-smoke` passed. The other
+scenarios were not run again on the top level, and their predictions without a
+log were checked to be unchanged by the spy model.
