@@ -210,8 +210,8 @@ On the same commit `make reference-test` (132 tests), `make -f
 model/reference/reference.mk reference-check`, `make -f tests/tb.mk
 tb-selftest` and `make -f tests/tb.mk tb-smoke` passed. The four-state smoke run
 under Icarus (`make -f tests/tb.mk tb-icarus`) passed as well. On the merge
-commit b1b65fd Icarus did not elaborate the testbench (four errors: a return
-inside a function waited on in a fork, and two names used before their
+commit b1b65fd Icarus did not elaborate the testbench (four errors from a return
+inside a function waited on in a fork and a name used before its
 declaration), which the testbench changes of b855445 remove. The other
 scenarios were not run again on the top level, and their predictions without a
 log were checked to be unchanged by the spy model.
