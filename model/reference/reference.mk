@@ -4,7 +4,7 @@ REFERENCE_BIN := $(REFERENCE_BUILD)/bin
 REFERENCE_CXX ?= g++
 REFERENCE_FLAGS := -std=c++17 -O2 -Wall -Wextra -I$(REFERENCE_SOURCE)
 
-REFERENCE_LIBRARY := common receiver checker trigger builder observation stream
+REFERENCE_LIBRARY := common receiver checker trigger builder observation stream spy
 REFERENCE_OBJECTS := $(REFERENCE_LIBRARY:%=$(REFERENCE_BUILD)/obj/%.o)
 REFERENCE_HEADERS := $(wildcard $(REFERENCE_SOURCE)/*.hpp)
 REFERENCE_TOOLS := stimulus reference compare unit_test
@@ -40,10 +40,15 @@ $(REFERENCE_BUILD)/cases/%/prediction.txt: $(REFERENCE_BUILD)/cases/%/trigger.tx
 reference-clean:
 	rm -rf $(REFERENCE_BUILD)
 
-# the compare tool passes a realized prediction and fails on one corrupted word, and passes the low ends of the
-# predicted counters but fails one missing or doubled global counter; the generator refuses a
-# trigger inside a clock stop, and the model a reset that meets traffic it cannot place
-reference-check: $(REFERENCE_BUILD)/cases/short/prediction.txt $(REFERENCE_BIN)/compare
+# the compare tool passes a realized prediction and fails on one corrupted word, likewise for a spy readback,
+# it passes the low ends of the predicted counters but fails one missing or doubled global counter, and it
+# passes played fragments exactly one period apart and fails one that starts 1.5 us early; the generator
+# refuses a trigger inside a clock stop, and the model a reset that meets traffic it cannot place
+SPY_CHECK := $(REFERENCE_BUILD)/cases/spy_ring_full
+PLAYBACK_CHECK := $(REFERENCE_BUILD)/cases/playback_period
+
+reference-check: $(REFERENCE_BUILD)/cases/short/prediction.txt $(SPY_CHECK)/prediction.txt $(PLAYBACK_CHECK)/prediction.txt \
+  $(REFERENCE_BIN)/compare
 	$(REFERENCE_BIN)/compare --realize $< > $(REFERENCE_BUILD)/cases/short/clean.log
 	$(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log
 	awk 'NR == 120 { $$20 = "4000002a" } { print }' $(REFERENCE_BUILD)/cases/short/clean.log > $(REFERENCE_BUILD)/cases/short/corrupt.log
@@ -54,6 +59,17 @@ reference-check: $(REFERENCE_BUILD)/cases/short/prediction.txt $(REFERENCE_BIN)/
 	$(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log $(REFERENCE_BUILD)/cases/short/counters.txt $(REFERENCE_BUILD)/cases/short/counters.log
 	! $(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log $(REFERENCE_BUILD)/cases/short/counters.txt $(REFERENCE_BUILD)/cases/short/missing.log
 	! $(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log $(REFERENCE_BUILD)/cases/short/counters.txt $(REFERENCE_BUILD)/cases/short/doubled.log
+	$(REFERENCE_BIN)/compare --realize-spy $(SPY_CHECK)/spy_prediction.txt > $(SPY_CHECK)/clean_spy.log
+	$(REFERENCE_BIN)/compare --spy $(SPY_CHECK)/spy_prediction.txt $(SPY_CHECK)/clean_spy.log
+	awk 'NR == 100 { $$2 = "4000002a" } { print }' $(SPY_CHECK)/clean_spy.log > $(SPY_CHECK)/corrupt_spy.log
+	! $(REFERENCE_BIN)/compare --spy $(SPY_CHECK)/spy_prediction.txt $(SPY_CHECK)/corrupt_spy.log
+	awk 'BEGIN { time = 0 } { start[$$1] = time; time += $$4; start[$$2] = time } \
+	  END { for (s in start) printf "%d %d %d\n", s, start[s], start[s] + 6736 }' \
+	  $(PLAYBACK_CHECK)/spacing.txt > $(PLAYBACK_CHECK)/clean_times.log
+	$(REFERENCE_BIN)/compare --spacing $(PLAYBACK_CHECK)/spacing.txt $(PLAYBACK_CHECK)/clean_times.log
+	awk 'NR == FNR { if (FNR == 1) late = $$2; next } $$1 == late { $$2 -= 1500 } { print }' \
+	  $(PLAYBACK_CHECK)/spacing.txt $(PLAYBACK_CHECK)/clean_times.log > $(PLAYBACK_CHECK)/early_times.log
+	! $(REFERENCE_BIN)/compare --spacing $(PLAYBACK_CHECK)/spacing.txt $(PLAYBACK_CHECK)/early_times.log
 	mkdir -p $(REFERENCE_BUILD)/cases/bad_stop $(REFERENCE_BUILD)/cases/bad_reset
 	printf 'idle 5\nclock_stop 10\nperiodic 2 1\nlink all words 2\n' > $(REFERENCE_BUILD)/cases/bad_stop.scenario
 	! $(REFERENCE_BIN)/stimulus $(REFERENCE_BUILD)/cases/bad_stop.scenario $(REFERENCE_BUILD)/cases/bad_stop
