@@ -338,10 +338,14 @@ module sdram_unit (
   logic       playback_enable_synced;
   logic [3:0] playback_enable_delay;
 
-  sync_bits playback_enable_sync (.clock(sdram_clock), .reset(sdram_reset), .d(playback_enable), .q(playback_enable_synced));
+  // The enable path resets high, as the reader's edge detector does, so an
+  // enable held through an sdr reset is no new start. Playback then waits
+  // for the enable to be cleared and set again.
+  sync_bits #(.RESET_VALUE(1'b1)) playback_enable_sync (
+    .clock(sdram_clock), .reset(sdram_reset), .d(playback_enable), .q(playback_enable_synced));
 
   always_ff @(posedge sdram_clock or posedge sdram_reset) begin
-    if (sdram_reset) playback_enable_delay <= '0;
+    if (sdram_reset) playback_enable_delay <= '1;
     else             playback_enable_delay <= {playback_enable_delay[2:0], playback_enable_synced};
   end
 
