@@ -38,6 +38,8 @@ module playback_reader (
   logic [15:0] passes;
   logic [23:0] period_timer;
   logic        in_fragment, scan_found;
+  logic        header_held;
+  logic [31:0] held_word;
 
   // blocks in flight, oldest first
   logic [19:0] flight_first, flight_second;
@@ -86,7 +88,7 @@ module playback_reader (
       fetch_inside <= 1'b0;
       last_pass    <= 1'b0;
     end else begin
-      want_read    <= state == PLAY && buffer_room && (in_fragment || period_elapsed) && address_inside;
+      want_read    <= state == PLAY && buffer_room && (in_fragment || !header_held) && address_inside;
       fetch_inside <= fetch_block <= last_trailer[22:3];
       last_pass    <= repeat_passes != '0 && passes + 1'b1 == repeat_passes;
     end
@@ -116,6 +118,8 @@ module playback_reader (
       period_timer  <= '0;
       period_elapsed <= 1'b0;
       in_fragment   <= 1'b0;
+      header_held   <= 1'b0;
+      held_word     <= '0;
       scan_found    <= 1'b0;
       scan_busy     <= 1'b0;
       scan_last     <= '0;
@@ -168,6 +172,7 @@ module playback_reader (
             running       <= 1'b1;
             fragments     <= '0;
             passes        <= '0;
+            header_held   <= 1'b0;
             period_timer  <= period;
             period_elapsed <= 1'b1;
             scan_found    <= 1'b0;
@@ -218,8 +223,25 @@ module playback_reader (
             fetch_block   <= fetch_block + 1'b1;
           end
 
+          // Every header is read ahead and held until the period has passed
+          // and no burst is in flight, and the words after it are read again
+          // from there, so each start is followed by the same read latency.
+          // The timer restarts at 2 because a start comes two cycles after the
+          // count passes the period, which puts starts exactly PLAYBACK_PERIOD
+          // cycles apart.
+          if (header_held && period_elapsed && enable && outstanding == 2'd0 && !burst_request) begin
+            buffer_write   <= 1'b1;
+            buffer_word    <= held_word;
+            address        <= address + 1'b1;
+            stepped        <= 1'b1;
+            in_fragment    <= 1'b1;
+            header_held    <= 1'b0;
+            period_timer   <= 24'd2;
+            period_elapsed <= 1'b0;
+          end
+
           // words are taken in address order, and any other word is dropped
-          if (expected) begin
+          if (expected && !header_held) begin
             // the region ends after its last trailer
             address_inside <= address != last_trailer;
             if (in_fragment) begin
@@ -232,14 +254,10 @@ module playback_reader (
                 in_fragment <= 1'b0;
                 fragments   <= fragments + 1'b1;
               end
-            end else if (taken_header && enable && period_elapsed) begin
-              buffer_write   <= 1'b1;
-              buffer_word    <= taken_word;
-              address        <= address + 1'b1;
-              stepped        <= 1'b1;
-              in_fragment    <= 1'b1;
-              period_timer   <= '0;
-              period_elapsed <= 1'b0;
+            end else if (taken_header && enable) begin
+              header_held    <= 1'b1;
+              held_word      <= taken_word;
+              address_inside <= 1'b1;
             end else if (!taken_header) begin
               address <= address + 1'b1;
               stepped <= 1'b1;
@@ -251,8 +269,10 @@ module playback_reader (
           if (!buffer_ready)
             in_fragment <= 1'b0;
 
-          if (!in_fragment && !enable)
-            state <= DRAIN;
+          if (!in_fragment && !enable) begin
+            header_held <= 1'b0;
+            state       <= DRAIN;
+          end
           else if (!address_inside && !in_fragment) begin
             address        <= region_start;
             address_inside <= 1'b1;
