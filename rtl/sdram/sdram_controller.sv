@@ -62,11 +62,6 @@ module sdram_controller #(
   localparam logic [14:0] REFRESH_WAIT   = 15'd6;
   localparam logic [14:0] MODE_WAIT      = 15'd1;
 
-  // from the column command until a refresh may follow; a read closes its
-  // bank after the burst and tRP, a write after tWR and tRP
-  localparam logic [14:0] READ_RECOVERY  = 15'd8;
-  localparam logic [14:0] WRITE_RECOVERY = 15'd9;
-
   // Read data reaches the input cell's output four cycles after the read
   // command register when the pins have no delay, and a cycle later with the
   // board's pin and trace delays. A training burst after power-on picks the
@@ -186,47 +181,108 @@ module sdram_controller #(
   end
 
   // sequencer
-  typedef enum logic [3:0] {
-    POWER_WAIT, PRECHARGE_ALL, INIT_REFRESH, MODE_LOAD, IDLE, OPEN, ACCESS, RECOVER, TRAIN_CHECK
-  } state_type;
+  typedef enum logic [2:0] {POWER_WAIT, PRECHARGE_ALL, INIT_REFRESH, MODE_LOAD, IDLE} state_type;
 
   state_type    state;
   logic [14:0]  wait_count;
   logic         wait_zero;
   logic         init_second;
-  logic         burst_write, burst_playback, burst_training, burst_spy, training_wrote;
+  logic         training_wrote, training_wait;
+
+  // request taken from a port, waiting for its row and its column command
+  logic         slot_valid, slot_fresh;
+  logic         burst_write, burst_playback, burst_training, burst_spy;
   logic [19:0]  burst_block;
-  logic [255:0] burst_data;
-  logic [31:0]  burst_word;
   logic [7:0]   burst_mask;
+  logic [31:0]  burst_word;
+  logic [255:0] burst_data;
+
+  // write burst on the pins
+  logic         beat_spy, beat_training;
+  logic [31:0]  beat_word;
+  logic [7:0]   beat_mask;
   logic [2:0]   data_left, data_index;
-  logic [31:0]  next_word;
+  logic [31:0]  first_word, next_word;
 
   // only the spy sends eight different words; a training or register write
   // word is formed as it goes out
   always_comb begin
     if (burst_spy)
-      next_word = burst_data[31:0];
+      first_word = burst_data[31:0];
     else if (burst_training)
+      first_word = training_word(3'd0);
+    else
+      first_word = burst_word;
+
+    if (beat_spy)
+      next_word = burst_data[31:0];
+    else if (beat_training)
       next_word = training_word(data_index);
     else
-      next_word = burst_word;
+      next_word = beat_word;
   end
 
-  logic choose_refresh, choose_training, choose_spy, choose_playback, choose_access;
+  // bank state
+  // counts are one less than the cycles until the command may be given
+  localparam logic [3:0] ROW_ACTIVE_WAIT = 4'd4;
+  localparam logic [3:0] READ_CLOSE_WAIT = 4'd7;
+  localparam logic [3:0] WRITE_CLOSE_WAIT = 4'd8;
+  localparam logic [3:0] COLUMN_GAP = 4'd7;
+
+  // A write follows a read by eleven cycles, so that one idle cycle
+  // separates the last read word from the first write word at the part.
+  localparam logic [3:0] TURN_GAP = 4'd10;
+
+  logic [3:0]        bank_open;
+  logic [3:0][11:0]  open_row;
+  logic [3:0][1:0]   column_wait, open_wait;
+  logic [3:0][3:0]   close_wait;
+  logic [3:0]        column_gap, write_gap;
+  logic              activate_wait;
+
+  logic [1:0]  slot_bank;
+  logic        slot_hit, column_now, close_now, open_now;
+  logic        banks_closable, banks_rested;
+
+  assign slot_bank = burst_block[19:18];
+  assign slot_hit  = bank_open[slot_bank] && open_row[slot_bank] == burst_block[17:6];
+
+  assign column_now = state == IDLE && wait_zero && !refresh_due && slot_valid && !slot_fresh && slot_hit &&
+                      column_wait[slot_bank] == '0 && column_gap == '0 && (!burst_write || write_gap == '0);
+  assign close_now  = slot_valid && bank_open[slot_bank] && !slot_hit && close_wait[slot_bank] == '0;
+  assign open_now   = slot_valid && !bank_open[slot_bank] && open_wait[slot_bank] == '0 && !activate_wait;
+
+  always_comb begin
+    banks_closable = 1'b1;
+    banks_rested   = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank_open[bank] && close_wait[bank] != '0)
+        banks_closable = 1'b0;
+      if (open_wait[bank] != '0)
+        banks_rested = 1'b0;
+    end
+  end
+
+  logic choose_training, choose_spy, choose_playback, choose_access, choose_any;
   logic load_burst, shift_burst;
 
-  assign choose_refresh  = refresh_due;
-  assign choose_training = !refresh_due && !ready;
-  assign choose_spy      = !refresh_due && ready && spy_request;
-  assign choose_playback = !refresh_due && ready && !spy_request && playback_request;
-  assign choose_access   = !refresh_due && ready && !spy_request && !playback_request && access_request;
+  // a spy burst is taken only when the last beat of the one before leaves
+  // the data register no later than the new words arrive
+  logic data_free;
+
+  assign data_free       = data_left <= 3'd2;
+  assign choose_training = !ready && !training_wait;
+  assign choose_spy      = ready && spy_request && data_free;
+  assign choose_playback = ready && !choose_spy && playback_request;
+  assign choose_access   = ready && !choose_spy && !playback_request && access_request;
+  assign choose_any      = state == IDLE && !slot_valid &&
+                           (choose_training || choose_spy || choose_playback || choose_access);
 
   // The spy's eight words are kept apart from the sequencer, so they need
   // only a load and a shift. They are loaded in the cycle of the grant, while
   // the spy writer still holds them.
-  assign load_burst  = state == OPEN && burst_spy;
-  assign shift_burst = data_left != '0 || (state == ACCESS && wait_zero && burst_write);
+  assign load_burst  = spy_grant;
+  assign shift_burst = (data_left != '0 && beat_spy) || (column_now && burst_spy && burst_write);
 
   always_ff @(posedge clock) begin
     if (load_burst)
@@ -250,6 +306,9 @@ module sdram_controller #(
       training_failed <= 1'b0;
       training_delay  <= '0;
       training_wrote  <= 1'b0;
+      training_wait   <= 1'b0;
+      slot_valid      <= 1'b0;
+      slot_fresh      <= 1'b0;
       burst_write     <= 1'b0;
       burst_playback  <= 1'b0;
       burst_training  <= 1'b0;
@@ -257,8 +316,20 @@ module sdram_controller #(
       burst_block     <= '0;
       burst_word      <= '0;
       burst_mask      <= '0;
+      beat_spy        <= 1'b0;
+      beat_training   <= 1'b0;
+      beat_word       <= '0;
+      beat_mask       <= '0;
       data_left       <= '0;
       data_index      <= '0;
+      bank_open       <= '0;
+      open_row        <= '0;
+      column_wait     <= '0;
+      open_wait       <= '0;
+      close_wait      <= '0;
+      column_gap      <= '0;
+      write_gap       <= '0;
+      activate_wait   <= 1'b0;
       issue_read      <= 1'b0;
       issue_playback  <= 1'b0;
       issue_training  <= 1'b0;
@@ -285,20 +356,58 @@ module sdram_controller #(
       spy_grant      <= 1'b0;
       playback_grant <= 1'b0;
       access_grant   <= 1'b0;
+      slot_fresh     <= 1'b0;
       // the zero flag is kept beside the count, so no compare sits in the sequencer's path
       if (!wait_zero) begin
         wait_count <= wait_count - 1'b1;
         wait_zero  <= wait_count == 15'd1;
       end
 
+      // bank and bus waits
+      for (int bank = 0; bank < 4; bank++) begin
+        if (column_wait[bank] != '0) column_wait[bank] <= column_wait[bank] - 1'b1;
+        if (open_wait[bank] != '0)   open_wait[bank]   <= open_wait[bank] - 1'b1;
+        if (close_wait[bank] != '0)  close_wait[bank]  <= close_wait[bank] - 1'b1;
+      end
+      if (column_gap != '0) column_gap <= column_gap - 1'b1;
+      if (write_gap != '0)  write_gap  <= write_gap - 1'b1;
+      activate_wait <= 1'b0;
+
       // rest of a write burst
       if (data_left != '0) begin
         pin_drive      <= 1'b1;
         pin_write_data <= next_word;
-        pin_mask       <= {4{!burst_mask[0]}};
-        burst_mask     <= {1'b0, burst_mask[7:1]};
+        pin_mask       <= {4{!beat_mask[0]}};
+        beat_mask      <= {1'b0, beat_mask[7:1]};
         data_left      <= data_left - 1'b1;
         data_index     <= data_index + 1'b1;
+      end
+
+      // requests are taken one at a time, each with its grant
+      if (choose_any) begin
+        slot_valid     <= 1'b1;
+        slot_fresh     <= 1'b1;
+        burst_training <= choose_training;
+        burst_spy      <= choose_spy;
+        burst_write    <= choose_spy || (choose_access && access_write) || (choose_training && !training_wrote);
+        burst_playback <= choose_playback;
+        spy_grant      <= choose_spy;
+        playback_grant <= choose_playback;
+        access_grant   <= choose_access;
+        burst_word     <= access_word;
+        if (choose_training) begin
+          burst_block <= TRAINING_BLOCK;
+          burst_mask  <= 8'hff;
+        end else if (choose_spy) begin
+          burst_block <= spy_block;
+          burst_mask  <= spy_mask;
+        end else if (choose_playback) begin
+          burst_block <= playback_block;
+          burst_mask  <= 8'hff;
+        end else begin
+          burst_block <= access_block;
+          burst_mask  <= access_mask;
+        end
       end
 
       case (state)
@@ -347,95 +456,80 @@ module sdram_controller #(
           end
         end
 
-        // arbitration, once per burst
+        // Rows stay open between bursts. A refresh first closes every bank,
+        // and a burst to another row of an open bank closes that bank first.
         IDLE: begin
           if (wait_zero) begin
-            if (choose_refresh) begin
-              pin_command   <= REFRESH;
-              wait_count    <= REFRESH_WAIT;
-              wait_zero     <= 1'b0;
-              refresh_taken <= 1'b1;
-            end else if (choose_training || choose_spy || choose_playback || choose_access) begin
-              burst_training <= choose_training;
-              burst_spy      <= choose_spy;
-              burst_write    <= choose_spy || (choose_access && access_write) || (choose_training && !training_wrote);
-              burst_playback <= choose_playback;
-              spy_grant      <= choose_spy;
-              playback_grant <= choose_playback;
-              access_grant   <= choose_access;
-              burst_word     <= access_word;
-              data_index     <= '0;
-              if (choose_training) begin
-                burst_block <= TRAINING_BLOCK;
-                burst_mask  <= 8'hff;
-              end else if (choose_spy) begin
-                burst_block <= spy_block;
-                burst_mask  <= spy_mask;
-              end else if (choose_playback) begin
-                burst_block <= playback_block;
-                burst_mask  <= 8'hff;
-              end else begin
-                burst_block <= access_block;
-                burst_mask  <= access_mask;
+            if (refresh_due) begin
+              if (bank_open != '0) begin
+                if (banks_closable) begin
+                  pin_command     <= PRECHARGE;
+                  pin_address[10] <= 1'b1;
+                  bank_open       <= '0;
+                  wait_count <= PRECHARGE_WAIT;
+                  wait_zero  <= 1'b0;
+                end
+              end else if (banks_rested) begin
+                pin_command   <= REFRESH;
+                wait_count    <= REFRESH_WAIT;
+                wait_zero     <= 1'b0;
+                refresh_taken <= 1'b1;
               end
-              state <= OPEN;
+            end else if (column_now) begin
+              pin_command <= burst_write ? WRITE : READ;
+              pin_bank    <= slot_bank;
+              pin_address <= {3'b000, burst_block[5:0], 3'b000};
+              if (burst_write) begin
+                pin_drive      <= 1'b1;
+                pin_write_data <= first_word;
+                pin_mask       <= {4{!burst_mask[0]}};
+                beat_mask      <= {1'b0, burst_mask[7:1]};
+                beat_spy       <= burst_spy;
+                beat_training  <= burst_training;
+                beat_word      <= burst_word;
+                data_left      <= 3'd7;
+                data_index     <= 3'd1;
+              end
+              close_wait[slot_bank] <= burst_write ? WRITE_CLOSE_WAIT : READ_CLOSE_WAIT;
+              column_gap <= COLUMN_GAP;
+              if (!burst_write)
+                write_gap <= TURN_GAP;
+              issue_read     <= !burst_write;
+              issue_playback <= !burst_write && burst_playback;
+              issue_training <= !burst_write && burst_training;
+              if (burst_training && burst_write)
+                training_wrote <= 1'b1;
+              if (burst_training && !burst_write)
+                training_wait <= 1'b1;
+              slot_valid <= 1'b0;
+            end else if (close_now) begin
+              pin_command     <= PRECHARGE;
+              pin_bank        <= slot_bank;
+              pin_address[10] <= 1'b0;
+              bank_open[slot_bank] <= 1'b0;
+              open_wait[slot_bank] <= 2'(PRECHARGE_WAIT);
+            end else if (open_now) begin
+              pin_command <= ACTIVATE;
+              pin_bank    <= slot_bank;
+              pin_address <= burst_block[17:6];
+              bank_open[slot_bank]   <= 1'b1;
+              open_row[slot_bank]    <= burst_block[17:6];
+              column_wait[slot_bank] <= 2'(ROW_TO_COLUMN);
+              close_wait[slot_bank]  <= ROW_ACTIVE_WAIT;
+              activate_wait <= 1'b1;
             end
           end
-        end
 
-        // one burst with auto precharge
-        OPEN: begin
-          pin_command <= ACTIVATE;
-          pin_bank    <= burst_block[19:18];
-          pin_address <= burst_block[17:6];
-          wait_count  <= ROW_TO_COLUMN;
-          wait_zero   <= 1'b0;
-          state       <= ACCESS;
-        end
-
-        ACCESS: begin
-          if (wait_zero) begin
-            pin_command <= burst_write ? WRITE : READ;
-            pin_address <= {3'b010, burst_block[5:0], 3'b000};
-            if (burst_write) begin
-              pin_drive      <= 1'b1;
-              pin_write_data <= next_word;
-              pin_mask       <= {4{!burst_mask[0]}};
-              burst_mask     <= {1'b0, burst_mask[7:1]};
-              data_left      <= 3'd7;
-              data_index     <= data_index + 1'b1;
-            end
-            issue_read     <= !burst_write;
-            issue_playback <= !burst_write && burst_playback;
-            issue_training <= !burst_write && burst_training;
-            wait_count     <= burst_write ? WRITE_RECOVERY : READ_RECOVERY;
-            wait_zero      <= 1'b0;
-            state          <= RECOVER;
-          end
-        end
-
-        RECOVER: begin
-          if (wait_zero) begin
-            if (burst_training && burst_write)
-              training_wrote <= 1'b1;
-            if (burst_training && !burst_write)
-              state <= TRAIN_CHECK;
-            else
-              state <= IDLE;
-          end
-        end
-
-        // a training read is judged once all its words are in; a delay that
-        // fails moves on to the next one, and after the last the default is kept
-        TRAIN_CHECK: begin
-          if (!capture_busy) begin
+          // a training read is judged once all its words are in; a delay that
+          // fails moves on to the next one, and after the last the default is kept
+          if (training_wait && !issue_read && !capture_busy) begin
+            training_wait <= 1'b0;
             if (!training_mismatch || training_delay == 2'd3) begin
               training_done   <= 1'b1;
               training_failed <= training_mismatch;
               ready           <= 1'b1;
             end else
               training_delay <= training_delay + 1'b1;
-            state <= IDLE;
           end
         end
 
