@@ -229,9 +229,9 @@ module sdram_controller #(
   localparam logic [3:0] WRITE_CLOSE_WAIT = 4'd8;
   localparam logic [3:0] COLUMN_GAP = 4'd7;
 
-  // A write follows a read by eleven cycles, so that one idle cycle
-  // separates the last read word from the first write word at the part.
-  localparam logic [3:0] TURN_GAP = 4'd10;
+  // A write follows a read by twelve cycles. The two idle bus cycles let the
+  // part release the data lines within tHZ before the pins drive them.
+  localparam logic [3:0] TURN_GAP = 4'd11;
 
   logic [3:0]        bank_open;
   logic [3:0][11:0]  open_row;
