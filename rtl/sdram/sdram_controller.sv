@@ -1,6 +1,6 @@
 module sdram_controller #(
   parameter int POWER_UP_CYCLES  = 20000,
-  parameter int REFRESH_INTERVAL = 750
+  parameter int REFRESH_INTERVAL = 450
 ) (
   input  logic         clock,
   input  logic         reset,
