@@ -1,9 +1,12 @@
 `timescale 1ns / 1ps
 
+// The default delays are 3.0 ns of FPGA output delay and 0.5 ns of trace to
+// the part, and 0.5 ns of trace back. A delay of half the clock period or
+// more swallows the clock, because the delayed assigns are inertial.
 module sdram_model #(
   parameter bit  STOP_ON_ERROR = 1'b1,
-  parameter real BOARD_DELAY   = 0.0,
-  parameter real RETURN_DELAY  = 0.0
+  parameter real BOARD_DELAY   = 3.5,
+  parameter real RETURN_DELAY  = 0.5
 ) (
   input  logic        clock,
   input  logic        clock_enable,

@@ -170,7 +170,7 @@ Once the design has answered the first ARP request, the throttle lines, `phy_res
 | bus turnaround | no lane driven by the controller while the part drives read data on it |
 | write data | no unknown value on an unmasked lane of a write beat |
 
-Read data is driven from tAC (6.0 ns) after the clock edge until tOH (2.7 ns) after the next one, and the bus is released between words. The parameters `BOARD_DELAY` and `RETURN_DELAY` put a delay between the pins and the part, which the SDRAM unit bench sets to the budget's 4.0 ns output delay plus 0.5 ns of trace, and 0.5 ns of trace back. The top-level testbench uses no delay.
+Read data is driven from tAC (6.0 ns) after the clock edge until tOH (2.7 ns) after the next one, and the bus is released between words. The parameters `BOARD_DELAY` and `RETURN_DELAY` put a delay between the pins and the part, which default to the budget's 3.0 ns output delay plus 0.5 ns of trace, and 0.5 ns of trace back. The top-level testbench uses the defaults. The SDRAM unit bench sets 4.5 ns and 0.5 ns, which give the same read window at the FPGA pins.
 
 Verilator resolves two drivers of one lane as their OR, so there a controller that drives only zeros against read data is not seen. Icarus sees every contention as an unknown value.
 
