@@ -215,7 +215,7 @@ module sdram_controller #(
       first_word = burst_word;
 
     if (beat_spy)
-      next_word = burst_data[31:0];
+      next_word = burst_data[63:32];
     else if (beat_training)
       next_word = training_word(data_index);
     else
@@ -233,11 +233,14 @@ module sdram_controller #(
   // part release the data lines within tHZ before the pins drive them.
   localparam logic [3:0] TURN_GAP = 4'd11;
 
+  // every count has a flag beside it that is set when the count is zero
   logic [3:0]        bank_open;
   logic [3:0][11:0]  open_row;
   logic [3:0][1:0]   column_wait, open_wait;
   logic [3:0][3:0]   close_wait;
+  logic [3:0]        column_zero, open_zero, close_zero;
   logic [3:0]        column_gap, write_gap;
+  logic              gap_zero, write_zero;
   logic              activate_wait;
 
   logic [1:0]  slot_bank;
@@ -245,20 +248,30 @@ module sdram_controller #(
   logic        banks_closable, banks_rested;
 
   assign slot_bank = burst_block[19:18];
-  assign slot_hit  = bank_open[slot_bank] && open_row[slot_bank] == burst_block[17:6];
+
+  // The row compare is registered and lags the bank state by a cycle. A new
+  // slot waits that cycle, the slot's own activate sets the hit at once so
+  // that tRCD alone spaces the column command, and a precharge of all banks
+  // holds the sequencer for tRP.
+  logic open_go;
+
+  assign open_go = state == IDLE && wait_zero && !refresh_due && open_now;
+
+  always_ff @(posedge clock)
+    slot_hit <= open_go || (bank_open[slot_bank] && open_row[slot_bank] == burst_block[17:6]);
 
   assign column_now = state == IDLE && wait_zero && !refresh_due && slot_valid && !slot_fresh && slot_hit &&
-                      column_wait[slot_bank] == '0 && column_gap == '0 && (!burst_write || write_gap == '0);
-  assign close_now  = slot_valid && bank_open[slot_bank] && !slot_hit && close_wait[slot_bank] == '0;
-  assign open_now   = slot_valid && !bank_open[slot_bank] && open_wait[slot_bank] == '0 && !activate_wait;
+                      column_zero[slot_bank] && gap_zero && (!burst_write || write_zero);
+  assign close_now  = slot_valid && !slot_fresh && bank_open[slot_bank] && !slot_hit && close_zero[slot_bank];
+  assign open_now   = slot_valid && !slot_fresh && !bank_open[slot_bank] && open_zero[slot_bank] && !activate_wait;
 
   always_comb begin
     banks_closable = 1'b1;
     banks_rested   = 1'b1;
     for (int bank = 0; bank < 4; bank++) begin
-      if (bank_open[bank] && close_wait[bank] != '0)
+      if (bank_open[bank] && !close_zero[bank])
         banks_closable = 1'b0;
-      if (open_wait[bank] != '0)
+      if (!open_zero[bank])
         banks_rested = 1'b0;
     end
   end
@@ -280,9 +293,11 @@ module sdram_controller #(
 
   // The spy's eight words are kept apart from the sequencer, so they need
   // only a load and a shift. They are loaded in the cycle of the grant, while
-  // the spy writer still holds them.
+  // the spy writer still holds them. The first word leaves from the bottom
+  // and the others from the second place, so the shift enable comes from
+  // registers and not from the column decision.
   assign load_burst  = spy_grant;
-  assign shift_burst = (data_left != '0 && beat_spy) || (column_now && burst_spy && burst_write);
+  assign shift_burst = data_left != '0 && beat_spy;
 
   always_ff @(posedge clock) begin
     if (load_burst)
@@ -327,8 +342,13 @@ module sdram_controller #(
       column_wait     <= '0;
       open_wait       <= '0;
       close_wait      <= '0;
+      column_zero     <= '1;
+      open_zero       <= '1;
+      close_zero      <= '1;
       column_gap      <= '0;
       write_gap       <= '0;
+      gap_zero        <= 1'b1;
+      write_zero      <= 1'b1;
       activate_wait   <= 1'b0;
       issue_read      <= 1'b0;
       issue_playback  <= 1'b0;
@@ -365,12 +385,27 @@ module sdram_controller #(
 
       // bank and bus waits
       for (int bank = 0; bank < 4; bank++) begin
-        if (column_wait[bank] != '0) column_wait[bank] <= column_wait[bank] - 1'b1;
-        if (open_wait[bank] != '0)   open_wait[bank]   <= open_wait[bank] - 1'b1;
-        if (close_wait[bank] != '0)  close_wait[bank]  <= close_wait[bank] - 1'b1;
+        if (!column_zero[bank]) begin
+          column_wait[bank] <= column_wait[bank] - 1'b1;
+          column_zero[bank] <= column_wait[bank] == 2'd1;
+        end
+        if (!open_zero[bank]) begin
+          open_wait[bank] <= open_wait[bank] - 1'b1;
+          open_zero[bank] <= open_wait[bank] == 2'd1;
+        end
+        if (!close_zero[bank]) begin
+          close_wait[bank] <= close_wait[bank] - 1'b1;
+          close_zero[bank] <= close_wait[bank] == 4'd1;
+        end
       end
-      if (column_gap != '0) column_gap <= column_gap - 1'b1;
-      if (write_gap != '0)  write_gap  <= write_gap - 1'b1;
+      if (!gap_zero) begin
+        column_gap <= column_gap - 1'b1;
+        gap_zero   <= column_gap == 4'd1;
+      end
+      if (!write_zero) begin
+        write_gap  <= write_gap - 1'b1;
+        write_zero <= write_gap == 4'd1;
+      end
       activate_wait <= 1'b0;
 
       // rest of a write burst
@@ -491,9 +526,13 @@ module sdram_controller #(
                 data_index     <= 3'd1;
               end
               close_wait[slot_bank] <= burst_write ? WRITE_CLOSE_WAIT : READ_CLOSE_WAIT;
+              close_zero[slot_bank] <= 1'b0;
               column_gap <= COLUMN_GAP;
-              if (!burst_write)
-                write_gap <= TURN_GAP;
+              gap_zero   <= 1'b0;
+              if (!burst_write) begin
+                write_gap  <= TURN_GAP;
+                write_zero <= 1'b0;
+              end
               issue_read     <= !burst_write;
               issue_playback <= !burst_write && burst_playback;
               issue_training <= !burst_write && burst_training;
@@ -508,6 +547,7 @@ module sdram_controller #(
               pin_address[10] <= 1'b0;
               bank_open[slot_bank] <= 1'b0;
               open_wait[slot_bank] <= 2'(PRECHARGE_WAIT);
+              open_zero[slot_bank] <= 1'b0;
             end else if (open_now) begin
               pin_command <= ACTIVATE;
               pin_bank    <= slot_bank;
@@ -515,7 +555,9 @@ module sdram_controller #(
               bank_open[slot_bank]   <= 1'b1;
               open_row[slot_bank]    <= burst_block[17:6];
               column_wait[slot_bank] <= 2'(ROW_TO_COLUMN);
+              column_zero[slot_bank] <= 1'b0;
               close_wait[slot_bank]  <= ROW_ACTIVE_WAIT;
+              close_zero[slot_bank]  <= 1'b0;
               activate_wait <= 1'b1;
             end
           end
