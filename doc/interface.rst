@@ -144,36 +144,56 @@ The SDRAM runs at 100 MHz on sdr with CAS latency 2. Every address, command,
 mask and data output leaves through an output register in its I/O cell (an
 ODDRX1F with both inputs equal), and every data input is taken by the rising
 edge register of an IDDRX1F. The data output enable comes from a fabric
-register. Write bursts have an idle bus cycle on both sides, so the enable has
-a whole cycle of margin. The SDRAM clock leaves through an ODDRX1F of its own
+register. A write burst starts two idle bus cycles after the last read word,
+and read data starts two idle cycles after a write burst, so the enable has a
+whole cycle of margin. The SDRAM clock leaves through an ODDRX1F of its own
 with inputs 0 and 1, so it is the inverted sdr clock and rises in the middle of
 every command and data cycle. The clock and the signals it samples pass through
 the same cell type, and their output delays cancel.
 
-Figures marked as assumed are to be confirmed against the SDRAM data sheet, the
-device data sheet and the board. nextpnr does not report pad delays, so the
-FPGA figures below are assumed as well. The figures taken from the routed
-design are in the last table. They come from the out-of-context run of the
-unit until the full design is routed.
+Figures marked as assumed are to be confirmed against the SDRAM data sheet and
+the board. The FPGA figures of the I/O cells are taken from the Trellis timing
+database for speed grade 7, because nextpnr does not report pad delays. The
+clock insertion delay to the I/O cells is common to all SDRAM pins, which are
+clocked by sdr, and only the skew between cells enters the budget.
 
 =====================================  ==============  =========================
 Part figure (assumed, -7 part)         Value           Cycles at 100 MHz
 =====================================  ==============  =========================
 tRCD, activate to read or write        20 ns           2
 tRP, precharge                         20 ns           2
-tRAS, activate to precharge, minimum   42 ns           5 (at least 10 are used)
-tRC, activate to activate              63 ns           7 (at least 13 are used)
+tRAS, activate to precharge, minimum   42 ns           5
+tRC, activate to activate              63 ns           7
+tRRD, activate to activate, two banks  15 ns           2
 tWR, write recovery                    15 ns           2
 tRFC, refresh                          70 ns           7
 tMRD, mode register                    2 clocks        2
 tAC, access time at CAS latency 2      6.0 ns
 tOH, output hold                       2.7 ns
+tHZ, output to high impedance          6.0 ns
 tIS, tIH, input setup and hold         1.5 ns, 0.8 ns
 power-up wait                          200 us          20,000
 =====================================  ==============  =========================
 
-The part needs 8,192 refreshes in 64 ms, one every 7.8 us, and the controller
-refreshes every 750 cycles (7.5 us).
+=====================================================  ======================  ==============
+FPGA figure, speed grade 7                             Value                   Source
+=====================================================  ======================  ==============
+output register, clock to output (ODDRX1F)             0.86 ns                 Trellis
+LVCMOS33 output buffer                                 1.90 to 2.43 ns         Trellis
+FPGA output delay, cell clock to pad                   2.76 to 3.30 ns         sum of both
+LVCMOS33 input buffer                                  0.96 to 1.06 ns         Trellis
+input register setup and hold (IDDRX1F)                0.35 ns, 0.22 ns        Trellis
+skew between I/O cells on sdr, banks 3 and 4           ±0.3 ns                 assumed
+duty-cycle distortion of sdr                           ±0.2 ns                 assumed
+trace to the SDRAM and back                            0.5 ns each             assumed
+board mismatch between traces                          ±0.1 ns                 assumed
+=====================================================  ======================  ==============
+
+The part needs 8,192 refreshes in 64 ms, one every 7.8 us. The controller
+refreshes every 450 cycles (4.5 us) and delays a refresh by at most 0.11 us
+to close its rows. An sdr reset alone stops refresh for 2.56 us, and the
+controller refreshes again within 0.05 us of the reset's end, so the longest
+gap is 7.3 us.
 
 On the SDRAM inputs the clock edge comes half a cycle after the FPGA output
 registers change.
@@ -182,49 +202,77 @@ registers change.
 Output item                                            Setup       Hold
 =====================================================  ==========  ==========
 nominal clock edge after the data change               5.0 ns      5.0 ns
-duty-cycle distortion of sdr (assumed)                 -0.2 ns     -0.2 ns
-clock pin against other pins, same cell (assumed)      -0.3 ns     -0.3 ns
-clock arrival, bank 3 against bank 4 (assumed)         -0.3 ns     -0.3 ns
-board mismatch (assumed)                               -0.1 ns     -0.1 ns
+duty-cycle distortion of sdr                           -0.2 ns     -0.2 ns
+clock pin against other pins, same cell type           -0.3 ns     -0.3 ns
+clock arrival, bank 3 against bank 4                   -0.3 ns     -0.3 ns
+board mismatch                                         -0.1 ns     -0.1 ns
 window at the SDRAM                                    4.1 ns      4.1 ns
-SDRAM requirement, tIS and tIH (assumed)               1.5 ns      0.8 ns
+SDRAM requirement, tIS and tIH                         1.5 ns      0.8 ns
 margin                                                 2.6 ns      3.3 ns
 =====================================================  ==========  ==========
 
 A read word leaves the SDRAM tAC after the clock edge that follows the one it
-is latched on. Taken from an sdr rising edge S, the SDRAM clock edge reaches
-the SDRAM at S + 5.0 ns plus the output delay and the trace, and the word is
-valid at the FPGA pin from S + 16.0 ns to S + 22.7 ns. The input register takes
-it at S + 20.0 ns.
+is latched on. Taken from the sdr rising edge S at which the clock cell starts
+that cycle, the SDRAM clock edge reaches the SDRAM half a cycle later plus the
+output delay and the trace. The word then reaches the input register after the
+trace back and the input buffer, and it is held there until tOH after the next
+SDRAM clock edge. The setup column uses the slow end of every FPGA figure and
+the hold column the fast end.
 
-=====================================================  ==========
-Read item                                              Value
-=====================================================  ==========
-half cycle to the SDRAM clock edge                     5.0 ns
-FPGA output delay, clock pin (assumed)                 4.0 ns
-trace to the SDRAM and back (assumed, 0.5 ns each)     1.0 ns
-tAC, first valid instant after S                       16.0 ns
-tOH plus one cycle, last valid instant after S         22.7 ns
-input register setup and hold (assumed)                0.5 ns, 1.0 ns
-setup margin at S + 20.0 ns                            3.5 ns
-hold margin at S + 20.0 ns                             1.7 ns
-=====================================================  ==========
+=====================================================  ==========  ==========
+Read item                                              Setup       Hold
+=====================================================  ==========  ==========
+half cycle to the SDRAM clock edge                     5.0 ns      5.0 ns
+FPGA output delay, clock pin                           3.30 ns     2.76 ns
+trace to the SDRAM and back                            1.0 ns      1.0 ns
+input buffer                                           1.06 ns     0.96 ns
+skew between cells and duty-cycle distortion           0.5 ns      -0.5 ns
+tAC, or one cycle plus tOH                             6.0 ns      12.7 ns
+word valid at the input register from or until         S + 16.86   S + 21.92
+capture edge, a capture delay of 1                     S + 20.0    S + 20.0
+input register setup and hold                          0.35 ns     0.22 ns
+margin                                                 2.79 ns     1.70 ns
+=====================================================  ==========  ==========
 
 The cycle in which a read word is taken is not fixed in the design. After
 power-on the controller writes eight known words to the training block (words
 0x7ffff8 to 0x7fffff) and reads them back with a capture delay of 0, 1, 2 and
-3 cycles in turn, and keeps the first delay that returns all eight words. On
-the board the budget above gives a delay of 1. A simulation without pin delays
-gives 0. If no delay passes, 1 is used. Training chooses the cycle but not the
-position inside it, so a board whose output delay or traces move the window by
-more than the hold margin needs the SDRAM clock at a later phase. The Ethernet
-PLL's free CLKOS3 output can carry it, and the unit takes it on its
-sdram_clock_shifted input.
+3 cycles in turn, and keeps the first delay that returns all eight words. A
+delay of 1 takes the word at S + 20.0 ns. The budget above gives 1 on the
+board, because the edges of delays 0 and 2 lie 6.9 ns before and 8.1 ns after
+the valid window. If no delay passes, 1 is used. Training chooses the cycle but
+not the position inside it.
+
+The SDRAM model of the testbenches puts 3.5 ns between the pins and the part
+(the typical 3.03 ns output delay rounded, and the trace) and 0.5 ns on the way
+back. Its read window at the pins is S + 15.0 ns to S + 21.7 ns, and training
+picks a delay of 1 there as well. Without any pin delay the window would be
+S + 11.0 ns to S + 17.7 ns, between two sdr edges, and no delay would pass.
+The SDRAM unit bench uses 4.5 ns and 0.5 ns, which give the same read window.
+
+The SDRAM clock stays on sdr, and the unit's sdram_clock_shifted input is tied
+to sdram_clock at the top level. A board whose delays move the read window by
+more than the hold margin can move the SDRAM clock later with the Ethernet
+PLL's free CLKOS3 output, in steps of 0.25 ns of the 500 MHz VCO. A later
+clock adds to the read hold margin and takes the same amount from the output
+hold margin.
+
+The part releases the data lines tHZ after the clock edge that follows the
+last read word. The pins release them when a write burst ends, after the
+output enable delay of the fabric register, which is assumed to be at most
+10 ns until the full design is routed.
+
+=====================================================  ==========
+Bus turnaround item                                    Margin
+=====================================================  ==========
+part released to the first write word at the pins      4.7 ns
+pins released to the first read word at the pins       8.8 ns
+=====================================================  ==========
 
 =====================================================  =========================
 Figure from the routed design                          Out-of-context run
 =====================================================  =========================
-sdr, worst path between registers (limit 10.0 ns)      6.96 ns, seed 1
+sdr, worst path between registers (limit 10.0 ns)      6.94 ns, seed 1
 clock arrival at the I/O cells of banks 3 and 4        not measured
 data output enable, fabric register to the pad         not measured
 =====================================================  =========================

@@ -1064,15 +1064,28 @@ source.
 The controller runs the SDRAM with CAS latency 2 and sequential bursts of
 eight for reads and writes. Word address bits 22-21 select the bank, bits 20-9
 the row and bits 8-0 the column. Every access is one burst over an aligned
-block of eight words with auto precharge, and the byte masks leave out the
-words that a write does not carry. A read burst occupies the SDRAM for 13 sdr
-cycles and a write burst for 14, which gives 246 MB/s for reads and 229 MB/s
-for writes. That is below the 280 MB/s of the requirements' 70 % efficiency.
-With the 39.2 MB/s of block reads that a 100 kHz run leaves on the line, spy
-writes get 84 % of the SDRAM, 192 MB/s, and the spy FIFO absorbs
-(240 - 192) MB/s for 8.2 us, 99 words. With a readback of 78.4 MB/s it absorbs
-172 words. Both fit in its 512 entries. A refresh is made every 750 sdr cycles
-(7.5 us) and takes the SDRAM for 7 cycles.
+block of eight words, and the byte masks leave out the words that a write does
+not carry. The controller keeps the last row of each bank open. A burst to the
+open row of its bank needs only its column command, and such bursts follow
+each other every eight cycles, so a sequential stream moves 400 MB/s between
+row changes. A burst to another row first precharges its bank and activates
+the row, and when the burst before it is in another bank these commands are
+given while that burst is still on the bus. A write follows a read by 12
+cycles and a read follows a write by 8. A refresh is made every 450 sdr cycles
+(4.5 us), after a precharge of all banks, and takes the SDRAM for 9 cycles.
+The interval is shorter than the part's 7.8 us so that an sdr reset alone
+(2.56 us) cannot leave the part without a refresh for longer than that.
+
+A row holds 64 bursts, so a sequential stream loses about 5 cycles per 512 to
+its row change, and refresh with the reopening of a row costs about 12 cycles
+in 450. Spy writes alone therefore reach about 96 %, 385 MB/s. A read burst
+among spy writes takes 12 cycles for its 8 data cycles, so a readback of
+78.4 MB/s (2.45 million bursts per second) takes 29 % of the SDRAM and refresh
+3 %, which leaves 272 MB/s for spy writes. That exceeds the 240 MB/s at which
+the builder writes, so the spy FIFO holds only the words that wait for a burst
+in progress or a refresh. The SDRAM unit bench measures 79.9 % for the mix of
+spy writes and readback at 100 kHz (runs/sdram_efficiency.md), against the
+requirements' 70 %.
 
 After power-on the controller waits 200 us, precharges all banks, makes two
 refreshes and loads the mode register. It then writes eight known words to
@@ -1114,7 +1127,9 @@ for its last trailer. Each pass then ends after that trailer, and a region
 without a trailer plays nothing. Between fragments the reader skips every word
 other than a fragment header 0. A fragment starts when its header 0 is read
 and PLAYBACK_PERIOD sdr cycles have passed since the start of the previous
-one, and PLAYBACK_FRAGMENTS counts each trailer passed on. The playback buffer
+one, and PLAYBACK_FRAGMENTS counts each trailer passed on. The reader reads
+each header ahead of its start and holds it, so while the sender keeps up the
+starts are exactly PLAYBACK_PERIOD sdr cycles apart. The playback buffer
 holds 1,024 words and 16 datagram descriptors and splits a fragment into
 datagrams of at most 366 words, as the fragment buffer does. Clearing playback
 enable ends the playback after the fragment in progress. PLAYBACK_RUNNING is
@@ -1122,7 +1137,8 @@ set from playback enable until the Ethernet side has taken the last word, and
 the sender takes playback datagrams while it is set.
 
 A reset of sdr stops the spy and playback, and each starts again only when
-its enable is set again. A reset of sys stops the spy in the same way. A reset
+its enable is set again. A playback enable that stays set through the reset
+does not restart playback. A reset of sys stops the spy in the same way. A reset
 of eth drops the playback fragment being written to the playback buffer, and
 the reader skips its rest, so only whole fragments are sent.
 
