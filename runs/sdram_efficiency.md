@@ -1,27 +1,45 @@
 # SDRAM efficiency with spy writes and readback at 100 kHz
 
-The SDRAM unit bench (`make -C tests/unit/sdram verilator`) measures the efficiency in its case "capture at 100 kHz with readback". The spy captures 30 average fragments of 196 words, one every 10 us, while a second process reads 512 words back over the aperture without pause, each request 5 sys cycles after the previous reply as the register bridge issues them. The SDRAM model counts every sdr cycle of the 291.6 us window. The runs used the SDRAM unit of commit 12ba95a and again of commit 110dc83, merged into the testbench branch, and gave the same counts.
+The SDRAM unit bench (`make -C tests/unit/sdram verilator`) measures the efficiency in its case "capture at 100 kHz with readback". The spy captures 30 average fragments of 196 words, one every 10 us, while a second process reads 512 words back over the aperture without pause, each request 5 sys cycles after the previous reply as the register bridge issues them. The SDRAM model counts every sdr cycle of the 291.6 us window.
 
-A cycle is a data cycle when a write beat has an unmasked lane or read data with an unmasked lane is on the bus. A cycle is busy when it is a data cycle, when a command other than NOP is issued, or when it lies inside a wait that a command starts: tRCD after an activate, the CAS latency after a read, tWR after the last write data, tRP after a precharge or the start of an auto precharge, tRFC after a refresh and tMRD after a mode register load. Efficiency is data cycles over busy cycles, so refresh and the row change of every burst are included. Idle cycles, in which the controller has nothing to do, are left out, because the spy and the readback together need only a quarter of the SDRAM.
+A cycle is a data cycle when a write beat has an unmasked lane or read data with an unmasked lane is on the bus. A cycle is busy when it is a data cycle, when a command other than NOP is issued, or when it lies inside a wait that a command starts: tRCD after an activate, the CAS latency after a read, tWR after the last write data, tRP after a precharge, tRFC after a refresh and tMRD after a mode register load. Efficiency is data cycles over busy cycles, so refresh and row changes are included. Idle cycles, in which the controller has nothing to do, are left out, because the spy and the readback together need less than a third of the SDRAM.
 
-| Figure | Verilator, 30 fragments | Icarus, 12 fragments |
-|---|---|---|
-| sdr cycles in the window | 29,155 | 11,156 |
-| data cycles | 7,832 | 3,080 |
-| busy cycles | 12,938 | 5,084 |
-| refreshes | 39 | 15 |
-| activates | 993 | 390 |
-| efficiency | 60.5 % | 60.6 % |
-| data cycles over all cycles | 26.9 % | 27.6 % |
-| readback | 1,902 words, 26.1 MB/s | 702 words, 25.2 MB/s |
-| specification's target | 70 % | 70 % |
+## Cause and fix
+
+The controller of commit 110dc83 opened a row for every burst of eight words and closed it with auto precharge, so a write burst kept the SDRAM busy for 13 cycles and a read burst for 12. That allowed at most 61.5 % for writes and 66.7 % for reads before refresh, and the bench measured 60.5 % against the specification's 70 %.
+
+The controller now keeps the last row of each bank open. A burst to an open row needs only its column command, so bursts of eight follow each other every eight cycles. A row miss precharges only its own bank, and its precharge and activate are given while the previous burst, if it is in another bank, is still on the bus. Every bank is precharged before a refresh. A write follows a read by 12 cycles. The spy writes to bank 0 and the readback reads bank 1 in this case, so both rows stay open and the activates fall from 993 to 133, nearly all of them the reopening of a row after a refresh.
+
+The Icarus run of the open-row controller at commit e3a55e5 stopped in the case "sdr reset in mid-capture", where the reset of 2.56 us came late in a refresh interval:
 
 ```
-  efficiency: 7832 data cycles, 12938 busy cycles, 29155 cycles, 39 refreshes, 993 activates
-  efficiency: 60.5 % of busy cycles, utilization 26.9 %, readback 1902 words in 291.6 us (26.1 MB/s)
-  924.880 us: sdram efficiency below 70 %
+sdram: error at 2638.274 us: no refresh for 7.820 us
 ```
 
-The target is missed, and the case fails. The controller opens a row for every burst of eight words and closes it with auto precharge, so a write burst keeps the SDRAM busy for 13 cycles (activate, one cycle of tRCD, eight beats, tWR and tRP) and a read burst for 12. That gives at most 61.5 % for writes and 66.7 % for reads before refresh. The specification already states that its bursts of 13 and 14 cycles give 246 MB/s and 229 MB/s, below the 280 MB/s of 70 %. No capture overflowed and no readback word was wrong, so the 56 % load of the specification's budget is carried, but not at the stated efficiency.
+The refresh interval was shortened from 750 to 450 cycles for that reason, which raised the refreshes in the window from 39 to 65 and cost 2.1 points of efficiency (82.1 % at 750 cycles in Verilator).
 
-The readback reached 26 MB/s, not the 78.4 MB/s of the budget, because the bench paces it like the register bridge and the unit answers each aperture read in about seven sys cycles. A readback at 78.4 MB/s was therefore not measured. The efficiency figure does not count cycles in which the controller waits between bursts without a pending wait of the part, so a controller that leaves gaps while work is queued would look better than it is.
+## Result
+
+The figures before the fix come from the unit of commit 110dc83 and those after it from commit 266f843. The Icarus run captures 12 fragments in place of 30.
+
+| Figure | Before, Verilator | After, Verilator | After, Icarus |
+|---|---|---|---|
+| sdr cycles in the window | 29,155 | 29,155 | 11,156 |
+| data cycles | 7,832 | 8,440 | 3,328 |
+| busy cycles | 12,938 | 10,551 | 4,144 |
+| refreshes | 39 | 65 | 25 |
+| activates | 993 | 133 | 51 |
+| efficiency | 60.5 % | 80.0 % | 80.3 % |
+| data cycles over all cycles | 26.9 % | 28.9 % | 29.8 % |
+| readback | 1,902 words, 26.1 MB/s | 2,484 words, 34.1 MB/s | 950 words, 34.1 MB/s |
+| specification's target | 70 % | 70 % | 70 % |
+
+```
+  efficiency: 8440 data cycles, 10551 busy cycles, 29155 cycles, 65 refreshes, 133 activates
+  efficiency: 80.0 % of busy cycles, utilization 28.9 %, readback 2484 words in 291.6 us (34.1 MB/s)
+sdram: 20 passed, 0 failed
+```
+
+## Not checked
+
+The readback is paced by the bench's bridge model and reached 34 MB/s, so a readback at the 78.4 MB/s of the budget was not run. The efficiency of a sequential stream alone, estimated at 96 % in the specification, was not measured. The figure does not count cycles in which the controller waits between bursts without a pending wait of the part, so a controller that leaves gaps while work is queued would look better than it is.
