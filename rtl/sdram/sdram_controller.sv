@@ -279,15 +279,16 @@ module sdram_controller #(
   logic choose_training, choose_spy, choose_playback, choose_access, choose_any;
   logic load_burst, shift_burst;
 
-  // a spy burst is taken only when the last beat of the one before leaves
-  // the data register no later than the new words arrive
+  // A spy burst is taken only when the last beat of the one before leaves
+  // the data register no later than the new words arrive. The ports below it
+  // wait meanwhile, which keeps the order of priority.
   logic data_free;
 
   assign data_free       = data_left <= 3'd2;
   assign choose_training = !ready && !training_wait;
   assign choose_spy      = ready && spy_request && data_free;
-  assign choose_playback = ready && !choose_spy && playback_request;
-  assign choose_access   = ready && !choose_spy && !playback_request && access_request;
+  assign choose_playback = ready && !spy_request && playback_request;
+  assign choose_access   = ready && !spy_request && !playback_request && access_request;
   assign choose_any      = state == IDLE && !slot_valid &&
                            (choose_training || choose_spy || choose_playback || choose_access);
 
