@@ -62,10 +62,10 @@ module sdram_controller #(
   localparam logic [14:0] REFRESH_WAIT   = 15'd6;
   localparam logic [14:0] MODE_WAIT      = 15'd1;
 
-  // Read data reaches the input cell's output four cycles after the read
-  // command register when the pins have no delay, and a cycle later with the
-  // board's pin and trace delays. A training burst after power-on picks the
-  // delay, so both read correctly.
+  // With the board's pin and trace delays, read data reaches the input
+  // cell's output five cycles after the read command register, a capture
+  // delay of 1. A training burst after power-on picks the delay from 0 to 3
+  // and keeps 1 when none reads back correctly.
   localparam logic [1:0]  CAPTURE_DEFAULT = 2'd1;
   localparam logic [19:0] TRAINING_BLOCK  = 20'hfffff;
 
