@@ -366,7 +366,6 @@ module sdram_controller #(
     end else begin
       pin_command    <= INHIBIT;
       pin_drive      <= 1'b0;
-      pin_write_data <= '0;
       pin_mask       <= initialized ? 4'h0 : 4'hf;
       refresh_taken  <= 1'b0;
       power_done     <= 1'b0;
@@ -409,7 +408,9 @@ module sdram_controller #(
       end
       activate_wait <= 1'b0;
 
-      // rest of a write burst
+      // Between bursts the data register and the beat state follow the slot,
+      // so only the drive, the masks and the beat count wait for the column
+      // decision. The data pins are released meanwhile.
       if (data_left != '0) begin
         pin_drive      <= 1'b1;
         pin_write_data <= next_word;
@@ -417,6 +418,13 @@ module sdram_controller #(
         beat_mask      <= {1'b0, beat_mask[7:1]};
         data_left      <= data_left - 1'b1;
         data_index     <= data_index + 1'b1;
+      end else begin
+        pin_write_data <= first_word;
+        beat_mask      <= {1'b0, burst_mask[7:1]};
+        beat_spy       <= burst_spy;
+        beat_training  <= burst_training;
+        beat_word      <= burst_word;
+        data_index     <= 3'd1;
       end
 
       // requests are taken one at a time, each with its grant
@@ -516,15 +524,9 @@ module sdram_controller #(
               pin_bank    <= slot_bank;
               pin_address <= {3'b000, burst_block[5:0], 3'b000};
               if (burst_write) begin
-                pin_drive      <= 1'b1;
-                pin_write_data <= first_word;
-                pin_mask       <= {4{!burst_mask[0]}};
-                beat_mask      <= {1'b0, burst_mask[7:1]};
-                beat_spy       <= burst_spy;
-                beat_training  <= burst_training;
-                beat_word      <= burst_word;
-                data_left      <= 3'd7;
-                data_index     <= 3'd1;
+                pin_drive <= 1'b1;
+                pin_mask  <= {4{!burst_mask[0]}};
+                data_left <= 3'd7;
               end
               close_wait[slot_bank] <= burst_write ? WRITE_CLOSE_WAIT : READ_CLOSE_WAIT;
               close_zero[slot_bank] <= 1'b0;
