@@ -272,7 +272,7 @@ pins released to the first read word at the pins       8.8 ns
 =====================================================  =========================
 Figure from the routed design                          Out-of-context run
 =====================================================  =========================
-sdr, worst path between registers (limit 10.0 ns)      6.94 ns, seed 1
+sdr, worst path between registers (limit 10.0 ns)      6.97 ns, seed 1
 clock arrival at the I/O cells of banks 3 and 4        not measured
 data output enable, fabric register to the pad         not measured
 =====================================================  =========================

@@ -9,29 +9,29 @@ which calls `make ooc UNIT=sdram_unit FREQ=133` with the clock file and writes b
 
 ## Result
 
-Commit cb86c81.
+Commit d930b24, with the controller that keeps rows open. The figures of commit cb86c81, before it, are kept for comparison.
 
-| Figure | Seed 1 | Seed 2 | Target or budget |
-|---|---|---|---|
-| sdram_clock | 143.78 MHz | 141.88 MHz | 133 MHz |
-| ethernet_clock | 194.70 MHz | 199.64 MHz | 166 MHz |
-| system_clock | 158.81 MHz | 145.71 MHz | 80 MHz |
-| Total LUT4s (nextpnr) | 3,740 | | 2,300 (estimate) |
-| of which carry and distributed RAM | 674 and 140 | | |
-| TRELLIS_COMB | 3,910 | | |
-| TRELLIS_FF | 3,404 | | |
-| DP16KD | 3 | | 6 (estimate) |
-| TRELLIS_RAMW | 35 | | |
+| Figure | Seed 1 | Seed 2 | cb86c81, seed 1 | Target or budget |
+|---|---|---|---|---|
+| sdram_clock | 143.53 MHz | 145.45 MHz | 143.78 MHz | 133 MHz |
+| ethernet_clock | 186.29 MHz | 189.04 MHz | 194.70 MHz | 166 MHz |
+| system_clock | 142.63 MHz | 143.27 MHz | 158.81 MHz | 80 MHz |
+| Total LUT4s (nextpnr) | 4,202 | 4,202 | 3,740 | 2,300 (estimate) |
+| of which carry and distributed RAM | 674 and 140 | | 674 and 140 | |
+| TRELLIS_COMB | 4,372 | | 3,910 | |
+| TRELLIS_FF | 3,585 | | 3,404 | |
+| DP16KD | 3 | 3 | 3 | 6 (estimate) |
+| TRELLIS_RAMW | 35 | | 35 | |
 
-    Info: Max frequency for clock      'ethernet_clock': 194.70 MHz (PASS at 166.00 MHz)
-    Info: Max frequency for clock        'system_clock': 158.81 MHz (PASS at 80.00 MHz)
-    Info: Max frequency for clock         'sdram_clock': 143.78 MHz (PASS at 133.01 MHz)
-    Info: Max delay posedge ethernet_clock -> posedge sdram_clock   : 1.27 ns
-    Info: Max delay posedge sdram_clock    -> posedge ethernet_clock: 2.00 ns
-    Info: Max delay posedge sdram_clock    -> posedge system_clock  : 2.97 ns
-    Info: Max delay posedge system_clock   -> posedge sdram_clock   : 1.40 ns
+    Info: Max frequency for clock      'ethernet_clock': 186.29 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock        'system_clock': 142.63 MHz (PASS at 80.00 MHz)
+    Info: Max frequency for clock         'sdram_clock': 143.53 MHz (PASS at 133.01 MHz)
+    Info: Max delay posedge ethernet_clock -> posedge sdram_clock   : 1.65 ns
+    Info: Max delay posedge sdram_clock    -> posedge ethernet_clock: 1.97 ns
+    Info: Max delay posedge sdram_clock    -> posedge system_clock  : 3.20 ns
+    Info: Max delay posedge system_clock   -> posedge sdram_clock   : 1.98 ns
 
-Every clock meets its target on both seeds. The worst sdr path on seed 1 runs from the controller's grant through the spy writer's take to the read enable of the spy FIFO block RAM, 6.96 ns in six logic levels. The read of that RAM into the writer's entry register comes close behind, with 5.05 ns of clock-to-output because an inferred block RAM has no output register. The logic is 63 % above the estimate of 2,300 LUTs. The estimate is kept. The unit uses three block RAMs: the 512-entry spy FIFO and the two that hold the 1,024 words of the playback buffer.
+Every clock meets its target on both seeds. The worst sdr path of seed 1 runs from the spy FIFO block RAM into the writer's entry register, 6.97 ns, of which 5.05 ns is the clock-to-output of an inferred block RAM without output register. On seed 2 it runs from the spy writer's pointer through its increment and the block logic into a controller register, 6.88 ns. The bank table, its counts and the slot of the new controller added about 460 LUTs and 180 flip-flops, and the logic is now 83 % above the estimate of 2,300 LUTs. The estimate is kept. The unit uses three block RAMs: the 512-entry spy FIFO and the two that hold the 1,024 words of the playback buffer.
 
 ## Runs that decided something
 
@@ -52,6 +52,14 @@ Every clock meets its target on both seeds. The worst sdr path on seed 1 runs fr
 | 12 | 3da24d5 | 147.3 MHz | 200.4 MHz | 150.7 MHz | as run 11 | playback enable held back four cycles behind the settings |
 | 13 | 9af1170 | 147.0 MHz | 205.0 MHz | 149.4 MHz | as run 11 | first read-ahead command held a cycle, after a scratch testbench hung on an aperture read right after a sys reset |
 | 14 | cb86c81 | 143.8 MHz | 194.7 MHz | 158.8 MHz | spy writer take into the spy FIFO read enable | none |
+| 15 | 8f8ee3a | 106.6 MHz | 197.1 MHz | 146.7 MHz | row compare of the slot through the bank mux into the column decision, then the shift enable of the 256 spy data registers | row compare registered |
+| 16 | | 130.8 MHz | 196.7 MHz | 156.1 MHz | bank count compares behind the registered hit, into the slot and grant registers | zero flag beside every bank count |
+| 17 | | 108.5 MHz | 197.4 MHz | 145.5 MHz | column decision into the shift enable of the spy data registers | first spy word from the bottom, the rest from the second place, shift enabled by registers only |
+| 18 | 266f843 | 144.1 MHz | 197.0 MHz | 153.5 MHz | spy FIFO RAM read into the entry register | none |
+| 19 | 266f843, seed 2 | 128.1 MHz | 195.4 MHz | 146.5 MHz | slot decision, six levels into the registers that the column command enables | write data and beat registers load from the slot between bursts |
+| 20 | d930b24 | 143.5 MHz | 186.3 MHz | 142.6 MHz | spy FIFO RAM read into the entry register; seed 2 145.5 MHz | none |
+
+Runs 16 and 17 were made on the working tree between commits 8f8ee3a and 266f843.
 
 Before run 1 the controller copied its write burst through a priority chain in the sequencer, and synthesis of the controller alone gave 3,454 LUTs. With the spy's eight words in a register of their own that only loads and shifts it took 602.
 
@@ -64,4 +72,4 @@ A separate trial placed the pin module alone on the frozen pin map with a counte
 
 ## Not checked
 
-The full design was not synthesized or placed with the unit, so the figures of the pin cells, the clock arrival at banks 3 and 4 and the data output enable path are not measured. Hold timing was not examined. Only two seeds were run. The read capture delay chosen by training was seen to be 0 with a pin model without delays and 1 with 4 ns added on every output and on the data lines in both directions, in a scratch testbench that is not part of the repository.
+The full design was not synthesized or placed with the unit, so the figures of the pin cells, the clock arrival at banks 3 and 4 and the data output enable path are not measured. Hold timing was not examined. Only two seeds were run. A scratch testbench outside the repository, the controller and the pin cells on the SDRAM model after power-on, showed the capture delay that training keeps. With the model's default delays (3.5 ns to the part, 0.5 ns back) it keeps 1, and so it does for 2.0 to 5.0 ns to the part. Without any delay, and with 1.5 ns, no delay passes and the default of 1 is kept with the training failed. From 6.0 ns on the model's inertial delay swallows the 5 ns clock pulses, so larger delays cannot be simulated with it.
