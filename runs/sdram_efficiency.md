@@ -16,27 +16,27 @@ The Icarus run of the open-row controller at commit e3a55e5 stopped in the case 
 sdram: error at 2638.274 us: no refresh for 7.820 us
 ```
 
-The refresh interval was shortened from 750 to 450 cycles for that reason, which raised the refreshes in the window from 39 to 65 and cost 2.1 points of efficiency (82.1 % at 750 cycles in Verilator).
+The refresh interval was shortened from 750 to 450 cycles for that reason, which raised the refreshes in the window from 39 to 65 and cost about 2 points of efficiency (82.1 % at 750 cycles in Verilator).
 
 ## Result
 
-The figures before the fix come from the unit of commit 110dc83 and those after it from commit 266f843. The Icarus run captures 12 fragments in place of 30.
+The figures before the fix come from the unit of commit 110dc83 and those after it from commit d930b24. The Icarus run captures 12 fragments in place of 30.
 
 | Figure | Before, Verilator | After, Verilator | After, Icarus |
 |---|---|---|---|
 | sdr cycles in the window | 29,155 | 29,155 | 11,156 |
 | data cycles | 7,832 | 8,440 | 3,328 |
-| busy cycles | 12,938 | 10,551 | 4,144 |
+| busy cycles | 12,938 | 10,560 | 4,144 |
 | refreshes | 39 | 65 | 25 |
-| activates | 993 | 133 | 51 |
-| efficiency | 60.5 % | 80.0 % | 80.3 % |
+| activates | 993 | 133 | 52 |
+| efficiency | 60.5 % | 79.9 % | 80.3 % |
 | data cycles over all cycles | 26.9 % | 28.9 % | 29.8 % |
-| readback | 1,902 words, 26.1 MB/s | 2,484 words, 34.1 MB/s | 950 words, 34.1 MB/s |
+| readback | 1,902 words, 26.1 MB/s | 2,483 words, 34.1 MB/s | 950 words, 34.1 MB/s |
 | specification's target | 70 % | 70 % | 70 % |
 
 ```
-  efficiency: 8440 data cycles, 10551 busy cycles, 29155 cycles, 65 refreshes, 133 activates
-  efficiency: 80.0 % of busy cycles, utilization 28.9 %, readback 2484 words in 291.6 us (34.1 MB/s)
+  efficiency: 8440 data cycles, 10560 busy cycles, 29155 cycles, 65 refreshes, 133 activates
+  efficiency: 79.9 % of busy cycles, utilization 28.9 %, readback 2483 words in 291.6 us (34.1 MB/s)
 sdram: 20 passed, 0 failed
 ```
 
