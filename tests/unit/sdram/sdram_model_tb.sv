@@ -19,7 +19,8 @@ module sdram_model_tb;
 
   always #5 clock = !clock;
 
-  sdram_model #(.STOP_ON_ERROR(1'b0)) part (
+  // the command sequences are timed for a part on the pins
+  sdram_model #(.STOP_ON_ERROR(1'b0), .BOARD_DELAY(0.0), .RETURN_DELAY(0.0)) part (
     .clock, .clock_enable, .chip_select_n, .row_strobe_n, .column_strobe_n, .write_enable_n,
     .address, .bank, .mask, .data
   );
