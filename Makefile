@@ -95,7 +95,9 @@ lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $(TOP) $(LINT_SOURCES)
 
 lint-slang:
-	yosys -q -p "read_slang --empty-blackboxes --top $(TOP) $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL); hierarchy -check"
+	@mkdir -p $(BUILD)
+	sed -n '/^module DP16KD/,/^endmodule/p' $$(yosys-config --datdir)/ecp5/cells_sim.v > $(BUILD)/dp16kd.v
+	yosys -q -p "read_slang --empty-blackboxes --top $(TOP) $$(yosys-config --datdir)/ecp5/cells_bb.v $(BUILD)/dp16kd.v $(RTL); hierarchy -check"
 
 docs-check:
 	python3 tools/check_docs.py doc/*.rst

@@ -3,8 +3,18 @@ set output $::env(OUTPUT)
 set sources [split [string trim $::env(SOURCES)]]
 set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 
+# DP16KD is declared only in the simulation library, so its declaration is
+# copied from the installed file next to the netlist for each run
+set library [open [file join [exec yosys-config --datdir] ecp5 cells_sim.v]]
+regexp {module DP16KD\(.*?\nendmodule} [read $library] block_ram
+close $library
+set block_ram_file [file rootname $output].dp16kd.v
+set handle [open $block_ram_file w]
+puts $handle $block_ram
+close $handle
+
 # vendor primitives are read as empty modules and kept as black boxes
-yosys read_slang --empty-blackboxes --top $top $cells {*}$sources
+yosys read_slang --empty-blackboxes --top $top $cells $block_ram_file {*}$sources
 
 yosys synth_ecp5 -top $top
 yosys tee -o [file rootname $output].stat stat

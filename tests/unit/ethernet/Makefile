@@ -9,7 +9,7 @@ RTL := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/eth/ethernet_pkg.sv $(ROOT)/rtl
        $(ROOT)/rtl/eth/ethernet.sv
 PINS := $(ROOT)/rtl/eth/rgmii_receive.sv $(ROOT)/rtl/eth/rgmii_transmit.sv
 DATA = $(shell yosys-config --datdir)
-PRIMITIVES := $(ROOT)/sim/primitives/DELAYG.v $(ROOT)/sim/primitives/IDDRX1F.v $(ROOT)/sim/primitives/ODDRX1F.v
+PRIMITIVES := $(ROOT)/sim/primitives/DP16KD.v $(ROOT)/sim/primitives/DELAYG.v $(ROOT)/sim/primitives/IDDRX1F.v $(ROOT)/sim/primitives/ODDRX1F.v
 
 .PHONY: test lint verilator faults mutants ooc lockstep
 
