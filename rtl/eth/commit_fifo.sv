@@ -14,7 +14,8 @@ module commit_fifo #(
 
   input  logic                 read,
   output logic [WIDTH-1:0]     read_data,
-  output logic                 read_valid
+  output logic                 read_valid,
+  output logic                 holding
 );
 
   // entries become readable only when committed, and an abort drops every
@@ -29,7 +30,8 @@ module commit_fifo #(
       memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
   end
 
-  assign fetch = committed != read_pointer && (!read_valid || read);
+  assign fetch   = committed != read_pointer && (!read_valid || read);
+  assign holding = committed != read_pointer || read_valid;
 
   always_ff @(posedge clock) begin
     if (fetch)

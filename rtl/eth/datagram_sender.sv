@@ -12,6 +12,7 @@ module datagram_sender #(
   input  logic [31:0] word_data,
   input  logic        word_valid,
   output logic        word_read,
+  input  logic        buffer_cut,
 
   input  logic        acknowledge,
   input  logic        resend,
@@ -36,6 +37,7 @@ module datagram_sender #(
   input  logic        take,
 
   input  logic        data_next,
+  input  logic        data_missing,
   output logic [31:0] data_word,
   output logic        data_valid,
 
@@ -59,6 +61,13 @@ module datagram_sender #(
   logic [2:0]  load_delay;
   logic [13:0] pending_start;
   logic        pending_free;
+
+  // fragment buffer cut
+  logic        pending_cut, new_blocked, stream_unresolved;
+  logic        spoiled_valid, rollback;
+  logic [31:0] spoiled_sequence, stream_sequence;
+  logic [13:0] spoiled_start, stream_start;
+  logic        streaming, stream_new, stream_cut;
 
   assign pending_valid = occupied && loaded;
   assign pending_free  = !occupied || take;
@@ -258,6 +267,11 @@ module datagram_sender #(
       queue_tail       <= '0;
       count_ignored    <= '0;
       count_retransmit <= 1'b0;
+      pending_cut      <= 1'b0;
+      new_blocked      <= 1'b0;
+      spoiled_valid    <= 1'b0;
+      spoiled_sequence <= '0;
+      spoiled_start    <= '0;
       for (int i = 0; i < QUEUE; i++) begin
         queue_number[i] <= '0;
         queue_offset[i] <= '0;
@@ -274,7 +288,7 @@ module datagram_sender #(
       // builder shows its next descriptor two cycles after a pop
       datagram_read <= allocate;
       allocated     <= allocate;
-      offer_fits    <= datagram_valid && !allocate && !allocated && {6'd0, datagram_words} <= room;
+      offer_fits    <= datagram_valid && !allocate && !allocated && !new_blocked && {6'd0, datagram_words} <= room;
 
       // arp, reply and block offers
       if (arp_request) begin
@@ -292,9 +306,12 @@ module datagram_sender #(
         block_reserved <= 1'b0;
 
       // pending frame
+      if (buffer_cut && occupied && (pending_kind == FRAME_NEW || pending_kind == FRAME_RESEND))
+        pending_cut <= 1'b1;
       if (take) begin
-        occupied <= 1'b0;
-        loaded   <= 1'b0;
+        occupied    <= 1'b0;
+        loaded      <= 1'b0;
+        pending_cut <= 1'b0;
       end
 
       // the fields are taken whenever the register is free, so only the kind
@@ -323,12 +340,14 @@ module datagram_sender #(
       later_turn   <= !arp_pending_next && !reply_available_next && !queue_busy_next;
 
       if (select_arp) begin
+        pending_cut  <= 1'b0;
         occupied     <= 1'b1;
         loaded       <= 1'b1;
         pending_kind <= FRAME_ARP;
       end
 
       if (select_reply) begin
+        pending_cut    <= 1'b0;
         reply_reserved <= 1'b1;
         occupied       <= 1'b1;
         loaded         <= 1'b1;
@@ -337,6 +356,7 @@ module datagram_sender #(
 
       // a request outside the window takes the cycle and is dropped
       if ((select_request && head_current) || select_timeout) begin
+        pending_cut      <= 1'b0;
         occupied         <= 1'b1;
         loaded           <= 1'b0;
         load_delay       <= 3'd3;
@@ -346,6 +366,7 @@ module datagram_sender #(
       end
 
       if (select_new) begin
+        pending_cut  <= 1'b0;
         occupied     <= 1'b1;
         loaded       <= 1'b1;
         pending_kind <= FRAME_NEW;
@@ -355,6 +376,7 @@ module datagram_sender #(
       end
 
       if (select_block) begin
+        pending_cut    <= 1'b0;
         block_reserved <= 1'b1;
         occupied       <= 1'b1;
         loaded         <= 1'b1;
@@ -408,8 +430,29 @@ module datagram_sender #(
         timer <= '0;
       else
         timer <= timer + 1'b1;
-      expired <= !timer_restart && !restarted && outstanding != '0 && resend_timeout != '0 &&
+      expired <= !timer_restart && !restarted && !new_blocked && outstanding != '0 && resend_timeout != '0 &&
                  timer >= resend_timeout;
+
+      // a sys reset empties the fragment buffer under a datagram being sent
+      // every data frame pending or streaming then is spoiled, no datagram
+      // or timeout is selected until those frames have been sent, and the
+      // window is then rolled back to the first datagram that missed a word,
+      // so no sequence number is used by a datagram the host cannot receive
+      new_blocked <= buffer_cut || pending_cut || stream_unresolved || spoiled_valid;
+
+      if (data_missing && stream_new && !spoiled_valid) begin
+        spoiled_valid    <= 1'b1;
+        spoiled_sequence <= stream_sequence;
+        spoiled_start    <= stream_start;
+      end
+
+      if (rollback) begin
+        spoiled_valid <= 1'b0;
+        next          <= spoiled_sequence;
+        write         <= spoiled_start;
+        outstanding   <= outstanding - (next[9:0] - spoiled_sequence[9:0]);
+        room          <= room + {1'b0, write - spoiled_start};
+      end
 
       // resend queue
       begin : queue_update
@@ -481,11 +524,15 @@ module datagram_sender #(
     end
   end
 
+  // the acknowledgement and release stages and an allocation are kept out of
+  // the cycle of a rollback, which is the only other writer of their registers
+  assign rollback = spoiled_valid && !pending_cut && !stream_unresolved && !buffer_cut && !offer_fits &&
+                    !allocated && !ack_valid && release_delay == '0 && !release_ready && !release_valid;
+
   // stream side
   // a new datagram is copied into the ring as it is sent, never earlier
-  logic        streaming, stream_new;
   logic [13:0] stream_address;
-  logic [8:0]  fetch_left;
+  logic [8:0]  fetch_left, stream_left;
   logic        incoming_valid, word_pending;
   logic [31:0] incoming;
   logic        ring_read;
@@ -493,8 +540,10 @@ module datagram_sender #(
   logic [31:0] ring_data;
   logic        fetch;
 
-  assign fetch = streaming && stream_new && fetch_left != '0 && word_valid && !word_pending &&
+  assign fetch = streaming && stream_new && !stream_cut && fetch_left != '0 && word_valid && !word_pending &&
                  (!incoming_valid || data_next);
+
+  assign stream_unresolved = stream_cut && stream_left != '0;
 
   always_ff @(posedge ethernet_clock) begin
     if (fetch)
@@ -512,6 +561,10 @@ module datagram_sender #(
       word_read      <= 1'b0;
       ring_read      <= 1'b0;
       ring_wait      <= '0;
+      stream_cut     <= 1'b0;
+      stream_left    <= '0;
+      stream_sequence <= '0;
+      stream_start   <= '0;
     end else begin
       word_read    <= fetch;
       word_pending <= fetch;
@@ -525,11 +578,20 @@ module datagram_sender #(
         stream_address <= pending_start;
         fetch_left     <= pending_words;
         incoming_valid <= 1'b0;
+        stream_cut      <= pending_cut || buffer_cut;
+        stream_left     <= pending_kind == FRAME_NEW || pending_kind == FRAME_RESEND ? pending_words : '0;
+        stream_sequence <= pending_sequence;
+        stream_start    <= pending_start;
         if (pending_kind == FRAME_RESEND) begin
           ring_read <= 1'b1;
           ring_wait <= 2'd2;
         end
       end else begin
+        if (buffer_cut)
+          stream_cut <= 1'b1;
+        if (data_next && stream_left != '0)
+          stream_left <= stream_left - 1'b1;
+
         if (fetch) begin
           incoming_valid <= 1'b1;
           fetch_left     <= fetch_left - 1'b1;
@@ -553,6 +615,6 @@ module datagram_sender #(
     .read(ring_read), .read_address(stream_address), .read_data(ring_data));
 
   assign data_word  = stream_new ? incoming : ring_data;
-  assign data_valid = stream_new ? incoming_valid : ring_wait == '0;
+  assign data_valid = stream_new ? incoming_valid : ring_wait == '0 && !stream_cut;
 
 endmodule

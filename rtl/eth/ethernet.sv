@@ -4,6 +4,7 @@ module ethernet #(
   input  logic        ethernet_clock,
   input  logic        ethernet_clock_shifted,
   input  logic        ethernet_reset,
+  input  logic        power_reset,
 
   output logic        rgmii_txc,
   output logic [3:0]  rgmii_txd,
@@ -32,6 +33,7 @@ module ethernet #(
   output logic [31:0] register_write_data,
   input  logic        register_reply,
   input  logic [31:0] register_read_data,
+  output logic        replies_outstanding,
 
   input  logic [47:0] device_mac,
   input  logic [31:0] device_ip,
@@ -122,8 +124,9 @@ module ethernet #(
     .count_request_dropped(count_request_full));
 
   // register access
-  logic        reply_read, reply_valid, block_read, block_valid;
+  logic        reply_read, reply_valid, block_read, block_valid, reply_open, block_open;
   logic [32:0] reply_data, block_data;
+  logic        frame_reply, reply_on_line;
 
   register_bridge registers (
     .ethernet_clock(ethernet_clock), .ethernet_reset(ethernet_reset),
@@ -131,13 +134,21 @@ module ethernet #(
     .stage_commit(stage_commit), .stage_abort(stage_abort), .stage_tag(stage_tag), .stage_count(stage_count),
     .reply_read(reply_read), .reply_data(reply_data), .reply_valid(reply_valid),
     .block_read(block_read), .block_data(block_data), .block_valid(block_valid),
+    .reply_open(reply_open), .block_open(block_open), .reply_sending(frame_reply || reply_on_line),
     .system_clock(system_clock), .system_reset(system_reset),
     .register_request(register_request), .register_write(register_write),
     .register_address(register_address), .register_write_data(register_write_data),
     .register_reply(register_reply), .register_read_data(register_read_data),
-    .count_request_dropped(count_request_dropped));
+    .replies_outstanding(replies_outstanding), .count_request_dropped(count_request_dropped));
 
   // select stage, resend window and data stream
+  // a sys reset also resets the fragment buffer, which the sender must know
+  // to cut the datagram it is taking from there
+  logic        buffer_reset, buffer_cut, data_missing;
+
+  reset_sync buffer_reset_sync (.clock(ethernet_clock), .reset_in(system_reset), .reset_out(buffer_reset));
+  sync_bits buffer_cut_sync (.clock(ethernet_clock), .reset(ethernet_reset), .d(buffer_reset), .q(buffer_cut));
+
   logic        pending_valid, take, data_next, data_valid;
   logic [2:0]  pending_kind;
   logic [8:0]  pending_words;
@@ -151,7 +162,7 @@ module ethernet #(
     .ethernet_clock(ethernet_clock), .ethernet_reset(ethernet_reset),
     .datagram_valid(datagram_valid), .datagram_words(datagram_words),
     .datagram_first(datagram_first), .datagram_last(datagram_last), .datagram_read(datagram_read),
-    .word_data(word_data), .word_valid(word_valid), .word_read(word_read),
+    .word_data(word_data), .word_valid(word_valid), .word_read(word_read), .buffer_cut(buffer_cut),
     .acknowledge(acknowledge), .resend(resend), .number(number), .resend_timeout(timeout),
     .arp_request(arp_request), .arp_mac(arp_mac), .arp_ip(arp_ip),
     .reply_ready(reply_valid && reply_data[32]), .reply_read(reply_read),
@@ -159,7 +170,7 @@ module ethernet #(
     .pending_valid(pending_valid), .pending_kind(pending_kind), .pending_words(pending_words),
     .pending_flags(pending_flags), .pending_sequence(pending_sequence), .pending_mac(pending_mac),
     .pending_ip(pending_ip), .take(take),
-    .data_next(data_next), .data_word(data_word), .data_valid(data_valid),
+    .data_next(data_next), .data_missing(data_missing), .data_word(data_word), .data_valid(data_valid),
     .count_ignored(count_ignored), .count_retransmit(count_retransmit));
 
   // transmit path
@@ -175,16 +186,17 @@ module ethernet #(
     .pending_valid(pending_valid), .pending_kind(pending_kind), .pending_words(pending_words),
     .pending_flags(pending_flags), .pending_sequence(pending_sequence), .pending_mac(pending_mac),
     .pending_ip(pending_ip), .take(take),
-    .reply_read(reply_read), .reply_data(reply_data), .reply_valid(reply_valid),
-    .data_next(data_next), .data_word(data_word), .data_valid(data_valid),
-    .block_read(block_read), .block_data(block_data), .block_valid(block_valid),
+    .reply_read(reply_read), .reply_data(reply_data), .reply_valid(reply_valid), .reply_open(reply_open),
+    .data_next(data_next), .data_missing(data_missing), .data_word(data_word), .data_valid(data_valid),
+    .block_read(block_read), .block_data(block_data), .block_valid(block_valid), .block_open(block_open),
     .frame_request(frame_request), .frame_byte(frame_byte), .frame_last(frame_last), .frame_abort(frame_abort),
-    .byte_next(byte_next));
+    .frame_reply(frame_reply), .byte_next(byte_next));
 
   mac_transmit transmitter (
     .ethernet_clock(ethernet_clock), .ethernet_reset(ethernet_reset),
     .frame_request(frame_request), .frame_byte(frame_byte), .frame_last(frame_last),
-    .frame_abort(frame_abort), .byte_next(byte_next), .transmit_byte(transmit_byte), .transmit_enable(transmit_enable));
+    .frame_abort(frame_abort), .frame_reply(frame_reply), .byte_next(byte_next), .reply_on_line(reply_on_line),
+    .transmit_byte(transmit_byte), .transmit_enable(transmit_enable));
 
   rgmii_transmit pins_out (
     .ethernet_clock(ethernet_clock), .ethernet_clock_shifted(ethernet_clock_shifted),
@@ -192,10 +204,18 @@ module ethernet #(
     .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl));
 
   // status counters
+  // the counts and their crossing take only the power-on reset, so that a
+  // reset of one domain neither clears a count nor shows the other side a
+  // step; an event is counted in the domain that detects it
+  logic ethernet_power_reset, system_power_reset;
+
+  reset_sync ethernet_power_sync (.clock(ethernet_clock), .reset_in(power_reset), .reset_out(ethernet_power_reset));
+  reset_sync system_power_sync (.clock(system_clock), .reset_in(power_reset), .reset_out(system_power_reset));
+
   logic [7:0] bad_frames, malformed, ignored, retransmits;
 
-  always_ff @(posedge ethernet_clock or posedge ethernet_reset) begin
-    if (ethernet_reset) begin
+  always_ff @(posedge ethernet_clock or posedge ethernet_power_reset) begin
+    if (ethernet_power_reset) begin
       bad_frames  <= '0;
       malformed   <= '0;
       ignored     <= '0;
@@ -212,14 +232,14 @@ module ethernet #(
   logic [7:0]  dropped;
 
   snapshot_bridge #(.WIDTH(32)) status (
-    .source_clock(ethernet_clock), .source_reset(ethernet_reset),
+    .source_clock(ethernet_clock), .source_reset(ethernet_power_reset),
     .source_data({retransmits, ignored, malformed, bad_frames}),
-    .destination_clock(system_clock), .destination_reset(system_reset),
+    .destination_clock(system_clock), .destination_reset(system_power_reset),
     .destination_data(ethernet_counts));
 
-  always_ff @(posedge system_clock or posedge system_reset) begin
-    if (system_reset) dropped <= '0;
-    else              dropped <= dropped + {7'd0, count_request_dropped};
+  always_ff @(posedge system_clock or posedge system_power_reset) begin
+    if (system_power_reset) dropped <= '0;
+    else                    dropped <= dropped + {7'd0, count_request_dropped};
   end
 
   assign status_counts = {ethernet_counts[31:16], ethernet_counts[15:8] + dropped, ethernet_counts[7:0]};

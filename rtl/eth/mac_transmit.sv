@@ -8,7 +8,9 @@ module mac_transmit
   input  logic [7:0] frame_byte,
   input  logic       frame_last,
   input  logic       frame_abort,
+  input  logic       frame_reply,
   output logic       byte_next,
+  output logic       reply_on_line,
 
   output logic [7:0] transmit_byte,
   output logic       transmit_enable
@@ -34,6 +36,7 @@ module mac_transmit
       crc             <= '1;
       transmit_byte   <= '0;
       transmit_enable <= 1'b0;
+      reply_on_line   <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -43,6 +46,7 @@ module mac_transmit
             step            <= '0;
             transmit_enable <= 1'b1;
             transmit_byte   <= 8'h55;
+            reply_on_line   <= frame_reply;
           end
         end
 
@@ -84,8 +88,9 @@ module mac_transmit
           crc           <= {8'd0, crc[31:8]};
           step          <= step + 1'b1;
           if (step == 4'd3) begin
-            state <= GAP;
-            step  <= '0;
+            state         <= GAP;
+            step          <= '0;
+            reply_on_line <= 1'b0;
           end
         end
 

@@ -125,6 +125,9 @@ module packet_receive (
   logic [10:0] frame_bytes;
 
   logic        mac_device;
+  logic [47:0] source_mac;
+  logic [31:0] source_ip;
+  logic [15:0] source_port;
   logic [15:0] udp_payload, frame_needed;
   logic        lengths_match, request_shape, frame_complete;
 
@@ -140,6 +143,9 @@ module packet_receive (
       checksum_fold         <= '0;
       op_bytes              <= '0;
       mac_device            <= 1'b0;
+      source_mac            <= '0;
+      source_ip             <= '0;
+      source_port           <= '0;
       udp_payload           <= '0;
       frame_needed          <= '0;
       lengths_match         <= 1'b0;
@@ -183,6 +189,8 @@ module packet_receive (
           if (!is_broadcast && !is_device_mac)
             rejected <= 1'b1;
         end
+        if (at[11])
+          source_mac <= field[47:0];
         if (at[13]) begin
           if (is_type_arp)
             kind <= KIND_ARP;
@@ -214,6 +222,8 @@ module packet_receive (
             rejected <= 1'b1;
           if (at[23] && !is_udp)
             rejected <= 1'b1;
+          if (at[29])
+            source_ip <= field[31:0];
           if (at[33] && !is_device_ip)
             rejected <= 1'b1;
         end
@@ -232,6 +242,8 @@ module packet_receive (
 
         // udp header
         if (kind == KIND_IP) begin
+          if (at[35])
+            source_port <= field[15:0];
           if (at[37] && !is_device_port)
             rejected <= 1'b1;
           if (at[39])
@@ -280,6 +292,14 @@ module packet_receive (
               end
             endcase
           end
+        end
+
+        // source of the request, three words ahead of the operations
+        // the bytes of the first operation word end at 53, so these writes
+        // never meet an operation write
+        if (kind == KIND_REQUEST && (at[50] || at[51] || at[52])) begin
+          stage_write <= 1'b1;
+          stage_data  <= at[50] ? source_mac[47:16] : at[51] ? {source_mac[15:0], source_port} : source_ip;
         end
 
         // register operations, two words each

@@ -21,26 +21,30 @@ module packet_transmit (
   output logic        reply_read,
   input  logic [32:0] reply_data,
   input  logic        reply_valid,
+  input  logic        reply_open,
 
   output logic        data_next,
+  output logic        data_missing,
   input  logic [31:0] data_word,
   input  logic        data_valid,
 
   output logic        block_read,
   input  logic [32:0] block_data,
   input  logic        block_valid,
+  input  logic        block_open,
 
   output logic        frame_request,
   output logic [7:0]  frame_byte,
   output logic        frame_last,
   output logic        frame_abort,
+  output logic        frame_reply,
   input  logic        byte_next
 );
 
   import daq_pkg::*;
   import ethernet_pkg::*;
 
-  typedef enum logic [2:0] {IDLE, PREPARE, SEND} state_t;
+  typedef enum logic [2:0] {IDLE, COLLECT, PREPARE, SEND} state_t;
   typedef enum logic [1:0] {SOURCE_ARP, SOURCE_REPLY, SOURCE_DATA, SOURCE_BLOCK} source_t;
 
   state_t      state;
@@ -48,8 +52,9 @@ module packet_transmit (
   source_t     source;
   logic [2:0]  step;
 
-  logic [47:0] arp_target_mac;
-  logic [31:0] arp_target_ip;
+  logic [47:0] target_mac;
+  logic [31:0] target_ip;
+  logic [15:0] target_port;
 
   logic [8:0]  payload_words;
   logic [7:0]  datagram_type, datagram_flags;
@@ -68,7 +73,7 @@ module packet_transmit (
   logic [8:0]   words_left;
   logic [10:0]  remaining;
 
-  logic        source_valid;
+  logic        source_valid, source_header, source_open;
   logic [31:0] source_word;
   logic        load_word;
 
@@ -92,6 +97,10 @@ module packet_transmit (
     endcase
   end
 
+  assign source_header = source == SOURCE_REPLY ? reply_data[32] : block_data[32];
+  assign source_open   = source == SOURCE_REPLY ? reply_open : block_open;
+  assign frame_reply   = source == SOURCE_REPLY && !idle;
+
   // bytes go out in groups, the header and then one group per payload word;
   // the flags for a group's last byte and the frame's last byte are kept
   // ahead in registers, as the mac asks for every byte without a pause
@@ -106,8 +115,9 @@ module packet_transmit (
       idle            <= 1'b1;
       source          <= SOURCE_ARP;
       step            <= '0;
-      arp_target_mac  <= '0;
-      arp_target_ip   <= '0;
+      target_mac      <= '0;
+      target_ip       <= '0;
+      target_port     <= '0;
       payload_words   <= '0;
       datagram_type   <= '0;
       datagram_flags  <= '0;
@@ -135,10 +145,12 @@ module packet_transmit (
       reply_read      <= 1'b0;
       block_read      <= 1'b0;
       data_next       <= 1'b0;
+      data_missing    <= 1'b0;
     end else begin
-      reply_read <= 1'b0;
-      block_read <= 1'b0;
-      data_next  <= 1'b0;
+      reply_read   <= 1'b0;
+      block_read   <= 1'b0;
+      data_next    <= 1'b0;
+      data_missing <= 1'b0;
 
       case (state)
         // the frame chosen by the select stage
@@ -150,12 +162,17 @@ module packet_transmit (
             datagram_flags  <= '0;
             datagram_tag    <= '0;
             datagram_number <= '0;
-            arp_target_mac  <= pending_mac;
-            arp_target_ip   <= pending_ip;
+            target_mac      <= host_mac;
+            target_ip       <= host_ip;
+            target_port     <= host_port;
             case (pending_kind)
-              FRAME_ARP:
-                source <= SOURCE_ARP;
+              FRAME_ARP: begin
+                source     <= SOURCE_ARP;
+                target_mac <= pending_mac;
+                target_ip  <= pending_ip;
+              end
               FRAME_REPLY: begin
+                state         <= COLLECT;
                 source        <= SOURCE_REPLY;
                 reply_read    <= 1'b1;
                 payload_words <= {1'b0, reply_data[22:16], 1'b0};
@@ -163,6 +180,7 @@ module packet_transmit (
                 datagram_tag  <= reply_data[15:0];
               end
               FRAME_BLOCK: begin
+                state         <= COLLECT;
                 source        <= SOURCE_BLOCK;
                 block_read    <= 1'b1;
                 payload_words <= {1'b0, block_data[23:16]} + 9'd1;
@@ -186,6 +204,30 @@ module packet_transmit (
           end
         end
 
+        // the source of the request, which the reply is sent back to
+        // a reset of the system side empties the fifo, and the frame is then
+        // dropped before it starts, as it is when a header shows early
+        COLLECT:
+          if (!source_open || (source_valid && source_header && !reply_read && !block_read)) begin
+            state <= IDLE;
+            idle  <= 1'b1;
+          end else if (source_valid && !reply_read && !block_read) begin
+            step <= step + 1'b1;
+            case (step)
+              3'd0: target_mac[47:16] <= source_word;
+              3'd1: {target_mac[15:0], target_port} <= source_word;
+              default: begin
+                target_ip <= source_word;
+                step      <= '0;
+                state     <= PREPARE;
+              end
+            endcase
+            if (source == SOURCE_REPLY)
+              reply_read <= 1'b1;
+            else
+              block_read <= 1'b1;
+          end
+
         // lengths and header checksum
         PREPARE: begin
           step <= step + 1'b1;
@@ -196,25 +238,25 @@ module packet_transmit (
             end
             3'd1: begin
               sum_fixed   <= 18'h0c511 + {2'd0, ip_length} + {2'd0, identification};
-              sum_address <= {2'd0, device_ip[31:16]} + {2'd0, device_ip[15:0]} + {2'd0, host_ip[31:16]} + {2'd0, host_ip[15:0]};
+              sum_address <= {2'd0, device_ip[31:16]} + {2'd0, device_ip[15:0]} + {2'd0, target_ip[31:16]} + {2'd0, target_ip[15:0]};
             end
             3'd2: sum      <= {1'b0, sum_fixed} + {1'b0, sum_address};
             3'd3: fold     <= {1'b0, sum[15:0]} + {14'd0, sum[18:16]};
             3'd4: checksum <= ~(fold[15:0] + {15'd0, fold[16]});
             default: begin
               if (source == SOURCE_ARP) begin
-                header <= {arp_target_mac, device_mac, ethernet_pkg::ETHERTYPE_ARP,
+                header <= {target_mac, device_mac, ethernet_pkg::ETHERTYPE_ARP,
                            16'h0001, ethernet_pkg::ETHERTYPE_IPV4, 8'd6, 8'd4, 16'h0002,
-                           device_mac, device_ip, arp_target_mac, arp_target_ip, 64'd0};
+                           device_mac, device_ip, target_mac, target_ip, 64'd0};
                 group_left  <= 6'd42;
                 remaining   <= 11'd42;
                 words_left  <= '0;
                 more_words  <= 1'b0;
               end else begin
-                header <= {host_mac, device_mac, ethernet_pkg::ETHERTYPE_IPV4,
+                header <= {target_mac, device_mac, ethernet_pkg::ETHERTYPE_IPV4,
                            8'h45, 8'h00, ip_length, identification, 16'h4000, 8'h40, ethernet_pkg::PROTOCOL_UDP,
-                           checksum, device_ip, host_ip,
-                           device_port, host_port, udp_length, 16'h0000,
+                           checksum, device_ip, target_ip,
+                           device_port, target_port, udp_length, 16'h0000,
                            datagram_type, datagram_flags, datagram_tag, datagram_number};
                 group_left     <= 6'd50;
                 remaining      <= 11'd50 + {payload_words, 2'd0};
@@ -271,7 +313,10 @@ module packet_transmit (
         case (source)
           SOURCE_REPLY: reply_read <= source_valid;
           SOURCE_BLOCK: block_read <= source_valid;
-          default:      data_next  <= 1'b1;
+          default: begin
+            data_next    <= 1'b1;
+            data_missing <= !source_valid;
+          end
         endcase
       end
     end

@@ -18,6 +18,9 @@ module register_bridge (
   input  logic        block_read,
   output logic [32:0] block_data,
   output logic        block_valid,
+  output logic        reply_open,
+  output logic        block_open,
+  input  logic        reply_sending,
 
   input  logic        system_clock,
   input  logic        system_reset,
@@ -27,6 +30,7 @@ module register_bridge (
   output logic [31:0] register_write_data,
   input  logic        register_reply,
   input  logic [31:0] register_read_data,
+  output logic        replies_outstanding,
   output logic        count_request_dropped
 );
 
@@ -68,7 +72,7 @@ module register_bridge (
   logic [33:0] request_data;
   logic        reply_ready, reply_push, reply_room;
   logic [32:0] reply_entry;
-  logic [4:0]  reply_used;
+  logic [4:0]  reply_used, reply_count;
   logic        block_ready, block_push, block_room;
   logic [32:0] block_entry;
   logic [4:0]  block_used;
@@ -83,13 +87,13 @@ module register_bridge (
   async_fifo #(.WIDTH(33), .ADDR_BITS(4)) reply_fifo (
     .write_clock(system_clock), .write_reset(system_reset), .write_ready(reply_ready),
     .write_enable(reply_push), .write_data(reply_entry), .write_full(), .write_count(reply_used),
-    .read_clock(ethernet_clock), .read_reset(ethernet_reset), .read_ready(),
-    .read_enable(reply_read), .read_data(reply_data), .read_valid(reply_valid), .read_count());
+    .read_clock(ethernet_clock), .read_reset(ethernet_reset), .read_ready(reply_open),
+    .read_enable(reply_read), .read_data(reply_data), .read_valid(reply_valid), .read_count(reply_count));
 
   async_fifo #(.WIDTH(33), .ADDR_BITS(4)) block_fifo (
     .write_clock(system_clock), .write_reset(system_reset), .write_ready(block_ready),
     .write_enable(block_push), .write_data(block_entry), .write_full(), .write_count(block_used),
-    .read_clock(ethernet_clock), .read_reset(ethernet_reset), .read_ready(),
+    .read_clock(ethernet_clock), .read_reset(ethernet_reset), .read_ready(block_open),
     .read_enable(block_read), .read_data(block_data), .read_valid(block_valid), .read_count());
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -108,6 +112,7 @@ module register_bridge (
   logic        stage_push, stage_accept, stage_drop, stage_read, stage_valid;
   logic [32:0] stage_entry, stage_head;
   logic [9:0]  stage_free;
+  logic        stage_holding;
 
   always_ff @(posedge system_clock or posedge system_reset) begin
     if (system_reset) begin
@@ -135,7 +140,7 @@ module register_bridge (
             stage_drop     <= accepting;
             expected_count <= incoming[22:16];
             words          <= '0;
-            if (!accepting && stage_free >= {2'd0, incoming[22:16], 1'b0} + 10'd4) begin
+            if (!accepting && stage_free >= {2'd0, incoming[22:16], 1'b0} + 10'd7) begin
               accepting   <= 1'b1;
               stage_push  <= 1'b1;
               stage_entry <= {1'b1, incoming[31:0]};
@@ -152,8 +157,8 @@ module register_bridge (
             end
           ENTRY_COMMIT: begin
             accepting    <= 1'b0;
-            stage_accept <= accepting && words == {expected_count, 1'b0};
-            stage_drop   <= accepting && words != {expected_count, 1'b0};
+            stage_accept <= accepting && words == {expected_count, 1'b0} + 8'd3;
+            stage_drop   <= accepting && words != {expected_count, 1'b0} + 8'd3;
           end
           default: begin
             accepting  <= 1'b0;
@@ -170,12 +175,12 @@ module register_bridge (
   commit_fifo #(.WIDTH(33), .ADDR_BITS(9)) staging (
     .clock(system_clock), .reset(system_reset), .clear(bridge_clear),
     .write(stage_push), .write_data(stage_entry), .commit(stage_accept), .abort(stage_drop), .free(stage_free),
-    .read(stage_read), .read_data(stage_head), .read_valid(stage_valid));
+    .read(stage_read), .read_data(stage_head), .read_valid(stage_valid), .holding(stage_holding));
 
   // operation executor
   typedef enum logic [3:0] {
-    IDLE, REPLY_ROOM, FETCH_COMMAND, FETCH_DATA, DECODE, BLOCK_ROOM, ISSUE, WAIT, BLOCK_STORE, REPLY_COMMAND,
-    REPLY_RESULT
+    IDLE, FETCH_SOURCE, REPLY_ROOM, REPLY_SOURCE, FETCH_COMMAND, FETCH_DATA, DECODE, BLOCK_ROOM, BLOCK_SOURCE,
+    ISSUE, WAIT, BLOCK_STORE, REPLY_COMMAND, REPLY_RESULT
   } state_t;
 
   state_t      state;
@@ -184,9 +189,12 @@ module register_bridge (
   logic [31:0] command, operand, result;
   logic [7:0]  words_left;
   logic        in_block;
+  logic [31:0] source [3];
+  logic [1:0]  source_step;
   logic        answer_push, answer_commit, answer_valid, answer_read;
   logic [32:0] answer_entry, answer_head;
   logic [9:0]  answer_free;
+  logic        answer_holding;
   logic        bulk_push, bulk_commit, bulk_valid, bulk_read;
   logic [32:0] bulk_entry, bulk_head;
   logic [9:0]  bulk_free;
@@ -207,6 +215,9 @@ module register_bridge (
       result              <= '0;
       words_left          <= '0;
       in_block            <= 1'b0;
+      for (int i = 0; i < 3; i++)
+        source[i] <= '0;
+      source_step         <= '0;
       stage_read          <= 1'b0;
       answer_push         <= 1'b0;
       answer_commit       <= 1'b0;
@@ -227,22 +238,42 @@ module register_bridge (
       register_request <= 1'b0;
 
       case (state)
-        // request header, started only when the whole reply fits
+        // request header and source, started only when the whole reply fits
         IDLE:
           if (stage_valid && !stage_read) begin
-            stage_read <= 1'b1;
-            tag        <= stage_head[15:0];
-            ops_left   <= stage_head[22:16];
+            stage_read  <= 1'b1;
+            tag         <= stage_head[15:0];
+            ops_left    <= stage_head[22:16];
+            source_step <= '0;
             if (stage_head[32])
+              state <= FETCH_SOURCE;
+          end
+
+        FETCH_SOURCE:
+          if (stage_valid && !stage_read) begin
+            stage_read          <= 1'b1;
+            source[source_step] <= stage_head[31:0];
+            source_step         <= source_step + 1'b1;
+            if (source_step == 2'd2)
               state <= REPLY_ROOM;
           end
 
         REPLY_ROOM:
-          if (answer_free >= {2'd0, ops_left, 1'b0} + 10'd4) begin
+          if (answer_free >= {2'd0, ops_left, 1'b0} + 10'd7) begin
             answer_push  <= 1'b1;
             answer_entry <= {1'b1, 9'd0, ops_left, tag};
-            state        <= FETCH_COMMAND;
+            source_step  <= '0;
+            state        <= REPLY_SOURCE;
           end
+
+        // every reply header is followed by the source of its request
+        REPLY_SOURCE: begin
+          answer_push  <= 1'b1;
+          answer_entry <= {1'b0, source[source_step]};
+          source_step  <= source_step + 1'b1;
+          if (source_step == 2'd2)
+            state <= FETCH_COMMAND;
+        end
 
         FETCH_COMMAND:
           if (stage_valid && !stage_read) begin
@@ -273,11 +304,20 @@ module register_bridge (
         end
 
         BLOCK_ROOM:
-          if (bulk_free >= {2'd0, length} + 10'd4) begin
-            bulk_push  <= 1'b1;
-            bulk_entry <= {1'b1, 8'd0, length, tag};
-            state      <= ISSUE;
+          if (bulk_free >= {2'd0, length} + 10'd7) begin
+            bulk_push   <= 1'b1;
+            bulk_entry  <= {1'b1, 8'd0, length, tag};
+            source_step <= '0;
+            state       <= BLOCK_SOURCE;
           end
+
+        BLOCK_SOURCE: begin
+          bulk_push   <= 1'b1;
+          bulk_entry  <= {1'b0, source[source_step]};
+          source_step <= source_step + 1'b1;
+          if (source_step == 2'd2)
+            state <= ISSUE;
+        end
 
         ISSUE: begin
           register_request <= 1'b1;
@@ -340,12 +380,14 @@ module register_bridge (
   commit_fifo #(.WIDTH(33), .ADDR_BITS(9)) answers (
     .clock(system_clock), .reset(system_reset), .clear(bridge_clear),
     .write(answer_push), .write_data(answer_entry), .commit(answer_commit), .abort(1'b0), .free(answer_free),
-    .read(answer_read), .read_data(answer_head), .read_valid(answer_valid));
+    .read(answer_read), .read_data(answer_head), .read_valid(answer_valid), .holding(answer_holding));
 
+  /* verilator lint_off PINCONNECTEMPTY */
   commit_fifo #(.WIDTH(33), .ADDR_BITS(9)) bulk (
     .clock(system_clock), .reset(system_reset), .clear(bridge_clear),
     .write(bulk_push), .write_data(bulk_entry), .commit(bulk_commit), .abort(1'b0), .free(bulk_free),
-    .read(bulk_read), .read_data(bulk_head), .read_valid(bulk_valid));
+    .read(bulk_read), .read_data(bulk_head), .read_valid(bulk_valid), .holding());
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // forward committed replies
   // a reply header reaches the ethernet side only once the whole reply is
@@ -366,5 +408,29 @@ module register_bridge (
   assign bulk_read   = bulk_valid && block_room;
   assign block_push  = bulk_read;
   assign block_entry = bulk_head;
+
+  // replies in flight
+  // the ethernet side is seen through a synchronizer up to three cycles late,
+  // so a reply leaving the sys side is still counted here for three cycles
+  logic       reply_busy, reply_busy_seen;
+  logic [2:0] reply_recent;
+
+  always_ff @(posedge ethernet_clock or posedge ethernet_reset) begin
+    if (ethernet_reset) reply_busy <= 1'b0;
+    else                reply_busy <= reply_count != '0 || reply_sending;
+  end
+
+  sync_bits reply_busy_sync (.clock(system_clock), .reset(system_reset), .d(reply_busy), .q(reply_busy_seen));
+
+  always_ff @(posedge system_clock or posedge system_reset) begin
+    if (system_reset) begin
+      reply_recent        <= '0;
+      replies_outstanding <= 1'b0;
+    end else begin
+      reply_recent        <= {reply_recent[1:0], reply_used != '0};
+      replies_outstanding <= stage_holding || state != IDLE || answer_commit || answer_holding ||
+                             reply_used != '0 || reply_recent != '0 || reply_busy_seen;
+    end
+  end
 
 endmodule

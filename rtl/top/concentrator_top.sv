@@ -297,11 +297,13 @@ module concentrator_top
   logic [15:0] register_address;
   logic [31:0] register_write_data, register_read_data;
   logic [31:0] ethernet_status;
+  logic        replies_outstanding;
 
   ethernet network (
     .ethernet_clock         (ethernet_clock),
     .ethernet_clock_shifted (ethernet_clock_shifted),
     .ethernet_reset         (ethernet_reset),
+    .power_reset            (oscillator_reset),
     .rgmii_txc              (rgmii_txc),
     .rgmii_txd              (rgmii_txd),
     .rgmii_tx_ctl           (rgmii_tx_ctl),
@@ -327,6 +329,7 @@ module concentrator_top
     .register_write_data    (register_write_data),
     .register_reply         (register_reply),
     .register_read_data     (register_read_data),
+    .replies_outstanding    (replies_outstanding),
     .device_mac             (device_mac),
     .device_ip              (device_ip),
     .device_port            (device_port),
@@ -350,11 +353,6 @@ module concentrator_top
   assign sdram_dq    = 32'hzzzzzzzz;
 
   // control
-  // the Ethernet unit does not yet report replies in flight, so a reset of
-  // sys, eth or rx written by register starts at once and its reply is lost
-  logic        replies_outstanding;
-  assign replies_outstanding = 1'b0;
-
   logic        forward_write, counter_request, sdram_request;
   logic [15:0] forward_address;
   logic [31:0] forward_write_data;

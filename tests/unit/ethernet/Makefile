@@ -47,24 +47,33 @@ ooc:
 	  --report $(BUILD)/ooc/report.json --log $(BUILD)/ooc/nextpnr.log
 
 # the sender is compared cycle by cycle with the version the pipeline model
-# was checked against, and must differ from a copy with a changed acceptance
+# was checked against, which reads inferred memories without output
+# registers, and must differ from a copy with a changed acceptance
 REFERENCE := 4a4ef11
 SENDER    := $(ROOT)/rtl/eth/datagram_sender.sv
+MEMORIES  := $(ROOT)/sim/primitives/DP16KD.v $(ROOT)/rtl/eth/descriptor_table.sv $(ROOT)/rtl/eth/resend_ring.sv
+INFERRED  := $(BUILD)/lockstep/descriptor_table_inferred.sv $(BUILD)/lockstep/resend_ring_inferred.sv
 LOCKSTEP  := verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module sender_lockstep_tb
 
 lockstep:
 	mkdir -p $(BUILD)/lockstep
-	git show $(REFERENCE):rtl/eth/datagram_sender.sv | sed 's/^module datagram_sender /module datagram_sender_reference /' \
+	git show $(REFERENCE):rtl/eth/datagram_sender.sv | sed -e 's/^module datagram_sender /module datagram_sender_reference /' \
+	  -e 's/^  descriptor_table descriptors /  descriptor_table_inferred descriptors /' -e 's/^  resend_ring ring /  resend_ring_inferred ring /' \
 	  > $(BUILD)/lockstep/datagram_sender_reference.sv
+	git show $(REFERENCE):rtl/eth/descriptor_table.sv | sed 's/^module descriptor_table /module descriptor_table_inferred /' \
+	  > $(BUILD)/lockstep/descriptor_table_inferred.sv
+	git show $(REFERENCE):rtl/eth/resend_ring.sv | sed 's/^module resend_ring /module resend_ring_inferred /' \
+	  > $(BUILD)/lockstep/resend_ring_inferred.sv
+	grep -q 'descriptor_table_inferred descriptors' $(BUILD)/lockstep/datagram_sender_reference.sv
+	grep -q 'resend_ring_inferred ring' $(BUILD)/lockstep/datagram_sender_reference.sv
 	sed 's/ack_taken *<= acknowledge \&\& !offset_far \&\& !offset_zero \&\&/ack_taken <= acknowledge \&\& !offset_far \&\&/' \
 	  $(SENDER) > $(BUILD)/lockstep/datagram_sender_altered.sv
 	! cmp -s $(SENDER) $(BUILD)/lockstep/datagram_sender_altered.sv
-	$(LOCKSTEP) -Mdir $(BUILD)/lockstep/design $(ROOT)/rtl/eth/ethernet_pkg.sv $(ROOT)/rtl/eth/descriptor_table.sv \
-	  $(ROOT)/rtl/eth/resend_ring.sv $(SENDER) $(BUILD)/lockstep/datagram_sender_reference.sv sender_lockstep_tb.sv \
-	  > $(BUILD)/lockstep/design.log
-	$(LOCKSTEP) -Mdir $(BUILD)/lockstep/altered $(ROOT)/rtl/eth/ethernet_pkg.sv $(ROOT)/rtl/eth/descriptor_table.sv \
-	  $(ROOT)/rtl/eth/resend_ring.sv $(BUILD)/lockstep/datagram_sender_altered.sv \
-	  $(BUILD)/lockstep/datagram_sender_reference.sv sender_lockstep_tb.sv > $(BUILD)/lockstep/altered.log
+	$(LOCKSTEP) -Mdir $(BUILD)/lockstep/design $(ROOT)/rtl/eth/ethernet_pkg.sv $(MEMORIES) $(INFERRED) \
+	  $(SENDER) $(BUILD)/lockstep/datagram_sender_reference.sv sender_lockstep_tb.sv > $(BUILD)/lockstep/design.log
+	$(LOCKSTEP) -Mdir $(BUILD)/lockstep/altered $(ROOT)/rtl/eth/ethernet_pkg.sv $(MEMORIES) $(INFERRED) \
+	  $(BUILD)/lockstep/datagram_sender_altered.sv $(BUILD)/lockstep/datagram_sender_reference.sv sender_lockstep_tb.sv \
+	  > $(BUILD)/lockstep/altered.log
 	$(BUILD)/lockstep/design/Vsender_lockstep_tb | tee $(BUILD)/lockstep/design_run.log
 	grep -q '^lockstep: 0 mismatches' $(BUILD)/lockstep/design_run.log
 	$(BUILD)/lockstep/altered/Vsender_lockstep_tb > $(BUILD)/lockstep/altered_run.log

@@ -10,6 +10,16 @@ module ethernet_tb;
   localparam logic [47:0] HOST_MAC   = 48'h02_00_5e_aa_bb_cc;
   localparam logic [31:0] HOST_IP    = {8'd192, 8'd168, 8'd10, 8'd1};
   localparam logic [15:0] HOST_PORT  = 16'd40000;
+
+  // a second host on the same network, which makes register accesses only
+  localparam logic [47:0] CONTROL_MAC  = 48'h02_00_5e_dd_ee_01;
+  localparam logic [31:0] CONTROL_IP   = {8'd192, 8'd168, 8'd10, 8'd77};
+  localparam logic [15:0] CONTROL_PORT = 16'd51234;
+
+  // writes to these addresses ask for a sys or an eth reset, which the
+  // register model defers while replies are outstanding
+  localparam logic [15:0] SYSTEM_RESET_ADDRESS   = 16'h00f0;
+  localparam logic [15:0] ETHERNET_RESET_ADDRESS = 16'h00f1;
   localparam int WINDOW_WORDS = 16384;
   localparam int DESCRIPTORS = 512;
 
@@ -22,7 +32,7 @@ module ethernet_tb;
 
   // clocks
   logic ethernet_clock = 1'b0, ethernet_clock_shifted = 1'b0, system_clock = 1'b0, receive_clock = 1'b0;
-  logic ethernet_reset = 1'b1, system_reset = 1'b1;
+  logic ethernet_reset = 1'b1, system_reset = 1'b1, power_reset = 1'b1;
 
   always #4 ethernet_clock = ~ethernet_clock;
   initial begin
@@ -51,10 +61,11 @@ module ethernet_tb;
   logic [31:0] register_write_data, register_read_data;
   logic [31:0] resend_timeout;
   logic [31:0] status_counts;
+  logic        replies_outstanding;
 
   ethernet #(.FIRST_SEQUENCE(FIRST)) device (
     .ethernet_clock(ethernet_clock), .ethernet_clock_shifted(ethernet_clock_shifted), .ethernet_reset(ethernet_reset),
-    .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
+    .power_reset(power_reset), .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxc(receive_clock), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
     .datagram_valid(datagram_valid), .datagram_words(datagram_words), .datagram_first(datagram_first),
@@ -63,6 +74,7 @@ module ethernet_tb;
     .system_clock(system_clock), .system_reset(system_reset),
     .register_request(register_request), .register_write(register_write), .register_address(register_address),
     .register_write_data(register_write_data), .register_reply(register_reply), .register_read_data(register_read_data),
+    .replies_outstanding(replies_outstanding),
     .device_mac(DEVICE_MAC), .device_ip(DEVICE_IP), .device_port(DEVICE_PORT),
     .host_mac(HOST_MAC), .host_ip(HOST_IP), .host_port(HOST_PORT),
     .resend_timeout(resend_timeout), .status_counts(status_counts));
@@ -121,23 +133,30 @@ module ethernet_tb;
   int stream_index = 0, stream_offset = 0;
   int bubble = 0;
 
+  // like the fragment buffer, the source loses every datagram whose
+  // descriptor was taken but not all of its words when sys is reset, and
+  // offers nothing until a few cycles after the reset
+  int  dropped[$];
+  bit  source_held = 0;
+  int  source_release = 0;
+
   always_comb begin
-    datagram_valid = descriptor_index < offer_limit;
+    datagram_valid = descriptor_index < offer_limit && !system_reset && !source_held;
     datagram_words = 9'(words_of(descriptor_index));
     datagram_first = descriptor_index % 3 == 0;
     datagram_last  = descriptor_index % 3 == 2;
-    word_valid     = stream_index < offer_limit && bubble == 0;
+    word_valid     = stream_index < offer_limit && bubble == 0 && !system_reset && !source_held;
     word_data      = word_valid ? payload_word(stream_index, stream_offset) : 32'hx;
   end
 
   always @(posedge ethernet_clock) begin
     if (datagram_read) begin
-      if (!datagram_valid)
+      if (!datagram_valid && !system_reset && !source_held)
         error("descriptor read while empty");
       descriptor_index <= descriptor_index + 1;
     end
     if (word_read) begin
-      if (!word_valid)
+      if (!word_valid && !system_reset)
         error("word read while empty");
       if (stream_offset + 1 == words_of(stream_index)) begin
         stream_index  <= stream_index + 1;
@@ -148,6 +167,31 @@ module ethernet_tb;
     end else if (bubble != 0)
       bubble <= bubble - 1;
   end
+
+  always @(negedge ethernet_clock) begin
+    if (system_reset || source_held) begin
+      for (int i = stream_index; i < descriptor_index; i++)
+        dropped.push_back(i);
+      stream_index   = descriptor_index;
+      stream_offset  = 0;
+      source_held    = 1;
+      source_release = system_reset ? 16 : source_release - 1;
+      if (source_release == 0)
+        source_held = 0;
+    end
+  end
+
+  // the source index that a sequence number carries
+  function automatic int index_of(input int number);
+    int index = number;
+    int order[$];
+    order = dropped;
+    order.sort();
+    foreach (order[i])
+      if (order[i] <= index)
+        index++;
+    return index;
+  endfunction
 
   // register file
   logic [31:0] registers [0:65535];
@@ -165,6 +209,10 @@ module ethernet_tb;
         value = registers[register_address];
         if (register_write)
           registers[register_address] = register_write_data;
+        if (register_write && (register_address == SYSTEM_RESET_ADDRESS || register_address == ETHERNET_RESET_ADDRESS)) begin
+          reset_wanted = register_address == SYSTEM_RESET_ADDRESS ? 1 : 2;
+          outstanding_at_write = replies_outstanding;
+        end
         repeat ($urandom_range(0, register_latency_max)) begin
           @(posedge system_clock);
           if (register_request)
@@ -176,6 +224,43 @@ module ethernet_tb;
         #1 register_reply = 1'b0;
         register_read_data = 32'hx;
       end
+    end
+  end
+
+  // the status counts only ever step forward, by a few events at a time,
+  // which is what the counters take from them
+  logic [31:0] counts_seen = '0;
+
+  always @(posedge system_clock) begin
+    if (!power_reset) begin
+      for (int i = 0; i < 4; i++)
+        if (8'(status_counts[8*i +: 8] - counts_seen[8*i +: 8]) > 8'd4)
+          error($sformatf("status count %0d stepped from %0d to %0d", i, counts_seen[8*i +: 8], status_counts[8*i +: 8]));
+      counts_seen <= status_counts;
+    end
+  end
+
+  // resets written by register start at the first sys cycle without a reply
+  // outstanding, as the register file does it
+  int      reset_wanted = 0;
+  bit      outstanding_at_write = 0;
+  realtime reset_started = 0, reset_ended = 0;
+
+  initial forever begin
+    @(posedge system_clock);
+    if (reset_wanted != 0 && !replies_outstanding) begin
+      reset_started = $realtime;
+      if (reset_wanted == 1) begin
+        #1 system_reset = 1'b1;
+        repeat (150) @(posedge system_clock);
+        #1 system_reset = 1'b0;
+      end else begin
+        #1 ethernet_reset = 1'b1;
+        repeat (320) @(posedge ethernet_clock);
+        #1 ethernet_reset = 1'b0;
+      end
+      reset_ended  = $realtime;
+      reset_wanted = 0;
     end
   end
 
@@ -266,6 +351,9 @@ module ethernet_tb;
   endfunction
 
   typedef struct {
+    logic [47:0] source_mac;
+    logic [31:0] source_ip;
+    logic [15:0] source_port;
     logic [47:0] destination_mac;
     logic [31:0] destination_ip;
     logic [15:0] destination_port;
@@ -275,8 +363,19 @@ module ethernet_tb;
     int          length_skew;
   } udp_options_t;
 
+  function automatic udp_options_t control_options();
+    udp_options_t options = normal_options();
+    options.source_mac  = CONTROL_MAC;
+    options.source_ip   = CONTROL_IP;
+    options.source_port = CONTROL_PORT;
+    return options;
+  endfunction
+
   function automatic udp_options_t normal_options();
     udp_options_t options;
+    options.source_mac       = HOST_MAC;
+    options.source_ip        = HOST_IP;
+    options.source_port      = HOST_PORT;
     options.destination_mac  = DEVICE_MAC;
     options.destination_ip   = DEVICE_IP;
     options.destination_port = DEVICE_PORT;
@@ -293,7 +392,7 @@ module ethernet_tb;
     logic [15:0] checksum;
     ip_length = 28 + payload.size() + options.length_skew;
     frame = put48(frame, options.destination_mac);
-    frame = put48(frame, HOST_MAC);
+    frame = put48(frame, options.source_mac);
     frame = put16(frame, 16'h0800);
     frame.push_back(options.first_ip_byte);
     frame.push_back(8'h00);
@@ -303,14 +402,14 @@ module ethernet_tb;
     frame.push_back(8'd64);
     frame.push_back(8'd17);
     frame = put16(frame, 16'h0000);
-    frame = put32(frame, HOST_IP);
+    frame = put32(frame, options.source_ip);
     frame = put32(frame, options.destination_ip);
     checksum = ip_checksum(frame, 14);
     if (options.bad_checksum)
       checksum ^= 16'h0100;
     frame[24] = checksum[15:8];
     frame[25] = checksum[7:0];
-    frame = put16(frame, HOST_PORT);
+    frame = put16(frame, options.source_port);
     frame = put16(frame, options.destination_port);
     frame = put16(frame, 16'(8 + payload.size() + options.length_skew));
     frame = put16(frame, 16'h0000);
@@ -364,6 +463,8 @@ module ethernet_tb;
   } frame_t;
 
   frame_t received[$];
+  bit     spoiled_allowed = 0;
+  int     spoiled_frames = 0;
   logic [3:0] low_nibble;
   logic       low_enable;
   bytes_t     line_bytes;
@@ -406,8 +507,13 @@ module ethernet_tb;
     crc = '1;
     foreach (frame.data[i])
       crc = crc_update(crc, frame.data[i]);
-    if (crc != 32'hdebb20e3)
+    if (crc != 32'hdebb20e3) begin
+      if (spoiled_allowed) begin
+        spoiled_frames++;
+        return;
+      end
       error($sformatf("frame check sequence, residue %h", crc));
+    end
     if (frame.data.size() < 64)
       error($sformatf("short frame of %0d bytes", frame.data.size()));
     repeat (4) void'(frame.data.pop_back());
@@ -427,6 +533,8 @@ module ethernet_tb;
   } datagram_t;
 
   datagram_t replies[$], blocks[$];
+  logic [95:0] reply_source [logic [15:0]];
+  realtime     reply_arrival [logic [15:0]];
   int arp_replies = 0;
   logic [31:0] arp_answer_ip;
 
@@ -456,7 +564,7 @@ module ethernet_tb;
   function automatic int outstanding_words();
     int total = 0;
     for (int i = acknowledged; i <= highest_sent; i++)
-      total += words_of(i);
+      total += words_of(index_of(i));
     return total;
   endfunction
 
@@ -465,6 +573,7 @@ module ethernet_tb;
     datagram_t datagram;
     int ip_length, udp_length;
     logic [15:0] checksum;
+    logic [95:0] target;
 
     if ({data[6], data[7], data[8], data[9], data[10], data[11]} != DEVICE_MAC)
       error("source address");
@@ -488,7 +597,17 @@ module ethernet_tb;
     end
 
     // ipv4 and udp
-    if ({data[0], data[1], data[2], data[3], data[4], data[5]} != HOST_MAC)
+    // data goes to the configured host, and a reply to the source of its request
+    target = {HOST_MAC, HOST_IP, HOST_PORT};
+    if (data[42] == DGRAM_REPLY || data[42] == DGRAM_BLOCK) begin
+      if (reply_source.exists({data[44], data[45]}))
+        target = reply_source[{data[44], data[45]}];
+      else
+        error($sformatf("reply with unknown tag %h", {data[44], data[45]}));
+    end
+    if (fault == "destination")
+      target[0] ^= 1'b1;
+    if ({data[0], data[1], data[2], data[3], data[4], data[5]} != target[95:48])
       error("destination address");
     if (data[12] != 8'h08 || data[13] != 8'h00)
       error("ethertype");
@@ -503,9 +622,9 @@ module ethernet_tb;
       error("ip header checksum");
     if ({data[20], data[21]} != 16'h4000 || data[23] != 8'd17)
       error("ip flags or protocol");
-    if ({data[26], data[27], data[28], data[29]} != DEVICE_IP || {data[30], data[31], data[32], data[33]} != HOST_IP)
+    if ({data[26], data[27], data[28], data[29]} != DEVICE_IP || {data[30], data[31], data[32], data[33]} != target[47:16])
       error("ip addresses");
-    if ({data[34], data[35]} != DEVICE_PORT || {data[36], data[37]} != HOST_PORT)
+    if ({data[34], data[35]} != DEVICE_PORT || {data[36], data[37]} != target[15:0])
       error("udp ports");
     if (fault == "length")
       udp_length++;
@@ -527,7 +646,10 @@ module ethernet_tb;
 
     case (datagram.kind)
       DGRAM_DATA:  take_data(datagram);
-      DGRAM_REPLY: replies.push_back(datagram);
+      DGRAM_REPLY: begin
+        replies.push_back(datagram);
+        reply_arrival[datagram.tag] = datagram.at;
+      end
       DGRAM_BLOCK: blocks.push_back(datagram);
       default:     error($sformatf("datagram type %0d", datagram.kind));
     endcase
@@ -535,13 +657,14 @@ module ethernet_tb;
 
   task automatic take_data(input datagram_t datagram);
     int number = int'(datagram.number - FIRST);
-    int words = words_of(number);
+    int index = index_of(number);
+    int words = words_of(index);
     if (datagram.body.size() != 4 * words)
       error($sformatf("datagram %0d has %0d bytes, expected %0d", number, datagram.body.size(), 4 * words));
     else
       for (int k = 0; k < words; k++) begin
         logic [31:0] word = {datagram.body[4*k], datagram.body[4*k+1], datagram.body[4*k+2], datagram.body[4*k+3]};
-        logic [31:0] reference = payload_word(number, k);
+        logic [31:0] reference = payload_word(index, k);
         if (fault == "payload" && number == 5 && k == 1)
           reference ^= 32'h100;
         if (word != reference) begin
@@ -549,7 +672,7 @@ module ethernet_tb;
           break;
         end
       end
-    if (datagram.flags != {6'd0, number % 3 == 2, number % 3 == 0})
+    if (datagram.flags != {6'd0, index % 3 == 2, index % 3 == 0})
       error($sformatf("datagram %0d flags %h", number, datagram.flags));
     if (number > highest_sent + 1)
       error($sformatf("datagram %0d sent before %0d", number, highest_sent + 1));
@@ -683,9 +806,12 @@ module ethernet_tb;
     end
   endtask
 
-  task automatic register_exchange(input logic [15:0] tag, input operations_t operations);
+  task automatic register_exchange(input logic [15:0] tag, input operations_t operations, input bit from_control = 0);
     datagram_t reply;
-    phy_send(udp_frame(request_payload(tag, operations), normal_options()));
+    udp_options_t options;
+    options = from_control ? control_options() : normal_options();
+    reply_source[tag] = {options.source_mac, options.source_ip, options.source_port};
+    phy_send(udp_frame(request_payload(tag, operations), options));
     wait_reply(tag, reply);
     if (reply.body.size() != 0)
       check_reply(reply, operations, tag);
@@ -737,6 +863,7 @@ module ethernet_tb;
     #100;
     @(posedge ethernet_clock);
     #1 ethernet_reset = 1'b0;
+    power_reset = 1'b0;
     @(posedge system_clock);
     #1 system_reset = 1'b0;
     settle(200);
@@ -782,7 +909,7 @@ module ethernet_tb;
     operations.push_back('{OP_READ,  8'd0, 16'h0100, 32'h0});
     operations.push_back('{OP_READ,  8'd0, REG_ID,   32'h0});
     operations.push_back('{OP_WRITE, 8'd0, 16'h0103, 32'h1234_5678});
-    register_exchange(16'h0a01, operations);
+    register_exchange(16'h0a01, operations, 1);
     operations = {};
     operations.push_back('{OP_BLOCK, 8'd15, 16'h0100, 32'h0});
     operations.push_back('{OP_READ,  8'd0,  16'h0103, 32'h0});
@@ -793,7 +920,7 @@ module ethernet_tb;
     register_exchange(16'h0a03, operations);
     operations = {};
     operations.push_back('{OP_BLOCK, 8'd255, 16'h0180, 32'h0});
-    register_exchange(16'h0a04, operations);
+    register_exchange(16'h0a04, operations, 1);
     step_result("register access", errors_before);
 
     // damaged and foreign frames are dropped
@@ -1017,6 +1144,77 @@ module ethernet_tb;
       settle(4000);
     end
     step_result("priority", errors_before);
+
+    // a sys reset in mid-datagram: the cut datagram is spoiled, its number is
+    // used again by the next datagram and no word of it is ever sent again
+    errors_before = errors;
+    begin
+      int first, counts;
+      logic [31:0] counts_before;
+      first = offer_limit;
+      counts_before = status_counts;
+      spoiled_allowed = 1;
+      acknowledge_every = 1;
+      big_from = first;
+      offer_limit = first + 24;
+      wait (highest_sent >= first + 3);
+      @(posedge word_read);
+      @(posedge system_clock);
+      #1 system_reset = 1'b1;
+      repeat (150) @(posedge system_clock);
+      #1 system_reset = 1'b0;
+      wait_delivered(offer_limit - dropped.size(), 2000000);
+      flush_acknowledge();
+      settle(4000);
+      if (dropped.size() == 0 || spoiled_frames == 0)
+        error($sformatf("%0d datagrams cut, %0d spoiled frames", dropped.size(), spoiled_frames));
+      if (status_counts[7:0] != counts_before[7:0] || status_counts[15:8] != counts_before[15:8])
+        error($sformatf("counts moved across the sys reset: %h, before %h", status_counts, counts_before));
+      spoiled_allowed = 0;
+      $display("%t cut %0d datagrams, %0d spoiled frames", $realtime, dropped.size(), spoiled_frames);
+    end
+    step_result("sys reset in mid-datagram", errors_before);
+
+    // a reset written by register starts only after its reply has been sent,
+    // and neither reset changes a status count
+    for (int kind = 1; kind <= 2; kind++) begin
+      logic [15:0] tag;
+      logic [31:0] counts_before;
+      int waited;
+      errors_before = errors;
+      tag = 16'h0d00 + 16'(kind);
+      settle(2000);
+      counts_before = status_counts;
+      reset_started = 0;
+      reset_ended = 0;
+      operations = {};
+      operations.push_back('{OP_READ,  8'd0, 16'h0300, 32'h0});
+      operations.push_back('{OP_WRITE, 8'd0, kind == 1 ? SYSTEM_RESET_ADDRESS : ETHERNET_RESET_ADDRESS, 32'h1});
+      register_exchange(tag, operations, 1);
+      waited = 0;
+      while (reset_ended <= reset_started && waited < 100000) begin
+        ethernet_cycles(1);
+        waited++;
+      end
+      if (!outstanding_at_write)
+        error("no reply outstanding at the write of the reset");
+      if (reset_started == 0 || reset_ended <= reset_started)
+        error("the reset did not take place");
+      else if (!reply_arrival.exists(tag) || reply_arrival[tag] >= reset_started)
+        error("the reset started before its reply was received");
+      if (status_counts != counts_before)
+        error($sformatf("counts moved across the reset: %h, before %h", status_counts, counts_before));
+
+      // an access right after the reset, then a damaged frame counted once
+      operations = {};
+      operations.push_back('{OP_READ, 8'd0, 16'h0301, 32'h0});
+      register_exchange(tag + 16'h0010, operations);
+      phy_send(udp_frame(request_payload(tag + 16'h0020, operations), normal_options()), 1);
+      settle(2000);
+      if (status_counts != counts_before + 32'd1)
+        error($sformatf("counts after a damaged frame %h, before %h", status_counts, counts_before));
+      step_result(kind == 1 ? "sys reset written by register" : "eth reset written by register", errors_before);
+    end
 
     if (errors != 0 && failed == 0)
       failed++;

@@ -3,7 +3,7 @@
 simulation=$1
 caught=0
 missed=0
-for fault in crc ip_checksum length payload arp register block timeout priority; do
+for fault in crc ip_checksum length payload arp register block timeout priority destination; do
   log=$("$simulation" +fault=$fault 2>&1)
   result=$(echo "$log" | grep '^ethernet: ')
   failing=$(echo "$log" | grep ' FAIL ' | sed 's/.* FAIL //' | paste -sd, -)

@@ -49,7 +49,7 @@ module sender_lockstep #(
     .ethernet_clock(clock), .ethernet_reset(reset),
     .datagram_valid(datagram_valid), .datagram_words(datagram_words),
     .datagram_first(datagram_first), .datagram_last(datagram_last), .datagram_read(candidate_ports.datagram_read),
-    .word_data(word_data), .word_valid(word_valid), .word_read(candidate_ports.word_read),
+    .word_data(word_data), .word_valid(word_valid), .word_read(candidate_ports.word_read), .buffer_cut(1'b0),
     .acknowledge(acknowledge), .resend(resend), .number(number), .resend_timeout(resend_timeout),
     .arp_request(arp_request), .arp_mac(arp_mac), .arp_ip(arp_ip),
     .reply_ready(reply_ready), .reply_read(reply_read), .block_ready(block_ready), .block_read(block_read),
@@ -57,7 +57,7 @@ module sender_lockstep #(
     .pending_words(candidate_ports.pending_words), .pending_flags(candidate_ports.pending_flags),
     .pending_sequence(candidate_ports.pending_sequence), .pending_mac(candidate_ports.pending_mac),
     .pending_ip(candidate_ports.pending_ip), .take(take),
-    .data_next(data_next), .data_word(candidate_ports.data_word), .data_valid(candidate_ports.data_valid),
+    .data_next(data_next), .data_missing(1'b0), .data_word(candidate_ports.data_word), .data_valid(candidate_ports.data_valid),
     .count_ignored(candidate_ports.count_ignored), .count_retransmit(candidate_ports.count_retransmit));
 
   datagram_sender_reference #(.FIRST_SEQUENCE(FIRST_SEQUENCE)) reference (
