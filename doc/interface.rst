@@ -61,16 +61,19 @@ a UDP header. It fills the fields as follows.
 ===================  =========================================================
 Field                Value
 ===================  =========================================================
-destination MAC      HOST_MAC for every datagram, replies included
+destination MAC      HOST_MAC for data, the source MAC of the request for
+                     register and block read replies
 source MAC           DEVICE_MAC
 IPv4 identification  counts the IPv4 datagrams sent, from zero after an eth
                      reset
 IPv4 flags, offset   don't fragment, offset zero
 time to live         64
 source IP            DEVICE_IP
-destination IP       HOST_IP for every datagram
+destination IP       HOST_IP for data, the source IP of the request for
+                     replies
 UDP source port      UDP_PORT
-UDP destination      HOST_PORT for every datagram
+UDP destination      HOST_PORT for data, the source port of the request for
+                     replies
 UDP checksum         zero (not computed)
 ===================  =========================================================
 
@@ -90,10 +93,13 @@ concentrator sends no ARP requests and answers no other protocol. The UDP
 checksum of a received datagram is not checked. Other frames are dropped.
 Frames with a bad FCS are counted in FRAMES_BAD.
 
-A register request is accepted from any source address and port, and its
-reply goes to HOST_MAC, HOST_IP and HOST_PORT like the data, so a host first
-writes these three registers. A request that meets a reset of the eth domain
-is dropped without a reply, and an eth reset also asserts phy_reset_n.
+A register request is accepted from any source address and port. Its register
+reply and its block read replies go back to the source MAC, IP and UDP port of
+the request frame, so several hosts on one network can make register accesses
+and none of them needs HOST_MAC, HOST_IP or HOST_PORT. A request that comes
+through a router is answered to the router's MAC. Only data datagrams go to
+HOST_MAC, HOST_IP and HOST_PORT. A request that meets a reset of the eth
+domain is dropped without a reply, and an eth reset also asserts phy_reset_n.
 
 RGMII timing budget
 -------------------
@@ -207,6 +213,17 @@ all operations of its request have been executed. The block read replies of a
 request are sent in the order of their operations, and they can come before
 or after the request's register reply.
 
+A write of RESET_SYS, RESET_ETH or RESET_RX in CONTROL is answered before the
+reset starts. The reset is held while any register reply is outstanding, that
+is from the moment a request is committed into the request buffer on sys
+until the last byte of its reply's FCS has been passed to the RGMII output
+registers, and it starts at most four sys cycles after that. A reply that is
+outstanding when the write executes, such as one to an earlier request, is
+sent first as well. Requests that keep arriving can delay the reset, so a host
+sends nothing after such a write until it has seen the reply. A reset of sys
+loses requests accepted after the write and not yet answered, as it loses any
+request in the request buffer.
+
 The request buffer holds three requests of the largest size. A request that
 arrives when there is no room for one more of the largest size is dropped
 without a reply and counted in REQUESTS_DROPPED. A host that keeps at most
@@ -285,7 +302,9 @@ Address        Name                Acc.  Default      Contents
 =============  ==================  ====  ===========  ===============================================
 
 The device MAC default is 02:48:44:41:51:00. The counters at 0x0050 to 0x0057,
-the peaks and the error counters are cleared by a counter clear. The error
+the peaks and the error counters are cleared by a counter clear. A reset of
+sys, eth or rx alone neither clears nor steps FRAMES_BAD, REQUESTS_DROPPED,
+MESSAGES_IGNORED or RETRANSMITS (specification, section Counters). The error
 counter kinds are listed in the specification, section Counters.
 
 CONTROL fields
@@ -303,10 +322,10 @@ Bit   Name               Action
 3     RESET_SCLK_RIGHT   reset sclk_r
 4     RESET_TRK_LEFT     reset trk_l
 5     RESET_TRK_RIGHT    reset trk_r
-6     RESET_SYS          reset sys, after the reply to this request is sent
+6     RESET_SYS          reset sys once no register reply is outstanding
 7     RESET_MACH         reset mach
-8     RESET_ETH          reset eth, after the reply to this request is sent
-9     RESET_RX           reset rx, after the reply to this request is sent
+8     RESET_ETH          reset eth once no register reply is outstanding
+9     RESET_RX           reset rx once no register reply is outstanding
 10    RESET_SDR          reset sdr
 16    SPY_ENABLE         run the spy capture
 17    PLAYBACK_ENABLE    send playback fragments in place of live data
@@ -381,6 +400,12 @@ block read during data          Block read replies go out between data frames wh
 two register requests back to   The second request starts when the first has been
 back                            executed, and the replies leave in arrival order. A
                                 request that finds no room is dropped and counted.
+                                Requests from two hosts are handled in the same way,
+                                and each reply goes to the source of its own request.
+reset write and a later         A request committed before the reset starts is
+register request                answered before it, and the reset waits for that
+                                reply. A request that arrives after the reset has
+                                started is lost.
 counter clear during counting   A strobe counted before the scanner visits its slot is
                                 dropped and one after it is kept. A read during the pass
                                 returns the old value or the cleared one.

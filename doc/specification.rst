@@ -906,6 +906,38 @@ lost triggers, command errors, fragments and the Ethernet counts), the input
 FIFO occupancy of each link and its peak, and the peak trigger FIFO
 occupancy. The interface specification lists their addresses.
 
+The Ethernet unit reports its counts as four 8-bit values that run freely and
+wrap (status_counts, bits 7-0 bad frames, 15-8 dropped requests, 23-16 ignored
+messages, 31-24 retransmissions), and the global counters add the difference
+between two readings. Each count is kept in the domain that detects its
+events, and the counts, the handshake that carries the eth counts to sys and
+its copy on sys take only the power-on reset. A reset of sys, eth or rx alone
+therefore neither drops a counted event nor steps a value, and a reading
+differs from the one before by the events in between. The receive side of the
+unit is reset with eth, so an rx reset acts as an eth reset here.
+
+====================  ======  ==============================================
+Count                 Domain  An event that arrives during a reset
+====================  ======  ==============================================
+bad frames            eth     A frame in the receive path at an eth reset is
+                              lost with it and not counted. A sys reset does
+                              not touch the count.
+malformed requests    eth     as for bad frames
+and requests without
+receive room
+requests dropped for  sys     A request in the request buffer at a sys reset
+lack of staging room          is lost without a count, since it was never
+                              refused. An eth reset does not touch the count.
+ignored messages      eth     An acknowledgement or resend request arriving
+                              during an eth reset is lost with the receive
+                              path and not counted.
+retransmissions       eth     No resend is selected during an eth reset. A
+                              resend selected before a sys reset is counted
+                              even when the reset spoils its frame.
+====================  ======  ==============================================
+
+The dropped requests value is the sum of its eth and sys counts modulo 256.
+
 Spy and playback
 ----------------
 
@@ -1059,7 +1091,8 @@ Power-on reset holds all domains in reset until the local PLLs lock, and then
 releases each domain through its reset synchronizer. The mach domain
 is released when the machine clock is present as well. Writing one to a reset
 bit of CONTROL resets that domain alone for 64 osc cycles (2.56 us). A reset
-of sys, eth or rx written by register starts after the reply to the writing
+of sys, eth or rx written by register starts once no register reply is
+outstanding, so only after the reply to the writing
 request has been sent, and the host sees the write acknowledged.
 
 Every dual-clock FIFO passes a reset of either side to both sides, and neither
@@ -1084,10 +1117,10 @@ trk_l, trk_r    receivers (HUNT, unlocked), checkers       sys sees the side's i
 sys             builder, throttle (Out of Sync), the       checkers abandon open events. Queued
                 synchronization flags (resync and count    triggers and events are lost, so a resync
                 reset needed), register bridge, scanner    and an event counter reset are needed.
-                position, blocked flags, credits and       The sender loses datagrams not yet
-                each FIFO with a sys side (trigger FIFO,   taken. Register values, counters, copies
-                input FIFOs, fragment buffer, spy FIFO,    and pre-counters are kept
-                request and reply FIFOs)
+                position, blocked flags, credits and       The sender drops the datagram it is
+                each FIFO with a sys side (trigger FIFO,   taking and any selected after it, as
+                input FIFOs, fragment buffer, spy FIFO,    below. Register values, counters,
+                request and reply FIFOs)                   copies and pre-counters are kept
 mach            trigger decoder, event and bunch           Out of Sync until a resync and an event
                 counters, trigger FIFO                     counter reset
 eth             transmit MAC, sender, resend window,       the builder drops the rest of an open
@@ -1104,7 +1137,19 @@ sdr             SDRAM controller, spy writer, playback     spy and playback stop
 ==============  =========================================  ==========================================
 
 A datagram that the sender is taking from the fragment buffer when the buffer
-is reset is dropped without using a sequence number.
+is reset is dropped without using a sequence number. The sender sees the sys
+reset through a synchronizer two or three eth cycles after the buffer empties.
+The datagram being sent then misses words, and a new datagram selected after
+it misses all of them. Every data frame that is pending or being sent when the
+sender sees the reset, resends included, goes out with a spoiled FCS, and no
+new datagram or timeout is selected until those frames have been sent. The
+window is then set back to the first datagram that missed a word: next, the
+write pointer, the outstanding count and the free room return to their values
+before that datagram was selected. Its sequence number goes to the next
+datagram, so the host sees no gap and no word of a cut datagram is sent with a
+good FCS. A resend spoiled in this way is recovered by a later request or the
+timer. The Murphi models of the resend window leave this rollback out, and
+the unit testbench covers it.
 
 Model timing
 ------------

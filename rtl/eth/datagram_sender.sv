@@ -40,6 +40,7 @@ module datagram_sender #(
   input  logic        data_missing,
   output logic [31:0] data_word,
   output logic        data_valid,
+  output logic        data_cut,
 
   output logic [1:0]  count_ignored,
   output logic        count_retransmit
@@ -65,8 +66,12 @@ module datagram_sender #(
   // fragment buffer cut
   logic        pending_cut, new_blocked, stream_unresolved;
   logic        spoiled_valid, rollback;
-  logic [31:0] spoiled_sequence, stream_sequence;
-  logic [13:0] spoiled_start, stream_start;
+  logic [9:0]  rollback_outstanding;
+  logic [14:0] rollback_words;
+  logic [31:0] spoiled_sequence, stream_sequence, last_sequence;
+  logic [13:0] spoiled_start, stream_start, last_start;
+  logic [8:0]  last_words;
+  logic        taken;
   logic        streaming, stream_new, stream_cut;
 
   assign pending_valid = occupied && loaded;
@@ -270,6 +275,9 @@ module datagram_sender #(
       pending_cut      <= 1'b0;
       new_blocked      <= 1'b0;
       spoiled_valid    <= 1'b0;
+      rollback         <= 1'b0;
+      rollback_outstanding <= '0;
+      rollback_words   <= '0;
       spoiled_sequence <= '0;
       spoiled_start    <= '0;
       for (int i = 0; i < QUEUE; i++) begin
@@ -306,6 +314,8 @@ module datagram_sender #(
         block_reserved <= 1'b0;
 
       // pending frame
+      // the cut mark is set only on an occupied register and cleared when it
+      // is taken, so a selection always finds it clear
       if (buffer_cut && occupied && (pending_kind == FRAME_NEW || pending_kind == FRAME_RESEND))
         pending_cut <= 1'b1;
       if (take) begin
@@ -340,14 +350,12 @@ module datagram_sender #(
       later_turn   <= !arp_pending_next && !reply_available_next && !queue_busy_next;
 
       if (select_arp) begin
-        pending_cut  <= 1'b0;
         occupied     <= 1'b1;
         loaded       <= 1'b1;
         pending_kind <= FRAME_ARP;
       end
 
       if (select_reply) begin
-        pending_cut    <= 1'b0;
         reply_reserved <= 1'b1;
         occupied       <= 1'b1;
         loaded         <= 1'b1;
@@ -356,7 +364,6 @@ module datagram_sender #(
 
       // a request outside the window takes the cycle and is dropped
       if ((select_request && head_current) || select_timeout) begin
-        pending_cut      <= 1'b0;
         occupied         <= 1'b1;
         loaded           <= 1'b0;
         load_delay       <= 3'd3;
@@ -366,7 +373,6 @@ module datagram_sender #(
       end
 
       if (select_new) begin
-        pending_cut  <= 1'b0;
         occupied     <= 1'b1;
         loaded       <= 1'b1;
         pending_kind <= FRAME_NEW;
@@ -376,7 +382,6 @@ module datagram_sender #(
       end
 
       if (select_block) begin
-        pending_cut    <= 1'b0;
         block_reserved <= 1'b1;
         occupied       <= 1'b1;
         loaded         <= 1'b1;
@@ -433,11 +438,11 @@ module datagram_sender #(
       expired <= !timer_restart && !restarted && !new_blocked && outstanding != '0 && resend_timeout != '0 &&
                  timer >= resend_timeout;
 
-      // a sys reset empties the fragment buffer under a datagram being sent
-      // every data frame pending or streaming then is spoiled, no datagram
-      // or timeout is selected until those frames have been sent, and the
-      // window is then rolled back to the first datagram that missed a word,
-      // so no sequence number is used by a datagram the host cannot receive
+      // a sys reset empties the fragment buffer under the datagram being
+      // sent. Every data frame then pending or streaming is spoiled, no new
+      // datagram or timeout is selected until those frames have gone out,
+      // and the window is rolled back to the first datagram that missed a
+      // word, so that no number is used by a datagram the host cannot receive
       new_blocked <= buffer_cut || pending_cut || stream_unresolved || spoiled_valid;
 
       if (data_missing && stream_new && !spoiled_valid) begin
@@ -446,12 +451,24 @@ module datagram_sender #(
         spoiled_start    <= stream_start;
       end
 
+      // the rollback is decided a cycle ahead, when no acknowledgement,
+      // release or allocation can reach the cycle in which it is applied, so
+      // its values can be formed in that cycle; the words go back to the
+      // free room through the release stage, which is idle then
+      rollback <= spoiled_valid && new_blocked && !rollback && !pending_cut && !stream_unresolved && !buffer_cut &&
+                  !offer_fits && !acknowledge && !ack_valid && release_delay == '0 && !release_ready &&
+                  !release_valid;
+      rollback_outstanding <= outstanding - (next[9:0] - spoiled_sequence[9:0]);
+      rollback_words       <= {1'b0, write - spoiled_start};
+
       if (rollback) begin
         spoiled_valid <= 1'b0;
         next          <= spoiled_sequence;
         write         <= spoiled_start;
-        outstanding   <= outstanding - (next[9:0] - spoiled_sequence[9:0]);
-        room          <= room + {1'b0, write - spoiled_start};
+        outstanding   <= rollback_outstanding;
+        release_words <= rollback_words;
+        new_tail      <= tail;
+        release_valid <= 1'b1;
       end
 
       // resend queue
@@ -524,10 +541,6 @@ module datagram_sender #(
     end
   end
 
-  // the acknowledgement and release stages and an allocation are kept out of
-  // the cycle of a rollback, which is the only other writer of their registers
-  assign rollback = spoiled_valid && !pending_cut && !stream_unresolved && !buffer_cut && !offer_fits &&
-                    !allocated && !ack_valid && release_delay == '0 && !release_ready && !release_valid;
 
   // stream side
   // a new datagram is copied into the ring as it is sent, never earlier
@@ -543,7 +556,7 @@ module datagram_sender #(
   assign fetch = streaming && stream_new && !stream_cut && fetch_left != '0 && word_valid && !word_pending &&
                  (!incoming_valid || data_next);
 
-  assign stream_unresolved = stream_cut && stream_left != '0;
+  assign stream_unresolved = stream_cut && (stream_left != '0 || taken);
 
   always_ff @(posedge ethernet_clock) begin
     if (fetch)
@@ -561,13 +574,25 @@ module datagram_sender #(
       word_read      <= 1'b0;
       ring_read      <= 1'b0;
       ring_wait      <= '0;
-      stream_cut     <= 1'b0;
-      stream_left    <= '0;
+      stream_cut      <= 1'b0;
+      stream_left     <= '0;
       stream_sequence <= '0;
-      stream_start   <= '0;
+      stream_start    <= '0;
+      last_sequence   <= '0;
+      last_start      <= '0;
+      last_words      <= '0;
+      taken           <= 1'b0;
     end else begin
       word_read    <= fetch;
       word_pending <= fetch;
+
+      // the taken frame's number, start and length are copied a cycle late,
+      // which keeps take off these registers; no word of the frame is
+      // loaded by the framer in that cycle
+      taken         <= take;
+      last_sequence <= pending_sequence;
+      last_start    <= pending_start;
+      last_words    <= pending_words;
       ring_read    <= 1'b0;
       if (ring_wait != '0)
         ring_wait <= ring_wait - 1'b1;
@@ -579,9 +604,6 @@ module datagram_sender #(
         fetch_left     <= pending_words;
         incoming_valid <= 1'b0;
         stream_cut      <= pending_cut || buffer_cut;
-        stream_left     <= pending_kind == FRAME_NEW || pending_kind == FRAME_RESEND ? pending_words : '0;
-        stream_sequence <= pending_sequence;
-        stream_start    <= pending_start;
         if (pending_kind == FRAME_RESEND) begin
           ring_read <= 1'b1;
           ring_wait <= 2'd2;
@@ -589,7 +611,11 @@ module datagram_sender #(
       end else begin
         if (buffer_cut)
           stream_cut <= 1'b1;
-        if (data_next && stream_left != '0)
+        if (taken) begin
+          stream_left     <= streaming ? last_words : '0;
+          stream_sequence <= last_sequence;
+          stream_start    <= last_start;
+        end else if (data_next && stream_left != '0)
           stream_left <= stream_left - 1'b1;
 
         if (fetch) begin
@@ -615,6 +641,7 @@ module datagram_sender #(
     .read(ring_read), .read_address(stream_address), .read_data(ring_data));
 
   assign data_word  = stream_new ? incoming : ring_data;
-  assign data_valid = stream_new ? incoming_valid : ring_wait == '0 && !stream_cut;
+  assign data_valid = stream_new ? incoming_valid : ring_wait == '0;
+  assign data_cut   = stream_cut;
 
 endmodule

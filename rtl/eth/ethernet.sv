@@ -144,7 +144,7 @@ module ethernet #(
   // select stage, resend window and data stream
   // a sys reset also resets the fragment buffer, which the sender must know
   // to cut the datagram it is taking from there
-  logic        buffer_reset, buffer_cut, data_missing;
+  logic        buffer_reset, buffer_cut, data_missing, data_cut;
 
   reset_sync buffer_reset_sync (.clock(ethernet_clock), .reset_in(system_reset), .reset_out(buffer_reset));
   sync_bits buffer_cut_sync (.clock(ethernet_clock), .reset(ethernet_reset), .d(buffer_reset), .q(buffer_cut));
@@ -171,7 +171,7 @@ module ethernet #(
     .pending_flags(pending_flags), .pending_sequence(pending_sequence), .pending_mac(pending_mac),
     .pending_ip(pending_ip), .take(take),
     .data_next(data_next), .data_missing(data_missing), .data_word(data_word), .data_valid(data_valid),
-    .count_ignored(count_ignored), .count_retransmit(count_retransmit));
+    .data_cut(data_cut), .count_ignored(count_ignored), .count_retransmit(count_retransmit));
 
   // transmit path
   logic       frame_request, frame_last, frame_abort, byte_next;
@@ -188,7 +188,7 @@ module ethernet #(
     .pending_ip(pending_ip), .take(take),
     .reply_read(reply_read), .reply_data(reply_data), .reply_valid(reply_valid), .reply_open(reply_open),
     .data_next(data_next), .data_missing(data_missing), .data_word(data_word), .data_valid(data_valid),
-    .block_read(block_read), .block_data(block_data), .block_valid(block_valid), .block_open(block_open),
+    .data_cut(data_cut), .block_read(block_read), .block_data(block_data), .block_valid(block_valid), .block_open(block_open),
     .frame_request(frame_request), .frame_byte(frame_byte), .frame_last(frame_last), .frame_abort(frame_abort),
     .frame_reply(frame_reply), .byte_next(byte_next));
 

@@ -27,6 +27,7 @@ module packet_transmit (
   output logic        data_missing,
   input  logic [31:0] data_word,
   input  logic        data_valid,
+  input  logic        data_cut,
 
   output logic        block_read,
   input  logic [32:0] block_data,
@@ -52,9 +53,13 @@ module packet_transmit (
   source_t     source;
   logic [2:0]  step;
 
+  // destination MAC, UDP port and IP, in the order a reply carries them
+  logic [95:0] target;
   logic [47:0] target_mac;
-  logic [31:0] target_ip;
   logic [15:0] target_port;
+  logic [31:0] target_ip;
+
+  assign {target_mac, target_port, target_ip} = target;
 
   logic [8:0]  payload_words;
   logic [7:0]  datagram_type, datagram_flags;
@@ -73,7 +78,7 @@ module packet_transmit (
   logic [8:0]   words_left;
   logic [10:0]  remaining;
 
-  logic        source_valid, source_header, source_open;
+  logic        source_valid, source_open, collect_valid, collect_header, popped;
   logic [31:0] source_word;
   logic        load_word;
 
@@ -97,9 +102,13 @@ module packet_transmit (
     endcase
   end
 
-  assign source_header = source == SOURCE_REPLY ? reply_data[32] : block_data[32];
-  assign source_open   = source == SOURCE_REPLY ? reply_open : block_open;
-  assign frame_reply   = source == SOURCE_REPLY && !idle;
+  // the source words of a reply are judged from the reply fifos alone, to
+  // keep the data stream out of these paths
+  assign collect_valid  = source == SOURCE_REPLY ? reply_valid && !reply_data[32] : block_valid && !block_data[32];
+  assign collect_header = source == SOURCE_REPLY ? reply_valid && reply_data[32] : block_valid && block_data[32];
+  assign source_open    = source == SOURCE_REPLY ? reply_open : block_open;
+  assign popped         = reply_read || block_read;
+  assign frame_reply    = source == SOURCE_REPLY && !idle;
 
   // bytes go out in groups, the header and then one group per payload word;
   // the flags for a group's last byte and the frame's last byte are kept
@@ -115,9 +124,7 @@ module packet_transmit (
       idle            <= 1'b1;
       source          <= SOURCE_ARP;
       step            <= '0;
-      target_mac      <= '0;
-      target_ip       <= '0;
-      target_port     <= '0;
+      target          <= '0;
       payload_words   <= '0;
       datagram_type   <= '0;
       datagram_flags  <= '0;
@@ -162,14 +169,11 @@ module packet_transmit (
             datagram_flags  <= '0;
             datagram_tag    <= '0;
             datagram_number <= '0;
-            target_mac      <= host_mac;
-            target_ip       <= host_ip;
-            target_port     <= host_port;
+            target          <= {host_mac, host_port, host_ip};
             case (pending_kind)
               FRAME_ARP: begin
-                source     <= SOURCE_ARP;
-                target_mac <= pending_mac;
-                target_ip  <= pending_ip;
+                source <= SOURCE_ARP;
+                target <= {pending_mac, host_port, pending_ip};
               end
               FRAME_REPLY: begin
                 state         <= COLLECT;
@@ -208,20 +212,16 @@ module packet_transmit (
         // a reset of the system side empties the fifo, and the frame is then
         // dropped before it starts, as it is when a header shows early
         COLLECT:
-          if (!source_open || (source_valid && source_header && !reply_read && !block_read)) begin
+          if (!source_open || (collect_header && !popped)) begin
             state <= IDLE;
             idle  <= 1'b1;
-          end else if (source_valid && !reply_read && !block_read) begin
-            step <= step + 1'b1;
-            case (step)
-              3'd0: target_mac[47:16] <= source_word;
-              3'd1: {target_mac[15:0], target_port} <= source_word;
-              default: begin
-                target_ip <= source_word;
-                step      <= '0;
-                state     <= PREPARE;
-              end
-            endcase
+          end else if (collect_valid && !popped) begin
+            target <= {target[63:0], source == SOURCE_REPLY ? reply_data[31:0] : block_data[31:0]};
+            step   <= step + 1'b1;
+            if (step == 3'd2) begin
+              step  <= '0;
+              state <= PREPARE;
+            end
             if (source == SOURCE_REPLY)
               reply_read <= 1'b1;
             else
@@ -274,7 +274,10 @@ module packet_transmit (
           endcase
         end
 
-        SEND:
+        // a data frame cut by a reset of the fragment buffer is spoiled whole
+        SEND: begin
+          if (source == SOURCE_DATA && data_cut)
+            frame_abort <= 1'b1;
           if (byte_next) begin
             remaining    <= remaining - 1'b1;
             last_byte    <= remaining == 11'd2;
@@ -294,6 +297,7 @@ module packet_transmit (
               idle          <= 1'b1;
             end
           end
+        end
 
         default: begin
           state <= IDLE;

@@ -410,14 +410,20 @@ module register_bridge (
   assign block_entry = bulk_head;
 
   // replies in flight
-  // the ethernet side is seen through a synchronizer up to three cycles late,
-  // so a reply leaving the sys side is still counted here for three cycles
-  logic       reply_busy, reply_busy_seen;
-  logic [2:0] reply_recent;
+  // the ethernet side is seen through two registers and a synchronizer up to
+  // four cycles late, so a reply leaving the sys side is still counted here
+  // for four cycles
+  logic       reply_waiting, reply_busy, reply_busy_seen;
+  logic [3:0] reply_recent;
 
   always_ff @(posedge ethernet_clock or posedge ethernet_reset) begin
-    if (ethernet_reset) reply_busy <= 1'b0;
-    else                reply_busy <= reply_count != '0 || reply_sending;
+    if (ethernet_reset) begin
+      reply_waiting <= 1'b0;
+      reply_busy    <= 1'b0;
+    end else begin
+      reply_waiting <= reply_count != '0;
+      reply_busy    <= reply_waiting || reply_sending;
+    end
   end
 
   sync_bits reply_busy_sync (.clock(system_clock), .reset(system_reset), .d(reply_busy), .q(reply_busy_seen));
@@ -427,7 +433,7 @@ module register_bridge (
       reply_recent        <= '0;
       replies_outstanding <= 1'b0;
     end else begin
-      reply_recent        <= {reply_recent[1:0], reply_used != '0};
+      reply_recent        <= {reply_recent[2:0], reply_used != '0};
       replies_outstanding <= stage_holding || state != IDLE || answer_commit || answer_holding ||
                              reply_used != '0 || reply_recent != '0 || reply_busy_seen;
     end

@@ -11,7 +11,27 @@ module DP16KD #(
   parameter CSDECODE_B = "0b000",
   parameter WRITEMODE_A = "NORMAL",
   parameter WRITEMODE_B = "NORMAL",
-  parameter GSR = "ENABLED"
+  parameter CLKAMUX = "CLKA",
+  parameter CLKBMUX = "CLKB",
+  parameter GSR = "ENABLED",
+  parameter INIT_DATA = "STATIC",
+  parameter WID = 0,
+  parameter INITVAL_00 = 320'h0, INITVAL_01 = 320'h0, INITVAL_02 = 320'h0, INITVAL_03 = 320'h0,
+  parameter INITVAL_04 = 320'h0, INITVAL_05 = 320'h0, INITVAL_06 = 320'h0, INITVAL_07 = 320'h0,
+  parameter INITVAL_08 = 320'h0, INITVAL_09 = 320'h0, INITVAL_0A = 320'h0, INITVAL_0B = 320'h0,
+  parameter INITVAL_0C = 320'h0, INITVAL_0D = 320'h0, INITVAL_0E = 320'h0, INITVAL_0F = 320'h0,
+  parameter INITVAL_10 = 320'h0, INITVAL_11 = 320'h0, INITVAL_12 = 320'h0, INITVAL_13 = 320'h0,
+  parameter INITVAL_14 = 320'h0, INITVAL_15 = 320'h0, INITVAL_16 = 320'h0, INITVAL_17 = 320'h0,
+  parameter INITVAL_18 = 320'h0, INITVAL_19 = 320'h0, INITVAL_1A = 320'h0, INITVAL_1B = 320'h0,
+  parameter INITVAL_1C = 320'h0, INITVAL_1D = 320'h0, INITVAL_1E = 320'h0, INITVAL_1F = 320'h0,
+  parameter INITVAL_20 = 320'h0, INITVAL_21 = 320'h0, INITVAL_22 = 320'h0, INITVAL_23 = 320'h0,
+  parameter INITVAL_24 = 320'h0, INITVAL_25 = 320'h0, INITVAL_26 = 320'h0, INITVAL_27 = 320'h0,
+  parameter INITVAL_28 = 320'h0, INITVAL_29 = 320'h0, INITVAL_2A = 320'h0, INITVAL_2B = 320'h0,
+  parameter INITVAL_2C = 320'h0, INITVAL_2D = 320'h0, INITVAL_2E = 320'h0, INITVAL_2F = 320'h0,
+  parameter INITVAL_30 = 320'h0, INITVAL_31 = 320'h0, INITVAL_32 = 320'h0, INITVAL_33 = 320'h0,
+  parameter INITVAL_34 = 320'h0, INITVAL_35 = 320'h0, INITVAL_36 = 320'h0, INITVAL_37 = 320'h0,
+  parameter INITVAL_38 = 320'h0, INITVAL_39 = 320'h0, INITVAL_3A = 320'h0, INITVAL_3B = 320'h0,
+  parameter INITVAL_3C = 320'h0, INITVAL_3D = 320'h0, INITVAL_3E = 320'h0, INITVAL_3F = 320'h0
 ) (
   input DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
   input ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
@@ -26,8 +46,9 @@ module DP16KD #(
   output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
 
-  // Both ports must use one width, and chip selects, resets other than
-  // SYNC and the parity lanes of the narrow widths are not modelled. The
+  // Both ports must use one width, and chip selects, inverted clocks,
+  // initial values, asynchronous resets and the parity lanes of the narrow
+  // widths are not modelled. The
   // address counts bits of the 16-bit data lane, so a word of width w is
   // addressed by ADx13 down to bit log2(w); at width 18 ADx1 and ADx0 are
   // the write enables of the upper and lower nine bits.
@@ -52,8 +73,8 @@ module DP16KD #(
   integer i;
 
   initial begin
-    if (DATA_WIDTH_A != DATA_WIDTH_B)
-      $display("DP16KD: ports of different widths are not modelled");
+    if (DATA_WIDTH_A != DATA_WIDTH_B || DATA_WIDTH_A > 18 || CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
+      $display("DP16KD: this configuration is not modelled");
     for (i = 0; i < WORDS; i = i + 1)
       memory[i] = 18'd0;
     latch_a = 18'd0;

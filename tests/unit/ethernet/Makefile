@@ -11,7 +11,7 @@ PINS := $(ROOT)/rtl/eth/rgmii_receive.sv $(ROOT)/rtl/eth/rgmii_transmit.sv
 DATA = $(shell yosys-config --datdir)
 PRIMITIVES := $(ROOT)/sim/primitives/DP16KD.v $(ROOT)/sim/primitives/DELAYG.v $(ROOT)/sim/primitives/IDDRX1F.v $(ROOT)/sim/primitives/ODDRX1F.v
 
-.PHONY: test lint verilator faults mutants ooc lockstep
+.PHONY: test lint verilator faults mutants ooc lockstep memories
 
 test: lint verilator
 
@@ -79,3 +79,42 @@ lockstep:
 	$(BUILD)/lockstep/altered/Vsender_lockstep_tb > $(BUILD)/lockstep/altered_run.log
 	grep '^lockstep: ' $(BUILD)/lockstep/altered_run.log
 	grep -q '^lockstep: [1-9][0-9]* mismatches' $(BUILD)/lockstep/altered_run.log
+
+# the block ram model is held against the pin mapping of synthesis: the
+# inferred memories are synthesized, and their netlists, simulated with the
+# model and the installed cell models, must match the behaviour, as must the
+# instantiated ring and table; a copy of the model with two address bits
+# swapped must fail
+MEMORY_CHECK := iverilog -g2012 -DNO_INCLUDES -I$(DATA)/ecp5 -s memory_check_tb
+
+memories:
+	mkdir -p $(BUILD)/memories
+	git show $(REFERENCE):rtl/eth/descriptor_table.sv | sed 's/^module descriptor_table /module descriptor_table_inferred /' \
+	  > $(BUILD)/memories/descriptor_table_inferred.sv
+	git show $(REFERENCE):rtl/eth/resend_ring.sv | sed 's/^module resend_ring /module resend_ring_inferred /' \
+	  > $(BUILD)/memories/resend_ring_inferred.sv
+	sed -n '/^module narrow_memory/,/^endmodule/p' memory_check_tb.sv > $(BUILD)/memories/narrow_memory.sv
+	TMPDIR=/tmp yosys -q -l $(BUILD)/memories/yosys.log -p "read_slang $(BUILD)/memories/resend_ring_inferred.sv; \
+	  synth_ecp5 -top resend_ring_inferred; rename resend_ring_inferred resend_ring_netlist; \
+	  write_verilog -noattr $(BUILD)/memories/ring_netlist.v; design -reset; \
+	  read_slang $(BUILD)/memories/narrow_memory.sv; synth_ecp5 -top narrow_memory; \
+	  rename narrow_memory narrow_memory_netlist; write_verilog -noattr $(BUILD)/memories/narrow_netlist.v"
+	grep -q 'DATA_WIDTH_A(32.d1)' $(BUILD)/memories/ring_netlist.v
+	grep -q 'DATA_WIDTH_A(32.d18)' $(BUILD)/memories/narrow_netlist.v
+	sed '/^(\* blackbox \*)/,/^endmodule/d' $(DATA)/ecp5/cells_sim.v > $(BUILD)/memories/cells_sim.v
+	sed 's/wire \[13:0\] ada = {ADA13, ADA12,/wire [13:0] ada = {ADA12, ADA13,/' $(ROOT)/sim/primitives/DP16KD.v \
+	  > $(BUILD)/memories/DP16KD_altered.v
+	! cmp -s $(ROOT)/sim/primitives/DP16KD.v $(BUILD)/memories/DP16KD_altered.v
+	$(MEMORY_CHECK) -o $(BUILD)/memories/check.vvp $(BUILD)/memories/cells_sim.v $(ROOT)/sim/primitives/DP16KD.v \
+	  $(ROOT)/rtl/eth/resend_ring.sv $(ROOT)/rtl/eth/descriptor_table.sv $(BUILD)/memories/resend_ring_inferred.sv \
+	  $(BUILD)/memories/descriptor_table_inferred.sv $(BUILD)/memories/ring_netlist.v $(BUILD)/memories/narrow_netlist.v \
+	  memory_check_tb.sv
+	$(MEMORY_CHECK) -o $(BUILD)/memories/altered.vvp $(BUILD)/memories/cells_sim.v $(BUILD)/memories/DP16KD_altered.v \
+	  $(ROOT)/rtl/eth/resend_ring.sv $(ROOT)/rtl/eth/descriptor_table.sv $(BUILD)/memories/resend_ring_inferred.sv \
+	  $(BUILD)/memories/descriptor_table_inferred.sv $(BUILD)/memories/ring_netlist.v $(BUILD)/memories/narrow_netlist.v \
+	  memory_check_tb.sv
+	vvp -n $(BUILD)/memories/check.vvp | tee $(BUILD)/memories/check.log
+	grep -q '^memories: [1-9][0-9]* compared, 0 mismatches' $(BUILD)/memories/check.log
+	vvp -n $(BUILD)/memories/altered.vvp > $(BUILD)/memories/altered.log
+	grep '^memories: ' $(BUILD)/memories/altered.log
+	grep -q '^memories: [0-9]* compared, [1-9][0-9]* mismatches' $(BUILD)/memories/altered.log
