@@ -1092,8 +1092,8 @@ releases each domain through its reset synchronizer. The mach domain
 is released when the machine clock is present as well. Writing one to a reset
 bit of CONTROL resets that domain alone for 64 osc cycles (2.56 us). A reset
 of sys, eth or rx written by register starts once no register reply is
-outstanding, so only after the reply to the writing
-request has been sent, and the host sees the write acknowledged.
+outstanding (interface specification, Register access), so the reply to the
+writing request has left the MAC and the host sees the write acknowledged.
 
 Every dual-clock FIFO passes a reset of either side to both sides, and neither
 port accepts a transfer until both sides have left reset. A FIFO therefore

@@ -1,38 +1,61 @@
 # Ethernet unit out of context
 
-The Ethernet unit (MAC, ARP, IPv4 and UDP, register bridge, select stage, resend window and framer) was synthesized alone and placed out of context on the LFE5U-85F-7 in CABGA554, with a third of margin on the 125 MHz clocks: eth, its 90 degree copy and rx at 166 MHz, and sys at 80 MHz. The committed unit does not meet 166 MHz on eth, because its resend ring and descriptor table infer block RAMs without output registers (see Block RAMs below). With both memories instantiated as DP16KD with output registers, eth reaches 176.3 MHz on seed 1 and 177.2 MHz on seed 2, and rx and sys meet timing as well. The logic is inside the budget of 4,500 LUTs, and the unit takes 37 of its 38 block RAMs.
+The Ethernet unit (MAC, ARP, IPv4 and UDP, register bridge, select stage, resend window and framer) was synthesized alone and placed out of context on the LFE5U-85F-7 in CABGA554, with a third of margin on the 125 MHz clocks: eth, its 90 degree copy and rx at 166 MHz, and sys at 80 MHz. The resend ring and the descriptor table are DP16KD instances read through their output registers. At commit d4935e1 eth reaches 163.4 MHz on seed 1 and 165.3 MHz on seed 2, against the 166 MHz target, so the target is not met. rx and sys meet theirs. The unit takes 37 of its 38 block RAMs, and its 5,042 logic cells exceed the estimate of 4,500.
 
 The run was made from tests/unit/ethernet with
 
-    make ooc
+    make ooc SEED=n
 
-which runs `yosys` with `read_slang` and `synth_ecp5`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 --threads 2` with the clocks set in ooc_clocks.py. `make ooc SEED=2` places with seed 2. nextpnr cannot pack I/O registers without pads, so out_of_context_pins.sv replaces the two pin modules (ODDRX1F, IDDRX1F and DELAYG) with fabric registers of the same widths. The I/O timing is covered by the interface budget instead. DP16KD is declared only with its simulation model in the installed cell library, so the target extracts its declaration from there and reads it as a black box.
+which runs `yosys` with `read_slang` and `synth_ecp5`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed n --threads 2` with the clocks set in ooc_clocks.py. nextpnr cannot pack I/O registers without pads, so out_of_context_pins.sv replaces the two pin modules (ODDRX1F, IDDRX1F and DELAYG) with fabric registers of the same widths. The I/O timing is covered by the interface budget instead. DP16KD is declared only as an empty module in the installed cell library (`ecp5/cells_sim.v`), so the target and the flow copy that declaration at run time and read it as a black box.
 
 ## Results
 
-The figures are for the unit with its ring and descriptor table instantiated as DP16KD with output registers.
+The figures are for commit d4935e1 (seeds 1 to 4).
 
-| Figure | Seed 1 | Seed 2 | Budget |
-|---|---|---|---|
-| LUT4 after synthesis | 2,797 | | |
-| CCU2C after synthesis | 492 | | |
-| Logic cells after placement (TRELLIS_COMB) | 4,321 | | 4,500 |
-| Flip-flops (TRELLIS_FF) | 3,552 | | |
-| Distributed RAM (TRELLIS_DPR16X4) | 30 | | |
-| Block RAMs (DP16KD) | 37 | | 38 |
-| eth maximum frequency | 176.3 MHz | 177.2 MHz | 166 MHz |
-| rx maximum frequency | 221.2 MHz | 241.3 MHz | 166 MHz |
-| sys maximum frequency | 117.7 MHz | 113.0 MHz | 80 MHz |
+| Figure | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Budget |
+|---|---|---|---|---|---|
+| LUT4 after synthesis | 3,438 | | | | |
+| CCU2C after synthesis | 522 | | | | |
+| Logic cells after placement (TRELLIS_COMB) | 5,042 | | | | 4,500 |
+| Flip-flops (TRELLIS_FF) | 3,972 | | | | |
+| Distributed RAM (TRELLIS_DPR16X4) | 30 | | | | |
+| Block RAMs (DP16KD) | 37 | | | | 38 |
+| eth maximum frequency | 163.4 MHz | 165.3 MHz | 152.3 MHz | 147.5 MHz | 166 MHz |
+| rx maximum frequency | 207.2 MHz | 225.7 MHz | 233.2 MHz | 219.4 MHz | 166 MHz |
+| sys maximum frequency | 110.9 MHz | 114.8 MHz | 121.7 MHz | 114.3 MHz | 80 MHz |
 
-    Info:           TRELLIS_FF:    3552/  83640     4%
-    Info:         TRELLIS_COMB:    4321/  83640     5%
-    Info: Max frequency for clock              'rgmii_rxc': 221.19 MHz (PASS at 166.00 MHz)
-    Info: Max frequency for clock           'system_clock': 117.73 MHz (PASS at 80.00 MHz)
-    Info: Max frequency for clock         'ethernet_clock': 176.30 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock              'rgmii_rxc': 207.17 MHz (PASS at 166.00 MHz)
+    Info: Max frequency for clock           'system_clock': 110.94 MHz (PASS at 80.00 MHz)
+    ERROR: Max frequency for clock         'ethernet_clock': 163.37 MHz (FAIL at 166.00 MHz)
+    Info: 1.50 ns logic, 4.62 ns routing
 
-The block RAMs are the resend ring (32 blocks of 16K x 1), the descriptor table (two blocks of 1K x 18, 512 entries used) and three 512-entry buffers on sys for register requests, register replies and block read replies.
+The worst eth path on seed 1 runs from the framer through the frame byte and the check sequence update into the transmit MAC, 6.12 ns in five logic levels. On seeds 3 and 4 it runs from the acknowledgement offset through the resend queue's offset compare into the window registers, 6.57 and 6.78 ns with 4.6 ns of routing. Both paths predate this change and have been moved by the larger placement.
 
-## Cause and fixes
+## Output registers and the new sender logic
+
+The ring and the table were inferred before, and synthesis maps no output register for DP16KD, so their second read register was a fabric flip-flop behind a plain read of 4.85 ns. They are now written as 32 DP16KD blocks of 16K x 1 (ring) and two of 1K x 18 (table) with REGMODE OUTREG on every read port. The read latency stays at two cycles, so the sender sees the same data in the same cycle. This alone took eth from 136.2 MHz to 164.4 MHz on seed 1.
+
+The same commits add register replies to the request's source, the replies_outstanding output, status counts that take only the power-on reset, and the rollback of a datagram cut by a sys reset. The first complete version lost 17 MHz, mostly through new enables on the select stage's registers and a framer state that judged the reply source words through the data stream's valid flag. The rollback is now decided a cycle ahead and gives its words back through the idle release stage, the cut mark is no longer cleared by the selections, the taken frame's number and length are copied a cycle after take, the source words are judged from the reply FIFOs alone, and the reply FIFO count is registered before the replies in flight flag.
+
+| Version (seed 1, seed 2) | eth fmax | Logic cells |
+|---|---|---|
+| inferred memories (2a27292) | 136.2 MHz, 127.4 MHz | 4,385 |
+| output registers only (aa2088b) | 164.4 MHz, not run | 4,374 |
+| with the new functions (740aa69) | 147.8 MHz, not run | 5,034 |
+| rollback registered | 139.8 MHz, 146.1 MHz | 5,032 |
+| source words from the reply FIFOs, cut frames spoiled by the framer | 146.5 MHz, 155.4 MHz | 5,032 |
+| no cut clear on selection, stream copies a cycle late | 149.8 MHz, 156.9 MHz | 5,008 |
+| rollback through the release stage, reply count registered (d4935e1) | 163.4 MHz, 165.3 MHz | 5,042 |
+
+A further trial merged the frame byte select and the two check sequence updates of the MAC. It gave 161.9, 153.1 and 170.8 MHz on seeds 1 to 3 and was not kept. The static placer with timing-driven ripup, which the full-design flow uses, gave 152.2 and 144.9 MHz on seeds 1 and 2 of d4935e1.
+
+`make lockstep` now runs the sender with the instantiated memories and the DP16KD model against the model-checked sender of 4a4ef11 with its inferred memories. On d4935e1 it compared every output, the window pointers, the queue and the release stage in every cycle, one million cycles each from sequence 0 and from 2^32 − 512, with no difference, and the copy with an altered acceptance differed as required. The fragment buffer cut is tied off in this bench, because the reference has no such input.
+
+`make memories` holds the DP16KD model against the pin mapping of synthesis. The inferred ring and a 1K x 18 memory with two ports are synthesized by synth_ecp5, and their netlists are simulated under Icarus with the model and the installed cell models beside the behavioural memories. The instantiated ring and table are compared with their inferred versions in the same run. On d4935e1 it made 564,141 comparisons in 100,000 cycles without a mismatch, and a copy of the model with address bits 12 and 13 swapped gave 232,633 mismatches. It checks the address, data and byte lane mapping at widths 1 and 18 and the write modes that synthesis uses. The output register itself is modelled from the primitive's description and cannot be checked against synthesis, which never sets it.
+
+Not checked here are hold, placement next to the rest of the design, and the full-design timing with these memories.
+
+## Earlier runs
 
 The first placements failed on block RAM reads. An inferred DP16KD has no output register, and nextpnr gives its read 4.8 to 5.0 ns from the clock, against 0.8 ns with the output register. At 6.0 ns no logic and little routing fit behind such a read. The resend ring and the descriptor table were therefore given a second read register, and the register bridge was rebuilt so that every block RAM on the eth side is gone: requests, replies and block read replies are buffered on sys, where the plain read fits, and cross in 16-entry FIFOs held in distributed RAM.
 
@@ -46,7 +69,7 @@ The remaining eth paths are the select stage of the sender, which fans its choic
 | offer judged a cycle ahead, queue offsets moved before the shift | 125.6 MHz | 4,336 |
 | queue window flag set on entry | 143.7 MHz | 4,359 |
 | pending fields taken while free, comparisons a cycle ahead | 151.1 MHz | 4,353 |
-| framer byte groups counted ahead, no allocation while a request arrives (committed) | 144.8 MHz | 4,385 |
+| framer byte groups counted ahead, no allocation while a request arrives | 144.8 MHz | 4,385 |
 
 The last change removed logic levels from the framer and the queue, but the fmax moved within the spread between placements (145.1 MHz on seed 2). The worst eth path now runs from the offer register through the select stage's priority decision to the timer restart, 6.9 ns in seven logic levels, of which 5.1 ns is routing. The select stage fans its decision out to the pending frame, the window pointers, the queue and the timer, and the placer spreads that logic between the 32 ring blocks.
 
@@ -82,13 +105,13 @@ The worst eth path in the failing placement (after, B, seed 1) runs from the fra
 
 The last line is the altered copy.
 
-## Block RAMs
+## Block RAMs before the output registers
 
-The committed resend ring and descriptor table infer their block RAMs. Synthesis maps no output register for DP16KD, so the second read register is a fabric flip-flop behind a plain read of 4.85 ns. `make ooc` on the committed unit gives eth 136.2 MHz on seed 1 and 127.4 MHz on seed 2, limited by reads of the ring and the descriptor table.
+Up to commit 2a27292 the resend ring and descriptor table inferred their block RAMs. Synthesis maps no output register for DP16KD, so the second read register was a fabric flip-flop behind a plain read of 4.85 ns. `make ooc` on that commit gave eth 136.2 MHz on seed 1 and 127.4 MHz on seed 2, limited by reads of the ring and the descriptor table.
 
     ERROR: Max frequency for clock         'ethernet_clock': 136.24 MHz (FAIL at 166.00 MHz)
     Info:   clk-to-q  4.85  4.85 Source sender.ring.ring_memory.0.0.DOA0
 
-The figures above come from copies of the unit with both memories built from DP16KD instances with output registers. Copy B passes the unit testbench with a behavioural DP16KD model. The committed unit needs the same instances, and that model among the primitive models, before `make ooc` can meet 166 MHz.
+The figures for copies A and B in the section above came from copies of that unit with both memories built from DP16KD instances with output registers.
 
-Not checked here are the other seeds, hold, and the placement of the 32 ring blocks next to the rest of the design.
+Those runs did not check the other seeds, hold, or the placement of the 32 ring blocks next to the rest of the design.
