@@ -276,9 +276,9 @@ module datagram_sender #(
       new_blocked      <= 1'b0;
       spoiled_valid    <= 1'b0;
       rollback         <= 1'b0;
-      rollback_outstanding <= '0;
-      rollback_words   <= '0;
       spoiled_sequence <= '0;
+      rollback_outstanding <= '0;
+      rollback_words       <= '0;
       spoiled_start    <= '0;
       for (int i = 0; i < QUEUE; i++) begin
         queue_number[i] <= '0;
@@ -438,11 +438,12 @@ module datagram_sender #(
       expired <= !timer_restart && !restarted && !new_blocked && outstanding != '0 && resend_timeout != '0 &&
                  timer >= resend_timeout;
 
+      // fragment buffer cut
       // a sys reset empties the fragment buffer under the datagram being
-      // sent. Every data frame then pending or streaming is spoiled, no new
-      // datagram or timeout is selected until those frames have gone out,
-      // and the window is rolled back to the first datagram that missed a
-      // word, so that no number is used by a datagram the host cannot receive
+      // sent, so every data frame then pending or streaming is spoiled and no
+      // new datagram or timeout is selected until those frames have gone out
+      // the window is then rolled back to the first datagram that missed a
+      // word, and no number is left to a datagram the host cannot receive
       new_blocked <= buffer_cut || pending_cut || stream_unresolved || spoiled_valid;
 
       if (data_missing && stream_new && !spoiled_valid) begin
@@ -541,7 +542,6 @@ module datagram_sender #(
     end
   end
 
-
   // stream side
   // a new datagram is copied into the ring as it is sent, never earlier
   logic [13:0] stream_address;
@@ -593,6 +593,7 @@ module datagram_sender #(
       last_sequence <= pending_sequence;
       last_start    <= pending_start;
       last_words    <= pending_words;
+
       ring_read    <= 1'b0;
       if (ring_wait != '0)
         ring_wait <= ring_wait - 1'b1;

@@ -206,7 +206,7 @@ module ethernet #(
   // status counters
   // the counts and their crossing take only the power-on reset, so that a
   // reset of one domain neither clears a count nor shows the other side a
-  // step; an event is counted in the domain that detects it
+  // step, and each event is counted in the domain that detects it
   logic ethernet_power_reset, system_power_reset;
 
   reset_sync ethernet_power_sync (.clock(ethernet_clock), .reset_in(power_reset), .reset_out(ethernet_power_reset));

@@ -208,9 +208,9 @@ module packet_transmit (
           end
         end
 
-        // the source of the request, which the reply is sent back to
-        // a reset of the system side empties the fifo, and the frame is then
-        // dropped before it starts, as it is when a header shows early
+        // reply destination
+        // a sys reset empties the fifo, and the frame is then dropped before
+        // it starts, as it is when a header shows where a word was due
         COLLECT:
           if (!source_open || (collect_header && !popped)) begin
             state <= IDLE;

@@ -53,6 +53,18 @@ A further trial merged the frame byte select and the two check sequence updates 
 
 `make memories` holds the DP16KD model against the pin mapping of synthesis. The inferred ring and a 1K x 18 memory with two ports are synthesized by synth_ecp5, and their netlists are simulated under Icarus with the model and the installed cell models beside the behavioural memories. The instantiated ring and table are compared with their inferred versions in the same run. On d4935e1 it made 564,141 comparisons in 100,000 cycles without a mismatch, and a copy of the model with address bits 12 and 13 swapped gave 232,633 mismatches. It checks the address, data and byte lane mapping at widths 1 and 18 and the write modes that synthesis uses. The output register itself is modelled from the primitive's description and cannot be checked against synthesis, which never sets it.
 
+`make mutants` plants 28 faults in copies of the unit, 12 of them in the new functions, and each must make the unit testbench fail. On d4935e1, 23 were caught. One did not apply because its line had been rewritten, and four survived and were shown to be equivalent under the unit's clocks and traffic. The corrected fault and the replacements were run on the final commit, and all were caught except a first replacement, which is the fifth row below.
+
+| Fault | Why the testbench cannot see it |
+|---|---|
+| the MAC's reply flag held low | the synchronizer to sys is slower than the padding and check sequence that follow the framer's last byte |
+| the ethernet side of replies_outstanding held low | the sys side counts a reply until its last word is fetched on eth, and with its four-cycle stretch it covers the rest of the frame by about 20 ns at 60 and 125 MHz |
+| ring read without the output register | the sender reads the ring at most every fourth cycle, so the block's latch still holds the word two cycles after the read |
+| descriptor read without the output register | the same holds for the descriptor reads |
+| the staged request left out of replies_outstanding (a replacement) | the executor takes a staged request within two cycles of its commit, and a reset that becomes due in exactly those cycles is not produced by the testbench |
+
+These five stay listed here and were replaced in the list by faults that the testbench catches (the executor or the answer buffer left out of replies_outstanding, and an output register loaded only on a read). The ethernet side of replies_outstanding is kept, because the margin above depends on the two clock frequencies.
+
 Not checked here are hold, placement next to the rest of the design, and the full-design timing with these memories.
 
 ## Earlier runs
