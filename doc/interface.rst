@@ -217,12 +217,12 @@ A write of RESET_SYS, RESET_ETH or RESET_RX in CONTROL is answered before the
 reset starts. The reset is held while any register reply is outstanding, that
 is from the moment a request is committed into the request buffer on sys
 until the last byte of its reply's FCS has been passed to the RGMII output
-registers, and it starts at most four sys cycles after that. A reply that is
-outstanding when the write executes, such as one to an earlier request, is
-sent first as well. Requests that keep arriving can delay the reset, so a host
-sends nothing after such a write until it has seen the reply. A reset of sys
-loses requests accepted after the write and not yet answered, as it loses any
-request in the request buffer.
+registers. The Ethernet unit's replies_outstanding output falls within five
+sys cycles of that byte, and the register file requests the reset in the next
+cycle. A reply that is outstanding when the write executes, such as one to an
+earlier request, is sent first as well. Requests that keep arriving can delay
+the reset, so a host sends nothing after such a write until it has seen the
+reply. A request that is still being received when the reset starts is lost.
 
 The request buffer holds three requests of the largest size. A request that
 arrives when there is no room for one more of the largest size is dropped
