@@ -63,7 +63,7 @@ A further trial merged the frame byte select and the two check sequence updates 
 | descriptor read without the output register | the same holds for the descriptor reads |
 | the staged request left out of replies_outstanding (a replacement) | the executor takes a staged request within two cycles of its commit, and a reset that becomes due in exactly those cycles is not produced by the testbench |
 
-These five stay listed here and were replaced in the list by faults that the testbench catches (the executor or the answer buffer left out of replies_outstanding, and an output register loaded only on a read). The ethernet side of replies_outstanding is kept, because the margin above depends on the two clock frequencies.
+These five stay listed here and were replaced in the list by faults that the testbench catches (the executor or the answer buffer left out of replies_outstanding, and an output register loaded only on a read). On ba02282, which differs from d4935e1 only in comments and the order of reset assignments, `make mutants` caught all 28 faults, `make lockstep` found no difference, the unit testbench passed 15 of 15 steps and the top-level smoke case passed. The ethernet side of replies_outstanding is kept, because the margin above depends on the two clock frequencies.
 
 Not checked here are hold, placement next to the rest of the design, and the full-design timing with these memories.
 
