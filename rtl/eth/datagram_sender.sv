@@ -12,6 +12,7 @@ module datagram_sender #(
   input  logic [31:0] word_data,
   input  logic        word_valid,
   output logic        word_read,
+  input  logic        buffer_cut,
 
   input  logic        acknowledge,
   input  logic        resend,
@@ -36,8 +37,10 @@ module datagram_sender #(
   input  logic        take,
 
   input  logic        data_next,
+  input  logic        data_missing,
   output logic [31:0] data_word,
   output logic        data_valid,
+  output logic        data_cut,
 
   output logic [1:0]  count_ignored,
   output logic        count_retransmit
@@ -59,6 +62,17 @@ module datagram_sender #(
   logic [2:0]  load_delay;
   logic [13:0] pending_start;
   logic        pending_free;
+
+  // fragment buffer cut
+  logic        pending_cut, new_blocked, stream_unresolved;
+  logic        spoiled_valid, rollback;
+  logic [9:0]  rollback_outstanding;
+  logic [14:0] rollback_words;
+  logic [31:0] spoiled_sequence, stream_sequence, last_sequence;
+  logic [13:0] spoiled_start, stream_start, last_start;
+  logic [8:0]  last_words;
+  logic        taken;
+  logic        streaming, stream_new, stream_cut;
 
   assign pending_valid = occupied && loaded;
   assign pending_free  = !occupied || take;
@@ -258,6 +272,14 @@ module datagram_sender #(
       queue_tail       <= '0;
       count_ignored    <= '0;
       count_retransmit <= 1'b0;
+      pending_cut      <= 1'b0;
+      new_blocked      <= 1'b0;
+      spoiled_valid    <= 1'b0;
+      rollback         <= 1'b0;
+      spoiled_sequence <= '0;
+      rollback_outstanding <= '0;
+      rollback_words       <= '0;
+      spoiled_start    <= '0;
       for (int i = 0; i < QUEUE; i++) begin
         queue_number[i] <= '0;
         queue_offset[i] <= '0;
@@ -274,7 +296,7 @@ module datagram_sender #(
       // builder shows its next descriptor two cycles after a pop
       datagram_read <= allocate;
       allocated     <= allocate;
-      offer_fits    <= datagram_valid && !allocate && !allocated && {6'd0, datagram_words} <= room;
+      offer_fits    <= datagram_valid && !allocate && !allocated && !new_blocked && {6'd0, datagram_words} <= room;
 
       // arp, reply and block offers
       if (arp_request) begin
@@ -292,9 +314,14 @@ module datagram_sender #(
         block_reserved <= 1'b0;
 
       // pending frame
+      // the cut mark is set only on an occupied register and cleared when it
+      // is taken, so a selection always finds it clear
+      if (buffer_cut && occupied && (pending_kind == FRAME_NEW || pending_kind == FRAME_RESEND))
+        pending_cut <= 1'b1;
       if (take) begin
-        occupied <= 1'b0;
-        loaded   <= 1'b0;
+        occupied    <= 1'b0;
+        loaded      <= 1'b0;
+        pending_cut <= 1'b0;
       end
 
       // the fields are taken whenever the register is free, so only the kind
@@ -408,8 +435,42 @@ module datagram_sender #(
         timer <= '0;
       else
         timer <= timer + 1'b1;
-      expired <= !timer_restart && !restarted && outstanding != '0 && resend_timeout != '0 &&
+      expired <= !timer_restart && !restarted && !new_blocked && outstanding != '0 && resend_timeout != '0 &&
                  timer >= resend_timeout;
+
+      // fragment buffer cut
+      // a sys reset empties the fragment buffer under the datagram being
+      // sent, so every data frame then pending or streaming is spoiled and no
+      // new datagram or timeout is selected until those frames have gone out
+      // the window is then rolled back to the first datagram that missed a
+      // word, and no number is left to a datagram the host cannot receive
+      new_blocked <= buffer_cut || pending_cut || stream_unresolved || spoiled_valid;
+
+      if (data_missing && stream_new && !spoiled_valid) begin
+        spoiled_valid    <= 1'b1;
+        spoiled_sequence <= stream_sequence;
+        spoiled_start    <= stream_start;
+      end
+
+      // the rollback is decided a cycle ahead, when no acknowledgement,
+      // release or allocation can reach the cycle in which it is applied, so
+      // its values can be formed in that cycle; the words go back to the
+      // free room through the release stage, which is idle then
+      rollback <= spoiled_valid && new_blocked && !rollback && !pending_cut && !stream_unresolved && !buffer_cut &&
+                  !offer_fits && !acknowledge && !ack_valid && release_delay == '0 && !release_ready &&
+                  !release_valid;
+      rollback_outstanding <= outstanding - (next[9:0] - spoiled_sequence[9:0]);
+      rollback_words       <= {1'b0, write - spoiled_start};
+
+      if (rollback) begin
+        spoiled_valid <= 1'b0;
+        next          <= spoiled_sequence;
+        write         <= spoiled_start;
+        outstanding   <= rollback_outstanding;
+        release_words <= rollback_words;
+        new_tail      <= tail;
+        release_valid <= 1'b1;
+      end
 
       // resend queue
       begin : queue_update
@@ -483,9 +544,8 @@ module datagram_sender #(
 
   // stream side
   // a new datagram is copied into the ring as it is sent, never earlier
-  logic        streaming, stream_new;
   logic [13:0] stream_address;
-  logic [8:0]  fetch_left;
+  logic [8:0]  fetch_left, stream_left;
   logic        incoming_valid, word_pending;
   logic [31:0] incoming;
   logic        ring_read;
@@ -493,8 +553,10 @@ module datagram_sender #(
   logic [31:0] ring_data;
   logic        fetch;
 
-  assign fetch = streaming && stream_new && fetch_left != '0 && word_valid && !word_pending &&
+  assign fetch = streaming && stream_new && !stream_cut && fetch_left != '0 && word_valid && !word_pending &&
                  (!incoming_valid || data_next);
+
+  assign stream_unresolved = stream_cut && (stream_left != '0 || taken);
 
   always_ff @(posedge ethernet_clock) begin
     if (fetch)
@@ -512,9 +574,26 @@ module datagram_sender #(
       word_read      <= 1'b0;
       ring_read      <= 1'b0;
       ring_wait      <= '0;
+      stream_cut      <= 1'b0;
+      stream_left     <= '0;
+      stream_sequence <= '0;
+      stream_start    <= '0;
+      last_sequence   <= '0;
+      last_start      <= '0;
+      last_words      <= '0;
+      taken           <= 1'b0;
     end else begin
       word_read    <= fetch;
       word_pending <= fetch;
+
+      // the taken frame's number, start and length are copied a cycle late,
+      // which keeps take off these registers; no word of the frame is
+      // loaded by the framer in that cycle
+      taken         <= take;
+      last_sequence <= pending_sequence;
+      last_start    <= pending_start;
+      last_words    <= pending_words;
+
       ring_read    <= 1'b0;
       if (ring_wait != '0)
         ring_wait <= ring_wait - 1'b1;
@@ -525,11 +604,21 @@ module datagram_sender #(
         stream_address <= pending_start;
         fetch_left     <= pending_words;
         incoming_valid <= 1'b0;
+        stream_cut      <= pending_cut || buffer_cut;
         if (pending_kind == FRAME_RESEND) begin
           ring_read <= 1'b1;
           ring_wait <= 2'd2;
         end
       end else begin
+        if (buffer_cut)
+          stream_cut <= 1'b1;
+        if (taken) begin
+          stream_left     <= streaming ? last_words : '0;
+          stream_sequence <= last_sequence;
+          stream_start    <= last_start;
+        end else if (data_next && stream_left != '0)
+          stream_left <= stream_left - 1'b1;
+
         if (fetch) begin
           incoming_valid <= 1'b1;
           fetch_left     <= fetch_left - 1'b1;
@@ -554,5 +643,6 @@ module datagram_sender #(
 
   assign data_word  = stream_new ? incoming : ring_data;
   assign data_valid = stream_new ? incoming_valid : ring_wait == '0;
+  assign data_cut   = stream_cut;
 
 endmodule
