@@ -2,7 +2,8 @@ Design review
 =============
 
 The table keeps the faults found in the reviews of the plan, DR-1 to DR-11
-from the first review and R2-1 to R2-4 from the second, each with its fix and
+from the first review and R2-1 to R2-4 from the second, and R3-1 to R3-3 from
+the review of the rebuilt error and occupancy counters, each with its fix and
 the test or run that covers it.
 
 .. list-table::
@@ -182,3 +183,57 @@ the test or run that covers it.
        with a format error.
      - tests/cases/event_number, tests/unit/event_builder
      - passes
+   * - R3-1
+     - An eth reset alone is written while the bad frame count stands at 200.
+       The Ethernet unit clears its four status counts on the eth reset, and
+       its sys snapshot of them and the dropped request count on a sys reset,
+       while the counters keep their copies. The next turn adds
+       (0 - 200) mod 256 = 56 frames that never arrived, and a sys reset
+       alone adds up to 256 to each count when the snapshot returns. With its Ethernet
+       source cleared as the unit clears it, the unit testbench reads 1,068
+       bad frames against 851 after one sys and one eth reset, and the other
+       three counts 263, 468 and 399 too high.
+     - medium
+     - The four status counts, the snapshot register on sys and the dropped
+       count take only the power-on reset, as the Counters section of the
+       specification states. The change is in the Ethernet unit, not the
+       counters.
+     - tests/unit/counters, case sys reset and eth reset alone, once its
+       Ethernet source follows the Ethernet unit's resets; tests/cases/reset_eth
+       and tests/cases/reset_sys with nonzero Ethernet counts
+     - open, fails in the unit testbench with the source as built, top-level
+       cases not run
+   * - R3-2
+     - The 2-bit pre-counters of kinds 0 to 2 rest on frames at least 7 trk
+       cycles apart. A line that toggles every three samples, with some runs
+       of 7 to 9 samples, is tracked at three samples a bit. Driven alone, the
+       receiver ends a frame every 4.5 trk cycles on the plain 3-sample line,
+       and with the longer runs its framing and unrepaired parity strobes
+       come 5 cycles apart. No 15-cycle
+       window held four strobes in these runs, but the specification's own
+       rule (decisions at least three samples apart) allows a frame every 36
+       samples, so four strobes within 15 cycles, which wrap a 2-bit
+       pre-counter to zero and lose four counts.
+     - low
+     - Widen the pre-counters of kinds 0 to 2 to 3 bits (96 flip-flops in
+       both sides), or derive in the specification that a frame with one of
+       these strobes takes at least 40 samples. The 7-bit accumulators hold
+       either way, since 466 cycles at 4.5 cycles a frame give 104 counts.
+     - receiver alone on a 3-sample line (20,000 trk cycles, 4,430 frames,
+       shortest strobe gap 5 cycles); tests/unit/link_receiver does not yet
+       hold this line
+     - open
+   * - R3-3
+     - A counter clear is written 200 sys cycles into a clear pass. The
+       global counters and the peaks are cleared at once, while the
+       specification clears them when the deferred pass starts, up to 592
+       sys cycles later. A model written from the specification then reads
+       fewer triggers and fragments than the design for every clear that
+       meets a running pass.
+     - low
+     - The specification states that a clear request clears the global
+       counters and peaks at once and the error counters in its pass, as
+       the design does.
+     - tests/unit/counters, case second clear during a pass (its bounds are
+       taken at the request)
+     - open, the specification is unchanged
