@@ -204,24 +204,23 @@ the test or run that covers it.
      - open, fails in the unit testbench with the source as built, top-level
        cases not run
    * - R3-2
-     - The 2-bit pre-counters of kinds 0 to 2 rest on frames at least 7 trk
-       cycles apart. A line that toggles every three samples, with some runs
-       of 7 to 9 samples, is tracked at three samples a bit. Driven alone, the
-       receiver ends a frame every 4.5 trk cycles on the plain 3-sample line,
-       and with the longer runs its framing and unrepaired parity strobes
-       come 5 cycles apart. No 15-cycle
-       window held four strobes in these runs, but the specification's own
-       rule (decisions at least three samples apart) allows a frame every 36
-       samples, so four strobes within 15 cycles, which wrap a 2-bit
-       pre-counter to zero and lose four counts.
-     - low
-     - Widen the pre-counters of kinds 0 to 2 to 3 bits (96 flip-flops in
-       both sides), or derive in the specification that a frame with one of
-       these strobes takes at least 40 samples. The 7-bit accumulators hold
-       either way, since 466 cycles at 4.5 cycles a frame give 104 counts.
-     - receiver alone on a 3-sample line (20,000 trk cycles, 4,430 frames,
-       shortest strobe gap 5 cycles); tests/unit/link_receiver does not yet
-       hold this line
+     - The 2-bit pre-counters of the frame kinds rest on frames at least 7
+       trk cycles apart. A line that toggles every three samples is tracked
+       at three samples a bit, and the receiver delivers a clean flagged frame
+       every 36 samples (4.5 trk cycles). After a header each of these frames
+       is a word assembly error, so the format strobe of the link comes four
+       times within 15 cycles and its pre-counter wraps to zero. With the
+       receiver, checker and counters driven together on this line, 1,091
+       format strobes leave the kind 5 counter at 683. Framing and unrepaired
+       parity strobes on such lines came at least 5 cycles apart.
+     - medium
+     - Widen the pre-counters of kinds 0, 1, 2 and 5 to 3 bits (128
+       flip-flops in both sides), and derive in the specification that a
+       frame takes at least 36 samples, so at most four frame strobes fall
+       between two visits. The 7-bit accumulators hold, since 466 trk cycles
+       give at most 104 frames.
+     - receiver, checker and counters on the toggling line after one header
+       (format strobes against the kind 5 counter), not yet a committed test
      - open
    * - R3-3
      - A counter clear is written 200 sys cycles into a clear pass. The
