@@ -185,24 +185,25 @@ the test or run that covers it.
      - passes
    * - R3-1
      - An eth reset alone is written while the bad frame count stands at 200.
-       The Ethernet unit clears its four status counts on the eth reset, and
+       The Ethernet unit cleared its four status counts on the eth reset, and
        its sys snapshot of them and the dropped request count on a sys reset,
        while the counters keep their copies. The next turn adds
        (0 - 200) mod 256 = 56 frames that never arrived, and a sys reset
-       alone adds up to 256 to each count when the snapshot returns. With its Ethernet
-       source cleared as the unit clears it, the unit testbench reads 1,068
-       bad frames against 851 after one sys and one eth reset, and the other
-       three counts 263, 468 and 399 too high.
+       alone adds up to 256 to each count when the snapshot returns. With its
+       Ethernet source cleared as the unit cleared it, the unit testbench
+       reads 1,068 bad frames against 851 after one sys and one eth reset,
+       and the other three counts 263, 468 and 399 too high.
      - medium
      - The four status counts, the snapshot register on sys and the dropped
        count take only the power-on reset, as the Counters section of the
        specification states. The change is in the Ethernet unit, not the
        counters.
-     - tests/unit/counters, case sys reset and eth reset alone, once its
-       Ethernet source follows the Ethernet unit's resets; tests/cases/reset_eth
-       and tests/cases/reset_sys with nonzero Ethernet counts
-     - open, fails in the unit testbench with the source as built, top-level
-       cases not run
+     - tests/unit/counters, case sys reset and eth reset alone, whose
+       Ethernet source keeps its value through both resets;
+       tests/cases/reset_eth and tests/cases/reset_sys with nonzero Ethernet
+       counts
+     - fixed in the Ethernet unit after the reviewed version, not rerun in
+       this review
    * - R3-2
      - The 2-bit pre-counters of the frame kinds rest on frames at least 7
        trk cycles apart. A line that toggles every three samples is tracked
