@@ -219,7 +219,8 @@ the test or run that covers it.
        flip-flops in both sides), and derive in the specification that a
        frame takes at least 36 samples, so at most four frame strobes fall
        between two visits. The 7-bit accumulators hold, since 466 trk cycles
-       give at most 104 frames.
+       give at most 104 frames. With kind 5 widened in a copy of the scanner,
+       the same run reads 1,091.
      - receiver, checker and counters on the toggling line after one header
        (format strobes against the kind 5 counter), not yet a committed test
      - open
