@@ -2,7 +2,8 @@ Design review
 =============
 
 The table keeps the faults found in the reviews of the plan, DR-1 to DR-11
-from the first review and R2-1 to R2-4 from the second, each with its fix and
+from the first review and R2-1 to R2-4 from the second, and R3-1 to R3-3 from
+the review of the rebuilt error and occupancy counters, each with its fix and
 the test or run that covers it.
 
 .. list-table::
@@ -182,3 +183,58 @@ the test or run that covers it.
        with a format error.
      - tests/cases/event_number, tests/unit/event_builder
      - passes
+   * - R3-1
+     - An eth reset alone is written while the bad frame count stands at 200.
+       The Ethernet unit cleared its four status counts on the eth reset, and
+       its sys snapshot of them and the dropped request count on a sys reset,
+       while the counters keep their copies. The next turn adds
+       (0 - 200) mod 256 = 56 frames that never arrived, and a sys reset
+       alone adds up to 256 to each count when the snapshot returns. With its
+       Ethernet source cleared as the unit cleared it, the unit testbench
+       reads 1,068 bad frames against 851 after one sys and one eth reset,
+       and the other three counts 263, 468 and 399 too high.
+     - medium
+     - The four status counts, the snapshot register on sys and the dropped
+       count take only the power-on reset, as the Counters section of the
+       specification states. The change is in the Ethernet unit, not the
+       counters.
+     - tests/unit/counters, case sys reset and eth reset alone, whose
+       Ethernet source keeps its value through both resets;
+       tests/cases/reset_eth and tests/cases/reset_sys with nonzero Ethernet
+       counts
+     - fixed in the Ethernet unit after the reviewed version, not rerun in
+       this review
+   * - R3-2
+     - The 2-bit pre-counters of the frame kinds rest on frames at least 7
+       trk cycles apart. A line that toggles every three samples is tracked
+       at three samples a bit, and the receiver delivers a clean flagged frame
+       every 36 samples (4.5 trk cycles). After a header each of these frames
+       is a word assembly error, so the format strobe of the link comes four
+       times within 15 cycles and its pre-counter wraps to zero. With the
+       receiver, checker and counters driven together on this line, 1,091
+       format strobes leave the kind 5 counter at 683. Framing and unrepaired
+       parity strobes on such lines came at least 5 cycles apart.
+     - medium
+     - Widen the pre-counters of kinds 0, 1, 2 and 5 to 3 bits (128
+       flip-flops in both sides), and derive in the specification that a
+       frame takes at least 36 samples, so at most four frame strobes fall
+       between two visits. The 7-bit accumulators hold, since 466 trk cycles
+       give at most 104 frames. With kind 5 widened in a copy of the scanner,
+       the same run reads 1,091.
+     - receiver, checker and counters on the toggling line after one header
+       (format strobes against the kind 5 counter), not yet a committed test
+     - open
+   * - R3-3
+     - A counter clear is written 200 sys cycles into a clear pass. The
+       global counters and the peaks are cleared at once, while the
+       specification clears them when the deferred pass starts, up to 592
+       sys cycles later. A model written from the specification then reads
+       fewer triggers and fragments than the design for every clear that
+       meets a running pass.
+     - low
+     - The specification states that a clear request clears the global
+       counters and peaks at once and the error counters in its pass, as
+       the design does.
+     - tests/unit/counters, case second clear during a pass (its bounds are
+       taken at the request)
+     - open, the specification is unchanged
