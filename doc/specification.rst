@@ -921,13 +921,13 @@ word form a pair, so pair p holds kinds 2p and 2p + 1.
 ====  ==================  ========  ===========  ===========
 Kind  Counts              Source    Pre-counter  Accumulator
 ====  ==================  ========  ===========  ===========
-0     repaired frames     receiver  2            7
-1     unrepaired parity   receiver  2            7
-2     framing errors      receiver  2            7
+0     repaired frames     receiver  3            7
+1     unrepaired parity   receiver  3            7
+2     framing errors      receiver  3            7
 3     first erratic bit   receiver  4            9
       of a trk cycle
 4     losses of lock      receiver  2            7
-5     format errors       checker   2            7
+5     format errors       checker   3            7
 6     maximum words       checker   2            7
 7     input FIFO full     checker   2            7
 8     unlock in event     checker   2            7
@@ -962,10 +962,12 @@ pre-counters. In the next cycle the twelve counts are added to the link's row
 of accumulators, which is held in distributed RAM with one row per link.
 
 Between two visits a pre-counter holds the strobes of 15 cycles. Kinds 3, 13
-and 14 count at most once per trk cycle, at most 15 times, in 4 bits. The
-other kinds count at most once per frame. A frame lasts 150 ns, at least 7
-trk cycles with a phase step and the largest tracked frequency offset, so
-these kinds count at most 3 times, in 2 bits.
+and 14 count at most once per trk cycle, at most 15 times, in 4 bits. Kinds 0
+to 2 and 5 count at most once per frame. The tracker takes at least three
+samples per bit, so a frame lasts at least 36 samples (4.5 trk cycles) on a
+link that toggles every three samples, and these kinds count at most 4 times,
+in 3 bits. Kind 4 needs a clean frame between two losses of lock, and kinds 6
+to 8 and 15 count at most once per event or flush, so 2 bits hold them.
 
 The accumulators are drained by pairs, pairs 0 to 4, 6 and 7 of every link,
 112 in all. The drain goes through the links of pair 0, then those of pair

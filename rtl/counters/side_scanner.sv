@@ -26,6 +26,11 @@ module side_scanner #(
     return kind == 3 || kind == 13 || kind == 14;
   endfunction
 
+  // a link toggling every three samples delivers a frame every 4.5 cycles
+  function automatic bit frame_kind(input int kind);
+    return kind <= 2 || kind == 5;
+  endfunction
+
   // row sequence
   logic [ROW_BITS-1:0] row, visit_row;
   logic [LINKS-1:0]    row_select;
@@ -94,7 +99,7 @@ module side_scanner #(
 
   for (genvar kind = 0; kind < 16; kind++) begin : kinds
     if (side_kind(kind)) begin : counted
-      localparam int EARLY_WIDTH = erratic_kind(kind) ? 4 : 2;
+      localparam int EARLY_WIDTH = erratic_kind(kind) ? 4 : frame_kind(kind) ? 3 : 2;
       localparam int WIDTH       = erratic_kind(kind) ? 9 : 7;
 
       logic [LINKS-1:0][EARLY_WIDTH-1:0] early;

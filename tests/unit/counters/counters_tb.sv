@@ -92,8 +92,10 @@ module counters_tb;
   int builder_mode = 0;
 
   // receiver and checker strobes
-  // the kinds other than erratic fire once per 7 cycles, which is faster
-  // than one frame, and resync cuts once per 11; erratic mode 0 gives one
+  // repaired, parity, framing and format strobes come twice in 9 cycles, a
+  // frame every 36 samples on a link toggling every three samples, the
+  // other kinds other than erratic once per 7 cycles, and resync cuts once
+  // per 11; erratic mode 0 gives one
   // erratic bit per cycle, mode 1 three, the highest rate, and mode 2 walks
   // 0 to 3 per link
   int left_cycle = 0, right_cycle = 0;
@@ -114,7 +116,10 @@ module counters_tb;
       active = track_traffic && !(left && left_held);
       for (int kind = 0; kind < 9; kind++) begin
         bit fire;
-        fire = active && kind != 3 && (cycle + link + 3 * kind) % 7 == 0;
+        if (kind <= 2 || kind == 5)
+          fire = active && (2 * (cycle + link + 3 * kind)) % 9 < 2;
+        else
+          fire = active && kind != 3 && (cycle + link + 3 * kind) % 7 == 0;
         case (kind)
           0: count_repaired[link]   <= fire;
           1: count_parity[link]     <= fire;
