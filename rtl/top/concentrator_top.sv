@@ -521,11 +521,6 @@ module concentrator_top
 
   assign trigger_lost = trigger_write && (!trigger_write_ready || trigger_full);
 
-  // resync cuts are counted once the checkers report them
-  logic [31:0] count_resync_cut;
-
-  assign count_resync_cut = '0;
-
   counters error_counters (
     .system_clock          (system_clock),
     .system_reset          (system_reset),
