@@ -4,9 +4,11 @@ set sources [split [string trim $::env(SOURCES)]]
 set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 
 # DP16KD is declared only in the simulation library, so its declaration is
-# copied from the installed file next to the netlist for each run
+# copied from the installed file next to the netlist for each run. The copy
+# must keep its blackbox attribute, or the instances in the RTL are read as
+# empty modules and flattened away.
 set library [open [file join [exec yosys-config --datdir] ecp5 cells_sim.v]]
-regexp {module DP16KD\(.*?\nendmodule} [read $library] block_ram
+regexp {\(\* blackbox \*\)\nmodule DP16KD\(.*?\nendmodule} [read $library] block_ram
 close $library
 set block_ram_file [file rootname $output].dp16kd.v
 set handle [open $block_ram_file w]
