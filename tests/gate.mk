@@ -1,0 +1,60 @@
+GATE_BUILD := build/gate
+GATE_JSON ?= build/flow/concentrator.json
+GATE_NETLIST := $(GATE_BUILD)/concentrator.v
+GATE_CELLS := $(GATE_BUILD)/cells.v
+GATE_MODEL := $(GATE_BUILD)/model/Vtb_top
+STAGE ?= python3 tools/stage.py
+
+export TMPDIR := /tmp
+
+TB_DEFINES := -DTB_NO_PROBES
+include tests/tb.mk
+
+GATE_FLAGS := $(subst -j 2,-j 4,$(TB_VERILATOR_FLAGS))
+
+# a data bit of link 3 ahead of its input fifo
+GATE_FAULT ?= links[3].check.entry_data[5]
+GATE_FAULT_NETLIST := $(GATE_BUILD)/fault/concentrator.v
+GATE_FAULT_MODEL := $(GATE_BUILD)/fault/model/Vtb_top
+
+.PHONY: gate-netlist gate-model gate-smoke gate-fault
+
+# netlist from the synthesized design
+gate-netlist:
+	$(MAKE) --no-print-directory synth
+	@mkdir -p $(GATE_BUILD)
+	$(STAGE) $(GATE_BUILD)/netlist.key --inputs $(GATE_JSON) --outputs $(GATE_NETLIST) -- \
+	  yosys -q -p "read_json $(GATE_JSON); splitnets; write_verilog -noattr $(GATE_NETLIST)"
+	python3 tools/gate_cells.py $(GATE_NETLIST) sim/primitives $(GATE_CELLS)
+
+# testbench model on a netlist: $(1) netlist, $(2) model directory
+define gate_build
+	@mkdir -p $(2)
+	$(STAGE) $(2)/model.key --inputs $(TB_PRIMITIVES) $(GATE_CELLS) tb/frame_pkg.sv $(1) $(TB_BENCH) --outputs $(2)/Vtb_top -- \
+	  sh -c 'verilator $(GATE_FLAGS) -Mdir $(2) -o Vtb_top $(TB_PRIMITIVES) $(GATE_CELLS) tb/frame_pkg.sv $(1) $(TB_BENCH) \
+	  > $(2)/verilator.log 2>&1 || { tail -n 40 $(2)/verilator.log; exit 1; }'
+endef
+
+gate-model: gate-netlist
+	$(call gate_build,$(GATE_NETLIST),$(GATE_BUILD)/model)
+
+# the case runs where run_case.sh puts it and is then moved beside the model
+gate-smoke: gate-model reference
+	@sh tb/run_case.sh smoke $(GATE_MODEL); status=$$?; \
+	  rm -rf $(GATE_BUILD)/smoke; mv build/tb/cases/smoke $(GATE_BUILD)/smoke; \
+	  if [ $$status -eq 0 ]; then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; fi; \
+	  exit $$status
+
+# the smoke case must fail on a copy of the netlist with one inverted lut,
+# in the compare or in a testbench check but not by a time-out or a missing file
+gate-fault: gate-netlist reference
+	@mkdir -p $(dir $(GATE_FAULT_NETLIST))
+	python3 tools/gate_fault.py $(GATE_NETLIST) $(GATE_FAULT_NETLIST) '$(GATE_FAULT)'
+	$(call gate_build,$(GATE_FAULT_NETLIST),$(GATE_BUILD)/fault/model)
+	@sh tb/run_case.sh smoke $(GATE_FAULT_MODEL) > $(GATE_BUILD)/fault/case.log; status=$$?; cat $(GATE_BUILD)/fault/case.log; \
+	  rm -rf $(GATE_BUILD)/fault/smoke; mv build/tb/cases/smoke $(GATE_BUILD)/fault/smoke; \
+	  if [ $$status -ne 0 ] && grep -Eq '^case smoke: failed, (compare|no pass line|simulation exit status)' $(GATE_BUILD)/fault/case.log; then \
+	    echo "gate fault: caught"; \
+	  else \
+	    echo "gate fault: NOT caught"; exit 1; \
+	  fi
