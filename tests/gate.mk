@@ -1,5 +1,6 @@
 GATE_BUILD := build/gate
 GATE_JSON ?= build/flow/concentrator.json
+GATE_SYNTHESIZED := $(GATE_BUILD)/synthesized.v
 GATE_NETLIST := $(GATE_BUILD)/concentrator.v
 GATE_CELLS := $(GATE_BUILD)/cells.v
 GATE_MODEL := $(GATE_BUILD)/model/Vtb_top
@@ -13,7 +14,7 @@ include tests/tb.mk
 GATE_FLAGS := $(subst -j 2,-j 4,$(TB_VERILATOR_FLAGS))
 
 # a data bit of link 3 ahead of its input fifo
-GATE_FAULT ?= links[3].check.entry_data[5]
+GATE_FAULT ?= links[3].check.entry_data[12]
 GATE_FAULT_NETLIST := $(GATE_BUILD)/fault/concentrator.v
 GATE_FAULT_MODEL := $(GATE_BUILD)/fault/model/Vtb_top
 
@@ -23,9 +24,9 @@ GATE_FAULT_MODEL := $(GATE_BUILD)/fault/model/Vtb_top
 gate-netlist:
 	$(MAKE) --no-print-directory synth
 	@mkdir -p $(GATE_BUILD)
-	$(STAGE) $(GATE_BUILD)/netlist.key --inputs $(GATE_JSON) --outputs $(GATE_NETLIST) -- \
-	  yosys -q -p "read_json $(GATE_JSON); splitnets; write_verilog -noattr $(GATE_NETLIST)"
-	python3 tools/gate_cells.py $(GATE_NETLIST) sim/primitives $(GATE_CELLS)
+	$(STAGE) $(GATE_BUILD)/netlist.key --inputs $(GATE_JSON) --outputs $(GATE_SYNTHESIZED) -- \
+	  yosys -q -p "read_json $(GATE_JSON); splitnets; write_verilog -noattr $(GATE_SYNTHESIZED)"
+	python3 tools/gate_cells.py $(GATE_SYNTHESIZED) sim/primitives $(GATE_CELLS) $(GATE_NETLIST)
 
 # testbench model on a netlist: $(1) netlist, $(2) model directory
 define gate_build

@@ -11,6 +11,8 @@ KEYWORDS = {"wire", "reg", "input", "output", "inout", "assign", "always", "init
 CELL = re.compile(r"^  (\\?[A-Za-z_$][\w$]*)\s+(?:#\(|\\?[^\s(]+\s*\()", re.M)
 MODULE = re.compile(r"^\s*module\s+(\\?[\w$]+)", re.M)
 INCLUDE = re.compile(r'^\s*`include\s+"([^"]+)"', re.M)
+PARAMETER = re.compile(r"\bparameter\s+(?:\[[^]]*\]\s*)?(\w+)\s*=\s*([^,;)\n]+)")
+SETTING = re.compile(r"^    \.(\w+)\((.*)\),?$")
 
 
 def expanded(path, seen):
@@ -37,25 +39,81 @@ def modules(text):
     return found
 
 
+def value(text):
+    text = text.strip()
+    number = re.fullmatch(r"(?:\d+)?'([hdb])([0-9a-fA-F_]+)", text)
+    if number:
+        return int(number.group(2).replace("_", ""), {"h": 16, "d": 10, "b": 2}[number.group(1)])
+    if re.fullmatch(r"\d+", text):
+        return int(text)
+    return text
+
+
+def declared(text):
+    return {name: value(default) for name, default in PARAMETER.findall(text)}
+
+
+def prepared(netlist, project, defaults):
+    # settings that a project model does not declare are dropped when they
+    # equal the installed declaration's default, and are an error otherwise
+    lines = netlist.split("\n")
+    output = []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        match = re.fullmatch(r"  (\w+) #\(", line)
+        if not match or match.group(1) not in project:
+            output.append(line)
+            index += 1
+            continue
+        cell = match.group(1)
+        index += 1
+        kept = []
+        while not lines[index].startswith("  ) "):
+            setting = SETTING.match(lines[index])
+            if not setting:
+                sys.exit(f"gate cells: unparsed line {index + 1}: {lines[index]}")
+            name, text = setting.groups()
+            if name in project[cell]:
+                kept.append(f"    .{name}({text})")
+            elif cell in defaults and defaults[cell].get(name) == value(text):
+                pass
+            else:
+                sys.exit(f"gate cells: {cell} setting {name}={text} on line {index + 1} is not modelled")
+            index += 1
+        if kept:
+            output.append(line)
+            output.append(",\n".join(kept))
+            output.append(lines[index])
+        else:
+            output.append(f"  {cell} {lines[index][4:]}")
+        index += 1
+    return "\n".join(output)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=Path)
     parser.add_argument("primitives", type=Path)
     parser.add_argument("output", type=Path)
+    parser.add_argument("netlist_output", type=Path)
     args = parser.parse_args()
 
     if not args.netlist.is_file():
         sys.exit(f"gate cells: no netlist {args.netlist}")
     datdir = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip())
     libraries = [datdir / "ecp5" / "cells_sim.v", datdir / "simcells.v"]
-    for library in libraries:
+    declarations = datdir / "ecp5" / "cells_bb.v"
+    for library in libraries + [declarations]:
         if not library.is_file():
             sys.exit(f"gate cells: no cell library {library}")
 
     project = {}
+    parameters = {}
     for path in sorted(args.primitives.glob("*.v")):
-        for name in modules(path.read_text()):
+        for name, (text, _) in modules(path.read_text()).items():
             project[name] = path
+            parameters[name] = declared(text)
     installed = {}
     for library in libraries:
         for name, entry in modules(expanded(library, set())).items():
@@ -83,8 +141,19 @@ def main():
     if missing:
         sys.exit("gate cells: no simulation model for " + ", ".join(sorted(missing)))
 
-    args.output.parent.mkdir(parents=True, exist_ok=True)
-    args.output.write_text("\n\n".join(chosen[name] for name in sorted(chosen)) + "\n")
+    defaults = {}
+    for name, (text, _) in modules(declarations.read_text()).items():
+        defaults[name] = declared(text)
+    for name, (text, _) in installed.items():
+        defaults[name] = declared(text)
+
+    # written aside and renamed, so that a build reading the old files never sees half of one
+    netlist = prepared(netlist, {name: parameters[name] for name in used & set(project)}, defaults)
+    for path, text in ((args.output, "\n\n".join(chosen[name] for name in sorted(chosen)) + "\n"),
+                       (args.netlist_output, netlist)):
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.with_name(path.name + ".part").write_text(text)
+        path.with_name(path.name + ".part").replace(path)
     for name in sorted(used):
         source = project[name] if name in project else "installed library"
         print(f"gate cells: {name} from {source}")
