@@ -39,10 +39,8 @@ endef
 gate-model: gate-netlist
 	$(call gate_build,$(GATE_NETLIST),$(GATE_BUILD)/model)
 
-# the case runs where run_case.sh puts it and is then moved beside the model
 gate-smoke: gate-model reference
-	@sh tb/run_case.sh smoke $(GATE_MODEL); status=$$?; \
-	  rm -rf $(GATE_BUILD)/smoke; mv build/tb/cases/smoke $(GATE_BUILD)/smoke; \
+	@sh tools/gate_case.sh $(GATE_MODEL) $(GATE_BUILD)/smoke; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; fi; \
 	  exit $$status
 
@@ -52,8 +50,8 @@ gate-fault: gate-netlist reference
 	@mkdir -p $(dir $(GATE_FAULT_NETLIST))
 	python3 tools/gate_fault.py $(GATE_NETLIST) $(GATE_FAULT_NETLIST) '$(GATE_FAULT)'
 	$(call gate_build,$(GATE_FAULT_NETLIST),$(GATE_BUILD)/fault/model)
-	@sh tb/run_case.sh smoke $(GATE_FAULT_MODEL) > $(GATE_BUILD)/fault/case.log; status=$$?; cat $(GATE_BUILD)/fault/case.log; \
-	  rm -rf $(GATE_BUILD)/fault/smoke; mv build/tb/cases/smoke $(GATE_BUILD)/fault/smoke; \
+	@sh tools/gate_case.sh $(GATE_FAULT_MODEL) $(GATE_BUILD)/fault/smoke > $(GATE_BUILD)/fault/case.log; status=$$?; \
+	  cat $(GATE_BUILD)/fault/case.log; \
 	  if [ $$status -ne 0 ] && grep -Eq '^case smoke: failed, (compare|no pass line|simulation exit status)' $(GATE_BUILD)/fault/case.log; then \
 	    echo "gate fault: caught"; \
 	  else \
