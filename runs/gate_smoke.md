@@ -14,7 +14,7 @@ The models of LUT4, TRELLIS_FF, CCU2C (with LUT2), PFUMX, L6MUX21 and TRELLIS_DP
 
 ## Results
 
-The netlist was synthesized from the sources at commit 9b2a2ff, whose RTL is that of the trial merge fdee877. The smoke case passed on it with every datagram and all 416 counters equal to the reference model:
+The netlist was synthesized from the sources at commit 9b2a2ff, whose RTL is that of the trial merge fdee877, and the target was run as of commit 10f53cc, before the case lock was added. The smoke case passed on it with every datagram and all 416 counters equal to the reference model:
 
     tb: 8 data datagrams delivered, 0 errors, 624.219 us simulated
     - Verilator: $finish at 624us; walltime 54.074 s; speed 11.547 us/s
