@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 RUN     := $(BUILD)/$(DESIGN)_seed$(SEED)
 NETLIST := $(BUILD)/$(DESIGN).json
 
-.PHONY: all synth pnr pack picture timing-check release-pnr smoke ooc ooc-sdram pins pins-check primitives test lint lint-slang \
+.PHONY: all synth pnr pack picture timing-check release-pnr release smoke ooc ooc-sdram pins pins-check primitives test lint lint-slang \
   units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram \
   ci-pnr ports-check docs-check planted
 
@@ -62,6 +62,14 @@ release-pnr: synth
 
 release-seed-%:
 	$(MAKE) SEED=$* timing-check
+
+# every full-size result from the committed files, outside continuous integration
+release: release-pnr pack picture
+	$(MAKE) -f tests/tb.mk tb-cases TB_PARALLEL=4
+	$(MAKE) -f tests/tb.mk tb-icarus
+	$(MAKE) -f tests/coverage.mk tb-coverage
+	$(MAKE) -f tests/gate.mk gate-smoke gate-fault
+	$(MAKE) model
 
 # flow check on the clock and input infrastructure alone
 smoke:
