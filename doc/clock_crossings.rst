@@ -52,6 +52,7 @@ osc      trk_r    reset
 osc      sclk_l   reset
 osc      sclk_r   reset
 osc      eth      reset
+osc      rx       reset
 osc      sdr      reset
 sys      osc      two-flop reset request toggles
 sys      eth      Gray FIFO, fragment buffer and reply FIFOs, quasi-static
@@ -59,7 +60,8 @@ sys      eth      Gray FIFO, fragment buffer and reply FIFOs, quasi-static
 eth      sys      Gray FIFO, fragment buffer read side and request FIFO,
                   quasi-static status counts, reset of the counters' view
 eth      rx       reset, Gray FIFO read pointer of the receive FIFO
-rx       eth      Gray FIFO, receive FIFO
+rx       eth      Gray FIFO, receive FIFO, two-flop ready flag of its read
+                  side
 sys      sdr      Gray FIFO, spy FIFO and aperture command FIFO, two-flop
                   playback enable, quasi-static spy and playback settings
 sdr      sys      Gray FIFO, read-ahead FIFO of the aperture, quasi-static

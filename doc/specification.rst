@@ -1076,15 +1076,16 @@ between two readings. Each count is kept in the domain that detects its
 events, and the counts, the handshake that carries the eth counts to sys and
 its copy on sys take only the power-on reset. A reset of sys, eth or rx alone
 therefore neither drops a counted event nor steps a value, and a reading
-differs from the one before by the events in between. The receive side of the
-unit is reset with eth, so an rx reset acts as an eth reset here.
+differs from the one before by the events in between. The receive side is
+reset by an eth reset and by an rx reset, and an rx reset touches nothing
+else.
 
 ====================  ======  ==============================================
 Count                 Domain  An event that arrives during a reset
 ====================  ======  ==============================================
-bad frames            eth     A frame in the receive path at an eth reset is
-                              lost with it and not counted. A sys reset does
-                              not touch the count.
+bad frames            eth     A frame in the receive path at an eth or rx
+                              reset is lost with it and not counted. A sys
+                              reset does not touch the count.
 malformed requests    eth     as for bad frames
 and requests without
 receive room
@@ -1092,8 +1093,8 @@ requests dropped for  sys     A request in the request buffer at a sys reset
 lack of staging room          is lost without a count, since it was never
                               refused. An eth reset does not touch the count.
 ignored messages      eth     An acknowledgement or resend request arriving
-                              during an eth reset is lost with the receive
-                              path and not counted.
+                              during an eth or rx reset is lost with the
+                              receive path and not counted.
 retransmissions       eth     No resend is selected during an eth reset. A
                               resend selected before a sys reset is counted
                               even when the reset spoils its frame.
@@ -1372,8 +1373,12 @@ eth             transmit MAC, sender, resend window,       the builder drops the
                                                            Sequence numbers restart at zero.
                                                            Replies not yet sent are lost
 rx              receive MAC, frame checks, receive         frames arriving during the reset are
-                buffers                                    lost. A lost acknowledgement is recovered
-                                                           by the retransmit timer
+                buffers                                    lost, and a frame that the frame checks
+                                                           hold when it starts is dropped without a
+                                                           count. A lost acknowledgement is
+                                                           recovered by the retransmit timer.
+                                                           Sequence numbers, the sender and the
+                                                           resend window are kept
 sdr             SDRAM controller, spy writer, playback     spy and playback stop. The SDRAM is
                 reader, spy FIFO                           initialized again, and aperture accesses
                                                            wait until it is ready. Words already

@@ -4,6 +4,7 @@ module ethernet #(
   input  logic        ethernet_clock,
   input  logic        ethernet_clock_shifted,
   input  logic        ethernet_reset,
+  input  logic        receive_reset_request,
   input  logic        power_reset,
 
   output logic        rgmii_txc,
@@ -75,9 +76,10 @@ module ethernet #(
   logic [4:0] receive_used;
   logic [8:0] receive_entry;
   logic [8:0] entry;
-  logic       entry_valid, entry_read;
+  logic       entry_valid, entry_read, receive_open, receive_open_seen;
 
-  reset_sync receive_reset_sync (.clock(rgmii_rxc), .reset_in(ethernet_reset), .reset_out(receive_reset));
+  reset_sync receive_reset_sync (
+    .clock(rgmii_rxc), .reset_in(ethernet_reset || receive_reset_request), .reset_out(receive_reset));
 
   always_ff @(posedge rgmii_rxc or posedge receive_reset) begin
     if (receive_reset) receive_room <= 1'b0;
@@ -97,9 +99,13 @@ module ethernet #(
   async_fifo #(.WIDTH(9), .ADDR_BITS(4)) receive_fifo (
     .write_clock(rgmii_rxc), .write_reset(receive_reset), .write_ready(receive_ready),
     .write_enable(receive_write), .write_data(receive_entry), .write_full(), .write_count(receive_used),
-    .read_clock(ethernet_clock), .read_reset(ethernet_reset), .read_ready(),
+    .read_clock(ethernet_clock), .read_reset(ethernet_reset), .read_ready(receive_open),
     .read_enable(entry_read), .read_data(entry), .read_valid(entry_valid), .read_count());
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // an rx reset clears the read side at once, so the parser drops the frame
+  // it holds while the reset is seen and reads again only after that
+  sync_bits receive_open_sync (.clock(ethernet_clock), .reset(ethernet_reset), .d(receive_open), .q(receive_open_seen));
 
   logic        arp_request;
   logic [47:0] arp_mac;
@@ -114,7 +120,8 @@ module ethernet #(
 
   packet_receive parser (
     .ethernet_clock(ethernet_clock), .ethernet_reset(ethernet_reset),
-    .entry(entry), .entry_valid(entry_valid), .entry_read(entry_read),
+    .entry(entry), .entry_valid(entry_valid && receive_open_seen), .entry_read(entry_read),
+    .entry_cut(!receive_open_seen),
     .device_mac(local_mac), .device_ip(local_ip), .device_port(local_port),
     .arp_request(arp_request), .arp_mac(arp_mac), .arp_ip(arp_ip),
     .acknowledge(acknowledge), .resend(resend), .number(number),

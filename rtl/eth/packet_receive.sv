@@ -5,6 +5,7 @@ module packet_receive (
   input  logic [8:0]  entry,
   input  logic        entry_valid,
   output logic        entry_read,
+  input  logic        entry_cut,
 
   input  logic [47:0] device_mac,
   input  logic [31:0] device_ip,
@@ -61,6 +62,12 @@ module packet_receive (
       end
       if (entry_valid && entry[8])
         position <= '0;
+
+      if (entry_cut) begin
+        byte_valid <= 1'b0;
+        end_valid  <= 1'b0;
+        position   <= '0;
+      end
     end
   end
 
@@ -88,8 +95,8 @@ module packet_receive (
       header_word    <= 1'b0;
       in_operations  <= 1'b0;
     end else begin
-      check_valid    <= byte_valid;
-      check_end      <= end_valid;
+      check_valid    <= byte_valid && !entry_cut;
+      check_end      <= end_valid && !entry_cut;
       check_good     <= end_good;
       check_position <= byte_position;
       at             <= byte_position < 11'd64 ? 64'd1 << byte_position[5:0] : '0;
@@ -336,6 +343,17 @@ module packet_receive (
 
         if (check_good && !rejected && kind == KIND_ARP && frame_bytes >= 11'd42)
           arp_request <= 1'b1;
+      end
+
+      // frame cut by an rx reset, dropped without a count
+      if (entry_cut && !check_end) begin
+        kind         <= KIND_NONE;
+        rejected     <= 1'b0;
+        malformed    <= 1'b0;
+        started      <= 1'b0;
+        stage_start  <= 1'b0;
+        stage_write  <= 1'b0;
+        stage_abort  <= started;
       end
     end
   end

@@ -33,6 +33,7 @@ module ethernet_tb;
   // clocks
   logic ethernet_clock = 1'b0, ethernet_clock_shifted = 1'b0, system_clock = 1'b0, receive_clock = 1'b0;
   logic ethernet_reset = 1'b1, system_reset = 1'b1, power_reset = 1'b1;
+  logic receive_reset_request = 1'b0;
 
   always #4 ethernet_clock = ~ethernet_clock;
   initial begin
@@ -65,6 +66,7 @@ module ethernet_tb;
 
   ethernet #(.FIRST_SEQUENCE(FIRST)) device (
     .ethernet_clock(ethernet_clock), .ethernet_clock_shifted(ethernet_clock_shifted), .ethernet_reset(ethernet_reset),
+    .receive_reset_request(receive_reset_request),
     .power_reset(power_reset), .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxc(receive_clock), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
     .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
@@ -1174,6 +1176,43 @@ module ethernet_tb;
       $display("%t cut %0d datagrams, %0d spoiled frames", $realtime, dropped.size(), spoiled_frames);
     end
     step_result("sys reset in mid-datagram", errors_before);
+
+    // an rx reset in mid-request and mid-traffic: the cut request is dropped,
+    // the next one is served, and data goes on without a restart
+    errors_before = errors;
+    begin
+      int first;
+      logic [31:0] counts_before;
+      operations_t long_operations;
+      settle(2000);
+      first = offer_limit;
+      counts_before = status_counts;
+      acknowledge_every = 1;
+      offer_limit = first + 40;
+      wait (highest_sent >= first + 3);
+      for (int i = 0; i < 48; i++)
+        long_operations.push_back('{OP_READ, 8'd0, 16'(16'h0400 + i), 32'h0});
+      reply_source[16'h0e01] = {HOST_MAC, HOST_IP, HOST_PORT};
+      phy_queue(udp_frame(request_payload(16'h0e01, long_operations), normal_options()));
+      @(posedge device.parser.stage_start);
+      ethernet_cycles(40);
+      #1 receive_reset_request = 1'b1;
+      ethernet_cycles(320);
+      #1 receive_reset_request = 1'b0;
+      operations = {};
+      operations.push_back('{OP_READ, 8'd0, 16'h0302, 32'h0});
+      operations.push_back('{OP_WRITE, 8'd0, 16'h0303, 32'h5a5a_0e02});
+      register_exchange(16'h0e02, operations);
+      wait_delivered(offer_limit - dropped.size(), 2000000);
+      flush_acknowledge();
+      settle(4000);
+      foreach (replies[i])
+        if (replies[i].tag == 16'h0e01)
+          error("reply to the request cut by the rx reset");
+      if (status_counts[15:0] != counts_before[15:0])
+        error($sformatf("counts moved across the rx reset: %h, before %h", status_counts, counts_before));
+    end
+    step_result("rx reset in mid-request", errors_before);
 
     // a reset written by register starts only after its reply has been sent,
     // and neither reset changes a status count
