@@ -56,7 +56,8 @@ osc      rx       reset
 osc      sdr      reset
 sys      osc      two-flop reset request toggles
 sys      eth      Gray FIFO, fragment buffer and reply FIFOs, quasi-static
-                  addresses and settings
+                  addresses and settings, two-flop running flag of the
+                  register bridge
 eth      sys      Gray FIFO, fragment buffer read side and request FIFO,
                   quasi-static status counts, reset of the counters' view
 eth      rx       reset, Gray FIFO read pointer of the receive FIFO

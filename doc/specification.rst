@@ -1347,6 +1347,16 @@ arrive while sys is in reset are dropped without a reply. A request in the
 first cycle after a reset ends waits until the FIFO ports are ready and is
 then served.
 
+The Ethernet unit sees the end of a sys reset through a two-flop synchronizer,
+a few eth cycles late. While the request FIFO is in reset it holds up to 8
+entries of the request last started and sends them on once both ports are
+ready. A request whose start has been held for 8 eth cycles of the sys reset
+as the unit sees it is dropped, without a reply or a count. The unit testbench
+serves every request whose header is checked from 7 eth cycles before the end
+of a sys reset onwards, holding at most 6 entries, and sees every earlier one
+dropped. A request that outgrows the held entries loses words and is refused
+on sys by its word count.
+
 ==============  =========================================  ==========================================
 Domain          Its reset alone clears                     The other domains see
 ==============  =========================================  ==========================================

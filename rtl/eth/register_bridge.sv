@@ -64,7 +64,67 @@ module register_bridge (
         entry_data <= {ENTRY_ABORT, 32'd0};
       else
         entry_data <= {ENTRY_WORD, stage_data};
-      stage_room <= request_ready && request_used <= 5'd8;
+      stage_room <= !request_ready || request_used <= 5'd8;
+    end
+  end
+
+  // entries held while the request fifo is in reset
+  // the eth side sees the end of a sys reset only through a synchronizer, so a
+  // request started up to 8 eth cycles before it sees the end is kept and sent
+  // on once the fifo is ready, and one started earlier is dropped with the
+  // reset. A request that outgrows the 8 entries loses words and is then
+  // refused on sys by its word count.
+  localparam logic [3:0] WAITING_AGE = 4'd8;
+
+  logic        system_running, system_running_seen;
+  logic [33:0] waiting [8];
+  logic [3:0]  waiting_count, waiting_age;
+  logic        waiting_start, waiting_push, waiting_pop, request_write;
+  logic [33:0] request_entry;
+
+  always_ff @(posedge system_clock or posedge system_reset) begin
+    if (system_reset) system_running <= 1'b0;
+    else              system_running <= 1'b1;
+  end
+
+  sync_bits system_running_sync (
+    .clock(ethernet_clock), .reset(ethernet_reset), .d(system_running), .q(system_running_seen));
+
+  assign waiting_start = entry_write && !request_ready && entry_data[33:32] == ENTRY_START;
+  assign waiting_pop   = request_ready && waiting_count != '0;
+  assign waiting_push  = entry_write && (!request_ready || waiting_count != '0) &&
+                         (waiting_pop || waiting_count != 4'd8);
+  assign request_write = waiting_pop || (entry_write && request_ready && waiting_count == '0);
+  assign request_entry = waiting_pop ? waiting[0] : entry_data;
+
+  always_ff @(posedge ethernet_clock) begin
+    if (waiting_pop)
+      for (int i = 0; i < 7; i++)
+        waiting[i] <= waiting[i + 1];
+    if (waiting_start)
+      waiting[0] <= entry_data;
+    else if (waiting_push)
+      waiting[3'(waiting_count - {3'd0, waiting_pop})] <= entry_data;
+  end
+
+  always_ff @(posedge ethernet_clock or posedge ethernet_reset) begin
+    if (ethernet_reset) begin
+      waiting_count <= '0;
+      waiting_age   <= '0;
+    end else begin
+      if (waiting_start)
+        waiting_age <= '0;
+      else if (!system_running_seen && waiting_age != WAITING_AGE)
+        waiting_age <= waiting_age + 1'b1;
+
+      if (waiting_start)
+        waiting_count <= 4'd1;
+      else if (!system_running_seen && waiting_age == WAITING_AGE)
+        waiting_count <= '0;
+      else if (waiting_push && !waiting_pop)
+        waiting_count <= waiting_count + 1'b1;
+      else if (waiting_pop && !waiting_push)
+        waiting_count <= waiting_count - 1'b1;
     end
   end
 
@@ -80,7 +140,7 @@ module register_bridge (
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(34), .ADDR_BITS(4)) request_fifo (
     .write_clock(ethernet_clock), .write_reset(ethernet_reset), .write_ready(request_ready),
-    .write_enable(entry_write), .write_data(entry_data), .write_full(), .write_count(request_used),
+    .write_enable(request_write), .write_data(request_entry), .write_full(), .write_count(request_used),
     .read_clock(system_clock), .read_reset(system_reset), .read_ready(request_available),
     .read_enable(request_valid), .read_data(request_data), .read_valid(request_valid), .read_count());
 

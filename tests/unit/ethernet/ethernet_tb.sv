@@ -726,6 +726,18 @@ module ethernet_tb;
     end
   end
 
+  // the cycle in which the parser decides on a request, and the most entries
+  // held back for the request fifo
+  realtime decision_at = 0;
+  int      waiting_most = 0;
+
+  always @(negedge ethernet_clock) begin
+    if (device.parser.check_valid && device.parser.at[49] && device.parser.kind == 3'd2)
+      decision_at = $realtime + 4.0;
+    if (int'(device.registers.waiting_count) > waiting_most)
+      waiting_most = int'(device.registers.waiting_count);
+  end
+
   // test steps
   task automatic ethernet_cycles(input int count);
     repeat (count) @(posedge ethernet_clock);
@@ -1213,6 +1225,64 @@ module ethernet_tb;
         error($sformatf("counts moved across the rx reset: %h, before %h", status_counts, counts_before));
     end
     step_result("rx reset in mid-request", errors_before);
+
+    // a request reaching the staging in the first cycles after a sys reset
+    // ends waits for the request fifo and is then served, and one well inside
+    // the reset is dropped
+    errors_before = errors;
+    begin
+      int latency, decided;
+      realtime queued, released;
+      operations = {};
+      operations.push_back('{OP_READ,  8'd0, 16'h0304, 32'h0});
+      operations.push_back('{OP_WRITE, 8'd0, 16'h0305, 32'h0});
+      reply_source[16'h0e20] = {HOST_MAC, HOST_IP, HOST_PORT};
+      settle(2000);
+      @(posedge ethernet_clock);
+      queued = $realtime;
+      phy_queue(udp_frame(request_payload(16'h0e20, operations), normal_options()));
+      wait (decision_at > queued);
+      latency = int'((decision_at - queued) / 8.0);
+      wait_reply(16'h0e20, reply);
+      for (int target = -24; target <= 16; target++) begin
+        logic [15:0] tag = 16'h0e40 + 16'(target);
+        reply_source[tag] = {HOST_MAC, HOST_IP, HOST_PORT};
+        operations[1].data = 32'h0e00_0000 + 32'(target);
+        settle(400);
+        @(posedge system_clock);
+        #1 system_reset = 1'b1;
+        @(posedge ethernet_clock);
+        queued = $realtime;
+        phy_queue(udp_frame(request_payload(tag, operations), normal_options()));
+        ethernet_cycles(latency - target);
+        #1 system_reset = 1'b0;
+        released = $realtime;
+        wait (decision_at > queued);
+        decided = int'((decision_at - released + 1.0) / 8.0);
+        reply.body.delete();
+        for (int waited = 0; waited < 6000 && reply.body.size() == 0; waited++) begin
+          foreach (replies[i])
+            if (replies[i].tag == tag) begin
+              reply = replies[i];
+              replies.delete(i);
+              break;
+            end
+          ethernet_cycles(1);
+        end
+        if (reply.body.size() != 0) begin
+          check_reply(reply, operations, tag);
+        end else if (decided >= 1)
+          error($sformatf("request checked %0d eth cycles after the sys reset was dropped", decided));
+        if (decided <= -12 && (reply.body.size() != 0 || registers[16'h0305] == operations[1].data))
+          error($sformatf("request checked %0d eth cycles before the end of the sys reset was served", -decided));
+        $display("%t request checked %0d eth cycles after the sys reset: %s", $realtime, decided,
+                 reply.body.size() != 0 ? "served" : "dropped");
+      end
+      $display("%t at most %0d request entries held", $realtime, waiting_most);
+      if (waiting_most >= 8)
+        error("the held request entries reached the limit");
+    end
+    step_result("request at the end of a sys reset", errors_before);
 
     // a reset written by register starts only after its reply has been sent,
     // and neither reset changes a status count
