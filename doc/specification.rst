@@ -1351,11 +1351,11 @@ The Ethernet unit sees the end of a sys reset through a two-flop synchronizer,
 a few eth cycles late. While the request FIFO is in reset it holds up to 8
 entries of the request last started and sends them on once both ports are
 ready. A request whose start has been held for 8 eth cycles of the sys reset
-as the unit sees it is dropped, without a reply or a count. The unit testbench
-serves every request whose header is checked from 7 eth cycles before the end
-of a sys reset onwards, holding at most 6 entries, and sees every earlier one
-dropped. A request that outgrows the held entries loses words and is refused
-on sys by its word count.
+as the unit sees it is dropped, without a reply or a count. In the unit
+testbench case "request at the end of a sys reset" every request whose header
+is checked from 7 eth cycles before the end of the reset onwards is served,
+with at most 6 entries held, and every earlier one is dropped. A request that
+outgrows the held entries loses words and is refused on sys by its word count.
 
 ==============  =========================================  ==========================================
 Domain          Its reset alone clears                     The other domains see

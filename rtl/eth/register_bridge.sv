@@ -69,11 +69,10 @@ module register_bridge (
   end
 
   // entries held while the request fifo is in reset
-  // the eth side sees the end of a sys reset only through a synchronizer, so a
-  // request started up to 8 eth cycles before it sees the end is kept and sent
-  // on once the fifo is ready, and one started earlier is dropped with the
-  // reset. A request that outgrows the 8 entries loses words and is then
-  // refused on sys by its word count.
+  // the end of a sys reset is seen here a few cycles late, so a request
+  // started up to 8 cycles before that is kept and an older one is dropped.
+  // A request that outgrows the 8 entries loses words and is refused on sys
+  // by its word count.
   localparam logic [3:0] WAITING_AGE = 4'd8;
 
   logic        system_running, system_running_seen;
