@@ -348,7 +348,7 @@ module event_builder
   end
 
   // link visit
-  logic [31:0] pending, fresh, blocked_commanded;
+  logic [31:0] pending, fresh, blocked_commanded, report_only;
   logic [4:0]  following;
   logic        visiting, timer_expired, credit_zero, copying, truncate_pending, copy_closed;
   logic [19:0] wait_timer, credit, credit_gain, credit_start;
@@ -377,7 +377,9 @@ module event_builder
     end else begin
       current_status <= status_seen[current];
       current_head   <= event_number[7:0] + value_seen[current][7:0];
-      current_skip   <= blocked_seen[current] || !enable_seen[current];
+      // a link visited only for its report stays skipped after it, even
+      // when it rejoins while the fragment is built
+      current_skip   <= blocked_seen[current] || !enable_seen[current] || report_only[current];
       current_beyond <= value_seen[current][8:0] > trigger_count_seen;
       current_report <= report_seen[current];
       credit_start   <= credit_gain;
@@ -616,6 +618,7 @@ module event_builder
       current           <= '0;
       fresh             <= '1;
       blocked_commanded <= '0;
+      report_only       <= '0;
       visiting          <= 1'b0;
       current_known     <= 1'b0;
       wait_timer        <= '0;
@@ -655,6 +658,7 @@ module event_builder
         current           <= lowest((enable_seen & ~blocked_seen) | report_seen);
         fresh             <= fresh | ~(enable_seen & ~blocked_seen);
         blocked_commanded <= '0;
+        report_only       <= report_seen & ~(enable_seen & ~blocked_seen);
       end else if (resolve) begin
         pending[current] <= 1'b0;
         current          <= following;

@@ -533,6 +533,49 @@
     finish_scenario("dropped");
   endtask
 
+  task automatic scenario_report_rejoin;
+    int header;
+    restart();
+    link_timeout = 20'd200;
+    for (int i = 0; i < LINKS; i++)
+      if (i != 12)
+        put_event(i, 500, 2, 1'b0, 1'b0);
+    put_trigger(500);
+    wait_fragments(1);
+    put_event(12, 900, 1, 1'b1, 1'b0, -1, ERR_MAX_WORDS);
+    wait_cycles(100);
+
+    // link 12 is visited for its report only and rejoins on event 501 while
+    // the long events of links 0 to 11 are copied, so it must stay skipped
+    for (int i = 0; i < LINKS; i++)
+      if (i != 12)
+        put_event(i, 501, i < 12 ? 20 : 2, 1'b0, 1'b0);
+    header = spy_count;
+    put_trigger(501);
+    while (spy_count < header + 2)
+      wait_cycles(1);
+    put_event(12, 501, 1, 1'b0, 1'b0);
+    wait_fragments(2);
+    for (int i = 0; i < LINKS; i++)
+      put_event(i, 502, 2, 1'b0, 1'b0);
+    put_trigger(502);
+    wait_fragments(3);
+
+    expect_fragment(0, 500, 32'd1 << 12);
+    expect_fragment(1, 501);
+    expect_fragment(2, 502);
+    expect_link(0, 12, -1, ERR_TIMEOUT);
+    expect_link(1, 12, -1, 0, -1, dropped(ERR_MAX_WORDS, 1, 900));
+    for (int i = 0; i < LINKS; i++) begin
+      if (i != 12) begin
+        expect_link(0, i, 500);
+        expect_link(1, i, 501);
+      end
+      expect_link(2, i, 502);
+    end
+    finish_scenario("report rejoin");
+  endtask
+
   // cycles the builder spends waiting on the reactive link
   int reactive_wait = 0;
 
@@ -607,5 +650,6 @@
     if (name == "all" || name == "back_pressure") scenario_back_pressure();
     if (name == "all" || name == "ethernet_reset") scenario_ethernet_reset();
     if (name == "all" || name == "dropped")      scenario_dropped();
+    if (name == "all" || name == "report_rejoin") scenario_report_rejoin();
     if (name == "all" || name == "rate")         scenario_rate();
   endtask
