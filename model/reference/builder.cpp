@@ -107,7 +107,45 @@ void Builder::note_dropped(int link, const LinkEvent& event, Corners when) {
   dropped_[link].push_back(dropped);
 }
 
-// events removed before the trigger was taken are reported in its fragment, later ones in the next
+// the read side removes a stale head as soon as it shows, so one that shows before the builder reaches the
+// link is removed before the visit and counts for this fragment's code 11 word
+void Builder::drop_stale_before(size_t fragment, int link, Corners reach) {
+  LinkState& state = state_[link];
+  const auto& queue = events_[link];
+  uint32_t trigger = triggers_[trigger_].event & 0xfff;
+  while (state.head < queue.size() && stale((queue[state.head].number - trigger) & 0xfff)) {
+    const LinkEvent& event = queue[state.head];
+    Corners shown = visible(event);
+    bool early = true, late = true;
+    for (int variant = 0; variant < 4; ++variant) {
+      int corner = variant / 2;
+      double when = shown[corner] + (variant % 2 ? timing_.guard : -timing_.guard);
+      if (when < reach[corner]) late = false;
+      else early = false;
+    }
+    if (late || event.block) break;
+    if (!early && event.error) {
+      const ObservedFragment* observed = observation(fragment);
+      int observed_choice = -1;
+      if (observed && dropped_[link].empty()) observed_choice = observed->sections[link].dropped ? 1 : 0;
+      else if (!dropped_[link].empty())
+        problems.push_back("the count of the code 11 word of link " + std::to_string(link) + " in fragment " +
+                           std::to_string(fragment) + " depends on timing");
+      int choice = decide(fragment, link, "stale error event before the visit", {"after", "before"}, false, 1,
+                          observed_choice);
+      if (choice == 0) break;
+    }
+    Corners taken = both(std::min(shown[0], reach[0] - 1.0), std::min(shown[1], reach[1] - 1.0));
+    ++stale_dropped[link];
+    trace.push_back("fragment " + std::to_string(fragment) + " link " + std::to_string(link) + ": stale " +
+                    std::to_string(event.number) + " before the visit");
+    note_dropped(link, event, taken);
+    remove(link, taken);
+  }
+}
+
+// events removed before the trigger was taken, or for a visited link before the builder reaches it, are
+// reported in this fragment, later ones in the next
 void Builder::report_dropped(size_t fragment, int link, Corners pop) {
   auto& list = dropped_[link];
   if (list.empty()) return;
@@ -604,7 +642,9 @@ void Builder::run() {
              windows_[next_window].end_high < std::min(time[0], time[1]))
         apply_window(windows_[next_window++]);
       size_t before = words.size();
-      report_dropped(fragment, link, pop);
+      bool visited = ((registers_.link_enable >> link) & 1) && !state_[link].blocked;
+      if (visited) drop_stale_before(fragment, link, time);
+      report_dropped(fragment, link, visited ? time : pop);
       if (((registers_.link_enable >> link) & 1) && state_[link].blocked)
         trace.push_back("fragment " + std::to_string(fragment) + " link " + std::to_string(link) + ": blocked");
       else if ((registers_.link_enable >> link) & 1)

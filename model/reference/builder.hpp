@@ -106,6 +106,7 @@ class Builder {
   size_t next_kept(size_t trigger) const;
   void note_dropped(int link, const LinkEvent& event, Corners when);
   void report_dropped(size_t fragment, int link, Corners pop);
+  void drop_stale_before(size_t fragment, int link, Corners reach);
   void apply_window(const Window& window);
   void flush_cut(size_t fragment, const Window& window, size_t section_end);
   bool newest_event(double time, int corner, uint32_t& event) const;

@@ -783,6 +783,36 @@ void test_beyond() {
          "beyond counters");
 }
 
+void test_stale_before_visit() {
+  // link 1 shows a stale error event while the builder still waits on link 0 for event 1
+  BuilderBench bench;
+  bench.registers.link_enable = 0x3;
+  bench.registers.link_timeout = 3000;
+  bench.trigger(1.0);
+  bench.trigger(30.0);
+  bench.event(0, 1, 12.0);
+  bench.event(1, 4000, 4.0, true);
+  bench.event(1, 1, 5.0);
+  bench.event(0, 2, 32.0);
+  bench.event(1, 2, 32.0);
+  Builder builder(bench.registers, bench.timing, bench.triggers, bench.events, nullptr);
+  builder.run();
+  auto& events = bench.events;
+
+  std::vector<uint32_t> body = events[0][0].words;
+  body.push_back(error_word(1, error_dropped, 0x01, 4000));
+  body.insert(body.end(), events[1][1].words.begin(), events[1][1].words.end());
+  auto expected = fragment_words(bench.triggers, 0, body);
+  expect(bench.values(builder, 0) == expected, "stale error event removed before the visit is reported in its fragment",
+         hex_list(bench.values(builder, 0)));
+
+  body = events[0][1].words;
+  body.insert(body.end(), events[1][2].words.begin(), events[1][2].words.end());
+  expected = fragment_words(bench.triggers, 1, body);
+  expect(bench.values(builder, 1) == expected, "no second code 11 word", hex_list(bench.values(builder, 1)));
+  expect(builder.stale_dropped[1] == 1 && builder.decisions.empty(), "one certain stale removal");
+}
+
 void test_package(const std::string& path) {
   std::ifstream input(path);
   expect(bool(input), "package readable", path);
@@ -953,6 +983,7 @@ int main(int argc, char** argv) {
   test_trigger_decoder();
   test_rejoin();
   test_beyond();
+  test_stale_before_visit();
   test_spy_modes();
   test_playback_pass();
   test_package(argc > 1 ? argv[1] : "rtl/common/daq_pkg.sv");

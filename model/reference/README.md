@@ -164,7 +164,7 @@ A decision on which all evaluations agree is predicted. The others are listed in
 | input FIFO above ALMOST_FULL | warning words of kind 1 |
 | trigger FIFO above TRIGGER_WARN | warning word of kind 2 |
 | word of a fragment at which a flush cuts it | length of that fragment in the log |
-| an error event dropped just before or after a trigger was taken | code 11 word of that link |
+| an error event dropped just before or after a trigger was taken, or a stale error event shown just before or after the builder reached its link | code 11 word of that link |
 
 The trigger FIFO occupancy in fragment header 1 and the value of a kind 2 warning are never taken as a whole from the log. They are predicted as a range over both corners, and the compare tool checks only that the observed value lies in it. Every other field is predicted exactly.
 
@@ -231,7 +231,7 @@ The actions and the resync broadcasts give each flush and each reset of one doma
 | rx | no effect on the data |
 | sdr | no effect on the live data, the capture cut and the playback ended (see Spy and playback) |
 
-An error event that a read side removes without copying it (stale, beyond, or removed while its link is blocked) is reported by a code 11 word in the place of its link in the first fragment whose trigger is taken after the removal. The word counts the events since the last such word, up to 15, and carries the first error code and event number of the first of them.
+An error event that a read side removes without copying it (stale, beyond, or removed while its link is blocked) is reported by a code 11 word in the place of its link. A blocked or disabled link reports it in the first fragment whose trigger is taken after the removal, and any other link in the first fragment whose builder reaches the link after the removal. A stale head that shows before the builder reaches its link is therefore removed, and reported, before the visit. The word counts the events since the last such word, up to 15, and carries the first error code and event number of the first of them.
 
 The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side, a sys or eth reset that may meet a fragment or a datagram in flight, a flush inside a visit that has written error words, a counter clear or a change of a builder setting during the stream. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
 
