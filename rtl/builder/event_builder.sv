@@ -727,8 +727,10 @@ module event_builder
       endcase
 
       // copy
+      // the next copy can start in the cycle the last one returns, so the
+      // select is rewritten whole to release the link that has finished
       if (start_copy) begin
-        select[current] <= 1'b1;
+        select          <= 32'd1 << current;
         copying         <= 1'b1;
         copy_words      <= '0;
         copy_closed     <= 1'b0;

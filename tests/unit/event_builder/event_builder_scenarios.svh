@@ -576,6 +576,32 @@
     finish_scenario("report rejoin");
   endtask
 
+  task automatic scenario_block_in_fragment;
+    restart();
+    link_timeout = 20'd200;
+
+    // link 8 is blocked by the event it copies and must remove its clean
+    // event 601 while the links after it are copied
+    put_event(8, 600, 2, 1'b1, 1'b1);
+    put_event(8, 601, 2, 1'b0, 1'b0);
+    for (int i = 0; i < LINKS; i++)
+      if (i != 8) begin
+        put_event(i, 600, i > 8 ? 20 : 2, 1'b0, 1'b0);
+        put_event(i, 601, 2, 1'b0, 1'b0);
+      end
+    put_trigger(600);
+    put_trigger(601);
+    wait_fragments(2);
+
+    expect_fragment(0, 600);
+    for (int i = 0; i < LINKS; i++)
+      expect_link(0, i, 600);
+    for (int i = 0; i < LINKS; i++)
+      if (i != 8)
+        expect_link(1, i, 601);
+    finish_scenario("block in fragment");
+  endtask
+
   // cycles the builder spends waiting on the reactive link
   int reactive_wait = 0;
 
@@ -651,5 +677,6 @@
     if (name == "all" || name == "ethernet_reset") scenario_ethernet_reset();
     if (name == "all" || name == "dropped")      scenario_dropped();
     if (name == "all" || name == "report_rejoin") scenario_report_rejoin();
+    if (name == "all" || name == "block_in_fragment") scenario_block_in_fragment();
     if (name == "all" || name == "rate")         scenario_rate();
   endtask
