@@ -310,3 +310,104 @@ inside a function waited on in a fork and a name used before its
 declaration), which the testbench changes of b855445 remove. The other
 scenarios were not run again on the top level, and their predictions without a
 log were checked to be unchanged by the spy model.
+
+## dr5_large, event_number and reset_sclk_r on commit 4df77b7
+
+The three cases that failed on commit 5146143 were traced with the logs of
+the testbench, the model's builder trace, and a monitor module wrapped around
+`tb_top` that printed read side, builder and datagram selection signals (not
+committed). Two causes lay in the builder, one in the model and one in the
+SDRAM unit's datagram selection.
+
+In event_number the corrupted header of event 30 on link 17 (event number 46)
+is beyond the newest trigger, is removed with its format error, and the link
+times out and is blocked in fragment 29. In fragment 30 the link is visited for
+its code 11 word only. Event 31 had unblocked it meanwhile, and the builder,
+which took the skip decision from the blocked flag of that moment, waited on
+the link after the word and wrote a link timeout for event 31, whose event it
+had removed itself.
+
+```
+mismatch at datagram 30 word 88 (log line 31, fragment 30)
+  expected 3201fb09 (header link 18 event 31)
+  observed b110001f (error link 17 code 1 detail 0 event 31)
+```
+
+The builder now records at the fragment header which links are pending only
+for their report (`report_only`) and skips them after the word. With that
+change the case failed at fragment 59 instead, where the corrupted event 60
+(event number 12) is stale. The read side removes a stale head as soon as it
+shows, and here it showed before the builder reached link 17, so the design
+wrote the code 11 word in fragment 59 as the specification requires (Event
+builder, the count found when the builder reaches the link). The model counted
+every removal against the trigger pop and expected the word one fragment
+later.
+
+```
+mismatch at datagram 59 word 87 (log line 60, fragment 59)
+  expected b110003c (error link 17 code 1 detail 0 event 60)
+  observed b1b7100c (error link 17 code 11 detail 113 event 12)
+```
+
+The model now removes a stale head that shows before the builder reaches a
+visited link ahead of the visit and reports it in that fragment, and takes the
+choice from the log when the guard times disagree. Of all scenarios only the
+prediction of event_number changed, and no scenario gained an open decision.
+
+In reset_sclk_r link 18 loses lock inside event 5, whose cut sets the block
+flag. The builder copied that event at 303.15 us, which blocked the link, and
+the clean event 6 was already at the head of its input FIFO. The read side
+began removing it only at 304.75 us, one cycle after the builder had entered
+the summary state, so the summary word of fragment 4 still showed link 18.
+The copy of link 19 had started in the cycle in which the last word of link 18
+returned, and `select` then set the bit of link 19 without clearing that of
+link 18, whose read side cannot start a removal while its copy command is
+held. The select is now rewritten whole when a copy starts, and the link
+rejoins before the summary words as the model predicts. Note that the sclk
+reset of the case comes after fragment 40 and plays no part in the failure.
+
+In dr5_large the datagram selection between the fragment buffer and the
+Ethernet unit counts in `owed` the words of every descriptor it has passed on
+and not yet delivered. With datagrams of 366 words the sender can stream one,
+hold a second in its pending register, while the selection holds a third, so
+`owed` reaches 1,098 and the 10-bit counter wraps. The words of the datagram
+on the line then stop, and the frame is sent with a spoiled check sequence.
+
+```
+dbg 388556000 select taken words 366 owed 730
+dbg 391460000 framer underrun owed 0 fetch_left 292
+host: error at 400.854 us: bad frame check sequence, expected 58086860
+```
+
+Widening `owed` to 11 bits in rtl/sdram/datagram_select.sv, with the sum
+`owed + (descriptor_taken ? {2'b0, datagram_words} : 11'd0) - {10'd0,
+word_taken}`, makes dr5_large pass in a copy of the tree on commit 4df77b7.
+That change is not part of this commit series, so dr5_large still fails here.
+
+| Case | Before, commit 5146143 | After |
+|---|---|---|
+| event_number | link timeout word for link 17 at event 31 | passes, 80 datagrams and 488 counters |
+| reset_sclk_r | summary word with link 18 in fragment 4 | passes, 80 datagrams and 488 counters |
+| dr5_large | 25 host errors, 67 of 69 datagrams | passes only with the `owed` change above, fails without it |
+
+The unit bench of the builder gained two scenarios. report_rejoin fails on the
+builder of commit 1f86a9f (a link timeout for link 12 in fragment 1), and
+block_in_fragment fails on commit 8e4b687 (summary 00000100 where 00000000 is
+due). Both pass on commit 4df77b7 with every other scenario of `make
+unit-builder`. The model's unit test stale_before_visit fails on the model of
+commit 8e4b687 and passes with the change, and `make reference-test` passes
+with 152 tests.
+
+The 25 cases outside the spy and playback set were then run on commit 4df77b7
+with `make -f tests/tb.mk tb-cases TB_PARALLEL=4`, and 21 passed and 4 failed
+in about 25 minutes. resync_wait, which failed on commit 5146143, now passes.
+reset_sys, reset_eth and reset_rx fail on the unanswered reset write of known
+issue 8 ("the reset write of eth got no reply"). reset_sys also shows a bad
+frame check sequence at 1057.774 us and REQUESTS_DROPPED one above the
+bench's count, and the RTL of commit 1f86a9f gives the same errors at the same
+times, so they were not traced here. dr5_large fails as before
+because the `owed` change is not in the tree. The spy and playback cases
+(`tb-sdram`), the four-state run under Icarus and the other unit benches were
+not run. `make lint` and `make lint-slang` pass, and no RTL outside rtl/builder
+was changed.
+
