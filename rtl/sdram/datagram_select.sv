@@ -37,7 +37,7 @@ module datagram_select (
 );
 
   logic        playback_selected, in_fragment;
-  logic [9:0]  owed;
+  logic [10:0] owed;
   logic        descriptor_load, word_load, source_lost;
   logic [31:0] builder_word, playback_word;
   logic        descriptor_taken, word_taken;
@@ -101,12 +101,13 @@ module datagram_select (
 
       // words owed for descriptors already shown, counted from the take
       // pulses; two loads are never in successive cycles, so the late count
-      // never lets one word too many through
+      // never lets one word too many through, and up to three datagrams of
+      // 366 words can be owed at once
       if (source_lost) begin
         owed        <= '0;
         in_fragment <= 1'b0;
       end else
-        owed <= owed + (descriptor_taken ? {1'b0, datagram_words} : 10'd0) - {9'd0, word_taken};
+        owed <= owed + (descriptor_taken ? {2'b0, datagram_words} : 11'd0) - {10'd0, word_taken};
 
       if (!in_fragment && owed == '0 && !descriptor_load && !descriptor_taken && !word_taken &&
           !word_valid && want_playback != playback_selected)
