@@ -202,8 +202,8 @@ the test or run that covers it.
        Ethernet source keeps its value through both resets;
        tests/cases/reset_eth and tests/cases/reset_sys with nonzero Ethernet
        counts
-     - fixed in the Ethernet unit after the reviewed version, not rerun in
-       this review
+     - fixed in the Ethernet unit, whose unit testbench checks the counts
+       across each reset; the review did not rerun its own bench on it
    * - R3-2
      - The 2-bit pre-counters of the frame kinds rest on frames at least 7
        trk cycles apart. A line that toggles every three samples is tracked
@@ -221,9 +221,9 @@ the test or run that covers it.
        between two visits. The 7-bit accumulators hold, since 466 trk cycles
        give at most 104 frames. With kind 5 widened in a copy of the scanner,
        the same run reads 1,091.
-     - receiver, checker and counters on the toggling line after one header
-       (format strobes against the kind 5 counter), not yet a committed test
-     - open
+     - tests/unit/counters, whose repaired, parity, framing and format
+       strobes now come twice in 9 cycles, four times between two visits
+     - fixed, kinds 0, 1, 2 and 5 have 3-bit pre-counters
    * - R3-3
      - A counter clear is written 200 sys cycles into a clear pass. The
        global counters and the peaks are cleared at once, while the
@@ -237,4 +237,4 @@ the test or run that covers it.
        the design does.
      - tests/unit/counters, case second clear during a pass (its bounds are
        taken at the request)
-     - open, the specification is unchanged
+     - fixed in the specification

@@ -1034,8 +1034,9 @@ after the clear, and COUNTER_CLEAR in STATUS is set while it runs. The
 builder visits alone take 384 sys cycles, so a pass lasts at least that long.
 A clear during a pass starts another pass when it ends. The pass needs both
 trk clocks running. A read during the pass returns the old value or the
-cleared one. The global counters and the peak occupancies are cleared when
-the pass starts.
+cleared one. The global counters and the peak occupancies are cleared at
+the clear request itself, also when the request comes during a pass and its
+own pass starts later.
 
 Resets
 ~~~~~~
