@@ -66,9 +66,9 @@ beside it, so the CI time was not measured again.
 |---|---|---|
 | short, event_number | a predicted code 11 word is missing (link 17 of event_number, detail 0x71, event 46) | the builder does not yet write code 11 for an error event that a read side drops |
 | resync_wait | the code 10 word after the header of link 7's next event is missing, and kind 15 of link 7 reads 0 | the checker does not yet write the resync cut word or count kind 15 |
-| reset_eth | the CONTROL write of the reset gets no reply | the eth reset starts at once instead of after the reply has left (README, known issue 8). The datagrams, with the sequence restarting at zero, match the model |
-| reset_rx | the write gets no reply, and the sequence numbers restart at zero after the reset | issue 8, and the top level resets the whole eth domain for an rx reset (`ethernet_reset_request` takes `reset_request_receive`), where the specification resets only the receive side |
-| reset_sys | the reset write gets no reply, the frame being sent at the reset has a bad FCS and its IPv4 identification is skipped, the STATUS read after the reset is never staged or answered, and the resync write, delayed by 500 us waiting for the reply, cuts a fragment in mid-traffic | issue 8 for the reply and the spoiled frame, which was being sent when the reset started at once. The read never reached the eth stage. In the RTL, `stage_room` of the register bridge needs the write side of the request FIFO ready, which returns only after the FIFO's reset handshake, so a request that reaches the stage in the first cycles after the release is dropped, while the specification says it waits and is served. This cause was read from the RTL and not traced in the run |
+| reset_eth | the CONTROL write of the reset gets no reply | the eth reset starts at once instead of after the reply has left (the reset was not yet deferred until its reply had left). The datagrams, with the sequence restarting at zero, match the model |
+| reset_rx | the write gets no reply, and the sequence numbers restart at zero after the reset | the reset was not yet deferred until its reply had left, and the top level resets the whole eth domain for an rx reset (`ethernet_reset_request` takes `reset_request_receive`), where the specification resets only the receive side |
+| reset_sys | the reset write gets no reply, the frame being sent at the reset has a bad FCS and its IPv4 identification is skipped, the STATUS read after the reset is never staged or answered, and the resync write, delayed by 500 us waiting for the reply, cuts a fragment in mid-traffic | the reset not yet deferred, for the reply and the spoiled frame, which was being sent when the reset started at once. The read never reached the eth stage. In the RTL, `stage_room` of the register bridge needs the write side of the request FIFO ready, which returns only after the FIFO's reset handshake, so a request that reaches the stage in the first cycles after the release is dropped, while the specification says it waits and is served. This cause was read from the RTL and not traced in the run |
 
 With the code 10 and code 11 words taken out of the resolved prediction and the
 kind 15 count set to zero, short, event_number and resync_wait match in every
@@ -182,7 +182,7 @@ the reset cases come from the model run by hand after the failed simulation.
 short and event_number now have the code 11 word, and short passes.
 resync_wait now has the code 10 word and fails only on the kind 15 count, as
 listed above. reset_sys, reset_eth and reset_rx fail on the unanswered reset
-write of known issue 8. Three cases fail for reasons that are new since commit
+write, whose reset was not yet deferred until its reply had left. Three cases fail for reasons that are new since commit
 78913f2, and a copy of commit 50e84a3, without this change, fails each of them
 in the same way:
 
@@ -401,8 +401,8 @@ with 152 tests.
 The 25 cases outside the spy and playback set were then run on commit 4df77b7
 with `make -f tests/tb.mk tb-cases TB_PARALLEL=4`, and 21 passed and 4 failed
 in about 25 minutes. resync_wait, which failed on commit 5146143, now passes.
-reset_sys, reset_eth and reset_rx fail on the unanswered reset write of known
-issue 8 ("the reset write of eth got no reply"). reset_sys also shows a bad
+reset_sys, reset_eth and reset_rx fail on the unanswered reset write
+("the reset write of eth got no reply"). reset_sys also shows a bad
 frame check sequence at 1057.774 us and REQUESTS_DROPPED one above the
 bench's count, and the RTL of commit 1f86a9f gives the same errors at the same
 times, so they were not traced here. dr5_large fails as before
