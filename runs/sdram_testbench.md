@@ -2,7 +2,19 @@
 
 The bench in tests/unit/sdram drives the SDRAM unit with its own fragment source through the real fragment buffer, a sink that takes datagrams and words as the Ethernet sender does, register accesses paced like the register bridge, and tb/sdram_model.sv on the pins. Between the pins and the part it puts the assumed board of the interface specification's SDRAM timing budget, 4.5 ns from the FPGA to the part and 0.5 ns back. Every word read back or received is compared with the words the source fed. The runs below used the SDRAM unit of commit 110dc83, merged into the testbench branch.
 
-## Results
+## After the fixes
+
+The SDRAM unit of commit d930b24 keeps rows open, counts the playback period
+from start to start and keeps playback stopped after an sdr reset until its
+enable is set again. On commit 5b928be, which carries it, `make unit-sdram`
+ends with `sdram model: 26 passed, 0 failed` and `sdram: 20 passed,
+0 failed`. The efficiency is 79.9 % (runs/sdram_efficiency.md), and one pass
+of three fragments at period 2000 takes 60.024, 60.000 and 59.992 us, inside
+the bench's 200 ns per pass. The bench's board of 4.5 ns out and 0.5 ns back
+gives the same read window as the timing budget's 3.5 ns and 0.5 ns, which
+are now the model's defaults.
+
+## Results before the fixes
 
 `make -C tests/unit/sdram verilator` ends with `sdram: 17 passed, 3 failed`, and the Icarus run (`make -C tests/unit/sdram icarus`, 12 captured fragments in place of 30) gives the same three failures. The SDRAM model reported no timing violation in either run. With the unit of commit e9b8d78 the sdr reset in mid-playback still passed.
 
