@@ -191,3 +191,47 @@ link's input FIFO, which a full-device placement stretches across the chip.
 The picture shows the used share of each two-tile square, from white
 (empty) to dark red (full), made from nextpnr's placed SVG by
 tools/placement_png.py. The static placer fills the device evenly.
+
+## Run 6, a trial merge with the SDRAM unit, and why it does not count
+
+Run 6 placed a trial merge of the work in progress (the SDRAM unit, the new
+receiver tracking rule, the builder's resync cut and dropped event words, the
+first rebuild of the counters and the first Ethernet changes) on seed 1 with
+`--placer static --tmg-ripup`, to see early whether the grown design still
+closes. Every clock met its target, the sdr clock included:
+
+| Clock | Target | Run 6 |
+|---|---|---|
+| sclk_l, sclk_r | 100 MHz | 162.3, 219.4 MHz |
+| trk_l, trk_r | 50 MHz | 70.6, 66.6 MHz |
+| sys | 60 MHz | 73.3 MHz |
+| mach | 40 MHz | 151.1 MHz |
+| eth | 125 MHz | 137.4 MHz |
+| rx | 125 MHz | 206.9 MHz |
+| osc | 25 MHz | 162.2 MHz |
+| sdr | 100 MHz | 112.2 MHz |
+
+    Info:     Total LUT4s:     71577/83640    85%
+    Info: 	        TRELLIS_COMB:   74869/  83640    89%
+    Info: 	              DP16KD:      94/    208    45%
+
+The run does not stand for the design. Its synthesis script copied the
+DP16KD declaration from the installed cell library without the black box
+attribute, so slang read the block RAMs instantiated in the RTL (the resend
+ring and the descriptor table) as empty modules and synthesis removed them.
+The log said so:
+
+    Warning: Wire concentrator_top.\network.sender.start_entry [0] is used but has no driver.
+
+94 block RAMs were placed where 128 were due. The gate-level short case on
+such a netlist failed at the first resent datagram, while the smoke case,
+which resends nothing, passed (runs/gate_smoke.md). The script now keeps the
+attribute, and a synthesis of the fixed script gives 128 DP16KD and no
+undriven wire. Run 6 took 48 min of placement and routing on a machine shared
+with eight other builds. The routed crossing delays it gave led to the sdr
+rows of doc/clock_crossings.rst, and `make timing-check` passed on its log
+once they were listed.
+
+Runs 7 and 8 were started on later merges and stopped during placement when
+the synthesis fault above and then further fixes to the builder, the
+Ethernet unit and the SDRAM selection came in. They gave no figures.

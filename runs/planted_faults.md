@@ -74,7 +74,31 @@ FRAMES_BAD and REQUESTS_DROPPED but none of the global counters from
 TRIGGERS to FRAGMENTS, and the reference model does not predict them. The fix
 is for the testbench to read those counters at the end of a case and for the
 model to predict them, which changes tb/ and model/ and is not part of this
-change. Until then `make planted`, and with it `make test`, fails on F03.
+change. Until then `make planted`, and with it `make test`, failed on F03;
+run 4 below shows it caught.
+
+## Run 4, after the testbench reads the global counters
+
+The top-level testbench now reads the global counters and the input FIFO
+peaks and compares them with the reference model (runs/testbench.md, Global
+counters and input FIFO peaks). Row F05 follows its line, which the
+synthesis script rewrote to read the copied DP16KD declaration as well; its
+pattern and operand were changed by hand to the new text, and the fault is
+still the dropped read step. Run 4 is the planted chain of `make test` in a
+clean clone of commit f661dcd, with an empty HOME and 10 cores, on a machine
+that was also placing the design on four seeds:
+
+| Copy | Result | Seconds |
+|---|---|---|
+| clean-pins | passes | 1 |
+| clean-tb | passes | 546 |
+| clean-flow | passes | 647 |
+| F01 | caught by tb-smoke | 199 |
+| F02 | caught by tb-smoke | 241 |
+| F03 | caught by tb-smoke | 187 |
+| F04 | caught by pins-check | 1 |
+| F05 | caught by synth | 1 |
+| whole check | passes, 5 of 5 caught | 647 |
 
 ## Flow faults tried outside the table
 
