@@ -47,7 +47,7 @@ the test or run that covers it.
      - tests/cases/dr3_clock_stop (clock stopped for 100 us with 20 triggers
        pending, register access during the stop, relock, event counter reset
        and resync, then 1,000 events), tests/cases/short, tests/unit/control
-     - passes in dr3_clock_stop; short fails on a code 11 word not yet built
+     - passes
    * - DR-4
      - With the builder stalled, a link holds 40 events of 52 bytes. A burst
        of 40 triggers makes its front end owe 40 more, so the 1,024-entry
@@ -172,7 +172,7 @@ the test or run that covers it.
      - tests/cases/resync_wait (resync while the builder waits on a link whose
        event is open in its checker), tests/cases/resync_copy (resync during
        a 252-word copy), tests/unit/event_builder, tests/unit/link_checker
-     - resync_copy passes; resync_wait fails, the resync cut word (code 10) is not yet built
+     - both pass, with the resync cut word (code 10) and count (kind 15)
    * - R2-4
      - Two flipped bits in an event number pass parity. The link then holds
        an event ahead of the trigger for up to 256 triggers and finally

@@ -411,3 +411,53 @@ because the `owed` change is not in the tree. The spy and playback cases
 not run. `make lint` and `make lint-slang` pass, and no RTL outside rtl/builder
 was changed.
 
+
+## Run on commit 24be6f3
+
+Every case was run with `make -f tests/tb.mk tb-cases TB_PARALLEL=4` on
+commit 24be6f3, whose RTL is that of commit f661dcd, after the fixes to the
+builder's copy select and code 11 visits, the selection's owed-word count,
+the receive side's own reset, the held register request after a sys reset
+and the counters' frame-kind pre-counters. All 32 cases passed in 1,712 s,
+on a machine that was also placing the design on four seeds.
+
+| Case | Datagrams | Fragments | Simulated | Wall | Result |
+|---|---|---|---|---|---|
+| dr10_host_bound | 1000 | 1000 | 10ms | 629 s | pass |
+| dr10_slow_host | 250 | 250 | 5ms | 292 s | pass |
+| dr1_rejoin | 90 | 90 | 2ms | 146 s | pass |
+| dr1_rejoin_order | 40 | 40 | 1ms | 89 s | pass |
+| dr2_cuts | 60 | 60 | 3ms | 158 s | pass |
+| dr2_fifo_full | 19 | 16 | 2ms | 91 s | pass |
+| dr3_clock_stop | 1101 | 1101 | 12ms | 686 s | pass |
+| dr4_burst | 248 | 124 | 3ms | 180 s | pass |
+| dr5_large | 69 | 3 | 2ms | 97 s | pass |
+| dr6_drop | 50 | 50 | 848us | 42 s | pass |
+| dr6_rate | 1000 | 1000 | 11ms | 649 s | pass |
+| event_number | 80 | 80 | 2ms | 109 s | pass |
+| playback_period | 69 | 69 | 2ms | 103 s | pass |
+| playback_reset_sdr | 37 | 37 | 1ms | 83 s | pass |
+| playback_spy_stop | 72 | 72 | 2ms | 126 s | pass |
+| reset_eth | 80 | 80 | 2ms | 132 s | pass |
+| reset_mach | 80 | 80 | 2ms | 123 s | pass |
+| reset_rx | 80 | 80 | 2ms | 140 s | pass |
+| reset_sclk_l | 80 | 80 | 2ms | 128 s | pass |
+| reset_sclk_r | 80 | 80 | 2ms | 138 s | pass |
+| reset_sys | 80 | 80 | 2ms | 144 s | pass |
+| reset_trk_l | 80 | 80 | 2ms | 137 s | pass |
+| reset_trk_r | 80 | 80 | 2ms | 126 s | pass |
+| resync_copy | 20 | 20 | 1ms | 78 s | pass |
+| resync_wait | 70 | 70 | 1ms | 83 s | pass |
+| short | 220 | 220 | 6ms | 409 s | pass |
+| slow_link | 300 | 300 | 5ms | 335 s | pass |
+| smoke | 8 | 8 | 627us | 38 s | pass |
+| spy_readback_rate | 200 | 200 | 2ms | 173 s | pass |
+| spy_reset_sdr | 40 | 40 | 2ms | 127 s | pass |
+| spy_ring_full | 60 | 60 | 2ms | 137 s | pass |
+| spy_wrap | 40 | 40 | 995us | 70 s | pass |
+
+The bench placed the register access after the reset in the first eth cycle
+after the release in reset_eth and reset_rx only. In the sclk, trk, sys and
+mach cases it arrived one to three eth cycles later, because the bench
+predicts the release from the request and the clock phases are not taken
+into account. The access in the first cycle is shown in the unit benches.
