@@ -188,9 +188,15 @@ module fragment_buffer
   // the count by one cycle, which keeps the count out of the fetch path
   assign fetch = read_ready && released_any && !fetched && (!word_valid || word_read);
 
+  // the block ram output is registered once more before it leaves, because
+  // its reader sits across the chip and the ram's own output is late
+  logic [31:0] fetched_word;
+
   always_ff @(posedge ethernet_clock) begin
     if (fetch)
-      word_data <= memory[read_pointer[ADDRESS_BITS-1:0]];
+      fetched_word <= memory[read_pointer[ADDRESS_BITS-1:0]];
+    if (fetched)
+      word_data <= fetched_word;
   end
 
   always_ff @(posedge ethernet_clock or posedge read_side_reset) begin
@@ -208,7 +214,7 @@ module fragment_buffer
         read_pointer <= read_pointer + 1'b1;
         read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
       end
-      if (fetch)
+      if (fetched)
         word_valid <= 1'b1;
       else if (word_read)
         word_valid <= 1'b0;
