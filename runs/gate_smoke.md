@@ -95,3 +95,18 @@ The 36-bit and mixed-width modes of the DP16KD model have no check of their own 
 After the change to the DP16KD model the RTL was run in `make primitives`, `make lint`, `make lint-slang`, the smoke case (passed) and the short case (failed as above). The other RTL cases were not repeated.
 
 Neither `gate-smoke` nor `gate-fault` is part of the release target yet.
+
+## Run on the netlist of commit f661dcd
+
+`make -f tests/gate.mk gate-smoke` was run again on the netlist of commit
+f661dcd, which holds 128 DP16KD after the synthesis fix and every later RTL
+change except the extra register on the fragment buffer's read data. The
+model built and ran in 1,284 s on a loaded machine, and the smoke case passed:
+
+    - Verilator: $finish at 627us; walltime 55.899 s; speed 11.221 us/s
+    compare: 488 counters match
+    compare: 8 datagrams, 8 fragments match
+    case smoke: passed
+
+The short case and the planted netlist fault were not run again on this
+netlist.
