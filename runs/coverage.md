@@ -21,7 +21,5 @@ The files below 90 %:
 | rtl/counters/side_scanner.sv | 21 of 25 | 84.0 % |
 | rtl/sdram/sdram_unit.sv | 40 of 46 | 87.0 % |
 
-Most of the missed points in the register file are reads of registers that
-no case reads back, and the receive MAC's are error branches of frames that
-the host model does not send. The coverage of the unit testbenches is not
-added in.
+The missed points were not analysed one by one. The coverage of the unit
+testbenches is not added in.
