@@ -235,3 +235,49 @@ once they were listed.
 Runs 7 and 8 were started on later merges and stopped during placement when
 the synthesis fault above and then further fixes to the builder, the
 Ethernet unit and the SDRAM selection came in. They gave no figures.
+
+## Run 9, the whole product on four seeds
+
+Run 9 took commit f661dcd, with every unit built: the SDRAM unit with its
+open-row controller, the new receiver tracking rule, the builder's resync cut
+and dropped event words, the rebuilt counters, the Ethernet unit with its
+block RAMs read through output registers, replies to the requester and the
+receive side's own reset. Synthesis (11 min) kept all 128 block RAMs.
+`make release-pnr` placed and routed seeds 1 to 4 side by side, each with
+`--placer static --tmg-ripup` and no allow-fail option, and `make
+timing-check` read each log. Placement and routing took 70 to 80 min per seed
+on a machine that was also running the testbench.
+
+    Info:     Total LUT4s:     72519/83640    86%
+    Info: 	        TRELLIS_COMB:   75807/  83640    90%
+    Info: 	          TRELLIS_FF:   40474/  83640    48%
+    Info: 	              DP16KD:     128/    208    61%
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sclk_l | 100 MHz | 137.5 | 184.0 | 183.2 | 161.5 |
+| sclk_r | 100 MHz | 184.3 | 201.3 | 178.9 | 194.1 |
+| trk_l | 50 MHz | 67.7 | 61.9 | 73.0 | 71.0 |
+| trk_r | 50 MHz | 59.1 | 67.4 | 64.3 | 66.7 |
+| sys | 60 MHz | 77.2 | 79.0 | 68.0 | 72.9 |
+| mach | 40 MHz | 149.1 | 142.4 | 133.2 | 138.4 |
+| eth | 125 MHz | 110.2, missed | 129.6 | 122.4, missed | 125.7 |
+| rx | 125 MHz | 194.1 | 195.4 | 180.2 | 173.9 |
+| osc | 25 MHz | 173.9 | 186.2 | 165.6 | 137.0 |
+| sdr | 100 MHz | 128.6 | 115.3 | 131.0 | 113.6 |
+
+Seeds 2 and 4 meet every clock, and seeds 1 and 3 miss eth. No seed reported
+a hold violation, and every crossing was listed and within its bound. The
+committed seed is 1, so the release rule is not met by this run.
+
+The worst eth path of seed 1 runs from the fragment buffer's block RAM,
+whose output is not registered, across the chip to the datagram selection of
+the SDRAM unit, which sits with the Ethernet unit:
+
+    Info:   clk-to-q  5.05  5.05 Source builder.buffer.memory.0.2.DOB1
+    Info:    routing  4.03  9.08 Net builder_word_data[5] (17,46) -> (94,45)
+
+The fragment buffer now registers its read data once more before it leaves
+(commit 0e431ac). The worst eth path of seed 3 lies inside the sender's
+select stage, with 1.50 ns of logic and 6.67 ns of routing, so the Ethernet
+unit is spread wide at 90 % fill.
