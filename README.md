@@ -7,30 +7,33 @@ every link five times per bit, tracks its phase, votes and repairs the bits,
 checks the words and events against the machine's triggers, merges the 32
 links into one fragment per trigger and sends the fragments as UDP datagrams
 over gigabit Ethernet with a resend window. Register access uses the same UDP
-port, and a four-state throttle reports to the central trigger.
+port, a four-state throttle reports to the central trigger, and an external
+SDRAM holds a spy capture of the merged stream and a playback source.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| doc/specification.rst | formats, algorithms, rates and budgets, resets, clock loss |
-| doc/interface.rst | ports, UDP protocol, register map, colliding requests, RGMII timing budget |
+| doc/specification.rst | formats, algorithms, rates and budgets, resets, clock loss, spy and playback |
+| doc/interface.rst | ports, UDP protocol, register map, colliding requests, RGMII and SDRAM timing budgets |
 | doc/pins_and_banks.rst, doc/pin_table.rst | the frozen board map and the SDRAM pin arithmetic |
-| doc/design_review.rst | faults found in the plan, their fixes and the tests that cover them |
-| runs/ | run records: model checking, out-of-context timing per unit, full place and route |
+| doc/clock_crossings.rst | every clock crossing with its synchronizer, checked against the routed delays |
+| doc/design_review.rst | faults found in the reviews, their fixes and the tests that cover them |
+| runs/ | run records: model checking, out-of-context timing and area per unit, full place and route, testbench, planted faults |
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
-| rtl/ | the design: common cores, link receiver and checker, trigger decoder, builder, Ethernet, control, counters, top level |
+| rtl/ | the design: common cores, link receiver and checker, trigger decoder, builder, Ethernet, SDRAM, control, counters, top level |
 | constraints/ | the frozen LPF and the pin rules it is generated from (tools/make_pins.py) |
 | sim/primitives/ | behavioural models of the ECP5 primitives, for simulation only |
 | model/reference/ | the bit-exact C++ reference model, stimulus generator and compare tool |
 | model/*.m | Murphi models of the resend window |
-| tb/ | the top-level testbench: pin drivers, RGMII PHY and host model |
+| tb/ | the top-level testbench: pin drivers, RGMII PHY and host model, checking SDRAM model |
 | tests/unit/ | unit testbenches with their planted-fault lists |
 | tests/cases/ | scenarios written for the project |
+| tests/faults/ | the planted-fault table of continuous integration |
 | flow/, tools/ | synthesis and place-and-route scripts, checks, picture generator |
 
 ## Test command
@@ -41,136 +44,178 @@ This is what continuous integration runs through `.ci/run`. It lints the RTL
 with Verilator and slang, parses the documents, checks the pin map against its
 rules, runs the primitive models, the reference model's unit tests, the
 testbench self-test, every unit testbench and the top-level `smoke` and
-`short` cases against the reference model, and at the same time synthesizes
-the whole design, checks every port against the frozen LPF, places and routes
-it with `--timing-allow-fail` and packs the bitstream. It ends with one line
+`short` cases against the reference model. Beside them it synthesizes the
+whole design, checks every port against the frozen LPF, places and routes it
+with `--timing-allow-fail` and packs the bitstream, and in a third chain it
+plants every fault of tests/faults/faults.tsv in its own copy and fails
+unless the targeted check catches it. It ends with one line
 `N passed, N failed`.
 
 Other targets:
 
 | Target | Purpose |
 |---|---|
-| `make model` | Murphi model checking of the resend window; needs the rumur package (`apt-get install rumur`) |
-| `make -f tests/tb.mk tb-case CASE=name` | one top-level case from tests/cases |
-| `make -f tests/tb.mk tb-cases` | every top-level case |
+| `make release-pnr` | full-size place and route on seeds 1 to 4 side by side, each checked by `make timing-check`; passes when seed 1 and one other meet every clock |
+| `make pnr SEED=n`, `make timing-check SEED=n`, `make pack`, `make picture` | one seed; the timing check fails on a missed clock, a hold violation or an unlisted or unbounded clock crossing |
+| `make -f tests/tb.mk tb-cases` | every top-level case (`TB_PARALLEL=4` runs four at a time) |
+| `make -f tests/tb.mk tb-case CASE=name`, `tb-sdram` | one case, or the spy and playback cases |
 | `make -f tests/tb.mk tb-icarus` | the smoke case in four-state simulation under Icarus |
-| `make pnr SEED=n`, `make pack`, `make picture` | full-size place and route on one seed, failing on any missed clock |
-| `make ooc UNIT=name FREQ=mhz` | one unit out of context |
+| `make -f tests/coverage.mk tb-coverage` | line coverage of rtl/ over every case, failing below 90 % |
+| `make -f tests/gate.mk gate-smoke`, `gate-fault` | the smoke case on the synthesized netlist, and the same with a planted netlist fault |
+| `make planted` | the planted-fault chain alone, on `PLANTED_CORES` cores (10) |
+| `make model` | Murphi model checking of the resend window; needs the rumur package (`apt-get install rumur`) |
+| `make ooc UNIT=name FREQ=mhz`, `make ooc-sdram` | one unit out of context |
 | `make pins`, `make pins-check` | regenerate or check the LPF from its rules |
-| `make planted` | plant every fault of tests/faults/faults.tsv in its own copy and fail unless its check catches it; part of `make test`, on `PLANTED_CORES` cores (10) |
 
 ## Status
 
-Place-and-route figures come from run 5 in runs/place_and_route.md (commit
-0e60838), unit figures from the run records named in the table, and test
-results from `make test` and the top-level cases on the commit that carries
-this README.
+Place-and-route figures come from run 9 in runs/place_and_route.md (commit
+f661dcd), unit figures from the run records named in the tables, and
+test results from the runs named in runs/testbench.md. The last continuous
+integration run on a clean clone is described under Known issues.
 
 Built and tested:
 
-| Part | State |
-|---|---|
-| board map | frozen LPF, every port on its ball with its I/O standard; `make ports-check` compares it with the synthesized ports |
-| clocks | four PLLs, two edge clocks with dividers, per-domain reset release after lock |
-| link receivers | 32 at full size; alone 119 to 126 MHz on trk and 151 to 173 MHz on sclk (targets 66.7 and 133; runs/link_receiver_ooc.md) |
-| link checkers | 32 with 1024 x 36 input FIFOs; alone trk 82.3 MHz, sys 131.8 MHz (runs/link_checker_ooc.md) |
-| trigger decoder and FIFO | 256 entries, broadcast commands, event and bunch counters |
-| event builder | read sides, merge arbiter, 8K-word fragment buffer with datagram handoff; alone sys 91.8 MHz (runs/event_builder_ooc.md) |
-| Ethernet | RGMII MAC, ARP, UDP, 64 KB resend window, register bridge; alone eth 136.2 MHz against 166 (runs/ethernet_ooc.md) |
-| control | register file, four-state throttle, resync and clock-loss control, machine clock watchdog, domain reset requests |
-| counters | per-link error counters with one scanner per side, global counters, occupancy and peaks |
-| resend window models | message and sender pipeline models in Murphi, `make model` (about 6 min, needs the rumur package), runs/model.md |
-| reference model and testbench | every delivered datagram and every counter compared with the model |
+| Part | State | Alone, against a third of margin | Logic cells (estimate) |
+|---|---|---|---|
+| board map | frozen LPF, every port on its ball with its I/O standard; `make ports-check` compares it with the synthesized ports | | |
+| clocks | four PLLs, two edge clocks with dividers, per-domain reset release after lock | | |
+| link receivers | 32 at full size; phase steps swept (runs/phase_steps.md) | trk 104.7 to 106.9 MHz, sclk 255 to 268 MHz (66.7, 133) | 1,181 (600) |
+| link checkers | 32 with 1024 x 36 input FIFOs, resync cut word | trk 83.6 MHz, sys 122.3 MHz (66.7, 80) | 557 (450) |
+| trigger decoder and FIFO | 256 entries, broadcast commands, event and bunch counters | | |
+| event builder | read sides, merge arbiter, dropped event word, 8K-word fragment buffer with datagram handoff | sys 99.4 MHz (80) | 6,928 LUT4 (3,500) |
+| Ethernet | RGMII MAC, ARP, UDP, 64 KB resend window in DP16KD with output registers, register bridge, replies to the requester | eth 163.4 and 165.3 MHz (166), missed | 5,042 (4,500) |
+| SDRAM | controller with open rows, spy capture, aperture with read-ahead, playback, datagram selection; efficiency 79.9 % against 70 % | sdr 143.5 and 145.5 MHz (133) | 4,202 LUT4 (2,300) |
+| control | register file, four-state throttle, resync and clock-loss control, machine clock watchdog, domain reset requests deferred until their reply has left | | |
+| counters | two-level side counting into block RAM, global counters in distributed RAM, occupancy and peaks | sys 87.4 MHz, trk 105 MHz (80, 66.7) | 5,509 (2,500) |
+| resend window models | message and sender pipeline models in Murphi, `make model` (about 6 min, needs the rumur package), runs/model.md | | |
+| reference model and testbench | every delivered datagram, error counter, global counter, peak, spy readback and playback spacing compared with the model | | |
 
-Full device, run 5, seed 1:
+Full device, run 9, four seeds side by side (`make release-pnr`):
 
-| Clock | Target | Achieved |
-|---|---|---|
-| sclk_l, sclk_r | 100 MHz | 171.5, 183.2 MHz |
-| trk_l, trk_r | 50 MHz | 74.9, 75.1 MHz |
-| sys | 60 MHz | 77.0 MHz |
-| mach | 40 MHz | 112.2 MHz |
-| eth | 125 MHz | 130.1 MHz |
-| rx | 125 MHz | 214.1 MHz |
-| osc | 25 MHz | 229.9 MHz |
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sclk_l, sclk_r | 100 MHz | 137.5, 184.3 | 184.0, 201.3 | 183.2, 178.9 | 161.5, 194.1 |
+| trk_l, trk_r | 50 MHz | 67.7, 59.1 | 61.9, 67.4 | 73.0, 64.3 | 71.0, 66.7 |
+| sys | 60 MHz | 77.2 | 79.0 | 68.0 | 72.9 |
+| mach | 40 MHz | 149.1 | 142.4 | 133.2 | 138.4 |
+| eth | 125 MHz | 110.2, missed | 129.6 | 122.4, missed | 125.7 |
+| rx | 125 MHz | 194.1 | 195.4 | 180.2 | 173.9 |
+| osc | 25 MHz | 173.9 | 186.2 | 165.6 | 137.0 |
+| sdr | 100 MHz | 128.6 | 115.3 | 131.0 | 113.6 |
 
-It uses 66,402 logic cells (79 %), 35,981 flip-flops, 123 of 208 block RAMs,
-all four PLLs, two edge clock synchronizers and two dividers. Synthesis took
-6.5 min and placement and routing 18 min.
+No seed reported a hold violation, and every clock crossing was listed in
+doc/clock_crossings.rst and within its bound. The design uses 75,807 logic
+cells (90 %), 40,474 flip-flops, 128 of 208 block RAMs, all four PLLs, two
+edge clock synchronizers and two dividers, and every port is on its pin with
+its I/O standard.
 
-Top-level cases run against the reference model:
+Top-level cases run against the reference model (runs/testbench.md):
 
-| Case | Covers | Result |
-|---|---|---|
-| smoke | all links, clean | passes, in CI |
-| short | errors of every kind, drifting clocks, phase steps, host losses, bad frames | passes, in CI |
-| dr1_rejoin, dr1_rejoin_order | DR-1 | pass |
-| dr2_cuts, dr2_fifo_full | DR-2 | pass |
-| dr5_large | DR-5 | passes |
-| dr6_rate, dr6_drop | DR-6 | pass |
-| dr10_host_bound | DR-10, host at its acknowledgement bound, throttle stays in Ready | passes |
-| slow_link | slow link case of the second review | passes |
-| event_number | corrupted event number case of the second review | passes |
+| Case | Covers | Datagrams | Simulated | Result |
+|---|---|---|---|---|
+| smoke | all links, clean | 8 | 0.63 ms | pass, in CI |
+| short | errors of every kind, drifting clocks, phase steps, host losses, bad frames, a trk_r reset and a 20 us machine clock stop | 220 | 5.8 ms | pass, in CI |
+| dr1_rejoin, dr1_rejoin_order | DR-1 | 90, 40 | 2.3, 1.3 ms | pass |
+| dr2_cuts, dr2_fifo_full | DR-2 | 60, 19 | 2.9, 1.6 ms | pass |
+| dr3_clock_stop | DR-3 and R2-2: machine clock stopped with 20 triggers pending, register access during the stop, relock, resync and event counter reset, then 1,000 events without an error word | 1,101 | 12.1 ms | pass |
+| dr4_burst | DR-4: bursts into 52-byte events with the host stalled until Busy, threshold crossing to pins asserted under 1 us, no FIFO overflow | 248 | 3.1 ms | pass |
+| dr5_large | DR-5 | 69 | 1.7 ms | pass |
+| dr6_rate, dr6_drop | DR-6 | 1,000, 50 | 10.7, 0.85 ms | pass |
+| dr10_host_bound, dr10_slow_host | DR-10: host at the acknowledgement bound stays in Ready; a slower host fills the window, the throttle leaves Ready and no datagram is lost | 1,000, 250 | 10.4, 4.9 ms | pass |
+| slow_link | R2-1 at 100 kHz with average events and the WAIT_CREDIT default | 300 | 5.2 ms | pass |
+| event_number | R2-4 | 80 | 2.1 ms | pass |
+| resync_wait, resync_copy | R2-3: resync while the builder waits on a link and during a copy, resync cut word | 70, 20 | 1.3, 1.1 ms | pass |
+| reset_sclk_l, reset_sclk_r, reset_trk_l, reset_trk_r | each domain reset alone with a register access after it; every counter exact (DR-7) | 80 each | 2.1 ms each | pass |
+| reset_sys, reset_mach, reset_eth, reset_rx | each domain reset alone, the reset write answered before it takes effect, a register access after it | 80 each | 2.2 ms each | pass |
+| spy_ring_full | DR-8: a full ring captured at 100 kHz during resends and register reads, read back word by word | 60 | 2.0 ms | pass |
+| spy_wrap | spy mode 0 wrapping, spy cleared in mid-traffic | 40 | 1.0 ms | pass |
+| spy_readback_rate | DR-9: readback during a 100 kHz run, throttle held in Ready | 200 | 2.5 ms | pass |
+| playback_period | playback at two periods, spacing checked, PLAYBACK_REPEAT, live data resuming at a fragment boundary | 69 | 1.7 ms | pass |
+| playback_spy_stop | DR-8: playback enabled while the spy runs, the capture stops and is not overwritten | 72 | 2.1 ms | pass |
+| spy_reset_sdr, playback_reset_sdr | sdr reset alone in mid-capture and in mid-playback, with a register access after it | 40, 37 | 1.7, 1.3 ms | pass |
 
-The cases outside CI are run with `make -f tests/tb.mk tb-case CASE=name`.
-runs/testbench.md gives the commit, length and result of each run. The
-four-state smoke run (`make -f tests/tb.mk tb-icarus`) passes with no unknown
-control output after reset.
+The cases were run on commit 24be6f3, all 32 passing in 28.5 min four at a
+time. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
+passed on commit f661dcd with no unknown control output after the design
+answers its first request (the transmit control is unknown at one clock edge
+during reset).
+The gate-level smoke case passed on the netlist synthesized from commit
+9b2a2ff, and failed, as it must, with one LUT4 of the netlist inverted
+(runs/gate_smoke.md). Line coverage over the 32 cases is 95.4 % of the RTL's line points on commit
+f661dcd, against the 90 % of a release (runs/coverage.md).
 
 ## Known issues
 
-1. The SDRAM controller, spy and playback are not built. The SDRAM outputs
-   are held inactive (clock low, CKE low, commands idle, data released), and
-   DR-8 and DR-9 have no test yet.
-2. Timing is met on seed 1 only, with 4 % of margin on eth (run 5). The
-   other three seeds of a release were not run. Out of context the Ethernet unit reaches 136.2 MHz
-   against the 166 MHz that a third of margin asks for. The limit is the
-   block RAM read of the resend ring and descriptor table, which synthesis
-   maps without the RAM's output register (4.85 ns from the clock).
-   Instantiated RAMs with output registers reached 176 MHz in a trial, but
-   they need a DP16KD simulation model whose pin mapping is verified, which
-   the project does not have yet.
-3. Hold timing is not established. nextpnr printed no hold violation, and
-   whether its ECP5 timing model checks hold on every path was not verified.
-4. The logic estimates are exceeded: a link receiver takes 793 logic cells
-   (estimate 600), a checker 553 (450), the builder 5,989 (3,500) and the
-   counters 11,672 (2,500). The whole design takes 66,402 logic cells (79 %
-   of the device, run 5) against the 47,600 estimated. Estimates are neither
-   padded nor cut.
-5. A phase step of two samples loses no bit only when the front-end and local
-   clocks have the same frequency. With a frequency offset a two-sample step
-   can cost one frame (specification, Phase tracking and voting), so the
-   requirement that no bit is lost across a phase step is met for one-sample
-   steps and for two-sample steps at zero offset only.
-6. The WAIT_CREDIT default of 600 sys cycles (10 us per trigger) lets one
-   slow link take the whole trigger period, so a slow link within its credit
-   can still hold the builder near 70 kHz at average event sizes; about 340
-   cycles would keep 100 kHz. The default is unchanged until the builder and
-   model are rerun with it.
-7. Register replies go to HOST_MAC, HOST_IP and HOST_PORT, not to the source
-   of the request, so a host must write those registers before it can read a
-   reply.
-8. The Ethernet unit does not report replies in flight, so a reset of sys,
-   eth or rx written by register starts at once and the reply to that write
-   is lost.
-9. The Ethernet unit clears its status counts on an eth reset and part of
-   them on a sys reset; the counters ignore changes for 63 cycles after
-   either reset, so counts in flight are lost.
-10. Error words inside an event that a read side drops (stale, or while the
-    link is blocked) are counted but reach no fragment.
-11. A resync cut writes no error word and has no error code.
-12. A fragment word missing after a sys reset spoils the frame's check
-    sequence, but the stale word stays in the resend ring, and a later resend
-    of that datagram would carry it with a good check sequence.
-13. Per-domain resets in mid-traffic, with an access in the first cycle after
-    each reset, are tested in the unit benches only. The top-level testbench
-    has no reset case, no machine clock stop case (DR-3 and the clock-loss
-    case of the second review) and no throttle burst case (DR-4), and the
-    reference model does not model resets, flushes or refused headers.
-14. The release checks are not done: four seeds, line coverage, the
-    gate-level smoke test, the four-state run in CI, the list of clock
-    crossings with their routed bounds, and the planted-fault check of CI.
-15. A continuous-integration run took 23 minutes on a clean clone of commit
-    922d95f (19 passed, 0 failed), over the 20-minute aim, because full
-    synthesis (5 min) and place and route (16 min) are part of it. Its place
-    and route gave the same frequencies as run 5.
+1. In run 9 the committed seed 1 misses eth at 110.2 MHz and seed 3 at
+   122.4 MHz, while seeds 2 and 4 meet every clock, so the release rule
+   (the committed seed and one other) is not met. Seed 1's worst path runs
+   from the fragment buffer's unregistered block RAM output across the chip
+   to the datagram selection; commit 0e431ac registers that data once more.
+   Seed 3's lies inside the Ethernet sender's select stage, mostly routing,
+   at 90 % fill.
+2. The Ethernet unit alone reaches 163.4 MHz (seed 1) and 165.3 MHz (seed 2)
+   on eth against the 166 MHz that a third of margin asks for
+   (runs/ethernet_ooc.md). Three attempts were made: output registers on the
+   block RAMs of the resend ring and descriptor table (136.2 to 164.4 MHz), a
+   merged check sequence stage (161.9, 153.1 and 170.8 MHz on three seeds,
+   not kept) and the static placer (152.2 and 144.9 MHz). The limit is the
+   path from the framer to the MAC's check sequence and the resend queue's
+   offset compare, which grew with the reply addressing and the rollback of
+   cut datagrams.
+3. Aperture block reads of the spy capture run at about 31 to 34 MB/s,
+   because the register bridge issues one register access per word (about
+   7.7 sys cycles each). DR-9 is therefore shown at that load only: the
+   throttle stays in Ready and data keeps the trigger rate while the spy is
+   read back, but the line is never loaded with the 81.9 MB/s readback of
+   the failing case, and a readback at the 78.4 MB/s of the budget was not
+   run.
+4. A two-sample phase step loses or doubles a bit at 4,210 of the 107,520
+   points of the sweep (3.9 %), where drift or jitter over a run adds to the
+   step so that no group of five samples decides the bit. The specification
+   (Phase tracking and voting) gives that arithmetic, and runs/phase_steps.md
+   lists the points. Every point that the samples still decide is decoded
+   without loss. A bit whose edge is two samples late is now voted 3 to 2 and
+   marked suspect, so a frame with one more weak bit has two suspects and is
+   not repaired.
+5. The logic estimates are exceeded: a link receiver takes 1,181 logic
+   cells (estimate 600), a checker 557 (450), the builder 6,928 LUT4s
+   (3,500), the Ethernet unit 5,042 (4,500), the SDRAM unit 4,202 (2,300) and
+   the counters 5,509 (2,500, down from 11,672). The whole design takes
+   75,807 logic cells (90 % of the device, run 9, seed 1) against the
+   47,600 estimated. Estimates are neither padded nor cut.
+6. The top-level reset cases place each reset where the reference model can
+   follow it: sys and eth resets between drained fragments, trk and sclk
+   resets between events. A reset that meets a fragment or an event in
+   flight is covered only by the unit benches. The register access after a
+   reset reached the first eth cycle after the release in reset_eth and
+   reset_rx only, and one to three eth cycles later in the sclk, trk, sys
+   and mach cases, because the bench predicts the release without the clock
+   phases (runs/testbench.md). The access in the first cycle is shown in the
+   unit benches.
+7. Hold: nextpnr reports no hold violation in any run, and the timing check
+   fails on one. That nextpnr's ECP5 timing model checks hold on every path
+   was not shown, because a design built to violate hold (a capture clock
+   delayed through LUTs) was treated as another clock domain.
+8. The 8-entry holding register of the register bridge and the receive
+   side's own reset were added after the Ethernet unit's out-of-context run
+   and are timed only in the full device.
+9. The testbench does not cover a counter clear during the stream, replies
+   to a second host (the unit bench does), spy FIFO overflow and a sys reset
+   during a capture or playback at the top level (the unit bench covers
+   both), or SPY_POINTER, SPY_FRAGMENTS and PLAYBACK_FRAGMENTS against the
+   model.
+10. The DP16KD simulation model in sim/primitives is the project's own,
+   because the installed cell library declares DP16KD only as a black box.
+   Its address and data mapping is checked against the mapping that
+   synthesis uses (tests/unit/ethernet, target memories), and the 36-bit and
+   mixed-width modes that synthesis infers are exercised only by the
+   gate-level run, not by `make primitives`.
+11. The Murphi models of the resend window leave out resets, clock
+    crossings, the word fetch and the rollback of a datagram cut by a sys
+    reset (runs/model.md).
+12. A continuous-integration run took 52 min on a clean clone of commit
+    f661dcd with an empty HOME (21 passed, 0 failed), against the 20-minute
+    aim. Place and route of the full design takes 41 min of it on a machine
+    that was also placing the design on four seeds; synthesis takes 11 min
+    and the planted-fault chain 11 min beside it.

@@ -186,11 +186,7 @@ The eth margin of 4 % is thin, and a third of margin was the aim for each
 unit alone. The sys path ends on the reset of a synchronizer chain in another
 link's input FIFO, which a full-device placement stretches across the chip.
 
-![placement of run 5](placement.png)
-
-The picture shows the used share of each two-tile square, from white
-(empty) to dark red (full), made from nextpnr's placed SVG by
-tools/placement_png.py. The static placer fills the device evenly.
+The placement picture of run 5 was replaced by that of run 9.
 
 ## Run 6, a trial merge with the SDRAM unit, and why it does not count
 
@@ -281,3 +277,10 @@ The fragment buffer now registers its read data once more before it leaves
 (commit 0e431ac). The worst eth path of seed 3 lies inside the sender's
 select stage, with 1.50 ns of logic and 6.67 ns of routing, so the Ethernet
 unit is spread wide at 90 % fill.
+
+![placement of run 9, seed 2](placement.png)
+
+The picture shows seed 2 of run 9, the used share of each two-tile square
+from white (empty) to dark red (full), made from nextpnr's placed SVG by
+tools/placement_png.py. At 90 % fill the static placer leaves almost no
+square empty.
