@@ -69,8 +69,8 @@ Other targets:
 
 ## Status
 
-Place-and-route figures come from run 9 in runs/place_and_route.md (commit
-f661dcd), unit figures from the run records named in the tables, and
+Place-and-route figures come from run 10 in runs/place_and_route.md (commit
+0e431ac), unit figures from the run records named in the tables, and
 test results from the runs named in runs/testbench.md. The last continuous
 integration run on a clean clone is described under Known issues.
 
@@ -91,24 +91,25 @@ Built and tested:
 | resend window models | message and sender pipeline models in Murphi, `make model` (about 6 min, needs the rumur package), runs/model.md | | |
 | reference model and testbench | every delivered datagram, error counter, global counter, peak, spy readback and playback spacing compared with the model | | |
 
-Full device, run 9, four seeds side by side (`make release-pnr`):
+Full device, run 10, four seeds side by side (`make release-pnr`):
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| sclk_l, sclk_r | 100 MHz | 137.5, 184.3 | 184.0, 201.3 | 183.2, 178.9 | 161.5, 194.1 |
-| trk_l, trk_r | 50 MHz | 67.7, 59.1 | 61.9, 67.4 | 73.0, 64.3 | 71.0, 66.7 |
-| sys | 60 MHz | 77.2 | 79.0 | 68.0 | 72.9 |
-| mach | 40 MHz | 149.1 | 142.4 | 133.2 | 138.4 |
-| eth | 125 MHz | 110.2, missed | 129.6 | 122.4, missed | 125.7 |
-| rx | 125 MHz | 194.1 | 195.4 | 180.2 | 173.9 |
-| osc | 25 MHz | 173.9 | 186.2 | 165.6 | 137.0 |
-| sdr | 100 MHz | 128.6 | 115.3 | 131.0 | 113.6 |
+| sclk_l, sclk_r | 100 MHz | 157.3, 175.5 | 197.8, 178.3 | 155.0, 199.3 | 198.6, 181.4 |
+| trk_l, trk_r | 50 MHz | 62.9, 57.4 | 66.6, 61.2 | 69.5, 62.1 | 66.8, 63.1 |
+| sys | 60 MHz | 80.0 | 77.6 | 78.5 | 80.0 |
+| mach | 40 MHz | 140.0 | 135.4 | 128.2 | 136.6 |
+| eth | 125 MHz | 136.7 | 117.8, missed | 141.8 | 132.3 |
+| rx | 125 MHz | 190.9 | 225.9 | 189.0 | 196.2 |
+| osc | 25 MHz | 182.3 | 184.0 | 145.8 | 192.9 |
+| sdr | 100 MHz | 122.9 | 114.5 | 109.8 | 118.4 |
 
+The committed seed 1 and seeds 3 and 4 meet every clock; seed 2 misses eth.
 No seed reported a hold violation, and every clock crossing was listed in
-doc/clock_crossings.rst and within its bound. The design uses 75,807 logic
-cells (90 %), 40,474 flip-flops, 128 of 208 block RAMs, all four PLLs, two
-edge clock synchronizers and two dividers, and every port is on its pin with
-its I/O standard.
+doc/clock_crossings.rst and within its bound. The design uses 75,631 logic
+cells (90 %), 40,506 flip-flops, 128 of 208 block RAMs, all four PLLs, two
+edge clock synchronizers and two dividers, every port is on its pin with its
+I/O standard, and the bitstream of seed 1 packs.
 
 Top-level cases run against the reference model (runs/testbench.md):
 
@@ -136,7 +137,9 @@ Top-level cases run against the reference model (runs/testbench.md):
 | spy_reset_sdr, playback_reset_sdr | sdr reset alone in mid-capture and in mid-playback, with a register access after it | 40, 37 | 1.7, 1.3 ms | pass |
 
 The cases were run on commit 24be6f3, all 32 passing in 28.5 min four at a
-time. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
+time. Commit 0e431ac then added a register on the fragment buffer's read
+data, after which smoke, short, dr5_large and the builder's unit bench were
+run again and pass; the other cases were not rerun on it. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
 passed on commit f661dcd with no unknown control output after the design
 answers its first request (the transmit control is unknown at one clock edge
 during reset).
@@ -147,13 +150,11 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
 
 ## Known issues
 
-1. In run 9 the committed seed 1 misses eth at 110.2 MHz and seed 3 at
-   122.4 MHz, while seeds 2 and 4 meet every clock, so the release rule
-   (the committed seed and one other) is not met. Seed 1's worst path runs
-   from the fragment buffer's unregistered block RAM output across the chip
-   to the datagram selection; commit 0e431ac registers that data once more.
-   Seed 3's lies inside the Ethernet sender's select stage, mostly routing,
-   at 90 % fill.
+1. In run 10 seed 2 misses eth at 117.8 MHz, on a path inside the Ethernet
+   sender's select stage that is mostly routing at 90 % fill. The committed
+   seed and seeds 3 and 4 meet every clock, with 9 % of margin on eth and
+   15 % on trk_r for seed 1. Run 9, before the fragment buffer's read data
+   was registered, missed eth on seeds 1 and 3.
 2. The Ethernet unit alone reaches 163.4 MHz (seed 1) and 165.3 MHz (seed 2)
    on eth against the 166 MHz that a third of margin asks for
    (runs/ethernet_ooc.md). Three attempts were made: output registers on the
@@ -182,8 +183,8 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
    cells (estimate 600), a checker 557 (450), the builder 6,928 LUT4s
    (3,500), the Ethernet unit 5,042 (4,500), the SDRAM unit 4,202 (2,300) and
    the counters 5,509 (2,500, down from 11,672). The whole design takes
-   75,807 logic cells (90 % of the device, run 9, seed 1) against the
-   47,600 estimated. Estimates are neither padded nor cut.
+   75,631 logic cells (90 % of the device, run 10) against the 47,600
+   estimated. Estimates are neither padded nor cut.
 6. The top-level reset cases place each reset where the reference model can
    follow it: sys and eth resets between drained fragments, trk and sclk
    resets between events. A reset that meets a fragment or an event in

@@ -278,9 +278,41 @@ The fragment buffer now registers its read data once more before it leaves
 select stage, with 1.50 ns of logic and 6.67 ns of routing, so the Ethernet
 unit is spread wide at 90 % fill.
 
-![placement of run 9, seed 2](placement.png)
+## Run 10, the fragment buffer's read data registered
 
-The picture shows seed 2 of run 9, the used share of each two-tile square
-from white (empty) to dark red (full), made from nextpnr's placed SVG by
-tools/placement_png.py. At 90 % fill the static placer leaves almost no
-square empty.
+Run 10 took commit 0e431ac, which differs from run 9 only by the extra
+register on the fragment buffer's read data and by documents. `make
+release-pnr` settings as in run 9, four seeds side by side on a machine that
+was also simulating; placement and routing took 60 to 62 min per seed.
+
+    Info:     Total LUT4s:     72339/83640    86%
+    Info: 	        TRELLIS_COMB:   75631/  83640    90%
+    Info: 	          TRELLIS_FF:   40506/  83640    48%
+    Info: 	              DP16KD:     128/    208    61%
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sclk_l | 100 MHz | 157.3 | 197.8 | 155.0 | 198.6 |
+| sclk_r | 100 MHz | 175.5 | 178.3 | 199.3 | 181.4 |
+| trk_l | 50 MHz | 62.9 | 66.6 | 69.5 | 66.8 |
+| trk_r | 50 MHz | 57.4 | 61.2 | 62.1 | 63.1 |
+| sys | 60 MHz | 80.0 | 77.6 | 78.5 | 80.0 |
+| mach | 40 MHz | 140.0 | 135.4 | 128.2 | 136.6 |
+| eth | 125 MHz | 136.7 | 117.8, missed | 141.8 | 132.3 |
+| rx | 125 MHz | 190.9 | 225.9 | 189.0 | 196.2 |
+| osc | 25 MHz | 182.3 | 184.0 | 145.8 | 192.9 |
+| sdr | 100 MHz | 122.9 | 114.5 | 109.8 | 118.4 |
+
+The committed seed 1 and seeds 3 and 4 meet every clock, so the release
+rule is met. Seed 2 misses eth at 117.8 MHz on a path inside the sender's
+select stage (2.16 ns logic, 6.33 ns routing), the same kind of path that
+limited seed 3 of run 9. No seed reported a hold violation, and every
+crossing was listed and within its bound. The bitstream of seed 1 packed
+with ecppack. The margin on eth is 9 % on seed 1 and on trk_r 15 %, well
+under the third that each unit was given alone.
+
+![placement of run 10, seed 1](placement.png)
+
+The picture shows seed 1, the used share of each two-tile square from white
+(empty) to dark red (full), made from nextpnr's placed SVG by
+tools/placement_png.py.
