@@ -461,3 +461,8 @@ after the release in reset_eth and reset_rx only. In the sclk, trk, sys and
 mach cases it arrived one to three eth cycles later, because the bench
 predicts the release from the request and the clock phases are not taken
 into account. The access in the first cycle is shown in the unit benches.
+
+After commit 0e431ac registered the fragment buffer's read data once more,
+`make unit-builder`, `make -f tests/tb.mk tb-smoke`, `tb-short` and
+`tb-case CASE=dr5_large` were run on it and passed. The other cases were not
+rerun on that commit.
