@@ -101,16 +101,34 @@ through a router is answered to the router's MAC. Only data datagrams go to
 HOST_MAC, HOST_IP and HOST_PORT. A request that meets a reset of the eth
 domain is dropped without a reply, and an eth reset also asserts phy_reset_n.
 
-RGMII timing budget
--------------------
+Timing budgets
+--------------
+
+Each external interface has a budget below. The FPGA figures come from run 10
+(commit 0e431ac, runs/place_and_route.md) where nextpnr reports them, and
+from the Trellis timing database for speed grade 7 where it does not. The
+Source column names which, as "run 10" with the seed or as "Trellis". nextpnr
+does not time the path between a pad and its I/O cell register, the pad
+buffers or the clock networks (doc/timing_signoff.rst), so those figures are
+Trellis or assumed. Figures marked as assumed are to be confirmed against the
+data sheets of the PHY, the SDRAM, the front ends, the central trigger and the
+device, and against the board. `tools/check_io_timing.py` checks the routed
+figures that the budgets rely on (Routed I/O checks below).
+
+RGMII transmit
+~~~~~~~~~~~~~~
 
 The interface runs 1000BASE-T only, one nibble on each edge of the 125 MHz
-clock, so each nibble lasts 4.0 ns. Figures marked as assumed are to be
-confirmed against the PHY data sheet, the device data sheet and the board.
+clock, so each nibble lasts 4.0 ns. TXD and TX_CTL leave through ODDRX1F
+cells on eth, and TXC through an ODDRX1F on the 90 degree output of the same
+PLL, so TXC edges come 2.0 ns after the data edges. The PHY's internal
+transmit delay must be off.
 
-On transmit, TXD and TX_CTL leave through ODDRX1F cells on eth, and TXC
-through an ODDRX1F on the 90 degree output of the same PLL, so TXC edges come
-2.0 ns after the data edges. The PHY's internal transmit delay must be off.
+Clock and data pass the same cell types, an ODDRX1F (0.861 to 0.865 ns from
+its clock to the buffer, Trellis) and an LVCMOS33 output buffer (1.90 to
+2.43 ns, Trellis), so these delays cancel between the pins and only the
+skew between cells remains. The two clocks reach the I/O cells on separate
+primary clock networks, whose insertion delays nextpnr does not report.
 
 =====================================================  ==========  ==========
 Transmit item                                          Setup       Hold
@@ -118,50 +136,58 @@ Transmit item                                          Setup       Hold
 nominal TXC offset from the data edge                  2.0 ns      2.0 ns
 duty-cycle distortion (assumed)                        -0.2 ns     -0.2 ns
 PLL phase error between outputs (assumed)              -0.1 ns     -0.1 ns
+eth and its 90 degree copy, network skew (assumed)     -0.1 ns     -0.1 ns
 output skew in one bank (assumed)                      -0.2 ns     -0.2 ns
 board mismatch (assumed)                               -0.1 ns     -0.1 ns
-window at the PHY                                      1.4 ns      1.4 ns
+window at the PHY                                      1.3 ns      1.3 ns
 PHY requirement with its delay off (assumed)           1.0 ns      1.0 ns
-margin                                                 0.4 ns      0.4 ns
+margin                                                 0.3 ns      0.3 ns
 =====================================================  ==========  ==========
 
-On receive, the PHY is taken to send RXC edge-aligned with its internal
-receive delay off. Each input passes a DELAYG in its clock-aligned mode into
-an IDDRX1F clocked by RXC on the primary clock network. The rising edge takes
-bits 3 to 0 and RX_DV, the falling edge bits 7 to 4 and RX_DV xor RX_ER.
+RGMII receive
+~~~~~~~~~~~~~
 
-=====================================================  ==========
-Receive item                                           Value
-=====================================================  ==========
-data-to-clock skew at the PHY (assumed)                ±0.5 ns
-board mismatch (assumed)                               ±0.1 ns
-skew to tolerate at the pins                           ±0.6 ns
-skew accepted by the aligned input mode (assumed)      ±0.8 ns
-margin                                                 0.2 ns
-=====================================================  ==========
+The PHY is taken to send RXC edge-aligned with its internal receive delay
+off. Each input passes a DELAYG in its clock-aligned mode into an IDDRX1F
+clocked by RXC on the primary clock network. The rising edge takes bits 3 to
+0 and RX_DV, the falling edge bits 7 to 4 and RX_DV xor RX_ER. The factory
+delay of the aligned mode moves the data behind the insertion delay of the
+clock network. Neither that delay nor the insertion delay is in the Trellis
+database, so how well the data is centred is an assumed figure.
+
+=====================================================  ==========  ==============
+Receive item                                           Value       Source
+=====================================================  ==========  ==============
+nibble period                                          4.00 ns
+data-to-clock skew at the PHY, ±0.5 ns                 -1.00 ns    assumed
+board mismatch, ±0.1 ns                                -0.20 ns    assumed
+RXC duty-cycle distortion                              -0.20 ns    assumed
+IDDRX1F setup 0.353 ns and hold 0.215 ns               -0.57 ns    Trellis
+window left for the centring                           ±1.01 ns
+centring error of the aligned delay                    ±0.80 ns    assumed
+margin on each side                                    0.21 ns
+=====================================================  ==========  ==============
 
 If the device's window proves narrower, the PHY's receive delay is turned on
-by its strap and the DELAYG mode is changed to the centred one.
+by its strap and the DELAYG mode is changed to the centred one. The rx domain
+behind the cells met 189.0 to 225.9 MHz against 125 MHz in run 10.
 
-SDRAM timing budget
--------------------
+SDRAM
+~~~~~
 
 The SDRAM runs at 100 MHz on sdr with CAS latency 2. Every address, command,
 mask and data output leaves through an output register in its I/O cell (an
 ODDRX1F with both inputs equal), and every data input is taken by the rising
 edge register of an IDDRX1F. The data output enable comes from a fabric
-register. A write burst starts two idle bus cycles after the last read word,
-and read data starts two idle cycles after a write burst, so the enable has a
-whole cycle of margin. The SDRAM clock leaves through an ODDRX1F of its own
-with inputs 0 and 1, so it is the inverted sdr clock and rises in the middle of
-every command and data cycle. The clock and the signals it samples pass through
-the same cell type, and their output delays cancel.
-
-Figures marked as assumed are to be confirmed against the SDRAM data sheet and
-the board. The FPGA figures of the I/O cells are taken from the Trellis timing
-database for speed grade 7, because nextpnr does not report pad delays. The
-clock insertion delay to the I/O cells is common to all SDRAM pins, which are
-clocked by sdr, and only the skew between cells enters the budget.
+register that switches at the same sdr edge as the first data word of a
+burst. A write burst starts two idle bus cycles after the last read word, and
+read data starts two idle cycles after a write burst. The SDRAM clock leaves
+through an ODDRX1F of its own with inputs 0 and 1, so it is the inverted sdr
+clock and rises in the middle of every command and data cycle. The clock and
+the signals it samples pass through the same cell type, and their output
+delays cancel. The clock insertion delay to the I/O cells is common to all
+SDRAM pins, which are clocked by sdr, and only the skew between cells enters
+the budget.
 
 =====================================  ==============  =========================
 Part figure (assumed, -7 part)         Value           Cycles at 100 MHz
@@ -187,6 +213,9 @@ FPGA figure, speed grade 7                             Value                   S
 output register, clock to output (ODDRX1F)             0.86 ns                 Trellis
 LVCMOS33 output buffer                                 1.90 to 2.43 ns         Trellis
 FPGA output delay, cell clock to pad                   2.76 to 3.30 ns         sum of both
+LVCMOS33 output enable to pad                          2.16 to 2.78 ns         Trellis
+output enable, sdr edge to the pad buffer              5.96 to 7.22 ns         run 10, seeds
+                                                                               3 and 4
 LVCMOS33 input buffer                                  0.96 to 1.06 ns         Trellis
 input register setup and hold (IDDRX1F)                0.35 ns, 0.22 ns        Trellis
 skew between I/O cells on sdr, banks 3 and 4           ±0.3 ns                 assumed
@@ -194,6 +223,10 @@ duty-cycle distortion of sdr                           ±0.2 ns                 
 trace to the SDRAM and back                            0.5 ns each             assumed
 board mismatch between traces                          ±0.1 ns                 assumed
 =====================================================  ======================  ==============
+
+The output enable path is the worst sdr path to a pad in every seed of run 10
+(7.09, 6.73, 5.96 and 7.22 ns for seeds 1 to 4, from the clock edge at the
+register to the T input of the pad buffer).
 
 The part needs 8,192 refreshes in 64 ms, one every 7.8 us. The controller
 refreshes every 450 cycles (4.5 us) and delays a refresh by at most 0.11 us
@@ -216,6 +249,39 @@ window at the SDRAM                                    4.1 ns      4.1 ns
 SDRAM requirement, tIS and tIH                         1.5 ns      0.8 ns
 margin                                                 2.6 ns      3.3 ns
 =====================================================  ==========  ==========
+
+The output budget holds for every pin while it is driven. The first word of
+a write burst is driven only once the output enable has switched the data
+pins on, and the enable leaves a fabric register at the same sdr edge S as
+that word. Taken from S, the SDRAM clock edge that takes the word comes half
+a cycle later plus the output delay of the clock pin and the trace, and the
+word must be at the SDRAM tIS before it.
+
+=====================================================  ==========
+First write word item                                  Setup
+=====================================================  ==========
+half cycle to the SDRAM clock edge                     5.00 ns
+duty-cycle distortion, cell skew, board mismatch       -0.60 ns
+FPGA output delay, clock pin, fast end                 2.76 ns
+trace to the SDRAM                                     0.50 ns
+earliest SDRAM clock edge                              S + 7.66
+SDRAM requirement, tIS                                 -1.50 ns
+word needed at the SDRAM by                            S + 6.16
+output enable, sdr edge to the pad buffer (seed 4)     7.22 ns
+LVCMOS33 output enable to pad, slow end                2.78 ns
+trace to the SDRAM                                     0.50 ns
+word present at the SDRAM from                         S + 10.50
+margin                                                 -4.34 ns
+=====================================================  ==========
+
+This is a miss on every seed of run 10, from -3.08 ns (seed 3) to -4.34 ns
+(seed 4). The budget allows at most 2.88 ns from the sdr edge to the pad
+buffer, which a fabric register cannot meet. The first word of each write
+burst that follows an idle bus is written from a floating bus. The
+testbenches do not show it, because their pin models apply the enable
+without delay. Driving the enable from the tristate register of each data
+pin's I/O cell (0.898 ns from its clock to the buffer, Trellis) leaves
+S + 4.18 ns and a margin of 1.98 ns.
 
 A read word leaves the SDRAM tAC after the clock edge that follows the one it
 is latched on. Taken from the sdr rising edge S at which the clock cell starts
@@ -265,8 +331,9 @@ hold margin.
 
 The part releases the data lines tHZ after the clock edge that follows the
 last read word. The pins release them when a write burst ends, after the
-output enable delay of the fabric register, which is assumed to be at most
-10 ns until the full design is routed.
+output enable has passed the fabric route and the pad buffer. That took at
+most 7.22 + 2.78 = 10.0 ns in run 10, exactly the 10 ns that the turnaround
+margins below were derived with.
 
 =====================================================  ==========
 Bus turnaround item                                    Margin
@@ -275,17 +342,169 @@ part released to the first write word at the pins      4.7 ns
 pins released to the first read word at the pins       8.8 ns
 =====================================================  ==========
 
-=====================================================  =========================
-Figure from the routed design                          Out-of-context run
-=====================================================  =========================
-sdr, worst path between registers (limit 10.0 ns)      6.97 ns, seed 1
-clock arrival at the I/O cells of banks 3 and 4        not measured
-data output enable, fabric register to the pad         not measured
-=====================================================  =========================
+=====================================================  ===============================
+Figure from the routed design                          Value, source
+=====================================================  ===============================
+sdr, worst path between registers (limit 10.0 ns)      8.14, 8.73, 9.11, 8.45 ns,
+                                                       run 10 seeds 1 to 4
+sdr, worst path with the unit alone                    6.94 ns, out-of-context run
+                                                       (runs/sdram_ooc.md), seed 1
+clock arrival at the I/O cells of banks 3 and 4        not reported, assumed above
+data output enable, sdr edge to the pad buffer         7.09, 6.73, 5.96, 7.22 ns,
+                                                       run 10 seeds 1 to 4
+=====================================================  ===============================
 
-The out-of-context run (runs/sdram_ooc.md) replaces the pin cells by fabric
-registers, so it gives no figure for the cells themselves, and these rows are
-filled from the full place and route.
+Link inputs
+~~~~~~~~~~~
+
+Each of the 32 links is an 80 Mb/s stream of 12.5 ns bits, sampled at
+400 Ms/s by an IDDRX2F, five samples per bit. A receiver recentres on every
+edge it sees (specification, Phase tracking and voting), so an error in the
+position of an edge is never carried past the next edge. What must hold is
+the condition of the specification on a run of equal bits between two edges,
+that its length differs from n bits by at most two samples (5.0 ns). The
+longest run inside a frame is 10 bits, and every budget item below is taken
+over such a run. Between frames the line idles high, and the start edge of the
+next frame reloads the phase.
+
+=====================================================  ==========  ==============
+Item, over a run of 10 bits (125 ns)                   Value       Source
+=====================================================  ==========  ==============
+allowed error of the run length, two samples           5.00 ns     specification
+front-end frequency offset, ±1 %                       -1.25 ns    assumed
+edge jitter at the pins, peak to peak                  -1.00 ns    assumed
+duty-cycle distortion of front end and cable           -0.50 ns    assumed
+IDDRX2F aperture, setup 0.365 ns and hold 0.055 ns     -0.42 ns    Trellis
+edge clock jitter, peak to peak                        -0.10 ns    assumed
+LVDS input buffer, 0.465 ns rising, 0.467 ns falling   0.00 ns     Trellis
+margin                                                 1.73 ns
+=====================================================  ==========  ==============
+
+The margin is 0.69 samples. The frequency offset is the drift that the
+receiver follows between edges, and the 1 % is the figure that the
+specification's phase step arithmetic uses. A front end clocked from the
+machine clock against the local oscillator differs by far less. A phase step
+is a special case that the specification treats, and runs/phase_steps.md
+gives the points where a two-sample step loses or doubles a bit.
+
+Skew between pairs does not enter the budget. No decision compares the
+samples of two links, and each receiver finds the phase of its own link at
+the first start edge and follows it from there, so a board or cable skew
+between pairs, or a difference in edge clock arrival across the 16 cells of a
+bank, only moves the phase that one receiver settles on. The gearing start
+puts every IDDRX2F of a bank on the same edge clock cycle
+(doc/timing_signoff.rst), which keeps the sample order within each link and
+is not needed between links. Every link pin is taken by an IDDRX2F in its own
+I/O cell in run 10, and the path from the cell into the sample gearbox is
+timed by nextpnr on sclk (155.0 MHz or more on every seed against 100 MHz).
+
+Trigger command pair
+~~~~~~~~~~~~~~~~~~~~
+
+The command pair carries two bits per 25 ns crossing, 12.5 ns each, taken by
+an IDDRX1F on mach. The rising edge takes the trigger accept and the falling
+edge the broadcast bit. The mach clock comes from the lower left PLL, fed by
+the machine clock pair and compensated through its CLKOP feedback. The phase
+of the command bits against the machine clock at the pins is not specified.
+The budget assumes that the central trigger sends each bit centred on the
+clock edge that samples it. A source that changes the bits on the clock edges
+would leave no margin, and its command pair would need a DELAYG. The row for
+the clock network also covers the LVDS buffer of the data (0.465 to 0.467 ns,
+Trellis), because the delay of the PLL's own input path is not in the
+database.
+
+=====================================================  ==========  ==========
+Command item                                           Setup       Hold
+=====================================================  ==========  ==========
+half bit on each side of the sampling edge (assumed)   6.25 ns     6.25 ns
+command against clock at the source (assumed)          -1.00 ns    -1.00 ns
+board mismatch between the pairs (assumed)             -0.20 ns    -0.20 ns
+machine clock duty-cycle distortion (assumed)          -0.50 ns    -0.50 ns
+mach PLL phase error and jitter (assumed)              -0.30 ns    -0.30 ns
+clock network against PLL feedback (assumed)           -1.00 ns    -1.00 ns
+IDDRX1F setup and hold (Trellis)                       -0.35 ns    -0.22 ns
+margin                                                 2.89 ns     3.03 ns
+=====================================================  ==========  ==========
+
+The trigger pin is taken by an IDDRX1F in its I/O cell in run 10, and the mach
+paths from the cell met 128.2 to 140.0 MHz against 40 MHz.
+
+Throttle outputs
+~~~~~~~~~~~~~~~~
+
+The four throttle lines are driven from fabric registers on sys. The
+specification requires a change at the pins within 1 us of a threshold
+crossing. O crosses a threshold when a trigger is written into the trigger
+FIFO, and F when sys sees an input FIFO's count of complete events pass
+ALMOST_FULL (specification, Throttle).
+
+=====================================================  ==========  ==============
+Item                                                   Value       Source
+=====================================================  ==========  ==============
+trigger FIFO write to the occupancy seen on sys        75.00 ns    specification
+occupancy on sys to the state registers                200.00 ns   specification
+state register to the pad buffer, worst of four seeds  9.22 ns     run 10, seed 4
+LVCMOS33 output buffer                                 2.43 ns     Trellis
+total                                                  286.65 ns
+limit                                                  1000.00 ns  specification
+margin                                                 713.35 ns
+=====================================================  ==========  ==============
+
+The first row is one mach and three sys cycles, the time the trigger FIFO's
+write pointer takes through its synchronizer. The second is the bound of 12
+sys cycles that the specification gives for a change of O or F.
+An input FIFO's published pointer reaches sys in one trk and two sys cycles
+(53 ns), inside the first row. The register-to-pad figure of the other seeds
+was 7.91, 6.99 and 7.52 ns.
+
+Routed I/O checks
+~~~~~~~~~~~~~~~~~
+
+`tools/check_io_timing.py doc/interface.rst LOG...` reads each nextpnr log of
+a full place and route. nextpnr reports only the worst path from each clock to
+a pad. The check fails when that path ends on a pin that no row below allows
+or exceeds its limit. Each limit is what the budget above leaves for the fabric
+route, that is the budget's figure less the Trellis delay of the pad buffer.
+
+=======  =========================  =========  ==========================================
+Clock    Endpoint                   Limit      Budget
+=======  =========================  =========  ==========================================
+sys      tts_*.I                    14.24 ns   throttle outputs, one sys cycle less
+                                               2.43 ns
+sdr      sdram_dq[*].T              2.88 ns    first write word, missed in run 10
+eth      phy_reset_n.I              8.00 ns    quasi-static, one eth cycle
+osc      clock_generation.*.STOP    40.00 ns   gearing start, one osc cycle
+osc      clock_generation.*.RST     40.00 ns   gearing start, one osc cycle
+=======  =========================  =========  ==========================================
+
+It also fails when a pin below is not placed with a register in its I/O
+cell, and when the log shows related clocks, clock skew or a hold violation,
+which the hold arithmetic of doc/timing_signoff.rst excludes.
+
+==================  ==================================
+Pins                I/O cell register
+==================  ==================================
+link_in[*]          IDDRX2F
+trigger_in          IDDRX1F
+rgmii_rxd[*]        IDDRX1F, after a DELAYG
+rgmii_rx_ctl        IDDRX1F, after a DELAYG
+rgmii_txd[*]        ODDRX1F
+rgmii_tx_ctl        ODDRX1F
+rgmii_txc           ODDRX1F
+sdram_clk           ODDRX1F
+sdram_cke           ODDRX1F
+sdram_cs_n          ODDRX1F
+sdram_ras_n         ODDRX1F
+sdram_cas_n         ODDRX1F
+sdram_we_n          ODDRX1F
+sdram_ba[*]         ODDRX1F
+sdram_a[*]          ODDRX1F
+sdram_dqm[*]        ODDRX1F
+sdram_dq[*]         ODDRX1F and IDDRX1F
+==================  ==================================
+
+`tools/check_io_timing.py` fails on run 10 on the sdr row alone, with the
+miss given under SDRAM.
 
 Datagram types
 --------------
