@@ -276,12 +276,12 @@ margin                                                 -4.34 ns
 
 This is a miss on every seed of run 10, from -3.08 ns (seed 3) to -4.34 ns
 (seed 4). The budget allows at most 2.88 ns from the sdr edge to the pad
-buffer, which a fabric register cannot meet. The first word of each write
-burst that follows an idle bus is written from a floating bus. The
+buffer, which a fabric register cannot meet. The first word of every write
+burst that starts with the data pins released is taken from a floating bus. The
 testbenches do not show it, because their pin models apply the enable
 without delay. Driving the enable from the tristate register of each data
-pin's I/O cell (0.898 ns from its clock to the buffer, Trellis) leaves
-S + 4.18 ns and a margin of 1.98 ns.
+pin's I/O cell (0.898 ns from its clock to the buffer, Trellis) would make
+the word present from S + 4.18 and leave a margin of 1.98 ns.
 
 A read word leaves the SDRAM tAC after the clock edge that follows the one it
 is latched on. Taken from the sdr rising edge S at which the clock cell starts
@@ -396,7 +396,7 @@ puts every IDDRX2F of a bank on the same edge clock cycle
 (doc/timing_signoff.rst), which keeps the sample order within each link and
 is not needed between links. Every link pin is taken by an IDDRX2F in its own
 I/O cell in run 10, and the path from the cell into the sample gearbox is
-timed by nextpnr on sclk (155.0 MHz or more on every seed against 100 MHz).
+timed by nextpnr on sclk (155.0 to 199.3 MHz against 100 MHz).
 
 Trigger command pair
 ~~~~~~~~~~~~~~~~~~~~
@@ -463,8 +463,9 @@ Routed I/O checks
 `tools/check_io_timing.py doc/interface.rst LOG...` reads each nextpnr log of
 a full place and route. nextpnr reports only the worst path from each clock to
 a pad. The check fails when that path ends on a pin that no row below allows
-or exceeds its limit. Each limit is what the budget above leaves for the fabric
-route, that is the budget's figure less the Trellis delay of the pad buffer.
+or exceeds its limit. Each limit is the share of its budget left for the
+routed path, after the Trellis delay of the pad buffer where the budget
+counts one.
 
 =======  =========================  =========  ==========================================
 Clock    Endpoint                   Limit      Budget

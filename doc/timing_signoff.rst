@@ -43,7 +43,7 @@ clocks of this design are related, and every crossing is analysed as a path
 between unrelated domains, for which only the longest delay is reported.
 
 ``Arch::getPortTimingClass`` in ecp5/arch.cc decides which cell ports take
-part. ``TRELLIS_FF`` inputs DI, M, CE and LSR are register inputs, with setup
+part. ``TRELLIS_FF`` inputs DI, M where it is used, CE and LSR are register inputs, with setup
 and hold from the SLOGICB entry of the database, and block RAM and LUT RAM
 write ports take theirs from their own entries. The pad cell ``TRELLIS_IO``
 has I and T as asynchronous endpoints and O as an asynchronous startpoint.
@@ -205,9 +205,8 @@ Seed      osc to IDDRX2F reset, left, right    osc to ECLKSYNCB stop or CLKDIVF 
 4         5.10 ns, 4.14 ns                     3.45 ns                              314.90 ns
 ========  ===================================  ===================================  ==========
 
-The margin is 320 ns less the longest of the release delays, taken against
-the earliest first edge, which follows the stop release after no less than
-its zero minimum delay.
+The margin is the 320 ns less the longest release delay, because no edge
+clock edge can come before the osc edge that releases the stop.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
