@@ -382,8 +382,7 @@ margin                                                 1.73 ns
 
 The margin is 0.69 samples. The frequency offset is the drift that the
 receiver follows between edges, and the 1 % is the figure that the
-specification's phase step arithmetic uses. A front end clocked from the
-machine clock against the local oscillator differs by far less. A phase step
+specification's phase step arithmetic uses. A phase step
 is a special case that the specification treats, and runs/phase_steps.md
 gives the points where a two-sample step loses or doubles a bit.
 

@@ -27,6 +27,12 @@ its setup point. The earlier budget had assumed a 10 ns enable and had checked
 it against the bus turnaround only, where the routed 10.0 ns still fits. The
 fix is in the RTL, which this work does not change: the enable taken from the
 tristate register of each data pin's I/O cell gives a margin of 1.98 ns.
+A small probe outside the design showed that the installed nextpnr places a
+flip-flop marked `syn_useioff` that drives the T input of a BB primitive in
+that register, in the same cell as an ODDRX1F and an IDDRX1F, and that the
+result packs with ecppack (`PIOB.TRIMUX_TSREG IOLTO` in the configuration).
+The design needs one such register per data pin. It was not tried in the
+design or on a board.
 
 | Budget figure | Before | After |
 |---|---|---|
