@@ -43,9 +43,9 @@ clocks of this design are related, and every crossing is analysed as a path
 between unrelated domains, for which only the longest delay is reported.
 
 ``Arch::getPortTimingClass`` in ecp5/arch.cc decides which cell ports take
-part. ``TRELLIS_FF`` inputs DI, M where it is used, CE and LSR are register inputs, with setup
-and hold from the SLOGICB entry of the database, and block RAM and LUT RAM
-write ports take theirs from their own entries. The pad cell ``TRELLIS_IO``
+part. The ``TRELLIS_FF`` inputs DI, M where it is used, CE and LSR are
+register inputs, with setup and hold from the SLOGICB entry of the database,
+and block RAM and LUT RAM write ports take theirs from their own entries. The pad cell ``TRELLIS_IO``
 has I and T as asynchronous endpoints and O as an asynchronous startpoint.
 The I/O logic cell (IOLOGIC and SIOLOGIC, which holds IDDRX1F, IDDRX2F and
 ODDRX1F) ignores PADDI, IOLDO, IOLTO and the DQS ports, takes CLK and ECLK as
@@ -64,16 +64,13 @@ Trellis database has no entry for the clock networks either.
 =========================================  ==============  ==============  ==============================
 Path                                       Setup           Hold            Figures
 =========================================  ==============  ==============  ==============================
-fabric register to fabric register, one    checked         checked         Trellis, clock skew taken as
-clock                                                                      zero
-fabric register to an I/O cell register,   checked         checked         fixed 0.5, 0.1 and 0 ns
-or back, one clock
-pad to an I/O cell register, or I/O cell   not timed       not checked     doc/interface.rst
-register to pad
+fabric to fabric register, one clock       checked         checked         Trellis, clock skew taken as
+                                                                           zero
+fabric to I/O cell register or back        checked         checked         fixed 0.5, 0.1 and 0 ns
+pad to I/O cell register or back           not timed       not checked     doc/interface.rst
 fabric register to pad                     longest delay   not checked     doc/interface.rst,
                                            reported                        tools/check_io_timing.py
-edge clock side of IDDRX2F, ECLKSYNCB,     not timed       not checked     Edge clock gearing below
-CLKDIVF
+ECLK side of IDDRX2F, ECLKSYNCB, CLKDIVF   not timed       not checked     Edge clock gearing below
 between two clock domains                  longest delay   not checked     Clock crossings below,
                                            reported                        doc/clock_crossings.rst
 related clocks, none in this design        sign reversed   sign reversed   Related clocks below
