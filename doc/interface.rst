@@ -276,7 +276,7 @@ margin                                                 -4.34 ns
 
 This is a miss on every seed of run 10, from -3.08 ns (seed 3) to -4.34 ns
 (seed 4). The budget allows at most 2.88 ns from the sdr edge to the pad
-buffer, which a fabric register cannot meet. The first word of every write
+buffer, which no seed came near. The first word of every write
 burst that starts with the data pins released is taken from a floating bus. The
 testbenches do not show it, because their pin models apply the enable
 without delay. Driving the enable from the tristate register of each data
