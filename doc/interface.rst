@@ -783,10 +783,8 @@ updates it                      The order is free.
 aperture read and spy write     The read returns the old or the new word. The order is
 to one SDRAM word               free. The read-ahead can hold the word from before a spy
                                 write made after it was fetched.
-SPY_ENABLE and PLAYBACK_ENABLE  Playback runs and the spy does not start.
-set by one write
-register request while sys is   The request is dropped without a reply and counted.
-in reset
+both enables set by one write   Playback runs and the spy does not start.
+request during a sys reset      The request is dropped without a reply and counted.
 aperture write and a later      The write discards the read-ahead. A read that follows
 aperture read of the same word  it, after SDRAM_ADDRESS is set back to that word,
                                 returns the new value.
