@@ -1,0 +1,313 @@
+Clocks and resets
+=================
+
+The concentrator runs on thirteen clock nets from four PLLs, two edge clock
+synchronizers, two clock dividers and two clock pins. Ten of them clock fabric
+logic and are the clock domains of the design. The edge clocks drive only the
+input gearing, and the 90 degree Ethernet clock only the rgmii_txc pin. Each
+domain has one reset synchronizer in rtl/top/clocks.sv, except rx, whose
+synchronizer is in rtl/eth/ethernet.sv. This document is read from rtl/top and rtl/common and
+from the units that instantiate the synchronizers. The clock crossings
+themselves are listed in doc/clock_crossings.rst.
+
+Clocks
+------
+
+=================================  =========  =================================  =================  ==================================
+Clock (net)                        Frequency  Source                             Phase              Buffer and network
+=================================  =========  =================================  =================  ==================================
+osc (osc_25m)                      25 MHz     oscillator pin A12 (PCLKT0_0)      reference          DCCA, primary network, and CLKI of
+                                                                                                    the upper left, upper right and
+                                                                                                    lower right PLLs
+eclk_l (edge_clock_left)           200 MHz    upper left PLL, CLKOS              0, with trk_l      ECLKSYNCB, edge clock of bank 7
+eclk_r (edge_clock_right)          200 MHz    upper right PLL, CLKOS             0, with trk_r      ECLKSYNCB, edge clock of bank 2
+sclk_l (sample_clock_left)         100 MHz    CLKDIVF of eclk_l, divide by 2     rising edge on an  DCCA, primary network
+                                                                                 eclk_l edge
+sclk_r (sample_clock_right)        100 MHz    CLKDIVF of eclk_r, divide by 2     rising edge on an  DCCA, primary network
+                                                                                 eclk_r edge
+trk_l (track_clock_left)           50 MHz     upper left PLL, CLKOP (feedback)   aligned to osc     DCCA, primary network
+trk_r (track_clock_right)          50 MHz     upper right PLL, CLKOP (feedback)  aligned to osc     DCCA, primary network
+sys (system_clock)                 60 MHz     upper left PLL, CLKOS2             0, with trk_l      DCCA, primary network
+mach (machine_clock)               40 MHz     lower left PLL, CLKOP (feedback)   aligned to the     DCCA, primary network
+                                                                                 machine clock pin
+eth (ethernet_clock)               125 MHz    lower right PLL, CLKOP (feedback)  aligned to osc     DCCA, primary network
+eth + 90 (ethernet_clock_shifted)  125 MHz    lower right PLL, CLKOS             2.0 ns after eth   general routing to the rgmii_txc
+                                                                                                    output cell
+sdr (sdram_clock)                  100 MHz    lower right PLL, CLKOS2            0, with eth        DCCA, primary network
+rx (rgmii_rxc)                     125 MHz    PHY, pin D13 (PCLKT1_0)            edge-aligned with  DCCA, primary network
+                                                                                 rgmii_rxd
+=================================  =========  =================================  =================  ==================================
+
+
+A phase of 0 means that the output's rising edges fall on rising edges of the
+feedback output of the same PLL. The edges of trk_l, eclk_l and sys
+therefore coincide every 100 ns, and those of eth and sdr every 40 ns. The
+phase of sclk against trk is not fixed, because CLKDIVF can start on either
+eclk edge of a trk cycle. The sample FIFO between them is a Gray-coded
+dual-clock FIFO, so the transfer does not depend on that phase.
+
+The buffer column follows the global promotion rule of nextpnr-ecp5, which
+puts a DCCA on every net with at least five clock loads on slices or I/O
+logic, up to 16 nets. The ten domain clocks meet that rule. The 90 degree Ethernet clock has one load (the ODDRX1F of
+rgmii_txc), so it stays on general routing. The edge clocks reach their
+loads through the ECLKSYNCB, whose edge clock wires nextpnr does not count as
+clock loads. Runs 2 and 5 of runs/place_and_route.md report ten DCCAs in
+use, and run 10 does not list them. Which net took which DCCA was not read
+from a routed log.
+
+PLLs
+----
+
+The PLLs are fixed to their sites with ``BEL`` attributes, because nextpnr
+ignores a ``LOC`` on a PLL. Each feeds back from CLKOP. The phase of an output
+is CPHASE minus the CPHASE of CLKOP, in VCO cycles, plus FPHASE in eighths of a
+VCO cycle.
+
+===========  =============  =========  ======  =====================================================
+PLL          Site           Reference  VCO     Outputs (DIV, CPHASE, FPHASE)
+===========  =============  =========  ======  =====================================================
+upper left   X1/Y4          osc        600     CLKOP trk_l (12, 11, 0), CLKOS eclk_l (3, 11, 0),
+             EHXPLL_UL      CLKI_DIV   MHz     CLKOS2 sys (10, 11, 0), CLKOS3 off
+                            1, CLKFB
+                            _DIV 2
+upper right  X125/Y4        osc        600     CLKOP trk_r (12, 11, 0), CLKOS eclk_r (3, 11, 0),
+             EHXPLL_UR      as above   MHz     CLKOS2 and CLKOS3 off
+lower left   X2/Y94         machine    600     CLKOP mach (15, 14, 0), the others off
+             EHXPLL_LL      clock pin  MHz
+                            W2, CLKFB
+                            _DIV 1
+lower right  X124/Y94       osc        500     CLKOP eth (4, 3, 0), CLKOS eth + 90 (4, 4, 0),
+             EHXPLL_LR      CLKI_DIV   MHz     CLKOS2 sdr (5, 3, 0), CLKOS3 free
+                            1, CLKFB
+                            _DIV 5
+===========  =============  =========  ======  =====================================================
+
+The loop filter attributes (ICP_CURRENT 12, LPF_RESISTOR 8,
+MFG_ENABLE_FILTEROPAMP 1, MFG_GMCREF_SEL 2) are set on every PLL, because
+nextpnr writes zero for a missing one and the loop then does not lock. The
+machine clock pin sits on the dedicated input of the lower left PLL
+(LLC_GPLL0T_IN). The edge clock synchronizers of the left banks accept only
+CLKOP and CLKOS of the two left PLLs and those of the right banks only those
+of the two right PLLs (doc/pins_and_banks.rst), so each side PLL drives its
+edge clock from CLKOS. The free CLKOS3 of the lower right PLL can later move
+the SDRAM clock pin in steps of 0.25 ns (interface specification, SDRAM timing
+budget).
+
+Edge clocks and gearing
+-----------------------
+
+Each side has one ECLKSYNCB, one CLKDIVF with ``DIV("2.0")`` and 16 IDDRX2F
+cells, one per link. The IDDRX2F cells take eclk at ECLK and sclk at SCLK and
+give four samples per sclk cycle. The divider and the gearboxes must start on
+the same eclk cycle, so edge_clock_start (rtl/top/edge_clock_start.sv) runs
+this sequence on osc for each side once the local PLLs are locked:
+
+=================  ==================================================================
+osc cycle          Step
+=================  ==================================================================
+0                  local_clocks_ready rises. STOP of the ECLKSYNCB and RST of the
+                   CLKDIVF and of every IDDRX2F of the side are asserted.
+8                  RST of the CLKDIVF and of the IDDRX2F cells is released while the
+                   edge clock is still stopped.
+16                 STOP is released and the edge clock starts.
+24                 ready rises. It releases the sclk and trk resets of the side.
+=================  ==================================================================
+
+A drop of local_clocks_ready returns both sides to the stopped state at once.
+The sclk reset of a side never reaches the divider or the gearboxes, so a
+register reset of sclk_l or sclk_r leaves the gearing running.
+
+Clocks at the pins
+------------------
+
+==================================  ==========================  ===========================
+Pins                                Cell                        Clock at the cell
+==================================  ==========================  ===========================
+link_in[15:0]                       IDDRX2F                     eclk_l and sclk_l
+link_in[31:16]                      IDDRX2F                     eclk_r and sclk_r
+trigger_in                          IDDRX1F                     mach, rising edge first
+rgmii_rxd[3:0], rgmii_rx_ctl        DELAYG (SCLK_ALIGNED),      rx
+                                    IDDRX1F
+rgmii_txd[3:0], rgmii_tx_ctl        ODDRX1F                     eth
+rgmii_txc                           ODDRX1F, D0 = 1, D1 = 0     eth + 90
+sdram_clk                           ODDRX1F, D0 = 0, D1 = 1     sdr, inverted at the pin
+sdram commands, address, masks      ODDRX1F, both inputs equal  sdr
+sdram_dq[31:0] out                  ODDRX1F, enable from a      sdr
+                                    fabric register
+sdram_dq[31:0] in                   IDDRX1F, rising edge used   sdr
+tts_* , phy_reset_n                 fabric registers            sys, eth
+==================================  ==========================  ===========================
+
+Resets
+------
+
+Every reset synchronizer is a reset_sync (rtl/common/reset_sync.sv): a chain
+of three flip-flops that starts at one at configuration, is set at once by
+its input and is released on the third rising edge of its own clock after the
+input falls. A domain whose clock has not started stays in reset. The
+two-flop sync_bits is used only for levels, never for a reset.
+
+===================  =========  ==========================================  ==========================================
+Reset                Clock      Asserted by                                 Released
+===================  =========  ==========================================  ==========================================
+power_good           osc        configuration (flip-flop initial value)     16 osc cycles after configuration,
+                                                                            never asserted again
+oscillator_reset     osc        power_good low                              3 osc cycles after power_good
+local_clocks_ready   osc        oscillator_reset, or any of the three       one osc cycle after all three locks have
+                                local PLL locks low (through sync_bits)     passed a two-flop synchronizer
+gearing_reset_l, _r  osc        oscillator_reset, local_clocks_ready low    step 8 of the edge clock start
+sample_reset_l, _r   sclk       gearing not ready, or a register reset      3 sclk cycles after both end
+                                of sclk_l or sclk_r
+track_reset_l, _r    trk        gearing not ready, or a register reset      3 trk cycles after both end
+                                of trk_l or trk_r
+system_reset         sys        local_clocks_ready low, or a register       3 sys cycles after both end
+                                reset of sys
+machine_reset        mach       power_good low, mach PLL unlocked, the      3 mach cycles after all end
+                                watchdog's machine clock missing, or a
+                                register reset of mach
+ethernet_reset       eth        local_clocks_ready low, or a register       3 eth cycles after both end
+                                reset of eth
+receive_reset        rx         ethernet_reset, or a register reset of rx   3 rx cycles after both end, once the PHY
+                                                                            drives rgmii_rxc
+sdram_reset          sdr        local_clocks_ready low, or a register       3 sdr cycles after both end
+                                reset of sdr
+===================  =========  ==========================================  ==========================================
+
+A few units keep state across a domain reset and take a power-on reset of
+their own, a reset_sync of oscillator_reset on their clock. These are the
+register values (registers.sv, on sys), the counters and their pre-counters
+(counters.sv, on sys, trk_l, trk_r and mach), the Ethernet status counts and
+their crossing (ethernet.sv, on eth and sys) and the SDRAM unit's settings and
+training result (sdram_unit.sv, on sys and sdr). A register reset of one
+domain leaves all of them alone.
+
+The sender and the SDRAM unit's datagram selection also watch the sys reset
+on eth through a reset_sync (buffer_reset and builder_reset), because a sys
+reset clears the fragment buffer under them. Each link receiver restarts its
+phase tracker and deframer through a reset_sync on trk whenever its sample
+FIFO is not ready, so a sclk reset alone restarts the receiver as the
+specification requires.
+
+Power-on release order
+----------------------
+
+#. Configuration ends. osc runs, power_good rises after 16 osc cycles and
+   oscillator_reset falls 3 osc cycles later (0.76 us).
+#. The three local PLLs lock. local_clocks_ready rises about three osc
+   cycles after the last lock.
+#. sys, eth and sdr leave reset 3 cycles of their own clock later. The power
+   resets of the register file and of the other units above are released at
+   about the same time, once their clocks run. phy_reset_n rises one eth cycle
+   after the eth reset ends.
+#. 24 osc cycles (0.96 us) after local_clocks_ready each side has started its
+   edge clock, and sclk and trk of that side leave reset 3 cycles later.
+#. rx leaves reset 3 rgmii_rxc cycles after the eth reset, once the PHY
+   drives its receive clock.
+#. The mach domain leaves reset when the mach PLL is locked and the watchdog
+   has seen the machine clock toggle within every 8 osc cycles for 4,096 osc
+   cycles (164 us), 3 mach cycles after the watchdog's request falls.
+#. Each dual-clock FIFO accepts transfers once both of its sides are out of
+   reset (below). The trigger FIFO is therefore the last to open.
+#. The SDRAM controller waits 200 us from the end of the sdr reset,
+   initializes and trains the SDRAM and then sets SDRAM_READY.
+
+The event numbering is not in step after power-on, which counts as a sys and
+a mach reset. The throttle shows Out of Sync until a resync and an event
+counter reset have both arrived (user guide, Power-up).
+
+In the top-level testbench, whose PLL models lock after 16 reference cycles,
+phy_reset_n rose 0.892 us after the start in case guide_power_up
+(runs/testbench.md).
+
+Register resets of one domain
+-----------------------------
+
+A one written to a reset bit of CONTROL (bits 2 to 10) toggles one bit of
+reset_toggle on sys. The toggles cross to osc through sync_bits, where
+reset_requests stretches each change into a request of 64 osc cycles
+(2.56 us). The request enters the domain's reset_sync, so the domain is in
+reset from a few cycles after the request rises until 3 of its own cycles
+after it falls. The resets of sys, eth and rx are held back on sys until no
+register reply is outstanding, so the reply to the writing request leaves
+first. The mach request is also raised while the watchdog misses the machine
+clock, and it holds for as long as the clock is missing.
+
+============  ========================  ============  ======================================
+CONTROL bit   Domain                    Deferred      Reset synchronizer
+============  ========================  ============  ======================================
+2, 3          sclk_l, sclk_r            no            sample_left_sync, sample_right_sync
+4, 5          trk_l, trk_r              no            track_left_sync, track_right_sync
+6             sys                       yes           system_sync
+7             mach                      no            machine_sync
+8             eth                       yes           ethernet_sync, which also resets rx
+9             rx                        yes           receive_reset_sync (rx only)
+10            sdr                       no            sdram_sync
+============  ========================  ============  ======================================
+
+What a reset of each domain clears, and what the other domains see, is given
+in the specification (Resets) and, with its cost to a run, in the user guide.
+
+Dual-clock FIFO resets
+----------------------
+
+Every dual-clock FIFO (async_fifo, input_fifo and the fragment buffer) ORs the
+resets of its two sides and passes the result through a reset_sync on each
+side. Each side then sees the other side's release through a two-flop
+synchronizer, and a port accepts a transfer only after that. A reset of
+either domain therefore empties the whole FIFO, and after the last reset ends
+a port opens within 3 cycles of the other side's clock and 2 of its own. The
+input FIFOs first register each domain reset twice in their own domain, next
+to the link, because one synchronizer drives all 32 of them. Their write port
+opens within 8 trk cycles and their read port within 8 sys cycles of the
+first edge after the reset (specification, Input FIFO).
+
+Ports on a divided clock
+------------------------
+
+The divided clocks are sclk_l and sclk_r, made by CLKDIVF from the edge
+clocks. The PLL outputs are taken as clocks of their own. The ports below
+carry data on a divided clock or on a phase of another clock, and each gets
+the clock named at the boundary.
+
+===============================================  =====================================  ==============================
+Port                                             Clock it gets at the boundary          Source of that clock
+===============================================  =====================================  ==============================
+IDDRX2F SCLK, links 0 to 15 (link_inputs)        sclk_l                                 CLKDIVF of eclk_l
+IDDRX2F SCLK, links 16 to 31 (link_inputs)       sclk_r                                 CLKDIVF of eclk_r
+IDDRX2F ECLK of each side                        eclk_l, eclk_r                         the side's ECLKSYNCB
+link_inputs.link_samples, 4 bits per link        sclk of the link's side                the IDDRX2F outputs
+link_receiver.sample_clock and .samples          sclk of the link's side (``LEFT``      the same CLKDIVF as its
+                                                 selects both)                          IDDRX2F
+link_receiver sample FIFO write port             sclk of the link's side                as above
+link_receiver.sample_reset                       sample_reset of that side              reset_sync on that sclk
+CLKDIVF CLKI                                     eclk of its side                       ECLKSYNCB
+rgmii_transmit.ethernet_clock_shifted            eth + 90                               CLKOS of the lower right PLL
+sdram_pins.sdram_clock_shifted                   sdr (tied at the top level)            CLKOS2 of the lower right PLL
+===============================================  =====================================  ==============================
+
+Departures from the rules
+-------------------------
+
+The following places in the RTL do not follow the rules above, or follow them
+only in part.
+
+* The RST inputs of the CLKDIVF and of every IDDRX2F come from a register on
+  osc (gearing_reset_l and _r), not from a register on sclk or eclk. They are
+  released while the ECLKSYNCB holds the edge clock stopped, so no clock edge
+  of either cell meets the release. This is the start sequence above, and it
+  relies on STOP acting before the divider runs.
+* The 90 degree Ethernet clock reaches the rgmii_txc cell on general routing,
+  while eth reaches the data cells on the primary network. The offset between
+  TXC and the data at the pins is then 2.0 ns plus the difference of two
+  routes, of which the transmit budget of the interface specification
+  assumes only a PLL phase error of 0.1 ns. nextpnr does not report that
+  difference, and it was not measured.
+* doc/clock_crossings.rst describes the reset synchronizer as two flip-flops.
+  reset_sync has three (``STAGES = 3``), which the release times above use.
+* The interface specification gives phy_reset_n as held low until 2^18 osc
+  cycles (10.5 ms) after the local PLLs lock and as untouched by an eth reset
+  by register. In rtl/eth/ethernet.sv phy_reset_n is a register on eth that
+  follows ethernet_reset, so it rises one eth cycle after the eth reset ends
+  (0.892 us after the start in guide_power_up) and falls with every eth
+  reset. The interface specification itself also says, under Ethernet
+  frames, that an eth reset asserts phy_reset_n.
