@@ -135,7 +135,8 @@ sdram commands, address, masks      ODDRX1F, both inputs equal  sdr
 sdram_dq[31:0] out                  ODDRX1F, enable from a      sdr
                                     fabric register
 sdram_dq[31:0] in                   IDDRX1F, rising edge used   sdr
-tts_* , phy_reset_n                 fabric registers            sys, eth
+throttle lines (tts_*)              fabric registers            sys
+phy_reset_n                         fabric register             eth
 ==================================  ==========================  ===========================
 
 Resets
@@ -196,9 +197,9 @@ Power-on release order
 #. The three local PLLs lock. local_clocks_ready rises about three osc
    cycles after the last lock.
 #. sys, eth and sdr leave reset 3 cycles of their own clock later. The power
-   resets of the register file and of the other units above are released at
-   about the same time, once their clocks run. phy_reset_n rises one eth cycle
-   after the eth reset ends.
+   resets of the register file and of the other units above are released 3
+   cycles after their clocks start, which is no later than the domain resets.
+   phy_reset_n rises one eth cycle after the eth reset ends.
 #. 24 osc cycles (0.96 us) after local_clocks_ready each side has started its
    edge clock, and sclk and trk of that side leave reset 3 cycles later.
 #. rx leaves reset 3 rgmii_rxc cycles after the eth reset, once the PHY

@@ -335,10 +335,11 @@ ones. Set PLAYBACK_ENABLE with SPY_ENABLE clear. With both set, the spy
 starts a new capture at SPY_START as soon as PLAYBACK_ENABLE is cleared, and
 it overwrites the ring that was played.
 
-In case guide_spy a mode 2 capture of 8 fragments ended with SPY_POINTER at
-0x300618 and SPY_FRAGMENTS at 8, the 2,048 words read back matched the model,
-and a playback with PLAYBACK_REPEAT 1 sent the 8 fragments again and read
-PLAYBACK_FRAGMENTS 8.
+In case guide_spy_clear a mode 2 capture of 8 fragments ended with
+SPY_POINTER at 0x300618 and SPY_FRAGMENTS at 8, the 2,048 words read back
+matched the model, and a playback with PLAYBACK_PERIOD 2000 and
+PLAYBACK_REPEAT 1 sent the 8 fragments again, 19.8 to 20.2 us apart, and
+left PLAYBACK_FRAGMENTS at 8.
 
 Clock loss and recovery
 -----------------------
@@ -483,6 +484,9 @@ A write of CONTROL with COUNTER_CLEAR clears the error counters, the global
 counters and the peaks. STATUS bit 12 is set while the clear pass runs, at
 most 9.9 us, and a read during it returns the old value or zero. The pass
 needs both trk clocks. A reset of one domain neither adds nor drops a count.
+In case guide_counter_clear, whose simulation was run by hand, STATUS read
+0x000031f1 (COUNTER_CLEAR set) right after the write and 0x000021f1 14 us
+later, and a counter that had read 1 read 0.
 
 Domain resets
 -------------
@@ -538,8 +542,31 @@ Each sequence of this guide was run on the top-level testbench against the
 reference model, as the cases below. runs/testbench.md gives the commit, the
 results and the wall times.
 
-======================  ==================================  ==================================
-Case                    Sequence                            Result
-======================  ==================================  ==================================
-guide_power_up          Power-up and lock                   pending
-======================  ==================================  ==================================
+====================  ==================================  ====================================================
+Case                  Sequence                            Result
+====================  ==================================  ====================================================
+guide_power_up        Power-up and lock, defaults         pass
+guide_run             Starting and stopping a run, twice  pass
+guide_throttle        Throttle thresholds set by          pass. The state changes were checked by hand,
+                      register                            because the testbench's throttle monitor knows only
+                                                          the default thresholds.
+guide_host            Host duties at the acknowledgement  pass
+                      bound, with losses
+guide_spy             Spy capture, readback and playback  fails. The reference model cannot settle a capture
+                                                          that is read back while SPY_ENABLE is still set.
+guide_spy_clear       the same with SPY_ENABLE cleared    pass
+                      before the readback
+guide_clock_loss      Machine clock loss and recovery     pass
+guide_counters        Error counters and status read      pass
+                      during a run
+guide_counter_clear   Counter clear between two runs      fails. The reference model does not follow a counter
+                                                          clear. The simulation alone passed, and its readings
+                                                          were checked by hand.
+guide_link_enable     A link disabled between two runs    fails. The reference model does not follow a change
+                                                          of a builder setting during the stream. The
+                                                          simulation alone passed, and the fragments were
+                                                          checked by hand.
+guide_resets          Domain resets of eth, rx, trk_l,    pass
+                      sdr, sys and mach with their
+                      recovery
+====================  ==================================  ====================================================
