@@ -6,9 +6,9 @@ synchronizers, two clock dividers and two clock pins. Ten of them clock fabric
 logic and are the clock domains of the design. The edge clocks drive only the
 input gearing, and the 90 degree Ethernet clock only the rgmii_txc pin. Each
 domain has one reset synchronizer in rtl/top/clocks.sv, except rx, whose
-synchronizer is in rtl/eth/ethernet.sv. This document is read from rtl/top and rtl/common and
-from the units that instantiate the synchronizers. The clock crossings
-themselves are listed in doc/clock_crossings.rst.
+synchronizer is in rtl/eth/ethernet.sv. This document is read from rtl/top,
+rtl/common and the units that instantiate the synchronizers. The clock
+crossings themselves are listed in doc/clock_crossings.rst.
 
 Clocks
 ------
@@ -38,18 +38,18 @@ rx (rgmii_rxc)                     125 MHz    PHY, pin D13 (PCLKT1_0)           
                                                                                  rgmii_rxd
 =================================  =========  =================================  =================  ==================================
 
-
 A phase of 0 means that the output's rising edges fall on rising edges of the
 feedback output of the same PLL. The edges of trk_l, eclk_l and sys
 therefore coincide every 100 ns, and those of eth and sdr every 40 ns. The
-phase of sclk against trk is not fixed, because CLKDIVF can start on either
-eclk edge of a trk cycle. The sample FIFO between them is a Gray-coded
+phase of sclk against trk is not fixed, because the edge clock starts on an
+arbitrary eclk cycle, so sclk can rise on either eclk edge of its cycle. The sample FIFO between them is a Gray-coded
 dual-clock FIFO, so the transfer does not depend on that phase.
 
 The buffer column follows the global promotion rule of nextpnr-ecp5, which
 puts a DCCA on every net with at least five clock loads on slices or I/O
-logic, up to 16 nets. The ten domain clocks meet that rule. The 90 degree Ethernet clock has one load (the ODDRX1F of
-rgmii_txc), so it stays on general routing. The edge clocks reach their
+logic, up to 16 nets. The ten domain clocks meet that rule. The 90 degree
+Ethernet clock has one load (the ODDRX1F of rgmii_txc), so it stays on
+general routing. The edge clocks reach their
 loads through the ECLKSYNCB, whose edge clock wires nextpnr does not count as
 clock loads. Runs 2 and 5 of runs/place_and_route.md report ten DCCAs in
 use, and run 10 does not list them. Which net took which DCCA was not read
@@ -61,26 +61,22 @@ PLLs
 The PLLs are fixed to their sites with ``BEL`` attributes, because nextpnr
 ignores a ``LOC`` on a PLL. Each feeds back from CLKOP. The phase of an output
 is CPHASE minus the CPHASE of CLKOP, in VCO cycles, plus FPHASE in eighths of a
-VCO cycle.
+VCO cycle, which is the convention of the Project Trellis PLL calculator
+(ecppll).
 
-===========  =============  =========  ======  =====================================================
-PLL          Site           Reference  VCO     Outputs (DIV, CPHASE, FPHASE)
-===========  =============  =========  ======  =====================================================
-upper left   X1/Y4          osc        600     CLKOP trk_l (12, 11, 0), CLKOS eclk_l (3, 11, 0),
-             EHXPLL_UL      CLKI_DIV   MHz     CLKOS2 sys (10, 11, 0), CLKOS3 off
-                            1, CLKFB
-                            _DIV 2
-upper right  X125/Y4        osc        600     CLKOP trk_r (12, 11, 0), CLKOS eclk_r (3, 11, 0),
-             EHXPLL_UR      as above   MHz     CLKOS2 and CLKOS3 off
-lower left   X2/Y94         machine    600     CLKOP mach (15, 14, 0), the others off
-             EHXPLL_LL      clock pin  MHz
-                            W2, CLKFB
-                            _DIV 1
-lower right  X124/Y94       osc        500     CLKOP eth (4, 3, 0), CLKOS eth + 90 (4, 4, 0),
-             EHXPLL_LR      CLKI_DIV   MHz     CLKOS2 sdr (5, 3, 0), CLKOS3 free
-                            1, CLKFB
-                            _DIV 5
-===========  =============  =========  ======  =====================================================
+============  ====================  ==============  ==========  ========  ====================================================
+PLL           Site                  Reference       CLKI_DIV,   VCO       Outputs (DIV, CPHASE, FPHASE)
+                                                    CLKFB_DIV
+============  ====================  ==============  ==========  ========  ====================================================
+upper left    X1/Y4/EHXPLL_UL       osc             1, 2        600 MHz   CLKOP trk_l (12, 11, 0), CLKOS eclk_l (3, 11, 0),
+                                                                          CLKOS2 sys (10, 11, 0), CLKOS3 off
+upper right   X125/Y4/EHXPLL_UR     osc             1, 2        600 MHz   CLKOP trk_r (12, 11, 0), CLKOS eclk_r (3, 11, 0),
+                                                                          CLKOS2 and CLKOS3 off
+lower left    X2/Y94/EHXPLL_LL      machine clock   1, 1        600 MHz   CLKOP mach (15, 14, 0), the others off
+                                    pin W2
+lower right   X124/Y94/EHXPLL_LR    osc             1, 5        500 MHz   CLKOP eth (4, 3, 0), CLKOS eth + 90 (4, 4, 0),
+                                                                          CLKOS2 sdr (5, 3, 0), CLKOS3 free
+============  ====================  ==============  ==========  ========  ====================================================
 
 The loop filter attributes (ICP_CURRENT 12, LPF_RESISTOR 8,
 MFG_ENABLE_FILTEROPAMP 1, MFG_GMCREF_SEL 2) are set on every PLL, because

@@ -72,7 +72,10 @@ locks at its first clean frame, so LINK_LOCKED reads zero until the front ends
 have sent their first events. The machine clock is declared present 164 us
 after the mach PLL has locked on it, and SDRAM_READY follows about 200 us
 after the local PLLs lock. Register values take their defaults only at
-power-on.
+power-on. The device addresses are among them, so a crate on another network
+has DEVICE_IP, DEVICE_MAC_HIGH, DEVICE_MAC_LOW and UDP_PORT written after each
+power-up, from a host that reaches the defaults. The Ethernet unit takes the
+new values at the start of its next frame.
 
 Note that in this release phy_reset_n follows the reset of the eth domain, so
 it rises about 1 us after the local PLLs lock (0.892 us in the testbench) and
@@ -240,8 +243,8 @@ Ask for resends             Send a resend request (type 3) for each missing numb
                             the highest number held. Ask again if the datagram has not come
                             after a time of its own choosing (the testbench's host waits 30 us).
 Discard duplicates          A resend after an acknowledgement and the retransmit timer both give
-                            copies. Discard them, and acknowledge again if the copy is older
-                            than e.
+                            copies. Discard them, and send an acknowledgement for e, which
+                            repairs a lost one.
 Follow a restart            After an eth reset the numbers start again at zero with a datagram
                             that carries the first flag. Take datagram zero as such a restart
                             when e is not zero.
