@@ -31,8 +31,7 @@ sys (system_clock)                 60 MHz     upper left PLL, CLKOS2            
 mach (machine_clock)               40 MHz     lower left PLL, CLKOP (feedback)   aligned to the     DCCA, primary network
                                                                                  machine clock pin
 eth (ethernet_clock)               125 MHz    lower right PLL, CLKOP (feedback)  aligned to osc     DCCA, primary network
-eth + 90 (ethernet_clock_shifted)  125 MHz    lower right PLL, CLKOS             2.0 ns after eth   general routing to the rgmii_txc
-                                                                                                    output cell
+eth + 90 (ethernet_clock_shifted)  125 MHz    lower right PLL, CLKOS             2.0 ns after eth   DCCA, primary network
 sdr (sdram_clock)                  100 MHz    lower right PLL, CLKOS2            0, with eth        DCCA, primary network
 rx (rgmii_rxc)                     125 MHz    PHY, pin D13 (PCLKT1_0)            edge-aligned with  DCCA, primary network
                                                                                  rgmii_rxd
@@ -42,18 +41,28 @@ A phase of 0 means that the output's rising edges fall on rising edges of the
 feedback output of the same PLL. The edges of trk_l, eclk_l and sys
 therefore coincide every 100 ns, and those of eth and sdr every 40 ns. The
 phase of sclk against trk is not fixed, because the edge clock starts on an
-arbitrary eclk cycle, so sclk can rise on either eclk edge of its cycle. The sample FIFO between them is a Gray-coded
-dual-clock FIFO, so the transfer does not depend on that phase.
+arbitrary eclk cycle, so sclk can rise on either eclk edge of its cycle. The
+sample FIFO between them is a Gray-coded dual-clock FIFO, so the transfer
+does not depend on that phase.
 
-The buffer column follows the global promotion rule of nextpnr-ecp5, which
-puts a DCCA on every net with at least five clock loads on slices or I/O
-logic, up to 16 nets. The ten domain clocks meet that rule. The 90 degree
-Ethernet clock has one load (the ODDRX1F of rgmii_txc), so it stays on
-general routing. The edge clocks reach their
-loads through the ECLKSYNCB, whose edge clock wires nextpnr does not count as
-clock loads. Runs 2 and 5 of runs/place_and_route.md report ten DCCAs in
-use, and run 10 does not list them. Which net took which DCCA was not read
-from a routed log.
+The buffer column follows what nextpnr-ecp5 0.11.1 did with the same clock
+module in ``make smoke`` (flow/smoke_top.sv, run on commit eedd1fc), which
+instantiates clocks and link_inputs and drives rgmii_txc from eth + 90 through
+one ODDRX1F, as the full design does. Its log shows the edge clocks on the
+bank edge clocks and the other clocks on DCCAs:
+
+::
+
+   Info: Promoted 'edge_clock_left' to bank 7 ECLK0.
+   Info: Promoted 'edge_clock_right' to bank 2 ECLK0.
+   Info:     promoting clock net ethernet_clock_shifted to global network
+   Info:     promoting clock net ethernet_clock to global network
+
+The track clocks drive one flip-flop each in that design and were not
+promoted there. In the full design they clock thousands of flip-flops. Runs 2
+and 5 of runs/place_and_route.md report ten DCCAs in use, at a time when sdr
+drove no internal path, and run 10 does not list them. Which net took which
+DCCA in the full design was not read from a routed log.
 
 PLLs
 ----
@@ -293,12 +302,6 @@ only in part.
   released while the ECLKSYNCB holds the edge clock stopped, so no clock edge
   of either cell meets the release. This is the start sequence above, and it
   relies on STOP acting before the divider runs.
-* The 90 degree Ethernet clock reaches the rgmii_txc cell on general routing,
-  while eth reaches the data cells on the primary network. The offset between
-  TXC and the data at the pins is then 2.0 ns plus the difference of two
-  routes, of which the transmit budget of the interface specification
-  assumes only a PLL phase error of 0.1 ns. nextpnr does not report that
-  difference, and it was not measured.
 * doc/clock_crossings.rst describes the reset synchronizer as two flip-flops.
   reset_sync has three (``STAGES = 3``), which the release times above use.
 * The interface specification gives phy_reset_n as held low until 2^18 osc
