@@ -104,12 +104,12 @@ MAX_WORDS         256         words per event, header and trailer included, befo
                               event is cut as a runaway
 ALMOST_FULL       768         input FIFO entries above which a link counts as almost
                               full
-LOCK_LIMIT        4           framing errors or erratic bits in a row that unlock a
-                              link
+LOCK_LIMIT        4           framing errors and erratic bits, with no clean frame
+                              between them, that unlock a link
 WAIT_CREDIT       331         sys cycles of waiting that each link gains per trigger
 WAIT_BURST        12000       largest wait credit of a link
-REJOIN_MARGIN     8           triggers within which a clean event unblocks a blocked
-                              link
+REJOIN_MARGIN     8           largest distance in triggers between a clean event and
+                              the newest trigger for which the event unblocks its link
 TRIGGER_WARN      48          trigger FIFO entries above which the kind 2 warning word
                               is written
 ================  ==========  =========================================================
