@@ -467,29 +467,30 @@ After commit 0e431ac registered the fragment buffer's read data once more,
 `tb-case CASE=dr5_large` were run on it and passed. The other cases were not
 rerun on that commit.
 
-## User guide cases on commits 0d9f4cb and e19edee
+## User guide cases on commit 024ad52
 
 Every sequence of doc/user_guide.rst was written as a case
-tests/cases/guide_NAME.scenario and run with `make -f tests/tb.mk tb-cases
-TB_PARALLEL=2 TB_CASES="..."`, ten cases on commit 0d9f4cb and
-guide_spy_clear and the changed guide_counters on commit e19edee. The RTL,
-the testbench and the model of both commits are those of commit beefc6c.
+tests/cases/guide_NAME.scenario. The cases were first run on commits 0d9f4cb
+and e19edee, and all eleven were run again, one at a time, with `make -f
+tests/tb.mk tb-cases TB_PARALLEL=1 TB_CASES="..."` on commit 024ad52, beside a
+place and route of the full design. Both runs gave the same results. The RTL,
+the testbench and the model of these commits are those of commit beefc6c.
 Values that a case reads during the stream are printed by the testbench and
 not checked by it, so they were compared with the guide by hand.
 
 | Case | Sequence | Datagrams | Simulated | Wall | Result |
 |---|---|---|---|---|---|
-| guide_power_up | power-up, defaults read back, first run start | 8 | 0.68 ms | 46 s | pass |
-| guide_run | run started and stopped twice | 80 | 1.38 ms | 105 s | pass |
-| guide_throttle | thresholds lowered by register, burst of 24 triggers | 24 | 0.65 ms | 44 s | pass |
-| guide_host | host at the acknowledgement bound with a lost datagram, a lost acknowledgement and a duplicate | 300 | 3.60 ms | 252 s | pass |
-| guide_spy | mode 2 capture, readback with SPY_ENABLE set, playback | 26 | 1.43 ms | 105 s | fails, reference model with the observed fragments |
-| guide_spy_clear | the same with SPY_ENABLE cleared before the readback, on e19edee | 26 | 1.43 ms | 97 s | pass |
-| guide_clock_loss | machine clock stop of 50 us, relock, resync and event counter reset | 60 | 1.45 ms | 104 s | pass |
-| guide_counters | counters, lock, block and occupancy read during a run with errors, on e19edee | 30 | 1.10 ms | 84 s | pass |
-| guide_counter_clear | counter clear between two runs | | | 0 s | fails, reference model |
+| guide_power_up | power-up, defaults read back, first run start | 8 | 0.68 ms | 67 s | pass |
+| guide_run | run started and stopped twice | 80 | 1.38 ms | 98 s | pass |
+| guide_throttle | thresholds lowered by register, burst of 24 triggers | 24 | 0.65 ms | 51 s | pass |
+| guide_host | host at the acknowledgement bound with a lost datagram, a lost acknowledgement and a duplicate | 300 | 3.60 ms | 295 s | pass |
+| guide_spy | mode 2 capture, readback with SPY_ENABLE set, playback | 26 | 1.43 ms | 115 s | fails, reference model with the observed fragments |
+| guide_spy_clear | the same with SPY_ENABLE cleared before the readback | 26 | 1.43 ms | 98 s | pass |
+| guide_clock_loss | machine clock stop of 50 us, relock, resync and event counter reset | 60 | 1.45 ms | 110 s | pass |
+| guide_counters | counters, lock, block and occupancy read during a run with errors | 30 | 1.10 ms | 95 s | pass |
+| guide_counter_clear | counter clear between two runs | | | 1 s | fails, reference model |
 | guide_link_enable | link 9 disabled between two runs | | | 0 s | fails, reference model |
-| guide_resets | resets of eth, rx, trk_l, sdr, sys and mach, each with its recovery | 140 | 3.83 ms | 266 s | pass |
+| guide_resets | resets of eth, rx, trk_l, sdr, sys and mach, each with its recovery | 140 | 3.83 ms | 322 s | pass |
 
 The readings match the guide. After power-up STATUS read 000005f8 (Out of
 Sync, count reset needed, SDRAM not yet ready) 4 us after the stream
@@ -517,18 +518,18 @@ back and 000021f1 after the resync.
 | Case | Fault | Cause |
 |---|---|---|
 | guide_power_up, guide_resets | `tb: phy_reset_n rises at 0.892 us`, and in guide_resets it falls with the eth reset and rises again at 653.372 us, while the interface specification (Ports) holds phy_reset_n low until 10.5 ms after the local PLLs lock and says that an eth reset by register does not reset the PHY | RTL or document: rtl/eth/ethernet.sv drives phy_reset_n from ethernet_reset. The interface specification also contradicts itself, because its section Ethernet frames says that an eth reset asserts phy_reset_n |
-| guide_spy | `capture 0 at crossing 416 first fragment 0 of 0-4, last fragment 11 of 11-17 (playback) unresolved` | bench: model/reference/spy.cpp ends a capture only at the CONTROL write that clears SPY_ENABLE or sets PLAYBACK_ENABLE, and settles it only from a readback after that write. A capture that stopped by its mode and is read back with SPY_ENABLE still set, as the guide allows, is left open. The simulation itself passed, with the readback and the playback as in guide_spy_clear |
+| guide_spy | `capture 0 at crossing 416 first fragment 0 of 0-4, last fragment 11 of 11-17 (playback) unresolved` | bench: model/reference/spy.cpp ends a capture only at the CONTROL write that clears SPY_ENABLE or sets PLAYBACK_ENABLE, and settles it only from a readback after that write. A capture that stopped by its mode and is read back with SPY_ENABLE still set, as the guide allows, is left open. The simulation itself passed and read SPY_POINTER 00300618, SPY_FRAGMENTS 8 and PLAYBACK_FRAGMENTS 8, but its datagrams and readback were not compared |
 | guide_counter_clear | `problem: a counter clear during the stream is not modelled (write CONTROL at crossing 18016)` | bench: the model predicts every counter from power-on |
 | guide_link_enable | `problem: a builder setting changed during the stream is not modelled (write LINK_ENABLE at crossing 18016)` | bench: the model takes the builder settings as fixed for the whole stream |
 
 The last two cases stop before the simulation, so their simulations were run
-by hand with the same plusargs and no compare. In guide_counter_clear (on
-commit 9f58bf5, wall time 99 s) STATUS read 000031f1 with
+by hand on commit 024ad52 with the same plusargs and no compare. In
+guide_counter_clear (wall time 94 s) STATUS read 000031f1 with
 COUNTER_CLEAR set right after the write and 000021f1 14 us later, the
 repaired-frame counter of link 5 read 1, 0 after the clear and 1 after the
-second run, and FRAGMENTS read 20, 0 and 20. In guide_link_enable (on commit
-e19edee, 93 s) LINK_BLOCKED read 00000200 after the first run and 0 after
-the resync, and the 20 fragments of the second run hold no summary word and
+second run, and FRAGMENTS read 20, 0 and 20. In guide_link_enable (91 s)
+LINK_BLOCKED read 00000200 after the first run and 0 after the resync, and
+the 20 fragments of the second run hold no summary word and
 no error word of link 9. Neither case is a pass.
 
 The sclk resets and the trk_r reset of the guide were not run as guide
