@@ -45,24 +45,23 @@ arbitrary eclk cycle, so sclk can rise on either eclk edge of its cycle. The
 sample FIFO between them is a Gray-coded dual-clock FIFO, so the transfer
 does not depend on that phase.
 
-The buffer column follows what nextpnr-ecp5 0.11.1 did with the same clock
-module in ``make smoke`` (flow/smoke_top.sv, run on commit eedd1fc), which
-instantiates clocks and link_inputs and drives rgmii_txc from eth + 90 through
-one ODDRX1F, as the full design does. Its log shows the edge clocks on the
-bank edge clocks and the other clocks on DCCAs:
+The buffer column is taken from the log of nextpnr-ecp5 0.11.1 placing the
+full design on seed 1 from commit 3c3b600, whose RTL is that of the run 10
+commit. It promotes the two edge clocks to the edge clocks of banks 7 and 2
+and puts the other eleven clocks on DCCAs, 11 of the 56:
 
 ::
 
    Info: Promoted 'edge_clock_left' to bank 7 ECLK0.
    Info: Promoted 'edge_clock_right' to bank 2 ECLK0.
+   Info:     promoting clock net track_clock_left to global network
    Info:     promoting clock net ethernet_clock_shifted to global network
-   Info:     promoting clock net ethernet_clock to global network
+   Info:                  DCCA:      11/     56    19%
 
-The track clocks drive one flip-flop each in that design and were not
-promoted there. In the full design they clock thousands of flip-flops. Runs 2
-and 5 of runs/place_and_route.md report ten DCCAs in use, at a time when sdr
-drove no internal path, and run 10 does not list them. Which net took which
-DCCA in the full design was not read from a routed log.
+The 90 degree Ethernet clock has a single load, the ODDRX1F of rgmii_txc, and
+is promoted all the same, so TXC and the transmit data are clocked from the
+primary network. Runs 2 and 5 of runs/place_and_route.md report ten DCCAs,
+at a time when sdr drove no internal path.
 
 PLLs
 ----
