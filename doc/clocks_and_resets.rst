@@ -45,9 +45,10 @@ arbitrary eclk cycle, so sclk can rise on either eclk edge of its cycle. The
 sample FIFO between them is a Gray-coded dual-clock FIFO, so the transfer
 does not depend on that phase.
 
-The buffer column is taken from the log of nextpnr-ecp5 0.11.1 placing the
-full design on seed 1 from commit 3c3b600, whose RTL is that of the run 10
-commit. It promotes the two edge clocks to the edge clocks of banks 7 and 2
+The buffer column is taken from the log of nextpnr-ecp5 0.11.1 on the full
+design, seed 1, from commit 3c3b600, whose RTL is that of the run 10 commit.
+That run ended during placement with exit status 241 and gave no routed
+result, but its packing and global promotion were complete. nextpnr promotes the two edge clocks to the edge clocks of banks 7 and 2
 and puts the other eleven clocks on DCCAs, 11 of the 56:
 
 ::
