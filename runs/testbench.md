@@ -532,6 +532,10 @@ LINK_BLOCKED read 00000200 after the first run and 0 after the resync, and
 the 20 fragments of the second run hold no summary word and
 no error word of link 9. Neither case is a pass.
 
+A copy of guide_throttle without its four threshold writes, run on commit
+fcf8b2c and not committed, fails with `tb: error at 571.319 us: the throttle
+never left Ready`, so the case depends on the thresholds that it sets.
+
 The sclk resets and the trk_r reset of the guide were not run as guide
 cases. reset_sclk_l, reset_sclk_r and reset_trk_r of the run on commit
 24be6f3 cover them. A loss of the local oscillator or of a local PLL cannot
