@@ -147,7 +147,7 @@ phy_reset_n                         fabric register             eth
 Resets
 ------
 
-Every reset synchronizer is a reset_sync (rtl/common/reset_sync.sv): a chain
+Every reset synchronizer is a reset_sync (rtl/common/reset_sync.sv), a chain
 of three flip-flops that starts at one at configuration, is set at once by
 its input and is released on the third rising edge of its own clock after the
 input falls. A domain whose clock has not started stays in reset. The
