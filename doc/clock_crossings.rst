@@ -13,7 +13,7 @@ two-flop        a level that changes at most once per few destination cycles,
                 through two flip-flops (sync_bits)
 quasi-static    a setting that is stable for many cycles before it is used,
                 through two flip-flops (sync_static, snapshot_bridge)
-reset           an asynchronous assertion released through two flip-flops of
+reset           an asynchronous assertion released through three flip-flops of
                 the destination clock (reset_sync)
 ==============  ================================================================
 

@@ -141,7 +141,7 @@ sdram_dq[31:0] out                  ODDRX1F, enable from a      sdr
                                     fabric register
 sdram_dq[31:0] in                   IDDRX1F, rising edge used   sdr
 throttle lines (tts_*)              fabric registers            sys
-phy_reset_n                         fabric register             eth
+phy_reset_n                         fabric register             osc
 ==================================  ==========================  ===========================
 
 Resets
@@ -204,7 +204,6 @@ Power-on release order
 #. sys, eth and sdr leave reset 3 cycles of their own clock later. The power
    resets of the register file and of the other units above are released 3
    cycles after their clocks start, which is no later than the domain resets.
-   phy_reset_n rises one eth cycle after the eth reset ends.
 #. 24 osc cycles (0.96 us) after local_clocks_ready each side has started its
    edge clock, and sclk and trk of that side leave reset 3 cycles later.
 #. rx leaves reset 3 rgmii_rxc cycles after the eth reset, once the PHY
@@ -216,14 +215,13 @@ Power-on release order
    reset (below). The trigger FIFO is therefore the last to open.
 #. The SDRAM controller waits 200 us from the end of the sdr reset,
    initializes and trains the SDRAM and then sets SDRAM_READY.
+#. phy_reset_n rises 2^18 osc cycles (10.5 ms) after local_clocks_ready.
+   Only the power-on reset restarts this count, so no domain reset by
+   register reaches the PHY.
 
 The event numbering is not in step after power-on, which counts as a sys and
 a mach reset. The throttle shows Out of Sync until a resync and an event
 counter reset have both arrived (user guide, Power-up).
-
-In the top-level testbench, whose PLL models lock after 16 reference cycles,
-phy_reset_n rose 0.892 us after the start in case guide_power_up
-(runs/testbench.md).
 
 Register resets of one domain
 -----------------------------
@@ -302,12 +300,3 @@ only in part.
   released while the ECLKSYNCB holds the edge clock stopped, so no clock edge
   of either cell meets the release. This is the start sequence above, and it
   relies on STOP acting before the divider runs.
-* doc/clock_crossings.rst describes the reset synchronizer as two flip-flops.
-  reset_sync has three (``STAGES = 3``), which the release times above use.
-* The interface specification gives phy_reset_n as held low until 2^18 osc
-  cycles (10.5 ms) after the local PLLs lock and as untouched by an eth reset
-  by register. In rtl/eth/ethernet.sv phy_reset_n is a register on eth that
-  follows ethernet_reset, so it rises one eth cycle after the eth reset ends
-  (0.892 us after the start in guide_power_up) and falls with every eth
-  reset. The interface specification itself also says, under Ethernet
-  frames, that an eth reset asserts phy_reset_n.

@@ -99,7 +99,7 @@ the request frame, so several hosts on one network can make register accesses
 and none of them needs HOST_MAC, HOST_IP or HOST_PORT. A request that comes
 through a router is answered to the router's MAC. Only data datagrams go to
 HOST_MAC, HOST_IP and HOST_PORT. A request that meets a reset of the eth
-domain is dropped without a reply, and an eth reset also asserts phy_reset_n.
+domain is dropped without a reply. An eth reset leaves phy_reset_n high.
 
 Timing budgets
 --------------
@@ -472,7 +472,7 @@ Clock    Endpoint                   Limit      Budget
 sys      tts_*.I                    14.24 ns   throttle outputs, one sys cycle less
                                                2.43 ns
 sdr      sdram_dq[*].T              2.88 ns    first write word, missed in run 10
-eth      phy_reset_n.I              8.00 ns    quasi-static, one eth cycle
+osc      phy_reset_n.I              40.00 ns   quasi-static, one osc cycle
 osc      clock_generation.*.STOP    40.00 ns   gearing start, one osc cycle
 osc      clock_generation.*.RST     40.00 ns   gearing start, one osc cycle
 =======  =========================  =========  ==========================================

@@ -53,7 +53,7 @@ Step    Action                                                      Done when
 ======  ==========================================================  ============================================
 1       Load the image. The local PLLs lock, and the local domains  the PHY reports its link
         leave reset within about 1 us of the lock. phy_reset_n
-        releases the PHY (see the note below).
+        releases the PHY 10.5 ms after the lock.
 2       Send an ARP request for DEVICE_IP (default 10.0.0.2) and    ID reads 0x48444151 and VERSION 0x00010000
         read ID and VERSION.
 3       Write HOST_MAC_HIGH, HOST_MAC_LOW, HOST_IP and HOST_PORT.   the replies to the writes have come
@@ -77,10 +77,8 @@ has DEVICE_IP, DEVICE_MAC_HIGH, DEVICE_MAC_LOW and UDP_PORT written after each
 power-up, from a host that reaches the defaults. The Ethernet unit takes the
 new values at the start of its next frame.
 
-Note that in this release phy_reset_n follows the reset of the eth domain, so
-it rises about 1 us after the local PLLs lock (0.892 us in the testbench) and
-falls again with every eth reset. The interface specification gives 10.5 ms
-after the lock and no PHY reset by register.
+A reset of the eth domain by register leaves phy_reset_n high, so the PHY
+keeps its link.
 
 Starting and stopping a run
 ---------------------------

@@ -15,7 +15,6 @@ module ethernet #(
   input  logic        rgmii_rx_ctl,
   output logic        mdc,
   inout  wire         mdio,
-  output logic        phy_reset_n,
 
   input  logic        datagram_valid,
   input  logic [8:0]  datagram_words,
@@ -49,11 +48,6 @@ module ethernet #(
   // management pins
   assign mdc  = 1'b0;
   assign mdio = 1'bz;
-
-  always_ff @(posedge ethernet_clock or posedge ethernet_reset) begin
-    if (ethernet_reset) phy_reset_n <= 1'b0;
-    else                phy_reset_n <= 1'b1;
-  end
 
   // configuration into the ethernet domain
   logic [47:0] local_mac, remote_mac;

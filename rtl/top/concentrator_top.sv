@@ -301,6 +301,19 @@ module concentrator_top
     .word_read        (builder_word_read)
   );
 
+  // phy reset, from power-on to 2^18 osc cycles after the local plls lock
+  // an eth reset by register leaves it alone, so the link stays up
+  logic [18:0] phy_reset_count;
+
+  always_ff @(posedge oscillator_clock or posedge oscillator_reset) begin
+    if (oscillator_reset)         phy_reset_count <= '0;
+    else if (phy_reset_count[18]) phy_reset_count <= phy_reset_count;
+    else if (local_clocks_ready)  phy_reset_count <= phy_reset_count + 1'b1;
+    else                          phy_reset_count <= '0;
+  end
+
+  assign phy_reset_n = phy_reset_count[18];
+
   // ethernet
   logic        register_request, register_write, register_reply;
   logic [15:0] register_address;
@@ -322,7 +335,6 @@ module concentrator_top
     .rgmii_rx_ctl           (rgmii_rx_ctl),
     .mdc                    (mdc),
     .mdio                   (mdio),
-    .phy_reset_n            (phy_reset_n),
     .datagram_valid         (datagram_valid),
     .datagram_words         (datagram_words),
     .datagram_first         (datagram_first),

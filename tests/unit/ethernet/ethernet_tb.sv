@@ -50,7 +50,7 @@ module ethernet_tb;
   wire  [3:0] rgmii_txd;
   logic [3:0] rgmii_rxd = '0;
   logic       rgmii_rx_ctl = 1'b0;
-  wire        mdc, mdio, phy_reset_n;
+  wire        mdc, mdio;
 
   logic        datagram_valid, datagram_first, datagram_last, datagram_read;
   logic [8:0]  datagram_words;
@@ -69,7 +69,7 @@ module ethernet_tb;
     .receive_reset_request(receive_reset_request),
     .power_reset(power_reset), .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxc(receive_clock), .rgmii_rxd(rgmii_rxd), .rgmii_rx_ctl(rgmii_rx_ctl),
-    .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
+    .mdc(mdc), .mdio(mdio),
     .datagram_valid(datagram_valid), .datagram_words(datagram_words), .datagram_first(datagram_first),
     .datagram_last(datagram_last), .datagram_read(datagram_read),
     .word_data(word_data), .word_valid(word_valid), .word_read(word_read),
@@ -884,7 +884,7 @@ module ethernet_tb;
 
     // pins after reset
     errors_before = errors;
-    if (mdc !== 1'b0 || mdio !== 1'bz || phy_reset_n !== 1'b1)
+    if (mdc !== 1'b0 || mdio !== 1'bz)
       error("management pins after reset");
     step_result("management pins", errors_before);
 
