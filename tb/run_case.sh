@@ -12,7 +12,8 @@ shift 2
 
 bin=build/reference/bin
 scenario=tests/cases/$name.scenario
-work=build/tb/cases/$name
+# TB_WORK lets runs of one case side by side keep apart
+work=${TB_WORK:-build/tb/cases}/$name
 stimulus=$work/stimulus
 output=$work/output
 resolved=$work/resolved

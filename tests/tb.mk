@@ -20,9 +20,11 @@ TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno
 TB_KEY := $(shell cat $(TB_SOURCES) | sha256sum | cut -c1-16)-$(shell echo '$(TB_VERILATOR_FLAGS)' | sha256sum | cut -c1-8)
 TB_MODEL := $(TB_BUILD)/model/$(TB_KEY)/Vtb_top
 
-TB_CASES ?= $(basename $(notdir $(wildcard tests/cases/*.scenario)))
+# the long run is a release check of its own
+TB_LONG := long_run
+TB_CASES ?= $(filter-out $(TB_LONG),$(basename $(notdir $(wildcard tests/cases/*.scenario))))
 
-.PHONY: tb-model tb-smoke tb-short tb-case tb-cases tb-sdram tb-selftest tb-icarus
+.PHONY: tb-model tb-smoke tb-short tb-case tb-cases tb-long tb-sdram tb-selftest tb-icarus
 
 tb-model: $(TB_MODEL)
 
@@ -67,6 +69,11 @@ tb-case: reference
 tb-cases: reference
 	$(call tb_run,$(TB_CASES))
 
+# 100 ms of design time, about 70 min of wall time on an idle machine
+tb-long: export TB_WALL_LIMIT := 14400
+tb-long: reference
+	$(call tb_run,$(TB_LONG))
+
 TB_SDRAM_CASES := spy_ring_full spy_wrap spy_readback_rate playback_period playback_spy_stop spy_reset_sdr playback_reset_sdr
 
 tb-sdram: reference
@@ -103,6 +110,6 @@ $(TB_ICARUS): $(TB_SOURCES)
 
 tb-icarus: $(TB_ICARUS) reference
 	@passed=0; failed=0; \
-	if sh tb/run_case.sh smoke "vvp -n $(TB_ICARUS)"; then passed=1; else failed=1; fi; \
+	if TB_WORK=$(TB_BUILD)/icarus/cases sh tb/run_case.sh smoke "vvp -n $(TB_ICARUS)"; then passed=1; else failed=1; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -9,17 +9,16 @@ fi
 model=$1
 destination=$2
 
-# run_case.sh works in build/tb/cases/smoke, so two netlists take turns
-mkdir -p build/tb
-exec 9> build/tb/gate_smoke.lock
-flock 9
+# a work folder of its own, so that an RTL smoke run can go on beside it
+work=$destination.work
+rm -rf "$work" "$destination"
+mkdir -p "$work"
 
-sh tb/run_case.sh smoke "$model"
+TB_WORK=$work sh tb/run_case.sh smoke "$model"
 status=$?
 
-rm -rf "$destination"
-mkdir -p "$(dirname "$destination")"
-if [ -d build/tb/cases/smoke ]; then
-  mv build/tb/cases/smoke "$destination"
+if [ -d "$work/smoke" ]; then
+  mv "$work/smoke" "$destination"
 fi
+rm -rf "$work"
 exit $status
