@@ -64,12 +64,8 @@ release-seed-%:
 	$(MAKE) SEED=$* timing-check
 
 # every full-size result from the committed files, outside continuous integration
-release: release-pnr pack picture
-	$(MAKE) -f tests/tb.mk tb-cases TB_PARALLEL=4
-	$(MAKE) -f tests/tb.mk tb-icarus
-	$(MAKE) -f tests/coverage.mk tb-coverage
-	$(MAKE) -f tests/gate.mk gate-smoke gate-fault
-	$(MAKE) model
+release:
+	sh tools/release.sh
 
 # flow check on the clock and input infrastructure alone
 smoke:
