@@ -69,6 +69,21 @@ def main():
     total = sum(value[1] for value in per_file.values())
     share = 100.0 * hit / total
     print(f"{share:6.1f} %  {hit:5d} of {total:5d}  all, target {target:.0f} %")
+
+    # points never reached, grouped by unit folder, with their source text
+    missed = collections.defaultdict(list)
+    for (name, number), count in sorted(lines.items()):
+        if count == 0:
+            missed[name.rsplit("/", 1)[0]].append((name, number))
+    for unit in sorted(missed):
+        print(f"\nmissed in {unit}: {len(missed[unit])}")
+        for name, number in missed[unit]:
+            try:
+                with open(name, encoding="utf-8") as handle:
+                    text = handle.read().splitlines()[number - 1].strip()
+            except (OSError, IndexError):
+                text = "(source not found)"
+            print(f"  {name}:{number}  {text}")
     return 0 if share >= target else 1
 
 
