@@ -24,6 +24,12 @@ module host_model (
   logic [31:0] device_ip   = 32'h0a_00_00_02;
   logic [15:0] device_port = 16'd50000;
 
+  // a second host that only makes register requests
+  logic [47:0] second_mac  = 48'h02_00_00_00_00_02;
+  logic [31:0] second_ip   = 32'h0a_00_00_03;
+  logic [15:0] second_port = 16'd50003;
+  bit          from_second = 1'b0;
+
   // options
   int  ack_every = 8;
   real ack_delay = 10000.0;
@@ -163,7 +169,7 @@ module host_model (
     repeat (7) put8(8'h55);
     put8(8'hd5);
     put48(destination);
-    put48(host_mac);
+    put48(from_second ? second_mac : host_mac);
     put16(ethertype);
   endtask
 
@@ -197,9 +203,9 @@ module host_model (
     put16(16'h4000);
     put16(16'h4011);
     put16(16'd0);
-    put32(host_ip);
+    put32(from_second ? second_ip : host_ip);
     put32(device_ip);
-    put16(host_port);
+    put16(from_second ? second_port : host_port);
     put16(device_port);
     put16(16'd0);
     put16(16'd0);
@@ -325,6 +331,7 @@ module host_model (
     logic [31:0] sum;
     logic [15:0] id;
     logic [7:0]  kind;
+    bit          to_second;
 
     if (phy.frame[IP] != 8'h45) begin
       error($sformatf("ip version and header length %02x", phy.frame[IP]));
@@ -356,8 +363,9 @@ module host_model (
       return;
     end
     if (get32(IP + 12) !== device_ip) error($sformatf("source ip %08x", get32(IP + 12)));
-    if (get32(IP + 16) !== host_ip) error($sformatf("destination ip %08x", get32(IP + 16)));
-    if (get48(ETHERNET) !== host_mac) error($sformatf("destination address %012x", get48(ETHERNET)));
+    to_second = get48(ETHERNET) === second_mac;
+    if (get32(IP + 16) !== (to_second ? second_ip : host_ip)) error($sformatf("destination ip %08x", get32(IP + 16)));
+    if (!to_second && get48(ETHERNET) !== host_mac) error($sformatf("destination address %012x", get48(ETHERNET)));
 
     udp_length = get16(UDP + 4);
     if (udp_length != total - 20) begin
@@ -369,10 +377,16 @@ module host_model (
       return;
     end
     if (get16(UDP) != device_port) error($sformatf("udp source port %0d", get16(UDP)));
-    if (get16(UDP + 2) != host_port) error($sformatf("udp destination port %0d", get16(UDP + 2)));
+    if (get16(UDP + 2) != (to_second ? second_port : host_port))
+      error($sformatf("udp destination port %0d", get16(UDP + 2)));
     if (get16(UDP + 6) != 16'd0) error("udp checksum is not zero");
 
     kind = phy.frame[DATAGRAM];
+    if (to_second) begin
+      if (kind == DATAGRAM_REPLY) receive_second_reply(udp_length - 16);
+      else error($sformatf("datagram type %0d sent to the second host", kind));
+      return;
+    end
     if (kind == DATAGRAM_DATA) receive_data(udp_length - 16);
     else if (kind == DATAGRAM_REPLY) receive_reply(udp_length - 16);
     else if (kind == DATAGRAM_BLOCK) receive_block(udp_length - 16);
@@ -658,6 +672,7 @@ module host_model (
     tag = get16(DATAGRAM + 2);
     register_replies++;
     if (phy.frame[DATAGRAM+1] != 8'd0 || get32(DATAGRAM + 4) != 32'd0) error("register reply flags or number are not zero");
+    if (tag >= 16'h8000) error($sformatf("reply to the second host's request %0d sent to the first host", tag));
     if (tag == timed_tag && !timed_seen) begin
       if (count != 8 || phy.frame[PAYLOAD] != OPERATION_READ || get16(PAYLOAD + 2) != timed_address)
         error($sformatf("reply to the timed read %0d does not echo its request", tag));
@@ -827,6 +842,61 @@ module host_model (
     transact(done);
   endtask
 
+  // second host requests, with tags of their own
+  logic [15:0] second_tag = 16'h8000;
+  int          second_pending = -1;
+  logic [15:0] second_address;
+  logic [31:0] second_value;
+  bit          second_seen = 1'b0;
+  int          second_replies = 0;
+
+  task automatic second_read(input logic [15:0] address, output logic [31:0] value, output bit done);
+    real waited;
+
+    done = 1'b0;
+    for (int attempt = 0; attempt < 4 && !done; attempt++) begin
+      second_pending = second_tag;
+      second_tag++;
+      second_address = address;
+      second_seen = 1'b0;
+      from_second = 1'b1;
+      begin_datagram(DATAGRAM_REQUEST, 16'(second_pending), 32'd0);
+      put8(OPERATION_READ);
+      put8(8'd0);
+      put16(address);
+      put32(32'd0);
+      end_datagram();
+      from_second = 1'b0;
+      waited = 0.0;
+      while (!second_seen && waited < request_timeout) begin
+        #100;
+        waited += 100.0;
+      end
+      done = second_seen;
+    end
+    value = second_value;
+    second_pending = -1;
+  endtask
+
+  // a reply for the second host must answer its own pending read
+  task automatic receive_second_reply(input int count);
+    int tag;
+
+    tag = get16(DATAGRAM + 2);
+    second_replies++;
+    if (tag != second_pending || second_seen) begin
+      error($sformatf("reply with tag %0d sent to the second host, which awaits %0d", tag, second_pending));
+      return;
+    end
+    if (count != 8 || phy.frame[PAYLOAD] != OPERATION_READ || get16(PAYLOAD + 2) != second_address) begin
+      error($sformatf("reply to the second host's read %0d does not echo its request", tag));
+      return;
+    end
+    second_value = get32(PAYLOAD + 4);
+    second_seen = 1'b1;
+    if (register_log != 0) $fwrite(register_log, "reply %0d %0d %04x %08x\n", tag, OPERATION_READ, second_address, second_value);
+  endtask
+
   task automatic report();
     $display("host: %0d frames, %0d data datagrams delivered in %0d fragments, %0d duplicates discarded",
              frames_received, delivered, fragments, duplicates);
@@ -834,6 +904,7 @@ module host_model (
              acks_sent, acks_dropped, resend_requests, data_dropped, restarts);
     $display("host: %0d register replies, %0d block read replies, %0d arp replies, %0d errors",
              register_replies, block_replies, arp_replies, errors);
+    if (second_replies > 0) $display("host: %0d register replies to the second host", second_replies);
     if (phy.unknown_control > 0) $display("host: transmit control was unknown at %0d clock edges", phy.unknown_control);
     if (fragment_open) error("the last fragment was not completed");
     if (datagram_log != 0) $fflush(datagram_log);

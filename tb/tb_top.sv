@@ -471,6 +471,62 @@ module tb_top;
     if (spy_log != 0) $fflush(spy_log);
   endtask
 
+  // A register read from a second host, sent back to back with an ID read of the first, so that the two
+  // requests meet in the register bridge. Each reply must reach its own source.
+  task automatic second_host_read(input logic [15:0] address, input string name);
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] again;
+    bit          done;
+
+    fork
+      host.read_register(16'h0000, first_value);
+      host.second_read(address, second_value, done);
+    join
+    if (first_value !== 32'h48444151) error($sformatf("ID reads %08x beside the second host's read", first_value));
+    if (!done) begin
+      error($sformatf("the second host's read of %s got no reply", name));
+      return;
+    end
+    host.read_register(address, again);
+    $display("tb: second host reads %s = %08x at %0.3f us, first host %08x", name, second_value, $realtime / 1000.0, again);
+    if (second_value !== again) error($sformatf("the second host read %s as %08x, the first host as %08x", name, second_value, again));
+  endtask
+
+  // A sys reset spoils every data frame that the sender has pending, played ones included. During a playback
+  // the reset write therefore leaves right after a data frame ends, so that the reset falls between frames.
+  task automatic wait_played_frame();
+    realtime seen;
+    realtime waited;
+
+    seen = host.last_data;
+    waited = $realtime;
+    while (host.last_data == seen && $realtime - waited < 200000.0) #100;
+    if (host.last_data == seen) error("no data frame before the sys reset during the playback");
+    else $display("tb: sys reset write leaves after the data frame that ended at %0.3f us", host.last_data / 1000.0);
+  endtask
+
+  // the spy and playback counts and the overflow flag, compared with the model with the counters
+  task automatic save_spy_registers();
+    logic [31:0] pointer;
+    logic [31:0] captured;
+    logic [31:0] played;
+    logic [31:0] status;
+    integer      file;
+
+    host.read_register(16'h0044, pointer);
+    host.read_register(16'h0045, captured);
+    host.read_register(16'h004c, played);
+    host.read_register(16'h0003, status);
+    $display("tb: SPY_POINTER %06x, SPY_FRAGMENTS %0d, PLAYBACK_FRAGMENTS %0d, SPY_OVERFLOW %0d",
+             pointer, captured, played, status[16]);
+    if (output_directory == "") return;
+    file = $fopen({output_directory, "/counters.txt"}, "a");
+    $fwrite(file, "register spy_pointer %0d\nregister spy_fragments %0d\n", pointer, captured);
+    $fwrite(file, "register playback_fragments %0d\nregister spy_overflow %0d\n", played, status[16]);
+    $fclose(file);
+  endtask
+
   bit actions_done = 1'b0;
 
   // host actions during the stream, one "CROSSING ACTION ..." a line
@@ -494,7 +550,7 @@ module tb_top;
     // the host withholds its acknowledgements during a stall
     while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
       if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
-      else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
+      else if (kind == "read" || kind == "second_read") fields = $fscanf(file, "%h %s", address, name);
       else if (kind == "reset") fields = $fscanf(file, "%s", name);
       else if (kind == "spy_read") fields = $fscanf(file, "%h %d", address, length);
       else fields = $fscanf(file, "%d", length);
@@ -508,7 +564,7 @@ module tb_top;
     file = $fopen({case_directory, "/actions.txt"}, "r");
     while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
       if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
-      else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
+      else if (kind == "read" || kind == "second_read") fields = $fscanf(file, "%h %s", address, name);
       else if (kind == "reset") fields = $fscanf(file, "%s", name);
       else if (kind == "spy_read") fields = $fscanf(file, "%h %d", address, length);
       else fields = $fscanf(file, "%d", length);
@@ -526,7 +582,10 @@ module tb_top;
         host.read_register(address[15:0], value);
         $display("tb: %s reads %08x at %0.3f us", name, value, $realtime / 1000.0);
       end else if (kind == "reset") begin
+        if (name == "sys" && control_held[17]) wait_played_frame();
         reset_domain(name);
+      end else if (kind == "second_read") begin
+        second_host_read(address[15:0], name);
       end else if (kind == "spy_read") begin
         spy_read(address[22:0], length);
       end else begin
@@ -738,6 +797,7 @@ module tb_top;
     if (value - requests_dropped != bad_requests)
       error($sformatf("REQUESTS_DROPPED rose by %0d for %0d malformed requests", value - requests_dropped, bad_requests));
     save_counters();
+    save_spy_registers();
     finish_run();
   end
 

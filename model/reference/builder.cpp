@@ -598,6 +598,7 @@ void Builder::run() {
     fragments.emplace_back();
     restart_before.push_back(restart_next_);
     fragment_trigger.push_back(index);
+    fragment_ends.push_back(time);
     restart_next_ = false;
     emitted_.clear();
     visits_.clear();
@@ -712,6 +713,7 @@ void Builder::run() {
     // fragment trailer
     uint32_t count = uint32_t(words.size() + 1);
     emit(words, {0xf0000000u | (count & 0xfffff)}, time);
+    fragment_ends.back() = time;
 
     // a flush or reset that may have come while the fragment was built, and a cut fragment ends with the flush
     double latest = std::max(time[0], time[1]);
@@ -739,6 +741,7 @@ void Builder::run() {
     if (fragments.back().empty()) {
       restart_next_ = restart_next_ || restart_before.back();
       fragments.pop_back();
+      fragment_ends.pop_back();
       restart_before.pop_back();
       fragment_trigger.pop_back();
       continue;

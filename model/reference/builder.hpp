@@ -62,6 +62,8 @@ class Builder {
   std::vector<std::vector<PredictedWord>> fragments;
   std::vector<bool> restart_before;
   std::vector<size_t> fragment_trigger;
+  // time of each fragment trailer in both corners
+  std::vector<Corners> fragment_ends;
   std::vector<Corners> pops;
   std::vector<std::string> trace;
   std::vector<Decision> decisions;

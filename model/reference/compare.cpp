@@ -81,7 +81,8 @@ struct Count {
   int line = 0;
 };
 
-// lines "LINK NAME VALUE", "global NAME VALUE" and "peak LINK VALUE", where a predicted VALUE can be LOW-HIGH
+// lines "LINK NAME VALUE", "global NAME VALUE", "peak LINK VALUE" and "register NAME VALUE", where a predicted
+// VALUE can be LOW-HIGH
 std::map<std::string, Count> read_counts(const std::string& path, bool ranges) {
   std::ifstream input(path);
   if (!input) fail("cannot read " + path);
@@ -93,7 +94,7 @@ std::map<std::string, Count> read_counts(const std::string& path, bool ranges) {
     if (!(fields >> first)) continue;
     bool parsed = bool(fields >> second >> value) && !(fields >> rest);
     char* end = nullptr;
-    if (parsed && first != "global" && first != "peak") {
+    if (parsed && first != "global" && first != "peak" && first != "register") {
       std::strtoul(first.c_str(), &end, 10);
       parsed = *end == 0;
     }

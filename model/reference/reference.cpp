@@ -24,6 +24,26 @@ namespace {
 // RESEND_TIMEOUT at its default of 62,500 eth cycles
 constexpr double resend_timeout_us = 500.0;
 
+// A counter clear drops a strobe made before the clearing visit of its slot. A side strobe follows its sample by
+// less than strobe_latency, and the clear pass ends within clear_pass of the request.
+constexpr double strobe_latency = 1000.0;
+constexpr double clear_pass = 9900.0;
+
+// a run of high samples longer than a frame lies between two events
+constexpr int64_t idle_run = 80;
+
+int64_t idle_point(const std::vector<uint8_t>& samples, double time, int direction) {
+  int64_t size = int64_t(samples.size());
+  int64_t n = std::clamp<int64_t>(int64_t(time / sample_ns), 0, size);
+  while (n > idle_run && n < size) {
+    bool idle = true;
+    for (int64_t k = n - idle_run; k < n && idle; ++k) idle = samples[size_t(k)] != 0;
+    if (idle) return n;
+    n += direction;
+  }
+  return n;
+}
+
 std::string token(const PredictedWord& word) {
   std::string text = hex8(word.value);
   if (word.field == 1) text += ":occupancy=" + std::to_string(word.low) + "-" + std::to_string(word.high);
@@ -90,6 +110,7 @@ int main(int argc, char** argv) {
          "[--link-latency MIN-MAX] [--drain WORDS]");
 
   Registers registers = read_host_actions(input + "/host.txt");
+  double sdram_ready = 0.0;
   {
     std::ifstream settings(input + "/timing.txt");
     std::string name;
@@ -99,6 +120,7 @@ int main(int argc, char** argv) {
       else if (name == "room") timing.room_words = value;
       else if (name == "link_latency_min") timing.link_latency_min = value;
       else if (name == "link_latency_max") timing.link_latency_max = value;
+      else if (name == "sdram_ready") sdram_ready = value * 1000.0;
       else fail("unknown timing setting " + name);
     }
   }
@@ -112,6 +134,7 @@ int main(int argc, char** argv) {
   decoder.run(commands, plan.machine);
   plan_windows(actions, decoder, registers, plan);
   Spy spy(actions, plan.windows);
+  spy.sdram_ready = sdram_ready;
   for (const auto& stop : spy.drain_stops()) timing.drain_stops.push_back(stop);
 
   std::vector<std::string> problems = decoder.problems;
@@ -142,6 +165,7 @@ int main(int argc, char** argv) {
   // links
   std::vector<std::vector<LinkEvent>> events(links);
   Counters counters[links];
+  Counters cleared_early[links], cleared_late[links];
   for (int link = 0; link < links; ++link) {
     std::vector<uint8_t> samples = read_samples(link_file(input, link));
     if (samples.size() != commands.accept.size() * samples_per_crossing)
@@ -170,6 +194,31 @@ int main(int argc, char** argv) {
           break;
         }
     }
+
+    // counts made before a counter clear, from the same link run cut at an idle point before and after its span
+    if (!plan.clears.empty()) {
+      const Window& clear = plan.clears.back();
+      auto counts_before = [&](int64_t cut) {
+        std::vector<uint8_t> prefix(samples.begin(), samples.begin() + cut);
+        prefix.resize(samples.size(), 1);
+        Receiver early(registers.lock_limit);
+        early.resets = receiver.resets;
+        Checker early_checker(link, registers);
+        early_checker.windows = checker.windows;
+        early.run(prefix);
+        early_checker.run(early.outputs);
+        Counters counts = early.counters;
+        counts.format = early_checker.counters.format;
+        counts.max_words = early_checker.counters.max_words;
+        counts.fifo_full = early_checker.counters.fifo_full;
+        counts.unlock_in_event = early_checker.counters.unlock_in_event;
+        counts.resync_cut = early_checker.counters.resync_cut;
+        return counts;
+      };
+      cleared_early[link] = counts_before(idle_point(samples, clear.start_low - strobe_latency, -1));
+      cleared_late[link] = counts_before(idle_point(samples, clear.start_high + clear_pass, 1));
+    }
+
     receiver.run(samples);
     checker.run(receiver.outputs);
     for (const auto& problem : checker.problems) problems.push_back(problem);
@@ -263,8 +312,19 @@ int main(int argc, char** argv) {
     total.beyond = builder.counters[link].beyond;
     total.slow = builder.counters[link].slow;
     total.resync_cut = counters[link].resync_cut;
-    for (const auto& name : counter_names())
-      counter_file << link << " " << name << " " << counter_field(total, name) << "\n";
+    for (const auto& name : counter_names()) {
+      uint64_t value = counter_field(total, name);
+      if (plan.clears.empty()) {
+        counter_file << link << " " << name << " " << value << "\n";
+        continue;
+      }
+
+      // the builder kinds are not placed in time, so any count up to the total can remain after a clear
+      bool builder_kind = name == "timeout" || name == "misaligned" || name == "beyond" || name == "slow";
+      uint64_t low = builder_kind ? 0 : value - counter_field(cleared_late[link], name);
+      uint64_t high = builder_kind ? value : value - counter_field(cleared_early[link], name);
+      counter_file << link << " " << name << " " << span(low, high) << "\n";
+    }
   }
 
   // host behaviour of the case, from the plusargs the testbench is given
@@ -314,31 +374,70 @@ int main(int argc, char** argv) {
   uint64_t repeats = losses + timer + host.count("drop_ack");
   uint64_t ignored_high = (repeats ? 2 * losses + timer + repeats : 0) + 4 * resets;
 
-  counter_file << "global triggers " << decoder.entries.size() - refused << "\n"
-               << "global triggers_lost " << refused << "\n"
-               << "global command_errors " << decoder.bad_commands << "\n"
-               << "global fragments " << builder.fragments.size() << "\n"
-               << "global frames_bad " << span(bad_frames, bad_frames + resets) << "\n"
-               << "global requests_dropped " << span(bad_requests, bad_requests + resets) << "\n"
-               << "global messages_ignored " << span(0, ignored_high) << "\n"
-               << "global retransmits " << span(losses, retransmits_high) << "\n";
+  if (plan.clears.empty()) {
+    counter_file << "global triggers " << decoder.entries.size() - refused << "\n"
+                 << "global triggers_lost " << refused << "\n"
+                 << "global command_errors " << decoder.bad_commands << "\n"
+                 << "global fragments " << builder.fragments.size() << "\n"
+                 << "global frames_bad " << span(bad_frames, bad_frames + resets) << "\n"
+                 << "global requests_dropped " << span(bad_requests, bad_requests + resets) << "\n"
+                 << "global messages_ignored " << span(0, ignored_high) << "\n"
+                 << "global retransmits " << span(losses, retransmits_high) << "\n";
+  } else {
+    // The global counters start again at the clear request, which a trigger reaches 25 to 500 ns after its
+    // crossing and a fragment with its trailer.
+    const Window& clear = plan.clears.back();
+    uint64_t triggers_low = 0, triggers_high = 0, lost_low = 0, lost_high = 0;
+    for (const auto& entry : decoder.entries) {
+      double arrival = double(entry.crossing) * crossing_ns;
+      bool was_refused = false;
+      for (const auto& window : plan.windows)
+        if ((window.kind == "flush" || window.kind == "sys") && window.certainly_inside(arrival)) was_refused = true;
+      uint64_t& low = was_refused ? lost_low : triggers_low;
+      uint64_t& high = was_refused ? lost_high : triggers_high;
+      if (arrival + timing.trigger_latency_min > clear.start_high) ++low;
+      if (arrival + timing.trigger_latency_max > clear.start_low) ++high;
+    }
+    if (decoder.bad_commands && !decoder.broadcasts.empty() &&
+        double(decoder.broadcasts.front().crossing) * crossing_ns < clear.start_high)
+      problems.push_back("a broadcast error before a counter clear is not modelled");
+    uint64_t fragments_low = 0, fragments_high = 0;
+    for (const auto& end : builder.fragment_ends) {
+      if (std::min(end[0], end[1]) > clear.start_high) ++fragments_low;
+      if (std::max(end[0], end[1]) > clear.start_low) ++fragments_high;
+    }
+    counter_file << "global triggers " << span(triggers_low, triggers_high) << "\n"
+                 << "global triggers_lost " << span(lost_low, lost_high) << "\n"
+                 << "global command_errors " << span(0, decoder.bad_commands) << "\n"
+                 << "global fragments " << span(fragments_low, fragments_high) << "\n"
+                 << "global frames_bad " << span(0, bad_frames + resets) << "\n"
+                 << "global requests_dropped " << span(0, bad_requests + resets) << "\n"
+                 << "global messages_ignored " << span(0, ignored_high) << "\n"
+                 << "global retransmits " << span(0, retransmits_high) << "\n";
+  }
 
   // Every event is whole in its input fifo before it can be read, so the largest one sets the low end of the
   // peak. The high end adds every earlier event that the later corner has not removed by the pin time of its header.
   for (int link = 0; link < links; ++link) {
     const auto& queue = events[link];
     uint64_t low = 0, high = 0;
+
+    // a clear starts the peaks again from the events still held
+    double clear_low = plan.clears.empty() ? -1.0 : plan.clears.back().start_low;
+    double clear_high = plan.clears.empty() ? -1.0 : plan.clears.back().start_high;
     for (size_t index = 0; index < queue.size(); ++index) {
       double header = double(queue[index].header_sample) * sample_ns;
+      double removed = std::max(builder.removal[link][index][0], builder.removal[link][index][1]) + timing.guard;
       uint64_t held = queue[index].words.size();
       for (size_t before = 0; before < index; ++before)
         if (std::max(builder.removal[link][before][0], builder.removal[link][before][1]) + timing.guard > header)
           held += queue[before].words.size();
-      low = std::max<uint64_t>(low, queue[index].words.size());
-      high = std::max<uint64_t>(high, std::min<uint64_t>(held, fifo_entries));
+      if (header > clear_high) low = std::max<uint64_t>(low, queue[index].words.size());
+      if (removed > clear_low) high = std::max<uint64_t>(high, std::min<uint64_t>(held, fifo_entries));
     }
     counter_file << "peak " << link << " " << span(low, high) << "\n";
   }
+  spy.write_registers(counter_file);
 
   std::ofstream trigger_file(output + "/triggers.txt");
   for (const auto& entry : decoder.entries)

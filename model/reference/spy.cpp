@@ -26,6 +26,12 @@ constexpr double enable_slack = 2000.0;
 // a spy word still in the spy fifo or the block buffer at an sdr reset is lost
 constexpr double reset_reach = 10000.0;
 
+// Words that a stalled writer holds when the spy fifo overflows: its first block, which leaves after 15 quiet sdr
+// cycles with 1 to 8 words, its entry register, the fifo output register and the 512 entries, less a word that
+// the tap can write into a full fifo.
+constexpr size_t overflow_low = 514;
+constexpr size_t overflow_high = 522;
+
 bool is_header0(uint32_t word) { return (word >> 24) == 0xe0; }
 bool is_trailer(uint32_t word) { return (word >> 28) == 0xf; }
 bool is_error(uint32_t word) { return (word >> 29) == 5; }
@@ -76,7 +82,7 @@ Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& wind
     double start_high = std::max(due, free_high);
     double done_low = start_low + write_low;
     double done_high = start_high + write_high;
-    if (action.kind == "write" || action.kind == "read") {
+    if (action.kind == "write" || action.kind == "read" || action.kind == "second_read") {
       free_low = start_low + reply_low;
       free_high = start_high + reply_high;
     } else if (action.kind == "reset") {
@@ -97,14 +103,26 @@ Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& wind
       continue;
     }
     if (action.kind == "reset" && (action.name == "sdr" || action.name == "sys")) {
-      if (action.name == "sys") {
-        if (capture >= 0 || session >= 0) problems.push_back("a sys reset during a capture or a playback is not modelled (" + origin + ")");
-        continue;
-      }
       Window reset;
       for (const auto& window : windows)
-        if (window.kind == "sdr" && window.origin.find("crossing " + std::to_string(action.crossing)) != std::string::npos)
+        if (window.kind == action.name &&
+            window.origin.find("crossing " + std::to_string(action.crossing)) != std::string::npos)
           reset = window;
+      if (action.name == "sdr") sdr_resets_.push_back(action.crossing);
+      else sys_resets_.push_back(action.crossing);
+
+      // a sys reset cuts the capture as an sdr reset does, but the reader and the playback enable are kept
+      if (action.name == "sys") {
+        if (capture >= 0) {
+          captures[size_t(capture)].stop = "sys";
+          captures[size_t(capture)].stop_crossing = action.crossing;
+          captures[size_t(capture)].reset = reset;
+          captures[size_t(capture)].stop_low = reset.start_low;
+          captures[size_t(capture)].stop_high = reset.start_high;
+          capture = -1;
+        }
+        continue;
+      }
       if (capture >= 0) {
         captures[size_t(capture)].stop = "sdr";
         captures[size_t(capture)].stop_crossing = action.crossing;
@@ -250,26 +268,30 @@ std::vector<Datagram> Spy::separate(const std::vector<Datagram>& log) {
   return live;
 }
 
-void Spy::fill(const Capture& capture, const Builder& builder, Image& image) const {
+Spy::Filled Spy::fill(const Capture& capture, const Builder& builder, Image& image) const {
   uint32_t address = capture.start;
   size_t written = 0;
+  size_t trailers = 0;
   size_t ring = capture.end > capture.start ? capture.end - capture.start : 0;
   bool external = capture.stop == "clear" || capture.stop == "playback";
   int64_t error_fragment = -1;
   for (size_t fragment = capture.first; fragment < builder.fragments.size(); ++fragment) {
-    if (external && fragment > capture.last) return;
+    if (external && fragment > capture.last) return {written, trailers};
     for (const auto& word : builder.fragments[fragment]) {
-      if (capture.stop == "sdr" && written >= capture.words) return;
-      if (capture.mode == 1 && written >= ring) return;
+      if (cut_at_word(capture) && written >= capture.words) return {written, trailers};
+      if (capture.mode == 1 && written >= ring) return {written, trailers};
       image[address] = word;
       ++written;
+      if (is_trailer(word.value)) ++trailers;
       if (++address == capture.end) address = capture.start;
       if (capture.mode == 3 && error_fragment < 0 && is_error(word.value)) error_fragment = int64_t(fragment);
     }
     size_t captured = fragment - capture.first + 1;
-    if (capture.mode == 2 && captured >= std::max<uint32_t>(1, capture.count)) return;
-    if (capture.mode == 3 && error_fragment >= 0 && fragment - size_t(error_fragment) >= capture.count) return;
+    if (capture.mode == 2 && captured >= std::max<uint32_t>(1, capture.count)) return {written, trailers};
+    if (capture.mode == 3 && error_fragment >= 0 && fragment - size_t(error_fragment) >= capture.count)
+      return {written, trailers};
   }
+  return {written, trailers};
 }
 
 size_t Spy::agreement(const Readback& read, const Image& image) const {
@@ -309,6 +331,21 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
     return;
   }
 
+  // before the SDRAM is ready at power-on the writer holds its first block, and the spy fifo fills up
+  if (sdram_ready > 0.0 && capture.enable_low < sdram_ready) {
+    size_t held_low = 0, held_high = 0;
+    for (size_t fragment = firsts.back(); fragment + 1 < count && pop_max(fragment + 1) < sdram_ready; ++fragment)
+      held_low += builder.fragments[fragment].size();
+    for (size_t fragment = firsts.front(); fragment < count && pop_min(fragment) < sdram_ready; ++fragment)
+      held_high += builder.fragments[fragment].size();
+    if (held_low >= overflow_high) {
+      capture.stop = "overflow";
+    } else if (held_high >= overflow_low) {
+      problems.push_back(label + " may or may not fill the spy fifo before the SDRAM is ready");
+      return;
+    }
+  }
+
   // stop, after the fragment in progress, or at a word that an sdr reset cuts
   std::vector<size_t> stops = {0};
   if (capture.stop == "clear" || capture.stop == "playback") {
@@ -318,17 +355,26 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
           (fragment + 1 == count || pop_max(fragment + 1) >= capture.stop_low))
         stops.push_back(fragment);
     if (stops.empty()) stops.push_back(count - 1);
-  } else if (capture.stop == "sdr") {
+  } else if (capture.stop == "overflow") {
     stops.clear();
-    size_t word = 0;
+    for (size_t words = overflow_low; words <= overflow_high; ++words) stops.push_back(words);
+  } else if (cut_at_word(capture)) {
+    stops.clear();
+    size_t word = 0, before_reset = 0;
     for (size_t fragment = firsts.front(); fragment < count; ++fragment) {
+      // a sys reset is placed by its fragment's trailer, an sdr reset by the next pop
+      const Corners& end = builder.fragment_ends[fragment];
       bool near = pop_min(fragment) <= capture.reset.start_high &&
-                  (fragment + 1 == count || pop_max(fragment + 1) >= capture.reset.start_low - reset_reach);
+                  (capture.stop == "sys" ? std::max(end[0], end[1]) >= capture.reset.start_low - reset_reach
+                                         : fragment + 1 == count || pop_max(fragment + 1) >= capture.reset.start_low - reset_reach);
       for (size_t k = 0; k < builder.fragments[fragment].size(); ++k, ++word)
         if (near) stops.push_back(word);
       if (near) stops.push_back(word);
+      if (pop_min(fragment) <= capture.reset.start_high) before_reset = word;
     }
-    if (stops.empty()) stops.push_back(0);
+
+    // with no fragment near the reset, every fragment before it is whole
+    if (stops.empty()) stops.push_back(before_reset);
   }
 
   // the readback settles what the timing leaves open
@@ -343,7 +389,7 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
         trial.first = first;
         trial.last = stop;
         trial.words = stop;
-        if (capture.stop == "sdr" && first != firsts.front()) {
+        if (cut_at_word(capture) && capture.stop != "overflow" && first != firsts.front()) {
           // the word count runs from the first fragment in the candidates
           size_t before = 0;
           for (size_t fragment = firsts.front(); fragment < first; ++fragment) before += builder.fragments[fragment].size();
@@ -357,7 +403,7 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
         if (agreed > best || !settled) {
           best = agreed;
           best_first = first;
-          best_stop = capture.stop == "sdr" ? trial.words : stop;
+          best_stop = cut_at_word(capture) ? trial.words : stop;
           settled = true;
         }
         if (agreed == read->words) break;
@@ -368,17 +414,20 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
   capture.first = best_first;
   capture.last = best_stop;
   capture.words = best_stop;
-  fill(capture, builder, image);
+  Filled filled = fill(capture, builder, image);
+  capture.written = filled.words;
+  capture.trailers = filled.trailers;
 
   std::string choice = "first fragment " + std::to_string(capture.first) + " of " + std::to_string(firsts.front()) +
                        "-" + std::to_string(firsts.back());
   if (capture.stop == "clear" || capture.stop == "playback")
     choice += ", last fragment " + std::to_string(capture.last) + " of " + std::to_string(stops.front()) + "-" +
               std::to_string(stops.back()) + " (" + capture.stop + ")";
-  if (capture.stop == "sdr") {
+  if (cut_at_word(capture)) {
     size_t before = 0;
-    for (size_t fragment = firsts.front(); fragment < capture.first; ++fragment) before += builder.fragments[fragment].size();
-    choice += ", " + std::to_string(capture.words) + " words before the sdr reset, of " +
+    for (size_t fragment = firsts.front(); fragment < capture.first && capture.stop != "overflow"; ++fragment)
+      before += builder.fragments[fragment].size();
+    choice += ", " + std::to_string(capture.words) + " words before the " + capture.stop + ", of " +
               std::to_string(stops.front() > before ? stops.front() - before : 0) + "-" + std::to_string(stops.back() - before);
   }
   if (open && settled) {
@@ -551,6 +600,28 @@ void Spy::write_spacing(std::ostream& output) const {
     for (size_t k = 0; k + 1 < first_sequence_[index].size(); ++k)
       output << first_sequence_[index][k] << " " << first_sequence_[index][k + 1] << " " << last_sequence_[index][k]
              << " " << double(sessions[index].period) * 10.0 << "\n";
+}
+
+// SPY_POINTER, SPY_FRAGMENTS, PLAYBACK_FRAGMENTS and SPY_OVERFLOW after the run
+void Spy::write_registers(std::ostream& output) const {
+  auto later = [](const std::vector<int64_t>& resets, int64_t crossing) {
+    for (int64_t reset : resets)
+      if (reset > crossing) return true;
+    return false;
+  };
+  uint64_t pointer = 0, fragments = 0, played = 0, overflow = 0;
+  if (!captures.empty() && !later(sdr_resets_, captures.back().crossing)) {
+    const Capture& last = captures.back();
+    size_t ring = last.end > last.start ? last.end - last.start : 1;
+    pointer = last.start + last.written % ring;
+    fragments = last.trailers;
+    overflow = last.stop == "overflow" && !later(sys_resets_, last.crossing);
+  }
+  if (!sessions.empty() && !later(sdr_resets_, sessions.back().crossing)) played = sessions.back().count;
+  output << "register spy_pointer " << pointer << "\n"
+         << "register spy_fragments " << fragments << "\n"
+         << "register playback_fragments " << played << "\n"
+         << "register spy_overflow " << overflow << "\n";
 }
 
 }

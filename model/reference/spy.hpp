@@ -33,6 +33,8 @@ struct Capture {
   size_t last = 0;
   size_t words = 0;
   size_t read = SIZE_MAX;
+  size_t written = 0;
+  size_t trailers = 0;
 };
 
 // one playback, from the playback enable to its end
@@ -76,6 +78,7 @@ class Spy {
   size_t write_prediction(std::ostream& output, const Builder& builder) const;
   void write_readbacks(std::ostream& output) const;
   void write_spacing(std::ostream& output) const;
+  void write_registers(std::ostream& output) const;
 
   std::vector<Capture> captures;
   std::vector<Session> sessions;
@@ -85,14 +88,29 @@ class Spy {
   int unresolved = 0;
   int resolved = 0;
 
+  // earliest time after t0 at which the SDRAM is ready after power-on, zero when not given
+  double sdram_ready = 0.0;
+
  private:
   using Image = std::map<uint32_t, PredictedWord>;
 
   void decide_capture(size_t index, const Builder& builder, Image& image);
-  void fill(const Capture& capture, const Builder& builder, Image& image) const;
+  struct Filled {
+    size_t words = 0;
+    size_t trailers = 0;
+  };
+
+  // an sdr or sys reset cuts a capture at a word
+  static bool cut_at_word(const Capture& capture) {
+    return capture.stop == "sdr" || capture.stop == "sys" || capture.stop == "overflow";
+  }
+
+  Filled fill(const Capture& capture, const Builder& builder, Image& image) const;
   std::vector<Fragment> play(const Session& session, const Image& image) const;
   size_t agreement(const Readback& readback, const Image& image) const;
 
+  std::vector<int64_t> sdr_resets_;
+  std::vector<int64_t> sys_resets_;
   std::vector<uint32_t> observed_;
   bool have_log_ = false;
 

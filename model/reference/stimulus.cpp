@@ -164,6 +164,9 @@ Scenario parse(const std::string& path) {
     } else if (key == "drain") {
       need(2);
       scenario.timing.push_back({"drain", std::stod(words[1])});
+    } else if (key == "sdram_ready") {
+      need(2);
+      scenario.timing.push_back({"sdram_ready", std::stod(words[1])});
     } else if (key == "tail") {
       need(2);
       scenario.tail = std::stod(words[1]);
@@ -202,7 +205,7 @@ Scenario parse(const std::string& path) {
         double gap = -mean * std::log(std::max(random.uniform(), 1e-12));
         cursor += std::max(minimum, long(std::llround(gap)));
       }
-    } else if (key == "write" || key == "read") {
+    } else if (key == "write" || key == "read" || key == "second_read") {
       need(key == "write" ? 3 : 2);
       HostAction action;
       action.crossing = cursor;
@@ -599,9 +602,9 @@ int main(int argc, char** argv) {
     if (action.kind == "write")
       std::snprintf(text, sizeof text, "%lld write %04x %08x %s\n", (long long)action.crossing, action.address,
                     action.value, action.name.c_str());
-    else if (action.kind == "read")
-      std::snprintf(text, sizeof text, "%lld read %04x %s\n", (long long)action.crossing, action.address,
-                    action.name.c_str());
+    else if (action.kind == "read" || action.kind == "second_read")
+      std::snprintf(text, sizeof text, "%lld %s %04x %s\n", (long long)action.crossing, action.kind.c_str(),
+                    action.address, action.name.c_str());
     else if (action.kind == "reset")
       std::snprintf(text, sizeof text, "%lld reset %s\n", (long long)action.crossing, action.name.c_str());
     else if (action.kind == "spy_read")

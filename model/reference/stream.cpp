@@ -101,7 +101,7 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
     if (action.kind != "write") continue;
     if (action.address == 0x02) {
       if (action.value & 1) flushes.push_back(span("flush", due + write_low, due + write_high, flush_low, flush_high, origin));
-      if (action.value & 2) plan.problems.push_back("a counter clear during the stream is not modelled (" + origin + ")");
+      if (action.value & 2) plan.clears.push_back(span("clear", due + write_low, due + write_high, 0.0, 0.0, origin));
       if (action.value & 0x7fc) plan.problems.push_back("write reset bits with a reset line, not a CONTROL write (" + origin + ")");
       continue;
     }

@@ -25,6 +25,8 @@ struct Window {
 struct StreamPlan {
   std::vector<MachineReset> machine;
   std::vector<Window> windows;
+  // counter clears, as the span in which the clear request reaches sys
+  std::vector<Window> clears;
   std::vector<std::string> problems;
 };
 
