@@ -1032,6 +1032,9 @@ after it is counted. The pass ends when the last clearing record of both
 sides and of the builder has been written, at most 592 sys cycles (9.9 us)
 after the clear, and COUNTER_CLEAR in STATUS is set while it runs. The
 builder visits alone take 384 sys cycles, so a pass lasts at least that long.
+A strobe that comes before the clear request reaches sys is therefore
+dropped, one that comes after the pass has ended is counted, and one in
+between can be either.
 A clear during a pass starts another pass when it ends. The pass needs both
 trk clocks running. A read during the pass returns the old value or the
 cleared one. The global counters and the peak occupancies are cleared at
@@ -1202,10 +1205,21 @@ fragment that follows the first fragment with an error word, and with a
 SPY_COUNT of zero it stops after that fragment itself. In mode 2 a SPY_COUNT of
 zero captures one fragment. In mode 1 the writer drops every word after the
 one at SPY_END - 1, SPY_WRAPPED stays clear, and SPY_RUNNING clears when the
-ring is full. SPY_START must be below SPY_END. SPY_RUNNING is set from the time
+ring is full, with SPY_POINTER back at SPY_START. SPY_START must be below SPY_END. SPY_RUNNING is set from the time
 spy enable is set until the capture has stopped and its last word is in the
 SDRAM. A restart, by setting spy enable again, waits for the trailer of a
 fragment that is being captured, so the old capture keeps whole fragments.
+
+The spy FIFO fills only while the writer cannot write. Once the SDRAM is
+ready the writer has 272 MB/s against the 240 MB/s at which the builder
+writes, so the FIFO can overflow only before SDRAM_READY is set at power-on.
+A capture enabled then stops when the FIFO is full and sets SPY_OVERFLOW. The
+stalled writer holds its first block, which leaves after 15 quiet sdr cycles
+with 1 to 8 words, one word in its entry register and one in the FIFO output
+register, and the FIFO holds 512 words. The tap registers its writes, so the
+word after the last one that found room can reach a full FIFO and is lost.
+The capture therefore keeps the first 514 to 522 words from SPY_START, which
+the writer writes once the SDRAM is ready.
 
 Aperture reads are served from a read-ahead of 16 words that the unit fetches
 from SDRAM_ADDRESS on, in bursts of eight, whenever eight entries are free.
@@ -1236,7 +1250,16 @@ the sender takes playback datagrams while it is set.
 
 A reset of sdr stops the spy and playback, and each starts again only when
 its enable is set again. A playback enable that stays set through the reset
-does not restart playback. A reset of sys stops the spy in the same way. A reset
+does not restart playback. The reset also sets SPY_POINTER, SPY_FRAGMENTS and
+PLAYBACK_FRAGMENTS to zero.
+
+A reset of sys stops the spy as well. The words in the spy FIFO are lost and
+those that the writer has taken are written, so the capture ends at a word of
+the fragment being captured, or after the last whole fragment when the reset
+comes between fragments. A spy enable that stays set through the reset does
+not restart the capture. A playback goes on through a sys reset, because the
+reader, the playback buffer and both enables are kept, but the live fragments
+that wait in the fragment buffer are lost with it. A reset
 of eth drops the playback fragment being written to the playback buffer, and
 the reader skips its rest, so only whole fragments are sent.
 

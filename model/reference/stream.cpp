@@ -18,6 +18,7 @@ constexpr double broadcast_low = 25.0;
 constexpr double broadcast_high = 500.0;
 constexpr double flush_low = 100.0;
 constexpr double flush_high = 2000.0;
+constexpr double played_frame = 12000.0;
 constexpr double stop_detect_low = 200.0;
 constexpr double stop_detect_high = 1000.0;
 constexpr double relock_low = 164000.0;
@@ -87,14 +88,21 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
                            "resync broadcast at crossing " + std::to_string(broadcast.crossing)));
   }
 
+  // during a playback the testbench sends a sys reset write after the end of a played frame
+  bool playing = false;
+  double playback_period = 10000.0;
+
   for (const auto& action : actions) {
     double due = double(action.crossing) * crossing_ns;
     std::string origin = action.kind + " " + action.name + " at crossing " + std::to_string(action.crossing);
+    if (action.kind == "write" && action.address == 0x02) playing = (action.value >> 17) & 1;
+    if (action.kind == "write" && action.address == 0x4a) playback_period = double(action.value & 0xffffff) * 10.0;
     if (action.kind == "reset") {
       if (action.name == "mach") continue;
       bool after_reply = action.name == "sys" || action.name == "eth" || action.name == "rx";
       double low = due + write_low + (after_reply ? reply_low : 0.0);
       double high = due + write_high + (after_reply ? reply_high : 0.0);
+      if (action.name == "sys" && playing) high += std::max(playback_period, played_frame);
       plan.windows.push_back(span(action.name, low, high, reset_length, reset_length + reset_spread, origin));
       continue;
     }

@@ -44,6 +44,7 @@ An action file line starts with the crossing at whose start the action is due, c
 |---|---|
 | `C write AAAA DDDDDDDD NAME` | register write |
 | `C read AAAA NAME` | register read, whose value is printed and not checked |
+| `C second_read AAAA NAME` | register read from a second host, sent together with an ID read of the first host |
 | `C reset DOMAIN` | CONTROL write of the reset bit of the domain, then a STATUS read timed to the end of that reset |
 | `C stop N` | the machine clock pin stops for N crossings, which go on counting |
 | `C stall N` | the host sends no acknowledgement for N crossings |
@@ -60,6 +61,7 @@ A scenario is a list of lines, each a keyword and its values. Text after `#` is 
 | `drain WORDS` | slowest fragment drain the model assumes, in words per microsecond (default 20) |
 | `room WORDS` | words the slow corner can hand to the sender before it stalls (default 8,160, the fragment buffer) |
 | `tail US` | idle time after the last activity (default 200) |
+| `sdram_ready US` | earliest time after t0 at which the SDRAM is ready after power-on, for a capture enabled before it (default none) |
 | `idle US` | advance the cursor |
 | `broadcast NAME` | broadcast frame at the cursor: `bunch_reset`, `event_reset`, `resync`, or `bad` (an event counter reset with wrong parity) |
 | `periodic N US` | N triggers, US apart |
@@ -67,6 +69,7 @@ A scenario is a list of lines, each a keyword and its values. Text after `#` is 
 | `poisson N KHZ [MINIMUM]` | N triggers with exponential spacing, at least MINIMUM crossings apart (default 3) |
 | `write NAME VALUE` | register write at the cursor, by name (`CONTROL`, `WARNING_SET`, `LINK_TIMEOUT`, ...) or hexadecimal address `0xAAAA` |
 | `read NAME` | register read at the cursor |
+| `second_read NAME` | register read from the second host at the cursor |
 | `reset DOMAIN` | reset of one domain at the cursor: `sclk_l`, `sclk_r`, `trk_l`, `trk_r`, `sys`, `mach`, `eth`, `rx` or `sdr` |
 | `clock_stop US` | the machine clock stops at the cursor for US, without moving the cursor |
 | `ack_stall US` | the host withholds acknowledgements from the cursor on for US, without moving the cursor |
@@ -117,7 +120,9 @@ The prediction `prediction.txt` has the same form. A predicted word can carry a 
 
 The predicted counters are in `counters.txt`, one line `LINK NAME VALUE` per link and counter. The names are repaired, parity, framing, erratic, unlock, format, max_words, fifo_full, unlock_in_event, timeout, misaligned, beyond, slow and resync_cut (kind 15). When the testbench writes the counters it read in the same form, `compare PREDICTION LOG COUNTERS OBSERVED_COUNTERS` checks them too.
 
-The link counters are followed by the global counters, one line `global NAME VALUE` each, and by the peak input FIFO occupancy of each link, `peak LINK VALUE`. They count from power-on, and no case clears them. A value that depends on timing which the model does not follow is predicted as a range `LOW-HIGH`, and the observed value must lie in it. The compare tool fails on a counter line it cannot read, on a predicted counter missing from the log, on an observed one without a prediction, and on a prediction that lacks a global counter or a peak. `reference --bench FILE` reads the plusargs of the case (tests/cases/NAME.tb), because the Ethernet counts follow from what the host model does.
+The link counters are followed by the global counters, one line `global NAME VALUE` each, by the peak input FIFO occupancy of each link, `peak LINK VALUE`, and by four spy and playback registers as read after the run, `register NAME VALUE` for spy_pointer, spy_fragments, playback_fragments and spy_overflow (STATUS bit 16). A value that depends on timing which the model does not follow is predicted as a range `LOW-HIGH`, and the observed value must lie in it. The compare tool fails on a counter line it cannot read, on a predicted counter missing from the log, on an observed one without a prediction, and on a prediction that lacks a global counter or a peak. `reference --bench FILE` reads the plusargs of the case (tests/cases/NAME.tb), because the Ethernet counts follow from what the host model does.
+
+A CONTROL write with COUNTER_CLEAR during the stream reaches sys 0.6 to 3.0 us after its crossing, and the counters then hold what came after it. The link runs again on samples cut at an idle point at least 1 us before that span and at one after the span plus the 9.9 us of a clear pass, and each receiver and checker counter lies between the total less the later cut's count and the total less the earlier one's. The builder kinds are not placed in time, so they range from zero to their total. A trigger counts when it reaches sys 25 to 500 ns after its crossing later than the clear, a fragment when its trailer comes later in either corner, the Ethernet counts range from zero, and a peak lies between the largest event whose header comes after the span and the largest occupancy held after its start. The counts of the last clear are predicted, and a broadcast error before a clear is reported as a problem.
 
 | Counter | Prediction |
 |---|---|
@@ -199,12 +204,18 @@ The model takes these decisions from what the testbench saw, in `reference --obs
 | first fragment of a capture | fragments popped while the enable write can be executed, and up to 2 us later | the first readback that covers SPY_START |
 | last fragment of a capture stopped by a clear or a playback | fragments in progress while that write can be executed, and up to 2 us later | the same readback |
 | word at which an sdr reset cuts a capture | the words of the fragments popped from 10 us before the reset's earliest start to its latest start | the same readback |
+| word at which a sys reset cuts a capture | the words of the fragments popped before the reset's latest start whose trailer can come after 10 us before its earliest start, or else the end of the last fragment before it | the same readback |
+| words that a capture keeps when the spy FIFO overflows | 514 to 522 | the same readback |
 | fragments played before a clear or an sdr reset | up to PLAYBACK_REPEAT passes | the datagram log |
 | live fragment after which a playback starts | any | the datagram log |
 
 A playback limited by PLAYBACK_REPEAT whose clear comes more than its passes at the longer of the period and 8 us, plus 100 us, after its start is predicted whole. In a scenario with a playback, played fragments are found in the datagram log as exact repeats of a fragment delivered before, which live fragments never are, and they are taken out before the builder's decisions are settled. The runs of repeats must follow the playbacks one to one. A playback holds live fragments back, so the slow corner takes the time from the earliest execution of its enable to the latest of its clear as a stop of the drain.
 
-The model reports as a problem a spy setting written during its capture, a playback setting written during its playback, a spy enable held across the end of a playback, and a sys reset during a capture or a playback.
+The spy and playback registers follow from the last capture and the last playback. SPY_POINTER is SPY_START plus the captured words modulo the ring, SPY_FRAGMENTS the trailers among those words, PLAYBACK_FRAGMENTS the fragments of the last playback in the datagram log, and an sdr reset after the start of either sets its values to zero.
+
+A capture enabled before the `sdram_ready` time overflows when the fragments that the slow corner has certainly finished by then hold 522 words or more, and it is reported as a problem when only the fast corner gets there. A sys reset cuts a capture as above, and a playback goes on through it. During a playback the testbench sends the reset write after the end of a played frame, so the latest start of the reset is moved by the longer of PLAYBACK_PERIOD and 12 us.
+
+The model reports as a problem a spy setting written during its capture, a playback setting written during its playback and a spy enable held across the end of a playback.
 
 ## Flushes and resets
 
@@ -233,6 +244,6 @@ The actions and the resync broadcasts give each flush and each reset of one doma
 
 An error event that a read side removes without copying it (stale, beyond, or removed while its link is blocked) is reported by a code 11 word in the place of its link. A blocked or disabled link reports it in the first fragment whose trigger is taken after the removal, and any other link in the first fragment whose builder reaches the link after the removal. A stale head that shows before the builder reaches its link is therefore removed, and reported, before the visit. The word counts the events since the last such word, up to 15, and carries the first error code and event number of the first of them.
 
-The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side, a sys or eth reset that may meet a fragment or a datagram in flight, a flush inside a visit that has written error words, a counter clear or a change of a builder setting during the stream. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
+The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side, a sys or eth reset that may meet a fragment or a datagram in flight, a flush inside a visit that has written error words, or a change of a builder setting during the stream. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
 
 Without a log, every scenario in `tests/cases` is predicted without an open decision except `slow_link` (the trigger at which the credit runs out), `reset_sclk_l` (one rejoin), `resync_copy` (the word at which the flush cuts the copy), the spy and playback cases, whose first captured fragment and playback positions only the readback and the log settle, and `dr4_burst` and `dr10_slow_host`, where the kind 1 warnings depend on how long the host holds the builder back. In those two cases the slow corner takes `room` and `drain` figures below what the design reaches, so that the occupancy ranges cover it.
