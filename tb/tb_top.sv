@@ -471,6 +471,116 @@ module tb_top;
     if (spy_log != 0) $fflush(spy_log);
   endtask
 
+  bit actions_done = 1'b0;
+
+  // host actions during the stream, one "CROSSING ACTION ..." a line
+  task automatic run_actions();
+    integer      file;
+    longint      crossing;
+    string       kind;
+    string       name;
+    logic [31:0] address;
+    logic [31:0] value;
+    longint      length;
+    int          fields;
+    realtime     due;
+
+    file = $fopen({case_directory, "/actions.txt"}, "r");
+    if (file == 0) begin
+      actions_done = 1'b1;
+      return;
+    end
+
+    // the host withholds its acknowledgements during a stall
+    while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
+      if (kind == "second_read") fields = $fscanf(file, "%h %s", address, name);
+      else if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
+      else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
+      else if (kind == "reset") fields = $fscanf(file, "%s", name);
+      else if (kind == "spy_read") fields = $fscanf(file, "%h %d", address, length);
+      else fields = $fscanf(file, "%d", length);
+      if (kind == "stall") begin
+        host.ack_hold_from = commands.start_time + crossing * 25.0;
+        host.ack_hold_until = host.ack_hold_from + length * 25.0;
+      end
+    end
+    $fclose(file);
+
+    file = $fopen({case_directory, "/actions.txt"}, "r");
+    while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
+      if (kind == "second_read") fields = $fscanf(file, "%h %s", address, name);
+      else if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
+      else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
+      else if (kind == "reset") fields = $fscanf(file, "%s", name);
+      else if (kind == "spy_read") fields = $fscanf(file, "%h %d", address, length);
+      else fields = $fscanf(file, "%d", length);
+      if (kind == "stop" || kind == "stall") continue;
+      due = commands.start_time + crossing * 25.0;
+      if ($realtime > due + 5000.0)
+        $display("tb: %s %s due at %0.3f us starts late at %0.3f us", kind, name, due / 1000.0, $realtime / 1000.0);
+      if ($realtime < due) #(due - $realtime);
+      if (kind == "reset" && name == "sys" && control_held[17]) wait_played_frame();
+      if (kind == "write") begin
+        if (address == 32'h0002 && value[0]) resynced_at = $realtime;
+        if (address == 32'h0002) control_held = value & 32'h00030000;
+        host.write_register(address[15:0], value);
+        $display("tb: %s written with %08x at %0.3f us", name, value, $realtime / 1000.0);
+      end else if (kind == "read") begin
+        host.read_register(address[15:0], value);
+        $display("tb: %s reads %08x at %0.3f us", name, value, $realtime / 1000.0);
+      end else if (kind == "reset") begin
+        reset_domain(name);
+      end else if (kind == "spy_read") begin
+        spy_read(address[22:0], length);
+      end else if (kind == "second_read") begin
+        second_host_read(address[15:0], name);
+      end else begin
+        error({"unknown action ", kind});
+      end
+    end
+    $fclose(file);
+    actions_done = 1'b1;
+  endtask
+
+  // Out of Sync from 1 us after a machine clock stop until the resync and the event counter reset after it
+  initial begin
+    realtime ended;
+
+    wait (commands.stopped);
+    #(commands.stop_time + 1000.0 - $realtime);
+    if (tts_out_of_sync !== 1'b1) error("throttle not in Out of Sync 1 us after the machine clock stopped");
+    disturbed_at = commands.stop_time;
+    fork
+      begin
+        wait (commands.restarted && commands.last_event_reset > commands.restart_time && resynced_at > commands.restart_time);
+        ended = $realtime;
+      end
+      begin
+        forever begin
+          @(tts_out_of_sync);
+          if (!(commands.restarted && commands.last_event_reset > commands.restart_time &&
+                resynced_at > commands.restart_time) && tts_out_of_sync !== 1'b1)
+            error($sformatf("throttle left Out of Sync at %0.3f us before the resync and the event counter reset",
+                            $realtime / 1000.0));
+        end
+      end
+    join_any
+  end
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input real limit, input string what);
+    logic [31:0] status;
+    real         waited;
+
+    waited = 0.0;
+    host.read_register(16'h0003, status);
+    while ((status & mask) !== value && waited < limit) begin
+      #10000;
+      waited += 10000.0;
+      host.read_register(16'h0003, status);
+    end
+    if ((status & mask) !== value) error($sformatf("status %08x while waiting for %s", status, what));
+  endtask
+
   // A register read from a second host, sent back to back with an ID read of the first, so that the two
   // requests meet in the register bridge. Each reply must reach its own source.
   task automatic second_host_read(input logic [15:0] address, input string name);
@@ -525,114 +635,6 @@ module tb_top;
     $fwrite(file, "register spy_pointer %0d\nregister spy_fragments %0d\n", pointer, captured);
     $fwrite(file, "register playback_fragments %0d\nregister spy_overflow %0d\n", played, status[16]);
     $fclose(file);
-  endtask
-
-  bit actions_done = 1'b0;
-
-  // host actions during the stream, one "CROSSING ACTION ..." a line
-  task automatic run_actions();
-    integer      file;
-    longint      crossing;
-    string       kind;
-    string       name;
-    logic [31:0] address;
-    logic [31:0] value;
-    longint      length;
-    int          fields;
-    realtime     due;
-
-    file = $fopen({case_directory, "/actions.txt"}, "r");
-    if (file == 0) begin
-      actions_done = 1'b1;
-      return;
-    end
-
-    // the host withholds its acknowledgements during a stall
-    while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
-      if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
-      else if (kind == "read" || kind == "second_read") fields = $fscanf(file, "%h %s", address, name);
-      else if (kind == "reset") fields = $fscanf(file, "%s", name);
-      else if (kind == "spy_read") fields = $fscanf(file, "%h %d", address, length);
-      else fields = $fscanf(file, "%d", length);
-      if (kind == "stall") begin
-        host.ack_hold_from = commands.start_time + crossing * 25.0;
-        host.ack_hold_until = host.ack_hold_from + length * 25.0;
-      end
-    end
-    $fclose(file);
-
-    file = $fopen({case_directory, "/actions.txt"}, "r");
-    while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
-      if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
-      else if (kind == "read" || kind == "second_read") fields = $fscanf(file, "%h %s", address, name);
-      else if (kind == "reset") fields = $fscanf(file, "%s", name);
-      else if (kind == "spy_read") fields = $fscanf(file, "%h %d", address, length);
-      else fields = $fscanf(file, "%d", length);
-      if (kind == "stop" || kind == "stall") continue;
-      due = commands.start_time + crossing * 25.0;
-      if ($realtime > due + 5000.0)
-        $display("tb: %s %s due at %0.3f us starts late at %0.3f us", kind, name, due / 1000.0, $realtime / 1000.0);
-      if ($realtime < due) #(due - $realtime);
-      if (kind == "write") begin
-        if (address == 32'h0002 && value[0]) resynced_at = $realtime;
-        if (address == 32'h0002) control_held = value & 32'h00030000;
-        host.write_register(address[15:0], value);
-        $display("tb: %s written with %08x at %0.3f us", name, value, $realtime / 1000.0);
-      end else if (kind == "read") begin
-        host.read_register(address[15:0], value);
-        $display("tb: %s reads %08x at %0.3f us", name, value, $realtime / 1000.0);
-      end else if (kind == "reset") begin
-        if (name == "sys" && control_held[17]) wait_played_frame();
-        reset_domain(name);
-      end else if (kind == "second_read") begin
-        second_host_read(address[15:0], name);
-      end else if (kind == "spy_read") begin
-        spy_read(address[22:0], length);
-      end else begin
-        error({"unknown action ", kind});
-      end
-    end
-    $fclose(file);
-    actions_done = 1'b1;
-  endtask
-
-  // Out of Sync from 1 us after a machine clock stop until the resync and the event counter reset after it
-  initial begin
-    realtime ended;
-
-    wait (commands.stopped);
-    #(commands.stop_time + 1000.0 - $realtime);
-    if (tts_out_of_sync !== 1'b1) error("throttle not in Out of Sync 1 us after the machine clock stopped");
-    disturbed_at = commands.stop_time;
-    fork
-      begin
-        wait (commands.restarted && commands.last_event_reset > commands.restart_time && resynced_at > commands.restart_time);
-        ended = $realtime;
-      end
-      begin
-        forever begin
-          @(tts_out_of_sync);
-          if (!(commands.restarted && commands.last_event_reset > commands.restart_time &&
-                resynced_at > commands.restart_time) && tts_out_of_sync !== 1'b1)
-            error($sformatf("throttle left Out of Sync at %0.3f us before the resync and the event counter reset",
-                            $realtime / 1000.0));
-        end
-      end
-    join_any
-  end
-
-  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input real limit, input string what);
-    logic [31:0] status;
-    real         waited;
-
-    waited = 0.0;
-    host.read_register(16'h0003, status);
-    while ((status & mask) !== value && waited < limit) begin
-      #10000;
-      waited += 10000.0;
-      host.read_register(16'h0003, status);
-    end
-    if ((status & mask) !== value) error($sformatf("status %08x while waiting for %s", status, what));
   endtask
 
   // register writes a scenario needs, one "write ADDRESS VALUE NAME" a line

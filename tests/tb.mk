@@ -67,7 +67,8 @@ tb-case: reference
 tb-cases: reference
 	$(call tb_run,$(TB_CASES))
 
-TB_SDRAM_CASES := spy_ring_full spy_wrap spy_readback_rate playback_period playback_spy_stop spy_reset_sdr playback_reset_sdr
+TB_SDRAM_CASES := spy_ring_full spy_wrap spy_readback_rate playback_period playback_spy_stop spy_reset_sdr playback_reset_sdr \
+  spy_overflow spy_reset_sys playback_reset_sys
 
 tb-sdram: reference
 	$(call tb_run,$(TB_SDRAM_CASES))

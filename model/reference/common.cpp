@@ -69,8 +69,9 @@ std::vector<HostAction> read_stream_actions(const std::string& path) {
     std::istringstream fields(line);
     HostAction action;
     fields >> action.crossing >> action.kind;
-    if (action.kind == "write") fields >> std::hex >> action.address >> action.value >> action.name;
-    else if (action.kind == "read" || action.kind == "second_read") fields >> std::hex >> action.address >> action.name;
+    if (action.kind == "second_read") fields >> std::hex >> action.address >> action.name;
+    else if (action.kind == "write") fields >> std::hex >> action.address >> action.value >> action.name;
+    else if (action.kind == "read") fields >> std::hex >> action.address >> action.name;
     else if (action.kind == "reset") fields >> action.name;
     else if (action.kind == "spy_read") fields >> std::hex >> action.address >> std::dec >> action.value;
     else if (action.kind == "stop" || action.kind == "stall") fields >> action.length;

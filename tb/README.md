@@ -83,11 +83,13 @@ An action is started at its crossing, or when the action before it has finished.
 
 The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot place the staging exactly, because the receive path crosses from rx to eth through a FIFO whose synchronizer adds up to one eth cycle, and because the release is predicted from the reset's rise. It therefore prints, for each reset, the release time and how long after it the request was staged on eth and strobed on sys, and counts the reads staged in the first eth cycle. The STATUS read must be answered. After a sys or mach reset it must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after any other reset, while no earlier stop or reset has disturbed the numbering, neither. After an sdr reset it must show SPY_RUNNING and PLAYBACK_RUNNING clear, and an aperture read sent once that read is answered must be answered as well.
 
-The reset write carries the spy and playback enables as the last CONTROL write of the stream left them, so that a reset alone does not clear them.
+The reset write carries the spy and playback enables as the last CONTROL write of the stream left them, so that a reset alone does not clear them. While the last CONTROL write leaves playback enabled, the write of a sys reset is sent only once a data frame has ended (limit 200 us), so that the reset falls between played frames.
 
 A machine clock stop holds `machine_clock_in` low for its crossings while the stream goes on. `tts_out_of_sync` must be high 1 us after the last edge and stay high until the clock is back and both an event counter reset and a resync write have been sent after it.
 
 A stall keeps the host from sending any acknowledgement, even for a duplicate, between its two times.
+
+A read from the second host is sent in the same instant as an ID read of the first host, so the two requests reach the register bridge back to back. Both must be answered, the ID must read 0x48444151, and a read of the same register by the first host afterwards must return the value that the second host read.
 
 A spy readback first polls STATUS every 10 us until SPY_RUNNING is clear and SDRAM_READY is set (limit 2 ms). It then sends requests that each write SDRAM_ADDRESS and make up to four block reads of 256 words over the aperture, and writes every word it read to the readback log. The run prints the readback rate and the data datagrams delivered meanwhile. The bench waits for the last action to finish (limit 10 ms) before it drains.
 
@@ -112,6 +114,8 @@ Every received frame is checked as follows, and a failed check counts as a testb
 Data datagrams are delivered in sequence order. A datagram ahead of the next expected one is kept, and a resend request is sent for every missing number not requested within `resend_wait_us`. A copy of a delivered datagram is compared and discarded, and it prompts an acknowledgement. A datagram zero with the first flag that differs from the datagram zero kept is taken as a sender restart. Acknowledgements carry the next expected number and are sent after `ack_every` deliveries or `ack_delay_us` after the oldest unacknowledged delivery, whichever comes first.
 
 Register requests are sent one at a time and repeated with a new tag, up to four times, when the reply and its block read replies have not all arrived within 500 us. A late reply to an earlier tag is reported and ignored.
+
+A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads only, with tags from 0x8000 up. A frame for its addresses must carry a register reply to its pending read, with the address echoed, and a reply with such a tag that reaches the first host is an error.
 
 ## Options
 
@@ -153,7 +157,7 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 
 `registers.log` has one line per operation of a register reply, `reply TAG OPCODE ADDRESS DATA` with the tag and opcode in decimal and the address and data in hexadecimal, and one line per block read reply, `block TAG ADDRESS COUNT WORD...`.
 
-`counters.txt` has the compare tool's counter format, one line `LINK NAME VALUE` for each link and each kind 0 to 12 and 15. Kind 8 is named `unlock_in_event` and kind 15 `resync_cut`. They are followed by one line `global NAME VALUE` for each register from 0x0050 to 0x0057 (`triggers`, `triggers_lost`, `command_errors`, `fragments`, `frames_bad`, `requests_dropped`, `messages_ignored`, `retransmits`) and one line `peak LINK VALUE` for each OCCUPANCY_PEAK. The values are read after the drain and are totals since power-on, because no case clears the counters.
+`counters.txt` has the compare tool's counter format, one line `LINK NAME VALUE` for each link and each kind 0 to 12 and 15. Kind 8 is named `unlock_in_event` and kind 15 `resync_cut`. They are followed by one line `global NAME VALUE` for each register from 0x0050 to 0x0057 (`triggers`, `triggers_lost`, `command_errors`, `fragments`, `frames_bad`, `requests_dropped`, `messages_ignored`, `retransmits`) and one line `peak LINK VALUE` for each OCCUPANCY_PEAK. The values are read after the drain and are totals since power-on, or since the counter clear in counter_clear. The last four lines, `register NAME VALUE`, hold SPY_POINTER, SPY_FRAGMENTS and PLAYBACK_FRAGMENTS and the SPY_OVERFLOW bit of STATUS, read after the counters.
 
 `spy.log` has one line `ADDRESS WORD` per word read back, the SDRAM word address in six and the word in eight hexadecimal digits.
 

@@ -44,11 +44,11 @@ An action file line starts with the crossing at whose start the action is due, c
 |---|---|
 | `C write AAAA DDDDDDDD NAME` | register write |
 | `C read AAAA NAME` | register read, whose value is printed and not checked |
-| `C second_read AAAA NAME` | register read from a second host, sent together with an ID read of the first host |
 | `C reset DOMAIN` | CONTROL write of the reset bit of the domain, then a STATUS read timed to the end of that reset |
 | `C stop N` | the machine clock pin stops for N crossings, which go on counting |
 | `C stall N` | the host sends no acknowledgement for N crossings |
 | `C spy_read AAAAAA N` | once the spy has stopped and the SDRAM is ready, N SDRAM words read from the hexadecimal word address A over the aperture |
+| `C second_read AAAA NAME` | register read from a second host, sent together with an ID read of the first host |
 
 ## Scenario files
 
@@ -69,11 +69,11 @@ A scenario is a list of lines, each a keyword and its values. Text after `#` is 
 | `poisson N KHZ [MINIMUM]` | N triggers with exponential spacing, at least MINIMUM crossings apart (default 3) |
 | `write NAME VALUE` | register write at the cursor, by name (`CONTROL`, `WARNING_SET`, `LINK_TIMEOUT`, ...) or hexadecimal address `0xAAAA` |
 | `read NAME` | register read at the cursor |
-| `second_read NAME` | register read from the second host at the cursor |
 | `reset DOMAIN` | reset of one domain at the cursor: `sclk_l`, `sclk_r`, `trk_l`, `trk_r`, `sys`, `mach`, `eth`, `rx` or `sdr` |
 | `clock_stop US` | the machine clock stops at the cursor for US, without moving the cursor |
 | `ack_stall US` | the host withholds acknowledgements from the cursor on for US, without moving the cursor |
 | `spy_read ADDRESS WORDS` | readback of WORDS SDRAM words from the hexadecimal word ADDRESS at the cursor, without moving the cursor |
+| `second_read NAME` | register read from the second host at the cursor |
 | `link SELECTION PROPERTY...` | front-end properties of `all`, one link `N` or a range `A-B` |
 
 Link properties follow each other on one line. Events are named by their trigger's ordinal E, counting from 1. Word W counts from the header (0), byte B from the first byte sent (0), and frame bit from the start bit (0) to the stop bit (11).
