@@ -236,5 +236,7 @@ the test or run that covers it.
        counters and peaks at once and the error counters in its pass, as
        the design does.
      - tests/unit/counters, case second clear during a pass (its bounds are
-       taken at the request)
-     - fixed in the specification
+       taken at the request); tests/cases/counter_clear (a clear in a
+       100 kHz stream, the global counters, peaks and error counters
+       compared with the counts after the request)
+     - fixed in the specification, counter_clear passes

@@ -24,6 +24,10 @@ module host_model (
   logic [31:0] device_ip   = 32'h0a_00_00_02;
   logic [15:0] device_port = 16'd50000;
 
+  // frames spoiled on purpose by a reset are counted instead of failing the run, until spoil_until
+  realtime spoil_until = -1.0;
+  int      spoiled = 0;
+
   // a second host that only makes register requests
   logic [47:0] second_mac  = 48'h02_00_00_00_00_02;
   logic [31:0] second_ip   = 32'h0a_00_00_03;
@@ -275,7 +279,11 @@ module host_model (
     for (int index = ETHERNET; index < length - 4; index++) crc = crc_byte(crc, phy.frame[index]);
     crc = ~crc;
     if ({phy.frame[length-1], phy.frame[length-2], phy.frame[length-3], phy.frame[length-4]} !== crc) begin
-      error($sformatf("bad frame check sequence, expected %08x", crc));
+      if ($realtime < spoil_until) begin
+        spoiled++;
+        $display("host: spoiled frame of %0d bytes at %0.3f us", length - ETHERNET, $realtime / 1000.0);
+      end else
+        error($sformatf("bad frame check sequence, expected %08x", crc));
       return;
     end
 
@@ -353,6 +361,8 @@ module host_model (
     id = get16(IP + 4);
     if (id != expected_identification) begin
       if (id == 16'd0) $display("host: ip identification restarts at zero at %0.3f us", $realtime / 1000.0);
+      else if ($realtime < spoil_until && id - expected_identification <= 16'(spoiled))
+        $display("host: ip identification %0d after spoiled frames", id);
       else error($sformatf("ip identification %0d, expected %0d", id, expected_identification));
     end
     expected_identification = id + 16'd1;
@@ -905,6 +915,7 @@ module host_model (
     $display("host: %0d register replies, %0d block read replies, %0d arp replies, %0d errors",
              register_replies, block_replies, arp_replies, errors);
     if (second_replies > 0) $display("host: %0d register replies to the second host", second_replies);
+    if (spoiled > 0) $display("host: %0d spoiled frames", spoiled);
     if (phy.unknown_control > 0) $display("host: transmit control was unknown at %0d clock edges", phy.unknown_control);
     if (fragment_open) error("the last fragment was not completed");
     if (datagram_log != 0) $fflush(datagram_log);

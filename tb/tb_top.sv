@@ -609,6 +609,8 @@ module tb_top;
     realtime seen;
     realtime waited;
 
+    // a case whose reset must meet a played frame lets the host take spoiled frames for 100 us
+    if ($test$plusargs("spoil_at_sys_reset")) host.spoil_until = $realtime + 100000.0;
     seen = host.last_data;
     waited = $realtime;
     while (host.last_data == seen && $realtime - waited < 200000.0) #100;

@@ -32,6 +32,10 @@ constexpr double reset_reach = 10000.0;
 constexpr size_t overflow_low = 514;
 constexpr size_t overflow_high = 522;
 
+// A sys reset during a playback gives up the played datagram on the line, the one pending and the one shown to the
+// sender, with the rest of their fragments.
+constexpr size_t lost_limit = 3;
+
 bool is_header0(uint32_t word) { return (word >> 24) == 0xe0; }
 bool is_trailer(uint32_t word) { return (word >> 28) == 0xf; }
 bool is_error(uint32_t word) { return (word >> 29) == 5; }
@@ -113,6 +117,7 @@ Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& wind
 
       // a sys reset cuts the capture as an sdr reset does, but the reader and the playback enable are kept
       if (action.name == "sys") {
+        if (session >= 0) ++sessions[size_t(session)].sys_resets;
         if (capture >= 0) {
           captures[size_t(capture)].stop = "sys";
           captures[size_t(capture)].stop_crossing = action.crossing;
@@ -256,8 +261,12 @@ std::vector<Datagram> Spy::separate(const std::vector<Datagram>& log) {
     }
     bool played = !seen.insert(key).second;
     if (played) {
-      if (!last_played) groups_.push_back({live_fragments, 0});
+      if (!last_played) groups_.push_back({live_fragments, 0, {}});
       ++groups_.back().count;
+      std::vector<uint32_t> words;
+      for (size_t k = index; k < end; ++k)
+        for (const auto& token : log[k].tokens) words.push_back(uint32_t(std::strtoul(token.c_str(), nullptr, 16)));
+      groups_.back().played.push_back(words);
     } else {
       for (size_t k = index; k < end; ++k) live.push_back(log[k]);
       ++live_fragments;
@@ -535,6 +544,30 @@ void Spy::run(const Builder& builder, const std::string& readback_log) {
                           session.end + " unresolved");
       ++unresolved;
     }
+    // the fragments given up at a sys reset are missing from the run of repeats, one gap of up to three
+    if (session.sys_resets && group && !session.pass.empty()) {
+      auto same = [&](const Fragment& fragment, const std::vector<uint32_t>& words) {
+        if (fragment.size() != words.size()) return false;
+        for (size_t k = 0; k < words.size(); ++k)
+          if (!matches_word(fragment[k], words[k])) return false;
+        return true;
+      };
+      size_t next = 0;
+      for (size_t k = 0; k < group->played.size(); ++k) {
+        size_t step = 0;
+        while (step <= lost_limit && !same(session.pass[(next + step) % session.pass.size()], group->played[k])) ++step;
+        if (step > lost_limit || (step > 0 && session.lost > 0)) break;
+        if (step > 0) {
+          session.lost = step;
+          session.lost_at = k;
+        }
+        next += step + 1;
+      }
+      decisions.push_back(label + " lost " + std::to_string(session.lost) + " fragments to the sys reset after " +
+                          std::to_string(session.lost_at) + " observed");
+      ++resolved;
+    }
+
     if (group) {
       session.position = group->position;
       decisions.push_back(label + " starts after live fragment " + std::to_string(session.position) + " observed");
@@ -575,7 +608,7 @@ size_t Spy::write_prediction(std::ostream& output, const Builder& builder) const
     const Session& session = sessions[index];
     for (size_t k = 0; k < session.count && !session.pass.empty(); ++k) {
       first_sequence_[index].push_back(sequence);
-      put(session.pass[k % session.pass.size()]);
+      put(session.pass[(k + (k >= session.lost_at ? session.lost : 0)) % session.pass.size()]);
       last_sequence_[index].push_back(sequence - 1);
     }
   };
@@ -598,7 +631,8 @@ void Spy::write_readbacks(std::ostream& output) const {
 void Spy::write_spacing(std::ostream& output) const {
   for (size_t index = 0; index < sessions.size() && index < first_sequence_.size(); ++index)
     for (size_t k = 0; k + 1 < first_sequence_[index].size(); ++k)
-      output << first_sequence_[index][k] << " " << first_sequence_[index][k + 1] << " " << last_sequence_[index][k]
+      if (!sessions[index].lost || k + 1 != sessions[index].lost_at)
+        output << first_sequence_[index][k] << " " << first_sequence_[index][k + 1] << " " << last_sequence_[index][k]
              << " " << double(sessions[index].period) * 10.0 << "\n";
 }
 
@@ -617,7 +651,8 @@ void Spy::write_registers(std::ostream& output) const {
     fragments = last.trailers;
     overflow = last.stop == "overflow" && !later(sys_resets_, last.crossing);
   }
-  if (!sessions.empty() && !later(sdr_resets_, sessions.back().crossing)) played = sessions.back().count;
+  if (!sessions.empty() && !later(sdr_resets_, sessions.back().crossing))
+    played = sessions.back().count + sessions.back().lost;
   output << "register spy_pointer " << pointer << "\n"
          << "register spy_fragments " << fragments << "\n"
          << "register playback_fragments " << played << "\n"

@@ -53,6 +53,10 @@ struct Session {
   std::vector<Fragment> pass;
   size_t count = 0;
   size_t position = 0;
+  // a sys reset during the playback can lose up to lost_limit fragments after the played fragment at lost_at
+  int sys_resets = 0;
+  size_t lost_at = 0;
+  size_t lost = 0;
 };
 
 struct Readback {
@@ -117,6 +121,7 @@ class Spy {
   struct Group {
     size_t position = 0;
     size_t count = 0;
+    std::vector<std::vector<uint32_t>> played;
   };
   std::vector<Group> groups_;
   bool observed_groups_ = false;

@@ -41,6 +41,19 @@ module datagram_select (
   logic        descriptor_load, word_load, source_lost;
   logic [31:0] builder_word, playback_word;
   logic        descriptor_taken, word_taken;
+  logic [8:0]  taken_words;
+
+  // A sys reset makes the sender give up every datagram it holds. The fragment
+  // buffer empties with the reset, but a played datagram leaves its untaken
+  // words in the playback buffer. They are taken and dropped here, with the
+  // rest of their fragment, so the next played datagram starts on its header.
+  logic        builder_reset_before, cut, discarding, skipping;
+  logic        discard_descriptor, discard_word;
+
+  assign cut = builder_reset && !builder_reset_before && playback_selected;
+
+  assign discard_descriptor = discarding && skipping && !descriptor_taken && playback_descriptor_valid;
+  assign discard_word       = discarding && owed != '0 && !word_taken && playback_word_valid;
 
   assign descriptor_taken = builder_datagram_read || playback_descriptor_take;
   assign word_taken       = builder_word_read || playback_word_take;
@@ -50,9 +63,9 @@ module datagram_select (
 
   // both sources are told a value was taken in the next cycle, which keeps
   // their fifo enables off the decision path
-  assign descriptor_load = !datagram_valid && !descriptor_taken &&
+  assign descriptor_load = !discarding && !cut && !datagram_valid && !descriptor_taken &&
                            (playback_selected ? playback_descriptor_valid : builder_datagram_valid);
-  assign word_load = owed != '0 && (!word_valid || word_read) && !word_taken &&
+  assign word_load = !discarding && !cut && owed != '0 && (!word_valid || word_read) && !word_taken &&
                      (playback_selected ? playback_word_valid : builder_word_valid);
 
   // each source has its own word register, so no multiplexer sits behind a block ram
@@ -75,6 +88,10 @@ module datagram_select (
       datagram_first        <= 1'b0;
       datagram_last         <= 1'b0;
       word_valid            <= 1'b0;
+      taken_words           <= '0;
+      builder_reset_before  <= 1'b0;
+      discarding            <= 1'b0;
+      skipping              <= 1'b0;
       builder_datagram_read    <= 1'b0;
       builder_word_read        <= 1'b0;
       playback_descriptor_take <= 1'b0;
@@ -82,10 +99,28 @@ module datagram_select (
     end else begin
       builder_datagram_read    <= descriptor_load && !playback_selected;
       builder_word_read        <= word_load && !playback_selected;
-      playback_descriptor_take <= descriptor_load && playback_selected;
-      playback_word_take       <= word_load && playback_selected;
+      playback_descriptor_take <= (descriptor_load && playback_selected) || discard_descriptor;
+      playback_word_take       <= (word_load && playback_selected) || discard_word;
+      builder_reset_before     <= builder_reset;
 
-      if (descriptor_load) begin
+      if (descriptor_load)
+        taken_words <= playback_selected ? playback_descriptor_words : builder_datagram_words;
+      else if (discard_descriptor)
+        taken_words <= playback_descriptor_words;
+
+      // the cut drops what was shown, then every word owed and the fragment's
+      // later datagrams, and ends once no take is on its way
+      if (cut) begin
+        discarding <= 1'b1;
+        skipping   <= in_fragment;
+      end else if (discarding && !skipping && owed == '0 && !descriptor_taken && !word_taken)
+        discarding <= 1'b0;
+      if (discard_descriptor && playback_descriptor_last)
+        skipping <= 1'b0;
+
+      if (cut) begin
+        datagram_valid <= 1'b0;
+      end else if (descriptor_load) begin
         datagram_valid <= 1'b1;
         datagram_words <= playback_selected ? playback_descriptor_words : builder_datagram_words;
         datagram_first <= playback_selected ? playback_descriptor_first : builder_datagram_first;
@@ -96,7 +131,7 @@ module datagram_select (
 
       if (word_load)
         word_valid <= 1'b1;
-      else if (word_read)
+      else if (word_read || cut)
         word_valid <= 1'b0;
 
       // words owed for descriptors already shown, counted from the take
@@ -106,11 +141,16 @@ module datagram_select (
       if (source_lost) begin
         owed        <= '0;
         in_fragment <= 1'b0;
-      end else
-        owed <= owed + (descriptor_taken ? {2'b0, datagram_words} : 11'd0) - {10'd0, word_taken};
+        discarding  <= 1'b0;
+        skipping    <= 1'b0;
+      end else begin
+        owed <= owed + (descriptor_taken ? {2'b0, taken_words} : 11'd0) - {10'd0, word_taken};
+        if (cut)
+          in_fragment <= 1'b0;
+      end
 
       if (!in_fragment && owed == '0 && !descriptor_load && !descriptor_taken && !word_taken &&
-          !word_valid && want_playback != playback_selected)
+          !word_valid && !discarding && !cut && want_playback != playback_selected)
         playback_selected <= want_playback;
     end
   end

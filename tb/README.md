@@ -150,6 +150,7 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 | `+spy_log=FILE` | | words of every spy readback |
 | `+datagram_times=FILE` | | pin times of the first copy of every data datagram |
 | `+data_rate_khz=R` | | during each spy readback at least R data datagrams per ms must be delivered, less two |
+| `+spoil_at_sys_reset` | | frames with a bad FCS within 100 us of a sys reset write during a playback are counted as spoiled and not as errors, and so is the gap they leave in the IP identification |
 
 ## Outputs
 
