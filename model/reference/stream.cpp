@@ -88,7 +88,8 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
                            "resync broadcast at crossing " + std::to_string(broadcast.crossing)));
   }
 
-  // during a playback the testbench sends a sys reset write after the end of a played frame
+  // during a playback the testbench sends a sys reset write after the end of a played frame, and the reply
+  // to it can wait behind the next one
   bool playing = false;
   double playback_period = 10000.0;
 
@@ -102,7 +103,7 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
       bool after_reply = action.name == "sys" || action.name == "eth" || action.name == "rx";
       double low = due + write_low + (after_reply ? reply_low : 0.0);
       double high = due + write_high + (after_reply ? reply_high : 0.0);
-      if (action.name == "sys" && playing) high += std::max(playback_period, played_frame);
+      if (action.name == "sys" && playing) high += std::max(playback_period, played_frame) + played_frame;
       plan.windows.push_back(span(action.name, low, high, reset_length, reset_length + reset_spread, origin));
       continue;
     }

@@ -214,7 +214,7 @@ A playback limited by PLAYBACK_REPEAT whose clear comes more than its passes at 
 
 The spy and playback registers follow from the last capture and the last playback. SPY_POINTER is SPY_START plus the captured words modulo the ring, SPY_FRAGMENTS the trailers among those words, PLAYBACK_FRAGMENTS the fragments of the last playback in the datagram log, and an sdr reset after the start of either sets its values to zero.
 
-A capture enabled before the `sdram_ready` time overflows when the fragments that the slow corner has certainly finished by then hold 522 words or more, and it is reported as a problem when only the fast corner gets there. A sys reset cuts a capture as above, and a playback goes on through it, less the fragments that it loses, which PLAYBACK_FRAGMENTS still counts. The playback spacing is not checked across that gap. During a playback the testbench sends the reset write after the end of a played frame, so the latest start of the reset is moved by the longer of PLAYBACK_PERIOD and 12 us.
+A capture enabled before the `sdram_ready` time overflows when the fragments that the slow corner has certainly finished by then hold 522 words or more, and it is reported as a problem when only the fast corner gets there. A sys reset cuts a capture as above, and a playback goes on through it, less the fragments that it loses, which PLAYBACK_FRAGMENTS still counts. The playback spacing is not checked across that gap. During a playback the testbench sends the reset write after the end of a played frame, and its reply can wait behind the next one, so the latest start of the reset is moved by the longer of PLAYBACK_PERIOD and 12 us, plus 12 us.
 
 The model reports as a problem a spy setting written during its capture, a playback setting written during its playback and a spy enable held across the end of a playback.
 
