@@ -135,9 +135,17 @@ Top-level cases run against the reference model (runs/testbench.md):
 | playback_period | playback at two periods, spacing checked, PLAYBACK_REPEAT, live data resuming at a fragment boundary | 69 | 1.7 ms | pass |
 | playback_spy_stop | DR-8: playback enabled while the spy runs, the capture stops and is not overwritten | 72 | 2.1 ms | pass |
 | spy_reset_sdr, playback_reset_sdr | sdr reset alone in mid-capture and in mid-playback, with a register access after it | 40, 37 | 1.7, 1.3 ms | pass |
+| spy_overflow | a capture enabled before SDRAM_READY fills the spy FIFO and stops with SPY_OVERFLOW | 26 | 0.71 ms | pass |
+| spy_reset_sys | sys reset between fragments in mid-capture, spy enable left set, capture stopped | 40 | 1.9 ms | pass |
+| playback_reset_sys, playback_reset_sys_frame | sys reset during a playback, between played frames and on a played frame | 36, 64 | 1.3, 1.3 ms | pass |
+| counter_clear | counter clear in a 100 kHz stream between link errors (R3-3) | 60 | 1.1 ms | pass |
+| second_host | register reads from a second host back to back with the first, each answered to its own source | 40 | 0.9 ms | pass |
 
 The cases were run on commit 24be6f3, all 32 passing in 28.5 min four at a
-time. Commit 0e431ac then added a register on the fragment buffer's read
+time. The six cases after sys reset and spy overflow in the table,
+the spy and playback cases with the compare of SPY_POINTER, SPY_FRAGMENTS,
+PLAYBACK_FRAGMENTS and SPY_OVERFLOW, smoke and short were run on commit
+0a6d96c and pass (runs/testbench.md). Commit 0e431ac then added a register on the fragment buffer's read
 data, after which smoke, short, dr5_large and the builder's unit bench were
 run again and pass; the other cases were not rerun on it. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
 passed on commit f661dcd with no unknown control output after the design
@@ -201,11 +209,14 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
 8. The 8-entry holding register of the register bridge and the receive
    side's own reset were added after the Ethernet unit's out-of-context run
    and are timed only in the full device.
-9. The testbench does not cover a counter clear during the stream, replies
-   to a second host (the unit bench does), spy FIFO overflow and a sys reset
-   during a capture or playback at the top level (the unit bench covers
-   both), or SPY_POINTER, SPY_FRAGMENTS and PLAYBACK_FRAGMENTS against the
-   model.
+9. The spy FIFO overflows only before SDRAM_READY at power-on, which
+   spy_overflow shows. Under running load the specification's arithmetic
+   leaves the writer 272 MB/s against the builder's 240 MB/s, and no case
+   drives aperture writes into another row of the capture's bank, which
+   would cost the writer row changes. A sys reset during a playback is shown
+   with fragments of one datagram only. A played fragment of several
+   datagrams whose first datagram has left before the reset stays
+   incomplete, as the specification states, and no case runs it.
 10. The DP16KD simulation model in sim/primitives is the project's own,
    because the installed cell library declares DP16KD only as a black box.
    Its address and data mapping is checked against the mapping that

@@ -466,3 +466,104 @@ After commit 0e431ac registered the fragment buffer's read data once more,
 `make unit-builder`, `make -f tests/tb.mk tb-smoke`, `tb-short` and
 `tb-case CASE=dr5_large` were run on it and passed. The other cases were not
 rerun on that commit.
+
+## Spy, playback, counter clear and second host cases on commit 0a6d96c
+
+Six cases were added, and every case now also compares SPY_POINTER,
+SPY_FRAGMENTS, PLAYBACK_FRAGMENTS and the SPY_OVERFLOW bit of STATUS, read
+after the counters, with the model. The new cases, the seven earlier spy and
+playback cases, smoke and short were run with `tests/tb.mk` on commit
+0a6d96c, three at a time on the shared machine. The other cases were not
+rerun on it.
+
+| Case | Covers | Datagrams | Simulated | Wall time | Result |
+|---|---|---|---|---|---|
+| spy_overflow | capture enabled before SDRAM_READY, spy FIFO overflow | 26 | 0.71 ms | 53 s | pass |
+| spy_reset_sys | sys reset between fragments in mid-capture, spy enable left set | 40 | 1.86 ms | 149 s | pass |
+| playback_reset_sys | sys reset between played frames, playback enable left set | 36 | 1.32 ms | 118 s | pass |
+| playback_reset_sys_frame | sys reset on a played frame, frames back to back at 4 us | 64 | 1.33 ms | 107 s | pass |
+| counter_clear | counter clear in a 100 kHz stream, R3-3 | 60 | 1.10 ms | 89 s | pass |
+| second_host | four reads from a second host, each with a read of the first | 40 | 0.90 ms | 74 s | pass |
+| smoke | all links, clean | 8 | 0.63 ms | 54 s | pass |
+| spy_wrap | registers compared | 40 | 1.00 ms | 82 s | pass |
+| spy_ring_full | registers compared | 60 | 2.00 ms | 168 s | pass |
+| playback_period | registers compared | 69 | 1.73 ms | 114 s | pass |
+| spy_readback_rate | registers compared | 200 | 2.47 ms | 176 s | pass |
+| spy_reset_sdr | registers compared | 40 | 1.75 ms | 164 s | pass |
+| playback_reset_sdr | registers compared | 37 | 1.30 ms | 98 s | pass |
+| playback_spy_stop | registers compared | 72 | 2.07 ms | 183 s | pass |
+| short | CI case | 220 | 5.84 ms | 493 s | pass |
+
+In spy_overflow the spy enable was answered 4.1 us after t0, while the
+SDRAM still waited out its 200 us of power-up. A probe run of the same bench, with a
+scenario of STATUS reads that was not kept, read SDRAM_READY clear at 202.3 us and set at 204.3 us, 26.1 to 28.1 us after
+t0, and the scenario gives the model 25 us. Fragments of 195 words filled the
+spy FIFO before then and the capture stopped. The writer's first block had
+left with the two fragment headers after a quiet spell, so the SDRAM kept 516
+words, inside the 514 to 522 that the specification allows. SPY_POINTER read
+0x000204, SPY_FRAGMENTS 2 and SPY_OVERFLOW 1. With the SDRAM ready the
+specification's figures leave the writer 272 MB/s against the builder's
+240 MB/s, so no case overflows the FIFO under running load, and aperture
+writes into another row of the capture's bank, which would cost the writer
+row changes, were not tried.
+
+In spy_reset_sys the sys reset came 245 us after the last fragment before it.
+The ring held the 19 fragments captured up to then (3,705 words), SPY_POINTER
+read 0x680e79 and SPY_FRAGMENTS 19, and the 20 fragments built after the
+resync, with the spy enable still set, were not captured. In
+playback_reset_sys the reset write left after the played frame that ended at
+426.2 us, STATUS read 000227f8 after the reset, and the playback went on to
+13 fragments before its clear, after which live data resumed.
+
+In counter_clear the clear took effect between the fragment of trigger 30 and
+trigger 31, with link errors in events 5 to 28 before it and 33 to 52 after
+it. The model predicted every counter exactly, the global triggers and
+fragments at 30 and the parity and erratic counts of links 4, 9, 21 and 30 at
+their values after the clear. In second_host each of the four reads of the
+second host went out with an ID read of the first host in the same instant,
+and both replies reached their own sources.
+
+### Played datagrams cut by a sys reset
+
+playback_reset_sys_frame failed on commit 97b4912, whose host model still took
+a bad FCS as an error. The reset met a played frame, two frames left with a
+spoiled FCS as the specification requires, and every played datagram after
+them was shifted:
+
+    host: error at 454.182 us: bad frame check sequence, expected 5a263e75
+    host: error at 461.686 us: datagram 21 does not start with the fragment headers
+    host: error at 461.686 us: datagram 21 does not end with a fragment trailer
+
+The sender stops fetching the words of the datagrams that it gives up at a
+sys reset. For live datagrams the fragment buffer empties with the reset and
+the selection in rtl/sdram/datagram_select.sv clears its count of owed
+words. For played datagrams the selection kept that count and the playback
+buffer kept the words, so the next played datagram took the rest of the cut
+one first. The selection now sees the start of the sys reset while playback
+is selected, drops the descriptor and the word that it shows, and takes and
+drops every owed word and the rest of the cut fragment before it shows the
+next descriptor.
+
+| Commit | playback_reset_sys_frame |
+|---|---|
+| 97b4912, before the fix | fails, 2 bad FCS, played datagrams from 21 on shifted |
+| 0a6d96c | passes, 2 spoiled frames, 3 played fragments lost, 41 played and compared, PLAYBACK_FRAGMENTS 44, 39 spacings from 6.83 to 7.50 us |
+
+The three lost fragments are the one on the line, the one pending and the one
+shown to the sender. A played fragment of several datagrams cut in this way
+was not run.
+
+### Checks shown to fail
+
+The compare fails when the spy_pointer line of spy_overflow is raised by one
+(expected 516, observed 517) and when the register lines are missing. The
+counters of counter_clear, compared with a prediction of the same scenario
+without the clear, fail on the parity counts of links 9 and 30 (expected 2,
+observed 1) and on the global triggers and fragments (60 against 30).
+second_host fails, as it must, on a copy of the RTL of commit 0a6d96c in
+which the receive side of the Ethernet unit keeps the source MAC of the first
+frame it saw, so that the reply to the second host goes to the first host's
+MAC:
+
+    host: error at 295.054 us: destination ip 0a000003
+    host: error at 295.054 us: reply to the second host's request 32768 sent to the first host
