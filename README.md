@@ -142,8 +142,9 @@ Top-level cases run against the reference model (runs/testbench.md):
 | second_host | register reads from a second host back to back with the first, each answered to its own source | 40 | 0.9 ms | pass |
 
 The cases were run on commit 24be6f3, all 32 passing in 28.5 min four at a
-time. The six cases after sys reset and spy overflow in the table,
-the spy and playback cases with the compare of SPY_POINTER, SPY_FRAGMENTS,
+time. spy_overflow, spy_reset_sys, playback_reset_sys,
+playback_reset_sys_frame, counter_clear and second_host, the earlier spy and
+playback cases with the compare of SPY_POINTER, SPY_FRAGMENTS,
 PLAYBACK_FRAGMENTS and SPY_OVERFLOW, smoke and short were run on commit
 0a6d96c and pass (runs/testbench.md). Commit 0e431ac then added a register on the fragment buffer's read
 data, after which smoke, short, dr5_large and the builder's unit bench were
