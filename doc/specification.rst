@@ -1138,6 +1138,18 @@ overflow status bit is set. A reset of the spy FIFO also stops the capture at
 once. Setting spy enable again restarts the capture at
 SPY_START and clears SPY_FRAGMENTS and the wrap and overflow bits.
 
+The spy FIFO fills only while the writer cannot write. Once the SDRAM is
+ready the writer goes ahead of every read, and with a readback of 78.4 MB/s
+it has 272 MB/s against the 240 MB/s at which the builder writes (see the
+figures below), so the FIFO overflows only before SDRAM_READY is set at
+power-on. A capture enabled then stops when the FIFO is full and sets
+SPY_OVERFLOW. The stalled writer holds its first block, which leaves after 15
+quiet sdr cycles with 1 to 8 words, one word in its entry register and one in
+the FIFO output register, and the FIFO holds 512 words. The tap registers its
+writes, so the word after the last one that found room can reach a full FIFO
+and is lost. The capture therefore keeps the first 514 to 522 words from
+SPY_START, which the writer writes once the SDRAM is ready.
+
 The host reads the capture through SDRAM_ADDRESS and the SDRAM aperture. Each
 read or write of an aperture address accesses the word at SDRAM_ADDRESS and
 then increments it, wrapping at 2^23. A block read over the aperture therefore
@@ -1209,17 +1221,6 @@ ring is full, with SPY_POINTER back at SPY_START. SPY_START must be below SPY_EN
 spy enable is set until the capture has stopped and its last word is in the
 SDRAM. A restart, by setting spy enable again, waits for the trailer of a
 fragment that is being captured, so the old capture keeps whole fragments.
-
-The spy FIFO fills only while the writer cannot write. Once the SDRAM is
-ready the writer has 272 MB/s against the 240 MB/s at which the builder
-writes, so the FIFO can overflow only before SDRAM_READY is set at power-on.
-A capture enabled then stops when the FIFO is full and sets SPY_OVERFLOW. The
-stalled writer holds its first block, which leaves after 15 quiet sdr cycles
-with 1 to 8 words, one word in its entry register and one in the FIFO output
-register, and the FIFO holds 512 words. The tap registers its writes, so the
-word after the last one that found room can reach a full FIFO and is lost.
-The capture therefore keeps the first 514 to 522 words from SPY_START, which
-the writer writes once the SDRAM is ready.
 
 Aperture reads are served from a read-ahead of 16 words that the unit fetches
 from SDRAM_ADDRESS on, in bursts of eight, whenever eight entries are free.

@@ -76,6 +76,11 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
                   StreamPlan& plan) {
   std::vector<Window> flushes;
 
+  // during a playback the testbench sends a sys reset write after the end of a played frame, and the reply
+  // to it can wait behind the next one
+  bool playing = false;
+  double playback_period = 10000.0;
+
   // resync broadcasts that the decoder took
   for (const auto& broadcast : decoder.broadcasts) {
     if (!broadcast.valid || broadcast.command != 3) continue;
@@ -87,11 +92,6 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
     flushes.push_back(span("flush", time + broadcast_low, time + broadcast_high, flush_low, flush_high,
                            "resync broadcast at crossing " + std::to_string(broadcast.crossing)));
   }
-
-  // during a playback the testbench sends a sys reset write after the end of a played frame, and the reply
-  // to it can wait behind the next one
-  bool playing = false;
-  double playback_period = 10000.0;
 
   for (const auto& action : actions) {
     double due = double(action.crossing) * crossing_ns;

@@ -89,8 +89,6 @@ A machine clock stop holds `machine_clock_in` low for its crossings while the st
 
 A stall keeps the host from sending any acknowledgement, even for a duplicate, between its two times.
 
-A read from the second host is sent in the same instant as an ID read of the first host, so the two requests reach the register bridge back to back. Both must be answered, the ID must read 0x48444151, and a read of the same register by the first host afterwards must return the value that the second host read.
-
 A spy readback first polls STATUS every 10 us until SPY_RUNNING is clear and SDRAM_READY is set (limit 2 ms). It then sends requests that each write SDRAM_ADDRESS and make up to four block reads of 256 words over the aperture, and writes every word it read to the readback log. The run prints the readback rate and the data datagrams delivered meanwhile. The bench waits for the last action to finish (limit 10 ms) before it drains.
 
 ## Host model
@@ -115,7 +113,7 @@ Data datagrams are delivered in sequence order. A datagram ahead of the next exp
 
 Register requests are sent one at a time and repeated with a new tag, up to four times, when the reply and its block read replies have not all arrived within 500 us. A late reply to an earlier tag is reported and ignored.
 
-A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads only, with tags from 0x8000 up. A frame for its addresses must carry a register reply to its pending read, with the address echoed, and a reply with such a tag that reaches the first host is an error.
+A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads only, with tags from 0x8000 up. A frame for its addresses must carry a register reply to its pending read, with the address echoed, and a reply with such a tag that reaches the first host is an error. Its read is sent in the same instant as an ID read of the first host, so the two requests reach the register bridge back to back. Both must be answered, the ID must read 0x48444151, and a read of the same register by the first host afterwards must return the value that the second host read.
 
 ## Options
 
@@ -142,6 +140,7 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 | `+bad_frames=N` | 0 | register requests with a bad FCS sent after the resync |
 | `+bad_requests=N` | 0 | register requests with a 12-byte payload sent after the resync |
 | `+wait_phy_reset` | | send nothing before `phy_reset_n` is high |
+| `+spoil_at_sys_reset` | | frames with a bad FCS within 100 us of a sys reset write during a playback are counted as spoiled and not as errors, and so is the gap they leave in the IP identification |
 | `+no_probes` | | no gearbox and command bit checks |
 | `+beyond_bound` | | no error when the host keeps a datagram unacknowledged longer than 0.4 ms, and a duplicate is acknowledged only on the host's own schedule |
 | `+stay_ready` | | the throttle must show Ready from the start of the stream to the end of the run |
@@ -150,7 +149,6 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 | `+spy_log=FILE` | | words of every spy readback |
 | `+datagram_times=FILE` | | pin times of the first copy of every data datagram |
 | `+data_rate_khz=R` | | during each spy readback at least R data datagrams per ms must be delivered, less two |
-| `+spoil_at_sys_reset` | | frames with a bad FCS within 100 us of a sys reset write during a playback are counted as spoiled and not as errors, and so is the gap they leave in the IP identification |
 
 ## Outputs
 
