@@ -1261,13 +1261,14 @@ comes between fragments. A spy enable that stays set through the reset does
 not restart the capture. A playback goes on through a sys reset, because the
 reader, the playback buffer and both enables are kept, but the live fragments
 that wait in the fragment buffer are lost with it. The sender gives up the
-played datagram that it is sending, the one pending and the one shown to it,
-as it does live ones, and the selection drops their remaining words and the
-rest of their fragments from the playback buffer. Up to three played
-fragments are therefore lost, the next one is sent whole, and
+played datagram that it is sending and the one pending, as it does live ones,
+and the selection drops the one that it shows, the remaining words of all
+three and the rest of their fragments from the playback buffer. Up to three
+played fragments are therefore lost, the next one is sent whole, and
 PLAYBACK_FRAGMENTS still counts the lost ones. A played fragment of several
-datagrams whose first datagram has left before the reset stays incomplete. A reset
-of eth drops the playback fragment being written to the playback buffer, and
+datagrams whose first datagram has left before the reset stays incomplete.
+
+A reset of eth drops the playback fragment being written to the playback buffer, and
 the reader skips its rest, so only whole fragments are sent.
 
 Registers
