@@ -519,7 +519,10 @@ In counter_clear the clear took effect between the fragment of trigger 30 and
 trigger 31, with link errors in events 5 to 28 before it and 33 to 52 after
 it. The model predicted every counter exactly, the global triggers and
 fragments at 30 and the parity and erratic counts of links 4, 9, 21 and 30 at
-their values after the clear. In second_host each of the four reads of the
+their values after the clear. Commit 70f7939 added a parity error to event 31 of
+link 12, whose strobe can come before or after the clearing visit. The model
+predicts its count as 0 to 1, and the rerun on that commit (67 s wall time)
+passed with 1. In second_host each of the four reads of the
 second host went out with an ID read of the first host in the same instant,
 and both replies reached their own sources.
 
