@@ -89,7 +89,7 @@ Built and tested:
 | control | register file, four-state throttle, resync and clock-loss control, machine clock watchdog, domain reset requests deferred until their reply has left | | |
 | counters | two-level side counting into block RAM, global counters in distributed RAM, occupancy and peaks | sys 87.4 MHz, trk 105 MHz (80, 66.7) | 5,509 (2,500) |
 | resend window models | message and sender pipeline models in Murphi, `make model` (about 6 min, needs the rumur package), runs/model.md | | |
-| reference model and testbench | every delivered datagram, error counter, global counter, peak, spy readback and playback spacing compared with the model | | |
+| reference model and testbench | every delivered datagram, error counter, global counter, peak, spy readback, playback spacing and the spy and playback registers compared with the model | | |
 
 Full device, run 10, four seeds side by side (`make release-pnr`):
 
