@@ -570,3 +570,10 @@ MAC:
 
     host: error at 295.054 us: destination ip 0a000003
     host: error at 295.054 us: reply to the second host's request 32768 sent to the first host
+
+The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
+passed on commit 41cb093 in about 11 min, with the register lines compared
+and the transmit control unknown at one clock edge during reset as before. On
+0a6d96c the SDRAM unit bench (`make -C tests/unit/sdram verilator`, 20 cases),
+`make lint lint-slang docs-check`, `tb-selftest` and the model's
+`reference-test` and `reference-check` (152 checks) passed.
