@@ -18,6 +18,7 @@ constexpr double broadcast_low = 25.0;
 constexpr double broadcast_high = 500.0;
 constexpr double flush_low = 100.0;
 constexpr double flush_high = 2000.0;
+constexpr double played_frame = 12000.0;
 constexpr double stop_detect_low = 200.0;
 constexpr double stop_detect_high = 1000.0;
 constexpr double relock_low = 164000.0;
@@ -75,6 +76,11 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
                   StreamPlan& plan) {
   std::vector<Window> flushes;
 
+  // during a playback the testbench sends a sys reset write after the end of a played frame, and the reply
+  // to it can wait behind the next one
+  bool playing = false;
+  double playback_period = 10000.0;
+
   // resync broadcasts that the decoder took
   for (const auto& broadcast : decoder.broadcasts) {
     if (!broadcast.valid || broadcast.command != 3) continue;
@@ -90,18 +96,21 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
   for (const auto& action : actions) {
     double due = double(action.crossing) * crossing_ns;
     std::string origin = action.kind + " " + action.name + " at crossing " + std::to_string(action.crossing);
+    if (action.kind == "write" && action.address == 0x02) playing = (action.value >> 17) & 1;
+    if (action.kind == "write" && action.address == 0x4a) playback_period = double(action.value & 0xffffff) * 10.0;
     if (action.kind == "reset") {
       if (action.name == "mach") continue;
       bool after_reply = action.name == "sys" || action.name == "eth" || action.name == "rx";
       double low = due + write_low + (after_reply ? reply_low : 0.0);
       double high = due + write_high + (after_reply ? reply_high : 0.0);
+      if (action.name == "sys" && playing) high += std::max(playback_period, played_frame) + played_frame;
       plan.windows.push_back(span(action.name, low, high, reset_length, reset_length + reset_spread, origin));
       continue;
     }
     if (action.kind != "write") continue;
     if (action.address == 0x02) {
       if (action.value & 1) flushes.push_back(span("flush", due + write_low, due + write_high, flush_low, flush_high, origin));
-      if (action.value & 2) plan.problems.push_back("a counter clear during the stream is not modelled (" + origin + ")");
+      if (action.value & 2) plan.clears.push_back(span("clear", due + write_low, due + write_high, 0.0, 0.0, origin));
       if (action.value & 0x7fc) plan.problems.push_back("write reset bits with a reset line, not a CONTROL write (" + origin + ")");
       continue;
     }
