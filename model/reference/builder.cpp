@@ -25,9 +25,10 @@ Builder::Builder(const Registers& registers, const Timing& timing,
                  const std::vector<TriggerEntry>& triggers,
                  const std::vector<std::vector<LinkEvent>>& events,
                  const std::vector<ObservedFragment>* observed,
-                 const std::vector<Window>& windows, const std::vector<bool>& lost)
+                 const std::vector<Window>& windows, const std::vector<bool>& lost,
+                 const std::vector<Setting>& settings)
     : registers_(registers), timing_(timing), triggers_(triggers), events_(events), observed_(observed),
-      windows_(windows), lost_(lost) {
+      windows_(windows), lost_(lost), settings_(settings) {
   for (auto& state : state_) state.credit = both(registers_.wait_burst, registers_.wait_burst);
   for (int link = 0; link < links; ++link) removal[link].resize(events_[link].size(), both(never, never));
 
@@ -44,14 +45,66 @@ Builder::Builder(const Registers& registers, const Timing& timing,
   first_pop_ = trigger_visible(next_kept(size_t(-1)));
   first_pop_[0] += timing_.pop_cycles_min * sys_ns;
   first_pop_[1] += timing_.pop_cycles_max * sys_ns;
+  for (auto& at : disabled_at_) at = both(0.0, 0.0);
+}
 
-  // the read side of a disabled link drops every event once a trigger has been taken
-  for (int link = 0; link < links; ++link)
-    if (!((registers_.link_enable >> link) & 1))
-      for (size_t index = 0; index < events_[link].size(); ++index) {
-        Corners shown = visible(events_[link][index]);
-        removal[link][index] = both(std::max(shown[0], first_pop_[0]), std::max(shown[1], first_pop_[1]));
+// the read side of a disabled link drops every event at its head once a trigger has been taken
+void Builder::drop_disabled(int link, Corners until) {
+  LinkState& state = state_[link];
+  const auto& queue = events_[link];
+  while (state.head < queue.size()) {
+    Corners shown = visible(queue[state.head]);
+    Corners taken;
+    for (int corner = 0; corner < 2; ++corner)
+      taken[corner] = std::max({shown[corner], disabled_at_[link][corner], first_pop_[corner]});
+    if (taken[0] >= until[0] && taken[1] >= until[1]) break;
+    note_dropped(link, queue[state.head], taken);
+    remove(link, taken);
+  }
+}
+
+void Builder::apply_setting(const Setting& setting) {
+  std::ostringstream text;
+  text.precision(0);
+  text << std::fixed << "setting " << setting.name << " " << hex8(setting.value) << " from " << setting.low << " to "
+       << setting.high << " (" << setting.origin << ")";
+  trace.push_back(text.str());
+  Registers next = registers_;
+  next.set(setting.name, setting.value);
+
+  // a blocked link may rejoin in the gap, where the read side compares against the margin of that moment
+  if (next.rejoin_margin != registers_.rejoin_margin)
+    for (int link = 0; link < links; ++link)
+      if (enabled(link) && state_[link].blocked)
+        problems.push_back("the " + setting.origin + " may meet the rejoin of blocked link " + std::to_string(link));
+
+  for (int link = 0; link < links; ++link) {
+    bool before = enabled(link);
+    bool after = (next.link_enable >> link) & 1;
+    if (before && !after) {
+      state_[link].blocked = false;
+      disabled_at_[link] = both(setting.low, setting.high);
+    }
+    if (!before && after) {
+      // events that certainly showed before the write are dropped, one that shows during it is not modelled
+      const auto& queue = events_[link];
+      while (state_[link].head < queue.size()) {
+        const LinkEvent& event = queue[state_[link].head];
+        Corners shown = visible(event);
+        if (std::min(shown[0], shown[1]) - timing_.guard < setting.high &&
+            std::max(shown[0], shown[1]) + timing_.guard >= setting.low)
+          problems.push_back("the " + setting.origin + " may meet event " + std::to_string(event.number) +
+                             " of link " + std::to_string(link));
+        if (std::max(shown[0], shown[1]) + timing_.guard >= setting.low) break;
+        Corners taken;
+        for (int corner = 0; corner < 2; ++corner)
+          taken[corner] = std::max({shown[corner], disabled_at_[link][corner], first_pop_[corner]});
+        note_dropped(link, event, taken);
+        remove(link, taken);
       }
+    }
+  }
+  registers_ = next;
 }
 
 Corners Builder::visible(const LinkEvent& event) const {
@@ -577,6 +630,7 @@ void Builder::flush_cut(size_t fragment, const Window& window, size_t section_en
 void Builder::run() {
   Corners free = both(0.0, 0.0);
   size_t next_window = 0;
+  size_t next_setting = 0;
   size_t fragment = 0;
   pops.assign(triggers_.size(), both(never, never));
   for (size_t index = 0; index < triggers_.size(); ++index) {
@@ -593,6 +647,10 @@ void Builder::run() {
       for (int corner = 0; corner < 2; ++corner)
         time[corner] = std::max(time[corner], resume_[corner] + (corner ? timing_.pop_cycles_max : timing_.pop_cycles_min) * sys_ns);
     }
+
+    // settings written since the last fragment apply from this one
+    while (next_setting < settings_.size() && settings_[next_setting].high < std::min(time[0], time[1]))
+      apply_setting(settings_[next_setting++]);
     pops[index] = time;
     const ObservedFragment* observed = observation(fragment);
     fragments.emplace_back();
@@ -642,6 +700,7 @@ void Builder::run() {
              windows_[next_window].end_high < std::min(time[0], time[1]))
         apply_window(windows_[next_window++]);
       size_t before = words.size();
+      if (!enabled(link)) drop_disabled(link, pop);
       bool visited = ((registers_.link_enable >> link) & 1) && !state_[link].blocked;
       if (visited) drop_stale_before(fragment, link, time);
       report_dropped(fragment, link, visited ? time : pop);
@@ -732,6 +791,10 @@ void Builder::run() {
       apply_window(window);
       if (cut_) time = both(window.start_low, window.start_high);
     }
+    while (next_setting < settings_.size() && settings_[next_setting].low <= std::max(time[0], time[1])) {
+      problems.push_back("the " + settings_[next_setting].origin + " may meet fragment " + std::to_string(fragment));
+      apply_setting(settings_[next_setting++]);
+    }
     free = time;
     for (int corner = 0; corner < 2; ++corner) free[corner] = std::max(free[corner], resume_[corner]);
 
@@ -746,10 +809,13 @@ void Builder::run() {
     ++fragment;
   }
   while (next_window < windows_.size()) apply_window(windows_[next_window++]);
+  while (next_setting < settings_.size()) apply_setting(settings_[next_setting++]);
 
-  // blocked read sides go on dropping after the last trigger
-  for (int link = 0; link < links; ++link)
+  // blocked and disabled read sides go on dropping after the last trigger
+  for (int link = 0; link < links; ++link) {
     if (state_[link].blocked) advance_blocked(size_t(-1), link, both(never, never), -1);
+    if (!enabled(link)) drop_disabled(link, both(never, never));
+  }
 }
 
 }

@@ -55,7 +55,8 @@ class Builder {
   Builder(const Registers& registers, const Timing& timing, const std::vector<TriggerEntry>& triggers,
           const std::vector<std::vector<LinkEvent>>& events,
           const std::vector<ObservedFragment>* observed,
-          const std::vector<Window>& windows = {}, const std::vector<bool>& lost = {});
+          const std::vector<Window>& windows = {}, const std::vector<bool>& lost = {},
+          const std::vector<Setting>& settings = {});
 
   void run();
 
@@ -108,6 +109,9 @@ class Builder {
   void report_dropped(size_t fragment, int link, Corners pop);
   void drop_stale_before(size_t fragment, int link, Corners reach);
   void apply_window(const Window& window);
+  void apply_setting(const Setting& setting);
+  void drop_disabled(int link, Corners until);
+  bool enabled(int link) const { return (registers_.link_enable >> link) & 1; }
   void flush_cut(size_t fragment, const Window& window, size_t section_end);
   bool newest_event(double time, int corner, uint32_t& event) const;
   int decide(size_t fragment, int link, const std::string& kind, const std::vector<std::string>& choices,
@@ -126,6 +130,8 @@ class Builder {
   const std::vector<ObservedFragment>* observed_;
   std::vector<Window> windows_;
   std::vector<bool> lost_;
+  std::vector<Setting> settings_;
+  Corners disabled_at_[links];
   std::vector<int> kept_before_;
   std::vector<int> last_kept_;
   size_t trigger_ = 0;

@@ -193,7 +193,7 @@ int main(int argc, char** argv) {
   std::vector<bool> lost(decoder.entries.size(), false);
   std::vector<std::string> lost_problems;
   for (int pass = 0; pass < 8; ++pass) {
-    Builder trial(registers, timing, decoder.entries, events, nullptr, builder_windows, lost);
+    Builder trial(registers, timing, decoder.entries, events, nullptr, builder_windows, lost, plan.settings);
     trial.run();
     std::vector<bool> next(decoder.entries.size(), false);
     lost_problems.clear();
@@ -219,7 +219,8 @@ int main(int argc, char** argv) {
   }
   for (auto& problem : lost_problems) problems.push_back(problem);
 
-  Builder builder(registers, timing, decoder.entries, events, observe.empty() ? nullptr : &observed, builder_windows, lost);
+  Builder builder(registers, timing, decoder.entries, events, observe.empty() ? nullptr : &observed, builder_windows, lost,
+                  plan.settings);
   builder.run();
   for (auto& problem : builder.problems) problems.push_back(problem);
   spy.run(builder, readback);

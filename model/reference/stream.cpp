@@ -23,6 +23,13 @@ constexpr double stop_detect_high = 1000.0;
 constexpr double relock_low = 164000.0;
 constexpr double relock_high = 172000.0;
 
+// the host takes its actions one after the other, and the next one starts 1.2 to 10 us after a register access
+constexpr double next_low = 1200.0;
+constexpr double next_high = 10000.0;
+constexpr double reset_busy_low = 5000.0;
+constexpr double reset_busy_high = 60000.0;
+constexpr double never = 1.0e18;
+
 Window span(const std::string& kind, double low, double high, double length_low, double length_high,
             const std::string& origin) {
   Window window;
@@ -87,9 +94,25 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
                            "resync broadcast at crossing " + std::to_string(broadcast.crossing)));
   }
 
+  double free_low = 0.0, free_high = 0.0;
   for (const auto& action : actions) {
     double due = double(action.crossing) * crossing_ns;
     std::string origin = action.kind + " " + action.name + " at crossing " + std::to_string(action.crossing);
+
+    // when the host can start the action, after the ones before it
+    double start_low = std::max(due, free_low);
+    double start_high = std::max(due, free_high);
+    if (action.kind == "write" || action.kind == "read") {
+      free_low = start_low + next_low;
+      free_high = start_high + next_high;
+    } else if (action.kind == "reset") {
+      free_low = start_low + reset_busy_low;
+      free_high = start_high + reset_busy_high;
+    } else if (action.kind == "spy_read") {
+      free_low = start_low + next_low;
+      free_high = never;
+    }
+
     if (action.kind == "reset") {
       if (action.name == "mach") continue;
       bool after_reply = action.name == "sys" || action.name == "eth" || action.name == "rx";
@@ -107,10 +130,20 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
     }
     for (const auto& known : register_addresses()) {
       if (known.second != action.address) continue;
-      Registers changed = registers;
-      changed.set(known.first, action.value);
-      if (std::memcmp(&changed, &registers, sizeof changed) != 0)
-        plan.problems.push_back("a builder setting changed during the stream is not modelled (" + origin + ")");
+      if (known.first == "MAX_WORDS" || known.first == "LOCK_LIMIT") {
+        Registers changed = registers;
+        changed.set(known.first, action.value);
+        if (std::memcmp(&changed, &registers, sizeof changed) != 0)
+          plan.problems.push_back("a link setting changed during the stream is not modelled (" + origin + ")");
+        continue;
+      }
+      Setting setting;
+      setting.low = start_low + write_low;
+      setting.high = start_high + write_high;
+      setting.name = known.first;
+      setting.value = action.value;
+      setting.origin = origin;
+      plan.settings.push_back(setting);
     }
   }
 

@@ -22,9 +22,19 @@ struct Window {
   bool touches(double time) const { return time >= start_low && time < end_high; }
 };
 
+// a builder setting written during the stream, executed on sys between low and high
+struct Setting {
+  double low = 0.0;
+  double high = 0.0;
+  std::string name;
+  uint32_t value = 0;
+  std::string origin;
+};
+
 struct StreamPlan {
   std::vector<MachineReset> machine;
   std::vector<Window> windows;
+  std::vector<Setting> settings;
   std::vector<std::string> problems;
 };
 

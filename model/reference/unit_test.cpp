@@ -813,6 +813,52 @@ void test_stale_before_visit() {
   expect(builder.stale_dropped[1] == 1 && builder.decisions.empty(), "one certain stale removal");
 }
 
+Setting setting(const std::string& name, uint32_t value, double low_us, double high_us) {
+  Setting written;
+  written.name = name;
+  written.value = value;
+  written.low = low_us * 1000.0;
+  written.high = high_us * 1000.0;
+  written.origin = "write " + name;
+  return written;
+}
+
+void test_link_enable_setting() {
+  // link 1 is disabled between fragments 1 and 2 and enabled again before fragment 3, its event 3 carries an error
+  BuilderBench bench;
+  bench.registers.link_enable = 0x3;
+  for (int k = 0; k < 4; ++k) bench.trigger(1.0 + 20.0 * k);
+  for (uint32_t number = 1; number <= 4; ++number) {
+    bench.event(0, number, 20.0 * number - 17.5);
+    bench.event(1, number, 20.0 * number - 17.5, number == 3);
+  }
+  std::vector<Setting> settings = {setting("LINK_ENABLE", 0x1, 30.0, 33.0), setting("LINK_ENABLE", 0x3, 50.0, 52.0)};
+  Builder builder(bench.registers, bench.timing, bench.triggers, bench.events, nullptr, {}, {}, settings);
+  builder.run();
+  auto& events = bench.events;
+
+  std::vector<uint32_t> body = events[0][1].words;
+  body.insert(body.end(), events[1][1].words.begin(), events[1][1].words.end());
+  expect(bench.values(builder, 1) == fragment_words(bench.triggers, 1, body), "both links before the write",
+         hex_list(bench.values(builder, 1)));
+  expect(bench.values(builder, 2) == fragment_words(bench.triggers, 2, events[0][2].words), "disabled link left out",
+         hex_list(bench.values(builder, 2)));
+  body = events[0][3].words;
+  body.push_back(error_word(1, error_dropped, 0x01, 3));
+  body.insert(body.end(), events[1][3].words.begin(), events[1][3].words.end());
+  expect(bench.values(builder, 3) == fragment_words(bench.triggers, 3, body),
+         "error event dropped while disabled is reported, then the link is copied again", hex_list(bench.values(builder, 3)));
+  expect(builder.problems.empty(), "writes between fragments are modelled",
+         builder.problems.empty() ? "" : builder.problems[0]);
+
+  // a write that can be executed while fragment 1 is built is refused
+  Builder overlapping(bench.registers, bench.timing, bench.triggers, bench.events, nullptr, {}, {},
+                      {setting("LINK_TIMEOUT", 100, 20.0, 23.0)});
+  overlapping.run();
+  expect(overlapping.problems.size() == 1 && overlapping.problems[0].find("may meet fragment 1") != std::string::npos,
+         "write during a fragment reported", overlapping.problems.empty() ? "" : overlapping.problems[0]);
+}
+
 void test_package(const std::string& path) {
   std::ifstream input(path);
   expect(bool(input), "package readable", path);
@@ -984,6 +1030,7 @@ int main(int argc, char** argv) {
   test_rejoin();
   test_beyond();
   test_stale_before_visit();
+  test_link_enable_setting();
   test_spy_modes();
   test_playback_pass();
   test_package(argc > 1 ? argv[1] : "rtl/common/daq_pkg.sv");
