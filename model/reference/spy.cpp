@@ -87,6 +87,10 @@ Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& wind
       free_high = never;
     }
     if (action.kind == "spy_read") {
+      // the readback waits for the capture to stop, so one with the enable still set ends by its mode
+      if (capture >= 0 && captures[size_t(capture)].mode == 0)
+        problems.push_back("a readback during a mode 0 capture never starts (" + origin + ")");
+      capture = -1;
       Readback read;
       read.crossing = action.crossing;
       read.address = action.address & 0x7fffff;
@@ -250,6 +254,24 @@ std::vector<Datagram> Spy::separate(const std::vector<Datagram>& log) {
   return live;
 }
 
+size_t Spy::mode_last(const Capture& capture, const Builder& builder, size_t first) const {
+  size_t count = builder.fragments.size();
+  if (capture.mode == 2) return first + std::max<uint32_t>(1, capture.count) - 1;
+  if (capture.mode == 3) {
+    for (size_t fragment = first; fragment < count; ++fragment)
+      for (const auto& word : builder.fragments[fragment])
+        if (is_error(word.value)) return fragment + capture.count;
+  } else if (capture.mode == 1) {
+    size_t ring = capture.end > capture.start ? capture.end - capture.start : 0;
+    size_t written = 0;
+    for (size_t fragment = first; fragment < count; ++fragment) {
+      written += builder.fragments[fragment].size();
+      if (written >= ring) return fragment;
+    }
+  }
+  return SIZE_MAX;
+}
+
 void Spy::fill(const Capture& capture, const Builder& builder, Image& image) const {
   uint32_t address = capture.start;
   size_t written = 0;
@@ -311,7 +333,8 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
 
   // stop, after the fragment in progress, or at a word that an sdr reset cuts
   std::vector<size_t> stops = {0};
-  if (capture.stop == "clear" || capture.stop == "playback") {
+  bool external = capture.stop == "clear" || capture.stop == "playback";
+  if (external) {
     stops.clear();
     for (size_t fragment = firsts.front(); fragment < count; ++fragment)
       if (pop_min(fragment) <= capture.stop_high + enable_slack &&
@@ -331,8 +354,14 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
     if (stops.empty()) stops.push_back(0);
   }
 
+  // a stop that comes after the mode has ended the capture changes nothing
+  std::set<std::pair<size_t, size_t>> distinct;
+  for (size_t first : firsts)
+    for (size_t stop : stops)
+      if (!external || stop >= first) distinct.insert({first, external ? std::min(stop, mode_last(capture, builder, first)) : stop});
+
   // the readback settles what the timing leaves open
-  bool open = firsts.size() > 1 || stops.size() > 1;
+  bool open = distinct.size() > 1;
   const Readback* read = capture.read < readbacks.size() ? &readbacks[capture.read] : nullptr;
   size_t best = 0, best_first = firsts.front(), best_stop = stops.front();
   bool settled = false;

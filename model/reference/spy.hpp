@@ -89,6 +89,7 @@ class Spy {
   using Image = std::map<uint32_t, PredictedWord>;
 
   void decide_capture(size_t index, const Builder& builder, Image& image);
+  size_t mode_last(const Capture& capture, const Builder& builder, size_t first) const;
   void fill(const Capture& capture, const Builder& builder, Image& image) const;
   std::vector<Fragment> play(const Session& session, const Image& image) const;
   size_t agreement(const Readback& readback, const Image& image) const;
