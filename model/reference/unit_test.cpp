@@ -1,3 +1,4 @@
+#include <filesystem>
 #include <fstream>
 #include <functional>
 #include <iostream>
@@ -978,6 +979,42 @@ void test_spy_modes() {
   }
 }
 
+void test_spy_mode_stop_read_while_enabled() {
+  // a mode 2 capture of two fragments is read back with the enable still set, then a playback clears it
+  SpyBench bench(6);
+  std::vector<HostAction> actions = {spy_write(0, 0x40, 16), spy_write(0, 0x41, 64), spy_write(0, 0x42, 2),
+                                     spy_write(0, 0x43, 2), spy_write(0, 0x02, 0x10000), spy_read(8000, 16, 12),
+                                     spy_write(12000, 0x48, 16), spy_write(12000, 0x49, 64),
+                                     spy_write(12000, 0x02, 0x20000)};
+  std::string path = (std::filesystem::temp_directory_path() / "spy_mode_stop.log").string();
+  auto run = [&](size_t fragments) {
+    std::ofstream log(path);
+    for (uint32_t k = 0; k < 12; ++k) {
+      uint32_t word = 0;
+      if (k < 3 * fragments) word = k % 3 == 0 ? 0xe0000001u + k / 3 : k % 3 == 1 ? 0x20000001u + k / 3 : 0xf0000003u;
+      log << hex8(16 + k) << " " << hex8(word) << "\n";
+    }
+    log.close();
+    Spy spy(actions, {});
+    spy.run(bench.builder, path);
+    size_t agreed = 0;
+    for (uint32_t k = 0; k < 12; ++k) {
+      uint32_t word = 0;
+      if (k < 3 * fragments) word = k % 3 == 0 ? 0xe0000001u + k / 3 : k % 3 == 1 ? 0x20000001u + k / 3 : 0xf0000003u;
+      if (matches_word(spy.readbacks[0].expected[k], word)) ++agreed;
+    }
+    bool settled = !spy.decisions.empty() && spy.decisions[0].find("observed") != std::string::npos;
+    return std::make_pair(agreed, settled && spy.captures[0].stop == "rule" && spy.captures[0].first == 1);
+  };
+
+  auto good = run(2);
+  expect(good.first == 12 && good.second, "mode 2 capture read back while enabled, first fragment from the readback",
+         std::to_string(good.first));
+  auto long_capture = run(3);
+  expect(long_capture.first < 12, "a readback past SPY_COUNT fragments fails", std::to_string(long_capture.first));
+  std::filesystem::remove(path);
+}
+
 void test_playback_pass() {
   // a capture of three fragments played twice, then a playback that begins in mid-fragment
   SpyBench bench(3);
@@ -1032,6 +1069,7 @@ int main(int argc, char** argv) {
   test_stale_before_visit();
   test_link_enable_setting();
   test_spy_modes();
+  test_spy_mode_stop_read_while_enabled();
   test_playback_pass();
   test_package(argc > 1 ? argv[1] : "rtl/common/daq_pkg.sv");
   std::cout << passed << " passed, " << failed << " failed\n";
