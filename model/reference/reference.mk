@@ -43,12 +43,15 @@ reference-clean:
 # the compare tool passes a realized prediction and fails on one corrupted word, likewise for a spy readback,
 # it passes the low ends of the predicted counters but fails one missing or doubled global counter, and it
 # passes played fragments exactly one period apart and fails one that starts 1.5 us early; the generator
-# refuses a trigger inside a clock stop, and the model a reset that meets traffic it cannot place
+# refuses a trigger inside a clock stop, and the model a reset that meets traffic it cannot place and a
+# builder setting written during a burst; a mode 2 capture read back with its enable set fails a readback
+# that holds one fragment more than SPY_COUNT
 SPY_CHECK := $(REFERENCE_BUILD)/cases/spy_ring_full
 PLAYBACK_CHECK := $(REFERENCE_BUILD)/cases/playback_period
+MODE_STOP_CHECK := $(REFERENCE_BUILD)/cases/guide_spy
 
 reference-check: $(REFERENCE_BUILD)/cases/short/prediction.txt $(SPY_CHECK)/prediction.txt $(PLAYBACK_CHECK)/prediction.txt \
-  $(REFERENCE_BIN)/compare
+  $(MODE_STOP_CHECK)/prediction.txt $(REFERENCE_BIN)/compare
 	$(REFERENCE_BIN)/compare --realize $< > $(REFERENCE_BUILD)/cases/short/clean.log
 	$(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log
 	awk 'NR == 120 { $$20 = "4000002a" } { print }' $(REFERENCE_BUILD)/cases/short/clean.log > $(REFERENCE_BUILD)/cases/short/corrupt.log
@@ -76,3 +79,13 @@ reference-check: $(REFERENCE_BUILD)/cases/short/prediction.txt $(SPY_CHECK)/pred
 	printf 'idle 5\nperiodic 4 2\nreset sclk_l\nidle 20\nlink all words 4 latency 0-1\n' > $(REFERENCE_BUILD)/cases/bad_reset.scenario
 	$(REFERENCE_BIN)/stimulus $(REFERENCE_BUILD)/cases/bad_reset.scenario $(REFERENCE_BUILD)/cases/bad_reset
 	! $(REFERENCE_BIN)/reference --input $(REFERENCE_BUILD)/cases/bad_reset --output $(REFERENCE_BUILD)/cases/bad_reset
+	mkdir -p $(REFERENCE_BUILD)/cases/bad_setting
+	printf 'idle 5\nperiodic 4 2\nwrite LINK_ENABLE 0xfffffffe\nperiodic 4 2\nidle 20\nlink all words 4 latency 0-1\n' \
+	  > $(REFERENCE_BUILD)/cases/bad_setting.scenario
+	$(REFERENCE_BIN)/stimulus $(REFERENCE_BUILD)/cases/bad_setting.scenario $(REFERENCE_BUILD)/cases/bad_setting
+	! $(REFERENCE_BIN)/reference --input $(REFERENCE_BUILD)/cases/bad_setting --output $(REFERENCE_BUILD)/cases/bad_setting
+	$(REFERENCE_BIN)/compare --realize-spy $(MODE_STOP_CHECK)/spy_prediction.txt > $(MODE_STOP_CHECK)/clean_spy.log
+	$(REFERENCE_BIN)/compare --spy $(MODE_STOP_CHECK)/spy_prediction.txt $(MODE_STOP_CHECK)/clean_spy.log
+	awk 'NR == FNR { if ($$2 ~ /^f/) last = FNR; next } FNR == last + 1 { $$2 = "e0000009" } { print }' \
+	  $(MODE_STOP_CHECK)/clean_spy.log $(MODE_STOP_CHECK)/clean_spy.log > $(MODE_STOP_CHECK)/long_spy.log
+	! $(REFERENCE_BIN)/compare --spy $(MODE_STOP_CHECK)/spy_prediction.txt $(MODE_STOP_CHECK)/long_spy.log
