@@ -184,6 +184,8 @@ A capture starts when a CONTROL write sets the spy enable while playback is off.
 | spy enable cleared, or playback enabled | the trailer of the fragment in progress |
 | sdr reset | any word, the rest is lost |
 
+A `spy_read` starts only once the spy has stopped, so a capture that is read back while its enable is still set has ended by its mode, and a later clear, playback enable or sdr reset leaves it as it was. A clear or a playback enable that comes after the mode may already have ended the capture leaves no decision where every candidate gives the same capture.
+
 A playback starts when a CONTROL write sets the playback enable. It reads the image as the captures before it left it. The pass runs from PLAYBACK_START to the last word of the region whose top nibble is 1111, skips every word outside a fragment until a word whose top byte is 0xE0, and ends each fragment at the next word with a top nibble of 1111. The pass is repeated PLAYBACK_REPEAT times, or without end when that is zero, until the playback enable is cleared or sdr is reset. Each played fragment is split into datagrams as a live one, and the played datagrams take their sequence numbers in the same series.
 
 Every `spy_read` is predicted from the image left by the captures that started before it, in `spy_prediction.txt` as one line `ADDRESS WORD` per word, with the ranges of the datagram prediction. The testbench writes what it read in the same form, and `compare --spy PREDICTION READBACK` checks it word by word. `compare --realize-spy PREDICTION` writes a readback with every range at its low end.
@@ -196,15 +198,15 @@ The model takes these decisions from what the testbench saw, in `reference --obs
 
 | Decision | Range | Taken from |
 |---|---|---|
-| first fragment of a capture | fragments popped while the enable write can be executed, and up to 2 us later | the first readback that covers SPY_START |
-| last fragment of a capture stopped by a clear or a playback | fragments in progress while that write can be executed, and up to 2 us later | the same readback |
+| first fragment of a capture | fragments popped while the enable write can be executed, and up to 2 us later | the first readback after the capture has stopped that covers SPY_START |
+| last fragment of a capture stopped by a clear or a playback before its mode stops it | fragments in progress while that write can be executed, and up to 2 us later | the same readback |
 | word at which an sdr reset cuts a capture | the words of the fragments popped from 10 us before the reset's earliest start to its latest start | the same readback |
 | fragments played before a clear or an sdr reset | up to PLAYBACK_REPEAT passes | the datagram log |
 | live fragment after which a playback starts | any | the datagram log |
 
 A playback limited by PLAYBACK_REPEAT whose clear comes more than its passes at the longer of the period and 8 us, plus 100 us, after its start is predicted whole. In a scenario with a playback, played fragments are found in the datagram log as exact repeats of a fragment delivered before, which live fragments never are, and they are taken out before the builder's decisions are settled. The runs of repeats must follow the playbacks one to one. A playback holds live fragments back, so the slow corner takes the time from the earliest execution of its enable to the latest of its clear as a stop of the drain.
 
-The model reports as a problem a spy setting written during its capture, a playback setting written during its playback, a spy enable held across the end of a playback, and a sys reset during a capture or a playback.
+The model reports as a problem a spy setting written during its capture, a playback setting written during its playback, a spy enable held across the end of a playback, a sys reset during a capture or a playback, and a readback during a mode 0 capture, which never starts.
 
 ## Flushes and resets
 
@@ -233,6 +235,19 @@ The actions and the resync broadcasts give each flush and each reset of one doma
 
 An error event that a read side removes without copying it (stale, beyond, or removed while its link is blocked) is reported by a code 11 word in the place of its link. A blocked or disabled link reports it in the first fragment whose trigger is taken after the removal, and any other link in the first fragment whose builder reaches the link after the removal. A stale head that shows before the builder reaches its link is therefore removed, and reported, before the visit. The word counts the events since the last such word, up to 15, and carries the first error code and event number of the first of them.
 
-The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side, a sys or eth reset that may meet a fragment or a datagram in flight, a flush inside a visit that has written error words, a counter clear or a change of a builder setting during the stream. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
+The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side, a sys or eth reset that may meet a fragment or a datagram in flight, a flush inside a visit that has written error words, a counter clear during the stream, and a setting written during the stream that the next section does not allow. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
 
 Without a log, every scenario in `tests/cases` is predicted without an open decision except `slow_link` (the trigger at which the credit runs out), `reset_sclk_l` (one rejoin), `resync_copy` (the word at which the flush cuts the copy), the spy and playback cases, whose first captured fragment and playback positions only the readback and the log settle, and `dr4_burst` and `dr10_slow_host`, where the kind 1 warnings depend on how long the host holds the builder back. In those two cases the slow corner takes `room` and `drain` figures below what the design reaches, so that the occupancy ranges cover it.
+
+## Settings during the stream
+
+The builder settings can also be written during the stream with `write` lines. The execution span of such a write is taken from the host's order of actions, as for the spy and playback registers. A write applies from the first fragment whose trigger is popped after the span in both corners. A write whose span meets a fragment in either corner, from its pop to its trailer, is reported as a problem, because the model does not follow which steps of a fragment in progress see the new value.
+
+| Setting | Model |
+|---|---|
+| LINK_ENABLE | A link disabled by the write loses its blocked flag at the write. Its read side drops every event that shows from then on, once a trigger has been taken, and reports a dropped error event with a code 11 word as a blocked link does. A link enabled again is waited on from the next fragment, once every event that certainly showed before the write has been dropped. |
+| LINK_TIMEOUT, WAIT_CREDIT, WAIT_BURST, ALMOST_FULL, TRIGGER_WARN | used from the next fragment |
+| REJOIN_MARGIN | used from the next fragment, while no enabled link is blocked |
+| MAX_WORDS, LOCK_LIMIT | not followed |
+
+Besides a write that meets a fragment, the model reports as a problem an event that may show while its link is enabled again, a REJOIN_MARGIN written while an enabled link is blocked, and a write of MAX_WORDS or LOCK_LIMIT that changes it during the stream.
