@@ -540,3 +540,62 @@ The sclk resets and the trk_r reset of the guide were not run as guide
 cases. reset_sclk_l, reset_sclk_r and reset_trk_r of the run on commit
 24be6f3 cover them. A loss of the local oscillator or of a local PLL cannot
 be made in the testbench and was not run.
+
+## guide_spy and guide_link_enable on commit ae72f65
+
+Both cases failed in the reference model on commit 024ad52, with a
+simulation that passed. In guide_spy the capture runs in mode 2 with
+SPY_COUNT 8, and the case reads it back while SPY_ENABLE is still set. The
+model ended a capture only at the CONTROL write that clears the enable or sets
+the playback enable, and settled its first fragment only from a readback
+after that write, so the capture was left open. A `spy_read` waits for
+SPY_RUNNING to clear, so the model now takes a capture that is read back with
+its enable set as ended by its mode, and settles the first fragment from that
+readback. A later clear or playback enable that the mode has made void leaves
+no decision.
+
+In guide_link_enable the model refused every change of a builder setting
+during the stream. It now takes the execution span of such a write from the
+host's order of actions and applies the setting from the first fragment
+popped after it. A disabled link loses its blocked flag at the write and its
+read side drops its events. A write that may meet a fragment from its pop to
+its trailer is still refused, and so are MAX_WORDS and LOCK_LIMIT. The
+model's trace shows the write between the two runs:
+
+```
+setting LINK_ENABLE fffffdff from 452200 to 463400 (write LINK_ENABLE at crossing 18016)
+```
+
+| Case | Commit | Datagrams | Simulated | Wall | Before, commit 024ad52 | After |
+|---|---|---|---|---|---|---|
+| guide_spy | 1c8953e | 26 | 1.43 ms | 90 s | fails, reference model with the observed fragments | pass, 2,048 spy words and 7 playback spacings |
+| guide_link_enable | ae72f65 | 40 | 1.36 ms | 82 s | fails, reference model | pass |
+| smoke | 1c8953e | 8 | 0.63 ms | 40 s | pass | pass |
+| short | ae72f65 | 220 | 5.83 ms | 394 s | pass | pass |
+| spy_wrap | ae72f65 | 40 | 1.00 ms | 64 s | pass | pass, 2,304 spy words |
+| playback_period | ae72f65 | 69 | 1.73 ms | 115 s | pass | pass, 4,096 spy words and 24 spacings |
+
+The model sources of 1c8953e and ae72f65 are the same. guide_spy took its
+first captured fragment from the readback (`capture 0 at crossing 416 first
+fragment 1 of 0-4 observed`), and the readback ends at the trailer of the
+eighth fragment, word 0x300617, next to the SPY_POINTER of 00300618 read in
+the run. In guide_link_enable link 9 has a timeout word in the first fragment
+and the summary word c4000002 in the others of the first run, and no word in
+the second run. The predictions of the other 41 scenarios without a log, with
+their counters, readbacks and spacings, are the same as those of commit
+ee0f066. `reference-test` (159 tests) and `reference-check` pass.
+
+### Checks shown to fail
+
+| Check | Bad input | Result |
+|---|---|---|
+| capture ended by its mode | the guide_spy readback with the word after the eighth trailer changed to a header 0, decisions taken again from it | `compare --spy` stops at readback word 1,560 (SDRAM word 300618) |
+| capture ended by its mode | the same readback with word 199 changed to 4000002a | `compare --spy` stops at readback word 199 |
+| capture ended by its mode | a realized guide_spy readback one fragment too long (`reference-check`), and a unit bench capture read back with three fragments for a SPY_COUNT of 2 (`reference-test`) | both fail. The unit test also fails on the model of ee0f066 with the correct readback |
+| disabled link | the guide_link_enable log with the timeout word a9100001 of link 9 put into fragment 20, decisions taken again from it | `compare` stops at datagram 20 word 46 |
+| builder setting | a unit bench model with LINK_ENABLE held at its old value after the write | `reference-test` fails "disabled link left out" and the dropped error event test |
+| write meeting a fragment | a LINK_ENABLE write between two bursts of triggers 2 us apart (`reference-check`), and a LINK_TIMEOUT write inside fragment 1 of the unit bench | the model exits with `the write LINK_ENABLE at crossing 520 may meet fragment 1` |
+
+A write of LINK_ENABLE that enables a link again, and the other builder
+settings written during the stream, are covered only by the unit bench, not
+by a top-level case. The other top-level cases were not run again.
