@@ -555,8 +555,7 @@ guide_throttle        Throttle thresholds set by          pass. The state change
                                                           the default thresholds.
 guide_host            Host duties at the acknowledgement  pass
                       bound, with losses
-guide_spy             Spy capture, readback and playback  fails. The reference model cannot settle a capture
-                                                          that is read back while SPY_ENABLE is still set.
+guide_spy             Spy capture, readback and playback  pass
 guide_spy_clear       the same with SPY_ENABLE cleared    pass
                       before the readback
 guide_clock_loss      Machine clock loss and recovery     pass
@@ -565,10 +564,7 @@ guide_counters        Error counters and status read      pass
 guide_counter_clear   Counter clear between two runs      fails. The reference model does not follow a counter
                                                           clear. The simulation alone passed, and its readings
                                                           were checked by hand.
-guide_link_enable     A link disabled between two runs    fails. The reference model does not follow a change
-                                                          of a builder setting during the stream. The
-                                                          simulation alone passed, and the fragments were
-                                                          checked by hand.
+guide_link_enable     A link disabled between two runs    pass
 guide_resets          Domain resets of eth, rx, trk_l,    pass
                       sdr, sys and mach with their
                       recovery
