@@ -94,6 +94,7 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
                            "resync broadcast at crossing " + std::to_string(broadcast.crossing)));
   }
 
+  Registers current = registers;
   double free_low = 0.0, free_high = 0.0;
   for (const auto& action : actions) {
     double due = double(action.crossing) * crossing_ns;
@@ -130,11 +131,12 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
     }
     for (const auto& known : register_addresses()) {
       if (known.second != action.address) continue;
+      Registers changed = current;
+      changed.set(known.first, action.value);
+      if (std::memcmp(&changed, &current, sizeof changed) == 0) continue;
+      current = changed;
       if (known.first == "MAX_WORDS" || known.first == "LOCK_LIMIT") {
-        Registers changed = registers;
-        changed.set(known.first, action.value);
-        if (std::memcmp(&changed, &registers, sizeof changed) != 0)
-          plan.problems.push_back("a link setting changed during the stream is not modelled (" + origin + ")");
+        plan.problems.push_back("a link setting changed during the stream is not modelled (" + origin + ")");
         continue;
       }
       Setting setting;
