@@ -48,15 +48,20 @@ Builder::Builder(const Registers& registers, const Timing& timing,
   for (auto& at : disabled_at_) at = both(0.0, 0.0);
 }
 
+Corners Builder::disabled_drop(int link, const LinkEvent& event) const {
+  Corners shown = visible(event);
+  Corners taken;
+  for (int corner = 0; corner < 2; ++corner)
+    taken[corner] = std::max({shown[corner], disabled_at_[link][corner], first_pop_[corner]});
+  return taken;
+}
+
 // the read side of a disabled link drops every event at its head once a trigger has been taken
 void Builder::drop_disabled(int link, Corners until) {
   LinkState& state = state_[link];
   const auto& queue = events_[link];
   while (state.head < queue.size()) {
-    Corners shown = visible(queue[state.head]);
-    Corners taken;
-    for (int corner = 0; corner < 2; ++corner)
-      taken[corner] = std::max({shown[corner], disabled_at_[link][corner], first_pop_[corner]});
+    Corners taken = disabled_drop(link, queue[state.head]);
     if (taken[0] >= until[0] && taken[1] >= until[1]) break;
     note_dropped(link, queue[state.head], taken);
     remove(link, taken);
@@ -96,9 +101,7 @@ void Builder::apply_setting(const Setting& setting) {
           problems.push_back("the " + setting.origin + " may meet event " + std::to_string(event.number) +
                              " of link " + std::to_string(link));
         if (std::max(shown[0], shown[1]) + timing_.guard >= setting.low) break;
-        Corners taken;
-        for (int corner = 0; corner < 2; ++corner)
-          taken[corner] = std::max({shown[corner], disabled_at_[link][corner], first_pop_[corner]});
+        Corners taken = disabled_drop(link, event);
         note_dropped(link, event, taken);
         remove(link, taken);
       }

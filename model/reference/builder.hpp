@@ -110,6 +110,7 @@ class Builder {
   void drop_stale_before(size_t fragment, int link, Corners reach);
   void apply_window(const Window& window);
   void apply_setting(const Setting& setting);
+  Corners disabled_drop(int link, const LinkEvent& event) const;
   void drop_disabled(int link, Corners until);
   bool enabled(int link) const { return (registers_.link_enable >> link) & 1; }
   void flush_cut(size_t fragment, const Window& window, size_t section_end);

@@ -358,7 +358,8 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
   std::set<std::pair<size_t, size_t>> distinct;
   for (size_t first : firsts)
     for (size_t stop : stops)
-      if (!external || stop >= first) distinct.insert({first, external ? std::min(stop, mode_last(capture, builder, first)) : stop});
+      if (!external) distinct.insert({first, stop});
+      else if (stop >= first) distinct.insert({first, std::min(stop, mode_last(capture, builder, first))});
 
   // the readback settles what the timing leaves open
   bool open = distinct.size() > 1;
@@ -401,7 +402,11 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
 
   std::string choice = "first fragment " + std::to_string(capture.first) + " of " + std::to_string(firsts.front()) +
                        "-" + std::to_string(firsts.back());
-  if (capture.stop == "clear" || capture.stop == "playback")
+  size_t ended = mode_last(capture, builder, capture.first);
+  if (external && ended < capture.last)
+    choice += ", ended by mode " + std::to_string(capture.mode) + " after fragment " + std::to_string(ended) +
+              " before the " + capture.stop;
+  else if (external)
     choice += ", last fragment " + std::to_string(capture.last) + " of " + std::to_string(stops.front()) + "-" +
               std::to_string(stops.back()) + " (" + capture.stop + ")";
   if (capture.stop == "sdr") {
