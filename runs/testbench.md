@@ -541,7 +541,7 @@ cases. reset_sclk_l, reset_sclk_r and reset_trk_r of the run on commit
 24be6f3 cover them. A loss of the local oscillator or of a local PLL cannot
 be made in the testbench and was not run.
 
-## guide_spy and guide_link_enable on commit ae72f65
+## guide_spy and guide_link_enable on commits 6d381c1 and ae72f65
 
 Both cases failed in the reference model on commit 024ad52, with a
 simulation that passed. In guide_spy the capture runs in mode 2 with
@@ -566,24 +566,37 @@ model's trace shows the write between the two runs:
 setting LINK_ENABLE fffffdff from 452200 to 463400 (write LINK_ENABLE at crossing 18016)
 ```
 
-| Case | Commit | Datagrams | Simulated | Wall | Before, commit 024ad52 | After |
+| Case | Commit | Datagrams | Simulated | Wall | Before | After |
 |---|---|---|---|---|---|---|
-| guide_spy | 1c8953e | 26 | 1.43 ms | 90 s | fails, reference model with the observed fragments | pass, 2,048 spy words and 7 playback spacings |
-| guide_link_enable | ae72f65 | 40 | 1.36 ms | 82 s | fails, reference model | pass |
-| smoke | 1c8953e | 8 | 0.63 ms | 40 s | pass | pass |
-| short | ae72f65 | 220 | 5.83 ms | 394 s | pass | pass |
-| spy_wrap | ae72f65 | 40 | 1.00 ms | 64 s | pass | pass, 2,304 spy words |
-| playback_period | ae72f65 | 69 | 1.73 ms | 115 s | pass | pass, 4,096 spy words and 24 spacings |
+| guide_spy | 6d381c1 | 26 | 1.43 ms | 78 s | fails, reference model with the observed fragments (024ad52) | pass, 2,048 spy words and 7 playback spacings |
+| guide_link_enable | 6d381c1 | 40 | 1.36 ms | 81 s | fails, reference model (024ad52) | pass |
+| smoke | 1c8953e | 8 | 0.63 ms | 40 s | pass (0e431ac) | pass |
+| short | ae72f65 | 220 | 5.83 ms | 394 s | pass (0e431ac) | pass |
+| spy_wrap | ae72f65 | 40 | 1.00 ms | 64 s | pass (24be6f3) | pass, 2,304 spy words |
+| playback_period | ae72f65 | 69 | 1.73 ms | 115 s | pass (24be6f3) | pass, 4,096 spy words and 24 spacings |
+| guide_spy_clear | 6d381c1 | 26 | 1.43 ms | 77 s | pass (024ad52) | pass, 2,048 spy words |
+| playback_reset_sdr | 6d381c1 | 37 | 1.29 ms | 68 s | pass (24be6f3) | pass, 4,096 spy words |
+| playback_spy_stop | 6d381c1 | 72 | 2.06 ms | 115 s | pass (24be6f3) | pass, 8,192 spy words |
+| spy_ring_full | 6d381c1 | 60 | 2.01 ms | 108 s | pass (24be6f3) | pass, 8,448 spy words |
+| spy_readback_rate | 6d381c1 | 200 | 2.47 ms | 135 s | pass (24be6f3) | pass, 8,192 spy words |
+| spy_reset_sdr | 6d381c1 | 40 | 1.74 ms | 93 s | pass (24be6f3) | pass, 8,192 spy words |
 
-The model sources of 1c8953e and ae72f65 are the same. guide_spy took its
-first captured fragment from the readback (`capture 0 at crossing 416 first
-fragment 1 of 0-4 observed`), and the readback ends at the trailer of the
+The model sources of 1c8953e and ae72f65 are the same. Commit 6d381c1 takes
+a write of the value a setting already holds as no change, and 6a999a6
+changes only the text of a capture decision and moves a drop time into one
+function. guide_spy, guide_spy_clear, playback_reset_sdr and
+playback_spy_stop were predicted again with 6a999a6 from the logs of the
+6d381c1 run, and their predictions did not change.
+
+guide_spy took its first captured fragment from the readback (`capture 0 at
+crossing 416 first fragment 1 of 0-4 observed`), and the readback ends at the trailer of the
 eighth fragment, word 0x300617, next to the SPY_POINTER of 00300618 read in
 the run. In guide_link_enable link 9 has a timeout word in the first fragment
 and the summary word c4000002 in the others of the first run, and no word in
 the second run. The predictions of the other 41 scenarios without a log, with
 their counters, readbacks and spacings, are the same as those of commit
-ee0f066. `reference-test` (159 tests) and `reference-check` pass.
+ee0f066, checked with the model of 6a999a6. On that commit `reference-test`
+(159 tests) and `reference-check` pass.
 
 ### Checks shown to fail
 
@@ -598,4 +611,4 @@ ee0f066. `reference-test` (159 tests) and `reference-check` pass.
 
 A write of LINK_ENABLE that enables a link again, and the other builder
 settings written during the stream, are covered only by the unit bench, not
-by a top-level case. The other top-level cases were not run again.
+by a top-level case. The other 31 top-level cases were not run again.
