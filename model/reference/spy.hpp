@@ -109,6 +109,7 @@ class Spy {
     return capture.stop == "sdr" || capture.stop == "sys" || capture.stop == "overflow";
   }
 
+  size_t mode_last(const Capture& capture, const Builder& builder, size_t first) const;
   Filled fill(const Capture& capture, const Builder& builder, Image& image) const;
   std::vector<Fragment> play(const Session& session, const Image& image) const;
   size_t agreement(const Readback& readback, const Image& image) const;
