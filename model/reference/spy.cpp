@@ -98,8 +98,7 @@ Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& wind
     }
     if (action.kind == "spy_read") {
       // the readback waits for the capture to stop, so one with the enable still set ends by its mode
-      if (capture >= 0 && captures[size_t(capture)].mode == 0)
-        problems.push_back("a readback during a mode 0 capture never starts (" + origin + ")");
+      if (capture >= 0) captures[size_t(capture)].read_while_enabled = true;
       capture = -1;
       Readback read;
       read.crossing = action.crossing;
@@ -375,6 +374,12 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
       problems.push_back(label + " may or may not fill the spy fifo before the SDRAM is ready");
       return;
     }
+  }
+
+  // a mode 0 capture stops only by a clear, a playback, a reset or an overflow
+  if (capture.read_while_enabled && capture.mode == 0 && capture.stop == "rule") {
+    problems.push_back(label + " is read back during a mode 0 capture, and the readback never starts");
+    return;
   }
 
   // stop, after the fragment in progress, or at a word that an sdr reset cuts
