@@ -485,9 +485,9 @@ A write of CONTROL with COUNTER_CLEAR clears the error counters, the global
 counters and the peaks. STATUS bit 12 is set while the clear pass runs, at
 most 9.9 us, and a read during it returns the old value or zero. The pass
 needs both trk clocks. A reset of one domain neither adds nor drops a count.
-In case guide_counter_clear, whose simulation was run by hand, STATUS read
-0x000031f1 (COUNTER_CLEAR set) right after the write and 0x000021f1 14 us
-later, and a counter that had read 1 read 0.
+In case guide_counter_clear STATUS read 0x000031f1 (COUNTER_CLEAR set) right
+after the write and 0x000021f1 14 us later, and a counter that had read 1
+read 0.
 
 Domain resets
 -------------
@@ -559,9 +559,7 @@ guide_spy_clear       the same with SPY_ENABLE cleared    pass
 guide_clock_loss      Machine clock loss and recovery     pass
 guide_counters        Error counters and status read      pass
                       during a run
-guide_counter_clear   Counter clear between two runs      fails. The reference model does not follow a counter
-                                                          clear. The simulation alone passed, and its readings
-                                                          were checked by hand.
+guide_counter_clear   Counter clear between two runs      pass
 guide_link_enable     A link disabled between two runs    pass
 guide_resets          Domain resets of eth, rx, trk_l,    pass
                       sdr, sys and mach with their

@@ -722,3 +722,16 @@ ee0f066, checked with the model of 6a999a6. On that commit `reference-test`
 A write of LINK_ENABLE that enables a link again, and the other builder
 settings written during the stream, are covered only by the unit bench, not
 by a top-level case. The other 31 top-level cases were not run again.
+
+## Cases after merging the counter clear and settings models
+
+After the model learnt to follow a counter clear during the stream and
+builder settings written between runs, four cases were run two and four at a
+time on commit 6cfb421 and its parent, beside other jobs.
+
+| Case | Wall | Result |
+|---|---|---|
+| guide_counter_clear | 91 s | pass (failed in the model before) |
+| guide_spy | 70 s | pass |
+| guide_link_enable | 80 s | pass |
+| spy_overflow | 35 s | pass, after the mode 0 refusal was moved behind the overflow decision |
