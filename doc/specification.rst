@@ -1413,6 +1413,71 @@ good FCS. A resend spoiled in this way is recovered by a later request or the
 timer. The Murphi models of the resend window leave this rollback out, and
 the unit testbench covers it.
 
+Work in flight
+~~~~~~~~~~~~~~
+
+A reset of one domain alone meets the transfers that its logic is carrying.
+No error word marks what it loses, and the host sees the loss only as
+fragments or replies that never arrive.
+
+A sys reset loses the fragment that the builder is writing and every
+datagram still in the fragment buffer, the one that the sender is taking
+included. A fragment whose datagrams have all left before the sender sees the
+reset is delivered. The host therefore receives an unbroken run of the
+fragments that the builder started before the reset, in trigger order and
+with no gap in the sequence numbers, and no fragment after it until a resync
+and an event counter reset. A fragment of several datagrams can lose its
+later datagrams only, and the host then sees its first datagrams without a
+last flag. Triggers still in the trigger FIFO are lost without a count, and a
+trigger that arrives during the reset is counted in TRIGGERS_LOST. FRAGMENTS
+counts a lost fragment whose trailer was written before the reset, and a
+builder error word written for it before the reset stays counted.
+
+An eth reset cuts the frame on the wire, whatever it carries, so the host
+sees a short frame or a bad FCS. The resend window and the fragment buffer
+are cleared, so a datagram that has not wholly left is lost and never sent
+again. The builder is held while the buffer is in reset and drops the rest of
+the fragment that it is writing. The sequence numbers and the IPv4
+identification restart at zero with the first fragment that the builder
+starts after the reset. The host therefore receives the fragments that left
+before the reset, then a gap of whole fragments, then the fragments started
+after it, the first of them numbered zero. No register reply is on the wire
+at an eth reset, because the reset waits for it. Block read replies are not
+waited for, so one that is queued or on the wire is lost, and the host repeats
+its request. FRAGMENTS and the builder's error counters include the lost
+fragments, because the builder wrote them whole.
+
+An rx reset loses the frame that is being received when it starts and every
+frame that starts while the receive side is in reset. A lost register request
+gets no reply and is repeated by the host, and a lost acknowledgement is
+replaced by the next one. A frame whose first byte reaches the receive MAC in
+the first rx cycle after the release is received whole.
+
+An sdr reset cuts a spy burst in progress, so a capture ends at any word of
+the burst being written and SPY_RUNNING clears. An aperture fetch in progress
+is abandoned together with the read-ahead. A register access that waits for
+it is held through the reset and is served from SDRAM_ADDRESS once the
+controller is ready again, so it returns the words of the addresses that it
+asked for, and none is lost or doubled. No counter moves.
+
+A reference model that does not follow the sender and the line cannot tell
+which of the fragments near a sys or eth reset left before it. The fragments
+that the reset may meet are those that the builder may start before the
+latest start of the reset, or for an eth reset before the builder can see its
+end, and whose datagrams may not all have left 13 us (one frame of 366 words
+and its gap) before its earliest start. For these fragments the outcomes
+allowed are as follows:
+
+* sys: the fragments delivered form a prefix of them in trigger order, and the
+  rest are lost. FRAGMENTS and each builder error counter may lie anywhere
+  from the count without the lost fragments to the count with them.
+* eth: a prefix is delivered before the restart of the sequence numbers, a
+  suffix after it, the first fragment of the suffix numbered zero, and the
+  fragments between are lost. Without a suffix the next fragment is numbered
+  zero.
+
+Every other fragment, datagram and counter is predicted exactly.
+
 Model timing
 ------------
 

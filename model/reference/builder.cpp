@@ -10,6 +10,12 @@ namespace {
 
 constexpr double never = std::numeric_limits<double>::infinity();
 
+// a datagram handed over can still be on the wire for one frame of 366 words and its gap
+constexpr double frame_margin = 13000.0;
+
+// the builder sees the fragment buffer ready a few cycles after an eth reset ends
+constexpr double eth_hold_margin = 300.0;
+
 bool stale(uint32_t distance) { return distance > uint32_t(stale_limit); }
 
 Corners both(double first, double second) {
@@ -25,9 +31,10 @@ Builder::Builder(const Registers& registers, const Timing& timing,
                  const std::vector<TriggerEntry>& triggers,
                  const std::vector<std::vector<LinkEvent>>& events,
                  const std::vector<ObservedFragment>* observed,
-                 const std::vector<Window>& windows, const std::vector<bool>& lost)
+                 const std::vector<Window>& windows, const std::vector<bool>& lost,
+                 const OverlapOutcome* outcome)
     : registers_(registers), timing_(timing), triggers_(triggers), events_(events), observed_(observed),
-      windows_(windows), lost_(lost) {
+      windows_(windows), lost_(lost), outcome_(outcome) {
   for (auto& state : state_) state.credit = both(registers_.wait_burst, registers_.wait_burst);
   for (int link = 0; link < links; ++link) removal[link].resize(events_[link].size(), both(never, never));
 
@@ -85,7 +92,19 @@ bool Builder::newest_event(double time, int corner, uint32_t& event) const {
 
 int Builder::occupancy(double time, int corner, size_t trigger) const {
   int count = newest_count(time, corner);
-  return std::max(0, kept_before_[size_t(count)] - kept_before_[std::min(trigger + 1, triggers_.size())]);
+  int present = kept_before_[size_t(count)] - kept_before_[std::min(trigger + 1, triggers_.size())];
+
+  // a trigger that a later sys reset removes is still queued before it starts
+  for (size_t index = trigger + 1; index < size_t(count); ++index) {
+    if (!lost_[index]) continue;
+    double arrival = double(triggers_[index].crossing) * crossing_ns;
+    for (const auto& window : windows_)
+      if (window.kind == "sys" && window.start_low > time && arrival < window.start_low) {
+        ++present;
+        break;
+      }
+  }
+  return std::max(0, present);
 }
 
 size_t Builder::next_kept(size_t trigger) const {
@@ -173,9 +192,26 @@ void Builder::report_dropped(size_t fragment, int link, Corners pop) {
   list.erase(list.begin(), list.begin() + long(before));
 }
 
+// fragments that a reset took away before they left are missing from the log, and those after them move up
 const ObservedFragment* Builder::observation(size_t fragment) const {
-  if (!observed_ || fragment >= observed_->size()) return nullptr;
-  return &(*observed_)[fragment];
+  if (!observed_ || current_dropped_ || fragment < dropped_so_far_) return nullptr;
+  size_t position = fragment - dropped_so_far_;
+  if (position >= observed_->size()) return nullptr;
+  return &(*observed_)[position];
+}
+
+void Builder::record_overlap(const Window& window) {
+  Overlap overlap;
+  overlap.kind = window.kind;
+  overlap.origin = window.origin;
+  overlap.latest_start = window.start_high;
+  for (size_t fragment = 0; fragment < drained_.size(); ++fragment)
+    if (drained_[fragment] + frame_margin >= window.start_low) overlap.fragments.push_back(fragment);
+  overlaps.push_back(overlap);
+  if (window.kind == "eth") {
+    eth_overlap_ = int(overlaps.size()) - 1;
+    eth_overlap_end_ = window.end_high + eth_hold_margin;
+  }
 }
 
 int Builder::decide(size_t fragment, int link, const std::string& kind,
@@ -191,6 +227,10 @@ int Builder::decide(size_t fragment, int link, const std::string& kind,
     choice = observed_choice;
     decision.observed = true;
     decision.resolved = true;
+  } else if (current_dropped_) {
+    // the fragment never reaches the log, and a sys reset clears the state that the choice would leave
+    decision.resolved = true;
+    decision.detail = "fragment lost at a reset";
   }
   decision.choice = choices[size_t(choice)];
   decisions.push_back(decision);
@@ -202,13 +242,8 @@ void Builder::remove(int link, Corners time) {
   ++state_[link].head;
 }
 
-void Builder::emit(std::vector<PredictedWord>& words, PredictedWord word, Corners& time) {
-  words.push_back(word);
-  time[0] += sys_ns;
-  time[1] += sys_ns;
-  emitted_.push_back(time);
-
-  // the slow corner stalls when a slow drain would have filled the fragment buffer, and the drain waits out a host stall
+// the slow corner stalls when a slow drain would have filled the fragment buffer, and the drain waits out a host stall
+double Builder::room_stall(double time) const {
   double per_word = 1000.0 / timing_.drain_words_per_us;
   auto draining = [&](double from, double to) {
     double span = std::max(0.0, to - from);
@@ -217,17 +252,30 @@ void Builder::emit(std::vector<PredictedWord>& words, PredictedWord word, Corner
     return span;
   };
   double room = timing_.room_words;
-  if (draining(time[1], drain_end_) / per_word >= room) {
-    double work = room * per_word;
-    double start = drain_end_;
-    while (work > 0.0) {
-      double step = std::min(work, 1000.0);
-      double from = start - step;
-      work -= draining(from, start);
-      start = from;
-    }
-    time[1] = start;
+  if (draining(time, drain_end_) / per_word < room) return time;
+  double work = room * per_word;
+  double start = drain_end_;
+  while (work > 0.0) {
+    double step = std::min(work, 1000.0);
+    double from = start - step;
+    work -= draining(from, start);
+    start = from;
   }
+  return start;
+}
+
+void Builder::emit(std::vector<PredictedWord>& words, PredictedWord word, Corners& time) {
+  words.push_back(word);
+  time[0] += sys_ns;
+  time[1] += sys_ns;
+  emitted_.push_back(time);
+
+  // the fragment buffer holds the builder while an eth reset clears it
+  for (const auto& window : windows_)
+    if (window.kind == "eth" && time[1] >= window.start_low && time[1] < window.end_high + eth_hold_margin)
+      time[1] = window.end_high + eth_hold_margin;
+  time[1] = room_stall(time[1]);
+  double per_word = 1000.0 / timing_.drain_words_per_us;
   drain_end_ = std::max(drain_end_, time[1]) + per_word;
   for (const auto& stop : timing_.drain_stops)
     if (drain_end_ > stop.first && drain_end_ - per_word < stop.second) drain_end_ = stop.second + per_word;
@@ -460,18 +508,18 @@ void Builder::apply_window(const Window& window) {
   text << std::fixed << window.kind << " from " << window.start_low << "/" << window.start_high << " to "
        << window.end_low << "/" << window.end_high << " (" << window.origin << ")";
   trace.push_back(text.str());
-  double latest_drain = drain_end_;
-
   if (window.kind == "eth") {
-    if (latest_drain > window.start_low) problems.push_back("datagrams may be in flight at the " + window.origin);
-    restart_next_ = true;
+    record_overlap(window);
+    if (!outcome_ || overlaps.back().fragments.empty()) restart_next_ = true;
     return;
   }
   bool all = window.kind == "flush" || window.kind == "sys";
   bool side = window.kind == "trk_l" || window.kind == "trk_r";
   if (!all && !side) return;
-  if (window.kind == "sys" && latest_drain > window.start_low)
-    problems.push_back("datagrams may be in the fragment buffer at the " + window.origin);
+  if (window.kind == "sys") {
+    record_overlap(window);
+    cleared_before_ = std::max(cleared_before_, window.start_high);
+  }
 
   // every event completed before the input fifo closed is dropped with it, without a count
   for (int link = 0; link < links; ++link) {
@@ -579,8 +627,15 @@ void Builder::run() {
   size_t next_window = 0;
   size_t fragment = 0;
   pops.assign(triggers_.size(), both(never, never));
+  cleared.assign(triggers_.size(), false);
   for (size_t index = 0; index < triggers_.size(); ++index) {
     if (lost_[index]) continue;
+
+    // a trigger still queued when a sys reset started went with the trigger fifo
+    if (double(triggers_[index].crossing) * crossing_ns < cleared_before_) {
+      cleared[index] = true;
+      continue;
+    }
     trigger_ = index;
     const TriggerEntry& trigger = triggers_[index];
 
@@ -594,11 +649,17 @@ void Builder::run() {
         time[corner] = std::max(time[corner], resume_[corner] + (corner ? timing_.pop_cycles_max : timing_.pop_cycles_min) * sys_ns);
     }
     pops[index] = time;
+    current_dropped_ = outcome_ && outcome_->dropped[index];
     const ObservedFragment* observed = observation(fragment);
     fragments.emplace_back();
-    restart_before.push_back(restart_next_);
+    restart_before.push_back(restart_next_ || (outcome_ && outcome_->restart[index]));
+    kept.push_back(!current_dropped_);
     fragment_trigger.push_back(index);
+    fragment_counts.emplace_back(counters, counters + links);
     restart_next_ = false;
+
+    // a fragment that may start before the builder sees the end of an eth reset may be dropped by it
+    if (eth_overlap_ >= 0 && time[0] < eth_overlap_end_) overlaps[size_t(eth_overlap_)].fragments.push_back(fragment);
     emitted_.clear();
     visits_.clear();
     std::vector<PredictedWord>& words = fragments.back();
@@ -712,16 +773,18 @@ void Builder::run() {
     // fragment trailer
     uint32_t count = uint32_t(words.size() + 1);
     emit(words, {0xf0000000u | (count & 0xfffff)}, time);
+    drained_.push_back(drain_end_);
+    trailer_times.push_back(std::min(time[0], time[1]));
 
     // a flush or reset that may have come while the fragment was built, and a cut fragment ends with the flush
     double latest = std::max(time[0], time[1]);
     cut_ = false;
     while (next_window < windows_.size() && windows_[next_window].start_low <= latest) {
+      // the next trigger may still be taken before a sys reset while the fast corner is ahead of its latest start
+      if (windows_[next_window].kind == "sys" && std::min(time[0], time[1]) <= windows_[next_window].start_high) break;
       const Window& window = windows_[next_window++];
       if (window.kind == "flush") {
         flush_cut(fragment, window, section_end);
-      } else if (window.kind == "sys" || window.kind == "eth") {
-        problems.push_back("the " + window.origin + " may meet fragment " + std::to_string(fragment));
       } else if (window.kind == "trk_l" || window.kind == "trk_r") {
         for (const auto& visit : visits_)
           if (affects_link(window, visit.link) && visit.copy_end > visit.copy_first &&
@@ -738,11 +801,19 @@ void Builder::run() {
     // a fragment discarded by a flush before its header leaves nothing in the log
     if (fragments.back().empty()) {
       restart_next_ = restart_next_ || restart_before.back();
+      for (auto& overlap : overlaps)
+        if (!overlap.fragments.empty() && overlap.fragments.back() == fragment) overlap.fragments.pop_back();
       fragments.pop_back();
       restart_before.pop_back();
+      kept.pop_back();
       fragment_trigger.pop_back();
+      fragment_counts.pop_back();
+      drained_.pop_back();
+      trailer_times.pop_back();
       continue;
     }
+    if (current_dropped_) ++dropped_so_far_;
+    current_dropped_ = false;
     ++fragment;
   }
   while (next_window < windows_.size()) apply_window(windows_[next_window++]);

@@ -50,18 +50,40 @@ struct Decision {
   std::string detail;
 };
 
+// Fragments that a sys or eth reset may meet before they have left on the wire. Those of a sys reset that left
+// form a prefix of the run, and an eth reset loses a contiguous part of the run and restarts the sequence numbers
+// at the first fragment after it.
+struct Overlap {
+  std::string kind;
+  std::string origin;
+  double latest_start = 0.0;
+  std::vector<size_t> fragments;
+};
+
+// what the log showed of each overlap, by trigger index
+struct OverlapOutcome {
+  std::vector<bool> dropped;
+  std::vector<bool> restart;
+};
+
 class Builder {
  public:
   Builder(const Registers& registers, const Timing& timing, const std::vector<TriggerEntry>& triggers,
           const std::vector<std::vector<LinkEvent>>& events,
           const std::vector<ObservedFragment>* observed,
-          const std::vector<Window>& windows = {}, const std::vector<bool>& lost = {});
+          const std::vector<Window>& windows = {}, const std::vector<bool>& lost = {},
+          const OverlapOutcome* outcome = nullptr);
 
   void run();
 
   std::vector<std::vector<PredictedWord>> fragments;
   std::vector<bool> restart_before;
+  std::vector<bool> kept;
   std::vector<size_t> fragment_trigger;
+  std::vector<Overlap> overlaps;
+  std::vector<bool> cleared;
+  std::vector<std::vector<Counters>> fragment_counts;
+  std::vector<double> trailer_times;
   std::vector<Corners> pops;
   std::vector<std::string> trace;
   std::vector<Decision> decisions;
@@ -108,6 +130,7 @@ class Builder {
   void report_dropped(size_t fragment, int link, Corners pop);
   void drop_stale_before(size_t fragment, int link, Corners reach);
   void apply_window(const Window& window);
+  void record_overlap(const Window& window);
   void flush_cut(size_t fragment, const Window& window, size_t section_end);
   bool newest_event(double time, int corner, uint32_t& event) const;
   int decide(size_t fragment, int link, const std::string& kind, const std::vector<std::string>& choices,
@@ -116,6 +139,7 @@ class Builder {
   void visit(size_t fragment, int link, Corners& time);
   void block(int link, Corners time);
   void emit(std::vector<PredictedWord>& words, PredictedWord word, Corners& time);
+  double room_stall(double time) const;
   void remove(int link, Corners time);
   const ObservedFragment* observation(size_t fragment) const;
 
@@ -133,6 +157,13 @@ class Builder {
   std::vector<VisitRecord> visits_;
   std::vector<Dropped> dropped_[links];
   bool restart_next_ = false;
+  const OverlapOutcome* outcome_ = nullptr;
+  std::vector<double> drained_;
+  size_t dropped_so_far_ = 0;
+  bool current_dropped_ = false;
+  int eth_overlap_ = -1;
+  double cleared_before_ = -1.0;
+  double eth_overlap_end_ = 0.0;
   bool cut_ = false;
   Corners resume_;
   LinkState state_[links];

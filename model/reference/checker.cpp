@@ -35,7 +35,7 @@ void Checker::run(const std::vector<ReceiverOutput>& outputs) {
     bool dropped = false;
     while (next < windows.size() && time >= windows[next].start_low) {
       const CheckerWindow& window = windows[next];
-      if (time < window.start_high || (time >= window.end_low && time < window.end_high))
+      if ((time < window.start_high || (time >= window.end_low && time < window.end_high)) && !window.flushed_after)
         problems.push_back("link " + std::to_string(link_) + " frame at sample " + std::to_string(output.sample) +
                            " meets an edge of the " + window.origin);
       if (!begun) begin_window(window, output.sample);

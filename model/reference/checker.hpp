@@ -31,6 +31,7 @@ struct CheckerWindow {
   double end_low = 0.0;
   double end_high = 0.0;
   bool resync = false;
+  bool flushed_after = false;
   std::string origin;
 };
 

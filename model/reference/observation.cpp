@@ -35,6 +35,7 @@ std::vector<ObservedFragment> observe_fragments(const std::vector<Datagram>& dat
   for (const auto& datagram : datagrams) {
     if ((datagram.flags & 1) || !open) {
       fragments.emplace_back();
+      fragments.back().sequence = datagram.sequence;
       open = true;
     }
     for (const auto& token : datagram.tokens)

@@ -27,6 +27,7 @@ struct LinkSection {
 
 struct ObservedFragment {
   std::vector<uint32_t> words;
+  uint64_t sequence = 0;
   LinkSection sections[32];
   int summary[4] = {0, 0, 0, 0};
   uint32_t almost_full = 0;

@@ -62,6 +62,67 @@ void write_link_trace(const std::string& path, const Receiver& receiver, const C
   }
 }
 
+// A sys reset delivers a prefix of the fragments that it may meet and loses the rest. An eth reset delivers a
+// prefix, loses what follows up to the first fragment after it, and restarts the sequence numbers there.
+void settle_overlaps(const Builder& trial, const std::vector<ObservedFragment>* observed, OverlapOutcome& outcome,
+                     std::vector<std::string>& decisions, int& unresolved) {
+  auto header = [&](size_t fragment) { return trial.fragments[fragment].front().value; };
+  size_t dropped_before = 0;
+  size_t done = 0;
+  size_t restart_position = size_t(-1);
+  for (const auto& overlap : trial.overlaps) {
+    std::vector<size_t> run;
+    for (size_t fragment : overlap.fragments)
+      if (fragment >= done && !trial.fragments[fragment].empty()) run.push_back(fragment);
+    if (run.empty()) continue;
+    for (size_t fragment = done; fragment < run.front(); ++fragment)
+      if (outcome.dropped[trial.fragment_trigger[fragment]]) ++dropped_before;
+    done = run.back() + 1;
+    size_t position = run.front() - dropped_before;
+    auto seen = [&](size_t at) -> const ObservedFragment* {
+      if (!observed || at >= observed->size()) return nullptr;
+      return &(*observed)[at];
+    };
+
+    // the fragments that left before the reset
+    size_t index = 0;
+    while (index < run.size() && seen(position) && seen(position)->words.size() > 0 &&
+           seen(position)->words[0] == header(run[index]) &&
+           !(overlap.kind == "eth" && seen(position)->sequence == 0 && position > 0 && position != restart_position)) {
+      ++index;
+      ++position;
+    }
+    size_t kept_before = index;
+
+    // an eth reset keeps the fragments from the first one that the log shows after the restart
+    size_t resumed = run.size();
+    if (overlap.kind == "eth" && seen(position) && !seen(position)->words.empty())
+      for (size_t later = index; later < run.size(); ++later)
+        if (header(run[later]) == seen(position)->words[0]) {
+          resumed = later;
+          break;
+        }
+    for (size_t later = kept_before; later < resumed; ++later) outcome.dropped[trial.fragment_trigger[run[later]]] = true;
+    dropped_before += resumed - kept_before;
+    if (overlap.kind == "eth") {
+      restart_position = position;
+      size_t first = resumed < run.size() ? run[resumed] : run.back() + 1;
+      if (first < trial.fragments.size()) outcome.restart[trial.fragment_trigger[first]] = true;
+    }
+    std::string text = "overlap of the " + overlap.origin + ": fragments " + std::to_string(run.front()) + " to " +
+                       std::to_string(run.back()) + ", " + std::to_string(kept_before) + " sent before it, " +
+                       std::to_string(resumed - kept_before) + " lost";
+    if (overlap.kind == "eth") text += ", " + std::to_string(run.size() - resumed) + " sent after it";
+    if (!observed) {
+      text += ", unresolved";
+      ++unresolved;
+    } else {
+      text += ", observed";
+    }
+    decisions.push_back(text);
+  }
+}
+
 }
 
 int main(int argc, char** argv) {
@@ -90,6 +151,7 @@ int main(int argc, char** argv) {
          "[--link-latency MIN-MAX] [--drain WORDS]");
 
   Registers registers = read_host_actions(input + "/host.txt");
+  double reply_wait = 0.0;
   {
     std::ifstream settings(input + "/timing.txt");
     std::string name;
@@ -99,12 +161,14 @@ int main(int argc, char** argv) {
       else if (name == "room") timing.room_words = value;
       else if (name == "link_latency_min") timing.link_latency_min = value;
       else if (name == "link_latency_max") timing.link_latency_max = value;
+      else if (name == "reply_wait") reply_wait = value;
       else fail("unknown timing setting " + name);
     }
   }
   CommandBits commands = read_commands(input + "/trigger.txt");
   std::vector<HostAction> actions = read_stream_actions(input + "/actions.txt");
   StreamPlan plan = plan_machine(actions);
+  plan.reply_wait = reply_wait;
   for (const auto& action : actions)
     if (action.kind == "stall")
       timing.drain_stops.push_back({double(action.crossing) * crossing_ns, double(action.crossing + action.length) * crossing_ns});
@@ -157,6 +221,20 @@ int main(int argc, char** argv) {
       closed.end_high = window.end_high;
       closed.resync = window.kind == "flush";
       closed.origin = window.origin;
+
+      // Words at an uncertain edge of a sys reset only decide which events of lost triggers are abandoned, when a
+      // resync that follows before the next trigger empties the input fifos of them.
+      if (window.kind == "sys")
+        for (const auto& flush : plan.windows) {
+          if (flush.kind != "flush" || flush.start_low < window.end_high) continue;
+          bool trigger_between = false;
+          for (const auto& entry : decoder.entries) {
+            double arrival = double(entry.crossing) * crossing_ns;
+            if (arrival >= window.start_low && arrival < flush.end_high) trigger_between = true;
+          }
+          closed.flushed_after = !trigger_between;
+          break;
+        }
       if (window.kind != "sclk_l" && window.kind != "sclk_r") checker.windows.push_back(closed);
       if (window.kind == "trk_l" || window.kind == "trk_r") receiver.resets.push_back(int64_t(window.end_high / sample_ns));
 
@@ -210,16 +288,31 @@ int main(int argc, char** argv) {
         double early = std::min(trial.pops[index][0], trial.pops[index][1]);
         double late = std::max(trial.pops[index][0], trial.pops[index][1]);
         if (early > window.start_high) next[index] = true;
-        else if (late >= window.start_low && window.kind != "flush")
+        else if (late >= window.start_low && window.kind == "mach")
           lost_problems.push_back("trigger " + std::to_string(index + 1) + " may be taken before or after the " + window.origin);
       }
     }
+    for (size_t index = 0; index < decoder.entries.size(); ++index)
+      if (trial.cleared[index]) next[index] = true;
     if (next == lost) break;
     lost = next;
   }
   for (auto& problem : lost_problems) problems.push_back(problem);
 
-  Builder builder(registers, timing, decoder.entries, events, observe.empty() ? nullptr : &observed, builder_windows, lost);
+  // fragments that a sys or eth reset may meet before they leave, settled from the log
+  OverlapOutcome outcome;
+  std::vector<std::string> overlap_decisions;
+  int overlap_unresolved = 0;
+  {
+    Builder trial(registers, timing, decoder.entries, events, nullptr, builder_windows, lost);
+    trial.run();
+    outcome.dropped.assign(decoder.entries.size(), false);
+    outcome.restart.assign(decoder.entries.size(), false);
+    settle_overlaps(trial, observe.empty() ? nullptr : &observed, outcome, overlap_decisions, overlap_unresolved);
+  }
+
+  Builder builder(registers, timing, decoder.entries, events, observe.empty() ? nullptr : &observed, builder_windows, lost,
+                  &outcome);
   builder.run();
   for (auto& problem : builder.problems) problems.push_back(problem);
   spy.run(builder, readback);
@@ -255,6 +348,30 @@ int main(int argc, char** argv) {
   std::ofstream spacing_file(output + "/spacing.txt");
   spy.write_spacing(spacing_file);
 
+  // A fragment that a sys reset took away may have been cut before its builder words were counted and before
+  // its trailer was written, so its share of the builder counters and of FRAGMENTS is a range.
+  Counters uncertain[links];
+  uint64_t uncertain_fragments = 0;
+  uint64_t sys_lost = 0;
+  std::vector<bool> counted(builder.fragments.size(), false);
+  for (const auto& overlap : builder.overlaps) {
+    if (overlap.kind != "sys") continue;
+    for (size_t fragment : overlap.fragments) {
+      if (builder.kept[fragment] || counted[fragment]) continue;
+      counted[fragment] = true;
+      ++sys_lost;
+      if (builder.trailer_times[fragment] < overlap.latest_start) ++uncertain_fragments;
+      for (int link = 0; link < links; ++link) {
+        Counters before = builder.fragment_counts[fragment][size_t(link)];
+        Counters after = fragment + 1 < builder.fragment_counts.size() ? builder.fragment_counts[fragment + 1][size_t(link)]
+                                                                       : builder.counters[link];
+        for (const char* name : {"timeout", "misaligned", "beyond", "slow"})
+          if (counter_field(after, name) > counter_field(before, name))
+            counter_field(uncertain[link], name) += counter_field(after, name) - counter_field(before, name);
+      }
+    }
+  }
+
   std::ofstream counter_file(output + "/counters.txt");
   for (int link = 0; link < links; ++link) {
     Counters total = counters[link];
@@ -263,8 +380,11 @@ int main(int argc, char** argv) {
     total.beyond = builder.counters[link].beyond;
     total.slow = builder.counters[link].slow;
     total.resync_cut = counters[link].resync_cut;
-    for (const auto& name : counter_names())
-      counter_file << link << " " << name << " " << counter_field(total, name) << "\n";
+    for (const auto& name : counter_names()) {
+      uint64_t value = counter_field(total, name);
+      uint64_t low = value - std::min(value, counter_field(uncertain[link], name));
+      counter_file << link << " " << name << " " << span(low, value) << "\n";
+    }
   }
 
   // host behaviour of the case, from the plusargs the testbench is given
@@ -317,7 +437,7 @@ int main(int argc, char** argv) {
   counter_file << "global triggers " << decoder.entries.size() - refused << "\n"
                << "global triggers_lost " << refused << "\n"
                << "global command_errors " << decoder.bad_commands << "\n"
-               << "global fragments " << builder.fragments.size() << "\n"
+               << "global fragments " << span(builder.fragments.size() - sys_lost, builder.fragments.size() - sys_lost + uncertain_fragments) << "\n"
                << "global frames_bad " << span(bad_frames, bad_frames + resets) << "\n"
                << "global requests_dropped " << span(bad_requests, bad_requests + resets) << "\n"
                << "global messages_ignored " << span(0, ignored_high) << "\n"
@@ -361,6 +481,9 @@ int main(int argc, char** argv) {
     else ++unresolved;
   }
   for (const auto& decision : spy.decisions) decision_file << decision << "\n";
+  for (const auto& decision : overlap_decisions) decision_file << decision << "\n";
+  unresolved += overlap_unresolved;
+  resolved += int(overlap_decisions.size()) - overlap_unresolved;
   resolved += spy.resolved;
   unresolved += spy.unresolved;
 

@@ -530,10 +530,15 @@ size_t Spy::write_prediction(std::ostream& output, const Builder& builder) const
       last_sequence_[index].push_back(sequence - 1);
     }
   };
+  // fragments that a reset took away leave no datagram, and a restart waits for the next fragment sent
   size_t next = 0;
+  bool restart = false;
   for (size_t index = 0; index < builder.fragments.size(); ++index) {
     while (next < sessions.size() && sessions[next].position <= index) put_session(next++);
-    if (builder.restart_before[index]) sequence = 0;
+    restart = restart || builder.restart_before[index];
+    if (!builder.kept[index]) continue;
+    if (restart) sequence = 0;
+    restart = false;
     put(builder.fragments[index]);
   }
   while (next < sessions.size()) put_session(next++);

@@ -164,6 +164,9 @@ Scenario parse(const std::string& path) {
     } else if (key == "drain") {
       need(2);
       scenario.timing.push_back({"drain", std::stod(words[1])});
+    } else if (key == "reply_wait") {
+      need(2);
+      scenario.timing.push_back({"reply_wait", std::stod(words[1]) * 1000.0});
     } else if (key == "tail") {
       need(2);
       scenario.tail = std::stod(words[1]);

@@ -94,7 +94,7 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
       if (action.name == "mach") continue;
       bool after_reply = action.name == "sys" || action.name == "eth" || action.name == "rx";
       double low = due + write_low + (after_reply ? reply_low : 0.0);
-      double high = due + write_high + (after_reply ? reply_high : 0.0);
+      double high = due + write_high + (after_reply ? reply_high + plan.reply_wait : 0.0);
       plan.windows.push_back(span(action.name, low, high, reset_length, reset_length + reset_spread, origin));
       continue;
     }

@@ -23,6 +23,7 @@ struct Window {
 };
 
 struct StreamPlan {
+  double reply_wait = 0.0;
   std::vector<MachineReset> machine;
   std::vector<Window> windows;
   std::vector<std::string> problems;

@@ -59,6 +59,7 @@ A scenario is a list of lines, each a keyword and its values. Text after `#` is 
 | `register NAME VALUE` | register write before t0 (LINK_TIMEOUT, MAX_WORDS, ALMOST_FULL, LOCK_LIMIT, WAIT_CREDIT, WAIT_BURST, REJOIN_MARGIN, TRIGGER_WARN, LINK_ENABLE) |
 | `drain WORDS` | slowest fragment drain the model assumes, in words per microsecond (default 20) |
 | `room WORDS` | words the slow corner can hand to the sender before it stalls (default 8,160, the fragment buffer) |
+| `reply_wait US` | longest wait of the reply to a sys, eth or rx reset write behind a frame on the wire, added to the latest start of the reset (default 0) |
 | `tail US` | idle time after the last activity (default 200) |
 | `idle US` | advance the cursor |
 | `broadcast NAME` | broadcast frame at the cursor: `bunch_reset`, `event_reset`, `resync`, or `bad` (an event counter reset with wrong parity) |
@@ -213,7 +214,7 @@ The actions and the resync broadcasts give each flush and each reset of one doma
 | Figure | Range |
 |---|---|
 | register write, from the action's crossing to its execution on sys | 0.6 to 3.0 µs |
-| reset of sys, eth or rx, after the reply to its write has left | 0.5 to 2.0 µs more |
+| reset of sys, eth or rx, after the reply to its write has left | 0.5 to 2.0 µs more, and up to `reply_wait` more for a frame on the wire |
 | reset of one domain | 2.56 to 2.76 µs |
 | resync broadcast, from the end of its frame to sys | 25 to 500 ns |
 | flush | 0.1 to 2.0 µs |
@@ -223,16 +224,27 @@ The actions and the resync broadcasts give each flush and each reset of one doma
 | Domain | Model |
 |---|---|
 | flush | trigger FIFO emptied, input FIFOs emptied of every event completed before the flush ends, blocked flags cleared, credits at WAIT_BURST, the fragment in progress cut (trailer bit 24, with a builder truncated trailer inside a copy), an event open in a checker cut with a code 10 word after the next header of that link and a count of kind 15, frames inside the flush dropped, headers included |
-| sys | as a flush without the cut and without code 10, on a builder that has finished and drained its fragments |
+| sys | as a flush without the cut and without code 10. Triggers still queued when it starts are lost, and the fragments that it may meet are settled from the log as below |
 | mach | commands inside the reset ignored, event counter from zero, triggers still queued lost, and the bunch number unknown until a bunch counter reset |
 | trk_l, trk_r | receivers of the side hunting and unlocked, an open event abandoned, input FIFOs of the side emptied, at the time the builder reaches each link, on an idle line only |
 | sclk_l, sclk_r | no effect, on an idle line only |
-| eth | sequence numbers from zero at the next fragment, with no datagram in flight |
+| eth | the slow corner of the builder held until 300 ns after its end, and the fragments that it may meet settled from the log as below. Without such fragments the sequence numbers start from zero at the next fragment |
 | rx | no effect on the data |
 | sdr | no effect on the live data, the capture cut and the playback ended (see Spy and playback) |
 
+A sys or eth reset may meet fragments that have not yet left. These are the fragments that the builder may start before the latest start of the reset, or for an eth reset up to 300 ns after its latest end, and whose last word the slow corner has not handed over 13 us (one frame of 366 words and its gap) before the earliest start of the reset. The model builds them as if nothing were lost and then takes what happened to them from the log, in order and by their fragment header 0:
+
+| Reset | Outcome taken from the log |
+|---|---|
+| sys | the fragments that left before it, a prefix of the run. The rest of the run is lost, and no fragment of the run follows in the log |
+| eth | the prefix that left before the restart of the sequence numbers, the suffix that the log shows from the restart on, and the fragments between them, which are lost. Without a suffix the sequence numbers restart at the next fragment |
+
+A lost fragment takes no sequence number. For a sys reset FRAGMENTS and each of the builder's error counters are predicted from the count without its lost fragments to the count with them, because the reset may come before the builder wrote their trailers or counted their error words. The fragments of an eth reset are built whole, so both are exact. The decision is written to `decisions.txt` as one line per reset, and every other fragment and counter is predicted exactly.
+
+Frames at an uncertain edge of a sys reset are not a problem when a resync follows before the next trigger, because they only decide which events of lost triggers are abandoned, and the flush empties the input FIFOs of them. The front ends must then have finished those events before the flush starts.
+
 An error event that a read side removes without copying it (stale, beyond, or removed while its link is blocked) is reported by a code 11 word in the place of its link. A blocked or disabled link reports it in the first fragment whose trigger is taken after the removal, and any other link in the first fragment whose builder reaches the link after the removal. A stale head that shows before the builder reaches its link is therefore removed, and reported, before the visit. The word counts the events since the last such word, up to 15, and carries the first error code and event number of the first of them.
 
-The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side, a sys or eth reset that may meet a fragment or a datagram in flight, a flush inside a visit that has written error words, a counter clear or a change of a builder setting during the stream. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
+The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side, a flush inside a visit that has written error words, a counter clear or a change of a builder setting during the stream. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
 
 Without a log, every scenario in `tests/cases` is predicted without an open decision except `slow_link` (the trigger at which the credit runs out), `reset_sclk_l` (one rejoin), `resync_copy` (the word at which the flush cuts the copy), the spy and playback cases, whose first captured fragment and playback positions only the readback and the log settle, and `dr4_burst` and `dr10_slow_host`, where the kind 1 warnings depend on how long the host holds the builder back. In those two cases the slow corner takes `room` and `drain` figures below what the design reaches, so that the occupancy ranges cover it.
