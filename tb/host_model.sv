@@ -38,6 +38,16 @@ module host_model (
   bit  beyond_bound = 1'b0;
   int  attempts = 4;
 
+  // A sys or eth reset can cut a frame on the wire or spoil its FCS. Such frames are counted inside the window
+  // that the testbench opens around the reset, and each one may have used an IPv4 identification.
+  real spoil_from = -1.0;
+  real spoil_until = -1.0;
+  int  spoiled = 0;
+  int  identification_slack = 0;
+
+  // the testbench keeps the line free while it places a frame on a chosen edge
+  bit  hold_messages = 1'b0;
+
   // timed read
   int          timed_tag = -1;
   logic [15:0] timed_address;
@@ -236,6 +246,16 @@ module host_model (
     end
   end
 
+  function automatic bit spoil_window();
+    return $realtime >= spoil_from && $realtime <= spoil_until;
+  endfunction
+
+  task automatic spoil(input string text);
+    spoiled++;
+    identification_slack++;
+    $display("host: %s at %0.3f us, taken as cut by the reset", text, $realtime / 1000.0);
+  endtask
+
   task automatic receive_frame();
     int          length;
     logic [31:0] crc;
@@ -243,6 +263,10 @@ module host_model (
 
     length = phy.frame_length;
     frames_received++;
+    if (spoil_window() && (length < ETHERNET + 64 || phy.frame_faults != 0)) begin
+      spoil($sformatf("frame of %0d bytes with faults %0d", length, phy.frame_faults));
+      return;
+    end
     if (phy.frame_faults[0]) error("transmit error signalled inside a frame");
     if (phy.frame_faults[1]) error("unknown value on the transmit data inside a frame");
     if (phy.frame_gap < 12) error($sformatf("inter-frame gap of %0d bytes", phy.frame_gap));
@@ -269,6 +293,10 @@ module host_model (
     for (int index = ETHERNET; index < length - 4; index++) crc = crc_byte(crc, phy.frame[index]);
     crc = ~crc;
     if ({phy.frame[length-1], phy.frame[length-2], phy.frame[length-3], phy.frame[length-4]} !== crc) begin
+      if (spoil_window()) begin
+        spoil("frame with a bad frame check sequence");
+        return;
+      end
       error($sformatf("bad frame check sequence, expected %08x", crc));
       return;
     end
@@ -346,6 +374,7 @@ module host_model (
     id = get16(IP + 4);
     if (id != expected_identification) begin
       if (id == 16'd0) $display("host: ip identification restarts at zero at %0.3f us", $realtime / 1000.0);
+      else if (16'(id - expected_identification) <= 16'(identification_slack)) identification_slack -= int'(16'(id - expected_identification));
       else error($sformatf("ip identification %0d, expected %0d", id, expected_identification));
     end
     expected_identification = id + 16'd1;
@@ -556,7 +585,7 @@ module host_model (
   initial begin : acknowledge
     forever begin
       #200;
-      if ($realtime >= ack_hold_from && $realtime < ack_hold_until) continue;
+      if (($realtime >= ack_hold_from && $realtime < ack_hold_until) || hold_messages) continue;
       // a host beyond the bound answers a duplicate only on its own schedule
       if ((ack_wanted && !beyond_bound) || (unacked > 0 && (unacked >= ack_every || $realtime - first_unacked >= ack_delay))) begin
         if ($realtime - first_unacked > 400000.0 && unacked > 0 && !beyond_bound && ack_hold_from < 0.0)
@@ -744,6 +773,28 @@ module host_model (
     end_datagram();
   endtask
 
+  // a request whose replies nobody awaits, to have a frame on the wire at a chosen time
+  task automatic send_unawaited(input logic [7:0] code, input logic [7:0] length, input logic [15:0] address,
+                                input int count);
+    begin_datagram(DATAGRAM_REQUEST, next_tag, 32'd0);
+    next_tag++;
+    for (int index = 0; index < count; index++) begin
+      put8(code);
+      put8(length);
+      put16(address + 16'(index * (length + 1)));
+      put32(32'd0);
+    end
+    end_datagram();
+  endtask
+
+  // a request that must not be repeated, such as one with a reset write, is sent once
+  task automatic transact_once(output bit done);
+    wait (!busy);
+    attempts = 1;
+    transact(done);
+    attempts = 4;
+  endtask
+
   // a write that must not be repeated, such as a reset, is sent once
   task automatic write_once(input logic [15:0] address, input logic [31:0] value, output bit done);
     wait (!busy);
@@ -832,8 +883,8 @@ module host_model (
              frames_received, delivered, fragments, duplicates);
     $display("host: %0d acknowledgements sent, %0d dropped, %0d resend requests, %0d data datagrams dropped, %0d restarts",
              acks_sent, acks_dropped, resend_requests, data_dropped, restarts);
-    $display("host: %0d register replies, %0d block read replies, %0d arp replies, %0d errors",
-             register_replies, block_replies, arp_replies, errors);
+    $display("host: %0d register replies, %0d block read replies, %0d arp replies, %0d frames cut by resets, %0d errors",
+             register_replies, block_replies, arp_replies, spoiled, errors);
     if (phy.unknown_control > 0) $display("host: transmit control was unknown at %0d clock edges", phy.unknown_control);
     if (fragment_open) error("the last fragment was not completed");
     if (datagram_log != 0) $fflush(datagram_log);

@@ -15,6 +15,12 @@
 `ifndef TB_THROTTLE
 `define TB_THROTTLE dut.trigger_throttle
 `endif
+`ifndef TB_BUILDER
+`define TB_BUILDER dut.builder
+`endif
+`ifndef TB_SDRAM
+`define TB_SDRAM dut.sdram
+`endif
 
 module tb_top;
 
@@ -411,6 +417,372 @@ module tb_top;
     join
   endtask
 
+  // sys, eth, rx and sdr resets with work in flight and a transfer in the first cycle after the release
+  string   reset_records [$];
+  int      local_resets = 0;
+  int      resets_in_flight = 0;
+  int      first_cycle_transfers = 0;
+  bit      want_inflight = 1'b0;
+  bit      want_first = 1'b0;
+  string   items_wanted = "";
+  string   items_met = " ";
+
+  // clock edges, for the release that the synchronizers will give
+  realtime system_edge = -1.0, ethernet_edge = -1.0, sdram_edge = -1.0, receive_edge = -1.0;
+  real     system_period = 1000.0 / 60.0, ethernet_period = 8.0, sdram_period = 10.0, receive_period = 8.0;
+
+  realtime system_release = -1.0, sdram_release = -1.0, receive_release = -1.0;
+  bit      frame_at_release = 1'b0, aperture_at_release = 1'b0;
+  real     receive_latency = 26.0;
+
+  function automatic realtime release_of(input string domain);
+    return domain == "sys" ? system_release : domain == "sdr" ? sdram_release : receive_release;
+  endfunction
+
+`ifndef TB_NO_PROBES
+  // the first edge of each domain at which its reset is low, and what its port held at that edge
+  bit system_reset_before = 1'b1, sdram_reset_before = 1'b1, receive_reset_before = 1'b1, receive_valid_before = 1'b0;
+
+  always @(posedge `TB_PORTS.system_clock) begin
+    if (system_reset_before && `TB_CLOCKS.system_reset === 1'b0) system_release = $realtime;
+    system_reset_before = `TB_CLOCKS.system_reset !== 1'b0;
+  end
+
+  always @(posedge `TB_SDRAM.sdram_clock) begin
+    if (sdram_reset_before && `TB_CLOCKS.sdram_reset === 1'b0) begin
+      sdram_release = $realtime;
+      aperture_at_release = `TB_SDRAM.bus_state == 2'd1;
+    end
+    sdram_reset_before = `TB_CLOCKS.sdram_reset !== 1'b0;
+  end
+
+  // a frame's first byte reaches the receive mac this long after it starts on the pins
+  always @(posedge rgmii_rxc) begin
+    if (receive_reset_before && `TB_NETWORK.receive_reset === 1'b0) begin
+      receive_release = $realtime;
+      frame_at_release = `TB_NETWORK.receive_valid === 1'b1 && `TB_NETWORK.receive_byte == 8'h55 && !receive_valid_before;
+    end
+    if (`TB_NETWORK.receive_valid === 1'b1 && !receive_valid_before && $realtime - host.phy.last_start < 100.0)
+      receive_latency = $realtime - host.phy.last_start;
+    receive_reset_before = `TB_NETWORK.receive_reset !== 1'b0;
+    receive_valid_before = `TB_NETWORK.receive_valid === 1'b1;
+  end
+
+  // work in flight, taken at every edge of its domain while it is out of reset, so that a reset finds the
+  // state of the last cycle before it
+  bit link_copy_now = 1'b0, fragment_open_now = 1'b0, datagrams_waiting_now = 1'b0;
+  bit handoff_now = 1'b0, data_wire_now = 1'b0, reply_wire_now = 1'b0, block_wire_now = 1'b0;
+  bit request_receive_now = 1'b0;
+  bit spy_burst_now = 1'b0, aperture_burst_now = 1'b0;
+  int wire_kind = 0;
+  int spy_grant_age = 100, aperture_grant_age = 100;
+
+  always @(posedge `TB_PORTS.system_clock) begin
+    system_edge = $realtime;
+    if (`TB_CLOCKS.system_reset === 1'b0) begin
+      link_copy_now = `TB_BUILDER.copying === 1'b1;
+      fragment_open_now = `TB_BUILDER.state >= 4'd2 && `TB_BUILDER.state <= 4'd8;
+      datagrams_waiting_now = `TB_BUILDER.buffer.descriptor_count != 0;
+    end
+  end
+
+  always @(posedge `TB_NETWORK.ethernet_clock) begin
+    ethernet_edge = $realtime;
+    if (`TB_CLOCKS.ethernet_reset === 1'b0) begin
+      handoff_now = `TB_NETWORK.sender.streaming === 1'b1 && `TB_NETWORK.sender.stream_new === 1'b1;
+      if (`TB_NETWORK.transmitter.state == 1 && wire_kind < 0) wire_kind = int'(`TB_NETWORK.framer.source);
+      if (`TB_NETWORK.transmitter.state == 0 || `TB_NETWORK.transmitter.state == 5) wire_kind = -1;
+      data_wire_now = wire_kind == 2;
+      reply_wire_now = wire_kind == 1;
+      block_wire_now = wire_kind == 3;
+    end
+  end
+
+  always @(posedge rgmii_rxc) begin
+    receive_edge = $realtime;
+    if (`TB_NETWORK.receive_reset === 1'b0)
+      request_receive_now = `TB_NETWORK.receiver.state == 1 || `TB_NETWORK.receiver.state == 2;
+  end
+
+  // A spy burst counts as in progress from its request until 12 sdr cycles after its grant, and an aperture
+  // fetch from its command at the sdr side until the last word of its read burst.
+  bit aperture_reading = 1'b0;
+
+  always @(posedge `TB_SDRAM.sdram_clock) begin
+    sdram_edge = $realtime;
+    if (`TB_CLOCKS.sdram_reset === 1'b0) begin
+      spy_grant_age = `TB_SDRAM.spy_grant === 1'b1 ? 0 : spy_grant_age < 100 ? spy_grant_age + 1 : 100;
+      spy_burst_now = `TB_SDRAM.spy_request === 1'b1 || spy_grant_age < 12;
+      if (`TB_SDRAM.access_grant === 1'b1 && `TB_SDRAM.access_write === 1'b0) aperture_reading = 1'b1;
+      else if (`TB_SDRAM.read_valid === 1'b1 && `TB_SDRAM.read_for_playback === 1'b0 && `TB_SDRAM.read_index == 3'd7)
+        aperture_reading = 1'b0;
+      aperture_burst_now = aperture_reading || (`TB_SDRAM.access_request === 1'b1 && `TB_SDRAM.access_write === 1'b0) ||
+                           (`TB_SDRAM.command_valid === 1'b1 && `TB_SDRAM.command_head[59] === 1'b0);
+    end else begin
+      aperture_reading = 1'b0;
+    end
+  end
+`endif
+
+  // the count-th rising edge strictly after time, for a clock seen last at edge with the given period
+  function automatic realtime edge_after(input realtime last_edge, input real period, input realtime time_point,
+                                         input int count);
+    realtime candidate;
+
+    candidate = last_edge;
+    while (candidate <= time_point + 0.01) candidate += period;
+    return candidate + (count - 1) * period;
+  endfunction
+
+  // The request of a domain reset falls 65 osc cycles after the osc edge that raised it, 2.56 us after the
+  // reset rose. A three-stage synchronizer then lets the domain see its reset low at its fourth edge after that.
+  function automatic realtime release_edge(input string domain, input realtime asserted);
+    realtime request_end;
+    realtime ethernet_release;
+
+    request_end = 20.0 + 40.0 * $floor((asserted - 20.0) / 40.0 + 1.0e-6) + 2560.0;
+    case (domain)
+      "sys": return edge_after(system_edge, system_period, request_end, 4);
+      "sdr": return edge_after(sdram_edge, sdram_period, request_end, 4);
+      "rx":  return edge_after(receive_edge, receive_period, request_end, 4);
+      default: begin
+        ethernet_release = edge_after(ethernet_edge, ethernet_period, request_end, 4);
+        return edge_after(receive_edge, receive_period, ethernet_release - ethernet_period, 4);
+      end
+    endcase
+  endfunction
+
+  // what was in flight in the last cycle before the reset
+  function automatic string inflight_items(input string domain);
+    string items;
+
+    items = "";
+`ifndef TB_NO_PROBES
+    case (domain)
+      "sys": begin
+        if (link_copy_now) items = {items, " link_copy"};
+        if (fragment_open_now && !link_copy_now) items = {items, " fragment_open"};
+        if (handoff_now) items = {items, " datagram_handoff"};
+        if (datagrams_waiting_now) items = {items, " datagrams_waiting"};
+      end
+      "eth": begin
+        if (data_wire_now) items = {items, " data_frame_on_wire"};
+        if (reply_wire_now) items = {items, " reply_on_wire"};
+        if (block_wire_now) items = {items, " block_reply_on_wire"};
+        if (handoff_now) items = {items, " datagram_handoff"};
+        if (datagrams_waiting_now) items = {items, " datagrams_waiting"};
+      end
+      "rx": if (request_receive_now) items = {items, " request_mid_receive"};
+      default: begin
+        if (spy_burst_now) items = {items, " spy_burst"};
+        if (aperture_burst_now) items = {items, " aperture_burst"};
+      end
+    endcase
+`endif
+    return items;
+  endfunction
+
+  // the host sends a register request that is still arriving when the rx reset starts; the reset starts a
+  // fixed time after the reply to its write begins on the mac, so the request goes out a little earlier
+  real rx_request_lead = 500.0;
+
+  // moves the read after a reset off its edge, to see the first-cycle check fail
+  real placement_shift = 0.0;
+
+  task automatic request_in_flight();
+`ifndef TB_NO_PROBES
+    realtime reply_start;
+
+    wait (`TB_NETWORK.reply_on_line === 1'b1);
+    reply_start = $realtime;
+    host.hold_messages = 1'b1;
+    #(rx_request_lead);
+    wait (host.phy.remaining == 0 && host.phy.frames_queued == host.phy.frames_sent);
+    host.send_unawaited(OPERATION_READ, 8'd0, 16'h0000, 20);
+    wait (host.phy.frames_queued == host.phy.frames_sent);
+    $display("tb: request sent %0.1f ns after the reply to the rx reset write began on the mac",
+             host.phy.last_start - reply_start);
+`endif
+  endtask
+
+  // the block read replies of a request go out after the reply to the eth reset write, the second of them
+  // when the reset starts
+  task automatic replies_in_flight();
+    $display("tb: block reads sent at %0.3f us", $realtime / 1000.0);
+    host.send_unawaited(OPERATION_BLOCK, 8'd255, 16'h1000, 2);
+    #2000;
+  endtask
+
+  // The sdr reset write carries an aperture read of the capture, which waits through the reset and is answered
+  // after it. Its words are compared with the SDRAM model.
+  logic [22:0] aperture_address = 23'd0;
+  int          aperture_words = 64;
+
+  task automatic sdr_reset_request(output bit done);
+    int mismatches;
+
+    // during a capture the request is sent as the builder starts to copy a link, so that the reset meets its spy writes
+`ifndef TB_NO_PROBES
+    if (control_held[16]) begin
+      realtime waited;
+
+      waited = 0.0;
+      while (`TB_BUILDER.copying !== 1'b1 && waited < 50000.0) begin
+        @(posedge `TB_PORTS.system_clock);
+        waited += system_period;
+      end
+    end
+`endif
+    wait (!host.busy);
+    host.clear_operations();
+    host.add_operation(OPERATION_WRITE, 8'd0, 16'h0046, {9'd0, aperture_address});
+    host.add_operation(OPERATION_WRITE, 8'd0, 16'h0002, (32'd1 << 10) | control_held);
+    host.add_operation(OPERATION_BLOCK, 8'(aperture_words - 1), 16'h0100, 32'd0);
+    host.transact_once(done);
+    if (!done) return;
+    mismatches = 0;
+    for (int index = 0; index < aperture_words; index++)
+      if (host.block_words[index] !== sdram.memory[23'(aperture_address + index)]) mismatches++;
+    if (mismatches > 0)
+      error($sformatf("%0d aperture words across the sdr reset differ from the SDRAM", mismatches));
+    else
+      $display("tb: %0d aperture words from %06x across the sdr reset match the SDRAM", aperture_words,
+               aperture_address);
+    aperture_address += 23'(aperture_words);
+  endtask
+
+  // every item that the case names must have been met by at least one reset
+  task automatic check_items_met();
+    string item;
+
+    item = "";
+    for (int index = 0; index <= items_wanted.len(); index++) begin
+      if (index == items_wanted.len() || items_wanted[index] == ",") begin
+        if (item != "" && !contains(items_met, {" ", item, " "})) error({"no reset met ", item});
+        item = "";
+      end else begin
+        item = {item, string'(items_wanted[index])};
+      end
+    end
+  endtask
+
+  function automatic bit contains(input string text, input string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic reset_local(input string domain);
+    bit          seen;
+    bit          done;
+    realtime     asserted;
+    realtime     released;
+    realtime     predicted;
+    realtime     target;
+    realtime     start;
+    string       items;
+    string       first;
+    logic [31:0] status;
+
+    local_resets++;
+    disturbed_at = domain == "sys" ? $realtime : disturbed_at;
+    if (domain == "sys" || domain == "eth") begin
+      host.spoil_from = $realtime;
+      host.spoil_until = 1.0e15;
+    end
+`ifndef TB_NO_PROBES
+    if (domain == "eth" && want_inflight && !datagrams_waiting_now && !handoff_now) replies_in_flight();
+`endif
+    fork
+      begin
+        if (domain == "sdr") sdr_reset_request(done);
+        else host.write_once(16'h0002, (32'd1 << domain_bit(domain)) | control_held, done);
+        if (!done) error($sformatf("the reset write of %s got no reply", domain));
+      end
+      begin
+        if (domain == "rx" && want_inflight) request_in_flight();
+      end
+      begin
+`ifdef TB_NO_PROBES
+        #20000;
+        host.read_register(16'h0003, status);
+`else
+        // the reset rises at the osc edge that raises its request
+        wait_reset(domain, 1'b1, 100000.0, seen);
+        asserted = 20.0 + 40.0 * $floor(($realtime - 20.0) / 40.0 + 1.0e-6);
+        items = inflight_items(domain);
+        if (!seen) error($sformatf("the %s reset did not start within 100 us of its write", domain));
+        if (items != "") resets_in_flight++;
+        items_met = {items_met, items, " "};
+        if (want_inflight && items == "") error($sformatf("the %s reset met no work in flight", domain));
+        predicted = release_edge(domain, asserted);
+
+        // the transfer of the first cycle
+        first = "none";
+        if (domain != "sdr") begin
+          host.hold_messages = 1'b1;
+          wait (host.phy.remaining == 0 && host.phy.frames_queued == host.phy.frames_sent);
+          host.phy.hold = 1'b1;
+          host.queue_timed_read(16'h0003);
+          target = placement_shift + (domain == "sys" ?
+                   edge_after(ethernet_edge, ethernet_period, predicted - 0.02, 1) - stage_latency : predicted - receive_latency);
+          if (target - 1.0 < $realtime) error($sformatf("the read after the %s reset cannot leave in time", domain));
+          else #(target - 1.0 - $realtime);
+          timed_strobe = -1.0;
+          timed_stage = -1.0;
+          strobe_armed = 1'b1;
+          stage_armed = 1'b1;
+          host.phy.hold = 1'b0;
+        end
+        wait_reset(domain == "eth" ? "rx" : domain, 1'b0, 10000.0, seen);
+        if (!seen) error($sformatf("the %s reset did not end within 10 us", domain));
+        while (release_of(domain) <= asserted) #1;
+        released = release_of(domain);
+        #20;
+        host.hold_messages = 1'b0;
+        case (domain)
+          "sys":   if (timed_stage >= released && timed_stage - released < ethernet_period - 0.01) first = "register_request";
+          "sdr":   if (aperture_at_release) first = "aperture_read";
+          default: if (frame_at_release) first = "frame_start";
+        endcase
+        if (first != "none") first_cycle_transfers++;
+        reset_records.push_back($sformatf("reset %s %0.3f %0.3f", domain, asserted - commands.start_time,
+                                          released - commands.start_time));
+        reset_records.push_back($sformatf("inflight %s%s", domain, items == "" ? " none" : items));
+        reset_records.push_back($sformatf("first %s %s %0.3f", domain, first, released - commands.start_time));
+        $display("tb: %s reset from %0.3f to %0.3f us (predicted %0.3f), in flight:%s, first cycle: %s",
+                 domain, asserted / 1000.0, released / 1000.0, predicted / 1000.0, items == "" ? " none" : items, first);
+        if (want_first && first == "none") error($sformatf("no transfer in the first cycle after the %s reset", domain));
+
+        // a register access right after the reset
+        if (domain != "sdr") begin
+          start = $realtime;
+          while (!host.timed_seen && $realtime - start < 500000.0) #100;
+          strobe_armed = 1'b0;
+          stage_armed = 1'b0;
+          if (!host.timed_seen) begin
+            error($sformatf("the STATUS read after the %s reset got no reply", domain));
+            host.timed_tag = -1;
+          end else begin
+            status = host.timed_value;
+            host.timed_tag = -1;
+            $display("tb: STATUS %08x after the %s reset", status, domain);
+            if (domain == "sys" && status[10:9] != 2'b11)
+              error($sformatf("STATUS %08x after the sys reset does not ask for a resync and an event counter reset", status));
+            if (domain != "sys" && disturbed_at < 0.0 && status[10:9] != 2'b00)
+              error($sformatf("STATUS %08x after the %s reset asks for a resync or an event counter reset", status, domain));
+          end
+        end
+`endif
+      end
+    join
+    if (domain == "sdr") begin
+      host.read_register(16'h0003, status);
+      if (status[14] || status[17]) error($sformatf("STATUS %08x after the sdr reset shows the spy or playback running", status));
+    end
+    host.spoil_until = $realtime + 20000.0;
+  endtask
+
   // spy readback over the aperture, in requests of one SDRAM_ADDRESS write and up to four block reads
   integer spy_log = 0;
   string  spy_path = "";
@@ -526,7 +898,8 @@ module tb_top;
         host.read_register(address[15:0], value);
         $display("tb: %s reads %08x at %0.3f us", name, value, $realtime / 1000.0);
       end else if (kind == "reset") begin
-        reset_domain(name);
+        if (name == "sys" || name == "eth" || name == "rx" || name == "sdr") reset_local(name);
+        else reset_domain(name);
       end else if (kind == "spy_read") begin
         spy_read(address[22:0], length);
       end else begin
@@ -643,6 +1016,12 @@ module tb_top;
     if (output_directory != "") throttle_log = $fopen({output_directory, "/throttle.log"}, "w");
     if ($value$plusargs("spy_log=%s", spy_path)) spy_log = $fopen(spy_path, "w");
     void'($value$plusargs("data_rate_khz=%f", data_rate));
+    want_inflight = $test$plusargs("inflight_resets");
+    want_first = $test$plusargs("first_cycle");
+    void'($value$plusargs("inflight_items=%s", items_wanted));
+    if ($value$plusargs("aperture_from=%h", aperture_address)) $display("tb: aperture reads from %06x", aperture_address);
+    void'($value$plusargs("placement_shift_ns=%f", placement_shift));
+    void'($value$plusargs("rx_request_lead_ns=%f", rx_request_lead));
     left_links.check_samples = !$test$plusargs("no_probes");
     right_links.check_samples = !$test$plusargs("no_probes");
     commands.check_commands = !$test$plusargs("no_probes");
@@ -732,6 +1111,12 @@ module tb_top;
              throttle_timing.longest);
     if (timed_accesses > 0)
       $display("tb: %0d of %0d accesses after a reset in the first cycle", first_cycle_accesses, timed_accesses);
+    if (local_resets > 0) begin
+      $display("tb: %0d of %0d sys, eth, rx and sdr resets met work in flight, %0d had a transfer in the first cycle",
+               resets_in_flight, local_resets, first_cycle_transfers);
+      foreach (reset_records[index]) $display("tb: %s", reset_records[index]);
+    end
+    check_items_met();
     host.read_register(16'h0054, value);
     if (value - frames_bad != bad_frames) error($sformatf("FRAMES_BAD rose by %0d for %0d bad frames", value - frames_bad, bad_frames));
     host.read_register(16'h0055, value);

@@ -45,7 +45,9 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_CLOCKS` | `dut.clock_generation` | `edge_clock_left`, `edge_clock_right`, `sample_clock_left`, `sample_clock_right`, `gearing_reset_left`, `gearing_reset_right`, `machine_clock`, `machine_reset` |
 | `TB_INPUTS` | `dut.input_cells` | `link_samples`, `command_bits` |
 | `TB_CLOCKS` (resets) | `dut.clock_generation` | `sample_reset_left`, `sample_reset_right`, `track_reset_left`, `track_reset_right`, `system_reset`, `ethernet_reset`, `sdram_reset` |
-| `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start` |
+| `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start`, `receive_valid`, `receive_byte`, `reply_on_line`, `receiver.state`, `transmitter.state`, `framer.source`, `sender.streaming`, `sender.stream_new` |
+| `TB_BUILDER` | `dut.builder` | `copying`, `state`, `buffer.descriptor_count` |
+| `TB_SDRAM` | `dut.sdram` | `sdram_clock`, `bus_state`, `spy_request`, `spy_grant`, `access_request`, `access_write`, `access_grant`, `read_valid`, `read_for_playback`, `read_index`, `command_valid`, `command_head` |
 | `TB_PORTS` | `dut` | `system_clock`, `register_request` |
 | `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count` |
 
@@ -78,10 +80,9 @@ An action is started at its crossing, or when the action before it has finished.
 
 | Domain | The read leaves the PHY |
 |---|---|
-| rx, eth | on the first `rgmii_rxc` edge after the domain's reset has fallen, so the frame enters the receive path in its first cycle out of reset |
-| every other | at the rise of the reset plus 64 osc cycles, three cycles of the domain and 4 ns, minus the staging latency measured on the ID read, so that the eth side stages the request for the register port (`stage_start`) in the first eth cycle after the reset ends |
+| sclk_l, sclk_r, trk_l, trk_r, mach | at the rise of the reset plus 64 osc cycles, three cycles of the domain and 4 ns, minus the staging latency measured on the ID read, so that the eth side stages the request for the register port (`stage_start`) in the first eth cycle after the reset ends |
 
-The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot place the staging exactly, because the receive path crosses from rx to eth through a FIFO whose synchronizer adds up to one eth cycle, and because the release is predicted from the reset's rise. It therefore prints, for each reset, the release time and how long after it the request was staged on eth and strobed on sys, and counts the reads staged in the first eth cycle. The STATUS read must be answered. After a sys or mach reset it must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after any other reset, while no earlier stop or reset has disturbed the numbering, neither. After an sdr reset it must show SPY_RUNNING and PLAYBACK_RUNNING clear, and an aperture read sent once that read is answered must be answered as well.
+The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot place the staging exactly, because the receive path crosses from rx to eth through a FIFO whose synchronizer adds up to one eth cycle, and because the release is predicted from the reset's rise. It therefore prints, for each reset, the release time and how long after it the request was staged on eth and strobed on sys, and counts the reads staged in the first eth cycle. The STATUS read must be answered. After a mach reset it must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after any other reset, while no earlier stop or reset has disturbed the numbering, neither. Resets of sys, eth, rx and sdr are described in the next section.
 
 The reset write carries the spy and playback enables as the last CONTROL write of the stream left them, so that a reset alone does not clear them.
 
@@ -90,6 +91,57 @@ A machine clock stop holds `machine_clock_in` low for its crossings while the st
 A stall keeps the host from sending any acknowledgement, even for a duplicate, between its two times.
 
 A spy readback first polls STATUS every 10 us until SPY_RUNNING is clear and SDRAM_READY is set (limit 2 ms). It then sends requests that each write SDRAM_ADDRESS and make up to four block reads of 256 words over the aperture, and writes every word it read to the readback log. The run prints the readback rate and the data datagrams delivered meanwhile. The bench waits for the last action to finish (limit 10 ms) before it drains.
+
+## Resets of sys, eth, rx and sdr
+
+For these four domains the bench takes the release from the design's own reset synchronizer outputs and places a transfer in the first cycle after it. The release edge is the first rising edge of the domain's clock at which the synchronizer output is low, so that the domain's registers act on it.
+
+| Domain | Reset probe | Clock of the release edge |
+|---|---|---|
+| sys | `TB_CLOCKS.system_reset` | `TB_PORTS.system_clock` |
+| eth | `TB_NETWORK.receive_reset`, the receive side that an eth reset resets | `rgmii_rxc` |
+| rx | `TB_NETWORK.receive_reset` | `rgmii_rxc` |
+| sdr | `TB_CLOCKS.sdram_reset` | `TB_SDRAM.sdram_clock` |
+
+The assertion time is the osc edge at which the reset rose. The request of a domain reset falls 65 osc cycles after that edge, 2.56 us after the reset rose, and the three-stage synchronizer of the domain lets its registers see the reset low at the fourth edge of its clock after that. For eth the receive side's synchronizer then follows `ethernet_reset` in the same way. The bench predicts the release edge from these rules, and every run prints the prediction beside the edge seen.
+
+A transfer is presented in the first cycle as follows:
+
+| Domain | Transfer | Presented in the first cycle when |
+|---|---|---|
+| sys | STATUS read | the eth side of the request FIFO starts to stage it (`stage_start`) at the first eth edge at or after the release edge of sys. The sys port of that FIFO is ready only up to 8 sys cycles later, so the request is held on the eth side and must then be served |
+| eth, rx | STATUS read | at the release edge the receive MAC's input (`receive_valid`, `receive_byte`) holds the first preamble byte of the request, and it held no byte at the edge before |
+| sdr | aperture block read | at the release edge of sdr the SDRAM unit's register port holds the host's aperture read (`bus_state` is BUS_READ). The read is the last operation of the request that writes the reset bit, so it reaches the unit before the reset starts and waits through it |
+
+The STATUS read leaves the PHY one latency before its edge: for eth and rx the latency from the start of a frame on the pins to its first byte at the receive MAC, and for sys the latency to `stage_start`, both measured on the ID read. The other acknowledgements and requests of the host wait while a frame is placed. With `+first_cycle` a reset whose transfer missed its cycle is a testbench error.
+
+At every edge of its domain the bench also takes the work in flight, so that the reset finds the state of the last cycle before it:
+
+| Item | Domain | Work in flight |
+|---|---|---|
+| `link_copy` | sys | the builder copies a link's event (`copying`) |
+| `fragment_open` | sys | the builder is between the headers and the trailer of a fragment without copying |
+| `datagram_handoff` | sys, eth | the sender takes the words of a new datagram from the fragment buffer |
+| `datagrams_waiting` | sys, eth | the fragment buffer shows a datagram that the sender has not taken |
+| `data_frame_on_wire`, `reply_on_wire`, `block_reply_on_wire` | eth | the transmit MAC sends a data datagram, a register reply or a block read reply, from its preamble to its FCS |
+| `request_mid_receive` | rx | the receive MAC is in the preamble or the data of a frame |
+| `spy_burst` | sdr | a spy burst is requested or was granted within the last 12 sdr cycles |
+| `aperture_burst` | sdr | an aperture fetch is waiting at the sdr side of the command FIFO, is requested, or is reading, up to its last word |
+
+The bench makes some of this work itself when the case asks for work in flight (`+inflight_resets`):
+
+| Domain | Work made by the bench |
+|---|---|
+| rx | a request of 20 reads leaves the PHY 500 ns after the reply to the reset write starts on the transmit MAC. The reset starts about 0.8 us after that reply starts, so the request is half received, and its header arrives too late to hold the reset back |
+| eth | when no datagram is waiting, a request with two block reads of 256 words goes 2 us before the reset write. Its register reply and first block read reply leave before the reply to the reset write, and the second block read reply is on the wire when the reset starts |
+| sdr | the reset request writes SDRAM_ADDRESS (from `+aperture_from`, then following on), writes the reset bit and makes a block read of 64 words, so the reset meets the fetch that the address write starts. During a capture the request is sent when the builder starts to copy a link, so the reset also meets the spy writes. The 64 words must equal the SDRAM model's words |
+| sys | none, the scenario keeps the builder and the sender busy |
+
+With `+inflight_resets` a reset of these domains that met nothing in flight is a testbench error, and `+inflight_items=A,B` requires every item named to have been met by at least one reset of the run. The run prints one line per reset `reset DOMAIN ASSERT_NS RELEASE_NS`, `inflight DOMAIN ITEM...` and `first DOMAIN TRANSFER TIME_NS`, with times from t0.
+
+A sys or eth reset can cut the frame on the wire or spoil the FCS of the data frames that the sender still sends. From the reset write until 20 us after the read in the first cycle, the host counts a frame with a bad FCS, with fewer than 64 bytes or with a transmit fault as cut by the reset instead of reporting it, and it accepts an IPv4 identification that skips one number for each such frame.
+
+The STATUS read after a sys reset must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after an eth or rx reset, while no earlier stop or reset has disturbed the numbering, neither. After an sdr reset a STATUS read must show SPY_RUNNING and PLAYBACK_RUNNING clear.
 
 ## Host model
 
@@ -139,6 +191,12 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 | `+bad_requests=N` | 0 | register requests with a 12-byte payload sent after the resync |
 | `+wait_phy_reset` | | send nothing before `phy_reset_n` is high |
 | `+no_probes` | | no gearbox and command bit checks |
+| `+inflight_resets` | | every sys, eth, rx and sdr reset must meet work in flight, and the bench makes some of it |
+| `+first_cycle` | | every sys, eth, rx and sdr reset must have its transfer in the first cycle after the release |
+| `+inflight_items=LIST` | | each item of the comma-separated list must be met by at least one reset |
+| `+aperture_from=A` | 0 | hexadecimal SDRAM word address of the first aperture read made with an sdr reset |
+| `+placement_shift_ns=T` | 0 | moves the STATUS read after a reset by T, to see the first-cycle check fail |
+| `+rx_request_lead_ns=T` | 500 | time from the start of the reply to an rx reset write to the request sent to meet the reset |
 | `+beyond_bound` | | no error when the host keeps a datagram unacknowledged longer than 0.4 ms, and a duplicate is acknowledged only on the host's own schedule |
 | `+stay_ready` | | the throttle must show Ready from the start of the stream to the end of the run |
 | `+leave_ready` | | the throttle must leave Ready at least once after the stream starts |
