@@ -489,7 +489,8 @@ module tb_top;
   always @(posedge `TB_NETWORK.ethernet_clock) begin
     ethernet_edge = $realtime;
     if (`TB_CLOCKS.ethernet_reset === 1'b0) begin
-      handoff_now = `TB_NETWORK.sender.streaming === 1'b1 && `TB_NETWORK.sender.stream_new === 1'b1;
+      handoff_now = `TB_NETWORK.sender.streaming === 1'b1 && `TB_NETWORK.sender.stream_new === 1'b1 &&
+                    `TB_NETWORK.sender.fetch_left != 0;
       if (`TB_NETWORK.transmitter.state == 1 && wire_kind < 0) wire_kind = int'(`TB_NETWORK.framer.source);
       if (`TB_NETWORK.transmitter.state == 0 || `TB_NETWORK.transmitter.state == 5) wire_kind = -1;
       data_wire_now = wire_kind == 2;

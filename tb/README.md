@@ -45,7 +45,7 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_CLOCKS` | `dut.clock_generation` | `edge_clock_left`, `edge_clock_right`, `sample_clock_left`, `sample_clock_right`, `gearing_reset_left`, `gearing_reset_right`, `machine_clock`, `machine_reset` |
 | `TB_INPUTS` | `dut.input_cells` | `link_samples`, `command_bits` |
 | `TB_CLOCKS` (resets) | `dut.clock_generation` | `sample_reset_left`, `sample_reset_right`, `track_reset_left`, `track_reset_right`, `system_reset`, `ethernet_reset`, `sdram_reset` |
-| `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start`, `receive_valid`, `receive_byte`, `reply_on_line`, `receiver.state`, `transmitter.state`, `framer.source`, `sender.streaming`, `sender.stream_new` |
+| `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start`, `receive_valid`, `receive_byte`, `reply_on_line`, `receiver.state`, `transmitter.state`, `framer.source`, `sender.streaming`, `sender.stream_new`, `sender.fetch_left` |
 | `TB_BUILDER` | `dut.builder` | `copying`, `state`, `buffer.descriptor_count` |
 | `TB_SDRAM` | `dut.sdram` | `sdram_clock`, `bus_state`, `spy_request`, `spy_grant`, `access_request`, `access_write`, `access_grant`, `read_valid`, `read_for_playback`, `read_index`, `command_valid`, `command_head` |
 | `TB_PORTS` | `dut` | `system_clock`, `register_request` |
@@ -121,7 +121,7 @@ At every edge of its domain the bench also takes the work in flight, so that the
 |---|---|---|
 | `link_copy` | sys | the builder copies a link's event (`copying`) |
 | `fragment_open` | sys | the builder is between the headers and the trailer of a fragment without copying |
-| `datagram_handoff` | sys, eth | the sender takes the words of a new datagram from the fragment buffer |
+| `datagram_handoff` | sys, eth | the sender takes the words of a new datagram from the fragment buffer and has words of it left to take |
 | `datagrams_waiting` | sys, eth | the fragment buffer shows a datagram that the sender has not taken |
 | `data_frame_on_wire`, `reply_on_wire`, `block_reply_on_wire` | eth | the transmit MAC sends a data datagram, a register reply or a block read reply, from its preamble to its FCS |
 | `request_mid_receive` | rx | the receive MAC is in the preamble or the data of a frame |
