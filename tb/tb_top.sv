@@ -606,11 +606,11 @@ module tb_top;
 `endif
   endtask
 
-  // the block read replies of a request go out after the reply to the eth reset write, the second of them
-  // when the reset starts
+  // The register bridge executes the reset write only after the two block reads of the request before it, so
+  // the second block read reply is ready with the reply to the reset write, follows it on the wire and meets the
+  // reset. No data datagram may be waiting, because data goes before block read replies.
   task automatic replies_in_flight();
-    $display("tb: block reads sent at %0.3f us", $realtime / 1000.0);
-    host.send_unawaited(OPERATION_BLOCK, 8'd255, 16'h1000, 2);
+    host.send_unawaited(OPERATION_BLOCK, 8'd127, 16'h1000, 2);
     #2000;
   endtask
 
