@@ -28,6 +28,7 @@ module link_driver #(
   longint      length [0:COUNT-1];
   bit          ended [0:COUNT-1];
   logic [7:0]  history [0:COUNT-1];
+  logic [255:0] recent [0:COUNT-1];
 
   initial begin
     string directory;
@@ -39,6 +40,7 @@ module link_driver #(
       length[index] = 0;
       ended[index] = 1'b0;
       history[index] = 8'hff;
+      recent[index] = '1;
       files[index] = 0;
     end
     if ($value$plusargs("case=%s", directory)) begin
@@ -92,6 +94,7 @@ module link_driver #(
     for (int index = 0; index < COUNT; index++) begin
       link[index] = running ? next_sample(index) : 1'b1;
       history[index] = {history[index][6:0], link[index]};
+      if (running) recent[index][driven[7:0]] = link[index];
     end
     if (running && !finished) begin
       driven++;
@@ -99,6 +102,13 @@ module link_driver #(
       for (int index = 0; index < COUNT; index++) finished &= ended[index];
     end
   endtask
+
+  // sample n of a link, while it is among the last 256 driven; before the stream the line is idle
+  function automatic logic sample_at(input int index, input longint n);
+    if (n < 0 || (running && n < driven - 256)) return n < 0 ? 1'b1 : 1'bx;
+    if (!running || n >= driven) return 1'bx;
+    return recent[index][n[7:0]];
+  endfunction
 
   // edge 0 is the first edge at or after start_time - 1.25 ns, and sample k is set after the edge before edge k
   always @(edge_clock) begin

@@ -32,10 +32,6 @@ command -v "${simulator%% *}" > /dev/null || verdict "failed, no simulator ${sim
 rm -rf "$work"
 mkdir -p "$stimulus" "$output" "$resolved"
 
-# stimulus and prediction
-"$bin/stimulus" "$scenario" "$stimulus" > "$work/stimulus.log" 2>&1 || verdict "failed, stimulus generator"
-"$bin/reference" --input "$stimulus" --output "$stimulus" > "$work/reference.log" 2>&1 || verdict "failed, reference model"
-
 # host behaviour of the case, one plusarg a line
 options=""
 if [ -f "tests/cases/$name.tb" ]; then
@@ -44,6 +40,27 @@ fi
 
 # simulation, bounded in wall-clock time as well
 limit=${TB_WALL_LIMIT:-3600}
+
+"$bin/stimulus" "$scenario" "$stimulus" > "$work/stimulus.log" 2>&1 || verdict "failed, stimulus generator"
+
+# A transfer in the first cycle after a reset of sclk, trk or mach is placed on the pins from the release that a
+# first run of the same stimulus saw. That run stops after the last such release, and the stimulus only changes
+# after it, so the checked run resets at the same instants.
+if grep -q ' reset \(sclk_l\|sclk_r\|trk_l\|trk_r\|mach\) .*first' "$stimulus/actions.txt"; then
+  mkdir -p "$work/first_pass"
+  timeout "$limit" $simulator +case="$stimulus" +output="$work/first_pass" +first_pass $options "$@" \
+    > "$work/first_pass.log" 2>&1 || verdict "failed, first pass"
+  grep -q '^tb: first pass ends' "$work/first_pass.log" || verdict "failed, first pass saw no release"
+  "$bin/stimulus" "$scenario" "$stimulus" --resets "$work/first_pass/resets.txt" >> "$work/stimulus.log" 2>&1 \
+    || verdict "failed, stimulus generator with the observed releases"
+  grep '^stimulus: first' "$work/stimulus.log"
+fi
+
+# the first pass saw the resets that the stimulus was placed on
+observed=""
+[ -f "$work/first_pass/resets.txt" ] && observed="--resets $work/first_pass/resets.txt"
+"$bin/reference" --input "$stimulus" --output "$stimulus" $observed > "$work/reference.log" 2>&1 \
+  || verdict "failed, reference model"
 # the device emulator stands in for the design only while the testbench itself is tested
 if [ -n "${TB_EMULATOR:-}" ]; then
   "$bin/compare" --realize "$stimulus/prediction.txt" > "$stimulus/realized.txt" || verdict "failed, compare --realize"
@@ -60,12 +77,13 @@ tail -n 6 "$work/simulation.log"
 [ $status -eq 0 ] || verdict "failed, simulation exit status $status"
 grep -q '^tb: PASS' "$work/simulation.log" || verdict "failed, no pass line from the testbench"
 [ -s "$output/datagrams.log" ] || verdict "failed, no datagram log"
+[ -f "$output/resets.txt" ] || verdict "failed, no resets.txt"
 
 # timing decisions of the builder resolved from what was seen
 bench=/dev/null
 [ -f "tests/cases/$name.tb" ] && bench=tests/cases/$name.tb
 "$bin/reference" --input "$stimulus" --output "$resolved" --observe "$output/datagrams.log" --bench "$bench" \
-  --spy "$output/spy.log" > "$work/resolved.log" 2>&1 \
+  --spy "$output/spy.log" --resets "$output/resets.txt" > "$work/resolved.log" 2>&1 \
   || { cat "$work/resolved.log"; verdict "failed, reference model with the observed fragments"; }
 
 "$bin/compare" "$resolved/prediction.txt" "$output/datagrams.log" "$resolved/counters.txt" "$output/counters.txt" \

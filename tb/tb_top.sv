@@ -267,6 +267,345 @@ module tb_top;
     endcase
   endfunction
 
+  // domain resets after t0, what each one met and what its first cycle carried
+  integer resets_file = 0;
+  bit     first_pass = 1'b0;
+  int     first_resets_left = 0;
+
+  bit      want_inflight [string];
+  bit      want_first [string];
+  realtime reset_asserted [string];
+  string   inflight_lines [string];
+  bit      inflight_met [string];
+
+`ifndef TB_NO_PROBES
+  // links of each side with a frame being received or an event open, as of the last trk edge
+  logic [31:0] frame_open, event_open, frames_seen, events_seen;
+
+  for (genvar link = 0; link < 32; link++) begin : link_state
+    assign frame_open[link] = `TB_PORTS.links[link].receiver.tracker.hunting === 1'b0;
+    assign event_open[link] = `TB_PORTS.links[link].check.state == 3'd2 || `TB_PORTS.links[link].check.state == 3'd3;
+  end
+
+  always @(posedge `TB_CLOCKS.track_clock_left) begin
+    #0.1;
+    frames_seen[15:0] = frame_open[15:0];
+    events_seen[15:0] = event_open[15:0];
+  end
+
+  always @(posedge `TB_CLOCKS.track_clock_right) begin
+    #0.1;
+    frames_seen[31:16] = frame_open[31:16];
+    events_seen[31:16] = event_open[31:16];
+  end
+
+  // Frames each receiver has handed to its checker, and the first sample it takes after a reset. Every
+  // 8-sample word written into the sample fifo after the reset is queued with the number of its oldest sample,
+  // which the edge clock took 30 ns before the sclk edge that writes the word, and is matched with the
+  // word the receiver takes.
+  longint frames_delivered [32];
+  longint restart_sample [32];
+  bit     restart_watching [32];
+
+  for (genvar link = 0; link < 32; link++) begin : link_restart
+    longint words [$];
+    wire    sample_clock = link < 16 ? `TB_CLOCKS.sample_clock_left : `TB_CLOCKS.sample_clock_right;
+    wire    track_clock = link < 16 ? `TB_CLOCKS.track_clock_left : `TB_CLOCKS.track_clock_right;
+
+    initial begin
+      frames_delivered[link] = 0;
+      restart_sample[link] = -1;
+      restart_watching[link] = 1'b0;
+    end
+
+    always @(posedge sample_clock)
+      if (restart_watching[link] && `TB_PORTS.links[link].receiver.sample_fifo.write_accept === 1'b1)
+        words.push_back(longint'(($realtime - 30.0 - commands.start_time) / 2.5));
+
+    always @(posedge track_clock) begin
+      if (`TB_PORTS.links[link].receiver.frame_valid === 1'b1) frames_delivered[link]++;
+      if (restart_watching[link] && `TB_PORTS.links[link].receiver.read_valid === 1'b1) begin
+        if (words.size() == 0) begin
+          restart_sample[link] = -2;
+          restart_watching[link] = 1'b0;
+        end else if (`TB_PORTS.links[link].receiver.receiver_reset === 1'b0) begin
+          restart_sample[link] = words.pop_front();
+          restart_watching[link] = 1'b0;
+        end else begin
+          void'(words.pop_front());
+        end
+      end
+    end
+
+    always @(posedge `TB_PORTS.links[link].receiver.receiver_reset) begin
+      words.delete();
+      restart_sample[link] = -1;
+      restart_watching[link] = commands.start_time >= 0.0;
+    end
+  end
+
+  // commands and triggers held on mach, as of the last mach edge
+  logic       command_seen;
+  logic [9:0] triggers_seen;
+
+  always @(posedge `TB_CLOCKS.machine_clock) begin
+    #0.1;
+    command_seen = `TB_PORTS.commands.position != 3'd0;
+    triggers_seen = 10'(`TB_PORTS.trigger_write_count) + 10'(`TB_PORTS.trigger_write);
+  end
+
+  always @(posedge `TB_CLOCKS.sample_reset_left)  reset_rose("sclk_l");
+  always @(negedge `TB_CLOCKS.sample_reset_left)  reset_fell("sclk_l");
+  always @(posedge `TB_CLOCKS.sample_reset_right) reset_rose("sclk_r");
+  always @(negedge `TB_CLOCKS.sample_reset_right) reset_fell("sclk_r");
+  always @(posedge `TB_CLOCKS.track_reset_left)   reset_rose("trk_l");
+  always @(negedge `TB_CLOCKS.track_reset_left)   reset_fell("trk_l");
+  always @(posedge `TB_CLOCKS.track_reset_right)  reset_rose("trk_r");
+  always @(negedge `TB_CLOCKS.track_reset_right)  reset_fell("trk_r");
+  always @(posedge `TB_CLOCKS.machine_reset)      reset_rose("mach");
+  always @(negedge `TB_CLOCKS.machine_reset)      reset_fell("mach");
+  always @(posedge `TB_CLOCKS.system_reset)       reset_rose("sys");
+  always @(negedge `TB_CLOCKS.system_reset)       reset_fell("sys");
+  always @(posedge `TB_CLOCKS.ethernet_reset)     reset_rose("eth");
+  always @(negedge `TB_CLOCKS.ethernet_reset)     reset_fell("eth");
+  always @(posedge `TB_NETWORK.receive_reset)     reset_rose("rx");
+  always @(negedge `TB_NETWORK.receive_reset)     reset_fell("rx");
+  always @(posedge `TB_CLOCKS.sdram_reset)        reset_rose("sdr");
+  always @(negedge `TB_CLOCKS.sdram_reset)        reset_fell("sdr");
+`endif
+
+  function automatic real stream_time(input realtime at);
+    return at - commands.start_time;
+  endfunction
+
+  function automatic string inflight_line(input string domain, input string item, input int count);
+    return $sformatf("inflight %s %s %0d\n", domain, item, count);
+  endfunction
+
+  // What the sclk, trk and mach logic held when its reset rose. A reset marked in flight must find frames in
+  // mid-receive on most links of the side (sclk), and events open on most of them as well (trk), or triggers
+  // queued and a broadcast command half received (mach).
+  function automatic string link_inflight(input string domain, output bit met);
+    string lines;
+    int    first;
+    int    frames;
+    int    events;
+
+    lines = "";
+    met = 1'b0;
+`ifndef TB_NO_PROBES
+    first = (domain == "sclk_l" || domain == "trk_l") ? 0 : 16;
+    if (domain == "mach") begin
+      lines = {inflight_line(domain, "triggers_pending", int'(triggers_seen)),
+               inflight_line(domain, "command_mid_frame", int'(command_seen))};
+      met = triggers_seen > 0 && command_seen;
+    end else begin
+      frames = $countones(frames_seen[first +: 16]);
+      events = $countones(events_seen[first +: 16]);
+      lines = inflight_line(domain, "frames_mid_receive", frames);
+      met = frames > 8;
+      if (domain == "trk_l" || domain == "trk_r") begin
+        lines = {lines, inflight_line(domain, "events_open", events)};
+        met &= events > 8;
+      end
+    end
+`endif
+    return lines;
+  endfunction
+
+  // what the sys, eth, rx and sdr logic held when its reset rose
+  function automatic string system_inflight(input string domain, output bit met);
+    met = 1'b0;
+    return "";
+  endfunction
+
+  task automatic reset_rose(input string domain);
+    bit    met;
+    string lines;
+
+    if (commands.start_time < 0.0 || $realtime < commands.start_time) return;
+    if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r" || domain == "mach")
+      lines = link_inflight(domain, met);
+    else
+      lines = system_inflight(domain, met);
+`ifndef TB_NO_PROBES
+    if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r") begin
+      int first;
+
+      first = (domain == "sclk_l" || domain == "trk_l") ? 0 : 16;
+      for (int link = first; link < first + 16; link++)
+        lines = {lines, $sformatf("cut %s %0d %0d\n", domain, link, frames_delivered[link])};
+    end
+`endif
+    reset_asserted[domain] = $realtime;
+    inflight_lines[domain] = lines;
+    inflight_met[domain] = met;
+  endtask
+
+  task automatic reset_fell(input string domain);
+    realtime released;
+    bit      inflight;
+    bit      first;
+
+    released = $realtime;
+    if (!reset_asserted.exists(domain)) return;
+    inflight = want_inflight.exists(domain) && want_inflight[domain];
+    first = want_first.exists(domain) && want_first[domain];
+    want_inflight[domain] = 1'b0;
+    want_first[domain] = 1'b0;
+    if (resets_file != 0) begin
+      $fwrite(resets_file, "reset %s %0.3f %0.3f\n%s", domain, stream_time(reset_asserted[domain]),
+              stream_time(released), inflight_lines[domain]);
+      $fflush(resets_file);
+    end
+    if (inflight && !inflight_met[domain])
+      error($sformatf("the %s reset at %0.3f us met too little in flight", domain, reset_asserted[domain] / 1000.0));
+    reset_asserted.delete(domain);
+`ifndef TB_NO_PROBES
+    if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r")
+      fork
+        report_restart(domain, released);
+      join_none
+    if (domain == "mach")
+      fork
+        report_trigger_ready(released);
+      join_none
+`endif
+    if (first) check_first(domain, released);
+  endtask
+
+  // The transfer of the first cycle is placed by the stimulus for the pin-driven domains: a start bit whose
+  // first sample is taken in the first sclk or trk cycle, or a trigger in the crossing that starts at the
+  // first mach edge. The sample of a cycle is taken at its start edge and at the next three (sclk) or seven
+  // (trk) edge clock edges.
+  task automatic check_first(input string domain, input realtime released);
+    string   what;
+    realtime presented;
+
+    what = "";
+    presented = released;
+`ifndef TB_NO_PROBES
+    if (domain == "mach") begin
+      longint crossing;
+
+      #1;
+      crossing = longint'((released - commands.start_time) / 25.0);
+      if (commands.current == crossing && commands.current_accept) what = "trigger";
+    end else if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r") begin
+      longint first_sample;
+      int     span;
+      int     starts;
+      bit     left;
+
+      left = domain == "sclk_l" || domain == "trk_l";
+      span = (domain == "sclk_l" || domain == "sclk_r") ? 4 : 8;
+      first_sample = longint'((released - commands.start_time) / 2.5);
+      #(2.5 * span + 1.0);
+      starts = 0;
+      for (int index = 0; index < 16; index++)
+        for (longint n = first_sample; n < first_sample + span; n++) begin
+          bit idle;
+
+          idle = 1'b1;
+          for (longint k = n - 5; k < n; k++)
+            idle &= (left ? left_links.sample_at(index, k) : right_links.sample_at(index, k)) === 1'b1;
+          if (idle && (left ? left_links.sample_at(index, n) : right_links.sample_at(index, n)) === 1'b0) begin
+            if (starts == 0 || commands.start_time + 2.5 * n < presented) presented = commands.start_time + 2.5 * n;
+            starts++;
+          end
+        end
+      if (starts > 0) what = $sformatf("start_bit:%0d", starts);
+    end else begin
+      system_first(domain, released, what, presented);
+    end
+`endif
+    if (resets_file != 0 && what != "") begin
+      $fwrite(resets_file, "first %s %s %0.3f\n", domain, what, stream_time(presented));
+      $fflush(resets_file);
+    end
+    if (first_pass) begin
+      if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r" || domain == "mach") begin
+        first_resets_left--;
+        if (first_resets_left == 0) begin
+          // the restart and ready lines of the last reset follow within 2 us
+          #3000;
+          $display("tb: first pass ends after the release of %s at %0.3f us", domain, released / 1000.0);
+          $fclose(resets_file);
+          $display("tb: PASS");
+          $finish;
+        end
+      end
+    end else if (what == "") begin
+      error($sformatf("nothing was presented to %s in its first cycle after the release at %0.3f us",
+                      domain, released / 1000.0));
+    end else begin
+      $display("tb: %s first cycle after the release at %0.3f us carried %s", domain, released / 1000.0, what);
+    end
+  endtask
+
+`ifndef TB_NO_PROBES
+  // when the sample fifo of the first link of the side takes words again, when its receiver leaves reset,
+  // and the first sample each receiver of the side takes
+  task automatic report_restart(input string domain, input realtime released);
+    realtime ready;
+    realtime running;
+    bit      left;
+    int      first;
+    bit      found;
+
+    left = domain == "sclk_l" || domain == "trk_l";
+    first = left ? 0 : 16;
+    ready = -1.0;
+    running = -1.0;
+    found = 1'b0;
+    for (int step = 0; step < 4000 && !found; step++) begin
+      if (ready < 0.0 && (left ? `TB_PORTS.links[0].receiver.write_ready : `TB_PORTS.links[16].receiver.write_ready) === 1'b1)
+        ready = $realtime;
+      if (running < 0.0 && (left ? `TB_PORTS.links[0].receiver.receiver_reset : `TB_PORTS.links[16].receiver.receiver_reset) === 1'b0)
+        running = $realtime;
+      found = 1'b1;
+      for (int link = first; link < first + 16; link++) found &= restart_sample[link] >= 0 && !restart_watching[link];
+      #0.5;
+    end
+    $display("tb: %s released at %0.3f us, sample fifo writes from %0.1f ns and receiver running from %0.1f ns after it, first sample %0d after the release sample",
+             domain, released / 1000.0, ready - released, running - released,
+             restart_sample[first] - longint'(stream_time(released) / 2.5));
+    for (int link = first; link < first + 16; link++) begin
+      if (restart_sample[link] < 0)
+        error($sformatf("no restart of the receiver of link %0d seen after the %s reset", link, domain));
+      if (resets_file != 0) $fwrite(resets_file, "restart %s %0d %0d\n", domain, link, restart_sample[link]);
+    end
+    if (resets_file != 0) $fflush(resets_file);
+  endtask
+`endif
+
+`ifndef TB_NO_PROBES
+  // the first mach edge after a mach reset at which the trigger fifo takes a trigger
+  task automatic report_trigger_ready(input realtime released);
+    int cycles;
+
+    cycles = 0;
+    while (cycles < 40) begin
+      @(posedge `TB_CLOCKS.machine_clock);
+      cycles++;
+      if (`TB_PORTS.trigger_write_ready === 1'b1) break;
+    end
+    $display("tb: mach released at %0.3f us, trigger fifo ready at mach edge %0d after it", released / 1000.0, cycles);
+    if (`TB_PORTS.trigger_write_ready !== 1'b1) error("the trigger fifo was not ready 40 mach cycles after the mach reset");
+    if (resets_file != 0) begin
+      $fwrite(resets_file, "ready mach %0.3f\n", stream_time($realtime));
+      $fflush(resets_file);
+    end
+  endtask
+`endif
+
+  // transfer in the first sys, eth, rx or sdr cycle, placed by the bench itself
+  task automatic system_first(input string domain, input realtime released, output string what,
+                              output realtime presented);
+    what = "";
+    presented = released;
+  endtask
+
   // latency from the first byte of a request at the pins to its strobe on sys, taken from the ID read
   real     request_latency = 0.0;
   realtime last_request = 0.0;
@@ -473,6 +812,12 @@ module tb_top;
 
   bit actions_done = 1'b0;
 
+  function automatic bit has_word(input string line, input string word);
+    for (int index = 0; index + word.len() <= line.len(); index++)
+      if (line.substr(index, index + word.len() - 1) == word) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // host actions during the stream, one "CROSSING ACTION ..." a line
   task automatic run_actions();
     integer      file;
@@ -484,6 +829,7 @@ module tb_top;
     longint      length;
     int          fields;
     realtime     due;
+    string       flags;
 
     file = $fopen({case_directory, "/actions.txt"}, "r");
     if (file == 0) begin
@@ -495,9 +841,12 @@ module tb_top;
     while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
       if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
       else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
-      else if (kind == "reset") fields = $fscanf(file, "%s", name);
+      else if (kind == "reset") fields = $fscanf(file, "%s", name) + $fgets(flags, file);
       else if (kind == "spy_read") fields = $fscanf(file, "%h %d", address, length);
       else fields = $fscanf(file, "%d", length);
+      if (kind == "reset" && has_word(flags, "first") &&
+          (name == "sclk_l" || name == "sclk_r" || name == "trk_l" || name == "trk_r" || name == "mach"))
+        first_resets_left++;
       if (kind == "stall") begin
         host.ack_hold_from = commands.start_time + crossing * 25.0;
         host.ack_hold_until = host.ack_hold_from + length * 25.0;
@@ -509,7 +858,7 @@ module tb_top;
     while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
       if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
       else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
-      else if (kind == "reset") fields = $fscanf(file, "%s", name);
+      else if (kind == "reset") fields = $fscanf(file, "%s", name) + $fgets(flags, file);
       else if (kind == "spy_read") fields = $fscanf(file, "%h %d", address, length);
       else fields = $fscanf(file, "%d", length);
       if (kind == "stop" || kind == "stall") continue;
@@ -526,6 +875,8 @@ module tb_top;
         host.read_register(address[15:0], value);
         $display("tb: %s reads %08x at %0.3f us", name, value, $realtime / 1000.0);
       end else if (kind == "reset") begin
+        want_inflight[name] = has_word(flags, "inflight");
+        want_first[name] = has_word(flags, "first");
         reset_domain(name);
       end else if (kind == "spy_read") begin
         spy_read(address[22:0], length);
@@ -641,6 +992,8 @@ module tb_top;
     void'($value$plusargs("bad_frames=%d", bad_frames));
     void'($value$plusargs("bad_requests=%d", bad_requests));
     if (output_directory != "") throttle_log = $fopen({output_directory, "/throttle.log"}, "w");
+    if (output_directory != "") resets_file = $fopen({output_directory, "/resets.txt"}, "w");
+    first_pass = $test$plusargs("first_pass");
     if ($value$plusargs("spy_log=%s", spy_path)) spy_log = $fopen(spy_path, "w");
     void'($value$plusargs("data_rate_khz=%f", data_rate));
     left_links.check_samples = !$test$plusargs("no_probes");
@@ -753,6 +1106,7 @@ module tb_top;
       $display("sdram: %0d refreshes, longest gap %0.3f us", sdram.refreshes, sdram.longest_refresh_gap / 1000.0);
     $display("tb: %0d data datagrams delivered, %0d errors, %0.3f us simulated", host.delivered, errors, $realtime / 1000.0);
     if (throttle_log != 0) $fclose(throttle_log);
+    if (resets_file != 0) $fclose(resets_file);
     if (errors > 0) $fatal(1, "tb: FAIL");
     $display("tb: PASS");
     $finish;

@@ -71,14 +71,81 @@ std::vector<HostAction> read_stream_actions(const std::string& path) {
     fields >> action.crossing >> action.kind;
     if (action.kind == "write") fields >> std::hex >> action.address >> action.value >> action.name;
     else if (action.kind == "read") fields >> std::hex >> action.address >> action.name;
-    else if (action.kind == "reset") fields >> action.name;
-    else if (action.kind == "spy_read") fields >> std::hex >> action.address >> std::dec >> action.value;
+    else if (action.kind == "reset") {
+      fields >> action.name;
+      std::string flag;
+      while (fields >> flag) {
+        if (flag == "inflight") action.inflight = true;
+        else if (flag == "first") action.first = true;
+        else fail(path + ": unknown reset flag " + flag);
+      }
+      if (action.name.empty()) fail(path + ": bad action " + line);
+      fields.clear();
+    } else if (action.kind == "spy_read") fields >> std::hex >> action.address >> std::dec >> action.value;
     else if (action.kind == "stop" || action.kind == "stall") fields >> action.length;
     else fail(path + ": unknown action " + line);
     if (fields.fail()) fail(path + ": bad action " + line);
     actions.push_back(action);
   }
   return actions;
+}
+
+std::vector<ObservedReset> read_observed_resets(const std::string& path) {
+  std::ifstream input(path);
+  if (!input) fail("cannot read " + path);
+  std::vector<ObservedReset> resets;
+  std::string line;
+  while (std::getline(input, line)) {
+    std::istringstream fields(line);
+    std::string key, domain;
+    if (!(fields >> key)) continue;
+    if (key == "reset") {
+      ObservedReset reset;
+      fields >> reset.domain >> reset.asserted >> reset.released;
+      if (fields.fail()) fail(path + ": bad line " + line);
+      resets.push_back(reset);
+      continue;
+    }
+    fields >> domain;
+    ObservedReset* owner = nullptr;
+    for (auto it = resets.rbegin(); it != resets.rend() && !owner; ++it)
+      if (it->domain == domain) owner = &*it;
+    if (!owner) fail(path + ": line before its reset " + line);
+    if (key == "inflight") {
+      std::string item;
+      int64_t count = 0;
+      fields >> item >> count;
+      owner->inflight[item] = count;
+    } else if (key == "cut" || key == "restart") {
+      int link = 0;
+      int64_t value = 0;
+      fields >> link >> value;
+      (key == "cut" ? owner->cut : owner->restart)[link] = value;
+    } else if (key == "ready") {
+      fields >> owner->trigger_ready;
+    } else if (key == "first") {
+      fields >> owner->first >> owner->first_time;
+    } else {
+      owner->other.push_back(line);
+    }
+    if (fields.fail()) fail(path + ": bad line " + line);
+  }
+  return resets;
+}
+
+std::vector<int> match_observed_resets(const std::vector<HostAction>& actions, const std::vector<ObservedReset>& resets) {
+  std::vector<int> matched(actions.size(), -1);
+  std::vector<bool> used(resets.size(), false);
+  for (size_t k = 0; k < actions.size(); ++k) {
+    if (actions[k].kind != "reset") continue;
+    for (size_t r = 0; r < resets.size(); ++r)
+      if (!used[r] && resets[r].domain == actions[k].name && resets[r].asserted >= double(actions[k].crossing) * crossing_ns) {
+        used[r] = true;
+        matched[k] = int(r);
+        break;
+      }
+  }
+  return matched;
 }
 
 bool Registers::set(const std::string& name, uint32_t value) {

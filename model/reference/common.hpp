@@ -114,10 +114,32 @@ struct HostAction {
   uint32_t value = 0;
   std::string name;
   int64_t length = 0;
+  bool inflight = false;
+  bool first = false;
 };
 const std::vector<std::string>& domain_names();
 int domain_bit(const std::string& name);
 std::vector<HostAction> read_stream_actions(const std::string& path);
+
+// A reset of one domain as the testbench saw it (resets.txt), times in ns from t0. Lines the reader does not
+// know are kept with the reset they follow.
+struct ObservedReset {
+  std::string domain;
+  double asserted = 0.0;
+  double released = 0.0;
+  std::map<std::string, int64_t> inflight;
+  std::map<int, int64_t> cut;
+  std::map<int, int64_t> restart;
+  double trigger_ready = -1.0;
+  std::string first;
+  double first_time = -1.0;
+  std::vector<std::string> other;
+};
+std::vector<ObservedReset> read_observed_resets(const std::string& path);
+
+// the observed reset of each reset action, or -1, taking for an action the first reset of its domain that
+// rises after the action's crossing and belongs to no earlier action
+std::vector<int> match_observed_resets(const std::vector<HostAction>& actions, const std::vector<ObservedReset>& resets);
 Registers read_host_actions(const std::string& path);
 
 std::string hex8(uint32_t value);

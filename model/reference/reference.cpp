@@ -65,7 +65,7 @@ void write_link_trace(const std::string& path, const Receiver& receiver, const C
 }
 
 int main(int argc, char** argv) {
-  std::string input, output, observe, bench, readback;
+  std::string input, output, observe, bench, readback, resets_path;
   Timing timing;
   for (int k = 1; k < argc; ++k) {
     std::string argument = argv[k];
@@ -78,6 +78,7 @@ int main(int argc, char** argv) {
     else if (argument == "--observe") observe = value();
     else if (argument == "--bench") bench = value();
     else if (argument == "--spy") readback = value();
+    else if (argument == "--resets") resets_path = value();
     else if (argument == "--link-latency") {
       std::istringstream range(value());
       char dash;
@@ -87,7 +88,7 @@ int main(int argc, char** argv) {
   }
   if (input.empty() || output.empty())
     fail("usage: reference --input DIR --output DIR [--observe LOG] [--bench PLUSARGS] [--spy READBACK] "
-         "[--link-latency MIN-MAX] [--drain WORDS]");
+         "[--resets OBSERVED_RESETS] [--link-latency MIN-MAX] [--drain WORDS]");
 
   Registers registers = read_host_actions(input + "/host.txt");
   {
@@ -104,6 +105,9 @@ int main(int argc, char** argv) {
   }
   CommandBits commands = read_commands(input + "/trigger.txt");
   std::vector<HostAction> actions = read_stream_actions(input + "/actions.txt");
+  std::vector<ObservedReset> observed_resets;
+  if (!resets_path.empty()) observed_resets = read_observed_resets(resets_path);
+  std::vector<int> observed_match = match_observed_resets(actions, observed_resets);
   StreamPlan plan = plan_machine(actions);
   for (const auto& action : actions)
     if (action.kind == "stall")

@@ -65,6 +65,7 @@ struct LinkSpec {
   int drop_every = 0;
   std::vector<std::pair<double, double>> stalls;
   std::vector<std::pair<double, int>> steps;
+  std::vector<std::pair<double, double>> placements;
   std::map<int, int> sizes;
   std::vector<Fault> faults;
 };
@@ -230,6 +231,11 @@ Scenario parse(const std::string& path) {
       action.crossing = cursor;
       action.kind = "reset";
       action.name = words[1];
+      for (size_t k = 2; k < words.size(); ++k) {
+        if (words[k] == "inflight") action.inflight = true;
+        else if (words[k] == "first") action.first = true;
+        else fail(where() + "unknown reset flag " + words[k]);
+      }
       scenario.actions.push_back(action);
     } else if (key == "ack_stall") {
       need(2);
@@ -364,6 +370,7 @@ class FrontEnd {
       : link_(link), spec_(spec), random_(seed * 1000003 + uint64_t(link) * 7 + 11) {
     period_ = 12.5 / (1.0 + spec_.ppm * 1e-6);
     applied_.assign(spec_.faults.size(), false);
+    placed_.assign(spec_.placements.size(), false);
     phase_ = random_.uniform() * period_;
   }
 
@@ -374,8 +381,29 @@ class FrontEnd {
     double shift = 0.0;
     for (auto& step : spec_.steps)
       if (time >= step.first * 1000.0) shift += step.second * sample_ns;
+    for (auto& move : moves_)
+      if (slot >= move.first) shift += move.second;
     return time + shift;
   }
+
+  // The first frame due from BEGIN on starts at END instead, its start bit edge half a sample before the sample
+  // taken at END, and every later frame moves with it.
+  bool place(long& slot) {
+    for (size_t k = 0; k < spec_.placements.size(); ++k) {
+      double begin = spec_.placements[k].first, end = spec_.placements[k].second;
+      if (placed_[k] || slot_time(slot) < begin) continue;
+      placed_[k] = true;
+      if (slot_time(slot) > end + 2000.0) return false;
+      slot = std::max(slot, slot_at(begin));
+      while (slot_time(slot) < end - 0.5 * sample_ns - period_) ++slot;
+      moves_.push_back({slot, end - 0.5 * sample_ns - slot_time(slot)});
+      placed_at.push_back(end);
+      return true;
+    }
+    return true;
+  }
+
+  std::vector<double> placed_at;
 
   long slot_at(double time) const { return long(std::ceil((time - phase_) / period_)); }
 
@@ -442,6 +470,7 @@ class FrontEnd {
             double begin = stall.first * 1000.0, end = begin + stall.second * 1000.0;
             if (nominal(slot) >= begin && nominal(slot) < end) slot = slot_at(end);
           }
+          if (!place(slot)) unplaced = true;
           uint8_t byte = uint8_t(words[w] >> (24 - 8 * b));
           bool flag = b == 0;
           for (size_t k = 0; k < spec_.faults.size(); ++k) {
@@ -528,25 +557,72 @@ class FrontEnd {
   std::vector<Frame> frames;
   std::vector<Garbage> garbages;
   double end_time = 0.0;
+  bool unplaced = false;
 
  private:
   int link_;
   const LinkSpec& spec_;
   Random random_;
   std::vector<bool> applied_;
+  std::vector<bool> placed_;
+  std::vector<std::pair<long, double>> moves_;
   double period_;
   double phase_;
 };
 
+bool pin_domain(const std::string& name) {
+  return name == "sclk_l" || name == "sclk_r" || name == "trk_l" || name == "trk_r" || name == "mach";
+}
+
 }
 
 int main(int argc, char** argv) {
-  if (argc != 3) {
-    std::cerr << "usage: stimulus SCENARIO OUTPUT_DIRECTORY\n";
+  if (argc != 3 && !(argc == 5 && std::string(argv[3]) == "--resets")) {
+    std::cerr << "usage: stimulus SCENARIO OUTPUT_DIRECTORY [--resets OBSERVED_RESETS]\n";
     return 2;
   }
   Scenario scenario = parse(argv[1]);
   std::string directory = argv[2];
+
+  // Transfers in the first cycle after a reset of a pin-driven domain need its release, which an earlier run
+  // of the same stimulus observed. A trigger goes into the crossing that starts at the release, and on each
+  // link of the side the first frame due from the assertion on starts at the release. Nothing changes before
+  // the assertion except a broadcast frame that the mach reset cuts.
+  bool placing = argc == 5;
+  std::vector<ObservedReset> observed;
+  if (placing) observed = read_observed_resets(argv[4]);
+  std::vector<int> matched = match_observed_resets(scenario.actions, observed);
+  std::vector<std::pair<std::string, double>> placed;
+  for (size_t index = 0; index < scenario.actions.size(); ++index) {
+    const HostAction& action = scenario.actions[index];
+    if (action.kind != "reset" || !action.first || !pin_domain(action.name) || !placing) continue;
+    if (matched[index] < 0) {
+      std::cerr << "stimulus: no observed release for the " << action.name << " reset at crossing "
+                << action.crossing << "\n";
+      return 1;
+    }
+    const ObservedReset* match = &observed[size_t(matched[index])];
+    placed.push_back({action.name, match->released});
+    if (action.name == "mach") {
+      put_trigger(scenario.commands, long(std::llround(match->released / crossing_ns)));
+
+      // a bunch counter reset whose frame the reset cuts after its third bit
+      if (action.inflight) {
+        long start = long(std::floor(match->asserted / crossing_ns)) - 3;
+        for (long crossing = start - 1; crossing < start + 8; ++crossing)
+          if (crossing < 0 || (size_t(crossing) < scenario.commands.broadcast.size() &&
+                               !scenario.commands.broadcast[size_t(crossing)])) {
+            std::cerr << "stimulus: the broadcast channel is busy at the mach reset of crossing " << action.crossing << "\n";
+            return 1;
+          }
+        put_broadcast(scenario.commands, start, 1, false);
+      }
+      continue;
+    }
+    int first = action.name.back() == 'l' ? 0 : links / 2;
+    for (int link = first; link < first + links / 2; ++link)
+      scenario.specs[link].placements.push_back({match->asserted, match->released});
+  }
 
   TriggerDecoder decoder;
   decoder.run(scenario.commands);
@@ -559,6 +635,8 @@ int main(int argc, char** argv) {
     front_ends.emplace_back(link, scenario.specs[link], scenario.seed);
     front_ends.back().build(decoder.entries, intent);
     end_time = std::max(end_time, front_ends.back().end_time);
+    if (front_ends.back().unplaced)
+      std::cerr << "stimulus: link " << link << " has no frame due near its placed start\n";
     for (const auto& text : front_ends.back().unapplied()) {
       std::cerr << "stimulus: fault not applied, " << text << "\n";
       return 1;
@@ -603,7 +681,8 @@ int main(int argc, char** argv) {
       std::snprintf(text, sizeof text, "%lld read %04x %s\n", (long long)action.crossing, action.address,
                     action.name.c_str());
     else if (action.kind == "reset")
-      std::snprintf(text, sizeof text, "%lld reset %s\n", (long long)action.crossing, action.name.c_str());
+      std::snprintf(text, sizeof text, "%lld reset %s%s%s\n", (long long)action.crossing, action.name.c_str(),
+                    action.inflight ? " inflight" : "", action.first ? " first" : "");
     else if (action.kind == "spy_read")
       std::snprintf(text, sizeof text, "%lld spy_read %06x %u\n", (long long)action.crossing, action.address,
                     action.value);
@@ -623,6 +702,15 @@ int main(int argc, char** argv) {
     host << text;
   }
 
+  for (auto& entry : placed) {
+    int count = 0;
+    for (auto& front_end : front_ends)
+      for (double time : front_end.placed_at)
+        if (time == entry.second) ++count;
+    std::cout << "stimulus: first transfer after the " << entry.first << " release at " << entry.second << " ns";
+    if (entry.first != "mach") std::cout << ", a frame start on " << count << " links";
+    std::cout << "\n";
+  }
   std::cout << "stimulus: " << decoder.entries.size() << " triggers, " << total << " samples per link ("
             << double(total) * sample_ns / 1000.0 << " us)\n";
   return 0;

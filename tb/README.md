@@ -48,6 +48,8 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start` |
 | `TB_PORTS` | `dut` | `system_clock`, `register_request` |
 | `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count` |
+| `TB_CLOCKS` (in flight) | `dut.clock_generation` | `track_clock_left`, `track_clock_right` |
+| `TB_PORTS` (in flight) | `dut` | `links[N].receiver.tracker.hunting`, `links[N].check.state`, `links[N].receiver.write_ready`, `links[N].receiver.receiver_reset`, `commands.position`, `trigger_write`, `trigger_write_count` |
 
 With `TB_DEFINES=-DTB_NO_PROBES`, for a netlist without these names, the edge clock comes from a copy of the side PLL on `osc_25m` inside the testbench, both sampling checks and the throttle timing check are off, and the read after a reset is sent 20 us after the reset write instead of at its end.
 
@@ -84,6 +86,33 @@ An action is started at its crossing, or when the action before it has finished.
 The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot place the staging exactly, because the receive path crosses from rx to eth through a FIFO whose synchronizer adds up to one eth cycle, and because the release is predicted from the reset's rise. It therefore prints, for each reset, the release time and how long after it the request was staged on eth and strobed on sys, and counts the reads staged in the first eth cycle. The STATUS read must be answered. After a sys or mach reset it must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after any other reset, while no earlier stop or reset has disturbed the numbering, neither. After an sdr reset it must show SPY_RUNNING and PLAYBACK_RUNNING clear, and an aperture read sent once that read is answered must be answered as well.
 
 The reset write carries the spy and playback enables as the last CONTROL write of the stream left them, so that a reset alone does not clear them.
+
+## Resets in flight and the first cycle
+
+Every reset of one domain that rises after t0 is written to `resets.txt` in the output directory, whether a reset action or a machine clock stop caused it. Times are in ns from t0. The release is the edge of the domain's clock at which its reset synchronizer output falls, so the domain's flops first see the reset low at the next edge, and the first cycle of the domain is the one that starts at the release.
+
+| Line | Written |
+|---|---|
+| `reset DOMAIN ASSERT RELEASE` | at the release |
+| `inflight DOMAIN ITEM COUNT` | after its reset line, one per item, from the state at the last edge of the domain before the reset rose |
+| `cut DOMAIN LINK FRAMES` | sclk and trk, after the reset line, the frames each receiver of the side had handed to its checker when the reset rose |
+| `first DOMAIN WHAT TIME` | after the first cycle, when a transfer was presented in it, with the time of its first sample or crossing |
+| `restart DOMAIN LINK SAMPLE` | sclk and trk, the number of the first sample that each receiver of the side takes after the reset |
+| `ready mach TIME` | the first mach edge after the release at which the trigger FIFO takes a write |
+
+The items are these:
+
+| Domain | Items | A reset marked `inflight` must find |
+|---|---|---|
+| sclk_l, sclk_r | `frames_mid_receive`, links of the side whose receiver is tracking a frame | more than 8 |
+| trk_l, trk_r | `frames_mid_receive`, and `events_open`, links of the side whose checker holds an open or closing event | more than 8 of each |
+| mach | `triggers_pending`, entries in the trigger FIFO as the write side counts them with the one being written, and `command_mid_frame`, 1 while the decoder is inside a broadcast frame | at least one of each |
+
+A scenario line `reset DOMAIN inflight first` marks the reset action. A reset marked `inflight` that finds less is a testbench error. A reset marked `first` must have a transfer in its first cycle, or the bench reports an error. For sclk and trk that is a start bit whose first low sample, after at least five high samples, is one of the samples that the edge clock takes in that cycle (four for sclk, eight for trk, from the release on). The check counts the links of the side that show one and writes the count as `start_bit:N`. For mach it is a trigger accept in the crossing that starts at the release, which the IDDRX1F takes at the release edge.
+
+These transfers come from the stimulus, which needs the release to place them. When `actions.txt` has such a reset, `tb/run_case.sh` first runs the simulation with `+first_pass`, which stops after the last such release. `stimulus --resets` then reads that run's `resets.txt` and builds the stimulus again with the transfers in place. On each link of the side the first frame due at or after the reset's rise starts at the release instead, with its start bit edge half a sample before the sample taken at the release, and later frames move with it. For mach a trigger is put into the crossing that starts at the release, and a reset marked `inflight` also gets a bunch counter reset whose start bit is three crossings before the crossing in which the reset rises, so that the reset cuts the frame. The two runs are identical up to the rise of the reset, and the first changes of the stimulus are the cut broadcast frame and the frames the link stall moves, so the checked run resets at the same instants. The first-cycle check then fails the case if a release has moved.
+
+The restart sample is found by queueing, for every link of the side, the number of the oldest sample of each word that enters the sample FIFO after the reset rose (the edge clock took it 30 ns before the sclk edge that writes the word) and taking the word that the receiver takes first once out of reset. The bench also prints when the sample FIFO of the first link of the side takes words again and when its receiver leaves reset. The reference model reads these lines with `--resets` (model/reference/README.md).
 
 A machine clock stop holds `machine_clock_in` low for its crossings while the stream goes on. `tts_out_of_sync` must be high 1 us after the last edge and stay high until the clock is back and both an event counter reset and a resync write have been sent after it.
 

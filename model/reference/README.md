@@ -44,7 +44,7 @@ An action file line starts with the crossing at whose start the action is due, c
 |---|---|
 | `C write AAAA DDDDDDDD NAME` | register write |
 | `C read AAAA NAME` | register read, whose value is printed and not checked |
-| `C reset DOMAIN` | CONTROL write of the reset bit of the domain, then a STATUS read timed to the end of that reset |
+| `C reset DOMAIN [inflight] [first]` | CONTROL write of the reset bit of the domain, then a STATUS read timed to the end of that reset |
 | `C stop N` | the machine clock pin stops for N crossings, which go on counting |
 | `C stall N` | the host sends no acknowledgement for N crossings |
 | `C spy_read AAAAAA N` | once the spy has stopped and the SDRAM is ready, N SDRAM words read from the hexadecimal word address A over the aperture |
@@ -67,7 +67,7 @@ A scenario is a list of lines, each a keyword and its values. Text after `#` is 
 | `poisson N KHZ [MINIMUM]` | N triggers with exponential spacing, at least MINIMUM crossings apart (default 3) |
 | `write NAME VALUE` | register write at the cursor, by name (`CONTROL`, `WARNING_SET`, `LINK_TIMEOUT`, ...) or hexadecimal address `0xAAAA` |
 | `read NAME` | register read at the cursor |
-| `reset DOMAIN` | reset of one domain at the cursor: `sclk_l`, `sclk_r`, `trk_l`, `trk_r`, `sys`, `mach`, `eth`, `rx` or `sdr` |
+| `reset DOMAIN [inflight] [first]` | reset of one domain at the cursor: `sclk_l`, `sclk_r`, `trk_l`, `trk_r`, `sys`, `mach`, `eth`, `rx` or `sdr`. `inflight` makes the testbench require work in flight at the reset, and `first` a transfer in the first cycle after it (tb/README.md) |
 | `clock_stop US` | the machine clock stops at the cursor for US, without moving the cursor |
 | `ack_stall US` | the host withholds acknowledgements from the cursor on for US, without moving the cursor |
 | `spy_read ADDRESS WORDS` | readback of WORDS SDRAM words from the hexadecimal word ADDRESS at the cursor, without moving the cursor |
