@@ -1367,7 +1367,7 @@ sclk_l, sclk_r  the sample gearbox and the sample FIFOs    the receivers of that
                 of the 16 links of that side               the sample stream and count the errors it
                                                            causes as usual
 trk_l, trk_r    receivers (HUNT, unlocked), checkers       sys sees the side's input FIFOs empty. A
-                (outside an event) and the sample and      copy in progress ends with a truncated
+                (open events abandoned), the sample and    copy in progress ends with a truncated
                 input FIFOs of the side's 16 links         trailer from the builder, and missing
                                                            events give timeout or misalignment
                                                            words. Pre-counters and blocked flags
@@ -1412,6 +1412,75 @@ datagram, so the host sees no gap and no word of a cut datagram is sent with a
 good FCS. A resend spoiled in this way is recovered by a later request or the
 timer. The Murphi models of the resend window leave this rollback out, and
 the unit testbench covers it.
+
+Work in flight at a sclk, trk or mach reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample FIFO of each link takes only the first four cycles of a sclk or
+trk reset of its side. Its reset handshake is therefore over long before the
+domain is released, and the samples taken in the first sclk or trk cycle after
+the release reach the receiver. The receiver restarts with the reset, unlocked
+and hunting, and drops the frame it was receiving without a count. A frame
+that it had decided but not yet handed to the checker is lost as well. That
+can happen to a frame decided from samples taken less than 400 ns
+(160 samples) before the reset rose.
+
+A sclk reset holds the gearbox of the side. Its first word after the release
+pairs four idle samples with the four samples taken in the first sclk cycle, so
+the receivers restart at the sample taken at the release edge and see an idle
+line before it. A start bit whose first sample falls in that cycle is received.
+The checkers keep running and see the lock of their receiver fall. An open
+event is therefore cut as on a loss of lock, with the unlock error word
+(code 5), the parity error word where one is owed and a truncated trailer. The
+cut counts as an unlock in an event (kind 8), and no loss of lock (kind 4) is
+counted. The link is blocked when the builder removes the cut event and rejoins
+at its next clean event. The rest of the cut event is discarded up to the next
+header without a format error.
+
+A trk reset also resets the checkers of the side and, two trk cycles after it
+rises, their input FIFOs. An open event is abandoned without a word or a count,
+every event that the builder has not read is lost, and the builder reports the
+missing events as in the table above. The sample FIFO runs on during the
+reset. The receiver leaves reset three trk cycles after the release and starts
+with the word that the FIFO holds then, which was written five trk cycles
+earlier. Its first sample is the one taken 20 samples (50 ns) before the
+release edge, and a start bit whose first sample falls in the first trk cycle
+after the release is received. The write port of the input FIFO takes words
+within 8 trk cycles of the release, before a frame from the restarted receiver
+can reach it.
+
+A mach reset clears the trigger decoder, the event and bunch counters and the
+trigger FIFO. The command cell (IDDRX1F) takes no reset, so the first edge after
+the release presents the whole crossing that starts at the release. The
+decoder ignores every crossing from the one that the first edge after the rise
+of the reset would present up to the one before the release, and a broadcast
+frame that the reset cuts is dropped without a command error. Triggers queued
+in the trigger FIFO are lost without a count. The write side of the trigger
+FIFO leaves its three-stage reset synchronizer three mach cycles after the
+release and sees the read side released through two more stages, so the FIFO
+takes writes from the sixth mach edge after the release. A trigger in one of
+the first four crossings from the release is decoded, advances the event
+counter and is counted as a lost trigger.
+
+Where the clock phases decide the outcome for the item that meets the reset,
+the testbench records which outcome occurred and the reference model checks
+that it is one of these before it predicts everything else exactly:
+
+=========================================  ==========================================
+Item                                       Outcomes allowed
+=========================================  ==========================================
+frame decided less than 160 samples        handed to the checker or lost
+before a sclk or trk reset rises
+first sample of a receiver after a sclk    the sample at the release edge, after four
+reset                                      idle samples
+first sample of a receiver after a trk     the sample 20 samples before the release
+reset                                      edge, for the clock phases of the testbench
+crossing before a mach edge on which the   decoded or ignored
+reset rises
+=========================================  ==========================================
+
+The restart samples depend on the phase in which the sclk divider starts
+against trk, which is fixed in simulation. Other phases were not simulated.
 
 Model timing
 ------------

@@ -14,3 +14,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*'full_
 // the domain resets also feed the input FIFOs' local reset stages as data
 lint_off -rule SYNCASYNCNET -file "*rtl/link/link_checker.sv" -match "*track_reset*"
 lint_off -rule SYNCASYNCNET -file "*rtl/builder/link_read_side.sv" -match "*read_side.reset*"
+// resync_control masks its mach toggles with the mach reset as data
+lint_off -rule SYNCASYNCNET -file "*rtl/top/concentrator_top.sv" -match "*machine_reset*"

@@ -62,7 +62,7 @@ module smoke_top (
     .edge_clock_left, .sample_clock_left, .gearing_reset_left,
     .edge_clock_right, .sample_clock_right, .gearing_reset_right,
     .link_samples,
-    .trigger_in, .machine_clock, .machine_reset, .command_bits
+    .trigger_in, .machine_clock, .command_bits
   );
 
   // one register per link on its sample clock, then folded on the track clock

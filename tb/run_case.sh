@@ -44,23 +44,38 @@ limit=${TB_WALL_LIMIT:-3600}
 "$bin/stimulus" "$scenario" "$stimulus" > "$work/stimulus.log" 2>&1 || verdict "failed, stimulus generator"
 
 # A transfer in the first cycle after a reset of sclk, trk or mach is placed on the pins from the release that a
-# first run of the same stimulus saw. That run stops after the last such release, and the stimulus only changes
-# after it, so the checked run resets at the same instants.
+# first pass of the same stimulus saw, which stops after the last such release. A placed transfer can move the
+# host's traffic and with it a later reset, so the passes are repeated on the placed stimulus until every
+# release stays where the stimulus put its transfer.
 if grep -q ' reset \(sclk_l\|sclk_r\|trk_l\|trk_r\|mach\) .*first' "$stimulus/actions.txt"; then
   mkdir -p "$work/first_pass"
-  timeout "$limit" $simulator +case="$stimulus" +output="$work/first_pass" +first_pass $options "$@" \
-    > "$work/first_pass.log" 2>&1 || verdict "failed, first pass"
-  grep -q '^tb: first pass ends' "$work/first_pass.log" || verdict "failed, first pass saw no release"
-  "$bin/stimulus" "$scenario" "$stimulus" --resets "$work/first_pass/resets.txt" >> "$work/stimulus.log" 2>&1 \
-    || verdict "failed, stimulus generator with the observed releases"
+  placed=""
+  pass=1
+  while :; do
+    timeout "$limit" $simulator +case="$stimulus" +output="$work/first_pass" +first_pass $options "$@" \
+      > "$work/first_pass.log" 2>&1 || verdict "failed, first pass $pass"
+    grep -q '^tb: first pass ends' "$work/first_pass.log" || verdict "failed, first pass $pass saw no release"
+    releases=$(awk '$1 == "reset" { print $2, $4 }' "$work/first_pass/resets.txt")
+    [ "$releases" = "$placed" ] && break
+    [ $pass -lt 4 ] || verdict "failed, the releases still moved after $pass first passes"
+    "$bin/stimulus" "$scenario" "$stimulus" --resets "$work/first_pass/resets.txt" > "$work/stimulus.log" 2>&1 \
+      || verdict "failed, stimulus generator with the observed releases"
+    placed=$releases
+    pass=$((pass + 1))
+  done
+  echo "run_case: releases stable after $pass first passes"
   grep '^stimulus: first' "$work/stimulus.log"
 fi
 
 # the first pass saw the resets that the stimulus was placed on
 observed=""
 [ -f "$work/first_pass/resets.txt" ] && observed="--resets $work/first_pass/resets.txt"
-"$bin/reference" --input "$stimulus" --output "$stimulus" $observed > "$work/reference.log" 2>&1 \
-  || verdict "failed, reference model"
+# The first pass's later cuts and restarts follow the unplaced stimulus, so only the checked run's own
+# resets.txt decides such a case.
+if ! "$bin/reference" --input "$stimulus" --output "$stimulus" $observed > "$work/reference.log" 2>&1; then
+  [ -n "$observed" ] || verdict "failed, reference model"
+  echo "run_case: the prediction from the first pass has problems, the checked run decides"
+fi
 # the device emulator stands in for the design only while the testbench itself is tested
 if [ -n "${TB_EMULATOR:-}" ]; then
   "$bin/compare" --realize "$stimulus/prediction.txt" > "$stimulus/realized.txt" || verdict "failed, compare --realize"

@@ -57,6 +57,7 @@ void Receiver::finish_frame(FrameRecord& frame) {
     locked = true;
   }
   if (locked) {
+    ++delivered_;
     frame.delivered = true;
     ReceiverOutput output;
     output.sample = frame.sample;
@@ -68,9 +69,42 @@ void Receiver::finish_frame(FrameRecord& frame) {
   frames.push_back(frame);
 }
 
+// A frame decided this long before the reset rose can still be on its way to the checker and be lost.
+constexpr int64_t cut_window = 160;
+
+// the next cut falls before a decision at this sample, or before a frame that would exceed the frames the
+// checker received
+bool Receiver::cut_due(int64_t decision) {
+  if (next_cut_ >= cuts.size()) return false;
+  const ReceiverCut& cut = cuts[next_cut_];
+  if (decision >= cut.asserted) {
+    if (delivered_ < cut.frames)
+      problems.push_back("the checker received " + std::to_string(cut.frames) + " frames before the reset at sample " +
+                         std::to_string(cut.asserted) + ", the receiver delivers " + std::to_string(delivered_));
+    return true;
+  }
+  return false;
+}
+
+// the frame in progress is dropped, and the receiver hunts from the restart, unlocked, without an unlock count
+void Receiver::cut_now(int64_t& search, int64_t& floor) {
+  const ReceiverCut& cut = cuts[next_cut_++];
+  if (locked && cut.checker_sees_unlock) {
+    ReceiverOutput output;
+    output.kind = ReceiverOutput::unlock;
+    output.sample = cut.asserted;
+    outputs.push_back(output);
+  }
+  locked = false;
+  lock_counter_ = 0;
+  search = cut.restart;
+  floor = cut.restart;
+}
+
 void Receiver::run(const std::vector<uint8_t>& samples) {
   const int64_t count = int64_t(samples.size());
-  auto sample = [&](int64_t n) -> int { return n < 0 ? 1 : samples[size_t(n)]; };
+  int64_t floor = 0;
+  auto sample = [&](int64_t n) -> int { return n < floor ? 1 : samples[size_t(n)]; };
 
   int64_t search = 0;
   size_t next_reset = 0;
@@ -79,6 +113,10 @@ void Receiver::run(const std::vector<uint8_t>& samples) {
     int64_t edge = search;
     while (edge < count && !(sample(edge - 1) == 1 && sample(edge) == 0)) ++edge;
     if (edge >= count) break;
+    if (cut_due(edge + 2)) {
+      cut_now(search, floor);
+      continue;
+    }
 
     // a trk reset leaves the receiver hunting and unlocked, and only falls on an idle line
     while (next_reset < resets.size() && resets[next_reset] <= edge) {
@@ -116,6 +154,12 @@ void Receiver::run(const std::vector<uint8_t>& samples) {
       int value = ones >= 3;
       bool suspect = ones == 2 || ones == 3;
 
+      if (cut_due(vote + 2)) {
+        cut_now(search, floor);
+        ended = true;
+        break;
+      }
+
       bit_centres.push_back(vote);
       nominal_centres.push_back(centre);
       frame.sample = vote + 2;
@@ -136,6 +180,22 @@ void Receiver::run(const std::vector<uint8_t>& samples) {
       ++index;
       if (index == 12) {
         finish_frame(frame);
+
+        // a frame beyond those the checker received before the reset was lost on its way
+        if (next_cut_ < cuts.size() && frame.delivered && delivered_ > cuts[next_cut_].frames) {
+          if (vote + 2 < cuts[next_cut_].asserted - cut_window)
+            problems.push_back("a frame decided at sample " + std::to_string(vote + 2) +
+                               " did not reach the checker before the reset at sample " +
+                               std::to_string(cuts[next_cut_].asserted));
+          ++frames_cut;
+          longest_cut = std::max(longest_cut, cuts[next_cut_].asserted - (vote + 2));
+          frames.back().delivered = false;
+          outputs.pop_back();
+          --delivered_;
+          cut_now(search, floor);
+          ended = true;
+          break;
+        }
         search = vote + 1;
         ended = true;
         break;

@@ -1,6 +1,7 @@
 #pragma once
 
 #include <cstdint>
+#include <string>
 #include <vector>
 
 #include "common.hpp"
@@ -28,6 +29,15 @@ struct ReceiverOutput {
   bool parity_error = false;
 };
 
+// A reset of the receiver seen by the testbench: the frames handed to the checker before it, the sample at
+// which it rose, and the first sample taken after it. Samples before that one count as idle.
+struct ReceiverCut {
+  int64_t frames = 0;
+  int64_t asserted = 0;
+  int64_t restart = 0;
+  bool checker_sees_unlock = false;
+};
+
 class Receiver {
  public:
   explicit Receiver(unsigned lock_limit) : lock_limit_(lock_limit) {}
@@ -40,6 +50,10 @@ class Receiver {
   std::vector<int64_t> bit_centres;
   std::vector<int64_t> nominal_centres;
   std::vector<int64_t> resets;
+  std::vector<ReceiverCut> cuts;
+  std::vector<std::string> problems;
+  int64_t frames_cut = 0;
+  int64_t longest_cut = 0;
   Counters counters;
   bool locked = false;
 
@@ -47,8 +61,13 @@ class Receiver {
   void count_lock_error(int64_t sample);
   void finish_frame(FrameRecord& frame);
 
+  bool cut_due(int64_t decision);
+  void cut_now(int64_t& search, int64_t& floor);
+
   unsigned lock_limit_;
   unsigned lock_counter_ = 0;
+  size_t next_cut_ = 0;
+  int64_t delivered_ = 0;
 };
 
 }

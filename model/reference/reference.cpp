@@ -108,13 +108,13 @@ int main(int argc, char** argv) {
   std::vector<ObservedReset> observed_resets;
   if (!resets_path.empty()) observed_resets = read_observed_resets(resets_path);
   std::vector<int> observed_match = match_observed_resets(actions, observed_resets);
-  StreamPlan plan = plan_machine(actions);
+  StreamPlan plan = plan_machine(actions, observed_resets, observed_match);
   for (const auto& action : actions)
     if (action.kind == "stall")
       timing.drain_stops.push_back({double(action.crossing) * crossing_ns, double(action.crossing + action.length) * crossing_ns});
   TriggerDecoder decoder;
   decoder.run(commands, plan.machine);
-  plan_windows(actions, decoder, registers, plan);
+  plan_windows(actions, decoder, registers, plan, observed_resets, observed_match);
   Spy spy(actions, plan.windows);
   for (const auto& stop : spy.drain_stops()) timing.drain_stops.push_back(stop);
 
@@ -144,6 +144,8 @@ int main(int argc, char** argv) {
       builder_windows.push_back(window);
 
   // links
+  int64_t frames_cut = 0;
+  int64_t longest_cut = 0;
   std::vector<std::vector<LinkEvent>> events(links);
   Counters counters[links];
   for (int link = 0; link < links; ++link) {
@@ -162,6 +164,34 @@ int main(int argc, char** argv) {
       closed.resync = window.kind == "flush";
       closed.origin = window.origin;
       if (window.kind != "sclk_l" && window.kind != "sclk_r") checker.windows.push_back(closed);
+
+      // A reset the testbench saw cuts the receiver after the frames the checker had taken, and it restarts at
+      // the first sample it took, no earlier than the release of a sclk reset, whose first word holds idle
+      // samples in its older half. A sclk reset leaves the checker running, so it sees the lock fall.
+      if (window.observed >= 0) {
+        const ObservedReset& seen = observed_resets[size_t(window.observed)];
+        bool sample_domain = window.kind == "sclk_l" || window.kind == "sclk_r";
+        if (!seen.cut.count(link) || !seen.restart.count(link) || seen.restart.at(link) < 0) {
+          problems.push_back("the " + window.origin + " has no cut or restart of link " + std::to_string(link));
+          continue;
+        }
+        ReceiverCut cut;
+        cut.frames = seen.cut.at(link);
+        cut.asserted = int64_t(std::floor(seen.asserted / sample_ns));
+        cut.restart = seen.restart.at(link);
+
+        // the restart lies where the specification puts it for the clock phases of the testbench
+        int64_t release = std::llround(seen.released / sample_ns);
+        int64_t offset = sample_domain ? -4 : -20;
+        if (cut.restart != release + offset)
+          problems.push_back("the receiver of link " + std::to_string(link) + " restarts " +
+                             std::to_string(cut.restart - release) + " samples from the release of the " + window.origin +
+                             ", not " + std::to_string(offset));
+        if (sample_domain) cut.restart = std::max(cut.restart, release);
+        cut.checker_sees_unlock = sample_domain;
+        receiver.cuts.push_back(cut);
+        continue;
+      }
       if (window.kind == "trk_l" || window.kind == "trk_r") receiver.resets.push_back(int64_t(window.end_high / sample_ns));
 
       // the receiver side of a sclk or trk reset is modelled on an idle line only
@@ -175,6 +205,9 @@ int main(int argc, char** argv) {
         }
     }
     receiver.run(samples);
+    for (const auto& problem : receiver.problems) problems.push_back("link " + std::to_string(link) + ": " + problem);
+    frames_cut += receiver.frames_cut;
+    longest_cut = std::max(longest_cut, receiver.longest_cut);
     checker.run(receiver.outputs);
     for (const auto& problem : checker.problems) problems.push_back(problem);
     char name[32];
@@ -319,7 +352,7 @@ int main(int argc, char** argv) {
   uint64_t ignored_high = (repeats ? 2 * losses + timer + repeats : 0) + 4 * resets;
 
   counter_file << "global triggers " << decoder.entries.size() - refused << "\n"
-               << "global triggers_lost " << refused << "\n"
+               << "global triggers_lost " << refused + decoder.refused_after_reset << "\n"
                << "global command_errors " << decoder.bad_commands << "\n"
                << "global fragments " << builder.fragments.size() << "\n"
                << "global frames_bad " << span(bad_frames, bad_frames + resets) << "\n"
@@ -374,6 +407,9 @@ int main(int argc, char** argv) {
             << resolved << " decisions observed, " << unresolved << " decisions unresolved\n";
   if (slow_full)
     std::cout << "note: " << slow_full << " events meet a full input fifo in the slow corner only\n";
+  if (frames_cut)
+    std::cout << "note: " << frames_cut << " frames decided before a link reset never reached the checker, the earliest "
+              << longest_cut << " samples before the reset\n";
   for (size_t k = 0; k < problems.size() && k < 10; ++k) std::cout << "problem: " << problems[k] << "\n";
   if (problems.size() > 10) std::cout << "problem: " << problems.size() - 10 << " more\n";
   if (!problems.empty()) return 1;

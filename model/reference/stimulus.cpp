@@ -606,9 +606,9 @@ int main(int argc, char** argv) {
     if (action.name == "mach") {
       put_trigger(scenario.commands, long(std::llround(match->released / crossing_ns)));
 
-      // a bunch counter reset whose frame the reset cuts after its third bit
+      // a bunch counter reset whose frame the reset cuts after its second bit
       if (action.inflight) {
-        long start = long(std::floor(match->asserted / crossing_ns)) - 3;
+        long start = long(std::floor(match->asserted / crossing_ns)) - 2;
         for (long crossing = start - 1; crossing < start + 8; ++crossing)
           if (crossing < 0 || (size_t(crossing) < scenario.commands.broadcast.size() &&
                                !scenario.commands.broadcast[size_t(crossing)])) {

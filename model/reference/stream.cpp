@@ -1,6 +1,7 @@
 #include "stream.hpp"
 
 #include <algorithm>
+#include <cmath>
 #include <cstring>
 
 namespace reference {
@@ -43,11 +44,34 @@ bool affects_link(const Window& window, int link) {
   return window.kind == "flush" || window.kind == "sys";
 }
 
-StreamPlan plan_machine(const std::vector<HostAction>& actions) {
+StreamPlan plan_machine(const std::vector<HostAction>& actions, const std::vector<ObservedReset>& observed,
+                        const std::vector<int>& matched) {
   StreamPlan plan;
-  for (const auto& action : actions) {
+  for (size_t index = 0; index < actions.size(); ++index) {
+    const HostAction& action = actions[index];
     double due = double(action.crossing) * crossing_ns;
     Window window;
+
+    // A reset the testbench saw ignores the crossings from the one whose bits the first edge after its rise
+    // would take to the one before its release edge. A rise on an edge may or may not take the crossing before.
+    if (action.kind == "reset" && action.name == "mach" && index < matched.size() && matched[index] >= 0) {
+      const ObservedReset& seen = observed[size_t(matched[index])];
+      window = span("mach", seen.asserted, seen.asserted, seen.released - seen.asserted, seen.released - seen.asserted,
+                    "mach reset at crossing " + std::to_string(action.crossing));
+      window.observed = matched[index];
+      plan.windows.push_back(window);
+      MachineReset reset;
+      double rise = seen.asserted / crossing_ns;
+      reset.start_high = int64_t(std::floor(rise));
+      reset.start_low = rise == std::floor(rise) ? reset.start_high - 1 : reset.start_high;
+      int64_t release = std::llround(seen.released / crossing_ns);
+      reset.end_low = release;
+      reset.end_high = release - 1;
+      reset.writes_from = seen.trigger_ready < 0.0 ? release
+                                                   : int64_t(std::ceil(seen.trigger_ready / crossing_ns - 1e-6)) - 2;
+      plan.machine.push_back(reset);
+      continue;
+    }
     if (action.kind == "stop") {
       double restart = double(action.crossing + action.length) * crossing_ns;
       window = span("mach", due + stop_detect_low, due + stop_detect_high, 0.0, 0.0, "machine clock stop");
@@ -72,7 +96,7 @@ StreamPlan plan_machine(const std::vector<HostAction>& actions) {
 }
 
 void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& decoder, const Registers& registers,
-                  StreamPlan& plan) {
+                  StreamPlan& plan, const std::vector<ObservedReset>& observed, const std::vector<int>& matched) {
   std::vector<Window> flushes;
 
   // resync broadcasts that the decoder took
@@ -87,11 +111,25 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
                            "resync broadcast at crossing " + std::to_string(broadcast.crossing)));
   }
 
-  for (const auto& action : actions) {
+  for (size_t index = 0; index < actions.size(); ++index) {
+    const HostAction& action = actions[index];
     double due = double(action.crossing) * crossing_ns;
     std::string origin = action.kind + " " + action.name + " at crossing " + std::to_string(action.crossing);
     if (action.kind == "reset") {
       if (action.name == "mach") continue;
+
+      // A sclk or trk reset that the testbench saw reaches the input fifos within two trk cycles of its rise,
+      // and their write port takes words within 8 trk cycles of its release.
+      bool link_side = action.name == "sclk_l" || action.name == "sclk_r" || action.name == "trk_l" || action.name == "trk_r";
+      if (link_side && index < matched.size() && matched[index] >= 0) {
+        const ObservedReset& seen = observed[size_t(matched[index])];
+        Window window = span(action.name, seen.asserted, seen.asserted + 40.0, 0.0, 0.0, origin);
+        window.end_low = seen.released + 160.0;
+        window.end_high = seen.released + 160.0;
+        window.observed = matched[index];
+        plan.windows.push_back(window);
+        continue;
+      }
       bool after_reply = action.name == "sys" || action.name == "eth" || action.name == "rx";
       double low = due + write_low + (after_reply ? reply_low : 0.0);
       double high = due + write_high + (after_reply ? reply_high : 0.0);

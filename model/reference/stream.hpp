@@ -17,6 +17,8 @@ struct Window {
   double end_low = 0.0;
   double end_high = 0.0;
   std::string origin;
+  // the testbench saw this reset, so its span is exact
+  int observed = -1;
 
   bool certainly_inside(double time) const { return time >= start_high && time < end_low; }
   bool touches(double time) const { return time >= start_low && time < end_high; }
@@ -28,9 +30,10 @@ struct StreamPlan {
   std::vector<std::string> problems;
 };
 
-StreamPlan plan_machine(const std::vector<HostAction>& actions);
+StreamPlan plan_machine(const std::vector<HostAction>& actions, const std::vector<ObservedReset>& observed = {},
+                        const std::vector<int>& matched = {});
 void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& decoder, const Registers& registers,
-                  StreamPlan& plan);
+                  StreamPlan& plan, const std::vector<ObservedReset>& observed = {}, const std::vector<int>& matched = {});
 
 bool affects_link(const Window& window, int link);
 

@@ -9,6 +9,7 @@ void TriggerDecoder::run(const CommandBits& commands, const std::vector<MachineR
   uint32_t frame = 0;
   bool bunch_known = true;
   size_t next = 0;
+  int64_t writes_from = -1;
 
   for (size_t crossing = 0; crossing < commands.accept.size(); ++crossing) {
     int64_t now = int64_t(crossing);
@@ -20,6 +21,7 @@ void TriggerDecoder::run(const CommandBits& commands, const std::vector<MachineR
       bunch = 0;
       position = -1;
       bunch_known = false;
+      writes_from = resets[next].writes_from;
       ++next;
     }
     if (next < resets.size() && now >= resets[next].start_low) {
@@ -29,7 +31,11 @@ void TriggerDecoder::run(const CommandBits& commands, const std::vector<MachineR
       continue;
     }
 
-    if (commands.accept[crossing]) {
+    // the trigger fifo takes no write until its reset handshake is over, and the event counter still counts
+    if (commands.accept[crossing] && now < writes_from) {
+      event = (event + 1) & 0xffffff;
+      ++refused_after_reset;
+    } else if (commands.accept[crossing]) {
       event = (event + 1) & 0xffffff;
       if (!bunch_known)
         problems.push_back("trigger at crossing " + std::to_string(crossing) +

@@ -26,6 +26,8 @@ struct MachineReset {
   int64_t start_high = 0;
   int64_t end_low = 0;
   int64_t end_high = 0;
+  // first crossing after the reset whose trigger the trigger FIFO takes, when the testbench saw it
+  int64_t writes_from = -1;
 };
 
 struct TriggerDecoder {
@@ -35,6 +37,7 @@ struct TriggerDecoder {
   std::vector<BroadcastRecord> broadcasts;
   std::vector<std::string> problems;
   uint64_t bad_commands = 0;
+  uint64_t refused_after_reset = 0;
 };
 
 }

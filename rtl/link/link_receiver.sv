@@ -34,6 +34,28 @@ module link_receiver (
     end
   end
 
+  // The sample fifo takes only the first four cycles of a sample or track
+  // reset, so its reset handshake is over before the domain is released and
+  // the samples of the first cycle after the release reach the receiver. Each
+  // gate output changes with one input at a time, so it cannot glitch.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] sample_reset_seen = '0;
+  logic [3:0] track_reset_seen = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       fifo_write_reset, fifo_read_reset;
+
+  // the reset is released on sclk, so it may be sampled there as well
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge sample_clock)
+    sample_reset_seen <= {sample_reset_seen[2:0], sample_reset};
+  // verilator lint_on SYNCASYNCNET
+
+  always_ff @(posedge track_clock)
+    track_reset_seen <= {track_reset_seen[2:0], track_reset};
+
+  assign fifo_write_reset = sample_reset && !sample_reset_seen[3];
+  assign fifo_read_reset  = track_reset && !track_reset_seen[3];
+
   // Both clocks come from one PLL, so the level stays constant once the
   // pointers are seen. Words before the read side is ready are dropped.
   // verilator lint_off UNUSEDSIGNAL
@@ -45,14 +67,14 @@ module link_receiver (
 
   async_fifo #(.WIDTH(8), .ADDR_BITS(4)) sample_fifo (
     .write_clock  (sample_clock),
-    .write_reset  (sample_reset),
+    .write_reset  (fifo_write_reset),
     .write_ready  (write_ready),
     .write_enable (second_half),
     .write_data   ({sample_word, older_word}),
     .write_full   (write_full),
     .write_count  (write_count),
     .read_clock   (track_clock),
-    .read_reset   (track_reset),
+    .read_reset   (fifo_read_reset),
     .read_ready   (read_ready),
     .read_enable  (read_valid),
     .read_data    (read_data),

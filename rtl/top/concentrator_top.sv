@@ -103,7 +103,6 @@ module concentrator_top
     .link_samples        (link_samples),
     .trigger_in          (trigger_in),
     .machine_clock       (machine_clock),
-    .machine_reset       (machine_reset),
     .command_bits        (command_bits)
   );
 

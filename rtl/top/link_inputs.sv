@@ -11,7 +11,6 @@ module link_inputs (
 
   input  logic         trigger_in,
   input  logic         machine_clock,
-  input  logic         machine_reset,
   output logic [1:0]   command_bits
 );
 
@@ -32,9 +31,11 @@ module link_inputs (
     );
   end
 
-  // Q0 is taken on the rising edge of the machine clock, the first half of the crossing
+  // Q0 is taken on the rising edge of the machine clock, the first half of the crossing.
+  // The cell takes no reset. A mach reset would hold it at the edge of the release, which loses the trigger
+  // of that crossing and shows the decoder a broadcast start bit in its first cycle.
   IDDRX1F trigger_gearbox (
-    .D(trigger_in), .SCLK(machine_clock), .RST(machine_reset),
+    .D(trigger_in), .SCLK(machine_clock), .RST(1'b0),
     .Q0(command_bits[0]), .Q1(command_bits[1])
   );
 
