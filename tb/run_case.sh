@@ -70,11 +70,11 @@ fi
 # the first pass saw the resets that the stimulus was placed on
 observed=""
 [ -f "$work/first_pass/resets.txt" ] && observed="--resets $work/first_pass/resets.txt"
-# The first pass's later cuts and restarts follow the unplaced stimulus, so only the checked run's own
-# resets.txt decides such a case.
+# A reset in flight is predicted from the cuts and restarts of the checked run's own resets.txt, which the
+# first pass gives only up to its first placed transfer, so such a case is decided after the simulation.
 if ! "$bin/reference" --input "$stimulus" --output "$stimulus" $observed > "$work/reference.log" 2>&1; then
-  [ -n "$observed" ] || verdict "failed, reference model"
-  echo "run_case: the prediction from the first pass has problems, the checked run decides"
+  grep -q ' reset [a-z_]* .*inflight' "$stimulus/actions.txt" || verdict "failed, reference model"
+  echo "run_case: the prediction before the simulation has problems, the checked run decides"
 fi
 # the device emulator stands in for the design only while the testbench itself is tested
 if [ -n "${TB_EMULATOR:-}" ]; then
