@@ -126,7 +126,7 @@ void settle_overlaps(const Builder& trial, const std::vector<ObservedFragment>* 
 }
 
 int main(int argc, char** argv) {
-  std::string input, output, observe, bench, readback;
+  std::string input, output, observe, bench, readback, resets_path;
   Timing timing;
   for (int k = 1; k < argc; ++k) {
     std::string argument = argv[k];
@@ -139,6 +139,7 @@ int main(int argc, char** argv) {
     else if (argument == "--observe") observe = value();
     else if (argument == "--bench") bench = value();
     else if (argument == "--spy") readback = value();
+    else if (argument == "--resets") resets_path = value();
     else if (argument == "--link-latency") {
       std::istringstream range(value());
       char dash;
@@ -148,7 +149,7 @@ int main(int argc, char** argv) {
   }
   if (input.empty() || output.empty())
     fail("usage: reference --input DIR --output DIR [--observe LOG] [--bench PLUSARGS] [--spy READBACK] "
-         "[--link-latency MIN-MAX] [--drain WORDS]");
+         "[--resets OBSERVED_RESETS] [--link-latency MIN-MAX] [--drain WORDS]");
 
   Registers registers = read_host_actions(input + "/host.txt");
   double reply_wait = 0.0;
@@ -167,14 +168,17 @@ int main(int argc, char** argv) {
   }
   CommandBits commands = read_commands(input + "/trigger.txt");
   std::vector<HostAction> actions = read_stream_actions(input + "/actions.txt");
-  StreamPlan plan = plan_machine(actions);
+  std::vector<ObservedReset> observed_resets;
+  if (!resets_path.empty()) observed_resets = read_observed_resets(resets_path);
+  std::vector<int> observed_match = match_observed_resets(actions, observed_resets);
+  StreamPlan plan = plan_machine(actions, observed_resets, observed_match);
   plan.reply_wait = reply_wait;
   for (const auto& action : actions)
     if (action.kind == "stall")
       timing.drain_stops.push_back({double(action.crossing) * crossing_ns, double(action.crossing + action.length) * crossing_ns});
   TriggerDecoder decoder;
   decoder.run(commands, plan.machine);
-  plan_windows(actions, decoder, registers, plan);
+  plan_windows(actions, decoder, registers, plan, observed_resets, observed_match);
   Spy spy(actions, plan.windows);
   for (const auto& stop : spy.drain_stops()) timing.drain_stops.push_back(stop);
 
@@ -204,6 +208,8 @@ int main(int argc, char** argv) {
       builder_windows.push_back(window);
 
   // links
+  int64_t frames_cut = 0;
+  int64_t longest_cut = 0;
   std::vector<std::vector<LinkEvent>> events(links);
   Counters counters[links];
   for (int link = 0; link < links; ++link) {
@@ -236,6 +242,34 @@ int main(int argc, char** argv) {
           break;
         }
       if (window.kind != "sclk_l" && window.kind != "sclk_r") checker.windows.push_back(closed);
+
+      // A reset the testbench saw cuts the receiver after the frames the checker had taken, and it restarts at
+      // the first sample it took, no earlier than the release of a sclk reset, whose first word holds idle
+      // samples in its older half. A sclk reset leaves the checker running, so it sees the lock fall.
+      if (window.observed >= 0) {
+        const ObservedReset& seen = observed_resets[size_t(window.observed)];
+        bool sample_domain = window.kind == "sclk_l" || window.kind == "sclk_r";
+        if (!seen.cut.count(link) || !seen.restart.count(link) || seen.restart.at(link) < 0) {
+          problems.push_back("the " + window.origin + " has no cut or restart of link " + std::to_string(link));
+          continue;
+        }
+        ReceiverCut cut;
+        cut.frames = seen.cut.at(link);
+        cut.asserted = int64_t(std::floor(seen.asserted / sample_ns));
+        cut.restart = seen.restart.at(link);
+
+        // the restart lies where the specification puts it for the clock phases of the testbench
+        int64_t release = std::llround(seen.released / sample_ns);
+        int64_t offset = sample_domain ? -4 : -20;
+        if (cut.restart != release + offset)
+          problems.push_back("the receiver of link " + std::to_string(link) + " restarts " +
+                             std::to_string(cut.restart - release) + " samples from the release of the " + window.origin +
+                             ", not " + std::to_string(offset));
+        if (sample_domain) cut.restart = std::max(cut.restart, release);
+        cut.checker_sees_unlock = sample_domain;
+        receiver.cuts.push_back(cut);
+        continue;
+      }
       if (window.kind == "trk_l" || window.kind == "trk_r") receiver.resets.push_back(int64_t(window.end_high / sample_ns));
 
       // the receiver side of a sclk or trk reset is modelled on an idle line only
@@ -249,6 +283,9 @@ int main(int argc, char** argv) {
         }
     }
     receiver.run(samples);
+    for (const auto& problem : receiver.problems) problems.push_back("link " + std::to_string(link) + ": " + problem);
+    frames_cut += receiver.frames_cut;
+    longest_cut = std::max(longest_cut, receiver.longest_cut);
     checker.run(receiver.outputs);
     for (const auto& problem : checker.problems) problems.push_back(problem);
     char name[32];
@@ -435,7 +472,7 @@ int main(int argc, char** argv) {
   uint64_t ignored_high = (repeats ? 2 * losses + timer + repeats : 0) + 4 * resets;
 
   counter_file << "global triggers " << decoder.entries.size() - refused << "\n"
-               << "global triggers_lost " << refused << "\n"
+               << "global triggers_lost " << refused + decoder.refused_after_reset << "\n"
                << "global command_errors " << decoder.bad_commands << "\n"
                << "global fragments " << span(builder.fragments.size() - sys_lost, builder.fragments.size() - sys_lost + uncertain_fragments) << "\n"
                << "global frames_bad " << span(bad_frames, bad_frames + resets) << "\n"
@@ -493,6 +530,9 @@ int main(int argc, char** argv) {
             << resolved << " decisions observed, " << unresolved << " decisions unresolved\n";
   if (slow_full)
     std::cout << "note: " << slow_full << " events meet a full input fifo in the slow corner only\n";
+  if (frames_cut)
+    std::cout << "note: " << frames_cut << " frames decided before a link reset never reached the checker, the earliest "
+              << longest_cut << " samples before the reset\n";
   for (size_t k = 0; k < problems.size() && k < 10; ++k) std::cout << "problem: " << problems[k] << "\n";
   if (problems.size() > 10) std::cout << "problem: " << problems.size() - 10 << " more\n";
   if (!problems.empty()) return 1;

@@ -50,6 +50,8 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_SDRAM` | `dut.sdram` | `sdram_clock`, `bus_state`, `spy_request`, `spy_grant`, `access_request`, `access_write`, `access_grant`, `read_valid`, `read_for_playback`, `read_index`, `command_valid`, `command_head` |
 | `TB_PORTS` | `dut` | `system_clock`, `register_request` |
 | `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count` |
+| `TB_CLOCKS` (in flight) | `dut.clock_generation` | `track_clock_left`, `track_clock_right` |
+| `TB_PORTS` (in flight) | `dut` | `links[N].receiver.tracker.hunting`, `links[N].check.state`, `links[N].receiver.write_ready`, `links[N].receiver.receiver_reset`, `commands.position`, `trigger_write`, `trigger_write_count` |
 
 With `TB_DEFINES=-DTB_NO_PROBES`, for a netlist without these names, the edge clock comes from a copy of the side PLL on `osc_25m` inside the testbench, both sampling checks and the throttle timing check are off, and the read after a reset is sent 20 us after the reset write instead of at its end.
 
@@ -86,6 +88,34 @@ The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot plac
 
 The reset write carries the spy and playback enables as the last CONTROL write of the stream left them, so that a reset alone does not clear them.
 
+## Resets in flight and the first cycle
+
+Every reset of one domain that rises after t0 is written to `resets.txt` in the output directory, whether a reset action or a machine clock stop caused it. Times are in ns from t0. The release is the edge of the domain's clock at which its reset synchronizer output falls, so the domain's flops first see the reset low at the next edge, and the first cycle of the domain is the one that starts at the release.
+
+| Line | Written |
+|---|---|
+| `reset DOMAIN ASSERT RELEASE` | at the release |
+| `inflight DOMAIN ITEM COUNT` | after its reset line, one per item, from the state at the last edge of the domain before the reset rose |
+| `cut DOMAIN LINK FRAMES` | sclk and trk, after the reset line, the frames each receiver of the side had handed to its checker when the reset rose |
+| `first DOMAIN WHAT TIME` | after the first cycle, when a transfer was presented in it, with the time of its first sample or crossing |
+| `restart DOMAIN LINK SAMPLE` | sclk and trk, the number of the first sample that each receiver of the side takes after the reset |
+| `ready mach TIME` | the first mach edge after the release at which the trigger FIFO takes a write |
+
+The items are these:
+
+| Domain | Items | A reset marked `inflight` must find |
+|---|---|---|
+| sclk_l, sclk_r | `frames_mid_receive`, links of the side whose receiver is tracking a frame | more than 8 |
+| trk_l, trk_r | `frames_mid_receive`, and `events_open`, links of the side whose checker holds an open or closing event | more than 8 of each |
+| mach | `triggers_pending`, entries in the trigger FIFO as the write side counts them with the one being written, and `command_mid_frame`, 1 while the decoder is inside a broadcast frame | at least one of each |
+| sys, eth, rx, sdr | the items of the next section, each written with a count of 1 when present | at least one item |
+
+A scenario line `reset DOMAIN inflight first` marks the reset action. A reset marked `inflight` that finds less is a testbench error. A reset marked `first` must have a transfer in its first cycle, or the bench reports an error. For sclk and trk that is a start bit whose first low sample, after at least five high samples, is one of the samples that the edge clock takes in that cycle (four for sclk, eight for trk, from the release on). The check counts the links of the side that show one and writes the count as `start_bit:N`. For mach it is a trigger accept in the crossing that starts at the release, which the IDDRX1F takes at the release edge.
+
+These transfers come from the stimulus, which needs the release to place them. When `actions.txt` has such a reset, `tb/run_case.sh` first runs the simulation with `+first_pass`, which stops after the last such release. `stimulus --resets` then reads that run's `resets.txt` and builds the stimulus again with the transfers in place. On each link of the side the first frame due at or after the reset's rise starts at the release instead, with its start bit edge half a sample before the sample taken at the release, and later frames move with it. For mach a trigger is put into the crossing that starts at the release, and a reset marked `inflight` also gets a bunch counter reset whose start bit is two crossings before the crossing in which the reset rises, so that the reset cuts the frame. The stimulus changes only from the rise of each such reset on, apart from the cut broadcast frame, so every pass resets at the same instants up to that reset. A placed transfer can still change the host's traffic and move a later reset, so the first pass is repeated on the placed stimulus, up to four times, until every release it sees is the one the stimulus was placed on. The first-cycle check of the checked run fails the case if a release has moved all the same.
+
+The restart sample is found by queueing, for every link of the side, the number of the oldest sample of each word that enters the sample FIFO after the reset rose (the edge clock took it 30 ns before the sclk edge that writes the word) and taking the word that the receiver takes first once out of reset. The bench also prints when the sample FIFO of the first link of the side takes words again and when its receiver leaves reset. The reference model reads these lines with `--resets` (model/reference/README.md).
+
 A machine clock stop holds `machine_clock_in` low for its crossings while the stream goes on. `tts_out_of_sync` must be high 1 us after the last edge and stay high until the clock is back and both an event counter reset and a resync write have been sent after it.
 
 A stall keeps the host from sending any acknowledgement, even for a duplicate, between its two times.
@@ -94,26 +124,26 @@ A spy readback first polls STATUS every 10 us until SPY_RUNNING is clear and SDR
 
 ## Resets of sys, eth, rx and sdr
 
-For these four domains the bench takes the release from the design's own reset synchronizer outputs and places a transfer in the first cycle after it. The release edge is the first rising edge of the domain's clock at which the synchronizer output is low, so that the domain's registers act on it.
+For these four domains the bench places the transfer of the first cycle itself. It takes the release from these synchronizer outputs:
 
-| Domain | Reset probe | Clock of the release edge |
+| Domain | Reset probe | Clock |
 |---|---|---|
 | sys | `TB_CLOCKS.system_reset` | `TB_PORTS.system_clock` |
 | eth | `TB_NETWORK.receive_reset`, the receive side that an eth reset resets | `rgmii_rxc` |
 | rx | `TB_NETWORK.receive_reset` | `rgmii_rxc` |
 | sdr | `TB_CLOCKS.sdram_reset` | `TB_SDRAM.sdram_clock` |
 
-The assertion time is the osc edge at which the reset rose. The request of a domain reset falls 65 osc cycles after that edge, 2.56 us after the reset rose, and the three-stage synchronizer of the domain lets its registers see the reset low at the fourth edge of its clock after that. For eth the receive side's synchronizer then follows `ethernet_reset` in the same way. The bench predicts the release edge from these rules, and every run prints the prediction beside the edge seen.
+The request of a domain reset falls 65 osc cycles after the osc edge that raised it, 2.56 us after the reset rose, and the domain's three-stage synchronizer output falls at the third edge of its clock after that. For eth the receive side's synchronizer follows `ethernet_reset` in the same way. The bench predicts the release from these rules, so that the frame can leave the PHY in time, and every run prints the prediction beside the edge at which the registers first see the reset low.
 
-A transfer is presented in the first cycle as follows:
+A transfer is presented in the first cycle when:
 
 | Domain | Transfer | Presented in the first cycle when |
 |---|---|---|
-| sys | STATUS read | the eth side of the request FIFO starts to stage it (`stage_start`) at the first eth edge at or after the release edge of sys. The sys port of that FIFO is ready only up to 8 sys cycles later, so the request is held on the eth side and must then be served |
-| eth, rx | STATUS read | at the release edge the receive MAC's input (`receive_valid`, `receive_byte`) holds the first preamble byte of the request, and it held no byte at the edge before |
-| sdr | aperture block read | at the release edge of sdr the SDRAM unit's register port holds the host's aperture read (`bus_state` is BUS_READ). The read is the last operation of the request that writes the reset bit, so it reaches the unit before the reset starts and waits through it |
+| sys | STATUS read | the eth side of the request FIFO starts to stage it (`stage_start`) at an eth edge inside the first sys cycle, after the release and no later than the sys edge that ends the cycle. The sys port of that FIFO is ready only up to 8 sys cycles later, so the request is held on the eth side and must then be served |
+| eth, rx | STATUS read | the receive MAC's input (`receive_valid`, `receive_byte`) holds the first preamble byte of the request during the first cycle of the receive side, and held no byte in the cycle before. For eth that cycle starts one synchronizer delay after the release of eth |
+| sdr | aperture block read | the SDRAM unit's register port holds the host's aperture read (`bus_state` is BUS_READ) during the first sdr cycle. The read is the last operation of the request that writes the reset bit, so it reaches the unit before the reset starts and waits through it |
 
-The STATUS read leaves the PHY one latency before its edge: for eth and rx the latency from the start of a frame on the pins to its first byte at the receive MAC, and for sys the latency to `stage_start`, both measured on the ID read. The other acknowledgements and requests of the host wait while a frame is placed. With `+first_cycle` a reset whose transfer missed its cycle is a testbench error.
+The STATUS read leaves the PHY one latency before the end of its cycle: for eth and rx the latency from the start of a frame on the pins to its first byte at the receive MAC, and for sys the latency to `stage_start`, both measured on the ID read. The other acknowledgements and requests of the host wait while a frame is placed. The transfer is placed for every reset of these domains, and checked for a reset marked `first`.
 
 At every edge of its domain the bench also takes the work in flight, so that the reset finds the state of the last cycle before it:
 
@@ -128,16 +158,16 @@ At every edge of its domain the bench also takes the work in flight, so that the
 | `spy_burst` | sdr | a spy burst is requested or was granted within the last 12 sdr cycles |
 | `aperture_burst` | sdr | an aperture fetch is waiting at the sdr side of the command FIFO, is requested, or is reading, up to its last word |
 
-The bench makes some of this work itself when the case asks for work in flight (`+inflight_resets`):
+For a reset marked `inflight` the bench makes some of this work itself:
 
 | Domain | Work made by the bench |
 |---|---|
 | rx | a request of 20 reads leaves the PHY 500 ns after the reply to the reset write starts on the transmit MAC. The reset starts about 0.8 us after that reply starts, so the request is half received, and its header arrives too late to hold the reset back |
 | eth | when no datagram is waiting, a request with two block reads of 128 words goes 2 us before the reset write. The register bridge executes the reset write after both block reads, so the second block read reply is ready when the reply to the reset write leaves, follows it on the wire and meets the reset. The case must keep data datagrams away, because they go before block read replies |
-| sdr | the reset request writes SDRAM_ADDRESS (from `+aperture_from`, then following on), writes the reset bit and makes a block read of 64 words, so the reset meets the fetch that the address write starts. During a capture the request is sent when the builder starts to copy a link, so the reset also meets the spy writes. The 64 words must equal the SDRAM model's words |
+| sdr | the reset request writes SDRAM_ADDRESS (from `+aperture_from`, then following on), writes the reset bit and makes a block read of 64 words, so the reset meets the fetch that the address write starts. During a capture the request is sent when the builder starts to copy a link, so the reset also meets the spy writes. The 64 words must equal the SDRAM model's words. The sdr reset request has this form for every sdr reset |
 | sys | none, the scenario keeps the builder and the sender busy |
 
-With `+inflight_resets` a reset of these domains that met nothing in flight is a testbench error, and `+inflight_items=A,B` requires every item named to have been met by at least one reset of the run. The run prints one line per reset `reset DOMAIN ASSERT_NS RELEASE_NS`, `inflight DOMAIN ITEM...` and `first DOMAIN TRANSFER TIME_NS`, with times from t0.
+`+inflight_items=A,B` requires every item named to have been met by at least one reset of the run.
 
 A sys or eth reset can cut the frame on the wire or spoil the FCS of the data frames that the sender still sends. From the reset write until 20 us after the read in the first cycle, the host counts a frame with a bad FCS, with fewer than 64 bytes or with a transmit fault as cut by the reset instead of reporting it, and it accepts an IPv4 identification that skips one number for each such frame.
 
@@ -191,8 +221,6 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 | `+bad_requests=N` | 0 | register requests with a 12-byte payload sent after the resync |
 | `+wait_phy_reset` | | send nothing before `phy_reset_n` is high |
 | `+no_probes` | | no gearbox and command bit checks |
-| `+inflight_resets` | | every sys, eth, rx and sdr reset must meet work in flight, and the bench makes some of it |
-| `+first_cycle` | | every sys, eth, rx and sdr reset must have its transfer in the first cycle after the release |
 | `+inflight_items=LIST` | | each item of the comma-separated list must be met by at least one reset |
 | `+aperture_from=A` | 0 | hexadecimal SDRAM word address of the first aperture read made with an sdr reset |
 | `+placement_shift_ns=T` | 0 | moves the STATUS read after a reset by T, to see the first-cycle check fail |
