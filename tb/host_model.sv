@@ -48,6 +48,9 @@ module host_model (
   // the testbench keeps the line free while it places a frame on a chosen edge
   bit  hold_messages = 1'b0;
 
+  // a request whose block read replies a reset may cut is done with its register reply
+  bit  blocks_optional = 1'b0;
+
   // timed read
   int          timed_tag = -1;
   logic [15:0] timed_address;
@@ -669,11 +672,11 @@ module host_model (
       end
       end_datagram();
       waited = 0.0;
-      while (!(reply_seen && blocks_seen == blocks_expected) && waited < request_timeout) begin
+      while (!(reply_seen && (blocks_seen == blocks_expected || blocks_optional)) && waited < request_timeout) begin
         #100;
         waited += 100.0;
       end
-      done = reply_seen && blocks_seen == blocks_expected;
+      done = reply_seen && (blocks_seen == blocks_expected || blocks_optional);
       if (!done) $display("host: request %0d got no complete reply at %0.3f us", pending_tag, $realtime / 1000.0);
     end
     if (!done && attempts == 4) error("register request failed four times");
@@ -697,7 +700,7 @@ module host_model (
       return;
     end
     if (tag != pending_tag || reply_seen) begin
-      $display("host: register reply with tag %0d is not awaited", tag);
+      $display("host: register reply with tag %0d is not awaited at %0.3f us", tag, $realtime / 1000.0);
       return;
     end
     if (count != 8 * operation_count) begin
@@ -731,7 +734,7 @@ module host_model (
     block_replies++;
     if (phy.frame[DATAGRAM+1] != 8'd0 || get32(DATAGRAM + 4) != 32'd0) error("block read reply flags or number are not zero");
     if (tag != pending_tag) begin
-      $display("host: block read reply with tag %0d is not awaited", tag);
+      $display("host: block read reply with tag %0d is not awaited at %0.3f us", tag, $realtime / 1000.0);
       return;
     end
 
@@ -786,6 +789,8 @@ module host_model (
     end
     end_datagram();
   endtask
+
+
 
   // a request that must not be repeated, such as one with a reset write, is sent once
   task automatic transact_once(output bit done);

@@ -985,12 +985,19 @@ module tb_top;
 `endif
   endtask
 
-  // The register bridge executes the reset write only after the two block reads of the request before it, so
-  // the second block read reply is ready with the reply to the reset write, follows it on the wire and meets the
-  // reset. No data datagram may be waiting, because data goes before block read replies.
-  task automatic replies_in_flight();
-    host.send_unawaited(OPERATION_BLOCK, 8'd127, 16'h1000, 2);
-    #2000;
+  // The reset write request ends with block reads of 256 and 32 words. The second block read reply and the register
+  // reply are ready while the first block read reply is on the wire, so the register reply goes next, and the second
+  // block read reply follows it and meets the reset. No data datagram may be waiting, because data goes before block
+  // read replies.
+  task automatic reset_with_replies(input string domain, output bit done);
+    wait (!host.busy);
+    host.clear_operations();
+    host.add_operation(OPERATION_WRITE, 8'd0, 16'h0002, (32'd1 << domain_bit(domain)) | control_held);
+    host.add_operation(OPERATION_BLOCK, 8'd255, 16'h1000, 32'd0);
+    host.add_operation(OPERATION_BLOCK, 8'd31, 16'h1100, 32'd0);
+    host.blocks_optional = 1'b1;
+    host.transact_once(done);
+    host.blocks_optional = 1'b0;
   endtask
 
   // The sdr reset write carries an aperture read of the capture, which waits through the reset and is answered
@@ -1063,6 +1070,7 @@ module tb_top;
     string       items;
     string       first;
     bit          inflight_wanted;
+    bit          replies;
     logic [31:0] status;
 
     inflight_wanted = want_inflight.exists(domain) && want_inflight[domain];
@@ -1072,14 +1080,17 @@ module tb_top;
       host.spoil_from = $realtime;
       host.spoil_until = 1.0e15;
     end
+    replies = 1'b0;
 `ifndef TB_NO_PROBES
-    if (domain == "eth" && inflight_wanted && !datagrams_waiting_now && !handoff_now) replies_in_flight();
+    replies = domain == "eth" && inflight_wanted && !datagrams_waiting_now && !handoff_now;
 `endif
     fork
       begin
         if (domain == "sdr") sdr_reset_request(done);
+        else if (replies) reset_with_replies(domain, done);
         else host.write_once(16'h0002, (32'd1 << domain_bit(domain)) | control_held, done);
         if (!done) error($sformatf("the reset write of %s got no reply", domain));
+        else $display("tb: reply to the %s reset write at %0.3f us", domain, $realtime / 1000.0);
       end
       begin
         if (domain == "rx" && inflight_wanted) request_in_flight();

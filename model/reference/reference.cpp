@@ -246,7 +246,8 @@ int main(int argc, char** argv) {
       // A reset the testbench saw cuts the receiver after the frames the checker had taken, and it restarts at
       // the first sample it took, no earlier than the release of a sclk reset, whose first word holds idle
       // samples in its older half. A sclk reset leaves the checker running, so it sees the lock fall.
-      if (window.observed >= 0) {
+      bool link_side = window.kind == "sclk_l" || window.kind == "sclk_r" || window.kind == "trk_l" || window.kind == "trk_r";
+      if (window.observed >= 0 && link_side) {
         const ObservedReset& seen = observed_resets[size_t(window.observed)];
         bool sample_domain = window.kind == "sclk_l" || window.kind == "sclk_r";
         if (!seen.cut.count(link) || !seen.restart.count(link) || seen.restart.at(link) < 0) {

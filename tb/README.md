@@ -163,7 +163,7 @@ For a reset marked `inflight` the bench makes some of this work itself:
 | Domain | Work made by the bench |
 |---|---|
 | rx | a request of 20 reads leaves the PHY 500 ns after the reply to the reset write starts on the transmit MAC. The reset starts about 0.8 us after that reply starts, so the request is half received, and its header arrives too late to hold the reset back |
-| eth | when no datagram is waiting, a request with two block reads of 128 words goes 2 us before the reset write. The register bridge executes the reset write after both block reads, so the second block read reply is ready when the reply to the reset write leaves, follows it on the wire and meets the reset. The case must keep data datagrams away, because they go before block read replies |
+| eth | when no datagram is waiting, the reset write request ends with block reads of 256 and 32 words, whose replies need not arrive. The register reply and the second block read reply are ready while the first block read reply (8.6 us) is on the wire, so the register reply goes next, and the second block read reply follows it and meets the reset. The case must keep data datagrams away, because they go before block read replies |
 | sdr | the reset request writes SDRAM_ADDRESS (from `+aperture_from`, then following on), writes the reset bit and makes a block read of 64 words, so the reset meets the fetch that the address write starts. During a capture the request is sent when the builder starts to copy a link, so the reset also meets the spy writes. The 64 words must equal the SDRAM model's words. The sdr reset request has this form for every sdr reset |
 | sys | none, the scenario keeps the builder and the sender busy |
 
