@@ -466,3 +466,62 @@ After commit 0e431ac registered the fragment buffer's read data once more,
 `make unit-builder`, `make -f tests/tb.mk tb-smoke`, `tb-short` and
 `tb-case CASE=dr5_large` were run on it and passed. The other cases were not
 rerun on that commit.
+
+## Resets of sys, eth, rx and sdr in flight, on commit 29cb724
+
+Each case resets its domain three times with the scenario flags `inflight
+first`, and the bench records what each reset met and what the first cycle
+after its release carried (tb/README.md). The sys and eth cases are
+predicted with the outcome that the log shows for the fragments each reset
+may meet (model/reference/README.md).
+
+| Case | In flight at the three resets | First cycle | Datagrams | Simulated | Wall time | Result |
+|---|---|---|---|---|---|---|
+| reset_sys_inflight | link_copy, datagram_handoff, datagrams_waiting at each | register_request at each | 96 | 1.66 ms | 114 s | pass |
+| reset_eth_inflight | data_frame_on_wire twice, block_reply_on_wire once | frame_start at each | 72 | 1.51 ms | 104 s | pass |
+| reset_rx_inflight | request_mid_receive at each | frame_start at each | 120 | 1.67 ms | 116 s | pass |
+| reset_sdr_inflight | spy_burst and aperture_burst, then aperture_burst twice | aperture_read at each | 40 | 1.22 ms | 83 s | pass |
+
+The release that the bench predicted from the osc edge of each reset's rise
+was the edge it then saw in all twelve resets, for example
+
+    tb: sys reset from 460.020 us, registers released at 462.647 us (predicted 462.647), in flight: link_copy datagram_handoff datagrams_waiting, first cycle: register_request
+
+What the log showed of the fragments that each reset may meet:
+
+    overlap of the reset sys at crossing 10416: fragments 17 to 47, 9 sent before it, 22 lost, observed
+    overlap of the reset eth at crossing 8416: fragments 13 to 37, 7 sent before it, 14 lost, 4 sent after it, observed
+
+In reset_sys_inflight FRAGMENTS read 146 against a prediction of 96 to 158,
+so 50 of the lost fragments had their trailers written before the reset.
+Each sys reset was followed by three data frames with a spoiled FCS, about
+10 us apart, which the host discarded, and the sequence numbers went on
+without a gap. Each eth reset cut the frame on the wire after 12 to 14
+bytes.
+
+Four faults of the bench and model were found and fixed on the way. The
+model applied a sys reset as soon as the slow corner passed its earliest
+start, so it lost triggers that the design still built, and it counted the
+trigger FIFO occupancy without the triggers that a later sys reset removes
+(occupancy 6 observed against 4 to 5 predicted). The first in-flight probe of
+the sender took `streaming`, which stays set after the last datagram, and
+saw a handoff at a quiet eth reset. A block read placed ahead of the eth
+reset write always left before the reset, because the reply to the reset
+write waits for a frame on the wire, so the block reads now end the reset
+write request itself. No RTL fault showed in these cases, and no RTL file
+was changed.
+
+Checks shown to fail:
+
+| Check | Bad input | Result |
+|---|---|---|
+| first cycle, rx | reset_rx_inflight with `+placement_shift_ns=8` | `nothing was presented to rx in its first cycle` at all three resets |
+| in flight, rx | the same run with `+rx_request_lead_ns=3000` | `met too little in flight` at all three resets and `no reset met request_mid_receive` |
+| items met | reset_sdr_inflight before the sdr reset request waited for a copy | `no reset met spy_burst`, `no reset met aperture_burst` |
+| sys outcome | the log of reset_sys_inflight without datagram 17, inside the first overlap | compare stops at datagram 17 |
+| sys outcome | the same log without datagram 9, before the first overlap | compare stops at datagram 9 |
+| eth outcome | the log of reset_eth_inflight without the second fragment after the first restart | compare stops at the next datagram |
+
+The first-cycle checks of sys, eth and sdr and the comparison of the aperture
+words with the SDRAM model were not seen to fail.
+
