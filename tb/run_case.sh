@@ -47,7 +47,8 @@ limit=${TB_WALL_LIMIT:-3600}
 # first pass of the same stimulus saw, which stops after the last such release. A placed transfer can move the
 # host's traffic and with it a later reset, so the passes are repeated on the placed stimulus until every
 # release stays where the stimulus put its transfer.
-if grep -q ' reset \(sclk_l\|sclk_r\|trk_l\|trk_r\|mach\) .*first' "$stimulus/actions.txt"; then
+placements=$(grep -c ' reset \(sclk_l\|sclk_r\|trk_l\|trk_r\|mach\) .*first' "$stimulus/actions.txt")
+if [ "$placements" -gt 0 ]; then
   mkdir -p "$work/first_pass"
   placed=""
   pass=1
@@ -61,9 +62,12 @@ if grep -q ' reset \(sclk_l\|sclk_r\|trk_l\|trk_r\|mach\) .*first' "$stimulus/ac
     "$bin/stimulus" "$scenario" "$stimulus" --resets "$work/first_pass/resets.txt" > "$work/stimulus.log" 2>&1 \
       || verdict "failed, stimulus generator with the observed releases"
     placed=$releases
+
+    # nothing is placed ahead of a single placed reset, so its release cannot move
+    [ "$placements" -eq 1 ] && break
     pass=$((pass + 1))
   done
-  echo "run_case: releases stable after $pass first passes"
+  echo "run_case: transfers placed after $pass first passes"
   grep '^stimulus: first' "$work/stimulus.log"
 fi
 

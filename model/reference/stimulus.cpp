@@ -707,7 +707,9 @@ int main(int argc, char** argv) {
     for (auto& front_end : front_ends)
       for (double time : front_end.placed_at)
         if (time == entry.second) ++count;
-    std::cout << "stimulus: first transfer after the " << entry.first << " release at " << entry.second << " ns";
+    char at[32];
+    std::snprintf(at, sizeof at, "%.3f", entry.second);
+    std::cout << "stimulus: first transfer after the " << entry.first << " release at " << at << " ns";
     if (entry.first != "mach") std::cout << ", a frame start on " << count << " links";
     std::cout << "\n";
   }

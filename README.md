@@ -116,7 +116,7 @@ Top-level cases run against the reference model (runs/testbench.md):
 | Case | Covers | Datagrams | Simulated | Result |
 |---|---|---|---|---|
 | smoke | all links, clean | 8 | 0.63 ms | pass, in CI |
-| short | errors of every kind, drifting clocks, phase steps, host losses, bad frames, a trk_r reset and a 20 us machine clock stop | 220 | 5.8 ms | pass, in CI |
+| short | errors of every kind, drifting clocks, phase steps, host losses, bad frames, a trk_r reset in flight and a 20 us machine clock stop | 220 | 5.8 ms | SHORT_RESULT |
 | dr1_rejoin, dr1_rejoin_order | DR-1 | 90, 40 | 2.3, 1.3 ms | pass |
 | dr2_cuts, dr2_fifo_full | DR-2 | 60, 19 | 2.9, 1.6 ms | pass |
 | dr3_clock_stop | DR-3 and R2-2: machine clock stopped with 20 triggers pending, register access during the stop, relock, resync and event counter reset, then 1,000 events without an error word | 1,101 | 12.1 ms | pass |
@@ -129,6 +129,10 @@ Top-level cases run against the reference model (runs/testbench.md):
 | resync_wait, resync_copy | R2-3: resync while the builder waits on a link and during a copy, resync cut word | 70, 20 | 1.3, 1.1 ms | pass |
 | reset_sclk_l, reset_sclk_r, reset_trk_l, reset_trk_r | each domain reset alone with a register access after it; every counter exact (DR-7) | 80 each | 2.1 ms each | pass |
 | reset_sys, reset_mach, reset_eth, reset_rx | each domain reset alone, the reset write answered before it takes effect, a register access after it | 80 each | 2.2 ms each | pass |
+| reset_sclk_l_inflight, reset_sclk_r_inflight | each side's sclk reset three times with frames in mid-receive on all 16 links, a start bit in the first sclk cycle after each release, a STATUS read after each | 39 each | 0.98 ms each | pass, fail (known issue 13) |
+| reset_trk_l_inflight, reset_trk_r_inflight | each side's trk reset three times with frames in mid-receive and events open on 13 to 16 links while the builder waits on the other side, a start bit in the first trk cycle after each release | 39 each | 1.3 ms each | pass |
+| reset_trk_l_copy, reset_trk_r_copy | the same while the builder copies the side | 39 each | 0.98 ms each | fail (known issue 14) |
+| reset_mach_inflight | three mach resets, each with 10 triggers queued and a bunch counter reset half received, a trigger in the first mach cycle after each release | 25 | 1.5 ms | pass |
 | spy_ring_full | DR-8: a full ring captured at 100 kHz during resends and register reads, read back word by word | 60 | 2.0 ms | pass |
 | spy_wrap | spy mode 0 wrapping, spy cleared in mid-traffic | 40 | 1.0 ms | pass |
 | spy_readback_rate | DR-9: readback during a 100 kHz run, throttle held in Ready | 200 | 2.5 ms | pass |
@@ -185,15 +189,15 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
    the counters 5,509 (2,500, down from 11,672). The whole design takes
    75,631 logic cells (90 % of the device, run 10) against the 47,600
    estimated. Estimates are neither padded nor cut.
-6. The top-level reset cases place each reset where the reference model can
-   follow it: sys and eth resets between drained fragments, trk and sclk
-   resets between events. A reset that meets a fragment or an event in
-   flight is covered only by the unit benches. The register access after a
-   reset reached the first eth cycle after the release in reset_eth and
-   reset_rx only, and one to three eth cycles later in the sclk, trk, sys
-   and mach cases, because the bench predicts the release without the clock
-   phases (runs/testbench.md). The access in the first cycle is shown in the
-   unit benches.
+6. The sys and eth reset cases place each reset between drained fragments,
+   and a sys or eth reset that meets a fragment in flight is covered only by
+   the unit benches. The sclk, trk and mach resets are made in flight by the
+   `_inflight` cases, with a transfer in the first cycle after each release.
+   The register access after a reset reached the first eth cycle after the
+   release in reset_eth and reset_rx only, and one to three eth cycles later
+   in the other cases, because the bench predicts the release without the
+   clock phases (runs/testbench.md). The access in the first cycle is shown
+   in the unit benches.
 7. Hold: nextpnr reports no hold violation in any run, and the timing check
    fails on one. That nextpnr's ECP5 timing model checks hold on every path
    was not shown, because a design built to violate hold (a capture clock
@@ -220,3 +224,27 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
     aim. Place and route of the full design takes 41 min of it on a machine
     that was also placing the design on four seeds; synthesis takes 11 min
     and the planted-fault chain 11 min beside it.
+13. reset_sclk_r_inflight fails. In the fragment whose copy of link 31
+    ends with the event that an sclk reset cut, the summary word of group 3
+    shows links 24 to 30 blocked but not link 31 (mask 0x7f for 0xff). The
+    builder takes the summary from the read sides' blocked flags on the
+    transition to the summary state (rtl/builder/event_builder.sv,
+    `summary_blocked`), and a read side shows the block one register stage
+    after the builder removes the event, which for the last link copied is
+    too late. Links 16 to 30 in the same fragment show their block. The fix
+    belongs in the builder and was not made.
+14. The reference model applies a trk reset to the builder only between its
+    visits of the side, so a trk reset that meets a copy of its side is not
+    predicted. reset_trk_l_copy and reset_trk_r_copy fail at the first link
+    of the side that the builder reached after the reset, where the model
+    still expects the event that the reset removed.
+15. After a trk reset that falls on a busy line, the first frames of a
+    restarted receiver differ from the model's restart at the observed
+    sample: with the trk_r reset of `short` in flight and no placed
+    transfer, the framing and erratic counts of 9 of the 16 right links
+    differed by one, and on link 27 the concentrator decoded a header that
+    the model discards. No single restart sample fits every link. The cause
+    was not found. `short` therefore places a frame start at the release,
+    which keeps the line idle while the receivers restart, and
+    reset_trk_r_busy keeps the busy case as a failing case. A sclk reset on a
+    busy line was not run.
