@@ -116,7 +116,7 @@ Top-level cases run against the reference model (runs/testbench.md):
 | Case | Covers | Datagrams | Simulated | Result |
 |---|---|---|---|---|
 | smoke | all links, clean | 8 | 0.63 ms | pass, in CI |
-| short | errors of every kind, drifting clocks, phase steps, host losses, bad frames, a trk_r reset in flight and a 20 us machine clock stop | 220 | 5.8 ms | SHORT_RESULT |
+| short | errors of every kind, drifting clocks, phase steps, host losses, bad frames, a trk_r reset in flight and a 20 us machine clock stop | 220 | 6.0 ms | pass, in CI |
 | dr1_rejoin, dr1_rejoin_order | DR-1 | 90, 40 | 2.3, 1.3 ms | pass |
 | dr2_cuts, dr2_fifo_full | DR-2 | 60, 19 | 2.9, 1.6 ms | pass |
 | dr3_clock_stop | DR-3 and R2-2: machine clock stopped with 20 triggers pending, register access during the stop, relock, resync and event counter reset, then 1,000 events without an error word | 1,101 | 12.1 ms | pass |
@@ -130,8 +130,9 @@ Top-level cases run against the reference model (runs/testbench.md):
 | reset_sclk_l, reset_sclk_r, reset_trk_l, reset_trk_r | each domain reset alone with a register access after it; every counter exact (DR-7) | 80 each | 2.1 ms each | pass |
 | reset_sys, reset_mach, reset_eth, reset_rx | each domain reset alone, the reset write answered before it takes effect, a register access after it | 80 each | 2.2 ms each | pass |
 | reset_sclk_l_inflight, reset_sclk_r_inflight | each side's sclk reset three times with frames in mid-receive on all 16 links, a start bit in the first sclk cycle after each release, a STATUS read after each | 39 each | 0.98 ms each | pass, fail (known issue 13) |
-| reset_trk_l_inflight, reset_trk_r_inflight | each side's trk reset three times with frames in mid-receive and events open on 13 to 16 links while the builder waits on the other side, a start bit in the first trk cycle after each release | 39 each | 1.3 ms each | pass |
+| reset_trk_l_inflight, reset_trk_r_inflight | each side's trk reset three times with frames in mid-receive and events open on 13 to 16 links while the builder waits on the other side, a start bit in the first trk cycle after each release | 39 each | 1.2 ms each | pass |
 | reset_trk_l_copy, reset_trk_r_copy | the same while the builder copies the side | 39 each | 0.98 ms each | fail (known issue 14) |
+| reset_trk_r_busy | reset_trk_r_inflight without the placed start bits, so the line is busy when the receivers restart | 39 | 1.2 ms | fail (known issue 15) |
 | reset_mach_inflight | three mach resets, each with 10 triggers queued and a bunch counter reset half received, a trigger in the first mach cycle after each release | 25 | 1.5 ms | pass |
 | spy_ring_full | DR-8: a full ring captured at 100 kHz during resends and register reads, read back word by word | 60 | 2.0 ms | pass |
 | spy_wrap | spy mode 0 wrapping, spy cleared in mid-traffic | 40 | 1.0 ms | pass |
@@ -143,7 +144,11 @@ Top-level cases run against the reference model (runs/testbench.md):
 The cases were run on commit 24be6f3, all 32 passing in 28.5 min four at a
 time. Commit 0e431ac then added a register on the fragment buffer's read
 data, after which smoke, short, dr5_large and the builder's unit bench were
-run again and pass; the other cases were not rerun on it. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
+run again and pass; the other cases were not rerun on it. The RTL of commit
+35fa957 changed the sample FIFO reset and the command cell; on it smoke,
+short, the sclk, trk and mach reset cases, dr3_clock_stop and the new
+in-flight cases were run (runs/testbench.md, Resets in flight), and the
+other cases were not rerun. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
 passed on commit f661dcd with no unknown control output after the design
 answers its first request (the transmit control is unknown at one clock edge
 during reset).

@@ -466,3 +466,103 @@ After commit 0e431ac registered the fragment buffer's read data once more,
 `make unit-builder`, `make -f tests/tb.mk tb-smoke`, `tb-short` and
 `tb-case CASE=dr5_large` were run on it and passed. The other cases were not
 rerun on that commit.
+
+## Resets in flight on commits 35fa957 to ebd6828
+
+The `_inflight` cases reset one sclk, trk or mach domain three times while its
+logic holds work, and place a transfer in the first cycle after each release
+(tb/README.md, Resets in flight and the first cycle). The bench writes
+`resets.txt`, and the model takes the frames each checker received before
+the reset and the first sample each receiver took after it from that file.
+Two faults in the RTL kept the first-cycle transfer from the design, and
+both were fixed at their cause in commit 35fa957.
+
+The sample FIFO of each link held its reset for the whole sclk or trk reset
+and then spent its own handshake before it took words, so the receivers
+restarted 20 samples after the release and the start bit placed in the first
+sclk cycle was lost with its frame. The first pass of reset_sclk_l_inflight
+on commit 8b9fcf2 showed it for a release at sample 48886:
+
+    tb: sclk_l released at 302.440 us, sample fifo writes from 70.5 ns and receiver running from 160.5 ns after it
+    restart sclk_l 0 48906
+
+The FIFO now takes only the first four cycles of the domain reset
+(rtl/link/link_receiver.sv). On commit 35fa957 the same reset gives
+`restart sclk_l 0 48882`, the release sample after the four idle samples of
+the gearbox's first word, and `first sclk_l start_bit:16`.
+
+The command IDDRX1F was reset with the mach domain. It was still in reset at
+the release edge, where it takes the accept bit of the crossing that starts
+there, and its reset value showed the decoder a broadcast start bit in the
+first cycle. reset_mach_inflight on commit 8b9fcf2 (the RTL before the fix)
+matched every datagram but failed with
+`counter global triggers_lost: expected 3, observed 0`, because the three
+first-cycle triggers never reached the decoder. The cell now takes no reset
+(rtl/top/link_inputs.sv), the trigger is decoded and, since the trigger FIFO
+takes writes from the sixth mach edge after the release, counted as lost as
+the specification (Resets) now states. The case passes on commit 35fa957.
+
+A placed transfer can change the host's traffic. In the first run of what is
+now reset_trk_l_copy the second release moved from 190,935 ns to 190,255 ns
+between the first pass and the checked run, and the first-cycle check failed
+(`nothing was presented to trk_l in its first cycle`). run_case.sh now repeats
+the first pass until the releases stay put. reset_trk_l_copy needed three
+first passes, the other cases with three placed resets two, and short, with
+one, needs one.
+
+Cases, with the RTL and testbench of commit 35fa957 (the testbench model is
+unchanged from it to ebd6828) and the scripts and scenarios of the commit
+named. Wall times are with two or three cases side by side and include the
+first passes.
+
+| Case | Commit | Datagrams | Simulated | Wall | Result |
+|---|---|---|---|---|---|
+| smoke | 35fa957 | 8 | 0.63 ms | 70 s (simulation) | pass |
+| short (trk_r reset in flight, placed start bit) | ebd6828 | 220 | 6.03 ms | 239 s first pass, 566 s checked run | pass |
+| reset_sclk_l, reset_sclk_r | 045c481 | 80 each | 2.1 ms each | 220, 223 s | pass |
+| reset_trk_l, reset_trk_r | 045c481 | 80 each | 2.1 ms each | 167, 170 s | pass |
+| reset_mach | 045c481 | 80 | 2.15 ms | 192 s | pass |
+| dr3_clock_stop | 045c481 | 1,101 | 12.1 ms | 1,036 s | pass |
+| reset_sclk_l_inflight | ebd6828 | 39 | 0.98 ms | 136 s | pass |
+| reset_sclk_r_inflight | ebd6828 | 39 | 0.98 ms | 156 s | fails, known issue 13 |
+| reset_trk_l_inflight | ebd6828 | 39 | 1.19 ms | 171 s | pass |
+| reset_trk_r_inflight | ebd6828 | 39 | 1.19 ms | 172 s | pass |
+| reset_mach_inflight | ebd6828 | 25 | 1.50 ms | 230 s | pass |
+| reset_trk_l_copy | ebd6828 | 39 | 0.98 ms | 178 s | fails, known issue 14 |
+| reset_trk_r_copy | ebd6828 | 39 | 0.98 ms | 142 s | fails, known issue 14 |
+| reset_trk_r_busy | ebd6828 | 39 | 1.19 ms | 100 s | fails, known issue 15 |
+
+Misses:
+
+| Case | Failure | Cause |
+|---|---|---|
+| reset_sclk_r_inflight | datagram 6 word 217, summary of group 3 `cc00007f` where `cc0000ff` is expected | the builder takes the summary before the block of link 31, the last link copied, shows (README known issue 13). Every datagram before it and every counter read back match the prediction |
+| reset_trk_l_copy, reset_trk_r_copy | datagram 5, the first link of the side reached after the reset: `290082d5` (header, event 8) where `29006285` (event 6) is expected, and `b0208006` (misalignment) where `30006285` is expected | the model applies a trk reset to the builder only between visits of the side (known issue 14) |
+| reset_trk_r_busy | the model stops at the second reset: `the checker received 590 frames before the reset at sample 141854, the receiver delivers 588` on link 16, and three more such lines | after the first restart on a busy line the receivers decode their first frames differently from the model (known issue 15), cause not found |
+
+Without the placed start bit, short failed on commit 045c481 at datagram 90
+word 60 (`bbb71030`, a code 11 word for a format error event 48 of link 27,
+where the misalignment word `bb25d05b` is expected). With the restart of
+link 27 moved 8 samples earlier the model matches every datagram, but then
+the framing and erratic counts of seven other links differ, and no single
+restart sample fits all 16 links.
+
+The model lost one decided frame per link at every reset of the four
+sclk and trk `_inflight` cases, the earliest 104 samples before the reset, against the
+160 samples that the specification allows.
+
+Checks shown to fail: the stimulus of reset_sclk_l with its reset marked
+`inflight first`, which falls on an idle line, gives
+`the sclk_l reset at 991.860 us met too little in flight` and
+`nothing was presented to sclk_l in its first cycle`. The first-cycle check
+also failed on a bench that rounded the release sample one too high, and on
+the moved release above. With one restart sample of reset_sclk_l_inflight
+moved by 8, the model reports `the receiver of link 3 restarts 4 samples from
+the release ... not -4`, and with one cut count lowered it reports frames that
+did not reach the checker 2,000 samples and more before the reset. Both exit
+with status 1.
+
+Not run on these commits: the other top-level cases, the four-state run
+under Icarus, the gate-level smoke case and the planted-fault chain. `make
+lint`, `make lint-slang`, `make docs-check` and the model's unit tests
+(152 passed) were run and pass.
