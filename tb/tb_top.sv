@@ -344,6 +344,33 @@ module tb_top;
     end
   end
 
+  // +frame_trace=N logs what the receiver of link N hands on, by the sample number of the trk edge
+  int     trace_link = -1;
+  integer trace_file = 0;
+  wire    trace_clock = trace_link < 16 ? `TB_CLOCKS.track_clock_left : `TB_CLOCKS.track_clock_right;
+
+  initial begin
+    string directory;
+
+    if ($value$plusargs("frame_trace=%d", trace_link) && $value$plusargs("output=%s", directory))
+      trace_file = $fopen($sformatf("%s/link%02d_frames.txt", directory, trace_link), "w");
+  end
+
+  always @(posedge trace_clock)
+    if (trace_file != 0 && commands.start_time >= 0.0) begin
+      longint at;
+
+      at = longint'(($realtime - commands.start_time) / 2.5);
+      if (`TB_PORTS.frame_valid[trace_link] === 1'b1)
+        $fwrite(trace_file, "%0d frame %02x flag %0d parity %0d\n", at, `TB_PORTS.frame_byte[trace_link],
+                `TB_PORTS.frame_flag[trace_link], `TB_PORTS.frame_parity_error[trace_link]);
+      if (`TB_PORTS.count_framing[trace_link] === 1'b1) $fwrite(trace_file, "%0d framing\n", at);
+      if (`TB_PORTS.count_parity[trace_link] === 1'b1) $fwrite(trace_file, "%0d parity\n", at);
+      if (`TB_PORTS.count_repaired[trace_link] === 1'b1) $fwrite(trace_file, "%0d repaired\n", at);
+      if (`TB_PORTS.count_erratic[trace_link] != 2'd0)
+        $fwrite(trace_file, "%0d erratic %0d\n", at, `TB_PORTS.count_erratic[trace_link]);
+    end
+
   // commands and triggers held on mach, as of the last mach edge
   logic       command_seen;
   logic [9:0] triggers_seen;

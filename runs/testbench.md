@@ -547,6 +547,16 @@ link 27 moved 8 samples earlier the model matches every datagram, but then
 the framing and erratic counts of seven other links differ, and no single
 restart sample fits all 16 links.
 
+A frame trace of link 18 in reset_trk_r_busy (`+frame_trace=18`, commit of
+this record) shows the difference. After the first restart, whose first word
+the bench gives as sample 70082 in a run of zeros, the concentrator counts a
+framing error, a parity error and a framing error and then hands on `80`,
+`8e`, while the model decodes `a8` as a clean frame and then `d6`. With that
+restart moved 8 samples earlier the model follows the concentrator up to
+the second reset, but there the unmoved restart (106482) is the one that fits.
+The restart therefore does not follow from the release alone on a busy line,
+or the bench's word matching misses a case. Neither was settled.
+
 The model lost one decided frame per link at every reset of the four
 sclk and trk `_inflight` cases, the earliest 104 samples before the reset, against the
 160 samples that the specification allows.

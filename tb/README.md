@@ -168,6 +168,8 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 | `+bad_requests=N` | 0 | register requests with a 12-byte payload sent after the resync |
 | `+wait_phy_reset` | | send nothing before `phy_reset_n` is high |
 | `+no_probes` | | no gearbox and command bit checks |
+| `+frame_trace=N` | | write `linkNN_frames.txt` to the output directory: every frame that the receiver of link N hands to its checker and every error strobe, by the sample number of the trk edge |
+| `+first_pass` | | stop 3 us after the last release that needs a placed first-cycle transfer (set by `tb/run_case.sh`) |
 | `+beyond_bound` | | no error when the host keeps a datagram unacknowledged longer than 0.4 ms, and a duplicate is acknowledged only on the host's own schedule |
 | `+stay_ready` | | the throttle must show Ready from the start of the stream to the end of the run |
 | `+leave_ready` | | the throttle must leave Ready at least once after the stream starts |
