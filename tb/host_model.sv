@@ -790,8 +790,6 @@ module host_model (
     end_datagram();
   endtask
 
-
-
   // a request that must not be repeated, such as one with a reset write, is sent once
   task automatic transact_once(output bit done);
     wait (!busy);

@@ -989,8 +989,8 @@ module tb_top;
     return items;
   endfunction
 
-  // the host sends a register request that is still arriving when the rx reset starts; the reset starts a
-  // fixed time after the reply to its write begins on the mac, so the request goes out a little earlier
+  // The host sends a register request that is still arriving when the rx reset starts. The reset starts a
+  // fixed time after the reply to its write begins on the mac, so the request goes out a little earlier.
   real rx_request_lead = 500.0;
 
   // moves the read after a reset off its edge, to see the first-cycle check fail

@@ -577,7 +577,7 @@ under Icarus, the gate-level smoke case and the planted-fault chain. `make
 lint`, `make lint-slang`, `make docs-check` and the model's unit tests
 (152 passed) were run and pass.
 
-## Resets of sys, eth, rx and sdr in flight, on commit 29cb724
+## Resets of sys, eth, rx and sdr in flight, on commit 947c5bf
 
 Each case resets its domain three times with the scenario flags `inflight
 first`, and the bench records what each reset met and what the first cycle
@@ -587,10 +587,26 @@ may meet (model/reference/README.md).
 
 | Case | In flight at the three resets | First cycle | Datagrams | Simulated | Wall time | Result |
 |---|---|---|---|---|---|---|
-| reset_sys_inflight | link_copy, datagram_handoff, datagrams_waiting at each | register_request at each | 96 | 1.66 ms | 114 s | pass |
-| reset_eth_inflight | data_frame_on_wire twice, block_reply_on_wire once | frame_start at each | 72 | 1.51 ms | 104 s | pass |
-| reset_rx_inflight | request_mid_receive at each | frame_start at each | 120 | 1.67 ms | 116 s | pass |
-| reset_sdr_inflight | spy_burst and aperture_burst, then aperture_burst twice | aperture_read at each | 40 | 1.22 ms | 83 s | pass |
+| reset_sys_inflight | link_copy, datagram_handoff, datagrams_waiting at each | register_request at each | 96 | 1.66 ms | 125 s | pass |
+| reset_eth_inflight | data_frame_on_wire twice, block_reply_on_wire once | frame_start at each | 72 | 1.51 ms | 109 s | pass |
+| reset_rx_inflight | request_mid_receive at each | frame_start at each | 120 | 1.67 ms | 120 s | pass |
+| reset_sdr_inflight | spy_burst and aperture_burst, then aperture_burst twice | aperture_read at each | 40 | 1.22 ms | 89 s | pass |
+
+The cases that these changes can affect were run on the same commit, eleven
+at a time three side by side in 10.7 min:
+
+| Case | Wall time | Result | Reset of sys, eth, rx or sdr |
+|---|---|---|---|
+| smoke | 43 s | pass | |
+| short | 639 s | pass | |
+| reset_sys | 148 s | pass | register request staged in the first sys cycle |
+| reset_eth | 148 s | pass | frame start in the first cycle of the receive side |
+| reset_rx | 155 s | pass | frame start in the first rx cycle |
+| spy_reset_sdr | 132 s | pass | aperture read held through the first sdr cycle |
+| playback_reset_sdr | 93 s | pass | aperture read held through the first sdr cycle |
+
+These five older cases carry no `inflight first` flags, so their transfers
+in the first cycle were placed and printed but not required.
 
 The release that the bench predicted from the osc edge of each reset's rise
 was the edge it then saw in all twelve resets, for example
@@ -626,12 +642,14 @@ Checks shown to fail:
 | Check | Bad input | Result |
 |---|---|---|
 | first cycle, rx | reset_rx_inflight with `+placement_shift_ns=8` | `nothing was presented to rx in its first cycle` at all three resets |
+| first cycle, sys | reset_sys_inflight with `+placement_shift_ns=-24` on commit 947c5bf | `nothing was presented to sys in its first cycle` at all three resets |
+| first cycle, eth | reset_eth_inflight with `+placement_shift_ns=-24` on commit 947c5bf | `nothing was presented to eth in its first cycle` at all three resets |
 | in flight, rx | the same run with `+rx_request_lead_ns=3000` | `met too little in flight` at all three resets and `no reset met request_mid_receive` |
 | items met | reset_sdr_inflight before the sdr reset request waited for a copy | `no reset met spy_burst`, `no reset met aperture_burst` |
 | sys outcome | the log of reset_sys_inflight without datagram 17, inside the first overlap | compare stops at datagram 17 |
 | sys outcome | the same log without datagram 9, before the first overlap | compare stops at datagram 9 |
 | eth outcome | the log of reset_eth_inflight without the second fragment after the first restart | compare stops at the next datagram |
 
-The first-cycle checks of sys, eth and sdr and the comparison of the aperture
-words with the SDRAM model were not seen to fail.
+The first-cycle check of sdr and the comparison of the aperture words with
+the SDRAM model were not seen to fail.
 
