@@ -134,6 +134,10 @@ Top-level cases run against the reference model (runs/testbench.md):
 | reset_trk_l_copy, reset_trk_r_copy | the same while the builder copies the side | 39 each | 0.98 ms each | fail (known issue 14) |
 | reset_trk_r_busy | reset_trk_r_inflight without the placed start bits, so the line is busy when the receivers restart | 39 | 1.2 ms | fail (known issue 15) |
 | reset_mach_inflight | three mach resets, each with 10 triggers queued and a bunch counter reset half received, a trigger in the first mach cycle after each release | 25 | 1.5 ms | pass |
+| reset_sys_inflight | three sys resets while the builder copies a link and the sender takes a datagram from the fragment buffer, a register request staged in the first sys cycle after each release, then a resync and an event counter reset | 96 | 1.7 ms | pass |
+| reset_eth_inflight | three eth resets with a data datagram or a block read reply on the wire, a frame start in the first cycle of the receive side after each release | 72 | 1.5 ms | pass |
+| reset_rx_inflight | three rx resets with a register request half received, a frame start in the first rx cycle after each release | 120 | 1.7 ms | pass |
+| reset_sdr_inflight | three sdr resets with a spy write burst or an aperture read burst in progress, an aperture read held through the first sdr cycle after each release and compared with the SDRAM | 40 | 1.2 ms | pass |
 | spy_ring_full | DR-8: a full ring captured at 100 kHz during resends and register reads, read back word by word | 60 | 2.0 ms | pass |
 | spy_wrap | spy mode 0 wrapping, spy cleared in mid-traffic | 40 | 1.0 ms | pass |
 | spy_readback_rate | DR-9: readback during a 100 kHz run, throttle held in Ready | 200 | 2.5 ms | pass |
@@ -148,7 +152,9 @@ run again and pass; the other cases were not rerun on it. The RTL of commit
 35fa957 changed the sample FIFO reset and the command cell; on it smoke,
 short, the sclk, trk and mach reset cases, dr3_clock_stop and the new
 in-flight cases were run (runs/testbench.md, Resets in flight), and the
-other cases were not rerun. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
+other cases were not rerun. The sys, eth, rx and sdr in-flight cases, smoke,
+short and the older sys, eth, rx and sdr reset cases were run on commit
+947c5bf and pass (runs/testbench.md). The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
 passed on commit f661dcd with no unknown control output after the design
 answers its first request (the transmit control is unknown at one clock edge
 during reset).
@@ -194,15 +200,19 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
    the counters 5,509 (2,500, down from 11,672). The whole design takes
    75,631 logic cells (90 % of the device, run 10) against the 47,600
    estimated. Estimates are neither padded nor cut.
-6. The sys and eth reset cases place each reset between drained fragments,
-   and a sys or eth reset that meets a fragment in flight is covered only by
-   the unit benches. The sclk, trk and mach resets are made in flight by the
-   `_inflight` cases, with a transfer in the first cycle after each release.
-   The register access after a reset reached the first eth cycle after the
-   release in reset_eth and reset_rx only, and one to three eth cycles later
-   in the other cases, because the bench predicts the release without the
-   clock phases (runs/testbench.md). The access in the first cycle is shown
-   in the unit benches.
+6. Every domain is reset in flight by its `_inflight` case, with a transfer
+   in the first cycle after each release. The sys, eth, rx and sdr resets
+   of the other cases also get their register access in the first cycle.
+   The register access after a sclk, trk or mach reset of the older cases
+   reached the first eth cycle one to three eth cycles late, because the
+   bench predicts that release without the clock phases
+   (runs/testbench.md). For a sys or eth reset that meets fragments, the
+   reference model takes from the log which of them left, within the
+   outcomes that the specification (Resets) allows, so FRAGMENTS is then
+   checked only as a range (96 to 158 against 146 in reset_sys_inflight).
+   The first sdr cycle is shown only with an aperture read that waits
+   through the reset, because the spy and command FIFOs of the unit are
+   reset with sdr.
 7. Hold: nextpnr reports no hold violation in any run, and the timing check
    fails on one. That nextpnr's ECP5 timing model checks hold on every path
    was not shown, because a design built to violate hold (a capture clock
