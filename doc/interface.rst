@@ -367,6 +367,8 @@ cycle. A reply that is outstanding when the write executes, such as one to an
 earlier request, is sent first as well. Requests that keep arriving can delay
 the reset, so a host sends nothing after such a write until it has seen the
 reply. A request that is still being received when the reset starts is lost.
+Block read replies are not waited for, so an eth reset loses one that is
+queued or on the wire, and its request must be repeated.
 
 The request buffer holds three requests of the largest size. A request that
 arrives when there is no room for one more of the largest size is dropped
