@@ -167,7 +167,7 @@ For a reset marked `inflight` the bench makes some of this work itself:
 | sdr | the reset request writes SDRAM_ADDRESS (from `+aperture_from`, then following on), writes the reset bit and makes a block read of 64 words, so the reset meets the fetch that the address write starts. During a capture the request is sent when the builder starts to copy a link, so the reset also meets the spy writes. The 64 words must equal the SDRAM model's words. The sdr reset request has this form for every sdr reset |
 | sys | none, the scenario keeps the builder and the sender busy |
 
-`+inflight_items=A,B` requires every item named to have been met by at least one reset of the run.
+`+inflight_items=A,B` requires every item named to have been met by at least one reset of the run. The sys and eth cases keep every fragment within one datagram, because a sys reset can take the later datagrams of a fragment away and the host reports a fragment without its last datagram as an error.
 
 A sys or eth reset can cut the frame on the wire or spoil the FCS of the data frames that the sender still sends. From the reset write until 20 us after the read in the first cycle, the host counts a frame with a bad FCS, with fewer than 64 bytes or with a transmit fault as cut by the reset instead of reporting it, and it accepts an IPv4 identification that skips one number for each such frame.
 
