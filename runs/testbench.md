@@ -735,3 +735,189 @@ time on commit 6cfb421 and its parent, beside other jobs.
 | guide_spy | 70 s | pass |
 | guide_link_enable | 80 s | pass |
 | spy_overflow | 35 s | pass, after the mode 0 refusal was moved behind the overflow decision |
+## Resets in flight on commits 35fa957 to ebd6828
+
+The `_inflight` cases reset one sclk, trk or mach domain three times while its
+logic holds work, and place a transfer in the first cycle after each release
+(tb/README.md, Resets in flight and the first cycle). The bench writes
+`resets.txt`, and the model takes the frames each checker received before
+the reset and the first sample each receiver took after it from that file.
+Two faults in the RTL kept the first-cycle transfer from the design, and
+both were fixed at their cause in commit 35fa957.
+
+The sample FIFO of each link held its reset for the whole sclk or trk reset
+and then spent its own handshake before it took words, so the receivers
+restarted 20 samples after the release and the start bit placed in the first
+sclk cycle was lost with its frame. The first pass of reset_sclk_l_inflight
+on commit 8b9fcf2 showed it for a release at sample 48886:
+
+    tb: sclk_l released at 302.440 us, sample fifo writes from 70.5 ns and receiver running from 160.5 ns after it
+    restart sclk_l 0 48906
+
+The FIFO now takes only the first four cycles of the domain reset
+(rtl/link/link_receiver.sv). On commit 35fa957 the same reset gives
+`restart sclk_l 0 48882`, the release sample after the four idle samples of
+the gearbox's first word, and `first sclk_l start_bit:16`.
+
+The command IDDRX1F was reset with the mach domain. It was still in reset at
+the release edge, where it takes the accept bit of the crossing that starts
+there, and its reset value showed the decoder a broadcast start bit in the
+first cycle. reset_mach_inflight on commit 8b9fcf2 (the RTL before the fix)
+matched every datagram but failed with
+`counter global triggers_lost: expected 3, observed 0`, because the three
+first-cycle triggers never reached the decoder. The cell now takes no reset
+(rtl/top/link_inputs.sv), the trigger is decoded and, since the trigger FIFO
+takes writes from the sixth mach edge after the release, counted as lost as
+the specification (Resets) now states. The case passes on commit 35fa957.
+
+A placed transfer can change the host's traffic. In the first run of what is
+now reset_trk_l_copy the second release moved from 190,935 ns to 190,255 ns
+between the first pass and the checked run, and the first-cycle check failed
+(`nothing was presented to trk_l in its first cycle`). run_case.sh now repeats
+the first pass until the releases stay put. reset_trk_l_copy needed three
+first passes, the other cases with three placed resets two, and short, with
+one, needs one.
+
+Cases, with the RTL and testbench of commit 35fa957 (the testbench model is
+unchanged from it to ebd6828) and the scripts and scenarios of the commit
+named. Wall times are with two or three cases side by side and include the
+first passes.
+
+| Case | Commit | Datagrams | Simulated | Wall | Result |
+|---|---|---|---|---|---|
+| smoke | 35fa957 | 8 | 0.63 ms | 70 s (simulation) | pass |
+| short (trk_r reset in flight, placed start bit) | ebd6828 | 220 | 6.03 ms | 239 s first pass, 566 s checked run | pass |
+| reset_sclk_l, reset_sclk_r | 045c481 | 80 each | 2.1 ms each | 220, 223 s | pass |
+| reset_trk_l, reset_trk_r | 045c481 | 80 each | 2.1 ms each | 167, 170 s | pass |
+| reset_mach | 045c481 | 80 | 2.15 ms | 192 s | pass |
+| dr3_clock_stop | 045c481 | 1,101 | 12.1 ms | 1,036 s | pass |
+| reset_sclk_l_inflight | ebd6828 | 39 | 0.98 ms | 136 s | pass |
+| reset_sclk_r_inflight | ebd6828 | 39 | 0.98 ms | 156 s | fails, known issue 13 |
+| reset_trk_l_inflight | ebd6828 | 39 | 1.19 ms | 171 s | pass |
+| reset_trk_r_inflight | ebd6828 | 39 | 1.19 ms | 172 s | pass |
+| reset_mach_inflight | ebd6828 | 25 | 1.50 ms | 230 s | pass |
+| reset_trk_l_copy | ebd6828 | 39 | 0.98 ms | 178 s | fails, known issue 14 |
+| reset_trk_r_copy | ebd6828 | 39 | 0.98 ms | 142 s | fails, known issue 14 |
+| reset_trk_r_busy | ebd6828 | 39 | 1.19 ms | 100 s | fails, known issue 15 |
+
+Misses:
+
+| Case | Failure | Cause |
+|---|---|---|
+| reset_sclk_r_inflight | datagram 6 word 217, summary of group 3 `cc00007f` where `cc0000ff` is expected | the builder takes the summary before the block of link 31, the last link copied, shows (README known issue 13). Every datagram before it and every counter read back match the prediction |
+| reset_trk_l_copy, reset_trk_r_copy | datagram 5, the first link of the side reached after the reset: `290082d5` (header, event 8) where `29006285` (event 6) is expected, and `b0208006` (misalignment) where `30006285` is expected | the model applies a trk reset to the builder only between visits of the side (known issue 14) |
+| reset_trk_r_busy | the model stops at the second reset: `the checker received 590 frames before the reset at sample 141854, the receiver delivers 588` on link 16, and three more such lines | after the first restart on a busy line the receivers decode their first frames differently from the model (known issue 15), cause not found |
+
+Without the placed start bit, short failed on commit 045c481 at datagram 90
+word 60 (`bbb71030`, a code 11 word for a format error event 48 of link 27,
+where the misalignment word `bb25d05b` is expected). With the restart of
+link 27 moved 8 samples earlier the model matches every datagram, but then
+the framing and erratic counts of seven other links differ, and no single
+restart sample fits all 16 links.
+
+A frame trace of link 18 in reset_trk_r_busy (`+frame_trace=18`, commit of
+this record) shows the difference. After the first restart, whose first word
+the bench gives as sample 70082 in a run of zeros, the concentrator counts a
+framing error, a parity error and a framing error and then hands on `80`,
+`8e`, while the model decodes `a8` as a clean frame and then `d6`. With that
+restart moved 8 samples earlier the model follows the concentrator up to
+the second reset, but there the unmoved restart (106482) is the one that fits.
+The restart therefore does not follow from the release alone on a busy line,
+or the bench's word matching misses a case. Neither was settled.
+
+The model lost one decided frame per link at every reset of the four
+sclk and trk `_inflight` cases, the earliest 104 samples before the reset, against the
+160 samples that the specification allows.
+
+Checks shown to fail: the stimulus of reset_sclk_l with its reset marked
+`inflight first`, which falls on an idle line, gives
+`the sclk_l reset at 991.860 us met too little in flight` and
+`nothing was presented to sclk_l in its first cycle`. The first-cycle check
+also failed on a bench that rounded the release sample one too high, and on
+the moved release above. With one restart sample of reset_sclk_l_inflight
+moved by 8, the model reports `the receiver of link 3 restarts 4 samples from
+the release ... not -4`, and with one cut count lowered it reports frames that
+did not reach the checker 2,000 samples and more before the reset. Both exit
+with status 1.
+
+Not run on these commits: the other top-level cases, the four-state run
+under Icarus, the gate-level smoke case and the planted-fault chain. `make
+lint`, `make lint-slang`, `make docs-check` and the model's unit tests
+(152 passed) were run and pass.
+
+## Resets of sys, eth, rx and sdr in flight, on commit 947c5bf
+
+Each case resets its domain three times with the scenario flags `inflight
+first`, and the bench records what each reset met and what the first cycle
+after its release carried (tb/README.md). The sys and eth cases are
+predicted with the outcome that the log shows for the fragments each reset
+may meet (model/reference/README.md).
+
+| Case | In flight at the three resets | First cycle | Datagrams | Simulated | Wall time | Result |
+|---|---|---|---|---|---|---|
+| reset_sys_inflight | link_copy, datagram_handoff, datagrams_waiting at each | register_request at each | 96 | 1.66 ms | 125 s | pass |
+| reset_eth_inflight | data_frame_on_wire twice, block_reply_on_wire once | frame_start at each | 72 | 1.51 ms | 109 s | pass |
+| reset_rx_inflight | request_mid_receive at each | frame_start at each | 120 | 1.67 ms | 120 s | pass |
+| reset_sdr_inflight | spy_burst and aperture_burst, then aperture_burst twice | aperture_read at each | 40 | 1.22 ms | 89 s | pass |
+
+The cases that these changes can affect were run on the same commit, eleven
+at a time three side by side in 10.7 min:
+
+| Case | Wall time | Result | Reset of sys, eth, rx or sdr |
+|---|---|---|---|
+| smoke | 43 s | pass | |
+| short | 639 s | pass | |
+| reset_sys | 148 s | pass | register request staged in the first sys cycle |
+| reset_eth | 148 s | pass | frame start in the first cycle of the receive side |
+| reset_rx | 155 s | pass | frame start in the first rx cycle |
+| spy_reset_sdr | 132 s | pass | aperture read held through the first sdr cycle |
+| playback_reset_sdr | 93 s | pass | aperture read held through the first sdr cycle |
+
+These five older cases carry no `inflight first` flags, so their transfers
+in the first cycle were placed and printed but not required.
+
+The release that the bench predicted from the osc edge of each reset's rise
+was the edge it then saw in all twelve resets, for example
+
+    tb: sys reset from 460.020 us, registers released at 462.647 us (predicted 462.647), in flight: link_copy datagram_handoff datagrams_waiting, first cycle: register_request
+
+What the log showed of the fragments that each reset may meet:
+
+    overlap of the reset sys at crossing 10416: fragments 17 to 47, 9 sent before it, 22 lost, observed
+    overlap of the reset eth at crossing 8416: fragments 13 to 37, 7 sent before it, 14 lost, 4 sent after it, observed
+
+In reset_sys_inflight FRAGMENTS read 146 against a prediction of 96 to 158,
+so 50 of the lost fragments had their trailers written before the reset.
+Each sys reset was followed by three data frames with a spoiled FCS, about
+10 us apart, which the host discarded, and the sequence numbers went on
+without a gap. Each eth reset cut the frame on the wire after 12 to 14
+bytes.
+
+Four faults of the bench and model were found and fixed on the way. The
+model applied a sys reset as soon as the slow corner passed its earliest
+start, so it lost triggers that the design still built, and it counted the
+trigger FIFO occupancy without the triggers that a later sys reset removes
+(occupancy 6 observed against 4 to 5 predicted). The first in-flight probe of
+the sender took `streaming`, which stays set after the last datagram, and
+saw a handoff at a quiet eth reset. A block read placed ahead of the eth
+reset write always left before the reset, because the reply to the reset
+write waits for a frame on the wire, so the block reads now end the reset
+write request itself. No RTL fault showed in these cases, and no RTL file
+was changed.
+
+Checks shown to fail:
+
+| Check | Bad input | Result |
+|---|---|---|
+| first cycle, rx | reset_rx_inflight with `+placement_shift_ns=8` | `nothing was presented to rx in its first cycle` at all three resets |
+| first cycle, sys | reset_sys_inflight with `+placement_shift_ns=-24` on commit 947c5bf | `nothing was presented to sys in its first cycle` at all three resets |
+| first cycle, eth | reset_eth_inflight with `+placement_shift_ns=-24` on commit 947c5bf | `nothing was presented to eth in its first cycle` at all three resets |
+| in flight, rx | the same run with `+rx_request_lead_ns=3000` | `met too little in flight` at all three resets and `no reset met request_mid_receive` |
+| items met | reset_sdr_inflight before the sdr reset request waited for a copy | `no reset met spy_burst`, `no reset met aperture_burst` |
+| sys outcome | the log of reset_sys_inflight without datagram 17, inside the first overlap | compare stops at datagram 17 |
+| sys outcome | the same log without datagram 9, before the first overlap | compare stops at datagram 9 |
+| eth outcome | the log of reset_eth_inflight without the second fragment after the first restart | compare stops at the next datagram |
+
+The first-cycle check of sdr and the comparison of the aperture words with
+the SDRAM model were not seen to fail.
+
