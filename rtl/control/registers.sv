@@ -11,6 +11,7 @@ module registers
   input  logic        register_write,
   input  logic [15:0] register_address,
   input  logic [31:0] register_write_data,
+  input  logic [7:0]  register_length,
   output logic        register_reply,
   output logic [31:0] register_read_data,
   input  logic        replies_outstanding,
@@ -19,6 +20,7 @@ module registers
   output logic        forward_write,
   output logic [15:0] forward_address,
   output logic [31:0] forward_write_data,
+  output logic [7:0]  forward_length,
   output logic        counter_request,
   input  logic        counter_reply,
   input  logic [31:0] counter_read_data,
@@ -258,9 +260,14 @@ module registers
 
   // bus sequence
   // the stored values do not take the sys reset, so a request that meets
-  // the reset is kept from writing them here
+  // the reset is kept from writing them here. An aperture read with a length
+  // is answered by the sdram unit with one reply per word, and each is passed
+  // on as it comes.
   typedef enum logic [1:0] {IDLE, LOCAL_READ, COUNTER_WAIT, SDRAM_WAIT} bus_state_type;
   bus_state_type bus_state;
+  logic [7:0]    replies_left, burst_length;
+
+  assign burst_length = register_address[15:8] == 8'h01 && !register_write ? register_length : 8'd0;
 
   assign accept = register_request && bus_state == IDLE && !system_reset;
 
@@ -274,6 +281,8 @@ module registers
       forward_write      <= 1'b0;
       forward_address    <= '0;
       forward_write_data <= '0;
+      forward_length     <= '0;
+      replies_left       <= '0;
       read_select        <= '0;
       resync_request     <= 1'b0;
       counter_clear      <= 1'b0;
@@ -290,6 +299,8 @@ module registers
             forward_write      <= register_write;
             forward_address    <= register_address;
             forward_write_data <= register_write_data;
+            forward_length     <= burst_length;
+            replies_left       <= burst_length;
             if (counter_range(register_address[15:4])) begin
               counter_request <= 1'b1;
               bus_state       <= COUNTER_WAIT;
@@ -329,7 +340,9 @@ module registers
           if (sdram_reply) begin
             register_reply     <= 1'b1;
             register_read_data <= forward_write ? forward_write_data : sdram_read_data;
-            bus_state          <= IDLE;
+            replies_left       <= replies_left - 1'b1;
+            if (replies_left == '0)
+              bus_state <= IDLE;
           end
         end
 

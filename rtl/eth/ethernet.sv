@@ -32,6 +32,7 @@ module ethernet #(
   output logic        register_write,
   output logic [15:0] register_address,
   output logic [31:0] register_write_data,
+  output logic [7:0]  register_length,
   input  logic        register_reply,
   input  logic [31:0] register_read_data,
   output logic        replies_outstanding,
@@ -145,7 +146,7 @@ module ethernet #(
     .system_clock(system_clock), .system_reset(system_reset),
     .register_request(register_request), .register_write(register_write),
     .register_address(register_address), .register_write_data(register_write_data),
-    .register_reply(register_reply), .register_read_data(register_read_data),
+    .register_length(register_length), .register_reply(register_reply), .register_read_data(register_read_data),
     .replies_outstanding(replies_outstanding), .count_request_dropped(count_request_dropped));
 
   // select stage, resend window and data stream

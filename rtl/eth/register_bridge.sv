@@ -28,6 +28,7 @@ module register_bridge (
   output logic        register_write,
   output logic [15:0] register_address,
   output logic [31:0] register_write_data,
+  output logic [7:0]  register_length,
   input  logic        register_reply,
   input  logic [31:0] register_read_data,
   output logic        replies_outstanding,
@@ -239,14 +240,14 @@ module register_bridge (
   // operation executor
   typedef enum logic [3:0] {
     IDLE, FETCH_SOURCE, REPLY_ROOM, REPLY_SOURCE, FETCH_COMMAND, FETCH_DATA, DECODE, BLOCK_ROOM, BLOCK_SOURCE,
-    ISSUE, WAIT, BLOCK_STORE, REPLY_COMMAND, REPLY_RESULT
+    ISSUE, WAIT, REPLY_COMMAND, REPLY_RESULT
   } state_t;
 
   state_t      state;
   logic [15:0] tag;
   logic [6:0]  ops_left;
   logic [31:0] command, operand, result;
-  logic [7:0]  words_left;
+  logic [7:0]  words_left, burst_left, burst_words;
   logic        in_block;
   logic [31:0] source [3];
   logic [1:0]  source_step;
@@ -264,6 +265,14 @@ module register_bridge (
   assign opcode = command[31:24];
   assign length = command[23:16];
 
+  // a block read of the sdram aperture is one streamed access up to the
+  // aperture's last address, and every other block read is a word at a time
+  always_comb begin
+    burst_words = '0;
+    if (in_block && register_address[15:8] == 8'h01)
+      burst_words = words_left < ~register_address[7:0] ? words_left : ~register_address[7:0];
+  end
+
   always_ff @(posedge system_clock or posedge system_reset) begin
     if (system_reset) begin
       state               <= IDLE;
@@ -273,6 +282,7 @@ module register_bridge (
       operand             <= '0;
       result              <= '0;
       words_left          <= '0;
+      burst_left          <= '0;
       in_block            <= 1'b0;
       for (int i = 0; i < 3; i++)
         source[i] <= '0;
@@ -288,6 +298,7 @@ module register_bridge (
       register_write      <= 1'b0;
       register_address    <= '0;
       register_write_data <= '0;
+      register_length     <= '0;
     end else begin
       stage_read       <= 1'b0;
       answer_push      <= 1'b0;
@@ -380,31 +391,33 @@ module register_bridge (
 
         ISSUE: begin
           register_request <= 1'b1;
+          register_length  <= burst_words;
+          burst_left       <= burst_words;
           state            <= WAIT;
         end
 
-        // a started bus access is always completed, even across a bridge reset
+        // a started bus access is always completed, even across a bridge
+        // reset, and a streamed one takes every word it asked for
         WAIT:
           if (register_reply) begin
             if (in_block) begin
               bulk_push   <= 1'b1;
               bulk_entry  <= {1'b0, register_read_data};
               bulk_commit <= words_left == '0;
-              state       <= BLOCK_STORE;
+              if (words_left == '0)
+                state <= REPLY_COMMAND;
+              else begin
+                words_left       <= words_left - 1'b1;
+                burst_left       <= burst_left - 1'b1;
+                register_address <= register_address + 1'b1;
+                if (burst_left == '0)
+                  state <= ISSUE;
+              end
             end else begin
               if (!register_write)
                 result <= register_read_data;
               state <= REPLY_COMMAND;
             end
-          end
-
-        BLOCK_STORE:
-          if (words_left == '0)
-            state <= REPLY_COMMAND;
-          else begin
-            words_left       <= words_left - 1'b1;
-            register_address <= register_address + 1'b1;
-            state            <= ISSUE;
           end
 
         REPLY_COMMAND: begin
@@ -428,10 +441,13 @@ module register_bridge (
           state <= IDLE;
       endcase
 
+      // no access is started while the bridge is cleared, because the
+      // target may still be streaming the words of the one before
       if (bridge_clear && state != WAIT) begin
-        state       <= IDLE;
-        answer_push <= 1'b0;
-        bulk_push   <= 1'b0;
+        state            <= IDLE;
+        answer_push      <= 1'b0;
+        bulk_push        <= 1'b0;
+        register_request <= 1'b0;
       end
     end
   end

@@ -12,7 +12,7 @@ module aperture_port (
 
   // read-ahead words to sys
   input  logic         ahead_ready,
-  input  logic [4:0]   ahead_used,
+  input  logic [5:0]   ahead_used,
   output logic         ahead_write,
   output logic [35:0]  ahead_entry,
 
@@ -27,66 +27,84 @@ module aperture_port (
   input  logic [31:0]  read_word
 );
 
-  localparam int AHEAD_DEPTH = 16;
+  localparam int AHEAD_DEPTH = 32;
 
-  logic        fetching, reading;
-  logic [22:0] fetch_address;
+  logic        fetching, writing;
+  logic [19:0] fetch_block;
+  logic [2:0]  skip;
   logic [3:0]  epoch;
-  logic        burst_done;
+  logic [1:0]  bursts_in_flight;
+  logic [6:0]  reserved;
+  logic        burst_done, burst_granted;
 
-  assign burst_done   = read_valid && read_index == 3'd7;
-  assign command_take = command_valid && !access_request && !reading;
+  // A second burst is asked for as soon as the first is granted, so the
+  // controller can put the two column commands eight cycles apart. The room
+  // check counts the words of both, and it keeps one entry spare because the
+  // last word of a burst reaches the fifo count a cycle after the burst is
+  // no longer counted here.
+  assign burst_done    = read_valid && read_index == 3'd7;
+  assign burst_granted = access_grant && !access_write;
+  assign reserved      = {1'b0, ahead_used} + {1'b0, bursts_in_flight, 3'b000};
+  assign command_take  = command_valid && !access_request && !writing && bursts_in_flight == '0;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
-      fetching       <= 1'b0;
-      reading        <= 1'b0;
-      fetch_address  <= '0;
-      epoch          <= '0;
-      access_request <= 1'b0;
-      access_write   <= 1'b0;
-      access_block   <= '0;
-      access_mask    <= '0;
-      access_word    <= '0;
-      ahead_write    <= 1'b0;
-      ahead_entry    <= '0;
+      fetching         <= 1'b0;
+      writing          <= 1'b0;
+      fetch_block      <= '0;
+      skip             <= '0;
+      epoch            <= '0;
+      bursts_in_flight <= '0;
+      access_request   <= 1'b0;
+      access_write     <= 1'b0;
+      access_block     <= '0;
+      access_mask      <= '0;
+      access_word      <= '0;
+      ahead_write      <= 1'b0;
+      ahead_entry      <= '0;
     end else begin
       ahead_write <= 1'b0;
 
       if (access_grant) begin
         access_request <= 1'b0;
-        reading        <= !access_write;
+        writing        <= 1'b0;
       end
+
+      if (burst_granted && !burst_done)
+        bursts_in_flight <= bursts_in_flight + 1'b1;
+      else if (burst_done && !burst_granted)
+        bursts_in_flight <= bursts_in_flight - 1'b1;
 
       // a command waits until no burst is open; a write is one masked word
       if (command_take) begin
         epoch         <= command_epoch;
-        fetch_address <= command_address + {22'd0, command_write};
+        fetch_block   <= command_address[22:3] + {19'd0, command_write && command_address[2:0] == 3'd7};
+        skip          <= command_address[2:0] + {2'd0, command_write};
         fetching      <= 1'b1;
         if (command_write) begin
           access_request <= 1'b1;
           access_write   <= 1'b1;
+          writing        <= 1'b1;
           access_block   <= command_address[22:3];
           access_mask    <= 8'd1 << command_address[2:0];
           access_word    <= command_data;
         end
-      end else if (fetching && ahead_ready && !access_request && !reading && !command_valid &&
-                   ahead_used <= 5'(AHEAD_DEPTH - 8)) begin
+      end else if (fetching && ahead_ready && !access_request && !writing && !command_valid &&
+                   bursts_in_flight != 2'd2 && reserved < 7'(AHEAD_DEPTH - 8)) begin
         access_request <= 1'b1;
         access_write   <= 1'b0;
-        access_block   <= fetch_address[22:3];
+        access_block   <= fetch_block;
+        fetch_block    <= fetch_block + 1'b1;
       end
 
       // words from the start offset on are passed up with the epoch
-      if (reading && read_valid) begin
-        if (read_index >= fetch_address[2:0]) begin
+      if (read_valid && bursts_in_flight != '0) begin
+        if (read_index >= skip) begin
           ahead_write <= 1'b1;
           ahead_entry <= {epoch, read_word};
         end
-        if (burst_done) begin
-          reading       <= 1'b0;
-          fetch_address <= {fetch_address[22:3] + 1'b1, 3'b000};
-        end
+        if (burst_done)
+          skip <= '0;
       end
 
       // a reset of the read-ahead fifo leaves nothing to continue from

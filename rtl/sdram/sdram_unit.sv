@@ -11,6 +11,7 @@ module sdram_unit (
   input  logic        register_write,
   input  logic [15:0] register_address,
   input  logic [31:0] register_write_data,
+  input  logic [7:0]  register_length,
   output logic        register_reply,
   output logic [31:0] register_read_data,
   output logic [4:0]  status,
@@ -132,12 +133,12 @@ module sdram_unit (
   logic [59:0] command_head;
   logic        ahead_ready, ahead_write;
   logic [35:0] ahead_entry;
-  logic [4:0]  ahead_used;
+  logic [5:0]  ahead_used;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic       ahead_sys_ready, command_read_ready;
   logic [2:0] command_count, command_available;
-  logic [4:0] ahead_available;
+  logic [5:0] ahead_available;
   logic       ahead_full;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -149,7 +150,7 @@ module sdram_unit (
     .read_enable(command_take), .read_data(command_head), .read_valid(command_valid),
     .read_count(command_available));
 
-  async_fifo #(.WIDTH(36), .ADDR_BITS(4)) ahead_fifo (
+  async_fifo #(.WIDTH(36), .ADDR_BITS(5)) ahead_fifo (
     .write_clock(sdram_clock), .write_reset(sdram_reset), .write_ready(ahead_ready),
     .write_enable(ahead_write), .write_data(ahead_entry), .write_full(ahead_full),
     .write_count(ahead_used),
@@ -159,11 +160,13 @@ module sdram_unit (
 
   // register bus
   // a read-ahead word is current only when it carries the present epoch;
-  // older words are dropped as they reach the head
+  // older words are dropped as they reach the head. An aperture read returns
+  // register_length + 1 words, one reply each.
   typedef enum logic [1:0] {BUS_IDLE, BUS_READ, BUS_WRITE} bus_state_type;
 
   bus_state_type bus_state;
   logic [3:0]    epoch;
+  logic [7:0]    words_left;
   logic          fetch_needed, command_ready_before, write_sent;
   logic          current, stale, command_free, send_write, send_fetch;
 
@@ -207,6 +210,7 @@ module sdram_unit (
       fetch_needed         <= 1'b1;
       command_ready_before <= 1'b0;
       write_sent           <= 1'b0;
+      words_left           <= '0;
       command_write_enable <= 1'b0;
       command_entry        <= '0;
     end else begin
@@ -235,6 +239,7 @@ module sdram_unit (
         BUS_IDLE: begin
           if (register_request && aperture) begin
             write_sent <= 1'b0;
+            words_left <= register_write ? 8'd0 : register_length;
             if (register_write)
               bus_state <= BUS_WRITE;
             else
@@ -253,7 +258,9 @@ module sdram_unit (
           if (current) begin
             register_reply     <= 1'b1;
             register_read_data <= ahead_head[31:0];
-            bus_state          <= BUS_IDLE;
+            words_left         <= words_left - 1'b1;
+            if (words_left == '0)
+              bus_state <= BUS_IDLE;
           end
         end
 

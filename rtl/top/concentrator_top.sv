@@ -305,6 +305,7 @@ module concentrator_top
   logic        register_request, register_write, register_reply;
   logic [15:0] register_address;
   logic [31:0] register_write_data, register_read_data;
+  logic [7:0]  register_length;
   logic [31:0] ethernet_status;
   logic        replies_outstanding;
 
@@ -337,6 +338,7 @@ module concentrator_top
     .register_write         (register_write),
     .register_address       (register_address),
     .register_write_data    (register_write_data),
+    .register_length        (register_length),
     .register_reply         (register_reply),
     .register_read_data     (register_read_data),
     .replies_outstanding    (replies_outstanding),
@@ -354,6 +356,7 @@ module concentrator_top
   logic        forward_write, counter_request, sdram_request;
   logic [15:0] forward_address;
   logic [31:0] forward_write_data;
+  logic [7:0]  forward_length;
   logic [8:0]  warning_set, warning_clear, busy_set, busy_clear;
   logic [5:0]  full_links_set, full_links_clear, full_links;
   logic [7:0]  full_events;
@@ -377,12 +380,14 @@ module concentrator_top
     .register_write        (register_write),
     .register_address      (register_address),
     .register_write_data   (register_write_data),
+    .register_length       (register_length),
     .register_reply        (register_reply),
     .register_read_data    (register_read_data),
     .replies_outstanding   (replies_outstanding),
     .forward_write         (forward_write),
     .forward_address       (forward_address),
     .forward_write_data    (forward_write_data),
+    .forward_length        (forward_length),
     .counter_request       (counter_request),
     .counter_reply         (counter_reply),
     .counter_read_data     (counter_read_data),
@@ -448,6 +453,7 @@ module concentrator_top
     .register_write         (forward_write),
     .register_address       (forward_address),
     .register_write_data    (forward_write_data),
+    .register_length        (forward_length),
     .register_reply         (sdram_reply),
     .register_read_data     (sdram_read_data),
     .status                 (sdram_status),

@@ -20,9 +20,11 @@ lint:
 	  verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $$unit lint.vlt $(RTL) || exit 1; \
 	done
 
+# verilator 5.046 loses a fork's join variable when it splits the long
+# case sequence into functions, so functions are kept whole
 verilator:
 	mkdir -p $(BUILD)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint --top-module control_tb \
+	verilator --binary --timing -Wno-fatal -Wno-lint --output-split-cfuncs 0 --top-module control_tb \
 	  -Mdir $(BUILD)/verilator $(RTL) control_tb.sv
 	$(BUILD)/verilator/Vcontrol_tb
 

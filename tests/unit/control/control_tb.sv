@@ -62,6 +62,7 @@ module control_tb;
   logic        register_request = 0, register_write = 0;
   logic [15:0] register_address = 0;
   logic [31:0] register_write_data = 0;
+  logic [7:0]  register_length = 0;
   logic        register_reply;
   logic [31:0] register_read_data;
   logic        replies_outstanding = 0;
@@ -69,14 +70,34 @@ module control_tb;
   logic        forward_write;
   logic [15:0] forward_address;
   logic [31:0] forward_write_data;
+  logic [7:0]  forward_length;
   logic        counter_request, counter_reply = 0;
   logic [31:0] counter_read_data = 0;
   logic        sdram_request, sdram_reply;
   logic [31:0] sdram_read_data;
 
-  // the sdram port is tied off as the top level does until that unit exists
-  assign sdram_reply = sdram_request;
-  assign sdram_read_data = '0;
+  // the sdram port answers at once with zero, and a streamed aperture read
+  // with one numbered word per reply, every other cycle
+  logic [8:0] stream_left = 0;
+  logic [7:0] stream_word = 0;
+  logic       stream_pause = 0;
+
+  assign sdram_reply = sdram_request || (stream_left != 0 && !stream_pause);
+  assign sdram_read_data = !sdram_request ? {24'h5d0000, stream_word} : forward_length == 0 ? '0 : 32'h5d00_0000;
+
+  always @(posedge system_clock) begin
+    if (sdram_request) begin
+      stream_left  <= {1'b0, forward_length};
+      stream_word  <= forward_length == 0 ? 8'd0 : 8'd1;
+      stream_pause <= 1'b1;
+    end else if (stream_left != 0) begin
+      stream_pause <= !stream_pause;
+      if (!stream_pause) begin
+        stream_left <= stream_left - 9'd1;
+        stream_word <= stream_word + 8'd1;
+      end
+    end
+  end
 
   // configuration and control
   logic [31:0] link_enable;
@@ -173,9 +194,11 @@ module control_tb;
     .system_clock(system_clock), .system_reset(system_reset), .oscillator_reset(oscillator_reset),
     .register_request(register_request), .register_write(register_write),
     .register_address(register_address), .register_write_data(register_write_data),
+    .register_length(register_length),
     .register_reply(register_reply), .register_read_data(register_read_data),
     .replies_outstanding(replies_outstanding),
     .forward_write(forward_write), .forward_address(forward_address), .forward_write_data(forward_write_data),
+    .forward_length(forward_length),
     .counter_request(counter_request), .counter_reply(counter_reply), .counter_read_data(counter_read_data),
     .sdram_request(sdram_request), .sdram_reply(sdram_reply), .sdram_read_data(sdram_read_data),
     .link_enable(link_enable), .link_timeout(link_timeout), .max_words(max_words),
@@ -326,6 +349,41 @@ module control_tb;
     logic [31:0] result;
     access(1'b0, address, 32'h0, result);
     check(result === expected, $sformatf("read 0x%08h from 0x%04h, expected 0x%08h", result, address, expected));
+  endtask
+
+  // an aperture read with a length passes every word on, and the length is
+  // dropped for a write and for any other address
+  task automatic check_stream_relay;
+    int words;
+    begin_case("streamed aperture read");
+    @(posedge system_clock);
+    register_request <= 1'b1;
+    register_write   <= 1'b0;
+    register_address <= 16'h0105;
+    register_length  <= 8'd9;
+    @(posedge system_clock);
+    register_request <= 1'b0;
+    register_length  <= 8'd0;
+    #1;
+    check(forward_length == 8'd9, $sformatf("length %0d forwarded", forward_length));
+    words = 0;
+    for (int cycle = 0; cycle < 60; cycle++) begin
+      @(posedge system_clock);
+      if (register_reply) begin
+        check(register_read_data == 32'h5d00_0000 + 32'(words),
+              $sformatf("streamed word %0d is 0x%08h", words, register_read_data));
+        words++;
+      end
+    end
+    check(words == 10, $sformatf("%0d words for a streamed read of 10", words));
+    register_length = 8'd9;
+    write_register(16'h0105, 32'h77);
+    check(forward_length == 8'd0, "length forwarded with an aperture write");
+    expect_register(16'h0046, 32'h0);
+    check(forward_length == 8'd0, "length forwarded with a read outside the aperture");
+    expect_register(16'h0050, 32'hc0de_0050);
+    register_length = 8'd0;
+    end_case;
   endtask
 
   // mach stimuli
@@ -603,6 +661,8 @@ module control_tb;
     expect_register(16'h01ff, 32'h0);
     write_register(16'h0046, 32'h1234);
     end_case;
+
+    check_stream_relay;
 
     begin_case("status fields");
     link_locked = 32'hdead_beef;

@@ -60,6 +60,7 @@ module ethernet_tb;
   logic        register_request, register_write, register_reply;
   logic [15:0] register_address;
   logic [31:0] register_write_data, register_read_data;
+  logic [7:0]  register_length;
   logic [31:0] resend_timeout;
   logic [31:0] status_counts;
   logic        replies_outstanding;
@@ -75,7 +76,8 @@ module ethernet_tb;
     .word_data(word_data), .word_valid(word_valid), .word_read(word_read),
     .system_clock(system_clock), .system_reset(system_reset),
     .register_request(register_request), .register_write(register_write), .register_address(register_address),
-    .register_write_data(register_write_data), .register_reply(register_reply), .register_read_data(register_read_data),
+    .register_write_data(register_write_data), .register_length(register_length),
+    .register_reply(register_reply), .register_read_data(register_read_data),
     .replies_outstanding(replies_outstanding),
     .device_mac(DEVICE_MAC), .device_ip(DEVICE_IP), .device_port(DEVICE_PORT),
     .host_mac(HOST_MAC), .host_ip(HOST_IP), .host_port(HOST_PORT),
@@ -196,11 +198,17 @@ module ethernet_tb;
   endfunction
 
   // register file
+  // an aperture read with a length streams consecutive words, one reply each,
+  // with gaps as an empty read-ahead leaves them
   logic [31:0] registers [0:65535];
   int register_latency_max = 6;
+  int stream_gap_max = 2;
+  int streamed_words = 0, streamed_bursts = 0, longest_burst = 0;
 
   initial begin
     logic [31:0] value;
+    logic [15:0] address;
+    int length;
     register_reply     = 1'b0;
     register_read_data = '0;
     for (int i = 0; i < 65536; i++)
@@ -208,11 +216,25 @@ module ethernet_tb;
     forever begin
       @(posedge system_clock);
       if (register_request) begin
-        value = registers[register_address];
+        address = register_address;
+        length = 0;
+        if (!register_write && address[15:8] == 8'h01)
+          length = int'(register_length);
+        else if (register_length != 8'd0)
+          error($sformatf("length %0d on an access to %h", register_length, address));
+        if (address[15:8] == 8'h01 && int'(address[7:0]) + length > 255)
+          error($sformatf("streamed read of %0d words from %h leaves the aperture", length + 1, address));
+        if (length != 0) begin
+          streamed_bursts++;
+          streamed_words += length + 1;
+          if (length + 1 > longest_burst)
+            longest_burst = length + 1;
+        end
+        value = registers[address];
         if (register_write)
-          registers[register_address] = register_write_data;
-        if (register_write && (register_address == SYSTEM_RESET_ADDRESS || register_address == ETHERNET_RESET_ADDRESS)) begin
-          reset_wanted = register_address == SYSTEM_RESET_ADDRESS ? 1 : 2;
+          registers[address] = register_write_data;
+        if (register_write && (address == SYSTEM_RESET_ADDRESS || address == ETHERNET_RESET_ADDRESS)) begin
+          reset_wanted = address == SYSTEM_RESET_ADDRESS ? 1 : 2;
           outstanding_at_write = replies_outstanding;
         end
         repeat ($urandom_range(0, register_latency_max)) begin
@@ -220,9 +242,21 @@ module ethernet_tb;
           if (register_request)
             error("register request while one is outstanding");
         end
-        #1 register_reply = 1'b1;
-        register_read_data = value;
-        @(posedge system_clock);
+        for (int word = 0; word <= length; word++) begin
+          if (word != 0)
+            repeat ($urandom_range(0, stream_gap_max)) begin
+              #1 register_reply = 1'b0;
+              register_read_data = 32'hx;
+              @(posedge system_clock);
+              if (register_request)
+                error("register request while a stream is outstanding");
+            end
+          #1 register_reply = 1'b1;
+          register_read_data = registers[16'(address + word)];
+          @(posedge system_clock);
+          if (register_request)
+            error("register request while a stream is outstanding");
+        end
         #1 register_reply = 1'b0;
         register_read_data = 32'hx;
       end
@@ -936,6 +970,54 @@ module ethernet_tb;
     operations.push_back('{OP_BLOCK, 8'd255, 16'h0180, 32'h0});
     register_exchange(16'h0a04, operations, 1);
     step_result("register access", errors_before);
+
+    // block reads of the aperture stream their words, split at the end of the
+    // aperture, and fill the line with block read replies
+    errors_before = errors;
+    begin
+      int bursts_before, words_before;
+      realtime sent, last;
+      bursts_before = streamed_bursts;
+      words_before = streamed_words;
+      operations = {};
+      operations.push_back('{OP_BLOCK, 8'd255, 16'h0100, 32'h0});
+      operations.push_back('{OP_BLOCK, 8'd31,  16'h01f0, 32'h0});
+      operations.push_back('{OP_READ,  8'd0,   16'h0101, 32'h0});
+      operations.push_back('{OP_BLOCK, 8'd127, 16'h01c0, 32'h0});
+      operations.push_back('{OP_BLOCK, 8'd0,   16'h01ff, 32'h0});
+      register_exchange(16'h0a05, operations);
+      if (streamed_bursts - bursts_before != 3 || streamed_words - words_before != 256 + 16 + 64)
+        error($sformatf("%0d streamed accesses of %0d words", streamed_bursts - bursts_before,
+                        streamed_words - words_before));
+
+      // four replies of 256 words with a target that answers every cycle
+      stream_gap_max = 0;
+      register_latency_max = 0;
+      settle(2000);
+      operations = {};
+      for (int i = 0; i < 4; i++)
+        operations.push_back('{OP_BLOCK, 8'd255, 16'h0100, 32'h0});
+      reply_source[16'h0a06] = {HOST_MAC, HOST_IP, HOST_PORT};
+      sent = $realtime;
+      phy_send(udp_frame(request_payload(16'h0a06, operations), normal_options()));
+      last = sent;
+      for (int i = 0; i < 4; i++) begin
+        datagram_t block;
+        wait_block(16'h0a06, block);
+        if (block.body.size() != 1024)
+          error($sformatf("block reply of %0d bytes", block.body.size()));
+        if (block.at > last)
+          last = block.at;
+      end
+      wait_reply(16'h0a06, reply);
+      $display("%t four streamed block reads: 4096 bytes in %0.2f us, %0.1f MB/s", $realtime,
+               (last - sent) / 1000.0, 4096.0 * 1000.0 / (last - sent));
+      if (4096.0 * 1000.0 / (last - sent) < 90.0)
+        error("streamed block reads below 90 MB/s");
+      stream_gap_max = 2;
+      register_latency_max = 6;
+    end
+    step_result("streamed block read", errors_before);
 
     // damaged and foreign frames are dropped
     errors_before = errors;

@@ -54,6 +54,7 @@ module sdram_tb;
   logic        register_request = 1'b0, register_write = 1'b0;
   logic [15:0] register_address = 16'd0;
   logic [31:0] register_write_data = 32'd0;
+  logic [7:0]  register_length = 8'd0;
   logic        register_reply;
   logic [31:0] register_read_data;
   logic [4:0]  status;
@@ -86,7 +87,7 @@ module sdram_tb;
   sdram_unit dut (
     .oscillator_reset, .system_clock, .system_reset,
     .fragment_write, .fragment_word, .spy_enable, .playback_enable,
-    .register_request, .register_write, .register_address, .register_write_data,
+    .register_request, .register_write, .register_address, .register_write_data, .register_length,
     .register_reply, .register_read_data, .status,
     .ethernet_clock, .ethernet_reset,
     .builder_datagram_valid, .builder_datagram_words, .builder_datagram_first, .builder_datagram_last,
@@ -188,17 +189,51 @@ module sdram_tb;
     expect_value(name, value, wanted);
   endtask
 
-  // the block read of the bridge, one aperture address after the other
+  // the block read of the bridge, one streamed aperture access with a reply per word
   logic [31:0] block [0:255];
+  int          stream_words = 0;
+  realtime     stream_time = 0.0;
 
-  // icarus loses an output argument bound to an array element, so each word goes through a variable
-  task automatic read_block(input int count);
-    logic [31:0] word;
+  task automatic read_stream(input logic [15:0] address, input int count);
+    int waited, taken;
+    realtime asked;
 
-    for (int index = 0; index < count; index++) begin
-      read_register(APERTURE + 16'(index % 256), word);
-      block[index] = word;
+    while (bus_busy) @(negedge system_clock);
+    bus_busy = 1'b1;
+    repeat (BRIDGE_GAP) @(negedge system_clock);
+    register_request = 1'b1;
+    register_write = 1'b0;
+    register_address = address;
+    register_length = 8'(count - 1);
+    asked = $realtime;
+    @(negedge system_clock);
+    register_request = 1'b0;
+    register_length = 8'd0;
+    waited = 0;
+    taken = 0;
+    while (taken < count && waited < 100000) begin
+      if (register_reply === 1'b1) begin
+        block[taken] = register_read_data;
+        taken++;
+        waited = 0;
+        if (taken == count) stream_time += $realtime - asked;
+      end
+      @(negedge system_clock);
+      waited++;
     end
+    if (taken < count) error($sformatf("%0d of %0d streamed words from %h", taken, count, address));
+
+    // nothing follows the last word
+    repeat (40) begin
+      if (register_reply === 1'b1) error($sformatf("reply after the last of %0d streamed words", count));
+      @(negedge system_clock);
+    end
+    stream_words += taken;
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic read_block(input int count);
+    read_stream(APERTURE, count);
   endtask
 
   // expected sdram contents of the region under test, offset from its start
@@ -714,6 +749,52 @@ module sdram_tb;
     end_case();
   endtask
 
+  // streamed aperture reads: an unaligned start, the rate with nothing else
+  // running, and an sdr reset in the middle of a stream
+  task automatic check_stream();
+    int mismatches;
+    real rate;
+
+    start_case("streamed block read");
+    write_register(SDRAM_ADDRESS, 32'h200003);
+    read_stream(APERTURE + 16'h0003, 200);
+    for (int index = 0; index < 200; index++)
+      expect_value($sformatf("streamed word %0d", index), block[index], readback_image[index + 3]);
+    check_register(SDRAM_ADDRESS, 32'h200003 + 200, "SDRAM_ADDRESS after 200 streamed words");
+
+    // the rate counts each stream from its request to its last word, after a fresh start
+    write_register(SDRAM_ADDRESS, 32'h200000);
+    stream_time = 0.0;
+    mismatches = 0;
+    for (int pass = 0; pass < 4; pass++) begin
+      read_stream(APERTURE, 256);
+      for (int index = 0; index < 256; index++)
+        if (pass < 2 && block[index] !== readback_image[256 * pass + index]) mismatches++;
+    end
+    rate = 4096.0 * 1000.0 / stream_time;
+    $display("  1024 streamed words in %0.2f us of streams, %0.1f MB/s", stream_time / 1000.0, rate);
+    if (mismatches != 0) error($sformatf("%0d streamed words differ", mismatches));
+    if (rate < 78.4) error("streamed readback below 78.4 MB/s");
+
+    write_register(SDRAM_ADDRESS, 32'h200000);
+    fork
+      read_stream(APERTURE, 256);
+      begin
+        wait (dut.bus_state == 1);
+        repeat (60) @(negedge system_clock);
+        if (dut.bus_state != 1 || dut.words_left == 8'd0) error("the sdr reset met no stream in progress");
+        $display("  sdr reset with %0d words of the stream left", dut.words_left + 1);
+        reset_domain(2);
+      end
+    join
+    mismatches = 0;
+    for (int index = 0; index < 256; index++)
+      if (block[index] !== readback_image[index]) mismatches++;
+    if (mismatches != 0) error($sformatf("%0d words of the stream across the sdr reset differ", mismatches));
+    check_register(SDRAM_ADDRESS, 32'h200100, "SDRAM_ADDRESS after the stream across the sdr reset");
+    end_case();
+  endtask
+
   // capture at 100 kHz with the bridge reading back at full rate
   task automatic check_capture();
     start_case("capture at 100 kHz with readback");
@@ -1221,6 +1302,7 @@ module sdram_tb;
     check_defaults();
     check_overflow();
     check_aperture();
+    check_stream();
     check_capture();
     ring = 1000;
     check_mode_0();
