@@ -591,6 +591,11 @@ module host_model (
   bit          reply_seen = 1'b0;
   int          blocks_expected = 0;
   int          blocks_seen = 0;
+
+  // when the last request left, when its reply came and how many of its block replies had come by then
+  realtime     request_at = 0.0;
+  realtime     reply_at = 0.0;
+  int          blocks_at_reply = 0;
   logic [15:0] next_tag = 16'd1;
   bit          busy = 1'b0;
 
@@ -631,6 +636,7 @@ module host_model (
       next_tag++;
       reply_seen = 1'b0;
       blocks_seen = 0;
+      request_at = $realtime;
       begin_datagram(DATAGRAM_REQUEST, 16'(pending_tag), 32'd0);
       for (int index = 0; index < operation_count; index++) begin
         put8(operation_code[index]);
@@ -691,6 +697,8 @@ module host_model (
         $fwrite(register_log, "reply %0d %0d %04x %08x\n", tag, operation_code[index], operation_address[index], data);
     end
     reply_seen = 1'b1;
+    reply_at = $realtime;
+    blocks_at_reply = blocks_seen;
   endtask
 
   task automatic receive_block(input int count);

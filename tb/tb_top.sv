@@ -412,9 +412,51 @@ module tb_top;
   endtask
 
   // spy readback over the aperture, in requests of one SDRAM_ADDRESS write and up to four block reads
+  // A demand in MB/s spaces the requests to that rate, and a host that has fallen behind it sends each
+  // request as soon as the one before is answered.
   integer spy_log = 0;
   string  spy_path = "";
   real    data_rate = 0.0;
+  real    readback_demand = 0.0;
+  real    readback_minimum = 0.0;
+  bit     readback_in_capture = 1'b0;
+
+  // Each register reply is timed from the cycle its header reaches the sender until the host has it,
+  // which shows the wait behind the frame on the line. Replies leave the reply fifo in order.
+  realtime reply_ready_at [$];
+  real     reply_wait_most = 0.0;
+  int      replies_timed = 0;
+  bit      readback_active = 1'b0;
+
+`ifndef TB_NO_PROBES
+  logic reply_header_before = 1'b0;
+
+  always @(posedge `TB_NETWORK.ethernet_clock) begin
+    logic header;
+
+    header = `TB_NETWORK.reply_valid === 1'b1 && `TB_NETWORK.reply_data[32] === 1'b1;
+    if (header && !reply_header_before) reply_ready_at.push_back($realtime);
+    reply_header_before <= header;
+  end
+
+  // a reply that meets an eth reset is never sent
+  always @(posedge `TB_CLOCKS.ethernet_reset) reply_ready_at.delete();
+
+  int replies_before = 0;
+
+  always @(host.register_replies) begin
+    while (replies_before < host.register_replies) begin
+      if (reply_ready_at.size() != 0) begin
+        if (readback_active) begin
+          if ($realtime - reply_ready_at[0] > reply_wait_most) reply_wait_most = $realtime - reply_ready_at[0];
+          replies_timed++;
+        end
+        void'(reply_ready_at.pop_front());
+      end
+      replies_before++;
+    end
+  end
+`endif
 
   task automatic spy_read(input logic [22:0] first, input longint count);
     logic [31:0] status;
@@ -427,13 +469,34 @@ module tb_top;
     realtime     start;
     real         elapsed;
     int          expected;
+    realtime     due;
+    real         behind;
+    real         latency;
+    real         latency_most;
+    real         latency_sum;
+    int          requests;
+    int          overtaken;
 
-    wait_status(32'h00006000, 32'h00002000, 2.0e6, "the end of the capture and a ready SDRAM");
+    if (readback_in_capture) wait_status(32'h00002000, 32'h00002000, 2.0e6, "a ready SDRAM");
+    else wait_status(32'h00006000, 32'h00002000, 2.0e6, "the end of the capture and a ready SDRAM");
     start = $realtime;
     delivered = host.delivered;
     address = first;
     left = count;
+    behind = 0.0;
+    reply_wait_most = 0.0;
+    replies_timed = 0;
+    readback_active = 1'b1;
+    latency_most = 0.0;
+    latency_sum = 0.0;
+    requests = 0;
+    overtaken = 0;
     while (left > 0) begin
+      if (readback_demand > 0.0) begin
+        due = start + 4.0e3 * (count - left) / readback_demand;
+        if ($realtime < due) #(due - $realtime);
+        if ($realtime - due > behind) behind = $realtime - due;
+      end
       host.clear_operations();
       host.add_operation(OPERATION_WRITE, 8'd0, 16'h0046, {9'd0, address});
       blocks = 0;
@@ -451,6 +514,13 @@ module tb_top;
         error($sformatf("spy readback at word %06x got no complete reply", address));
         return;
       end
+
+      // the register reply of each request, against the block replies still to come
+      latency = host.reply_at - host.request_at;
+      latency_sum += latency;
+      if (latency > latency_most) latency_most = latency;
+      if (host.blocks_at_reply < blocks) overtaken++;
+      requests++;
       if (spy_log != 0)
         for (int index = 0; index < words; index++) $fwrite(spy_log, "%06x %08x\n", 23'(address + index), host.block_words[index]);
       address += 23'(words);
@@ -458,8 +528,20 @@ module tb_top;
     end
     elapsed = $realtime - start;
     delivered = host.delivered - delivered;
+    readback_active = 1'b0;
     $display("tb: spy readback of %0d words from %06x in %0.1f us, %0.1f MB/s, %0d data datagrams delivered meanwhile",
              count, first, elapsed / 1000.0, 4.0 * count * 1000.0 / elapsed, delivered);
+    $display("tb: %0d readback requests, register reply after %0.1f us on average and %0.1f us at most, %0d of them before the last block reply of their request",
+             requests, latency_sum / 1000.0 / requests, latency_most / 1000.0, overtaken);
+    if (replies_timed > 0)
+      $display("tb: %0d register replies during the readback reached the host at most %0.2f us after their header reached the sender",
+               replies_timed, reply_wait_most / 1000.0);
+    if (readback_demand > 0.0)
+      $display("tb: readback asked for at %0.1f MB/s, the host fell behind that by up to %0.1f us", readback_demand,
+               behind / 1000.0);
+    if (readback_minimum > 0.0 && 4.0 * count * 1000.0 / elapsed < readback_minimum)
+      error($sformatf("spy readback at %0.1f MB/s, at least %0.1f MB/s required", 4.0 * count * 1000.0 / elapsed,
+                      readback_minimum));
 
     // data datagrams must keep the trigger rate while the readback runs
     if (data_rate > 0.0) begin
@@ -643,6 +725,9 @@ module tb_top;
     if (output_directory != "") throttle_log = $fopen({output_directory, "/throttle.log"}, "w");
     if ($value$plusargs("spy_log=%s", spy_path)) spy_log = $fopen(spy_path, "w");
     void'($value$plusargs("data_rate_khz=%f", data_rate));
+    void'($value$plusargs("readback_mbs=%f", readback_demand));
+    void'($value$plusargs("readback_min_mbs=%f", readback_minimum));
+    readback_in_capture = $test$plusargs("readback_in_capture");
     left_links.check_samples = !$test$plusargs("no_probes");
     right_links.check_samples = !$test$plusargs("no_probes");
     commands.check_commands = !$test$plusargs("no_probes");
