@@ -113,11 +113,13 @@ the test or run that covers it.
      - medium
      - Register replies go first, data datagrams next and block read replies
        last.
-     - tests/cases/spy_readback_rate (8,192 words read back over the
-       aperture during a 100 kHz run, data datagrams at the trigger rate and
-       the throttle held in Ready); reply priority in tests/unit/ethernet
-     - passes, but block reads over the aperture reach only 31 MB/s, so the
-       line is not loaded to the 81.9 MB/s of the failing case
+     - tests/cases/spy_readback_overload (readback asked for at 81.9 MB/s
+       during a 100 kHz run with the spy capturing, data datagrams at the
+       trigger rate, the throttle held in Ready and the readback taking the
+       rest of the line), tests/cases/spy_readback_alone (78.4 MB/s or more
+       with triggers stopped), tests/cases/spy_readback_rate; reply priority
+       and streamed block reads in tests/unit/ethernet
+     - passes
    * - DR-10
      - The 64 KB resend window holds 82 datagrams of 792 bytes, 0.82 ms at
        100 kHz. A host that acknowledges every millisecond allows 65.5 MB/s

@@ -1407,6 +1407,46 @@ module ethernet_tb;
       step_result(kind == 1 ? "sys reset written by register" : "eth reset written by register", errors_before);
     end
 
+    // an eth reset in the middle of a slow streamed block read drops that
+    // request, the executor takes the rest of the stream, and the next
+    // request is served
+    errors_before = errors;
+    begin
+      int words_before;
+      stream_gap_max = 8;
+      settle(2000);
+      operations = {};
+      operations.push_back('{OP_BLOCK, 8'd255, 16'h0100, 32'h0});
+      reply_source[16'h0f01] = {HOST_MAC, HOST_IP, HOST_PORT};
+      words_before = streamed_words;
+      phy_queue(udp_frame(request_payload(16'h0f01, operations), normal_options()));
+      wait (streamed_words != words_before);
+      repeat (60) @(posedge system_clock);
+      if (device.registers.state != device.registers.WAIT || device.registers.burst_left < 8'd100)
+        error("the eth reset met no stream in progress");
+      @(posedge ethernet_clock);
+      #1 ethernet_reset = 1'b1;
+      repeat (320) @(posedge ethernet_clock);
+      #1 ethernet_reset = 1'b0;
+      if (device.registers.state != device.registers.WAIT)
+        error("the stream ended within the eth reset");
+      wait (device.registers.state == device.registers.IDLE);
+      stream_gap_max = 2;
+      settle(2000);
+      operations = {};
+      operations.push_back('{OP_BLOCK, 8'd15,  16'h0120, 32'h0});
+      operations.push_back('{OP_READ,  8'd0,   16'h0101, 32'h0});
+      register_exchange(16'h0f02, operations);
+      settle(4000);
+      foreach (replies[i])
+        if (replies[i].tag == 16'h0f01)
+          error("reply to the request cut by the eth reset");
+      foreach (blocks[i])
+        if (blocks[i].tag == 16'h0f01)
+          error("block reply to the request cut by the eth reset");
+    end
+    step_result("eth reset in a streamed block read", errors_before);
+
     if (errors != 0 && failed == 0)
       failed++;
     $display("ethernet: %0d passed, %0d failed", passed, failed);

@@ -31,6 +31,39 @@ The figures are for commit d4935e1 (seeds 1 to 4).
 
 The worst eth path on seed 1 runs from the framer through the frame byte and the check sequence update into the transmit MAC, 6.12 ns in five logic levels. On seeds 3 and 4 it runs from the acknowledgement offset through the resend queue's offset compare into the window registers, 6.57 and 6.78 ns with 4.6 ns of routing. Both paths predate this change and have been moved by the larger placement.
 
+## After the streamed block read
+
+Commit 4dc0eab streams aperture block reads through the register bridge. Its changes in the unit are on sys: the bridge's executor asks for a run of words with one access and takes one reply per word, and the register bus gains an 8-bit length. The unit was placed again from tests/unit/ethernet with `make ooc SEED=1` and `SEED=2`, one after the other, with the same clocks (eth, its 90 degree copy and rx at 166 MHz, sys at 80 MHz). To tell the change from the work merged since d4935e1, the same two seeds were run on beefc6c, the commit before it. Between d4935e1 and beefc6c the unit gained the 8-entry holding register of the register bridge and the receive side's own reset, which had been timed only in the full device (README, known issues).
+
+| Figure | d4935e1, seed 1 | d4935e1, seed 2 | beefc6c, seed 1 | beefc6c, seed 2 | 4dc0eab, seed 1 | 4dc0eab, seed 2 | Target |
+|---|---|---|---|---|---|---|---|
+| eth | 163.4 MHz | 165.3 MHz | 154.1 MHz | 153.2 MHz | 149.0 MHz | 153.4 MHz | 166 MHz |
+| rx | 207.2 MHz | 225.7 MHz | 229.1 MHz | 216.7 MHz | 208.4 MHz | 234.6 MHz | 166 MHz |
+| sys | 110.9 MHz | 114.8 MHz | 105.8 MHz | 114.0 MHz | 121.5 MHz | 127.9 MHz | 80 MHz |
+| logic cells (TRELLIS_COMB) | 5,042 | | 5,366 | | 5,407 | | 4,500 |
+| flip-flops | 3,972 | | 4,257 | | 4,273 | | |
+| LUT4 after synthesis | 3,438 | | 3,768 | | 3,799 | | |
+| block RAMs | 37 | | 37 | | 37 | | 38 |
+
+    ERROR: Max frequency for clock         'ethernet_clock': 149.01 MHz (FAIL at 166.00 MHz)
+    ERROR: Max frequency for clock         'ethernet_clock': 153.37 MHz (FAIL at 166.00 MHz)
+    Info: 1.29 ns logic, 5.42 ns routing
+
+The target is missed on both seeds, as it was before the change. The streamed read adds 41 logic cells and 16 flip-flops, all on sys, and sys gains margin. eth lost 9 to 12 MHz between d4935e1 and beefc6c, before this change, and the change moves it by -5.1 and +0.2 MHz, which is within the spread between seeds seen before.
+
+The worst eth paths are mostly routing, and each seed has another one. nextpnr names the cells of the path after the signals below.
+
+| Run | Worst eth path | Delay | Logic, routing |
+|---|---|---|---|
+| 4dc0eab, seed 1 | framer's block read, through the block reply FIFO's fetch, to a clock enable | 6.71 ns, four LUTs | 1.29 ns, 5.42 ns |
+| 4dc0eab, seed 2 | block reply FIFO fetch, the sender's pending kind, the reply FIFO fetch, framer's reply read | 6.52 ns, five levels | 1.55 ns, 4.97 ns |
+| beefc6c, seed 1 | parser's resend flag to its port compare | 6.49 ns, five levels | 1.52 ns, 4.97 ns |
+| beefc6c, seed 2 | sender's block selection through pending free and allocate to the timer restart | 6.53 ns, five levels | 1.50 ns, 5.03 ns |
+
+Both paths of 4dc0eab run through the read side of the dual-clock FIFOs that carry replies and block replies to eth, whose fetch decides from the synchronized pointer and the framer's read in one cycle (see Earlier runs). No fix was tried in this round. The paths lie in the shared FIFO, the sender, the framer and the parser, none of which the change touched, and a change there would have needed the unit bench, the lockstep run and the top-level cases again before the release. The unit therefore stays at the three attempts listed below, with 154.1 MHz on beefc6c and 153.4 MHz on 4dc0eab as the best figures of these runs.
+
+Not checked in this round: seeds 3 and 4, hold, and `make lockstep` and `make memories`, whose inputs the change does not touch.
+
 ## Output registers and the new sender logic
 
 The ring and the table were inferred before, and synthesis maps no output register for DP16KD, so their second read register was a fabric flip-flop behind a plain read of 4.85 ns. They are now written as 32 DP16KD blocks of 16K x 1 (ring) and two of 1K x 18 (table) with REGMODE OUTREG on every read port. The read latency stays at two cycles, so the sender sees the same data in the same cycle. This alone took eth from 136.2 MHz to 164.4 MHz on seed 1.

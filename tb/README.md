@@ -45,7 +45,7 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_CLOCKS` | `dut.clock_generation` | `edge_clock_left`, `edge_clock_right`, `sample_clock_left`, `sample_clock_right`, `gearing_reset_left`, `gearing_reset_right`, `machine_clock`, `machine_reset` |
 | `TB_INPUTS` | `dut.input_cells` | `link_samples`, `command_bits` |
 | `TB_CLOCKS` (resets) | `dut.clock_generation` | `sample_reset_left`, `sample_reset_right`, `track_reset_left`, `track_reset_right`, `system_reset`, `ethernet_reset`, `sdram_reset` |
-| `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start` |
+| `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start`, `reply_valid`, `reply_data` |
 | `TB_PORTS` | `dut` | `system_clock`, `register_request` |
 | `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count` |
 
@@ -89,7 +89,7 @@ A machine clock stop holds `machine_clock_in` low for its crossings while the st
 
 A stall keeps the host from sending any acknowledgement, even for a duplicate, between its two times.
 
-A spy readback first polls STATUS every 10 us until SPY_RUNNING is clear and SDRAM_READY is set (limit 2 ms). It then sends requests that each write SDRAM_ADDRESS and make up to four block reads of 256 words over the aperture, and writes every word it read to the readback log. The run prints the readback rate and the data datagrams delivered meanwhile. The bench waits for the last action to finish (limit 10 ms) before it drains.
+A spy readback first polls STATUS every 10 us until SPY_RUNNING is clear and SDRAM_READY is set (limit 2 ms), or only until SDRAM_READY is set with `+readback_in_capture`. It then sends requests that each write SDRAM_ADDRESS and make up to four block reads of 256 words over the aperture, and writes every word it read to the readback log. With `+readback_mbs` each request is sent no earlier than the demand allows, and a host that has fallen behind it sends the next request as soon as the one before is answered. The run prints the readback rate, the data datagrams delivered meanwhile, the time from each request to its register reply, how many register replies came before the last block reply of their request, and how far the host fell behind its demand. It also prints the longest time from a register reply's header reaching the sender (`reply_valid` with bit 32 of `reply_data` in `TB_NETWORK`) to the reply's arrival at the host, which is not measured with `TB_NO_PROBES`. The bench waits for the last action to finish (limit 10 ms) before it drains.
 
 ## Host model
 
@@ -146,6 +146,9 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 | `+spy_log=FILE` | | words of every spy readback |
 | `+datagram_times=FILE` | | pin times of the first copy of every data datagram |
 | `+data_rate_khz=R` | | during each spy readback at least R data datagrams per ms must be delivered, less two |
+| `+readback_mbs=R` | | spy readback requests spaced to R MB/s of SDRAM words |
+| `+readback_min_mbs=R` | | each spy readback must deliver at least R MB/s of SDRAM words |
+| `+readback_in_capture` | | a spy readback does not wait for the capture to stop |
 
 ## Outputs
 

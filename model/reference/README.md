@@ -186,7 +186,7 @@ A capture starts when a CONTROL write sets the spy enable while playback is off.
 
 A playback starts when a CONTROL write sets the playback enable. It reads the image as the captures before it left it. The pass runs from PLAYBACK_START to the last word of the region whose top nibble is 1111, skips every word outside a fragment until a word whose top byte is 0xE0, and ends each fragment at the next word with a top nibble of 1111. The pass is repeated PLAYBACK_REPEAT times, or without end when that is zero, until the playback enable is cleared or sdr is reset. Each played fragment is split into datagrams as a live one, and the played datagrams take their sequence numbers in the same series.
 
-Every `spy_read` is predicted from the image left by the captures that started before it, in `spy_prediction.txt` as one line `ADDRESS WORD` per word, with the ranges of the datagram prediction. The testbench writes what it read in the same form, and `compare --spy PREDICTION READBACK` checks it word by word. `compare --realize-spy PREDICTION` writes a readback with every range at its low end.
+Every `spy_read` is predicted from the image left by the captures that started before it, in `spy_prediction.txt` as one line `ADDRESS WORD` per word, with the ranges of the datagram prediction. A readback that the testbench makes while the capture still runs (`+readback_in_capture`) is predicted from the same image, so the scenario must keep it behind the capture and clear of the ring's wrap. The testbench writes what it read in the same form, and `compare --spy PREDICTION READBACK` checks it word by word. `compare --realize-spy PREDICTION` writes a readback with every range at its low end.
 
 For each pair of played fragments that follow each other, `spacing.txt` holds the sequence numbers of their first datagrams, that of the last datagram of the earlier one and PLAYBACK_PERIOD in ns. `compare --spacing SPACING TIMES` takes the pin times of the first copy of every data datagram from the testbench and requires that the later fragment starts at least the period after the earlier one, and at most the longer of the period and the time that the earlier fragment held the line, with 1 us allowed either way for the path from the reader to the pins.
 
