@@ -84,7 +84,7 @@ Built and tested:
 | link checkers | 32 with 1024 x 36 input FIFOs, resync cut word | trk 83.6 MHz, sys 122.3 MHz (66.7, 80) | 557 (450) |
 | trigger decoder and FIFO | 256 entries, broadcast commands, event and bunch counters | | |
 | event builder | read sides, merge arbiter, dropped event word, 8K-word fragment buffer with datagram handoff | sys 99.4 MHz (80) | 6,928 LUT4 (3,500) |
-| Ethernet | RGMII MAC, ARP, UDP, 64 KB resend window in DP16KD with output registers, register bridge, replies to the requester | eth 163.4 and 165.3 MHz (166), missed | 5,042 (4,500) |
+| Ethernet | RGMII MAC, ARP, UDP, 64 KB resend window in DP16KD with output registers, register bridge with streamed aperture reads, replies to the requester | eth 149.0 and 153.4 MHz (166), missed | 5,407 (4,500) |
 | SDRAM | controller with open rows, spy capture, aperture with read-ahead, playback, datagram selection; efficiency 79.9 % against 70 % | sdr 143.5 and 145.5 MHz (133) | 4,202 LUT4 (2,300) |
 | control | register file, four-state throttle, resync and clock-loss control, machine clock watchdog, domain reset requests deferred until their reply has left | | |
 | counters | two-level side counting into block RAM, global counters in distributed RAM, occupancy and peaks | sys 87.4 MHz, trk 105 MHz (80, 66.7) | 5,509 (2,500) |
@@ -132,6 +132,8 @@ Top-level cases run against the reference model (runs/testbench.md):
 | spy_ring_full | DR-8: a full ring captured at 100 kHz during resends and register reads, read back word by word | 60 | 2.0 ms | pass |
 | spy_wrap | spy mode 0 wrapping, spy cleared in mid-traffic | 40 | 1.0 ms | pass |
 | spy_readback_rate | DR-9: readback during a 100 kHz run, throttle held in Ready | 200 | 2.5 ms | pass |
+| spy_readback_alone | 16,384 words read back with triggers stopped at 96.6 MB/s, at least 78.4 MB/s required | 90 | 1.9 ms | pass |
+| spy_readback_overload | DR-9 overload: readback asked for at 81.9 MB/s during 100 kHz with the spy capturing, 36.8 MB/s taken, data at the trigger rate in Ready | 300 | 3.5 ms | pass |
 | playback_period | playback at two periods, spacing checked, PLAYBACK_REPEAT, live data resuming at a fragment boundary | 69 | 1.7 ms | pass |
 | playback_spy_stop | DR-8: playback enabled while the spy runs, the capture stops and is not overwritten | 72 | 2.1 ms | pass |
 | spy_reset_sdr, playback_reset_sdr | sdr reset alone in mid-capture and in mid-playback, with a register access after it | 40, 37 | 1.7, 1.3 ms | pass |
@@ -139,7 +141,11 @@ Top-level cases run against the reference model (runs/testbench.md):
 The cases were run on commit 24be6f3, all 32 passing in 28.5 min four at a
 time. Commit 0e431ac then added a register on the fragment buffer's read
 data, after which smoke, short, dr5_large and the builder's unit bench were
-run again and pass; the other cases were not rerun on it. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
+run again and pass; the other cases were not rerun on it. The streamed block
+read of commit 4dc0eab was run in smoke, short, spy_ring_full, spy_wrap,
+spy_readback_rate, playback_period, spy_readback_alone and
+spy_readback_overload with the testbench of d39cca7, all passing, and the
+other cases were not rerun on it. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
 passed on commit f661dcd with no unknown control output after the design
 answers its first request (the transmit control is unknown at one clock edge
 during reset).
@@ -155,22 +161,25 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
    seed and seeds 3 and 4 meet every clock, with 9 % of margin on eth and
    15 % on trk_r for seed 1. Run 9, before the fragment buffer's read data
    was registered, missed eth on seeds 1 and 3.
-2. The Ethernet unit alone reaches 163.4 MHz (seed 1) and 165.3 MHz (seed 2)
-   on eth against the 166 MHz that a third of margin asks for
-   (runs/ethernet_ooc.md). Three attempts were made: output registers on the
-   block RAMs of the resend ring and descriptor table (136.2 to 164.4 MHz), a
-   merged check sequence stage (161.9, 153.1 and 170.8 MHz on three seeds,
-   not kept) and the static placer (152.2 and 144.9 MHz). The limit is the
-   path from the framer to the MAC's check sequence and the resend queue's
-   offset compare, which grew with the reply addressing and the rollback of
-   cut datagrams.
-3. Aperture block reads of the spy capture run at about 31 to 34 MB/s,
-   because the register bridge issues one register access per word (about
-   7.7 sys cycles each). DR-9 is therefore shown at that load only: the
-   throttle stays in Ready and data keeps the trigger rate while the spy is
-   read back, but the line is never loaded with the 81.9 MB/s readback of
-   the failing case, and a readback at the 78.4 MB/s of the budget was not
-   run.
+2. The Ethernet unit alone reaches 149.0 MHz (seed 1) and 153.4 MHz (seed 2)
+   on eth on commit 4dc0eab against the 166 MHz that a third of margin asks
+   for, and 154.1 and 153.2 MHz on beefc6c before the streamed block read
+   (runs/ethernet_ooc.md). It reached 163.4 and 165.3 MHz on d4935e1, before
+   the 8-entry holding register of the register bridge and the receive
+   side's own reset were added. Three attempts were made: output registers on
+   the block RAMs of the resend ring and descriptor table (136.2 to 164.4
+   MHz), a merged check sequence stage (161.9, 153.1 and 170.8 MHz on three
+   seeds, not kept) and the static placer (152.2 and 144.9 MHz). The worst
+   paths are mostly routing and differ between seeds: the read side of the
+   reply and block reply FIFOs into the framer, the parser's port compare and
+   the sender's select stage.
+3. Requests are executed in arrival order, and a block read waits for room in
+   the 512-word block reply buffer, which the line drains at the rate that
+   data leaves over. During a 100 kHz run the register reply of a readback
+   request of four 256-word block reads therefore comes 70 to 80 us after the
+   request, and a request queued behind it waits as long
+   (runs/spy_readback.md). The readback itself reaches 96.6 MB/s alone and
+   takes the rest of the line during a run.
 4. A two-sample phase step loses or doubles a bit at 4,210 of the 107,520
    points of the sweep (3.9 %), where drift or jitter over a run adds to the
    step so that no group of five samples decides the bit. The specification
@@ -181,7 +190,7 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
    not repaired.
 5. The logic estimates are exceeded: a link receiver takes 1,181 logic
    cells (estimate 600), a checker 557 (450), the builder 6,928 LUT4s
-   (3,500), the Ethernet unit 5,042 (4,500), the SDRAM unit 4,202 (2,300) and
+   (3,500), the Ethernet unit 5,407 (4,500), the SDRAM unit 4,202 (2,300) and
    the counters 5,509 (2,500, down from 11,672). The whole design takes
    75,631 logic cells (90 % of the device, run 10) against the 47,600
    estimated. Estimates are neither padded nor cut.
@@ -198,9 +207,8 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
    fails on one. That nextpnr's ECP5 timing model checks hold on every path
    was not shown, because a design built to violate hold (a capture clock
    delayed through LUTs) was treated as another clock domain.
-8. The 8-entry holding register of the register bridge and the receive
-   side's own reset were added after the Ethernet unit's out-of-context run
-   and are timed only in the full device.
+8. After the streamed block read the Ethernet unit alone was placed on seeds
+   1 and 2 only, and its hold was not checked (runs/ethernet_ooc.md).
 9. The testbench does not cover a counter clear during the stream, replies
    to a second host (the unit bench does), spy FIFO overflow and a sys reset
    during a capture or playback at the top level (the unit bench covers
