@@ -823,13 +823,13 @@ trigger rate. The line time left during a 100 kHz run, 39.2 MB/s, is what
 block read replies can use.
 
 A block read reply of 256 words takes 1,024 + 74 bytes of line time, so block
-read replies alone carry at most 116.6 MB/s of SDRAM words, and during a 100 kHz
-run with average fragments at most 36.6 MB/s. A host that keeps one request of
-four such block reads outstanding leaves the line to other frames while its
-next request arrives and the first block read of it is read. The top-level case spy_readback_alone reads 96.6 MB/s with
-triggers stopped, against the 78.4 MB/s of the requirements, and
-spy_readback_overload reads 36.8 MB/s while data keeps 100 kHz (commit
-4dc0eab, runs/spy_readback.md).
+read replies alone carry at most 116.6 MB/s of SDRAM words, and during a 100
+kHz run with average fragments at most 36.6 MB/s. A host that keeps one request
+of four such block reads outstanding leaves the line to other frames while its
+next request arrives and the first block read of it is read. The top-level case
+spy_readback_alone reads 96.6 MB/s with triggers stopped, against the 78.4 MB/s
+of the requirements, and spy_readback_overload reads 36.8 MB/s while data keeps
+100 kHz (commit 4dc0eab, runs/spy_readback.md).
 
 The fragment buffer of 8,192 words holds 41 average fragments (0.41 ms).
 
@@ -1222,16 +1222,16 @@ read-ahead has room for it beside the burst already in flight, so two bursts
 can be in flight and their column commands follow each other every eight
 cycles. A block read over the aperture is one streamed access. The register
 bridge asks for every word of the block read up to the last aperture address
-(0x01ff) at once, the SDRAM unit returns them one per sys cycle while the
-read-ahead holds words, and SDRAM_ADDRESS advances by one for each. Words of a
-block read that runs past 0x01ff are read one register access at a time from
-0x0200 on. The read-ahead therefore delivers up to 240 MB/s, and the SDRAM unit
-bench measures 233.8 MB/s for four streamed reads of 256 words with no other
-traffic (commit 4dc0eab). Spy and playback bursts still go first. A write of
-SDRAM_ADDRESS, an aperture write and
-a reset of sys or sdr discard the read-ahead, and it starts again at
-SDRAM_ADDRESS. An aperture write is answered once the SDRAM has taken the word.
-An aperture access after an sdr reset waits until SDRAM_READY is set again.
+(0x01ff) at once, the SDRAM unit returns them one per sys cycle while the read-
+ahead holds words, and SDRAM_ADDRESS advances by one for each. Words of a block
+read that runs past 0x01ff are read one register access at a time from 0x0200
+on. A streamed read thus delivers up to 240 MB/s, and the SDRAM unit bench
+measures 233.8 MB/s for four streamed reads of 256 words with no other traffic
+(commit 4dc0eab). Spy and playback bursts still go first. A write of
+SDRAM_ADDRESS, an aperture write and a reset of sys or sdr discard the read-
+ahead, and it starts again at SDRAM_ADDRESS. An aperture write is answered once
+the SDRAM has taken the word. An aperture access after an sdr reset waits until
+SDRAM_READY is set again.
 Register access has the lowest priority, so it waits behind the spy and
 playback.
 
