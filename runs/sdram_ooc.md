@@ -33,6 +33,12 @@ Commit d930b24, with the controller that keeps rows open. The figures of commit 
 
 Every clock meets its target on both seeds. The worst sdr path of seed 1 runs from the spy FIFO block RAM into the writer's entry register, 6.97 ns, of which 5.05 ns is the clock-to-output of an inferred block RAM without output register. On seed 2 it runs from the spy writer's pointer through its increment and the block logic into a controller register, 6.88 ns. The bank table, its counts and the slot of the new controller added about 460 LUTs and 180 flip-flops, and the logic is now 83 % above the estimate of 2,300 LUTs. The estimate is kept. The unit uses three block RAMs: the 512-entry spy FIFO and the two that hold the 1,024 words of the playback buffer.
 
+## After the streamed aperture read
+
+Commit 4dc0eab doubles the read-ahead to 32 words, lets the aperture port keep two bursts in flight and answers an aperture read of several words with one reply per word. `make ooc-sdram` on seed 1 of that RTL gave sdr 140.77 MHz, eth 181.52 MHz and sys 139.55 MHz, so every clock still meets its target. The unit takes 4,544 logic cells (TRELLIS_COMB), 3,606 flip-flops, 44 TRELLIS_RAMW and 3 block RAMs. The worst sdr path, 7.10 ns with 5.57 ns of routing, starts at the spy writer's pointer as on seed 2 before. Seed 2 was not run on this commit.
+
+    Info: Max frequency for clock         'sdram_clock': 140.77 MHz (PASS at 133.01 MHz)
+
 ## Runs that decided something
 
 | Run | Commit | sdr | eth | sys | Cause of the worst path | Change that followed |
