@@ -39,7 +39,20 @@ The register reply of a readback request comes 70 to 80 us after the request dur
 | four block reads of 256 words, Ethernet unit bench | | 98.2 MB/s |
 | streamed aperture reads, SDRAM unit bench, no other traffic | | 233.8 MB/s |
 
-The other cases run on the same commits passed: smoke (44 s), short (421 s), spy_ring_full (76 s), spy_wrap (62 s) and playback_period (89 s of wall time).
+The other cases run on the same commits passed: smoke (44 s), short (421 s), spy_ring_full (76 s), spy_wrap (62 s) and playback_period (89 s of wall time). On 8da77a2, with the same RTL, spy_reset_sdr, playback_reset_sdr, reset_eth, reset_sys and reset_rx passed as well.
+
+## Unit benches
+
+The Ethernet unit bench passes 19 steps on the final RTL. Its new steps send block reads that stream the whole aperture, split at 0x01ff and mix with single reads, send four 256-word block reads at 98.2 MB/s against a floor of 90 MB/s, and reset eth in the middle of a slow stream, after which the next request must be served. The SDRAM unit bench passes 21 cases under Verilator and Icarus, and its new case reads from an unaligned start, measures the stream alone and resets sdr with 223 words of a stream left. The control bench checks that the register file passes on every word of a streamed read and drops the length for writes and other addresses.
+
+| Planted faults | Rows | Caught | Rows that test the streamed read |
+|---|---|---|---|
+| tests/unit/ethernet/mutants.txt (`make mutants`) | 36 | 36 | block read not streamed, stream past the aperture, stream left at a bridge reset |
+| tests/unit/ethernet/faults.sh, faults in the bench's own checks | 10 | 10 | |
+| tests/unit/sdram/mutants.txt (`make mutants`, Icarus) | 15 | 15 | aperture read answers one word, start offset kept for later bursts |
+| tests/unit/control/mutants.txt (`make mutants`) | 27 | 27 | |
+
+Each new row fails its bench: the unstreamed read on the 90 MB/s floor, the stream past the aperture on the register model's range check, the abandoned stream on the request that the model sees while its stream is still running, the single reply on the missing words, and the kept offset on the compare of the unaligned read.
 
 ## Not checked
 
