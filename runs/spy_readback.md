@@ -52,7 +52,7 @@ The Ethernet unit bench passes 19 steps on the final RTL. Its new steps send blo
 | tests/unit/sdram/mutants.txt (`make mutants`, Icarus) | 15 | 15 | aperture read answers one word, start offset kept for later bursts |
 | tests/unit/control/mutants.txt (`make mutants`) | 27 | 27 | |
 
-Each new row fails its bench: the unstreamed read on the 90 MB/s floor, the stream past the aperture on the register model's range check, the abandoned stream on the request that the model sees while its stream is still running, the single reply on the missing words, and the kept offset on the compare of the unaligned read.
+Each new row fails a step that covers it: the unstreamed read and the stream past the aperture fail "streamed block read" of the Ethernet bench, the abandoned stream fails "eth reset in a streamed block read", and the single reply and the kept offset fail "streamed block read" and "aperture write and read" of the SDRAM bench. The messages of the failing runs were not kept.
 
 ## Not checked
 
