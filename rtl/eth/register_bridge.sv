@@ -441,8 +441,9 @@ module register_bridge (
           state <= IDLE;
       endcase
 
-      // no access is started while the bridge is cleared, because the
-      // target may still be streaming the words of the one before
+      // No access is started while the bridge is cleared. Its replies would
+      // find the executor idle, and a stream still running would make the
+      // register file drop the executor's next request.
       if (bridge_clear && state != WAIT) begin
         state            <= IDLE;
         answer_push      <= 1'b0;
