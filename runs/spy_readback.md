@@ -28,7 +28,7 @@ Each case ran through tb/run_case.sh and compared every datagram, counter and wo
 
 The readback alone delivers 96.6 MB/s against the 78.4 MB/s of the requirements. The line carries a block read reply of 256 words in 1,098 bytes, so 116.6 MB/s is the most it can give, and the host loses the rest while its next request of four block reads arrives and the first of them is read.
 
-In the overload case the host spaces its requests to 81.9 MB/s, falls behind that schedule by 675.6 us and from then on asks for the next request as soon as one is answered. Data kept the trigger rate, all 300 fragments were delivered, the throttle showed Ready from 181.7 us to the end of the run and no trigger was lost. Data took 84.7 MB/s and block read replies 39.4 MB/s of line time, so the readback had the rest of the line. The register reply of each readback request left before the last block reply of that request in every case. It reached the host within 14.62 us of its header reaching the sender, which is the frame on the line and the one already chosen to follow it.
+In the overload case the host spaces its requests to 81.9 MB/s, but the line gives less, so it sends each request as soon as the one before is answered and ends 675.6 us behind that schedule. Data kept the trigger rate, all 300 fragments were delivered, the throttle showed Ready from 181.7 us to the end of the run and no trigger was lost. Data took 84.7 MB/s and block read replies 39.4 MB/s of line time, so the readback had the rest of the line. The register reply of each readback request left before the last block reply of that request in every case. It reached the host within 14.62 us of its header reaching the sender, which is the frame on the line and the one already chosen to follow it.
 
 The register reply of a readback request comes 70 to 80 us after the request during a run, because it is committed only when the request's four block reads have been read, and the executor waits for room in the 512-word block reply buffer, which the line drains at the rate that data leaves over. A request queued behind a readback request waits for that as well, in arrival order, which the interface specification allows.
 
