@@ -84,7 +84,7 @@ Built and tested:
 | link checkers | 32 with 1024 x 36 input FIFOs, resync cut word | trk 83.6 MHz, sys 122.3 MHz (66.7, 80) | 557 (450) |
 | trigger decoder and FIFO | 256 entries, broadcast commands, event and bunch counters | | |
 | event builder | read sides, merge arbiter, dropped event word, 8K-word fragment buffer with datagram handoff | sys 99.4 MHz (80) | 6,928 LUT4 (3,500) |
-| Ethernet | RGMII MAC, ARP, UDP, 64 KB resend window in DP16KD with output registers, register bridge with streamed aperture reads, replies to the requester | eth 149.0 and 153.4 MHz (166), missed | 5,407 (4,500) |
+| Ethernet | RGMII MAC, ARP, UDP, 64 KB resend window in DP16KD with output registers, register bridge with streamed aperture reads, replies to the requester | eth 149.0 to 156.4 MHz on four seeds (166), missed | 5,407 (4,500) |
 | SDRAM | controller with open rows, spy capture, aperture with read-ahead, playback, datagram selection; efficiency 79.9 % against 70 % | sdr 143.5 and 145.5 MHz (133) | 4,202 LUT4 (2,300) |
 | control | register file, four-state throttle, resync and clock-loss control, machine clock watchdog, domain reset requests deferred until their reply has left | | |
 | counters | two-level side counting into block RAM, global counters in distributed RAM, occupancy and peaks | sys 87.4 MHz, trk 105 MHz (80, 66.7) | 5,509 (2,500) |
@@ -161,18 +161,18 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
    seed and seeds 3 and 4 meet every clock, with 9 % of margin on eth and
    15 % on trk_r for seed 1. Run 9, before the fragment buffer's read data
    was registered, missed eth on seeds 1 and 3.
-2. The Ethernet unit alone reaches 149.0 MHz (seed 1) and 153.4 MHz (seed 2)
-   on eth on commit 4dc0eab against the 166 MHz that a third of margin asks
-   for, and 154.1 and 153.2 MHz on beefc6c before the streamed block read
-   (runs/ethernet_ooc.md). It reached 163.4 and 165.3 MHz on d4935e1, before
+2. The Ethernet unit alone reaches 149.0, 153.4, 156.4 and 156.1 MHz on eth
+   on seeds 1 to 4 of commit 4dc0eab against the 166 MHz that a third of
+   margin asks for, and 154.1 and 153.2 MHz on seeds 1 and 2 of beefc6c
+   before the streamed block read (runs/ethernet_ooc.md). It reached 163.4 and 165.3 MHz on d4935e1, before
    the 8-entry holding register of the register bridge and the receive
    side's own reset were added. Three attempts were made: output registers on
    the block RAMs of the resend ring and descriptor table (136.2 to 164.4
    MHz), a merged check sequence stage (161.9, 153.1 and 170.8 MHz on three
    seeds, not kept) and the static placer (152.2 and 144.9 MHz). The worst
    paths are mostly routing and differ between seeds: the read side of the
-   reply and block reply FIFOs into the framer, the parser's port compare and
-   the sender's select stage.
+   reply and block reply FIFOs into the framer, the parser's compares, the
+   sender's select stage and the register bridge's holding register.
 3. Requests are executed in arrival order, and a block read waits for room in
    the 512-word block reply buffer, which the line drains at the rate that
    data leaves over. During a 100 kHz run the register reply of a readback
@@ -207,8 +207,8 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
    fails on one. That nextpnr's ECP5 timing model checks hold on every path
    was not shown, because a design built to violate hold (a capture clock
    delayed through LUTs) was treated as another clock domain.
-8. After the streamed block read the Ethernet unit alone was placed on seeds
-   1 and 2 only, and its hold was not checked (runs/ethernet_ooc.md).
+8. The hold timing of the Ethernet unit alone was not checked after the
+   streamed block read (runs/ethernet_ooc.md).
 9. The testbench does not cover a counter clear during the stream, replies
    to a second host (the unit bench does), spy FIFO overflow and a sys reset
    during a capture or playback at the top level (the unit bench covers

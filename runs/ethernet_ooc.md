@@ -33,23 +33,23 @@ The worst eth path on seed 1 runs from the framer through the frame byte and the
 
 ## After the streamed block read
 
-Commit 4dc0eab streams aperture block reads through the register bridge. Its changes in the unit are on sys: the bridge's executor asks for a run of words with one access and takes one reply per word, and the register bus gains an 8-bit length. The unit was placed again from tests/unit/ethernet with `make ooc SEED=1` and `SEED=2`, one after the other, with the same clocks (eth, its 90 degree copy and rx at 166 MHz, sys at 80 MHz). To tell the change from the work merged since d4935e1, the same two seeds were run on beefc6c, the commit before it. Between d4935e1 and beefc6c the unit gained the 8-entry holding register of the register bridge and the receive side's own reset, which had been timed only in the full device (README, known issues).
+Commit 4dc0eab streams aperture block reads through the register bridge. Its changes in the unit are on sys: the bridge's executor asks for a run of words with one access and takes one reply per word, and the register bus gains an 8-bit length. The unit was placed again from tests/unit/ethernet with `make ooc SEED=1` to `SEED=4`, one after the other, with the same clocks (eth, its 90 degree copy and rx at 166 MHz, sys at 80 MHz). To tell the change from the work merged since d4935e1, the same two seeds were run on beefc6c, the commit before it. Between d4935e1 and beefc6c the unit gained the 8-entry holding register of the register bridge and the receive side's own reset, which had been timed only in the full device (README, known issues).
 
-| Figure | d4935e1, seed 1 | d4935e1, seed 2 | beefc6c, seed 1 | beefc6c, seed 2 | 4dc0eab, seed 1 | 4dc0eab, seed 2 | Target |
-|---|---|---|---|---|---|---|---|
-| eth | 163.4 MHz | 165.3 MHz | 154.1 MHz | 153.2 MHz | 149.0 MHz | 153.4 MHz | 166 MHz |
-| rx | 207.2 MHz | 225.7 MHz | 229.1 MHz | 216.7 MHz | 208.4 MHz | 234.6 MHz | 166 MHz |
-| sys | 110.9 MHz | 114.8 MHz | 105.8 MHz | 114.0 MHz | 121.5 MHz | 127.9 MHz | 80 MHz |
-| logic cells (TRELLIS_COMB) | 5,042 | | 5,366 | | 5,407 | | 4,500 |
-| flip-flops | 3,972 | | 4,257 | | 4,273 | | |
-| LUT4 after synthesis | 3,438 | | 3,768 | | 3,799 | | |
-| block RAMs | 37 | | 37 | | 37 | | 38 |
+| Figure | d4935e1, seeds 1 and 2 | beefc6c, seeds 1 and 2 | 4dc0eab, seeds 1 and 2 | 4dc0eab, seeds 3 and 4 | Target |
+|---|---|---|---|---|---|
+| eth | 163.4, 165.3 MHz | 154.1, 153.2 MHz | 149.0, 153.4 MHz | 156.4, 156.1 MHz | 166 MHz |
+| rx | 207.2, 225.7 MHz | 229.1, 216.7 MHz | 208.4, 234.6 MHz | 230.7, 219.6 MHz | 166 MHz |
+| sys | 110.9, 114.8 MHz | 105.8, 114.0 MHz | 121.5, 127.9 MHz | 116.3, 124.9 MHz | 80 MHz |
+| logic cells (TRELLIS_COMB) | 5,042 | 5,366 | 5,407 | 5,407 | 4,500 |
+| flip-flops | 3,972 | 4,257 | 4,273 | 4,273 | |
+| LUT4 after synthesis | 3,438 | 3,768 | 3,799 | 3,799 | |
+| block RAMs | 37 | 37 | 37 | 37 | 38 |
 
     ERROR: Max frequency for clock         'ethernet_clock': 149.01 MHz (FAIL at 166.00 MHz)
     ERROR: Max frequency for clock         'ethernet_clock': 153.37 MHz (FAIL at 166.00 MHz)
     Info: 1.29 ns logic, 5.42 ns routing
 
-The target is missed on both seeds, as it was before the change. The streamed read adds 41 logic cells and 16 flip-flops, all on sys, and sys gains margin. eth lost 9 to 12 MHz between d4935e1 and beefc6c, before this change, and the change moves it by -5.1 and +0.2 MHz, which is within the spread between seeds seen before.
+The target is missed on every seed, as it was before the change. The streamed read adds 41 logic cells and 16 flip-flops, all on sys, and sys gains margin. eth lost 9 to 12 MHz between d4935e1 and beefc6c, before this change, and the change moves it by -5.1 and +0.2 MHz, which is within the spread between seeds seen before.
 
 The worst eth paths are mostly routing, and each seed has another one. nextpnr names the cells of the path after the signals below.
 
@@ -59,10 +59,12 @@ The worst eth paths are mostly routing, and each seed has another one. nextpnr n
 | 4dc0eab, seed 2 | block reply FIFO fetch, the sender's pending kind, the reply FIFO fetch, framer's reply read | 6.52 ns, five levels | 1.55 ns, 4.97 ns |
 | beefc6c, seed 1 | parser's resend flag to its port compare | 6.49 ns, five levels | 1.52 ns, 4.97 ns |
 | beefc6c, seed 2 | sender's block selection through pending free and allocate to the timer restart | 6.53 ns, five levels | 1.50 ns, 5.03 ns |
+| 4dc0eab, seed 3 | parser's frame type compare, a carry chain, to a parser register | 6.40 ns, carry chain and five LUTs | 2.41 ns, 3.98 ns |
+| 4dc0eab, seed 4 | request FIFO's write readiness and the sys-running synchronizer through the holding register's push and pop to the enable of its entry 1 | 6.41 ns, six LUTs | 1.71 ns, 4.70 ns |
 
-Both paths of 4dc0eab run through the read side of the dual-clock FIFOs that carry replies and block replies to eth, whose fetch decides from the synchronized pointer and the framer's read in one cycle (see Earlier runs). No fix was tried in this round. The paths lie in the shared FIFO, the sender, the framer and the parser, none of which the change touched, and a change there would have needed the unit bench, the lockstep run and the top-level cases again before the release. The unit therefore stays at the three attempts listed below, with 154.1 MHz on beefc6c and 153.4 MHz on 4dc0eab as the best figures of these runs.
+The paths of seeds 1 and 2 run through the read side of the dual-clock FIFOs that carry replies and block replies to eth, whose fetch decides from the synchronized pointer and the framer's read in one cycle (see Earlier runs). Seed 4 runs through the 8-entry holding register, whose push and pop are decided from the request FIFO's readiness and the synchronized sys state in the cycle that enables an entry. No fix was tried in this round. The paths lie in the shared FIFO, the sender, the framer, the parser and the holding register, none of which the streamed read changed, and a change there would have needed the unit bench, its planted faults and the top-level cases again before the release. The three earlier attempts listed in this record stand, and the best figure of these runs is 156.4 MHz (4dc0eab, seed 3). Registering the holding register's count flags and its write position, and the FIFO change noted under Earlier runs, are the next candidates.
 
-Not checked in this round: seeds 3 and 4, hold, and `make lockstep` and `make memories`, whose inputs the change does not touch.
+Not checked in this round: hold, and `make lockstep` and `make memories`, whose inputs the change does not touch.
 
 ## Output registers and the new sender logic
 
