@@ -49,7 +49,7 @@ Commit 4dc0eab streams aperture block reads through the register bridge. Its cha
     ERROR: Max frequency for clock         'ethernet_clock': 153.37 MHz (FAIL at 166.00 MHz)
     Info: 1.29 ns logic, 5.42 ns routing
 
-The target is missed on every seed, as it was before the change. The streamed read adds 41 logic cells and 16 flip-flops, all on sys, and sys gains margin. eth lost 9 to 12 MHz between d4935e1 and beefc6c, before this change, and the change moves it by -5.1 and +0.2 MHz, which is within the spread between seeds seen before.
+Seeds 3 and 4 were synthesized from a later commit of the branch whose RTL differs from 4dc0eab in one comment only, and they give the same cell counts. The target is missed on every seed, as it was before the change. The streamed read adds 41 logic cells and 16 flip-flops, all on sys, and sys gains margin. eth lost 9 to 12 MHz between d4935e1 and beefc6c, before this change, and the change moves it by -5.1 and +0.2 MHz, which is within the spread between seeds seen before.
 
 The worst eth paths are mostly routing, and each seed has another one. nextpnr names the cells of the path after the signals below.
 
