@@ -17,9 +17,9 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 export TMPDIR := /tmp
 
-.PHONY: test lint model verilator icarus mutants
+.PHONY: test lint model verilator mix icarus mutants
 
-test: lint model verilator
+test: lint model verilator mix
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module sdram_unit lint.vlt $(PRIMITIVES) $(RTL)
@@ -46,6 +46,14 @@ verilator:
 	$(VERILATOR) --top-module sdram_tb -Mdir $(BUILD)/verilator $(BENCH) sdram_tb.sv > $(BUILD)/verilator.log
 	$(BUILD)/verilator/Vsdram_tb | tee $(BUILD)/sdram_tb.log
 	grep -q '^sdram: [0-9]* passed, 0 failed' $(BUILD)/sdram_tb.log
+
+# spy writes and readback of the budget from one ring, fails below 70 % or a rate short
+MIX_DEFINES :=
+mix:
+	mkdir -p $(BUILD)/mix
+	$(VERILATOR) --top-module sdram_mix_tb -Mdir $(BUILD)/mix $(MIX_DEFINES) $(PRIMITIVES) $(RTL) $(MODEL) sdram_mix_tb.sv > $(BUILD)/mix.log
+	$(BUILD)/mix/Vsdram_mix_tb | tee $(BUILD)/sdram_mix.log
+	grep -q '^sdram mix: 0 errors' $(BUILD)/sdram_mix.log
 
 icarus:
 	mkdir -p $(BUILD)

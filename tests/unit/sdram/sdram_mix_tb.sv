@@ -1,0 +1,455 @@
+`timescale 1ns / 1ps
+
+module sdram_mix_tb;
+
+  localparam int  FRAGMENT_WORDS = 196;
+  localparam real TRIGGER_SPACING = 10000.0;
+  localparam int  WINDOW_FRAGMENTS = 50;
+  localparam int  BLOCK_WORDS = 256;
+  localparam int  BRIDGE_WORDS = 512;
+  localparam real TARGET_EFFICIENCY = 70.0;
+  localparam real BUDGET_RATE = 78.4;
+
+  // the readback rate that the host asks for, in MB/s
+`ifndef READBACK_RATE
+  `define READBACK_RATE 78.4
+`endif
+  localparam real READBACK_RATE = `READBACK_RATE;
+  localparam real WORD_SPACING = 4000.0 / READBACK_RATE;
+
+  // clocks and resets
+  logic system_clock = 1'b0, ethernet_clock = 1'b0, sdram_clock = 1'b0;
+  logic oscillator_reset = 1'b1, system_reset = 1'b1, ethernet_reset = 1'b1, sdram_reset = 1'b1;
+
+  always #8.333 system_clock = !system_clock;
+  always #4 ethernet_clock = !ethernet_clock;
+  always #5 sdram_clock = !sdram_clock;
+
+  // builder side
+  logic        fragment_write = 1'b0;
+  logic [31:0] fragment_word = 32'd0;
+  logic        spy_enable = 1'b0;
+
+  // register port
+  logic        register_request = 1'b0, register_write = 1'b0;
+  logic [15:0] register_address = 16'd0;
+  logic [31:0] register_write_data = 32'd0;
+  logic        register_reply;
+  logic [31:0] register_read_data;
+  logic [4:0]  status;
+
+  // sdram pins
+  wire         sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire  [1:0]  sdram_ba;
+  wire  [11:0] sdram_a;
+  wire  [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  sdram_unit dut (
+    .oscillator_reset, .system_clock, .system_reset,
+    .fragment_write, .fragment_word, .spy_enable, .playback_enable(1'b0),
+    .register_request, .register_write, .register_address, .register_write_data,
+    .register_reply, .register_read_data, .status,
+    .ethernet_clock, .ethernet_reset,
+    .builder_datagram_valid(1'b0), .builder_datagram_words(9'd0), .builder_datagram_first(1'b0),
+    .builder_datagram_last(1'b0), .builder_datagram_read(), .builder_word_data(32'd0), .builder_word_valid(1'b0),
+    .builder_word_read(),
+    .datagram_valid(), .datagram_words(), .datagram_first(), .datagram_last(), .datagram_read(1'b0),
+    .word_data(), .word_valid(), .word_read(1'b0),
+    .sdram_clock, .sdram_clock_shifted(sdram_clock), .sdram_reset,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  sdram_model #(.BOARD_DELAY(4.5), .RETURN_DELAY(0.5)) part (
+    .clock(sdram_clk), .clock_enable(sdram_cke), .chip_select_n(sdram_cs_n), .row_strobe_n(sdram_ras_n),
+    .column_strobe_n(sdram_cas_n), .write_enable_n(sdram_we_n), .address(sdram_a), .bank(sdram_ba),
+    .mask(sdram_dqm), .data(sdram_dq)
+  );
+
+  localparam logic [15:0] SPY_START = 16'h0040, SPY_END = 16'h0041, SPY_MODE = 16'h0042, SPY_POINTER = 16'h0044,
+                          SDRAM_ADDRESS = 16'h0046, APERTURE = 16'h0100;
+
+  localparam int SDRAM_READY = 0, SPY_OVERFLOW = 3;
+
+  int errors = 0;
+
+  task automatic error(input string text);
+    errors++;
+    if (errors <= 20) $display("  %0.3f us: %s", $realtime / 1000.0, text);
+  endtask
+
+  // register access, one at a time
+  bit bus_busy = 1'b0;
+
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] value,
+                        output logic [31:0] result);
+    int waited;
+
+    while (bus_busy) @(negedge system_clock);
+    bus_busy = 1'b1;
+    register_request = 1'b1;
+    register_write = write;
+    register_address = address;
+    register_write_data = value;
+    @(negedge system_clock);
+    register_request = 1'b0;
+    waited = 0;
+    while (register_reply !== 1'b1 && waited < 100000) begin
+      @(negedge system_clock);
+      waited++;
+    end
+    if (register_reply !== 1'b1) begin
+      error($sformatf("no reply to the access of %h", address));
+      result = 32'hdeadbeef;
+    end else
+      result = register_read_data;
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+
+    access(1'b1, address, value, ignored);
+  endtask
+
+  // fragments at 100 kHz, one word per sys cycle as the builder writes them
+  logic [31:0] fed [$];
+  int          event_number = 1;
+  bit          traffic = 1'b0;
+  realtime     fragment_started [$];
+
+  function automatic logic [31:0] measurement();
+    return {3'b010, 1'b0, 28'($urandom)};
+  endfunction
+
+  task automatic feed_fragment();
+    logic [31:0] words [$];
+    logic [23:0] number;
+    logic [11:0] bunch;
+
+    number = 24'(event_number);
+    bunch = 12'($urandom % 3564);
+    event_number++;
+    words.push_back({8'he0, number});
+    words.push_back({8'he1, 3'd0, 9'd0, bunch});
+    for (int link = 0; link < 32; link++) begin
+      words.push_back({3'b001, 5'(link), number[11:0], bunch});
+      for (int index = 0; index < 4; index++) words.push_back(measurement());
+      words.push_back({3'b100, 1'b0, 4'd0, number[11:0], 12'd6});
+    end
+    words.push_back({4'b1101, 4'd2, 15'd0, 9'd1});
+    words.push_back({4'b1111, 8'd0, 20'(FRAGMENT_WORDS)});
+
+    fragment_started.push_back($realtime);
+    foreach (words[index]) begin
+      @(negedge system_clock);
+      fragment_write = 1'b1;
+      fragment_word = words[index];
+      fed.push_back(words[index]);
+    end
+    @(negedge system_clock);
+    fragment_write = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      realtime slot;
+
+      wait (traffic);
+      slot = $realtime;
+      feed_fragment();
+      if ($realtime < slot + TRIGGER_SPACING) #(slot + TRIGGER_SPACING - $realtime);
+    end
+  end
+
+  // host readback
+  // The bridge fills its own buffer from the aperture while it has room,
+  // and the host takes one word every WORD_SPACING from that buffer. When
+  // no word is there the host waits, and the lost time is never made up.
+  logic [31:0] bridge_words [$];
+  logic [22:0] bridge_addresses [$];
+  logic [22:0] spy_start_address = 23'd0;
+  int          readback_errors = 0;
+
+  // the host reads the ring from next_read on, only below the pointer it last read
+  bit          reading = 1'b0;
+  bit          restart = 1'b0;
+  logic [22:0] next_read, restart_address;
+  logic [31:0] pointer_seen;
+
+  task automatic bridge_block(input int count);
+    logic [31:0] value;
+
+    write_register(SDRAM_ADDRESS, 32'(next_read));
+    for (int index = 0; index < count && !restart; index++) begin
+      while (bridge_words.size() >= BRIDGE_WORDS) @(negedge system_clock);
+      access(1'b0, APERTURE + 16'(index % 256), 32'd0, value);
+      bridge_words.push_back(value);
+      bridge_addresses.push_back(next_read);
+      next_read++;
+      repeat (2) @(negedge system_clock);
+    end
+  endtask
+
+  initial begin
+    forever begin
+      int available, count;
+
+      wait (reading);
+      if (restart) begin
+        next_read = restart_address;
+        bridge_words.delete();
+        bridge_addresses.delete();
+        restart = 1'b0;
+      end
+      available = int'(pointer_seen) - 8 - int'(next_read);
+      if (available < 8) begin
+        access(1'b0, SPY_POINTER, 32'd0, pointer_seen);
+        available = int'(pointer_seen) - 8 - int'(next_read);
+        if (available < 8) begin
+          #1000;
+          continue;
+        end
+      end
+      count = available > BLOCK_WORDS ? BLOCK_WORDS : available;
+      bridge_block(count);
+    end
+  end
+
+  // paced host
+  bit      consuming = 1'b0;
+  bit      host_started = 1'b0;
+  realtime due;
+  longint  host_words = 0;
+  realtime host_waited = 0.0;
+
+  always @(negedge system_clock) begin
+    if (!consuming) begin
+      host_started = 1'b0;
+    end else if (!host_started) begin
+      if (bridge_words.size() != 0) begin
+        host_started = 1'b1;
+        due = $realtime;
+      end
+    end
+    if (consuming && host_started && $realtime >= due) begin
+      if (bridge_words.size() != 0) begin
+        logic [31:0] word;
+        logic [22:0] address;
+        int          offset;
+
+        word = bridge_words.pop_front();
+        address = bridge_addresses.pop_front();
+        offset = int'(address - spy_start_address);
+        if (offset >= fed.size() || word !== fed[offset]) begin
+          readback_errors++;
+          if (readback_errors <= 4)
+            error($sformatf("readback word at %h is %h, expected %h", address, word,
+                            offset < fed.size() ? fed[offset] : 32'hx));
+        end
+        host_words++;
+        due += WORD_SPACING;
+      end else begin
+        host_waited += $realtime - due;
+        due = $realtime;
+      end
+    end
+  end
+
+  // cycle accounting on sdr
+  // A cycle is waiting when the spy FIFO holds a word, the spy writer holds
+  // a word or a block for the controller, the read-ahead wants a fill, or a
+  // data beat is on the bus. The causes are taken from the commands before it.
+  bit      measuring = 1'b0;
+  longint  cycles, data_cycles, waiting_cycles, port_cycles, port_data_cycles;
+  longint  spy_words_written, read_words;
+  longint  refreshes, activates, precharges, reads, writes;
+  longint  lost_refresh, lost_row, lost_latency, lost_turnaround, lost_arrival, lost_fill, lost_other;
+  int      since_refresh = 100, since_row = 100, since_read = 100;
+  int      spy_backlog_peak;
+
+  logic [3:0] last_command;
+
+  task automatic clear_counts();
+    cycles = 0;
+    data_cycles = 0;
+    waiting_cycles = 0;
+    port_cycles = 0;
+    port_data_cycles = 0;
+    spy_words_written = 0;
+    read_words = 0;
+    refreshes = 0;
+    activates = 0;
+    precharges = 0;
+    reads = 0;
+    writes = 0;
+    lost_refresh = 0;
+    lost_row = 0;
+    lost_latency = 0;
+    lost_turnaround = 0;
+    lost_arrival = 0;
+    lost_fill = 0;
+    lost_other = 0;
+    spy_backlog_peak = 0;
+  endtask
+
+  always @(posedge sdram_clock) begin
+    bit data_beat, spy_fifo, spy_block, spy_partial, fill_wanted, fill_open, waiting, port_waiting;
+    logic [3:0] command;
+    int backlog;
+
+    command = dut.controller.pin_command;
+    data_beat = (dut.controller.pin_drive && dut.controller.pin_mask != 4'hf) || dut.controller.read_valid;
+    spy_fifo = dut.spy_fifo_available != '0 || dut.writer.entry_valid;
+    spy_block = dut.spy_request;
+    spy_partial = dut.writer.fill_mask != '0;
+    fill_open = dut.access_request || dut.access.reading;
+    fill_wanted = fill_open || (dut.access.fetching && dut.ahead_used <= 5'd8);
+    waiting = spy_fifo || spy_block || fill_wanted || data_beat;
+    port_waiting = spy_block || fill_open || dut.controller.slot_valid || data_beat;
+
+    if (measuring) begin
+      cycles++;
+      if (data_beat) data_cycles++;
+      if (waiting) waiting_cycles++;
+      if (port_waiting) port_cycles++;
+      if (dut.controller.pin_drive && dut.controller.pin_mask != 4'hf) spy_words_written++;
+      if (dut.controller.read_valid) read_words++;
+      case (command)
+        4'b0001: refreshes++;
+        4'b0011: activates++;
+        4'b0010: precharges++;
+        4'b0101: reads++;
+        4'b0100: writes++;
+        default: ;
+      endcase
+
+      // each lost cycle goes to the first cause that holds
+      if (waiting && !data_beat) begin
+        if (dut.controller.refresh_due || since_refresh < 7) lost_refresh++;
+        else if (since_row < 3 || (dut.controller.slot_valid && !dut.controller.slot_hit)) lost_row++;
+        else if (since_read < 8 && !dut.controller.read_valid) lost_latency++;
+        else if (dut.controller.slot_valid && dut.controller.burst_write && !dut.controller.write_zero)
+          lost_turnaround++;
+        else if (!spy_block && !fill_open && !dut.controller.slot_valid && (spy_fifo || spy_partial) && !fill_wanted)
+          lost_arrival++;
+        else if (fill_wanted && !fill_open) lost_fill++;
+        else lost_other++;
+      end
+
+      backlog = int'(dut.spy_fifo_available) + (dut.writer.entry_valid ? 1 : 0) + $countones(dut.writer.fill_mask) +
+                (dut.spy_request ? $countones(dut.spy_mask) : 0);
+      if (backlog > spy_backlog_peak) spy_backlog_peak = backlog;
+    end
+
+    since_refresh = command == 4'b0001 ? 0 : since_refresh + 1;
+    since_row = command == 4'b0011 || command == 4'b0010 ? 0 : since_row + 1;
+    since_read = command == 4'b0101 ? 0 : since_read + 1;
+    last_command = command;
+  end
+
+  // one measured window of whole fragment periods
+  task automatic measure(input string name);
+    realtime start, stop;
+    longint  host_before;
+    realtime waited_before;
+    real     efficiency, port_efficiency, spy_rate, readback_rate;
+
+    wait (fragment_started.size() != 0);
+    fragment_started.delete();
+    wait (fragment_started.size() != 0);
+    start = fragment_started[0];
+    clear_counts();
+    measuring = 1'b1;
+    host_before = host_words;
+    waited_before = host_waited;
+    #(WINDOW_FRAGMENTS * TRIGGER_SPACING - ($realtime - start));
+    measuring = 1'b0;
+    stop = $realtime;
+
+    efficiency = 100.0 * data_cycles / waiting_cycles;
+    port_efficiency = 100.0 * data_cycles / port_cycles;
+    spy_rate = 4.0e3 * spy_words_written / (stop - start);
+    readback_rate = 4.0e3 * (host_words - host_before) /
+                    ((host_words - host_before) * WORD_SPACING + (host_waited - waited_before));
+    $display("window %s: %0.1f us from %0.3f us, %0d fragments", name, (stop - start) / 1000.0, start / 1000.0,
+             WINDOW_FRAGMENTS);
+    $display("  cycles %0d, data %0d, waiting %0d, at the ports %0d", cycles, data_cycles, waiting_cycles, port_cycles);
+    $display("  commands: %0d activates, %0d precharges, %0d reads, %0d writes, %0d refreshes",
+             activates, precharges, reads, writes, refreshes);
+    $display("  lost waiting cycles: refresh %0d, row change %0d, read latency %0d, turnaround %0d, spy arrival %0d, fill not requested %0d, other %0d",
+             lost_refresh, lost_row, lost_latency, lost_turnaround, lost_arrival, lost_fill, lost_other);
+    $display("  spy: %0d words written, %0.2f MB/s, backlog peak %0d words", spy_words_written, spy_rate,
+             spy_backlog_peak);
+    $display("  readback: %0d words to the host, waited %0.3f us, %0.2f MB/s, %0d words read from the sdram",
+             host_words - host_before, (host_waited - waited_before) / 1000.0, readback_rate, read_words);
+    $display("  efficiency %0.1f %% of waiting cycles, %0.1f %% of cycles with a request at the ports, utilization %0.1f %%",
+             efficiency, port_efficiency, 100.0 * data_cycles / cycles);
+
+    if (efficiency < TARGET_EFFICIENCY)
+      error($sformatf("%s: efficiency %0.1f %% below %0.1f %%", name, efficiency, TARGET_EFFICIENCY));
+    if (spy_words_written != WINDOW_FRAGMENTS * FRAGMENT_WORDS)
+      error($sformatf("%s: spy wrote %0d words of %0d, %0.2f MB/s", name, spy_words_written,
+                      WINDOW_FRAGMENTS * FRAGMENT_WORDS, spy_rate));
+    if (readback_rate < BUDGET_RATE)
+      error($sformatf("%s: readback %0.2f MB/s below %0.1f MB/s", name, readback_rate, BUDGET_RATE));
+  endtask
+
+  logic [31:0] value;
+
+  initial begin
+    #(200.0);
+    oscillator_reset = 1'b0;
+    fork
+      begin @(posedge system_clock); system_reset = 1'b0; end
+      begin @(posedge ethernet_clock); ethernet_reset = 1'b0; end
+      begin @(posedge sdram_clock); sdram_reset = 1'b0; end
+    join
+    repeat (20) @(negedge system_clock);
+    while (status[SDRAM_READY] !== 1'b1) @(negedge system_clock);
+
+    // capture into the whole sdram, as after power-on
+    write_register(SPY_START, 32'(spy_start_address));
+    write_register(SPY_END, 32'h800000);
+    write_register(SPY_MODE, 32'd0);
+    @(negedge system_clock);
+    spy_enable = 1'b1;
+    #200;
+    traffic = 1'b1;
+
+    // near: the host reads each fragment once it is in, starting two fragments behind
+    next_read = spy_start_address;
+    pointer_seen = 32'(spy_start_address);
+    reading = 1'b1;
+    #(2 * TRIGGER_SPACING);
+    consuming = 1'b1;
+    #(3 * TRIGGER_SPACING);
+    measure("near");
+
+    // far: the host reads the capture again from its start while it runs on
+    consuming = 1'b0;
+    restart_address = spy_start_address;
+    restart = 1'b1;
+    wait (!restart);
+    consuming = 1'b1;
+    #(5 * TRIGGER_SPACING);
+    measure("far");
+
+    traffic = 1'b0;
+    if (status[SPY_OVERFLOW] !== 1'b0) error("spy overflow");
+    part.final_check();
+    if (part.errors != 0) error($sformatf("%0d sdram timing errors", part.errors));
+    $display("sdram mix: %0d errors", errors);
+    if (errors != 0) $fatal(1, "sdram mix: failed");
+    $finish;
+  end
+
+  initial begin
+    #(3.0e6);
+    $fatal(1, "sdram mix: time limit");
+  end
+
+endmodule
