@@ -260,27 +260,29 @@ module sdram_mix_tb;
   end
 
   // cycle accounting on sdr
-  // A cycle is waiting when the spy FIFO holds a word, the spy writer holds
-  // a word or a block for the controller, the read-ahead wants a fill, or a
-  // data beat is on the bus. The causes are taken from the commands before it.
+  // Cycles are counted on the controller's command timeline. A read burst's
+  // data is on the bus from two cycles after its column command, a write
+  // burst's with its command. A cycle is waiting when the spy FIFO holds a
+  // word, the spy has a block at the controller, the read-ahead has room for
+  // a burst that it has not had yet, or a burst is between its column
+  // command and its last data beat.
   bit      measuring = 1'b0;
-  longint  cycles, data_cycles, waiting_cycles, port_cycles, port_data_cycles;
-  longint  spy_words_written, read_words;
+  longint  cycles, data_cycles, waiting_cycles, port_cycles;
+  longint  spy_words_written, read_beats;
   longint  refreshes, activates, precharges, reads, writes;
-  longint  lost_refresh, lost_row, lost_latency, lost_turnaround, lost_arrival, lost_fill, lost_other;
-  int      since_refresh = 100, since_row = 100, since_read = 100;
+  longint  lost_refresh, lost_row, lost_turnaround, lost_latency, lost_arbitration, lost_arrival, lost_fill;
+  longint  lost_other;
+  int      since_refresh = 100;
   int      spy_backlog_peak;
-
-  logic [3:0] last_command;
+  logic [9:0] read_line = '0;
 
   task automatic clear_counts();
     cycles = 0;
     data_cycles = 0;
     waiting_cycles = 0;
     port_cycles = 0;
-    port_data_cycles = 0;
     spy_words_written = 0;
-    read_words = 0;
+    read_beats = 0;
     refreshes = 0;
     activates = 0;
     precharges = 0;
@@ -288,8 +290,9 @@ module sdram_mix_tb;
     writes = 0;
     lost_refresh = 0;
     lost_row = 0;
-    lost_latency = 0;
     lost_turnaround = 0;
+    lost_latency = 0;
+    lost_arbitration = 0;
     lost_arrival = 0;
     lost_fill = 0;
     lost_other = 0;
@@ -297,27 +300,40 @@ module sdram_mix_tb;
   endtask
 
   always @(posedge sdram_clock) begin
-    bit data_beat, spy_fifo, spy_block, spy_partial, fill_wanted, fill_open, waiting, port_waiting;
+    bit         write_beat, read_beat, data_beat, read_pending, write_pending;
+    bit         spy_waiting, fill_room, fill_waiting, slot_access, waiting, port_waiting;
+    bit         slot_ready;
     logic [3:0] command;
-    int backlog;
+    logic [1:0] bank;
+    int         backlog;
 
     command = dut.controller.pin_command;
-    data_beat = (dut.controller.pin_drive && dut.controller.pin_mask != 4'hf) || dut.controller.read_valid;
-    spy_fifo = dut.spy_fifo_available != '0 || dut.writer.entry_valid;
-    spy_block = dut.spy_request;
-    spy_partial = dut.writer.fill_mask != '0;
-    fill_open = dut.access_request || dut.access.reading;
-    fill_wanted = fill_open || (dut.access.fetching && dut.ahead_used <= 5'd8);
-    waiting = spy_fifo || spy_block || fill_wanted || data_beat;
-    port_waiting = spy_block || fill_open || dut.controller.slot_valid || data_beat;
+    bank = dut.controller.slot_bank;
+    read_line = {read_line[8:0], command == 4'b0101};
+    write_beat = dut.controller.pin_drive && dut.controller.pin_mask != 4'hf;
+    read_beat = read_line[9:2] != '0;
+    data_beat = write_beat || read_beat;
+    read_pending = read_line[1:0] != '0;
+    write_pending = dut.controller.data_left != '0;
+
+    slot_access = dut.controller.slot_valid && !dut.controller.burst_spy;
+    spy_waiting = dut.spy_fifo_available != '0 || dut.writer.entry_valid || dut.spy_request ||
+                  (dut.controller.slot_valid && dut.controller.burst_spy);
+    fill_room = dut.access.fetching && !dut.access.reading && !dut.access_request && dut.ahead_used <= 5'd8;
+    fill_waiting = fill_room || dut.access_request || slot_access;
+    waiting = spy_waiting || fill_waiting || data_beat || read_pending || write_pending;
+    port_waiting = dut.spy_request || dut.access_request || dut.controller.slot_valid || data_beat ||
+                   read_pending || write_pending;
+    slot_ready = dut.controller.slot_valid && !dut.controller.slot_fresh && dut.controller.slot_hit &&
+                 dut.controller.column_zero[bank];
 
     if (measuring) begin
       cycles++;
       if (data_beat) data_cycles++;
       if (waiting) waiting_cycles++;
       if (port_waiting) port_cycles++;
-      if (dut.controller.pin_drive && dut.controller.pin_mask != 4'hf) spy_words_written++;
-      if (dut.controller.read_valid) read_words++;
+      if (write_beat) spy_words_written++;
+      if (read_beat) read_beats++;
       case (command)
         4'b0001: refreshes++;
         4'b0011: activates++;
@@ -330,13 +346,12 @@ module sdram_mix_tb;
       // each lost cycle goes to the first cause that holds
       if (waiting && !data_beat) begin
         if (dut.controller.refresh_due || since_refresh < 7) lost_refresh++;
-        else if (since_row < 3 || (dut.controller.slot_valid && !dut.controller.slot_hit)) lost_row++;
-        else if (since_read < 8 && !dut.controller.read_valid) lost_latency++;
-        else if (dut.controller.slot_valid && dut.controller.burst_write && !dut.controller.write_zero)
-          lost_turnaround++;
-        else if (!spy_block && !fill_open && !dut.controller.slot_valid && (spy_fifo || spy_partial) && !fill_wanted)
-          lost_arrival++;
-        else if (fill_wanted && !fill_open) lost_fill++;
+        else if (dut.controller.slot_valid && !dut.controller.slot_fresh && !slot_ready) lost_row++;
+        else if (slot_ready && dut.controller.burst_write && !dut.controller.write_zero) lost_turnaround++;
+        else if (read_pending) lost_latency++;
+        else if (dut.controller.slot_valid || dut.spy_request || dut.access_request) lost_arbitration++;
+        else if (spy_waiting && !fill_waiting) lost_arrival++;
+        else if (fill_room) lost_fill++;
         else lost_other++;
       end
 
@@ -346,9 +361,41 @@ module sdram_mix_tb;
     end
 
     since_refresh = command == 4'b0001 ? 0 : since_refresh + 1;
-    since_row = command == 4'b0011 || command == 4'b0010 ? 0 : since_row + 1;
-    since_read = command == 4'b0101 ? 0 : since_read + 1;
-    last_command = command;
+
+    if (trace_cycles > 0 && $realtime >= trace_from) begin
+      trace_cycles--;
+      $display("%0.2f %s b%0d a%h %s%s spy%0d%0d%0d fill%0d%0d slot%0d%0d%0d%s%s",
+               $realtime, command_name(command), dut.controller.pin_bank, dut.controller.pin_address,
+               write_beat ? "W" : read_beat ? "R" : ".", waiting ? "*" : " ",
+               dut.spy_fifo_available != '0, dut.spy_request, dut.controller.burst_spy, fill_room, dut.access_request,
+               dut.controller.slot_valid, dut.controller.slot_fresh, dut.controller.slot_hit,
+               dut.controller.refresh_due ? " refresh" : "", read_pending ? " cas" : "");
+    end
+  end
+
+  // +trace=<us> prints the command timeline of 400 sdr cycles from that time
+  realtime trace_from = 0.0;
+  int      trace_cycles = 0;
+
+  function automatic string command_name(input logic [3:0] command);
+    case (command)
+      4'b0011: return "ACT ";
+      4'b0101: return "READ";
+      4'b0100: return "WRIT";
+      4'b0010: return "PRE ";
+      4'b0001: return "REF ";
+      4'b0000: return "MODE";
+      default: return "    ";
+    endcase
+  endfunction
+
+  initial begin
+    real from;
+
+    if ($value$plusargs("trace=%f", from)) begin
+      trace_from = from * 1000.0;
+      trace_cycles = 400;
+    end
   end
 
   // one measured window of whole fragment periods
@@ -380,12 +427,14 @@ module sdram_mix_tb;
     $display("  cycles %0d, data %0d, waiting %0d, at the ports %0d", cycles, data_cycles, waiting_cycles, port_cycles);
     $display("  commands: %0d activates, %0d precharges, %0d reads, %0d writes, %0d refreshes",
              activates, precharges, reads, writes, refreshes);
-    $display("  lost waiting cycles: refresh %0d, row change %0d, read latency %0d, turnaround %0d, spy arrival %0d, fill not requested %0d, other %0d",
-             lost_refresh, lost_row, lost_latency, lost_turnaround, lost_arrival, lost_fill, lost_other);
+    $display("  lost waiting cycles: refresh %0d, row change %0d, turnaround %0d, read latency %0d, arbitration %0d",
+             lost_refresh, lost_row, lost_turnaround, lost_latency, lost_arbitration);
+    $display("  lost waiting cycles: spy words arriving %0d, read-ahead room not yet asked for %0d, other %0d",
+             lost_arrival, lost_fill, lost_other);
     $display("  spy: %0d words written, %0.2f MB/s, backlog peak %0d words", spy_words_written, spy_rate,
              spy_backlog_peak);
-    $display("  readback: %0d words to the host, waited %0.3f us, %0.2f MB/s, %0d words read from the sdram",
-             host_words - host_before, (host_waited - waited_before) / 1000.0, readback_rate, read_words);
+    $display("  readback: %0d words to the host, waited %0.3f us, %0.2f MB/s, %0d read beats",
+             host_words - host_before, (host_waited - waited_before) / 1000.0, readback_rate, read_beats);
     $display("  efficiency %0.1f %% of waiting cycles, %0.1f %% of cycles with a request at the ports, utilization %0.1f %%",
              efficiency, port_efficiency, 100.0 * data_cycles / cycles);
 
