@@ -17,7 +17,7 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 export TMPDIR := /tmp
 
-.PHONY: test lint model verilator mix icarus mutants
+.PHONY: test lint model verilator mix mix-planted icarus mutants
 
 test: lint model verilator mix
 
@@ -54,6 +54,18 @@ mix:
 	$(VERILATOR) --top-module sdram_mix_tb -Mdir $(BUILD)/mix $(MIX_DEFINES) $(PRIMITIVES) $(RTL) $(MODEL) sdram_mix_tb.sv > $(BUILD)/mix.log
 	$(BUILD)/mix/Vsdram_mix_tb | tee $(BUILD)/sdram_mix.log
 	grep -q '^sdram mix: 0 errors' $(BUILD)/sdram_mix.log
+
+# the mix bench on a copy of the controller that leaves four idle cycles
+# after every burst; it passes only when the bench reports the efficiency missed
+mix-planted:
+	rm -rf $(BUILD)/planted && mkdir -p $(BUILD)/planted
+	sed "s/COLUMN_GAP = 4'd7;/COLUMN_GAP = 4'd11;/" $(ROOT)/rtl/sdram/sdram_controller.sv > $(BUILD)/planted/sdram_controller.sv
+	grep -q "COLUMN_GAP = 4'd11;" $(BUILD)/planted/sdram_controller.sv
+	$(VERILATOR) --top-module sdram_mix_tb -Mdir $(BUILD)/planted $(MIX_DEFINES) $(PRIMITIVES) \
+	  $(filter-out %/sdram_controller.sv,$(RTL)) $(BUILD)/planted/sdram_controller.sv $(MODEL) sdram_mix_tb.sv > $(BUILD)/planted.log
+	! $(BUILD)/planted/Vsdram_mix_tb > $(BUILD)/sdram_mix_planted.log
+	grep 'efficiency' $(BUILD)/sdram_mix_planted.log
+	grep -q 'near: efficiency .* below' $(BUILD)/sdram_mix_planted.log
 
 icarus:
 	mkdir -p $(BUILD)

@@ -7,8 +7,11 @@ module sdram_mix_tb;
   localparam int  WINDOW_FRAGMENTS = 50;
   localparam int  BLOCK_WORDS = 256;
   localparam int  BRIDGE_WORDS = 512;
+
+  // sys cycles that the register bridge spends between two block reads on
+  // the reply header, the source words, the next command and the room check
+  localparam int  BRIDGE_GAP = 18;
   localparam real TARGET_EFFICIENCY = 70.0;
-  localparam real BUDGET_RATE = 78.4;
 
   // the readback rate that the host asks for, in MB/s
 `ifndef READBACK_RATE
@@ -34,6 +37,7 @@ module sdram_mix_tb;
   logic        register_request = 1'b0, register_write = 1'b0;
   logic [15:0] register_address = 16'd0;
   logic [31:0] register_write_data = 32'd0;
+  logic [7:0]  register_length = 8'd0;
   logic        register_reply;
   logic [31:0] register_read_data;
   logic [4:0]  status;
@@ -49,7 +53,7 @@ module sdram_mix_tb;
   sdram_unit dut (
     .oscillator_reset, .system_clock, .system_reset,
     .fragment_write, .fragment_word, .spy_enable, .playback_enable(1'b0),
-    .register_request, .register_write, .register_address, .register_write_data,
+    .register_request, .register_write, .register_address, .register_write_data, .register_length,
     .register_reply, .register_read_data, .status,
     .ethernet_clock, .ethernet_reset,
     .builder_datagram_valid(1'b0), .builder_datagram_words(9'd0), .builder_datagram_first(1'b0),
@@ -166,11 +170,14 @@ module sdram_mix_tb;
   end
 
   // host readback
-  // The bridge fills its own buffer from the aperture while it has room,
-  // and the host takes one word every WORD_SPACING from that buffer. When
-  // no word is there the host waits, and the lost time is never made up.
+  // The bridge asks for a block once its buffer has room for all of it, and
+  // the block's words reach the host only when the last one is in, as the
+  // bridge commits a reply. The host takes one word every WORD_SPACING from
+  // that buffer. When no word is there the host waits, and the lost time is
+  // never made up.
   logic [31:0] bridge_words [$];
   logic [22:0] bridge_addresses [$];
+  int          bridge_held = 0;
   logic [22:0] spy_start_address = 23'd0;
   int          readback_errors = 0;
 
@@ -181,17 +188,38 @@ module sdram_mix_tb;
   logic [31:0] pointer_seen;
 
   task automatic bridge_block(input int count);
-    logic [31:0] value;
+    logic [31:0] words [$];
+    int          waited;
 
-    write_register(SDRAM_ADDRESS, 32'(next_read));
-    for (int index = 0; index < count && !restart; index++) begin
-      while (bridge_words.size() >= BRIDGE_WORDS) @(negedge system_clock);
-      access(1'b0, APERTURE + 16'(index % 256), 32'd0, value);
-      bridge_words.push_back(value);
-      bridge_addresses.push_back(next_read);
-      next_read++;
-      repeat (2) @(negedge system_clock);
+    while (bridge_held + count + 7 > BRIDGE_WORDS && !restart) @(negedge system_clock);
+    if (restart) return;
+    bridge_held += count;
+    repeat (BRIDGE_GAP) @(negedge system_clock);
+    while (bus_busy) @(negedge system_clock);
+    bus_busy = 1'b1;
+    register_request = 1'b1;
+    register_write = 1'b0;
+    register_address = APERTURE;
+    register_length = 8'(count - 1);
+    @(negedge system_clock);
+    register_request = 1'b0;
+    register_length = 8'd0;
+    waited = 0;
+    while (words.size() < count && waited < 100000) begin
+      if (register_reply === 1'b1) begin
+        words.push_back(register_read_data);
+        waited = 0;
+      end
+      @(negedge system_clock);
+      waited++;
     end
+    if (words.size() < count) error($sformatf("%0d of %0d block words", words.size(), count));
+    bus_busy = 1'b0;
+    foreach (words[index]) begin
+      bridge_words.push_back(words[index]);
+      bridge_addresses.push_back(next_read + 23'(index));
+    end
+    next_read += 23'(count);
   endtask
 
   initial begin
@@ -201,8 +229,10 @@ module sdram_mix_tb;
       wait (reading);
       if (restart) begin
         next_read = restart_address;
+        write_register(SDRAM_ADDRESS, 32'(next_read));
         bridge_words.delete();
         bridge_addresses.delete();
+        bridge_held = 0;
         restart = 1'b0;
       end
       available = int'(pointer_seen) - 8 - int'(next_read);
@@ -243,12 +273,13 @@ module sdram_mix_tb;
 
         word = bridge_words.pop_front();
         address = bridge_addresses.pop_front();
+        bridge_held--;
         offset = int'(address - spy_start_address);
         if (offset >= fed.size() || word !== fed[offset]) begin
           readback_errors++;
           if (readback_errors <= 4)
-            error($sformatf("readback word at %h is %h, expected %h", address, word,
-                            offset < fed.size() ? fed[offset] : 32'hx));
+            error($sformatf("readback word at %h is %h, expected %h, host at %h", address, word,
+                            offset < fed.size() ? fed[offset] : 32'hx, next_read));
         end
         host_words++;
         due += WORD_SPACING;
@@ -267,12 +298,13 @@ module sdram_mix_tb;
   // a burst that it has not had yet, or a burst is between its column
   // command and its last data beat.
   bit      measuring = 1'b0;
-  longint  cycles, data_cycles, waiting_cycles, port_cycles;
+  longint  cycles, data_cycles, waiting_cycles, port_cycles, spy_cycles, spy_data_cycles;
   longint  spy_words_written, read_beats;
-  longint  refreshes, activates, precharges, reads, writes;
-  longint  lost_refresh, lost_row, lost_turnaround, lost_latency, lost_arbitration, lost_arrival, lost_fill;
+  longint  refreshes, activates, spy_activates, precharges, reads, writes;
+  longint  lost_refresh, lost_row, lost_turnaround, lost_latency, lost_request, lost_arrival, lost_fill;
   longint  lost_other;
   int      since_refresh = 100;
+  bit      spy_slot = 1'b0;
   int      spy_backlog_peak;
   logic [9:0] read_line = '0;
 
@@ -281,10 +313,13 @@ module sdram_mix_tb;
     data_cycles = 0;
     waiting_cycles = 0;
     port_cycles = 0;
+    spy_cycles = 0;
+    spy_data_cycles = 0;
     spy_words_written = 0;
     read_beats = 0;
     refreshes = 0;
     activates = 0;
+    spy_activates = 0;
     precharges = 0;
     reads = 0;
     writes = 0;
@@ -292,7 +327,7 @@ module sdram_mix_tb;
     lost_row = 0;
     lost_turnaround = 0;
     lost_latency = 0;
-    lost_arbitration = 0;
+    lost_request = 0;
     lost_arrival = 0;
     lost_fill = 0;
     lost_other = 0;
@@ -319,7 +354,8 @@ module sdram_mix_tb;
     slot_access = dut.controller.slot_valid && !dut.controller.burst_spy;
     spy_waiting = dut.spy_fifo_available != '0 || dut.writer.entry_valid || dut.spy_request ||
                   (dut.controller.slot_valid && dut.controller.burst_spy);
-    fill_room = dut.access.fetching && !dut.access.reading && !dut.access_request && dut.ahead_used <= 5'd8;
+    fill_room = dut.access.fetching && !dut.access.writing && !dut.access_request &&
+                dut.access.bursts_in_flight != 2'd2 && dut.access.reserved < 7'd24;
     fill_waiting = fill_room || dut.access_request || slot_access;
     waiting = spy_waiting || fill_waiting || data_beat || read_pending || write_pending;
     port_waiting = dut.spy_request || dut.access_request || dut.controller.slot_valid || data_beat ||
@@ -332,11 +368,16 @@ module sdram_mix_tb;
       if (data_beat) data_cycles++;
       if (waiting) waiting_cycles++;
       if (port_waiting) port_cycles++;
+      if (spy_waiting) spy_cycles++;
+      if (spy_waiting && data_beat) spy_data_cycles++;
       if (write_beat) spy_words_written++;
       if (read_beat) read_beats++;
       case (command)
         4'b0001: refreshes++;
-        4'b0011: activates++;
+        4'b0011: begin
+          activates++;
+          if (spy_slot) spy_activates++;
+        end
         4'b0010: precharges++;
         4'b0101: reads++;
         4'b0100: writes++;
@@ -349,7 +390,7 @@ module sdram_mix_tb;
         else if (dut.controller.slot_valid && !dut.controller.slot_fresh && !slot_ready) lost_row++;
         else if (slot_ready && dut.controller.burst_write && !dut.controller.write_zero) lost_turnaround++;
         else if (read_pending) lost_latency++;
-        else if (dut.controller.slot_valid || dut.spy_request || dut.access_request) lost_arbitration++;
+        else if (dut.controller.slot_valid || dut.spy_request || dut.access_request) lost_request++;
         else if (spy_waiting && !fill_waiting) lost_arrival++;
         else if (fill_room) lost_fill++;
         else lost_other++;
@@ -361,6 +402,7 @@ module sdram_mix_tb;
     end
 
     since_refresh = command == 4'b0001 ? 0 : since_refresh + 1;
+    spy_slot = dut.controller.burst_spy;
 
     if (trace_cycles > 0 && $realtime >= trace_from) begin
       trace_cycles--;
@@ -410,13 +452,19 @@ module sdram_mix_tb;
     wait (fragment_started.size() != 0);
     start = fragment_started[0];
     clear_counts();
+    part.start_measure();
     measuring = 1'b1;
     host_before = host_words;
     waited_before = host_waited;
     #(WINDOW_FRAGMENTS * TRIGGER_SPACING - ($realtime - start));
     measuring = 1'b0;
+    part.measuring = 1'b0;
     stop = $realtime;
 
+    if (waiting_cycles == 0 || port_cycles == 0 || spy_cycles == 0 || spy_cycles == waiting_cycles) begin
+      error($sformatf("%s: nothing waited in the window", name));
+      return;
+    end
     efficiency = 100.0 * data_cycles / waiting_cycles;
     port_efficiency = 100.0 * data_cycles / port_cycles;
     spy_rate = 4.0e3 * spy_words_written / (stop - start);
@@ -424,11 +472,15 @@ module sdram_mix_tb;
                     ((host_words - host_before) * WORD_SPACING + (host_waited - waited_before));
     $display("window %s: %0.1f us from %0.3f us, %0d fragments", name, (stop - start) / 1000.0, start / 1000.0,
              WINDOW_FRAGMENTS);
-    $display("  cycles %0d, data %0d, waiting %0d, at the ports %0d", cycles, data_cycles, waiting_cycles, port_cycles);
-    $display("  commands: %0d activates, %0d precharges, %0d reads, %0d writes, %0d refreshes",
-             activates, precharges, reads, writes, refreshes);
-    $display("  lost waiting cycles: refresh %0d, row change %0d, turnaround %0d, read latency %0d, arbitration %0d",
-             lost_refresh, lost_row, lost_turnaround, lost_latency, lost_arbitration);
+    $display("  cycles %0d, data %0d (%0d at the part), waiting %0d, at the ports %0d", cycles, data_cycles,
+             part.data_cycles, waiting_cycles, port_cycles);
+    $display("  while the spy holds words: %0d cycles, %0d data (%0.1f %%); otherwise %0d waiting, %0d data (%0.1f %%)",
+             spy_cycles, spy_data_cycles, 100.0 * spy_data_cycles / spy_cycles, waiting_cycles - spy_cycles,
+             data_cycles - spy_data_cycles, 100.0 * (data_cycles - spy_data_cycles) / (waiting_cycles - spy_cycles));
+    $display("  commands: %0d activates (%0d for the spy), %0d precharges, %0d reads, %0d writes, %0d refreshes",
+             activates, spy_activates, precharges, reads, writes, refreshes);
+    $display("  lost waiting cycles: refresh %0d, row change %0d, turnaround %0d, read latency %0d, request to command %0d",
+             lost_refresh, lost_row, lost_turnaround, lost_latency, lost_request);
     $display("  lost waiting cycles: spy words arriving %0d, read-ahead room not yet asked for %0d, other %0d",
              lost_arrival, lost_fill, lost_other);
     $display("  spy: %0d words written, %0.2f MB/s, backlog peak %0d words", spy_words_written, spy_rate,
@@ -437,17 +489,22 @@ module sdram_mix_tb;
              host_words - host_before, (host_waited - waited_before) / 1000.0, readback_rate, read_beats);
     $display("  efficiency %0.1f %% of waiting cycles, %0.1f %% of cycles with a request at the ports, utilization %0.1f %%",
              efficiency, port_efficiency, 100.0 * data_cycles / cycles);
+    $display("  the part busy in %0d cycles, %0.1f %% of them data cycles", part.busy_cycles,
+             100.0 * part.data_cycles / part.busy_cycles);
+
+    // the part's own count of data beats lags the command timeline by the pin and board delays
+    if (part.data_cycles < data_cycles - 16 || part.data_cycles > data_cycles + 16)
+      error($sformatf("%s: %0d data cycles on the command timeline, %0d at the part", name, data_cycles,
+                      part.data_cycles));
 
     if (efficiency < TARGET_EFFICIENCY)
       error($sformatf("%s: efficiency %0.1f %% below %0.1f %%", name, efficiency, TARGET_EFFICIENCY));
     if (spy_words_written != WINDOW_FRAGMENTS * FRAGMENT_WORDS)
       error($sformatf("%s: spy wrote %0d words of %0d, %0.2f MB/s", name, spy_words_written,
                       WINDOW_FRAGMENTS * FRAGMENT_WORDS, spy_rate));
-    if (readback_rate < BUDGET_RATE)
-      error($sformatf("%s: readback %0.2f MB/s below %0.1f MB/s", name, readback_rate, BUDGET_RATE));
+    if (readback_rate < READBACK_RATE)
+      error($sformatf("%s: readback %0.2f MB/s below %0.1f MB/s", name, readback_rate, READBACK_RATE));
   endtask
-
-  logic [31:0] value;
 
   initial begin
     #(200.0);
@@ -470,8 +527,9 @@ module sdram_mix_tb;
     traffic = 1'b1;
 
     // near: the host reads each fragment once it is in, starting two fragments behind
-    next_read = spy_start_address;
     pointer_seen = 32'(spy_start_address);
+    restart_address = spy_start_address;
+    restart = 1'b1;
     reading = 1'b1;
     #(2 * TRIGGER_SPACING);
     consuming = 1'b1;
@@ -488,6 +546,7 @@ module sdram_mix_tb;
     measure("far");
 
     traffic = 1'b0;
+    if (readback_errors != 0) error($sformatf("%0d readback words differ from the capture", readback_errors));
     if (status[SPY_OVERFLOW] !== 1'b0) error("spy overflow");
     part.final_check();
     if (part.errors != 0) error($sformatf("%0d sdram timing errors", part.errors));
