@@ -1,45 +1,75 @@
-# SDRAM efficiency with spy writes and readback at 100 kHz
+# SDRAM efficiency with spy writes and readback from one ring
 
-The SDRAM unit bench (`make -C tests/unit/sdram verilator`) measures the efficiency in its case "capture at 100 kHz with readback". The spy captures 30 average fragments of 196 words, one every 10 us, while a second process reads 512 words back over the aperture without pause, each request 5 sys cycles after the previous reply as the register bridge issues them. The SDRAM model counts every sdr cycle of the 291.6 us window.
+The SDRAM mix bench (tests/unit/sdram/sdram_mix_tb.sv, `make -C tests/unit/sdram mix`, part of `make unit-sdram`) loads the SDRAM unit with the budget of the requirements: spy writes of 78.4 MB/s and a readback of 78.4 MB/s from the same capture. The builder side writes an average fragment of 196 words every 10 us, one word per sys cycle. The spy captures into the whole SDRAM as after power-on (SPY_START 0, SPY_END 2^23, mode 0), so the capture and its readback both lie in bank 0. Refresh runs, and the SDRAM model stops the run at the first timing violation.
 
-A cycle is a data cycle when a write beat has an unmasked lane or read data with an unmasked lane is on the bus. A cycle is busy when it is a data cycle, when a command other than NOP is issued, or when it lies inside a wait that a command starts: tRCD after an activate, the CAS latency after a read, tWR after the last write data, tRP after a precharge, tRFC after a refresh and tMRD after a mode register load. Efficiency is data cycles over busy cycles, so refresh and row changes are included. Idle cycles, in which the controller has nothing to do, are left out, because the spy and the readback together need less than a third of the SDRAM.
+A host model reads the capture as the register bridge does after the streamed block read was merged (commit 4dc0eab). It writes SDRAM_ADDRESS once, reads SPY_POINTER whenever fewer than eight words below it are left, and block-reads the aperture up to SPY_POINTER - 8 in streamed requests of at most 256 words. A request is made 18 sys cycles after the previous block, and only when the bridge's 512-word buffer has room for the whole block. The words of a block reach the host when its last word is in, and the host takes one word every 51.02 ns.
 
-## Cause and fix
+Two windows of 50 fragment periods (500 us) are measured. In the near window the host reads each fragment as soon as SPY_POINTER shows it, so the readback trails the spy writer by less than a row most of the time. In the far window the host reads the capture again from SPY_START while the capture runs on about 11,000 words (21 rows) ahead in the same bank.
 
-The controller of commit 110dc83 opened a row for every burst of eight words and closed it with auto precharge, so a write burst kept the SDRAM busy for 13 cycles and a read burst for 12. That allowed at most 61.5 % for writes and 66.7 % for reads before refresh, and the bench measured 60.5 % against the specification's 70 %.
+## Figures
 
-The controller now keeps the last row of each bank open. A burst to an open row needs only its column command, so bursts of eight follow each other every eight cycles. A row miss precharges only its own bank, and its precharge and activate are given while the previous burst, if it is in another bank, is still on the bus. Every bank is precharged before a refresh. A write follows a read by 12 cycles. The spy writes to bank 0 and the readback reads bank 1 in this case, so both rows stay open and the activates fall from 993 to 133, nearly all of them the reopening of a row after a refresh.
+| Figure | Definition | Target |
+|---|---|---|
+| efficiency | data cycles over waiting cycles | 70 %, both windows |
+| efficiency at the ports | data cycles over cycles with a request at a controller port, a burst in the controller's slot, or a burst between its column command and its last data beat | none |
+| earlier figure | data cycles over cycles in which the part is busy with a command, a data beat, or its own wait after a command (tRCD, CAS latency, tWR, tRP, tRFC, tMRD) | 70 % |
+| spy rate | words written into the SDRAM in the window over the window | every fed word written |
+| readback rate | words taken by the host over the time it needed for them, which is its word spacing plus every wait for a word | 78.4 MB/s |
 
-The Icarus run of the open-row controller at commit e3a55e5 stopped in the case "sdr reset in mid-capture", where the reset of 2.56 us came late in a refresh interval:
+A cycle is waiting when the spy FIFO holds a word, the spy has a block at the controller or in its slot, the read-ahead has room for a burst that it has not asked for yet (the aperture port's own rule), a read burst is asked for or in the slot, or a burst is between its column command and its last data beat. Idle time between requests is left out, but a gap that the controller leaves while work is waiting counts against it. The cycles are counted on the controller's command timeline, with write data in the cycles of the write and read data from two cycles after the read command. The data cycles agree with the SDRAM model's own count in both windows. A read beat counts as a data cycle even when the read-ahead later drops the word, which happened to 88 words of the far window.
 
-```
-sdram: error at 2638.274 us: no refresh for 7.820 us
-```
-
-The refresh interval was shortened from 750 to 450 cycles for that reason, which raised the refreshes in the window from 39 to 65 and cost about 2 points of efficiency (82.1 % at 750 cycles in Verilator).
+The earlier figure of 79.9 % (commit d930b24, case "capture at 100 kHz with readback" of tests/unit/sdram/sdram_tb.sv) counted only the part's busy cycles, so a controller that waited between bursts with nothing pending at the part looked better than it is. That case wrote the spy into bank 0 and read back from bank 1 at 34 MB/s, one register access per word.
 
 ## Result
 
-The figures before the fix come from the unit of commit 110dc83 and those after it from commit d930b24. The Icarus run captures 12 fragments in place of 30.
-
-| Figure | Before, Verilator | After, Verilator | After, Icarus |
+| | Earlier case | Mix bench, per-word bridge | Mix bench, streamed block reads |
 |---|---|---|---|
-| sdr cycles in the window | 29,155 | 29,155 | 11,156 |
-| data cycles | 7,832 | 8,440 | 3,328 |
-| busy cycles | 12,938 | 10,560 | 4,144 |
-| refreshes | 39 | 65 | 25 |
-| activates | 993 | 133 | 52 |
-| efficiency | 60.5 % | 79.9 % | 80.3 % |
-| data cycles over all cycles | 26.9 % | 28.9 % | 29.8 % |
-| readback | 1,902 words, 26.1 MB/s | 2,483 words, 34.1 MB/s | 950 words, 34.1 MB/s |
-| specification's target | 70 % | 70 % | 70 % |
+| commit | d930b24 | 48accc2 | 77e6a69 |
+| efficiency, near / far | | 64.3 / 64.4 % | 70.5 / 65.6 % |
+| efficiency at the ports, near / far | | 67.0 / 67.0 % | 75.4 / 70.9 % |
+| earlier figure, near / far | 79.9 % | | 82.0 / 77.0 % |
+| spy rate, near / far | | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s |
+| readback rate, near / far | 34.1 MB/s | 59.05 / 58.68 MB/s, missed | 78.40 / 78.40 MB/s |
+| activates, near / far | 133 | 862 / 858 | 265 / 654 |
+| refreshes per window | 65 in 291.6 us | 111 | 111 |
+
+The per-word run models the bridge before the merge, one aperture read per word with two sys cycles between a reply and the next request, and it wrote SDRAM_ADDRESS before each block. After the merge the old case reports 80.5 % by the earlier figure at 34.0 MB/s. Both rates hold in both windows of commit 77e6a69, with no wait of the host and no spy overflow, and the spy held at most 54 words in its FIFO and writer. The far window misses the specification's 70 %:
 
 ```
-  efficiency: 8440 data cycles, 10560 busy cycles, 29155 cycles, 65 refreshes, 133 activates
-  efficiency: 79.9 % of busy cycles, utilization 28.9 %, readback 2483 words in 291.6 us (34.1 MB/s)
-sdram: 20 passed, 0 failed
+window far: 500.0 us from 811.159 us, 50 fragments
+  cycles 50000, data 19688 (19688 at the part), waiting 30034, at the ports 27787
+  commands: 654 activates (328 for the spy), 653 precharges, 1236 reads, 1250 writes, 111 refreshes
+  lost waiting cycles: refresh 658, row change 1580, turnaround 0, read latency 1839, request to command 3956
+  lost waiting cycles: spy words arriving 1865, read-ahead room not yet asked for 406, other 42
+  efficiency 65.6 % of waiting cycles, 70.9 % of cycles with a request at the ports, utilization 39.4 %
+  1311.159 us: far: efficiency 65.6 % below 70.0 %
 ```
+
+## Cause of the miss
+
+Each waiting cycle without data is given to the first of these causes that holds: refresh, a slot waiting for its row, a write waiting for the read turnaround, the CAS latency of a read, a request on its way from a port to its column command, spy words still arriving for a block, and room in the read-ahead that the port has not asked for yet.
+
+The largest cause is the path from a request to its column command. At 39 % utilization most bursts do not queue behind another, and each of them waits three cycles after its request (the slot, the registered row compare and the decision) and, for a read, two cycles of CAS latency. That is 5,795 of the 10,346 lost cycles of the far window. The spy writer forms a block only every 13.3 sdr cycles while the builder writes a fragment, and its FIFO is not empty meanwhile, which costs another 1,865.
+
+The far window loses 4.9 points more than the near one because the spy row and the readback row are two rows of bank 0. Word address bits 22-21 select the bank, so a ring keeps a capture and every readback that trails it in one bank. A readback burst that comes between two spy bursts then needs its row opened and the spy row opened again afterwards (the trace at 903 us shows WRITE, PRE, ACT, READ, PRE, ACT, WRITE), which leaves 9 bus cycles idle around 8 read data cycles, against 4 when the read finds its row open. The far window has 654 activates against 265 in the near window, and 1,051 more cycles waiting for a row.
+
+A copy of the controller with the bank taken from word address bits 10-9 was run once to size that part (not committed). It reached 71.9 % near and 68.0 % far with 284 activates in the far window, so the bank conflict alone does not explain the miss. Shortening the request path, and keeping a readback burst from reopening rows while a spy fragment is arriving, were not tried. Both are controller changes for the integrator.
+
+## Stale words from the read-ahead
+
+The bench compares every word that the host takes with the fed fragments. While the host read near the spy pointer (201 us to 756 us), 1,152 words were returned with the SDRAM's contents from before the capture, about 23 words per fragment:
+
+```
+  221.174 us: readback word at 000000 is 00000000, expected e0000001, host at 000180
+  1311.159 us: 1152 readback words differ from the capture
+```
+
+The aperture port (rtl/sdram/aperture_port.sv, the fetch condition at line 92) refills the read-ahead whenever it has room, up to 32 words past SDRAM_ADDRESS. When the host has read up to SPY_POINTER - 8, the next bursts are fetched before the spy has written them, and they are returned later although SPY_POINTER has passed them long before. The specification allows a read to return a word that is being overwritten, but not a word written several microseconds before the read. A copy of the bench whose host writes SDRAM_ADDRESS before each block, which discards the read-ahead, was run once and returned no stale word, but the discarded words raised the read beats of the near window from 9,800 to 13,992. The far window, which reads words written long before, has no stale word. The 16-word read-ahead before the merge fetches in the same way, but a sequential host was not run on it.
+
+## Failing on a bad input
+
+`make -C tests/unit/sdram mix-planted` builds the bench with a copy of the controller whose COLUMN_GAP is 11 in place of 7, which leaves four idle cycles after every burst, and passes only when the bench reports the near window's efficiency as missed. On commit 77e6a69 the near window fell from 70.5 % to 62.1 % and the far window to 61.2 %. With `MIX_DEFINES=+define+READBACK_RATE=300` the host asks for 300 MB/s, and the bench reports 78.43 MB/s near (the host waited 369 us for the capture) and 155.55 MB/s far as missed.
 
 ## Not checked
 
-The readback is paced by the bench's bridge model and reached 34 MB/s, so a readback at the 78.4 MB/s of the budget was not run. The efficiency of a sequential stream alone, estimated at 96 % in the specification, was not measured. The figure does not count cycles in which the controller waits between bursts without a pending wait of the part, so a controller that leaves gaps while work is queued would look better than it is.
+The bench runs in Verilator only. The host model stands in for the register bridge and the Ethernet side, so the 18-cycle gap between blocks and the buffer of 512 words are taken from the bridge's states and FIFO, not from a run of the bridge. At the top level the line leaves readback less than 78.4 MB/s during a run at 100 kHz (DR-9), so the readback rate here is the budget's and not the line's. Playback, aperture writes and a ring that wraps during the window were not in the load, and only the two lags above were measured.
