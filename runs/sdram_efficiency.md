@@ -33,7 +33,7 @@ The earlier figure of 79.9 % (commit d930b24, case "capture at 100 kHz with read
 | activates, near / far | 133 | 862 / 858 | 265 / 654 |
 | refreshes per window | 65 in 291.6 us | 111 | 111 |
 
-The per-word run models the bridge before the merge, one aperture read per word with two sys cycles between a reply and the next request, and it wrote SDRAM_ADDRESS before each block. After the merge the old case reports 80.5 % by the earlier figure at 34.0 MB/s. Both rates hold in both windows of commit 77e6a69, with no wait of the host and no spy overflow, and the spy held at most 54 words in its FIFO and writer. The far window misses the specification's 70 %:
+The per-word run models the bridge before the merge, one aperture read per word with two sys cycles between a reply and the next request, and it wrote SDRAM_ADDRESS before each block. After the merge the old case reports 80.5 % by the earlier figure at 34.0 MB/s. Both rates hold in both windows of commit 77e6a69, with no wait of the host and no spy overflow, and the spy held at most 54 words in its FIFO and writer. The far window misses the specification's 70 %, so `make unit-sdram` fails on commit 77e6a69, and it also fails on the stale words described below:
 
 ```
 window far: 500.0 us from 811.159 us, 50 fragments
@@ -49,7 +49,7 @@ window far: 500.0 us from 811.159 us, 50 fragments
 
 Each waiting cycle without data is given to the first of these causes that holds: refresh, a slot waiting for its row, a write waiting for the read turnaround, the CAS latency of a read, a request on its way from a port to its column command, spy words still arriving for a block, and room in the read-ahead that the port has not asked for yet.
 
-The largest cause is the path from a request to its column command. At 39 % utilization most bursts do not queue behind another, and each of them waits three cycles after its request (the slot, the registered row compare and the decision) and, for a read, two cycles of CAS latency. That is 5,795 of the 10,346 lost cycles of the far window. The spy writer forms a block only every 13.3 sdr cycles while the builder writes a fragment, and its FIFO is not empty meanwhile, which costs another 1,865.
+The largest cause is the path from a request to its column command. At 39 % utilization most bursts do not queue behind another, and each of them waits three cycles after its request (the slot, the registered row compare and the decision) and, for a read, two more cycles of CAS latency. Together these are 5,795 of the 10,346 lost cycles of the far window. The spy writer forms a block only every 13.3 sdr cycles while the builder writes a fragment, and its FIFO is not empty meanwhile, which costs another 1,865.
 
 The far window loses 4.9 points more than the near one because the spy row and the readback row are two rows of bank 0. Word address bits 22-21 select the bank, so a ring keeps a capture and every readback that trails it in one bank. A readback burst that comes between two spy bursts then needs its row opened and the spy row opened again afterwards (the trace at 903 us shows WRITE, PRE, ACT, READ, PRE, ACT, WRITE), which leaves 9 bus cycles idle around 8 read data cycles, against 4 when the read finds its row open. The far window has 654 activates against 265 in the near window, and 1,051 more cycles waiting for a row.
 
