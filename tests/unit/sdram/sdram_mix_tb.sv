@@ -170,11 +170,9 @@ module sdram_mix_tb;
   end
 
   // host readback
-  // The bridge asks for a block once its buffer has room for all of it, and
-  // the block's words reach the host only when the last one is in, as the
-  // bridge commits a reply. The host takes one word every WORD_SPACING from
-  // that buffer. When no word is there the host waits, and the lost time is
-  // never made up.
+  // A block's words reach the host only when its last word is in, because
+  // the bridge commits a reply whole. A host that finds no word waits, and
+  // never makes up the time.
   logic [31:0] bridge_words [$];
   logic [22:0] bridge_addresses [$];
   int          bridge_held = 0;
@@ -291,12 +289,9 @@ module sdram_mix_tb;
   end
 
   // cycle accounting on sdr
-  // Cycles are counted on the controller's command timeline. A read burst's
-  // data is on the bus from two cycles after its column command, a write
-  // burst's with its command. A cycle is waiting when the spy FIFO holds a
-  // word, the spy has a block at the controller, the read-ahead has room for
-  // a burst that it has not had yet, or a burst is between its column
-  // command and its last data beat.
+  // Cycles are counted on the controller's command timeline, with read data
+  // two cycles after its column command. The read-ahead's room test repeats
+  // the aperture port's own fetch rule and must follow any change to it.
   bit      measuring = 1'b0;
   longint  cycles, data_cycles, waiting_cycles, port_cycles, spy_cycles, spy_data_cycles;
   longint  spy_words_written, read_beats;
