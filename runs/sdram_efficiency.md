@@ -53,7 +53,16 @@ The largest cause is the path from a request to its column command. At 39 % util
 
 The far window loses 4.9 points more than the near one because the spy row and the readback row are two rows of bank 0. Word address bits 22-21 select the bank, so a ring keeps a capture and every readback that trails it in one bank. A readback burst that comes between two spy bursts then needs its row opened and the spy row opened again afterwards (the trace at 903 us shows WRITE, PRE, ACT, READ, PRE, ACT, WRITE), which leaves 9 bus cycles idle around 8 read data cycles, against 4 when the read finds its row open. The far window has 654 activates against 265 in the near window, and 1,051 more cycles waiting for a row.
 
-A copy of the controller with the bank taken from word address bits 10-9 was run once to size that part (not committed). It reached 71.9 % near and 68.0 % far with 284 activates in the far window, so the bank conflict alone does not explain the miss. Shortening the request path, and keeping a readback burst from reopening rows while a spy fragment is arriving, were not tried. Both are controller changes for the integrator.
+Two controller changes were run once each on copies of the controller (not committed) to size these parts, and the SDRAM model found no timing error in any of them:
+
+| Copy of the controller | Near | Far | Activates, far |
+|---|---|---|---|
+| as committed | 70.5 % | 65.6 % | 654 |
+| bank taken from word address bits 10-9 | 71.9 % | 68.0 % | 284 |
+| row compared when the request is taken, without the fresh cycle | 71.2 % | 66.0 % | 652 |
+| both | 72.6 % | 68.5 % | 288 |
+
+Neither closes the far window. The cycle saved on the request path mostly turns into spy arrival, because during a fragment the bus can carry only the spy words that have arrived and the readback bursts that fall into that time. In the far window of the committed controller, the cycles in which the spy held words reached 62.8 % (11,462 data cycles in 18,249) and the others 69.8 %. A fix therefore has to place more readback bursts into the spy's arrival gaps without reopening rows, for example with a read-ahead that has room whenever the spy is filling a block and a bank map that keeps the two streams apart. That is a change of the aperture port and the controller for the integrator.
 
 ## Stale words from the read-ahead
 
