@@ -16,7 +16,7 @@ Two windows of 50 fragment periods (500 us) are measured. In the near window the
 | spy rate | words written into the SDRAM in the window over the window | every fed word written |
 | readback rate | words taken by the host over the time it needed for them, which is its word spacing plus every wait for a word | 78.4 MB/s |
 
-A cycle is waiting when the spy FIFO holds a word, the spy has a block at the controller or in its slot, the read-ahead has room for a burst that it has not asked for yet (the aperture port's own rule), a read burst is asked for or in the slot, or a burst is between its column command and its last data beat. Idle time between requests is left out, but a gap that the controller leaves while work is waiting counts against it. The cycles are counted on the controller's command timeline, with write data in the cycles of the write and read data from two cycles after the read command. The data cycles agree with the SDRAM model's own count in both windows. A read beat counts as a data cycle even when the read-ahead later drops the word, which happened to 88 words of the far window.
+A cycle is waiting when the spy FIFO or the writer's input register holds a word, the spy has a block at the controller or in its slot, the read-ahead has room for a burst that it has not asked for yet (the aperture port's own rule), a read burst is asked for or in the slot, or a burst is between its column command and its last data beat. Idle time between requests is left out, but a gap that the controller leaves while work is waiting counts against it. The cycles are counted on the controller's command timeline, with write data in the cycles of the write and read data from two cycles after the read command. The data cycles agree with the SDRAM model's own count in both windows. A read beat counts as a data cycle even when the read-ahead later drops the word, which happened to 88 words of the far window.
 
 The earlier figure of 79.9 % (commit d930b24, case "capture at 100 kHz with readback" of tests/unit/sdram/sdram_tb.sv) counted only the part's busy cycles, so a controller that waited between bursts with nothing pending at the part looked better than it is. That case wrote the spy into bank 0 and read back from bank 1 at 34 MB/s, one register access per word.
 
