@@ -288,6 +288,31 @@ module sdram_mix_tb;
     end
   end
 
+  // +trace=<us> prints the command timeline of 400 sdr cycles from that time
+  realtime trace_from = 0.0;
+  int      trace_cycles = 0;
+
+  function automatic string command_name(input logic [3:0] command);
+    case (command)
+      4'b0011: return "ACT ";
+      4'b0101: return "READ";
+      4'b0100: return "WRIT";
+      4'b0010: return "PRE ";
+      4'b0001: return "REF ";
+      4'b0000: return "MODE";
+      default: return "    ";
+    endcase
+  endfunction
+
+  initial begin
+    real from;
+
+    if ($value$plusargs("trace=%f", from)) begin
+      trace_from = from * 1000.0;
+      trace_cycles = 400;
+    end
+  end
+
   // cycle accounting on sdr
   // Cycles are counted on the controller's command timeline, with read data
   // two cycles after its column command. The read-ahead's room test repeats
@@ -407,31 +432,6 @@ module sdram_mix_tb;
                dut.spy_fifo_available != '0, dut.spy_request, dut.controller.burst_spy, fill_room, dut.access_request,
                dut.controller.slot_valid, dut.controller.slot_fresh, dut.controller.slot_hit,
                dut.controller.refresh_due ? " refresh" : "", read_pending ? " cas" : "");
-    end
-  end
-
-  // +trace=<us> prints the command timeline of 400 sdr cycles from that time
-  realtime trace_from = 0.0;
-  int      trace_cycles = 0;
-
-  function automatic string command_name(input logic [3:0] command);
-    case (command)
-      4'b0011: return "ACT ";
-      4'b0101: return "READ";
-      4'b0100: return "WRIT";
-      4'b0010: return "PRE ";
-      4'b0001: return "REF ";
-      4'b0000: return "MODE";
-      default: return "    ";
-    endcase
-  endfunction
-
-  initial begin
-    real from;
-
-    if ($value$plusargs("trace=%f", from)) begin
-      trace_from = from * 1000.0;
-      trace_cycles = 400;
     end
   end
 

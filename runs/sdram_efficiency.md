@@ -81,4 +81,4 @@ The aperture port (rtl/sdram/aperture_port.sv, the fetch condition at line 92) r
 
 ## Not checked
 
-The bench runs in Verilator only. The host model stands in for the register bridge and the Ethernet side, so the 18-cycle gap between blocks and the buffer of 512 words are taken from the bridge's states and FIFO, not from a run of the bridge. At the top level the line leaves readback less than 78.4 MB/s during a run at 100 kHz (DR-9), so the readback rate here is the budget's and not the line's. Playback, aperture writes and a ring that wraps during the window were not in the load, and only the two lags above were measured. A stopped capture, which leaves the readback alone on the SDRAM, was not read.
+The bench runs in Verilator only. Icarus 13 compiles it, but the compiled bench stops with a segmentation fault at its start, which was not analysed. The host model stands in for the register bridge and the Ethernet side, so the 18-cycle gap between blocks and the buffer of 512 words are taken from the bridge's states and FIFO, not from a run of the bridge. At the top level the line leaves readback less than 78.4 MB/s during a run at 100 kHz (DR-9), so the readback rate here is the budget's and not the line's. Playback, aperture writes and a ring that wraps during the window were not in the load, and only the two lags above were measured. A stopped capture, which leaves the readback alone on the SDRAM, was not read.
