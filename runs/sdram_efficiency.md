@@ -33,7 +33,7 @@ The earlier figure of 79.9 % (commit d930b24, case "capture at 100 kHz with read
 | activates, near / far | 133 | 862 / 858 | 265 / 654 |
 | refreshes per window | 65 in 291.6 us | 111 | 111 |
 
-The per-word run models the bridge before the merge, one aperture read per word with two sys cycles between a reply and the next request, and it wrote SDRAM_ADDRESS before each block. After the merge the old case reports 80.5 % by the earlier figure at 34.0 MB/s. Both rates hold in both windows of commit 77e6a69, with no wait of the host and no spy overflow, and the spy held at most 54 words in its FIFO and writer. The far window misses the specification's 70 %, so `make unit-sdram` fails on commit 77e6a69, and it also fails on the stale words described below:
+The figures of commit 77e6a69 were the same on c7f07bb, which merges the final readback work (8da77a2, with no RTL change after 4dc0eab), in `make unit-sdram`, `mix-planted` and the rate case below. The per-word run models the bridge before the merge, one aperture read per word with two sys cycles between a reply and the next request, and it wrote SDRAM_ADDRESS before each block. After the merge the old case reports 80.5 % by the earlier figure at 34.0 MB/s. Both rates hold in both windows of commit 77e6a69, with no wait of the host and no spy overflow, and the spy held at most 54 words in its FIFO and writer. The far window misses the specification's 70 %, so `make unit-sdram` fails on commit 77e6a69, and it also fails on the stale words described below:
 
 ```
 window far: 500.0 us from 811.159 us, 50 fragments
