@@ -2,7 +2,7 @@
 
 The SDRAM mix bench (tests/unit/sdram/sdram_mix_tb.sv, `make -C tests/unit/sdram mix`, part of `make unit-sdram`) loads the SDRAM unit with the budget of the requirements: spy writes of 78.4 MB/s and a readback of 78.4 MB/s from the same capture. The builder side writes an average fragment of 196 words every 10 us, one word per sys cycle. The spy captures into the whole SDRAM as after power-on (SPY_START 0, SPY_END 2^23, mode 0), so the capture and its readback both lie in bank 0. Refresh runs, and the SDRAM model stops the run at the first timing violation.
 
-A host model reads the capture as the register bridge does after the streamed block read was merged (commit 4dc0eab). It writes SDRAM_ADDRESS once, reads SPY_POINTER whenever fewer than eight words below it are left, and block-reads the aperture up to SPY_POINTER - 8 in streamed requests of at most 256 words. A request is made 18 sys cycles after the previous block, and only when the bridge's 512-word buffer has room for the whole block. The words of a block reach the host when its last word is in, and the host takes one word every 51.02 ns.
+A host model reads the capture as the register bridge does after the streamed block read was merged (commit 4dc0eab). It writes SDRAM_ADDRESS only where it starts reading, reads SPY_POINTER whenever fewer than eight words below it are left, and block-reads the aperture up to SPY_POINTER - 8 in streamed requests of at most 256 words. A request is made 18 sys cycles after the previous block, and only when the bridge's 512-word buffer has room for the whole block. The words of a block reach the host when its last word is in, and the host takes one word every 51.02 ns.
 
 Two windows of 50 fragment periods (500 us) are measured. In the near window the host reads each fragment as soon as SPY_POINTER shows it, so the readback trails the spy writer by less than a row most of the time. In the far window the host reads the capture again from SPY_START while the capture runs on about 11,000 words (21 rows) ahead in the same bank.
 
@@ -16,7 +16,7 @@ Two windows of 50 fragment periods (500 us) are measured. In the near window the
 | spy rate | words written into the SDRAM in the window over the window | every fed word written |
 | readback rate | words taken by the host over the time it needed for them, which is its word spacing plus every wait for a word | 78.4 MB/s |
 
-A cycle is waiting when the spy FIFO or the writer's input register holds a word, the spy has a block at the controller or in its slot, the read-ahead has room for a burst that it has not asked for yet (the aperture port's own rule), a read burst is asked for or in the slot, or a burst is between its column command and its last data beat. Idle time between requests is left out, but a gap that the controller leaves while work is waiting counts against it. The cycles are counted on the controller's command timeline, with write data in the cycles of the write and read data from two cycles after the read command. The data cycles agree with the SDRAM model's own count in both windows. A read beat counts as a data cycle even when the read-ahead later drops the word, which happened to 88 words of the far window.
+A cycle is waiting when the spy FIFO or the writer's input register holds a word, the spy has a block at the controller or in its slot, the read-ahead has room for a burst that it has not asked for yet (the aperture port's own rule), a read burst is asked for or in the slot, or a burst is between its column command and its last data beat. Idle time between requests is left out, but a gap that the controller leaves while work is waiting counts against it. The cycles are counted on the controller's command timeline, with write data in the cycles of the write and read data from two cycles after the read command. The data cycles agree with the SDRAM model's own count in both windows. A read beat counts as a data cycle whether or not the host takes its word, so the far window has 9,888 read beats for the 9,800 words that the host took in it.
 
 The earlier figure of 79.9 % (commit d930b24, case "capture at 100 kHz with readback" of tests/unit/sdram/sdram_tb.sv) counted only the part's busy cycles, so a controller that waited between bursts with nothing pending at the part looked better than it is. That case wrote the spy into bank 0 and read back from bank 1 at 34 MB/s, one register access per word.
 
