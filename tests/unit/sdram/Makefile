@@ -17,9 +17,9 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 export TMPDIR := /tmp
 
-.PHONY: test lint model verilator icarus mutants
+.PHONY: test lint model verilator mix mix-planted icarus mutants
 
-test: lint model verilator
+test: lint model verilator mix
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module sdram_unit lint.vlt $(PRIMITIVES) $(RTL)
@@ -46,6 +46,26 @@ verilator:
 	$(VERILATOR) --top-module sdram_tb -Mdir $(BUILD)/verilator $(BENCH) sdram_tb.sv > $(BUILD)/verilator.log
 	$(BUILD)/verilator/Vsdram_tb | tee $(BUILD)/sdram_tb.log
 	grep -q '^sdram: [0-9]* passed, 0 failed' $(BUILD)/sdram_tb.log
+
+# spy writes and readback of the budget from one ring, fails below 70 % or a rate short
+MIX_DEFINES :=
+mix:
+	mkdir -p $(BUILD)/mix
+	$(VERILATOR) --top-module sdram_mix_tb -Mdir $(BUILD)/mix $(MIX_DEFINES) $(PRIMITIVES) $(RTL) $(MODEL) sdram_mix_tb.sv > $(BUILD)/mix.log
+	$(BUILD)/mix/Vsdram_mix_tb | tee $(BUILD)/sdram_mix.log
+	grep -q '^sdram mix: 0 errors' $(BUILD)/sdram_mix.log
+
+# the mix bench on a copy of the controller that leaves four idle cycles
+# after every burst; it passes only when the bench reports the efficiency missed
+mix-planted:
+	rm -rf $(BUILD)/planted && mkdir -p $(BUILD)/planted
+	sed "s/COLUMN_GAP = 4'd7;/COLUMN_GAP = 4'd11;/" $(ROOT)/rtl/sdram/sdram_controller.sv > $(BUILD)/planted/sdram_controller.sv
+	grep -q "COLUMN_GAP = 4'd11;" $(BUILD)/planted/sdram_controller.sv
+	$(VERILATOR) --top-module sdram_mix_tb -Mdir $(BUILD)/planted $(MIX_DEFINES) $(PRIMITIVES) \
+	  $(filter-out %/sdram_controller.sv,$(RTL)) $(BUILD)/planted/sdram_controller.sv $(MODEL) sdram_mix_tb.sv > $(BUILD)/planted.log
+	! $(BUILD)/planted/Vsdram_mix_tb > $(BUILD)/sdram_mix_planted.log
+	grep 'efficiency' $(BUILD)/sdram_mix_planted.log
+	grep -q 'near: efficiency .* below' $(BUILD)/sdram_mix_planted.log
 
 icarus:
 	mkdir -p $(BUILD)
