@@ -14,7 +14,7 @@ RUN     := $(BUILD)/$(DESIGN)_seed$(SEED)
 NETLIST := $(BUILD)/$(DESIGN).json
 
 .PHONY: all synth pnr pack picture timing-check release-pnr release smoke ooc ooc-sdram pins pins-check primitives test lint lint-slang \
-  units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram \
+  units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram unit-sdram-mix \
   ci-pnr ports-check docs-check planted
 
 all: pack
@@ -160,6 +160,10 @@ unit-counters:
 	$(MAKE) -C tests/unit/counters test
 unit-sdram:
 	$(MAKE) -C tests/unit/sdram test
+
+# spy writes plus readback of the budget against the specification's 70 %
+unit-sdram-mix:
+	$(MAKE) -C tests/unit/sdram mix
 
 # every top-level port has a pin and an I/O standard in the frozen map
 ports-check: synth

@@ -41,6 +41,7 @@ run_group long make -f tests/tb.mk tb-long &
 run_group gate make -f tests/gate.mk gate-smoke gate-fault &
 run_group icarus make -f tests/tb.mk tb-icarus &
 run_group model make model &
+run_group sdram-mix make unit-sdram-mix &
 wait
 
 # bitstream of the committed seed
@@ -51,7 +52,7 @@ fi
 
 failed=0
 {
-  for name in synth models pnr cases coverage long gate icarus model; do
+  for name in synth models pnr cases coverage long gate icarus model sdram-mix; do
     status=1
     seconds=0
     [ -f "$out/$name.status" ] && read status seconds < "$out/$name.status"
