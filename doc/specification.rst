@@ -1425,10 +1425,12 @@ that it had decided but not yet handed to the checker is lost as well. That
 can happen to a frame decided from samples taken less than 400 ns
 (160 samples) before the reset rose.
 
-A sclk reset holds the gearbox of the side. Its first word after the release
-pairs four idle samples with the four samples taken in the first sclk cycle, so
-the receivers restart at the sample taken at the release edge and see an idle
-line before it. A start bit whose first sample falls in that cycle is received.
+A sclk reset holds the gearbox of the side. The IDDRX2F keeps sampling, and
+the gearbox's first word after the release pairs four idle samples with the
+four samples taken in the sclk cycle before the release edge. The receivers
+therefore restart at the sample taken 10 ns (4 samples) before the release
+edge and see an idle line before it, and a start bit whose first sample falls
+in the first sclk cycle after the release is received.
 The checkers keep running and see the lock of their receiver fall. An open
 event is therefore cut as on a loss of lock, with the unlock error word
 (code 5), the parity error word where one is owed and a truncated trailer. The
@@ -1442,10 +1444,9 @@ rises, their input FIFOs. An open event is abandoned without a word or a count,
 every event that the builder has not read is lost, and the builder reports the
 missing events as in the table above. The sample FIFO runs on during the
 reset. The receiver leaves reset three trk cycles after the release and starts
-with the word that the FIFO holds then, which was written five trk cycles
-earlier. Its first sample is the one taken 20 samples (50 ns) before the
-release edge, and a start bit whose first sample falls in the first trk cycle
-after the release is received. The write port of the input FIFO takes words
+with the word that the FIFO holds then. Its first sample is the one taken
+24 samples (60 ns) before the release edge, and a start bit whose first sample
+falls in the first trk cycle after the release is received. The write port of the input FIFO takes words
 within 8 trk cycles of the release, before a frame from the restarted receiver
 can reach it.
 
@@ -1471,9 +1472,9 @@ Item                                       Outcomes allowed
 =========================================  ==========================================
 frame decided less than 160 samples        handed to the checker or lost
 before a sclk or trk reset rises
-first sample of a receiver after a sclk    the sample at the release edge, after four
-reset                                      idle samples
-first sample of a receiver after a trk     the sample 20 samples before the release
+first sample of a receiver after a sclk    the sample 4 samples before the release
+reset                                      edge, after four idle samples
+first sample of a receiver after a trk     the sample 24 samples before the release
 reset                                      edge, for the clock phases of the testbench
 crossing before a mach edge on which the   decoded or ignored
 reset rises

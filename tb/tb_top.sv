@@ -301,14 +301,15 @@ module tb_top;
 
   // Frames each receiver has handed to its checker, and the first sample it takes after a reset. Every
   // 8-sample word written into the sample fifo after the reset is queued with the number of its oldest sample,
-  // which the edge clock took 30 ns before the sclk edge that writes the word, and is matched with the
-  // word the receiver takes.
+  // which the edge clock took 40 ns before the sclk edge that writes the word (the IDDRX2F and the gearbox
+  // each add a cycle), and is matched with the word the receiver takes.
   longint frames_delivered [32];
   longint restart_sample [32];
   bit     restart_watching [32];
 
   for (genvar link = 0; link < 32; link++) begin : link_restart
     longint words [$];
+    bit     sample_reset_met;
     wire    sample_clock = link < 16 ? `TB_CLOCKS.sample_clock_left : `TB_CLOCKS.sample_clock_right;
     wire    track_clock = link < 16 ? `TB_CLOCKS.track_clock_left : `TB_CLOCKS.track_clock_right;
 
@@ -320,7 +321,7 @@ module tb_top;
 
     always @(posedge sample_clock)
       if (restart_watching[link] && `TB_PORTS.links[link].receiver.sample_fifo.write_accept === 1'b1)
-        words.push_back(longint'(($realtime - 30.0 - commands.start_time) / 2.5));
+        words.push_back(longint'(($realtime - 40.0 - commands.start_time) / 2.5));
 
     always @(posedge track_clock) begin
       if (`TB_PORTS.links[link].receiver.frame_valid === 1'b1) frames_delivered[link]++;
@@ -329,8 +330,21 @@ module tb_top;
           restart_sample[link] = -2;
           restart_watching[link] = 1'b0;
         end else if (`TB_PORTS.links[link].receiver.receiver_reset === 1'b0) begin
+          logic [7:0] driven;
+
           restart_sample[link] = words.pop_front();
           restart_watching[link] = 1'b0;
+
+          // The word taken must hold the samples the queue names. The first word after a sclk reset holds
+          // the gearbox's idle reset value in its older half.
+          for (int k = 0; k < 8; k++)
+            driven[k] = link < 16 ? left_links.sample_at(link, restart_sample[link] + k)
+                                  : right_links.sample_at(link - 16, restart_sample[link] + k);
+          if (`TB_PORTS.links[link].receiver.read_data[7:4] !== driven[7:4] ||
+              (`TB_PORTS.links[link].receiver.read_data[3:0] !== driven[3:0] &&
+               !(sample_reset_met && `TB_PORTS.links[link].receiver.read_data[3:0] === 4'hf)))
+            error($sformatf("link %0d restarts on word %b, but the samples from %0d are %b", link,
+                            `TB_PORTS.links[link].receiver.read_data, restart_sample[link], driven));
         end else begin
           void'(words.pop_front());
         end
@@ -338,6 +352,7 @@ module tb_top;
     end
 
     always @(posedge `TB_PORTS.links[link].receiver.receiver_reset) begin
+      sample_reset_met = (link < 16 ? `TB_CLOCKS.sample_reset_left : `TB_CLOCKS.sample_reset_right) === 1'b1;
       words.delete();
       restart_sample[link] = -1;
       restart_watching[link] = commands.start_time >= 0.0;

@@ -98,7 +98,7 @@ void Receiver::cut_now(int64_t& search, int64_t& floor) {
   locked = false;
   lock_counter_ = 0;
   search = cut.restart;
-  floor = cut.restart;
+  floor = cut.restart + cut.idle;
 }
 
 void Receiver::run(const std::vector<uint8_t>& samples) {

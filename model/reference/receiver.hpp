@@ -30,11 +30,13 @@ struct ReceiverOutput {
 };
 
 // A reset of the receiver seen by the testbench: the frames handed to the checker before it, the sample at
-// which it rose, and the first sample taken after it. Samples before that one count as idle.
+// which it rose, and the first sample of the first word taken after it, of which the first `idle` samples
+// and every earlier one count as idle.
 struct ReceiverCut {
   int64_t frames = 0;
   int64_t asserted = 0;
   int64_t restart = 0;
+  int64_t idle = 0;
   bool checker_sees_unlock = false;
 };
 

@@ -166,8 +166,8 @@ int main(int argc, char** argv) {
       if (window.kind != "sclk_l" && window.kind != "sclk_r") checker.windows.push_back(closed);
 
       // A reset the testbench saw cuts the receiver after the frames the checker had taken, and it restarts at
-      // the first sample it took, no earlier than the release of a sclk reset, whose first word holds idle
-      // samples in its older half. A sclk reset leaves the checker running, so it sees the lock fall.
+      // the first word it took. The first word after a sclk reset holds idle samples in its older half. A sclk
+      // reset leaves the checker running, so it sees the lock fall.
       if (window.observed >= 0) {
         const ObservedReset& seen = observed_resets[size_t(window.observed)];
         bool sample_domain = window.kind == "sclk_l" || window.kind == "sclk_r";
@@ -182,12 +182,12 @@ int main(int argc, char** argv) {
 
         // the restart lies where the specification puts it for the clock phases of the testbench
         int64_t release = std::llround(seen.released / sample_ns);
-        int64_t offset = sample_domain ? -4 : -20;
+        int64_t offset = sample_domain ? -8 : -24;
         if (cut.restart != release + offset)
           problems.push_back("the receiver of link " + std::to_string(link) + " restarts " +
                              std::to_string(cut.restart - release) + " samples from the release of the " + window.origin +
                              ", not " + std::to_string(offset));
-        if (sample_domain) cut.restart = std::max(cut.restart, release);
+        cut.idle = sample_domain ? 4 : 0;
         cut.checker_sees_unlock = sample_domain;
         receiver.cuts.push_back(cut);
         continue;

@@ -132,7 +132,7 @@ Top-level cases run against the reference model (runs/testbench.md):
 | reset_sclk_l_inflight, reset_sclk_r_inflight | each side's sclk reset three times with frames in mid-receive on all 16 links, a start bit in the first sclk cycle after each release, a STATUS read after each | 39 each | 0.98 ms each | pass, fail (known issue 13) |
 | reset_trk_l_inflight, reset_trk_r_inflight | each side's trk reset three times with frames in mid-receive and events open on 13 to 16 links while the builder waits on the other side, a start bit in the first trk cycle after each release | 39 each | 1.2 ms each | pass |
 | reset_trk_l_copy, reset_trk_r_copy | the same while the builder copies the side | 39 each | 0.98 ms each | fail (known issue 14) |
-| reset_trk_r_busy | reset_trk_r_inflight without the placed start bits, so the line is busy when the receivers restart | 39 | 1.2 ms | fail (known issue 15) |
+| reset_trk_r_busy | reset_trk_r_inflight without the placed start bits, so the line is busy when the receivers restart | 39 | 1.2 ms | pass |
 | reset_mach_inflight | three mach resets, each with 10 triggers queued and a bunch counter reset half received, a trigger in the first mach cycle after each release | 25 | 1.5 ms | pass |
 | spy_ring_full | DR-8: a full ring captured at 100 kHz during resends and register reads, read back word by word | 60 | 2.0 ms | pass |
 | spy_wrap | spy mode 0 wrapping, spy cleared in mid-traffic | 40 | 1.0 ms | pass |
@@ -243,13 +243,3 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
     predicted. reset_trk_l_copy and reset_trk_r_copy fail at the first link
     of the side that the builder reached after the reset, where the model
     still expects the event that the reset removed.
-15. After a trk reset that falls on a busy line, the first frames of a
-    restarted receiver differ from the model's restart at the observed
-    sample: with the trk_r reset of `short` in flight and no placed
-    transfer, the framing and erratic counts of 9 of the 16 right links
-    differed by one, and on link 27 the concentrator decoded a header that
-    the model discards. No single restart sample fits every link. The cause
-    was not found. `short` therefore places a frame start at the release,
-    which keeps the line idle while the receivers restart, and
-    reset_trk_r_busy keeps the busy case as a failing case. A sclk reset on a
-    busy line was not run.

@@ -530,7 +530,7 @@ first passes.
 | reset_mach_inflight | ebd6828 | 25 | 1.50 ms | 230 s | pass |
 | reset_trk_l_copy | ebd6828 | 39 | 0.98 ms | 178 s | fails, known issue 14 |
 | reset_trk_r_copy | ebd6828 | 39 | 0.98 ms | 142 s | fails, known issue 14 |
-| reset_trk_r_busy | ebd6828 | 39 | 1.19 ms | 100 s | fails, known issue 15 |
+| reset_trk_r_busy | ebd6828 | 39 | 1.19 ms | 100 s | fails, see below |
 
 Misses:
 
@@ -538,7 +538,7 @@ Misses:
 |---|---|---|
 | reset_sclk_r_inflight | datagram 6 word 217, summary of group 3 `cc00007f` where `cc0000ff` is expected | the builder takes the summary before the block of link 31, the last link copied, shows (README known issue 13). Every datagram before it and every counter read back match the prediction |
 | reset_trk_l_copy, reset_trk_r_copy | datagram 5, the first link of the side reached after the reset: `290082d5` (header, event 8) where `29006285` (event 6) is expected, and `b0208006` (misalignment) where `30006285` is expected | the model applies a trk reset to the builder only between visits of the side (known issue 14) |
-| reset_trk_r_busy | the model stops at the second reset: `the checker received 590 frames before the reset at sample 141854, the receiver delivers 588` on link 16, and three more such lines | after the first restart on a busy line the receivers decode their first frames differently from the model (known issue 15), cause not found |
+| reset_trk_r_busy | the model stops at the second reset: `the checker received 590 frames before the reset at sample 141854, the receiver delivers 588` on link 16, and three more such lines | the bench named the restart 4 samples late, see below |
 
 Without the placed start bit, short failed on commit 045c481 at datagram 90
 word 60 (`bbb71030`, a code 11 word for a format error event 48 of link 27,
@@ -547,15 +547,27 @@ link 27 moved 8 samples earlier the model matches every datagram, but then
 the framing and erratic counts of seven other links differ, and no single
 restart sample fits all 16 links.
 
-A frame trace of link 18 in reset_trk_r_busy (`+frame_trace=18`, commit of
-this record) shows the difference. After the first restart, whose first word
-the bench gives as sample 70082 in a run of zeros, the concentrator counts a
-framing error, a parity error and a framing error and then hands on `80`,
-`8e`, while the model decodes `a8` as a clean frame and then `d6`. With that
-restart moved 8 samples earlier the model follows the concentrator up to
-the second reset, but there the unmoved restart (106482) is the one that fits.
-The restart therefore does not follow from the release alone on a busy line,
-or the bench's word matching misses a case. Neither was settled.
+A frame trace of link 18 in reset_trk_r_busy (`+frame_trace=18`, added in
+commit dc1488a) showed the difference. After the first restart, whose first
+word the bench gave as sample 70082 in a run of zeros, the concentrator
+counted a framing error, a parity error and a framing error and then handed
+on `80`, `8e`, while the model decoded `a8` as a clean frame and then `d6`.
+The bench was then made to compare the word each receiver takes first with
+the driven samples it names, which gave, for the first reset,
+
+    tb: link 16 restarts on word 00000000, the samples from 70082 are 11110000
+    tb: link 17 restarts on word 11110000, the samples from 70082 are 11111111
+
+on 13 of the 16 links, and every word was found 4 samples earlier in the
+driven stream. The bench had dated a word from the sclk edge that writes it
+with the IDDRX2F's cycle but without the gearbox's, 30 ns where 40 ns is
+right. On a placed start bit the line is idle around the restart, so the
+error did not show there. After the fix the word check passes on every link,
+the restart after a trk reset is the sample 24 samples before the release
+(the specification said 20), and after a sclk reset the first word starts
+8 samples before it, with its older half idle (the model had taken the
+release sample as the first). reset_trk_r_busy then passes, and short passes
+with its trk_r reset in flight and no placed transfer, as below.
 
 The model lost one decided frame per link at every reset of the four
 sclk and trk `_inflight` cases, the earliest 104 samples before the reset, against the
@@ -567,10 +579,11 @@ Checks shown to fail: the stimulus of reset_sclk_l with its reset marked
 `nothing was presented to sclk_l in its first cycle`. The first-cycle check
 also failed on a bench that rounded the release sample one too high, and on
 the moved release above. With one restart sample of reset_sclk_l_inflight
-moved by 8, the model reports `the receiver of link 3 restarts 4 samples from
-the release ... not -4`, and with one cut count lowered it reports frames that
+moved by 8, the model reported `the receiver of link 3 restarts 4 samples from
+the release ... not -4` (the offsets before the fix above), and with one cut count lowered it reports frames that
 did not reach the checker 2,000 samples and more before the reset. Both exit
-with status 1.
+with status 1. The word check of the bench reported the 30 ns dating above,
+then as a message, and reports a mismatch as an error since.
 
 Not run on these commits: the other top-level cases, the four-state run
 under Icarus, the gate-level smoke case and the planted-fault chain. `make

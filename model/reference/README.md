@@ -228,7 +228,7 @@ The actions and the resync broadcasts give each flush and each reset of one doma
 | trk_l, trk_r | receivers of the side hunting and unlocked, an open event abandoned, input FIFOs of the side emptied, at the time the builder reaches each link. Without an observed reset, on an idle line only |
 | sclk_l, sclk_r | without an observed reset, no effect, on an idle line only. With one, the receivers are cut and restarted as below, and the checkers see the lock fall |
 
-`reference --resets RESETS` reads the testbench's `resets.txt` (tb/README.md) and matches each reset action to the first reset of its domain that rises after the action's crossing. For such a sclk or trk reset the spans are exact: the input FIFOs close from the rise (up to 40 ns later) to 160 ns after the release. Each receiver of the side delivers exactly the frames that the `cut` line gives, drops the frame in progress and the frames decided after those, and hunts again from the `restart` sample, unlocked and without an unlock count, with every earlier sample taken as idle. After a sclk reset that sample is never before the release sample, and the checker gets a loss of lock at the rise. The model reports a problem when a lost frame was decided 160 samples or more before the rise, when the checker received more frames than the receiver decodes before the rise, or when a restart is not 4 (sclk) or 20 (trk) samples before the release sample, which are the only outcomes the specification (Resets) allows for these items. It prints how many frames were lost this way and the earliest.
+`reference --resets RESETS` reads the testbench's `resets.txt` (tb/README.md) and matches each reset action to the first reset of its domain that rises after the action's crossing. For such a sclk or trk reset the spans are exact: the input FIFOs close from the rise (up to 40 ns later) to 160 ns after the release. Each receiver of the side delivers exactly the frames that the `cut` line gives, drops the frame in progress and the frames decided after those, and hunts again from the `restart` sample, the first of the first word it took, unlocked and without an unlock count, with every earlier sample taken as idle. After a sclk reset the first four samples of that word are idle as well, and the checker gets a loss of lock at the rise. The model reports a problem when a lost frame was decided 160 samples or more before the rise, when the checker received more frames than the receiver decodes before the rise, or when a restart is not 8 (sclk) or 24 (trk) samples before the release sample, which are the only outcomes the specification (Resets) allows for these items. It prints how many frames were lost this way and the earliest.
 | eth | sequence numbers from zero at the next fragment, with no datagram in flight |
 | rx | no effect on the data |
 | sdr | no effect on the live data, the capture cut and the playback ended (see Spy and playback) |
