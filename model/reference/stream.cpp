@@ -134,6 +134,7 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
       double low = due + write_low + (after_reply ? reply_low : 0.0);
       double high = due + write_high + (after_reply ? reply_high : 0.0);
       plan.windows.push_back(span(action.name, low, high, reset_length, reset_length + reset_spread, origin));
+      plan.windows.back().inflight = action.inflight;
       continue;
     }
     if (action.kind != "write") continue;

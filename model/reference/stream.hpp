@@ -19,6 +19,8 @@ struct Window {
   std::string origin;
   // the testbench saw this reset, so its span is exact
   int observed = -1;
+  // the scenario marks the reset as meeting work in flight, which only an observed span can place
+  bool inflight = false;
 
   bool certainly_inside(double time) const { return time >= start_high && time < end_low; }
   bool touches(double time) const { return time >= start_low && time < end_high; }

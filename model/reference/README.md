@@ -237,4 +237,6 @@ An error event that a read side removes without copying it (stale, beyond, or re
 
 The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side and was not observed, a sys or eth reset that may meet a fragment or a datagram in flight, a flush inside a visit that has written error words, a counter clear or a change of a builder setting during the stream. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
 
+A sclk or trk reset marked `inflight` is left out of a prediction made without `--resets`, with a note, because no assumed span can place what it cuts. With `--resets` it must have its observed reset, or the model reports a problem.
+
 Without a log, every scenario in `tests/cases` is predicted without an open decision except `slow_link` (the trigger at which the credit runs out), `reset_sclk_l` (one rejoin), `resync_copy` (the word at which the flush cuts the copy), the spy and playback cases, whose first captured fragment and playback positions only the readback and the log settle, and `dr4_burst` and `dr10_slow_host`, where the kind 1 warnings depend on how long the host holds the builder back. In those two cases the slow corner takes `room` and `drain` figures below what the design reaches, so that the occupancy ranges cover it.
