@@ -589,3 +589,34 @@ Not run on these commits: the other top-level cases, the four-state run
 under Icarus, the gate-level smoke case and the planted-fault chain. `make
 lint`, `make lint-slang`, `make docs-check` and the model's unit tests
 (152 passed) were run and pass.
+
+### Run on commit 0da832d
+
+After the restart word was dated correctly, the cases were run again with
+`make -f tests/tb.mk tb-cases TB_PARALLEL=3` on commit 0da832d (the last
+ones with the model of commit a417fcf, which differs only in a prediction
+made without `--resets`). short now has its trk_r reset in flight on a busy
+line, without a placed transfer (15 links in mid-receive, 13 events open).
+
+| Case | Datagrams | Simulated | Wall | Result |
+|---|---|---|---|---|
+| smoke | 8 | 0.63 ms | 43 s | pass |
+| short | 220 | 6.03 ms | 444 s | pass |
+| reset_sclk_l_inflight | 39 | 0.98 ms | 123 s | pass |
+| reset_sclk_r_inflight | 39 | 0.98 ms | 130 s | fails, known issue 13 |
+| reset_trk_l_inflight | 39 | 1.19 ms | 147 s | pass |
+| reset_trk_r_inflight | 39 | 1.19 ms | 157 s | pass |
+| reset_trk_r_busy | 39 | 1.19 ms | 80 s | pass |
+| reset_mach_inflight | 25 | 1.50 ms | 213 s | pass |
+| reset_trk_l_copy | 39 | 0.98 ms | 165 s | fails, known issue 14 |
+| reset_trk_r_copy | 39 | 0.98 ms | 137 s | fails, known issue 14 |
+| reset_sclk_l, reset_sclk_r | 80 each | 2.1 ms each | 145, 142 s | pass |
+| reset_trk_l, reset_trk_r | 80 each | 2.1 ms each | 139, 140 s | pass |
+| reset_mach | 80 | 2.15 ms | 141 s | pass |
+| dr3_clock_stop | 1,101 | 12.1 ms | 841 s | pass |
+
+The two copy cases and reset_sclk_r_inflight fail at the same words as on
+commit ebd6828. `make -f model/reference/reference.mk reference-cases` and
+`reference-check` pass, `make -C tests/unit/link_receiver lint test` passed
+on the RTL of commit 35fa957 (unchanged since), and `make primitives` passed
+(29 checks).
