@@ -1430,14 +1430,14 @@ the gearbox's first word after the release pairs four idle samples with the
 four samples taken in the sclk cycle before the release edge. The receivers
 therefore restart at the sample taken 10 ns (4 samples) before the release
 edge and see an idle line before it, and a start bit whose first sample falls
-in the first sclk cycle after the release is received.
-The checkers keep running and see the lock of their receiver fall. An open
-event is therefore cut as on a loss of lock, with the unlock error word
-(code 5), the parity error word where one is owed and a truncated trailer. The
-cut counts as an unlock in an event (kind 8), and no loss of lock (kind 4) is
-counted. The link is blocked when the builder removes the cut event and rejoins
-at its next clean event. The rest of the cut event is discarded up to the next
-header without a format error.
+in the first sclk cycle after the release is received. The checkers keep
+running and see the lock of their receiver fall. An open event is therefore
+cut as on a loss of lock, with the unlock error word (code 5), the parity
+error word where one is owed and a truncated trailer. The cut counts as an
+unlock in an event (kind 8), and no loss of lock (kind 4) is counted. The link
+is blocked when the builder removes the cut event and rejoins at its next
+clean event. The rest of the cut event is discarded up to the next header
+without a format error.
 
 A trk reset also resets the checkers of the side and, two trk cycles after it
 rises, their input FIFOs. An open event is abandoned without a word or a count,
@@ -1445,10 +1445,10 @@ every event that the builder has not read is lost, and the builder reports the
 missing events as in the table above. The sample FIFO runs on during the
 reset. The receiver leaves reset three trk cycles after the release and starts
 with the word that the FIFO holds then. Its first sample is the one taken
-24 samples (60 ns) before the release edge, and a start bit whose first sample
-falls in the first trk cycle after the release is received. The write port of the input FIFO takes words
-within 8 trk cycles of the release, before a frame from the restarted receiver
-can reach it.
+60 ns (24 samples) before the release edge, and a start bit whose first sample
+falls in the first trk cycle after the release is received. The write port of
+the input FIFO takes words within 8 trk cycles of the release, before a frame
+from the restarted receiver can reach it.
 
 A mach reset clears the trigger decoder, the event and bunch counters and the
 trigger FIFO. The command cell (IDDRX1F) takes no reset, so the first edge after
@@ -1472,9 +1472,9 @@ Item                                       Outcomes allowed
 =========================================  ==========================================
 frame decided less than 160 samples        handed to the checker or lost
 before a sclk or trk reset rises
-first sample of a receiver after a sclk    the sample 4 samples before the release
+first sample of a receiver after a sclk    the sample taken 10 ns before the release
 reset                                      edge, after four idle samples
-first sample of a receiver after a trk     the sample 24 samples before the release
+first sample of a receiver after a trk     the sample taken 60 ns before the release
 reset                                      edge, for the clock phases of the testbench
 crossing before a mach edge on which the   decoded or ignored
 reset rises

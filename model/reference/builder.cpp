@@ -636,11 +636,19 @@ void Builder::run() {
 
     // link data, each link's place led by its code 11 word
     for (int link = 0; link < links; ++link) {
-      // a trk reset that certainly started empties the input fifos of its side before the builder looks
+      // A trk reset that certainly started empties the input fifos of its side before the builder looks. A copy
+      // of that side earlier in this fragment that may reach into the reset is not modelled.
       while (next_window < windows_.size() &&
              (windows_[next_window].kind == "trk_l" || windows_[next_window].kind == "trk_r") &&
-             windows_[next_window].end_high < std::min(time[0], time[1]))
-        apply_window(windows_[next_window++]);
+             windows_[next_window].end_high < std::min(time[0], time[1])) {
+        const Window& window = windows_[next_window++];
+        for (const auto& visit : visits_)
+          if (affects_link(window, visit.link) && visit.copy_end > visit.copy_first &&
+              std::max(emitted_[visit.copy_end - 1][0], emitted_[visit.copy_end - 1][1]) >= window.start_low)
+            problems.push_back("the " + window.origin + " may meet the copy of link " + std::to_string(visit.link) +
+                               " in fragment " + std::to_string(fragment));
+        apply_window(window);
+      }
       size_t before = words.size();
       bool visited = ((registers_.link_enable >> link) & 1) && !state_[link].blocked;
       if (visited) drop_stale_before(fragment, link, time);

@@ -238,8 +238,8 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
     after the builder removes the event, which for the last link copied is
     too late. Links 16 to 30 in the same fragment show their block. The fix
     belongs in the builder and was not made.
-14. The reference model applies a trk reset to the builder only between its
-    visits of the side, so a trk reset that meets a copy of its side is not
-    predicted. reset_trk_l_copy and reset_trk_r_copy fail at the first link
-    of the side that the builder reached after the reset, where the model
-    still expects the event that the reset removed.
+14. The reference model does not predict a trk reset that meets a copy of
+    its side, where the builder ends the copy with a truncated trailer and
+    finds the later links of the side empty. It reports the case as a
+    problem, and reset_trk_l_copy and reset_trk_r_copy fail with it (the
+    reset may meet the copy of link 6, and of link 16, in fragment 5).

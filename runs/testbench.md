@@ -616,7 +616,12 @@ line, without a placed transfer (15 links in mid-receive, 13 events open).
 | dr3_clock_stop | 1,101 | 12.1 ms | 841 s | pass |
 
 The two copy cases and reset_sclk_r_inflight fail at the same words as on
-commit ebd6828. `make -f model/reference/reference.mk reference-cases` and
+commit ebd6828. The model missed that the copy cases were beyond it, because
+it applied the trk reset inside the fragment after the copies of the side
+without looking back at them. From the next commit on it reports
+`the reset trk_l at crossing 4736 may meet the copy of link 6 in fragment 5`
+(and link 16 for trk_r) on the logs of this run, while the prediction of
+every other case of the table above is unchanged and matches again. `make -f model/reference/reference.mk reference-cases` and
 `reference-check` pass, `make -C tests/unit/link_receiver lint test` passed
 on the RTL of commit 35fa957 (unchanged since), and `make primitives` passed
 (29 checks).
