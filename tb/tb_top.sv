@@ -272,11 +272,19 @@ module tb_top;
   bit     first_pass = 1'b0;
   int     first_resets_left = 0;
 
-  bit      want_inflight [string];
-  bit      want_first [string];
-  realtime reset_asserted [string];
-  string   inflight_lines [string];
-  bit      inflight_met [string];
+  // per domain, in the order of the CONTROL reset bits (sclk_l first)
+  bit      want_inflight [0:8];
+  bit      want_first [0:8];
+  realtime reset_asserted [0:8];
+  string   inflight_lines [0:8];
+  bit      inflight_met [0:8];
+
+  initial
+    for (int index = 0; index < 9; index++) begin
+      want_inflight[index] = 1'b0;
+      want_first[index] = 1'b0;
+      reset_asserted[index] = -1.0;
+    end
 
 `ifndef TB_NO_PROBES
   // links of each side with a frame being received or an event open, as of the last trk edge
@@ -427,8 +435,7 @@ module tb_top;
   // What the sclk, trk and mach logic held when its reset rose. A reset marked in flight must find frames in
   // mid-receive on most links of the side (sclk), and events open on most of them as well (trk), or triggers
   // queued and a broadcast command half received (mach).
-  function automatic string link_inflight(input string domain, output bit met);
-    string lines;
+  task automatic link_inflight(input string domain, output string lines, output bit met);
     int    first;
     int    frames;
     int    events;
@@ -452,14 +459,13 @@ module tb_top;
       end
     end
 `endif
-    return lines;
-  endfunction
+  endtask
 
   // what the sys, eth, rx and sdr logic held when its reset rose
-  function automatic string system_inflight(input string domain, output bit met);
+  task automatic system_inflight(input string domain, output string lines, output bit met);
+    lines = "";
     met = 1'b0;
-    return "";
-  endfunction
+  endtask
 
   task automatic reset_rose(input string domain);
     bit    met;
@@ -467,9 +473,9 @@ module tb_top;
 
     if (commands.start_time < 0.0 || $realtime < commands.start_time) return;
     if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r" || domain == "mach")
-      lines = link_inflight(domain, met);
+      link_inflight(domain, lines, met);
     else
-      lines = system_inflight(domain, met);
+      system_inflight(domain, lines, met);
 `ifndef TB_NO_PROBES
     if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r") begin
       int first;
@@ -479,9 +485,9 @@ module tb_top;
         lines = {lines, $sformatf("cut %s %0d %0d\n", domain, link, frames_delivered[link])};
     end
 `endif
-    reset_asserted[domain] = $realtime;
-    inflight_lines[domain] = lines;
-    inflight_met[domain] = met;
+    reset_asserted[domain_bit(domain) - 2] = $realtime;
+    inflight_lines[domain_bit(domain) - 2] = lines;
+    inflight_met[domain_bit(domain) - 2] = met;
   endtask
 
   task automatic reset_fell(input string domain);
@@ -489,20 +495,23 @@ module tb_top;
     bit      inflight;
     bit      first;
 
+    int      index;
+
     released = $realtime;
-    if (!reset_asserted.exists(domain)) return;
-    inflight = want_inflight.exists(domain) && want_inflight[domain];
-    first = want_first.exists(domain) && want_first[domain];
-    want_inflight[domain] = 1'b0;
-    want_first[domain] = 1'b0;
+    index = domain_bit(domain) - 2;
+    if (reset_asserted[index] < 0.0) return;
+    inflight = want_inflight[index];
+    first = want_first[index];
+    want_inflight[index] = 1'b0;
+    want_first[index] = 1'b0;
     if (resets_file != 0) begin
-      $fwrite(resets_file, "reset %s %0.3f %0.3f\n%s", domain, stream_time(reset_asserted[domain]),
-              stream_time(released), inflight_lines[domain]);
+      $fwrite(resets_file, "reset %s %0.3f %0.3f\n%s", domain, stream_time(reset_asserted[index]),
+              stream_time(released), inflight_lines[index]);
       $fflush(resets_file);
     end
-    if (inflight && !inflight_met[domain])
-      error($sformatf("the %s reset at %0.3f us met too little in flight", domain, reset_asserted[domain] / 1000.0));
-    reset_asserted.delete(domain);
+    if (inflight && !inflight_met[index])
+      error($sformatf("the %s reset at %0.3f us met too little in flight", domain, reset_asserted[index] / 1000.0));
+    reset_asserted[index] = -1.0;
 `ifndef TB_NO_PROBES
     if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r")
       fork
@@ -917,8 +926,8 @@ module tb_top;
         host.read_register(address[15:0], value);
         $display("tb: %s reads %08x at %0.3f us", name, value, $realtime / 1000.0);
       end else if (kind == "reset") begin
-        want_inflight[name] = has_word(flags, "inflight");
-        want_first[name] = has_word(flags, "first");
+        want_inflight[domain_bit(name) - 2] = has_word(flags, "inflight");
+        want_first[domain_bit(name) - 2] = has_word(flags, "first");
         reset_domain(name);
       end else if (kind == "spy_read") begin
         spy_read(address[22:0], length);

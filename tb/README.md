@@ -108,7 +108,7 @@ The items are these:
 | trk_l, trk_r | `frames_mid_receive`, and `events_open`, links of the side whose checker holds an open or closing event | more than 8 of each |
 | mach | `triggers_pending`, entries in the trigger FIFO as the write side counts them with the one being written, and `command_mid_frame`, 1 while the decoder is inside a broadcast frame | at least one of each |
 
-A scenario line `reset DOMAIN inflight first` marks the reset action. A reset marked `inflight` that finds less is a testbench error. A reset marked `first` must have a transfer in its first cycle, or the bench reports an error. For sclk and trk that is a start bit whose first low sample, after at least five high samples, is one of the samples that the edge clock takes in that cycle (four for sclk, eight for trk, from the release on). The check counts the links of the side that show one and writes the count as `start_bit:N`. For mach it is a trigger accept in the crossing that starts at the release, which the IDDRX1F takes at the release edge.
+A scenario line `reset DOMAIN inflight first` marks the reset action. A reset marked `inflight` that finds less is a testbench error. A reset marked `first` must have a transfer in its first cycle, or the bench reports an error. For sclk and trk that is a start bit whose first low sample, after at least five high samples, is one of the samples that the edge clock takes in that cycle (four for sclk, eight for trk, from the release on). The check counts the links of the side that show one and writes the count as `start_bit:N`. For mach it is a trigger accept in the crossing that starts at the release, which the IDDRX1F takes at the release edge and the decoder at its first edge out of reset.
 
 These transfers come from the stimulus, which needs the release to place them. When `actions.txt` has such a reset, `tb/run_case.sh` first runs the simulation with `+first_pass`, which stops after the last such release. `stimulus --resets` then reads that run's `resets.txt` and builds the stimulus again with the transfers in place. On each link of the side the first frame due at or after the reset's rise starts at the release instead, with its start bit edge half a sample before the sample taken at the release, and later frames move with it. For mach a trigger is put into the crossing that starts at the release, and a reset marked `inflight` also gets a bunch counter reset whose start bit is two crossings before the crossing in which the reset rises, so that the reset cuts the frame. The stimulus changes only from the rise of each such reset on, apart from the cut broadcast frame, so every pass resets at the same instants up to that reset. A placed transfer can still change the host's traffic and move a later reset, so with more than one placed reset the first pass is repeated on the placed stimulus, up to four times, until every release it sees is the one the stimulus was placed on. The first-cycle check of the checked run fails the case if a release has moved all the same.
 
