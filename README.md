@@ -151,7 +151,7 @@ in-flight cases were run (runs/testbench.md, Resets in flight), and the
 other cases were not rerun. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
 passed on commit f661dcd with no unknown control output after the design
 answers its first request (the transmit control is unknown at one clock edge
-during reset).
+during reset), and passed again on commit 22acf58.
 The gate-level smoke case passed on the netlist synthesized from commit
 9b2a2ff, and failed, as it must, with one LUT4 of the netlist inverted
 (runs/gate_smoke.md). Line coverage over the 32 cases is 95.4 % of the RTL's line points on commit

@@ -625,3 +625,26 @@ every other case of the table above is unchanged and matches again. `make -f mod
 `reference-check` pass, `make -C tests/unit/link_receiver lint test` passed
 on the RTL of commit 35fa957 (unchanged since), and `make primitives` passed
 (29 checks).
+
+### Run on commit 22acf58
+
+Commit 22acf58 keeps the bench's reset records in plain arrays, because
+Icarus 13 did not elaborate the string-keyed arrays and the functions with
+output ports (`make -f tests/tb.mk tb-icarus` stopped with 22 elaboration
+errors). On it the four-state smoke run under Icarus passes, and these cases
+were run with Verilator:
+
+| Case | Wall | Result |
+|---|---|---|
+| reset_sclk_l_inflight | 124 s | pass |
+| reset_mach_inflight | 221 s | pass |
+| short | 427 s | pass |
+| reset_trk_r_inflight | 143 s | pass |
+| reset_trk_r_busy | 79 s | pass |
+| reset_trk_l | 138 s | pass |
+| reset_sclk_r_inflight | 121 s | fails, known issue 13 |
+| reset_trk_l_copy | 144 s | fails in the model, known issue 14 |
+
+reset_trk_l_copy now stops in the model with
+`the reset trk_l at crossing 4736 may meet the copy of link 6 in fragment 5`.
+The other cases were not run on this commit.
