@@ -307,10 +307,9 @@ module tb_top;
     events_seen[31:16] = event_open[31:16];
   end
 
-  // Frames each receiver has handed to its checker, and the first sample it takes after a reset. Every
-  // 8-sample word written into the sample fifo after the reset is queued with the number of its oldest sample,
-  // which the edge clock took 40 ns before the sclk edge that writes the word (the IDDRX2F and the gearbox
-  // each add a cycle), and is matched with the word the receiver takes.
+  // Frames each receiver has handed to its checker, and the first sample it takes after a reset. The oldest
+  // sample of a word was taken 40 ns before the sclk edge that writes it, because the IDDRX2F and the
+  // gearbox each add a cycle.
   longint frames_delivered [32];
   longint restart_sample [32];
   bit     restart_watching [32];
@@ -432,9 +431,7 @@ module tb_top;
     return $sformatf("inflight %s %s %0d\n", domain, item, count);
   endfunction
 
-  // What the sclk, trk and mach logic held when its reset rose. A reset marked in flight must find frames in
-  // mid-receive on most links of the side (sclk), and events open on most of them as well (trk), or triggers
-  // queued and a broadcast command half received (mach).
+  // what the sclk, trk and mach logic held when its reset rose
   task automatic link_inflight(input string domain, output string lines, output bit met);
     int    first;
     int    frames;
@@ -525,10 +522,7 @@ module tb_top;
     if (first) check_first(domain, released);
   endtask
 
-  // The transfer of the first cycle is placed by the stimulus for the pin-driven domains: a start bit whose
-  // first sample is taken in the first sclk or trk cycle, or a trigger in the crossing that starts at the
-  // first mach edge. The sample of a cycle is taken at its start edge and at the next three (sclk) or seven
-  // (trk) edge clock edges.
+  // transfer in the first sclk, trk or mach cycle, placed by the stimulus
   task automatic check_first(input string domain, input realtime released);
     string   what;
     realtime presented;
