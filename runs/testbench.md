@@ -479,17 +479,19 @@ both were fixed at their cause in commit 35fa957.
 
 The sample FIFO of each link held its reset for the whole sclk or trk reset
 and then spent its own handshake before it took words, so the receivers
-restarted 20 samples after the release and the start bit placed in the first
+restarted 16 samples after the release and the start bit placed in the first
 sclk cycle was lost with its frame. The first pass of reset_sclk_l_inflight
-on commit 8b9fcf2 showed it for a release at sample 48886:
+on commit 8b9fcf2 showed it for a release at sample 48886 (the bench then
+dated words 4 samples late, see below, so it printed 48906):
 
     tb: sclk_l released at 302.440 us, sample fifo writes from 70.5 ns and receiver running from 160.5 ns after it
     restart sclk_l 0 48906
 
 The FIFO now takes only the first four cycles of the domain reset
 (rtl/link/link_receiver.sv). On commit 35fa957 the same reset gives
-`restart sclk_l 0 48882`, the release sample after the four idle samples of
-the gearbox's first word, and `first sclk_l start_bit:16`.
+`restart sclk_l 0 48882` with the same dating, which is the first sample
+after the four idle samples of the gearbox's first word, 4 samples before the
+release sample, and `first sclk_l start_bit:16`.
 
 The command IDDRX1F was reset with the mach domain. It was still in reset at
 the release edge, where it takes the accept bit of the crossing that starts
