@@ -236,8 +236,9 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
     transition to the summary state (rtl/builder/event_builder.sv,
     `summary_blocked`), and a read side shows the block one register stage
     after the builder removes the event, which for the last link copied is
-    too late. Links 16 to 30 in the same fragment show their block. The fix
-    belongs in the builder and was not made.
+    too late. That cause was read from the RTL and not traced in a run.
+    Links 16 to 30 in the same fragment show their block. The fix belongs in
+    the builder and was not made.
 14. The reference model does not predict a trk reset that meets a copy of
     its side, where the builder ends the copy with a truncated trailer and
     finds the later links of the side empty. It reports the case as a
