@@ -278,11 +278,19 @@ module tb_top;
   bit     first_pass = 1'b0;
   int     first_resets_left = 0;
 
-  bit      want_inflight [string];
-  bit      want_first [string];
-  realtime reset_asserted [string];
-  string   inflight_lines [string];
-  bit      inflight_met [string];
+  // per domain, in the order of the CONTROL reset bits (sclk_l first)
+  bit      want_inflight [0:8];
+  bit      want_first [0:8];
+  realtime reset_asserted [0:8];
+  string   inflight_lines [0:8];
+  bit      inflight_met [0:8];
+
+  initial
+    for (int index = 0; index < 9; index++) begin
+      want_inflight[index] = 1'b0;
+      want_first[index] = 1'b0;
+      reset_asserted[index] = -1.0;
+    end
 
 `ifndef TB_NO_PROBES
   // links of each side with a frame being received or an event open, as of the last trk edge
@@ -305,16 +313,16 @@ module tb_top;
     events_seen[31:16] = event_open[31:16];
   end
 
-  // Frames each receiver has handed to its checker, and the first sample it takes after a reset. Every
-  // 8-sample word written into the sample fifo after the reset is queued with the number of its oldest sample,
-  // which the edge clock took 30 ns before the sclk edge that writes the word, and is matched with the
-  // word the receiver takes.
+  // Frames each receiver has handed to its checker, and the first sample it takes after a reset. The oldest
+  // sample of a word was taken 40 ns before the sclk edge that writes it, because the IDDRX2F and the
+  // gearbox each add a cycle.
   longint frames_delivered [32];
   longint restart_sample [32];
   bit     restart_watching [32];
 
   for (genvar link = 0; link < 32; link++) begin : link_restart
     longint words [$];
+    bit     sample_reset_met;
     wire    sample_clock = link < 16 ? `TB_CLOCKS.sample_clock_left : `TB_CLOCKS.sample_clock_right;
     wire    track_clock = link < 16 ? `TB_CLOCKS.track_clock_left : `TB_CLOCKS.track_clock_right;
 
@@ -326,7 +334,7 @@ module tb_top;
 
     always @(posedge sample_clock)
       if (restart_watching[link] && `TB_PORTS.links[link].receiver.sample_fifo.write_accept === 1'b1)
-        words.push_back(longint'(($realtime - 30.0 - commands.start_time) / 2.5));
+        words.push_back(longint'(($realtime - 40.0 - commands.start_time) / 2.5));
 
     always @(posedge track_clock) begin
       if (`TB_PORTS.links[link].receiver.frame_valid === 1'b1) frames_delivered[link]++;
@@ -335,8 +343,21 @@ module tb_top;
           restart_sample[link] = -2;
           restart_watching[link] = 1'b0;
         end else if (`TB_PORTS.links[link].receiver.receiver_reset === 1'b0) begin
+          logic [7:0] driven;
+
           restart_sample[link] = words.pop_front();
           restart_watching[link] = 1'b0;
+
+          // The word taken must hold the samples the queue names. The first word after a sclk reset holds
+          // the gearbox's idle reset value in its older half.
+          for (int k = 0; k < 8; k++)
+            driven[k] = link < 16 ? left_links.sample_at(link, restart_sample[link] + k)
+                                  : right_links.sample_at(link - 16, restart_sample[link] + k);
+          if (`TB_PORTS.links[link].receiver.read_data[7:4] !== driven[7:4] ||
+              (`TB_PORTS.links[link].receiver.read_data[3:0] !== driven[3:0] &&
+               !(sample_reset_met && `TB_PORTS.links[link].receiver.read_data[3:0] === 4'hf)))
+            error($sformatf("link %0d restarts on word %b, but the samples from %0d are %b", link,
+                            `TB_PORTS.links[link].receiver.read_data, restart_sample[link], driven));
         end else begin
           void'(words.pop_front());
         end
@@ -344,6 +365,7 @@ module tb_top;
     end
 
     always @(posedge `TB_PORTS.links[link].receiver.receiver_reset) begin
+      sample_reset_met = (link < 16 ? `TB_CLOCKS.sample_reset_left : `TB_CLOCKS.sample_reset_right) === 1'b1;
       words.delete();
       restart_sample[link] = -1;
       restart_watching[link] = commands.start_time >= 0.0;
@@ -415,11 +437,8 @@ module tb_top;
     return $sformatf("inflight %s %s %0d\n", domain, item, count);
   endfunction
 
-  // What the sclk, trk and mach logic held when its reset rose. A reset marked in flight must find frames in
-  // mid-receive on most links of the side (sclk), and events open on most of them as well (trk), or triggers
-  // queued and a broadcast command half received (mach).
-  function automatic string link_inflight(input string domain, output bit met);
-    string lines;
+  // what the sclk, trk and mach logic held when its reset rose
+  task automatic link_inflight(input string domain, output string lines, output bit met);
     int    first;
     int    frames;
     int    events;
@@ -443,14 +462,12 @@ module tb_top;
       end
     end
 `endif
-    return lines;
-  endfunction
+  endtask
 
   // what the sys, eth, rx and sdr logic held when its reset rose, one line per item
-  function automatic string system_inflight(input string domain, output bit met);
+  task automatic system_inflight(input string domain, output string lines, output bit met);
     string items;
     string item;
-    string lines;
 
     items = {inflight_items(domain), " "};
     lines = "";
@@ -464,8 +481,7 @@ module tb_top;
       end
     end
     met = lines != "";
-    return lines;
-  endfunction
+  endtask
 
   task automatic reset_rose(input string domain);
     bit    met;
@@ -473,9 +489,9 @@ module tb_top;
 
     if (commands.start_time < 0.0 || $realtime < commands.start_time) return;
     if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r" || domain == "mach")
-      lines = link_inflight(domain, met);
+      link_inflight(domain, lines, met);
     else
-      lines = system_inflight(domain, met);
+      system_inflight(domain, lines, met);
 `ifndef TB_NO_PROBES
     if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r") begin
       int first;
@@ -485,9 +501,9 @@ module tb_top;
         lines = {lines, $sformatf("cut %s %0d %0d\n", domain, link, frames_delivered[link])};
     end
 `endif
-    reset_asserted[domain] = $realtime;
-    inflight_lines[domain] = lines;
-    inflight_met[domain] = met;
+    reset_asserted[domain_bit(domain) - 2] = $realtime;
+    inflight_lines[domain_bit(domain) - 2] = lines;
+    inflight_met[domain_bit(domain) - 2] = met;
   endtask
 
   task automatic reset_fell(input string domain);
@@ -495,20 +511,23 @@ module tb_top;
     bit      inflight;
     bit      first;
 
+    int      index;
+
     released = $realtime;
-    if (!reset_asserted.exists(domain)) return;
-    inflight = want_inflight.exists(domain) && want_inflight[domain];
-    first = want_first.exists(domain) && want_first[domain];
-    want_inflight[domain] = 1'b0;
-    want_first[domain] = 1'b0;
+    index = domain_bit(domain) - 2;
+    if (reset_asserted[index] < 0.0) return;
+    inflight = want_inflight[index];
+    first = want_first[index];
+    want_inflight[index] = 1'b0;
+    want_first[index] = 1'b0;
     if (resets_file != 0) begin
-      $fwrite(resets_file, "reset %s %0.3f %0.3f\n%s", domain, stream_time(reset_asserted[domain]),
-              stream_time(released), inflight_lines[domain]);
+      $fwrite(resets_file, "reset %s %0.3f %0.3f\n%s", domain, stream_time(reset_asserted[index]),
+              stream_time(released), inflight_lines[index]);
       $fflush(resets_file);
     end
-    if (inflight && !inflight_met[domain])
-      error($sformatf("the %s reset at %0.3f us met too little in flight", domain, reset_asserted[domain] / 1000.0));
-    reset_asserted.delete(domain);
+    if (inflight && !inflight_met[index])
+      error($sformatf("the %s reset at %0.3f us met too little in flight", domain, reset_asserted[index] / 1000.0));
+    reset_asserted[index] = -1.0;
 `ifndef TB_NO_PROBES
     if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r")
       fork
@@ -522,10 +541,7 @@ module tb_top;
     if (first) check_first(domain, released);
   endtask
 
-  // The transfer of the first cycle is placed by the stimulus for the pin-driven domains: a start bit whose
-  // first sample is taken in the first sclk or trk cycle, or a trigger in the crossing that starts at the
-  // first mach edge. The sample of a cycle is taken at its start edge and at the next three (sclk) or seven
-  // (trk) edge clock edges.
+  // transfer in the first sclk, trk or mach cycle, placed by the stimulus
   task automatic check_first(input string domain, input realtime released);
     string   what;
     realtime presented;
@@ -1100,7 +1116,7 @@ module tb_top;
     bit          replies;
     logic [31:0] status;
 
-    inflight_wanted = want_inflight.exists(domain) && want_inflight[domain];
+    inflight_wanted = want_inflight[domain_bit(domain) - 2];
     local_resets++;
     disturbed_at = domain == "sys" ? $realtime : disturbed_at;
     if (domain == "sys" || domain == "eth") begin
@@ -1408,8 +1424,8 @@ module tb_top;
         host.read_register(address[15:0], value);
         $display("tb: %s reads %08x at %0.3f us", name, value, $realtime / 1000.0);
       end else if (kind == "reset") begin
-        want_inflight[name] = has_word(flags, "inflight");
-        want_first[name] = has_word(flags, "first");
+        want_inflight[domain_bit(name) - 2] = has_word(flags, "inflight");
+        want_first[domain_bit(name) - 2] = has_word(flags, "first");
         if (name == "sys" || name == "eth" || name == "rx" || name == "sdr") reset_local(name);
         else reset_domain(name);
       end else if (kind == "spy_read") begin

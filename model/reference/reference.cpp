@@ -224,6 +224,20 @@ int main(int argc, char** argv) {
     if (!emptied) problems.push_back("event counter reset at crossing " + std::to_string(broadcast.crossing) +
                                      " with triggers that may still be queued is not modelled");
   }
+  // A sclk or trk reset in flight is predicted only from the testbench's resets.txt. Without it the
+  // prediction leaves the reset out and says so, because no assumed span can place what it cuts.
+  for (auto& window : plan.windows) {
+    bool link_side = window.kind == "sclk_l" || window.kind == "sclk_r" || window.kind == "trk_l" || window.kind == "trk_r";
+    if (!link_side || !window.inflight || window.observed >= 0) continue;
+    if (!resets_path.empty()) problems.push_back("the " + window.origin + " is in flight but " + resets_path + " has no such reset");
+    else std::cout << "note: the " << window.origin << " is in flight and left out without --resets\n";
+  }
+  auto left_out = [&](const Window& window) {
+    return window.inflight && window.observed < 0 && resets_path.empty() &&
+           (window.kind == "sclk_l" || window.kind == "sclk_r" || window.kind == "trk_l" || window.kind == "trk_r");
+  };
+  plan.windows.erase(std::remove_if(plan.windows.begin(), plan.windows.end(), left_out), plan.windows.end());
+
   std::vector<Window> builder_windows;
   for (const auto& window : plan.windows)
     if (window.kind != "mach" && window.kind != "sclk_l" && window.kind != "sclk_r" && window.kind != "rx" &&
@@ -268,8 +282,8 @@ int main(int argc, char** argv) {
       if (window.kind != "sclk_l" && window.kind != "sclk_r") checker.windows.push_back(closed);
 
       // A reset the testbench saw cuts the receiver after the frames the checker had taken, and it restarts at
-      // the first sample it took, no earlier than the release of a sclk reset, whose first word holds idle
-      // samples in its older half. A sclk reset leaves the checker running, so it sees the lock fall.
+      // the first word it took. The first word after a sclk reset holds idle samples in its older half. A sclk
+      // reset leaves the checker running, so it sees the lock fall.
       bool link_side = window.kind == "sclk_l" || window.kind == "sclk_r" || window.kind == "trk_l" || window.kind == "trk_r";
       if (window.observed >= 0 && link_side) {
         const ObservedReset& seen = observed_resets[size_t(window.observed)];
@@ -285,12 +299,12 @@ int main(int argc, char** argv) {
 
         // the restart lies where the specification puts it for the clock phases of the testbench
         int64_t release = std::llround(seen.released / sample_ns);
-        int64_t offset = sample_domain ? -4 : -20;
+        int64_t offset = sample_domain ? -8 : -24;
         if (cut.restart != release + offset)
           problems.push_back("the receiver of link " + std::to_string(link) + " restarts " +
                              std::to_string(cut.restart - release) + " samples from the release of the " + window.origin +
                              ", not " + std::to_string(offset));
-        if (sample_domain) cut.restart = std::max(cut.restart, release);
+        cut.idle = sample_domain ? 4 : 0;
         cut.checker_sees_unlock = sample_domain;
         receiver.cuts.push_back(cut);
         continue;

@@ -179,6 +179,7 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
       double high = due + write_high + (after_reply ? reply_high + plan.reply_wait : 0.0);
       if (action.name == "sys" && playing) high += std::max(playback_period, played_frame) + played_frame;
       plan.windows.push_back(span(action.name, low, high, reset_length, reset_length + reset_spread, origin));
+      plan.windows.back().inflight = action.inflight;
       continue;
     }
     if (action.kind != "write") continue;

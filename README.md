@@ -132,7 +132,7 @@ Top-level cases run against the reference model (runs/testbench.md):
 | reset_sclk_l_inflight, reset_sclk_r_inflight | each side's sclk reset three times with frames in mid-receive on all 16 links, a start bit in the first sclk cycle after each release, a STATUS read after each | 39 each | 0.98 ms each | pass, fail (known issue 13) |
 | reset_trk_l_inflight, reset_trk_r_inflight | each side's trk reset three times with frames in mid-receive and events open on 13 to 16 links while the builder waits on the other side, a start bit in the first trk cycle after each release | 39 each | 1.2 ms each | pass |
 | reset_trk_l_copy, reset_trk_r_copy | the same while the builder copies the side | 39 each | 0.98 ms each | fail (known issue 14) |
-| reset_trk_r_busy | reset_trk_r_inflight without the placed start bits, so the line is busy when the receivers restart | 39 | 1.2 ms | fail (known issue 15) |
+| reset_trk_r_busy | reset_trk_r_inflight without the placed start bits, so the line is busy when the receivers restart | 39 | 1.2 ms | pass |
 | reset_mach_inflight | three mach resets, each with 10 triggers queued and a bunch counter reset half received, a trigger in the first mach cycle after each release | 25 | 1.5 ms | pass |
 | reset_sys_inflight | three sys resets while the builder copies a link and the sender takes a datagram from the fragment buffer, a register request staged in the first sys cycle after each release, then a resync and an event counter reset | 96 | 1.7 ms | pass |
 | reset_eth_inflight | three eth resets with a data datagram or a block read reply on the wire, a frame start in the first cycle of the receive side after each release | 72 | 1.5 ms | pass |
@@ -171,7 +171,7 @@ spy_readback_rate, playback_period, spy_readback_alone and
 spy_readback_overload with the testbench of d39cca7, all passing. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
 passed on commit f661dcd with no unknown control output after the design
 answers its first request (the transmit control is unknown at one clock edge
-during reset).
+during reset), and passed again on commit 22acf58.
 The gate-level smoke case passed on the netlist synthesized from commit
 9b2a2ff, and failed, as it must, with one LUT4 of the netlist inverted
 (runs/gate_smoke.md). Line coverage over the 32 cases is 95.4 % of the RTL's line points on commit
@@ -265,20 +265,11 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
     transition to the summary state (rtl/builder/event_builder.sv,
     `summary_blocked`), and a read side shows the block one register stage
     after the builder removes the event, which for the last link copied is
-    too late. Links 16 to 30 in the same fragment show their block. The fix
-    belongs in the builder and was not made.
-14. The reference model applies a trk reset to the builder only between its
-    visits of the side, so a trk reset that meets a copy of its side is not
-    predicted. reset_trk_l_copy and reset_trk_r_copy fail at the first link
-    of the side that the builder reached after the reset, where the model
-    still expects the event that the reset removed.
-15. After a trk reset that falls on a busy line, the first frames of a
-    restarted receiver differ from the model's restart at the observed
-    sample: with the trk_r reset of `short` in flight and no placed
-    transfer, the framing and erratic counts of 9 of the 16 right links
-    differed by one, and on link 27 the concentrator decoded a header that
-    the model discards. No single restart sample fits every link. The cause
-    was not found. `short` therefore places a frame start at the release,
-    which keeps the line idle while the receivers restart, and
-    reset_trk_r_busy keeps the busy case as a failing case. A sclk reset on a
-    busy line was not run.
+    too late. That cause was read from the RTL and not traced in a run.
+    Links 16 to 30 in the same fragment show their block. The fix belongs in
+    the builder and was not made.
+14. The reference model does not predict a trk reset that meets a copy of
+    its side, where the builder ends the copy with a truncated trailer and
+    finds the later links of the side empty. It reports the case as a
+    problem, and reset_trk_l_copy and reset_trk_r_copy fail with it (the
+    reset may meet the copy of link 6, and of link 16, in fragment 5).

@@ -747,17 +747,19 @@ both were fixed at their cause in commit 35fa957.
 
 The sample FIFO of each link held its reset for the whole sclk or trk reset
 and then spent its own handshake before it took words, so the receivers
-restarted 20 samples after the release and the start bit placed in the first
+restarted 16 samples after the release and the start bit placed in the first
 sclk cycle was lost with its frame. The first pass of reset_sclk_l_inflight
-on commit 8b9fcf2 showed it for a release at sample 48886:
+on commit 8b9fcf2 showed it for a release at sample 48886 (the bench then
+dated words 4 samples late, see below, so it printed 48906):
 
     tb: sclk_l released at 302.440 us, sample fifo writes from 70.5 ns and receiver running from 160.5 ns after it
     restart sclk_l 0 48906
 
 The FIFO now takes only the first four cycles of the domain reset
 (rtl/link/link_receiver.sv). On commit 35fa957 the same reset gives
-`restart sclk_l 0 48882`, the release sample after the four idle samples of
-the gearbox's first word, and `first sclk_l start_bit:16`.
+`restart sclk_l 0 48882` with the same dating, which is the first sample
+after the four idle samples of the gearbox's first word, 4 samples before the
+release sample, and `first sclk_l start_bit:16`.
 
 The command IDDRX1F was reset with the mach domain. It was still in reset at
 the release edge, where it takes the accept bit of the crossing that starts
@@ -798,7 +800,7 @@ first passes.
 | reset_mach_inflight | ebd6828 | 25 | 1.50 ms | 230 s | pass |
 | reset_trk_l_copy | ebd6828 | 39 | 0.98 ms | 178 s | fails, known issue 14 |
 | reset_trk_r_copy | ebd6828 | 39 | 0.98 ms | 142 s | fails, known issue 14 |
-| reset_trk_r_busy | ebd6828 | 39 | 1.19 ms | 100 s | fails, known issue 15 |
+| reset_trk_r_busy | ebd6828 | 39 | 1.19 ms | 100 s | fails, see below |
 
 Misses:
 
@@ -806,7 +808,7 @@ Misses:
 |---|---|---|
 | reset_sclk_r_inflight | datagram 6 word 217, summary of group 3 `cc00007f` where `cc0000ff` is expected | the builder takes the summary before the block of link 31, the last link copied, shows (README known issue 13). Every datagram before it and every counter read back match the prediction |
 | reset_trk_l_copy, reset_trk_r_copy | datagram 5, the first link of the side reached after the reset: `290082d5` (header, event 8) where `29006285` (event 6) is expected, and `b0208006` (misalignment) where `30006285` is expected | the model applies a trk reset to the builder only between visits of the side (known issue 14) |
-| reset_trk_r_busy | the model stops at the second reset: `the checker received 590 frames before the reset at sample 141854, the receiver delivers 588` on link 16, and three more such lines | after the first restart on a busy line the receivers decode their first frames differently from the model (known issue 15), cause not found |
+| reset_trk_r_busy | the model stops at the second reset: `the checker received 590 frames before the reset at sample 141854, the receiver delivers 588` on link 16, and three more such lines | the bench named the restart 4 samples late, see below |
 
 Without the placed start bit, short failed on commit 045c481 at datagram 90
 word 60 (`bbb71030`, a code 11 word for a format error event 48 of link 27,
@@ -815,15 +817,27 @@ link 27 moved 8 samples earlier the model matches every datagram, but then
 the framing and erratic counts of seven other links differ, and no single
 restart sample fits all 16 links.
 
-A frame trace of link 18 in reset_trk_r_busy (`+frame_trace=18`, commit of
-this record) shows the difference. After the first restart, whose first word
-the bench gives as sample 70082 in a run of zeros, the concentrator counts a
-framing error, a parity error and a framing error and then hands on `80`,
-`8e`, while the model decodes `a8` as a clean frame and then `d6`. With that
-restart moved 8 samples earlier the model follows the concentrator up to
-the second reset, but there the unmoved restart (106482) is the one that fits.
-The restart therefore does not follow from the release alone on a busy line,
-or the bench's word matching misses a case. Neither was settled.
+A frame trace of link 18 in reset_trk_r_busy (`+frame_trace=18`, added in
+commit dc1488a) showed the difference. After the first restart, whose first
+word the bench gave as sample 70082 in a run of zeros, the concentrator
+counted a framing error, a parity error and a framing error and then handed
+on `80`, `8e`, while the model decoded `a8` as a clean frame and then `d6`.
+The bench was then made to compare the word each receiver takes first with
+the driven samples it names, which gave, for the first reset,
+
+    tb: link 16 restarts on word 00000000, the samples from 70082 are 11110000
+    tb: link 17 restarts on word 11110000, the samples from 70082 are 11111111
+
+on 13 of the 16 links, and every word was found 4 samples earlier in the
+driven stream. The bench had dated a word from the sclk edge that writes it
+with the IDDRX2F's cycle but without the gearbox's, 30 ns where 40 ns is
+right. On a placed start bit the line is idle around the restart, so the
+error did not show there. After the fix the word check passes on every link,
+the restart after a trk reset is the sample 24 samples before the release
+(the specification said 20), and after a sclk reset the first word starts
+8 samples before it, with its older half idle (the model had taken the
+release sample as the first). reset_trk_r_busy then passes, and short passes
+with its trk_r reset in flight and no placed transfer, as below.
 
 The model lost one decided frame per link at every reset of the four
 sclk and trk `_inflight` cases, the earliest 104 samples before the reset, against the
@@ -835,10 +849,11 @@ Checks shown to fail: the stimulus of reset_sclk_l with its reset marked
 `nothing was presented to sclk_l in its first cycle`. The first-cycle check
 also failed on a bench that rounded the release sample one too high, and on
 the moved release above. With one restart sample of reset_sclk_l_inflight
-moved by 8, the model reports `the receiver of link 3 restarts 4 samples from
-the release ... not -4`, and with one cut count lowered it reports frames that
+moved by 8, the model reported `the receiver of link 3 restarts 4 samples from
+the release ... not -4` (the offsets before the fix above), and with one cut count lowered it reports frames that
 did not reach the checker 2,000 samples and more before the reset. Both exit
-with status 1.
+with status 1. The word check of the bench reported the 30 ns dating above,
+then as a message, and reports a mismatch as an error since.
 
 Not run on these commits: the other top-level cases, the four-state run
 under Icarus, the gate-level smoke case and the planted-fault chain. `make
@@ -921,3 +936,61 @@ Checks shown to fail:
 The first-cycle check of sdr and the comparison of the aperture words with
 the SDRAM model were not seen to fail.
 
+### Run on commit 0da832d
+
+After the restart word was dated correctly, the cases were run again with
+`make -f tests/tb.mk tb-cases TB_PARALLEL=3` on commit 0da832d (the last
+ones with the model of commit a417fcf, which differs only in a prediction
+made without `--resets`). short now has its trk_r reset in flight on a busy
+line, without a placed transfer (15 links in mid-receive, 13 events open).
+
+| Case | Datagrams | Simulated | Wall | Result |
+|---|---|---|---|---|
+| smoke | 8 | 0.63 ms | 43 s | pass |
+| short | 220 | 6.03 ms | 444 s | pass |
+| reset_sclk_l_inflight | 39 | 0.98 ms | 123 s | pass |
+| reset_sclk_r_inflight | 39 | 0.98 ms | 130 s | fails, known issue 13 |
+| reset_trk_l_inflight | 39 | 1.19 ms | 147 s | pass |
+| reset_trk_r_inflight | 39 | 1.19 ms | 157 s | pass |
+| reset_trk_r_busy | 39 | 1.19 ms | 80 s | pass |
+| reset_mach_inflight | 25 | 1.50 ms | 213 s | pass |
+| reset_trk_l_copy | 39 | 0.98 ms | 165 s | fails, known issue 14 |
+| reset_trk_r_copy | 39 | 0.98 ms | 137 s | fails, known issue 14 |
+| reset_sclk_l, reset_sclk_r | 80 each | 2.1 ms each | 145, 142 s | pass |
+| reset_trk_l, reset_trk_r | 80 each | 2.1 ms each | 139, 140 s | pass |
+| reset_mach | 80 | 2.15 ms | 141 s | pass |
+| dr3_clock_stop | 1,101 | 12.1 ms | 841 s | pass |
+
+The two copy cases and reset_sclk_r_inflight fail at the same words as on
+commit ebd6828. The model missed that the copy cases were beyond it, because
+it applied the trk reset inside the fragment after the copies of the side
+without looking back at them. From the next commit on it reports
+`the reset trk_l at crossing 4736 may meet the copy of link 6 in fragment 5`
+(and link 16 for trk_r) on the logs of this run, while the prediction of
+every other case of the table above is unchanged and matches again. `make -f model/reference/reference.mk reference-cases` and
+`reference-check` pass, `make -C tests/unit/link_receiver lint test` passed
+on the RTL of commit 35fa957 (unchanged since), and `make primitives` passed
+(29 checks).
+
+### Run on commit 22acf58
+
+Commit 22acf58 keeps the bench's reset records in plain arrays, because
+Icarus 13 did not elaborate the string-keyed arrays and the functions with
+output ports (`make -f tests/tb.mk tb-icarus` stopped with 22 elaboration
+errors). On it the four-state smoke run under Icarus passes, and these cases
+were run with Verilator:
+
+| Case | Wall | Result |
+|---|---|---|
+| reset_sclk_l_inflight | 124 s | pass |
+| reset_mach_inflight | 221 s | pass |
+| short | 427 s | pass |
+| reset_trk_r_inflight | 143 s | pass |
+| reset_trk_r_busy | 79 s | pass |
+| reset_trk_l | 138 s | pass |
+| reset_sclk_r_inflight | 121 s | fails, known issue 13 |
+| reset_trk_l_copy | 144 s | fails in the model, known issue 14 |
+
+reset_trk_l_copy now stops in the model with
+`the reset trk_l at crossing 4736 may meet the copy of link 6 in fragment 5`.
+The other cases were not run on this commit.
