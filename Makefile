@@ -134,7 +134,7 @@ lint:
 lint-slang:
 	@mkdir -p $(BUILD)
 	sed -n '/^module DP16KD/,/^endmodule/p' $$(yosys-config --datdir)/ecp5/cells_sim.v > $(BUILD)/dp16kd.v
-	yosys -q -p "read_slang --empty-blackboxes --top $(TOP) $$(yosys-config --datdir)/ecp5/cells_bb.v $(BUILD)/dp16kd.v $(RTL); hierarchy -check"
+	yosys -q -p "read_verilog -lib +/ecp5/cells_io.vh; read_slang --empty-blackboxes --top $(TOP) $$(yosys-config --datdir)/ecp5/cells_bb.v $(BUILD)/dp16kd.v $(RTL); hierarchy -check"
 
 docs-check:
 	python3 tools/check_docs.py doc/*.rst

@@ -22,10 +22,9 @@ module sdram_pins (
 );
 
   // Fabric registers stand in for the pin cells, because nextpnr cannot pack
-  // I/O registers without pads. The data outputs have no pad to reach, so
-  // they are kept by attribute.
+  // I/O registers without pads. The data outputs and the 32 tristate
+  // registers have no pad to reach, so they are kept by attribute.
   logic        clock_level;
-  (* keep *) logic        release_bus;
   (* keep *) logic [31:0] data_out;
   logic [31:0] data_in;
 
@@ -35,9 +34,15 @@ module sdram_pins (
     {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm} <=
       {clock_enable, command, bank, address, mask};
     data_out    <= write_data;
-    release_bus <= !drive;
     data_in     <= sdram_dq;
     read_data   <= data_in;
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : data_cells
+    logic release_pin;
+
+    (* keep *) always_ff @(posedge sdram_clock)
+      release_pin <= !drive;
   end
 
   assign sdram_clk = clock_level;

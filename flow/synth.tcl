@@ -15,6 +15,10 @@ set handle [open $block_ram_file w]
 puts $handle $block_ram
 close $handle
 
+# The I/O buffers (BB) are declared only in the techmap library, so they are
+# read from it as black boxes before the RTL.
+yosys read_verilog -lib +/ecp5/cells_io.vh
+
 # vendor primitives are read as empty modules and kept as black boxes
 yosys read_slang --empty-blackboxes --top $top $cells $block_ram_file {*}$sources
 

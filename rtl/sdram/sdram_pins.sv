@@ -42,22 +42,26 @@ module sdram_pins (
   end
 
   // data
-  // the output enable comes from a fabric register; a write burst has an
-  // idle bus cycle on both sides, so the enable has a whole cycle of margin
+  // Each pin takes its output enable from the tristate register of its own
+  // I/O cell, so the enable meets the first word of a write burst at the pad.
+  // A fabric register would reach the pad buffers through 6 to 7 ns of routing
+  // and miss the SDRAM's input setup. The registers start released.
   logic [31:0] data_out, data_pin;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] falling_sample;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        release_bus;
-
-  always_ff @(posedge sdram_clock)
-    release_bus <= !drive;
 
   for (genvar i = 0; i < 32; i++) begin : data_cells
+    /* verilator lint_off PROCASSINIT */
+    (* syn_useioff *) logic release_pin = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge sdram_clock)
+      release_pin <= !drive;
+
     ODDRX1F output_cell (.SCLK(sdram_clock), .RST(1'b0), .D0(write_data[i]), .D1(write_data[i]), .Q(data_out[i]));
+    BB pad_buffer (.I(data_out[i]), .T(release_pin), .O(data_pin[i]), .B(sdram_dq[i]));
     IDDRX1F input_cell (.D(data_pin[i]), .SCLK(sdram_clock), .RST(1'b0), .Q0(read_data[i]), .Q1(falling_sample[i]));
-    assign sdram_dq[i] = release_bus ? 1'bz : data_out[i];
-    assign data_pin[i] = sdram_dq[i];
   end
 
 endmodule

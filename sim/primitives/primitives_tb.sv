@@ -195,6 +195,14 @@ module primitives_tb;
 
   DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(40)) delay (.A(delay_in), .Z(delay_out));
 
+  logic buffer_in = 1'b0, buffer_release = 1'b1, buffer_out;
+  wire  buffer_pad;
+  logic pad_driven = 1'b0;
+
+  BB buffer (.I(buffer_in), .T(buffer_release), .O(buffer_out), .B(buffer_pad));
+
+  assign buffer_pad = pad_driven ? 1'b1 : 1'bz;
+
   initial begin
     realtime start;
     bit [1:0] seen [70];
@@ -264,6 +272,14 @@ module primitives_tb;
     delay_in = 1'b1;
     @(posedge delay_out);
     check($realtime - start > 0.999 && $realtime - start < 1.001, "DELAYG delays 40 taps by 1 ns");
+
+    // BB: T high releases the pad, and O follows the pad either way
+    check(buffer_pad === 1'bz, "BB leaves the pad floating with T high");
+    pad_driven = 1'b1;
+    #1.0 check(buffer_pad === 1'b1 && buffer_out === 1'b1, "BB released with T high");
+    pad_driven = 1'b0;
+    buffer_release = 1'b0;
+    #1.0 check(buffer_pad === 1'b0 && buffer_out === 1'b0, "BB drives I with T low");
 
     // system reset alone
     system_reset_request = 1'b1;
