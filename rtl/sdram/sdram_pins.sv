@@ -43,9 +43,9 @@ module sdram_pins (
 
   // data
   // Each pin takes its output enable from the tristate register of its own
-  // I/O cell, so the enable meets the first word of a write burst at the pad.
-  // A fabric register would reach the pad buffers through 6 to 7 ns of routing
-  // and miss the SDRAM's input setup. The registers start released.
+  // I/O cell. A fabric register reaches the pad buffers through 6 to 7 ns of
+  // routing, and the first word of a write burst then misses the SDRAM's
+  // setup time.
   logic [31:0] data_out, data_pin;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] falling_sample;
@@ -56,6 +56,8 @@ module sdram_pins (
     (* syn_useioff *) logic release_pin = 1'b1;
     /* verilator lint_on PROCASSINIT */
 
+    // Kept, because synthesis would merge the 32 equal registers and nextpnr
+    // packs a register into an I/O cell only when it drives that pin alone.
     (* keep *) always_ff @(posedge sdram_clock)
       release_pin <= !drive;
 
