@@ -94,6 +94,10 @@ def check_log(path, outputs, registered):
         print(f"  output {clock:7s} {delay:6.2f} ns  limit {limit:6.2f} ns  {sink}  {state}")
         if delay > limit:
             failures.append(f"{clock} to {sink} takes {delay} ns, over the {limit} ns of its budget")
+    reported = {clock for clock, _, _ in paths}
+    for clock, endpoint, limit in outputs:
+        if clock not in reported:
+            print(f"  output {clock:7s}   none  limit {limit:6.2f} ns  {endpoint}  no path")
 
     # pins registered in their I/O cell
     bels = {}
