@@ -203,6 +203,13 @@ module primitives_tb;
 
   assign buffer_pad = pad_driven ? 1'b1 : 1'bz;
 
+  logic netlist_out;
+  wire  netlist_pad;
+
+  TRELLIS_IO #(.DIR("BIDIR")) netlist_buffer (.I(buffer_in), .T(buffer_release), .O(netlist_out), .B(netlist_pad));
+
+  assign netlist_pad = pad_driven ? 1'b1 : 1'bz;
+
   initial begin
     realtime start;
     bit [1:0] seen [70];
@@ -273,13 +280,15 @@ module primitives_tb;
     @(posedge delay_out);
     check($realtime - start > 0.999 && $realtime - start < 1.001, "DELAYG delays 40 taps by 1 ns");
 
-    // BB: T high releases the pad, and O follows the pad either way
-    check(buffer_pad === 1'bz, "BB leaves the pad floating with T high");
+    // BB and its netlist cell: T high releases the pad, and O follows the pad either way
+    check(buffer_pad === 1'bz && netlist_pad === 1'bz, "BB leaves the pad floating with T high");
     pad_driven = 1'b1;
     #1.0 check(buffer_pad === 1'b1 && buffer_out === 1'b1, "BB released with T high");
+    check(netlist_pad === 1'b1 && netlist_out === 1'b1, "TRELLIS_IO released with T high");
     pad_driven = 1'b0;
     buffer_release = 1'b0;
     #1.0 check(buffer_pad === 1'b0 && buffer_out === 1'b0, "BB drives I with T low");
+    check(netlist_pad === 1'b0 && netlist_out === 1'b0, "TRELLIS_IO drives I with T low");
 
     // system reset alone
     system_reset_request = 1'b1;
