@@ -9,7 +9,8 @@ CELLS = ("IDDRX2F", "IDDRX1F", "ODDRX1F")
 
 OUTPUT_ROW = re.compile(r"^(\S+)\s{2,}(\S+)\s{2,}([\d.]+) ns\s")
 CELL_ROW = re.compile(r"^(\S+)\s{2,}(" + "|".join(CELLS) + r")\b")
-PIN = re.compile(r"pin '(.+)\$tr_io' constrained to Bel '([^']+)'")
+PIN = re.compile(r"pin '(.+?)' constrained to Bel '([^']+)'")
+FEEDS = re.compile(r"Info: (\S+) feeds TRELLIS_IO (\S+), removing")
 IOLOGIC = re.compile(r"IOLOGIC component (\S+) connected to PIO Bel (\S+)")
 REPORT = re.compile(r"Critical path report for cross-domain path '(posedge|negedge) (\S+)' -> '<async>'")
 SINK = re.compile(r"Sink (\S+)")
@@ -39,7 +40,27 @@ def read_rules(path):
     return outputs, registered
 
 
-def output_paths(lines):
+def port_names(lines):
+    """top-level port of each pad cell that the design instantiates itself"""
+    ports = {}
+    for line in lines:
+        match = FEEDS.search(line)
+        if match:
+            ports[match.group(2)] = match.group(1)
+    return ports
+
+
+def port_of(name, ports):
+    """pad cell or pad pin in the log, named by its top-level port"""
+    if name.endswith("$tr_io"):
+        return name[:-len("$tr_io")]
+    cell, dot, pin = name.rpartition(".")
+    if dot and cell in ports:
+        return ports[cell] + "." + pin
+    return ports.get(name, name)
+
+
+def output_paths(lines, ports):
     """worst register-to-pad path of each clock: clock, delay and endpoint"""
     sinks = {}
     current = None
@@ -52,7 +73,7 @@ def output_paths(lines):
         if current is not None:
             match = SINK.search(line)
             if match:
-                sinks[current] = match.group(1).replace("$tr_io", "")
+                sinks[current] = port_of(match.group(1).replace("$tr_io", ""), ports)
             elif not line.startswith("Info:") or "Critical path report" in line:
                 current = None
     paths = []
@@ -74,7 +95,8 @@ def check_log(path, outputs, registered):
         failures.append("the log does not end normally")
 
     # register to pad paths
-    paths = output_paths(lines)
+    ports = port_names(lines)
+    paths = output_paths(lines, ports)
     if not paths:
         failures.append("no register-to-pad delays in the log")
     for clock, delay, sink in paths:
@@ -104,7 +126,7 @@ def check_log(path, outputs, registered):
     for line in lines:
         match = PIN.search(line)
         if match:
-            bels[match.group(1)] = match.group(2)
+            bels[port_of(match.group(1), ports)] = match.group(2)
     cells = {}
     for line in lines:
         match = IOLOGIC.search(line)
