@@ -178,16 +178,16 @@ SDRAM
 The SDRAM runs at 100 MHz on sdr with CAS latency 2. Every address, command,
 mask and data output leaves through an output register in its I/O cell (an
 ODDRX1F with both inputs equal), and every data input is taken by the rising
-edge register of an IDDRX1F. The data output enable comes from a fabric
-register that switches at the same sdr edge as the first data word of a
-burst. A write burst starts two idle bus cycles after the last read word, and
-read data starts two idle cycles after a write burst. The SDRAM clock leaves
-through an ODDRX1F of its own with inputs 0 and 1, so it is the inverted sdr
-clock and rises in the middle of every command and data cycle. The clock and
-the signals it samples pass through the same cell type, and their output
-delays cancel. The clock insertion delay to the I/O cells is common to all
-SDRAM pins, which are clocked by sdr, and only the skew between cells enters
-the budget.
+edge register of an IDDRX1F. The output enable of each data pin comes from the
+tristate register of the same I/O cell, which switches at the same sdr edge as
+the first data word of a burst. A write burst starts two idle bus cycles after
+the last read word, and read data starts two idle cycles after a write burst.
+The SDRAM clock leaves through an ODDRX1F of its own with inputs 0 and 1, so
+it is the inverted sdr clock and rises in the middle of every command and data
+cycle. The clock and the signals it samples pass through the same cell type,
+and their output delays cancel. The clock insertion delay to the I/O cells is
+common to all SDRAM pins, which are clocked by sdr, and only the skew between
+cells enters the budget.
 
 =====================================  ==============  =========================
 Part figure (assumed, -7 part)         Value           Cycles at 100 MHz
@@ -214,8 +214,7 @@ output register, clock to output (ODDRX1F)             0.86 ns                 T
 LVCMOS33 output buffer                                 1.90 to 2.43 ns         Trellis
 FPGA output delay, cell clock to pad                   2.76 to 3.30 ns         sum of both
 LVCMOS33 output enable to pad                          2.16 to 2.78 ns         Trellis
-output enable, sdr edge to the pad buffer              5.96 to 7.22 ns         run 10, seeds
-                                                                               3 and 4
+tristate register, clock to the pad buffer (TSREG)     0.90 ns                 Trellis
 LVCMOS33 input buffer                                  0.96 to 1.06 ns         Trellis
 input register setup and hold (IDDRX1F)                0.35 ns, 0.22 ns        Trellis
 skew between I/O cells on sdr, banks 3 and 4           ±0.3 ns                 assumed
@@ -223,10 +222,6 @@ duty-cycle distortion of sdr                           ±0.2 ns                 
 trace to the SDRAM and back                            0.5 ns each             assumed
 board mismatch between traces                          ±0.1 ns                 assumed
 =====================================================  ======================  ==============
-
-The output enable path is the worst sdr path to a pad in every seed of run 10
-(7.09, 6.73, 5.96 and 7.22 ns for seeds 1 to 4, from the clock edge at the
-register to the T input of the pad buffer).
 
 The part needs 8,192 refreshes in 64 ms, one every 7.8 us. The controller
 refreshes every 450 cycles (4.5 us) and delays a refresh by at most 0.11 us
@@ -252,8 +247,8 @@ margin                                                 2.6 ns      3.3 ns
 
 The output budget holds for every pin while it is driven. The first word of
 a write burst is driven only once the output enable has switched the data
-pins on, and the enable leaves a fabric register at the same sdr edge S as
-that word. Taken from S, the SDRAM clock edge that takes the word comes half
+pins on, and the enable leaves the tristate register at the same sdr edge S
+as that word. Taken from S, the SDRAM clock edge that takes the word comes half
 a cycle later plus the output delay of the clock pin and the trace, and the
 word must be at the SDRAM tIS before it.
 
@@ -267,21 +262,18 @@ trace to the SDRAM                                     0.50 ns
 earliest SDRAM clock edge                              S + 7.66
 SDRAM requirement, tIS                                 -1.50 ns
 word needed at the SDRAM by                            S + 6.16
-output enable, sdr edge to the pad buffer (seed 4)     7.22 ns
+tristate register, clock to the pad buffer             0.90 ns
 LVCMOS33 output enable to pad, slow end                2.78 ns
 trace to the SDRAM                                     0.50 ns
-word present at the SDRAM from                         S + 10.50
-margin                                                 -4.34 ns
+word present at the SDRAM from                         S + 4.18
+margin                                                 1.98 ns
 =====================================================  ==========
 
-This is a miss on every seed of run 10, from -3.08 ns (seed 3) to -4.34 ns
-(seed 4). The budget allows at most 2.88 ns from the sdr edge to the pad
-buffer, which no seed came near. The first word of every write
-burst that starts with the data pins released is taken from a floating bus. The
-testbenches do not show it, because their pin models apply the enable
-without delay. Driving the enable from the tristate register of each data
-pin's I/O cell (0.898 ns from its clock to the buffer, Trellis) would make
-the word present from S + 4.18 and leave a margin of 1.98 ns.
+Every figure on the enable side is a cell delay, so the margin does not
+change with placement. An enable from a fabric register would be left 2.88 ns
+for its route to the pad buffer, against the 5.96 to 7.22 ns routed in run 10.
+The data pins are therefore not enabled from the fabric, and the routed I/O
+check below fails on any such path.
 
 A read word leaves the SDRAM tAC after the clock edge that follows the one it
 is latched on. Taken from the sdr rising edge S at which the clock cell starts
@@ -329,17 +321,20 @@ PLL's free CLKOS3 output, in steps of 0.25 ns of the 500 MHz VCO. A later
 clock adds to the read hold margin and takes the same amount from the output
 hold margin.
 
-The part releases the data lines tHZ after the clock edge that follows the
-last read word. The pins release them when a write burst ends, after the
-output enable has passed the fabric route and the pad buffer. That took at
-most 7.22 + 2.78 = 10.0 ns in run 10, exactly the 10 ns that the turnaround
-margins below were derived with.
+At a turn from a read to a write, the part releases the data lines tHZ after
+the clock edge that follows the last read word. With the slow end of the clock
+pin and the trace both ways, that is 4.7 ns before the sdr edge S of the first
+write word at the pins. The pins start to drive no earlier than S + 0.90 +
+2.16 ns. At a turn from a write to a read, the pins are released by S + 0.90 +
+2.78 ns after the edge S that follows the last write word, and the part can
+drive from the SDRAM clock edge one cycle later, which reaches the pins at
+S + 18.76 ns with the fast end of the clock pin and the trace both ways.
 
 =====================================================  ==========
 Bus turnaround item                                    Margin
 =====================================================  ==========
-part released to the first write word at the pins      4.7 ns
-pins released to the first read word at the pins       8.8 ns
+part released to the first write word at the pins      7.76 ns
+pins released to the first read word at the pins       15.08 ns
 =====================================================  ==========
 
 =====================================================  ===============================
@@ -347,11 +342,12 @@ Figure from the routed design                          Value, source
 =====================================================  ===============================
 sdr, worst path between registers (limit 10.0 ns)      8.14, 8.73, 9.11, 8.45 ns,
                                                        run 10 seeds 1 to 4
-sdr, worst path with the unit alone                    6.94 ns, out-of-context run
-                                                       (runs/sdram_ooc.md), seed 1
+sdr, worst path with the unit alone                    7.10 ns, out-of-context run of
+                                                       commit 357d7a0, seed 1
+                                                       (runs/io_timing.md)
 clock arrival at the I/O cells of banks 3 and 4        not reported, assumed above
-data output enable, sdr edge to the pad buffer         7.09, 6.73, 5.96, 7.22 ns,
-                                                       run 10 seeds 1 to 4
+sdr path from a register to a pad                      none, commit 357d7a0, seed 1
+                                                       (runs/io_timing.md)
 =====================================================  ===============================
 
 Link inputs
@@ -471,7 +467,8 @@ Clock    Endpoint                   Limit      Budget
 =======  =========================  =========  ==========================================
 sys      tts_*.I                    14.24 ns   throttle outputs, one sys cycle less
                                                2.43 ns
-sdr      sdram_dq[*].T              2.88 ns    first write word, missed in run 10
+sdr      sdram_dq[*].T              0.00 ns    first write word, enable from the
+                                               I/O cell, no routed path
 eth      phy_reset_n.I              8.00 ns    quasi-static, one eth cycle
 osc      clock_generation.*.STOP    40.00 ns   gearing start, one osc cycle
 osc      clock_generation.*.RST     40.00 ns   gearing start, one osc cycle
@@ -500,11 +497,16 @@ sdram_we_n          ODDRX1F
 sdram_ba[*]         ODDRX1F
 sdram_a[*]          ODDRX1F
 sdram_dqm[*]        ODDRX1F
-sdram_dq[*]         ODDRX1F and IDDRX1F
+sdram_dq[*]         ODDRX1F and IDDRX1F, tristate register
 ==================  ==================================
 
-`tools/check_io_timing.py` fails on run 10 on the sdr row alone, with the
-miss given under SDRAM.
+`tools/check_io_timing.py` fails on run 10 on the sdr row alone, where the
+enable still left a fabric register, and passes on the place and route of
+commit 357d7a0 with seed 1, in which no sdr path reaches a pad
+(runs/io_timing.md). A data pin enabled from the fabric shows as an sdr path
+to its T input and exceeds the 0.00 ns limit. The tool has no other view of
+the tristate registers, because the log names each I/O cell by one register
+only.
 
 Datagram types
 --------------

@@ -145,14 +145,16 @@ Path                                        Launch           Hold        Margin
 IDDRX1F RXDATA to a fabric register         0.318 ns         0.268 ns    0.050 ns
 IDDRX2F RXDATA to a fabric register         0.403 ns         0.268 ns    0.135 ns
 fabric register to ODDRX1F D0 and D1        0.379 ns         0.000 ns    0.379 ns
+fabric register to TSREG TSDATA0            0.379 ns         0.000 ns    0.379 ns
 ==========================================  ===============  ==========  ==========
 
 Routing adds to each margin. The database has no setup and hold entry for the
 data inputs of ODDRX1F, and 0 ns is the hold of the data inputs of its OREG
-and ODDRX2F modes. The fixed 0.5 ns of nextpnr overstates the clock-to-output
-time of the input cells by 0.182 ns (IDDRX1F) and 0.097 ns (IDDRX2F), so its
-hold slack on these paths is optimistic by that much, and the margins above
-stay positive without it.
+and ODDRX2F modes. The tristate registers (TSREG) of the SDRAM data pins take
+their input through one LUT, whose delay adds to the margin. The fixed 0.5 ns of
+nextpnr overstates the clock-to-output time of the input cells by 0.182 ns
+(IDDRX1F) and 0.097 ns (IDDRX2F), so its hold slack on these paths is
+optimistic by that much, and the margins above stay positive without it.
 
 The paths between a pad and its I/O cell register are budgeted in
 doc/interface.rst, whose hold columns give these margins.
