@@ -167,8 +167,9 @@ playback cases of the top level (`make -f tests/tb.mk tb-sdram`, two at a
 time) passed 7 of 7 in 90 to 289 s each. The TRELLIS_IO model came after these
 runs, and no RTL simulation instantiates it. With it, on commit 3ef35a1, the
 `smoke` and `short` cases passed, and the gate-level smoke case passed on the
-netlist of commit 357d7a0 (`make -f tests/gate.mk gate-smoke`, with the
-Verilator jobs held at two, 37 min including the model build). Its first
+netlist of commit 357d7a0 with the models of commit 39b793f
+(`make -f tests/gate.mk gate-smoke`, with the Verilator jobs held at two,
+30 min including the model build). Its first
 build, with the installed TRELLIS_IO model, stopped on 32 errors
 (`Unsupported: tristate in top-level IO: 'T'`).
 
