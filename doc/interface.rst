@@ -99,7 +99,7 @@ the request frame, so several hosts on one network can make register accesses
 and none of them needs HOST_MAC, HOST_IP or HOST_PORT. A request that comes
 through a router is answered to the router's MAC. Only data datagrams go to
 HOST_MAC, HOST_IP and HOST_PORT. A request that meets a reset of the eth
-domain is dropped without a reply, and an eth reset also asserts phy_reset_n.
+domain is dropped without a reply. An eth reset leaves phy_reset_n high.
 
 Timing budgets
 --------------
@@ -469,7 +469,7 @@ sys      tts_*.I                    14.24 ns   throttle outputs, one sys cycle l
                                                2.43 ns
 sdr      sdram_dq[*].T              0.00 ns    first write word, enable from the
                                                I/O cell, no routed path
-eth      phy_reset_n.I              8.00 ns    quasi-static, one eth cycle
+osc      phy_reset_n.I              40.00 ns   quasi-static, one osc cycle
 osc      clock_generation.*.STOP    40.00 ns   gearing start, one osc cycle
 osc      clock_generation.*.RST     40.00 ns   gearing start, one osc cycle
 =======  =========================  =========  ==========================================
@@ -588,6 +588,8 @@ cycle. A reply that is outstanding when the write executes, such as one to an
 earlier request, is sent first as well. Requests that keep arriving can delay
 the reset, so a host sends nothing after such a write until it has seen the
 reply. A request that is still being received when the reset starts is lost.
+Block read replies are not waited for, so an eth reset loses one that is
+queued or on the wire, and its request must be repeated.
 
 The request buffer holds three requests of the largest size. A request that
 arrives when there is no room for one more of the largest size is dropped
@@ -785,10 +787,8 @@ updates it                      The order is free.
 aperture read and spy write     The read returns the old or the new word. The order is
 to one SDRAM word               free. The read-ahead can hold the word from before a spy
                                 write made after it was fetched.
-SPY_ENABLE and PLAYBACK_ENABLE  Playback runs and the spy does not start.
-set by one write
-register request while sys is   The request is dropped without a reply and counted.
-in reset
+both enables set by one write   Playback runs and the spy does not start.
+request during a sys reset      The request is dropped without a reply and counted.
 aperture write and a later      The write discards the read-ahead. A read that follows
 aperture read of the same word  it, after SDRAM_ADDRESS is set back to that word,
                                 returns the new value.

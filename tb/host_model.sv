@@ -24,6 +24,13 @@ module host_model (
   logic [31:0] device_ip   = 32'h0a_00_00_02;
   logic [15:0] device_port = 16'd50000;
 
+
+  // a second host that only makes register requests
+  logic [47:0] second_mac  = 48'h02_00_00_00_00_02;
+  logic [31:0] second_ip   = 32'h0a_00_00_03;
+  logic [15:0] second_port = 16'd50003;
+  bit          from_second = 1'b0;
+
   // options
   int  ack_every = 8;
   real ack_delay = 10000.0;
@@ -37,6 +44,19 @@ module host_model (
   real ack_hold_until = -1.0;
   bit  beyond_bound = 1'b0;
   int  attempts = 4;
+
+  // A sys or eth reset can cut a frame on the wire or spoil its FCS. Such frames are counted inside the window
+  // that the testbench opens around the reset, and each one may have used an IPv4 identification.
+  real spoil_from = -1.0;
+  real spoil_until = -1.0;
+  int  spoiled = 0;
+  int  identification_slack = 0;
+
+  // the testbench keeps the line free while it places a frame on a chosen edge
+  bit  hold_messages = 1'b0;
+
+  // a request whose block read replies a reset may cut is done with its register reply
+  bit  blocks_optional = 1'b0;
 
   // timed read
   int          timed_tag = -1;
@@ -163,7 +183,7 @@ module host_model (
     repeat (7) put8(8'h55);
     put8(8'hd5);
     put48(destination);
-    put48(host_mac);
+    put48(from_second ? second_mac : host_mac);
     put16(ethertype);
   endtask
 
@@ -197,9 +217,9 @@ module host_model (
     put16(16'h4000);
     put16(16'h4011);
     put16(16'd0);
-    put32(host_ip);
+    put32(from_second ? second_ip : host_ip);
     put32(device_ip);
-    put16(host_port);
+    put16(from_second ? second_port : host_port);
     put16(device_port);
     put16(16'd0);
     put16(16'd0);
@@ -236,6 +256,16 @@ module host_model (
     end
   end
 
+  function automatic bit spoil_window();
+    return $realtime >= spoil_from && $realtime <= spoil_until;
+  endfunction
+
+  task automatic spoil(input string text);
+    spoiled++;
+    identification_slack++;
+    $display("host: %s at %0.3f us, taken as cut by the reset", text, $realtime / 1000.0);
+  endtask
+
   task automatic receive_frame();
     int          length;
     logic [31:0] crc;
@@ -243,6 +273,10 @@ module host_model (
 
     length = phy.frame_length;
     frames_received++;
+    if (spoil_window() && (length < ETHERNET + 64 || phy.frame_faults != 0)) begin
+      spoil($sformatf("frame of %0d bytes with faults %0d", length, phy.frame_faults));
+      return;
+    end
     if (phy.frame_faults[0]) error("transmit error signalled inside a frame");
     if (phy.frame_faults[1]) error("unknown value on the transmit data inside a frame");
     if (phy.frame_gap < 12) error($sformatf("inter-frame gap of %0d bytes", phy.frame_gap));
@@ -269,6 +303,10 @@ module host_model (
     for (int index = ETHERNET; index < length - 4; index++) crc = crc_byte(crc, phy.frame[index]);
     crc = ~crc;
     if ({phy.frame[length-1], phy.frame[length-2], phy.frame[length-3], phy.frame[length-4]} !== crc) begin
+      if (spoil_window()) begin
+        spoil("frame with a bad frame check sequence");
+        return;
+      end
       error($sformatf("bad frame check sequence, expected %08x", crc));
       return;
     end
@@ -325,6 +363,7 @@ module host_model (
     logic [31:0] sum;
     logic [15:0] id;
     logic [7:0]  kind;
+    bit          to_second;
 
     if (phy.frame[IP] != 8'h45) begin
       error($sformatf("ip version and header length %02x", phy.frame[IP]));
@@ -346,6 +385,7 @@ module host_model (
     id = get16(IP + 4);
     if (id != expected_identification) begin
       if (id == 16'd0) $display("host: ip identification restarts at zero at %0.3f us", $realtime / 1000.0);
+      else if (16'(id - expected_identification) <= 16'(identification_slack)) identification_slack -= int'(16'(id - expected_identification));
       else error($sformatf("ip identification %0d, expected %0d", id, expected_identification));
     end
     expected_identification = id + 16'd1;
@@ -356,8 +396,9 @@ module host_model (
       return;
     end
     if (get32(IP + 12) !== device_ip) error($sformatf("source ip %08x", get32(IP + 12)));
-    if (get32(IP + 16) !== host_ip) error($sformatf("destination ip %08x", get32(IP + 16)));
-    if (get48(ETHERNET) !== host_mac) error($sformatf("destination address %012x", get48(ETHERNET)));
+    to_second = get48(ETHERNET) === second_mac;
+    if (get32(IP + 16) !== (to_second ? second_ip : host_ip)) error($sformatf("destination ip %08x", get32(IP + 16)));
+    if (!to_second && get48(ETHERNET) !== host_mac) error($sformatf("destination address %012x", get48(ETHERNET)));
 
     udp_length = get16(UDP + 4);
     if (udp_length != total - 20) begin
@@ -369,10 +410,16 @@ module host_model (
       return;
     end
     if (get16(UDP) != device_port) error($sformatf("udp source port %0d", get16(UDP)));
-    if (get16(UDP + 2) != host_port) error($sformatf("udp destination port %0d", get16(UDP + 2)));
+    if (get16(UDP + 2) != (to_second ? second_port : host_port))
+      error($sformatf("udp destination port %0d", get16(UDP + 2)));
     if (get16(UDP + 6) != 16'd0) error("udp checksum is not zero");
 
     kind = phy.frame[DATAGRAM];
+    if (to_second) begin
+      if (kind == DATAGRAM_REPLY) receive_second_reply(udp_length - 16);
+      else error($sformatf("datagram type %0d sent to the second host", kind));
+      return;
+    end
     if (kind == DATAGRAM_DATA) receive_data(udp_length - 16);
     else if (kind == DATAGRAM_REPLY) receive_reply(udp_length - 16);
     else if (kind == DATAGRAM_BLOCK) receive_block(udp_length - 16);
@@ -556,7 +603,7 @@ module host_model (
   initial begin : acknowledge
     forever begin
       #200;
-      if ($realtime >= ack_hold_from && $realtime < ack_hold_until) continue;
+      if (($realtime >= ack_hold_from && $realtime < ack_hold_until) || hold_messages) continue;
       // a host beyond the bound answers a duplicate only on its own schedule
       if ((ack_wanted && !beyond_bound) || (unacked > 0 && (unacked >= ack_every || $realtime - first_unacked >= ack_delay))) begin
         if ($realtime - first_unacked > 400000.0 && unacked > 0 && !beyond_bound && ack_hold_from < 0.0)
@@ -640,11 +687,11 @@ module host_model (
       end
       end_datagram();
       waited = 0.0;
-      while (!(reply_seen && blocks_seen == blocks_expected) && waited < request_timeout) begin
+      while (!(reply_seen && (blocks_seen == blocks_expected || blocks_optional)) && waited < request_timeout) begin
         #100;
         waited += 100.0;
       end
-      done = reply_seen && blocks_seen == blocks_expected;
+      done = reply_seen && (blocks_seen == blocks_expected || blocks_optional);
       if (!done) $display("host: request %0d got no complete reply at %0.3f us", pending_tag, $realtime / 1000.0);
     end
     if (!done && attempts == 4) error("register request failed four times");
@@ -658,6 +705,7 @@ module host_model (
     tag = get16(DATAGRAM + 2);
     register_replies++;
     if (phy.frame[DATAGRAM+1] != 8'd0 || get32(DATAGRAM + 4) != 32'd0) error("register reply flags or number are not zero");
+    if (tag >= 16'h8000) error($sformatf("reply to the second host's request %0d sent to the first host", tag));
     if (tag == timed_tag && !timed_seen) begin
       if (count != 8 || phy.frame[PAYLOAD] != OPERATION_READ || get16(PAYLOAD + 2) != timed_address)
         error($sformatf("reply to the timed read %0d does not echo its request", tag));
@@ -668,7 +716,7 @@ module host_model (
       return;
     end
     if (tag != pending_tag || reply_seen) begin
-      $display("host: register reply with tag %0d is not awaited", tag);
+      $display("host: register reply with tag %0d is not awaited at %0.3f us", tag, $realtime / 1000.0);
       return;
     end
     if (count != 8 * operation_count) begin
@@ -702,7 +750,7 @@ module host_model (
     block_replies++;
     if (phy.frame[DATAGRAM+1] != 8'd0 || get32(DATAGRAM + 4) != 32'd0) error("block read reply flags or number are not zero");
     if (tag != pending_tag) begin
-      $display("host: block read reply with tag %0d is not awaited", tag);
+      $display("host: block read reply with tag %0d is not awaited at %0.3f us", tag, $realtime / 1000.0);
       return;
     end
 
@@ -742,6 +790,28 @@ module host_model (
     put16(address);
     put32(32'd0);
     end_datagram();
+  endtask
+
+  // a request whose replies nobody awaits, to have a frame on the wire at a chosen time
+  task automatic send_unawaited(input logic [7:0] code, input logic [7:0] length, input logic [15:0] address,
+                                input int count);
+    begin_datagram(DATAGRAM_REQUEST, next_tag, 32'd0);
+    next_tag++;
+    for (int index = 0; index < count; index++) begin
+      put8(code);
+      put8(length);
+      put16(address + 16'(index * (length + 1)));
+      put32(32'd0);
+    end
+    end_datagram();
+  endtask
+
+  // a request that must not be repeated, such as one with a reset write, is sent once
+  task automatic transact_once(output bit done);
+    wait (!busy);
+    attempts = 1;
+    transact(done);
+    attempts = 4;
   endtask
 
   // a write that must not be repeated, such as a reset, is sent once
@@ -827,13 +897,69 @@ module host_model (
     transact(done);
   endtask
 
+  // second host requests, with tags of their own
+  logic [15:0] second_tag = 16'h8000;
+  int          second_pending = -1;
+  logic [15:0] second_address;
+  logic [31:0] second_value;
+  bit          second_seen = 1'b0;
+  int          second_replies = 0;
+
+  task automatic second_read(input logic [15:0] address, output logic [31:0] value, output bit done);
+    real waited;
+
+    done = 1'b0;
+    for (int attempt = 0; attempt < 4 && !done; attempt++) begin
+      second_pending = second_tag;
+      second_tag++;
+      second_address = address;
+      second_seen = 1'b0;
+      from_second = 1'b1;
+      begin_datagram(DATAGRAM_REQUEST, 16'(second_pending), 32'd0);
+      put8(OPERATION_READ);
+      put8(8'd0);
+      put16(address);
+      put32(32'd0);
+      end_datagram();
+      from_second = 1'b0;
+      waited = 0.0;
+      while (!second_seen && waited < request_timeout) begin
+        #100;
+        waited += 100.0;
+      end
+      done = second_seen;
+    end
+    value = second_value;
+    second_pending = -1;
+  endtask
+
+  // a reply for the second host must answer its own pending read
+  task automatic receive_second_reply(input int count);
+    int tag;
+
+    tag = get16(DATAGRAM + 2);
+    second_replies++;
+    if (tag != second_pending || second_seen) begin
+      error($sformatf("reply with tag %0d sent to the second host, which awaits %0d", tag, second_pending));
+      return;
+    end
+    if (count != 8 || phy.frame[PAYLOAD] != OPERATION_READ || get16(PAYLOAD + 2) != second_address) begin
+      error($sformatf("reply to the second host's read %0d does not echo its request", tag));
+      return;
+    end
+    second_value = get32(PAYLOAD + 4);
+    second_seen = 1'b1;
+    if (register_log != 0) $fwrite(register_log, "reply %0d %0d %04x %08x\n", tag, OPERATION_READ, second_address, second_value);
+  endtask
+
   task automatic report();
     $display("host: %0d frames, %0d data datagrams delivered in %0d fragments, %0d duplicates discarded",
              frames_received, delivered, fragments, duplicates);
     $display("host: %0d acknowledgements sent, %0d dropped, %0d resend requests, %0d data datagrams dropped, %0d restarts",
              acks_sent, acks_dropped, resend_requests, data_dropped, restarts);
-    $display("host: %0d register replies, %0d block read replies, %0d arp replies, %0d errors",
-             register_replies, block_replies, arp_replies, errors);
+    $display("host: %0d register replies, %0d block read replies, %0d arp replies, %0d frames cut by resets, %0d errors",
+             register_replies, block_replies, arp_replies, spoiled, errors);
+    if (second_replies > 0) $display("host: %0d register replies to the second host", second_replies);
     if (phy.unknown_control > 0) $display("host: transmit control was unknown at %0d clock edges", phy.unknown_control);
     if (fragment_open) error("the last fragment was not completed");
     if (datagram_log != 0) $fflush(datagram_log);

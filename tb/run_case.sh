@@ -12,7 +12,8 @@ shift 2
 
 bin=build/reference/bin
 scenario=tests/cases/$name.scenario
-work=build/tb/cases/$name
+# TB_WORK lets runs of one case side by side keep apart
+work=${TB_WORK:-build/tb/cases}/$name
 stimulus=$work/stimulus
 output=$work/output
 resolved=$work/resolved
@@ -32,10 +33,6 @@ command -v "${simulator%% *}" > /dev/null || verdict "failed, no simulator ${sim
 rm -rf "$work"
 mkdir -p "$stimulus" "$output" "$resolved"
 
-# stimulus and prediction
-"$bin/stimulus" "$scenario" "$stimulus" > "$work/stimulus.log" 2>&1 || verdict "failed, stimulus generator"
-"$bin/reference" --input "$stimulus" --output "$stimulus" > "$work/reference.log" 2>&1 || verdict "failed, reference model"
-
 # host behaviour of the case, one plusarg a line
 options=""
 if [ -f "tests/cases/$name.tb" ]; then
@@ -44,6 +41,46 @@ fi
 
 # simulation, bounded in wall-clock time as well
 limit=${TB_WALL_LIMIT:-3600}
+
+"$bin/stimulus" "$scenario" "$stimulus" > "$work/stimulus.log" 2>&1 || verdict "failed, stimulus generator"
+
+# A transfer in the first cycle after a reset of sclk, trk or mach is placed on the pins from the release that a
+# first pass of the same stimulus saw, which stops after the last such release. A placed transfer can move the
+# host's traffic and with it a later reset, so the passes are repeated on the placed stimulus until every
+# release stays where the stimulus put its transfer.
+placements=$(grep -c ' reset \(sclk_l\|sclk_r\|trk_l\|trk_r\|mach\) .*first' "$stimulus/actions.txt")
+if [ "$placements" -gt 0 ]; then
+  mkdir -p "$work/first_pass"
+  placed=""
+  pass=1
+  while :; do
+    timeout "$limit" $simulator +case="$stimulus" +output="$work/first_pass" +first_pass $options "$@" \
+      > "$work/first_pass.log" 2>&1 || verdict "failed, first pass $pass"
+    grep -q '^tb: first pass ends' "$work/first_pass.log" || verdict "failed, first pass $pass saw no release"
+    releases=$(awk '$1 == "reset" { print $2, $4 }' "$work/first_pass/resets.txt")
+    [ "$releases" = "$placed" ] && break
+    [ $pass -lt 4 ] || verdict "failed, the releases still moved after $pass first passes"
+    "$bin/stimulus" "$scenario" "$stimulus" --resets "$work/first_pass/resets.txt" > "$work/stimulus.log" 2>&1 \
+      || verdict "failed, stimulus generator with the observed releases"
+    placed=$releases
+
+    # nothing is placed ahead of a single placed reset, so its release cannot move
+    [ "$placements" -eq 1 ] && break
+    pass=$((pass + 1))
+  done
+  echo "run_case: transfers placed after $pass first passes"
+  grep '^stimulus: first' "$work/stimulus.log"
+fi
+
+# the first pass saw the resets that the stimulus was placed on
+observed=""
+[ -f "$work/first_pass/resets.txt" ] && observed="--resets $work/first_pass/resets.txt"
+# A reset in flight is predicted from the cuts and restarts of the checked run's own resets.txt, which the
+# first pass gives only up to its first placed transfer, so such a case is decided after the simulation.
+if ! "$bin/reference" --input "$stimulus" --output "$stimulus" $observed > "$work/reference.log" 2>&1; then
+  grep -q ' reset [a-z_]* .*inflight' "$stimulus/actions.txt" || verdict "failed, reference model"
+  echo "run_case: the prediction before the simulation has problems, the checked run decides"
+fi
 # the device emulator stands in for the design only while the testbench itself is tested
 if [ -n "${TB_EMULATOR:-}" ]; then
   "$bin/compare" --realize "$stimulus/prediction.txt" > "$stimulus/realized.txt" || verdict "failed, compare --realize"
@@ -60,12 +97,13 @@ tail -n 6 "$work/simulation.log"
 [ $status -eq 0 ] || verdict "failed, simulation exit status $status"
 grep -q '^tb: PASS' "$work/simulation.log" || verdict "failed, no pass line from the testbench"
 [ -s "$output/datagrams.log" ] || verdict "failed, no datagram log"
+[ -f "$output/resets.txt" ] || verdict "failed, no resets.txt"
 
 # timing decisions of the builder resolved from what was seen
 bench=/dev/null
 [ -f "tests/cases/$name.tb" ] && bench=tests/cases/$name.tb
 "$bin/reference" --input "$stimulus" --output "$resolved" --observe "$output/datagrams.log" --bench "$bench" \
-  --spy "$output/spy.log" > "$work/resolved.log" 2>&1 \
+  --spy "$output/spy.log" --resets "$output/resets.txt" > "$work/resolved.log" 2>&1 \
   || { cat "$work/resolved.log"; verdict "failed, reference model with the observed fragments"; }
 
 "$bin/compare" "$resolved/prediction.txt" "$output/datagrams.log" "$resolved/counters.txt" "$output/counters.txt" \

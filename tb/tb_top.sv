@@ -15,6 +15,12 @@
 `ifndef TB_THROTTLE
 `define TB_THROTTLE dut.trigger_throttle
 `endif
+`ifndef TB_BUILDER
+`define TB_BUILDER dut.builder
+`endif
+`ifndef TB_SDRAM
+`define TB_SDRAM dut.sdram
+`endif
 
 module tb_top;
 
@@ -267,6 +273,415 @@ module tb_top;
     endcase
   endfunction
 
+  // domain resets after t0, what each one met and what its first cycle carried
+  integer resets_file = 0;
+  bit     first_pass = 1'b0;
+  int     first_resets_left = 0;
+
+  bit      want_inflight [string];
+  bit      want_first [string];
+  realtime reset_asserted [string];
+  string   inflight_lines [string];
+  bit      inflight_met [string];
+
+`ifndef TB_NO_PROBES
+  // links of each side with a frame being received or an event open, as of the last trk edge
+  logic [31:0] frame_open, event_open, frames_seen, events_seen;
+
+  for (genvar link = 0; link < 32; link++) begin : link_state
+    assign frame_open[link] = `TB_PORTS.links[link].receiver.tracker.hunting === 1'b0;
+    assign event_open[link] = `TB_PORTS.links[link].check.state == 3'd2 || `TB_PORTS.links[link].check.state == 3'd3;
+  end
+
+  always @(posedge `TB_CLOCKS.track_clock_left) begin
+    #0.1;
+    frames_seen[15:0] = frame_open[15:0];
+    events_seen[15:0] = event_open[15:0];
+  end
+
+  always @(posedge `TB_CLOCKS.track_clock_right) begin
+    #0.1;
+    frames_seen[31:16] = frame_open[31:16];
+    events_seen[31:16] = event_open[31:16];
+  end
+
+  // Frames each receiver has handed to its checker, and the first sample it takes after a reset. Every
+  // 8-sample word written into the sample fifo after the reset is queued with the number of its oldest sample,
+  // which the edge clock took 30 ns before the sclk edge that writes the word, and is matched with the
+  // word the receiver takes.
+  longint frames_delivered [32];
+  longint restart_sample [32];
+  bit     restart_watching [32];
+
+  for (genvar link = 0; link < 32; link++) begin : link_restart
+    longint words [$];
+    wire    sample_clock = link < 16 ? `TB_CLOCKS.sample_clock_left : `TB_CLOCKS.sample_clock_right;
+    wire    track_clock = link < 16 ? `TB_CLOCKS.track_clock_left : `TB_CLOCKS.track_clock_right;
+
+    initial begin
+      frames_delivered[link] = 0;
+      restart_sample[link] = -1;
+      restart_watching[link] = 1'b0;
+    end
+
+    always @(posedge sample_clock)
+      if (restart_watching[link] && `TB_PORTS.links[link].receiver.sample_fifo.write_accept === 1'b1)
+        words.push_back(longint'(($realtime - 30.0 - commands.start_time) / 2.5));
+
+    always @(posedge track_clock) begin
+      if (`TB_PORTS.links[link].receiver.frame_valid === 1'b1) frames_delivered[link]++;
+      if (restart_watching[link] && `TB_PORTS.links[link].receiver.read_valid === 1'b1) begin
+        if (words.size() == 0) begin
+          restart_sample[link] = -2;
+          restart_watching[link] = 1'b0;
+        end else if (`TB_PORTS.links[link].receiver.receiver_reset === 1'b0) begin
+          restart_sample[link] = words.pop_front();
+          restart_watching[link] = 1'b0;
+        end else begin
+          void'(words.pop_front());
+        end
+      end
+    end
+
+    always @(posedge `TB_PORTS.links[link].receiver.receiver_reset) begin
+      words.delete();
+      restart_sample[link] = -1;
+      restart_watching[link] = commands.start_time >= 0.0;
+    end
+  end
+
+  // +frame_trace=N logs what the receiver of link N hands on, by the sample number of the trk edge
+  int     trace_link = -1;
+  integer trace_file = 0;
+  wire    trace_clock = trace_link < 16 ? `TB_CLOCKS.track_clock_left : `TB_CLOCKS.track_clock_right;
+
+  initial begin
+    string directory;
+
+    if ($value$plusargs("frame_trace=%d", trace_link) && $value$plusargs("output=%s", directory))
+      trace_file = $fopen($sformatf("%s/link%02d_frames.txt", directory, trace_link), "w");
+  end
+
+  always @(posedge trace_clock)
+    if (trace_file != 0 && commands.start_time >= 0.0) begin
+      longint at;
+
+      at = longint'(($realtime - commands.start_time) / 2.5);
+      if (`TB_PORTS.frame_valid[trace_link] === 1'b1)
+        $fwrite(trace_file, "%0d frame %02x flag %0d parity %0d\n", at, `TB_PORTS.frame_byte[trace_link],
+                `TB_PORTS.frame_flag[trace_link], `TB_PORTS.frame_parity_error[trace_link]);
+      if (`TB_PORTS.count_framing[trace_link] === 1'b1) $fwrite(trace_file, "%0d framing\n", at);
+      if (`TB_PORTS.count_parity[trace_link] === 1'b1) $fwrite(trace_file, "%0d parity\n", at);
+      if (`TB_PORTS.count_repaired[trace_link] === 1'b1) $fwrite(trace_file, "%0d repaired\n", at);
+      if (`TB_PORTS.count_erratic[trace_link] != 2'd0)
+        $fwrite(trace_file, "%0d erratic %0d\n", at, `TB_PORTS.count_erratic[trace_link]);
+    end
+
+  // commands and triggers held on mach, as of the last mach edge
+  logic       command_seen;
+  logic [9:0] triggers_seen;
+
+  always @(posedge `TB_CLOCKS.machine_clock) begin
+    #0.1;
+    command_seen = `TB_PORTS.commands.position != 3'd0;
+    triggers_seen = 10'(`TB_PORTS.trigger_write_count) + 10'(`TB_PORTS.trigger_write);
+  end
+
+  always @(posedge `TB_CLOCKS.sample_reset_left)  reset_rose("sclk_l");
+  always @(negedge `TB_CLOCKS.sample_reset_left)  reset_fell("sclk_l");
+  always @(posedge `TB_CLOCKS.sample_reset_right) reset_rose("sclk_r");
+  always @(negedge `TB_CLOCKS.sample_reset_right) reset_fell("sclk_r");
+  always @(posedge `TB_CLOCKS.track_reset_left)   reset_rose("trk_l");
+  always @(negedge `TB_CLOCKS.track_reset_left)   reset_fell("trk_l");
+  always @(posedge `TB_CLOCKS.track_reset_right)  reset_rose("trk_r");
+  always @(negedge `TB_CLOCKS.track_reset_right)  reset_fell("trk_r");
+  always @(posedge `TB_CLOCKS.machine_reset)      reset_rose("mach");
+  always @(negedge `TB_CLOCKS.machine_reset)      reset_fell("mach");
+  always @(posedge `TB_CLOCKS.system_reset)       reset_rose("sys");
+  always @(negedge `TB_CLOCKS.system_reset)       reset_fell("sys");
+  always @(posedge `TB_CLOCKS.ethernet_reset)     reset_rose("eth");
+  always @(negedge `TB_CLOCKS.ethernet_reset)     reset_fell("eth");
+  always @(posedge `TB_NETWORK.receive_reset)     reset_rose("rx");
+  always @(negedge `TB_NETWORK.receive_reset)     reset_fell("rx");
+  always @(posedge `TB_CLOCKS.sdram_reset)        reset_rose("sdr");
+  always @(negedge `TB_CLOCKS.sdram_reset)        reset_fell("sdr");
+`endif
+
+  function automatic real stream_time(input realtime at);
+    return at - commands.start_time;
+  endfunction
+
+  function automatic string inflight_line(input string domain, input string item, input int count);
+    return $sformatf("inflight %s %s %0d\n", domain, item, count);
+  endfunction
+
+  // What the sclk, trk and mach logic held when its reset rose. A reset marked in flight must find frames in
+  // mid-receive on most links of the side (sclk), and events open on most of them as well (trk), or triggers
+  // queued and a broadcast command half received (mach).
+  function automatic string link_inflight(input string domain, output bit met);
+    string lines;
+    int    first;
+    int    frames;
+    int    events;
+
+    lines = "";
+    met = 1'b0;
+`ifndef TB_NO_PROBES
+    first = (domain == "sclk_l" || domain == "trk_l") ? 0 : 16;
+    if (domain == "mach") begin
+      lines = {inflight_line(domain, "triggers_pending", int'(triggers_seen)),
+               inflight_line(domain, "command_mid_frame", int'(command_seen))};
+      met = triggers_seen > 0 && command_seen;
+    end else begin
+      frames = $countones(frames_seen[first +: 16]);
+      events = $countones(events_seen[first +: 16]);
+      lines = inflight_line(domain, "frames_mid_receive", frames);
+      met = frames > 8;
+      if (domain == "trk_l" || domain == "trk_r") begin
+        lines = {lines, inflight_line(domain, "events_open", events)};
+        met &= events > 8;
+      end
+    end
+`endif
+    return lines;
+  endfunction
+
+  // what the sys, eth, rx and sdr logic held when its reset rose, one line per item
+  function automatic string system_inflight(input string domain, output bit met);
+    string items;
+    string item;
+    string lines;
+
+    items = {inflight_items(domain), " "};
+    lines = "";
+    item = "";
+    for (int index = 1; index < items.len(); index++) begin
+      if (items[index] == " ") begin
+        lines = {lines, inflight_line(domain, item, 1)};
+        item = "";
+      end else begin
+        item = {item, string'(items[index])};
+      end
+    end
+    met = lines != "";
+    return lines;
+  endfunction
+
+  task automatic reset_rose(input string domain);
+    bit    met;
+    string lines;
+
+    if (commands.start_time < 0.0 || $realtime < commands.start_time) return;
+    if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r" || domain == "mach")
+      lines = link_inflight(domain, met);
+    else
+      lines = system_inflight(domain, met);
+`ifndef TB_NO_PROBES
+    if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r") begin
+      int first;
+
+      first = (domain == "sclk_l" || domain == "trk_l") ? 0 : 16;
+      for (int link = first; link < first + 16; link++)
+        lines = {lines, $sformatf("cut %s %0d %0d\n", domain, link, frames_delivered[link])};
+    end
+`endif
+    reset_asserted[domain] = $realtime;
+    inflight_lines[domain] = lines;
+    inflight_met[domain] = met;
+  endtask
+
+  task automatic reset_fell(input string domain);
+    realtime released;
+    bit      inflight;
+    bit      first;
+
+    released = $realtime;
+    if (!reset_asserted.exists(domain)) return;
+    inflight = want_inflight.exists(domain) && want_inflight[domain];
+    first = want_first.exists(domain) && want_first[domain];
+    want_inflight[domain] = 1'b0;
+    want_first[domain] = 1'b0;
+    if (resets_file != 0) begin
+      $fwrite(resets_file, "reset %s %0.3f %0.3f\n%s", domain, stream_time(reset_asserted[domain]),
+              stream_time(released), inflight_lines[domain]);
+      $fflush(resets_file);
+    end
+    if (inflight && !inflight_met[domain])
+      error($sformatf("the %s reset at %0.3f us met too little in flight", domain, reset_asserted[domain] / 1000.0));
+    reset_asserted.delete(domain);
+`ifndef TB_NO_PROBES
+    if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r")
+      fork
+        report_restart(domain, released);
+      join_none
+    if (domain == "mach")
+      fork
+        report_trigger_ready(released);
+      join_none
+`endif
+    if (first) check_first(domain, released);
+  endtask
+
+  // The transfer of the first cycle is placed by the stimulus for the pin-driven domains: a start bit whose
+  // first sample is taken in the first sclk or trk cycle, or a trigger in the crossing that starts at the
+  // first mach edge. The sample of a cycle is taken at its start edge and at the next three (sclk) or seven
+  // (trk) edge clock edges.
+  task automatic check_first(input string domain, input realtime released);
+    string   what;
+    realtime presented;
+
+    what = "";
+    presented = released;
+`ifndef TB_NO_PROBES
+    if (domain == "mach") begin
+      longint crossing;
+
+      #1;
+      crossing = longint'((released - commands.start_time) / 25.0);
+      if (commands.current == crossing && commands.current_accept) what = "trigger";
+    end else if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r") begin
+      longint first_sample;
+      int     span;
+      int     starts;
+      bit     left;
+
+      left = domain == "sclk_l" || domain == "trk_l";
+      span = (domain == "sclk_l" || domain == "sclk_r") ? 4 : 8;
+      first_sample = longint'((released - commands.start_time) / 2.5);
+      #(2.5 * span + 1.0);
+      starts = 0;
+      for (int index = 0; index < 16; index++)
+        for (longint n = first_sample; n < first_sample + span; n++) begin
+          bit idle;
+
+          idle = 1'b1;
+          for (longint k = n - 5; k < n; k++)
+            idle &= (left ? left_links.sample_at(index, k) : right_links.sample_at(index, k)) === 1'b1;
+          if (idle && (left ? left_links.sample_at(index, n) : right_links.sample_at(index, n)) === 1'b0) begin
+            if (starts == 0 || commands.start_time + 2.5 * n < presented) presented = commands.start_time + 2.5 * n;
+            starts++;
+          end
+        end
+      if (starts > 0) what = $sformatf("start_bit:%0d", starts);
+    end else begin
+      system_first(domain, released, what, presented);
+    end
+`endif
+    if (resets_file != 0 && what != "") begin
+      $fwrite(resets_file, "first %s %s %0.3f\n", domain, what, stream_time(presented));
+      $fflush(resets_file);
+    end
+    if (first_pass) begin
+      if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r" || domain == "mach") begin
+        first_resets_left--;
+        if (first_resets_left == 0) begin
+          // the restart and ready lines of the last reset follow within 2 us
+          #3000;
+          $display("tb: first pass ends after the release of %s at %0.3f us", domain, released / 1000.0);
+          $fclose(resets_file);
+          $display("tb: PASS");
+          $finish;
+        end
+      end
+    end else if (what == "") begin
+      error($sformatf("nothing was presented to %s in its first cycle after the release at %0.3f us",
+                      domain, released / 1000.0));
+    end else begin
+      $display("tb: %s first cycle after the release at %0.3f us carried %s", domain, released / 1000.0, what);
+    end
+  endtask
+
+`ifndef TB_NO_PROBES
+  // when the sample fifo of the first link of the side takes words again, when its receiver leaves reset,
+  // and the first sample each receiver of the side takes
+  task automatic report_restart(input string domain, input realtime released);
+    realtime ready;
+    realtime running;
+    bit      left;
+    int      first;
+    bit      found;
+
+    left = domain == "sclk_l" || domain == "trk_l";
+    first = left ? 0 : 16;
+    ready = -1.0;
+    running = -1.0;
+    found = 1'b0;
+    for (int step = 0; step < 4000 && !found; step++) begin
+      if (ready < 0.0 && (left ? `TB_PORTS.links[0].receiver.write_ready : `TB_PORTS.links[16].receiver.write_ready) === 1'b1)
+        ready = $realtime;
+      if (running < 0.0 && (left ? `TB_PORTS.links[0].receiver.receiver_reset : `TB_PORTS.links[16].receiver.receiver_reset) === 1'b0)
+        running = $realtime;
+      found = 1'b1;
+      for (int link = first; link < first + 16; link++) found &= restart_sample[link] >= 0 && !restart_watching[link];
+      #0.5;
+    end
+    $display("tb: %s released at %0.3f us, sample fifo writes from %0.1f ns and receiver running from %0.1f ns after it, first sample %0d after the release sample",
+             domain, released / 1000.0, ready - released, running - released,
+             restart_sample[first] - longint'(stream_time(released) / 2.5));
+    for (int link = first; link < first + 16; link++) begin
+      if (restart_sample[link] < 0)
+        error($sformatf("no restart of the receiver of link %0d seen after the %s reset", link, domain));
+      if (resets_file != 0) $fwrite(resets_file, "restart %s %0d %0d\n", domain, link, restart_sample[link]);
+    end
+    if (resets_file != 0) $fflush(resets_file);
+  endtask
+`endif
+
+`ifndef TB_NO_PROBES
+  // the first mach edge after a mach reset at which the trigger fifo takes a trigger
+  task automatic report_trigger_ready(input realtime released);
+    int cycles;
+
+    cycles = 0;
+    while (cycles < 40) begin
+      @(posedge `TB_CLOCKS.machine_clock);
+      cycles++;
+      if (`TB_PORTS.trigger_write_ready === 1'b1) break;
+    end
+    $display("tb: mach released at %0.3f us, trigger fifo ready at mach edge %0d after it", released / 1000.0, cycles);
+    if (`TB_PORTS.trigger_write_ready !== 1'b1) error("the trigger fifo was not ready 40 mach cycles after the mach reset");
+    if (resets_file != 0) begin
+      $fwrite(resets_file, "ready mach %0.3f\n", stream_time($realtime));
+      $fflush(resets_file);
+    end
+  endtask
+`endif
+
+  // Transfer in the first sys, eth, rx or sdr cycle, placed by the bench itself. The cycle begins where the
+  // synchronizer output falls and ends at the next edge, at which the domain's registers take the transfer. The
+  // first cycle of an eth reset is that of the receive side, whose synchronizer follows the eth reset.
+  task automatic system_first(input string domain, input realtime released, output string what,
+                              output realtime presented);
+    what = "";
+    presented = released;
+`ifndef TB_NO_PROBES
+    case (domain)
+      "sys": begin
+        while (system_release <= released) #1;
+        #1;
+        if (timed_stage > released + 0.01 && timed_stage <= system_release + 0.01) begin
+          what = "register_request";
+          presented = timed_stage;
+        end
+      end
+      "sdr": begin
+        while (sdram_release <= released) #1;
+        if (aperture_at_release) begin
+          what = "aperture_read";
+          presented = sdram_release - sdram_period;
+        end
+      end
+      default: begin
+        while (receive_release <= released) #1;
+        if (frame_at_release) begin
+          what = "frame_start";
+          presented = receive_release - receive_period;
+        end
+      end
+    endcase
+`endif
+  endtask
+
   // latency from the first byte of a request at the pins to its strobe on sys, taken from the ID read
   real     request_latency = 0.0;
   realtime last_request = 0.0;
@@ -411,6 +826,378 @@ module tb_top;
     join
   endtask
 
+  // sys, eth, rx and sdr resets with work in flight and a transfer in the first cycle after the release
+  int      local_resets = 0;
+  int      resets_in_flight = 0;
+  int      first_cycle_transfers = 0;
+  string   items_wanted = "";
+  string   items_met = " ";
+
+  // clock edges, for the release that the synchronizers will give
+  realtime system_edge = -1.0, ethernet_edge = -1.0, sdram_edge = -1.0, receive_edge = -1.0;
+  real     system_period = 1000.0 / 60.0, ethernet_period = 8.0, sdram_period = 10.0, receive_period = 8.0;
+
+  realtime system_release = -1.0, sdram_release = -1.0, receive_release = -1.0;
+  bit      frame_at_release = 1'b0, aperture_at_release = 1'b0;
+  real     receive_latency = 26.0;
+
+  function automatic realtime release_of(input string domain);
+    return domain == "sys" ? system_release : domain == "sdr" ? sdram_release : receive_release;
+  endfunction
+
+`ifndef TB_NO_PROBES
+  // the first edge of each domain at which its reset is low, and what its port held at that edge
+  bit system_reset_before = 1'b1, sdram_reset_before = 1'b1, receive_reset_before = 1'b1, receive_valid_before = 1'b0;
+
+  always @(posedge `TB_PORTS.system_clock) begin
+    if (system_reset_before && `TB_CLOCKS.system_reset === 1'b0) system_release = $realtime;
+    system_reset_before = `TB_CLOCKS.system_reset !== 1'b0;
+  end
+
+  always @(posedge `TB_SDRAM.sdram_clock) begin
+    if (sdram_reset_before && `TB_CLOCKS.sdram_reset === 1'b0) begin
+      sdram_release = $realtime;
+      aperture_at_release = `TB_SDRAM.bus_state == 2'd1;
+    end
+    sdram_reset_before = `TB_CLOCKS.sdram_reset !== 1'b0;
+  end
+
+  // a frame's first byte reaches the receive mac this long after it starts on the pins
+  always @(posedge rgmii_rxc) begin
+    if (receive_reset_before && `TB_NETWORK.receive_reset === 1'b0) begin
+      receive_release = $realtime;
+      frame_at_release = `TB_NETWORK.receive_valid === 1'b1 && `TB_NETWORK.receive_byte == 8'h55 && !receive_valid_before;
+    end
+    if (`TB_NETWORK.receive_valid === 1'b1 && !receive_valid_before && $realtime - host.phy.last_start < 100.0)
+      receive_latency = $realtime - host.phy.last_start;
+    receive_reset_before = `TB_NETWORK.receive_reset !== 1'b0;
+    receive_valid_before = `TB_NETWORK.receive_valid === 1'b1;
+  end
+
+  // work in flight, taken at every edge of its domain while it is out of reset, so that a reset finds the
+  // state of the last cycle before it
+  bit link_copy_now = 1'b0, fragment_open_now = 1'b0, datagrams_waiting_now = 1'b0;
+  bit handoff_now = 1'b0, data_wire_now = 1'b0, reply_wire_now = 1'b0, block_wire_now = 1'b0;
+  bit request_receive_now = 1'b0;
+  bit spy_burst_now = 1'b0, aperture_burst_now = 1'b0;
+  int wire_kind = 0;
+  int spy_grant_age = 100, aperture_grant_age = 100;
+
+  always @(posedge `TB_PORTS.system_clock) begin
+    system_edge = $realtime;
+    if (`TB_CLOCKS.system_reset === 1'b0) begin
+      link_copy_now = `TB_BUILDER.copying === 1'b1;
+      fragment_open_now = `TB_BUILDER.state >= 4'd2 && `TB_BUILDER.state <= 4'd8;
+      datagrams_waiting_now = `TB_BUILDER.buffer.descriptor_count != 0;
+    end
+  end
+
+  always @(posedge `TB_NETWORK.ethernet_clock) begin
+    ethernet_edge = $realtime;
+    if (`TB_CLOCKS.ethernet_reset === 1'b0) begin
+      handoff_now = `TB_NETWORK.sender.streaming === 1'b1 && `TB_NETWORK.sender.stream_new === 1'b1 &&
+                    `TB_NETWORK.sender.fetch_left != 0;
+      if (`TB_NETWORK.transmitter.state == 1 && wire_kind < 0) wire_kind = int'(`TB_NETWORK.framer.source);
+      if (`TB_NETWORK.transmitter.state == 0 || `TB_NETWORK.transmitter.state == 5) wire_kind = -1;
+      data_wire_now = wire_kind == 2;
+      reply_wire_now = wire_kind == 1;
+      block_wire_now = wire_kind == 3;
+    end
+  end
+
+  always @(posedge rgmii_rxc) begin
+    receive_edge = $realtime;
+    if (`TB_NETWORK.receive_reset === 1'b0)
+      request_receive_now = `TB_NETWORK.receiver.state == 1 || `TB_NETWORK.receiver.state == 2;
+  end
+
+  // A spy burst counts as in progress from its request until 12 sdr cycles after its grant, and an aperture
+  // fetch from its command at the sdr side until the last word of its read burst.
+  bit aperture_reading = 1'b0;
+
+  always @(posedge `TB_SDRAM.sdram_clock) begin
+    sdram_edge = $realtime;
+    if (`TB_CLOCKS.sdram_reset === 1'b0) begin
+      spy_grant_age = `TB_SDRAM.spy_grant === 1'b1 ? 0 : spy_grant_age < 100 ? spy_grant_age + 1 : 100;
+      spy_burst_now = `TB_SDRAM.spy_request === 1'b1 || spy_grant_age < 12;
+      if (`TB_SDRAM.access_grant === 1'b1 && `TB_SDRAM.access_write === 1'b0) aperture_reading = 1'b1;
+      else if (`TB_SDRAM.read_valid === 1'b1 && `TB_SDRAM.read_for_playback === 1'b0 && `TB_SDRAM.read_index == 3'd7)
+        aperture_reading = 1'b0;
+      aperture_burst_now = aperture_reading || (`TB_SDRAM.access_request === 1'b1 && `TB_SDRAM.access_write === 1'b0) ||
+                           (`TB_SDRAM.command_valid === 1'b1 && `TB_SDRAM.command_head[59] === 1'b0);
+    end else begin
+      aperture_reading = 1'b0;
+    end
+  end
+`endif
+
+  // the count-th rising edge strictly after time, for a clock seen last at edge with the given period
+  function automatic realtime edge_after(input realtime last_edge, input real period, input realtime time_point,
+                                         input int count);
+    realtime candidate;
+
+    candidate = last_edge;
+    while (candidate <= time_point + 0.01) candidate += period;
+    return candidate + (count - 1) * period;
+  endfunction
+
+  // The request of a domain reset falls 65 osc cycles after the osc edge that raised it, 2.56 us after the
+  // reset rose. A three-stage synchronizer then lets the domain see its reset low at its fourth edge after that.
+  function automatic realtime release_edge(input string domain, input realtime asserted);
+    realtime request_end;
+    realtime ethernet_release;
+
+    request_end = 20.0 + 40.0 * $floor((asserted - 20.0) / 40.0 + 1.0e-6) + 2560.0;
+    case (domain)
+      "sys": return edge_after(system_edge, system_period, request_end, 4);
+      "sdr": return edge_after(sdram_edge, sdram_period, request_end, 4);
+      "rx":  return edge_after(receive_edge, receive_period, request_end, 4);
+      default: begin
+        ethernet_release = edge_after(ethernet_edge, ethernet_period, request_end, 4);
+        return edge_after(receive_edge, receive_period, ethernet_release - ethernet_period, 4);
+      end
+    endcase
+  endfunction
+
+  // what was in flight in the last cycle before the reset
+  function automatic string inflight_items(input string domain);
+    string items;
+
+    items = "";
+`ifndef TB_NO_PROBES
+    case (domain)
+      "sys": begin
+        if (link_copy_now) items = {items, " link_copy"};
+        if (fragment_open_now && !link_copy_now) items = {items, " fragment_open"};
+        if (handoff_now) items = {items, " datagram_handoff"};
+        if (datagrams_waiting_now) items = {items, " datagrams_waiting"};
+      end
+      "eth": begin
+        if (data_wire_now) items = {items, " data_frame_on_wire"};
+        if (reply_wire_now) items = {items, " reply_on_wire"};
+        if (block_wire_now) items = {items, " block_reply_on_wire"};
+        if (handoff_now) items = {items, " datagram_handoff"};
+        if (datagrams_waiting_now) items = {items, " datagrams_waiting"};
+      end
+      "rx": if (request_receive_now) items = {items, " request_mid_receive"};
+      default: begin
+        if (spy_burst_now) items = {items, " spy_burst"};
+        if (aperture_burst_now) items = {items, " aperture_burst"};
+      end
+    endcase
+`endif
+    return items;
+  endfunction
+
+  // The host sends a register request that is still arriving when the rx reset starts. The reset starts a
+  // fixed time after the reply to its write begins on the mac, so the request goes out a little earlier.
+  real rx_request_lead = 500.0;
+
+  // moves the read after a reset off its edge, to see the first-cycle check fail
+  real placement_shift = 0.0;
+
+  task automatic request_in_flight();
+`ifndef TB_NO_PROBES
+    realtime reply_start;
+
+    wait (`TB_NETWORK.reply_on_line === 1'b1);
+    reply_start = $realtime;
+    host.hold_messages = 1'b1;
+    #(rx_request_lead);
+    wait (host.phy.remaining == 0 && host.phy.frames_queued == host.phy.frames_sent);
+    host.send_unawaited(OPERATION_READ, 8'd0, 16'h0000, 20);
+    wait (host.phy.frames_queued == host.phy.frames_sent);
+    $display("tb: request sent %0.1f ns after the reply to the rx reset write began on the mac",
+             host.phy.last_start - reply_start);
+`endif
+  endtask
+
+  // The reset write request ends with block reads of 256 and 32 words. The second block read reply and the register
+  // reply are ready while the first block read reply is on the wire, so the register reply goes next, and the second
+  // block read reply follows it and meets the reset. No data datagram may be waiting, because data goes before block
+  // read replies.
+  task automatic reset_with_replies(input string domain, output bit done);
+    wait (!host.busy);
+    host.clear_operations();
+    host.add_operation(OPERATION_WRITE, 8'd0, 16'h0002, (32'd1 << domain_bit(domain)) | control_held);
+    host.add_operation(OPERATION_BLOCK, 8'd255, 16'h1000, 32'd0);
+    host.add_operation(OPERATION_BLOCK, 8'd31, 16'h1100, 32'd0);
+    host.blocks_optional = 1'b1;
+    host.transact_once(done);
+    host.blocks_optional = 1'b0;
+  endtask
+
+  // The sdr reset write carries an aperture read of the capture, which waits through the reset and is answered
+  // after it. Its words are compared with the SDRAM model.
+  logic [22:0] aperture_address = 23'd0;
+  int          aperture_words = 64;
+
+  task automatic sdr_reset_request(output bit done);
+    int mismatches;
+
+    // during a capture the request is sent as the builder starts to copy a link, so that the reset meets its spy writes
+`ifndef TB_NO_PROBES
+    if (control_held[16]) begin
+      realtime waited;
+
+      waited = 0.0;
+      while (`TB_BUILDER.copying !== 1'b1 && waited < 50000.0) begin
+        @(posedge `TB_PORTS.system_clock);
+        waited += system_period;
+      end
+    end
+`endif
+    wait (!host.busy);
+    host.clear_operations();
+    host.add_operation(OPERATION_WRITE, 8'd0, 16'h0046, {9'd0, aperture_address});
+    host.add_operation(OPERATION_WRITE, 8'd0, 16'h0002, (32'd1 << 10) | control_held);
+    host.add_operation(OPERATION_BLOCK, 8'(aperture_words - 1), 16'h0100, 32'd0);
+    host.transact_once(done);
+    if (!done) return;
+    mismatches = 0;
+    for (int index = 0; index < aperture_words; index++)
+      if (host.block_words[index] !== sdram.memory[23'(aperture_address + index)]) mismatches++;
+    if (mismatches > 0)
+      error($sformatf("%0d aperture words across the sdr reset differ from the SDRAM", mismatches));
+    else
+      $display("tb: %0d aperture words from %06x across the sdr reset match the SDRAM", aperture_words,
+               aperture_address);
+    aperture_address += 23'(aperture_words);
+  endtask
+
+  // every item that the case names must have been met by at least one reset
+  task automatic check_items_met();
+    string item;
+
+    item = "";
+    for (int index = 0; index <= items_wanted.len(); index++) begin
+      if (index == items_wanted.len() || items_wanted[index] == ",") begin
+        if (item != "" && !contains(items_met, {" ", item, " "})) error({"no reset met ", item});
+        item = "";
+      end else begin
+        item = {item, string'(items_wanted[index])};
+      end
+    end
+  endtask
+
+  function automatic bit contains(input string text, input string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic reset_local(input string domain);
+    bit          seen;
+    bit          done;
+    realtime     asserted;
+    realtime     released;
+    realtime     predicted;
+    realtime     target;
+    realtime     start;
+    string       items;
+    string       first;
+    bit          inflight_wanted;
+    bit          replies;
+    logic [31:0] status;
+
+    inflight_wanted = want_inflight.exists(domain) && want_inflight[domain];
+    local_resets++;
+    disturbed_at = domain == "sys" ? $realtime : disturbed_at;
+    if (domain == "sys" || domain == "eth") begin
+      host.spoil_from = $realtime;
+      host.spoil_until = 1.0e15;
+    end
+    replies = 1'b0;
+`ifndef TB_NO_PROBES
+    replies = domain == "eth" && inflight_wanted && !datagrams_waiting_now && !handoff_now;
+`endif
+    fork
+      begin
+        if (domain == "sdr") sdr_reset_request(done);
+        else if (replies) reset_with_replies(domain, done);
+        else host.write_once(16'h0002, (32'd1 << domain_bit(domain)) | control_held, done);
+        if (!done) error($sformatf("the reset write of %s got no reply", domain));
+        else $display("tb: reply to the %s reset write at %0.3f us", domain, $realtime / 1000.0);
+      end
+      begin
+        if (domain == "rx" && inflight_wanted) request_in_flight();
+      end
+      begin
+`ifdef TB_NO_PROBES
+        #20000;
+        host.read_register(16'h0003, status);
+`else
+        // the reset rises at the osc edge that raises its request
+        wait_reset(domain, 1'b1, 100000.0, seen);
+        asserted = 20.0 + 40.0 * $floor(($realtime - 20.0) / 40.0 + 1.0e-6);
+        items = inflight_items(domain);
+        if (!seen) error($sformatf("the %s reset did not start within 100 us of its write", domain));
+        if (items != "") resets_in_flight++;
+        items_met = {items_met, items, " "};
+        predicted = release_edge(domain, asserted);
+
+        // the transfer of the first cycle
+        first = "none";
+        if (domain != "sdr") begin
+          host.hold_messages = 1'b1;
+          wait (host.phy.remaining == 0 && host.phy.frames_queued == host.phy.frames_sent);
+          host.phy.hold = 1'b1;
+          host.queue_timed_read(16'h0003);
+          target = placement_shift + (domain == "sys" ?
+                   edge_after(ethernet_edge, ethernet_period, predicted - system_period, 1) - stage_latency :
+                   predicted - receive_latency);
+          if (target - 1.0 < $realtime) error($sformatf("the read after the %s reset cannot leave in time", domain));
+          else #(target - 1.0 - $realtime);
+          timed_strobe = -1.0;
+          timed_stage = -1.0;
+          strobe_armed = 1'b1;
+          stage_armed = 1'b1;
+          host.phy.hold = 1'b0;
+        end
+        wait_reset(domain == "eth" ? "rx" : domain, 1'b0, 10000.0, seen);
+        if (!seen) error($sformatf("the %s reset did not end within 10 us", domain));
+        while (release_of(domain) <= asserted) #1;
+        released = release_of(domain);
+        #20;
+        host.hold_messages = 1'b0;
+        case (domain)
+          "sys":   if (timed_stage > released - system_period + 0.01 && timed_stage <= released + 0.01) first = "register_request";
+          "sdr":   if (aperture_at_release) first = "aperture_read";
+          default: if (frame_at_release) first = "frame_start";
+        endcase
+        if (first != "none") first_cycle_transfers++;
+        $display("tb: %s reset from %0.3f us, registers released at %0.3f us (predicted %0.3f), in flight:%s, first cycle: %s",
+                 domain, asserted / 1000.0, released / 1000.0, predicted / 1000.0, items == "" ? " none" : items, first);
+
+        // a register access right after the reset
+        if (domain != "sdr") begin
+          start = $realtime;
+          while (!host.timed_seen && $realtime - start < 500000.0) #100;
+          strobe_armed = 1'b0;
+          stage_armed = 1'b0;
+          if (!host.timed_seen) begin
+            error($sformatf("the STATUS read after the %s reset got no reply", domain));
+            host.timed_tag = -1;
+          end else begin
+            status = host.timed_value;
+            host.timed_tag = -1;
+            $display("tb: STATUS %08x after the %s reset", status, domain);
+            if (domain == "sys" && status[10:9] != 2'b11)
+              error($sformatf("STATUS %08x after the sys reset does not ask for a resync and an event counter reset", status));
+            if (domain != "sys" && disturbed_at < 0.0 && status[10:9] != 2'b00)
+              error($sformatf("STATUS %08x after the %s reset asks for a resync or an event counter reset", status, domain));
+          end
+        end
+`endif
+      end
+    join
+    if (domain == "sdr") begin
+      host.read_register(16'h0003, status);
+      if (status[14] || status[17]) error($sformatf("STATUS %08x after the sdr reset shows the spy or playback running", status));
+    end
+    host.spoil_until = $realtime + 20000.0;
+  endtask
+
   // spy readback over the aperture, in requests of one SDRAM_ADDRESS write and up to four block reads
   integer spy_log = 0;
   string  spy_path = "";
@@ -473,6 +1260,12 @@ module tb_top;
 
   bit actions_done = 1'b0;
 
+  function automatic bit has_word(input string line, input string word);
+    for (int index = 0; index + word.len() <= line.len(); index++)
+      if (line.substr(index, index + word.len() - 1) == word) return 1'b1;
+    return 1'b0;
+  endfunction
+
   // host actions during the stream, one "CROSSING ACTION ..." a line
   task automatic run_actions();
     integer      file;
@@ -484,6 +1277,7 @@ module tb_top;
     longint      length;
     int          fields;
     realtime     due;
+    string       flags;
 
     file = $fopen({case_directory, "/actions.txt"}, "r");
     if (file == 0) begin
@@ -493,11 +1287,15 @@ module tb_top;
 
     // the host withholds its acknowledgements during a stall
     while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
-      if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
+      if (kind == "second_read") fields = $fscanf(file, "%h %s", address, name);
+      else if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
       else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
-      else if (kind == "reset") fields = $fscanf(file, "%s", name);
+      else if (kind == "reset") fields = $fscanf(file, "%s", name) + $fgets(flags, file);
       else if (kind == "spy_read") fields = $fscanf(file, "%h %d", address, length);
       else fields = $fscanf(file, "%d", length);
+      if (kind == "reset" && has_word(flags, "first") &&
+          (name == "sclk_l" || name == "sclk_r" || name == "trk_l" || name == "trk_r" || name == "mach"))
+        first_resets_left++;
       if (kind == "stall") begin
         host.ack_hold_from = commands.start_time + crossing * 25.0;
         host.ack_hold_until = host.ack_hold_from + length * 25.0;
@@ -507,9 +1305,10 @@ module tb_top;
 
     file = $fopen({case_directory, "/actions.txt"}, "r");
     while ($fscanf(file, "%d %s", crossing, kind) == 2) begin
-      if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
+      if (kind == "second_read") fields = $fscanf(file, "%h %s", address, name);
+      else if (kind == "write") fields = $fscanf(file, "%h %h %s", address, value, name);
       else if (kind == "read") fields = $fscanf(file, "%h %s", address, name);
-      else if (kind == "reset") fields = $fscanf(file, "%s", name);
+      else if (kind == "reset") fields = $fscanf(file, "%s", name) + $fgets(flags, file);
       else if (kind == "spy_read") fields = $fscanf(file, "%h %d", address, length);
       else fields = $fscanf(file, "%d", length);
       if (kind == "stop" || kind == "stall") continue;
@@ -517,6 +1316,7 @@ module tb_top;
       if ($realtime > due + 5000.0)
         $display("tb: %s %s due at %0.3f us starts late at %0.3f us", kind, name, due / 1000.0, $realtime / 1000.0);
       if ($realtime < due) #(due - $realtime);
+      if (kind == "reset" && name == "sys" && control_held[17]) wait_played_frame();
       if (kind == "write") begin
         if (address == 32'h0002 && value[0]) resynced_at = $realtime;
         if (address == 32'h0002) control_held = value & 32'h00030000;
@@ -526,9 +1326,14 @@ module tb_top;
         host.read_register(address[15:0], value);
         $display("tb: %s reads %08x at %0.3f us", name, value, $realtime / 1000.0);
       end else if (kind == "reset") begin
-        reset_domain(name);
+        want_inflight[name] = has_word(flags, "inflight");
+        want_first[name] = has_word(flags, "first");
+        if (name == "sys" || name == "eth" || name == "rx" || name == "sdr") reset_local(name);
+        else reset_domain(name);
       end else if (kind == "spy_read") begin
         spy_read(address[22:0], length);
+      end else if (kind == "second_read") begin
+        second_host_read(address[15:0], name);
       end else begin
         error({"unknown action ", kind});
       end
@@ -574,6 +1379,67 @@ module tb_top;
       host.read_register(16'h0003, status);
     end
     if ((status & mask) !== value) error($sformatf("status %08x while waiting for %s", status, what));
+  endtask
+
+  // A register read from a second host, sent back to back with an ID read of the first, so that the two
+  // requests meet in the register bridge. Each reply must reach its own source.
+  task automatic second_host_read(input logic [15:0] address, input string name);
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] again;
+    bit          done;
+
+    fork
+      host.read_register(16'h0000, first_value);
+      host.second_read(address, second_value, done);
+    join
+    if (first_value !== 32'h48444151) error($sformatf("ID reads %08x beside the second host's read", first_value));
+    if (!done) begin
+      error($sformatf("the second host's read of %s got no reply", name));
+      return;
+    end
+    host.read_register(address, again);
+    $display("tb: second host reads %s = %08x at %0.3f us, first host %08x", name, second_value, $realtime / 1000.0, again);
+    if (second_value !== again) error($sformatf("the second host read %s as %08x, the first host as %08x", name, second_value, again));
+  endtask
+
+  // A sys reset spoils every data frame that the sender has pending, played ones included. During a playback
+  // the reset write therefore leaves right after a data frame ends, so that the reset falls between frames.
+  task automatic wait_played_frame();
+    realtime seen;
+    realtime waited;
+
+    // a case whose reset must meet a played frame lets the host take spoiled frames for 100 us
+    if ($test$plusargs("spoil_at_sys_reset")) begin
+      host.spoil_from = $realtime;
+      host.spoil_until = $realtime + 100000.0;
+    end
+    seen = host.last_data;
+    waited = $realtime;
+    while (host.last_data == seen && $realtime - waited < 200000.0) #100;
+    if (host.last_data == seen) error("no data frame before the sys reset during the playback");
+    else $display("tb: sys reset write leaves after the data frame that ended at %0.3f us", host.last_data / 1000.0);
+  endtask
+
+  // the spy and playback counts and the overflow flag, compared with the model with the counters
+  task automatic save_spy_registers();
+    logic [31:0] pointer;
+    logic [31:0] captured;
+    logic [31:0] played;
+    logic [31:0] status;
+    integer      file;
+
+    host.read_register(16'h0044, pointer);
+    host.read_register(16'h0045, captured);
+    host.read_register(16'h004c, played);
+    host.read_register(16'h0003, status);
+    $display("tb: SPY_POINTER %06x, SPY_FRAGMENTS %0d, PLAYBACK_FRAGMENTS %0d, SPY_OVERFLOW %0d",
+             pointer, captured, played, status[16]);
+    if (output_directory == "") return;
+    file = $fopen({output_directory, "/counters.txt"}, "a");
+    $fwrite(file, "register spy_pointer %0d\nregister spy_fragments %0d\n", pointer, captured);
+    $fwrite(file, "register playback_fragments %0d\nregister spy_overflow %0d\n", played, status[16]);
+    $fclose(file);
   endtask
 
   // register writes a scenario needs, one "write ADDRESS VALUE NAME" a line
@@ -641,8 +1507,14 @@ module tb_top;
     void'($value$plusargs("bad_frames=%d", bad_frames));
     void'($value$plusargs("bad_requests=%d", bad_requests));
     if (output_directory != "") throttle_log = $fopen({output_directory, "/throttle.log"}, "w");
+    if (output_directory != "") resets_file = $fopen({output_directory, "/resets.txt"}, "w");
+    first_pass = $test$plusargs("first_pass");
     if ($value$plusargs("spy_log=%s", spy_path)) spy_log = $fopen(spy_path, "w");
     void'($value$plusargs("data_rate_khz=%f", data_rate));
+    void'($value$plusargs("inflight_items=%s", items_wanted));
+    if ($value$plusargs("aperture_from=%h", aperture_address)) $display("tb: aperture reads from %06x", aperture_address);
+    void'($value$plusargs("placement_shift_ns=%f", placement_shift));
+    void'($value$plusargs("rx_request_lead_ns=%f", rx_request_lead));
     left_links.check_samples = !$test$plusargs("no_probes");
     right_links.check_samples = !$test$plusargs("no_probes");
     commands.check_commands = !$test$plusargs("no_probes");
@@ -732,12 +1604,18 @@ module tb_top;
              throttle_timing.longest);
     if (timed_accesses > 0)
       $display("tb: %0d of %0d accesses after a reset in the first cycle", first_cycle_accesses, timed_accesses);
+    if (local_resets > 0) begin
+      $display("tb: %0d of %0d sys, eth, rx and sdr resets met work in flight, %0d had a transfer in the first cycle",
+               resets_in_flight, local_resets, first_cycle_transfers);
+    end
+    check_items_met();
     host.read_register(16'h0054, value);
     if (value - frames_bad != bad_frames) error($sformatf("FRAMES_BAD rose by %0d for %0d bad frames", value - frames_bad, bad_frames));
     host.read_register(16'h0055, value);
     if (value - requests_dropped != bad_requests)
       error($sformatf("REQUESTS_DROPPED rose by %0d for %0d malformed requests", value - requests_dropped, bad_requests));
     save_counters();
+    save_spy_registers();
     finish_run();
   end
 
@@ -753,6 +1631,7 @@ module tb_top;
       $display("sdram: %0d refreshes, longest gap %0.3f us", sdram.refreshes, sdram.longest_refresh_gap / 1000.0);
     $display("tb: %0d data datagrams delivered, %0d errors, %0.3f us simulated", host.delivered, errors, $realtime / 1000.0);
     if (throttle_log != 0) $fclose(throttle_log);
+    if (resets_file != 0) $fclose(resets_file);
     if (errors > 0) $fatal(1, "tb: FAIL");
     $display("tb: PASS");
     $finish;

@@ -24,6 +24,26 @@ namespace {
 // RESEND_TIMEOUT at its default of 62,500 eth cycles
 constexpr double resend_timeout_us = 500.0;
 
+// A counter clear drops a strobe made before the clearing visit of its slot. A side strobe follows its sample by
+// less than strobe_latency, and the clear pass ends within clear_pass of the request.
+constexpr double strobe_latency = 1000.0;
+constexpr double clear_pass = 9900.0;
+
+// a run of high samples longer than a frame lies between two events
+constexpr int64_t idle_run = 80;
+
+int64_t idle_point(const std::vector<uint8_t>& samples, double time, int direction) {
+  int64_t size = int64_t(samples.size());
+  int64_t n = std::clamp<int64_t>(int64_t(time / sample_ns), 0, size);
+  while (n > idle_run && n < size) {
+    bool idle = true;
+    for (int64_t k = n - idle_run; k < n && idle; ++k) idle = samples[size_t(k)] != 0;
+    if (idle) return n;
+    n += direction;
+  }
+  return n;
+}
+
 std::string token(const PredictedWord& word) {
   std::string text = hex8(word.value);
   if (word.field == 1) text += ":occupancy=" + std::to_string(word.low) + "-" + std::to_string(word.high);
@@ -62,10 +82,71 @@ void write_link_trace(const std::string& path, const Receiver& receiver, const C
   }
 }
 
+// A sys reset delivers a prefix of the fragments that it may meet and loses the rest. An eth reset delivers a
+// prefix, loses what follows up to the first fragment after it, and restarts the sequence numbers there.
+void settle_overlaps(const Builder& trial, const std::vector<ObservedFragment>* observed, OverlapOutcome& outcome,
+                     std::vector<std::string>& decisions, int& unresolved) {
+  auto header = [&](size_t fragment) { return trial.fragments[fragment].front().value; };
+  size_t dropped_before = 0;
+  size_t done = 0;
+  size_t restart_position = size_t(-1);
+  for (const auto& overlap : trial.overlaps) {
+    std::vector<size_t> run;
+    for (size_t fragment : overlap.fragments)
+      if (fragment >= done && !trial.fragments[fragment].empty()) run.push_back(fragment);
+    if (run.empty()) continue;
+    for (size_t fragment = done; fragment < run.front(); ++fragment)
+      if (outcome.dropped[trial.fragment_trigger[fragment]]) ++dropped_before;
+    done = run.back() + 1;
+    size_t position = run.front() - dropped_before;
+    auto seen = [&](size_t at) -> const ObservedFragment* {
+      if (!observed || at >= observed->size()) return nullptr;
+      return &(*observed)[at];
+    };
+
+    // the fragments that left before the reset
+    size_t index = 0;
+    while (index < run.size() && seen(position) && seen(position)->words.size() > 0 &&
+           seen(position)->words[0] == header(run[index]) &&
+           !(overlap.kind == "eth" && seen(position)->sequence == 0 && position > 0 && position != restart_position)) {
+      ++index;
+      ++position;
+    }
+    size_t kept_before = index;
+
+    // an eth reset keeps the fragments from the first one that the log shows after the restart
+    size_t resumed = run.size();
+    if (overlap.kind == "eth" && seen(position) && !seen(position)->words.empty())
+      for (size_t later = index; later < run.size(); ++later)
+        if (header(run[later]) == seen(position)->words[0]) {
+          resumed = later;
+          break;
+        }
+    for (size_t later = kept_before; later < resumed; ++later) outcome.dropped[trial.fragment_trigger[run[later]]] = true;
+    dropped_before += resumed - kept_before;
+    if (overlap.kind == "eth") {
+      restart_position = position;
+      size_t first = resumed < run.size() ? run[resumed] : run.back() + 1;
+      if (first < trial.fragments.size()) outcome.restart[trial.fragment_trigger[first]] = true;
+    }
+    std::string text = "overlap of the " + overlap.origin + ": fragments " + std::to_string(run.front()) + " to " +
+                       std::to_string(run.back()) + ", " + std::to_string(kept_before) + " sent before it, " +
+                       std::to_string(resumed - kept_before) + " lost";
+    if (overlap.kind == "eth") text += ", " + std::to_string(run.size() - resumed) + " sent after it";
+    if (!observed) {
+      text += ", unresolved";
+      ++unresolved;
+    } else {
+      text += ", observed";
+    }
+    decisions.push_back(text);
+  }
+}
+
 }
 
 int main(int argc, char** argv) {
-  std::string input, output, observe, bench, readback;
+  std::string input, output, observe, bench, readback, resets_path;
   Timing timing;
   for (int k = 1; k < argc; ++k) {
     std::string argument = argv[k];
@@ -78,6 +159,7 @@ int main(int argc, char** argv) {
     else if (argument == "--observe") observe = value();
     else if (argument == "--bench") bench = value();
     else if (argument == "--spy") readback = value();
+    else if (argument == "--resets") resets_path = value();
     else if (argument == "--link-latency") {
       std::istringstream range(value());
       char dash;
@@ -87,9 +169,11 @@ int main(int argc, char** argv) {
   }
   if (input.empty() || output.empty())
     fail("usage: reference --input DIR --output DIR [--observe LOG] [--bench PLUSARGS] [--spy READBACK] "
-         "[--link-latency MIN-MAX] [--drain WORDS]");
+         "[--resets OBSERVED_RESETS] [--link-latency MIN-MAX] [--drain WORDS]");
 
   Registers registers = read_host_actions(input + "/host.txt");
+  double sdram_ready = 0.0;
+  double reply_wait = 0.0;
   {
     std::ifstream settings(input + "/timing.txt");
     std::string name;
@@ -99,19 +183,26 @@ int main(int argc, char** argv) {
       else if (name == "room") timing.room_words = value;
       else if (name == "link_latency_min") timing.link_latency_min = value;
       else if (name == "link_latency_max") timing.link_latency_max = value;
+      else if (name == "sdram_ready") sdram_ready = value * 1000.0;
+      else if (name == "reply_wait") reply_wait = value;
       else fail("unknown timing setting " + name);
     }
   }
   CommandBits commands = read_commands(input + "/trigger.txt");
   std::vector<HostAction> actions = read_stream_actions(input + "/actions.txt");
-  StreamPlan plan = plan_machine(actions);
+  std::vector<ObservedReset> observed_resets;
+  if (!resets_path.empty()) observed_resets = read_observed_resets(resets_path);
+  std::vector<int> observed_match = match_observed_resets(actions, observed_resets);
+  StreamPlan plan = plan_machine(actions, observed_resets, observed_match);
+  plan.reply_wait = reply_wait;
   for (const auto& action : actions)
     if (action.kind == "stall")
       timing.drain_stops.push_back({double(action.crossing) * crossing_ns, double(action.crossing + action.length) * crossing_ns});
   TriggerDecoder decoder;
   decoder.run(commands, plan.machine);
-  plan_windows(actions, decoder, registers, plan);
+  plan_windows(actions, decoder, registers, plan, observed_resets, observed_match);
   Spy spy(actions, plan.windows);
+  spy.sdram_ready = sdram_ready;
   for (const auto& stop : spy.drain_stops()) timing.drain_stops.push_back(stop);
 
   std::vector<std::string> problems = decoder.problems;
@@ -140,8 +231,11 @@ int main(int argc, char** argv) {
       builder_windows.push_back(window);
 
   // links
+  int64_t frames_cut = 0;
+  int64_t longest_cut = 0;
   std::vector<std::vector<LinkEvent>> events(links);
   Counters counters[links];
+  Counters cleared_early[links], cleared_late[links];
   for (int link = 0; link < links; ++link) {
     std::vector<uint8_t> samples = read_samples(link_file(input, link));
     if (samples.size() != commands.accept.size() * samples_per_crossing)
@@ -157,7 +251,50 @@ int main(int argc, char** argv) {
       closed.end_high = window.end_high;
       closed.resync = window.kind == "flush";
       closed.origin = window.origin;
+
+      // Words at an uncertain edge of a sys reset only decide which events of lost triggers are abandoned, when a
+      // resync that follows before the next trigger empties the input fifos of them.
+      if (window.kind == "sys")
+        for (const auto& flush : plan.windows) {
+          if (flush.kind != "flush" || flush.start_low < window.end_high) continue;
+          bool trigger_between = false;
+          for (const auto& entry : decoder.entries) {
+            double arrival = double(entry.crossing) * crossing_ns;
+            if (arrival >= window.start_low && arrival < flush.end_high) trigger_between = true;
+          }
+          closed.flushed_after = !trigger_between;
+          break;
+        }
       if (window.kind != "sclk_l" && window.kind != "sclk_r") checker.windows.push_back(closed);
+
+      // A reset the testbench saw cuts the receiver after the frames the checker had taken, and it restarts at
+      // the first sample it took, no earlier than the release of a sclk reset, whose first word holds idle
+      // samples in its older half. A sclk reset leaves the checker running, so it sees the lock fall.
+      bool link_side = window.kind == "sclk_l" || window.kind == "sclk_r" || window.kind == "trk_l" || window.kind == "trk_r";
+      if (window.observed >= 0 && link_side) {
+        const ObservedReset& seen = observed_resets[size_t(window.observed)];
+        bool sample_domain = window.kind == "sclk_l" || window.kind == "sclk_r";
+        if (!seen.cut.count(link) || !seen.restart.count(link) || seen.restart.at(link) < 0) {
+          problems.push_back("the " + window.origin + " has no cut or restart of link " + std::to_string(link));
+          continue;
+        }
+        ReceiverCut cut;
+        cut.frames = seen.cut.at(link);
+        cut.asserted = int64_t(std::floor(seen.asserted / sample_ns));
+        cut.restart = seen.restart.at(link);
+
+        // the restart lies where the specification puts it for the clock phases of the testbench
+        int64_t release = std::llround(seen.released / sample_ns);
+        int64_t offset = sample_domain ? -4 : -20;
+        if (cut.restart != release + offset)
+          problems.push_back("the receiver of link " + std::to_string(link) + " restarts " +
+                             std::to_string(cut.restart - release) + " samples from the release of the " + window.origin +
+                             ", not " + std::to_string(offset));
+        if (sample_domain) cut.restart = std::max(cut.restart, release);
+        cut.checker_sees_unlock = sample_domain;
+        receiver.cuts.push_back(cut);
+        continue;
+      }
       if (window.kind == "trk_l" || window.kind == "trk_r") receiver.resets.push_back(int64_t(window.end_high / sample_ns));
 
       // the receiver side of a sclk or trk reset is modelled on an idle line only
@@ -170,7 +307,35 @@ int main(int argc, char** argv) {
           break;
         }
     }
+
+    // counts made before a counter clear, from the same link run cut at an idle point before and after its span
+    if (!plan.clears.empty()) {
+      const Window& clear = plan.clears.back();
+      auto counts_before = [&](int64_t cut) {
+        std::vector<uint8_t> prefix(samples.begin(), samples.begin() + cut);
+        prefix.resize(samples.size(), 1);
+        Receiver early(registers.lock_limit);
+        early.resets = receiver.resets;
+        Checker early_checker(link, registers);
+        early_checker.windows = checker.windows;
+        early.run(prefix);
+        early_checker.run(early.outputs);
+        Counters counts = early.counters;
+        counts.format = early_checker.counters.format;
+        counts.max_words = early_checker.counters.max_words;
+        counts.fifo_full = early_checker.counters.fifo_full;
+        counts.unlock_in_event = early_checker.counters.unlock_in_event;
+        counts.resync_cut = early_checker.counters.resync_cut;
+        return counts;
+      };
+      cleared_early[link] = counts_before(idle_point(samples, clear.start_low - strobe_latency, -1));
+      cleared_late[link] = counts_before(idle_point(samples, clear.start_high + clear_pass, 1));
+    }
+
     receiver.run(samples);
+    for (const auto& problem : receiver.problems) problems.push_back("link " + std::to_string(link) + ": " + problem);
+    frames_cut += receiver.frames_cut;
+    longest_cut = std::max(longest_cut, receiver.longest_cut);
     checker.run(receiver.outputs);
     for (const auto& problem : checker.problems) problems.push_back(problem);
     char name[32];
@@ -193,7 +358,7 @@ int main(int argc, char** argv) {
   std::vector<bool> lost(decoder.entries.size(), false);
   std::vector<std::string> lost_problems;
   for (int pass = 0; pass < 8; ++pass) {
-    Builder trial(registers, timing, decoder.entries, events, nullptr, builder_windows, lost);
+    Builder trial(registers, timing, decoder.entries, events, nullptr, builder_windows, lost, plan.settings);
     trial.run();
     std::vector<bool> next(decoder.entries.size(), false);
     lost_problems.clear();
@@ -210,16 +375,31 @@ int main(int argc, char** argv) {
         double early = std::min(trial.pops[index][0], trial.pops[index][1]);
         double late = std::max(trial.pops[index][0], trial.pops[index][1]);
         if (early > window.start_high) next[index] = true;
-        else if (late >= window.start_low && window.kind != "flush")
+        else if (late >= window.start_low && window.kind == "mach")
           lost_problems.push_back("trigger " + std::to_string(index + 1) + " may be taken before or after the " + window.origin);
       }
     }
+    for (size_t index = 0; index < decoder.entries.size(); ++index)
+      if (trial.cleared[index]) next[index] = true;
     if (next == lost) break;
     lost = next;
   }
   for (auto& problem : lost_problems) problems.push_back(problem);
 
-  Builder builder(registers, timing, decoder.entries, events, observe.empty() ? nullptr : &observed, builder_windows, lost);
+  // fragments that a sys or eth reset may meet before they leave, settled from the log
+  OverlapOutcome outcome;
+  std::vector<std::string> overlap_decisions;
+  int overlap_unresolved = 0;
+  {
+    Builder trial(registers, timing, decoder.entries, events, nullptr, builder_windows, lost, plan.settings);
+    trial.run();
+    outcome.dropped.assign(decoder.entries.size(), false);
+    outcome.restart.assign(decoder.entries.size(), false);
+    settle_overlaps(trial, observe.empty() ? nullptr : &observed, outcome, overlap_decisions, overlap_unresolved);
+  }
+
+  Builder builder(registers, timing, decoder.entries, events, observe.empty() ? nullptr : &observed, builder_windows, lost,
+                  plan.settings, &outcome);
   builder.run();
   for (auto& problem : builder.problems) problems.push_back(problem);
   spy.run(builder, readback);
@@ -255,6 +435,30 @@ int main(int argc, char** argv) {
   std::ofstream spacing_file(output + "/spacing.txt");
   spy.write_spacing(spacing_file);
 
+  // A fragment that a sys reset took away may have been cut before its builder words were counted and before
+  // its trailer was written, so its share of the builder counters and of FRAGMENTS is a range.
+  Counters uncertain[links];
+  uint64_t uncertain_fragments = 0;
+  uint64_t sys_lost = 0;
+  std::vector<bool> counted(builder.fragments.size(), false);
+  for (const auto& overlap : builder.overlaps) {
+    if (overlap.kind != "sys") continue;
+    for (size_t fragment : overlap.fragments) {
+      if (builder.kept[fragment] || counted[fragment]) continue;
+      counted[fragment] = true;
+      ++sys_lost;
+      if (builder.trailer_times[fragment] < overlap.latest_start) ++uncertain_fragments;
+      for (int link = 0; link < links; ++link) {
+        Counters before = builder.fragment_counts[fragment][size_t(link)];
+        Counters after = fragment + 1 < builder.fragment_counts.size() ? builder.fragment_counts[fragment + 1][size_t(link)]
+                                                                       : builder.counters[link];
+        for (const char* name : {"timeout", "misaligned", "beyond", "slow"})
+          if (counter_field(after, name) > counter_field(before, name))
+            counter_field(uncertain[link], name) += counter_field(after, name) - counter_field(before, name);
+      }
+    }
+  }
+
   std::ofstream counter_file(output + "/counters.txt");
   for (int link = 0; link < links; ++link) {
     Counters total = counters[link];
@@ -263,8 +467,20 @@ int main(int argc, char** argv) {
     total.beyond = builder.counters[link].beyond;
     total.slow = builder.counters[link].slow;
     total.resync_cut = counters[link].resync_cut;
-    for (const auto& name : counter_names())
-      counter_file << link << " " << name << " " << counter_field(total, name) << "\n";
+    for (const auto& name : counter_names()) {
+      uint64_t value = counter_field(total, name);
+      if (plan.clears.empty()) {
+        uint64_t low = value - std::min(value, counter_field(uncertain[link], name));
+        counter_file << link << " " << name << " " << span(low, value) << "\n";
+        continue;
+      }
+
+      // the builder kinds are not placed in time, so any count up to the total can remain after a clear
+      bool builder_kind = name == "timeout" || name == "misaligned" || name == "beyond" || name == "slow";
+      uint64_t low = builder_kind ? 0 : value - counter_field(cleared_late[link], name);
+      uint64_t high = builder_kind ? value : value - counter_field(cleared_early[link], name);
+      counter_file << link << " " << name << " " << span(low, high) << "\n";
+    }
   }
 
   // host behaviour of the case, from the plusargs the testbench is given
@@ -314,31 +530,70 @@ int main(int argc, char** argv) {
   uint64_t repeats = losses + timer + host.count("drop_ack");
   uint64_t ignored_high = (repeats ? 2 * losses + timer + repeats : 0) + 4 * resets;
 
-  counter_file << "global triggers " << decoder.entries.size() - refused << "\n"
-               << "global triggers_lost " << refused << "\n"
-               << "global command_errors " << decoder.bad_commands << "\n"
-               << "global fragments " << builder.fragments.size() << "\n"
-               << "global frames_bad " << span(bad_frames, bad_frames + resets) << "\n"
-               << "global requests_dropped " << span(bad_requests, bad_requests + resets) << "\n"
-               << "global messages_ignored " << span(0, ignored_high) << "\n"
-               << "global retransmits " << span(losses, retransmits_high) << "\n";
+  if (plan.clears.empty()) {
+    counter_file << "global triggers " << decoder.entries.size() - refused << "\n"
+                 << "global triggers_lost " << refused + decoder.refused_after_reset << "\n"
+                 << "global command_errors " << decoder.bad_commands << "\n"
+                 << "global fragments " << span(builder.fragments.size() - sys_lost, builder.fragments.size() - sys_lost + uncertain_fragments) << "\n"
+                 << "global frames_bad " << span(bad_frames, bad_frames + resets) << "\n"
+                 << "global requests_dropped " << span(bad_requests, bad_requests + resets) << "\n"
+                 << "global messages_ignored " << span(0, ignored_high) << "\n"
+                 << "global retransmits " << span(losses, retransmits_high) << "\n";
+  } else {
+    // The global counters start again at the clear request, which a trigger reaches 25 to 500 ns after its
+    // crossing and a fragment with its trailer.
+    const Window& clear = plan.clears.back();
+    uint64_t triggers_low = 0, triggers_high = 0, lost_low = 0, lost_high = 0;
+    for (const auto& entry : decoder.entries) {
+      double arrival = double(entry.crossing) * crossing_ns;
+      bool was_refused = false;
+      for (const auto& window : plan.windows)
+        if ((window.kind == "flush" || window.kind == "sys") && window.certainly_inside(arrival)) was_refused = true;
+      uint64_t& low = was_refused ? lost_low : triggers_low;
+      uint64_t& high = was_refused ? lost_high : triggers_high;
+      if (arrival + timing.trigger_latency_min > clear.start_high) ++low;
+      if (arrival + timing.trigger_latency_max > clear.start_low) ++high;
+    }
+    if (decoder.bad_commands && !decoder.broadcasts.empty() &&
+        double(decoder.broadcasts.front().crossing) * crossing_ns < clear.start_high)
+      problems.push_back("a broadcast error before a counter clear is not modelled");
+    uint64_t fragments_low = 0, fragments_high = 0;
+    for (const auto& end : builder.fragment_ends) {
+      if (std::min(end[0], end[1]) > clear.start_high) ++fragments_low;
+      if (std::max(end[0], end[1]) > clear.start_low) ++fragments_high;
+    }
+    counter_file << "global triggers " << span(triggers_low, triggers_high) << "\n"
+                 << "global triggers_lost " << span(lost_low, lost_high + decoder.refused_after_reset) << "\n"
+                 << "global command_errors " << span(0, decoder.bad_commands) << "\n"
+                 << "global fragments " << span(fragments_low, fragments_high) << "\n"
+                 << "global frames_bad " << span(0, bad_frames + resets) << "\n"
+                 << "global requests_dropped " << span(0, bad_requests + resets) << "\n"
+                 << "global messages_ignored " << span(0, ignored_high) << "\n"
+                 << "global retransmits " << span(0, retransmits_high) << "\n";
+  }
 
   // Every event is whole in its input fifo before it can be read, so the largest one sets the low end of the
   // peak. The high end adds every earlier event that the later corner has not removed by the pin time of its header.
   for (int link = 0; link < links; ++link) {
     const auto& queue = events[link];
     uint64_t low = 0, high = 0;
+
+    // a clear starts the peaks again from the events still held
+    double clear_low = plan.clears.empty() ? -1.0 : plan.clears.back().start_low;
+    double clear_high = plan.clears.empty() ? -1.0 : plan.clears.back().start_high;
     for (size_t index = 0; index < queue.size(); ++index) {
       double header = double(queue[index].header_sample) * sample_ns;
+      double removed = std::max(builder.removal[link][index][0], builder.removal[link][index][1]) + timing.guard;
       uint64_t held = queue[index].words.size();
       for (size_t before = 0; before < index; ++before)
         if (std::max(builder.removal[link][before][0], builder.removal[link][before][1]) + timing.guard > header)
           held += queue[before].words.size();
-      low = std::max<uint64_t>(low, queue[index].words.size());
-      high = std::max<uint64_t>(high, std::min<uint64_t>(held, fifo_entries));
+      if (header > clear_high) low = std::max<uint64_t>(low, queue[index].words.size());
+      if (removed > clear_low) high = std::max<uint64_t>(high, std::min<uint64_t>(held, fifo_entries));
     }
     counter_file << "peak " << link << " " << span(low, high) << "\n";
   }
+  spy.write_registers(counter_file);
 
   std::ofstream trigger_file(output + "/triggers.txt");
   for (const auto& entry : decoder.entries)
@@ -361,6 +616,9 @@ int main(int argc, char** argv) {
     else ++unresolved;
   }
   for (const auto& decision : spy.decisions) decision_file << decision << "\n";
+  for (const auto& decision : overlap_decisions) decision_file << decision << "\n";
+  unresolved += overlap_unresolved;
+  resolved += int(overlap_decisions.size()) - overlap_unresolved;
   resolved += spy.resolved;
   unresolved += spy.unresolved;
 
@@ -370,6 +628,9 @@ int main(int argc, char** argv) {
             << resolved << " decisions observed, " << unresolved << " decisions unresolved\n";
   if (slow_full)
     std::cout << "note: " << slow_full << " events meet a full input fifo in the slow corner only\n";
+  if (frames_cut)
+    std::cout << "note: " << frames_cut << " frames decided before a link reset never reached the checker, the earliest "
+              << longest_cut << " samples before the reset\n";
   for (size_t k = 0; k < problems.size() && k < 10; ++k) std::cout << "problem: " << problems[k] << "\n";
   if (problems.size() > 10) std::cout << "problem: " << problems.size() - 10 << " more\n";
   if (!problems.empty()) return 1;

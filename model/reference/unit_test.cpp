@@ -1,3 +1,4 @@
+#include <filesystem>
 #include <fstream>
 #include <functional>
 #include <iostream>
@@ -813,6 +814,52 @@ void test_stale_before_visit() {
   expect(builder.stale_dropped[1] == 1 && builder.decisions.empty(), "one certain stale removal");
 }
 
+Setting setting(const std::string& name, uint32_t value, double low_us, double high_us) {
+  Setting written;
+  written.name = name;
+  written.value = value;
+  written.low = low_us * 1000.0;
+  written.high = high_us * 1000.0;
+  written.origin = "write " + name;
+  return written;
+}
+
+void test_link_enable_setting() {
+  // link 1 is disabled between fragments 1 and 2 and enabled again before fragment 3, its event 3 carries an error
+  BuilderBench bench;
+  bench.registers.link_enable = 0x3;
+  for (int k = 0; k < 4; ++k) bench.trigger(1.0 + 20.0 * k);
+  for (uint32_t number = 1; number <= 4; ++number) {
+    bench.event(0, number, 20.0 * number - 17.5);
+    bench.event(1, number, 20.0 * number - 17.5, number == 3);
+  }
+  std::vector<Setting> settings = {setting("LINK_ENABLE", 0x1, 30.0, 33.0), setting("LINK_ENABLE", 0x3, 50.0, 52.0)};
+  Builder builder(bench.registers, bench.timing, bench.triggers, bench.events, nullptr, {}, {}, settings);
+  builder.run();
+  auto& events = bench.events;
+
+  std::vector<uint32_t> body = events[0][1].words;
+  body.insert(body.end(), events[1][1].words.begin(), events[1][1].words.end());
+  expect(bench.values(builder, 1) == fragment_words(bench.triggers, 1, body), "both links before the write",
+         hex_list(bench.values(builder, 1)));
+  expect(bench.values(builder, 2) == fragment_words(bench.triggers, 2, events[0][2].words), "disabled link left out",
+         hex_list(bench.values(builder, 2)));
+  body = events[0][3].words;
+  body.push_back(error_word(1, error_dropped, 0x01, 3));
+  body.insert(body.end(), events[1][3].words.begin(), events[1][3].words.end());
+  expect(bench.values(builder, 3) == fragment_words(bench.triggers, 3, body),
+         "error event dropped while disabled is reported, then the link is copied again", hex_list(bench.values(builder, 3)));
+  expect(builder.problems.empty(), "writes between fragments are modelled",
+         builder.problems.empty() ? "" : builder.problems[0]);
+
+  // a write that can be executed while fragment 1 is built is refused
+  Builder overlapping(bench.registers, bench.timing, bench.triggers, bench.events, nullptr, {}, {},
+                      {setting("LINK_TIMEOUT", 100, 20.0, 23.0)});
+  overlapping.run();
+  expect(overlapping.problems.size() == 1 && overlapping.problems[0].find("may meet fragment 1") != std::string::npos,
+         "write during a fragment reported", overlapping.problems.empty() ? "" : overlapping.problems[0]);
+}
+
 void test_package(const std::string& path) {
   std::ifstream input(path);
   expect(bool(input), "package readable", path);
@@ -932,6 +979,42 @@ void test_spy_modes() {
   }
 }
 
+void test_spy_mode_stop_read_while_enabled() {
+  // a mode 2 capture of two fragments is read back with the enable still set, then a playback clears it
+  SpyBench bench(6);
+  std::vector<HostAction> actions = {spy_write(0, 0x40, 16), spy_write(0, 0x41, 64), spy_write(0, 0x42, 2),
+                                     spy_write(0, 0x43, 2), spy_write(0, 0x02, 0x10000), spy_read(8000, 16, 12),
+                                     spy_write(12000, 0x48, 16), spy_write(12000, 0x49, 64),
+                                     spy_write(12000, 0x02, 0x20000)};
+  std::string path = (std::filesystem::temp_directory_path() / "spy_mode_stop.log").string();
+  auto run = [&](size_t fragments) {
+    std::ofstream log(path);
+    for (uint32_t k = 0; k < 12; ++k) {
+      uint32_t word = 0;
+      if (k < 3 * fragments) word = k % 3 == 0 ? 0xe0000001u + k / 3 : k % 3 == 1 ? 0x20000001u + k / 3 : 0xf0000003u;
+      log << hex8(16 + k) << " " << hex8(word) << "\n";
+    }
+    log.close();
+    Spy spy(actions, {});
+    spy.run(bench.builder, path);
+    size_t agreed = 0;
+    for (uint32_t k = 0; k < 12; ++k) {
+      uint32_t word = 0;
+      if (k < 3 * fragments) word = k % 3 == 0 ? 0xe0000001u + k / 3 : k % 3 == 1 ? 0x20000001u + k / 3 : 0xf0000003u;
+      if (matches_word(spy.readbacks[0].expected[k], word)) ++agreed;
+    }
+    bool settled = !spy.decisions.empty() && spy.decisions[0].find("observed") != std::string::npos;
+    return std::make_pair(agreed, settled && spy.captures[0].stop == "rule" && spy.captures[0].first == 1);
+  };
+
+  auto good = run(2);
+  expect(good.first == 12 && good.second, "mode 2 capture read back while enabled, first fragment from the readback",
+         std::to_string(good.first));
+  auto long_capture = run(3);
+  expect(long_capture.first < 12, "a readback past SPY_COUNT fragments fails", std::to_string(long_capture.first));
+  std::filesystem::remove(path);
+}
+
 void test_playback_pass() {
   // a capture of three fragments played twice, then a playback that begins in mid-fragment
   SpyBench bench(3);
@@ -984,7 +1067,9 @@ int main(int argc, char** argv) {
   test_rejoin();
   test_beyond();
   test_stale_before_visit();
+  test_link_enable_setting();
   test_spy_modes();
+  test_spy_mode_stop_read_while_enabled();
   test_playback_pass();
   test_package(argc > 1 ? argv[1] : "rtl/common/daq_pkg.sv");
   std::cout << passed << " passed, " << failed << " failed\n";

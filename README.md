@@ -89,7 +89,7 @@ Built and tested:
 | control | register file, four-state throttle, resync and clock-loss control, machine clock watchdog, domain reset requests deferred until their reply has left | | |
 | counters | two-level side counting into block RAM, global counters in distributed RAM, occupancy and peaks | sys 87.4 MHz, trk 105 MHz (80, 66.7) | 5,509 (2,500) |
 | resend window models | message and sender pipeline models in Murphi, `make model` (about 6 min, needs the rumur package), runs/model.md | | |
-| reference model and testbench | every delivered datagram, error counter, global counter, peak, spy readback and playback spacing compared with the model | | |
+| reference model and testbench | every delivered datagram, error counter, global counter, peak, spy readback, playback spacing and the spy and playback registers compared with the model | | |
 
 Full device, run 10, four seeds side by side (`make release-pnr`):
 
@@ -116,7 +116,7 @@ Top-level cases run against the reference model (runs/testbench.md):
 | Case | Covers | Datagrams | Simulated | Result |
 |---|---|---|---|---|
 | smoke | all links, clean | 8 | 0.63 ms | pass, in CI |
-| short | errors of every kind, drifting clocks, phase steps, host losses, bad frames, a trk_r reset and a 20 us machine clock stop | 220 | 5.8 ms | pass, in CI |
+| short | errors of every kind, drifting clocks, phase steps, host losses, bad frames, a trk_r reset in flight and a 20 us machine clock stop | 220 | 6.0 ms | pass, in CI |
 | dr1_rejoin, dr1_rejoin_order | DR-1 | 90, 40 | 2.3, 1.3 ms | pass |
 | dr2_cuts, dr2_fifo_full | DR-2 | 60, 19 | 2.9, 1.6 ms | pass |
 | dr3_clock_stop | DR-3 and R2-2: machine clock stopped with 20 triggers pending, register access during the stop, relock, resync and event counter reset, then 1,000 events without an error word | 1,101 | 12.1 ms | pass |
@@ -129,17 +129,41 @@ Top-level cases run against the reference model (runs/testbench.md):
 | resync_wait, resync_copy | R2-3: resync while the builder waits on a link and during a copy, resync cut word | 70, 20 | 1.3, 1.1 ms | pass |
 | reset_sclk_l, reset_sclk_r, reset_trk_l, reset_trk_r | each domain reset alone with a register access after it; every counter exact (DR-7) | 80 each | 2.1 ms each | pass |
 | reset_sys, reset_mach, reset_eth, reset_rx | each domain reset alone, the reset write answered before it takes effect, a register access after it | 80 each | 2.2 ms each | pass |
+| reset_sclk_l_inflight, reset_sclk_r_inflight | each side's sclk reset three times with frames in mid-receive on all 16 links, a start bit in the first sclk cycle after each release, a STATUS read after each | 39 each | 0.98 ms each | pass, fail (known issue 13) |
+| reset_trk_l_inflight, reset_trk_r_inflight | each side's trk reset three times with frames in mid-receive and events open on 13 to 16 links while the builder waits on the other side, a start bit in the first trk cycle after each release | 39 each | 1.2 ms each | pass |
+| reset_trk_l_copy, reset_trk_r_copy | the same while the builder copies the side | 39 each | 0.98 ms each | fail (known issue 14) |
+| reset_trk_r_busy | reset_trk_r_inflight without the placed start bits, so the line is busy when the receivers restart | 39 | 1.2 ms | fail (known issue 15) |
+| reset_mach_inflight | three mach resets, each with 10 triggers queued and a bunch counter reset half received, a trigger in the first mach cycle after each release | 25 | 1.5 ms | pass |
+| reset_sys_inflight | three sys resets while the builder copies a link and the sender takes a datagram from the fragment buffer, a register request staged in the first sys cycle after each release, then a resync and an event counter reset | 96 | 1.7 ms | pass |
+| reset_eth_inflight | three eth resets with a data datagram or a block read reply on the wire, a frame start in the first cycle of the receive side after each release | 72 | 1.5 ms | pass |
+| reset_rx_inflight | three rx resets with a register request half received, a frame start in the first rx cycle after each release | 120 | 1.7 ms | pass |
+| reset_sdr_inflight | three sdr resets with a spy write burst or an aperture read burst in progress, an aperture read held through the first sdr cycle after each release and compared with the SDRAM | 40 | 1.2 ms | pass |
 | spy_ring_full | DR-8: a full ring captured at 100 kHz during resends and register reads, read back word by word | 60 | 2.0 ms | pass |
 | spy_wrap | spy mode 0 wrapping, spy cleared in mid-traffic | 40 | 1.0 ms | pass |
 | spy_readback_rate | DR-9: readback during a 100 kHz run, throttle held in Ready | 200 | 2.5 ms | pass |
 | playback_period | playback at two periods, spacing checked, PLAYBACK_REPEAT, live data resuming at a fragment boundary | 69 | 1.7 ms | pass |
 | playback_spy_stop | DR-8: playback enabled while the spy runs, the capture stops and is not overwritten | 72 | 2.1 ms | pass |
 | spy_reset_sdr, playback_reset_sdr | sdr reset alone in mid-capture and in mid-playback, with a register access after it | 40, 37 | 1.7, 1.3 ms | pass |
+| spy_overflow | a capture enabled before SDRAM_READY fills the spy FIFO and stops with SPY_OVERFLOW | 26 | 0.71 ms | pass |
+| spy_reset_sys | sys reset between fragments in mid-capture, spy enable left set, capture stopped | 40 | 1.9 ms | pass |
+| playback_reset_sys, playback_reset_sys_frame | sys reset during a playback, between played frames and on a played frame | 36, 64 | 1.3, 1.3 ms | pass |
+| counter_clear | counter clear in a 100 kHz stream between link errors (R3-3) | 60 | 1.1 ms | pass |
+| second_host | register reads from a second host back to back with the first, each answered to its own source | 40 | 0.9 ms | pass |
 
 The cases were run on commit 24be6f3, all 32 passing in 28.5 min four at a
-time. Commit 0e431ac then added a register on the fragment buffer's read
+time. spy_overflow, spy_reset_sys, playback_reset_sys,
+playback_reset_sys_frame, counter_clear and second_host, the earlier spy and
+playback cases with the compare of SPY_POINTER, SPY_FRAGMENTS,
+PLAYBACK_FRAGMENTS and SPY_OVERFLOW, smoke and short were run on commit
+0a6d96c and pass (runs/testbench.md). Commit 0e431ac then added a register on the fragment buffer's read
 data, after which smoke, short, dr5_large and the builder's unit bench were
-run again and pass; the other cases were not rerun on it. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
+run again and pass; the other cases were not rerun on it. The RTL of commit
+35fa957 changed the sample FIFO reset and the command cell; on it smoke,
+short, the sclk, trk and mach reset cases, dr3_clock_stop and the new
+in-flight cases were run (runs/testbench.md, Resets in flight), and the
+other cases were not rerun. The sys, eth, rx and sdr in-flight cases, smoke,
+short and the older sys, eth, rx and sdr reset cases were run on commit
+947c5bf and pass (runs/testbench.md). The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
 passed on commit f661dcd with no unknown control output after the design
 answers its first request (the transmit control is unknown at one clock edge
 during reset).
@@ -185,15 +209,19 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
    the counters 5,509 (2,500, down from 11,672). The whole design takes
    75,631 logic cells (90 % of the device, run 10) against the 47,600
    estimated. Estimates are neither padded nor cut.
-6. The top-level reset cases place each reset where the reference model can
-   follow it: sys and eth resets between drained fragments, trk and sclk
-   resets between events. A reset that meets a fragment or an event in
-   flight is covered only by the unit benches. The register access after a
-   reset reached the first eth cycle after the release in reset_eth and
-   reset_rx only, and one to three eth cycles later in the sclk, trk, sys
-   and mach cases, because the bench predicts the release without the clock
-   phases (runs/testbench.md). The access in the first cycle is shown in the
-   unit benches.
+6. Every domain is reset in flight by its `_inflight` case, with a transfer
+   in the first cycle after each release. The sys, eth, rx and sdr resets
+   of the other cases also get their register access in the first cycle.
+   The register access after a sclk, trk or mach reset of the older cases
+   reached the first eth cycle one to three eth cycles late, because the
+   bench predicts that release without the clock phases
+   (runs/testbench.md). For a sys or eth reset that meets fragments, the
+   reference model takes from the log which of them left, within the
+   outcomes that the specification (Resets) allows, so FRAGMENTS is then
+   checked only as a range (96 to 158 against 146 in reset_sys_inflight).
+   The first sdr cycle is shown only with an aperture read that waits
+   through the reset, because the spy and command FIFOs of the unit are
+   reset with sdr.
 7. Hold: nextpnr reports no hold violation in any run, and the timing check
    fails on one. That nextpnr's ECP5 timing model checks hold on every path
    was not shown, because a design built to violate hold (a capture clock
@@ -201,11 +229,14 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
 8. The 8-entry holding register of the register bridge and the receive
    side's own reset were added after the Ethernet unit's out-of-context run
    and are timed only in the full device.
-9. The testbench does not cover a counter clear during the stream, replies
-   to a second host (the unit bench does), spy FIFO overflow and a sys reset
-   during a capture or playback at the top level (the unit bench covers
-   both), or SPY_POINTER, SPY_FRAGMENTS and PLAYBACK_FRAGMENTS against the
-   model.
+9. The spy FIFO overflows only before SDRAM_READY at power-on, which
+   spy_overflow shows. Under running load the specification's arithmetic
+   leaves the writer 272 MB/s against the builder's 240 MB/s, and no case
+   drives aperture writes into another row of the capture's bank, which
+   would cost the writer row changes. A sys reset during a playback is shown
+   with fragments of one datagram only. A played fragment of several
+   datagrams whose first datagram has left before the reset stays
+   incomplete, as the specification states, and no case runs it.
 10. The DP16KD simulation model in sim/primitives is the project's own,
    because the installed cell library declares DP16KD only as a black box.
    Its address and data mapping is checked against the mapping that
@@ -220,3 +251,27 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
     aim. Place and route of the full design takes 41 min of it on a machine
     that was also placing the design on four seeds; synthesis takes 11 min
     and the planted-fault chain 11 min beside it.
+13. reset_sclk_r_inflight fails. In the fragment whose copy of link 31
+    ends with the event that an sclk reset cut, the summary word of group 3
+    shows links 24 to 30 blocked but not link 31 (mask 0x7f for 0xff). The
+    builder takes the summary from the read sides' blocked flags on the
+    transition to the summary state (rtl/builder/event_builder.sv,
+    `summary_blocked`), and a read side shows the block one register stage
+    after the builder removes the event, which for the last link copied is
+    too late. Links 16 to 30 in the same fragment show their block. The fix
+    belongs in the builder and was not made.
+14. The reference model applies a trk reset to the builder only between its
+    visits of the side, so a trk reset that meets a copy of its side is not
+    predicted. reset_trk_l_copy and reset_trk_r_copy fail at the first link
+    of the side that the builder reached after the reset, where the model
+    still expects the event that the reset removed.
+15. After a trk reset that falls on a busy line, the first frames of a
+    restarted receiver differ from the model's restart at the observed
+    sample: with the trk_r reset of `short` in flight and no placed
+    transfer, the framing and erratic counts of 9 of the 16 right links
+    differed by one, and on link 27 the concentrator decoded a header that
+    the model discards. No single restart sample fits every link. The cause
+    was not found. `short` therefore places a frame start at the release,
+    which keeps the line idle while the receivers restart, and
+    reset_trk_r_busy keeps the busy case as a failing case. A sclk reset on a
+    busy line was not run.

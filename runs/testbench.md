@@ -466,3 +466,458 @@ After commit 0e431ac registered the fragment buffer's read data once more,
 `make unit-builder`, `make -f tests/tb.mk tb-smoke`, `tb-short` and
 `tb-case CASE=dr5_large` were run on it and passed. The other cases were not
 rerun on that commit.
+
+## User guide cases on commit 024ad52
+
+Every sequence of doc/user_guide.rst was written as a case
+tests/cases/guide_NAME.scenario. The cases were first run on commits 0d9f4cb
+and e19edee, and all eleven were run again, one at a time, with `make -f
+tests/tb.mk tb-cases TB_PARALLEL=1 TB_CASES="..."` on commit 024ad52, beside a
+place and route of the full design. Both runs gave the same results. The RTL,
+the testbench and the model of these commits are those of commit beefc6c.
+Values that a case reads during the stream are printed by the testbench and
+not checked by it, so they were compared with the guide by hand.
+
+| Case | Sequence | Datagrams | Simulated | Wall | Result |
+|---|---|---|---|---|---|
+| guide_power_up | power-up, defaults read back, first run start | 8 | 0.68 ms | 67 s | pass |
+| guide_run | run started and stopped twice | 80 | 1.38 ms | 98 s | pass |
+| guide_throttle | thresholds lowered by register, burst of 24 triggers | 24 | 0.65 ms | 51 s | pass |
+| guide_host | host at the acknowledgement bound with a lost datagram, a lost acknowledgement and a duplicate | 300 | 3.60 ms | 295 s | pass |
+| guide_spy | mode 2 capture, readback with SPY_ENABLE set, playback | 26 | 1.43 ms | 115 s | fails, reference model with the observed fragments |
+| guide_spy_clear | the same with SPY_ENABLE cleared before the readback | 26 | 1.43 ms | 98 s | pass |
+| guide_clock_loss | machine clock stop of 50 us, relock, resync and event counter reset | 60 | 1.45 ms | 110 s | pass |
+| guide_counters | counters, lock, block and occupancy read during a run with errors | 30 | 1.10 ms | 95 s | pass |
+| guide_counter_clear | counter clear between two runs | | | 1 s | fails, reference model |
+| guide_link_enable | link 9 disabled between two runs | | | 0 s | fails, reference model |
+| guide_resets | resets of eth, rx, trk_l, sdr, sys and mach, each with its recovery | 140 | 3.83 ms | 322 s | pass |
+
+The readings match the guide. After power-up STATUS read 000005f8 (Out of
+Sync, count reset needed, SDRAM not yet ready) 4 us after the stream
+started, and 000021f1 once the event counter reset had come. Every default
+read back as the interface specification gives it. In guide_throttle STATUS
+read 017021f4 (Busy, occupancy 23) after the burst and 00d021f4 (Busy at
+occupancy 13, above BUSY_CLEAR 12) 76 us later, and throttle.log shows the
+states in order:
+
+```
+181.731 ready
+207.397 warning
+207.997 busy
+271.097 warning
+313.430 ready
+```
+
+The throttle monitor follows the default thresholds only, so it checked
+nothing in this case (0 occupancy threshold crossings). In guide_clock_loss
+STATUS read 000027c8 during the stop, 000027e8 17 us after the clock came
+back and 000021f1 after the resync.
+
+### Faults found
+
+| Case | Fault | Cause |
+|---|---|---|
+| guide_power_up, guide_resets | `tb: phy_reset_n rises at 0.892 us`, and in guide_resets it falls with the eth reset and rises again at 653.372 us, while the interface specification (Ports) holds phy_reset_n low until 10.5 ms after the local PLLs lock and says that an eth reset by register does not reset the PHY | RTL or document: rtl/eth/ethernet.sv drives phy_reset_n from ethernet_reset. The interface specification also contradicts itself, because its section Ethernet frames says that an eth reset asserts phy_reset_n |
+| guide_spy | `capture 0 at crossing 416 first fragment 0 of 0-4, last fragment 11 of 11-17 (playback) unresolved` | bench: model/reference/spy.cpp ends a capture only at the CONTROL write that clears SPY_ENABLE or sets PLAYBACK_ENABLE, and settles it only from a readback after that write. A capture that stopped by its mode and is read back with SPY_ENABLE still set, as the guide allows, is left open. The simulation itself passed and read SPY_POINTER 00300618, SPY_FRAGMENTS 8 and PLAYBACK_FRAGMENTS 8, but its datagrams and readback were not compared |
+| guide_counter_clear | `problem: a counter clear during the stream is not modelled (write CONTROL at crossing 18016)` | bench: the model predicts every counter from power-on |
+| guide_link_enable | `problem: a builder setting changed during the stream is not modelled (write LINK_ENABLE at crossing 18016)` | bench: the model takes the builder settings as fixed for the whole stream |
+
+The last two cases stop before the simulation, so their simulations were run
+by hand on commit 024ad52 with the same plusargs and no compare. In
+guide_counter_clear (wall time 94 s) STATUS read 000031f1 with
+COUNTER_CLEAR set right after the write and 000021f1 14 us later, the
+repaired-frame counter of link 5 read 1, 0 after the clear and 1 after the
+second run, and FRAGMENTS read 20, 0 and 20. In guide_link_enable (91 s)
+LINK_BLOCKED read 00000200 after the first run and 0 after the resync, and
+the 20 fragments of the second run hold no summary word and
+no error word of link 9. Neither case is a pass.
+
+A copy of guide_throttle without its four threshold writes, run on commit
+fcf8b2c and not committed, fails with `tb: error at 571.319 us: the throttle
+never left Ready`, so the case depends on the thresholds that it sets.
+
+The sclk resets and the trk_r reset of the guide were not run as guide
+cases. reset_sclk_l, reset_sclk_r and reset_trk_r of the run on commit
+24be6f3 cover them. A loss of the local oscillator or of a local PLL cannot
+be made in the testbench and was not run.
+## Spy, playback, counter clear and second host cases on commit 0a6d96c
+
+Six cases were added, and every case now also compares SPY_POINTER,
+SPY_FRAGMENTS, PLAYBACK_FRAGMENTS and the SPY_OVERFLOW bit of STATUS, read
+after the counters, with the model. The new cases, the seven earlier spy and
+playback cases, smoke and short were run with `tests/tb.mk` on commit
+0a6d96c, three at a time on the shared machine. The other cases were not
+rerun on it.
+
+| Case | Covers | Datagrams | Simulated | Wall time | Result |
+|---|---|---|---|---|---|
+| spy_overflow | capture enabled before SDRAM_READY, spy FIFO overflow | 26 | 0.71 ms | 53 s | pass |
+| spy_reset_sys | sys reset between fragments in mid-capture, spy enable left set | 40 | 1.86 ms | 149 s | pass |
+| playback_reset_sys | sys reset between played frames, playback enable left set | 36 | 1.32 ms | 118 s | pass |
+| playback_reset_sys_frame | sys reset on a played frame, frames back to back at 4 us | 64 | 1.33 ms | 107 s | pass |
+| counter_clear | counter clear in a 100 kHz stream, R3-3 | 60 | 1.10 ms | 89 s | pass |
+| second_host | four reads from a second host, each with a read of the first | 40 | 0.90 ms | 74 s | pass |
+| smoke | all links, clean | 8 | 0.63 ms | 54 s | pass |
+| spy_wrap | registers compared | 40 | 1.00 ms | 82 s | pass |
+| spy_ring_full | registers compared | 60 | 2.00 ms | 168 s | pass |
+| playback_period | registers compared | 69 | 1.73 ms | 114 s | pass |
+| spy_readback_rate | registers compared | 200 | 2.47 ms | 176 s | pass |
+| spy_reset_sdr | registers compared | 40 | 1.75 ms | 164 s | pass |
+| playback_reset_sdr | registers compared | 37 | 1.30 ms | 98 s | pass |
+| playback_spy_stop | registers compared | 72 | 2.07 ms | 183 s | pass |
+| short | CI case | 220 | 5.84 ms | 493 s | pass |
+
+In spy_overflow the spy enable was answered 4.1 us after t0, while the
+SDRAM still waited out its 200 us of power-up. A probe run of the same bench, with a
+scenario of STATUS reads that was not kept, read SDRAM_READY clear at 202.3 us and set at 204.3 us, 26.1 to 28.1 us after
+t0, and the scenario gives the model 25 us. Fragments of 195 words filled the
+spy FIFO before then and the capture stopped. The writer's first block had
+left with the two fragment headers after a quiet spell, so the SDRAM kept 516
+words, inside the 514 to 522 that the specification allows. SPY_POINTER read
+0x000204, SPY_FRAGMENTS 2 and SPY_OVERFLOW 1. With the SDRAM ready the
+specification's figures leave the writer 272 MB/s against the builder's
+240 MB/s, so no case overflows the FIFO under running load, and aperture
+writes into another row of the capture's bank, which would cost the writer
+row changes, were not tried.
+
+In spy_reset_sys the sys reset came 245 us after the last fragment before it.
+The ring held the 19 fragments captured up to then (3,705 words), SPY_POINTER
+read 0x680e79 and SPY_FRAGMENTS 19, and the 20 fragments built after the
+resync, with the spy enable still set, were not captured. In
+playback_reset_sys the reset write left after the played frame that ended at
+426.2 us, STATUS read 000227f8 after the reset, and the playback went on to
+13 fragments before its clear, after which live data resumed.
+
+In counter_clear the clear took effect between the fragment of trigger 30 and
+trigger 31, with link errors in events 5 to 28 before it and 33 to 52 after
+it. The model predicted every counter exactly, the global triggers and
+fragments at 30 and the parity and erratic counts of links 4, 9, 21 and 30 at
+their values after the clear. Commit 70f7939 added a parity error to event 31 of
+link 12, whose strobe can come before or after the clearing visit. The model
+predicts its count as 0 to 1, and the rerun on that commit (67 s wall time)
+passed with 1. In second_host each of the four reads of the
+second host went out with an ID read of the first host in the same instant,
+and both replies reached their own sources.
+
+### Played datagrams cut by a sys reset
+
+playback_reset_sys_frame failed on commit 97b4912, whose host model still took
+a bad FCS as an error. The reset met a played frame, two frames left with a
+spoiled FCS as the specification requires, and every played datagram after
+them was shifted:
+
+    host: error at 454.182 us: bad frame check sequence, expected 5a263e75
+    host: error at 461.686 us: datagram 21 does not start with the fragment headers
+    host: error at 461.686 us: datagram 21 does not end with a fragment trailer
+
+The sender stops fetching the words of the datagrams that it gives up at a
+sys reset. For live datagrams the fragment buffer empties with the reset and
+the selection in rtl/sdram/datagram_select.sv clears its count of owed
+words. For played datagrams the selection kept that count and the playback
+buffer kept the words, so the next played datagram took the rest of the cut
+one first. The selection now sees the start of the sys reset while playback
+is selected, drops the descriptor and the word that it shows, and takes and
+drops every owed word and the rest of the cut fragment before it shows the
+next descriptor.
+
+| Commit | playback_reset_sys_frame |
+|---|---|
+| 97b4912, before the fix | fails, 2 bad FCS, played datagrams from 21 on shifted |
+| 0a6d96c | passes, 2 spoiled frames, 3 played fragments lost, 41 played and compared, PLAYBACK_FRAGMENTS 44, 39 spacings from 6.83 to 7.50 us |
+
+The three lost fragments are the one on the line, the one pending and the one
+shown to the sender. A played fragment of several datagrams cut in this way
+was not run.
+
+### Checks shown to fail
+
+The compare fails when the spy_pointer line of spy_overflow is raised by one
+(expected 516, observed 517) and when the register lines are missing. The
+counters of counter_clear, compared with a prediction of the same scenario
+without the clear, fail on the parity counts of links 9 and 30 (expected 2,
+observed 1) and on the global triggers and fragments (60 against 30).
+second_host fails, as it must, on a copy of the RTL of commit 0a6d96c in
+which the receive side of the Ethernet unit keeps the source MAC of the first
+frame it saw, so that the reply to the second host goes to the first host's
+MAC:
+
+    host: error at 295.054 us: destination ip 0a000003
+    host: error at 295.054 us: reply to the second host's request 32768 sent to the first host
+
+The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
+passed on commit 41cb093 in about 11 min, with the register lines compared
+and the transmit control unknown at one clock edge during reset as before. On
+0a6d96c the SDRAM unit bench (`make -C tests/unit/sdram verilator`, 20 cases),
+`make lint lint-slang docs-check`, `tb-selftest` and the model's
+`reference-test` and `reference-check` (152 checks) passed.
+
+## guide_spy and guide_link_enable on commits 6d381c1 and ae72f65
+
+Both cases failed in the reference model on commit 024ad52, with a
+simulation that passed. In guide_spy the capture runs in mode 2 with
+SPY_COUNT 8, and the case reads it back while SPY_ENABLE is still set. The
+model ended a capture only at the CONTROL write that clears the enable or sets
+the playback enable, and settled its first fragment only from a readback
+after that write, so the capture was left open. A `spy_read` waits for
+SPY_RUNNING to clear, so the model now takes a capture that is read back with
+its enable set as ended by its mode, and settles the first fragment from that
+readback. A later clear or playback enable that the mode has made void leaves
+no decision.
+
+In guide_link_enable the model refused every change of a builder setting
+during the stream. It now takes the execution span of such a write from the
+host's order of actions and applies the setting from the first fragment
+popped after it. A disabled link loses its blocked flag at the write and its
+read side drops its events. A write that may meet a fragment from its pop to
+its trailer is still refused, and so are MAX_WORDS and LOCK_LIMIT. The
+model's trace shows the write between the two runs:
+
+```
+setting LINK_ENABLE fffffdff from 452200 to 463400 (write LINK_ENABLE at crossing 18016)
+```
+
+| Case | Commit | Datagrams | Simulated | Wall | Before | After |
+|---|---|---|---|---|---|---|
+| guide_spy | 6d381c1 | 26 | 1.43 ms | 78 s | fails, reference model with the observed fragments (024ad52) | pass, 2,048 spy words and 7 playback spacings |
+| guide_link_enable | 6d381c1 | 40 | 1.36 ms | 81 s | fails, reference model (024ad52) | pass |
+| smoke | 1c8953e | 8 | 0.63 ms | 40 s | pass (0e431ac) | pass |
+| short | ae72f65 | 220 | 5.83 ms | 394 s | pass (0e431ac) | pass |
+| spy_wrap | ae72f65 | 40 | 1.00 ms | 64 s | pass (24be6f3) | pass, 2,304 spy words |
+| playback_period | ae72f65 | 69 | 1.73 ms | 115 s | pass (24be6f3) | pass, 4,096 spy words and 24 spacings |
+| guide_spy_clear | 6d381c1 | 26 | 1.43 ms | 77 s | pass (024ad52) | pass, 2,048 spy words |
+| playback_reset_sdr | 6d381c1 | 37 | 1.29 ms | 68 s | pass (24be6f3) | pass, 4,096 spy words |
+| playback_spy_stop | 6d381c1 | 72 | 2.06 ms | 115 s | pass (24be6f3) | pass, 8,192 spy words |
+| spy_ring_full | 6d381c1 | 60 | 2.01 ms | 108 s | pass (24be6f3) | pass, 8,448 spy words |
+| spy_readback_rate | 6d381c1 | 200 | 2.47 ms | 135 s | pass (24be6f3) | pass, 8,192 spy words |
+| spy_reset_sdr | 6d381c1 | 40 | 1.74 ms | 93 s | pass (24be6f3) | pass, 8,192 spy words |
+
+The model sources of 1c8953e and ae72f65 are the same. Commit 6d381c1 takes
+a write of the value a setting already holds as no change, and 6a999a6
+changes only the text of a capture decision and moves a drop time into one
+function. guide_spy, guide_spy_clear, playback_reset_sdr and
+playback_spy_stop were predicted again with 6a999a6 from the logs of the
+6d381c1 run, and their predictions did not change.
+
+guide_spy took its first captured fragment from the readback (`capture 0 at
+crossing 416 first fragment 1 of 0-4 observed`), and the readback ends at the trailer of the
+eighth fragment, word 0x300617, next to the SPY_POINTER of 00300618 read in
+the run. In guide_link_enable link 9 has a timeout word in the first fragment
+and the summary word c4000002 in the others of the first run, and no word in
+the second run. The predictions of the other 41 scenarios without a log, with
+their counters, readbacks and spacings, are the same as those of commit
+ee0f066, checked with the model of 6a999a6. On that commit `reference-test`
+(159 tests) and `reference-check` pass.
+
+### Checks shown to fail
+
+| Check | Bad input | Result |
+|---|---|---|
+| capture ended by its mode | the guide_spy readback with the word after the eighth trailer changed to a header 0, decisions taken again from it | `compare --spy` stops at readback word 1,560 (SDRAM word 300618) |
+| capture ended by its mode | the same readback with word 199 changed to 4000002a | `compare --spy` stops at readback word 199 |
+| capture ended by its mode | a realized guide_spy readback one fragment too long (`reference-check`), and a unit bench capture read back with three fragments for a SPY_COUNT of 2 (`reference-test`) | both fail. The unit test also fails on the model of ee0f066 with the correct readback |
+| disabled link | the guide_link_enable log with the timeout word a9100001 of link 9 put into fragment 20, decisions taken again from it | `compare` stops at datagram 20 word 46 |
+| builder setting | a unit bench model with LINK_ENABLE held at its old value after the write | `reference-test` fails "disabled link left out" and the dropped error event test |
+| write meeting a fragment | a LINK_ENABLE write between two bursts of triggers 2 us apart (`reference-check`), and a LINK_TIMEOUT write inside fragment 1 of the unit bench | the model exits with `the write LINK_ENABLE at crossing 520 may meet fragment 1` |
+
+A write of LINK_ENABLE that enables a link again, and the other builder
+settings written during the stream, are covered only by the unit bench, not
+by a top-level case. The other 31 top-level cases were not run again.
+
+## Cases after merging the counter clear and settings models
+
+After the model learnt to follow a counter clear during the stream and
+builder settings written between runs, four cases were run two and four at a
+time on commit 6cfb421 and its parent, beside other jobs.
+
+| Case | Wall | Result |
+|---|---|---|
+| guide_counter_clear | 91 s | pass (failed in the model before) |
+| guide_spy | 70 s | pass |
+| guide_link_enable | 80 s | pass |
+| spy_overflow | 35 s | pass, after the mode 0 refusal was moved behind the overflow decision |
+## Resets in flight on commits 35fa957 to ebd6828
+
+The `_inflight` cases reset one sclk, trk or mach domain three times while its
+logic holds work, and place a transfer in the first cycle after each release
+(tb/README.md, Resets in flight and the first cycle). The bench writes
+`resets.txt`, and the model takes the frames each checker received before
+the reset and the first sample each receiver took after it from that file.
+Two faults in the RTL kept the first-cycle transfer from the design, and
+both were fixed at their cause in commit 35fa957.
+
+The sample FIFO of each link held its reset for the whole sclk or trk reset
+and then spent its own handshake before it took words, so the receivers
+restarted 20 samples after the release and the start bit placed in the first
+sclk cycle was lost with its frame. The first pass of reset_sclk_l_inflight
+on commit 8b9fcf2 showed it for a release at sample 48886:
+
+    tb: sclk_l released at 302.440 us, sample fifo writes from 70.5 ns and receiver running from 160.5 ns after it
+    restart sclk_l 0 48906
+
+The FIFO now takes only the first four cycles of the domain reset
+(rtl/link/link_receiver.sv). On commit 35fa957 the same reset gives
+`restart sclk_l 0 48882`, the release sample after the four idle samples of
+the gearbox's first word, and `first sclk_l start_bit:16`.
+
+The command IDDRX1F was reset with the mach domain. It was still in reset at
+the release edge, where it takes the accept bit of the crossing that starts
+there, and its reset value showed the decoder a broadcast start bit in the
+first cycle. reset_mach_inflight on commit 8b9fcf2 (the RTL before the fix)
+matched every datagram but failed with
+`counter global triggers_lost: expected 3, observed 0`, because the three
+first-cycle triggers never reached the decoder. The cell now takes no reset
+(rtl/top/link_inputs.sv), the trigger is decoded and, since the trigger FIFO
+takes writes from the sixth mach edge after the release, counted as lost as
+the specification (Resets) now states. The case passes on commit 35fa957.
+
+A placed transfer can change the host's traffic. In the first run of what is
+now reset_trk_l_copy the second release moved from 190,935 ns to 190,255 ns
+between the first pass and the checked run, and the first-cycle check failed
+(`nothing was presented to trk_l in its first cycle`). run_case.sh now repeats
+the first pass until the releases stay put. reset_trk_l_copy needed three
+first passes, the other cases with three placed resets two, and short, with
+one, needs one.
+
+Cases, with the RTL and testbench of commit 35fa957 (the testbench model is
+unchanged from it to ebd6828) and the scripts and scenarios of the commit
+named. Wall times are with two or three cases side by side and include the
+first passes.
+
+| Case | Commit | Datagrams | Simulated | Wall | Result |
+|---|---|---|---|---|---|
+| smoke | 35fa957 | 8 | 0.63 ms | 70 s (simulation) | pass |
+| short (trk_r reset in flight, placed start bit) | ebd6828 | 220 | 6.03 ms | 239 s first pass, 566 s checked run | pass |
+| reset_sclk_l, reset_sclk_r | 045c481 | 80 each | 2.1 ms each | 220, 223 s | pass |
+| reset_trk_l, reset_trk_r | 045c481 | 80 each | 2.1 ms each | 167, 170 s | pass |
+| reset_mach | 045c481 | 80 | 2.15 ms | 192 s | pass |
+| dr3_clock_stop | 045c481 | 1,101 | 12.1 ms | 1,036 s | pass |
+| reset_sclk_l_inflight | ebd6828 | 39 | 0.98 ms | 136 s | pass |
+| reset_sclk_r_inflight | ebd6828 | 39 | 0.98 ms | 156 s | fails, known issue 13 |
+| reset_trk_l_inflight | ebd6828 | 39 | 1.19 ms | 171 s | pass |
+| reset_trk_r_inflight | ebd6828 | 39 | 1.19 ms | 172 s | pass |
+| reset_mach_inflight | ebd6828 | 25 | 1.50 ms | 230 s | pass |
+| reset_trk_l_copy | ebd6828 | 39 | 0.98 ms | 178 s | fails, known issue 14 |
+| reset_trk_r_copy | ebd6828 | 39 | 0.98 ms | 142 s | fails, known issue 14 |
+| reset_trk_r_busy | ebd6828 | 39 | 1.19 ms | 100 s | fails, known issue 15 |
+
+Misses:
+
+| Case | Failure | Cause |
+|---|---|---|
+| reset_sclk_r_inflight | datagram 6 word 217, summary of group 3 `cc00007f` where `cc0000ff` is expected | the builder takes the summary before the block of link 31, the last link copied, shows (README known issue 13). Every datagram before it and every counter read back match the prediction |
+| reset_trk_l_copy, reset_trk_r_copy | datagram 5, the first link of the side reached after the reset: `290082d5` (header, event 8) where `29006285` (event 6) is expected, and `b0208006` (misalignment) where `30006285` is expected | the model applies a trk reset to the builder only between visits of the side (known issue 14) |
+| reset_trk_r_busy | the model stops at the second reset: `the checker received 590 frames before the reset at sample 141854, the receiver delivers 588` on link 16, and three more such lines | after the first restart on a busy line the receivers decode their first frames differently from the model (known issue 15), cause not found |
+
+Without the placed start bit, short failed on commit 045c481 at datagram 90
+word 60 (`bbb71030`, a code 11 word for a format error event 48 of link 27,
+where the misalignment word `bb25d05b` is expected). With the restart of
+link 27 moved 8 samples earlier the model matches every datagram, but then
+the framing and erratic counts of seven other links differ, and no single
+restart sample fits all 16 links.
+
+A frame trace of link 18 in reset_trk_r_busy (`+frame_trace=18`, commit of
+this record) shows the difference. After the first restart, whose first word
+the bench gives as sample 70082 in a run of zeros, the concentrator counts a
+framing error, a parity error and a framing error and then hands on `80`,
+`8e`, while the model decodes `a8` as a clean frame and then `d6`. With that
+restart moved 8 samples earlier the model follows the concentrator up to
+the second reset, but there the unmoved restart (106482) is the one that fits.
+The restart therefore does not follow from the release alone on a busy line,
+or the bench's word matching misses a case. Neither was settled.
+
+The model lost one decided frame per link at every reset of the four
+sclk and trk `_inflight` cases, the earliest 104 samples before the reset, against the
+160 samples that the specification allows.
+
+Checks shown to fail: the stimulus of reset_sclk_l with its reset marked
+`inflight first`, which falls on an idle line, gives
+`the sclk_l reset at 991.860 us met too little in flight` and
+`nothing was presented to sclk_l in its first cycle`. The first-cycle check
+also failed on a bench that rounded the release sample one too high, and on
+the moved release above. With one restart sample of reset_sclk_l_inflight
+moved by 8, the model reports `the receiver of link 3 restarts 4 samples from
+the release ... not -4`, and with one cut count lowered it reports frames that
+did not reach the checker 2,000 samples and more before the reset. Both exit
+with status 1.
+
+Not run on these commits: the other top-level cases, the four-state run
+under Icarus, the gate-level smoke case and the planted-fault chain. `make
+lint`, `make lint-slang`, `make docs-check` and the model's unit tests
+(152 passed) were run and pass.
+
+## Resets of sys, eth, rx and sdr in flight, on commit 947c5bf
+
+Each case resets its domain three times with the scenario flags `inflight
+first`, and the bench records what each reset met and what the first cycle
+after its release carried (tb/README.md). The sys and eth cases are
+predicted with the outcome that the log shows for the fragments each reset
+may meet (model/reference/README.md).
+
+| Case | In flight at the three resets | First cycle | Datagrams | Simulated | Wall time | Result |
+|---|---|---|---|---|---|---|
+| reset_sys_inflight | link_copy, datagram_handoff, datagrams_waiting at each | register_request at each | 96 | 1.66 ms | 125 s | pass |
+| reset_eth_inflight | data_frame_on_wire twice, block_reply_on_wire once | frame_start at each | 72 | 1.51 ms | 109 s | pass |
+| reset_rx_inflight | request_mid_receive at each | frame_start at each | 120 | 1.67 ms | 120 s | pass |
+| reset_sdr_inflight | spy_burst and aperture_burst, then aperture_burst twice | aperture_read at each | 40 | 1.22 ms | 89 s | pass |
+
+The cases that these changes can affect were run on the same commit, eleven
+at a time three side by side in 10.7 min:
+
+| Case | Wall time | Result | Reset of sys, eth, rx or sdr |
+|---|---|---|---|
+| smoke | 43 s | pass | |
+| short | 639 s | pass | |
+| reset_sys | 148 s | pass | register request staged in the first sys cycle |
+| reset_eth | 148 s | pass | frame start in the first cycle of the receive side |
+| reset_rx | 155 s | pass | frame start in the first rx cycle |
+| spy_reset_sdr | 132 s | pass | aperture read held through the first sdr cycle |
+| playback_reset_sdr | 93 s | pass | aperture read held through the first sdr cycle |
+
+These five older cases carry no `inflight first` flags, so their transfers
+in the first cycle were placed and printed but not required.
+
+The release that the bench predicted from the osc edge of each reset's rise
+was the edge it then saw in all twelve resets, for example
+
+    tb: sys reset from 460.020 us, registers released at 462.647 us (predicted 462.647), in flight: link_copy datagram_handoff datagrams_waiting, first cycle: register_request
+
+What the log showed of the fragments that each reset may meet:
+
+    overlap of the reset sys at crossing 10416: fragments 17 to 47, 9 sent before it, 22 lost, observed
+    overlap of the reset eth at crossing 8416: fragments 13 to 37, 7 sent before it, 14 lost, 4 sent after it, observed
+
+In reset_sys_inflight FRAGMENTS read 146 against a prediction of 96 to 158,
+so 50 of the lost fragments had their trailers written before the reset.
+Each sys reset was followed by three data frames with a spoiled FCS, about
+10 us apart, which the host discarded, and the sequence numbers went on
+without a gap. Each eth reset cut the frame on the wire after 12 to 14
+bytes.
+
+Four faults of the bench and model were found and fixed on the way. The
+model applied a sys reset as soon as the slow corner passed its earliest
+start, so it lost triggers that the design still built, and it counted the
+trigger FIFO occupancy without the triggers that a later sys reset removes
+(occupancy 6 observed against 4 to 5 predicted). The first in-flight probe of
+the sender took `streaming`, which stays set after the last datagram, and
+saw a handoff at a quiet eth reset. A block read placed ahead of the eth
+reset write always left before the reset, because the reply to the reset
+write waits for a frame on the wire, so the block reads now end the reset
+write request itself. No RTL fault showed in these cases, and no RTL file
+was changed.
+
+Checks shown to fail:
+
+| Check | Bad input | Result |
+|---|---|---|
+| first cycle, rx | reset_rx_inflight with `+placement_shift_ns=8` | `nothing was presented to rx in its first cycle` at all three resets |
+| first cycle, sys | reset_sys_inflight with `+placement_shift_ns=-24` on commit 947c5bf | `nothing was presented to sys in its first cycle` at all three resets |
+| first cycle, eth | reset_eth_inflight with `+placement_shift_ns=-24` on commit 947c5bf | `nothing was presented to eth in its first cycle` at all three resets |
+| in flight, rx | the same run with `+rx_request_lead_ns=3000` | `met too little in flight` at all three resets and `no reset met request_mid_receive` |
+| items met | reset_sdr_inflight before the sdr reset request waited for a copy | `no reset met spy_burst`, `no reset met aperture_burst` |
+| sys outcome | the log of reset_sys_inflight without datagram 17, inside the first overlap | compare stops at datagram 17 |
+| sys outcome | the same log without datagram 9, before the first overlap | compare stops at datagram 9 |
+| eth outcome | the log of reset_eth_inflight without the second fragment after the first restart | compare stops at the next datagram |
+
+The first-cycle check of sdr and the comparison of the aperture words with
+the SDRAM model were not seen to fail.
+

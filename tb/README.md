@@ -45,15 +45,19 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_CLOCKS` | `dut.clock_generation` | `edge_clock_left`, `edge_clock_right`, `sample_clock_left`, `sample_clock_right`, `gearing_reset_left`, `gearing_reset_right`, `machine_clock`, `machine_reset` |
 | `TB_INPUTS` | `dut.input_cells` | `link_samples`, `command_bits` |
 | `TB_CLOCKS` (resets) | `dut.clock_generation` | `sample_reset_left`, `sample_reset_right`, `track_reset_left`, `track_reset_right`, `system_reset`, `ethernet_reset`, `sdram_reset` |
-| `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start` |
+| `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start`, `receive_valid`, `receive_byte`, `reply_on_line`, `receiver.state`, `transmitter.state`, `framer.source`, `sender.streaming`, `sender.stream_new`, `sender.fetch_left` |
+| `TB_BUILDER` | `dut.builder` | `copying`, `state`, `buffer.descriptor_count` |
+| `TB_SDRAM` | `dut.sdram` | `sdram_clock`, `bus_state`, `spy_request`, `spy_grant`, `access_request`, `access_write`, `access_grant`, `read_valid`, `read_for_playback`, `read_index`, `command_valid`, `command_head` |
 | `TB_PORTS` | `dut` | `system_clock`, `register_request` |
 | `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count` |
+| `TB_CLOCKS` (in flight) | `dut.clock_generation` | `track_clock_left`, `track_clock_right` |
+| `TB_PORTS` (in flight) | `dut` | `links[N].receiver.tracker.hunting`, `links[N].check.state`, `links[N].receiver.write_ready`, `links[N].receiver.receiver_reset`, `commands.position`, `trigger_write`, `trigger_write_count` |
 
 With `TB_DEFINES=-DTB_NO_PROBES`, for a netlist without these names, the edge clock comes from a copy of the side PLL on `osc_25m` inside the testbench, both sampling checks and the throttle timing check are off, and the read after a reset is sent 20 us after the reset write instead of at its end.
 
 ## Netlist
 
-`make -f tests/gate.mk gate-smoke` runs the smoke case on the synthesized netlist. It runs `make synth`, converts `build/flow/concentrator.json` to Verilog with Yosys (`splitnets`, `write_verilog -noattr`, which keeps the instance names) and builds the testbench on it with `TB_DEFINES=-DTB_NO_PROBES`, all in `build/gate/`. The ECP5 cell models are read from the installed Yosys at build time. `tools/gate_cells.py` takes from `ecp5/cells_sim.v`, its included files and `simcells.v` (for the tristate buffers of `sdram_dq`) only the modules that the netlist instantiates and that `sim/primitives/` does not define, so the project's DP16KD replaces the black box of the installed library. A cell without a model, a missing netlist or a model that does not build stops the target with an error. The case runs through `tb/run_case.sh` as for the RTL, and `tools/gate_case.sh` then moves its directory to `build/gate/smoke/`. Both gate targets take a lock around the case, but an RTL smoke run in the same checkout must not overlap with them because it uses the same directory.
+`make -f tests/gate.mk gate-smoke` runs the smoke case on the synthesized netlist. It runs `make synth`, converts `build/flow/concentrator.json` to Verilog with Yosys (`splitnets`, `write_verilog -noattr`, which keeps the instance names) and builds the testbench on it with `TB_DEFINES=-DTB_NO_PROBES`, all in `build/gate/`. The ECP5 cell models are read from the installed Yosys at build time. `tools/gate_cells.py` takes from `ecp5/cells_sim.v`, its included files and `simcells.v` (for the tristate buffers of `sdram_dq`) only the modules that the netlist instantiates and that `sim/primitives/` does not define, so the project's DP16KD replaces the black box of the installed library. A cell without a model, a missing netlist or a model that does not build stops the target with an error. The case runs through `tb/run_case.sh` as for the RTL, in a work folder of its own (`TB_WORK`), and `tools/gate_case.sh` then moves it to `build/gate/smoke/`, so an RTL smoke run can go on beside it.
 
 `make -f tests/gate.mk gate-fault` inverts the truth table of the LUT4 that drives `GATE_FAULT` (default `links[3].check.entry_data[12]`) in a copy of the netlist, and passes only when the smoke case then fails in the compare or in a testbench check.
 
@@ -78,18 +82,96 @@ An action is started at its crossing, or when the action before it has finished.
 
 | Domain | The read leaves the PHY |
 |---|---|
-| rx, eth | on the first `rgmii_rxc` edge after the domain's reset has fallen, so the frame enters the receive path in its first cycle out of reset |
-| every other | at the rise of the reset plus 64 osc cycles, three cycles of the domain and 4 ns, minus the staging latency measured on the ID read, so that the eth side stages the request for the register port (`stage_start`) in the first eth cycle after the reset ends |
+| sclk_l, sclk_r, trk_l, trk_r, mach | at the rise of the reset plus 64 osc cycles, three cycles of the domain and 4 ns, minus the staging latency measured on the ID read, so that the eth side stages the request for the register port (`stage_start`) in the first eth cycle after the reset ends |
 
-The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot place the staging exactly, because the receive path crosses from rx to eth through a FIFO whose synchronizer adds up to one eth cycle, and because the release is predicted from the reset's rise. It therefore prints, for each reset, the release time and how long after it the request was staged on eth and strobed on sys, and counts the reads staged in the first eth cycle. The STATUS read must be answered. After a sys or mach reset it must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after any other reset, while no earlier stop or reset has disturbed the numbering, neither. After an sdr reset it must show SPY_RUNNING and PLAYBACK_RUNNING clear, and an aperture read sent once that read is answered must be answered as well.
+The bench can place a frame on a chosen `rgmii_rxc` edge exactly. It cannot place the staging exactly, because the receive path crosses from rx to eth through a FIFO whose synchronizer adds up to one eth cycle, and because the release is predicted from the reset's rise. It therefore prints, for each reset, the release time and how long after it the request was staged on eth and strobed on sys, and counts the reads staged in the first eth cycle. The STATUS read must be answered. After a mach reset it must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after any other reset, while no earlier stop or reset has disturbed the numbering, neither. Resets of sys, eth, rx and sdr are described in the next section.
 
-The reset write carries the spy and playback enables as the last CONTROL write of the stream left them, so that a reset alone does not clear them.
+The reset write carries the spy and playback enables as the last CONTROL write of the stream left them, so that a reset alone does not clear them. While the last CONTROL write leaves playback enabled, the write of a sys reset is sent only once a data frame has ended (limit 200 us), so that the reset falls between played frames.
+
+## Resets in flight and the first cycle
+
+Every reset of one domain that rises after t0 is written to `resets.txt` in the output directory, whether a reset action or a machine clock stop caused it. Times are in ns from t0. The release is the edge of the domain's clock at which its reset synchronizer output falls, so the domain's flops first see the reset low at the next edge, and the first cycle of the domain is the one that starts at the release.
+
+| Line | Written |
+|---|---|
+| `reset DOMAIN ASSERT RELEASE` | at the release |
+| `inflight DOMAIN ITEM COUNT` | after its reset line, one per item, from the state at the last edge of the domain before the reset rose |
+| `cut DOMAIN LINK FRAMES` | sclk and trk, after the reset line, the frames each receiver of the side had handed to its checker when the reset rose |
+| `first DOMAIN WHAT TIME` | after the first cycle, when a transfer was presented in it, with the time of its first sample or crossing |
+| `restart DOMAIN LINK SAMPLE` | sclk and trk, the number of the first sample that each receiver of the side takes after the reset |
+| `ready mach TIME` | the first mach edge after the release at which the trigger FIFO takes a write |
+
+The items are these:
+
+| Domain | Items | A reset marked `inflight` must find |
+|---|---|---|
+| sclk_l, sclk_r | `frames_mid_receive`, links of the side whose receiver is tracking a frame | more than 8 |
+| trk_l, trk_r | `frames_mid_receive`, and `events_open`, links of the side whose checker holds an open or closing event | more than 8 of each |
+| mach | `triggers_pending`, entries in the trigger FIFO as the write side counts them with the one being written, and `command_mid_frame`, 1 while the decoder is inside a broadcast frame | at least one of each |
+| sys, eth, rx, sdr | the items of the next section, each written with a count of 1 when present | at least one item |
+
+A scenario line `reset DOMAIN inflight first` marks the reset action. A reset marked `inflight` that finds less is a testbench error. A reset marked `first` must have a transfer in its first cycle, or the bench reports an error. For sclk and trk that is a start bit whose first low sample, after at least five high samples, is one of the samples that the edge clock takes in that cycle (four for sclk, eight for trk, from the release on). The check counts the links of the side that show one and writes the count as `start_bit:N`. For mach it is a trigger accept in the crossing that starts at the release, which the IDDRX1F takes at the release edge.
+
+These transfers come from the stimulus, which needs the release to place them. When `actions.txt` has such a reset, `tb/run_case.sh` first runs the simulation with `+first_pass`, which stops after the last such release. `stimulus --resets` then reads that run's `resets.txt` and builds the stimulus again with the transfers in place. On each link of the side the first frame due at or after the reset's rise starts at the release instead, with its start bit edge half a sample before the sample taken at the release, and later frames move with it. For mach a trigger is put into the crossing that starts at the release, and a reset marked `inflight` also gets a bunch counter reset whose start bit is two crossings before the crossing in which the reset rises, so that the reset cuts the frame. The stimulus changes only from the rise of each such reset on, apart from the cut broadcast frame, so every pass resets at the same instants up to that reset. A placed transfer can still change the host's traffic and move a later reset, so with more than one placed reset the first pass is repeated on the placed stimulus, up to four times, until every release it sees is the one the stimulus was placed on. The first-cycle check of the checked run fails the case if a release has moved all the same.
+
+The restart sample is found by queueing, for every link of the side, the number of the oldest sample of each word that enters the sample FIFO after the reset rose (the edge clock took it 30 ns before the sclk edge that writes the word) and taking the word that the receiver takes first once out of reset. The bench also prints when the sample FIFO of the first link of the side takes words again and when its receiver leaves reset. The reference model reads these lines with `--resets` (model/reference/README.md).
 
 A machine clock stop holds `machine_clock_in` low for its crossings while the stream goes on. `tts_out_of_sync` must be high 1 us after the last edge and stay high until the clock is back and both an event counter reset and a resync write have been sent after it.
 
 A stall keeps the host from sending any acknowledgement, even for a duplicate, between its two times.
 
 A spy readback first polls STATUS every 10 us until SPY_RUNNING is clear and SDRAM_READY is set (limit 2 ms). It then sends requests that each write SDRAM_ADDRESS and make up to four block reads of 256 words over the aperture, and writes every word it read to the readback log. The run prints the readback rate and the data datagrams delivered meanwhile. The bench waits for the last action to finish (limit 10 ms) before it drains.
+
+## Resets of sys, eth, rx and sdr
+
+For these four domains the bench places the transfer of the first cycle itself. It takes the release from these synchronizer outputs:
+
+| Domain | Reset probe | Clock |
+|---|---|---|
+| sys | `TB_CLOCKS.system_reset` | `TB_PORTS.system_clock` |
+| eth | `TB_NETWORK.receive_reset`, the receive side that an eth reset resets | `rgmii_rxc` |
+| rx | `TB_NETWORK.receive_reset` | `rgmii_rxc` |
+| sdr | `TB_CLOCKS.sdram_reset` | `TB_SDRAM.sdram_clock` |
+
+The request of a domain reset falls 65 osc cycles after the osc edge that raised it, 2.56 us after the reset rose, and the domain's three-stage synchronizer output falls at the third edge of its clock after that. For eth the receive side's synchronizer follows `ethernet_reset` in the same way. The bench predicts the release from these rules, so that the frame can leave the PHY in time, and every run prints the prediction beside the edge at which the registers first see the reset low.
+
+A transfer is presented in the first cycle when:
+
+| Domain | Transfer | Presented in the first cycle when |
+|---|---|---|
+| sys | STATUS read | the eth side of the request FIFO starts to stage it (`stage_start`) at an eth edge inside the first sys cycle, after the release and no later than the sys edge that ends the cycle. The sys port of that FIFO is ready only up to 8 sys cycles later, so the request is held on the eth side and must then be served |
+| eth, rx | STATUS read | the receive MAC's input (`receive_valid`, `receive_byte`) holds the first preamble byte of the request during the first cycle of the receive side, and held no byte in the cycle before. For eth that cycle starts one synchronizer delay after the release of eth |
+| sdr | aperture block read | the SDRAM unit's register port holds the host's aperture read (`bus_state` is BUS_READ) during the first sdr cycle. The read is the last operation of the request that writes the reset bit, so it reaches the unit before the reset starts and waits through it |
+
+The STATUS read leaves the PHY one latency before the end of its cycle: for eth and rx the latency from the start of a frame on the pins to its first byte at the receive MAC, and for sys the latency to `stage_start`, both measured on the ID read. The other acknowledgements and requests of the host wait while a frame is placed. The transfer is placed for every reset of these domains, and checked for a reset marked `first`.
+
+At every edge of its domain the bench also takes the work in flight, so that the reset finds the state of the last cycle before it:
+
+| Item | Domain | Work in flight |
+|---|---|---|
+| `link_copy` | sys | the builder copies a link's event (`copying`) |
+| `fragment_open` | sys | the builder is between the headers and the trailer of a fragment without copying |
+| `datagram_handoff` | sys, eth | the sender takes the words of a new datagram from the fragment buffer and has words of it left to take |
+| `datagrams_waiting` | sys, eth | the fragment buffer shows a datagram that the sender has not taken |
+| `data_frame_on_wire`, `reply_on_wire`, `block_reply_on_wire` | eth | the transmit MAC sends a data datagram, a register reply or a block read reply, from its preamble to its FCS |
+| `request_mid_receive` | rx | the receive MAC is in the preamble or the data of a frame |
+| `spy_burst` | sdr | a spy burst is requested or was granted within the last 12 sdr cycles |
+| `aperture_burst` | sdr | an aperture fetch is waiting at the sdr side of the command FIFO, is requested, or is reading, up to its last word |
+
+For a reset marked `inflight` the bench makes some of this work itself:
+
+| Domain | Work made by the bench |
+|---|---|
+| rx | a request of 20 reads leaves the PHY 500 ns after the reply to the reset write starts on the transmit MAC. The reset starts about 0.8 us after that reply starts, so the request is half received, and its header arrives too late to hold the reset back |
+| eth | when no datagram is waiting, the reset write request ends with block reads of 256 and 32 words, whose replies need not arrive. The register reply and the second block read reply are ready while the first block read reply (8.6 us) is on the wire, so the register reply goes next, and the second block read reply follows it and meets the reset. The case must keep data datagrams away, because they go before block read replies |
+| sdr | the reset request writes SDRAM_ADDRESS (from `+aperture_from`, then following on), writes the reset bit and makes a block read of 64 words, so the reset meets the fetch that the address write starts. During a capture the request is sent when the builder starts to copy a link, so the reset also meets the spy writes. The 64 words must equal the SDRAM model's words. The sdr reset request has this form for every sdr reset |
+| sys | none, the scenario keeps the builder and the sender busy |
+
+`+inflight_items=A,B` requires every item named to have been met by at least one reset of the run. The sys and eth cases keep every fragment within one datagram, because a sys reset can take the later datagrams of a fragment away and the host reports a fragment without its last datagram as an error.
+
+A sys or eth reset can cut the frame on the wire or spoil the FCS of the data frames that the sender still sends. From the reset write until 20 us after the read in the first cycle, the host counts a frame with a bad FCS, with fewer than 64 bytes or with a transmit fault as cut by the reset instead of reporting it, and it accepts an IPv4 identification that skips one number for each such frame.
+
+The STATUS read after a sys reset must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after an eth or rx reset, while no earlier stop or reset has disturbed the numbering, neither. After an sdr reset a STATUS read must show SPY_RUNNING and PLAYBACK_RUNNING clear.
 
 ## Host model
 
@@ -112,6 +194,8 @@ Every received frame is checked as follows, and a failed check counts as a testb
 Data datagrams are delivered in sequence order. A datagram ahead of the next expected one is kept, and a resend request is sent for every missing number not requested within `resend_wait_us`. A copy of a delivered datagram is compared and discarded, and it prompts an acknowledgement. A datagram zero with the first flag that differs from the datagram zero kept is taken as a sender restart. Acknowledgements carry the next expected number and are sent after `ack_every` deliveries or `ack_delay_us` after the oldest unacknowledged delivery, whichever comes first.
 
 Register requests are sent one at a time and repeated with a new tag, up to four times, when the reply and its block read replies have not all arrived within 500 us. A late reply to an earlier tag is reported and ignored.
+
+A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads only, with tags from 0x8000 up. A frame for its addresses must carry a register reply to its pending read, with the address echoed, and a reply with such a tag that reaches the first host is an error. Its read is sent in the same instant as an ID read of the first host, so the two requests reach the register bridge back to back. Both must be answered, the ID must read 0x48444151, and a read of the same register by the first host afterwards must return the value that the second host read.
 
 ## Options
 
@@ -138,7 +222,14 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 | `+bad_frames=N` | 0 | register requests with a bad FCS sent after the resync |
 | `+bad_requests=N` | 0 | register requests with a 12-byte payload sent after the resync |
 | `+wait_phy_reset` | | send nothing before `phy_reset_n` is high |
+| `+spoil_at_sys_reset` | | frames with a bad FCS within 100 us of a sys reset write during a playback are counted as spoiled and not as errors, and so is the gap they leave in the IP identification |
 | `+no_probes` | | no gearbox and command bit checks |
+| `+inflight_items=LIST` | | each item of the comma-separated list must be met by at least one reset |
+| `+aperture_from=A` | 0 | hexadecimal SDRAM word address of the first aperture read made with an sdr reset |
+| `+placement_shift_ns=T` | 0 | moves the STATUS read after a reset by T, to see the first-cycle check fail |
+| `+rx_request_lead_ns=T` | 500 | time from the start of the reply to an rx reset write to the request sent to meet the reset |
+| `+frame_trace=N` | | write `linkNN_frames.txt` to the output directory: every frame that the receiver of link N hands to its checker and every error strobe, by the sample number of the trk edge |
+| `+first_pass` | | stop 3 us after the last release that needs a placed first-cycle transfer (set by `tb/run_case.sh`) |
 | `+beyond_bound` | | no error when the host keeps a datagram unacknowledged longer than 0.4 ms, and a duplicate is acknowledged only on the host's own schedule |
 | `+stay_ready` | | the throttle must show Ready from the start of the stream to the end of the run |
 | `+leave_ready` | | the throttle must leave Ready at least once after the stream starts |
@@ -153,7 +244,7 @@ Register requests are sent one at a time and repeated with a new tag, up to four
 
 `registers.log` has one line per operation of a register reply, `reply TAG OPCODE ADDRESS DATA` with the tag and opcode in decimal and the address and data in hexadecimal, and one line per block read reply, `block TAG ADDRESS COUNT WORD...`.
 
-`counters.txt` has the compare tool's counter format, one line `LINK NAME VALUE` for each link and each kind 0 to 12 and 15. Kind 8 is named `unlock_in_event` and kind 15 `resync_cut`. They are followed by one line `global NAME VALUE` for each register from 0x0050 to 0x0057 (`triggers`, `triggers_lost`, `command_errors`, `fragments`, `frames_bad`, `requests_dropped`, `messages_ignored`, `retransmits`) and one line `peak LINK VALUE` for each OCCUPANCY_PEAK. The values are read after the drain and are totals since power-on, because no case clears the counters.
+`counters.txt` has the compare tool's counter format, one line `LINK NAME VALUE` for each link and each kind 0 to 12 and 15. Kind 8 is named `unlock_in_event` and kind 15 `resync_cut`. They are followed by one line `global NAME VALUE` for each register from 0x0050 to 0x0057 (`triggers`, `triggers_lost`, `command_errors`, `fragments`, `frames_bad`, `requests_dropped`, `messages_ignored`, `retransmits`) and one line `peak LINK VALUE` for each OCCUPANCY_PEAK. The values are read after the drain and are totals since power-on, or since the counter clear in counter_clear. The last four lines, `register NAME VALUE`, hold SPY_POINTER, SPY_FRAGMENTS and PLAYBACK_FRAGMENTS and the SPY_OVERFLOW bit of STATUS, read after the counters.
 
 `spy.log` has one line `ADDRESS WORD` per word read back, the SDRAM word address in six and the word in eight hexadecimal digits.
 

@@ -44,10 +44,11 @@ An action file line starts with the crossing at whose start the action is due, c
 |---|---|
 | `C write AAAA DDDDDDDD NAME` | register write |
 | `C read AAAA NAME` | register read, whose value is printed and not checked |
-| `C reset DOMAIN` | CONTROL write of the reset bit of the domain, then a STATUS read timed to the end of that reset |
+| `C reset DOMAIN [inflight] [first]` | CONTROL write of the reset bit of the domain, then a STATUS read timed to the end of that reset |
 | `C stop N` | the machine clock pin stops for N crossings, which go on counting |
 | `C stall N` | the host sends no acknowledgement for N crossings |
 | `C spy_read AAAAAA N` | once the spy has stopped and the SDRAM is ready, N SDRAM words read from the hexadecimal word address A over the aperture |
+| `C second_read AAAA NAME` | register read from a second host, sent together with an ID read of the first host |
 
 ## Scenario files
 
@@ -59,7 +60,9 @@ A scenario is a list of lines, each a keyword and its values. Text after `#` is 
 | `register NAME VALUE` | register write before t0 (LINK_TIMEOUT, MAX_WORDS, ALMOST_FULL, LOCK_LIMIT, WAIT_CREDIT, WAIT_BURST, REJOIN_MARGIN, TRIGGER_WARN, LINK_ENABLE) |
 | `drain WORDS` | slowest fragment drain the model assumes, in words per microsecond (default 20) |
 | `room WORDS` | words the slow corner can hand to the sender before it stalls (default 8,160, the fragment buffer) |
+| `reply_wait US` | longest wait of the reply to a sys, eth or rx reset write behind a frame on the wire, added to the latest start of the reset (default 0) |
 | `tail US` | idle time after the last activity (default 200) |
+| `sdram_ready US` | earliest time after t0 at which the SDRAM is ready after power-on, for a capture enabled before it (default none) |
 | `idle US` | advance the cursor |
 | `broadcast NAME` | broadcast frame at the cursor: `bunch_reset`, `event_reset`, `resync`, or `bad` (an event counter reset with wrong parity) |
 | `periodic N US` | N triggers, US apart |
@@ -67,10 +70,11 @@ A scenario is a list of lines, each a keyword and its values. Text after `#` is 
 | `poisson N KHZ [MINIMUM]` | N triggers with exponential spacing, at least MINIMUM crossings apart (default 3) |
 | `write NAME VALUE` | register write at the cursor, by name (`CONTROL`, `WARNING_SET`, `LINK_TIMEOUT`, ...) or hexadecimal address `0xAAAA` |
 | `read NAME` | register read at the cursor |
-| `reset DOMAIN` | reset of one domain at the cursor: `sclk_l`, `sclk_r`, `trk_l`, `trk_r`, `sys`, `mach`, `eth`, `rx` or `sdr` |
+| `reset DOMAIN [inflight] [first]` | reset of one domain at the cursor: `sclk_l`, `sclk_r`, `trk_l`, `trk_r`, `sys`, `mach`, `eth`, `rx` or `sdr`. `inflight` makes the testbench require work in flight at the reset, and `first` a transfer in the first cycle after it (tb/README.md) |
 | `clock_stop US` | the machine clock stops at the cursor for US, without moving the cursor |
 | `ack_stall US` | the host withholds acknowledgements from the cursor on for US, without moving the cursor |
 | `spy_read ADDRESS WORDS` | readback of WORDS SDRAM words from the hexadecimal word ADDRESS at the cursor, without moving the cursor |
+| `second_read NAME` | register read from the second host at the cursor |
 | `link SELECTION PROPERTY...` | front-end properties of `all`, one link `N` or a range `A-B` |
 
 Link properties follow each other on one line. Events are named by their trigger's ordinal E, counting from 1. Word W counts from the header (0), byte B from the first byte sent (0), and frame bit from the start bit (0) to the stop bit (11).
@@ -117,7 +121,9 @@ The prediction `prediction.txt` has the same form. A predicted word can carry a 
 
 The predicted counters are in `counters.txt`, one line `LINK NAME VALUE` per link and counter. The names are repaired, parity, framing, erratic, unlock, format, max_words, fifo_full, unlock_in_event, timeout, misaligned, beyond, slow and resync_cut (kind 15). When the testbench writes the counters it read in the same form, `compare PREDICTION LOG COUNTERS OBSERVED_COUNTERS` checks them too.
 
-The link counters are followed by the global counters, one line `global NAME VALUE` each, and by the peak input FIFO occupancy of each link, `peak LINK VALUE`. They count from power-on, and no case clears them. A value that depends on timing which the model does not follow is predicted as a range `LOW-HIGH`, and the observed value must lie in it. The compare tool fails on a counter line it cannot read, on a predicted counter missing from the log, on an observed one without a prediction, and on a prediction that lacks a global counter or a peak. `reference --bench FILE` reads the plusargs of the case (tests/cases/NAME.tb), because the Ethernet counts follow from what the host model does.
+The link counters are followed by the global counters, one line `global NAME VALUE` each, by the peak input FIFO occupancy of each link, `peak LINK VALUE`, and by four spy and playback registers as read after the run, `register NAME VALUE` for spy_pointer, spy_fragments, playback_fragments and spy_overflow (STATUS bit 16). A value that depends on timing which the model does not follow is predicted as a range `LOW-HIGH`, and the observed value must lie in it. The compare tool fails on a counter line it cannot read, on a predicted counter missing from the log, on an observed one without a prediction, and on a prediction that lacks a global counter or a peak. `reference --bench FILE` reads the plusargs of the case (tests/cases/NAME.tb), because the Ethernet counts follow from what the host model does.
+
+A CONTROL write with COUNTER_CLEAR during the stream reaches sys 0.6 to 3.0 us after its crossing, and the counters then hold what came after it. The link runs again on samples cut at an idle point at least 1 us before that span and at one after the span plus the 9.9 us of a clear pass, and each receiver and checker counter lies between the total less the later cut's count and the total less the earlier one's. The builder kinds are not placed in time, so they range from zero to their total. A trigger counts when it reaches sys 25 to 500 ns after its crossing later than the clear, a fragment when its trailer comes later in either corner, the Ethernet counts range from zero, and a peak lies between the largest event whose header comes after the span and the largest occupancy held after its start. The counts of the last clear are predicted, and a broadcast error before a clear is reported as a problem.
 
 | Counter | Prediction |
 |---|---|
@@ -184,6 +190,8 @@ A capture starts when a CONTROL write sets the spy enable while playback is off.
 | spy enable cleared, or playback enabled | the trailer of the fragment in progress |
 | sdr reset | any word, the rest is lost |
 
+A `spy_read` starts only once the spy has stopped, so a capture that is read back while its enable is still set has ended by its mode, and a later clear, playback enable or sdr reset leaves it as it was. A clear or a playback enable that comes after the mode may already have ended the capture leaves no decision where every candidate gives the same capture.
+
 A playback starts when a CONTROL write sets the playback enable. It reads the image as the captures before it left it. The pass runs from PLAYBACK_START to the last word of the region whose top nibble is 1111, skips every word outside a fragment until a word whose top byte is 0xE0, and ends each fragment at the next word with a top nibble of 1111. The pass is repeated PLAYBACK_REPEAT times, or without end when that is zero, until the playback enable is cleared or sdr is reset. Each played fragment is split into datagrams as a live one, and the played datagrams take their sequence numbers in the same series.
 
 Every `spy_read` is predicted from the image left by the captures that started before it, in `spy_prediction.txt` as one line `ADDRESS WORD` per word, with the ranges of the datagram prediction. The testbench writes what it read in the same form, and `compare --spy PREDICTION READBACK` checks it word by word. `compare --realize-spy PREDICTION` writes a readback with every range at its low end.
@@ -196,15 +204,22 @@ The model takes these decisions from what the testbench saw, in `reference --obs
 
 | Decision | Range | Taken from |
 |---|---|---|
-| first fragment of a capture | fragments popped while the enable write can be executed, and up to 2 us later | the first readback that covers SPY_START |
-| last fragment of a capture stopped by a clear or a playback | fragments in progress while that write can be executed, and up to 2 us later | the same readback |
+| first fragment of a capture | fragments popped while the enable write can be executed, and up to 2 us later | the first readback after the capture has stopped that covers SPY_START |
+| last fragment of a capture stopped by a clear or a playback before its mode stops it | fragments in progress while that write can be executed, and up to 2 us later | the same readback |
 | word at which an sdr reset cuts a capture | the words of the fragments popped from 10 us before the reset's earliest start to its latest start | the same readback |
+| word at which a sys reset cuts a capture | the words of the fragments popped before the reset's latest start whose trailer can come after 10 us before its earliest start, or else the end of the last fragment before it | the same readback |
+| words that a capture keeps when the spy FIFO overflows | 514 to 522 | the same readback |
+| played fragments lost to a sys reset during a playback | one gap of up to three fragments of the pass | the datagram log |
 | fragments played before a clear or an sdr reset | up to PLAYBACK_REPEAT passes | the datagram log |
 | live fragment after which a playback starts | any | the datagram log |
 
 A playback limited by PLAYBACK_REPEAT whose clear comes more than its passes at the longer of the period and 8 us, plus 100 us, after its start is predicted whole. In a scenario with a playback, played fragments are found in the datagram log as exact repeats of a fragment delivered before, which live fragments never are, and they are taken out before the builder's decisions are settled. The runs of repeats must follow the playbacks one to one. A playback holds live fragments back, so the slow corner takes the time from the earliest execution of its enable to the latest of its clear as a stop of the drain.
 
-The model reports as a problem a spy setting written during its capture, a playback setting written during its playback, a spy enable held across the end of a playback, and a sys reset during a capture or a playback.
+The spy and playback registers follow from the last capture and the last playback. SPY_POINTER is SPY_START plus the captured words modulo the ring, SPY_FRAGMENTS the trailers among those words, PLAYBACK_FRAGMENTS the fragments of the last playback in the datagram log, and an sdr reset after the start of either sets its values to zero.
+
+A capture enabled before the `sdram_ready` time overflows when the fragments that the slow corner has certainly finished by then hold 522 words or more, and it is reported as a problem when only the fast corner gets there. A sys reset cuts a capture as above, and a playback goes on through it, less the fragments that it loses, which PLAYBACK_FRAGMENTS still counts. The playback spacing is not checked across that gap. During a playback the testbench sends the reset write after the end of a played frame, and its reply can wait behind the next one, so the latest start of the reset is moved by the longer of PLAYBACK_PERIOD and 12 us, plus 12 us.
+
+The model reports as a problem a spy setting written during its capture, a playback setting written during its playback, a spy enable held across the end of a playback, and a readback during a mode 0 capture, which never starts.
 
 ## Flushes and resets
 
@@ -213,7 +228,7 @@ The actions and the resync broadcasts give each flush and each reset of one doma
 | Figure | Range |
 |---|---|
 | register write, from the action's crossing to its execution on sys | 0.6 to 3.0 µs |
-| reset of sys, eth or rx, after the reply to its write has left | 0.5 to 2.0 µs more |
+| reset of sys, eth or rx, after the reply to its write has left | 0.5 to 2.0 µs more, and up to `reply_wait` more for a frame on the wire |
 | reset of one domain | 2.56 to 2.76 µs |
 | resync broadcast, from the end of its frame to sys | 25 to 500 ns |
 | flush | 0.1 to 2.0 µs |
@@ -223,16 +238,42 @@ The actions and the resync broadcasts give each flush and each reset of one doma
 | Domain | Model |
 |---|---|
 | flush | trigger FIFO emptied, input FIFOs emptied of every event completed before the flush ends, blocked flags cleared, credits at WAIT_BURST, the fragment in progress cut (trailer bit 24, with a builder truncated trailer inside a copy), an event open in a checker cut with a code 10 word after the next header of that link and a count of kind 15, frames inside the flush dropped, headers included |
-| sys | as a flush without the cut and without code 10, on a builder that has finished and drained its fragments |
-| mach | commands inside the reset ignored, event counter from zero, triggers still queued lost, and the bunch number unknown until a bunch counter reset |
-| trk_l, trk_r | receivers of the side hunting and unlocked, an open event abandoned, input FIFOs of the side emptied, at the time the builder reaches each link, on an idle line only |
-| sclk_l, sclk_r | no effect, on an idle line only |
-| eth | sequence numbers from zero at the next fragment, with no datagram in flight |
+| sys | as a flush without the cut and without code 10. Triggers still queued when it starts are lost, and the fragments that it may meet are settled from the log as below |
+| mach | commands inside the reset ignored, event counter from zero, triggers still queued lost, and the bunch number unknown until a bunch counter reset. With an observed reset, exactly the crossings from the one after its rise to the one before its release are ignored, and a trigger written before the observed `ready` edge is counted as lost |
+| trk_l, trk_r | receivers of the side hunting and unlocked, an open event abandoned, input FIFOs of the side emptied, at the time the builder reaches each link. Without an observed reset, on an idle line only |
+| sclk_l, sclk_r | without an observed reset, no effect, on an idle line only. With one, the receivers are cut and restarted as below, and the checkers see the lock fall |
+| eth | the slow corner of the builder held until 300 ns after its end, and the fragments that it may meet settled from the log as below. Without such fragments the sequence numbers start from zero at the next fragment |
 | rx | no effect on the data |
 | sdr | no effect on the live data, the capture cut and the playback ended (see Spy and playback) |
 
+`reference --resets RESETS` reads the testbench's `resets.txt` (tb/README.md) and matches each reset action to the first reset of its domain that rises after the action's crossing. For such a sclk or trk reset the spans are exact: the input FIFOs close from the rise (up to 40 ns later) to 160 ns after the release. Each receiver of the side delivers exactly the frames that the `cut` line gives, drops the frame in progress and the frames decided after those, and hunts again from the `restart` sample, unlocked and without an unlock count, with every earlier sample taken as idle. After a sclk reset that sample is never before the release sample, and the checker gets a loss of lock at the rise. The model reports a problem when a lost frame was decided 160 samples or more before the rise, when the checker received more frames than the receiver decodes before the rise, or when a restart is not 4 (sclk) or 20 (trk) samples before the release sample, which are the only outcomes the specification (Resets) allows for these items. It prints how many frames were lost this way and the earliest. A matched sys, eth, rx or sdr reset starts exactly at its observed rise, and its FIFOs take transfers again from its release to 500 ns after it.
+
+A sys or eth reset may meet fragments that have not yet left. These are the fragments that the builder may start before the latest start of the reset, or for an eth reset up to 300 ns after its latest end, and whose last word the slow corner has not handed over 13 us (one frame of 366 words and its gap) before the earliest start of the reset. The model builds them as if nothing were lost and then takes what happened to them from the log, in order and by their fragment header 0:
+
+| Reset | Outcome taken from the log |
+|---|---|
+| sys | the fragments that left before it, a prefix of the run. The rest of the run is lost, and no fragment of the run follows in the log |
+| eth | the prefix that left before the restart of the sequence numbers, the suffix that the log shows from the restart on, and the fragments between them, which are lost. Without a suffix the sequence numbers restart at the next fragment |
+
+A lost fragment takes no sequence number. For a sys reset FRAGMENTS and each of the builder's error counters are predicted from the count without its lost fragments to the count with them, because the reset may come before the builder wrote their trailers or counted their error words. The fragments of an eth reset are built whole, so both are exact. The decision is written to `decisions.txt` as one line per reset, and every other fragment and counter is predicted exactly.
+
+Frames at an uncertain edge of a sys reset are not a problem when a resync follows before the next trigger, because they only decide which events of lost triggers are abandoned, and the flush empties the input FIFOs of them. The front ends must then have finished those events before the flush starts.
+
 An error event that a read side removes without copying it (stale, beyond, or removed while its link is blocked) is reported by a code 11 word in the place of its link. A blocked or disabled link reports it in the first fragment whose trigger is taken after the removal, and any other link in the first fragment whose builder reaches the link after the removal. A stale head that shows before the builder reaches its link is therefore removed, and reported, before the visit. The word counts the events since the last such word, up to 15, and carries the first error code and event number of the first of them.
 
-The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side, a sys or eth reset that may meet a fragment or a datagram in flight, a flush inside a visit that has written error words, a counter clear or a change of a builder setting during the stream. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
+The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side and was not observed, a flush inside a visit that has written error words, and a setting written during the stream that the next section does not allow. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
 
-Without a log, every scenario in `tests/cases` is predicted without an open decision except `slow_link` (the trigger at which the credit runs out), `reset_sclk_l` (one rejoin), `resync_copy` (the word at which the flush cuts the copy), the spy and playback cases, whose first captured fragment and playback positions only the readback and the log settle, and `dr4_burst` and `dr10_slow_host`, where the kind 1 warnings depend on how long the host holds the builder back. In those two cases the slow corner takes `room` and `drain` figures below what the design reaches, so that the occupancy ranges cover it.
+Without a log, every scenario in `tests/cases` is predicted without an open decision except `slow_link` (the trigger at which the credit runs out), `reset_sclk_l` (one rejoin), `resync_copy` (the word at which the flush cuts the copy), the spy and playback cases, whose first captured fragment and playback positions only the readback and the log settle, `dr4_burst` and `dr10_slow_host`, where the kind 1 warnings depend on how long the host holds the builder back, and `reset_sys_inflight` and `reset_eth_inflight`, where the log settles which fragments each reset took away. In `dr4_burst` and `dr10_slow_host` the slow corner takes `room` and `drain` figures below what the design reaches, so that the occupancy ranges cover it.
+
+## Settings during the stream
+
+The builder settings can also be written during the stream with `write` lines. The execution span of such a write is taken from the host's order of actions, as for the spy and playback registers. A write applies from the first fragment whose trigger is popped after the span in both corners. A write whose span meets a fragment in either corner, from its pop to its trailer, is reported as a problem, because the model does not follow which steps of a fragment in progress see the new value.
+
+| Setting | Model |
+|---|---|
+| LINK_ENABLE | A link disabled by the write loses its blocked flag at the write. Its read side drops every event that shows from then on, once a trigger has been taken, and reports a dropped error event with a code 11 word as a blocked link does. A link enabled again is waited on from the next fragment, once every event that certainly showed before the write has been dropped. |
+| LINK_TIMEOUT, WAIT_CREDIT, WAIT_BURST, ALMOST_FULL, TRIGGER_WARN | used from the next fragment |
+| REJOIN_MARGIN | used from the next fragment, while no enabled link is blocked |
+| MAX_WORDS, LOCK_LIMIT | not followed |
+
+Besides a write that meets a fragment, the model reports as a problem an event that may show while its link is enabled again, a REJOIN_MARGIN written while an enabled link is blocked, and a write of MAX_WORDS or LOCK_LIMIT that changes it during the stream.
