@@ -500,10 +500,9 @@ sdram_dqm[*]        ODDRX1F
 sdram_dq[*]         ODDRX1F and IDDRX1F, tristate register
 ==================  ==================================
 
-`tools/check_io_timing.py` fails on run 10 on the sdr row alone, where the
-enable still left a fabric register, and passes on the place and route of
-commit 357d7a0 with seed 1, in which no sdr path reaches a pad
-(runs/io_timing.md). A data pin enabled from the fabric shows as an sdr path
+`tools/check_io_timing.py` fails on run 10 on the sdr row, where the enable
+still left a fabric register. In the place and route of commit 357d7a0 with
+seed 1 no sdr path reaches a pad (runs/io_timing.md). A data pin enabled from the fabric shows as an sdr path
 to its T input and exceeds the 0.00 ns limit. The tool has no other view of
 the tristate registers, because the log names each I/O cell by one register
 only.

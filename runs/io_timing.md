@@ -173,6 +173,12 @@ netlist of commit 357d7a0 with the models of commit 39b793f
 build, with the installed TRELLIS_IO model, stopped on 32 errors
 (`Unsupported: tristate in top-level IO: 'T'`).
 
+Main was then merged into the branch (commit 6b8d462). It moves phy_reset_n
+to osc, so with the merged budget the seed 1 log above fails on its eth row,
+which was routed before that change, and its sdr row still shows no path. On
+the merge, `make unit-sdram` passed again (20 cases, 26 model cases) and
+`make primitives` gave 34 passed.
+
 Seeds 2 to 4 and the other top-level cases were not run. The testbenches
 cannot show the fix, because their pin models switch the enable without delay.
 Whether the tristate register works beside an ODDRX1F in the cell's
