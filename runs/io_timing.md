@@ -176,8 +176,10 @@ build, with the installed TRELLIS_IO model, stopped on 32 errors
 Main was then merged into the branch (commit 6b8d462). It moves phy_reset_n
 to osc, so with the merged budget the seed 1 log above fails on its eth row,
 which was routed before that change, and its sdr row still shows no path. On
-the merge, `make unit-sdram` passed again (20 cases, 26 model cases) and
-`make primitives` gave 34 passed.
+the merge, `make unit-sdram` passed again (20 cases, 26 model cases),
+`make primitives` gave 34 passed, and `make -f tests/tb.mk tb-sdram`, which
+main extends with four cases of spy overflow and sys resets, passed 11 of 11
+three at a time (52 to 166 s each).
 
 Seeds 2 to 4 and the other top-level cases were not run. The testbenches
 cannot show the fix, because their pin models switch the enable without delay.
