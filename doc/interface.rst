@@ -326,9 +326,10 @@ the clock edge that follows the last read word. With the slow end of the clock
 pin and the trace both ways, that is 4.7 ns before the sdr edge S of the first
 write word at the pins. The pins start to drive no earlier than S + 0.90 +
 2.16 ns. At a turn from a write to a read, the pins are released by S + 0.90 +
-2.78 ns after the edge S that follows the last write word, and the part can
-drive from the SDRAM clock edge one cycle later, which reaches the pins at
-S + 18.76 ns with the fast end of the clock pin and the trace both ways.
+2.78 ns after the edge S that follows the last write word, and a read issued
+at once, in the cycle that starts at S, lets the part drive from the SDRAM
+clock edge of the next cycle. That edge reaches the pins at S + 18.76 ns with
+the fast end of the clock pin and the trace both ways.
 
 =====================================================  ==========
 Bus turnaround item                                    Margin
