@@ -176,7 +176,8 @@ build, with the installed TRELLIS_IO model, stopped on 32 errors
 Main was then merged into the branch (commit 6b8d462). It moves phy_reset_n
 to osc, so with the merged budget the seed 1 log above fails on its eth row,
 which was routed before that change, and its sdr row still shows no path. On
-the merge, `make unit-sdram` passed again (20 cases, 26 model cases),
+the merge, `make unit-sdram` passed again (20 cases, 26 model cases), its
+mutants run caught all 13 faults again,
 `make primitives` gave 34 passed, and `make -f tests/tb.mk tb-sdram`, which
 main extends with four cases of spy overflow and sys resets, passed 11 of 11
 three at a time (52 to 166 s each).
