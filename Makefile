@@ -44,7 +44,9 @@ picture: pnr
 # routed timing of one seed: clocks, hold and the listed clock crossings
 timing-check: pnr
 	python3 tools/check_timing.py $(RUN).pnr.log doc/clock_crossings.rst > $(RUN).timing.txt; \
-	  status=$$?; cat $(RUN).timing.txt; exit $$status
+	  status=$$?; \
+	  python3 tools/check_io_timing.py doc/interface.rst $(RUN).pnr.log >> $(RUN).timing.txt || status=1; \
+	  cat $(RUN).timing.txt; exit $$status
 
 # release runs: four seeds side by side, every one checked and reported
 RELEASE_SEEDS ?= 1 2 3 4
@@ -54,7 +56,7 @@ release-pnr: synth
 	-$(MAKE) -k -j4 $(addprefix release-seed-,$(RELEASE_SEEDS))
 	@passed=0; for seed in $(RELEASE_SEEDS); do \
 	  file=$(BUILD)/$(DESIGN)_seed$$seed.timing.txt; \
-	  if grep -q "^timing check passed" $$file 2>/dev/null; then result=passed; passed=$$((passed + 1)); else result=FAILED; fi; \
+	  if grep -q "^timing check passed" $$file 2>/dev/null && grep -q "^io timing check passed" $$file; then result=passed; passed=$$((passed + 1)); else result=FAILED; fi; \
 	  echo "seed $$seed: $$result"; \
 	  if [ $$seed = $(SEED) ] && [ $$result != passed ]; then committed=failed; fi; \
 	done; \
