@@ -80,7 +80,7 @@ module packet_receive (
   logic [63:0] at;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        header_word, in_operations;
-  logic [7:0]  field_type;
+  logic        type_ack, type_resend, type_request;
   logic [47:0] field;
   logic        is_broadcast, is_device_mac, is_type_arp, is_type_ip, is_arp_request, is_device_ip;
   logic        is_version, is_whole, is_udp, is_device_port;
@@ -106,7 +106,9 @@ module packet_receive (
   end
 
   always_ff @(posedge ethernet_clock) begin
-    field_type     <= history[63:56];
+    type_ack       <= history[63:56] == DGRAM_ACK;
+    type_resend    <= history[63:56] == DGRAM_RESEND;
+    type_request   <= history[63:56] == DGRAM_REQUEST;
     field          <= history[47:0];
     is_broadcast   <= &history[47:0];
     is_device_mac  <= history[47:0] == device_mac;
@@ -277,27 +279,25 @@ module packet_receive (
             rejected  <= 1'b1;
             malformed <= 1'b1;
           end else begin
-            case (field_type)
-              DGRAM_ACK:    kind <= KIND_ACK;
-              DGRAM_RESEND: kind <= KIND_RESEND;
-              DGRAM_REQUEST:
-                if (!request_shape) begin
-                  rejected  <= 1'b1;
-                  malformed <= 1'b1;
-                end else if (!stage_room) begin
-                  rejected              <= 1'b1;
-                  count_request_dropped <= 1'b1;
-                end else begin
-                  kind        <= KIND_REQUEST;
-                  started     <= 1'b1;
-                  stage_start <= 1'b1;
-                  op_bytes    <= udp_payload[9:0];
-                end
-              default: begin
-                rejected  <= 1'b1;
-                malformed <= 1'b1;
-              end
-            endcase
+            if (type_ack)
+              kind <= KIND_ACK;
+            else if (type_resend)
+              kind <= KIND_RESEND;
+            else if (!type_request) begin
+              rejected  <= 1'b1;
+              malformed <= 1'b1;
+            end else if (!request_shape) begin
+              rejected  <= 1'b1;
+              malformed <= 1'b1;
+            end else if (!stage_room) begin
+              rejected              <= 1'b1;
+              count_request_dropped <= 1'b1;
+            end else begin
+              kind        <= KIND_REQUEST;
+              started     <= 1'b1;
+              stage_start <= 1'b1;
+              op_bytes    <= udp_payload[9:0];
+            end
           end
         end
 
