@@ -123,13 +123,13 @@ Corners Builder::visible(const LinkEvent& event) const {
 
 Corners Builder::trigger_visible(size_t index) const {
   if (index >= triggers_.size()) return both(never, never);
-  double time = double(triggers_[index].crossing) * crossing_ns;
+  double time = double(triggers_[index].crossing) * timing_.machine_period;
   return both(time + timing_.trigger_latency_min, time + timing_.trigger_latency_max);
 }
 
 int Builder::newest_count(double time, int corner) const {
   double latency = corner == 0 ? timing_.trigger_latency_min : timing_.trigger_latency_max;
-  double limit = (time - latency) / crossing_ns;
+  double limit = (time - latency) / timing_.machine_period;
   auto position = std::upper_bound(triggers_.begin(), triggers_.end(), limit,
                                    [](double value, const TriggerEntry& entry) {
                                      return value < double(entry.crossing);
@@ -152,7 +152,7 @@ int Builder::occupancy(double time, int corner, size_t trigger) const {
   // a trigger that a later sys reset removes is still queued before it starts
   for (size_t index = trigger + 1; index < size_t(count); ++index) {
     if (!lost_[index]) continue;
-    double arrival = double(triggers_[index].crossing) * crossing_ns;
+    double arrival = double(triggers_[index].crossing) * timing_.machine_period;
     for (const auto& window : windows_)
       if (window.kind == "sys" && window.start_low > time && arrival < window.start_low) {
         ++present;
@@ -688,7 +688,7 @@ void Builder::run() {
     if (lost_[index]) continue;
 
     // a trigger still queued when a sys reset started went with the trigger fifo
-    if (double(triggers_[index].crossing) * crossing_ns < cleared_before_) {
+    if (double(triggers_[index].crossing) * timing_.machine_period < cleared_before_) {
       cleared[index] = true;
       continue;
     }

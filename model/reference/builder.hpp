@@ -23,6 +23,8 @@ struct Timing {
   double drain_words_per_us = 20.0;
   double room_words = fragment_buffer_words - 32;
   double guard = 200.0;
+  // period of the command stream's crossings, off 25 ns when the testbench drifts the machine clock
+  double machine_period = crossing_ns;
   std::vector<std::pair<double, double>> drain_stops;
 };
 

@@ -171,6 +171,31 @@ int main(int argc, char** argv) {
     fail("usage: reference --input DIR --output DIR [--observe LOG] [--bench PLUSARGS] [--spy READBACK] "
          "[--resets OBSERVED_RESETS] [--link-latency MIN-MAX] [--drain WORDS]");
 
+  // host behaviour of the case, from the plusargs the testbench is given
+  std::map<std::string, std::string> host;
+  if (!bench.empty()) {
+    std::ifstream file(bench);
+    if (!file) fail("cannot read " + bench);
+    std::string line, word;
+    while (std::getline(file, line)) {
+      std::istringstream words(line.substr(0, line.find('#')));
+      while (words >> word) {
+        if (word[0] != '+') fail(bench + ": " + word + " is not a plusarg");
+        size_t equals = word.find('=');
+        host[word.substr(1, equals == std::string::npos ? std::string::npos : equals - 1)] =
+            equals == std::string::npos ? "" : word.substr(equals + 1);
+      }
+    }
+  }
+  auto host_value = [&](const std::string& name, double otherwise) {
+    auto found = host.find(name);
+    return found == host.end() ? otherwise : std::stod(found->second);
+  };
+
+  // the command driver rounds the offset machine clock to a whole picosecond period
+  if (host.count("machine_ppm"))
+    timing.machine_period = std::floor(25000.0 / (1.0 + std::stod(host["machine_ppm"]) * 1.0e-6) + 0.5) / 1000.0;
+
   Registers registers = read_host_actions(input + "/host.txt");
   double sdram_ready = 0.0;
   double reply_wait = 0.0;
@@ -193,7 +218,7 @@ int main(int argc, char** argv) {
   std::vector<ObservedReset> observed_resets;
   if (!resets_path.empty()) observed_resets = read_observed_resets(resets_path);
   std::vector<int> observed_match = match_observed_resets(actions, observed_resets);
-  StreamPlan plan = plan_machine(actions, observed_resets, observed_match);
+  StreamPlan plan = plan_machine(actions, observed_resets, observed_match, timing.machine_period);
   plan.reply_wait = reply_wait;
   for (const auto& action : actions)
     if (action.kind == "stall")
@@ -219,7 +244,8 @@ int main(int argc, char** argv) {
     bool emptied = false;
     for (const auto& window : plan.windows)
       if ((window.kind == "flush" || window.kind == "sys" || window.kind == "mach") &&
-          window.start_low > double(previous) * crossing_ns && window.end_high < double(broadcast.crossing) * crossing_ns)
+          window.start_low > double(previous) * timing.machine_period &&
+          window.end_high < double(broadcast.crossing) * timing.machine_period)
         emptied = true;
     if (!emptied) problems.push_back("event counter reset at crossing " + std::to_string(broadcast.crossing) +
                                      " with triggers that may still be queued is not modelled");
@@ -259,7 +285,7 @@ int main(int argc, char** argv) {
           if (flush.kind != "flush" || flush.start_low < window.end_high) continue;
           bool trigger_between = false;
           for (const auto& entry : decoder.entries) {
-            double arrival = double(entry.crossing) * crossing_ns;
+            double arrival = double(entry.crossing) * timing.machine_period;
             if (arrival >= window.start_low && arrival < flush.end_high) trigger_between = true;
           }
           closed.flushed_after = !trigger_between;
@@ -363,7 +389,7 @@ int main(int argc, char** argv) {
     std::vector<bool> next(decoder.entries.size(), false);
     lost_problems.clear();
     for (size_t index = 0; index < decoder.entries.size(); ++index) {
-      double arrival = double(decoder.entries[index].crossing) * crossing_ns;
+      double arrival = double(decoder.entries[index].crossing) * timing.machine_period;
       for (const auto& window : plan.windows) {
         if (window.kind != "flush" && window.kind != "sys" && window.kind != "mach") continue;
         if (window.touches(arrival)) {
@@ -483,32 +509,11 @@ int main(int argc, char** argv) {
     }
   }
 
-  // host behaviour of the case, from the plusargs the testbench is given
-  std::map<std::string, std::string> host;
-  if (!bench.empty()) {
-    std::ifstream file(bench);
-    if (!file) fail("cannot read " + bench);
-    std::string line, word;
-    while (std::getline(file, line)) {
-      std::istringstream words(line.substr(0, line.find('#')));
-      while (words >> word) {
-        if (word[0] != '+') fail(bench + ": " + word + " is not a plusarg");
-        size_t equals = word.find('=');
-        host[word.substr(1, equals == std::string::npos ? std::string::npos : equals - 1)] =
-            equals == std::string::npos ? "" : word.substr(equals + 1);
-      }
-    }
-  }
-  auto host_value = [&](const std::string& name, double otherwise) {
-    auto found = host.find(name);
-    return found == host.end() ? otherwise : std::stod(found->second);
-  };
-
   // a trigger that meets the write port of the trigger fifo in a flush or a sys reset is counted as lost
   uint64_t refused = 0;
   for (const auto& entry : decoder.entries)
     for (const auto& window : plan.windows)
-      if ((window.kind == "flush" || window.kind == "sys") && window.certainly_inside(double(entry.crossing) * crossing_ns)) {
+      if ((window.kind == "flush" || window.kind == "sys") && window.certainly_inside(double(entry.crossing) * timing.machine_period)) {
         ++refused;
         break;
       }
@@ -545,7 +550,7 @@ int main(int argc, char** argv) {
     const Window& clear = plan.clears.back();
     uint64_t triggers_low = 0, triggers_high = 0, lost_low = 0, lost_high = 0;
     for (const auto& entry : decoder.entries) {
-      double arrival = double(entry.crossing) * crossing_ns;
+      double arrival = double(entry.crossing) * timing.machine_period;
       bool was_refused = false;
       for (const auto& window : plan.windows)
         if ((window.kind == "flush" || window.kind == "sys") && window.certainly_inside(arrival)) was_refused = true;
@@ -555,7 +560,7 @@ int main(int argc, char** argv) {
       if (arrival + timing.trigger_latency_max > clear.start_low) ++high;
     }
     if (decoder.bad_commands && !decoder.broadcasts.empty() &&
-        double(decoder.broadcasts.front().crossing) * crossing_ns < clear.start_high)
+        double(decoder.broadcasts.front().crossing) * timing.machine_period < clear.start_high)
       problems.push_back("a broadcast error before a counter clear is not modelled");
     uint64_t fragments_low = 0, fragments_high = 0;
     for (const auto& end : builder.fragment_ends) {

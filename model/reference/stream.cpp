@@ -53,8 +53,9 @@ bool affects_link(const Window& window, int link) {
 }
 
 StreamPlan plan_machine(const std::vector<HostAction>& actions, const std::vector<ObservedReset>& observed,
-                        const std::vector<int>& matched) {
+                        const std::vector<int>& matched, double machine_period) {
   StreamPlan plan;
+  plan.machine_period = machine_period;
   for (size_t index = 0; index < actions.size(); ++index) {
     const HostAction& action = actions[index];
     double due = double(action.crossing) * crossing_ns;
@@ -69,20 +70,21 @@ StreamPlan plan_machine(const std::vector<HostAction>& actions, const std::vecto
       window.observed = matched[index];
       plan.windows.push_back(window);
       MachineReset reset;
-      double rise = seen.asserted / crossing_ns;
+      double rise = seen.asserted / machine_period;
       reset.start_high = int64_t(std::floor(rise));
       reset.start_low = rise == std::floor(rise) ? reset.start_high - 1 : reset.start_high;
-      int64_t release = std::llround(seen.released / crossing_ns);
+      int64_t release = std::llround(seen.released / machine_period);
       reset.end_low = release;
       reset.end_high = release - 1;
       reset.writes_from = seen.trigger_ready < 0.0 ? release
-                                                   : int64_t(std::ceil(seen.trigger_ready / crossing_ns - 1e-6)) - 2;
+                                                   : int64_t(std::ceil(seen.trigger_ready / machine_period - 1e-6)) - 2;
       plan.machine.push_back(reset);
       continue;
     }
     if (action.kind == "stop") {
-      double restart = double(action.crossing + action.length) * crossing_ns;
-      window = span("mach", due + stop_detect_low, due + stop_detect_high, 0.0, 0.0, "machine clock stop");
+      double stop = double(action.crossing) * machine_period;
+      double restart = double(action.crossing + action.length) * machine_period;
+      window = span("mach", stop + stop_detect_low, stop + stop_detect_high, 0.0, 0.0, "machine clock stop");
       window.end_low = restart + relock_low;
       window.end_high = restart + relock_high;
     } else if (action.kind == "reset" && action.name == "mach") {
@@ -92,10 +94,10 @@ StreamPlan plan_machine(const std::vector<HostAction>& actions, const std::vecto
     }
     plan.windows.push_back(window);
     MachineReset reset;
-    reset.start_low = int64_t(window.start_low / crossing_ns);
-    reset.start_high = int64_t(window.start_high / crossing_ns) + 1;
-    reset.end_low = int64_t(window.end_low / crossing_ns);
-    reset.end_high = int64_t(window.end_high / crossing_ns) + 1;
+    reset.start_low = int64_t(window.start_low / machine_period);
+    reset.start_high = int64_t(window.start_high / machine_period) + 1;
+    reset.end_low = int64_t(window.end_low / machine_period);
+    reset.end_high = int64_t(window.end_high / machine_period) + 1;
     plan.machine.push_back(reset);
   }
   std::sort(plan.machine.begin(), plan.machine.end(),
@@ -119,7 +121,7 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
     for (const auto& reset : plan.machine)
       if (broadcast.crossing >= reset.start_low && broadcast.crossing <= reset.end_high) in_reset = true;
     if (in_reset) continue;
-    double time = double(broadcast.crossing + 1) * crossing_ns;
+    double time = double(broadcast.crossing + 1) * plan.machine_period;
     flushes.push_back(span("flush", time + broadcast_low, time + broadcast_high, flush_low, flush_high,
                            "resync broadcast at crossing " + std::to_string(broadcast.crossing)));
   }

@@ -35,6 +35,7 @@ struct Setting {
 
 struct StreamPlan {
   double reply_wait = 0.0;
+  double machine_period = crossing_ns;
   std::vector<MachineReset> machine;
   std::vector<Window> windows;
   // counter clears, as the span in which the clear request reaches sys
@@ -44,7 +45,7 @@ struct StreamPlan {
 };
 
 StreamPlan plan_machine(const std::vector<HostAction>& actions, const std::vector<ObservedReset>& observed = {},
-                        const std::vector<int>& matched = {});
+                        const std::vector<int>& matched = {}, double machine_period = crossing_ns);
 void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& decoder, const Registers& registers,
                   StreamPlan& plan, const std::vector<ObservedReset>& observed = {}, const std::vector<int>& matched = {});
 
