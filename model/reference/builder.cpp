@@ -374,6 +374,24 @@ void Builder::advance_blocked(size_t fragment, int link, Corners time, int obser
 
     bool agree = unblocked[0] == unblocked[1] && unblocked[0] == unblocked[2] && unblocked[0] == unblocked[3];
     int observed = observed_unblocked == 1 ? 0 : observed_unblocked == 0 ? 1 : -1;
+
+    // a stale event at the end of the last wait that would rejoin the link here went in that wait when the
+    // link stays blocked
+    if (state.head == state.wait_edge) {
+      state.wait_edge = size_t(-1);
+      if (!all_arrived || !all_rejoin)
+        problems.push_back("stale event " + std::to_string(event.number) + " of link " + std::to_string(link) +
+                           " may show at the end of the wait before fragment " + std::to_string(fragment) +
+                           ", which is not modelled");
+      int gone = decide(fragment, link, "stale event at the end of the wait", {"after the wait", "in the wait"},
+                        false, 0, observed);
+      if (gone == 1) {
+        ++stale_dropped[link];
+        note_dropped(link, event, taken);
+        remove(link, taken);
+        continue;
+      }
+    }
     int choice = decide(fragment, link, all_rejoin ? "rejoin time" : "rejoin margin", {"unblocked", "blocked"},
                         agree, unblocked[0] ? 0 : 1, observed);
     if (!agree) {
@@ -429,19 +447,25 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
   bool slow_out = false;
   bool copied = false;
 
-  while (true) {
-    while (state.head < queue.size() && stale((queue[state.head].number - trigger) & 0xfff)) {
+  auto remove_stale = [&](size_t until) {
+    while (state.head < until) {
       if (queue[state.head].block) block_after = true;
       ++stale_dropped[link];
       text << "stale " << queue[state.head].number << ", ";
       note_dropped(link, queue[state.head], look);
       remove(link, look);
     }
+  };
+
+  while (true) {
+    // stale heads are removed as they show, so the first other event decides the wait
+    size_t next = state.head;
+    while (next < queue.size() && stale((queue[next].number - trigger) & 0xfff)) ++next;
 
     Corners arrival = both(never, never);
     Corners shown = both(never, never);
-    if (state.head < queue.size()) {
-      shown = visible(queue[state.head]);
+    if (next < queue.size()) {
+      shown = visible(queue[next]);
       for (int corner = 0; corner < 2; ++corner) arrival[corner] = std::max(look[corner], shown[corner]);
     }
 
@@ -478,6 +502,25 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
     if (outcome != 0) {
       wait_start = begin;
       end = outcome == 1 ? deadline : slow;
+
+      // A stale event that shows after the timeout or slow link stays in the fifo, and the blocked read side
+      // may rejoin with it. One that may show on either side is left to the blocked read side, which takes
+      // from the log whether the link rejoined with it.
+      size_t until = state.head;
+      while (until < next) {
+        Corners stale_shown = visible(queue[until]);
+        int before = 0;
+        for (int variant = 0; variant < 4; ++variant) {
+          int corner = variant / 2;
+          if (stale_shown[corner] + (variant % 2 ? timing_.guard : -timing_.guard) < end[corner]) ++before;
+        }
+        if (before < 4) {
+          if (before > 0) state.wait_edge = until;
+          break;
+        }
+        ++until;
+      }
+      remove_stale(until);
       record.errors = true;
       current_->push_back({error_word(link, outcome == 1 ? error_timeout : error_slow, 0, trigger)});
       if (outcome == 1) ++counters[link].timeout;
@@ -488,6 +531,7 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
       break;
     }
 
+    remove_stale(next);
     for (int corner = 0; corner < 2; ++corner)
       if (arrival[corner] > look[corner]) wait_start[corner] = begin[corner];
     const LinkEvent& event = queue[state.head];

@@ -103,6 +103,8 @@ class Builder {
     bool blocked = false;
     Corners blocked_at;
     Corners credit;
+    // a stale head that may have been removed at the end of the last wait, which the log settles
+    size_t wait_edge = size_t(-1);
   };
 
   // an event with the error flag removed without being copied, reported by a code 11 word
