@@ -780,19 +780,20 @@ void Builder::run() {
       if (((registers_.link_enable >> link) & 1) && state_[link].blocked)
         advance_blocked(fragment, link, time, observed ? int(observed->sections[link].present) : -1);
 
-    // the occupancy range covers both builder corners with both trigger latencies
-    auto waiting = [&](const Corners& when, int& low, int& high) {
+    // The occupancy range covers both builder corners with both trigger latencies. Header 1 carries the count
+    // sampled when the trigger is popped, which can be as early as the builder is ready.
+    auto waiting = [&](const Corners& early, const Corners& late, int& low, int& high) {
       low = trigger_fifo_entries;
       high = 0;
       for (int builder = 0; builder < 2; ++builder)
         for (int latency = 0; latency < 2; ++latency) {
-          int count = occupancy(when[builder], latency, index);
-          low = std::min(low, count);
-          high = std::max(high, count);
+          low = std::min(low, occupancy(early[builder], latency, index));
+          high = std::max(high, occupancy(late[builder], latency, index));
         }
     };
+    Corners ready = both(time[0] - timing_.pop_cycles_min * sys_ns, time[1] - timing_.pop_cycles_max * sys_ns);
     int occupancy_low = 0, occupancy_high = 0;
-    waiting(time, occupancy_low, occupancy_high);
+    waiting(ready, time, occupancy_low, occupancy_high);
     if (occupancy_high >= trigger_fifo_entries)
       problems.push_back("trigger fifo may overflow before fragment " + std::to_string(fragment));
 
@@ -869,7 +870,7 @@ void Builder::run() {
         emit(words, {0xd1000000u | uint32_t(link)}, time);
     }
     int waiting_low = 0, waiting_high = 0;
-    waiting(time, waiting_low, waiting_high);
+    waiting(time, time, waiting_low, waiting_high);
     int warn = int(registers_.trigger_warn);
     int observed_choice = observed ? int(observed->trigger_warning) : -1;
     if (decide(fragment, -1, "trigger warning", {"absent", "present"}, (waiting_low > warn) == (waiting_high > warn),

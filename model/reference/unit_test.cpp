@@ -814,6 +814,68 @@ void test_stale_before_visit() {
   expect(builder.stale_dropped[1] == 1 && builder.decisions.empty(), "one certain stale removal");
 }
 
+void test_stale_after_timeout() {
+  // link 0 rejoins late, then times out on trigger 6 while its stale event 5 is still on the way
+  BuilderBench bench;
+  bench.registers.link_enable = 0x3;
+  bench.registers.link_timeout = 600;
+  for (int k = 0; k < 5; ++k) bench.trigger(1.0 + k);
+  bench.trigger(31.0);
+  for (uint32_t number = 1; number <= 5; ++number) bench.event(1, number, 1.5 + number);
+  bench.event(1, 6, 45.0);
+  bench.event(0, 1, 29.0);
+  for (uint32_t number = 2; number <= 4; ++number) bench.event(0, number, 30.0 + number);
+  bench.event(0, 5, 43.0);
+  bench.event(0, 6, 60.0);
+  Builder builder(bench.registers, bench.timing, bench.triggers, bench.events, nullptr);
+  builder.run();
+
+  // event 5 shows after the timeout, so the blocked read side rejoins the link with it before the summary
+  std::vector<uint32_t> body = {error_word(0, error_timeout, 0, 6)};
+  body.insert(body.end(), bench.events[1][5].words.begin(), bench.events[1][5].words.end());
+  auto expected = fragment_words(bench.triggers, 5, body);
+  expect(bench.values(builder, 5) == expected, "stale event after the timeout rejoins the link",
+         hex_list(bench.values(builder, 5)));
+  expect(builder.stale_dropped[0] == 3 && builder.blocked_dropped[0] == 2 && builder.decisions.empty(),
+         "stale removals within the wait only",
+         std::to_string(builder.stale_dropped[0]) + " " + std::to_string(builder.blocked_dropped[0]));
+
+  // at the edge of the timeout the log settles whether event 5 went in the wait
+  BuilderBench edge = bench;
+  edge.events[0][4].last_sample = int64_t(40.2 * 400.0);
+  edge.events[0][4].header_sample = edge.events[0][4].last_sample - 200;
+  Builder unsure(edge.registers, edge.timing, edge.triggers, edge.events, nullptr);
+  unsure.run();
+  bool listed = false;
+  for (const auto& decision : unsure.decisions)
+    listed = listed || (decision.kind == "stale event at the end of the wait" && decision.fragment == 5);
+  expect(listed && unsure.problems.empty(), "stale event at the edge of the timeout left to the log",
+         unsure.problems.empty() ? "" : unsure.problems[0]);
+}
+
+void test_machine_period() {
+  // trigger 3 is due 2 us before the builder takes trigger 2, but 100 ms into a stream at -30 ppm it is 4 us late
+  for (double period : {25.0, 25.001}) {
+    BuilderBench bench;
+    bench.registers.link_enable = 0x1;
+    bench.timing.machine_period = period;
+    double start = 100000.0;
+    bench.trigger(start);
+    bench.trigger(start + 2.0);
+    bench.trigger(start + 9.0);
+    bench.event(0, 1, start + 10.0);
+    bench.event(0, 2, start + 12.0);
+    bench.event(0, 3, start + 16.0);
+    Builder builder(bench.registers, bench.timing, bench.triggers, bench.events, nullptr);
+    builder.run();
+    const auto& header = builder.fragments.size() > 1 ? builder.fragments[1][1] : PredictedWord{};
+    int count = period == 25.0 ? 1 : 0;
+    expect(header.field == 1 && header.low == count && header.high == count,
+           period == 25.0 ? "next trigger counted in header 1" : "late next trigger may be missing from header 1",
+           std::to_string(header.low) + "-" + std::to_string(header.high));
+  }
+}
+
 Setting setting(const std::string& name, uint32_t value, double low_us, double high_us) {
   Setting written;
   written.name = name;
@@ -1067,6 +1129,8 @@ int main(int argc, char** argv) {
   test_rejoin();
   test_beyond();
   test_stale_before_visit();
+  test_stale_after_timeout();
+  test_machine_period();
   test_link_enable_setting();
   test_spy_modes();
   test_spy_mode_stop_read_while_enabled();
