@@ -21,6 +21,8 @@ Every scenario `tests/cases/NAME.scenario` is expanded into `build/reference/cas
 
 All files start at a common instant t0. Sample n of every link is taken at t0 + 2.5 ns × n, and crossing j spans t0 + 25 ns × j to t0 + 25 ns × (j + 1), so crossing j starts at sample 10 j. Before t0 the testbench applies the host actions, drives every link pin high and keeps the trigger pair idle (accept 0, broadcast 1). The testbench drives each link pin so that the concentrator's sample instant n sees sample n, and drives the accept bit in the first half of a crossing and the broadcast bit in the second half. Every link file and the trigger file cover the same time, which is a whole number of 32-sample words and of crossings.
 
+The trigger pair follows the machine clock. When the testbench offsets it with `+machine_ppm`, crossing j of the trigger file starts at t0 + P × j instead, where P is the period that the command driver uses, 25,000 ps / (1 + ppm × 10^-6) rounded to a whole picosecond. At -30 ppm P is 25.001 ns, so crossing j comes j ps late, 4 us after 100 ms. `reference --bench FILE` takes P from the case's plusargs and uses it for every trigger, broadcast, machine clock stop and mach reset. Host actions are timed by the testbench on the nominal 25 ns and keep it. Without `--bench` P is 25 ns.
+
 ## Stimulus files
 
 | File | Contents |
@@ -171,8 +173,11 @@ A decision on which all evaluations agree is predicted. The others are listed in
 | trigger FIFO above TRIGGER_WARN | warning word of kind 2 |
 | word of a fragment at which a flush cuts it | length of that fragment in the log |
 | an error event dropped just before or after a trigger was taken, or a stale error event shown just before or after the builder reached its link | code 11 word of that link |
+| a stale event shown at the end of a wait that ended in a timeout or slow link, removed in the wait or rejoining the blocked link | whether the link rejoined in the next check of the blocked read side, from its bit in the summary word or its words in the next fragment |
 
-The trigger FIFO occupancy in fragment header 1 and the value of a kind 2 warning are never taken as a whole from the log. They are predicted as a range over both corners, and the compare tool checks only that the observed value lies in it. Every other field is predicted exactly.
+The trigger FIFO occupancy in fragment header 1 and the value of a kind 2 warning are never taken as a whole from the log. They are predicted as a range over both corners, and the compare tool checks only that the observed value lies in it. The builder takes the occupancy for header 1 in the cycle in which it pops the trigger, so the low end is counted at the instant each corner is ready to pop, with the slow trigger latency, and the high end at the fragment header, with the fast one. A kind 2 warning carries the occupancy when it is written. Every other field is predicted exactly.
+
+While the builder waits on a link, the read side removes each stale event as it shows. A stale event that shows after the wait ended in a timeout or slow link stays in the input FIFO, and the blocked read side may rejoin the link with it. When the corners disagree on which side of the end it shows, the model leaves it to the blocked read side and takes from the log whether the link rejoined with it. It reports a problem when that check cannot tell the two apart, because the event has not certainly arrived or may not rejoin.
 
 A blocked link takes part in a fragment only when it rejoined before the builder took that fragment's trigger. The event that unblocks it is removed and never copied.
 
