@@ -46,22 +46,25 @@ reference-clean:
 # refuses a trigger inside a clock stop, and the model a reset that meets traffic it cannot place and a
 # builder setting written during a burst; a mode 2 capture read back with its enable set fails a readback
 # that holds one fragment more than SPY_COUNT
+# short's trk_r reset in flight is predicted only from the resets that a simulation saw, so the compare checks
+# take dr6_rate, which the model predicts from its stimulus alone
+COMPARE_CHECK := $(REFERENCE_BUILD)/cases/dr6_rate
 SPY_CHECK := $(REFERENCE_BUILD)/cases/spy_ring_full
 PLAYBACK_CHECK := $(REFERENCE_BUILD)/cases/playback_period
 MODE_STOP_CHECK := $(REFERENCE_BUILD)/cases/guide_spy
 
-reference-check: $(REFERENCE_BUILD)/cases/short/prediction.txt $(SPY_CHECK)/prediction.txt $(PLAYBACK_CHECK)/prediction.txt \
+reference-check: $(COMPARE_CHECK)/prediction.txt $(SPY_CHECK)/prediction.txt $(PLAYBACK_CHECK)/prediction.txt \
   $(MODE_STOP_CHECK)/prediction.txt $(REFERENCE_BIN)/compare
-	$(REFERENCE_BIN)/compare --realize $< > $(REFERENCE_BUILD)/cases/short/clean.log
-	$(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log
-	awk 'NR == 120 { $$20 = "4000002a" } { print }' $(REFERENCE_BUILD)/cases/short/clean.log > $(REFERENCE_BUILD)/cases/short/corrupt.log
-	! $(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/corrupt.log
-	cd $(REFERENCE_BUILD)/cases/short && awk '{ sub(/-[0-9]+$$/, "", $$3); print }' counters.txt > counters.log \
+	$(REFERENCE_BIN)/compare --realize $< > $(COMPARE_CHECK)/clean.log
+	$(REFERENCE_BIN)/compare $< $(COMPARE_CHECK)/clean.log
+	awk 'NR == 120 { $$20 = "4000002a" } { print }' $(COMPARE_CHECK)/clean.log > $(COMPARE_CHECK)/corrupt.log
+	! $(REFERENCE_BIN)/compare $< $(COMPARE_CHECK)/corrupt.log
+	cd $(COMPARE_CHECK) && awk '{ sub(/-[0-9]+$$/, "", $$3); print }' counters.txt > counters.log \
 	  && grep -v '^global fragments' counters.log > missing.log \
 	  && awk '$$1 == "global" && $$2 == "fragments" { $$3 = 2 * $$3 } { print }' counters.log > doubled.log
-	$(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log $(REFERENCE_BUILD)/cases/short/counters.txt $(REFERENCE_BUILD)/cases/short/counters.log
-	! $(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log $(REFERENCE_BUILD)/cases/short/counters.txt $(REFERENCE_BUILD)/cases/short/missing.log
-	! $(REFERENCE_BIN)/compare $< $(REFERENCE_BUILD)/cases/short/clean.log $(REFERENCE_BUILD)/cases/short/counters.txt $(REFERENCE_BUILD)/cases/short/doubled.log
+	$(REFERENCE_BIN)/compare $< $(COMPARE_CHECK)/clean.log $(COMPARE_CHECK)/counters.txt $(COMPARE_CHECK)/counters.log
+	! $(REFERENCE_BIN)/compare $< $(COMPARE_CHECK)/clean.log $(COMPARE_CHECK)/counters.txt $(COMPARE_CHECK)/missing.log
+	! $(REFERENCE_BIN)/compare $< $(COMPARE_CHECK)/clean.log $(COMPARE_CHECK)/counters.txt $(COMPARE_CHECK)/doubled.log
 	$(REFERENCE_BIN)/compare --realize-spy $(SPY_CHECK)/spy_prediction.txt > $(SPY_CHECK)/clean_spy.log
 	$(REFERENCE_BIN)/compare --spy $(SPY_CHECK)/spy_prediction.txt $(SPY_CHECK)/clean_spy.log
 	awk 'NR == 100 { $$2 = "4000002a" } { print }' $(SPY_CHECK)/clean_spy.log > $(SPY_CHECK)/corrupt_spy.log
