@@ -921,3 +921,91 @@ Checks shown to fail:
 The first-cycle check of sdr and the comparison of the aperture words with
 the SDRAM model were not seen to fail.
 
+
+## Long run
+
+`make -f tests/tb.mk tb-long` ran tests/cases/long_run (10,000 triggers at
+100 kHz, average events, rare errors of every kind, drifting link clocks,
+phase steps, the machine clock at -30 ppm) on the RTL of commit beefc6c with
+the testbench and model of commit 4faa4ee. The simulation passed in 6,515 s
+of Verilator wall time (6,606 s for the case), and the compare failed:
+
+    tb: 10000 data datagrams delivered, 0 errors, 99951.501 us simulated
+    mismatch at datagram 2560 word 1 (log line 2561, fragment 2560)
+      expected e1000924:occupancy=1-1 (fragment header 1)
+      observed e1000924 (fragment header 1)
+
+The simulation was not repeated. Its stimulus, datagram log and counters
+were kept, and only `reference --observe` and `compare` were rerun on them.
+The model of commit dd2992b reads the kept stimulus exactly as the model of
+4faa4ee did (same prediction, decisions and builder trace, and the same
+counters besides four register lines added since), and its
+generator rebuilds the stimulus byte for byte. A compare that went on past
+the first difference found 555 differences: 553 header 1 occupancies, each
+one below its range, and the lengths of fragments 5029 and 5030.
+
+The occupancies had one cause. The command driver runs the machine clock at
+25.001 ns for -30 ppm (a whole picosecond period), so crossing j reaches the
+pins j ps after the 25 ns × j that the model assumed. At fragment 2560 the
+next trigger (crossing 1,039,791) was 1.04 us late, and by the end of the run
+the lag was 4 us, which is why the misses grew from 4 among fragments 2000 to
+2999 to 139 among fragments 9000 to 9999. The design counts correctly. The
+model now times every crossing of the command stream with the period that
+`--bench` gives. Host actions stay on 25 ns, because the testbench times
+them that way.
+
+The two fragments had a second cause. Link 10 sent its runaway event 5000
+with 300 words and then its backlog. It rejoined with event 5020 in fragment
+5028 and timed out there on trigger 5029, while its stale events 5026 to
+5028 were still arriving. The model removed all of them at the start of the
+wait, whatever their time. The design removes a stale head only when it
+shows, as the specification (Event builder) says, so event 5027 showed after
+the timeout, the blocked read side rejoined the link with it before the
+summary of fragment 5029, and fragment 5030 copied event 5031. The model now
+keeps a stale event that shows after the timeout or slow link, and leaves one
+at the edge of the timeout (event 5026 here) to the log.
+
+A third fault was found in reading the builder and gave no miss in this log.
+The builder takes the occupancy for header 1 when it pops the trigger, while
+the model counted it at the fragment header, 2 to 24 cycles after the
+builder was ready. The low
+end is now counted at the instant each corner is ready to pop. No RTL fault
+was found, and no RTL file was changed.
+
+| Model | Differences in the kept log | Header 1 occupancy | Other words | Counters |
+|---|---|---|---|---|
+| dd2992b | 555 | 553 below their range | fragments 5029 and 5030 | not reached |
+| 8241f62, machine clock period | 2 | 0 | fragments 5029 and 5030 | not reached |
+| 4c5dae4 and 4eec321, stale events and the pop | 0 | 0, 7,486 of 10,000 exact | 0 | 488 match |
+
+The counters were compared without the four spy and playback register lines,
+which the testbench of 4faa4ee did not write. The resolved run took 12
+decisions from the log, among them the new one:
+
+    fragment 5028 link 10 stale event at the end of the wait in the wait observed
+
+Rerun on commit 90d0982, and reference-check on 0ad3431, which changes only its makefile:
+
+| Check | Result |
+|---|---|
+| `reference` without a log on the 61 other scenarios, against the model of dd2992b, and with `--bench` on the 14 that have plusargs | identical except 5 header 1 low ends, each one lower, in dr3_clock_stop, dr4_burst and dr10_slow_host |
+| reference-test, reference-check | 164 passed, 0 failed, and every check as intended |
+| smoke | pass, 8 datagrams, 46 s |
+| short | pass, 220 datagrams, 474 s of simulation and 657 s for the case with its first pass |
+| dr6_rate | pass, 1,000 datagrams, 758 s |
+
+Checks shown to fail:
+
+| Check | Bad input | Result |
+|---|---|---|
+| unit tests of a stale event after a timeout, one at its edge and a drifted machine clock | the model of 4eec321 with both fixes taken out | 4 of 164 failed, the header 1 test with `1-1` for `0-0` |
+| compare of header 1 | the kept log with fragment 2560's occupancy set to 1 (`e1001924`) | `expected e1000924:occupancy=0-0`, status 1 |
+
+reference-check had failed on commit dd2992b before any of these changes,
+because short's trk_r reset in flight is predicted only from the resets that
+a simulation saw, so the model refuses short's stimulus alone. Its compare
+checks now use dr6_rate.
+
+The long case itself was not simulated again, so the fixed model has been
+checked against this one run only. The rule for a stale event at the edge of
+a timeout met one event in it. The release run will repeat the whole case.
