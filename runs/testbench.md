@@ -976,7 +976,7 @@ was found, and no RTL file was changed.
 |---|---|---|---|---|
 | dd2992b | 555 | 553 below their range | fragments 5029 and 5030 | not reached |
 | 8241f62, machine clock period | 2 | 0 | fragments 5029 and 5030 | not reached |
-| 4c5dae4 and 4eec321, stale events and the pop | 0 | 0, 7,486 of 10,000 exact | 0 | 488 match |
+| fc2a48f and 73ac5ec, stale events and the pop | 0 | 0, 7,486 of 10,000 exact | 0 | 488 match |
 
 The counters were compared without the four spy and playback register lines,
 which the testbench of 4faa4ee did not write. The resolved run took 12
@@ -984,7 +984,7 @@ decisions from the log, among them the new one:
 
     fragment 5028 link 10 stale event at the end of the wait in the wait observed
 
-Rerun on commit 90d0982, and reference-check on 0ad3431, which changes only its makefile:
+Rerun on commit e54514f, and reference-check on 03a39ea, which changes only its makefile:
 
 | Check | Result |
 |---|---|
@@ -998,7 +998,7 @@ Checks shown to fail:
 
 | Check | Bad input | Result |
 |---|---|---|
-| unit tests of a stale event after a timeout, one at its edge and a drifted machine clock | the model of 4eec321 with both fixes taken out | 4 of 164 failed, the header 1 test with `1-1` for `0-0` |
+| unit tests of a stale event after a timeout, one at its edge and a drifted machine clock | the model of 73ac5ec with both fixes taken out | 4 of 164 failed, the header 1 test with `1-1` for `0-0` |
 | compare of header 1 | the kept log with fragment 2560's occupancy set to 1 (`e1001924`) | `expected e1000924:occupancy=0-0`, status 1 |
 
 reference-check had failed on commit dd2992b before any of these changes,
