@@ -123,13 +123,13 @@ Corners Builder::visible(const LinkEvent& event) const {
 
 Corners Builder::trigger_visible(size_t index) const {
   if (index >= triggers_.size()) return both(never, never);
-  double time = double(triggers_[index].crossing) * crossing_ns;
+  double time = double(triggers_[index].crossing) * timing_.machine_period;
   return both(time + timing_.trigger_latency_min, time + timing_.trigger_latency_max);
 }
 
 int Builder::newest_count(double time, int corner) const {
   double latency = corner == 0 ? timing_.trigger_latency_min : timing_.trigger_latency_max;
-  double limit = (time - latency) / crossing_ns;
+  double limit = (time - latency) / timing_.machine_period;
   auto position = std::upper_bound(triggers_.begin(), triggers_.end(), limit,
                                    [](double value, const TriggerEntry& entry) {
                                      return value < double(entry.crossing);
@@ -152,7 +152,7 @@ int Builder::occupancy(double time, int corner, size_t trigger) const {
   // a trigger that a later sys reset removes is still queued before it starts
   for (size_t index = trigger + 1; index < size_t(count); ++index) {
     if (!lost_[index]) continue;
-    double arrival = double(triggers_[index].crossing) * crossing_ns;
+    double arrival = double(triggers_[index].crossing) * timing_.machine_period;
     for (const auto& window : windows_)
       if (window.kind == "sys" && window.start_low > time && arrival < window.start_low) {
         ++present;
@@ -374,6 +374,24 @@ void Builder::advance_blocked(size_t fragment, int link, Corners time, int obser
 
     bool agree = unblocked[0] == unblocked[1] && unblocked[0] == unblocked[2] && unblocked[0] == unblocked[3];
     int observed = observed_unblocked == 1 ? 0 : observed_unblocked == 0 ? 1 : -1;
+
+    // a stale event at the end of the last wait that would rejoin the link here went in that wait when the
+    // link stays blocked
+    if (state.head == state.wait_edge) {
+      state.wait_edge = size_t(-1);
+      if (!all_arrived || !all_rejoin)
+        problems.push_back("stale event " + std::to_string(event.number) + " of link " + std::to_string(link) +
+                           " may show at the end of the wait before fragment " + std::to_string(fragment) +
+                           ", which is not modelled");
+      int gone = decide(fragment, link, "stale event at the end of the wait", {"after the wait", "in the wait"},
+                        false, 0, observed);
+      if (gone == 1) {
+        ++stale_dropped[link];
+        note_dropped(link, event, taken);
+        remove(link, taken);
+        continue;
+      }
+    }
     int choice = decide(fragment, link, all_rejoin ? "rejoin time" : "rejoin margin", {"unblocked", "blocked"},
                         agree, unblocked[0] ? 0 : 1, observed);
     if (!agree) {
@@ -429,19 +447,25 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
   bool slow_out = false;
   bool copied = false;
 
-  while (true) {
-    while (state.head < queue.size() && stale((queue[state.head].number - trigger) & 0xfff)) {
+  auto remove_stale = [&](size_t until) {
+    while (state.head < until) {
       if (queue[state.head].block) block_after = true;
       ++stale_dropped[link];
       text << "stale " << queue[state.head].number << ", ";
       note_dropped(link, queue[state.head], look);
       remove(link, look);
     }
+  };
+
+  while (true) {
+    // stale heads are removed as they show, so the first other event decides the wait
+    size_t next = state.head;
+    while (next < queue.size() && stale((queue[next].number - trigger) & 0xfff)) ++next;
 
     Corners arrival = both(never, never);
     Corners shown = both(never, never);
-    if (state.head < queue.size()) {
-      shown = visible(queue[state.head]);
+    if (next < queue.size()) {
+      shown = visible(queue[next]);
       for (int corner = 0; corner < 2; ++corner) arrival[corner] = std::max(look[corner], shown[corner]);
     }
 
@@ -478,6 +502,25 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
     if (outcome != 0) {
       wait_start = begin;
       end = outcome == 1 ? deadline : slow;
+
+      // A stale event that shows after the timeout or slow link stays in the fifo, and the blocked read side
+      // may rejoin with it. One that may show on either side is left to the blocked read side, which takes
+      // from the log whether the link rejoined with it.
+      size_t until = state.head;
+      while (until < next) {
+        Corners stale_shown = visible(queue[until]);
+        int before = 0;
+        for (int variant = 0; variant < 4; ++variant) {
+          int corner = variant / 2;
+          if (stale_shown[corner] + (variant % 2 ? timing_.guard : -timing_.guard) < end[corner]) ++before;
+        }
+        if (before < 4) {
+          if (before > 0) state.wait_edge = until;
+          break;
+        }
+        ++until;
+      }
+      remove_stale(until);
       record.errors = true;
       current_->push_back({error_word(link, outcome == 1 ? error_timeout : error_slow, 0, trigger)});
       if (outcome == 1) ++counters[link].timeout;
@@ -488,6 +531,7 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
       break;
     }
 
+    remove_stale(next);
     for (int corner = 0; corner < 2; ++corner)
       if (arrival[corner] > look[corner]) wait_start[corner] = begin[corner];
     const LinkEvent& event = queue[state.head];
@@ -688,7 +732,7 @@ void Builder::run() {
     if (lost_[index]) continue;
 
     // a trigger still queued when a sys reset started went with the trigger fifo
-    if (double(triggers_[index].crossing) * crossing_ns < cleared_before_) {
+    if (double(triggers_[index].crossing) * timing_.machine_period < cleared_before_) {
       cleared[index] = true;
       continue;
     }
@@ -736,19 +780,20 @@ void Builder::run() {
       if (((registers_.link_enable >> link) & 1) && state_[link].blocked)
         advance_blocked(fragment, link, time, observed ? int(observed->sections[link].present) : -1);
 
-    // the occupancy range covers both builder corners with both trigger latencies
-    auto waiting = [&](const Corners& when, int& low, int& high) {
+    // The occupancy range covers both builder corners with both trigger latencies. Header 1 carries the count
+    // sampled when the trigger is popped, which can be as early as the builder is ready.
+    auto waiting = [&](const Corners& early, const Corners& late, int& low, int& high) {
       low = trigger_fifo_entries;
       high = 0;
       for (int builder = 0; builder < 2; ++builder)
         for (int latency = 0; latency < 2; ++latency) {
-          int count = occupancy(when[builder], latency, index);
-          low = std::min(low, count);
-          high = std::max(high, count);
+          low = std::min(low, occupancy(early[builder], latency, index));
+          high = std::max(high, occupancy(late[builder], latency, index));
         }
     };
+    Corners ready = both(time[0] - timing_.pop_cycles_min * sys_ns, time[1] - timing_.pop_cycles_max * sys_ns);
     int occupancy_low = 0, occupancy_high = 0;
-    waiting(time, occupancy_low, occupancy_high);
+    waiting(ready, time, occupancy_low, occupancy_high);
     if (occupancy_high >= trigger_fifo_entries)
       problems.push_back("trigger fifo may overflow before fragment " + std::to_string(fragment));
 
@@ -833,7 +878,7 @@ void Builder::run() {
         emit(words, {0xd1000000u | uint32_t(link)}, time);
     }
     int waiting_low = 0, waiting_high = 0;
-    waiting(time, waiting_low, waiting_high);
+    waiting(time, time, waiting_low, waiting_high);
     int warn = int(registers_.trigger_warn);
     int observed_choice = observed ? int(observed->trigger_warning) : -1;
     if (decide(fragment, -1, "trigger warning", {"absent", "present"}, (waiting_low > warn) == (waiting_high > warn),

@@ -23,6 +23,8 @@ struct Timing {
   double drain_words_per_us = 20.0;
   double room_words = fragment_buffer_words - 32;
   double guard = 200.0;
+  // period of the command stream's crossings, off 25 ns when the testbench drifts the machine clock
+  double machine_period = crossing_ns;
   std::vector<std::pair<double, double>> drain_stops;
 };
 
@@ -101,6 +103,8 @@ class Builder {
     bool blocked = false;
     Corners blocked_at;
     Corners credit;
+    // a stale head that may have been removed at the end of the last wait, which the log settles
+    size_t wait_edge = size_t(-1);
   };
 
   // an event with the error flag removed without being copied, reported by a code 11 word
