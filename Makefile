@@ -27,9 +27,16 @@ synth:
 	  yosys -q -l $(BUILD)/$(DESIGN).synth.log -c flow/synth.tcl
 
 # placement and routing
+# The refinement can leave a few strip cells just outside their strip, so
+# flow/floorplan_check.py moves them back before routing (doc/floorplan.rst).
+FLOORPLAN := flow/floorplan.py flow/floorplan_check.py
+PLACE     := --placer static --pre-place flow/floorplan.py --pre-route flow/floorplan_check.py
+REGIONS   := $(RUN).floorplan.txt
+
 pnr: synth
-	$(STAGE) $(RUN).pnr.key --inputs $(NETLIST) $(LPF) --outputs $(RUN).config -- \
-	  nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) --placer static --tmg-ripup \
+	$(STAGE) $(RUN).pnr.key --inputs $(NETLIST) $(LPF) $(FLOORPLAN) --outputs $(RUN).config -- \
+	  env FLOORPLAN_REPORT=$(RUN).floorplan.txt \
+	  nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) $(PLACE) --tmg-ripup \
 	  --textcfg $(RUN).config --report $(RUN).report.json --placed-svg $(RUN).placed.svg \
 	  --log $(RUN).pnr.log --quiet
 
@@ -38,13 +45,14 @@ pack: pnr
 	  ecppack --compress --input $(RUN).config --bit $(RUN).bit
 
 picture: pnr
-	$(STAGE) $(RUN).picture.key --inputs $(RUN).placed.svg --outputs $(RUN).placed.png -- \
-	  python3 tools/placement_png.py $(RUN).placed.svg $(RUN).placed.png 512
+	$(STAGE) $(RUN).picture.key --inputs $(RUN).placed.svg $(REGIONS) --outputs $(RUN).placed.png -- \
+	  python3 tools/placement_png.py $(RUN).placed.svg $(RUN).placed.png 512 $(REGIONS)
 
 # routed timing of one seed: clocks, hold and the listed clock crossings
 timing-check: pnr
 	python3 tools/check_timing.py $(RUN).pnr.log doc/clock_crossings.rst > $(RUN).timing.txt; \
-	  status=$$?; cat $(RUN).timing.txt; exit $$status
+	  status=$$?; python3 tools/path_summary.py $(RUN).pnr.log >> $(RUN).timing.txt || status=1; \
+	  cat $(RUN).timing.txt; exit $$status
 
 # release runs: four seeds side by side, every one checked and reported
 RELEASE_SEEDS ?= 1 2 3 4
@@ -73,7 +81,7 @@ release: release-pnr pack picture
 
 # flow check on the clock and input infrastructure alone
 smoke:
-	$(MAKE) DESIGN=smoke TOP=smoke_top SOURCES="$(RTL) flow/smoke_top.sv" pack picture
+	$(MAKE) DESIGN=smoke TOP=smoke_top SOURCES="$(RTL) flow/smoke_top.sv" FLOORPLAN= PLACE="--placer static" REGIONS= pack picture
 
 # one unit out of context, FREQ in MHz on every clock
 ooc:

@@ -7,6 +7,7 @@ import zlib
 
 USED = re.compile(r'<rect x="([0-9.]+)" y="([0-9.]+)" width="[0-9.]+" height="[0-9.]+" stroke="#FF3030" fill="#FF8080"/>')
 SITE = re.compile(r'<rect x="([0-9.]+)" y="([0-9.]+)" width="[0-9.]+" height="[0-9.]+" stroke="#808080" fill="none"/>')
+BOX = re.compile(r"\((\d+), (\d+), (\d+), (\d+)\)")
 VIEW = re.compile(r'viewBox="0 0 ([0-9.]+) ([0-9.]+)"')
 
 
@@ -22,6 +23,7 @@ def write_png(path, width, height, rows):
 def main():
     source, target = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 640
+    regions = open(sys.argv[4]).read() if len(sys.argv) > 4 else ""
     text = open(source).read()
     view = VIEW.search(text)
     if not view:
@@ -58,6 +60,18 @@ def main():
                 pixels += [255 - int(90 * fill), int(240 * (1 - fill)), int(240 * (1 - fill))]
         rows.append(pixels)
     width = bins_across * 8
+
+    # floorplan regions from the report of flow/floorplan.py, in tiles of 50 SVG units
+    for match in BOX.finditer(regions):
+        x0, y0, x1, y1 = (int(value) for value in match.groups())
+        left, right = int(50 * x0 / bin_size * 8), min(width - 1, int(50 * (x1 + 1) / bin_size * 8))
+        top, bottom = int(50 * y0 / bin_size * 8), min(height - 1, int(50 * (y1 + 1) / bin_size * 8))
+        for x in range(left, right + 1):
+            for y in (top, bottom):
+                rows[y][3 * x:3 * x + 3] = [20, 40, 160]
+        for y in range(top, bottom + 1):
+            for x in (left, right):
+                rows[y][3 * x:3 * x + 3] = [20, 40, 160]
     write_png(target, width, height, rows)
     print(f"{count} placed cells drawn into {width} x {height} pixels")
 

@@ -18,6 +18,7 @@ SDRAM holds a spy capture of the merged stream and a playback source.
 | doc/interface.rst | ports, UDP protocol, register map, colliding requests, RGMII and SDRAM timing budgets |
 | doc/pins_and_banks.rst, doc/pin_table.rst | the frozen board map and the SDRAM pin arithmetic |
 | doc/clock_crossings.rst | every clock crossing with its synchronizer, checked against the routed delays |
+| doc/floorplan.rst | the link strips beside their banks, their sizes, and why the static placer takes them |
 | doc/design_review.rst | faults found in the reviews, their fixes and the tests that cover them |
 | runs/ | run records: model checking, out-of-context timing and area per unit, full place and route, testbench, planted faults |
 

@@ -316,3 +316,57 @@ under the third that each unit was given alone.
 The picture shows seed 1, the used share of each two-tile square from white
 (empty) to dark red (full), made from nextpnr's placed SVG by
 tools/placement_png.py.
+
+## Run 11, floorplan trials: which placer keeps regions
+
+Run 11 tried the floorplan of doc/floorplan.rst on the netlist of commit
+0e431ac (the run 10 netlist), one nextpnr process per trial beside other
+builds, with `--tmg-ripup` throughout. The first layout made all five areas
+hard regions: full-height strips for the left and right links, a square below
+the RGMII pins for the Ethernet unit, a square in the corner of banks 3 and 4
+for the SDRAM unit and the columns between the strips for the builder and
+counters, each sized to 85 to 90 % logic fill. The static placer has been the
+flow's placer since run 1, but its solver ignores regions, so the trials
+started with HeAP.
+
+| Trial | Placer | Regions | Result |
+|---|---|---|---|
+| a | HeAP, seeds 1 and 2 | all five areas | no first placer iteration after 28 and 21 min, stopped |
+| b | static | all five areas | still in its logic legalisation after 35 min, stopped |
+| b2 | static | Ethernet and SDRAM squares only | still in its logic legalisation after 15 min, stopped |
+| c | HeAP, seeds 1 and 2 | all five, block RAM sites shared out | no first iteration after 12 and 7 min, stopped |
+| d | HeAP | Ethernet and SDRAM squares only, or centre only | no first iteration after 5 min, stopped |
+| e | HeAP, seeds 1 and 2 | all five, every box at least 48 tiles across | legaliser error after 6 min |
+| f | HeAP, seeds 1 and 2 | the two link strips | seed 1 placed with 95 strip cells outside its strip; seed 2 stopped in refinement |
+| f2 | HeAP, seed 3 | the two strips with the side scanners | placed in 24 min; stopped in routing |
+| g | HeAP | none | placed in 30 min; routing unfinished after 70 min, stopped |
+| h | static | the two link strips | placed in 13 min; 19 strip cells outside |
+
+Trial e ended with
+
+    ERROR: Unable to find legal placement for cell 'network.sender.table_address_LUT4_B_Z_LUT4_Z_12' of type 'TRELLIS_COMB' after 92477968 attempts, check constraints and utilisation.
+
+HeAP's legaliser searches only half a region's width around the position that
+the spreader gave a cell, and at 90 % fill it cannot free a site in an overlap
+that another region fills (doc/floorplan.rst, Placer). With the two disjoint
+strips it legalised, but its placements were longer in wire than the static
+placer's, and routing was slower:
+
+| Placement | Wirelength after refinement | Placement time |
+|---|---|---|
+| static, no regions (run 10, seed 1) | 387,783 | about 23 min |
+| HeAP, no regions (trial g) | 460,021 | 30 min |
+| HeAP, two strips (trial f, seed 1) | 537,171 | 39 min |
+| HeAP, two strips and side scanners (trial f2, seed 3) | 488,987 | 24 min |
+| static, two strips and side scanners (trial h) | 387,652 | 13 min |
+
+The static placer with the strips legalised at once, because its solver
+already puts the links on their side. In both placers the refinement moved a
+few strip cells just outside (19 on trial h, up to six columns past the left
+strip's edge), because a cell swapped out of a site is not checked against its
+region. The check after placement (`flow/floorplan_check.py`) stopped those
+runs, and now moves such cells to the nearest free legal site inside their
+strip before routing. Trial h also moved the trk-domain side scanners of the
+error counters into their strips. The flow takes the static placer with the
+two strips, and leaves the Ethernet unit, the SDRAM unit and the builder
+unconstrained.
