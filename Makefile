@@ -27,16 +27,21 @@ synth:
 	  yosys -q -l $(BUILD)/$(DESIGN).synth.log -c flow/synth.tcl
 
 # placement and routing
-# The refinement can leave a few strip cells just outside their strip, so
-# flow/floorplan_check.py moves them back before routing (doc/floorplan.rst).
-FLOORPLAN := flow/floorplan.py flow/floorplan_check.py
-PLACE     := --placer static --pre-place flow/floorplan.py --pre-route flow/floorplan_check.py
-REGIONS   := $(RUN).floorplan.txt
+# FLOORPLAN=strips places each side's links in the strip of doc/floorplan.rst.
+# The refinement can leave a few strip cells just outside, so
+# flow/floorplan_check.py moves them back before routing.
+ifeq ($(FLOORPLAN),strips)
+PLACE_SCRIPTS := flow/floorplan.py flow/floorplan_check.py
+PLACE_ENV     := env FLOORPLAN_REPORT=$(RUN).floorplan.txt
+PLACE         := --placer static --pre-place flow/floorplan.py --pre-route flow/floorplan_check.py
+REGIONS       := $(RUN).floorplan.txt
+else
+PLACE         := --placer static
+endif
 
 pnr: synth
-	$(STAGE) $(RUN).pnr.key --inputs $(NETLIST) $(LPF) $(FLOORPLAN) --outputs $(RUN).config -- \
-	  env FLOORPLAN_REPORT=$(RUN).floorplan.txt \
-	  nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) $(PLACE) --tmg-ripup \
+	$(STAGE) $(RUN).pnr.key --inputs $(NETLIST) $(LPF) $(PLACE_SCRIPTS) --outputs $(RUN).config -- \
+	  $(PLACE_ENV) nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) $(PLACE) --tmg-ripup \
 	  --textcfg $(RUN).config --report $(RUN).report.json --placed-svg $(RUN).placed.svg \
 	  --log $(RUN).pnr.log --quiet
 
@@ -81,7 +86,7 @@ release: release-pnr pack picture
 
 # flow check on the clock and input infrastructure alone
 smoke:
-	$(MAKE) DESIGN=smoke TOP=smoke_top SOURCES="$(RTL) flow/smoke_top.sv" FLOORPLAN= PLACE="--placer static" REGIONS= pack picture
+	$(MAKE) DESIGN=smoke TOP=smoke_top SOURCES="$(RTL) flow/smoke_top.sv" FLOORPLAN= pack picture
 
 # one unit out of context, FREQ in MHz on every clock
 ooc:

@@ -16,8 +16,12 @@ RAM and block RAM of a strip to it. It writes the table below to
 ``<run>.floorplan.txt``. ``flow/floorplan_check.py`` runs after placement
 (``--pre-route``), moves cells that the refinement has pushed out of a strip
 back into it, and stops the run if any constrained cell is still outside.
-``make pnr`` and ``make release-pnr`` run both, and ``make picture`` draws the
-strips and the reserved boxes over the placement.
+``make pnr FLOORPLAN=strips`` and ``make release-pnr FLOORPLAN=strips`` run
+both, and ``make picture FLOORPLAN=strips`` draws the strips and the reserved
+boxes over the placement. Without ``FLOORPLAN=strips`` the static placer
+places the whole design freely, as in run 10, because the strips have so far
+cost the eth, sdr and sys clocks more than they gave the trackers
+(runs/place_and_route.md, run 12).
 
 Areas
 -----

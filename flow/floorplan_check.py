@@ -50,7 +50,7 @@ for name, cell in escaped:
                    key=lambda site: abs(site[1].x - here.x) + abs(site[1].y - here.y))
     old, strength = cell.bel, cell.belStrength
     ctx.unbindBel(old)
-    for bel, _ in sites[:200]:
+    for bel, _ in sites:
         ctx.bindBel(bel, cell, STRENGTH_WEAK)
         if ctx.isBelLocationValid(bel, False):
             free[cell.type] = [site for site in free[cell.type] if site[0] != bel]
