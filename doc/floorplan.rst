@@ -133,15 +133,16 @@ in the public repository, which may differ in detail from the installed
 What was run agreed with this (runs/place_and_route.md, run 11). HeAP with
 Ethernet, SDRAM and centre regions made the legaliser stop with ``Unable to
 find legal placement for cell 'network.sender.table_address_LUT4_B_Z_LUT4_Z_12'``.
-HeAP with the two strips alone legalised, but its placement was about 40 %
-longer in wire than the static placer's and routed more slowly. The static
+HeAP with the two strips alone legalised, but its placements were 26 to 38 %
+longer in wire than the static placer's, and without regions it routed more
+slowly. The static
 placer with every area as a region did not leave its logic legalisation
 within 20 minutes. The static placer with the two strips legalised at once,
 and the refinement pushed 19 of about 77,600 strip cells one to six columns
-past the left strip's edge. The flow therefore uses the static placer with
-the two strips, and ``flow/floorplan_check.py`` moves such cells to the
-nearest free legal site inside their strip before routing. A carry chain,
-wide multiplexer or distributed RAM cell is not moved, and the run then stops.
+past the left strip's edge. ``FLOORPLAN=strips`` therefore uses the static
+placer, and ``flow/floorplan_check.py`` moves such cells to the nearest free
+legal site inside their strip before routing. A carry chain, wide multiplexer
+or distributed RAM cell is not moved, and the run then stops.
 
 Check
 -----

@@ -57,7 +57,8 @@ Other targets:
 | Target | Purpose |
 |---|---|
 | `make release-pnr` | full-size place and route on seeds 1 to 4 side by side, each checked by `make timing-check`; passes when seed 1 and one other meet every clock |
-| `make pnr SEED=n`, `make timing-check SEED=n`, `make pack`, `make picture` | one seed; the timing check fails on a missed clock, a hold violation or an unlisted or unbounded clock crossing |
+| `make pnr SEED=n`, `make timing-check SEED=n`, `make pack`, `make picture` | one seed; the timing check fails on a missed clock, a hold violation or an unlisted or unbounded clock crossing, and lists the worst path of each clock |
+| `FLOORPLAN=strips` on any of the above | places each side's links in its strip (doc/floorplan.rst) and stops if a strip cell ends outside |
 | `make -f tests/tb.mk tb-cases` | every top-level case (`TB_PARALLEL=4` runs four at a time) |
 | `make -f tests/tb.mk tb-case CASE=name`, `tb-sdram` | one case, or the spy and playback cases |
 | `make -f tests/tb.mk tb-icarus` | the smoke case in four-state simulation under Icarus |
@@ -221,3 +222,11 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
     aim. Place and route of the full design takes 41 min of it on a machine
     that was also placing the design on four seeds; synthesis takes 11 min
     and the planted-fault chain 11 min beside it.
+13. The floorplan keeps only the link strips as placement regions, and the
+    release does not use them (runs/place_and_route.md, runs 11 and 12).
+    Regions for the Ethernet unit, the SDRAM unit and the builder made the
+    legalisers of both nextpnr placers stall at 90 % fill, and with the strips
+    alone the static placer squeezed those units between the strips. Their
+    placement estimates fell (eth 85 to 89 MHz, sdr 87 to 92 MHz, sys 55 to
+    59 MHz), and the router left a worst slack of -0.86 and -1.30 ns after
+    47 min on two seeds. The strips are available as `FLOORPLAN=strips`.

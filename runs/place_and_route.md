@@ -370,3 +370,49 @@ strip before routing. Trial h also moved the trk-domain side scanners of the
 error counters into their strips. The flow takes the static placer with the
 two strips, and leaves the Ethernet unit, the SDRAM unit and the builder
 unconstrained.
+
+## Run 12, the link strips with the static placer
+
+Run 12 took `make timing-check FLOORPLAN=strips` (the flow of commit 27e3aa1)
+on the run 10 netlist: the static placer with `--tmg-ripup`, the two strips
+of doc/floorplan.rst with the side scanners in them, and the check that moves
+escaped cells back. Seeds 1 to 4 ran side by side beside other builds.
+Placement took 13 to 15 min per seed against about 23 min in run 10, because
+the refinement settled after 35 to 40 iterations instead of 47, and the check
+moved 14, 22 and 12 cells back into their strips on seeds 2, 3 and 4. On
+seed 1 it could not move two reset flip-flops of the left counter record
+FIFO (`error_counters.left_fifo.write_reset`), because it tried only the 200
+nearest free sites, and the run stopped; the check now tries every free site
+of the strip. Seeds 1 and 4 were then stopped to free cores for run 13.
+
+The placer's own estimate after placement, in MHz, already showed the cost:
+
+| Clock | Target | Run 10, seeds 1 to 4 | Strips, seeds 2 to 4 |
+|---|---|---|---|
+| trk_l | 50 | 55.0, 53.1, 64.1, 60.9 | 61.7, 52.4, 61.5 |
+| trk_r | 50 | 41.6, 49.8, 49.9, 48.8 | 54.4, 54.0, 56.4 |
+| sys | 60 | 65.1, 64.5, 67.9, 65.1 | 58.4, 58.6, 55.2 |
+| eth | 125 | 100.0, 94.6, 128.8, 93.9 | 84.8, 86.8, 88.8 |
+| sdr | 100 | 111.5, 106.6, 117.8, 117.1 | 91.8, 90.2, 87.4 |
+
+The strips help the trackers, whose estimate rises above 50 MHz on every
+seed, but the Ethernet unit, the SDRAM unit and the builder are squeezed into
+the columns between the strips and the strips' spare sites. The check's
+report shows the SDRAM unit's cells over columns 52 to 106 and rows 19 to 93,
+and the Ethernet unit's over columns 48 to 79, left of its own pins:
+
+    unit sdram: 8756 cells, x 53 to 105, y 19 to 93
+    unit network: 7470 cells, x 48 to 79, y 3 to 35
+
+In run 10 the router lifted eth from about 95 MHz to over 130 MHz with a
+single pass of timing-driven rip-up. Here it repeated that pass with the
+worst slack stuck:
+
+    Info:     641 arcs ripped up due to negative slack WNS=-0.86ns TNS=-237.93ns.
+    Info:     696 arcs ripped up due to negative slack WNS=-1.32ns TNS=-515.45ns.
+
+Seeds 2 and 3 were stopped after 47 min of routing, at their tenth and eighth
+pass, with the worst slack still at -0.86 and -1.30 ns, so run 12 gives no
+routed figures. It did not check hold, crossings or packing. The release
+placement stays as in run 10, and the strips are kept as the option
+`FLOORPLAN=strips`.
