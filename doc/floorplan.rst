@@ -120,10 +120,10 @@ in the public repository, which may differ in detail from the installed
 * HeAP (``placer_heap.cc``, ``solve_equations``) clamps the solved position of
   each cell to its region. Its strict legaliser
   (``legalise_placement_strict``) searches at most half the region's width and
-  height around the position that the spreader gave the cell, and stops
-  ripping up other cells once its radius no longer grows. A cell spread
-  farther outside its region, or into an overlap that another region fills,
-  is never placed. The issue "Region constraints are hard to use on a large
+  height around the position that the spreader gave the cell, and after its
+  first pass over all cells it rips up a placed cell only by a rare random
+  choice. A cell spread farther outside its region, or into an overlap that
+  another region fills, is then not placed. The issue "Region constraints are hard to use on a large
   design" in the nextpnr tracker describes the same limit.
 * The simulated-annealing refinement that both run afterwards (``placer1.cc``,
   ``random_bel_for_cell``) picks a new site for a cell inside its region, but
@@ -135,9 +135,8 @@ Ethernet, SDRAM and centre regions made the legaliser stop with ``Unable to
 find legal placement for cell 'network.sender.table_address_LUT4_B_Z_LUT4_Z_12'``.
 HeAP with the two strips alone legalised, but its placements were 26 to 38 %
 longer in wire than the static placer's, and without regions it routed more
-slowly. The static
-placer with every area as a region did not leave its logic legalisation
-within 20 minutes. The static placer with the two strips legalised at once,
+slowly. The static placer with every area as a region did not leave its
+logic legalisation within 20 minutes. The static placer with the two strips legalised at once,
 and the refinement pushed 19 of about 77,600 strip cells one to six columns
 past the left strip's edge. ``FLOORPLAN=strips`` therefore uses the static
 placer, and ``flow/floorplan_check.py`` moves such cells to the nearest free

@@ -24,10 +24,9 @@ def area_of(name):
     return UNITS.get(name.split(".", 1)[0])
 
 
-# Only the two link strips are hard regions. HeAP stalls in its strict
-# legaliser on a region that overlaps another or is narrower than the
-# distance its spreader moves cells, and the Ethernet, SDRAM and centre
-# boxes are both, so those boxes only reserve room in the strip widths.
+# Only the two link strips are hard regions. With the Ethernet, SDRAM and
+# centre boxes as regions too, the legalisers of both placers stalled at
+# this fill, so those boxes only reserve room in the strip widths.
 REGIONS = ("links_left", "links_right")
 
 # logic fill aimed at, close to the device's own fill
