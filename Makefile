@@ -27,9 +27,21 @@ synth:
 	  yosys -q -l $(BUILD)/$(DESIGN).synth.log -c flow/synth.tcl
 
 # placement and routing
+# FLOORPLAN=strips places each side's links in the strip of doc/floorplan.rst.
+# The refinement can leave a few strip cells just outside, so
+# flow/floorplan_check.py moves them back before routing.
+ifeq ($(FLOORPLAN),strips)
+PLACE_SCRIPTS := flow/floorplan.py flow/floorplan_check.py
+PLACE_ENV     := env FLOORPLAN_REPORT=$(RUN).floorplan.txt
+PLACE         := --placer static --pre-place flow/floorplan.py --pre-route flow/floorplan_check.py
+REGIONS       := $(RUN).floorplan.txt
+else
+PLACE         := --placer static
+endif
+
 pnr: synth
-	$(STAGE) $(RUN).pnr.key --inputs $(NETLIST) $(LPF) --outputs $(RUN).config -- \
-	  nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) --placer static --tmg-ripup \
+	$(STAGE) $(RUN).pnr.key --inputs $(NETLIST) $(LPF) $(PLACE_SCRIPTS) --outputs $(RUN).config -- \
+	  $(PLACE_ENV) nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) $(PLACE) --tmg-ripup \
 	  --textcfg $(RUN).config --report $(RUN).report.json --placed-svg $(RUN).placed.svg \
 	  --log $(RUN).pnr.log --quiet
 
@@ -38,14 +50,15 @@ pack: pnr
 	  ecppack --compress --input $(RUN).config --bit $(RUN).bit
 
 picture: pnr
-	$(STAGE) $(RUN).picture.key --inputs $(RUN).placed.svg --outputs $(RUN).placed.png -- \
-	  python3 tools/placement_png.py $(RUN).placed.svg $(RUN).placed.png 512
+	$(STAGE) $(RUN).picture.key --inputs $(RUN).placed.svg $(REGIONS) --outputs $(RUN).placed.png -- \
+	  python3 tools/placement_png.py $(RUN).placed.svg $(RUN).placed.png 512 $(REGIONS)
 
 # routed timing of one seed: clocks, hold and the listed clock crossings
 timing-check: pnr
 	python3 tools/check_timing.py $(RUN).pnr.log doc/clock_crossings.rst > $(RUN).timing.txt; \
 	  status=$$?; \
 	  python3 tools/check_io_timing.py doc/interface.rst $(RUN).pnr.log >> $(RUN).timing.txt || status=1; \
+	  python3 tools/path_summary.py $(RUN).pnr.log >> $(RUN).timing.txt || status=1; \
 	  cat $(RUN).timing.txt; exit $$status
 
 # release runs: four seeds side by side, every one checked and reported
@@ -71,7 +84,7 @@ release:
 
 # flow check on the clock and input infrastructure alone
 smoke:
-	$(MAKE) DESIGN=smoke TOP=smoke_top SOURCES="$(RTL) flow/smoke_top.sv" pack picture
+	$(MAKE) DESIGN=smoke TOP=smoke_top SOURCES="$(RTL) flow/smoke_top.sv" FLOORPLAN= pack picture
 
 # one unit out of context, FREQ in MHz on every clock
 ooc:

@@ -316,3 +316,103 @@ under the third that each unit was given alone.
 The picture shows seed 1, the used share of each two-tile square from white
 (empty) to dark red (full), made from nextpnr's placed SVG by
 tools/placement_png.py.
+
+## Run 11, floorplan trials: which placer keeps regions
+
+Run 11 tried the floorplan of doc/floorplan.rst on the netlist of commit
+0e431ac (the run 10 netlist), one nextpnr process per trial beside other
+builds, with `--tmg-ripup` throughout. The first layout made all five areas
+hard regions: full-height strips for the left and right links, a square below
+the RGMII pins for the Ethernet unit, a square in the corner of banks 3 and 4
+for the SDRAM unit and the columns between the strips for the builder and
+counters, each sized to 85 to 90 % logic fill. The static placer has been the
+flow's placer since run 1, but its solver ignores regions, so the trials
+started with HeAP.
+
+| Trial | Placer | Regions | Result |
+|---|---|---|---|
+| a | HeAP, seeds 1 and 2 | all five areas | no first placer iteration after 28 and 21 min, stopped |
+| b | static | all five areas | still in its logic legalisation after 35 min, stopped |
+| b2 | static | Ethernet and SDRAM squares only | still in its logic legalisation after 15 min, stopped |
+| c | HeAP, seeds 1 and 2 | all five, block RAM sites shared out | no first iteration after 12 and 7 min, stopped |
+| d | HeAP | Ethernet and SDRAM squares only, or centre only | no first iteration after 5 min, stopped |
+| e | HeAP, seeds 1 and 2 | all five, every box at least 48 tiles across | legaliser error after 6 min |
+| f | HeAP, seeds 1 and 2 | the two link strips | seed 1 placed with 95 strip cells outside its strip; seed 2 stopped in refinement |
+| f2 | HeAP, seed 3 | the two strips with the side scanners | placed in 24 min; stopped in routing |
+| g | HeAP | none | placed in 30 min; routing unfinished after 70 min, stopped |
+| h | static | the two link strips | placed in 13 min; 19 strip cells outside |
+
+Trial e ended with
+
+    ERROR: Unable to find legal placement for cell 'network.sender.table_address_LUT4_B_Z_LUT4_Z_12' of type 'TRELLIS_COMB' after 92477968 attempts, check constraints and utilisation.
+
+HeAP's legaliser searches only half a region's width around the position that
+the spreader gave a cell, and at 90 % fill it cannot free a site in an overlap
+that another region fills (doc/floorplan.rst, Placer). With the two disjoint
+strips it legalised, but its placements were longer in wire than the static
+placer's, and routing was slower:
+
+| Placement | Wirelength after refinement | Placement time |
+|---|---|---|
+| static, no regions (run 10, seed 1) | 387,783 | about 23 min |
+| HeAP, no regions (trial g) | 460,021 | 30 min |
+| HeAP, two strips (trial f, seed 1) | 537,171 | 39 min |
+| HeAP, two strips and side scanners (trial f2, seed 3) | 488,987 | 24 min |
+| static, two strips and side scanners (trial h) | 387,652 | 13 min |
+
+The static placer with the strips legalised at once, because its solver
+already puts the links on their side. In both placers the refinement moved a
+few strip cells just outside (19 on trial h, up to six columns past the left
+strip's edge), because a cell swapped out of a site is not checked against its
+region. The check after placement (`flow/floorplan_check.py`) stopped those
+runs, and now moves such cells to the nearest free legal site inside their
+strip before routing. Trial h also moved the trk-domain side scanners of the
+error counters into their strips. The flow takes the static placer with the
+two strips, and leaves the Ethernet unit, the SDRAM unit and the builder
+unconstrained.
+
+## Run 12, the link strips with the static placer
+
+Run 12 took `make timing-check FLOORPLAN=strips` (the flow of commit 27e3aa1)
+on the run 10 netlist: the static placer with `--tmg-ripup`, the two strips
+of doc/floorplan.rst with the side scanners in them, and the check that moves
+escaped cells back. Seeds 1 to 4 ran side by side beside other builds.
+Placement took 13 to 15 min per seed against about 23 min in run 10, because
+the refinement settled after 35 to 40 iterations instead of 47, and the check
+moved 14, 22 and 12 cells back into their strips on seeds 2, 3 and 4. On
+seed 1 it could not move two reset flip-flops of the left counter record
+FIFO (`error_counters.left_fifo.write_reset`), because it tried only the 200
+nearest free sites, and the run stopped; the check now tries every free site
+of the strip. Seeds 1 and 4 were then stopped to free cores for run 13.
+
+The placer's own estimate after placement, in MHz, already showed the cost:
+
+| Clock | Target | Run 10, seeds 1 to 4 | Strips, seeds 2 to 4 |
+|---|---|---|---|
+| trk_l | 50 | 55.0, 53.1, 64.1, 60.9 | 61.7, 52.4, 61.5 |
+| trk_r | 50 | 41.6, 49.8, 49.9, 48.8 | 54.4, 54.0, 56.4 |
+| sys | 60 | 65.1, 64.5, 67.9, 65.1 | 58.4, 58.6, 55.2 |
+| eth | 125 | 100.0, 94.6, 128.8, 93.9 | 84.8, 86.8, 88.8 |
+| sdr | 100 | 111.5, 106.6, 117.8, 117.1 | 91.8, 90.2, 87.4 |
+
+The strips help the trackers, whose estimate rises above 50 MHz on every
+seed, but the Ethernet unit, the SDRAM unit and the builder are squeezed into
+the columns between the strips and the strips' spare sites. The check's
+report shows the SDRAM unit's cells over columns 52 to 106 and rows 19 to 93,
+and the Ethernet unit's over columns 48 to 79, left of its own pins:
+
+    unit sdram: 8756 cells, x 53 to 105, y 19 to 93
+    unit network: 7470 cells, x 48 to 79, y 3 to 35
+
+In run 10 the router lifted eth from about 95 MHz to over 130 MHz with a
+single pass of timing-driven rip-up. Here it repeated that pass with the
+worst slack stuck:
+
+    Info:     641 arcs ripped up due to negative slack WNS=-0.86ns TNS=-237.93ns.
+    Info:     696 arcs ripped up due to negative slack WNS=-1.32ns TNS=-515.45ns.
+
+Seeds 2 and 3 were stopped after 47 min of routing, at their tenth and eighth
+pass, with the worst slack still at -0.86 and -1.30 ns, so run 12 gives no
+routed figures. It did not check hold, crossings or packing. The release
+placement stays as in run 10, and the strips are kept as the option
+`FLOORPLAN=strips`.
