@@ -353,7 +353,8 @@ module event_builder
   logic        visiting, timer_expired, credit_zero, copying, truncate_pending, copy_closed;
   logic [19:0] wait_timer, credit, credit_gain, credit_start;
   logic [20:0] credit_sum;
-  logic [2:0]  holdoff, settle;
+  logic [2:0]  holdoff;
+  logic        settle;
   logic [11:0] copy_words;
   logic [19:0] fragment_words;
   logic [1:0]  current_status;
@@ -463,7 +464,7 @@ module event_builder
         end else if (holdoff != 3'd0 || !current_known) begin
           state_next = STATE_LINKS;
         end else if (pending == '0) begin
-          if (settle == 3'd0) state_next = STATE_SUMMARY;
+          if (!returned_last && !settle) state_next = STATE_SUMMARY;
         end else if (current_report && !reported) begin
           issue_report = 1'b1;
         end else begin
@@ -626,7 +627,7 @@ module event_builder
       credit            <= '0;
       credit_zero       <= 1'b0;
       holdoff           <= '0;
-      settle            <= '0;
+      settle            <= 1'b0;
       select            <= '0;
       drop_command      <= '0;
       block_command     <= '0;
@@ -689,12 +690,9 @@ module event_builder
       else if (holdoff != 3'd0)
         holdoff <= holdoff - 3'd1;
 
-      // the block flag of the last copied event reaches blocked_seen three cycles after its last word,
-      // so the summary waits for it
-      if (returned_last)
-        settle <= 3'd4;
-      else if (settle != 3'd0)
-        settle <= settle - 3'd1;
+      // the read side's block flag reaches blocked_seen two cycles after the builder sees the last word,
+      // so the step to the summary words waits out that cycle and the next
+      settle <= returned_last;
 
       current_known <= !(resolve || (state == STATE_HEADER_BUNCH && !hold));
 
