@@ -494,8 +494,7 @@ timeout is declared LINK_TIMEOUT + 2 cycles after the wait begins. A timeout
 takes precedence over a slow-link word in the same cycle. Summary words show
 the links blocked when the last link has been handled, including links
 blocked in this fragment. A link blocked by the last event copied is among
-them, because the builder takes the summary two cycles after that event's
-last word, when its read side's flag has arrived. Kind 1 warnings cover every link that is enabled,
+them. Kind 1 warnings cover every link that is enabled,
 and the levels are compared one link per cycle, so a level may be up to 34
 cycles old. The kind 2 warning carries the occupancy when the word is
 written.

@@ -123,7 +123,7 @@ module event_builder
   logic [31:0] select, drop_command, block_command, unblock_command, report_command;
   logic [1:0]  side_status [LINKS];
   logic [11:0] side_value [LINKS];
-  logic [31:0] side_blocked, side_request, side_copy_valid, side_copy_abort;
+  logic [31:0] side_blocked, side_request, side_copy_valid, side_copy_abort, side_copy_block;
   logic [32:0] side_copy_word [LINKS];
   logic [31:0] side_report_pending, side_report_valid;
   logic [19:0] side_report_detail [LINKS];
@@ -141,6 +141,7 @@ module event_builder
       .status(side_status[i]), .head_value(side_value[i]), .rejoin_request(side_request[i]),
       .blocked(side_blocked[i]),
       .copy_valid(side_copy_valid[i]), .copy_word(side_copy_word[i]), .copy_abort(side_copy_abort[i]),
+      .copy_block(side_copy_block[i]),
       .report_pending(side_report_pending[i]), .report_valid(side_report_valid[i]),
       .report_detail(side_report_detail[i]));
   end
@@ -212,7 +213,7 @@ module event_builder
 
   // copy return, or-ed by group then merged
   // report details are zero unless valid and need no gating
-  logic [GROUPS-1:0] group_valid, group_abort, group_report;
+  logic [GROUPS-1:0] group_valid, group_abort, group_report, group_block;
   logic [32:0]       group_word [GROUPS];
   logic [32:0]       group_merge [GROUPS];
 
@@ -232,6 +233,7 @@ module event_builder
       group_valid  <= '0;
       group_abort  <= '0;
       group_report <= '0;
+      group_block  <= '0;
       for (int g = 0; g < GROUPS; g++)
         group_word[g] <= '0;
     end else begin
@@ -240,11 +242,12 @@ module event_builder
         group_valid[g]  <= |side_copy_valid[8*g +: 8] || |side_report_valid[8*g +: 8];
         group_abort[g]  <= |side_copy_abort[8*g +: 8];
         group_report[g] <= |side_report_valid[8*g +: 8];
+        group_block[g]  <= |side_copy_block[8*g +: 8];
       end
     end
   end
 
-  logic returned_valid, returned_last, returned_abort, returned_report;
+  logic returned_valid, returned_last, returned_abort, returned_report, returned_block;
 
   always_comb begin
     returned_last = 1'b0;
@@ -255,6 +258,7 @@ module event_builder
   assign returned_valid = |group_valid;
   assign returned_abort = |group_abort;
   assign returned_report = |group_report;
+  assign returned_block = |group_block;
 
   // own words, delayed to line up with copied words
   logic        emit, emit_end;
@@ -348,13 +352,12 @@ module event_builder
   end
 
   // link visit
-  logic [31:0] pending, fresh, blocked_commanded, report_only;
+  logic [31:0] pending, fresh, blocked_commanded, report_only, copy_blocked;
   logic [4:0]  following;
   logic        visiting, timer_expired, credit_zero, copying, truncate_pending, copy_closed;
   logic [19:0] wait_timer, credit, credit_gain, credit_start;
   logic [20:0] credit_sum;
   logic [2:0]  holdoff;
-  logic        settle;
   logic [11:0] copy_words;
   logic [19:0] fragment_words;
   logic [1:0]  current_status;
@@ -365,6 +368,7 @@ module event_builder
   logic [19:0] credit_memory [LINKS];
 
   assign following      = lowest(pending & ~(32'd1 << current));
+  assign copy_blocked   = returned_last && returned_block ? select : '0;
   // the visited link's status is registered once more, so the decision
   // starts from flops, and is trusted from the second cycle on a link
   always_ff @(posedge system_clock or posedge system_reset) begin
@@ -464,7 +468,7 @@ module event_builder
         end else if (holdoff != 3'd0 || !current_known) begin
           state_next = STATE_LINKS;
         end else if (pending == '0) begin
-          if (!returned_last && !settle) state_next = STATE_SUMMARY;
+          state_next = STATE_SUMMARY;
         end else if (current_report && !reported) begin
           issue_report = 1'b1;
         end else begin
@@ -627,7 +631,6 @@ module event_builder
       credit            <= '0;
       credit_zero       <= 1'b0;
       holdoff           <= '0;
-      settle            <= 1'b0;
       select            <= '0;
       drop_command      <= '0;
       block_command     <= '0;
@@ -690,10 +693,6 @@ module event_builder
       else if (holdoff != 3'd0)
         holdoff <= holdoff - 3'd1;
 
-      // the read side's block flag reaches blocked_seen two cycles after the builder sees the last word,
-      // so the step to the summary words waits out that cycle and the next
-      settle <= returned_last;
-
       current_known <= !(resolve || (state == STATE_HEADER_BUNCH && !hold));
 
       // dropped event report
@@ -723,6 +722,12 @@ module event_builder
         block_command[current]     <= 1'b1;
         blocked_commanded[current] <= 1'b1;
       end
+
+      // a copied event with the block flag reaches blocked_seen two cycles after its last word
+      // returns, so the builder keeps its own record for the summary
+      for (int i = 0; i < LINKS; i++)
+        if (copy_blocked[i])
+          blocked_commanded[i] <= 1'b1;
 
       case (error_code)
         ERR_TIMEOUT:    count_timeout[current]    <= 1'b1;
@@ -760,9 +765,10 @@ module event_builder
 
       // end of fragment
       if (state == STATE_LINKS && state_next == STATE_SUMMARY) begin
-        summary_blocked <= (blocked_seen | blocked_commanded) & enable_seen;
+        summary_blocked <= (blocked_seen | blocked_commanded | copy_blocked) & enable_seen;
         for (int g = 0; g < GROUPS; g++)
-          groups_left[g] <= |((blocked_seen[8*g +: 8] | blocked_commanded[8*g +: 8]) & enable_seen[8*g +: 8]);
+          groups_left[g] <= |((blocked_seen[8*g +: 8] | blocked_commanded[8*g +: 8] | copy_blocked[8*g +: 8]) &
+                              enable_seen[8*g +: 8]);
         warn_left <= nearly_full_seen;
       end else begin
         if (state == STATE_SUMMARY && emit)

@@ -29,6 +29,7 @@ module link_read_side
   output logic        copy_valid,
   output logic [32:0] copy_word,
   output logic        copy_abort,
+  output logic        copy_block,
 
   output logic        report_pending,
   output logic        report_valid,
@@ -123,6 +124,7 @@ module link_read_side
   assign copy_valid = fifo_read && (start_copy || continue_copy);
   assign copy_word  = fifo_data[32:0];
   assign copy_abort = reset_seen && continue_copy;
+  assign copy_block = copy_valid && fifo_data[FLAG_LAST] && fifo_data[FLAG_BLOCK];
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
