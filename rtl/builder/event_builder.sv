@@ -352,7 +352,7 @@ module event_builder
   end
 
   // link visit
-  logic [31:0] pending, fresh, blocked_commanded, report_only, copy_blocked;
+  logic [31:0] pending, fresh, blocked_commanded, report_only, copy_blocked, copy_blocked_last, summary_source;
   logic [4:0]  following;
   logic        visiting, timer_expired, credit_zero, copying, truncate_pending, copy_closed;
   logic [19:0] wait_timer, credit, credit_gain, credit_start;
@@ -369,6 +369,7 @@ module event_builder
 
   assign following      = lowest(pending & ~(32'd1 << current));
   assign copy_blocked   = returned_last && returned_block ? select : '0;
+  assign summary_source = (blocked_seen | blocked_commanded | copy_blocked | copy_blocked_last) & enable_seen;
   // the visited link's status is registered once more, so the decision
   // starts from flops, and is trusted from the second cycle on a link
   always_ff @(posedge system_clock or posedge system_reset) begin
@@ -623,6 +624,7 @@ module event_builder
       current           <= '0;
       fresh             <= '1;
       blocked_commanded <= '0;
+      copy_blocked_last <= '0;
       report_only       <= '0;
       visiting          <= 1'b0;
       current_known     <= 1'b0;
@@ -724,10 +726,8 @@ module event_builder
       end
 
       // a copied event with the block flag reaches blocked_seen two cycles after its last word
-      // returns, so the builder keeps its own record for the summary
-      for (int i = 0; i < LINKS; i++)
-        if (copy_blocked[i])
-          blocked_commanded[i] <= 1'b1;
+      // returns, so the summary takes the link from the copy until then
+      copy_blocked_last <= copy_blocked;
 
       case (error_code)
         ERR_TIMEOUT:    count_timeout[current]    <= 1'b1;
@@ -765,10 +765,9 @@ module event_builder
 
       // end of fragment
       if (state == STATE_LINKS && state_next == STATE_SUMMARY) begin
-        summary_blocked <= (blocked_seen | blocked_commanded | copy_blocked) & enable_seen;
+        summary_blocked <= summary_source;
         for (int g = 0; g < GROUPS; g++)
-          groups_left[g] <= |((blocked_seen[8*g +: 8] | blocked_commanded[8*g +: 8] | copy_blocked[8*g +: 8]) &
-                              enable_seen[8*g +: 8]);
+          groups_left[g] <= |summary_source[8*g +: 8];
         warn_left <= nearly_full_seen;
       end else begin
         if (state == STATE_SUMMARY && emit)
