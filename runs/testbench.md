@@ -994,3 +994,60 @@ were run with Verilator:
 reset_trk_l_copy now stops in the model with
 `the reset trk_l at crossing 4736 may meet the copy of link 6 in fragment 5`.
 The other cases were not run on this commit.
+
+## Summary word of a link blocked by the last event copied
+
+reset_sclk_r_inflight failed in the fragment of event 7, whose last link
+copied was link 31 with the event that the first sclk_r reset had cut. The
+model expected link 31 in the summary word of group 3, and the design left
+it out:
+
+    mismatch at datagram 6 word 217 (log line 7, fragment 6)
+      expected cc0000ff (summary group 3 mask 000000ff)
+      observed cc00007f (summary group 3 mask 0000007f)
+
+A `$display` probe in an uncommitted copy of the builder, on commit 0fe80ba,
+showed the step to the summary words in the same sys cycle as the returned
+last word of link 31, with the settle count of commit f7ab264 still at zero,
+and the read side's flag one cycle later:
+
+    308847000 ev 7 to summary: blocked_seen 7fff0000 side_blocked 7fff0000 settle 0 returned_last 1
+    308863000 ev 7 side_blocked ffff0000 blocked_seen 7fff0000 state 5
+
+The count was loaded by the returned last word but tested in that same
+cycle, so it never held the step after the last link. The model was right.
+Event 8 of link 31, which unblocks it, ended on the pins 1.5 us after that
+summary was taken (sample 52066), so no rejoin could come before the summary
+words and the decision was not one to take from the log. The next fragment,
+in which link 31 rejoins before the summary words, was predicted and observed
+as `cc00007a`.
+
+A first fix (commit c1f7386) held the step for the cycle of the returned
+last word and the next. reset_sclk_r_inflight passed, but the rate scenario
+of the builder's unit testbench failed with
+`3920 words in 20 fragments, 271 cycles apart`, two cycles over the 269 of
+the specification's rate budget, from which the WAIT_CREDIT default is
+derived. Commit 6881380 then returned the block flag of the last word with
+the copy and kept the link in the builder's record of links blocked in the
+fragment. That failed the unit scenario "block in fragment"
+(`fragment 0 summary 00000100, expected 00000000`), because link 8 rejoins
+before the summary words and a rejoined link must leave the summary. The
+summary now takes a link from the returned copy only in the cycle of its
+last word and the next, after which blocked_seen holds it, so the summary
+needs no wait (rtl/builder/event_builder.sv, rtl/builder/link_read_side.sv).
+The settle count is removed, and the planted fault of the builder's fault
+list that drops blocked_commanded from the summary follows the rewritten
+line.
+
+| Case | Commit 0fe80ba | Commit c1f7386 | Commit 3550931 |
+|---|---|---|---|
+| reset_sclk_r_inflight | fails at datagram 6 word 217 | pass, 126 s | pass, 39 datagrams, 130 s |
+| unit-builder | not run | fails, rate scenario 271 cycles | pass, rate scenario 269 cycles |
+| reset_sclk_l_inflight | not run | pass, 111 s | pass, 126 s |
+| dr1_rejoin | not run | pass, 146 s | pass, 143 s |
+| smoke | not run | pass, 41 s | pass, 41 s |
+| dr2_cuts, dr5_large, short | not run | pass (200, 111, 453 s) | not run |
+
+dr2_cuts, dr5_large and short were not run on commit 3550931 for lack of
+time, and the builder's planted-fault run (`make -C tests/unit/event_builder
+mutants`) was not repeated after its row was moved to the rewritten line.
