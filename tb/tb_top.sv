@@ -663,6 +663,23 @@ module tb_top;
   endtask
 `endif
 
+  bit      strobe_armed = 1'b0;
+  bit      stage_armed = 1'b0;
+  realtime timed_strobe = -1.0;
+  realtime timed_stage = -1.0;
+  realtime last_stage = 0.0;
+  real     stage_latency = 0.0;
+
+`ifndef TB_NO_PROBES
+  // clock edges, for the release that the synchronizers will give
+  realtime system_edge = -1.0, ethernet_edge = -1.0, sdram_edge = -1.0, receive_edge = -1.0;
+  real     system_period = 1000.0 / 60.0, ethernet_period = 8.0, sdram_period = 10.0, receive_period = 8.0;
+
+  realtime system_release = -1.0, sdram_release = -1.0, receive_release = -1.0;
+  bit      frame_at_release = 1'b0, aperture_at_release = 1'b0;
+  real     receive_latency = 26.0;
+`endif
+
   // Transfer in the first sys, eth, rx or sdr cycle, placed by the bench itself. The cycle begins where the
   // synchronizer output falls and ends at the next edge, at which the domain's registers take the transfer. The
   // first cycle of an eth reset is that of the receive side, whose synchronizer follows the eth reset.
@@ -705,12 +722,6 @@ module tb_top;
   int      first_cycle_accesses = 0;
 
   // the first request strobe after the timed read has left the PHY, on sys and where the eth side stages it
-  bit      strobe_armed = 1'b0;
-  bit      stage_armed = 1'b0;
-  realtime timed_strobe = -1.0;
-  realtime timed_stage = -1.0;
-  realtime last_stage = 0.0;
-  real     stage_latency = 0.0;
 
 `ifndef TB_NO_PROBES
   always @(posedge `TB_NETWORK.ethernet_clock)
@@ -848,14 +859,6 @@ module tb_top;
   int      first_cycle_transfers = 0;
   string   items_wanted = "";
   string   items_met = " ";
-
-  // clock edges, for the release that the synchronizers will give
-  realtime system_edge = -1.0, ethernet_edge = -1.0, sdram_edge = -1.0, receive_edge = -1.0;
-  real     system_period = 1000.0 / 60.0, ethernet_period = 8.0, sdram_period = 10.0, receive_period = 8.0;
-
-  realtime system_release = -1.0, sdram_release = -1.0, receive_release = -1.0;
-  bit      frame_at_release = 1'b0, aperture_at_release = 1'b0;
-  real     receive_latency = 26.0;
 
   function automatic realtime release_of(input string domain);
     return domain == "sys" ? system_release : domain == "sdr" ? sdram_release : receive_release;
@@ -1111,6 +1114,7 @@ module tb_top;
     realtime     target;
     realtime     start;
     string       items;
+    string       items_shown;
     string       first;
     bit          inflight_wanted;
     bit          replies;
@@ -1170,7 +1174,8 @@ module tb_top;
           stage_armed = 1'b1;
           host.phy.hold = 1'b0;
         end
-        wait_reset(domain == "eth" ? "rx" : domain, 1'b0, 10000.0, seen);
+        if (domain == "eth") wait_reset("rx", 1'b0, 10000.0, seen);
+        else wait_reset(domain, 1'b0, 10000.0, seen);
         if (!seen) error($sformatf("the %s reset did not end within 10 us", domain));
         while (release_of(domain) <= asserted) #1;
         released = release_of(domain);
@@ -1182,8 +1187,10 @@ module tb_top;
           default: if (frame_at_release) first = "frame_start";
         endcase
         if (first != "none") first_cycle_transfers++;
+        if (items == "") items_shown = " none";
+        else items_shown = items;
         $display("tb: %s reset from %0.3f us, registers released at %0.3f us (predicted %0.3f), in flight:%s, first cycle: %s",
-                 domain, asserted / 1000.0, released / 1000.0, predicted / 1000.0, items == "" ? " none" : items, first);
+                 domain, asserted / 1000.0, released / 1000.0, predicted / 1000.0, items_shown, first);
 
         // a register access right after the reset
         if (domain != "sdr") begin
