@@ -59,7 +59,7 @@ With `TB_DEFINES=-DTB_NO_PROBES`, for a netlist without these names, the edge cl
 
 `make -f tests/gate.mk gate-smoke` runs the smoke case on the synthesized netlist. It runs `make synth`, converts `build/flow/concentrator.json` to Verilog with Yosys (`splitnets`, `write_verilog -noattr`, which keeps the instance names) and builds the testbench on it with `TB_DEFINES=-DTB_NO_PROBES`, all in `build/gate/`. The ECP5 cell models are read from the installed Yosys at build time. `tools/gate_cells.py` takes from `ecp5/cells_sim.v`, its included files and `simcells.v` (for the tristate buffers of `sdram_dq`) only the modules that the netlist instantiates and that `sim/primitives/` does not define, so the project's DP16KD replaces the black box of the installed library. A cell without a model, a missing netlist or a model that does not build stops the target with an error. The case runs through `tb/run_case.sh` as for the RTL, in a work folder of its own (`TB_WORK`), and `tools/gate_case.sh` then moves it to `build/gate/smoke/`, so an RTL smoke run can go on beside it.
 
-`make -f tests/gate.mk gate-fault` inverts the truth table of the LUT4 that drives `GATE_FAULT` (default `links[3].check.entry_data[12]`) in a copy of the netlist, and passes only when the smoke case then fails in the compare or in a testbench check.
+`make -f tests/gate.mk gate-fault` inverts the truth table of the LUT4 that drives `GATE_FAULT` (default `links[3].check.entry_data[11]`; synthesis decides which bits a LUT4 drives, and in the netlist of the release bit 12 came from a PFUMX) in a copy of the netlist, and passes only when the smoke case then fails in the compare or in a testbench check.
 
 ## Sequence
 
