@@ -242,3 +242,56 @@ the test or run that covers it.
        100 kHz stream, the global counters, peaks and error counters
        compared with the counts after the request)
      - fixed in the specification, counter_clear passes
+
+Cases for the reset and readback rules
+--------------------------------------
+
+The requirements ask for each clock domain reset alone in mid-traffic with an
+access in the first cycle after it, and size the SDRAM for a readback at the
+spy's own rate. These rules were not faults of the plan, so they are covered
+by the cases below rather than by rows of the table above. The state is that
+of the release run (runs/release.md).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Case
+     - What it shows
+     - State
+   * - reset_sclk_l_inflight, reset_sclk_r_inflight
+     - three sclk resets of one side with frames in mid-receive on most of
+       its links, a start bit in the first sclk cycle after each release
+     - RELEASE_STATE_SCLK
+   * - reset_trk_l_inflight, reset_trk_r_inflight, reset_trk_r_busy
+     - three trk resets of one side with frames in mid-receive and events
+       half written, the first sample word in the first trk cycle
+     - RELEASE_STATE_TRK
+   * - reset_trk_l_copy, reset_trk_r_copy
+     - a trk reset while the builder copies a link of that side
+     - RELEASE_STATE_COPY
+   * - reset_mach_inflight
+     - three mach resets with triggers pending and a command half received,
+       a trigger in the first mach cycle
+     - RELEASE_STATE_MACH
+   * - reset_sys_inflight, reset_eth_inflight, reset_rx_inflight,
+       reset_sdr_inflight
+     - three resets each with a link half copied and a datagram half handed
+       over (sys), a data frame and a reply on the wire (eth), a request
+       half received (rx), a spy burst and an aperture burst (sdr), and a
+       transfer in the first cycle of the domain
+     - RELEASE_STATE_SYSTEM
+   * - spy_readback_alone
+     - a readback with triggers stopped at 78.4 MB/s or more, compared word
+       by word
+     - RELEASE_STATE_ALONE
+   * - spy_readback_overload
+     - readback asked for at 81.9 MB/s during 100 kHz data taking with the
+       spy running: data keeps the trigger rate, the throttle stays in
+       Ready, replies keep their priority
+     - RELEASE_STATE_OVERLOAD
+   * - counter_clear, second_host, spy_overflow, spy_reset_sys,
+       playback_reset_sys, playback_reset_sys_frame
+     - a counter clear during the stream, replies to a second host, a spy
+       FIFO overflow, sys resets during a capture and a playback
+     - RELEASE_STATE_MISSING

@@ -97,9 +97,9 @@ Spy::Spy(const std::vector<HostAction>& actions, const std::vector<Window>& wind
       free_high = never;
     }
     if (action.kind == "spy_read") {
-      // the readback waits for the capture to stop, so one with the enable still set ends by its mode
-      if (capture >= 0) captures[size_t(capture)].read_while_enabled = true;
-      capture = -1;
+      // A readback after a capture with the enable still set waits for it to stop, so the capture ends by its
+      // mode. A mode 0 capture has no such end, and the bench reads it while it runs (+readback_in_capture).
+      if (capture >= 0 && captures[size_t(capture)].mode != 0) capture = -1;
       Readback read;
       read.crossing = action.crossing;
       read.address = action.address & 0x7fffff;
@@ -374,12 +374,6 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
       problems.push_back(label + " may or may not fill the spy fifo before the SDRAM is ready");
       return;
     }
-  }
-
-  // a mode 0 capture stops only by a clear, a playback, a reset or an overflow
-  if (capture.read_while_enabled && capture.mode == 0 && capture.stop == "rule") {
-    problems.push_back(label + " is read back during a mode 0 capture, and the readback never starts");
-    return;
   }
 
   // stop, after the fragment in progress, or at a word that an sdr reset cuts

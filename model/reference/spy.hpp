@@ -33,7 +33,6 @@ struct Capture {
   size_t last = 0;
   size_t words = 0;
   size_t read = SIZE_MAX;
-  bool read_while_enabled = false;
   size_t written = 0;
   size_t trailers = 0;
 };

@@ -224,7 +224,7 @@ The spy and playback registers follow from the last capture and the last playbac
 
 A capture enabled before the `sdram_ready` time overflows when the fragments that the slow corner has certainly finished by then hold 522 words or more, and it is reported as a problem when only the fast corner gets there. A sys reset cuts a capture as above, and a playback goes on through it, less the fragments that it loses, which PLAYBACK_FRAGMENTS still counts. The playback spacing is not checked across that gap. During a playback the testbench sends the reset write after the end of a played frame, and its reply can wait behind the next one, so the latest start of the reset is moved by the longer of PLAYBACK_PERIOD and 12 us, plus 12 us.
 
-The model reports as a problem a spy setting written during its capture, a playback setting written during its playback, a spy enable held across the end of a playback, and a readback during a mode 0 capture, which never starts.
+The model reports as a problem a spy setting written during its capture, a playback setting written during its playback, and a spy enable held across the end of a playback. A readback of a mode 0 capture with its enable set is taken as made while the capture runs, as the testbench does with `+readback_in_capture`.
 
 ## Flushes and resets
 
