@@ -32,33 +32,43 @@ for name, cell in ctx.cells:
 
 # The SA refinement checks the region of the cell it moves but not of the
 # cell it swaps with, so a few constrained cells end up beside their region.
-# Each is moved to the nearest free legal site inside it before routing.
-free = defaultdict(list)
+# Each is moved to the nearest legal site inside it before routing, swapping
+# with an unconstrained cell where no site is free.
+sites = defaultdict(list)
 if escaped:
     kinds = {cell.type for _, cell in escaped}
     for bel in ctx.getBels():
         kind = ctx.getBelType(bel)
-        if kind in kinds and ctx.checkBelAvail(bel):
-            free[kind].append((bel, ctx.getBelLocation(bel)))
+        if kind in kinds:
+            sites[kind].append((bel, ctx.getBelLocation(bel)))
 moved = 0
 for name, cell in escaped:
     if clustered(cell):
         continue
     here = ctx.getBelLocation(cell.bel)
     box = box_of(cell)
-    sites = sorted((site for site in free[cell.type] if inside(site[1], box)),
-                   key=lambda site: abs(site[1].x - here.x) + abs(site[1].y - here.y))
     old, strength = cell.bel, cell.belStrength
-    ctx.unbindBel(old)
-    for bel, _ in sites:
+    nearest = sorted((site for site in sites[cell.type] if inside(site[1], box)),
+                     key=lambda site: abs(site[1].x - here.x) + abs(site[1].y - here.y))
+    for bel, _ in nearest:
+        other = ctx.getBoundBelCell(bel)
+        if other is not None and ("floorplan_box" in other.attrs or clustered(other)):
+            continue
+        ctx.unbindBel(old)
+        if other is not None:
+            other_strength = other.belStrength
+            ctx.unbindBel(bel)
+            ctx.bindBel(old, other, STRENGTH_WEAK)
         ctx.bindBel(bel, cell, STRENGTH_WEAK)
-        if ctx.isBelLocationValid(bel, False):
-            free[cell.type] = [site for site in free[cell.type] if site[0] != bel]
+        if ctx.isBelLocationValid(bel, False) and ctx.isBelLocationValid(old, False):
             moved += 1
             break
         ctx.unbindBel(bel)
-    else:
+        if other is not None:
+            ctx.unbindBel(old)
+            ctx.bindBel(bel, other, other_strength)
         ctx.bindBel(old, cell, strength)
+
 
 # every constrained cell now lies inside its box
 placed = Counter()
