@@ -27,12 +27,12 @@ synth:
 	  yosys -q -l $(BUILD)/$(DESIGN).synth.log -c flow/synth.tcl
 
 # placement and routing
-# FLOORPLAN=strips places each side's links in the strip of doc/floorplan.rst.
-# The refinement can leave a few strip cells just outside, so
+# FLOORPLAN=strips or FLOORPLAN=rams places regions of doc/floorplan.rst. The
+# refinement can leave a few region cells just outside, so
 # flow/floorplan_check.py moves them back before routing.
-ifeq ($(FLOORPLAN),strips)
+ifneq ($(FLOORPLAN),)
 PLACE_SCRIPTS := flow/floorplan.py flow/floorplan_check.py
-PLACE_ENV     := env FLOORPLAN_REPORT=$(RUN).floorplan.txt
+PLACE_ENV     := env FLOORPLAN=$(FLOORPLAN) FLOORPLAN_REPORT=$(RUN).floorplan.txt
 PLACE         := --placer static --pre-place flow/floorplan.py --pre-route flow/floorplan_check.py
 REGIONS       := $(RUN).floorplan.txt
 else

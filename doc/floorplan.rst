@@ -18,10 +18,15 @@ RAM and block RAM of a strip to it. It writes the table below to
 back into it, and stops the run if any constrained cell is still outside.
 ``make pnr FLOORPLAN=strips`` and ``make release-pnr FLOORPLAN=strips`` run
 both, and ``make picture FLOORPLAN=strips`` draws the strips and the reserved
-boxes over the placement. Without ``FLOORPLAN=strips`` the static placer
-places the whole design freely, as in run 10, because the strips have so far
-cost the eth, sdr and sys clocks more than they gave the trackers
+boxes over the placement. Without ``FLOORPLAN`` the static placer places the
+whole design freely, as in run 10, because the strips have so far cost the
+eth, sdr and sys clocks more than they gave the trackers
 (runs/place_and_route.md, run 12).
+
+``FLOORPLAN=rams`` is the second floorplan. It constrains only the block
+RAMs of the Ethernet unit (the resend ring and descriptor table) and of the
+SDRAM unit, below the RGMII pins and in the corner of banks 3 and 4, and the
+placer draws the logic of both units after them (run 13).
 
 Areas
 -----
@@ -84,6 +89,12 @@ counts are those of the netlist of commit 0e431ac.
 The side scanners run on trk and read the pre-counters of all 16 links of a
 side, so they go with their side. Each side's input FIFO of the scanner
 records crosses to sys in its strip, like the link input FIFOs.
+
+With ``FLOORPLAN=rams`` the Ethernet and SDRAM boxes are regions for the
+block RAMs alone, sized by their block RAM sites and widened by two columns
+on each side: the 37 block RAMs of ``network`` take 37 of the 40 sites of
+(56, 2, 104, 46), and the 3 of ``sdram`` 3 of the 5 sites of
+(111, 82, 124, 93). The links, the builder and the counters are free.
 
 Sizes
 -----

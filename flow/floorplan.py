@@ -24,16 +24,25 @@ def area_of(name):
     return UNITS.get(name.split(".", 1)[0])
 
 
-# Only the two link strips are hard regions. With the Ethernet, SDRAM and
-# centre boxes as regions too, the legalisers of both placers stalled at
-# this fill, so those boxes only reserve room in the strip widths.
-REGIONS = ("links_left", "links_right")
+# Regions by floorplan. With the Ethernet, SDRAM and centre boxes as logic
+# regions, the legalisers of both placers stalled at this fill, so the strips
+# are the only logic regions. The block RAM legalisation runs first and takes
+# regions at once, so "rams" holds only the block RAMs of the Ethernet and
+# SDRAM units beside their pins and lets the placer draw their logic after.
+MODE = os.environ.get("FLOORPLAN", "strips")
+if MODE == "strips":
+    REGIONS = ("links_left", "links_right")
+    FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+elif MODE == "rams":
+    REGIONS = ("ethernet", "sdram")
+    FABRIC = ("DP16KD",)
+else:
+    raise RuntimeError(f"floorplan: unknown floorplan {MODE}")
 
 # logic fill aimed at, close to the device's own fill
 FILL = 0.9
-# columns that a strip shares with the centre, so that its edge is no hard wall
+# columns that a region shares with its neighbour, so that its edge is no hard wall
 OVERLAP = 2
-FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 # sites per tile
 comb_sites = Counter()
@@ -79,7 +88,7 @@ for name, cell in ctx.cells:
         logic[area] += 1
     elif cell.type == "DP16KD":
         rams[area] += 1
-for area in ("links_left", "links_right", "ethernet", "sdram", "centre"):
+for area in REGIONS + ("ethernet", "sdram"):
     if not members[area]:
         raise RuntimeError(f"floorplan: no cells for {area}")
 
@@ -174,8 +183,9 @@ for area, box in boxes.items():
             cell = ctx.cells[name]
             ctx.constrainCellToRegion(name, area + "_ram" if cell.type == "DP16KD" else area)
             cell.setAttr("floorplan_box", ",".join(str(value) for value in box))
-    lines.append(f"{area:12s} {str(box):>20s} {logic[area]:7d} {sites:7d} {logic[area] / sites:5.2f} "
-                 f"{rams[area]:5d} {capacity(ram_sites, box):5d}  {kind}")
+    if MODE == "strips" or area in REGIONS:
+        lines.append(f"{area:12s} {str(box):>20s} {logic[area]:7d} {sites:7d} {logic[area] / sites:5.2f} "
+                     f"{rams[area]:5d} {capacity(ram_sites, box):5d}  {kind}")
 report = "\n".join(lines) + "\n"
 print(report, end="")
 if os.environ.get("FLOORPLAN_REPORT"):

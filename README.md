@@ -58,7 +58,7 @@ Other targets:
 |---|---|
 | `make release-pnr` | full-size place and route on seeds 1 to 4 side by side, each checked by `make timing-check`; passes when seed 1 and one other meet every clock |
 | `make pnr SEED=n`, `make timing-check SEED=n`, `make pack`, `make picture` | one seed; the timing check fails on a missed clock, a hold violation or an unlisted or unbounded clock crossing, and lists the worst path of each clock |
-| `FLOORPLAN=strips` on any of the above | places each side's links in its strip (doc/floorplan.rst) and stops if a strip cell ends outside |
+| `FLOORPLAN=strips` or `FLOORPLAN=rams` on any of the above | places each side's links in its strip, or the Ethernet and SDRAM block RAMs beside their pins (doc/floorplan.rst), and stops if a region cell ends outside |
 | `make -f tests/tb.mk tb-cases` | every top-level case (`TB_PARALLEL=4` runs four at a time) |
 | `make -f tests/tb.mk tb-case CASE=name`, `tb-sdram` | one case, or the spy and playback cases |
 | `make -f tests/tb.mk tb-icarus` | the smoke case in four-state simulation under Icarus |

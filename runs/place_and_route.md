@@ -416,3 +416,42 @@ pass, with the worst slack still at -0.86 and -1.30 ns, so run 12 gives no
 routed figures. It did not check hold, crossings or packing. The release
 placement stays as in run 10, and the strips are kept as the option
 `FLOORPLAN=strips`.
+
+## Run 13, narrower strips, and the Ethernet and SDRAM units pinned by their block RAMs
+
+Run 13 tried three changes to the floorplan of run 12 on the same netlist,
+each on the static placer with `--tmg-ripup`, beside other builds and, from
+22:50, beside the release run.
+
+| Attempt | Change | Result |
+|---|---|---|
+| 13a | strips sized to 90 % fill without room for the SDRAM and Ethernet units (right strip columns 80 to 124) | logic legalisation not finished after 32 min, stopped |
+| 13b | strips for the receivers and side scanners only (columns 2 to 33 and 93 to 124) | placed in 15 min; estimate eth 78.4, sdr 98.9, sys 59.4 MHz; routing slowed to 2 min per 1,000 arcs and was stopped from outside after 48 min, 50,631 arcs short |
+| 13c | Ethernet and SDRAM squares as regions at 50 % fill, links free | logic legalisation not finished after 25 min, stopped |
+| 13d | only the 37 block RAMs of the Ethernet unit and the 3 of the SDRAM unit as regions, below the RGMII pins and in the corner of banks 3 and 4 | see below |
+
+Attempt 13a shows that the static legaliser also stalls on a strip filled to
+85 %, and 13c that it stalls on boxes far from where its solver put their
+cells, even at half fill. Attempt 13b moved the link checkers out of the
+strips, but the Ethernet unit's estimate fell further.
+
+Attempt 13d follows the worst eth path of run 10's seed 1, which ran from a
+resend ring block RAM at column 10 to the framer at column 99 (4.53 ns of
+routing in one net). The block RAM legalisation of the static placer comes
+before the logic legalisation and handles regions at once. With the ring and
+the SDRAM unit's block RAMs held beside their pins, the placer drew the rest
+of both units after them:
+
+    unit network: 7470 cells, x 83 to 118, y 23 to 52
+    unit sdram: 8756 cells, x 82 to 123, y 38 to 92
+
+On seed 2 the placer's estimate for eth rose to 120.2 MHz, against 94.6 MHz
+for run 10's seed 2, with sdr at 103.3 and sys at 62.5 MHz. On seed 1 the
+refinement swapped one ring block RAM to column 55, one column outside its
+region, where no free block RAM site was left inside, and the check stopped
+the run. The check now swaps such a cell with an unconstrained cell of the
+same kind inside the region. The four seeds were started again at 22:53,
+after seed 2's first run had been stopped from outside the flow at 22:51,
+and all four were stopped from outside again at 23:00 during their
+refinement, when the release run took the machine. Attempt 13d is available
+as `FLOORPLAN=rams`; it has no routed figures yet.
