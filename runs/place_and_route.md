@@ -455,3 +455,23 @@ after seed 2's first run had been stopped from outside the flow at 22:51,
 and all four were stopped from outside again at 23:00 during their
 refinement, when the release run took the machine. Attempt 13d is available
 as `FLOORPLAN=rams`; it has no routed figures yet.
+
+The release placement is still run 10's. Its clocks with less than 15 % of
+margin, with the worst path of each (from `tools/path_summary.py` and the
+nextpnr report), are:
+
+| Seed | Clock | MHz, margin | Levels | Logic, routing | Path and cause |
+|---|---|---|---|---|---|
+| 1 | eth | 136.7, 9 % | 3 | 1.48, 5.84 ns | resend ring block RAM (`ring.lane[29]`) at column 10 to the framer at column 99 and the transmit enable; 4.53 ns in one net across the device, a placement fault that `FLOORPLAN=rams` removes |
+| 1 | trk_r | 57.4, 15 % | 11 | 2.72, 14.71 ns | `links[18]` tracker from `here_value` to `slot_erratic`, split between column 78 and its bank at column 114, two nets of 4.1 and 4.2 ns; `FLOORPLAN=strips` removes the split |
+| 2 | eth | 117.8, missed | 8 | 2.16, 6.33 ns | sender select stage, `select_reply` to `pending_kind`; nets of at most 1.3 ns, so the stage itself is too deep for 8 ns at this fill |
+| 2 | sdr | 114.5, 15 % | 9 | 2.35, 6.38 ns | `writer.ring_last` to the controller's `choose_playback` arbitration |
+| 3 | eth | 141.8, 13 % | 8 | 2.16, 4.89 ns | the same select stage path as seed 2 |
+| 3 | sdr | 109.8, 10 % | 9 | 2.35, 6.76 ns | `writer.pointer` to `writer.ring_full`, the ring level compare |
+| 4 | eth | 132.3, 6 % | 7 | 1.93, 5.63 ns | parser, `field_type` through a carry chain to `end_good` |
+
+The select stage, the parser's end check and the SDRAM writer's ring compare
+are deep paths whose nets are short, so placement cannot shorten them much. A
+register between the select decision and its fan-out, between the parser's
+type compare and its end check, and after the writer's ring level compare,
+each in the RTL, would take them off the critical path.
