@@ -26,7 +26,9 @@ eth, sdr and sys clocks more than they gave the trackers
 ``FLOORPLAN=rams`` is the second floorplan. It constrains only the block
 RAMs of the Ethernet unit (the resend ring and descriptor table) and of the
 SDRAM unit, below the RGMII pins and in the corner of banks 3 and 4, and the
-placer draws the logic of both units after them (run 13).
+placer draws the logic of both units after them. On seed 2, where run 10
+missed eth, it met every clock in 25 min of place and route (run 13). It
+has not yet been run on the other seeds, so the default stays unchanged.
 
 Areas
 -----

@@ -230,3 +230,7 @@ f661dcd, against the 90 % of a release (runs/coverage.md).
     placement estimates fell (eth 85 to 89 MHz, sdr 87 to 92 MHz, sys 55 to
     59 MHz), and the router left a worst slack of -0.86 and -1.30 ns after
     47 min on two seeds. The strips are available as `FLOORPLAN=strips`.
+    Holding only the Ethernet and SDRAM block RAMs beside their pins
+    (`FLOORPLAN=rams`) met every clock on seed 2 in 25 min, eth at
+    136.0 MHz where run 10 missed it, but was not run on the other seeds
+    before the release run started.

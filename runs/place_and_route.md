@@ -453,8 +453,34 @@ the run. The check now swaps such a cell with an unconstrained cell of the
 same kind inside the region. The four seeds were started again at 22:53,
 after seed 2's first run had been stopped from outside the flow at 22:51,
 and all four were stopped from outside again at 23:00 during their
-refinement, when the release run took the machine. Attempt 13d is available
-as `FLOORPLAN=rams`; it has no routed figures yet.
+refinement, when the release run took the machine. Seed 2 was run once more
+from 23:14 and routed, with `make timing-check`'s checks on its log:
+
+| Clock | Target | Run 10, seed 2 | 13d, seed 2 |
+|---|---|---|---|
+| sclk_l | 100 MHz | 197.8 | 162.0 (62 %) |
+| sclk_r | 100 MHz | 178.3 | 182.3 (82 %) |
+| trk_l | 50 MHz | 66.6 | 69.6 (39 %) |
+| trk_r | 50 MHz | 61.2 | 66.9 (34 %) |
+| sys | 60 MHz | 77.6 | 76.6 (28 %) |
+| mach | 40 MHz | 135.4 | 107.1 (168 %) |
+| eth | 125 MHz | 117.8, missed | 136.0 (9 %) |
+| rx | 125 MHz | 225.9 | 184.3 (47 %) |
+| osc | 25 MHz | 184.0 | 151.9 (508 %) |
+| sdr | 100 MHz | 114.5 | 118.7 (19 %) |
+
+    timing check passed
+    eth      136.0   8.8%   2.50   4.85  0.97 ns (94,29)->(95,29) network.parser.acknowledge ...
+
+Every clock met, no hold violation was reported, and every crossing was
+listed and within its bound. The eth path that was left is inside the
+packet parser, from `acknowledge` through a carry chain back to it, 2.50 ns
+of logic and 4.85 ns of routing in nets of under 1 ns, so it is the depth of
+the parser's acknowledgement compare and not placement. The run took 24.7 min
+(8.2 min of refinement, 10.9 min of routing) against 60 min for run 10's
+seeds, because the router had far less to undo. Seeds 1, 3 and 4 were
+started at 23:42; their figures were not in by the end of this record.
+
 
 The release placement is still run 10's. Its clocks with less than 15 % of
 margin, with the worst path of each (from `tools/path_summary.py` and the
