@@ -416,3 +416,88 @@ pass, with the worst slack still at -0.86 and -1.30 ns, so run 12 gives no
 routed figures. It did not check hold, crossings or packing. The release
 placement stays as in run 10, and the strips are kept as the option
 `FLOORPLAN=strips`.
+
+## Run 13, narrower strips, and the Ethernet and SDRAM units pinned by their block RAMs
+
+Run 13 tried three changes to the floorplan of run 12 on the same netlist,
+each on the static placer with `--tmg-ripup`, beside other builds and, from
+22:50, beside the release run.
+
+| Attempt | Change | Result |
+|---|---|---|
+| 13a | strips sized to 90 % fill without room for the SDRAM and Ethernet units (right strip columns 80 to 124) | logic legalisation not finished after 32 min, stopped |
+| 13b | strips for the receivers and side scanners only (columns 2 to 33 and 93 to 124) | placed in 15 min; estimate eth 78.4, sdr 98.9, sys 59.4 MHz; routing slowed to 2 min per 1,000 arcs and was stopped from outside after 48 min, 50,631 arcs short |
+| 13c | Ethernet and SDRAM squares as regions at 50 % fill, links free | logic legalisation not finished after 25 min, stopped |
+| 13d | only the 37 block RAMs of the Ethernet unit and the 3 of the SDRAM unit as regions, below the RGMII pins and in the corner of banks 3 and 4 | see below |
+
+Attempt 13a shows that the static legaliser also stalls on a strip filled to
+85 %, and 13c that it stalls on boxes far from where its solver put their
+cells, even at half fill. Attempt 13b moved the link checkers out of the
+strips, but the Ethernet unit's estimate fell further.
+
+Attempt 13d follows the worst eth path of run 10's seed 1, which ran from a
+resend ring block RAM at column 10 to the framer at column 99 (4.53 ns of
+routing in one net). The block RAM legalisation of the static placer comes
+before the logic legalisation and handles regions at once. With the ring and
+the SDRAM unit's block RAMs held beside their pins, the placer drew the rest
+of both units after them:
+
+    unit network: 7470 cells, x 83 to 118, y 23 to 52
+    unit sdram: 8756 cells, x 82 to 123, y 38 to 92
+
+On seed 2 the placer's estimate for eth rose to 120.2 MHz, against 94.6 MHz
+for run 10's seed 2, with sdr at 103.3 and sys at 62.5 MHz. On seed 1 the
+refinement swapped one ring block RAM to column 55, one column outside its
+region, where no free block RAM site was left inside, and the check stopped
+the run. The check now swaps such a cell with an unconstrained cell of the
+same kind inside the region. The four seeds were started again at 22:53,
+after seed 2's first run had been stopped from outside the flow at 22:51,
+and all four were stopped from outside again at 23:00 during their
+refinement, when the release run took the machine. Seed 2 was run once more
+from 23:14 and routed, with `make timing-check`'s checks on its log:
+
+| Clock | Target | Run 10, seed 2 | 13d, seed 2 |
+|---|---|---|---|
+| sclk_l | 100 MHz | 197.8 | 162.0 (62 %) |
+| sclk_r | 100 MHz | 178.3 | 182.3 (82 %) |
+| trk_l | 50 MHz | 66.6 | 69.6 (39 %) |
+| trk_r | 50 MHz | 61.2 | 66.9 (34 %) |
+| sys | 60 MHz | 77.6 | 76.6 (28 %) |
+| mach | 40 MHz | 135.4 | 107.1 (168 %) |
+| eth | 125 MHz | 117.8, missed | 136.0 (9 %) |
+| rx | 125 MHz | 225.9 | 184.3 (47 %) |
+| osc | 25 MHz | 184.0 | 151.9 (508 %) |
+| sdr | 100 MHz | 114.5 | 118.7 (19 %) |
+
+    timing check passed
+    eth      136.0   8.8%   2.50   4.85  0.97 ns (94,29)->(95,29) network.parser.acknowledge ...
+
+Every clock met, no hold violation was reported, and every crossing was
+listed and within its bound. The eth path that was left is inside the
+packet parser, from `acknowledge` through a carry chain back to it, 2.50 ns
+of logic and 4.85 ns of routing in nets of under 1 ns, so it is the depth of
+the parser's acknowledgement compare and not placement. The run took 24.7 min
+(8.2 min of refinement, 10.9 min of routing) against 60 min for run 10's
+seeds, because the router had far less to undo. Seeds 1, 3 and 4 were
+started at 23:42; their figures were not in by the end of this record.
+
+
+The release placement is still run 10's. Its clocks with less than 15 % of
+margin, with the worst path of each (from `tools/path_summary.py` and the
+nextpnr report), are:
+
+| Seed | Clock | MHz, margin | Levels | Logic, routing | Path and cause |
+|---|---|---|---|---|---|
+| 1 | eth | 136.7, 9 % | 3 | 1.48, 5.84 ns | resend ring block RAM (`ring.lane[29]`) at column 10 to the framer at column 99 and the transmit enable; 4.53 ns in one net across the device, a placement fault that `FLOORPLAN=rams` removes |
+| 1 | trk_r | 57.4, 15 % | 11 | 2.72, 14.71 ns | `links[18]` tracker from `here_value` to `slot_erratic`, split between column 78 and its bank at column 114, two nets of 4.1 and 4.2 ns; `FLOORPLAN=strips` removes the split |
+| 2 | eth | 117.8, missed | 8 | 2.16, 6.33 ns | sender select stage, `select_reply` to `pending_kind`; nets of at most 1.3 ns, so the stage itself is too deep for 8 ns at this fill |
+| 2 | sdr | 114.5, 15 % | 9 | 2.35, 6.38 ns | `writer.ring_last` to the controller's `choose_playback` arbitration |
+| 3 | eth | 141.8, 13 % | 8 | 2.16, 4.89 ns | the same select stage path as seed 2 |
+| 3 | sdr | 109.8, 10 % | 9 | 2.35, 6.76 ns | `writer.pointer` to `writer.ring_full`, the ring level compare |
+| 4 | eth | 132.3, 6 % | 7 | 1.93, 5.63 ns | parser, `field_type` through a carry chain to `end_good` |
+
+The select stage, the parser's end check and the SDRAM writer's ring compare
+are deep paths whose nets are short, so placement cannot shorten them much. A
+register between the select decision and its fan-out, between the parser's
+type compare and its end check, and after the writer's ring level compare,
+each in the RTL, would take them off the critical path.
