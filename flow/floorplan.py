@@ -97,7 +97,11 @@ pins = defaultdict(list)
 for name, cell in ctx.cells:
     if cell.type == "TRELLIS_IO" and "BEL" in cell.attrs:
         location = ctx.getBelLocation(cell.attrs["BEL"])
-        pins[re.sub(r"[\[$].*", "", name)].append((location.x, location.y))
+        port = re.sub(r"[\[$].*", "", name)
+        # the data pads are instances of the sdram unit, named after their buffer
+        if name.startswith("sdram.") and "pad_buffer" in name:
+            port = "sdram_dq"
+        pins[port].append((location.x, location.y))
 for port in ("rgmii_txd", "rgmii_rxd", "sdram_a", "sdram_dq"):
     if not pins[port]:
         raise RuntimeError(f"floorplan: port {port} has no placed pin")
