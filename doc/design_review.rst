@@ -262,36 +262,36 @@ of the release run (runs/release.md).
    * - reset_sclk_l_inflight, reset_sclk_r_inflight
      - three sclk resets of one side with frames in mid-receive on most of
        its links, a start bit in the first sclk cycle after each release
-     - RELEASE_STATE_SCLK
+     - both pass
    * - reset_trk_l_inflight, reset_trk_r_inflight, reset_trk_r_busy
      - three trk resets of one side with frames in mid-receive and events
        half written, the first sample word in the first trk cycle
-     - RELEASE_STATE_TRK
+     - all three pass
    * - reset_trk_l_copy, reset_trk_r_copy
      - a trk reset while the builder copies a link of that side
-     - RELEASE_STATE_COPY
+     - both fail, because the reference model does not predict a trk reset that meets a copy of its side
    * - reset_mach_inflight
      - three mach resets with triggers pending and a command half received,
        a trigger in the first mach cycle
-     - RELEASE_STATE_MACH
+     - passes
    * - reset_sys_inflight, reset_eth_inflight, reset_rx_inflight,
        reset_sdr_inflight
      - three resets each with a link half copied and a datagram half handed
        over (sys), a data frame and a reply on the wire (eth), a request
        half received (rx), a spy burst and an aperture burst (sdr), and a
        transfer in the first cycle of the domain
-     - RELEASE_STATE_SYSTEM
+     - all four pass
    * - spy_readback_alone
      - a readback with triggers stopped at 78.4 MB/s or more, compared word
        by word
-     - RELEASE_STATE_ALONE
+     - passes, 96.6 MB/s in the release run
    * - spy_readback_overload
      - readback asked for at 81.9 MB/s during 100 kHz data taking with the
        spy running: data keeps the trigger rate, the throttle stays in
        Ready, replies keep their priority
-     - RELEASE_STATE_OVERLOAD
+     - failed in the model in the release run, passes on commit 3817b59 with 36.8 MB/s taken
    * - counter_clear, second_host, spy_overflow, spy_reset_sys,
        playback_reset_sys, playback_reset_sys_frame
      - a counter clear during the stream, replies to a second host, a spy
        FIFO overflow, sys resets during a capture and a playback
-     - RELEASE_STATE_MISSING
+     - all six pass

@@ -23,3 +23,14 @@ The files below 90 %:
 
 The missed points were not analysed one by one. The coverage of the unit
 testbenches is not added in.
+
+## Release run on commit 8e3383f
+
+The release run took 63 cases three at a time in 60 min beside the other
+release groups and reached 96.5 %:
+
+    96.5 %   1284 of  1331  all, target 90 %
+
+`tools/line_coverage.py` now lists every point never reached under its unit
+folder. runs/release.md groups those 47 points by unit, each with its
+reason.
