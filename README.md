@@ -15,12 +15,15 @@ SDRAM holds a spy capture of the merged stream and a playback source.
 | Document | Contents |
 |---|---|
 | doc/specification.rst | formats, algorithms, rates and budgets, resets, clock loss, spy and playback |
-| doc/interface.rst | ports, UDP protocol, register map, colliding requests, RGMII and SDRAM timing budgets |
+| doc/interface.rst | ports, UDP protocol, register map, colliding requests, a timing budget for every external interface |
 | doc/pins_and_banks.rst, doc/pin_table.rst | the frozen board map and the SDRAM pin arithmetic |
+| doc/clocks_and_resets.rst | every clock with its source and buffer, every reset with its release order, the ports on divided clocks |
 | doc/clock_crossings.rst | every clock crossing with its synchronizer, checked against the routed delays |
+| doc/timing_signoff.rst | where nextpnr checks hold and the hold arithmetic for the paths it leaves out |
+| doc/user_guide.rst | power-up, runs, throttle settings, host duties, spy and playback, clock loss, error codes, counters and resets for the people who run the crate |
 | doc/floorplan.rst | the link strips beside their banks, their sizes, and why the static placer takes them |
 | doc/design_review.rst | faults found in the reviews, their fixes and the tests that cover them |
-| runs/ | run records: model checking, out-of-context timing and area per unit, full place and route, testbench, planted faults |
+| runs/ | run records: the release (runs/release.md), model checking, out-of-context timing and area per unit, full place and route, testbench, planted faults |
 
 ## Layout
 
@@ -56,11 +59,14 @@ Other targets:
 
 | Target | Purpose |
 |---|---|
+| `make release` | every full-size result from a clean checkout (tools/release.sh): synthesis, four seeds, timing and I/O checks, bitstream and picture of seed 1, every case, coverage, the long run, the netlist and four-state runs, the models and the SDRAM mix bench, side by side; summary in build/release/summary.txt |
 | `make release-pnr` | full-size place and route on seeds 1 to 4 side by side, each checked by `make timing-check`; passes when seed 1 and one other meet every clock |
-| `make pnr SEED=n`, `make timing-check SEED=n`, `make pack`, `make picture` | one seed; the timing check fails on a missed clock, a hold violation or an unlisted or unbounded clock crossing, and lists the worst path of each clock |
+| `make pnr SEED=n`, `make timing-check SEED=n`, `make pack`, `make picture` | one seed; the timing check fails on a missed clock, a hold violation, an unlisted or unbounded clock crossing, or a routed pad path outside its budget in doc/interface.rst (tools/check_io_timing.py), and lists the worst path of each clock |
 | `FLOORPLAN=strips` or `FLOORPLAN=rams` on any of the above | places each side's links in its strip, or the Ethernet and SDRAM block RAMs beside their pins (doc/floorplan.rst), and stops if a region cell ends outside |
 | `make -f tests/tb.mk tb-cases` | every top-level case (`TB_PARALLEL=4` runs four at a time) |
 | `make -f tests/tb.mk tb-case CASE=name`, `tb-sdram` | one case, or the spy and playback cases |
+| `make -f tests/tb.mk tb-long` | the long run, 10,000 triggers at 100 kHz (about 2 h of wall time), not part of `tb-cases` |
+| `make unit-sdram-mix` | the SDRAM unit bench of spy writes and readback at 78.4 MB/s each, against the 70 % efficiency of the specification |
 | `make -f tests/tb.mk tb-icarus` | the smoke case in four-state simulation under Icarus |
 | `make -f tests/coverage.mk tb-coverage` | line coverage of rtl/ over every case, failing below 90 % |
 | `make -f tests/gate.mk gate-smoke`, `gate-fault` | the smoke case on the synthesized netlist, and the same with a planted netlist fault |
@@ -71,49 +77,52 @@ Other targets:
 
 ## Status
 
-Place-and-route figures come from run 10 in runs/place_and_route.md (commit
-0e431ac), unit figures from the run records named in the tables, and
-test results from the runs named in runs/testbench.md. The last continuous
-integration run on a clean clone is described under Known issues.
-
-Built and tested:
+Release 1.0 is commit 8e3383f. Its figures come from one `make release` on a
+clean clone of that commit (runs/release.md). Later commits change the
+testbench, the reference model, the netlist fault's target, the floorplan
+script and the documents, not the RTL; where a figure comes from one of them,
+the commit is named.
 
 | Part | State | Alone, against a third of margin | Logic cells (estimate) |
 |---|---|---|---|
 | board map | frozen LPF, every port on its ball with its I/O standard; `make ports-check` compares it with the synthesized ports | | |
-| clocks | four PLLs, two edge clocks with dividers, per-domain reset release after lock | | |
+| clocks | four PLLs, two edge clocks with dividers, per-domain reset release after lock, phy_reset_n 10.5 ms after lock (doc/clocks_and_resets.rst) | | |
 | link receivers | 32 at full size; phase steps swept (runs/phase_steps.md) | trk 104.7 to 106.9 MHz, sclk 255 to 268 MHz (66.7, 133) | 1,181 (600) |
 | link checkers | 32 with 1024 x 36 input FIFOs, resync cut word | trk 83.6 MHz, sys 122.3 MHz (66.7, 80) | 557 (450) |
 | trigger decoder and FIFO | 256 entries, broadcast commands, event and bunch counters | | |
 | event builder | read sides, merge arbiter, dropped event word, 8K-word fragment buffer with datagram handoff | sys 99.4 MHz (80) | 6,928 LUT4 (3,500) |
-| Ethernet | RGMII MAC, ARP, UDP, 64 KB resend window in DP16KD with output registers, register bridge with streamed aperture reads, replies to the requester | eth 149.0 to 156.4 MHz on four seeds (166), missed | 5,407 (4,500) |
-| SDRAM | controller with open rows, spy capture, aperture with read-ahead, playback, datagram selection; efficiency 79.9 % against 70 % | sdr 143.5 and 145.5 MHz (133) | 4,202 LUT4 (2,300) |
+| Ethernet | RGMII MAC, ARP, UDP, 64 KB resend window, register bridge with streamed aperture reads, replies to the requester | eth 149.0 to 156.4 MHz on four seeds (166), missed | 5,407 (4,500) |
+| SDRAM | controller with open rows, data enables in the I/O cells, spy capture, aperture with a 32-word read-ahead, playback, datagram selection | sdr 140.9 MHz (133) | 4,202 LUT4 and 32 I/O cell registers (2,300) |
 | control | register file, four-state throttle, resync and clock-loss control, machine clock watchdog, domain reset requests deferred until their reply has left | | |
 | counters | two-level side counting into block RAM, global counters in distributed RAM, occupancy and peaks | sys 87.4 MHz, trk 105 MHz (80, 66.7) | 5,509 (2,500) |
-| resend window models | message and sender pipeline models in Murphi, `make model` (about 6 min, needs the rumur package), runs/model.md | | |
+| resend window models | message and sender pipeline models in Murphi, `make model`, runs/model.md | | |
 | reference model and testbench | every delivered datagram, error counter, global counter, peak, spy readback, playback spacing and the spy and playback registers compared with the model | | |
 
-Full device, run 10, four seeds side by side (`make release-pnr`):
+The committed seed 1 meets every clock with no hold violation, every clock
+crossing listed in doc/clock_crossings.rst and within its bound, and every
+routed pad path within its budget in doc/interface.rst. It uses 76,290 logic
+cells (91 %), 40,633 flip-flops, 128 of 208 block RAMs, all four PLLs, two
+edge clock synchronizers and two dividers. Every port is on its pin with its
+I/O standard, the bitstream packs (SHA-256 c0406d4c...ad9e4b89 in
+runs/release.md), and runs/placement.png shows the placement. Seeds 2 and 4
+miss eth and seed 3 did not finish routing, so the release rule of the
+committed seed and one other is not met (known issue 1).
+
+Release run, four seeds side by side (runs/release.md):
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| sclk_l, sclk_r | 100 MHz | 157.3, 175.5 | 197.8, 178.3 | 155.0, 199.3 | 198.6, 181.4 |
-| trk_l, trk_r | 50 MHz | 62.9, 57.4 | 66.6, 61.2 | 69.5, 62.1 | 66.8, 63.1 |
-| sys | 60 MHz | 80.0 | 77.6 | 78.5 | 80.0 |
-| mach | 40 MHz | 140.0 | 135.4 | 128.2 | 136.6 |
-| eth | 125 MHz | 136.7 | 117.8, missed | 141.8 | 132.3 |
-| rx | 125 MHz | 190.9 | 225.9 | 189.0 | 196.2 |
-| osc | 25 MHz | 182.3 | 184.0 | 145.8 | 192.9 |
-| sdr | 100 MHz | 122.9 | 114.5 | 109.8 | 118.4 |
+| sclk_l, sclk_r | 100 MHz | 180.3, 188.3 | 160.8, 195.1 | not routed | 201.7, 195.7 |
+| trk_l, trk_r | 50 MHz | 67.2, 68.0 | 68.9, 66.9 | not routed | 66.9, 63.7 |
+| sys | 60 MHz | 72.0 | 81.6 | not routed | 72.5 |
+| mach | 40 MHz | 145.2 | 141.1 | not routed | 128.9 |
+| eth | 125 MHz | 137.9 | 119.3, missed | not routed | 124.6, missed |
+| rx | 125 MHz | 218.6 | 222.5 | not routed | 215.4 |
+| osc | 25 MHz | 151.9 | 147.4 | not routed | 152.4 |
+| sdr | 100 MHz | 116.9 | 117.2 | not routed | 118.4 |
 
-The committed seed 1 and seeds 3 and 4 meet every clock; seed 2 misses eth.
-No seed reported a hold violation, and every clock crossing was listed in
-doc/clock_crossings.rst and within its bound. The design uses 75,631 logic
-cells (90 %), 40,506 flip-flops, 128 of 208 block RAMs, all four PLLs, two
-edge clock synchronizers and two dividers, every port is on its pin with its
-I/O standard, and the bitstream of seed 1 packs.
-
-Top-level cases run against the reference model (runs/testbench.md):
+Top-level cases, every one run in the release against the reference model
+(runs/release.md, runs/testbench.md for each case's record):
 
 | Case | Covers | Datagrams | Simulated | Result |
 |---|---|---|---|---|
@@ -131,9 +140,9 @@ Top-level cases run against the reference model (runs/testbench.md):
 | resync_wait, resync_copy | R2-3: resync while the builder waits on a link and during a copy, resync cut word | 70, 20 | 1.3, 1.1 ms | pass |
 | reset_sclk_l, reset_sclk_r, reset_trk_l, reset_trk_r | each domain reset alone with a register access after it; every counter exact (DR-7) | 80 each | 2.1 ms each | pass |
 | reset_sys, reset_mach, reset_eth, reset_rx | each domain reset alone, the reset write answered before it takes effect, a register access after it | 80 each | 2.2 ms each | pass |
-| reset_sclk_l_inflight, reset_sclk_r_inflight | each side's sclk reset three times with frames in mid-receive on all 16 links, a start bit in the first sclk cycle after each release, a STATUS read after each | 39 each | 0.98 ms each | pass, fail (known issue 13) |
+| reset_sclk_l_inflight, reset_sclk_r_inflight | each side's sclk reset three times with frames in mid-receive on all 16 links, a start bit in the first sclk cycle after each release, a STATUS read after each | 39 each | 0.98 ms each | pass |
 | reset_trk_l_inflight, reset_trk_r_inflight | each side's trk reset three times with frames in mid-receive and events open on 13 to 16 links while the builder waits on the other side, a start bit in the first trk cycle after each release | 39 each | 1.2 ms each | pass |
-| reset_trk_l_copy, reset_trk_r_copy | the same while the builder copies the side | 39 each | 0.98 ms each | fail (known issue 14) |
+| reset_trk_l_copy, reset_trk_r_copy | the same while the builder copies the side | 39 each | 0.98 ms each | fail (known issue 8) |
 | reset_trk_r_busy | reset_trk_r_inflight without the placed start bits, so the line is busy when the receivers restart | 39 | 1.2 ms | pass |
 | reset_mach_inflight | three mach resets, each with 10 triggers queued and a bunch counter reset half received, a trigger in the first mach cycle after each release | 25 | 1.5 ms | pass |
 | reset_sys_inflight | three sys resets while the builder copies a link and the sender takes a datagram from the fragment buffer, a register request staged in the first sys cycle after each release, then a resync and an event counter reset | 96 | 1.7 ms | pass |
@@ -144,7 +153,7 @@ Top-level cases run against the reference model (runs/testbench.md):
 | spy_wrap | spy mode 0 wrapping, spy cleared in mid-traffic | 40 | 1.0 ms | pass |
 | spy_readback_rate | DR-9: readback during a 100 kHz run, throttle held in Ready | 200 | 2.5 ms | pass |
 | spy_readback_alone | 16,384 words read back with triggers stopped at 96.6 MB/s, at least 78.4 MB/s required | 90 | 1.9 ms | pass |
-| spy_readback_overload | DR-9 overload: readback asked for at 81.9 MB/s during 100 kHz with the spy capturing, 36.8 MB/s taken, data at the trigger rate in Ready | 300 | 3.5 ms | pass |
+| spy_readback_overload | DR-9 overload: readback asked for at 81.9 MB/s during 100 kHz with the spy capturing, 36.8 MB/s taken, data at the trigger rate in Ready | 300 | 3.5 ms | fail in the model, pass after commit 3817b59 |
 | playback_period | playback at two periods, spacing checked, PLAYBACK_REPEAT, live data resuming at a fragment boundary | 69 | 1.7 ms | pass |
 | playback_spy_stop | DR-8: playback enabled while the spy runs, the capture stops and is not overwritten | 72 | 2.1 ms | pass |
 | spy_reset_sdr, playback_reset_sdr | sdr reset alone in mid-capture and in mid-playback, with a register access after it | 40, 37 | 1.7, 1.3 ms | pass |
@@ -153,137 +162,137 @@ Top-level cases run against the reference model (runs/testbench.md):
 | playback_reset_sys, playback_reset_sys_frame | sys reset during a playback, between played frames and on a played frame | 36, 64 | 1.3, 1.3 ms | pass |
 | counter_clear | counter clear in a 100 kHz stream between link errors (R3-3) | 60 | 1.1 ms | pass |
 | second_host | register reads from a second host back to back with the first, each answered to its own source | 40 | 0.9 ms | pass |
+| guide_power_up, guide_run, guide_throttle, guide_host, guide_spy, guide_spy_clear, guide_clock_loss, guide_counters, guide_counter_clear, guide_link_enable, guide_resets | every sequence of doc/user_guide.rst as a new user would run it | 8 to 300 | 0.65 to 3.8 ms | pass |
+| long_run | 10,000 triggers at 100 kHz with average events, rare errors of every kind, drifting clocks and phase steps (`tb-long`, not in `tb-cases`) | 10,000 | 100 ms | LONG_RESULT |
 
-The cases were run on commit 24be6f3, all 32 passing in 28.5 min four at a
-time. spy_overflow, spy_reset_sys, playback_reset_sys,
-playback_reset_sys_frame, counter_clear and second_host, the earlier spy and
-playback cases with the compare of SPY_POINTER, SPY_FRAGMENTS,
-PLAYBACK_FRAGMENTS and SPY_OVERFLOW, smoke and short were run on commit
-0a6d96c and pass (runs/testbench.md). Commit 0e431ac then added a register on the fragment buffer's read
-data, after which smoke, short, dr5_large and the builder's unit bench were
-run again and pass; the other cases were not rerun on it. The RTL of commit
-35fa957 changed the sample FIFO reset and the command cell; on it smoke,
-short, the sclk, trk and mach reset cases, dr3_clock_stop and the new
-in-flight cases were run (runs/testbench.md, Resets in flight), and the
-other cases were not rerun. The sys, eth, rx and sdr in-flight cases, smoke,
-short and the older sys, eth, rx and sdr reset cases were run on commit
-947c5bf and pass (runs/testbench.md). The streamed block
-read of commit 4dc0eab was run in smoke, short, spy_ring_full, spy_wrap,
-spy_readback_rate, playback_period, spy_readback_alone and
-spy_readback_overload with the testbench of d39cca7, all passing. The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
-passed on commit f661dcd with no unknown control output after the design
-answers its first request (the transmit control is unknown at one clock edge
-during reset), and passed again on commit 22acf58.
-The gate-level smoke case passed on the netlist synthesized from commit
-9b2a2ff, and failed, as it must, with one LUT4 of the netlist inverted
-(runs/gate_smoke.md). Line coverage over the 32 cases is 95.4 % of the RTL's line points on commit
-f661dcd, against the 90 % of a release (runs/coverage.md).
+Of the 63 cases of `tb-cases`, 60 passed in the release run. The two trk
+copy cases fail in the model (known issue 8), and spy_readback_overload
+failed in the model before its simulation, was fixed at the cause in the
+model (commit 3817b59) and passes on that commit. Line coverage over the same
+cases is 96.5 % against the 90 % of a release, every missed point grouped by
+unit with its reason in runs/release.md. The smoke case passes on the
+synthesized netlist and fails, as it must, with one LUT4 of the netlist
+inverted. The four-state smoke run under Icarus failed to elaborate on the
+release commit and passes on commit 25861fe, with the transmit control
+unknown at one clock edge during reset and no other unknown control output.
+The resend window models pass and each broken variant fails as expected. The
+user guide's sequences were each tried on the bench as the guide_* cases.
 
 ## Known issues
 
-1. In run 10 seed 2 misses eth at 117.8 MHz, on a path inside the Ethernet
-   sender's select stage that is mostly routing at 90 % fill. The committed
-   seed and seeds 3 and 4 meet every clock, with 9 % of margin on eth and
-   15 % on trk_r for seed 1. Run 9, before the fragment buffer's read data
-   was registered, missed eth on seeds 1 and 3.
+1. PNR_ITEM
 2. The Ethernet unit alone reaches 149.0, 153.4, 156.4 and 156.1 MHz on eth
    on seeds 1 to 4 of commit 4dc0eab against the 166 MHz that a third of
-   margin asks for, and 154.1 and 153.2 MHz on seeds 1 and 2 of beefc6c
-   before the streamed block read (runs/ethernet_ooc.md). It reached 163.4 and 165.3 MHz on d4935e1, before
-   the 8-entry holding register of the register bridge and the receive
-   side's own reset were added. Three attempts were made: output registers on
-   the block RAMs of the resend ring and descriptor table (136.2 to 164.4
-   MHz), a merged check sequence stage (161.9, 153.1 and 170.8 MHz on three
-   seeds, not kept) and the static placer (152.2 and 144.9 MHz). The worst
-   paths are mostly routing and differ between seeds: the read side of the
-   reply and block reply FIFOs into the framer, the parser's compares, the
-   sender's select stage and the register bridge's holding register.
-3. Requests are executed in arrival order, and a block read waits for room in
-   the 512-word block reply buffer, which the line drains at the rate that
-   data leaves over. During a 100 kHz run the register reply of a readback
-   request of four 256-word block reads therefore comes 70 to 80 us after the
+   margin asks for (runs/ethernet_ooc.md). It reached 163.4 and 165.3 MHz on
+   d4935e1, before the 8-entry holding register of the register bridge and
+   the receive side's own reset were added. Three attempts were made: output
+   registers on the block RAMs of the resend ring and descriptor table, a
+   merged check sequence stage (not kept) and the static placer. The worst
+   paths are mostly routing and differ between seeds: the reply FIFOs into
+   the framer, the parser's compares, the sender's select stage and the
+   bridge's holding register. The parser's datagram type compare was moved a
+   cycle ahead afterwards (commit efe4c0a) and was not timed alone, and hold
+   of the unit alone was not checked.
+3. The SDRAM unit bench of spy writes and readback at 78.4 MB/s each from one
+   ring reaches 70.5 % efficiency while the readback trails the writer and
+   65.6 % while it rereads an older row of the same bank, against the
+   specification's 70 %, where a cycle counts when any request waits
+   (runs/sdram_efficiency.md). Both rates hold. The loss is the request path
+   and CAS latency of bursts that do not queue, spy words still arriving,
+   and row changes when spy and readback share bank 0. Three changes tried on
+   copies of the controller (bank from word bits 10 to 9, the row compared
+   when the request is taken, and both) reached at best 72.6 % and 68.5 %,
+   and none was kept. `make unit-sdram-mix` fails on this and runs only in
+   the release checks.
+4. The aperture read-ahead fetches up to 32 words past SDRAM_ADDRESS without
+   regard to the spy writer, so a host that reads a running capture close
+   behind SPY_POINTER gets words from before the capture. The mix bench saw
+   1,152 such words. The interface specification allows it (colliding
+   requests, aperture read and spy write), and the user guide reads a
+   capture after it has stopped, but a design that stops the read-ahead at
+   the spy's write pointer was not made.
+5. Requests are executed in arrival order, and a block read waits for room in
+   the 512-word block reply buffer. During a 100 kHz run the reply to a
+   readback request of four 256-word block reads comes 70 to 80 us after the
    request, and a request queued behind it waits as long
-   (runs/spy_readback.md). The readback itself reaches 96.6 MB/s alone and
-   takes the rest of the line during a run.
-4. A two-sample phase step loses or doubles a bit at 4,210 of the 107,520
+   (runs/spy_readback.md).
+6. A two-sample phase step loses or doubles a bit at 4,210 of the 107,520
    points of the sweep (3.9 %), where drift or jitter over a run adds to the
    step so that no group of five samples decides the bit. The specification
    (Phase tracking and voting) gives that arithmetic, and runs/phase_steps.md
-   lists the points. Every point that the samples still decide is decoded
-   without loss. A bit whose edge is two samples late is now voted 3 to 2 and
-   marked suspect, so a frame with one more weak bit has two suspects and is
-   not repaired.
-5. The logic estimates are exceeded: a link receiver takes 1,181 logic
+   lists the points. A bit whose edge is two samples late is voted 3 to 2 and
+   marked suspect, so a frame with one more weak bit is not repaired.
+7. The logic estimates are exceeded: a link receiver takes 1,181 logic
    cells (estimate 600), a checker 557 (450), the builder 6,928 LUT4s
    (3,500), the Ethernet unit 5,407 (4,500), the SDRAM unit 4,202 (2,300) and
-   the counters 5,509 (2,500, down from 11,672). The whole design takes
-   75,631 logic cells (90 % of the device, run 10) against the 47,600
-   estimated. Estimates are neither padded nor cut.
-6. Every domain is reset in flight by its `_inflight` case, with a transfer
-   in the first cycle after each release. The sys, eth, rx and sdr resets
-   of the other cases also get their register access in the first cycle.
-   The register access after a sclk, trk or mach reset of the older cases
-   reached the first eth cycle one to three eth cycles late, because the
-   bench predicts that release without the clock phases
-   (runs/testbench.md). For a sys or eth reset that meets fragments, the
-   reference model takes from the log which of them left, within the
-   outcomes that the specification (Resets) allows, so FRAGMENTS is then
-   checked only as a range (96 to 158 against 146 in reset_sys_inflight).
-   The first sdr cycle is shown only with an aperture read that waits
-   through the reset, because the spy and command FIFOs of the unit are
-   reset with sdr.
-7. Hold: nextpnr reports no hold violation in any run, and the timing check
-   fails on one. That nextpnr's ECP5 timing model checks hold on every path
-   was not shown, because a design built to violate hold (a capture clock
-   delayed through LUTs) was treated as another clock domain.
-8. The hold timing of the Ethernet unit alone was not checked after the
-   streamed block read (runs/ethernet_ooc.md).
-9. The spy FIFO overflows only before SDRAM_READY at power-on, which
-   spy_overflow shows. Under running load the specification's arithmetic
-   leaves the writer 272 MB/s against the builder's 240 MB/s, and no case
-   drives aperture writes into another row of the capture's bank, which
-   would cost the writer row changes. A sys reset during a playback is shown
-   with fragments of one datagram only. A played fragment of several
-   datagrams whose first datagram has left before the reset stays
-   incomplete, as the specification states, and no case runs it.
-10. The DP16KD simulation model in sim/primitives is the project's own,
-   because the installed cell library declares DP16KD only as a black box.
-   Its address and data mapping is checked against the mapping that
-   synthesis uses (tests/unit/ethernet, target memories), and the 36-bit and
-   mixed-width modes that synthesis infers are exercised only by the
-   gate-level run, not by `make primitives`.
-11. The Murphi models of the resend window leave out resets, clock
+   the counters 5,509 (2,500), each from the unit's own record in runs/. The
+   whole design takes 76,290 logic cells (91 % of the device) in the release
+   run against the 47,600 estimated. Estimates are neither padded nor cut.
+8. The reference model does not predict a trk reset that meets a copy of
+   its side, and reset_trk_l_copy and reset_trk_r_copy fail with a problem
+   report (the reset may meet the copy of link 6, and of link 16, in
+   fragment 5). For a sys or eth reset that meets fragments the model takes
+   from the log which of them left, within the outcomes that the
+   specification (Resets) allows, so FRAGMENTS is then checked only as a
+   range (96 to 158 against 146 in reset_sys_inflight). Each sys reset was
+   followed by three data frames with a spoiled check sequence, more than
+   the frames pending or being sent that the specification describes; they
+   are rolled back without a gap in the sequence numbers. The first sdr
+   cycle is shown only with an aperture read that waits through the reset,
+   and that check was not seen to fail. A sys reset that cuts a fragment of
+   several datagrams is not run.
+9. Hold: nextpnr 0.11.1 checks hold only between registers of one clock
+   (fabric, block and LUT RAM, and the fabric side of the I/O cell
+   registers with fixed figures), with the skew of global clocks taken as
+   zero, and it applies the delay of a clock derived through logic with the
+   wrong sign (tests/cases/hold_probe); the design has no such clock.
+   doc/timing_signoff.rst gives the hold arithmetic from the Trellis
+   database for the paths that it does not check, and every margin is
+   positive. The skew inside a global clock network and the divided clock
+   against the edge clock at each IDDRX2F are checked by nothing, because
+   the database has no figures for them.
+10. The trigger command budget (doc/interface.rst) assumes that the central
+    trigger sends each bit centred on the machine clock edge that samples
+    it. That phase is not specified, and bits sent on the edges would need
+    a DELAYG in the command path.
+11. The SDRAM data enables come from the tristate registers of the I/O
+    cells beside ODDRX1F and IDDRX1F. nextpnr packs them and ecppack builds
+    the bitstream, but it writes no setting for this mode of the cell, and
+    the combination has not been tried on a board.
+12. The spy FIFO overflows only before SDRAM_READY at power-on, which
+    spy_overflow shows. Under running load the specification's arithmetic
+    leaves the writer 272 MB/s against the builder's 240 MB/s, and no case
+    drives aperture writes into another row of the capture's bank.
+13. The builder takes its settings every sys cycle, while the specification
+    (Event builder) takes them when a trigger is popped, so a write during
+    a fragment can change its summary words, link timeout, credit and
+    trigger warning. It also sets the credit of a link that it skipped to
+    WAIT_BURST, which the specification does not say. Both were found by
+    reading the RTL; the model refuses a setting written during a fragment,
+    and no case shows either.
+14. Testbench and model limits: MAX_WORDS and LOCK_LIMIT written during the
+    stream are not followed by the model, and a link enabled again during
+    the stream only in the unit bench; register values read during the
+    stream are printed, not compared; the throttle monitor knows only the
+    default thresholds; `make -f model/reference/reference.mk
+    reference-cases` fails on the eight in-flight reset scenarios, which
+    can be predicted only with the resets that a simulation saw; the bench
+    converts times to crossings with 25 ns, so a case combining
+    `+machine_ppm` with a mach reset `first` would misplace its check.
+15. The DP16KD simulation model in sim/primitives is the project's own,
+    because the installed cell library declares DP16KD only as a black box.
+    Its mixed-width modes are exercised only by the gate-level run.
+16. The Murphi models of the resend window leave out resets, clock
     crossings, the word fetch and the rollback of a datagram cut by a sys
     reset (runs/model.md).
-12. A continuous-integration run took 52 min on a clean clone of commit
-    f661dcd with an empty HOME (21 passed, 0 failed), against the 20-minute
-    aim. Place and route of the full design takes 41 min of it on a machine
-    that was also placing the design on four seeds; synthesis takes 11 min
-    and the planted-fault chain 11 min beside it.
-13. reset_sclk_r_inflight fails. In the fragment whose copy of link 31
-    ends with the event that an sclk reset cut, the summary word of group 3
-    shows links 24 to 30 blocked but not link 31 (mask 0x7f for 0xff). The
-    builder takes the summary from the read sides' blocked flags on the
-    transition to the summary state (rtl/builder/event_builder.sv,
-    `summary_blocked`), and a read side shows the block one register stage
-    after the builder removes the event, which for the last link copied is
-    too late. That cause was read from the RTL and not traced in a run.
-    Links 16 to 30 in the same fragment show their block. The fix belongs in
-    the builder and was not made.
-14. The reference model does not predict a trk reset that meets a copy of
-    its side, where the builder ends the copy with a truncated trailer and
-    finds the later links of the side empty. It reports the case as a
-    problem, and reset_trk_l_copy and reset_trk_r_copy fail with it (the
-    reset may meet the copy of link 6, and of link 16, in fragment 5).
-15. The floorplan keeps only the link strips as placement regions, and the
+17. The floorplan keeps only the link strips as placement regions, and the
     release does not use them (runs/place_and_route.md, runs 11 and 12).
     Regions for the Ethernet unit, the SDRAM unit and the builder made the
-    legalisers of both nextpnr placers stall at 90 % fill, and with the strips
-    alone the static placer squeezed those units between the strips. Their
-    placement estimates fell (eth 85 to 89 MHz, sdr 87 to 92 MHz, sys 55 to
-    59 MHz), and the router left a worst slack of -0.86 and -1.30 ns after
-    47 min on two seeds. The strips are available as `FLOORPLAN=strips`.
-    Holding only the Ethernet and SDRAM block RAMs beside their pins
-    (`FLOORPLAN=rams`) met every clock on seed 2 in 25 min, eth at
-    136.0 MHz where run 10 missed it, but was not run on the other seeds
-    before the release run started.
+    legalisers of both nextpnr placers stall at 90 % fill, and with the
+    strips alone the static placer squeezed those units between them, so
+    eth, sdr and sys lost their margin. The strips are available as
+    `FLOORPLAN=strips`.
+18. The last continuous-integration run on record took 68.7 min on a clean
+    checkout, against the 20-minute aim, most of it the full place and route.
+    That is over the 60 min within which the four-state and netlist smoke
+    runs were to join it, so both run in `make release` instead.

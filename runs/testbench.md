@@ -794,20 +794,20 @@ first passes.
 | reset_mach | 045c481 | 80 | 2.15 ms | 192 s | pass |
 | dr3_clock_stop | 045c481 | 1,101 | 12.1 ms | 1,036 s | pass |
 | reset_sclk_l_inflight | ebd6828 | 39 | 0.98 ms | 136 s | pass |
-| reset_sclk_r_inflight | ebd6828 | 39 | 0.98 ms | 156 s | fails, known issue 13 |
+| reset_sclk_r_inflight | ebd6828 | 39 | 0.98 ms | 156 s | fails, on the summary word that the builder fix later closed |
 | reset_trk_l_inflight | ebd6828 | 39 | 1.19 ms | 171 s | pass |
 | reset_trk_r_inflight | ebd6828 | 39 | 1.19 ms | 172 s | pass |
 | reset_mach_inflight | ebd6828 | 25 | 1.50 ms | 230 s | pass |
-| reset_trk_l_copy | ebd6828 | 39 | 0.98 ms | 178 s | fails, known issue 14 |
-| reset_trk_r_copy | ebd6828 | 39 | 0.98 ms | 142 s | fails, known issue 14 |
+| reset_trk_l_copy | ebd6828 | 39 | 0.98 ms | 178 s | fails, the trk copy gap of the known issues |
+| reset_trk_r_copy | ebd6828 | 39 | 0.98 ms | 142 s | fails, the trk copy gap of the known issues |
 | reset_trk_r_busy | ebd6828 | 39 | 1.19 ms | 100 s | fails, see below |
 
 Misses:
 
 | Case | Failure | Cause |
 |---|---|---|
-| reset_sclk_r_inflight | datagram 6 word 217, summary of group 3 `cc00007f` where `cc0000ff` is expected | the builder takes the summary before the block of link 31, the last link copied, shows (README known issue 13). Every datagram before it and every counter read back match the prediction |
-| reset_trk_l_copy, reset_trk_r_copy | datagram 5, the first link of the side reached after the reset: `290082d5` (header, event 8) where `29006285` (event 6) is expected, and `b0208006` (misalignment) where `30006285` is expected | the model applies a trk reset to the builder only between visits of the side (known issue 14) |
+| reset_sclk_r_inflight | datagram 6 word 217, summary of group 3 `cc00007f` where `cc0000ff` is expected | the builder takes the summary before the block of link 31, the last link copied, shows (a known issue until the builder fix). Every datagram before it and every counter read back match the prediction |
+| reset_trk_l_copy, reset_trk_r_copy | datagram 5, the first link of the side reached after the reset: `290082d5` (header, event 8) where `29006285` (event 6) is expected, and `b0208006` (misalignment) where `30006285` is expected | the model applies a trk reset to the builder only between visits of the side (the trk copy gap of the known issues) |
 | reset_trk_r_busy | the model stops at the second reset: `the checker received 590 frames before the reset at sample 141854, the receiver delivers 588` on link 16, and three more such lines | the bench named the restart 4 samples late, see below |
 
 Without the placed start bit, short failed on commit 045c481 at datagram 90
@@ -949,13 +949,13 @@ line, without a placed transfer (15 links in mid-receive, 13 events open).
 | smoke | 8 | 0.63 ms | 43 s | pass |
 | short | 220 | 6.03 ms | 444 s | pass |
 | reset_sclk_l_inflight | 39 | 0.98 ms | 123 s | pass |
-| reset_sclk_r_inflight | 39 | 0.98 ms | 130 s | fails, known issue 13 |
+| reset_sclk_r_inflight | 39 | 0.98 ms | 130 s | fails, on the summary word that the builder fix later closed |
 | reset_trk_l_inflight | 39 | 1.19 ms | 147 s | pass |
 | reset_trk_r_inflight | 39 | 1.19 ms | 157 s | pass |
 | reset_trk_r_busy | 39 | 1.19 ms | 80 s | pass |
 | reset_mach_inflight | 25 | 1.50 ms | 213 s | pass |
-| reset_trk_l_copy | 39 | 0.98 ms | 165 s | fails, known issue 14 |
-| reset_trk_r_copy | 39 | 0.98 ms | 137 s | fails, known issue 14 |
+| reset_trk_l_copy | 39 | 0.98 ms | 165 s | fails, the trk copy gap of the known issues |
+| reset_trk_r_copy | 39 | 0.98 ms | 137 s | fails, the trk copy gap of the known issues |
 | reset_sclk_l, reset_sclk_r | 80 each | 2.1 ms each | 145, 142 s | pass |
 | reset_trk_l, reset_trk_r | 80 each | 2.1 ms each | 139, 140 s | pass |
 | reset_mach | 80 | 2.15 ms | 141 s | pass |
@@ -988,8 +988,8 @@ were run with Verilator:
 | reset_trk_r_inflight | 143 s | pass |
 | reset_trk_r_busy | 79 s | pass |
 | reset_trk_l | 138 s | pass |
-| reset_sclk_r_inflight | 121 s | fails, known issue 13 |
-| reset_trk_l_copy | 144 s | fails in the model, known issue 14 |
+| reset_sclk_r_inflight | 121 s | fails, on the summary word that the builder fix later closed |
+| reset_trk_l_copy | 144 s | fails in the model, the trk copy gap of the known issues |
 
 reset_trk_l_copy now stops in the model with
 `the reset trk_l at crossing 4736 may meet the copy of link 6 in fragment 5`.
