@@ -479,7 +479,9 @@ of logic and 4.85 ns of routing in nets of under 1 ns, so it is the depth of
 the parser's acknowledgement compare and not placement. The run took 24.7 min
 (8.2 min of refinement, 10.9 min of routing) against 60 min for run 10's
 seeds, because the router had far less to undo. Seeds 1, 3 and 4 were
-started at 23:42; their figures were not in by the end of this record.
+started at 23:42 and stopped from outside the flow 3.6 min later, during
+placement, so `FLOORPLAN=rams` has one routed seed. Its bitstream was not
+packed, and no picture of it is committed.
 
 
 The release placement is still run 10's. Its clocks with less than 15 % of
