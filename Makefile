@@ -27,9 +27,12 @@ synth:
 	  yosys -q -l $(BUILD)/$(DESIGN).synth.log -c flow/synth.tcl
 
 # placement and routing
-# FLOORPLAN=strips or FLOORPLAN=rams places regions of doc/floorplan.rst. The
-# refinement can leave a few region cells just outside, so
-# flow/floorplan_check.py moves them back before routing.
+# FLOORPLAN=rams, the default since run 15, holds the Ethernet and SDRAM block
+# RAMs beside their pins, FLOORPLAN=strips holds each side's links in its strip
+# (doc/floorplan.rst), and an empty FLOORPLAN places freely. The refinement can
+# leave a few region cells just outside, so flow/floorplan_check.py moves them
+# back before routing.
+FLOORPLAN ?= rams
 ifneq ($(FLOORPLAN),)
 PLACE_SCRIPTS := flow/floorplan.py flow/floorplan_check.py
 PLACE_ENV     := env FLOORPLAN=$(FLOORPLAN) FLOORPLAN_REPORT=$(RUN).floorplan.txt

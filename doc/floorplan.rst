@@ -18,17 +18,18 @@ RAM and block RAM of a strip to it. It writes the table below to
 back into it, and stops the run if any constrained cell is still outside.
 ``make pnr FLOORPLAN=strips`` and ``make release-pnr FLOORPLAN=strips`` run
 both, and ``make picture FLOORPLAN=strips`` draws the strips and the reserved
-boxes over the placement. Without ``FLOORPLAN`` the static placer places the
-whole design freely, as in run 10, because the strips have so far cost the
-eth, sdr and sys clocks more than they gave the trackers
+boxes over the placement. The strips are not used by default, because they
+have so far cost the eth, sdr and sys clocks more than they gave the trackers
 (runs/place_and_route.md, run 12).
 
 ``FLOORPLAN=rams`` is the second floorplan. It constrains only the block
 RAMs of the Ethernet unit (the resend ring and descriptor table) and of the
 SDRAM unit, below the RGMII pins and in the corner of banks 3 and 4, and the
 placer draws the logic of both units after them. On seed 2, where run 10
-missed eth, it met every clock in 25 min of place and route (run 13). It
-has not yet been run on the other seeds, so the default stays unchanged.
+missed eth, it met every clock in 25 min of place and route (run 13). On the
+netlist of the release it met every clock on all four seeds, where the free
+placement met them on seed 1 only (runs 14 and 15), so it is the default of
+``make pnr`` and ``make release-pnr``. ``FLOORPLAN=`` places freely.
 
 Areas
 -----

@@ -503,3 +503,77 @@ are deep paths whose nets are short, so placement cannot shorten them much. A
 register between the select decision and its fan-out, between the parser's
 type compare and its end check, and after the writer's ring level compare,
 each in the RTL, would take them off the critical path.
+
+## Run 14, the release run
+
+The release run (runs/release.md) placed the netlist of commit 8e3383f with
+the default flow, the static placer and `--tmg-ripup` without regions, on
+four seeds side by side.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sclk_l, sclk_r | 100 MHz | 180.3, 188.3 | 160.8, 195.1 | not routed | 201.7, 195.7 |
+| trk_l, trk_r | 50 MHz | 67.2, 68.0 | 68.9, 66.9 | not routed | 66.9, 63.7 |
+| sys | 60 MHz | 72.0 | 81.6 | not routed | 72.5 |
+| mach | 40 MHz | 145.2 | 141.1 | not routed | 128.9 |
+| eth | 125 MHz | 137.9 | 119.3, missed | not routed | 124.6, missed |
+| rx | 125 MHz | 218.6 | 222.5 | not routed | 215.4 |
+| osc | 25 MHz | 151.9 | 147.4 | not routed | 152.4 |
+| sdr | 100 MHz | 116.9 | 117.2 | not routed | 118.4 |
+
+Seed 1 passed the timing and I/O checks. Seeds 2 and 4 missed eth on the
+sender's select stage, ten LUT levels into `pending_kind`:
+
+    eth      124.6  -0.3%   2.35   5.68  0.94 ns (92,25)->(89,31) network.sender.select_block_... -> network.sender.pending_kind_...
+
+Seed 3 was stopped after 32 min of routing with 247,535 overused wires left
+and about 7 min per thousand arcs, so it has no routed figures. Seed 1 took
+45 min and seed 2 61 min.
+
+## Run 15, the release netlist with the Ethernet and SDRAM block RAMs held
+
+Run 15 took the same netlist through `make release-pnr FLOORPLAN=rams` (the
+flow of run 13d, with the SDRAM region anchored at the pads that the SDRAM
+unit now instantiates, commit 408547e), four seeds side by side from 23:47.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sclk_l, sclk_r | 100 MHz | 155.2, 173.6 | 164.7, 195.3 | 149.1, 192.6 | 160.5, 184.4 |
+| trk_l, trk_r | 50 MHz | 70.5, 68.1 | 62.9, 70.0 | 67.4, 68.7 | 59.8, 68.1 |
+| sys | 60 MHz | 72.3 | 69.2 | 77.7 | 70.6 |
+| mach | 40 MHz | 117.1 | 140.8 | 134.3 | 123.1 |
+| eth | 125 MHz | 132.4 | 127.3 | 134.8 | 133.6 |
+| rx | 125 MHz | 199.0 | 230.3 | 215.9 | 209.2 |
+| osc | 25 MHz | 151.8 | 148.5 | 171.5 | 145.8 |
+| sdr | 100 MHz | 101.6 | 109.3 | 114.8 | 107.1 |
+
+Every seed passed the timing check (no hold violation, every crossing listed
+and within its bound) and the routed I/O check. Seeds 3 and 4 took 27 and
+30 min, seeds 1 and 2 47 and 42 min. The select stage is still the worst eth
+path on seeds 2, 3 and 4 (2.35 ns of logic, 5.1 to 5.5 ns of routing), and
+seed 1's runs from the register bridge's `system_running` synchronizer into
+its holding register (2.06 and 5.49 ns):
+
+    eth      127.3   1.8%   2.37   5.49  0.88 ns (99,29)->(101,27) network.sender.select_block_... (seed 2)
+    sdr      101.6   1.6%   2.06   7.78  1.54 ns (117,91)->(100,88) sdram.controller.pin_address_... (seed 1)
+
+Clocks under 15 % of margin:
+
+| Seed | Clock | MHz, margin | Logic, routing | Path |
+|---|---|---|---|---|
+| 1 | eth | 132.4, 5.9 % | 2.06, 5.49 ns | `network.registers.system_running_sync` into the register bridge |
+| 1 | sdr | 101.6, 1.6 % | 2.06, 7.78 ns | the controller's `pin_address` enable, one net of 1.54 ns |
+| 2 | eth | 127.3, 1.8 % | 2.37, 5.49 ns | sender select stage |
+| 2 | sdr | 109.3, 9.3 % | 2.54, 6.61 ns | playback buffer `store` into itself |
+| 3 | eth | 134.8, 7.9 % | 2.35, 5.07 ns | sender select stage |
+| 3 | sdr | 114.8, 14.8 % | 2.35, 6.36 ns | spy writer `pointer` to `ring_full` |
+| 4 | eth | 133.6, 6.9 % | 2.35, 5.14 ns | sender select stage |
+| 4 | sdr | 107.1, 7.1 % | 2.35, 6.99 ns | spy writer `ring_last` to the reader's `burst_done` |
+
+The margins are thin, and the later throttle rule must close on them. The
+select stage, the spy writer's ring compare and the controller's address
+enable are deep or long paths that a register in the RTL would take off the
+critical path. `FLOORPLAN=rams` is the default of `make pnr` and
+`make release-pnr` from this run on. The bitstream of seed 1 packs, with
+SHA-256 33c7b2d052ab2a56385d4560c001c6ed4574da21d9e874a14c23f50bc6203be6,
+and runs/placement.png shows its placement with the two block RAM regions.
