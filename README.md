@@ -81,7 +81,8 @@ Release 1.0 is commit 8e3383f. Its figures come from one `make release` on a
 clean clone of that commit (runs/release.md). Later commits change the
 testbench, the reference model, the netlist fault's target, the floorplan
 script and the documents, not the RTL; where a figure comes from one of them,
-the commit is named.
+the commit is named. The figures of each unit alone come from its own record
+in runs/.
 
 | Part | State | Alone, against a third of margin | Logic cells (estimate) |
 |---|---|---|---|
@@ -98,28 +99,35 @@ the commit is named.
 | resend window models | message and sender pipeline models in Murphi, `make model`, runs/model.md | | |
 | reference model and testbench | every delivered datagram, error counter, global counter, peak, spy readback, playback spacing and the spy and playback registers compared with the model | | |
 
-The committed seed 1 meets every clock with no hold violation, every clock
-crossing listed in doc/clock_crossings.rst and within its bound, and every
-routed pad path within its budget in doc/interface.rst. It uses 76,290 logic
-cells (91 %), 40,633 flip-flops, 128 of 208 block RAMs, all four PLLs, two
-edge clock synchronizers and two dividers. Every port is on its pin with its
-I/O standard, the bitstream packs (SHA-256 c0406d4c...ad9e4b89 in
-runs/release.md), and runs/placement.png shows the placement. Seeds 2 and 4
-miss eth and seed 3 did not finish routing, so the release rule of the
-committed seed and one other is not met (known issue 1).
+The release run placed the netlist freely, as run 10 did, and met every
+clock on the committed seed 1 only (run 14 in runs/place_and_route.md). The
+same netlist with the Ethernet and SDRAM block RAMs held beside their pins
+(`FLOORPLAN=rams`, doc/floorplan.rst) met every clock on all four seeds, with
+no hold violation, every clock crossing listed in doc/clock_crossings.rst and
+within its bound, and every routed pad path within its budget in
+doc/interface.rst (run 15). That floorplan is the flow's default since commit
+3a6c3b1. The design uses 76,290 logic cells (91 %), 40,633 flip-flops, 128 of
+208 block RAMs, all four PLLs, two edge clock synchronizers and two dividers.
+Every port is on its pin with its I/O standard, the bitstream of seed 1
+packs (SHA-256 in runs/release.md), and runs/placement.png shows its
+placement with the two block RAM regions.
 
-Release run, four seeds side by side (runs/release.md):
+Place and route of the release netlist with `FLOORPLAN=rams`, four seeds side
+by side (run 15):
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| sclk_l, sclk_r | 100 MHz | 180.3, 188.3 | 160.8, 195.1 | not routed | 201.7, 195.7 |
-| trk_l, trk_r | 50 MHz | 67.2, 68.0 | 68.9, 66.9 | not routed | 66.9, 63.7 |
-| sys | 60 MHz | 72.0 | 81.6 | not routed | 72.5 |
-| mach | 40 MHz | 145.2 | 141.1 | not routed | 128.9 |
-| eth | 125 MHz | 137.9 | 119.3, missed | not routed | 124.6, missed |
-| rx | 125 MHz | 218.6 | 222.5 | not routed | 215.4 |
-| osc | 25 MHz | 151.9 | 147.4 | not routed | 152.4 |
-| sdr | 100 MHz | 116.9 | 117.2 | not routed | 118.4 |
+| sclk_l, sclk_r | 100 MHz | 155.2, 173.6 | 164.7, 195.3 | 149.1, 192.6 | 160.5, 184.4 |
+| trk_l, trk_r | 50 MHz | 70.5, 68.1 | 62.9, 70.0 | 67.4, 68.7 | 59.8, 68.1 |
+| sys | 60 MHz | 72.3 | 69.2 | 77.7 | 70.6 |
+| mach | 40 MHz | 117.1 | 140.8 | 134.3 | 123.1 |
+| eth | 125 MHz | 132.4 | 127.3 | 134.8 | 133.6 |
+| rx | 125 MHz | 199.0 | 230.3 | 215.9 | 209.2 |
+| osc | 25 MHz | 151.8 | 148.5 | 171.5 | 145.8 |
+| sdr | 100 MHz | 101.6 | 109.3 | 114.8 | 107.1 |
+
+The release run's own free placement gave on seeds 1, 2 and 4 eth 137.9,
+119.3 (missed) and 124.6 MHz (missed), and seed 3 did not finish routing.
 
 Top-level cases, every one run in the release against the reference model
 (runs/release.md, runs/testbench.md for each case's record):
@@ -163,7 +171,7 @@ Top-level cases, every one run in the release against the reference model
 | counter_clear | counter clear in a 100 kHz stream between link errors (R3-3) | 60 | 1.1 ms | pass |
 | second_host | register reads from a second host back to back with the first, each answered to its own source | 40 | 0.9 ms | pass |
 | guide_power_up, guide_run, guide_throttle, guide_host, guide_spy, guide_spy_clear, guide_clock_loss, guide_counters, guide_counter_clear, guide_link_enable, guide_resets | every sequence of doc/user_guide.rst as a new user would run it | 8 to 300 | 0.65 to 3.8 ms | pass |
-| long_run | 10,000 triggers at 100 kHz with average events, rare errors of every kind, drifting clocks and phase steps (`tb-long`, not in `tb-cases`) | 10,000 | 100 ms | LONG_RESULT |
+| long_run | 10,000 triggers at 100 kHz with average events, rare errors of every kind, drifting clocks and phase steps (`tb-long`, not in `tb-cases`) | 10,000 | 100 ms | pass, 8,209 s of wall time |
 
 Of the 63 cases of `tb-cases`, 60 passed in the release run. The two trk
 copy cases fail in the model (known issue 8), and spy_readback_overload
@@ -180,7 +188,17 @@ user guide's sequences were each tried on the bench as the guide_* cases.
 
 ## Known issues
 
-1. PNR_ITEM
+1. Closure margins are thin. With `FLOORPLAN=rams` all four seeds of the
+   release netlist meet every clock, but eth keeps 1.8 % of margin on seed 2
+   and sdr 1.6 % on seed 1 (run 15), and the release run's free placement
+   met every clock on seed 1 only (run 14). The worst eth path on most seeds
+   is the sender's select stage, ten LUT levels with about 2.4 ns of logic
+   and 5 to 6.5 ns of routing. A register between the select decision and
+   its fan-out in rtl/eth/datagram_sender.sv, and after the spy writer's ring
+   compare, was not made. `make release` itself ran with the free placement;
+   the `FLOORPLAN=rams` figures come from `make release-pnr` on the release
+   run's netlist, and a whole `make release` with the new default has not
+   been run.
 2. The Ethernet unit alone reaches 149.0, 153.4, 156.4 and 156.1 MHz on eth
    on seeds 1 to 4 of commit 4dc0eab against the 166 MHz that a third of
    margin asks for (runs/ethernet_ooc.md). It reached 163.4 and 165.3 MHz on
@@ -285,13 +303,14 @@ user guide's sequences were each tried on the bench as the guide_* cases.
 16. The Murphi models of the resend window leave out resets, clock
     crossings, the word fetch and the rollback of a datagram cut by a sys
     reset (runs/model.md).
-17. The floorplan keeps only the link strips as placement regions, and the
-    release does not use them (runs/place_and_route.md, runs 11 and 12).
-    Regions for the Ethernet unit, the SDRAM unit and the builder made the
-    legalisers of both nextpnr placers stall at 90 % fill, and with the
-    strips alone the static placer squeezed those units between them, so
-    eth, sdr and sys lost their margin. The strips are available as
-    `FLOORPLAN=strips`.
+17. The floorplan asked of the release, with the receivers and checkers in
+    regions beside their banks, the Ethernet unit and bridge at the top, the
+    SDRAM unit at the bottom and the builder between, cannot be placed by
+    nextpnr 0.11.1 at 91 % fill: the static placer's solver ignores regions
+    and both legalisers stall on logic regions (runs 11 to 13, doc/floorplan.rst).
+    The flow holds only the Ethernet and SDRAM block RAMs beside their pins
+    (`FLOORPLAN=rams`, the default), and the link strips are an option
+    (`FLOORPLAN=strips`) that cost eth, sdr and sys their margin.
 18. The last continuous-integration run on record took 68.7 min on a clean
     checkout, against the 20-minute aim, most of it the full place and route.
     That is over the 60 min within which the four-state and netlist smoke
