@@ -78,10 +78,11 @@ Other targets:
 ## Status
 
 Release 1.0 is commit 8e3383f. Its figures come from one `make release` on a
-clean clone of that commit (runs/release.md). Later commits change the
-testbench, the reference model, the netlist fault's target, the floorplan
-script and the documents, not the RTL; where a figure comes from one of them,
-the commit is named. The figures of each unit alone come from its own record
+clean clone of that commit, and its four seeds of record from a second place
+and route of the same netlist with the block RAM floorplan (runs/release.md).
+Later commits change the testbench, the reference model, the netlist fault's
+target, the floorplan script, the default placement and the documents, not
+the RTL; where a figure comes from one of them, the commit is named. The figures of each unit alone come from its own record
 in runs/.
 
 | Part | State | Alone, against a third of margin | Logic cells (estimate) |
