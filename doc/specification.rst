@@ -656,22 +656,29 @@ the line, a message may therefore stay in flight for about 48 minutes.
 Select stage
 ~~~~~~~~~~~~
 
-The sender selects one frame per cycle when its pending frame register is
-empty or hands its frame to the framer in that cycle. The order of priority is
-ARP reply, register reply, head of the resend queue, retransmit timeout, new
-datagram, block read reply. A resend, from the queue or the timer, is loaded
-from the descriptor table in the third cycle after its selection and can be
-taken in the fourth.
+The sender chooses a frame in a cycle in which its pending frame register is
+empty and no earlier choice waits, and the choice takes effect in the next
+cycle, the cycle of selection. A frame taken by the framer therefore leaves
+the register empty for one cycle before the next choice. The order of
+priority is ARP reply, register reply, head of the resend queue, retransmit
+timeout, new datagram, block read reply. A resend, from the queue or the
+timer, is loaded from the descriptor table in the third cycle after its
+selection and can be taken in the fourth.
 
-* A new datagram is selected only when the resend queue is empty, no resend
+* A new datagram is chosen only when the resend queue is empty, no resend
   request arrives in that cycle, fewer than W datagrams are outstanding, and
-  the datagram fitted the free room in the cycle before. No datagram is
-  selected in the two cycles after a selection. Next, the outstanding count
-  and the write pointer advance in the cycle of selection, and the descriptor
-  is written in the next cycle.
-* A timeout selects datagram base. The timer restarts one cycle after base
-  advances or the timer fires, and it does not fire in either of those cycles
-  or while nothing is outstanding.
+  the datagram fitted the free room in the cycle before. The choice is
+  dropped when a resend request arrives in the cycle of selection or when a
+  cut of the fragment buffer blocks new datagrams. No datagram is selected in
+  the two cycles after a selection. Next, the outstanding count and the write
+  pointer advance in the cycle of selection, and the descriptor is written in
+  the next cycle.
+* A timeout selects datagram base. It is dropped when base advanced in the
+  cycle of the choice or when new datagrams are blocked. The timer restarts
+  one cycle after base advances or the timer fires, and it does not fire in
+  either of those cycles or while nothing is outstanding.
+* A dropped choice leaves the register empty, and the next choice is made in
+  the cycle after the one in which it was dropped.
 
 Stream stage
 ~~~~~~~~~~~~

@@ -75,7 +75,6 @@ module datagram_sender #(
   logic        streaming, stream_new, stream_cut;
 
   assign pending_valid = occupied && loaded;
-  assign pending_free  = !occupied || take;
 
   // control arrival
   // the offset from base is formed over the cycles before the message
@@ -154,7 +153,6 @@ module datagram_sender #(
   logic [9:0]  queue_offset [QUEUE];
   logic        queue_inside [QUEUE];
   logic [2:0]  queued;
-  logic        queue_busy;
   logic        head_current;
 
   assign head_current = queue_inside[0];
@@ -164,17 +162,21 @@ module datagram_sender #(
   logic        expired, restarted;
 
   // select stage
-  // the priority is decoded from registers alone and the free register is
-  // applied last, because take comes late from the framer; the reply and
-  // request turns are registered from the next values of the flags ahead
+  // a frame is chosen from registers alone while the pending register is
+  // empty, and the choice is registered and applied in the next cycle, since
+  // it fans out to some 300 registers; the reply and request turns are
+  // registered from the next values of the flags ahead
   logic arp_pending, reply_reserved, block_reserved, offer_fits;
   logic block_available, reply_popped, block_popped;
   logic arp_pending_next, reply_available_next, block_available_next, queue_busy_next;
   logic reply_turn, request_turn, later_turn;
   logic new_ready;
   logic timeout_first, new_first, block_first;
+  logic chosen_arp, chosen_reply, chosen_request, chosen_timeout, chosen_new, chosen_block, chosen;
   logic select_arp, select_reply, select_request, select_timeout, select_new, select_block;
   logic allocate, timer_restart;
+
+  assign pending_free = !occupied && !chosen;
 
   assign new_ready = offer_fits && !outstanding[9] && !request_valid;
 
@@ -182,12 +184,15 @@ module datagram_sender #(
   assign new_first     = later_turn && !expired && new_ready;
   assign block_first   = later_turn && !expired && !new_ready && block_available;
 
-  assign select_arp     = pending_free && arp_pending;
-  assign select_reply   = pending_free && reply_turn;
-  assign select_request = pending_free && request_turn;
-  assign select_timeout = pending_free && timeout_first;
-  assign select_new     = pending_free && new_first;
-  assign select_block   = pending_free && block_first;
+  // a chosen timeout is dropped when base has advanced or the window is
+  // blocked since the choice, and a chosen datagram when a resend request
+  // arrives or the window is blocked; the stage chooses again a cycle later
+  assign select_arp     = chosen_arp;
+  assign select_reply   = chosen_reply;
+  assign select_request = chosen_request;
+  assign select_timeout = chosen_timeout && !restarted && !new_blocked;
+  assign select_new     = chosen_new && !request_valid && !new_blocked;
+  assign select_block   = chosen_block;
 
   assign allocate      = select_new;
   assign timer_restart = ack_accept || select_timeout;
@@ -245,6 +250,13 @@ module datagram_sender #(
       reply_turn       <= 1'b0;
       request_turn     <= 1'b0;
       later_turn       <= 1'b1;
+      chosen_arp       <= 1'b0;
+      chosen_reply     <= 1'b0;
+      chosen_request   <= 1'b0;
+      chosen_timeout   <= 1'b0;
+      chosen_new       <= 1'b0;
+      chosen_block     <= 1'b0;
+      chosen           <= 1'b0;
       reply_popped     <= 1'b0;
       block_popped     <= 1'b0;
       offer_fits       <= 1'b0;
@@ -267,7 +279,6 @@ module datagram_sender #(
       expired          <= 1'b0;
       restarted        <= 1'b0;
       queued           <= '0;
-      queue_busy       <= 1'b0;
       queue_head       <= '0;
       queue_tail       <= '0;
       count_ignored    <= '0;
@@ -324,16 +335,26 @@ module datagram_sender #(
         pending_cut <= 1'b0;
       end
 
-      // the fields are taken whenever the register is free, so only the kind
-      // and the strobes wait for the selection
-      if (pending_free) begin
-        pending_sequence <= queue_busy ? queue_number[queue_head] : expired ? base : next;
+      // the fields are taken whenever the register is empty, so only the
+      // kind and the strobes wait for the selection
+      if (!occupied) begin
+        pending_sequence <= chosen_request ? queue_number[queue_head] : chosen_timeout ? base : next;
         pending_words    <= datagram_words;
         pending_flags    <= {datagram_last, datagram_first};
         pending_start    <= write;
-        table_address    <= queue_busy ? queue_number[queue_head][8:0] : expired ? base[8:0] : next[8:0];
+        table_address    <= chosen_request ? queue_number[queue_head][8:0] : chosen_timeout ? base[8:0] : next[8:0];
         table_data       <= {datagram_last, datagram_first, datagram_words, write};
       end
+
+      // choice
+      chosen_arp     <= pending_free && arp_pending;
+      chosen_reply   <= pending_free && reply_turn;
+      chosen_request <= pending_free && request_turn;
+      chosen_timeout <= pending_free && timeout_first;
+      chosen_new     <= pending_free && new_first;
+      chosen_block   <= pending_free && block_first;
+      chosen         <= pending_free && (arp_pending || reply_turn || request_turn || timeout_first || new_first ||
+                                         block_first);
 
       if (load_delay != '0) begin
         load_delay <= load_delay - 1'b1;
@@ -533,7 +554,6 @@ module datagram_sender #(
           queued <= request_valid ? queued : queued - 1'b1;
         else if (request_valid && queued != 3'(QUEUE))
           queued <= queued + 1'b1;
-        queue_busy <= queue_busy_next;
       end
 
       // ignored control messages
