@@ -79,6 +79,7 @@ module register_bridge (
   logic        system_running, system_running_seen;
   logic [33:0] waiting [8];
   logic [3:0]  waiting_count, waiting_age;
+  logic [8:0]  waiting_slot;
   logic        waiting_start, waiting_push, waiting_pop, request_write;
   logic [33:0] request_entry;
 
@@ -90,26 +91,26 @@ module register_bridge (
   sync_bits system_running_sync (
     .clock(ethernet_clock), .reset(ethernet_reset), .d(system_running), .q(system_running_seen));
 
+  // waiting_slot is a one-hot copy of the count, so that the empty and full
+  // flags and the write position come straight from registers
   assign waiting_start = entry_write && !request_ready && entry_data[33:32] == ENTRY_START;
-  assign waiting_pop   = request_ready && waiting_count != '0;
-  assign waiting_push  = entry_write && (!request_ready || waiting_count != '0) &&
-                         (waiting_pop || waiting_count != 4'd8);
-  assign request_write = waiting_pop || (entry_write && request_ready && waiting_count == '0);
+  assign waiting_pop   = request_ready && !waiting_slot[0];
+  assign waiting_push  = entry_write && (request_ready ? !waiting_slot[0] : !waiting_slot[8]);
+  assign request_write = waiting_pop || (entry_write && request_ready && waiting_slot[0]);
   assign request_entry = waiting_pop ? waiting[0] : entry_data;
 
   always_ff @(posedge ethernet_clock) begin
-    if (waiting_pop)
-      for (int i = 0; i < 7; i++)
+    for (int i = 0; i < 8; i++)
+      if (waiting_start ? i == 0 : waiting_push && (waiting_pop ? waiting_slot[i + 1] : waiting_slot[i]))
+        waiting[i] <= entry_data;
+      else if (waiting_pop && i < 7)
         waiting[i] <= waiting[i + 1];
-    if (waiting_start)
-      waiting[0] <= entry_data;
-    else if (waiting_push)
-      waiting[3'(waiting_count - {3'd0, waiting_pop})] <= entry_data;
   end
 
   always_ff @(posedge ethernet_clock or posedge ethernet_reset) begin
     if (ethernet_reset) begin
       waiting_count <= '0;
+      waiting_slot  <= 9'd1;
       waiting_age   <= '0;
     end else begin
       if (waiting_start)
@@ -117,14 +118,19 @@ module register_bridge (
       else if (!system_running_seen && waiting_age != WAITING_AGE)
         waiting_age <= waiting_age + 1'b1;
 
-      if (waiting_start)
+      if (waiting_start) begin
         waiting_count <= 4'd1;
-      else if (!system_running_seen && waiting_age == WAITING_AGE)
+        waiting_slot  <= 9'd2;
+      end else if (!system_running_seen && waiting_age == WAITING_AGE) begin
         waiting_count <= '0;
-      else if (waiting_push && !waiting_pop)
+        waiting_slot  <= 9'd1;
+      end else if (waiting_push && !waiting_pop) begin
         waiting_count <= waiting_count + 1'b1;
-      else if (waiting_pop && !waiting_push)
+        waiting_slot  <= waiting_slot << 1;
+      end else if (waiting_pop && !waiting_push) begin
         waiting_count <= waiting_count - 1'b1;
+        waiting_slot  <= waiting_slot >> 1;
+      end
     end
   end
 
