@@ -131,13 +131,14 @@ module packet_receive (
   logic [19:0] checksum;
   logic [16:0] checksum_fold;
   logic [9:0]  op_bytes;
+  logic        op_left;
   logic [10:0] frame_bytes;
 
   logic        mac_device;
   logic [47:0] source_mac;
   logic [31:0] source_ip;
   logic [15:0] source_port;
-  logic [15:0] udp_payload, frame_needed;
+  logic [15:0] udp_payload, frame_needed, udp_expected;
   logic        lengths_match, request_shape, frame_complete;
 
   always_ff @(posedge ethernet_clock or posedge ethernet_reset) begin
@@ -151,12 +152,14 @@ module packet_receive (
       checksum              <= '0;
       checksum_fold         <= '0;
       op_bytes              <= '0;
+      op_left               <= 1'b0;
       mac_device            <= 1'b0;
       source_mac            <= '0;
       source_ip             <= '0;
       source_port           <= '0;
       udp_payload           <= '0;
       frame_needed          <= '0;
+      udp_expected          <= '0;
       lengths_match         <= 1'b0;
       request_shape         <= 1'b0;
       frame_complete        <= 1'b0;
@@ -260,11 +263,13 @@ module packet_receive (
         end
 
         // length checks, spread over the bytes before the datagram header
-        if (at[20])
+        if (at[20]) begin
           frame_needed <= ip_length + 16'd13;
+          udp_expected <= ip_length - 16'd20;
+        end
         frame_complete <= {5'd0, check_position} >= frame_needed;
         if (at[41]) begin
-          lengths_match <= udp_length == ip_length - 16'd20 && udp_length >= 16'd16;
+          lengths_match <= udp_length == udp_expected && udp_length >= 16'd16;
           udp_payload   <= udp_length - 16'd16;
         end
         if (at[43])
@@ -297,6 +302,7 @@ module packet_receive (
               started     <= 1'b1;
               stage_start <= 1'b1;
               op_bytes    <= udp_payload[9:0];
+              op_left     <= 1'b1;
             end
           end
         end
@@ -310,8 +316,11 @@ module packet_receive (
         end
 
         // register operations, two words each
-        if (kind == KIND_REQUEST && in_operations && op_bytes != '0) begin
+        // op_left stands for a nonzero op_bytes, which keeps the count's
+        // compare off the stage data select
+        if (kind == KIND_REQUEST && in_operations && op_left) begin
           op_bytes <= op_bytes - 1'b1;
+          op_left  <= op_bytes != 10'd1;
           if (op_bytes[1:0] == 2'd1) begin
             stage_write <= 1'b1;
             stage_data  <= field[31:0];
