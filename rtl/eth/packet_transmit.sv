@@ -81,6 +81,8 @@ module packet_transmit (
   logic        source_valid, source_open, collect_valid, collect_header, popped;
   logic [31:0] source_word;
   logic        load_word;
+  logic        target_shift;
+  logic [31:0] target_word;
 
   // idle follows state == IDLE as a register of its own, since take
   // reaches far into the sender's select stage
@@ -125,6 +127,8 @@ module packet_transmit (
       source          <= SOURCE_ARP;
       step            <= '0;
       target          <= '0;
+      target_shift    <= 1'b0;
+      target_word     <= '0;
       payload_words   <= '0;
       datagram_type   <= '0;
       datagram_flags  <= '0;
@@ -216,8 +220,7 @@ module packet_transmit (
             state <= IDLE;
             idle  <= 1'b1;
           end else if (collect_valid && !popped) begin
-            target <= {target[63:0], source == SOURCE_REPLY ? reply_data[31:0] : block_data[31:0]};
-            step   <= step + 1'b1;
+            step <= step + 1'b1;
             if (step == 3'd2) begin
               step  <= '0;
               state <= PREPARE;
@@ -304,6 +307,15 @@ module packet_transmit (
           idle  <= 1'b1;
         end
       endcase
+
+      // destination words
+      // each word is shifted in a cycle after it is taken, which keeps the
+      // fifo flags off the enables of the 96 target bits; the address is
+      // first read in the second preparing cycle
+      target_shift <= state == COLLECT && source_open && collect_valid && !popped;
+      target_word  <= source == SOURCE_REPLY ? reply_data[31:0] : block_data[31:0];
+      if (target_shift)
+        target <= {target[63:0], target_word};
 
       // next payload word
       // a word missing after a reset of the system side is sent as zero, and
