@@ -74,7 +74,9 @@ module datagram_sender #(
   logic        taken;
   logic        streaming, stream_new, stream_cut;
 
-  assign pending_valid = occupied && loaded;
+  // loaded is set only with occupied or while it is held, and both clear on
+  // take, so loaded alone is the valid flag and take stays one gate from it
+  assign pending_valid = loaded;
 
   // control arrival
   // the offset from base is formed over the cycles before the message
