@@ -43,7 +43,8 @@ sys      trk_r    Gray FIFO read pointers, two-flop flush and clear requests,
                   quasi-static LOCK_LIMIT and MAX_WORDS
 mach     sys      Gray FIFO, trigger FIFO, two-flop command toggles and machine
                   status, two-flop event counter copy for the counters
-sys      mach     Gray FIFO read pointer of the trigger FIFO, reset handshake
+sys      mach     Gray FIFO read pointer of the trigger FIFO, reset handshake,
+                  quasi-static COMMAND_PHASE
 mach     osc      two-flop watchdog toggle
 osc      sys      reset, domain resets and power-on reset
 osc      mach     reset
@@ -71,3 +72,13 @@ sdr      eth      Gray FIFO, playback FIFO and its descriptors, two-flop
                   playback running
 eth      sdr      Gray FIFO read pointers of the playback FIFOs
 =======  =======  ==============================================================
+
+COMMAND_PHASE reaches the trigger decoder through two flip-flops on mach
+that take no reset (command_phase_sync), so the setting survives a mach reset
+and a clock loss, and the decoder never uses the default phase for the first
+cycles after a release. The bit is written once, before triggers are
+expected. A write while commands arrive changes the sampling within two mach
+cycles, and the crossings around the change can be decoded from bits of two
+different crossings, as triggers or broadcast frames that were never sent.
+A resync after the write clears what such crossings left in the trigger FIFO
+and the counters of the mach domain.

@@ -398,19 +398,24 @@ Trigger command pair
 ~~~~~~~~~~~~~~~~~~~~
 
 The command pair carries two bits per 25 ns crossing, 12.5 ns each, taken by
-an IDDRX1F on mach. The rising edge takes the trigger accept and the falling
-edge the broadcast bit. The mach clock comes from the lower left PLL, fed by
-the machine clock pair and compensated through its CLKOP feedback. The phase
-of the command bits against the machine clock at the pins is not specified.
-The budget assumes that the central trigger sends each bit centred on the
-clock edge that samples it. A source that changes the bits on the clock edges
-would leave no margin, and its command pair would need a DELAYG. The row for
-the clock network also covers the LVDS buffer of the data (0.465 to 0.467 ns,
-Trellis), because the delay of the PLL's own input path is not in the
-database.
+an IDDRX1F on mach, which samples the pin at both clock edges. COMMAND_PHASE
+chooses the sample that starts a crossing. With the rising sample, the
+default, the rising edge takes the trigger accept and the falling edge the
+broadcast bit. With the falling sample the falling edge takes the accept bit
+and the next rising edge the broadcast bit, and the accept bit is held for one
+more mach cycle so that both bits of a crossing reach the decoder together.
+The mach clock comes from the lower left PLL, fed by the machine clock pair
+and compensated through its CLKOP feedback. The row for the clock network also
+covers the LVDS buffer of the data (0.465 to 0.467 ns, Trellis), because the
+delay of the PLL's own input path is not in the database.
+
+The phase of the command bits against the machine clock at the pins is not
+specified, so each sample is budgeted for its own assumed source. The rising
+sample assumes a source that sends each bit centred on the clock edge that
+samples it.
 
 =====================================================  ==========  ==========
-Command item                                           Setup       Hold
+Command item, rising sample                            Setup       Hold
 =====================================================  ==========  ==========
 half bit on each side of the sampling edge (assumed)   6.25 ns     6.25 ns
 command against clock at the source (assumed)          -1.00 ns    -1.00 ns
@@ -421,6 +426,32 @@ clock network against PLL feedback (assumed)           -1.00 ns    -1.00 ns
 IDDRX1F setup and hold (Trellis)                       -0.35 ns    -0.22 ns
 margin                                                 2.89 ns     3.03 ns
 =====================================================  ==========  ==========
+
+The falling sample assumes a source that changes each bit after a clock edge,
+as a source that launches the bits from registers on the machine clock does,
+3.0 to 5.0 ns later at the pins with its output delay and the board. Each bit
+is then taken at the next edge, one bit period after the edge that launched
+it. The setup column takes the longest launch delay and the hold column the
+shortest, since the next bit starts that long after the sampling edge.
+
+=====================================================  ==========  ==========
+Command item, falling sample                           Setup       Hold
+=====================================================  ==========  ==========
+one bit period from launching to sampling edge         12.50 ns    0.00 ns
+launch delay after the clock edge (assumed)            -5.00 ns    3.00 ns
+board mismatch between the pairs (assumed)             -0.20 ns    -0.20 ns
+machine clock duty-cycle distortion (assumed)          -0.50 ns    -0.50 ns
+mach PLL phase error and jitter (assumed)              -0.30 ns    -0.30 ns
+clock network against PLL feedback (assumed)           -1.00 ns    -1.00 ns
+IDDRX1F setup and hold (Trellis)                       -0.35 ns    -0.22 ns
+margin                                                 5.14 ns     0.78 ns
+=====================================================  ==========  ==========
+
+A source of the second kind read with the rising sample has each bit change
+at its sampling edge plus the launch delay, so the rising edge takes the
+broadcast bit of the crossing before and every idle crossing reads as a
+trigger. A source whose bits change closer to the clock edges than either
+table allows fits neither sample and needs a DELAYG in the command path.
 
 The trigger pin is taken by an IDDRX1F in its I/O cell in run 10, and the mach
 paths from the cell met 128.2 to 140.0 MHz against 40 MHz.
@@ -627,6 +658,7 @@ Address        Name                Acc.  Default      Contents
 0x0015         WAIT_BURST          RW    12000        19-0, sys cycles
 0x0016         REJOIN_MARGIN       RW    8            11-0, triggers
 0x0017         TRIGGER_WARN        RW    48           8-0, trigger FIFO entries
+0x0018         COMMAND_PHASE       RW    0            bit 0, command pair sample: 0 rising, 1 falling
 0x0020         HOST_MAC_HIGH       RW    0            15-0, host MAC bits 47-32
 0x0021         HOST_MAC_LOW        RW    0            host MAC bits 31-0
 0x0022         HOST_IP             RW    0            host IPv4 address

@@ -60,9 +60,12 @@ Step    Action                                                      Done when
         Data datagrams go to this host only.
 4       Poll STATUS until MACHINE_CLOCK, MACHINE_PLL, LEFT_PLL,     STATUS & 0x000001f0 = 0x000001f0
         RIGHT_PLL and ETHERNET_PLL are set.
-5       Poll STATUS until SDRAM_READY is set. This is needed only   STATUS bit 13 is set
+5       Write COMMAND_PHASE for the central trigger: 0 when it      COMMAND_PHASE reads back as written
+        centres each command bit on the machine clock edge, 1
+        when it changes the bits 3 to 5 ns after each edge.
+6       Poll STATUS until SDRAM_READY is set. This is needed only   STATUS bit 13 is set
         before a spy capture, a readback or a playback.
-6       Write the run settings and start the first run (Starting
+7       Write the run settings and start the first run (Starting
         and stopping a run).
 ======  ==========================================================  ============================================
 
@@ -76,6 +79,12 @@ power-on. The device addresses are among them, so a crate on another network
 has DEVICE_IP, DEVICE_MAC_HIGH, DEVICE_MAC_LOW and UDP_PORT written after each
 power-up, from a host that reaches the defaults. The Ethernet unit takes the
 new values at the start of its next frame.
+
+Until COMMAND_PHASE matches the central trigger, idle crossings can be read as
+triggers and broadcast frames, which fill the trigger FIFO and count command
+errors. The resync and counter clear that start the first run remove them. The
+setting is kept through mach resets and clock loss, and a later change needs a
+resync after it as well.
 
 A reset of the eth domain by register leaves phy_reset_n high, so the PHY
 keeps its link.

@@ -18,7 +18,8 @@ const std::vector<std::pair<std::string, uint32_t>>& register_addresses() {
   static const std::vector<std::pair<std::string, uint32_t>> table = {
       {"LINK_ENABLE", 0x06},  {"LINK_TIMEOUT", 0x10},  {"MAX_WORDS", 0x11},
       {"ALMOST_FULL", 0x12},  {"LOCK_LIMIT", 0x13},    {"WAIT_CREDIT", 0x14},
-      {"WAIT_BURST", 0x15},   {"REJOIN_MARGIN", 0x16}, {"TRIGGER_WARN", 0x17}};
+      {"WAIT_BURST", 0x15},   {"REJOIN_MARGIN", 0x16}, {"TRIGGER_WARN", 0x17},
+      {"COMMAND_PHASE", 0x18}};
   return table;
 }
 
@@ -159,6 +160,7 @@ bool Registers::set(const std::string& name, uint32_t value) {
   else if (name == "REJOIN_MARGIN") rejoin_margin = value & 0xfff;
   else if (name == "TRIGGER_WARN") trigger_warn = value & 0x1ff;
   else if (name == "LINK_ENABLE") link_enable = value;
+  else if (name == "COMMAND_PHASE") command_phase = value & 1;
   else return false;
   return true;
 }

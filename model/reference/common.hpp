@@ -60,6 +60,8 @@ struct Registers {
   uint32_t rejoin_margin = 8;
   uint32_t trigger_warn = 48;
   uint32_t link_enable = 0xffffffffu;
+  // the sampling phase changes no prediction while it matches the source
+  uint32_t command_phase = 0;
 
   bool set(const std::string& name, uint32_t value);
 };

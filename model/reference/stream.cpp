@@ -201,6 +201,10 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
         plan.problems.push_back("a link setting changed during the stream is not modelled (" + origin + ")");
         continue;
       }
+      if (known.first == "COMMAND_PHASE") {
+        plan.problems.push_back("a command phase changed during the stream is not modelled (" + origin + ")");
+        continue;
+      }
       Setting setting;
       setting.low = start_low + write_low;
       setting.high = start_high + write_high;

@@ -1,6 +1,7 @@
 package register_map_pkg;
 
   // addresses beyond daq_pkg
+  localparam logic [15:0] REG_COMMAND_PHASE    = 16'h0018;
   localparam logic [15:0] REG_UDP_PORT         = 16'h0027;
   localparam logic [15:0] REG_WARNING_SET      = 16'h0030;
   localparam logic [15:0] REG_WARNING_CLEAR    = 16'h0031;

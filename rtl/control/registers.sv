@@ -54,6 +54,7 @@ module registers
   output logic [7:0]  full_events,
   output logic        spy_enable,
   output logic        playback_enable,
+  output logic        command_falling,
 
   // control actions
   output logic        resync_request,
@@ -132,6 +133,7 @@ module registers
       full_events      <= FULL_EVENTS_DEFAULT;
       spy_enable       <= 1'b0;
       playback_enable  <= 1'b0;
+      command_falling  <= 1'b0;
     end else if (local_write) begin
       case (register_address)
         REG_CONTROL: begin
@@ -147,6 +149,7 @@ module registers
         REG_WAIT_BURST:       wait_burst       <= register_write_data[19:0];
         REG_REJOIN_MARGIN:    rejoin_margin    <= register_write_data[11:0];
         REG_TRIGGER_WARN:     trigger_warn     <= register_write_data[8:0];
+        REG_COMMAND_PHASE:    command_falling  <= register_write_data[0];
         REG_HOST_MAC_HIGH:    host_mac[47:32]  <= register_write_data[15:0];
         REG_HOST_MAC_LOW:     host_mac[31:0]   <= register_write_data;
         REG_HOST_IP:          host_ip          <= register_write_data;
@@ -228,6 +231,7 @@ module registers
     readable[REG_WAIT_BURST[5:0]]           = {12'd0, wait_burst};
     readable[REG_REJOIN_MARGIN[5:0]]        = {20'd0, rejoin_margin};
     readable[REG_TRIGGER_WARN[5:0]]         = {23'd0, trigger_warn};
+    readable[REG_COMMAND_PHASE[5:0]]        = {31'd0, command_falling};
     readable[REG_HOST_MAC_HIGH[5:0]]        = {16'd0, host_mac[47:32]};
     readable[REG_HOST_MAC_LOW[5:0]]         = host_mac[31:0];
     readable[REG_HOST_IP[5:0]]              = host_ip;

@@ -210,11 +210,18 @@ module concentrator_top
   logic        bunch_reset_seen, event_reset_seen, resync_seen, command_error;
   logic [23:0] event_counter;
   logic [11:0] bunch_counter;
+  logic        command_falling, command_falling_machine;
+
+  // the phase copy takes no reset, so that the decoder never sees the
+  // default phase for the first cycles after a mach reset
+  sync_bits command_phase_sync (
+    .clock(machine_clock), .reset(1'b0), .d(command_falling), .q(command_falling_machine));
 
   trigger_decoder commands (
     .machine_clock    (machine_clock),
     .machine_reset    (machine_reset),
     .command_bits     (command_bits),
+    .command_falling  (command_falling_machine),
     .trigger_write    (trigger_write),
     .trigger_entry    (trigger_entry),
     .bunch_reset_seen (bunch_reset_seen),
@@ -430,6 +437,7 @@ module concentrator_top
     .full_events           (full_events),
     .spy_enable            (spy_enable),
     .playback_enable       (playback_enable),
+    .command_falling       (command_falling),
     .resync_request        (resync_request),
     .counter_clear         (counter_clear),
     .reset_toggle          (reset_toggle),

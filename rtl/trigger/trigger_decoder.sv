@@ -4,6 +4,7 @@ module trigger_decoder
   input  logic        machine_clock,
   input  logic        machine_reset,
   input  logic [1:0]  command_bits,
+  input  logic        command_falling,
   output logic        trigger_write,
   output logic [35:0] trigger_entry,
   output logic        bunch_reset_seen,
@@ -16,8 +17,17 @@ module trigger_decoder
 
   logic accept, broadcast;
 
-  assign accept    = command_bits[0];
-  assign broadcast = command_bits[1];
+  // sampling phase
+  // with the falling sample the accept bit is the falling-edge sample of the
+  // cycle before and the broadcast bit the rising-edge sample of this one;
+  // accept_late takes no reset, like the input cell ahead of it
+  logic accept_late;
+
+  always_ff @(posedge machine_clock)
+    accept_late <= command_bits[1];
+
+  assign accept    = command_falling ? accept_late : command_bits[0];
+  assign broadcast = command_falling ? command_bits[0] : command_bits[1];
 
   // broadcast frame
   // position 0 waits for the start bit, 1 to 4 take the command, 5 the

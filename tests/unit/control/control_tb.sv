@@ -112,6 +112,7 @@ module control_tb;
   logic [5:0]  full_links_set, full_links_clear, full_links;
   logic [7:0]  full_events;
   logic        spy_enable, playback_enable, resync_request, counter_clear;
+  logic        command_falling;
   logic [DOMAINS-1:0] reset_toggle;
 
   // status
@@ -209,7 +210,7 @@ module control_tb;
     .resend_timeout(resend_timeout),
     .warning_set(warning_set), .warning_clear(warning_clear), .busy_set(busy_set), .busy_clear(busy_clear),
     .full_links_set(full_links_set), .full_links_clear(full_links_clear), .full_events(full_events),
-    .spy_enable(spy_enable), .playback_enable(playback_enable),
+    .spy_enable(spy_enable), .playback_enable(playback_enable), .command_falling(command_falling),
     .resync_request(resync_request), .counter_clear(counter_clear), .reset_toggle(reset_toggle),
     .throttle_state({tts_out_of_sync, tts_busy, tts_warning, tts_ready}),
     .almost_full_flag(almost_full_flag), .machine_present(machine_present),

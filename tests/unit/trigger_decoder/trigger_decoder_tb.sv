@@ -16,7 +16,7 @@ module trigger_decoder_tb;
   logic [11:0] bunch_counter;
 
   trigger_decoder dut (
-    .machine_clock, .machine_reset, .command_bits,
+    .machine_clock, .machine_reset, .command_bits, .command_falling(1'b0),
     .trigger_write, .trigger_entry,
     .bunch_reset_seen, .event_reset_seen, .resync_seen, .command_error,
     .event_counter, .bunch_counter);
