@@ -9,6 +9,17 @@ module command_driver (
 );
 
   real     period = 25.0;
+
+  // a source that changes each bit edge_delay after the clock edge that
+  // samples it with the rising phase, as +command_edge_ns gives it; the pin
+  // is random over the input cell's window around every change
+  bit      edge_launch = 1'b0;
+  real     edge_delay = 0.0;
+  real     cell_setup = 0.353;
+  real     cell_hold = 0.215;
+
+  // the machine clock stays low until the testbench has written the settings
+  bit      held = $test$plusargs("hold_machine_clock");
   bit      start_requested = 1'b0;
   realtime start_time = -1.0;
   bit      finished = 1'b0;
@@ -45,6 +56,10 @@ module command_driver (
     if ($value$plusargs("machine_ppm=%f", value)) period = $floor(25000.0 / (1.0 + value * 1.0e-6) + 0.5) / 1000.0;
     if ($value$plusargs("machine_stop_us=%f", value)) stop_crossing = longint'(value * 1000.0 / 25.0);
     if ($value$plusargs("machine_stop_length_us=%f", value)) stop_crossings = longint'(value * 1000.0 / 25.0);
+    if ($value$plusargs("command_edge_ns=%f", value)) begin
+      edge_launch = 1'b1;
+      edge_delay = value;
+    end
 
     if ($value$plusargs("case=%s", directory)) begin
       file = $fopen({directory, "/trigger.txt"}, "r");
@@ -115,6 +130,35 @@ module command_driver (
     return stop_crossing >= 0 && current >= stop_crossing && current < stop_crossing + stop_crossings;
   endfunction
 
+  // bits of a later crossing, for the edge-launched source, which sends each
+  // crossing one clock period ahead of the centred one
+  function automatic void peek(longint crossing, output bit accept, output bit broadcast);
+    accept = 1'b0;
+    broadcast = 1'b1;
+    if (crossing < 0 || crossing >= crossings) return;
+    foreach (entry_crossing[index])
+      if (entry_crossing[index] == crossing) begin
+        accept = entry_accept[index];
+        broadcast = entry_broadcast[index];
+        return;
+      end else if (entry_crossing[index] > crossing) return;
+  endfunction
+
+  function automatic longint upcoming();
+    if (current >= 0) return current + 1;
+    return start_requested && start_time < 0.0 ? 0 : -1;
+  endfunction
+
+  bit         launched_accept = 1'b0;
+  logic [1:0] launched_pair = 2'b10;
+
+  task automatic launch(bit value);
+    #(edge_delay - cell_hold);
+    trigger_in = 1'($urandom);
+    #(cell_hold + cell_setup);
+    trigger_in = value;
+  endtask
+
   // the accept bit is on the pin around the rising edge and the broadcast bit around the falling edge
   realtime origin = 0.0;
   longint  quarter = 0;
@@ -129,11 +173,24 @@ module command_driver (
     trigger_in = 1'b0;
     origin = $realtime;
     forever begin
-      machine_clock_in = !halted();
+      bit accept_bit;
+      bit broadcast_bit;
+
+      machine_clock_in = !halted() && !held;
+      if (edge_launch) begin
+        peek(upcoming(), accept_bit, broadcast_bit);
+        launched_accept = accept_bit;
+        launch(accept_bit);
+      end
       step();
-      trigger_in = current_broadcast;
+      if (!edge_launch) trigger_in = current_broadcast;
       step();
       machine_clock_in = 1'b0;
+      if (edge_launch) begin
+        peek(upcoming(), accept_bit, broadcast_bit);
+        launch(broadcast_bit);
+        launched_pair = {broadcast_bit, launched_accept};
+      end
       step();
       if (current >= 0) current++;
       if (current >= crossings) begin
@@ -155,7 +212,7 @@ module command_driver (
         start_time = $realtime + period / 4.0;
       end
       load();
-      trigger_in = current_accept;
+      if (!edge_launch) trigger_in = current_accept;
       step();
     end
   end
@@ -195,7 +252,8 @@ module command_driver (
     end
   end
 
-  // the command gearbox shows at each rising edge the two bits of the crossing before
+  // the decoder sees at each rising edge the two bits of the crossing before;
+  // an edge-launched pair is expected as it was sent, whatever the cell took
   bit sampled_accept = 1'b0;
   bit sampled_broadcast = 1'b1;
   logic [1:0] crossing_pair = 2'b10;
@@ -204,7 +262,7 @@ module command_driver (
 
   always @(negedge machine_clock_in) begin
     sampled_broadcast = trigger_in;
-    crossing_pair = {sampled_broadcast, sampled_accept};
+    crossing_pair = edge_launch ? launched_pair : {sampled_broadcast, sampled_accept};
   end
 
   int edges_out_of_reset = 0;

@@ -94,6 +94,17 @@ timeout "$limit" $simulator +case="$stimulus" +output="$output" \
 status=$?
 tail -n 6 "$work/simulation.log"
 [ $status -eq 124 ] && verdict "failed, simulation time-out after $limit s"
+
+# a case with a .fails file passes only when its simulation fails and shows
+# the line that the file gives, so that it fails on the check it was made for
+if [ -f "tests/cases/$name.fails" ]; then
+  expected=$(sed -e 's/#.*//' -e '/^ *$/d' "tests/cases/$name.fails" | head -n 1)
+  [ -n "$expected" ] || verdict "failed, no expected line in tests/cases/$name.fails"
+  [ $status -ne 0 ] || verdict "failed, the simulation passed where it must fail"
+  grep -q -- "$expected" "$work/simulation.log" || verdict "failed, the simulation failed without a line matching $expected"
+  echo "run_case: the simulation failed as expected, on $expected"
+  verdict passed
+fi
 [ $status -eq 0 ] || verdict "failed, simulation exit status $status"
 grep -q '^tb: PASS' "$work/simulation.log" || verdict "failed, no pass line from the testbench"
 [ -s "$output/datagrams.log" ] || verdict "failed, no datagram log"

@@ -118,7 +118,7 @@ module tb_top;
   command_driver commands (
     .machine_clock_in, .trigger_in,
     .machine_clock(`TB_CLOCKS.machine_clock), .machine_reset(`TB_CLOCKS.machine_reset),
-    .command_bits(`TB_INPUTS.command_bits)
+    .command_bits({`TB_PORTS.commands.broadcast, `TB_PORTS.commands.accept})
   );
 `endif
 
@@ -1642,8 +1642,17 @@ module tb_top;
              stage_latency, request_latency);
     host.read_register(16'h0001, value);
     $display("tb: version %08x at %0.3f us", value, $realtime / 1000.0);
-    wait_status(32'h000001f0, 32'h000001f0, 2.0e6, "the plls and the machine clock");
-    apply_host_file();
+
+    // settings that the mach domain must have from its first cycle
+    if (commands.held) begin
+      apply_host_file();
+      commands.held = 1'b0;
+      $display("tb: machine clock starts at %0.3f us, after the register writes", $realtime / 1000.0);
+      wait_status(32'h000001f0, 32'h000001f0, 2.0e6, "the plls and the machine clock");
+    end else begin
+      wait_status(32'h000001f0, 32'h000001f0, 2.0e6, "the plls and the machine clock");
+      apply_host_file();
+    end
     host.write_register(16'h0002, 32'h00000001);
     wait_status(32'h00000a00, 32'h00000000, 1.0e5, "the end of the resync");
 
