@@ -76,6 +76,7 @@ var
   select_stage: entry_t;
   select_entry: entry_t;
   pending: pending_t;
+  chosen: select_t;
   stream: stream_t;
 
   queue: array [0..QUEUE - 1] of request_t;
@@ -264,6 +265,7 @@ begin
   undefine select_stage;
   undefine select_entry;
   clear_pending();
+  chosen := select_none;
   clear_stream();
   undefine queue;
   queued := 0;
@@ -323,6 +325,7 @@ var
   pending_valid: boolean;
   take: boolean;
   pending_free: boolean;
+  choice: select_t;
   selection: select_t;
   allocate: boolean;
   timer_restart: boolean;
@@ -365,7 +368,7 @@ begin
 
   pending_valid := pending.occupied & pending.loaded;
   take := pending_valid & !stream.valid;
-  pending_free := !pending.occupied | take;
+  pending_free := !pending.occupied & chosen = select_none;
 
   -- control arrival
   -- The offset from base is exact because base has not moved for three
@@ -389,18 +392,26 @@ begin
   end;
 
   -- select stage
-  selection := select_none;
+  -- The choice is made from the registers of this cycle and applied in the
+  -- next. A timeout is dropped when base advanced in between, and a new
+  -- datagram when a resend request arrives in the cycle of application.
+  choice := select_none;
   if pending_free then
     if reply then
-      selection := select_reply;
+      choice := select_reply;
     elsif old_queued > 0 & !(BROKEN = 4 & offer_fits & old_outstanding < DESCRIPTORS & !request_valid) then
-      selection := select_request;
+      choice := select_request;
     elsif expired then
-      selection := select_timeout;
+      choice := select_timeout;
     elsif offer_fits & old_outstanding < DESCRIPTORS & !request_valid then
-      selection := select_new;
+      choice := select_new;
     end;
   end;
+  selection := chosen;
+  if (selection = select_timeout & old_restarted) | (selection = select_new & request_valid) then
+    selection := select_none;
+  end;
+  chosen := choice;
   allocate := selection = select_new;
   timer_restart := ack_accept | selection = select_timeout;
 
