@@ -47,9 +47,10 @@ ooc:
 	  --report $(BUILD)/ooc/report.json --log $(BUILD)/ooc/nextpnr.log
 
 # the sender is compared cycle by cycle with the version the pipeline model
-# was checked against, which reads inferred memories without output
-# registers, and must differ from a copy with a changed acceptance
+# was checked against, read through the inferred memories of 4a4ef11 without
+# output registers, and must differ from a copy with a changed acceptance
 REFERENCE := 4a4ef11
+SENDER_REFERENCE := e410253
 SENDER    := $(ROOT)/rtl/eth/datagram_sender.sv
 MEMORIES  := $(ROOT)/sim/primitives/DP16KD.v $(ROOT)/rtl/eth/descriptor_table.sv $(ROOT)/rtl/eth/resend_ring.sv
 INFERRED  := $(BUILD)/lockstep/descriptor_table_inferred.sv $(BUILD)/lockstep/resend_ring_inferred.sv
@@ -57,7 +58,7 @@ LOCKSTEP  := verilator --binary -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 
 lockstep:
 	mkdir -p $(BUILD)/lockstep
-	git show $(REFERENCE):rtl/eth/datagram_sender.sv | sed -e 's/^module datagram_sender /module datagram_sender_reference /' \
+	git show $(SENDER_REFERENCE):rtl/eth/datagram_sender.sv | sed -e 's/^module datagram_sender /module datagram_sender_reference /' \
 	  -e 's/^  descriptor_table descriptors /  descriptor_table_inferred descriptors /' -e 's/^  resend_ring ring /  resend_ring_inferred ring /' \
 	  > $(BUILD)/lockstep/datagram_sender_reference.sv
 	git show $(REFERENCE):rtl/eth/descriptor_table.sv | sed 's/^module descriptor_table /module descriptor_table_inferred /' \

@@ -104,7 +104,7 @@ module sender_lockstep #(
   always_comb
     for (int k = 0; k < 4; k++) begin
       candidate_queue[32*k +: 32] = k < int'(candidate.queued) ? candidate.queue_number[2'(candidate.queue_head + 2'(k))] : '0;
-      reference_queue[32*k +: 32] = k < int'(reference.queued) ? reference.queue_number[k] : '0;
+      reference_queue[32*k +: 32] = k < int'(reference.queued) ? reference.queue_number[2'(reference.queue_head + 2'(k))] : '0;
     end
 
   always_comb begin
@@ -170,9 +170,9 @@ module sender_lockstep #(
     // counts of what was covered
     if (reference.ack_valid && reference.ack_accept) accepted_acks++;
     if (reference.ack_valid && !reference.ack_accept) ignored++;
-    if (reference.selection == 3'd3 && reference.head_current) accepted_requests++;
-    if (reference.selection == 3'd4) timeouts++;
-    if (reference.selection == 3'd5) news++;
+    if (reference.select_request && reference.head_current) accepted_requests++;
+    if (reference.select_timeout) timeouts++;
+    if (reference.select_new) news++;
     if (reference.count_retransmit) resends++;
     if (reference.outstanding[9] || (reference.datagram_valid && !reference.offer_fits && reference.room < 15'd400))
       full_cycles++;

@@ -66,6 +66,53 @@ The paths of seeds 1 and 2 run through the read side of the dual-clock FIFOs tha
 
 Not checked in this round: hold, and `make lockstep` and `make memories`, whose inputs the change does not touch.
 
+## Select register and the worst paths of the unit alone
+
+In the full design the worst eth path on most seeds ran from the framer's idle register through take, the sender's free flag and its priority decision into `pending_kind` and the other registers that the decision enables, ten LUT levels with 2.4 ns of logic. The sender now makes its choice from registers alone while the pending frame register is empty and keeps it in six choice registers, and the choice takes effect in the next cycle (commit e410253). A chosen timeout is dropped when base has advanced in between or new datagrams are blocked, and a chosen datagram when a resend request arrives or new datagrams are blocked. Every frame taken by the framer therefore leaves the register empty for one more cycle, which a frame of at least 84 byte times hides. The pipeline model follows the change (runs/model.md). Commit 183b59a then shows `loaded` alone as `pending_valid`, which equals `occupied && loaded` because `loaded` is never set without `occupied`.
+
+The worst paths of the unit alone led to three more changes:
+
+* The register bridge keeps a one-hot copy of the holding register's count, so its empty and full flags and the write position of its eight entries come from registers (commit 091e402).
+* The parser forms the expected UDP length with `frame_needed` at byte 20, and a flag stands for a nonzero operation count, so neither carry chain nor the 10-bit compare sits in front of `lengths_match` or the stage data select (commit b19d96d).
+* The framer shifts each reply destination word into its 96-bit target register a cycle after it takes the word, which takes the FIFO flags and its own read strobes off the target enables (commit 576dd43).
+
+Each version was synthesized once with the commands of `make ooc` in tests/unit/ethernet (yosys with `read_slang` and `synth_ecp5`, then nextpnr-ecp5 with ooc_clocks.py: eth, its 90 degree copy and rx at 166 MHz, sys at 80 MHz), and seeds 1 to 4 were placed side by side from a script of the same commands that gives each seed its own output folder and one thread (`--threads 1` where the target uses 2). The machine was shared with other builds.
+
+| Version | eth, seeds 1 to 4 (MHz) | Logic cells | Flip-flops | LUT4 after synthesis |
+|---|---|---|---|---|
+| 16b65cc, before | 148.2, 157.7, 157.9, 163.7 | 5,402 | 4,267 | 3,780 |
+| select choice registered (e410253) | 162.8, 160.1, 156.6, 165.3 | 5,422 | 4,273 | 3,814 |
+| holding register slot added (091e402) | 158.8, 161.9, 150.4, 157.0 | 5,383 | 4,278 | 3,783 |
+| parser and framer registers added (576dd43) | 163.1, 161.4, 163.2, 166.1 | 5,419 | 4,328 | 3,811 |
+| `pending_valid` from `loaded` (183b59a) | 167.3, 152.4, 161.3, 161.8 | 5,410 | 4,328 | 3,802 |
+
+    ERROR: Max frequency for clock         'ethernet_clock': 148.24 MHz (FAIL at 166.00 MHz)     (16b65cc, seed 1)
+    Info: Max frequency for clock         'ethernet_clock': 166.06 MHz (PASS at 166.00 MHz)      (576dd43, seed 4)
+    Info: Max frequency for clock         'ethernet_clock': 167.34 MHz (PASS at 166.00 MHz)      (183b59a, seed 1)
+    ERROR: Max frequency for clock         'ethernet_clock': 152.44 MHz (FAIL at 166.00 MHz)     (183b59a, seed 2)
+
+On 183b59a rx reaches 206.5 to 237.9 MHz and sys 113.6 to 127.9 MHz, against 166 and 80 MHz. The unit takes 37 block RAMs, as before. Two of the twenty placements meet 166 MHz, one each on 576dd43 and 183b59a, and the target stays missed on the other seeds. The mean of the four seeds rose from 156.9 MHz to 163.5 MHz on 576dd43, and 183b59a gave 160.7 MHz although it only removes a gate, so the spread between placements of one netlist (up to 15 MHz) is larger than the effect of the last changes.
+
+| Run | Worst eth path | Delay | Logic, routing |
+|---|---|---|---|
+| 16b65cc, seed 1 | framer's block read strobe through the reply read logic to a framer enable | 6.75 ns, four LUTs | 1.44, 5.31 ns |
+| 16b65cc, seeds 2 and 3 | request FIFO readiness through the holding register's push and count decode to the enable of entry 4 | 6.34, 6.33 ns | 1.50, 4.84 ns |
+| 16b65cc, seed 4 | parser's resend and type flags to a parser register through its frame decision | 6.11 ns | 1.52, 4.59 ns |
+| 576dd43, seed 1 | `number_offset` through the acknowledgement range compare (carry chain) into `ack_taken` | 6.13 ns | 1.52, 4.61 ns |
+| 576dd43, seeds 2 and 3 | a framer register through five LUTs, two of them across the unit and back, to a framer enable | 6.20, 6.13 ns | 1.50, 4.70 ns |
+| 183b59a, seeds 2 and 3 | the same framer path | 6.56, 6.20 ns | 1.50, 5.06 ns |
+| 183b59a, seed 4 | parser's type flags through the frame decision into a parser register | 6.18 ns | 1.73, 4.45 ns |
+
+The sender's select stage and the holding register no longer appear among the worst paths, and the reply FIFOs appear only through the framer. The paths left have five or six LUT levels with 1.3 to 1.7 ns of logic, and 4.5 to 5.1 ns of routing, with single nets of 1.4 to 1.6 ns where the placer spreads the framer between the sender's ring blocks and the MAC. The names that nextpnr gives these cells come from merged nets, and the source lines in the netlist put both ends of the 183b59a path in the framer's main register block, but the registers themselves were not identified. A register inside the framer's enable logic is the next candidate, and the acknowledgement compare of seed 1 would need its comparison against `outstanding` moved a cycle ahead.
+
+Not checked in this round: hold, the full design with these changes, and `make mutants` after its table address row was moved to the rewritten line. `make lockstep` now compares the sender with the version of e410253 read through the inferred memories of 4a4ef11, since the pipeline model was checked again on that version, and its bench counts requests, timeouts and new datagrams from the select signals and reads the reference queue behind its head pointer. On 183b59a it found no difference in one million cycles from sequence 0 and one million from 2^32 − 512, which also holds `pending_valid` from `loaded` against `occupied && loaded` of e410253, and the copy with the altered acceptance differed as required:
+
+    lockstep 00000000: 1000000 cycles, 5158 acknowledgements taken, 8423 ignored messages, 3300 requests resent, 8464 timeouts, 11764 retransmissions, 9780 new, 519 full cycles, 0 wraps, 837 requests at a full queue, 118 releases meeting an allocation, 0 mismatches
+    lockstep fffffe00: 1000000 cycles, 5223 acknowledgements taken, 8574 ignored messages, 3240 requests resent, 7056 timeouts, 10296 retransmissions, 10612 new, 493 full cycles, 1 wraps, 894 requests at a full queue, 141 releases meeting an allocation, 0 mismatches
+    lockstep: 1998369 mismatches
+
+The comparison with the sender of 4a4ef11 itself, which chose in the cycle of take, ends with this change.
+
 ## Output registers and the new sender logic
 
 The ring and the table were inferred before, and synthesis maps no output register for DP16KD, so their second read register was a fabric flip-flop behind a plain read of 4.85 ns. They are now written as 32 DP16KD blocks of 16K x 1 (ring) and two of 1K x 18 (table) with REGMODE OUTREG on every read port. The read latency stays at two cycles, so the sender sees the same data in the same cycle. This alone took eth from 136.2 MHz to 164.4 MHz on seed 1.

@@ -1138,3 +1138,48 @@ line.
 dr2_cuts, dr5_large and short were not run on commit 3550931 for lack of
 time, and the builder's planted-fault run (`make -C tests/unit/event_builder
 mutants`) was not repeated after its row was moved to the rewritten line.
+
+## Command sampling phase and the sender's select register
+
+COMMAND_PHASE (commit 3ddd6c4) lets the decoder take the accept bit from the
+falling-edge sample and the broadcast bit from the next rising-edge sample.
+command_phase drives a source that changes each command bit 3.0 ns after the
+clock edge that samples it with the rising phase, the shortest launch delay
+of the falling sample's budget in the interface specification, and the pin
+is random from 0.215 ns before to 0.353 ns after each change, the IDDRX1F
+hold and setup figures of that budget (`+command_edge_ns=3.0`). The machine
+clock stays off until the scenario's COMMAND_PHASE write has been made
+(`+hold_machine_clock`), so the mach domain never runs with the wrong phase.
+The command check then compares the decoder's two bits at each rising edge
+with the pair that was sent. command_phase_rising is the same scenario
+without the write. Its `.fails` file names the line that the command check
+prints, and tb/run_case.sh passes such a case only when its simulation fails
+and shows that line.
+
+With the default phase the rising edge takes the broadcast bit of the
+crossing before, so every idle crossing reads as a trigger from the first
+checked edge after the mach domain leaves reset:
+
+    command driver: command bits 01 at 174.726 us, driven 10
+    command driver: command bits 01 at 174.751 us, driven 10
+    tb: time-out after 600.000 us
+    run_case: the simulation failed as expected, on ^command driver: command bits
+
+The Ethernet cases of the sender's select register and the other changes of
+the unit (commits e410253 to 183b59a) were run with the same model as the
+command cases, on commit ae8da25, two at a time beside other jobs. smoke and
+short had passed before on the RTL of 576dd43 with the testbench of 16b65cc.
+
+| Case | Datagrams | Wall time | Result |
+|---|---|---|---|
+| command_phase | 16 | 57 s | pass, 492 counters match |
+| command_phase_rising | 1 before the time-out | 47 s | fails on the command check, as it must |
+| smoke | 8 | 48 s | pass |
+| short | 220 | 427 s | pass |
+| dr10_host_bound | 1,000 | 734 s | pass |
+| dr10_slow_host | 250 | 329 s | pass |
+| reset_eth_inflight | 72 | 122 s | pass |
+| second_host | 40 | 62 s | pass |
+| spy_readback_alone | 90, 16,384 spy words | 140 s | pass |
+
+The other cases of `tb-cases` were not run on these commits.
