@@ -132,16 +132,12 @@ module command_driver (
 
   // bits of a later crossing, for the edge-launched source, which sends each
   // crossing one clock period ahead of the centred one
-  function automatic void peek(longint crossing, output bit accept, output bit broadcast);
-    accept = 1'b0;
-    broadcast = 1'b1;
-    if (crossing < 0 || crossing >= crossings) return;
+  function automatic logic [1:0] peek(longint crossing);
+    if (crossing < 0 || crossing >= crossings) return 2'b10;
     foreach (entry_crossing[index])
-      if (entry_crossing[index] == crossing) begin
-        accept = entry_accept[index];
-        broadcast = entry_broadcast[index];
-        return;
-      end else if (entry_crossing[index] > crossing) return;
+      if (entry_crossing[index] == crossing) return {entry_broadcast[index], entry_accept[index]};
+      else if (entry_crossing[index] > crossing) return 2'b10;
+    return 2'b10;
   endfunction
 
   function automatic longint upcoming();
@@ -173,23 +169,22 @@ module command_driver (
     trigger_in = 1'b0;
     origin = $realtime;
     forever begin
-      bit accept_bit;
-      bit broadcast_bit;
+      logic [1:0] upcoming_pair;
 
       machine_clock_in = !halted() && !held;
       if (edge_launch) begin
-        peek(upcoming(), accept_bit, broadcast_bit);
-        launched_accept = accept_bit;
-        launch(accept_bit);
+        upcoming_pair = peek(upcoming());
+        launched_accept = upcoming_pair[0];
+        launch(upcoming_pair[0]);
       end
       step();
       if (!edge_launch) trigger_in = current_broadcast;
       step();
       machine_clock_in = 1'b0;
       if (edge_launch) begin
-        peek(upcoming(), accept_bit, broadcast_bit);
-        launch(broadcast_bit);
-        launched_pair = {broadcast_bit, launched_accept};
+        upcoming_pair = peek(upcoming());
+        launch(upcoming_pair[1]);
+        launched_pair = {upcoming_pair[1], launched_accept};
       end
       step();
       if (current >= 0) current++;
