@@ -1183,3 +1183,11 @@ short had passed before on the RTL of 576dd43 with the testbench of 16b65cc.
 | spy_readback_alone | 90, 16,384 spy words | 140 s | pass |
 
 The other cases of `tb-cases` were not run on these commits.
+
+Icarus refused the command driver's function with output ports, so commit
+64d6d53 returns the peeked pair as a value. On that commit command_phase (16
+datagrams, 118 s), command_phase_rising (failing on the command check from
+174.726 us, 82 s) and smoke (8 datagrams, 68 s) were run again and gave the
+same results. The runner's rule was seen to fail once: a copy of
+command_phase given the `.fails` file of command_phase_rising was reported
+`failed, the simulation passed where it must fail`.
