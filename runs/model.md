@@ -49,25 +49,25 @@ The smallest sizes were chosen so that requests collide and numbers wrap. With f
 
 The sender's choice of the next frame is now held in a register for a cycle before it takes effect (runs/ethernet_ooc.md, commit e410253). The pipeline model follows it: a choice is made only while the pending frame register is empty and no choice waits, from the registers of that cycle, and it is applied in the next cycle. A chosen timeout is dropped when the acknowledgement of the cycle of the choice restarted the timer, and a chosen new datagram when a resend request arrives in the cycle it would be applied. The model has no fragment buffer cut, so the third reason to drop a choice in the RTL (new datagrams blocked) is not in it. A frame taken by the framer no longer lets a new one be chosen in the same cycle.
 
-`make model` was run on the changed model, which the sender of e410253 and of 183b59a (which only takes `pending_valid` from `loaded`) both follow, on a machine with a load of about 45 on 15 cores. pipeline_queue did not finish within the 300 s bound there and failed the target. The same verifier, run again without the bound while the machine was still loaded, passed in 133 s. The broken variants and pipeline_enqueue_check were then run one by one with model/run.sh.
+`make model` was run twice on the changed model, which the sender of e410253 and of 183b59a (which only takes `pending_valid` from `loaded`) both follow. The first run shared the machine with a load of about 45 on 15 cores, and pipeline_queue did not finish within the 300 s bound and failed the target. The same verifier, run again without the bound, passed in 133 s, and the remaining runs passed or failed as expected when run one by one with model/run.sh. The second run, at a load of about 24, passed as a whole.
 
-| Run | Expected | States | Rules fired | Time |
+| Run | Expected | States | Rules fired | Time, first and second run |
 |---|---|---|---|---|
-| message | pass | 10,880 | 138,864 | 1 s |
-| message_long | pass | 210,064 | 2,144,752 | 6 s |
-| message_wide | pass | 1,018,928 | 14,245,952 | 73 s |
-| message_lifetime | stale datagram held as ahead | 1,050 | 6,643 | 0 s |
-| pipeline | pass | 246,496 | 6,680,224 | 162 s |
-| pipeline_queue | pass | 530,704 | 14,144,064 | over 300 s in `make model`, 133 s alone |
-| pipeline_enqueue_check | pass | 319,520 | 8,433,408 | 84 s |
-| pipeline_lifetime | stale acknowledgement taken as new | 177 | 4,148 | 0 s |
-| pipeline_early_copy | ring cell overwritten while in use | 8,854 | 224,064 | 5 s |
-| pipeline_queue_check | stale resend request taken as current | 1,310 | 32,956 | 1 s |
-| pipeline_allocation_while_queued | slot reused while in flight | 19,155 | 430,260 | 8 s |
-| pipeline_lost_release | room matches the ring | 4,067 | 86,523 | 1 s |
-| pipeline_offer_after_pop | allocation without an offered datagram | 372 | 4,412 | 0 s |
+| message | pass | 10,880 | 138,864 | 1 s, 1 s |
+| message_long | pass | 210,064 | 2,144,752 | 6 s, 9 s |
+| message_wide | pass | 1,018,928 | 14,245,952 | 73 s, 203 s |
+| message_lifetime | stale datagram held as ahead | 1,050 | 6,643 | 0 s, 0 s |
+| pipeline | pass | 246,496 | 6,680,224 | 162 s, 272 s |
+| pipeline_queue | pass | 530,704 | 14,144,064 | over 300 s (133 s alone), 157 s |
+| pipeline_enqueue_check | pass | 319,520 | 8,433,408 | 84 s, 80 s |
+| pipeline_lifetime | stale acknowledgement taken as new | 177 | 4,148 | 0 s, 0 s |
+| pipeline_early_copy | ring cell overwritten while in use | 8,854 | 224,064 | 5 s, 3 s |
+| pipeline_queue_check | stale resend request taken as current | 1,310 | 32,956 | 1 s, 0 s |
+| pipeline_allocation_while_queued | slot reused while in flight | 19,155 | 430,260 | 8 s, 6 s |
+| pipeline_lost_release | room matches the ring | 4,067 | 86,523 | 1 s, 1 s |
+| pipeline_offer_after_pop | allocation without an offered datagram | 372 | 4,412 | 0 s, 0 s |
 
-Every passing run passes and every broken variant still fails on its own check. The extra cycle raises the pipeline states by 44 % (queue of one) and 44 % (queue of two), which brings pipeline_queue within reach of the 300 s bound on a busy machine. The checks of the table "Checks seen to fail" were not run again on the new model.
+Every passing run passes and every broken variant still fails on its own check. The extra cycle raises the pipeline states by 44 % (queue of one) and 44 % (queue of two), which brings pipeline and pipeline_queue within reach of the 300 s bound on a busy machine. The checks of the table "Checks seen to fail" were not run again on the new model.
 
 ## Environment assumptions
 
