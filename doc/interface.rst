@@ -629,9 +629,9 @@ three requests outstanding does not lose one to lack of room. A request without
 SDRAM access is answered within 50 us of its arrival when no other request
 waits. Register replies go before data datagrams, and block read replies after
 them, as the specification states. A frame being sent is not interrupted. The
-sender chooses the next frame as soon as the framer takes the one before, so a
-reply that becomes ready during a frame also waits for the frame already chosen
-to follow it. It therefore waits for at most two frames, 24.6 us when both are
+sender chooses the next frame in the cycle after the framer takes the one
+before, so a reply that becomes ready during a frame also waits for the frame
+already chosen to follow it. It therefore waits for at most two frames, 24.6 us when both are
 of the largest size (1,538 bytes of line time each).
 
 Register map
