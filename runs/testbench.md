@@ -1191,3 +1191,9 @@ datagrams, 118 s), command_phase_rising (failing on the command check from
 same results. The runner's rule was seen to fail once: a copy of
 command_phase given the `.fails` file of command_phase_rising was reported
 `failed, the simulation passed where it must fail`.
+
+The four-state smoke run (`make -f tests/tb.mk tb-icarus`) passed on 64d6d53
+with 8 datagrams, and the transmit control was unknown at one clock edge, as
+in the release. Its log has nine `VVP ERROR: %cmp/u operand width mismatch`
+lines on a 48-bit operand that spells `sclk_l`, a string compare of the
+testbench that these commits do not touch.
