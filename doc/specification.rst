@@ -658,12 +658,11 @@ Select stage
 
 The sender chooses a frame in a cycle in which its pending frame register is
 empty and no earlier choice waits, and the choice takes effect in the next
-cycle, the cycle of selection. A frame taken by the framer therefore leaves
-the register empty for one cycle before the next choice. The order of
-priority is ARP reply, register reply, head of the resend queue, retransmit
-timeout, new datagram, block read reply. A resend, from the queue or the
-timer, is loaded from the descriptor table in the third cycle after its
-selection and can be taken in the fourth.
+cycle, the cycle of selection. After the framer takes a frame, the next choice
+is made in the following cycle. The order of priority is ARP reply, register
+reply, head of the resend queue, retransmit timeout, new datagram, block read
+reply. A resend, from the queue or the timer, is loaded from the descriptor
+table in the third cycle after its selection and can be taken in the fourth.
 
 * A new datagram is chosen only when the resend queue is empty, no resend
   request arrives in that cycle, fewer than W datagrams are outstanding, and
