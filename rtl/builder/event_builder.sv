@@ -337,13 +337,17 @@ module event_builder
       hold               <= 1'b1;
       newest_event       <= '0;
     end else begin
-      enable_seen        <= link_enable;
-      link_timeout_seen  <= link_timeout;
-      wait_credit_seen   <= wait_credit;
-      wait_burst_seen    <= wait_burst;
-      rejoin_margin_seen <= rejoin_margin;
-      almost_full_seen   <= almost_full;
-      trigger_warn_seen  <= trigger_warn;
+      // taken at the pop so that a write during a fragment waits for the next
+      // one, and a cycle late so that the enable comes from a flop
+      if (trigger_load) begin
+        enable_seen        <= link_enable;
+        link_timeout_seen  <= link_timeout;
+        wait_credit_seen   <= wait_credit;
+        wait_burst_seen    <= wait_burst;
+        rejoin_margin_seen <= rejoin_margin;
+        almost_full_seen   <= almost_full;
+        trigger_warn_seen  <= trigger_warn;
+      end
       trigger_count_seen <= trigger_count;
       flush_seen         <= flush;
       hold               <= buffer_hold;

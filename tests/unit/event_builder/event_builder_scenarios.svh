@@ -664,6 +664,59 @@
     finish_scenario("rate");
   endtask
 
+  // settings written while a fragment waits on a silent link
+  task automatic scenario_settings;
+    int k, wait_length;
+    restart();
+    link_timeout = 20'd300;
+    for (int t = 0; t < 4; t++)
+      for (int i = 0; i < LINKS; i++)
+        if (i != 9 && !(i == 7 && t >= 2))
+          put_event(i, 40 + t, 3, 1'b0, 1'b0);
+    for (int t = 0; t < 4; t++)
+      put_trigger(40 + t);
+
+    while (!(dut.state == dut.STATE_LINKS && dut.visiting && dut.current == 5'd9))
+      wait_cycles(1);
+    wait_cycles(50);
+    link_timeout = 20'd2000;
+    trigger_warn = 9'd0;
+    almost_full = 11'd0;
+    link_enable = ~(32'd1 << 20);
+    wait_fragments(4, 100000);
+
+    // the fragment in progress keeps the old values
+    expect_fragment(0, 40, 32'd1 << 9);
+    for (int i = 0; i < LINKS; i++)
+      expect_link(0, i, i == 9 ? -1 : 40, i == 9 ? ERR_TIMEOUT : 0);
+    k = 0;
+    while (k < spy_count && !(spy[k][31:29] == TYPE_ERROR && spy[k][23:20] == ERR_TIMEOUT))
+      k++;
+    wait_length = spy_cycle[k] - spy_cycle[k - 1];
+    if (wait_length < 300 || wait_length > 310)
+      fail($sformatf("timeout word %0d cycles after the previous link, old setting 300", wait_length));
+    if (fragment_warned[0] != 0 || fragment_trigger_warning[0] >= 0)
+      fail("new warning settings used in the fragment in progress");
+
+    // the next fragments take the new ones
+    for (int f = 1; f < 4; f++) begin
+      expect_fragment(f, 40 + f, f >= 2 ? (32'd1 << 9) | (32'd1 << 7) : 32'd1 << 9);
+      expect_link(f, 20, -1);
+    end
+    expect_link(2, 7, -1, ERR_TIMEOUT);
+    k = 0;
+    for (int j = 0; j < spy_count; j++)
+      if (spy[j][31:29] == TYPE_ERROR && spy[j][23:20] == ERR_TIMEOUT && spy[j][28:24] == 5'd7)
+        k = j;
+    wait_length = spy_cycle[k] - spy_cycle[k - 1];
+    if (wait_length < 2000 || wait_length > 2010)
+      fail($sformatf("timeout word %0d cycles after the previous link, new setting 2000", wait_length));
+    if (fragment_trigger_warning[1] != 2 || fragment_warned[1][0] != 1'b1 || fragment_warned[1][20] != 1'b0)
+      fail($sformatf("fragment 1 warnings %h and %0d after the new settings", fragment_warned[1],
+                     fragment_trigger_warning[1]));
+    finish_scenario("settings");
+  endtask
+
   task automatic run_scenarios(input string name);
     if (name == "all" || name == "first_cycle")  scenario_first_cycle();
     if (name == "all" || name == "matching")     scenario_matching();
@@ -679,4 +732,5 @@
     if (name == "all" || name == "report_rejoin") scenario_report_rejoin();
     if (name == "all" || name == "block_in_fragment") scenario_block_in_fragment();
     if (name == "all" || name == "rate")         scenario_rate();
+    if (name == "all" || name == "settings")     scenario_settings();
   endtask
