@@ -10,6 +10,9 @@ namespace {
 
 constexpr double never = std::numeric_limits<double>::infinity();
 
+// the read sides see a new LINK_ENABLE four cycles after the pop
+constexpr double enable_cycles = 4.0;
+
 // a datagram handed over can still be on the wire for one frame of 366 words and its gap
 constexpr double frame_margin = 13000.0;
 
@@ -74,16 +77,16 @@ void Builder::drop_disabled(int link, Corners until) {
   }
 }
 
-void Builder::apply_setting(const Setting& setting) {
+void Builder::apply_setting(const Setting& setting, Corners pop) {
   std::ostringstream text;
   text.precision(0);
   text << std::fixed << "setting " << setting.name << " " << hex8(setting.value) << " from " << setting.low << " to "
-       << setting.high << " (" << setting.origin << ")";
+       << setting.high << " taken at " << pop[0] << "/" << pop[1] << " (" << setting.origin << ")";
   trace.push_back(text.str());
   Registers next = registers_;
   next.set(setting.name, setting.value);
 
-  // a blocked link may rejoin in the gap, where the read side compares against the margin of that moment
+  // events that arrived before the pop were compared against the old margin, which is not followed here
   if (next.rejoin_margin != registers_.rejoin_margin)
     for (int link = 0; link < links; ++link)
       if (enabled(link) && state_[link].blocked)
@@ -94,19 +97,20 @@ void Builder::apply_setting(const Setting& setting) {
     bool after = (next.link_enable >> link) & 1;
     if (before && !after) {
       state_[link].blocked = false;
-      disabled_at_[link] = both(setting.low, setting.high);
+      disabled_at_[link] = pop;
     }
     if (!before && after) {
-      // events that certainly showed before the write are dropped, one that shows during it is not modelled
+      // events that certainly showed before the pop are dropped, and one that shows close to it is not modelled
+      double low = pop[0];
+      double high = pop[1];
       const auto& queue = events_[link];
       while (state_[link].head < queue.size()) {
         const LinkEvent& event = queue[state_[link].head];
         Corners shown = visible(event);
-        if (std::min(shown[0], shown[1]) - timing_.guard < setting.high &&
-            std::max(shown[0], shown[1]) + timing_.guard >= setting.low)
+        if (std::min(shown[0], shown[1]) - timing_.guard < high && std::max(shown[0], shown[1]) + timing_.guard >= low)
           problems.push_back("the " + setting.origin + " may meet event " + std::to_string(event.number) +
                              " of link " + std::to_string(link));
-        if (std::max(shown[0], shown[1]) + timing_.guard >= setting.low) break;
+        if (std::max(shown[0], shown[1]) + timing_.guard >= low) break;
         Corners taken = disabled_drop(link, event);
         note_dropped(link, event, taken);
         remove(link, taken);
@@ -431,6 +435,12 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
   std::ostringstream text;
   text << "fragment " << fragment << " link " << link << ": ";
 
+  // a link skipped since its last visit starts with a full credit
+  if (state.skipped) {
+    state.credit = both(registers_.wait_burst, registers_.wait_burst);
+    state.skipped = false;
+  }
+
   Corners start = time;
   Corners look = time;
   Corners wait_start = both(never, never);
@@ -630,6 +640,7 @@ void Builder::apply_window(const Window& window) {
     if (all) {
       state.blocked = false;
       state.credit = both(registers_.wait_burst, registers_.wait_burst);
+      state.skipped = true;
     }
   }
   if (all) {
@@ -749,9 +760,15 @@ void Builder::run() {
         time[corner] = std::max(time[corner], resume_[corner] + (corner ? timing_.pop_cycles_max : timing_.pop_cycles_min) * sys_ns);
     }
 
-    // settings written since the last fragment apply from this one
-    while (next_setting < settings_.size() && settings_[next_setting].high < std::min(time[0], time[1]))
-      apply_setting(settings_[next_setting++]);
+    // settings executed before the pop apply from this fragment, and one that may meet the pop is refused
+    Corners taken = both(time[0] - timing_.pop_cycles_min * sys_ns, time[1] + enable_cycles * sys_ns);
+    while (next_setting < settings_.size() && settings_[next_setting].high < taken[0])
+      apply_setting(settings_[next_setting++], taken);
+    for (size_t later = next_setting; later < settings_.size(); ++later)
+      if (settings_[later].low <= taken[1] && !settings_[later].refused) {
+        settings_[later].refused = true;
+        problems.push_back("the " + settings_[later].origin + " may meet the pop of trigger " + std::to_string(index));
+      }
     pops[index] = time;
     current_dropped_ = outcome_ && outcome_->dropped[index];
     const ObservedFragment* observed = observation(fragment);
@@ -821,6 +838,7 @@ void Builder::run() {
       bool visited = ((registers_.link_enable >> link) & 1) && !state_[link].blocked;
       if (visited) drop_stale_before(fragment, link, time);
       report_dropped(fragment, link, visited ? time : pop);
+      if (!visited) state_[link].skipped = true;
       if (((registers_.link_enable >> link) & 1) && state_[link].blocked)
         trace.push_back("fragment " + std::to_string(fragment) + " link " + std::to_string(link) + ": blocked");
       else if ((registers_.link_enable >> link) & 1)
@@ -911,10 +929,6 @@ void Builder::run() {
       apply_window(window);
       if (cut_) time = both(window.start_low, window.start_high);
     }
-    while (next_setting < settings_.size() && settings_[next_setting].low <= std::max(time[0], time[1])) {
-      problems.push_back("the " + settings_[next_setting].origin + " may meet fragment " + std::to_string(fragment));
-      apply_setting(settings_[next_setting++]);
-    }
     free = time;
     for (int corner = 0; corner < 2; ++corner) free[corner] = std::max(free[corner], resume_[corner]);
 
@@ -938,7 +952,9 @@ void Builder::run() {
     ++fragment;
   }
   while (next_window < windows_.size()) apply_window(windows_[next_window++]);
-  while (next_setting < settings_.size()) apply_setting(settings_[next_setting++]);
+  for (; next_setting < settings_.size(); ++next_setting)
+    trace.push_back("setting " + settings_[next_setting].name + " not taken, no trigger popped after it (" +
+                    settings_[next_setting].origin + ")");
 
   // blocked and disabled read sides go on dropping after the last trigger
   for (int link = 0; link < links; ++link) {

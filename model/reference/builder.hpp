@@ -103,6 +103,7 @@ class Builder {
     bool blocked = false;
     Corners blocked_at;
     Corners credit;
+    bool skipped = true;
     // a stale head that may have been removed at the end of the last wait, which the log settles
     size_t wait_edge = size_t(-1);
   };
@@ -136,7 +137,7 @@ class Builder {
   void report_dropped(size_t fragment, int link, Corners pop);
   void drop_stale_before(size_t fragment, int link, Corners reach);
   void apply_window(const Window& window);
-  void apply_setting(const Setting& setting);
+  void apply_setting(const Setting& setting, Corners pop);
   Corners disabled_drop(int link, const LinkEvent& event) const;
   void drop_disabled(int link, Corners until);
   bool enabled(int link) const { return (registers_.link_enable >> link) & 1; }

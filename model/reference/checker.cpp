@@ -142,7 +142,11 @@ void Checker::word(uint32_t value, bool parity_error, int64_t sample) {
   }
 
   // runaway
-  int maximum = std::max(int(registers_.max_words), 2);
+  unsigned other = 0;
+  int maximum = std::max(int(limit_at(registers_.max_words, max_words_changes, sample, other)), 2);
+  if (type != int(type_trailer) && (received_words_ + 1 >= maximum) != (received_words_ + 1 >= std::max(int(other), 2)))
+    problems.push_back("link " + std::to_string(link_) + ": a MAX_WORDS write may meet the word at sample " +
+                       std::to_string(sample));
   if (type != int(type_trailer) && received_words_ + 1 >= maximum) {
     note(sample, "maximum words");
     ++counters.max_words;

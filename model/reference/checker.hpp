@@ -45,6 +45,7 @@ class Checker {
   std::vector<std::pair<int64_t, uint32_t>> words;
   std::vector<CheckerAction> actions;
   std::vector<CheckerWindow> windows;
+  std::vector<LimitChange> max_words_changes;
   std::vector<std::string> problems;
   Counters counters;
 

@@ -149,6 +149,18 @@ std::vector<int> match_observed_resets(const std::vector<HostAction>& actions, c
   return matched;
 }
 
+unsigned limit_at(unsigned initial, const std::vector<LimitChange>& changes, int64_t sample, unsigned& other) {
+  unsigned value = initial;
+  other = initial;
+  for (const auto& change : changes) {
+    if (sample < change.low) break;
+    other = change.value;
+    if (sample < change.high) break;
+    value = change.value;
+  }
+  return value;
+}
+
 bool Registers::set(const std::string& name, uint32_t value) {
   if (name == "LINK_TIMEOUT") link_timeout = value & 0xfffff;
   else if (name == "MAX_WORDS") max_words = value & 0xfff;

@@ -50,6 +50,17 @@ enum FormatCause {
   format_count = 6,
 };
 
+// a new MAX_WORDS or LOCK_LIMIT, which a link may use from sample `low` on and uses from sample `high` on
+struct LimitChange {
+  int64_t low = 0;
+  int64_t high = 0;
+  unsigned value = 0;
+  std::string origin;
+};
+
+// the value in force at a sample, and in `other` the value that a change still crossing may give instead
+unsigned limit_at(unsigned initial, const std::vector<LimitChange>& changes, int64_t sample, unsigned& other);
+
 struct Registers {
   uint32_t link_timeout = 780;
   uint32_t max_words = 256;

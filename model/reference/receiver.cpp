@@ -8,7 +8,10 @@ constexpr unsigned lock_counter_limit = 15;
 
 void Receiver::count_lock_error(int64_t sample) {
   lock_counter_ = std::min(lock_counter_ + 1, lock_counter_limit);
-  unsigned limit = std::max(lock_limit_, 1u);
+  unsigned other = 0;
+  unsigned limit = std::max(limit_at(lock_limit_, limit_changes, sample, other), 1u);
+  if (locked && (lock_counter_ >= limit) != (lock_counter_ >= std::max(other, 1u)))
+    problems.push_back("a LOCK_LIMIT write may meet the lock counter at sample " + std::to_string(sample));
   if (locked && lock_counter_ >= limit) {
     locked = false;
     ++counters.unlock;

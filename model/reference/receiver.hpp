@@ -53,6 +53,7 @@ class Receiver {
   std::vector<int64_t> nominal_centres;
   std::vector<int64_t> resets;
   std::vector<ReceiverCut> cuts;
+  std::vector<LimitChange> limit_changes;
   std::vector<std::string> problems;
   int64_t frames_cut = 0;
   int64_t longest_cut = 0;

@@ -29,6 +29,9 @@ constexpr double resend_timeout_us = 500.0;
 constexpr double strobe_latency = 1000.0;
 constexpr double clear_pass = 9900.0;
 
+// a decision on trk follows its last sample by less than link_path_ns
+constexpr double link_path_ns = 500.0;
+
 // a run of high samples longer than a frame lies between two events
 constexpr int64_t idle_run = 80;
 
@@ -270,6 +273,19 @@ int main(int argc, char** argv) {
         window.kind != "sdr")
       builder_windows.push_back(window);
 
+  // MAX_WORDS and LOCK_LIMIT as the links see them, allowing for the path from the pin to the compare on trk
+  std::vector<LimitChange> max_words_changes, lock_limit_changes;
+  for (const auto& setting : plan.link_settings) {
+    LimitChange change;
+    change.low = int64_t(std::floor((setting.low - link_path_ns) / sample_ns));
+    change.high = int64_t(std::ceil(setting.high / sample_ns));
+    change.origin = setting.origin;
+    Registers changed;
+    changed.set(setting.name, setting.value);
+    change.value = setting.name == "MAX_WORDS" ? changed.max_words : changed.lock_limit;
+    (setting.name == "MAX_WORDS" ? max_words_changes : lock_limit_changes).push_back(change);
+  }
+
   // links
   int64_t frames_cut = 0;
   int64_t longest_cut = 0;
@@ -281,7 +297,9 @@ int main(int argc, char** argv) {
     if (samples.size() != commands.accept.size() * samples_per_crossing)
       fail("link " + std::to_string(link) + " sample count does not match the trigger stream");
     Receiver receiver(registers.lock_limit);
+    receiver.limit_changes = lock_limit_changes;
     Checker checker(link, registers);
+    checker.max_words_changes = max_words_changes;
     for (const auto& window : plan.windows) {
       if (!affects_link(window, link)) continue;
       CheckerWindow closed;
@@ -356,8 +374,10 @@ int main(int argc, char** argv) {
         prefix.resize(samples.size(), 1);
         Receiver early(registers.lock_limit);
         early.resets = receiver.resets;
+        early.limit_changes = receiver.limit_changes;
         Checker early_checker(link, registers);
         early_checker.windows = checker.windows;
+        early_checker.max_words_changes = checker.max_words_changes;
         early.run(prefix);
         early_checker.run(early.outputs);
         Counters counts = early.counters;

@@ -11,6 +11,9 @@ namespace {
 // assumed host and control timing, in ns
 constexpr double write_low = 600.0;
 constexpr double write_high = 3000.0;
+
+// MAX_WORDS and LOCK_LIMIT reach trk within 1 us of their execution on sys
+constexpr double link_setting_delay = 1000.0;
 constexpr double reply_low = 500.0;
 constexpr double reply_high = 2000.0;
 constexpr double reset_length = 2560.0;
@@ -197,16 +200,17 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
       changed.set(known.first, action.value);
       if (std::memcmp(&changed, &current, sizeof changed) == 0) continue;
       current = changed;
-      if (known.first == "MAX_WORDS" || known.first == "LOCK_LIMIT") {
-        plan.problems.push_back("a link setting changed during the stream is not modelled (" + origin + ")");
-        continue;
-      }
       Setting setting;
       setting.low = start_low + write_low;
       setting.high = start_high + write_high;
       setting.name = known.first;
       setting.value = action.value;
       setting.origin = origin;
+      if (known.first == "MAX_WORDS" || known.first == "LOCK_LIMIT") {
+        setting.high += link_setting_delay;
+        plan.link_settings.push_back(setting);
+        continue;
+      }
       plan.settings.push_back(setting);
     }
   }

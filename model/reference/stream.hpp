@@ -33,6 +33,7 @@ struct Setting {
   std::string name;
   uint32_t value = 0;
   std::string origin;
+  bool refused = false;
 };
 
 struct StreamPlan {
@@ -43,6 +44,8 @@ struct StreamPlan {
   // counter clears, as the span in which the clear request reaches sys
   std::vector<Window> clears;
   std::vector<Setting> settings;
+  // MAX_WORDS and LOCK_LIMIT, from execution on sys to the latest arrival on trk
+  std::vector<Setting> link_settings;
   std::vector<std::string> problems;
 };
 

@@ -914,12 +914,44 @@ void test_link_enable_setting() {
   expect(builder.problems.empty(), "writes between fragments are modelled",
          builder.problems.empty() ? "" : builder.problems[0]);
 
-  // a write that can be executed while fragment 1 is built is refused
+  // a write executed while fragment 1 is built is taken at the next pop, and one that may meet a pop is refused
+  Builder during(bench.registers, bench.timing, bench.triggers, bench.events, nullptr, {}, {},
+                 {setting("LINK_TIMEOUT", 100, 22.0, 24.0)});
+  during.run();
+  size_t taken = during.trace.size(), next_fragment = during.trace.size();
+  for (size_t k = 0; k < during.trace.size(); ++k) {
+    if (during.trace[k].rfind("setting LINK_TIMEOUT", 0) == 0 && taken == during.trace.size()) taken = k;
+    if (during.trace[k].rfind("fragment 2 ", 0) == 0 && next_fragment == during.trace.size()) next_fragment = k;
+  }
+  expect(during.problems.empty() && taken < next_fragment && during.trace[taken - 1].rfind("fragment 1 ", 0) == 0,
+         "write during a fragment taken at the next pop", during.problems.empty() ? "" : during.problems[0]);
   Builder overlapping(bench.registers, bench.timing, bench.triggers, bench.events, nullptr, {}, {},
                       {setting("LINK_TIMEOUT", 100, 20.0, 23.0)});
   overlapping.run();
-  expect(overlapping.problems.size() == 1 && overlapping.problems[0].find("may meet fragment 1") != std::string::npos,
-         "write during a fragment reported", overlapping.problems.empty() ? "" : overlapping.problems[0]);
+  expect(overlapping.problems.size() == 1 &&
+             overlapping.problems[0].find("may meet the pop of trigger 1") != std::string::npos,
+         "write across a pop reported", overlapping.problems.empty() ? "" : overlapping.problems[0]);
+}
+
+void test_skipped_credit() {
+  // Link 1 runs out of credit on trigger 1, is skipped for triggers 2 and 3 and rejoins with event 3. It then
+  // waits 10 us on trigger 4 with a full credit of 1,000 cycles, where 300 cycles gained by pops would end it.
+  BuilderBench bench;
+  bench.registers.link_enable = 0x3;
+  bench.registers.wait_credit = 100;
+  bench.registers.wait_burst = 1000;
+  bench.registers.link_timeout = 100000;
+  for (double at : {1.0, 3.0, 5.0, 40.0, 42.0}) bench.trigger(at);
+  for (uint32_t number = 1; number <= 5; ++number) bench.event(0, number, bench.triggers[number - 1].crossing / 40.0 + 1.0);
+  bench.event(1, 3, 20.0);
+  bench.event(1, 4, 50.0);
+  bench.event(1, 5, 52.0);
+  Builder builder(bench.registers, bench.timing, bench.triggers, bench.events, nullptr);
+  builder.run();
+  std::vector<uint32_t> body = bench.events[0][3].words;
+  body.insert(body.end(), bench.events[1][1].words.begin(), bench.events[1][1].words.end());
+  expect(bench.values(builder, 3) == fragment_words(bench.triggers, 3, body) && builder.problems.empty(),
+         "skipped link waited on with a full credit", hex_list(bench.values(builder, 3)));
 }
 
 void test_package(const std::string& path) {
@@ -1132,6 +1164,7 @@ int main(int argc, char** argv) {
   test_stale_after_timeout();
   test_machine_period();
   test_link_enable_setting();
+  test_skipped_credit();
   test_spy_modes();
   test_spy_mode_stop_read_while_enabled();
   test_playback_pass();

@@ -274,13 +274,15 @@ Without a log, every scenario in `tests/cases` is predicted without an open deci
 
 ## Settings during the stream
 
-The builder settings can also be written during the stream with `write` lines. The execution span of such a write is taken from the host's order of actions, as for the spy and playback registers. A write applies from the first fragment whose trigger is popped after the span in both corners. A write whose span meets a fragment in either corner, from its pop to its trailer, is reported as a problem, because the model does not follow which steps of a fragment in progress see the new value.
+The builder settings can also be written during the stream with `write` lines. The execution span of such a write is taken from the host's order of actions, as for the spy and playback registers. The builder takes its settings at the pop, so a write applies from the first fragment whose trigger is popped after the span in both corners, whether it was executed between fragments or during one. A write whose span meets a pop is reported as a problem, because either fragment may take it. The pop is taken from the fast corner's earliest pop to four sys cycles after the slow corner's, when the read sides have the new enable. A write after the last pop is never taken.
 
 | Setting | Model |
 |---|---|
-| LINK_ENABLE | A link disabled by the write loses its blocked flag at the write. Its read side drops every event that shows from then on, once a trigger has been taken, and reports a dropped error event with a code 11 word as a blocked link does. A link enabled again is waited on from the next fragment, once every event that certainly showed before the write has been dropped. |
-| LINK_TIMEOUT, WAIT_CREDIT, WAIT_BURST, ALMOST_FULL, TRIGGER_WARN | used from the next fragment |
-| REJOIN_MARGIN | used from the next fragment, while no enabled link is blocked |
-| MAX_WORDS, LOCK_LIMIT | not followed |
+| LINK_ENABLE | A link disabled by the write loses its blocked flag at the pop. Its read side drops every event that shows from then on and reports a dropped error event with a code 11 word as a blocked link does. A link enabled again is waited on from the fragment of that pop, once every event that certainly showed before the pop has been dropped. |
+| LINK_TIMEOUT, WAIT_CREDIT, WAIT_BURST, ALMOST_FULL, TRIGGER_WARN | used from the fragment of the pop |
+| REJOIN_MARGIN | used from the fragment of the pop, while no enabled link is blocked |
+| MAX_WORDS, LOCK_LIMIT | used by every link from 1 us after the latest execution on, and by none before the earliest execution less 500 ns for the path from the pin to the compare on trk |
 
-Besides a write that meets a fragment, the model reports as a problem an event that may show while its link is enabled again, a REJOIN_MARGIN written while an enabled link is blocked, and a write of MAX_WORDS or LOCK_LIMIT that changes it during the stream.
+A link that was skipped at a fragment header because it was blocked or disabled starts its next wait with a credit of WAIT_BURST, as after a flush.
+
+Besides a write that meets a pop, the model reports as a problem an event that may show while its link is enabled again, a REJOIN_MARGIN written while an enabled link is blocked, a word that reaches MAX_WORDS under one value and not under the other within the span of a MAX_WORDS write, and a lock error that unlocks a link under one value of LOCK_LIMIT and not under the other within the span of its write.
