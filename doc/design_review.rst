@@ -150,7 +150,8 @@ the test or run that covers it.
      - Each link has a wait credit that grows by WAIT_CREDIT per trigger up
        to WAIT_BURST. A link that uses it up while later triggers wait gets
        a slow link word and is blocked. A blocked link rejoins only with an
-       event within REJOIN_MARGIN of the newest trigger.
+       event within REJOIN_MARGIN of the newest trigger, and starts again
+       with a credit of WAIT_BURST.
      - tests/cases/slow_link, tests/unit/event_builder
      - passes
    * - R2-2

@@ -509,12 +509,18 @@ tests for match, beyond and ahead in that order, so a matching head is never
 reported as beyond while N lags.
 
 The builder takes LINK_ENABLE, LINK_TIMEOUT, WAIT_CREDIT, WAIT_BURST,
-REJOIN_MARGIN, ALMOST_FULL and TRIGGER_WARN when it pops a trigger. A
-register write takes effect from the next fragment. A disabled link gets no
-words in the fragment other than a dropped event error word, is not blocked
-(disabling a link clears its blocked flag) and is left out of the almost-full
-count and the warning words. Its read
-side drops all events at its head to keep its input FIFO from filling.
+REJOIN_MARGIN, ALMOST_FULL and TRIGGER_WARN when it pops a trigger, in the
+cycle after the pop, and holds them until the next pop. A register write
+executed during a fragment therefore takes effect from the next fragment, and
+the rejoin check, the almost-full levels and the read sides use the values of
+the last pop between fragments as well. A write with no trigger popped after
+it is not taken. A disabled link gets no words in the fragment other than a
+dropped event error word, is not blocked (disabling a link clears its blocked
+flag when the pop takes it) and is left out of the almost-full count and the
+warning words. Its read side drops all events at its head to keep its input
+FIFO from filling. A link enabled again has the new value at its read side
+four cycles after the pop, so events that reached its head before then are
+dropped, and it is waited on from the fragment of that pop.
 
 A read side can remove an event without copying any of its words: a stale
 event, a beyond event, an event of a disabled link, and every event removed
@@ -540,6 +546,19 @@ A reset or a flush sets all wait credits to WAIT_BURST. A credit gains
 WAIT_CREDIT when a trigger is popped, before the builder waits on any link for
 it, and is held between zero and WAIT_BURST. The credit has run out when it is
 zero, and later triggers are queued when the trigger FIFO is not empty.
+
+A link that is skipped at a fragment header, because it is blocked or
+disabled, starts its next wait with a credit of WAIT_BURST, as after a flush.
+The credits are kept in a small memory that is read and written only when the
+builder visits a link, so a skipped link cannot gain WAIT_CREDIT per trigger.
+A blocked link rejoins only with a clean event within REJOIN_MARGIN of the
+newest trigger, so it has caught up when it is waited on again. At the
+defaults, a gain per trigger would bring a credit from zero to WAIT_BURST
+after 12,000 / 331 = 37 triggers, so the two rules differ only for a link
+that returns within 36 triggers. The cost is that of a flush. A rejoined link
+that then waits just under LINK_TIMEOUT on every trigger, 780 cycles against
+the 331 it gains, gets its slow link word after 12,000 / 449 = 27 triggers
+instead of after the few triggers that it was skipped.
 
 The builder writes a word into the fragment buffer only while at least two
 entries are free, which keeps room for the trailer of a cut fragment. While it
