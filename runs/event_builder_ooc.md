@@ -134,3 +134,34 @@ A read side was 156 LUT4 in its first form. Moving the beyond test, the rejoin m
 ## Not checked
 
 Hold time is not reported by this run. Only seed 1 was placed. Input and output ports of the unit are unconstrained out of context, so the paths from the input FIFO outputs through the pop logic back to the FIFO read enables are checked only in the full design.
+
+## Settings taken at the pop
+
+Run 8 is commit f2cf268, where the builder loads its seven settings when
+a trigger is popped instead of every cycle. The 124 setting flops take
+trigger_load on their clock enables, so no LUT is added for them. The
+release builder (commit 8e3383f) was run beside it with the same command,
+tools and seed, because nine builder commits came after run 7 and its
+figures no longer describe the release.
+
+| Figure | Release 1.0 | Run 8 |
+|---|---|---|
+| system_clock | 89.33 MHz | 91.98 MHz |
+| ethernet_clock | 144.38 MHz | 146.91 MHz |
+| Total LUT4s | 7,051 | 7,152 |
+| TRELLIS_FF | 4,855 | 4,855 |
+| DP16KD | 16 | 16 |
+
+```
+Info: Max frequency for clock 'ethernet_clock': 146.91 MHz (FAIL at 166.00 MHz)
+Info: Max frequency for clock   'system_clock': 91.98 MHz (PASS at 80.00 MHz)
+```
+
+sys keeps its third of margin on both. The worst sys path of run 8 runs
+from the flush register of read side 0 through the read strobes of the
+side to the copy merge, 10.9 ns with 8.7 ns of routing, and no setting
+register is on it. ethernet_clock misses 166 MHz on the release builder
+as well. Its worst path starts at a fragment buffer block RAM output,
+5.05 ns of clock to output without the output register, and 1.8 to 1.9
+ns of routing. The 101 more LUT4s lie outside the setting registers and
+come from a different mapping of the same logic. Other seeds were not run.
