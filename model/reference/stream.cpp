@@ -11,9 +11,6 @@ namespace {
 // assumed host and control timing, in ns
 constexpr double write_low = 600.0;
 constexpr double write_high = 3000.0;
-
-// MAX_WORDS and LOCK_LIMIT reach trk within 1 us of their execution on sys
-constexpr double link_setting_delay = 1000.0;
 constexpr double reply_low = 500.0;
 constexpr double reply_high = 2000.0;
 constexpr double reset_length = 2560.0;
@@ -27,6 +24,9 @@ constexpr double stop_detect_low = 200.0;
 constexpr double stop_detect_high = 1000.0;
 constexpr double relock_low = 164000.0;
 constexpr double relock_high = 172000.0;
+
+// MAX_WORDS and LOCK_LIMIT reach trk within 1 us of their execution on sys
+constexpr double link_setting_delay = 1000.0;
 
 // the host takes its actions one after the other, and the next one starts 1.2 to 10 us after a register access
 constexpr double next_low = 1200.0;

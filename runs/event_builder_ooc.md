@@ -163,5 +163,5 @@ side to the copy merge, 10.9 ns with 8.7 ns of routing, and no setting
 register is on it. ethernet_clock misses 166 MHz on the release builder
 as well. Its worst path starts at a fragment buffer block RAM output,
 5.05 ns of clock to output without the output register, and 1.8 to 1.9
-ns of routing. The 101 more LUT4s lie outside the setting registers and
-come from a different mapping of the same logic. Other seeds were not run.
+ns of routing. The 101 more LUT4s do not drive the setting registers,
+and where synthesis added them was not traced. Other seeds were not run.
