@@ -414,6 +414,43 @@ void test_runaway() {
   expect(uncounted.events.size() == 1 && uncounted.events[0].words == short_cut, "cut word parity not counted");
 }
 
+void test_limit_changes() {
+  // Twelve words of event 7 arrive 256 samples apart, the twelfth complete at sample 3,072. A
+  // MAX_WORDS of 12 that certainly arrived cuts it, one still crossing at that word is reported.
+  ByteStream stream;
+  stream.word(0x20007000);
+  stream.words(measurements(11, 1));
+  stream.word(0x80007000 | 13);
+  auto run = [&](int64_t low, int64_t high) {
+    Checker checker(3, Registers());
+    checker.max_words_changes.push_back({low, high, 12, "write MAX_WORDS"});
+    checker.run(stream.outputs);
+    return checker;
+  };
+  Checker early = run(0, 100), crossing = run(3000, 3200), late = run(4000, 5000);
+  expect(early.counters.max_words == 1 && early.problems.empty(), "MAX_WORDS that arrived is used");
+  expect(crossing.problems.size() == 1, "MAX_WORDS crossing at a deciding word reported");
+  expect(late.counters.max_words == 0 && late.problems.empty(), "MAX_WORDS after the event not used");
+
+  // six framing errors unlock at the default limit of 4 and not at 15, reported when the write may meet them
+  std::vector<uint8_t> samples = lock_prefix();
+  size_t errors = samples.size();
+  for (int k = 0; k < 6; ++k) {
+    append_frame(samples, uint16_t(frame_bits(0x22, false) & 0x7ff), even_lengths());
+    samples.insert(samples.end(), 10, 1);
+  }
+  auto lock = [&](int64_t low, int64_t high) {
+    Receiver receiver(4);
+    receiver.limit_changes.push_back({low, high, 15, "write LOCK_LIMIT"});
+    receiver.run(samples);
+    return receiver;
+  };
+  Receiver before = lock(0, 10), meeting = lock(int64_t(errors), int64_t(samples.size())), after = lock(100000, 100001);
+  expect(before.counters.unlock == 0 && before.problems.empty(), "LOCK_LIMIT that arrived is used");
+  expect(!meeting.problems.empty(), "LOCK_LIMIT crossing at a lock error reported");
+  expect(after.counters.unlock == 1 && after.problems.empty(), "LOCK_LIMIT after the errors not used");
+}
+
 void test_format_in_event() {
   Registers registers;
 
@@ -1152,6 +1189,7 @@ int main(int argc, char** argv) {
   test_erratic_strobe();
   test_checker();
   test_runaway();
+  test_limit_changes();
   test_format_in_event();
   test_closing_order();
   test_fifo_full();
