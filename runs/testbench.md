@@ -1138,3 +1138,75 @@ line.
 dr2_cuts, dr5_large and short were not run on commit 3550931 for lack of
 time, and the builder's planted-fault run (`make -C tests/unit/event_builder
 mutants`) was not repeated after its row was moved to the rewritten line.
+
+## Builder settings taken at the pop
+
+The builder copied its settings from the register file in every sys cycle,
+so a write executed while a fragment was built changed that fragment. It
+now loads them in the cycle after the pop (commit f2cf268), and the model
+takes a builder setting at the next pop instead of refusing a write during
+a fragment. The model also follows MAX_WORDS and LOCK_LIMIT during the
+stream, each used by the links from 1 us after its latest execution on,
+and it gives a link skipped at a fragment header a credit of WAIT_BURST at
+its next wait, as the builder does.
+
+The new case builder_settings writes LINK_ENABLE (link 31 disabled, then
+enabled again), LINK_TIMEOUT, TRIGGER_WARN, WAIT_CREDIT, WAIT_BURST,
+ALMOST_FULL and REJOIN_MARGIN, one every 50 us, each 3 us after a trigger of
+a 100 kHz stream, so that it is executed while that fragment is built.
+Stalls of link 31 make the LINK_TIMEOUT and TRIGGER_WARN writes matter in
+the fragment in progress, and a third stall makes link 31 time out on the
+new LINK_TIMEOUT with a trigger queued, so that fragment 27 carries a kind
+2 warning under the new TRIGGER_WARN. MAX_WORDS 8 and LOCK_LIMIT 15 follow,
+each between two events that they decide. Event 50 of link 12 (12 words) is
+kept and event 65 is cut, and noise in event 55 of link 11 unlocks the link
+while the same amount in event 70 does not.
+
+| Run | Commit | Result |
+|---|---|---|
+| builder_settings | 9d03bef | pass, 80 datagrams, 80 fragments and 492 counters match, 96 s |
+| builder_settings on the release 1.0 builder | 9d03bef with rtl/builder/event_builder.sv of 8e3383f | fails in compare, 95 s |
+| smoke, short, slow_link, dr1_rejoin, resync_copy, guide_run | bd979ca | pass (61, 533, 441, 175, 76, 121 s) |
+| guide_link_enable, dr6_drop | bd979ca | pass (105, 60 s) |
+| dr6_rate | 855c3e2 | pass, 1,000 datagrams and 492 counters match, 710 s |
+| make unit-builder | f2cf268 | pass, 15 scenarios with the new `settings` |
+| make lint, make lint-slang | f2cf268 | pass |
+| make -f model/reference/reference.mk reference-test | 855c3e2 | 172 passed, 0 failed |
+
+On the release 1.0 builder the case fails at the fragment of trigger 11,
+where link 31 is left out:
+
+```
+mismatch at datagram 10 word 137 (log line 11, fragment 10)
+  expected 3f00b285 (header link 31 event 11)
+  observed f000008a (fragment trailer, 138 words)
+case builder_settings: failed, compare
+```
+
+Its datagram log also differs from the passing run in fragment 20, where
+link 31 gets a link timeout (code 1) on the 400 cycles written during the
+wait, in fragment 21, where it is then blocked, and in fragment 25, which
+carries a kind 2 warning because TRIGGER_WARN 0 was used at once. The two
+cases whose model traces the credit rule changes (guide_link_enable and
+dr6_drop) kept their predicted datagrams and pass.
+
+Each new check was also seen to fail on a bad input. The unit scenario
+`settings` fails on the release builder with three errors (link 20
+missing, timeout after 2,005 cycles instead of 300, warnings in the
+fragment in progress), and mutant 40 of tests/unit/event_builder, which
+forces the load enable on, is caught. In the model's unit tests, the old
+refusal fails "write during a fragment taken at the next pop", the credit
+rule without the skipped flag fails "skipped link waited on with a full
+credit", and removing the two new problem reports fails both tests of a
+MAX_WORDS or LOCK_LIMIT write that crosses a deciding word or lock error.
+Without its MAX_WORDS write the model predicts no runaway cut on link 12,
+without its LOCK_LIMIT write two unlocks of link 11 instead of one, and
+without its LINK_TIMEOUT or TRIGGER_WARN write other fragments, so the case
+checks that the model follows each of them.
+
+The writes of WAIT_CREDIT, WAIT_BURST, ALMOST_FULL and REJOIN_MARGIN change
+no word of the case's fragments, so for them the case shows only that the
+design and the model agree. A write that may meet a pop, a REJOIN_MARGIN
+written while an enabled link is blocked, and a MAX_WORDS or LOCK_LIMIT
+write whose crossing meets a word or lock error that the two values decide
+differently are still refused by the model.
