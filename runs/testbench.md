@@ -1172,6 +1172,7 @@ while the same amount in event 70 does not.
 | make unit-builder | f2cf268 | pass, 15 scenarios with the new `settings` |
 | make lint, make lint-slang | f2cf268 | pass |
 | make -f model/reference/reference.mk reference-test | 855c3e2 | 172 passed, 0 failed |
+| `make -C tests/unit/event_builder mutants`, 41 rows | 9b19fdb | 39 caught, rows 14 and 25 broken, both caught after the fix that follows |
 
 On the release 1.0 builder the case fails at the fragment of trigger 11,
 where link 31 is left out:
@@ -1210,3 +1211,10 @@ design and the model agree. A write that may meet a pop, a REJOIN_MARGIN
 written while an enabled link is blocked, and a MAX_WORDS or LOCK_LIMIT
 write whose crossing meets a word or lock error that the two values decide
 differently are still refused by the model.
+
+Rows 14 and 25 of the builder's mutant list still named lines that earlier
+commits had rewritten (the report flag added to current_skip, and the
+fragment buffer's read data moved to fetched_word), so mutants.py reported
+them broken. Both rows now follow their lines, and each was run again
+alone and caught, row 14 by the stale scenario and row 25 by the large
+fragment scenario (`word 4000 differs`).
