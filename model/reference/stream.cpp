@@ -25,6 +25,9 @@ constexpr double stop_detect_high = 1000.0;
 constexpr double relock_low = 164000.0;
 constexpr double relock_high = 172000.0;
 
+// MAX_WORDS and LOCK_LIMIT reach trk within 1 us of their execution on sys
+constexpr double link_setting_delay = 1000.0;
+
 // the host takes its actions one after the other, and the next one starts 1.2 to 10 us after a register access
 constexpr double next_low = 1200.0;
 constexpr double next_high = 10000.0;
@@ -197,10 +200,6 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
       changed.set(known.first, action.value);
       if (std::memcmp(&changed, &current, sizeof changed) == 0) continue;
       current = changed;
-      if (known.first == "MAX_WORDS" || known.first == "LOCK_LIMIT") {
-        plan.problems.push_back("a link setting changed during the stream is not modelled (" + origin + ")");
-        continue;
-      }
       if (known.first == "COMMAND_PHASE") {
         plan.problems.push_back("a command phase changed during the stream is not modelled (" + origin + ")");
         continue;
@@ -211,6 +210,11 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
       setting.name = known.first;
       setting.value = action.value;
       setting.origin = origin;
+      if (known.first == "MAX_WORDS" || known.first == "LOCK_LIMIT") {
+        setting.high += link_setting_delay;
+        plan.link_settings.push_back(setting);
+        continue;
+      }
       plan.settings.push_back(setting);
     }
   }

@@ -414,6 +414,43 @@ void test_runaway() {
   expect(uncounted.events.size() == 1 && uncounted.events[0].words == short_cut, "cut word parity not counted");
 }
 
+void test_limit_changes() {
+  // Twelve words of event 7 arrive 256 samples apart, the twelfth complete at sample 3,072. A
+  // MAX_WORDS of 12 that certainly arrived cuts it, one still crossing at that word is reported.
+  ByteStream stream;
+  stream.word(0x20007000);
+  stream.words(measurements(11, 1));
+  stream.word(0x80007000 | 13);
+  auto run = [&](int64_t low, int64_t high) {
+    Checker checker(3, Registers());
+    checker.max_words_changes.push_back({low, high, 12, "write MAX_WORDS"});
+    checker.run(stream.outputs);
+    return checker;
+  };
+  Checker early = run(0, 100), crossing = run(3000, 3200), late = run(4000, 5000);
+  expect(early.counters.max_words == 1 && early.problems.empty(), "MAX_WORDS that arrived is used");
+  expect(crossing.problems.size() == 1, "MAX_WORDS crossing at a deciding word reported");
+  expect(late.counters.max_words == 0 && late.problems.empty(), "MAX_WORDS after the event not used");
+
+  // six framing errors unlock at the default limit of 4 and not at 15, reported when the write may meet them
+  std::vector<uint8_t> samples = lock_prefix();
+  size_t errors = samples.size();
+  for (int k = 0; k < 6; ++k) {
+    append_frame(samples, uint16_t(frame_bits(0x22, false) & 0x7ff), even_lengths());
+    samples.insert(samples.end(), 10, 1);
+  }
+  auto lock = [&](int64_t low, int64_t high) {
+    Receiver receiver(4);
+    receiver.limit_changes.push_back({low, high, 15, "write LOCK_LIMIT"});
+    receiver.run(samples);
+    return receiver;
+  };
+  Receiver before = lock(0, 10), meeting = lock(int64_t(errors), int64_t(samples.size())), after = lock(100000, 100001);
+  expect(before.counters.unlock == 0 && before.problems.empty(), "LOCK_LIMIT that arrived is used");
+  expect(!meeting.problems.empty(), "LOCK_LIMIT crossing at a lock error reported");
+  expect(after.counters.unlock == 1 && after.problems.empty(), "LOCK_LIMIT after the errors not used");
+}
+
 void test_format_in_event() {
   Registers registers;
 
@@ -914,12 +951,44 @@ void test_link_enable_setting() {
   expect(builder.problems.empty(), "writes between fragments are modelled",
          builder.problems.empty() ? "" : builder.problems[0]);
 
-  // a write that can be executed while fragment 1 is built is refused
+  // a write executed while fragment 1 is built is taken at the next pop, and one that may meet a pop is refused
+  Builder during(bench.registers, bench.timing, bench.triggers, bench.events, nullptr, {}, {},
+                 {setting("LINK_TIMEOUT", 100, 22.0, 24.0)});
+  during.run();
+  size_t taken = during.trace.size(), next_fragment = during.trace.size();
+  for (size_t k = 0; k < during.trace.size(); ++k) {
+    if (during.trace[k].rfind("setting LINK_TIMEOUT", 0) == 0 && taken == during.trace.size()) taken = k;
+    if (during.trace[k].rfind("fragment 2 ", 0) == 0 && next_fragment == during.trace.size()) next_fragment = k;
+  }
+  expect(during.problems.empty() && taken < next_fragment && during.trace[taken - 1].rfind("fragment 1 ", 0) == 0,
+         "write during a fragment taken at the next pop", during.problems.empty() ? "" : during.problems[0]);
   Builder overlapping(bench.registers, bench.timing, bench.triggers, bench.events, nullptr, {}, {},
                       {setting("LINK_TIMEOUT", 100, 20.0, 23.0)});
   overlapping.run();
-  expect(overlapping.problems.size() == 1 && overlapping.problems[0].find("may meet fragment 1") != std::string::npos,
-         "write during a fragment reported", overlapping.problems.empty() ? "" : overlapping.problems[0]);
+  expect(overlapping.problems.size() == 1 &&
+             overlapping.problems[0].find("may meet the pop of trigger 1") != std::string::npos,
+         "write across a pop reported", overlapping.problems.empty() ? "" : overlapping.problems[0]);
+}
+
+void test_skipped_credit() {
+  // Link 1 runs out of credit on trigger 1, is skipped for triggers 2 and 3 and rejoins with event 3. It then
+  // waits 10 us on trigger 4 with a full credit of 1,000 cycles, where 300 cycles gained by pops would end it.
+  BuilderBench bench;
+  bench.registers.link_enable = 0x3;
+  bench.registers.wait_credit = 100;
+  bench.registers.wait_burst = 1000;
+  bench.registers.link_timeout = 100000;
+  for (double at : {1.0, 3.0, 5.0, 40.0, 42.0}) bench.trigger(at);
+  for (uint32_t number = 1; number <= 5; ++number) bench.event(0, number, bench.triggers[number - 1].crossing / 40.0 + 1.0);
+  bench.event(1, 3, 20.0);
+  bench.event(1, 4, 50.0);
+  bench.event(1, 5, 52.0);
+  Builder builder(bench.registers, bench.timing, bench.triggers, bench.events, nullptr);
+  builder.run();
+  std::vector<uint32_t> body = bench.events[0][3].words;
+  body.insert(body.end(), bench.events[1][1].words.begin(), bench.events[1][1].words.end());
+  expect(bench.values(builder, 3) == fragment_words(bench.triggers, 3, body) && builder.problems.empty(),
+         "skipped link waited on with a full credit", hex_list(bench.values(builder, 3)));
 }
 
 void test_package(const std::string& path) {
@@ -1120,6 +1189,7 @@ int main(int argc, char** argv) {
   test_erratic_strobe();
   test_checker();
   test_runaway();
+  test_limit_changes();
   test_format_in_event();
   test_closing_order();
   test_fifo_full();
@@ -1132,6 +1202,7 @@ int main(int argc, char** argv) {
   test_stale_after_timeout();
   test_machine_period();
   test_link_enable_setting();
+  test_skipped_credit();
   test_spy_modes();
   test_spy_mode_stop_read_while_enabled();
   test_playback_pass();
