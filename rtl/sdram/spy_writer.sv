@@ -53,13 +53,20 @@ module spy_writer (
   logic [22:0] next_pointer;
   logic        at_end, take, flush;
 
-  // the last word of the ring is kept as a register, since the settings only
-  // change while the spy is stopped
+  // The ring end is kept as a flag beside the pointer, so no compare sits
+  // between the pointer and the burst decision. The settings only change
+  // while the spy is stopped, and an idle cycle compares afresh.
   logic [23:0] ring_last;
+  logic [22:0] ring_before_last;
+  logic        start_at_end, before_end;
 
-  always_ff @(posedge clock) ring_last <= spy_end - 1'b1;
+  always_ff @(posedge clock) begin
+    ring_last        <= spy_end - 1'b1;
+    ring_before_last <= 23'(spy_end - 2'd2);
+    start_at_end     <= {1'b0, spy_start} == ring_last;
+  end
 
-  assign at_end       = {1'b0, pointer} == ring_last;
+  assign before_end   = !ring_last[23] && pointer == ring_before_last;
   assign next_pointer = at_end ? spy_start : pointer + 1'b1;
 
   // a word is taken while no burst waits; the block goes out when it is full,
@@ -74,6 +81,7 @@ module spy_writer (
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       pointer         <= '0;
+      at_end          <= 1'b0;
       fragments       <= '0;
       wrapped         <= 1'b0;
       ring_full       <= 1'b0;
@@ -102,6 +110,7 @@ module spy_writer (
 
       if (take && entry_restart) begin
         pointer   <= spy_start;
+        at_end    <= start_at_end;
         fragments <= '0;
         wrapped   <= 1'b0;
         ring_full <= 1'b0;
@@ -109,6 +118,7 @@ module spy_writer (
         burst_data[32*pointer[2:0] +: 32] <= entry_word;
         fill_block <= pointer[22:3];
         pointer    <= next_pointer;
+        at_end     <= at_end ? start_at_end : before_end;
         if (entry_word[31:28] == 4'hf)
           fragments <= fragments + 1'b1;
         if (at_end) begin
@@ -124,7 +134,8 @@ module spy_writer (
           fill_mask     <= '0;
         end else
           fill_mask <= fill_mask | (8'd1 << pointer[2:0]);
-      end
+      end else
+        at_end <= {1'b0, pointer} == ring_last;
     end
   end
 
