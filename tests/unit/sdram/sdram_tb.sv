@@ -138,6 +138,20 @@ module sdram_tb;
     if (case_errors <= 12) $display("  %0.3f us: %s", $realtime / 1000.0, text);
   endtask
 
+  // the writer's ring end flag against the compare it stands for, while the
+  // settings hold still
+  logic [23:0] ring_last_before = '0;
+  logic [22:0] spy_start_before = '0;
+
+  always @(posedge sdram_clock) begin
+    if (dut.writer.busy && ring_last_before == dut.writer.ring_last && spy_start_before == dut.writer.spy_start &&
+        dut.writer.at_end !== ({1'b0, dut.writer.pointer} == dut.writer.ring_last))
+      error($sformatf("spy writer ring end flag %b at pointer %h, last word %h", dut.writer.at_end,
+                      dut.writer.pointer, dut.writer.ring_last));
+    ring_last_before = dut.writer.ring_last;
+    spy_start_before = dut.writer.spy_start;
+  end
+
   task automatic expect_value(input string what, input logic [31:0] seen, input logic [31:0] wanted);
     if (seen !== wanted) error($sformatf("%s is %0d (%h), expected %0d (%h)", what, seen, seen, wanted, wanted));
   endtask
