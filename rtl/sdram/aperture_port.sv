@@ -24,7 +24,14 @@ module aperture_port (
   input  logic         access_grant,
   input  logic         read_valid,
   input  logic [2:0]   read_index,
-  input  logic [31:0]  read_word
+  input  logic [31:0]  read_word,
+
+  // spy writer bursts and position
+  input  logic         spy_grant,
+  input  logic [19:0]  spy_block,
+  input  logic [19:0]  writer_block,
+  input  logic         reader_waiting,
+  output logic [3:0]   overwrites
 );
 
   localparam int AHEAD_DEPTH = 32;
@@ -36,6 +43,26 @@ module aperture_port (
   logic [1:0]  bursts_in_flight;
   logic [6:0]  reserved;
   logic        burst_done, burst_granted;
+
+  // Spy writes into the blocks that the read-ahead holds are counted, and sys
+  // starts the read-ahead again on each count. The four blocks below
+  // fetch_block cover every word of the epoch in the fifo or in flight, and
+  // the check runs a cycle after the grant, which only adds blocks whose
+  // bursts come after the spy's.
+  logic [2:0]  held_blocks;
+  logic        check_valid, overwritten;
+  logic [19:0] check_block, check_distance;
+
+  assign check_distance = fetch_block - check_block;
+  assign overwritten    = check_valid && check_distance[19:3] == '0 && check_distance[2:0] != '0 &&
+                          check_distance[2:0] <= held_blocks;
+
+  // The read-ahead waits at the block of the spy's next unwritten word until
+  // sys waits for a word, so words past SPY_POINTER are fetched only when the
+  // host asks for them and not again after every spy burst.
+  logic at_writer, writer_hold;
+
+  assign writer_hold = at_writer && !reader_waiting;
 
   // A second burst is asked for as soon as the first is granted, so the
   // controller can put the two column commands eight cycles apart. The room
@@ -62,8 +89,23 @@ module aperture_port (
       access_word      <= '0;
       ahead_write      <= 1'b0;
       ahead_entry      <= '0;
+      held_blocks      <= '0;
+      check_valid      <= 1'b0;
+      check_block      <= '0;
+      overwrites       <= '0;
+      at_writer        <= 1'b0;
     end else begin
       ahead_write <= 1'b0;
+
+      check_valid <= spy_grant;
+      check_block <= spy_block;
+      at_writer   <= fetch_block == writer_block;
+
+      // an overwritten read-ahead stops until sys sends a new start
+      if (overwritten) begin
+        overwrites <= overwrites + 1'b1;
+        fetching   <= 1'b0;
+      end
 
       if (access_grant) begin
         access_request <= 1'b0;
@@ -81,6 +123,7 @@ module aperture_port (
         fetch_block   <= command_address[22:3] + {19'd0, command_write && command_address[2:0] == 3'd7};
         skip          <= command_address[2:0] + {2'd0, command_write};
         fetching      <= 1'b1;
+        held_blocks   <= '0;
         if (command_write) begin
           access_request <= 1'b1;
           access_write   <= 1'b1;
@@ -90,11 +133,14 @@ module aperture_port (
           access_word    <= command_data;
         end
       end else if (fetching && ahead_ready && !access_request && !writing && !command_valid &&
-                   bursts_in_flight != 2'd2 && reserved < 7'(AHEAD_DEPTH - 8)) begin
+                   bursts_in_flight != 2'd2 && reserved < 7'(AHEAD_DEPTH - 8) && !writer_hold &&
+                   !overwritten) begin
         access_request <= 1'b1;
         access_write   <= 1'b0;
         access_block   <= fetch_block;
         fetch_block    <= fetch_block + 1'b1;
+        if (held_blocks != 3'd4)
+          held_blocks <= held_blocks + 1'b1;
       end
 
       // words from the start offset on are passed up with the epoch

@@ -114,14 +114,22 @@ module sdram_unit (
   end
 
   // values counted on sdr, read from copies
-  logic [22:0] spy_pointer, spy_pointer_copy;
+  // SPY_POINTER is the writer's written pointer held a cycle, so that a copy
+  // never shows a write before the read-ahead overwrite count that it caused
+  logic [22:0] spy_written, spy_written_held, spy_pointer_copy;
   logic [31:0] spy_fragments, spy_fragments_copy, playback_fragments, playback_fragments_copy;
+  logic [3:0]  overwrites, overwrites_copy;
 
-  snapshot_bridge #(.WIDTH(87)) counts_copy (
+  always_ff @(posedge sdram_clock or posedge sdram_reset) begin
+    if (sdram_reset) spy_written_held <= '0;
+    else             spy_written_held <= spy_written;
+  end
+
+  snapshot_bridge #(.WIDTH(91)) counts_copy (
     .source_clock(sdram_clock), .source_reset(sdram_reset),
-    .source_data({spy_pointer, spy_fragments, playback_fragments}),
+    .source_data({spy_written_held, overwrites, spy_fragments, playback_fragments}),
     .destination_clock(system_clock), .destination_reset(system_reset),
-    .destination_data({spy_pointer_copy, spy_fragments_copy, playback_fragments_copy}));
+    .destination_data({spy_pointer_copy, overwrites_copy, spy_fragments_copy, playback_fragments_copy}));
 
   // read-ahead fifo from sdr and command fifo to sdr
   logic        command_ready, command_full, command_write_enable;
@@ -165,17 +173,23 @@ module sdram_unit (
   typedef enum logic [1:0] {BUS_IDLE, BUS_READ, BUS_WRITE} bus_state_type;
 
   bus_state_type bus_state;
-  logic [3:0]    epoch;
+  logic [3:0]    epoch, overwrites_seen;
   logic [7:0]    words_left;
   logic          fetch_needed, command_ready_before, write_sent;
   logic          current, stale, command_free, send_write, send_fetch;
+  logic          refetch_wanted, refetch;
+
+  // A spy write into the read-ahead discards it like an address write. While
+  // an aperture write waits for its word it is held back, because that word
+  // carries the write's own epoch.
+  assign refetch = (refetch_wanted || overwrites_copy != overwrites_seen) && bus_state != BUS_WRITE;
 
   assign bus_idle     = bus_state == BUS_IDLE;
   assign current      = ahead_valid && ahead_head[35:32] == epoch;
   assign stale        = ahead_valid && ahead_head[35:32] != epoch;
   assign command_free = command_ready && command_ready_before && !command_full && !command_write_enable;
   assign send_write   = bus_state == BUS_WRITE && !write_sent && command_free;
-  assign send_fetch   = !send_write && fetch_needed && command_free &&
+  assign send_fetch   = !send_write && !refetch && fetch_needed && command_free &&
                         (bus_state == BUS_READ || (bus_idle && !register_request));
 
   assign address_step = (bus_state == BUS_READ && current) || send_write;
@@ -201,12 +215,26 @@ module sdram_unit (
     endcase
   end
 
+  // A read that finds no word lets the read-ahead past the spy's block, and
+  // so does a write, which needs the word after it to finish.
+  logic reader_waiting, reader_waiting_sdram;
+
+  sync_bits reader_waiting_sync (
+    .clock(sdram_clock), .reset(sdram_reset), .d(reader_waiting), .q(reader_waiting_sdram));
+
+  always_ff @(posedge system_clock or posedge system_reset) begin
+    if (system_reset) reader_waiting <= 1'b0;
+    else              reader_waiting <= (bus_state == BUS_READ && !current) || bus_state == BUS_WRITE;
+  end
+
   always_ff @(posedge system_clock or posedge system_reset) begin
     if (system_reset) begin
       bus_state            <= BUS_IDLE;
       register_reply       <= 1'b0;
       register_read_data   <= '0;
       epoch                <= '0;
+      overwrites_seen      <= '0;
+      refetch_wanted       <= 1'b0;
       fetch_needed         <= 1'b1;
       command_ready_before <= 1'b0;
       write_sent           <= 1'b0;
@@ -219,10 +247,14 @@ module sdram_unit (
       command_ready_before <= command_ready;
 
       // after a reset on either side the read-ahead starts again
-      if (command_ready && !command_ready_before) begin
+      if ((command_ready && !command_ready_before) || refetch) begin
         fetch_needed <= 1'b1;
         epoch        <= epoch + 1'b1;
       end
+
+      overwrites_seen <= overwrites_copy;
+      if (overwrites_copy != overwrites_seen || refetch_wanted)
+        refetch_wanted <= !refetch;
 
       if (send_write) begin
         command_write_enable <= 1'b1;
@@ -287,6 +319,7 @@ module sdram_unit (
   logic [9:0]  spy_fifo_used;
 
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [22:0] spy_pointer;
   logic       spy_fifo_read_ready;
   logic [9:0] spy_fifo_available;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -385,6 +418,7 @@ module sdram_unit (
     .burst_data    (spy_data),
     .burst_grant   (spy_grant),
     .pointer       (spy_pointer),
+    .written       (spy_written),
     .fragments     (spy_fragments),
     .wrapped       (spy_wrapped),
     .ring_full     (spy_ring_full),
@@ -412,7 +446,12 @@ module sdram_unit (
     .access_grant    (access_grant),
     .read_valid      (read_valid && !read_for_playback),
     .read_index      (read_index),
-    .read_word       (read_word)
+    .read_word       (read_word),
+    .spy_grant       (spy_grant),
+    .spy_block       (spy_block),
+    .writer_block    (spy_written[22:3]),
+    .reader_waiting  (reader_waiting_sdram),
+    .overwrites      (overwrites)
   );
 
   // playback

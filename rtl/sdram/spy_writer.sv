@@ -18,6 +18,7 @@ module spy_writer (
   input  logic         burst_grant,
 
   output logic [22:0]  pointer,
+  output logic [22:0]  written,
   output logic [31:0]  fragments,
   output logic         wrapped,
   output logic         ring_full,
@@ -82,6 +83,7 @@ module spy_writer (
     if (reset) begin
       pointer         <= '0;
       at_end          <= 1'b0;
+      written         <= '0;
       fragments       <= '0;
       wrapped         <= 1'b0;
       ring_full       <= 1'b0;
@@ -93,8 +95,12 @@ module spy_writer (
       burst_mask      <= '0;
       burst_data      <= '0;
     end else begin
-      if (burst_grant)
+      // a word counts as written once its burst is granted, since the
+      // controller serves every later burst after it
+      if (burst_grant) begin
         burst_request <= 1'b0;
+        written       <= pointer;
+      end
 
       if (entry_valid || fill_mask == '0)
         idle_count <= '0;
@@ -111,6 +117,7 @@ module spy_writer (
       if (take && entry_restart) begin
         pointer   <= spy_start;
         at_end    <= start_at_end;
+        written   <= spy_start;
         fragments <= '0;
         wrapped   <= 1'b0;
         ring_full <= 1'b0;

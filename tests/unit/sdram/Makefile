@@ -17,7 +17,7 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 export TMPDIR := /tmp
 
-.PHONY: test lint model verilator mix mix-planted icarus mutants
+.PHONY: test lint model verilator mix mix-planted mix-stale icarus mutants
 
 # the mix bench misses its efficiency target and runs in the release checks
 test: lint model verilator
@@ -67,6 +67,19 @@ mix-planted:
 	! $(BUILD)/planted/Vsdram_mix_tb > $(BUILD)/sdram_mix_planted.log
 	grep 'efficiency' $(BUILD)/sdram_mix_planted.log
 	grep -q 'near: efficiency .* below' $(BUILD)/sdram_mix_planted.log
+
+# the mix bench on a copy of the aperture port that never counts a spy write
+# into its read-ahead; it passes only when the bench reports stale words
+mix-stale:
+	rm -rf $(BUILD)/stale && mkdir -p $(BUILD)/stale
+	sed "s/assign overwritten    = check_valid/assign overwritten    = 1'b0 \&\& check_valid/" \
+	  $(ROOT)/rtl/sdram/aperture_port.sv > $(BUILD)/stale/aperture_port.sv
+	grep -q "overwritten    = 1'b0 && check_valid" $(BUILD)/stale/aperture_port.sv
+	$(VERILATOR) --top-module sdram_mix_tb -Mdir $(BUILD)/stale $(MIX_DEFINES) $(PRIMITIVES) \
+	  $(filter-out %/aperture_port.sv,$(RTL)) $(BUILD)/stale/aperture_port.sv $(MODEL) sdram_mix_tb.sv > $(BUILD)/stale.log
+	! $(BUILD)/stale/Vsdram_mix_tb > $(BUILD)/sdram_mix_stale.log
+	grep 'differ from the capture' $(BUILD)/sdram_mix_stale.log
+	grep -q '^readback: [1-9][0-9]* words differ' $(BUILD)/sdram_mix_stale.log
 
 icarus:
 	mkdir -p $(BUILD)

@@ -175,11 +175,16 @@ module sdram_mix_tb;
   // never makes up the time.
   logic [31:0] bridge_words [$];
   logic [22:0] bridge_addresses [$];
+  logic [31:0] bridge_limits [$];
   int          bridge_held = 0;
   logic [22:0] spy_start_address = 23'd0;
   int          readback_errors = 0;
 
-  // the host reads the ring from next_read on, only below the pointer it last read
+  // The host reads the ring from next_read on, below the pointer it last read
+  // and ahead_words beyond it. A word at or past that pointer may still hold
+  // what the sdram held before the capture, which is zero.
+  int          ahead_words = 0;
+  longint      words_past = 0, words_old = 0;
   bit          reading = 1'b0;
   bit          restart = 1'b0;
   logic [22:0] next_read, restart_address;
@@ -216,6 +221,7 @@ module sdram_mix_tb;
     foreach (words[index]) begin
       bridge_words.push_back(words[index]);
       bridge_addresses.push_back(next_read + 23'(index));
+      bridge_limits.push_back(pointer_seen);
     end
     next_read += 23'(count);
   endtask
@@ -230,13 +236,14 @@ module sdram_mix_tb;
         write_register(SDRAM_ADDRESS, 32'(next_read));
         bridge_words.delete();
         bridge_addresses.delete();
+        bridge_limits.delete();
         bridge_held = 0;
         restart = 1'b0;
       end
-      available = int'(pointer_seen) - 8 - int'(next_read);
+      available = int'(pointer_seen) - 8 + ahead_words - int'(next_read);
       if (available < 8) begin
         access(1'b0, SPY_POINTER, 32'd0, pointer_seen);
-        available = int'(pointer_seen) - 8 - int'(next_read);
+        available = int'(pointer_seen) - 8 + ahead_words - int'(next_read);
         if (available < 8) begin
           #1000;
           continue;
@@ -265,15 +272,20 @@ module sdram_mix_tb;
     end
     if (consuming && host_started && $realtime >= due) begin
       if (bridge_words.size() != 0) begin
-        logic [31:0] word;
+        logic [31:0] word, limit;
         logic [22:0] address;
         int          offset;
+        bit          old;
 
         word = bridge_words.pop_front();
         address = bridge_addresses.pop_front();
+        limit = bridge_limits.pop_front();
         bridge_held--;
         offset = int'(address - spy_start_address);
-        if (offset >= fed.size() || word !== fed[offset]) begin
+        old = 32'(address) >= limit && word === 32'd0;
+        if (32'(address) >= limit) words_past++;
+        if (old) words_old++;
+        if (!old && (offset >= fed.size() || word !== fed[offset])) begin
           readback_errors++;
           if (readback_errors <= 4)
             error($sformatf("readback word at %h is %h, expected %h, host at %h", address, word,
@@ -354,6 +366,12 @@ module sdram_mix_tb;
     spy_backlog_peak = 0;
   endtask
 
+  // read-ahead restarts after a spy write into it
+  int overwrites = 0;
+
+  always @(posedge sdram_clock)
+    if (dut.access.overwritten) overwrites++;
+
   always @(posedge sdram_clock) begin
     bit         write_beat, read_beat, data_beat, read_pending, write_pending;
     bit         spy_waiting, fill_room, fill_waiting, slot_access, waiting, port_waiting;
@@ -375,7 +393,7 @@ module sdram_mix_tb;
     spy_waiting = dut.spy_fifo_available != '0 || dut.writer.entry_valid || dut.spy_request ||
                   (dut.controller.slot_valid && dut.controller.burst_spy);
     fill_room = dut.access.fetching && !dut.access.writing && !dut.access_request &&
-                dut.access.bursts_in_flight != 2'd2 && dut.access.reserved < 7'd24;
+                dut.access.bursts_in_flight != 2'd2 && dut.access.reserved < 7'd24 && !dut.access.writer_hold;
     fill_waiting = fill_room || dut.access_request || slot_access;
     waiting = spy_waiting || fill_waiting || data_beat || read_pending || write_pending;
     port_waiting = dut.spy_request || dut.access_request || dut.controller.slot_valid || data_beat ||
@@ -540,7 +558,22 @@ module sdram_mix_tb;
     #(5 * TRIGGER_SPACING);
     measure("far");
 
+    // past: the host reads across SPY_POINTER, 16 words beyond it
+    consuming = 1'b0;
+    access(1'b0, SPY_POINTER, 32'd0, pointer_seen);
+    ahead_words = 24;
+    restart_address = 23'(pointer_seen) - 23'd64;
+    restart = 1'b1;
+    wait (!restart);
+    consuming = 1'b1;
+    #(20 * TRIGGER_SPACING);
+    $display("window past: %0d words read at or past the pointer, %0d of them from before the capture",
+             words_past, words_old);
+    if (words_past == 0 || words_old == 0) error("past: no word read beyond the pointer");
+
     traffic = 1'b0;
+    $display("readback: %0d words differ from the capture, %0d read-ahead restarts after spy writes",
+             readback_errors, overwrites);
     if (readback_errors != 0) error($sformatf("%0d readback words differ from the capture", readback_errors));
     if (status[SPY_OVERFLOW] !== 1'b0) error("spy overflow");
     part.final_check();
