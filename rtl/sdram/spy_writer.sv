@@ -52,11 +52,12 @@ module spy_writer (
   logic [7:0]  fill_mask;
   logic [3:0]  idle_count;
   logic [22:0] next_pointer;
-  logic        at_end, take, flush;
+  logic        at_end, block_last, take, flush;
 
-  // The ring end is kept as a flag beside the pointer, so no compare sits
-  // between the pointer and the burst decision. The settings only change
-  // while the spy is stopped, and an idle cycle compares afresh.
+  // The ring end and the last word of a block are kept as flags beside the
+  // pointer, so neither a compare nor the increment's carry sits between the
+  // pointer and the burst decision. The settings only change while the spy
+  // is stopped, and an idle cycle compares afresh.
   logic [23:0] ring_last;
   logic [22:0] ring_before_last;
   logic        start_at_end, before_end;
@@ -83,6 +84,7 @@ module spy_writer (
     if (reset) begin
       pointer         <= '0;
       at_end          <= 1'b0;
+      block_last      <= 1'b0;
       written         <= '0;
       fragments       <= '0;
       wrapped         <= 1'b0;
@@ -115,17 +117,19 @@ module spy_writer (
       end
 
       if (take && entry_restart) begin
-        pointer   <= spy_start;
-        at_end    <= start_at_end;
-        written   <= spy_start;
-        fragments <= '0;
-        wrapped   <= 1'b0;
-        ring_full <= 1'b0;
+        pointer    <= spy_start;
+        at_end     <= start_at_end;
+        block_last <= spy_start[2:0] == 3'd7;
+        written    <= spy_start;
+        fragments  <= '0;
+        wrapped    <= 1'b0;
+        ring_full  <= 1'b0;
       end else if (take && !ring_full) begin
         burst_data[32*pointer[2:0] +: 32] <= entry_word;
         fill_block <= pointer[22:3];
         pointer    <= next_pointer;
         at_end     <= at_end ? start_at_end : before_end;
+        block_last <= at_end ? spy_start[2:0] == 3'd7 : pointer[2:0] == 3'd6;
         if (entry_word[31:28] == 4'hf)
           fragments <= fragments + 1'b1;
         if (at_end) begin
@@ -134,15 +138,17 @@ module spy_writer (
         end
 
         // the block leaves with this word when it completes or the ring turns
-        if (pointer[2:0] == 3'd7 || at_end) begin
+        if (block_last || at_end) begin
           burst_request <= 1'b1;
           burst_block   <= pointer[22:3];
           burst_mask    <= fill_mask | (8'd1 << pointer[2:0]);
           fill_mask     <= '0;
         end else
           fill_mask <= fill_mask | (8'd1 << pointer[2:0]);
-      end else
-        at_end <= {1'b0, pointer} == ring_last;
+      end else begin
+        at_end     <= {1'b0, pointer} == ring_last;
+        block_last <= pointer[2:0] == 3'd7;
+      end
     end
   end
 
