@@ -50,6 +50,7 @@ module spy_writer (
   // block being filled
   logic [19:0] fill_block;
   logic [7:0]  fill_mask;
+  logic        filling;
   logic [3:0]  idle_count;
   logic [22:0] next_pointer;
   logic        at_end, block_last, take, flush;
@@ -73,12 +74,13 @@ module spy_writer (
 
   // a word is taken while no burst waits; the block goes out when it is full,
   // when the next word belongs elsewhere, at a restart, or after a quiet spell
-  assign take  = entry_valid && !burst_request && !(entry_restart && fill_mask != '0);
-  assign flush = fill_mask != '0 && !burst_request &&
+  // filling stands for fill_mask != 0, so the take into the fifo read is short
+  assign take  = entry_valid && !burst_request && !(entry_restart && filling);
+  assign flush = filling && !burst_request &&
                  ((entry_valid && entry_restart) || idle_count == 4'(FLUSH_IDLE));
 
   assign entry_read = take;
-  assign busy       = fill_mask != '0 || burst_request || entry_valid;
+  assign busy       = filling || burst_request || entry_valid;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
@@ -91,6 +93,7 @@ module spy_writer (
       ring_full       <= 1'b0;
       fill_block      <= '0;
       fill_mask       <= '0;
+      filling         <= 1'b0;
       idle_count      <= '0;
       burst_request   <= 1'b0;
       burst_block     <= '0;
@@ -104,7 +107,7 @@ module spy_writer (
         written       <= pointer;
       end
 
-      if (entry_valid || fill_mask == '0)
+      if (entry_valid || !filling)
         idle_count <= '0;
       else if (idle_count != 4'(FLUSH_IDLE))
         idle_count <= idle_count + 1'b1;
@@ -114,6 +117,7 @@ module spy_writer (
         burst_block   <= fill_block;
         burst_mask    <= fill_mask;
         fill_mask     <= '0;
+        filling       <= 1'b0;
       end
 
       if (take && entry_restart) begin
@@ -143,8 +147,11 @@ module spy_writer (
           burst_block   <= pointer[22:3];
           burst_mask    <= fill_mask | (8'd1 << pointer[2:0]);
           fill_mask     <= '0;
-        end else
+          filling       <= 1'b0;
+        end else begin
           fill_mask <= fill_mask | (8'd1 << pointer[2:0]);
+          filling   <= 1'b1;
+        end
       end else begin
         at_end     <= {1'b0, pointer} == ring_last;
         block_last <= pointer[2:0] == 3'd7;

@@ -138,17 +138,19 @@ module sdram_tb;
     if (case_errors <= 12) $display("  %0.3f us: %s", $realtime / 1000.0, text);
   endtask
 
-  // the writer's ring and block end flags against the compares they stand
-  // for, while the settings hold still
+  // the writer's flags against the compares they stand for, while the
+  // settings hold still
   logic [23:0] ring_last_before = '0;
   logic [22:0] spy_start_before = '0;
 
   always @(posedge sdram_clock) begin
-    if (dut.writer.busy && ring_last_before == dut.writer.ring_last && spy_start_before == dut.writer.spy_start &&
+    if ((dut.writer.busy || dut.writer.fill_mask != '0) && ring_last_before == dut.writer.ring_last && spy_start_before == dut.writer.spy_start &&
         (dut.writer.at_end !== ({1'b0, dut.writer.pointer} == dut.writer.ring_last) ||
-         dut.writer.block_last !== (dut.writer.pointer[2:0] == 3'd7)))
-      error($sformatf("spy writer ring end flag %b and block end flag %b at pointer %h, last word %h",
-                      dut.writer.at_end, dut.writer.block_last, dut.writer.pointer, dut.writer.ring_last));
+         dut.writer.block_last !== (dut.writer.pointer[2:0] == 3'd7) ||
+         dut.writer.filling !== (dut.writer.fill_mask != '0)))
+      error($sformatf("spy writer ring end flag %b, block end flag %b, filling %b at pointer %h, last word %h",
+                      dut.writer.at_end, dut.writer.block_last, dut.writer.filling, dut.writer.pointer,
+                      dut.writer.ring_last));
     ring_last_before = dut.writer.ring_last;
     spy_start_before = dut.writer.spy_start;
   end
