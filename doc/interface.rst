@@ -649,7 +649,7 @@ Address        Name                Acc.  Default      Contents
 0x0041         SPY_END             RW    0x800000     23-0, word after the spy ring
 0x0042         SPY_MODE            RW    0            1-0, stop condition
 0x0043         SPY_COUNT           RW    1024         23-0, fragments
-0x0044         SPY_POINTER         R                  22-0, next word the spy writes
+0x0044         SPY_POINTER         R                  22-0, word after the last one in the SDRAM
 0x0045         SPY_FRAGMENTS       R                  fragments captured
 0x0046         SDRAM_ADDRESS       RW    0            22-0, word of the next aperture access
 0x0048         PLAYBACK_START      RW    0            22-0, first word of the playback region
@@ -788,9 +788,13 @@ resync together                 there is one flush and Out of Sync clears once. 
                                 one.
 counter read while the scanner  The read returns the value before or after the visit.
 updates it                      The order is free.
-aperture read and spy write     The read returns the old or the new word. The order is
-to one SDRAM word               free. The read-ahead can hold the word from before a spy
-                                write made after it was fetched.
+aperture read and spy write     A read sent after a read of SPY_POINTER returns every
+to one SDRAM word               word below the value read as the spy wrote it, unless the
+                                ring has turned over the word since. A word at or past
+                                that value is the old or the new word, and the order is
+                                free. A spy write into the read-ahead restarts it, so a
+                                word from before such a write is never returned once a
+                                SPY_POINTER value that includes the write has been read.
 both enables set by one write   Playback runs and the spy does not start.
 request during a sys reset      The request is dropped without a reply and counted.
 aperture write and a later      The write discards the read-ahead. A read that follows

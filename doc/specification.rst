@@ -1160,13 +1160,39 @@ writes, so the word after the last one that found room can reach a full FIFO
 and is lost. The capture therefore keeps the first 514 to 522 words from
 SPY_START, which the writer writes once the SDRAM is ready.
 
+Aperture bursts to another row of the capture's bank slow the writer most.
+The spy goes first, but one aperture burst can be taken while the writer
+fills its next block, and the bank then changes rows twice between two spy
+bursts. After a spy write's column command the bank can be precharged 9
+cycles later, the other row is open 2 cycles after that, and the aperture
+column command comes at cycle 13. The spy's row takes the same 13 cycles
+again after an aperture write (12 after a read), so the spy's column
+commands are at most 26 sdr cycles apart. With refresh taking about 12
+cycles in 450, the writer still moves 8 x 100 / 26 x 438 / 450 = 30.0
+million words per second (120 MB/s). That covers average fragments at
+100 kHz (78.4 MB/s) but not a run of largest fragments (197 MB/s), during
+which steady aperture traffic in another row of the capture's bank can fill
+the spy FIFO and stop the capture with SPY_OVERFLOW.
+
+While a fragment of F words arrives at one word per sys cycle under such
+traffic, the FIFO count on sys rises by at most F x (1 - 30.0 / 60) =
+0.5 F, plus 16 words that arrive during one 26-cycle spacing before the
+first spy burst and 3 words for the read pointer's crossing into the count.
+For average fragments (F = 196) the count therefore stays at or below 118
+words, and the FIFO empties again before the next fragment.
+
 The host reads the capture through SDRAM_ADDRESS and the SDRAM aperture. Each
 read or write of an aperture address accesses the word at SDRAM_ADDRESS and
 then increments it, wrapping at 2^23. A block read over the aperture therefore
 returns consecutive SDRAM words. A fragment starts at the only word whose top
 byte is 0xE0, which lets the host find the first whole fragment in a wrapped
-ring. A read during a running capture can return a word that is being
-overwritten.
+ring.
+
+A capture can be read while it runs. A block read that the host sends after
+it has read SPY_POINTER returns every word below that value as the spy wrote
+it, as long as the ring has not turned over those words since. A word at or
+past the value read can hold what the SDRAM held before the capture, or the
+word that the spy has written since.
 
 Playback sends the fragments held between PLAYBACK_START and PLAYBACK_END
 through the sender in place of the builder's fragments. The region must start
@@ -1220,8 +1246,12 @@ loses no word. SDRAM_READY is set when the controller is ready for accesses.
 
 The spy writer fills one block of eight words at a time and writes it when
 it is full, when the ring turns at SPY_END, at a restart, or 15 sdr cycles
-after the last word came. SPY_POINTER can therefore run up to seven words
-ahead of the SDRAM for 150 ns. An error word is a word whose bits 31-29 are
+after the last word came. SPY_POINTER is the word after the last one whose
+burst the controller has granted, and the controller serves every later
+burst after that one, so every word below SPY_POINTER is in the SDRAM for
+any read that follows. The pointer trails the words that the writer holds
+by up to eight words, for 150 ns after the last word came and while its
+burst waits. An error word is a word whose bits 31-29 are
 101. In mode 3 the capture stops after the trailer of the SPY_COUNT-th
 fragment that follows the first fragment with an error word, and with a
 SPY_COUNT of zero it stops after that fragment itself. In mode 2 a SPY_COUNT of
@@ -1250,6 +1280,20 @@ the SDRAM has taken the word. An aperture access after an sdr reset waits until
 SDRAM_READY is set again.
 Register access has the lowest priority, so it waits behind the spy and
 playback.
+
+The read-ahead holds words of at most the four blocks below its next fetch
+block. When the controller grants a spy burst to one of those blocks, the
+read-ahead stops, and sys discards it and starts it again at SDRAM_ADDRESS,
+as it does after a write of SDRAM_ADDRESS. An aperture write that waits for
+its word holds this restart back until it is answered. The count of
+restarts crosses to sys in the same snapshot as SPY_POINTER, and the pointer
+is held one sdr cycle so that it never shows a spy burst before the restart
+that the burst caused. A read that follows a read of SPY_POINTER therefore
+never receives a word from before a spy write that the value includes. The
+read-ahead also waits at the block of SPY_POINTER until an aperture access
+waits for a word, so words past the pointer are fetched only when the host
+asks for them, and the words just behind it are not fetched again after
+every spy burst.
 
 Playback plays the region from PLAYBACK_START to PLAYBACK_END - 1, and
 PLAYBACK_START must be below PLAYBACK_END. When playback enable is set, the
