@@ -82,3 +82,25 @@ The aperture port (rtl/sdram/aperture_port.sv, the fetch condition at line 92) r
 ## Not checked
 
 The bench runs in Verilator only. Icarus 13 compiles it, but the compiled bench stops with a segmentation fault at its start, which was not analysed. The host model stands in for the register bridge and the Ethernet side, so the 18-cycle gap between blocks and the buffer of 512 words are taken from the bridge's states and FIFO, not from a run of the bridge. At the top level the line leaves readback less than 78.4 MB/s during a run at 100 kHz (DR-9), so the readback rate here is the budget's and not the line's. Playback, aperture writes and a ring that wraps during the window were not in the load, and only the two lags above were measured. A stopped capture, which leaves the readback alone on the SDRAM, was not read.
+
+## Read-ahead against the running capture
+
+Commit ac0c28f restarts the aperture read-ahead when a spy burst is granted to a block that it holds, and holds it at the block of SPY_POINTER until an aperture access waits for a word. SPY_POINTER is now the written pointer, so the bench's host, which reads below the pointer it last read less 8, never asks for a word that is not yet in the SDRAM. The bench gained a third window, past, of 20 fragment periods in which the host reads 16 words past that pointer. A word at or past it may be zero, from before the capture, and every other word must equal the fed fragments. The bench also counts the restarts.
+
+    window past: 1052 words read at or past the pointer, 312 of them from before the capture
+    readback: 0 words differ from the capture, 43 read-ahead restarts after spy writes
+
+| Window | 16b65cc | ac0c28f |
+|---|---|---|
+| near, efficiency | 70.5 % | 74.8 % |
+| near, read beats for 9,800 words | 9,800 | 9,800 |
+| far, efficiency | 65.6 % | 65.5 % |
+| stale words, near and far | 1,152 | 0 |
+| stale words, past (bench of ac0c28f) | 539 | 0 |
+| read-ahead restarts | | 0 near and far, 43 past |
+
+The near gain has two causes. The hold keeps the read-ahead from fetching blocks that the spy has not yet written, and the bench's fetch-room rule, which repeats the port's own, no longer counts a cycle held at the spy's block as waiting (26,211 waiting cycles against 27,785). The far window is unchanged and still misses the 70 %, so `make unit-sdram-mix` still fails, on far only.
+
+The stale-word check was seen to fail three ways. The RTL of 16b65cc with this bench reports 1,691 stale words (1,152 near and far, 539 past). `make -C tests/unit/sdram mix-stale` builds the bench with a copy of the aperture port whose overwrite check is off and passes only because the bench then reports 512 stale words, all in the past window, since the hold alone keeps the near window clean. A copy with both the hold and the check off reports 1,152, as before.
+
+The bench was not run with a ring that wraps, with playback, or with aperture writes, and the restart after an overwrite is covered only where the host reads past the pointer.

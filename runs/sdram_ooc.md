@@ -39,6 +39,24 @@ Commit 4dc0eab doubles the read-ahead to 32 words, lets the aperture port keep t
 
     Info: Max frequency for clock         'sdram_clock': 140.77 MHz (PASS at 133.01 MHz)
 
+## Spy writer flags and the read-ahead restart
+
+Commit eb6d109 keeps the spy writer's ring end as a registered flag beside the pointer, 4fed16f does the same for the last word of a block, and dfc57c0 keeps a filling flag beside the fill mask, so the pointer's compare, the carry of its increment and the mask's or-reduction no longer sit in front of the burst decision and the spy FIFO read. None of them adds a cycle. Commit ac0c28f, between them, added the read-ahead restart (a 20-bit distance compare a cycle after each spy grant), the hold at the spy's block and four bits more in the sys snapshot. `make ooc-sdram` was run on seeds 1 and 2 at each step, one core at a time.
+
+| Commit | sdr, seed 1 | sdr, seed 2 | Worst sdr path |
+|---|---|---|---|
+| 16b65cc (before) | 143.41 MHz | 142.57 MHz | seed 1 spy FIFO block RAM into the entry register, 6.97 ns; seed 2 `writer.ring_last` through the ring compare, 7.02 ns with 5.50 ns of routing |
+| ac0c28f | 141.22 MHz | 125.06 MHz | pointer through the carry of its increment (the block end compare) and the take into `burst_block`, 8.00 ns with 5.87 ns of routing |
+| 4fed16f | 135.94 MHz | 143.43 MHz | seed 1 fill mask through the take into the spy FIFO read enable and the block RAM clock enable, 7.36 ns with 5.54 ns of routing; seed 2 spy FIFO block RAM |
+| dfc57c0 | 136.78 MHz | 136.78 MHz | playback buffer block RAM (`buffer.store`) through its read mux into `stage_word`, 7.31 ns, of which 5.05 ns is the block RAM's clock-to-output and 1.93 ns one route |
+
+    Info: Max frequency for clock         'sdram_clock': 136.78 MHz (PASS at 133.01 MHz)
+    5.25 ns logic, 2.06 ns routing
+
+On dfc57c0 no path of the spy writer or the aperture port is the worst on either seed, and both seeds meet 133 MHz, but the figure is lower than before because the playback buffer's block RAM was placed 17 rows from its stage register. That path is a block RAM without output register, as the spy FIFO's was before, and it is set by placement rather than by logic depth. On seed 2 of dfc57c0 eth reached 151.95 MHz against 166 MHz, with no change to the eth side of the unit; seed 1 gave 177.15 MHz. The unit takes 4,514 logic cells (TRELLIS_COMB), 3,734 flip-flops, 44 TRELLIS_RAMW and 3 block RAMs on seed 1, against 4,577, 3,616, 44 and 3 before.
+
+The other sdr paths of the full design in run 15 of runs/place_and_route.md were read but not changed. Seed 1's, the controller's `pin_address` enable with one 1.54 ns net to the pads, would need a register stage between the sequencer's decision and the command registers, which adds a cycle to every command, and seed 2's runs inside the playback buffer's store, whose block RAM also limits the unit alone now. The full design was not placed again with these commits, so the margin of sdr there is not measured.
+
 ## Runs that decided something
 
 | Run | Commit | sdr | eth | sys | Cause of the worst path | Change that followed |
