@@ -1230,6 +1230,7 @@ module tb_top;
   real    readback_demand = 0.0;
   real    readback_minimum = 0.0;
   bit     readback_in_capture = 1'b0;
+  bit     readback_follow = 1'b0;
 
   // Each register reply is timed from the cycle its header reaches the sender until the host has it,
   // which shows the wait behind the frame on the line. Replies leave the reply fifo in order.
@@ -1268,6 +1269,20 @@ module tb_top;
   end
 `endif
 
+  // spy fifo level on sys from the start of the stream, and read-ahead restarts
+  int spy_fifo_peak = -1;
+  int spy_fifo_bound = -1;
+  int ahead_restarts = 0;
+
+`ifndef TB_NO_PROBES
+  always @(posedge `TB_SDRAM.sdram_clock)
+    if (`TB_SDRAM.access.overwritten === 1'b1) ahead_restarts++;
+
+  always @(posedge `TB_PORTS.system_clock)
+    if (commands.start_time >= 0.0 && int'(`TB_SDRAM.spy_fifo_used) > spy_fifo_peak)
+      spy_fifo_peak = int'(`TB_SDRAM.spy_fifo_used);
+`endif
+
   task automatic spy_read(input logic [22:0] first, input longint count);
     logic [31:0] status;
     logic [22:0] address;
@@ -1286,8 +1301,14 @@ module tb_top;
     real         latency_sum;
     int          requests;
     int          overtaken;
+    logic [31:0] pointer;
+    logic [22:0] distance;
+    int          room;
+    int          pointer_reads;
+    int          near_words;
+    real         follow_waited;
 
-    if (readback_in_capture) wait_status(32'h00002000, 32'h00002000, 2.0e6, "a ready SDRAM");
+    if (readback_in_capture || readback_follow) wait_status(32'h00002000, 32'h00002000, 2.0e6, "a ready SDRAM");
     else wait_status(32'h00006000, 32'h00002000, 2.0e6, "the end of the capture and a ready SDRAM");
     start = $realtime;
     delivered = host.delivered;
@@ -1301,20 +1322,47 @@ module tb_top;
     latency_sum = 0.0;
     requests = 0;
     overtaken = 0;
+    pointer_reads = 0;
+    near_words = 0;
+    follow_waited = 0.0;
     while (left > 0) begin
       if (readback_demand > 0.0) begin
         due = start + 4.0e3 * (count - left) / readback_demand;
         if ($realtime < due) #(due - $realtime);
         if ($realtime - due > behind) behind = $realtime - due;
       end
+
+      // A following host reads SPY_POINTER before each request and asks for
+      // the words below it only. SDRAM_ADDRESS is written once, so the
+      // read-ahead carries over from one request to the next.
+      room = 1024;
+      if (readback_follow) begin
+        host.read_register(16'h0044, pointer);
+        pointer_reads++;
+        distance = pointer[22:0] - address;
+        room = distance[22] ? 0 : distance > 23'd1024 ? 1024 : int'(distance);
+        if (room == 0) begin
+          if (follow_waited > 5.0e6) begin
+            error($sformatf("spy readback at word %06x: SPY_POINTER stayed at %06x", address, pointer));
+            return;
+          end
+          #2000;
+          follow_waited += 2000.0;
+          continue;
+        end
+        if (distance <= 23'd1024) near_words += room > 8 ? 8 : room;
+      end
+
       host.clear_operations();
-      host.add_operation(OPERATION_WRITE, 8'd0, 16'h0046, {9'd0, address});
+      if (!readback_follow || requests == 0)
+        host.add_operation(OPERATION_WRITE, 8'd0, 16'h0046, {9'd0, address});
       blocks = 0;
       words = 0;
-      while (blocks < 4 && left - words > 0) begin
+      while (blocks < 4 && left - words > 0 && words < room) begin
         int length;
 
         length = left - words > 256 ? 256 : int'(left - words);
+        if (length > room - words) length = room - words;
         host.add_operation(OPERATION_BLOCK, 8'(length - 1), 16'h0100, 32'd0);
         words += length;
         blocks++;
@@ -1349,6 +1397,14 @@ module tb_top;
     if (readback_demand > 0.0)
       $display("tb: readback asked for at %0.1f MB/s, the host fell behind that by up to %0.1f us", readback_demand,
                behind / 1000.0);
+    if (readback_follow) begin
+      $display("tb: readback followed SPY_POINTER with %0d pointer reads, waited %0.1f us for it, %0d words read within 8 words below the pointer read before their request",
+               pointer_reads, follow_waited / 1000.0, near_words);
+`ifndef TB_NO_PROBES
+      $display("tb: the read-ahead was restarted %0d times by a spy write into it", ahead_restarts);
+`endif
+      if (near_words == 0) error("the readback never came within 8 words of SPY_POINTER");
+    end
     if (readback_minimum > 0.0 && 4.0 * count * 1000.0 / elapsed < readback_minimum)
       error($sformatf("spy readback at %0.1f MB/s, at least %0.1f MB/s required", 4.0 * count * 1000.0 / elapsed,
                       readback_minimum));
@@ -1361,6 +1417,46 @@ module tb_top;
                         delivered, expected, data_rate));
     end
     if (spy_log != 0) $fflush(spy_log);
+  endtask
+
+  // the host actions and the aperture writes take turns at the host
+  bit action_running = 1'b0;
+  bit load_in_request = 1'b0;
+
+  // Aperture writes load the SDRAM from aperture_load_from after t0 to the
+  // end of the stream, 63 words to a request, each word its own address. They
+  // go round the first 504 words from the address, so they stay in its row.
+  int  aperture_load_address = -1;
+  real aperture_load_from = 0.0;
+
+  task automatic aperture_load();
+    logic [22:0] address;
+    int          requests;
+    realtime     start;
+    bit          done;
+
+    requests = 0;
+    start = $realtime;
+    forever begin
+      address = 23'(aperture_load_address + 63 * (requests % 8));
+      wait (!action_running);
+      if (commands.finished) break;
+      load_in_request = 1'b1;
+      host.clear_operations();
+      host.add_operation(OPERATION_WRITE, 8'd0, 16'h0046, {9'd0, address});
+      for (int index = 0; index < 63; index++)
+        host.add_operation(OPERATION_WRITE, 8'd0, 16'h0100, {9'd0, 23'(address + index)});
+      host.transact(done);
+      load_in_request = 1'b0;
+      if (!done) begin
+        error($sformatf("aperture writes at %06x got no reply", address));
+        return;
+      end
+      requests++;
+      #1;
+    end
+    $display("tb: %0d aperture writes from %06x in %0.1f us, %0.2f million a second", 63 * requests,
+             aperture_load_address, ($realtime - start) / 1000.0, 63.0 * requests * 1000.0 / ($realtime - start));
   endtask
 
   bit actions_done = 1'b0;
@@ -1421,6 +1517,8 @@ module tb_top;
       if ($realtime > due + 5000.0)
         $display("tb: %s %s due at %0.3f us starts late at %0.3f us", kind, name, due / 1000.0, $realtime / 1000.0);
       if ($realtime < due) #(due - $realtime);
+      action_running = 1'b1;
+      wait (!load_in_request);
       if (kind == "reset" && name == "sys" && control_held[17]) wait_played_frame();
       if (kind == "write") begin
         if (address == 32'h0002 && value[0]) resynced_at = $realtime;
@@ -1442,6 +1540,7 @@ module tb_top;
       end else begin
         error({"unknown action ", kind});
       end
+      action_running = 1'b0;
     end
     $fclose(file);
     actions_done = 1'b1;
@@ -1623,6 +1722,11 @@ module tb_top;
     void'($value$plusargs("readback_mbs=%f", readback_demand));
     void'($value$plusargs("readback_min_mbs=%f", readback_minimum));
     readback_in_capture = $test$plusargs("readback_in_capture");
+    readback_follow = $test$plusargs("readback_follow");
+    if ($value$plusargs("aperture_load=%h", aperture_load_address))
+      $display("tb: aperture writes from %06x during the stream", aperture_load_address);
+    if ($value$plusargs("aperture_load_from_us=%f", limit)) aperture_load_from = limit * 1000.0;
+    void'($value$plusargs("spy_fifo_bound=%d", spy_fifo_bound));
     left_links.check_samples = !$test$plusargs("no_probes");
     right_links.check_samples = !$test$plusargs("no_probes");
     commands.check_commands = !$test$plusargs("no_probes");
@@ -1664,6 +1768,10 @@ module tb_top;
     host.read_register(16'h0051, triggers_lost);
     fork
       run_actions();
+      if (aperture_load_address >= 0) begin
+        #(commands.start_time + aperture_load_from - $realtime);
+        aperture_load();
+      end
     join_none
     limit = commands.crossings * 25.0 + commands.stop_length + 1.0e6;
     waited = 0.0;
@@ -1687,6 +1795,7 @@ module tb_top;
       waited += 1000.0;
     end
     if (!actions_done) error("the host actions did not end within 10 ms of the stream");
+    wait (!load_in_request);
 
     // drain
     waited = 0.0;
@@ -1698,6 +1807,12 @@ module tb_top;
 
     host.read_register(16'h0003, value);
     $display("tb: status %08x at the end", value);
+    if (spy_fifo_bound >= 0) begin
+      if (spy_fifo_peak < 0) error("the spy fifo level was not observed");
+      else $display("tb: spy fifo peak %0d words, bound %0d", spy_fifo_peak, spy_fifo_bound);
+      if (spy_fifo_peak > spy_fifo_bound)
+        error($sformatf("spy fifo peak %0d words above the bound of %0d", spy_fifo_peak, spy_fifo_bound));
+    end
     if (commands.event_resets > 0 && (disturbed_at < 0.0 || (commands.last_event_reset > disturbed_at &&
         (resynced_at > disturbed_at || commands.last_resync > disturbed_at))) && (value[3] || value[11:9] != 0))
       error($sformatf("status %08x shows the event numbering out of step after %0d event counter resets",

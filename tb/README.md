@@ -47,7 +47,7 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_CLOCKS` (resets) | `dut.clock_generation` | `sample_reset_left`, `sample_reset_right`, `track_reset_left`, `track_reset_right`, `system_reset`, `ethernet_reset`, `sdram_reset` |
 | `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start`, `reply_valid`, `reply_data`, `receive_valid`, `receive_byte`, `reply_on_line`, `receiver.state`, `transmitter.state`, `framer.source`, `sender.streaming`, `sender.stream_new`, `sender.fetch_left` |
 | `TB_BUILDER` | `dut.builder` | `copying`, `state`, `buffer.descriptor_count` |
-| `TB_SDRAM` | `dut.sdram` | `sdram_clock`, `bus_state`, `spy_request`, `spy_grant`, `access_request`, `access_write`, `access_grant`, `read_valid`, `read_for_playback`, `read_index`, `command_valid`, `command_head` |
+| `TB_SDRAM` | `dut.sdram` | `sdram_clock`, `bus_state`, `spy_request`, `spy_grant`, `access_request`, `access_write`, `access_grant`, `read_valid`, `read_for_playback`, `read_index`, `command_valid`, `command_head`, `spy_fifo_used`, `access.overwritten` |
 | `TB_PORTS` | `dut` | `system_clock`, `register_request` |
 | `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count` |
 | `TB_CLOCKS` (in flight) | `dut.clock_generation` | `track_clock_left`, `track_clock_right` |
@@ -120,7 +120,7 @@ A machine clock stop holds `machine_clock_in` low for its crossings while the st
 
 A stall keeps the host from sending any acknowledgement, even for a duplicate, between its two times.
 
-A spy readback first polls STATUS every 10 us until SPY_RUNNING is clear and SDRAM_READY is set (limit 2 ms), or only until SDRAM_READY is set with `+readback_in_capture`. It then sends requests that each write SDRAM_ADDRESS and make up to four block reads of 256 words over the aperture, and writes every word it read to the readback log. With `+readback_mbs` each request is sent no earlier than the demand allows, and a host that has fallen behind it sends the next request as soon as the one before is answered. The run prints the readback rate, the data datagrams delivered meanwhile, the time from each request to its register reply, how many register replies came before the last block reply of their request, and how far the host fell behind its demand. It also prints the longest time from a register reply's header reaching the sender (`reply_valid` with bit 32 of `reply_data` in `TB_NETWORK`) to the reply's arrival at the host, which is not measured with `TB_NO_PROBES`. The bench waits for the last action to finish (limit 10 ms) before it drains.
+A spy readback first polls STATUS every 10 us until SPY_RUNNING is clear and SDRAM_READY is set (limit 2 ms), or only until SDRAM_READY is set with `+readback_in_capture`. It then sends requests that each write SDRAM_ADDRESS and make up to four block reads of 256 words over the aperture, and writes every word it read to the readback log. With `+readback_follow` it reads SPY_POINTER before each request, reads only the words below it, and waits 2 us when there are none (limit 5 ms). It prints how many words it read within 8 words below the pointer read before their request, failing when there were none, and how often a spy write restarted the read-ahead. With `+readback_mbs` each request is sent no earlier than the demand allows, and a host that has fallen behind it sends the next request as soon as the one before is answered. The run prints the readback rate, the data datagrams delivered meanwhile, the time from each request to its register reply, how many register replies came before the last block reply of their request, and how far the host fell behind its demand. It also prints the longest time from a register reply's header reaching the sender (`reply_valid` with bit 32 of `reply_data` in `TB_NETWORK`) to the reply's arrival at the host, which is not measured with `TB_NO_PROBES`. The bench waits for the last action to finish (limit 10 ms) before it drains.
 
 ## Resets of sys, eth, rx and sdr
 
@@ -240,6 +240,10 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 | `+readback_mbs=R` | | spy readback requests spaced to R MB/s of SDRAM words |
 | `+readback_min_mbs=R` | | each spy readback must deliver at least R MB/s of SDRAM words |
 | `+readback_in_capture` | | a spy readback does not wait for the capture to stop |
+| `+readback_follow` | | a spy readback reads SPY_POINTER before each request and asks only for the words below it, writing SDRAM_ADDRESS for the first request only |
+| `+aperture_load=A` | | from `+aperture_load_from_us` after t0 to the end of the stream, requests of 63 aperture writes each go round the 504 words from hexadecimal word address A |
+| `+aperture_load_from_us=T` | 0 | start of the aperture writes |
+| `+spy_fifo_bound=N` | | the peak of the spy FIFO count on sys from t0 on must not exceed N words |
 
 ## Outputs
 
