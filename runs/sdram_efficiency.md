@@ -99,7 +99,7 @@ Commit ac0c28f restarts the aperture read-ahead when a spy burst is granted to a
 | stale words, past (bench of ac0c28f) | 539 | 0 |
 | read-ahead restarts | | 0 near and far, 43 past |
 
-The near gain has two causes. The hold keeps the read-ahead from fetching blocks that the spy has not yet written, and the bench's fetch-room rule, which repeats the port's own, no longer counts a cycle held at the spy's block as waiting (26,211 waiting cycles against 27,785). The far window is unchanged and still misses the 70 %, so `make unit-sdram-mix` still fails, on far only.
+The RTL of dfc57c0, with the spy writer's flags, gives the same figures and counts. The near gain has two causes. The hold keeps the read-ahead from fetching blocks that the spy has not yet written, and the bench's fetch-room rule, which repeats the port's own, no longer counts a cycle held at the spy's block as waiting (26,211 waiting cycles against 27,785). The far window is unchanged and still misses the 70 %, so `make unit-sdram-mix` still fails, on far only.
 
 The stale-word check was seen to fail three ways. The RTL of 16b65cc with this bench reports 1,691 stale words (1,152 near and far, 539 past). `make -C tests/unit/sdram mix-stale` builds the bench with a copy of the aperture port whose overwrite check is off and passes only because the bench then reports 512 stale words, all in the past window, since the hold alone keeps the near window clean. A copy with both the hold and the check off reports 1,152, as before.
 

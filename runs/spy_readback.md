@@ -57,3 +57,35 @@ Each new row fails a step that covers it: the unstreamed read and the stream pas
 ## Not checked
 
 A register request that arrives from a second host during a readback was not run at the top level. The SDRAM efficiency with spy writes and a streamed readback at 78.4 MB/s together is measured in the SDRAM unit bench by other work and is not part of this record. The gate-level smoke case, the four-state run under Icarus and the full place and route were not run on these commits, and the Ethernet unit alone misses its clock (runs/ethernet_ooc.md).
+
+## Reads of a running capture
+
+The aperture read-ahead used to fetch up to 32 words past SDRAM_ADDRESS whatever the spy writer did, so a host that read a capture close behind SPY_POINTER received words from before the capture (runs/sdram_efficiency.md). From commit ac0c28f a spy burst granted into the blocks that the read-ahead holds restarts it, SPY_POINTER is the written pointer, and the read-ahead waits at the pointer's block until an aperture access waits for a word. Commits eb6d109, 4fed16f and dfc57c0 turn three of the spy writer's compares into registered flags without adding a cycle. The specification (Spy and playback) states what the host sees and derives a bound of 118 words for the spy FIFO count with aperture traffic in another row of the capture's bank.
+
+Two cases were added. In spy_follow the host reads SPY_POINTER before each request and asks only for the words below it (`+readback_follow`), during a mode 0 capture at 25 kHz, which is slower than the readback, so the host catches up with the pointer. In spy_aperture_load the host sends requests of 63 aperture writes into row 0xc00 of bank 0 while the spy captures 196-word fragments at 100 kHz into rows 0 to 60 of the same bank (`+aperture_load`), and the run fails if the spy FIFO count on sys peaks above 118 words (`+spy_fifo_bound`).
+
+    tb: readback followed SPY_POINTER with 295 pointer reads, waited 280.0 us for it, 904 words read within 8 words below the pointer read before their request
+    tb: the read-ahead was restarted 97 times by a spy write into it
+    tb: 1386 aperture writes from 180000 in 1868.3 us, 0.74 million a second
+    tb: spy fifo peak 19 words, bound 118
+
+| Case, on dfc57c0 with the testbench of 0d7bc7c | Result | Wall time |
+|---|---|---|
+| spy_follow | 12,000 spy words match the model, 155 requests, 97 restarts | 362 s |
+| spy_aperture_load | 8,192 spy words match, spy FIFO peak 19 words, SPY_OVERFLOW 0 | 161 s |
+| spy_ring_full, spy_wrap | pass, spy_ring_full read back at 95.2 MB/s as before | 99 s, 60 s |
+| spy_readback_rate, spy_readback_alone, spy_readback_overload | pass, 37.0, 96.6 and 36.8 MB/s as before | 186 s, 137 s, 317 s |
+| playback_period, playback_spy_stop | pass | 114 s, 141 s |
+| spy_reset_sdr, reset_sdr_inflight, spy_overflow, guide_spy | pass | 140 s, 115 s, 71 s, 123 s |
+
+The aperture writes come one request at a time, each write waiting for its word, so the host reached 0.74 million writes a second. That load raised the FIFO peak to 19 words and stayed far from the worst case of the bound, one aperture burst between every two spy bursts, which no case reaches.
+
+The new checks were each seen to fail. spy_follow on a copy of the RTL whose aperture port never counts a spy write into its read-ahead (`TB_DESIGN` pointing at the copy, `TB_WORK=build/tb/planted`) failed in the readback compare, with 0 restarts:
+
+    spy mismatch at readback word 2340, SDRAM word 000924
+      expected 000924 e000000e (fragment header 0)
+      observed 000924 00000000 (unknown)
+
+The same scenario at 100 kHz, where the host falls more than 1,024 words behind the pointer, failed with "the readback never came within 8 words of SPY_POINTER", and spy_aperture_load with the bound set to 18 failed with "spy fifo peak 19 words above the bound of 18". Both were temporary copies of the cases and are not committed.
+
+Not run: a capture read while its ring wraps, a read-ahead restart during an aperture write, a run of largest fragments with aperture traffic (which the specification expects to overflow the spy FIFO), the reference model's own reference-cases target on the two new scenarios, the netlist and four-state runs, and the full place and route.
