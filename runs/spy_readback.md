@@ -88,4 +88,6 @@ The new checks were each seen to fail. spy_follow on a copy of the RTL whose ape
 
 The same scenario at 100 kHz, where the host falls more than 1,024 words behind the pointer, failed with "the readback never came within 8 words of SPY_POINTER", and spy_aperture_load with the bound set to 18 failed with "spy fifo peak 19 words above the bound of 18". Both were temporary copies of the cases and are not committed.
 
+The SDRAM unit bench passes 21 cases under Verilator and under Icarus on dfc57c0, with its new check of the spy writer's flags, and the mutant "ring wraps one word late" of tests/unit/sdram/mutants.txt, which follows its line into the writer's new register block, is caught by the mode 0 and mode 1 wrap cases. The other 14 mutants were not run again.
+
 Not run: a capture read while its ring wraps, a read-ahead restart during an aperture write, a run of largest fragments with aperture traffic (which the specification expects to overflow the spy FIFO), the reference model's own reference-cases target on the two new scenarios, the netlist and four-state runs, and the full place and route.
