@@ -860,11 +860,11 @@ module tb_top;
   string   items_wanted = "";
   string   items_met = " ";
 
+`ifndef TB_NO_PROBES
   function automatic realtime release_of(input string domain);
     return domain == "sys" ? system_release : domain == "sdr" ? sdram_release : receive_release;
   endfunction
 
-`ifndef TB_NO_PROBES
   // the first edge of each domain at which its reset is low, and what its port held at that edge
   bit system_reset_before = 1'b1, sdram_reset_before = 1'b1, receive_reset_before = 1'b1, receive_valid_before = 1'b0;
 
@@ -948,7 +948,6 @@ module tb_top;
       aperture_reading = 1'b0;
     end
   end
-`endif
 
   // the count-th rising edge strictly after time, for a clock seen last at edge with the given period
   function automatic realtime edge_after(input realtime last_edge, input real period, input realtime time_point,
@@ -977,6 +976,7 @@ module tb_top;
       end
     endcase
   endfunction
+`endif
 
   // what was in flight in the last cycle before the reset
   function automatic string inflight_items(input string domain);
