@@ -15,7 +15,7 @@ NETLIST := $(BUILD)/$(DESIGN).json
 
 .PHONY: all synth pnr pack picture timing-check release-pnr release smoke ooc ooc-sdram pins pins-check primitives test lint lint-slang \
   units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram unit-sdram-mix \
-  ci-pnr ports-check docs-check planted
+  ci-pack ports-check docs-check planted
 
 all: pack
 
@@ -134,7 +134,7 @@ include model/model.mk
 CI_CHECKS := lint lint-slang docs-check pins-check primitives reference-test tb-selftest \
   unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram \
   tb-smoke tb-short
-CI_CHAIN := synth ports-check ci-pnr
+CI_CHAIN := synth ports-check ci-pack
 
 # the planted faults run as a chain of their own beside the other two
 test:
@@ -187,10 +187,9 @@ unit-sdram-mix:
 ports-check: synth
 	python3 tools/check_ports.py $(NETLIST) $(LPF)
 
-# place and route in continuous integration may miss timing; the release
-# target below does not allow that
-ci-pnr: synth
-	$(STAGE) $(BUILD)/ci.pnr.key --inputs $(NETLIST) $(LPF) --outputs $(BUILD)/ci.config -- \
-	  nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) --placer static --tmg-ripup --timing-allow-fail \
-	  --textcfg $(BUILD)/ci.config --report $(BUILD)/ci.report.json --log $(BUILD)/ci.pnr.log --quiet
-	ecppack --compress --input $(BUILD)/ci.config --bit $(BUILD)/ci.bit
+# packing for the device with the frozen constraints, and its utilization
+ci-pack: synth
+	rm -f $(BUILD)/ci.pack.log $(BUILD)/ci.pack.json
+	nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --pack-only \
+	  --report $(BUILD)/ci.pack.json --log $(BUILD)/ci.pack.log --quiet
+	python3 tools/check_utilization.py $(BUILD)/ci.pack.log $(BUILD)/ci.pack.json

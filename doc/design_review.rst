@@ -140,7 +140,7 @@ the test or run that covers it.
      - medium
      - Bank 4 takes the 12 address and 2 bank select lines, and bank 3 the
        data, masks, clock and commands.
-     - make ports-check and make ci-pnr (pack) with the frozen constraint file
+     - make ports-check and make ci-pack with the frozen constraint file
      - passes
    * - R2-1
      - A slow link delivers each valid event just before its timeout. It is

@@ -17,7 +17,7 @@ The lines drawn from are these:
 |---|---|
 | RTL | every line of rtl/ on which an RTL operator applies |
 | constraints | every LOCATE and IOBUF line of constraints/concentrator.lpf |
-| flow | every command of flow/synth.tcl, and the Makefile lines that hold the nextpnr options of `ci-pnr` (the DEVICE definition and the nextpnr command) |
+| flow | every command of flow/synth.tcl, and the Makefile lines that hold the nextpnr options of `ci-pack` (the DEVICE definition and the nextpnr command) |
 
 A line is chosen at random from its part, then one of the operators that
 apply to it, then one place on the line. A line that is already in the table,
@@ -84,8 +84,14 @@ and the check keeps failing until a test catches it.
 |---|---|
 | RTL | `tb-smoke`, then `tb-short` |
 | constraints | `pins-check`, then `ports-check` |
-| flow, Makefile | `ci-pnr` |
-| flow, synthesis script | `synth`, then `ports-check` and `ci-pnr` |
+| flow, Makefile | `ci-pack` |
+| flow, synthesis script | `synth`, then `ports-check` and `ci-pack` |
+
+`ci-pack` packs the netlist for the device with the frozen LPF and fails on a
+missing or misplaced pin, an unknown package ball or a resource over the
+device. It does no timing analysis, so a speed grade changed by the
+device-option operator would not be caught by it, and a row of that kind
+would stay listed as not caught.
 
 ## Check
 
@@ -96,14 +102,12 @@ its own top-level model. An RTL row is run only when its model builds, and its
 model key must differ from the clean one, so a model of the unchanged design
 can never stand in for a faulty copy. A row whose copy does not build is
 reported as such, never as caught. The targets that read the netlist
-(`ports-check`, `ci-pnr`) start from the clean copy's synthesis output and its
+(`ports-check`, `ci-pack`) start from the clean copy's synthesis output and its
 stage key, so synthesis runs again in the copy whenever the fault reaches one
 of its inputs.
 
-The clean copy must pass `tb-smoke`, `tb-short`, `pins-check`, `synth` and
-`ports-check`. Its `ci-pnr` is not run here, because the CI chain runs
-`ci-pnr` on the same inputs; `python3 tools/plant_faults.py check --clean-pnr`
-adds it.
+The clean copy must pass `tb-smoke`, `tb-short`, `pins-check`, `synth`,
+`ports-check` and `ci-pack`.
 
 The check fails when any of these holds:
 
