@@ -15,7 +15,7 @@ NETLIST := $(BUILD)/$(DESIGN).json
 
 .PHONY: all synth pnr pack picture timing-check release-pnr release smoke ooc ooc-sdram pins pins-check primitives test lint lint-slang \
   units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram unit-sdram-mix \
-  ci-pack ports-check docs-check planted
+  ci-pack gate-elaborate gate-smoke ports-check docs-check planted
 
 all: pack
 
@@ -134,11 +134,15 @@ include model/model.mk
 CI_CHECKS := lint lint-slang docs-check pins-check primitives reference-test tb-selftest \
   unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram \
   tb-smoke tb-short
-CI_CHAIN := synth ports-check ci-pack
+CI_CHAIN := synth ports-check ci-pack gate-elaborate
+CI_ICARUS := tb-icarus
 
-# the planted faults run as a chain of their own beside the other two
+# The reference model is built once ahead, because the foreground and the
+# four-state chain would otherwise compile it side by side. A failure there
+# shows again in reference-test.
 test:
-	bash tools/run_checks.sh $(CI_CHECKS) -- $(CI_CHAIN) -- planted
+	-$(MAKE) --no-print-directory -j4 reference
+	bash tools/run_checks.sh $(CI_CHECKS) -- $(CI_CHAIN) -- planted -- $(CI_ICARUS)
 
 LINT_SOURCES := flow/lint.vlt $(RTL) $(sort $(wildcard sim/primitives/*.v))
 
@@ -193,3 +197,7 @@ ci-pack: synth
 	nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --pack-only \
 	  --report $(BUILD)/ci.pack.json --log $(BUILD)/ci.pack.log --quiet
 	python3 tools/check_utilization.py $(BUILD)/ci.pack.log $(BUILD)/ci.pack.json
+
+# the netlist testbench, elaborated in CI and built and run at a release
+gate-elaborate gate-smoke:
+	$(MAKE) --no-print-directory -f tests/gate.mk $@

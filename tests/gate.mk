@@ -18,7 +18,7 @@ GATE_FAULT ?= links[3].check.entry_data[11]
 GATE_FAULT_NETLIST := $(GATE_BUILD)/fault/concentrator.v
 GATE_FAULT_MODEL := $(GATE_BUILD)/fault/model/Vtb_top
 
-.PHONY: gate-netlist gate-model gate-smoke gate-fault
+.PHONY: gate-netlist gate-elaborate gate-model gate-smoke gate-fault
 
 # netlist from the synthesized design
 gate-netlist:
@@ -35,6 +35,14 @@ define gate_build
 	  sh -c 'verilator $(GATE_FLAGS) -Mdir $(2) -o Vtb_top $(TB_PRIMITIVES) $(GATE_CELLS) tb/frame_pkg.sv $(1) $(TB_BENCH) \
 	  > $(2)/verilator.log 2>&1 || { tail -n 40 $(2)/verilator.log; exit 1; }'
 endef
+
+# the testbench elaborated on the netlist without the C++ build, for CI
+GATE_ELABORATE_FLAGS := --lint-only $(filter-out --binary,$(TB_VERILATOR_FLAGS))
+
+gate-elaborate: gate-netlist
+	verilator $(GATE_ELABORATE_FLAGS) $(TB_PRIMITIVES) $(GATE_CELLS) tb/frame_pkg.sv $(GATE_NETLIST) $(TB_BENCH) \
+	  > $(GATE_BUILD)/elaborate.log 2>&1 || { tail -n 40 $(GATE_BUILD)/elaborate.log; exit 1; }
+	@echo "netlist testbench elaborated"
 
 gate-model: gate-netlist
 	$(call gate_build,$(GATE_NETLIST),$(GATE_BUILD)/model)
