@@ -44,15 +44,19 @@ SDRAM holds a spy capture of the merged stream and a playback source.
 
     make test
 
-This is what continuous integration runs through `.ci/run`. It lints the RTL
-with Verilator and slang, parses the documents, checks the pin map against its
-rules, runs the primitive models, the reference model's unit tests, the
-testbench self-test, every unit testbench and the top-level `smoke` and
-`short` cases against the reference model. Beside them it synthesizes the
-whole design, checks every port against the frozen LPF, places and routes it
-with `--timing-allow-fail` and packs the bitstream, and in a third chain it
-plants every fault of tests/faults/faults.tsv in its own copy and fails
-unless the targeted check catches it. It ends with one line
+This is what continuous integration runs through `.ci/run`. It builds the
+reference model, then lints the RTL with Verilator and slang, parses the
+documents, checks the pin map against its rules, runs the primitive models,
+the reference model's unit tests, the testbench self-test, every unit
+testbench and the top-level `smoke` and `short` cases against the reference
+model. Beside them a second chain synthesizes the whole design, checks every
+port against the frozen LPF, packs the netlist for the device with that LPF
+and checks the utilization (`ci-pack`), and elaborates the testbench on the
+synthesized netlist (`gate-elaborate`). A third chain plants every fault of
+tests/faults/faults.tsv in its own copy and fails unless the targeted check
+catches it, and a fourth runs the smoke case in four-state simulation under
+Icarus (`tb-icarus`). Place and route, the bitstream and the smoke case on
+the netlist are left to `make release`. It ends with one line
 `N passed, N failed`.
 
 Other targets:
@@ -67,8 +71,10 @@ Other targets:
 | `make -f tests/tb.mk tb-case CASE=name`, `tb-sdram` | one case, or the spy and playback cases |
 | `make -f tests/tb.mk tb-long` | the long run, 10,000 triggers at 100 kHz (about 2 h of wall time), not part of `tb-cases` |
 | `make unit-sdram-mix` | the SDRAM unit bench of spy writes and readback at 78.4 MB/s each, against the 70 % efficiency of the specification |
-| `make -f tests/tb.mk tb-icarus` | the smoke case in four-state simulation under Icarus |
+| `make -f tests/tb.mk tb-icarus` | the smoke case in four-state simulation under Icarus, in CI |
+| `make ci-pack` | nextpnr's packing of the synthesized netlist with the frozen LPF, in CI. It prints the utilization after packing and fails on a missing or unknown pin or a resource over the device |
 | `make -f tests/coverage.mk tb-coverage` | line coverage of rtl/ over every case, failing below 90 % |
+| `make -f tests/gate.mk gate-elaborate` | the testbench elaborated by Verilator on the synthesized netlist without the C++ build, in CI |
 | `make -f tests/gate.mk gate-smoke`, `gate-fault` | the smoke case on the synthesized netlist, and the same with a planted netlist fault |
 | `make planted` | the planted-fault chain alone, on `PLANTED_CORES` cores (10) |
 | `make model` | Murphi model checking of the resend window; needs the rumur package (`apt-get install rumur`) |
