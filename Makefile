@@ -132,17 +132,17 @@ include tests/tb.mk
 include model/model.mk
 
 CI_CHECKS := lint lint-slang docs-check pins-check primitives reference-test tb-selftest \
-  unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram \
-  tb-smoke tb-short
+  unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram
+CI_CASES := tb-smoke tb-short
 CI_CHAIN := synth ports-check ci-pack gate-elaborate
 CI_ICARUS := tb-icarus
 
 # The reference model is built once ahead, because the foreground and the
-# four-state chain would otherwise compile it side by side. A failure there
+# testbench chains would otherwise compile it side by side. A failure there
 # shows again in reference-test.
 test:
 	-$(MAKE) --no-print-directory -j4 reference
-	bash tools/run_checks.sh $(CI_CHECKS) -- $(CI_CHAIN) -- planted -- $(CI_ICARUS)
+	bash tools/run_checks.sh $(CI_CHECKS) -- $(CI_CASES) -- $(CI_CHAIN) -- planted -- $(CI_ICARUS)
 
 LINT_SOURCES := flow/lint.vlt $(RTL) $(sort $(wildcard sim/primitives/*.v))
 

@@ -46,18 +46,19 @@ SDRAM holds a spy capture of the merged stream and a playback source.
 
 This is what continuous integration runs through `.ci/run`. It builds the
 reference model, then lints the RTL with Verilator and slang, parses the
-documents, checks the pin map against its rules, runs the primitive models,
-the reference model's unit tests, the testbench self-test, every unit
-testbench and the top-level `smoke` and `short` cases against the reference
-model. Beside them a second chain synthesizes the whole design, checks every
-port against the frozen LPF, packs the netlist for the device with that LPF
-and checks the utilization (`ci-pack`), and elaborates the testbench on the
-synthesized netlist (`gate-elaborate`). A third chain plants every fault of
-tests/faults/faults.tsv in its own copy and fails unless the targeted check
-catches it, and a fourth runs the smoke case in four-state simulation under
-Icarus (`tb-icarus`). Place and route, the bitstream and the smoke case on
-the netlist are left to `make release`. It ends with one line
-`N passed, N failed`.
+documents, checks the pin map against its rules, and runs the primitive
+models, the reference model's unit tests, the testbench self-test and every
+unit testbench. Beside them, four chains run one check after another:
+
+| Chain | Checks |
+|---|---|
+| top-level cases | `tb-smoke` and `tb-short` against the reference model |
+| synthesis | `synth`, `ports-check` against the frozen LPF, `ci-pack` (nextpnr's packing with that LPF and the utilization check), `gate-elaborate` (the testbench on the synthesized netlist) |
+| planted faults | every fault of tests/faults/faults.tsv in its own copy, failing unless the targeted check catches it |
+| four-state | `tb-icarus`, the smoke case under Icarus |
+
+Place and route, the bitstream and the smoke case on the netlist are left to
+`make release`. The run ends with one line `N passed, N failed`.
 
 Other targets:
 
