@@ -1,0 +1,137 @@
+# Continuous integration
+
+The last continuous-integration run on record took 68.7 min on a clean
+checkout, and most of it was the CI place and route (`ci-pnr`, 2,156 s in
+the last per-check log of the build cache). The requirements ask CI to
+synthesize the design and pack it for the device, and leave full place and
+route to the release. `ci-pnr` is replaced by `ci-pack`, which runs nextpnr's
+packing with the frozen LPF and checks the utilization that it reports. CI
+also gained the elaboration of the testbench on the synthesized netlist and
+the four-state smoke case under Icarus, which only `make release` ran before.
+
+## Netlist testbench
+
+The netlist smoke run no longer built. With `TB_NO_PROBES` the testbench
+reads the release and clock-edge records of the sys, eth, rx and sdr resets
+in three functions that stood outside the probe guard, while the records
+themselves are declared only in the probe build. Verilator stopped on eleven
+names:
+
+    %Error: tb/tb_top.sv:864:30: Can't find definition of variable: 'system_release'
+    %Error: tb/tb_top.sv:973:32: Can't find definition of variable: 'receive_edge'
+    %Error: tb/tb_top.sv:975:39: Can't find definition of variable: 'ethernet_edge'
+    %Error: Exiting due to 11 error(s)
+
+The three functions are used only by the probe build's reset checks, so the
+guard now covers them (commit a1bfb0c). `make -f tests/gate.mk gate-smoke` then
+built the netlist model and passed, with the netlist synthesized from the
+sources of that commit:
+
+    - Verilator: Walltime 1638.452 s (elab=20.274, cvt=264.144, bld=1329.519); cpu 321.155 s on 2 threads
+    tb: 8 data datagrams delivered, 0 errors, 626.519 us simulated
+    compare: 492 counters match
+    compare: 8 datagrams, 8 fragments match
+    case smoke: passed
+
+The model was built with two jobs instead of the target's four, beside other
+builds, so the 27 min are an upper figure.
+
+No CI check had built the netlist testbench, which is how the break went
+unseen. `gate-elaborate` (tests/gate.mk) writes the netlist as Verilog and
+runs Verilator's lint-only pass over the testbench on it, with the sources
+and flags of the release's gate model but without the C++ build. With the
+testbench as it was before commit a1bfb0c it fails in 31 s on the same eleven
+names.
+
+## Packing
+
+`make ci-pack` runs `nextpnr-ecp5 --pack-only` with the LPF and the JSON
+report, and tools/check_utilization.py reads the utilization section of the
+log after packing. The check fails when the section is missing or empty, a
+line of it does not parse, the log and the report disagree, or any resource
+is over the device. The CI run printed:
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| TRELLIS_COMB | 76,290 | 83,640 | 91.2 % |
+| TRELLIS_FF | 40,633 | 83,640 | 48.6 % |
+| TRELLIS_RAMW | 238 | 10,455 | 2.3 % |
+| DP16KD | 128 | 208 | 61.5 % |
+| TRELLIS_IO | 110 | 365 | 30.1 % |
+| EHXPLLL | 4 | 4 | 100 % |
+| IOLOGIC, SIOLOGIC | 75, 25 | 224, 141 | 33.5 %, 17.7 % |
+
+The logic cell and block RAM figures equal those of the placed release
+netlist (runs/release.md). Packing does not legalize slices, so a figure
+under 100 % does not prove that the design places.
+
+The target was seen to fail on these inputs, all but the first with the
+design's netlist (commit 1e6c993):
+
+| Input | Result |
+|---|---|
+| a netlist of 210 DP16KD with three pins | nextpnr packs it without error, the check fails with `over the device: DP16KD 210 of 208` |
+| the LPF without the LOCATE line of `sdram_dq[5]` | `ERROR: IO 'sdram_dq[5]' is unconstrained in LPF` |
+| `--lpf` removed from the command | `ERROR: IOLOGIC functionality (DDR, DELAY, DQS, etc) can only be used with pin-constrained PIO` |
+| `--45k` | `ERROR: IO pin 'sdram_ba[1]$tr_io' constrained to pin 'AA26', which does not exist for package 'CABGA554'.` |
+| `--package CABGA381` | `ERROR: IO pin 'sdram.pins.data_cells[31].pad_buffer' constrained to pin 'H25', which does not exist for package 'CABGA381'.` |
+| `--speed 6` | passes, since packing does no timing |
+| `link_in[3]` as LVCMOS25 instead of LVDS | passes `ci-pack` and `ports-check` |
+
+The last two are holes. A speed grade row drawn by the device-option operator
+would not be caught in CI, as it was not by `ci-pnr` with timing allowed to
+fail. An I/O standard row is caught by `pins-check`, which compares the LPF
+with its rules, and constraint rows name it first.
+
+The planted-fault table names `ci-pack` where it named `ci-pnr` (row F05's
+target list), and the clean copy of the planted check packs as well.
+
+## Run
+
+`bash .ci/run` was run once on a clean clone of commit 8c10727, with an empty
+HOME and a new build folder, from 05:35 to 06:01 UTC. The machine carried
+other builds, with a load average between 9 and 27 on its 15 cores during
+the run.
+
+    23 passed, 0 failed
+
+| Part | Before | Commit 8c10727 |
+|---|---|---|
+| whole run | 68.7 min | 25.9 min (1,552 s) |
+| place and route, or packing | `ci-pnr` 2,156 s | `ci-pack` 15 s |
+| checks | 18 | 23 |
+
+The checks of tools/run_checks.sh, in seconds:
+
+| Chain | Check | Time |
+|---|---|---|
+| foreground | lint, lint-slang, docs-check, pins-check | 43, 57, 5, 1 |
+| foreground | primitives, reference-test, tb-selftest | 70, 0, 136 |
+| foreground | unit-receiver, unit-checker, unit-trigger, unit-builder | 76, 147, 226, 261 |
+| foreground | unit-ethernet, unit-control, unit-counters, unit-sdram | 67, 57, 135, 65 |
+| top-level cases | tb-smoke (model build about 509, case 164), tb-short | 673, 637 |
+| synthesis | synth, ports-check, ci-pack, gate-elaborate | 1,208, 4, 15, 308 |
+| planted faults | 5 of 5 caught, clean copy passes | 679 |
+| four-state | tb-icarus, 8 datagrams, transmit control unknown at 1 edge | 1,062 |
+
+The foreground took 1,346 s, the top-level cases 1,310 s and the synthesis
+chain 1,535 s, which set the wall time. Synthesis alone took 1,208 s here
+against 498 s for the same sources at a load of 7 to 9 earlier the same
+morning, so the shared machine, more than the checks, put the run over
+20 min. The foreground, the case chain and the synthesis chain all took 22 to
+26 min, so shortening one of them alone gains little.
+
+## Not in CI and not checked
+
+- The netlist smoke case stays in `make release`. Its model took 27 min to
+  build here, after the 20 min of synthesis, against the 30 min within which
+  it was to join CI.
+- The run is over the 20-minute aim. Cuts that would keep every check but
+  were not made or measured: stop `gate-elaborate` after Verilator's
+  elaboration (21 s of its 289 s), split the unit benches over two lanes once
+  the planted chain has ended at 11 min, and build the top-level model with
+  more jobs.
+- The rows that the throttle work adds to the fault table were not in this
+  run. Each RTL row takes two of the planted chain's ten cores for 4 to 5 min.
+- `ci-pack` checks resource counts after packing, not placement, timing or
+  the bitstream.
