@@ -552,7 +552,13 @@ truncated trailer in place of the missing words and goes on with the next
 link. This trailer has type 100, bit 27 set, the event number of the copied
 header in bits 23 to 12 and the number of words of the event written,
 including itself, in bits 11 to 0. Its other bits are zero. The link is not
-blocked.
+blocked. The builder decides on a match from a status that is a few cycles
+old, so the FIFO can be reset after that decision and before the read side
+takes the header. The copy then ends at once with such a trailer and a count
+of 1, because an event that reaches the FIFO after the reset would otherwise
+be copied in place of the matching one. After such a trailer the builder
+waits four cycles before it decides on the next link, so that a status taken
+before the reset, which emptied the FIFOs of the whole side, is not used.
 
 A flush between fragments writes nothing. A flush after a trigger is taken but
 before its header discards the trigger without words, and the two header
@@ -1527,6 +1533,11 @@ first sample of a receiver after a trk     the sample taken 60 ns before the rel
 reset                                      edge, for the clock phases of the testbench
 crossing before a mach edge on which the   decoded or ignored
 reset rises
+visit of a link by the builder while a     finished before the input FIFO closes,
+trk reset of its side starts               cut by a builder truncated trailer after
+                                           any word that the read side can take
+                                           before the FIFO closes (none included),
+                                           or begun on the reset FIFO
 =========================================  ==========================================
 
 The restart samples depend on the phase in which the sclk divider starts

@@ -690,7 +690,10 @@ module event_builder
         end
       end
 
-      if (issue_drop)
+      // A copy cut by a reset of its input fifo returns before the reset has
+      // reached the status of the next link, whose fifo went with it, so the
+      // next decision waits as after a drop.
+      if (issue_drop || (copying && returned_abort && !returned_last))
         holdoff <= 3'd4;
       else if (holdoff != 3'd0)
         holdoff <= holdoff - 3'd1;

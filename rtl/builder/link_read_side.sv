@@ -99,7 +99,7 @@ module link_read_side
 
   // event start and removal
   logic copying, copy_done, drop_pending, zero_drop;
-  logic start_copy, start_drop, continue_copy, reset_seen;
+  logic start_copy, start_drop, continue_copy, reset_seen, copy_lost;
   logic retired, retired_block, retired_clean;
   logic report_request;
 
@@ -121,9 +121,14 @@ module link_read_side
   // an input fifo that shows nothing inside an event has been reset
   assign reset_seen = mid_event && !fifo_valid && fifo_count == '0;
 
+  // A copy is commanded on a match that the fifo held a few cycles before.
+  // If the fifo has been reset since, the copy ends before its first word,
+  // because a later event that arrives would otherwise be copied in its place.
+  assign copy_lost = !mid_event && copy_q && !copy_done && !flush_q && !fifo_valid && fifo_count == '0;
+
   assign copy_valid = fifo_read && (start_copy || continue_copy);
   assign copy_word  = fifo_data[32:0];
-  assign copy_abort = reset_seen && continue_copy;
+  assign copy_abort = (reset_seen && continue_copy) || copy_lost;
   assign copy_block = copy_valid && fifo_data[FLAG_LAST] && fifo_data[FLAG_BLOCK];
 
   always_ff @(posedge clock or posedge reset) begin
