@@ -16,6 +16,13 @@ constexpr double frame_margin = 13000.0;
 // the builder sees the fragment buffer ready a few cycles after an eth reset ends
 constexpr double eth_hold_margin = 300.0;
 
+// the read side of an input fifo shows it empty within a few sys cycles of the trk side's reset, and the builder
+// emits a copied word up to ten sys cycles after the read side took it
+constexpr double read_side_margin = 50.0;
+constexpr double copy_pipeline = 10 * sys_ns;
+
+bool side_reset(const Window& window) { return window.kind == "trk_l" || window.kind == "trk_r"; }
+
 bool stale(uint32_t distance) { return distance > uint32_t(stale_limit); }
 
 Corners both(double first, double second) {
@@ -601,6 +608,117 @@ void Builder::visit(size_t fragment, int link, Corners& time) {
   visits_.push_back(record);
 }
 
+// The link's place in the fragment, led by its code 11 word. A copy cut by a reset of its input fifo after
+// cut_words words of the event ends with a truncated trailer from the builder, and the link stays unblocked.
+void Builder::take_link(size_t fragment, int link, Corners& time, Corners pop, int cut_words) {
+  std::vector<PredictedWord>& words = *current_;
+  size_t before = words.size();
+  if (!enabled(link)) drop_disabled(link, pop);
+  bool visited = enabled(link) && !state_[link].blocked;
+  if (visited) drop_stale_before(fragment, link, time);
+  report_dropped(fragment, link, visited ? time : pop);
+  if (enabled(link) && state_[link].blocked)
+    trace.push_back("fragment " + std::to_string(fragment) + " link " + std::to_string(link) + ": blocked");
+  else if (enabled(link))
+    visit(fragment, link, time);
+  std::vector<PredictedWord> added(words.begin() + long(before), words.end());
+  words.resize(before);
+  if (cut_words >= 0 && !visits_.empty() && visits_.back().link == link &&
+      visits_.back().copy_end > visits_.back().copy_first) {
+    VisitRecord& record = visits_.back();
+    added.resize(record.copy_first - before + size_t(cut_words));
+    added.push_back({(type_trailer << 29) | (1u << 27) | ((record.copy_event & 0xfff) << 12) |
+                     uint32_t((cut_words + 1) & 0xfff)});
+    record.copy_end = record.copy_first + size_t(cut_words);
+    if (events_[link][state_[link].head - 1].block) state_[link].blocked = record.state.blocked;
+    trace.push_back("fragment " + std::to_string(fragment) + " link " + std::to_string(link) + ": copy cut after " +
+                    std::to_string(cut_words) + " words");
+  }
+  for (auto& word : added) emit(words, word, time);
+}
+
+// A trk reset that the testbench saw may meet the visit of a link of its side. It can come after the visit,
+// before the builder takes anything from the link, or inside the copy, which the log settles. Returns false when
+// the visit certainly ends before the reset.
+bool Builder::place_side_reset(size_t fragment, int link, Corners& time, Corners pop, size_t& next_window) {
+  const Window window = windows_[next_window];
+  size_t before = current_->size();
+  Builder trial(*this);
+  trial.current_ = &trial.fragments.back();
+  Corners trial_time = time;
+  trial.take_link(fragment, link, trial_time, pop, -1);
+  const std::vector<PredictedWord>& whole = trial.fragments.back();
+  if (whole.size() == before) return false;
+  if (std::max(trial.emitted_.back()[0], trial.emitted_.back()[1]) < window.start_low) return false;
+
+  const VisitRecord* copy = nullptr;
+  if (!trial.visits_.empty() && trial.visits_.back().link == link &&
+      trial.visits_.back().copy_end > trial.visits_.back().copy_first)
+    copy = &trial.visits_.back();
+  std::vector<std::string> choices = {"after the visit", "before the visit"};
+  size_t event_words = copy ? copy->copy_end - copy->copy_first : 0;
+  for (size_t words = 0; words < event_words; ++words)
+    choices.push_back("in the copy after " + std::to_string(words) + " words");
+
+  // the words that each outcome leaves at the link's place, against the log
+  int observed_choice = -1;
+  const ObservedFragment* observed = observation(fragment);
+  if (observed) {
+    auto matches = [&](const std::vector<uint32_t>& expected) {
+      if (before + expected.size() > observed->words.size()) return false;
+      return std::equal(expected.begin(), expected.end(), observed->words.begin() + long(before));
+    };
+    std::vector<uint32_t> after;
+    for (size_t index = before; index < whole.size(); ++index) after.push_back(whole[index].value);
+    if (matches(after)) observed_choice = 0;
+    for (size_t words = 0; words < event_words && observed_choice < 0; ++words) {
+      std::vector<uint32_t> cut(after.begin(), after.begin() + long(copy->copy_first - before + words));
+      cut.push_back((type_trailer << 29) | (1u << 27) | ((copy->copy_event & 0xfff) << 12) |
+                    uint32_t((words + 1) & 0xfff));
+      if (matches(cut)) observed_choice = int(words) + 2;
+    }
+    if (observed_choice < 0) observed_choice = 1;
+  }
+  int choice = decide(fragment, link, "trk reset at the visit", choices, false, 0, observed_choice);
+  std::ostringstream detail;
+  detail.precision(0);
+  detail << std::fixed << window.origin << " from " << window.start_low << " to " << window.end_high << ", visit "
+         << time[0] << "/" << time[1] << " to " << trial.emitted_.back()[0] << "/" << trial.emitted_.back()[1];
+  decisions.back().detail = detail.str();
+
+  if (choice == 0) {
+    take_link(fragment, link, time, pop, -1);
+    return true;
+  }
+  if (choice == 1) {
+    ++next_window;
+    apply_window(window);
+    take_link(fragment, link, time, pop, -1);
+    return true;
+  }
+
+  // the read side takes the words whose time comes before the fifo closes, in either corner
+  int words = choice - 2;
+  int low = int(event_words), high = 0;
+  for (int corner = 0; corner < 2; ++corner) {
+    int early = 0, late = 0;
+    for (size_t index = copy->copy_first; index < copy->copy_end; ++index) {
+      if (trial.emitted_[index][corner] - copy_pipeline < window.start_low) ++early;
+      if (trial.emitted_[index][corner] - copy_pipeline < window.start_high + read_side_margin) ++late;
+    }
+    low = std::min(low, early);
+    high = std::max(high, late);
+  }
+  if (words < low || words > high)
+    problems.push_back("the " + window.origin + " cuts the copy of link " + std::to_string(link) + " in fragment " +
+                       std::to_string(fragment) + " after " + std::to_string(words) + " words, outside " +
+                       std::to_string(low) + " to " + std::to_string(high));
+  take_link(fragment, link, time, pop, words);
+  ++next_window;
+  apply_window(window);
+  return true;
+}
+
 void Builder::apply_window(const Window& window) {
   std::ostringstream text;
   text.precision(0);
@@ -803,31 +921,28 @@ void Builder::run() {
 
     // link data, each link's place led by its code 11 word
     for (int link = 0; link < links; ++link) {
-      // A trk reset that certainly started empties the input fifos of its side before the builder looks. A copy
-      // of that side earlier in this fragment that may reach into the reset is not modelled.
-      while (next_window < windows_.size() &&
-             (windows_[next_window].kind == "trk_l" || windows_[next_window].kind == "trk_r") &&
-             windows_[next_window].end_high < std::min(time[0], time[1])) {
-        const Window& window = windows_[next_window++];
-        for (const auto& visit : visits_)
-          if (affects_link(window, visit.link) && visit.copy_end > visit.copy_first &&
-              std::max(emitted_[visit.copy_end - 1][0], emitted_[visit.copy_end - 1][1]) >= window.start_low)
-            problems.push_back("the " + window.origin + " may meet the copy of link " + std::to_string(visit.link) +
-                               " in fragment " + std::to_string(fragment));
+      // A trk reset that certainly started empties the input fifos of its side before the builder looks. Without
+      // the testbench's record of the reset, a copy of that side earlier in this fragment that may reach into the
+      // reset is not modelled.
+      while (next_window < windows_.size() && side_reset(windows_[next_window])) {
+        const Window& window = windows_[next_window];
+        if (window.observed >= 0 ? window.start_high + read_side_margin >= std::min(time[0], time[1])
+                                 : window.end_high >= std::min(time[0], time[1]))
+          break;
+        ++next_window;
+        if (window.observed < 0)
+          for (const auto& visit : visits_)
+            if (affects_link(window, visit.link) && visit.copy_end > visit.copy_first &&
+                std::max(emitted_[visit.copy_end - 1][0], emitted_[visit.copy_end - 1][1]) >= window.start_low)
+              problems.push_back("the " + window.origin + " may meet the copy of link " +
+                                 std::to_string(visit.link) + " in fragment " + std::to_string(fragment));
         apply_window(window);
       }
-      size_t before = words.size();
-      if (!enabled(link)) drop_disabled(link, pop);
-      bool visited = ((registers_.link_enable >> link) & 1) && !state_[link].blocked;
-      if (visited) drop_stale_before(fragment, link, time);
-      report_dropped(fragment, link, visited ? time : pop);
-      if (((registers_.link_enable >> link) & 1) && state_[link].blocked)
-        trace.push_back("fragment " + std::to_string(fragment) + " link " + std::to_string(link) + ": blocked");
-      else if ((registers_.link_enable >> link) & 1)
-        visit(fragment, link, time);
-      std::vector<PredictedWord> added(words.begin() + long(before), words.end());
-      words.resize(before);
-      for (auto& word : added) emit(words, word, time);
+      bool placed = next_window < windows_.size() && side_reset(windows_[next_window]) &&
+                    windows_[next_window].observed >= 0 && affects_link(windows_[next_window], link) &&
+                    enabled(link) && !state_[link].blocked &&
+                    place_side_reset(fragment, link, time, pop, next_window);
+      if (!placed) take_link(fragment, link, time, pop, -1);
     }
     size_t section_end = words.size();
 
@@ -901,7 +1016,7 @@ void Builder::run() {
       const Window& window = windows_[next_window++];
       if (window.kind == "flush") {
         flush_cut(fragment, window, section_end);
-      } else if (window.kind == "trk_l" || window.kind == "trk_r") {
+      } else if (side_reset(window) && window.observed < 0) {
         for (const auto& visit : visits_)
           if (affects_link(window, visit.link) && visit.copy_end > visit.copy_first &&
               std::max(emitted_[visit.copy_end - 1][0], emitted_[visit.copy_end - 1][1]) >= window.start_low)

@@ -147,6 +147,8 @@ class Builder {
              bool certain, int certain_choice, int observed_choice);
   void advance_blocked(size_t fragment, int link, Corners time, int observed_unblocked);
   void visit(size_t fragment, int link, Corners& time);
+  void take_link(size_t fragment, int link, Corners& time, Corners pop, int cut_words);
+  bool place_side_reset(size_t fragment, int link, Corners& time, Corners pop, size_t& next_window);
   void block(int link, Corners time);
   void emit(std::vector<PredictedWord>& words, PredictedWord word, Corners& time);
   double room_stall(double time) const;

@@ -853,6 +853,65 @@ void test_stale_after_timeout() {
          unsure.problems.empty() ? "" : unsure.problems[0]);
 }
 
+void test_side_reset_in_copy() {
+  // a trk_l reset that the testbench saw meets fragment 0 while the builder copies links 0 to 3
+  BuilderBench bench;
+  bench.registers.link_enable = 0xf;
+  bench.registers.link_timeout = 3000;
+  bench.trigger(1.0);
+  bench.trigger(6.0);
+  for (int link = 0; link < 4; ++link) {
+    bench.event(link, 1, 2.0);
+    bench.event(link, 2, 8.0);
+  }
+  Window reset;
+  reset.kind = "trk_l";
+  reset.origin = "reset trk_l";
+  reset.start_low = 2500.0;
+  reset.start_high = 2540.0;
+  reset.end_low = 5320.0;
+  reset.end_high = 5320.0;
+  reset.observed = 0;
+  const auto& events = bench.events;
+  uint32_t misaligned = 0;
+
+  // the log shows link 1 cut after two words, or link 1 found with its fifo emptied
+  for (int outcome = 0; outcome < 2; ++outcome) {
+    std::vector<uint32_t> body = events[0][0].words;
+    if (outcome == 0) {
+      body.insert(body.end(), events[1][0].words.begin(), events[1][0].words.begin() + 2);
+      body.push_back((type_trailer << 29) | (1u << 27) | (1u << 12) | 3);
+    } else {
+      body.push_back(error_word(1, error_misaligned, 2, 1));
+    }
+    for (int link = 2; link < 4; ++link) body.push_back(error_word(link, error_misaligned, 2, 1));
+    std::vector<std::vector<uint32_t>> fragments = {fragment_words(bench.triggers, 0, body)};
+    std::vector<uint32_t> second;
+    for (int link = 0; link < 4; ++link) second.insert(second.end(), events[link][1].words.begin(), events[link][1].words.end());
+    fragments.push_back(fragment_words(bench.triggers, 1, second));
+    std::vector<Datagram> log;
+    for (const auto& words : fragments) {
+      Datagram datagram;
+      datagram.flags = 3;
+      for (uint32_t word : words) datagram.tokens.push_back(hex8(word));
+      log.push_back(datagram);
+    }
+    std::vector<ObservedFragment> observed = observe_fragments(log);
+    Builder builder(bench.registers, bench.timing, bench.triggers, bench.events, &observed, {reset});
+    builder.run();
+    std::string name = outcome == 0 ? "trk reset inside a copy" : "trk reset before a visit";
+    expect(bench.values(builder, 0) == fragments[0], name + " predicted from the log", hex_list(bench.values(builder, 0)));
+    expect(bench.values(builder, 1) == fragments[1], name + ", next fragment whole", hex_list(bench.values(builder, 1)));
+    bool settled = false;
+    for (const auto& decision : builder.decisions)
+      if (decision.kind == "trk reset at the visit" && decision.link == 1)
+        settled = decision.resolved && decision.choice == (outcome == 0 ? "in the copy after 2 words" : "before the visit");
+    expect(settled && builder.problems.empty(), name + " settled for link 1");
+    misaligned += builder.counters[1].misaligned;
+  }
+  expect(misaligned == 1, "misalignment counted only when the visit found the fifo emptied");
+}
+
 void test_machine_period() {
   // trigger 3 is due 2 us before the builder takes trigger 2, but 100 ms into a stream at -30 ppm it is 4 us late
   for (double period : {25.0, 25.001}) {
@@ -1130,6 +1189,7 @@ int main(int argc, char** argv) {
   test_beyond();
   test_stale_before_visit();
   test_stale_after_timeout();
+  test_side_reset_in_copy();
   test_machine_period();
   test_link_enable_setting();
   test_spy_modes();

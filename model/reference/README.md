@@ -172,6 +172,7 @@ A decision on which all evaluations agree is predicted. The others are listed in
 | input FIFO above ALMOST_FULL | warning words of kind 1 |
 | trigger FIFO above TRIGGER_WARN | warning word of kind 2 |
 | word of a fragment at which a flush cuts it | length of that fragment in the log |
+| a trk reset after, inside or before the visit of a link of its side | the words at that link's place |
 | an error event dropped just before or after a trigger was taken, or a stale error event shown just before or after the builder reached its link | code 11 word of that link |
 | a stale event shown at the end of a wait that ended in a timeout or slow link, removed in the wait or rejoining the blocked link | whether the link rejoined in the next check of the blocked read side, from its bit in the summary word or its words in the next fragment |
 
@@ -245,13 +246,15 @@ The actions and the resync broadcasts give each flush and each reset of one doma
 | flush | trigger FIFO emptied, input FIFOs emptied of every event completed before the flush ends, blocked flags cleared, credits at WAIT_BURST, the fragment in progress cut (trailer bit 24, with a builder truncated trailer inside a copy), an event open in a checker cut with a code 10 word after the next header of that link and a count of kind 15, frames inside the flush dropped, headers included |
 | sys | as a flush without the cut and without code 10. Triggers still queued when it starts are lost, and the fragments that it may meet are settled from the log as below |
 | mach | commands inside the reset ignored, event counter from zero, triggers still queued lost, and the bunch number unknown until a bunch counter reset. With an observed reset, exactly the crossings from the one after its rise to the one before its release are ignored, and a trigger written before the observed `ready` edge is counted as lost |
-| trk_l, trk_r | receivers of the side hunting and unlocked, an open event abandoned, input FIFOs of the side emptied, at the time the builder reaches each link. Without an observed reset, on an idle line only |
+| trk_l, trk_r | receivers of the side hunting and unlocked, an open event abandoned, input FIFOs of the side emptied, at the visit that the log shows for an observed reset and otherwise at the time the builder reaches each link. Without an observed reset, on an idle line only |
 | sclk_l, sclk_r | without an observed reset, no effect, on an idle line only. With one, the receivers are cut and restarted as below, and the checkers see the lock fall |
 | eth | the slow corner of the builder held until 300 ns after its end, and the fragments that it may meet settled from the log as below. Without such fragments the sequence numbers start from zero at the next fragment |
 | rx | no effect on the data |
 | sdr | no effect on the live data, the capture cut and the playback ended (see Spy and playback) |
 
 `reference --resets RESETS` reads the testbench's `resets.txt` (tb/README.md) and matches each reset action to the first reset of its domain that rises after the action's crossing. For such a sclk or trk reset the spans are exact: the input FIFOs close from the rise (up to 40 ns later) to 160 ns after the release. Each receiver of the side delivers exactly the frames that the `cut` line gives, drops the frame in progress and the frames decided after those, and hunts again from the `restart` sample, the first of the first word it took, unlocked and without an unlock count, with every earlier sample taken as idle. After a sclk reset the first four samples of that word are idle as well, and the checker gets a loss of lock at the rise. The model reports a problem when a lost frame was decided 160 samples or more before the rise, when the checker received more frames than the receiver decodes before the rise, or when a restart is not 8 (sclk) or 24 (trk) samples before the release sample, which are the only outcomes the specification (Resets) allows for these items. It prints how many frames were lost this way and the earliest. A matched sys, eth, rx or sdr reset starts exactly at its observed rise, and its FIFOs take transfers again from its release to 500 ns after it.
+
+A matched trk reset is also placed against the builder's visits of the links of its side. A visit can meet it when the read side may see the input FIFO close (from the observed rise to 50 ns after the trk side's reset) between the time the builder reaches the link and its last word in either corner. For such a visit the model takes from the words at that place in the log whether the reset came after the visit, inside the copy after some words, which a builder truncated trailer then closes, or before the builder took anything, in which case the visit is made on the emptied FIFO. A cut is a problem when it lies outside the words that either corner reads before the FIFO closes, with ten sys cycles allowed from the read to the word in the fragment.
 
 A sys or eth reset may meet fragments that have not yet left. These are the fragments that the builder may start before the latest start of the reset, or for an eth reset up to 300 ns after its latest end, and whose last word the slow corner has not handed over 13 us (one frame of 366 words and its gap) before the earliest start of the reset. The model builds them as if nothing were lost and then takes what happened to them from the log, in order and by their fragment header 0:
 
