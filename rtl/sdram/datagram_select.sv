@@ -47,10 +47,16 @@ module datagram_select (
   // buffer empties with the reset, but a played datagram leaves its untaken
   // words in the playback buffer. They are taken and dropped here, with the
   // rest of their fragment, so the next played datagram starts on its header.
-  logic        builder_reset_before, cut, discarding, skipping;
+  logic        builder_reset_before, cut, builder_cut, discarding, skipping;
   logic        discard_descriptor, discard_word;
 
   assign cut = builder_reset && !builder_reset_before && playback_selected;
+
+  // The descriptor and word shown for the fragment buffer belong to the
+  // datagrams that the reset empties. They are dropped, because the sender
+  // would otherwise select that datagram again after its rollback and send
+  // it with its words missing.
+  assign builder_cut = builder_reset && !builder_reset_before && !playback_selected;
 
   assign discard_descriptor = discarding && skipping && !descriptor_taken && playback_descriptor_valid;
   assign discard_word       = discarding && owed != '0 && !word_taken && playback_word_valid;
@@ -63,9 +69,9 @@ module datagram_select (
 
   // both sources are told a value was taken in the next cycle, which keeps
   // their fifo enables off the decision path
-  assign descriptor_load = !discarding && !cut && !datagram_valid && !descriptor_taken &&
+  assign descriptor_load = !discarding && !cut && !builder_cut && !datagram_valid && !descriptor_taken &&
                            (playback_selected ? playback_descriptor_valid : builder_datagram_valid);
-  assign word_load = !discarding && !cut && owed != '0 && (!word_valid || word_read) && !word_taken &&
+  assign word_load = !discarding && !cut && !builder_cut && owed != '0 && (!word_valid || word_read) && !word_taken &&
                      (playback_selected ? playback_word_valid : builder_word_valid);
 
   // each source has its own word register, so no multiplexer sits behind a block ram
@@ -118,7 +124,7 @@ module datagram_select (
       if (discard_descriptor && playback_descriptor_last)
         skipping <= 1'b0;
 
-      if (cut) begin
+      if (cut || builder_cut) begin
         datagram_valid <= 1'b0;
       end else if (descriptor_load) begin
         datagram_valid <= 1'b1;
@@ -131,7 +137,7 @@ module datagram_select (
 
       if (word_load)
         word_valid <= 1'b1;
-      else if (word_read || cut)
+      else if (word_read || cut || builder_cut)
         word_valid <= 1'b0;
 
       // words owed for descriptors already shown, counted from the take
