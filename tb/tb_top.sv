@@ -1118,11 +1118,14 @@ module tb_top;
     string       first;
     bit          inflight_wanted;
     bit          replies;
+    int          spoiled_before;
     logic [31:0] status;
 
     inflight_wanted = want_inflight[domain_bit(domain) - 2];
     local_resets++;
     disturbed_at = domain == "sys" ? $realtime : disturbed_at;
+    spoiled_before = host.spoiled;
+    items = "";
     if (domain == "sys" || domain == "eth") begin
       host.spoil_from = $realtime;
       host.spoil_until = 1.0e15;
@@ -1219,6 +1222,28 @@ module tb_top;
       if (status[14] || status[17]) error($sformatf("STATUS %08x after the sdr reset shows the spy or playback running", status));
     end
     host.spoil_until = $realtime + 20000.0;
+    if (domain == "sys" || domain == "eth") check_spoiled(domain, spoiled_before, items, host.spoil_until);
+  endtask
+
+  // A sys reset spoils the data frames pending or being sent when the sender sees it, at most two, and a datagram
+  // that the sender was taking from the fragment buffer is one of them. An eth reset cuts only the frame on the wire.
+  task automatic check_spoiled(input string domain, input int earlier, input string items, input realtime closes);
+    fork
+      begin
+        int count;
+        int most;
+        bit owed;
+
+        #(closes - $realtime + 1.0);
+        count = host.spoiled - earlier;
+        most = domain == "sys" ? 2 : 1;
+        owed = domain == "sys" ? contains(items, "datagram_handoff") :
+               contains(items, "data_frame_on_wire") || contains(items, "block_reply_on_wire");
+        $display("tb: %0d frames spoiled or cut by the %s reset, %0d to %0d allowed", count, domain, owed, most);
+        if (count > most || count < int'(owed))
+          error($sformatf("%0d frames spoiled or cut by the %s reset, %0d to %0d allowed", count, domain, owed, most));
+      end
+    join_none
   endtask
 
   // spy readback over the aperture, in requests of one SDRAM_ADDRESS write and up to four block reads

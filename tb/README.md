@@ -169,7 +169,7 @@ For a reset marked `inflight` the bench makes some of this work itself:
 
 `+inflight_items=A,B` requires every item named to have been met by at least one reset of the run. The sys and eth cases keep every fragment within one datagram, because a sys reset can take the later datagrams of a fragment away and the host reports a fragment without its last datagram as an error.
 
-A sys or eth reset can cut the frame on the wire or spoil the FCS of the data frames that the sender still sends. From the reset write until 20 us after the read in the first cycle, the host counts a frame with a bad FCS, with fewer than 64 bytes or with a transmit fault as cut by the reset instead of reporting it, and it accepts an IPv4 identification that skips one number for each such frame.
+A sys or eth reset can cut the frame on the wire or spoil the FCS of the data frames that the sender still sends. From the reset write until 20 us after the read in the first cycle, the host counts a frame with a bad FCS, with fewer than 64 bytes or with a transmit fault as cut by the reset instead of reporting it, and it accepts an IPv4 identification that skips one number for each such frame. When that time has passed, the bench prints the count for the reset and reports an error when a sys reset spoiled more than two frames or none while it met a `datagram_handoff`, or an eth reset cut more than one frame or none while it met a `data_frame_on_wire` or `block_reply_on_wire`.
 
 The STATUS read after a sys reset must show RESYNC_NEEDED and COUNT_RESET_NEEDED, and after an eth or rx reset, while no earlier stop or reset has disturbed the numbering, neither. After an sdr reset a STATUS read must show SPY_RUNNING and PLAYBACK_RUNNING clear.
 
