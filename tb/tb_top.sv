@@ -464,6 +464,9 @@ module tb_top;
 `endif
   endtask
 
+  // fragment trailers written by the builder, which FRAGMENTS counts, up to the last sys edge
+  int trailers_now = 0;
+
   // what the sys, eth, rx and sdr logic held when its reset rose, one line per item
   task automatic system_inflight(input string domain, output string lines, output bit met);
     string items;
@@ -500,6 +503,7 @@ module tb_top;
       for (int link = first; link < first + 16; link++)
         lines = {lines, $sformatf("cut %s %0d %0d\n", domain, link, frames_delivered[link])};
     end
+    if (domain == "sys") lines = {lines, $sformatf("trailers sys %0d\n", trailers_now)};
 `endif
     reset_asserted[domain_bit(domain) - 2] = $realtime;
     inflight_lines[domain_bit(domain) - 2] = lines;
@@ -905,6 +909,7 @@ module tb_top;
   always @(posedge `TB_PORTS.system_clock) begin
     system_edge = $realtime;
     if (`TB_CLOCKS.system_reset === 1'b0) begin
+      if (`TB_PORTS.fragment_write === 1'b1 && `TB_PORTS.fragment_word[31:28] == 4'hf) trailers_now++;
       link_copy_now = `TB_BUILDER.copying === 1'b1;
       fragment_open_now = `TB_BUILDER.state >= 4'd2 && `TB_BUILDER.state <= 4'd8;
       datagrams_waiting_now = `TB_BUILDER.buffer.descriptor_count != 0;

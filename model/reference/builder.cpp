@@ -267,6 +267,7 @@ void Builder::record_overlap(const Window& window) {
   overlap.kind = window.kind;
   overlap.origin = window.origin;
   overlap.latest_start = window.start_high;
+  overlap.observed = window.observed;
   for (size_t fragment = 0; fragment < drained_.size(); ++fragment)
     if (drained_[fragment] + frame_margin >= window.start_low) overlap.fragments.push_back(fragment);
   overlaps.push_back(overlap);

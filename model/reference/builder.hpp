@@ -60,6 +60,8 @@ struct Overlap {
   std::string origin;
   double latest_start = 0.0;
   std::vector<size_t> fragments;
+  // the testbench's record of the reset, when it saw it
+  int observed = -1;
 };
 
 // what the log showed of each overlap, by trigger index

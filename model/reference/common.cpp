@@ -124,6 +124,9 @@ std::vector<ObservedReset> read_observed_resets(const std::string& path) {
       (key == "cut" ? owner->cut : owner->restart)[link] = value;
     } else if (key == "ready") {
       fields >> owner->trigger_ready;
+    } else if (key == "trailers") {
+      fields >> owner->trailers;
+
     } else if (key == "first") {
       fields >> owner->first >> owner->first_time;
     } else {

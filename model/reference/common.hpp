@@ -131,6 +131,8 @@ struct ObservedReset {
   std::map<int, int64_t> cut;
   std::map<int, int64_t> restart;
   double trigger_ready = -1.0;
+  // fragment trailers that the builder had written when a sys reset rose
+  int64_t trailers = -1;
   std::string first;
   double first_time = -1.0;
   std::vector<std::string> other;

@@ -476,26 +476,66 @@ int main(int argc, char** argv) {
   spy.write_spacing(spacing_file);
 
   // A fragment that a sys reset took away may have been cut before its builder words were counted and before
-  // its trailer was written, so its share of the builder counters and of FRAGMENTS is a range.
-  Counters uncertain[links];
-  uint64_t uncertain_fragments = 0;
-  uint64_t sys_lost = 0;
+  // its trailer was written, so its share of the builder counters and of FRAGMENTS is a range. The builder
+  // writes trailers in fragment order, so the testbench's count of trailers written before the reset tells
+  // which lost fragments were finished, which one was in progress and which never started.
+  enum { finished, in_progress, never_started, unknown };
+  std::vector<int> lost_state(builder.fragments.size(), finished);
   std::vector<bool> counted(builder.fragments.size(), false);
+  uint64_t uncertain_fragments = 0;
   for (const auto& overlap : builder.overlaps) {
     if (overlap.kind != "sys") continue;
-    for (size_t fragment : overlap.fragments) {
-      if (builder.kept[fragment] || counted[fragment]) continue;
-      counted[fragment] = true;
-      ++sys_lost;
-      if (builder.trailer_times[fragment] < overlap.latest_start) ++uncertain_fragments;
-      for (int link = 0; link < links; ++link) {
-        Counters before = builder.fragment_counts[fragment][size_t(link)];
-        Counters after = fragment + 1 < builder.fragment_counts.size() ? builder.fragment_counts[fragment + 1][size_t(link)]
-                                                                       : builder.counters[link];
-        for (const char* name : {"timeout", "misaligned", "beyond", "slow"})
-          if (counter_field(after, name) > counter_field(before, name))
-            counter_field(uncertain[link], name) += counter_field(after, name) - counter_field(before, name);
+    std::vector<size_t> lost_run;
+    for (size_t fragment : overlap.fragments)
+      if (!builder.kept[fragment] && !counted[fragment]) {
+        counted[fragment] = true;
+        lost_run.push_back(fragment);
       }
+    if (lost_run.empty()) continue;
+    int64_t trailers = overlap.observed >= 0 ? observed_resets[size_t(overlap.observed)].trailers : -1;
+    int64_t before = 0;
+    for (size_t fragment = 0; fragment < lost_run.front() && trailers >= 0; ++fragment) {
+      if (lost_state[fragment] == unknown) trailers = -1;
+      if (lost_state[fragment] == finished) ++before;
+    }
+    int64_t finished_count = trailers - before;
+    if (trailers >= 0 && (finished_count < 0 || finished_count > int64_t(lost_run.size()))) {
+      problems.push_back("the " + overlap.origin + " came after " + std::to_string(trailers) + " fragment trailers, " +
+                         "outside the " + std::to_string(before) + " to " + std::to_string(before + int64_t(lost_run.size())) +
+                         " that the fragments it may meet allow");
+      trailers = -1;
+    }
+    for (size_t index = 0; index < lost_run.size(); ++index) {
+      size_t fragment = lost_run[index];
+      if (trailers < 0) {
+        lost_state[fragment] = unknown;
+        if (builder.trailer_times[fragment] < overlap.latest_start) ++uncertain_fragments;
+      } else {
+        lost_state[fragment] = int64_t(index) < finished_count ? finished
+                             : int64_t(index) == finished_count ? in_progress : never_started;
+      }
+    }
+    overlap_decisions.push_back("trailers before the " + overlap.origin + ": " +
+                                (trailers < 0 ? std::string("not recorded, FRAGMENTS taken as a range")
+                                              : std::to_string(finished_count) + " of " + std::to_string(lost_run.size()) +
+                                                    " lost fragments finished, observed"));
+  }
+
+  // builder counts of a fragment never started are left out, those of the one in progress are a range
+  Counters uncertain[links], excluded[links];
+  uint64_t sys_lost = 0;
+  for (size_t fragment = 0; fragment < builder.fragments.size(); ++fragment) {
+    int state = lost_state[fragment];
+    if (state == finished) continue;
+    ++sys_lost;
+    for (int link = 0; link < links; ++link) {
+      Counters before = builder.fragment_counts[fragment][size_t(link)];
+      Counters after = fragment + 1 < builder.fragment_counts.size() ? builder.fragment_counts[fragment + 1][size_t(link)]
+                                                                     : builder.counters[link];
+      for (const char* name : {"timeout", "misaligned", "beyond", "slow"})
+        if (counter_field(after, name) > counter_field(before, name))
+          counter_field(state == never_started ? excluded[link] : uncertain[link], name) +=
+              counter_field(after, name) - counter_field(before, name);
     }
   }
 
@@ -508,7 +548,7 @@ int main(int argc, char** argv) {
     total.slow = builder.counters[link].slow;
     total.resync_cut = counters[link].resync_cut;
     for (const auto& name : counter_names()) {
-      uint64_t value = counter_field(total, name);
+      uint64_t value = counter_field(total, name) - std::min(counter_field(total, name), counter_field(excluded[link], name));
       if (plan.clears.empty()) {
         uint64_t low = value - std::min(value, counter_field(uncertain[link], name));
         counter_file << link << " " << name << " " << span(low, value) << "\n";

@@ -51,7 +51,7 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_PORTS` | `dut` | `system_clock`, `register_request` |
 | `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count` |
 | `TB_CLOCKS` (in flight) | `dut.clock_generation` | `track_clock_left`, `track_clock_right` |
-| `TB_PORTS` (in flight) | `dut` | `links[N].receiver.tracker.hunting`, `links[N].check.state`, `links[N].receiver.write_ready`, `links[N].receiver.receiver_reset`, `commands.position`, `trigger_write`, `trigger_write_count` |
+| `TB_PORTS` (in flight) | `dut` | `fragment_write`, `fragment_word`, `links[N].receiver.tracker.hunting`, `links[N].check.state`, `links[N].receiver.write_ready`, `links[N].receiver.receiver_reset`, `commands.position`, `trigger_write`, `trigger_write_count` |
 
 With `TB_DEFINES=-DTB_NO_PROBES`, for a netlist without these names, the edge clock comes from a copy of the side PLL on `osc_25m` inside the testbench, both sampling checks and the throttle timing check are off, and the read after a reset is sent 20 us after the reset write instead of at its end.
 
@@ -100,6 +100,7 @@ Every reset of one domain that rises after t0 is written to `resets.txt` in the 
 | `first DOMAIN WHAT TIME` | after the first cycle, when a transfer was presented in it, with the time of its first sample or crossing |
 | `restart DOMAIN LINK SAMPLE` | sclk and trk, the number of the first sample that each receiver of the side takes after the reset |
 | `ready mach TIME` | the first mach edge after the release at which the trigger FIFO takes a write |
+| `trailers sys COUNT` | sys, after the reset line, the fragment trailers that the builder had written since power-on (`fragment_write` with a word of top nibble 1111) |
 
 The items are these:
 

@@ -263,7 +263,7 @@ A sys or eth reset may meet fragments that have not yet left. These are the frag
 | sys | the fragments that left before it, a prefix of the run. The rest of the run is lost, and no fragment of the run follows in the log |
 | eth | the prefix that left before the restart of the sequence numbers, the suffix that the log shows from the restart on, and the fragments between them, which are lost. Without a suffix the sequence numbers restart at the next fragment |
 
-A lost fragment takes no sequence number. For a sys reset FRAGMENTS and each of the builder's error counters are predicted from the count without its lost fragments to the count with them, because the reset may come before the builder wrote their trailers or counted their error words. The fragments of an eth reset are built whole, so both are exact. The decision is written to `decisions.txt` as one line per reset, and every other fragment and counter is predicted exactly.
+A lost fragment takes no sequence number. For a sys reset FRAGMENTS and each of the builder's error counters are predicted from the count without its lost fragments to the count with them, because the reset may come before the builder wrote their trailers or counted their error words. The testbench's `trailers` line removes that doubt. The builder writes trailers in fragment order, so the count tells which lost fragments were finished, which one was in progress and which never started. FRAGMENTS is then exact, the builder counters take the finished fragments whole, the one in progress as a range and the others not at all, and a count outside the fragments that the reset may meet is a problem. The fragments of an eth reset are built whole, so both are exact. The decision is written to `decisions.txt` as one line per reset, and every other fragment and counter is predicted exactly.
 
 Frames at an uncertain edge of a sys reset are not a problem when a resync follows before the next trigger, because they only decide which events of lost triggers are abandoned, and the flush empties the input FIFOs of them. The front ends must then have finished those events before the flush starts.
 
