@@ -250,13 +250,13 @@ int main(int argc, char** argv) {
     if (!emptied) problems.push_back("event counter reset at crossing " + std::to_string(broadcast.crossing) +
                                      " with triggers that may still be queued is not modelled");
   }
-  // A sclk or trk reset in flight is predicted only from the testbench's resets.txt. Without it the
-  // prediction leaves the reset out and says so, because no assumed span can place what it cuts.
+  // A sclk or trk reset in flight is predicted only from the testbench's resets.txt, because no assumed span can
+  // place what it cuts. Without it the prediction leaves the reset out, for reading only, and fails.
   for (auto& window : plan.windows) {
     bool link_side = window.kind == "sclk_l" || window.kind == "sclk_r" || window.kind == "trk_l" || window.kind == "trk_r";
     if (!link_side || !window.inflight || window.observed >= 0) continue;
     if (!resets_path.empty()) problems.push_back("the " + window.origin + " is in flight but " + resets_path + " has no such reset");
-    else std::cout << "note: the " << window.origin << " is in flight and left out without --resets\n";
+    else problems.push_back("the " + window.origin + " is in flight and is predicted only with --resets");
   }
   auto left_out = [&](const Window& window) {
     return window.inflight && window.observed < 0 && resets_path.empty() &&

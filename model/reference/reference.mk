@@ -13,6 +13,7 @@ REFERENCE_CASES := $(basename $(notdir $(wildcard tests/cases/*.scenario)))
 
 .PHONY: reference reference-test reference-cases reference-check reference-clean
 .SECONDARY:
+.DELETE_ON_ERROR:
 
 reference: $(REFERENCE_TOOLS:%=$(REFERENCE_BIN)/%)
 
@@ -27,8 +28,24 @@ $(REFERENCE_BIN)/%: $(REFERENCE_BUILD)/obj/%.o $(REFERENCE_OBJECTS)
 reference-test: $(REFERENCE_BIN)/unit_test
 	$(REFERENCE_BIN)/unit_test $(REFERENCE_SOURCE)/../../rtl/common/daq_pkg.sv
 
-# stimulus and prediction of every scenario
-reference-cases: $(REFERENCE_CASES:%=$(REFERENCE_BUILD)/cases/%/prediction.txt)
+# Stimulus and prediction of every scenario. A sclk or trk reset in flight is predicted only from the resets that
+# the case's own simulation records (tb/run_case.sh), so those cases get their stimulus here and are checked by
+# the testbench. The list must name exactly the scenarios with such a reset.
+REFERENCE_OBSERVED := short reset_sclk_l_inflight reset_sclk_r_inflight reset_trk_l_inflight reset_trk_r_inflight \
+  reset_trk_r_busy reset_trk_l_copy reset_trk_r_copy
+REFERENCE_PREDICTED := $(filter-out $(REFERENCE_OBSERVED),$(REFERENCE_CASES))
+
+reference-cases: $(REFERENCE_PREDICTED:%=$(REFERENCE_BUILD)/cases/%/prediction.txt) \
+  $(REFERENCE_OBSERVED:%=$(REFERENCE_BUILD)/cases/%/trigger.txt)
+	@found=$$(grep -l '^reset \(sclk_l\|sclk_r\|trk_l\|trk_r\) .*inflight' tests/cases/*.scenario \
+	  | sed 's|.*/||; s|\.scenario$$||' | sort | tr '\n' ' '); \
+	named=$$(printf '%s\n' $(REFERENCE_OBSERVED) | sort | tr '\n' ' '); \
+	if [ "$$found" != "$$named" ]; then \
+	  echo "reference-cases: scenarios with a sclk or trk reset in flight are $$found, the list names $$named"; \
+	  exit 1; \
+	fi
+	@echo "reference-cases: $(words $(REFERENCE_PREDICTED)) scenarios predicted; predicted only from the resets" \
+	  "that their simulation observes, and checked there: $(REFERENCE_OBSERVED)"
 
 $(REFERENCE_BUILD)/cases/%/trigger.txt: tests/cases/%.scenario $(REFERENCE_BIN)/stimulus
 	@mkdir -p $(dir $@)

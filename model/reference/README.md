@@ -271,7 +271,7 @@ An error event that a read side removes without copying it (stale, beyond, or re
 
 The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side and was not observed, a flush inside a visit that has written error words, and a setting written during the stream that the next section does not allow. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
 
-A sclk or trk reset marked `inflight` is left out of a prediction made without `--resets`, with a note, because no assumed span can place what it cuts. With `--resets` it must have its observed reset, or the model reports a problem.
+A sclk or trk reset marked `inflight` is left out of a prediction made without `--resets`, because no assumed span can place what it cuts, and the model reports a problem. With `--resets` it must have its observed reset, or the model reports a problem. `reference-cases` therefore writes only the stimulus of the scenarios with such a reset, names them in its last line and fails when its list differs from the scenarios, and the testbench predicts them from the resets of their own run.
 
 Without a log, every scenario in `tests/cases` is predicted without an open decision except `slow_link` (the trigger at which the credit runs out), `reset_sclk_l` (one rejoin), `resync_copy` (the word at which the flush cuts the copy), the spy and playback cases, whose first captured fragment and playback positions only the readback and the log settle, `dr4_burst` and `dr10_slow_host`, where the kind 1 warnings depend on how long the host holds the builder back, and `reset_sys_inflight` and `reset_eth_inflight`, where the log settles which fragments each reset took away. In `dr4_burst` and `dr10_slow_host` the slow corner takes `room` and `drain` figures below what the design reaches, so that the occupancy ranges cover it.
 
