@@ -75,9 +75,11 @@ fi
 # the first pass saw the resets that the stimulus was placed on
 observed=""
 [ -f "$work/first_pass/resets.txt" ] && observed="--resets $work/first_pass/resets.txt"
+bench=/dev/null
+[ -f "tests/cases/$name.tb" ] && bench=tests/cases/$name.tb
 # A reset in flight is predicted from the cuts and restarts of the checked run's own resets.txt, which the
 # first pass gives only up to its first placed transfer, so such a case is decided after the simulation.
-if ! "$bin/reference" --input "$stimulus" --output "$stimulus" $observed > "$work/reference.log" 2>&1; then
+if ! "$bin/reference" --input "$stimulus" --output "$stimulus" --bench "$bench" $observed > "$work/reference.log" 2>&1; then
   grep -q ' reset [a-z_]* .*inflight' "$stimulus/actions.txt" || verdict "failed, reference model"
   echo "run_case: the prediction before the simulation has problems, the checked run decides"
 fi
@@ -100,8 +102,6 @@ grep -q '^tb: PASS' "$work/simulation.log" || verdict "failed, no pass line from
 [ -f "$output/resets.txt" ] || verdict "failed, no resets.txt"
 
 # timing decisions of the builder resolved from what was seen
-bench=/dev/null
-[ -f "tests/cases/$name.tb" ] && bench=tests/cases/$name.tb
 "$bin/reference" --input "$stimulus" --output "$resolved" --observe "$output/datagrams.log" --bench "$bench" \
   --spy "$output/spy.log" --resets "$output/resets.txt" > "$work/resolved.log" 2>&1 \
   || { cat "$work/resolved.log"; verdict "failed, reference model with the observed fragments"; }

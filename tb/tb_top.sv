@@ -527,6 +527,7 @@ module tb_top;
     if (resets_file != 0) begin
       $fwrite(resets_file, "reset %s %0.3f %0.3f\n%s", domain, stream_time(reset_asserted[index]),
               stream_time(released), inflight_lines[index]);
+      if (domain == "mach") $fwrite(resets_file, "period mach %0.6f\n", commands.period);
       $fflush(resets_file);
     end
     if (inflight && !inflight_met[index])
@@ -557,7 +558,7 @@ module tb_top;
       longint crossing;
 
       #1;
-      crossing = longint'((released - commands.start_time) / 25.0);
+      crossing = longint'((released - commands.start_time) / commands.period);
       if (commands.current == crossing && commands.current_accept) what = "trigger";
     end else if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r") begin
       longint first_sample;

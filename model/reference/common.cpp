@@ -126,7 +126,8 @@ std::vector<ObservedReset> read_observed_resets(const std::string& path) {
       fields >> owner->trigger_ready;
     } else if (key == "trailers") {
       fields >> owner->trailers;
-
+    } else if (key == "period") {
+      fields >> owner->period;
     } else if (key == "first") {
       fields >> owner->first >> owner->first_time;
     } else {

@@ -131,6 +131,8 @@ struct ObservedReset {
   std::map<int, int64_t> cut;
   std::map<int, int64_t> restart;
   double trigger_ready = -1.0;
+  // period of the machine clock that the testbench drives, in ns
+  double period = crossing_ns;
   // fragment trailers that the builder had written when a sys reset rose
   int64_t trailers = -1;
   std::string first;

@@ -216,8 +216,13 @@ int main(int argc, char** argv) {
   CommandBits commands = read_commands(input + "/trigger.txt");
   std::vector<HostAction> actions = read_stream_actions(input + "/actions.txt");
   std::vector<ObservedReset> observed_resets;
+  std::vector<std::string> problems_before;
   if (!resets_path.empty()) observed_resets = read_observed_resets(resets_path);
   std::vector<int> observed_match = match_observed_resets(actions, observed_resets);
+  for (const auto& seen : observed_resets)
+    if (seen.domain == "mach" && std::fabs(seen.period - timing.machine_period) > 1.0e-6)
+      problems_before.push_back("the testbench drove the machine clock at " + std::to_string(seen.period) +
+                                " ns, the case's plusargs give " + std::to_string(timing.machine_period) + " ns");
   StreamPlan plan = plan_machine(actions, observed_resets, observed_match, timing.machine_period);
   plan.reply_wait = reply_wait;
   for (const auto& action : actions)
@@ -231,6 +236,7 @@ int main(int argc, char** argv) {
   for (const auto& stop : spy.drain_stops()) timing.drain_stops.push_back(stop);
 
   std::vector<std::string> problems = decoder.problems;
+  for (const auto& problem : problems_before) problems.push_back(problem);
   for (const auto& problem : plan.problems) problems.push_back(problem);
 
   // the newest trigger is taken as the last trigger fifo entry, which holds while the numbering is consecutive,

@@ -610,11 +610,11 @@ int main(int argc, char** argv) {
     const ObservedReset* match = &observed[size_t(matched[index])];
     placed.push_back({action.name, match->released});
     if (action.name == "mach") {
-      put_trigger(scenario.commands, long(std::llround(match->released / crossing_ns)));
+      put_trigger(scenario.commands, long(std::llround(match->released / match->period)));
 
       // a bunch counter reset whose frame the reset cuts after its second bit
       if (action.inflight) {
-        long start = long(std::floor(match->asserted / crossing_ns)) - 2;
+        long start = long(std::floor(match->asserted / match->period)) - 2;
         for (long crossing = start - 1; crossing < start + 8; ++crossing)
           if (crossing < 0 || (size_t(crossing) < scenario.commands.broadcast.size() &&
                                !scenario.commands.broadcast[size_t(crossing)])) {

@@ -101,6 +101,7 @@ Every reset of one domain that rises after t0 is written to `resets.txt` in the 
 | `restart DOMAIN LINK SAMPLE` | sclk and trk, the number of the first sample that each receiver of the side takes after the reset |
 | `ready mach TIME` | the first mach edge after the release at which the trigger FIFO takes a write |
 | `trailers sys COUNT` | sys, after the reset line, the fragment trailers that the builder had written since power-on (`fragment_write` with a word of top nibble 1111) |
+| `period mach PERIOD` | after the reset line, the period in ns at which the command driver runs the machine clock, off 25 ns with `+machine_ppm` |
 
 The items are these:
 
@@ -113,7 +114,7 @@ The items are these:
 
 A scenario line `reset DOMAIN inflight first` marks the reset action. A reset marked `inflight` that finds less is a testbench error. A reset marked `first` must have a transfer in its first cycle, or the bench reports an error. For sclk and trk that is a start bit whose first low sample, after at least five high samples, is one of the samples that the edge clock takes in that cycle (four for sclk, eight for trk, from the release on). The check counts the links of the side that show one and writes the count as `start_bit:N`. For mach it is a trigger accept in the crossing that starts at the release, which the IDDRX1F takes at the release edge and the decoder at its first edge out of reset.
 
-These transfers come from the stimulus, which needs the release to place them. When `actions.txt` has such a reset, `tb/run_case.sh` first runs the simulation with `+first_pass`, which stops after the last such release. `stimulus --resets` then reads that run's `resets.txt` and builds the stimulus again with the transfers in place. On each link of the side the first frame due at or after the reset's rise starts at the release instead, with its start bit edge half a sample before the sample taken at the release, and later frames move with it. For mach a trigger is put into the crossing that starts at the release, and a reset marked `inflight` also gets a bunch counter reset whose start bit is two crossings before the crossing in which the reset rises, so that the reset cuts the frame. The stimulus changes only from the rise of each such reset on, apart from the cut broadcast frame, so every pass resets at the same instants up to that reset. A placed transfer can still change the host's traffic and move a later reset, so with more than one placed reset the first pass is repeated on the placed stimulus, up to four times, until every release it sees is the one the stimulus was placed on. The first-cycle check of the checked run fails the case if a release has moved all the same.
+These transfers come from the stimulus, which needs the release to place them. When `actions.txt` has such a reset, `tb/run_case.sh` first runs the simulation with `+first_pass`, which stops after the last such release. `stimulus --resets` then reads that run's `resets.txt` and builds the stimulus again with the transfers in place. On each link of the side the first frame due at or after the reset's rise starts at the release instead, with its start bit edge half a sample before the sample taken at the release, and later frames move with it. For mach a trigger is put into the crossing that starts at the release, counted in periods of the `period` line, and a reset marked `inflight` also gets a bunch counter reset whose start bit is two crossings before the crossing in which the reset rises, so that the reset cuts the frame. The stimulus changes only from the rise of each such reset on, apart from the cut broadcast frame, so every pass resets at the same instants up to that reset. A placed transfer can still change the host's traffic and move a later reset, so with more than one placed reset the first pass is repeated on the placed stimulus, up to four times, until every release it sees is the one the stimulus was placed on. The first-cycle check of the checked run fails the case if a release has moved all the same.
 
 The restart sample is found by queueing, for every link of the side, the number of the oldest sample of each word that enters the sample FIFO after the reset rose (the edge clock took it 40 ns before the sclk edge that writes the word, because the IDDRX2F and the gearbox each add a cycle) and taking the word that the receiver takes first once out of reset. That word must hold the driven samples the queue names, or the bench reports an error, except for the idle older half of the first word after a sclk reset. The bench also prints when the sample FIFO of the first link of the side takes words again and when its receiver leaves reset. The reference model reads these lines with `--resets` (model/reference/README.md).
 

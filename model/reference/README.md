@@ -21,7 +21,7 @@ Every scenario `tests/cases/NAME.scenario` is expanded into `build/reference/cas
 
 All files start at a common instant t0. Sample n of every link is taken at t0 + 2.5 ns × n, and crossing j spans t0 + 25 ns × j to t0 + 25 ns × (j + 1), so crossing j starts at sample 10 j. Before t0 the testbench applies the host actions, drives every link pin high and keeps the trigger pair idle (accept 0, broadcast 1). The testbench drives each link pin so that the concentrator's sample instant n sees sample n, and drives the accept bit in the first half of a crossing and the broadcast bit in the second half. Every link file and the trigger file cover the same time, which is a whole number of 32-sample words and of crossings.
 
-The trigger pair follows the machine clock. When the testbench offsets it with `+machine_ppm`, crossing j of the trigger file starts at t0 + P × j instead, where P is the period that the command driver uses, 25,000 ps / (1 + ppm × 10^-6) rounded to a whole picosecond. At -30 ppm P is 25.001 ns, so crossing j comes j ps late, 4 us after 100 ms. `reference --bench FILE` takes P from the case's plusargs and uses it for every trigger, broadcast, machine clock stop and mach reset. Host actions are timed by the testbench on the nominal 25 ns and keep it. Without `--bench` P is 25 ns.
+The trigger pair follows the machine clock. When the testbench offsets it with `+machine_ppm`, crossing j of the trigger file starts at t0 + P × j instead, where P is the period that the command driver uses, 25,000 ps / (1 + ppm × 10^-6) rounded to a whole picosecond. At -30 ppm P is 25.001 ns, so crossing j comes j ps late, 4 us after 100 ms. `reference --bench FILE` takes P from the case's plusargs and uses it for every trigger, broadcast, machine clock stop and mach reset, and reports a problem when a `period` line of the testbench's `resets.txt` gives another value. `stimulus --resets` places the trigger of the first cycle after a mach reset, and the broadcast frame that the reset cuts, with the P of that line. Host actions are timed by the testbench on the nominal 25 ns and keep it. Without `--bench` P is 25 ns.
 
 ## Stimulus files
 
