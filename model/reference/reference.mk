@@ -51,8 +51,9 @@ $(REFERENCE_BUILD)/cases/%/trigger.txt: tests/cases/%.scenario $(REFERENCE_BIN)/
 	@mkdir -p $(dir $@)
 	$(REFERENCE_BIN)/stimulus $< $(dir $@)
 
+# with the case's plusargs, which set the machine clock period and the host's losses
 $(REFERENCE_BUILD)/cases/%/prediction.txt: $(REFERENCE_BUILD)/cases/%/trigger.txt $(REFERENCE_BIN)/reference
-	$(REFERENCE_BIN)/reference --input $(dir $@) --output $(dir $@)
+	$(REFERENCE_BIN)/reference --input $(dir $@) --output $(dir $@) $(if $(wildcard tests/cases/$*.tb),--bench tests/cases/$*.tb)
 
 reference-clean:
 	rm -rf $(REFERENCE_BUILD)
