@@ -1460,9 +1460,11 @@ The datagram being sent then misses words, and a new datagram selected after
 it misses all of them. Every data frame that is pending or being sent when the
 sender sees the reset, resends included, goes out with a spoiled FCS, and no
 new datagram or timeout is selected until those frames have been sent. The
-select stage holds one frame, so a sys reset spoils at most two data frames,
-and the datagram that the sender is taking from the fragment buffer is always
-one of them. The descriptor and the word that the SDRAM unit's datagram select
+select stage holds one frame, so a sys reset spoils at most two data frames
+selected before it, and the datagram that the sender is taking from the
+fragment buffer is always one of them. A resend that the host requests during
+the reset is spoiled as well when it is taken before the reset ends, because
+the sender marks every frame taken in that time. The descriptor and the word that the SDRAM unit's datagram select
 shows for the fragment buffer are dropped with the reset, so no datagram of the
 emptied buffer is selected after the rollback. The
 window is then set back to the first datagram that missed a word: next, the
