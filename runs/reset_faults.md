@@ -94,7 +94,9 @@ include the first passes and the model build of the first pair):
 
 `make -f model/reference/reference.mk reference-test` (171 passed),
 `reference-cases`, `reference-check`, `make lint`, `make lint-slang`,
-`make docs-check` and the event builder unit bench pass, the unit bench's
+`make docs-check`, the event builder unit bench and the SDRAM unit bench
+(`make -C tests/unit/sdram lint verilator`, with its sys reset in
+mid-capture) pass, the unit bench's
 mutant of `copy_abort`, moved to the new line, is caught
 (`only 5 of 6 fragments built`), and the testbench elaborates under Icarus.
 
@@ -115,5 +117,5 @@ mutant of `copy_abort`, moved to the new line, is caught
 A sys reset that cuts a fragment of several datagrams is still not run. The
 bound of two spoiled frames per sys reset holds only while the host requests
 no resend during the reset, which none of these cases does. The planted-fault
-chain, the four-state run under Icarus, coverage, the SDRAM unit bench and
-the other top-level cases were not run on these commits.
+chain, the four-state run under Icarus, coverage, synthesis and timing of
+the changed RTL and the other top-level cases were not run on these commits.
