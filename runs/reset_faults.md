@@ -100,6 +100,19 @@ mid-capture) pass, the unit bench's
 mutant of `copy_abort`, moved to the new line, is caught
 (`only 5 of 6 fragments built`), and the testbench elaborates under Icarus.
 
+The event builder placed out of context (`make ooc` in
+tests/unit/event_builder, seed 1) was run on the release RTL and on the
+changed RTL:
+
+| RTL | system_clock (80 MHz) | ethernet_clock (166 MHz) |
+|---|---|---|
+| release, commit 16b65cc | 89.33 MHz | 144.38 MHz, missed |
+| changed, commit 9f046a0 | 96.47 MHz | 148.13 MHz, missed |
+
+The changes are on sys only. The ethernet_clock miss of the unit alone is
+there on the release RTL as well, against the 178.32 MHz of
+runs/event_builder_ooc.md, and was not followed up.
+
 ## Checks shown to fail
 
 | Check | Bad input | Result |
@@ -118,4 +131,5 @@ A sys reset that cuts a fragment of several datagrams is still not run. The
 bound of two spoiled frames per sys reset holds only while the host requests
 no resend during the reset, which none of these cases does. The planted-fault
 chain, the four-state run under Icarus, coverage, synthesis and timing of
-the changed RTL and the other top-level cases were not run on these commits.
+the whole changed design and the other top-level cases were not run on these
+commits.
