@@ -571,7 +571,13 @@ truncated trailer in place of the missing words and goes on with the next
 link. This trailer has type 100, bit 27 set, the event number of the copied
 header in bits 23 to 12 and the number of words of the event written,
 including itself, in bits 11 to 0. Its other bits are zero. The link is not
-blocked.
+blocked. The builder decides on a match from a status that is a few cycles
+old, so the FIFO can be reset after that decision and before the read side
+takes the header. The copy then ends at once with such a trailer and a count
+of 1, because an event that reaches the FIFO after the reset would otherwise
+be copied in place of the matching one. After such a trailer the builder
+waits four cycles before it decides on the next link, so that a status taken
+before the reset, which emptied the FIFOs of the whole side, is not used.
 
 A flush between fragments writes nothing. A flush after a trigger is taken but
 before its header discards the trigger without words, and the two header
@@ -1523,6 +1529,13 @@ The datagram being sent then misses words, and a new datagram selected after
 it misses all of them. Every data frame that is pending or being sent when the
 sender sees the reset, resends included, goes out with a spoiled FCS, and no
 new datagram or timeout is selected until those frames have been sent. The
+select stage holds one frame, so a sys reset spoils at most two data frames
+selected before it, and the datagram that the sender is taking from the
+fragment buffer is always one of them. A resend that the host requests during
+the reset is spoiled as well when it is taken before the reset ends, because
+the sender marks every frame taken in that time. The descriptor and the word that the SDRAM unit's datagram select
+shows for the fragment buffer are dropped with the reset, so no datagram of the
+emptied buffer is selected after the rollback. The
 window is then set back to the first datagram that missed a word: next, the
 write pointer, the outstanding count and the free room return to their values
 before that datagram was selected. Its sequence number goes to the next
@@ -1596,6 +1609,11 @@ first sample of a receiver after a trk     the sample taken 60 ns before the rel
 reset                                      edge, for the clock phases of the testbench
 crossing before a mach edge on which the   decoded or ignored
 reset rises
+visit of a link by the builder while a     finished before the input FIFO closes,
+trk reset of its side starts               cut by a builder truncated trailer after
+                                           any word that the read side can take
+                                           before the FIFO closes (none included),
+                                           or begun on the reset FIFO
 =========================================  ==========================================
 
 The restart samples depend on the phase in which the sclk divider starts

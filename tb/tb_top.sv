@@ -464,6 +464,9 @@ module tb_top;
 `endif
   endtask
 
+  // fragment trailers written by the builder, which FRAGMENTS counts, up to the last sys edge
+  int trailers_now = 0;
+
   // what the sys, eth, rx and sdr logic held when its reset rose, one line per item
   task automatic system_inflight(input string domain, output string lines, output bit met);
     string items;
@@ -500,6 +503,7 @@ module tb_top;
       for (int link = first; link < first + 16; link++)
         lines = {lines, $sformatf("cut %s %0d %0d\n", domain, link, frames_delivered[link])};
     end
+    if (domain == "sys") lines = {lines, $sformatf("trailers sys %0d\n", trailers_now)};
 `endif
     reset_asserted[domain_bit(domain) - 2] = $realtime;
     inflight_lines[domain_bit(domain) - 2] = lines;
@@ -523,6 +527,7 @@ module tb_top;
     if (resets_file != 0) begin
       $fwrite(resets_file, "reset %s %0.3f %0.3f\n%s", domain, stream_time(reset_asserted[index]),
               stream_time(released), inflight_lines[index]);
+      if (domain == "mach") $fwrite(resets_file, "period mach %0.6f\n", commands.period);
       $fflush(resets_file);
     end
     if (inflight && !inflight_met[index])
@@ -553,7 +558,7 @@ module tb_top;
       longint crossing;
 
       #1;
-      crossing = longint'((released - commands.start_time) / 25.0);
+      crossing = longint'((released - commands.start_time) / commands.period);
       if (commands.current == crossing && commands.current_accept) what = "trigger";
     end else if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r") begin
       longint first_sample;
@@ -905,6 +910,7 @@ module tb_top;
   always @(posedge `TB_PORTS.system_clock) begin
     system_edge = $realtime;
     if (`TB_CLOCKS.system_reset === 1'b0) begin
+      if (`TB_PORTS.fragment_write === 1'b1 && `TB_PORTS.fragment_word[31:28] == 4'hf) trailers_now++;
       link_copy_now = `TB_BUILDER.copying === 1'b1;
       fragment_open_now = `TB_BUILDER.state >= 4'd2 && `TB_BUILDER.state <= 4'd8;
       datagrams_waiting_now = `TB_BUILDER.buffer.descriptor_count != 0;
@@ -1118,11 +1124,14 @@ module tb_top;
     string       first;
     bit          inflight_wanted;
     bit          replies;
+    int          spoiled_before;
     logic [31:0] status;
 
     inflight_wanted = want_inflight[domain_bit(domain) - 2];
     local_resets++;
     disturbed_at = domain == "sys" ? $realtime : disturbed_at;
+    spoiled_before = host.spoiled;
+    items = "";
     if (domain == "sys" || domain == "eth") begin
       host.spoil_from = $realtime;
       host.spoil_until = 1.0e15;
@@ -1219,6 +1228,28 @@ module tb_top;
       if (status[14] || status[17]) error($sformatf("STATUS %08x after the sdr reset shows the spy or playback running", status));
     end
     host.spoil_until = $realtime + 20000.0;
+    if (domain == "sys" || domain == "eth") check_spoiled(domain, spoiled_before, items, host.spoil_until);
+  endtask
+
+  // A sys reset spoils the data frames pending or being sent when the sender sees it, at most two, and a datagram
+  // that the sender was taking from the fragment buffer is one of them. An eth reset cuts only the frame on the wire.
+  task automatic check_spoiled(input string domain, input int earlier, input string items, input realtime closes);
+    fork
+      begin
+        int count;
+        int most;
+        bit owed;
+
+        #(closes - $realtime + 1.0);
+        count = host.spoiled - earlier;
+        most = domain == "sys" ? 2 : 1;
+        owed = domain == "sys" ? contains(items, "datagram_handoff") :
+               contains(items, "data_frame_on_wire") || contains(items, "block_reply_on_wire");
+        $display("tb: %0d frames spoiled or cut by the %s reset, %0d to %0d allowed", count, domain, owed, most);
+        if (count > most || count < int'(owed))
+          error($sformatf("%0d frames spoiled or cut by the %s reset, %0d to %0d allowed", count, domain, owed, most));
+      end
+    join_none
   endtask
 
   // spy readback over the aperture, in requests of one SDRAM_ADDRESS write and up to four block reads

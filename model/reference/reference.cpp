@@ -219,8 +219,13 @@ int main(int argc, char** argv) {
   CommandBits commands = read_commands(input + "/trigger.txt");
   std::vector<HostAction> actions = read_stream_actions(input + "/actions.txt");
   std::vector<ObservedReset> observed_resets;
+  std::vector<std::string> problems_before;
   if (!resets_path.empty()) observed_resets = read_observed_resets(resets_path);
   std::vector<int> observed_match = match_observed_resets(actions, observed_resets);
+  for (const auto& seen : observed_resets)
+    if (seen.domain == "mach" && std::fabs(seen.period - timing.machine_period) > 1.0e-6)
+      problems_before.push_back("the testbench drove the machine clock at " + std::to_string(seen.period) +
+                                " ns, the case's plusargs give " + std::to_string(timing.machine_period) + " ns");
   StreamPlan plan = plan_machine(actions, observed_resets, observed_match, timing.machine_period);
   plan.reply_wait = reply_wait;
   for (const auto& action : actions)
@@ -234,6 +239,7 @@ int main(int argc, char** argv) {
   for (const auto& stop : spy.drain_stops()) timing.drain_stops.push_back(stop);
 
   std::vector<std::string> problems = decoder.problems;
+  for (const auto& problem : problems_before) problems.push_back(problem);
   for (const auto& problem : plan.problems) problems.push_back(problem);
 
   // the newest trigger is taken as the last trigger fifo entry, which holds while the numbering is consecutive,
@@ -253,13 +259,13 @@ int main(int argc, char** argv) {
     if (!emptied) problems.push_back("event counter reset at crossing " + std::to_string(broadcast.crossing) +
                                      " with triggers that may still be queued is not modelled");
   }
-  // A sclk or trk reset in flight is predicted only from the testbench's resets.txt. Without it the
-  // prediction leaves the reset out and says so, because no assumed span can place what it cuts.
+  // A sclk or trk reset in flight is predicted only from the testbench's resets.txt, because no assumed span can
+  // place what it cuts. Without it the prediction leaves the reset out, for reading only, and fails.
   for (auto& window : plan.windows) {
     bool link_side = window.kind == "sclk_l" || window.kind == "sclk_r" || window.kind == "trk_l" || window.kind == "trk_r";
     if (!link_side || !window.inflight || window.observed >= 0) continue;
     if (!resets_path.empty()) problems.push_back("the " + window.origin + " is in flight but " + resets_path + " has no such reset");
-    else std::cout << "note: the " << window.origin << " is in flight and left out without --resets\n";
+    else problems.push_back("the " + window.origin + " is in flight and is predicted only with --resets");
   }
   auto left_out = [&](const Window& window) {
     return window.inflight && window.observed < 0 && resets_path.empty() &&
@@ -496,26 +502,66 @@ int main(int argc, char** argv) {
   spy.write_spacing(spacing_file);
 
   // A fragment that a sys reset took away may have been cut before its builder words were counted and before
-  // its trailer was written, so its share of the builder counters and of FRAGMENTS is a range.
-  Counters uncertain[links];
-  uint64_t uncertain_fragments = 0;
-  uint64_t sys_lost = 0;
+  // its trailer was written, so its share of the builder counters and of FRAGMENTS is a range. The builder
+  // writes trailers in fragment order, so the testbench's count of trailers written before the reset tells
+  // which lost fragments were finished, which one was in progress and which never started.
+  enum { finished, in_progress, never_started, unknown };
+  std::vector<int> lost_state(builder.fragments.size(), finished);
   std::vector<bool> counted(builder.fragments.size(), false);
+  uint64_t uncertain_fragments = 0;
   for (const auto& overlap : builder.overlaps) {
     if (overlap.kind != "sys") continue;
-    for (size_t fragment : overlap.fragments) {
-      if (builder.kept[fragment] || counted[fragment]) continue;
-      counted[fragment] = true;
-      ++sys_lost;
-      if (builder.trailer_times[fragment] < overlap.latest_start) ++uncertain_fragments;
-      for (int link = 0; link < links; ++link) {
-        Counters before = builder.fragment_counts[fragment][size_t(link)];
-        Counters after = fragment + 1 < builder.fragment_counts.size() ? builder.fragment_counts[fragment + 1][size_t(link)]
-                                                                       : builder.counters[link];
-        for (const char* name : {"timeout", "misaligned", "beyond", "slow"})
-          if (counter_field(after, name) > counter_field(before, name))
-            counter_field(uncertain[link], name) += counter_field(after, name) - counter_field(before, name);
+    std::vector<size_t> lost_run;
+    for (size_t fragment : overlap.fragments)
+      if (!builder.kept[fragment] && !counted[fragment]) {
+        counted[fragment] = true;
+        lost_run.push_back(fragment);
       }
+    if (lost_run.empty()) continue;
+    int64_t trailers = overlap.observed >= 0 ? observed_resets[size_t(overlap.observed)].trailers : -1;
+    int64_t before = 0;
+    for (size_t fragment = 0; fragment < lost_run.front() && trailers >= 0; ++fragment) {
+      if (lost_state[fragment] == unknown) trailers = -1;
+      if (lost_state[fragment] == finished) ++before;
+    }
+    int64_t finished_count = trailers - before;
+    if (trailers >= 0 && (finished_count < 0 || finished_count > int64_t(lost_run.size()))) {
+      problems.push_back("the " + overlap.origin + " came after " + std::to_string(trailers) + " fragment trailers, " +
+                         "outside the " + std::to_string(before) + " to " + std::to_string(before + int64_t(lost_run.size())) +
+                         " that the fragments it may meet allow");
+      trailers = -1;
+    }
+    for (size_t index = 0; index < lost_run.size(); ++index) {
+      size_t fragment = lost_run[index];
+      if (trailers < 0) {
+        lost_state[fragment] = unknown;
+        if (builder.trailer_times[fragment] < overlap.latest_start) ++uncertain_fragments;
+      } else {
+        lost_state[fragment] = int64_t(index) < finished_count ? finished
+                             : int64_t(index) == finished_count ? in_progress : never_started;
+      }
+    }
+    overlap_decisions.push_back("trailers before the " + overlap.origin + ": " +
+                                (trailers < 0 ? std::string("not recorded, FRAGMENTS taken as a range")
+                                              : std::to_string(finished_count) + " of " + std::to_string(lost_run.size()) +
+                                                    " lost fragments finished, observed"));
+  }
+
+  // builder counts of a fragment never started are left out, those of the one in progress are a range
+  Counters uncertain[links], excluded[links];
+  uint64_t sys_lost = 0;
+  for (size_t fragment = 0; fragment < builder.fragments.size(); ++fragment) {
+    int state = lost_state[fragment];
+    if (state == finished) continue;
+    ++sys_lost;
+    for (int link = 0; link < links; ++link) {
+      Counters before = builder.fragment_counts[fragment][size_t(link)];
+      Counters after = fragment + 1 < builder.fragment_counts.size() ? builder.fragment_counts[fragment + 1][size_t(link)]
+                                                                     : builder.counters[link];
+      for (const char* name : {"timeout", "misaligned", "beyond", "slow"})
+        if (counter_field(after, name) > counter_field(before, name))
+          counter_field(state == never_started ? excluded[link] : uncertain[link], name) +=
+              counter_field(after, name) - counter_field(before, name);
     }
   }
 
@@ -528,7 +574,7 @@ int main(int argc, char** argv) {
     total.slow = builder.counters[link].slow;
     total.resync_cut = counters[link].resync_cut;
     for (const auto& name : counter_names()) {
-      uint64_t value = counter_field(total, name);
+      uint64_t value = counter_field(total, name) - std::min(counter_field(total, name), counter_field(excluded[link], name));
       if (plan.clears.empty()) {
         uint64_t low = value - std::min(value, counter_field(uncertain[link], name));
         counter_file << link << " " << name << " " << span(low, value) << "\n";

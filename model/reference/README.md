@@ -21,7 +21,7 @@ Every scenario `tests/cases/NAME.scenario` is expanded into `build/reference/cas
 
 All files start at a common instant t0. Sample n of every link is taken at t0 + 2.5 ns × n, and crossing j spans t0 + 25 ns × j to t0 + 25 ns × (j + 1), so crossing j starts at sample 10 j. Before t0 the testbench applies the host actions, drives every link pin high and keeps the trigger pair idle (accept 0, broadcast 1). The testbench drives each link pin so that the concentrator's sample instant n sees sample n, and drives the accept bit in the first half of a crossing and the broadcast bit in the second half. Every link file and the trigger file cover the same time, which is a whole number of 32-sample words and of crossings.
 
-The trigger pair follows the machine clock. When the testbench offsets it with `+machine_ppm`, crossing j of the trigger file starts at t0 + P × j instead, where P is the period that the command driver uses, 25,000 ps / (1 + ppm × 10^-6) rounded to a whole picosecond. At -30 ppm P is 25.001 ns, so crossing j comes j ps late, 4 us after 100 ms. `reference --bench FILE` takes P from the case's plusargs and uses it for every trigger, broadcast, machine clock stop and mach reset. Host actions are timed by the testbench on the nominal 25 ns and keep it. Without `--bench` P is 25 ns.
+The trigger pair follows the machine clock. When the testbench offsets it with `+machine_ppm`, crossing j of the trigger file starts at t0 + P × j instead, where P is the period that the command driver uses, 25,000 ps / (1 + ppm × 10^-6) rounded to a whole picosecond. At -30 ppm P is 25.001 ns, so crossing j comes j ps late, 4 us after 100 ms. `reference --bench FILE` takes P from the case's plusargs and uses it for every trigger, broadcast, machine clock stop and mach reset, and reports a problem when a `period` line of the testbench's `resets.txt` gives another value. `stimulus --resets` places the trigger of the first cycle after a mach reset, and the broadcast frame that the reset cuts, with the P of that line. Host actions are timed by the testbench on the nominal 25 ns and keep it. Without `--bench` P is 25 ns.
 
 ## Stimulus files
 
@@ -172,6 +172,7 @@ A decision on which all evaluations agree is predicted. The others are listed in
 | input FIFO above ALMOST_FULL | warning words of kind 1 |
 | trigger FIFO above TRIGGER_WARN | warning word of kind 2 |
 | word of a fragment at which a flush cuts it | length of that fragment in the log |
+| a trk reset after, inside or before the visit of a link of its side | the words at that link's place |
 | an error event dropped just before or after a trigger was taken, or a stale error event shown just before or after the builder reached its link | code 11 word of that link |
 | a stale event shown at the end of a wait that ended in a timeout or slow link, removed in the wait or rejoining the blocked link | whether the link rejoined in the next check of the blocked read side, from its bit in the summary word or its words in the next fragment |
 
@@ -245,13 +246,15 @@ The actions and the resync broadcasts give each flush and each reset of one doma
 | flush | trigger FIFO emptied, input FIFOs emptied of every event completed before the flush ends, blocked flags cleared, credits at WAIT_BURST, the fragment in progress cut (trailer bit 24, with a builder truncated trailer inside a copy), an event open in a checker cut with a code 10 word after the next header of that link and a count of kind 15, frames inside the flush dropped, headers included |
 | sys | as a flush without the cut and without code 10. Triggers still queued when it starts are lost, and the fragments that it may meet are settled from the log as below |
 | mach | commands inside the reset ignored, event counter from zero, triggers still queued lost, and the bunch number unknown until a bunch counter reset. With an observed reset, exactly the crossings from the one after its rise to the one before its release are ignored, and a trigger written before the observed `ready` edge is counted as lost |
-| trk_l, trk_r | receivers of the side hunting and unlocked, an open event abandoned, input FIFOs of the side emptied, at the time the builder reaches each link. Without an observed reset, on an idle line only |
+| trk_l, trk_r | receivers of the side hunting and unlocked, an open event abandoned, input FIFOs of the side emptied, at the visit that the log shows for an observed reset and otherwise at the time the builder reaches each link. Without an observed reset, on an idle line only |
 | sclk_l, sclk_r | without an observed reset, no effect, on an idle line only. With one, the receivers are cut and restarted as below, and the checkers see the lock fall |
 | eth | the slow corner of the builder held until 300 ns after its end, and the fragments that it may meet settled from the log as below. Without such fragments the sequence numbers start from zero at the next fragment |
 | rx | no effect on the data |
 | sdr | no effect on the live data, the capture cut and the playback ended (see Spy and playback) |
 
 `reference --resets RESETS` reads the testbench's `resets.txt` (tb/README.md) and matches each reset action to the first reset of its domain that rises after the action's crossing. For such a sclk or trk reset the spans are exact: the input FIFOs close from the rise (up to 40 ns later) to 160 ns after the release. Each receiver of the side delivers exactly the frames that the `cut` line gives, drops the frame in progress and the frames decided after those, and hunts again from the `restart` sample, the first of the first word it took, unlocked and without an unlock count, with every earlier sample taken as idle. After a sclk reset the first four samples of that word are idle as well, and the checker gets a loss of lock at the rise. The model reports a problem when a lost frame was decided 160 samples or more before the rise, when the checker received more frames than the receiver decodes before the rise, or when a restart is not 8 (sclk) or 24 (trk) samples before the release sample, which are the only outcomes the specification (Resets) allows for these items. It prints how many frames were lost this way and the earliest. A matched sys, eth, rx or sdr reset starts exactly at its observed rise, and its FIFOs take transfers again from its release to 500 ns after it.
+
+A matched trk reset is also placed against the builder's visits of the links of its side. A visit can meet it when the read side may see the input FIFO close (from the observed rise to 50 ns after the trk side's reset) between the time the builder reaches the link and its last word in either corner. For such a visit the model takes from the words at that place in the log whether the reset came after the visit, inside the copy after some words, which a builder truncated trailer then closes, or before the builder took anything, in which case the visit is made on the emptied FIFO. A cut is a problem when it lies outside the words that either corner reads before the FIFO closes, with ten sys cycles allowed from the read to the word in the fragment.
 
 A sys or eth reset may meet fragments that have not yet left. These are the fragments that the builder may start before the latest start of the reset, or for an eth reset up to 300 ns after its latest end, and whose last word the slow corner has not handed over 13 us (one frame of 366 words and its gap) before the earliest start of the reset. The model builds them as if nothing were lost and then takes what happened to them from the log, in order and by their fragment header 0:
 
@@ -260,7 +263,7 @@ A sys or eth reset may meet fragments that have not yet left. These are the frag
 | sys | the fragments that left before it, a prefix of the run. The rest of the run is lost, and no fragment of the run follows in the log |
 | eth | the prefix that left before the restart of the sequence numbers, the suffix that the log shows from the restart on, and the fragments between them, which are lost. Without a suffix the sequence numbers restart at the next fragment |
 
-A lost fragment takes no sequence number. For a sys reset FRAGMENTS and each of the builder's error counters are predicted from the count without its lost fragments to the count with them, because the reset may come before the builder wrote their trailers or counted their error words. The fragments of an eth reset are built whole, so both are exact. The decision is written to `decisions.txt` as one line per reset, and every other fragment and counter is predicted exactly.
+A lost fragment takes no sequence number. For a sys reset FRAGMENTS and each of the builder's error counters are predicted from the count without its lost fragments to the count with them, because the reset may come before the builder wrote their trailers or counted their error words. The testbench's `trailers` line removes that doubt. The builder writes trailers in fragment order, so the count tells which lost fragments were finished, which one was in progress and which never started. FRAGMENTS is then exact, the builder counters take the finished fragments whole, the one in progress as a range and the others not at all, and a count outside the fragments that the reset may meet is a problem. The fragments of an eth reset are built whole, so both are exact. The decision is written to `decisions.txt` as one line per reset, and every other fragment and counter is predicted exactly.
 
 Frames at an uncertain edge of a sys reset are not a problem when a resync follows before the next trigger, because they only decide which events of lost triggers are abandoned, and the flush empties the input FIFOs of them. The front ends must then have finished those events before the flush starts.
 
@@ -268,7 +271,7 @@ An error event that a read side removes without copying it (stale, beyond, or re
 
 The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side and was not observed, a flush inside a visit that has written error words, and a setting written during the stream that the next section does not allow. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
 
-A sclk or trk reset marked `inflight` is left out of a prediction made without `--resets`, with a note, because no assumed span can place what it cuts. With `--resets` it must have its observed reset, or the model reports a problem.
+A sclk or trk reset marked `inflight` is left out of a prediction made without `--resets`, because no assumed span can place what it cuts, and the model reports a problem. With `--resets` it must have its observed reset, or the model reports a problem. `reference-cases` therefore writes only the stimulus of the scenarios with such a reset, names them in its last line and fails when its list differs from the scenarios, and the testbench predicts them from the resets of their own run.
 
 Without a log, every scenario in `tests/cases` is predicted without an open decision except `slow_link` (the trigger at which the credit runs out), `reset_sclk_l` (one rejoin), `resync_copy` (the word at which the flush cuts the copy), the spy and playback cases, whose first captured fragment and playback positions only the readback and the log settle, `dr4_burst` and `dr10_slow_host`, where the kind 1 warnings depend on how long the host holds the builder back, and `reset_sys_inflight` and `reset_eth_inflight`, where the log settles which fragments each reset took away. In `dr4_burst` and `dr10_slow_host` the slow corner takes `room` and `drain` figures below what the design reaches, so that the occupancy ranges cover it.
 
