@@ -93,16 +93,30 @@ module link_checker_tb;
 
   assign read_enable = reader_on && read_valid;
 
-  logic [35:0] last_visible;
+  // words and complete events written and not yet read; the count follows
+  // every word written, but a word is shown only once its event is complete
+  int held_words = 0, complete_events = 0;
+
+  always @(posedge track_clock)
+    if (dut.fifo.reset_any || dut.fifo.write_domain_reset) begin
+      held_words      = 0;
+      complete_events = 0;
+    end else if (dut.fifo.write_accept) begin
+      held_words++;
+      if (dut.fifo_data[FLAG_LAST])
+        complete_events++;
+    end
 
   always @(posedge system_clock) begin
-    if (!system_reset && boundary_check && read_count != 0) begin
-      if (read_count > expected.size())
-        fail($sformatf("%0d entries visible, %0d expected", read_count, expected.size()));
-      else begin
-        last_visible = expected[read_count-1];
-        if (!last_visible[FLAG_LAST])
-          fail($sformatf("visible entries end inside an event (read_count %0d)", read_count));
+    if (!dut.fifo.reset_any && !dut.fifo.read_domain_reset) begin
+      if (boundary_check && read_count > held_words)
+        fail($sformatf("read_count %0d, %0d words held", read_count, held_words));
+      if (read_valid && complete_events <= 0)
+        fail($sformatf("entry %09h shown before its event is complete", read_data));
+      if (read_enable) begin
+        held_words--;
+        if (read_data[FLAG_LAST])
+          complete_events--;
       end
     end
     if (read_enable) begin
