@@ -67,6 +67,11 @@ module fragment_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  gray_step_check #(.WIDTH(DESCRIPTOR_BITS + 1)) descriptor_write_check (
+    .clock(system_clock), .reset(write_side_reset), .value(descriptor_write_gray));
+`endif
+
   sync_bits #(.WIDTH(DESCRIPTOR_BITS + 1)) descriptor_read_to_write (
     .clock(system_clock), .reset(write_side_reset), .d(descriptor_read_gray), .q(descriptor_read_sync));
 
@@ -80,6 +85,11 @@ module fragment_buffer
 
   gray_to_binary #(.WIDTH(DESCRIPTOR_BITS + 1)) descriptor_write_decode (
     .gray(descriptor_write_sync), .binary(descriptor_written_next));
+
+`ifndef SYNTHESIS
+  gray_step_check #(.WIDTH(DESCRIPTOR_BITS + 1)) descriptor_read_check (
+    .clock(ethernet_clock), .reset(read_side_reset), .value(descriptor_read_gray));
+`endif
 
   // the decoded pointer is registered once more to keep the gray decode
   // out of the fetch path
@@ -232,5 +242,10 @@ module fragment_buffer
         counted <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  gray_step_check #(.WIDTH(ADDRESS_BITS + 1)) read_gray_check (
+    .clock(ethernet_clock), .reset(read_side_reset), .value(read_gray));
+`endif
 
 endmodule

@@ -65,6 +65,11 @@ module async_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  gray_step_check #(.WIDTH(ADDR_BITS + 1)) write_gray_check (
+    .clock(write_clock), .reset(write_domain_reset), .value(write_gray));
+`endif
+
   sync_bits #(.WIDTH(ADDR_BITS + 1)) read_pointer_to_write (
     .clock(write_clock), .reset(write_domain_reset), .d(read_gray), .q(read_gray_sync));
 
@@ -117,6 +122,11 @@ module async_fifo #(
         read_valid <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  gray_step_check #(.WIDTH(ADDR_BITS + 1)) read_gray_check (
+    .clock(read_clock), .reset(read_domain_reset), .value(read_gray));
+`endif
 
   assign read_count = (write_pointer_sync - read_pointer) + {{ADDR_BITS{1'b0}}, read_valid};
 

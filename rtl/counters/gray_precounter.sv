@@ -21,4 +21,8 @@ module gray_precounter #(
     end
   end
 
+`ifndef SYNTHESIS
+  gray_step_check #(.WIDTH(WIDTH)) step_check (.clock(clock), .reset(reset), .value(gray));
+`endif
+
 endmodule

@@ -3,7 +3,7 @@ BUILD := $(ROOT)/build/link_receiver/unit
 
 RTL := $(ROOT)/rtl/common/sync_bits.sv \
        $(ROOT)/rtl/common/reset_sync.sv \
-       $(ROOT)/rtl/common/gray_to_binary.sv \
+       $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv \
        $(ROOT)/rtl/common/async_fifo.sv \
        $(ROOT)/rtl/link/phase_tracker.sv \
        $(ROOT)/rtl/link/deframer.sv \
