@@ -8,7 +8,8 @@ synchronizers. The design has no other crossing.
 Synchronizer    Rule
 ==============  ================================================================
 Gray FIFO       dual-clock FIFO whose pointers cross in Gray code through two
-                flip-flops (async_fifo, input_fifo, fragment buffer pointers)
+                flip-flops (async_fifo, input_fifo, fragment buffer pointers),
+                and the Gray pre-counters of the trigger counts
 two-flop        a level that changes at most once per few destination cycles,
                 through two flip-flops (sync_bits)
 quasi-static    a setting that is stable for many cycles before it is used,
@@ -16,6 +17,20 @@ quasi-static    a setting that is stable for many cycles before it is used,
 reset           an asynchronous assertion released through three flip-flops of
                 the destination clock (reset_sync)
 ==============  ================================================================
+
+Every multi-bit value that crosses on two-flop synchronizers is Gray coded
+and changes by at most one bit per edge of its source clock. These are the
+FIFO pointers, the input FIFO's count of complete events and the Gray
+pre-counters, and each is registered on its source clock. The other
+multi-bit two-flop synchronizers carry independent flags or toggles (link
+lock, PLL lock and clock status, SDRAM status, flush done, reset request and
+command toggles), and each bit is used on its own. In simulation a checker
+(gray_step_check) sits beside every Gray source register and stops the
+simulation when the register changes in more than one bit on one edge.
+
+The input FIFO passes two such values, its word pointer and a count of
+complete events, and its read side never relies on the two arriving in the
+same cycle (see the specification, Input FIFO).
 
 A routed crossing is bounded when its longest path is shorter than the
 period of the faster of its two clocks. A Gray-coded pointer then changes by
@@ -33,16 +48,18 @@ sclk_l   trk_l    Gray FIFO, sample FIFO of each left receiver
 sclk_r   trk_r    Gray FIFO, sample FIFO of each right receiver
 trk_l    sclk_l   Gray FIFO read pointers and reset handshake of the sample FIFOs
 trk_r    sclk_r   Gray FIFO read pointers and reset handshake of the sample FIFOs
-trk_l    sys      Gray FIFO, input FIFOs and counter record FIFO, two-flop lock
-                  and flush done status
-trk_r    sys      Gray FIFO, input FIFOs and counter record FIFO, two-flop lock
-                  and flush done status
+trk_l    sys      Gray FIFO, input FIFOs (word pointer and count of complete
+                  events) and counter record FIFO, two-flop lock and flush
+                  done status
+trk_r    sys      Gray FIFO, input FIFOs (word pointer and count of complete
+                  events) and counter record FIFO, two-flop lock and flush
+                  done status
 sys      trk_l    Gray FIFO read pointers, two-flop flush and clear requests,
                   quasi-static LOCK_LIMIT and MAX_WORDS
 sys      trk_r    Gray FIFO read pointers, two-flop flush and clear requests,
                   quasi-static LOCK_LIMIT and MAX_WORDS
 mach     sys      Gray FIFO, trigger FIFO, two-flop command toggles and machine
-                  status, two-flop event counter copy for the counters
+                  status, Gray pre-counters of the trigger counts
 sys      mach     Gray FIFO read pointer of the trigger FIFO, reset handshake
 mach     osc      two-flop watchdog toggle
 osc      sys      reset, domain resets and power-on reset
@@ -71,3 +88,42 @@ sdr      eth      Gray FIFO, playback FIFO and its descriptors, two-flop
                   playback running
 eth      sdr      Gray FIFO read pointers of the playback FIFOs
 =======  =======  ==============================================================
+
+Limits of the rules
+-------------------
+
+Two kinds of crossing keep their rule in normal running but not in every
+case that a register write or a reset of one domain can make. Neither is
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Crossing
+     - Case
+     - Effect
+   * - quasi-static (sync_static): LOCK_LIMIT and MAX_WORDS to trk, spy and
+       playback settings to sdr
+     - A setting is written twice in successive sys cycles (16.7 ns apart),
+       and the middle value differs from the other two in some bits. Each
+       change settles within the bus's routed skew s. Two successive
+       destination samples are then both mixtures, and can agree on a value
+       that was never written, when s exceeds 20 - 16.7 = 3.3 ns on trk or
+       16.7 - 10 = 6.7 ns on sdr.
+     - That value is used for one destination cycle. A wrong MAX_WORDS can
+       cut one event as a runaway, and a wrong spy end can stop a capture.
+       Spacing such writes by two destination cycles in the register file
+       would remove it.
+   * - handshake (snapshot_bridge): SDRAM capture counts to sys
+     - An sdr reset alone clears the request, while sys still sees it
+       through its synchronizer for up to two cycles and can take the copy.
+       During the reset the held copy is loaded on every sdr edge, and the
+       spy writer's pointer and the fragment counts are cleared, so the copy
+       can change under that capture.
+     - For one handshake period, about four cycles of each clock, a read of
+       SPY_POINTER or of the fragment counts can return the old value with
+       some bits cleared. Keeping the request and the held copy through a
+       source reset would remove it. The two Ethernet bridges are not
+       affected, because their sources keep their values through a reset of
+       their own domain.

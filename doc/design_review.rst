@@ -242,6 +242,28 @@ the test or run that covers it.
        100 kHz stream, the global counters, peaks and error counters
        compared with the counts after the request)
      - fixed in the specification, counter_clear passes
+   * - R4-2
+     - The input FIFO published its Gray write pointer only behind a last
+       word, so a 13-word event moved it from 13 to 26 on one trk edge and
+       three bits changed at once. trk_l and sys share a PLL, and one trk
+       edge in five is followed by a sys edge 3.3 ns later, inside the
+       crossing bound. sys can then take a mixture that decodes to 2, 5, 10,
+       13, 18, 21, 26 or 29, fetch words never written, and show F and
+       OCCUPANCY_PEAK near 2,045 with a false Warning. Simulation has no
+       skew, so no case showed it.
+     - high
+     - The write side passes a Gray word pointer that steps once per word
+       and a Gray count of complete events that steps once per last word,
+       each through its own synchronizer. The read side starts an event
+       only when the count is ahead of the events it has started, and reads
+       a word only when the pointer shows it written. OCCUPANCY and F now
+       count words, including those of an event still being written.
+     - gray_step_check beside every Gray source register, in every
+       top-level case and every unit testbench with such a crossing (it
+       stops tests/unit/link_checker in its first case with the release 1.0
+       input FIFO, runs/gray_crossings.md); tests/unit/link_checker, no
+       word shown before its event is complete
+     - fixed, present in release 1.0
 
 Cases for the reset and readback rules
 --------------------------------------

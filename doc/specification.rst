@@ -328,9 +328,20 @@ Bit    Name      Meaning
 35     zero      unused
 =====  ========  ==========================================================
 
-The write side publishes its Gray-coded write pointer to the read side only
-when it writes a last word. The read side therefore sees complete events
-only, and a non-empty FIFO always holds at least one whole event.
+The write side passes two Gray-coded values to the read side through
+two-flop synchronizers: the write pointer, which steps once per word, and a
+10-bit count of complete events, which steps once per last word. The read
+side starts an event only while the count is ahead of the events it has
+started, and reads each word only once the pointer shows it written. It
+therefore shows complete events only, whichever value arrives first. Every
+event holds at least a header and a trailer, so the 1,024 entries hold at
+most 512 events and the count cannot lap.
+
+The occupancy that sys sees (read_count) counts every word written and not
+yet read, including the words of an event that is still being written. A
+word is counted, and an event that it completes can be read, within three
+sys cycles (50 ns) of the trk edge that writes it. This occupancy feeds F,
+the kind 1 warning word and OCCUPANCY_PEAK.
 
 The sys and trk resets come from one synchronizer per domain and reach all
 32 links. Each input FIFO passes them through two registers of their own
