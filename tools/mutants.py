@@ -41,6 +41,8 @@ for number, line in enumerate(mutant_list.read_text().splitlines()):
         elif out.strip() == "FAIL":
             failed.append(current)
     caught = run.returncode != 0
+    if caught and not failed and current:
+        failed.append(f"a stop in {current}")
     print(f"{name}: {'caught' if caught else 'NOT CAUGHT'} by {', '.join(failed) or 'nothing'}")
     survivors += not caught
 

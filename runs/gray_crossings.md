@@ -1,0 +1,114 @@
+# Gray crossings and the input FIFO
+
+## Cause
+
+The input FIFO of release 1.0 (16b65cc) wrote its Gray write pointer only
+when it took a last word, so the pointer jumped by a whole event on one trk
+edge. A 5-word event moves it from 0 to 5, Gray 000 to 111, and a 13-word
+event from 13 to 26 changes three bits. With routing skew inside the
+crossing bound, sys can capture some of the changed bits and miss others,
+and decode a pointer that was never written. No simulation shows it,
+because simulation has no skew.
+
+## Fix
+
+The write side now passes the Gray pointer of every word and a 10-bit Gray
+count of complete events, each through its own two-flop synchronizer, and
+both step by one code per trk edge. The read side starts an event only
+while the count is ahead of the events it has started and fetches a word
+only when the pointer shows it written, so the order in which the two
+synchronizers resolve does not matter. Whether the held word is a last word
+comes from the block RAM output, late in the cycle, so it only selects
+between two fetch decisions that are formed without it. The occupancy seen
+on sys (read_count, and with it F, the kind 1 warning word and
+OCCUPANCY_PEAK) now counts every word written, including an event still
+being written, within three sys cycles of the write. The first sys edge at
+which an event can be read is the same as in release 1.0.
+
+gray_step_check (rtl/common) stops a simulation when a Gray source register
+changes in more than one bit on one edge. It sits beside the three Gray
+registers of the input FIFO, the two of every dual-clock FIFO (sample,
+trigger, counter record, Ethernet, register bridge and SDRAM FIFOs), the
+three of the fragment buffer and every Gray pre-counter. The module and
+its instances are inside `ifndef SYNTHESIS`, because read_slang with
+`--empty-blackboxes` would take an empty module for a black box.
+
+## Seen to fail
+
+The release 1.0 input FIFO with a check on its published pointer, in the
+link checker's unit testbench (commit 582832e), stops in the first case
+under both simulators:
+
+    case clean events
+    [3210000] %Fatal: gray_step_check.sv:26: Assertion failed in link_checker_tb.dut.fifo.published_gray_check: link_checker_tb.dut.fifo.published_gray_check: gray value went from 000 to 007 in one clock edge
+
+    case clean events
+    FATAL: ../../../rtl/common/gray_step_check.sv:26: link_checker_tb.dut.fifo.published_gray_check: gray value went from 000 to 007 in one clock edge
+
+The copy differs from 16b65cc only by the three lines of the check instance.
+
+The link checker's mutant list (`make -C tests/unit/link_checker mutants`,
+Icarus) gains two rows on the new FIFO, and all 29 rows are caught. An event
+count written in binary instead of Gray code stops the bench in its first
+case, the event count going from 1 to 2 in two bits:
+
+    event count in binary: caught by a stop in clean events
+    FATAL: .../rtl/common/gray_step_check.sv:26: link_checker_tb.dut.fifo.event_gray_check: gray value went from 001 to 002 in one clock edge
+
+A fetch that ignores the event count fails every case on the new bench
+check (`entry ... shown before its event is complete`), and the older row
+that counts every word as a last word, renamed to say so, fails every case
+as well. tools/mutants.py now names the case in which a mutant stopped the
+bench, where it printed "caught by nothing" before.
+
+## Results
+
+| Run | Release 1.0 input FIFO | New input FIFO |
+|---|---|---|
+| tests/unit/link_checker, Verilator and Icarus | stops at the first event (Gray check) | all 12 cases pass |
+| link checker alone, logic cells (TRELLIS_COMB) | 557 | 663 |
+| flip-flops (TRELLIS_FF) | 289 | 347 |
+| LUT4 and CCU2C after synthesis | 403, 56 | 481, 66 |
+| input FIFO alone, LUT4 and CCU2C after synthesis | 112, 24 | 147, 34 |
+| trk maximum frequency | 83.6 MHz | 87.4 MHz |
+| sys maximum frequency | 122.3 MHz | 106.8 MHz |
+
+The out-of-context figures come from `make ooc` in tests/unit/link_checker
+(seed 1, one thread, trk at 66.7 MHz and sys at 80 MHz). The release 1.0
+column was run again with the same tools and gave the README's figures.
+
+    Info: Max frequency for clock 'system_clock': 106.81 MHz (PASS at 80.00 MHz)
+    Info: Max frequency for clock  'track_clock': 87.44 MHz (PASS at 66.70 MHz)
+
+The worst sys path now starts at the block RAM output (5.05 ns clock to
+output) and passes two LUTs to the RAM clock enable. A first version that
+fed the RAM output into a wider fetch decision reached 91.2 MHz on sys.
+The synthesized size of the checker moves by up to 100 LUT4 between
+versions of the FIFO that differ by one term, from abc's mapping of the
+checker's own logic. The FIFO alone grows by 35 LUT4 and 10 CCU2C for the
+event count on each side, its Gray code and its compare, so about 60 logic
+cells per checker, and the flip-flops by 58 (the count, its synchronizer and
+the read side's copy).
+
+Top-level cases on the new input FIFO (commit 207e00e), each against the
+reference model, with 492 counters matched in each:
+
+| Case | Datagrams | Wall time | Result |
+|---|---|---|---|
+| smoke | 8 | 39 s | pass |
+| short | 220 | 443 s | pass |
+| dr2_fifo_full | 19 | 99 s | pass |
+| dr4_burst | 248 | 240 s | pass |
+| dr1_rejoin | 90 | 161 s | pass |
+| slow_link | 300 | 434 s | pass |
+| reset_trk_l_inflight | 39 | 197 s | pass |
+
+The reference model needed no change. Its occupancy peak already spans the
+whole event at the low end and every word not yet removed at the high end,
+and the kind 1 warning word is taken from the log where the words written
+and the events complete disagree.
+
+## Not checked
+
+The full design was not placed with the new FIFO, so the sys and trk figures
+of 32 checkers together are open. The other top-level cases were not run.
