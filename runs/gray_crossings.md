@@ -46,6 +46,12 @@ under both simulators:
     FATAL: ../../../rtl/common/gray_step_check.sv:26: link_checker_tb.dut.fifo.published_gray_check: gray value went from 000 to 007 in one clock edge
 
 The copy differs from 16b65cc only by the three lines of the check instance.
+The smoke case with the same copy in the whole design
+(`make -f tests/tb.mk tb-smoke` with TB_DESIGN naming the copy) stops at
+the first event of link 2, a 4-word event:
+
+    [190440000] %Fatal: gray_step_check.sv:26: Assertion failed in tb_top.dut.links[2].check.fifo.published_gray_check: tb_top.dut.links[2].check.fifo.published_gray_check: gray value went from 000 to 006 in one clock edge
+    case smoke: failed, simulation exit status 1
 
 The link checker's mutant list (`make -C tests/unit/link_checker mutants`,
 Icarus) gains two rows on the new FIFO, and all 29 rows are caught. An event
@@ -90,6 +96,21 @@ event count on each side, its Gray code and its compare, so about 60 logic
 cells per checker, and the flip-flops by 58 (the count, its synchronizer and
 the read side's copy).
 
+Synthesis of the whole design (`make synth`, and flow/synth.tcl on an export
+of 16b65cc), from the statistics that Yosys writes:
+
+| Cell | 16b65cc | 207e00e | Change | Per checker |
+|---|---|---|---|---|
+| LUT4 | 63,166 | 64,226 | +1,060 | +33 |
+| CCU2C | 4,210 | 4,530 | +320 | +10 |
+| TRELLIS_FF | 40,665 | 42,521 | +1,856 | +58 |
+| PFUMX | 8,413 | 8,459 | +46 | |
+| L6MUX21 | 1,247 | 1,305 | +58 | |
+
+A CCU2C takes two logic cells after packing, so the change is about 1,700
+logic cells, which would take the 76,290 of the release placement to about
+78,000 of 83,640 (93 %). The netlist holds no gray_step_check.
+
 Top-level cases on the new input FIFO (commit 207e00e), each against the
 reference model, with 492 counters matched in each:
 
@@ -108,7 +129,14 @@ whole event at the low end and every word not yet removed at the high end,
 and the kind 1 warning word is taken from the log where the words written
 and the events complete disagree.
 
+The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
+passes with the checks in place, as do the unit testbenches of the
+receiver, checker, builder, Ethernet unit, control, counters and SDRAM unit,
+`make lint` and `make lint-slang`.
+
 ## Not checked
 
 The full design was not placed with the new FIFO, so the sys and trk figures
-of 32 checkers together are open. The other top-level cases were not run.
+of 32 checkers together are open, and the gate-level smoke case was not run
+(the netlist was synthesized but not simulated). The other top-level cases
+were not run.
