@@ -22,8 +22,9 @@ comes from the block RAM output, late in the cycle, so it only selects
 between two fetch decisions that are formed without it. The occupancy seen
 on sys (read_count, and with it F, the kind 1 warning word and
 OCCUPANCY_PEAK) now counts every word written, including an event still
-being written, within three sys cycles of the write. The first sys edge at
-which an event can be read is the same as in release 1.0.
+being written, within three sys cycles of the write. When the two values
+arrive together, as in simulation, an event can be read from the same sys
+edge as in release 1.0.
 
 gray_step_check (rtl/common) stops a simulation when a Gray source register
 changes in more than one bit on one edge. It sits beside the three Gray
@@ -92,9 +93,9 @@ fed the RAM output into a wider fetch decision reached 91.2 MHz on sys.
 The synthesized size of the checker moves by up to 100 LUT4 between
 versions of the FIFO that differ by one term, from abc's mapping of the
 checker's own logic. The FIFO alone grows by 35 LUT4 and 10 CCU2C for the
-event count on each side, its Gray code and its compare, so about 60 logic
-cells per checker, and the flip-flops by 58 (the count, its synchronizer and
-the read side's copy).
+event count on each side, its Gray code and its compare, so about 55 logic
+cells per checker, and the flip-flops by 58 (the count and its Gray code on
+each side, and its synchronizer).
 
 Synthesis of the whole design (`make synth`, and flow/synth.tcl on an export
 of 16b65cc), from the statistics that Yosys writes:
@@ -126,8 +127,8 @@ reference model, with 492 counters matched in each:
 
 The reference model needed no change. Its occupancy peak already spans the
 whole event at the low end and every word not yet removed at the high end,
-and the kind 1 warning word is taken from the log where the words written
-and the events complete disagree.
+and the model takes the kind 1 warning word from the log wherever counting
+complete events and counting started events give different answers.
 
 The four-state smoke run under Icarus (`make -f tests/tb.mk tb-icarus`)
 passes with the checks in place, as do the unit testbenches of the
