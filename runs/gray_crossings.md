@@ -138,6 +138,12 @@ receiver, checker, builder, Ethernet unit, control, counters and SDRAM unit,
 ## Not checked
 
 The full design was not placed with the new FIFO, so the sys and trk figures
-of 32 checkers together are open, and the gate-level smoke case was not run
-(the netlist was synthesized but not simulated). The other top-level cases
-were not run.
+of 32 checkers together are open. The other top-level cases were not run.
+
+The gate-level model (`make -f tests/gate.mk gate-smoke`) does not build on
+16b65cc or after it: with TB_NO_PROBES defined, tb/tb_top.sv reads
+system_release, system_edge and their siblings, which it declares only
+without TB_NO_PROBES (11 errors from Verilator). With a copy of the
+testbench in the build folder that declares them in both cases, the smoke
+case passes on the synthesized netlist of 207e00e (8 datagrams, 492
+counters). That copy is not committed.
