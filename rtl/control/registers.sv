@@ -162,7 +162,8 @@ module registers
         REG_BUSY_CLEAR:       busy_clear       <= register_write_data[8:0];
         REG_FULL_LINKS_SET:   full_links_set   <= register_write_data[5:0];
         REG_FULL_LINKS_CLEAR: full_links_clear <= register_write_data[5:0];
-        REG_FULL_EVENTS:      full_events      <= register_write_data[7:0];
+        REG_FULL_EVENTS:      full_events      <= register_write_data > 32'(FULL_EVENTS_LIMIT)
+                                                   ? FULL_EVENTS_LIMIT : register_write_data[7:0];
         default: ;
       endcase
     end

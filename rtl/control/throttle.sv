@@ -6,8 +6,8 @@ module throttle (
   input  logic [32*11-1:0]   link_count,
   input  logic [31:0]        link_enable,
   input  logic [31:0]        link_blocked,
-  input  logic               trailer_written,
-  input  logic               flush_end,
+  input  logic               trigger_pop,
+  input  logic               flushing,
   input  logic               in_step,
 
   input  logic [10:0]        almost_full,
@@ -61,25 +61,55 @@ module throttle (
     end
   end
 
-  // flags
+  // trigger arrivals
+  // the occupancy that sys sees rises by the entries that arrived and falls
+  // by the pops of the cycle before; a trigger takes a whole crossing, so the
+  // pointer synchronizer never moves by two entries in one sys cycle
   logic [8:0] occupancy;
-  logic       busy_flag, warning_flag;
-  logic [7:0] run_count;
-  logic       run_long;
+  logic       popped, arrived;
+  logic [9:0] step;
 
-  // a FULL_EVENTS of zero acts as one
-  assign run_long = {1'b0, run_count} + 9'd1 >= {1'b0, full_events};
+  assign step = {1'b0, trigger_count} + 10'(popped) - {1'b0, occupancy};
 
   always_ff @(posedge system_clock or posedge system_reset) begin
     if (system_reset) begin
-      occupancy        <= '0;
+      occupancy <= '0;
+      popped    <= 1'b0;
+      arrived   <= 1'b0;
+    end else begin
+      occupancy <= trigger_count;
+      popped    <= trigger_pop;
+      arrived   <= !step[9] && step != '0;
+    end
+  end
+
+  // run of events with too many almost-full links
+  // the run restarts in any cycle with F under the set threshold, so an event
+  // counts only while F holds from its arrival on
+  logic [3:0] run_count, run_next;
+  logic       full_now;
+
+  assign full_now = full_links >= full_links_set;
+  assign run_next = run_count + 4'(arrived && run_count != 4'd15);
+
+  always_ff @(posedge system_clock or posedge system_reset) begin
+    if (system_reset)
+      run_count <= '0;
+    else if (flushing || !full_now)
+      run_count <= '0;
+    else
+      run_count <= run_next;
+  end
+
+  // flags
+  logic busy_flag, warning_flag;
+
+  always_ff @(posedge system_clock or posedge system_reset) begin
+    if (system_reset) begin
       busy_flag        <= 1'b0;
       warning_flag     <= 1'b0;
       almost_full_flag <= 1'b0;
-      run_count        <= '0;
     end else begin
-      occupancy <= trigger_count;
-
       if (occupancy >= busy_set)
         busy_flag <= 1'b1;
       else if (occupancy <= busy_clear)
@@ -90,17 +120,10 @@ module throttle (
       else if (occupancy <= warning_clear)
         warning_flag <= 1'b0;
 
-      if (full_links >= full_links_set && run_long)
+      if (full_now && !flushing && {4'd0, run_next} >= full_events)
         almost_full_flag <= 1'b1;
       else if (full_links <= full_links_clear)
         almost_full_flag <= 1'b0;
-
-      if (flush_end)
-        run_count <= '0;
-      else if (trailer_written && full_links < full_links_set)
-        run_count <= '0;
-      else if (trailer_written && run_count != 8'd255)
-        run_count <= run_count + 8'd1;
     end
   end
 

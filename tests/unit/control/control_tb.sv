@@ -124,7 +124,6 @@ module control_tb;
   logic [23:0] newest_event = 0;
   logic [31:0] link_locked = 0, link_blocked = 0;
   logic [32*11-1:0] link_count = '0;
-  logic        trailer_written = 0;
 
   // trigger fifo
   logic        trigger_write = 0, trigger_pop = 0;
@@ -223,7 +222,8 @@ module control_tb;
   throttle throttle (
     .system_clock(system_clock), .system_reset(system_reset),
     .trigger_count(trigger_count), .link_count(link_count), .link_enable(link_enable),
-    .link_blocked(link_blocked), .trailer_written(trailer_written), .flush_end(flush_end),
+    .link_blocked(link_blocked), .trigger_pop(trigger_pop && trigger_valid),
+    .flushing(flush_in_progress || flush_end),
     .in_step(in_step), .almost_full(almost_full),
     .warning_set(warning_set), .warning_clear(warning_clear), .busy_set(busy_set), .busy_clear(busy_clear),
     .full_links_set(full_links_set), .full_links_clear(full_links_clear), .full_events(full_events),
@@ -458,12 +458,26 @@ module control_tb;
     link_count[link*11 +: 11] = 11'(value);
   endtask
 
-  task automatic trailer;
-    @(posedge system_clock);
-    trailer_written <= 1'b1;
-    @(posedge system_clock);
-    trailer_written <= 1'b0;
-    wait_system(2);
+  // one trigger, returned once sys sees it
+  task automatic event_arrives;
+    int seen;
+    seen = trigger_count;
+    machine_pulse(2);
+    while (trigger_count == seen) @(posedge system_clock);
+  endtask
+
+  task automatic events_arrive(input int count);
+    repeat (count) begin
+      event_arrives;
+      wait_system(20);
+    end
+  endtask
+
+  task automatic expect_almost_full(input logic expected, input string what);
+    logic [31:0] status;
+    wait_system(14);
+    access(1'b0, REG_STATUS, 0, status);
+    check(status[18] == expected, $sformatf("%s: almost-full bit %b", what, status[18]));
   endtask
 
   localparam logic [3:0] READY = 4'b0001, WARNING = 4'b0010, BUSY = 4'b0100, OUT_OF_SYNC = 4'b1000;
@@ -609,7 +623,7 @@ module control_tb;
     expect_register(REG_HOST_PORT, 32'h0000_c351);
     expect_register(REG_UDP_PORT, 32'h0000_c352);
     expect_register(REG_FULL_LINKS_SET, 32'h0000_003f);
-    expect_register(REG_FULL_EVENTS, 32'h0000_00ff);
+    expect_register(REG_FULL_EVENTS, 32'd14);
     expect_register(REG_ID, 32'h48444151);
     expect_register(16'h0007, 32'h0);
     check(host_mac == 48'ha1b2_c3d4e5f6 && host_ip == 32'h0a000001 && host_port == 16'hc351,
@@ -841,6 +855,7 @@ module control_tb;
     $display("  occupancy to pins: %0d sys cycles", cycles);
     check(cycles <= 12, $sformatf("occupancy latency %0d cycles", cycles));
     wait_system(20);
+    write_register(REG_FULL_EVENTS, 32'd0);
     set_link_count(9, 769);
     measure_latency(WARNING, cycles);
     $display("  almost-full link to pins: %0d sys cycles", cycles);
@@ -878,37 +893,182 @@ module control_tb;
     set_link_count(3, 0);
     write_register(REG_FULL_LINKS_SET, 32'd1);
     write_register(REG_FULL_LINKS_CLEAR, 32'd0);
+    write_register(REG_FULL_EVENTS, 32'd1);
     end_case;
 
-    begin_case("consecutive events");
-    write_register(REG_FULL_EVENTS, 32'd3);
+    begin_case("one event with an almost-full link");
+    expect_register(REG_FULL_EVENTS, 32'd1);
     set_link_count(0, 800);
-    expect_state(READY, "no trailer yet");
-    trailer;
-    expect_state(READY, "one trailer");
+    expect_state(READY, "almost full, no event yet");
+    wait_system(300);
+    expect_state(READY, "almost full for 5 us without an event");
+    start_count = trigger_count;
+    fork
+      machine_pulse(2);
+      begin
+        @(posedge machine_clock);
+        while (!trigger_write) @(posedge machine_clock);
+        sent_time = $realtime;
+      end
+      begin
+        @(posedge system_clock);
+        #0.1;
+        while (trigger_count == start_count) begin
+          @(posedge system_clock);
+          #0.1;
+        end
+        measure_latency(WARNING, cycles);
+      end
+    join
+    check(tts_warning, "no warning after the event");
+    $display("  trigger fifo write to warning at the pins: %0.1f ns, %0d sys cycles after sys saw the entry",
+             $realtime - sent_time, cycles);
+    check(cycles <= 3, $sformatf("warning %0d sys cycles after the entry", cycles));
     set_link_count(0, 0);
-    wait_system(8);
-    trailer;
+    expect_state(READY, "link back under");
     set_link_count(0, 800);
-    wait_system(8);
-    trailer;
-    expect_state(READY, "run broken by a trailer under the threshold");
-    trailer;
-    expect_state(WARNING, "two trailers");
+    wait_system(100);
+    event_arrives;
+    expect_state(WARNING, "event in a second run");
+    set_link_count(0, 0);
+    expect_state(READY, "second run cleared");
+    pop_triggers(trigger_count);
+    end_case;
+
+    begin_case("zero events");
+    write_register(REG_FULL_EVENTS, 32'd0);
+    set_link_count(0, 800);
+    measure_latency(WARNING, cycles);
+    check(cycles <= 12, $sformatf("warning %0d cycles after the link without an event", cycles));
+    set_link_count(0, 0);
+    expect_state(READY, "link back under");
+    end_case;
+
+    begin_case("two events, F rising just before the first");
+    write_register(REG_FULL_EVENTS, 32'd2);
+    set_link_count(0, 800);
+    event_arrives;
+    expect_state(READY, "one event");
+    wait_system(200);
+    expect_state(READY, "one event, no second");
+    event_arrives;
+    expect_state(WARNING, "two events");
+    set_link_count(0, 0);
+    expect_state(READY, "cleared");
+    event_arrives;
+    wait_system(4);
+    set_link_count(0, 800);
+    expect_state(READY, "event just before F rose");
+    event_arrives;
+    expect_state(READY, "first event after F rose");
+    event_arrives;
+    expect_state(WARNING, "second event after F rose");
+    set_link_count(0, 0);
+    expect_state(READY, "cleared again");
+    pop_triggers(trigger_count);
+    end_case;
+
+    begin_case("dip inside a run");
+    write_register(REG_FULL_EVENTS, 32'd2);
+    set_link_count(0, 800);
+    events_arrive(1);
+    wait_system(100);
+    @(negedge system_clock);
+    link_count[10:0] = 11'd768;
+    @(negedge system_clock);
+    link_count[10:0] = 11'd800;
+    wait_system(100);
+    event_arrives;
+    expect_state(READY, "run restarted by a one-cycle dip");
+    event_arrives;
+    expect_state(WARNING, "two events after the dip");
     set_link_count(0, 0);
     expect_state(READY, "cleared");
     set_link_count(0, 800);
-    expect_state(WARNING, "run count kept while no trailer under the threshold");
+    wait_system(20);
+    write_register(REG_FULL_LINKS_SET, 32'd2);
+    events_arrive(2);
+    expect_state(READY, "events with F under a set of two");
+    write_register(REG_FULL_LINKS_SET, 32'd1);
+    event_arrives;
+    expect_state(READY, "one event after the set was lowered");
+    event_arrives;
+    expect_state(WARNING, "two events after the set was lowered");
     set_link_count(0, 0);
+    expect_state(READY, "cleared");
+    pop_triggers(trigger_count);
+    end_case;
+
+    begin_case("full events bound");
+    write_register(REG_FULL_EVENTS, 32'd14);
+    expect_register(REG_FULL_EVENTS, 32'd14);
+    set_link_count(0, 800);
+    events_arrive(13);
+    expect_state(READY, "13 events of 14");
+    event_arrives;
+    expect_state(WARNING, "14 events");
+    set_link_count(0, 0);
+    expect_state(READY, "cleared");
+    pop_triggers(trigger_count);
+    write_register(REG_FULL_EVENTS, 32'd15);
+    expect_register(REG_FULL_EVENTS, 32'd14);
+    write_register(REG_FULL_EVENTS, 32'h100);
+    expect_register(REG_FULL_EVENTS, 32'd14);
+    write_register(REG_FULL_EVENTS, 32'hffff_ffff);
+    expect_register(REG_FULL_EVENTS, 32'd14);
+    set_link_count(0, 800);
+    events_arrive(13);
+    expect_state(READY, "13 events after a write above the bound");
+    event_arrives;
+    expect_state(WARNING, "14 events after a write above the bound");
+    set_link_count(0, 0);
+    expect_state(READY, "cleared");
+    pop_triggers(trigger_count);
+    write_register(REG_FULL_EVENTS, 32'd13);
+    expect_register(REG_FULL_EVENTS, 32'd13);
+    end_case;
+
+    begin_case("full events written during a run");
+    write_register(REG_FULL_EVENTS, 32'd5);
+    set_link_count(0, 800);
+    events_arrive(3);
+    expect_state(READY, "three events of five");
+    write_register(REG_FULL_EVENTS, 32'd3);
+    expect_state(WARNING, "count already at the new value");
+    write_register(REG_FULL_EVENTS, 32'd5);
+    expect_state(WARNING, "raised value leaves the flag");
+    set_link_count(0, 0);
+    expect_state(READY, "cleared");
+    set_link_count(0, 800);
+    events_arrive(2);
+    write_register(REG_FULL_EVENTS, 32'd4);
+    event_arrives;
+    expect_state(READY, "three events of four");
+    event_arrives;
+    expect_state(WARNING, "four events");
+    set_link_count(0, 0);
+    expect_state(READY, "cleared");
+    pop_triggers(trigger_count);
+    end_case;
+
+    begin_case("run count across a flush");
+    write_register(REG_FULL_EVENTS, 32'd3);
+    set_link_count(0, 800);
+    events_arrive(2);
+    expect_state(READY, "two events of three");
     write_register(REG_CONTROL, 32'h1);
     wait_flush_over;
-    set_link_count(0, 800);
-    expect_state(READY, "run count cleared by the flush");
-    write_register(REG_FULL_EVENTS, 32'd0);
-    expect_state(WARNING, "zero acts as one");
-    write_register(REG_FULL_EVENTS, 32'd1);
+    expect_state(READY, "after the flush");
+    event_arrives;
+    expect_state(READY, "one event after the flush");
+    event_arrives;
+    expect_state(READY, "two events after the flush");
+    event_arrives;
+    expect_state(WARNING, "three events after the flush");
     set_link_count(0, 0);
-    expect_state(READY, "end of consecutive events");
+    expect_state(READY, "cleared");
+    pop_triggers(trigger_count);
+    write_register(REG_FULL_EVENTS, 32'd1);
     end_case;
 
     begin_case("busy over warning, out of sync over busy");
@@ -1073,6 +1233,33 @@ module control_tb;
     write_register(REG_CONTROL, 32'h1);
     wait_flush_over;
     expect_state(READY, "after the sys reset");
+    end_case;
+
+    // a set of zero keeps F from restarting the run after the reset
+    begin_case("run count across a sys reset");
+    write_register(REG_FULL_EVENTS, 32'd3);
+    write_register(REG_FULL_LINKS_SET, 32'd0);
+    set_link_count(0, 800);
+    events_arrive(2);
+    expect_almost_full(1'b0, "two events of three");
+    write_register(REG_CONTROL, 32'h1 << 6);
+    wait (system_reset);
+    wait (!system_reset);
+    wait_system(20);
+    event_arrives;
+    expect_almost_full(1'b0, "one event after the sys reset");
+    events_arrive(1);
+    expect_almost_full(1'b0, "two events after the sys reset");
+    event_arrives;
+    expect_almost_full(1'b1, "three events after the sys reset");
+    write_register(REG_FULL_LINKS_SET, 32'd1);
+    set_link_count(0, 0);
+    expect_almost_full(1'b0, "cleared");
+    machine_pulse(1);
+    write_register(REG_CONTROL, 32'h1);
+    wait_flush_over;
+    expect_state(READY, "after the sys reset");
+    write_register(REG_FULL_EVENTS, 32'd1);
     end_case;
 
     begin_case("request in the first cycle after a reset");
