@@ -65,8 +65,10 @@ module throttle (
   // the occupancy that sys sees rises by the entries that arrived and falls
   // by the pops of the cycle before; a trigger takes a whole crossing, so the
   // pointer synchronizer never moves by two entries in one sys cycle
+  // an arrival is delayed by two cycles to meet the count F of the same cycle
   logic [8:0] occupancy;
-  logic       popped, arrived;
+  logic       popped;
+  logic [2:0] arrived;
   logic [9:0] step;
 
   assign step = {1'b0, trigger_count} + 10'(popped) - {1'b0, occupancy};
@@ -75,11 +77,11 @@ module throttle (
     if (system_reset) begin
       occupancy <= '0;
       popped    <= 1'b0;
-      arrived   <= 1'b0;
+      arrived   <= '0;
     end else begin
       occupancy <= trigger_count;
       popped    <= trigger_pop;
-      arrived   <= !step[9] && step != '0;
+      arrived   <= {arrived[1:0], !step[9] && step != '0};
     end
   end
 
@@ -90,7 +92,7 @@ module throttle (
   logic       full_now;
 
   assign full_now = full_links >= full_links_set;
-  assign run_next = run_count + 4'(arrived && run_count != 4'd15);
+  assign run_next = run_count + 4'(arrived[2] && run_count != 4'd15);
 
   always_ff @(posedge system_clock or posedge system_reset) begin
     if (system_reset)

@@ -923,7 +923,7 @@ module control_tb;
     check(tts_warning, "no warning after the event");
     $display("  trigger fifo write to warning at the pins: %0.1f ns, %0d sys cycles after sys saw the entry",
              $realtime - sent_time, cycles);
-    check(cycles <= 3, $sformatf("warning %0d sys cycles after the entry", cycles));
+    check(cycles <= 5, $sformatf("warning %0d sys cycles after the entry", cycles));
     set_link_count(0, 0);
     expect_state(READY, "link back under");
     set_link_count(0, 800);
