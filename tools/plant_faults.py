@@ -320,6 +320,8 @@ def draw(arguments):
     added = []
     for kind, count in (("rtl", arguments.rtl), ("constraints", arguments.constraints), ("flow", arguments.flow)):
         candidates = candidate_lines(kind)
+        if arguments.file:
+            candidates = [candidate for candidate in candidates if candidate[0] == arguments.file]
         rng.shuffle(candidates)
         for path, index in candidates:
             if count == 0:
@@ -348,7 +350,7 @@ def draw(arguments):
             number += 1
             added.append({"id": f"F{number:02d}", "status": "active", "operator": operator, "file": path,
                           "pattern": pattern, "context": context, "operand": operand,
-                          "replacement": replacement, "target": target_for(path),
+                          "replacement": replacement, "target": arguments.target or target_for(path),
                           "seed": str(arguments.seed), "note": ""})
             taken.add((path, pattern))
             count -= 1
@@ -594,6 +596,8 @@ def main():
     drawing.add_argument("--rtl", type=int, default=0)
     drawing.add_argument("--constraints", type=int, default=0)
     drawing.add_argument("--flow", type=int, default=0)
+    drawing.add_argument("--file", help="draw only from this file")
+    drawing.add_argument("--target", help="checks that must catch the rows, in place of the part's own")
     checking = commands.add_parser("check", help="plant every row in a copy and run its target")
     checking.add_argument("--rows", nargs="*", help="only these rows")
     checking.add_argument("--cores", type=int, default=int(os.environ.get("PLANTED_CORES", "10")))

@@ -19,6 +19,13 @@ The lines drawn from are these:
 | constraints | every LOCATE and IOBUF line of constraints/concentrator.lpf |
 | flow | every command of flow/synth.tcl, and the Makefile lines that hold the nextpnr options of `ci-pnr` (the DEVICE definition and the nextpnr command) |
 
+`--file PATH` draws only from the lines of one file, and `--target CHECKS`
+names the checks of the new rows in place of the part's own (a unit bench
+such as `unit-control`, when the file has one that continuous integration
+runs):
+
+    python3 tools/plant_faults.py draw --seed 2 --rtl 3 --file rtl/control/throttle.sv --target unit-control
+
 A line is chosen at random from its part, then one of the operators that
 apply to it, then one place on the line. A line that is already in the table,
 or that its anchor cannot single out, is passed over. Later draws only add
@@ -82,7 +89,7 @@ and the check keeps failing until a test catches it.
 
 | Part | Target |
 |---|---|
-| RTL | `tb-smoke`, then `tb-short` |
+| RTL | `tb-smoke`, then `tb-short`, or the checks named in the draw |
 | constraints | `pins-check`, then `ports-check` |
 | flow, Makefile | `ci-pnr` |
 | flow, synthesis script | `synth`, then `ports-check` and `ci-pnr` |
