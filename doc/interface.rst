@@ -432,7 +432,9 @@ The four throttle lines are driven from fabric registers on sys. The
 specification requires a change at the pins within 1 us of a threshold
 crossing. O crosses a threshold when a trigger is written into the trigger
 FIFO, and F when sys sees an input FIFO's count of complete events pass
-ALMOST_FULL (specification, Throttle).
+ALMOST_FULL (specification, Throttle). With FULL_EVENTS above 0 the
+almost-full flag changes instead when the trigger that completes a run of
+events reaches sys, which takes the same path as O.
 
 =====================================================  ==========  ==============
 Item                                                   Value       Source
@@ -642,7 +644,7 @@ Address        Name                Acc.  Default      Contents
 0x0033         BUSY_CLEAR          RW    56           8-0, trigger FIFO entries
 0x0034         FULL_LINKS_SET      RW    1            5-0, almost-full links
 0x0035         FULL_LINKS_CLEAR    RW    0            5-0, almost-full links
-0x0036         FULL_EVENTS         RW    1            7-0, consecutive fragments
+0x0036         FULL_EVENTS         RW    1            7-0, events, a write above 14 stores 14
 0x0038         EVENT_NUMBER        R                  23-0, newest trigger as seen on sys
 0x0039         TRIGGER_PEAK        R                  8-0, peak trigger FIFO occupancy
 0x0040         SPY_START           RW    0            22-0, first word of the spy ring
@@ -779,6 +781,10 @@ reset write and a later         A request committed before the reset starts is
 register request                answered before it, and the reset waits for that
                                 reply. A request that arrives after the reset has
                                 started is lost.
+FULL_EVENTS write and an event  The event is compared with the old value, and later
+in the same sys cycle           cycles with the new one. The run count is kept, so a
+                                value at or below it sets the almost-full flag in the
+                                next cycle while F holds (specification, Throttle).
 counter clear during counting   A strobe counted before the scanner visits its slot is
                                 dropped and one after it is kept. A read during the pass
                                 returns the old value or the cleared one.

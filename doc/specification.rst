@@ -872,16 +872,11 @@ Flag         Set when                                    Cleared when
 ===========  ==========================================  ======================
 busy         O >= BUSY_SET                               O <= BUSY_CLEAR
 warning      O >= WARNING_SET                            O <= WARNING_CLEAR
-almost full  F >= FULL_LINKS_SET and the run count is    F <= FULL_LINKS_CLEAR
-             at least FULL_EVENTS - 1
+almost full  F >= FULL_LINKS_SET and the run count       F <= FULL_LINKS_CLEAR
+             reaches FULL_EVENTS
 ===========  ==========================================  ======================
 
-The run count counts consecutive fragment trailers written while
-F >= FULL_LINKS_SET. A trailer written while F is lower and a flush set it to
-zero, and it stops at 255. With FULL_EVENTS at its default of 1 the almost-full
-flag follows F at once. The rule on consecutive events is then present but
-off.
-A FULL_EVENTS of 0 acts as 1.
+The run count is described under Consecutive events below.
 
 ============  =========================================================
 State         Condition, in order of priority
@@ -892,8 +887,8 @@ Warning       warning flag or almost-full flag
 Ready         none of the above
 ============  =========================================================
 
-A change of O or F reaches the pins within 12 sys cycles (200 ns). O reaches
-sys through the pointer synchronizer of the trigger FIFO within one mach and
+A change of O, or of F with FULL_EVENTS at 0, reaches the pins within 12 sys
+cycles (200 ns). O reaches sys through the pointer synchronizer of the trigger FIFO within one mach and
 three sys cycles (75 ns) of the trigger, and F is counted from the occupancy
 that sys sees. The specification's limit is 1 us from a threshold crossing to
 the pins.
@@ -919,6 +914,54 @@ WARNING_SET (49) agrees with the warning word, which appears above
 TRIGGER_WARN (48) entries, and leaves 23 triggers between Warning and Busy.
 FULL_LINKS_SET (1) and FULL_LINKS_CLEAR (0) show Warning while any link that
 counts is almost full.
+
+Consecutive events
+~~~~~~~~~~~~~~~~~~
+
+The almost-full flag acts only after FULL_EVENTS consecutive events with too
+many almost-full links. An event arrives in the sys cycle in which its trigger
+FIFO entry becomes visible on sys, that is, when the write pointer that sys
+sees advances. The run count goes up by one for each event that arrives while
+F >= FULL_LINKS_SET, with F counted from the input FIFO occupancies of the same
+sys cycle. It is set to zero in every sys cycle in which F < FULL_LINKS_SET,
+in every cycle of a resync flush and by a sys reset. An event therefore counts
+only if F holds from its arrival on, a dip of one cycle ends the run, and no
+event is counted twice. The count stops at 15.
+
+The flag is set in the cycle in which the FULL_EVENTS-th event of a run
+arrives, and it reaches the pins 5 sys cycles (83 ns) after the trigger FIFO
+entry of that event became visible on sys. With the 75 ns from the trigger
+FIFO write to sys, the trigger that completes the run shows at the pins within
+160 ns. Busy and Out of Sync still take priority at once, and a run goes on
+counting while they are shown. A FULL_EVENTS of 0 sets the flag as soon as F
+reaches FULL_LINKS_SET, without waiting for an event. Once set, the flag clears
+only through FULL_LINKS_CLEAR.
+
+FULL_EVENTS holds 0 to 14. A write of a larger value stores 14, and a read
+returns 14. A write takes effect in the sys cycle after the register port
+executes it, and the run count is kept. A new value at or below the current
+count therefore sets the flag in that cycle while F holds, and a higher value
+does not clear a flag that is already set.
+
+The bound keeps Warning ahead of an overflowing FIFO at the largest event size
+of 13 words. When F rises, a link's input FIFO holds more than ALMOST_FULL
+entries, and of its 1,020 entries for event data 252 are left at the
+ALMOST_FULL default of 768. The event that took it over ALMOST_FULL uses up
+to 13 of them, which leaves 239 entries, or 18 events. Each event of the run
+adds one event to the FIFO. After the FULL_EVENTS-th, Warning takes at most
+1 us to reach the pins and the central trigger stops 2 us later, and by the
+spacing rule at most 4 more triggers arrive in those 3 us. Hence
+FULL_EVENTS + 4 <= 18 and FULL_EVENTS <= 14. Events that the front end still
+owes for triggers that arrived before F rose are not part of this sum. They
+are limited by BUSY_SET, as derived above. A higher ALMOST_FULL A leaves room
+for (1,007 - A) / 13 - 4 events of the run, rounded down, so FULL_EVENTS must
+be lowered by hand when ALMOST_FULL is raised above 773.
+
+Release 1.0 counted fragment trailers written while F >= FULL_LINKS_SET and
+set the flag at FULL_EVENTS - 1 of them, so a run stopped with the builder and
+the rule could act after one event. Only a trailer written while F was lower
+ended a run. FULL_EVENTS was not bounded, and at its default of 1 the flag
+followed F at once. At the default the flag now waits for one event.
 
 Counters
 --------

@@ -186,10 +186,10 @@ BUSY_CLEAR          56        trigger FIFO occupancy  busy cleared at or below
 FULL_LINKS_SET      1         almost-full links       almost full set at or above, once
                                                       the run count allows it
 FULL_LINKS_CLEAR    0         almost-full links       almost full cleared at or below
-FULL_EVENTS         1         run count               fragments in a row with
+FULL_EVENTS         1         run count               events in a row that arrive with
                                                       FULL_LINKS_SET or more almost-full
-                                                      links before almost full can be
-                                                      set. 0 acts as 1.
+                                                      links before almost full is set,
+                                                      0 to 14
 ==================  ========  ======================  ==================================
 
 The throttle compares in every sys cycle, so a write to these registers acts
@@ -207,10 +207,19 @@ follows:
 * WARNING_SET lies below BUSY_SET, far enough for the central trigger to slow
   down before Busy. With TRIGGER_WARN one below WARNING_SET, the kind 2
   warning words in the fragments start when the Warning state does.
-* FULL_LINKS_SET is the number of almost-full links that shows Warning, and
-  FULL_EVENTS the number of fragments in a row for which it must hold first.
+* FULL_LINKS_SET is the number of almost-full links that shows Warning.
   ALMOST_FULL sets the level at which a link counts. Blocked and disabled links
   never count.
+* FULL_EVENTS is the number of events in a row that must arrive while
+  FULL_LINKS_SET or more links are almost full before Warning is shown. An
+  event counts when its trigger reaches the concentrator, whether or not the
+  builder is running, and any moment with fewer almost-full links starts the
+  count again. With the default of 1, Warning follows the first trigger after
+  a link became almost full. With 0 it is shown as soon as the link is almost
+  full. A value above 14 is stored as 14, because the triggers that still
+  arrive after the last event of a run must fit into the input FIFO. When
+  ALMOST_FULL is raised above 773 the limit is lower, and the specification
+  (Throttle) gives it.
 
 In case guide_throttle the thresholds were lowered to 8, 4, 16 and 12 for
 WARNING_SET, WARNING_CLEAR, BUSY_SET and BUSY_CLEAR, and a burst of 24
