@@ -122,14 +122,21 @@ module tb_top;
   );
 `endif
 
-  // throttle timing against the occupancy the throttle sees
+  // throttle timing against the inputs the throttle sees and the settings written to it
 `ifdef TB_NO_PROBES
   throttle_monitor throttle_timing (
-    .clock(osc_25m), .occupancy(9'd0), .tts_ready, .tts_warning, .tts_busy, .tts_out_of_sync
+    .clock(osc_25m), .system_reset(1'b0), .occupancy(9'd0), .arrival_pointer(9'd0), .arrival_reset(1'b1),
+    .link_count('0), .link_blocked('0), .flushing(1'b0), .register_request(1'b0), .register_write(1'b0),
+    .register_address(16'd0), .register_write_data(32'd0), .tts_ready, .tts_warning, .tts_busy, .tts_out_of_sync
   );
 `else
   throttle_monitor throttle_timing (
-    .clock(`TB_PORTS.system_clock), .occupancy(`TB_THROTTLE.trigger_count),
+    .clock(`TB_PORTS.system_clock), .system_reset(`TB_THROTTLE.system_reset),
+    .occupancy(`TB_THROTTLE.trigger_count), .arrival_pointer(`TB_PORTS.trigger_fifo.write_pointer_sync),
+    .arrival_reset(`TB_PORTS.trigger_fifo.read_domain_reset), .link_count(`TB_THROTTLE.link_count),
+    .link_blocked(`TB_THROTTLE.link_blocked), .flushing(`TB_THROTTLE.flushing),
+    .register_request(`TB_PORTS.register_request), .register_write(`TB_PORTS.register_write),
+    .register_address(`TB_PORTS.register_address), .register_write_data(`TB_PORTS.register_write_data),
     .tts_ready, .tts_warning, .tts_busy, .tts_out_of_sync
   );
 `endif
@@ -1707,9 +1714,13 @@ module tb_top;
       host.read_register(16'h0051, value);
       if (value - triggers_lost != number) error($sformatf("%0d triggers lost, %0d expected", value - triggers_lost, number));
     end
-    if (throttle_timing.errors > 0) error($sformatf("%0d throttle changes late on the pins", throttle_timing.errors));
-    $display("tb: %0d occupancy threshold crossings, longest %0.0f ns to the pins", throttle_timing.crossings,
-             throttle_timing.longest);
+    throttle_timing.check_situations();
+    if (throttle_timing.errors > 0)
+      error($sformatf("%0d throttle changes late and %0d early on the pins, %0d situations missing",
+                      throttle_timing.late, throttle_timing.early,
+                      throttle_timing.errors - throttle_timing.late - throttle_timing.early));
+    $display("tb: %0d throttle state changes from %0d trigger arrivals, longest %0.0f ns to the pins",
+             throttle_timing.crossings, throttle_timing.events, throttle_timing.longest);
     if (timed_accesses > 0)
       $display("tb: %0d of %0d accesses after a reset in the first cycle", first_cycle_accesses, timed_accesses);
     if (local_resets > 0) begin

@@ -11,18 +11,24 @@ module throttle_selftest;
 
   real delay = 300.0;
   bit  never_busy = 1'b0;
+  int  warning_at = 49;
 
   always #(1000.0 / 120.0) clock = ~clock;
 
-  throttle_monitor monitor (.clock, .occupancy, .tts_ready, .tts_warning, .tts_busy, .tts_out_of_sync);
+  throttle_monitor monitor (
+    .clock, .system_reset(1'b0), .occupancy, .arrival_pointer(9'd0), .arrival_reset(1'b1), .link_count('0),
+    .link_blocked('0), .flushing(1'b0), .register_request(1'b0), .register_write(1'b0), .register_address(16'd0),
+    .register_write_data(32'd0), .tts_ready, .tts_warning, .tts_busy, .tts_out_of_sync
+  );
 
-  // a throttle that shows its state after a set delay, or a faulty one that never shows Busy
+  // a throttle that shows its state after a set delay, or a faulty one that never shows Busy or
+  // that shows Warning below its threshold
   bit busy = 1'b0;
   bit warning = 1'b0;
 
   always @(occupancy) begin
     busy = occupancy >= 72 ? 1'b1 : occupancy <= 56 ? 1'b0 : busy;
-    warning = occupancy >= 49 ? 1'b1 : occupancy <= 32 ? 1'b0 : warning;
+    warning = occupancy >= warning_at ? 1'b1 : occupancy <= 32 ? 1'b0 : warning;
   end
 
   always @(busy or warning) begin
@@ -39,6 +45,7 @@ module throttle_selftest;
   initial begin
     void'($value$plusargs("delay_ns=%f", delay));
     never_busy = $test$plusargs("never_busy");
+    void'($value$plusargs("warning_at=%d", warning_at));
     monitor.enabled = 1'b1;
     #1000;
     for (int level = 0; level <= 80; level++) begin

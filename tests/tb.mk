@@ -95,12 +95,14 @@ $(TB_THROTTLE_SELFTEST): tb/throttle_monitor.sv tb/throttle_selftest.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module throttle_selftest \
 	  -Mdir $(dir $@)throttle -o ../Vthrottle_selftest $^ > $(dir $@)throttle.log 2>&1 || { tail -n 40 $(dir $@)throttle.log; exit 1; }
 
-# the throttle monitor passes a throttle within 1 us and fails a late one and one that never shows Busy
+# the throttle monitor passes a throttle within 1 us and fails a late one, one that never shows Busy
+# and one that shows Warning four entries early
 tb-selftest: $(TB_SELFTEST) $(TB_THROTTLE_SELFTEST) reference
 	sh tb/selftest.sh $(TB_SELFTEST)
 	$(TB_THROTTLE_SELFTEST) +delay_ns=900
 	! $(TB_THROTTLE_SELFTEST) +delay_ns=1100
 	! $(TB_THROTTLE_SELFTEST) +never_busy
+	! $(TB_THROTTLE_SELFTEST) +warning_at=45
 
 # short four-state run, no unknown control output after reset
 TB_ICARUS := $(TB_BUILD)/icarus/tb_top.vvp

@@ -48,8 +48,8 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start`, `reply_valid`, `reply_data`, `receive_valid`, `receive_byte`, `reply_on_line`, `receiver.state`, `transmitter.state`, `framer.source`, `sender.streaming`, `sender.stream_new`, `sender.fetch_left` |
 | `TB_BUILDER` | `dut.builder` | `copying`, `state`, `buffer.descriptor_count` |
 | `TB_SDRAM` | `dut.sdram` | `sdram_clock`, `bus_state`, `spy_request`, `spy_grant`, `access_request`, `access_write`, `access_grant`, `read_valid`, `read_for_playback`, `read_index`, `command_valid`, `command_head` |
-| `TB_PORTS` | `dut` | `system_clock`, `register_request` |
-| `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count` |
+| `TB_PORTS` | `dut` | `system_clock`, `register_request`, `register_write`, `register_address`, `register_write_data`, `trigger_fifo.write_pointer_sync`, `trigger_fifo.read_domain_reset` |
+| `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count`, `link_count`, `link_blocked`, `flushing`, `system_reset` |
 | `TB_CLOCKS` (in flight) | `dut.clock_generation` | `track_clock_left`, `track_clock_right` |
 | `TB_PORTS` (in flight) | `dut` | `links[N].receiver.tracker.hunting`, `links[N].check.state`, `links[N].receiver.write_ready`, `links[N].receiver.receiver_reset`, `commands.position`, `trigger_write`, `trigger_write_count` |
 
@@ -257,7 +257,18 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 
 ## Other checks
 
-From the start of the stream, `throttle_monitor` follows the trigger FIFO occupancy that the throttle sees (`trigger_count`) with the default thresholds and their hysteresis. Each time the Busy or Warning flag that the occupancy gives changes, the throttle lines must show the new state (Out of Sync also counts) within 1 us, or the run fails. The run prints the number of changes and the longest time to the pins.
+`throttle_monitor` forms the three flags of the specification (Throttle) from the inputs that the throttle sees in each sys cycle: the trigger FIFO occupancy, the count F of enabled, unblocked links above ALMOST_FULL, the trigger FIFO write pointer on sys for the arrival of each event, the flush and the sys reset. It takes ALMOST_FULL, LINK_ENABLE, the six thresholds and FULL_EVENTS from the register writes at the register port, from power-on on, and stores a FULL_EVENTS above 14 as 14. From the start of the stream, each change of the state that the flags give must reach the throttle lines within 1 us (Out of Sync also counts), and each change of the lines to Ready, Warning or Busy must be a state that the flags gave within the last 200 ns. Either miss fails the run. The run prints the number of changes, the trigger arrivals seen and the longest time to the pins, and the monitor prints every run of events that ends and every time the almost-full flag is set.
+
+A case can ask for the situations below with plusargs, and the run fails when one did not occur after the start of the stream.
+
+| Plusarg | Situation |
+|---|---|
+| `+short_runs=N` | N runs of FULL_EVENTS - 1 events that F ended, each followed by an event that arrives with F under FULL_LINKS_SET |
+| `+full_runs=N` | N runs that set the almost-full flag |
+| `+busy_in_run` | the busy flag set while a run counts and the almost-full flag is clear |
+| `+flush_in_run` | a resync flush that ends a run |
+| `+write_in_run` | a FULL_EVENTS write during a run |
+| `+hysteresis_hold` | the almost-full flag held while F lies between FULL_LINKS_CLEAR and FULL_LINKS_SET |
 
 Once the design has answered the first ARP request, the throttle lines, `phy_reset_n`, `rgmii_tx_ctl`, `mdc` and the SDRAM command pins are sampled every microsecond and must carry no unknown value. Every link file must hold ten samples per crossing of the trigger file, and the run must deliver at least one data datagram.
 
@@ -291,4 +302,4 @@ Verilator resolves two drivers of one lane as their OR, so there a controller th
 
 ## Self-test
 
-`tb/host_selftest.sv` connects the host model to `tb/device_emulator.sv`, a behavioural device that answers ARP and register requests from a small register file and sends the datagrams of a prediction file with a window, a resend queue and a retransmit timer. `tb/selftest.sh` runs it clean, with host losses, with a slow host, and once for each planted fault of the emulator (`+fault=NAME`, placed at data datagram or register reply `+fault_at=N`). A faulty run passes the self-test only when the simulation fails with the expected message, or, for a corrupted data word, when the compare tool fails. `tb/throttle_selftest.sv` drives the throttle monitor from a throttle model that shows its state after 0.9 us, which must pass, after 1.1 us, and never in Busy, both of which must fail.
+`tb/host_selftest.sv` connects the host model to `tb/device_emulator.sv`, a behavioural device that answers ARP and register requests from a small register file and sends the datagrams of a prediction file with a window, a resend queue and a retransmit timer. `tb/selftest.sh` runs it clean, with host losses, with a slow host, and once for each planted fault of the emulator (`+fault=NAME`, placed at data datagram or register reply `+fault_at=N`). A faulty run passes the self-test only when the simulation fails with the expected message, or, for a corrupted data word, when the compare tool fails. `tb/throttle_selftest.sv` drives the throttle monitor from a throttle model that shows its state after 0.9 us, which must pass, after 1.1 us, never in Busy, and in Warning four entries below WARNING_SET, all three of which must fail.
