@@ -214,7 +214,20 @@ void Builder::drop_stale_before(size_t fragment, int link, Corners reach) {
     trace.push_back("fragment " + std::to_string(fragment) + " link " + std::to_string(link) + ": stale " +
                     std::to_string(event.number) + " before the visit");
     note_dropped(link, event, taken);
-    remove(link, taken);
+
+    // a stale event stays in the input fifo until a trigger has been taken since the last flush or reset,
+    // which only the peak sees
+    Corners held = taken;
+    for (int corner = 0; corner < 2; ++corner) {
+      double previous = 0.0;
+      for (size_t before = trigger_; before-- > 0;)
+        if (pops[before][corner] < never) {
+          previous = pops[before][corner];
+          break;
+        }
+      if (resume_[corner] > previous) held[corner] = std::max(held[corner], std::min(pops[trigger_][corner], reach[corner] - 1.0));
+    }
+    remove(link, held);
   }
 }
 
@@ -683,6 +696,8 @@ void Builder::flush_cut(size_t fragment, const Window& window, size_t section_en
   // visits after the cut never happened, and one cut inside its copy keeps its removal
   while (!visits_.empty() && visits_.back().first_word >= index) {
     const VisitRecord& visit = visits_.back();
+    for (size_t event = visit.state.head; event < state_[visit.link].head; ++event)
+      removal[visit.link][event] = both(never, never);
     state_[visit.link] = visit.state;
     counters[visit.link] = visit.counters;
     dropped_[visit.link].resize(visit.dropped);

@@ -414,7 +414,11 @@ int main(int argc, char** argv) {
         if (arrival > window.start_low) continue;
         double early = std::min(trial.pops[index][0], trial.pops[index][1]);
         double late = std::max(trial.pops[index][0], trial.pops[index][1]);
-        if (early > window.start_high) next[index] = true;
+        // a flush cuts the fragment in progress at its own start in each corner, and the next pop of that
+        // corner comes after it, so each corner is compared with its own start
+        bool after_flush = window.kind == "flush" && trial.pops[index][0] > window.start_low &&
+                           trial.pops[index][1] > window.start_high;
+        if (early > window.start_high || after_flush) next[index] = true;
         else if (late >= window.start_low && window.kind == "mach")
           lost_problems.push_back("trigger " + std::to_string(index + 1) + " may be taken before or after the " + window.origin);
       }
