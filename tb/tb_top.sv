@@ -134,7 +134,7 @@ module tb_top;
     .clock(`TB_PORTS.system_clock), .system_reset(`TB_THROTTLE.system_reset),
     .occupancy(`TB_THROTTLE.trigger_count), .arrival_pointer(`TB_PORTS.trigger_fifo.write_pointer_sync),
     .arrival_reset(`TB_PORTS.trigger_fifo.read_domain_reset), .link_count(`TB_THROTTLE.link_count),
-    .link_blocked(`TB_THROTTLE.link_blocked), .flushing(`TB_THROTTLE.flushing),
+    .link_blocked(`TB_THROTTLE.link_blocked), .flushing(`TB_PORTS.flush_in_progress || `TB_PORTS.flush_end),
     .register_request(`TB_PORTS.register_request), .register_write(`TB_PORTS.register_write),
     .register_address(`TB_PORTS.register_address), .register_write_data(`TB_PORTS.register_write_data),
     .tts_ready, .tts_warning, .tts_busy, .tts_out_of_sync

@@ -48,8 +48,8 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start`, `reply_valid`, `reply_data`, `receive_valid`, `receive_byte`, `reply_on_line`, `receiver.state`, `transmitter.state`, `framer.source`, `sender.streaming`, `sender.stream_new`, `sender.fetch_left` |
 | `TB_BUILDER` | `dut.builder` | `copying`, `state`, `buffer.descriptor_count` |
 | `TB_SDRAM` | `dut.sdram` | `sdram_clock`, `bus_state`, `spy_request`, `spy_grant`, `access_request`, `access_write`, `access_grant`, `read_valid`, `read_for_playback`, `read_index`, `command_valid`, `command_head` |
-| `TB_PORTS` | `dut` | `system_clock`, `register_request`, `register_write`, `register_address`, `register_write_data`, `trigger_fifo.write_pointer_sync`, `trigger_fifo.read_domain_reset` |
-| `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count`, `link_count`, `link_blocked`, `flushing`, `system_reset` |
+| `TB_PORTS` | `dut` | `system_clock`, `register_request`, `register_write`, `register_address`, `register_write_data`, `trigger_fifo.write_pointer_sync`, `trigger_fifo.read_domain_reset`, `flush_in_progress`, `flush_end` |
+| `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count`, `link_count`, `link_blocked`, `system_reset` |
 | `TB_CLOCKS` (in flight) | `dut.clock_generation` | `track_clock_left`, `track_clock_right` |
 | `TB_PORTS` (in flight) | `dut` | `links[N].receiver.tracker.hunting`, `links[N].check.state`, `links[N].receiver.write_ready`, `links[N].receiver.receiver_reset`, `commands.position`, `trigger_write`, `trigger_write_count` |
 
