@@ -242,6 +242,42 @@ the test or run that covers it.
        100 kHz stream, the global counters, peaks and error counters
        compared with the counts after the request)
      - fixed in the specification, counter_clear passes
+   * - R4-1
+     - FULL_EVENTS 2, 13-word events at 100 kHz. The host stops
+       acknowledging, the window and the fragment buffer fill and the
+       builder stops with the trigger FIFO nearly empty. Link 9 passes
+       ALMOST_FULL at the 20th trigger, but no trailer is written, so the
+       run count of release 1.0 stays at 0 and Warning comes only from the
+       trigger FIFO occupancy 280 us later. With 24-word events at 50 kHz
+       an input FIFO overflows before any Warning.
+     - high
+     - An event counts when its trigger FIFO entry becomes visible on sys,
+       with F of the same sys cycle, so the rule no longer depends on the
+       builder. FULL_EVENTS is bounded at 14, so that its events and the 4
+       that arrive within 1 us and the reaction time fit above ALMOST_FULL,
+       and a larger write stores 14.
+     - tests/cases/throttle_host_stop (acknowledgements withheld until the
+       builder stops, Warning from the rule within 1 us of the second event
+       after F rises, no input FIFO full word), tests/cases/throttle_runs,
+       tests/unit/control, the throttle monitor of the testbench
+     - fixed, throttle_host_stop and throttle_runs pass, and both fail on the release 1.0 throttle
+   * - R4-3
+     - FULL_EVENTS 2. F rises three cycles before a trailer, the run count
+       becomes 1 and Warning follows two cycles later, after one event with
+       too many almost-full links. F can also be low for 590 of the 600
+       cycles between two trailers and still count two consecutive events.
+     - medium
+     - The flag is set at the FULL_EVENTS-th event, and the run count is
+       zeroed in every sys cycle with F below FULL_LINKS_SET, in a flush and
+       by a sys reset, so an event counts only if F holds from its arrival
+       on.
+     - tests/unit/control (F rising just before an event, a one-cycle dip,
+       FULL_EVENTS 0, 1, 2, 14 and above, a write during a run, the count
+       across a flush and a sys reset), tests/cases/throttle_runs (runs of
+       FULL_EVENTS - 1 followed by a clean event, runs of FULL_EVENTS, the
+       clear through the hysteresis, a resync in a run, a FULL_EVENTS write
+       in a run, Busy while a run counts)
+     - fixed, the control unit bench and throttle_runs pass
 
 Cases for the reset and readback rules
 --------------------------------------
