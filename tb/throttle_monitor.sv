@@ -137,8 +137,12 @@ module throttle_monitor (
           held_before = almost && full < full_links_set && full > full_links_clear;
           if (run > 0 && (flushing || full < full_links_set) && run_reports < 40) begin
             run_reports++;
-            $display("throttle monitor: run of %0d events ended at %0.3f us by %s, FULL_EVENTS %0d",
-                     run, $realtime / 1000.0, flushing ? "a flush" : "F under its threshold", full_events);
+            if (flushing)
+              $display("throttle monitor: run of %0d events ended at %0.3f us by a flush, FULL_EVENTS %0d",
+                       run, $realtime / 1000.0, full_events);
+            else
+              $display("throttle monitor: run of %0d events ended at %0.3f us by F under its threshold, FULL_EVENTS %0d",
+                       run, $realtime / 1000.0, full_events);
           end
           if (run > 0 && !flushing && full < full_links_set && run == full_events - 1 && !almost)
             short_pending = 1'b1;
