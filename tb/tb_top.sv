@@ -1667,7 +1667,9 @@ module tb_top;
     right_links.start_time = commands.start_time;
     $display("tb: stream of %0d crossings and %0d triggers starts at %0.3f us",
              commands.crossings, commands.triggers, commands.start_time / 1000.0);
+`ifndef TB_NO_PROBES
     throttle_timing.enabled = 1'b1;
+`endif
     host.read_register(16'h0051, triggers_lost);
     fork
       run_actions();
