@@ -30,9 +30,12 @@ Throttle, Consecutive events).
 ## Runs
 
 The RTL, unit bench and planted-fault rows are those of commit 207e6d3. The
-top-level cases ran on commit 2dba0ce, and commit c4c3eb4 after it changes
-only one message of the throttle monitor. Times are wall-clock on the shared
-machine with two to four jobs of this change side by side.
+top-level cases ran on commit 2dba0ce, and throttle_runs and
+throttle_host_stop passed again on commit c4c3eb4, which changes one message
+of the throttle monitor. Commit 8e916f8 after it only leaves the monitor
+disabled in a build without design probes, which no case here uses. Times
+are wall-clock on the shared machine with two to four jobs of this change
+side by side.
 
 | Check | Command | Result |
 |---|---|---|
