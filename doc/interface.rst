@@ -676,7 +676,7 @@ Address        Name                Acc.  Default      Contents
 0x0033         BUSY_CLEAR          RW    56           8-0, trigger FIFO entries
 0x0034         FULL_LINKS_SET      RW    1            5-0, almost-full links
 0x0035         FULL_LINKS_CLEAR    RW    0            5-0, almost-full links
-0x0036         FULL_EVENTS         RW    1            7-0, events, a write above 14 stores 14
+0x0036         FULL_EVENTS         RW    0            7-0, events, a write above 14 stores 14
 0x0038         EVENT_NUMBER        R                  23-0, newest trigger as seen on sys
 0x0039         TRIGGER_PEAK        R                  8-0, peak trigger FIFO occupancy
 0x0040         SPY_START           RW    0            22-0, first word of the spy ring

@@ -929,9 +929,10 @@ Warning       warning flag or almost-full flag
 Ready         none of the above
 ============  =========================================================
 
-A change of O, or of F with FULL_EVENTS at 0, reaches the pins within 12 sys
-cycles (200 ns). O reaches sys through the pointer synchronizer of the trigger FIFO within one mach and
-three sys cycles (75 ns) of the trigger, and F is counted from the occupancy
+A change of O, or of F with FULL_EVENTS at its default of 0, reaches the pins
+within 12 sys cycles (200 ns). O reaches sys through the pointer synchronizer
+of the trigger FIFO within one mach and three sys cycles (75 ns) of the
+trigger, and F is counted from the occupancy
 that sys sees. The specification's limit is 1 us from a threshold crossing to
 the pins.
 
@@ -1003,7 +1004,9 @@ Release 1.0 counted fragment trailers written while F >= FULL_LINKS_SET and
 set the flag at FULL_EVENTS - 1 of them, so a run stopped with the builder and
 the rule could act after one event. Only a trailer written while F was lower
 ended a run. FULL_EVENTS was not bounded, and at its default of 1 the flag
-followed F at once. At the default the flag now waits for one event.
+followed F at once. The default is now 0, so the flag still follows F at once
+unless a run length is written, and the 1 us from a threshold crossing to the
+pins holds at the default for F as well as for O.
 
 Counters
 --------

@@ -195,7 +195,7 @@ BUSY_CLEAR          56        trigger FIFO occupancy  busy cleared at or below
 FULL_LINKS_SET      1         almost-full links       almost full set at or above, once
                                                       the run count allows it
 FULL_LINKS_CLEAR    0         almost-full links       almost full cleared at or below
-FULL_EVENTS         1         run count               events in a row that arrive with
+FULL_EVENTS         0         run count               events in a row that arrive with
                                                       FULL_LINKS_SET or more almost-full
                                                       links before almost full is set,
                                                       0 to 14
@@ -223,8 +223,8 @@ follows:
   FULL_LINKS_SET or more links are almost full before Warning is shown. An
   event counts when its trigger reaches the concentrator, whether or not the
   builder is running, and any moment with fewer almost-full links starts the
-  count again. With the default of 1, Warning follows the first trigger after
-  a link became almost full. With 0 it is shown as soon as the link is almost
+  count again. With the default of 0, Warning is shown as soon as the link is
+  almost full. With 1 it follows the first trigger after a link became almost
   full. A value above 14 is stored as 14, because the triggers that still
   arrive after the last event of a run must fit into the input FIFO. When
   ALMOST_FULL is raised above 773 the limit is lower, and the specification

@@ -36,7 +36,7 @@ module throttle_monitor (
   int          busy_clear = 56;
   int          full_links_set = 1;
   int          full_links_clear = 0;
-  int          full_events = 1;
+  int          full_events = 0;
   int          almost_full = 768;
   logic [31:0] link_enable = '1;
 

@@ -51,7 +51,7 @@ package register_map_pkg;
   localparam logic [8:0]  BUSY_CLEAR_DEFAULT       = 9'd56;
   localparam logic [5:0]  FULL_LINKS_SET_DEFAULT   = 6'd1;
   localparam logic [5:0]  FULL_LINKS_CLEAR_DEFAULT = 6'd0;
-  localparam logic [7:0]  FULL_EVENTS_DEFAULT      = 8'd1;
+  localparam logic [7:0]  FULL_EVENTS_DEFAULT      = 8'd0;
   localparam logic [7:0]  FULL_EVENTS_LIMIT        = 8'd14;
 
   // ranges served by other units

@@ -572,7 +572,7 @@ module control_tb;
     expect_register(REG_BUSY_CLEAR, 32'd56);
     expect_register(REG_FULL_LINKS_SET, 32'd1);
     expect_register(REG_FULL_LINKS_CLEAR, 32'd0);
-    expect_register(REG_FULL_EVENTS, 32'd1);
+    expect_register(REG_FULL_EVENTS, 32'd0);
     check(device_mac == 48'h024844415100 && device_port == 16'd50000 && resend_timeout == 32'd62500,
           "ethernet defaults at the outputs");
     expect_register(16'h0007, 32'h0);
