@@ -7,6 +7,7 @@ const
   QUEUE: 1;
   TRUE_SPACE: SEQUENCE_SPACE * 2;
   PROGRESS: true;
+  CANONICAL: true;
 
   -- broken variants
   --   1 copies a new datagram into the ring when it is allocated
@@ -228,6 +229,101 @@ begin
       undefine ring[c];
     end;
   end;
+end;
+
+function moved(x: number_t; shift: number_t): number_t;
+begin
+  return (x + TRUE_SPACE - shift) % TRUE_SPACE;
+end;
+
+function turned(c: cell_t; turn: cell_t): cell_t;
+begin
+  return (c + RING - turn) % RING;
+end;
+
+-- Store every state with base moved to 0 and the tail to cell 0. Every
+-- rule and check sees numbers only relative to each other and cells only
+-- modulo the ring, so this drops no behaviour and keeps one state of each
+-- class of shifted copies. The descriptor table turns with the numbers,
+-- because a number selects its slot.
+procedure normalize();
+var
+  shift: number_t;
+  turn: cell_t;
+  table: array [slot_t] of entry_t;
+  cells: array [cell_t] of number_t;
+  position: slot_t;
+begin
+  shift := base;
+  turn := tail;
+
+  -- numbers
+  base := moved(base, shift);
+  next := moved(next, shift);
+  sent := moved(sent, shift);
+  if !isundefined(pending.number) then
+    pending.number := moved(pending.number, shift);
+  end;
+  if !isundefined(stream.number) then
+    stream.number := moved(stream.number, shift);
+  end;
+  for i: 0..QUEUE - 1 do
+    if !isundefined(queue[i].number) then
+      queue[i].number := moved(queue[i].number, shift);
+    end;
+  end;
+  if !isundefined(release_number) then
+    release_number := moved(release_number, shift);
+  end;
+
+  -- cells
+  write := turned(write, turn);
+  tail := turned(tail, turn);
+  if !isundefined(pending.start) then
+    pending.start := turned(pending.start, turn);
+  end;
+  if !isundefined(stream.start) then
+    stream.start := turned(stream.start, turn);
+  end;
+  if !isundefined(select_stage.start) then
+    select_stage.start := turned(select_stage.start, turn);
+  end;
+  if !isundefined(select_entry.start) then
+    select_entry.start := turned(select_entry.start, turn);
+  end;
+  if !isundefined(saved_write) then
+    saved_write := turned(saved_write, turn);
+  end;
+  if !isundefined(release_stage) then
+    release_stage := turned(release_stage, turn);
+  end;
+  if !isundefined(release_entry) then
+    release_entry := turned(release_entry, turn);
+  end;
+  if !isundefined(new_tail) then
+    new_tail := turned(new_tail, turn);
+  end;
+
+  -- descriptor slots and ring contents
+  undefine table;
+  for s: slot_t do
+    position := (s + DESCRIPTORS - shift % DESCRIPTORS) % DESCRIPTORS;
+    if !isundefined(descriptor[s].start) then
+      table[position].start := turned(descriptor[s].start, turn);
+    end;
+    if !isundefined(descriptor[s].words) then
+      table[position].words := descriptor[s].words;
+    end;
+  end;
+  descriptor := table;
+
+  undefine cells;
+  for c: cell_t do
+    if !isundefined(ring[c]) then
+      cells[turned(c, turn)] := moved(ring[c], shift);
+    end;
+  end;
+  ring := cells;
 end;
 
 procedure write_cell(number: number_t; position: cell_t);
@@ -620,6 +716,9 @@ begin
   end;
 
   collect();
+  if CANONICAL then
+    normalize();
+  end;
 end;
 end;
 

@@ -10,6 +10,8 @@ The pipeline model (`model/pipeline.m`) is the sender of the eth domain as writt
 
 Both models hold every number modulo twice the sequence space, while the device and the host only use the wire value (the number modulo the sequence space). The extra bit lets the checks tell a stale number from a current one. A message is lost once next has moved more than LIFETIME past the number it carries. Fields that are not in use (free descriptors, free ring cells, empty channel entries, idle stage registers) are undefined, and a read of an undefined field is an error.
 
+The pipeline model stores every state with base moved to number 0 and the tail moved to cell 0, as described under Normalized states.
+
 The checks are these.
 
 | Property | Message model | Pipeline model |
@@ -69,6 +71,38 @@ The sender's choice of the next frame is now held in a register for a cycle befo
 
 Every passing run passes and every broken variant still fails on its own check. The extra cycle raises the pipeline states by 44 % (queue of one) and 44 % (queue of two), which brings pipeline and pipeline_queue within reach of the 300 s bound on a busy machine. The checks of the table "Checks seen to fail" were not run again on the new model.
 
+## Normalized states
+
+After the select register was added, pipeline and pipeline_queue came close to the 300 s bound whenever `make model` shared the machine with other jobs. The model itself has a symmetry that the search did not use. Every rule and check compares sequence numbers only with each other, modulo the true space of eight, and ring cells only modulo the ring. A state whose numbers are all shifted by the same amount and whose cells are all turned by the same amount therefore has the same future as the original, and it passes or fails the same checks.
+
+The procedure `normalize` ends every cycle. It subtracts base from every number (base, next, sent, the pending and streaming frames, the queue, the release number and the ring contents) and the tail from every cell (write, tail, every start address and the release registers). The descriptor table is turned with the numbers, because the low bit of a number selects its slot. Undefined fields stay undefined. The constant CANONICAL turns the procedure off, which gives the state space of the earlier model.
+
+Nothing is left out. Each state of the earlier model has exactly sixteen shifted copies (eight numbers and two cells), and the normalized runs find exactly one sixteenth of its states and rules fired. Two wrong versions of the procedure were seen to fail with a queue of one and no progress check:
+
+| Wrong normalization | Check that failed | States |
+|---|---|---|
+| descriptor table not turned with the numbers | resend from a free descriptor | 886 |
+| ring contents not turned with the cells | ring cells of outstanding datagrams | 4,053 |
+
+The progress check now costs little, so pipeline_queue also runs it. A ring of three cells with a queue of one, which did not finish before, is added as pipeline_ring. With three cells a datagram of two words can start in any cell, and the ring fills by words at a point that does not line up with a datagram boundary. The error traces of the broken variants show the normalized states, so their numbers and cells differ from the walkthroughs under Broken variants, while the events are the same in kind.
+
+`make model` was run on the normalized model while the load fell from about 19 to about 10 on 15 cores. Every passing run passed and every broken variant failed on its own check, and the whole target took 3 min 38 s. The earlier times are the second run of the table above, and pipeline_queue of the earlier model alone at a load of about 12 took 100 s.
+
+| Run | States before | States after | Time before | Time after |
+|---|---|---|---|---|
+| pipeline | 246,496 | 15,406 | 272 s | 12 s |
+| pipeline_queue | 530,704 | 33,169 | 157 s, without progress check | 28 s, with progress check |
+| pipeline_ring | not finished | 44,720 | over 300 s | 33 s |
+| pipeline_enqueue_check | 319,520 | 19,970 | 80 s | 5 s |
+| pipeline_early_copy | 8,854 | 7,365 | 3 s | 3 s |
+| pipeline_queue_check | 1,310 | 1,310 | 0 s | 0 s |
+| pipeline_allocation_while_queued | 19,155 | 15,828 | 6 s | 6 s |
+| pipeline_lost_release | 4,067 | 4,023 | 1 s | 1 s |
+| pipeline_offer_after_pop | 372 | 372 | 0 s | 0 s |
+| pipeline_lifetime | 177 | 177 | 0 s | 0 s |
+
+A broken variant stops at its first error, so its count depends on the order of the search and shrinks far less. The message models are unchanged, and message_wide took 71 s in this run.
+
 ## Environment assumptions
 
 The model holds only for inputs that obey the following rules. Each is a requirement on the host or on the receive path.
@@ -98,7 +132,7 @@ The pipeline model leaves out the following parts of the RTL.
 * The word fetch from the fragment buffer, the frame abort on a missing word, the framer's header and check sequence and the 2-cycle ring read latency are not modelled. A word step writes or checks one ring cell, and the framer may take one word per cycle, which is faster than the real framer.
 * Reset and the clock-domain crossings are not covered.
 
-A ring of three cells with a queue of one did not finish within 300 s (450,000 states after 180 s on one thread), so the pipeline runs use a ring of two cells. The progress check is run only with a queue of one, because the queue of two reaches 368,000 states and rumur's proof of the liveness property roughly doubles the run time.
+Before the states were normalized, a ring of three cells with a queue of one did not finish within 300 s (450,000 states after 180 s on one thread). The normalized model runs it as pipeline_ring, with the progress check, while the other pipeline runs keep a ring of two cells.
 
 ## Broken variants
 
@@ -175,7 +209,7 @@ Each check of the passing runs failed once on a deliberately wrong model. These 
 | pipeline | the offer is judged without the room | allocation beyond the free room |
 | pipeline | a release adds one word less to the room | room matches the ring |
 
-The progress check of the pipeline model failed in the model written before the RTL, when the select stage left an out-of-range request at the queue head. The same change on the current model did not finish within 280 s, so the progress check has not been seen to fail on it. The checks first transmissions out of order, ring cells of outstanding datagrams, room beyond the ring, sent within window and window within descriptors have not been seen to fail on the current model either.
+The progress check of the pipeline model fails when the select stage leaves a request that is no longer current at the queue head instead of removing it. On the normalized model this was run with a queue of one and the progress check, and it reported liveness property "drained" violated after 15,769 states in 25 s. The checks first transmissions out of order, ring cells of outstanding datagrams, room beyond the ring, sent within window and window within descriptors have not been seen to fail on the current model either.
 
 ## Decisions for the specification
 
