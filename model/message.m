@@ -176,6 +176,95 @@ begin
   end;
 end;
 
+function moved(x: number_t; shift: number_t): number_t;
+begin
+  return (x + TRUE_SPACE - shift) % TRUE_SPACE;
+end;
+
+procedure sort_datagrams(var channel: data_channel_t);
+var
+  j: 0..DATA_SLOTS;
+  swap: datagram_t;
+begin
+  for i := 1 to DATA_SLOTS - 1 do
+    if i < channel.count then
+      j := i;
+      while j > 0 & datagram_before(channel.entry[j], channel.entry[j - 1]) do
+        swap := channel.entry[j];
+        channel.entry[j] := channel.entry[j - 1];
+        channel.entry[j - 1] := swap;
+        j := j - 1;
+      end;
+    end;
+  end;
+end;
+
+procedure sort_numbers(var channel: number_channel_t);
+var
+  j: 0..NUMBER_SLOTS;
+  swap: number_t;
+begin
+  for i := 1 to NUMBER_SLOTS - 1 do
+    if i < channel.count then
+      j := i;
+      while j > 0 & channel.entry[j] < channel.entry[j - 1] do
+        swap := channel.entry[j];
+        channel.entry[j] := channel.entry[j - 1];
+        channel.entry[j - 1] := swap;
+        j := j - 1;
+      end;
+    end;
+  end;
+end;
+
+-- Store every state with base moved to 0. The rules and checks compare
+-- numbers only with each other, so a state and its shifted copies have the
+-- same future. The slots turn with the numbers, and the channels are sorted
+-- again afterwards. Only an accepted acknowledgement moves base.
+procedure normalize();
+var
+  shift: number_t;
+  table: array [slot_t] of number_t;
+begin
+  shift := base;
+  base := moved(base, shift);
+  next := moved(next, shift);
+  expected := moved(expected, shift);
+
+  undefine table;
+  for s: slot_t do
+    if !isundefined(stored[s]) then
+      table[(s + WINDOW - shift % WINDOW) % WINDOW] := moved(stored[s], shift);
+    end;
+  end;
+  stored := table;
+
+  for k: offset_t do
+    if !isundefined(held[k]) then
+      held[k] := moved(held[k], shift);
+    end;
+  end;
+
+  -- channels
+  for i := 0 to DATA_SLOTS - 1 do
+    if i < data.count then
+      data.entry[i].number := moved(data.entry[i].number, shift);
+      data.entry[i].payload := moved(data.entry[i].payload, shift);
+    end;
+  end;
+  for i := 0 to NUMBER_SLOTS - 1 do
+    if i < acknowledgements.count then
+      acknowledgements.entry[i] := moved(acknowledgements.entry[i], shift);
+    end;
+    if i < requests.count then
+      requests.entry[i] := moved(requests.entry[i], shift);
+    end;
+  end;
+  sort_datagrams(data);
+  sort_numbers(acknowledgements);
+  sort_numbers(requests);
+end;
+
 procedure deliver(payload: number_t);
 var
   carry: boolean;
@@ -251,6 +340,7 @@ ruleset i: 0..NUMBER_SLOTS - 1 do
         undefine stored[slot(base)];
         base := increment(base);
       end;
+      normalize();
     else
       -- ignored and counted
       assert age(number) >= age(base) "new acknowledgement ignored";

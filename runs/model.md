@@ -10,7 +10,7 @@ The pipeline model (`model/pipeline.m`) is the sender of the eth domain as writt
 
 Both models hold every number modulo twice the sequence space, while the device and the host only use the wire value (the number modulo the sequence space). The extra bit lets the checks tell a stale number from a current one. A message is lost once next has moved more than LIFETIME past the number it carries. Fields that are not in use (free descriptors, free ring cells, empty channel entries, idle stage registers) are undefined, and a read of an undefined field is an error.
 
-The pipeline model stores every state with base moved to number 0 and the tail moved to cell 0, as described under Normalized states.
+Both models store every state with base moved to number 0, and the pipeline model also moves the tail to cell 0, as described under Normalized states.
 
 The checks are these.
 
@@ -73,35 +73,42 @@ Every passing run passes and every broken variant still fails on its own check. 
 
 ## Normalized states
 
-After the select register was added, pipeline and pipeline_queue came close to the 300 s bound whenever `make model` shared the machine with other jobs. The model itself has a symmetry that the search did not use. Every rule and check compares sequence numbers only with each other, modulo the true space of eight, and ring cells only modulo the ring. A state whose numbers are all shifted by the same amount and whose cells are all turned by the same amount therefore has the same future as the original, and it passes or fails the same checks.
+After the select register was added, pipeline and pipeline_queue came close to the 300 s bound whenever `make model` shared the machine with other jobs, and message_wide took 203 s at a load of about 24. Both models have a symmetry that the search did not use. Every rule and check compares sequence numbers only with each other, modulo the true space, and the pipeline model uses ring cells only modulo the ring. A state whose numbers are all shifted by the same amount, and whose cells are all turned by the same amount, has the same future as the original and passes or fails the same checks.
 
-The procedure `normalize` ends every cycle. It subtracts base from every number (base, next, sent, the pending and streaming frames, the queue, the release number and the ring contents) and the tail from every cell (write, tail, every start address and the release registers). The descriptor table is turned with the numbers, because the low bit of a number selects its slot. Undefined fields stay undefined. The constant CANONICAL turns the procedure off, which gives the state space of the earlier model.
+Each model therefore has a procedure `normalize` that moves base to number 0. In the pipeline model it ends every cycle and also moves the tail to cell 0. It subtracts base from every number (base, next, sent, the pending and streaming frames, the queue, the release number and the ring contents) and the tail from every cell (write, tail, every start address and the release registers). The constant CANONICAL turns it off, which gives the state space of the earlier model. In the message model only an accepted acknowledgement moves base, so the procedure runs there. It shifts next, the host's expected number, the stored and held payloads and every channel entry, and sorts the channels again so that each multiset keeps one form. In both models the descriptor slots turn with the numbers, because the low bits of a number select its slot, and undefined fields stay undefined.
 
-Nothing is left out. Each state of the earlier model has exactly sixteen shifted copies (eight numbers and two cells), and the normalized runs find exactly one sixteenth of its states and rules fired. Two wrong versions of the procedure were seen to fail with a queue of one and no progress check:
+Nothing is left out. Every state of the earlier models has exactly as many shifted copies as there are numbers times cells (8 for message, 16 for message_long, message_wide and the pipeline runs with two cells), and the passing runs now find exactly that fraction of the earlier states and rules fired. Three wrong versions of the procedure were seen to fail, the pipeline ones with a queue of one and no progress check.
 
-| Wrong normalization | Check that failed | States |
-|---|---|---|
-| descriptor table not turned with the numbers | resend from a free descriptor | 886 |
-| ring contents not turned with the cells | ring cells of outstanding datagrams | 4,053 |
+| Model | Wrong normalization | Check that failed | States |
+|---|---|---|---|
+| pipeline | descriptor table not turned with the numbers | resend from a free descriptor | 886 |
+| pipeline | ring contents not turned with the cells | ring cells of outstanding datagrams | 4,053 |
+| message | stored payloads not turned with the numbers | read of an undefined slot in slots hold their datagrams | 66 |
 
-The progress check now costs little, so pipeline_queue also runs it. A ring of three cells with a queue of one, which did not finish before, is added as pipeline_ring. With three cells a datagram of two words can start in any cell, and the ring fills by words at a point that does not line up with a datagram boundary. The error traces of the broken variants show the normalized states, so their numbers and cells differ from the walkthroughs under Broken variants, while the events are the same in kind.
+A message model that skips the second sort fails no check, since it only keeps more than one form of a state (1,930 states against 1,360). The exact fraction above is what shows that each class of states is stored once.
 
-`make model` was run on the normalized model while the load fell from about 19 to about 10 on 15 cores. Every passing run passed and every broken variant failed on its own check, and the whole target took 3 min 38 s. The earlier times are the second run of the table above, and pipeline_queue of the earlier model alone at a load of about 12 took 100 s.
+The progress check now costs little, so pipeline_queue also runs it. A ring of three cells with a queue of one is added as pipeline_ring, also with the progress check. With three cells a datagram of two words can start in any cell, and the ring fills by words at a point that does not line up with a datagram boundary. The error traces of the broken variants show normalized states, so their numbers and cells differ from the walkthroughs under Broken variants, while the events are the same.
+
+`make model` was run on the normalized models at a load of about 9 on 15 cores. Every passing run passed, every broken variant failed on its own check, and the whole target took 158 s, most of it in the C compiler. The earlier times are the second run of the table above, at a load of about 24. pipeline_queue of the earlier model took 100 s alone at a load of about 12.
 
 | Run | States before | States after | Time before | Time after |
 |---|---|---|---|---|
+| message | 10,880 | 1,360 | 1 s | 0 s |
+| message_long | 210,064 | 13,129 | 9 s | 0 s |
+| message_wide | 1,018,928 | 63,683 | 203 s | 5 s |
+| message_lifetime | 1,050 | 884 | 0 s | 0 s |
 | pipeline | 246,496 | 15,406 | 272 s | 12 s |
-| pipeline_queue | 530,704 | 33,169 | 157 s, without progress check | 28 s, with progress check |
-| pipeline_ring | not finished | 44,720 | over 300 s | 33 s |
+| pipeline_queue | 530,704 | 33,169 | 157 s, without progress check | 29 s, with progress check |
+| pipeline_ring | not run | 44,720 | | 34 s |
 | pipeline_enqueue_check | 319,520 | 19,970 | 80 s | 5 s |
-| pipeline_early_copy | 8,854 | 7,365 | 3 s | 3 s |
-| pipeline_queue_check | 1,310 | 1,310 | 0 s | 0 s |
-| pipeline_allocation_while_queued | 19,155 | 15,828 | 6 s | 6 s |
-| pipeline_lost_release | 4,067 | 4,023 | 1 s | 1 s |
-| pipeline_offer_after_pop | 372 | 372 | 0 s | 0 s |
 | pipeline_lifetime | 177 | 177 | 0 s | 0 s |
+| pipeline_early_copy | 8,854 | 7,365 | 3 s | 4 s |
+| pipeline_queue_check | 1,310 | 1,310 | 0 s | 1 s |
+| pipeline_allocation_while_queued | 19,155 | 15,828 | 6 s | 7 s |
+| pipeline_lost_release | 4,067 | 4,023 | 1 s | 2 s |
+| pipeline_offer_after_pop | 372 | 372 | 0 s | 0 s |
 
-A broken variant stops at its first error, so its count depends on the order of the search and shrinks far less. The message models are unchanged, and message_wide took 71 s in this run.
+A broken variant stops at its first error, so its count depends on the order of the search and shrinks far less. The checks of the table under Checks seen to fail were not run again on the normalized models, apart from the progress check.
 
 ## Environment assumptions
 
@@ -209,7 +216,7 @@ Each check of the passing runs failed once on a deliberately wrong model. These 
 | pipeline | the offer is judged without the room | allocation beyond the free room |
 | pipeline | a release adds one word less to the room | room matches the ring |
 
-The progress check of the pipeline model fails when the select stage leaves a request that is no longer current at the queue head instead of removing it. On the normalized model this was run with a queue of one and the progress check, and it reported liveness property "drained" violated after 15,769 states in 25 s. The checks first transmissions out of order, ring cells of outstanding datagrams, room beyond the ring, sent within window and window within descriptors have not been seen to fail on the current model either.
+The progress check of the pipeline model fails when the select stage leaves a request that is no longer current at the queue head instead of removing it. On the normalized model this was run with a queue of one and the progress check, and it reported liveness property "drained" violated after 15,769 states in 25 s. The check ring cells of outstanding datagrams has failed only on a wrong normalization (Normalized states). The checks first transmissions out of order, room beyond the ring, sent within window and window within descriptors have not been seen to fail on the current model.
 
 ## Decisions for the specification
 
