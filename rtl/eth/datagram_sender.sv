@@ -83,19 +83,18 @@ module datagram_sender #(
   // arrives; the number settles well before its frame ends, and at most one
   // control message comes per frame, so base holds still meanwhile
   logic [31:0] number_offset;
-  logic [9:0]  offset_less_one;
   logic        offset_far, offset_zero;
   logic        ack_valid, request_valid;
   logic [31:0] ack_number, request_number;
   logic [9:0]  ack_offset, ack_offset_less_one, request_offset;
   logic        ack_taken, ack_taken_after;
+  logic        ack_inside, ack_inside_after, ack_inside_rollback, rolled_back;
   logic        request_inside, request_inside_after;
   logic        allocated;
 
   always_ff @(posedge ethernet_clock or posedge ethernet_reset) begin
     if (ethernet_reset) begin
       number_offset        <= '0;
-      offset_less_one      <= '0;
       offset_far           <= 1'b0;
       offset_zero          <= 1'b0;
       ack_valid            <= 1'b0;
@@ -104,6 +103,10 @@ module datagram_sender #(
       ack_offset_less_one  <= '0;
       ack_taken            <= 1'b0;
       ack_taken_after      <= 1'b0;
+      ack_inside           <= 1'b0;
+      ack_inside_after     <= 1'b0;
+      ack_inside_rollback  <= 1'b0;
+      rolled_back          <= 1'b0;
       request_valid        <= 1'b0;
       request_number       <= '0;
       request_offset       <= '0;
@@ -111,7 +114,6 @@ module datagram_sender #(
       request_inside_after <= 1'b0;
     end else begin
       number_offset   <= number - base;
-      offset_less_one <= number_offset[9:0] - 10'd1;
       offset_far      <= number_offset[31:10] != '0;
       offset_zero     <= number_offset[9:0] == '0;
 
@@ -126,10 +128,18 @@ module datagram_sender #(
 
       // against next and next + 1
       // the pulse is folded in, so that acceptance is only a choice between
-      // two registers; the zero and far flags are a cycle older than the
-      // offset, which is the same while the number holds before its pulse
-      ack_taken       <= acknowledge && !offset_far && !offset_zero && number_offset[9:0] <= outstanding;
-      ack_taken_after <= acknowledge && !offset_far && !offset_zero && offset_less_one <= outstanding;
+      // two registers; the zero, far and range flags are a cycle older than
+      // the offset, which is the same while the number holds before its
+      // pulse, and outstanding can only have grown by one allocation or been
+      // set by a rollback since the range was compared, so the flag for that
+      // case is picked
+      ack_inside          <= number_offset[9:0] <= outstanding;
+      ack_inside_after    <= {1'b0, number_offset[9:0]} <= {1'b0, outstanding} + 11'd1;
+      ack_inside_rollback <= number_offset[9:0] <= rollback_outstanding;
+      rolled_back         <= rollback;
+      ack_taken       <= acknowledge && !offset_far && !offset_zero &&
+                         (rolled_back ? ack_inside_rollback : allocated ? ack_inside_after : ack_inside);
+      ack_taken_after <= acknowledge && !offset_far && !offset_zero && ack_inside_after;
       request_inside       <= !offset_far && number_offset[9:0] < outstanding;
       request_inside_after <= !offset_far && number_offset[9:0] <= outstanding;
     end
