@@ -113,6 +113,35 @@ Not checked in this round: hold, the full design with these changes, and `make m
 
 The comparison with the sender of 4a4ef11 itself, which chose in the cycle of take, ends with this change.
 
+## Acknowledgement range compared a cycle ahead
+
+On 576dd43, seed 1, the worst eth path ran from `number_offset` through the 10-bit compare against `outstanding` (a carry chain) into `ack_taken`. The sender now registers that compare a cycle earlier, from the same offset as the zero and far flags, which the three stable cycles of the number before its pulse allow. Between the compare and its use, `outstanding` can only have grown by one allocation (shown by `allocated`) or been set by a rollback (shown by the new register `rolled_back`), because control messages are at least seven cycles apart. Three flags are therefore kept, against `outstanding`, `outstanding + 1` and `rollback_outstanding`, and `ack_taken` picks one of them. `ack_taken_after` uses the flag against `outstanding + 1`. It only matters when the cycle after the pulse allocates, and an allocation never follows an allocation or a rollback in the next cycle, so no other case reaches it. The register `offset_less_one` is no longer needed and was removed.
+
+The acceptance of every acknowledgement stays as before, cycle by cycle, which the lockstep run below confirms for every case without a rollback, so the pipeline model was not run again. The unit was placed with the commands of the section above (seeds 1 to 4 side by side, one thread each), at a load of about 10 to 18 on 15 cores.
+
+| Version | eth, seeds 1 to 4 (MHz) | rx (MHz) | sys (MHz) | Logic cells | Flip-flops | LUT4 after synthesis |
+|---|---|---|---|---|---|---|
+| 183b59a, before | 167.3, 152.4, 161.3, 161.8 | 206.5 to 237.9 | 113.6 to 127.9 | 5,410 | 4,328 | 3,802 |
+| range compared a cycle ahead (4d73b48) | 166.4, 165.2, 175.6, 172.1 | 211.4 to 216.5 | 108.6 to 118.6 | 5,464 | 4,332 | 3,822 |
+
+    Info: Max frequency for clock         'ethernet_clock': 166.39 MHz (PASS at 166.00 MHz)     (seed 1)
+    ERROR: Max frequency for clock         'ethernet_clock': 165.15 MHz (FAIL at 166.00 MHz)    (seed 2)
+    Info: Max frequency for clock         'ethernet_clock': 175.59 MHz (PASS at 166.00 MHz)     (seed 3)
+    Info: Max frequency for clock         'ethernet_clock': 172.12 MHz (PASS at 166.00 MHz)     (seed 4)
+
+Three of the four seeds meet 166 MHz, and the mean rose from 160.7 MHz to 169.8 MHz. Seed 2 misses by 0.85 MHz, so the target of the unit alone is still not met on every seed. A copy that differed only by keeping the unused `offset_less_one` register gave 166.1, 179.1, 169.8 and 175.0 MHz, which shows again how far one netlist moves between placements.
+
+| Run | Worst eth path | Delay | Logic, routing |
+|---|---|---|---|
+| seed 1 | parser's `check_valid` to a register of its frame decision (`end_good`) | 6.01 ns, six LUTs | 1.65, 4.36 ns |
+| seed 2 | the framer path through `transmit_enable` | 6.05 ns, five LUTs | 1.52, 4.54 ns |
+| seed 3 | a register that nextpnr names after the sender's `timer_restart` into a parser register | 5.70 ns | 2.04, 3.65 ns |
+| seed 4 | parser's `history` to `is_device_ip` | 5.81 ns, five LUTs | 1.50, 4.31 ns |
+
+The acknowledgement compare is no longer the worst path on any seed. The framer path and the parser's frame decision remain, and a register inside the framer's enable logic was not tried in this round.
+
+The following was run on the change. `make unit-ethernet` passed (19 passed, 0 failed). `make lockstep` compared the sender with the version of e410253 for one million cycles from sequence 0 and one million from 2^32 − 512 with 0 mismatches (5,158 and 5,223 acknowledgements taken), and the copy with the altered acceptance reported 1,998,369 mismatches. The top-level cases smoke, short, dr10_slow_host and reset_eth_inflight passed (4 passed, 0 failed, in 56, 473, 360 and 117 s). The lockstep bench never cuts the fragment buffer, so the choice of the rollback flag is exercised only where the unit and top-level benches cut the buffer, and whether an acknowledgement arrived in the cycle after a rollback there was not checked. Hold, `make mutants` and the full design were not run.
+
 ## Output registers and the new sender logic
 
 The ring and the table were inferred before, and synthesis maps no output register for DP16KD, so their second read register was a fabric flip-flop behind a plain read of 4.85 ns. They are now written as 32 DP16KD blocks of 16K x 1 (ring) and two of 1K x 18 (table) with REGMODE OUTREG on every read port. The read latency stays at two cycles, so the sender sees the same data in the same cycle. This alone took eth from 136.2 MHz to 164.4 MHz on seed 1.
