@@ -140,7 +140,7 @@ Three of the four seeds meet 166 MHz, and the mean rose from 160.7 MHz to 169.8 
 
 The acknowledgement compare is no longer the worst path on any seed. The framer path and the parser's frame decision remain, and a register inside the framer's enable logic was not tried in this round.
 
-The following was run on the change. `make unit-ethernet` passed (19 passed, 0 failed). `make lockstep` compared the sender with the version of e410253 for one million cycles from sequence 0 and one million from 2^32 − 512 with 0 mismatches (5,158 and 5,223 acknowledgements taken), and the copy with the altered acceptance reported 1,998,369 mismatches. The top-level cases smoke, short, dr10_slow_host and reset_eth_inflight passed (4 passed, 0 failed, in 56, 473, 360 and 117 s). The lockstep bench never cuts the fragment buffer, so the choice of the rollback flag is exercised only where the unit and top-level benches cut the buffer, and whether an acknowledgement arrived in the cycle after a rollback there was not checked. Hold, `make mutants` and the full design were not run.
+The following was run on the change. `make unit-ethernet` passed (19 passed, 0 failed). `make lockstep` compared the sender with the version of e410253 for one million cycles from sequence 0 and one million from 2^32 − 512 with 0 mismatches (5,158 and 5,223 acknowledgements taken), and the copy with the altered acceptance reported 1,998,369 mismatches. The top-level cases smoke, short, dr10_slow_host and reset_eth_inflight passed (4 passed, 0 failed, in 56, 473, 360 and 117 s). A copy of the sender that also formed the old compare and printed every difference in acceptance, every rollback and every acknowledgement pulse in the cycle after one was run through the 19 unit benches. It found no difference and one rollback, which no acknowledgement met. The lockstep bench never cuts the fragment buffer, so the choice of the rollback flag has not been exercised by any bench. Hold, `make mutants` and the full design were not run.
 
 ## Output registers and the new sender logic
 
