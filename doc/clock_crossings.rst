@@ -1,15 +1,19 @@
 Clock crossings
 ===============
 
-Every signal that passes between clock domains goes through one of four
+Every signal that passes between clock domains goes through one of five
 synchronizers. The design has no other crossing.
 
 ==============  ================================================================
 Synchronizer    Rule
 ==============  ================================================================
 Gray FIFO       dual-clock FIFO whose pointers cross in Gray code through two
-                flip-flops (async_fifo, input_fifo, fragment buffer pointers),
-                and the Gray pre-counters of the trigger counts
+                flip-flops (async_fifo, input_fifo read pointer, fragment
+                buffer pointers), and the Gray pre-counters of the trigger
+                counts
+handshake       a multi-bit word held still from a request toggle until its
+                acknowledge toggle returns, each toggle through two flip-flops
+                (input_fifo event end)
 two-flop        a level that changes at most once per few destination cycles,
                 through two flip-flops (sync_bits)
 quasi-static    a setting that is stable for many cycles before it is used,
@@ -20,17 +24,19 @@ reset           an asynchronous assertion released through three flip-flops of
 
 Every multi-bit value that crosses on two-flop synchronizers is Gray coded
 and changes by at most one bit per edge of its source clock. These are the
-FIFO pointers, the input FIFO's count of complete events and the Gray
-pre-counters, and each is registered on its source clock. The other
+FIFO pointers and the Gray pre-counters, and each is registered on its source
+clock. The other
 multi-bit two-flop synchronizers carry independent flags or toggles (link
 lock, PLL lock and clock status, SDRAM status, flush done, reset request and
 command toggles), and each bit is used on its own. In simulation a checker
 (gray_step_check) sits beside every Gray source register and stops the
 simulation when the register changes in more than one bit on one edge.
 
-The input FIFO passes two such values, its word pointer and a count of
-complete events, and its read side never relies on the two arriving in the
-same cycle (see the specification, Input FIFO).
+The input FIFO passes the end of its newest complete event by the handshake
+(see the specification, Input FIFO). The word is taken at least one
+destination cycle after it was last written, so the crossing bound below
+covers it, and in simulation a check beside the held copy stops the
+simulation when the copy changes while its request is out.
 
 A routed crossing is bounded when its longest path is shorter than the
 period of the faster of its two clocks. A Gray-coded pointer then changes by
@@ -48,16 +54,16 @@ sclk_l   trk_l    Gray FIFO, sample FIFO of each left receiver
 sclk_r   trk_r    Gray FIFO, sample FIFO of each right receiver
 trk_l    sclk_l   Gray FIFO read pointers and reset handshake of the sample FIFOs
 trk_r    sclk_r   Gray FIFO read pointers and reset handshake of the sample FIFOs
-trk_l    sys      Gray FIFO, input FIFOs (word pointer and count of complete
-                  events) and counter record FIFO, two-flop lock and flush
-                  done status
-trk_r    sys      Gray FIFO, input FIFOs (word pointer and count of complete
-                  events) and counter record FIFO, two-flop lock and flush
-                  done status
-sys      trk_l    Gray FIFO read pointers, two-flop flush and clear requests,
-                  quasi-static LOCK_LIMIT and MAX_WORDS
-sys      trk_r    Gray FIFO read pointers, two-flop flush and clear requests,
-                  quasi-static LOCK_LIMIT and MAX_WORDS
+trk_l    sys      Gray FIFO counter record FIFO, handshake of the input FIFO
+                  event ends, two-flop lock and flush done status
+trk_r    sys      Gray FIFO counter record FIFO, handshake of the input FIFO
+                  event ends, two-flop lock and flush done status
+sys      trk_l    Gray FIFO read pointers, input FIFO acknowledges, two-flop
+                  flush and clear requests, quasi-static LOCK_LIMIT and
+                  MAX_WORDS
+sys      trk_r    Gray FIFO read pointers, input FIFO acknowledges, two-flop
+                  flush and clear requests, quasi-static LOCK_LIMIT and
+                  MAX_WORDS
 mach     sys      Gray FIFO, trigger FIFO, two-flop command toggles and machine
                   status, Gray pre-counters of the trigger counts
 sys      mach     Gray FIFO read pointer of the trigger FIFO, reset handshake,

@@ -272,17 +272,19 @@ the test or run that covers it.
        OCCUPANCY_PEAK near 2,045 with a false Warning. Simulation has no
        skew, so no case showed it.
      - high
-     - The write side passes a Gray word pointer that steps once per word
-       and a Gray count of complete events that steps once per last word,
-       each through its own synchronizer. The read side starts an event
-       only when the count is ahead of the events it has started, and reads
-       a word only when the pointer shows it written. OCCUPANCY and F now
-       count words, including those of an event still being written.
+     - The end of the newest complete event crosses by a request and
+       acknowledge handshake and is held still until the acknowledge
+       returns, and the read pointer crosses back in Gray code. A first fix
+       with a Gray word pointer and a Gray count of complete events added
+       about 1,700 logic cells over the 32 links and took the device to
+       94 % of its logic, where three of four placements did not legalise
+       (run 16), so it was replaced.
      - gray_step_check beside every Gray source register, in every
        top-level case and every unit testbench with such a crossing (it
        stops tests/unit/link_checker in its first case with the release 1.0
-       input FIFO, runs/gray_crossings.md); tests/unit/link_checker, no
-       word shown before its event is complete
+       input FIFO, runs/gray_crossings.md); a check that the held event end
+       never changes while its request is out, which stops the link checker
+       bench with the acknowledge wait removed
      - fixed, present in release 1.0
    * - R4-3
      - FULL_EVENTS 2. F rises three cycles before a trailer, the run count

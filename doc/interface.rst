@@ -462,8 +462,8 @@ Throttle outputs
 The four throttle lines are driven from fabric registers on sys. The
 specification requires a change at the pins within 1 us of a threshold
 crossing. O crosses a threshold when a trigger is written into the trigger
-FIFO, and F when sys sees an input FIFO's count of complete events pass
-ALMOST_FULL (specification, Throttle). With FULL_EVENTS above 0 the
+FIFO, and F when the occupancy that sys takes from an input FIFO with each
+complete event passes ALMOST_FULL (specification, Input FIFO and Throttle). With FULL_EVENTS above 0 the
 almost-full flag changes instead when the trigger that completes a run of
 events reaches sys, which takes the same path as O.
 

@@ -328,20 +328,28 @@ Bit    Name      Meaning
 35     zero      unused
 =====  ========  ==========================================================
 
-The write side passes two Gray-coded values to the read side through
-two-flop synchronizers: the write pointer, which steps once per word, and a
-10-bit count of complete events, which steps once per last word. The read
-side starts an event only while the count is ahead of the events it has
-started, and reads each word only once the pointer shows it written. It
-therefore shows complete events only, whichever value arrives first. Every
-event holds at least a header and a trailer, so the 1,024 entries hold at
-most 512 events and the count cannot lap.
+The write side keeps the end of the newest complete event, the write pointer
+behind its last word, and passes it to the read side by a request and
+acknowledge handshake. It copies the end into a held register and toggles a
+request bit, which reaches sys through two flip-flops. Sys then takes the
+held copy and toggles an acknowledge bit, which returns to trk through two
+flip-flops, and only then may the write side change the copy. The value
+therefore crosses while it is held still, and the read side, which reads up
+to the end it has taken, shows complete events only. The read pointer
+returns to the write side in Gray code through two flip-flops and steps once
+per word read.
 
-The occupancy that sys sees (read_count) counts every word written and not
-yet read, including the words of an event that is still being written. A
-word is counted, and an event that it completes can be read, within three
-sys cycles (50 ns) of the trk edge that writes it. This occupancy feeds F,
-the kind 1 warning word and OCCUPANCY_PEAK.
+An event can be read within one trk and three sys cycles (70 ns) of its last
+word when no handshake is in progress, and within one more round trip of
+four trk and three sys cycles (130 ns) when one is. The occupancy that sys
+sees (read_count) counts the words up to the end taken, so it moves by whole
+events as in release 1.0. This occupancy feeds F, the kind 1 warning word and
+OCCUPANCY_PEAK.
+
+Release 1.0 published a Gray write pointer only behind a last word, so the
+pointer jumped by a whole event and several bits changed on one trk edge.
+Routing skew inside the crossing bound could then give sys a pointer beyond
+the words written.
 
 The sys and trk resets come from one synchronizer per domain and reach all
 32 links. Each input FIFO passes them through two registers of their own

@@ -58,52 +58,85 @@ module input_fifo #(
   // storage
   logic [WIDTH-1:0] memory [0:DEPTH-1];
 
-  logic [ADDR_BITS:0] write_pointer, write_gray, read_gray_sync, read_pointer_sync;
-  logic [ADDR_BITS:0] read_pointer, read_gray, write_gray_sync, write_pointer_sync;
-
-  // an event holds at least a header and a trailer, so no more than DEPTH/2
-  // events are stored and an event count of ADDR_BITS bits never laps
-  logic [ADDR_BITS-1:0] event_count, event_gray, event_gray_sync;
+  logic [ADDR_BITS:0] write_pointer, event_end, offered_end, read_gray_sync, read_pointer_sync;
+  logic [ADDR_BITS:0] read_pointer, read_gray, published_end;
 
   // write side
   logic write_accept;
   logic [ADDR_BITS:0] write_pointer_next;
-  logic [ADDR_BITS-1:0] event_count_next;
 
   assign write_accept = write_enable && write_ready && !write_count[ADDR_BITS];
   assign write_pointer_next = write_pointer + 1'b1;
-  assign event_count_next = event_count + 1'b1;
 
   always_ff @(posedge write_clock) begin
     if (write_accept)
       memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
   end
 
-  // the word pointer and the count of complete events cross apart, each in
-  // steps of one gray code, and a last word moves both on the same edge
   always_ff @(posedge write_clock or posedge write_domain_reset) begin
     if (write_domain_reset) begin
       write_pointer <= '0;
-      write_gray    <= '0;
-      event_count   <= '0;
-      event_gray    <= '0;
+      event_end     <= '0;
     end else if (write_accept) begin
       write_pointer <= write_pointer_next;
-      write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
-      if (write_data[LAST_BIT]) begin
-        event_count <= event_count_next;
-        event_gray  <= event_count_next ^ (event_count_next >> 1);
-      end
+      if (write_data[LAST_BIT])
+        event_end <= write_pointer_next;
+    end
+  end
+
+  // event end handshake
+  // The end of the newest complete event crosses as a binary word that is
+  // held still from its request toggle until the acknowledge returns, so the
+  // read side never takes a word in change and never sees part of an event.
+  logic offer_request, offer_acknowledge_sync, offer_idle;
+  logic take_request_sync, take_acknowledge;
+
+  assign offer_idle = offer_request == offer_acknowledge_sync;
+
+  always_ff @(posedge write_clock or posedge write_domain_reset) begin
+    if (write_domain_reset) begin
+      offered_end   <= '0;
+      offer_request <= 1'b0;
+    end else if (offer_idle && offered_end != event_end) begin
+      offered_end   <= event_end;
+      offer_request <= !offer_request;
     end
   end
 
 `ifndef SYNTHESIS
-  gray_step_check #(.WIDTH(ADDR_BITS + 1)) write_gray_check (
-    .clock(write_clock), .reset(write_domain_reset), .value(write_gray));
-  gray_step_check #(.WIDTH(ADDR_BITS)) event_gray_check (
-    .clock(write_clock), .reset(write_domain_reset), .value(event_gray));
+  // the offered end must hold still while its request is out
+  logic [ADDR_BITS:0] offered_end_before;
+  logic               offer_idle_before;
+
+  always @(posedge write_clock or posedge write_domain_reset) begin
+    if (write_domain_reset) begin
+      offer_idle_before <= 1'b1;
+    end else begin
+      if (!offer_idle_before && offered_end != offered_end_before)
+        $fatal(1, "%m: offered event end went from %h to %h before its acknowledge", offered_end_before, offered_end);
+      offered_end_before <= offered_end;
+      offer_idle_before  <= offer_idle;
+    end
+  end
 `endif
 
+  sync_bits request_to_read (
+    .clock(read_clock), .reset(read_domain_reset), .d(offer_request), .q(take_request_sync));
+
+  sync_bits acknowledge_to_write (
+    .clock(write_clock), .reset(write_domain_reset), .d(take_acknowledge), .q(offer_acknowledge_sync));
+
+  always_ff @(posedge read_clock or posedge read_domain_reset) begin
+    if (read_domain_reset) begin
+      published_end    <= '0;
+      take_acknowledge <= 1'b0;
+    end else if (take_request_sync != take_acknowledge) begin
+      published_end    <= offered_end;
+      take_acknowledge <= take_request_sync;
+    end
+  end
+
+  // read pointer back to the write side, one gray step per read
   sync_bits #(.WIDTH(ADDR_BITS + 1)) read_pointer_to_write (
     .clock(write_clock), .reset(write_domain_reset), .d(read_gray), .q(read_gray_sync));
 
@@ -112,27 +145,10 @@ module input_fifo #(
   assign write_count = write_pointer - read_pointer_sync;
 
   // read side, first word fall through
-  sync_bits #(.WIDTH(ADDR_BITS + 1)) write_pointer_to_read (
-    .clock(read_clock), .reset(read_domain_reset), .d(write_gray), .q(write_gray_sync));
+  logic fetch, stored_available;
 
-  sync_bits #(.WIDTH(ADDR_BITS)) event_count_to_read (
-    .clock(read_clock), .reset(read_domain_reset), .d(event_gray), .q(event_gray_sync));
-
-  gray_to_binary #(.WIDTH(ADDR_BITS + 1)) write_gray_decode (.gray(write_gray_sync), .binary(write_pointer_sync));
-
-  // A new event is started only while the complete events are ahead of
-  // events_started. Whether the word in read_data ends an event comes late
-  // from the block ram output, so it only selects between two fetch
-  // decisions made without it.
-  logic                 fetch, fetch_possible, fetch_next_event, at_boundary, holding_word;
-  logic [ADDR_BITS-1:0] events_started, events_started_next, started_gray;
-
-  assign events_started_next = events_started + 1'b1;
-
-  assign at_boundary      = !holding_word || read_data[LAST_BIT];
-  assign fetch_possible   = write_released_seen && write_pointer_sync != read_pointer && (!read_valid || read_enable);
-  assign fetch_next_event = fetch_possible && started_gray != event_gray_sync;
-  assign fetch = at_boundary ? fetch_next_event : fetch_possible;
+  assign stored_available = write_released_seen && (published_end != read_pointer);
+  assign fetch = stored_available && (!read_valid || read_enable);
 
   always_ff @(posedge read_clock) begin
     if (fetch)
@@ -141,21 +157,13 @@ module input_fifo #(
 
   always_ff @(posedge read_clock or posedge read_domain_reset) begin
     if (read_domain_reset) begin
-      read_pointer     <= '0;
-      read_gray        <= '0;
-      read_valid       <= 1'b0;
-      holding_word     <= 1'b0;
-      events_started   <= '0;
-      started_gray     <= '0;
+      read_pointer <= '0;
+      read_gray    <= '0;
+      read_valid   <= 1'b0;
     end else begin
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
-        holding_word <= 1'b1;
-      end
-      if (fetch && at_boundary) begin
-        events_started <= events_started_next;
-        started_gray   <= events_started_next ^ (events_started_next >> 1);
       end
       if (fetch)
         read_valid <= 1'b1;
@@ -169,7 +177,6 @@ module input_fifo #(
     .clock(read_clock), .reset(read_domain_reset), .value(read_gray));
 `endif
 
-  // counted per word, so the level includes an event still being written
-  assign read_count = (write_pointer_sync - read_pointer) + {{ADDR_BITS{1'b0}}, read_valid};
+  assign read_count = (published_end - read_pointer) + {{ADDR_BITS{1'b0}}, read_valid};
 
 endmodule
