@@ -147,3 +147,40 @@ without TB_NO_PROBES (11 errors from Verilator). With a copy of the
 testbench in the build folder that declares them in both cases, the smoke
 case passes on the synthesized netlist of 207e00e (8 datagrams, 492
 counters). That copy is not committed.
+
+## The handshake that replaced the Gray event count
+
+The Gray word pointer and event count were placed with the rest of the
+integrated design (run 16 in runs/place_and_route.md). The static placer
+reported its COMB group at 94.08 % before spacers, against 91.21 % in run 15,
+and seeds 1, 3 and 4 were still in their strict legalisation 35 minutes
+after they entered it, when they were stopped. Seed 2 legalised and was
+routing. The input FIFO's crossing was the largest part of the growth, so it
+was rebuilt as a request and acknowledge handshake on the end of the newest
+complete event (commit 198c58d, specification Input FIFO). The end is held
+still from the request until the acknowledge returns, so the crossing keeps
+its rule without a Gray code, and the read pointer still crosses back in
+Gray code.
+
+| Cell | 16b65cc | Gray count (207e00e) | Handshake (198c58d, whole design) |
+|---|---|---|---|
+| LUT4 | 63,166 | 64,226 | 63,239 |
+| CCU2C | 4,210 | 4,530 | 4,264 |
+| TRELLIS_FF | 40,665 | 42,521 | 41,045 |
+| COMB before spacers | 91.21 % | 94.08 % | 91.46 % |
+
+The last column includes the other changes of the same commit range
+(sender select register, throttle rule, builder settings at the pop, spy
+writer flags and read-ahead restart, reset fixes).
+
+A simulation check beside the held end stops the simulation when the end
+changes while its request is out. With the wait for the acknowledge removed
+(row "event end offered before its acknowledge" of
+tests/unit/link_checker/mutants.txt) the link checker bench stops with
+`offered event end went from 041 to 044 before its acknowledge`. The link
+checker bench passes on the handshake, and smoke, short, dr2_fifo_full,
+dr4_burst, slow_link, dr1_rejoin, reset_trk_l_inflight, throttle_runs,
+throttle_host_stop, reset_trk_r_copy, builder_settings and dr6_rate pass
+against the reference model. An event is now readable 70 ns after its last
+word when no handshake is in progress and up to 130 ns later when one is,
+and the occupancy that sys sees moves by whole events again.
