@@ -577,3 +577,22 @@ critical path. `FLOORPLAN=rams` is the default of `make pnr` and
 `make release-pnr` from this run on. The bitstream of seed 1 packs, with
 SHA-256 33c7b2d052ab2a56385d4560c001c6ed4574da21d9e874a14c23f50bc6203be6,
 and runs/placement.png shows its placement with the two block RAM regions.
+
+## Run 16, the first integration of the throttle rule and the Gray event count
+
+Run 16 took a trial merge of the sender select register, the throttle's
+consecutive-event rule, the builder settings at the pop, the spy writer
+flags, the reset fixes and the input FIFO with a Gray word pointer and a Gray
+count of complete events through `make release-pnr` (`FLOORPLAN=rams`), four
+seeds side by side from 06:02. The netlist had 75,143 LUT4s (89 %) and
+42,705 flip-flops, and the static placer reported
+
+    group COMB pre-spacer utilisation 94.08% (target 70.00%)
+
+against 91.21 % for the release netlist of run 15. Seed 2 legalised and was
+routing after 25 minutes. Seeds 1, 3 and 4 entered their strict legalisation
+two minutes after the start and were still in it 35 minutes later, and all
+four were stopped. The input FIFO's crossing accounted for about 1,700 of
+the 2,100 added logic cells, so it was rebuilt as a handshake
+(runs/gray_crossings.md), which brought the COMB group back to 91.46 %. No
+timing figure of this run is kept.
