@@ -64,6 +64,7 @@ module host_model (
   logic [31:0] timed_value;
   bit          timed_seen = 1'b0;
   realtime     timed_reply = 0.0;
+  realtime     timed_request = 0.0;
 
   // results
   int errors = 0;
@@ -117,6 +118,11 @@ module host_model (
       if (register_log == 0) fail({"cannot write ", path});
     end
   end
+
+  // the stream start, from which the register log times are taken
+  task automatic mark_origin(input realtime at);
+    if (register_log != 0) $fwrite(register_log, "origin %0.1f\n", at);
+  endtask
 
   task automatic error(input string text);
     errors++;
@@ -718,7 +724,9 @@ module host_model (
       timed_value = get32(PAYLOAD + 4);
       timed_seen = 1'b1;
       timed_reply = $realtime;
-      if (register_log != 0) $fwrite(register_log, "reply %0d %0d %04x %08x\n", tag, OPERATION_READ, timed_address, timed_value);
+      if (register_log != 0)
+        $fwrite(register_log, "reply %0d %0d %04x %08x %0.1f %0.1f\n", tag, OPERATION_READ, timed_address, timed_value,
+                timed_request, $realtime);
       return;
     end
     if (tag != pending_tag || reply_seen) begin
@@ -742,7 +750,8 @@ module host_model (
         error($sformatf("register reply operation %0d returns %08x for %08x", index, data, operation_data[index]));
       operation_result[index] = data;
       if (register_log != 0)
-        $fwrite(register_log, "reply %0d %0d %04x %08x\n", tag, operation_code[index], operation_address[index], data);
+        $fwrite(register_log, "reply %0d %0d %04x %08x %0.1f %0.1f\n", tag, operation_code[index], operation_address[index],
+                data, request_at, $realtime);
     end
     reply_seen = 1'b1;
     reply_at = $realtime;
@@ -779,7 +788,7 @@ module host_model (
     end
     for (int word = 0; word < words; word++) block_words[operation_block[index] + word] = get32(PAYLOAD + 4 * word);
     if (register_log != 0) begin
-      $fwrite(register_log, "block %0d %04x %0d", tag, operation_address[index], words);
+      $fwrite(register_log, "block %0d %04x %0d %0.1f %0.1f", tag, operation_address[index], words, request_at, $realtime);
       for (int word = 0; word < words; word++) $fwrite(register_log, " %08x", get32(PAYLOAD + 4 * word));
       $fwrite(register_log, "\n");
     end
@@ -792,6 +801,7 @@ module host_model (
     next_tag++;
     timed_address = address;
     timed_seen = 1'b0;
+    timed_request = $realtime;
     begin_datagram(DATAGRAM_REQUEST, 16'(timed_tag), 32'd0);
     put8(OPERATION_READ);
     put8(8'd0);
@@ -912,6 +922,7 @@ module host_model (
   logic [31:0] second_value;
   bit          second_seen = 1'b0;
   int          second_replies = 0;
+  realtime     second_request = 0.0;
 
   task automatic second_read(input logic [15:0] address, output logic [31:0] value, output bit done);
     real waited;
@@ -922,6 +933,7 @@ module host_model (
       second_tag++;
       second_address = address;
       second_seen = 1'b0;
+      second_request = $realtime;
       from_second = 1'b1;
       begin_datagram(DATAGRAM_REQUEST, 16'(second_pending), 32'd0);
       put8(OPERATION_READ);
@@ -957,7 +969,9 @@ module host_model (
     end
     second_value = get32(PAYLOAD + 4);
     second_seen = 1'b1;
-    if (register_log != 0) $fwrite(register_log, "reply %0d %0d %04x %08x\n", tag, OPERATION_READ, second_address, second_value);
+    if (register_log != 0)
+      $fwrite(register_log, "reply %0d %0d %04x %08x %0.1f %0.1f\n", tag, OPERATION_READ, second_address, second_value,
+              second_request, $realtime);
   endtask
 
   task automatic report();

@@ -103,7 +103,7 @@ grep -q '^tb: PASS' "$work/simulation.log" || verdict "failed, no pass line from
 bench=/dev/null
 [ -f "tests/cases/$name.tb" ] && bench=tests/cases/$name.tb
 "$bin/reference" --input "$stimulus" --output "$resolved" --observe "$output/datagrams.log" --bench "$bench" \
-  --spy "$output/spy.log" --resets "$output/resets.txt" > "$work/resolved.log" 2>&1 \
+  --spy "$output/spy.log" --resets "$output/resets.txt" --registers "$output/registers.log" > "$work/resolved.log" 2>&1 \
   || { cat "$work/resolved.log"; verdict "failed, reference model with the observed fragments"; }
 
 "$bin/compare" "$resolved/prediction.txt" "$output/datagrams.log" "$resolved/counters.txt" "$output/counters.txt" \
@@ -112,6 +112,13 @@ status=$?
 cat "$work/compare.log"
 [ $status -eq 0 ] || verdict "failed, compare"
 grep -q '^compare: [1-9][0-9]* datagrams' "$work/compare.log" || verdict "failed, no datagram compared"
+
+# every register read of the run against its rule
+"$bin/compare" --registers "$resolved/register_prediction.txt" "$output/registers.log" > "$work/register_compare.log" 2>&1
+status=$?
+cat "$work/register_compare.log"
+[ $status -eq 0 ] || verdict "failed, register compare"
+grep -q '^compare: [1-9][0-9]* register reads match' "$work/register_compare.log" || verdict "failed, no register read compared"
 
 # spy readback and playback spacing, where the case has them
 if [ -s "$resolved/spy_prediction.txt" ]; then

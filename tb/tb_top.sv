@@ -159,6 +159,11 @@ module tb_top;
 
   always @(negedge tts_ready) if (commands.start_time >= 0.0 && $realtime > commands.start_time) left_ready = 1'b1;
 
+  initial begin
+    wait (commands.start_time >= 0.0);
+    host.mark_origin(commands.start_time);
+  end
+
   task automatic error(input string text);
     errors++;
     if (errors <= 20) $display("tb: error at %0.3f us: %s", $realtime / 1000.0, text);

@@ -337,6 +337,7 @@ void Builder::emit(std::vector<PredictedWord>& words, PredictedWord word, Corner
 }
 
 void Builder::block(int link, Corners time) {
+  block_times[link].push_back(time);
   state_[link].blocked = true;
   state_[link].blocked_at = time;
 }

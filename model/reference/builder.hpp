@@ -93,6 +93,7 @@ class Builder {
   std::vector<Decision> decisions;
   Counters counters[links];
   std::vector<Corners> removal[links];
+  std::vector<Corners> block_times[links];
   uint64_t stale_dropped[links] = {};
   uint64_t blocked_dropped[links] = {};
   std::vector<std::string> problems;

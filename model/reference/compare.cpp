@@ -9,6 +9,7 @@
 
 #include "common.hpp"
 #include "observation.hpp"
+#include "registers.hpp"
 
 using namespace reference;
 
@@ -231,6 +232,125 @@ int compare_spacing(const std::string& spacing_path, const std::string& times_pa
   return 0;
 }
 
+// every register read of the log against its rule, one "LINE WORD NAME RULE" a line, WORD being - for an operation
+int compare_registers(const std::string& prediction_path, const std::string& log_path) {
+  std::vector<LoggedAccess> log = read_register_log(log_path);
+  std::ifstream input(prediction_path);
+  if (!input) fail("cannot read " + prediction_path);
+  struct Rule {
+    std::string name;
+    std::vector<std::string> terms;
+    bool used = false;
+  };
+  std::map<std::pair<int, int>, Rule> rules;
+  std::string line;
+  for (int number = 1; std::getline(input, line); ++number) {
+    std::istringstream fields(line);
+    int at = 0;
+    std::string word, term;
+    Rule rule;
+    if (!(fields >> at >> word >> rule.name)) fail(prediction_path + ":" + std::to_string(number) + ": cannot read '" + line + "'");
+    while (fields >> term) rule.terms.push_back(term);
+    int index = word == "-" ? -1 : std::stoi(word);
+    if (rule.terms.empty() || !rules.insert({{at, index}, rule}).second)
+      fail(prediction_path + ":" + std::to_string(number) + ": cannot read '" + line + "'");
+  }
+
+  int failures = 0, exact = 0, bounded = 0, written = 0, elsewhere = 0;
+  std::map<std::string, int> free;
+  auto check = [&](const LoggedAccess& access, int index, uint32_t value) {
+    auto found = rules.find({access.line, index});
+    std::string where = "register log line " + std::to_string(access.line) + (index >= 0 ? " word " + std::to_string(index) : "");
+    if (found == rules.end()) {
+      std::cerr << where << " has no prediction\n";
+      ++failures;
+      return;
+    }
+    Rule& rule = found->second;
+    rule.used = true;
+    const auto& terms = rule.terms;
+    bool good = true;
+    std::string category = "exact";
+    size_t k = 0;
+    auto number = [&](int base) -> uint64_t {
+      if (k >= terms.size()) fail(prediction_path + ": rule of " + where + " ends early");
+      return std::stoull(terms[k++], nullptr, base);
+    };
+    while (k < terms.size() && good) {
+      std::string kind = terms[k++];
+      if (kind == "exact") {
+        good = value == uint32_t(number(16));
+      } else if (kind == "bits") {
+        uint32_t mask = uint32_t(number(16));
+        good = (value & mask) == uint32_t(number(16));
+        if (mask != 0xffffffffu && category == "exact") category = "bounded";
+      } else if (kind == "field") {
+        int lsb = int(number(10)), width = int(number(10));
+        uint64_t low = number(10), high = number(10);
+        uint64_t part = (uint64_t(value) >> lsb) & ((uint64_t(1) << width) - 1);
+        good = part >= low && part <= high;
+        if (low != high || width < 32) category = "bounded";
+      } else if (kind == "onehot") {
+        int lsb = int(number(10)), width = int(number(10));
+        uint32_t part = (value >> lsb) & ((1u << width) - 1);
+        good = part != 0 && (part & (part - 1)) == 0;
+        category = "bounded";
+      } else if (kind == "oneof") {
+        uint32_t mask = uint32_t(number(16));
+        if (k >= terms.size()) fail(prediction_path + ": rule of " + where + " ends early");
+        std::istringstream list(terms[k++]);
+        std::string item;
+        good = false;
+        while (std::getline(list, item, ','))
+          if ((value & mask) == uint32_t(std::stoul(item, nullptr, 16))) good = true;
+        category = "bounded";
+      } else if (kind == "free" || kind == "elsewhere") {
+        std::string reason;
+        for (; k < terms.size(); ++k) reason += (reason.empty() ? "" : " ") + terms[k];
+        if (kind == "free") ++free[rule.name + ": " + reason];
+        category = kind;
+      } else if (kind == "written" || kind == "block") {
+        good = index < 0 && access.opcode == (kind == "written" ? 2 : 3);
+        category = kind;
+      } else {
+        fail(prediction_path + ": unknown rule " + kind + " for " + where);
+      }
+    }
+    if (good) {
+      if (category == "exact") ++exact;
+      else if (category == "bounded") ++bounded;
+      else if (category == "elsewhere") ++elsewhere;
+      else if (category == "written") ++written;
+      return;
+    }
+    std::string text;
+    for (const auto& term : terms) text += " " + term;
+    std::cerr << "register mismatch at " << where << ", " << rule.name << " reads " << hex8(value) << " between "
+              << access.request / 1000.0 << " and " << access.reply / 1000.0 << " us, expected" << text << "\n";
+    ++failures;
+  };
+  for (const auto& access : log) {
+    if (!access.block) {
+      check(access, -1, access.data);
+      continue;
+    }
+    for (size_t word = 0; word < access.words.size(); ++word) check(access, int(word), access.words[word]);
+  }
+  for (const auto& entry : rules)
+    if (!entry.second.used) {
+      std::cerr << "register prediction for log line " << entry.first.first << " has no access in " << log_path << "\n";
+      ++failures;
+    }
+  if (failures) return 1;
+  int unpredicted = 0;
+  for (const auto& entry : free) unpredicted += entry.second;
+  std::cout << "compare: " << exact + bounded + elsewhere + unpredicted << " register reads match, " << exact << " exact, "
+            << bounded << " bounded, " << elsewhere << " aperture words compared elsewhere, " << unpredicted
+            << " not predicted, " << written << " writes\n";
+  for (const auto& entry : free) std::cout << "compare: not predicted " << entry.second << " x " << entry.first << "\n";
+  return 0;
+}
+
 }
 
 int main(int argc, char** argv) {
@@ -246,6 +366,7 @@ int main(int argc, char** argv) {
     return 0;
   }
   if (argc == 4 && std::string(argv[1]) == "--spy") return compare_readback(argv[2], argv[3]);
+  if (argc == 4 && std::string(argv[1]) == "--registers") return compare_registers(argv[2], argv[3]);
   if (argc == 4 && std::string(argv[1]) == "--spacing") return compare_spacing(argv[2], argv[3]);
   // a prediction with every ranged field at its low end, as a log that must compare clean
   if (argc == 3 && std::string(argv[1]) == "--realize") {
@@ -260,7 +381,7 @@ int main(int argc, char** argv) {
     return 0;
   }
   if (argc != 3 && argc != 5) {
-    std::cerr << "usage: compare PREDICTION LOG [EXPECTED_COUNTERS OBSERVED_COUNTERS] | compare --realize PREDICTION | compare --realize-spy PREDICTION | compare --spy PREDICTION READBACK | compare --spacing SPACING TIMES\n";
+    std::cerr << "usage: compare PREDICTION LOG [EXPECTED_COUNTERS OBSERVED_COUNTERS] | compare --realize PREDICTION | compare --realize-spy PREDICTION | compare --spy PREDICTION READBACK | compare --registers PREDICTION REGISTER_LOG | compare --spacing SPACING TIMES\n";
     return 2;
   }
   std::vector<Datagram> expected = read_datagrams(argv[1]);

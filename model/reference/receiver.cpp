@@ -11,6 +11,7 @@ void Receiver::count_lock_error(int64_t sample) {
   unsigned limit = std::max(lock_limit_, 1u);
   if (locked && lock_counter_ >= limit) {
     locked = false;
+    lock_changes.push_back({sample, false});
     ++counters.unlock;
     ReceiverOutput output;
     output.kind = ReceiverOutput::unlock;
@@ -54,6 +55,7 @@ void Receiver::finish_frame(FrameRecord& frame) {
   bool clean = !frame.parity_error && frame.erratic == 0;
   if (clean) {
     lock_counter_ = 0;
+    if (!locked) lock_changes.push_back({frame.sample, true});
     locked = true;
   }
   if (locked) {
@@ -95,6 +97,7 @@ void Receiver::cut_now(int64_t& search, int64_t& floor) {
     output.sample = cut.asserted;
     outputs.push_back(output);
   }
+  if (locked) lock_changes.push_back({cut.asserted, false});
   locked = false;
   lock_counter_ = 0;
   search = cut.restart;
@@ -120,6 +123,7 @@ void Receiver::run(const std::vector<uint8_t>& samples) {
 
     // a trk reset leaves the receiver hunting and unlocked, and only falls on an idle line
     while (next_reset < resets.size() && resets[next_reset] <= edge) {
+      if (locked) lock_changes.push_back({resets[next_reset], false});
       locked = false;
       lock_counter_ = 0;
       ++next_reset;

@@ -53,6 +53,8 @@ class Receiver {
   std::vector<int64_t> nominal_centres;
   std::vector<int64_t> resets;
   std::vector<ReceiverCut> cuts;
+  // sample of every change of the lock flag, with its new value
+  std::vector<std::pair<int64_t, bool>> lock_changes;
   std::vector<std::string> problems;
   int64_t frames_cut = 0;
   int64_t longest_cut = 0;

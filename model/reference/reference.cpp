@@ -4,6 +4,7 @@
 #include <fstream>
 #include <iostream>
 #include <map>
+#include <set>
 #include <sstream>
 #include <string>
 #include <vector>
@@ -13,6 +14,7 @@
 #include "common.hpp"
 #include "observation.hpp"
 #include "receiver.hpp"
+#include "registers.hpp"
 #include "spy.hpp"
 #include "stream.hpp"
 #include "trigger.hpp"
@@ -146,7 +148,7 @@ void settle_overlaps(const Builder& trial, const std::vector<ObservedFragment>* 
 }
 
 int main(int argc, char** argv) {
-  std::string input, output, observe, bench, readback, resets_path;
+  std::string input, output, observe, bench, readback, resets_path, register_log;
   Timing timing;
   for (int k = 1; k < argc; ++k) {
     std::string argument = argv[k];
@@ -160,6 +162,7 @@ int main(int argc, char** argv) {
     else if (argument == "--bench") bench = value();
     else if (argument == "--spy") readback = value();
     else if (argument == "--resets") resets_path = value();
+    else if (argument == "--registers") register_log = value();
     else if (argument == "--link-latency") {
       std::istringstream range(value());
       char dash;
@@ -169,7 +172,7 @@ int main(int argc, char** argv) {
   }
   if (input.empty() || output.empty())
     fail("usage: reference --input DIR --output DIR [--observe LOG] [--bench PLUSARGS] [--spy READBACK] "
-         "[--resets OBSERVED_RESETS] [--link-latency MIN-MAX] [--drain WORDS]");
+         "[--resets OBSERVED_RESETS] [--registers REGISTER_LOG] [--link-latency MIN-MAX] [--drain WORDS]");
 
   // host behaviour of the case, from the plusargs the testbench is given
   std::map<std::string, std::string> host;
@@ -269,6 +272,15 @@ int main(int argc, char** argv) {
     if (window.kind != "mach" && window.kind != "sclk_l" && window.kind != "sclk_r" && window.kind != "rx" &&
         window.kind != "sdr")
       builder_windows.push_back(window);
+
+  // register reads of the run, and the times at which they need the link counts
+  RegisterFacts register_facts;
+  std::vector<LoggedAccess> register_accesses;
+  std::set<double> register_times;
+  if (!register_log.empty()) {
+    register_accesses = read_register_log(register_log);
+    register_times = count_times(register_accesses);
+  }
 
   // links
   int64_t frames_cut = 0;
@@ -378,6 +390,46 @@ int main(int argc, char** argv) {
     longest_cut = std::max(longest_cut, receiver.longest_cut);
     checker.run(receiver.outputs);
     for (const auto& problem : checker.problems) problems.push_back(problem);
+
+    // counts made before the idle points around each register read, from the same link run cut there
+    register_facts.lock_changes[link] = receiver.lock_changes;
+    std::map<int64_t, Counters> prefix_counts;
+    auto counts_at = [&](int64_t cut) {
+      if (cut >= int64_t(samples.size())) {
+        Counters counts = receiver.counters;
+        counts.format = checker.counters.format;
+        counts.max_words = checker.counters.max_words;
+        counts.fifo_full = checker.counters.fifo_full;
+        counts.unlock_in_event = checker.counters.unlock_in_event;
+        counts.resync_cut = checker.counters.resync_cut;
+        return counts;
+      }
+      auto found = prefix_counts.find(cut);
+      if (found != prefix_counts.end()) return found->second;
+      std::vector<uint8_t> prefix(samples.begin(), samples.begin() + std::max<int64_t>(cut, 0));
+      prefix.resize(samples.size(), 1);
+      Receiver early(registers.lock_limit);
+      early.resets = receiver.resets;
+      early.cuts = receiver.cuts;
+      Checker early_checker(link, registers);
+      early_checker.windows = checker.windows;
+      early.run(prefix);
+      early_checker.run(early.outputs);
+      Counters counts = early.counters;
+      counts.format = early_checker.counters.format;
+      counts.max_words = early_checker.counters.max_words;
+      counts.fifo_full = early_checker.counters.fifo_full;
+      counts.unlock_in_event = early_checker.counters.unlock_in_event;
+      counts.resync_cut = early_checker.counters.resync_cut;
+      prefix_counts[cut] = counts;
+      return counts;
+    };
+    for (double time : register_times) {
+      LinkCounts counts;
+      counts.low = counts_at(idle_point(samples, time - count_latency, -1));
+      counts.high = counts_at(idle_point(samples, time, 1));
+      register_facts.link_counts[link][time] = counts;
+    }
     char name[32];
     std::snprintf(name, sizeof name, "/link%02d.trace", link);
     write_link_trace(output + name, receiver, checker);
@@ -613,6 +665,20 @@ int main(int argc, char** argv) {
     counter_file << "peak " << link << " " << span(low, high) << "\n";
   }
   spy.write_registers(counter_file);
+  counter_file.close();
+
+  // every register read of the run with the rule its value must meet
+  if (!register_log.empty()) {
+    register_facts.plan = &plan;
+    register_facts.decoder = &decoder;
+    register_facts.builder = &builder;
+    register_facts.spy = &spy;
+    register_facts.timing = &timing;
+    register_facts.counters_path = output + "/counters.txt";
+    register_facts.bench_clock_stop = host.count("machine_stop_us") > 0;
+    std::ofstream register_file(output + "/register_prediction.txt");
+    predict_registers(register_facts, register_accesses, register_file);
+  }
 
   std::ofstream trigger_file(output + "/triggers.txt");
   for (const auto& entry : decoder.entries)

@@ -4,7 +4,7 @@ REFERENCE_BIN := $(REFERENCE_BUILD)/bin
 REFERENCE_CXX ?= g++
 REFERENCE_FLAGS := -std=c++17 -O2 -Wall -Wextra -I$(REFERENCE_SOURCE)
 
-REFERENCE_LIBRARY := common receiver checker trigger builder observation stream spy
+REFERENCE_LIBRARY := common receiver checker trigger builder observation stream spy registers
 REFERENCE_OBJECTS := $(REFERENCE_LIBRARY:%=$(REFERENCE_BUILD)/obj/%.o)
 REFERENCE_HEADERS := $(wildcard $(REFERENCE_SOURCE)/*.hpp)
 REFERENCE_TOOLS := stimulus reference compare unit_test
