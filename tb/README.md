@@ -1,6 +1,6 @@
 # Top-level testbench
 
-The testbench drives `concentrator_top` through its pins only. Front-end link streams and the trigger command stream come from the stimulus generator of the reference model (model/reference), an RGMII PHY and host model exchanges Ethernet frames with the design, and a behavioural SDR SDRAM sits on the SDRAM pins. Every data datagram the host delivers is written to a log that the compare tool checks against the reference model's prediction, together with the error counters read back over the register port.
+The testbench drives `concentrator_top` through its pins only. Front-end link streams and the trigger command stream come from the stimulus generator of the reference model (model/reference), an RGMII PHY and host model exchanges Ethernet frames with the design, and a behavioural SDR SDRAM sits on the SDRAM pins. Every data datagram the host delivers is written to a log that the compare tool checks against the reference model's prediction, together with the error counters read back over the register port and every other register read.
 
 ## Running
 
@@ -20,9 +20,10 @@ The Verilator model is built once for each set of sources and flags and is kept 
 2. predicts it with `reference`,
 3. runs the simulation with `+case=stimulus/` and writes the logs into `output/`,
 4. runs `reference --observe` on the datagram log, so that decisions which only timing settles follow the design, with the case's plusargs given by `--bench` for the Ethernet counts, and
-5. runs `compare` on the datagrams and the counters, where a predicted counter that is missing from the log fails the case, and, where the case has a spy readback or played fragments, on the readback and on the spacing of the played fragments.
+5. runs `compare` on the datagrams and the counters, where a predicted counter that is missing from the log fails the case,
+6. runs `compare --registers` on every register read of the run, with the rules that `reference --registers` gave them (model/reference/README.md, Register reads), and, where the case has a spy readback or played fragments, `compare` on the readback and on the spacing of the played fragments.
 
-Each case's output goes to `build/tb/results/NAME.log` and is printed in the order of the cases with its wall time. A case fails on a missing tool or file, a non-zero exit of any step, a simulation that runs longer than `TB_WALL_LIMIT` seconds (default 3,600), a testbench error, a missing pass line, or a compare that found no datagram. The targets end with the line `N passed, N failed`.
+Each case's output goes to `build/tb/results/NAME.log` and is printed in the order of the cases with its wall time. A case fails on a missing tool or file, a non-zero exit of any step, a simulation that runs longer than `TB_WALL_LIMIT` seconds (default 3,600), a testbench error, a missing pass line, or a compare that found no datagram or no register read. The targets end with the line `N passed, N failed`.
 
 A file `tests/cases/NAME.tb` may hold plusargs for the case, one per line, with `#` comments.
 
@@ -245,7 +246,7 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 
 `datagrams.log` has the compare tool's format, one line per delivered data datagram: the sequence number and the flags in decimal, then every payload word as eight hexadecimal digits.
 
-`registers.log` has one line per operation of a register reply, `reply TAG OPCODE ADDRESS DATA` with the tag and opcode in decimal and the address and data in hexadecimal, and one line per block read reply, `block TAG ADDRESS COUNT WORD...`.
+`registers.log` has one line per operation of a register reply, `reply TAG OPCODE ADDRESS DATA REQUEST REPLY` with the tag and opcode in decimal and the address and data in hexadecimal, and one line per block read reply, `block TAG ADDRESS COUNT REQUEST REPLY WORD...`. REQUEST is the time at which the answered request was handed to the PHY (for the read after a reset, when it was queued there) and REPLY the time at which the reply arrived, both in ns of simulated time. The line `origin T0` gives the start of the stream in the same time. Replies of both hosts are logged.
 
 `counters.txt` has the compare tool's counter format, one line `LINK NAME VALUE` for each link and each kind 0 to 12 and 15. Kind 8 is named `unlock_in_event` and kind 15 `resync_cut`. They are followed by one line `global NAME VALUE` for each register from 0x0050 to 0x0057 (`triggers`, `triggers_lost`, `command_errors`, `fragments`, `frames_bad`, `requests_dropped`, `messages_ignored`, `retransmits`) and one line `peak LINK VALUE` for each OCCUPANCY_PEAK. The values are read after the drain and are totals since power-on, or since the counter clear in counter_clear. The last four lines, `register NAME VALUE`, hold SPY_POINTER, SPY_FRAGMENTS and PLAYBACK_FRAGMENTS and the SPY_OVERFLOW bit of STATUS, read after the counters.
 

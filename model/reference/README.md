@@ -6,7 +6,7 @@ The reference model predicts every data datagram and every error counter of the 
 |---|---|
 | `stimulus` | front-end and trigger emulator, turns a scenario into sample, trigger and host files |
 | `reference` | the model, turns those files into the predicted datagrams, counters and traces |
-| `compare` | checks a datagram log of the testbench against the prediction |
+| `compare` | checks a datagram log and the register reads of the testbench against the prediction |
 
 ```
 make -f model/reference/reference.mk reference         # build
@@ -140,6 +140,63 @@ A CONTROL write with COUNTER_CLEAR during the stream reaches sys 0.6 to 3.0 us a
 | peak | from the largest event of the link to the sum of that event and every earlier one not yet removed |
 
 L is the number of datagrams that the host loses (`+drop_data`) or asks for again (`+duplicate`), A the number of lost acknowledgements (`+drop_ack`) and R the number of sys, eth and rx resets. Each loss needs at least one resend, and a resend request repeated after `resend_wait_us` can add a second. The retransmit timer can fire only when the host holds an acknowledgement for more than 400 us (0.8 of the default RESEND_TIMEOUT of 0.5 ms) through `+ack_delay_us`, `+slow_host` or a stall, and T is then the length of the stream plus 3 ms of drain in units of RESEND_TIMEOUT. Every copy that arrives can prompt an acknowledgement that repeats base, and every resend request can find its datagram released, which gives the high end of messages_ignored. The margin of four messages for each sys, eth or rx reset is assumed, not derived, and covers an acknowledgement, a resend request and a register request that meet the reset. The high end of a peak takes an earlier event as present when the later corner removes it less than the guard time before the header of the event reaches the pins. An event that the builder never removes counts as present to the end, so the high end is capped at 1,024 entries.
+
+## Register reads
+
+The testbench logs every operation of a register reply and every block read reply in `registers.log`, with the times at which the request left the host and the reply arrived (tb/README.md, Outputs). `reference --registers LOG` gives each read operation and each word of a block read one line in `register_prediction.txt`:
+
+```
+LINE WORD NAME RULE
+```
+
+LINE is the line of the log and WORD the word of a block read, or `-` for an operation. RULE is a sequence of terms, all of which must hold: `exact V`, `bits MASK V` (the masked value equals V), `field LSB WIDTH LOW HIGH`, `onehot LSB WIDTH`, `oneof MASK V,V,...`, `free REASON` (not predicted), `elsewhere REASON` (compared by another check), `written` and `block` (the write and block read operations themselves). `compare --registers PREDICTION LOG` checks every line of the log against its rule, prints each mismatch with the read's time, and prints the reads that are not predicted with their reasons. It fails on a line of either file that it cannot read, on a read without a rule and on a rule without a read, and `reference` fails on a register that has no rule. The echo of a write is checked by the host model.
+
+The register is sampled on sys at some instant between the request and the reply. A value that the stream changes is predicted exactly where the model's state cannot change over that span, widened by 1 us on both sides for the crossing to sys, and bounded where it can. Times before t0 (the bring-up) are negative.
+
+| Register | Rule |
+|---|---|
+| ID, VERSION | exact, 0x48444151 and 0x00010000 |
+| read-write settings, CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. No reset of one domain changes them |
+| SDRAM_ADDRESS | exact, the last write plus one for every aperture word read since |
+| STATUS | always bits 31 to 29 and 19 zero, OCCUPANCY at most 256. From t0 on also the terms of the next table |
+| LINK_LOCKED | exact for each link whose receiver lock does not change in the span, the other bits free |
+| LINK_BLOCKED | zero for each link that the builder has not blocked by the reply in either corner, the other bits free |
+| EVENT_NUMBER | one of the event numbers of the fragment headers 0 that either corner pops in the span and the last one popped before it, or zero before the first fragment and after a sys reset |
+| TRIGGERS, TRIGGERS_LOST, FRAGMENTS, ERROR_COUNT | from the count certainly made by the request to the count that may be made by the reply, as below |
+| COMMAND_ERRORS, FRAMES_BAD, REQUESTS_DROPPED, MESSAGES_IGNORED, RETRANSMITS | from zero to the high end of the end-of-run range |
+| TRIGGER_PEAK | 0 to 256 |
+| OCCUPANCY | 0 to 1,024 |
+| OCCUPANCY_PEAK | 0 to the high end of the end-of-run peak, or to 1,024 when a counter clear follows the read |
+| SPY_POINTER, SPY_FRAGMENTS | zero before the first capture, the end-of-run values of the last capture once it has certainly stopped, and within the ring or up to the captured trailers while it may run |
+| PLAYBACK_FRAGMENTS | zero before the first playback, the played fragments once it has certainly ended, and up to them while it may run |
+| SDRAM_APERTURE, block read | compared elsewhere, with the spy prediction for a spy readback and with the SDRAM model for the read after an sdr reset |
+
+| STATUS bits | Rule from t0 on |
+|---|---|
+| 3 to 0 | exactly one set |
+| 3 (OUT_OF_SYNC) | set when RESYNC_NEEDED or COUNT_RESET_NEEDED is known set, clear when both are known clear and no flush, clock stop or mach reset touches the span |
+| 6 to 8 (local PLLs) | set |
+| 4, 5 (machine clock and PLL) | set outside a machine clock stop, from 1 us before it to the end of its relock |
+| 9 (RESYNC_NEEDED) | clear at t0, set over every sys reset, mach reset and clock stop, and cleared over every flush |
+| 10 (COUNT_RESET_NEEDED) | set at t0, set over every sys reset, mach reset and clock stop, and cleared by an event counter reset broadcast 25 to 500 ns after its frame |
+| 11 (FLUSH) | clear outside the flush spans |
+| 12 (COUNTER_CLEAR) | clear outside the span from a counter clear's request to 9.9 us after its reply |
+| 14 to 16 (SPY_RUNNING, SPY_WRAPPED, SPY_OVERFLOW) | clear until SPY_ENABLE is first written |
+| 17 (PLAYBACK_RUNNING) | clear until PLAYBACK_ENABLE is first written |
+
+A bit 9 or 10 is predicted only where no change of it may fall inside the span. With the testbench's own clock stop (`+machine_stop_us`), which the model does not see, bits 3, 4, 5, 9 and 10 are free.
+
+Counts in time follow the end-of-run prediction. A trigger counts when it reaches sys 25 to 500 ns after its crossing, in TRIGGERS_LOST when it arrives inside a flush or a sys reset, and a trigger lost at the release of a mach reset raises only the high end. A fragment counts by its trailer, in the slow corner and only when it was kept for the low end, and in the fast corner for the high end. The receiver and checker kinds of ERROR_COUNT run the link again on its samples cut at an idle point 10 us before the request for the low end, which covers a drain pass of the side counters and the merger, and at one after the reply for the high end. The builder kinds 9 to 12 take the counts before the last fragment that both corners popped 10 us before the request, and before the first fragment that neither corner popped by the reply. Kinds 3, 13 and 14 range from zero to the erratic count by the reply, because the model does not split a link's erratic bits over the three kinds. After a counter clear, a counter read within the clear pass ranges from zero, and a later one from the low end at the request less the high end at the end of the pass to the high end at the reply less the low end at the clear's request.
+
+These reads are not predicted, and the compare prints each:
+
+| Read | Reason |
+|---|---|
+| STATUS bits 0 to 2 (READY, WARNING, BUSY) and 18 (ALMOST_FULL) | the model does not follow the trigger FIFO occupancy or the almost-full links in time. The throttle monitor checks the lines against the occupancy |
+| STATUS bit 13 (SDRAM_READY), and bits 14 to 17 once their enable has been written | the SDRAM initialization and the capture and playback spans are settled only from the readback and the log |
+| STATUS before t0 except its reserved bits and OCCUPANCY | the bring-up polls wait for the PLLs, the resync and the SDRAM, which the model does not time |
+| SPY_POINTER, SPY_FRAGMENTS, PLAYBACK_FRAGMENTS after an sdr reset that meets the capture or playback | the reset's cut is settled only from the readback |
+| SDRAM_APERTURE read alone | no case makes one, and the model keeps no SDRAM image outside a readback |
 
 ## Traces
 
