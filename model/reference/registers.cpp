@@ -19,6 +19,9 @@ constexpr double clear_pass = 9900.0;
 // margin for a flag or a count to cross to the register port
 constexpr double status_margin = 1000.0;
 
+// the machine clock restarts this long before a relock ends, as the stream plan takes it
+constexpr double relock_low = 164000.0;
+
 struct Setting {
   uint32_t address;
   uint32_t mask;
@@ -99,7 +102,7 @@ class Timeline {
   explicit Timeline(int initial) : initial_(initial) {}
   void change(double low, double high, int value) { changes_.push_back({low, high, value}); }
 
-  // the value over [from, to], or -1 when a change may fall inside
+  // the value over [from, to], or -1 when a change may fall inside or an unknown one came last
   int value(double from, double to) const {
     int known = initial_;
     double last = -1e30;
@@ -155,23 +158,39 @@ class Predictor {
   Timeline count_reset_needed_{1};
   std::vector<std::pair<double, double>> flushes_;
   std::vector<std::pair<double, double>> machine_stops_;
+  std::vector<std::pair<double, double>> machine_dark_;
 
-  // the register flags that the resyncs, event counter resets, resets and clock stops of the stream move
+  // The register flags that the resyncs, event counter resets, resets and clock stops of the stream move. A mach
+  // reset or a clock stop holds both flags set to its end, and a sys reset sets them at its start, so a clear
+  // that may fall inside such a span leaves the flag unknown.
   void build_timelines() {
     const StreamPlan& plan = *facts_.plan;
+    std::vector<const Window*> holds;
     for (const auto& window : plan.windows) {
       if (window.kind == "flush") flushes_.push_back({window.start_low, window.end_high});
-      if (window.kind == "mach" && window.origin == "machine clock stop") machine_stops_.push_back({window.start_low - 1000.0, window.end_high});
+      if (window.kind == "mach" && window.origin == "machine clock stop") {
+        machine_stops_.push_back({window.start_low - 1000.0, window.end_high});
+        machine_dark_.push_back({window.start_high, window.end_low - relock_low});
+      }
       if (window.kind != "mach" && window.kind != "sys") continue;
-      resync_needed_.change(window.start_low, window.end_high, 1);
-      count_reset_needed_.change(window.start_low, window.end_high, 1);
+      holds.push_back(&window);
+      resync_needed_.change(window.start_low, window.start_high, 1);
+      count_reset_needed_.change(window.start_low, window.start_high, 1);
     }
+    auto clear = [&](Timeline& timeline, double low, double high) {
+      for (const Window* hold : holds) {
+        if (high < hold->start_low || low > hold->end_high) continue;
+        timeline.change(std::min(low, hold->start_low), std::max(high, hold->end_high), -1);
+        return;
+      }
+      timeline.change(low, high, 0);
+    };
     for (const auto& window : plan.windows)
-      if (window.kind == "flush") resync_needed_.change(window.start_low, window.end_high, 0);
+      if (window.kind == "flush") clear(resync_needed_, window.start_low, window.end_high);
     for (const auto& broadcast : facts_.decoder->broadcasts) {
       if (!broadcast.valid || broadcast.command != 2) continue;
       double time = double(broadcast.crossing + 1) * facts_.timing->machine_period;
-      count_reset_needed_.change(time, time + facts_.timing->trigger_latency_max, 0);
+      clear(count_reset_needed_, time, time + facts_.timing->trigger_latency_max);
     }
   }
 
@@ -349,6 +368,8 @@ class Predictor {
       mask |= 0x30;
       value |= 0x30;
     }
+    for (const auto& dark : machine_dark_)
+      if (from > dark.first + status_margin && to < dark.second - status_margin) mask |= 0x10;
 
     // numbering flags, and Out of Sync from them
     int resync = facts_.bench_clock_stop ? -1 : resync_needed_.value(from, to);

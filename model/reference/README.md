@@ -176,7 +176,7 @@ The register is sampled on sys at some instant between the request and the reply
 | 3 to 0 | exactly one set |
 | 3 (OUT_OF_SYNC) | set when RESYNC_NEEDED or COUNT_RESET_NEEDED is known set, clear when both are known clear and no flush, clock stop or mach reset touches the span |
 | 6 to 8 (local PLLs) | set |
-| 4, 5 (machine clock and PLL) | set outside a machine clock stop, from 1 us before it to the end of its relock |
+| 4, 5 (machine clock and PLL) | set outside a machine clock stop, from 1 us before it to the end of its relock. Bit 4 is clear from the latest detection of the stop to the restart of the clock |
 | 9 (RESYNC_NEEDED) | clear at t0, set over every sys reset, mach reset and clock stop, and cleared over every flush |
 | 10 (COUNT_RESET_NEEDED) | set at t0, set over every sys reset, mach reset and clock stop, and cleared by an event counter reset broadcast 25 to 500 ns after its frame |
 | 11 (FLUSH) | clear outside the flush spans |
