@@ -19,6 +19,9 @@ constexpr double clear_pass = 9900.0;
 // margin for a flag or a count to cross to the register port
 constexpr double status_margin = 1000.0;
 
+// A fragment being played or captured when its enable is cleared is finished within this.
+constexpr double enable_settle = 50000.0;
+
 // the machine clock restarts this long before a relock ends, as the stream plan takes it
 constexpr double relock_low = 164000.0;
 
@@ -209,6 +212,16 @@ class Predictor {
         if (at) *at = index;
         return true;
       }
+    }
+    return false;
+  }
+
+  // the enable was cleared by a CONTROL write answered more than enable_settle before the time
+  bool disabled_before(size_t before, int bit, double time) const {
+    for (size_t index = before; index-- > 0;) {
+      const LoggedAccess& access = log_[index];
+      if (access.block || access.opcode != operation_write || access.address != 0x02) continue;
+      return !((access.data >> bit) & 1) && access.reply + enable_settle < time;
     }
     return false;
   }
@@ -475,7 +488,8 @@ class Predictor {
       if (!last) return control_bit_written(index, 17) ? "free the playback enable has no modelled session" : "exact 00000000";
       uint64_t played = last->count + last->lost;
       if (reset_between(last->start_low, access.reply)) return "free an sdr reset meets the playback";
-      if (access.request > last->end_high + status_margin) return "exact " + hex(uint32_t(played));
+      if (access.request > last->end_high + status_margin || disabled_before(index, 17, access.request))
+        return "exact " + hex(uint32_t(played));
       return field(0, 32, 0, played);
     }
 
@@ -485,7 +499,7 @@ class Predictor {
     if (!last) return control_bit_written(index, 16) ? "free the spy enable has no modelled capture" : "exact 00000000";
     if (reset_between(last->enable_low, access.reply)) return "free an sdr reset meets the capture";
     size_t ring = last->end > last->start ? last->end - last->start : 1;
-    bool stopped = access.request > last->stop_high + status_margin;
+    bool stopped = access.request > last->stop_high + status_margin || disabled_before(index, 16, access.request);
     if (address == 0x44) {
       if (stopped) return "exact " + hex(uint32_t(last->start + last->written % ring));
       return field(0, 32, 0, std::max<uint64_t>(last->end, 1) - 1);

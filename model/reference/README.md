@@ -167,8 +167,8 @@ The register is sampled on sys at some instant between the request and the reply
 | TRIGGER_PEAK | 0 to 256 |
 | OCCUPANCY | 0 to 1,024 |
 | OCCUPANCY_PEAK | 0 to the high end of the end-of-run peak, or to 1,024 when a counter clear follows the read |
-| SPY_POINTER, SPY_FRAGMENTS | zero before the first capture, the end-of-run values of the last capture once it has certainly stopped, and within the ring or up to the captured trailers while it may run |
-| PLAYBACK_FRAGMENTS | zero before the first playback, the played fragments once it has certainly ended, and up to them while it may run |
+| SPY_POINTER, SPY_FRAGMENTS | zero before the first capture, the end-of-run values of the last capture once it has certainly stopped or 50 us after the reply to the write that cleared SPY_ENABLE, and within the ring or up to the captured trailers while it may run |
+| PLAYBACK_FRAGMENTS | zero before the first playback, the played fragments once it has certainly ended or 50 us after the reply to the write that cleared PLAYBACK_ENABLE, and up to them while it may run |
 | SDRAM_APERTURE, block read | compared elsewhere, with the spy prediction for a spy readback and with the SDRAM model for the read after an sdr reset |
 
 | STATUS bits | Rule from t0 on |
