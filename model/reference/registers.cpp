@@ -22,6 +22,9 @@ constexpr double status_margin = 1000.0;
 // A fragment being played or captured when its enable is cleared is finished within this.
 constexpr double enable_settle = 50000.0;
 
+// The spy has written a fragment to the SDRAM within this of its trailer.
+constexpr double spy_drain = 20000.0;
+
 // the machine clock restarts this long before a relock ends, as the stream plan takes it
 constexpr double relock_low = 164000.0;
 
@@ -499,7 +502,16 @@ class Predictor {
     if (!last) return control_bit_written(index, 16) ? "free the spy enable has no modelled capture" : "exact 00000000";
     if (reset_between(last->enable_low, access.reply)) return "free an sdr reset meets the capture";
     size_t ring = last->end > last->start ? last->end - last->start : 1;
-    bool stopped = access.request > last->stop_high + status_margin || disabled_before(index, 16, access.request);
+    bool stopped = disabled_before(index, 16, access.request);
+
+    // the model times a stop by a reset, a playback or a clear, and a stop by the mode after the last trailer
+    if (last->stop == "sys" || last->stop == "sdr" || last->stop == "playback" || last->stop == "clear")
+      stopped = stopped || access.request > last->stop_high + status_margin;
+    size_t final_fragment = last->first + last->trailers - 1;
+    if (last->stop == "rule" && last->trailers > 0 && final_fragment < facts_.builder->fragment_ends.size()) {
+      const Corners& end = facts_.builder->fragment_ends[final_fragment];
+      stopped = stopped || access.request > std::max(end[0], end[1]) + spy_drain;
+    }
     if (address == 0x44) {
       if (stopped) return "exact " + hex(uint32_t(last->start + last->written % ring));
       return field(0, 32, 0, std::max<uint64_t>(last->end, 1) - 1);

@@ -167,7 +167,7 @@ The register is sampled on sys at some instant between the request and the reply
 | TRIGGER_PEAK | 0 to 256 |
 | OCCUPANCY | 0 to 1,024 |
 | OCCUPANCY_PEAK | 0 to the high end of the end-of-run peak, or to 1,024 when a counter clear follows the read |
-| SPY_POINTER, SPY_FRAGMENTS | zero before the first capture, the end-of-run values of the last capture once it has certainly stopped or 50 us after the reply to the write that cleared SPY_ENABLE, and within the ring or up to the captured trailers while it may run |
+| SPY_POINTER, SPY_FRAGMENTS | zero before the first capture, and the end-of-run values of the last capture once it has certainly stopped. That is after the latest start of a sys or sdr reset, playback or clear that stops it, 20 us after the slow corner's trailer of the last fragment that its mode keeps, or 50 us after the reply to the write that cleared SPY_ENABLE. Before that, within the ring and up to the captured trailers |
 | PLAYBACK_FRAGMENTS | zero before the first playback, the played fragments once it has certainly ended or 50 us after the reply to the write that cleared PLAYBACK_ENABLE, and up to them while it may run |
 | SDRAM_APERTURE, block read | compared elsewhere, with the spy prediction for a spy readback and with the SDRAM model for the read after an sdr reset |
 
