@@ -1138,3 +1138,97 @@ line.
 dr2_cuts, dr5_large and short were not run on commit 3550931 for lack of
 time, and the builder's planted-fault run (`make -C tests/unit/event_builder
 mutants`) was not repeated after its row was moved to the rewritten line.
+
+## Register reads compared with the model
+
+Until now the values of register reads made during a case were printed and not compared. The host model now logs every register reply operation and block read reply with the time at which its request left the host and the time at which the reply arrived, and `reference --registers` gives every read a rule (model/reference/README.md, Register reads). `compare --registers` checks the log in every case through `tb/run_case.sh`.
+
+The simulations ran on the testbench of commit bda59d2, which later commits do not change, two at a time. The register compare of every case was then run again with the reference model of commit 77b3961 from the simulation's own logs, and the table gives those figures. A read counts as exact when its rule names one value, and as bounded when it names a range, a set or only some bits. Aperture words are the block read words of a spy readback or of the read after an sdr reset, which the spy compare or the bench checks.
+
+| Case | Reads | Exact | Bounded | Aperture words | Not predicted | Wall | Result |
+|---|---|---|---|---|---|---|---|
+| smoke | 579 | 530 | 49 | 0 | 0 | 44 s | pass |
+| guide_power_up | 586 | 546 | 40 | 0 | 0 | 813 s | pass |
+| guide_counters | 590 | 536 | 54 | 0 | 0 | 82 s | pass |
+| guide_counter_clear | 587 | 533 | 54 | 0 | 0 | 111 s | pass |
+| counter_clear | 579 | 521 | 58 | 0 | 0 | 92 s | pass |
+| short | 580 | 505 | 75 | 0 | 0 | 504 s | pass |
+| guide_run | 589 | 534 | 55 | 0 | 0 | 110 s | pass |
+| guide_clock_loss | 585 | 530 | 55 | 0 | 0 | 118 s | pass |
+| guide_host | 581 | 528 | 53 | 0 | 0 | 285 s | pass |
+| guide_link_enable | 581 | 531 | 50 | 0 | 0 | 97 s | pass |
+| guide_resets | 649 | 522 | 63 | 64 | 0 | 277 s | pass |
+| guide_throttle | 588 | 535 | 53 | 0 | 0 | 42 s | pass |
+| second_host | 591 | 542 | 49 | 0 | 0 | 67 s | pass |
+| guide_spy | 2634 | 532 | 54 | 2048 | 0 | 93 s | pass |
+| dr3_clock_stop | 581 | 531 | 50 | 0 | 0 | 814 s | pass |
+| guide_spy_clear | 2634 | 530 | 56 | 2048 | 0 | 102 s | pass |
+| reset_sys | 580 | 522 | 58 | 0 | 0 | 152 s | pass |
+| reset_mach | 580 | 530 | 50 | 0 | 0 | 160 s | pass |
+| reset_eth | 580 | 522 | 58 | 0 | 0 | 140 s | pass |
+| reset_rx | 580 | 522 | 58 | 0 | 0 | 155 s | pass |
+| reset_sclk_l | 580 | 527 | 53 | 0 | 0 | 152 s | pass |
+| reset_sclk_r | 580 | 527 | 53 | 0 | 0 | 139 s | pass |
+| reset_trk_l | 580 | 527 | 53 | 0 | 0 | 139 s | pass |
+| reset_trk_r | 580 | 527 | 53 | 0 | 0 | 146 s | pass |
+| reset_trk_l_copy | - | - | - | - | - | 171 s | fail, model gap before the compare |
+| reset_trk_r_copy | - | - | - | - | - | 136 s | fail, model gap before the compare |
+| reset_trk_r_busy | 582 | 521 | 61 | 0 | 0 | 91 s | pass |
+| reset_sys_inflight | 582 | 521 | 61 | 0 | 0 | 116 s | pass |
+| reset_eth_inflight | 838 | 777 | 61 | 0 | 0 | 119 s | pass |
+| reset_mach_inflight | 582 | 528 | 54 | 0 | 0 | 255 s | pass |
+| reset_rx_inflight | 582 | 522 | 60 | 0 | 0 | 192 s | pass |
+| reset_sdr_inflight | 4871 | 528 | 53 | 4288 | 2 | 116 s | pass |
+| reset_sclk_l_inflight | 582 | 530 | 52 | 0 | 0 | 196 s | pass |
+| reset_sclk_r_inflight | 582 | 530 | 52 | 0 | 0 | 203 s | pass |
+| reset_trk_l_inflight | 582 | 530 | 52 | 0 | 0 | 230 s | pass |
+| reset_trk_r_inflight | 582 | 530 | 52 | 0 | 0 | 233 s | pass |
+| spy_overflow | 1605 | 528 | 53 | 1024 | 0 | 65 s | pass |
+| spy_reset_sdr | 8837 | 528 | 51 | 8256 | 2 | 84 s | pass |
+| spy_readback_alone | 16965 | 531 | 50 | 16384 | 0 | 149 s | pass |
+| spy_wrap | 2885 | 530 | 51 | 2304 | 0 | 59 s | pass |
+| spy_reset_sys | 8773 | 522 | 59 | 8192 | 0 | 77 s | pass |
+| spy_ring_full | 9031 | 528 | 55 | 8448 | 0 | 96 s | pass, failed before commit 77b3961 |
+| spy_readback_rate | 8773 | 531 | 50 | 8192 | 0 | 209 s | pass |
+| resync_copy | 579 | 530 | 49 | 0 | 0 | 74 s | pass |
+| spy_readback_overload | 12869 | 531 | 50 | 12288 | 0 | 273 s | pass |
+| resync_wait | 579 | 530 | 49 | 0 | 0 | 100 s | pass |
+| event_number | 579 | 530 | 49 | 0 | 0 | 142 s | pass |
+| playback_period | 4676 | 530 | 50 | 4096 | 0 | 101 s | pass |
+| playback_reset_sdr | 4741 | 527 | 51 | 4160 | 3 | 71 s | pass |
+| slow_link | 579 | 530 | 49 | 0 | 0 | 348 s | pass |
+| playback_reset_sys | 4677 | 522 | 59 | 4096 | 0 | 72 s | pass |
+| playback_reset_sys_frame | 4677 | 522 | 59 | 4096 | 0 | 71 s | pass |
+| playback_spy_stop | 8772 | 530 | 50 | 8192 | 0 | 92 s | pass |
+| dr1_rejoin_order | 579 | 530 | 49 | 0 | 0 | 78 s | pass |
+| dr1_rejoin | 579 | 530 | 49 | 0 | 0 | 142 s | pass |
+| dr2_fifo_full | 579 | 530 | 49 | 0 | 0 | 114 s | pass |
+| dr2_cuts | 579 | 527 | 52 | 0 | 0 | 210 s | pass |
+
+55 of the 57 cases run pass, with 130432 reads and block words compared in all. Not run for lack of time: dr10_host_bound, dr10_slow_host, dr4_burst, dr5_large, dr6_drop, dr6_rate. long_run is a release check of its own and was not run.
+
+spy_ring_full first failed the register compare of commit bda59d2:
+
+    register mismatch at register log line 32, SPY_POINTER reads 00100ef0 between 221.1 and 223.077 us, expected exact 00100000
+    register mismatch at register log line 33, SPY_FRAGMENTS reads 00000026 between 412.4 and 420.925 us, expected exact 0000002a
+
+The capture model gives a stop span only to a capture that a reset, a playback or a clear stops. For a capture that its mode stops the span stayed at zero, so the rule took a read made during the capture as made after it. The design was right. Commit 77b3961 counts such a capture as stopped 20 us after the slow corner's trailer of its last kept fragment and bounds the reads before, and the case then passes from its own logs.
+
+reset_trk_l_copy and reset_trk_r_copy stop before the register compare, because the model reports that the trk reset may meet the copy of a link of the side (the trk copy gap of the known issues). Run by hand on the prediction that the model still writes, the register compare fails there only on the end-of-run error counters of kind 10 (misalignments) of the side's links, for example `ERROR_COUNT_8_10 reads 00000004 ... expected field 0 32 3 3`, which the datagram compare of the same case already misses.
+
+No compare found a register value that the design got wrong. Every read in these cases met a rule of the tables in model/reference/README.md. The throttle state, ALMOST_FULL and SDRAM_READY bits of STATUS, TRIGGER_PEAK and OCCUPANCY are only bounded, and SPY_POINTER and SPY_FRAGMENTS after the sdr resets of reset_sdr_inflight and spy_reset_sdr are not predicted.
+
+### Checks shown to fail
+
+Lines of the smoke log were altered by hand and the compare was run again on the prediction of the same run:
+
+| Change to registers.log | Compare output | Status |
+|---|---|---|
+| VERSION read as 00010001 | `register mismatch at register log line 6, VERSION reads 00010001 between -168.025 and -166.067 us, expected exact 00010000` | 1 |
+| STATUS after the drain with RESYNC_NEEDED set (000023f1) | `register mismatch at register log line 27, STATUS reads 000023f1 between 371.094 and 373.061 us, expected bits e00bdff8 000001f0 field 20 9 0 256 onehot 0 4` | 1 |
+| a reply line with a stray field | `cannot read 'reply 22 1 0051 00000000 176218.8 x 178222.0'` | 2 |
+| one reply line removed | `register log line 25 has no prediction`, and the later lines fail out of step | 1 |
+
+`make -f model/reference/reference.mk reference-check` keeps such a check. A register log written for dr6_rate passes, LINK_TIMEOUT read back unmasked fails (`LINK_TIMEOUT reads 00100300 ... expected exact 00000300`), FRAGMENTS read after the stream one too high fails (`FRAGMENTS reads 000003e9 ... expected field 0 32 1000 1000`), and `reference` fails on a read of 0x0007 (`register log line 5 reads 0x0007, which has no rule`). The target and `reference-test` (164 passed) pass on commit 77b3961.
+
+No fault was planted in the RTL for this compare, and the host model's self-test (`make -f tests/tb.mk tb-selftest`) was not run after its register log gained the times.
