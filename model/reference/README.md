@@ -151,7 +151,7 @@ LINE WORD NAME RULE
 
 LINE is the line of the log and WORD the word of a block read, or `-` for an operation. RULE is a sequence of terms, all of which must hold: `exact V`, `bits MASK V` (the masked value equals V), `field LSB WIDTH LOW HIGH`, `onehot LSB WIDTH`, `oneof MASK V,V,...`, `free REASON` (not predicted), `elsewhere REASON` (compared by another check), `written` and `block` (the write and block read operations themselves). `compare --registers PREDICTION LOG` checks every line of the log against its rule, prints each mismatch with the read's time, and prints the reads that are not predicted with their reasons. It fails on a line of either file that it cannot read, on a read without a rule and on a rule without a read, and `reference` fails on a register that has no rule. The echo of a write is checked by the host model.
 
-The register is sampled on sys at some instant between the request and the reply. A value that the stream changes is predicted exactly where the model's state cannot change over that span, widened by 1 us on both sides for the crossing to sys, and bounded where it can. Times before t0 (the bring-up) are negative.
+The register is sampled on sys at some instant between the request and the reply. A flag that the stream changes is predicted where the model's state cannot change over that span, widened by 1 us on both sides for the crossing to sys, and left free where it can. A count is bounded by the model's counts at the two ends of the span. Times before t0 (the bring-up) are negative.
 
 | Register | Rule |
 |---|---|
@@ -188,7 +188,7 @@ A bit 9 or 10 is predicted only where no change of it may fall inside the span. 
 
 Counts in time follow the end-of-run prediction. A trigger counts when it reaches sys 25 to 500 ns after its crossing, in TRIGGERS_LOST when it arrives inside a flush or a sys reset, and a trigger lost at the release of a mach reset raises only the high end. A fragment counts by its trailer, in the slow corner and only when it was kept for the low end, and in the fast corner for the high end. The receiver and checker kinds of ERROR_COUNT run the link again on its samples cut at an idle point 10 us before the request for the low end, which covers a drain pass of the side counters and the merger, and at one after the reply for the high end. The builder kinds 9 to 12 take the counts before the last fragment that both corners popped 10 us before the request, and before the first fragment that neither corner popped by the reply. Kinds 3, 13 and 14 range from zero to the erratic count by the reply, because the model does not split a link's erratic bits over the three kinds. After a counter clear, a counter read within the clear pass ranges from zero, and a later one from the low end at the request less the high end at the end of the pass to the high end at the reply less the low end at the clear's request.
 
-These reads are not predicted, and the compare prints each:
+These reads and bits are not predicted. The compare prints every read whose rule is `free`:
 
 | Read | Reason |
 |---|---|
