@@ -1204,8 +1204,13 @@ The simulations ran on the testbench of commit bda59d2, which later commits do n
 | dr1_rejoin | 579 | 530 | 49 | 0 | 0 | 142 s | pass |
 | dr2_fifo_full | 579 | 530 | 49 | 0 | 0 | 114 s | pass |
 | dr2_cuts | 579 | 527 | 52 | 0 | 0 | 210 s | pass |
+| dr5_large | 579 | 530 | 49 | 0 | 0 | 146 s | pass |
+| dr4_burst | 580 | 528 | 52 | 0 | 0 | 266 s | pass |
+| dr6_drop | 579 | 529 | 50 | 0 | 0 | 71 s | pass |
+| dr10_slow_host | 580 | 528 | 52 | 0 | 0 | 342 s | pass |
+| dr6_rate | 579 | 530 | 49 | 0 | 0 | 795 s | pass |
 
-55 of the 57 cases run pass, with 130432 reads and block words compared in all. Not run for lack of time: dr10_host_bound, dr10_slow_host, dr4_burst, dr5_large, dr6_drop, dr6_rate. long_run is a release check of its own and was not run.
+60 of the 62 cases run pass, with 133,329 reads and block words compared in all. Not run for lack of time: dr10_host_bound. long_run is a release check of its own and was not run.
 
 spy_ring_full first failed the register compare of commit bda59d2:
 
