@@ -1209,8 +1209,9 @@ The simulations ran on the testbench of commit bda59d2, which later commits do n
 | dr6_drop | 579 | 529 | 50 | 0 | 0 | 71 s | pass |
 | dr10_slow_host | 580 | 528 | 52 | 0 | 0 | 342 s | pass |
 | dr6_rate | 579 | 530 | 49 | 0 | 0 | 795 s | pass |
+| dr10_host_bound | 579 | 530 | 49 | 0 | 0 | 741 s | pass |
 
-60 of the 62 cases run pass, with 133,329 reads and block words compared in all. Not run for lack of time: dr10_host_bound. long_run is a release check of its own and was not run.
+61 of the 63 cases run pass, with 133,908 reads and block words compared in all. long_run is a release check of its own and was not run.
 
 spy_ring_full first failed the register compare of commit bda59d2:
 
