@@ -32,22 +32,24 @@ struct Setting {
   uint32_t address;
   uint32_t mask;
   uint32_t reset;
+  uint32_t limit = 0xffffffffu;
 };
 
 // read-write settings with their field and power-on value, from the interface specification's register map
 const std::vector<Setting>& settings() {
   static const std::vector<Setting> table = {
-      {0x06, 0xffffffffu, 0xffffffffu}, {0x10, 0xfffff, 780},       {0x11, 0xfff, 256},
-      {0x12, 0x7ff, 768},               {0x13, 0xf, 4},             {0x14, 0xfffff, 331},
-      {0x15, 0xfffff, 12000},           {0x16, 0xfff, 8},           {0x17, 0x1ff, 48},
-      {0x20, 0xffff, 0},                {0x21, 0xffffffffu, 0},     {0x22, 0xffffffffu, 0},
-      {0x23, 0xffff, 0},                {0x24, 0xffffffffu, 0x0a000002}, {0x25, 0xffff, 0x0248},
-      {0x26, 0xffffffffu, 0x44415100},  {0x27, 0xffff, 50000},      {0x28, 0xffffffffu, 62500},
-      {0x30, 0x1ff, 49},                {0x31, 0x1ff, 32},          {0x32, 0x1ff, 72},
-      {0x33, 0x1ff, 56},                {0x34, 0x3f, 1},            {0x35, 0x3f, 0},
-      {0x36, 0xff, 1},                  {0x40, 0x7fffff, 0},        {0x41, 0xffffff, 0x800000},
-      {0x42, 0x3, 0},                   {0x43, 0xffffff, 1024},     {0x48, 0x7fffff, 0},
-      {0x49, 0xffffff, 0},              {0x4a, 0xffffff, 1000},     {0x4b, 0xffff, 0}};
+      {0x06, 0xffffffffu, 0xffffffffu}, {0x10, 0xfffff, 780}, {0x11, 0xfff, 256},
+      {0x12, 0x7ff, 768}, {0x13, 0xf, 4}, {0x14, 0xfffff, 331},
+      {0x15, 0xfffff, 12000}, {0x16, 0xfff, 8}, {0x17, 0x1ff, 48},
+      {0x18, 0x1, 0}, {0x20, 0xffff, 0}, {0x21, 0xffffffffu, 0},
+      {0x22, 0xffffffffu, 0}, {0x23, 0xffff, 0}, {0x24, 0xffffffffu, 0x0a000002},
+      {0x25, 0xffff, 0x0248}, {0x26, 0xffffffffu, 0x44415100}, {0x27, 0xffff, 50000},
+      {0x28, 0xffffffffu, 62500}, {0x30, 0x1ff, 49}, {0x31, 0x1ff, 32},
+      {0x32, 0x1ff, 72}, {0x33, 0x1ff, 56}, {0x34, 0x3f, 1},
+      {0x35, 0x3f, 0}, {0x36, 0xff, 0, 14}, {0x40, 0x7fffff, 0},
+      {0x41, 0xffffff, 0x800000}, {0x42, 0x3, 0}, {0x43, 0xffffff, 1024},
+      {0x48, 0x7fffff, 0}, {0x49, 0xffffff, 0}, {0x4a, 0xffffff, 1000},
+      {0x4b, 0xffff, 0}};
   return table;
 }
 
@@ -531,9 +533,13 @@ class Predictor {
     if (address == 0x01) return "exact 00010000";
 
     // settings read back as last written, within their field
+    // A limit is compared with the whole written word, so FULL_EVENTS written with 0x100 reads back 14, not 0.
     uint32_t written = 0;
-    for (const auto& setting : settings())
-      if (setting.address == address) return "exact " + hex(last_write(index, address, written) ? written & setting.mask : setting.reset);
+    for (const auto& setting : settings()) {
+      if (setting.address != address) continue;
+      if (!last_write(index, address, written)) return "exact " + hex(setting.reset);
+      return "exact " + hex(written > setting.limit ? setting.limit : written & setting.mask);
+    }
     if (address == 0x02) return "exact " + hex(last_write(index, address, written) ? written & 0x30000 : 0);
 
     // SDRAM_ADDRESS steps once for every aperture word

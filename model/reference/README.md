@@ -156,7 +156,7 @@ The register is sampled on sys at some instant between the request and the reply
 | Register | Rule |
 |---|---|
 | ID, VERSION | exact, 0x48444151 and 0x00010000 |
-| read-write settings, CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. No reset of one domain changes them |
+| read-write settings, CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. FULL_EVENTS written with a value above 14 reads back 14. No reset of one domain changes them |
 | SDRAM_ADDRESS | exact, the last write plus one for every aperture word read since |
 | STATUS | always bits 31 to 29 and 19 zero, OCCUPANCY at most 256. From t0 on also the terms of the next table |
 | LINK_LOCKED | exact for each link whose receiver lock does not change in the span, the other bits free |
