@@ -1377,3 +1377,56 @@ Lines of the smoke log were altered by hand and the compare was run again on the
 `make -f model/reference/reference.mk reference-check` keeps such a check. A register log written for dr6_rate passes, LINK_TIMEOUT read back unmasked fails (`LINK_TIMEOUT reads 00100300 ... expected exact 00000300`), FRAGMENTS read after the stream one too high fails (`FRAGMENTS reads 000003e9 ... expected field 0 32 1000 1000`), and `reference` fails on a read of 0x0007 (`register log line 5 reads 0x0007, which has no rule`). The target and `reference-test` (164 passed) pass on commit 77b3961.
 
 No fault was planted in the RTL for this compare, and the host model's self-test (`make -f tests/tb.mk tb-selftest`) was not run after its register log gained the times.
+
+## Register compare on the merged main
+
+The register compare was merged with main's builder settings at the pop,
+trk reset during a copy, throttle runs, COMMAND_PHASE and spy read-ahead
+(commit 818f7c9). Commit 3352949 adds the rule of COMMAND_PHASE and gives
+FULL_EVENTS its power-on value of 0 and its limit of 14. Every case below
+was run on the testbench of 818f7c9 with the reference model of 3352949,
+four at a time beside other jobs.
+
+| Case | Datagrams | Reads | Exact | Bounded | Aperture words | Wall | Result |
+|---|---|---|---|---|---|---|---|
+| smoke | 8 | 579 | 530 | 49 | 0 | 25 s | pass |
+| short | 220 | 580 | 505 | 75 | 0 | 188 s | pass |
+| builder_settings | 80 | 579 | 527 | 52 | 0 | 39 s | pass |
+| throttle_runs | 65 | 579 | 530 | 49 | 0 | 125 s | pass |
+| command_phase | 16 | 580 | 530 | 50 | 0 | 25 s | pass |
+| command_phase_rising | - | - | - | - | - | 18 s | pass, fails on the command check as its `.fails` file requires |
+| spy_follow | 120 | 12,876 | 531 | 345 | 12,000 | 151 s | pass |
+| spy_aperture_load | 150 | 8,773 | 531 | 50 | 8,192 | 73 s | pass |
+| reset_sys_inflight | 96 | 582 | 521 | 61 | 0 | 48 s | pass |
+| reset_trk_l_copy | 39 | 582 | 530 | 52 | 0 | 62 s | pass |
+| spy_ring_full | 60 | 9,031 | 528 | 55 | 8,448 | 32 s | pass |
+| second_host | 40 | 591 | 542 | 49 | 0 | 21 s | pass |
+| counter_clear | 60 | 579 | 521 | 58 | 0 | 28 s | pass |
+| guide_run | 80 | 589 | 534 | 55 | 0 | 36 s | pass |
+| dr3_clock_stop | 1,101 | 581 | 531 | 50 | 0 | 317 s | pass |
+| reset_mach_drift | 20 | 581 | 528 | 53 | 0 | 63 s | pass |
+
+The other 55 cases of `tb-cases` were run next in the same way and all
+pass, so all 71 cases but long_run pass, with 159,620 reads and block words
+compared (37,244 exact, 4,001 bounded, 118,368 aperture words compared
+elsewhere, 7 not predicted after the sdr resets of playback_reset_sdr,
+reset_sdr_inflight and spy_reset_sdr). long_run was not run.
+
+reset_trk_l_copy stopped before the register compare when the compare was
+first recorded, and with main's model of a trk reset during a copy it now
+passes it too. In spy_follow, where SPY_POINTER now counts only the words whose burst
+has been granted, 295 reads of SPY_POINTER made while the capture runs lie
+within the ring, and the one read after its stop matches the model exactly.
+
+No case reads COMMAND_PHASE or FULL_EVENTS back. command_phase and
+throttle_runs only write them, so their rules are checked only by
+`reference-check` (below).
+
+`make -f model/reference/reference.mk reference-test` gives 179 passed and
+0 failed, and `reference-check` and `make lint` pass on 3352949. The new
+FULL_EVENTS lines of reference-check were seen to fail once each way. The
+log that reads 0x0e after a write of 0x20 fails with the limit taken out of
+the rule table, and a log that reads 0x20 fails with the limit in place:
+
+    register mismatch at register log line 7, FULL_EVENTS reads 0000000e between -990 and -988 us, expected exact 00000020
+    register mismatch at register log line 7, FULL_EVENTS reads 00000020 between -990 and -988 us, expected exact 0000000e
