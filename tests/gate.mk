@@ -14,7 +14,7 @@ include tests/tb.mk
 GATE_FLAGS := $(subst -j 2,-j 4,$(TB_VERILATOR_FLAGS))
 
 # a data bit of link 3 ahead of its input fifo
-GATE_FAULT ?= links[3].check.entry_data[11]
+GATE_FAULT ?= links[3].check.entry_data[10]
 GATE_FAULT_NETLIST := $(GATE_BUILD)/fault/concentrator.v
 GATE_FAULT_MODEL := $(GATE_BUILD)/fault/model/Vtb_top
 
