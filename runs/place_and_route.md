@@ -596,3 +596,29 @@ four were stopped. The input FIFO's crossing accounted for about 1,700 of
 the 2,100 added logic cells, so it was rebuilt as a handshake
 (runs/gray_crossings.md), which brought the COMB group back to 91.46 %. No
 timing figure of this run is kept.
+
+## Run 17, release 1.1
+
+The release netlist (commit 53e8622, input FIFO handshake) was placed on
+four seeds twice: once in the working folder from 06:50 as a check ahead of
+the release, and once inside `make release` from 07:24 (runs/release.md).
+The COMB group stood at 91.46 % before spacers, and every seed legalised
+within minutes. Inside the release, seeds 1, 3 and 4 met every clock and
+passed the timing and I/O checks. Seed 2 was still routing with about 1,600
+overused wires after 110 minutes; its make wrapper had been stopped from
+outside by a command meant for the duplicate run, and the duplicate runs
+were stopped without a result. Seed 4 of the duplicate run, identical to the
+release's seed 4, met every clock with sdr at 101.0 MHz.
+
+| Clock | Run 15, worst of 4 | Run 17, worst of seeds 1, 3, 4 |
+|---|---|---|
+| trk_l, trk_r | 59.8, 68.1 | 62.0, 58.0 |
+| sys | 69.2 | 61.4 |
+| eth | 127.3 | 142.4 |
+| sdr | 101.6 | 101.0 |
+
+The sender's select register and the acknowledgement compare a cycle ahead
+took eth from 1.8 % to 13.9 % of margin at worst, and the sender no longer
+holds the worst eth path. sdr and sys are under 5 % on one seed each
+(seed 4, the read-ahead's overwrite check; seed 3, the counters' merge
+register far from the builder), as runs/release.md lists.

@@ -178,3 +178,85 @@ runs were to join it, so both stay in `make release`. On commit 8e3383f the
 foreground checks and the planted-fault chain of `make test` passed on a clean
 clone (18 passed, 0 failed) beside the release run; synthesis and the CI place
 and route were covered by the release run itself.
+
+# Release 1.1
+
+`make release` was run once on a clean clone of commit 53e8622 with an empty
+build folder and an empty HOME, from 07:15 UTC, with the same tool versions
+as release 1.0. The place and route of every seed now uses `FLOORPLAN=rams`,
+the flow's default. For part of the run the machine also carried a place
+and route of the same netlist in another folder (run 17) and a
+continuous-integration rehearsal, so the wall times are upper figures.
+
+    commit 53e8622ded8891a842fe57b8cb6121a1ac133f6a
+
+| Group | Result | Wall time |
+|---|---|---|
+| synthesis | passed | 537 s |
+| reference model and testbench models | built | 357 s |
+| place and route, seeds 1 to 4, `FLOORPLAN=rams` | seeds 1, 3 and 4 meet every clock, seed 2 not finished (below) | 6,802 s for the group |
+| every top-level case but the long run, four at a time | 71 passed, 0 failed | 1,553 s |
+| line coverage over the same cases, three at a time | 97.3 % (1,321 of 1,358 points), target 90 % | 2,154 s |
+| long run | passed: 10,000 datagrams, 492 counters and 579 register reads matched | 3,119 s |
+| smoke case on the synthesized netlist | passed | 1,537 s with its build |
+| smoke case on the netlist with one inverted LUT4 | stopped, no LUT4 drives the default net; caught on a rerun with bit 10 | |
+| four-state smoke run under Icarus | passed | 571 s |
+| resend window models | every model passes and every broken variant fails as expected | 191 s |
+| SDRAM mix bench | failed on efficiency, 74.8 % near and 65.5 % far against 70 %; 0 stale words | 24 s |
+
+The whole run took 7,339 s. The testbench model is now compiled with -O2,
+which took the long run from 8,209 s to 3,119 s.
+
+## Place and route
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sclk_l, sclk_r | 100 MHz | 143.2, 174.3 | not finished | 195.0, 161.0 | 187.2, 202.0 |
+| trk_l, trk_r | 50 MHz | 65.3, 68.4 | not finished | 62.0, 64.9 | 64.9, 58.0 |
+| sys | 60 MHz | 67.3 | not finished | 61.4 | 79.3 |
+| mach | 40 MHz | 146.3 | not finished | 150.2 | 130.7 |
+| eth | 125 MHz | 146.9 | not finished | 142.4 | 147.8 |
+| rx | 125 MHz | 169.7 | not finished | 191.2 | 183.1 |
+| osc | 25 MHz | 135.3 | not finished | 166.1 | 153.7 |
+| sdr | 100 MHz | 118.9 | not finished | 113.5 | 101.0 |
+
+Seeds 1, 3 and 4 pass the timing check (no hold violation, every crossing
+listed and within its bound) and the routed I/O check. The make wrapper of
+seed 2 was stopped from outside the flow at 09:17 by a command meant for the
+duplicate run 17, so `make release-pnr` reports seed 2 as failed. Its
+nextpnr went on routing and still had about 1,600 overused wires after
+110 minutes of routing, when this record was written, so seed 2 is counted as
+not routed. The committed seed 1 and two others meet every clock.
+
+Seed 1 uses 76,499 of 83,640 logic cells (91 %), 73,195 LUT4s, 41,045
+flip-flops and 128 of 208 block RAMs. Its bitstream packs, with SHA-256
+
+    8d69ff3c85fea73bbfcd1add5eb6b9bdb9e31b3712835bce0247b1bff8383c7c
+
+and runs/placement.png shows its placement.
+
+Clocks under 10 % of margin, from tools/path_summary.py:
+
+| Seed | Clock | MHz, margin | Logic, routing | Path and cause |
+|---|---|---|---|---|
+| 3 | sys | 61.4, 2.4 % | 6.85, 9.42 ns | `error_counters.builder_count` into `merge_valid`, a net of 4.38 ns from (55,24) to (88,68): the counters' merge sits between the builder and the two side scanners and was placed far from the builder |
+| 4 | sdr | 101.0, 1.0 % | 3.27, 6.64 ns | the aperture read-ahead's `overwritten` check: a 20-bit subtraction of the granted spy block from `fetch_block` in front of the fetch decision, added with the read-ahead restart |
+
+The aim of 5 % on every clock of every seed is missed on these two. The sdr
+path can be cut by forming the distance at the grant for both values that
+`fetch_block` can take and picking one a cycle later. That change passed the
+SDRAM unit bench, the mix bench and five spy cases in a trial, but it came
+after the release had started and is not in it. The sys path has no change
+made yet.
+
+## Checks
+
+Every case of `tb-cases` passed, including the new builder_settings,
+throttle_runs, throttle_host_stop, command_phase, command_phase_rising (which
+passes when its simulation fails on the command check), spy_follow,
+spy_aperture_load and reset_mach_drift, and the two trk copy cases that
+failed in release 1.0. Every register read of every case is compared with
+the model. The netlist fault's default net, `links[3].check.entry_data[11]`,
+is no longer driven by a LUT4 in this netlist, so `gate-fault` stopped; run
+again on the same build with bit 10, the smoke case failed in compare and
+the fault was caught. The default is bit 10 from commit 60bd7ac on.
