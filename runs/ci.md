@@ -121,17 +121,46 @@ morning, so the shared machine, more than the checks, put the run over
 20 min. The foreground, the case chain and the synthesis chain all took 22 to
 26 min, so shortening one of them alone gains little.
 
+## Run on commit 7805083
+
+`bash .ci/run` was run on a clean clone of commit 7805083, whose RTL is that
+of release 1.1 (commit 53e8622), with an empty HOME and a new build folder,
+from 14:16 UTC on an otherwise idle machine (15 cores, load 0 before the
+start). The tools were those of the release; no package had to be installed.
+
+    23 passed, 0 failed
+    real 12m18s
+
+| Chain | Check | Time (s) |
+|---|---|---|
+| foreground | lint, lint-slang, docs-check, pins-check | 11, 13, 1, 0 |
+| foreground | primitives, reference-test, tb-selftest | 14, 0, 25 |
+| foreground | unit-receiver, unit-checker, unit-trigger, unit-builder | 17, 37, 67, 131 |
+| foreground | unit-ethernet, unit-control, unit-counters, unit-sdram | 56, 68, 115, 58 |
+| top-level cases | tb-smoke (with the model build), tb-short | 130, 165 |
+| synthesis | synth, ports-check, ci-pack, gate-elaborate | 442, 3, 14, 267 |
+| planted faults | 8 of 8 caught, clean copies pass | 455 |
+| four-state | tb-icarus | 336 |
+
+The synthesis chain (726 s) set the wall time of 738 s, which meets the
+20-minute aim. `ci-pack` reported 76,499 of 83,640 logic cells (91.5 %) and
+128 of 208 block RAMs. The planted chain caught F04 by pins-check, F05 by
+synth, F01 to F03 by tb-smoke and the three throttle rows F06 to F08 by
+unit-control:
+
+    8 of 8 planted faults caught, clean copy passes, 455 s
+
+An earlier rehearsal on a clean clone of commit 3b3f5f0 (same RTL) with an
+empty HOME, on the machine that was running the release 1.1 place and
+route beside it, gave `23 passed, 0 failed` in 826 s.
+
 ## Not in CI and not checked
 
 - The netlist smoke case stays in `make release`. Its model took 27 min to
   build here, after the 20 min of synthesis, against the 30 min within which
   it was to join CI.
-- The run is over the 20-minute aim. Cuts that would keep every check but
-  were not made or measured: stop `gate-elaborate` after Verilator's
-  elaboration (21 s of its 289 s), split the unit benches over two lanes once
-  the planted chain has ended at 11 min, and build the top-level model with
-  more jobs.
-- The rows that the throttle work adds to the fault table were not in this
-  run. Each RTL row takes two of the planted chain's ten cores for 4 to 5 min.
+- The run of commit 8c10727 above was over the 20-minute aim on a loaded
+  machine; the runs of commits 3b3f5f0 and 7805083 meet it. A loaded machine
+  can still take a run over 20 min, as the 25.9 min of commit 8c10727 shows.
 - `ci-pack` checks resource counts after packing, not placement, timing or
   the bitstream.

@@ -1430,3 +1430,17 @@ the rule table, and a log that reads 0x20 fails with the limit in place:
 
     register mismatch at register log line 7, FULL_EVENTS reads 0000000e between -990 and -988 us, expected exact 00000020
     register mismatch at register log line 7, FULL_EVENTS reads 00000020 between -990 and -988 us, expected exact 0000000e
+
+## Run on commit 7805083
+
+`make -f tests/tb.mk tb-cases TB_PARALLEL=5` was run on the clean clone of
+commit 7805083 used for the continuous-integration run of runs/ci.md. Its
+RTL, testbench and model are those of release 1.1 (commit 53e8622), where
+the same 71 cases passed inside `make release` (runs/release.md).
+
+    71 passed, 0 failed
+
+command_phase_rising passed as an expected failure (its simulation failed on
+the command check, as its `.fails` file requires). The longest cases were
+dr3_clock_stop (325 s), dr10_host_bound (285 s), dr6_rate (283 s) and
+guide_power_up (281 s) of wall time.
