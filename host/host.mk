@@ -40,3 +40,25 @@ host-registers:
 
 host-registers-check:
 	python3 tools/make_register_header.py --check doc/interface.rst host/include/daq/registers.hpp
+
+# unit tests of the cores, and the loopback rate test against the replay sender
+HOST_TESTS := receiver_test register_test run_file_test
+HOST_TEST_HEADERS := host/tests/check.hpp
+
+.PHONY: host-test host-loopback host-loopback-short
+
+$(HOST_BUILD)/tests/%: host/tests/%.cpp $(HOST_LIBRARY) $(HOST_HEADERS) $(HOST_TEST_HEADERS)
+	@mkdir -p $(dir $@)
+	$(HOST_CXX) $(HOST_FLAGS) -Ihost/tests $< $(HOST_LIBRARY) $(HOST_LIBS) -o $@
+
+# each check is then run once with a wrong expectation and must fail there
+host-test: $(HOST_TESTS:%=$(HOST_BUILD)/tests/%)
+	@failed=0; \
+	$(HOST_BUILD)/tests/receiver_test || failed=1; \
+	$(HOST_BUILD)/tests/register_test || failed=1; \
+	$(HOST_BUILD)/tests/run_file_test $(HOST_BUILD)/tests || failed=1; \
+	host/tests/wrong_expectations.sh $(HOST_BUILD)/tests/receiver_test host/tests/receiver_test.cpp || failed=1; \
+	host/tests/wrong_expectations.sh $(HOST_BUILD)/tests/register_test host/tests/register_test.cpp || failed=1; \
+	host/tests/wrong_expectations.sh $(HOST_BUILD)/tests/run_file_test host/tests/run_file_test.cpp \
+	  $(HOST_BUILD)/tests || failed=1; \
+	exit $$failed

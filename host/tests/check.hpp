@@ -2,6 +2,7 @@
 
 #include <cstdint>
 #include <cstdio>
+#include <cstdlib>
 #include <functional>
 #include <sstream>
 #include <string>
@@ -33,11 +34,32 @@ inline void fail(const char* file, int line, const std::string& text) {
   std::printf("  %s:%d: %s\n", file, line, text.c_str());
 }
 
+// With CHECK_WRONG=N in the environment the N-th check made takes a wrong expectation, so that every check can
+// be seen to fail once. The count of checks made is printed at the end.
+inline long& checks_made() {
+  static long count = 0;
+  return count;
+}
+
+inline bool wrong_now(const char* file, int line) {
+  static const long wrong = std::getenv("CHECK_WRONG") ? std::atol(std::getenv("CHECK_WRONG")) : 0;
+  if (++checks_made() != wrong) return false;
+  std::printf("  %s:%d: wrong expectation\n", file, line);
+  return true;
+}
+
+inline void verdict(bool condition, const char* expression, const char* file, int line) {
+  if (wrong_now(file, line)) condition = !condition;
+  if (!condition) fail(file, line, std::string("failed: ") + expression);
+}
+
 template <typename A, typename B>
 void equal(const A& actual, const B& expected, const char* expression, const char* file, int line) {
-  if (actual == static_cast<A>(expected)) return;
+  A wanted = static_cast<A>(expected);
+  if (wrong_now(file, line)) wanted = static_cast<A>(wanted + 1);
+  if (actual == wanted) return;
   std::ostringstream text;
-  text << expression << " is " << +actual << ", expected " << +expected;
+  text << expression << " is " << +actual << ", expected " << +wanted;
   fail(file, line, text.str());
 }
 
@@ -57,6 +79,7 @@ inline int run(int argc, char** argv) {
     std::printf("%s: %s\n", test.name.c_str(), ok ? "pass" : "fail");
     (ok ? passed : failed)++;
   }
+  if (std::getenv("CHECK_WRONG")) std::printf("checks made: %ld\n", checks_made());
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 && passed > 0 ? 0 : 1;
 }
@@ -68,7 +91,6 @@ inline int run(int argc, char** argv) {
   static check::Register register_##name(#name, name);          \
   static void name()
 
-#define CHECK(condition) \
-  ((condition) ? (void)0 : check::fail(__FILE__, __LINE__, "failed: " #condition))
+#define CHECK(condition) check::verdict(bool(condition), #condition, __FILE__, __LINE__)
 
 #define CHECK_EQUAL(actual, expected) check::equal((actual), (expected), #actual, __FILE__, __LINE__)

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cstdint>
+#include <cstdio>
 #include <map>
 #include <random>
 #include <set>
@@ -94,8 +95,13 @@ struct Host {
 
   void receive(const std::vector<std::uint8_t>& datagram) {
     std::uint32_t old = core.expected();
+    std::uint64_t restarts = core.counters().restarts;
     core.receive(datagram.data(), datagram.size(), now);
-    for (std::uint32_t s = old; s != core.expected(); ++s) waiting[s] = now;
+    if (core.counters().restarts != restarts) {
+      waiting.clear();
+      old = core.expected() - 1;
+    }
+    for (std::uint32_t s = old; s != core.expected() && waiting.size() < 1024; ++s) waiting[s] = now;
     drain();
     if (core.next_deadline() <= now) {
       core.tick(now);
@@ -617,12 +623,15 @@ TEST(stream_with_losses) {
   }
   CHECK_EQUAL(base - settings.sequence_start, total);
   CHECK_EQUAL(host.fragments.size(), total / 3);
-  bool ordered = true;
+  std::size_t misplaced = 0;
   for (std::size_t i = 0; i < host.fragments.size(); ++i) {
-    ordered &= host.fragments[i].first_sequence == settings.sequence_start + 3 * i;
-    ordered &= host.fragments[i].payload.size() == 3 * 16;
+    if (host.fragments[i].first_sequence == std::uint32_t(settings.sequence_start + 3 * i) && host.fragments[i].payload.size() == 48)
+      continue;
+    if (misplaced++ < 3)
+      std::printf("  fragment %zu: first %u, %zu bytes\n", i, host.fragments[i].first_sequence,
+                  host.fragments[i].payload.size());
   }
-  CHECK(ordered);
+  CHECK_EQUAL(misplaced, 0u);
   CHECK(!host.beyond_gap);
   CHECK(!host.backwards);
   CHECK(host.worst_latency <= settings.acknowledge_delay);
