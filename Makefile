@@ -130,6 +130,7 @@ primitives:
 include model/reference/reference.mk
 include tests/tb.mk
 include model/model.mk
+include host/host.mk
 
 CI_CHECKS := lint lint-slang docs-check pins-check primitives reference-test tb-selftest \
   unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram

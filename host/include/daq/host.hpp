@@ -5,6 +5,7 @@
 #include <cstdio>
 #include <deque>
 #include <map>
+#include <memory>
 #include <string>
 #include <vector>
 
@@ -78,14 +79,14 @@ class ReceiverCore {
  public:
   explicit ReceiverCore(const ReceiverSettings& settings = ReceiverSettings());
 
-  // a device after power-on: session 0, e = sequence_start
+  // a device after power-on: session 0, e = sequence_start; reset and join keep the counters
   void reset(Time now);
   // a running device, from SESSION and WINDOW_BASE read in one request
   void join(std::uint16_t session, std::uint32_t base, Time now);
 
   // one UDP payload from the device's port; datagrams of other types are ignored and counted as malformed
   void receive(const std::uint8_t* data, std::size_t length, Time now);
-  // called at least at next_deadline()
+  // called at least at next_deadline(), which is the largest Time when nothing is due
   void tick(Time now);
   Time next_deadline() const;
 
@@ -105,24 +106,28 @@ class ReceiverCore {
     Time arrival;
     std::vector<std::uint8_t> payload;
   };
+  void clear_stream();
   void deliver(std::uint32_t sequence, std::uint8_t flags, Time arrival, const std::uint8_t* payload, std::size_t bytes);
+  void schedule_acknowledgement(Time due);
   void acknowledge(Time now);
-  void ask(Time now);
+  void ask(std::uint32_t number, Time now);
 
   ReceiverSettings settings_;
   ReceiverCounters counters_;
   std::uint16_t session_ = 0;
   std::uint32_t expected_ = 0;
-  std::map<std::uint32_t, Held> held_;          // keyed by d at arrival time is not stable, so by s
-  std::map<std::uint32_t, Time> asked_;         // number, time of last request
+  std::map<std::uint32_t, Held> held_;          // by sequence number
+  std::uint32_t highest_held_ = 0;              // valid while held_ is not empty
+  std::map<std::uint32_t, Time> asked_;         // missing number, time of its last request
   std::deque<std::vector<std::uint8_t>> messages_;
   std::deque<Fragment> fragments_;
   Fragment building_;
   bool in_fragment_ = false;
+  bool orphan_ = false;                         // dropping the tail of a fragment whose head was never seen
   std::uint32_t unacknowledged_ = 0;            // delivered or duplicates since the last acknowledgement
-  Time oldest_unacknowledged_ = 0;
+  std::vector<Time> covered_;                   // arrivals that the next acknowledgement covers
   bool acknowledge_due_ = false;
-  Time now_ = 0;
+  Time acknowledge_deadline_ = 0;
 };
 
 // register access
@@ -166,7 +171,7 @@ class RegisterCore {
  public:
   explicit RegisterCore(const RegisterSettings& settings = RegisterSettings());
 
-  // queues a request of 1 to 64 operations and returns its tag
+  // queues a request of 1 to 64 operations and returns its tag; other sizes throw std::invalid_argument
   std::uint16_t submit(const std::vector<Operation>& operations, Time now);
   void receive(const std::uint8_t* data, std::size_t length, Time now);
   void tick(Time now);
@@ -187,20 +192,27 @@ class RegisterCore {
     std::vector<std::uint8_t> message;
     Time first_sent = 0;
     Time last_sent = 0;
+    Time last_reply = 0;
     unsigned attempts = 0;
     bool sent = false;
     bool any_reply = false;
     bool register_reply = false;
     std::size_t blocks_expected = 0;
+    std::map<std::uint16_t, std::vector<std::vector<std::uint32_t>>> blocks;  // by the tag of each attempt
     RequestResult result;
   };
+  std::uint16_t allocate_tag();
+  void send(std::uint16_t tag, Pending& pending, Time now);
+  void finish(std::uint16_t tag, RequestState state, Time now);
   void send_waiting(Time now);
 
   RegisterSettings settings_;
   RegisterCounters counters_;
   std::uint16_t next_tag_ = 1;
-  std::map<std::uint16_t, Pending> pending_;
-  std::deque<std::uint16_t> order_;
+  std::map<std::uint16_t, Pending> pending_;    // by the tag that submit() returned
+  std::map<std::uint16_t, std::uint16_t> attempt_tags_;  // tag on the wire, tag of its request
+  std::deque<std::uint16_t> order_;             // submitted and not yet sent
+  std::size_t in_flight_ = 0;
   std::deque<std::vector<std::uint8_t>> messages_;
   std::deque<RequestResult> results_;
 };
@@ -218,7 +230,10 @@ class RunFileWriter {
   bool close();
 
  private:
-  std::FILE* file_ = nullptr;
+  struct Closer {
+    void operator()(std::FILE* file) const { std::fclose(file); }
+  };
+  std::unique_ptr<std::FILE, Closer> file_;
 };
 
 class RunFileReader {
@@ -230,7 +245,10 @@ class RunFileReader {
   void close();
 
  private:
-  std::FILE* file_ = nullptr;
+  struct Closer {
+    void operator()(std::FILE* file) const { std::fclose(file); }
+  };
+  std::unique_ptr<std::FILE, Closer> file_;
   bool error_ = false;
 };
 
