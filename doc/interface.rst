@@ -670,6 +670,17 @@ Address        Name                Acc.  Default      Contents
 0x0026         DEVICE_MAC_LOW      RW    0x44415100   device MAC bits 31-0
 0x0027         UDP_PORT            RW    50000        15-0, device UDP port
 0x0028         RESEND_TIMEOUT      RW    62500        eth cycles (0.5 ms)
+0x0029         SESSION             R     0            15-0, session number carried in the tag field
+                                                      of data datagrams; counts eth resets (by
+                                                      register) since power-on, wraps at 2^16,
+                                                      cleared only by power-on
+0x002a         WINDOW_BASE         R                  oldest unacknowledged sequence number (base),
+                                                      eth value seen on sys
+0x002b         WINDOW_NEXT         R                  next sequence number to assign (next), eth
+                                                      value seen on sys
+0x002c         SEQUENCE_START      RW    0            the sequence number that base and next take at
+                                                      an eth reset (and at power-on, where it is 0);
+                                                      a test and commissioning setting
 0x0030         WARNING_SET         RW    49           8-0, trigger FIFO entries
 0x0031         WARNING_CLEAR       RW    32           8-0, trigger FIFO entries
 0x0032         BUSY_SET            RW    72           8-0, trigger FIFO entries
@@ -677,6 +688,8 @@ Address        Name                Acc.  Default      Contents
 0x0034         FULL_LINKS_SET      RW    1            5-0, almost-full links
 0x0035         FULL_LINKS_CLEAR    RW    0            5-0, almost-full links
 0x0036         FULL_EVENTS         RW    0            7-0, events, a write above 14 stores 14
+0x0037         FULL_EVENTS_ACTIVE  R                  3-0, value in force: min(FULL_EVENTS, 14,
+                                                      max(0, floor((1007 - ALMOST_FULL) / 13) - 4))
 0x0038         EVENT_NUMBER        R                  23-0, newest trigger as seen on sys
 0x0039         TRIGGER_PEAK        R                  8-0, peak trigger FIFO occupancy
 0x0040         SPY_START           RW    0            22-0, first word of the spy ring

@@ -35,8 +35,11 @@ host-smoke: $(HOST_BUILD)/smoke/smoke
 	$<
 
 # register names from the register, CONTROL and STATUS tables of the interface document
+HOST_REGISTER_DOCUMENT ?= doc/interface.rst
+HOST_REGISTER_HEADER ?= host/include/daq/registers.hpp
+
 host-registers:
-	python3 tools/make_register_header.py doc/interface.rst host/include/daq/registers.hpp
+	python3 tools/make_register_header.py $(HOST_REGISTER_DOCUMENT) $(HOST_REGISTER_HEADER)
 
 host-registers-check:
-	python3 tools/make_register_header.py --check doc/interface.rst host/include/daq/registers.hpp
+	python3 tools/make_register_header.py --check $(HOST_REGISTER_DOCUMENT) $(HOST_REGISTER_HEADER)
