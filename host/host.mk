@@ -5,13 +5,13 @@ HOST_FLAGS := -std=c++17 -O2 -Wall -Wextra -Ihost/include -Ihost/src
 HOST_LIBS := -pthread
 
 HOST_HEADERS := $(wildcard host/include/daq/*.hpp) $(wildcard host/src/*.hpp)
-HOST_LIBRARY_SOURCES := datagram receiver register_core run_file
+HOST_LIBRARY_SOURCES := datagram receiver register_core run_file udp
 HOST_LIBRARY := $(HOST_BUILD)/libdaqhost.a
 HOST_PROGRAMS := $(HOST_BUILD)/daq-receive $(HOST_BUILD)/daq-reg
 
 .PHONY: host host-smoke host-registers host-registers-check
 
-host: $(HOST_LIBRARY)
+host: $(HOST_LIBRARY) $(HOST_PROGRAMS)
 
 $(HOST_BUILD)/obj/%.o: host/src/%.cpp $(HOST_HEADERS)
 	@mkdir -p $(dir $@)
