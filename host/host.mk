@@ -5,13 +5,13 @@ HOST_FLAGS := -std=c++17 -O2 -Wall -Wextra -Ihost/include -Ihost/src
 HOST_LIBS := -pthread
 
 HOST_HEADERS := $(wildcard host/include/daq/*.hpp) $(wildcard host/src/*.hpp)
-HOST_LIBRARY_SOURCES := datagram receiver register_core run_file
+HOST_LIBRARY_SOURCES := datagram receiver register_core run_file udp
 HOST_LIBRARY := $(HOST_BUILD)/libdaqhost.a
 HOST_PROGRAMS := $(HOST_BUILD)/daq-receive $(HOST_BUILD)/daq-reg
 
 .PHONY: host host-smoke host-registers host-registers-check
 
-host: $(HOST_LIBRARY)
+host: $(HOST_LIBRARY) $(HOST_PROGRAMS)
 
 $(HOST_BUILD)/obj/%.o: host/src/%.cpp $(HOST_HEADERS)
 	@mkdir -p $(dir $@)
@@ -35,11 +35,14 @@ host-smoke: $(HOST_BUILD)/smoke/smoke
 	$<
 
 # register names from the register, CONTROL and STATUS tables of the interface document
+HOST_REGISTER_DOCUMENT ?= doc/interface.rst
+HOST_REGISTER_HEADER ?= host/include/daq/registers.hpp
+
 host-registers:
-	python3 tools/make_register_header.py doc/interface.rst host/include/daq/registers.hpp
+	python3 tools/make_register_header.py $(HOST_REGISTER_DOCUMENT) $(HOST_REGISTER_HEADER)
 
 host-registers-check:
-	python3 tools/make_register_header.py --check doc/interface.rst host/include/daq/registers.hpp
+	python3 tools/make_register_header.py --check $(HOST_REGISTER_DOCUMENT) $(HOST_REGISTER_HEADER)
 
 # unit tests of the cores, and the loopback rate test against the replay sender
 HOST_TESTS := receiver_test register_test run_file_test
