@@ -46,7 +46,7 @@ host-registers-check:
 
 # unit tests of the cores, and the loopback rate test against the replay sender
 HOST_TESTS := receiver_test register_test run_file_test
-HOST_TEST_HEADERS := host/tests/check.hpp
+HOST_TEST_HEADERS := host/tests/check.hpp host/tests/replay.hpp
 
 .PHONY: host-test host-loopback host-loopback-short
 
@@ -65,3 +65,21 @@ host-test: $(HOST_TESTS:%=$(HOST_BUILD)/tests/%)
 	host/tests/wrong_expectations.sh $(HOST_BUILD)/tests/run_file_test host/tests/run_file_test.cpp \
 	  $(HOST_BUILD)/tests || failed=1; \
 	exit $$failed
+
+# fragments of the reference model for the replay sender, ranges realized at their low end
+HOST_LOOPBACK_CASES := average largest
+HOST_LOOPBACK_TOOLS := $(HOST_BUILD)/daq-receive $(HOST_BUILD)/tests/replay_sender $(HOST_BUILD)/tests/loopback_check \
+  $(HOST_LOOPBACK_CASES:%=$(HOST_BUILD)/cases/%/datagrams.txt)
+
+$(HOST_BUILD)/cases/%/datagrams.txt: host/tests/%.scenario $(REFERENCE_BIN)/stimulus $(REFERENCE_BIN)/reference \
+  $(REFERENCE_BIN)/compare
+	@mkdir -p $(dir $@)
+	$(REFERENCE_BIN)/stimulus $< $(dir $@)
+	$(REFERENCE_BIN)/reference --input $(dir $@) --output $(dir $@)
+	$(REFERENCE_BIN)/compare --realize $(dir $@)prediction.txt > $@
+
+host-loopback: $(HOST_LOOPBACK_TOOLS)
+	host/tests/loopback.sh long
+
+host-loopback-short: $(HOST_LOOPBACK_TOOLS)
+	host/tests/loopback.sh short
