@@ -10,7 +10,8 @@ case ${1:-} in
   short) runs=("wrap average 10 --start 4294966296 --drop-first 4294967294,4294967295,0 --drop-data 0.001 --drop-acknowledgements 0.01") ;;
   long) runs=("average average 60 --drop-data 0.001 --drop-acknowledgements 0.01"
               "largest largest 60 --rate 0 --drop-data 0.001 --drop-acknowledgements 0.01"
-              "wrap average 20 --start 4294966296 --drop-first 4294967294,4294967295,0 --drop-data 0.001 --drop-acknowledgements 0.01") ;;
+              "wrap average 20 --start 4294966296 --drop-first 4294967294,4294967295,0 --drop-data 0.001 --drop-acknowledgements 0.01"
+              "join average 10 --no-wait --start 123456789 --session 7 --drop-data 0.001 --drop-acknowledgements 0.01") ;;
   *) echo "usage: loopback.sh short|long"; exit 2 ;;
 esac
 
@@ -67,9 +68,19 @@ for run in "${runs[@]}"; do
   grep -E '^(complete|fragments|datagrams|rate_hz|data_dropped|resends|retransmits|acknowledgements_dropped|latency_median_us|latency_99_us|latency_max_us|latency_over_400_us|occupancy_mean_datagrams|occupancy_max_datagrams|occupancy_max_words|window_full_seconds|cpu_seconds) ' \
     "$output.summary" 2> /dev/null | sed 's/^/  sender /'
   echo "  receiver cpu_seconds $receiver_cpu, exit status $receiver_status"
+  grep -E '^(acknowledgement latency|largest gap|resend requests|duplicates) ' "$output.receive.log" | sed 's/^/  receiver /'
+
+  # the 0.4 ms bound is reported, and the fragments alone decide the run
+  over=$(sed -n 's/^latency_over_400_us //p' "$output.summary" 2> /dev/null)
+  if [ "${over:-unknown}" = 0 ]; then
+    echo "  acknowledgement bound 0.4 ms: met"
+  else
+    echo "  acknowledgement bound 0.4 ms: missed for ${over:-unknown} datagrams, seen from the sender"
+  fi
   sed 's/^/  /' "$output.check.log"
   if [ $sender_status -eq 0 ] && [ $check_status -eq 0 ] && [ $receiver_status -eq 0 ]; then
     echo "$name: pass"
+    rm -f "$output.run"
     passed=$((passed + 1))
   else
     echo "$name: fail (sender $sender_status, receiver $receiver_status, check $check_status)"

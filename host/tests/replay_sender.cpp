@@ -488,7 +488,8 @@ int Sender::run() {
       complete = true;
       break;
     }
-    if (stopped != 0 && now - stopped > Time(options_.drain_limit * 1e9)) {
+    if (now - stop > Time(options_.drain_limit * 1e9) && now > stop) {
+      if (stopped == 0) stopped = now;
       finished = now;
       break;
     }
