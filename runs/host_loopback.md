@@ -33,7 +33,7 @@ before and after the acknowledgement and of a held datagram, the resend
 requests for a gap and their repetition no earlier than reask_time, a resent
 datagram 0 after e has passed it (also after the wrap), a forward session
 change with and without its first datagram, the session wrap at 2^16, older
-sessions (4 behind and 32,768 ahead) discarded without acknowledgement,
+sessions (one behind and 32,768 ahead) discarded without acknowledgement,
 join() at a base and again in mid-run and in mid-fragment, the hold limit at
 d = 511 and 512, fragments of one and of three datagrams across the wrap, the
 acknowledgement bounds at 100 and 400 us and at 16 and 32 datagrams, no
@@ -112,7 +112,13 @@ register test's source for the receiver test's program.
   device would stop, and cost the average run 6.7 % of its 100 kHz rate. The
   cause was not settled. `daq-receive` used 1.4 to 1.5 cores and the sender one
   core, on a machine shared with other runs, so scheduling delays are the
-  likely cause, but no run on an idle machine was made.
+  likely cause, but no run on an idle machine was made. Load is not the
+  cause by itself: a 10 s run of average fragments at 10 kHz still showed a
+  receiver's own maximum of 5.1 ms (3,788 datagrams over 0.4 ms), against
+  2.8 ms in a 100 kHz run made right after it. The same 10 kHz run gave a
+  mean latency of 0.109 ms with an acknowledge_delay of 0.1 ms, so the
+  receiver's wait for its deadline overruns by several microseconds on
+  average, which fits the default timer slack of 50 us on its ppoll.
 * The largest events reached 49.9 and 57.0 kHz against the 68.5 kHz line
   limit. In a 10 s run without a run file the window was full for only
   0.016 s and the rate was 53.0 kHz, so there the replay sender itself, which
