@@ -1,6 +1,5 @@
 #!/bin/bash
 # usage: loopback.sh short|long
-# Runs daq-receive against the replay sender on the loopback interface and checks the run file of each run.
 set -u
 build=${HOST_BUILD:-build/host}
 results=$build/loopback

@@ -60,8 +60,7 @@ int main(int argc, char** argv) {
       if (!same && wrong++ < 5)
         std::printf("fragment %llu: first sequence %u session %u, %zu words; sent %u session %u, %zu words%s\n",
                     (unsigned long long)read, fragment.first_sequence, fragment.session, fragment.payload.size() / 4,
-                    sequence, session, source.words,
-                    fragment.payload.size() / 4 == source.words ? ", words differ" : "");
+                    sequence, session, source.words, same ? "" : ", differs");
       sequence += std::uint32_t(source.datagrams.size());
     }
     ++read;
