@@ -58,9 +58,9 @@ int main(int argc, char** argv) {
       bool same = fragment.first_sequence == sequence && fragment.session == session &&
                   fragment.payload == expected_bytes[read % model.size()];
       if (!same && wrong++ < 5)
-        std::printf("fragment %llu: first sequence %u session %u, %zu words; sent %u session %u, %zu words%s\n",
+        std::printf("fragment %llu: first sequence %u session %u, %zu words; sent %u session %u, %zu words, differs\n",
                     (unsigned long long)read, fragment.first_sequence, fragment.session, fragment.payload.size() / 4,
-                    sequence, session, source.words, same ? "" : ", differs");
+                    sequence, session, source.words);
       sequence += std::uint32_t(source.datagrams.size());
     }
     ++read;
