@@ -10,6 +10,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <deque>
+#include <fstream>
 #include <mutex>
 #include <string>
 #include <thread>
@@ -148,13 +149,16 @@ int main(int argc, char** argv) {
     return EXIT_FAILURE;
   }
 
-  // receive buffer; Linux reports twice the size asked for when it grants it
+  // receive buffer; Linux grants at most net.core.rmem_max without CAP_NET_ADMIN and reports twice the size
   int granted = socket.set_receive_buffer(static_cast<int>(receive_buffer));
-  std::fprintf(stderr, "daq-receive: receive buffer %d bytes\n", granted);
-  if (static_cast<unsigned long long>(granted) < 2 * receive_buffer)
+  std::fprintf(stderr, "daq-receive: receive buffer %d bytes (the kernel reports %d)\n", granted / 2, granted);
+  if (static_cast<unsigned long long>(granted) < 2 * receive_buffer) {
+    unsigned long long limit = 0;
+    std::ifstream("/proc/sys/net/core/rmem_max") >> limit;
     std::fprintf(stderr,
-                 "daq-receive: warning: asked for %llu bytes, net.core.rmem_max limits it; going on with %d\n",
-                 receive_buffer, granted);
+                 "daq-receive: warning: asked for %llu bytes, net.core.rmem_max is %llu; going on with %d\n",
+                 receive_buffer, limit, granted / 2);
+  }
 
   install_stop_handler();
 
