@@ -636,6 +636,33 @@ before, so a reply that becomes ready during a frame also waits for the frame
 already chosen to follow it. It therefore waits for at most two frames, 24.6 us when both are
 of the largest size (1,538 bytes of line time each).
 
+A host repeats a request whose reply has not come within its own time-out,
+with a new tag, and takes the replies to either tag. The device cannot tell a
+repeat from a new request, so a request is repeated only when executing it
+twice leaves the same state as executing it once, and only when no reply of
+any kind has come. A request with a register reply but a missing block read
+reply is not repeated, because block read replies go after data and can
+arrive late. A request is not safe when it contains one of the operations
+below. Every other read and write is safe, including a write of SDRAM_ADDRESS
+and a CONTROL write that carries only the held enables.
+
+=================================================  ==========================================
+Operation                                          Effect of a second execution
+=================================================  ==========================================
+write of CONTROL with any of bits 0 to 10 set      a second resync, counter clear or reset
+two writes of CONTROL whose bits 16 and 17 differ  the capture or playback is stopped and
+                                                   started again
+read or write of an address from 0x0100 to 0x01ff  SDRAM_ADDRESS advances again, and a write
+                                                   lands on the next word
+block read that covers an address from 0x0100 to   SDRAM_ADDRESS advances again by the words
+0x01ff                                             read there
+=================================================  ==========================================
+
+A request that writes SDRAM_ADDRESS before its aperture accesses leaves the
+same state when it is executed twice. The host's register core still treats
+it as unsafe and reports the lost reply, and the program that built the
+request sends it again.
+
 Register map
 ------------
 
@@ -871,3 +898,37 @@ SPY_ENABLE cleared and set      The capture in progress ends after the fragment'
 within one fragment             trailer, and the new capture starts at SPY_START with
                                 the next fragment header 0.
 ==============================  ===========================================================
+
+Run file
+--------
+
+The host program daq-receive writes the fragments of a run into a run file in
+the order of their sequence numbers. The file starts with a header of 16
+bytes, and each fragment follows as a record header of 24 bytes and its words.
+Header fields are little-endian. The fragment words are stored exactly as the
+data datagrams carried them, most significant byte first.
+
+=====  ==========  ===========================================================
+Bytes  Field       Contents
+=====  ==========  ===========================================================
+0-7    magic       "HDAQRUN" followed by a zero byte
+8-11   version     format version, 1
+12-15  reserved    zero
+=====  ==========  ===========================================================
+
+=====  ==========  ===========================================================
+Bytes  Field       Contents
+=====  ==========  ===========================================================
+0-3    words       fragment words that follow the record header
+4-7    sequence    sequence number of the fragment's first datagram
+8-9    session     session number of its datagrams (tag field)
+10-15  reserved    zero
+16-23  arrival     arrival of the datagram that completed the fragment, in ns
+                   on the host's monotonic clock
+=====  ==========  ===========================================================
+
+A reader rejects a file whose magic or version differs. A file that ends
+inside a record was cut short, and the records before it are whole. Only
+complete fragments are written. The datagrams of a fragment that was not
+received whole, as after a join in the middle of a fragment or a device
+restart, are counted as one broken fragment and left out.

@@ -261,9 +261,14 @@ Ask for resends             Send a resend request (type 3) for each missing numb
 Discard duplicates          A resend after an acknowledgement and the retransmit timer both give
                             copies. Discard them, and send an acknowledgement for e, which
                             repairs a lost one.
-Follow a restart            After an eth reset the numbers start again at zero with a datagram
-                            that carries the first flag. Take datagram zero as such a restart
-                            when e is not zero.
+Follow a restart            Keep the session number that data datagrams carry in their tag
+                            field. A datagram whose tag is 1 to 32767 ahead of it, modulo 2^16,
+                            is a restart after an eth reset. Drop what is held, take the tag as
+                            the session and SEQUENCE_START as e, and apply the rules above.
+                            Discard and count a datagram of an older session without an
+                            acknowledgement. Datagram zero has no special meaning.
+Join a running crate        Read SESSION, WINDOW_BASE and WINDOW_NEXT in one request, and
+                            start with that session and e = WINDOW_BASE.
 Rebuild fragments           A fragment runs from a datagram with the first flag (flags bit 0) to
                             one with the last flag (bit 1). Each datagram holds up to 366 words.
 ==========================  ====================================================================
@@ -359,6 +364,201 @@ SPY_POINTER at 0x300618 and SPY_FRAGMENTS at 8, the 2,048 words read back
 matched the model, and a playback with PLAYBACK_PERIOD 2000 and
 PLAYBACK_REPEAT 1 sent the 8 fragments again, 19.8 to 20.2 us apart, and
 left PLAYBACK_FRAGMENTS at 8.
+
+Host programs
+-------------
+
+Two programs in host/ run the crate from a Linux host. daq-receive takes the
+data stream, keeps the host duties above and writes the fragments to a run
+file (interface specification, Run file). daq-reg reads and writes registers
+by name, prints a status summary, reads the spy capture and loads a playback
+source. Both are built on one library of protocol cores, which hold no socket
+and no clock, and need only a C++17 compiler and POSIX sockets. The register
+names come from host/include/daq/registers.hpp, which
+tools/make_register_header.py generates from the register map of the
+interface specification.
+
+The programs have so far run only against a stand-in device on the loopback
+interface (runs/host_programs.md), and not against the concentrator.
+
+Building
+~~~~~~~~
+
+==============================  ===============================================================
+Command                         Result
+==============================  ===============================================================
+make host                       build/host/daq-receive, build/host/daq-reg and the library
+                                build/host/libdaqhost.a
+make host-registers-check       fails when registers.hpp differs from the register map of the
+                                interface specification
+make host-registers             writes registers.hpp again after a change of the map
+==============================  ===============================================================
+
+Kernel settings
+~~~~~~~~~~~~~~~
+
+daq-receive asks for a socket receive buffer of 4 MiB (--receive-buffer). The
+resend window bounds what can wait in the socket to 512 datagrams, and Linux
+grants twice the size asked for to cover its bookkeeping, which leaves 16 KiB
+of the kernel's count per datagram. The default limit of 212,992 bytes leaves
+832 bytes per datagram, less than one full-size frame, so the socket can drop
+datagrams while the window still has room for them.
+Raise the limit once on the host:
+
+::
+
+    sysctl -w net.core.rmem_max=4194304
+
+A process without CAP_NET_ADMIN gets at most net.core.rmem_max. When it gets
+less than it asked for, daq-receive prints a warning with the limit and the
+size it got and goes on with that size, and the resend window recovers what
+the socket drops at the cost of resend requests. The size granted is printed
+at every start. The UDP port that HOST_PORT names must be open on the host.
+
+Starting a run
+~~~~~~~~~~~~~~
+
+The examples use the default device address 10.0.0.2 and a host at 10.0.0.1
+that receives on port 50000.
+
+======  ==========================================================  ============================================
+Step    Action                                                      Done when
+======  ==========================================================  ============================================
+1       ``daq-reg --device 10.0.0.2 read ID VERSION``               ID reads 0x48444151
+2       ``daq-reg --device 10.0.0.2 host 10.0.0.1 50000 MAC``       the four writes are answered
+        with the host's own MAC address. This writes HOST_IP,
+        HOST_PORT, HOST_MAC_HIGH and HOST_MAC_LOW.
+3       ``daq-reg --device 10.0.0.2 status`` until the PLLs and     the status lists MACHINE_CLOCK, MACHINE_PLL,
+        the machine clock are present (Power-up and lock).          LEFT_PLL, RIGHT_PLL and ETHERNET_PLL
+4       ``daq-receive --device 10.0.0.2 --output run1.daq`` in a    the program prints the session and base it
+        terminal of its own.                                        joined at
+5       ``daq-reg --device 10.0.0.2 write CONTROL=0x2``, then       the status shows READY, and daq-receive's
+        ``write CONTROL=0x1`` and the central trigger's resets,     status line counts fragments
+        as in Starting and stopping a run. Add the held enables
+        to both values when they are set.
+6       Stop the triggers and wait until every datagram is          daq-receive prints its summary and exits 0
+        acknowledged (Starting and stopping a run), then end
+        daq-receive with Ctrl-C (SIGINT) or SIGTERM.
+======  ==========================================================  ============================================
+
+daq-reg sends every write of one command in one request, in order. A request
+that must not be repeated (Register access in the interface specification) is
+sent once, and daq-reg reports a lost reply instead of repeating it, so check
+STATUS before sending such a write again. ``daq-reg list`` prints the register
+map, and a register of a range is named by its offset, as in OCCUPANCY+5 or
+ERROR_COUNT+0x35. ``read NAME:WORDS`` makes a block read.
+
+======================  ========  ====================================================================
+daq-receive option      Default   Use
+======================  ========  ====================================================================
+--device ADDRESS                  DEVICE_IP, required
+--port N                50000     UDP_PORT of the device
+--local-port N          50000     the host's port, which HOST_PORT must name
+--output FILE                     run file. Without it the fragments are counted and dropped.
+--duration SECONDS      0         end of the run, 0 to run until SIGINT or SIGTERM
+--start                           start at session 0 and SEQUENCE_START instead of joining
+--sequence-start N      0         SEQUENCE_START of the device, with --start
+--acknowledge-delay US  100       the longest time from an arrival to its acknowledgement, at most 400
+--acknowledge-every N   16        datagrams between acknowledgements, at most 32
+--reask US              200       the time before a resend request is repeated
+--hold N                512       datagrams with 0 < d < N are held
+--receive-buffer BYTES  4194304   socket receive buffer asked for
+--quiet                           no status line
+======================  ========  ====================================================================
+
+One thread takes the datagrams from the socket in batches of up to 64
+(recvmmsg), passes them to the receiver core and sends its acknowledgements
+and resend requests at once. A second thread writes the fragments to the run
+file, so a slow disk does not delay an acknowledgement. The fragments wait in
+memory while the disk is behind, and the status line shows how many kilobytes
+wait.
+
+Joining a running crate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+By default daq-receive joins the stream. Before it takes any data it reads
+SESSION, WINDOW_BASE, WINDOW_NEXT and SEQUENCE_START in one request, takes
+SESSION as its session and WINDOW_BASE as the number it expects, and keeps
+SEQUENCE_START for a later restart. The three window registers come from one
+snapshot, so what an earlier host left unacknowledged is received again from
+the resend window and no fragment from WINDOW_BASE on is lost. The first
+fragment can be broken when WINDOW_BASE falls inside a fragment. Only one
+host may run the stream, so the earlier daq-receive must have ended before a
+new one joins.
+
+An eth reset (RESET_ETH) steps SESSION, and the numbers start again at
+SEQUENCE_START. daq-receive takes the first datagram of a later session as a
+restart, drops what it holds and counts the restart. Datagrams of an older
+session are discarded and counted, and never acknowledged. --start is meant
+for a device that has just been powered on, and for tests that set
+SEQUENCE_START.
+
+Reading the spy
+~~~~~~~~~~~~~~~
+
+======  ==========================================================  ============================================
+Step    Action                                                      Done when
+======  ==========================================================  ============================================
+1       Make the capture (Spy capture, readback and playback,       SPY_RUNNING is clear
+        steps 1 to 4), with daq-reg write and status.
+2       ``daq-reg --device 10.0.0.2 spy capture.words``             daq-reg prints the words read, the fragment
+                                                                    headers found and the first of them
+======  ==========================================================  ============================================
+
+daq-reg reads STATUS, SPY_START, SPY_END, SPY_POINTER and SPY_FRAGMENTS in
+one request and reads the ring oldest word first, from SPY_POINTER to SPY_END
+and then from SPY_START when SPY_WRAPPED is set. Each request writes
+SDRAM_ADDRESS and makes up to four block reads of 256 words at 0x0100, so a
+request that has lost its reply can be sent again as a whole, which daq-reg
+does up to four times. The file holds 4 bytes per word, most significant byte
+first, and the first whole fragment starts at the first word whose top byte is
+0xE0. A capture that is still running can be read, and daq-reg then warns
+that words past the SPY_POINTER value it read are left out.
+
+``daq-reg --device 10.0.0.2 --verify playback capture.words 0x400000`` writes
+such a file into the SDRAM from word 0x400000 with aperture writes, 63 words
+per request, sets PLAYBACK_START and PLAYBACK_END, and with --verify reads the
+words back and compares them. It refuses to write while a capture or playback
+runs. PLAYBACK_PERIOD, PLAYBACK_REPEAT and PLAYBACK_ENABLE are then written as
+in Spy capture, readback and playback.
+
+Counters
+~~~~~~~~
+
+daq-receive prints a status line to stderr once a second and a summary when it
+ends. The counters belong to the host and are kept from the start of the
+program.
+
+========================  ======================================================================
+Counter                   Meaning
+========================  ======================================================================
+data datagrams            data datagrams taken from the socket, copies included
+delivered in order        datagrams passed on in sequence order
+fragments                 whole fragments rebuilt, and those written to the run file
+broken fragments          fragments not received whole, after a join or a restart. Any other
+                          broken fragment points at a device or network fault.
+duplicates                copies discarded, each answered by an acknowledgement of e. Those
+                          beyond the hold limit have d of 512 or more, which a copy of an
+                          acknowledged datagram always has.
+older session             datagrams of an earlier session, discarded
+restarts                  session changes followed
+resend requests           requests sent, repeats included. Each lost datagram costs at least one.
+largest gap               the largest d of a datagram held
+acknowledgements          acknowledgements sent
+acknowledgement latency   from the moment the program took a datagram from the socket to the
+                          acknowledgement that covered it, mean and largest. A datagram held
+                          behind a gap counts until the gap is filled.
+malformed                 datagrams from the device's port that are not data datagrams of whole
+                          words
+other datagrams           datagrams from any other source, dropped
+========================  ======================================================================
+
+The status line gives the data rate of the last second, e, the session, the
+datagrams held and the same counts. Resend requests that rise steadily while
+duplicates stay low point at losses in the socket or the network, and
+RETRANSMITS and MESSAGES_IGNORED (daq-reg status) give the device's view.
+Time spent in the kernel's socket buffer before the program takes a datagram
+is not in the acknowledgement latency.
 
 Clock loss and recovery
 -----------------------
