@@ -441,8 +441,9 @@ Step    Action                                                      Done when
         daq-receive with Ctrl-C (SIGINT) or SIGTERM.
 ======  ==========================================================  ============================================
 
-daq-reg sends every write of one command in one request, in order. A request
-that must not be repeated (Register access in the interface specification) is
+daq-reg sends every write of one command in one request, in order. It waits
+20 ms for the replies (--timeout, in milliseconds) and sends a request at most
+four times. A request that must not be repeated (Register access in the interface specification) is
 sent once, and daq-reg reports a lost reply instead of repeating it, so check
 STATUS before sending such a write again. ``daq-reg list`` prints the register
 map, and a register of a range is named by its offset, as in OCCUPANCY+5 or

@@ -31,7 +31,7 @@ void usage(std::FILE* out) {
       "  --device ADDRESS       device IPv4 address (DEVICE_IP)\n"
       "  --port N               device UDP port (UDP_PORT), default 50000\n"
       "  --local-port N         local UDP port, default 0 (any)\n"
-      "  --timeout MS           time-out of one attempt, default 2\n"
+      "  --timeout MS           time-out of one attempt, default 20\n"
       "commands:\n"
       "  read ITEM...           ITEM is NAME, NAME+INDEX or ADDRESS, with :WORDS for a block read\n"
       "  write ITEM=VALUE...    all writes in one request, in order\n"
@@ -494,7 +494,7 @@ void command_list() {
 
 int main(int argc, char** argv) {
   std::string device_text;
-  unsigned long long device_port = 50000, local_port = 0, timeout = 2;
+  unsigned long long device_port = 50000, local_port = 0, timeout = 20;
   bool verify = false;
   static const option options[] = {{"device", required_argument, nullptr, 'd'},
                                    {"port", required_argument, nullptr, 'p'},
