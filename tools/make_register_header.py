@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Write the host's register header from the register map of the interface document.
-
-The register table and the CONTROL and STATUS field tables of doc/interface.rst
-give every name, address, access, default and field. With --check the header is
-compared with what the document gives, and any difference fails.
-"""
+"""Write the host's register header from the register map of the interface document."""
 import argparse
 import difflib
 import re

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
 """Answer register requests and send a lossy data stream on the loopback interface.
 
-A stand-in for the concentrator while the host programs are developed: a resend
-window of 512 datagrams with acknowledgements, resend requests and the
-retransmit timeout, session tags, SDRAM_ADDRESS and the aperture, and an eth
-reset on request. It is not the device and checks none of its timing.
+A stand-in for trying the host programs. It keeps the window rules and session
+tags but none of the device's timing, priorities or request buffer.
 """
 import argparse
 import random
