@@ -34,6 +34,10 @@ $(HOST_BUILD)/smoke/smoke: host/smoke/smoke.cpp $(HOST_LIBRARY) $(HOST_HEADERS)
 host-smoke: $(HOST_BUILD)/smoke/smoke
 	$<
 
+$(HOST_BUILD)/smoke/blast: host/smoke/blast.cpp $(HOST_LIBRARY) $(HOST_HEADERS)
+	@mkdir -p $(dir $@)
+	$(HOST_CXX) $(HOST_FLAGS) $< $(HOST_LIBRARY) $(HOST_LIBS) -o $@
+
 # register names from the register, CONTROL and STATUS tables of the interface document
 HOST_REGISTER_DOCUMENT ?= doc/interface.rst
 HOST_REGISTER_HEADER ?= host/include/daq/registers.hpp

@@ -42,6 +42,17 @@ The two run files together hold each of the 16,000 fragments exactly once, in or
 
 An eth reset of the stand-in after fragment 2,000, with SEQUENCE_START written to 0x7ffffff0 before the join, was followed as one restart to session 1 at 0x7ffffff0, and the 4,000 fragments were written in order. With `--start` against a stand-in at session 0, the 2,000 fragments were written in order.
 
+## Rate on the loopback interface
+
+host/smoke/blast.cpp sends one-datagram fragments of 196 words, the average fragment, at 100,000 per second through a window of 512 with the 0.5 ms retransmit timeout, and daq-receive took them with `--start`. Both ran on the shared build machine (load average 9 to 13 on 15 cores) on commit 3565bbd.
+
+| Run file | Sender rate | Sender retransmits | Fragments written | Acknowledgement latency, mean and largest |
+|---|---|---|---|---|
+| /dev/null | 99,580 per second | 66 | 1,000,000 | 0.066 ms, 3.405 ms |
+| 808,000,016 bytes on the build disk | 92,204 per second | 4,048 | 1,000,000 | 0.049 ms, 12.677 ms |
+
+Every fragment was written once and in order, and no resend request was needed. The mean latency is well inside 0.4 ms, but the largest is not, and each sender retransmit marks a pause of at least 0.5 ms without an acknowledgement. The pauses were not traced. The likely cause is the receive thread losing its core on the loaded machine, since the file is written by the other thread, and the second run also pushed 808 MB through the page cache. A dedicated host, with the receive thread on a core of its own, was not tried.
+
 ## Reading the spy
 
 `daq-reg --verify playback` wrote 8,000 words (40 fragments of 200 words) from word 0x1000 and read them back with no difference. `spy` then read 8,000 words from SPY_START to SPY_POINTER, equal to the file loaded, and with STATUS showing SPY_WRAPPED and SPY_POINTER at 0x2000 it read the 8,192 words of the ring from SPY_POINTER on and found the first fragment header at word 104, as expected.
@@ -57,4 +68,4 @@ With no device on the port, `daq-reg read STATUS` ended after four attempts with
 
 ## Not run
 
-Nothing ran against a concentrator or its testbench, so the device's timing, its four-entry resend queue, its request buffer and the block read aging are untested from the host side. The stand-in sent at most about 7 MB/s, far below the 78.4 MB/s of a 100 kHz run, so the receive thread's rate, the acknowledgement bound at full rate and the socket buffer under load were not measured. The kernel limit was not changed with sysctl, and no program ran on a second machine across a network.
+Nothing ran against a concentrator or its testbench, so the device's timing, its four-entry resend queue, its request buffer and the block read aging are untested from the host side. The Python stand-in sent at most about 7 MB/s, and only the loopback sender above reached the rate of a 100 kHz run, without the device's resend queue or timing. The kernel limit was not changed with sysctl, and no program ran on a second machine across a network.
