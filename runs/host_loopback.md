@@ -89,8 +89,11 @@ limit were added (commit c86df14), gave a similar picture:
 | wrap, 20 s | 99.3 kHz | 0.56 s | 1,074 | 9.59 ms | pass |
 
 `make host-loopback-short` runs the wrap run for 10 s and is part of `make
-test`. Its last run wrote 996,540 fragments exactly once and in order, with a
-receiver's own maximum latency of 5.0 ms.
+test`. On commit f7ebd38 it wrote 996,540 fragments exactly once and in
+order, with a receiver's own maximum latency of 5.0 ms. After the host
+programs of commit efab64e were merged it passed again with 529,521
+fragments, because the window was full for 2.64 s of the 10 s and the rate
+fell to 53 kHz, with a receiver's own maximum of 8.3 ms.
 
 ## Seen to fail
 
