@@ -16,3 +16,5 @@ lint_off -rule SYNCASYNCNET -file "*rtl/link/link_checker.sv" -match "*track_res
 lint_off -rule SYNCASYNCNET -file "*rtl/builder/link_read_side.sv" -match "*read_side.reset*"
 // resync_control masks its mach toggles with the mach reset as data
 lint_off -rule SYNCASYNCNET -file "*rtl/top/concentrator_top.sv" -match "*machine_reset*"
+// the sdram unit clears its snapshot sources with the sdr reset taken through two flip-flops
+lint_off -rule SYNCASYNCNET -file "*rtl/top/concentrator_top.sv" -match "*'concentrator_top.sdram_reset'*"

@@ -1,6 +1,7 @@
 module aperture_port (
   input  logic         clock,
   input  logic         reset,
+  input  logic         clear,
 
   // commands from sys: a fetch start or a write, each with a new epoch
   input  logic         command_valid,
@@ -45,17 +46,19 @@ module aperture_port (
   logic        burst_done, burst_granted;
 
   // Spy writes into the blocks that the read-ahead holds are counted, and sys
-  // starts the read-ahead again on each count. The four blocks below
-  // fetch_block cover every word of the epoch in the fifo or in flight, and
-  // the check runs a cycle after the grant, which only adds blocks whose
-  // bursts come after the spy's.
-  logic [2:0]  held_blocks;
+  // starts the read-ahead again on each count. The five blocks below
+  // fetch_block cover every word of the epoch in flight, in the fifo and at
+  // its sys output: the room check lets 23 words stand in the fifo when a
+  // fetch is asked for, and the sys output word and a burst's last word,
+  // which is counted neither as in flight nor in the fifo for one cycle, add
+  // one each. The distance is taken in the grant cycle from the spy's held
+  // burst block and compared a cycle later.
+  logic [2:0]  held_blocks, check_held;
   logic        check_valid, overwritten;
-  logic [19:0] check_block, check_distance;
+  logic [19:0] check_distance;
 
-  assign check_distance = fetch_block - check_block;
-  assign overwritten    = check_valid && check_distance[19:3] == '0 && check_distance[2:0] != '0 &&
-                          check_distance[2:0] <= held_blocks;
+  assign overwritten = check_valid && check_distance[19:3] == '0 && check_distance[2:0] != '0 &&
+                       check_distance[2:0] <= check_held;
 
   // The read-ahead waits at the block of the spy's next unwritten word until
   // sys waits for a word, so words past SPY_POINTER are fetched only when the
@@ -91,21 +94,20 @@ module aperture_port (
       ahead_entry      <= '0;
       held_blocks      <= '0;
       check_valid      <= 1'b0;
-      check_block      <= '0;
-      overwrites       <= '0;
+      check_distance   <= '0;
+      check_held       <= '0;
       at_writer        <= 1'b0;
     end else begin
       ahead_write <= 1'b0;
 
-      check_valid <= spy_grant;
-      check_block <= spy_block;
-      at_writer   <= fetch_block == writer_block;
+      check_valid    <= spy_grant;
+      check_distance <= fetch_block - spy_block;
+      check_held     <= held_blocks;
+      at_writer      <= fetch_block == writer_block;
 
       // an overwritten read-ahead stops until sys sends a new start
-      if (overwritten) begin
-        overwrites <= overwrites + 1'b1;
-        fetching   <= 1'b0;
-      end
+      if (overwritten)
+        fetching <= 1'b0;
 
       if (access_grant) begin
         access_request <= 1'b0;
@@ -139,7 +141,7 @@ module aperture_port (
         access_write   <= 1'b0;
         access_block   <= fetch_block;
         fetch_block    <= fetch_block + 1'b1;
-        if (held_blocks != 3'd4)
+        if (held_blocks != 3'd5)
           held_blocks <= held_blocks + 1'b1;
       end
 
@@ -157,6 +159,15 @@ module aperture_port (
       if (!ahead_ready)
         fetching <= 1'b0;
     end
+  end
+
+  // The count is a source of the sys snapshot, so it is cleared on the clock
+  // and never by the asynchronous reset.
+  always_ff @(posedge clock) begin
+    if (clear)
+      overwrites <= '0;
+    else if (overwritten)
+      overwrites <= overwrites + 1'b1;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module playback_reader (
   input  logic        clock,
   input  logic        reset,
+  input  logic        clear,
 
   input  logic        enable,
   input  logic [22:0] region_start,
@@ -99,6 +100,20 @@ module playback_reader (
   assign header         = read_word[31:24] == 8'he0;
   assign trailer        = read_word[31:28] == 4'hf;
 
+  // The count goes to sys in the count snapshot, so it is cleared on the
+  // clock and never by the asynchronous reset.
+  logic count_start, count_trailer;
+
+  assign count_start   = state == IDLE && start_pending;
+  assign count_trailer = state == PLAY && expected && !header_held && in_fragment && taken_trailer;
+
+  always_ff @(posedge clock) begin
+    if (clear || count_start)
+      fragments <= '0;
+    else if (count_trailer)
+      fragments <= fragments + 1'b1;
+  end
+
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       state         <= IDLE;
@@ -129,7 +144,6 @@ module playback_reader (
       buffer_word   <= '0;
       buffer_end    <= 1'b0;
       running       <= 1'b0;
-      fragments     <= '0;
     end else begin
       enable_before <= enable;
       stepped       <= 1'b0;
@@ -170,7 +184,6 @@ module playback_reader (
           if (start_pending) begin
             start_pending <= 1'b0;
             running       <= 1'b1;
-            fragments     <= '0;
             passes        <= '0;
             header_held   <= 1'b0;
             period_timer  <= period;
@@ -250,10 +263,8 @@ module playback_reader (
               buffer_end   <= taken_trailer;
               address      <= address + 1'b1;
               stepped      <= 1'b1;
-              if (taken_trailer) begin
+              if (taken_trailer)
                 in_fragment <= 1'b0;
-                fragments   <= fragments + 1'b1;
-              end
             end else if (taken_header && enable) begin
               header_held    <= 1'b1;
               held_word      <= taken_word;

@@ -120,14 +120,24 @@ module sdram_unit (
   logic [31:0] spy_fragments, spy_fragments_copy, playback_fragments, playback_fragments_copy;
   logic [3:0]  overwrites, overwrites_copy;
 
-  always_ff @(posedge sdram_clock or posedge sdram_reset) begin
-    if (sdram_reset) spy_written_held <= '0;
+  // The snapshot sources are cleared on the sdr clock by the reset taken
+  // through two flip-flops, and the snapshot loads no copy while that clear
+  // is high. The handshake itself runs on through an sdr reset, so a copy is
+  // the old counts or the cleared ones and never a mixture.
+  logic sdram_clear;
+
+  sync_bits #(.RESET_VALUE(1'b1)) sdram_clear_sync (
+    .clock(sdram_clock), .reset(sdram_power_reset), .d(sdram_reset), .q(sdram_clear));
+
+  always_ff @(posedge sdram_clock) begin
+    if (sdram_clear) spy_written_held <= '0;
     else             spy_written_held <= spy_written;
   end
 
   snapshot_bridge #(.WIDTH(91)) counts_copy (
-    .source_clock(sdram_clock), .source_reset(sdram_reset),
+    .source_clock(sdram_clock), .source_reset(sdram_power_reset),
     .source_data({spy_written_held, overwrites, spy_fragments, playback_fragments}),
+    .source_hold(sdram_clear),
     .destination_clock(system_clock), .destination_reset(system_reset),
     .destination_data({spy_pointer_copy, overwrites_copy, spy_fragments_copy, playback_fragments_copy}));
 
@@ -181,7 +191,10 @@ module sdram_unit (
 
   // A spy write into the read-ahead discards it like an address write. While
   // an aperture write waits for its word it is held back, because that word
-  // carries the write's own epoch.
+  // carries the write's own epoch. The count comes in the snapshot that
+  // carries SPY_POINTER, and the epoch moves on the edge on which the reply
+  // to a SPY_POINTER read in that cycle leaves, so a later read never takes
+  // a word from before a write that the value shows.
   assign refetch = (refetch_wanted || overwrites_copy != overwrites_seen) && bus_state != BUS_WRITE;
 
   assign bus_idle     = bus_state == BUS_IDLE;
@@ -406,6 +419,7 @@ module sdram_unit (
   spy_writer writer (
     .clock         (sdram_clock),
     .reset         (sdram_reset),
+    .clear         (sdram_clear),
     .spy_start     (spy_start_sdram),
     .spy_end       (spy_end_sdram),
     .spy_mode      (spy_mode_sdram),
@@ -428,6 +442,7 @@ module sdram_unit (
   aperture_port access (
     .clock           (sdram_clock),
     .reset           (sdram_reset),
+    .clear           (sdram_clear),
     .command_valid   (command_valid),
     .command_write   (command_head[59]),
     .command_address (command_head[58:36]),
@@ -461,6 +476,7 @@ module sdram_unit (
   playback_reader reader (
     .clock         (sdram_clock),
     .reset         (sdram_reset),
+    .clear         (sdram_clear),
     .enable        (playback_enable_sdram),
     .region_start  (playback_start_sdram),
     .region_end    (playback_end_sdram),

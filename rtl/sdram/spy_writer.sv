@@ -1,6 +1,7 @@
 module spy_writer (
   input  logic         clock,
   input  logic         reset,
+  input  logic         clear,
 
   input  logic [22:0]  spy_start,
   input  logic [23:0]  spy_end,
@@ -87,8 +88,6 @@ module spy_writer (
       pointer         <= '0;
       at_end          <= 1'b0;
       block_last      <= 1'b0;
-      written         <= '0;
-      fragments       <= '0;
       wrapped         <= 1'b0;
       ring_full       <= 1'b0;
       fill_block      <= '0;
@@ -100,12 +99,8 @@ module spy_writer (
       burst_mask      <= '0;
       burst_data      <= '0;
     end else begin
-      // a word counts as written once its burst is granted, since the
-      // controller serves every later burst after it
-      if (burst_grant) begin
+      if (burst_grant)
         burst_request <= 1'b0;
-        written       <= pointer;
-      end
 
       if (entry_valid || !filling)
         idle_count <= '0;
@@ -124,8 +119,6 @@ module spy_writer (
         pointer    <= spy_start;
         at_end     <= start_at_end;
         block_last <= spy_start[2:0] == 3'd7;
-        written    <= spy_start;
-        fragments  <= '0;
         wrapped    <= 1'b0;
         ring_full  <= 1'b0;
       end else if (take && !ring_full) begin
@@ -134,8 +127,6 @@ module spy_writer (
         pointer    <= next_pointer;
         at_end     <= at_end ? start_at_end : before_end;
         block_last <= at_end ? spy_start[2:0] == 3'd7 : pointer[2:0] == 3'd6;
-        if (entry_word[31:28] == 4'hf)
-          fragments <= fragments + 1'b1;
         if (at_end) begin
           wrapped   <= spy_mode != 2'd1;
           ring_full <= spy_mode == 2'd1;
@@ -156,6 +147,25 @@ module spy_writer (
         at_end     <= {1'b0, pointer} == ring_last;
         block_last <= pointer[2:0] == 3'd7;
       end
+    end
+  end
+
+  // Written pointer and fragment count go to sys in the count snapshot, so
+  // they are cleared on the clock and never by the asynchronous reset. A word
+  // counts as written once its burst is granted, since the controller serves
+  // every later burst after it.
+  always_ff @(posedge clock) begin
+    if (clear) begin
+      written   <= '0;
+      fragments <= '0;
+    end else if (take && entry_restart) begin
+      written   <= spy_start;
+      fragments <= '0;
+    end else begin
+      if (burst_grant)
+        written <= pointer;
+      if (take && !ring_full && entry_word[31:28] == 4'hf)
+        fragments <= fragments + 1'b1;
     end
   end
 

@@ -1306,6 +1306,231 @@ module sdram_tb;
     end_case();
   endtask
 
+  // Where each spy burst meets the aperture read-ahead: its block in a read
+  // burst granted and not yet done (fetched), in the read-ahead FIFO, or
+  // holding the word at the FIFO's sys output (at sys).
+  localparam int FETCHED = 0, IN_FIFO = 1, AT_SYS = 2;
+
+  int          stage_hits [3] = '{0, 0, 0};
+  logic [19:0] reads_in_flight [$];
+
+  always @(negedge sdram_clock) begin
+    if (dut.access_grant && !dut.access_write)
+      reads_in_flight.push_back(dut.access_block);
+    if (dut.read_valid && !dut.read_for_playback && dut.read_index == 3'd7 && dut.access.bursts_in_flight != '0 &&
+        reads_in_flight.size() != 0)
+      void'(reads_in_flight.pop_front());
+    if (sdram_reset) reads_in_flight.delete();
+
+    if (dut.spy_grant) begin
+      bit in_flight;
+
+      in_flight = 1'b0;
+      foreach (reads_in_flight[index]) if (reads_in_flight[index] == dut.spy_block) in_flight = 1'b1;
+      if (in_flight)
+        stage_hits[FETCHED]++;
+      else if (dut.ahead_valid && dut.current && dut.sdram_address[22:3] == dut.spy_block)
+        stage_hits[AT_SYS]++;
+      else if (dut.spy_block >= dut.sdram_address[22:3] && dut.spy_block < dut.access.fetch_block)
+        stage_hits[IN_FIFO]++;
+    end
+  end
+
+  logic [31:0] old_image [0:511];
+
+  // SPY_POINTER read until it shows every word of a pass
+  task automatic wait_pointer(input logic [22:0] wanted, output logic [31:0] pointer);
+    realtime start;
+
+    start = $realtime;
+    read_register(SPY_POINTER, pointer);
+    while (pointer < 32'(wanted) && $realtime - start < 20000.0) read_register(SPY_POINTER, pointer);
+    if (pointer < 32'(wanted)) error($sformatf("SPY_POINTER %h, expected %h", pointer, wanted));
+  endtask
+
+  // a spy pass of the given words from a new SPY_START, with the spy stopped before it
+  task automatic spy_pass(input logic [22:0] start, input int words);
+    disable_spy();
+    wait_status(SPY_RUNNING, 1'b0, 20000.0, "the end of the previous pass");
+    write_register(SPY_START, 32'(start));
+    enable_spy();
+    feed_new(words, 1'b0);
+  endtask
+
+  // words read after a SPY_POINTER read: below the value the spy's word, at or past it the old or the new one
+  task automatic compare_after_pointer(input logic [22:0] region, input logic [22:0] first, input int count,
+                                       input logic [31:0] pointer, input string what);
+    read_stream(APERTURE, count);
+    for (int index = 0; index < count; index++) begin
+      int offset;
+
+      offset = int'(first - region) + index;
+      if (32'(first) + 32'(index) < pointer) begin
+        if (block[index] !== image[offset])
+          error($sformatf("%s: word %h read after SPY_POINTER %h is %h, the spy wrote %h (old word %h)", what,
+                          first + 23'(index), pointer, block[index], image[offset], old_image[offset % 512]));
+      end else if (block[index] !== image[offset] && block[index] !== old_image[offset % 512]) begin
+        error($sformatf("%s: word %h past SPY_POINTER %h is %h, neither the old %h nor the new %h", what,
+                        first + 23'(index), pointer, block[index], old_image[offset % 512], image[offset]));
+      end
+    end
+  endtask
+
+  // image holds the spy's words of the region, old_image the words before the pass
+  task automatic note_pass(input logic [22:0] region, input logic [22:0] start, input int first, input int words);
+    for (int index = 0; index < words; index++) begin
+      int offset;
+
+      offset = int'(start - region) + index;
+      old_image[offset % 512] = image[offset];
+      image[offset] = fed[first + index];
+      known[offset] = 1'b1;
+    end
+  endtask
+
+  // A spy write lands on a word held by the read-ahead at each of its stages,
+  // then SPY_POINTER and the word are read. The read-ahead started at the
+  // last word of a block holds that word at sys and four blocks more, so the
+  // first pass meets a block five below the next fetch.
+  task automatic check_read_ahead_overwrite();
+    localparam logic [22:0] REGION = 23'h680000;
+    int          first;
+    logic [31:0] pointer;
+    int          hits_before [3];
+
+    start_case("spy write over the read-ahead at each stage");
+    hits_before = stage_hits;
+    clear_image();
+    for (int index = 0; index < 512; index++) old_image[index] = 32'hx;
+
+    // old words under the whole region
+    set_ring(REGION, 24'h800000, 0, 1024);
+    enable_spy();
+    first = fed.size();
+    feed_new(512, 1'b0);
+    note_pass(REGION, REGION, first, 512);
+    wait_pointer(REGION + 23'd512, pointer);
+
+    // at sys: the read-ahead at word 87 and the spy over words 0 to 87
+    disable_spy();
+    wait_status(SPY_RUNNING, 1'b0, 20000.0, "the end of the first pass");
+    write_register(SDRAM_ADDRESS, 32'(REGION + 23'd87));
+    #3000;
+    first = fed.size();
+    spy_pass(REGION, 88);
+    note_pass(REGION, REGION, first, 88);
+    wait_pointer(REGION + 23'd88, pointer);
+    compare_after_pointer(REGION, REGION + 23'd87, 24, pointer, "at sys");
+
+    // in the fifo: the read-ahead at word 159, the spy over words 160 to 175
+    write_register(SDRAM_ADDRESS, 32'(REGION + 23'd159));
+    #3000;
+    first = fed.size();
+    spy_pass(REGION + 23'd160, 16);
+    note_pass(REGION, REGION + 23'd160, first, 16);
+    wait_pointer(REGION + 23'd176, pointer);
+    compare_after_pointer(REGION, REGION + 23'd159, 32, pointer, "in the FIFO");
+
+    // fetched: the read-ahead waits at the spy's half-written block until a
+    // read asks for a word of it, and the spy ends the block a few cycles later
+    for (int delay = 0; delay < 24; delay++) begin
+      logic [22:0] start;
+      logic [31:0] word;
+
+      start = REGION + 23'd256 + 23'(8 * delay);
+      first = fed.size();
+      spy_pass(start, 4);
+      note_pass(REGION, start, first, 4);
+      wait_pointer(start + 23'd4, pointer);
+      write_register(SDRAM_ADDRESS, 32'(start));
+      #1000;
+      first = fed.size();
+      fork
+        read_register(APERTURE, word);
+        begin
+          repeat (BRIDGE_GAP + delay) @(negedge system_clock);
+          feed_new(4, 1'b0);
+        end
+      join
+      expect_value($sformatf("word %h below SPY_POINTER %h", start, pointer), word, image[int'(start - REGION)]);
+      note_pass(REGION, start + 23'd4, first, 4);
+      wait_pointer(start + 23'd8, pointer);
+      compare_after_pointer(REGION, start + 23'd1, 7, pointer, $sformatf("fetched, delay %0d", delay));
+    end
+
+    $display("  spy bursts over the read-ahead: %0d fetched, %0d in the FIFO, %0d at sys",
+             stage_hits[FETCHED] - hits_before[FETCHED], stage_hits[IN_FIFO] - hits_before[IN_FIFO],
+             stage_hits[AT_SYS] - hits_before[AT_SYS]);
+    for (int stage = 0; stage < 3; stage++)
+      if (stage_hits[stage] == hits_before[stage]) error($sformatf("no spy burst met the read-ahead at stage %0d", stage));
+    disable_spy();
+    drain(200000.0);
+    end_case();
+  endtask
+
+  // sdr resets at many phases of the count snapshot while SPY_POINTER,
+  // SPY_FRAGMENTS and PLAYBACK_FRAGMENTS are read back to back; each read is
+  // the count before the reset or zero, and zero once zero has been read
+  task automatic check_sdr_reset_counts();
+    localparam logic [22:0] REGION = 23'h2ffe00;
+    logic [31:0] old_value [3], seen;
+    logic [15:0] count_address [3];
+    bit          cleared [3];
+    int          reads, cleared_reads;
+
+    start_case("sdr resets during count snapshot reads");
+    count_address = '{SPY_POINTER, SPY_FRAGMENTS, PLAYBACK_FRAGMENTS};
+    reads = 0;
+    cleared_reads = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      wait_status(SDRAM_READY, 1'b1, 400000.0, "SDRAM_READY");
+      disable_spy();
+      wait_status(SPY_RUNNING, 1'b0, 20000.0, "the end of the previous capture");
+      set_ring(REGION, 24'h800000, 0, 1024);
+      enable_spy();
+      feed_new(100 + 37 * trial, 1'b0);
+      feed_new(60, 1'b0);
+      wait_pointer(REGION + 23'(160 + 37 * trial), old_value[0]);
+      disable_spy();
+      wait_status(SPY_RUNNING, 1'b0, 20000.0, "the end of the capture");
+      for (int index = 0; index < 3; index++) begin
+        read_register(count_address[index], old_value[index]);
+        cleared[index] = 1'b0;
+      end
+      expect_value("SPY_FRAGMENTS before the reset", old_value[1], 2);
+      fork
+        begin
+          realtime start;
+
+          start = $realtime;
+          while ($realtime - start < RESET_LENGTH + 3000.0)
+            for (int index = 0; index < 3; index++) begin
+              access(1'b0, count_address[index], 32'd0, seen, 0);
+              reads++;
+              if (seen === 32'd0 && old_value[index] !== 32'd0) begin
+                cleared[index] = 1'b1;
+                cleared_reads++;
+              end else if (seen !== old_value[index] || cleared[index])
+                error($sformatf("trial %0d: register %h read as %h across an sdr reset, %h before it%s", trial,
+                                count_address[index], seen, old_value[index], cleared[index] ? " and zero since" : ""));
+            end
+        end
+        begin
+          #(400.0 + 13.7 * trial);
+          sdram_reset = 1'b1;
+          #(RESET_LENGTH);
+          @(posedge sdram_clock);
+          sdram_reset = 1'b0;
+        end
+      join
+      for (int index = 0; index < 3; index++)
+        check_register(count_address[index], 32'd0, $sformatf("register %h after the sdr reset", count_address[index]));
+    end
+    $display("  %0d reads across 16 sdr resets, %0d of them cleared", reads, cleared_reads);
+    drain(200000.0);
+    end_case();
+  endtask
+
   initial begin
     #(200.0);
     oscillator_reset = 1'b0;
@@ -1331,6 +1556,7 @@ module sdram_tb;
     check_playback_stops_spy();
     check_enable_together();
     check_read_collision();
+    check_read_ahead_overwrite();
     check_write_collision();
     check_restart();
     check_sdr_reset_capture();
@@ -1338,6 +1564,7 @@ module sdram_tb;
     check_sys_reset();
     check_eth_reset();
     check_eth_reset_playback();
+    check_sdr_reset_counts();
 
     part.final_check();
     if (part.errors != 0) failed++;
