@@ -17,13 +17,28 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 export TMPDIR := /tmp
 
-.PHONY: test lint model verilator mix mix-planted mix-stale icarus mutants
+.PHONY: test lint sources model verilator mix mix-planted mix-stale icarus mutants
 
 # the mix bench misses its efficiency target and runs in the release checks
-test: lint model verilator
+test: lint sources model verilator
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module sdram_unit lint.vlt $(PRIMITIVES) $(RTL)
+
+# The sources of the sys count snapshot are cleared on the sdr clock, and its
+# handshake is kept through an sdr reset. The unit is elaborated, its
+# processes turned into flip-flops and flattened, and the named registers are
+# checked for asynchronous resets.
+SOURCE_REGISTERS := spy_written_held writer.written writer.fragments reader.fragments access.overwrites counts_copy.held
+KEPT_REGISTERS   := counts_copy.request counts_copy.acknowledge_sync.q counts_copy.acknowledge_sync.meta
+
+sources:
+	mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/sources.log -p "read_verilog -lib +/ecp5/cells_io.vh; \
+	  read_slang --empty-blackboxes --top sdram_unit $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL); \
+	  hierarchy -check -top sdram_unit; proc; flatten; opt_clean; write_json $(BUILD)/sources.json"
+	python3 $(ROOT)/tools/check_sync_sources.py $(BUILD)/sources.json --synchronous $(SOURCE_REGISTERS) \
+	  --not-reset-by sdram_reset $(KEPT_REGISTERS)
 
 # every check of the sdram model against a command sequence with one violation
 model:
