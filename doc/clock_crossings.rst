@@ -13,11 +13,11 @@ Gray FIFO       dual-clock FIFO whose pointers cross in Gray code through two
                 counts
 handshake       a multi-bit word held still from a request toggle until its
                 acknowledge toggle returns, each toggle through two flip-flops
-                (input_fifo event end)
+                (input_fifo event end, snapshot_bridge)
 two-flop        a level that changes at most once per few destination cycles,
                 through two flip-flops (sync_bits)
 quasi-static    a setting that is stable for many cycles before it is used,
-                through two flip-flops (sync_static, snapshot_bridge)
+                through two flip-flops (sync_static)
 reset           an asynchronous assertion released through three flip-flops of
                 the destination clock (reset_sync)
 ==============  ================================================================
@@ -31,6 +31,16 @@ lock, PLL lock and clock status, SDRAM status, flush done, reset request and
 command toggles), and each bit is used on its own. In simulation a checker
 (gray_step_check) sits beside every Gray source register and stops the
 simulation when the register changes in more than one bit on one edge.
+
+The SDRAM unit passes SPY_POINTER, SPY_FRAGMENTS, PLAYBACK_FRAGMENTS and the
+count of read-ahead restarts to sys in one handshake (snapshot_bridge), so a
+copy holds all four from one sdr cycle. Its request and acknowledge are reset
+only at power-on, and the held copy takes no reset, so the handshake runs on
+through an sdr reset. The four sources are cleared on the sdr clock by the
+sdr reset taken through two flip-flops, and no copy is loaded while that
+clear is high. `make unit-sdram` checks the elaborated unit for an
+asynchronous reset on the sources and the held copy, and for the sdr reset
+on the handshake registers (tools/check_sync_sources.py).
 
 The input FIFO passes the end of its newest complete event by the handshake
 (see the specification, Input FIFO). The word is taken at least one
@@ -89,8 +99,8 @@ rx       eth      Gray FIFO, receive FIFO, two-flop ready flag of its read
                   side
 sys      sdr      Gray FIFO, spy FIFO and aperture command FIFO, two-flop
                   playback enable, quasi-static spy and playback settings
-sdr      sys      Gray FIFO, read-ahead FIFO of the aperture, quasi-static
-                  capture counts, two-flop status
+sdr      sys      Gray FIFO, read-ahead FIFO of the aperture, handshake of the
+                  capture counts and read-ahead restart count, two-flop status
 sdr      eth      Gray FIFO, playback FIFO and its descriptors, two-flop
                   playback running
 eth      sdr      Gray FIFO read pointers of the playback FIFOs
@@ -133,14 +143,14 @@ fixed.
        Spacing such writes by two destination cycles in the register file
        would remove it.
    * - handshake (snapshot_bridge): SDRAM capture counts to sys
-     - An sdr reset alone clears the request, while sys still sees it
-       through its synchronizer for up to two cycles and can take the copy.
-       During the reset the held copy is loaded on every sdr edge, and the
-       spy writer's pointer and the fragment counts are cleared, so the copy
-       can change under that capture.
-     - For one handshake period, about four cycles of each clock, a read of
-       SPY_POINTER or of the fragment counts can return the old value with
-       some bits cleared. Keeping the request and the held copy through a
-       source reset would remove it. The two Ethernet bridges are not
-       affected, because their sources keep their values through a reset of
-       their own domain.
+     - An sdr reset is asserted without regard to the sdr clock. The
+       sources are cleared two or three sdr edges later, but logic that
+       feeds them (the spy writer's pointer and the controller's grant) is
+       cleared at once, so a source register that is loaded on the edge
+       closest to the assertion can take a mixture of old and cleared
+       bits, for example the written pointer on a burst grant.
+     - A copy loaded on one of the next two edges can carry that mixture to
+       sys. The window is one sdr cycle at the assertion and needs a spy
+       burst grant, a counted trailer or a read-ahead restart in that
+       cycle. Clearing the logic that feeds the sources on the clock as
+       well would remove it. The two Ethernet bridges are not changed.

@@ -303,6 +303,44 @@ the test or run that covers it.
        clear through the hysteresis, a resync in a run, a FULL_EVENTS write
        in a run, Busy while a run counts)
      - fixed, the control unit bench and throttle_runs pass
+   * - R5-3
+     - A generation tag that travels with the read-ahead words cannot find a
+       stale word, because words fetched before a spy write reach sys ahead
+       of every newer word, and after an sdr reset every refetched word
+       looks older than the newest seen. The epoch scheme kept instead
+       checked four blocks below the next fetch, while a read-ahead started
+       at the last word of a block holds that word at sys and four blocks
+       more, so a spy write over the word at sys was not counted.
+     - high
+     - No generation tag. The restart count and SPY_POINTER cross to sys in
+       one snapshot, and sys restarts the read-ahead on the edge on which it
+       answers a SPY_POINTER read that shows the write. The check covers five
+       blocks, and the distance is taken at the spy grant.
+     - tests/unit/sdram, case "spy write over the read-ahead at each stage"
+       (spy writes over words fetched, in the FIFO and at sys, SPY_POINTER
+       and then the words read), which returns the old word at sys with the
+       release 1.1 files (runs/sdram_testbench.md); the mix bench with 0
+       stale words. The top-level cases of a read across a turnover and of
+       RESET_SDR during a waiting readback are not written.
+     - fixed in the SDRAM unit, top-level cases open
+   * - R5-5
+     - The snapshot's sources are cleared by the asynchronous sdr reset,
+       and the held copy loads from them on an sdr edge in every handshake
+       round, so a reset within the clear net's skew of a load edge gives a
+       copy with some bits cleared (0x2FFFF8 read as 0x000FF8).
+     - medium
+     - The spy pointer, the fragment counts and the restart count are
+       cleared on the sdr clock by the reset taken through two flip-flops,
+       no copy is loaded while that clear is high, and the handshake and
+       held copy are kept through an sdr reset. Logic that feeds the
+       sources still clears at once (doc/clock_crossings.rst, Limits of the
+       rules).
+     - `make unit-sdram` checks nine registers of the elaborated unit for
+       asynchronous resets (tools/check_sync_sources.py), which fails on
+       eight of them with the release 1.1 files; tests/unit/sdram, case
+       "sdr resets during count snapshot reads" (16 resets at different
+       phases, every read compared with the old value or zero)
+     - fixed, both pass
 
 Cases for the reset and readback rules
 --------------------------------------

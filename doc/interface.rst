@@ -844,6 +844,10 @@ to one SDRAM word or block      the controller serves last is kept, and the spy 
                                 changed.
 aperture access while the       The access waits until the SDRAM is initialized again
 SDRAM is reset or initialized   and is then served.
+read of SPY_POINTER,            The read returns the value from before the reset or
+SPY_FRAGMENTS or                zero. Once a read has returned zero, later reads return
+PLAYBACK_FRAGMENTS during an    zero until the spy or playback counts again.
+sdr reset
 register access, spy writes     Each burst is served whole. Refresh goes first, then the
 and playback reads on one bank  spy, playback and register access. Register access
                                 waits while spy or playback bursts wait, which the spy

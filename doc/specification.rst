@@ -1377,15 +1377,29 @@ SDRAM_READY is set again.
 Register access has the lowest priority, so it waits behind the spy and
 playback.
 
-The read-ahead holds words of at most the four blocks below its next fetch
-block. When the controller grants a spy burst to one of those blocks, the
-read-ahead stops, and sys discards it and starts it again at SDRAM_ADDRESS,
-as it does after a write of SDRAM_ADDRESS. An aperture write that waits for
-its word holds this restart back until it is answered. The count of
-restarts crosses to sys in the same snapshot as SPY_POINTER, and the pointer
-is held one sdr cycle so that it never shows a spy burst before the restart
-that the burst caused. A read that follows a read of SPY_POINTER therefore
-never receives a word from before a spy write that the value includes. The
+The read-ahead holds words of at most the five blocks below its next fetch
+block. A fetch is asked for while at most 23 words stand in the read-ahead
+FIFO, so three whole blocks can lie below the block asked for. The word that
+waits at the FIFO's sys output is no longer counted there, and the last word
+of a burst is counted neither in flight nor in the FIFO for one sdr cycle,
+so together they reach one word into a fourth block. A read-ahead started at
+the last word of a block therefore holds that word at sys and the four
+blocks after it. When the controller grants a spy burst to one of the five
+blocks, the read-ahead stops, and sys discards it and starts it again at
+SDRAM_ADDRESS, as it does after a write of SDRAM_ADDRESS. The distance from
+the spy's block to the next fetch block is taken in the cycle of the grant
+and compared in the cycle after it. A block asked for in the grant cycle is
+granted after the spy's burst, so it reads the new words and is not counted.
+An aperture write that waits for its word holds the restart back until it is
+answered. The count of restarts crosses to sys in the same snapshot as
+SPY_POINTER, and the pointer is held one sdr cycle so that it never shows a
+spy burst before the restart that the burst caused. sys applies the restart
+in the cycle in which the new count arrives, on the edge on which a reply to
+a SPY_POINTER read of that cycle leaves. A read that follows a read of
+SPY_POINTER therefore never receives a word from before a spy write that the
+value includes. Release 1.1 covered only four blocks and returned the old
+word at sys in the SDRAM unit bench case "spy write over the read-ahead at
+each stage" (runs/sdram_testbench.md). The
 read-ahead also waits at the block of SPY_POINTER until an aperture access
 waits for a word, so words past the pointer are fetched only when the host
 asks for them, and the words just behind it are not fetched again after
@@ -1410,7 +1424,11 @@ the sender takes playback datagrams while it is set.
 A reset of sdr stops the spy and playback, and each starts again only when
 its enable is set again. A playback enable that stays set through the reset
 does not restart playback. The reset also sets SPY_POINTER, SPY_FRAGMENTS and
-PLAYBACK_FRAGMENTS to zero.
+PLAYBACK_FRAGMENTS to zero. These counts and the count of read-ahead restarts
+are cleared on the sdr clock, by the reset taken through two flip-flops, and
+the snapshot that carries them to sys runs on through the reset but loads no
+copy while they are cleared. A read during or after the reset therefore
+returns the value from before it or zero.
 
 A reset of sys stops the spy as well. The words in the spy FIFO are lost and
 those that the writer has taken are written, so the capture ends at a word of

@@ -87,9 +87,9 @@ mix-planted:
 # into its read-ahead; it passes only when the bench reports stale words
 mix-stale:
 	rm -rf $(BUILD)/stale && mkdir -p $(BUILD)/stale
-	sed "s/assign overwritten    = check_valid/assign overwritten    = 1'b0 \&\& check_valid/" \
+	sed "s/assign overwritten = check_valid/assign overwritten = 1'b0 \&\& check_valid/" \
 	  $(ROOT)/rtl/sdram/aperture_port.sv > $(BUILD)/stale/aperture_port.sv
-	grep -q "overwritten    = 1'b0 && check_valid" $(BUILD)/stale/aperture_port.sv
+	grep -q "overwritten = 1'b0 && check_valid" $(BUILD)/stale/aperture_port.sv
 	$(VERILATOR) --top-module sdram_mix_tb -Mdir $(BUILD)/stale $(MIX_DEFINES) $(PRIMITIVES) \
 	  $(filter-out %/aperture_port.sv,$(RTL)) $(BUILD)/stale/aperture_port.sv $(MODEL) sdram_mix_tb.sv > $(BUILD)/stale.log
 	! $(BUILD)/stale/Vsdram_mix_tb > $(BUILD)/sdram_mix_stale.log

@@ -88,3 +88,62 @@ The long playback period is seen only by the spacing case, which fails on the un
 ## Not checked
 
 The readback reached 26 MB/s, paced by the bridge, so a readback at the 78.4 MB/s of the budget was not run. The unit's sdram_clock_shifted input was driven in phase with sdram_clock, as the top level does, and no later clock phase was tried. A sys reset during playback was not run. The register path is the bench's own model of the bridge and the register file, not their RTL. Setup and hold at the part are checked in a simulation without output delays, so they show the half-cycle placement of the SDRAM clock and nothing about the pads. Clock enable is taken in the cycle it is sampled, so clock suspend and power-down are not modelled.
+
+## Read-ahead stages and the count snapshot
+
+Two cases were added to the bench. "spy write over the read-ahead at each
+stage" fills a region with old words, then lands spy bursts on words that the
+read-ahead holds, reads SPY_POINTER until it shows the burst and then reads
+the words. Every word below the value read must be the spy's word, and a
+word at or past it the old or the new one. A monitor on the sdr clock
+sorts each spy grant by where its block is: in a read burst granted and not
+yet done (fetched), in the read-ahead FIFO, or holding the word at the FIFO's
+sys output (at sys). The case fails unless every stage is met. The first
+pass starts the read-ahead at word 87 of the region, the last word of a
+block, so it holds that word at sys and four blocks more, and the spy then
+writes words 0 to 87. "sdr resets during count snapshot reads" asserts an
+sdr reset 16 times at phases 13.7 ns apart while SPY_POINTER, SPY_FRAGMENTS
+and PLAYBACK_FRAGMENTS are read back to back, and compares every read with
+the value before the reset or zero, and zero once zero has been read.
+
+The release 1.1 files were taken with `git show 3ce58eb:<file>` for
+rtl/sdram/aperture_port.sv, playback_reader.sv, sdram_unit.sv, spy_writer.sv
+and rtl/eth/snapshot_bridge.sv into build/r11, and the same bench was built
+on them with the bench's own Verilator command.
+
+| Files | Bench | Stages met (fetched, FIFO, at sys) | Count reads |
+|---|---|---|---|
+| release 1.1 | `sdram: 22 passed, 1 failed` | 3, 3, 44 | 5,376, 2,203 of them zero, pass |
+| this change | `sdram: 23 passed, 0 failed` | 5, 2, 43 | 5,376, 1,622 of them zero, pass |
+
+    case spy write over the read-ahead at each stage
+      2032.335 us: at sys: word 680057 read after SPY_POINTER 00680058 is 49dbaf72, the spy wrote f0000058 (old word 49dbaf72)
+
+With the release 1.1 files the word at sys is returned from before the spy
+write, because the overwrite check covered the four blocks below the next
+fetch and the block at sys was the fifth. Words in flight and in the FIFO
+were caught by both. The count reads pass on both: in simulation the
+asynchronous clear of release 1.1 reaches every bit at once, so the race of
+R5-5 is shown by the source check rather than by a case.
+
+`make -C tests/unit/sdram sources` elaborates the unit with Yosys
+(`proc; flatten; opt_clean`), and tools/check_sync_sources.py checks that
+spy_written_held, writer.written, writer.fragments, reader.fragments,
+access.overwrites and counts_copy.held have no asynchronous reset, and that
+counts_copy.request and both flip-flops of its acknowledge synchronizer are
+not reset by sdram_reset. It is part of `make unit-sdram`. It passes on this
+change with 9 registers and fails on the release 1.1 files with 8 of 9:
+
+    synchronous source check: spy_written_held has an asynchronous set or reset ($aldff $driver$spy_written_held)
+    synchronous source check: counts_copy.request is reset by sdram_reset ($aldff $driver$counts_copy.request, port ALOAD)
+    synchronous source check failed: 8 of 9 registers
+
+A name that matches no net also fails the check (tried with
+writer.missing). The check sees only a direct connection of sdram_reset to a
+flip-flop's reset, not a reset formed from it by logic. Without opt_clean the
+flattened ports were separate nets and the release 1.1 handshake registers
+passed, so the step stays in the script.
+
+Not checked: the top-level cases of R5-3 (a read across a ring turnover
+against the model, RESET_SDR while a readback waits) belong to the testbench
+and were not written, and the Icarus run of the bench was not repeated.
