@@ -104,3 +104,18 @@ The RTL of dfc57c0, with the spy writer's flags, gives the same figures and coun
 The stale-word check was seen to fail three ways. The RTL of 16b65cc with this bench reports 1,691 stale words (1,152 near and far, 539 past). `make -C tests/unit/sdram mix-stale` builds the bench with a copy of the aperture port whose overwrite check is off and passes only because the bench then reports 512 stale words, all in the past window, since the hold alone keeps the near window clean. A copy with both the hold and the check off reports 1,152, as before.
 
 The bench was not run with a ring that wraps, with playback, or with aperture writes, and the restart after an overwrite is covered only where the host reads past the pointer.
+
+## Five-block check and distance at the grant
+
+With the read-ahead check over five blocks, the distance taken at the spy
+grant and the snapshot sources cleared on the sdr clock, `make
+unit-sdram-mix` gives 74.7 % near and 65.5 % far and still fails on far
+(`1311.159 us: far: efficiency 65.5 % below 70.0 %`). The readback holds
+78.40 MB/s in both windows.
+
+    window past: 1004 words read at or past the pointer, 316 of them from before the capture
+    readback: 0 words differ from the capture, 47 read-ahead restarts after spy writes
+
+`make -C tests/unit/sdram mix-stale`, whose sed now matches the new line of
+the overwrite check, passes because its copy without the check reports 522
+words that differ from the capture.

@@ -97,3 +97,51 @@ A separate trial placed the pin module alone on the frozen pin map with a counte
 ## Not checked
 
 The full design was not synthesized or placed with the unit, so the figures of the pin cells, the clock arrival at banks 3 and 4 and the data output enable path are not measured. Hold timing was not examined. Only two seeds were run. A scratch testbench outside the repository, the controller and the pin cells on the SDRAM model after power-on, showed the capture delay that training keeps. With the model's default delays (3.5 ns to the part, 0.5 ns back) it keeps 1, and so it does for 2.0 to 5.0 ns to the part. Without any delay, and with 1.5 ns, no delay passes and the default of 1 is kept with the training failed. From 6.0 ns on the model's inertial delay swallows the 5 ns clock pulses, so larger delays cannot be simulated with it.
+
+## Overwrite distance at the grant
+
+The read-ahead's overwrite check subtracted the spy's block from the next
+fetch block a cycle after the grant and fed the compare straight into the
+overwrite count's enable and the fetch decision. Release 1.1 kept only 1.0 %
+of margin on sdr on seed 4 of the full design on that subtraction. The
+change takes the 20-bit distance in the grant cycle, from the spy writer's
+held burst block, into a register with the count of held blocks, so only a
+17-bit zero test and a 3-bit compare remain in front of the enable. The same
+change covers five blocks in place of four and clears the count snapshot's
+sources on the sdr clock (runs/sdram_testbench.md).
+
+`make ooc-sdram SEED=1 BUILD=build/ooc_seed1` and `make ooc-sdram SEED=2
+BUILD=build/ooc_seed2` were run side by side, one core each, on this change,
+and the same two on a tree of commit 3ce58eb (`git archive`) for the
+release 1.1 unit with the same tools.
+
+| Figure | 3ce58eb, seed 1 | 3ce58eb, seed 2 | this change, seed 1 | this change, seed 2 | Target |
+|---|---|---|---|---|---|
+| sdram_clock | 144.18 MHz | 141.22 MHz | 130.04 MHz | 147.91 MHz | 133 MHz |
+| ethernet_clock | 184.20 MHz | 191.98 MHz | 179.99 MHz | 181.32 MHz | 166 MHz |
+| system_clock | 148.19 MHz | 159.03 MHz | 126.37 MHz | 137.36 MHz | 80 MHz |
+| TRELLIS_COMB | 4,732 | 4,732 | 4,476 | 4,476 | |
+| TRELLIS_FF | 3,734 | 3,734 | 3,739 | 3,739 | |
+
+    3ce58eb seed 2:  Max frequency for clock 'sdram_clock': 141.22 MHz (PASS at 133.01 MHz)
+                     access.overwritten ... -> access.overwrites_TRELLIS_FF_Q_2.CE, 1.93 ns logic, 5.15 ns routing
+    change seed 2:   Max frequency for clock 'sdram_clock': 147.91 MHz (PASS at 133.01 MHz)
+                     buffer.store.memory.0.1.DOB6 -> buffer.stage_word, 5.25 ns logic, 1.51 ns routing
+    change seed 1:   ERROR: Max frequency for clock 'sdram_clock': 130.04 MHz (FAIL at 133.01 MHz)
+                     controller slot_hit -> issue_playback, 1.65 ns logic, 6.04 ns routing
+
+On seed 2 of release 1.1 the worst sdr path is the overwrite subtraction
+into the count's enable, 7.08 ns. With the change it is gone from the top of
+both seeds, and seed 2 is limited by the playback buffer's block RAM. Seed 1
+misses 133 MHz by 2.2 % on a path inside the controller, from the slot's row
+hit through the grant choice, with three nets of 1.4 to 1.9 ns across 20
+columns. The controller was not changed, and the release 1.1 unit on seed 1
+places the same logic within 6.94 ns, so the miss is set by placement. No
+change was made for it. The unit takes 256 logic cells fewer and 5
+flip-flops more than release 1.1, and the cause of the smaller count was not
+looked into.
+
+Not run: the full design, so the sdr margin on seeds 1 to 4 of the whole
+image is not measured after this change, and the slack of the registered
+distance itself is not reported, since nextpnr lists only the worst path of
+each clock.
