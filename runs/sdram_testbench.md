@@ -144,6 +144,11 @@ flip-flop's reset, not a reset formed from it by logic. Without opt_clean the
 flattened ports were separate nets and the release 1.1 handshake registers
 passed, so the step stays in the script.
 
+`make -f tests/tb.mk tb-case TB_PARALLEL=2 CASE="spy_follow reset_sdr_inflight
+spy_reset_sdr spy_wrap playback_reset_sdr"` on this change ends with `5 passed,
+0 failed` (spy_follow 244 s of wall time, the others 40 to 55 s). The other
+top-level cases were not run.
+
 Not checked: the top-level cases of R5-3 (a read across a ring turnover
 against the model, RESET_SDR while a readback waits) belong to the testbench
 and were not written, and the Icarus run of the bench was not repeated.
