@@ -42,7 +42,11 @@ run_group gate make -f tests/gate.mk gate-smoke gate-fault &
 run_group icarus make -f tests/tb.mk tb-icarus &
 run_group model make model &
 run_group sdram-mix make unit-sdram-mix &
+run_group host make host host-registers-check host-test &
 wait
+
+# the loopback rate test on a quiet machine, since its latency bound is the host's own
+run_group host-loopback make host-loopback
 
 # bitstream of the committed seed
 bitstream=build/flow/concentrator_seed1.bit
@@ -52,7 +56,7 @@ fi
 
 failed=0
 {
-  for name in synth models pnr cases coverage long gate icarus model sdram-mix; do
+  for name in synth models pnr cases coverage long gate icarus model sdram-mix host host-loopback; do
     status=1
     seconds=0
     [ -f "$out/$name.status" ] && read status seconds < "$out/$name.status"
