@@ -78,8 +78,12 @@ release-pnr: synth
 	done; \
 	test -z "$$committed" -a $$passed -ge 2
 
+# a seed still routing after RELEASE_SEED_MINUTES is stopped and counts as failed,
+# so that one stalled router cannot hold the whole release
+RELEASE_SEED_MINUTES ?= 120
+
 release-seed-%:
-	$(MAKE) SEED=$* timing-check
+	timeout $(RELEASE_SEED_MINUTES)m $(MAKE) SEED=$* timing-check || { status=$$?; [ $$status = 124 ] && echo "seed $*: stopped after $(RELEASE_SEED_MINUTES) min"; exit $$status; }
 
 # every full-size result from the committed files, outside continuous integration
 release:
