@@ -84,6 +84,10 @@ sys      eth      Gray FIFO, fragment buffer and reply FIFOs, quasi-static
                   register bridge
 eth      sys      Gray FIFO, fragment buffer read side and request FIFO,
                   quasi-static status counts, reset of the counters' view
+sys      eth      quasi-static session number and SEQUENCE_START, each read
+                  only while eth is in reset or in the cycle after it
+eth      sys      handshake of the window snapshot (session in use, base and
+                  next), on the power-on resets of both sides
 eth      rx       reset, Gray FIFO read pointer of the receive FIFO
 rx       eth      Gray FIFO, receive FIFO, two-flop ready flag of its read
                   side
@@ -109,9 +113,8 @@ and the counters of the mach domain.
 Limits of the rules
 -------------------
 
-Two kinds of crossing keep their rule in normal running but not in every
-case that a register write or a reset of one domain can make. Neither is
-fixed.
+Three crossings keep their rule in normal running but not in every case
+that a register write or a reset of one domain can make. None is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +144,13 @@ fixed.
      - For one handshake period, about four cycles of each clock, a read of
        SPY_POINTER or of the fragment counts can return the old value with
        some bits cleared. Keeping the request and the held copy through a
-       source reset would remove it. The two Ethernet bridges are not
-       affected, because their sources keep their values through a reset of
-       their own domain.
+       source reset would remove it. The configuration and status count
+       bridges of the Ethernet unit are not affected, because their sources
+       keep their values through a reset of their own domain.
+   * - handshake (snapshot_bridge): window snapshot to sys
+     - An eth reset clears base and next asynchronously while the held
+       copy may load, so a copy taken in the first cycles of the reset can
+       mix old and cleared bits.
+     - None seen by a read. No register request executes while eth is in
+       reset or in the microsecond after it, since requests arrive through
+       eth, and the rounds after the reset replace the copy long before.

@@ -569,10 +569,29 @@ The data stream follows the specification, sections Datagrams and Resend
 window. The host acknowledges with the first sequence number it has not yet
 received in order. It must acknowledge every datagram within 0.4 ms of its
 arrival and at least every 32 datagrams, discard duplicates and request a
-missing datagram by its sequence number. After an eth reset the sequence
-numbers start again at zero with a datagram that carries the first flag. A
-host that expects a number other than zero and receives datagram zero treats
-it as such a restart.
+missing datagram by its sequence number.
+
+Data datagrams carry the session number in their tag field. After an eth
+reset written by register the session steps by one and the sequence numbers
+start again at SEQUENCE_START, with a datagram that carries the first flag.
+The host keeps its session s together with e. A data datagram whose tag
+equals s is handled by the rule of the specification (Receive side), and
+datagram zero is no special case there. For any other tag t the host takes
+u = (t - s) mod 2^16:
+
+* When 1 <= u <= 32,767, the datagram starts a new session. The host drops
+  the datagrams it holds, sets s to t and e to SEQUENCE_START, and then
+  handles the datagram by the ordinary rule.
+* Otherwise the datagram belongs to an older session. It is discarded and
+  counted, and it is not acknowledged.
+
+A host that starts while the device runs joins the stream from the registers.
+It reads SESSION, WINDOW_BASE and WINDOW_NEXT in one request, SESSION first,
+and sets s to SESSION and e to WINDOW_BASE. A block read of three words from
+0x0029 does this. The datagrams from WINDOW_BASE on are then received, asked
+for or resent by the retransmit timer, and none of them is lost. Only one host
+runs the stream, so no other acknowledgement moves base after the read.
+SEQUENCE_START is read once, before the host relies on it for a restart.
 
 Register access
 ---------------
@@ -636,6 +655,21 @@ before, so a reply that becomes ready during a frame also waits for the frame
 already chosen to follow it. It therefore waits for at most two frames, 24.6 us when both are
 of the largest size (1,538 bytes of line time each).
 
+A block read whose reply does not fit the bridge's reply buffer waits there
+until the replies before it have left, and requests behind it wait with it.
+The buffer holds 512 entries, one block read reply of 256 words with its 4
+header entries and part of a second, and a block read needs room for its
+length plus 7 entries before it executes. While data fills the line, block
+read replies leave only when they are overdue (specification, Select stage),
+one per 100 us. A reply reaches the head of the FIFO on eth when the one
+before it has been selected. A register request queued behind a readback of
+n block reads of 256 words in one request therefore executes when the
+reply of block read n - 1 has begun to leave, after about (n - 1) x 110 us
+(100 us of age and a frame), and its reply then follows within two frames.
+Behind a readback of four blocks a STATUS read is answered within about
+360 us while data fills the line. Without data on the line the block read
+replies follow each other without a wait.
+
 Register map
 ------------
 
@@ -646,7 +680,7 @@ Defaults are set at power-on.
 Address        Name                Acc.  Default      Contents
 =============  ==================  ====  ===========  ===============================================
 0x0000         ID                  R     0x48444151   identification, "HDAQ" in ASCII
-0x0001         VERSION             R     0x00010000   release, major in 31-16, minor in 15-0
+0x0001         VERSION             R     0x00010002   release, major in 31-16, minor in 15-0
 0x0002         CONTROL             RW    0            see below
 0x0003         STATUS              R                  see below
 0x0004         LINK_LOCKED         R                  bit n set when link n is locked
@@ -670,6 +704,13 @@ Address        Name                Acc.  Default      Contents
 0x0026         DEVICE_MAC_LOW      RW    0x44415100   device MAC bits 31-0
 0x0027         UDP_PORT            RW    50000        15-0, device UDP port
 0x0028         RESEND_TIMEOUT      RW    62500        eth cycles (0.5 ms)
+0x0029         SESSION             R     0            15-0, session number of the data datagrams,
+                                                      eth resets by register since power-on
+0x002a         WINDOW_BASE         R                  base of the resend window as of the last
+                                                      SESSION read
+0x002b         WINDOW_NEXT         R                  next of the resend window as of the last
+                                                      SESSION read
+0x002c         SEQUENCE_START      RW    0            base and next after an eth reset
 0x0030         WARNING_SET         RW    49           8-0, trigger FIFO entries
 0x0031         WARNING_CLEAR       RW    32           8-0, trigger FIFO entries
 0x0032         BUSY_SET            RW    72           8-0, trigger FIFO entries
@@ -705,6 +746,17 @@ Address        Name                Acc.  Default      Contents
 0x1000-0x11ff  ERROR_COUNT         R                  counter of link (address >> 4) & 31, kind
                                                       address & 15
 =============  ==================  ====  ===========  ===============================================
+
+SESSION, WINDOW_BASE and WINDOW_NEXT are one snapshot of the eth domain.
+The session in use, base and next cross to sys together by a request and
+acknowledge handshake around a held copy, a new one every few cycles. A read
+of SESSION copies the newest snapshot that has reached sys into the register
+file and returns its session, and WINDOW_BASE and WINDOW_NEXT return the base
+and next of that copy until the next read of SESSION. Requests are executed
+without interleaving, so SESSION, WINDOW_BASE and WINDOW_NEXT read in this
+order in one request belong together. Base and next can move after the
+snapshot, because the snapshot is up to 0.3 us old when it is copied. The
+copy holds zero until the first read of SESSION after power-on.
 
 The device MAC default is 02:48:44:41:51:00. The counters at 0x0050 to 0x0057,
 the peaks and the error counters are cleared by a counter clear. A reset of
@@ -802,8 +854,23 @@ uses it                         next one the new value. MAX_WORDS and LOCK_LIMIT
                                 next frame.
 block read during data          Block read replies go out between data frames when the
                                 line is free, and data is not delayed beyond one frame.
-                                The words are read when the operation executes. The order
-                                of block read replies and data datagrams is free.
+                                A reply that has waited 100 us goes ahead of the next
+                                new datagram, at most once per 100 us. The words are read
+                                when the operation executes. The order of block read
+                                replies and data datagrams is free.
+SESSION read and a later        The acknowledgement moves base on eth, and WINDOW_BASE
+acknowledgement or data         and WINDOW_NEXT keep the snapshot taken at the SESSION
+datagram                        read. A read of SESSION that comes after them shows the
+                                new base and next.
+SEQUENCE_START write and        A write that executes before the write of RESET_ETH, in
+RESET_ETH                       the same request or an earlier one, is used by that
+                                reset. A later write waits for the next eth reset.
+two writes of RESET_ETH before  The reset waits for the reply and the two requests are
+the reset starts                merged into one reset. SESSION steps once.
+SESSION read and an eth reset   No request executes while eth is in reset. A read after
+                                the reset returns the new session, and WINDOW_BASE and
+                                WINDOW_NEXT then show SEQUENCE_START or the numbers sent
+                                since.
 two register requests back to   The second request starts when the first has been
 back                            executed, and the replies leave in arrival order. A
                                 request that finds no room is dropped and counted.

@@ -654,7 +654,10 @@ Bytes  Field   Meaning
 0      type    1 data, 2 acknowledgement, 3 resend request, 4 register
                request, 5 register reply, 6 block read reply
 1      flags   data: bit 0 first datagram of a fragment, bit 1 last
-2-3    tag     register request tag, echoed in its reply, zero otherwise
+2-3    tag     data: the session number (Resend window). Register
+               request: the host's tag, echoed in its register reply
+               and block read replies. Ignored in acknowledgements and
+               resend requests
 4-7    number  sequence number of a data datagram, the acknowledged or
                requested sequence number, zero otherwise
 =====  ======  ===========================================================
@@ -666,8 +669,8 @@ sent most significant byte first.
 Resend window
 -------------
 
-Data datagrams get consecutive 32-bit sequence numbers, starting at zero after
-reset. Each datagram sent is kept in the 64 KB resend window until the host
+Data datagrams get consecutive 32-bit sequence numbers. After an eth reset
+the first is SEQUENCE_START, which is zero at power-on. Each datagram sent is kept in the 64 KB resend window until the host
 acknowledges it. The window has two pointers, the oldest unacknowledged
 sequence number (base) and the next one to assign (next).
 
@@ -683,6 +686,34 @@ sequence number (base) and the next one to assign (next).
 The window holds 16,384 words, and a datagram occupies its payload words
 and one of 512 descriptors. The sender was model-checked cycle by cycle as
 built, and the rules below are the ones the model holds.
+
+SEQUENCE_START is a test and commissioning setting. Base and next take its
+value in the first eth cycle after an eth reset, so a run can start close to
+2^32 and cross the wrap within seconds. Every comparison is modular, and the
+window behaves alike from any start value. The setting reaches eth through
+two flip-flops and is read only at the end of an eth reset. No register write
+can execute while eth is in reset, because requests arrive through eth, so
+the value is stable when it is taken.
+
+Session
+~~~~~~~
+
+Every data datagram carries the session number in its tag field. The number
+counts the eth resets written by register (CONTROL bit RESET_ETH) since
+power-on, modulo 2^16, and only power-on clears it. It is kept on sys on the
+power-on reset alone, and it steps in the sys cycle after the reset request
+leaves the register file, so two writes of RESET_ETH that are merged into one
+reset step it once. The eth domain loads the number while it is held in
+reset, from two flip-flops and a further two that see the reset, and keeps
+it until its next reset. Every datagram sent between two eth resets
+therefore carries one session, and a resend is the same datagram byte for
+byte. SESSION reads the session in use on eth (interface specification,
+Register map).
+
+An eth reset caused by the loss of lock of a local PLL is not written by
+register. It restarts the sequence numbers at SEQUENCE_START without a new
+session, and a host that follows the stream sees the new datagrams as
+duplicates until it joins again (user guide, Host duties).
 
 Sequence space
 ~~~~~~~~~~~~~~
@@ -705,7 +736,8 @@ empty and no earlier choice waits, and the choice takes effect in the next
 cycle, the cycle of selection. After the framer takes a frame, the next choice
 is made in the following cycle. The order of priority is ARP reply, register
 reply, head of the resend queue, retransmit timeout, new datagram, block read
-reply. A resend, from the queue or the timer, is loaded from the descriptor
+reply, except that an aged block read reply goes ahead of a new datagram as
+described below. A resend, from the queue or the timer, is loaded from the descriptor
 table in the third cycle after its selection and can be taken in the fourth.
 
 * A new datagram is chosen only when the resend queue is empty, no resend
@@ -722,6 +754,28 @@ table in the third cycle after its selection and can be taken in the fourth.
   either of those cycles or while nothing is outstanding.
 * A dropped choice leaves the register empty, and the next choice is made in
   the cycle after the one in which it was dropped.
+* A block read reply ages while its header is at the head of the block reply
+  FIFO and it is not selected. It is aged once it has waited 12,500 eth
+  cycles (100 us). An aged reply is overdue when no block read reply was
+  selected as overdue in the last 12,500 cycles. While a reply is overdue,
+  the flag that a new datagram fits the free room is held clear, from the
+  next cycle on, so the next choice that no ARP reply, register reply,
+  resend request or timeout takes selects the block read reply. Its
+  selection starts the 12,500-cycle wait for the next overdue reply. The
+  age and the overdue flag are registers of their own, so the choice itself
+  has no new input.
+
+A block read reply behind continuous data is therefore selected within
+12,500 cycles of reaching the head of the FIFO plus the rest of the frame on
+the line, and it starts on the line after the frame already selected, within
+100 us and two frames of the largest size (24.6 us). Higher-priority frames
+can delay it further. At most one overdue reply is selected per 100 us, so
+aging takes at most one block read reply of 256 words, 1,098 bytes of line
+time (8.8 us), per 100 us from the data stream, 8.8 % of the line. With the
+largest events on all links the line then carries 62.5 kHz instead of
+68.5 kHz (Rates and buffer budgets). With average events at 100 kHz the line
+has room to spare, and block read replies go out in the gaps before they
+age.
 
 Stream stage
 ~~~~~~~~~~~~
@@ -781,7 +835,8 @@ other value is a duplicate and is discarded. The host acknowledges e and never
 a number beyond a gap. It requests only numbers from e up to the highest
 number it holds that it has not received.
 
-Register replies go first, data datagrams next, and block read replies last.
+Register replies go first, data datagrams next, and block read replies last,
+except for an overdue block read reply (Select stage).
 
 Register access
 ---------------
@@ -1572,7 +1627,8 @@ mach            trigger decoder, event and bunch           Out of Sync until a r
                 counters, trigger FIFO                     counter reset
 eth             transmit MAC, sender, resend window,       the builder drops the rest of an open
                 fragment buffer, reply FIFOs               fragment and starts the next one whole.
-                                                           Sequence numbers restart at zero.
+                                                           Sequence numbers restart at
+                                                           SEQUENCE_START with a new session.
                                                            Replies not yet sent are lost
 rx              receive MAC, frame checks, receive         frames arriving during the reset are
                 buffers                                    lost, and a frame that the frame checks
@@ -1708,11 +1764,12 @@ An eth reset cuts the frame on the wire, whatever it carries, so the host
 sees a short frame or a bad FCS. The resend window and the fragment buffer
 are cleared, so a datagram that has not wholly left is lost and never sent
 again. The builder is held while the buffer is in reset and drops the rest of
-the fragment that it is writing. The sequence numbers and the IPv4
-identification restart at zero with the first fragment that the builder
-starts after the reset. The host therefore receives the fragments that left
-before the reset, then a gap of whole fragments, then the fragments started
-after it, the first of them numbered zero. No register reply is on the wire
+the fragment that it is writing. The sequence numbers restart at
+SEQUENCE_START and the IPv4 identification at zero with the first fragment
+that the builder starts after the reset, and the datagrams carry the next
+session. The host therefore receives the fragments that left before the
+reset, then a gap of whole fragments, then the fragments started after it,
+the first of them numbered SEQUENCE_START. No register reply is on the wire
 at an eth reset, because the reset waits for it. Block read replies are not
 waited for, so one that is queued or on the wire is lost, and the host repeats
 its request. FRAGMENTS and the builder's error counters include the lost
@@ -1743,9 +1800,9 @@ allowed are as follows:
   rest are lost. FRAGMENTS and each builder error counter may lie anywhere
   from the count without the lost fragments to the count with them.
 * eth: a prefix is delivered before the restart of the sequence numbers, a
-  suffix after it, the first fragment of the suffix numbered zero, and the
-  fragments between are lost. Without a suffix the next fragment is numbered
-  zero.
+  suffix after it, the first fragment of the suffix numbered SEQUENCE_START
+  in the next session, and the fragments between are lost. Without a suffix
+  the next fragment is numbered SEQUENCE_START.
 
 Every other fragment, datagram and counter is predicted exactly.
 

@@ -54,7 +54,7 @@ Step    Action                                                      Done when
 1       Load the image. The local PLLs lock, and the local domains  the PHY reports its link
         leave reset within about 1 us of the lock. phy_reset_n
         releases the PHY 10.5 ms after the lock.
-2       Send an ARP request for DEVICE_IP (default 10.0.0.2) and    ID reads 0x48444151 and VERSION 0x00010000
+2       Send an ARP request for DEVICE_IP (default 10.0.0.2) and    ID reads 0x48444151 and VERSION 0x00010002
         read ID and VERSION.
 3       Write HOST_MAC_HIGH, HOST_MAC_LOW, HOST_IP and HOST_PORT.   the replies to the writes have come
         Data datagrams go to this host only.
@@ -261,9 +261,19 @@ Ask for resends             Send a resend request (type 3) for each missing numb
 Discard duplicates          A resend after an acknowledgement and the retransmit timer both give
                             copies. Discard them, and send an acknowledgement for e, which
                             repairs a lost one.
-Follow a restart            After an eth reset the numbers start again at zero with a datagram
-                            that carries the first flag. Take datagram zero as such a restart
-                            when e is not zero.
+Follow a restart            Keep the session s with e. An eth reset by register steps the session
+                            that data datagrams carry in their tag field, and the numbers start
+                            again at SEQUENCE_START. A tag t other than s starts a new session
+                            when (t - s) mod 2^16 is 1 to 32,767: drop the held datagrams, set s
+                            to t and e to SEQUENCE_START, and handle the datagram as above. A
+                            datagram with any other tag is from an older session and is
+                            discarded, counted and not acknowledged. Datagram zero is no
+                            special case.
+Join a running device       Read SESSION, WINDOW_BASE and WINDOW_NEXT in one request, SESSION
+                            first (a block read of three words from 0x0029), and set s to
+                            SESSION and e to WINDOW_BASE. Read SEQUENCE_START as well. The
+                            datagrams from e on arrive, are asked for or are resent by the
+                            retransmit timer.
 Rebuild fragments           A fragment runs from a datagram with the first flag (flags bit 0) to
                             one with the last flag (bit 1). Each datagram holds up to 366 words.
 ==========================  ====================================================================
@@ -536,10 +546,11 @@ sys             0x040         The builder, the throttle and every FIFO with   a 
 mach            0x080         The trigger decoder, the event and bunch        a bunch counter reset, an event counter
                               counters and the trigger FIFO are reset.        reset and a resync
                               Queued triggers are lost.
-eth             0x100         The sender, the resend window, the fragment     the host follows the restart at datagram
-                              buffer and the reply FIFOs are reset. The       zero
+eth             0x100         The sender, the resend window, the fragment     the host follows the new session (Host
+                              buffer and the reply FIFOs are reset. The       duties)
                               fragment being built is dropped up to its
-                              trailer, sequence numbers restart at zero, and
+                              trailer, sequence numbers restart at
+                              SEQUENCE_START in a new session, and
                               replies not yet sent are lost. Datagrams not
                               yet acknowledged can no longer be resent. In
                               this release the PHY is reset as well (Power-
