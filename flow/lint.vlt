@@ -16,3 +16,5 @@ lint_off -rule SYNCASYNCNET -file "*rtl/link/link_checker.sv" -match "*track_res
 lint_off -rule SYNCASYNCNET -file "*rtl/builder/link_read_side.sv" -match "*read_side.reset*"
 // resync_control masks its mach toggles with the mach reset as data
 lint_off -rule SYNCASYNCNET -file "*rtl/top/concentrator_top.sv" -match "*machine_reset*"
+// the eth reset level, through two flip-flops, loads the session as data
+lint_off -rule SYNCASYNCNET -file "*rtl/top/concentrator_top.sv" -match "*ethernet_reset*"

@@ -3,6 +3,10 @@ package register_map_pkg;
   // addresses beyond daq_pkg
   localparam logic [15:0] REG_COMMAND_PHASE    = 16'h0018;
   localparam logic [15:0] REG_UDP_PORT         = 16'h0027;
+  localparam logic [15:0] REG_SESSION          = 16'h0029;
+  localparam logic [15:0] REG_WINDOW_BASE      = 16'h002a;
+  localparam logic [15:0] REG_WINDOW_NEXT      = 16'h002b;
+  localparam logic [15:0] REG_SEQUENCE_START   = 16'h002c;
   localparam logic [15:0] REG_WARNING_SET      = 16'h0030;
   localparam logic [15:0] REG_WARNING_CLEAR    = 16'h0031;
   localparam logic [15:0] REG_BUSY_SET         = 16'h0032;
@@ -13,7 +17,7 @@ package register_map_pkg;
   localparam logic [15:0] REG_EVENT_NUMBER     = 16'h0038;
   localparam logic [15:0] REG_TRIGGER_PEAK     = 16'h0039;
 
-  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00010002;
 
   // CONTROL bits
   localparam int CONTROL_RESYNC           = 0;

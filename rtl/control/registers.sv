@@ -45,6 +45,8 @@ module registers
   output logic [31:0] device_ip,
   output logic [15:0] device_port,
   output logic [31:0] resend_timeout,
+  output logic [15:0] session,
+  output logic [31:0] sequence_start,
   output logic [8:0]  warning_set,
   output logic [8:0]  warning_clear,
   output logic [8:0]  busy_set,
@@ -77,7 +79,10 @@ module registers
   input  logic [8:0]  trigger_count,
   input  logic [23:0] newest_event,
   input  logic [31:0] link_locked,
-  input  logic [31:0] link_blocked
+  input  logic [31:0] link_blocked,
+  input  logic [15:0] window_session,
+  input  logic [31:0] window_base,
+  input  logic [31:0] window_next
 );
 
   // power-on reset on sys
@@ -124,6 +129,7 @@ module registers
       device_ip        <= DEVICE_IP_DEFAULT;
       device_port      <= UDP_PORT_DEFAULT;
       resend_timeout   <= RESEND_TIMEOUT_DEFAULT;
+      sequence_start   <= '0;
       warning_set      <= WARNING_SET_DEFAULT;
       warning_clear    <= WARNING_CLEAR_DEFAULT;
       busy_set         <= BUSY_SET_DEFAULT;
@@ -159,6 +165,7 @@ module registers
         REG_DEVICE_MAC_LOW:   device_mac[31:0]  <= register_write_data;
         REG_UDP_PORT:         device_port      <= register_write_data[15:0];
         REG_RESEND_TIMEOUT:   resend_timeout   <= register_write_data;
+        REG_SEQUENCE_START:   sequence_start   <= register_write_data;
         REG_WARNING_SET:      warning_set      <= register_write_data[8:0];
         REG_WARNING_CLEAR:    warning_clear    <= register_write_data[8:0];
         REG_BUSY_SET:         busy_set         <= register_write_data[8:0];
@@ -192,6 +199,21 @@ module registers
         reset_toggle   <= reset_toggle ^ (reset_write & ~DEFERRED_DOMAINS);
         deferred_reset <= deferred_reset | (reset_write & DEFERRED_DOMAINS);
       end
+    end
+  end
+
+  // session number
+  // steps with each eth reset that leaves here, and only power-on clears it
+  logic ethernet_toggle_seen;
+
+  always_ff @(posedge system_clock or posedge power_reset) begin
+    if (power_reset) begin
+      ethernet_toggle_seen <= 1'b0;
+      session              <= '0;
+    end else begin
+      ethernet_toggle_seen <= reset_toggle[DOMAIN_ETHERNET];
+      if (reset_toggle[DOMAIN_ETHERNET] != ethernet_toggle_seen)
+        session <= session + 1'b1;
     end
   end
 
@@ -242,6 +264,10 @@ module registers
     readable[REG_DEVICE_MAC_LOW[5:0]]       = device_mac[31:0];
     readable[REG_UDP_PORT[5:0]]             = {16'd0, device_port};
     readable[REG_RESEND_TIMEOUT[5:0]]       = resend_timeout;
+    readable[REG_SESSION[5:0]]              = {16'd0, window_session};
+    readable[REG_WINDOW_BASE[5:0]]          = window_base;
+    readable[REG_WINDOW_NEXT[5:0]]          = window_next;
+    readable[REG_SEQUENCE_START[5:0]]       = sequence_start;
     readable[REG_WARNING_SET[5:0]]          = {23'd0, warning_set};
     readable[REG_WARNING_CLEAR[5:0]]        = {23'd0, warning_clear};
     readable[REG_BUSY_SET[5:0]]             = {23'd0, busy_set};

@@ -18,6 +18,7 @@ module datagram_sender #(
   input  logic        resend,
   input  logic [31:0] number,
   input  logic [31:0] resend_timeout,
+  input  logic [31:0] sequence_start,
 
   input  logic        arp_request,
   input  logic [47:0] arp_mac,
@@ -43,7 +44,10 @@ module datagram_sender #(
   output logic        data_cut,
 
   output logic [1:0]  count_ignored,
-  output logic        count_retransmit
+  output logic        count_retransmit,
+
+  output logic [31:0] window_base,
+  output logic [31:0] window_next
 );
 
   import ethernet_pkg::*;
@@ -51,8 +55,12 @@ module datagram_sender #(
   localparam int RING_WORDS = 16384;
   localparam int QUEUE      = 4;
 
+  // a block read reply that waits this long goes ahead of new data
+  localparam int BLOCK_AGE = 12500;
+
   // window state
   logic [31:0] base, next;
+  logic        restart;
   logic [9:0]  outstanding;
   logic [13:0] write, tail;
   logic [14:0] room;
@@ -187,6 +195,8 @@ module datagram_sender #(
   logic chosen_arp, chosen_reply, chosen_request, chosen_timeout, chosen_new, chosen_block, chosen;
   logic select_arp, select_reply, select_request, select_timeout, select_new, select_block;
   logic allocate, timer_restart;
+  logic [13:0] block_age;
+  logic        block_aged;
 
   assign pending_free = !occupied && !chosen;
 
@@ -241,6 +251,9 @@ module datagram_sender #(
     if (ethernet_reset) begin
       base             <= FIRST_SEQUENCE;
       next             <= FIRST_SEQUENCE;
+      restart          <= 1'b1;
+      block_age        <= '0;
+      block_aged       <= 1'b0;
       outstanding      <= '0;
       write            <= '0;
       tail             <= '0;
@@ -314,12 +327,31 @@ module datagram_sender #(
       start_read       <= 1'b0;
       count_retransmit <= 1'b0;
 
+      // sequence start
+      // taken in the first cycle out of reset, before any choice can be made
+      restart <= 1'b0;
+      if (restart) begin
+        base <= sequence_start;
+        next <= sequence_start;
+      end
+
+      // aged block read reply
+      // an aged reply only clears the offer flag, so the choice itself gains
+      // no input; the age starts again with each reply, and the next one
+      // shows only after this one has been sent, which spaces aged choices
+      if (!block_available)
+        block_age <= '0;
+      else if (!block_aged)
+        block_age <= block_age + 1'b1;
+      block_aged <= block_available && !select_block && block_age >= 14'(BLOCK_AGE - 1);
+
       // offered datagram
       // the room is judged a cycle ahead, which only understates it; the
       // builder shows its next descriptor two cycles after a pop
       datagram_read <= allocate;
       allocated     <= allocate;
-      offer_fits    <= datagram_valid && !allocate && !allocated && !new_blocked && {6'd0, datagram_words} <= room;
+      offer_fits    <= datagram_valid && !allocate && !allocated && !new_blocked && !block_aged &&
+                       {6'd0, datagram_words} <= room;
 
       // arp, reply and block offers
       if (arp_request) begin
@@ -573,6 +605,9 @@ module datagram_sender #(
                                         2'(ack_valid && !ack_accept) + 2'(request_valid && queued == 3'(QUEUE));
     end
   end
+
+  assign window_base = base;
+  assign window_next = next;
 
   // stream side
   // a new datagram is copied into the ring as it is sent, never earlier

@@ -1,6 +1,4 @@
-module ethernet #(
-  parameter logic [31:0] FIRST_SEQUENCE = 32'd0
-) (
+module ethernet (
   input  logic        ethernet_clock,
   input  logic        ethernet_clock_shifted,
   input  logic        ethernet_reset,
@@ -43,8 +41,21 @@ module ethernet #(
   input  logic [31:0] host_ip,
   input  logic [15:0] host_port,
   input  logic [31:0] resend_timeout,
-  output logic [31:0] status_counts
+  input  logic [15:0] session,
+  input  logic [31:0] sequence_start,
+  output logic [31:0] status_counts,
+  output logic [15:0] window_session,
+  output logic [31:0] window_base,
+  output logic [31:0] window_next
 );
+
+  import register_map_pkg::REG_SESSION;
+
+  // power-on resets
+  logic ethernet_power_reset, system_power_reset;
+
+  reset_sync ethernet_power_sync (.clock(ethernet_clock), .reset_in(power_reset), .reset_out(ethernet_power_reset));
+  reset_sync system_power_sync (.clock(system_clock), .reset_in(power_reset), .reset_out(system_power_reset));
 
   // management pins
   assign mdc  = 1'b0;
@@ -160,12 +171,35 @@ module ethernet #(
   logic [1:0]  count_ignored;
   logic        count_retransmit;
 
-  datagram_sender #(.FIRST_SEQUENCE(FIRST_SEQUENCE)) sender (
+  // session and sequence start
+  // both change only before an eth reset, which no register request can
+  // meet, and are taken from sys while eth is held in reset and in the
+  // cycle after it; the session is then kept until the next reset
+  logic [15:0] session_setting, session_active;
+  logic [31:0] start_setting;
+  logic        reset_level;
+
+  sync_static #(.WIDTH(48)) start_sync (
+    .clock(ethernet_clock), .reset(ethernet_power_reset),
+    .d({session, sequence_start}), .q({session_setting, start_setting}));
+
+  sync_bits #(.RESET_VALUE(1'b1)) reset_level_sync (
+    .clock(ethernet_clock), .reset(ethernet_power_reset), .d(ethernet_reset), .q(reset_level));
+
+  always_ff @(posedge ethernet_clock) begin
+    if (reset_level)
+      session_active <= session_setting;
+  end
+
+  logic [31:0] base, next;
+
+  datagram_sender sender (
     .ethernet_clock(ethernet_clock), .ethernet_reset(ethernet_reset),
     .datagram_valid(datagram_valid), .datagram_words(datagram_words),
     .datagram_first(datagram_first), .datagram_last(datagram_last), .datagram_read(datagram_read),
     .word_data(word_data), .word_valid(word_valid), .word_read(word_read), .buffer_cut(buffer_cut),
     .acknowledge(acknowledge), .resend(resend), .number(number), .resend_timeout(timeout),
+    .sequence_start(start_setting),
     .arp_request(arp_request), .arp_mac(arp_mac), .arp_ip(arp_ip),
     .reply_ready(reply_valid && reply_data[32]), .reply_read(reply_read),
     .block_ready(block_valid && block_data[32]), .block_read(block_read),
@@ -173,7 +207,8 @@ module ethernet #(
     .pending_flags(pending_flags), .pending_sequence(pending_sequence), .pending_mac(pending_mac),
     .pending_ip(pending_ip), .take(take),
     .data_next(data_next), .data_missing(data_missing), .data_word(data_word), .data_valid(data_valid),
-    .data_cut(data_cut), .count_ignored(count_ignored), .count_retransmit(count_retransmit));
+    .data_cut(data_cut), .count_ignored(count_ignored), .count_retransmit(count_retransmit),
+    .window_base(base), .window_next(next));
 
   // transmit path
   logic       frame_request, frame_last, frame_abort, byte_next;
@@ -184,7 +219,7 @@ module ethernet #(
   packet_transmit framer (
     .ethernet_clock(ethernet_clock), .ethernet_reset(ethernet_reset),
     .device_mac(local_mac), .device_ip(local_ip), .device_port(local_port),
-    .host_mac(remote_mac), .host_ip(remote_ip), .host_port(remote_port),
+    .host_mac(remote_mac), .host_ip(remote_ip), .host_port(remote_port), .session(session_active),
     .pending_valid(pending_valid), .pending_kind(pending_kind), .pending_words(pending_words),
     .pending_flags(pending_flags), .pending_sequence(pending_sequence), .pending_mac(pending_mac),
     .pending_ip(pending_ip), .take(take),
@@ -209,11 +244,6 @@ module ethernet #(
   // the counts and their crossing take only the power-on reset, so that a
   // reset of one domain neither clears a count nor shows the other side a
   // step, and each event is counted in the domain that detects it
-  logic ethernet_power_reset, system_power_reset;
-
-  reset_sync ethernet_power_sync (.clock(ethernet_clock), .reset_in(power_reset), .reset_out(ethernet_power_reset));
-  reset_sync system_power_sync (.clock(system_clock), .reset_in(power_reset), .reset_out(system_power_reset));
-
   logic [7:0] bad_frames, malformed, ignored, retransmits;
 
   always_ff @(posedge ethernet_clock or posedge ethernet_power_reset) begin
@@ -245,5 +275,24 @@ module ethernet #(
   end
 
   assign status_counts = {ethernet_counts[31:16], ethernet_counts[15:8] + dropped, ethernet_counts[7:0]};
+
+  // window snapshot
+  // session, base and next cross in one handshake on the power-on resets,
+  // so an eth or sys reset neither clears the copy nor splits it; a read of
+  // SESSION keeps the newest copy for the window registers that follow
+  logic [79:0] window_seen;
+
+  snapshot_bridge #(.WIDTH(80)) window (
+    .source_clock(ethernet_clock), .source_reset(ethernet_power_reset),
+    .source_data({session_active, base, next}),
+    .destination_clock(system_clock), .destination_reset(system_power_reset),
+    .destination_data(window_seen));
+
+  always_ff @(posedge system_clock or posedge system_power_reset) begin
+    if (system_power_reset)
+      {window_session, window_base, window_next} <= '0;
+    else if (register_request && !register_write && register_address == REG_SESSION)
+      {window_session, window_base, window_next} <= window_seen;
+  end
 
 endmodule

@@ -8,6 +8,7 @@ module packet_transmit (
   input  logic [47:0] host_mac,
   input  logic [31:0] host_ip,
   input  logic [15:0] host_port,
+  input  logic [15:0] session,
 
   input  logic        pending_valid,
   input  logic [2:0]  pending_kind,
@@ -200,6 +201,7 @@ module packet_transmit (
                 payload_words   <= pending_words;
                 datagram_type   <= DGRAM_DATA;
                 datagram_flags  <= {6'd0, pending_flags};
+                datagram_tag    <= session;
                 datagram_number <= pending_sequence;
               end
             endcase

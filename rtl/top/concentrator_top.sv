@@ -115,6 +115,8 @@ module concentrator_top
   logic [8:0]  trigger_warn;
   logic [47:0] device_mac, host_mac;
   logic [31:0] device_ip, host_ip, resend_timeout;
+  logic [15:0] session, window_session;
+  logic [31:0] sequence_start, window_base, window_next;
   logic [15:0] device_port, host_port;
 
   // resync flush
@@ -367,7 +369,12 @@ module concentrator_top
     .host_ip                (host_ip),
     .host_port              (host_port),
     .resend_timeout         (resend_timeout),
-    .status_counts          (ethernet_status)
+    .session                (session),
+    .sequence_start         (sequence_start),
+    .status_counts          (ethernet_status),
+    .window_session         (window_session),
+    .window_base            (window_base),
+    .window_next            (window_next)
   );
 
   // control
@@ -428,6 +435,8 @@ module concentrator_top
     .device_ip             (device_ip),
     .device_port           (device_port),
     .resend_timeout        (resend_timeout),
+    .session               (session),
+    .sequence_start        (sequence_start),
     .warning_set           (warning_set),
     .warning_clear         (warning_clear),
     .busy_set              (busy_set),
@@ -456,7 +465,10 @@ module concentrator_top
     .trigger_count         (trigger_count),
     .newest_event          (newest_event),
     .link_locked           (link_locked),
-    .link_blocked          (link_blocked)
+    .link_blocked          (link_blocked),
+    .window_session        (window_session),
+    .window_base           (window_base),
+    .window_next           (window_next)
   );
 
   // sdram: spy, playback and the selection of datagrams for the sender
