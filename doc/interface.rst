@@ -660,15 +660,14 @@ until the replies before it have left, and requests behind it wait with it.
 The buffer holds 512 entries, one block read reply of 256 words with its 4
 header entries and part of a second, and a block read needs room for its
 length plus 7 entries before it executes. While data fills the line, block
-read replies leave only when they are overdue (specification, Select stage),
-one per 100 us. A reply reaches the head of the FIFO on eth when the one
-before it has been selected. A register request queued behind a readback of
-n block reads of 256 words in one request therefore executes when the
-reply of block read n - 1 has begun to leave, after about (n - 1) x 110 us
-(100 us of age and a frame), and its reply then follows within two frames.
-Behind a readback of four blocks a STATUS read is answered within about
-360 us while data fills the line. Without data on the line the block read
-replies follow each other without a wait.
+read replies leave only when they have aged (specification, Select stage),
+about one per 100 us. A register request queued behind a readback therefore
+executes once the readback's last block read has found room, and its reply
+then follows within two frames. In the unit testbench case "aged block
+read", with datagrams of 366 words filling the line, a register read queued
+behind a request of four block reads of 256 words was answered after
+302 us. Without data on the line the block read replies follow each other
+without a wait.
 
 Register map
 ------------
@@ -750,8 +749,8 @@ Address        Name                Acc.  Default      Contents
 SESSION, WINDOW_BASE and WINDOW_NEXT are one snapshot of the eth domain.
 The session in use, base and next cross to sys together by a request and
 acknowledge handshake around a held copy, a new one every few cycles. A read
-of SESSION copies the newest snapshot that has reached sys into the register
-file and returns its session, and WINDOW_BASE and WINDOW_NEXT return the base
+of SESSION copies the newest snapshot that has reached sys into a copy on sys
+and returns its session, and WINDOW_BASE and WINDOW_NEXT return the base
 and next of that copy until the next read of SESSION. Requests are executed
 without interleaving, so SESSION, WINDOW_BASE and WINDOW_NEXT read in this
 order in one request belong together. Base and next can move after the

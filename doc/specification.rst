@@ -755,21 +755,20 @@ table in the third cycle after its selection and can be taken in the fourth.
 * A dropped choice leaves the register empty, and the next choice is made in
   the cycle after the one in which it was dropped.
 * A block read reply ages while its header is at the head of the block reply
-  FIFO and it is not selected. It is aged once it has waited 12,500 eth
-  cycles (100 us). An aged reply is overdue when no block read reply was
-  selected as overdue in the last 12,500 cycles. While a reply is overdue,
-  the flag that a new datagram fits the free room is held clear, from the
-  next cycle on, so the next choice that no ARP reply, register reply,
-  resend request or timeout takes selects the block read reply. Its
-  selection starts the 12,500-cycle wait for the next overdue reply. The
-  age and the overdue flag are registers of their own, so the choice itself
-  has no new input.
+  FIFO and it is not selected, and the age starts from zero for each reply.
+  Once it has waited 12,500 eth cycles (100 us), the flag that a new
+  datagram fits the free room is held clear from the next cycle on, so the
+  next choice that no ARP reply, register reply, resend request or timeout
+  takes selects the block read reply. The next reply reaches the head of the
+  FIFO only when this one has been sent, so aged replies are selected at
+  least 12,500 cycles apart. The age and its flag are registers of their
+  own, and the choice itself has no new input.
 
 A block read reply behind continuous data is therefore selected within
 12,500 cycles of reaching the head of the FIFO plus the rest of the frame on
 the line, and it starts on the line after the frame already selected, within
 100 us and two frames of the largest size (24.6 us). Higher-priority frames
-can delay it further. At most one overdue reply is selected per 100 us, so
+can delay it further. At most one aged reply is selected per 100 us, so
 aging takes at most one block read reply of 256 words, 1,098 bytes of line
 time (8.8 us), per 100 us from the data stream, 8.8 % of the line. With the
 largest events on all links the line then carries 62.5 kHz instead of
@@ -836,7 +835,7 @@ a number beyond a gap. It requests only numbers from e up to the highest
 number it holds that it has not received.
 
 Register replies go first, data datagrams next, and block read replies last,
-except for an overdue block read reply (Select stage).
+except for an aged block read reply (Select stage).
 
 Register access
 ---------------

@@ -20,6 +20,13 @@ module ethernet_tb;
   // register model defers while replies are outstanding
   localparam logic [15:0] SYSTEM_RESET_ADDRESS   = 16'h00f0;
   localparam logic [15:0] ETHERNET_RESET_ADDRESS = 16'h00f1;
+
+  // window registers
+  localparam logic [15:0] SESSION_ADDRESS        = 16'h0029;
+  localparam logic [15:0] WINDOW_BASE_ADDRESS    = 16'h002a;
+  localparam logic [15:0] WINDOW_NEXT_ADDRESS    = 16'h002b;
+  localparam logic [15:0] SEQUENCE_START_ADDRESS = 16'h002c;
+  localparam int BLOCK_AGE = 12500;
   localparam int WINDOW_WORDS = 16384;
   localparam int DESCRIPTORS = 512;
 
@@ -64,8 +71,10 @@ module ethernet_tb;
   logic [31:0] resend_timeout;
   logic [31:0] status_counts;
   logic        replies_outstanding;
+  logic [15:0] session_count = '0, window_session;
+  logic [31:0] sequence_start, window_base, window_next;
 
-  ethernet #(.FIRST_SEQUENCE(FIRST)) device (
+  ethernet device (
     .ethernet_clock(ethernet_clock), .ethernet_clock_shifted(ethernet_clock_shifted), .ethernet_reset(ethernet_reset),
     .receive_reset_request(receive_reset_request),
     .power_reset(power_reset), .rgmii_txc(rgmii_txc), .rgmii_txd(rgmii_txd), .rgmii_tx_ctl(rgmii_tx_ctl),
@@ -81,7 +90,9 @@ module ethernet_tb;
     .replies_outstanding(replies_outstanding),
     .device_mac(DEVICE_MAC), .device_ip(DEVICE_IP), .device_port(DEVICE_PORT),
     .host_mac(HOST_MAC), .host_ip(HOST_IP), .host_port(HOST_PORT),
-    .resend_timeout(resend_timeout), .status_counts(status_counts));
+    .resend_timeout(resend_timeout), .session(session_count), .sequence_start(sequence_start),
+    .status_counts(status_counts), .window_session(window_session), .window_base(window_base),
+    .window_next(window_next));
 
   // results
   int errors = 0;
@@ -213,6 +224,7 @@ module ethernet_tb;
     register_read_data = '0;
     for (int i = 0; i < 65536; i++)
       registers[i] = 32'(i) * 32'h0001_0001 ^ 32'hc0de_0000;
+    registers[SEQUENCE_START_ADDRESS] = FIRST;
     forever begin
       @(posedge system_clock);
       if (register_request) begin
@@ -252,7 +264,12 @@ module ethernet_tb;
                 error("register request while a stream is outstanding");
             end
           #1 register_reply = 1'b1;
-          register_read_data = registers[16'(address + word)];
+          case (16'(address + word))
+            SESSION_ADDRESS:     register_read_data = {16'd0, window_session};
+            WINDOW_BASE_ADDRESS: register_read_data = window_base;
+            WINDOW_NEXT_ADDRESS: register_read_data = window_next;
+            default:             register_read_data = registers[16'(address + word)];
+          endcase
           @(posedge system_clock);
           if (register_request)
             error("register request while a stream is outstanding");
@@ -262,6 +279,8 @@ module ethernet_tb;
       end
     end
   end
+
+  assign sequence_start = registers[SEQUENCE_START_ADDRESS];
 
   // the status counts only ever step forward, by a few events at a time,
   // which is what the counters take from them
@@ -291,6 +310,8 @@ module ethernet_tb;
         repeat (150) @(posedge system_clock);
         #1 system_reset = 1'b0;
       end else begin
+        session_count = session_count + 1'b1;
+        repeat (12) @(posedge system_clock);
         #1 ethernet_reset = 1'b1;
         repeat (320) @(posedge ethernet_clock);
         #1 ethernet_reset = 1'b0;
@@ -581,6 +602,12 @@ module ethernet_tb;
   log_t traffic[$];
 
   // data stream
+  // numbers are counted from the first datagram of the bench, and an eth
+  // reset moves the wire number that the next one has
+  logic [31:0] origin = FIRST;
+  int  origin_offset = 0;
+  logic [15:0] session_expected = '0;
+  bytes_t first_copy[int];
   int  expected = 0;
   bit  held[int];
   int  first_seen[int];
@@ -691,8 +718,13 @@ module ethernet_tb;
     endcase
   endtask
 
+  function automatic logic [31:0] wire_number(input int number);
+    return origin + 32'(number - origin_offset);
+  endfunction
+
   task automatic take_data(input datagram_t datagram);
-    int number = int'(datagram.number - FIRST);
+    int number = int'(datagram.number - origin) + origin_offset;
+    bytes_t copy;
     int index = index_of(number);
     int words = words_of(index);
     if (datagram.body.size() != 4 * words)
@@ -710,6 +742,19 @@ module ethernet_tb;
       end
     if (datagram.flags != {6'd0, index % 3 == 2, index % 3 == 0})
       error($sformatf("datagram %0d flags %h", number, datagram.flags));
+    if (datagram.tag != session_expected)
+      error($sformatf("datagram %0d carries session %0d, expected %0d", number, datagram.tag, session_expected));
+
+    // a resend is the first copy byte for byte
+    copy = datagram.body;
+    copy.push_front(datagram.tag[7:0]);
+    copy.push_front(datagram.tag[15:8]);
+    copy.push_front(datagram.flags);
+    if (first_copy.exists(number)) begin
+      if (copy != first_copy[number])
+        error($sformatf("datagram %0d sent again with other bytes", number));
+    end else
+      first_copy[number] = copy;
     if (number > highest_sent + 1)
       error($sformatf("datagram %0d sent before %0d", number, highest_sent + 1));
     if (number > highest_sent)
@@ -739,14 +784,14 @@ module ethernet_tb;
       held[number] = 1;
       if (!requested.exists(expected)) begin
         requested[expected] = 1;
-        queue_number(DGRAM_RESEND, FIRST + 32'(expected));
+        queue_number(DGRAM_RESEND, wire_number(expected));
       end
     end else
       duplicates++;
 
     if (acknowledge_enabled && since_acknowledge >= acknowledge_every) begin
       since_acknowledge = 0;
-      queue_number(DGRAM_ACK, FIRST + 32'(expected));
+      queue_number(DGRAM_ACK, wire_number(expected));
       acknowledged = expected;
     end
   endtask
@@ -770,6 +815,29 @@ module ethernet_tb;
       decision_at = $realtime + 4.0;
     if (int'(device.registers.waiting_count) > waiting_most)
       waiting_most = int'(device.registers.waiting_count);
+  end
+
+  // window pairs that eth held, and block read replies as the select stage
+  // sees them
+  bit          pairs_seen[logic [63:0]];
+  bit          pairs_recording = 0;
+  longint      cycle = 0;
+  longint      block_ready_at = -1;
+  longint      block_ready_times[$], block_select_times[$];
+  bit          block_data_waiting[$];
+
+  always @(posedge ethernet_clock) begin
+    cycle++;
+    if (pairs_recording)
+      pairs_seen[{device.sender.base, device.sender.next}] = 1;
+    if (device.sender.block_available && block_ready_at < 0)
+      block_ready_at = cycle;
+    if (device.sender.select_block) begin
+      block_ready_times.push_back(block_ready_at);
+      block_select_times.push_back(cycle);
+      block_data_waiting.push_back(datagram_valid);
+      block_ready_at = -1;
+    end
   end
 
   // test steps
@@ -892,8 +960,17 @@ module ethernet_tb;
       error($sformatf("only %0d of %0d datagrams delivered", expected, count));
   endtask
 
+  task automatic wait_sent(input int number);
+    for (int waited = 0; waited < 100000 && highest_sent < number; waited += 16)
+      ethernet_cycles(16);
+    if (highest_sent < number)
+      error($sformatf("datagram %0d not sent: highest %0d, expected %0d, offered %0d of %0d, base %h next %h",
+                      number, highest_sent, expected, descriptor_index, offer_limit, device.sender.base,
+                      device.sender.next));
+  endtask
+
   task automatic flush_acknowledge();
-    send_number(DGRAM_ACK, FIRST + 32'(expected));
+    send_number(DGRAM_ACK, wire_number(expected));
     acknowledged = expected;
     since_acknowledge = 0;
   endtask
@@ -908,10 +985,11 @@ module ethernet_tb;
       shadow[i] = 32'(i) * 32'h0001_0001 ^ 32'hc0de_0000;
     resend_timeout = 32'd40000;
 
+    shadow[SEQUENCE_START_ADDRESS] = FIRST;
     #100;
-    @(posedge ethernet_clock);
-    #1 ethernet_reset = 1'b0;
     power_reset = 1'b0;
+    ethernet_cycles(20);
+    #1 ethernet_reset = 1'b0;
     @(posedge system_clock);
     #1 system_reset = 1'b0;
     settle(200);
@@ -1447,6 +1525,199 @@ module ethernet_tb;
     end
     step_result("eth reset in a streamed block read", errors_before);
 
+    // data after an eth reset carries the session of the register file, which
+    // the reset does not clear, and starts again at SEQUENCE_START; the reset
+    // of the step before came from outside the register file and left the
+    // session as it was
+    errors_before = errors;
+    begin
+      settle(2000);
+      session_expected = session_count;
+      origin = sequence_start;
+      origin_offset = expected;
+      acknowledge_enabled = 1;
+      acknowledge_every = 2;
+      small_from = offer_limit;
+      offer_limit = offer_limit + 20;
+      wait_delivered(offer_limit - dropped.size(), 2000000);
+      flush_acknowledge();
+      settle(2000);
+      if (session_count != 16'd1)
+        error($sformatf("session %0d after one eth reset by register", session_count));
+
+      // a new start near the wrap and a second eth reset by register
+      operations = {};
+      operations.push_back('{OP_WRITE, 8'd0, SEQUENCE_START_ADDRESS, 32'hffff_ff40});
+      operations.push_back('{OP_WRITE, 8'd0, ETHERNET_RESET_ADDRESS, 32'h1});
+      reset_started = 0;
+      reset_ended = 0;
+      register_exchange(16'h1001, operations);
+      wait (reset_ended > reset_started && reset_started > 0);
+      settle(2000);
+      session_expected = session_count;
+      origin = 32'hffff_ff40;
+      origin_offset = expected;
+      shadow[SESSION_ADDRESS] = {16'd0, session_count};
+      shadow[WINDOW_BASE_ADDRESS] = 32'hffff_ff40;
+      shadow[WINDOW_NEXT_ADDRESS] = 32'hffff_ff40;
+      operations = {};
+      operations.push_back('{OP_BLOCK, 8'd2, SESSION_ADDRESS, 32'h0});
+      register_exchange(16'h1002, operations);
+      if (session_count != 16'd2)
+        error($sformatf("session %0d after two eth resets by register", session_count));
+    end
+    step_result("session across eth resets", errors_before);
+
+    // acknowledgements and resends across the wrap from a start near 2^32,
+    // with a datagram on each side of it lost once
+    errors_before = errors;
+    begin
+      int wrap;
+      wrap = origin_offset + 192;
+      drop_once[wrap - 2] = 1;
+      drop_once[wrap] = 1;
+      drop_once[wrap + 1] = 1;
+      acknowledge_every = 3;
+      offer_limit = offer_limit + 240;
+      wait_delivered(offer_limit - dropped.size(), 4000000);
+      flush_acknowledge();
+      settle(4000);
+      if (wire_number(wrap) != 32'd0)
+        error($sformatf("datagram %0d has wire number %h", wrap, wire_number(wrap)));
+      if (sent_count[wrap - 2] < 2 || sent_count[wrap] < 2 || sent_count[wrap + 1] < 2)
+        error("a datagram lost at the wrap was not sent again");
+      shadow[SESSION_ADDRESS] = {16'd0, session_count};
+      shadow[WINDOW_BASE_ADDRESS] = wire_number(expected);
+      shadow[WINDOW_NEXT_ADDRESS] = wire_number(expected);
+      operations = {};
+      operations.push_back('{OP_READ, 8'd0, SESSION_ADDRESS, 32'h0});
+      operations.push_back('{OP_READ, 8'd0, WINDOW_BASE_ADDRESS, 32'h0});
+      operations.push_back('{OP_READ, 8'd0, WINDOW_NEXT_ADDRESS, 32'h0});
+      register_exchange(16'h1003, operations);
+    end
+    step_result("sequence start near the wrap", errors_before);
+
+    // window registers read while data moves: one snapshot per SESSION read,
+    // a pair that eth held at one time, kept until the next SESSION read
+    errors_before = errors;
+    begin
+      logic [31:0] base_read, next_read;
+      datagram_t answer;
+      pairs_seen.delete();
+      pairs_recording = 1;
+      acknowledge_every = 1;
+      offer_limit = offer_limit + 1500;
+      wait_sent(highest_sent + 3);
+      for (int round = 0; round < 12; round++) begin
+        logic [15:0] tag = 16'h1100 + 16'(round);
+        operations = {};
+        operations.push_back('{OP_READ, 8'd0, SESSION_ADDRESS, 32'h0});
+        operations.push_back('{OP_READ, 8'd0, WINDOW_BASE_ADDRESS, 32'h0});
+        for (int k = 0; k < 20; k++)
+          operations.push_back('{OP_READ, 8'd0, 16'h0500, 32'h0});
+        operations.push_back('{OP_READ, 8'd0, WINDOW_NEXT_ADDRESS, 32'h0});
+        operations.push_back('{OP_READ, 8'd0, WINDOW_BASE_ADDRESS, 32'h0});
+        reply_source[tag] = {HOST_MAC, HOST_IP, HOST_PORT};
+        phy_send(udp_frame(request_payload(tag, operations), normal_options()));
+        wait_reply(tag, answer);
+        if (answer.body.size() != 8 * operations.size())
+          continue;
+        base_read = body_word(answer, 3);
+        next_read = body_word(answer, 45);
+        if (body_word(answer, 1) != {16'd0, session_count})
+          error($sformatf("SESSION read %h", body_word(answer, 1)));
+        if (body_word(answer, 47) != base_read)
+          error($sformatf("WINDOW_BASE read %h and then %h in one request", base_read, body_word(answer, 47)));
+        if (!pairs_seen.exists({base_read, next_read}))
+          error($sformatf("base %h and next %h were never held together", base_read, next_read));
+
+        // without a SESSION read the copy stays
+        tag = tag + 16'h0080;
+        operations = {};
+        operations.push_back('{OP_READ, 8'd0, WINDOW_BASE_ADDRESS, 32'h0});
+        operations.push_back('{OP_READ, 8'd0, WINDOW_NEXT_ADDRESS, 32'h0});
+        reply_source[tag] = {HOST_MAC, HOST_IP, HOST_PORT};
+        ethernet_cycles(500);
+        phy_send(udp_frame(request_payload(tag, operations), normal_options()));
+        wait_reply(tag, answer);
+        if (answer.body.size() == 16 && (body_word(answer, 1) != base_read || body_word(answer, 3) != next_read))
+          error($sformatf("window %h %h read again as %h %h", base_read, next_read, body_word(answer, 1),
+                          body_word(answer, 3)));
+        if (round == 11 && next_read == base_read)
+          error("the window was empty at every read");
+      end
+      pairs_recording = 0;
+      wait_delivered(offer_limit - dropped.size(), 4000000);
+      flush_acknowledge();
+      settle(4000);
+      $display("%t %0d window pairs held by eth", $realtime, pairs_seen.size());
+    end
+    step_result("window snapshot", errors_before);
+
+    // block read replies behind a line full of data go once they have aged,
+    // and not more often
+    errors_before = errors;
+    begin
+      realtime queued;
+      longint waited, spacing;
+      int aged;
+      small_from = 1 << 30;
+      stream_gap_max = 0;
+      register_latency_max = 0;
+      acknowledge_every = 1;
+      offer_limit = offer_limit + 260;
+      wait_sent(highest_sent + 3);
+      block_ready_times.delete();
+      block_select_times.delete();
+      block_data_waiting.delete();
+      operations = {};
+      for (int i = 0; i < 4; i++)
+        operations.push_back('{OP_BLOCK, 8'd255, 16'h0100, 32'h0});
+      reply_source[16'h1201] = {HOST_MAC, HOST_IP, HOST_PORT};
+      phy_queue(udp_frame(request_payload(16'h1201, operations), normal_options()));
+      operations = {};
+      operations.push_back('{OP_READ, 8'd0, 16'h0300, 32'h0});
+      reply_source[16'h1202] = {HOST_MAC, HOST_IP, HOST_PORT};
+      queued = $realtime;
+      phy_queue(udp_frame(request_payload(16'h1202, operations), normal_options()));
+      for (int waited_cycles = 0; waited_cycles < 80000 && block_select_times.size() < 4; waited_cycles += 100)
+        ethernet_cycles(100);
+      if (block_select_times.size() < 4)
+        error($sformatf("%0d of 4 block read replies selected behind the data", block_select_times.size()));
+      aged = 0;
+      foreach (block_select_times[i]) begin
+        waited = block_select_times[i] - block_ready_times[i];
+        $display("%t block read reply %0d selected %0d cycles after it was ready, data %s", $realtime, i, waited,
+                 block_data_waiting[i] ? "waiting" : "not waiting");
+        if (block_data_waiting[i])
+          aged++;
+        if (waited > BLOCK_AGE + 1538 + 64)
+          error($sformatf("block read reply waited %0d cycles", waited));
+        if (i > 0) begin
+          spacing = block_select_times[i] - block_select_times[i - 1];
+          if (block_data_waiting[i] && spacing < BLOCK_AGE)
+            error($sformatf("aged block read replies %0d cycles apart", spacing));
+        end
+      end
+      if (aged < 3)
+        error($sformatf("only %0d block read replies went ahead of waiting data", aged));
+      wait_reply(16'h1202, reply, 200000);
+      if (reply.body.size() != 0)
+        $display("%t register request behind four block reads answered after %0.1f us", $realtime,
+                 (reply.at - queued) / 1000.0);
+      for (int i = 0; i < 4; i++) begin
+        datagram_t block;
+        wait_block(16'h1201, block, 200000);
+      end
+      wait_reply(16'h1201, reply, 200000);
+      wait_delivered(offer_limit - dropped.size(), 4000000);
+      flush_acknowledge();
+      settle(4000);
+      stream_gap_max = 2;
+      register_latency_max = 6;
+    end
+    step_result("aged block read", errors_before);
+
     if (errors != 0 && failed == 0)
       failed++;
     $display("ethernet: %0d passed, %0d failed", passed, failed);
@@ -1454,7 +1725,7 @@ module ethernet_tb;
   end
 
   initial begin
-    #50ms;
+    #80ms;
     $display("ethernet: timeout");
     $display("ethernet: %0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -51,6 +51,7 @@ module sender_lockstep #(
     .datagram_first(datagram_first), .datagram_last(datagram_last), .datagram_read(candidate_ports.datagram_read),
     .word_data(word_data), .word_valid(word_valid), .word_read(candidate_ports.word_read), .buffer_cut(1'b0),
     .acknowledge(acknowledge), .resend(resend), .number(number), .resend_timeout(resend_timeout),
+    .sequence_start(FIRST_SEQUENCE),
     .arp_request(arp_request), .arp_mac(arp_mac), .arp_ip(arp_ip),
     .reply_ready(reply_ready), .reply_read(reply_read), .block_ready(block_ready), .block_read(block_read),
     .pending_valid(candidate_ports.pending_valid), .pending_kind(candidate_ports.pending_kind),
@@ -58,7 +59,8 @@ module sender_lockstep #(
     .pending_sequence(candidate_ports.pending_sequence), .pending_mac(candidate_ports.pending_mac),
     .pending_ip(candidate_ports.pending_ip), .take(take),
     .data_next(data_next), .data_missing(1'b0), .data_word(candidate_ports.data_word), .data_valid(candidate_ports.data_valid),
-    .count_ignored(candidate_ports.count_ignored), .count_retransmit(candidate_ports.count_retransmit));
+    .count_ignored(candidate_ports.count_ignored), .count_retransmit(candidate_ports.count_retransmit),
+    .window_base(), .window_next());
 
   datagram_sender_reference #(.FIRST_SEQUENCE(FIRST_SEQUENCE)) reference (
     .ethernet_clock(clock), .ethernet_reset(reset),

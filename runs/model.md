@@ -239,9 +239,15 @@ The model passes on the sender RTL as written, and no counterexample against it 
 
 **Host.** The host keeps the number e that it expects next. For a data datagram numbered s it computes d = (s − e) mod 2^32. When d = 0 it delivers the datagram and every held datagram that follows. When 0 < d < W it may hold the datagram. Any other value is a duplicate and is discarded. The host acknowledges e and never a number beyond a gap. It requests only numbers from e up to the highest number it holds that it has not received.
 
+## Release 1.2: aged block read replies and SEQUENCE_START
+
+The pipeline model leaves block read replies out. Its inputs are acknowledgements and resend requests, a register reply ready, the timer, the framer's word steps and the datagram that the fragment buffer offers, and a block read reply is chosen only in cycles in which none of these is, so it never changes the window. The aged block read reply of release 1.2 acts on the sender only by holding the offer flag clear, and that is the same as the fragment buffer offering nothing in those cycles, which the model already lets happen in any cycle. The model was therefore not changed and `make model` was not run again for this release. The aging itself (its 12,500-cycle bound and the spacing of aged replies) is checked by the unit testbench case "aged block read" only.
+
+SEQUENCE_START sets base and next in the first cycle after an eth reset. The model stores every state with base moved to 0, so the start value does not reach a checked property.
+
 ## Testbench cases
 
-Each counterexample above becomes a case of the top-level testbench. Sequence wrap needs the testbench to start the sender's sequence numbers close to 2^32, through the FIRST_SEQUENCE parameter.
+Each counterexample above becomes a case of the top-level testbench. Sequence wrap needs the testbench to start the sender's sequence numbers close to 2^32, which the SEQUENCE_START register now does after an eth reset.
 
 | Case | Scenario | From |
 |---|---|---|
