@@ -85,7 +85,7 @@ sys      eth      Gray FIFO, fragment buffer and reply FIFOs, quasi-static
 eth      sys      Gray FIFO, fragment buffer read side and request FIFO,
                   quasi-static status counts, reset of the counters' view
 sys      eth      quasi-static session number and SEQUENCE_START, each read
-                  only while eth is in reset or in the cycle after it
+                  only while eth is in reset and in the two cycles after it
 eth      sys      handshake of the window snapshot (session in use, base and
                   next), on the power-on resets of both sides
 eth      rx       reset, Gray FIFO read pointer of the receive FIFO

@@ -704,10 +704,9 @@ power-on, modulo 2^16, and only power-on clears it. It is kept on sys on the
 power-on reset alone, and it steps in the sys cycle after the reset request
 leaves the register file, so two writes of RESET_ETH that are merged into one
 reset step it once. The eth domain loads the number while it is held in
-reset, from two flip-flops and a further two that see the reset, and keeps
-it until its next reset. Every datagram sent between two eth resets
-therefore carries one session, and a resend is the same datagram byte for
-byte. SESSION reads the session in use on eth (interface specification,
+reset and in the two cycles after it, through two flip-flops, and keeps it
+until its next reset. Every datagram sent between two eth resets therefore
+carries one session, and a resend is the same datagram byte for byte. SESSION reads the session in use on eth (interface specification,
 Register map).
 
 An eth reset caused by the loss of lock of a local PLL is not written by

@@ -142,6 +142,24 @@ The acknowledgement compare is no longer the worst path on any seed. The framer 
 
 The following was run on the change. `make unit-ethernet` passed (19 passed, 0 failed). `make lockstep` compared the sender with the version of e410253 for one million cycles from sequence 0 and one million from 2^32 − 512 with 0 mismatches (5,158 and 5,223 acknowledgements taken), and the copy with the altered acceptance reported 1,998,369 mismatches. The top-level cases smoke, short, dr10_slow_host and reset_eth_inflight passed (4 passed, 0 failed, in 56, 473, 360 and 117 s). A copy of the sender that also formed the old compare and printed every difference in acceptance, every rollback and every acknowledgement pulse in the cycle after one was run through the 19 unit benches. It found no difference and one rollback, which no acknowledgement met. The lockstep bench never cuts the fragment buffer, so the choice of the rollback flag has not been exercised by any bench. Hold, `make mutants` and the full design were not run.
 
+## Session, window snapshot and aged block read replies
+
+Commit c8404c0 adds the session number in the tag of data datagrams, the load of base and next from SEQUENCE_START after an eth reset, the window snapshot to sys with its copy kept at a SESSION read, and the aging of block read replies. The session and the start value reach eth through a 48-bit `sync_static` and are loaded while eth is in reset. The snapshot is an 80-bit `snapshot_bridge` on the power-on resets, and the copy behind it is a register on sys. The aging is a 14-bit counter and a flag in the sender. The flag clears `offer_fits` a cycle later, so none of the select stage's choice registers gains an input, and the only other change to the sender's registers is the load of base and next in the first cycle after reset.
+
+The unit was synthesized once with the commands of `make ooc` in tests/unit/ethernet, and seeds 1 and 2 were placed side by side from a script of the same commands that gives each seed its own output folder and one thread (`--threads 1`), with the clocks of ooc_clocks.py (eth, its 90 degree copy and rx at 166 MHz, sys at 80 MHz). The top-level `make ooc UNIT=ethernet FREQ=166` was not used, because it places the RGMII I/O registers, which nextpnr cannot pack without pads, and sets sys to 166 MHz as well, so its figures would not compare with the records above.
+
+| Version | eth, seeds 1 and 2 (MHz) | rx (MHz) | sys (MHz) | Logic cells | Flip-flops | LUT4 after synthesis |
+|---|---|---|---|---|---|---|
+| range compared a cycle ahead (4d73b48) | 166.4, 165.2 | 211.4 to 216.5 | 108.6 to 118.6 | 5,464 | 4,332 | 3,822 |
+| session, snapshot and aging (c8404c0) | 170.8, 156.7 | 200.6, 199.2 | 122.6, 120.8 | 5,667 | 4,813 | 3,989 |
+
+    Info: Max frequency for clock         'ethernet_clock': 170.82 MHz (PASS at 166.00 MHz)     (seed 1)
+    ERROR: Max frequency for clock         'ethernet_clock': 156.69 MHz (FAIL at 166.00 MHz)    (seed 2)
+
+Seed 1 meets 166 MHz and seed 2 misses it by 9.3 MHz, so the target of the unit alone is not met on every seed. The mean of the two seeds fell from 165.8 MHz to 163.8 MHz. On both seeds the worst eth path runs from a sender register (named after `block_available_next` in the netlist) through LUTs named after `take` and the stream side's `word_valid` to a clock enable, five LUTs, 5.85 ns on seed 1 and 6.38 ns on seed 2 with 4.35 and 4.88 ns of routing. On seed 2 two of its nets cross 13 and 15 columns of the device. The unit gained 481 flip-flops, most of them in the snapshot (held copy, sys copy and the register behind it, 240) and the synchronizer of the session and start value (144). They spread the unit, which may explain the longer routes, but no placement was made to show it, and the endpoint register of the path was not traced back to its RTL name.
+
+Not run here: seeds 3 and 4, hold, the full design, `make lockstep` (the sender now differs from the reference whenever a block read reply ages, so its stimulus would need block replies that never wait 12,500 cycles, and it was not rerun) and `make memories`, whose inputs did not change.
+
 ## Output registers and the new sender logic
 
 The ring and the table were inferred before, and synthesis maps no output register for DP16KD, so their second read register was a fabric flip-flop behind a plain read of 4.85 ns. They are now written as 32 DP16KD blocks of 16K x 1 (ring) and two of 1K x 18 (table) with REGMODE OUTREG on every read port. The read latency stays at two cycles, so the sender sees the same data in the same cycle. This alone took eth from 136.2 MHz to 164.4 MHz on seed 1.
