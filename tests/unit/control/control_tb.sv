@@ -218,7 +218,8 @@ module control_tb;
     .count_reset_needed(count_reset_needed), .flush_in_progress(flush_in_progress),
     .counter_clear_running(counter_clear_running), .sdram_status(sdram_status),
     .trigger_count(trigger_count), .newest_event(newest_event),
-    .link_locked(link_locked), .link_blocked(link_blocked));
+    .link_locked(link_locked), .link_blocked(link_blocked),
+    .window_session(16'd0), .window_base(32'd0), .window_next(32'd0));
 
   throttle throttle (
     .system_clock(system_clock), .system_reset(system_reset),
@@ -546,7 +547,7 @@ module control_tb;
     // registers
     begin_case("register defaults");
     expect_register(REG_ID, 32'h48444151);
-    expect_register(REG_VERSION, 32'h00010000);
+    expect_register(REG_VERSION, 32'h00010002);
     expect_register(REG_CONTROL, 32'h0);
     expect_register(REG_LINK_ENABLE, 32'hffffffff);
     expect_register(REG_LINK_TIMEOUT, 32'd780);
