@@ -158,6 +158,19 @@ The unit was synthesized once with the commands of `make ooc` in tests/unit/ethe
 
 Seed 1 meets 166 MHz and seed 2 misses it by 9.3 MHz, so the target of the unit alone is not met on every seed. The mean of the two seeds fell from 165.8 MHz to 163.8 MHz. On both seeds the worst eth path runs from a sender register (named after `block_available_next` in the netlist) through LUTs named after `take` and the stream side's `word_valid` to a clock enable, five LUTs, 5.85 ns on seed 1 and 6.38 ns on seed 2 with 4.35 and 4.88 ns of routing. On seed 2 two of its nets cross 13 and 15 columns of the device. The unit gained 481 flip-flops, most of them in the snapshot (held copy, sys copy and the register behind it, 240) and the synchronizer of the session and start value (144). They spread the unit, which may explain the longer routes, but no placement was made to show it, and the endpoint register of the path was not traced back to its RTL name.
 
+`make unit-ethernet` passed 23 of 23 steps, four of them new: the session across eth resets, SEQUENCE_START near the wrap with datagrams lost on both sides of it, the window snapshot read while data moves, and the aged block read. In the last, each of four block read replies of 256 words behind datagrams of 366 words was selected 13,040 to 14,036 eth cycles after it reached the head of its FIFO, always with data waiting, and a register read queued behind them was answered after 302 us. The six new rows of mutants.txt were run alone through mutants.py, and each made the bench fail:
+
+| Mutant | Caught by |
+|---|---|
+| session not in the data tag | session across eth resets, sequence start near the wrap, window snapshot, aged block read |
+| session cleared by an eth reset | the same four |
+| sequence start ignored | data and acknowledgements and six later steps |
+| window copy not kept | window snapshot |
+| block read replies not aged | aged block read |
+| age kept between replies | priority, aged block read |
+
+The other 36 rows were not run again.
+
 Not run here: seeds 3 and 4, hold, the full design, `make lockstep` (the sender now differs from the reference whenever a block read reply ages, so its stimulus would need block replies that never wait 12,500 cycles, and it was not rerun) and `make memories`, whose inputs did not change.
 
 ## Output registers and the new sender logic
