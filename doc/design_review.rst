@@ -254,14 +254,20 @@ the test or run that covers it.
      - high
      - An event counts when its trigger FIFO entry becomes visible on sys,
        with F of the same sys cycle, so the rule no longer depends on the
-       builder. FULL_EVENTS is bounded at 14, so that its events and the 4
-       that arrive within 1 us and the reaction time fit above ALMOST_FULL,
-       and a larger write stores 14.
+       builder. The throttle uses FULL_EVENTS_ACTIVE, FULL_EVENTS bounded in
+       hardware so that its events and the 4 that arrive within 1 us and the
+       reaction time fit above ALMOST_FULL (at most 14, and less above an
+       ALMOST_FULL of 773). FULL_EVENTS reads back as written. Release 1.1
+       stored at most 14 and did not lower the bound with ALMOST_FULL.
      - tests/cases/throttle_host_stop (acknowledgements withheld until the
        builder stops, Warning from the rule within 1 us of the second event
        after F rises, no input FIFO full word), tests/cases/throttle_runs,
-       tests/unit/control, the throttle monitor of the testbench
-     - fixed, throttle_host_stop and throttle_runs pass, and both fail on the release 1.0 throttle
+       tests/unit/control (the bound at ALMOST_FULL 747, 773, 774, 955,
+       956 and 1023 with FULL_EVENTS 14 and 255, ALMOST_FULL raised in a
+       run), the throttle monitor of the testbench
+     - fixed, throttle_host_stop and throttle_runs pass, and both fail on
+       the release 1.0 throttle; the bound cases of tests/unit/control pass
+       and each fails on the release 1.1 register file and throttle
    * - R4-2
      - The input FIFO published its Gray write pointer only behind a last
        word, so a 13-word event moved it from 13 to 26 on one trk edge and

@@ -463,7 +463,7 @@ The four throttle lines are driven from fabric registers on sys. The
 specification requires a change at the pins within 1 us of a threshold
 crossing. O crosses a threshold when a trigger is written into the trigger
 FIFO, and F when the occupancy that sys takes from an input FIFO with each
-complete event passes ALMOST_FULL (specification, Input FIFO and Throttle). With FULL_EVENTS above 0 the
+complete event passes ALMOST_FULL (specification, Input FIFO and Throttle). With FULL_EVENTS_ACTIVE above 0 the
 almost-full flag changes instead when the trigger that completes a run of
 events reaches sys, which takes the same path as O.
 
@@ -624,6 +624,22 @@ reply. A request that is still being received when the reset starts is lost.
 Block read replies are not waited for, so an eth reset loses one that is
 queued or on the wire, and its request must be repeated.
 
+The settings below reach other clock domains as quasi-static values, and each
+group is written at most once in SETTING_SPACING = 4 sys cycles (66.7 ns,
+derived in the clock crossings document). A write to a group that was written
+less than 4 sys cycles before waits, and it is carried out and answered 4 sys
+cycles after that write. Writes to other registers and to other groups are
+not delayed.
+
+=====  ==================================================================
+Group  Registers
+=====  ==================================================================
+trk    MAX_WORDS, LOCK_LIMIT
+mach   COMMAND_PHASE
+sdr    SPY_START, SPY_END, SPY_MODE, PLAYBACK_START, PLAYBACK_END,
+       PLAYBACK_PERIOD, PLAYBACK_REPEAT
+=====  ==================================================================
+
 The request buffer holds three requests of the largest size. A request that
 arrives when there is no room for one more of the largest size is dropped
 without a reply and counted in REQUESTS_DROPPED. A host that keeps at most
@@ -676,7 +692,8 @@ Address        Name                Acc.  Default      Contents
 0x0033         BUSY_CLEAR          RW    56           8-0, trigger FIFO entries
 0x0034         FULL_LINKS_SET      RW    1            5-0, almost-full links
 0x0035         FULL_LINKS_CLEAR    RW    0            5-0, almost-full links
-0x0036         FULL_EVENTS         RW    0            7-0, events, a write above 14 stores 14
+0x0036         FULL_EVENTS         RW    0            7-0, events in a row before almost full, as written
+0x0037         FULL_EVENTS_ACTIVE  R     0            3-0, FULL_EVENTS in force (specification, Throttle)
 0x0038         EVENT_NUMBER        R                  23-0, newest trigger as seen on sys
 0x0039         TRIGGER_PEAK        R                  8-0, peak trigger FIFO occupancy
 0x0040         SPY_START           RW    0            22-0, first word of the spy ring
@@ -813,10 +830,16 @@ reset write and a later         A request committed before the reset starts is
 register request                answered before it, and the reset waits for that
                                 reply. A request that arrives after the reset has
                                 started is lost.
-FULL_EVENTS write and an event  The event is compared with the old value, and later
-in the same sys cycle           cycles with the new one. The run count is kept, so a
-                                value at or below it sets the almost-full flag in the
-                                next cycle while F holds (specification, Throttle).
+FULL_EVENTS or ALMOST_FULL      FULL_EVENTS_ACTIVE takes the new value in the cycle
+write and an event within one   after the write executes. An event that arrives in the
+sys cycle of it                 cycle of the write or the next one is compared with the
+                                old value, and later cycles with the new one. The run
+                                count is kept, so a value in force at or below it sets
+                                the almost-full flag in the second cycle after the write
+                                while F holds (specification, Throttle).
+two writes of one quasi-static  The second write is carried out and answered 4 sys
+setting group                   cycles after the first (Register access), so the
+                                destination clock sees each value.
 counter clear during counting   A strobe counted before the scanner visits its slot is
                                 dropped and one after it is kept. A read during the pass
                                 returns the old value or the cleared one.

@@ -923,7 +923,7 @@ Flag         Set when                                    Cleared when
 busy         O >= BUSY_SET                               O <= BUSY_CLEAR
 warning      O >= WARNING_SET                            O <= WARNING_CLEAR
 almost full  F >= FULL_LINKS_SET and the run count       F <= FULL_LINKS_CLEAR
-             reaches FULL_EVENTS
+             reaches FULL_EVENTS_ACTIVE
 ===========  ==========================================  ======================
 
 The run count is described under Consecutive events below.
@@ -937,7 +937,7 @@ Warning       warning flag or almost-full flag
 Ready         none of the above
 ============  =========================================================
 
-A change of O, or of F with FULL_EVENTS at its default of 0, reaches the pins
+A change of O, or of F with FULL_EVENTS_ACTIVE at 0, reaches the pins
 within 12 sys cycles (200 ns). O reaches sys through the pointer synchronizer
 of the trigger FIFO within one mach and three sys cycles (75 ns) of the
 trigger, and F is counted from the occupancy
@@ -969,8 +969,8 @@ counts is almost full.
 Consecutive events
 ~~~~~~~~~~~~~~~~~~
 
-The almost-full flag acts only after FULL_EVENTS consecutive events with too
-many almost-full links. An event arrives in the sys cycle in which its trigger
+The almost-full flag acts only after FULL_EVENTS_ACTIVE consecutive events with
+too many almost-full links. An event arrives in the sys cycle in which its trigger
 FIFO entry becomes visible on sys, that is, when the write pointer that sys
 sees advances. The run count goes up by one for each event that arrives while
 F >= FULL_LINKS_SET, with F counted from the input FIFO occupancies of the same
@@ -979,34 +979,53 @@ in every cycle of a resync flush and by a sys reset. An event therefore counts
 only if F holds from its arrival on, a dip of one cycle ends the run, and no
 event is counted twice. The count stops at 15.
 
-The flag is set in the cycle in which the FULL_EVENTS-th event of a run
+The flag is set in the cycle in which the FULL_EVENTS_ACTIVE-th event of a run
 arrives, and it reaches the pins 5 sys cycles (83 ns) after the trigger FIFO
 entry of that event became visible on sys. With the 75 ns from the trigger
 FIFO write to sys, the trigger that completes the run shows at the pins within
 160 ns. Busy and Out of Sync still take priority at once, and a run goes on
-counting while they are shown. A FULL_EVENTS of 0 sets the flag as soon as F
-reaches FULL_LINKS_SET, without waiting for an event. Once set, the flag clears
+counting while they are shown. A FULL_EVENTS_ACTIVE of 0 sets the flag as soon
+as F reaches FULL_LINKS_SET, without waiting for an event. Once set, the flag clears
 only through FULL_LINKS_CLEAR.
 
-FULL_EVENTS holds 0 to 14. A write of a larger value stores 14, and a read
-returns 14. A write takes effect in the sys cycle after the register port
-executes it, and the run count is kept. A new value at or below the current
-count therefore sets the flag in that cycle while F holds, and a higher value
+FULL_EVENTS stores bits 7-0 of a write, and a read returns them. The throttle
+uses the value in force, which FULL_EVENTS_ACTIVE shows:
+
+    FULL_EVENTS_ACTIVE = min(FULL_EVENTS, 14, max(0, floor((1,007 - A) / 13) - 4))
+
+where A is ALMOST_FULL. The value in force is registered from the two
+settings, so it changes in the sys cycle after the register port executes a
+write of either, and the throttle compares with it from the second cycle after
+the write. The run count is kept across such a change. A new value at or below
+the current count therefore sets the flag while F holds, and a higher value
 does not clear a flag that is already set.
 
 The bound keeps Warning ahead of an overflowing FIFO at the largest event size
-of 13 words. When F rises, a link's input FIFO holds more than ALMOST_FULL
-entries, and of its 1,020 entries for event data 252 are left at the
-ALMOST_FULL default of 768. The event that took it over ALMOST_FULL uses up
-to 13 of them, which leaves 239 entries, or 18 events. Each event of the run
-adds one event to the FIFO. After the FULL_EVENTS-th, Warning takes at most
-1 us to reach the pins and the central trigger stops 2 us later, and by the
-spacing rule at most 4 more triggers arrive in those 3 us. Hence
-FULL_EVENTS + 4 <= 18 and FULL_EVENTS <= 14. Events that the front end still
-owes for triggers that arrived before F rose are not part of this sum. They
-are limited by BUSY_SET, as derived above. A higher ALMOST_FULL A leaves room
-for (1,007 - A) / 13 - 4 events of the run, rounded down, so FULL_EVENTS must
-be lowered by hand when ALMOST_FULL is raised above 773.
+of 13 words. When F rises, a link's input FIFO holds more than A entries, and
+of its 1,020 entries for event data 1,020 - A are left. The event that took it
+over A uses up to 13 of them, which leaves 1,007 - A entries, or
+floor((1,007 - A) / 13) events. Each event of the run adds one event to the
+FIFO. After the last event of the run, Warning takes at most 1 us to reach the
+pins and the central trigger stops 2 us later, and by the spacing rule at most
+4 more triggers arrive in those 3 us. The run and these 4 events must fit,
+which gives the bound. The cap of 14 is the bound at the ALMOST_FULL default
+of 768 (239 entries, 18 events). Events that the front end still owes for
+triggers that arrived before F rose are not part of this sum. They are
+limited by BUSY_SET, as derived above.
+
+============  ==============  ==================
+ALMOST_FULL   Room, events    FULL_EVENTS_ACTIVE
+============  ==============  ==================
+up to 773     18 or more      FULL_EVENTS, at most 14
+774 to 786    17              FULL_EVENTS, at most 13
+930 to 942    5               FULL_EVENTS, at most 1
+943 to 955    4               0
+956 and more  3 or fewer      0
+============  ==============  ==================
+
+From 943 on the flag follows F at once. From 956 on even that leaves room for
+fewer than the 4 events that follow Warning, and only the occupancy thresholds
+protect the input FIFOs.
 
 Release 1.0 counted fragment trailers written while F >= FULL_LINKS_SET and
 set the flag at FULL_EVENTS - 1 of them, so a run stopped with the builder and
@@ -1015,6 +1034,10 @@ ended a run. FULL_EVENTS was not bounded, and at its default of 1 the flag
 followed F at once. The default is now 0, so the flag still follows F at once
 unless a run length is written, and the 1 us from a threshold crossing to the
 pins holds at the default for F as well as for O.
+
+Release 1.1 stored a write above 14 as 14 and used FULL_EVENTS as written, so
+with ALMOST_FULL above 773 a run of 14 events could overflow an input FIFO
+before Warning.
 
 Counters
 --------
@@ -1436,7 +1459,9 @@ All registers are on sys and are reached through the register bridge of the
 Ethernet unit. Values used in other domains are carried there through
 synchronizers. MAX_WORDS and LOCK_LIMIT take effect on trk within 1 us, and an
 event or frame in progress at that time can be checked against either value.
-The Ethernet unit takes the addresses, the port and RESEND_TIMEOUT at the
+The register file spaces two writes of one group of such settings by 4 sys
+cycles (interface, Register access), so a destination never takes a value
+that was not written. The Ethernet unit takes the addresses, the port and RESEND_TIMEOUT at the
 start of each frame. Status from other domains is read from copies on sys, so
 no register read waits on a clock that can stop.
 

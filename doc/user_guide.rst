@@ -198,7 +198,7 @@ FULL_LINKS_CLEAR    0         almost-full links       almost full cleared at or 
 FULL_EVENTS         0         run count               events in a row that arrive with
                                                       FULL_LINKS_SET or more almost-full
                                                       links before almost full is set,
-                                                      0 to 14
+                                                      bounded as below
 ==================  ========  ======================  ==================================
 
 The throttle compares in every sys cycle, so a write to these registers acts
@@ -225,10 +225,13 @@ follows:
   builder is running, and any moment with fewer almost-full links starts the
   count again. With the default of 0, Warning is shown as soon as the link is
   almost full. With 1 it follows the first trigger after a link became almost
-  full. A value above 14 is stored as 14, because the triggers that still
-  arrive after the last event of a run must fit into the input FIFO. When
-  ALMOST_FULL is raised above 773 the limit is lower, and the specification
-  (Throttle) gives it.
+  full. The concentrator bounds the value it uses, because the run and the
+  triggers that still arrive after its last event must fit into the input
+  FIFO above ALMOST_FULL. The bound is 14 up to an ALMOST_FULL of 773 and
+  falls by one for every 13 entries above that, to 0 from 943 on
+  (specification, Throttle). FULL_EVENTS reads back as written, and
+  FULL_EVENTS_ACTIVE shows the value in force, so read it after changing
+  either register.
 
 In case guide_throttle the thresholds were lowered to 8, 4, 16 and 12 for
 WARNING_SET, WARNING_CLEAR, BUSY_SET and BUSY_CLEAR, and a burst of 24

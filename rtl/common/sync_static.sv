@@ -10,7 +10,9 @@ module sync_static #(
 
   // quasi-static values only: a word that changed during capture shows
   // mixed bits for one cycle, so the output takes a value only when two
-  // successive synchronized samples agree
+  // successive synchronized samples agree. Two changes closer than two
+  // destination cycles can still agree on a value never written, so the
+  // source holds each value for 50 ns, which the check below enforces.
   logic [WIDTH-1:0] synchronized, previous;
 
   sync_bits #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) synchronizer (
@@ -26,5 +28,9 @@ module sync_static #(
         q <= synchronized;
     end
   end
+
+`ifndef SYNTHESIS
+  static_hold_check #(.WIDTH(WIDTH)) hold_check (.value(d));
+`endif
 
 endmodule

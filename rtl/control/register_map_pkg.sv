@@ -10,6 +10,7 @@ package register_map_pkg;
   localparam logic [15:0] REG_FULL_LINKS_SET   = 16'h0034;
   localparam logic [15:0] REG_FULL_LINKS_CLEAR = 16'h0035;
   localparam logic [15:0] REG_FULL_EVENTS      = 16'h0036;
+  localparam logic [15:0] REG_FULL_EVENTS_ACTIVE = 16'h0037;
   localparam logic [15:0] REG_EVENT_NUMBER     = 16'h0038;
   localparam logic [15:0] REG_TRIGGER_PEAK     = 16'h0039;
 
@@ -54,6 +55,19 @@ package register_map_pkg;
   localparam logic [7:0]  FULL_EVENTS_DEFAULT      = 8'd0;
   localparam logic [7:0]  FULL_EVENTS_LIMIT        = 8'd14;
 
+  // FULL_EVENTS bound: room above ALMOST_FULL in largest events, less the
+  // events that arrive before the trigger stops
+  localparam int RUN_ROOM      = 1007;
+  localparam int LARGEST_EVENT = 13;
+  localparam int LATE_EVENTS   = 4;
+
+  // quasi-static setting groups, one per destination clock
+  // two writes of a group are carried out at least this many sys cycles apart
+  localparam int SETTING_SPACING = 4;
+  localparam int GROUP_TRACK     = 0;
+  localparam int GROUP_MACHINE   = 1;
+  localparam int GROUP_SDRAM     = 2;
+
   // ranges served by other units
   // both take address bits 15 to 4
   function automatic logic counter_range(input logic [11:0] block);
@@ -62,6 +76,15 @@ package register_map_pkg;
 
   function automatic logic sdram_range(input logic [11:0] block);
     return block == 12'h004 || block[11:4] == 8'h01;
+  endfunction
+
+  function automatic logic [2:0] setting_group(input logic [15:0] address);
+    logic [2:0] group = '0;
+    group[GROUP_TRACK]   = address == daq_pkg::REG_MAX_WORDS || address == daq_pkg::REG_LOCK_LIMIT;
+    group[GROUP_MACHINE] = address == REG_COMMAND_PHASE;
+    // SPY_START, SPY_END, SPY_MODE and PLAYBACK_START to PLAYBACK_REPEAT
+    group[GROUP_SDRAM]   = (address[15:2] == 14'h0010 && address[1:0] != 2'd3) || address[15:2] == 14'h0012;
+    return group;
   endfunction
 
 endpackage

@@ -51,7 +51,7 @@ module registers
   output logic [8:0]  busy_clear,
   output logic [5:0]  full_links_set,
   output logic [5:0]  full_links_clear,
-  output logic [7:0]  full_events,
+  output logic [3:0]  full_events_active,
   output logic        spy_enable,
   output logic        playback_enable,
   output logic        command_falling,
@@ -100,10 +100,11 @@ module registers
 
   // register storage
   logic [8:0] trigger_peak;
+  logic [7:0] full_events;
   logic [DOMAINS-1:0] deferred_reset;
-  logic local_write, accept;
+  logic local_write, accept, spaced, spaced_write;
 
-  assign local_write = accept && register_write
+  assign local_write = accept && !spaced && register_write
                     && !counter_range(register_address[15:4]) && !sdram_range(register_address[15:4]);
 
   always_ff @(posedge system_clock or posedge power_reset) begin
@@ -165,11 +166,41 @@ module registers
         REG_BUSY_CLEAR:       busy_clear       <= register_write_data[8:0];
         REG_FULL_LINKS_SET:   full_links_set   <= register_write_data[5:0];
         REG_FULL_LINKS_CLEAR: full_links_clear <= register_write_data[5:0];
-        REG_FULL_EVENTS:      full_events      <= register_write_data > 32'(FULL_EVENTS_LIMIT)
-                                                   ? FULL_EVENTS_LIMIT : register_write_data[7:0];
+        REG_FULL_EVENTS:      full_events      <= register_write_data[7:0];
+        default: ;
+      endcase
+    end else if (spaced_write) begin
+      case (forward_address)
+        REG_MAX_WORDS:     max_words       <= forward_write_data[11:0];
+        REG_LOCK_LIMIT:    lock_limit      <= forward_write_data[3:0];
+        REG_COMMAND_PHASE: command_falling <= forward_write_data[0];
         default: ;
       endcase
     end
+  end
+
+  // FULL_EVENTS in force
+  // a run of k events fits when k + LATE_EVENTS largest events fit above
+  // ALMOST_FULL; both settings are static on sys, so the bound is a compare
+  // per k into one register and no divider reaches the throttle
+  logic [FULL_EVENTS_LIMIT+1:1] run_fits;
+  logic [3:0]                   active_next;
+
+  always_comb begin
+    run_fits = '0;
+    for (int k = 1; k <= int'(FULL_EVENTS_LIMIT); k++)
+      run_fits[k] = full_events >= 8'(k) && int'(almost_full) <= RUN_ROOM - LARGEST_EVENT * (k + LATE_EVENTS);
+    active_next = '0;
+    for (int k = 1; k <= int'(FULL_EVENTS_LIMIT); k++)
+      if (run_fits[k] && !run_fits[k + 1])
+        active_next = active_next | 4'(k);
+  end
+
+  always_ff @(posedge system_clock or posedge power_reset) begin
+    if (power_reset)
+      full_events_active <= '0;
+    else
+      full_events_active <= active_next;
   end
 
   // domain resets
@@ -249,6 +280,7 @@ module registers
     readable[REG_FULL_LINKS_SET[5:0]]       = {26'd0, full_links_set};
     readable[REG_FULL_LINKS_CLEAR[5:0]]     = {26'd0, full_links_clear};
     readable[REG_FULL_EVENTS[5:0]]          = {24'd0, full_events};
+    readable[REG_FULL_EVENTS_ACTIVE[5:0]]   = {28'd0, full_events_active};
     readable[REG_EVENT_NUMBER[5:0]]         = {8'd0, newest_event};
     readable[REG_TRIGGER_PEAK[5:0]]         = {23'd0, trigger_peak};
   end
@@ -268,13 +300,44 @@ module registers
   // the reset is kept from writing them here. An aperture read with a length
   // is answered by the sdram unit with one reply per word, and each is passed
   // on as it comes.
-  typedef enum logic [1:0] {IDLE, LOCAL_READ, COUNTER_WAIT, SDRAM_WAIT} bus_state_type;
+  typedef enum logic [2:0] {IDLE, LOCAL_READ, COUNTER_WAIT, SDRAM_WAIT, SPACING_WAIT} bus_state_type;
   bus_state_type bus_state;
   logic [7:0]    replies_left, burst_length;
 
   assign burst_length = register_address[15:8] == 8'h01 && !register_write ? register_length : 8'd0;
 
   assign accept = register_request && bus_state == IDLE && !system_reset;
+
+  // quasi-static settings
+  // a write to a group whose last write is under SETTING_SPACING cycles old
+  // waits with its reply, so that no destination clock sees two changes of
+  // one group in flight
+  logic [2:0] request_group, held_group, group_busy;
+  logic [1:0] spacing_left [3];
+
+  assign request_group = register_write ? setting_group(register_address) : '0;
+  assign spaced        = (request_group & group_busy) != '0;
+  assign spaced_write  = bus_state == SPACING_WAIT && (held_group & group_busy) == '0;
+
+  always_comb
+    for (int g = 0; g < 3; g++)
+      group_busy[g] = spacing_left[g] != '0;
+
+  always_ff @(posedge system_clock or posedge system_reset) begin
+    if (system_reset) begin
+      held_group <= '0;
+      for (int g = 0; g < 3; g++)
+        spacing_left[g] <= '0;
+    end else begin
+      if (accept)
+        held_group <= request_group;
+      for (int g = 0; g < 3; g++)
+        if ((accept && !spaced && request_group[g]) || (spaced_write && held_group[g]))
+          spacing_left[g] <= 2'(SETTING_SPACING - 1);
+        else if (group_busy[g])
+          spacing_left[g] <= spacing_left[g] - 1'b1;
+    end
+  end
 
   always_ff @(posedge system_clock or posedge system_reset) begin
     if (system_reset) begin
@@ -306,7 +369,9 @@ module registers
             forward_write_data <= register_write_data;
             forward_length     <= burst_length;
             replies_left       <= burst_length;
-            if (counter_range(register_address[15:4])) begin
+            if (spaced) begin
+              bus_state <= SPACING_WAIT;
+            end else if (counter_range(register_address[15:4])) begin
               counter_request <= 1'b1;
               bus_state       <= COUNTER_WAIT;
             end else if (sdram_range(register_address[15:4])) begin
@@ -322,6 +387,19 @@ module registers
             end else begin
               read_select <= register_address[15:6] == '0 ? 64'd1 << register_address[5:0] : '0;
               bus_state   <= LOCAL_READ;
+            end
+          end
+        end
+
+        SPACING_WAIT: begin
+          if (spaced_write) begin
+            if (sdram_range(forward_address[15:4])) begin
+              sdram_request <= 1'b1;
+              bus_state     <= SDRAM_WAIT;
+            end else begin
+              register_reply     <= 1'b1;
+              register_read_data <= forward_write_data;
+              bus_state          <= IDLE;
             end
           end
         end

@@ -17,7 +17,7 @@ module throttle (
   input  logic [8:0]         busy_clear,
   input  logic [5:0]         full_links_set,
   input  logic [5:0]         full_links_clear,
-  input  logic [7:0]         full_events,
+  input  logic [3:0]         full_events_active,
 
   output logic               tts_ready,
   output logic               tts_warning,
@@ -122,7 +122,7 @@ module throttle (
       else if (occupancy <= warning_clear)
         warning_flag <= 1'b0;
 
-      if (full_now && !flushing && {4'd0, run_next} >= full_events)
+      if (full_now && !flushing && run_next >= full_events_active)
         almost_full_flag <= 1'b1;
       else if (full_links <= full_links_clear)
         almost_full_flag <= 1'b0;

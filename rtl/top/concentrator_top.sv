@@ -217,6 +217,10 @@ module concentrator_top
   sync_bits command_phase_sync (
     .clock(machine_clock), .reset(1'b0), .d(command_falling), .q(command_falling_machine));
 
+`ifndef SYNTHESIS
+  static_hold_check command_phase_check (.value(command_falling));
+`endif
+
   trigger_decoder commands (
     .machine_clock    (machine_clock),
     .machine_reset    (machine_reset),
@@ -377,7 +381,7 @@ module concentrator_top
   logic [7:0]  forward_length;
   logic [8:0]  warning_set, warning_clear, busy_set, busy_clear;
   logic [5:0]  full_links_set, full_links_clear, full_links;
-  logic [7:0]  full_events;
+  logic [3:0]  full_events_active;
   logic        spy_enable, playback_enable, resync_request, counter_clear;
   logic [8:0]  reset_toggle;
   logic        almost_full_flag, machine_present;
@@ -434,7 +438,7 @@ module concentrator_top
     .busy_clear            (busy_clear),
     .full_links_set        (full_links_set),
     .full_links_clear      (full_links_clear),
-    .full_events           (full_events),
+    .full_events_active    (full_events_active),
     .spy_enable            (spy_enable),
     .playback_enable       (playback_enable),
     .command_falling       (command_falling),
@@ -536,7 +540,7 @@ module concentrator_top
     .busy_clear       (busy_clear),
     .full_links_set   (full_links_set),
     .full_links_clear (full_links_clear),
-    .full_events      (full_events),
+    .full_events_active (full_events_active),
     .tts_ready        (tts_ready),
     .tts_warning      (tts_warning),
     .tts_busy         (tts_busy),

@@ -3,6 +3,7 @@ BUILD := $(ROOT)/build/control
 
 RTL := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/control/register_map_pkg.sv \
        $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv \
+       $(ROOT)/rtl/common/static_hold_check.sv $(ROOT)/rtl/common/sync_static.sv \
        $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv $(ROOT)/rtl/common/async_fifo.sv \
        $(ROOT)/rtl/control/registers.sv $(ROOT)/rtl/control/throttle.sv \
        $(ROOT)/rtl/control/resync_control.sv $(ROOT)/rtl/control/machine_watchdog.sv \
@@ -17,7 +18,7 @@ test: lint verilator icarus
 
 lint:
 	for unit in $(UNITS); do \
-	  verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $$unit lint.vlt $(RTL) || exit 1; \
+	  verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ns/1ps --top-module $$unit lint.vlt $(RTL) || exit 1; \
 	done
 
 # verilator 5.046 loses a fork's join variable when it splits the long

@@ -26,7 +26,7 @@ module control_tb;
   endtask
 
   // clocks
-  logic oscillator_clock = 0, system_clock = 0, machine_clock = 0;
+  logic oscillator_clock = 0, system_clock = 0, machine_clock = 0, sdram_clock = 0;
   logic track_clock_left = 0, track_clock_right = 0;
   logic machine_running = 1;
   realtime last_machine_edge;
@@ -35,6 +35,7 @@ module control_tb;
   always #8.333 system_clock = !system_clock;
   always #10 track_clock_left = !track_clock_left;
   initial #3.7 forever #10 track_clock_right = !track_clock_right;
+  initial #1.3 forever #5 sdram_clock = !sdram_clock;
 
   always #12.5 if (machine_running) machine_clock = !machine_clock;
   always @(posedge machine_clock) last_machine_edge = $realtime;
@@ -42,7 +43,7 @@ module control_tb;
   // resets as the clock unit makes them
   logic oscillator_reset = 1;
   logic machine_locked = 1;
-  logic system_reset, machine_reset, track_reset_left, track_reset_right;
+  logic system_reset, machine_reset, track_reset_left, track_reset_right, sdram_reset;
   logic sample_left_reset_request, sample_right_reset_request;
   logic track_left_reset_request, track_right_reset_request;
   logic system_reset_request, machine_reset_request;
@@ -57,6 +58,8 @@ module control_tb;
                         .reset_out(track_reset_left));
   reset_sync right_sync (.clock(track_clock_right), .reset_in(oscillator_reset || track_right_reset_request),
                          .reset_out(track_reset_right));
+  reset_sync sdram_sync (.clock(sdram_clock), .reset_in(oscillator_reset || sdram_reset_request),
+                         .reset_out(sdram_reset));
 
   // register bus
   logic        register_request = 0, register_write = 0;
@@ -85,7 +88,13 @@ module control_tb;
   assign sdram_reply = sdram_request || (stream_left != 0 && !stream_pause);
   assign sdram_read_data = !sdram_request ? {24'h5d0000, stream_word} : forward_length == 0 ? '0 : 32'h5d00_0000;
 
+  // SPY_END is kept here as the sdram unit keeps it, written in the cycle of
+  // the forwarded request
+  logic [23:0] spy_end = 24'h800000;
+
   always @(posedge system_clock) begin
+    if (sdram_request && forward_write && forward_address == 16'h0041)
+      spy_end <= forward_write_data[23:0];
     if (sdram_request) begin
       stream_left  <= {1'b0, forward_length};
       stream_word  <= forward_length == 0 ? 8'd0 : 8'd1;
@@ -110,7 +119,7 @@ module control_tb;
   logic [31:0] host_ip, device_ip, resend_timeout;
   logic [15:0] host_port, device_port;
   logic [5:0]  full_links_set, full_links_clear, full_links;
-  logic [7:0]  full_events;
+  logic [3:0]  full_events_active;
   logic        spy_enable, playback_enable, resync_request, counter_clear;
   logic        command_falling;
   logic [DOMAINS-1:0] reset_toggle;
@@ -208,7 +217,7 @@ module control_tb;
     .device_mac(device_mac), .device_ip(device_ip), .device_port(device_port),
     .resend_timeout(resend_timeout),
     .warning_set(warning_set), .warning_clear(warning_clear), .busy_set(busy_set), .busy_clear(busy_clear),
-    .full_links_set(full_links_set), .full_links_clear(full_links_clear), .full_events(full_events),
+    .full_links_set(full_links_set), .full_links_clear(full_links_clear), .full_events_active(full_events_active),
     .spy_enable(spy_enable), .playback_enable(playback_enable), .command_falling(command_falling),
     .resync_request(resync_request), .counter_clear(counter_clear), .reset_toggle(reset_toggle),
     .throttle_state({tts_out_of_sync, tts_busy, tts_warning, tts_ready}),
@@ -227,7 +236,7 @@ module control_tb;
     .flushing(flush_in_progress || flush_end),
     .in_step(in_step), .almost_full(almost_full),
     .warning_set(warning_set), .warning_clear(warning_clear), .busy_set(busy_set), .busy_clear(busy_clear),
-    .full_links_set(full_links_set), .full_links_clear(full_links_clear), .full_events(full_events),
+    .full_links_set(full_links_set), .full_links_clear(full_links_clear), .full_events_active(full_events_active),
     .tts_ready(tts_ready), .tts_warning(tts_warning), .tts_busy(tts_busy),
     .tts_out_of_sync(tts_out_of_sync), .almost_full_flag(almost_full_flag), .full_links(full_links));
 
@@ -261,6 +270,22 @@ module control_tb;
     .system_reset_request(system_reset_request), .machine_reset_request(machine_reset_request),
     .ethernet_reset_request(ethernet_reset_request), .receive_reset_request(receive_reset_request),
     .sdram_reset_request(sdram_reset_request));
+
+  // quasi-static crossings as the top level and the sdram unit have them
+  logic [15:0] track_settings;
+  logic [23:0] spy_end_sdram;
+  logic        command_falling_machine;
+
+  sync_static #(.WIDTH(16), .RESET_VALUE({LOCK_LIMIT_DEFAULT, MAX_WORDS_DEFAULT})) track_settings_copy (
+    .clock(track_clock_left), .reset(track_reset_left), .d({lock_limit, max_words}), .q(track_settings));
+
+  sync_static #(.WIDTH(24), .RESET_VALUE(24'h800000)) spy_end_copy (
+    .clock(sdram_clock), .reset(sdram_reset), .d(spy_end), .q(spy_end_sdram));
+
+  sync_bits command_phase_copy (
+    .clock(machine_clock), .reset(1'b0), .d(command_falling), .q(command_falling_machine));
+
+  static_hold_check command_phase_check (.value(command_falling));
 
   // counter port model, answers after three cycles
   logic [2:0]  counter_wait = 0;
@@ -313,6 +338,35 @@ module control_tb;
     end
   end
 
+  // sys cycles of replies and of changes of the setting under watch
+  int          system_cycle = 0;
+  int          watch = 0;
+  logic [31:0] watched, watched_before = 0;
+  int          change_count = 0, reply_count = 0;
+  int          change_cycle [4], reply_cycle [4];
+
+  always_comb
+    case (watch)
+      0:       watched = {16'd0, lock_limit, max_words};
+      1:       watched = {8'd0, spy_end};
+      default: watched = {31'd0, command_falling};
+    endcase
+
+  always @(posedge system_clock) begin
+    system_cycle++;
+    if (watched !== watched_before) begin
+      if (change_count < 4)
+        change_cycle[change_count] = system_cycle;
+      change_count++;
+    end
+    watched_before = watched;
+    if (register_reply) begin
+      if (reply_count < 4)
+        reply_cycle[reply_count] = system_cycle;
+      reply_count++;
+    end
+  end
+
   // register access
   task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] result);
@@ -350,6 +404,58 @@ module control_tb;
     logic [31:0] result;
     access(1'b0, address, 32'h0, result);
     check(result === expected, $sformatf("read 0x%08h from 0x%04h, expected 0x%08h", result, address, expected));
+  endtask
+
+  // two writes as early as the bus takes them, the second in the cycle of
+  // the first reply
+  task automatic write_back_to_back(input logic [15:0] first_address, input logic [31:0] first_data,
+                                    input logic [15:0] second_address, input logic [31:0] second_data);
+    int cycles;
+    @(posedge system_clock);
+    #1;
+    replies_outstanding = 1'b1;
+    change_count        = 0;
+    reply_count         = 0;
+    register_request    = 1'b1;
+    register_write      = 1'b1;
+    register_address    = first_address;
+    register_write_data = first_data;
+    @(posedge system_clock);
+    #1;
+    register_request = 1'b0;
+    cycles = 0;
+    while (!register_reply && cycles < 20) begin
+      @(posedge system_clock);
+      #1;
+      cycles++;
+    end
+    register_request    = 1'b1;
+    register_address    = second_address;
+    register_write_data = second_data;
+    @(posedge system_clock);
+    #1;
+    register_request = 1'b0;
+    repeat (30) @(posedge system_clock);
+    replies_outstanding = 1'b0;
+    check(reply_count == 2, $sformatf("%0d replies to two writes", reply_count));
+  endtask
+
+  task automatic watch_setting(input int which);
+    watch = which;
+    repeat (3) @(posedge system_clock);
+  endtask
+
+  // the second write of a group is carried out SETTING_SPACING cycles after
+  // the first, and a local write is answered in the cycle it is carried out
+  task automatic expect_spaced(input string what, input logic local_setting);
+    check(change_count == 2, $sformatf("%s: %0d changes", what, change_count));
+    check(change_cycle[1] - change_cycle[0] == SETTING_SPACING,
+          $sformatf("%s: changes %0d sys cycles apart", what, change_cycle[1] - change_cycle[0]));
+    if (local_setting)
+      check(reply_cycle[1] == change_cycle[1], $sformatf("%s: reply %0d cycles after the change",
+                                                         what, reply_cycle[1] - change_cycle[1]));
+    else
+      check(reply_cycle[1] >= change_cycle[1], $sformatf("%s: reply before the change", what));
   endtask
 
   // an aperture read with a length passes every word on, and the length is
@@ -503,6 +609,28 @@ module control_tb;
     machine_running = 1;
   endtask
 
+  // FULL_EVENTS in force and the run that sets the flag
+  task automatic check_full_events_bound(input int almost, input int events, input int expected);
+    string setting;
+    setting = $sformatf("ALMOST_FULL %0d, FULL_EVENTS %0d", almost, events);
+    write_register(REG_ALMOST_FULL, almost);
+    write_register(REG_FULL_EVENTS, events);
+    expect_register(REG_FULL_EVENTS, events);
+    expect_register(REG_FULL_EVENTS_ACTIVE, expected);
+    set_link_count(0, almost + 1);
+    if (expected == 0) begin
+      expect_state(WARNING, {setting, ": no event"});
+    end else begin
+      events_arrive(expected - 1);
+      expect_state(READY, $sformatf("%s: %0d events", setting, expected - 1));
+      event_arrives;
+      expect_state(WARNING, $sformatf("%s: %0d events", setting, expected));
+    end
+    set_link_count(0, 0);
+    expect_state(READY, {setting, ": cleared"});
+    pop_triggers(trigger_count);
+  endtask
+
   initial begin
     logic [31:0] value;
     int cycles, start_count;
@@ -605,7 +733,7 @@ module control_tb;
     write_register(REG_HOST_PORT, 32'h1234_c351);
     write_register(REG_UDP_PORT, 32'hffff_c352);
     write_register(REG_FULL_LINKS_SET, 32'hffff_ffff);
-    write_register(REG_FULL_EVENTS, 32'hffff_ffff);
+    write_register(REG_FULL_EVENTS, 32'hffff_fff0);
     write_register(REG_ID, 32'h0);
     write_register(REG_STATUS, 32'hffff_ffff);
     write_register(REG_EVENT_NUMBER, 32'hffff_ffff);
@@ -624,7 +752,10 @@ module control_tb;
     expect_register(REG_HOST_PORT, 32'h0000_c351);
     expect_register(REG_UDP_PORT, 32'h0000_c352);
     expect_register(REG_FULL_LINKS_SET, 32'h0000_003f);
-    expect_register(REG_FULL_EVENTS, 32'd14);
+    expect_register(REG_FULL_EVENTS, 32'h0000_00f0);
+    expect_register(REG_FULL_EVENTS_ACTIVE, 32'd0);
+    write_register(REG_FULL_EVENTS_ACTIVE, 32'd5);
+    expect_register(REG_FULL_EVENTS_ACTIVE, 32'd0);
     expect_register(REG_ID, 32'h48444151);
     expect_register(16'h0007, 32'h0);
     check(host_mac == 48'ha1b2_c3d4e5f6 && host_ip == 32'h0a000001 && host_port == 16'hc351,
@@ -1003,6 +1134,7 @@ module control_tb;
     begin_case("full events bound");
     write_register(REG_FULL_EVENTS, 32'd14);
     expect_register(REG_FULL_EVENTS, 32'd14);
+    expect_register(REG_FULL_EVENTS_ACTIVE, 32'd14);
     set_link_count(0, 800);
     events_arrive(13);
     expect_state(READY, "13 events of 14");
@@ -1012,11 +1144,14 @@ module control_tb;
     expect_state(READY, "cleared");
     pop_triggers(trigger_count);
     write_register(REG_FULL_EVENTS, 32'd15);
-    expect_register(REG_FULL_EVENTS, 32'd14);
+    expect_register(REG_FULL_EVENTS, 32'd15);
+    expect_register(REG_FULL_EVENTS_ACTIVE, 32'd14);
     write_register(REG_FULL_EVENTS, 32'h100);
-    expect_register(REG_FULL_EVENTS, 32'd14);
+    expect_register(REG_FULL_EVENTS, 32'd0);
+    expect_register(REG_FULL_EVENTS_ACTIVE, 32'd0);
     write_register(REG_FULL_EVENTS, 32'hffff_ffff);
-    expect_register(REG_FULL_EVENTS, 32'd14);
+    expect_register(REG_FULL_EVENTS, 32'd255);
+    expect_register(REG_FULL_EVENTS_ACTIVE, 32'd14);
     set_link_count(0, 800);
     events_arrive(13);
     expect_state(READY, "13 events after a write above the bound");
@@ -1027,6 +1162,50 @@ module control_tb;
     pop_triggers(trigger_count);
     write_register(REG_FULL_EVENTS, 32'd13);
     expect_register(REG_FULL_EVENTS, 32'd13);
+    expect_register(REG_FULL_EVENTS_ACTIVE, 32'd13);
+    end_case;
+
+    // the bound from ALMOST_FULL, min(FULL_EVENTS, 14, (1007 - A) / 13 - 4)
+    begin_case("full events bound from almost full");
+    for (int i = 0; i < 2; i++) begin
+      check_full_events_bound(747, i == 0 ? 14 : 255, 14);
+      check_full_events_bound(773, i == 0 ? 14 : 255, 14);
+      check_full_events_bound(774, i == 0 ? 14 : 255, 13);
+      check_full_events_bound(955, i == 0 ? 14 : 255, 0);
+      check_full_events_bound(956, i == 0 ? 14 : 255, 0);
+      check_full_events_bound(1023, i == 0 ? 14 : 255, 0);
+    end
+    check_full_events_bound(942, 255, 1);
+    check_full_events_bound(943, 255, 0);
+    check_full_events_bound(0, 3, 3);
+    write_register(REG_ALMOST_FULL, 32'd768);
+    end_case;
+
+    begin_case("almost full raised during a run");
+    write_register(REG_FULL_EVENTS, 32'd14);
+    set_link_count(0, 1000);
+    events_arrive(10);
+    expect_state(READY, "ten events of 14");
+    write_register(REG_ALMOST_FULL, 32'd900);
+    expect_register(REG_FULL_EVENTS_ACTIVE, 32'd4);
+    expect_state(WARNING, "bound lowered to 4 under the count");
+    write_register(REG_ALMOST_FULL, 32'd768);
+    expect_state(WARNING, "bound raised again leaves the flag");
+    set_link_count(0, 0);
+    expect_state(READY, "cleared");
+    pop_triggers(trigger_count);
+    fork
+      write_register(REG_FULL_EVENTS, 32'd9);
+      begin
+        wait (register_reply);
+        #1;
+        check(full_events_active == 4'd14, "value in force changed with the write");
+        @(posedge system_clock);
+        #1;
+        check(full_events_active == 4'd9, "value in force one cycle after the write");
+      end
+    join
+    write_register(REG_FULL_EVENTS, 32'd1);
     end_case;
 
     begin_case("full events written during a run");
@@ -1087,6 +1266,34 @@ module control_tb;
     wait_flush_over;
     set_link_count(1, 0);
     expect_state(READY, "after the flush");
+    end_case;
+
+    // quasi-static settings
+    begin_case("quasi-static writes back to back");
+    watch_setting(0);
+    write_back_to_back(REG_MAX_WORDS, 32'h0a5, REG_MAX_WORDS, 32'h15a);
+    expect_spaced("MAX_WORDS twice", 1'b1);
+    expect_register(REG_MAX_WORDS, 32'h15a);
+    check(track_settings == {lock_limit, 12'h15a}, "trk copy of MAX_WORDS");
+    write_back_to_back(REG_LOCK_LIMIT, 32'h9, REG_MAX_WORDS, 32'd256);
+    expect_spaced("LOCK_LIMIT and MAX_WORDS", 1'b1);
+    check(track_settings == {4'h9, 12'd256}, "trk copy of LOCK_LIMIT and MAX_WORDS");
+    write_back_to_back(REG_LOCK_LIMIT, 32'h4, REG_COMMAND_PHASE, 32'h1);
+    check(change_count == 1 && reply_cycle[1] - reply_cycle[0] == 1,
+          $sformatf("a write of another group waited %0d cycles", reply_cycle[1] - reply_cycle[0] - 1));
+    watch_setting(2);
+    write_back_to_back(REG_COMMAND_PHASE, 32'h0, REG_COMMAND_PHASE, 32'h1);
+    expect_spaced("COMMAND_PHASE twice", 1'b1);
+    check(command_falling_machine, "mach copy of COMMAND_PHASE");
+    write_register(REG_COMMAND_PHASE, 32'h0);
+    watch_setting(1);
+    write_back_to_back(16'h0041, 32'h12_3456, 16'h0041, 32'h65_4321);
+    expect_spaced("SPY_END twice", 1'b0);
+    check(spy_end_sdram == 24'h65_4321, "sdr copy of SPY_END");
+    write_back_to_back(16'h0041, 32'h80_0000, REG_MAX_WORDS, 32'h0a5);
+    check(reply_cycle[1] - reply_cycle[0] == 1, "a local write after a forwarded one waited");
+    write_register(REG_MAX_WORDS, 32'd256);
+    watch_setting(0);
     end_case;
 
     // clock loss

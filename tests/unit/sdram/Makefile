@@ -2,6 +2,7 @@ ROOT  := ../../..
 BUILD := $(ROOT)/build/sdram
 
 COMMON := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/sync_static.sv \
+          $(ROOT)/rtl/common/static_hold_check.sv \
           $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv $(ROOT)/rtl/common/async_fifo.sv \
           $(ROOT)/rtl/eth/snapshot_bridge.sv
 UNIT   := $(sort $(filter %_pkg.sv,$(wildcard $(ROOT)/rtl/sdram/*.sv))) \
@@ -23,7 +24,7 @@ export TMPDIR := /tmp
 test: lint model verilator
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module sdram_unit lint.vlt $(PRIMITIVES) $(RTL)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ns/1ps --top-module sdram_unit lint.vlt $(PRIMITIVES) $(RTL)
 
 # every check of the sdram model against a command sequence with one violation
 model:
