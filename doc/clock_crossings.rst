@@ -11,13 +11,15 @@ Gray FIFO       dual-clock FIFO whose pointers cross in Gray code through two
                 flip-flops (async_fifo, input_fifo read pointer, fragment
                 buffer pointers), and the Gray pre-counters of the trigger
                 counts
-handshake       a multi-bit word held still from a request toggle until its
-                acknowledge toggle returns, each toggle through two flip-flops
-                (input_fifo event end)
+handshake       a multi-bit word held still from a request until its
+                acknowledge returns, each through two flip-flops (input_fifo
+                event end, snapshot_bridge)
 two-flop        a level that changes at most once per few destination cycles,
                 through two flip-flops (sync_bits)
-quasi-static    a setting that is stable for many cycles before it is used,
-                through two flip-flops (sync_static, snapshot_bridge)
+quasi-static    a register setting held for at least two cycles of the
+                slowest destination clock after each change, through two
+                flip-flops and an agreement stage (sync_static), or two
+                flip-flops for the single bit of COMMAND_PHASE
 reset           an asynchronous assertion released through three flip-flops of
                 the destination clock (reset_sync)
 ==============  ================================================================
@@ -79,22 +81,92 @@ osc      eth      reset
 osc      rx       reset
 osc      sdr      reset
 sys      osc      two-flop reset request toggles
-sys      eth      Gray FIFO, fragment buffer and reply FIFOs, quasi-static
+sys      eth      Gray FIFO, fragment buffer and reply FIFOs, handshake of the
                   addresses and settings, two-flop running flag of the
                   register bridge
 eth      sys      Gray FIFO, fragment buffer read side and request FIFO,
-                  quasi-static status counts, reset of the counters' view
+                  handshake of the status counts, reset of the counters' view
 eth      rx       reset, Gray FIFO read pointer of the receive FIFO
 rx       eth      Gray FIFO, receive FIFO, two-flop ready flag of its read
                   side
 sys      sdr      Gray FIFO, spy FIFO and aperture command FIFO, two-flop
                   playback enable, quasi-static spy and playback settings
-sdr      sys      Gray FIFO, read-ahead FIFO of the aperture, quasi-static
+sdr      sys      Gray FIFO, read-ahead FIFO of the aperture, handshake of the
                   capture counts, two-flop status
 sdr      eth      Gray FIFO, playback FIFO and its descriptors, two-flop
                   playback running
 eth      sdr      Gray FIFO read pointers of the playback FIFOs
 =======  =======  ==============================================================
+
+Quasi-static settings
+---------------------
+
+A quasi-static setting is a register on sys that logic in another domain uses
+through its own synchronizer, without a handshake. The settings and their
+destinations are these:
+
+==================================  ============  ===============================
+Registers                           Destination   Synchronizer
+==================================  ============  ===============================
+MAX_WORDS, LOCK_LIMIT               trk_l, trk_r  one 16-bit sync_static per side
+                                                  (left_settings, right_settings)
+COMMAND_PHASE                       mach          two flip-flops without reset
+                                                  (command_phase_sync)
+SPY_START, SPY_END, SPY_MODE,       sdr           one sync_static per register
+PLAYBACK_START, PLAYBACK_END,
+PLAYBACK_PERIOD, PLAYBACK_REPEAT
+==================================  ============  ===============================
+
+The Ethernet addresses, UDP_PORT and RESEND_TIMEOUT reach eth through the
+snapshot handshake, which takes a copy that was held on sys for the whole
+capture, so eth always takes a value that sys held. They need no spacing.
+
+A change leaves its sys register at a sys edge, and its bits reach the first
+destination flip-flops spread over the routed skew s of the bus. A
+destination edge inside that spread can take a mixture of the old and the new
+value, and sync_static passes a value on only when two successive samples
+agree. Two samples can agree on a mixture only when both fall inside changes.
+If the next change of the same bus comes at least T + s after the first,
+where T is the destination period, one of two successive samples falls
+between the changes and holds a whole written value, so no agreement on a
+mixture is possible. The crossing bound above keeps s below the period of the
+faster clock and so below T. Holding each value for 2 T is therefore enough.
+COMMAND_PHASE is a single bit and cannot be taken as a mixture, and the same
+hold keeps each of its values for two mach cycles.
+
+============  =======  ==========  =====================
+Destination   Period   2 T         sys cycles of 16.7 ns
+============  =======  ==========  =====================
+sdr           10 ns    20 ns       2
+trk_l, trk_r  20 ns    40 ns       3
+mach          25 ns    50 ns       3
+============  =======  ==========  =====================
+
+The register file takes one spacing for every group from the slowest
+destination, mach. Three sys cycles are exactly 50 ns, with no margin for a
+machine clock that runs slow (at 500 ppm slow, as in the reset_mach_drift
+case, 2 T is 50.025 ns). SETTING_SPACING is therefore 4 sys cycles, 66.7 ns,
+which holds 2 T down to a machine clock of 30 MHz and leaves 16.7 ns over the
+50 ns. A write to a group within 4 sys cycles of the last write to that group
+waits in the register file, and its reply waits with it (interface, Register
+access). The groups are the rows of the table above. The spacing is counted
+in sys cycles, not on the destination clock, so a stopped machine clock never
+holds a register reply.
+
+By its state sequence, read from the RTL and not simulated, the register
+bridge of the Ethernet unit starts two accesses at least 9 sys cycles apart,
+so the spacing does not delay requests from the host. It acts on a bus that
+issues requests faster, as the control unit bench does.
+
+In simulation a checker (static_hold_check) sits in every sync_static and
+beside the COMMAND_PHASE synchronizer of the top level, and stops the
+simulation when its source changes less than 50 ns after its previous change.
+The check runs in every testbench that contains these synchronizers: the
+top-level testbench, the SDRAM unit bench and the control unit bench, which
+builds its own copies of the three crossings. With the release 1.1 register
+file, which had no spacing, the control unit bench stops at its first
+back-to-back write of MAX_WORDS (16.7 ns), and with those writes left out at
+the back-to-back write of SPY_END (33.3 ns).
 
 COMMAND_PHASE reaches the trigger decoder through two flip-flops on mach
 that take no reset (command_phase_sync), so the setting survives a mach reset
@@ -109,9 +181,8 @@ and the counters of the mach domain.
 Limits of the rules
 -------------------
 
-Two kinds of crossing keep their rule in normal running but not in every
-case that a register write or a reset of one domain can make. Neither is
-fixed.
+The cases below keep a crossing within its rule but let the destination use a
+value that the registers do not hold, or let a source reset reach the copy.
 
 .. list-table::
    :header-rows: 1
@@ -122,16 +193,23 @@ fixed.
      - Effect
    * - quasi-static (sync_static): LOCK_LIMIT and MAX_WORDS to trk, spy and
        playback settings to sdr
-     - A setting is written twice in successive sys cycles (16.7 ns apart),
-       and the middle value differs from the other two in some bits. Each
-       change settles within the bus's routed skew s. Two successive
-       destination samples are then both mixtures, and can agree on a value
-       that was never written, when s exceeds 20 - 16.7 = 3.3 ns on trk or
-       16.7 - 10 = 6.7 ns on sdr.
-     - That value is used for one destination cycle. A wrong MAX_WORDS can
-       cut one event as a runaway, and a wrong spy end can stop a capture.
-       Spacing such writes by two destination cycles in the register file
-       would remove it.
+     - A reset of the destination domain alone sets the copy to its reset
+       value, the register default, and the copy takes the register again
+       within four destination cycles after the reset ends.
+     - Logic of that domain that acts in those cycles uses the default. No
+       case checks what it does with it.
+   * - quasi-static, any
+     - A write that changes the setting while the destination uses it, such
+       as MAX_WORDS during an event or COMMAND_PHASE while commands arrive.
+     - The destination uses the old value up to a point and the new one
+       after it (interface, Colliding requests). The spacing does not order
+       a write against the destination's own work.
+   * - quasi-static, any
+     - The check measures the hold at the source in simulation, where the
+       bits of a bus have no routed skew.
+     - It cannot see a skew at or above the destination period, which
+       would break the derivation above. The crossing bound of
+       `make timing-check` excludes such a skew in the routed design.
    * - handshake (snapshot_bridge): SDRAM capture counts to sys
      - An sdr reset alone clears the request, while sys still sees it
        through its synchronizer for up to two cycles and can take the copy.

@@ -180,9 +180,9 @@ module registers
   end
 
   // FULL_EVENTS in force
-  // a run of k events fits when k + LATE_EVENTS largest events fit above
-  // ALMOST_FULL; both settings are static on sys, so the bound is a compare
-  // per k into one register and no divider reaches the throttle
+  // A run of k events fits when k + LATE_EVENTS largest events fit above
+  // ALMOST_FULL. Both operands are settings on sys, so the bound is one
+  // compare per k into a register, and no divider reaches the throttle.
   logic [FULL_EVENTS_LIMIT+1:1] run_fits;
   logic [3:0]                   active_next;
 
