@@ -183,13 +183,27 @@ module registers
   // A run of k events fits when k + LATE_EVENTS largest events fit above
   // ALMOST_FULL. Both operands are settings on sys, so the bound is one
   // compare per k into a register, and no divider reaches the throttle.
+  // Every limit lies between 768 and 1023, so a compare takes its low byte
+  // and looks up the two nibbles of it, with no carry chain.
+  function automatic logic at_most(input logic [10:0] value, input logic [7:0] low);
+    logic [15:0] high_below, high_equal, low_within;
+    for (int i = 0; i < 16; i++) begin
+      high_below[i] = i < int'(low[7:4]);
+      high_equal[i] = i == int'(low[7:4]);
+      low_within[i] = i <= int'(low[3:0]);
+    end
+    return !value[10] && (!value[9] || !value[8] ||
+           high_below[value[7:4]] || (high_equal[value[7:4]] && low_within[value[3:0]]));
+  endfunction
+
   logic [FULL_EVENTS_LIMIT+1:1] run_fits;
   logic [3:0]                   active_next;
 
   always_comb begin
     run_fits = '0;
     for (int k = 1; k <= int'(FULL_EVENTS_LIMIT); k++)
-      run_fits[k] = full_events >= 8'(k) && int'(almost_full) <= RUN_ROOM - LARGEST_EVENT * (k + LATE_EVENTS);
+      run_fits[k] = (full_events[7:4] != '0 || full_events[3:0] >= 4'(k))
+                 && at_most(almost_full, 8'(RUN_ROOM - LARGEST_EVENT * (k + LATE_EVENTS)));
     active_next = '0;
     for (int k = 1; k <= int'(FULL_EVENTS_LIMIT); k++)
       if (run_fits[k] && !run_fits[k + 1])

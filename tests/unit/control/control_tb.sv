@@ -609,6 +609,30 @@ module control_tb;
     machine_running = 1;
   endtask
 
+  int sweep_events [3] = '{255, 7, 0};
+
+  // FULL_EVENTS in force as the specification gives it
+  function automatic int full_events_bound(input int almost, input int events);
+    int room;
+    room = 1007 - almost < 0 ? 0 : (1007 - almost) / 13 - 4;
+    if (room < 0) room = 0;
+    if (room > 14) room = 14;
+    return events < room ? events : room;
+  endfunction
+
+  // a local write without the settling wait of access, for long sweeps
+  task automatic quick_write(input logic [15:0] address, input logic [31:0] data);
+    @(posedge system_clock);
+    #1;
+    register_request    = 1'b1;
+    register_write      = 1'b1;
+    register_address    = address;
+    register_write_data = data;
+    @(posedge system_clock);
+    #1;
+    register_request = 1'b0;
+  endtask
+
   // FULL_EVENTS in force and the run that sets the flag
   task automatic check_full_events_bound(input int almost, input int events, input int expected);
     string setting;
@@ -1179,6 +1203,30 @@ module control_tb;
     check_full_events_bound(943, 255, 0);
     check_full_events_bound(0, 3, 3);
     write_register(REG_ALMOST_FULL, 32'd768);
+    end_case;
+
+    begin_case("full events in force over every almost full");
+    replies_outstanding <= 1'b1;
+    cycles = 0;
+    foreach (sweep_events[e]) begin
+      quick_write(REG_FULL_EVENTS, sweep_events[e]);
+      for (int almost = 0; almost < 2048; almost++) begin
+        quick_write(REG_ALMOST_FULL, almost);
+        @(posedge system_clock);
+        #1;
+        if (full_events_active != 4'(full_events_bound(almost, sweep_events[e]))) begin
+          cycles++;
+          if (cycles <= 5)
+            check(1'b0, $sformatf("ALMOST_FULL %0d, FULL_EVENTS %0d: %0d in force, expected %0d", almost,
+                                  sweep_events[e], full_events_active, full_events_bound(almost, sweep_events[e])));
+        end
+      end
+    end
+    check(cycles == 0, $sformatf("%0d settings with a wrong value in force", cycles));
+    wait_system(20);
+    replies_outstanding <= 1'b0;
+    write_register(REG_ALMOST_FULL, 32'd768);
+    write_register(REG_FULL_EVENTS, 32'd1);
     end_case;
 
     begin_case("almost full raised during a run");
