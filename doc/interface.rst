@@ -627,9 +627,9 @@ queued or on the wire, and its request must be repeated.
 The settings below reach other clock domains as quasi-static values, and each
 group is written at most once in SETTING_SPACING = 4 sys cycles (66.7 ns,
 derived in the clock crossings document). A write to a group that was written
-less than 4 sys cycles before waits, and it is carried out and answered 4 sys
-cycles after that write. Writes to other registers and to other groups are
-not delayed.
+less than 4 sys cycles before waits, and it is carried out 4 sys cycles after
+that write and answered as any write after that. Writes to other registers
+and to other groups are not delayed.
 
 =====  ==================================================================
 Group  Registers

@@ -328,6 +328,7 @@ module registers
   // one group in flight
   logic [2:0] request_group, held_group, group_busy;
   logic [1:0] spacing_left [3];
+  logic       held_forwarded;
 
   assign request_group = register_write ? setting_group(register_address) : '0;
   assign spaced        = (request_group & group_busy) != '0;
@@ -339,12 +340,15 @@ module registers
 
   always_ff @(posedge system_clock or posedge system_reset) begin
     if (system_reset) begin
-      held_group <= '0;
+      held_group     <= '0;
+      held_forwarded <= 1'b0;
       for (int g = 0; g < 3; g++)
         spacing_left[g] <= '0;
     end else begin
-      if (accept)
-        held_group <= request_group;
+      if (accept) begin
+        held_group     <= request_group;
+        held_forwarded <= sdram_range(register_address[15:4]);
+      end
       for (int g = 0; g < 3; g++)
         if ((accept && !spaced && request_group[g]) || (spaced_write && held_group[g]))
           spacing_left[g] <= 2'(SETTING_SPACING - 1);
@@ -407,7 +411,7 @@ module registers
 
         SPACING_WAIT: begin
           if (spaced_write) begin
-            if (sdram_range(forward_address[15:4])) begin
+            if (held_forwarded) begin
               sdram_request <= 1'b1;
               bus_state     <= SDRAM_WAIT;
             end else begin
