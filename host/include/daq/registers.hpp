@@ -128,7 +128,7 @@ inline constexpr RegisterInfo REGISTER_TABLE[] = {
     {"FULL_LINKS_SET", 0x0034, 1, true, true, 0x00000001, 0x0000003f},
     {"FULL_LINKS_CLEAR", 0x0035, 1, true, true, 0x00000000, 0x0000003f},
     {"FULL_EVENTS", 0x0036, 1, true, true, 0x00000000, 0x000000ff},
-    {"FULL_EVENTS_ACTIVE", 0x0037, 1, false, false, 0x00000000, 0x0000000f},
+    {"FULL_EVENTS_ACTIVE", 0x0037, 1, false, true, 0x00000000, 0x0000000f},
     {"EVENT_NUMBER", 0x0038, 1, false, false, 0x00000000, 0x00ffffff},
     {"TRIGGER_PEAK", 0x0039, 1, false, false, 0x00000000, 0x000001ff},
     {"SPY_START", 0x0040, 1, true, true, 0x00000000, 0x007fffff},

@@ -2,6 +2,7 @@ ROOT  := ../../..
 BUILD := $(ROOT)/build/sdram
 
 COMMON := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/sync_static.sv \
+          $(ROOT)/rtl/common/static_hold_check.sv \
           $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv $(ROOT)/rtl/common/async_fifo.sv \
           $(ROOT)/rtl/eth/snapshot_bridge.sv
 UNIT   := $(sort $(filter %_pkg.sv,$(wildcard $(ROOT)/rtl/sdram/*.sv))) \
@@ -23,7 +24,7 @@ export TMPDIR := /tmp
 test: lint sources model verilator
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module sdram_unit lint.vlt $(PRIMITIVES) $(RTL)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ns/1ps --top-module sdram_unit lint.vlt $(PRIMITIVES) $(RTL)
 
 # The sources of the sys count snapshot are cleared on the sdr clock, and its
 # handshake is kept through an sdr reset. The unit is elaborated, its
