@@ -75,7 +75,7 @@ HOST_LOOPBACK_CASES := average largest
 HOST_LOOPBACK_TOOLS := $(HOST_BUILD)/daq-receive $(HOST_BUILD)/tests/replay_sender $(HOST_BUILD)/tests/loopback_check \
   $(HOST_LOOPBACK_CASES:%=$(HOST_BUILD)/cases/%/datagrams.txt)
 
-$(HOST_BUILD)/cases/%/datagrams.txt: host/tests/%.scenario $(REFERENCE_BIN)/stimulus $(REFERENCE_BIN)/reference \
+$(HOST_BUILD)/cases/%/datagrams.txt: tests/cases/host/%.scenario $(REFERENCE_BIN)/stimulus $(REFERENCE_BIN)/reference \
   $(REFERENCE_BIN)/compare
 	@mkdir -p $(dir $@)
 	$(REFERENCE_BIN)/stimulus $< $(dir $@)

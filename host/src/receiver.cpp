@@ -7,6 +7,7 @@ namespace daq {
 
 namespace {
 constexpr Time NEVER = std::numeric_limits<Time>::max();
+constexpr Time UNASKED = NEVER;
 }
 
 ReceiverCore::ReceiverCore(const ReceiverSettings& settings) : settings_(settings) {
@@ -58,10 +59,32 @@ void ReceiverCore::acknowledge(Time now) {
   acknowledge_due_ = false;
 }
 
-void ReceiverCore::ask(std::uint32_t number, Time now) {
-  messages_.push_back(make_message(TYPE_RESEND_REQUEST, number));
-  counters_.resend_requests++;
-  asked_[number] = now;
+// The device queues four resend requests and ignores one that finds its queue full, so requests go out
+// at most ask_limit per reask_time, the numbers nearest e first.
+void ReceiverCore::ask_due(Time now) {
+  if (asked_.empty()) return;
+  std::size_t room = asked_.size();
+  if (settings_.ask_limit != 0) {
+    while (!recent_asks_.empty() && (now < recent_asks_.front() || now - recent_asks_.front() >= settings_.reask_time))
+      recent_asks_.pop_front();
+    room = settings_.ask_limit - std::min<std::size_t>(settings_.ask_limit, recent_asks_.size());
+    if (room == 0) return;
+  }
+
+  due_.clear();
+  for (const auto& entry : asked_)
+    if (entry.second == UNASKED || (now >= entry.second && now - entry.second >= settings_.reask_time))
+      due_.emplace_back(entry.first - expected_, entry.first);
+  if (due_.empty()) return;
+  std::size_t count = std::min(room, due_.size());
+  std::partial_sort(due_.begin(), due_.begin() + count, due_.end());
+
+  for (std::size_t i = 0; i < count; i++) {
+    messages_.push_back(make_message(TYPE_RESEND_REQUEST, due_[i].second));
+    counters_.resend_requests++;
+    asked_[due_[i].second] = now;
+    if (settings_.ask_limit != 0) recent_asks_.push_back(now);
+  }
 }
 
 void ReceiverCore::deliver(std::uint32_t sequence, std::uint8_t flags, Time arrival, const std::uint8_t* payload,
@@ -152,7 +175,7 @@ void ReceiverCore::receive(const std::uint8_t* data, std::size_t length, Time no
       if (held_.empty() || distance > highest_held_ - expected_) {
         for (std::uint32_t offset = first_missing; offset < distance; offset++) {
           std::uint32_t number = expected_ + offset;
-          if (!held_.count(number) && !asked_.count(number)) ask(number, now);
+          if (!held_.count(number) && !asked_.count(number)) asked_.emplace(number, UNASKED);
         }
         highest_held_ = sequence;
       }
@@ -165,25 +188,24 @@ void ReceiverCore::receive(const std::uint8_t* data, std::size_t length, Time no
     schedule_acknowledgement(now + settings_.acknowledge_delay);
   }
 
+  ask_due(now);
   if (acknowledge_due_ && (unacknowledged_ >= settings_.acknowledge_every || now >= acknowledge_deadline_))
     acknowledge(now);
 }
 
 void ReceiverCore::tick(Time now) {
   if (acknowledge_due_ && now >= acknowledge_deadline_) acknowledge(now);
-  for (auto& entry : asked_) {
-    if (now >= entry.second && now - entry.second >= settings_.reask_time) {
-      messages_.push_back(make_message(TYPE_RESEND_REQUEST, entry.first));
-      counters_.resend_requests++;
-      entry.second = now;
-    }
-  }
+  ask_due(now);
 }
 
 Time ReceiverCore::next_deadline() const {
   Time deadline = acknowledge_due_ ? acknowledge_deadline_ : NEVER;
-  for (const auto& entry : asked_) deadline = std::min(deadline, entry.second + settings_.reask_time);
-  return deadline;
+  if (asked_.empty()) return deadline;
+  Time asking = NEVER;
+  for (const auto& entry : asked_) asking = std::min(asking, entry.second == UNASKED ? 0 : entry.second + settings_.reask_time);
+  if (settings_.ask_limit != 0 && recent_asks_.size() >= settings_.ask_limit)
+    asking = std::max(asking, recent_asks_.front() + settings_.reask_time);
+  return std::min(deadline, asking);
 }
 
 bool ReceiverCore::pop_message(std::vector<std::uint8_t>& message) {

@@ -293,6 +293,85 @@ TEST(asks_only_up_to_highest_held) {
   CHECK(asked == (std::set<std::uint32_t>{1, 3}));
 }
 
+TEST(ask_limit_lowest_first) {
+  Host host;
+  host.send(0);
+  host.send(10);
+  host.advance(0);
+  Time asked_at = host.now;
+  CHECK(host.resends() == (std::vector<std::uint32_t>{1, 2, 3, 4}));
+
+  // nothing more within reask_time, and the same four again when no copy came
+  host.advance_to(asked_at + host.settings.reask_time - 1);
+  CHECK_EQUAL(host.resends().size(), 4u);
+  host.advance_to(asked_at + host.settings.reask_time);
+  CHECK(host.resends(asked_at + 1) == (std::vector<std::uint32_t>{1, 2, 3, 4}));
+
+  // answered numbers make room for the next ones
+  Time answered_at = host.now;
+  for (std::uint32_t s = 1; s <= 4; ++s) host.send(s);
+  CHECK_EQUAL(host.core.expected(), 5u);
+  CHECK(host.resends(answered_at + 1).empty());
+  host.advance_to(answered_at + host.settings.reask_time);
+  CHECK(host.resends(answered_at + 1) == (std::vector<std::uint32_t>{5, 6, 7, 8}));
+  Time third_at = host.now;
+  host.advance_to(third_at + host.settings.reask_time);
+  CHECK(host.resends(third_at + 1) == (std::vector<std::uint32_t>{5, 6, 7, 8}));
+  for (std::uint32_t s = 5; s <= 8; ++s) host.send(s);
+  Time fourth_at = host.now;
+  host.advance_to(fourth_at + host.settings.reask_time);
+  CHECK(host.resends(fourth_at + 1) == (std::vector<std::uint32_t>{9}));
+  host.send(9);
+  CHECK_EQUAL(host.core.expected(), 11u);
+  CHECK_EQUAL(host.fragments.size(), 11u);
+}
+
+// nearest e first means 0xffffffff before 0
+TEST(ask_limit_across_wrap) {
+  Host host(settings_from(0xfffffffcu));
+  host.send(0xfffffffcu);
+  host.send(4);
+  host.advance(0);
+  CHECK(host.resends() == (std::vector<std::uint32_t>{0xfffffffdu, 0xfffffffeu, 0xffffffffu, 0}));
+  host.advance_to(host.settings.reask_time - 1);
+  CHECK_EQUAL(host.resends().size(), 4u);
+}
+
+// a second gap found within reask_time waits for the budget
+TEST(ask_limit_counts_every_request) {
+  daq::ReceiverSettings settings;
+  settings.ask_limit = 2;
+  Host host(settings);
+  host.send(0);
+  host.send(2);
+  host.now = 50 * US;
+  host.send(4);
+  host.now = 60 * US;
+  host.send(6);
+  host.advance(0);
+  CHECK(host.resends() == (std::vector<std::uint32_t>{1, 3}));
+  host.advance_to(host.settings.reask_time - 1);
+  CHECK_EQUAL(host.resends().size(), 2u);
+  host.advance_to(host.settings.reask_time);
+  CHECK(host.resends(host.settings.reask_time) == (std::vector<std::uint32_t>{1}));
+  host.advance_to(50 * US + host.settings.reask_time);
+  CHECK(host.resends(host.settings.reask_time + 1) == (std::vector<std::uint32_t>{3}));
+  host.send(1);
+  host.send(3);
+  host.advance_to(2 * host.settings.reask_time);
+  CHECK(host.resends(50 * US + host.settings.reask_time + 1) == (std::vector<std::uint32_t>{5}));
+}
+
+TEST(ask_limit_zero_asks_at_once) {
+  daq::ReceiverSettings settings;
+  settings.ask_limit = 0;
+  Host host(settings);
+  host.send(0);
+  host.send(10);
+  host.advance(0);
+  CHECK(host.resends() == (std::vector<std::uint32_t>{1, 2, 3, 4, 5, 6, 7, 8, 9}));
+}
+
 // a resend of datagram 0 after e has passed it is a copy, never a restart
 TEST(resent_zero_is_duplicate) {
   Host host;
@@ -447,8 +526,11 @@ TEST(join_in_mid_fragment) {
   CHECK(host.core.counters().broken_fragments >= 1);
 }
 
+// every missing number is asked for at once here, to see the asks reach the hold limit
 TEST(hold_limit) {
-  Host host;
+  daq::ReceiverSettings settings;
+  settings.ask_limit = 0;
+  Host host(settings);
   host.send(511);
   host.advance(0);
   CHECK_EQUAL(host.core.held(), 1u);

@@ -55,6 +55,7 @@ struct ReceiverSettings {
   Time reask_time = 200000;          // before a resend request for one number is repeated
   std::uint32_t hold_limit = 512;    // held when 0 < d < hold_limit
   std::uint32_t sequence_start = 0;  // SEQUENCE_START of the device
+  unsigned ask_limit = 4;            // resend requests per reask_time, lowest numbers first; 0 for no limit
 };
 
 struct ReceiverCounters {
@@ -110,7 +111,7 @@ class ReceiverCore {
   void deliver(std::uint32_t sequence, std::uint8_t flags, Time arrival, const std::uint8_t* payload, std::size_t bytes);
   void schedule_acknowledgement(Time due);
   void acknowledge(Time now);
-  void ask(std::uint32_t number, Time now);
+  void ask_due(Time now);
 
   ReceiverSettings settings_;
   ReceiverCounters counters_;
@@ -119,6 +120,8 @@ class ReceiverCore {
   std::map<std::uint32_t, Held> held_;          // by sequence number
   std::uint32_t highest_held_ = 0;              // valid while held_ is not empty
   std::map<std::uint32_t, Time> asked_;         // missing number, time of its last request
+  std::deque<Time> recent_asks_;                // requests sent within the last reask_time
+  std::vector<std::pair<std::uint32_t, std::uint32_t>> due_;  // distance from e and number, for ask_due
   std::deque<std::vector<std::uint8_t>> messages_;
   std::deque<Fragment> fragments_;
   Fragment building_;
