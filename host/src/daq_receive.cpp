@@ -1,9 +1,14 @@
 #include <getopt.h>
 #include <pthread.h>
 #include <signal.h>
+#include <sys/prctl.h>
 #include <sys/socket.h>
+#include <fcntl.h>
+#include <unistd.h>
 
 #include <algorithm>
+#include <atomic>
+#include <chrono>
 #include <cerrno>
 #include <condition_variable>
 #include <cstdio>
@@ -40,7 +45,10 @@ void usage(std::FILE* out) {
       "  --acknowledge-every N     acknowledge at least every N datagrams, default 16 (at most 32)\n"
       "  --reask US                ask again for a missing datagram after this time, default 200\n"
       "  --hold N                  hold datagrams with 0 < d < N, default 512\n"
+      "  --ask-limit N             resend requests per reask time, default 4 (the device queues 4), 0 for no limit\n"
       "  --receive-buffer BYTES    socket receive buffer to ask for, default 4194304\n"
+      "  --queue-limit MB          fragments waiting for the writer before reading stops, default 256\n"
+      "  --loop-report             print where the receive loop spent its longest iterations\n"
       "  --quiet                   no status line\n"
       "By default the program reads SESSION, WINDOW_BASE, WINDOW_NEXT and SEQUENCE_START in one request\n"
       "and joins the stream at WINDOW_BASE.\n");
@@ -57,7 +65,7 @@ struct FragmentQueue {
   std::mutex lock;
   std::condition_variable ready;
   std::deque<Fragment> fragments;
-  std::size_t bytes = 0;
+  std::atomic<std::size_t> bytes{0};  // handed over and not yet written
   bool closed = false;
 };
 
@@ -75,12 +83,12 @@ void write_fragments(FragmentQueue& queue, RunFileWriter* writer, WriterResult& 
       queue.ready.wait(guard, [&] { return queue.closed || !queue.fragments.empty(); });
       if (queue.fragments.empty() && queue.closed) return;
       batch.swap(queue.fragments);
-      queue.bytes = 0;
     }
     for (const Fragment& fragment : batch) {
       if (writer != nullptr && !result.failed && !writer->write(fragment)) result.failed = true;
       result.fragments++;
       result.bytes += fragment.payload.size();
+      queue.bytes -= fragment.payload.size();
     }
     batch.clear();
   }
@@ -88,14 +96,37 @@ void write_fragments(FragmentQueue& queue, RunFileWriter* writer, WriterResult& 
 
 double milliseconds(Time nanoseconds) { return static_cast<double>(nanoseconds) / 1e6; }
 
+// time this thread has waited on a run queue, from the scheduler's statistics
+Time runqueue_wait(int handle) {
+  char text[128];
+  ssize_t got = handle < 0 ? -1 : ::pread(handle, text, sizeof text - 1, 0);
+  if (got <= 0) return 0;
+  text[got] = '\0';
+  unsigned long long running = 0, waiting = 0;
+  if (std::sscanf(text, "%llu %llu", &running, &waiting) != 2) return 0;
+  return waiting;
+}
+
+// longest iterations of the receive loop, for --loop-report
+struct LoopReport {
+  Time late_max = 0;           // past the deadline when the wait returned
+  Time late_queued = 0;        // run queue wait during that iteration
+  Time late_at = 0;
+  Time batch_max = 0;          // recvmmsg to the last message sent
+  int batch_datagrams = 0;
+  Time handoff_max = 0;
+  std::uint64_t late_over_100_us = 0;
+  std::uint64_t iterations = 0;
+};
+
 }  // namespace
 
 int main(int argc, char** argv) {
   std::string device_text, output;
   unsigned long long device_port = 50000, local_port = 50000, duration = 0, sequence_start = 0;
-  unsigned long long acknowledge_delay = 100, acknowledge_every = 16, reask = 200, hold = 512;
-  unsigned long long receive_buffer = 4194304;
-  bool start = false, quiet = false;
+  unsigned long long acknowledge_delay = 100, acknowledge_every = 16, reask = 200, hold = 512, ask_limit = 4;
+  unsigned long long receive_buffer = 4194304, queue_limit = 256;
+  bool start = false, quiet = false, loop_report = false;
 
   static const option options[] = {
       {"device", required_argument, nullptr, 'd'},         {"port", required_argument, nullptr, 'p'},
@@ -105,6 +136,8 @@ int main(int argc, char** argv) {
       {"acknowledge-every", required_argument, nullptr, 'e'}, {"reask", required_argument, nullptr, 'r'},
       {"hold", required_argument, nullptr, 'H'},           {"receive-buffer", required_argument, nullptr, 'b'},
       {"quiet", no_argument, nullptr, 'q'},                {"help", no_argument, nullptr, 'h'},
+      {"ask-limit", required_argument, nullptr, 'A'},      {"queue-limit", required_argument, nullptr, 'Q'},
+      {"loop-report", no_argument, nullptr, 'L'},
       {nullptr, 0, nullptr, 0}};
   int choice;
   while ((choice = getopt_long(argc, argv, "", options, nullptr)) != -1) {
@@ -114,6 +147,9 @@ int main(int argc, char** argv) {
       case 'o': output = optarg; break;
       case 's': start = true; break;
       case 'q': quiet = true; break;
+      case 'L': loop_report = true; break;
+      case 'Q': target = &queue_limit; break;
+      case 'A': target = &ask_limit; break;
       case 'h': usage(stdout); return EXIT_SUCCESS;
       case 'p': target = &device_port; break;
       case 'l': target = &local_port; break;
@@ -133,7 +169,7 @@ int main(int argc, char** argv) {
   }
   if (device_text.empty() || optind != argc || device_port > 65535 || local_port > 65535 ||
       sequence_start > 0xffffffffull || hold == 0 || hold > 0x80000000ull || acknowledge_every == 0 ||
-      receive_buffer > 0x7fffffffull) {
+      receive_buffer > 0x7fffffffull || queue_limit == 0 || queue_limit > 1048576 || ask_limit > 512) {
     usage(stderr);
     return EXIT_FAILURE;
   }
@@ -168,6 +204,7 @@ int main(int argc, char** argv) {
   settings.reask_time = reask * 1000;
   settings.hold_limit = static_cast<std::uint32_t>(hold);
   settings.sequence_start = static_cast<std::uint32_t>(sequence_start);
+  settings.ask_limit = static_cast<unsigned>(ask_limit);
 
   // join: one request, so SESSION, WINDOW_BASE and WINDOW_NEXT come from one snapshot
   std::uint32_t session = 0, base = 0, next = 0;
@@ -218,11 +255,30 @@ int main(int argc, char** argv) {
                             std::ref(written));
   pthread_sigmask(SIG_SETMASK, &previous, nullptr);
 
+  // The default timer slack of 50 us would stretch every wait for an acknowledgement deadline.
+  prctl(PR_SET_TIMERSLACK, 1000UL, 0, 0, 0);
+
   // batch buffers
   std::vector<std::uint8_t> buffers(BATCH * BUFFER_BYTES);
   mmsghdr headers[BATCH];
   iovec vectors[BATCH];
   sockaddr_in sources[BATCH];
+  for (int i = 0; i < BATCH; i++) {
+    vectors[i].iov_base = buffers.data() + i * BUFFER_BYTES;
+    vectors[i].iov_len = BUFFER_BYTES;
+  }
+
+  // Fragments collect here and go to the writer in one swap at most every HANDOFF_TIME, and only when
+  // the lock is free at once, so the receive thread never waits for the writer.
+  constexpr Time HANDOFF_TIME = 500000;
+  std::deque<Fragment> outgoing;
+  std::size_t outgoing_bytes = 0;
+  Time last_handoff = begin;
+  std::size_t limit_bytes = static_cast<std::size_t>(queue_limit) << 20;
+  Time reading_stopped = 0, stopped_total = 0;
+
+  LoopReport report;
+  int schedule_statistics = loop_report ? ::open("/proc/thread-self/schedstat", O_RDONLY | O_CLOEXEC) : -1;
 
   Time end = duration > 0 ? begin + duration * 1000000000ull : ~Time(0);
   Time next_status = begin + 1000000000ull;
@@ -233,10 +289,25 @@ int main(int argc, char** argv) {
     Time now = monotonic_now();
     if (now >= end) break;
     Time deadline = std::min({core.next_deadline(), next_status, end});
-    if (socket.wait(deadline)) {
+    Time queued_before = loop_report ? runqueue_wait(schedule_statistics) : 0;
+
+    // A writer that falls behind by queue_limit stops the reading, so the device's window fills and
+    // the device waits. Nothing is dropped, and the acknowledgement bound is given up only then.
+    bool reading = queue.bytes.load(std::memory_order_relaxed) + outgoing_bytes < limit_bytes;
+    if (!reading && reading_stopped == 0) reading_stopped = now;
+    if (reading && reading_stopped != 0) {
+      stopped_total += now - reading_stopped;
+      reading_stopped = 0;
+    }
+    bool ready = false;
+    if (reading)
+      ready = socket.wait(deadline);
+    else
+      std::this_thread::sleep_for(std::chrono::nanoseconds(std::min(deadline, now + 1000000) - now));
+    Time woke = monotonic_now();
+
+    if (ready) {
       for (int i = 0; i < BATCH; i++) {
-        vectors[i].iov_base = buffers.data() + i * BUFFER_BYTES;
-        vectors[i].iov_len = BUFFER_BYTES;
         std::memset(&headers[i].msg_hdr, 0, sizeof headers[i].msg_hdr);
         headers[i].msg_hdr.msg_iov = &vectors[i];
         headers[i].msg_hdr.msg_iovlen = 1;
@@ -257,6 +328,10 @@ int main(int argc, char** argv) {
         core.receive(data, length, now);
         while (core.pop_message(message)) socket.send(device, message);
       }
+      if (loop_report && monotonic_now() - woke > report.batch_max) {
+        report.batch_max = monotonic_now() - woke;
+        report.batch_datagrams = count;
+      }
     }
     now = monotonic_now();
     core.tick(now);
@@ -264,23 +339,43 @@ int main(int argc, char** argv) {
 
     // hand the fragments to the writer
     Fragment fragment;
-    if (core.pop_fragment(fragment)) {
-      std::lock_guard<std::mutex> guard(queue.lock);
-      do {
-        queue.bytes += fragment.payload.size();
-        queue.fragments.push_back(std::move(fragment));
-      } while (core.pop_fragment(fragment));
-      queue.ready.notify_one();
+    while (core.pop_fragment(fragment)) {
+      outgoing_bytes += fragment.payload.size();
+      outgoing.push_back(std::move(fragment));
+    }
+    if (!outgoing.empty() && now - last_handoff >= HANDOFF_TIME) {
+      std::unique_lock<std::mutex> guard(queue.lock, std::try_to_lock);
+      if (guard.owns_lock()) {
+        queue.bytes += outgoing_bytes;
+        if (queue.fragments.empty())
+          queue.fragments.swap(outgoing);
+        else
+          for (Fragment& waiting : outgoing) queue.fragments.push_back(std::move(waiting));
+        outgoing.clear();
+        outgoing_bytes = 0;
+        last_handoff = now;
+        guard.unlock();
+        queue.ready.notify_one();
+      }
+    }
+
+    if (loop_report) {
+      Time done = monotonic_now();
+      Time late = woke > deadline ? woke - deadline : 0;
+      report.iterations++;
+      report.late_over_100_us += late > 100000;
+      report.handoff_max = std::max(report.handoff_max, done - now);
+      if (late > report.late_max) {
+        report.late_max = late;
+        report.late_queued = runqueue_wait(schedule_statistics) - queued_before;
+        report.late_at = woke - begin;
+      }
     }
 
     // status line
     if (now >= next_status && !quiet) {
       const ReceiverCounters& counters = core.counters();
-      std::size_t waiting;
-      {
-        std::lock_guard<std::mutex> guard(queue.lock);
-        waiting = queue.bytes;
-      }
+      std::size_t waiting = queue.bytes.load(std::memory_order_relaxed) + outgoing_bytes;
       double seconds = static_cast<double>(now - begin) / 1e9;
       std::fprintf(stderr,
                    "%7.1f s  %6llu dg/s  %6.1f MB/s  fragments %llu  e %u  session %u  held %zu  asked %llu  "
@@ -298,6 +393,8 @@ int main(int argc, char** argv) {
     }
     while (next_status <= now) next_status += 1000000000ull;
   }
+  if (reading_stopped != 0) stopped_total += monotonic_now() - reading_stopped;
+  if (schedule_statistics >= 0) ::close(schedule_statistics);
 
   // acknowledge what has been delivered before leaving
   core.tick(monotonic_now() + settings.acknowledge_delay);
@@ -306,8 +403,11 @@ int main(int argc, char** argv) {
     if (parse_header(message.data(), message.size(), header) && header.type == TYPE_ACKNOWLEDGEMENT)
       socket.send(device, message);
   }
+  Fragment fragment;
+  while (core.pop_fragment(fragment)) outgoing.push_back(std::move(fragment));
   {
     std::lock_guard<std::mutex> guard(queue.lock);
+    for (Fragment& waiting : outgoing) queue.fragments.push_back(std::move(waiting));
     queue.closed = true;
     queue.ready.notify_one();
   }
@@ -343,6 +443,19 @@ int main(int argc, char** argv) {
   std::printf("other datagrams          %llu\n", static_cast<unsigned long long>(foreign));
   std::printf("session, next expected   %u, %u\n", core.session(), core.expected());
   std::printf("held at the end          %zu\n", core.held());
+  std::printf("reading stopped          %.3f s (writer behind by %llu MB)\n", static_cast<double>(stopped_total) / 1e9,
+              queue_limit);
+  if (loop_report) {
+    std::printf("loop iterations          %llu, %llu woke over 0.1 ms past the deadline\n",
+                static_cast<unsigned long long>(report.iterations),
+                static_cast<unsigned long long>(report.late_over_100_us));
+    std::printf("latest wake              %.3f ms past the deadline at %.3f s, %.3f ms of it on a run queue\n",
+                milliseconds(report.late_max), static_cast<double>(report.late_at) / 1e9,
+                milliseconds(report.late_queued));
+    std::printf("longest batch            %.3f ms for %d datagrams\n", milliseconds(report.batch_max),
+                report.batch_datagrams);
+    std::printf("longest handoff          %.3f ms\n", milliseconds(report.handoff_max));
+  }
 
   if (written.failed || !closed) {
     std::fprintf(stderr, "daq-receive: writing %s failed\n", output.c_str());

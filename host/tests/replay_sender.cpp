@@ -4,6 +4,7 @@
 #include <sys/prctl.h>
 #include <sys/resource.h>
 #include <sys/socket.h>
+#include <sched.h>
 #include <unistd.h>
 
 #include <algorithm>
@@ -180,6 +181,8 @@ class Sender {
     own.sin_family = AF_INET;
     own.sin_port = htons(std::uint16_t(options_.port));
     own.sin_addr.s_addr = htonl(INADDR_LOOPBACK);
+    int on = 1;
+    if (setsockopt(socket_, SOL_SOCKET, SO_TIMESTAMPNS, &on, sizeof on) != 0) return false;
     if (bind(socket_, reinterpret_cast<sockaddr*>(&own), sizeof own) != 0) return false;
     host_.sin_family = AF_INET;
     host_.sin_port = htons(std::uint16_t(options_.host_port));
@@ -226,6 +229,8 @@ class Sender {
   Time latency_max_ = 0;
   std::uint64_t latency_count_ = 0;
   std::uint64_t latency_over_bound_ = 0;
+  Time stall_max_ = 0;
+  Time stamp_ = 0;  // arrival of the message in hand
 
   Time occupancy_time_ = 0;
   long double occupancy_datagrams_ = 0;
@@ -257,7 +262,7 @@ void Sender::transmit(Entry& entry, bool first_copy, Time now) {
   if (lost) {
     ++counts_["data_dropped"];
   } else {
-    if (entry.arrival == 0) entry.arrival = now;
+    if (entry.arrival == 0) entry.arrival = std::max(now, clock_now());
     ssize_t sent = sendto(socket_, entry.bytes.data(), entry.bytes.size(), 0, reinterpret_cast<sockaddr*>(&host_),
                           sizeof host_);
     if (sent != ssize_t(entry.bytes.size())) ++counts_["send_errors"];
@@ -316,7 +321,7 @@ void Sender::acknowledge(std::uint32_t number, Time now) {
     for (std::uint32_t s = host_cursor_; s != number; ++s) {
       const Entry& entry = window_[s - base_];
       deliverable_ = std::max(deliverable_, entry.arrival);
-      Time latency = now > deliverable_ ? now - deliverable_ : 0;
+      Time latency = stamp_ > deliverable_ ? stamp_ - deliverable_ : 0;
       latency_max_ = std::max(latency_max_, latency);
       ++latency_bins_[std::min<std::size_t>(latency / US, latency_bins_.size() - 1)];
       ++latency_count_;
@@ -422,14 +427,37 @@ void Sender::handle(const std::uint8_t* data, std::size_t length, const sockaddr
   }
 }
 
+// Each message is taken at the time the kernel stamped its arrival, as the device would see it on the
+// wire, so a late wake-up of this program does not count against the host.
 void Sender::receive_all(Time now) {
+  timespec real;
+  clock_gettime(CLOCK_REALTIME, &real);
+  Time real_now = Time(real.tv_sec) * Time(1000000000) + Time(real.tv_nsec);
   std::uint8_t buffer[2048];
+  alignas(cmsghdr) char control[CMSG_SPACE(sizeof(timespec))];
   for (int i = 0; i < 256; ++i) {
     sockaddr_in source{};
-    socklen_t size = sizeof source;
-    ssize_t length =
-        recvfrom(socket_, buffer, sizeof buffer, MSG_DONTWAIT, reinterpret_cast<sockaddr*>(&source), &size);
+    iovec vector{buffer, sizeof buffer};
+    msghdr header{};
+    header.msg_name = &source;
+    header.msg_namelen = sizeof source;
+    header.msg_iov = &vector;
+    header.msg_iovlen = 1;
+    header.msg_control = control;
+    header.msg_controllen = sizeof control;
+    ssize_t length = recvmsg(socket_, &header, MSG_DONTWAIT);
     if (length < 0) return;
+    Time arrival = now;
+    ++counts_["unstamped"];
+    for (cmsghdr* item = CMSG_FIRSTHDR(&header); item != nullptr; item = CMSG_NXTHDR(&header, item)) {
+      if (item->cmsg_level != SOL_SOCKET || item->cmsg_type != SCM_TIMESTAMPNS) continue;
+      timespec stamp;
+      std::memcpy(&stamp, CMSG_DATA(item), sizeof stamp);
+      Time age = real_now - std::min(real_now, Time(stamp.tv_sec) * Time(1000000000) + Time(stamp.tv_nsec));
+      arrival = now - std::min(now, age);
+      --counts_["unstamped"];
+    }
+    stamp_ = arrival;
     handle(buffer, std::size_t(length), source, now);
   }
 }
@@ -466,8 +494,11 @@ int Sender::run() {
   Time stopped = 0;
   Time finished = 0;
   bool complete = false;
+  Time last_pass = started;
   while (true) {
     now = clock_now();
+    stall_max_ = std::max(stall_max_, now - last_pass);
+    last_pass = now;
     receive_all(now);
 
     // datagram base again after RESEND_TIMEOUT without an advance
@@ -502,6 +533,9 @@ int Sender::run() {
       timespec timeout{time_t(span / 1000000000ull), long(span % 1000000000ull)};
       pollfd wait{socket_, POLLIN, 0};
       ppoll(&wait, 1, &timeout, nullptr);
+    } else {
+      // a host woken on this processor would otherwise wait for the end of this program's time slice
+      sched_yield();
     }
   }
   if (full_since_ != 0) full_total_ += finished - full_since_;
@@ -549,6 +583,8 @@ void Sender::report(Time started, Time stopped, Time finished, bool complete) {
   add("occupancy_max_words", double(occupancy_max_words_), "%.0f");
   add("window_full_seconds", double(full_total_) * 1e-9, "%.4f");
   add("cpu_seconds", cpu, "%.2f");
+  add("sender_stall_max_us", double(stall_max_) / 1e3, "%.1f");
+  add("unstamped", double(counts_["unstamped"]), "%.0f");
 
   std::FILE* file = options_.summary.empty() ? nullptr : std::fopen(options_.summary.c_str(), "w");
   for (const auto& line : lines) {
