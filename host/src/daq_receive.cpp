@@ -65,6 +65,7 @@ struct FragmentQueue {
   std::mutex lock;
   std::condition_variable ready;
   std::deque<Fragment> fragments;
+  std::deque<Fragment> written;       // freed by the receiving thread
   std::atomic<std::size_t> bytes{0};  // handed over and not yet written
   bool closed = false;
 };
@@ -80,6 +81,10 @@ void write_fragments(FragmentQueue& queue, RunFileWriter* writer, WriterResult& 
   for (;;) {
     {
       std::unique_lock<std::mutex> guard(queue.lock);
+      if (!batch.empty()) {
+        for (Fragment& fragment : batch) queue.written.push_back(std::move(fragment));
+        batch.clear();
+      }
       queue.ready.wait(guard, [&] { return queue.closed || !queue.fragments.empty(); });
       if (queue.fragments.empty() && queue.closed) return;
       batch.swap(queue.fragments);
@@ -90,7 +95,6 @@ void write_fragments(FragmentQueue& queue, RunFileWriter* writer, WriterResult& 
       result.bytes += fragment.payload.size();
       queue.bytes -= fragment.payload.size();
     }
-    batch.clear();
   }
 }
 
@@ -113,6 +117,7 @@ struct LoopReport {
   Time late_queued = 0;        // run queue wait during that iteration
   Time late_at = 0;
   Time batch_max = 0;          // recvmmsg to the last message sent
+  Time batch_queued = 0;
   int batch_datagrams = 0;
   Time handoff_max = 0;
   std::uint64_t late_over_100_us = 0;
@@ -271,7 +276,9 @@ int main(int argc, char** argv) {
   // Fragments collect here and go to the writer in one swap at most every HANDOFF_TIME, and only when
   // the lock is free at once, so the receive thread never waits for the writer.
   constexpr Time HANDOFF_TIME = 500000;
-  std::deque<Fragment> outgoing;
+  // Written fragments come back to be freed here, so the writer never takes this thread's malloc arena
+  // lock and cannot hold it while it is preempted.
+  std::deque<Fragment> outgoing, spent;
   std::size_t outgoing_bytes = 0;
   Time last_handoff = begin;
   std::size_t limit_bytes = static_cast<std::size_t>(queue_limit) << 20;
@@ -305,6 +312,7 @@ int main(int argc, char** argv) {
     else
       std::this_thread::sleep_for(std::chrono::nanoseconds(std::min(deadline, now + 1000000) - now));
     Time woke = monotonic_now();
+    Time queued_woken = loop_report ? runqueue_wait(schedule_statistics) : 0;
 
     if (ready) {
       for (int i = 0; i < BATCH; i++) {
@@ -330,6 +338,7 @@ int main(int argc, char** argv) {
       }
       if (loop_report && monotonic_now() - woke > report.batch_max) {
         report.batch_max = monotonic_now() - woke;
+        report.batch_queued = runqueue_wait(schedule_statistics) - queued_woken;
         report.batch_datagrams = count;
       }
     }
@@ -346,6 +355,7 @@ int main(int argc, char** argv) {
     if (!outgoing.empty() && now - last_handoff >= HANDOFF_TIME) {
       std::unique_lock<std::mutex> guard(queue.lock, std::try_to_lock);
       if (guard.owns_lock()) {
+        spent.swap(queue.written);
         queue.bytes += outgoing_bytes;
         if (queue.fragments.empty())
           queue.fragments.swap(outgoing);
@@ -356,6 +366,7 @@ int main(int argc, char** argv) {
         last_handoff = now;
         guard.unlock();
         queue.ready.notify_one();
+        spent.clear();
       }
     }
 
@@ -452,8 +463,8 @@ int main(int argc, char** argv) {
     std::printf("latest wake              %.3f ms past the deadline at %.3f s, %.3f ms of it on a run queue\n",
                 milliseconds(report.late_max), static_cast<double>(report.late_at) / 1e9,
                 milliseconds(report.late_queued));
-    std::printf("longest batch            %.3f ms for %d datagrams\n", milliseconds(report.batch_max),
-                report.batch_datagrams);
+    std::printf("longest batch            %.3f ms for %d datagrams, %.3f ms of it on a run queue\n",
+                milliseconds(report.batch_max), report.batch_datagrams, milliseconds(report.batch_queued));
     std::printf("longest handoff          %.3f ms\n", milliseconds(report.handoff_max));
   }
 
