@@ -569,10 +569,13 @@ The data stream follows the specification, sections Datagrams and Resend
 window. The host acknowledges with the first sequence number it has not yet
 received in order. It must acknowledge every datagram within 0.4 ms of its
 arrival and at least every 32 datagrams, discard duplicates and request a
-missing datagram by its sequence number. After an eth reset the sequence
-numbers start again at zero with a datagram that carries the first flag. A
-host that expects a number other than zero and receives datagram zero treats
-it as such a restart.
+missing datagram by its sequence number. The resend queue holds four
+requests, and a request that finds it full is ignored and counted, so a host
+sends at most four resend requests within its own repeat time, the numbers
+nearest the one it expects first. After an eth reset the numbers start again
+at SEQUENCE_START, and data datagrams carry the new SESSION in their tag
+field. The host follows a restart by the session number, never by datagram
+zero (user guide, Host duties).
 
 Register access
 ---------------

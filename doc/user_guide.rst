@@ -258,6 +258,9 @@ Keep order                  Keep the number e expected next. A datagram numbered
 Ask for resends             Send a resend request (type 3) for each missing number from e up to
                             the highest number held. Ask again if the datagram has not come
                             after a time of its own choosing (the testbench's host waits 30 us).
+                            Send at most four requests within that time, the numbers nearest e
+                            first, because the concentrator queues four resend requests and
+                            ignores and counts one that finds the queue full.
 Discard duplicates          A resend after an acknowledgement and the retransmit timer both give
                             copies. Discard them, and send an acknowledgement for e, which
                             repairs a lost one.
@@ -463,16 +466,31 @@ daq-receive option      Default   Use
 --acknowledge-every N   16        datagrams between acknowledgements, at most 32
 --reask US              200       the time before a resend request is repeated
 --hold N                512       datagrams with 0 < d < N are held
+--ask-limit N           4         resend requests within one --reask time, 0 for no limit
 --receive-buffer BYTES  4194304   socket receive buffer asked for
+--queue-limit MB        256       fragments waiting for the disk before the reading stops
+--loop-report                     the receive loop's latest wake-up past a deadline, with the part
+                                  of it spent waiting for a processor, in the summary
 --quiet                           no status line
 ======================  ========  ====================================================================
 
 One thread takes the datagrams from the socket in batches of up to 64
 (recvmmsg), passes them to the receiver core and sends its acknowledgements
-and resend requests at once. A second thread writes the fragments to the run
-file, so a slow disk does not delay an acknowledgement. The fragments wait in
-memory while the disk is behind, and the status line shows how many kilobytes
-wait.
+and resend requests at once. It sleeps until the core's next deadline with a
+timer slack of 1 us. A second thread writes the fragments to the run file, so
+a slow disk does not delay an acknowledgement. The receiving thread hands
+the fragments over in one exchange every 0.5 ms and only when the writer's
+lock is free at once, so it never waits for the writer. The fragments wait
+in memory while the disk is behind, and the status line shows how many
+kilobytes wait. When more than --queue-limit wait, daq-receive stops reading
+the socket until the writer catches up. The window then fills and the
+concentrator waits, as with any slow host, and no fragment is lost.
+
+The acknowledgement bound holds only while the receiving thread gets a
+processor within about 0.3 ms of each wake-up. On a test machine loaded with
+other work it waited up to 7 ms (runs/host_loopback.md), so the data host
+should not run other heavy work beside daq-receive. Real-time priority
+(SCHED_FIFO) did not shorten the waits there and is not used.
 
 Joining a running crate
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -82,6 +82,9 @@ $(HOST_BUILD)/cases/%/datagrams.txt: tests/cases/host/%.scenario $(REFERENCE_BIN
 	$(REFERENCE_BIN)/reference --input $(dir $@) --output $(dir $@)
 	$(REFERENCE_BIN)/compare --realize $(dir $@)prediction.txt > $@
 
+# Every run fails on a fragment lost, doubled or out of order. The long runs also fail on a
+# missed 0.4 ms acknowledgement bound, while the short run of continuous integration prints the
+# miss, because the shared machine's scheduling delays still break the bound there.
 host-loopback: $(HOST_LOOPBACK_TOOLS)
 	host/tests/loopback.sh long
 

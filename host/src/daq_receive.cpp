@@ -276,6 +276,7 @@ int main(int argc, char** argv) {
   // Fragments collect here and go to the writer in one swap at most every HANDOFF_TIME, and only when
   // the lock is free at once, so the receive thread never waits for the writer.
   constexpr Time HANDOFF_TIME = 500000;
+
   // Written fragments come back to be freed here, so the writer never takes this thread's malloc arena
   // lock and cannot hold it while it is preempted.
   std::deque<Fragment> outgoing, spent;

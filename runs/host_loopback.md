@@ -9,8 +9,10 @@ sequence number, the join registers and losses in both directions. The run
 file that `daq-receive` writes is then read back with the run file reader and
 compared, fragment by fragment, with what the sender sent.
 
-The figures below come from the sources of commit f7ebd38, on the shared
-machine with a load average of 5 to 8 from other work.
+The first figures below come from the sources of commit f7ebd38, on the
+shared machine with a load average of 5 to 8 from other work. Section
+Acknowledgement bound gives the later figures, with the cause of the missed
+bound and what was changed.
 
 ## Unit tests
 
@@ -25,6 +27,7 @@ of the source has been made at least once.
 | Program | Cases | Checks made | Result | Checks that failed on a wrong expectation |
 |---|---|---|---|---|
 | receiver_test | 27 | 171 | 27 passed | 171 of 171, every CHECK line |
+| receiver_test, with the resend pacing | 31 | 189 | 31 passed | 189 of 189, every CHECK line |
 | register_test | 12 | 74 | 12 passed | 74 of 74, every CHECK line |
 | run_file_test | 8 | 43 | 8 passed | 43 of 43, every CHECK line |
 
@@ -38,7 +41,13 @@ join() at a base and again in mid-run and in mid-fragment, the hold limit at
 d = 511 and 512, fragments of one and of three datagrams across the wrap, the
 acknowledgement bounds at 100 and 400 us and at 16 and 32 datagrams, no
 acknowledgement beyond a gap, and a stream of 3,000 datagrams across the wrap
-with 3 % losses each way. The register cases cover a lost request, a lost
+with 3 % losses each way. Four later cases cover the resend pacing
+(ask_limit): four requests, nearest e first, then nothing within reask_time,
+the same four again when no copy came and the next four once they came, the
+order across the wrap (0xffffffff before 0), a second gap waiting for room
+with a limit of two, and ask_limit 0 asking for all nine numbers at once.
+The hold limit case sets ask_limit 0 to see the requests reach d = 510. The
+register cases cover a lost request, a lost
 reply with the late reply arriving after the retry, the attempt limit, a
 register reply without its block read reply and the reverse (neither
 retried), CONTROL writes of RESYNC, COUNTER_CLEAR and the resets sent exactly
@@ -50,8 +59,8 @@ wrong magic and version, all read as errors.
 ## Loopback runs
 
 `make host-loopback` runs four runs of host/tests/loopback.sh. The fragments
-come from the reference model: host/tests/average.scenario gives 200
-fragments of 196 words (one datagram each) and host/tests/largest.scenario
+come from the reference model: tests/cases/host/average.scenario gives 200
+fragments of 196 words (one datagram each) and tests/cases/host/largest.scenario
 200 fragments of 419 words (366 and 53 words). A run of 60 s needs 6 million
 fragments, which is far beyond the model's practical length, so the sender
 repeats the model's 200 fragments in turn and numbers their datagrams
@@ -95,6 +104,107 @@ programs of commit efab64e were merged it passed again with 529,521
 fragments, because the window was full for 2.64 s of the 10 s and the rate
 fell to 53 kHz, with a receiver's own maximum of 8.3 ms.
 
+## Acknowledgement bound
+
+The receive thread of `daq-receive` was traced with `--loop-report`, which
+reads the thread's run queue wait from the scheduler's statistics around each
+wait and batch, and the whole machine with `perf sched record -- sleep 4`
+during a short run, read back with `perf sched timehist`. The longest stalls
+were run queue waits after a wake-up, 1 to 6 ms each. The timeline shows
+their cause. A datagram sent on the loopback interface wakes the receiver on
+the sender's processor, and the replay sender spins there between datagrams,
+so the receiver waited for the end of the sender's time slice:
+
+```
+           time    cpu  task name              wait time  sch delay   run time
+    7138.296378 [0006]  daq-receive[4839]          0.016      0.006      0.030
+    7138.301726 [0006]  replay_sender[4837]        0.030      0.030      5.347
+    7138.302266 [0006]  daq-receive[4839]          5.347      5.337      0.540
+```
+
+Sixteen of the receive thread's 21 waits over 0.4 ms in that trace followed
+the replay sender on the same processor. The writer thread was also woken
+after every fragment (22,000 times a second) and shared the receiver's
+processor. The lock between the two threads was held only for a swap, and
+a first trace of the receive loop counted minor page faults in only one of
+its 43 iterations over 0.2 ms.
+
+Three changes were made and measured:
+
+1. `daq-receive`: a timer slack of 1 us instead of 50 us, fragments handed
+   to the writer in one swap every 0.5 ms and only when its lock is free at
+   once, written fragments freed on the receiving thread so the writer never
+   takes that thread's malloc arena lock, and a bound of 256 MB on the
+   writer's backlog, past which the reading stops and the window fills
+   (commits 25b1493 and 9c74dfd). This cut the receiver's CPU time
+   from 12.6 to 13.1 s to 10.0 to 10.5 s in 10 s runs.
+2. The scheduling class of the receiver, tried by hand in 10 s runs:
+   SCHED_FIFO priority 10 (`chrt -f 10`), nice -20, and a requested time
+   slice of 0.1 ms (sched_setattr). None of them is kept. SCHED_FIFO gave
+   waits of 8.5 to 44 ms on a run queue in two of four runs, nice -20 gave
+   55,854 datagrams over 0.4 ms against the spinning sender, and the short
+   slice met the bound in one of two runs and reached 4.6 ms in the other.
+3. The replay sender yields the processor while it spins
+   (sched_yield), and times each acknowledgement by the kernel's arrival
+   stamp (SO_TIMESTAMPNS) and each datagram just before it is sent, so that
+   its own late wake-ups do not count against the host. Its summary now
+   reports its longest pass through its loop (sender_stall_max_us) and
+   messages without a stamp (unstamped, 0 in every run).
+
+The third change removed most of the long waits. Runs of the 10 s wrap case
+at 100 kHz (host/tests/loopback.sh short), with the load average before and
+after each run:
+
+| Receiver | Sender | Load | Median | 99 % | Largest (sender) | Largest (receiver's own) | Over 0.4 ms | Rate | CPU sender, receiver |
+|---|---|---|---|---|---|---|---|---|---|
+| a0f4ebc | spinning, read time | 8.0, 8.3 | 146.5 us | 449.5 us | 4.96 ms | 4.28 ms | 38,878 (3.9 %) | 100.0 kHz | 10.0 s, 15.7 s |
+| a0f4ebc | yielding, kernel stamp | 9.6, 10.3 | 107.5 us | 520.5 us | 1.79 ms | 0.75 ms | 14,845 (1.5 %) | 100.0 kHz | 9.9 s, 12.6 s |
+| a0f4ebc | yielding, kernel stamp | 10.4, 10.7 | 98.5 us | 205.5 us | 0.76 ms | 0.72 ms | 637 (0.06 %) | 100.0 kHz | 10.0 s, 13.1 s |
+| this change | yielding, kernel stamp | 10.3, 10.4 | 106.5 us | 228.5 us | 1.47 ms | 0.67 ms | 1,698 (0.17 %) | 100.0 kHz | 10.0 s, 10.5 s |
+| this change | yielding, kernel stamp | 10.7, 10.7 | 93.5 us | 197.5 us | 1.58 ms | 1.45 ms | 348 (0.03 %) | 100.0 kHz | 10.0 s, 10.0 s |
+
+The same runs differ by a factor of 40 in the share over 0.4 ms at the same
+load, so the two receivers cannot be told apart by these runs, apart from
+the CPU time. The remaining long waits are run queue waits of 1 to 7 ms in
+the loop report, at a load average of 9 to 11 from other work, and a few
+late wake-ups of up to 1.3 ms with no run queue wait at all, which the
+scheduler statistics inside the virtual machine cannot explain and which were
+not traced further.
+
+`make host-loopback` on the final sources, load average 9.5 to 10.6:
+
+| Run | Fragments sent and written once in order | Rate | Ack. latency median, 99 %, max (sender) | Max (receiver's own) | Over 0.4 ms | Window mean, max | Window full | CPU sender, receiver | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| average, 60 s | 6,000,000 | 100.0 kHz | 0.098, 0.22, 4.18 ms | 2.89 ms | 10,111 (0.17 %) | 17.0, 83 datagrams | 0.03 s | 60.0 s, 69.1 s | fail, bound |
+| largest, 60 s | 3,523,799 | 58.7 kHz | 0.088, 0.29, 4.39 ms | 4.15 ms | 46,483 (0.66 %) | 18.7, 78 datagrams | 0.16 s | 60.0 s, 84.2 s | fail, bound |
+| wrap, 20 s | 1,974,792 | 98.7 kHz | 0.10, 0.29, 6.54 ms | 3.04 ms | 10,849 (0.55 %) | 18.4, 83 datagrams | 0.08 s | 20.0 s, 28.9 s | fail, bound |
+| join, 10 s | 940,793 | 94.1 kHz | 0.10, 0.37, 495 ms | 6.90 ms | 7,339 | 22.3, 83 datagrams | 0.52 s | 10.0 s, 11.9 s | fail, bound |
+
+Against the runs of commit f7ebd38 above, the share over 0.4 ms fell from
+9.6 % to 0.17 % in the average run and from 3.5 % to 0.66 % in the largest,
+and the window was full for 0.03 s instead of 2.63 s in 60 s at 100 kHz. The
+largest figure of the join run is again the 0.5 s before the receiver
+started. In the largest run the receive loop report showed a batch of two
+datagrams taking 4.1 ms with no run queue wait, which was not traced
+further. An earlier `make host-loopback` of commit 25b1493, before the
+written fragments were freed on the receiving thread, gave 108,557
+datagrams over 0.4 ms in the average run and stopped the reading for 0.65 s
+in the largest run, where the writer fell 256 MB behind the 108 MB/s of
+words. Every fragment was written once and in order in every run.
+
+`make host-loopback-short` on the final sources, at a load average of 6.4
+to 6.8, wrote 1,000,000 fragments once and in order at 100.0 kHz with a
+latency median of 94.5 us, 99 % at 177.5 us and a largest of 1.14 ms (0.68 ms
+by the receiver's own count), 37 datagrams over 0.4 ms, a window of 11.6
+datagrams on average and 72 at most, and 10.0 s and 11.1 s of CPU time for
+sender and receiver. It passed, with the miss printed.
+
+The 0.4 ms bound was not met in any long run, so `make host-loopback` fails
+on it, and the 10 s run of `make host-loopback-short` in continuous
+integration prints the miss and fails only on a fragment lost, doubled or out
+of order. The bound held in one 10 s run, with a requested time slice of
+0.1 ms that is not part of the program.
+
 ## Seen to fail
 
 The run file check (host/tests/loopback_check.cpp) was given a good run file
@@ -106,22 +216,26 @@ host/tests/loopback.sh fails when a tool is missing, and
 wrong_expectations.sh failed with 53 lines never checked when given the
 register test's source for the receiver test's program.
 
+The receiver cases of the resend pacing failed once each on a wrong
+expectation under wrong_expectations.sh, and every long loopback run of the
+final sources failed on the 0.4 ms bound alone, which shows that the bound
+now decides those runs.
+
 ## Misses and what was not checked
 
-* The 0.4 ms acknowledgement bound of the interface document was missed in
-  every run. The receiver's own maximum was 2.0 to 12.0 ms, and 1.0 % to 9.6 %
-  of the datagrams waited longer than 0.4 ms as seen from the sender. The
-  window filled for up to 2.6 s in a 60 s run, which stopped the sender as the
-  device would stop, and cost the average run 6.7 % of its 100 kHz rate. The
-  cause was not settled. `daq-receive` used 1.4 to 1.5 cores and the sender one
-  core, on a machine shared with other runs, so scheduling delays are the
-  likely cause, but no run on an idle machine was made. Load is not the
-  cause by itself: a 10 s run of average fragments at 10 kHz still showed a
-  receiver's own maximum of 5.1 ms (3,788 datagrams over 0.4 ms), against
-  2.8 ms in a 100 kHz run made right after it. The same 10 kHz run gave a
-  mean latency of 0.109 ms with an acknowledge_delay of 0.1 ms, so the
-  receiver's wait for its deadline overruns by several microseconds on
-  average, which fits the default timer slack of 50 us on its ppoll.
+* The 0.4 ms acknowledgement bound of the interface document is still missed
+  in every long run, by 0.17 % to 0.66 % of the datagrams with a largest
+  latency of 4.2 to 6.5 ms (section Acknowledgement bound), after the three
+  changes there. What limits it is the wait for a processor on this shared
+  machine at a load average of about 10. Before the changes the receiver's
+  own maximum was 2.0 to 12.0 ms and 1.0 % to 9.6 % of the datagrams waited
+  longer than 0.4 ms. The 10 kHz run described there was made before the
+  trace and was not repeated. No run on an idle machine or on a host with a
+  processor kept free for the receiver was made.
+* The replay sender's own passes take up to 6.2 ms on the loaded machine
+  (sender_stall_max_us). Its datagrams then leave in a burst, which the
+  device would also send after a pause of its own, and the latency of each
+  counts from just before its send.
 * The largest events reached 49.9 and 57.0 kHz against the 68.5 kHz line
   limit. In a 10 s run without a run file the window was full for only
   0.016 s and the rate was 53.0 kHz, so there the replay sender itself, which

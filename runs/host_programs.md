@@ -51,7 +51,7 @@ host/smoke/blast.cpp sends one-datagram fragments of 196 words, the average frag
 | /dev/null | 99,580 per second | 66 | 1,000,000 | 0.066 ms, 3.405 ms |
 | 808,000,016 bytes on the build disk | 92,204 per second | 4,048 | 1,000,000 | 0.049 ms, 12.677 ms |
 
-Every fragment was written once and in order, and no resend request was needed. The mean latency is well inside 0.4 ms, but the largest is not, and each sender retransmit marks a pause of at least 0.5 ms without an acknowledgement. The pauses were not traced. The likely cause is the receive thread losing its core on the loaded machine, since the file is written by the other thread, and the second run also pushed 808 MB through the page cache. A dedicated host, with the receive thread on a core of its own, was not tried.
+Every fragment was written once and in order, and no resend request was needed. The mean latency is well inside 0.4 ms, but the largest is not, and each sender retransmit marks a pause of at least 0.5 ms without an acknowledgement. The pauses were not traced here; runs/host_loopback.md traces them in the loopback runs. The likely cause is the receive thread losing its core on the loaded machine, since the file is written by the other thread, and the second run also pushed 808 MB through the page cache. A dedicated host, with the receive thread on a core of its own, was not tried.
 
 ## Reading the spy
 
