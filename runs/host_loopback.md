@@ -129,7 +129,7 @@ processor. The lock between the two threads was held only for a swap, and
 a first trace of the receive loop counted minor page faults in only one of
 its 43 iterations over 0.2 ms.
 
-Three changes were made and measured:
+Three things were tried and measured:
 
 1. `daq-receive`: a timer slack of 1 us instead of 50 us, fragments handed
    to the writer in one swap every 0.5 ms and only when its lock is free at
@@ -144,6 +144,10 @@ Three changes were made and measured:
    waits of 8.5 to 44 ms on a run queue in two of four runs, nice -20 gave
    55,854 datagrams over 0.4 ms against the spinning sender, and the short
    slice met the bound in one of two runs and reached 4.6 ms in the other.
+   Three more pairs of 10 s runs with the final sources, at a load average
+   of 7.0 to 8.4, gave 113, 236 and 1,467 datagrams over 0.4 ms with the
+   short slice against 117, 212 and 972 without it, a largest latency of
+   1.4 to 2.0 ms against 0.86 to 3.6 ms.
 3. The replay sender yields the processor while it spins
    (sched_yield), and times each acknowledgement by the kernel's arrival
    stamp (SO_TIMESTAMPNS) and each datagram just before it is sent, so that
@@ -163,9 +167,9 @@ after each run:
 | this change | yielding, kernel stamp | 10.3, 10.4 | 106.5 us | 228.5 us | 1.47 ms | 0.67 ms | 1,698 (0.17 %) | 100.0 kHz | 10.0 s, 10.5 s |
 | this change | yielding, kernel stamp | 10.7, 10.7 | 93.5 us | 197.5 us | 1.58 ms | 1.45 ms | 348 (0.03 %) | 100.0 kHz | 10.0 s, 10.0 s |
 
-The same runs differ by a factor of 40 in the share over 0.4 ms at the same
-load, so the two receivers cannot be told apart by these runs, apart from
-the CPU time. The remaining long waits are run queue waits of 1 to 7 ms in
+Two runs of one configuration differ by a factor of 23 in the share over
+0.4 ms at about the same load, so the two receivers cannot be told apart by
+these runs, apart from the CPU time. The remaining long waits are run queue waits of 1 to 7 ms in
 the loop report, at a load average of 9 to 11 from other work, and a few
 late wake-ups of up to 1.3 ms with no run queue wait at all, which the
 scheduler statistics inside the virtual machine cannot explain and which were
@@ -178,7 +182,7 @@ not traced further.
 | average, 60 s | 6,000,000 | 100.0 kHz | 0.098, 0.22, 4.18 ms | 2.89 ms | 10,111 (0.17 %) | 17.0, 83 datagrams | 0.03 s | 60.0 s, 69.1 s | fail, bound |
 | largest, 60 s | 3,523,799 | 58.7 kHz | 0.088, 0.29, 4.39 ms | 4.15 ms | 46,483 (0.66 %) | 18.7, 78 datagrams | 0.16 s | 60.0 s, 84.2 s | fail, bound |
 | wrap, 20 s | 1,974,792 | 98.7 kHz | 0.10, 0.29, 6.54 ms | 3.04 ms | 10,849 (0.55 %) | 18.4, 83 datagrams | 0.08 s | 20.0 s, 28.9 s | fail, bound |
-| join, 10 s | 940,793 | 94.1 kHz | 0.10, 0.37, 495 ms | 6.90 ms | 7,339 | 22.3, 83 datagrams | 0.52 s | 10.0 s, 11.9 s | fail, bound |
+| join, 10 s | 940,793 | 94.1 kHz | 0.10, 0.37, 495 ms | 6.90 ms | 7,339 (0.78 %) | 22.3, 83 datagrams | 0.52 s | 10.0 s, 11.9 s | fail, bound |
 
 Against the runs of commit f7ebd38 above, the share over 0.4 ms fell from
 9.6 % to 0.17 % in the average run and from 3.5 % to 0.66 % in the largest,
@@ -191,6 +195,22 @@ written fragments were freed on the receiving thread, gave 108,557
 datagrams over 0.4 ms in the average run and stopped the reading for 0.65 s
 in the largest run, where the writer fell 256 MB behind the 108 MB/s of
 words. Every fragment was written once and in order in every run.
+
+A second `make host-loopback` on the final sources, at a load average of
+8.3 to 8.8, missed the bound by more in two runs:
+
+| Run | Fragments written once in order | Rate | Median, 99 %, max (sender) | Over 0.4 ms | Window full | Reading stopped | Sender's longest pass |
+|---|---|---|---|---|---|---|---|
+| average, 60 s | 6,000,000 | 100.0 kHz | 0.10, 0.27, 4.29 ms | 34,855 (0.58 %) | 0.27 s | 0 s | 8.8 ms |
+| largest, 60 s | 3,312,507 | 55.2 kHz | 0.092, 2.46, 42.9 ms | 117,608 (1.8 %) | 3.93 s | 3.27 s | 42.8 ms |
+| wrap, 20 s | 2,000,000 | 100.0 kHz | 0.098, 0.21, 3.52 ms | 2,625 (0.13 %) | 0.01 s | 0 s | 4.5 ms |
+| join, 10 s | 939,033 | 93.9 kHz | 0.11, 0.43, 497 ms | 13,209 (1.4 %) | 0.52 s | 0 s | 4.6 ms |
+
+In its largest run the writer fell 256 MB behind, so daq-receive stopped
+reading for 3.27 s as its queue limit prescribes, and the replay sender
+itself once went 42.8 ms without a pass. The disk of the shared machine does
+not keep up with 108 MB/s of words for a whole minute, and a run file of the
+largest events on this machine is limited by it.
 
 `make host-loopback-short` on the final sources, at a load average of 6.4
 to 6.8, wrote 1,000,000 fragments once and in order at 100.0 kHz with a
@@ -224,10 +244,13 @@ now decides those runs.
 ## Misses and what was not checked
 
 * The 0.4 ms acknowledgement bound of the interface document is still missed
-  in every long run, by 0.17 % to 0.66 % of the datagrams with a largest
-  latency of 4.2 to 6.5 ms (section Acknowledgement bound), after the three
-  changes there. What limits it is the wait for a processor on this shared
-  machine at a load average of about 10. Before the changes the receiver's
+  in every long run, by 0.13 % to 1.8 % of the datagrams with a largest
+  latency of 3.5 to 42.9 ms (section Acknowledgement bound), after the three
+  attempts there. The best figures are those of the average run at 100 kHz,
+  0.17 % over 0.4 ms with a largest latency of 4.2 ms, and of a 10 s run,
+  37 datagrams over 0.4 ms and 1.14 ms at most. What limits it is the wait for a processor on this shared
+  machine at a load average of 8 to 11, and for the largest events also the
+  disk, which fell 256 MB behind in one of two runs. Before the changes the receiver's
   own maximum was 2.0 to 12.0 ms and 1.0 % to 9.6 % of the datagrams waited
   longer than 0.4 ms. The 10 kHz run described there was made before the
   trace and was not repeated. No run on an idle machine or on a host with a
