@@ -248,19 +248,20 @@ now decides those runs.
   latency of 3.5 to 42.9 ms (section Acknowledgement bound), after the three
   attempts there. The best figures are those of the average run at 100 kHz,
   0.17 % over 0.4 ms with a largest latency of 4.2 ms, and of a 10 s run,
-  37 datagrams over 0.4 ms and 1.14 ms at most. What limits it is the wait for a processor on this shared
-  machine at a load average of 8 to 11, and for the largest events also the
-  disk, which fell 256 MB behind in one of two runs. Before the changes the receiver's
-  own maximum was 2.0 to 12.0 ms and 1.0 % to 9.6 % of the datagrams waited
-  longer than 0.4 ms. The 10 kHz run described there was made before the
-  trace and was not repeated. No run on an idle machine or on a host with a
+  37 datagrams over 0.4 ms and 1.14 ms at most. What limits it is the wait
+  for a processor on this shared machine at a load average of 8 to 11, and
+  for the largest events also the disk, which fell 256 MB behind in one of
+  two runs. Before the changes the receiver's own maximum was 2.0 to 12.0 ms
+  and 1.0 % to 9.6 % of the datagrams waited longer than 0.4 ms. A 10 s run
+  at 10 kHz, made before the trace, showed a receiver's own maximum of 5.1 ms
+  and was not repeated. No run on an idle machine or on a host with a
   processor kept free for the receiver was made.
-* The replay sender's own passes take up to 6.2 ms on the loaded machine
-  (sender_stall_max_us). Its datagrams then leave in a burst, which the
-  device would also send after a pause of its own, and the latency of each
+* The replay sender's own passes took up to 8.8 ms, and once 42.8 ms, on the
+  loaded machine (sender_stall_max_us). Its datagrams then leave in a burst,
+  as the device's would after a pause of its own, and the latency of each
   counts from just before its send.
 * The largest events reached 49.9 and 57.0 kHz against the 68.5 kHz line
-  limit. In a 10 s run without a run file the window was full for only
+  limit, and 55.2 and 58.7 kHz with the final sources. In a 10 s run without a run file the window was full for only
   0.016 s and the rate was 53.0 kHz, so there the replay sender itself, which
   needs a system call per datagram and spins on one core, was the limit and
   not the host.
