@@ -569,7 +569,10 @@ The data stream follows the specification, sections Datagrams and Resend
 window. The host acknowledges with the first sequence number it has not yet
 received in order. It must acknowledge every datagram within 0.4 ms of its
 arrival and at least every 32 datagrams, discard duplicates and request a
-missing datagram by its sequence number.
+missing datagram by its sequence number. The resend queue holds four
+requests, and a request that finds it full is ignored and counted, so a host
+sends at most four resend requests within its own repeat time, the numbers
+nearest the one it expects first.
 
 Data datagrams carry the session number in their tag field. After an eth
 reset written by register the session steps by one and the sequence numbers

@@ -75,13 +75,16 @@ HOST_LOOPBACK_CASES := average largest
 HOST_LOOPBACK_TOOLS := $(HOST_BUILD)/daq-receive $(HOST_BUILD)/tests/replay_sender $(HOST_BUILD)/tests/loopback_check \
   $(HOST_LOOPBACK_CASES:%=$(HOST_BUILD)/cases/%/datagrams.txt)
 
-$(HOST_BUILD)/cases/%/datagrams.txt: host/tests/%.scenario $(REFERENCE_BIN)/stimulus $(REFERENCE_BIN)/reference \
+$(HOST_BUILD)/cases/%/datagrams.txt: tests/cases/host/%.scenario $(REFERENCE_BIN)/stimulus $(REFERENCE_BIN)/reference \
   $(REFERENCE_BIN)/compare
 	@mkdir -p $(dir $@)
 	$(REFERENCE_BIN)/stimulus $< $(dir $@)
 	$(REFERENCE_BIN)/reference --input $(dir $@) --output $(dir $@)
 	$(REFERENCE_BIN)/compare --realize $(dir $@)prediction.txt > $@
 
+# Every run fails on a fragment lost, doubled or out of order. The long runs also fail on a
+# missed 0.4 ms acknowledgement bound, while the short run of continuous integration prints the
+# miss, because the shared machine's scheduling delays still break the bound there.
 host-loopback: $(HOST_LOOPBACK_TOOLS)
 	host/tests/loopback.sh long
 
