@@ -1106,7 +1106,10 @@ held in a small RAM with a copy of each. A merger on sys works in turns of
 three cycles. It takes a record from the left FIFO in the first cycle, a
 record from the right FIFO in the second, and visits one builder pre-counter
 in the third, where the difference to its copy is the count and the
-pre-counter value becomes the new copy. A builder pre-counter is visited
+pre-counter value becomes the new copy. The pre-counter and its copy are
+read two cycles before the visit and pass one more register, so a visit
+takes every builder strobe that reached the counters at least four sys cycles
+before it and none later. A builder pre-counter is visited
 every 384 sys cycles (6.4 us). The merger adds the two counts of a record to
 the two counters of its word and writes them back three cycles later. A side
 record writes only kinds 0 to 8 and 13 to 15, and a builder visit writes only

@@ -131,7 +131,7 @@ module counters
   // a read that meets a write of its own address takes the written value,
   // because the block ram leaves that case undefined
   logic [6:0] builder_slot;
-  logic [8:0] builder_read, builder_scan_read, builder_next, builder_written, builder_forward;
+  logic [8:0] builder_read, builder_scan_read, builder_next, builder_written, builder_forward, builder_value;
   logic       builder_pending, builder_bypass, builder_collision;
   logic [6:0] builder_pending_address;
 
@@ -156,6 +156,7 @@ module counters
       builder_written         <= '0;
       builder_collision       <= 1'b0;
       builder_forward         <= '0;
+      builder_value           <= '0;
     end else begin
       builder_pending         <= builder_valid;
       builder_pending_address <= builder_address;
@@ -163,6 +164,7 @@ module counters
       builder_written         <= builder_next;
       builder_collision       <= builder_pending && builder_pending_address == builder_slot;
       builder_forward         <= builder_next;
+      builder_value           <= builder_collision ? builder_forward : builder_scan_read;
     end
   end
 
@@ -170,9 +172,12 @@ module counters
 
   // merger turns
   // turn 0 takes a left record, turn 1 a right one and turn 2 visits a
-  // builder slot, whose pre-counter and copy were read in turn 1
+  // builder slot, whose pre-counter and copy were read in turn 0
+  // both block ram outputs are registered once more before the difference,
+  // which takes the ram clock-to-output delay off the path into the merge
+  // and makes a builder strobe reach its visit one sys cycle later
   logic [1:0] turn;
-  logic [8:0] builder_copy_read, builder_value, builder_difference;
+  logic [8:0] builder_copy_read, builder_copy_value, builder_difference;
   logic [7:0] builder_clear_left;
   logic       builder_clearing;
 
@@ -182,14 +187,14 @@ module counters
     for (int i = 0; i < BUILDER_SLOTS; i++)
       builder_copy[i] = '0;
 
-  assign builder_value      = builder_collision ? builder_forward : builder_scan_read;
-  assign builder_difference = builder_value - builder_copy_read;
+  assign builder_difference = builder_value - builder_copy_value;
   assign builder_clearing   = builder_clear_left != '0;
   assign left_take          = turn == 2'd0;
   assign right_take         = turn == 2'd1;
 
   always_ff @(posedge system_clock) begin
-    builder_copy_read <= builder_copy[builder_slot];
+    builder_copy_read  <= builder_copy[builder_slot];
+    builder_copy_value <= builder_copy_read;
     if (turn == 2'd2)
       builder_copy[builder_slot] <= builder_value;
   end

@@ -349,18 +349,55 @@ module counters_tb;
   end
 
   // a visit of a builder pre-counter whose read meets its write
+  // the read is made in turn 0 and taken two cycles later in turn 2
   int builder_collisions = 0;
-  bit builder_check = 0;
-  logic [8:0] builder_value;
+  bit [1:0] builder_check = '0;
+  logic [1:0][8:0] builder_value;
 
   always @(negedge system_clock) begin
-    if (builder_check) begin
+    if (builder_check[1]) begin
       builder_collisions++;
-      if (dut.builder_value != builder_value)
-        fail($sformatf("visit took builder pre-counter %0d, written %0d", dut.builder_value, builder_value));
+      if (dut.builder_value != builder_value[1])
+        fail($sformatf("visit took builder pre-counter %0d, written %0d", dut.builder_value, builder_value[1]));
     end
-    builder_check = dut.turn == 2'd1 && dut.builder_pending && dut.builder_pending_address == dut.builder_slot;
-    builder_value = dut.builder_next;
+    builder_check = {builder_check[0],
+                     dut.turn == 2'd0 && dut.builder_pending && dut.builder_pending_address == dut.builder_slot};
+    builder_value = {builder_value[0], dut.builder_next};
+  end
+
+  // builder strobe latency
+  // a visit takes every builder strobe presented at least BUILDER_LATENCY
+  // sys cycles before it and none later
+  localparam int BUILDER_LATENCY = 4;
+
+  int builder_seen [128];
+  int builder_history [BUILDER_LATENCY];
+  int builder_visits = 0;
+
+  initial begin
+    for (int i = 0; i < 128; i++) builder_seen[i] = 0;
+    for (int i = 0; i < BUILDER_LATENCY; i++) builder_history[i] = -1;
+  end
+
+  always @(negedge system_clock) begin
+    int slot;
+    if (builder_history[BUILDER_LATENCY-1] >= 0)
+      builder_seen[builder_history[BUILDER_LATENCY-1]]++;
+
+    if (dut.turn == 2'd2 && !dut.system_power_reset) begin
+      builder_visits++;
+      if (int'(dut.builder_value) != builder_seen[dut.builder_slot] % 512)
+        fail($sformatf("visit of builder slot %0d took %0d, strobes up to %0d cycles before it %0d", dut.builder_slot,
+                       dut.builder_value, BUILDER_LATENCY, builder_seen[dut.builder_slot] % 512));
+    end
+
+    slot = -1;
+    for (int link = 0; link < LINKS; link++)
+      if (count_timeout[link] || count_misaligned[link] || count_beyond[link] || count_slow[link])
+        slot = 4 * link + (count_misaligned[link] || count_slow[link]) + 2 * (count_beyond[link] || count_slow[link]);
+    for (int i = BUILDER_LATENCY - 1; i > 0; i--)
+      builder_history[i] = builder_history[i-1];
+    builder_history[0] = slot;
   end
 
   // largest count that a side record carries, against the pre-counter width
@@ -465,6 +502,8 @@ module counters_tb;
     check_all("builder bursts");
     if (builder_collisions == 0)
       fail("no scanner read met a builder pre-counter write");
+    if (builder_visits < 1000)
+      fail($sformatf("only %0d builder visits were checked for their latency", builder_visits));
     end_case;
 
     start_case("read meeting the scanner");
