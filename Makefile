@@ -35,9 +35,9 @@ synth:
 FLOORPLAN ?= rams
 ifneq ($(FLOORPLAN),)
 PLACE_SCRIPTS := flow/floorplan.py flow/floorplan_check.py
-PLACE_ENV     := env FLOORPLAN=$(FLOORPLAN) FLOORPLAN_REPORT=$(RUN).floorplan.txt
+PLACE_ENV     := env FLOORPLAN=$(FLOORPLAN) FLOORPLAN_REPORT=$(RUN).floorplan.txt FLOORPLAN_UNITS=$(RUN).units.txt
 PLACE         := --placer static --pre-place flow/floorplan.py --pre-route flow/floorplan_check.py
-REGIONS       := $(RUN).floorplan.txt
+REGIONS       := $(RUN).floorplan.txt $(RUN).units.txt
 else
 PLACE         := --placer static
 endif

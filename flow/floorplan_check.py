@@ -102,6 +102,26 @@ for unit, places in sorted(spread.items(), key=lambda item: -len(item[1])):
     low, high = len(places) // 20, len(places) - 1 - len(places) // 20
     lines.append(f"unit {unit}: {len(places)} cells, x {xs[low]} to {xs[high]}, y {ys[low]} to {ys[high]}")
 
+# unit of every placed cell by tile, for the placement picture
+def group_of(name):
+    top = name.split(".", 1)[0] if "." in name else ""
+    link = re.fullmatch(r"links\[(\d+)\]", top)
+    if link:
+        return "left_links" if int(link.group(1)) < 16 else "right_links"
+    return {"builder": "builder", "network": "ethernet", "sdram": "sdram",
+            "error_counters": "counters"}.get(top, "control")
+
+
+if os.environ.get("FLOORPLAN_UNITS"):
+    tiles = Counter()
+    for name, cell in ctx.cells:
+        if cell.bel is not None:
+            location = ctx.getBelLocation(cell.bel)
+            tiles[(location.x, location.y, group_of(name))] += 1
+    with open(os.environ["FLOORPLAN_UNITS"], "w") as handle:
+        for (x, y, group), count in sorted(tiles.items()):
+            handle.write(f"{x} {y} {group} {count}\n")
+
 report = "\n".join(lines) + "\n"
 print(report, end="")
 if os.environ.get("FLOORPLAN_REPORT"):
