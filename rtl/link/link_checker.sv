@@ -162,8 +162,10 @@ module link_checker
     .read_clock(system_clock), .read_reset(system_reset),
     .read_enable(read_enable), .read_data(read_data), .read_valid(read_valid), .read_count(read_count));
 
-  // the word written last cycle is not yet in fifo_used
-  assign room = fifo_used + {{ADDR_BITS{1'b0}}, fifo_write} < (ADDR_BITS + 1)'(DEPTH - RESERVE);
+  // the word written last cycle is not yet in fifo_used, so it selects one
+  // of two constant limits instead of being added before the compare
+  assign room = fifo_write ? fifo_used < (ADDR_BITS + 1)'(DEPTH - RESERVE - 1)
+                           : fifo_used < (ADDR_BITS + 1)'(DEPTH - RESERVE);
 
   // word decode
   logic [2:0] word_type;

@@ -131,3 +131,39 @@ Each row was run with tools/mutants.py on the commit named, 5a2afb1 or 2288105, 
 ## Not checked
 
 Full-design synthesis and place and route were not run. The changed structure has not been through the design review that doc/design_review.rst records. Only seed 1 was placed, and hold was not examined. The Ethernet unit still clears its counts on an eth reset and its sys copy on a sys reset, so in the full design a reset of either domain alone can add up to 256 false counts to each Ethernet counter until that unit delivers free-running counts. count_resync_cut is tied to zero in the top level until the checkers drive it. The 2-bit pre-counters rely on the frame kinds being at least 7 trk cycles apart, which the testbench drives exactly but no testbench of the receiver or the checker states as a bound.
+
+## Builder interface register
+
+In release 1.1 the worst sys path of seed 3 (2.4 % of margin) ran from the builder pre-counter block RAM into `merge_valid`, with one net of 4.38 ns. The same path leads the unit alone. The pre-counter and its copy were read in turn 1 and used in turn 2 straight from the block RAM outputs, which have no output register (5.05 ns clock to output). The visit took the difference, tested it against zero and passed it through the record select into the merge registers in the same cycle.
+
+Both reads now happen in turn 0, and their data pass one more register (`builder_value`, `builder_copy_value`) before the difference, so turn 2 starts from flip-flops. The collision forwarding is unchanged and now covers the write in the cycle of the read in turn 0. A visit therefore takes every builder strobe that reached the counters at least four sys cycles before it, one cycle more than before. The clear pass and the merge turns are unchanged, and the reference model's bound on counter latency (10 us) covers the extra cycle, so the model was left as it is.
+
+The unit testbench now checks the latency exactly. At every visit it compares the value taken with the number of strobes that the testbench drove for that slot up to four cycles before, modulo 2^9, and it requires at least 1,000 checked visits. The read collision check follows the read into turn 0. Run against the RTL before the change, the bench fails in the builder cases with messages such as
+
+    error: visit of builder slot 20 took 102, strobes up to 4 cycles before it 101
+    error: visit took builder pre-counter 22, written 21
+
+and with the change every case passes under Verilator and Icarus (`make unit-counters`). The mutant row "visit misses the builder write" follows the moved line. The mutant list was not run again.
+
+Both versions were placed out of context with the flow's target, the before version from an export of commit 3ce58eb:
+
+    make ooc UNIT=counters FREQ=80 SEED=n OOC_CLOCKS=tests/unit/counters/ooc_clocks.py
+
+| Figure | 3ce58eb, seed 1 | 3ce58eb, seed 2 | f356305, seed 1 | f356305, seed 2 |
+|---|---|---|---|---|
+| logic cells (TRELLIS_COMB) | 5,827 | 5,827 | 5,813 | 5,813 |
+| flip-flops | 2,262 | 2,262 | 2,280 | 2,280 |
+| block RAM, distributed RAM | 7, 84 | 7, 84 | 7, 84 | 7, 84 |
+| sys | 85.76 MHz | 91.46 MHz | 109.81 MHz | 104.08 MHz |
+| trk_l | 102.87 MHz | 102.48 MHz | 101.71 MHz | 101.67 MHz |
+| trk_r | 105.93 MHz | 104.00 MHz | 101.34 MHz | 102.54 MHz |
+| mach | 610.87 MHz | 566.57 MHz | 610.87 MHz | 552.49 MHz |
+
+    before, seed 1:
+    Info:   clk-to-q  5.05  5.05 Source builder_count.0.0.DOB0
+    Info:      setup  0.00  11.66 Source merge_valid_TRELLIS_FF_Q.M
+    after, seed 1:
+    Info:   clk-to-q  5.05  5.05 Source builder_count.1.0.DOB0
+    Info:      setup  0.20  9.11 Source builder_count.0.0.DIA8
+
+The worst sys path before was 11.66 ns (6.89 ns logic, 4.77 ns routing) into `merge_valid`. After the change it is the pre-counter increment, from the strobe-side read port through the 9-bit adder back into the write port of the same block RAM, 9.11 ns on seed 1 and 9.61 ns on seed 2. sys gains 24 MHz on seed 1 and 13 MHz on seed 2 against the 80 MHz of a third of margin. The 18 flip-flops of the new register are paid back by the shorter select logic. The figures of the unit in the README table (5,509 logic cells, sys 87.4 MHz) come from commit 5a2afb1 and predate the three-bit frame pre-counters.
