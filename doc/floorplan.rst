@@ -16,6 +16,10 @@ RAM and block RAM of a strip to it. It writes the table below to
 ``<run>.floorplan.txt``. ``flow/floorplan_check.py`` runs after placement
 (``--pre-route``), moves cells that the refinement has pushed out of a strip
 back into it, and stops the run if any constrained cell is still outside.
+It also writes the top-level unit of every placed cell, counted by tile, to
+``<run>.units.txt``. ``make picture`` colours the placement by unit from
+that file (left links, right links, builder, Ethernet, SDRAM, counters, and
+control with the clocks) and outlines the regions of the floorplan report.
 ``make pnr FLOORPLAN=strips`` and ``make release-pnr FLOORPLAN=strips`` run
 both, and ``make picture FLOORPLAN=strips`` draws the strips and the reserved
 boxes over the placement. The strips are not used by default, because they

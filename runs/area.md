@@ -106,3 +106,40 @@ taken back.
 
 No change that keeps the behaviour and saves cells was found in the time
 available, and the builder and checker remain above their estimates.
+
+## Release 1.2: where the whole image spends its cells
+
+The release 1.1 netlist fills 92 % of the logic cells, and the static placer's COMB group stood at 91.5 % before spacers. To find logic that does no necessary work, the flip-flops of the release netlist (`make synth` on commit 3ce58eb) were counted by the source line that Yosys keeps in each cell's `src` attribute. The LUTs that abc maps keep no source line, so they were attributed by the name of the net that they drive, which is only approximate across unit boundaries.
+
+| Source | Flip-flops | Per link |
+|---|---|---|
+| rtl/link/phase_tracker.sv | 10,210 | 319 |
+| rtl/link/link_checker.sv | 5,984 | 187 |
+| rtl/link/deframer.sv | 2,880 | 90 |
+| rtl/builder/link_read_side.sv | 2,851 | 89 |
+| rtl/common/sync_bits.sv, every instance | 2,528 | |
+| rtl/link/input_fifo.sv | 2,304 | 72 |
+| rtl/common/async_fifo.sv, every instance | 1,389 | |
+| rtl/builder/event_builder.sv | 1,780 | |
+
+Nearly two thirds of the flip-flops sit in the 32 receivers and checkers, where each copy holds its own link's state. Synthesis already merges registers that have the same inputs, such as the read side's copies of the group signals, but it never merges two copies of a loop. The sample FIFOs of the receivers are such a case. Every link of a side writes and reads its sample FIFO on the same clocks, with the same resets and the same write enable, yet the netlist keeps 32 separate sets of pointers, Gray registers and read enables (`read_gray`, `read_pointer` and `fetch` of `links[n].receiver.sample_fifo` each have 32 distinct drivers), and only the reset synchronizers collapse to one per side. Synthesized alone, one sample FIFO takes 26 LUT4, 9 CCU2C, 1 PFUMX, 67 flip-flops and 2 TRELLIS_DPR16X4. One pointer set per side would remove 30 of these sets, roughly 1,300 logic cells and up to 1,700 flip-flops, with the storage and the read data register kept per link. This change was not made in this release. It needs new receiver ports and a shared pointer block at the top level, and the top-level testbench probes each receiver's `sample_fifo.write_accept`, `read_valid`, `read_data` and `write_ready`, so the testbench would have to follow.
+
+## Release 1.2: the checker's room decision
+
+The checker decides whether an entry fits by adding the entry written in the previous cycle, which the FIFO count does not hold yet, to the 11-bit count and comparing the sum with 1,020. The added bit now selects one of two constant limits (1,019 or 1,020), which is the same decision without the adder in front of the compare. Both versions were placed out of context with the flow's target, the before version from an export of commit 3ce58eb:
+
+    make ooc UNIT=link_checker FREQ=80 SEED=1 OOC_CLOCKS=tests/unit/link_checker/ooc_clocks.py
+
+| Figure | 3ce58eb | 01e6d16 |
+|---|---|---|
+| LUT4 after synthesis | 457 | 450 |
+| CCU2C after synthesis | 56 | 55 |
+| PFUMX, L6MUX21 | 96, 26 | 76, 11 |
+| flip-flops | 295 | 295 |
+| logic cells (TRELLIS_COMB) | 611 | 602 |
+| trk, seed 1 | 83.96 MHz | 93.84 MHz |
+| sys, seed 1 | 156.89 MHz | 178.60 MHz |
+
+Over 32 links this is about 290 logic cells. The decision is the same for every count and write, so the checker's behaviour does not change. The checker bench passes (`make unit-checker`), and the top-level cases short and dr2_cuts pass on the working tree of commit 01e6d16 with every datagram, counter and register read matching the reference model (runs/testbench.md).
+
+The whole netlist is not a fine enough measure for changes of this size. `make synth` on commit f356305, whose only RTL change against 3ce58eb is the counters' builder register (18 flip-flops), gave 63,728 LUT4, 4,252 CCU2C, 8,802 PFUMX, 1,507 L6MUX21 and 41,063 flip-flops against 63,239, 4,264, 8,451, 1,259 and 41,045. The extra logic falls mostly outside the counters, in receivers and checkers whose RTL had not changed (about 430 LUT4 more attributed to the checkers), so abc's mapping of the flattened design moves by a few hundred LUTs from one netlist to the next. Units alone are therefore the measure used above, and the whole netlist with the checker change was not synthesized.
