@@ -140,7 +140,8 @@ def main():
                     mixed[row][column] = [weight[channel] / weight[3] for channel in range(3)]
 
     # fraction of used sites per bin, from white to the colour of its units
-    # at the fullest bin, or to dark red without a unit map
+    # at the fullest bin, grey where no unit was placed, or to dark red
+    # without a unit map
     fullest = max(used[row][column] / (used[row][column] + sites[row][column])
                   for row in range(bins_down) for column in range(bins_across) if used[row][column])
     rows = []
@@ -152,6 +153,8 @@ def main():
             colour = mixed[row // 8][column // 8]
             if total == 0:
                 pixels += [255, 255, 255]
+            elif colour is None and units:
+                pixels += [int(255 - 120 * fill)] * 3
             elif colour is None:
                 pixels += [255 - int(90 * fill), int(240 * (1 - fill)), int(240 * (1 - fill))]
             else:
