@@ -622,3 +622,16 @@ took eth from 1.8 % to 13.9 % of margin at worst, and the sender no longer
 holds the worst eth path. sdr and sys are under 5 % on one seed each
 (seed 4, the read-ahead's overwrite check; seed 3, the counters' merge
 register far from the builder), as runs/release.md lists.
+
+## Run 18, the counters' builder register
+
+The netlist of commit f356305 (release 1.1 with one more register between the counters' builder pre-counter reads and the merge) was placed and routed on seed 1 with `make pnr SEED=1` (`FLOORPLAN=rams`) from 19:56, alone. It does not contain the checker's room change of commit 01e6d16. Synthesis gave 73,660 LUT4s (88 %) and 41,063 flip-flops after packing, and the static placer reported
+
+    Info: 	        TRELLIS_COMB:   76956/  83640    92%
+    Info: ⌁   group COMB pre-spacer utilisation 92.01% (target 70.00%)
+
+against 91.46 % in run 17. The 18 flip-flops of the change do not explain the difference. The flattened design maps to about 490 more LUT4s than the release netlist, most of them in receivers and checkers whose RTL is unchanged (runs/area.md), so the fill moves with abc from one netlist to the next. The placer legalised within minutes. After placement the estimates were sys 58.0 MHz, trk_r 42.3 MHz and eth 116.0 MHz, below their targets, as placement estimates of this design usually are. Routing began at about 20:28 with 323,454 arcs and still had about 128,000 arcs to route after 23 minutes.
+
+![placement of run 18, seed 1, by unit](placement_run18.png)
+
+The picture is drawn by tools/placement_png.py from the placed SVG, the floorplan report and the unit map that flow/floorplan_check.py writes before routing. Each two-tile square is coloured by the units of its cells and shaded by its used share. The left links fill the left half and the right links most of the right half, including the Ethernet block RAM region, whose region holds only the block RAMs. The builder sits in the lower middle, the SDRAM unit at the lower right beside its pins, the Ethernet unit at the right edge of its region, and the counters in two groups, one inside the left links and one between the right links and the Ethernet unit, far from the builder.
