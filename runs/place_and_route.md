@@ -630,7 +630,9 @@ The netlist of commit f356305 (release 1.1 with one more register between the co
     Info: 	        TRELLIS_COMB:   76956/  83640    92%
     Info: ⌁   group COMB pre-spacer utilisation 92.01% (target 70.00%)
 
-against 91.46 % in run 17. The 18 flip-flops of the change do not explain the difference. The flattened design maps to about 490 more LUT4s than the release netlist, most of them in receivers and checkers whose RTL is unchanged (runs/area.md), so the fill moves with abc from one netlist to the next. The placer legalised within minutes. After placement the estimates were sys 58.0 MHz, trk_r 42.3 MHz and eth 116.0 MHz, below their targets, as placement estimates of this design usually are. Routing began at about 20:28 with 323,454 arcs and still had about 128,000 arcs to route after 23 minutes.
+against 91.46 % in run 17. The 18 flip-flops of the change do not explain the difference. The flattened design maps to about 490 more LUT4s than the release netlist, most of them in receivers and checkers whose RTL is unchanged (runs/area.md), so the fill moves with abc from one netlist to the next. The placer legalised within minutes. After placement the estimates were sys 58.0 MHz, trk_r 42.3 MHz and eth 116.0 MHz, below their targets, as placement estimates of this design usually are. Routing began at about 20:28 with 323,454 arcs. After 41 minutes (2,460 s of router time, 367,000 iterations) 89,152 arcs were still to be routed, about where seed 2 of release 1.1 stood after 3,700 s, and this record was closed before the route ended. No routed timing of this run is recorded, so the gain of the change on sys in the whole image is not known yet, and `make timing-check SEED=1` was not run.
+
+    Info:     367000 |    77841     281764 |  373   602 |     89152|       9.55    2460.30|
 
 ![placement of run 18, seed 1, by unit](placement_run18.png)
 

@@ -1447,11 +1447,13 @@ guide_power_up (281 s) of wall time.
 
 ## Counters' builder register and the checker's room decision
 
-`make -f tests/tb.mk tb-short` and `make -f tests/tb.mk tb-case CASE=dr2_cuts` were run on the working tree of commit 01e6d16, which adds a register between the counters' builder pre-counter reads and the merge and decides the checker's room from two constant limits.
+`make -f tests/tb.mk tb-short` and `make -f tests/tb.mk tb-case CASE=name` for dr2_cuts, counter_clear and guide_counters were run on the working tree of commit 01e6d16, which adds a register between the counters' builder pre-counter reads and the merge and decides the checker's room from two constant limits.
 
 | Case | Datagrams | Counters | Register reads | Wall time |
 |---|---|---|---|---|
 | short | 220 of 220 match | 492 match | 580 match (505 exact, 75 bounded) | 325 s |
 | dr2_cuts | 60 of 60 match | 492 match | 579 match (527 exact, 52 bounded) | 164 s |
+| counter_clear | 60 of 60 match | 492 match | 579 match (521 exact, 58 bounded) | 41 s |
+| guide_counters | 30 of 30 match | 492 match | 590 match (536 exact, 54 bounded) | 41 s |
 
 The extra sys cycle of the builder counts lies within the model's bound on counter latency. The other cases of `tb-cases` were not run on these commits.
