@@ -10,6 +10,9 @@ module host_model (
 );
 
   import frame_pkg::*;
+`ifdef TB_HOST_CORES
+  import host_cores_pkg::*;
+`endif
 
   rgmii_port phy (
     .receive_clock(rgmii_txc), .receive_data(rgmii_txd), .receive_control(rgmii_tx_ctl),
@@ -37,6 +40,8 @@ module host_model (
   real resend_wait = 30000.0;
   real request_timeout = 500000.0;
   int  drop_data = -1;
+  int  drop_session = -1;
+  int  drop_count = 1;
   int  drop_ack = -1;
   int  duplicate = -1;
   int  corrupt_request = 0;
@@ -44,6 +49,12 @@ module host_model (
   real ack_hold_until = -1.0;
   bit  beyond_bound = 1'b0;
   int  attempts = 4;
+
+  // the product's receiver and register cores run the data stream and the register requests
+  bit  host_cores = 1'b0;
+
+  // release 1.1's rule: datagram zero is a restart whenever zero is not expected, whatever its tag
+  bit  restart_at_zero = 1'b0;
 
   // A sys or eth reset can cut a frame on the wire or spoil its FCS. Such frames are counted inside the window
   // that the testbench opens around the reset, and each one may have used an IPv4 identification.
@@ -73,6 +84,9 @@ module host_model (
   int fragments = 0;
   int duplicates = 0;
   int restarts = 0;
+  int stale = 0;
+  int joins = 0;
+  int redelivered = 0;
   int resend_requests = 0;
   int acks_sent = 0;
   int acks_dropped = 0;
@@ -94,10 +108,14 @@ module host_model (
     if ($value$plusargs("ack_delay_us=%f", value)) ack_delay = value * 1000.0;
     if ($value$plusargs("resend_wait_us=%f", value)) resend_wait = value * 1000.0;
     if ($value$plusargs("drop_data=%d", number)) drop_data = number;
+    else drop_count = 0;
+    if ($value$plusargs("drop_session=%d", number)) drop_session = number;
+    if ($value$plusargs("drop_count=%d", number) && drop_count > 0) drop_count = number;
     if ($value$plusargs("drop_ack=%d", number)) drop_ack = number;
     if ($value$plusargs("duplicate=%d", number)) duplicate = number;
     if ($value$plusargs("rx_clock_ppm=%f", value)) phy.period = 8.0 / (1.0 + value * 1.0e-6);
     beyond_bound = $test$plusargs("beyond_bound");
+    restart_at_zero = $test$plusargs("restart_at_zero");
 
     // a slow host acknowledges at the interface bound
     if ($test$plusargs("slow_host")) begin
@@ -216,6 +234,14 @@ module host_model (
   endtask
 
   task automatic begin_datagram(input logic [7:0] kind, input logic [15:0] tag, input logic [31:0] number);
+    begin_udp();
+    put8(kind);
+    put8(8'd0);
+    put16(tag);
+    put32(number);
+  endtask
+
+  task automatic begin_udp();
     begin_frame(device_mac, ETHERTYPE_IPV4);
     put16(16'h4500);
     put16(16'd0);
@@ -229,10 +255,6 @@ module host_model (
     put16(device_port);
     put16(16'd0);
     put16(16'd0);
-    put8(kind);
-    put8(8'd0);
-    put16(tag);
-    put32(number);
     identification++;
   endtask
 
@@ -442,11 +464,14 @@ module host_model (
   real         requested_at [0:WINDOW_SLOTS-1];
 
   logic [31:0] expected = 32'd0;
+  logic [15:0] session = 16'd0;
+  logic [31:0] sequence_start = 32'd0;
+  bit          away = 1'b0;
   int          unacked = 0;
   real         first_unacked = 0.0;
   bit          ack_wanted = 1'b0;
   int          buffered = 0;
-  bit          dropped_once = 1'b0;
+  bit [31:0]   dropped_once = 32'd0;
   bit          fragment_open = 1'b0;
   int          fragment_words = 0;
   real         last_data = 0.0;
@@ -482,6 +507,7 @@ module host_model (
   endtask
 
   task automatic receive_data(input int count);
+    logic [15:0] tag;
     logic [7:0]  flags;
     logic [31:0] sequence_number;
     int          distance;
@@ -489,33 +515,58 @@ module host_model (
 
     flags = phy.frame[DATAGRAM+1];
     sequence_number = get32(DATAGRAM + 4);
+    tag = get16(DATAGRAM + 2);
     last_data = $realtime;
-    if (get16(DATAGRAM + 2) != 16'd0) error($sformatf("data datagram %0d has tag %04x", sequence_number, get16(DATAGRAM + 2)));
     if (flags[7:2] != 0) error($sformatf("data datagram %0d has flags %02x", sequence_number, flags));
     if (count % 4 != 0 || count == 0 || count > 4 * DATAGRAM_WORDS) begin
       error($sformatf("data datagram %0d carries %0d bytes", sequence_number, count));
       return;
     end
-    if (sequence_number == drop_data && !dropped_once) begin
-      dropped_once = 1'b1;
+    if (away) return;
+    if (sequence_number - 32'(drop_data) < 32'(drop_count) && !dropped_once[sequence_number - 32'(drop_data)] &&
+        (drop_session < 0 || tag == drop_session)) begin
+      dropped_once[sequence_number - 32'(drop_data)] = 1'b1;
       data_dropped++;
       $display("host: data datagram %0d dropped at %0.3f us", sequence_number, $realtime / 1000.0);
       return;
     end
+`ifdef TB_HOST_CORES
+    if (host_cores) begin
+      // every copy is written, and the spacing check keeps the first of each number
+      if (time_log != 0)
+        $fwrite(time_log, "%0d %0.1f %0.1f\n", sequence_number, $realtime - 8.0 * phy.frame_length, $realtime);
+      for (int index = 0; index < count + 8; index++) cores_byte(phy.frame[DATAGRAM + index]);
+      cores_receive_data(longint'($realtime));
+      if (sequence_number == duplicate && !duplicated) begin
+        duplicated = 1'b1;
+        send_message(DATAGRAM_RESEND, sequence_number);
+        resend_requests++;
+      end
+      take_fragments();
+      return;
+    end
+`endif
 
     slot = sequence_number % WINDOW_SLOTS;
     distance = $signed(sequence_number - expected);
 
-    // a datagram zero that differs from the one kept follows a reset of the sender
-    if (sequence_number == 0 && expected != 0 && flags[0] &&
-        !(distance > -WINDOW_SLOTS && stored_valid[0] && stored_sequence[0] == 0 && same_as_stored(0, count, flags))) begin
-      restarts++;
-      $display("host: sequence restarts at zero at %0.3f us, %0d datagrams were expected", $realtime / 1000.0, expected);
-      for (int index = 0; index < WINDOW_SLOTS; index++) stored_valid[index] = 1'b0;
-      buffered = 0;
-      expected = 0;
-      distance = 0;
-      fragment_open = 1'b0;
+    // A later session is a restart of the device, which numbers its datagrams from SEQUENCE_START again. An
+    // earlier one is left over from before a restart and is neither taken nor acknowledged.
+    if (restart_at_zero) begin
+      if (sequence_number == 0 && expected != 0) begin
+        restart(tag, 32'd0);
+        distance = 0;
+      end
+    end else if (tag != session) begin
+      if (16'(tag - session) < 16'h8000) begin
+        restart(tag, sequence_start);
+        distance = $signed(sequence_number - expected);
+      end else begin
+        stale++;
+        $display("host: datagram %0d of session %0d taken as stale in session %0d at %0.3f us", sequence_number, tag,
+                 session, $realtime / 1000.0);
+        return;
+      end
     end
 
     if (distance < 0) begin
@@ -554,16 +605,28 @@ module host_model (
     deliver();
   endtask
 
+  task automatic restart(input logic [15:0] tag, input logic [31:0] start);
+    restarts++;
+    $display("host: session %0d starts at %0d at %0.3f us, %0d datagrams were expected", tag, start, $realtime / 1000.0,
+             expected);
+    for (int index = 0; index < WINDOW_SLOTS; index++) stored_valid[index] = 1'b0;
+    buffered = 0;
+    session = tag;
+    expected = start;
+    fragment_open = 1'b0;
+  endtask
+
   task automatic deliver();
     int slot;
 
     slot = expected % WINDOW_SLOTS;
     while (stored_valid[slot] && stored_sequence[slot] == expected && !stored_delivered[slot]) begin
-      check_fragment(slot);
-      if (datagram_log != 0) begin
-        $fwrite(datagram_log, "%0d %0d", expected, stored_flags[slot]);
-        for (int index = 0; index < stored_count[slot]; index++) $fwrite(datagram_log, " %08x", stored_words[slot][index]);
-        $fwrite(datagram_log, "\n");
+      if (logged_before(expected)) begin
+        check_logged(slot);
+        fragment_open = !stored_flags[slot][1];
+      end else begin
+        check_fragment(slot);
+        log_datagram(slot);
       end
       stored_delivered[slot] = 1'b1;
       if (unacked == 0) first_unacked = $realtime;
@@ -576,6 +639,56 @@ module host_model (
     buffered = 0;
     for (int index = 0; index < WINDOW_SLOTS; index++)
       if (stored_valid[index] && !stored_delivered[index]) buffered++;
+  endtask
+
+  // The log keeps every datagram once. A host that joins is sent again what its earlier self delivered
+  // without acknowledging, and such a copy must equal the logged one.
+  logic [31:0] logged_words [0:WINDOW_SLOTS-1][0:DATAGRAM_WORDS-1];
+  int          logged_count [0:WINDOW_SLOTS-1];
+  logic [7:0]  logged_flags [0:WINDOW_SLOTS-1];
+  logic [31:0] logged_sequence [0:WINDOW_SLOTS-1];
+  logic [15:0] logged_session = 16'd0;
+  logic [31:0] logged_next = 32'd0;
+  bit          logged_any = 1'b0;
+
+  function automatic bit logged_before(input logic [31:0] sequence_number);
+    return joins > 0 && logged_any && session == logged_session && $signed(sequence_number - logged_next) < 0;
+  endfunction
+
+  task automatic check_logged(input int slot);
+    int at;
+
+    at = stored_sequence[slot] % WINDOW_SLOTS;
+    redelivered++;
+    if (logged_sequence[at] !== stored_sequence[slot] || logged_count[at] != stored_count[slot] ||
+        logged_flags[at] != stored_flags[slot]) begin
+      error($sformatf("datagram %0d delivered again after the join is no longer kept or differs", stored_sequence[slot]));
+      return;
+    end
+    for (int index = 0; index < stored_count[slot]; index++)
+      if (logged_words[at][index] !== stored_words[slot][index]) begin
+        error($sformatf("datagram %0d delivered again after the join differs from the logged copy", stored_sequence[slot]));
+        return;
+      end
+  endtask
+
+  task automatic log_datagram(input int slot);
+    int at;
+
+    at = stored_sequence[slot] % WINDOW_SLOTS;
+    logged_sequence[at] = stored_sequence[slot];
+    logged_count[at] = stored_count[slot];
+    logged_flags[at] = stored_flags[slot];
+    for (int index = 0; index < stored_count[slot]; index++) logged_words[at][index] = stored_words[slot][index];
+    if (datagram_log != 0) begin
+      if (session != logged_session) $fwrite(datagram_log, "session %0d\n", session);
+      $fwrite(datagram_log, "%0d %0d", stored_sequence[slot], stored_flags[slot]);
+      for (int index = 0; index < stored_count[slot]; index++) $fwrite(datagram_log, " %08x", stored_words[slot][index]);
+      $fwrite(datagram_log, "\n");
+    end
+    logged_session = session;
+    logged_next = stored_sequence[slot] + 32'd1;
+    logged_any = 1'b1;
   endtask
 
   task automatic check_fragment(input int slot);
@@ -609,7 +722,7 @@ module host_model (
   initial begin : acknowledge
     forever begin
       #200;
-      if (($realtime >= ack_hold_from && $realtime < ack_hold_until) || hold_messages) continue;
+      if (($realtime >= ack_hold_from && $realtime < ack_hold_until) || hold_messages || away || host_cores) continue;
       // a host beyond the bound answers a duplicate only on its own schedule
       if ((ack_wanted && !beyond_bound) || (unacked > 0 && (unacked >= ack_every || $realtime - first_unacked >= ack_delay))) begin
         if ($realtime - first_unacked > 400000.0 && unacked > 0 && !beyond_bound && ack_hold_from < 0.0)
@@ -670,6 +783,12 @@ module host_model (
     int  fill;
     real waited;
 
+`ifdef TB_HOST_CORES
+    if (host_cores) begin
+      transact_cores(done);
+      return;
+    end
+`endif
     wait (!busy);
     busy = 1'b1;
     done = 1'b0;
@@ -729,6 +848,12 @@ module host_model (
                 timed_request, $realtime);
       return;
     end
+`ifdef TB_HOST_CORES
+    if (host_cores) begin
+      pass_to_register_core(count);
+      return;
+    end
+`endif
     if (tag != pending_tag || reply_seen) begin
       $display("host: register reply with tag %0d is not awaited at %0.3f us", tag, $realtime / 1000.0);
       return;
@@ -749,6 +874,7 @@ module host_model (
       if (operation_code[index] != OPERATION_READ && data != operation_data[index])
         error($sformatf("register reply operation %0d returns %08x for %08x", index, data, operation_data[index]));
       operation_result[index] = data;
+      if (operation_code[index] == OPERATION_WRITE && operation_address[index] == 16'h002c) sequence_start = data;
       if (register_log != 0)
         $fwrite(register_log, "reply %0d %0d %04x %08x %0.1f %0.1f\n", tag, operation_code[index], operation_address[index],
                 data, request_at, $realtime);
@@ -766,6 +892,12 @@ module host_model (
     tag = get16(DATAGRAM + 2);
     block_replies++;
     if (phy.frame[DATAGRAM+1] != 8'd0 || get32(DATAGRAM + 4) != 32'd0) error("block read reply flags or number are not zero");
+`ifdef TB_HOST_CORES
+    if (host_cores) begin
+      pass_to_register_core(count);
+      return;
+    end
+`endif
     if (tag != pending_tag) begin
       $display("host: block read reply with tag %0d is not awaited at %0.3f us", tag, $realtime / 1000.0);
       return;
@@ -974,11 +1106,277 @@ module host_model (
               second_request, $realtime);
   endtask
 
+  // A host program restarted while the device runs. It is away for the given time, forgets what it held and
+  // joins from SESSION, WINDOW_BASE and WINDOW_NEXT read in one request. It then asks at once for what the
+  // device has sent up to WINDOW_NEXT, and data must resume within RESEND_TIMEOUT.
+  realtime joined_at = 0.0;
+
+  task automatic rejoin(input real down);
+    bit          done;
+    logic [31:0] next;
+    int          delivered_before;
+
+    away = 1'b1;
+`ifdef TB_HOST_CORES
+    if (host_cores) cores_restart(longint'($realtime));
+`endif
+    for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
+      stored_valid[slot] = 1'b0;
+      requested_at[slot] = -1.0e12;
+    end
+    buffered = 0;
+    unacked = 0;
+    ack_wanted = 1'b0;
+    fragment_open = 1'b0;
+    expected = 32'd0;
+    session = 16'd0;
+    $display("host: restarted at %0.3f us, away for %0.3f us", $realtime / 1000.0, down / 1000.0);
+    #(down);
+
+    clear_operations();
+    add_operation(OPERATION_READ, 8'd0, 16'h0029, 32'd0);
+    add_operation(OPERATION_READ, 8'd0, 16'h002a, 32'd0);
+    add_operation(OPERATION_READ, 8'd0, 16'h002b, 32'd0);
+    transact(done);
+    if (!done) begin
+      error("the join read got no reply");
+      away = 1'b0;
+      return;
+    end
+    session = operation_result[0][15:0];
+    expected = operation_result[1];
+    next = operation_result[2];
+    joins++;
+    joined_at = $realtime;
+`ifdef TB_HOST_CORES
+    if (host_cores) cores_join(int'(session), int'(expected), longint'($realtime));
+`endif
+    away = 1'b0;
+    $display("host: joins session %0d at base %0d, next %0d, at %0.3f us", session, expected, next, $realtime / 1000.0);
+    if (!host_cores) begin
+      if (next - expected > 32'(WINDOW_SLOTS)) error($sformatf("window from %0d to %0d is wider than the host holds", expected, next));
+      else for (logic [31:0] missing = expected; missing != next; missing++) request_resend(missing);
+    end
+
+    if (next != expected) begin
+      delivered_before = delivered;
+      while (delivered == delivered_before && $realtime - joined_at < 500000.0) #100;
+      if (delivered == delivered_before) error("no datagram delivered within RESEND_TIMEOUT of the join");
+      else $display("host: delivers again %0.3f us after the join", ($realtime - joined_at) / 1000.0);
+    end
+  endtask
+
+`ifdef TB_HOST_CORES
+  bit duplicated = 1'b0;
+  int messages_made = 0;
+
+  initial begin : cores
+    int number;
+    longint acknowledge_delay;
+    longint reask_time;
+
+    host_cores = $test$plusargs("host_cores");
+    if (host_cores) begin
+      // the cores keep their own defaults unless the case sets the bench's
+      number = 16;
+      acknowledge_delay = 100000;
+      reask_time = 200000;
+      if ($value$plusargs("ack_every=%d", number)) ;
+      if ($test$plusargs("ack_delay_us")) acknowledge_delay = longint'(ack_delay);
+      if ($test$plusargs("resend_wait_us")) reask_time = longint'(resend_wait);
+      next_tag = 16'h4000;
+      cores_start(number, acknowledge_delay, reask_time, 2000000, 0, 0);
+      if ($test$plusargs("run_file") && $value$plusargs("output=%s", output_path)) begin
+        run_path = {output_path, "/run.daq"};
+        if (cores_run_file(run_path) == 0) fail({"cannot write ", run_path});
+      end
+      forever begin
+        #200;
+        cores_tick(longint'($realtime));
+        if (!(($realtime >= ack_hold_from && $realtime < ack_hold_until) || hold_messages || away))
+          send_core_messages();
+        take_fragments();
+        buffered = cores_held();
+      end
+    end
+  end
+
+  string run_path = "";
+  string output_path = "";
+
+  task automatic send_core_messages();
+    int length;
+
+    forever begin
+      length = cores_message();
+      if (length == 0) break;
+      if (cores_message_byte(0) == int'(DATAGRAM_ACK)) begin
+        acks_made++;
+        if (acks_made == drop_ack) begin
+          acks_dropped++;
+          $display("host: acknowledgement %0d dropped at %0.3f us", acks_made, $realtime / 1000.0);
+          continue;
+        end
+        acks_sent++;
+      end
+      if (cores_message_byte(0) == int'(DATAGRAM_RESEND)) resend_requests++;
+      begin_udp();
+      for (int index = 0; index < length; index++) put8(8'(cores_message_byte(index)));
+      end_datagram();
+    end
+  endtask
+
+  // each delivered fragment goes to the log once, split into datagrams as the sender splits it
+  task automatic take_fragments();
+    int          words;
+    int          first;
+    int          tag;
+    int          again;
+    int          parts;
+    logic [31:0] head;
+    logic [31:0] word;
+
+    forever begin
+      words = cores_fragment(first, tag, again);
+      if (words < 0) break;
+      parts = (words + DATAGRAM_WORDS - 1) / DATAGRAM_WORDS;
+      delivered += parts;
+      if (again == 1) begin
+        redelivered += parts;
+        continue;
+      end
+      if (again == 2) begin
+        error($sformatf("fragment at %0d delivered again after the join differs from the logged one", first));
+        continue;
+      end
+      head = cores_fragment_word(0);
+      word = words > 1 ? cores_fragment_word(1) : 32'd0;
+      if (words < 3 || head[31:24] != 8'he0 || word[31:24] != 8'he1)
+        error($sformatf("fragment at %0d does not start with the fragment headers", first));
+      word = cores_fragment_word(words - 1);
+      if (word[31:28] != 4'hf || word[19:0] != 20'(words))
+        error($sformatf("fragment at %0d does not end with a trailer counting its %0d words", first, words));
+      fragments++;
+      if (datagram_log == 0) continue;
+      if (16'(tag) != logged_session) $fwrite(datagram_log, "session %0d\n", tag);
+      logged_session = 16'(tag);
+      for (int part = 0; part < parts; part++) begin
+        $fwrite(datagram_log, "%0d %0d", 32'(first) + 32'(part), {part + 1 == parts, part == 0});
+        for (int index = part * DATAGRAM_WORDS; index < words && index < (part + 1) * DATAGRAM_WORDS; index++)
+          $fwrite(datagram_log, " %08x", cores_fragment_word(index));
+        $fwrite(datagram_log, "\n");
+      end
+    end
+  endtask
+
+  task automatic pass_to_register_core(input int count);
+    for (int index = 0; index < count + 8; index++) cores_byte(phy.frame[DATAGRAM + index]);
+    cores_receive_reply(longint'($realtime));
+  endtask
+
+  task automatic transact_cores(output bit done);
+    int  tag;
+    int  found;
+    int  state;
+    int  tries;
+    int  fill;
+    int  block;
+    real waited;
+
+    wait (!busy);
+    busy = 1'b1;
+    for (int index = 0; index < operation_count; index++)
+      cores_operation(int'(operation_code[index]), int'(operation_length[index]), int'(operation_address[index]),
+                      int'(operation_data[index]));
+    request_at = $realtime;
+    tag = cores_submit(longint'($realtime));
+    pending_tag = tag;
+    found = -1;
+    waited = 0.0;
+    while (found != tag && waited < 10.0e6) begin
+      #100;
+      waited += 100.0;
+      found = cores_result(state, tries);
+      if (found >= 0 && found != tag) $display("host: register core finished request %0d, awaiting %0d", found, tag);
+    end
+    done = found == tag && state == 0;
+    if (!done) begin
+      if (found != tag) error($sformatf("register core gave no result for request %0d", tag));
+      else if (state == 1) error($sformatf("register core request %0d timed out after %0d attempts", tag, tries));
+      else $display("host: register core did not repeat request %0d after a lost reply", tag);
+    end else if (cores_result_operations() != operation_count) begin
+      error($sformatf("register core returned %0d operations for %0d", cores_result_operations(), operation_count));
+      done = 1'b0;
+    end
+    if (done) begin
+      reply_at = $realtime;
+      fill = 0;
+      block = 0;
+      for (int index = 0; index < operation_count; index++) begin
+        operation_result[index] = cores_result_data(index);
+        if (operation_code[index] != OPERATION_READ && operation_result[index] != operation_data[index])
+          error($sformatf("register reply operation %0d returns %08x for %08x", index, operation_result[index],
+                          operation_data[index]));
+        if (operation_code[index] == OPERATION_WRITE && operation_address[index] == 16'h002c)
+          sequence_start = operation_result[index];
+        if (register_log != 0)
+          $fwrite(register_log, "reply %0d %0d %04x %08x %0.1f %0.1f\n", tag, operation_code[index],
+                  operation_address[index], operation_result[index], request_at, $realtime);
+        if (operation_code[index] != OPERATION_BLOCK) continue;
+        if (cores_block_words(block) != int'(operation_length[index]) + 1)
+          error($sformatf("block read %0d returned %0d words", block, cores_block_words(block)));
+        for (int word = 0; word < int'(operation_length[index]) + 1 && word < cores_block_words(block); word++)
+          block_words[fill + word] = cores_block_word(block, word);
+        if (register_log != 0) begin
+          $fwrite(register_log, "block %0d %04x %0d %0.1f %0.1f", tag, operation_address[index],
+                  int'(operation_length[index]) + 1, request_at, $realtime);
+          for (int word = 0; word <= int'(operation_length[index]); word++) $fwrite(register_log, " %08x", block_words[fill + word]);
+          $fwrite(register_log, "\n");
+        end
+        fill += int'(operation_length[index]) + 1;
+        block++;
+      end
+      blocks_at_reply = block;
+    end
+    pending_tag = -1;
+    busy = 1'b0;
+  endtask
+
+  task automatic report_cores();
+    string path;
+    int    count;
+
+    $display("host: cores took %0d datagrams, %0d duplicates, %0d stale, %0d restarts, %0d broken fragments, %0d malformed",
+             cores_counter("datagrams"), cores_counter("duplicates"), cores_counter("stale_session"),
+             cores_counter("restarts"), cores_counter("broken_fragments"), cores_counter("malformed"));
+    $display("host: cores sent %0d acknowledgements, %0d resend requests, longest acknowledgement %0.1f us",
+             cores_counter("acknowledgements"), cores_counter("resend_requests"),
+             real'(cores_counter("acknowledge_latency_max")) / 1000.0);
+    $display("host: register core %0d retries, %0d timeouts, %0d unmatched replies", cores_counter("register_retries"),
+             cores_counter("register_timeouts"), cores_counter("register_unmatched"));
+    if (cores_counter("acknowledge_latency_max") > 400000 && !beyond_bound)
+      error("the receiver core kept a datagram unacknowledged for more than 0.4 ms");
+    if (cores_counter("malformed") != 0) error("the receiver core took datagrams as malformed");
+    if (run_path != "") begin
+      path = {output_path, "/run_file.log"};
+      count = cores_run_file_log(run_path, path);
+      if (count < 0) error({"the run file ", run_path, " does not read back"});
+      else $display("host: run file read back with %0d fragments", count);
+    end
+  endtask
+`endif
+
   task automatic report();
+`ifdef TB_HOST_CORES
+    if (host_cores) report_cores();
+`else
+    if ($test$plusargs("host_cores")) error("this testbench was built without the host cores");
+`endif
     $display("host: %0d frames, %0d data datagrams delivered in %0d fragments, %0d duplicates discarded",
              frames_received, delivered, fragments, duplicates);
     $display("host: %0d acknowledgements sent, %0d dropped, %0d resend requests, %0d data datagrams dropped, %0d restarts",
              acks_sent, acks_dropped, resend_requests, data_dropped, restarts);
+    $display("host: %0d stale datagrams, %0d joins, %0d datagrams delivered again after a join", stale, joins, redelivered);
     $display("host: %0d register replies, %0d block read replies, %0d arp replies, %0d frames cut by resets, %0d errors",
              register_replies, block_replies, arp_replies, spoiled, errors);
     if (second_replies > 0) $display("host: %0d register replies to the second host", second_replies);

@@ -124,6 +124,17 @@ cat "$work/compare.log"
 [ $status -eq 0 ] || verdict "failed, compare"
 grep -q '^compare: [1-9][0-9]* datagrams' "$work/compare.log" || verdict "failed, no datagram compared"
 
+# the run file that the host cores wrote, read back, against the same prediction
+case " $options " in
+  *" +run_file "*)
+    [ -s "$output/run_file.log" ] || verdict "failed, no run file read back"
+    "$bin/compare" "$resolved/prediction.txt" "$output/run_file.log" > "$work/run_file_compare.log" 2>&1
+    status=$?
+    sed 's/^compare:/compare: run file,/' "$work/run_file_compare.log"
+    [ $status -eq 0 ] || verdict "failed, run file compare"
+    ;;
+esac
+
 # every register read of the run against its rule
 "$bin/compare" --registers "$resolved/register_prediction.txt" "$output/registers.log" > "$work/register_compare.log" 2>&1
 status=$?

@@ -1580,6 +1580,8 @@ module tb_top;
         spy_read(address[22:0], length);
       end else if (kind == "second_read") begin
         second_host_read(address[15:0], name);
+      end else if (kind == "join") begin
+        host.rejoin(length * 25.0);
       end else begin
         error({"unknown action ", kind});
       end

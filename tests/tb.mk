@@ -18,8 +18,12 @@ TB_DEFINES ?=
 TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -CFLAGS -O2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_top $(TB_DEFINES)
 
+# the product's host cores, which the host model runs through DPI with +host_cores
+TB_CORES := $(addprefix host/src/,datagram.cpp receiver.cpp register_core.cpp run_file.cpp) tb/host_cores.cpp
+TB_CORES_FLAGS := -DTB_HOST_CORES -CFLAGS -I$(CURDIR)/host/include
+
 # the model is kept under a hash of everything that goes into it
-TB_KEY := $(shell cat $(TB_SOURCES) | sha256sum | cut -c1-16)-$(shell echo '$(TB_VERILATOR_FLAGS)' | sha256sum | cut -c1-8)
+TB_KEY := $(shell cat $(TB_SOURCES) tb/host_cores.sv $(TB_CORES) $(wildcard host/include/daq/*.hpp) | sha256sum | cut -c1-16)-$(shell echo '$(TB_VERILATOR_FLAGS) $(TB_CORES_FLAGS)' | sha256sum | cut -c1-8)
 TB_MODEL := $(TB_BUILD)/model/$(TB_KEY)/Vtb_top
 
 # the long run is a release check of its own
@@ -32,7 +36,8 @@ tb-model: $(TB_MODEL)
 
 $(TB_MODEL):
 	@mkdir -p $(dir $@)
-	verilator $(TB_VERILATOR_FLAGS) -Mdir $(dir $@) -o Vtb_top $(TB_SOURCES) > $(dir $@)verilator.log 2>&1 \
+	verilator $(TB_VERILATOR_FLAGS) $(TB_CORES_FLAGS) -Mdir $(dir $@) -o Vtb_top tb/host_cores.sv $(TB_SOURCES) $(TB_CORES) \
+	  > $(dir $@)verilator.log 2>&1 \
 	  || { tail -n 40 $(dir $@)verilator.log; rm -f $@; exit 1; }
 
 # one block per case with its wall time, then the closing count; a model that does not build fails every case

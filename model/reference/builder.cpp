@@ -752,6 +752,7 @@ void Builder::apply_window(const Window& window) {
        << window.end_low << "/" << window.end_high << " (" << window.origin << ")";
   trace.push_back(text.str());
   if (window.kind == "eth") {
+    eth_starts.push_back(window.sequence_start);
     record_overlap(window);
     if (!outcome_ || overlaps.back().fragments.empty()) restart_next_ = true;
     return;
@@ -910,6 +911,7 @@ void Builder::run() {
     const ObservedFragment* observed = observation(fragment);
     fragments.emplace_back();
     restart_before.push_back(restart_next_ || (outcome_ && outcome_->restart[index]));
+    eth_resets.push_back(int(eth_starts.size()));
     kept.push_back(!current_dropped_);
     fragment_trigger.push_back(index);
     fragment_ends.push_back(time);
@@ -1072,6 +1074,7 @@ void Builder::run() {
       fragments.pop_back();
       fragment_ends.pop_back();
       restart_before.pop_back();
+      eth_resets.pop_back();
       kept.pop_back();
       fragment_trigger.pop_back();
       fragment_counts.pop_back();

@@ -82,6 +82,9 @@ class Builder {
 
   std::vector<std::vector<PredictedWord>> fragments;
   std::vector<bool> restart_before;
+  // eth resets applied before each fragment, and the SEQUENCE_START of each
+  std::vector<int> eth_resets;
+  std::vector<uint32_t> eth_starts;
   std::vector<bool> kept;
   std::vector<size_t> fragment_trigger;
   // time of each fragment trailer in both corners

@@ -33,7 +33,8 @@ const std::vector<std::pair<std::string, uint32_t>>& host_addresses() {
       {"REQUESTS_DROPPED", 0x55}, {"MESSAGES_IGNORED", 0x56}, {"RETRANSMITS", 0x57},
       {"SPY_START", 0x40},    {"SPY_END", 0x41},          {"SPY_MODE", 0x42},      {"SPY_COUNT", 0x43},
       {"SPY_POINTER", 0x44},  {"SPY_FRAGMENTS", 0x45},    {"SDRAM_ADDRESS", 0x46}, {"PLAYBACK_START", 0x48},
-      {"PLAYBACK_END", 0x49}, {"PLAYBACK_PERIOD", 0x4a},  {"PLAYBACK_REPEAT", 0x4b}, {"PLAYBACK_FRAGMENTS", 0x4c}};
+      {"PLAYBACK_END", 0x49}, {"PLAYBACK_PERIOD", 0x4a},  {"PLAYBACK_REPEAT", 0x4b}, {"PLAYBACK_FRAGMENTS", 0x4c},
+      {"SESSION", 0x29},      {"WINDOW_BASE", 0x2a},      {"WINDOW_NEXT", 0x2b},   {"SEQUENCE_START", 0x2c}};
   return table;
 }
 
@@ -84,7 +85,7 @@ std::vector<HostAction> read_stream_actions(const std::string& path) {
       if (action.name.empty()) fail(path + ": bad action " + line);
       fields.clear();
     } else if (action.kind == "spy_read") fields >> std::hex >> action.address >> std::dec >> action.value;
-    else if (action.kind == "stop" || action.kind == "stall") fields >> action.length;
+    else if (action.kind == "stop" || action.kind == "stall" || action.kind == "join") fields >> action.length;
     else fail(path + ": unknown action " + line);
     if (fields.fail()) fail(path + ": bad action " + line);
     actions.push_back(action);

@@ -370,7 +370,10 @@ int main(int argc, char** argv) {
   if (argc == 4 && std::string(argv[1]) == "--spacing") return compare_spacing(argv[2], argv[3]);
   // a prediction with every ranged field at its low end, as a log that must compare clean
   if (argc == 3 && std::string(argv[1]) == "--realize") {
+    int session = 0;
     for (const auto& datagram : read_datagrams(argv[2])) {
+      if (datagram.session != session) std::cout << "session " << datagram.session << "\n";
+      session = datagram.session;
       std::cout << datagram.sequence << " " << datagram.flags;
       for (const auto& token : datagram.tokens) {
         Expected word = parse(token);
@@ -400,6 +403,12 @@ int main(int argc, char** argv) {
       std::cerr << "mismatch at datagram " << index << " (log line " << got.line << ", fragment " << fragment
                 << "): expected sequence " << want.sequence << " flags " << want.flags << ", observed sequence "
                 << got.sequence << " flags " << got.flags << "\n";
+      return 1;
+    }
+    if (want.session != got.session) {
+      std::cerr << "mismatch at datagram " << index << " (log line " << got.line << ", fragment " << fragment
+                << "): sequence " << want.sequence << " expected in session " << want.session << ", observed in session "
+                << got.session << "\n";
       return 1;
     }
     size_t words = std::max(want.tokens.size(), got.tokens.size());

@@ -14,12 +14,21 @@ std::vector<Datagram> read_datagrams(const std::string& path) {
   std::vector<Datagram> datagrams;
   std::string line;
   int number = 0;
+  int session = 0;
   while (std::getline(input, line)) {
     ++number;
     if (line.empty() || line[0] == '#') continue;
     std::istringstream fields(line);
+    if (line.rfind("session ", 0) == 0) {
+      std::string word, rest;
+      fields >> word;
+      if (!(fields >> session) || session < 0 || session > 0xffff || (fields >> rest))
+        fail(path + ":" + std::to_string(number) + ": cannot read '" + line + "'");
+      continue;
+    }
     Datagram datagram;
     datagram.line = number;
+    datagram.session = session;
     if (!(fields >> datagram.sequence >> datagram.flags))
       fail(path + ":" + std::to_string(number) + ": expected sequence and flags");
     std::string token;
@@ -36,6 +45,7 @@ std::vector<ObservedFragment> observe_fragments(const std::vector<Datagram>& dat
     if ((datagram.flags & 1) || !open) {
       fragments.emplace_back();
       fragments.back().sequence = datagram.sequence;
+      fragments.back().session = datagram.session;
       open = true;
     }
     for (const auto& token : datagram.tokens)

@@ -9,6 +9,8 @@ namespace reference {
 struct Datagram {
   uint64_t sequence = 0;
   int flags = 0;
+  // tag of a data datagram, from the last "session N" line before it
+  int session = 0;
   std::vector<std::string> tokens;
   int line = 0;
 };
@@ -28,6 +30,7 @@ struct LinkSection {
 struct ObservedFragment {
   std::vector<uint32_t> words;
   uint64_t sequence = 0;
+  int session = 0;
   LinkSection sections[32];
   int summary[4] = {0, 0, 0, 0};
   uint32_t almost_full = 0;

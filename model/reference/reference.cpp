@@ -113,7 +113,8 @@ void settle_overlaps(const Builder& trial, const std::vector<ObservedFragment>* 
     size_t index = 0;
     while (index < run.size() && seen(position) && seen(position)->words.size() > 0 &&
            seen(position)->words[0] == header(run[index]) &&
-           !(overlap.kind == "eth" && seen(position)->sequence == 0 && position > 0 && position != restart_position)) {
+           !(overlap.kind == "eth" && position > 0 && position != restart_position &&
+             (seen(position)->sequence == 0 || seen(position)->session != seen(position - 1)->session))) {
       ++index;
       ++position;
     }
@@ -660,18 +661,25 @@ int main(int argc, char** argv) {
   // then at most once per timeout. The margin of four messages for a sys, eth or rx reset is assumed.
   uint64_t bad_frames = uint64_t(host_value("bad_frames", 0));
   uint64_t bad_requests = uint64_t(host_value("bad_requests", 0));
-  uint64_t losses = host.count("drop_data") + host.count("duplicate");
+  uint64_t losses = (host.count("drop_data") ? uint64_t(host_value("drop_count", 1)) : 0) + host.count("duplicate");
   double hold_us = host.count("slow_host") ? 380.0 : host_value("ack_delay_us", 10.0);
   uint64_t resets = 0;
+  uint64_t joins = 0;
   for (const auto& action : actions) {
+    if (action.kind == "join") ++joins;
     if (action.kind == "stall") hold_us = std::max(hold_us, double(action.length) * crossing_ns / 1000.0);
     if (action.kind == "reset" && (action.name == "sys" || action.name == "eth" || action.name == "rx")) ++resets;
   }
   double run_us = double(commands.accept.size()) * crossing_ns / 1000.0 + 3000.0;
   uint64_t timer = hold_us > 0.8 * resend_timeout_us ? uint64_t(std::ceil(run_us / resend_timeout_us)) : 0;
-  uint64_t retransmits_high = 2 * losses + timer + 4 * resets;
-  uint64_t repeats = losses + timer + host.count("drop_ack");
-  uint64_t ignored_high = (repeats ? 2 * losses + timer + repeats : 0) + 4 * resets;
+  // A host that joins asks again for what the device sent while it was away and what it had not acknowledged,
+  // taken as at most join_margin datagrams each time. The figure is assumed.
+  constexpr uint64_t join_margin = 64;
+  // a loss is asked for again every resend_wait_us until its copy arrives, taken as within 25 us (assumed)
+  uint64_t asks = 1 + uint64_t(std::ceil(25.0 / std::max(1.0, host_value("resend_wait_us", 30.0))));
+  uint64_t retransmits_high = asks * losses + timer + 4 * resets + 2 * join_margin * joins;
+  uint64_t repeats = losses + timer + host.count("drop_ack") + join_margin * joins;
+  uint64_t ignored_high = (repeats ? asks * losses + timer + repeats : 0) + 4 * resets + 2 * join_margin * joins;
 
   if (plan.clears.empty()) {
     counter_file << "global triggers " << decoder.entries.size() - refused << "\n"

@@ -44,7 +44,7 @@ const std::vector<Setting>& settings() {
       {0x18, 0x1, 0}, {0x20, 0xffff, 0}, {0x21, 0xffffffffu, 0},
       {0x22, 0xffffffffu, 0}, {0x23, 0xffff, 0}, {0x24, 0xffffffffu, 0x0a000002},
       {0x25, 0xffff, 0x0248}, {0x26, 0xffffffffu, 0x44415100}, {0x27, 0xffff, 50000},
-      {0x28, 0xffffffffu, 62500}, {0x30, 0x1ff, 49}, {0x31, 0x1ff, 32},
+      {0x28, 0xffffffffu, 62500}, {0x2c, 0xffffffffu, 0}, {0x30, 0x1ff, 49}, {0x31, 0x1ff, 32},
       {0x32, 0x1ff, 72}, {0x33, 0x1ff, 56}, {0x34, 0x3f, 1},
       {0x35, 0x3f, 0}, {0x36, 0xff, 0, 14}, {0x40, 0x7fffff, 0},
       {0x41, 0xffffff, 0x800000}, {0x42, 0x3, 0}, {0x43, 0xffffff, 1024},
@@ -553,6 +553,18 @@ class Predictor {
       }
       return "exact " + hex(value & 0x7fffff);
     }
+
+    // SESSION counts the eth resets, and the window moves with the host's acknowledgements
+    if (address == 0x29) {
+      uint32_t before = 0, by_reply = 0;
+      for (const auto& window : facts_.plan->windows) {
+        if (window.kind != "eth") continue;
+        if (window.start_high < access.request) ++before;
+        if (window.start_low <= access.reply) ++by_reply;
+      }
+      return field(0, 32, before, by_reply);
+    }
+    if (address == 0x2a || address == 0x2b) return "free the window follows the acknowledgements";
 
     if (address == 0x03) return status_rule(index);
     if (address == 0x04) return lock_rule(index);

@@ -622,7 +622,8 @@ void Spy::run(const Builder& builder, const std::string& readback_log) {
 }
 
 size_t Spy::write_prediction(std::ostream& output, const Builder& builder) const {
-  uint64_t sequence = 0;
+  uint32_t sequence = 0;
+  int session = 0, written_session = 0;
   size_t count = 0;
   first_sequence_.assign(sessions.size(), {});
   last_sequence_.assign(sessions.size(), {});
@@ -630,6 +631,8 @@ size_t Spy::write_prediction(std::ostream& output, const Builder& builder) const
     size_t parts = (fragment.size() + datagram_words - 1) / datagram_words;
     for (size_t part = 0; part < parts; ++part) {
       int flags = (part == 0 ? 1 : 0) | (part + 1 == parts ? 2 : 0);
+      if (session != written_session) output << "session " << session << "\n";
+      written_session = session;
       output << sequence++ << " " << flags;
       ++count;
       size_t end = std::min(fragment.size(), (part + 1) * datagram_words);
@@ -652,7 +655,12 @@ size_t Spy::write_prediction(std::ostream& output, const Builder& builder) const
     while (next < sessions.size() && sessions[next].position <= index) put_session(next++);
     restart = restart || builder.restart_before[index];
     if (!builder.kept[index]) continue;
-    if (restart) sequence = 0;
+    // a new session for every eth reset, also one that no fragment followed
+    if (restart) {
+      int resets = index < builder.eth_resets.size() ? builder.eth_resets[index] : 0;
+      session = std::max(session + 1, resets);
+      sequence = size_t(session) <= builder.eth_starts.size() ? builder.eth_starts[size_t(session) - 1] : 0;
+    }
     restart = false;
     put(builder.fragments[index]);
   }

@@ -250,6 +250,13 @@ Scenario parse(const std::string& path) {
       action.kind = "stall";
       action.length = long(std::llround(std::stod(words[1]) * 1000.0 / crossing_ns));
       scenario.actions.push_back(action);
+    } else if (key == "host_restart") {
+      need(2);
+      HostAction action;
+      action.crossing = cursor;
+      action.kind = "join";
+      action.length = long(std::llround(std::stod(words[1]) * 1000.0 / crossing_ns));
+      scenario.actions.push_back(action);
     } else if (key == "clock_stop") {
       need(2);
       HostAction action;

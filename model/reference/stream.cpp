@@ -130,6 +130,7 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
   }
 
   Registers current = registers;
+  uint32_t sequence_start = 0;
   double free_low = 0.0, free_high = 0.0;
   for (size_t index = 0; index < actions.size(); ++index) {
     const HostAction& action = actions[index];
@@ -137,6 +138,7 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
     std::string origin = action.kind + " " + action.name + " at crossing " + std::to_string(action.crossing);
     if (action.kind == "write" && action.address == 0x02) playing = (action.value >> 17) & 1;
     if (action.kind == "write" && action.address == 0x4a) playback_period = double(action.value & 0xffffff) * 10.0;
+    if (action.kind == "write" && action.address == 0x2c) sequence_start = action.value;
 
     // when the host can start the action, after the ones before it
     double start_low = std::max(due, free_low);
@@ -176,6 +178,7 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
         window.end_low = seen.released;
         window.end_high = seen.released + 500.0;
         window.observed = matched[index];
+        window.sequence_start = sequence_start;
         plan.windows.push_back(window);
         continue;
       }
@@ -185,6 +188,7 @@ void plan_windows(const std::vector<HostAction>& actions, const TriggerDecoder& 
       if (action.name == "sys" && playing) high += std::max(playback_period, played_frame) + played_frame;
       plan.windows.push_back(span(action.name, low, high, reset_length, reset_length + reset_spread, origin));
       plan.windows.back().inflight = action.inflight;
+      plan.windows.back().sequence_start = sequence_start;
       continue;
     }
     if (action.kind != "write") continue;

@@ -21,6 +21,8 @@ struct Window {
   int observed = -1;
   // the scenario marks the reset as meeting work in flight, which only an observed span can place
   bool inflight = false;
+  // SEQUENCE_START in force at an eth reset
+  uint32_t sequence_start = 0;
 
   bool certainly_inside(double time) const { return time >= start_high && time < end_low; }
   bool touches(double time) const { return time >= start_low && time < end_high; }
