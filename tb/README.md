@@ -191,11 +191,15 @@ Every received frame is checked as follows, and a failed check counts as a testb
 | IPv4 | version 4 with a 20-byte header, total length that fits the frame, zero padding only below 60 bytes, good header checksum, identification counting up from zero (a restart at zero is reported), don't fragment, time to live 64, protocol UDP, DEVICE_IP to HOST_IP, destination HOST_MAC |
 | UDP | source UDP_PORT, destination HOST_PORT, length equal to the IP length minus 20 and at least 16, checksum zero |
 | datagram | type 1, 5 or 6 only |
-| data | tag zero, flags bits 0 and 1 only, 1 to 366 words, a resent copy equal to the first, first flag only after a last flag, fragment headers 0 and 1 at the start of a fragment, a fragment trailer whose word count matches the fragment |
+| data | flags bits 0 and 1 only, 1 to 366 words, a resent copy equal to the first, first flag only after a last flag, fragment headers 0 and 1 at the start of a fragment, a fragment trailer whose word count matches the fragment |
 | register reply | flags and number zero, the awaited tag, one operation per request operation with the opcode, length and address echoed and the write data returned |
 | block read reply | flags and number zero, the awaited tag, the length of its block read |
 
-Data datagrams are delivered in sequence order. A datagram ahead of the next expected one is kept, and a resend request is sent for every missing number not requested within `resend_wait_us`. A copy of a delivered datagram is compared and discarded, and it prompts an acknowledgement. A datagram zero with the first flag that differs from the datagram zero kept is taken as a sender restart. Acknowledgements carry the next expected number and are sent after `ack_every` deliveries or `ack_delay_us` after the oldest unacknowledged delivery, whichever comes first.
+Data datagrams are delivered in sequence order. The host keeps a session s beside the next expected number e, both zero at power-on. A datagram ahead of e is kept, and a resend request is sent for every missing number not requested within `resend_wait_us`. A copy of a delivered datagram is compared and discarded, and it prompts an acknowledgement. Datagram zero is no special case. A datagram whose tag t differs from s starts a new session when (t - s) mod 2^16 lies in 1 to 32,767: the host drops what it holds, takes t as s and SEQUENCE_START as e, and then handles the datagram as usual. Any other tag marks a stale datagram of an older session, which is counted and neither kept nor acknowledged. The host takes SEQUENCE_START from its own writes of that register. Acknowledgements carry the next expected number and are sent after `ack_every` deliveries or `ack_delay_us` after the oldest unacknowledged delivery, whichever comes first.
+
+A `join` action restarts the host program. The host forgets its session, e and what it holds, takes no data datagram and sends no acknowledgement for the time that the action gives, and then reads SESSION, WINDOW_BASE and WINDOW_NEXT in one request. It takes SESSION as s and WINDOW_BASE as e, and asks at once for every number from WINDOW_BASE to WINDOW_NEXT. When that span is not empty, a datagram must be delivered within 500 us (RESEND_TIMEOUT at its default) of the reply, or the bench reports an error. A datagram that the host delivered before its restart is sent again from WINDOW_BASE on. It is compared with the logged copy and not logged again, so the log still holds every datagram once.
+
+With `+restart_at_zero` the host follows release 1.1's rule instead. Tags are not compared, and a datagram zero that arrives while e is not zero restarts the sequence. This option exists to show which cases that rule fails.
 
 Register requests are sent one at a time and repeated with a new tag, up to four times, when the reply and its block read replies have not all arrived within 500 us. A late reply to an earlier tag is reported and ignored.
 
@@ -216,6 +220,11 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 | `+slow_host` | | acknowledge at the interface bound, every 32 datagrams or 380 us |
 | `+resend_wait_us=T` | 30 | wait before a missing datagram is requested again |
 | `+drop_data=N` | | the first copy of data datagram N is lost |
+| `+drop_count=K` | 1 | the first copies of the K datagrams from N on are lost (at most 32) |
+| `+drop_session=S` | | only datagrams of session S are lost |
+| `+restart_at_zero` | | release 1.1's restart rule (Host model) |
+| `+host_cores` | | the product's receiver and register cores run the data stream and every register request (Host cores) |
+| `+run_file` | | with `+host_cores`, the run file is written to `run.daq` in the output directory, read back at the end and compared |
 | `+drop_ack=N` | | the N-th acknowledgement is lost |
 | `+duplicate=N` | | data datagram N is requested again right after its delivery, so a duplicate arrives |
 | `+rx_clock_ppm=X` | 0 | frequency offset of `rgmii_rxc` |
@@ -251,7 +260,7 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 
 ## Outputs
 
-`datagrams.log` has the compare tool's format, one line per delivered data datagram: the sequence number and the flags in decimal, then every payload word as eight hexadecimal digits.
+`datagrams.log` has the compare tool's format, one line per delivered data datagram: the sequence number and the flags in decimal, then every payload word as eight hexadecimal digits. A line `session N` comes before the first datagram of each session after session 0.
 
 `registers.log` has one line per operation of a register reply, `reply TAG OPCODE ADDRESS DATA REQUEST REPLY` with the tag and opcode in decimal and the address and data in hexadecimal, and one line per block read reply, `block TAG ADDRESS COUNT REQUEST REPLY WORD...`. REQUEST is the time at which the answered request was handed to the PHY (for the read after a reset, when it was queued there) and REPLY the time at which the reply arrived, both in ns of simulated time. The line `origin T0` gives the start of the stream in the same time. Replies of both hosts are logged.
 
@@ -307,6 +316,16 @@ Read data is driven from tAC (6.0 ns) after the clock edge until tOH (2.7 ns) af
 Verilator resolves two drivers of one lane as their OR, so there a controller that drives only zeros against read data is not seen. Icarus sees every contention as an unknown value.
 
 `tests/unit/sdram/sdram_model_tb.sv` drives a legal command sequence and one planted violation of each check in turn (`tests/unit/sdram/model_cases.txt`), and `make -C tests/unit/sdram model` requires the legal run to pass and every other run to report its violation.
+
+## Host cores
+
+With `+host_cores` the host model hands the UDP payload of every data datagram, register reply and block read reply to the product's cores (host/include/daq/host.hpp) through DPI, and sends the acknowledgements, resend requests and register requests that they return. The bench's PHY is the transport and simulation time in ns is the cores' clock. The cores are ticked every 200 ns. The frame and IP checks of the host model still apply, and a lost datagram, a lost acknowledgement or a duplicate request is made as without the cores. The receiver core keeps its own defaults (an acknowledgement every 16 datagrams or after 100 us, a repeated resend request after 200 us) unless the case gives `+ack_every`, `+ack_delay_us` or `+resend_wait_us`. The register core times out after 2 ms. The bench's own timed reads keep tags from 0x4000 up, apart from those of the register core.
+
+Every fragment that the receiver core delivers is written to `datagrams.log`, split into datagrams of at most 366 words as the sender splits it, so the log shows the core's fragments and not the datagrams on the wire. A fragment that a join brings back must equal the logged one and is not logged again. The run checks that the core's fragments start with the two fragment headers and end with a trailer that counts their words, that no datagram waited more than 0.4 ms for its acknowledgement (`acknowledge_latency_max`) and that no datagram was taken as malformed. With `+run_file` every new fragment is also written by RunFileWriter. At the end the file is read back with RunFileReader into `run_file.log`, in the same form as `datagrams.log`, which `tb/run_case.sh` compares with the prediction as well.
+
+A join with `+host_cores` starts a new receiver core and calls its join with SESSION and WINDOW_BASE. It does not ask for the span up to WINDOW_NEXT, which the core leaves to later datagrams and to the retransmit timer. The SEQUENCE_START of the receiver core is 0, so a case with `+host_cores` must not write SEQUENCE_START.
+
+The cores are compiled into the Verilator model with `TB_HOST_CORES` defined (tests/tb.mk), and their sources are part of the model's key. The Icarus and netlist builds leave them out, and there `+host_cores` fails the run.
 
 ## Self-test
 

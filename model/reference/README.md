@@ -51,6 +51,7 @@ An action file line starts with the crossing at whose start the action is due, c
 | `C stall N` | the host sends no acknowledgement for N crossings |
 | `C spy_read AAAAAA N` | once the spy has stopped and the SDRAM is ready, N SDRAM words read from the hexadecimal word address A over the aperture |
 | `C second_read AAAA NAME` | register read from a second host, sent together with an ID read of the first host |
+| `C join N` | the host program restarts, is away for N crossings and joins from SESSION, WINDOW_BASE and WINDOW_NEXT |
 
 ## Scenario files
 
@@ -77,6 +78,7 @@ A scenario is a list of lines, each a keyword and its values. Text after `#` is 
 | `ack_stall US` | the host withholds acknowledgements from the cursor on for US, without moving the cursor |
 | `spy_read ADDRESS WORDS` | readback of WORDS SDRAM words from the hexadecimal word ADDRESS at the cursor, without moving the cursor |
 | `second_read NAME` | register read from the second host at the cursor |
+| `host_restart US` | the host program restarts at the cursor, is away for US and then joins the stream, without moving the cursor |
 | `link SELECTION PROPERTY...` | front-end properties of `all`, one link `N` or a range `A-B` |
 
 Link properties follow each other on one line. Events are named by their trigger's ordinal E, counting from 1. Word W counts from the header (0), byte B from the first byte sent (0), and frame bit from the start bit (0) to the stop bit (11).
@@ -117,9 +119,9 @@ The testbench writes one line per data datagram, in sequence order after the hos
 SEQUENCE FLAGS WORD WORD ...
 ```
 
-SEQUENCE is the datagram's sequence number and FLAGS its flags byte, both in decimal. Each WORD is one fragment word of the payload as eight hexadecimal digits, in payload order. The 8-byte datagram header is not written. Lines starting with `#` are ignored.
+SEQUENCE is the datagram's sequence number and FLAGS its flags byte, both in decimal. A line `session N` gives the tag of the data datagrams that follow it, which is 0 before the first such line. Each WORD is one fragment word of the payload as eight hexadecimal digits, in payload order. The 8-byte datagram header is not written. Lines starting with `#` are ignored.
 
-The prediction `prediction.txt` has the same form. A predicted word can carry a range for a field that depends on timing, as `e1000253:occupancy=0-3` (bits 20 to 12 must lie in the range, the rest must match) or `d2000000:value=49-60` (bits 8 to 0). `compare PREDICTION LOG` stops at the first difference, prints it with the words around it, and exits with status 1. `compare --realize PREDICTION` writes a log with every range at its low end.
+The prediction `prediction.txt` has the same form. A predicted word can carry a range for a field that depends on timing, as `e1000253:occupancy=0-3` (bits 20 to 12 must lie in the range, the rest must match) or `d2000000:value=49-60` (bits 8 to 0). Each eth reset starts a new session, and the first fragment sent after it carries the next session number and the SEQUENCE_START that the last write before the reset action gave (0 without one). Two eth resets with no fragment between them step the session twice. The session and the sequence number of every datagram are compared, and sequence numbers wrap at 2^32. `compare PREDICTION LOG` stops at the first difference, prints it with the words around it, and exits with status 1. `compare --realize PREDICTION` writes a log with every range at its low end.
 
 The predicted counters are in `counters.txt`, one line `LINK NAME VALUE` per link and counter. The names are repaired, parity, framing, erratic, unlock, format, max_words, fifo_full, unlock_in_event, timeout, misaligned, beyond, slow and resync_cut (kind 15). When the testbench writes the counters it read in the same form, `compare PREDICTION LOG COUNTERS OBSERVED_COUNTERS` checks them too.
 
@@ -139,7 +141,7 @@ A CONTROL write with COUNTER_CLEAR during the stream reaches sys 0.6 to 3.0 us a
 | messages_ignored | 0 for a host without losses, otherwise 0 to 3 L + 2 T + A + 4 R |
 | peak | from the largest event of the link to the sum of that event and every earlier one not yet removed |
 
-L is the number of datagrams that the host loses (`+drop_data`) or asks for again (`+duplicate`), A the number of lost acknowledgements (`+drop_ack`) and R the number of sys, eth and rx resets. Each loss needs at least one resend, and a resend request repeated after `resend_wait_us` can add a second. The retransmit timer can fire only when the host holds an acknowledgement for more than 400 us (0.8 of the default RESEND_TIMEOUT of 0.5 ms) through `+ack_delay_us`, `+slow_host` or a stall, and T is then the length of the stream plus 3 ms of drain in units of RESEND_TIMEOUT. Every copy that arrives can prompt an acknowledgement that repeats base, and every resend request can find its datagram released, which gives the high end of messages_ignored. The margin of four messages for each sys, eth or rx reset is assumed, not derived, and covers an acknowledgement, a resend request and a register request that meet the reset. The high end of a peak takes an earlier event as present when the later corner removes it less than the guard time before the header of the event reaches the pins. An event that the builder never removes counts as present to the end, so the high end is capped at 1,024 entries.
+L is the number of datagrams that the host loses (`+drop_data`, `+drop_count`) or asks for again (`+duplicate`), A the number of lost acknowledgements (`+drop_ack`) and R the number of sys, eth and rx resets. Each loss needs at least one resend, and the host repeats its request every `resend_wait_us` until the copy arrives, which is taken to be within 25 us. The factor 2 of each L below is therefore 1 + ceil(25 / `resend_wait_us`), which is 2 at the default of 30 us. Each join adds up to 128 retransmits and 128 ignored messages, twice an assumed 64 datagrams that the device sent while the host was away or that it had not acknowledged. The retransmit timer can fire only when the host holds an acknowledgement for more than 400 us (0.8 of the default RESEND_TIMEOUT of 0.5 ms) through `+ack_delay_us`, `+slow_host` or a stall, and T is then the length of the stream plus 3 ms of drain in units of RESEND_TIMEOUT. Every copy that arrives can prompt an acknowledgement that repeats base, and every resend request can find its datagram released, which gives the high end of messages_ignored. The margin of four messages for each sys, eth or rx reset is assumed, not derived, and covers an acknowledgement, a resend request and a register request that meet the reset. The high end of a peak takes an earlier event as present when the later corner removes it less than the guard time before the header of the event reaches the pins. An event that the builder never removes counts as present to the end, so the high end is capped at 1,024 entries.
 
 ## Register reads
 
@@ -156,7 +158,9 @@ The register is sampled on sys at some instant between the request and the reply
 | Register | Rule |
 |---|---|
 | ID, VERSION | exact, 0x48444151 and 0x00010000 |
-| read-write settings, CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. FULL_EVENTS written with a value above 14 reads back 14. No reset of one domain changes them |
+| SESSION | from the eth resets that certainly started before the request to those that may have started by the reply |
+| WINDOW_BASE, WINDOW_NEXT | free, they follow the host's acknowledgements |
+| read-write settings (SEQUENCE_START among them), CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. FULL_EVENTS written with a value above 14 reads back 14. No reset of one domain changes them |
 | SDRAM_ADDRESS | exact, the last write plus one for every aperture word read since |
 | STATUS | always bits 31 to 29 and 19 zero, OCCUPANCY at most 256. From t0 on also the terms of the next table |
 | LINK_LOCKED | exact for each link whose receiver lock does not change in the span, the other bits free |
