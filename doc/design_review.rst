@@ -303,6 +303,42 @@ the test or run that covers it.
        clear through the hysteresis, a resync in a run, a FULL_EVENTS write
        in a run, Busy while a run counts)
      - fixed, the control unit bench and throttle_runs pass
+   * - R5-1
+     - After an eth reset datagram 0 is lost and the host asks for it twice,
+       30 us apart, while a resend can take 32 us. The first copy is
+       delivered and acknowledged, and the second is taken as a restart by
+       the rule that datagram 0 restarts the sequence whenever e is not 0.
+       Fragment 0 is written twice, e falls back to 1, every later
+       acknowledgement lies below base, and the throttle stays Busy until the
+       next eth reset. At the sequence wrap a loss of 0xFFFFFFFE and
+       0xFFFFFFFF makes datagram 0 look like a restart, and two fragments
+       are lost uncounted. The testbench's host model kept a form of the same
+       rule, so no case showed it.
+     - high
+     - Data datagrams carry SESSION in their tag field. It counts eth resets
+       and is cleared only at power-on. A host restarts from SEQUENCE_START
+       only on a datagram whose session is 1 to 32,767 ahead of its own,
+       discards one of an older session, and handles datagram 0 by the
+       ordinary rule.
+     - tests/cases/session_zero_twice, session_ack_zero, session_wrap
+       (SEQUENCE_START 16 below 2^32, three datagrams lost across the wrap),
+       cores_rate, cores_reset_eth, with the session of every data datagram
+       compared with the reference model
+     - open, see runs/testbench.md
+   * - R5-2
+     - A host program started while the device runs expects 0. After a
+       one-hour run next is 3.6 x 10^8, so every datagram is a duplicate to
+       the new host, which acknowledges 0. The device ignores it, and the
+       throttle reaches Busy within about 2 ms.
+     - high
+     - SESSION, WINDOW_BASE and WINDOW_NEXT come from one eth snapshot taken
+       at the SESSION read. A host that starts reads the three in one
+       request and takes SESSION as its session and WINDOW_BASE as e.
+     - tests/cases/session_join (the bench's host restarted between two runs
+       and once in mid-run, data again within RESEND_TIMEOUT, every
+       fragment once, Ready throughout), cores_join (the same with the
+       product's receiver core)
+     - open, see runs/testbench.md
 
 Cases for the reset and readback rules
 --------------------------------------

@@ -671,7 +671,9 @@ int main(int argc, char** argv) {
     if (action.kind == "reset" && (action.name == "sys" || action.name == "eth" || action.name == "rx")) ++resets;
   }
   double run_us = double(commands.accept.size()) * crossing_ns / 1000.0 + 3000.0;
-  uint64_t timer = hold_us > 0.8 * resend_timeout_us ? uint64_t(std::ceil(run_us / resend_timeout_us)) : 0;
+  // a lost acknowledgement with no datagram after it within RESEND_TIMEOUT leaves the timer to fire as well
+  bool timer_can_fire = hold_us > 0.8 * resend_timeout_us || host.count("drop_ack");
+  uint64_t timer = timer_can_fire ? uint64_t(std::ceil(run_us / resend_timeout_us)) : 0;
   // A host that joins asks again for what the device sent while it was away and what it had not acknowledged,
   // taken as at most join_margin datagrams each time. The figure is assumed.
   constexpr uint64_t join_margin = 64;

@@ -530,7 +530,7 @@ class Predictor {
 
     // identification
     if (address == 0x00) return "exact 48444151";
-    if (address == 0x01) return "exact 00010000";
+    if (address == 0x01) return "exact 00010002";
 
     // settings read back as last written, within their field
     // A limit is compared with the whole written word, so FULL_EVENTS written with 0x100 reads back 14, not 0.
