@@ -582,6 +582,10 @@ guide_throttle        Throttle thresholds set by          pass. The state change
                                                           the default thresholds.
 guide_host            Host duties at the acknowledgement  pass
                       bound, with losses
+session_join          A host program restarted between    see runs/testbench.md
+                      two runs and in mid-run, joining
+                      from SESSION, WINDOW_BASE and
+                      WINDOW_NEXT
 guide_spy             Spy capture, readback and playback  pass
 guide_spy_clear       the same with SPY_ENABLE cleared    pass
                       before the readback

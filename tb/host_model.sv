@@ -1193,7 +1193,8 @@ module host_model (
       forever begin
         #200;
         cores_tick(longint'($realtime));
-        if (!(($realtime >= ack_hold_from && $realtime < ack_hold_until) || hold_messages || away))
+        // a restarted receiver core has nothing to send while away, and the join read must leave
+        if (!(($realtime >= ack_hold_from && $realtime < ack_hold_until) || hold_messages))
           send_core_messages();
         take_fragments();
         buffered = cores_held();
