@@ -324,7 +324,9 @@ the test or run that covers it.
        (SEQUENCE_START 16 below 2^32, three datagrams lost across the wrap),
        cores_rate, cores_reset_eth, with the session of every data datagram
        compared with the reference model
-     - open, see runs/testbench.md
+     - fixed, the five cases pass on the merged RTL, and session_zero_twice,
+       session_wrap and session_ack_zero fail under release 1.1's rule
+       (runs/testbench.md)
    * - R5-2
      - A host program started while the device runs expects 0. After a
        one-hour run next is 3.6 x 10^8, so every datagram is a duplicate to
@@ -338,7 +340,8 @@ the test or run that covers it.
        and once in mid-run, data again within RESEND_TIMEOUT, every
        fragment once, Ready throughout), cores_join (the same with the
        product's receiver core)
-     - open, see runs/testbench.md
+     - fixed, both cases pass on the merged RTL, and session_join fails on
+       the release 1.1 RTL (runs/testbench.md)
 
 Cases for the reset and readback rules
 --------------------------------------

@@ -582,7 +582,7 @@ guide_throttle        Throttle thresholds set by          pass. The state change
                                                           the default thresholds.
 guide_host            Host duties at the acknowledgement  pass
                       bound, with losses
-session_join          A host program restarted between    see runs/testbench.md
+session_join          A host program restarted between    pass
                       two runs and in mid-run, joining
                       from SESSION, WINDOW_BASE and
                       WINDOW_NEXT

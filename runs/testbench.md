@@ -1444,3 +1444,96 @@ command_phase_rising passed as an expected failure (its simulation failed on
 the command check, as its `.fails` file requires). The longest cases were
 dr3_clock_stop (325 s), dr10_host_bound (285 s), dr6_rate (283 s) and
 guide_power_up (281 s) of wall time.
+
+## Sessions, joins and the host cores
+
+Data datagrams now carry SESSION in their tag field. The host model follows
+the session rule of doc/interface.rst (Data stream) and can restart and join
+from SESSION, WINDOW_BASE and WINDOW_NEXT (`host_restart` in a scenario),
+and the reference model predicts the session of every datagram and the
+SEQUENCE_START that an eth reset loads. With `+host_cores` the product's
+receiver and register cores run in the testbench through DPI (tb/README.md,
+Host cores). The cases of this section were run on release 1.1's RTL first,
+before the Ethernet changes were merged (model 74cda1f), and then on the
+merged RTL (c3dc70c and later, Ethernet branch at c8404c0), all with
+`TB_PARALLEL` at most 2 in all.
+
+| Case | Release 1.1 RTL, new host rule | New RTL, release 1.1 rule (`+restart_at_zero`) | New RTL |
+|---|---|---|---|
+| session_zero_twice | fails, datagrams 1 to 19 of the new session taken as differing copies of session 0 | fails, the same | pass, 3 resend requests, 2 duplicates |
+| session_wrap | fails, compare: sequence 0 where 0xfffffff0 is predicted | fails, compare: the 16 datagrams before the wrap taken as duplicates | pass, 3 datagrams lost across the wrap |
+| session_ack_zero | pass (tag 0 throughout, no restart) | fails, compare: datagram 0 delivered twice | pass, 1 duplicate from the retransmit timer |
+| session_join | fails, SESSION, WINDOW_BASE and WINDOW_NEXT read 0 | not run | pass, data again 6.8 us after the mid-run join, 2 datagrams delivered again and not logged twice |
+| cores_rate | pass | not run | pass, 300 fragments, run file read back and compared |
+| cores_reset_eth | fails, compare: sequence 30 where the restart at 0 is predicted | not run | pass, 79 fragments (one lost in the reset, as predicted), 1 restart |
+| cores_join | not run | not run | fails first on a bench fault (below), then passes: 80 fragments, data again 15.6 us after the join |
+| cores_spy | not run | not run | pass, 2,048 spy words through the register core's block reads, 716 aperture writes |
+
+session_ack_zero does not fail under release 1.1's bench either, because
+that bench took a datagram zero as a restart only when it differed from the
+one it held. The rule as the plan stated it, which `+restart_at_zero` keeps,
+delivers datagram zero a second time. The release 1.1 RTL cannot run
+session_wrap, which needs SEQUENCE_START.
+
+cores_join first failed with `register core request 23 timed out after 4
+attempts`: the bench held every message of the cores while the restarted host
+was away, the join read among them. The pump now holds only the stall and
+placement windows, and the case passes on the rebuilt model.
+
+A log whose `session 1` line is changed to `session 2` or removed fails the
+compare of reset_eth's prediction:
+
+    mismatch at datagram 40 (log line 42, fragment 40): sequence 0 expected in session 1, observed in session 2
+    mismatch at datagram 40 (log line 41, fragment 40): sequence 0 expected in session 1, observed in session 0
+
+`make -f model/reference/reference.mk reference-test` gives 179 passed and
+0 failed, and `reference-check` passes.
+
+Every other case was run on the merged RTL with the new host rule, two at a
+time (`make -f tests/tb.mk tb-cases TB_PARALLEL=1` in two lists side by side).
+The cases below had finished when this record was written. The rest of the
+71 were still running or not yet started, and are not reported here.
+
+| Case | Result | Wall time |
+|---|---|---|
+| builder_settings | pass | 56 s |
+| command_phase | pass | 31 s |
+| command_phase_rising | pass | 27 s |
+| counter_clear | pass | 41 s |
+| dr10_slow_host | fails | 197 s |
+| dr1_rejoin_order | pass | 58 s |
+| dr2_fifo_full | pass | 59 s |
+| dr4_burst | pass | 132 s |
+| dr6_drop | pass | 35 s |
+| event_number | pass | 82 s |
+| guide_counter_clear | pass | 53 s |
+| guide_host | pass | 163 s |
+| guide_link_enable | pass | 53 s |
+| guide_resets | pass | 457 s |
+| guide_run | pass | 59 s |
+| guide_spy_clear | pass | 75 s |
+| playback_period | pass | 61 s |
+| playback_reset_sys | pass | 43 s |
+| playback_spy_stop | pass | 68 s |
+| reset_eth | pass | 89 s |
+| reset_eth_inflight | pass | 81 s |
+| reset_mach_drift | pass | 117 s |
+| reset_rx | pass | 91 s |
+| reset_sclk_l | pass | 92 s |
+| reset_sclk_r | pass | 90 s |
+| reset_sdr_inflight | pass | 39 s |
+| reset_sys_inflight | pass | 64 s |
+| reset_trk_l_copy | pass | 85 s |
+| reset_trk_r | pass | 79 s |
+| short | pass | 287 s |
+| smoke | pass | 27 s |
+
+reset_eth, reset_eth_inflight and guide_resets see session 1 after their
+first eth reset and pass with it. dr10_slow_host fails the counter compare
+(`counter global fragments: expected 250, observed 221`). Its host
+acknowledges every 2 ms beyond the bound, the drain gave up after its 3 ms
+limit while data still flowed, and the counters were requested at 4.27 ms
+and answered at 4.65 ms, while the last datagram arrived at 4.81 ms. The
+drain's limit passes without an error, which hides the cause. Whether the
+merged RTL drains this case more slowly than release 1.1 did was not
+checked.
