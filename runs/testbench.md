@@ -1500,8 +1500,11 @@ The cases below had finished when this record was written. The rest of the
 | command_phase | pass | 31 s |
 | command_phase_rising | pass | 27 s |
 | counter_clear | pass | 41 s |
+| dr10_host_bound | pass | 398 s |
 | dr10_slow_host | fails | 197 s |
+| dr1_rejoin | pass | 86 s |
 | dr1_rejoin_order | pass | 58 s |
+| dr2_cuts | pass | 115 s |
 | dr2_fifo_full | pass | 59 s |
 | dr4_burst | pass | 132 s |
 | dr6_drop | pass | 35 s |
@@ -1525,8 +1528,13 @@ The cases below had finished when this record was written. The rest of the
 | reset_sys_inflight | pass | 64 s |
 | reset_trk_l_copy | pass | 85 s |
 | reset_trk_r | pass | 79 s |
+| reset_trk_r_copy | pass | 70 s |
+| resync_copy | pass | 40 s |
+| second_host | pass | 32 s |
 | short | pass | 287 s |
 | smoke | pass | 27 s |
+| spy_aperture_load | pass | 90 s |
+| spy_overflow | pass | 31 s |
 
 reset_eth, reset_eth_inflight and guide_resets see session 1 after their
 first eth reset and pass with it. dr10_slow_host fails the counter compare
