@@ -1606,7 +1606,18 @@ write pointer, the outstanding count and the free room return to their values
 before that datagram was selected. Its sequence number goes to the next
 datagram, so the host sees no gap and no word of a cut datagram is sent with a
 good FCS. A resend spoiled in this way is recovered by a later request or the
-timer. The Murphi models of the resend window leave this rollback out, and
+timer.
+
+A datagram that the host asks for while a sys reset runs reaches the host
+whole within R + 50 us of that request, where R is the time after which the
+host asks again (Receive side). The request that follows after R finds at
+most the two spoiled frames still to be sent, one frame on the wire and a
+register reply ahead of it in the select stage, and then takes one frame of
+its own. A frame of 366 words takes 1,538 bytes of line with its preamble and
+gap, or 12.3 us, so the wait is 4 x 12.3 us + 0.7 us = 49.9 us. For the
+testbench's host (R = 30 us) the bound is 80 us. A host that does not ask
+again gets the datagram from the retransmit timer, RESEND_TIMEOUT after base
+last advanced, when it is base. The Murphi models of the resend window leave this rollback out, and
 the unit testbench covers it.
 
 Work in flight at a sclk, trk or mach reset

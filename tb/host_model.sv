@@ -52,6 +52,19 @@ module host_model (
   int  spoiled = 0;
   int  identification_slack = 0;
 
+  // a sys reset may cut a fragment of several datagrams after any of them
+  int  fragments_cut_allowed = 0;
+  int  fragments_cut = 0;
+
+  // datagrams lost on purpose around a sys reset and asked for while it runs, with the time to recover them
+  real         hold_from = -1.0;
+  real         hold_until = -1.0;
+  logic [31:0] held_back [$];
+  real         held_asked [$];
+  real         resend_bound = 0.0;
+  real         resend_slowest = 0.0;
+  int          resends_recovered = 0;
+
   // the testbench keeps the line free while it places a frame on a chosen edge
   bit  hold_messages = 1'b0;
 
@@ -496,6 +509,12 @@ module host_model (
       error($sformatf("data datagram %0d carries %0d bytes", sequence_number, count));
       return;
     end
+    if ($realtime >= hold_from && $realtime < hold_until && !(sequence_number inside {held_back}) &&
+        $signed(sequence_number - expected) >= 0) begin
+      held_back.push_back(sequence_number);
+      $display("host: data datagram %0d held back at %0.3f us", sequence_number, $realtime / 1000.0);
+      return;
+    end
     if (sequence_number == drop_data && !dropped_once) begin
       dropped_once = 1'b1;
       data_dropped++;
@@ -565,6 +584,14 @@ module host_model (
         for (int index = 0; index < stored_count[slot]; index++) $fwrite(datagram_log, " %08x", stored_words[slot][index]);
         $fwrite(datagram_log, "\n");
       end
+      for (int index = 0; index < held_asked.size(); index++)
+        if (held_back[index] == expected) begin
+          resends_recovered++;
+          if ($realtime - held_asked[index] > resend_slowest) resend_slowest = $realtime - held_asked[index];
+          if (resend_bound > 0.0 && $realtime - held_asked[index] > resend_bound)
+            error($sformatf("datagram %0d asked for during a sys reset came %0.1f us after the request", expected,
+                            ($realtime - held_asked[index]) / 1000.0));
+        end
       stored_delivered[slot] = 1'b1;
       if (unacked == 0) first_unacked = $realtime;
       unacked++;
@@ -584,7 +611,13 @@ module host_model (
 
     count = stored_count[slot];
     if (stored_flags[slot][0]) begin
-      if (fragment_open) error($sformatf("datagram %0d starts a fragment inside another", expected));
+      if (fragment_open && fragments_cut_allowed > 0) begin
+      fragments_cut_allowed--;
+      fragments_cut++;
+      $display("host: datagram %0d starts a fragment after one that a sys reset cut", expected);
+    end else if (fragment_open) begin
+      error($sformatf("datagram %0d starts a fragment inside another", expected));
+    end
       if (stored_words[slot][0][31:24] != 8'he0 || (count > 1 && stored_words[slot][1][31:24] != 8'he1))
         error($sformatf("datagram %0d does not start with the fragment headers", expected));
       fragment_open = 1'b1;
@@ -626,6 +659,9 @@ module host_model (
         ack_wanted = 1'b0;
       end
       if (buffered > 0 && $realtime - requested_at[expected % WINDOW_SLOTS] >= resend_wait)
+        request_resend(expected);
+      else if (held_asked.size() > 0 && held_asked.size() == held_back.size() && (expected inside {held_back}) &&
+               $realtime - requested_at[expected % WINDOW_SLOTS] >= resend_wait)
         request_resend(expected);
     end
   end
@@ -974,6 +1010,15 @@ module host_model (
               second_request, $realtime);
   endtask
 
+  // the datagrams held back are asked for at once, while the reset runs
+  task automatic ask_held_back();
+    hold_until = $realtime;
+    foreach (held_back[index]) begin
+      held_asked.push_back($realtime);
+      request_resend(held_back[index]);
+    end
+  endtask
+
   task automatic report();
     $display("host: %0d frames, %0d data datagrams delivered in %0d fragments, %0d duplicates discarded",
              frames_received, delivered, fragments, duplicates);
@@ -983,6 +1028,11 @@ module host_model (
              register_replies, block_replies, arp_replies, spoiled, errors);
     if (second_replies > 0) $display("host: %0d register replies to the second host", second_replies);
     if (phy.unknown_control > 0) $display("host: transmit control was unknown at %0d clock edges", phy.unknown_control);
+    if (fragments_cut > 0) $display("host: %0d fragments cut by sys resets", fragments_cut);
+    if (resends_recovered > 0)
+      $display("host: %0d datagrams asked for during a sys reset, recovered within %0.1f us", resends_recovered,
+               resend_slowest / 1000.0);
+    if (held_asked.size() > resends_recovered) error("a datagram asked for during a sys reset never came");
     if (fragment_open) error("the last fragment was not completed");
     if (datagram_log != 0) $fflush(datagram_log);
     if (register_log != 0) $fflush(register_log);

@@ -802,6 +802,10 @@ module tb_top;
         wait_reset(domain, 1'b1, 100000.0, seen);
         asserted = $realtime;
         if (!seen) error($sformatf("the %s reset did not start within 100 us of its write", domain));
+        if (domain == "sys" && resend_in_sys_reset) begin
+          if (host.held_back.size() == 0) error("no data datagram arrived between the sys reset write and the reset");
+          host.ask_held_back();
+        end
         host.phy.hold = 1'b1;
         wait (host.phy.remaining == 0 && host.phy.frames_queued == host.phy.frames_sent &&
               host.phy.idle >= host.phy.minimum_gap);
@@ -1068,6 +1072,13 @@ module tb_top;
   // after it. Its words are compared with the SDRAM model.
   logic [22:0] aperture_address = 23'd0;
   int          aperture_words = 64;
+  int          sdr_reset_blocks = 0;
+  bit          sdr_reset_counts = 1'b0;
+
+  initial begin
+    void'($value$plusargs("sdr_reset_blocks=%d", sdr_reset_blocks));
+    sdr_reset_counts = $test$plusargs("sdr_reset_counts");
+  end
 
   task automatic sdr_reset_request(output bit done);
     int mismatches;
@@ -1087,10 +1098,39 @@ module tb_top;
     wait (!host.busy);
     host.clear_operations();
     host.add_operation(OPERATION_WRITE, 8'd0, 16'h0046, {9'd0, aperture_address});
+    if (sdr_reset_counts) begin
+      host.add_operation(OPERATION_READ, 8'd0, 16'h0044, 32'd0);
+      host.add_operation(OPERATION_READ, 8'd0, 16'h0045, 32'd0);
+    end
     host.add_operation(OPERATION_WRITE, 8'd0, 16'h0002, (32'd1 << 10) | control_held);
-    host.add_operation(OPERATION_BLOCK, 8'(aperture_words - 1), 16'h0100, 32'd0);
+    if (sdr_reset_counts) begin
+      host.add_operation(OPERATION_READ, 8'd0, 16'h0044, 32'd0);
+      host.add_operation(OPERATION_READ, 8'd0, 16'h0045, 32'd0);
+    end
+    if (sdr_reset_blocks > 0) begin
+      aperture_words = 256 * sdr_reset_blocks;
+      for (int block = 0; block < sdr_reset_blocks; block++)
+        host.add_operation(OPERATION_BLOCK, 8'd255, 16'h0100, 32'd0);
+    end else begin
+      host.add_operation(OPERATION_BLOCK, 8'(aperture_words - 1), 16'h0100, 32'd0);
+    end
     host.transact_once(done);
     if (!done) return;
+
+    // a count read across the reset is the value before it or zero, never a partly cleared one
+    if (sdr_reset_counts)
+      for (int index = 0; index < 2; index++) begin
+        logic [31:0] before;
+        logic [31:0] after;
+
+        before = host.operation_result[1 + index];
+        after = host.operation_result[4 + index];
+        $display("tb: %s %08x before the sdr reset and %08x across it", index == 0 ? "SPY_POINTER" : "SPY_FRAGMENTS",
+                 before, after);
+        if (after != 32'd0 && (after < before || after - before > 32'd4096))
+          error($sformatf("%s read %08x across the sdr reset after %08x before it",
+                          index == 0 ? "SPY_POINTER" : "SPY_FRAGMENTS", after, before));
+      end
     mismatches = 0;
     for (int index = 0; index < aperture_words; index++)
       if (host.block_words[index] !== sdram.memory[23'(aperture_address + index)]) mismatches++;
@@ -1147,6 +1187,11 @@ module tb_top;
     if (domain == "sys" || domain == "eth") begin
       host.spoil_from = $realtime;
       host.spoil_until = 1.0e15;
+    end
+    if (domain == "sys" && sys_reset_cuts) host.fragments_cut_allowed++;
+    if (domain == "sys" && resend_in_sys_reset) begin
+      host.hold_from = $realtime;
+      host.hold_until = 1.0e15;
     end
     replies = 1'b0;
 `ifndef TB_NO_PROBES
@@ -1245,6 +1290,19 @@ module tb_top;
 
   // A sys reset spoils the data frames pending or being sent when the sender sees it, at most two, and a datagram
   // that the sender was taking from the fragment buffer is one of them. An eth reset cuts only the frame on the wire.
+  // A sys reset may cut a fragment of several datagrams. With resend_in_sys_reset the host holds back the
+  // data datagrams that arrive from the reset write to the reset and asks for them as the reset starts.
+  bit sys_reset_cuts = 1'b0;
+  bit resend_in_sys_reset = 1'b0;
+
+  initial begin
+    real bound;
+
+    sys_reset_cuts = $test$plusargs("sys_reset_cuts");
+    resend_in_sys_reset = $test$plusargs("resend_in_sys_reset");
+    if ($value$plusargs("resend_bound_us=%f", bound)) host.resend_bound = bound * 1000.0;
+  end
+
   task automatic check_spoiled(input string domain, input int earlier, input string items, input realtime closes);
     fork
       begin
@@ -1254,7 +1312,8 @@ module tb_top;
 
         #(closes - $realtime + 1.0);
         count = host.spoiled - earlier;
-        most = domain == "sys" ? 2 : 1;
+        // a resend asked for while the reset runs is spoiled as well
+        most = domain == "sys" ? 2 + host.held_back.size() : 1;
         owed = domain == "sys" ? contains(items, "datagram_handoff") :
                contains(items, "data_frame_on_wire") || contains(items, "block_reply_on_wire");
         $display("tb: %0d frames spoiled or cut by the %s reset, %0d to %0d allowed", count, domain, owed, most);
@@ -1325,6 +1384,33 @@ module tb_top;
     if (commands.start_time >= 0.0 && int'(`TB_SDRAM.spy_fifo_used) > spy_fifo_peak)
       spy_fifo_peak = int'(`TB_SDRAM.spy_fifo_used);
 `endif
+
+  // A STATUS read sent right behind each readback request must be answered within the bound, whatever
+  // the block read replies still owe. It leaves on its own tag, so the host's retries of the readback do
+  // not delay it.
+  real status_behind_readback = 0.0;
+  real status_behind_most = 0.0;
+  int  status_behind_reads = 0;
+
+  task automatic status_behind(input int blocks);
+    realtime sent;
+
+    wait (host.pending_tag >= 0);
+    #1;
+    sent = $realtime;
+    host.queue_timed_read(16'h0003);
+    while (!host.timed_seen && $realtime - sent < 4.0 * status_behind_readback) #100;
+    status_behind_reads++;
+    if (!host.timed_seen) begin
+      error($sformatf("the STATUS read sent at %0.3f us behind a readback of %0d block reads got no reply within %0.0f us",
+                      sent / 1000.0, blocks, 4.0 * status_behind_readback / 1000.0));
+      return;
+    end
+    if (host.timed_reply - sent > status_behind_most) status_behind_most = host.timed_reply - sent;
+    if (host.timed_reply - sent > status_behind_readback)
+      error($sformatf("the STATUS read sent at %0.3f us behind a readback of %0d block reads was answered after %0.1f us, more than %0.0f us",
+                      sent / 1000.0, blocks, (host.timed_reply - sent) / 1000.0, status_behind_readback / 1000.0));
+  endtask
 
   task automatic spy_read(input logic [22:0] first, input longint count);
     logic [31:0] status;
@@ -1410,7 +1496,14 @@ module tb_top;
         words += length;
         blocks++;
       end
-      host.transact(done);
+      if (status_behind_readback > 0.0) begin
+        fork
+          host.transact(done);
+          status_behind(blocks);
+        join
+      end else begin
+        host.transact(done);
+      end
       if (!done) begin
         error($sformatf("spy readback at word %06x got no complete reply", address));
         return;
@@ -1440,6 +1533,9 @@ module tb_top;
     if (readback_demand > 0.0)
       $display("tb: readback asked for at %0.1f MB/s, the host fell behind that by up to %0.1f us", readback_demand,
                behind / 1000.0);
+    if (status_behind_reads > 0)
+      $display("tb: %0d STATUS reads behind readback requests answered within %0.1f us at most", status_behind_reads,
+               status_behind_most / 1000.0);
     if (readback_follow) begin
       $display("tb: readback followed SPY_POINTER with %0d pointer reads, waited %0.1f us for it, %0d words read within 8 words below the pointer read before their request",
                pointer_reads, follow_waited / 1000.0, near_words);
@@ -1510,6 +1606,11 @@ module tb_top;
     return 1'b0;
   endfunction
 
+  // settings written twice back to back in one request, by hexadecimal address
+  string write_twice = "";
+
+  initial void'($value$plusargs("write_twice=%s", write_twice));
+
   // host actions during the stream, one "CROSSING ACTION ..." a line
   task automatic run_actions();
     integer      file;
@@ -1566,7 +1667,18 @@ module tb_top;
       if (kind == "write") begin
         if (address == 32'h0002 && value[0]) resynced_at = $realtime;
         if (address == 32'h0002) control_held = value & 32'h00030000;
-        host.write_register(address[15:0], value);
+        if (has_word(write_twice, $sformatf("%04x", address[15:0]))) begin
+          bit done;
+
+          // bit 0 flipped first, so the setting changes twice within one request
+          host.clear_operations();
+          host.add_operation(OPERATION_WRITE, 8'd0, address[15:0], value ^ 32'd1);
+          host.add_operation(OPERATION_WRITE, 8'd0, address[15:0], value);
+          host.transact(done);
+          if (!done) error($sformatf("the double write of %s got no reply", name));
+        end else begin
+          host.write_register(address[15:0], value);
+        end
         $display("tb: %s written with %08x at %0.3f us", name, value, $realtime / 1000.0);
       end else if (kind == "read") begin
         host.read_register(address[15:0], value);
@@ -1764,6 +1876,7 @@ module tb_top;
     void'($value$plusargs("rx_request_lead_ns=%f", rx_request_lead));
     void'($value$plusargs("readback_mbs=%f", readback_demand));
     void'($value$plusargs("readback_min_mbs=%f", readback_minimum));
+    if ($value$plusargs("status_behind_readback_us=%f", limit)) status_behind_readback = limit * 1000.0;
     readback_in_capture = $test$plusargs("readback_in_capture");
     readback_follow = $test$plusargs("readback_follow");
     if ($value$plusargs("aperture_load=%h", aperture_load_address))
@@ -1872,6 +1985,7 @@ module tb_top;
       error($sformatf("status %08x shows the event numbering out of step after %0d event counter resets",
                       value, commands.event_resets));
     if ($test$plusargs("leave_ready") && !left_ready) error("the throttle never left Ready");
+    if (sys_reset_cuts && host.fragments_cut == 0) error("no sys reset cut a fragment of several datagrams");
     if ($value$plusargs("triggers_lost=%d", number)) begin
       host.read_register(16'h0051, value);
       if (value - triggers_lost != number) error($sformatf("%0d triggers lost, %0d expected", value - triggers_lost, number));

@@ -37,6 +37,7 @@ module throttle_monitor (
   int          full_links_set = 1;
   int          full_links_clear = 0;
   int          full_events = 0;
+  int          full_events_written = 0;
   int          almost_full = 768;
   logic [31:0] link_enable = '1;
 
@@ -51,11 +52,22 @@ module throttle_monitor (
         16'h0033: busy_clear = int'(register_write_data[8:0]);
         16'h0034: full_links_set = int'(register_write_data[5:0]);
         16'h0035: full_links_clear = int'(register_write_data[5:0]);
-        16'h0036: full_events = register_write_data > 32'd14 ? 14 : int'(register_write_data);
+        16'h0036: full_events_written = int'(register_write_data[7:0]);
         default: ;
       endcase
+      full_events = active_full_events(full_events_written, almost_full);
     end
   end
+
+  // FULL_EVENTS in force: its events and four more largest events must fit above ALMOST_FULL
+  function automatic int active_full_events(input int written, input int threshold);
+    int bound;
+
+    bound = threshold > 1007 ? 0 : (1007 - threshold) / 13 - 4;
+    if (bound < 0) bound = 0;
+    if (written < bound && written < 14) return written;
+    return bound < 14 ? bound : 14;
+  endfunction
 
   // situations that a case can require, counted from the start of the stream
   int  short_runs = 0;
@@ -191,6 +203,7 @@ module throttle_monitor (
     if ($test$plusargs("flush_in_run") && flush_in_run == 0) situation_missing("a flush during a run");
     if ($test$plusargs("write_in_run") && write_in_run == 0) situation_missing("a FULL_EVENTS write during a run");
     if ($test$plusargs("hysteresis_hold") && hysteresis_holds == 0) situation_missing("a hold in the hysteresis");
+    if (warning_room >= 0 && !room_checked) situation_missing("the pins leaving Ready");
   endfunction
 
   function automatic void situation_missing(input string what);
@@ -211,6 +224,40 @@ module throttle_monitor (
         if (errors <= 10)
           $display("throttle monitor: inputs gave state %0d at %0.3f us, not on the pins within %0.0f ns",
                    wanted, wanted_since / 1000.0, limit);
+      end
+    end
+  end
+
+  // room left in the input FIFOs when the pins first leave Ready, and no FIFO full before that
+  int  warning_room = -1;
+  bit  room_checked = 1'b0;
+  int  room_least = 1024;
+
+  initial void'($value$plusargs("warning_room=%d", warning_room));
+
+  always @(negedge clock) begin
+    int now_on;
+    int room;
+
+    now_on = pin_state();
+    if (enabled && warning_room >= 0 && !room_checked && !$isunknown(link_count)) begin
+      for (int link = 0; link < 32; link++) begin
+        room = 1023 - int'(link_count[11*link +: 11]);
+        if (link_enable[link] && !link_blocked[link] && room < room_least) room_least = room;
+      end
+      if (now_on == 1 || now_on == 2) begin
+        room_checked = 1'b1;
+        $display("throttle monitor: pins left Ready at %0.3f us with %0d entries free in the fullest input FIFO",
+                 $realtime / 1000.0, room_least);
+        if (room_least < warning_room) begin
+          errors++;
+          $display("throttle monitor: an input FIFO had %0d entries free when the pins left Ready, at least %0d required",
+                   room_least, warning_room);
+        end
+      end else if (room_least <= 0) begin
+        room_checked = 1'b1;
+        errors++;
+        $display("throttle monitor: an input FIFO was full at %0.3f us with the pins in Ready", $realtime / 1000.0);
       end
     end
   end

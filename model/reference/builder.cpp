@@ -911,6 +911,7 @@ void Builder::run() {
     fragments.emplace_back();
     restart_before.push_back(restart_next_ || (outcome_ && outcome_->restart[index]));
     kept.push_back(!current_dropped_);
+    kept_datagrams.push_back(outcome_ && index < outcome_->datagrams.size() ? outcome_->datagrams[index] : 0);
     fragment_trigger.push_back(index);
     fragment_ends.push_back(time);
     fragment_counts.emplace_back(counters, counters + links);

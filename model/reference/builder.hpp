@@ -68,6 +68,8 @@ struct Overlap {
 struct OverlapOutcome {
   std::vector<bool> dropped;
   std::vector<bool> restart;
+  // datagrams of a fragment that a sys reset cut after them, zero for a whole fragment
+  std::vector<size_t> datagrams;
 };
 
 class Builder {
@@ -83,6 +85,7 @@ class Builder {
   std::vector<std::vector<PredictedWord>> fragments;
   std::vector<bool> restart_before;
   std::vector<bool> kept;
+  std::vector<size_t> kept_datagrams;
   std::vector<size_t> fragment_trigger;
   // time of each fragment trailer in both corners
   std::vector<Corners> fragment_ends;

@@ -111,11 +111,20 @@ void settle_overlaps(const Builder& trial, const std::vector<ObservedFragment>* 
 
     // the fragments that left before the reset
     size_t index = 0;
+    size_t cut = 0;
     while (index < run.size() && seen(position) && seen(position)->words.size() > 0 &&
            seen(position)->words[0] == header(run[index]) &&
            !(overlap.kind == "eth" && seen(position)->sequence == 0 && position > 0 && position != restart_position)) {
+      size_t words = seen(position)->words.size();
       ++index;
       ++position;
+
+      // a sys reset can take the later datagrams of a fragment, which ends the run
+      if (overlap.kind == "sys" && words < trial.fragments[run[index - 1]].size()) {
+        cut = (words + datagram_words - 1) / datagram_words;
+        outcome.datagrams[trial.fragment_trigger[run[index - 1]]] = cut;
+        break;
+      }
     }
     size_t kept_before = index;
 
@@ -138,6 +147,7 @@ void settle_overlaps(const Builder& trial, const std::vector<ObservedFragment>* 
                        std::to_string(run.back()) + ", " + std::to_string(kept_before) + " sent before it, " +
                        std::to_string(resumed - kept_before) + " lost";
     if (overlap.kind == "eth") text += ", " + std::to_string(run.size() - resumed) + " sent after it";
+    if (cut > 0) text += ", the last one sent cut after " + std::to_string(cut) + " datagrams";
     if (!observed) {
       text += ", unresolved";
       ++unresolved;
@@ -519,6 +529,7 @@ int main(int argc, char** argv) {
     trial.run();
     outcome.dropped.assign(decoder.entries.size(), false);
     outcome.restart.assign(decoder.entries.size(), false);
+    outcome.datagrams.assign(decoder.entries.size(), 0);
     settle_overlaps(trial, observe.empty() ? nullptr : &observed, outcome, overlap_decisions, overlap_unresolved);
   }
 
@@ -571,7 +582,7 @@ int main(int argc, char** argv) {
     if (overlap.kind != "sys") continue;
     std::vector<size_t> lost_run;
     for (size_t fragment : overlap.fragments)
-      if (!builder.kept[fragment] && !counted[fragment]) {
+      if ((!builder.kept[fragment] || builder.kept_datagrams[fragment] > 0) && !counted[fragment]) {
         counted[fragment] = true;
         lost_run.push_back(fragment);
       }

@@ -46,7 +46,7 @@ const std::vector<Setting>& settings() {
       {0x25, 0xffff, 0x0248}, {0x26, 0xffffffffu, 0x44415100}, {0x27, 0xffff, 50000},
       {0x28, 0xffffffffu, 62500}, {0x30, 0x1ff, 49}, {0x31, 0x1ff, 32},
       {0x32, 0x1ff, 72}, {0x33, 0x1ff, 56}, {0x34, 0x3f, 1},
-      {0x35, 0x3f, 0}, {0x36, 0xff, 0, 14}, {0x40, 0x7fffff, 0},
+      {0x35, 0x3f, 0}, {0x36, 0xff, 0}, {0x40, 0x7fffff, 0},
       {0x41, 0xffffff, 0x800000}, {0x42, 0x3, 0}, {0x43, 0xffffff, 1024},
       {0x48, 0x7fffff, 0}, {0x49, 0xffffff, 0}, {0x4a, 0xffffff, 1000},
       {0x4b, 0xffff, 0}};
@@ -533,7 +533,6 @@ class Predictor {
     if (address == 0x01) return "exact 00010000";
 
     // settings read back as last written, within their field
-    // A limit is compared with the whole written word, so FULL_EVENTS written with 0x100 reads back 14, not 0.
     uint32_t written = 0;
     for (const auto& setting : settings()) {
       if (setting.address != address) continue;
@@ -541,6 +540,14 @@ class Predictor {
       return "exact " + hex(written > setting.limit ? setting.limit : written & setting.mask);
     }
     if (address == 0x02) return "exact " + hex(last_write(index, address, written) ? written & 0x30000 : 0);
+
+    // FULL_EVENTS in force, bounded by the room that ALMOST_FULL leaves
+    if (address == 0x37) {
+      int events = last_write(index, 0x36, written) ? int(written & 0xff) : 0;
+      int almost_full = last_write(index, 0x12, written) ? int(written & 0x7ff) : 768;
+      int bound = almost_full > 1007 ? 0 : std::max(0, (1007 - almost_full) / 13 - 4);
+      return "exact " + hex(uint32_t(std::min({events, 14, bound})));
+    }
 
     // SDRAM_ADDRESS steps once for every aperture word
     if (address == 0x46) {

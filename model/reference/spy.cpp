@@ -626,9 +626,9 @@ size_t Spy::write_prediction(std::ostream& output, const Builder& builder) const
   size_t count = 0;
   first_sequence_.assign(sessions.size(), {});
   last_sequence_.assign(sessions.size(), {});
-  auto put = [&](const Fragment& fragment) {
+  auto put = [&](const Fragment& fragment, size_t sent = 0) {
     size_t parts = (fragment.size() + datagram_words - 1) / datagram_words;
-    for (size_t part = 0; part < parts; ++part) {
+    for (size_t part = 0; part < (sent > 0 ? std::min(sent, parts) : parts); ++part) {
       int flags = (part == 0 ? 1 : 0) | (part + 1 == parts ? 2 : 0);
       output << sequence++ << " " << flags;
       ++count;
@@ -654,7 +654,7 @@ size_t Spy::write_prediction(std::ostream& output, const Builder& builder) const
     if (!builder.kept[index]) continue;
     if (restart) sequence = 0;
     restart = false;
-    put(builder.fragments[index]);
+    put(builder.fragments[index], builder.kept_datagrams[index]);
   }
   while (next < sessions.size()) put_session(next++);
   return count;

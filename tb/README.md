@@ -171,7 +171,9 @@ For a reset marked `inflight` the bench makes some of this work itself:
 | sdr | the reset request writes SDRAM_ADDRESS (from `+aperture_from`, then following on), writes the reset bit and makes a block read of 64 words, so the reset meets the fetch that the address write starts. During a capture the request is sent when the builder starts to copy a link, so the reset also meets the spy writes. The 64 words must equal the SDRAM model's words. The sdr reset request has this form for every sdr reset |
 | sys | none, the scenario keeps the builder and the sender busy |
 
-`+inflight_items=A,B` requires every item named to have been met by at least one reset of the run. The sys and eth cases keep every fragment within one datagram, because a sys reset can take the later datagrams of a fragment away and the host reports a fragment without its last datagram as an error.
+With `+sys_reset_cuts` the host takes a fragment without its last datagram, followed by the first datagram of another, as cut by the sys reset, once for each reset. With `+resend_in_sys_reset` the datagrams that arrive between the reset write and the rise of the reset are held back and asked for at the rise, so that their resends are taken while the reset runs and go out spoiled. The host asks again every `resend_wait_us`, and the spoiled-frame limit of the reset grows by one for each datagram held back.
+
+`+inflight_items=A,B` requires every item named to have been met by at least one reset of the run. The sys and eth cases keep every fragment within one datagram, because a sys reset can take the later datagrams of a fragment away and the host reports a fragment without its last datagram as an error, except with `+sys_reset_cuts` (reset_sys_cut).
 
 A sys or eth reset can cut the frame on the wire or spoil the FCS of the data frames that the sender still sends. From the reset write until 20 us after the read in the first cycle, the host counts a frame with a bad FCS, with fewer than 64 bytes or with a transmit fault as cut by the reset instead of reporting it, and it accepts an IPv4 identification that skips one number for each such frame. When that time has passed, the bench prints the count for the reset and reports an error when a sys reset spoiled more than two frames or none while it met a `datagram_handoff`, or an eth reset cut more than one frame or none while it met a `data_frame_on_wire` or `block_reply_on_wire`.
 
@@ -248,6 +250,14 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 | `+aperture_load=A` | | from `+aperture_load_from_us` after t0 to the end of the stream, requests of 63 aperture writes each go round the 504 words from hexadecimal word address A |
 | `+aperture_load_from_us=T` | 0 | start of the aperture writes |
 | `+spy_fifo_bound=N` | | the peak of the spy FIFO count on sys from t0 on must not exceed N words |
+| `+status_behind_readback_us=T` | | a STATUS read leaves right behind every spy readback request, on its own tag, and must be answered within T |
+| `+write_twice=LIST` | | every `write` action to one of the comma-separated hexadecimal addresses becomes one request that writes the value with bit 0 inverted and then the value |
+| `+warning_room=N` | | when the throttle lines first leave Ready after t0, every enabled, unblocked input FIFO must have had at least N of its 1,023 entries free since t0, and none may be full before then |
+| `+sys_reset_cuts` | | each sys reset may cut one fragment after any of its datagrams, and at least one must do so |
+| `+resend_in_sys_reset` | | the host holds back the data datagrams that arrive from a sys reset write to the rise of the reset and asks for them as it rises; at least one must be held and each must arrive in the end |
+| `+resend_bound_us=T` | | each datagram asked for in a sys reset must be delivered within T of the request |
+| `+sdr_reset_blocks=N` | | the sdr reset request makes N block reads of 256 words instead of one of 64 |
+| `+sdr_reset_counts` | | the sdr reset request reads SPY_POINTER and SPY_FRAGMENTS before and after the reset bit; each read after it must be zero or at most 4,096 above the read before |
 
 ## Outputs
 
@@ -265,7 +275,7 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 
 ## Other checks
 
-`throttle_monitor` forms the three flags of the specification (Throttle) from the inputs that the throttle sees in each sys cycle: the trigger FIFO occupancy, the count F of enabled, unblocked links above ALMOST_FULL, the trigger FIFO write pointer on sys for the arrival of each event, the flush and the sys reset. It takes ALMOST_FULL, LINK_ENABLE, the six thresholds and FULL_EVENTS from the register writes at the register port, from power-on on, and stores a FULL_EVENTS above 14 as 14. From the start of the stream, each change of the state that the flags give must reach the throttle lines within 1 us (Out of Sync also counts), and each change of the lines to Ready, Warning or Busy must be a state that the flags gave within the last 200 ns. Either miss fails the run. The run prints the number of changes, the trigger arrivals seen and the longest time to the pins, and the monitor prints every run of events that ends and every time the almost-full flag is set.
+`throttle_monitor` forms the three flags of the specification (Throttle) from the inputs that the throttle sees in each sys cycle: the trigger FIFO occupancy, the count F of enabled, unblocked links above ALMOST_FULL, the trigger FIFO write pointer on sys for the arrival of each event, the flush and the sys reset. It takes ALMOST_FULL, LINK_ENABLE, the six thresholds and FULL_EVENTS from the register writes at the register port, from power-on on, and uses the FULL_EVENTS in force, the smallest of the value written, 14 and floor((1,007 - ALMOST_FULL) / 13) - 4 (at least 0). From the start of the stream, each change of the state that the flags give must reach the throttle lines within 1 us (Out of Sync also counts), and each change of the lines to Ready, Warning or Busy must be a state that the flags gave within the last 200 ns. Either miss fails the run. The run prints the number of changes, the trigger arrivals seen and the longest time to the pins, and the monitor prints every run of events that ends and every time the almost-full flag is set.
 
 A case can ask for the situations below with plusargs, and the run fails when one did not occur after the start of the stream.
 

@@ -156,7 +156,8 @@ The register is sampled on sys at some instant between the request and the reply
 | Register | Rule |
 |---|---|
 | ID, VERSION | exact, 0x48444151 and 0x00010000 |
-| read-write settings, CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. FULL_EVENTS written with a value above 14 reads back 14. No reset of one domain changes them |
+| read-write settings, CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. No reset of one domain changes them |
+| FULL_EVENTS_ACTIVE | exact, the smallest of the last FULL_EVENTS written, 14 and floor((1,007 - A) / 13) - 4, at least 0, with A the last ALMOST_FULL written |
 | SDRAM_ADDRESS | exact, the last write plus one for every aperture word read since |
 | STATUS | always bits 31 to 29 and 19 zero, OCCUPANCY at most 256. From t0 on also the terms of the next table |
 | LINK_LOCKED | exact for each link whose receiver lock does not change in the span, the other bits free |
@@ -317,7 +318,7 @@ A sys or eth reset may meet fragments that have not yet left. These are the frag
 
 | Reset | Outcome taken from the log |
 |---|---|
-| sys | the fragments that left before it, a prefix of the run. The rest of the run is lost, and no fragment of the run follows in the log |
+| sys | the fragments that left before it, a prefix of the run. The last of them may be cut after any of its datagrams, when the log shows fewer of its words than the model builds, and then counts as lost for FRAGMENTS and the builder counters. The rest of the run is lost, and no fragment of the run follows in the log |
 | eth | the prefix that left before the restart of the sequence numbers, the suffix that the log shows from the restart on, and the fragments between them, which are lost. Without a suffix the sequence numbers restart at the next fragment |
 
 A lost fragment takes no sequence number. For a sys reset FRAGMENTS and each of the builder's error counters are predicted from the count without its lost fragments to the count with them, because the reset may come before the builder wrote their trailers or counted their error words. The testbench's `trailers` line removes that doubt. The builder writes trailers in fragment order, so the count tells which lost fragments were finished, which one was in progress and which never started. FRAGMENTS is then exact, the builder counters take the finished fragments whole, the one in progress as a range and the others not at all, and a count outside the fragments that the reset may meet is a problem. The fragments of an eth reset are built whole, so both are exact. The decision is written to `decisions.txt` as one line per reset, and every other fragment and counter is predicted exactly.
