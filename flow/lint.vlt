@@ -18,3 +18,5 @@ lint_off -rule SYNCASYNCNET -file "*rtl/builder/link_read_side.sv" -match "*read
 lint_off -rule SYNCASYNCNET -file "*rtl/top/concentrator_top.sv" -match "*machine_reset*"
 // the eth reset level, through two flip-flops, loads the session as data
 lint_off -rule SYNCASYNCNET -file "*rtl/top/concentrator_top.sv" -match "*ethernet_reset*"
+// the sdram unit clears its snapshot sources with the sdr reset taken through two flip-flops
+lint_off -rule SYNCASYNCNET -file "*rtl/top/concentrator_top.sv" -match "*'concentrator_top.sdram_reset'*"
