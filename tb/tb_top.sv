@@ -1120,16 +1120,16 @@ module tb_top;
     // a count read across the reset is the value before it or zero, never a partly cleared one
     if (sdr_reset_counts)
       for (int index = 0; index < 2; index++) begin
-        logic [31:0] before;
-        logic [31:0] after;
+        logic [31:0] earlier;
+        logic [31:0] later;
 
-        before = host.operation_result[1 + index];
-        after = host.operation_result[4 + index];
+        earlier = host.operation_result[1 + index];
+        later = host.operation_result[4 + index];
         $display("tb: %s %08x before the sdr reset and %08x across it", index == 0 ? "SPY_POINTER" : "SPY_FRAGMENTS",
-                 before, after);
-        if (after != 32'd0 && (after < before || after - before > 32'd4096))
+                 earlier, later);
+        if (later != 32'd0 && (later < earlier || later - earlier > 32'd4096))
           error($sformatf("%s read %08x across the sdr reset after %08x before it",
-                          index == 0 ? "SPY_POINTER" : "SPY_FRAGMENTS", after, before));
+                          index == 0 ? "SPY_POINTER" : "SPY_FRAGMENTS", later, earlier));
       end
     mismatches = 0;
     for (int index = 0; index < aperture_words; index++)
