@@ -802,10 +802,6 @@ module tb_top;
         wait_reset(domain, 1'b1, 100000.0, seen);
         asserted = $realtime;
         if (!seen) error($sformatf("the %s reset did not start within 100 us of its write", domain));
-        if (domain == "sys" && resend_in_sys_reset) begin
-          if (host.held_back.size() == 0) error("no data datagram arrived between the sys reset write and the reset");
-          host.ask_held_back();
-        end
         host.phy.hold = 1'b1;
         wait (host.phy.remaining == 0 && host.phy.frames_queued == host.phy.frames_sent &&
               host.phy.idle >= host.phy.minimum_gap);
@@ -1218,6 +1214,10 @@ module tb_top;
         asserted = 20.0 + 40.0 * $floor(($realtime - 20.0) / 40.0 + 1.0e-6);
         items = inflight_items(domain);
         if (!seen) error($sformatf("the %s reset did not start within 100 us of its write", domain));
+        if (domain == "sys" && resend_in_sys_reset) begin
+          if (host.held_back.size() == 0) error("no data datagram arrived between the sys reset write and the reset");
+          host.ask_held_back();
+        end
         if (items != "") resets_in_flight++;
         items_met = {items_met, items, " "};
         predicted = release_edge(domain, asserted);

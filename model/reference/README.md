@@ -155,7 +155,7 @@ The register is sampled on sys at some instant between the request and the reply
 
 | Register | Rule |
 |---|---|
-| ID, VERSION | exact, 0x48444151 and 0x00010000 |
+| ID, VERSION | exact, 0x48444151 and 0x00010002 |
 | read-write settings, CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. No reset of one domain changes them |
 | FULL_EVENTS_ACTIVE | exact, the smallest of the last FULL_EVENTS written, 14 and floor((1,007 - A) / 13) - 4, at least 0, with A the last ALMOST_FULL written |
 | SDRAM_ADDRESS | exact, the last write plus one for every aperture word read since |
