@@ -680,9 +680,16 @@ int main(int argc, char** argv) {
   }
   double run_us = double(commands.accept.size()) * crossing_ns / 1000.0 + 3000.0;
   uint64_t timer = hold_us > 0.8 * resend_timeout_us ? uint64_t(std::ceil(run_us / resend_timeout_us)) : 0;
-  uint64_t retransmits_high = 2 * losses + timer + 4 * resets;
-  uint64_t repeats = losses + timer + host.count("drop_ack");
-  uint64_t ignored_high = (repeats ? 2 * losses + timer + repeats : 0) + 4 * resets;
+
+  // The host can hold back every datagram that arrives from a sys reset write to the reset, that is within
+  // 3.0 us of execution, the reply's wait and 2.0 us more, at one frame of 12.3 us each.
+  uint64_t held = 0;
+  if (host.count("resend_in_sys_reset"))
+    for (const auto& action : actions)
+      if (action.kind == "reset" && action.name == "sys") held += uint64_t(std::ceil((5000.0 + reply_wait) / 12300.0)) + 1;
+  uint64_t retransmits_high = 2 * (losses + held) + timer + 4 * resets;
+  uint64_t repeats = losses + held + timer + host.count("drop_ack");
+  uint64_t ignored_high = (repeats ? 2 * (losses + held) + timer + repeats : 0) + 4 * resets;
 
   if (plan.clears.empty()) {
     counter_file << "global triggers " << decoder.entries.size() - refused << "\n"

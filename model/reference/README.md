@@ -139,7 +139,7 @@ A CONTROL write with COUNTER_CLEAR during the stream reaches sys 0.6 to 3.0 us a
 | messages_ignored | 0 for a host without losses, otherwise 0 to 3 L + 2 T + A + 4 R |
 | peak | from the largest event of the link to the sum of that event and every earlier one not yet removed |
 
-L is the number of datagrams that the host loses (`+drop_data`) or asks for again (`+duplicate`), A the number of lost acknowledgements (`+drop_ack`) and R the number of sys, eth and rx resets. Each loss needs at least one resend, and a resend request repeated after `resend_wait_us` can add a second. The retransmit timer can fire only when the host holds an acknowledgement for more than 400 us (0.8 of the default RESEND_TIMEOUT of 0.5 ms) through `+ack_delay_us`, `+slow_host` or a stall, and T is then the length of the stream plus 3 ms of drain in units of RESEND_TIMEOUT. Every copy that arrives can prompt an acknowledgement that repeats base, and every resend request can find its datagram released, which gives the high end of messages_ignored. The margin of four messages for each sys, eth or rx reset is assumed, not derived, and covers an acknowledgement, a resend request and a register request that meet the reset. The high end of a peak takes an earlier event as present when the later corner removes it less than the guard time before the header of the event reaches the pins. An event that the builder never removes counts as present to the end, so the high end is capped at 1,024 entries.
+L is the number of datagrams that the host loses (`+drop_data`), asks for again (`+duplicate`) or holds back in a sys reset (`+resend_in_sys_reset`, up to (5 us + `reply_wait`) / 12.3 us + 1 for each, rounded up, in the high ends only), A the number of lost acknowledgements (`+drop_ack`) and R the number of sys, eth and rx resets. Each loss needs at least one resend, and a resend request repeated after `resend_wait_us` can add a second. The retransmit timer can fire only when the host holds an acknowledgement for more than 400 us (0.8 of the default RESEND_TIMEOUT of 0.5 ms) through `+ack_delay_us`, `+slow_host` or a stall, and T is then the length of the stream plus 3 ms of drain in units of RESEND_TIMEOUT. Every copy that arrives can prompt an acknowledgement that repeats base, and every resend request can find its datagram released, which gives the high end of messages_ignored. The margin of four messages for each sys, eth or rx reset is assumed, not derived, and covers an acknowledgement, a resend request and a register request that meet the reset. The high end of a peak takes an earlier event as present when the later corner removes it less than the guard time before the header of the event reaches the pins. An event that the builder never removes counts as present to the end, so the high end is capped at 1,024 entries.
 
 ## Register reads
 
