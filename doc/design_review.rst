@@ -2,9 +2,11 @@ Design review
 =============
 
 The table keeps the faults found in the reviews of the plan, DR-1 to DR-11
-from the first review and R2-1 to R2-4 from the second, and R3-1 to R3-3 from
-the review of the rebuilt error and occupancy counters, each with its fix and
-the test or run that covers it.
+from the first review and R2-1 to R2-4 from the second, R3-1 to R3-3 from
+the review of the rebuilt error and occupancy counters, R4-1 to R4-3 from the
+review of the throttle's consecutive-event rule and R5-3 to R5-5 from the
+review of the release 1.2 changes, each with its fix and the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +311,57 @@ the test or run that covers it.
        clear through the hysteresis, a resync in a run, a FULL_EVENTS write
        in a run, Busy while a run counts)
      - fixed, the control unit bench and throttle_runs pass
+   * - R5-3
+     - The planned generation tag travels with the words through the
+       in-order read-ahead FIFO, so a word fetched before an overwrite
+       always reaches sys before any newer word and is never caught, and a
+       turnover onto the block being streamed returns its eight old words.
+       After an sdr reset the generation restarts at 0, every refetched
+       word is dropped, the waiting block read never completes and every
+       later request waits behind it.
+     - high
+     - The epoch and restart scheme is kept. The overwrite count and
+       SPY_POINTER reach sys in one snapshot, and sys applies the restart
+       before it answers a SPY_POINTER read that includes the write.
+     - tests/unit/sdram (a spy write at each stage of the read-ahead),
+       tests/cases/spy_reset_sdr_wait (three sdr resets, each in a request
+       that then waits on four block reads, the words compared with the
+       SDRAM and the STATUS read answered); the top-level case that reads a
+       running capture across a turnover of the ring is not written
+     - spy_reset_sdr_wait passes on release 1.1, which does not have the
+       planned tag (runs/cases_release_1_2.md); the turnover case is open
+   * - R5-4
+     - With 52-byte events on every link the run is line-limited at
+       68.5 kHz, a data datagram is ready at every choice, and block read
+       replies are never chosen. A STATUS read behind a four-block
+       readback is not answered, and the retries fill the request buffer.
+       With average events the same happens for about 4 ms after a 2 ms
+       host stall.
+     - medium
+     - A block read reply that has waited 100 us goes once ahead of new
+       data, at most one frame per 100 us.
+     - tests/cases/readback_line_limited (100 kHz of 52-byte events, a
+       readback of 2,048 words in requests of four block reads, a STATUS
+       read sent behind each request), tests/cases/readback_after_stall
+       (the same at 100 kHz of average events after a 2 ms host stall)
+     - both fail on release 1.1, the STATUS read unanswered 1,440 us after
+       it was sent (runs/cases_release_1_2.md); they check the 360 us that
+       the interface specification states, not the 150 us of the review
+   * - R5-5
+     - The snapshot's sources, the spy pointer and the fragment counts,
+       are cleared asynchronously by the sdr reset while the held copy
+       loads from them on an sdr edge in every handshake round. A reset
+       within the clear net's skew of a load edge gives a copy with some
+       bits cleared (0x2FFFF8 read as 0x000FF8).
+     - medium
+     - The sources are cleared synchronously on sdr and the copy's load is
+       blocked in that cycle.
+     - tests/unit/sdram (sdr resets during count reads),
+       tests/cases/spy_reset_sdr_wait (SPY_POINTER and SPY_FRAGMENTS read
+       in one request before and after the reset bit of each sdr reset,
+       each later read zero or not below the earlier one)
+     - spy_reset_sdr_wait passes on release 1.1, because simulation has no
+       skew on the clear net; the fault is shown only by the unit bench
 
 Cases for the reset and readback rules
 --------------------------------------
@@ -357,6 +410,34 @@ of the release run (runs/release.md).
        spy running: data keeps the trigger rate, the throttle stays in
        Ready, replies keep their priority
      - failed in the model in the release run, passes on commit 3817b59 with 36.8 MB/s taken
+   * - full_events_800, full_events_960
+     - FULL_EVENTS 14 with ALMOST_FULL 800 and 960, 52-byte events at
+       100 kHz with acknowledgements withheld: Warning from the rule with
+       the FULL_EVENTS in force (11 and 0), at least four largest events of
+       room in every input FIFO when the lines leave Ready, FULL_EVENTS and
+       FULL_EVENTS_ACTIVE read back against the model
+     - both fail on release 1.1 (Warning late with 48 entries free at 800,
+       no Warning at 960); on the merged branch full_events_800 showed
+       Warning at 11 events with 87 entries free and failed in the compare
+       because 132 triggers then filled every input FIFO, so both streams
+       now end at 128 triggers (runs/cases_release_1_2.md)
+   * - quasi_static_twice
+     - MAX_WORDS, LOCK_LIMIT, SPY_START and SPY_END each written twice in
+       one request, which changes the setting in consecutive sys cycles
+       without the spacing, under the hold check of every quasi-static
+       crossing
+     - passes on release 1.1 with the hold check, since the register
+       bridge takes at least seven sys cycles for an operation; the hazard
+       is shown by tests/unit/control
+   * - reset_sys_cut
+     - a sys reset in the copy of a fragment of 23 datagrams, the host
+       receiving its first datagrams only, the model predicting which
+       datagrams leave, and the datagrams that arrived between the reset
+       write and the reset asked for as it rises and recovered within the
+       bound of the specification (Resets)
+     - on release 1.1 the simulation passes (7 of 23 datagrams of the
+       fragment delivered, three datagrams recovered within 62.0 us) and
+       the compare failed on the model's retransmit range, since widened
    * - counter_clear, second_host, spy_overflow, spy_reset_sys,
        playback_reset_sys, playback_reset_sys_frame
      - a counter clear during the stream, replies to a second host, a spy
