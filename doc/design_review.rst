@@ -345,8 +345,9 @@ covers it.
        read sent behind each request), tests/cases/readback_after_stall
        (the same at 100 kHz of average events after a 2 ms host stall)
      - both fail on release 1.1, the STATUS read unanswered 1,440 us after
-       it was sent (runs/cases_release_1_2.md); they check the 360 us that
-       the interface specification states, not the 150 us of the review
+       it was sent, and pass on the merged branch with 281.8 and 265.1 us
+       against the 360 us that the interface specification states; the
+       150 us of the review is not met (runs/cases_release_1_2.md)
    * - R5-5
      - The snapshot's sources, the spy pointer and the fragment counts,
        are cleared asynchronously by the sdr reset while the held copy
@@ -427,8 +428,8 @@ of the release run (runs/release.md).
        without the spacing, under the hold check of every quasi-static
        crossing
      - passes on release 1.1 with the hold check, since the register
-       bridge takes at least seven sys cycles for an operation; the hazard
-       is shown by tests/unit/control
+       bridge takes at least seven sys cycles for an operation, and on the
+       merged branch; the hazard is shown by tests/unit/control
    * - reset_sys_cut
      - a sys reset in the copy of a fragment of 23 datagrams, the host
        receiving its first datagrams only, the model predicting which
