@@ -2,9 +2,11 @@ Design review
 =============
 
 The table keeps the faults found in the reviews of the plan, DR-1 to DR-11
-from the first review and R2-1 to R2-4 from the second, and R3-1 to R3-3 from
-the review of the rebuilt error and occupancy counters, each with its fix and
-the test or run that covers it.
+from the first review and R2-1 to R2-4 from the second, R3-1 to R3-3 from
+the review of the rebuilt error and occupancy counters, R4-1 to R4-3 from the
+review of the throttle's consecutive-event rule and R5-3 to R5-5 from the
+review of the release 1.2 changes, each with its fix and the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -365,9 +367,30 @@ the test or run that covers it.
        (spy writes over words fetched, in the FIFO and at sys, SPY_POINTER
        and then the words read), which returns the old word at sys with the
        release 1.1 files (runs/sdram_testbench.md); the mix bench with 0
-       stale words. The top-level cases of a read across a turnover and of
-       RESET_SDR during a waiting readback are not written.
-     - fixed in the SDRAM unit, top-level cases open
+       stale words; tests/cases/spy_reset_sdr_wait (three sdr resets, each
+       in a request that then waits on four block reads, the words compared
+       with the SDRAM and the STATUS read answered). The top-level case that
+       reads a running capture across a turnover of the ring is not written.
+     - fixed in the SDRAM unit; spy_reset_sdr_wait passes, also on release
+       1.1; the turnover case is open
+   * - R5-4
+     - With 52-byte events on every link the run is line-limited at
+       68.5 kHz, a data datagram is ready at every choice, and block read
+       replies are never chosen. A STATUS read behind a four-block
+       readback is not answered, and the retries fill the request buffer.
+       With average events the same happens for about 4 ms after a 2 ms
+       host stall.
+     - medium
+     - A block read reply that has waited 100 us goes once ahead of new
+       data, at most one frame per 100 us.
+     - tests/cases/readback_line_limited (100 kHz of 52-byte events, a
+       readback of 2,048 words in requests of four block reads, a STATUS
+       read sent behind each request), tests/cases/readback_after_stall
+       (the same at 100 kHz of average events after a 2 ms host stall)
+     - both fail on release 1.1, the STATUS read unanswered 1,440 us after
+       it was sent, and pass on the merged branch with 281.8 and 265.1 us
+       against the 360 us that the interface specification states; the
+       150 us of the review is not met (runs/cases_release_1_2.md)
    * - R5-5
      - The snapshot's sources are cleared by the asynchronous sdr reset,
        and the held copy loads from them on an sdr edge in every handshake
@@ -384,8 +407,12 @@ the test or run that covers it.
        asynchronous resets (tools/check_sync_sources.py), which fails on
        eight of them with the release 1.1 files; tests/unit/sdram, case
        "sdr resets during count snapshot reads" (16 resets at different
-       phases, every read compared with the old value or zero)
-     - fixed, both pass
+       phases, every read compared with the old value or zero);
+       tests/cases/spy_reset_sdr_wait (SPY_POINTER and SPY_FRAGMENTS read in
+       one request before and after the reset bit of each sdr reset)
+     - fixed; the unit checks pass and fail on release 1.1, and the
+       top-level case passes on both, since simulation has no skew on the
+       clear net
 
 Cases for the reset and readback rules
 --------------------------------------
@@ -434,6 +461,34 @@ of the release run (runs/release.md).
        spy running: data keeps the trigger rate, the throttle stays in
        Ready, replies keep their priority
      - failed in the model in the release run, passes on commit 3817b59 with 36.8 MB/s taken
+   * - full_events_800, full_events_960
+     - FULL_EVENTS 14 with ALMOST_FULL 800 and 960, 52-byte events at
+       100 kHz with acknowledgements withheld: Warning from the rule with
+       the FULL_EVENTS in force (11 and 0), at least four largest events of
+       room in every input FIFO when the lines leave Ready, FULL_EVENTS and
+       FULL_EVENTS_ACTIVE read back against the model
+     - both fail on release 1.1 (Warning late with 48 entries free at 800,
+       no Warning at 960); on the merged branch full_events_800 showed
+       Warning at 11 events with 87 entries free and failed in the compare
+       because 132 triggers then filled every input FIFO, so both streams
+       now end at 128 triggers (runs/cases_release_1_2.md)
+   * - quasi_static_twice
+     - MAX_WORDS, LOCK_LIMIT, SPY_START and SPY_END each written twice in
+       one request, which changes the setting in consecutive sys cycles
+       without the spacing, under the hold check of every quasi-static
+       crossing
+     - passes on release 1.1 with the hold check, since the register
+       bridge takes at least seven sys cycles for an operation, and on the
+       merged branch; the hazard is shown by tests/unit/control
+   * - reset_sys_cut
+     - a sys reset in the copy of a fragment of 23 datagrams, the host
+       receiving its first datagrams only, the model predicting which
+       datagrams leave, and the datagrams that arrived between the reset
+       write and the reset asked for as it rises and recovered within the
+       bound of the specification (Resets)
+     - on release 1.1 the simulation passes (7 of 23 datagrams of the
+       fragment delivered, three datagrams recovered within 62.0 us) and
+       the compare failed on the model's retransmit range, since widened
    * - counter_clear, second_host, spy_overflow, spy_reset_sys,
        playback_reset_sys, playback_reset_sys_frame
      - a counter clear during the stream, replies to a second host, a spy

@@ -913,6 +913,7 @@ void Builder::run() {
     restart_before.push_back(restart_next_ || (outcome_ && outcome_->restart[index]));
     eth_resets.push_back(int(eth_starts.size()));
     kept.push_back(!current_dropped_);
+    kept_datagrams.push_back(outcome_ && index < outcome_->datagrams.size() ? outcome_->datagrams[index] : 0);
     fragment_trigger.push_back(index);
     fragment_ends.push_back(time);
     fragment_counts.emplace_back(counters, counters + links);

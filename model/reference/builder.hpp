@@ -68,6 +68,8 @@ struct Overlap {
 struct OverlapOutcome {
   std::vector<bool> dropped;
   std::vector<bool> restart;
+  // datagrams of a fragment that a sys reset cut after them, zero for a whole fragment
+  std::vector<size_t> datagrams;
 };
 
 class Builder {
@@ -86,6 +88,7 @@ class Builder {
   std::vector<int> eth_resets;
   std::vector<uint32_t> eth_starts;
   std::vector<bool> kept;
+  std::vector<size_t> kept_datagrams;
   std::vector<size_t> fragment_trigger;
   // time of each fragment trailer in both corners
   std::vector<Corners> fragment_ends;

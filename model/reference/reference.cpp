@@ -111,12 +111,21 @@ void settle_overlaps(const Builder& trial, const std::vector<ObservedFragment>* 
 
     // the fragments that left before the reset
     size_t index = 0;
+    size_t cut = 0;
     while (index < run.size() && seen(position) && seen(position)->words.size() > 0 &&
            seen(position)->words[0] == header(run[index]) &&
            !(overlap.kind == "eth" && position > 0 && position != restart_position &&
              (seen(position)->sequence == 0 || seen(position)->session != seen(position - 1)->session))) {
+      size_t words = seen(position)->words.size();
       ++index;
       ++position;
+
+      // a sys reset can take the later datagrams of a fragment, which ends the run
+      if (overlap.kind == "sys" && words < trial.fragments[run[index - 1]].size()) {
+        cut = (words + datagram_words - 1) / datagram_words;
+        outcome.datagrams[trial.fragment_trigger[run[index - 1]]] = cut;
+        break;
+      }
     }
     size_t kept_before = index;
 
@@ -139,6 +148,7 @@ void settle_overlaps(const Builder& trial, const std::vector<ObservedFragment>* 
                        std::to_string(run.back()) + ", " + std::to_string(kept_before) + " sent before it, " +
                        std::to_string(resumed - kept_before) + " lost";
     if (overlap.kind == "eth") text += ", " + std::to_string(run.size() - resumed) + " sent after it";
+    if (cut > 0) text += ", the last one sent cut after " + std::to_string(cut) + " datagrams";
     if (!observed) {
       text += ", unresolved";
       ++unresolved;
@@ -520,6 +530,7 @@ int main(int argc, char** argv) {
     trial.run();
     outcome.dropped.assign(decoder.entries.size(), false);
     outcome.restart.assign(decoder.entries.size(), false);
+    outcome.datagrams.assign(decoder.entries.size(), 0);
     settle_overlaps(trial, observe.empty() ? nullptr : &observed, outcome, overlap_decisions, overlap_unresolved);
   }
 
@@ -572,7 +583,7 @@ int main(int argc, char** argv) {
     if (overlap.kind != "sys") continue;
     std::vector<size_t> lost_run;
     for (size_t fragment : overlap.fragments)
-      if (!builder.kept[fragment] && !counted[fragment]) {
+      if ((!builder.kept[fragment] || builder.kept_datagrams[fragment] > 0) && !counted[fragment]) {
         counted[fragment] = true;
         lost_run.push_back(fragment);
       }
@@ -679,9 +690,16 @@ int main(int argc, char** argv) {
   constexpr uint64_t join_margin = 64;
   // a loss is asked for again every resend_wait_us until its copy arrives, taken as within 25 us (assumed)
   uint64_t asks = 1 + uint64_t(std::ceil(25.0 / std::max(1.0, host_value("resend_wait_us", 30.0))));
-  uint64_t retransmits_high = asks * losses + timer + 4 * resets + 2 * join_margin * joins;
-  uint64_t repeats = losses + timer + host.count("drop_ack") + join_margin * joins;
-  uint64_t ignored_high = (repeats ? asks * losses + timer + repeats : 0) + 4 * resets + 2 * join_margin * joins;
+
+  // The host can hold back every datagram that arrives from a sys reset write to the reset, that is within
+  // 3.0 us of execution, the reply's wait and 2.0 us more, at one frame of 12.3 us each.
+  uint64_t held = 0;
+  if (host.count("resend_in_sys_reset"))
+    for (const auto& action : actions)
+      if (action.kind == "reset" && action.name == "sys") held += uint64_t(std::ceil((5000.0 + reply_wait) / 12300.0)) + 1;
+  uint64_t retransmits_high = asks * (losses + held) + timer + 4 * resets + 2 * join_margin * joins;
+  uint64_t repeats = losses + held + timer + host.count("drop_ack") + join_margin * joins;
+  uint64_t ignored_high = (repeats ? asks * (losses + held) + timer + repeats : 0) + 4 * resets + 2 * join_margin * joins;
 
   if (plan.clears.empty()) {
     counter_file << "global triggers " << decoder.entries.size() - refused << "\n"

@@ -141,7 +141,7 @@ A CONTROL write with COUNTER_CLEAR during the stream reaches sys 0.6 to 3.0 us a
 | messages_ignored | 0 for a host without losses, otherwise 0 to 3 L + 2 T + A + 4 R |
 | peak | from the largest event of the link to the sum of that event and every earlier one not yet removed |
 
-L is the number of datagrams that the host loses (`+drop_data`, `+drop_count`) or asks for again (`+duplicate`), A the number of lost acknowledgements (`+drop_ack`) and R the number of sys, eth and rx resets. Each loss needs at least one resend, and the host repeats its request every `resend_wait_us` until the copy arrives, which is taken to be within 25 us. The factor 2 of each L below is therefore 1 + ceil(25 / `resend_wait_us`), which is 2 at the default of 30 us. Each join adds up to 128 retransmits and 128 ignored messages, twice an assumed 64 datagrams that the device sent while the host was away or that it had not acknowledged. The retransmit timer can fire only when the host holds an acknowledgement for more than 400 us (0.8 of the default RESEND_TIMEOUT of 0.5 ms) through `+ack_delay_us`, `+slow_host` or a stall, and T is then the length of the stream plus 3 ms of drain in units of RESEND_TIMEOUT. Every copy that arrives can prompt an acknowledgement that repeats base, and every resend request can find its datagram released, which gives the high end of messages_ignored. The margin of four messages for each sys, eth or rx reset is assumed, not derived, and covers an acknowledgement, a resend request and a register request that meet the reset. The high end of a peak takes an earlier event as present when the later corner removes it less than the guard time before the header of the event reaches the pins. An event that the builder never removes counts as present to the end, so the high end is capped at 1,024 entries.
+L is the number of datagrams that the host loses (`+drop_data`, `+drop_count`), asks for again (`+duplicate`) or holds back in a sys reset (`+resend_in_sys_reset`, up to (5 us + `reply_wait`) / 12.3 us + 1 for each, rounded up, in the high ends only), A the number of lost acknowledgements (`+drop_ack`) and R the number of sys, eth and rx resets. Each loss needs at least one resend, and the host repeats its request every `resend_wait_us` until the copy arrives, which is taken to be within 25 us. The factor 2 of each L below is therefore 1 + ceil(25 / `resend_wait_us`), which is 2 at the default of 30 us. Each join adds up to 128 retransmits and 128 ignored messages, twice an assumed 64 datagrams that the device sent while the host was away or that it had not acknowledged. The retransmit timer can fire only when the host holds an acknowledgement for more than 400 us (0.8 of the default RESEND_TIMEOUT of 0.5 ms) through `+ack_delay_us`, `+slow_host` or a stall, and T is then the length of the stream plus 3 ms of drain in units of RESEND_TIMEOUT. Every copy that arrives can prompt an acknowledgement that repeats base, and every resend request can find its datagram released, which gives the high end of messages_ignored. The margin of four messages for each sys, eth or rx reset is assumed, not derived, and covers an acknowledgement, a resend request and a register request that meet the reset. The high end of a peak takes an earlier event as present when the later corner removes it less than the guard time before the header of the event reaches the pins. An event that the builder never removes counts as present to the end, so the high end is capped at 1,024 entries.
 
 ## Register reads
 
@@ -161,6 +161,7 @@ The register is sampled on sys at some instant between the request and the reply
 | SESSION | from the eth resets that certainly started before the request to those that may have started by the reply |
 | WINDOW_BASE, WINDOW_NEXT | free, they follow the host's acknowledgements |
 | read-write settings (SEQUENCE_START among them), CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. FULL_EVENTS written with a value above 14 reads back 14. No reset of one domain changes them |
+| FULL_EVENTS_ACTIVE | exact, the smallest of the last FULL_EVENTS written, 14 and floor((1,007 - A) / 13) - 4, at least 0, with A the last ALMOST_FULL written |
 | SDRAM_ADDRESS | exact, the last write plus one for every aperture word read since |
 | STATUS | always bits 31 to 29 and 19 zero, OCCUPANCY at most 256. From t0 on also the terms of the next table |
 | LINK_LOCKED | exact for each link whose receiver lock does not change in the span, the other bits free |
@@ -321,7 +322,7 @@ A sys or eth reset may meet fragments that have not yet left. These are the frag
 
 | Reset | Outcome taken from the log |
 |---|---|
-| sys | the fragments that left before it, a prefix of the run. The rest of the run is lost, and no fragment of the run follows in the log |
+| sys | the fragments that left before it, a prefix of the run. The last of them may be cut after any of its datagrams, when the log shows fewer of its words than the model builds, and then counts as lost for FRAGMENTS and the builder counters. The rest of the run is lost, and no fragment of the run follows in the log |
 | eth | the prefix that left before the restart of the sequence numbers, the suffix that the log shows from the restart on, and the fragments between them, which are lost. Without a suffix the sequence numbers restart at the next fragment |
 
 A lost fragment takes no sequence number. For a sys reset FRAGMENTS and each of the builder's error counters are predicted from the count without its lost fragments to the count with them, because the reset may come before the builder wrote their trailers or counted their error words. The testbench's `trailers` line removes that doubt. The builder writes trailers in fragment order, so the count tells which lost fragments were finished, which one was in progress and which never started. FRAGMENTS is then exact, the builder counters take the finished fragments whole, the one in progress as a range and the others not at all, and a count outside the fragments that the reset may meet is a problem. The fragments of an eth reset are built whole, so both are exact. The decision is written to `decisions.txt` as one line per reset, and every other fragment and counter is predicted exactly.
