@@ -71,6 +71,12 @@ module host_model (
   real         hold_from = -1.0;
   real         hold_until = -1.0;
   logic [31:0] held_back [$];
+
+  // icarus has no inside operator on queues
+  function automatic bit is_held_back(input logic [31:0] number);
+    foreach (held_back[index]) if (held_back[index] == number) return 1'b1;
+    return 1'b0;
+  endfunction
   real         held_asked [$];
   real         resend_bound = 0.0;
   real         resend_slowest = 0.0;
@@ -536,7 +542,7 @@ module host_model (
       return;
     end
     if (away) return;
-    if ($realtime >= hold_from && $realtime < hold_until && !(sequence_number inside {held_back}) &&
+    if ($realtime >= hold_from && $realtime < hold_until && !is_held_back(sequence_number) &&
         $signed(sequence_number - expected) >= 0) begin
       held_back.push_back(sequence_number);
       $display("host: data datagram %0d held back at %0.3f us", sequence_number, $realtime / 1000.0);
@@ -773,7 +779,7 @@ module host_model (
       end
       if (buffered > 0 && $realtime - requested_at[expected % WINDOW_SLOTS] >= resend_wait)
         request_resend(expected);
-      else if (held_asked.size() > 0 && held_asked.size() == held_back.size() && (expected inside {held_back}) &&
+      else if (held_asked.size() > 0 && held_asked.size() == held_back.size() && is_held_back(expected) &&
                $realtime - requested_at[expected % WINDOW_SLOTS] >= resend_wait)
         request_resend(expected);
     end

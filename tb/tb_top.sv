@@ -1159,6 +1159,9 @@ module tb_top;
     return 1'b0;
   endfunction
 
+  bit sys_reset_cuts = 1'b0;
+  bit resend_in_sys_reset = 1'b0;
+
   task automatic reset_local(input string domain);
     bit          seen;
     bit          done;
@@ -1292,8 +1295,6 @@ module tb_top;
   // that the sender was taking from the fragment buffer is one of them. An eth reset cuts only the frame on the wire.
   // A sys reset may cut a fragment of several datagrams. With resend_in_sys_reset the host holds back the
   // data datagrams that arrive from the reset write to the reset and asks for them as the reset starts.
-  bit sys_reset_cuts = 1'b0;
-  bit resend_in_sys_reset = 1'b0;
 
   initial begin
     real bound;
