@@ -475,6 +475,7 @@ module host_model (
   bit          fragment_open = 1'b0;
   int          fragment_words = 0;
   real         last_data = 0.0;
+  real         last_ack = 0.0;
 
   initial begin
     for (int slot = 0; slot < WINDOW_SLOTS; slot++) begin
@@ -734,6 +735,7 @@ module host_model (
         end else begin
           send_message(DATAGRAM_ACK, expected);
           acks_sent++;
+          last_ack = $realtime;
         end
         unacked = 0;
         ack_wanted = 1'b0;
@@ -1219,6 +1221,7 @@ module host_model (
           continue;
         end
         acks_sent++;
+        last_ack = $realtime;
       end
       if (cores_message_byte(0) == int'(DATAGRAM_RESEND)) resend_requests++;
       begin_udp();

@@ -1854,12 +1854,20 @@ module tb_top;
     wait (!load_in_request);
 
     // drain
+    // The quiet time runs from the last acknowledgement as well, because a device whose window is full sends
+    // again only once it is acknowledged. A late host holds the window for its whole delay, twice at most.
+    limit = 3.0e6 + 2.0 * host.ack_delay;
     waited = 0.0;
-    while (!($realtime - host.last_data > quiet && host.unacked == 0 && host.buffered == 0) && waited < 3.0e6) begin
+    while (!drained() && waited < limit) begin
       #1000;
       waited += 1000.0;
     end
-    if (host.buffered != 0) error($sformatf("%0d datagrams wait for a missing one", host.buffered));
+    if (!drained())
+      error($sformatf("the drain did not end within %0.1f ms: %0d datagrams unacknowledged, %0d waiting for a missing one, last data %0.1f us and last acknowledgement %0.1f us ago",
+                      limit / 1.0e6, host.unacked, host.buffered, ($realtime - host.last_data) / 1000.0,
+                      ($realtime - host.last_ack) / 1000.0));
+    $display("tb: drained at %0.3f us, last data at %0.3f us, last acknowledgement at %0.3f us", $realtime / 1000.0,
+             host.last_data / 1000.0, host.last_ack / 1000.0);
 
     host.read_register(16'h0003, value);
     $display("tb: status %08x at the end", value);
@@ -1901,6 +1909,11 @@ module tb_top;
     save_spy_registers();
     finish_run();
   end
+
+  function automatic bit drained();
+    return $realtime - host.last_data > quiet && $realtime - host.last_ack > quiet && host.unacked == 0 &&
+           host.buffered == 0;
+  endfunction
 
   task automatic finish_run();
     host.report();

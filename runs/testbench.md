@@ -1558,3 +1558,52 @@ and answered at 4.65 ms, while the last datagram arrived at 4.81 ms. The
 drain's limit passes without an error, which hides the cause. Whether the
 merged RTL drains this case more slowly than release 1.1 did was not
 checked.
+
+## Drain of dr10_slow_host
+
+dr10_slow_host failed the counter compare on the merged RTL
+(`counter global fragments: expected 250, observed 221`). The case was run
+again on this RTL and on release 1.1's sources (3ce58eb), one at a time. Both
+runs send the same datagrams at the same times, and both drains end at the
+same instant, long before the 3 ms limit:
+
+| Event | Release 1.1 | Merged RTL |
+|---|---|---|
+| stream starts, ends | 180.2 us, 2,762 us | the same |
+| datagram 84, first after the first acknowledgement | 2,216.2 us | the same |
+| datagram 167, last before the window fills | 2,790.1 us | the same |
+| second acknowledgement, 2 ms after datagram 84 | 4,216 us | the same |
+| STATUS read after the drain | sent at 4,216.3 us | the same |
+| counters requested (tag 29) | 4,272.3 us | 4,272.3 us |
+| datagrams 168 to 249 | 4,228.6 to 4,791.6 us | 4,228.6 to 4,814.4 us |
+| block read replies of tag 29 | none within 500 us, request sent again at 4,772.3 us and answered at 4,864.4 us | 4,417.7, 4,536.7, 4,646.9 and 4,757.8 us |
+| global fragments read | 250 | 221 |
+
+The drain waited for 100 us without data, no unacknowledged datagram and
+none held back. The host beyond the bound acknowledges 2 ms after the first
+unacknowledged datagram, and while it waits the device's window is full, so
+the line is quiet and every condition holds from the instant the
+acknowledgement leaves. The drain ended there with 82 datagrams still in the
+device. Release 1.1 passed only because its block read replies were last in
+priority: the counter read waited behind those 82 datagrams, timed out and
+was sent again after the last one. The aged block read replies of release
+1.2 send one block of it about every 110 us ahead of new data, and
+the counters were read while 29 fragments were still to be built. The RTL
+behaves as specified, and the fault is in the testbench.
+
+The drain now also requires `quiet_us` without an acknowledgement leaving,
+because a device with a full window sends again only after one. Its limit is
+3 ms plus twice the host's acknowledgement delay (7 ms for this case), and a
+drain that reaches the limit is now an error with the counts it waited for,
+where it used to go on to the read-back without one.
+
+| Run | Drain ends | Last data | Global fragments | Result |
+|---|---|---|---|---|
+| release 1.1 sources | 4,216 us, at the second acknowledgement | 4,791.6 us | 250 (read again after a time-out) | pass |
+| merged RTL, old drain | 4,216 us, at the second acknowledgement | 4,814.4 us | 221 | fails the counter compare |
+| merged RTL, new drain | 6,329.3 us, 100 us after the third acknowledgement | 6,227.4 us (a retransmitted copy) | 250 | pass, 276 s |
+
+On the new drain the case passes with `compare: 492 counters match`,
+`250 datagrams, 250 fragments match` and `580 register reads match`. The
+drain took 3.57 ms from the end of the stream, more than the old 3 ms limit,
+which a host with a 2 ms delay needs for two acknowledgements.

@@ -73,7 +73,7 @@ With `TB_DEFINES=-DTB_NO_PROBES`, for a netlist without these names, the edge cl
 | scenario | applies every `write` line of `host.txt` |
 | resync | writes RESYNC to CONTROL and polls STATUS until RESYNC_NEEDED and FLUSH are clear (limit 100 us) |
 | stream | starts the trigger and link streams at t0, carries out `actions.txt` at the crossings it names, and waits for the end of the streams |
-| drain | waits until no data datagram has arrived for `quiet_us` (default 100 us), every datagram is acknowledged and none waits for a missing one (limit 3 ms) |
+| drain | waits until neither a data datagram has arrived nor an acknowledgement has left for `quiet_us` (default 100 us), every datagram is acknowledged and none waits for a missing one, and fails when that takes longer than 3 ms plus twice the host's acknowledgement delay |
 | read-back | reads STATUS, FRAMES_BAD, REQUESTS_DROPPED, the 512 error counters, the eight global counters and the 32 OCCUPANCY_PEAK registers, the last three in one request with block reads of 256, 256, 8 and 32 words |
 
 After the stream, STATUS must show the event numbering in step (OUT_OF_SYNC, RESYNC_NEEDED, COUNT_RESET_NEEDED and FLUSH clear) when the trigger stream carried a valid event counter reset and, after the last machine clock stop, sys reset or mach reset, an event counter reset and a resync. FRAMES_BAD and REQUESTS_DROPPED must have risen by exactly the number of bad frames and malformed requests the host sent after the resync.
@@ -213,7 +213,7 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 | `+output=DIR` | | directory for `counters.txt` and `throttle.log` |
 | `+datagram_log=FILE` | | delivered data datagrams |
 | `+register_log=FILE` | | register and block read replies |
-| `+quiet_us=T` | 100 | drain time without data |
+| `+quiet_us=T` | 100 | drain time without data or acknowledgement |
 | `+timeout_us=T` | none | stop with a failure at simulated time T |
 | `+ack_every=N` | 8 | deliveries per acknowledgement |
 | `+ack_delay_us=T` | 10 | longest wait before an acknowledgement |
