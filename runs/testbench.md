@@ -1607,3 +1607,19 @@ On the new drain the case passes with `compare: 492 counters match`,
 `250 datagrams, 250 fragments match` and `580 register reads match`. The
 drain took 3.57 ms from the end of the stream, more than the old 3 ms limit,
 which a host with a 2 ms delay needs for two acknowledgements.
+
+The limit was seen to fail once: smoke with `+quiet_us=4000`, which no drain
+can meet within its 3.02 ms, stops with
+
+    tb: error at 3567.319 us: the drain did not end within 3.0 ms: 0 datagrams unacknowledged, 0 waiting for a missing one, last data 3227.2 us and last acknowledgement 3217.1 us ago
+
+and `case smoke: failed, simulation exit status 1`. The line that follows it
+still reads `tb: drained at`, with the time at which the drain stopped.
+
+Only dr10_slow_host and this smoke run were run on the change. Every case
+passes through the drain, which can now end up to `quiet_us` later after the
+last acknowledgement, and a case whose drain ended early before, as this one
+did, now reads its counters later. The other cases, the self-test and the
+Icarus run were not run. A host beyond the bound that loses an
+acknowledgement still answers no retransmitted copy, so its device can hold
+data while every drain condition holds; no case makes that combination.
