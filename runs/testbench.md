@@ -1616,10 +1616,24 @@ can meet within its 3.02 ms, stops with
 and `case smoke: failed, simulation exit status 1`. The line that follows it
 still reads `tb: drained at`, with the time at which the drain stopped.
 
-Only dr10_slow_host and this smoke run were run on the change. Every case
-passes through the drain, which can now end up to `quiet_us` later after the
-last acknowledgement, and a case whose drain ended early before, as this one
-did, now reads its counters later. The other cases, the self-test and the
-Icarus run were not run. A host beyond the bound that loses an
+Every case passes through the drain, which can now end up to `quiet_us`
+after the last acknowledgement, and a case whose drain ended early, as this
+one did, now reads its counters later. Beside dr10_slow_host, six cases were
+run on the change:
+
+| Case | Result | Wall time |
+|---|---|---|
+| smoke | pass | 24 s |
+| reset_eth | pass | 87 s |
+| guide_host | pass | 157 s |
+| session_ack_zero | pass | 148 s |
+| second_host | pass | 39 s |
+| cores_join | fails | 56 s |
+
+cores_join fails with `the receiver core kept a datagram unacknowledged for
+more than 0.4 ms` (longest acknowledgement 412.3 us). It fails in the same
+way, ending at the same 1,269.619 us, on the model built before the change,
+so the drain is not its cause, and it stays listed as a miss. Its cause was
+not traced. The other cases, the self-test and the Icarus run were not run. A host beyond the bound that loses an
 acknowledgement still answers no retransmitted copy, so its device can hold
 data while every drain condition holds; no case makes that combination.
