@@ -1253,6 +1253,12 @@ trigger per 25 ns crossing and one held back by the synchronizer) and the
 fragment count at most 8 times, within the 15 that 4 bits can show. A read
 returns a count that is up to eight sys cycles old.
 
+The fragment count steps when the builder writes a fragment trailer into the
+fragment buffer, a trailer that a flush cuts included. A sys reset that cuts
+a fragment before its trailer is written leaves it uncounted, even when some
+of its datagrams have left. A fragment whose trailer was written before the
+reset is counted, even when the reset takes its last datagrams away.
+
 The sources, their copies and the global counters take only the power-on
 reset, so a reset of sys, mach or eth alone neither adds nor drops a global
 count. A clear takes new copies of all sources and marks every global counter

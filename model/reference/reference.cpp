@@ -617,6 +617,16 @@ int main(int argc, char** argv) {
                                                     " lost fragments finished, observed"));
   }
 
+  // FRAGMENTS counts trailers written, so a fragment cut before its trailer never counts
+  register_facts.trailer_written.assign(builder.fragments.size(), 1);
+  for (size_t fragment = 0; fragment < builder.fragments.size(); ++fragment) {
+    int state = lost_state[fragment];
+    if (state == in_progress || state == never_started)
+      register_facts.trailer_written[fragment] = 0;
+    else if (state == unknown || (state == finished && !builder.kept[fragment] && !counted[fragment]))
+      register_facts.trailer_written[fragment] = -1;
+  }
+
   // builder counts of a fragment never started are left out, those of the one in progress are a range
   Counters uncertain[links], excluded[links];
   uint64_t sys_lost = 0;

@@ -290,8 +290,9 @@ class Predictor {
       const Builder& builder = *facts_.builder;
       for (size_t fragment = 0; fragment < builder.fragment_ends.size(); ++fragment) {
         const Corners& end = builder.fragment_ends[fragment];
-        if (builder.kept[fragment] && std::max(end[0], end[1]) + timing.guard <= time) ++span.low;
-        if (std::min(end[0], end[1]) <= time) ++span.high;
+        int written = fragment < facts_.trailer_written.size() ? facts_.trailer_written[fragment] : (builder.kept[fragment] ? 1 : -1);
+        if (written == 1 && std::max(end[0], end[1]) + timing.guard <= time) ++span.low;
+        if (written != 0 && std::min(end[0], end[1]) <= time) ++span.high;
       }
       return span;
     }

@@ -49,6 +49,8 @@ struct RegisterFacts {
   // receiver and checker counts at the times that count_times asks for, with the totals
   std::map<double, LinkCounts> link_counts[links];
   Counters link_totals[links];
+  // per fragment, whether its trailer was written: 1 yes, 0 no, -1 either
+  std::vector<int> trailer_written;
 };
 
 // times at which the receiver and checker counts of every link are needed

@@ -191,7 +191,7 @@ The register is sampled on sys at some instant between the request and the reply
 
 A bit 9 or 10 is predicted only where no change of it may fall inside the span. With the testbench's own clock stop (`+machine_stop_us`), which the model does not see, bits 3, 4, 5, 9 and 10 are free.
 
-Counts in time follow the end-of-run prediction. A trigger counts when it reaches sys 25 to 500 ns after its crossing, in TRIGGERS_LOST when it arrives inside a flush or a sys reset, and a trigger lost at the release of a mach reset raises only the high end. A fragment counts by its trailer, in the slow corner and only when it was kept for the low end, and in the fast corner for the high end. The receiver and checker kinds of ERROR_COUNT run the link again on its samples cut at an idle point 10 us before the request for the low end, which covers a drain pass of the side counters and the merger, and at one after the reply for the high end. The builder kinds 9 to 12 take the counts before the last fragment that both corners popped 10 us before the request, and before the first fragment that neither corner popped by the reply. Kinds 3, 13 and 14 range from zero to the erratic count by the reply, because the model does not split a link's erratic bits over the three kinds. After a counter clear, a counter read within the clear pass ranges from zero, and a later one from the low end at the request less the high end at the end of the pass to the high end at the reply less the low end at the clear's request.
+Counts in time follow the end-of-run prediction. A trigger counts when it reaches sys 25 to 500 ns after its crossing, in TRIGGERS_LOST when it arrives inside a flush or a sys reset, and a trigger lost at the release of a mach reset raises only the high end. A fragment counts by its trailer, in the slow corner for the low end and in the fast corner for the high end. A fragment that a sys reset met counts only when the testbench's `trailers` line shows its trailer written, so a fragment cut before its trailer never counts, whatever part of it reached the host. Without that line such a fragment, and a fragment that an eth reset dropped, counts for the high end only. The receiver and checker kinds of ERROR_COUNT run the link again on its samples cut at an idle point 10 us before the request for the low end, which covers a drain pass of the side counters and the merger, and at one after the reply for the high end. The builder kinds 9 to 12 take the counts before the last fragment that both corners popped 10 us before the request, and before the first fragment that neither corner popped by the reply. Kinds 3, 13 and 14 range from zero to the erratic count by the reply, because the model does not split a link's erratic bits over the three kinds. After a counter clear, a counter read within the clear pass ranges from zero, and a later one from the low end at the request less the high end at the end of the pass to the high end at the reply less the low end at the clear's request.
 
 These reads and bits are not predicted. The compare prints every read whose rule is `free`:
 
@@ -322,7 +322,7 @@ A sys or eth reset may meet fragments that have not yet left. These are the frag
 
 | Reset | Outcome taken from the log |
 |---|---|
-| sys | the fragments that left before it, a prefix of the run. The last of them may be cut after any of its datagrams, when the log shows fewer of its words than the model builds, and then counts as lost for FRAGMENTS and the builder counters. The rest of the run is lost, and no fragment of the run follows in the log |
+| sys | the fragments that left before it, a prefix of the run. The last of them may be cut after any of its datagrams, when the log shows fewer of its words than the model builds, and then counts as lost for the builder counters, and for FRAGMENTS unless its trailer was written before the reset. The rest of the run is lost, and no fragment of the run follows in the log |
 | eth | the prefix that left before the restart of the sequence numbers, the suffix that the log shows from the restart on, and the fragments between them, which are lost. Without a suffix the sequence numbers restart at the next fragment |
 
 A lost fragment takes no sequence number. For a sys reset FRAGMENTS and each of the builder's error counters are predicted from the count without its lost fragments to the count with them, because the reset may come before the builder wrote their trailers or counted their error words. The testbench's `trailers` line removes that doubt. The builder writes trailers in fragment order, so the count tells which lost fragments were finished, which one was in progress and which never started. FRAGMENTS is then exact, the builder counters take the finished fragments whole, the one in progress as a range and the others not at all, and a count outside the fragments that the reset may meet is a problem. The fragments of an eth reset are built whole, so both are exact. The decision is written to `decisions.txt` as one line per reset, and every other fragment and counter is predicted exactly.
