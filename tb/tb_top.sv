@@ -1333,6 +1333,7 @@ module tb_top;
   real    readback_minimum = 0.0;
   bit     readback_in_capture = 1'b0;
   bit     readback_follow = 1'b0;
+  int     readback_past = -1;
 
   // Each register reply is timed from the cycle its header reaches the sender until the host has it,
   // which shows the wait behind the frame on the line. Replies leave the reply fifo in order.
@@ -1436,6 +1437,15 @@ module tb_top;
     int          pointer_reads;
     int          near_words;
     real         follow_waited;
+    logic [31:0] ring_start;
+    logic [31:0] ring_end;
+    logic [22:0] ring;
+    logic [22:0] last_pointer;
+    longint      captured;
+    longint      read_total;
+    int          turnovers;
+    int          past_words;
+    bit          set_address;
 
     if (readback_in_capture || readback_follow) wait_status(32'h00002000, 32'h00002000, 2.0e6, "a ready SDRAM");
     else wait_status(32'h00006000, 32'h00002000, 2.0e6, "the end of the capture and a ready SDRAM");
@@ -1454,6 +1464,22 @@ module tb_top;
     pointer_reads = 0;
     near_words = 0;
     follow_waited = 0.0;
+
+    // ring readback
+    // The host keeps the capture's word count from the pointer's steps, which is exact while the capture
+    // writes less than a ring between two pointer reads.
+    if (readback_past >= 0) begin
+      host.read_register(16'h0040, ring_start);
+      host.read_register(16'h0041, ring_end);
+      ring = ring_end[22:0] - ring_start[22:0];
+      address = ring_start[22:0];
+    end
+    last_pointer = address;
+    captured = 0;
+    read_total = 0;
+    turnovers = 0;
+    past_words = 0;
+    set_address = 1'b1;
     while (left > 0) begin
       if (readback_demand > 0.0) begin
         due = start + 4.0e3 * (count - left) / readback_demand;
@@ -1482,9 +1508,38 @@ module tb_top;
         if (distance <= 23'd1024) near_words += room > 8 ? 8 : room;
       end
 
+      // The ring readback reads up to readback_past words beyond the pointer, which may be old or new, and
+      // leaves the read-ahead to carry over except at the end of the ring.
+      if (readback_past >= 0) begin
+        longint ahead;
+
+        host.read_register(16'h0044, pointer);
+        pointer_reads++;
+        if (pointer[22:0] < last_pointer) turnovers++;
+        captured += pointer[22:0] >= last_pointer ? longint'(pointer[22:0] - last_pointer)
+                                                  : longint'(pointer[22:0] + ring - last_pointer);
+        last_pointer = pointer[22:0];
+        if (spy_log != 0) $fwrite(spy_log, "pointer %06x\n", pointer[22:0]);
+        ahead = captured + readback_past - read_total;
+        room = ahead <= 0 ? 0 : ahead > 1024 ? 1024 : int'(ahead);
+        if (longint'(room) > longint'(ring_end[22:0] - address)) room = int'(ring_end[22:0] - address);
+        if (room == 0) begin
+          if (follow_waited > 5.0e6) begin
+            error($sformatf("spy readback at word %06x: SPY_POINTER stayed at %06x", address, pointer));
+            return;
+          end
+          #2000;
+          follow_waited += 2000.0;
+          continue;
+        end
+        ahead = read_total + room - captured;
+        if (ahead > 0) past_words += ahead > room ? room : int'(ahead);
+      end
+
       host.clear_operations();
-      if (!readback_follow || requests == 0)
+      if ((!readback_follow && readback_past < 0) || requests == 0 || (readback_past >= 0 && set_address))
         host.add_operation(OPERATION_WRITE, 8'd0, 16'h0046, {9'd0, address});
+      set_address = 1'b0;
       blocks = 0;
       words = 0;
       while (blocks < 4 && left - words > 0 && words < room) begin
@@ -1519,6 +1574,11 @@ module tb_top;
         for (int index = 0; index < words; index++) $fwrite(spy_log, "%06x %08x\n", 23'(address + index), host.block_words[index]);
       address += 23'(words);
       left -= words;
+      read_total += words;
+      if (readback_past >= 0 && address == ring_end[22:0]) begin
+        address = ring_start[22:0];
+        set_address = 1'b1;
+      end
     end
     elapsed = $realtime - start;
     delivered = host.delivered - delivered;
@@ -1536,6 +1596,14 @@ module tb_top;
     if (status_behind_reads > 0)
       $display("tb: %0d STATUS reads behind readback requests answered within %0.1f us at most", status_behind_reads,
                status_behind_most / 1000.0);
+    if (readback_past >= 0) begin
+      $display("tb: ring readback with %0d pointer reads saw %0d turnovers of the %0d-word ring, %0d words read at or past the pointer",
+               pointer_reads, turnovers, ring, past_words);
+`ifndef TB_NO_PROBES
+      $display("tb: the read-ahead was restarted %0d times by a spy write into it", ahead_restarts);
+`endif
+      if (turnovers == 0 || past_words == 0) error("the ring readback never read past the pointer across a turnover");
+    end
     if (readback_follow) begin
       $display("tb: readback followed SPY_POINTER with %0d pointer reads, waited %0.1f us for it, %0d words read within 8 words below the pointer read before their request",
                pointer_reads, follow_waited / 1000.0, near_words);
@@ -1881,6 +1949,7 @@ module tb_top;
     if ($value$plusargs("status_behind_readback_us=%f", limit)) status_behind_readback = limit * 1000.0;
     readback_in_capture = $test$plusargs("readback_in_capture");
     readback_follow = $test$plusargs("readback_follow");
+    void'($value$plusargs("readback_past=%d", readback_past));
     if ($value$plusargs("aperture_load=%h", aperture_load_address))
       $display("tb: aperture writes from %06x during the stream", aperture_load_address);
     if ($value$plusargs("aperture_load_from_us=%f", limit)) aperture_load_from = limit * 1000.0;

@@ -165,14 +165,19 @@ int compare_readback(const std::string& expected_path, const std::string& observ
   };
   auto expected = load(expected_path);
   auto observed = load(observed_path);
+  observed.erase(std::remove_if(observed.begin(), observed.end(), [](const auto& line) { return line.first == "pointer"; }),
+                 observed.end());
   for (size_t index = 0; index < expected.size(); ++index) {
     if (index >= observed.size()) {
       std::cerr << "spy mismatch: readback ends after " << observed.size() << " words, expected " << expected.size() << "\n";
       return 1;
     }
-    Expected word = parse(expected[index].second);
+    // a ring readback word past the pointer may be the old or the new one
+    const std::string& token = expected[index].second;
+    Expected word = parse(token.substr(0, token.find('|')));
     uint32_t value = uint32_t(std::strtoul(observed[index].second.c_str(), nullptr, 16));
-    if (expected[index].first == observed[index].first && matches(word, value)) continue;
+    bool either = token.find('|') != std::string::npos && matches(parse(token.substr(token.find('|') + 1)), value);
+    if (expected[index].first == observed[index].first && (matches(word, value) || either)) continue;
     std::cerr << "spy mismatch at readback word " << index << ", SDRAM word " << observed[index].first << "\n"
               << "  expected " << expected[index].first << " " << expected[index].second << " (" << describe(word.value) << ")\n"
               << "  observed " << observed[index].first << " " << observed[index].second << " (" << describe(value) << ")\n";
@@ -360,7 +365,7 @@ int main(int argc, char** argv) {
     if (!input) fail(std::string("cannot read ") + argv[2]);
     std::string address, token;
     while (input >> address >> token) {
-      Expected word = parse(token);
+      Expected word = parse(token.substr(0, token.find('|')));
       std::cout << address << " " << hex8((word.value & word.mask) | ((word.low & word.field) << word.shift)) << "\n";
     }
     return 0;

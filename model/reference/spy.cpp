@@ -298,7 +298,8 @@ size_t Spy::mode_last(const Capture& capture, const Builder& builder, size_t fir
   return SIZE_MAX;
 }
 
-Spy::Filled Spy::fill(const Capture& capture, const Builder& builder, Image& image) const {
+Spy::Filled Spy::fill(const Capture& capture, const Builder& builder, Image& image,
+                      std::vector<PredictedWord>* stream) const {
   uint32_t address = capture.start;
   size_t written = 0;
   size_t trailers = 0;
@@ -311,6 +312,7 @@ Spy::Filled Spy::fill(const Capture& capture, const Builder& builder, Image& ima
       if (cut_at_word(capture) && written >= capture.words) return {written, trailers};
       if (capture.mode == 1 && written >= ring) return {written, trailers};
       image[address] = word;
+      if (stream) stream->push_back(word);
       ++written;
       if (is_trailer(word.value)) ++trailers;
       if (++address == capture.end) address = capture.start;
@@ -322,6 +324,74 @@ Spy::Filled Spy::fill(const Capture& capture, const Builder& builder, Image& ima
       return {written, trailers};
   }
   return {written, trailers};
+}
+
+// The capture's word count at each pointer read is taken from the steps of the pointer, which holds while
+// the capture writes less than a ring between two reads and the first read comes in the first lap. A wrong
+// lap gives words that differ from the readback, so neither assumption can hide a stale word.
+void Spy::ring_expect(Readback& read, const Capture& capture, const Builder& builder, const Image& before) {
+  std::vector<PredictedWord> stream;
+  Image scratch = before;
+  fill(capture, builder, scratch, &stream);
+  uint32_t ring = capture.end > capture.start ? capture.end - capture.start : 1;
+  std::vector<uint64_t> counts;
+  uint64_t count = 0;
+  for (size_t index = 0; index < pointers_.size(); ++index) {
+    uint32_t offset = (pointers_[index] - capture.start) % ring;
+    uint32_t last = index ? (pointers_[index - 1] - capture.start) % ring : 0;
+    count += offset >= last ? offset - last : offset + ring - last;
+    counts.push_back(count);
+  }
+
+  if (read.address != capture.start)
+    problems.push_back("a ring readback starts at " + hex6(read.address) + ", not at SPY_START " + hex6(capture.start));
+  read.expected.assign(read.words, PredictedWord{});
+  read.other.assign(read.words, PredictedWord{});
+  read.either.assign(read.words, false);
+  read.written.assign(read.words, true);
+  bool reported = false;
+  for (uint32_t k = 0; k < read.words; ++k) {
+    uint32_t offset = (read.address - capture.start + k) % ring;
+    int64_t pointer = read.offset + k < observed_pointer_.size() ? observed_pointer_[read.offset + k] : -1;
+    if (pointer < 0) {
+      if (!reported) problems.push_back("ring readback word " + std::to_string(k) + " has no SPY_POINTER read before it");
+      reported = true;
+      continue;
+    }
+    uint64_t words = counts[size_t(pointer)];
+    if (words > stream.size()) {
+      if (!reported)
+        problems.push_back("SPY_POINTER " + hex6(pointers_[size_t(pointer)]) + " gives " + std::to_string(words) +
+                           " captured words, more than the " + std::to_string(stream.size()) + " of the capture");
+      reported = true;
+      continue;
+    }
+    // the host reads the ring in order from SPY_START, so word k is the k-th word that the capture writes
+    if (k < words) {
+      read.expected[k] = stream[k + (words - 1 - k) / ring * ring];
+      continue;
+    }
+    int64_t previous = int64_t(k) - int64_t((k - words) / ring + 1) * ring;
+    auto found = before.find(capture.start + offset);
+    read.expected[k] = previous >= 0 ? stream[size_t(previous)] : found == before.end() ? PredictedWord{} : found->second;
+    if (size_t(previous + ring) < stream.size()) {
+      read.other[k] = stream[size_t(previous + ring)];
+      read.either[k] = true;
+    }
+  }
+}
+
+size_t Spy::ring_agreement(const Readback& read, const Capture& capture, const Builder& builder, const Image& before) {
+  Readback trial = read;
+  size_t problems_before = problems.size();
+  ring_expect(trial, capture, builder, before);
+  problems.resize(problems_before);
+  for (size_t k = 0; k < trial.words; ++k) {
+    if (read.offset + k >= observed_.size()) return k;
+    uint32_t value = observed_[read.offset + k];
+    if (!matches_word(trial.expected[k], value) && !(trial.either[k] && matches_word(trial.other[k], value))) return k;
+  }
+  return trial.words;
 }
 
 size_t Spy::agreement(const Readback& read, const Image& image) const {
@@ -437,7 +507,7 @@ void Spy::decide_capture(size_t index, const Builder& builder, Image& image) {
         if ((capture.stop == "clear" || capture.stop == "playback") && stop < first) continue;
         Image candidate = image;
         fill(trial, builder, candidate);
-        size_t agreed = agreement(*read, candidate);
+        size_t agreed = read->ring ? ring_agreement(*read, trial, builder, image) : agreement(*read, candidate);
         if (agreed > best || !settled) {
           best = agreed;
           best_first = first;
@@ -518,9 +588,17 @@ void Spy::run(const Builder& builder, const std::string& readback_log) {
   {
     std::ifstream input(readback_log);
     std::string address, word;
-    while (input >> address >> word) observed_.push_back(uint32_t(std::strtoul(word.c_str(), nullptr, 16)));
+    while (input >> address >> word) {
+      if (address == "pointer") {
+        pointers_.push_back(uint32_t(std::strtoul(word.c_str(), nullptr, 16)));
+        continue;
+      }
+      observed_.push_back(uint32_t(std::strtoul(word.c_str(), nullptr, 16)));
+      observed_pointer_.push_back(int64_t(pointers_.size()) - 1);
+    }
     have_log_ = !readback_log.empty() && !observed_.empty();
   }
+  for (auto& read : readbacks) read.ring = read.offset < observed_pointer_.size() && observed_pointer_[read.offset] >= 0;
   size_t expected_words = 0;
   for (const auto& read : readbacks) expected_words += read.words;
   if (have_log_ && observed_.size() != expected_words)
@@ -542,6 +620,16 @@ void Spy::run(const Builder& builder, const std::string& readback_log) {
   };
 
   for (auto& read : readbacks) {
+    if (read.ring) {
+      size_t index = captures.size();
+      while (index > 0 && captures[index - 1].crossing >= read.crossing) --index;
+      if (index == 0) {
+        problems.push_back("a ring readback at crossing " + std::to_string(read.crossing) + " comes before any capture");
+        continue;
+      }
+      ring_expect(read, captures[index - 1], builder, index > 1 ? after[index - 2] : Image{});
+      continue;
+    }
     Image seen = image_before(read.crossing);
     for (uint32_t k = 0; k < read.words; ++k) {
       auto found = seen.find((read.address + k) & 0x7fffff);
@@ -669,9 +757,19 @@ size_t Spy::write_prediction(std::ostream& output, const Builder& builder) const
 }
 
 void Spy::write_readbacks(std::ostream& output) const {
-  for (const auto& read : readbacks)
-    for (size_t k = 0; k < read.words; ++k)
-      output << hex6(read.address + uint32_t(k)) << " " << format_word(read.expected[k]) << "\n";
+  for (const auto& read : readbacks) {
+    const Capture* capture = nullptr;
+    for (const auto& candidate : captures)
+      if (candidate.crossing < read.crossing) capture = &candidate;
+    uint32_t ring = capture && capture->end > capture->start ? capture->end - capture->start : 1;
+    for (size_t k = 0; k < read.words; ++k) {
+      uint32_t address = read.address + uint32_t(k);
+      if (read.ring && capture) address = capture->start + (read.address - capture->start + uint32_t(k)) % ring;
+      output << hex6(address) << " " << format_word(read.expected[k]);
+      if (read.ring && k < read.either.size() && read.either[k]) output << "|" << format_word(read.other[k]);
+      output << "\n";
+    }
+  }
 }
 
 void Spy::write_spacing(std::ostream& output) const {

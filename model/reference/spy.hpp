@@ -66,6 +66,10 @@ struct Readback {
   size_t offset = 0;
   std::vector<PredictedWord> expected;
   std::vector<bool> written;
+  // a ring readback allows the old or the new word at or past the pointer read before its request
+  std::vector<PredictedWord> other;
+  std::vector<bool> either;
+  bool ring = false;
 };
 
 class Spy {
@@ -110,13 +114,19 @@ class Spy {
   }
 
   size_t mode_last(const Capture& capture, const Builder& builder, size_t first) const;
-  Filled fill(const Capture& capture, const Builder& builder, Image& image) const;
+  Filled fill(const Capture& capture, const Builder& builder, Image& image,
+              std::vector<PredictedWord>* stream = nullptr) const;
+  void ring_expect(Readback& read, const Capture& capture, const Builder& builder, const Image& before);
+  size_t ring_agreement(const Readback& read, const Capture& capture, const Builder& builder, const Image& before);
   std::vector<Fragment> play(const Session& session, const Image& image) const;
   size_t agreement(const Readback& readback, const Image& image) const;
 
   std::vector<int64_t> sdr_resets_;
   std::vector<int64_t> sys_resets_;
   std::vector<uint32_t> observed_;
+  // SPY_POINTER reads of a ring readback, and the last one before each word, or -1
+  std::vector<uint32_t> pointers_;
+  std::vector<int64_t> observed_pointer_;
   bool have_log_ = false;
 
   struct Group {

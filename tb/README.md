@@ -256,6 +256,7 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 | `+readback_min_mbs=R` | | each spy readback must deliver at least R MB/s of SDRAM words |
 | `+readback_in_capture` | | a spy readback does not wait for the capture to stop |
 | `+readback_follow` | | a spy readback reads SPY_POINTER before each request and asks only for the words below it, writing SDRAM_ADDRESS for the first request only |
+| `+readback_past=N` | | a ring readback: the spy readback starts at SPY_START, reads SPY_POINTER before each request and asks for words up to N beyond it, up to 1,024 a request, wrapping at SPY_END. SDRAM_ADDRESS is written for the first request and after each wrap only, so the read-ahead carries over between requests. The run fails when no request read past the pointer after a turnover of the ring |
 | `+aperture_load=A` | | from `+aperture_load_from_us` after t0 to the end of the stream, requests of 63 aperture writes each go round the 504 words from hexadecimal word address A |
 | `+aperture_load_from_us=T` | 0 | start of the aperture writes |
 | `+spy_fifo_bound=N` | | the peak of the spy FIFO count on sys from t0 on must not exceed N words |
@@ -276,7 +277,7 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 
 `counters.txt` has the compare tool's counter format, one line `LINK NAME VALUE` for each link and each kind 0 to 12 and 15. Kind 8 is named `unlock_in_event` and kind 15 `resync_cut`. They are followed by one line `global NAME VALUE` for each register from 0x0050 to 0x0057 (`triggers`, `triggers_lost`, `command_errors`, `fragments`, `frames_bad`, `requests_dropped`, `messages_ignored`, `retransmits`) and one line `peak LINK VALUE` for each OCCUPANCY_PEAK. The values are read after the drain and are totals since power-on, or since the counter clear in counter_clear. The last four lines, `register NAME VALUE`, hold SPY_POINTER, SPY_FRAGMENTS and PLAYBACK_FRAGMENTS and the SPY_OVERFLOW bit of STATUS, read after the counters.
 
-`spy.log` has one line `ADDRESS WORD` per word read back, the SDRAM word address in six and the word in eight hexadecimal digits.
+`spy.log` has one line `ADDRESS WORD` per word read back, the SDRAM word address in six and the word in eight hexadecimal digits. A ring readback (`+readback_past`) adds a line `pointer VALUE` for every SPY_POINTER read, before the words of the request that follows it.
 
 `times.log` has one line `SEQUENCE START END` per data datagram, the sequence number and the times in ns at which the first copy received began (preamble included) and ended on the pins.
 

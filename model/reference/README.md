@@ -262,7 +262,9 @@ A `spy_read` starts only once the spy has stopped, so a capture that is read bac
 
 A playback starts when a CONTROL write sets the playback enable. It reads the image as the captures before it left it. The pass runs from PLAYBACK_START to the last word of the region whose top nibble is 1111, skips every word outside a fragment until a word whose top byte is 0xE0, and ends each fragment at the next word with a top nibble of 1111. The pass is repeated PLAYBACK_REPEAT times, or without end when that is zero, until the playback enable is cleared or sdr is reset. Each played fragment is split into datagrams as a live one, and the played datagrams take their sequence numbers in the same series.
 
-Every `spy_read` is predicted from the image left by the captures that started before it, in `spy_prediction.txt` as one line `ADDRESS WORD` per word, with the ranges of the datagram prediction. A readback that the testbench makes while the capture still runs (`+readback_in_capture`) is predicted from the same image, so the scenario must keep it behind the capture and clear of the ring's wrap. The testbench writes what it read in the same form, and `compare --spy PREDICTION READBACK` checks it word by word. `compare --realize-spy PREDICTION` writes a readback with every range at its low end.
+Every `spy_read` is predicted from the image left by the captures that started before it, in `spy_prediction.txt` as one line `ADDRESS WORD` per word, with the ranges of the datagram prediction. A readback that the testbench makes while the capture still runs (`+readback_in_capture`) is predicted from the same image, so the scenario must keep it behind the capture and clear of the ring's wrap.
+
+A ring readback (`+readback_past`) reads a running capture in order from SPY_START across turnovers of its ring, and the readback log gives the SPY_POINTER value read before each request. The model counts the capture's words W at each pointer read from the steps of the pointer, the first read taken in the first lap and every step as less than a ring, so the k-th word read is the place of the capture's k-th word. A word with k below W must be the newest word that the capture wrote there before W, and a word at or past W may be the word written there before W (or the image before the capture) or the next one, as the interface specification (Colliding requests) allows. A count that exceeds the capture's words and a readback that does not start at SPY_START are problems, and a wrong lap shows as a mismatch of the words below the pointer. A turnover of a word below the pointer between the pointer read and the word's read is not allowed, so the scenario must keep the host within a few fragments of the pointer.
 
 For each pair of played fragments that follow each other, `spacing.txt` holds the sequence numbers of their first datagrams, that of the last datagram of the earlier one and PLAYBACK_PERIOD in ns. `compare --spacing SPACING TIMES` takes the pin times of the first copy of every data datagram from the testbench and requires that the later fragment starts at least the period after the earlier one, and at most the longer of the period and the time that the earlier fragment held the line, with 1 us allowed either way for the path from the reader to the pins.
 
