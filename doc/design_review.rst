@@ -369,10 +369,14 @@ covers it.
        release 1.1 files (runs/sdram_testbench.md); the mix bench with 0
        stale words; tests/cases/spy_reset_sdr_wait (three sdr resets, each
        in a request that then waits on four block reads, the words compared
-       with the SDRAM and the STATUS read answered). The top-level case that
-       reads a running capture across a turnover of the ring is not written.
-     - fixed in the SDRAM unit; spy_reset_sdr_wait passes, also on release
-       1.1; the turnover case is open
+       with the SDRAM and the STATUS read answered); tests/cases/spy_turnover
+       (a running capture read across seven turnovers of a 1,024-word ring,
+       64 words past each SPY_POINTER value read, words below it compared
+       exactly and words at or past it as old or new)
+     - fixed in the SDRAM unit; spy_reset_sdr_wait and spy_turnover pass.
+       On release 1.1 spy_reset_sdr_wait passes and every word of
+       spy_turnover matches (runs/cases_release_1_2.md), so no top-level
+       case shows the fault, which needs a spy write over the word at sys
    * - R5-4
      - With 52-byte events on every link the run is line-limited at
        68.5 kHz, a data datagram is ready at every choice, and block read

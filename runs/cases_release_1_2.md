@@ -69,3 +69,79 @@ the 150 us of the review's test. Both FULL_EVENTS scenarios were then ended at
 128 triggers, four events after Warning, and full_events_960 no longer asks
 for a run; neither was run again in that form. dr10_slow_host was not looked
 into.
+
+## FULL_EVENTS cases at 128 triggers
+
+Both FULL_EVENTS scenarios were run in their shortened form (128 triggers,
+no run asked for in full_events_960) with `make -f tests/tb.mk tb-case`, and
+with `tb/run_case.sh` on a model built from the RTL of commit 3ce58eb. The
+scenarios and their checks were not changed: Warning must reach the pins
+with at least 52 entries (four largest events) free in every counted input
+FIFO and before any full word (`+warning_room=52`), and FULL_EVENTS and
+FULL_EVENTS_ACTIVE are compared exactly with the register rule.
+
+| Case | Release 1.1 | Merged branch, 132 triggers | This branch, 128 triggers |
+|---|---|---|---|
+| full_events_800 | fails: Warning 30 us late with 48 entries free, FULL_EVENTS_ACTIVE reads 0 | fails in compare: every input FIFO full at event 131 | passes: flag at 1,450.763 us after a run of 11 events, pins 75 ns later with 87 entries free, FULL_EVENTS_ACTIVE reads 0xb before and during the run |
+| full_events_960 | fails: `the throttle never left Ready` | fails: asks for a run that FULL_EVENTS 0 never counts | passes: flag at the rise of F (1,469.947 us), pins 75 ns later with 61 entries free, FULL_EVENTS_ACTIVE reads 0 |
+
+On this branch both runs deliver 256 datagrams of 128 fragments with no
+fifo_full count, and 583 register reads match the model, 531 of them
+exactly. Each takes about 145 s of wall time. The release 1.1 runs fail in
+the simulation, so their compare steps did not run. There FULL_EVENTS reads
+0x0e and FULL_EVENTS_ACTIVE, which release 1.1 does not have, reads 0. In
+full_events_960 that is also the value the model expects, so on release 1.1
+only the throttle check fails that case.
+
+## FRAGMENTS after a sys reset that cuts a fragment
+
+reset_sys_cut delivered its datagrams and counters as predicted, but the
+register compare failed on the read-back of FRAGMENTS, which read 4 where
+the rule expected exactly 5. The reset came after 7 of the 23 datagrams of
+the third fragment had left and before its trailer was written (`trailers
+sys 2` in resets.txt, decision `0 of 1 lost fragments finished`). The design
+counts trailers written into the fragment buffer, so the cut fragment is not
+counted. The end-of-run counter prediction already followed the `trailers`
+line, but the register rule counted every fragment that was kept in the log,
+and a cut fragment is kept.
+
+The rule now counts a fragment that a sys reset met only when the `trailers`
+line shows its trailer written, and the specification (Counters, Global
+counters) states that a fragment cut before its trailer is not counted even
+when some of its datagrams have left. The case then passes (101 s of
+simulation), with FRAGMENTS predicted as exactly 4. The same register log
+with FRAGMENTS set to 5 fails the compare (`FRAGMENTS reads 00000005 ...
+expected field 0 32 4 4`). The model's unit tests pass (179). The case was
+not run again on release 1.1.
+
+## Turnover of the spy ring
+
+spy_turnover captures in mode 0 into a ring of 1,024 words (SPY_START
+0x300000, SPY_END 0x300400), about five fragments of 195 words at 25 kHz,
+and reads it back while it runs with `+readback_past=64`. The bench reads
+SPY_POINTER before every request and asks for the words up to 64 beyond it,
+wrapping at SPY_END, and writes SDRAM_ADDRESS only at the start and after
+each wrap, so that the read-ahead carries over between requests. The model
+takes every word below the pointer exactly and allows the old or the new
+word at or past it. In the first run the model placed the words by their
+place in the ring, which takes the first words after a wrap as below the
+pointer, and the compare failed at word 5,136 (the new word 0x47b0a3e7 where
+the old one was expected), because the capture wrote a whole fragment across
+the wrap between the pointer read and the read. The model now places the
+k-th word read as the capture's k-th word.
+
+| Run | Result |
+|---|---|
+| this branch, model by ring place | fails at readback word 5,136 (a word past the pointer across the wrap) |
+| this branch, model by capture order | passes: 8,192 words in 126 requests with 230 pointer reads over 7 turnovers, 3,683 words below the pointer, 4,509 at or past it (2,605 old, 1,867 new), 75 read-ahead restarts by a spy write, 199 s wall |
+| the same readback log with one word below the pointer replaced by the word a ring earlier | fails (`spy mismatch at readback word 2048`) |
+| the same case with `+readback_past=0` | fails in the bench (`the ring readback never read past the pointer across a turnover`, 0 words at or past the pointer) |
+| release 1.1 | every one of the 8,192 words matches (4,482 at or past the pointer, 65 read-ahead restarts), datagrams and counters match, and the register compare fails only on VERSION (0x00010000 against 0x00010002) |
+
+On release 1.1 the case therefore does not show R5-3. The fault of that
+release needs a spy write over the word that the read-ahead holds at sys,
+and no spy write of this run met the read-ahead in a way that release 1.1
+missed. Where each spy write met the read-ahead was not traced. The unit
+bench case "spy write over the read-ahead at each stage" remains the test
+that shows the fault. spy_follow, whose readback path the bench change
+touches, passes again on this branch (12,000 words).
