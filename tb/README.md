@@ -256,7 +256,7 @@ A second host (02:00:00:00:00:02, 10.0.0.3, port 50003) makes register reads onl
 | `+readback_min_mbs=R` | | each spy readback must deliver at least R MB/s of SDRAM words |
 | `+readback_in_capture` | | a spy readback does not wait for the capture to stop |
 | `+readback_follow` | | a spy readback reads SPY_POINTER before each request and asks only for the words below it, writing SDRAM_ADDRESS for the first request only |
-| `+readback_past=N` | | a ring readback: the spy readback starts at SPY_START, reads SPY_POINTER before each request and asks for words up to N beyond it, up to 1,024 a request, wrapping at SPY_END. SDRAM_ADDRESS is written for the first request and after each wrap only, so the read-ahead carries over between requests. The run fails when no request read past the pointer after a turnover of the ring |
+| `+readback_past=N` | | a ring readback: the spy readback starts at SPY_START, reads SPY_POINTER before each request and asks for words up to N beyond it, up to 1,024 a request, wrapping at SPY_END. SDRAM_ADDRESS is written for the first request and after each wrap only, so the read-ahead carries over between requests. The run fails when the pointer never turned over or no word was read at or past it |
 | `+aperture_load=A` | | from `+aperture_load_from_us` after t0 to the end of the stream, requests of 63 aperture writes each go round the 504 words from hexadecimal word address A |
 | `+aperture_load_from_us=T` | 0 | start of the aperture writes |
 | `+spy_fifo_bound=N` | | the peak of the spy FIFO count on sys from t0 on must not exceed N words |
