@@ -111,8 +111,19 @@ counters) states that a fragment cut before its trailer is not counted even
 when some of its datagrams have left. The case then passes (101 s of
 simulation), with FRAGMENTS predicted as exactly 4. The same register log
 with FRAGMENTS set to 5 fails the compare (`FRAGMENTS reads 00000005 ...
-expected field 0 32 4 4`). The model's unit tests pass (179). The case was
-not run again on release 1.1.
+expected field 0 32 4 4`). The model's unit tests pass (179).
+
+The other cases with a sys reset were run again on this branch with the new
+rule, and all pass: reset_sys, reset_sys_inflight (17 of 22, 17 of 21 and 16
+of 20 lost fragments finished, each counted), spy_reset_sys,
+playback_reset_sys, playback_reset_sys_frame and guide_resets.
+
+On release 1.1 (without the hold check's instance in sync_static.sv)
+reset_sys_cut now runs through the simulation, and its datagrams and
+counters match, with the same cut after 7 datagrams and 3 datagrams
+recovered within 62.0 us. The register compare fails on VERSION (0x00010000
+against 0x00010002) only, and the FRAGMENTS read of 4 matches there too, so
+the case does not tell the two releases apart.
 
 ## Turnover of the spy ring
 
