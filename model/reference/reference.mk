@@ -64,7 +64,7 @@ reference-clean:
 # refuses a trigger inside a clock stop, and the model a reset that meets traffic it cannot place and a
 # builder setting written during a burst; a mode 2 capture read back with its enable set fails a readback
 # that holds one fragment more than SPY_COUNT; a register log with a setting read back unmasked, FULL_EVENTS
-# read back above 14, a count read after the stream off by one or a register without a rule fails
+# read back clamped at 14, a count read after the stream off by one or a register without a rule fails
 # short's trk_r reset in flight is predicted only from the resets that a simulation saw, so the compare checks
 # take dr6_rate, which the model predicts from its stimulus alone
 COMPARE_CHECK := $(REFERENCE_BUILD)/cases/dr6_rate
@@ -86,18 +86,18 @@ reference-check: $(COMPARE_CHECK)/prediction.txt $(SPY_CHECK)/prediction.txt $(P
 	! $(REFERENCE_BIN)/compare $< $(COMPARE_CHECK)/clean.log $(COMPARE_CHECK)/counters.txt $(COMPARE_CHECK)/doubled.log
 	printf '%s\n' 'origin 1000000.0' 'reply 1 1 0000 48444151 0.0 2000.0' 'reply 2 2 0010 00100300 2000.0 4000.0' \
 	  'reply 3 1 0010 00000300 4000.0 6000.0' 'reply 4 1 0036 00000000 6000.0 8000.0' \
-	  'reply 5 2 0036 00000020 8000.0 10000.0' 'reply 6 1 0036 0000000e 10000.0 12000.0' \
+	  'reply 5 2 0036 00000020 8000.0 10000.0' 'reply 6 1 0036 00000020 10000.0 12000.0' \
 	  'reply 7 1 0018 00000000 12000.0 14000.0' \
 	  'reply 8 1 0053 000003e8 31000000.0 31002000.0' > $(COMPARE_CHECK)/registers.log
 	sed 's/^reply 3 1 0010 00000300/reply 3 1 0010 00100300/' $(COMPARE_CHECK)/registers.log > $(COMPARE_CHECK)/unmasked.log
-	sed 's/^reply 6 1 0036 0000000e/reply 6 1 0036 00000020/' $(COMPARE_CHECK)/registers.log > $(COMPARE_CHECK)/unclamped.log
+	sed 's/^reply 6 1 0036 00000020/reply 6 1 0036 0000000e/' $(COMPARE_CHECK)/registers.log > $(COMPARE_CHECK)/clamped.log
 	sed 's/^reply 8 1 0053 000003e8/reply 8 1 0053 000003e9/' $(COMPARE_CHECK)/registers.log > $(COMPARE_CHECK)/count.log
 	sed 's/^reply 4 1 0036/reply 4 1 0007/' $(COMPARE_CHECK)/registers.log > $(COMPARE_CHECK)/unknown.log
 	mkdir -p $(COMPARE_CHECK)/registers $(COMPARE_CHECK)/unknown
 	$(REFERENCE_BIN)/reference --input $(COMPARE_CHECK) --output $(COMPARE_CHECK)/registers --registers $(COMPARE_CHECK)/registers.log
 	$(REFERENCE_BIN)/compare --registers $(COMPARE_CHECK)/registers/register_prediction.txt $(COMPARE_CHECK)/registers.log
 	! $(REFERENCE_BIN)/compare --registers $(COMPARE_CHECK)/registers/register_prediction.txt $(COMPARE_CHECK)/unmasked.log
-	! $(REFERENCE_BIN)/compare --registers $(COMPARE_CHECK)/registers/register_prediction.txt $(COMPARE_CHECK)/unclamped.log
+	! $(REFERENCE_BIN)/compare --registers $(COMPARE_CHECK)/registers/register_prediction.txt $(COMPARE_CHECK)/clamped.log
 	! $(REFERENCE_BIN)/compare --registers $(COMPARE_CHECK)/registers/register_prediction.txt $(COMPARE_CHECK)/count.log
 	! $(REFERENCE_BIN)/reference --input $(COMPARE_CHECK) --output $(COMPARE_CHECK)/unknown --registers $(COMPARE_CHECK)/unknown.log
 	$(REFERENCE_BIN)/compare --realize-spy $(SPY_CHECK)/spy_prediction.txt > $(SPY_CHECK)/clean_spy.log

@@ -160,7 +160,7 @@ The register is sampled on sys at some instant between the request and the reply
 | ID, VERSION | exact, 0x48444151 and 0x00010002 |
 | SESSION | from the eth resets that certainly started before the request to those that may have started by the reply |
 | WINDOW_BASE, WINDOW_NEXT | free, they follow the host's acknowledgements |
-| read-write settings (SEQUENCE_START among them), CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. FULL_EVENTS written with a value above 14 reads back 14. No reset of one domain changes them |
+| read-write settings (SEQUENCE_START among them), CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. FULL_EVENTS reads back bits 7 to 0 as written, also above 14. No reset of one domain changes them |
 | FULL_EVENTS_ACTIVE | exact, the smallest of the last FULL_EVENTS written, 14 and floor((1,007 - A) / 13) - 4, at least 0, with A the last ALMOST_FULL written |
 | SDRAM_ADDRESS | exact, the last write plus one for every aperture word read since |
 | STATUS | always bits 31 to 29 and 19 zero, OCCUPANCY at most 256. From t0 on also the terms of the next table |
