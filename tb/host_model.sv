@@ -536,7 +536,7 @@ module host_model (
       return;
     end
     if (away) return;
-    if ($realtime >= hold_from && $realtime < hold_until && !(sequence_number inside {held_back}) &&
+    if ($realtime >= hold_from && $realtime < hold_until && !is_held(sequence_number) &&
         $signed(sequence_number - expected) >= 0) begin
       held_back.push_back(sequence_number);
       $display("host: data datagram %0d held back at %0.3f us", sequence_number, $realtime / 1000.0);
@@ -773,7 +773,7 @@ module host_model (
       end
       if (buffered > 0 && $realtime - requested_at[expected % WINDOW_SLOTS] >= resend_wait)
         request_resend(expected);
-      else if (held_asked.size() > 0 && held_asked.size() == held_back.size() && (expected inside {held_back}) &&
+      else if (held_asked.size() > 0 && held_asked.size() == held_back.size() && is_held(expected) &&
                $realtime - requested_at[expected % WINDOW_SLOTS] >= resend_wait)
         request_resend(expected);
     end
@@ -1402,6 +1402,13 @@ module host_model (
     end
   endtask
 `endif
+
+  // Icarus has no inside operator on a queue
+  function automatic bit is_held(input logic [31:0] number);
+    foreach (held_back[index])
+      if (held_back[index] == number) return 1'b1;
+    return 1'b0;
+  endfunction
 
   // the datagrams held back are asked for at once, while the reset runs
   task automatic ask_held_back();

@@ -1159,6 +1159,13 @@ module tb_top;
     return 1'b0;
   endfunction
 
+  // A sys reset spoils the data frames pending or being sent when the sender sees it, at most two, and a datagram
+  // that the sender was taking from the fragment buffer is one of them. An eth reset cuts only the frame on the wire.
+  // A sys reset may cut a fragment of several datagrams. With resend_in_sys_reset the host holds back the
+  // data datagrams that arrive from the reset write to the reset and asks for them as the reset starts.
+  bit sys_reset_cuts = 1'b0;
+  bit resend_in_sys_reset = 1'b0;
+
   task automatic reset_local(input string domain);
     bit          seen;
     bit          done;
@@ -1287,13 +1294,6 @@ module tb_top;
     host.spoil_until = $realtime + 20000.0;
     if (domain == "sys" || domain == "eth") check_spoiled(domain, spoiled_before, items, host.spoil_until);
   endtask
-
-  // A sys reset spoils the data frames pending or being sent when the sender sees it, at most two, and a datagram
-  // that the sender was taking from the fragment buffer is one of them. An eth reset cuts only the frame on the wire.
-  // A sys reset may cut a fragment of several datagrams. With resend_in_sys_reset the host holds back the
-  // data datagrams that arrive from the reset write to the reset and asks for them as the reset starts.
-  bit sys_reset_cuts = 1'b0;
-  bit resend_in_sys_reset = 1'b0;
 
   initial begin
     real bound;

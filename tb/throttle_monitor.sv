@@ -191,6 +191,10 @@ module throttle_monitor (
     end
   end
 
+  // room check, declared ahead of the check of the situations for Icarus
+  int  warning_room = -1;
+  bit  room_checked = 1'b0;
+
   // the situations a case asks for with its plusargs
   function automatic void check_situations();
     int wanted_count;
@@ -229,8 +233,6 @@ module throttle_monitor (
   end
 
   // room left in the input FIFOs when the pins first leave Ready, and no FIFO full before that
-  int  warning_room = -1;
-  bit  room_checked = 1'b0;
   int  room_least = 1024;
 
   initial void'($value$plusargs("warning_room=%d", warning_room));
