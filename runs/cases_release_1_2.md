@@ -156,3 +156,13 @@ missed. Where each spy write met the read-ahead was not traced. The unit
 bench case "spy write over the read-ahead at each stage" remains the test
 that shows the fault. spy_follow, whose readback path the bench change
 touches, passes again on this branch (12,000 words).
+
+## Last bench of this branch
+
+After the testbench was changed to build in Icarus again (runs/testbench.md),
+full_events_800, full_events_960, reset_sys_cut and spy_turnover were run
+once more on the rebuilt Verilator model, and all four pass with the figures
+above. reference-check had failed on the merged branch, because it still
+expected FULL_EVENTS to read back clamped at 14, while the register file
+returns bits 7-0 as written. It now expects the value written and fails a
+read clamped at 14, and it passes.
