@@ -1558,3 +1558,19 @@ and answered at 4.65 ms, while the last datagram arrived at 4.81 ms. The
 drain's limit passes without an error, which hides the cause. Whether the
 merged RTL drains this case more slowly than release 1.1 did was not
 checked.
+
+## Icarus build of the release 1.2 bench
+
+The testbench of the merged branch no longer built in Icarus 13.0, so
+`make -f tests/tb.mk tb-icarus` failed before any case ran. The host model
+tested the held-back datagrams of a sys reset with `inside` on a queue,
+which Icarus does not support, and tb_top and the throttle monitor used the
+sys reset flags and the Warning room check before declaring them, which
+Icarus refuses. The test is now a small function and the declarations come
+before their first use. Nothing else changed, and the Verilator cases that
+use these paths were run again on the rebuilt model (runs/cases_release_1_2.md).
+
+| Run | Before | After |
+|---|---|---|
+| Icarus build | `sorry: "inside" expressions not supported yet`, then 9 elaboration errors | builds |
+| tb-icarus (smoke) | not run | passes, 8 datagrams and 579 register reads match, transmit control unknown at 1 edge as before, about 16 minutes of wall time on a loaded machine |
