@@ -475,7 +475,8 @@ of the release run (runs/release.md).
        no Warning at 960); on the merged branch full_events_800 showed
        Warning at 11 events with 87 entries free and failed in the compare
        because 132 triggers then filled every input FIFO, so both streams
-       now end at 128 triggers (runs/cases_release_1_2.md)
+       now end at 128 triggers, and both pass in that form
+       (runs/cases_release_1_2.md)
    * - quasi_static_twice
      - MAX_WORDS, LOCK_LIMIT, SPY_START and SPY_END each written twice in
        one request, which changes the setting in consecutive sys cycles
@@ -490,9 +491,17 @@ of the release run (runs/release.md).
        datagrams leave, and the datagrams that arrived between the reset
        write and the reset asked for as it rises and recovered within the
        bound of the specification (Resets)
-     - on release 1.1 the simulation passes (7 of 23 datagrams of the
-       fragment delivered, three datagrams recovered within 62.0 us) and
-       the compare failed on the model's retransmit range, since widened
+     - passes; on release 1.1 the simulation passes (7 of 23 datagrams of
+       the fragment delivered, three datagrams recovered within 62.0 us)
+       and only the VERSION read differs, since FRAGMENTS counts the cut
+       fragment in neither release
+   * - spy_turnover
+     - a mode 0 capture into a ring of 1,024 words read back while it runs,
+       each request reaching 64 words past the SPY_POINTER value read
+       before it, words below the value compared exactly and words at or
+       past it as old or new
+     - passes, 8,192 words over seven turnovers; on release 1.1 every word
+       matches as well and only the VERSION read differs (R5-3)
    * - counter_clear, second_host, spy_overflow, spy_reset_sys,
        playback_reset_sys, playback_reset_sys_frame
      - a counter clear during the stream, replies to a second host, a spy
