@@ -191,6 +191,10 @@ module throttle_monitor (
     end
   end
 
+  // room check, declared ahead of the check of the situations for Icarus
+  int  warning_room = -1;
+  bit  room_checked = 1'b0;
+
   // the situations a case asks for with its plusargs
   int  warning_room = -1;
   bit  room_checked = 1'b0;

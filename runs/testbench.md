@@ -1652,3 +1652,19 @@ passes on commit 37c30ca with the longest acknowledgement at 132.3 us and
 data again 15.6 us after the join. The core's default re-ask time of 200 us
 is unchanged, so a host that joins with more than eight datagrams missing
 keeps the rest past 0.4 ms with the defaults.
+
+## Icarus build of the release 1.2 bench
+
+The testbench of the merged branch no longer built in Icarus 13.0, so
+`make -f tests/tb.mk tb-icarus` failed before any case ran. The host model
+tested the held-back datagrams of a sys reset with `inside` on a queue,
+which Icarus does not support, and tb_top and the throttle monitor used the
+sys reset flags and the Warning room check before declaring them, which
+Icarus refuses. The test is now a small function and the declarations come
+before their first use. Nothing else changed, and the Verilator cases that
+use these paths were run again on the rebuilt model (runs/cases_release_1_2.md).
+
+| Run | Before | After |
+|---|---|---|
+| Icarus build | `sorry: "inside" expressions not supported yet`, then 9 elaboration errors | builds |
+| tb-icarus (smoke) | not run | passes, 8 datagrams and 579 register reads match, transmit control unknown at 1 edge as before, about 16 minutes of wall time on a loaded machine |

@@ -160,7 +160,7 @@ The register is sampled on sys at some instant between the request and the reply
 | ID, VERSION | exact, 0x48444151 and 0x00010002 |
 | SESSION | from the eth resets that certainly started before the request to those that may have started by the reply |
 | WINDOW_BASE, WINDOW_NEXT | free, they follow the host's acknowledgements |
-| read-write settings (SEQUENCE_START among them), CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. FULL_EVENTS written with a value above 14 reads back 14. No reset of one domain changes them |
+| read-write settings (SEQUENCE_START among them), CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. FULL_EVENTS reads back bits 7 to 0 as written, also above 14. No reset of one domain changes them |
 | FULL_EVENTS_ACTIVE | exact, the smallest of the last FULL_EVENTS written, 14 and floor((1,007 - A) / 13) - 4, at least 0, with A the last ALMOST_FULL written |
 | SDRAM_ADDRESS | exact, the last write plus one for every aperture word read since |
 | STATUS | always bits 31 to 29 and 19 zero, OCCUPANCY at most 256. From t0 on also the terms of the next table |
@@ -191,7 +191,7 @@ The register is sampled on sys at some instant between the request and the reply
 
 A bit 9 or 10 is predicted only where no change of it may fall inside the span. With the testbench's own clock stop (`+machine_stop_us`), which the model does not see, bits 3, 4, 5, 9 and 10 are free.
 
-Counts in time follow the end-of-run prediction. A trigger counts when it reaches sys 25 to 500 ns after its crossing, in TRIGGERS_LOST when it arrives inside a flush or a sys reset, and a trigger lost at the release of a mach reset raises only the high end. A fragment counts by its trailer, in the slow corner and only when it was kept for the low end, and in the fast corner for the high end. The receiver and checker kinds of ERROR_COUNT run the link again on its samples cut at an idle point 10 us before the request for the low end, which covers a drain pass of the side counters and the merger, and at one after the reply for the high end. The builder kinds 9 to 12 take the counts before the last fragment that both corners popped 10 us before the request, and before the first fragment that neither corner popped by the reply. Kinds 3, 13 and 14 range from zero to the erratic count by the reply, because the model does not split a link's erratic bits over the three kinds. After a counter clear, a counter read within the clear pass ranges from zero, and a later one from the low end at the request less the high end at the end of the pass to the high end at the reply less the low end at the clear's request.
+Counts in time follow the end-of-run prediction. A trigger counts when it reaches sys 25 to 500 ns after its crossing, in TRIGGERS_LOST when it arrives inside a flush or a sys reset, and a trigger lost at the release of a mach reset raises only the high end. A fragment counts by its trailer, in the slow corner for the low end and in the fast corner for the high end. A fragment that a sys reset met counts only when the testbench's `trailers` line shows its trailer written, so a fragment cut before its trailer never counts, whatever part of it reached the host. Without that line such a fragment, and a fragment that an eth reset dropped, counts for the high end only. The receiver and checker kinds of ERROR_COUNT run the link again on its samples cut at an idle point 10 us before the request for the low end, which covers a drain pass of the side counters and the merger, and at one after the reply for the high end. The builder kinds 9 to 12 take the counts before the last fragment that both corners popped 10 us before the request, and before the first fragment that neither corner popped by the reply. Kinds 3, 13 and 14 range from zero to the erratic count by the reply, because the model does not split a link's erratic bits over the three kinds. After a counter clear, a counter read within the clear pass ranges from zero, and a later one from the low end at the request less the high end at the end of the pass to the high end at the reply less the low end at the clear's request.
 
 These reads and bits are not predicted. The compare prints every read whose rule is `free`:
 
@@ -262,7 +262,9 @@ A `spy_read` starts only once the spy has stopped, so a capture that is read bac
 
 A playback starts when a CONTROL write sets the playback enable. It reads the image as the captures before it left it. The pass runs from PLAYBACK_START to the last word of the region whose top nibble is 1111, skips every word outside a fragment until a word whose top byte is 0xE0, and ends each fragment at the next word with a top nibble of 1111. The pass is repeated PLAYBACK_REPEAT times, or without end when that is zero, until the playback enable is cleared or sdr is reset. Each played fragment is split into datagrams as a live one, and the played datagrams take their sequence numbers in the same series.
 
-Every `spy_read` is predicted from the image left by the captures that started before it, in `spy_prediction.txt` as one line `ADDRESS WORD` per word, with the ranges of the datagram prediction. A readback that the testbench makes while the capture still runs (`+readback_in_capture`) is predicted from the same image, so the scenario must keep it behind the capture and clear of the ring's wrap. The testbench writes what it read in the same form, and `compare --spy PREDICTION READBACK` checks it word by word. `compare --realize-spy PREDICTION` writes a readback with every range at its low end.
+Every `spy_read` is predicted from the image left by the captures that started before it, in `spy_prediction.txt` as one line `ADDRESS WORD` per word, with the ranges of the datagram prediction. A readback that the testbench makes while the capture still runs (`+readback_in_capture`) is predicted from the same image, so the scenario must keep it behind the capture and clear of the ring's wrap.
+
+A ring readback (`+readback_past`) reads a running capture in order from SPY_START across turnovers of its ring, and the readback log gives the SPY_POINTER value read before each request. The model counts the capture's words W at each pointer read from the steps of the pointer, the first read taken in the first lap and every step as less than a ring, so the k-th word read is the place of the capture's k-th word. A word with k below W must be the newest word that the capture wrote there before W, and a word at or past W may be the word written there before W (or the image before the capture) or the next one, as the interface specification (Colliding requests) allows. A count that exceeds the capture's words and a readback that does not start at SPY_START are problems, and a wrong lap shows as a mismatch of the words below the pointer. A turnover of a word below the pointer between the pointer read and the word's read is not allowed, so the scenario must keep the host within a few fragments of the pointer.
 
 For each pair of played fragments that follow each other, `spacing.txt` holds the sequence numbers of their first datagrams, that of the last datagram of the earlier one and PLAYBACK_PERIOD in ns. `compare --spacing SPACING TIMES` takes the pin times of the first copy of every data datagram from the testbench and requires that the later fragment starts at least the period after the earlier one, and at most the longer of the period and the time that the earlier fragment held the line, with 1 us allowed either way for the path from the reader to the pins.
 
@@ -322,7 +324,7 @@ A sys or eth reset may meet fragments that have not yet left. These are the frag
 
 | Reset | Outcome taken from the log |
 |---|---|
-| sys | the fragments that left before it, a prefix of the run. The last of them may be cut after any of its datagrams, when the log shows fewer of its words than the model builds, and then counts as lost for FRAGMENTS and the builder counters. The rest of the run is lost, and no fragment of the run follows in the log |
+| sys | the fragments that left before it, a prefix of the run. The last of them may be cut after any of its datagrams, when the log shows fewer of its words than the model builds, and then counts as lost for the builder counters, and for FRAGMENTS unless its trailer was written before the reset. The rest of the run is lost, and no fragment of the run follows in the log |
 | eth | the prefix that left before the restart of the sequence numbers, the suffix that the log shows from the restart on, and the fragments between them, which are lost. Without a suffix the sequence numbers restart at the next fragment |
 
 A lost fragment takes no sequence number. For a sys reset FRAGMENTS and each of the builder's error counters are predicted from the count without its lost fragments to the count with them, because the reset may come before the builder wrote their trailers or counted their error words. The testbench's `trailers` line removes that doubt. The builder writes trailers in fragment order, so the count tells which lost fragments were finished, which one was in progress and which never started. FRAGMENTS is then exact, the builder counters take the finished fragments whole, the one in progress as a range and the others not at all, and a count outside the fragments that the reset may meet is a problem. The fragments of an eth reset are built whole, so both are exact. The decision is written to `decisions.txt` as one line per reset, and every other fragment and counter is predicted exactly.
