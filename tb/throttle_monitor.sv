@@ -194,11 +194,9 @@ module throttle_monitor (
   // room check, declared ahead of the check of the situations for Icarus
   int  warning_room = -1;
   bit  room_checked = 1'b0;
+  int  room_least = 1024;
 
   // the situations a case asks for with its plusargs
-  int  warning_room = -1;
-  bit  room_checked = 1'b0;
-  int  room_least = 1024;
 
   function automatic void check_situations();
     int wanted_count;
