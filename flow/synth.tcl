@@ -22,6 +22,9 @@ yosys read_verilog -lib +/ecp5/cells_io.vh
 # vendor primitives are read as empty modules and kept as black boxes
 yosys read_slang --empty-blackboxes --top $top $cells $block_ram_file {*}$sources
 
-yosys synth_ecp5 -top $top
+# Wide functions stay in LUT4s. With the PFU muxes abc's mapping of the
+# flattened design took about 4,000 LUT4s more (66,038 against 62,027 on
+# commit d47150d), which left the placer's COMB group at 94.7 %.
+yosys synth_ecp5 -top $top -nowidelut
 yosys tee -o [file rootname $output].stat stat
 yosys write_json $output

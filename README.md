@@ -8,7 +8,9 @@ checks the words and events against the machine's triggers, merges the 32
 links into one fragment per trigger and sends the fragments as UDP datagrams
 over gigabit Ethernet with a resend window. Register access uses the same UDP
 port, a four-state throttle reports to the central trigger, and an external
-SDRAM holds a spy capture of the merged stream and a playback source.
+SDRAM holds a spy capture of the merged stream and a playback source. The
+host side of the protocol, a data receiver and a register tool for Linux, is
+part of the product.
 
 ## Documents
 
@@ -20,7 +22,7 @@ SDRAM holds a spy capture of the merged stream and a playback source.
 | doc/clocks_and_resets.rst | every clock with its source and buffer, every reset with its release order, the ports on divided clocks |
 | doc/clock_crossings.rst | every clock crossing with its synchronizer, checked against the routed delays |
 | doc/timing_signoff.rst | where nextpnr checks hold and the hold arithmetic for the paths it leaves out |
-| doc/user_guide.rst | power-up, runs, throttle settings, host duties, spy and playback, clock loss, error codes, counters and resets for the people who run the crate |
+| doc/user_guide.rst | power-up, runs, throttle settings, host duties, the host programs, spy and playback, clock loss, error codes, counters and resets for the people who run the crate |
 | doc/floorplan.rst | the link strips beside their banks, their sizes, and why the static placer takes them |
 | doc/design_review.rst | faults found in the reviews, their fixes and the tests that cover them |
 | runs/ | run records: the release (runs/release.md), model checking, out-of-context timing and area per unit, full place and route, testbench, planted faults |
@@ -36,7 +38,8 @@ SDRAM holds a spy capture of the merged stream and a playback source.
 | model/*.m | Murphi models of the resend window |
 | tb/ | the top-level testbench: pin drivers, RGMII PHY and host model, checking SDRAM model |
 | tests/unit/ | unit testbenches with their planted-fault lists |
-| tests/cases/ | scenarios written for the project |
+| host/ | the host protocol cores, `daq-receive` and `daq-reg`, their unit tests, replay sender and loopback test (host/host.mk) |
+| tests/cases/ | scenarios written for the project, with the loopback scenarios in tests/cases/host/ |
 | tests/faults/ | the planted-fault table of continuous integration |
 | flow/, tools/ | synthesis and place-and-route scripts, checks, picture generator |
 
@@ -47,8 +50,9 @@ SDRAM holds a spy capture of the merged stream and a playback source.
 This is what continuous integration runs through `.ci/run`. It builds the
 reference model, then lints the RTL with Verilator and slang, parses the
 documents, checks the pin map against its rules, and runs the primitive
-models, the reference model's unit tests, the testbench self-test and every
-unit testbench. Beside them, four chains run one check after another:
+models, the reference model's unit tests, the testbench self-test, the
+generated register header against doc/interface.rst, the host cores' unit
+tests, a 10 s loopback run of `daq-receive` and every unit testbench. Beside them, four chains run one check after another:
 
 | Chain | Checks |
 |---|---|
@@ -64,13 +68,15 @@ Other targets:
 
 | Target | Purpose |
 |---|---|
-| `make release` | every full-size result from a clean checkout (tools/release.sh): synthesis, four seeds, timing and I/O checks, bitstream and picture of seed 1, every case, coverage, the long run, the netlist and four-state runs, the models and the SDRAM mix bench, side by side; summary in build/release/summary.txt |
+| `make release` | every full-size result from a clean checkout (tools/release.sh): synthesis, four seeds (each stopped after 120 min of place and route), timing and I/O checks, bitstream and picture of seed 1, every case, coverage, the long run, the netlist and four-state runs, the models, the SDRAM mix bench and the host tests side by side, then the loopback test alone; summary in build/release/summary.txt |
 | `make release-pnr` | full-size place and route on seeds 1 to 4 side by side, each checked by `make timing-check`; passes when seed 1 and one other meet every clock |
 | `make pnr SEED=n`, `make timing-check SEED=n`, `make pack`, `make picture` | one seed; the timing check fails on a missed clock, a hold violation, an unlisted or unbounded clock crossing, or a routed pad path outside its budget in doc/interface.rst (tools/check_io_timing.py), and lists the worst path of each clock |
 | `FLOORPLAN=strips` or `FLOORPLAN=rams` on any of the above | places each side's links in its strip, or the Ethernet and SDRAM block RAMs beside their pins (doc/floorplan.rst), and stops if a region cell ends outside |
 | `make -f tests/tb.mk tb-cases` | every top-level case (`TB_PARALLEL=4` runs four at a time) |
 | `make -f tests/tb.mk tb-case CASE=name`, `tb-sdram` | one case, or the spy and playback cases |
 | `make -f tests/tb.mk tb-long` | the long run, 10,000 triggers at 100 kHz (about 1 h of wall time), not part of `tb-cases` |
+| `make host`, `make host-test`, `make host-registers-check` | the host library and programs in build/host/, the cores' unit tests, and the generated register header against the register table |
+| `make host-loopback`, `make host-loopback-short` | `daq-receive` against the replay sender on loopback, 60 s of average and of largest fragments and a run across the sequence wrap, or 10 s across the wrap (runs/host_loopback.md) |
 | `make unit-sdram-mix` | the SDRAM unit bench of spy writes and readback at 78.4 MB/s each, against the 70 % efficiency of the specification |
 | `make -f tests/tb.mk tb-icarus` | the smoke case in four-state simulation under Icarus, in CI |
 | `make ci-pack` | nextpnr's packing of the synthesized netlist with the frozen LPF, in CI. It prints the utilization after packing and fails on a missing or unknown pin or a resource over the device |
