@@ -143,3 +143,29 @@ The checker decides whether an entry fits by adding the entry written in the pre
 Over 32 links this is about 290 logic cells. The decision is the same for every count and write, so the checker's behaviour does not change. The checker bench passes (`make unit-checker`), and the top-level cases short and dr2_cuts pass on the working tree of commit 01e6d16 with every datagram, counter and register read matching the reference model (runs/testbench.md).
 
 The whole netlist is not a fine enough measure for changes of this size. `make synth` on commit f356305, whose only RTL change against 3ce58eb is the counters' builder register (18 flip-flops), gave 63,728 LUT4, 4,252 CCU2C, 8,802 PFUMX, 1,507 L6MUX21 and 41,063 flip-flops against 63,239, 4,264, 8,451, 1,259 and 41,045. The extra logic falls mostly outside the counters, in receivers and checkers whose RTL had not changed (about 430 LUT4 more attributed to the checkers), so abc's mapping of the flattened design moves by a few hundred LUTs from one netlist to the next. Units alone are therefore the measure used above, and the whole netlist with the checker change was not synthesized.
+
+## Whole netlist of release 1.2 and the wide-function muxes
+
+The release 1.2 RTL (commit d47150d) synthesized by the flow of release 1.1
+gave 66,038 LUT4, 4,221 CCU2C, 9,895 PFUMX, 2,093 L6MUX21 and 41,618
+flip-flops, against 63,239, 4,264, 8,451, 1,259 and 41,045 for release 1.1.
+nextpnr packed 79,204 logic cells (94 %), and the static placer's COMB group
+stood at 94.70 % against 91.46 % (runs/place_and_route.md, run 19). Counting
+the cells of each netlist by the unit of the net that they drive gives most
+of the growth in units whose RTL did not change:
+
+| Unit | LUT4 | PFUMX | L6MUX21 | Flip-flops |
+|---|---|---|---|---|
+| link receivers, 32 | 31,768 to 34,020 | 4,480 to 5,754 | 514 to 1,345 | 14,878 to 14,885 |
+| link checkers, 32 | 12,747 to 12,970 | 2,195 to 2,203 | 735 to 729 | 8,823 to 8,841 |
+| register file | 392 to 1,520 | 46 to 151 | 0 | 139 to 360 |
+| Ethernet | 2,942 to 3,027 | 374 to 402 | 0 | 3,390 to 3,744 |
+| SDRAM | 4,474 to 3,275 | 530 to 434 | 0 | 4,555 to 4,351 |
+
+The register file's growth is its own (the FULL_EVENTS bound, the write
+spacing and the new registers), and the receivers' is abc's choice of wide
+functions in the flattened design. The same commit synthesized with
+`synth_ecp5 -nowidelut`, which keeps every function in LUT4s, gave 62,027
+LUT4, 4,226 CCU2C and 41,618 flip-flops with no PFU mux, and the flow uses
+that option from commit a5b01b7 on. `synth_ecp5 -dff` was started beside it
+and not finished in time to compare.

@@ -637,3 +637,51 @@ against 91.46 % in run 17. The 18 flip-flops of the change do not explain the di
 ![placement of run 18, seed 1, by unit](placement_run18.png)
 
 The picture is drawn by tools/placement_png.py from the placed SVG, the floorplan report and the unit map that flow/floorplan_check.py writes before routing. Each two-tile square is coloured by the units of its cells and shaded by its used share. The left links fill the left half and the right links most of the right half, including the Ethernet block RAM region, whose region holds only the block RAMs. The builder sits in the lower middle, the SDRAM unit at the lower right beside its pins, the Ethernet unit at the right edge of its region, and the counters in two groups, one inside the left links and one between the right links and the Ethernet unit, far from the builder.
+
+## Seed 2 of release 1.1, alone
+
+Seed 2 of the release 1.1 netlist (commit 53e8622's RTL, synthesized again
+from commit f053d61) was placed and routed alone with `make timing-check
+SEED=2` from 18:45, to find out whether its router converges. The static
+placer's solver stopped with 10.8 % of the COMB group still overlapping, and
+strict legalisation then raised the wire length from 342,123 to 517,726
+(+51 %). The placement estimate of trk_r fell to 32.4 MHz. Router1's first
+pass ended after about 5,400 s with 8,858 arcs left, and its rip-up passes
+then moved between about 1,100 and 7,400 overused wires for another
+2.5 hours without converging. The run was stopped at 23:30 after 14,344 s of
+routing, with 3,106 arcs left.
+
+    Info:     140000 |   336195     568892 |  506   494 |      3106|     154.91   14344.28|
+
+Seeds 1, 3 and 4 of the same netlist legalised close to their solution and
+routed in release 1.1. Seed 2 is the case in which the solver's overlap
+does not fall before the iteration limit, and legalisation moves cells far
+from their nets, so the router meets congestion that it cannot remove.
+
+## Run 19, release 1.2 with wide-function muxes
+
+`make release` on a clean clone of commit d47150d placed the release 1.2
+netlist on four seeds side by side from about 21:56, with a limit of
+120 minutes per seed (runs/release.md). The netlist mapped to 66,038 LUT4,
+9,895 PFUMX and 2,093 L6MUX21 (runs/area.md), and the placer reported
+
+    Info: 	        TRELLIS_COMB:   79204/  83640    94%
+    Info: ⌁   group COMB pre-spacer utilisation 94.70% (target 70.00%)
+
+Every seed now ended its solver as seed 2 of release 1.1 had, and
+legalisation added about 70 % to the wire length:
+
+| Seed | COMB overlap at the end of the solver | Wire length after legalisation | trk_r estimate | Arcs left at the limit |
+|---|---|---|---|---|
+| 1 | 12.7 % | 586,159 (+238,572) | 34.4 MHz | 38,735, first pass |
+| 2 | 12.3 % | 579,439 (+232,092) | 36.3 MHz | 55,098, first pass |
+| 3 | 12.5 % | 594,671 (+245,304) | 35.7 MHz | 34,580, first pass |
+| 4 | 12.5 % | 601,576 (+249,680) | 37.7 MHz | 5,164, rip-up |
+
+All four were stopped at the limit without a routed result, so this run
+gives no timing. The cause is the fill: 2,800 more LUT4s than release 1.1,
+most of them in the receivers, whose RTL did not change, from abc's use of
+wide functions in the flattened design. The flow was changed to
+`synth_ecp5 -nowidelut` (commit a5b01b7), which maps the same RTL to 62,027
+LUT4s and 75,207 logic cells (89.92 % in the COMB group), and run 20 places
+that netlist.
