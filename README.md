@@ -90,62 +90,43 @@ Other targets:
 
 ## Status
 
-Release 1.1 is commit 53e8622. Its figures come from one `make release` on a
-clean clone of that commit with an empty build folder (runs/release.md,
-run 17 in runs/place_and_route.md). Later commits change only the run
-records, the documents, the netlist fault's default target and .gitignore,
-not the RTL, the testbench or the model; the continuous-integration figures
-come from commit 7805083 (runs/ci.md). Release 1.0 (commit 8e3383f) keeps
-its record in runs/release.md. The figures of each unit alone come from its
-own record in runs/.
+Release 1.2 is commit a5b01b7. It was built in two parts, because the first
+`make release` showed that the netlist no longer placed. One `make release`
+on a clean clone of commit d47150d with an empty build folder and an empty
+HOME gave every result except place and route (runs/release.md). Its four
+seeds were stopped at the 120-minute limit with no routed result, since
+every placement legalised far from its solution at 94.7 % fill (run 19 in
+runs/place_and_route.md). Commit a5b01b7 changes only the synthesis script
+(`synth_ecp5 -nowidelut`, runs/area.md), and `make release-pnr` on a clean
+clone of it gave the place and route, the bitstream and the picture
+(run 20). Later commits change the testbench, the reference model's rules,
+the cases and the records, not the RTL or the flow; the four cases that the
+release failed or lacked and the four-state run were run again on commit
+bdf2a29. Release 1.1 (commit 53e8622) and 1.0 (commit 8e3383f) keep their
+records in runs/release.md. The figures of each unit alone come from its own
+record in runs/.
 
 | Part | State | Alone, against a third of margin | Logic cells (estimate) |
 |---|---|---|---|
 | board map | frozen LPF, every port on its ball with its I/O standard, unchanged since release 1.0; `make ports-check` compares it with the synthesized ports | | |
 | clocks | four PLLs, two edge clocks with dividers, per-domain reset release after lock, phy_reset_n 10.5 ms after lock (doc/clocks_and_resets.rst) | | |
 | link receivers | 32 at full size; phase steps swept (runs/phase_steps.md) | trk 104.7 to 106.9 MHz, sclk 255 to 268 MHz (66.7, 133) | 1,181 (600) |
-| link checkers | 32 with 1024 x 36 input FIFOs whose crossing is a request and acknowledge of the newest complete event end (doc/clock_crossings.rst), resync cut word | trk 87.4 MHz, sys 106.8 MHz (66.7, 80), runs/gray_crossings.md | 663 (450) |
+| link checkers | 32 with 1024 x 36 input FIFOs whose crossing is a request and acknowledge of the newest complete event end, resync cut word, room decided from two constant limits | trk 93.8 MHz, sys 178.6 MHz on seed 1 (66.7, 80), runs/link_checker_ooc.md | 602 (450) |
 | trigger decoder and FIFO | 256 entries, broadcast commands, event and bunch counters, command sample on the rising or falling machine clock edge (COMMAND_PHASE) | | |
-| event builder | read sides, merge arbiter, settings taken at each trigger pop, dropped event word, 8K-word fragment buffer with datagram handoff | sys 92.0 and 96.5 MHz, eth 146.9 and 148.1 MHz (80, 166), eth missed; from the settings change and the trk copy change, each placed alone on its own branch (runs/event_builder_ooc.md, runs/reset_faults.md); the merged builder was not placed alone | 7,152 LUT4 (3,500) |
-| Ethernet | RGMII MAC, ARP, UDP, 64 KB resend window, registered select and acknowledgement compare, register bridge with streamed aperture reads, replies to the requester | eth 166.4, 165.2, 175.6, 172.1 MHz on seeds 1 to 4 (166), seed 2 missed | 5,464 (4,500) |
-| SDRAM | controller with open rows, data enables in the I/O cells, spy capture, aperture with a 32-word read-ahead that restarts behind a spy write, playback, datagram selection | sdr 136.8 MHz on seeds 1 and 2 (133) | 4,514 and 32 I/O cell registers (2,300) |
-| control | register file, four-state throttle with the consecutive-event rule (FULL_EVENTS), resync and clock-loss control, machine clock watchdog, domain reset requests deferred until their reply has left | | |
-| counters | two-level side counting into block RAM, global counters in distributed RAM, occupancy and peaks | sys 87.4 MHz, trk 105 MHz (80, 66.7) | 5,509 (2,500) |
+| event builder | read sides, merge arbiter, settings taken at each trigger pop, dropped event word, 8K-word fragment buffer with datagram handoff | sys 92.0 and 96.5 MHz, eth 146.9 and 148.1 MHz (80, 166), eth missed; unchanged in this release and not placed alone since release 1.1 (runs/event_builder_ooc.md) | 7,152 LUT4 (3,500) |
+| Ethernet | RGMII MAC, ARP, UDP, 64 KB resend window with SEQUENCE_START, SESSION in the tag of data datagrams, window snapshot (SESSION, WINDOW_BASE, WINDOW_NEXT), block read replies aged after 100 us, register bridge, replies to the requester | eth 170.8 and 156.7 MHz on seeds 1 and 2 (166), seed 2 missed (runs/ethernet_ooc.md) | 5,667 (4,500) |
+| SDRAM | controller with open rows, data enables in the I/O cells, spy capture, aperture with a 32-word read-ahead whose restart check covers five blocks and is taken at the spy grant, capture counts cleared on the sdr clock and a snapshot kept through an sdr reset, playback, datagram selection | sdr 130.0 and 147.9 MHz on seeds 1 and 2 (133), seed 1 missed (runs/sdram_ooc.md) | 4,258 and 32 I/O cell registers (2,300) |
+| control | register file with quasi-static writes spaced by four sys cycles per destination group, FULL_EVENTS bounded by ALMOST_FULL (FULL_EVENTS_ACTIVE), SESSION counted on power-on reset, four-state throttle, resync and clock-loss control, machine clock watchdog, domain reset requests deferred until their reply has left | register file 158.7 MHz on seed 1 (80), runs/register_file_ooc.md | 976 (register file) |
+| counters | two-level side counting into block RAM with the builder's counts registered once more, global counters in distributed RAM, occupancy and peaks | sys 109.8 and 104.1 MHz, trk above 101 MHz on seeds 1 and 2 (80, 66.7), runs/counters_area.md | 5,813 (2,500) |
+| host software | receiver and register cores driven by the caller's clock, `daq-receive` (batched receive, run file writer thread, join from the registers, resend pacing), `daq-reg` (registers by name, status, spy readback, playback load), register header generated from doc/interface.rst, run file reader | unit tests 31, 12 and 8 cases pass (`make host-test`); loopback runs below | |
 | resend window models | message and sender pipeline models in Murphi, `make model`, runs/model.md | | |
-| reference model and testbench | every delivered datagram, error counter, global counter, peak, spy readback, playback spacing and every register read compared with the model | | |
+| reference model and testbench | every delivered datagram with its session, error counter, global counter, peak, spy readback, playback spacing and every register read compared with the model; a DPI mode in which the host uses the product's cores | | |
 
-The release placed the netlist with the Ethernet and SDRAM block RAMs beside
-their pins (`FLOORPLAN=rams`, doc/floorplan.rst), four seeds side by side.
-Seeds 1, 3 and 4 meet every clock with no hold violation, every clock
-crossing listed in doc/clock_crossings.rst and within its bound, and every
-routed pad path within its budget in doc/interface.rst. Seed 2 did not
-finish: its make wrapper was stopped from outside the flow, and its nextpnr
-still had about 1,600 overused wires after 110 minutes of routing (known
-issue 1). Seed 1 uses 76,499 logic cells of 83,640 (91 %), 73,195 LUT4s,
-41,045 flip-flops, 128 of 208 block RAMs, all four PLLs, two edge clock
-synchronizers and two dividers. Every port is on its pin with its I/O
-standard, the bitstream of seed 1 packs (SHA-256 in runs/release.md), and
-runs/placement.png shows its placement with the two block RAM regions.
+PNR_PARAGRAPH
 
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|
-| sclk_l, sclk_r | 100 MHz | 143.2, 174.3 | not routed | 195.0, 161.0 | 187.2, 202.0 |
-| trk_l, trk_r | 50 MHz | 65.3, 68.4 | not routed | 62.0, 64.9 | 64.9, 58.0 |
-| sys | 60 MHz | 67.3 | not routed | 61.4 | 79.3 |
-| mach | 40 MHz | 146.3 | not routed | 150.2 | 130.7 |
-| eth | 125 MHz | 146.9 | not routed | 142.4 | 147.8 |
-| rx | 125 MHz | 169.7 | not routed | 191.2 | 183.1 |
-| osc | 25 MHz | 135.3 | not routed | 166.1 | 153.7 |
-| sdr | 100 MHz | 118.9 | not routed | 113.5 | 101.0 |
-
-The sender's select register and its acknowledgement compare a cycle ahead
-took eth from 1.8 % of margin at worst (release 1.0, run 15) to 13.9 %.
-sys on seed 3 (2.4 %) and sdr on seed 4 (1.0 %) keep under 5 %
-(known issue 1).
-
-Top-level cases, every one run in the release against the reference model,
-with every register read compared with it (runs/release.md, runs/testbench.md
-for each case's record):
+Top-level cases, every one compared with the reference model, with every
+register read compared with it (runs/release.md, runs/testbench.md and
+runs/cases_release_1_2.md for each case's record):
 
 | Case | Covers | Result |
 |---|---|---|
@@ -157,7 +138,7 @@ for each case's record):
 | dr4_burst | DR-4: bursts into 52-byte events with the host stalled until Busy, threshold crossing to pins asserted under 1 us, no FIFO overflow | pass |
 | dr5_large | DR-5 | pass |
 | dr6_rate, dr6_drop | DR-6 | pass |
-| dr10_host_bound, dr10_slow_host | DR-10 | pass |
+| dr10_host_bound, dr10_slow_host | DR-10; dr10_slow_host failed in the release, because the bench's drain ended while the device still held data, and passes with the drain fixed | pass |
 | slow_link | R2-1 at 100 kHz with average events and the WAIT_CREDIT default | pass |
 | event_number | R2-4 | pass |
 | resync_wait, resync_copy | R2-3: resync while the builder waits on a link and during a copy | pass |
@@ -178,107 +159,129 @@ for each case's record):
 | playback_period, playback_spy_stop, spy_reset_sdr, playback_reset_sdr, spy_overflow, spy_reset_sys, playback_reset_sys, playback_reset_sys_frame | playback spacing, spy stop under playback, resets in capture and playback, overflow before SDRAM_READY | pass |
 | counter_clear, second_host | R3-3; a second host answered to its own source | pass |
 | guide_power_up, guide_run, guide_throttle, guide_host, guide_spy, guide_spy_clear, guide_clock_loss, guide_counters, guide_counter_clear, guide_link_enable, guide_resets | every sequence of doc/user_guide.rst as a new user would run it | pass |
-| long_run | 10,000 triggers at 100 kHz with rare errors of every kind, drifting clocks and phase steps (`tb-long`, not in `tb-cases`) | pass, 3,119 s of wall time |
+| session_zero_twice, session_ack_zero, session_wrap | R5-1: datagram 0 lost after an eth reset and asked for twice, its acknowledgement lost at a low rate, the sequence started 16 below 2^32 with losses across the wrap; the session of every datagram compared | pass; the first and third fail under release 1.1's rule |
+| session_join | R5-2: the bench's host started again between two runs and in mid-run, joining from SESSION, WINDOW_BASE and WINDOW_NEXT | pass; fails on release 1.1 |
+| cores_rate, cores_reset_eth, cores_join, cores_spy | the product's receiver and register cores as the bench's host (DPI): losses, duplicates and lost acknowledgements, an eth reset, a join in mid-run, a spy readback and aperture writes, with the run file read back | pass; cores_join failed in the release and passes with a 60 us re-ask |
+| readback_line_limited, readback_after_stall | R5-4: a STATUS read behind a four-block readback with 52-byte events at the line limit, and after a 2 ms host stall | pass, 281.8 and 265.1 us against 360 us; both fail on release 1.1 |
+| full_events_800, full_events_960 | the FULL_EVENTS bound at ALMOST_FULL 800 and 960 with FULL_EVENTS 14 and acknowledgements withheld: Warning with room for the largest events, FULL_EVENTS_ACTIVE read back | pass; both fail on release 1.1 |
+| quasi_static_twice | MAX_WORDS and a spy setting written twice in one request, with the hold check at every quasi-static crossing | pass, also on release 1.1 (known issue 6) |
+| reset_sys_cut | a sys reset that cuts a fragment of 23 datagrams, and resends asked for during the reset recovered within 80 us | pass after the model's FRAGMENTS rule was fixed |
+| spy_reset_sdr_wait, spy_turnover | R5-3, R5-5: sdr resets while four block reads wait, then STATUS; a running capture read across seven turnovers of a 1,024-word ring | pass, also on release 1.1 (known issue 5); spy_turnover was written after the release |
+| long_run | 10,000 triggers at 100 kHz with rare errors of every kind, drifting clocks and phase steps (`tb-long`, not in `tb-cases`) | pass |
 
-All 71 cases of `tb-cases` passed in the release. Line coverage over the same
-cases is 97.3 % (1,321 of 1,358 points) against the 90 % of a release. The
-long run matched 10,000 datagrams, 492 counters and 579 register reads. The
-smoke case passes on the synthesized netlist and, with one LUT4 of the
-netlist inverted on bit 10 of a link's FIFO entry, fails in compare (the
-default net of bit 11 was no longer driven by a LUT4 in this netlist; the
-default is bit 10 from commit 60bd7ac on). The four-state smoke run under
-Icarus passes. The resend window models pass and each broken variant fails
-as expected. The SDRAM mix bench counts no stale word and fails on
-efficiency (known issue 3). Continuous integration passed on a clean clone
-of commit 7805083 with an empty HOME in 12.3 min (23 checks, 8 of 8 planted
-faults caught; runs/ci.md).
+In the release 83 of the 86 cases of `tb-cases` passed, and the three that
+failed pass on commit bdf2a29 with testbench and model fixes (POST_CASES).
+Line coverage over the release's cases is 96.9 % (1,364 of 1,408 points)
+against the 90 % of a release. The long run matched 10,000 datagrams, 492
+counters and 579 register reads. The smoke case passes on the synthesized
+netlist of commit d47150d and fails in compare with one LUT4 of that netlist
+inverted; neither was repeated on the netlist of commit a5b01b7. The
+four-state smoke run under Icarus failed to elaborate in the release and
+passes on commit bdf2a29. POST_MODEL The SDRAM mix bench counts no stale
+word and fails on efficiency (known issue 3). The host unit tests pass
+(31, 12 and 8 cases). The loopback test wrote every fragment exactly once
+and in order in its four runs and missed the 0.4 ms acknowledgement bound in
+each at a load average of 10 to 16 (known issue 7). CI_PARAGRAPH
 
 ## Known issues
 
-1. Closure margins. In release 1.1 seeds 1, 3 and 4 meet every clock, but
-   the aim of 5 % on every clock of all four seeds is missed: sys keeps
-   2.4 % on seed 3 (the counters' `builder_count` into `merge_valid`, 6.85 ns
-   logic and 9.42 ns routing, one 4.38 ns net; no change made yet) and sdr
-   1.0 % on seed 4 (the read-ahead's 20-bit `overwritten` subtraction,
-   3.27 ns logic and 6.64 ns routing). Seed 2 was not routed: its wrapper was
-   stopped from outside the flow and its nextpnr still had about 1,600
-   overused wires after 110 minutes. A change that forms the sdr distance at
-   the grant passed the SDRAM unit bench, the mix bench and five spy cases in
-   a trial, but it is not in the release and not on main.
-2. The Ethernet unit alone reaches 166.4, 165.2, 175.6 and 172.1 MHz on eth
-   on seeds 1 to 4 of commit 4d73b48 against 166 MHz: seed 2 misses by
-   0.85 MHz, on the framer's path through `transmit_enable`
-   (runs/ethernet_ooc.md). The rollback branch of the acknowledgement
-   compare a cycle ahead is reached by no bench. The event builder alone
-   misses 166 MHz on eth (146.9 and 148.1 MHz), from a fragment buffer block
-   RAM without output register, and the merged builder was not placed alone.
-3. The SDRAM mix bench reaches 74.8 % efficiency while the readback trails
-   the writer and 65.5 % while it rereads an older row of the same bank,
-   against the specification's 70 % (release 1.1). Both rates hold and no
-   stale word is returned. Three controller changes tried on copies reached
-   at best 72.6 % and 68.5 % (runs/sdram_efficiency.md). `make
-   unit-sdram-mix` fails on this and runs only in the release checks.
-4. The read-ahead restarts behind a spy write; between the write and the
-   restart reaching sys a word fetched before the write can still be in
-   flight, which spy_follow and the mix bench (0 stale words) did not meet.
-   No case reads while the capture wraps over the words being read.
-5. Requests are executed in arrival order, and a block read waits for room in
-   the 512-word block reply buffer, so a request queued behind a readback
-   waits 70 to 80 us during a 100 kHz run (runs/spy_readback.md).
-6. A two-sample phase step loses or doubles a bit at 4,210 of the 107,520
-   points of the sweep (3.9 %), where drift or jitter adds to the step so
-   that no group of five samples decides the bit (specification, Phase
-   tracking and voting; runs/phase_steps.md).
-7. The logic estimates are exceeded: receiver 1,181 logic cells (600),
-   checker 663 (450), builder 7,152 LUT4 (3,500), Ethernet 5,464 (4,500),
-   SDRAM 4,514 (2,300), counters 5,509 (2,500); the design takes 76,499
-   logic cells (91 %) against 47,600 estimated. Estimates are neither padded
-   nor cut.
-8. Resets: a sys reset that cuts a fragment of several datagrams is not run;
-   a resend taken during a sys reset goes out spoiled and is recovered only
-   by a later request or the timer; the first sdr cycle after a reset is
-   shown only with an aperture read waiting through it, and that check was
-   not seen to fail. Eight in-flight reset scenarios of `make -f
-   model/reference/reference.mk reference-cases` can be predicted only from
-   the resets that a simulation saw; the target names them and leaves them
-   to the simulation.
-9. Register compare limits: the throttle state bits, ALMOST_FULL and
-   SDRAM_READY are not predicted by the model, and some counters are checked
-   within the specification's bounds, not exactly. The model refuses a
-   builder setting written in the cycle of a pop, REJOIN_MARGIN written
-   while the builder is blocked, and MAX_WORDS or LOCK_LIMIT written when
-   they meet an error already decided.
-10. FULL_EVENTS is bounded at 14 from ALMOST_FULL's default; a larger
-    ALMOST_FULL (above 773 words) leaves less room than the bound assumes,
-    and the bound is not lowered with it.
-11. Clock crossings listed in doc/clock_crossings.rst with their arithmetic
-    and not changed: the static settings synchronizer can take a value
-    written twice in quick succession in two steps, and the sys snapshot
-    bridge is not reset by an sdr reset.
-12. Hold: nextpnr 0.11.1 checks hold only between registers of one clock,
+1. Closure. PNR_CLOSURE
+2. The Ethernet unit alone reaches eth 170.8 MHz on seed 1 and 156.7 MHz on
+   seed 2 of commit c8404c0 against 166 MHz (seeds 3 and 4 not run). The
+   worst path on both runs through `take` and the stream side's fetch
+   decision to a clock enable; the session, window snapshot and aging
+   registers add 481 flip-flops and were not shown to be the cause
+   (runs/ethernet_ooc.md). The event builder alone misses 166 MHz on eth
+   (146.9 and 148.1 MHz, release 1.1), from a fragment buffer block RAM
+   without output register.
+3. The SDRAM unit alone reaches sdr 130.0 MHz on seed 1 against 133 MHz
+   (147.9 MHz on seed 2), on a controller path from the slot row hit into
+   the grant choice with 6.04 ns of its 7.69 ns in routing; the controller
+   was not changed (runs/sdram_ooc.md). The SDRAM mix bench reaches 74.7 %
+   efficiency while the readback trails the writer and 65.5 % while it
+   rereads an older row of the same bank, against the specification's
+   70 %, with 0 stale words; `make unit-sdram-mix` fails on this.
+4. A register request queued behind a four-block readback during a
+   line-limited run is answered within 281.8 us (readback_line_limited) and
+   265.1 us after a 2 ms host stall (readback_after_stall), inside the
+   360 us that doc/interface.rst states but not the 150 us that the review
+   of the release 1.2 changes used, because requests run in order behind
+   the 512-entry block reply buffer.
+5. The read-ahead fault of release 1.1 (a spy write over the word held at
+   sys) is shown only by the SDRAM unit bench. The top-level cases
+   spy_turnover (seven turnovers of a 1,024-word ring read while it runs)
+   and spy_reset_sdr_wait pass on release 1.1 as well as on this release.
+   The sdr reset still clears the logic that feeds the capture counts
+   asynchronously, so a count loaded on the edge nearest a reset assertion
+   can carry a mixture for one copy (doc/clock_crossings.rst, Limits of the
+   rules), and tools/check_sync_sources.py sees only resets wired straight
+   to a flip-flop. R5-5 cannot be shown in simulation, which has no skew on
+   the clear net.
+6. The register bridge starts register accesses at least 7 sys cycles apart,
+   so the write spacing of quasi-static settings never acts on requests from
+   the network; quasi_static_twice passes on release 1.1 too, and the
+   spacing is shown only by the control unit bench. After a trk or sdr reset
+   alone a setting copy holds the register default for up to four
+   destination cycles, and no case checks what that domain does with it.
+7. Host software. `daq-receive` misses the 0.4 ms acknowledgement bound on
+   the shared build machine: in 60 s at 100 kHz of average fragments 0.17 %
+   of datagrams waited longer, the largest 4.2 ms, at a load average of 9.5
+   to 10.6, and `make host-loopback` fails on the bound; the cause is the
+   receiver waiting for a processor (runs/host_loopback.md). The replay
+   sender reaches 55 to 59 kHz of largest events against the 68.5 kHz line
+   limit. With the default re-ask time of 200 us and four resend requests
+   per re-ask (the device's resend queue), a join with more than eight
+   datagrams missing keeps the later ones unacknowledged past 0.4 ms
+   (cores_join sets 60 us). After a join with the trigger stopped, the
+   datagrams an earlier host left come back one per RESEND_TIMEOUT. The
+   programs were not run against a device.
+8. An eth reset after a loss of lock of the Ethernet PLL restarts the
+   sequence at SEQUENCE_START without a new SESSION, since only resets by
+   register are counted; a host then sees duplicates until it joins again
+   (specification, Resend window).
+9. The DPI mode of the testbench rebuilds the datagram log from the cores'
+   fragments, so the device's split into datagrams is not checked there, it
+   has no reordering other than through losses and resends, and the
+   register core's playback load is not played back. The model assumes that
+   a resend arrives within 25 us and that a join adds at most 64
+   datagrams.
+10. A two-sample phase step loses or doubles a bit at 4,210 of the 107,520
+    points of the sweep (3.9 %), where drift or jitter adds to the step so
+    that no group of five samples decides the bit (runs/phase_steps.md).
+11. The logic estimates are exceeded: receiver 1,181 logic cells (600),
+    checker 602 (450), builder 7,152 LUT4 (3,500), Ethernet 5,667 (4,500),
+    SDRAM 4,258 (2,300), counters 5,813 (2,500). Each receiver keeps its own
+    sample FIFO pointers although every link of a side shares clocks, resets
+    and write enable; one set per side would save about 1,300 logic cells
+    and was not made (runs/area.md). Estimates are neither padded nor cut.
+12. Resets: the first sdr cycle after a reset is shown only with an aperture
+    read waiting through it; eight in-flight reset scenarios of `make -f
+    model/reference/reference.mk reference-cases` are predicted only from the
+    resets that a simulation saw.
+13. Register compare limits: the throttle state bits, ALMOST_FULL,
+    SDRAM_READY, WINDOW_BASE and WINDOW_NEXT are not predicted by the model,
+    and some counters are checked within the specification's bounds. The
+    model refuses a builder setting written in the cycle of a pop,
+    REJOIN_MARGIN written while the builder is blocked, and MAX_WORDS or
+    LOCK_LIMIT written when they meet an error already decided.
+14. Hold: nextpnr 0.11.1 checks hold only between registers of one clock,
     with global clock skew taken as zero. doc/timing_signoff.rst gives the
-    hold arithmetic for the paths it leaves out; the skew inside a global
-    network and the divided against the edge clock at each IDDRX2F are
-    checked by nothing. The falling command sample keeps 0.78 ns of hold
-    margin on the assumed 3.0 ns launch delay of the central trigger
-    (doc/interface.rst); the rising sample, the default, fails on that
-    launch (command_phase_rising).
-13. The SDRAM data enables come from the tristate registers of the I/O cells
-    beside ODDRX1F and IDDRX1F. nextpnr packs them and ecppack builds the
-    bitstream, but the combination has not been tried on a board.
-14. The spy FIFO under the largest fragments with aperture load is bounded by
-    arithmetic only: spy_aperture_load peaks at 19 entries against the
-    specification's bound of 118 with 196-word fragments.
-15. The DP16KD simulation model in sim/primitives is the project's own,
+    hold arithmetic for the paths it leaves out. The falling command sample
+    keeps 0.78 ns of hold margin on the assumed 3.0 ns launch delay of the
+    central trigger; the rising sample fails on it (command_phase_rising).
+15. The SDRAM data enables come from the tristate registers of the I/O cells;
+    nextpnr packs them and ecppack builds the bitstream, but the combination
+    has not been tried on a board.
+16. The spy FIFO under the largest fragments with aperture load is bounded by
+    arithmetic only (spy_aperture_load peaks at 19 entries against 118).
+17. The DP16KD simulation model in sim/primitives is the project's own,
     because the installed cell library declares DP16KD only as a black box.
-16. The Murphi models of the resend window leave out resets, clock
-    crossings, the word fetch and the rollback of a datagram cut by a sys
-    reset (runs/model.md).
-17. The floorplan with the receivers and checkers in regions beside their
-    banks cannot be placed by nextpnr 0.11.1 at 91 % fill (runs 11 to 13);
-    the flow holds only the Ethernet and SDRAM block RAMs beside their pins.
-18. The netlist fault's default net must be driven by a LUT4; resynthesis
-    moved it once (bit 11 to bit 10), so `gate-fault` stops, not passes,
-    when its net is gone. The netlist smoke case is not in CI, since its
-    model takes about 27 min to build; CI elaborates the netlist testbench
-    instead.
+18. The Murphi models leave out resets, clock crossings, the word fetch, the
+    rollback of a datagram cut by a sys reset and block read replies, so the
+    aged choice is covered by the Ethernet unit bench only (runs/model.md).
+19. The floorplan with the receivers and checkers in regions beside their
+    banks cannot be placed by nextpnr 0.11.1 at this fill; the flow holds
+    only the Ethernet and SDRAM block RAMs beside their pins.
+20. The netlist fault's default net must be driven by a LUT4, so
+    `gate-fault` stops, not passes, when resynthesis moves it. The netlist
+    smoke case is not in CI, since its model takes about 27 min to build.

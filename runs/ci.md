@@ -164,3 +164,17 @@ route beside it, gave `23 passed, 0 failed` in 826 s.
   can still take a run over 20 min, as the 25.9 min of commit 8c10727 shows.
 - `ci-pack` checks resource counts after packing, not placement, timing or
   the bitstream.
+
+## Rehearsal on commit 6fe9ed5
+
+`bash .ci/run` on a clean clone of commit 6fe9ed5 with an empty HOME, from
+23:24 to 00:02 UTC, passed with `26 passed, 0 failed` in 38 min. The machine
+carried the last two hours of the release run and, from 23:48, four seeds of
+place and route, so every check ran slower than on an idle machine
+(synthesis 1,493 s against 442 s on commit 7805083). The three new checks
+are `host-registers-check` (1 s), `host-test` (57 s) and
+`host-loopback-short` (30 s); the SDRAM unit bench now includes the check of
+the capture counts' resets. The planted-fault chain caught every row in
+1,007 s. The commit is one before the synthesis script's change to
+`-nowidelut`, so its `ci-pack` figures are those of the netlist with
+wide-function muxes.

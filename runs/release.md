@@ -260,3 +260,65 @@ the model. The netlist fault's default net, `links[3].check.entry_data[11]`,
 is no longer driven by a LUT4 in this netlist, so `gate-fault` stopped; run
 again on the same build with bit 10, the smoke case failed in compare and
 the fault was caught. The default is bit 10 from commit 60bd7ac on.
+
+# Release 1.2
+
+`make release` was run once on a clean clone of commit d47150d with an empty
+build folder and an empty HOME, from 21:38 UTC, with the tool versions of
+release 1.1. The machine also carried place-and-route and case runs of other
+folders and, from 23:24, a continuous-integration rehearsal, so the wall
+times are upper figures.
+
+    commit d47150df5f4d1b86ec93f1a6660342f5ac506580
+
+| Group | Result | Wall time |
+|---|---|---|
+| synthesis | passed | 1,057 s |
+| reference model and testbench models | built | 760 s |
+| place and route, seeds 1 to 4 | no seed routed within its 120-minute limit (run 19) | 7,200 s |
+| every top-level case but the long run, four at a time | 83 passed, 3 failed (cores_join, dr10_slow_host, reset_sys_cut) | 3,646 s |
+| line coverage over the same cases | 96.9 % (1,364 of 1,408 points), target 90 % | 4,804 s |
+| long run | passed: 10,000 datagrams, 492 counters and 579 register reads matched | 6,507 s |
+| smoke case on the synthesized netlist, and with one inverted LUT4 | passed, and the fault on `links[3].check.entry_data[10]` caught in compare | 6,253 s with both builds |
+| four-state smoke run under Icarus | failed to elaborate (`inside` on a queue, two flags used before their declaration) | 0 s |
+| resend window models | failed at once, rumur was not installed on this machine | 0 s |
+| SDRAM mix bench | failed on efficiency, 65.5 % far against 70 %; 0 stale words | 46 s |
+| host library, register header check, host unit tests | passed: 31, 12 and 8 cases | 62 s |
+| loopback test, after the other groups | every fragment written once and in order in all four runs, the 0.4 ms bound missed in each (below) | 170 s |
+
+The whole run took 8,428 s.
+
+## What was run again
+
+The release's netlist did not place (run 19 in runs/place_and_route.md).
+Commit a5b01b7 changes only flow/synth.tcl, to `synth_ecp5 -nowidelut`, and
+`make release-pnr` was run on a clean clone of it (run 20, below). The gate
+runs above used the netlist with wide-function muxes, and were not repeated
+on the netlist of commit a5b01b7.
+
+The three cases that failed were fixed in the testbench and the model, not
+in the RTL: dr10_slow_host's drain ended while the device still held data
+(runs/testbench.md), reset_sys_cut's FRAGMENTS rule counted a cut fragment
+(runs/cases_release_1_2.md), and cores_join needed a shorter re-ask time
+after the resend pacing (runs/testbench.md). The Icarus build was fixed in
+the testbench. `make model` was run again in the release's clone once rumur
+was installed. spy_turnover was written after the release. Results:
+
+POST_RUNS
+
+## Loopback test
+
+`make host-loopback` ran alone after the other groups, but beside run 20's
+four seeds and the rehearsal, at a load average of 10 to 16.
+
+| Run | Fragments written once and in order | Acknowledgement latency, median and largest | Over 0.4 ms |
+|---|---|---|---|
+| average, 60 s | 5,968,980 of 5,968,980 | 96.5 us, 12.68 ms | 82,486 datagrams |
+| largest, 60 s | 3,095,565 of 3,095,565 | 98.5 us, 12.02 ms | 74,746 datagrams |
+| wrap, 20 s | 1,999,996 of 1,999,996 | 110.5 us, 3.08 ms | 193,371 datagrams |
+| join, 10 s, receiver started 0.5 s after the sender | 1,000,000 of 1,000,000 | 81.5 us, 505 ms (the wait before the join) | 462 datagrams |
+
+The receiver's own report puts the longest waits on a run queue (12.0 ms of
+a 12.1 ms batch), as in runs/host_loopback.md, so the bound is missed by the
+loaded machine's scheduling rather than by the receiver's work. It was not
+run on a quiet machine.
