@@ -170,14 +170,14 @@ runs/cases_release_1_2.md for each case's record):
 | long_run | 10,000 triggers at 100 kHz with rare errors of every kind, drifting clocks and phase steps (`tb-long`, not in `tb-cases`) | pass |
 
 In the release 83 of the 86 cases of `tb-cases` passed, and the three that
-failed pass on commit bdf2a29 with testbench and model fixes (POST_CASES).
+failed pass on commit bdf2a29 with testbench and model fixes (cores_join, dr10_slow_host, reset_sys_cut and spy_turnover, 4 passed, 0 failed).
 Line coverage over the release's cases is 96.9 % (1,364 of 1,408 points)
 against the 90 % of a release. The long run matched 10,000 datagrams, 492
 counters and 579 register reads. The smoke case passes on the synthesized
 netlist of commit d47150d and fails in compare with one LUT4 of that netlist
 inverted; neither was repeated on the netlist of commit a5b01b7. The
 four-state smoke run under Icarus failed to elaborate in the release and
-passes on commit bdf2a29. POST_MODEL The SDRAM mix bench counts no stale
+passes on commit bdf2a29. `make model`, run again in the release's clone once rumur was installed, passes every model and fails every broken variant as expected (221 s). The SDRAM mix bench counts no stale
 word and fails on efficiency (known issue 3). The host unit tests pass
 (31, 12 and 8 cases). The loopback test wrote every fragment exactly once
 and in order in its four runs and missed the 0.4 ms acknowledgement bound in

@@ -304,7 +304,11 @@ after the resend pacing (runs/testbench.md). The Icarus build was fixed in
 the testbench. `make model` was run again in the release's clone once rumur
 was installed. spy_turnover was written after the release. Results:
 
-POST_RUNS
+| Run | Commit | Result |
+|---|---|---|
+| cores_join, dr10_slow_host, reset_sys_cut, spy_turnover, four at a time, on a clean clone | bdf2a29 | 4 passed, 0 failed |
+| four-state smoke run under Icarus | 6fe9ed5, in the rehearsal of runs/ci.md | passed, 1,216 s |
+| `make model` in the release's clone | d47150d | every model passes and every broken variant fails as expected, 221 s |
 
 ## Loopback test
 
