@@ -634,9 +634,7 @@ against 91.46 % in run 17. The 18 flip-flops of the change do not explain the di
 
     Info:     367000 |    77841     281764 |  373   602 |     89152|       9.55    2460.30|
 
-![placement of run 18, seed 1, by unit](placement_run18.png)
-
-The picture is drawn by tools/placement_png.py from the placed SVG, the floorplan report and the unit map that flow/floorplan_check.py writes before routing. Each two-tile square is coloured by the units of its cells and shaded by its used share. The left links fill the left half and the right links most of the right half, including the Ethernet block RAM region, whose region holds only the block RAMs. The builder sits in the lower middle, the SDRAM unit at the lower right beside its pins, the Ethernet unit at the right edge of its region, and the counters in two groups, one inside the left links and one between the right links and the Ethernet unit, far from the builder.
+The picture of that run, not kept, was drawn by tools/placement_png.py from the placed SVG, the floorplan report and the unit map that flow/floorplan_check.py writes before routing. Each two-tile square is coloured by the units of its cells and shaded by its used share. The left links fill the left half and the right links most of the right half, including the Ethernet block RAM region, whose region holds only the block RAMs. The builder sits in the lower middle, the SDRAM unit at the lower right beside its pins, the Ethernet unit at the right edge of its region, and the counters in two groups, one inside the left links and one between the right links and the Ethernet unit, far from the builder.
 
 ## Seed 2 of release 1.1, alone
 
