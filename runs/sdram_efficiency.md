@@ -62,7 +62,7 @@ Two controller changes were run once each on copies of the controller (not commi
 | row compared when the request is taken, without the fresh cycle | 71.2 % | 66.0 % | 652 |
 | both | 72.6 % | 68.5 % | 288 |
 
-Neither closes the far window. The cycle saved on the request path mostly turns into spy arrival, because during a fragment the bus can carry only the spy words that have arrived and the readback bursts that fall into that time. In the far window of the committed controller, the cycles in which the spy held words reached 62.8 % (11,462 data cycles in 18,249) and the others 69.8 %. A fix therefore has to place more readback bursts into the spy's arrival gaps without reopening rows, for example with a read-ahead that has room whenever the spy is filling a block and a bank map that keeps the two streams apart. That is a change of the aperture port and the controller for the integrator.
+Neither closes the far window. The cycle saved on the request path mostly turns into spy arrival, because during a fragment the bus can carry only the spy words that have arrived and the readback bursts that fall into that time. In the far window of the committed controller, the cycles in which the spy held words reached 62.8 % (11,462 data cycles in 18,249) and the others 69.8 %. A fix therefore has to place more readback bursts into the spy's arrival gaps without reopening rows, for example with a read-ahead that has room whenever the spy is filling a block and a bank map that keeps the two streams apart. That is a change of the aperture port and the controller, not made.
 
 ## Stale words from the read-ahead
 

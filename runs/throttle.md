@@ -115,7 +115,8 @@ the 65 other scenarios unchanged.
 ## Not checked
 
 The rule was not placed and routed, so the timing of the new throttle
-logic on sys is not measured (the lead places and routes it). The bound of
+logic on sys was not measured in this record, only in the full place and
+route of the release. The bound of
 14 is derived at the ALMOST_FULL default, and the register does not follow
 a changed ALMOST_FULL. The top-level cases do not write FULL_EVENTS above
 14, which only the unit bench covers, and a count kept through a flush at
