@@ -122,7 +122,36 @@ record in runs/.
 | resend window models | message and sender pipeline models in Murphi, `make model`, runs/model.md | | |
 | reference model and testbench | every delivered datagram with its session, error counter, global counter, peak, spy readback, playback spacing and every register read compared with the model; a DPI mode in which the host uses the product's cores | | |
 
-PNR_PARAGRAPH
+The release's place and route (run 20 in runs/place_and_route.md, `make
+release-pnr` on a clean clone of commit a5b01b7, `FLOORPLAN=rams`, four seeds
+side by side from 23:48) packed 75,207 logic cells of 83,640 (89.9 % in the
+placer's COMB group, against 91.5 % in release 1.1 and 94.7 % before the
+synthesis change), 71,907 LUT4s, 41,586 flip-flops and 128 of 208 block
+RAMs. Seed 1, the committed seed, routed in 32 min and meets every clock with
+no hold violation, every clock crossing of doc/clock_crossings.rst listed and
+within its bound, and every routed pad path within its budget in
+doc/interface.rst. Its bitstream packs (SHA-256 in runs/release.md), and
+runs/placement.png shows its placement by unit with the two block RAM
+regions. Seeds 2, 3 and 4 finished their first routing pass and were still
+in rip-up with a few thousand overused wires when this record was closed,
+about 90 minutes after the start (known issue 1), so the rule of the
+committed seed and one of three others is not met in this record.
+
+| Clock | Target | Seed 1 | Margin | Worst path, logic and routing |
+|---|---|---|---|---|
+| sclk_l, sclk_r | 100 MHz | 139.9, 185.2 | 39.9 %, 85.2 % | |
+| trk_l, trk_r | 50 MHz | 66.2, 72.1 | 32.4 %, 44.1 % | |
+| sys | 60 MHz | 77.4 | 29.0 % | register bridge address into the register file's ALMOST_FULL enable, 3.16 and 9.76 ns |
+| mach | 40 MHz | 106.9 | 167.2 % | |
+| eth | 125 MHz | 135.7 | 8.6 % | the sender's `take` into `pending_kind`, 1.92 and 5.45 ns |
+| rx | 125 MHz | 220.3 | 76.2 % | |
+| osc | 25 MHz | 125.3 | 401.1 % | |
+| sdr | 100 MHz | 127.6 | 27.6 % | the controller's address register enable into the bank register, 1.92 and 5.92 ns |
+
+The counters' builder register and the read-ahead distance at the grant
+took sys from 2.4 % and sdr from 1.0 % of margin at worst in release 1.1 to
+29.0 % and 27.6 % on seed 1; eth keeps 8.6 %, under the 10 % for which a
+cause is given, on the sender's select stage.
 
 Top-level cases, every one compared with the reference model, with every
 register read compared with it (runs/release.md, runs/testbench.md and
@@ -175,17 +204,35 @@ Line coverage over the release's cases is 96.9 % (1,364 of 1,408 points)
 against the 90 % of a release. The long run matched 10,000 datagrams, 492
 counters and 579 register reads. The smoke case passes on the synthesized
 netlist of commit d47150d and fails in compare with one LUT4 of that netlist
-inverted; neither was repeated on the netlist of commit a5b01b7. The
+inverted. The smoke case also passes on the netlist of commit a5b01b7; the
+inverted-LUT run on that netlist had not finished when this record was
+closed. The
 four-state smoke run under Icarus failed to elaborate in the release and
 passes on commit bdf2a29. `make model`, run again in the release's clone once rumur was installed, passes every model and fails every broken variant as expected (221 s). The SDRAM mix bench counts no stale
 word and fails on efficiency (known issue 3). The host unit tests pass
 (31, 12 and 8 cases). The loopback test wrote every fragment exactly once
 and in order in its four runs and missed the 0.4 ms acknowledgement bound in
-each at a load average of 10 to 16 (known issue 7). CI_PARAGRAPH
+each at a load average of 10 to 16 (known issue 7). Continuous integration passed on a
+clean clone of commit 6fe9ed5 with an empty HOME (26 checks, every planted
+fault caught) in 38 min on a machine that also ran the release and four
+seeds; on commit 7805083, on an idle machine, it took 12.3 min (runs/ci.md).
 
 ## Known issues
 
-1. Closure. PNR_CLOSURE
+1. Closure. Seed 1 of run 20 meets every clock, with eth at 8.6 % of
+   margin on the sender's select stage (`take` into `pending_kind`, 1.92 ns
+   of logic and 5.45 ns of routing, a deep decision in short nets). Seeds 2,
+   3 and 4 of the same netlist were still routing, with 2,500 to 5,000
+   overused wires in rip-up, when this record was closed, so the sign-off
+   rule of the committed seed and one of three others and the aim of 5 % on
+   every seed are not shown. The static placer ends its solver with about
+   10 % of the COMB group overlapping at this fill, and legalisation adds
+   about 45 % to the wire length (run 20), which is what kept seed 2 of
+   release 1.1 from converging in four hours and every seed of run 19 from
+   routing in two. Removing logic that does no necessary work is the fix:
+   one change landed (the checker's room decision), and the largest
+   candidate, one sample FIFO pointer set per side instead of per link,
+   was not made (known issue 11).
 2. The Ethernet unit alone reaches eth 170.8 MHz on seed 1 and 156.7 MHz on
    seed 2 of commit c8404c0 against 166 MHz (seeds 3 and 4 not run). The
    worst path on both runs through `take` and the stream side's fetch

@@ -683,3 +683,36 @@ wide functions in the flattened design. The flow was changed to
 `synth_ecp5 -nowidelut` (commit a5b01b7), which maps the same RTL to 62,027
 LUT4s and 75,207 logic cells (89.92 % in the COMB group), and run 20 places
 that netlist.
+
+## Run 20, release 1.2 without wide-function muxes
+
+`make release-pnr RELEASE_SEED_MINUTES=170` on a clean clone of commit
+a5b01b7 (the release 1.2 RTL with `synth_ecp5 -nowidelut`), four seeds side
+by side from 23:48 after its own synthesis, beside the end of the release
+run, a continuous-integration rehearsal and a netlist simulation.
+
+    Info: 	        TRELLIS_COMB:   75207/  83640    89%
+    Info: ⌁   group COMB pre-spacer utilisation 89.92% (target 70.00%)
+
+| Seed | COMB overlap at the end of the solver | Wire length after legalisation | Estimate trk_r, eth, sys | State |
+|---|---|---|---|---|
+| 1 | 10.0 % | 504,227 (+160,049) | 70.9, 116.4, 72.6 MHz | routed in 1,948 s of routing, every check passed |
+| 2 | 9.9 % | 506,869 (+154,678) | 67.3, 85.3, 63.5 MHz | rip-up, 4,938 overused at 01:20 |
+| 3 | 10.0 % | 494,634 (+150,535) | 69.6, 99.8, 70.5 MHz | rip-up, 4,775 overused at 01:20 |
+| 4 | 10.0 % | 498,238 (+157,997) | 57.0, 90.8, 70.8 MHz | rip-up, 2,475 overused at 01:20 |
+
+The estimates of trk_r rose from 34 to 38 MHz in run 19 to 57 to 71 MHz, and
+seed 1 finished its first routing pass in about 20 minutes. Seed 1 meets
+every clock (runs/release.md gives the table), with no hold violation, every
+listed crossing within its bound and the routed I/O check passed. Its worst
+paths:
+
+    eth      135.7   8.6%   1.92   5.45  network.sender.take -> network.sender.pending_kind
+    sys       77.4  29.0%   3.16   9.76  network.registers.register_address -> register_file.almost_full (CE)
+    sdr      127.6  27.6%   1.92   5.92  sdram.controller.pin_address (CE) -> sdram.controller.pin_bank
+    trk_l     66.2  32.4%   4.30  10.80  links[1].check.fifo -> links[1].check.entry_data
+
+Seeds 2 to 4 oscillated between about 2,000 and 6,000 overused wires in
+their rip-up passes for the last half hour before this record was closed,
+so they have no routed figures here. The netlist smoke case passes on this
+netlist.

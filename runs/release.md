@@ -310,6 +310,38 @@ was installed. spy_turnover was written after the release. Results:
 | four-state smoke run under Icarus | 6fe9ed5, in the rehearsal of runs/ci.md | passed, 1,216 s |
 | `make model` in the release's clone | d47150d | every model passes and every broken variant fails as expected, 221 s |
 
+## Place and route
+
+`make release-pnr RELEASE_SEED_MINUTES=170` on a clean clone of commit
+a5b01b7 synthesized the netlist again (62,027 LUT4, 4,226 CCU2C, 41,618
+flip-flops, no PFU mux) and placed it on four seeds side by side from 23:48
+(run 20 in runs/place_and_route.md). Seed 1 routed and passes the timing
+check and the routed I/O check. `make pack picture` on the same clone packs
+its bitstream, with SHA-256
+
+    bbe6cc08f68bfce081d3e5cd6eef9dd8fca188f083fd1afaf015681fbd857efc
+
+and draws runs/placement.png. Seeds 2, 3 and 4 were still in their rip-up
+passes with 2,475 to 4,938 overused wires at 01:20, when this record was
+closed, so the rule of the committed seed and one other is not shown.
+
+| Clock | Target | Seed 1 |
+|---|---|---|
+| sclk_l, sclk_r | 100 MHz | 139.9, 185.2 |
+| trk_l, trk_r | 50 MHz | 66.2, 72.1 |
+| sys | 60 MHz | 77.4 |
+| mach | 40 MHz | 106.9 |
+| eth | 125 MHz | 135.7 |
+| rx | 125 MHz | 220.3 |
+| osc | 25 MHz | 125.3 |
+| sdr | 100 MHz | 127.6 |
+
+The smoke case passes on this netlist (`make -f tests/gate.mk gate-smoke`
+in the same clone).The same with one LUT4 inverted on
+`links[3].check.entry_data[10]` was still building its model when this
+record was closed, so the netlist fault was run only on the netlist of
+commit d47150d, where it was caught.
+
 ## Loopback test
 
 `make host-loopback` ran alone after the other groups, but beside run 20's
