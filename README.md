@@ -90,21 +90,22 @@ Other targets:
 
 ## Status
 
-Release 1.2 is commit a5b01b7. It was built in two parts, because the first
-`make release` showed that the netlist no longer placed. One `make release`
-on a clean clone of commit d47150d with an empty build folder and an empty
-HOME gave every result except place and route (runs/release.md). Its four
-seeds were stopped at the 120-minute limit with no routed result, since
-every placement legalised far from its solution at 94.7 % fill (run 19 in
-runs/place_and_route.md). Commit a5b01b7 changes only the synthesis script
-(`synth_ecp5 -nowidelut`, runs/area.md), and `make release-pnr` on a clean
-clone of it gave the place and route, the bitstream and the picture
-(run 20). Later commits change the testbench, the reference model's rules,
-the cases and the records, not the RTL or the flow; the four cases that the
-release failed or lacked and the four-state run were run again on commit
-bdf2a29. Release 1.1 (commit 53e8622) and 1.0 (commit 8e3383f) keep their
-records in runs/release.md. The figures of each unit alone come from its own
-record in runs/.
+Release 1.2 is commit a5b01b7, whose RTL is that of commit d47150d. It was
+built in two parts, because the first `make release` showed that the
+netlist no longer placed. One `make release` on a clean clone of commit
+d47150d with an empty build folder and an empty HOME gave every result
+except place and route (runs/release.md). Its four seeds were stopped at
+the 120-minute limit with no routed result, since every placement legalised
+far from its solution at 94.7 % fill (run 19 in runs/place_and_route.md).
+The commits that follow change the testbench, the reference model's rules,
+the cases and the records, and commit a5b01b7 the synthesis script
+(`synth_ecp5 -nowidelut`, runs/area.md); `make release-pnr` on a clean clone
+of it gave the place and route, the bitstream and the picture (run 20). The
+three cases that the release failed, the case written after it and the
+four-state run were run again on later commits (runs/release.md). Release
+1.1 (commit 53e8622) and 1.0 (commit 8e3383f) keep their records in
+runs/release.md. The figures of each unit alone come from its own record in
+runs/.
 
 | Part | State | Alone, against a third of margin | Logic cells (estimate) |
 |---|---|---|---|
