@@ -134,8 +134,8 @@ within its bound, and every routed pad path within its budget in
 doc/interface.rst. Its bitstream packs (SHA-256 in runs/release.md), and
 runs/placement.png shows its placement by unit with the two block RAM
 regions. Seeds 2, 3 and 4 finished their first routing pass and were still
-in rip-up with a few thousand overused wires when this record was closed,
-about 90 minutes after the start (known issue 1), so the rule of the
+in rip-up with 2,276 to 3,240 overused wires when this record was closed,
+106 minutes after the start (known issue 1), so the rule of the
 committed seed and one of three others is not met in this record.
 
 | Clock | Target | Seed 1 | Margin | Worst path, logic and routing |

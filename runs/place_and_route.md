@@ -697,9 +697,9 @@ run, a continuous-integration rehearsal and a netlist simulation.
 | Seed | COMB overlap at the end of the solver | Wire length after legalisation | Estimate trk_r, eth, sys | State |
 |---|---|---|---|---|
 | 1 | 10.0 % | 504,227 (+160,049) | 70.9, 116.4, 72.6 MHz | routed in 1,948 s of routing, every check passed |
-| 2 | 9.9 % | 506,869 (+154,678) | 67.3, 85.3, 63.5 MHz | rip-up, 4,938 overused at 01:20 |
-| 3 | 10.0 % | 494,634 (+150,535) | 69.6, 99.8, 70.5 MHz | rip-up, 4,775 overused at 01:20 |
-| 4 | 10.0 % | 498,238 (+157,997) | 57.0, 90.8, 70.8 MHz | rip-up, 2,475 overused at 01:20 |
+| 2 | 9.9 % | 506,869 (+154,678) | 67.3, 85.3, 63.5 MHz | rip-up, 4,938 overused at 01:20, 2,948 at 01:34 |
+| 3 | 10.0 % | 494,634 (+150,535) | 69.6, 99.8, 70.5 MHz | rip-up, 4,775 overused at 01:20, 2,276 at 01:34 |
+| 4 | 10.0 % | 498,238 (+157,997) | 57.0, 90.8, 70.8 MHz | rip-up, 2,475 overused at 01:20, 3,240 at 01:34 |
 
 The estimates of trk_r rose from 34 to 38 MHz in run 19 to 57 to 71 MHz, and
 seed 1 finished its first routing pass in about 20 minutes. Seed 1 meets
@@ -713,6 +713,6 @@ paths:
     trk_l     66.2  32.4%   4.30  10.80  links[1].check.fifo -> links[1].check.entry_data
 
 Seeds 2 to 4 oscillated between about 2,000 and 6,000 overused wires in
-their rip-up passes for the last half hour before this record was closed,
+their rip-up passes for the last 40 minutes before this record was closed at 01:34,
 so they have no routed figures here. The netlist smoke case passes on this
 netlist.

@@ -322,7 +322,7 @@ its bitstream, with SHA-256
     bbe6cc08f68bfce081d3e5cd6eef9dd8fca188f083fd1afaf015681fbd857efc
 
 and draws runs/placement.png. Seeds 2, 3 and 4 were still in their rip-up
-passes with 2,475 to 4,938 overused wires at 01:20, when this record was
+passes with 2,276 to 3,240 overused wires at 01:34, when this record was
 closed, so the rule of the committed seed and one other is not shown.
 
 | Clock | Target | Seed 1 |
