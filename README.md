@@ -205,9 +205,8 @@ Line coverage over the release's cases is 96.9 % (1,364 of 1,408 points)
 against the 90 % of a release. The long run matched 10,000 datagrams, 492
 counters and 579 register reads. The smoke case passes on the synthesized
 netlist of commit d47150d and fails in compare with one LUT4 of that netlist
-inverted. The smoke case also passes on the netlist of commit a5b01b7; the
-inverted-LUT run on that netlist had not finished when this record was
-closed. The
+inverted. Both were repeated on the netlist of commit a5b01b7, with the same
+results. The
 four-state smoke run under Icarus failed to elaborate in the release and
 passes on commit bdf2a29. `make model`, run again in the release's clone once rumur was installed, passes every model and fails every broken variant as expected (221 s). The SDRAM mix bench counts no stale
 word and fails on efficiency (known issue 3). The host unit tests pass

@@ -338,9 +338,9 @@ closed, so the rule of the committed seed and one other is not shown.
 
 The smoke case passes on this netlist (`make -f tests/gate.mk gate-smoke`
 in the same clone).The same with one LUT4 inverted on
-`links[3].check.entry_data[10]` was still building its model when this
-record was closed, so the netlist fault was run only on the netlist of
-commit d47150d, where it was caught.
+`links[3].check.entry_data[10]` fails in compare, so the netlist fault is
+caught on this netlist too (`gate-fault`, 4,690 s for both runs with their
+builds).
 
 ## Loopback test
 
