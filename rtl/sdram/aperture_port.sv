@@ -43,7 +43,7 @@ module aperture_port (
   logic [3:0]  epoch;
   logic [1:0]  bursts_in_flight;
   logic [6:0]  reserved;
-  logic        burst_done, burst_granted;
+  logic        burst_done, burst_granted, fetch_room;
 
   // Spy writes into the blocks that the read-ahead holds are counted, and sys
   // starts the read-ahead again on each count. The five blocks below
@@ -75,6 +75,8 @@ module aperture_port (
   assign burst_done    = read_valid && read_index == 3'd7;
   assign burst_granted = access_grant && !access_write;
   assign reserved      = {1'b0, ahead_used} + {1'b0, bursts_in_flight, 3'b000};
+  assign fetch_room    = bursts_in_flight == '0 ? reserved <= 7'(AHEAD_DEPTH - 16) :
+                         bursts_in_flight == 2'd1 && reserved < 7'(AHEAD_DEPTH - 8);
   assign command_take  = command_valid && !access_request && !writing && bursts_in_flight == '0;
 
   always_ff @(posedge clock or posedge reset) begin
@@ -135,7 +137,7 @@ module aperture_port (
           access_word    <= command_data;
         end
       end else if (fetching && ahead_ready && !access_request && !writing && !command_valid &&
-                   bursts_in_flight != 2'd2 && reserved < 7'(AHEAD_DEPTH - 8) && !writer_hold &&
+                   fetch_room && !writer_hold &&
                    !overwritten) begin
         access_request <= 1'b1;
         access_write   <= 1'b0;

@@ -247,7 +247,13 @@ module sdram_controller #(
   logic        slot_hit, column_now, close_now, open_now;
   logic        banks_closable, banks_rested;
 
-  assign slot_bank = burst_block[19:18];
+  // Word address bits 10-9 select the bank, so consecutive rows of a stream
+  // lie in turn in the four banks and a readback that trails the spy by a row
+  // or more finds its row open in another bank.
+  logic [11:0] slot_row;
+
+  assign slot_bank = burst_block[7:6];
+  assign slot_row  = burst_block[19:8];
 
   // The row compare is registered and lags the bank state by a cycle. A new
   // slot waits that cycle, the slot's own activate sets the hit at once so
@@ -258,7 +264,7 @@ module sdram_controller #(
   assign open_go = state == IDLE && wait_zero && !refresh_due && open_now;
 
   always_ff @(posedge clock)
-    slot_hit <= open_go || (bank_open[slot_bank] && open_row[slot_bank] == burst_block[17:6]);
+    slot_hit <= open_go || (bank_open[slot_bank] && open_row[slot_bank] == slot_row);
 
   assign column_now = state == IDLE && wait_zero && !refresh_due && slot_valid && !slot_fresh && slot_hit &&
                       column_zero[slot_bank] && gap_zero && (!burst_write || write_zero);
@@ -554,9 +560,9 @@ module sdram_controller #(
             end else if (open_now) begin
               pin_command <= ACTIVATE;
               pin_bank    <= slot_bank;
-              pin_address <= burst_block[17:6];
+              pin_address <= slot_row;
               bank_open[slot_bank]   <= 1'b1;
-              open_row[slot_bank]    <= burst_block[17:6];
+              open_row[slot_bank]    <= slot_row;
               column_wait[slot_bank] <= 2'(ROW_TO_COLUMN);
               column_zero[slot_bank] <= 1'b0;
               close_wait[slot_bank]  <= ROW_ACTIVE_WAIT;
