@@ -32,6 +32,7 @@ module aperture_port (
   input  logic [19:0]  spy_block,
   input  logic [19:0]  writer_block,
   input  logic         reader_waiting,
+  input  logic         spy_busy,
   output logic [3:0]   overwrites
 );
 
@@ -43,7 +44,7 @@ module aperture_port (
   logic [3:0]  epoch;
   logic [1:0]  bursts_in_flight;
   logic [6:0]  reserved;
-  logic        burst_done, burst_granted, fetch_room;
+  logic        burst_done, burst_granted, fetch_room, spy_active;
 
   // Spy writes into the blocks that the read-ahead holds are counted, and sys
   // starts the read-ahead again on each count. The five blocks below
@@ -75,8 +76,12 @@ module aperture_port (
   assign burst_done    = read_valid && read_index == 3'd7;
   assign burst_granted = access_grant && !access_write;
   assign reserved      = {1'b0, ahead_used} + {1'b0, bursts_in_flight, 3'b000};
-  assign fetch_room    = bursts_in_flight == '0 ? reserved <= 7'(AHEAD_DEPTH - 16) :
-                         bursts_in_flight == 2'd1 && reserved < 7'(AHEAD_DEPTH - 8);
+  // A fetch with no burst in flight waits for room for two bursts, so a pair
+  // shares one request and one CAS latency. While the spy fills a block one
+  // burst is enough, which puts reads into the gaps between spy bursts.
+  assign fetch_room    = bursts_in_flight == '0 && reserved <= 7'(AHEAD_DEPTH - 16) ||
+                         bursts_in_flight != 2'd2 && reserved < 7'(AHEAD_DEPTH - 8) &&
+                         (bursts_in_flight == 2'd1 || spy_active);
   assign command_take  = command_valid && !access_request && !writing && bursts_in_flight == '0;
 
   always_ff @(posedge clock or posedge reset) begin
@@ -99,6 +104,7 @@ module aperture_port (
       check_distance   <= '0;
       check_held       <= '0;
       at_writer        <= 1'b0;
+      spy_active       <= 1'b0;
     end else begin
       ahead_write <= 1'b0;
 
@@ -106,6 +112,7 @@ module aperture_port (
       check_distance <= fetch_block - spy_block;
       check_held     <= held_blocks;
       at_writer      <= fetch_block == writer_block;
+      spy_active     <= spy_busy;
 
       // an overwritten read-ahead stops until sys sends a new start
       if (overwritten)

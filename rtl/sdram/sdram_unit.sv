@@ -466,6 +466,7 @@ module sdram_unit (
     .spy_block       (spy_block),
     .writer_block    (spy_written[22:3]),
     .reader_waiting  (reader_waiting_sdram),
+    .spy_busy        (spy_busy),
     .overwrites      (overwrites)
   );
 

@@ -393,8 +393,9 @@ module sdram_mix_tb;
     spy_waiting = dut.spy_fifo_available != '0 || dut.writer.entry_valid || dut.spy_request ||
                   (dut.controller.slot_valid && dut.controller.burst_spy);
     fill_room = dut.access.fetching && !dut.access.writing && !dut.access_request &&
-                (dut.access.bursts_in_flight == 2'd0 ? dut.access.reserved <= 7'd16 :
-                 dut.access.bursts_in_flight == 2'd1 && dut.access.reserved < 7'd24) && !dut.access.writer_hold;
+                (dut.access.bursts_in_flight == 2'd0 && dut.access.reserved <= 7'd16 ||
+                 dut.access.bursts_in_flight != 2'd2 && dut.access.reserved < 7'd24 &&
+                 (dut.access.bursts_in_flight == 2'd1 || dut.access.spy_active)) && !dut.access.writer_hold;
     fill_waiting = fill_room || dut.access_request || slot_access;
     waiting = spy_waiting || fill_waiting || data_beat || read_pending || write_pending;
     port_waiting = dut.spy_request || dut.access_request || dut.controller.slot_valid || data_beat ||
