@@ -1392,8 +1392,11 @@ is enabled. A playback therefore does not enter a capture or overwrite its
 source.
 
 The controller runs the SDRAM with CAS latency 2 and sequential bursts of
-eight for reads and writes. Word address bits 22-21 select the bank, bits 20-9
-the row and bits 8-0 the column. Every access is one burst over an aligned
+eight for reads and writes. Word address bits 10-9 select the bank, bits 22-11
+the row and bits 8-0 the column, so a stream of consecutive words moves to the
+next bank every 512 words. A readback that trails the capture by 512 to 1,536
+words is always in another bank, and one further behind shares the capture's
+bank only while the rows between them are a multiple of four. Every access is one burst over an aligned
 block of eight words, and the byte masks leave out the words that a write does
 not carry. The controller keeps the last row of each bank open. A burst to the
 open row of its bank needs only its column command, and such bursts follow
@@ -1406,16 +1409,18 @@ cycles and a read follows a write by 8. A refresh is made every 450 sdr cycles
 The interval is shorter than the part's 7.8 us so that an sdr reset alone
 (2.56 us) cannot leave the part without a refresh for longer than that.
 
-A row holds 64 bursts, so a sequential stream loses about 5 cycles per 512 to
-its row change, and refresh with the reopening of a row costs about 12 cycles
-in 450. Spy writes alone therefore reach about 96 %, 385 MB/s. A read burst
+A row holds 64 bursts. The next row of a sequential stream lies in the next
+bank, so its precharge and activate are given while the last burst of the row
+before is on the bus, and refresh with the reopening of a row costs about 12
+cycles in 450. Spy writes alone therefore reach about 97 %, 389 MB/s. A read burst
 among spy writes takes 12 cycles for its 8 data cycles, so a readback of
 78.4 MB/s (2.45 million bursts per second) takes 29 % of the SDRAM and refresh
 3 %, which leaves 272 MB/s for spy writes. That exceeds the 240 MB/s at which
 the builder writes, so the spy FIFO holds only the words that wait for a burst
-in progress or a refresh. The SDRAM unit bench measures 79.9 % for the mix of
-spy writes and readback at 100 kHz (runs/sdram_efficiency.md), against the
-requirements' 70 %.
+in progress or a refresh. The SDRAM mix bench measures 77.5 % of its waiting
+cycles for spy writes with a readback that follows the capture closely, and
+70.5 % for one that trails it by about 21 rows (runs/sdram_efficiency.md),
+against the requirements' 70 %.
 
 After power-on the controller waits 200 us, precharges all banks, makes two
 refreshes and loads the mode register. It then writes eight known words to
@@ -1444,10 +1449,12 @@ SDRAM. A restart, by setting spy enable again, waits for the trailer of a
 fragment that is being captured, so the old capture keeps whole fragments.
 
 Aperture reads are served from a read-ahead of 32 words that the unit fetches
-from SDRAM_ADDRESS on, in bursts of eight. A burst is asked for whenever the
-read-ahead has room for it beside the burst already in flight, so two bursts
-can be in flight and their column commands follow each other every eight
-cycles. A block read over the aperture is one streamed access. The register
+from SDRAM_ADDRESS on, in bursts of eight. With no burst in flight a fetch
+waits until the read-ahead has room for two bursts, and the second is asked
+for once the first is granted, so the pair shares one request and one CAS
+latency and their column commands follow each other every eight cycles. While
+the spy writer holds words, room for one burst is enough, so reads fill the
+gaps between spy bursts. A block read over the aperture is one streamed access. The register
 bridge asks for every word of the block read up to the last aperture address
 (0x01ff) at once, the SDRAM unit returns them one per sys cycle while the read-
 ahead holds words, and SDRAM_ADDRESS advances by one for each. Words of a block

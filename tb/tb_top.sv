@@ -1127,9 +1127,15 @@ module tb_top;
           error($sformatf("%s read %08x across the sdr reset after %08x before it",
                           index == 0 ? "SPY_POINTER" : "SPY_FRAGMENTS", later, earlier));
       end
+    // the controller takes the bank from word address bits 10-9, the model keeps words by bank, row and column
     mismatches = 0;
-    for (int index = 0; index < aperture_words; index++)
-      if (host.block_words[index] !== sdram.memory[23'(aperture_address + index)]) mismatches++;
+    for (int index = 0; index < aperture_words; index++) begin
+      logic [22:0] word_address;
+
+      word_address = 23'(aperture_address + index);
+      if (host.block_words[index] !== sdram.memory[{word_address[10:9], word_address[22:11], word_address[8:0]}])
+        mismatches++;
+    end
     if (mismatches > 0)
       error($sformatf("%0d aperture words across the sdr reset differ from the SDRAM", mismatches));
     else

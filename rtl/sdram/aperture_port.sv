@@ -76,6 +76,7 @@ module aperture_port (
   assign burst_done    = read_valid && read_index == 3'd7;
   assign burst_granted = access_grant && !access_write;
   assign reserved      = {1'b0, ahead_used} + {1'b0, bursts_in_flight, 3'b000};
+
   // A fetch with no burst in flight waits for room for two bursts, so a pair
   // shares one request and one CAS latency. While the spy fills a block one
   // burst is enough, which puts reads into the gaps between spy bursts.

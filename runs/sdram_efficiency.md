@@ -119,3 +119,64 @@ unit-sdram-mix` gives 74.7 % near and 65.5 % far and still fails on far
 `make -C tests/unit/sdram mix-stale`, whose sed now matches the new line of
 the overwrite check, passes because its copy without the check reports 522
 words that differ from the capture.
+
+## Bank from address bits 10-9 and paired fetches
+
+Two changes close the far window. The controller takes the bank from word
+address bits 10-9 and the row from bits 22-11, so consecutive rows of a
+stream lie in turn in the four banks. A readback that trails the capture by
+a number of rows that is not a multiple of four now finds its own row open
+in another bank. The aperture port, with no burst in flight, asks for a
+fetch only when the read-ahead has room for two bursts, and asks for the
+second when the first is granted, so a pair of bursts shares one request
+path and one CAS latency. While the spy writer holds words, room for one
+burst is enough, so a read can take the gap that the spy leaves while its
+next block fills. The bench's room test follows the port's new rule, as its
+comment requires, and nothing else in the bench changed.
+
+    make unit-sdram-mix
+    make -C tests/unit/sdram mix-planted mix-stale
+
+| Figure | 19b1585 (before) | bank map alone | eaa324c | 7719159 |
+|---|---|---|---|---|
+| efficiency, near / far | 74.7 / 65.5 % | 76.0 / 68.0 % | 77.2 / 70.2 % | 77.5 / 70.5 % |
+| efficiency at the ports, near / far | 77.4 / 70.9 % | 78.7 / 73.9 % | 79.8 / 75.8 % | 79.9 / 75.8 % |
+| activates, near / far | 265 / 657 | 137 / 278 | 138 / 278 | 137 / 286 |
+| read beats, near / far | 9,800 / 9,880 | 9,800 / 9,904 | 9,800 / 9,902 | 9,800 / 9,904 |
+| spy rate, near / far | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s |
+| readback rate, near / far | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s |
+| spy backlog peak, near / far | 38 / 54 words | | 26 / 42 words | 25 / 45 words |
+| read-ahead restarts | 47 | 47 | 50 | 47 |
+| stale words | 0 | 0 | 0 | 0 |
+
+The bank map alone was run on the working tree before eaa324c. The
+efficiency at the ports does not depend on the room rule, and it rose by 4.9
+points in the far window, so the gain is on the bus and not only in what the
+bench counts as waiting. The SDRAM model found no timing error in any of
+these runs, and the bench's data cycles agree with the model's count.
+
+    window far: 500.0 us from 811.159 us, 50 fragments
+      cycles 50000, data 19704 (19704 at the part), waiting 27943, at the ports 25978
+      commands: 286 activates (142 for the spy), 217 precharges, 1238 reads, 1250 writes, 111 refreshes
+      lost waiting cycles: refresh 603, row change 426, turnaround 209, read latency 1727, request to command 3261
+      lost waiting cycles: spy words arriving 1753, read-ahead room not yet asked for 221, other 39
+      efficiency 70.5 % of waiting cycles, 75.8 % of cycles with a request at the ports, utilization 39.4 %
+
+The far window passes by 0.5 points only. At 900 us the host trailed the
+spy by 20 rows, a multiple of four, and the trace showed the spy's row 6 and
+the readback's row 1 of bank 2 opened in turn, so the far window still has
+twice the activates of the near one. The request path and the spy's arrival
+remain the largest losses, as before. A trial that started a fetch only with
+room for three bursts (not committed) gave 78.3 % near and 71.6 % far, but
+the near window read 10,280 beats for its 9,800 words and the read-ahead
+restarted 72 times, so it was dropped.
+
+The planted copy of the controller (COLUMN_GAP 11) gives 63.1 % near and
+62.1 % far and `mix-planted` passes. The copy of the aperture port without
+its overwrite check returns 492 words that differ from the capture and
+`mix-stale` passes.
+
+In the unit bench, case "capture at 100 kHz with readback" writes the spy at
+word 0 and reads at 0x200000, 4,096 rows further on, which now lies in the
+same bank, so that case's figure fell from 80.5 % to 78.7 % of busy cycles,
+with 198 activates.

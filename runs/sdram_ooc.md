@@ -145,3 +145,32 @@ Not run: the full design, so the sdr margin on seeds 1 to 4 of the whole
 image is not measured after this change, and the slack of the registered
 distance itself is not reported, since nextpnr lists only the worst path of
 each clock.
+
+## Bank from address bits 10-9 and paired fetches
+
+Commit eaa324c takes the bank from word address bits 10-9 and lets the
+aperture port start a fetch only with room for two bursts, and 7719159 adds
+the registered spy activity flag to the port's room rule
+(runs/sdram_efficiency.md). `make ooc-sdram SEED=1 BUILD=build/ooc_seed1`
+and `make ooc-sdram SEED=2 BUILD=build/ooc_seed2` were run side by side on
+7719159, one core each.
+
+| Figure | before, seed 1 | before, seed 2 | 7719159, seed 1 | 7719159, seed 2 | Target |
+|---|---|---|---|---|---|
+| sdram_clock | 130.04 MHz | 147.91 MHz | 140.73 MHz | 135.43 MHz | 133 MHz |
+| ethernet_clock | 179.99 MHz | 181.32 MHz | 188.93 MHz | 195.24 MHz | 166 MHz |
+| system_clock | 126.37 MHz | 137.36 MHz | 134.99 MHz | 138.83 MHz | 80 MHz |
+| TRELLIS_COMB | 4,476 | 4,476 | 4,214 | 4,214 | |
+| TRELLIS_FF | 3,739 | 3,739 | 3,740 | 3,740 | |
+| DP16KD | | | 3 | 3 | |
+
+    seed 1:  Max frequency for clock 'sdram_clock': 140.73 MHz (PASS at 133.01 MHz)
+             aperture port's reserved count through its adder and the fetch decision -> command_fifo enable, 2.04 ns logic, 5.06 ns routing
+    seed 2:  Max frequency for clock 'sdram_clock': 135.43 MHz (PASS at 133.01 MHz)
+             controller choose_any -> slot_hit -> pin_mask, 1.71 ns logic, 5.68 ns routing
+
+Both seeds meet every clock. The seed 1 miss of the change before is gone,
+and seed 2 now keeps 1.8 % of margin on sdr, on a controller path from the
+slot's row hit into the mask register of the pins with two routes of more
+than 1.1 ns. The "before" columns are the figures of the previous section,
+run with the same tools. The full design was not placed with these commits.
