@@ -145,7 +145,7 @@ comment requires, and nothing else in the bench changed.
 | read beats, near / far | 9,800 / 9,880 | 9,800 / 9,904 | 9,800 / 9,902 | 9,800 / 9,904 |
 | spy rate, near / far | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s |
 | readback rate, near / far | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s |
-| spy backlog peak, near / far | 38 / 54 words | | 26 / 42 words | 25 / 45 words |
+| spy backlog peak, near / far | 38 / 54 words | 25 / 44 words | 26 / 42 words | 25 / 45 words |
 | read-ahead restarts | 47 | 47 | 50 | 47 |
 | stale words | 0 | 0 | 0 | 0 |
 
@@ -176,7 +176,30 @@ The planted copy of the controller (COLUMN_GAP 11) gives 63.1 % near and
 its overwrite check returns 492 words that differ from the capture and
 `mix-stale` passes.
 
-In the unit bench, case "capture at 100 kHz with readback" writes the spy at
-word 0 and reads at 0x200000, 4,096 rows further on, which now lies in the
-same bank, so that case's figure fell from 80.5 % to 78.7 % of busy cycles,
-with 198 activates.
+`make unit-sdram` passes 23 of 23 cases and 26 of 26 model checks on
+f4426b9, as on 19b1585. Its case "capture at 100 kHz with readback" writes
+the spy from word 0 and reads from 0x200000, 4,096 rows further on. That
+region was bank 1 and now shares the spy's banks, so that case's figure fell
+from 80.5 % to 78.7 % of busy cycles. It was run on a copy of 19b1585
+from `git archive` for the "before" column.
+
+| Unit bench figure | 19b1585 | f4426b9 |
+|---|---|---|
+| capture at 100 kHz with readback, earlier figure | 80.5 % | 78.7 % |
+| same case, activates | 131 | 204 |
+| same case, readback | 2,477 words, 34.0 MB/s | 2,477 words, 34.0 MB/s |
+| streamed block read, four of 256 words | 233.8 MB/s | 235.6 MB/s |
+| spy over the read-ahead, stages met (fetched, FIFO, at sys) | 5, 2, 43 | 3, 3, 44 |
+
+A bank taken from an XOR of row bits was sized with a short script over a
+few lags and not simulated. At a lag of 11,000 words the simple map never
+puts the two streams into one bank, an XOR of every pair of row bits does so
+for 20 % of the words and an XOR of the two lowest pairs for 44 %. At
+0x200000 words the full XOR keeps the streams apart and the other two maps
+do not. No map keeps every lag apart, so the simple one was kept.
+
+The top-level bench compared the words of an aperture read after an sdr
+reset with the SDRAM model's memory at the word address, but the model keeps
+its words by bank, row and column. With the new map spy_reset_sdr_wait failed
+with 1,024 differing words after each of its three resets. The bench now
+maps the word address as the controller does, and the case passes.
