@@ -203,3 +203,17 @@ reset with the SDRAM model's memory at the word address, but the model keeps
 its words by bank, row and column. With the new map spy_reset_sdr_wait failed
 with 1,024 differing words after each of its three resets. The bench now
 maps the word address as the controller does, and the case passes.
+
+At the top level, `make tb-cases TB_PARALLEL=2` was run on f4426b9 with
+spy_ring_full, spy_wrap, spy_readback_rate, playback_period,
+playback_spy_stop, spy_reset_sdr, playback_reset_sdr, spy_reset_sdr_wait,
+spy_turnover, cores_spy, smoke and short (12 passed, 0 failed), and with the
+other cases of `tb-sdram` and the readback cases spy_aperture_load,
+spy_follow, spy_readback_alone, spy_readback_overload, readback_after_stall
+and readback_line_limited (10 passed, 0 failed). The readback rates of
+spy_readback_rate (37.0 MB/s), spy_readback_alone (96.6 MB/s) and
+spy_readback_overload (36.8 MB/s) are those of the earlier record
+(runs/spy_readback.md). In spy_aperture_load the aperture writes share a
+bank with every fourth row of the capture, not with all of them, so the case
+no longer loads the spy's bank all the time, and the spy FIFO peaked at 14
+words against 19 before. No other top-level case was run.
