@@ -1451,8 +1451,9 @@ fragment that is being captured, so the old capture keeps whole fragments.
 Aperture reads are served from a read-ahead of 32 words that the unit fetches
 from SDRAM_ADDRESS on, in bursts of eight. With no burst in flight a fetch
 waits until the read-ahead has room for two bursts, and the second is asked
-for once the first is granted, so the pair shares one request and one CAS
-latency and their column commands follow each other every eight cycles. While
+for once the first is granted and its room remains, so the pair shares one
+request and one CAS latency and their column commands follow each other
+every eight cycles. While
 the spy writer holds words, room for one burst is enough, so reads fill the
 gaps between spy bursts. A block read over the aperture is one streamed access. The register
 bridge asks for every word of the block read up to the last aperture address

@@ -216,4 +216,4 @@ spy_readback_overload (36.8 MB/s) are those of the earlier record
 (runs/spy_readback.md). In spy_aperture_load the aperture writes share a
 bank with every fourth row of the capture, not with all of them, so the case
 no longer loads the spy's bank all the time, and the spy FIFO peaked at 14
-words against 19 before. No other top-level case was run.
+words against 19 in that record. No other top-level case was run.
