@@ -248,8 +248,8 @@ module sdram_controller #(
   logic        banks_closable, banks_rested;
 
   // Word address bits 10-9 select the bank, so consecutive rows of a stream
-  // lie in turn in the four banks and a readback that trails the spy by a row
-  // or more finds its row open in another bank.
+  // lie in turn in the four banks, and a readback one to three rows behind
+  // the spy has a bank of its own.
   logic [11:0] slot_row;
 
   assign slot_bank = burst_block[7:6];
