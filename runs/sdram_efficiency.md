@@ -119,3 +119,101 @@ unit-sdram-mix` gives 74.7 % near and 65.5 % far and still fails on far
 `make -C tests/unit/sdram mix-stale`, whose sed now matches the new line of
 the overwrite check, passes because its copy without the check reports 522
 words that differ from the capture.
+
+## Bank from address bits 10-9 and paired fetches
+
+Two changes close the far window. The controller takes the bank from word
+address bits 10-9 and the row from bits 22-11, so consecutive rows of a
+stream lie in turn in the four banks. A readback that trails the capture by
+a number of rows that is not a multiple of four now finds its own row open
+in another bank. The aperture port, with no burst in flight, asks for a
+fetch only when the read-ahead has room for two bursts, and asks for the
+second when the first is granted, so a pair of bursts shares one request
+path and one CAS latency. While the spy writer holds words, room for one
+burst is enough, so a read can take the gap that the spy leaves while its
+next block fills. The bench's room test follows the port's new rule, as its
+comment requires, and nothing else in the bench changed.
+
+    make unit-sdram-mix
+    make -C tests/unit/sdram mix-planted mix-stale
+
+| Figure | 19b1585 (before) | bank map alone | eaa324c | 7719159 |
+|---|---|---|---|---|
+| efficiency, near / far | 74.7 / 65.5 % | 76.0 / 68.0 % | 77.2 / 70.2 % | 77.5 / 70.5 % |
+| efficiency at the ports, near / far | 77.4 / 70.9 % | 78.7 / 73.9 % | 79.8 / 75.8 % | 79.9 / 75.8 % |
+| activates, near / far | 265 / 657 | 137 / 278 | 138 / 278 | 137 / 286 |
+| read beats, near / far | 9,800 / 9,880 | 9,800 / 9,904 | 9,800 / 9,902 | 9,800 / 9,904 |
+| spy rate, near / far | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s |
+| readback rate, near / far | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s | 78.40 / 78.40 MB/s |
+| spy backlog peak, near / far | 38 / 54 words | 25 / 44 words | 26 / 42 words | 25 / 45 words |
+| read-ahead restarts | 47 | 47 | 50 | 47 |
+| stale words | 0 | 0 | 0 | 0 |
+
+The bank map alone was run on the working tree before eaa324c. The
+efficiency at the ports does not depend on the room rule, and it rose by 4.9
+points in the far window, so the gain is on the bus and not only in what the
+bench counts as waiting. The SDRAM model found no timing error in any of
+these runs, and the bench's data cycles agree with the model's count.
+
+    window far: 500.0 us from 811.159 us, 50 fragments
+      cycles 50000, data 19704 (19704 at the part), waiting 27943, at the ports 25978
+      commands: 286 activates (142 for the spy), 217 precharges, 1238 reads, 1250 writes, 111 refreshes
+      lost waiting cycles: refresh 603, row change 426, turnaround 209, read latency 1727, request to command 3261
+      lost waiting cycles: spy words arriving 1753, read-ahead room not yet asked for 221, other 39
+      efficiency 70.5 % of waiting cycles, 75.8 % of cycles with a request at the ports, utilization 39.4 %
+
+The far window passes by 0.5 points only. At 900 us the host trailed the
+spy by 20 rows, a multiple of four, and the trace showed the spy's row 6 and
+the readback's row 1 of bank 2 opened in turn, so the far window still has
+twice the activates of the near one. The request path and the spy's arrival
+remain the largest losses, as before. A trial that started a fetch only with
+room for three bursts (not committed) gave 78.3 % near and 71.6 % far, but
+the near window read 10,280 beats for its 9,800 words and the read-ahead
+restarted 72 times, so it was dropped.
+
+The planted copy of the controller (COLUMN_GAP 11) gives 63.1 % near and
+62.1 % far and `mix-planted` passes. The copy of the aperture port without
+its overwrite check returns 492 words that differ from the capture and
+`mix-stale` passes.
+
+`make unit-sdram` passes 23 of 23 cases and 26 of 26 model checks on
+f4426b9, as on 19b1585. Its case "capture at 100 kHz with readback" writes
+the spy from word 0 and reads from 0x200000, 4,096 rows further on. That
+region was bank 1 and now shares the spy's banks, so that case's figure fell
+from 80.5 % to 78.7 % of busy cycles. It was run on a copy of 19b1585
+from `git archive` for the "before" column.
+
+| Unit bench figure | 19b1585 | f4426b9 |
+|---|---|---|
+| capture at 100 kHz with readback, earlier figure | 80.5 % | 78.7 % |
+| same case, activates | 131 | 204 |
+| same case, readback | 2,477 words, 34.0 MB/s | 2,477 words, 34.0 MB/s |
+| streamed block read, four of 256 words | 233.8 MB/s | 235.6 MB/s |
+| spy over the read-ahead, stages met (fetched, FIFO, at sys) | 5, 2, 43 | 3, 3, 44 |
+
+A bank taken from an XOR of row bits was sized with a short script over a
+few lags and not simulated. At a lag of 11,000 words the simple map never
+puts the two streams into one bank, an XOR of every pair of row bits does so
+for 20 % of the words and an XOR of the two lowest pairs for 44 %. At
+0x200000 words the full XOR keeps the streams apart and the other two maps
+do not. No map keeps every lag apart, so the simple one was kept.
+
+The top-level bench compared the words of an aperture read after an sdr
+reset with the SDRAM model's memory at the word address, but the model keeps
+its words by bank, row and column. With the new map spy_reset_sdr_wait failed
+with 1,024 differing words after each of its three resets. The bench now
+maps the word address as the controller does, and the case passes.
+
+At the top level, `make tb-cases TB_PARALLEL=2` was run on f4426b9 with
+spy_ring_full, spy_wrap, spy_readback_rate, playback_period,
+playback_spy_stop, spy_reset_sdr, playback_reset_sdr, spy_reset_sdr_wait,
+spy_turnover, cores_spy, smoke and short (12 passed, 0 failed), and with the
+other cases of `tb-sdram` and the readback cases spy_aperture_load,
+spy_follow, spy_readback_alone, spy_readback_overload, readback_after_stall
+and readback_line_limited (10 passed, 0 failed). The readback rates of
+spy_readback_rate (37.0 MB/s), spy_readback_alone (96.6 MB/s) and
+spy_readback_overload (36.8 MB/s) are those of the earlier record
+(runs/spy_readback.md). In spy_aperture_load the aperture writes share a
+bank with every fourth row of the capture, not with all of them, so the case
+no longer loads the spy's bank all the time, and the spy FIFO peaked at 14
+words against 19 in that record. No other top-level case was run.
