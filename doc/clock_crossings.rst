@@ -145,6 +145,11 @@ where T is the destination period, one of two successive samples falls
 between the changes and holds a whole written value, so no agreement on a
 mixture is possible. The crossing bound above keeps s below the period of the
 faster clock and so below T. Holding each value for 2 T is therefore enough.
+The agreement is registered, and the output takes the older of the two
+samples in the cycle after the agreement. A proof in the control unit bench
+(`make -C tests/unit/control proof`) shows that the output equals that of an
+agreement decided in the cycle of the second sample, one destination cycle
+later.
 COMMAND_PHASE is a single bit and cannot be taken as a mixture, and the same
 hold keeps each of its values for two mach cycles.
 

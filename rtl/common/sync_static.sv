@@ -14,18 +14,24 @@ module sync_static #(
   // destination cycles can still agree on a value never written, so the
   // source holds each value for 50 ns, which the check below enforces.
   logic [WIDTH-1:0] synchronized, previous;
+  logic             agree;
 
   sync_bits #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE)) synchronizer (
     .clock(clock), .reset(reset), .d(d), .q(synchronized));
 
+  // The agreement is registered and the older sample taken one cycle later,
+  // because the wide compare feeding the enables of every output bit was
+  // the worst eth path on two placements.
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       previous <= RESET_VALUE;
+      agree    <= 1'b0;
       q        <= RESET_VALUE;
     end else begin
       previous <= synchronized;
-      if (previous == synchronized)
-        q <= synchronized;
+      agree    <= previous == synchronized;
+      if (agree)
+        q <= previous;
     end
   end
 

@@ -12,9 +12,9 @@ UNITS := registers throttle resync_control machine_watchdog reset_requests
 
 export TMPDIR := /tmp
 
-.PHONY: test lint verilator icarus synth mutants
+.PHONY: test lint verilator icarus proof synth mutants
 
-test: lint verilator icarus
+test: lint verilator icarus proof
 
 lint:
 	for unit in $(UNITS); do \
@@ -33,6 +33,15 @@ icarus:
 	mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/control_tb.vvp $(RTL) control_tb.sv
 	vvp -n $(BUILD)/control_tb.vvp
+
+# the registered agreement of sync_static equals the earlier same-cycle
+# agreement one cycle later, and the same-cycle timing must fail
+proof:
+	sby -f -d $(BUILD)/proof sync_static.sby prove > /dev/null
+	grep -q '^PASS ' $(BUILD)/proof/status
+	sby -f -d $(BUILD)/proof_same_cycle sync_static.sby same_cycle > /dev/null || true
+	grep -q '^FAIL' $(BUILD)/proof_same_cycle/status
+	@echo "sync_static proof passed, same-cycle variant failed as expected"
 
 synth:
 	mkdir -p $(BUILD)
