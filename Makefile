@@ -42,9 +42,13 @@ else
 PLACE         := --placer static
 endif
 
+# Router1 runs without its timing-driven rip-up. At 90 % fill each rip-up
+# after a pass with negative slack reopened thousands of arcs, and seeds 2 to
+# 4 of run 21 were still rerouting after 80 minutes, while the same
+# placements finish without it in about 53 minutes and report their slack.
 pnr: synth
 	$(STAGE) $(RUN).pnr.key --inputs $(NETLIST) $(LPF) $(PLACE_SCRIPTS) --outputs $(RUN).config -- \
-	  $(PLACE_ENV) nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) $(PLACE) --tmg-ripup \
+	  $(PLACE_ENV) nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) $(PLACE) \
 	  --textcfg $(RUN).config --report $(RUN).report.json --placed-svg $(RUN).placed.svg \
 	  --log $(RUN).pnr.log --quiet
 
