@@ -4,12 +4,15 @@ BUILD := $(ROOT)/build/link_receiver/unit
 RTL := $(ROOT)/rtl/common/sync_bits.sv \
        $(ROOT)/rtl/common/reset_sync.sv \
        $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv \
-       $(ROOT)/rtl/common/async_fifo.sv \
+       $(ROOT)/rtl/common/async_fifo_pointers.sv $(ROOT)/rtl/common/async_fifo.sv \
        $(ROOT)/rtl/link/phase_tracker.sv \
        $(ROOT)/rtl/link/deframer.sv \
-       $(ROOT)/rtl/link/link_receiver.sv
+       $(ROOT)/rtl/link/link_receiver.sv \
+       $(ROOT)/rtl/link/sample_pointers.sv
 
-BENCH := link_receiver_tb.sv
+# the receiver as it was before its sample fifo pointers were shared, to
+# compare against cycle by cycle
+BENCH := link_receiver_previous.sv link_receiver_tb.sv
 
 # one scenario a line: name, then plusargs
 CASES := cases.txt
@@ -24,6 +27,7 @@ all: lint test
 
 lint:
 	verilator --lint-only -Wall --top-module link_receiver $(RTL)
+	verilator --lint-only -Wall --top-module sample_pointers $(RTL)
 
 $(BUILD)/verilator/link_receiver_tb: $(RTL) $(BENCH)
 	mkdir -p $(BUILD)/verilator

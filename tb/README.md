@@ -50,10 +50,10 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start`, `reply_valid`, `reply_data`, `receive_valid`, `receive_byte`, `reply_on_line`, `receiver.state`, `transmitter.state`, `framer.source`, `sender.streaming`, `sender.stream_new`, `sender.fetch_left` |
 | `TB_BUILDER` | `dut.builder` | `copying`, `state`, `buffer.descriptor_count` |
 | `TB_SDRAM` | `dut.sdram` | `sdram_clock`, `bus_state`, `spy_request`, `spy_grant`, `access_request`, `access_write`, `access_grant`, `read_valid`, `read_for_playback`, `read_index`, `command_valid`, `command_head`, `spy_fifo_used`, `access.overwritten` |
-| `TB_PORTS` | `dut` | `system_clock`, `register_request`, `register_write`, `register_address`, `register_write_data`, `trigger_fifo.write_pointer_sync`, `trigger_fifo.read_domain_reset`, `flush_in_progress`, `flush_end` |
+| `TB_PORTS` | `dut` | `system_clock`, `register_request`, `register_write`, `register_address`, `register_write_data`, `trigger_fifo.pointers.write_pointer_sync`, `trigger_fifo.pointers.read_domain_reset`, `flush_in_progress`, `flush_end` |
 | `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count`, `link_count`, `link_blocked`, `system_reset` |
 | `TB_CLOCKS` (in flight) | `dut.clock_generation` | `track_clock_left`, `track_clock_right` |
-| `TB_PORTS` (in flight) | `dut` | `fragment_write`, `fragment_word`, `links[N].receiver.tracker.hunting`, `links[N].check.state`, `links[N].receiver.write_ready`, `links[N].receiver.receiver_reset`, `commands.position`, `trigger_write`, `trigger_write_count` |
+| `TB_PORTS` (in flight) | `dut` | `fragment_write`, `fragment_word`, `links[N].receiver.tracker.hunting`, `links[N].check.state`, `left_sample_pointers.write_ready`, `left_sample_pointers.write_accept` (and `right_`), `links[N].receiver.receiver_reset`, `commands.position`, `trigger_write`, `trigger_write_count` |
 
 With `TB_DEFINES=-DTB_NO_PROBES`, for a netlist without these names, the edge clock comes from a copy of the side PLL on `osc_25m` inside the testbench, both sampling checks and the throttle timing check are off, and the read after a reset is sent 20 us after the reset write instead of at its end.
 
