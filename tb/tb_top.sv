@@ -626,7 +626,7 @@ module tb_top;
   endtask
 
 `ifndef TB_NO_PROBES
-  // when the sample fifo of the first link of the side takes words again, when its receiver leaves reset,
+  // when the sample fifo pointers of the side take words again, when the first receiver leaves reset,
   // and the first sample each receiver of the side takes
   task automatic report_restart(input string domain, input realtime released);
     realtime ready;

@@ -118,7 +118,7 @@ A scenario line `reset DOMAIN inflight first` marks the reset action. A reset ma
 
 These transfers come from the stimulus, which needs the release to place them. When `actions.txt` has such a reset, `tb/run_case.sh` first runs the simulation with `+first_pass`, which stops after the last such release. `stimulus --resets` then reads that run's `resets.txt` and builds the stimulus again with the transfers in place. On each link of the side the first frame due at or after the reset's rise starts at the release instead, with its start bit edge half a sample before the sample taken at the release, and later frames move with it. For mach a trigger is put into the crossing that starts at the release, counted in periods of the `period` line, and a reset marked `inflight` also gets a bunch counter reset whose start bit is two crossings before the crossing in which the reset rises, so that the reset cuts the frame. The stimulus changes only from the rise of each such reset on, apart from the cut broadcast frame, so every pass resets at the same instants up to that reset. A placed transfer can still change the host's traffic and move a later reset, so with more than one placed reset the first pass is repeated on the placed stimulus, up to four times, until every release it sees is the one the stimulus was placed on. The first-cycle check of the checked run fails the case if a release has moved all the same.
 
-The restart sample is found by queueing, for every link of the side, the number of the oldest sample of each word that enters the sample FIFO after the reset rose (the edge clock took it 40 ns before the sclk edge that writes the word, because the IDDRX2F and the gearbox each add a cycle) and taking the word that the receiver takes first once out of reset. That word must hold the driven samples the queue names, or the bench reports an error, except for the idle older half of the first word after a sclk reset. The bench also prints when the sample FIFO of the first link of the side takes words again and when its receiver leaves reset. The reference model reads these lines with `--resets` (model/reference/README.md).
+The restart sample is found by queueing, for every link of the side, the number of the oldest sample of each word that enters the sample FIFO after the reset rose (the edge clock took it 40 ns before the sclk edge on which the side's sample FIFO pointers take the word, because the IDDRX2F and the gearbox each add a cycle) and taking the word that the receiver takes first once out of reset. That word must hold the driven samples the queue names, or the bench reports an error, except for the idle older half of the first word after a sclk reset. The bench also prints when the side's sample FIFO pointers take words again and when its receiver leaves reset. The reference model reads these lines with `--resets` (model/reference/README.md).
 
 A machine clock stop holds `machine_clock_in` low for its crossings while the stream goes on. `tts_out_of_sync` must be high 1 us after the last edge and stay high until the clock is back and both an event counter reset and a resync write have been sent after it.
 
