@@ -169,3 +169,57 @@ functions in the flattened design. The same commit synthesized with
 LUT4, 4,226 CCU2C and 41,618 flip-flops with no PFU mux, and the flow uses
 that option from commit a5b01b7 on. `synth_ecp5 -dff` was started beside it
 and not finished in time to compare.
+
+## Release 1.2: one sample FIFO pointer set per side
+
+Every receiver of a side writes and reads its sample FIFO on the same sclk and
+trk, with the same resets and the same enables, so the pointers, Gray
+crossings and reset handshake of the 16 sample FIFOs of a side now sit in one
+`sample_pointers` block (`left_sample_pointers`, `right_sample_pointers`).
+Each receiver keeps its 16 x 8 storage in two TRELLIS_DPR16X4 and its read data
+register. The pointer logic is that of async_fifo, split out as
+`async_fifo_pointers`, so async_fifo itself is the pointer block and its
+storage. Synthesized alone at 36 x 256, 8 x 16 and 60 x 4, async_fifo gives
+the same cells before and after the split, and only its net names change.
+
+The store enable and address reach the 16 receivers from registers, one sclk
+cycle after the pointer takes the word, so each receiver holds the newer half
+of the word for one more cycle in four more flip-flops. The read address is
+the read pointer register and the receivers load their read data on every trk
+edge, so no combinational enable fans out across the side. The unit bench runs
+the previous receiver with its own FIFO beside the new one on the same inputs
+and compares, on every edge, the words taken, read_ready, read_valid, the
+words read, the receiver reset and every output. All 26 cases, among them two
+new ones with 20 sclk, trk or combined resets in mid-stream each, and the
+short phase step sweep pass with no difference (`make unit-receiver`). A
+fault that shortens the FIFO reset gate to two cycles passes every golden
+case and is caught only by this comparison (`make -C
+tests/unit/link_receiver planted`, all eight faults caught).
+
+`make synth` on commit 4610e8d (Yosys with
+`synth_ecp5 -nowidelut`, the flow's setting):
+
+| Cells | Before (commit d47150d) | After | Change |
+|---|---|---|---|
+| LUT4 | 62,027 | 61,268 | -759 |
+| CCU2C | 4,226 | 3,958 | -268 |
+| TRELLIS_DPR16X4 | 238 | 238 | 0 |
+| flip-flops | 41,618 | 40,108 | -1,510 |
+
+Each CCU2C takes two logic cells, so the netlist holds about 1,290 logic cells
+fewer, close to the estimate above. The before figures are those of the
+release 1.2 netlist without wide-function muxes and were not synthesized
+again, and abc's mapping of the flattened design moves by a few hundred LUT4
+between netlists, so the LUT4 change is known only to that precision. The
+flip-flops by source line give 519 in every async_fifo_pointers instance, 28
+in the two pointer blocks and 13 per receiver in its gearbox. nextpnr was not
+run on the new netlist, so its logic cell count and fill are not known.
+
+Out of context (`make -C tests/unit/link_receiver ooc`, seed 1, sclk at
+133.3 MHz and trk at 66.7 MHz as in runs/link_receiver_ooc.md, synthesis
+with wide-function muxes):
+
+| Unit | LUT4 | CCU2C | Flip-flops | TRELLIS_COMB | sample_clock | track_clock |
+|---|---|---|---|---|---|---|
+| previous receiver with its own FIFO | 1,079 | 15 | 497 | 1,143 | 248.69 MHz | 104.38 MHz |
+| one pointer block and one receiver | 1,095 | 15 | 507 | 1,159 | 238.89 MHz | 101.86 MHz |
