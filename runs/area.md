@@ -223,3 +223,39 @@ with wide-function muxes):
 |---|---|---|---|---|---|---|
 | previous receiver with its own FIFO | 1,079 | 15 | 497 | 1,143 | 248.69 MHz | 104.38 MHz |
 | one pointer block and one receiver | 1,095 | 15 | 507 | 1,159 | 238.89 MHz | 101.86 MHz |
+| one pointer block and 16 receivers | 16,792 | 105 | 6,867 | 17,336 | 227.17 MHz | 98.08 MHz |
+
+One receiver with the pointer block is 16 logic cells and 10 flip-flops larger
+than the previous receiver (the second word half, the registered store enable
+and address, and the pointer block's own word phase). With 16 receivers the
+unit is 952 logic cells and 1,085 flip-flops smaller than 16 previous
+receivers, whose figures are taken as 16 times the single one. Both clocks
+keep their margin with 16 receivers on one pointer set, 41 % of the period
+on sample_clock and 32 % on track_clock. The worst sample_clock path
+of the 16-receiver run is inside the pointer block, from the synchronized read
+pointer through the full compare and write_accept to the write pointer
+(4.40 ns). The placer put the 16 receivers in one cluster, so the run does
+not show the route of the shared enable, addresses and read_valid along a
+full-height strip, which only a place and route of the whole image will show.
+
+Top-level cases on commit acc631b (`make tb-smoke`
+and `make -f tests/tb.mk tb-case TB_PARALLEL=2`) all pass, every datagram,
+counter and register read matching the reference model:
+
+| Case | Wall time |
+|---|---|
+| smoke | 21 s |
+| short | 214 s |
+| dr3_clock_stop | 440 s |
+| reset_sclk_l, reset_sclk_r | 82 s, 81 s |
+| reset_trk_l, reset_trk_r | 79 s, 78 s |
+| reset_sclk_l_inflight, reset_sclk_r_inflight | 67 s, 70 s |
+| reset_trk_l_inflight, reset_trk_r_inflight | 87 s, 84 s |
+| slow_link, reset_mach_drift | 228 s, 101 s |
+
+After a sclk reset the first word of every receiver starts at sample -8 of
+the release with its older half idle, so its first real sample is the one
+taken 10 ns before the release edge. After a trk reset the receivers start at
+sample -24, 60 ns before the release edge. Both are the specification's
+figures. The rest of the case list and the netlist cases were not
+run.
