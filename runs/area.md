@@ -208,9 +208,10 @@ tests/unit/link_receiver planted`, all eight faults caught).
 
 Each CCU2C takes two logic cells, so the netlist holds about 1,290 logic cells
 fewer, close to the estimate above. The before figures are those of the
-release 1.2 netlist without wide-function muxes and were not synthesized
-again, and abc's mapping of the flattened design moves by a few hundred LUT4
-between netlists, so the LUT4 change is known only to that precision. The
+release 1.2 netlist without wide-function muxes. Its RTL is unchanged up to
+the parent of this change, and it was not synthesized again. abc's mapping of
+the flattened design moves by a few hundred LUT4 between netlists, so the LUT4
+change is known only to that precision. The
 flip-flops by source line give 519 in every async_fifo_pointers instance, 28
 in the two pointer blocks and 13 per receiver in its gearbox. nextpnr was not
 run on the new netlist, so its logic cell count and fill are not known.
@@ -232,9 +233,9 @@ unit is 952 logic cells and 1,085 flip-flops smaller than 16 previous
 receivers, whose figures are taken as 16 times the single one. Both clocks
 keep their margin with 16 receivers on one pointer set, 41 % of the period
 on sample_clock and 32 % on track_clock. The worst sample_clock path
-of the 16-receiver run is inside the pointer block, from the synchronized read
-pointer through the full compare and write_accept to the write pointer
-(4.40 ns). The placer put the 16 receivers in one cluster, so the run does
+of the 16-receiver run is inside the pointer block, from the write pointer through
+the count subtractor and write_accept to the enable of the Gray register
+(4.40 ns), and the worst track_clock path is in a tracker, as before. The placer put the 16 receivers in one cluster, so the run does
 not show the route of the shared enable, addresses and read_valid along a
 full-height strip, which only a place and route of the whole image will show.
 
