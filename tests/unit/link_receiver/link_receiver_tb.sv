@@ -538,7 +538,7 @@ module link_receiver_tb;
       $display("error: count_erratic is not the number of erratic bits");
 
   // decoded words against the golden decoder and the transmitted frames
-  task automatic check_golden();
+  task check_golden();
     int  mismatches, compared, delivered_total, repaired_total, parity_total, framing_total, erratic_total, unlock_total;
     int  three_total, lost_total, wrong_total, failed;
     bit  [8:0] delivered[$];
