@@ -205,16 +205,19 @@ tests/unit/link_receiver planted`, all eight faults caught).
 | CCU2C | 4,226 | 3,958 | -268 |
 | TRELLIS_DPR16X4 | 238 | 238 | 0 |
 | flip-flops | 41,618 | 40,108 | -1,510 |
+| logic cells after packing (TRELLIS_COMB) | 75,207 (89.9 %) | 73,556 (87.9 %) | -1,651 |
 
-Each CCU2C takes two logic cells, so the netlist holds about 1,290 logic cells
-fewer, close to the estimate above. The before figures are those of the
-release 1.2 netlist without wide-function muxes. Its RTL is unchanged up to
-the parent of this change, and it was not synthesized again. abc's mapping of
-the flattened design moves by a few hundred LUT4 between netlists, so the LUT4
-change is known only to that precision. The
-flip-flops by source line give 519 in every async_fifo_pointers instance, 28
-in the two pointer blocks and 13 per receiver in its gearbox. nextpnr was not
-run on the new netlist, so its logic cell count and fill are not known.
+Each CCU2C takes two logic cells, so the mapped logic alone accounts for
+about 1,290 logic cells fewer, close to the estimate above, and nextpnr's
+packing gives 1,651 fewer (`make ci-pack`, utilization check passed). The
+before figures are those of the release 1.2 netlist without wide-function
+muxes (runs/place_and_route.md, run 20). Its RTL is unchanged up to the parent
+of this change, and it was not synthesized again. abc's mapping of the
+flattened design moves by a few hundred LUT4 between netlists, so the LUT4
+change is known only to that precision. The flip-flops by source line give
+519 in every async_fifo_pointers instance, 28 in the two pointer blocks and 13
+per receiver in its gearbox. Placement and routing of the new netlist were not
+run, so the placer's overlap and the routed timing are not known.
 
 Out of context (`make -C tests/unit/link_receiver ooc`, seed 1, sclk at
 133.3 MHz and trk at 66.7 MHz as in runs/link_receiver_ooc.md, synthesis
