@@ -18,9 +18,9 @@ module sample_pointers (
     else              second_half <= ~second_half;
   end
 
-  // The sample fifo takes only the first four cycles of a sample or track
-  // reset, so its reset handshake is over before the domain is released and
-  // the samples of the first cycle after the release reach the receivers. Each
+  // The pointers take only the first four cycles of a sample or track reset,
+  // so their reset handshake is over before the domain is released and the
+  // samples of the first cycle after the release reach the receivers. Each
   // gate output changes with one input at a time, so it cannot glitch.
   /* verilator lint_off PROCASSINIT */
   logic [3:0] sample_reset_seen = '0;
