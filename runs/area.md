@@ -122,7 +122,7 @@ The release 1.1 netlist fills 92 % of the logic cells, and the static placer's C
 | rtl/common/async_fifo.sv, every instance | 1,389 | |
 | rtl/builder/event_builder.sv | 1,780 | |
 
-Nearly two thirds of the flip-flops sit in the 32 receivers and checkers, where each copy holds its own link's state. Synthesis already merges registers that have the same inputs, such as the read side's copies of the group signals, but it never merges two copies of a loop. The sample FIFOs of the receivers are such a case. Every link of a side writes and reads its sample FIFO on the same clocks, with the same resets and the same write enable, yet the netlist keeps 32 separate sets of pointers, Gray registers and read enables (`read_gray`, `read_pointer` and `fetch` of `links[n].receiver.sample_fifo` each have 32 distinct drivers), and only the reset synchronizers collapse to one per side. Synthesized alone, one sample FIFO takes 26 LUT4, 9 CCU2C, 1 PFUMX, 67 flip-flops and 2 TRELLIS_DPR16X4. One pointer set per side would remove 30 of these sets, roughly 1,300 logic cells and up to 1,700 flip-flops, with the storage and the read data register kept per link. This change was not made in this release. It needs new receiver ports and a shared pointer block at the top level, and the top-level testbench probes each receiver's `sample_fifo.write_accept`, `read_valid`, `read_data` and `write_ready`, so the testbench would have to follow.
+Nearly two thirds of the flip-flops sit in the 32 receivers and checkers, where each copy holds its own link's state. Synthesis already merges registers that have the same inputs, such as the read side's copies of the group signals, but it never merges two copies of a loop. The sample FIFOs of the receivers are such a case. Every link of a side writes and reads its sample FIFO on the same clocks, with the same resets and the same write enable, yet the netlist keeps 32 separate sets of pointers, Gray registers and read enables (`read_gray`, `read_pointer` and `fetch` of `links[n].receiver.sample_fifo` each have 32 distinct drivers), and only the reset synchronizers collapse to one per side. Synthesized alone, one sample FIFO takes 26 LUT4, 9 CCU2C, 1 PFUMX, 67 flip-flops and 2 TRELLIS_DPR16X4. One pointer set per side would remove 30 of these sets, roughly 1,300 logic cells and up to 1,700 flip-flops, with the storage and the read data register kept per link. This change was made later and is recorded below (one sample FIFO pointer set per side). It needs new receiver ports and a shared pointer block at the top level, and the top-level testbench probes each receiver's `sample_fifo.write_accept`, `read_valid`, `read_data` and `write_ready`, so the testbench would have to follow.
 
 ## Release 1.2: the checker's room decision
 
