@@ -194,7 +194,9 @@ new ones with 20 sclk, trk or combined resets in mid-stream each, and the
 short phase step sweep pass with no difference (`make unit-receiver`). A
 fault that shortens the FIFO reset gate to two cycles passes every golden
 case and is caught only by this comparison (`make -C
-tests/unit/link_receiver planted`, all eight faults caught).
+tests/unit/link_receiver planted`, all eight faults caught). Under Icarus the
+short list passes as well (`make -C tests/unit/link_receiver test-icarus`, 12
+of 12).
 
 `make synth` on commit 4610e8d (Yosys with
 `synth_ecp5 -nowidelut`, the flow's setting):
@@ -243,7 +245,8 @@ not show the route of the shared enable, addresses and read_valid along a
 full-height strip, which only a place and route of the whole image will show.
 
 Top-level cases on commit acc631b (`make tb-smoke`
-and `make -f tests/tb.mk tb-case TB_PARALLEL=2`) all pass, every datagram,
+and `make -f tests/tb.mk tb-case TB_PARALLEL=2`, the short case being that of
+`make tb-short`) all pass, every datagram,
 counter and register read matching the reference model:
 
 | Case | Wall time |
@@ -256,10 +259,14 @@ counter and register read matching the reference model:
 | reset_sclk_l_inflight, reset_sclk_r_inflight | 67 s, 70 s |
 | reset_trk_l_inflight, reset_trk_r_inflight | 87 s, 84 s |
 | slow_link, reset_mach_drift | 228 s, 101 s |
+| reset_trk_r_busy, reset_trk_l_copy, reset_trk_r_copy | 45 s, 101 s, 84 s |
+| guide_resets, guide_clock_loss | 192 s, 75 s |
 
 After a sclk reset the first word of every receiver starts at sample -8 of
 the release with its older half idle, so its first real sample is the one
 taken 10 ns before the release edge. After a trk reset the receivers start at
 sample -24, 60 ns before the release edge. Both are the specification's
-figures. The rest of the case list and the netlist cases were not
-run.
+figures. `make -f tests/tb.mk tb-icarus` (the smoke case in four states,
+865 s, the transmit control unknown at one edge as in runs/ci.md) and `make gate-elaborate` also pass, and `make ports-check` finds 110
+ports on 110 pins. The rest of the case list and the smoke case on the
+netlist were not run.
