@@ -261,6 +261,9 @@ counter and register read matching the reference model:
 | slow_link, reset_mach_drift | 228 s, 101 s |
 | reset_trk_r_busy, reset_trk_l_copy, reset_trk_r_copy | 45 s, 101 s, 84 s |
 | guide_resets, guide_clock_loss | 192 s, 75 s |
+| dr6_rate, dr2_cuts, dr1_rejoin | 363 s, 111 s, 74 s |
+| guide_power_up, guide_link_enable | 336 s, 43 s |
+| reset_mach, reset_sys | 65 s, 66 s |
 
 After a sclk reset the first word of every receiver starts at sample -8 of
 the release with its older half idle, so its first real sample is the one
