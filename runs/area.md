@@ -244,7 +244,8 @@ the count subtractor and write_accept to the enable of the Gray register
 not show the route of the shared enable, addresses and read_valid along a
 full-height strip, which only a place and route of the whole image will show.
 
-Top-level cases on commit acc631b (`make tb-smoke`
+Top-level cases on commit acc631b, and from dr6_rate on de84a2f, whose RTL
+differs only in a comment (`make tb-smoke`
 and `make -f tests/tb.mk tb-case TB_PARALLEL=2`, the short case being that of
 `make tb-short`) all pass, every datagram,
 counter and register read matching the reference model:
