@@ -14,7 +14,7 @@ RUN     := $(BUILD)/$(DESIGN)_seed$(SEED)
 NETLIST := $(BUILD)/$(DESIGN).json
 
 .PHONY: all synth pnr pack picture timing-check release-pnr release smoke ooc ooc-sdram pins pins-check primitives test lint lint-slang \
-  units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram unit-sdram-mix \
+  units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram unit-sdram-mix unit-sdram-mix-lags \
   ci-pack gate-elaborate gate-smoke ports-check docs-check planted
 
 all: pack
@@ -195,6 +195,10 @@ unit-sdram:
 # spy writes plus readback of the budget against the specification's 70 %
 unit-sdram-mix:
 	$(MAKE) -C tests/unit/sdram mix
+
+# the far window at four lags of the readback behind the capture
+unit-sdram-mix-lags:
+	$(MAKE) -C tests/unit/sdram mix-lags
 
 # every top-level port has a pin and an I/O standard in the frozen map
 ports-check: synth

@@ -1396,8 +1396,12 @@ The controller runs the SDRAM with CAS latency 2 and sequential bursts of
 eight for reads and writes. Word address bits 10-9 select the bank, bits 22-11
 the row and bits 8-0 the column, so a stream of consecutive words moves to the
 next bank every 512 words. A readback that trails the capture by 512 to 1,536
-words is always in another bank, and one further behind shares the capture's
-bank only while the rows between them are a multiple of four. Every access is one burst over an aligned
+words is in another bank, and one further behind shares the capture's bank
+when the rows between them are a multiple of four. Across the wrap of a spy
+ring this holds only for a ring of a multiple of 2,048 words (SPY_END minus
+SPY_START), which the default ring is. A shared bank costs efficiency only,
+since the far window of the SDRAM mix bench falls to 68.0 % at a lag of four
+rows (runs/sdram_efficiency.md). Every access is one burst over an aligned
 block of eight words, and the byte masks leave out the words that a write does
 not carry. The controller keeps the last row of each bank open. A burst to the
 open row of its bank needs only its column command, and such bursts follow

@@ -41,7 +41,7 @@ run_group long make -f tests/tb.mk tb-long &
 run_group gate make -f tests/gate.mk gate-smoke gate-fault &
 run_group icarus make -f tests/tb.mk tb-icarus &
 run_group model make model &
-run_group sdram-mix make unit-sdram-mix &
+run_group sdram-mix make unit-sdram-mix unit-sdram-mix-lags &
 run_group host make host host-registers-check host-test &
 wait
 

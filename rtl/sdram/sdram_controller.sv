@@ -249,7 +249,7 @@ module sdram_controller #(
 
   // Word address bits 10-9 select the bank, so consecutive rows of a stream
   // lie in turn in the four banks, and a readback one to three rows behind
-  // the spy has a bank of its own.
+  // the spy has a bank of its own unless the ring wraps between them.
   logic [11:0] slot_row;
 
   assign slot_bank = burst_block[7:6];

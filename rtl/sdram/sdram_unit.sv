@@ -387,7 +387,7 @@ module sdram_unit (
     .clock(sdram_clock), .reset(sdram_reset), .d(playback_repeat), .q(playback_repeat_sdram));
 
   // the enable is held back until settings written just before it have
-  // passed their own synchronizers, which take two cycles more
+  // passed their own synchronizers, which take three cycles more
   logic       playback_enable_synced;
   logic [3:0] playback_enable_delay;
 

@@ -18,9 +18,9 @@ VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wn
 
 export TMPDIR := /tmp
 
-.PHONY: test lint sources model verilator mix mix-planted mix-stale icarus mutants
+.PHONY: test lint sources model verilator mix mix-lags mix-planted mix-stale icarus mutants
 
-# the mix bench misses its efficiency target and runs in the release checks
+# the mix bench and its lags run in the release checks
 test: lint sources model verilator
 
 lint:
@@ -71,6 +71,17 @@ mix:
 	$(VERILATOR) --top-module sdram_mix_tb -Mdir $(BUILD)/mix $(MIX_DEFINES) $(PRIMITIVES) $(RTL) $(MODEL) sdram_mix_tb.sv > $(BUILD)/mix.log
 	$(BUILD)/mix/Vsdram_mix_tb | tee $(BUILD)/sdram_mix.log
 	grep -q '^sdram mix: 0 errors' $(BUILD)/sdram_mix.log
+
+# the far window again with the readback 4, 9, 20 and 21 rows behind the
+# capture; a lag of a multiple of four rows shares the capture's bank
+MIX_LAGS := 2048 4608 10240 10752
+
+mix-lags: mix
+	@failed=0; for lag in $(MIX_LAGS); do \
+	  $(BUILD)/mix/Vsdram_mix_tb +far_lag=$$lag > $(BUILD)/sdram_mix_lag_$$lag.log 2>&1; \
+	  echo "lag $$lag words: $$(grep -h '^  efficiency' $(BUILD)/sdram_mix_lag_$$lag.log | sed -n 2p)"; \
+	  grep -q '^sdram mix: 0 errors' $(BUILD)/sdram_mix_lag_$$lag.log || { failed=$$((failed + 1)); grep -h 'below\|error' $(BUILD)/sdram_mix_lag_$$lag.log | head -n 3; }; \
+	done; echo "$$failed of $(words $(MIX_LAGS)) lags failed"; [ $$failed -eq 0 ]
 
 # the mix bench on a copy of the controller that leaves four idle cycles
 # after every burst; it passes only when the bench reports the efficiency missed

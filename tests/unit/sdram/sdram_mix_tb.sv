@@ -93,6 +93,9 @@ module sdram_mix_tb;
     int waited;
 
     while (bus_busy) @(negedge system_clock);
+
+    // a call from between two edges would otherwise drop its pulse
+    @(negedge system_clock);
     bus_busy = 1'b1;
     register_request = 1'b1;
     register_write = write;
@@ -189,6 +192,7 @@ module sdram_mix_tb;
   bit          restart = 1'b0;
   logic [22:0] next_read, restart_address;
   logic [31:0] pointer_seen;
+  int          far_lag;
 
   task automatic bridge_block(input int count);
     logic [31:0] words [$];
@@ -551,9 +555,15 @@ module sdram_mix_tb;
     #(3 * TRIGGER_SPACING);
     measure("near");
 
-    // far: the host reads the capture again from its start while it runs on
+    // far: the host reads the capture again from its start while it runs on,
+    // or from far_lag words below SPY_POINTER
     consuming = 1'b0;
     restart_address = spy_start_address;
+    if ($value$plusargs("far_lag=%d", far_lag)) begin
+      access(1'b0, SPY_POINTER, 32'd0, pointer_seen);
+      restart_address = 23'(pointer_seen) - 23'(far_lag);
+      $display("far: from %06x, %0d words below the pointer %06x", restart_address, far_lag, pointer_seen);
+    end
     restart = 1'b1;
     wait (!restart);
     consuming = 1'b1;

@@ -716,3 +716,52 @@ Seeds 2 to 4 oscillated between about 2,000 and 6,000 overused wires in
 their rip-up passes for the last 40 minutes before this record was closed at 01:34,
 so they have no routed figures here. The netlist smoke case passes on this
 netlist.
+
+## Run 21, router settings on the run 20 netlist
+
+Seeds 2 to 4 of run 20 were placed again from the netlist of that run (commit
+a5b01b7, synthesized in its clone), in copies of the clone whose Makefile
+takes the router options from a variable, so each trial had its own build
+folder. Nine nextpnr processes ran side by side from 02:29. The static
+placer is deterministic, so each seed legalised to the same wire length as in
+run 20 (seed 3, 494,634; seed 4, 498,238).
+
+| Trial | Seeds | Router | Result |
+|---|---|---|---|
+| as in run 20 | 2, 3, 4 | router1 with `--tmg-ripup` | routed at 3,123, 3,107 and 2,237 s with WNS -0.57, -0.73 and -0.40 ns; the rip-up of 48, 18 and 27 arcs reopened 4,000 to 6,000; seed 4 routed again at 3,240 s with WNS -0.39 ns and reopened again; stopped after about 3,650 s |
+| no rip-up | 2, 3 | router1 | routed in 3,170 and 3,124 s; eth 116.7 and 114.6 MHz, missed, every other clock met |
+| router2 | 2, 3 | router2 with `--tmg-ripup` | seed 3 fell to 2,179 overused wires at iteration 19 and rose to 13,674 at iteration 47; stopped |
+| router2 | 2, 3 | router2, congestion maps | seed 3 fell to 2,070 at iteration 18 and rose to 5,510 at iteration 40; stopped |
+| free placement | 2, 3 | router1 with `--tmg-ripup`, no RAM regions | 59,757 and 89,342 arcs left in the first pass after about 3,450 s; stopped |
+
+    Info:     548000 |   145611     396608 |  328   567 |       471|       7.40    3122.62|
+    Info:     48 arcs ripped up due to negative slack WNS=-0.57ns TNS=-13.67ns.
+
+Run 20's seeds 2 to 4 were therefore not unroutable. Each reached a legal
+routing in about 50 minutes, missed eth by 0.4 to 0.7 ns, and router1's
+timing-driven rip-up then reopened thousands of arcs for a few dozen
+critical ones, pass after pass. The flow now routes without `--tmg-ripup`
+(commit ceca619), so every seed ends with a routed result and its slack.
+Router2 does not converge on this design with or without its rip-up.
+
+Without the rip-up the worst eth path on both seeds is the same. It starts at
+the synchronizer of the 48-bit session and sequence start setting
+(`network.start_sync`) and runs through the 48-bit agreement compare of
+sync_static, six LUT levels, into the enables of all 48 output flip-flops,
+one of which the placer put next to the sender, 29 columns away.
+
+    eth  114.6  -8.3%  1.71  7.02  2.51 ns (100,59)->(71,45) network.start_sync.synchronizer -> ... TRELLIS_FF_Q (CE)
+
+sync_static now registers the agreement and loads the older sample one cycle
+later (commit ae204db, with a proof in the control unit bench), which leaves
+one LUT level before the enables.
+
+Router2's congestion maps locate the overuse. At its lowest (seed 3,
+iteration 18) 51 % of the overused wires lie in x 88 to 111, y 50 to 73,
+which is 4.6 % of the tiles, and 47 % at iteration 39. The units that meet
+there are the register file, the Ethernet unit's register bridge, the
+throttle and the builder's arbiter (runs/placement.png), and the most
+congested nets are the throttle's occupancy compares (`tts_busy` cone),
+`builder.current`, `register_write_data` and `forward_address`. The register
+bus fans out from there to every unit and its read multiplexer fans back in.
+That area was not changed in this run.

@@ -217,3 +217,32 @@ spy_readback_overload (36.8 MB/s) are those of the earlier record
 bank with every fourth row of the capture, not with all of them, so the case
 no longer loads the spy's bank all the time, and the spy FIFO peaked at 14
 words against 19 in that record. No other top-level case was run.
+
+## Far window at other lags
+
+The far window reads the capture again from SPY_START, which puts the
+readback 21 rows behind the capture, a lag at which the bank map keeps the
+two streams in different banks. A review of the bank map ran the window
+from other lags and found the target missed where the lag is a multiple of
+four rows. `make -C tests/unit/sdram mix-lags` now runs the far window from
+2,048, 4,608, 10,240 and 10,752 words below SPY_POINTER (`+far_lag`), and
+fails if any of them is below 70 %. The bench's register access also waits
+for a falling edge before it raises its request, since a call from between
+two edges could drop the pulse (the review saw the past window's SPY_POINTER
+read lost that way at some lags). That moves the default figures slightly.
+
+| Far window from | Rows behind | Efficiency | Result |
+|---|---|---|---|
+| SPY_START (default, `make unit-sdram-mix`) | 21 | 70.3 % | pass |
+| 2,048 words below SPY_POINTER | 4 | 68.0 % | missed |
+| 4,608 words below | 9 | 69.9 % | missed |
+| 10,240 words below | 20 | 68.3 % | missed |
+| 10,752 words below | 21 | 70.3 % | pass |
+
+The near window gives 77.0 % in every run. At a lag of a multiple of four
+rows the readback and the capture share a bank and each readback burst
+changes its row, as with the earlier map. Both rates hold 78.40 MB/s at
+every lag, with no stale word and no timing error from the SDRAM model. The
+fix would have to lower the cost of a row change in the capture's bank, for
+example by fetching more bursts per opening of a row there, and it was not
+made.
