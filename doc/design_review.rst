@@ -4,9 +4,14 @@ Design review
 The table keeps the faults found in the reviews of the plan, DR-1 to DR-11
 from the first review and R2-1 to R2-4 from the second, R3-1 to R3-3 from
 the review of the rebuilt error and occupancy counters, R4-1 to R4-3 from the
-review of the throttle's consecutive-event rule and R5-3 to R5-5 from the
-review of the release 1.2 changes, each with its fix and the test or run that
-covers it.
+review of the throttle's consecutive-event rule, R5-1 to R5-5 from the
+review of the release 1.2 changes and R6-1 to R6-4 from the review of the
+shared sample FIFO pointers, the SDRAM bank map and the registered
+agreement of sync_static, each with its fix and the test or run that covers
+it. The last review found no fault in the shared pointers or in sync_static's
+use by its destinations, and checked the late store against the earliest
+fetch in a bench of the pointer block over 23 clock phases and single-domain
+resets (at least 50.5 ns from store to fetch).
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +422,51 @@ covers it.
      - fixed; the unit checks pass and fail on release 1.1, and the
        top-level case passes on both, since simulation has no skew on the
        clear net
+   * - R6-1
+     - The far window of the SDRAM mix bench reads 21 rows behind the
+       capture, where the bank map on word address bits 10-9 keeps the two
+       streams apart. With the readback 4 or 20 rows behind they share a
+       bank, every readback burst changes its row, and the efficiency falls
+       below 70 % (68.0 % at 4 rows, 69.9 % at 9, 68.3 % at 20).
+     - medium
+     - none made; a fix must lower the cost of a row change in the
+       capture's bank, for example by fetching more bursts per opening of a
+       row there
+     - tests/unit/sdram `mix-lags` (the far window from 2,048, 4,608,
+       10,240 and 10,752 words below SPY_POINTER)
+     - open, the target is missed at three of the four lags
+   * - R6-2
+     - The specification stated that a readback 512 to 1,536 words behind
+       the capture is always in another bank. With SPY_START 0 and SPY_END
+       0x100200 the capture writes word 0x000100 after the wrap, and a
+       readback 768 words behind it in ring order reads 0x100000 in the
+       same bank.
+     - low
+     - The specification gives the condition (a ring of a multiple of
+       2,048 words, as the default ring is) and the cost, which is
+       efficiency only.
+     - doc/specification.rst, Spy and playback
+     - fixed in the document
+   * - R6-3
+     - The mix bench's register access raised its request at the time of
+       the call and lowered it at the next falling edge. Called between two
+       edges it could drop the pulse, and at some lags the past window's
+       SPY_POINTER read was never seen and the bench ran into its time limit.
+     - low
+     - The access waits for a falling edge before it raises the request.
+     - tests/unit/sdram `mix`, `mix-lags`
+     - fixed
+   * - R6-4
+     - The comment on the playback enable delay in the SDRAM unit said the
+       settings' synchronizers take two cycles more than the enable's. With
+       the registered agreement of sync_static they take three. The
+       four-stage enable delay and the reader's start still leave every
+       setting settled two sdr edges before the reader loads it, one fewer
+       than before.
+     - low
+     - The comment follows.
+     - read from the RTL, not simulated at the limit
+     - fixed
 
 Cases for the reset and readback rules
 --------------------------------------
