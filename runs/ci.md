@@ -178,3 +178,28 @@ the capture counts' resets. The planted-fault chain caught every row in
 1,007 s. The commit is one before the synthesis script's change to
 `-nowidelut`, so its `ci-pack` figures are those of the netlist with
 wide-function muxes.
+
+## Rehearsal on commit 5fb5116
+
+`bash .ci/run` on a clean clone of commit 5fb5116 (the release 1.2 commit
+of `make release`, below in runs/release.md) with an empty HOME, from 04:19
+UTC, passed with `26 passed, 0 failed` in 29.5 min. From 04:36 the machine
+also carried the release run's four seeds, cases, coverage, long run and
+netlist builds, at a load average of 16 to 23.
+
+| Chain | Check | Time (s) |
+|---|---|---|
+| foreground | lint, lint-slang, docs-check, pins-check, primitives, reference-test, tb-selftest | 24, 22, 2, 0, 22, 0, 46 |
+| foreground | host-registers-check, host-test, host-loopback-short | 1, 37, 33 |
+| foreground | unit-receiver, unit-checker, unit-trigger, unit-builder | 51, 74, 128, 264 |
+| foreground | unit-ethernet, unit-control, unit-counters, unit-sdram | 141, 259, 300, 168 |
+| top-level cases | tb-smoke, tb-short | 361, 227 |
+| synthesis | synth, ports-check, ci-pack, gate-elaborate | 1,056, 5, 33, 651 |
+| planted faults | 8 of 8 caught, clean copy passes | 953 |
+| four-state | tb-icarus | 711 |
+
+The synthesis chain (1,745 s) set the wall time. `ci-pack` reported 73,766
+of 83,640 logic cells (88.2 %), 40,087 flip-flops and 128 block RAMs. The
+control unit bench now includes the sync_static proof (`sby`, which
+`.ci/run` requires with the other tools). The 20-minute aim was met on an
+idle machine on commit 7805083 (12.3 min) and is not shown for this commit.
