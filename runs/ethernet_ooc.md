@@ -269,3 +269,28 @@ Up to commit 2a27292 the resend ring and descriptor table inferred their block R
 The figures for copies A and B in the section above came from copies of that unit with both memories built from DP16KD instances with output registers.
 
 Those runs did not check the other seeds, hold, or the placement of the 32 ring blocks next to the rest of the design.
+
+## Registered agreement of the start and session setting
+
+Commit ae204db registers the agreement of sync_static, because the 48-bit
+compare of `start_sync` into the enables of its output register was the
+worst eth path on seeds 2 and 3 of the whole image (runs/place_and_route.md,
+run 21). The unit was synthesized once with the commands of `make ooc` in
+tests/unit/ethernet on commit 6e6950a, and seeds 1 and 2 were placed side by
+side beside the release run.
+
+| Seed | Before (c8404c0) | After (6e6950a) |
+|---|---|---|
+| 1 | 170.8 MHz | 168.6 MHz |
+| 2 | 156.7 MHz | 160.4 MHz, missed |
+
+The worst path of seed 2 is now the compare itself, from a bit of the
+synchronizer into the agreement flip-flop, 6.24 ns with 1.65 ns of logic in
+six LUT levels (abc chose a PFU mux at the end) and 4.59 ns of routing.
+
+    ERROR: Max frequency for clock         'ethernet_clock': 160.38 MHz (FAIL at 166.00 MHz)
+
+At 125 MHz in the image that path has 1.76 ns of slack. Splitting the
+compare over two registered stages would take it below four levels, at the
+cost of a second copy of the older sample in every sync_static, and was not
+done. Seeds 3 and 4 were not run.
