@@ -78,6 +78,8 @@ Other targets:
 | `make host`, `make host-test`, `make host-registers-check` | the host library and programs in build/host/, the cores' unit tests, and the generated register header against the register table |
 | `make host-loopback`, `make host-loopback-short` | `daq-receive` against the replay sender on loopback, 60 s of average and of largest fragments and a run across the sequence wrap, or 10 s across the wrap (runs/host_loopback.md) |
 | `make unit-sdram-mix` | the SDRAM unit bench of spy writes and readback at 78.4 MB/s each, against the 70 % efficiency of the specification |
+| `make unit-sdram-mix-lags` | the same bench's far window with the readback 4, 9, 20 and 21 rows behind the capture |
+| `make -C tests/unit/control proof` | the proof that sync_static's registered agreement equals the same-cycle agreement one cycle later (sby), part of `unit-control` |
 | `make -f tests/tb.mk tb-icarus` | the smoke case in four-state simulation under Icarus, in CI |
 | `make ci-pack` | nextpnr's packing of the synthesized netlist with the frozen LPF, in CI. It prints the utilization after packing and fails on a missing or unknown pin or a resource over the device |
 | `make -f tests/coverage.mk tb-coverage` | line coverage of rtl/ over every case, failing below 90 % |
@@ -90,69 +92,60 @@ Other targets:
 
 ## Status
 
-Release 1.2 is commit a5b01b7, whose RTL is that of commit d47150d. It was
-built in two parts, because the first `make release` showed that the
-netlist no longer placed. One `make release` on a clean clone of commit
-d47150d with an empty build folder and an empty HOME gave every result
-except place and route (runs/release.md). Its four seeds were stopped at
-the 120-minute limit with no routed result, since every placement legalised
-far from its solution at 94.7 % fill (run 19 in runs/place_and_route.md).
-The commits that follow change the testbench, the reference model's rules,
-the cases and the records, and commit a5b01b7 the synthesis script
-(`synth_ecp5 -nowidelut`, runs/area.md); `make release-pnr` on a clean clone
-of it gave the place and route, the bitstream and the picture (run 20). The
-three cases that the release failed, the case written after it and the
-four-state run were run again on later commits (runs/release.md). Release
-1.1 (commit 53e8622) and 1.0 (commit 8e3383f) keep their records in
-runs/release.md. The figures of each unit alone come from its own record in
-runs/.
+The release 1.2 work is at commit 5fb5116, and every figure below comes
+from one `make release` on a clean clone of it with an empty build folder
+and an empty HOME (runs/release.md, second run), unless a line names
+another run. The commits after it add the SDRAM mix bench's lags, a comment
+in each of two SDRAM files, the review table and the records. The image is
+not closed: place and route does not meet the sign-off rule on this commit
+(known issue 1). Release 1.1 (commit 53e8622) and 1.0 (commit 8e3383f),
+and the first release 1.2 run on commits d47150d and a5b01b7, keep their
+records in runs/release.md. The figures of each unit alone come from its
+own record in runs/.
 
 | Part | State | Alone, against a third of margin | Logic cells (estimate) |
 |---|---|---|---|
 | board map | frozen LPF, every port on its ball with its I/O standard, unchanged since release 1.0; `make ports-check` compares it with the synthesized ports | | |
 | clocks | four PLLs, two edge clocks with dividers, per-domain reset release after lock, phy_reset_n 10.5 ms after lock (doc/clocks_and_resets.rst) | | |
-| link receivers | 32 at full size; phase steps swept (runs/phase_steps.md) | trk 104.7 to 106.9 MHz, sclk 255 to 268 MHz (66.7, 133) | 1,181 (600) |
+| link receivers | 32 at full size, one sample FIFO pointer set per side shared by its 16 receivers; phase steps swept (runs/phase_steps.md) | a side of 16 with its pointer block, sclk 227.2 MHz and trk 98.1 MHz on seed 1 (133, 66.7), runs/link_receiver_ooc.md | 17,336 for a side, 1,084 a link (600) |
 | link checkers | 32 with 1024 x 36 input FIFOs whose crossing is a request and acknowledge of the newest complete event end, resync cut word, room decided from two constant limits | trk 93.8 MHz, sys 178.6 MHz on seed 1 (66.7, 80), runs/link_checker_ooc.md | 602 (450) |
 | trigger decoder and FIFO | 256 entries, broadcast commands, event and bunch counters, command sample on the rising or falling machine clock edge (COMMAND_PHASE) | | |
 | event builder | read sides, merge arbiter, settings taken at each trigger pop, dropped event word, 8K-word fragment buffer with datagram handoff | sys 92.0 and 96.5 MHz, eth 146.9 and 148.1 MHz (80, 166), eth missed; unchanged in this release and not placed alone since release 1.1 (runs/event_builder_ooc.md) | 7,152 LUT4 (3,500) |
-| Ethernet | RGMII MAC, ARP, UDP, 64 KB resend window with SEQUENCE_START, SESSION in the tag of data datagrams, window snapshot (SESSION, WINDOW_BASE, WINDOW_NEXT), block read replies aged after 100 us, register bridge, replies to the requester | eth 170.8 and 156.7 MHz on seeds 1 and 2 (166), seed 2 missed (runs/ethernet_ooc.md) | 5,667 (4,500) |
-| SDRAM | controller with open rows, data enables in the I/O cells, spy capture, aperture with a 32-word read-ahead whose restart check covers five blocks and is taken at the spy grant, capture counts cleared on the sdr clock and a snapshot kept through an sdr reset, playback, datagram selection | sdr 130.0 and 147.9 MHz on seeds 1 and 2 (133), seed 1 missed (runs/sdram_ooc.md) | 4,258 and 32 I/O cell registers (2,300) |
-| control | register file with quasi-static writes spaced by four sys cycles per destination group, FULL_EVENTS bounded by ALMOST_FULL (FULL_EVENTS_ACTIVE), SESSION counted on power-on reset, four-state throttle, resync and clock-loss control, machine clock watchdog, domain reset requests deferred until their reply has left | register file 158.7 MHz on seed 1 (80), runs/register_file_ooc.md | 976 (register file) |
+| Ethernet | RGMII MAC, ARP, UDP, 64 KB resend window with SEQUENCE_START, SESSION in the tag of data datagrams, window snapshot (SESSION, WINDOW_BASE, WINDOW_NEXT), block read replies aged after 100 us, register bridge, replies to the requester | eth 168.6 and 160.4 MHz on seeds 1 and 2 (166), seed 2 missed (runs/ethernet_ooc.md) | 5,667 (4,500) |
+| SDRAM | controller with open rows and the bank taken from word address bits 10-9, data enables in the I/O cells, spy capture, aperture with a 32-word read-ahead that fetches bursts in pairs and whose restart check covers five blocks, capture counts cleared on the sdr clock and a snapshot kept through an sdr reset, playback, datagram selection | sdr 140.7 and 135.4 MHz on seeds 1 and 2 (133), runs/sdram_ooc.md | 4,214 and 32 I/O cell registers (2,300) |
+| control | register file with quasi-static writes spaced by four sys cycles per destination group, a registered agreement in every quasi-static synchronizer (proved against the earlier form), FULL_EVENTS bounded by ALMOST_FULL (FULL_EVENTS_ACTIVE), SESSION counted on power-on reset, four-state throttle, resync and clock-loss control, machine clock watchdog, domain reset requests deferred until their reply has left | register file 158.7 MHz on seed 1 (80), runs/register_file_ooc.md | 976 (register file) |
 | counters | two-level side counting into block RAM with the builder's counts registered once more, global counters in distributed RAM, occupancy and peaks | sys 109.8 and 104.1 MHz, trk above 101 MHz on seeds 1 and 2 (80, 66.7), runs/counters_area.md | 5,813 (2,500) |
 | host software | receiver and register cores driven by the caller's clock, `daq-receive` (batched receive, run file writer thread, join from the registers, resend pacing), `daq-reg` (registers by name, status, spy readback, playback load), register header generated from doc/interface.rst, run file reader | unit tests 31, 12 and 8 cases pass (`make host-test`); loopback runs below | |
 | resend window models | message and sender pipeline models in Murphi, `make model`, runs/model.md | | |
 | reference model and testbench | every delivered datagram with its session, error counter, global counter, peak, spy readback, playback spacing and every register read compared with the model; a DPI mode in which the host uses the product's cores | | |
 
-The release's place and route (run 20 in runs/place_and_route.md, `make
-release-pnr` on a clean clone of commit a5b01b7, `FLOORPLAN=rams`, four seeds
-side by side from 23:48) packed 75,207 logic cells of 83,640 (89.9 % in the
-placer's COMB group, against 91.5 % in release 1.1 and 94.7 % before the
-synthesis change), 71,907 LUT4s, 41,586 flip-flops and 128 of 208 block
-RAMs. Seed 1, the committed seed, routed in 32 min and meets every clock with
-no hold violation, every clock crossing of doc/clock_crossings.rst listed and
-within its bound, and every routed pad path within its budget in
-doc/interface.rst. Its bitstream packs (SHA-256 in runs/release.md), and
-runs/placement.png shows its placement by unit with the two block RAM
-regions. Seeds 2, 3 and 4 finished their first routing pass and were still
-in rip-up with 2,276 to 3,240 overused wires when this record was closed,
-106 minutes after the start (known issue 1), so the rule of the
-committed seed and one of three others is not met in this record.
+The release's place and route (run 22 in runs/place_and_route.md, four
+seeds side by side, `FLOORPLAN=rams`, router1 without `--tmg-ripup`)
+packed 73,766 logic cells of 83,640 (88.2 % in the placer's COMB group,
+against 89.9 % before the shared sample FIFO pointers), 40,087 flip-flops
+and 128 of 208 block RAMs. Seed 4 routed in 43 min and meets every clock but
+eth. Seeds 1, 2 and 3 were still in their first routing pass after about an
+hour, slowed to up to 1,105 s per 1,000 arcs, and were stopped. So the
+committed seed has no routed result, no bitstream was packed for this
+commit, and the sign-off rule is not met (known issue 1). runs/placement.png
+shows the placement of seed 1 by unit with the two block RAM regions.
 
-| Clock | Target | Seed 1 | Margin | Worst path, logic and routing |
+| Clock | Target | Seed 4 | Margin | Worst path, logic and routing |
 |---|---|---|---|---|
-| sclk_l, sclk_r | 100 MHz | 139.9, 185.2 | 39.9 %, 85.2 % | |
-| trk_l, trk_r | 50 MHz | 66.2, 72.1 | 32.4 %, 44.1 % | |
-| sys | 60 MHz | 77.4 | 29.0 % | register bridge address into the register file's ALMOST_FULL enable, 3.16 and 9.76 ns |
-| mach | 40 MHz | 106.9 | 167.2 % | |
-| eth | 125 MHz | 135.7 | 8.6 % | the sender's `take` into `pending_kind`, 1.92 and 5.45 ns |
-| rx | 125 MHz | 220.3 | 76.2 % | |
-| osc | 25 MHz | 125.3 | 401.1 % | |
-| sdr | 100 MHz | 127.6 | 27.6 % | the controller's address register enable into the bank register, 1.92 and 5.92 ns |
+| sclk_l, sclk_r | 100 MHz | 174.9, 208.2 | 74.9 %, 108.2 % | |
+| trk_l, trk_r | 50 MHz | 69.6, 71.9 | 39.2 %, 43.8 % | |
+| sys | 60 MHz | 71.9 | 19.8 % | the builder's `current` into `emit`, 3.89 and 10.02 ns |
+| mach | 40 MHz | 109.0 | 172.4 % | |
+| eth | 125 MHz | 114.5, missed | -8.4 % | inside the packet parser, twelve LUT levels within four tiles, 2.75 and 5.98 ns |
+| rx | 125 MHz | 217.6 | 74.1 % | |
+| osc | 25 MHz | 179.5 | 618.0 % | |
+| sdr | 100 MHz | 125.7 | 25.7 % | the read-ahead FIFO's pointers into the aperture port's held blocks, 2.31 and 5.64 ns |
 
-The counters' builder register and the read-ahead distance at the grant
-took sys from 2.4 % and sdr from 1.0 % of margin at worst in release 1.1 to
-29.0 % and 27.6 % on seed 1; eth keeps 8.6 %, under the 10 % for which a
-cause is given, on the sender's select stage.
+The first release 1.2 netlist (commit a5b01b7) routed on seed 1 with every
+clock met and eth at 8.6 % of margin (run 20), and its seeds 2 and 3 routed
+in about 53 minutes without `--tmg-ripup` and missed eth at 116.7 and
+114.6 MHz on the 48-bit agreement of the start and session setting (run 21),
+which the registered agreement of sync_static now removes.
 
 Top-level cases, every one compared with the reference model, with every
 register read compared with it (runs/release.md, runs/testbench.md and
@@ -168,7 +161,7 @@ runs/cases_release_1_2.md for each case's record):
 | dr4_burst | DR-4: bursts into 52-byte events with the host stalled until Busy, threshold crossing to pins asserted under 1 us, no FIFO overflow | pass |
 | dr5_large | DR-5 | pass |
 | dr6_rate, dr6_drop | DR-6 | pass |
-| dr10_host_bound, dr10_slow_host | DR-10; dr10_slow_host failed in the release, because the bench's drain ended while the device still held data, and passes with the drain fixed | pass |
+| dr10_host_bound, dr10_slow_host | DR-10 | pass |
 | slow_link | R2-1 at 100 kHz with average events and the WAIT_CREDIT default | pass |
 | event_number | R2-4 | pass |
 | resync_wait, resync_copy | R2-3: resync while the builder waits on a link and during a copy | pass |
@@ -185,69 +178,69 @@ runs/cases_release_1_2.md for each case's record):
 | reset_eth_inflight, reset_rx_inflight, reset_sdr_inflight | resets with a frame on the wire, a request half received, a burst in progress | pass |
 | spy_ring_full, spy_wrap, spy_readback_rate, spy_readback_alone, spy_readback_overload | DR-8, DR-9: capture, wrap, readback during and without a run, overload | pass |
 | spy_follow | a running capture read within a few words of SPY_POINTER, every word compared with the model | pass |
-| spy_aperture_load | aperture writes into another row of the capture's bank at 100 kHz; spy FIFO peak 19 against the bound of 118, no SPY_OVERFLOW | pass |
+| spy_aperture_load | aperture writes at 100 kHz into rows that share the capture's bank every fourth row under the bank map; spy FIFO peak 14 against the bound of 118, no SPY_OVERFLOW | pass |
 | playback_period, playback_spy_stop, spy_reset_sdr, playback_reset_sdr, spy_overflow, spy_reset_sys, playback_reset_sys, playback_reset_sys_frame | playback spacing, spy stop under playback, resets in capture and playback, overflow before SDRAM_READY | pass |
 | counter_clear, second_host | R3-3; a second host answered to its own source | pass |
 | guide_power_up, guide_run, guide_throttle, guide_host, guide_spy, guide_spy_clear, guide_clock_loss, guide_counters, guide_counter_clear, guide_link_enable, guide_resets | every sequence of doc/user_guide.rst as a new user would run it | pass |
 | session_zero_twice, session_ack_zero, session_wrap | R5-1: datagram 0 lost after an eth reset and asked for twice, its acknowledgement lost at a low rate, the sequence started 16 below 2^32 with losses across the wrap; the session of every datagram compared | pass; the first and third fail under release 1.1's rule |
 | session_join | R5-2: the bench's host started again between two runs and in mid-run, joining from SESSION, WINDOW_BASE and WINDOW_NEXT | pass; fails on release 1.1 |
-| cores_rate, cores_reset_eth, cores_join, cores_spy | the product's receiver and register cores as the bench's host (DPI): losses, duplicates and lost acknowledgements, an eth reset, a join in mid-run, a spy readback and aperture writes, with the run file read back | pass; cores_join failed in the release and passes with a 60 us re-ask |
+| cores_rate, cores_reset_eth, cores_join, cores_spy | the product's receiver and register cores as the bench's host (DPI): losses, duplicates and lost acknowledgements, an eth reset, a join in mid-run, a spy readback and aperture writes, with the run file read back | pass, cores_join with a 60 us re-ask |
 | readback_line_limited, readback_after_stall | R5-4: a STATUS read behind a four-block readback with 52-byte events at the line limit, and after a 2 ms host stall | pass, 281.8 and 265.1 us against 360 us; both fail on release 1.1 |
 | full_events_800, full_events_960 | the FULL_EVENTS bound at ALMOST_FULL 800 and 960 with FULL_EVENTS 14 and acknowledgements withheld: Warning with room for the largest events, FULL_EVENTS_ACTIVE read back | pass; both fail on release 1.1 |
 | quasi_static_twice | MAX_WORDS and a spy setting written twice in one request, with the hold check at every quasi-static crossing | pass, also on release 1.1 (known issue 6) |
-| reset_sys_cut | a sys reset that cuts a fragment of 23 datagrams, and resends asked for during the reset recovered within 80 us | pass after the model's FRAGMENTS rule was fixed |
-| spy_reset_sdr_wait, spy_turnover | R5-3, R5-5: sdr resets while four block reads wait, then STATUS; a running capture read across seven turnovers of a 1,024-word ring | pass, also on release 1.1 (known issue 5); spy_turnover was written after the release |
+| reset_sys_cut | a sys reset that cuts a fragment of 23 datagrams, and resends asked for during the reset recovered within 80 us | pass |
+| spy_reset_sdr_wait, spy_turnover | R5-3, R5-5: sdr resets while four block reads wait, then STATUS; a running capture read across seven turnovers of a 1,024-word ring | pass, also on release 1.1 (known issue 5) |
 | long_run | 10,000 triggers at 100 kHz with rare errors of every kind, drifting clocks and phase steps (`tb-long`, not in `tb-cases`) | pass |
 
-In the release 83 of the 86 cases of `tb-cases` passed, and the three that
-failed pass on commit bdf2a29 with testbench and model fixes (cores_join, dr10_slow_host, reset_sys_cut and spy_turnover, 4 passed, 0 failed).
-Line coverage over the release's cases is 96.9 % (1,364 of 1,408 points)
-against the 90 % of a release. The long run matched 10,000 datagrams, 492
-counters and 579 register reads. The smoke case passes on the synthesized
-netlist of commit d47150d and fails in compare with one LUT4 of that netlist
-inverted. Both were repeated on the netlist of commit a5b01b7, with the same
-results. The
-four-state smoke run under Icarus failed to elaborate in the release and
-passes on commit bdf2a29. `make model`, run again in the release's clone once rumur was installed, passes every model and fails every broken variant as expected (221 s). The SDRAM mix bench counts no stale
-word and fails on efficiency (known issue 3). The host unit tests pass
-(31, 12 and 8 cases). The loopback test wrote every fragment exactly once
-and in order in its four runs and missed the 0.4 ms acknowledgement bound in
-each at a load average of 10 to 16 (known issue 7). Continuous integration passed on a
-clean clone of commit 6fe9ed5 with an empty HOME (26 checks, every planted
-fault caught) in 38 min on a machine that also ran the release and four
-seeds; on commit 7805083, on an idle machine, it took 12.3 min (runs/ci.md).
+All 87 cases of `tb-cases` passed in the release run, and line coverage
+over them is 96.9 % (1,371 of 1,415 points) against the 90 % of a release.
+The long run matched 10,000 datagrams, 492 counters and 579 register reads.
+The smoke case passes on the synthesized netlist and fails in compare with one LUT4 of it inverted (`links[3].check.entry_data[10]`). The four-state smoke run under Icarus passes. `make model` passes
+every model and fails every broken variant as expected. The SDRAM mix bench
+passes at 77.5 % near and 70.5 % far with no stale word, and its lags,
+added after the run, miss at 4, 9 and 20 rows (known issue 3). The host
+unit tests pass (31, 12 and 8 cases). The loopback test wrote every fragment exactly once and in order in its four runs and missed the 0.4 ms acknowledgement bound in each, beside three place-and-route runs at a load average of 4 to 11 (known issue 7). Continuous integration
+passed on a clean clone of commit 5fb5116 with an empty HOME (26 checks,
+every planted fault caught) in 29.5 min beside the release run; on commit
+7805083, on an idle machine, it took 12.3 min (runs/ci.md).
 
 ## Known issues
 
-1. Closure. Seed 1 of run 20 meets every clock, with eth at 8.6 % of
-   margin on the sender's select stage (`take` into `pending_kind`, 1.92 ns
-   of logic and 5.45 ns of routing, a deep decision in short nets). Seeds 2,
-   3 and 4 of the same netlist were still routing, with 2,500 to 5,000
-   overused wires in rip-up, when this record was closed, so the sign-off
-   rule of the committed seed and one of three others and the aim of 5 % on
-   every seed are not shown. The static placer ends its solver with about
-   10 % of the COMB group overlapping at this fill, and legalisation adds
-   about 45 % to the wire length (run 20), which is what kept seed 2 of
-   release 1.1 from converging in four hours and every seed of run 19 from
-   routing in two. Removing logic that does no necessary work is the fix:
-   one change landed (the checker's room decision), and the largest
-   candidate, one sample FIFO pointer set per side instead of per link,
-   was not made (known issue 11).
-2. The Ethernet unit alone reaches eth 170.8 MHz on seed 1 and 156.7 MHz on
-   seed 2 of commit c8404c0 against 166 MHz (seeds 3 and 4 not run). The
-   worst path on both runs through `take` and the stream side's fetch
-   decision to a clock enable; the session, window snapshot and aging
-   registers add 481 flip-flops and were not shown to be the cause
-   (runs/ethernet_ooc.md). The event builder alone misses 166 MHz on eth
+1. Closure. No committed seed is routed on commit 5fb5116, so the sign-off
+   rule (every clock, hold too, on the committed seed and one of three
+   others) is not met, and neither is the aim of 5 % on every seed (run 22).
+   Seed 4 misses eth at 114.5 MHz on a deep path inside the packet parser
+   (twelve LUT levels with a carry chain, 2.75 ns of logic and 5.98 ns of
+   routing within four tiles). Seeds 1 to 3 slowed in their first routing
+   pass to up to 1,105 s per 1,000 arcs and were stopped after about an
+   hour, for a cause not found. On the earlier netlist (commit a5b01b7),
+   whose seed 1 routed with every clock met, eth was the only clock missed
+   on seeds 2 to 4, by 0.4 to 0.7 ns, and router1's timing-driven rip-up
+   then reopened thousands of arcs pass after pass, which the record of
+   run 20 had taken for unroutable congestion (run 21). The flow now routes
+   without it. Router2 does not converge on this design. Its congestion maps
+   put up to 51 % of the overuse into 4.6 % of the tiles, where the register
+   file, the register bridge, the throttle and the builder's arbiter meet,
+   and the register bus fans out from there to every unit. At this fill the
+   static placer ends its solver with about 10 % of the COMB group
+   overlapping, and legalisation adds 28 to 45 % to the wire length. The
+   shared sample FIFO pointers took 1,651 logic cells out (89.9 % to 88.2 %)
+   without changing that overlap.
+2. The Ethernet unit alone reaches eth 168.6 MHz on seed 1 and 160.4 MHz on
+   seed 2 of commit 6e6950a against 166 MHz (seeds 3 and 4 not run). The
+   registered agreement of sync_static took seed 2 from 156.7 MHz, and its
+   worst path is now the 48-bit agreement compare of the session and
+   sequence start, six LUT levels (runs/ethernet_ooc.md). This is the fourth
+   attempt at that target. The event builder alone misses 166 MHz on eth
    (146.9 and 148.1 MHz, release 1.1), from a fragment buffer block RAM
    without output register.
-3. The SDRAM unit alone reaches sdr 130.0 MHz on seed 1 against 133 MHz
-   (147.9 MHz on seed 2), on a controller path from the slot row hit into
-   the grant choice with 6.04 ns of its 7.69 ns in routing; the controller
-   was not changed (runs/sdram_ooc.md). The SDRAM mix bench reaches 74.7 %
-   efficiency while the readback trails the writer and 65.5 % while it
-   rereads an older row of the same bank, against the specification's
-   70 %, with 0 stale words; `make unit-sdram-mix` fails on this.
+3. The SDRAM mix bench meets the specification's 70 % when the readback
+   trails the capture by 21 rows (77.0 % near, 70.3 % far on the current
+   bench) but not at lags where the two streams share a bank under the map
+   on word address bits 10-9: 68.0 % at 4 rows, 69.9 % at 9 and 68.3 % at 20
+   (`make unit-sdram-mix-lags` fails, runs/sdram_efficiency.md, R6-1). Both
+   rates hold 78.40 MB/s at every lag. The unit alone meets sdr on seeds 1
+   and 2 (140.7 and 135.4 MHz), seed 2 with 1.8 % over the 133 MHz.
 4. A register request queued behind a four-block readback during a
    line-limited run is answered within 281.8 us (readback_line_limited) and
    265.1 us after a 2 ms host stall (readback_after_stall), inside the
@@ -268,7 +261,7 @@ seeds; on commit 7805083, on an idle machine, it took 12.3 min (runs/ci.md).
    so the write spacing of quasi-static settings never acts on requests from
    the network; quasi_static_twice passes on release 1.1 too, and the
    spacing is shown only by the control unit bench. After a trk or sdr reset
-   alone a setting copy holds the register default for up to four
+   alone a setting copy holds the register default for up to five
    destination cycles, and no case checks what that domain does with it.
 7. Host software. `daq-receive` misses the 0.4 ms acknowledgement bound on
    the shared build machine: in 60 s at 100 kHz of average fragments 0.17 %
@@ -295,12 +288,10 @@ seeds; on commit 7805083, on an idle machine, it took 12.3 min (runs/ci.md).
 10. A two-sample phase step loses or doubles a bit at 4,210 of the 107,520
     points of the sweep (3.9 %), where drift or jitter adds to the step so
     that no group of five samples decides the bit (runs/phase_steps.md).
-11. The logic estimates are exceeded: receiver 1,181 logic cells (600),
-    checker 602 (450), builder 7,152 LUT4 (3,500), Ethernet 5,667 (4,500),
-    SDRAM 4,258 (2,300), counters 5,813 (2,500). Each receiver keeps its own
-    sample FIFO pointers although every link of a side shares clocks, resets
-    and write enable; one set per side would save about 1,300 logic cells
-    and was not made (runs/area.md). Estimates are neither padded nor cut.
+11. The logic estimates are exceeded: receiver 1,084 logic cells a link
+    with its share of the side's sample FIFO pointers (600), checker 602
+    (450), builder 7,152 LUT4 (3,500), Ethernet 5,667 (4,500), SDRAM 4,214
+    (2,300), counters 5,813 (2,500). Estimates are neither padded nor cut.
 12. Resets: the first sdr cycle after a reset is shown only with an aperture
     read waiting through it; eight in-flight reset scenarios of `make -f
     model/reference/reference.mk reference-cases` are predicted only from the
@@ -320,7 +311,7 @@ seeds; on commit 7805083, on an idle machine, it took 12.3 min (runs/ci.md).
     nextpnr packs them and ecppack builds the bitstream, but the combination
     has not been tried on a board.
 16. The spy FIFO under the largest fragments with aperture load is bounded by
-    arithmetic only (spy_aperture_load peaks at 19 entries against 118).
+    arithmetic only (spy_aperture_load peaks at 14 entries against 118).
 17. The DP16KD simulation model in sim/primitives is the project's own,
     because the installed cell library declares DP16KD only as a black box.
 18. The Murphi models leave out resets, clock crossings, the word fetch, the
@@ -332,3 +323,10 @@ seeds; on commit 7805083, on an idle machine, it took 12.3 min (runs/ci.md).
 20. The netlist fault's default net must be driven by a LUT4, so
     `gate-fault` stops, not passes, when resynthesis moves it. The netlist
     smoke case is not in CI, since its model takes about 27 min to build.
+21. The receivers of a side store a sample word one sclk cycle after the
+    shared pointer takes it, and rely on the read side fetching it no
+    earlier than three trk edges after the Gray pointer changes. That is
+    argued in doc/clock_crossings.rst and was checked in a bench of the
+    pointer block over 23 clock phases (at least 50.5 ns from store to
+    fetch); the routed crossing check bounds only the delay of each clock
+    pair.

@@ -765,3 +765,48 @@ congested nets are the throttle's occupancy compares (`tts_busy` cone),
 `builder.current`, `register_write_data` and `forward_address`. The register
 bus fans out from there to every unit and its read multiplexer fans back in.
 That area was not changed in this run.
+
+## Run 22, the second release 1.2 run
+
+`make release` on a clean clone of commit 5fb5116 placed the netlist with
+the shared sample FIFO pointers, the SDRAM bank map and the registered
+sync_static agreement on four seeds side by side from 04:36, routing without
+`--tmg-ripup`, beside the release's cases, coverage, long run and netlist
+builds.
+
+    Info: 	        TRELLIS_COMB:   73766/  83640    88%
+    Info: ⌁   group COMB pre-spacer utilisation 88.19% (target 70.00%)
+
+| Seed | COMB overlap at the end of the solver | Wire length after legalisation | State |
+|---|---|---|---|
+| 1 | 10.0 % | 483,292 (+139,218) | first pass, 168,130 arcs left after 3,776 s of routing |
+| 2 | 9.9 % | 487,611 (+146,994) | first pass, 79,832 arcs left after 3,640 s |
+| 3 | 9.9 % | 476,828 (+133,848) | first pass, 62,041 arcs left after 3,368 s |
+| 4 | 10.0 % | 498,951 (+141,405) | routed in 2,576 s; eth 114.55 MHz, missed; every other clock met |
+
+Seeds 1 to 3 were stopped at 06:04, and again at 06:37 after they had been
+started alone with the same command and placed to the same wire lengths.
+Their first routing pass had slowed to batches of 300 to 1,105 s per 1,000
+arcs, against 1.5 to 2 s at its start, in 8 to 11 such batches (2,400 to
+3,400 s in all). The same placer on the run 20 netlist without these
+changes had 5 to 9 slow batches of 466 to 913 s in all on seeds 2 and 3
+(run 21), and routed. Seed 1 would have needed more than an hour more at
+that rate. The cause of the slow batches was not found. Router1 prints
+no net for them, and a run with `--debug-router` was not made.
+
+Seed 4 misses eth on a path inside the packet parser, twelve LUT levels and
+a carry chain between two parser flip-flops that all lie within four tiles,
+so the path is deep rather than long:
+
+    eth      114.5  -8.4%   2.75   5.98  0.87 ns (106,50)->(103,51) network.parser.acknowledge... -> network.parser.acknowledge...
+    sys       71.9  19.8%   3.89  10.02  2.26 ns (67,80)->(93,91) builder.current ... -> builder.emit ...
+    sdr      125.7  25.7%   2.31   5.64  1.21 ns (114,78)->(115,79) sdram.ahead_fifo.pointers -> sdram.access.held_blocks
+
+The names come from abc's nets and do not tell which parser register ends
+the path. The start and session path of run 21 no longer appears. The
+release therefore has no routed committed seed, the rule of the committed
+seed and one of three others is not met, and no bitstream was packed.
+runs/placement.png shows the placement of seed 1 by unit. The Ethernet
+unit's logic sits east of its block RAM region, and the register file and
+the other control logic at the junction of the builder, the Ethernet unit
+and the SDRAM unit, where run 21 located the overuse.

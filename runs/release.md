@@ -358,3 +358,81 @@ The receiver's own report puts the longest waits on a run queue (12.0 ms of
 a 12.1 ms batch), as in runs/host_loopback.md, so the bound is missed by the
 loaded machine's scheduling rather than by the receiver's work. It was not
 run on a quiet machine.
+
+# Release 1.2, second run
+
+`make release` was run on a clean clone of commit 5fb5116 with an empty
+build folder and an empty HOME, from 04:17 UTC, with
+`RELEASE_SEED_MINUTES=200` and the tool versions of the first run
+(Yosys 0.69, nextpnr 0.11.1, Verilator 5.046, Icarus 13.0, rumur
+2025.02.02). The commit adds to the first run's RTL the shared sample FIFO
+pointers, the SDRAM bank map and paired fetches, the registered agreement of
+sync_static, and routing without `--tmg-ripup`. A continuous-integration
+rehearsal ran beside it until 04:49 (runs/ci.md).
+
+    commit 5fb5116c92572e8e7478d57aed4197b2409ad7b7
+
+| Group | Result | Wall time |
+|---|---|---|
+| synthesis | passed: 61,470 LUT4, 3,960 CCU2C, 40,119 flip-flops, 238 TRELLIS_DPR16X4, 128 DP16KD | 1,084 s |
+| reference model and testbench models | built | 810 s |
+| place and route, seeds 1 to 4 | not met (below) | |
+| every top-level case but the long run, four at a time | 87 passed, 0 failed | 2,067 s |
+| line coverage over the same cases | 96.9 % (1,371 of 1,415 points), target 90 % | 3,224 s |
+| long run | passed: 10,000 datagrams, 492 counters and 579 register reads matched | 4,338 s |
+| smoke case on the synthesized netlist, and with one inverted LUT4 | passed, and the fault on `links[3].check.entry_data[10]` caught in compare | 5,378 s with both builds |
+| four-state smoke run under Icarus | passed | 807 s |
+| resend window models | every model passes and every broken variant fails as expected | 280 s |
+| SDRAM mix bench | passed: 77.5 % near and 70.5 % far, 0 stale words | 40 s |
+| host library, register header check, host unit tests | passed: 31, 12 and 8 cases | 39 s |
+| loopback test, after the other groups | every fragment written once and in order in all four runs (5,964,334, 3,273,634, 2,000,000 and 1,000,000), the 0.4 ms bound missed in each at a load average of 4 to 11 | 174 s |
+
+The SDRAM mix bench of this commit reads its far window 21 rows behind the
+capture only. Its lags of 4, 9 and 20 rows, added after the run, miss the
+70 % (runs/sdram_efficiency.md).
+
+The whole run took 6,637 s. Its place and route group ended at 06:04,
+when seeds 1 to 3 were stopped in their first routing pass.
+
+## Place and route
+
+The four seeds were placed side by side from 04:36 (run 22 in
+runs/place_and_route.md). Seed 4 routed in 2,576 s of routing and meets
+every clock but eth, 114.55 MHz against 125 MHz, on a deep path in the
+packet parser. Seeds 1, 2 and 3 were still in their first routing pass
+after 3,368 to 3,776 s of routing, with 62,041 to 168,130 arcs left and
+batches that had slowed to up to 1,105 s per 1,000 arcs, and were stopped
+at 06:04. They were started again alone in the same clone with `make
+timing-check SEED=n`, placed to the same wire lengths and were stopped at
+06:37 in the same pass, since the router is deterministic and they could
+not finish before this record was closed. No bitstream was packed, and the
+rule of the committed seed and one of three others is not met.
+
+| Clock | Target | Seed 4 |
+|---|---|---|
+| sclk_l, sclk_r | 100 MHz | 174.9, 208.2 |
+| trk_l, trk_r | 50 MHz | 69.6, 71.9 |
+| sys | 60 MHz | 71.9 |
+| mach | 40 MHz | 109.0 |
+| eth | 125 MHz | 114.5, missed |
+| rx | 125 MHz | 217.6 |
+| osc | 25 MHz | 179.5 |
+| sdr | 100 MHz | 125.7 |
+
+Since nextpnr stops with an error on a missed clock, the timing check of
+seed 4, with its hold, crossing and I/O checks, did not run.
+
+## Loopback test
+
+`make host-loopback` ran after the other groups, beside the runs of seeds 1
+to 3 and a synthesis of another folder, at a load average of 4 to 11.
+
+| Run | Fragments written once and in order | Median acknowledgement latency, from the sender | Over 0.4 ms |
+|---|---|---|---|
+| average, 60 s | 5,964,334 of 5,964,334 | 100.5 us | 67,940 datagrams |
+| largest, 60 s | 3,273,634 of 3,273,634 | 99.5 us | 187,561 datagrams |
+| wrap, 20 s | 2,000,000 of 2,000,000 | 99.5 us | 17,907 datagrams |
+| join, 10 s | 1,000,000 of 1,000,000 | 109.5 us | 44,300 datagrams |
+
+The receiver's report puts its longest waits on a run queue (6.4 ms of a
+6.4 ms late wake in the join run), as in the first run.
