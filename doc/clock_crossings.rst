@@ -34,15 +34,6 @@ command toggles), and each bit is used on its own. In simulation a checker
 (gray_step_check) sits beside every Gray source register and stops the
 simulation when the register changes in more than one bit on one edge.
 
-The 16 sample FIFOs of a side share one set of pointers (sample_pointers),
-and each receiver keeps only its storage and read data register. A receiver
-stores a word one sclk cycle after the write pointer moves, from the
-registered enable and address of the pointer block. The read side can fetch
-that word no earlier than three trk edges (60 ns) after the Gray pointer
-changes, so the store, 10 ns after the change, is long complete. The read
-data register loads the word at the shared read pointer on every trk edge,
-and the tracker takes it only with read_valid.
-
 The SDRAM unit passes SPY_POINTER, SPY_FRAGMENTS, PLAYBACK_FRAGMENTS and the
 count of read-ahead restarts to sys in one handshake (snapshot_bridge), so a
 copy holds all four from one sdr cycle. Its request and acknowledge are reset
@@ -71,14 +62,10 @@ crossing of the pair.
 =======  =======  ==============================================================
 From     To       Synchronizer and instances
 =======  =======  ==============================================================
-sclk_l   trk_l    Gray FIFO, sample FIFO pointers of the left side, storage
-                  read of each left receiver
-sclk_r   trk_r    Gray FIFO, sample FIFO pointers of the right side, storage
-                  read of each right receiver
-trk_l    sclk_l   Gray FIFO read pointer and reset handshake of the left sample
-                  FIFO pointers
-trk_r    sclk_r   Gray FIFO read pointer and reset handshake of the right sample
-                  FIFO pointers
+sclk_l   trk_l    Gray FIFO, sample FIFO of each left receiver
+sclk_r   trk_r    Gray FIFO, sample FIFO of each right receiver
+trk_l    sclk_l   Gray FIFO read pointers and reset handshake of the sample FIFOs
+trk_r    sclk_r   Gray FIFO read pointers and reset handshake of the sample FIFOs
 trk_l    sys      Gray FIFO counter record FIFO, handshake of the input FIFO
                   event ends, two-flop lock and flush done status
 trk_r    sys      Gray FIFO counter record FIFO, handshake of the input FIFO

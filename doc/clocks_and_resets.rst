@@ -282,8 +282,7 @@ IDDRX2F ECLK of each side                        eclk_l, eclk_r                 
 link_inputs.link_samples, 4 bits per link        sclk of the link's side                the IDDRX2F outputs
 link_receiver.sample_clock and .samples          sclk of the link's side (``LEFT``      the same CLKDIVF as its
                                                  selects both)                          IDDRX2F
-link_receiver sample FIFO storage write port     sclk of the link's side                as above
-sample_pointers.sample_clock                     sclk of its side                       as above
+link_receiver sample FIFO write port             sclk of the link's side                as above
 link_receiver.sample_reset                       sample_reset of that side              reset_sync on that sclk
 CLKDIVF CLKI                                     eclk of its side                       ECLKSYNCB
 rgmii_transmit.ethernet_clock_shifted            eth + 90                               CLKOS of the lower right PLL

@@ -57,7 +57,7 @@ counts are those of the netlist of commit 0e431ac.
      - Reason
    * - links_left
      - ``links[0]`` to ``links[15]``, ``error_counters.left_scanner``,
-       ``error_counters.left_fifo``, ``left_sample_pointers``
+       ``error_counters.left_fifo``
      - (2, 2, 46, 93)
      - 26,027 of 30,600 (85 %)
      - 32 of 80
@@ -65,7 +65,7 @@ counts are those of the netlist of commit 0e431ac.
      - pins in bank 7, trk_l logic
    * - links_right
      - ``links[16]`` to ``links[31]``, ``error_counters.right_scanner``,
-       ``error_counters.right_fifo``, ``right_sample_pointers``
+       ``error_counters.right_fifo``
      - (68, 2, 124, 93)
      - 25,766 of 38,760 (66 %)
      - 32 of 96
@@ -94,8 +94,7 @@ counts are those of the netlist of commit 0e431ac.
      - fan-in from both sides
 
 The side scanners run on trk and read the pre-counters of all 16 links of a
-side, so they go with their side, as do the sample FIFO pointers that every
-receiver of a side shares. Each side's input FIFO of the scanner
+side, so they go with their side. Each side's input FIFO of the scanner
 records crosses to sys in its strip, like the link input FIFOs.
 
 With ``FLOORPLAN=rams`` the Ethernet and SDRAM boxes are regions for the

@@ -52,8 +52,7 @@ Each link is sampled at 400 Ms/s, five samples per bit. The samples form one
 stream s[n], numbered in arrival order. Each IDDRX2F delivers four samples per
 sclk cycle, oldest in bit 0. The sclk domain pairs two such words, older in
 bits 3 to 0, and passes the 8-sample word through a dual-clock FIFO to the trk
-domain. The 16 links of a side share the pointers of that FIFO, and each link
-has its own 16-word storage. The receiver algorithm below is defined on the stream alone, so its
+domain. The receiver algorithm below is defined on the stream alone, so its
 result does not depend on where the 8-sample word boundaries fall.
 
 Phase tracking and voting
@@ -1742,10 +1741,10 @@ the unit testbench covers it.
 Work in flight at a sclk, trk or mach reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sample FIFO pointers of each side take only the first four cycles of a
-sclk or trk reset of that side. Their reset handshake is therefore over long
-before the domain is released, and the samples taken in the first sclk or trk
-cycle after the release reach the receivers. The receiver restarts with the reset, unlocked
+The sample FIFO of each link takes only the first four cycles of a sclk or
+trk reset of its side. Its reset handshake is therefore over long before the
+domain is released, and the samples taken in the first sclk or trk cycle after
+the release reach the receiver. The receiver restarts with the reset, unlocked
 and hunting, and drops the frame it was receiving without a count. A frame
 that it had decided but not yet handed to the checker is lost as well. That
 can happen to a frame decided from samples taken less than 400 ns

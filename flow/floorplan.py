@@ -19,9 +19,6 @@ def area_of(name):
     side = re.match(r"error_counters\.(left|right)_(scanner|fifo)\.", name)
     if side:
         return "links_" + side.group(1)
-    pointers = re.match(r"(left|right)_sample_pointers\.", name)
-    if pointers:
-        return "links_" + pointers.group(1)
     if "." not in name:
         return None
     return UNITS.get(name.split(".", 1)[0])

@@ -132,8 +132,8 @@ module tb_top;
 `else
   throttle_monitor throttle_timing (
     .clock(`TB_PORTS.system_clock), .system_reset(`TB_THROTTLE.system_reset),
-    .occupancy(`TB_THROTTLE.trigger_count), .arrival_pointer(`TB_PORTS.trigger_fifo.pointers.write_pointer_sync),
-    .arrival_reset(`TB_PORTS.trigger_fifo.pointers.read_domain_reset), .link_count(`TB_THROTTLE.link_count),
+    .occupancy(`TB_THROTTLE.trigger_count), .arrival_pointer(`TB_PORTS.trigger_fifo.write_pointer_sync),
+    .arrival_reset(`TB_PORTS.trigger_fifo.read_domain_reset), .link_count(`TB_THROTTLE.link_count),
     .link_blocked(`TB_THROTTLE.link_blocked), .flushing(`TB_PORTS.flush_in_progress || `TB_PORTS.flush_end),
     .register_request(`TB_PORTS.register_request), .register_write(`TB_PORTS.register_write),
     .register_address(`TB_PORTS.register_address), .register_write_data(`TB_PORTS.register_write_data),
@@ -326,7 +326,7 @@ module tb_top;
   end
 
   // Frames each receiver has handed to its checker, and the first sample it takes after a reset. The oldest
-  // sample of a word was taken 40 ns before the sclk edge on which the pointers take it, because the IDDRX2F and the
+  // sample of a word was taken 40 ns before the sclk edge that writes it, because the IDDRX2F and the
   // gearbox each add a cycle.
   longint frames_delivered [32];
   longint restart_sample [32];
@@ -345,8 +345,7 @@ module tb_top;
     end
 
     always @(posedge sample_clock)
-      if (restart_watching[link] && (link < 16 ? `TB_PORTS.left_sample_pointers.write_accept
-                                              : `TB_PORTS.right_sample_pointers.write_accept) === 1'b1)
+      if (restart_watching[link] && `TB_PORTS.links[link].receiver.sample_fifo.write_accept === 1'b1)
         words.push_back(longint'(($realtime - 40.0 - commands.start_time) / 2.5));
 
     always @(posedge track_clock) begin
@@ -626,7 +625,7 @@ module tb_top;
   endtask
 
 `ifndef TB_NO_PROBES
-  // when the sample fifo pointers of the side take words again, when the first receiver leaves reset,
+  // when the sample fifo of the first link of the side takes words again, when its receiver leaves reset,
   // and the first sample each receiver of the side takes
   task automatic report_restart(input string domain, input realtime released);
     realtime ready;
@@ -641,7 +640,7 @@ module tb_top;
     running = -1.0;
     found = 1'b0;
     for (int step = 0; step < 4000 && !found; step++) begin
-      if (ready < 0.0 && (left ? `TB_PORTS.left_sample_pointers.write_ready : `TB_PORTS.right_sample_pointers.write_ready) === 1'b1)
+      if (ready < 0.0 && (left ? `TB_PORTS.links[0].receiver.write_ready : `TB_PORTS.links[16].receiver.write_ready) === 1'b1)
         ready = $realtime;
       if (running < 0.0 && (left ? `TB_PORTS.links[0].receiver.receiver_reset : `TB_PORTS.links[16].receiver.receiver_reset) === 1'b0)
         running = $realtime;

@@ -4,11 +4,6 @@ module link_receiver (
   input  logic [3:0] samples,
   input  logic       track_clock,
   input  logic       track_reset,
-  input  logic       store_enable,
-  input  logic [3:0] store_address,
-  input  logic       read_ready,
-  input  logic       read_valid,
-  input  logic [3:0] read_address,
   input  logic [3:0] lock_limit,
   output logic       frame_valid,
   output logic [7:0] frame_byte,
@@ -23,38 +18,69 @@ module link_receiver (
 );
 
   // sample gearbox
-  logic [3:0] sample_word, older_word, newer_word;
+  logic [3:0] sample_word, older_word;
   logic       second_half;
 
   always_ff @(posedge sample_clock or posedge sample_reset) begin
     if (sample_reset) begin
       sample_word <= '1;
       older_word  <= '1;
-      newer_word  <= '1;
       second_half <= 1'b0;
     end else begin
       sample_word <= samples;
       second_half <= ~second_half;
-      if (second_half)
-        newer_word <= sample_word;
-      else
+      if (!second_half)
         older_word <= sample_word;
     end
   end
 
-  // sample fifo storage
-  // The read data is loaded on every trk edge, and the tracker takes it only
-  // with read_valid.
-  logic [7:0] memory [0:15];
-  logic [7:0] read_data;
+  // The sample fifo takes only the first four cycles of a sample or track
+  // reset, so its reset handshake is over before the domain is released and
+  // the samples of the first cycle after the release reach the receiver. Each
+  // gate output changes with one input at a time, so it cannot glitch.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] sample_reset_seen = '0;
+  logic [3:0] track_reset_seen = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       fifo_write_reset, fifo_read_reset;
 
-  always_ff @(posedge sample_clock) begin
-    if (store_enable)
-      memory[store_address] <= {newer_word, older_word};
-  end
+  // the reset is released on sclk, so it may be sampled there as well
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge sample_clock)
+    sample_reset_seen <= {sample_reset_seen[2:0], sample_reset};
+  // verilator lint_on SYNCASYNCNET
 
   always_ff @(posedge track_clock)
-    read_data <= memory[read_address];
+    track_reset_seen <= {track_reset_seen[2:0], track_reset};
+
+  assign fifo_write_reset = sample_reset && !sample_reset_seen[3];
+  assign fifo_read_reset  = track_reset && !track_reset_seen[3];
+
+  // Both clocks come from one PLL, so the level stays constant once the
+  // pointers are seen. Words before the read side is ready are dropped.
+  // verilator lint_off UNUSEDSIGNAL
+  logic       write_ready, write_full;
+  logic [4:0] write_count, read_count;
+  // verilator lint_on UNUSEDSIGNAL
+  logic       read_ready, read_valid;
+  logic [7:0] read_data;
+
+  async_fifo #(.WIDTH(8), .ADDR_BITS(4)) sample_fifo (
+    .write_clock  (sample_clock),
+    .write_reset  (fifo_write_reset),
+    .write_ready  (write_ready),
+    .write_enable (second_half),
+    .write_data   ({sample_word, older_word}),
+    .write_full   (write_full),
+    .write_count  (write_count),
+    .read_clock   (track_clock),
+    .read_reset   (fifo_read_reset),
+    .read_ready   (read_ready),
+    .read_enable  (read_valid),
+    .read_data    (read_data),
+    .read_valid   (read_valid),
+    .read_count   (read_count)
+  );
 
   // A sample reset alone leaves a gap in the stream, so the receiver restarts
   // with it.

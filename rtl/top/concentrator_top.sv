@@ -149,37 +149,6 @@ module concentrator_top
     .clock(track_clock_right), .reset(track_reset_right),
     .d({lock_limit, max_words}), .q({lock_limit_right, max_words_right}));
 
-  // sample fifo pointers, one set for the receivers of each side
-  logic       store_enable_left, store_enable_right;
-  logic [3:0] store_address_left, store_address_right;
-  logic       sample_read_ready_left, sample_read_ready_right;
-  logic       sample_read_valid_left, sample_read_valid_right;
-  logic [3:0] sample_read_address_left, sample_read_address_right;
-
-  sample_pointers left_sample_pointers (
-    .sample_clock  (sample_clock_left),
-    .sample_reset  (sample_reset_left),
-    .track_clock   (track_clock_left),
-    .track_reset   (track_reset_left),
-    .store_enable  (store_enable_left),
-    .store_address (store_address_left),
-    .read_ready    (sample_read_ready_left),
-    .read_valid    (sample_read_valid_left),
-    .read_address  (sample_read_address_left)
-  );
-
-  sample_pointers right_sample_pointers (
-    .sample_clock  (sample_clock_right),
-    .sample_reset  (sample_reset_right),
-    .track_clock   (track_clock_right),
-    .track_reset   (track_reset_right),
-    .store_enable  (store_enable_right),
-    .store_address (store_address_right),
-    .read_ready    (sample_read_ready_right),
-    .read_valid    (sample_read_valid_right),
-    .read_address  (sample_read_address_right)
-  );
-
   for (genvar link = 0; link < LINKS; link++) begin : links
     localparam bit LEFT = link < 16;
 
@@ -198,11 +167,6 @@ module concentrator_top
       .samples            (link_samples[4*link +: 4]),
       .track_clock        (track_clock),
       .track_reset        (track_reset),
-      .store_enable       (LEFT ? store_enable_left : store_enable_right),
-      .store_address      (LEFT ? store_address_left : store_address_right),
-      .read_ready         (LEFT ? sample_read_ready_left : sample_read_ready_right),
-      .read_valid         (LEFT ? sample_read_valid_left : sample_read_valid_right),
-      .read_address       (LEFT ? sample_read_address_left : sample_read_address_right),
       .lock_limit         (LEFT ? lock_limit_left : lock_limit_right),
       .frame_valid        (frame_valid[link]),
       .frame_byte         (frame_byte[link]),

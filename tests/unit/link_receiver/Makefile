@@ -4,15 +4,12 @@ BUILD := $(ROOT)/build/link_receiver/unit
 RTL := $(ROOT)/rtl/common/sync_bits.sv \
        $(ROOT)/rtl/common/reset_sync.sv \
        $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv \
-       $(ROOT)/rtl/common/async_fifo_pointers.sv $(ROOT)/rtl/common/async_fifo.sv \
+       $(ROOT)/rtl/common/async_fifo.sv \
        $(ROOT)/rtl/link/phase_tracker.sv \
        $(ROOT)/rtl/link/deframer.sv \
-       $(ROOT)/rtl/link/link_receiver.sv \
-       $(ROOT)/rtl/link/sample_pointers.sv
+       $(ROOT)/rtl/link/link_receiver.sv
 
-# the receiver as it was before its sample fifo pointers were shared, to
-# compare against cycle by cycle
-BENCH := link_receiver_previous.sv link_receiver_tb.sv
+BENCH := link_receiver_tb.sv
 
 # one scenario a line: name, then plusargs
 CASES := cases.txt
@@ -27,7 +24,6 @@ all: lint test
 
 lint:
 	verilator --lint-only -Wall --top-module link_receiver $(RTL)
-	verilator --lint-only -Wall --top-module sample_pointers $(RTL)
 
 $(BUILD)/verilator/link_receiver_tb: $(RTL) $(BENCH)
 	mkdir -p $(BUILD)/verilator
@@ -65,7 +61,7 @@ clean:
 # Each planted fault is built from a patched copy of the RTL and must make
 # the short case list or the short phase step sweep fail.
 PLANTED := $(BUILD)/planted
-FAULTS  := false_start stop_erratic short_bit sign_only vote_unmoved resume_centre store_newest short_handshake
+FAULTS  := false_start stop_erratic short_bit sign_only vote_unmoved resume_centre
 
 planted: $(SWEEP)
 	rm -rf $(PLANTED)
@@ -77,13 +73,9 @@ planted: $(SWEEP)
 	  $(PLANTED)/sign_only/phase_tracker.sv
 	sed -i 's/(m == 2 ? moved\[0\] : m == 1 ? moved\[1\] : ~moved\[0\] \& ~moved\[1\])/(m == 0)/' $(PLANTED)/vote_unmoved/phase_tracker.sv
 	sed -i 's/(at\[p\] \& moved\[p\] == 2.d0)/at[p]/; s/(at\[p\] \& moved\[p\] == 2.d[12])/1'"'"'b0/' $(PLANTED)/resume_centre/phase_tracker.sv
-	sed -i 's/<= {newer_word, older_word};/<= {sample_word, older_word};/' $(PLANTED)/store_newest/link_receiver.sv
-	sed -i 's/sample_reset \&\& !sample_reset_seen\[3\]/sample_reset \&\& !sample_reset_seen[1]/' $(PLANTED)/short_handshake/sample_pointers.sv
 	for fault in $(FAULTS); do \
 	  if cmp -s $(PLANTED)/$$fault/phase_tracker.sv ../../../rtl/link/phase_tracker.sv && \
-	     cmp -s $(PLANTED)/$$fault/deframer.sv ../../../rtl/link/deframer.sv && \
-	     cmp -s $(PLANTED)/$$fault/link_receiver.sv ../../../rtl/link/link_receiver.sv && \
-	     cmp -s $(PLANTED)/$$fault/sample_pointers.sv ../../../rtl/link/sample_pointers.sv; then \
+	     cmp -s $(PLANTED)/$$fault/deframer.sv ../../../rtl/link/deframer.sv; then \
 	    echo "planted fault $$fault did not change the RTL"; exit 1; fi; \
 	  files=$$(for f in $(notdir $(RTL)); do echo $(PLANTED)/$$fault/$$f; done); \
 	  verilator --binary -j 4 --timing --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
@@ -95,21 +87,15 @@ planted: $(SWEEP)
 	  else echo "planted fault $$fault was not caught"; exit 1; fi; \
 	done
 
-# out-of-context placement, one nextpnr run a seed, of one pointer set with
-# OOC_LINKS receivers (OOC_TOP=link_receiver_previous for the receiver with
-# its own fifo)
-OOC       := $(ROOT)/build/link_receiver/ooc
-SEEDS     := 1 2
-OOC_TOP   ?= receiver_side
-OOC_LINKS ?= 1
-OOC_RUN   := $(OOC)/$(OOC_TOP)_$(OOC_LINKS)
+# out-of-context placement, one nextpnr run a seed
+OOC   := $(ROOT)/build/link_receiver/ooc
+SEEDS := 1 2
 
 ooc:
-	mkdir -p $(OOC_RUN)
-	TMPDIR=/tmp yosys -q -l $(OOC_RUN)/synth.log -p "read_slang $(RTL) link_receiver_previous.sv receiver_side.sv --top $(OOC_TOP) \
-	  $(if $(filter receiver_side,$(OOC_TOP)),-G LINKS=$(OOC_LINKS)); synth_ecp5 -top $(OOC_TOP) -json $(OOC_RUN)/netlist.json; stat"
+	mkdir -p $(OOC)
+	TMPDIR=/tmp yosys -q -l $(OOC)/synth.log -p "read_slang $(RTL) --top link_receiver; synth_ecp5 -top link_receiver -json $(OOC)/link_receiver.json; stat"
 	for seed in $(SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $(OOC_RUN)/netlist.json \
-	    --sdc ooc.sdc --seed $$seed --report $(OOC_RUN)/report_$$seed.json > $(OOC_RUN)/pnr_$$seed.log 2>&1 || exit 1; \
-	  grep -E 'Max frequency|TRELLIS_COMB:|TRELLIS_FF:' $(OOC_RUN)/pnr_$$seed.log | tail -4; \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $(OOC)/link_receiver.json \
+	    --sdc ooc.sdc --seed $$seed --report $(OOC)/report_$$seed.json > $(OOC)/pnr_$$seed.log 2>&1 || exit 1; \
+	  grep -E 'Max frequency|TRELLIS_COMB:|TRELLIS_FF:' $(OOC)/pnr_$$seed.log | tail -4; \
 	done

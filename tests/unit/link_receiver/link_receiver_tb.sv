@@ -14,32 +14,12 @@ module link_receiver_tb;
   logic       count_repaired, count_parity, count_framing, count_unlock;
   logic [1:0] count_erratic;
 
-  logic       store_enable, read_ready, read_valid;
-  logic [3:0] store_address, read_address;
-
-  sample_pointers pointers (
-    .sample_clock  (sample_clock),
-    .sample_reset  (sample_reset),
-    .track_clock   (track_clock),
-    .track_reset   (track_reset),
-    .store_enable  (store_enable),
-    .store_address (store_address),
-    .read_ready    (read_ready),
-    .read_valid    (read_valid),
-    .read_address  (read_address)
-  );
-
   link_receiver dut (
     .sample_clock       (sample_clock),
     .sample_reset       (sample_reset),
     .samples            (samples),
     .track_clock        (track_clock),
     .track_reset        (track_reset),
-    .store_enable       (store_enable),
-    .store_address      (store_address),
-    .read_ready         (read_ready),
-    .read_valid         (read_valid),
-    .read_address       (read_address),
     .lock_limit         (lock_limit),
     .frame_valid        (frame_valid),
     .frame_byte         (frame_byte),
@@ -53,35 +33,10 @@ module link_receiver_tb;
     .count_unlock       (count_unlock)
   );
 
-  // the receiver with its own sample fifo, on the same inputs
-  logic       previous_frame_valid, previous_frame_flag, previous_frame_parity_error, previous_locked;
-  logic [7:0] previous_frame_byte;
-  logic       previous_count_repaired, previous_count_parity, previous_count_framing, previous_count_unlock;
-  logic [1:0] previous_count_erratic;
-
-  link_receiver_previous previous (
-    .sample_clock       (sample_clock),
-    .sample_reset       (sample_reset),
-    .samples            (samples),
-    .track_clock        (track_clock),
-    .track_reset        (track_reset),
-    .lock_limit         (lock_limit),
-    .frame_valid        (previous_frame_valid),
-    .frame_byte         (previous_frame_byte),
-    .frame_flag         (previous_frame_flag),
-    .frame_parity_error (previous_frame_parity_error),
-    .locked             (previous_locked),
-    .count_repaired     (previous_count_repaired),
-    .count_parity       (previous_count_parity),
-    .count_framing      (previous_count_framing),
-    .count_erratic      (previous_count_erratic),
-    .count_unlock       (previous_count_unlock)
-  );
-
   // settings
   int    seed, frames, offset_ppm, jitter_cent, step_permille, step_size, back_permille, gap_bits;
   int    weak_permille, bad_permille, double_permille, glitch_permille, noise_permille, random_stream, run_limit;
-  int    track_phase_ps, limit_value, reset_count;
+  int    track_phase_ps, limit_value;
   string expect_kind;
 
   // transmitted line
@@ -468,154 +423,17 @@ module link_receiver_tb;
                                count_repaired, count_parity, count_framing, dut.framer.erratic_bits, count_unlock));
   end
 
-  // The shared pointers must take the same words and hand the same words to
-  // the tracker, with the same receiver reset, on every edge.
-  int unshared_mismatches = 0;
-  int unshared_words = 0;
-  int restarts = 0;
-
-  task automatic unshared_mismatch(string what);
-    unshared_mismatches++;
-    if (unshared_mismatches <= 10)
-      $display("error: at %0t the shared pointers differ from the receiver's own fifo in %s", $realtime, what);
-  endtask
-
-  always @(posedge dut.receiver_reset)
-    restarts++;
-
-  always @(negedge sample_clock)
-    if (pointers.write_accept !== previous.sample_fifo.write_accept)
-      unshared_mismatch("the words taken");
-
-  always @(negedge track_clock) begin
-    if (read_ready !== previous.read_ready)
-      unshared_mismatch("read_ready");
-    if (dut.receiver_reset !== previous.receiver_reset)
-      unshared_mismatch("the receiver reset");
-    if (read_valid !== previous.read_valid)
-      unshared_mismatch("read_valid");
-    else if (read_valid === 1'b1) begin
-      unshared_words++;
-      if (dut.read_data !== previous.read_data)
-        unshared_mismatch($sformatf("word %0d, %b against %b", unshared_words, dut.read_data, previous.read_data));
-    end
-    if ({frame_valid, frame_byte, frame_flag, frame_parity_error, locked, count_repaired, count_parity,
-         count_framing, count_erratic, count_unlock} !==
-        {previous_frame_valid, previous_frame_byte, previous_frame_flag, previous_frame_parity_error, previous_locked,
-         previous_count_repaired, previous_count_parity, previous_count_framing, previous_count_erratic, previous_count_unlock})
-      unshared_mismatch("the receiver outputs");
-  end
-
-  // +resets=N asserts N sample, track or both resets in mid-stream, each released just after an edge of its
-  // clock as the domain reset is
-  initial begin
-    if (!$value$plusargs("resets=%d", reset_count)) reset_count = 0;
-    if (reset_count > 0) begin
-      wait (sample_reset === 1'b0 && track_reset === 1'b0);
-      for (int r = 0; r < reset_count; r++) begin
-        int kind;
-        #(2000 + $urandom_range(20000));
-        kind = $urandom_range(2);
-        if (kind != 1) sample_reset = 1'b1;
-        if (kind != 0) track_reset = 1'b1;
-        #($urandom_range(400));
-        if (kind != 1) begin
-          @(posedge sample_clock) #0.2;
-          sample_reset = 1'b0;
-        end
-        if (kind != 0) begin
-          if (kind == 2) #($urandom_range(60));
-          @(posedge track_clock) #0.2;
-          track_reset = 1'b0;
-        end
-      end
-    end
-  end
-
   // strobe width check
   always @(negedge track_clock)
     if (count_erratic != dut.framer.erratic_bits)
       $display("error: count_erratic is not the number of erratic bits");
 
-  // decoded words against the golden decoder and the transmitted frames
-  task check_golden();
+  initial begin
     int  mismatches, compared, delivered_total, repaired_total, parity_total, framing_total, erratic_total, unlock_total;
     int  three_total, lost_total, wrong_total, failed;
     bit  [8:0] delivered[$];
     bit  [17:0] record;
 
-      run_golden();
-
-      // per-word comparison
-      mismatches = 0;
-      compared = 0;
-      for (int w = 0; w < dut_words.size() && w < golden_words.size(); w++) begin
-        compared++;
-        if (dut_words[w] != golden_words[w]) begin
-          mismatches++;
-          if (mismatches <= 10)
-            $display("mismatch word %0d: receiver %b golden %b", w, dut_words[w], golden_words[w]);
-        end
-      end
-
-      delivered_total = 0; repaired_total = 0; parity_total = 0; framing_total = 0;
-      erratic_total = 0; unlock_total = 0; three_total = 0;
-      foreach (dut_words[w]) begin
-        record = dut_words[w];
-        if (record[17]) begin
-          delivered_total++;
-          delivered.push_back({record[8], record[16:9]});
-        end
-        repaired_total += record[5];
-        parity_total   += record[4];
-        framing_total  += record[3];
-        erratic_total  += record[2:1];
-        unlock_total   += record[0];
-      end
-      foreach (decisions_per_word[w])
-        if (decisions_per_word[w] == 3)
-          three_total++;
-
-      // against the transmitted frames
-      lost_total = 0;
-      wrong_total = 0;
-      if (delivered.size() != sent.size())
-        lost_total = sent.size() - delivered.size();
-      for (int i = 0; i < sent.size() && i < delivered.size(); i++)
-        if (delivered[i] != sent[i])
-          wrong_total++;
-
-      if ($value$plusargs("dump=%s", dump_file))
-        write_dump(mismatches);
-
-      $display("words %0d compared %0d mismatches %0d", stream.size() / 8, compared, mismatches);
-      $display("frames sent %0d delivered %0d lost %0d wrong %0d", sent.size(), delivered_total, lost_total, wrong_total);
-      $display("repaired %0d parity %0d framing %0d erratic %0d unlock %0d words with three bits %0d, with stop and start %0d",
-               repaired_total, parity_total, framing_total, erratic_total, unlock_total, three_total, stop_start_words);
-
-      failed = 0;
-      if (compared < stream.size() / 8 - 8 || compared < 100) begin
-        $display("error: only %0d of %0d words compared", compared, stream.size() / 8);
-        failed = 1;
-      end
-      if (mismatches != 0)
-        failed = 1;
-      if (expect_kind == "lossless" && (lost_total != 0 || wrong_total != 0 || framing_total != 0 || parity_total != 0))
-        failed = 1;
-      if (expect_kind == "errors" && lost_total == 0 && wrong_total == 0 && framing_total == 0 && parity_total == 0 && erratic_total == 0)
-        failed = 1;
-      if (expect_kind == "repair" && repaired_total == 0)
-        failed = 1;
-      if (expect_kind == "parity" && parity_total == 0)
-        failed = 1;
-
-      if (failed != 0) begin
-        $display("FAIL");
-        $fatal(1, "link receiver check failed");
-      end
-  endtask
-
-  initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("frames=%d", frames)) frames = 2000;
     if (!$value$plusargs("offset=%d", offset_ppm)) offset_ppm = 0;
@@ -651,16 +469,75 @@ module link_receiver_tb;
     wait (line_position >= line.size() + 64);
     repeat (20) @(posedge track_clock);
 
-    $display("shared pointers: %0d words compared, %0d mismatches, %0d receiver resets", unshared_words,
-             unshared_mismatches, restarts);
-    if (unshared_mismatches != 0 || unshared_words < 100 || restarts < reset_count) begin
-      $display("FAIL");
-      $fatal(1, "the shared sample fifo pointers differ from the receiver's own fifo");
+    run_golden();
+
+    // per-word comparison
+    mismatches = 0;
+    compared = 0;
+    for (int w = 0; w < dut_words.size() && w < golden_words.size(); w++) begin
+      compared++;
+      if (dut_words[w] != golden_words[w]) begin
+        mismatches++;
+        if (mismatches <= 10)
+          $display("mismatch word %0d: receiver %b golden %b", w, dut_words[w], golden_words[w]);
+      end
     end
 
-    // a reset leaves a gap in the stream, so only the comparison above applies
-    if (reset_count == 0)
-      check_golden();
+    delivered_total = 0; repaired_total = 0; parity_total = 0; framing_total = 0;
+    erratic_total = 0; unlock_total = 0; three_total = 0;
+    foreach (dut_words[w]) begin
+      record = dut_words[w];
+      if (record[17]) begin
+        delivered_total++;
+        delivered.push_back({record[8], record[16:9]});
+      end
+      repaired_total += record[5];
+      parity_total   += record[4];
+      framing_total  += record[3];
+      erratic_total  += record[2:1];
+      unlock_total   += record[0];
+    end
+    foreach (decisions_per_word[w])
+      if (decisions_per_word[w] == 3)
+        three_total++;
+
+    // against the transmitted frames
+    lost_total = 0;
+    wrong_total = 0;
+    if (delivered.size() != sent.size())
+      lost_total = sent.size() - delivered.size();
+    for (int i = 0; i < sent.size() && i < delivered.size(); i++)
+      if (delivered[i] != sent[i])
+        wrong_total++;
+
+    if ($value$plusargs("dump=%s", dump_file))
+      write_dump(mismatches);
+
+    $display("words %0d compared %0d mismatches %0d", stream.size() / 8, compared, mismatches);
+    $display("frames sent %0d delivered %0d lost %0d wrong %0d", sent.size(), delivered_total, lost_total, wrong_total);
+    $display("repaired %0d parity %0d framing %0d erratic %0d unlock %0d words with three bits %0d, with stop and start %0d",
+             repaired_total, parity_total, framing_total, erratic_total, unlock_total, three_total, stop_start_words);
+
+    failed = 0;
+    if (compared < stream.size() / 8 - 8 || compared < 100) begin
+      $display("error: only %0d of %0d words compared", compared, stream.size() / 8);
+      failed = 1;
+    end
+    if (mismatches != 0)
+      failed = 1;
+    if (expect_kind == "lossless" && (lost_total != 0 || wrong_total != 0 || framing_total != 0 || parity_total != 0))
+      failed = 1;
+    if (expect_kind == "errors" && lost_total == 0 && wrong_total == 0 && framing_total == 0 && parity_total == 0 && erratic_total == 0)
+      failed = 1;
+    if (expect_kind == "repair" && repaired_total == 0)
+      failed = 1;
+    if (expect_kind == "parity" && parity_total == 0)
+      failed = 1;
+
+    if (failed != 0) begin
+      $display("FAIL");
+      $fatal(1, "link receiver check failed");
+    end
     $display("PASS");
     $finish;
   end

@@ -122,7 +122,7 @@ The release 1.1 netlist fills 92 % of the logic cells, and the static placer's C
 | rtl/common/async_fifo.sv, every instance | 1,389 | |
 | rtl/builder/event_builder.sv | 1,780 | |
 
-Nearly two thirds of the flip-flops sit in the 32 receivers and checkers, where each copy holds its own link's state. Synthesis already merges registers that have the same inputs, such as the read side's copies of the group signals, but it never merges two copies of a loop. The sample FIFOs of the receivers are such a case. Every link of a side writes and reads its sample FIFO on the same clocks, with the same resets and the same write enable, yet the netlist keeps 32 separate sets of pointers, Gray registers and read enables (`read_gray`, `read_pointer` and `fetch` of `links[n].receiver.sample_fifo` each have 32 distinct drivers), and only the reset synchronizers collapse to one per side. Synthesized alone, one sample FIFO takes 26 LUT4, 9 CCU2C, 1 PFUMX, 67 flip-flops and 2 TRELLIS_DPR16X4. One pointer set per side would remove 30 of these sets, roughly 1,300 logic cells and up to 1,700 flip-flops, with the storage and the read data register kept per link. This change was made later and is recorded below (one sample FIFO pointer set per side). It needs new receiver ports and a shared pointer block at the top level, and the top-level testbench probes each receiver's `sample_fifo.write_accept`, `read_valid`, `read_data` and `write_ready`, so the testbench would have to follow.
+Nearly two thirds of the flip-flops sit in the 32 receivers and checkers, where each copy holds its own link's state. Synthesis already merges registers that have the same inputs, such as the read side's copies of the group signals, but it never merges two copies of a loop. The sample FIFOs of the receivers are such a case. Every link of a side writes and reads its sample FIFO on the same clocks, with the same resets and the same write enable, yet the netlist keeps 32 separate sets of pointers, Gray registers and read enables (`read_gray`, `read_pointer` and `fetch` of `links[n].receiver.sample_fifo` each have 32 distinct drivers), and only the reset synchronizers collapse to one per side. Synthesized alone, one sample FIFO takes 26 LUT4, 9 CCU2C, 1 PFUMX, 67 flip-flops and 2 TRELLIS_DPR16X4. One pointer set per side would remove 30 of these sets, roughly 1,300 logic cells and up to 1,700 flip-flops, with the storage and the read data register kept per link. This change was not made in this release. It needs new receiver ports and a shared pointer block at the top level, and the top-level testbench probes each receiver's `sample_fifo.write_accept`, `read_valid`, `read_data` and `write_ready`, so the testbench would have to follow.
 
 ## Release 1.2: the checker's room decision
 
@@ -169,108 +169,3 @@ functions in the flattened design. The same commit synthesized with
 LUT4, 4,226 CCU2C and 41,618 flip-flops with no PFU mux, and the flow uses
 that option from commit a5b01b7 on. `synth_ecp5 -dff` was started beside it
 and not finished in time to compare.
-
-## Release 1.2: one sample FIFO pointer set per side
-
-Every receiver of a side writes and reads its sample FIFO on the same sclk and
-trk, with the same resets and the same enables, so the pointers, Gray
-crossings and reset handshake of the 16 sample FIFOs of a side now sit in one
-`sample_pointers` block (`left_sample_pointers`, `right_sample_pointers`).
-Each receiver keeps its 16 x 8 storage in two TRELLIS_DPR16X4 and its read data
-register. The pointer logic is that of async_fifo, split out as
-`async_fifo_pointers`, so async_fifo itself is the pointer block and its
-storage. Synthesized alone at 36 x 256, 8 x 16 and 60 x 4, async_fifo gives
-the same cells before and after the split, and only its net names change.
-
-The store enable and address reach the 16 receivers from registers, one sclk
-cycle after the pointer takes the word, so each receiver holds the newer half
-of the word for one more cycle in four more flip-flops. The read address is
-the read pointer register and the receivers load their read data on every trk
-edge, so no combinational enable fans out across the side. The unit bench runs
-the previous receiver with its own FIFO beside the new one on the same inputs
-and compares, on every edge, the words taken, read_ready, read_valid, the
-words read, the receiver reset and every output. All 26 cases, among them two
-new ones with 20 sclk, trk or combined resets in mid-stream each, and the
-short phase step sweep pass with no difference (`make unit-receiver`). A
-fault that shortens the FIFO reset gate to two cycles passes every golden
-case and is caught only by this comparison (`make -C
-tests/unit/link_receiver planted`, all eight faults caught). Under Icarus the
-short list passes as well (`make -C tests/unit/link_receiver test-icarus`, 12
-of 12).
-
-`make synth` on commit 4610e8d (Yosys with
-`synth_ecp5 -nowidelut`, the flow's setting):
-
-| Cells | Before (commit d47150d) | After | Change |
-|---|---|---|---|
-| LUT4 | 62,027 | 61,268 | -759 |
-| CCU2C | 4,226 | 3,958 | -268 |
-| TRELLIS_DPR16X4 | 238 | 238 | 0 |
-| flip-flops | 41,618 | 40,108 | -1,510 |
-| logic cells after packing (TRELLIS_COMB) | 75,207 (89.9 %) | 73,556 (87.9 %) | -1,651 |
-
-Each CCU2C takes two logic cells, so the mapped logic alone accounts for
-about 1,290 logic cells fewer, close to the estimate above, and nextpnr's
-packing gives 1,651 fewer (`make ci-pack`, utilization check passed). The
-before figures are those of the release 1.2 netlist without wide-function
-muxes (runs/place_and_route.md, run 20). Its RTL is unchanged up to the parent
-of this change, and it was not synthesized again. abc's mapping of the
-flattened design moves by a few hundred LUT4 between netlists, so the LUT4
-change is known only to that precision. The flip-flops by source line give
-519 in every async_fifo_pointers instance, 28 in the two pointer blocks and 13
-per receiver in its gearbox. Placement and routing of the new netlist were not
-run, so the placer's overlap and the routed timing are not known.
-
-Out of context (`make -C tests/unit/link_receiver ooc`, seed 1, sclk at
-133.3 MHz and trk at 66.7 MHz as in runs/link_receiver_ooc.md, synthesis
-with wide-function muxes):
-
-| Unit | LUT4 | CCU2C | Flip-flops | TRELLIS_COMB | sample_clock | track_clock |
-|---|---|---|---|---|---|---|
-| previous receiver with its own FIFO | 1,079 | 15 | 497 | 1,143 | 248.69 MHz | 104.38 MHz |
-| one pointer block and one receiver | 1,095 | 15 | 507 | 1,159 | 238.89 MHz | 101.86 MHz |
-| one pointer block and 16 receivers | 16,792 | 105 | 6,867 | 17,336 | 227.17 MHz | 98.08 MHz |
-
-One receiver with the pointer block is 16 logic cells and 10 flip-flops larger
-than the previous receiver (the second word half, the registered store enable
-and address, and the pointer block's own word phase). With 16 receivers the
-unit is 952 logic cells and 1,085 flip-flops smaller than 16 previous
-receivers, whose figures are taken as 16 times the single one. Both clocks
-keep their margin with 16 receivers on one pointer set, 41 % of the period
-on sample_clock and 32 % on track_clock. The worst sample_clock path
-of the 16-receiver run is inside the pointer block, from the write pointer through
-the count subtractor and write_accept to the enable of the Gray register
-(4.40 ns), and the worst track_clock path is in a tracker, as before. The placer put the 16 receivers in one cluster, so the run does
-not show the route of the shared enable, addresses and read_valid along a
-full-height strip, which only a place and route of the whole image will show.
-
-Top-level cases on commit acc631b, and from dr6_rate on de84a2f, whose RTL
-differs only in a comment (`make tb-smoke`
-and `make -f tests/tb.mk tb-case TB_PARALLEL=2`, the short case being that of
-`make tb-short`) all pass, every datagram,
-counter and register read matching the reference model:
-
-| Case | Wall time |
-|---|---|
-| smoke | 21 s |
-| short | 214 s |
-| dr3_clock_stop | 440 s |
-| reset_sclk_l, reset_sclk_r | 82 s, 81 s |
-| reset_trk_l, reset_trk_r | 79 s, 78 s |
-| reset_sclk_l_inflight, reset_sclk_r_inflight | 67 s, 70 s |
-| reset_trk_l_inflight, reset_trk_r_inflight | 87 s, 84 s |
-| slow_link, reset_mach_drift | 228 s, 101 s |
-| reset_trk_r_busy, reset_trk_l_copy, reset_trk_r_copy | 45 s, 101 s, 84 s |
-| guide_resets, guide_clock_loss | 192 s, 75 s |
-| dr6_rate, dr2_cuts, dr1_rejoin | 363 s, 111 s, 74 s |
-| guide_power_up, guide_link_enable | 336 s, 43 s |
-| reset_mach, reset_sys | 65 s, 66 s |
-
-After a sclk reset the first word of every receiver starts at sample -8 of
-the release with its older half idle, so its first real sample is the one
-taken 10 ns before the release edge. After a trk reset the receivers start at
-sample -24, 60 ns before the release edge. Both are the specification's
-figures. `make -f tests/tb.mk tb-icarus` (the smoke case in four states,
-865 s, the transmit control unknown at one edge as in runs/ci.md) and `make gate-elaborate` also pass, and `make ports-check` finds 110
-ports on 110 pins. The rest of the case list and the smoke case on the
-netlist were not run.

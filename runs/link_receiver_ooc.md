@@ -20,8 +20,6 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json link_rec
   --sdc tests/unit/link_receiver/ooc.sdc --seed N
 ```
 
-Since the 16 receivers of a side share one set of sample FIFO pointers, the target places `receiver_side` (tests/unit/link_receiver/receiver_side.sv), one pointer block with `OOC_LINKS` receivers (1 by default), and `OOC_TOP=link_receiver_previous` places the receiver with its own FIFO. The figures below were taken before that change. Those after it are in runs/area.md (Release 1.2: one sample FIFO pointer set per side).
-
 ## Results
 
 The recentring tracker (commit 5fcfdb3) was placed on seeds 1 to 3 with nextpnr-0.11.1 and Yosys 0.69. The static placer was not rerun.

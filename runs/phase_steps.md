@@ -117,16 +117,6 @@ The requirement is not met for two-sample steps whose drift or jitter adds to th
 | vote_unmoved | an early edge does not move the vote | 9 of 11 |
 | resume_centre | a frame end resumes its search at c + 1 | 2 of 11 |
 
-With the sample FIFO pointers shared by a side, two faults of the pointer block
-and the storage were added, and the short list gained the reset case resets_a.
-The run on commit acc631b caught every fault by the short cases, the first six
-with the counts above:
-
-| Fault | Change | Short cases failed |
-|---|---|---|
-| store_newest | the newer half of the stored word comes from the gearbox's next word | 12 of 12 |
-| short_handshake | the sample FIFO takes only two cycles of a sclk reset | 1 of 12 (resets_a, against the previous receiver) |
-
 ## Not checked
 
 Each point has one step, after a settled frame, and steps of three samples are not swept. Jitter is uniform. The top-level testbench's Gaussian jitter of 0.1 ns rms (0.04 samples) is smaller and was not swept separately. The reference model was not changed, so the top-level cases were not run against the new rule. They can disagree with the model wherever a step, an offset or noise meets the changed rule.

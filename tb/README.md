@@ -50,10 +50,10 @@ The drivers and checks use these signals inside the design. The instance paths a
 | `TB_NETWORK` | `dut.network` | `receive_reset`, `ethernet_clock`, `stage_start`, `reply_valid`, `reply_data`, `receive_valid`, `receive_byte`, `reply_on_line`, `receiver.state`, `transmitter.state`, `framer.source`, `sender.streaming`, `sender.stream_new`, `sender.fetch_left` |
 | `TB_BUILDER` | `dut.builder` | `copying`, `state`, `buffer.descriptor_count` |
 | `TB_SDRAM` | `dut.sdram` | `sdram_clock`, `bus_state`, `spy_request`, `spy_grant`, `access_request`, `access_write`, `access_grant`, `read_valid`, `read_for_playback`, `read_index`, `command_valid`, `command_head`, `spy_fifo_used`, `access.overwritten` |
-| `TB_PORTS` | `dut` | `system_clock`, `register_request`, `register_write`, `register_address`, `register_write_data`, `trigger_fifo.pointers.write_pointer_sync`, `trigger_fifo.pointers.read_domain_reset`, `flush_in_progress`, `flush_end` |
+| `TB_PORTS` | `dut` | `system_clock`, `register_request`, `register_write`, `register_address`, `register_write_data`, `trigger_fifo.write_pointer_sync`, `trigger_fifo.read_domain_reset`, `flush_in_progress`, `flush_end` |
 | `TB_THROTTLE` | `dut.trigger_throttle` | `trigger_count`, `link_count`, `link_blocked`, `system_reset` |
 | `TB_CLOCKS` (in flight) | `dut.clock_generation` | `track_clock_left`, `track_clock_right` |
-| `TB_PORTS` (in flight) | `dut` | `fragment_write`, `fragment_word`, `links[N].receiver.tracker.hunting`, `links[N].check.state`, `left_sample_pointers.write_ready`, `left_sample_pointers.write_accept` (and `right_`), `links[N].receiver.receiver_reset`, `commands.position`, `trigger_write`, `trigger_write_count` |
+| `TB_PORTS` (in flight) | `dut` | `fragment_write`, `fragment_word`, `links[N].receiver.tracker.hunting`, `links[N].check.state`, `links[N].receiver.write_ready`, `links[N].receiver.receiver_reset`, `commands.position`, `trigger_write`, `trigger_write_count` |
 
 With `TB_DEFINES=-DTB_NO_PROBES`, for a netlist without these names, the edge clock comes from a copy of the side PLL on `osc_25m` inside the testbench, both sampling checks and the throttle timing check are off, and the read after a reset is sent 20 us after the reset write instead of at its end.
 
@@ -118,7 +118,7 @@ A scenario line `reset DOMAIN inflight first` marks the reset action. A reset ma
 
 These transfers come from the stimulus, which needs the release to place them. When `actions.txt` has such a reset, `tb/run_case.sh` first runs the simulation with `+first_pass`, which stops after the last such release. `stimulus --resets` then reads that run's `resets.txt` and builds the stimulus again with the transfers in place. On each link of the side the first frame due at or after the reset's rise starts at the release instead, with its start bit edge half a sample before the sample taken at the release, and later frames move with it. For mach a trigger is put into the crossing that starts at the release, counted in periods of the `period` line, and a reset marked `inflight` also gets a bunch counter reset whose start bit is two crossings before the crossing in which the reset rises, so that the reset cuts the frame. The stimulus changes only from the rise of each such reset on, apart from the cut broadcast frame, so every pass resets at the same instants up to that reset. A placed transfer can still change the host's traffic and move a later reset, so with more than one placed reset the first pass is repeated on the placed stimulus, up to four times, until every release it sees is the one the stimulus was placed on. The first-cycle check of the checked run fails the case if a release has moved all the same.
 
-The restart sample is found by queueing, for every link of the side, the number of the oldest sample of each word that enters the sample FIFO after the reset rose (the edge clock took it 40 ns before the sclk edge on which the side's sample FIFO pointers take the word, because the IDDRX2F and the gearbox each add a cycle) and taking the word that the receiver takes first once out of reset. That word must hold the driven samples the queue names, or the bench reports an error, except for the idle older half of the first word after a sclk reset. The bench also prints when the side's sample FIFO pointers take words again and when its receiver leaves reset. The reference model reads these lines with `--resets` (model/reference/README.md).
+The restart sample is found by queueing, for every link of the side, the number of the oldest sample of each word that enters the sample FIFO after the reset rose (the edge clock took it 40 ns before the sclk edge that writes the word, because the IDDRX2F and the gearbox each add a cycle) and taking the word that the receiver takes first once out of reset. That word must hold the driven samples the queue names, or the bench reports an error, except for the idle older half of the first word after a sclk reset. The bench also prints when the sample FIFO of the first link of the side takes words again and when its receiver leaves reset. The reference model reads these lines with `--resets` (model/reference/README.md).
 
 A machine clock stop holds `machine_clock_in` low for its crossings while the stream goes on. `tts_out_of_sync` must be high 1 us after the last edge and stay high until the clock is back and both an event counter reset and a resync write have been sent after it.
 
