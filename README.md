@@ -92,22 +92,26 @@ Other targets:
 
 ## Status
 
-The release 1.2 work is at commit 5fb5116, and every figure below comes
-from one `make release` on a clean clone of it with an empty build folder
-and an empty HOME (runs/release.md, second run), unless a line names
-another run. The commits after it add the SDRAM mix bench's lags, a comment
-in each of two SDRAM files, the review table and the records. The image is
-not closed: place and route does not meet the sign-off rule on this commit
-(known issue 1). Release 1.1 (commit 53e8622) and 1.0 (commit 8e3383f),
-and the first release 1.2 run on commits d47150d and a5b01b7, keep their
-records in runs/release.md. The figures of each unit alone come from its
-own record in runs/.
+The release 1.2 RTL is that of commit 083234a. Its place and route comes
+from `make release-pnr` on a clean clone of commit 551e2a5 with the merge
+of the shared sample FIFO pointers reverted, whose RTL, flow and tests equal
+commit 083234a (run 23 in runs/place_and_route.md). Every other figure
+below comes from one `make release` on a clean clone of commit 5fb5116 with
+an empty build folder and an empty HOME (runs/release.md, second run),
+whose RTL also had one sample FIFO pointer set per side in the receivers,
+taken back afterwards because that netlist did not route on its committed
+seed (run 22). So the cases, coverage, long run and netlist runs of this
+record ran on those shared pointers, and a `make release` of commit 083234a
+itself has not been run (known issue 1). Release 1.1 (commit 53e8622) and
+1.0 (commit 8e3383f), and the first release 1.2 run on commits d47150d and
+a5b01b7, keep their records in runs/release.md. The figures of each unit
+alone come from its own record in runs/.
 
 | Part | State | Alone, against a third of margin | Logic cells (estimate) |
 |---|---|---|---|
 | board map | frozen LPF, every port on its ball with its I/O standard, unchanged since release 1.0; `make ports-check` compares it with the synthesized ports | | |
 | clocks | four PLLs, two edge clocks with dividers, per-domain reset release after lock, phy_reset_n 10.5 ms after lock (doc/clocks_and_resets.rst) | | |
-| link receivers | 32 at full size, one sample FIFO pointer set per side shared by its 16 receivers; phase steps swept (runs/phase_steps.md) | a side of 16 with its pointer block, sclk 227.2 MHz and trk 98.1 MHz on seed 1 (133, 66.7), runs/link_receiver_ooc.md | 17,336 for a side, 1,084 a link (600) |
+| link receivers | 32 at full size; phase steps swept (runs/phase_steps.md) | trk 104.7 to 106.9 MHz, sclk 255 to 268 MHz (66.7, 133) | 1,181 (600) |
 | link checkers | 32 with 1024 x 36 input FIFOs whose crossing is a request and acknowledge of the newest complete event end, resync cut word, room decided from two constant limits | trk 93.8 MHz, sys 178.6 MHz on seed 1 (66.7, 80), runs/link_checker_ooc.md | 602 (450) |
 | trigger decoder and FIFO | 256 entries, broadcast commands, event and bunch counters, command sample on the rising or falling machine clock edge (COMMAND_PHASE) | | |
 | event builder | read sides, merge arbiter, settings taken at each trigger pop, dropped event word, 8K-word fragment buffer with datagram handoff | sys 92.0 and 96.5 MHz, eth 146.9 and 148.1 MHz (80, 166), eth missed; unchanged in this release and not placed alone since release 1.1 (runs/event_builder_ooc.md) | 7,152 LUT4 (3,500) |
@@ -119,33 +123,37 @@ own record in runs/.
 | resend window models | message and sender pipeline models in Murphi, `make model`, runs/model.md | | |
 | reference model and testbench | every delivered datagram with its session, error counter, global counter, peak, spy readback, playback spacing and every register read compared with the model; a DPI mode in which the host uses the product's cores | | |
 
-The release's place and route (run 22 in runs/place_and_route.md, four
+The release's place and route (run 23 in runs/place_and_route.md, four
 seeds side by side, `FLOORPLAN=rams`, router1 without `--tmg-ripup`)
-packed 73,766 logic cells of 83,640 (88.2 % in the placer's COMB group,
-against 89.9 % before the shared sample FIFO pointers), 40,087 flip-flops
-and 128 of 208 block RAMs. Seed 4 routed in 43 min and meets every clock but
-eth. Seeds 1, 2 and 3 were still in their first routing pass after about an
-hour, slowed to up to 1,105 s per 1,000 arcs, and were stopped. So the
-committed seed has no routed result, no bitstream was packed for this
-commit, and the sign-off rule is not met (known issue 1). runs/placement.png
-shows the placement of seed 1 by unit with the two block RAM regions.
+packed 75,137 logic cells of 83,640 (89.8 % in the placer's COMB group),
+and 128 of 208 block RAMs. Seed 1, the committed seed, routed in 65 min
+and seed 4 in 30 min, and both meet every clock with no hold violation,
+every clock crossing of doc/clock_crossings.rst listed and within its
+bound, and every routed pad path within its budget in doc/interface.rst,
+so the sign-off rule of the committed seed and one of three others is met.
+Seeds 2 and 3 were still in their first routing pass, slowed to batches of
+up to 628 s per 1,000 arcs, when they were stopped after 65 and 71 min of
+routing (known issue 1). The bitstream of seed 1 packs (SHA-256 in
+runs/place_and_route.md, run 23), and runs/placement.png shows its
+placement by unit with the two block RAM regions.
 
-| Clock | Target | Seed 4 | Margin | Worst path, logic and routing |
+| Clock | Target | Seed 1 | Seed 4 | Worst path of seed 1, logic and routing |
 |---|---|---|---|---|
-| sclk_l, sclk_r | 100 MHz | 174.9, 208.2 | 74.9 %, 108.2 % | |
-| trk_l, trk_r | 50 MHz | 69.6, 71.9 | 39.2 %, 43.8 % | |
-| sys | 60 MHz | 71.9 | 19.8 % | the builder's `current` into `emit`, 3.89 and 10.02 ns |
-| mach | 40 MHz | 109.0 | 172.4 % | |
-| eth | 125 MHz | 114.5, missed | -8.4 % | inside the packet parser, twelve LUT levels within four tiles, 2.75 and 5.98 ns |
-| rx | 125 MHz | 217.6 | 74.1 % | |
-| osc | 25 MHz | 179.5 | 618.0 % | |
-| sdr | 100 MHz | 125.7 | 25.7 % | the read-ahead FIFO's pointers into the aperture port's held blocks, 2.31 and 5.64 ns |
+| sclk_l, sclk_r | 100 MHz | 162.0, 168.9 | 177.5, 170.7 | |
+| trk_l, trk_r | 50 MHz | 69.2, 66.1 | 71.3, 70.6 | |
+| sys | 60 MHz | 75.0 | 76.0 | register bridge address into the register file, 3.16 and 10.16 ns |
+| mach | 40 MHz | 94.2 | 103.5 | |
+| eth | 125 MHz | 131.2 (5.0 %) | 150.5 (20.4 %) | receive open flag through the parser's type decision, 1.71 and 5.91 ns, the parser spread between the pins and the sender |
+| rx | 125 MHz | 217.9 | 220.8 | |
+| osc | 25 MHz | 129.6 | 130.0 | |
+| sdr | 100 MHz | 113.9 (13.9 %) | 124.5 (24.5 %) | the playback buffer's store, 2.54 and 6.24 ns |
 
-The first release 1.2 netlist (commit a5b01b7) routed on seed 1 with every
-clock met and eth at 8.6 % of margin (run 20), and its seeds 2 and 3 routed
-in about 53 minutes without `--tmg-ripup` and missed eth at 116.7 and
-114.6 MHz on the 48-bit agreement of the start and session setting (run 21),
-which the registered agreement of sync_static now removes.
+With the shared sample FIFO pointers (run 22, commit 5fb5116) seed 4
+routed and missed eth at 114.5 MHz on a deep parser path, and seeds 1 to 3
+stalled in their first pass. On the first release 1.2 netlist (commit
+a5b01b7) seed 1 routed with eth at 8.6 %, and seeds 2 and 3 missed eth on
+the 48-bit agreement of the start and session setting (run 21), which the
+registered agreement of sync_static now removes.
 
 Top-level cases, every one compared with the reference model, with every
 register read compared with it (runs/release.md, runs/testbench.md and
@@ -206,26 +214,23 @@ every planted fault caught) in 29.5 min beside the release run; on commit
 
 ## Known issues
 
-1. Closure. No committed seed is routed on commit 5fb5116, so the sign-off
-   rule (every clock, hold too, on the committed seed and one of three
-   others) is not met, and neither is the aim of 5 % on every seed (run 22).
-   Seed 4 misses eth at 114.5 MHz on a deep path inside the packet parser
-   (twelve LUT levels with a carry chain, 2.75 ns of logic and 5.98 ns of
-   routing within four tiles). Seeds 1 to 3 slowed in their first routing
-   pass to up to 1,105 s per 1,000 arcs and were stopped after about an
-   hour, for a cause not found. On the earlier netlist (commit a5b01b7),
-   whose seed 1 routed with every clock met, eth was the only clock missed
-   on seeds 2 to 4, by 0.4 to 0.7 ns, and router1's timing-driven rip-up
-   then reopened thousands of arcs pass after pass, which the record of
-   run 20 had taken for unroutable congestion (run 21). The flow now routes
-   without it. Router2 does not converge on this design. Its congestion maps
-   put up to 51 % of the overuse into 4.6 % of the tiles, where the register
-   file, the register bridge, the throttle and the builder's arbiter meet,
-   and the register bus fans out from there to every unit. At this fill the
-   static placer ends its solver with about 10 % of the COMB group
-   overlapping, and legalisation adds 28 to 45 % to the wire length. The
-   shared sample FIFO pointers took 1,651 logic cells out (89.9 % to 88.2 %)
-   without changing that overlap.
+1. Closure. The committed seed and seed 4 meet every clock (run 23), but
+   eth keeps 5.0 % on seed 1, at the edge of the aim of 5 % on every seed,
+   and seeds 2 and 3 did not finish
+   their first routing pass in about an hour: its batches slowed to up to
+   628 s per 1,000 arcs, for a cause not found, on this netlist and on the
+   netlist with shared sample FIFO pointers (run 22) alike. Router2 does not
+   converge on this design. Its congestion maps put up to 51 % of the
+   overuse into 4.6 % of the tiles, where the register file, the register
+   bridge, the throttle and the builder's arbiter meet (run 21). At this
+   fill the static placer ends its solver with about 10 % of the COMB group
+   overlapping, and legalisation adds about 45 % to the wire length. One
+   sample FIFO pointer set per side took 1,651 logic cells out without
+   changing that overlap, and with it the committed seed stalled, so it
+   was taken back. The release groups other than place and route ran on the
+   netlist with the shared pointers (commit 5fb5116), and `make release`
+   has not been run on commit 083234a itself.
+
 2. The Ethernet unit alone reaches eth 168.6 MHz on seed 1 and 160.4 MHz on
    seed 2 of commit 6e6950a against 166 MHz (seeds 3 and 4 not run). The
    registered agreement of sync_static took seed 2 from 156.7 MHz, and its
@@ -288,8 +293,7 @@ every planted fault caught) in 29.5 min beside the release run; on commit
 10. A two-sample phase step loses or doubles a bit at 4,210 of the 107,520
     points of the sweep (3.9 %), where drift or jitter adds to the step so
     that no group of five samples decides the bit (runs/phase_steps.md).
-11. The logic estimates are exceeded: receiver 1,084 logic cells a link
-    with its share of the side's sample FIFO pointers (600), checker 602
+11. The logic estimates are exceeded: receiver 1,181 logic cells (600), checker 602
     (450), builder 7,152 LUT4 (3,500), Ethernet 5,667 (4,500), SDRAM 4,214
     (2,300), counters 5,813 (2,500). Estimates are neither padded nor cut.
 12. Resets: the first sdr cycle after a reset is shown only with an aperture
@@ -323,10 +327,3 @@ every planted fault caught) in 29.5 min beside the release run; on commit
 20. The netlist fault's default net must be driven by a LUT4, so
     `gate-fault` stops, not passes, when resynthesis moves it. The netlist
     smoke case is not in CI, since its model takes about 27 min to build.
-21. The receivers of a side store a sample word one sclk cycle after the
-    shared pointer takes it, and rely on the read side fetching it no
-    earlier than three trk edges after the Gray pointer changes. That is
-    argued in doc/clock_crossings.rst and was checked in a bench of the
-    pointer block over 23 clock phases (at least 50.5 ns from store to
-    fetch); the routed crossing check bounds only the delay of each clock
-    pair.

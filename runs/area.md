@@ -169,3 +169,10 @@ functions in the flattened design. The same commit synthesized with
 LUT4, 4,226 CCU2C and 41,618 flip-flops with no PFU mux, and the flow uses
 that option from commit a5b01b7 on. `synth_ecp5 -dff` was started beside it
 and not finished in time to compare.
+
+The shared pointers were taken back in commit 083234a. With them the
+committed seed of the second release 1.2 run stalled in its first routing
+pass, and without them the same flow routed seeds 1 and 4 with every clock
+met (runs/place_and_route.md, runs 22 and 23). The saving left the static
+placer's COMB overlap at 10 %.
+

@@ -810,3 +810,49 @@ runs/placement.png shows the placement of seed 1 by unit. The Ethernet
 unit's logic sits east of its block RAM region, and the register file and
 the other control logic at the junction of the builder, the Ethernet unit
 and the SDRAM unit, where run 21 located the overuse.
+
+## Run 23, the same netlist without the shared sample FIFO pointers
+
+To separate the shared sample FIFO pointers from the other changes of run
+22, `make release-pnr` was run from 06:05 on a clean clone of commit 551e2a5
+with the merge of the shared pointers reverted, which keeps the SDRAM bank
+map, the registered sync_static agreement and routing without
+`--tmg-ripup`. The machine also carried the end of the release run and, to
+06:37, seeds 1 to 3 of run 22 started again.
+
+    Info: 	        TRELLIS_COMB:   75137/  83640    89%
+
+| Seed | COMB overlap | Wire length after legalisation | State |
+|---|---|---|---|
+| 1 | 9.9 % | 519,187 (+165,699) | routed in 3,916 s; every clock met, no hold violation, every crossing within its bound, I/O check passed |
+| 2 | 10.0 % | 501,967 (+157,163) | first pass, 60,427 arcs left after 3,908 s of routing, with slow batches of up to 344 s; stopped at 07:57 |
+| 3 | 9.9 % | 498,708 (+157,732) | first pass, 191,383 arcs left after 4,256 s, with batches of 243 to 628 s; stopped at 07:57 |
+| 4 | 10.0 % | 499,000 (+158,671) | routed in 1,788 s; every clock met, no hold violation, every crossing within its bound, I/O check passed |
+
+The committed seed and seed 4 meet every clock, so this netlist meets the
+sign-off rule of the committed seed and one of three others. Seed 1 keeps
+5.0 % on eth and 13.9 % on sdr, under the 10 % for which a cause is given:
+
+    eth      131.2   5.0%   1.71   5.91  1.65 ns (95,25)->(107,31) network.receive_open_sync.meta -> network.parser.type...
+    sdr      113.9  13.9%   2.54   6.24  0.96 ns (120,85)->(119,78) sdram.buffer.store -> sdram.buffer.store
+    sys       75.0  25.1%   3.16  10.16  1.37 ns (108,54)->(97,55) network.registers.register_address -> register_file...
+
+The eth path runs from the receive side's open flag, through the packet
+parser's type decision, 1.71 ns of logic and 5.91 ns of routing, the last
+net 1.65 ns across 12 columns, so its cause is the spread of the parser
+between the RGMII pins and the sender. `make pack picture` on the same clone
+packs seed 1 (SHA-256
+41d3743e8a99cc21dbebdc88c69eab95d79c561e35cfc63490dbdbd6bc5e0a3d) and draws
+runs/placement.png. The shared pointers were taken back on main (commit 083234a), whose RTL, flow and tests equal this clone's.
+
+Seed 4's worst paths:
+
+    eth      150.5  20.4%   1.92   4.73  0.99 ns (94,32)->(93,33) network.parser.is_type_arp ... -> network.parser.is_type_a...
+    sys       76.0  26.7%   3.16   9.99  1.63 ns (91,51)->(105,56) network.registers.register_address -> register_file.host_mac (CE)
+    sdr      124.5  24.5%   1.92   6.11  1.24 ns (116,93)->(115,89) sdram.controller.slot_hit -> sdram.controller.slot_hit ...
+
+The slow batches of the first routing pass appear without the shared
+pointers too (seeds 2 and 3), so they are not caused by that change alone.
+Seed 4 of each netlist is one sample, and the eth miss of run 22's seed 4
+on a deep parser path does not show that the shared pointers cost eth
+margin, since the parser is not near the link strips.

@@ -436,3 +436,19 @@ to 3 and a synthesis of another folder, at a load average of 4 to 11.
 
 The receiver's report puts its longest waits on a run queue (6.4 ms of a
 6.4 ms late wake in the join run), as in the first run.
+
+## Place and route of the final RTL
+
+The shared sample FIFO pointers were taken back after this run (commit
+083234a). `make release-pnr` on a clean clone of commit 551e2a5 with their
+merge reverted, whose RTL, flow and tests equal commit 083234a, routed seeds
+1 and 4 with every clock met and passed the timing and I/O checks of both,
+so the rule of the committed seed and one of three others is met for that
+RTL (run 23 in runs/place_and_route.md). Seeds 2 and 3 were stopped in
+their first routing pass. `make pack` packs seed 1 with SHA-256
+
+    41d3743e8a99cc21dbebdc88c69eab95d79c561e35cfc63490dbdbd6bc5e0a3d
+
+The cases, coverage, long run and netlist runs above ran on the RTL with
+the shared pointers and were not repeated on commit 083234a.
+
