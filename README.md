@@ -92,20 +92,14 @@ Other targets:
 
 ## Status
 
-The release 1.2 RTL is that of commit 083234a. Its place and route comes
-from `make release-pnr` on a clean clone of commit 551e2a5 with the merge
-of the shared sample FIFO pointers reverted, whose RTL, flow and tests equal
-commit 083234a (run 23 in runs/place_and_route.md). Every other figure
-below comes from one `make release` on a clean clone of commit 5fb5116 with
-an empty build folder and an empty HOME (runs/release.md, second run),
-whose RTL also had one sample FIFO pointer set per side in the receivers,
-taken back afterwards because that netlist did not route on its committed
-seed (run 22). So the cases, coverage, long run and netlist runs of this
-record ran on those shared pointers, and a `make release` of commit 083234a
-itself has not been run (known issue 1). Release 1.1 (commit 53e8622) and
-1.0 (commit 8e3383f), and the first release 1.2 run on commits d47150d and
-a5b01b7, keep their records in runs/release.md. The figures of each unit
-alone come from its own record in runs/.
+Release 1.2 is commit 4cf4344, whose RTL is that of commit 083234a. Every
+figure below that names no other run comes from one `make release` on a
+clean clone of it with an empty build folder and an empty HOME (runs/release.md,
+third run). Its place and route repeated run 23 of runs/place_and_route.md
+arc for arc, since the netlist was the same. Release 1.1 (commit 53e8622) and
+1.0 (commit 8e3383f), and the earlier release 1.2 runs on commits d47150d,
+a5b01b7 and 5fb5116, keep their records in runs/release.md. The figures of
+each unit alone come from its own record in runs/.
 
 | Part | State | Alone, against a third of margin | Logic cells (estimate) |
 |---|---|---|---|
@@ -123,8 +117,9 @@ alone come from its own record in runs/.
 | resend window models | message and sender pipeline models in Murphi, `make model`, runs/model.md | | |
 | reference model and testbench | every delivered datagram with its session, error counter, global counter, peak, spy readback, playback spacing and every register read compared with the model; a DPI mode in which the host uses the product's cores | | |
 
-The release's place and route (run 23 in runs/place_and_route.md, four
-seeds side by side, `FLOORPLAN=rams`, router1 without `--tmg-ripup`)
+The release's place and route (four seeds side by side, `FLOORPLAN=rams`,
+router1 without `--tmg-ripup`, the same result as run 23 in
+runs/place_and_route.md)
 packed 75,137 logic cells of 83,640 (89.8 % in the placer's COMB group),
 and 128 of 208 block RAMs. Seed 1, the committed seed, routed in 65 min
 and seed 4 in 30 min, and both meet every clock with no hold violation,
@@ -132,10 +127,11 @@ every clock crossing of doc/clock_crossings.rst listed and within its
 bound, and every routed pad path within its budget in doc/interface.rst,
 so the sign-off rule of the committed seed and one of three others is met.
 Seeds 2 and 3 were still in their first routing pass, slowed to batches of
-up to 628 s per 1,000 arcs, when they were stopped after 65 and 71 min of
-routing (known issue 1). The bitstream of seed 1 packs (SHA-256 in
-runs/place_and_route.md, run 23), and runs/placement.png shows its
-placement by unit with the two block RAM regions.
+several hundred seconds per 1,000 arcs, when the release stopped them after
+180 min with 60,467 and 144,127 arcs left (known issue 1). The bitstream of
+seed 1 packs (SHA-256 in runs/release.md, third run), and
+runs/placement.png shows its placement by unit with the two block RAM
+regions.
 
 | Clock | Target | Seed 1 | Seed 4 | Worst path of seed 1, logic and routing |
 |---|---|---|---|---|
@@ -201,16 +197,21 @@ runs/cases_release_1_2.md for each case's record):
 | long_run | 10,000 triggers at 100 kHz with rare errors of every kind, drifting clocks and phase steps (`tb-long`, not in `tb-cases`) | pass |
 
 All 87 cases of `tb-cases` passed in the release run, and line coverage
-over them is 96.9 % (1,371 of 1,415 points) against the 90 % of a release.
+over them is 96.9 % (1,364 of 1,408 points) against the 90 % of a release.
 The long run matched 10,000 datagrams, 492 counters and 579 register reads.
-The smoke case passes on the synthesized netlist and fails in compare with one LUT4 of it inverted (`links[3].check.entry_data[10]`). The four-state smoke run under Icarus passes. `make model` passes
-every model and fails every broken variant as expected. The SDRAM mix bench
-passes at 77.5 % near and 70.5 % far with no stale word, and its lags,
-added after the run, miss at 4, 9 and 20 rows (known issue 3). The host
-unit tests pass (31, 12 and 8 cases). The loopback test wrote every fragment exactly once and in order in its four runs and missed the 0.4 ms acknowledgement bound in each, beside three place-and-route runs at a load average of 4 to 11 (known issue 7). Continuous integration
+The smoke case passes on the synthesized netlist and fails in compare with
+one LUT4 of it inverted (`links[3].check.entry_data[10]`). The four-state
+smoke run under Icarus passes. `make model` passes every model and fails
+every broken variant as expected. The SDRAM mix bench passes at 77.0 % near
+and 70.3 % far with no stale word, and its lags miss at 4, 9 and 20 rows
+(known issue 3). The host unit tests pass (31, 12 and 8 cases). The
+loopback test wrote every fragment exactly once and in order in its four
+runs and missed the 0.4 ms acknowledgement bound in each, beside other runs
+at a load average of about 11 (known issue 7). Continuous integration
 passed on a clean clone of commit 5fb5116 with an empty HOME (26 checks,
-every planted fault caught) in 29.5 min beside the release run; on commit
-7805083, on an idle machine, it took 12.3 min (runs/ci.md).
+every planted fault caught) in 29.5 min beside a release run, and at the
+landing of commit 4cf4344 in 24.8 min; on commit 7805083, on an idle
+machine, it took 12.3 min (runs/ci.md).
 
 ## Known issues
 
@@ -227,9 +228,8 @@ every planted fault caught) in 29.5 min beside the release run; on commit
    overlapping, and legalisation adds about 45 % to the wire length. One
    sample FIFO pointer set per side took 1,651 logic cells out without
    changing that overlap, and with it the committed seed stalled, so it
-   was taken back. The release groups other than place and route ran on the
-   netlist with the shared pointers (commit 5fb5116), and `make release`
-   has not been run on commit 083234a itself.
+   was taken back. In the release run seeds 2 and 3 were stopped after
+   180 min, in their first pass with 60,467 and 144,127 arcs left.
 
 2. The Ethernet unit alone reaches eth 168.6 MHz on seed 1 and 160.4 MHz on
    seed 2 of commit 6e6950a against 166 MHz (seeds 3 and 4 not run). The

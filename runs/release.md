@@ -452,3 +452,66 @@ their first routing pass. `make pack` packs seed 1 with SHA-256
 The cases, coverage, long run and netlist runs above ran on the RTL with
 the shared pointers and were not repeated on commit 083234a.
 
+
+# Release 1.2, third run
+
+`make release` was run on a clean clone of commit 4cf4344, whose RTL is
+that of commit 083234a, with an empty build folder and an empty HOME, from
+08:31 UTC, with `RELEASE_SEED_MINUTES=180` and the tool versions of the
+first run (Yosys 0.69, nextpnr 0.11.1, Verilator 5.046, Icarus 13.0, rumur
+2025.02.02). Out-of-context runs, unit benches and a continuous-integration
+rehearsal of other branches ran beside it, at a load average of 11 to 34.
+
+    commit 4cf4344a90de4f3801ff8386840b4de8d5a66e83
+
+| Group | Result | Wall time |
+|---|---|---|
+| synthesis | passed: 61,947 LUT4, 4,231 CCU2C, 41,629 flip-flops, 238 TRELLIS_DPR16X4, 128 DP16KD | 1,277 s |
+| reference model and testbench models | built | 1,057 s |
+| place and route, seeds 1 to 4 | passed: seeds 1 and 4 meet every clock with the timing and I/O checks passed, seeds 2 and 3 stopped after 180 min | 10,807 s |
+| every top-level case but the long run, four at a time | 87 passed, 0 failed | 4,916 s |
+| line coverage over the same cases | 96.9 % (1,364 of 1,408 points), target 90 % | 6,218 s |
+| long run | passed: 10,000 datagrams, 10,000 fragments, 492 counters and 579 register reads matched | 7,104 s |
+| smoke case on the synthesized netlist, and with one inverted LUT4 | passed, and the fault on `links[3].check.entry_data[10]` caught | 7,129 s with both builds |
+| four-state smoke run under Icarus | passed | 1,535 s |
+| resend window models | every model passes and every broken variant fails as expected | 573 s |
+| SDRAM mix bench and its lags | failed: 77.0 % near and 70.3 % far pass, the lags of 4, 9 and 20 rows miss at 68.0, 69.9 and 68.3 % | 138 s |
+| host library, register header check, host unit tests | passed: 31, 12 and 8 cases | 101 s |
+| loopback test, after the other groups | every fragment written once and in order in all four runs, the 0.4 ms bound missed in each | 168 s |
+
+The run took 12,252 s. `make release` ends with a failure because of the
+two groups that failed, each a listed miss (README known issues 3 and 7).
+The netlist is the one of run 23 (same synthesis key and the same JSON), and
+place and route repeated run 23 arc for arc, seed 1 routing again through a
+batch of 474 s per 1,000 arcs at 284,000 arcs.
+
+| Clock | Target | Seed 1 | Seed 4 |
+|---|---|---|---|
+| sclk_l, sclk_r | 100 MHz | 162.0, 168.9 | 177.5, 170.7 |
+| trk_l, trk_r | 50 MHz | 69.2, 66.1 | 71.3, 70.6 |
+| sys | 60 MHz | 75.0 | 76.0 |
+| mach | 40 MHz | 94.2 | 103.5 |
+| eth | 125 MHz | 131.2 | 150.5 |
+| rx | 125 MHz | 217.9 | 220.8 |
+| osc | 25 MHz | 129.6 | 130.0 |
+| sdr | 100 MHz | 113.9 | 124.5 |
+
+Both seeds report no hold violation, every crossing listed and within its
+bound, and every routed pad path within its budget. Seed 2 was stopped at
+387,000 arcs with 60,467 left and seed 3 at 226,000 arcs with 144,127 left,
+both in their first routing pass. The bitstream of seed 1 packs with
+SHA-256
+
+    41d3743e8a99cc21dbebdc88c69eab95d79c561e35cfc63490dbdbd6bc5e0a3d
+
+the value of run 23.
+
+| Loopback run | Fragments written once and in order | Median acknowledgement latency, from the sender | Over 0.4 ms |
+|---|---|---|---|
+| average, 60 s | 6,000,000 of 6,000,000 | 95.5 us | 5,224 datagrams |
+| largest, 60 s | 3,589,861 of 3,589,861 | 92.5 us | 87,061 datagrams |
+| wrap, 20 s | 2,000,000 of 2,000,000 | 100.5 us | 4,078 datagrams |
+| join, 10 s | 1,000,000 of 1,000,000 | 93.5 us | 1,177 datagrams |
+
+The loopback test ran beside the place and route of another branch and a
+testbench run, at a load average of about 11.
