@@ -17,19 +17,20 @@ run_check() {
   local check=$1
   local log="build/checks/${check//\//_}.log"
   local start=$(date +%s)
-  if make --no-print-directory "$check" > "$log" 2>&1; then
-    echo "pass $(( $(date +%s) - start ))" > "$log.result"
-  else
-    echo "FAIL $(( $(date +%s) - start ))" > "$log.result"
-  fi
+  local result=FAIL
+  (make --no-print-directory "$check" > "$log" 2>&1; status=$?; times > "$log.times"; exit $status) && result=pass
+
+  # processor time of the check, user and system time of the subshell's children
+  local processor=$(sed -n 2p "$log.times" | awk '{ total = 0; for (i = 1; i <= 2; i++) { split($i, part, "m"); total += part[1] * 60 + part[2] } printf "%d", total }')
+  echo "$result $(( $(date +%s) - start )) ${processor:-0}" > "$log.result"
 }
 
 report() {
   local check=$1
   local log="build/checks/${check//\//_}.log"
-  local result seconds
-  if [ -f "$log.result" ]; then read -r result seconds < "$log.result"; else result=FAIL; seconds=0; fi
-  printf '%-24s %s  %5d s\n' "$check" "$result" "$seconds"
+  local result seconds processor
+  if [ -f "$log.result" ]; then read -r result seconds processor < "$log.result"; else result=FAIL; seconds=0; processor=0; fi
+  printf '%-24s %s  %5d s  %6d s of processor time\n' "$check" "$result" "$seconds" "$processor"
   if [ "$result" = pass ]; then
     passed=$((passed + 1))
   else
