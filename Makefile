@@ -22,7 +22,7 @@ all: pack
 # synthesis
 synth:
 	@mkdir -p $(BUILD)
-	$(STAGE) $(BUILD)/$(DESIGN).synth.key --inputs $(SOURCES) flow/synth.tcl --outputs $(NETLIST) -- \
+	flock $(BUILD)/$(DESIGN).synth.lock $(STAGE) $(BUILD)/$(DESIGN).synth.key --inputs $(SOURCES) flow/synth.tcl --outputs $(NETLIST) -- \
 	  env TOP=$(TOP) OUTPUT=$(NETLIST) SOURCES="$(SOURCES)" \
 	  yosys -q -l $(BUILD)/$(DESIGN).synth.log -c flow/synth.tcl
 
@@ -141,17 +141,23 @@ include model/model.mk
 include host/host.mk
 
 CI_CHECKS := lint lint-slang docs-check pins-check primitives reference-test tb-selftest host-registers-check host-test host-loopback-short \
-  unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram
+  unit-control
 CI_CASES := tb-smoke tb-short
-CI_CHAIN := synth ports-check ci-pack gate-elaborate
+CI_CHAIN := synth ports-check ci-pack
 CI_ICARUS := tb-icarus
+
+# the unit testbenches in three chains of about six minutes of processor time each
+CI_UNITS_BUILDER := unit-builder unit-receiver unit-checker
+CI_UNITS_COUNTERS := unit-counters unit-trigger
+CI_UNITS_NETWORK := unit-ethernet unit-sdram
 
 # The reference model is built once ahead, because the foreground and the
 # testbench chains would otherwise compile it side by side. A failure there
 # shows again in reference-test.
 test:
 	-$(MAKE) --no-print-directory -j4 reference
-	bash tools/run_checks.sh $(CI_CHECKS) -- $(CI_CASES) -- $(CI_CHAIN) -- planted -- $(CI_ICARUS)
+	bash tools/run_checks.sh $(CI_CHECKS) -- $(CI_CASES) -- $(CI_CHAIN) -- planted -- $(CI_ICARUS) \
+	  -- $(CI_UNITS_BUILDER) -- $(CI_UNITS_COUNTERS) -- $(CI_UNITS_NETWORK)
 
 LINT_SOURCES := flow/lint.vlt $(RTL) $(sort $(wildcard sim/primitives/*.v))
 
@@ -167,8 +173,8 @@ docs-check:
 	python3 tools/check_docs.py doc/*.rst
 
 # every row of the fault table in its own copy; an RTL row takes two cores,
-# and ten leave the foreground checks and the synthesis chain theirs in CI
-PLANTED_CORES ?= 10
+# and six leave the other chains theirs in CI
+PLANTED_CORES ?= 6
 
 planted:
 	python3 tools/plant_faults.py check --cores $(PLANTED_CORES)

@@ -477,6 +477,15 @@ class Planted:
                 return
         kind = category(task.row["file"]) if task.row else None
 
+        # the clean netlist is the main tree's own, since the synthesis chain
+        # makes the same one; the lock in the synth target lets one of them run
+        if task.name == "clean-flow":
+            status = self.make(ROOT, ["synth"], log, deadline)
+            if status != "pass":
+                task.result, task.detail = "fail", f"clean synthesis: {status}"
+                return
+            shutil.copytree(ROOT / "build" / "flow", copy / "build" / "flow", dirs_exist_ok=True)
+
         # an RTL fault that does not build is no catch
         if kind == "rtl" or task.name == "clean-tb":
             status = self.make(copy, ["reference"], log, deadline)
