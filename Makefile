@@ -46,9 +46,15 @@ endif
 # after a pass with negative slack reopened thousands of arcs, and seeds 2 to
 # 4 of run 21 were still rerouting after 80 minutes, while the same
 # placements finish without it in about 53 minutes and report their slack.
+#
+# flow/ram_tiles.py runs last before routing in every floorplan. It moves
+# flip-flops whose reset differs from the write enable of a distributed RAM
+# out of the RAM's tile, where both would share the tile's two LSR lines;
+# such tiles stalled router1's first pass on seeds 2 and 3 of run 23
+# (runs/place_and_route.md, run 24).
 pnr: synth
-	$(STAGE) $(RUN).pnr.key --inputs $(NETLIST) $(LPF) $(PLACE_SCRIPTS) --outputs $(RUN).config -- \
-	  $(PLACE_ENV) nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) $(PLACE) \
+	$(STAGE) $(RUN).pnr.key --inputs $(NETLIST) $(LPF) $(PLACE_SCRIPTS) flow/ram_tiles.py --outputs $(RUN).config -- \
+	  $(PLACE_ENV) nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) $(PLACE) --pre-route flow/ram_tiles.py \
 	  --textcfg $(RUN).config --report $(RUN).report.json --placed-svg $(RUN).placed.svg \
 	  --log $(RUN).pnr.log --quiet
 
