@@ -171,3 +171,31 @@ It fails when no constrained cell is found or any lies outside. In a trial
 run inside nextpnr on the netlist, with a few strip cells placed by hand, it
 moved a plain LUT placed outside the left strip to the strip's edge, and
 failed on a carry chain cell placed outside, which it does not move.
+
+Distributed RAM tiles
+---------------------
+
+A logic tile has two LSR lines, and the flip-flops of each of its four slices
+take their reset from either. A slice in distributed RAM mode takes its write
+enable from the second line only, and both lines are fed from the same 19
+wires (the tile's and its neighbours' H02 wires, four V00 wires and seven
+global lines). When the placer fills the free flip-flop sites of a RAM tile
+with flip-flops of another reset, every arc of that reset into the tile must
+share one path into the first line, and router1 rips up and reroutes these
+arcs, and the write enable, again and again. That stalled the first routing
+pass of seeds 2 and 3 of the release netlist (runs/place_and_route.md, run
+24).
+
+``flow/ram_tiles.py`` runs last before routing (``--pre-route``) in every
+floorplan. It moves each flip-flop whose reset differs from the write enable
+of a RAM in its tile to the nearest free flip-flop site outside RAM tiles,
+inside its region if it has one, preferring a tile whose flip-flops already
+take the same reset. It takes only sites whose logic cell is empty, because a
+flip-flop fed from a LUT in another slice takes its input through the slice's
+M input, which a carry cell beside it blocks without the placement check
+noticing. A flip-flop with no valid site among the 2,000 nearest stays where
+it is and is listed in the log and, with a floorplan, in
+``<run>.floorplan.txt``. The script
+fails when it finds no write enable, which means that it ran on an unplaced
+design. The unit map of ``flow/floorplan_check.py`` is written before the
+move and does not show it.
