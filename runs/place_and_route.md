@@ -856,3 +856,97 @@ pointers too (seeds 2 and 3), so they are not caused by that change alone.
 Seed 4 of each netlist is one sample, and the eth miss of run 22's seed 4
 on a deep parser path does not show that the shared pointers cost eth
 margin, since the parser is not near the link strips.
+
+## Run 24, why router1 stalls on seeds 2 and 3, and the RAM tile step
+
+Run 24 took the netlist of run 23 (commit 083234a, 75,137 logic cells) and
+placed seeds 1 to 4 with the Makefile's nextpnr command for `FLOORPLAN=rams`,
+adding `--no-route --write placed.json`. The static placer is deterministic,
+and every seed reached the wire lengths of run 23 (seed 2, 430,847 at
+refinement iteration 5 in both). nextpnr keeps a placement that it reads back
+with `--no-pack --no-place`, but not the clock constraints that its packer
+derives for the PLL outputs, so the experiments below added them again from
+the run 23 log in a `--pre-route` script (not committed). Router1's random
+order then differs from a full run, so the slow batches came at other
+iterations than in run 23, but they came on both seeds.
+
+### Where the time goes
+
+Seeds 2 and 3 were routed from their placements with `--debug-router`, the
+log filtered to one line per routed arc (net, sink wire, visited nodes,
+ripped wires). Every slow batch was one reset net rerouted over and over:
+
+    Info:      41000 |     6246      34753 |  363   637 |    278237|      81.20     268.24|
+      41000 to 42000: 1,000 arcs, 35.7M nodes visited, system_reset 925 of them (seed 2)
+      56000 to 57000: 1,000 arcs, 19.5M nodes visited, error_counters.system_power_reset 975 (seed 3)
+
+| Seed | Arcs routed | Nodes visited | Into LSR pins of RAM tiles | Arcs over 50,000 nodes | Their sinks |
+|---|---|---|---|---|---|
+| 2 | 123,016 | 107M | 63 % | 309, all `system_reset` | X107/Y80 (190), X108/Y86 (58), X110/Y88, X108/Y88 |
+| 3 | 167,154 | 359M | 66 % | 1,461 | X109/Y87 (88), X109/Y84 (79), X110/Y81 (78), X109/Y85 (53), X112/Y86 |
+
+`system_reset` has 4,418 sinks and one driver at (70,41) on seed 2, and
+`error_counters.system_power_reset` 1,221 sinks. Each heavy sink is an LSR pin
+of a tile of the SDRAM unit's read-ahead FIFO (`sdram.ahead_fifo.memory`),
+a distributed RAM whose write enable comes from the spy arbitration, with
+sys flip-flops of the spy tap, all with the sys reset, in the tile's free
+flip-flop sites:
+
+    X107/Y80/SLICEA.K0 TRELLIS_COMB sdram.ahead_fifo.memory.0.8$DPRAM_COMB0 WRE sdram.access.spy_busy_..._Z[0]
+    X107/Y80/SLICEA.FF1 TRELLIS_FF  sdram.tap.enabled_... LSR system_reset, CLK system_clock
+
+The device database, read inside nextpnr, explains the conflict. The tile's
+slices pick their reset from LSR0 or LSR1, the RAM's write enable
+(`WRE0_SLICE`, `WRE1_SLICE`) comes from LSR1 alone, and LSR0 and LSR1 are
+fed from the same 19 wires. So all eight sys reset arcs into the tile must
+share one path into LSR0, and two such arcs that reach a shared wire from
+different pips rip up each other's route. Two consecutive iterations on
+seed 2, each after about 100,000 visited nodes:
+
+    Routing arc 4266 on net system_reset (4418 arcs total):
+      sink ..... X107/Y80/LSR0_SLICE
+      total number of visited nodes: 100183
+    Routing arc 4269 on net system_reset (4418 arcs total):
+      sink ..... X107/Y80/LSR3_SLICE
+        ripup wire X106/Y56/V06S0203
+    Routing arc 4266 on net system_reset (4418 arcs total):
+
+Each rip-up raises the penalty of the wires involved, so the searches from
+the far driver grow until a batch takes minutes. Reset arcs into tiles with
+no RAM choose either line and stay cheap. Every seed has such tiles, and the
+placement decides how many sit together in the SDRAM block with a reset
+driven from far away:
+
+| Seed | RAM tiles | Tiles with a flip-flop of another reset | Such flip-flops |
+|---|---|---|---|
+| 1 | 238 | 56 | 308 |
+| 2 | 238 | 65 | 336 |
+| 3 | 238 | 65 | 311 |
+| 4 | 238 | 69 | 323 |
+
+The register file, register bridge and throttle region that router2's heat
+maps showed in run 21 is not where router1 spent its time here, and the
+high-fanout reset nets are cheap outside RAM tiles.
+
+### The fix and its trials
+
+`flow/ram_tiles.py` (doc/floorplan.rst, Distributed RAM tiles) moves every
+flip-flop whose reset differs from the write enable of a RAM in its tile to
+the nearest free flip-flop site outside RAM tiles, and `make pnr` runs it
+last before routing. Routed from the same placements:
+
+| Trial | Seed | Result |
+|---|---|---|
+| no move, debug log | 2 | 123,000 arcs after 1,011 s, batches up to 343 s; 364,000 arcs and 65,040 left after 3,522 s, stopped |
+| no move, debug log | 3 | 167,000 arcs and 186,142 left after 4,171 s, last batch 1,225 s, stopped |
+| move to any valid site | 2 | 123,000 arcs after 309 s, no batch over 12.4 s; then `Failed to find a route for arc 0 of net sdram.writer.start_at_end_...` |
+| move to any valid site | 3 | `Failed to find a route` for a moved flip-flop's input after 18,000 arcs |
+| sites with an empty logic cell | 3 | 302 of 311 moved; the first version of the script then failed the run for the 9 left |
+
+The first version put a flip-flop into a slice whose logic cell was a carry
+cell. Its input from a LUT elsewhere must then enter through the slice's M
+input, which the carry blocks, and nextpnr's placement check accepted the
+site. The script now takes only sites whose logic cell is empty. It could not
+move 9 flip-flops of the error counters' record FIFOs on seed 3 (their RAM
+tiles sit in the link strip's edge at x 73 to 78, y 38); why no site among
+the nearest was valid was not found, so the script lists them and goes on.
