@@ -898,8 +898,8 @@ flip-flop sites:
 The device database, read inside nextpnr, explains the conflict. The tile's
 slices pick their reset from LSR0 or LSR1, the RAM's write enable
 (`WRE0_SLICE`, `WRE1_SLICE`) comes from LSR1 alone, and LSR0 and LSR1 are
-fed from the same 19 wires. So all eight sys reset arcs into the tile must
-share one path into LSR0, and two such arcs that reach a shared wire from
+fed from the same 19 wires. So the four sys reset arcs into the tile, one
+per slice, must share one path into LSR0, and two such arcs that reach a shared wire from
 different pips rip up each other's route. Two consecutive iterations on
 seed 2, each after about 100,000 visited nodes:
 
@@ -912,8 +912,9 @@ seed 2, each after about 100,000 visited nodes:
     Routing arc 4266 on net system_reset (4418 arcs total):
 
 Each rip-up raises the penalty of the wires involved, so the searches from
-the far driver grow until a batch takes minutes. Reset arcs into tiles with
-no RAM choose either line and stay cheap. Every seed has such tiles, and the
+the far driver grow until a batch takes minutes. 89 % (seed 2) and 76 % (seed 3) of
+the nodes visited by arcs over 20,000 nodes were spent on LSR pins of RAM
+tiles. Every seed has such tiles, and the
 placement decides how many sit together in the SDRAM block with a reset
 driven from far away:
 
@@ -937,8 +938,8 @@ last before routing. Routed from the same placements:
 
 | Trial | Seed | Result |
 |---|---|---|
-| no move, debug log | 2 | 123,000 arcs after 1,011 s, batches up to 343 s; 364,000 arcs and 65,040 left after 3,522 s, stopped |
-| no move, debug log | 3 | 167,000 arcs and 186,142 left after 4,171 s, last batch 1,225 s, stopped |
+| no move, debug log | 2 | 123,000 arcs after 1,011 s, batches up to 342 s; 364,000 arcs and 65,040 left after 3,522 s, batches up to 944 s, stopped |
+| no move, debug log | 3 | 167,000 arcs and 186,142 left after 4,171 s, batches up to 1,432 s, stopped |
 | move to any valid site | 2 | 123,000 arcs after 309 s, no batch over 12.4 s; then `Failed to find a route for arc 0 of net sdram.writer.start_at_end_...` |
 | move to any valid site | 3 | `Failed to find a route` for a moved flip-flop's input after 18,000 arcs |
 | sites with an empty logic cell | 3 | 302 of 311 moved; the first version of the script then failed the run for the 9 left |
@@ -947,6 +948,6 @@ The first version put a flip-flop into a slice whose logic cell was a carry
 cell. Its input from a LUT elsewhere must then enter through the slice's M
 input, which the carry blocks, and nextpnr's placement check accepted the
 site. The script now takes only sites whose logic cell is empty. It could not
-move 9 flip-flops of the error counters' record FIFOs on seed 3 (their RAM
-tiles sit in the link strip's edge at x 73 to 78, y 38); why no site among
-the nearest was valid was not found, so the script lists them and goes on.
+move 9 flip-flops of the error counters' record FIFOs on seed 3 (in RAM
+tiles such as X73/Y38 and X78/Y38). Why no site among the nearest was valid
+was not found, so the script lists them and goes on.
