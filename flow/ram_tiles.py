@@ -49,13 +49,15 @@ for name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF" or cell.bel is None:
         continue
     reset = port_net(cell, "LSR")
-    if reset is not None and shares_write_enable(tile_of(cell.bel), reset):
+    if reset is None or not shares_write_enable(tile_of(cell.bel), reset):
+        continue
+    # DI reaches a flip-flop only from the LUT beside it, so such a pair stays
+    if port_net(cell, "DI") is None:
         crowded.append((name, cell, reset))
 
-# A flip-flop whose input comes from a LUT elsewhere takes it through the
-# slice's M input, which the logic cell beside it may already use, and the
-# placement check does not see that. Only sites with an empty logic cell
-# beside them are taken.
+# A moved flip-flop takes its input through the slice's M input, which the
+# logic cell beside it may use, so only sites with an empty logic cell are
+# taken.
 free = []
 if crowded:
     bels = {}
@@ -81,7 +83,7 @@ for name, cell, reset in crowded:
         tile = (location.x, location.y)
         return 2 * (abs(location.x - here.x) + abs(location.y - here.y)) + (0 if resets[tile][reset] else 1)
 
-    for index, (bel, location) in sorted(enumerate(free), key=lambda item: cost(item[1]))[:2000]:
+    for index, (bel, location) in sorted(enumerate(free), key=lambda item: cost(item[1]))[:8000]:
         tile = (location.x, location.y)
         if bel is None or shares_write_enable(tile, reset):
             continue
@@ -98,10 +100,10 @@ for name, cell, reset in crowded:
         ctx.unbindBel(bel)
         ctx.bindBel(old, cell, strength)
 
-# A flip-flop with no valid site among the 2,000 nearest stays where it is
+# A flip-flop with no valid site among the 8,000 nearest stays where it is
 # and is listed.
 left = [name for name, cell, reset in crowded if shares_write_enable(tile_of(cell.bel), reset)]
-report = f"ram tiles: {len(write_enables)} with a write enable, {moved} of {len(crowded)} flip-flops with another reset moved out\n"
+report = f"ram tiles: {len(write_enables)} with a write enable, {moved} of {len(crowded)} flip-flops with another reset and no LUT input moved out\n"
 for name in left:
     report += f"ram tiles: {name} stays beside a write enable\n"
 print(report, end="")
