@@ -951,3 +951,25 @@ site. The script now takes only sites whose logic cell is empty. It could not
 move 9 flip-flops of the error counters' record FIFOs on seed 3 (in RAM
 tiles such as X73/Y38 and X78/Y38). Why no site among the nearest was valid
 was not found, so the script lists them and goes on.
+
+With that version and a search limited to the 2,000 nearest sites, `make
+timing-check` ran on seeds 1 to 4 from 10:35, side by side with the release
+run. The step moved 191 of 308, 198 of 336, 185 of 311 and 188 of 323
+flip-flops, and every seed then stopped early in routing:
+
+    Warning: Failed to find a route for arc 0 of net sdram.writer.start_at_end_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_2_C_LUT4_B_Z[17].
+    ERROR: Routing design failed.
+
+| Seed | Arcs routed when it stopped | Router time |
+|---|---|---|
+| 1 | 7,000 | 15 s |
+| 2 | 75,000 | 223 s |
+| 3 | 2,000 | 12 s |
+| 4 | 39,000 | 79 s |
+
+The failing sinks are again the DI inputs of moved flip-flops. In this
+architecture a flip-flop's DI input is reached only from the LUT beside it,
+and a flip-flop fed from elsewhere uses its M input, so a flip-flop with DI
+connected cannot leave its LUT, whatever the logic cell at the new site. The
+step now moves only flip-flops without a DI connection, from the 8,000
+nearest sites.
