@@ -967,8 +967,9 @@ flip-flops, and every seed then stopped early in routing:
 | 3 | 2,000 | 12 s |
 | 4 | 39,000 | 79 s |
 
-The failing sinks are again the DI inputs of moved flip-flops. In this
-architecture a flip-flop's DI input is reached only from the LUT beside it,
+Each failing net ends on a flip-flop's DI input, and the one sink that was
+inspected (seed 3 of the reload trial) belonged to a moved flip-flop whose
+LUT stayed 13 rows away. In this architecture a flip-flop's DI input is reached only from the LUT beside it,
 and a flip-flop fed from elsewhere uses its M input, so a flip-flop with DI
 connected cannot leave its LUT, whatever the logic cell at the new site. The
 step now moves only flip-flops without a DI connection, from the 8,000
