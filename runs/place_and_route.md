@@ -974,3 +974,26 @@ and a flip-flop fed from elsewhere uses its M input, so a flip-flop with DI
 connected cannot leave its LUT, whatever the logic cell at the new site. The
 step now moves only flip-flops without a DI connection, from the 8,000
 nearest sites.
+
+That final version was routed from the four placements from 11:42, the
+clock constraints added again as above, side by side with the release run.
+It moved 295 of 299, 331 of 331, 297 of 303 and 264 of 319 flip-flops on
+seeds 1 to 4. At 12:03, when this record was closed, none had finished:
+
+| Seed | Run 23, full flow | Final step, arcs left after about 1,240 s of routing | Largest batch |
+|---|---|---|---|
+| 1 | routed in 3,916 s | 47,998 | 28.6 s |
+| 2 | 60,427 arcs left after 3,908 s | 55,581 (after 1,201 s) | 77.9 s |
+| 3 | 191,383 arcs left after 4,256 s | 34,314 | 46.2 s |
+| 4 | routed in 1,788 s | 15,311 | 21.0 s |
+
+    Info:     386000 |    75363     306971 |  220   773 |     34314|       2.83    1241.49|   (seed 3)
+
+Seeds 2 and 3 reached in about 20 minutes the point that run 23 and the
+unmoved trials reached only after an hour or more, with no batch of minutes.
+Whether they finish their first pass and their rip-up passes, and with what
+timing, was not seen, and no `make timing-check` with the final step has
+been run, so the step is not yet shown to keep the committed seed 1 meeting
+every clock. Flip-flops with a LUT input (up to 55 on seed 4) still share RAM
+tiles with a write enable. The step's own failure, on a design with no RAM
+write enable, was not provoked.
