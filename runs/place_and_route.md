@@ -994,6 +994,7 @@ unmoved trials reached only after an hour or more, with no batch of minutes.
 Whether they finish their first pass and their rip-up passes, and with what
 timing, was not seen, and no `make timing-check` with the final step has
 been run, so the step is not yet shown to keep the committed seed 1 meeting
-every clock. Flip-flops with a LUT input (up to 55 on seed 4) still share RAM
-tiles with a write enable. The step's own failure, on a design with no RAM
+every clock. Flip-flops with a LUT input are not counted above and still share
+RAM tiles with a write enable, and 55 flip-flops on seed 4 found no valid
+site and stayed. The step's own failure, on a design with no RAM
 write enable, was not provoked.
