@@ -874,7 +874,8 @@ iterations than in run 23, but they came on both seeds.
 
 Seeds 2 and 3 were routed from their placements with `--debug-router`, the
 log filtered to one line per routed arc (net, sink wire, visited nodes,
-ripped wires). Every slow batch was one reset net rerouted over and over:
+ripped wires). The logging lengthens each batch by up to about half, so
+the batch times of these runs are upper figures. Every slow batch was one reset net rerouted over and over:
 
     Info:      41000 |     6246      34753 |  363   637 |    278237|      81.20     268.24|
       41000 to 42000: 1,000 arcs, 35.7M nodes visited, system_reset 925 of them (seed 2)
