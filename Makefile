@@ -47,14 +47,21 @@ endif
 # 4 of run 21 were still rerouting after 80 minutes, while the same
 # placements finish without it in about 53 minutes and report their slack.
 #
-# flow/ram_tiles.py runs last before routing in every floorplan. It moves
+# RAM_TILES=1 runs flow/ram_tiles.py last before routing. It moves
 # flip-flops whose reset differs from the write enable of a distributed RAM
-# out of the RAM's tile, where both would share the tile's two LSR lines;
-# such tiles stalled router1's first pass on seeds 2 and 3 of run 23
-# (runs/place_and_route.md, run 24).
+# out of the RAM's tile, where both share the tile's two LSR lines, which
+# stalled router1's first pass on seeds 2 and 3 of run 23. It is off by
+# default, because no seed has yet been routed and checked with it in its
+# present form (runs/place_and_route.md, run 24).
+RAM_TILES ?=
+ifneq ($(RAM_TILES),)
+PLACE_SCRIPTS += flow/ram_tiles.py
+PLACE         += --pre-route flow/ram_tiles.py
+endif
+
 pnr: synth
-	$(STAGE) $(RUN).pnr.key --inputs $(NETLIST) $(LPF) $(PLACE_SCRIPTS) flow/ram_tiles.py --outputs $(RUN).config -- \
-	  $(PLACE_ENV) nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) $(PLACE) --pre-route flow/ram_tiles.py \
+	$(STAGE) $(RUN).pnr.key --inputs $(NETLIST) $(LPF) $(PLACE_SCRIPTS) --outputs $(RUN).config -- \
+	  $(PLACE_ENV) nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) $(PLACE) \
 	  --textcfg $(RUN).config --report $(RUN).report.json --placed-svg $(RUN).placed.svg \
 	  --log $(RUN).pnr.log --quiet
 

@@ -186,15 +186,16 @@ arcs, and the write enable, again and again. That stalled the first routing
 pass of seeds 2 and 3 of the release netlist (runs/place_and_route.md, run
 24).
 
-``flow/ram_tiles.py`` runs last before routing (``--pre-route``) in every
-floorplan. It moves each flip-flop whose reset differs from the write enable
+``make pnr RAM_TILES=1`` runs ``flow/ram_tiles.py`` last before routing
+(``--pre-route``) in any floorplan. It is off by default, because no seed has
+been routed and checked with its present form. It moves each flip-flop whose reset differs from the write enable
 of a RAM in its tile to the nearest free flip-flop site outside RAM tiles,
 inside its region if it has one, preferring a tile whose flip-flops already
 take the same reset. A flip-flop's DI input is reached only from the LUT
 beside it, so a flip-flop with DI connected stays with its LUT, and only
 flip-flops fed through their M input are moved. They take only sites whose
 logic cell is empty, so that the M input is free. A flip-flop with no valid
-site among the 8,000 nearest stays where it is and is listed in the log and,
+site within four tiles stays where it is and is listed in the log and,
 with a floorplan, in ``<run>.floorplan.txt``. The script fails when it finds
 no write enable, which means that it ran on an unplaced design. The unit map of ``flow/floorplan_check.py`` is written before the
 move and does not show it.

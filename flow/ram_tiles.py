@@ -72,6 +72,9 @@ if crowded:
             free.append((bel, ctx.getBelLocation(bel)))
 
 # nearest free site, preferring a tile whose flip-flops already take the same reset
+# Sites up to 60 tiles away, taken without this limit, cost seed 4 of run 24
+# its eth and sdr clocks, so a flip-flop moves by a few tiles at most.
+MAX_DISTANCE = 4
 moved = 0
 for name, cell, reset in crowded:
     here = ctx.getBelLocation(cell.bel)
@@ -83,8 +86,10 @@ for name, cell, reset in crowded:
         tile = (location.x, location.y)
         return 2 * (abs(location.x - here.x) + abs(location.y - here.y)) + (0 if resets[tile][reset] else 1)
 
-    for index, (bel, location) in sorted(enumerate(free), key=lambda item: cost(item[1]))[:8000]:
+    for index, (bel, location) in sorted(enumerate(free), key=lambda item: cost(item[1])):
         tile = (location.x, location.y)
+        if abs(location.x - here.x) + abs(location.y - here.y) > MAX_DISTANCE:
+            break
         if bel is None or shares_write_enable(tile, reset):
             continue
         if box and not (box[0] <= location.x <= box[2] and box[1] <= location.y <= box[3]):
@@ -100,7 +105,7 @@ for name, cell, reset in crowded:
         ctx.unbindBel(bel)
         ctx.bindBel(old, cell, strength)
 
-# A flip-flop with no valid site among the 8,000 nearest stays where it is
+# A flip-flop with no valid site within MAX_DISTANCE stays where it is
 # and is listed.
 left = [name for name, cell, reset in crowded if shares_write_enable(tile_of(cell.bel), reset)]
 report = f"ram tiles: {len(write_enables)} with a write enable, {moved} of {len(crowded)} flip-flops with another reset and no LUT input moved out\n"

@@ -999,3 +999,16 @@ every clock. Flip-flops with a LUT input are not counted above and still share
 RAM tiles with a write enable, and 55 flip-flops on seed 4 found no valid
 site and stayed. The step's own failure, on a design with no RAM
 write enable, was not provoked.
+
+Seed 4 then finished routing in 1,392 s, against 1,788 s in run 23, but
+missed two clocks that it had met there (`tools/path_summary.py` on its log):
+
+    eth       92.9 -25.7%   1.50   9.27  6.31 ns (51,2)->(109,64) network.start_sync.previous_TRELLIS_FF_Q_47 -> network.start_sync.agree_TRELLIS_FF_Q
+    sdr       92.1  -7.9%   3.53   7.33  3.84 ns (113,27)->(119,87) sdram.reader.taken_header_..._TRELLIS_FF_Q -> sdram.reader.taken_header_..._TRELLIS_FF_Q_1
+
+Both worst paths start at moved flip-flops, taken up to 60 tiles away
+because sites with an empty logic cell are rare at 90 % fill. The step now
+moves a flip-flop by at most four tiles and leaves it otherwise, which was
+not run, and `make pnr` runs it only with `RAM_TILES=1`, so the default flow
+is that of run 23. Seeds 1 to 3 of the final trial were still routing when
+this record was closed and were stopped.
