@@ -997,8 +997,9 @@ timing, was not seen, and no `make timing-check` with the final step has
 been run, so the step is not yet shown to keep the committed seed 1 meeting
 every clock. Flip-flops with a LUT input are not counted above and still share
 RAM tiles with a write enable, and 55 flip-flops on seed 4 found no valid
-site and stayed. The step's own failure, on a design with no RAM
-write enable, was not provoked.
+site and stayed. The step's own failure was seen once on the unplaced netlist
+(`nextpnr-ecp5 ... --run flow/ram_tiles.py`), which ended with exit code 125
+and `RuntimeError: ram tiles: no distributed RAM write enable found`.
 
 Seed 4 then finished routing in 1,392 s, against 1,788 s in run 23, but
 missed two clocks that it had met there (`tools/path_summary.py` on its log):
