@@ -1011,5 +1011,11 @@ Both worst paths start at moved flip-flops, taken up to 60 tiles away
 because sites with an empty logic cell are rare at 90 % fill. The step now
 moves a flip-flop by at most four tiles and leaves it otherwise, which was
 not run, and `make pnr` runs it only with `RAM_TILES=1`, so the default flow
-is that of run 23. Seeds 1 to 3 of the final trial were still routing when
-this record was closed and were stopped.
+is that of run 23. Seed 3 of the same trial routed in 1,787 s, where run 23 was stopped
+with 191,383 arcs left after 4,256 s, and missed sdr at 87.0 MHz, again from
+a moved flip-flop 81 columns from its path's end, with sys at 60.2 MHz:
+
+    sdr       87.0 -13.0%   3.53   7.97  4.86 ns (40,65)->(121,85) sdram.reader.taken_header_..._TRELLIS_FF_Q -> sdram.reader.match_same_..._TRELLIS_FF_Q_3
+
+Seeds 1 and 2 were stopped at 12:22 after about 1,820 s of routing with
+19,989 and 36,440 arcs left.
