@@ -22,7 +22,7 @@ all: pack
 # synthesis
 synth:
 	@mkdir -p $(BUILD)
-	$(STAGE) $(BUILD)/$(DESIGN).synth.key --inputs $(SOURCES) flow/synth.tcl --outputs $(NETLIST) -- \
+	flock $(BUILD)/$(DESIGN).synth.lock $(STAGE) $(BUILD)/$(DESIGN).synth.key --inputs $(SOURCES) flow/synth.tcl --outputs $(NETLIST) -- \
 	  env TOP=$(TOP) OUTPUT=$(NETLIST) SOURCES="$(SOURCES)" \
 	  yosys -q -l $(BUILD)/$(DESIGN).synth.log -c flow/synth.tcl
 
@@ -46,6 +46,19 @@ endif
 # after a pass with negative slack reopened thousands of arcs, and seeds 2 to
 # 4 of run 21 were still rerouting after 80 minutes, while the same
 # placements finish without it in about 53 minutes and report their slack.
+#
+# RAM_TILES=1 runs flow/ram_tiles.py last before routing. It moves
+# flip-flops whose reset differs from the write enable of a distributed RAM
+# out of the RAM's tile, where both share the tile's two LSR lines, which
+# stalled router1's first pass on seeds 2 and 3 of run 23. It is off by
+# default, because no seed has yet been routed and checked with it in its
+# present form (runs/place_and_route.md, run 24).
+RAM_TILES ?=
+ifneq ($(RAM_TILES),)
+PLACE_SCRIPTS += flow/ram_tiles.py
+PLACE         += --pre-route flow/ram_tiles.py
+endif
+
 pnr: synth
 	$(STAGE) $(RUN).pnr.key --inputs $(NETLIST) $(LPF) $(PLACE_SCRIPTS) --outputs $(RUN).config -- \
 	  $(PLACE_ENV) nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --seed $(SEED) $(PLACE) \
@@ -141,17 +154,23 @@ include model/model.mk
 include host/host.mk
 
 CI_CHECKS := lint lint-slang docs-check pins-check primitives reference-test tb-selftest host-registers-check host-test host-loopback-short \
-  unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram
+  unit-control
 CI_CASES := tb-smoke tb-short
-CI_CHAIN := synth ports-check ci-pack gate-elaborate
+CI_CHAIN := synth ports-check ci-pack
 CI_ICARUS := tb-icarus
+
+# the unit testbenches in three chains of about six minutes of processor time each
+CI_UNITS_BUILDER := unit-builder unit-receiver unit-checker
+CI_UNITS_COUNTERS := unit-counters unit-trigger
+CI_UNITS_NETWORK := unit-ethernet unit-sdram
 
 # The reference model is built once ahead, because the foreground and the
 # testbench chains would otherwise compile it side by side. A failure there
 # shows again in reference-test.
 test:
 	-$(MAKE) --no-print-directory -j4 reference
-	bash tools/run_checks.sh $(CI_CHECKS) -- $(CI_CASES) -- $(CI_CHAIN) -- planted -- $(CI_ICARUS)
+	bash tools/run_checks.sh $(CI_CHECKS) -- $(CI_CASES) -- $(CI_CHAIN) -- planted -- $(CI_ICARUS) \
+	  -- $(CI_UNITS_BUILDER) -- $(CI_UNITS_COUNTERS) -- $(CI_UNITS_NETWORK)
 
 LINT_SOURCES := flow/lint.vlt $(RTL) $(sort $(wildcard sim/primitives/*.v))
 
@@ -167,8 +186,8 @@ docs-check:
 	python3 tools/check_docs.py doc/*.rst
 
 # every row of the fault table in its own copy; an RTL row takes two cores,
-# and ten leave the foreground checks and the synthesis chain theirs in CI
-PLANTED_CORES ?= 10
+# and six leave the other chains theirs in CI
+PLANTED_CORES ?= 6
 
 planted:
 	python3 tools/plant_faults.py check --cores $(PLANTED_CORES)

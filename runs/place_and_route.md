@@ -856,3 +856,166 @@ pointers too (seeds 2 and 3), so they are not caused by that change alone.
 Seed 4 of each netlist is one sample, and the eth miss of run 22's seed 4
 on a deep parser path does not show that the shared pointers cost eth
 margin, since the parser is not near the link strips.
+
+## Run 24, why router1 stalls on seeds 2 and 3, and the RAM tile step
+
+Run 24 took the netlist of run 23 (commit 083234a, 75,137 logic cells) and
+placed seeds 1 to 4 with the Makefile's nextpnr command for `FLOORPLAN=rams`,
+adding `--no-route --write placed.json`. The static placer is deterministic,
+and every seed reached the wire lengths of run 23 (seed 2, 430,847 at
+refinement iteration 5 in both). nextpnr keeps a placement that it reads back
+with `--no-pack --no-place`, but not the clock constraints that its packer
+derives for the PLL outputs, so the experiments below added them again from
+the run 23 log in a `--pre-route` script (not committed). Router1's random
+order then differs from a full run, so the slow batches came at other
+iterations than in run 23, but they came on both seeds.
+
+### Where the time goes
+
+Seeds 2 and 3 were routed from their placements with `--debug-router`, the
+log filtered to one line per routed arc (net, sink wire, visited nodes,
+ripped wires). The logging lengthens each batch by up to about half, so
+the batch times of these runs are upper figures. Every slow batch was one reset net rerouted over and over:
+
+    Info:      41000 |     6246      34753 |  363   637 |    278237|      81.20     268.24|
+      41000 to 42000: 1,000 arcs, 35.7M nodes visited, system_reset 925 of them (seed 2)
+      56000 to 57000: 1,000 arcs, 19.5M nodes visited, error_counters.system_power_reset 975 (seed 3)
+
+| Seed | Arcs routed | Nodes visited | Into LSR pins of RAM tiles | Arcs over 50,000 nodes | Their sinks |
+|---|---|---|---|---|---|
+| 2 | 123,016 | 107M | 63 % | 309, all `system_reset` | X107/Y80 (190), X108/Y86 (58), X110/Y88, X108/Y88 |
+| 3 | 167,154 | 359M | 66 % | 1,461 | X109/Y87 (88), X109/Y84 (79), X110/Y81 (78), X109/Y85 (53), X112/Y86 |
+
+`system_reset` has 4,418 sinks and one driver at (70,41) on seed 2, and
+`error_counters.system_power_reset` 1,221 sinks. Each heavy sink is an LSR pin
+of a tile of the SDRAM unit's read-ahead FIFO (`sdram.ahead_fifo.memory`),
+a distributed RAM whose write enable comes from the spy arbitration, with
+sys flip-flops of the spy tap, all with the sys reset, in the tile's free
+flip-flop sites:
+
+    X107/Y80/SLICEA.K0 TRELLIS_COMB sdram.ahead_fifo.memory.0.8$DPRAM_COMB0 WRE sdram.access.spy_busy_..._Z[0]
+    X107/Y80/SLICEA.FF1 TRELLIS_FF  sdram.tap.enabled_... LSR system_reset, CLK system_clock
+
+The device database, read inside nextpnr, explains the conflict. The tile's
+slices pick their reset from LSR0 or LSR1, the RAM's write enable
+(`WRE0_SLICE`, `WRE1_SLICE`) comes from LSR1 alone, and LSR0 and LSR1 are
+fed from the same 19 wires. So the four sys reset arcs into the tile, one
+per slice, must share one path into LSR0, and two such arcs that reach a shared wire from
+different pips rip up each other's route. Two consecutive iterations on
+seed 2, each after about 100,000 visited nodes:
+
+    Routing arc 4266 on net system_reset (4418 arcs total):
+      sink ..... X107/Y80/LSR0_SLICE
+      total number of visited nodes: 100183
+    Routing arc 4269 on net system_reset (4418 arcs total):
+      sink ..... X107/Y80/LSR3_SLICE
+        ripup wire X106/Y56/V06S0203
+    Routing arc 4266 on net system_reset (4418 arcs total):
+
+Each rip-up raises the penalty of the wires involved, so the searches from
+the far driver grow until a batch takes minutes. 89 % (seed 2) and 76 % (seed 3) of
+the nodes visited by arcs over 20,000 nodes were spent on LSR pins of RAM
+tiles. Every seed has such tiles, and the
+placement decides how many sit together in the SDRAM block with a reset
+driven from far away:
+
+| Seed | RAM tiles | Tiles with a flip-flop of another reset | Such flip-flops |
+|---|---|---|---|
+| 1 | 238 | 56 | 308 |
+| 2 | 238 | 65 | 336 |
+| 3 | 238 | 65 | 311 |
+| 4 | 238 | 69 | 323 |
+
+The register file, register bridge and throttle region that router2's heat
+maps showed in run 21 is not where router1 spent its time here, and the
+high-fanout reset nets are cheap outside RAM tiles.
+
+### The fix and its trials
+
+`flow/ram_tiles.py` (doc/floorplan.rst, Distributed RAM tiles) moves every
+flip-flop whose reset differs from the write enable of a RAM in its tile to
+the nearest free flip-flop site outside RAM tiles, and `make pnr` runs it
+last before routing. Routed from the same placements:
+
+| Trial | Seed | Result |
+|---|---|---|
+| no move, debug log | 2 | 123,000 arcs after 1,011 s, batches up to 342 s; 364,000 arcs and 65,040 left after 3,522 s, batches up to 944 s, stopped |
+| no move, debug log | 3 | 167,000 arcs and 186,142 left after 4,171 s, batches up to 1,432 s, stopped |
+| move to any valid site | 2 | 123,000 arcs after 309 s, no batch over 12.4 s; then `Failed to find a route for arc 0 of net sdram.writer.start_at_end_...` |
+| move to any valid site | 3 | `Failed to find a route` for a moved flip-flop's input after 18,000 arcs |
+| sites with an empty logic cell | 3 | 302 of 311 moved; the first version of the script then failed the run for the 9 left |
+
+The first version put a flip-flop into a slice whose logic cell was a carry
+cell. Its input from a LUT elsewhere must then enter through the slice's M
+input, which the carry blocks, and nextpnr's placement check accepted the
+site. The script now takes only sites whose logic cell is empty. It could not
+move 9 flip-flops of the error counters' record FIFOs on seed 3 (in RAM
+tiles such as X73/Y38 and X78/Y38). Why no site among the nearest was valid
+was not found, so the script lists them and goes on.
+
+With that version and a search limited to the 2,000 nearest sites, `make
+timing-check` ran on seeds 1 to 4 from 10:35, side by side with the release
+run. The step moved 191 of 308, 198 of 336, 185 of 311 and 188 of 323
+flip-flops, and every seed then stopped early in routing:
+
+    Warning: Failed to find a route for arc 0 of net sdram.writer.start_at_end_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_2_C_LUT4_B_Z[17].
+    ERROR: Routing design failed.
+
+| Seed | Arcs routed when it stopped | Router time |
+|---|---|---|
+| 1 | 7,000 | 15 s |
+| 2 | 75,000 | 223 s |
+| 3 | 2,000 | 12 s |
+| 4 | 39,000 | 79 s |
+
+Each failing net ends on a flip-flop's DI input, and the one sink that was
+inspected (seed 3 of the reload trial) belonged to a moved flip-flop whose
+LUT stayed 13 rows away. In this architecture a flip-flop's DI input is reached only from the LUT beside it,
+and a flip-flop fed from elsewhere uses its M input, so a flip-flop with DI
+connected cannot leave its LUT, whatever the logic cell at the new site. The
+step now moves only flip-flops without a DI connection, from the 8,000
+nearest sites.
+
+That final version was routed from the four placements from 11:42, the
+clock constraints added again as above, side by side with the release run.
+It moved 295 of 299, 331 of 331, 297 of 303 and 264 of 319 flip-flops on
+seeds 1 to 4. At 12:03, when this record was closed, none had finished:
+
+| Seed | Run 23, full flow | Final step, arcs left after about 1,240 s of routing | Largest batch |
+|---|---|---|---|
+| 1 | routed in 3,916 s | 47,998 | 28.6 s |
+| 2 | 60,427 arcs left after 3,908 s | 55,581 (after 1,201 s) | 77.9 s |
+| 3 | 191,383 arcs left after 4,256 s | 34,314 | 46.2 s |
+| 4 | routed in 1,788 s | 15,311 | 21.0 s |
+
+    Info:     386000 |    75363     306971 |  220   773 |     34314|       2.83    1241.49|   (seed 3)
+
+Seeds 2 and 3 reached in about 20 minutes the point that run 23 and the
+unmoved trials reached only after an hour or more, with no batch of minutes.
+Whether they finish their first pass and their rip-up passes, and with what
+timing, was not seen, and no `make timing-check` with the final step has
+been run, so the step is not yet shown to keep the committed seed 1 meeting
+every clock. Flip-flops with a LUT input are not counted above and still share
+RAM tiles with a write enable, and 55 flip-flops on seed 4 found no valid
+site and stayed. The step's own failure was seen once on the unplaced netlist
+(`nextpnr-ecp5 ... --run flow/ram_tiles.py`), which ended with exit code 125
+and `RuntimeError: ram tiles: no distributed RAM write enable found`.
+
+Seed 4 then finished routing in 1,392 s, against 1,788 s in run 23, but
+missed two clocks that it had met there (`tools/path_summary.py` on its log):
+
+    eth       92.9 -25.7%   1.50   9.27  6.31 ns (51,2)->(109,64) network.start_sync.previous_TRELLIS_FF_Q_47 -> network.start_sync.agree_TRELLIS_FF_Q
+    sdr       92.1  -7.9%   3.53   7.33  3.84 ns (113,27)->(119,87) sdram.reader.taken_header_..._TRELLIS_FF_Q -> sdram.reader.taken_header_..._TRELLIS_FF_Q_1
+
+Both worst paths start at moved flip-flops, taken up to 60 tiles away
+because sites with an empty logic cell are rare at 90 % fill. The step now
+moves a flip-flop by at most four tiles and leaves it otherwise, which was
+not run, and `make pnr` runs it only with `RAM_TILES=1`, so the default flow
+is that of run 23. Seed 3 of the same trial routed in 1,787 s, where run 23 was stopped
+with 191,383 arcs left after 4,256 s, and missed sdr at 87.0 MHz, again from
+a moved flip-flop 81 columns from its path's end, with sys at 60.2 MHz:
+
+    sdr       87.0 -13.0%   3.53   7.97  4.86 ns (40,65)->(121,85) sdram.reader.taken_header_..._TRELLIS_FF_Q -> sdram.reader.match_same_..._TRELLIS_FF_Q_3
+
+Seeds 1 and 2 were stopped at 12:22 after about 1,820 s of routing with
+19,989 and 36,440 arcs left.
