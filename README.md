@@ -52,17 +52,20 @@ reference model, then lints the RTL with Verilator and slang, parses the
 documents, checks the pin map against its rules, and runs the primitive
 models, the reference model's unit tests, the testbench self-test, the
 generated register header against doc/interface.rst, the host cores' unit
-tests, a 10 s loopback run of `daq-receive` and every unit testbench. Beside them, four chains run one check after another:
+tests, a 10 s loopback run of `daq-receive` and the control unit testbench.
+Beside them, seven chains run one check after another:
 
 | Chain | Checks |
 |---|---|
 | top-level cases | `tb-smoke` and `tb-short` against the reference model |
-| synthesis | `synth`, `ports-check` against the frozen LPF, `ci-pack` (nextpnr's packing with that LPF and the utilization check), `gate-elaborate` (the testbench on the synthesized netlist) |
-| planted faults | every fault of tests/faults/faults.tsv in its own copy, failing unless the targeted check catches it |
+| synthesis | `synth`, `ports-check` against the frozen LPF, `ci-pack` (nextpnr's packing with that LPF and the utilization check) |
+| planted faults | every fault of tests/faults/faults.tsv in its own copy, failing unless the targeted check catches it; the clean netlist is the synthesis chain's own |
 | four-state | `tb-icarus`, the smoke case under Icarus |
+| unit testbenches | `unit-builder`, `unit-receiver`, `unit-checker`; `unit-counters`, `unit-trigger`; `unit-ethernet`, `unit-sdram`, in three chains |
 
-Place and route, the bitstream and the smoke case on the netlist are left to
-`make release`. The run ends with one line `N passed, N failed`.
+Place and route, the bitstream, the testbench on the netlist and the smoke
+case on it are left to `make release`. Each check prints its wall time and
+its processor time, and the run ends with one line `N passed, N failed`.
 
 Other targets:
 
@@ -83,9 +86,9 @@ Other targets:
 | `make -f tests/tb.mk tb-icarus` | the smoke case in four-state simulation under Icarus, in CI |
 | `make ci-pack` | nextpnr's packing of the synthesized netlist with the frozen LPF, in CI. It prints the utilization after packing and fails on a missing or unknown pin or a resource over the device |
 | `make -f tests/coverage.mk tb-coverage` | line coverage of rtl/ over every case, failing below 90 % |
-| `make -f tests/gate.mk gate-elaborate` | the testbench elaborated by Verilator on the synthesized netlist without the C++ build, in CI |
+| `make -f tests/gate.mk gate-elaborate` | the testbench elaborated by Verilator on the synthesized netlist without the C++ build |
 | `make -f tests/gate.mk gate-smoke`, `gate-fault` | the smoke case on the synthesized netlist, and the same with a planted netlist fault |
-| `make planted` | the planted-fault chain alone, on `PLANTED_CORES` cores (10) |
+| `make planted` | the planted-fault chain alone, on `PLANTED_CORES` cores (6) |
 | `make model` | Murphi model checking of the resend window; needs the rumur package (`apt-get install rumur`) |
 | `make ooc UNIT=name FREQ=mhz`, `make ooc-sdram` | one unit out of context |
 | `make pins`, `make pins-check` | regenerate or check the LPF from its rules |

@@ -203,3 +203,45 @@ of 83,640 logic cells (88.2 %), 40,087 flip-flops and 128 block RAMs. The
 control unit bench now includes the sync_static proof (`sby`, which
 `.ci/run` requires with the other tools). The 20-minute aim was met on an
 idle machine on commit 7805083 (12.3 min) and is not shown for this commit.
+
+## Processor time of each check, and the chains rearranged
+
+Continuous integration at the landing of commit 4cf4344 passed in 1,487 s,
+over the 20-minute aim. To see where the time goes on a machine that is
+rarely idle, tools/run_checks.sh now prints each check's processor time
+(user and system time of its processes) beside its wall time. A rehearsal on
+a clean clone of commit c8b73e2 (the RTL of 4cf4344) ran from 09:25 UTC at
+`nice -n 10` beside a release run and three other runs, at a load average of
+20 to 34, so its wall times say little and its processor times are somewhat
+raised by the shared cores.
+
+| Chain | Check | Wall (s) | Processor (s) |
+|---|---|---|---|
+| foreground | lint, lint-slang, primitives, tb-selftest | 908, 365, 188, 490 | 32, 28, 43, 73 |
+| foreground | host-test, host-loopback-short | 285, 214 | 32, 14 |
+| foreground | unit-receiver, unit-checker, unit-trigger, unit-builder | 343, 289, 393, 318 | 49, 76, 138, 224 |
+| foreground | unit-ethernet, unit-control, unit-counters, unit-sdram | 174, 361, 376, 151 | 210, 193, 223, 167 |
+| top-level cases | tb-smoke, tb-short | 3,617, 239 | 614, 222 |
+| synthesis | synth, ports-check, ci-pack, gate-elaborate | 4,482, 7, 41, 617 | 1,158, 4, 24, 538 |
+| planted faults | 8 of 8 caught, clean copies pass | 1,267 | 7,120 |
+| four-state | tb-icarus | 3,683, failed | 541 |
+
+tb-icarus failed on its 3,600 s wall-clock limit, which the niced run on the
+loaded machine reached; it passes in about 340 s on an idle machine. The
+foreground held about 1,500 s of processor time in one chain and the
+synthesis chain about 1,700 s, while the planted chain used 7,120 s, of which
+a second synthesis of the clean copy took about as much as the synthesis
+chain's own.
+
+The checks were rearranged from commit 84275cd on:
+
+- The unit testbenches run in three chains of about six minutes of processor
+  time each (builder, receiver and checker; counters and trigger; Ethernet
+  and SDRAM), and the control bench stays in the foreground.
+- The planted chain takes its clean netlist from the main tree's synthesis.
+  The synth target holds a lock, so the chain waits for the synthesis
+  chain's run and finds the netlist up to date instead of running a second
+  synthesis.
+- The planted chain gets six cores instead of ten.
+- `gate-elaborate` leaves continuous integration. The release's netlist
+  smoke case elaborates and runs the same testbench on the netlist.
