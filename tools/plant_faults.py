@@ -401,6 +401,9 @@ def model_key(copy):
     return keys[0] if len(keys) == 1 else None
 
 
+# the main tree's synthesis, which a loaded machine has taken 25 min to finish
+SYNTHESIS_LIMIT = 3600
+
 class Task:
     def __init__(self, name, row, targets, cores):
         self.name, self.row, self.targets, self.cores = name, row, targets, cores
@@ -479,12 +482,14 @@ class Planted:
 
         # the clean netlist is the main tree's own, since the synthesis chain
         # makes the same one; the lock in the synth target lets one of them run
+        # synthesis, waited for, gets a limit of its own
         if task.name == "clean-flow":
-            status = self.make(ROOT, ["synth"], log, deadline)
+            status = self.make(ROOT, ["synth"], log, time.time() + SYNTHESIS_LIMIT)
             if status != "pass":
                 task.result, task.detail = "fail", f"clean synthesis: {status}"
                 return
             shutil.copytree(ROOT / "build" / "flow", copy / "build" / "flow", dirs_exist_ok=True)
+            deadline = time.time() + self.limit
 
         # an RTL fault that does not build is no catch
         if kind == "rtl" or task.name == "clean-tb":
