@@ -211,28 +211,32 @@ and 70.3 % far with no stale word, and its lags miss at 4, 9 and 20 rows
 loopback test wrote every fragment exactly once and in order in its four
 runs and missed the 0.4 ms acknowledgement bound in each, beside other runs
 at a load average of about 11 (known issue 7). Continuous integration
-passed on a clean clone of commit 5fb5116 with an empty HOME (26 checks,
-every planted fault caught) in 29.5 min beside a release run, and at the
-landing of commit 4cf4344 in 24.8 min; on commit 7805083, on an idle
-machine, it took 12.3 min (runs/ci.md).
+took 24.8 min at the landing of commit 4cf4344. With the checks rearranged
+into more chains, a rehearsal on a clean clone with the same CI scripts
+passed (25 checks, every planted fault caught) in 32.8 min beside four
+place-and-route seeds and a testbench run; on commit 7805083, on an idle
+machine, it took 12.3 min (runs/ci.md). The 20-minute aim is not shown for
+the present checks.
 
 ## Known issues
 
-1. Closure. The committed seed and seed 4 meet every clock (run 23), but
-   eth keeps 5.0 % on seed 1, at the edge of the aim of 5 % on every seed,
-   and seeds 2 and 3 did not finish
-   their first routing pass in about an hour: its batches slowed to up to
-   628 s per 1,000 arcs, for a cause not found, on this netlist and on the
-   netlist with shared sample FIFO pointers (run 22) alike. Router2 does not
-   converge on this design. Its congestion maps put up to 51 % of the
-   overuse into 4.6 % of the tiles, where the register file, the register
-   bridge, the throttle and the builder's arbiter meet (run 21). At this
-   fill the static placer ends its solver with about 10 % of the COMB group
-   overlapping, and legalisation adds about 45 % to the wire length. One
-   sample FIFO pointer set per side took 1,651 logic cells out without
-   changing that overlap, and with it the committed seed stalled, so it
-   was taken back. In the release run seeds 2 and 3 were stopped after
-   180 min, in their first pass with 60,467 and 144,127 arcs left.
+1. Closure. The committed seed and seed 4 meet every clock (run 23 and the
+   release run), but eth keeps 5.0 % on seed 1, at the edge of the aim of
+   5 % on every seed, and seeds 2 and 3 stall in their first routing pass
+   (stopped after 180 min in the release run). The cause was found (run
+   24): router1 reroutes sys reset arcs again and again into the LSR lines
+   of distributed RAM tiles of the SDRAM unit's read-ahead FIFO, where the
+   placer has put sys flip-flops of the spy tap and the RAM's write enable
+   leaves one LSR line for their reset. With that FIFO in a block RAM every
+   seed finished its first pass with no batch over about a minute (run 26),
+   but three of the four seeds then missed eth on the packet parser's
+   acknowledge decision (107.6 to 123.6 MHz), so the change and the changes
+   placed with it (block reply buffer of 2,048 entries, SDRAM read chains,
+   the parser deciding from registered flags, run 25) are not part of this
+   release. A flow step that moves such flip-flops out of RAM tiles before
+   routing (`RAM_TILES=1`) also cured the stall but cost eth and sdr on the
+   moved flip-flops, and its present form with moves of at most four tiles
+   has not been routed, so it is off by default.
 
 2. The Ethernet unit alone reaches eth 168.6 MHz on seed 1 and 160.4 MHz on
    seed 2 of commit 6e6950a against 166 MHz (seeds 3 and 4 not run). The

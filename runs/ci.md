@@ -245,3 +245,26 @@ The checks were rearranged from commit 84275cd on:
 - The planted chain gets six cores instead of ten.
 - `gate-elaborate` leaves continuous integration. The release's netlist
   smoke case elaborates and runs the same testbench on the netlist.
+
+A first rehearsal of the rearranged checks on commit c9250fc failed only in
+the planted chain: the clean copy waited for the main tree's synthesis
+(1,581 s at a load of about 20) and ran out of its 1,500 s row limit. The
+wait now has a limit of its own (3,600 s). `bash .ci/run` on a clean clone
+of commit de83d40 (the same CI scripts, with RTL changes that are not on
+the main line) with an empty HOME then passed with `25 passed, 0 failed` in
+32.8 min, beside four place-and-route seeds and a testbench run.
+
+| Chain | Check | Wall (s) | Processor (s) |
+|---|---|---|---|
+| foreground | lint, lint-slang, primitives, tb-selftest, host-test, unit-control | 44, 43, 36, 80, 40, 338 | 31, 25, 41, 67, 30, 250 |
+| top-level cases | tb-smoke, tb-short | 550, 253 | 600, 248 |
+| synthesis | synth, ports-check, ci-pack | 1,261, 6, 22 | 1,266, 5, 22 |
+| planted faults | 8 of 8 caught, clean copies pass | 1,941 | 5,179 |
+| four-state | tb-icarus | 995 | 854 |
+| unit chains | unit-builder, unit-receiver, unit-checker | 403, 47, 92 | 296, 54, 77 |
+| unit chains | unit-counters, unit-trigger | 401, 174 | 258, 141 |
+| unit chains | unit-ethernet, unit-sdram | 235, 255 | 247, 248 |
+
+The planted chain now sets the wall time: its clean copy waits for the
+synthesis chain, and the three control bench rows start only after it. The
+20-minute aim was not measured on an idle machine with these checks.

@@ -1019,3 +1019,59 @@ a moved flip-flop 81 columns from its path's end, with sys at 60.2 MHz:
 
 Seeds 1 and 2 were stopped at 12:22 after about 1,820 s of routing with
 19,989 and 36,440 arcs left.
+
+## Run 25, the release 1.2 RTL with three changes after it
+
+`make release-pnr RELEASE_SEED_MINUTES=150` was run from 11:17 UTC on a
+clean clone of commit c9250fc, which is not on the main line: release 1.2 with the register bridge's block
+reply buffer at 2,048 entries, the SDRAM read chains ahead of the spy and
+the rearranged CI checks, and neither the parser change nor the read-ahead
+block RAM. Synthesis gave 61,953 LUT4 and 131 block RAMs. The run shared the
+machine with the end of the release run, a CI rehearsal and testbench runs.
+
+| Seed | Routing | eth | sys | sdr | Worst eth path |
+|---|---|---|---|---|---|
+| 1 | routed in 3,059 s | 110.4 MHz, missed | 75.5 | 118.2 | `network.sender.timer_restart` through a carry chain into `network.parser.acknowledge`, 2.96 ns logic and 6.10 ns routing |
+| 2 | 2,407 arcs left after 3,975 s, stopped | | | | |
+| 3 | 93,273 arcs left after 3,520 s, in a batch of 1,194 s, stopped | | | | |
+| 4 | routed in 2,446 s | 112.8 MHz, missed | 73.1 | 125.1 | the same path, 3.29 and 5.57 ns |
+
+The committed seed missed eth, so the rule is not met and the run was stopped
+at 13:00 once seed 1 had finished. Seed 2, which stalled in run 23 and in the
+release run, routed its first pass this time, and seed 3 stalled as before.
+Both routed seeds miss on the same path, between flip-flops that synthesis
+named after the sender's timer restart and the parser's acknowledge
+decision, through a carry chain. The path was not traced further in the
+netlist.
+
+## Run 26, the read-ahead FIFO in a block RAM
+
+The read-ahead FIFO of the SDRAM unit, whose distributed RAM tiles held
+most of the reset arcs of run 24, was moved into a block RAM (commit ac1151c, not on the main line), and the
+packet parser that decides from registered per-byte flags was merged.
+`make release-pnr RELEASE_SEED_MINUTES=100` ran from 12:27 UTC on a clean
+clone of commit 2b47ef8 with the default flow (no RAM tile step). Synthesis
+gave 61,974 LUT4, 41,627 flip-flops, 220 distributed RAM cells (238 before)
+and 132 block RAMs.
+
+No routing batch took more than about a minute, and every seed finished its
+first pass, seeds 2 and 3 for the first time on a release 1.2 netlist.
+
+| Seed | Router time | eth | sys | sdr | trk_l, trk_r |
+|---|---|---|---|---|---|
+| 1 | 3,080 arcs left after 2,857 s, stopped at 14:07 | | | | |
+| 2 | 1,901 s | 107.6 MHz, missed | 73.9 | 119.2 | 70.2, 66.4 |
+| 3 | 2,114 s | 117.9 MHz, missed | 74.8 | 98.7, missed | 66.4, 66.4 |
+| 4 | 2,731 s | 123.6 MHz, missed | 71.5 | 119.2 | 68.2, 61.2 |
+
+The worst eth path of seeds 2 and 3 ends at the parser's acknowledge
+flip-flop through a carry chain of five CCU2C cells (3.08 ns of logic and
+6.21 ns of routing on seed 2). In the RTL that flip-flop takes only
+registered flags, among them the registered compare of the byte position
+with the frame length, so synthesis has moved logic into that cone; it was
+not traced in the netlist. Seed 4 misses eth by 1.1 % on the same path.
+With three seeds missing eth the rule of the committed seed and one other
+cannot be met, so seed 1 was stopped before it finished, and these changes
+were not taken into the release. Seed 3 also misses sdr by 1.3 % on a path of
+the spy FIFO's read side, between its decoded write pointer and its
+synchronizer (7.80 ns of routing).
