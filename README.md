@@ -95,7 +95,9 @@ Other targets:
 
 ## Status
 
-Release 1.2 is commit 4cf4344, whose RTL is that of commit 083234a. Every
+Release 1.2 is commit 4cf4344, whose RTL is that of commit 083234a. The
+commits after it change the CI checks, add an opt-in flow step and records,
+and leave the RTL and the default flow as they are. Every
 figure below that names no other run comes from one `make release` on a
 clean clone of it with an empty build folder and an empty HOME (runs/release.md,
 third run). Its place and route repeated run 23 of runs/place_and_route.md
