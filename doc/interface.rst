@@ -91,7 +91,8 @@ following:
 An ARP request is answered with an ARP reply that gives DEVICE_MAC. The
 concentrator sends no ARP requests and answers no other protocol. The UDP
 checksum of a received datagram is not checked. Other frames are dropped.
-Frames with a bad FCS are counted in FRAMES_BAD.
+A frame with a bad FCS, with RX_ER during the frame or shorter than 64 bytes
+is dropped and counted in FRAMES_BAD. No upper frame length is checked.
 
 A register request is accepted from any source address and port. Its register
 reply and its block read replies go back to the source MAC, IP and UDP port of
@@ -559,7 +560,8 @@ Type  Datagram             Direction  Payload after the header
 
 A received datagram of type 1, 5, 6 or of an unknown type, and a register
 request whose payload is not 8 to 512 bytes in multiples of 8, are dropped and
-counted in REQUESTS_DROPPED. Acknowledgements and resend requests are accepted
+counted in REQUESTS_DROPPED, and so is a datagram to UDP_PORT whose UDP length
+is not the IPv4 length minus 20 or is below 16. Acknowledgements and resend requests are accepted
 from any source address. Only one host may therefore run the data stream.
 
 Data stream
@@ -682,7 +684,10 @@ length plus 7 entries before it executes. While data fills the line, block
 read replies leave only when they have aged (specification, Select stage),
 about one per 100 us. A register request queued behind a readback therefore
 executes once the readback's last block read has found room, and its reply
-then follows within two frames. In the unit testbench case "aged block
+then follows within two frames. A register request queued behind a request
+of four block reads of 256 words is therefore answered within 360 us while
+data fills the line, since three of the block read replies must age before
+the last one finds room. In the unit testbench case "aged block
 read", with datagrams of 366 words filling the line, a register read queued
 behind a request of four block reads of 256 words was answered after
 302 us. Without data on the line the block read replies follow each other
@@ -764,14 +769,15 @@ Address        Name                Acc.  Default      Contents
 0x0035         FULL_LINKS_CLEAR    RW    0            5-0, almost-full links
 0x0036         FULL_EVENTS         RW    0            7-0, events in a row before almost full, as written
 0x0037         FULL_EVENTS_ACTIVE  R     0            3-0, FULL_EVENTS in force (specification, Throttle)
-0x0038         EVENT_NUMBER        R                  23-0, newest trigger as seen on sys
+0x0038         EVENT_NUMBER        R                  23-0, event number of the newest fragment that
+                                                      the builder has started (its fragment header 0)
 0x0039         TRIGGER_PEAK        R                  8-0, peak trigger FIFO occupancy
 0x0040         SPY_START           RW    0            22-0, first word of the spy ring
 0x0041         SPY_END             RW    0x800000     23-0, word after the spy ring
 0x0042         SPY_MODE            RW    0            1-0, stop condition
 0x0043         SPY_COUNT           RW    1024         23-0, fragments
 0x0044         SPY_POINTER         R                  22-0, word after the last one in the SDRAM
-0x0045         SPY_FRAGMENTS       R                  fragments captured
+0x0045         SPY_FRAGMENTS       R                  fragment trailers captured
 0x0046         SDRAM_ADDRESS       RW    0            22-0, word of the next aperture access
 0x0048         PLAYBACK_START      RW    0            22-0, first word of the playback region
 0x0049         PLAYBACK_END        RW    0            23-0, word after the playback region
@@ -782,7 +788,8 @@ Address        Name                Acc.  Default      Contents
 0x0051         TRIGGERS_LOST       R                  lost triggers
 0x0052         COMMAND_ERRORS      R                  broadcast frames with a parity or stop error
 0x0053         FRAGMENTS           R                  fragment trailers written
-0x0054         FRAMES_BAD          R                  received frames with a bad FCS
+0x0054         FRAMES_BAD          R                  received frames dropped for a bad FCS, RX_ER or a
+                                                      length below 64 bytes
 0x0055         REQUESTS_DROPPED    R                  datagrams dropped as malformed or for room
 0x0056         MESSAGES_IGNORED    R                  acknowledgements and resend requests ignored
 0x0057         RETRANSMITS         R                  datagrams sent again
@@ -953,7 +960,7 @@ to one SDRAM word               word below the value read as the spy wrote it, u
                                 word from before such a write is never returned once a
                                 SPY_POINTER value that includes the write has been read.
 both enables set by one write   Playback runs and the spy does not start.
-request during a sys reset      The request is dropped without a reply and counted.
+request during a sys reset      The request is dropped without a reply or a count.
 aperture write and a later      The write discards the read-ahead. A read that follows
 aperture read of the same word  it, after SDRAM_ADDRESS is set back to that word,
                                 returns the new value.

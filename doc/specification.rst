@@ -151,8 +151,9 @@ more, the frame is delivered with its unrepaired parity error flag set.
 
 A frame is clean when its stop bit is 1, its parity holds (after repair), and
 none of its bits was erratic. The lock counter counts framing errors and
-erratic bits, the start bit of a false start included, and is cleared by every
-clean frame. It saturates at 15. A bit's erratic count is applied before the
+erratic bits, an erratic start bit of a false start included. A false start
+itself is not counted. The counter is cleared by every clean frame and
+saturates at 15. A bit's erratic count is applied before the
 deframer uses the bit, so an erratic stop bit that brings the counter to the
 limit unlocks the link and its frame is discarded. The link is unlocked after
 reset and when an increment makes the lock counter equal to or greater than
@@ -255,7 +256,8 @@ header.
 Condition           Detection
 ==================  =====================================================
 runaway             a word other than a trailer would be word MAX_WORDS of
-                    its event (header and trailer included)
+                    its event (header, trailer and words of unknown type
+                    included)
 FIFO full           a measurement or front-end error word finds four or
                     fewer free entries
 unlock              the link loses lock inside an event

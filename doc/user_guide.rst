@@ -715,7 +715,8 @@ Address     Name                  Counts
                                   a flush
 0x0052      COMMAND_ERRORS        broadcast frames with a parity or stop error
 0x0053      FRAGMENTS             fragment trailers written, cut fragments included
-0x0054      FRAMES_BAD            received frames with a bad FCS
+0x0054      FRAMES_BAD            received frames dropped for a bad FCS, RX_ER or a length below
+                                  64 bytes
 0x0055      REQUESTS_DROPPED      register requests dropped as malformed or for lack of room
 0x0056      MESSAGES_IGNORED      acknowledgements and resend requests outside the window,
                                   repeated acknowledgements included
@@ -724,7 +725,8 @@ Address     Name                  Counts
 
 OCCUPANCY (0x0200 + link) gives the input FIFO entries of each link,
 OCCUPANCY_PEAK (0x0220 + link) their peak, TRIGGER_PEAK the peak trigger FIFO
-occupancy, and EVENT_NUMBER the event number of the newest fragment built.
+occupancy, and EVENT_NUMBER the event number of the newest fragment that the
+builder has started (its fragment header 0).
 
 A write of CONTROL with COUNTER_CLEAR clears the error counters, the global
 counters and the peaks. STATUS bit 12 is set while the clear pass runs, at
@@ -769,9 +771,7 @@ eth             0x100         The sender, the resend window, the fragment     th
                               trailer, sequence numbers restart at
                               SEQUENCE_START in a new session, and
                               replies not yet sent are lost. Datagrams not
-                              yet acknowledged can no longer be resent. In
-                              this release the PHY is reset as well (Power-
-                              up and lock).
+                              yet acknowledged can no longer be resent.
 rx              0x200         Frames that arrive during the reset are lost.   none. A lost acknowledgement is
                               Sequence numbers, the sender and the window     recovered by the retransmit timer.
                               are kept.
