@@ -15,7 +15,7 @@ NETLIST := $(BUILD)/$(DESIGN).json
 
 .PHONY: all synth pnr pack picture timing-check release-pnr release smoke ooc ooc-sdram pins pins-check primitives test lint lint-slang \
   units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram unit-sdram-mix unit-sdram-mix-lags \
-  ci-pack gate-elaborate gate-smoke ports-check docs-check planted
+  ci-pack gate-elaborate gate-smoke ports-check docs-check planted crossings-check
 
 all: pack
 
@@ -218,6 +218,29 @@ unit-sdram-mix:
 # the far window at four lags of the readback behind the capture
 unit-sdram-mix-lags:
 	$(MAKE) -C tests/unit/sdram mix-lags
+
+# reset crossings and synchronizer sources on the flattened elaboration of
+# the whole design (doc/clock_crossings.rst), after the checks' own cases
+CROSSINGS := build/crossings
+CROSSING_CLOCKS := osc=oscillator_clock eclk_l=edge_clock_left eclk_r=edge_clock_right \
+  sclk_l=sample_clock_left sclk_r=sample_clock_right trk_l=track_clock_left trk_r=track_clock_right \
+  sys=system_clock mach=machine_clock eth=ethernet_clock eth90=ethernet_clock_shifted sdr=sdram_clock rx=rgmii_rxc
+CROSSING_RESETS := osc=oscillator_reset sclk_l=sample_reset_left sclk_r=sample_reset_right \
+  trk_l=track_reset_left trk_r=track_reset_right sys=system_reset mach=machine_reset eth=ethernet_reset \
+  rx=network.receive_reset sdr=sdram_reset
+
+crossings-check:
+	$(MAKE) -C tests/unit/crossings test
+	@mkdir -p $(CROSSINGS)
+	awk '/^module DP16KD/ { print "(* blackbox *)"; copy = 1 } copy { print } copy && /^endmodule/ { copy = 0 }' \
+	  $$(yosys-config --datdir)/ecp5/cells_sim.v > $(CROSSINGS)/dp16kd.v
+	yosys -q -l $(CROSSINGS)/elaborate.log -p "read_verilog -lib +/ecp5/cells_io.vh; \
+	  read_slang --empty-blackboxes --top $(TOP) $$(yosys-config --datdir)/ecp5/cells_bb.v $(CROSSINGS)/dp16kd.v $(RTL); \
+	  hierarchy -check -top $(TOP); proc; flatten; opt_clean; opt_dff; opt_clean; write_json $(CROSSINGS)/$(TOP).json"
+	python3 tools/check_crossings.py $(CROSSINGS)/$(TOP).json $(addprefix --clock ,$(CROSSING_CLOCKS)) \
+	  $(addprefix --domain-reset ,$(CROSSING_RESETS)) --power-on clock_generation.power_good \
+	  --allow tools/crossings_allowed.tsv > $(CROSSINGS)/report.txt; \
+	  status=$$?; grep -v '^reset crossing: \|^synchronizer source: ' $(CROSSINGS)/report.txt; exit $$status
 
 # every top-level port has a pin and an I/O standard in the frozen map
 ports-check: synth
