@@ -153,7 +153,7 @@ include tests/tb.mk
 include model/model.mk
 include host/host.mk
 
-CI_CHECKS := lint lint-slang docs-check pins-check primitives reference-test tb-selftest host-registers-check host-test host-loopback-short \
+CI_CHECKS := lint lint-slang crossings-check docs-check pins-check primitives reference-test tb-selftest host-registers-check host-test host-loopback-short \
   unit-control
 CI_CASES := tb-smoke tb-short
 CI_CHAIN := synth ports-check ci-pack

@@ -112,6 +112,102 @@ sdr      eth      Gray FIFO, playback FIFO and its descriptors, two-flop
 eth      sdr      Gray FIFO read pointers of the playback FIFOs
 =======  =======  ==============================================================
 
+Reset crossings
+---------------
+
+A reset or clear that comes from another domain must reach the registers
+whose outputs other logic of the receiving domain reads only through a
+synchronizer of that domain, so that all of them see the change on one edge.
+An asynchronous assertion reaches each flip-flop at its own routed delay, and
+a register that reads them on the next edge without being cleared itself can
+take a mixture of old and cleared state.
+
+`make crossings-check` checks this rule on the whole design, elaborated and
+flattened by Yosys (read_slang, proc, flatten, opt_dff), with
+tools/check_crossings.py. The check works as follows.
+
+#. The asynchronous reset or set of every flip-flop is traced back through
+   logic to its sources. A reset synchronizer stage, a flip-flop whose data
+   input is a constant or its own output (reset_sync), passes its
+   asynchronous input on at once and is traced through. Any other register
+   is a source, with its clock. Top-level inputs and PLL lock outputs are
+   asynchronous sources.
+#. A clock is the named clock net at a register's clock pin (the nets of
+   the table in Clocks and resets, Clocks). A register on any other clock
+   net fails the check.
+#. A source is foreign to a flip-flop F when it is an asynchronous source or
+   a register of another clock. A register of F's own clock asserts the
+   reset on an edge of that clock and is not foreign.
+#. A register G of F's clock reads F when F reaches G's data, enable or
+   synchronous reset through logic. Memory write ports, registered memory
+   read ports, block RAM ports and I/O cell registers count as registers.
+#. G must be cleared by every foreign source of F, either at its own
+   asynchronous reset or through flip-flops that only delay a reset (the
+   reset stages of input_fifo, a sync_bits that takes a reset). Otherwise
+   the pair is a violation.
+#. A G with no reset at all, neither asynchronous nor a synchronous reset
+   taken from a reset net or its stages, is accepted when every foreign
+   source of F is also a source of the domain reset of G's clock. Such a
+   register holds data that logic under that reset qualifies, and its whole
+   domain restarts with it.
+
+Power-on reset is left out of the sources. power_good rises once after
+configuration and never falls again, so it asserts only while every
+flip-flop takes its initial value at once. oscillator_reset and the power-on
+resets of the units, which only power_good raises, therefore have no
+sources.
+
+==========  ==============================
+Clock       Domain reset
+==========  ==============================
+osc         oscillator_reset
+sclk_l      sample_reset_left
+sclk_r      sample_reset_right
+trk_l       track_reset_left
+trk_r       track_reset_right
+sys         system_reset
+mach        machine_reset
+eth         ethernet_reset
+rx          receive_reset (Ethernet unit)
+sdr         sdram_reset
+==========  ==============================
+
+The check prints every violation with the reader, the register it reads,
+their clock and the foreign sources that do not clear the reader, and a
+count for each pair of RTL modules. It fails on any violation that is not in
+tools/crossings_allowed.tsv, whose lines are ``reset``, register, reader and
+a written reason, separated by tabs. An entry that matches nothing fails the
+check as well. The list is empty.
+
+The check also fails on a cell type that it does not know, a register on an
+unnamed clock, a named net that is missing, a combinational loop on a reset
+path and an elaboration that does not finish. Its own cases
+(tests/unit/crossings) run first: a good and a bad design for each rule, an
+unknown cell, a missing clock, a missing netlist and the allow list.
+
+The check follows assertions only. Releases pass through reset_sync and the
+two-flop synchronizers of the FIFO ports. It does not show that the logic at
+the input of a reset synchronizer cannot glitch, and it does not see a
+register without reset that keeps a value across the reset of its own domain
+while logic under that reset writes it.
+
+Synchronizer sources
+--------------------
+
+Every flip-flop marked ``async_reg`` must take its data input straight from
+a register of another clock, or from a top-level input or PLL lock output,
+with nothing between them but an inverter. These are the first stages of
+sync_bits, also inside sync_static, the dual-clock FIFOs and
+snapshot_bridge. A later stage of a chain and the constant input of the
+first reset_sync stage are accepted. Logic before the first stage can pass a
+glitch, for example an OR of two flags that change on the same source edge,
+and the synchronizer can then capture a level that the source never held.
+An inverter changes once for each change of its input and cannot glitch. A
+register of the synchronizer's own clock needs no synchronizer, and is
+reported as well. `make crossings-check` runs this check with the reset
+check, with entries ``source``, synchronizer and reason in the same allow
+list.
+
 Quasi-static settings
 ---------------------
 

@@ -48,7 +48,8 @@ part of the product.
     make test
 
 This is what continuous integration runs through `.ci/run`. It builds the
-reference model, then lints the RTL with Verilator and slang, parses the
+reference model, then lints the RTL with Verilator and slang, checks the
+reset crossings and synchronizer sources of the elaborated design, parses the
 documents, checks the pin map against its rules, and runs the primitive
 models, the reference model's unit tests, the testbench self-test, the
 generated register header against doc/interface.rst, the host cores' unit
@@ -92,6 +93,7 @@ Other targets:
 | `make model` | Murphi model checking of the resend window; needs the rumur package (`apt-get install rumur`) |
 | `make ooc UNIT=name FREQ=mhz`, `make ooc-sdram` | one unit out of context |
 | `make pins`, `make pins-check` | regenerate or check the LPF from its rules |
+| `make crossings-check` | the reset crossings and synchronizer sources of the flattened design (tools/check_crossings.py, doc/clock_crossings.rst), after the check's own cases in tests/unit/crossings, in CI |
 
 ## Status
 
