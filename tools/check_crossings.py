@@ -86,6 +86,7 @@ class Design:
         self.load_names()
         self.load_ports()
         self.load_cells(modules)
+        self.name_registers()
         self.name_clocks(clocks)
         self.power_on = self.power_on_bits(power_on)
 
@@ -130,7 +131,37 @@ class Design:
             prefix, signal = cell_name.split("$driver$", 1)
             prefix = prefix.replace("$flatten", "").replace("\\", "")
             return prefix + signal
-        return self.bits_name(bits)
+        return None
+
+    # A register that synthesis split or renamed takes the name of its net
+    # in an instance of the module that assigns it, not that of a port.
+    def name_registers(self):
+        owners = {}
+        for register in self.registers:
+            if register.name and register.module and "." in register.name:
+                owners[register.name.rsplit(".", 1)[0]] = register.module
+        wanted = {}
+        for register in self.registers:
+            if register.name is None:
+                register.name = self.bits_name(register.outputs)
+                if register.module and register.outputs and isinstance(register.outputs[0], int):
+                    wanted[register.outputs[0]] = register
+        candidates = collections.defaultdict(list)
+        for name, net in self.nets.items():
+            if name.startswith("$") or number(net.get("hide_name", 0)) or "." not in name:
+                continue
+            for index, bit in enumerate(net["bits"]):
+                if bit in wanted and owners.get(name.rsplit(".", 1)[0]) == wanted[bit].module:
+                    candidates[bit].append((name.count("."), len(net["bits"]), name, index, net))
+        for bit, register in wanted.items():
+            if not candidates[bit]:
+                continue
+            _, width, name, index, net = min(candidates[bit])
+            if net["bits"] == register.outputs or len(register.outputs) > 1:
+                register.name = name
+            else:
+                position = number(net.get("offset", 0)) + (width - 1 - index if number(net.get("upto", 0)) else index)
+                register.name = name if width == 1 else f"{name}[{position}]"
 
     def load_ports(self):
         for name, port in self.top.get("ports", {}).items():
