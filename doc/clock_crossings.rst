@@ -141,10 +141,11 @@ tools/check_crossings.py. The check works as follows.
 #. A register G of F's clock reads F when F reaches G's data, enable or
    synchronous reset through logic. Memory write ports, registered memory
    read ports, block RAM ports and I/O cell registers count as registers.
-#. G must be cleared by every foreign source of F, either at its own
-   asynchronous reset or through flip-flops that only delay a reset (the
-   reset stages of input_fifo, a sync_bits that takes a reset). Otherwise
-   the pair is a violation.
+#. Every foreign source of F must also clear G at its asynchronous reset,
+   through logic and reset synchronizers only. Otherwise the pair is a
+   violation. A reset that reaches G through flip-flops that delay it (the
+   reset stages of input_fifo) or as a synchronous clear arrives some edges
+   later, and G holds the mixture until then.
 #. A G with no reset at all, neither asynchronous nor a synchronous reset
    taken from a reset net or its stages, is accepted when every foreign
    source of F is also a source of the domain reset of G's clock. Such a

@@ -335,7 +335,7 @@ class Design:
 
 
 # assertion of an asynchronous reset, traced to the registers and inputs that raise it
-def reset_tracer(design, stages):
+def reset_tracer(design):
     memo = {}
 
     def trace(bit):
@@ -368,10 +368,6 @@ def reset_tracer(design, stages):
         register = design.registers[index]
         if index in design.power_on:
             return frozenset()
-        if index in stages:
-            own = set(register.outputs)
-            return frozenset().union(*[trace(bit) for bit in register.inputs + register.asynchronous
-                                       if bit not in own])
         through = frozenset().union(*[trace(bit) for bit in register.asynchronous])
         if register.asynchronous and synchronizer_chain(register):
             return through
@@ -474,15 +470,10 @@ def check_resets(design, allowed, domain_resets):
         carrying.update(bit for bit in design.nets[net]["bits"] if isinstance(bit, int))
     stages = reset_stages(design, carrying)
 
-    # A stage of the register's own clock launches the assertion on a clock
-    # edge, so it is a source in its own right. A reader cleared through
-    # stages of a reset still counts as cleared by that reset's sources.
-    trace = reset_tracer(design, set())
-    through = reset_tracer(design, stages)
+    trace = reset_tracer(design)
     for register in design.registers:
-        plain = frozenset().union(*[trace(bit) for bit in register.asynchronous])
-        register.foreign = foreign(design, plain, register.clock)
-        register.sources = plain.union(*[through(bit) for bit in register.asynchronous])
+        register.sources = frozenset().union(*[trace(bit) for bit in register.asynchronous])
+        register.foreign = foreign(design, register.sources, register.clock)
     cleared = [index for index, register in enumerate(design.registers) if register.foreign]
 
     domain = {}
