@@ -240,7 +240,8 @@ crossings-check:
 	python3 tools/check_crossings.py $(CROSSINGS)/$(TOP).json $(addprefix --clock ,$(CROSSING_CLOCKS)) \
 	  $(addprefix --domain-reset ,$(CROSSING_RESETS)) --power-on clock_generation.power_good \
 	  --allow tools/crossings_allowed.tsv > $(CROSSINGS)/report.txt; \
-	  status=$$?; grep -v '^reset crossing: \|^synchronizer source: ' $(CROSSINGS)/report.txt; exit $$status
+	  status=$$?; grep -v '^reset crossing: \|^synchronizer source: ' $(CROSSINGS)/report.txt; \
+	  echo "every finding: $(CROSSINGS)/report.txt"; exit $$status
 
 # every top-level port has a pin and an I/O standard in the frozen map
 ports-check: synth

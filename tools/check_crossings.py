@@ -4,8 +4,7 @@ import collections
 import json
 import re
 import sys
-
-sys.setrecursionlimit(100000)
+import threading
 
 REGISTERS = {
     "$dff": ("D",), "$dffe": ("D", "EN"), "$adff": ("D",), "$adffe": ("D", "EN"),
@@ -711,5 +710,12 @@ def main():
     return 1 if failed else 0
 
 
+# the traces recurse once per logic level, deeper than the default stack
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.setrecursionlimit(200000)
+    threading.stack_size(512 * 1024 * 1024)
+    result = []
+    worker = threading.Thread(target=lambda: result.append(main()))
+    worker.start()
+    worker.join()
+    sys.exit(result[0] if result else 1)
