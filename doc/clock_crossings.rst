@@ -183,8 +183,9 @@ check as well. The list is empty.
 The check also fails on a cell type that it does not know, a register on an
 unnamed clock, a named net that is missing, a combinational loop on a reset
 path and an elaboration that does not finish. Its own cases
-(tests/unit/crossings) run first: a good and a bad design for each rule, an
-unknown cell, a missing clock, a missing netlist and the allow list.
+(tests/unit/crossings) run first: a good and a bad design for each rule, a
+power-on reset named and not named, an unknown cell, a missing clock, a
+missing netlist and the allow list.
 
 The check follows assertions only. Releases pass through reset_sync and the
 two-flop synchronizers of the FIFO ports. It does not show that the logic at

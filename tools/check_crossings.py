@@ -84,10 +84,10 @@ class Design:
         self.async_reg_bits = set()
         self.load_names()
         self.load_ports()
-        self.load_cells(modules)
+        self.load_cells()
         self.name_registers()
         self.name_clocks(clocks)
-        self.power_on = self.power_on_bits(power_on)
+        self.power_on = self.power_on_registers(power_on)
 
     # names
     def load_names(self):
@@ -170,9 +170,8 @@ class Design:
                         self.input_bits[bit] = f"input {name}"
 
     # cells
-    def load_cells(self, modules):
+    def load_cells(self):
         unknown = collections.Counter()
-        self.memory_reads = []
         for cell_name, cell in self.top.get("cells", {}).items():
             kind = cell["type"]
             pins = cell["connections"]
@@ -234,7 +233,7 @@ class Design:
         pins = cell["connections"]
         parameters = cell["parameters"]
         for port in ("A", "B"):
-            mode = str(parameters.get(f"RESETMODE", "SYNC")).strip()
+            mode = str(parameters.get("RESETMODE", "SYNC")).strip()
             inputs, asynchronous, outputs = [], [], []
             for pin, bits in sorted(pins.items()):
                 if pin.startswith("DO" + port):
@@ -302,8 +301,8 @@ class Design:
             listed = ", ".join(f"{name} ({count} registers)" for name, count in sorted(missing.items()))
             raise CheckError(f"registers clocked by a net that is no named clock: {listed}")
 
-    def power_on_bits(self, names):
-        bits = set()
+    def power_on_registers(self, names):
+        found = set()
         for name in names:
             if name not in self.nets:
                 raise CheckError(f"power-on reset: no net named {name}")
@@ -311,8 +310,8 @@ class Design:
                 driver = self.driver.get(bit)
                 if not driver or driver[0] != "register":
                     raise CheckError(f"power-on reset: {name} is not driven by a register")
-                bits.add(driver[1])
-        return bits
+                found.add(driver[1])
+        return found
 
     # combinational inputs of a driven bit
     def logic_inputs(self, cell, bit):

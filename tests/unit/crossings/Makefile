@@ -2,7 +2,7 @@ ROOT  := ../../..
 BUILD := $(ROOT)/build/crossings/cases
 
 COMMON := $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/sync_bits.sv
-DESIGNS := reset_good reset_bad source_good source_bad unknown_cell
+DESIGNS := reset_good reset_bad power_on source_good source_bad unknown_cell
 
 .PHONY: test
 

@@ -13,7 +13,7 @@ that a two-flop synchronizer takes a register of its source clock.
 
 `make crossings-check` elaborates and flattens the whole design with Yosys
 and runs tools/check_crossings.py with both rules of doc/clock_crossings.rst
-(Reset crossings, Synchronizer sources), after the 13 cases of
+(Reset crossings, Synchronizer sources), after the 15 cases of
 tests/unit/crossings. It runs in the foreground of CI after lint-slang.
 
 ## Seen to fail
