@@ -174,8 +174,9 @@ sdr         sdram_reset
 ==========  ==============================
 
 The check prints every violation with the reader, the register it reads,
-their clock and the foreign sources that do not clear the reader, and a
-count for each pair of RTL modules. It fails on any violation that is not in
+their clock, the foreign sources of the register's reset and, where the
+reader takes some of them, those that it misses, and a count for each pair
+of RTL modules. It fails on any violation that is not in
 tools/crossings_allowed.tsv, whose lines are ``reset``, register, reader and
 a written reason, separated by tabs. An entry that matches nothing fails the
 check as well. The list is empty.

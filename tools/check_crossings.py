@@ -521,8 +521,9 @@ def check_resets(design, allowed, domain_resets):
         key = (signal(register.name), signal(reader.name))
         if key in merged:
             merged[key][2] |= missing
+            merged[key][3] |= register.foreign
         else:
-            merged[key] = [register, reader, set(missing)]
+            merged[key] = [register, reader, set(missing), set(register.foreign)]
 
     # memories and vendor cells take the module of the other registers beside them
     beside = collections.defaultdict(collections.Counter)
@@ -535,15 +536,18 @@ def check_resets(design, allowed, domain_resets):
             register.module = beside[path].most_common(1)[0][0]
 
     reported, pairs, waived = [], collections.Counter(), 0
-    for (register_name, reader_name), (register, reader, missing) in merged.items():
+    for (register_name, reader_name), (register, reader, missing, sources) in merged.items():
         key = ("reset", register_name, reader_name)
         if key in allowed:
             allowed[key][1] = True
             waived += 1
             continue
-        sources = ", ".join(sorted(source_label(design, source) for source in missing))
-        reported.append(f"reset crossing: {reader_name} ({reader.clock}) reads {register_name} "
-                        f"({register.clock}), cleared by {sources} without it")
+        listed = ", ".join(sorted(source_label(design, source) for source in sources))
+        line = (f"reset crossing: {reader_name} ({reader.clock}) reads {register_name} "
+                f"({register.clock}), cleared by {listed}")
+        if missing != sources:
+            line += f"; the reader misses {', '.join(sorted(source_label(design, source) for source in missing))}"
+        reported.append(line)
         pairs[(module_of(register), module_of(reader))] += 1
     return reported, pairs, waived, len(cleared)
 
