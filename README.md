@@ -270,9 +270,9 @@ the present checks.
    The sdr reset still clears the logic that feeds the capture counts
    asynchronously, so a count loaded on the edge nearest a reset assertion
    can carry a mixture for one copy (doc/clock_crossings.rst, Limits of the
-   rules), and tools/check_sync_sources.py sees only resets wired straight
-   to a flip-flop. R5-5 cannot be shown in simulation, which has no skew on
-   the clear net.
+   rules), and `make crossings-check` reports the registers that feed
+   them. R5-5 cannot be shown in simulation, which has no skew on the clear
+   net.
 6. The register bridge starts register accesses at least 7 sys cycles apart,
    so the write spacing of quasi-static settings never acts on requests from
    the network; quasi_static_twice passes on release 1.1 too, and the
@@ -338,3 +338,10 @@ the present checks.
 20. The netlist fault's default net must be driven by a LUT4, so
     `gate-fault` stops, not passes, when resynthesis moves it. The netlist
     smoke case is not in CI, since its model takes about 27 min to build.
+21. `make crossings-check`, part of CI, fails on this RTL with 8,982 reset
+    crossings and 4 synchronizer sources (runs/reset_crossings.md). Among
+    them are the input FIFO read sides cleared by a trk reset or the
+    checker's clear while the builder, the throttle and the counters read
+    them, the trigger FIFO and the read-ahead FIFO read sides at a mach and
+    an sdr reset, the logic that feeds the capture counts at an sdr reset,
+    and the SDRAM status synchronizer fed by an OR of three sdr flip-flops.
