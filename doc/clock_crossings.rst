@@ -141,6 +141,8 @@ tools/check_crossings.py. The check works as follows.
 #. A register G of F's clock reads F when F reaches G's data, enable or
    synchronous reset through logic. Memory write ports, registered memory
    read ports, block RAM ports and I/O cell registers count as registers.
+   Synchronizer stages (``async_reg``) and flip-flops that only delay a
+   reset are where a reset is taken on the clock, and are not readers.
 #. Every foreign source of F must also clear G at its asynchronous reset,
    through logic and reset synchronizers only. Otherwise the pair is a
    violation. A reset that reaches G through flip-flops that delay it (the

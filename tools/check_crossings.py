@@ -492,8 +492,12 @@ def check_resets(design, allowed, domain_resets):
     members = [key for key, _ in sorted(classes.items(), key=lambda item: item[1])]
     trace = registers_read(design, class_of.get)
 
+    # synchronizer stages and reset stages are where a reset is taken on the clock
     suspects = []
     for reader_index, reader in enumerate(design.registers):
+        if reader_index in stages or (reader.outputs and all(
+                bit in design.async_reg_bits for bit in reader.outputs if isinstance(bit, int))):
+            continue
         read = frozenset().union(*[trace(bit) for bit in reader.inputs])
         kept = reader.asynchronous or reader.synchronous_reset
         bad = {group for group in read

@@ -338,7 +338,7 @@ the present checks.
 20. The netlist fault's default net must be driven by a LUT4, so
     `gate-fault` stops, not passes, when resynthesis moves it. The netlist
     smoke case is not in CI, since its model takes about 27 min to build.
-21. `make crossings-check`, part of CI, fails on this RTL with 8,982 reset
+21. `make crossings-check`, part of CI, fails on this RTL with 8,977 reset
     crossings and 4 synchronizer sources (runs/reset_crossings.md). Among
     them are the input FIFO read sides cleared by a trk reset or the
     checker's clear while the builder, the throttle and the counters read

@@ -19,10 +19,10 @@ tests/unit/crossings. It runs in the foreground of CI after lint-slang.
 ## Seen to fail
 
 On the RTL of release 1.2 (commit 083234a, unchanged up to this record) the
-check fails with 8,982 reset crossings and 4 synchronizer sources, with an
+check fails with 8,977 reset crossings and 4 synchronizer sources, with an
 empty allow list:
 
-    reset crossing check: 8982 violations, 0 allowed, 6311 registers with a reset from another clock or an input
+    reset crossing check: 8977 violations, 0 allowed, 6311 registers with a reset from another clock or an input
     synchronizer source check: 4 violations, 0 allowed, 1384 synchronizer inputs
     synchronizer source: sdram.status_sync.meta[1] (sys) takes sdram.spy_busy through logic ($logic_or) of sdram.writer.entry_valid (sdr), sdram.spy_request (sdr), sdram.writer.filling (sdr)
 
@@ -31,8 +31,8 @@ empty allow list:
 | trk reset or checker clear on an input FIFO read side | 1,344 | link_read_side mid_event, copying and copy_done, event_builder group_valid, group_word, group_abort and group_block, the counters' occupancy and peaks, the throttle |
 | sys reset on an input FIFO write side, through the read side's reset stages | 2,432 | link_checker registers that read write_count and write_ready |
 | sample reset on the receiver restart, through the sample FIFO's read side | 2,688 | phase_tracker and deframer registers without reset, link_checker and side_scanner registers |
-| sys domain reset on sys registers that it clears later or not at all | 1,942 | input FIFO read sides behind their reset stages, the register file and the counters on their power-on reset, SDRAM_ADDRESS |
-| eth, sdr, mach, rx and gearing resets | 576 | trigger FIFO read side at a mach reset, read-ahead FIFO read side at an sdr reset, the capture count sources (spy_written, spy_fragments, playback fragments, overwrites) fed by logic that the sdr reset clears |
+| sys domain reset on sys registers that it clears later or not at all | 1,941 | input FIFO read sides behind their reset stages, the register file and the counters on their power-on reset, SDRAM_ADDRESS |
+| eth, sdr, mach, rx and gearing resets | 572 | trigger FIFO read side at a mach reset, read-ahead FIFO read side at an sdr reset, the capture count sources (spy_written, spy_fragments, playback fragments, overwrites) fed by logic that the sdr reset clears |
 
 The other three synchronizer sources are registers of their own clock: the
 pointer synchronizers of the SDRAM playback store, an async_fifo with sdr on
