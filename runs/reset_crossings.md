@@ -46,8 +46,9 @@ its readers, and the check reported instead the OR at the new synchronizer
 (32 synchronizer sources) and the read side, which no longer took the sys
 reset at its asynchronous input.
 
-The check took 37 s of wall time and 41 s of processor time on the build
-machine, of which about 20 s is the elaboration, and the check itself about
+From an empty build folder the make target took 41 s of wall time and 51 s
+of processor time on the build machine, its own cases included. The
+elaboration of the design takes about 20 s of it, and the check itself about
 1.1 GB of memory.
 
 ## Not checked
