@@ -48,7 +48,8 @@ part of the product.
     make test
 
 This is what continuous integration runs through `.ci/run`. It builds the
-reference model, then lints the RTL with Verilator and slang, parses the
+reference model, then lints the RTL with Verilator and slang, checks the
+reset crossings and synchronizer sources of the elaborated design, parses the
 documents, checks the pin map against its rules, and runs the primitive
 models, the reference model's unit tests, the testbench self-test, the
 generated register header against doc/interface.rst, the host cores' unit
@@ -92,6 +93,7 @@ Other targets:
 | `make model` | Murphi model checking of the resend window; needs the rumur package (`apt-get install rumur`) |
 | `make ooc UNIT=name FREQ=mhz`, `make ooc-sdram` | one unit out of context |
 | `make pins`, `make pins-check` | regenerate or check the LPF from its rules |
+| `make crossings-check` | the reset crossings and synchronizer sources of the flattened design (tools/check_crossings.py, doc/clock_crossings.rst), after the check's own cases in tests/unit/crossings, in CI |
 
 ## Status
 
@@ -268,9 +270,9 @@ the present checks.
    The sdr reset still clears the logic that feeds the capture counts
    asynchronously, so a count loaded on the edge nearest a reset assertion
    can carry a mixture for one copy (doc/clock_crossings.rst, Limits of the
-   rules), and tools/check_sync_sources.py sees only resets wired straight
-   to a flip-flop. R5-5 cannot be shown in simulation, which has no skew on
-   the clear net.
+   rules), and `make crossings-check` reports the registers that feed
+   them. R5-5 cannot be shown in simulation, which has no skew on the clear
+   net.
 6. The register bridge starts register accesses at least 7 sys cycles apart,
    so the write spacing of quasi-static settings never acts on requests from
    the network; quasi_static_twice passes on release 1.1 too, and the
@@ -336,3 +338,10 @@ the present checks.
 20. The netlist fault's default net must be driven by a LUT4, so
     `gate-fault` stops, not passes, when resynthesis moves it. The netlist
     smoke case is not in CI, since its model takes about 27 min to build.
+21. `make crossings-check`, part of CI, fails on this RTL with 8,977 reset
+    crossings and 4 synchronizer sources (runs/reset_crossings.md). Among
+    them are the input FIFO read sides cleared by a trk reset or the
+    checker's clear while the builder, the throttle and the counters read
+    them, the trigger FIFO and the read-ahead FIFO read sides at a mach and
+    an sdr reset, the logic that feeds the capture counts at an sdr reset,
+    and the SDRAM status synchronizer fed by an OR of three sdr flip-flops.
