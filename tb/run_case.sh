@@ -112,6 +112,15 @@ grep -q '^tb: PASS' "$work/simulation.log" || verdict "failed, no pass line from
 [ -s "$output/datagrams.log" ] || verdict "failed, no datagram log"
 [ -f "$output/resets.txt" ] || verdict "failed, no resets.txt"
 
+# every event that the front ends sent, word for word, where the case lists them; the prediction alone cannot
+# show this when the model's receiver loses the same bits as the design
+if [ -f "$stimulus/sent.txt" ]; then
+  "$bin/compare" --intact "$stimulus/sent.txt" "$output/datagrams.log" > "$work/intact.log" 2>&1
+  status=$?
+  cat "$work/intact.log"
+  [ $status -eq 0 ] || verdict "failed, sent events not delivered intact"
+fi
+
 # timing decisions of the builder resolved from what was seen
 "$bin/reference" --input "$stimulus" --output "$resolved" --observe "$output/datagrams.log" --bench "$bench" \
   --spy "$output/spy.log" --resets "$output/resets.txt" --registers "$output/registers.log" > "$work/resolved.log" 2>&1 \

@@ -356,6 +356,130 @@ int compare_registers(const std::string& prediction_path, const std::string& log
   return 0;
 }
 
+// Every event that the front ends sent must reach its fragment once, word for word, with no error word on
+// any link. The model's prediction cannot show this where its receiver loses the same bits as the design.
+int compare_intact(const std::string& sent_path, const std::string& log_path) {
+  struct Sent {
+    int ordinal = 0;
+    std::vector<uint32_t> words;
+    int delivered = 0;
+  };
+  std::ifstream input(sent_path);
+  if (!input) fail("cannot read " + sent_path);
+  std::map<std::pair<int, int>, std::vector<Sent>> sent;
+  size_t sent_count = 0;
+  std::string line;
+  int number = 0;
+  while (std::getline(input, line)) {
+    ++number;
+    std::istringstream fields(line);
+    int link = -1;
+    Sent event;
+    std::string token;
+    if (!(fields >> link >> event.ordinal) || link < 0 || link >= links)
+      fail(sent_path + ":" + std::to_string(number) + ": cannot read '" + line + "'");
+    while (fields >> token) event.words.push_back(uint32_t(std::strtoul(token.c_str(), nullptr, 16)));
+    if (event.words.empty() || (event.words[0] >> 29) != type_header)
+      fail(sent_path + ":" + std::to_string(number) + ": no header word");
+
+    // the checker writes the link number into header bits 28 to 24
+    event.words[0] |= uint32_t(link) << 24;
+    sent[{link, int((event.words[0] >> 12) & 0xfff)}].push_back(event);
+    ++sent_count;
+  }
+  if (sent_count == 0) fail(sent_path + ": no event");
+
+  std::map<int, int> codes;
+  size_t error_words = 0, intact = 0, changed = 0, extra = 0, misplaced = 0, reported = 0;
+  auto report = [&](const std::string& text) {
+    if (reported++ < 20) std::cerr << "intact: " << text << "\n";
+  };
+  std::vector<ObservedFragment> fragments = observe_fragments(read_datagrams(log_path));
+  for (size_t fragment = 0; fragment < fragments.size(); ++fragment) {
+    const auto& words = fragments[fragment].words;
+    int trigger = words.empty() ? -1 : int(words[0] & 0xfff);
+    std::vector<uint32_t> event;
+    int link = -1;
+    auto close = [&]() {
+      int header = int((event[0] >> 12) & 0xfff);
+      if (header != trigger) {
+        ++misplaced;
+        report("link " + std::to_string(link) + " event " + std::to_string(header) + " delivered in the fragment of event " +
+               std::to_string(trigger));
+      }
+      auto found = sent.find({link, header});
+      Sent* match = nullptr;
+      if (found != sent.end())
+        for (auto& candidate : found->second)
+          if (!candidate.delivered) {
+            match = &candidate;
+            break;
+          }
+      if (!match) {
+        ++extra;
+        report("link " + std::to_string(link) + " event " + std::to_string(header) + " in fragment " +
+               std::to_string(fragment) + " was not sent or is doubled");
+      } else {
+        match->delivered = 1;
+        if (match->words == event) {
+          ++intact;
+        } else {
+          ++changed;
+          size_t k = 0;
+          while (k < event.size() && k < match->words.size() && event[k] == match->words[k]) ++k;
+          std::string detail = "link " + std::to_string(link) + " event " + std::to_string(header) + " (trigger " +
+                               std::to_string(match->ordinal) + ") sent " + std::to_string(match->words.size()) +
+                               " words, delivered " + std::to_string(event.size()) + ", first difference at word " +
+                               std::to_string(k);
+          if (k < event.size() && k < match->words.size())
+            detail += ": sent " + hex8(match->words[k]) + ", delivered " + hex8(event[k]) + " (" + describe(event[k]) + ")";
+          report(detail);
+        }
+      }
+      event.clear();
+      link = -1;
+    };
+    for (size_t index = 2; index < words.size(); ++index) {
+      uint32_t word = words[index];
+      uint32_t type = word >> 29;
+      if (type == 5) {
+        ++error_words;
+        ++codes[int((word >> 20) & 15)];
+        report("fragment " + std::to_string(fragment) + " carries " + describe(word));
+      }
+      if (type == type_header) {
+        if (link >= 0) close();
+        link = int((word >> 24) & 31);
+        event.push_back(word);
+      } else if (link >= 0 && type >= 1 && type <= 5) {
+        event.push_back(word);
+        if (type == type_trailer) close();
+      } else if (link >= 0) {
+        close();
+      }
+    }
+    if (link >= 0) close();
+  }
+  size_t missing = 0;
+  for (const auto& entry : sent)
+    for (const auto& event : entry.second)
+      if (!event.delivered) {
+        ++missing;
+        report("link " + std::to_string(entry.first.first) + " event " + std::to_string(entry.first.second) +
+               " (trigger " + std::to_string(event.ordinal) + ") never reached a fragment");
+      }
+
+  std::ostringstream text;
+  text << "compare: intact, " << intact << " of " << sent_count << " sent events arrived unchanged, " << changed
+       << " changed, " << missing << " missing, " << extra << " not sent or doubled, " << misplaced
+       << " in the fragment of another trigger, " << error_words << " error words";
+  for (const auto& code : codes) text << (code.first == codes.begin()->first ? " (" : ", ") << "code " << code.first << ": " << code.second;
+  if (!codes.empty()) text << ")";
+  std::cout << text.str() << "\n";
+  bool clean = intact == sent_count && changed == 0 && missing == 0 && extra == 0 && misplaced == 0 && error_words == 0;
+  return clean ? 0 : 1;
+}
+
 }
 
 int main(int argc, char** argv) {
@@ -373,6 +497,7 @@ int main(int argc, char** argv) {
   if (argc == 4 && std::string(argv[1]) == "--spy") return compare_readback(argv[2], argv[3]);
   if (argc == 4 && std::string(argv[1]) == "--registers") return compare_registers(argv[2], argv[3]);
   if (argc == 4 && std::string(argv[1]) == "--spacing") return compare_spacing(argv[2], argv[3]);
+  if (argc == 4 && std::string(argv[1]) == "--intact") return compare_intact(argv[2], argv[3]);
   // a prediction with every ranged field at its low end, as a log that must compare clean
   if (argc == 3 && std::string(argv[1]) == "--realize") {
     int session = 0;
@@ -389,7 +514,7 @@ int main(int argc, char** argv) {
     return 0;
   }
   if (argc != 3 && argc != 5) {
-    std::cerr << "usage: compare PREDICTION LOG [EXPECTED_COUNTERS OBSERVED_COUNTERS] | compare --realize PREDICTION | compare --realize-spy PREDICTION | compare --spy PREDICTION READBACK | compare --registers PREDICTION REGISTER_LOG | compare --spacing SPACING TIMES\n";
+    std::cerr << "usage: compare PREDICTION LOG [EXPECTED_COUNTERS OBSERVED_COUNTERS] | compare --realize PREDICTION | compare --realize-spy PREDICTION | compare --spy PREDICTION READBACK | compare --registers PREDICTION REGISTER_LOG | compare --spacing SPACING TIMES | compare --intact SENT LOG\n";
     return 2;
   }
   std::vector<Datagram> expected = read_datagrams(argv[1]);

@@ -63,7 +63,8 @@ reference-clean:
 # passes played fragments exactly one period apart and fails one that starts 1.5 us early; the generator
 # refuses a trigger inside a clock stop, and the model a reset that meets traffic it cannot place and a
 # builder setting written during a burst; a mode 2 capture read back with its enable set fails a readback
-# that holds one fragment more than SPY_COUNT; a register log with a setting read back unmasked, FULL_EVENTS
+# that holds one fragment more than SPY_COUNT; the intact check passes the realized prediction of a clean
+# stream and fails one changed word; a register log with a setting read back unmasked, FULL_EVENTS
 # read back clamped at 14, a count read after the stream off by one or a register without a rule fails
 # short's trk_r reset in flight is predicted only from the resets that a simulation saw, so the compare checks
 # take dr6_rate, which the model predicts from its stimulus alone
@@ -71,6 +72,7 @@ COMPARE_CHECK := $(REFERENCE_BUILD)/cases/dr6_rate
 SPY_CHECK := $(REFERENCE_BUILD)/cases/spy_ring_full
 PLAYBACK_CHECK := $(REFERENCE_BUILD)/cases/playback_period
 MODE_STOP_CHECK := $(REFERENCE_BUILD)/cases/guide_spy
+INTACT_CHECK := $(REFERENCE_BUILD)/cases/intact
 
 reference-check: $(COMPARE_CHECK)/prediction.txt $(SPY_CHECK)/prediction.txt $(PLAYBACK_CHECK)/prediction.txt \
   $(MODE_STOP_CHECK)/prediction.txt $(REFERENCE_BIN)/compare
@@ -122,6 +124,15 @@ reference-check: $(COMPARE_CHECK)/prediction.txt $(SPY_CHECK)/prediction.txt $(P
 	  > $(REFERENCE_BUILD)/cases/bad_setting.scenario
 	$(REFERENCE_BIN)/stimulus $(REFERENCE_BUILD)/cases/bad_setting.scenario $(REFERENCE_BUILD)/cases/bad_setting
 	! $(REFERENCE_BIN)/reference --input $(REFERENCE_BUILD)/cases/bad_setting --output $(REFERENCE_BUILD)/cases/bad_setting
+	mkdir -p $(INTACT_CHECK)
+	printf 'intact\nidle 5\nbroadcast bunch_reset\nbroadcast event_reset\nidle 5\nperiodic 4 20\nlink all words 6-13 zero_byte pause 0.3 1-3\n' \
+	  > $(INTACT_CHECK).scenario
+	$(REFERENCE_BIN)/stimulus $(INTACT_CHECK).scenario $(INTACT_CHECK)
+	$(REFERENCE_BIN)/reference --input $(INTACT_CHECK) --output $(INTACT_CHECK)
+	$(REFERENCE_BIN)/compare --realize $(INTACT_CHECK)/prediction.txt > $(INTACT_CHECK)/clean.log
+	$(REFERENCE_BIN)/compare --intact $(INTACT_CHECK)/sent.txt $(INTACT_CHECK)/clean.log
+	awk 'NR == 1 { $$6 = "40aa00ab" } { print }' $(INTACT_CHECK)/clean.log > $(INTACT_CHECK)/changed.log
+	! $(REFERENCE_BIN)/compare --intact $(INTACT_CHECK)/sent.txt $(INTACT_CHECK)/changed.log
 	$(REFERENCE_BIN)/compare --realize-spy $(MODE_STOP_CHECK)/spy_prediction.txt > $(MODE_STOP_CHECK)/clean_spy.log
 	$(REFERENCE_BIN)/compare --spy $(MODE_STOP_CHECK)/spy_prediction.txt $(MODE_STOP_CHECK)/clean_spy.log
 	awk 'NR == FNR { if ($$2 ~ /^f/) last = FNR; next } FNR == last + 1 { $$2 = "e0000009" } { print }' \

@@ -57,8 +57,15 @@ struct LinkSpec {
   double latency_min = 1.0;
   double latency_max = 2.0;
   double ppm = 0.0;
+  double ppm_within = 0.0;
   double jitter = 0.0;
   int gap = 0;
+  double pause_share = 0.0;
+  int pause_min = 0;
+  int pause_max = 0;
+  double step_share = 0.0;
+  int step_samples = 0;
+  bool zero_byte = false;
   double fe_error = 0.0;
   bool silent = false;
   double silent_until = -1.0;
@@ -84,6 +91,7 @@ struct Garbage {
 struct Scenario {
   uint64_t seed = 1;
   double tail = 200.0;
+  bool intact = false;
   std::vector<std::pair<std::string, uint32_t>> registers;
   std::vector<std::pair<std::string, double>> timing;
   CommandBits commands;
@@ -174,6 +182,8 @@ Scenario parse(const std::string& path) {
     } else if (key == "tail") {
       need(2);
       scenario.tail = std::stod(words[1]);
+    } else if (key == "intact") {
+      scenario.intact = true;
     } else if (key == "register") {
       need(3);
       Registers check;
@@ -300,12 +310,29 @@ Scenario parse(const std::string& path) {
           } else if (name == "ppm") {
             spec.ppm = std::stod(argument(1));
             k += 2;
+          } else if (name == "ppm_within") {
+            spec.ppm_within = std::stod(argument(1));
+            k += 2;
           } else if (name == "jitter") {
             spec.jitter = std::stod(argument(1));
             k += 2;
           } else if (name == "gap") {
             spec.gap = std::stoi(argument(1));
             k += 2;
+          } else if (name == "pause") {
+            spec.pause_share = std::stod(argument(1));
+            auto range = span(argument(2));
+            spec.pause_min = int(range.first);
+            spec.pause_max = int(range.second);
+            if (spec.pause_min < 1 || spec.pause_max < spec.pause_min) fail(where() + "bad pause length");
+            k += 3;
+          } else if (name == "step_frames") {
+            spec.step_share = std::stod(argument(1));
+            spec.step_samples = std::stoi(argument(2));
+            k += 3;
+          } else if (name == "zero_byte") {
+            spec.zero_byte = true;
+            k += 1;
           } else if (name == "fe_error") {
             spec.fe_error = std::stod(argument(1));
             k += 2;
@@ -381,7 +408,9 @@ class FrontEnd {
  public:
   FrontEnd(int link, const LinkSpec& spec, uint64_t seed)
       : link_(link), spec_(spec), random_(seed * 1000003 + uint64_t(link) * 7 + 11) {
-    period_ = 12.5 / (1.0 + spec_.ppm * 1e-6);
+    ppm_ = spec_.ppm;
+    if (spec_.ppm_within > 0.0) ppm_ += spec_.ppm_within * (2.0 * random_.uniform() - 1.0);
+    period_ = 12.5 / (1.0 + ppm_ * 1e-6);
     applied_.assign(spec_.faults.size(), false);
     placed_.assign(spec_.placements.size(), false);
     phase_ = random_.uniform() * period_;
@@ -438,8 +467,9 @@ class FrontEnd {
     return list;
   }
 
-  void build(const std::vector<TriggerEntry>& triggers, std::ostream& intent) {
+  void build(const std::vector<TriggerEntry>& triggers, std::ostream& intent, std::ostream* sent) {
     long cursor = 0;
+    if (spec_.ppm_within > 0.0) intent << "link " << link_ << " ppm " << ppm_ << "\n";
     for (size_t index = 0; index < triggers.size(); ++index) {
       int ordinal = int(index) + 1;
       double trigger_time = double(triggers[index].crossing) * crossing_ns;
@@ -463,7 +493,10 @@ class FrontEnd {
       if (runaway) data_words = runaway->word;
       for (int k = 0; k < data_words; ++k) {
         uint32_t type = random_.uniform() < spec_.fe_error ? type_fe_error : type_measurement;
-        words.push_back((type << 29) | uint32_t(random_.next() & 0x0fffffff));
+        uint32_t data = uint32_t(random_.next() & 0x0fffffff);
+        // 0x40rr00rr, whose third byte is a run of ten low bits from the start bit to the flag
+        if (spec_.zero_byte && type == type_measurement) data = ((data & 0xff) << 16) | (data & 0xff);
+        words.push_back((type << 29) | data);
       }
       if (const Fault* fault = find("bad_type", ordinal))
         if (fault->word >= 0 && fault->word < int(words.size())) words[size_t(fault->word)] = (words[size_t(fault->word)] & 0x1fffffffu) | (6u << 29);
@@ -477,6 +510,15 @@ class FrontEnd {
       long slot = std::max(cursor, slot_at(ready));
       intent << "link " << link_ << " trigger " << ordinal << " event " << event << " words " << words.size()
              << " start " << nominal(slot) << "\n";
+      if (sent) {
+        char text[16];
+        *sent << link_ << " " << ordinal;
+        for (uint32_t word : words) {
+          std::snprintf(text, sizeof text, " %08x", word);
+          *sent << text;
+        }
+        *sent << "\n";
+      }
       for (size_t w = 0; w < words.size(); ++w) {
         for (int b = 0; b < 4; ++b) {
           for (auto& stall : spec_.stalls) {
@@ -510,7 +552,16 @@ class FrontEnd {
             }
           }
           frames.push_back(frame);
+
+          // phase step at the leading edge of a random bit of the frame
+          if (spec_.step_share > 0.0 && random_.uniform() < spec_.step_share) {
+            int bit = random_.range(0, 11);
+            double shift = (random_.next() & 1 ? 1.0 : -1.0) * spec_.step_samples * sample_ns;
+            moves_.push_back({slot + bit, shift});
+          }
           slot += 12 + spec_.gap;
+          if (spec_.pause_share > 0.0 && random_.uniform() < spec_.pause_share)
+            slot += random_.range(spec_.pause_min, spec_.pause_max);
         }
         for (size_t k = 0; k < spec_.faults.size(); ++k) {
           const Fault& fault = spec_.faults[k];
@@ -579,6 +630,7 @@ class FrontEnd {
   std::vector<bool> applied_;
   std::vector<bool> placed_;
   std::vector<std::pair<long, double>> moves_;
+  double ppm_;
   double period_;
   double phase_;
 };
@@ -641,12 +693,15 @@ int main(int argc, char** argv) {
   decoder.run(scenario.commands);
 
   std::ofstream intent(directory + "/intent.txt");
+  // the words of every event as sent, for the check that each reaches its fragment unchanged
+  std::ofstream sent;
+  if (scenario.intact) sent.open(directory + "/sent.txt");
   std::vector<FrontEnd> front_ends;
   front_ends.reserve(links);
   double end_time = double(scenario.commands.accept.size()) * crossing_ns;
   for (int link = 0; link < links; ++link) {
     front_ends.emplace_back(link, scenario.specs[link], scenario.seed);
-    front_ends.back().build(decoder.entries, intent);
+    front_ends.back().build(decoder.entries, intent, scenario.intact ? &sent : nullptr);
     end_time = std::max(end_time, front_ends.back().end_time);
     if (front_ends.back().unplaced)
       std::cerr << "stimulus: link " << link << " has no frame due near its placed start\n";

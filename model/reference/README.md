@@ -33,6 +33,7 @@ The trigger pair follows the machine clock. When the testbench offsets it with `
 | `actions.txt` | host actions during the stream and machine clock stops |
 | `timing.txt` | timing settings of the model for this scenario, often empty |
 | `intent.txt` | events the emulator sent, for reading only |
+| `sent.txt` | words of every event sent, one event a line as `LINK TRIGGER WORD ...`, only for a scenario with `intact` |
 
 A sample file holds one line per 32 samples. A line of eight hexadecimal digits carries samples 32 k to 32 k + 31, the oldest in bit 0. A line `i N` stands for N words of 32 samples that are all high.
 
@@ -65,6 +66,7 @@ A scenario is a list of lines, each a keyword and its values. Text after `#` is 
 | `room WORDS` | words the slow corner can hand to the sender before it stalls (default 8,160, the fragment buffer) |
 | `reply_wait US` | longest wait of the reply to a sys, eth or rx reset write behind a frame on the wire, added to the latest start of the reset (default 0) |
 | `tail US` | idle time after the last activity (default 200) |
+| `intact` | every event sent must reach its fragment unchanged, checked against `sent.txt` besides the prediction |
 | `sdram_ready US` | earliest time after t0 at which the SDRAM is ready after power-on, for a capture enabled before it (default none) |
 | `idle US` | advance the cursor |
 | `broadcast NAME` | broadcast frame at the cursor: `bunch_reset`, `event_reset`, `resync`, or `bad` (an event counter reset with wrong parity) |
@@ -88,8 +90,12 @@ Link properties follow each other on one line. Events are named by their trigger
 | `words MIN-MAX` | data words per event between header and trailer |
 | `latency MIN-MAX` | time from trigger to the earliest start of the event |
 | `ppm X` | frequency offset of the front-end clock |
+| `ppm_within X` | a further offset drawn uniformly within ±X for each link, listed in `intent.txt` |
 | `jitter NS` | standard deviation of every edge, clipped to 0.4 bit |
 | `gap BITS` | idle bits between frames of an event (default 0) |
+| `pause P MIN-MAX` | MIN to MAX idle bits more after a share P of the frames |
+| `step_frames P SAMPLES` | in a share P of the frames, every edge from the leading edge of a random bit of the frame on moves by SAMPLES, later or earlier at random |
+| `zero_byte` | measurement words are 0x40rr00rr, so the third byte is a run of ten low bits from the start bit to the flag |
 | `fe_error P` | probability that a data word is a front-end error word |
 | `step US SAMPLES` | delay every later edge by SAMPLES (negative is earlier) |
 | `stall US DURATION` | no frame starts inside the interval |
@@ -122,6 +128,8 @@ SEQUENCE FLAGS WORD WORD ...
 SEQUENCE is the datagram's sequence number and FLAGS its flags byte, both in decimal. A line `session N` gives the tag of the data datagrams that follow it, which is 0 before the first such line. Each WORD is one fragment word of the payload as eight hexadecimal digits, in payload order. The 8-byte datagram header is not written. Lines starting with `#` are ignored.
 
 The prediction `prediction.txt` has the same form. A predicted word can carry a range for a field that depends on timing, as `e1000253:occupancy=0-3` (bits 20 to 12 must lie in the range, the rest must match) or `d2000000:value=49-60` (bits 8 to 0). Each eth reset starts a new session, and the first fragment sent after it carries the next session number and the SEQUENCE_START that the last write before the reset action gave (0 without one). Two eth resets with no fragment between them step the session twice. The session and the sequence number of every datagram are compared, and sequence numbers wrap at 2^32. `compare PREDICTION LOG` stops at the first difference, prints it with the words around it, and exits with status 1. `compare --realize PREDICTION` writes a log with every range at its low end.
+
+`compare --intact SENT LOG` checks the log against what the front ends sent rather than against the prediction, because the model's receiver can lose the same bits as the design. Every event of `sent.txt` must be copied exactly once, word for word with the link number in its header, into the fragment of its own trigger, and no fragment may carry an error word. The tool prints the counts of intact, changed, missing and surplus events and of the error words by code, and exits with status 1 unless every event is intact.
 
 The predicted counters are in `counters.txt`, one line `LINK NAME VALUE` per link and counter. The names are repaired, parity, framing, erratic, unlock, format, max_words, fifo_full, unlock_in_event, timeout, misaligned, beyond, slow and resync_cut (kind 15). When the testbench writes the counters it read in the same form, `compare PREDICTION LOG COUNTERS OBSERVED_COUNTERS` checks them too.
 
