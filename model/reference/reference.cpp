@@ -3,6 +3,7 @@
 #include <cstdio>
 #include <fstream>
 #include <iostream>
+#include <limits>
 #include <map>
 #include <set>
 #include <sstream>
@@ -487,13 +488,60 @@ int main(int argc, char** argv) {
   if (!observe.empty()) observed = observe_fragments(spy.separate(read_datagrams(observe)));
   // triggers still queued when a flush or a reset starts are lost, which the pop times of the builder show
   std::vector<bool> lost(decoder.entries.size(), false);
+  std::vector<bool> full(decoder.entries.size(), false);
   std::vector<std::string> lost_problems;
   for (int pass = 0; pass < 8; ++pass) {
     Builder trial(registers, timing, decoder.entries, events, nullptr, builder_windows, lost, plan.settings);
     trial.run();
     std::vector<bool> next(decoder.entries.size(), false);
     lost_problems.clear();
+    auto refused_at = [&](double arrival) {
+      for (const auto& window : plan.windows)
+        if ((window.kind == "flush" || window.kind == "sys" || window.kind == "mach") && window.certainly_inside(arrival))
+          return true;
+      return false;
+    };
+
+    // A trigger that finds the trigger fifo full is not written. An entry leaves at its pop, at the earliest
+    // pop_cycles_max before the fragment header, and the write side may see that up to the trigger latency late.
+    // An entry that is never popped leaves at the next flush or reset, or stays. The builder pops in trigger
+    // order, so the search stops at the first popped entry certainly gone.
+    const double never = std::numeric_limits<double>::infinity();
+    full.assign(decoder.entries.size(), false);
     for (size_t index = 0; index < decoder.entries.size(); ++index) {
+      double arrival = double(decoder.entries[index].crossing) * timing.machine_period;
+      if (refused_at(arrival)) continue;
+      int certain = 0, possible = 0;
+      for (size_t earlier = index; earlier-- > 0 && certain < trigger_fifo_entries;) {
+        double written = double(decoder.entries[earlier].crossing) * timing.machine_period;
+        if (full[earlier] || refused_at(written)) continue;
+        const Corners& pop = trial.pops[earlier];
+        double early = never, late = never;
+        if (std::max(pop[0], pop[1]) < never) {
+          early = std::min(pop[0], pop[1]) - timing.pop_cycles_max * sys_ns;
+          late = std::max(pop[0], pop[1]) + timing.trigger_latency_max;
+          if (late <= arrival) break;
+        } else {
+          for (const auto& window : plan.windows)
+            if ((window.kind == "flush" || window.kind == "sys" || window.kind == "mach") && window.end_high >= written) {
+              early = std::min(early, window.start_low);
+              late = std::min(late, window.end_high + timing.trigger_latency_max);
+            }
+          if (late <= arrival) continue;
+        }
+        ++possible;
+        if (early > arrival) ++certain;
+      }
+      if (certain >= trigger_fifo_entries) {
+        next[index] = true;
+        full[index] = true;
+      } else if (possible >= trigger_fifo_entries) {
+        lost_problems.push_back("trigger " + std::to_string(index + 1) + " may find the trigger fifo full");
+      }
+    }
+
+    for (size_t index = 0; index < decoder.entries.size(); ++index) {
+      if (full[index]) continue;
       double arrival = double(decoder.entries[index].crossing) * timing.machine_period;
       for (const auto& window : plan.windows) {
         if (window.kind != "flush" && window.kind != "sys" && window.kind != "mach") continue;
@@ -520,6 +568,18 @@ int main(int argc, char** argv) {
     lost = next;
   }
   for (auto& problem : lost_problems) problems.push_back(problem);
+
+  // the builder takes a trigger lost at a full fifo as never queued, which a later sys reset would not see
+  for (size_t index = 0; index < full.size(); ++index) {
+    if (!full[index]) continue;
+    double arrival = double(decoder.entries[index].crossing) * timing.machine_period;
+    for (const auto& window : plan.windows)
+      if (window.kind == "sys" && window.start_high > arrival) {
+        problems.push_back("trigger " + std::to_string(index + 1) + " found the trigger fifo full before the " +
+                           window.origin);
+        break;
+      }
+  }
 
   // fragments that a sys or eth reset may meet before they leave, settled from the log
   OverlapOutcome outcome;
@@ -670,13 +730,16 @@ int main(int argc, char** argv) {
   }
 
   // a trigger that meets the write port of the trigger fifo in a flush or a sys reset is counted as lost
+  // and so is one that finds it full
   uint64_t refused = 0;
-  for (const auto& entry : decoder.entries)
+  for (size_t index = 0; index < decoder.entries.size(); ++index) {
+    bool inside = full[index];
     for (const auto& window : plan.windows)
-      if ((window.kind == "flush" || window.kind == "sys") && window.certainly_inside(double(entry.crossing) * timing.machine_period)) {
-        ++refused;
-        break;
-      }
+      if ((window.kind == "flush" || window.kind == "sys") &&
+          window.certainly_inside(double(decoder.entries[index].crossing) * timing.machine_period))
+        inside = true;
+    if (inside) ++refused;
+  }
 
   // The retransmit timer can fire only where the host holds an acknowledgement near RESEND_TIMEOUT, and
   // then at most once per timeout. The margin of four messages for a sys, eth or rx reset is assumed.
@@ -725,9 +788,9 @@ int main(int argc, char** argv) {
     // crossing and a fragment with its trailer.
     const Window& clear = plan.clears.back();
     uint64_t triggers_low = 0, triggers_high = 0, lost_low = 0, lost_high = 0;
-    for (const auto& entry : decoder.entries) {
-      double arrival = double(entry.crossing) * timing.machine_period;
-      bool was_refused = false;
+    for (size_t index = 0; index < decoder.entries.size(); ++index) {
+      double arrival = double(decoder.entries[index].crossing) * timing.machine_period;
+      bool was_refused = full[index];
       for (const auto& window : plan.windows)
         if ((window.kind == "flush" || window.kind == "sys") && window.certainly_inside(arrival)) was_refused = true;
       uint64_t& low = was_refused ? lost_low : triggers_low;
@@ -782,6 +845,7 @@ int main(int argc, char** argv) {
     register_facts.plan = &plan;
     register_facts.decoder = &decoder;
     register_facts.builder = &builder;
+    register_facts.full = full;
     register_facts.spy = &spy;
     register_facts.timing = &timing;
     register_facts.counters_path = output + "/counters.txt";

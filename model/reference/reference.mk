@@ -64,7 +64,8 @@ reference-clean:
 # refuses a trigger inside a clock stop, and the model a reset that meets traffic it cannot place and a
 # builder setting written during a burst; a mode 2 capture read back with its enable set fails a readback
 # that holds one fragment more than SPY_COUNT; the intact check passes the realized prediction of a clean
-# stream and fails one changed word; a register log with a setting read back unmasked, FULL_EVENTS
+# stream and fails one changed word; the trigger fifo holds 256 entries, so trigger_fifo_depth loses 13 of its
+# triggers and warns at 256; a register log with a setting read back unmasked, FULL_EVENTS
 # read back clamped at 14, a count read after the stream off by one or a register without a rule fails
 # short's trk_r reset in flight is predicted only from the resets that a simulation saw, so the compare checks
 # take dr6_rate, which the model predicts from its stimulus alone
@@ -73,9 +74,10 @@ SPY_CHECK := $(REFERENCE_BUILD)/cases/spy_ring_full
 PLAYBACK_CHECK := $(REFERENCE_BUILD)/cases/playback_period
 MODE_STOP_CHECK := $(REFERENCE_BUILD)/cases/guide_spy
 INTACT_CHECK := $(REFERENCE_BUILD)/cases/intact
+DEPTH_CHECK := $(REFERENCE_BUILD)/cases/trigger_fifo_depth
 
 reference-check: $(COMPARE_CHECK)/prediction.txt $(SPY_CHECK)/prediction.txt $(PLAYBACK_CHECK)/prediction.txt \
-  $(MODE_STOP_CHECK)/prediction.txt $(REFERENCE_BIN)/compare
+  $(MODE_STOP_CHECK)/prediction.txt $(DEPTH_CHECK)/prediction.txt $(REFERENCE_BIN)/compare
 	$(REFERENCE_BIN)/compare --realize $< > $(COMPARE_CHECK)/clean.log
 	$(REFERENCE_BIN)/compare $< $(COMPARE_CHECK)/clean.log
 	awk 'NR == 120 { $$20 = "4000002a" } { print }' $(COMPARE_CHECK)/clean.log > $(COMPARE_CHECK)/corrupt.log
@@ -133,6 +135,8 @@ reference-check: $(COMPARE_CHECK)/prediction.txt $(SPY_CHECK)/prediction.txt $(P
 	$(REFERENCE_BIN)/compare --intact $(INTACT_CHECK)/sent.txt $(INTACT_CHECK)/clean.log
 	awk 'NR == 1 { $$6 = "40aa00ab" } { print }' $(INTACT_CHECK)/clean.log > $(INTACT_CHECK)/changed.log
 	! $(REFERENCE_BIN)/compare --intact $(INTACT_CHECK)/sent.txt $(INTACT_CHECK)/changed.log
+	grep -qx 'global triggers_lost 13' $(DEPTH_CHECK)/counters.txt
+	head -n 1 $(DEPTH_CHECK)/prediction.txt | grep -q ' d2000000:value=256-256 '
 	$(REFERENCE_BIN)/compare --realize-spy $(MODE_STOP_CHECK)/spy_prediction.txt > $(MODE_STOP_CHECK)/clean_spy.log
 	$(REFERENCE_BIN)/compare --spy $(MODE_STOP_CHECK)/spy_prediction.txt $(MODE_STOP_CHECK)/clean_spy.log
 	awk 'NR == FNR { if ($$2 ~ /^f/) last = FNR; next } FNR == last + 1 { $$2 = "e0000009" } { print }' \

@@ -138,6 +138,7 @@ class Predictor {
   Predictor(const RegisterFacts& facts, const std::vector<LoggedAccess>& log) : facts_(facts), log_(log) {
     final_ = read_final(facts.counters_path);
     build_timelines();
+    build_occupancy();
   }
 
   void run(std::ostream& output) {
@@ -167,6 +168,9 @@ class Predictor {
   std::vector<std::pair<double, double>> flushes_;
   std::vector<std::pair<double, double>> machine_stops_;
   std::vector<std::pair<double, double>> machine_dark_;
+  // trigger fifo occupancy bounds as steps (time, value from then on), followed up to occupancy_until_
+  std::vector<std::pair<double, int>> occupancy_low_, occupancy_high_;
+  double occupancy_until_ = -1.0;
 
   // The register flags that the resyncs, event counter resets, resets and clock stops of the stream move. A mach
   // reset or a clock stop holds both flags set to its end, and a sys reset sets them at its start, so a clear
@@ -193,6 +197,12 @@ class Predictor {
       }
       timeline.change(low, high, 0);
     };
+    // a trigger lost at a full trigger fifo sets resync needed when it arrives
+    const auto& entries = facts_.decoder->entries;
+    for (size_t index = 0; index < entries.size() && index < facts_.full.size(); ++index)
+      if (facts_.full[index])
+        resync_needed_.change(arrival(entries[index]) + facts_.timing->trigger_latency_min,
+                              arrival(entries[index]) + facts_.timing->trigger_latency_max, 1);
     for (const auto& window : plan.windows)
       if (window.kind == "flush") clear(resync_needed_, window.start_low, window.end_high);
     for (const auto& broadcast : facts_.decoder->broadcasts) {
@@ -200,6 +210,75 @@ class Predictor {
       double time = double(broadcast.crossing + 1) * facts_.timing->machine_period;
       clear(count_reset_needed_, time, time + facts_.timing->trigger_latency_max);
     }
+  }
+
+  // The occupancy is followed from the triggers written and the builder's pops until the first flush, sys or
+  // mach reset, clock stop or counter clear after the first trigger, and only with the model's own clock. An
+  // entry counts from the trigger latency and leaves at the pop, which comes up to pop_cycles_max before the
+  // fragment header.
+  void build_occupancy() {
+    const auto& entries = facts_.decoder->entries;
+    const Builder& builder = *facts_.builder;
+    const Timing& timing = *facts_.timing;
+    if (entries.empty() || facts_.bench_clock_stop) return;
+    double first = arrival(entries.front());
+    double until = 1e30;
+    for (const auto& window : facts_.plan->windows)
+      if ((window.kind == "flush" || window.kind == "sys" || window.kind == "mach") && window.end_high >= first)
+        until = std::min(until, window.start_low);
+    for (const auto& clear : facts_.plan->clears)
+      if (clear.end_high >= first) until = std::min(until, clear.start_low);
+    occupancy_until_ = until;
+
+    std::vector<std::pair<double, int>> low, high;
+    for (size_t index : builder.fragment_trigger) {
+      double at = arrival(entries[index]);
+      if (at >= until) continue;
+      const Corners& pop = builder.pops[index];
+      low.push_back({at + timing.trigger_latency_max, 1});
+      high.push_back({at + timing.trigger_latency_min, 1});
+      low.push_back({std::min(pop[0], pop[1]) - timing.pop_cycles_max * sys_ns, -1});
+      high.push_back({std::max(pop[0], pop[1]), -1});
+    }
+    auto steps = [](std::vector<std::pair<double, int>>& changes, std::vector<std::pair<double, int>>& result) {
+      std::sort(changes.begin(), changes.end());
+      int value = 0;
+      result.push_back({-1e30, 0});
+      for (size_t index = 0; index < changes.size(); ++index) {
+        value += changes[index].second;
+        if (index + 1 < changes.size() && changes[index + 1].first == changes[index].first) continue;
+        result.push_back({changes[index].first, std::max(0, value)});
+      }
+    };
+    steps(low, occupancy_low_);
+    steps(high, occupancy_high_);
+  }
+
+  bool occupancy_followed(double to) const { return to < occupancy_until_; }
+
+  // smallest and largest value of a step function over [from, to]
+  static std::pair<int, int> step_range(const std::vector<std::pair<double, int>>& steps, double from, double to) {
+    auto at = std::upper_bound(steps.begin(), steps.end(), std::make_pair(from, 1 << 30));
+    int low = std::prev(at)->second, high = low;
+    for (; at != steps.end() && at->first <= to; ++at) {
+      low = std::min(low, at->second);
+      high = std::max(high, at->second);
+    }
+    return {low, high};
+  }
+
+  // a value that reaches the register port up to status_margin late is taken from that much before the request
+  std::string occupancy_rule(int lsb, double from, double to) const {
+    if (from < 0.0 || !occupancy_followed(to)) return field(lsb, 9, 0, trigger_fifo_entries);
+    return field(lsb, 9, uint64_t(step_range(occupancy_low_, from - status_margin, to).first),
+                 uint64_t(step_range(occupancy_high_, from - status_margin, to).second));
+  }
+
+  // the peak holds the largest occupancy since the start of the stream
+  std::string peak_rule(double from, double to) const {
+    if (from < 0.0 || !occupancy_followed(to)) return field(0, 32, 0, trigger_fifo_entries);
+    return field(0, 32, uint64_t(step_range(occupancy_low_, -1e30, from - status_margin).second),
+                 uint64_t(step_range(occupancy_high_, -1e30, to).second));
   }
 
   bool inside(const std::vector<std::pair<double, double>>& spans, double from, double to) const {
@@ -275,9 +354,11 @@ class Predictor {
     const Timing& timing = *facts_.timing;
     Span span;
     if (address == 0x50 || address == 0x51) {
-      for (const auto& entry : facts_.decoder->entries) {
-        double at = arrival(entry);
-        bool lost_low = refused(at, true), lost_high = refused(at, false);
+      const auto& entries = facts_.decoder->entries;
+      for (size_t index = 0; index < entries.size(); ++index) {
+        double at = arrival(entries[index]);
+        bool full = index < facts_.full.size() && facts_.full[index];
+        bool lost_low = full || refused(at, true), lost_high = full || refused(at, false);
         bool counted_low = address == 0x50 ? !lost_high : lost_low;
         bool counted_high = address == 0x50 ? !lost_low : lost_high;
         if (counted_low && at + timing.trigger_latency_max <= time) ++span.low;
@@ -374,7 +455,7 @@ class Predictor {
     double from = access.request, to = access.reply;
 
     // reserved bits and the trigger fifo occupancy hold at any time
-    std::string rule = field(20, 9, 0, trigger_fifo_entries);
+    std::string rule = occupancy_rule(20, from, to);
     uint32_t mask = 0xe0080000u, value = 0;
     if (from < 0.0) return "bits " + hex(mask) + " " + hex(value) + " " + rule;
     rule += " onehot 0 4";
@@ -578,7 +659,7 @@ class Predictor {
     if (address == 0x04) return lock_rule(index);
     if (address == 0x05) return blocked_rule(index);
     if (address == 0x38) return event_rule(index);
-    if (address == 0x39) return field(0, 32, 0, trigger_fifo_entries);
+    if (address == 0x39) return peak_rule(log_[index].request, log_[index].reply);
     if (address == 0x44 || address == 0x45 || address == 0x4c) return spy_rule(index, address);
 
     // counters

@@ -40,6 +40,8 @@ struct RegisterFacts {
   const StreamPlan* plan = nullptr;
   const TriggerDecoder* decoder = nullptr;
   const Builder* builder = nullptr;
+  // triggers that found the trigger fifo full
+  std::vector<bool> full;
   const Spy* spy = nullptr;
   const Timing* timing = nullptr;
   // the end-of-run prediction, as written to counters.txt

@@ -140,7 +140,7 @@ A CONTROL write with COUNTER_CLEAR during the stream reaches sys 0.6 to 3.0 us a
 | Counter | Prediction |
 |---|---|
 | triggers | trigger FIFO entries written, every decoded trigger outside a mach reset less the lost ones |
-| triggers_lost | triggers that arrive certainly inside a flush or a sys reset, when the write port of the trigger FIFO is not ready |
+| triggers_lost | triggers that arrive certainly inside a flush or a sys reset, when the write port of the trigger FIFO is not ready, and triggers that find its 256 entries taken |
 | command_errors | broadcast frames with a parity or stop bit error, outside a mach reset |
 | fragments | fragments built, cut ones included |
 | frames_bad | `+bad_frames`, up to one more for each sys, eth or rx reset |
@@ -171,13 +171,13 @@ The register is sampled on sys at some instant between the request and the reply
 | read-write settings (SEQUENCE_START among them), CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. FULL_EVENTS reads back bits 7 to 0 as written, also above 14. No reset of one domain changes them |
 | FULL_EVENTS_ACTIVE | exact, the smallest of the last FULL_EVENTS written, 14 and floor((1,007 - A) / 13) - 4, at least 0, with A the last ALMOST_FULL written |
 | SDRAM_ADDRESS | exact, the last write plus one for every aperture word read since |
-| STATUS | always bits 31 to 29 and 19 zero, OCCUPANCY at most 256. From t0 on also the terms of the next table |
+| STATUS | always bits 31 to 29 and 19 zero, OCCUPANCY at most 256, or within the followed occupancy over the span. From t0 on also the terms of the next table |
 | LINK_LOCKED | exact for each link whose receiver lock does not change in the span, the other bits free |
 | LINK_BLOCKED | zero for each link that the builder has not blocked by the reply in either corner, the other bits free |
 | EVENT_NUMBER | one of the event numbers of the fragment headers 0 that either corner pops in the span and the last one popped before it, or zero before the first fragment and after a sys reset |
 | TRIGGERS, TRIGGERS_LOST, FRAGMENTS, ERROR_COUNT | from the count certainly made by the request to the count that may be made by the reply, as below |
 | COMMAND_ERRORS, FRAMES_BAD, REQUESTS_DROPPED, MESSAGES_IGNORED, RETRANSMITS | from zero to the high end of the end-of-run range |
-| TRIGGER_PEAK | 0 to 256 |
+| TRIGGER_PEAK | from the largest followed occupancy that is certain by the request to the largest possible by the reply, otherwise 0 to 256 |
 | OCCUPANCY | 0 to 1,024 |
 | OCCUPANCY_PEAK | 0 to the high end of the end-of-run peak, or to 1,024 when a counter clear follows the read |
 | SPY_POINTER, SPY_FRAGMENTS | zero before the first capture, and the end-of-run values of the last capture once it has certainly stopped. That is after the latest start of a sys or sdr reset, playback or clear that stops it, 20 us after the slow corner's trailer of the last fragment that its mode keeps, or 50 us after the reply to the write that cleared SPY_ENABLE. Before that, within the ring and up to the captured trailers |
@@ -190,7 +190,7 @@ The register is sampled on sys at some instant between the request and the reply
 | 3 (OUT_OF_SYNC) | set when RESYNC_NEEDED or COUNT_RESET_NEEDED is known set, clear when both are known clear and no flush, clock stop or mach reset touches the span |
 | 6 to 8 (local PLLs) | set |
 | 4, 5 (machine clock and PLL) | set outside a machine clock stop, from 1 us before it to the end of its relock. Bit 4 is clear from the latest detection of the stop to the restart of the clock |
-| 9 (RESYNC_NEEDED) | clear at t0, set over every sys reset, mach reset and clock stop, and cleared over every flush |
+| 9 (RESYNC_NEEDED) | clear at t0, set over every sys reset, mach reset and clock stop and by a trigger that finds the trigger FIFO full, 25 to 500 ns after its crossing, and cleared over every flush |
 | 10 (COUNT_RESET_NEEDED) | set at t0, set over every sys reset, mach reset and clock stop, and cleared by an event counter reset broadcast 25 to 500 ns after its frame |
 | 11 (FLUSH) | clear outside the flush spans |
 | 12 (COUNTER_CLEAR) | clear outside the span from a counter clear's request to 9.9 us after its reply |
@@ -199,7 +199,9 @@ The register is sampled on sys at some instant between the request and the reply
 
 A bit 9 or 10 is predicted only where no change of it may fall inside the span. With the testbench's own clock stop (`+machine_stop_us`), which the model does not see, bits 3, 4, 5, 9 and 10 are free.
 
-Counts in time follow the end-of-run prediction. A trigger counts when it reaches sys 25 to 500 ns after its crossing, in TRIGGERS_LOST when it arrives inside a flush or a sys reset, and a trigger lost at the release of a mach reset raises only the high end. A fragment counts by its trailer, in the slow corner for the low end and in the fast corner for the high end. A fragment that a sys reset met counts only when the testbench's `trailers` line shows its trailer written, so a fragment cut before its trailer never counts, whatever part of it reached the host. Without that line such a fragment, and a fragment that an eth reset dropped, counts for the high end only. The receiver and checker kinds of ERROR_COUNT run the link again on its samples cut at an idle point 10 us before the request for the low end, which covers a drain pass of the side counters and the merger, and at one after the reply for the high end. The builder kinds 9 to 12 take the counts before the last fragment that both corners popped 10 us before the request, and before the first fragment that neither corner popped by the reply. Kinds 3, 13 and 14 range from zero to the erratic count by the reply, because the model does not split a link's erratic bits over the three kinds. After a counter clear, a counter read within the clear pass ranges from zero, and a later one from the low end at the request less the high end at the end of the pass to the high end at the reply less the low end at the clear's request.
+Counts in time follow the end-of-run prediction. A trigger counts when it reaches sys 25 to 500 ns after its crossing, in TRIGGERS_LOST when it arrives inside a flush or a sys reset or finds the trigger FIFO full, and a trigger lost at the release of a mach reset raises only the high end. A fragment counts by its trailer, in the slow corner for the low end and in the fast corner for the high end. A fragment that a sys reset met counts only when the testbench's `trailers` line shows its trailer written, so a fragment cut before its trailer never counts, whatever part of it reached the host. Without that line such a fragment, and a fragment that an eth reset dropped, counts for the high end only. The receiver and checker kinds of ERROR_COUNT run the link again on its samples cut at an idle point 10 us before the request for the low end, which covers a drain pass of the side counters and the merger, and at one after the reply for the high end. The builder kinds 9 to 12 take the counts before the last fragment that both corners popped 10 us before the request, and before the first fragment that neither corner popped by the reply. Kinds 3, 13 and 14 range from zero to the erratic count by the reply, because the model does not split a link's erratic bits over the three kinds. After a counter clear, a counter read within the clear pass ranges from zero, and a later one from the low end at the request less the high end at the end of the pass to the high end at the reply less the low end at the clear's request.
+
+The trigger FIFO holds 256 entries. An entry is written when its trigger reaches sys and leaves when the builder pops it, which is at the earliest 24 sys cycles before the fragment header and at the latest at the header. A trigger finds the FIFO full when 256 earlier entries are certainly still queued at its crossing, with a pop seen by the write side up to 500 ns late. It is then not written, gets no fragment, counts in TRIGGERS_LOST and sets RESYNC_NEEDED. A trigger that only some of these bounds find full is reported as a problem. Up to the first flush, sys or mach reset, clock stop or counter clear after the first trigger, and without the testbench's own clock stop, the model follows the occupancy from these writes and pops. Its low end counts an entry from the latest write to the earliest pop, and its high end from the earliest write to the latest pop. OCCUPANCY in STATUS must then lie between the smallest low end and the largest high end from 1 us before the request to the reply, and TRIGGER_PEAK between the largest low end up to 1 us before the request and the largest high end up to the reply.
 
 These reads and bits are not predicted. The compare prints every read whose rule is `free`:
 
@@ -341,7 +343,7 @@ Frames at an uncertain edge of a sys reset are not a problem when a resync follo
 
 An error event that a read side removes without copying it (stale, beyond, or removed while its link is blocked) is reported by a code 11 word in the place of its link. A blocked or disabled link reports it in the first fragment whose trigger is taken after the removal, and any other link in the first fragment whose builder reaches the link after the removal. A stale head that shows before the builder reaches its link is therefore removed, and reported, before the visit. The word counts the events since the last such word, up to 15, and carries the first error code and event number of the first of them.
 
-The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side and was not observed, a flush inside a visit that has written error words, and a setting written during the stream that the next section does not allow. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
+The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger that may or may not find the trigger FIFO full, a trigger lost at a full FIFO before a sys reset, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side and was not observed, a flush inside a visit that has written error words, and a setting written during the stream that the next section does not allow. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
 
 A sclk or trk reset marked `inflight` is left out of a prediction made without `--resets`, because no assumed span can place what it cuts, and the model reports a problem. With `--resets` it must have its observed reset, or the model reports a problem. `reference-cases` therefore writes only the stimulus of the scenarios with such a reset, names them in its last line and fails when its list differs from the scenarios, and the testbench predicts them from the resets of their own run.
 
