@@ -1668,3 +1668,112 @@ use these paths were run again on the rebuilt model (runs/cases_release_1_2.md).
 |---|---|---|
 | Icarus build | `sorry: "inside" expressions not supported yet`, then 9 elaboration errors | builds |
 | tb-icarus (smoke) | not run | passes, 8 datagrams and 579 register reads match, transmit control unknown at 1 edge as before, about 16 minutes of wall time on a loaded machine |
+
+## Two-sample phase steps and a full trigger FIFO
+
+Two top-level cases and a unit check were added for two faults of the
+release 1.2 RTL. Both cases are in `tb-cases` and are expected to fail until
+the RTL is mended. Neither has a `.fails` file, because that file marks a
+case whose failure is the intended result.
+
+### phase_step_two
+
+The case feeds 32 links, each at a frequency offset drawn within ±1 %
+(`ppm_within 10000`), with no edge jitter. Events carry 6 to 13 measurement
+words of the form 0x40rr00rr (`zero_byte`), so every word holds a byte 00h
+with its flag clear, a run of ten low bits. A pause of 1 to 3 idle bits
+follows 30 % of the frames (`pause`), and 5 % of the frames take a step of
++2 or -2 samples at the leading edge of a random bit (`step_frames`). 36
+triggers follow a bunch counter reset, a resync and an event counter reset,
+25 us apart, with LINK_TIMEOUT 3000.
+
+The model's receiver decodes by the algorithm that the design implements,
+so the prediction loses the same bits and cannot show the requirement that
+no bit is lost or doubled across a phase step. The scenario line `intact`
+makes the generator write the words of every event it sent, and
+`compare --intact` (run by `tb/run_case.sh` before the compare with the
+model) requires each of them once, unchanged, in the fragment of its own
+trigger, with no error word in any fragment.
+
+Run on the present RTL (commit 8cffd1e) with the testbench of this branch:
+
+    compare: intact, 1014 of 1152 sent events arrived unchanged, 122 changed, 16 missing, 0 not sent or doubled, 0 in the fragment of another trigger, 127 error words (code 1: 2, code 2: 9, code 5: 7, code 6: 2, code 7: 107)
+    case phase_step_two: failed, sent events not delivered intact
+
+The model's own prediction, realized and put through the same check, gives
+1,014 intact events and 128 error words, and the compare with the model
+stops at fragment 2, where the design blocks link 29 and the model does not.
+Both checks stay failing until the receiver follows a two-sample step at
+every offset within 1 %.
+
+### trigger_fifo_depth
+
+Only link 0 is enabled (LINK_ENABLE 0x00000001, LINK_TIMEOUT 200000) and
+the other links are silent. After a bunch counter reset, a resync and an
+event counter reset, 270 triggers come one or two crossings apart, and link
+0 sends each event 40 us after its trigger, so the builder pops trigger 1
+and waits on link 0 while the other 269 arrive. STATUS, TRIGGER_PEAK,
+TRIGGERS_LOST and TRIGGERS are read during the wait and after the run, and a
+resync at the end clears the resync needed flag that the lost triggers set.
+The case file `trigger_fifo_depth.tb` asks the testbench to count 13 lost
+triggers over the run.
+
+The model lost no trigger at a full trigger FIFO before this change. It
+reported such a case as a problem instead of predicting it. It now takes a
+trigger as lost when 256 earlier entries are certainly still queued at its
+arrival, counts it in TRIGGERS_LOST, sets RESYNC_NEEDED for it and gives it
+no fragment. Where no flush, reset, clock stop or counter clear comes after
+the first trigger, it also follows the occupancy in time and bounds
+OCCUPANCY in STATUS and TRIGGER_PEAK by it (model/reference/README.md,
+Register reads). For this case the model predicts:
+
+| Value | Specification and model | Present RTL |
+|---|---|---|
+| OCCUPANCY during the wait | 256 | 257 |
+| TRIGGER_PEAK | 256 | 257 |
+| TRIGGERS_LOST | 13 | 12 |
+| TRIGGERS, FRAGMENTS | 257 | 258 |
+| kind 2 warning of fragment 1 | 256 | 257 |
+
+On the present RTL the testbench stops with `12 triggers lost, 13
+expected`, and the compare with the model, run by hand on the same logs,
+fails on the kind 2 warning of the first fragment (`expected
+d2000000:value=256-256`, observed `d2000101`) and on 12 register reads.
+
+The case was also run on a local copy of the design whose async_fifo
+declares full at 255 unfetched entries, so that every instance holds
+2^ADDR_BITS entries. That copy is not part of the tree. There the case
+passed:
+
+    compare: 257 datagrams, 257 fragments match
+    compare: 590 register reads match, 568 exact, 22 bounded, 0 aperture words compared elsewhere, 0 not predicted, 7 writes
+
+`reference-check` now also requires that the model loses 13 triggers in
+this scenario and that the warning of its first fragment is 256. A model
+built with 257 entries lost 12 and warned at 257, and both lines failed.
+
+### Existing cases
+
+The generator and the model of this branch and of main were run on all 88
+existing scenarios, and every stimulus file, prediction and exit status is
+the same. `make -f tests/tb.mk tb-cases TB_PARALLEL=3` was then run on this
+branch with the present RTL, before the 1 us margin at the request was
+added to the occupancy rules. 87 cases passed with 192,725 register reads
+and block words compared, and phase_step_two and trigger_fifo_depth failed
+as above. The make ended with `Terminated` after the last case had written
+its result, so its closing count line is missing, and the counts are taken
+from the 89 result files of that run. The margin only widens the rules, and
+trigger_fifo_depth was run again with it on both designs with the results
+above. `make -f model/reference/reference.mk reference-test` gives 179
+passed, and reference-check passes. long_run, tb-icarus and the coverage
+run were not run.
+
+### Unit check of the core
+
+`make -C tests/unit/trigger_decoder depth`, part of its `test` target,
+writes into rtl/common/async_fifo.sv with the trigger FIFO's parameters
+while nothing is read, until write_full has held for 40 cycles. It fails on
+the present RTL with `the fifo accepted 257 entries, expected 256` and
+`read_count shows 257 when full, expected 256`, and it passed on the local
+copy above. `make unit-trigger` therefore fails, after the decoder's own
+cases have passed in Verilator and Icarus.
