@@ -1706,6 +1706,14 @@ stops at fragment 2, where the design blocks link 29 and the model does not.
 Both checks stay failing until the receiver follows a two-sample step at
 every offset within 1 %.
 
+The same scenario with steps of one sample (`step_frames 0.05 1`) was run
+once as a scenario outside the tree, on the same RTL and testbench, and
+passed every check:
+
+    compare: intact, 1152 of 1152 sent events arrived unchanged, 0 changed, 0 missing, 0 not sent or doubled, 0 in the fragment of another trigger, 0 error words
+    compare: 59 datagrams, 36 fragments match
+    compare: 579 register reads match, 530 exact, 49 bounded, 0 aperture words compared elsewhere, 0 not predicted, 6 writes
+
 ### trigger_fifo_depth
 
 Only link 0 is enabled (LINK_ENABLE 0x00000001, LINK_TIMEOUT 200000) and
