@@ -19,10 +19,11 @@ The Verilator model is built once for each set of sources and flags and is kept 
 1. expands the scenario with `stimulus` into `stimulus/`,
 2. predicts it with `reference`,
 3. runs the simulation with `+case=stimulus/` and writes the logs into `output/`,
-4. runs `reference --observe` on the datagram log, so that decisions which only timing settles follow the design, with the case's plusargs given by `--bench` for the Ethernet counts and with `--registers` on the register log,
-5. runs `compare` on the datagrams and the counters, where a predicted counter that is missing from the log fails the case,
-6. runs `compare --registers` on every register read of the run, with the rules that `reference --registers` gave them (model/reference/README.md, Register reads), and
-7. where the case has a spy readback or played fragments, runs `compare` on the readback and on the spacing of the played fragments.
+4. where the scenario has an `intact` line, runs `compare --intact` on the datagram log against the words that the front ends sent (model/reference/README.md, Datagram log),
+5. runs `reference --observe` on the datagram log, so that decisions which only timing settles follow the design, with the case's plusargs given by `--bench` for the Ethernet counts and with `--registers` on the register log,
+6. runs `compare` on the datagrams and the counters, where a predicted counter that is missing from the log fails the case,
+7. runs `compare --registers` on every register read of the run, with the rules that `reference --registers` gave them (model/reference/README.md, Register reads), and
+8. where the case has a spy readback or played fragments, runs `compare` on the readback and on the spacing of the played fragments.
 
 Each case's output goes to `build/tb/results/NAME.log` and is printed in the order of the cases with its wall time. A case fails on a missing tool or file, a non-zero exit of any step, a simulation that runs longer than `TB_WALL_LIMIT` seconds (default 3,600), a testbench error, a missing pass line, or a compare that found no datagram or no register read. The targets end with the line `N passed, N failed`.
 
