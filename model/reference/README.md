@@ -33,6 +33,7 @@ The trigger pair follows the machine clock. When the testbench offsets it with `
 | `actions.txt` | host actions during the stream and machine clock stops |
 | `timing.txt` | timing settings of the model for this scenario, often empty |
 | `intent.txt` | events the emulator sent, for reading only |
+| `sent.txt` | words of every event sent, one event a line as `LINK TRIGGER WORD ...`, only for a scenario with `intact` |
 
 A sample file holds one line per 32 samples. A line of eight hexadecimal digits carries samples 32 k to 32 k + 31, the oldest in bit 0. A line `i N` stands for N words of 32 samples that are all high.
 
@@ -65,6 +66,7 @@ A scenario is a list of lines, each a keyword and its values. Text after `#` is 
 | `room WORDS` | words the slow corner can hand to the sender before it stalls (default 8,160, the fragment buffer) |
 | `reply_wait US` | longest wait of the reply to a sys, eth or rx reset write behind a frame on the wire, added to the latest start of the reset (default 0) |
 | `tail US` | idle time after the last activity (default 200) |
+| `intact` | every event sent must reach its fragment unchanged, checked against `sent.txt` besides the prediction |
 | `sdram_ready US` | earliest time after t0 at which the SDRAM is ready after power-on, for a capture enabled before it (default none) |
 | `idle US` | advance the cursor |
 | `broadcast NAME` | broadcast frame at the cursor: `bunch_reset`, `event_reset`, `resync`, or `bad` (an event counter reset with wrong parity) |
@@ -88,8 +90,12 @@ Link properties follow each other on one line. Events are named by their trigger
 | `words MIN-MAX` | data words per event between header and trailer |
 | `latency MIN-MAX` | time from trigger to the earliest start of the event |
 | `ppm X` | frequency offset of the front-end clock |
+| `ppm_within X` | a further offset drawn uniformly within ±X for each link, listed in `intent.txt` |
 | `jitter NS` | standard deviation of every edge, clipped to 0.4 bit |
 | `gap BITS` | idle bits between frames of an event (default 0) |
+| `pause P MIN-MAX` | MIN to MAX idle bits more after a share P of the frames |
+| `step_frames P SAMPLES` | in a share P of the frames, every edge from the leading edge of a random bit of the frame on moves by SAMPLES, later or earlier at random |
+| `zero_byte` | measurement words are 0x40rr00rr, so the third byte is a run of ten low bits from the start bit to the flag |
 | `fe_error P` | probability that a data word is a front-end error word |
 | `step US SAMPLES` | delay every later edge by SAMPLES (negative is earlier) |
 | `stall US DURATION` | no frame starts inside the interval |
@@ -123,6 +129,8 @@ SEQUENCE is the datagram's sequence number and FLAGS its flags byte, both in dec
 
 The prediction `prediction.txt` has the same form. A predicted word can carry a range for a field that depends on timing, as `e1000253:occupancy=0-3` (bits 20 to 12 must lie in the range, the rest must match) or `d2000000:value=49-60` (bits 8 to 0). Each eth reset starts a new session, and the first fragment sent after it carries the next session number and the SEQUENCE_START that the last write before the reset action gave (0 without one). Two eth resets with no fragment between them step the session twice. The session and the sequence number of every datagram are compared, and sequence numbers wrap at 2^32. `compare PREDICTION LOG` stops at the first difference, prints it with the words around it, and exits with status 1. `compare --realize PREDICTION` writes a log with every range at its low end.
 
+`compare --intact SENT LOG` checks the log against what the front ends sent rather than against the prediction, because the model's receiver can lose the same bits as the design. Every event of `sent.txt` must be copied exactly once, word for word with the link number in its header, into the fragment of its own trigger, and no fragment may carry an error word. The tool prints the counts of intact, changed, missing and surplus events and of the error words by code, and exits with status 1 unless every event is intact.
+
 The predicted counters are in `counters.txt`, one line `LINK NAME VALUE` per link and counter. The names are repaired, parity, framing, erratic, unlock, format, max_words, fifo_full, unlock_in_event, timeout, misaligned, beyond, slow and resync_cut (kind 15). When the testbench writes the counters it read in the same form, `compare PREDICTION LOG COUNTERS OBSERVED_COUNTERS` checks them too.
 
 The link counters are followed by the global counters, one line `global NAME VALUE` each, by the peak input FIFO occupancy of each link, `peak LINK VALUE`, and by four spy and playback registers as read after the run, `register NAME VALUE` for spy_pointer, spy_fragments, playback_fragments and spy_overflow (STATUS bit 16). A value that depends on timing which the model does not follow is predicted as a range `LOW-HIGH`, and the observed value must lie in it. The compare tool fails on a counter line it cannot read, on a predicted counter missing from the log, on an observed one without a prediction, and on a prediction that lacks a global counter or a peak. `reference --bench FILE` reads the plusargs of the case (tests/cases/NAME.tb), because the Ethernet counts follow from what the host model does.
@@ -132,7 +140,7 @@ A CONTROL write with COUNTER_CLEAR during the stream reaches sys 0.6 to 3.0 us a
 | Counter | Prediction |
 |---|---|
 | triggers | trigger FIFO entries written, every decoded trigger outside a mach reset less the lost ones |
-| triggers_lost | triggers that arrive certainly inside a flush or a sys reset, when the write port of the trigger FIFO is not ready |
+| triggers_lost | triggers that arrive certainly inside a flush or a sys reset, when the write port of the trigger FIFO is not ready, and triggers that find its 256 entries taken |
 | command_errors | broadcast frames with a parity or stop bit error, outside a mach reset |
 | fragments | fragments built, cut ones included |
 | frames_bad | `+bad_frames`, up to one more for each sys, eth or rx reset |
@@ -163,13 +171,13 @@ The register is sampled on sys at some instant between the request and the reply
 | read-write settings (SEQUENCE_START among them), CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. FULL_EVENTS reads back bits 7 to 0 as written, also above 14. No reset of one domain changes them |
 | FULL_EVENTS_ACTIVE | exact, the smallest of the last FULL_EVENTS written, 14 and floor((1,007 - A) / 13) - 4, at least 0, with A the last ALMOST_FULL written |
 | SDRAM_ADDRESS | exact, the last write plus one for every aperture word read since |
-| STATUS | always bits 31 to 29 and 19 zero, OCCUPANCY at most 256. From t0 on also the terms of the next table |
+| STATUS | always bits 31 to 29 and 19 zero, OCCUPANCY at most 256, or within the followed occupancy over the span. From t0 on also the terms of the next table |
 | LINK_LOCKED | exact for each link whose receiver lock does not change in the span, the other bits free |
 | LINK_BLOCKED | zero for each link that the builder has not blocked by the reply in either corner, the other bits free |
 | EVENT_NUMBER | one of the event numbers of the fragment headers 0 that either corner pops in the span and the last one popped before it, or zero before the first fragment and after a sys reset |
 | TRIGGERS, TRIGGERS_LOST, FRAGMENTS, ERROR_COUNT | from the count certainly made by the request to the count that may be made by the reply, as below |
 | COMMAND_ERRORS, FRAMES_BAD, REQUESTS_DROPPED, MESSAGES_IGNORED, RETRANSMITS | from zero to the high end of the end-of-run range |
-| TRIGGER_PEAK | 0 to 256 |
+| TRIGGER_PEAK | from the largest followed occupancy that is certain by the request to the largest possible by the reply, otherwise 0 to 256 |
 | OCCUPANCY | 0 to 1,024 |
 | OCCUPANCY_PEAK | 0 to the high end of the end-of-run peak, or to 1,024 when a counter clear follows the read |
 | SPY_POINTER, SPY_FRAGMENTS | zero before the first capture, and the end-of-run values of the last capture once it has certainly stopped. That is after the latest start of a sys or sdr reset, playback or clear that stops it, 20 us after the slow corner's trailer of the last fragment that its mode keeps, or 50 us after the reply to the write that cleared SPY_ENABLE. Before that, within the ring and up to the captured trailers |
@@ -182,7 +190,7 @@ The register is sampled on sys at some instant between the request and the reply
 | 3 (OUT_OF_SYNC) | set when RESYNC_NEEDED or COUNT_RESET_NEEDED is known set, clear when both are known clear and no flush, clock stop or mach reset touches the span |
 | 6 to 8 (local PLLs) | set |
 | 4, 5 (machine clock and PLL) | set outside a machine clock stop, from 1 us before it to the end of its relock. Bit 4 is clear from the latest detection of the stop to the restart of the clock |
-| 9 (RESYNC_NEEDED) | clear at t0, set over every sys reset, mach reset and clock stop, and cleared over every flush |
+| 9 (RESYNC_NEEDED) | clear at t0, set over every sys reset, mach reset and clock stop and by a trigger that finds the trigger FIFO full, 25 to 500 ns after its crossing, and cleared over every flush |
 | 10 (COUNT_RESET_NEEDED) | set at t0, set over every sys reset, mach reset and clock stop, and cleared by an event counter reset broadcast 25 to 500 ns after its frame |
 | 11 (FLUSH) | clear outside the flush spans |
 | 12 (COUNTER_CLEAR) | clear outside the span from a counter clear's request to 9.9 us after its reply |
@@ -191,7 +199,9 @@ The register is sampled on sys at some instant between the request and the reply
 
 A bit 9 or 10 is predicted only where no change of it may fall inside the span. With the testbench's own clock stop (`+machine_stop_us`), which the model does not see, bits 3, 4, 5, 9 and 10 are free.
 
-Counts in time follow the end-of-run prediction. A trigger counts when it reaches sys 25 to 500 ns after its crossing, in TRIGGERS_LOST when it arrives inside a flush or a sys reset, and a trigger lost at the release of a mach reset raises only the high end. A fragment counts by its trailer, in the slow corner for the low end and in the fast corner for the high end. A fragment that a sys reset met counts only when the testbench's `trailers` line shows its trailer written, so a fragment cut before its trailer never counts, whatever part of it reached the host. Without that line such a fragment, and a fragment that an eth reset dropped, counts for the high end only. The receiver and checker kinds of ERROR_COUNT run the link again on its samples cut at an idle point 10 us before the request for the low end, which covers a drain pass of the side counters and the merger, and at one after the reply for the high end. The builder kinds 9 to 12 take the counts before the last fragment that both corners popped 10 us before the request, and before the first fragment that neither corner popped by the reply. Kinds 3, 13 and 14 range from zero to the erratic count by the reply, because the model does not split a link's erratic bits over the three kinds. After a counter clear, a counter read within the clear pass ranges from zero, and a later one from the low end at the request less the high end at the end of the pass to the high end at the reply less the low end at the clear's request.
+Counts in time follow the end-of-run prediction. A trigger counts when it reaches sys 25 to 500 ns after its crossing, in TRIGGERS_LOST when it arrives inside a flush or a sys reset or finds the trigger FIFO full, and a trigger lost at the release of a mach reset raises only the high end. A fragment counts by its trailer, in the slow corner for the low end and in the fast corner for the high end. A fragment that a sys reset met counts only when the testbench's `trailers` line shows its trailer written, so a fragment cut before its trailer never counts, whatever part of it reached the host. Without that line such a fragment, and a fragment that an eth reset dropped, counts for the high end only. The receiver and checker kinds of ERROR_COUNT run the link again on its samples cut at an idle point 10 us before the request for the low end, which covers a drain pass of the side counters and the merger, and at one after the reply for the high end. The builder kinds 9 to 12 take the counts before the last fragment that both corners popped 10 us before the request, and before the first fragment that neither corner popped by the reply. Kinds 3, 13 and 14 range from zero to the erratic count by the reply, because the model does not split a link's erratic bits over the three kinds. After a counter clear, a counter read within the clear pass ranges from zero, and a later one from the low end at the request less the high end at the end of the pass to the high end at the reply less the low end at the clear's request.
+
+The trigger FIFO holds 256 entries. An entry is written when its trigger reaches sys and leaves when the builder pops it, which is at the earliest 24 sys cycles before the fragment header and at the latest at the header. A trigger finds the FIFO full when 256 earlier entries are certainly still queued at its crossing, with a pop seen by the write side up to 500 ns late. It is then not written, gets no fragment, counts in TRIGGERS_LOST and sets RESYNC_NEEDED. A trigger that only some of these bounds find full is reported as a problem. Up to the first flush, sys or mach reset, clock stop or counter clear after the first trigger, and without the testbench's own clock stop, the model follows the occupancy from these writes and pops. Its low end counts an entry from the latest write to the earliest pop, and its high end from the earliest write to the latest pop. OCCUPANCY in STATUS must then lie between the smallest low end and the largest high end from 1 us before the request to the reply, and TRIGGER_PEAK between the largest low end up to 1 us before the request and the largest high end up to the reply.
 
 These reads and bits are not predicted. The compare prints every read whose rule is `free`:
 
@@ -333,7 +343,7 @@ Frames at an uncertain edge of a sys reset are not a problem when a resync follo
 
 An error event that a read side removes without copying it (stale, beyond, or removed while its link is blocked) is reported by a code 11 word in the place of its link. A blocked or disabled link reports it in the first fragment whose trigger is taken after the removal, and any other link in the first fragment whose builder reaches the link after the removal. A stale head that shows before the builder reaches its link is therefore removed, and reported, before the visit. The word counts the events since the last such word, up to 15, and carries the first error code and event number of the first of them.
 
-The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger FIFO that may overflow, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side and was not observed, a flush inside a visit that has written error words, and a setting written during the stream that the next section does not allow. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
+The checker assumes that an event starts in an input FIFO that holds no earlier event. The model reports a problem for every event where an earlier event of the link may still be in the FIFO and the two together could reach a full FIFO. It also reports a trigger that may or may not find the trigger FIFO full, a trigger lost at a full FIFO before a sys reset, an event counter reset while triggers may still be queued, a trigger or a frame at an uncertain edge of a flush or reset, a sclk or trk reset that meets traffic on its side and was not observed, a flush inside a visit that has written error words, and a setting written during the stream that the next section does not allow. The fragment buffer is taken as full when the room of the slow corner is used up, and its limit on outstanding descriptors is left to the drain figure. A host stall stops the drain of the slow corner. The newest trigger is the last trigger FIFO entry visible on sys that no flush or reset removed. The model exits with status 1 when a problem is reported, or when a decision is left unsettled while a log is given.
 
 A sclk or trk reset marked `inflight` is left out of a prediction made without `--resets`, because no assumed span can place what it cuts, and the model reports a problem. With `--resets` it must have its observed reset, or the model reports a problem. `reference-cases` therefore writes only the stimulus of the scenarios with such a reset, names them in its last line and fails when its list differs from the scenarios, and the testbench predicts them from the resets of their own run.
 
