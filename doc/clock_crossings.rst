@@ -180,8 +180,19 @@ their clock, the foreign sources of the register's reset and, where the
 reader takes some of them, those that it misses, and a count for each pair
 of RTL modules. It fails on any violation that is not in
 tools/crossings_allowed.tsv, whose lines are ``reset``, register, reader and
-a written reason, separated by tabs. An entry that matches nothing fails the
-check as well. The list is empty.
+a written reason, separated by tabs. A ``*`` in a name stands for any text.
+An entry that matches nothing fails the check as well. The list holds two
+cases, each with its reason:
+
+* the mach pre-counters of the counters, which keep their counts across a
+  mach reset, read the trigger decoder and the trigger FIFO's write side.
+  The only clear that reaches those at once is the watchdog's machine clock
+  absence, raised after eight osc cycles without a machine clock edge, so no
+  edge of the pre-counters meets it.
+* the receivers' sample_word reads the IDDRX2F of its link, which the side's
+  divider reset clears. That reset rises only with the fall of the side's
+  gearing ready or while it is low, which asserts the sample reset at once,
+  and that clears sample_word until after the divider's release.
 
 The check also fails on a cell type that it does not know, a register on an
 unnamed clock, a named net that is missing, a combinational loop on a reset

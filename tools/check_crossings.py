@@ -541,9 +541,9 @@ def check_resets(design, allowed, domain_resets):
 
     reported, pairs, waived = [], collections.Counter(), 0
     for (register_name, reader_name), (register, reader, missing, sources) in merged.items():
-        key = ("reset", register_name, reader_name)
-        if key in allowed:
-            allowed[key][1] = True
+        entry = allowed_entry(allowed, ("reset", register_name, reader_name))
+        if entry:
+            entry[1] = True
             waived += 1
             continue
         listed = ", ".join(sorted(source_label(design, source) for source in sources))
@@ -585,9 +585,9 @@ def check_sources(design, allowed):
                 problems.setdefault(problem, []).append(design.bit_name(bit))
         for problem, names in problems.items():
             name = signal(names[0]) if len(names) > 1 else names[0]
-            key = ("source", name)
-            if key in allowed:
-                allowed[key][1] = True
+            entry = allowed_entry(allowed, ("source", name))
+            if entry:
+                entry[1] = True
                 waived += 1
                 continue
             bits = f" ({len(names)} bits)" if len(names) > 1 else ""
@@ -638,6 +638,20 @@ def source_problem(design, register, bit):
             stack += pins["ADDR"]
     kind = driver[2]["type"] if driver[0] in ("logic", "memory") else driver[0]
     return f"takes {design.bit_name(bit)} through logic ({kind}) of {', '.join(found)}"
+
+
+# an allow list name may hold *, which stands for any text, so one line can
+# cover the same register in every link
+def allowed_entry(allowed, key):
+    if key in allowed:
+        return allowed[key]
+    for listed, entry in allowed.items():
+        if listed[0] != key[0] or len(listed) != len(key):
+            continue
+        patterns = ["^" + ".*".join(re.escape(part) for part in name.split("*")) + "$" for name in listed[1:]]
+        if all(re.match(pattern, name) for pattern, name in zip(patterns, key[1:])):
+            return entry
+    return None
 
 
 def read_allowed(path):
