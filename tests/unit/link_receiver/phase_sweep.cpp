@@ -38,6 +38,9 @@ struct Point {
   int position = 0;
   int phase = 0;
   int pattern = 0;
+  int byte = -1;
+  int flag = 0;
+  double lead = 0;
   int64_t first = 0;
   int64_t last = 0;
   std::vector<Frame> frames;
@@ -46,10 +49,12 @@ struct Point {
   std::vector<int> levels;
   std::vector<int> frame_bit;
   bool decidable = true;
+  bool required = false;
 };
 
 struct Sweep {
   std::vector<int> sizes, ppms, jitters, positions, phases, patterns;
+  int random = 0;
 };
 
 const int pattern_table[][2] = {
@@ -87,7 +92,11 @@ void build_point(Point& point, std::mt19937& random, std::vector<uint8_t>& line)
   add_frame(0x3c, 1);
   int stepped_bit = int(levels.size()) + point.position;
   point.stepped = 1;
-  add_frame(pattern_table[point.pattern][0], pattern_table[point.pattern][1]);
+  if (point.byte < 0) {
+    point.byte = pattern_table[point.pattern][0];
+    point.flag = pattern_table[point.pattern][1];
+  }
+  add_frame(point.byte, point.flag);
   add_frame(0xc3, 1);
   for (int i = 0; i < 14; ++i) {
     levels.push_back(1);
@@ -97,7 +106,7 @@ void build_point(Point& point, std::mt19937& random, std::vector<uint8_t>& line)
   double period = 5.0 * (1.0 + point.ppm / 1.0e6);
   std::uniform_real_distribution<double> uniform(-1.0, 1.0);
   int start_bit = stepped_bit - point.position;
-  double lead = 100.05 + 0.1 * point.phase;
+  double lead = 100.0 + point.lead;
   std::vector<double> bounds;
   for (size_t i = 0; i <= levels.size(); ++i) {
     double edge = lead + (int(i) - start_bit) * period + (int(i) >= stepped_bit ? point.size : 0);
@@ -118,9 +127,11 @@ void build_point(Point& point, std::mt19937& random, std::vector<uint8_t>& line)
   point.levels = levels;
   point.frame_bit = frame_bit;
 
-  // A run of n equal bits inside a frame is told apart only when it spans
-  // 5 n - 2 to 5 n + 2 samples. The run that ends with a stop bit needs only
-  // the lower bound.
+  // Every step of two samples without jitter must be decoded. Otherwise a run
+  // of n equal bits inside a frame counts as decidable when it spans 5 n - 2
+  // to 5 n + 2 samples, and the run that ends with a stop bit needs only the
+  // lower bound.
+  point.required = std::abs(point.size) == 2 && point.jitter == 0 && std::abs(point.ppm) <= 10000;
   size_t i = 0;
   while (i < levels.size()) {
     size_t j = i;
@@ -318,18 +329,22 @@ Score score_point(const Point& point, const std::vector<Decision>& decisions, co
   return score;
 }
 
+// Start phases are spread evenly over a sample period, 40 in the full sweep
+// and 8 in the short one.
 Sweep make_sweep(const std::string& kind) {
   Sweep sweep;
   sweep.sizes = {1, -1, 2, -2};
   sweep.ppms = {0, 1000, -1000, 5000, -5000, 10000, -10000};
   sweep.jitters = {0, 30};
   for (int i = 0; i < 12; ++i) sweep.positions.push_back(i);
+  int phases = kind == "full" ? 40 : 8;
+  for (int i = 0; i < phases; ++i) sweep.phases.push_back(i);
   if (kind == "full") {
-    for (int i = 0; i < 10; ++i) sweep.phases.push_back(i);
     for (int i = 0; i < 16; ++i) sweep.patterns.push_back(i);
+    sweep.random = 40000;
   } else {
-    sweep.phases = {0, 3, 7};
     sweep.patterns = {0, 1, 2};
+    sweep.random = 2000;
   }
   return sweep;
 }
@@ -338,17 +353,21 @@ struct Row {
   int points = 0, lost = 0, doubled = 0, frames = 0, undecidable = 0, missed = 0;
 };
 
+// random points share the row key 9 (step), 0 (offset), 0 (jitter)
+const int random_row = 9;
+
 using Table = std::map<std::tuple<int, int, int>, Row>;
 
 void add(Table& table, const Point& point, const Score& score) {
-  Row& row = table[{point.size, point.ppm, point.jitter}];
+  Row& row = point.phase < 0 ? table[{random_row, 0, 0}] : table[{point.size, point.ppm, point.jitter}];
   ++row.points;
   row.lost += score.lost;
   row.doubled += score.doubled;
   row.frames += score.frames_lost;
   bool failed = score.lost || score.doubled || score.frames_lost;
-  if (!point.decidable) ++row.undecidable;
-  if (failed && point.decidable) ++row.missed;
+  bool excused = !point.decidable && !point.required;
+  if (excused) ++row.undecidable;
+  if (failed && !excused) ++row.missed;
 }
 
 void print(const char* title, const Table& table) {
@@ -358,8 +377,12 @@ void print(const char* title, const Table& table) {
   Row total;
   for (auto& [key, row] : table) {
     auto [size, ppm, jitter] = key;
-    std::printf("%+5d %+6.1f%% %6.1f %7d %5d %7d %7d %11d %6d\n", size, ppm / 1.0e4, jitter / 100.0, row.points,
-                row.lost, row.doubled, row.frames, row.undecidable, row.missed);
+    if (size == random_row)
+      std::printf("%5s %7s %6s %7d %5d %7d %7d %11d %6d\n", "±2", "random", "0.0", row.points, row.lost, row.doubled,
+                  row.frames, row.undecidable, row.missed);
+    else
+      std::printf("%+5d %+6.1f%% %6.1f %7d %5d %7d %7d %11d %6d\n", size, ppm / 1.0e4, jitter / 100.0, row.points,
+                  row.lost, row.doubled, row.frames, row.undecidable, row.missed);
     total.points += row.points;
     total.lost += row.lost;
     total.doubled += row.doubled;
@@ -374,7 +397,7 @@ void print(const char* title, const Table& table) {
 void usage() {
   std::fprintf(stderr,
                "usage: phase_sweep short|full [--write DIR] [--score DIR] [--misses FILE] [--show POINT]\n"
-               "POINT is step,ppm,jitter,bit,phase,pattern, for example 2,10000,30,6,5,1\n");
+               "POINT is the number that starts a line of the misses file\n");
   std::exit(2);
 }
 
@@ -411,10 +434,27 @@ int main(int argc, char** argv) {
               point.jitter = jitter;
               point.position = position;
               point.phase = phase;
+              point.lead = (phase + 0.5) / double(sweep.phases.size());
               point.pattern = pattern;
               build_point(point, random, line);
               points.push_back(std::move(point));
             }
+
+  // random steps of two samples: start phase, offset within ±1 %, stepped
+  // bit, byte and flag
+  std::mt19937 draw(20261224);
+  for (int i = 0; i < sweep.random; ++i) {
+    Point point;
+    point.size = std::uniform_int_distribution<int>(0, 1)(draw) ? 2 : -2;
+    point.ppm = std::uniform_int_distribution<int>(-10000, 10000)(draw);
+    point.position = std::uniform_int_distribution<int>(0, 11)(draw);
+    point.phase = -1;
+    point.lead = std::uniform_real_distribution<double>(0.0, 1.0)(draw);
+    point.byte = std::uniform_int_distribution<int>(0, 255)(draw);
+    point.flag = std::uniform_int_distribution<int>(0, 1)(draw);
+    build_point(point, random, line);
+    points.push_back(std::move(point));
+  }
   line.resize(line.size() + 64 - line.size() % 32, 1);
 
   // the reference model's receiver
@@ -457,24 +497,23 @@ int main(int argc, char** argv) {
 
   Table model_table, specified_table, rtl_table;
   std::vector<std::string> misses;
-  for (auto& point : points) {
+  for (size_t index = 0; index < points.size(); ++index) {
+    const Point& point = points[index];
     add(model_table, point, score_point(point, model_decisions, model_delivered));
     Score score = score_point(point, specified.decisions, specified.delivered);
     add(specified_table, point, score);
     if (score.lost || score.doubled || score.frames_lost) {
       std::ostringstream text;
-      text << "step " << point.size << " ppm " << point.ppm << " jitter " << point.jitter << " bit "
-           << point.position << " phase " << point.phase << " pattern " << point.pattern << " lost " << score.lost
-           << " doubled " << score.doubled << " frames " << score.frames_lost
-           << (point.decidable ? " decidable" : " undecidable");
+      text << index << " step " << point.size << " ppm " << point.ppm << " jitter " << point.jitter << " bit "
+           << point.position << " lead " << point.lead << " byte " << point.byte << " flag " << point.flag
+           << " lost " << score.lost << " doubled " << score.doubled << " frames " << score.frames_lost
+           << (point.required ? " required" : point.decidable ? " decidable" : " undecidable");
       misses.push_back(text.str());
     }
   }
-  for (auto& point : points) {
-    std::ostringstream key;
-    key << point.size << "," << point.ppm << "," << point.jitter << "," << point.position << "," << point.phase << ","
-        << point.pattern;
-    if (key.str() != show) continue;
+  for (size_t index = 0; index < points.size(); ++index) {
+    const Point& point = points[index];
+    if (show != std::to_string(index)) continue;
     for (int64_t k = point.first; k < point.last; ++k) {
       auto bit = std::upper_bound(point.starts.begin(), point.starts.end(), k) - point.starts.begin() - 1;
       std::string marks;
@@ -573,9 +612,12 @@ int main(int argc, char** argv) {
     }
   }
 
+  // writing the line only needs the model to follow a rule
+  if (score_dir.empty() && !write_dir.empty()) return disagreements ? 1 : 0;
+
   int missed = 0;
   for (auto& [key, row] : specified_table) missed += row.missed;
-  std::printf("%d decidable points fail under the specified rule\n", missed);
+  std::printf("%d required or decidable points fail under the specified rule\n", missed);
   if (missed) failed = 1;
   return failed ? 1 : 0;
 }

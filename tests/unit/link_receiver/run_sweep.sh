@@ -17,7 +17,7 @@ if [ $status -ne 0 ] || ! grep -q '^PASS' "$directory/bench.log"; then
 fi
 "$sweep" "$kind" --score "$directory" --misses "$directory/misses.txt" > "$directory/sweep.log"
 status=$?
-grep -E '^[0-9]+ points|^testbench|^error|fail under' "$directory/sweep.log"
+grep -E '^[0-9]+ points|^testbench|^error|^ +all|fail under' "$directory/sweep.log"
 if [ $status -ne 0 ]; then
   echo "FAIL phase step sweep (see $directory/sweep.log)"
   exit 1
