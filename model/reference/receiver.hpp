@@ -18,6 +18,7 @@ struct FrameRecord {
   bool framing = false;
   bool repaired = false;
   bool parity_error = false;
+  bool settled = false;
   bool delivered = false;
 };
 
@@ -64,6 +65,7 @@ class Receiver {
 
  private:
   void count_lock_error(int64_t sample);
+  void settle_frame(FrameRecord& frame, int runs, bool longer, int run_end);
   void finish_frame(FrameRecord& frame);
 
   bool cut_due(int64_t decision);

@@ -8,7 +8,11 @@ module phase_tracker (
   output logic [2:0]      bit_value,
   output logic [2:0]      bit_suspect,
   output logic [2:0]      bit_erratic,
-  output logic [2:0][3:0] bit_index
+  output logic [2:0][3:0] bit_index,
+  output logic [2:0]      bit_late,
+  output logic [2:0]      bit_early,
+  output logic [2:0]      bit_last,
+  output logic [2:0]      bit_restart
 );
 
   // Window positions 0 to 6 hold the previous word's newest samples and 7 to
@@ -30,7 +34,7 @@ module phase_tracker (
   end
 
   // per-position edges, votes and advances
-  logic [14:5]      value_next, suspect_next, erratic_next, decidable_next;
+  logic [14:5]      value_next, suspect_next, erratic_next, decidable_next, late_next;
   logic [14:5][1:0] early_next;
   logic [14:5][7:3] advance_next;
   logic [14:6]      falling_next;
@@ -77,6 +81,7 @@ module phase_tracker (
       erratic_next[p] = total >= 3'd2 && !pair;
       advance_next[p] = moved;
       early_next[p]   = {moved[0], moved[1]};
+      late_next[p]    = moved[4];
       if (p == 13)
         decidable_next[p] = moved[0] | moved[1];
       else if (p == 14)
@@ -94,7 +99,7 @@ module phase_tracker (
     end
   end
 
-  logic [14:5]      value, suspect, erratic, decidable;
+  logic [14:5]      value, suspect, erratic, decidable, late;
   logic [14:5][1:0] early;
   logic [14:5][7:3] advance;
   logic [14:6]      falling;
@@ -107,6 +112,7 @@ module phase_tracker (
       suspect     <= '0;
       erratic     <= '0;
       decidable   <= '0;
+      late        <= '0;
       early       <= '0;
       advance     <= '0;
       falling     <= '0;
@@ -116,6 +122,7 @@ module phase_tracker (
       suspect     <= suspect_next;
       erratic     <= erratic_next;
       decidable   <= decidable_next;
+      late        <= late_next;
       early       <= early_next;
       advance     <= advance_next;
       falling     <= falling_next;
@@ -139,6 +146,7 @@ module phase_tracker (
   logic [15:6]      hunt_second_suspect /* verilator split_var */;
   logic [15:6]      hunt_second_erratic /* verilator split_var */;
   logic [15:6]      hunt_second_data /* verilator split_var */;
+  logic [15:6]      hunt_second_late /* verilator split_var */;
   logic [15:6][2:0] hunt_state /* verilator split_var */;
   logic [15:6][1:0] hunt_code /* verilator split_var */;
 
@@ -147,26 +155,27 @@ module phase_tracker (
   assign {hunt_first_valid[15], hunt_first_value[15], hunt_first_suspect[15], hunt_first_erratic[15]} = '0;
   assign {hunt_second_valid[15], hunt_second_value[15], hunt_second_suspect[15], hunt_second_erratic[15]} = '0;
   assign hunt_second_data[15] = 1'b0;
+  assign hunt_second_late[15] = 1'b0;
 
   // the same results in plain arrays, for reads at computed positions
   logic [15:6][2:0] searched_state;
   logic [15:6][1:0] searched_code;
   logic [15:6][3:0] searched_first;
-  logic [15:6][4:0] searched_second;
+  logic [15:6][5:0] searched_second;
 
   for (genvar t = 15; t >= 6; t--) begin : searched
     assign searched_state[t]  = hunt_state[t];
     assign searched_code[t]   = hunt_code[t];
     assign searched_first[t]  = {hunt_first_valid[t], hunt_first_value[t], hunt_first_suspect[t], hunt_first_erratic[t]};
     assign searched_second[t] = {hunt_second_valid[t], hunt_second_value[t], hunt_second_suspect[t],
-                                 hunt_second_erratic[t], hunt_second_data[t]};
+                                 hunt_second_erratic[t], hunt_second_data[t], hunt_second_late[t]};
   end
 
   for (genvar t = 14; t >= 6; t--) begin : search
     logic [2:0] found_state;
     logic [1:0] found_code;
     logic [3:0] found_first, found_second;
-    logic       found_data;
+    logic       found_data, found_late;
 
     if (t + 2 > 12) begin : beyond
       assign found_state  = 3'(t - 10);
@@ -174,12 +183,14 @@ module phase_tracker (
       assign found_first  = '0;
       assign found_second = '0;
       assign found_data   = 1'b0;
+      assign found_late   = 1'b0;
     end else begin : decided
       // the start bit is never moved, so its first data bit is at t + 7
       localparam int DATA = t + 7;
 
       always_comb begin
         found_first = {1'b1, value[t+2], suspect[t+2], erratic[t+2]};
+        found_late  = 1'b0;
         if (value[t+2]) begin
           found_state  = hunt_state[t+3];
           found_code   = hunt_code[t+3];
@@ -194,6 +205,7 @@ module phase_tracker (
           found_second = {1'b1, value[DATA <= 14 ? DATA : 14], suspect[DATA <= 14 ? DATA : 14],
                           erratic[DATA <= 14 ? DATA : 14]};
           found_data   = 1'b1;
+          found_late   = late[DATA <= 14 ? DATA : 14];
         end else begin
           found_state  = 3'(DATA - 12);
           found_code   = 2'd1;
@@ -210,6 +222,7 @@ module phase_tracker (
     assign {hunt_second_valid[t], hunt_second_value[t], hunt_second_suspect[t], hunt_second_erratic[t]} = falling[t] ? found_second :
            {hunt_second_valid[t+1], hunt_second_value[t+1], hunt_second_suspect[t+1], hunt_second_erratic[t+1]};
     assign hunt_second_data[t] = falling[t] ? found_data : hunt_second_data[t+1];
+    assign hunt_second_late[t] = falling[t] ? found_late : hunt_second_late[t+1];
   end
 
   // Tracked paths from each pending centre: the positions of up to two more
@@ -264,11 +277,18 @@ module phase_tracker (
   logic [11:5][2:0]   carry_state;
   logic [11:5][14:8]  second_at;
   logic [11:5][14:11] third_at;
+  logic [11:5][2:0]   path_value, path_late, path_early;
   logic [15:6][2:0]   search_state;
   logic [15:6][1:0]   search_code;
   logic [15:6][3:0]   search_first;
-  logic [15:6][4:0]   search_second;
+  logic [15:6][5:0]   search_second;
+  logic [15:6]        search_data_late;
   logic               path_valid;
+  logic [14:5]        early_two;
+
+  for (genvar p = 5; p <= 14; p++) begin : two_early
+    assign early_two[p] = early[p][1];
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)
@@ -282,8 +302,12 @@ module phase_tracker (
     here_suspect  <= suspect;
     here_erratic  <= erratic;
     here_early    <= early;
-    for (int q = 5; q <= 11; q++)
-      taken[q] <= 2'd1 + 2'(|follow_at[q]) + 2'(|later_at[q]);
+    for (int q = 5; q <= 11; q++) begin
+      taken[q]      <= 2'd1 + 2'(|follow_at[q]) + 2'(|later_at[q]);
+      path_value[q] <= {|(later_at[q] & value[14:11]), |(follow_at[q] & value[14:8]), value[q]};
+      path_late[q]  <= {|(later_at[q] & late[14:11]), |(follow_at[q] & late[14:8]), late[q]};
+      path_early[q] <= {|(later_at[q] & early_two[14:11]), |(follow_at[q] & early_two[14:8]), early_two[q]};
+    end
     carry_state   <= carry_next[11:5];
     second_at     <= follow_at;
     third_at      <= later_at;
@@ -291,6 +315,7 @@ module phase_tracker (
     search_code   <= searched_code;
     search_first  <= searched_first;
     search_second <= searched_second;
+    search_data_late <= hunt_second_late;
   end
 
   // A frame that ends with the bit at p resumes its search after the vote,
@@ -306,35 +331,161 @@ module phase_tracker (
     end
   endfunction
 
+  function automatic logic [3:0] binary(logic [12:0] one_hot);
+    binary = '0;
+    for (int i = 0; i <= 12; i++)
+      if (one_hot[i])
+        binary = binary | 4'(i);
+  endfunction
+
   // state loop
   logic        hunting;
   logic [11:5] centre;
-  logic [11:0] count;
-  logic [11:5] ended_first, ended_second, ended_third;
-  logic [14:5] stop_here, stop_next, stop_last;
-  logic [15:6] resume_first, resume_second, resume_third, resume;
-  logic [2:0]  chosen_state;
-  logic [1:0]  chosen_code, chosen_taken;
-  logic        ended;
-  logic [11:0] count_next;
+  logic [12:0] count;
+  logic        late_seen, early_seen;
+
+  // Each tracked bit ends its frame at bit 11, or at bit 12 after an early
+  // edge. A last bit of 0 in a frame with an ambiguous run is the next start
+  // bit, so tracking goes on with bit 1. The outcome is worked out for every
+  // pending centre and selected afterwards.
+  logic [11:5][2:0]  follow_end, follow_last, follow_wrap, follow_late, follow_early;
+  logic [11:5][12:0] follow_count;
+  logic [11:5]       follow_late_seen, follow_early_seen;
+
+  for (genvar q = 5; q <= 11; q++) begin : outcome
+    logic [2:0] v, l, e;
+    logic       second, third;
+
+    assign v      = path_value[q];
+    assign l      = path_late[q];
+    assign e      = path_early[q];
+    assign second = taken[q] != 2'd1;
+    assign third  = taken[q] == 2'd3;
+
+    always_comb begin
+      logic flagged_first, flagged_second, flagged_third, early_first, early_second, early_third;
+      logic last_first, last_second, last_third, open_second, open_third;
+
+      // first bit at frame position count
+      follow_late[q][0]  = l[0] & ~count[0] & ~count[12];
+      follow_early[q][0] = e[0] & ~count[0] & ~count[1] & ~count[12];
+      early_first        = early_seen | follow_early[q][0];
+      flagged_first      = late_seen | follow_late[q][0] | early_first;
+      last_first         = (count[11] & ~early_first) | count[12];
+      follow_last[q][0]  = last_first;
+      follow_wrap[q][0]  = last_first & ~v[0] & flagged_first;
+      follow_end[q][0]   = (count[0] & v[0]) | (last_first & (v[0] | ~flagged_first));
+
+      // second bit at count + 1, or at bit 1 after a wrap
+      open_second        = second & ~follow_end[q][0];
+      follow_late[q][1]  = open_second & l[1] & (follow_wrap[q][0] | ~count[11] & ~count[12]);
+      follow_early[q][1] = open_second & e[1] & ~follow_wrap[q][0] & ~count[0] & ~count[11] & ~count[12];
+      early_second       = early_first | follow_early[q][1];
+      flagged_second     = flagged_first | follow_late[q][1] | follow_early[q][1];
+      last_second        = open_second & ~follow_wrap[q][0] & ((count[10] & ~early_second) | count[11]);
+      follow_last[q][1]  = last_second;
+      follow_wrap[q][1]  = last_second & ~v[1] & flagged_second;
+      follow_end[q][1]   = last_second & (v[1] | ~flagged_second);
+
+      // third bit at count + 2, at bit 2 or at bit 1 after a wrap
+      open_third         = third & open_second & ~follow_end[q][1];
+      follow_late[q][2]  = open_third & l[2] & (follow_wrap[q][0] | follow_wrap[q][1] | ~count[10] & ~count[11] & ~count[12]);
+      follow_early[q][2] = open_third & e[2] & (follow_wrap[q][0] |
+                                                ~follow_wrap[q][1] & ~count[10] & ~count[11] & ~count[12]);
+      early_third        = early_second | follow_early[q][2];
+      flagged_third      = flagged_second | follow_late[q][2] | follow_early[q][2];
+      last_third         = open_third & ~follow_wrap[q][0] & ~follow_wrap[q][1] & ((count[9] & ~early_third) | count[10]);
+      follow_last[q][2]  = last_third;
+      follow_wrap[q][2]  = last_third & ~v[2] & flagged_third;
+      follow_end[q][2]   = last_third & (v[2] | ~flagged_third);
+
+      // frame position and ambiguous runs after the word
+      if (follow_wrap[q][0])
+        follow_count[q] = third ? 13'h0008 : second ? 13'h0004 : 13'h0002;
+      else if (follow_wrap[q][1])
+        follow_count[q] = third ? 13'h0004 : 13'h0002;
+      else if (follow_wrap[q][2])
+        follow_count[q] = 13'h0002;
+      else if (third)
+        follow_count[q] = {count[9:0], 3'b000};
+      else if (second)
+        follow_count[q] = {count[10:0], 2'b00};
+      else
+        follow_count[q] = {count[11:0], 1'b0};
+
+      if (follow_wrap[q][0]) begin
+        follow_late_seen[q]  = follow_late[q][1] | follow_late[q][2];
+        follow_early_seen[q] = follow_early[q][2];
+      end else if (follow_wrap[q][1]) begin
+        follow_late_seen[q]  = follow_late[q][2];
+        follow_early_seen[q] = 1'b0;
+      end else if (follow_wrap[q][2]) begin
+        follow_late_seen[q]  = 1'b0;
+        follow_early_seen[q] = 1'b0;
+      end else begin
+        follow_late_seen[q]  = late_seen | follow_late[q][0] | follow_late[q][1] | follow_late[q][2];
+        follow_early_seen[q] = early_third;
+      end
+    end
+  end
+
+  // the ending slots by centre, as plain vectors for reads at computed centres
+  logic [11:5] end_first, end_second, end_third;
+
+  for (genvar q = 5; q <= 11; q++) begin : ending
+    assign end_first[q]  = follow_end[q][0];
+    assign end_second[q] = follow_end[q][1];
+    assign end_third[q]  = follow_end[q][2];
+  end
+
+  logic [2:0]   chosen_state;
+  logic [1:0]   chosen_code;
+  logic [2:0]   slot_last, slot_wrap, slot_end, slot_late, slot_early;
+  logic [14:5]  stop_here, stop_next, stop_last;
+  logic [14:8]  second_pick;
+  logic [14:11] third_pick;
+  logic [15:6]  resume_first, resume_second, resume_third, resume;
+  logic         ended, search_late;
+  logic [12:0]  count_next;
+  logic         late_next_frame, early_next_frame;
 
   always_comb begin
-    chosen_taken = '0;
-    chosen_state = '0;
-    stop_here    = '0;
-    stop_next    = '0;
-    stop_last    = '0;
-    for (int q = 5; q <= 11; q++) begin
-      ended_first[q]  = count[11] | (count[0] & here_value[q]);
-      ended_second[q] = count[10] & (taken[q] >= 2'd2);
-      ended_third[q]  = count[9] & (taken[q] == 2'd3);
-      stop_here[q]    = centre[q] & ended_first[q];
-      stop_next[14:8] = stop_next[14:8] | ({7{centre[q] & ~ended_first[q] & ended_second[q]}} & second_at[q]);
-      stop_last[14:11] = stop_last[14:11] | ({4{centre[q] & ~ended_first[q] & ended_third[q]}} & third_at[q]);
+    logic [2:0]  selected_state;
+    logic [12:0] selected_count;
+    logic        selected_late, selected_early;
+
+    selected_state = '0;
+    selected_count = '0;
+    selected_late  = 1'b0;
+    selected_early = 1'b0;
+    slot_last      = '0;
+    slot_wrap      = '0;
+    slot_end       = '0;
+    slot_late      = '0;
+    slot_early     = '0;
+    second_pick    = '0;
+    third_pick     = '0;
+    stop_here      = '0;
+    stop_next      = '0;
+    stop_last      = '0;
+    for (int q = 5; q <= 11; q++)
       if (centre[q]) begin
-        chosen_state = chosen_state | carry_state[q];
-        chosen_taken = chosen_taken | taken[q];
+        selected_state = selected_state | carry_state[q];
+        selected_count = selected_count | follow_count[q];
+        selected_late  = selected_late | follow_late_seen[q];
+        selected_early = selected_early | follow_early_seen[q];
+        slot_last      = slot_last | follow_last[q];
+        slot_wrap      = slot_wrap | follow_wrap[q];
+        slot_end       = slot_end | follow_end[q];
+        slot_late      = slot_late | follow_late[q];
+        slot_early     = slot_early | follow_early[q];
+        second_pick    = second_pick | second_at[q];
+        third_pick     = third_pick | third_at[q];
       end
+    for (int q = 5; q <= 11; q++) begin
+      stop_here[q]     = centre[q] & end_first[q];
+      stop_next[14:8]  = stop_next[14:8] | ({7{centre[q] & end_second[q]}} & second_at[q]);
+      stop_last[14:11] = stop_last[14:11] | ({4{centre[q] & end_third[q]}} & third_at[q]);
     end
 
     resume_first  = resume_from(stop_here, here_early) | {8'd0, hunting, 1'b0};
@@ -343,71 +494,62 @@ module phase_tracker (
     resume        = resume_first | resume_second | resume_third;
     ended         = |resume;
 
-    chosen_code = '0;
+    chosen_state = selected_state;
+    chosen_code  = '0;
+    search_late  = 1'b0;
     if (ended) begin
       chosen_state = '0;
       for (int t = 6; t <= 15; t++) begin
         chosen_state = chosen_state | ({3{resume[t]}} & search_state[t]);
         chosen_code  = chosen_code | ({2{resume[t]}} & search_code[t]);
+        search_late  = search_late | (resume[t] & search_data_late[t]);
       end
     end
 
-    if (!ended)
-      case (chosen_taken)
-        2'd1:    count_next = {count[10:0], 1'b0};
-        2'd2:    count_next = {count[9:0], 2'b00};
-        default: count_next = {count[8:0], 3'b000};
-      endcase
-    else
+    if (!ended) begin
+      count_next       = selected_count;
+      late_next_frame  = selected_late;
+      early_next_frame = selected_early;
+    end else begin
       case (chosen_code)
-        2'd0:    count_next = 12'h001;
-        2'd1:    count_next = 12'h002;
-        default: count_next = 12'h004;
+        2'd0:    count_next = 13'h0001;
+        2'd1:    count_next = 13'h0002;
+        default: count_next = 13'h0004;
       endcase
+      late_next_frame  = search_late & chosen_code == 2'd2;
+      early_next_frame = 1'b0;
+    end
   end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
-      hunting <= 1'b1;
-      centre  <= '0;
-      count   <= 12'h001;
+      hunting    <= 1'b1;
+      centre     <= '0;
+      count      <= 13'h0001;
+      late_seen  <= 1'b0;
+      early_seen <= 1'b0;
     end else if (path_valid) begin
       hunting <= chosen_state == 3'd0;
       for (int q = 5; q <= 11; q++)
         centre[q] <= chosen_state == 3'(q - 4);
-      count   <= count_next;
+      count      <= count_next;
+      late_seen  <= late_next_frame;
+      early_seen <= early_next_frame;
     end
   end
 
   // decided bits of this word
-  logic [3:0]  count_binary;
   logic [3:0]  here_bit, second_tracked, third_tracked, first_searched, after_stop;
-  logic [4:0]  second_searched;
-  logic [14:8] second_pick;
-  logic [14:11] third_pick;
-  logic        stop_first, stop_second;
-  logic [2:0]  slot_valid, slot_value, slot_suspect, slot_erratic;
+  logic [5:0]  second_searched;
+  logic [2:0]  slot_valid, slot_value, slot_suspect, slot_erratic, slot_ambiguous_late, slot_ambiguous_early;
+  logic [2:0]  slot_judged, slot_restart;
   logic [2:0][3:0] slot_index;
 
   always_comb begin
-    count_binary = '0;
-    for (int i = 0; i < 12; i++)
-      if (count[i])
-        count_binary = 4'(i);
-
-    here_bit    = '0;
-    second_pick = '0;
-    third_pick  = '0;
-    stop_first  = 1'b0;
-    stop_second = 1'b0;
+    here_bit = '0;
     for (int q = 5; q <= 11; q++)
-      if (centre[q]) begin
-        here_bit    = here_bit | {1'b1, here_value[q], here_suspect[q], here_erratic[q]};
-        second_pick = second_pick | second_at[q];
-        third_pick  = third_pick | third_at[q];
-        stop_first  = stop_first | ended_first[q];
-        stop_second = stop_second | ended_second[q];
-      end
+      if (centre[q])
+        here_bit = here_bit | {1'b1, here_value[q], here_suspect[q], here_erratic[q]};
 
     second_tracked = {|second_pick, 3'b000};
     for (int p = 8; p <= 14; p++)
@@ -421,37 +563,55 @@ module phase_tracker (
     after_stop      = '0;
     for (int t = 6; t <= 15; t++) begin
       first_searched  = first_searched | ({4{resume_first[t]}} & search_first[t]);
-      second_searched = second_searched | ({5{resume_first[t]}} & search_second[t]);
+      second_searched = second_searched | ({6{resume_first[t]}} & search_second[t]);
       after_stop      = after_stop | ({4{resume_second[t]}} & search_first[t]);
     end
 
-    slot_valid   = '0;
-    slot_value   = '0;
-    slot_suspect = '0;
-    slot_erratic = '0;
-    slot_index   = '0;
+    slot_valid           = '0;
+    slot_value           = '0;
+    slot_suspect         = '0;
+    slot_erratic         = '0;
+    slot_index           = '0;
+    slot_ambiguous_late  = '0;
+    slot_ambiguous_early = '0;
+    slot_judged          = '0;
+    slot_restart         = '0;
 
     if (hunting) begin
       {slot_valid[0], slot_value[0], slot_suspect[0], slot_erratic[0]} = first_searched;
-      {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = second_searched[4:1];
-      slot_index[1] = {3'd0, second_searched[0]};
+      {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = second_searched[5:2];
+      slot_index[1]          = {3'd0, second_searched[1]};
+      slot_ambiguous_late[1] = second_searched[1] & second_searched[0];
     end else begin
       {slot_valid[0], slot_value[0], slot_suspect[0], slot_erratic[0]} = here_bit;
-      slot_index[0] = count_binary;
+      slot_index[0]           = binary(count);
+      slot_ambiguous_late[0]  = slot_late[0];
+      slot_ambiguous_early[0] = slot_early[0];
+      slot_judged[0]          = slot_last[0];
+      slot_restart[0]         = slot_wrap[0];
 
       // after a stop bit or a false start, the searched path follows
-      if (stop_first) begin
+      if (slot_end[0]) begin
         {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = first_searched;
-        {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = second_searched[4:1];
-        slot_index[2] = {3'd0, second_searched[0]};
+        {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = second_searched[5:2];
+        slot_index[2]          = {3'd0, second_searched[1]};
+        slot_ambiguous_late[2] = second_searched[1] & second_searched[0];
       end else begin
         {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = second_tracked;
-        slot_index[1] = count_binary + 4'd1;
-        if (stop_second) begin
+        slot_index[1]           = slot_wrap[0] ? 4'd1 : binary(count) + 4'd1;
+        slot_ambiguous_late[1]  = slot_late[1];
+        slot_ambiguous_early[1] = slot_early[1];
+        slot_judged[1]          = slot_last[1];
+        slot_restart[1]         = slot_wrap[1];
+        if (slot_end[1]) begin
           {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = after_stop;
         end else begin
           {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = third_tracked;
-          slot_index[2] = count_binary + 4'd2;
+          slot_index[2]           = slot_wrap[0] ? 4'd2 : slot_wrap[1] ? 4'd1 : binary(count) + 4'd2;
+          slot_ambiguous_late[2]  = slot_late[2];
+          slot_ambiguous_early[2] = slot_early[2];
+          slot_judged[2]          = slot_last[2];
+          slot_restart[2]         = slot_wrap[2];
         end
       end
     end
@@ -472,6 +632,10 @@ module phase_tracker (
     bit_suspect <= slot_suspect;
     bit_erratic <= slot_erratic;
     bit_index   <= slot_index;
+    bit_late    <= slot_ambiguous_late;
+    bit_early   <= slot_ambiguous_early;
+    bit_last    <= slot_judged;
+    bit_restart <= slot_restart;
   end
 
 endmodule
