@@ -31,14 +31,14 @@ module deframer (
   logic [10:1] frame_suspect;
   logic        frame_erratic;
   logic [1:0]  frame_runs;
-  logic        frame_longer;
+  logic        frame_longer, frame_run_value, previous_value;
   logic [3:0]  frame_run_end;
 
   logic [12:1] value_next, ended_value;
   logic [10:1] suspect_next, ended_suspect;
   logic        erratic_next, ended_erratic;
   logic [1:0]  runs_next, ended_runs;
-  logic        longer_next, ended_longer;
+  logic        longer_next, ended_longer, run_value_next, ended_run_value, previous_next;
   logic [3:0]  run_end_next, ended_run_end;
   logic        ended, stop;
   logic [1:0]  leading, trailing;
@@ -50,6 +50,8 @@ module deframer (
     runs_next     = frame_runs;
     longer_next   = frame_longer;
     run_end_next  = frame_run_end;
+    run_value_next = frame_run_value;
+    previous_next = previous_value;
     ended         = 1'b0;
     stop          = 1'b0;
     ended_value   = frame_value;
@@ -58,6 +60,7 @@ module deframer (
     ended_runs    = frame_runs;
     ended_longer  = frame_longer;
     ended_run_end = frame_run_end;
+    ended_run_value = frame_run_value;
     leading       = '0;
     trailing      = '0;
 
@@ -78,10 +81,12 @@ module deframer (
             suspect_next[j] = bit_suspect[i];
 
         if (bit_late[i] | bit_early[i]) begin
-          runs_next    = runs_next == 2'd0 ? 2'd1 : 2'd2;
-          longer_next  = bit_late[i];
-          run_end_next = bit_index[i];
+          runs_next      = runs_next == 2'd0 ? 2'd1 : 2'd2;
+          longer_next    = bit_late[i];
+          run_end_next   = bit_index[i];
+          run_value_next = previous_next;
         end
+        previous_next = bit_value[i];
 
         // an erratic stop bit counts before its frame is judged
         if (bit_erratic[i]) begin
@@ -98,6 +103,7 @@ module deframer (
           ended_runs    = runs_next;
           ended_longer  = longer_next;
           ended_run_end = run_end_next;
+          ended_run_value = run_value_next;
         end
 
         // a last bit of 0 restarts as the next start bit
@@ -117,6 +123,8 @@ module deframer (
       frame_runs    <= '0;
       frame_longer  <= 1'b0;
       frame_run_end <= '0;
+      frame_run_value <= 1'b0;
+      previous_value  <= 1'b0;
     end else if (decision_valid) begin
       frame_value   <= value_next;
       frame_suspect <= suspect_next;
@@ -124,13 +132,15 @@ module deframer (
       frame_runs    <= runs_next;
       frame_longer  <= longer_next;
       frame_run_end <= run_end_next;
+      frame_run_value <= run_value_next;
+      previous_value  <= previous_next;
     end
   end
 
   logic        assembled_valid, assembled_ended, assembled_stop, assembled_erratic;
   logic [12:1] assembled_value;
   logic [10:1] assembled_suspect;
-  logic        assembled_single, assembled_longer;
+  logic        assembled_single, assembled_longer, assembled_run_value;
   logic [3:0]  assembled_run_end;
   logic [1:0]  assembled_leading, assembled_trailing;
 
@@ -156,23 +166,32 @@ module deframer (
     assembled_single  <= ended_runs == 2'd1;
     assembled_longer  <= ended_longer;
     assembled_run_end <= ended_run_end;
+    assembled_run_value <= ended_run_value;
   end
 
   // The frame with its ambiguous run one bit longer or shorter is taken when
-  // the frame as decided fails and the other holds without repair.
-  logic [11:1] other_value;
-  logic        other_holds, settle;
+  // the frame as decided fails and the other holds without repair. The other
+  // reading's parity differs from the decided one by the bit of the run
+  // that is repeated or dropped.
+  logic [9:1] other_value;
+  logic       other_holds, settle;
 
   always_comb begin
     logic [12:0] decided;
-    decided = {assembled_value, 1'b0};
-    for (int j = 1; j <= 11; j++)
+    logic        bits_to_nine;
+    decided      = {assembled_value, 1'b0};
+    bits_to_nine = ^assembled_value[9:1];
+    for (int j = 1; j <= 9; j++)
       if (assembled_longer)
         other_value[j] = 4'(j) >= assembled_run_end ? decided[j-1] : decided[j];
       else
         other_value[j] = 4'(j) + 4'd1 >= assembled_run_end ? decided[j+1] : decided[j];
-    other_holds = other_value[11] & ^other_value[10:1];
-    settle      = assembled_single & ~(assembled_stop & ^assembled_value[10:1]) & other_holds;
+    if (assembled_longer)
+      other_holds = assembled_value[10] & (bits_to_nine ^ assembled_run_value);
+    else
+      other_holds = assembled_value[12] &
+                    (bits_to_nine ^ assembled_value[10] ^ assembled_value[11] ^ assembled_run_value);
+    settle = assembled_single & ~(assembled_stop & ^assembled_value[10:1]) & other_holds;
   end
 
   // parity and repair
@@ -188,7 +207,7 @@ module deframer (
     single_suspect = suspects == 4'd1;
     repair         = ~settle & ~parity_holds & single_suspect;
     if (settle)
-      repaired_value = other_value[9:1];
+      repaired_value = other_value;
     else if (repair)
       repaired_value = assembled_value[9:1] ^ assembled_suspect[9:1];
     else

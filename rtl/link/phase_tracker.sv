@@ -271,24 +271,18 @@ module phase_tracker (
     assign later_at[q] = later[3] | later[4] | later[5] | later[6] | later[7];
   end
 
-  logic [14:5]        here_value, here_suspect, here_erratic;
+  logic [14:5]        here_value, here_suspect, here_erratic, here_late;
   logic [14:5][1:0]   here_early;
   logic [11:5][1:0]   taken;
   logic [11:5][2:0]   carry_state;
   logic [11:5][14:8]  second_at;
   logic [11:5][14:11] third_at;
-  logic [11:5][2:0]   path_value, path_late, path_early;
   logic [15:6][2:0]   search_state;
   logic [15:6][1:0]   search_code;
   logic [15:6][3:0]   search_first;
   logic [15:6][5:0]   search_second;
   logic [15:6]        search_data_late;
   logic               path_valid;
-  logic [14:5]        early_two;
-
-  for (genvar p = 5; p <= 14; p++) begin : two_early
-    assign early_two[p] = early[p][1];
-  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)
@@ -302,11 +296,9 @@ module phase_tracker (
     here_suspect  <= suspect;
     here_erratic  <= erratic;
     here_early    <= early;
+    here_late     <= late;
     for (int q = 5; q <= 11; q++) begin
       taken[q]      <= 2'd1 + 2'(|follow_at[q]) + 2'(|later_at[q]);
-      path_value[q] <= {|(later_at[q] & value[14:11]), |(follow_at[q] & value[14:8]), value[q]};
-      path_late[q]  <= {|(later_at[q] & late[14:11]), |(follow_at[q] & late[14:8]), late[q]};
-      path_early[q] <= {|(later_at[q] & early_two[14:11]), |(follow_at[q] & early_two[14:8]), early_two[q]};
     end
     carry_state   <= carry_next[11:5];
     second_at     <= follow_at;
@@ -344,100 +336,6 @@ module phase_tracker (
   logic [12:0] count;
   logic        late_seen, early_seen;
 
-  // Each tracked bit ends its frame at bit 11, or at bit 12 after an early
-  // edge. A last bit of 0 in a frame with an ambiguous run is the next start
-  // bit, so tracking goes on with bit 1. The outcome is worked out for every
-  // pending centre and selected afterwards.
-  logic [11:5][2:0]  follow_end, follow_last, follow_wrap, follow_late, follow_early;
-  logic [11:5][12:0] follow_count;
-  logic [11:5]       follow_late_seen, follow_early_seen;
-
-  for (genvar q = 5; q <= 11; q++) begin : outcome
-    logic [2:0] v, l, e;
-    logic       second, third;
-
-    assign v      = path_value[q];
-    assign l      = path_late[q];
-    assign e      = path_early[q];
-    assign second = taken[q] != 2'd1;
-    assign third  = taken[q] == 2'd3;
-
-    always_comb begin
-      logic flagged_first, flagged_second, flagged_third, early_first, early_second, early_third;
-      logic last_first, last_second, last_third, open_second, open_third;
-
-      // first bit at frame position count
-      follow_late[q][0]  = l[0] & ~count[0] & ~count[12];
-      follow_early[q][0] = e[0] & ~count[0] & ~count[1] & ~count[12];
-      early_first        = early_seen | follow_early[q][0];
-      flagged_first      = late_seen | follow_late[q][0] | early_first;
-      last_first         = (count[11] & ~early_first) | count[12];
-      follow_last[q][0]  = last_first;
-      follow_wrap[q][0]  = last_first & ~v[0] & flagged_first;
-      follow_end[q][0]   = (count[0] & v[0]) | (last_first & (v[0] | ~flagged_first));
-
-      // second bit at count + 1, or at bit 1 after a wrap
-      open_second        = second & ~follow_end[q][0];
-      follow_late[q][1]  = open_second & l[1] & (follow_wrap[q][0] | ~count[11] & ~count[12]);
-      follow_early[q][1] = open_second & e[1] & ~follow_wrap[q][0] & ~count[0] & ~count[11] & ~count[12];
-      early_second       = early_first | follow_early[q][1];
-      flagged_second     = flagged_first | follow_late[q][1] | follow_early[q][1];
-      last_second        = open_second & ~follow_wrap[q][0] & ((count[10] & ~early_second) | count[11]);
-      follow_last[q][1]  = last_second;
-      follow_wrap[q][1]  = last_second & ~v[1] & flagged_second;
-      follow_end[q][1]   = last_second & (v[1] | ~flagged_second);
-
-      // third bit at count + 2, at bit 2 or at bit 1 after a wrap
-      open_third         = third & open_second & ~follow_end[q][1];
-      follow_late[q][2]  = open_third & l[2] & (follow_wrap[q][0] | follow_wrap[q][1] | ~count[10] & ~count[11] & ~count[12]);
-      follow_early[q][2] = open_third & e[2] & (follow_wrap[q][0] |
-                                                ~follow_wrap[q][1] & ~count[10] & ~count[11] & ~count[12]);
-      early_third        = early_second | follow_early[q][2];
-      flagged_third      = flagged_second | follow_late[q][2] | follow_early[q][2];
-      last_third         = open_third & ~follow_wrap[q][0] & ~follow_wrap[q][1] & ((count[9] & ~early_third) | count[10]);
-      follow_last[q][2]  = last_third;
-      follow_wrap[q][2]  = last_third & ~v[2] & flagged_third;
-      follow_end[q][2]   = last_third & (v[2] | ~flagged_third);
-
-      // frame position and ambiguous runs after the word
-      if (follow_wrap[q][0])
-        follow_count[q] = third ? 13'h0008 : second ? 13'h0004 : 13'h0002;
-      else if (follow_wrap[q][1])
-        follow_count[q] = third ? 13'h0004 : 13'h0002;
-      else if (follow_wrap[q][2])
-        follow_count[q] = 13'h0002;
-      else if (third)
-        follow_count[q] = {count[9:0], 3'b000};
-      else if (second)
-        follow_count[q] = {count[10:0], 2'b00};
-      else
-        follow_count[q] = {count[11:0], 1'b0};
-
-      if (follow_wrap[q][0]) begin
-        follow_late_seen[q]  = follow_late[q][1] | follow_late[q][2];
-        follow_early_seen[q] = follow_early[q][2];
-      end else if (follow_wrap[q][1]) begin
-        follow_late_seen[q]  = follow_late[q][2];
-        follow_early_seen[q] = 1'b0;
-      end else if (follow_wrap[q][2]) begin
-        follow_late_seen[q]  = 1'b0;
-        follow_early_seen[q] = 1'b0;
-      end else begin
-        follow_late_seen[q]  = late_seen | follow_late[q][0] | follow_late[q][1] | follow_late[q][2];
-        follow_early_seen[q] = early_third;
-      end
-    end
-  end
-
-  // the ending slots by centre, as plain vectors for reads at computed centres
-  logic [11:5] end_first, end_second, end_third;
-
-  for (genvar q = 5; q <= 11; q++) begin : ending
-    assign end_first[q]  = follow_end[q][0];
-    assign end_second[q] = follow_end[q][1];
-    assign end_third[q]  = follow_end[q][2];
-  end
-
   logic [2:0]   chosen_state;
   logic [1:0]   chosen_code;
   logic [2:0]   slot_last, slot_wrap, slot_end, slot_late, slot_early;
@@ -446,47 +344,117 @@ module phase_tracker (
   logic [14:11] third_pick;
   logic [15:6]  resume_first, resume_second, resume_third, resume;
   logic         ended, search_late;
-  logic [12:0]  count_next;
-  logic         late_next_frame, early_next_frame;
+  logic [12:0]  count_next, follow_count;
+  logic         late_next_frame, early_next_frame, follow_late_seen, follow_early_seen;
 
   always_comb begin
-    logic [2:0]  selected_state;
-    logic [12:0] selected_count;
-    logic        selected_late, selected_early;
+    logic [2:0] selected_state, v, l, e;
+    logic [1:0] selected_taken;
+    logic       second, third;
+    logic       flagged_first, flagged_second, flagged_third, early_first, early_second, early_third;
+    logic       last_first, last_second, last_third, open_second, open_third;
 
     selected_state = '0;
-    selected_count = '0;
-    selected_late  = 1'b0;
-    selected_early = 1'b0;
-    slot_last      = '0;
-    slot_wrap      = '0;
-    slot_end       = '0;
-    slot_late      = '0;
-    slot_early     = '0;
+    selected_taken = '0;
+    v              = '0;
+    l              = '0;
+    e              = '0;
     second_pick    = '0;
     third_pick     = '0;
-    stop_here      = '0;
-    stop_next      = '0;
-    stop_last      = '0;
     for (int q = 5; q <= 11; q++)
       if (centre[q]) begin
         selected_state = selected_state | carry_state[q];
-        selected_count = selected_count | follow_count[q];
-        selected_late  = selected_late | follow_late_seen[q];
-        selected_early = selected_early | follow_early_seen[q];
-        slot_last      = slot_last | follow_last[q];
-        slot_wrap      = slot_wrap | follow_wrap[q];
-        slot_end       = slot_end | follow_end[q];
-        slot_late      = slot_late | follow_late[q];
-        slot_early     = slot_early | follow_early[q];
+        selected_taken = selected_taken | taken[q];
+        v[0]           = v[0] | here_value[q];
+        l[0]           = l[0] | here_late[q];
+        e[0]           = e[0] | here_early[q][1];
         second_pick    = second_pick | second_at[q];
         third_pick     = third_pick | third_at[q];
       end
-    for (int q = 5; q <= 11; q++) begin
-      stop_here[q]     = centre[q] & end_first[q];
-      stop_next[14:8]  = stop_next[14:8] | ({7{centre[q] & end_second[q]}} & second_at[q]);
-      stop_last[14:11] = stop_last[14:11] | ({4{centre[q] & end_third[q]}} & third_at[q]);
+    for (int p = 8; p <= 14; p++)
+      if (second_pick[p]) begin
+        v[1] = v[1] | here_value[p];
+        l[1] = l[1] | here_late[p];
+        e[1] = e[1] | here_early[p][1];
+      end
+    for (int p = 11; p <= 14; p++)
+      if (third_pick[p]) begin
+        v[2] = v[2] | here_value[p];
+        l[2] = l[2] | here_late[p];
+        e[2] = e[2] | here_early[p][1];
+      end
+    second = selected_taken[1];
+    third  = selected_taken == 2'd3;
+
+    // Each tracked bit ends its frame at bit 11, or at bit 12 after an early
+    // edge. A last bit of 0 in a frame with an ambiguous run is the next
+    // start bit, so tracking goes on with bit 1.
+    slot_late[0]  = l[0] & ~count[0] & ~count[12];
+    slot_early[0] = e[0] & ~count[0] & ~count[1] & ~count[12];
+    early_first   = early_seen | slot_early[0];
+    flagged_first = late_seen | slot_late[0] | early_first;
+    last_first    = ~hunting & ((count[11] & ~early_first) | count[12]);
+    slot_last[0]  = last_first;
+    slot_wrap[0]  = last_first & ~v[0] & flagged_first;
+    slot_end[0]   = ~hunting & ((count[0] & v[0]) | (last_first & (v[0] | ~flagged_first)));
+
+    // second bit at count + 1, or at bit 1 after a wrap
+    open_second    = ~hunting & second & ~slot_end[0];
+    slot_late[1]   = open_second & l[1] & (slot_wrap[0] | ~count[11] & ~count[12]);
+    slot_early[1]  = open_second & e[1] & ~slot_wrap[0] & ~count[0] & ~count[11] & ~count[12];
+    early_second   = early_first | slot_early[1];
+    flagged_second = flagged_first | slot_late[1] | slot_early[1];
+    last_second    = open_second & ~slot_wrap[0] & ((count[10] & ~early_second) | count[11]);
+    slot_last[1]   = last_second;
+    slot_wrap[1]   = last_second & ~v[1] & flagged_second;
+    slot_end[1]    = last_second & (v[1] | ~flagged_second);
+
+    // third bit at count + 2, at bit 2 or at bit 1 after a wrap
+    open_third     = third & open_second & ~slot_end[1];
+    slot_late[2]   = open_third & l[2] & (slot_wrap[0] | slot_wrap[1] | ~count[10] & ~count[11] & ~count[12]);
+    slot_early[2]  = open_third & e[2] & (slot_wrap[0] | ~slot_wrap[1] & ~count[10] & ~count[11] & ~count[12]);
+    early_third    = early_second | slot_early[2];
+    flagged_third  = flagged_second | slot_late[2] | slot_early[2];
+    last_third     = open_third & ~slot_wrap[0] & ~slot_wrap[1] & ((count[9] & ~early_third) | count[10]);
+    slot_last[2]   = last_third;
+    slot_wrap[2]   = last_third & ~v[2] & flagged_third;
+    slot_end[2]    = last_third & (v[2] | ~flagged_third);
+
+    // frame position and ambiguous runs after the word
+    if (slot_wrap[0])
+      follow_count = third ? 13'h0008 : second ? 13'h0004 : 13'h0002;
+    else if (slot_wrap[1])
+      follow_count = third ? 13'h0004 : 13'h0002;
+    else if (slot_wrap[2])
+      follow_count = 13'h0002;
+    else if (third)
+      follow_count = {count[9:0], 3'b000};
+    else if (second)
+      follow_count = {count[10:0], 2'b00};
+    else
+      follow_count = {count[11:0], 1'b0};
+
+    if (slot_wrap[0]) begin
+      follow_late_seen  = slot_late[1] | slot_late[2];
+      follow_early_seen = slot_early[2];
+    end else if (slot_wrap[1]) begin
+      follow_late_seen  = slot_late[2];
+      follow_early_seen = 1'b0;
+    end else if (slot_wrap[2]) begin
+      follow_late_seen  = 1'b0;
+      follow_early_seen = 1'b0;
+    end else begin
+      follow_late_seen  = late_seen | slot_late[0] | slot_late[1] | slot_late[2];
+      follow_early_seen = early_third;
     end
+
+    stop_here = '0;
+    for (int q = 5; q <= 11; q++)
+      stop_here[q] = centre[q] & slot_end[0];
+    stop_next        = '0;
+    stop_next[14:8]  = {7{slot_end[1]}} & second_pick;
+    stop_last        = '0;
+    stop_last[14:11] = {4{slot_end[2]}} & third_pick;
 
     resume_first  = resume_from(stop_here, here_early) | {8'd0, hunting, 1'b0};
     resume_second = resume_from(stop_next, here_early);
@@ -507,9 +475,9 @@ module phase_tracker (
     end
 
     if (!ended) begin
-      count_next       = selected_count;
-      late_next_frame  = selected_late;
-      early_next_frame = selected_early;
+      count_next       = follow_count;
+      late_next_frame  = follow_late_seen;
+      early_next_frame = follow_early_seen;
     end else begin
       case (chosen_code)
         2'd0:    count_next = 13'h0001;
