@@ -271,7 +271,7 @@ module phase_tracker (
     assign later_at[q] = later[3] | later[4] | later[5] | later[6] | later[7];
   end
 
-  logic [14:5]        here_value, here_suspect, here_erratic, here_late;
+  logic [14:5]        here_value, here_suspect, here_erratic, here_late, here_early_two;
   logic [14:5][1:0]   here_early;
   logic [11:5][1:0]   taken;
   logic [11:5][2:0]   carry_state;
@@ -283,6 +283,13 @@ module phase_tracker (
   logic [15:6][5:0]   search_second;
   logic [15:6]        search_data_late;
   logic               path_valid;
+
+  // early edges of two samples, as a plain vector
+  logic [14:5] early_two;
+
+  for (genvar p = 5; p <= 14; p++) begin : two_early
+    assign early_two[p] = early[p][1];
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)
@@ -297,9 +304,9 @@ module phase_tracker (
     here_erratic  <= erratic;
     here_early    <= early;
     here_late     <= late;
-    for (int q = 5; q <= 11; q++) begin
-      taken[q]      <= 2'd1 + 2'(|follow_at[q]) + 2'(|later_at[q]);
-    end
+    here_early_two <= early_two;
+    for (int q = 5; q <= 11; q++)
+      taken[q] <= 2'd1 + 2'(|follow_at[q]) + 2'(|later_at[q]);
     carry_state   <= carry_next[11:5];
     second_at     <= follow_at;
     third_at      <= later_at;
@@ -367,7 +374,7 @@ module phase_tracker (
         selected_taken = selected_taken | taken[q];
         v[0]           = v[0] | here_value[q];
         l[0]           = l[0] | here_late[q];
-        e[0]           = e[0] | here_early[q][1];
+        e[0]           = e[0] | here_early_two[q];
         second_pick    = second_pick | second_at[q];
         third_pick     = third_pick | third_at[q];
       end
@@ -375,13 +382,13 @@ module phase_tracker (
       if (second_pick[p]) begin
         v[1] = v[1] | here_value[p];
         l[1] = l[1] | here_late[p];
-        e[1] = e[1] | here_early[p][1];
+        e[1] = e[1] | here_early_two[p];
       end
     for (int p = 11; p <= 14; p++)
       if (third_pick[p]) begin
         v[2] = v[2] | here_value[p];
         l[2] = l[2] | here_late[p];
-        e[2] = e[2] | here_early[p][1];
+        e[2] = e[2] | here_early_two[p];
       end
     second = selected_taken[1];
     third  = selected_taken == 2'd3;
