@@ -164,6 +164,8 @@ struct Decoder {
   std::vector<Decision> decisions;
   std::vector<Decision> bits;
   std::vector<Delivered> delivered;
+  // start bit vote of every frame whose ambiguous run reads well both ways
+  std::vector<int64_t> both_hold;
 
   struct Bit {
     int64_t vote = 0;
@@ -263,6 +265,12 @@ struct Decoder {
       // the frame with the ambiguous run one bit longer or shorter
       std::vector<Bit> chosen(frame.begin(), frame.begin() + 12);
       bool settled = false;
+      if (late + early == 1) {
+        std::vector<Bit> other(frame.begin(), frame.begin() + 12);
+        for (int b = 1; b <= 11; ++b)
+          other[b] = late ? frame[b >= at ? b - 1 : b] : frame[b >= at - 1 ? b + 1 : b];
+        if (holds(chosen) && holds(other)) both_hold.push_back(frame[0].vote);
+      }
       if (!holds(chosen) && late + early == 1) {
         std::vector<Bit> other(frame.begin(), frame.begin() + 12);
         for (int b = 1; b <= 11; ++b)
@@ -563,6 +571,7 @@ int main(int argc, char** argv) {
               same_model ? "follows" : "does NOT follow");
 
   Table previous_table, specified_table;
+  std::map<std::string, int> causes;
   std::vector<std::string> misses;
   for (size_t index = 0; index < points.size(); ++index) {
     const Point& point = points[index];
@@ -571,10 +580,21 @@ int main(int argc, char** argv) {
     add(specified_table, point, score);
     if (score.lost || score.doubled || score.frames_lost) {
       std::ostringstream text;
+      auto inside = [&](const std::vector<int64_t>& marks) {
+        auto it = std::lower_bound(marks.begin(), marks.end(), point.first);
+        return it != marks.end() && *it < point.last;
+      };
+      bool narrow = false;
+      for (size_t b = 0; b + 1 < point.starts.size(); ++b)
+        narrow = narrow || point.starts[b + 1] - point.starts[b] <= 2;
+      const char* cause = inside(specified.both_hold) ? "both readings hold"
+                          : narrow                     ? "a bit of two samples"
+                                                       : "other";
+      ++causes[std::string(point.required ? "required, " : point.decidable ? "decidable, " : "undecidable, ") + cause];
       text << index << " step " << point.size << " ppm " << point.ppm << " jitter " << point.jitter << " bit "
            << point.position << " lead " << point.lead << " byte " << point.byte << " flag " << point.flag
            << " lost " << score.lost << " doubled " << score.doubled << " frames " << score.frames_lost
-           << (point.required ? " required" : point.decidable ? " decidable" : " undecidable");
+           << (point.required ? " required" : point.decidable ? " decidable" : " undecidable") << ", " << cause;
       misses.push_back(text.str());
     }
   }
@@ -592,6 +612,8 @@ int main(int argc, char** argv) {
   }
   print("previous rule, without settling a run from the frame", previous_table);
   print("specified rule, this program and the reference model", specified_table);
+  std::printf("failing points by kind and first matching cause:\n");
+  for (auto& [cause, number] : causes) std::printf("  %-50s %7d\n", cause.c_str(), number);
 
   int failed = disagreements;
   if (!misses_file.empty()) {
