@@ -7,116 +7,122 @@ The sweep decodes every phase step that the requirement "No bit is lost or doubl
 | step | -2, -1, +1, +2 samples | same |
 | frequency offset | 0, ±0.1, ±0.5, ±1 % | same |
 | stepped bit | each of the 12 bits of the frame (the step moves that bit's leading edge) | same |
-| start edge of the stepped frame | 0.05 to 0.95 of a sample period after a sample instant, in 10 steps | 0.05, 0.35, 0.75 |
+| start edge of the stepped frame | 40 phases, (i + 0.5) / 40 of a sample period after a sample instant | 8 phases, (i + 0.5) / 8 |
 | stepped frame's byte and flag | 16 pairs: 00h, FFh, 55h, AAh, 0Fh, F0h, 33h, CCh, 01h, 80h, 7Fh, FEh with one flag value, 00h and FFh with both, 3Ch and C3h | 00h/0, FFh/1, 55h/0 |
 | jitter | none, or uniform ±0.3 samples on every edge | same |
-| points | 107,520 (31.3 M samples) | 6,048 (1.76 M samples) |
+| random points | 40,000 steps of ±2 samples without jitter, each with a random start phase, offset within ±1 %, stepped bit, byte and flag | 2,000 |
+| points | 470,080 (136.8 M samples) | 18,128 (5.28 M samples) |
 
-The start edge fixes the tracker's phase when the frame begins, and the bytes before the stepped bit then carry it through its range. The jitter is the size that the unit testbench's step case with an offset uses (0.3 samples).
+A step of two samples without jitter must be decoded at every point, because the requirement bounds neither the step nor the offset within ±1 % (interface specification, Link inputs). These points are required. Every other point is decidable when every run of equal bits in its frames spans 5 n - 2 to 5 n + 2 samples (the run ending with a stop bit needs only the lower bound), and undecidable otherwise.
 
-Each point is decoded three ways. The driver `tests/unit/link_receiver/phase_sweep.cpp` links the reference model's receiver (model/reference/receiver.cpp) and also contains its own decoder of the specified algorithm. The whole line is then fed through the receiver RTL in the unit testbench under Verilator. The testbench compares the receiver word by word with its golden decoder, and the driver checks that the golden decoder's decisions equal its own. A decision is credited to the run of equal bits that it voted for. A run with more decisions than bits has doubled bits, and a run passed with fewer has lost bits. A frame is lost when it is not delivered, in order, with its byte and flag and without a parity error.
-
-A run of n equal bits is decidable when it spans 5 n - 2 to 5 n + 2 samples (specification, Phase tracking and voting). A point where some run of a frame falls outside these bounds is counted as undecidable, because no sample group can then decide its bits. The check fails when any decidable point loses or doubles a bit or a frame, when the testbench fails or mismatches, or when the model follows neither the earlier nor the specified rule.
+Each point is decoded three ways. The driver `tests/unit/link_receiver/phase_sweep.cpp` contains its own decoder of the specified algorithm and links the reference model's receiver (model/reference/receiver.cpp), which must give the same decisions and the same frames. The whole line is then fed through the receiver RTL in the unit testbench under Verilator, which compares the receiver word by word with its golden decoder. The driver checks that the golden decisions and the receiver's frames equal its own. A decision is credited to the run of equal bits that it voted for, and a frame settled from its stop bit and parity credits its repeated bit to the run and drops its removed one. A run with more decisions than bits has doubled bits, and a run passed with fewer has lost bits. A frame is lost when it is not delivered, in order, with its byte and flag and without a parity error. The check fails when any required or decidable point loses or doubles a bit or a frame, when the testbench fails or mismatches, when its decisions or frames differ from the driver's, or when the model follows another rule.
 
 ```
 make -C tests/unit/link_receiver sweep        # short sweep, also part of `make unit-receiver`
-make -C tests/unit/link_receiver sweep-full   # full sweep, outside CI, about 30 s
+make -C tests/unit/link_receiver sweep-full   # full sweep, outside CI, about 2 min
 ```
+
+The driver prints a table per rule, and sorts each failing point by the first matching cause: a frame of the point whose ambiguous run reads well both ways, a bit of the point that spans two samples or less, or neither.
 
 ## Cause
 
-The earlier rule moved the centre by one sample per edge and voted every bit at its nominal centre. After a two-sample step the tracker kept a sample of error until the next edge, and drift over a long run added to it. An early step can also shorten a bit to three samples. Both of its edges then fall in one boundary region, so the bit was taken as erratic, voted at the old centre and lost. With the earlier rule 611 points lost or doubled a bit although every run of their frames had a decidable length.
+The receiver recentres on every edge with a nominal bit of five samples, so a run of n bits is read by its length alone. A step of two samples plus the drift of a 1 % offset makes the run that holds the step 5 n - 3 to 5 n + 3 samples long. A run of 5 n + 2 samples is then n bits after a step of +2 or n + 1 bits after a step of -2 when the front end runs slow, and a run of 5 n + 3 samples is n + 1 bits after -2 or n bits after +2 when it runs fast. The receiver read the first as n and the second as n + 1 bits, so it lost a bit after an early step with a slow front end and doubled one after a late step with a fast front end. Since the step and the start phase decide which of the two applies, no rule on the run length alone can read both.
 
 ## Fix
 
-Every edge now recentres the tracker by its whole offset (next centre c + 5 + e), and an early edge also moves the vote onto the bit's own samples (v = c + e). Two edges three or more samples apart are taken as the two edges of a short bit, and the earlier one is used. A search for the next start edge resumes after the vote. The specification's section Phase tracking and voting defines the rule on the sample stream and derives the bounds above.
+An edge two samples from the expected boundary (a late or an early edge) now marks the run before it as ambiguous, and a frame with an early edge is decided with a thirteenth bit. When the frame fails its stop bit or parity and has exactly one ambiguous run, the reading with that run one bit longer (late edge) or shorter (early edge) is delivered if its stop bit is 1 and its parity holds without repair. A run of zeros read wrongly always breaks the frame, and so does a run of ones unless the frame's parity bit is 1 (one bit too many) or idle follows the frame (one too few). A last bit of 0 in a frame with an ambiguous run is the next start bit, so the frame after a settled one is not lost. The specification's sections Phase tracking and voting and Phase steps and frequency offset define the rule on the sample stream and derive these cases.
 
 ## Results
 
-The full sweep printed this at commit ef8e824, and the same counts again at 5fcfdb3:
+Before is commit f04b880, the receiver of release 1.2 under the new criteria. Its driver's specified rule was the previous rule, and the receiver RTL and the reference model gave the same counts:
 
 ```
-107520 points, 31287040 samples; the reference model follows the earlier rule
+470080 points, 136794080 samples; the reference model follows the specified rule
 testbench: 0 mismatching words between receiver and golden decoder; golden decisions equal this program's
-  all                 107520  2499    3978    5985        4210      0
-0 decidable points fail under the specified rule
+  all                 470080 10372   16892   25447       11586   6354
+6354 required or decidable points fail under the specified rule
 ```
 
-Before is the reference model, which still follows the earlier rule. The earlier receiver RTL was also run on the full sweep and lost the same 7,063 frames. After is the receiver RTL, which gives the same counts as the driver's own decoder. Steps of one sample lose no frame at any offset, before or after.
+After is commit 0cfdf05. The receiver RTL, the golden decoder, the driver's decoder and the reference model agree on every decision and every frame:
 
-No jitter (1,920 points a row):
+```
+470080 points, 136794080 samples; the reference model follows the specified rule
+testbench: 0 mismatching words between receiver and golden decoder; golden decisions equal this program's; receiver's 1408672 frames equal this program's
+  all                 470080  3289    3227    3995       11586    796
+796 required or decidable points fail under the specified rule
+```
+
+The short sweep fails at 296 of 18,128 points before and at 17 after.
+
+No jitter (7,680 points a row, 40,000 random points). Rows that lose nothing before and after are left out: every step at zero offset, every early step with f > 0, every late step with f < 0, and every step of one sample.
+
+| Step | Offset | Before: bits lost | Bits doubled | Frames lost | Failing points | After: bits lost | Bits doubled | Frames lost | Failing points |
+|---|---|---|---|---|---|---|---|---|---|
+| -2 | -1.0 % | 1,698 | 1,510 | 3,488 | 1,730 | 282 | 94 | 174 | 98 |
+| -2 | -0.5 % | 849 | 755 | 1,744 | 865 | 141 | 47 | 87 | 49 |
+| -2 | -0.1 % | 159 | 159 | 354 | 177 | 4 | 4 | 4 | 4 |
+| +2 | +0.1 % | 0 | 159 | 117 | 159 | 0 | 27 | 27 | 27 |
+| +2 | +0.5 % | 0 | 741 | 548 | 741 | 0 | 120 | 120 | 120 |
+| +2 | +1.0 % | 0 | 1,482 | 1,096 | 1,482 | 0 | 240 | 240 | 240 |
+| ±2 | random | 623 | 1,130 | 1,814 | 1,200 | 130 | 258 | 299 | 258 |
+
+Jitter ±0.3 samples (7,680 points a row). Every failing point here is undecidable, before and after (2,464 fail after), and steps of one sample lose nothing.
 
 | Step | Offset | Before: bits lost | Bits doubled | Frames lost | After: bits lost | Bits doubled | Frames lost | Undecidable points |
 |---|---|---|---|---|---|---|---|---|
-| -2 | -1.0 % | 550 | 456 | 1036 | 400 | 374 | 854 | 427 |
-| -2 | -0.5 % | 250 | 250 | 540 | 206 | 206 | 452 | 226 |
-| -2 | -0.1 % | 75 | 75 | 172 | 48 | 48 | 118 | 59 |
-| -2 | 0 and above | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| +2 | 0 and below | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| +2 | +0.1 % | 0 | 11 | 11 | 0 | 11 | 11 | 11 |
-| +2 | +0.5 % | 0 | 172 | 133 | 0 | 172 | 133 | 172 |
-| +2 | +1.0 % | 0 | 367 | 269 | 0 | 367 | 269 | 367 |
-| ±1 | all | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-
-Jitter ±0.3 samples (1,920 points a row):
-
-| Step | Offset | Before: bits lost | Bits doubled | Frames lost | After: bits lost | Bits doubled | Frames lost | Undecidable points |
-|---|---|---|---|---|---|---|---|---|
-| -2 | -1.0 % | 745 | 559 | 1230 | 540 | 445 | 983 | 501 |
-| -2 | -0.5 % | 505 | 364 | 804 | 338 | 281 | 626 | 317 |
-| -2 | -0.1 % | 309 | 230 | 491 | 215 | 183 | 381 | 197 |
-| -2 | 0 % | 329 | 225 | 502 | 245 | 187 | 390 | 205 |
-| -2 | +0.1 % | 279 | 185 | 403 | 216 | 160 | 331 | 171 |
-| -2 | +0.5 % | 231 | 133 | 273 | 169 | 109 | 218 | 117 |
-| -2 | +1.0 % | 166 | 105 | 203 | 122 | 79 | 155 | 84 |
-| +2 | -1.0 % | 14 | 50 | 38 | 0 | 50 | 41 | 50 |
-| +2 | -0.5 % | 25 | 89 | 66 | 0 | 85 | 71 | 85 |
-| +2 | -0.1 % | 27 | 135 | 94 | 0 | 133 | 107 | 133 |
-| +2 | 0 % | 34 | 163 | 111 | 0 | 152 | 123 | 152 |
-| +2 | +0.1 % | 29 | 179 | 128 | 0 | 172 | 137 | 172 |
-| +2 | +0.5 % | 44 | 314 | 218 | 0 | 298 | 228 | 298 |
-| +2 | +1.0 % | 53 | 483 | 341 | 0 | 465 | 357 | 465 |
-| ±1 | all | 0 | 1 | 0 | 0 | 1 | 0 | 1 |
+| -2 | -1.0 % | 2,035 | 1,731 | 3,897 | 541 | 237 | 365 | 1,962 |
+| -2 | -0.5 % | 1,428 | 1,126 | 2,502 | 507 | 205 | 318 | 1,272 |
+| -2 | -0.1 % | 985 | 762 | 1,653 | 403 | 180 | 279 | 852 |
+| -2 | 0 % | 945 | 721 | 1,482 | 432 | 208 | 298 | 775 |
+| -2 | +0.1 % | 782 | 601 | 1,256 | 356 | 175 | 260 | 658 |
+| -2 | +0.5 % | 503 | 416 | 804 | 247 | 160 | 212 | 448 |
+| -2 | +1.0 % | 365 | 252 | 468 | 246 | 133 | 173 | 272 |
+| +2 | -1.0 % | 0 | 214 | 189 | 0 | 78 | 78 | 214 |
+| +2 | -0.5 % | 0 | 381 | 329 | 0 | 90 | 90 | 381 |
+| +2 | -0.1 % | 0 | 580 | 479 | 0 | 136 | 136 | 580 |
+| +2 | 0 % | 0 | 617 | 483 | 0 | 150 | 150 | 617 |
+| +2 | +0.1 % | 0 | 700 | 571 | 0 | 148 | 148 | 700 |
+| +2 | +0.5 % | 0 | 1,129 | 877 | 0 | 214 | 214 | 1,129 |
+| +2 | +1.0 % | 0 | 1,726 | 1,296 | 0 | 323 | 323 | 1,726 |
 
 | Totals | Before | After |
 |---|---|---|
-| bits lost | 3,665 | 2,499 |
-| bits doubled | 4,546 | 3,978 |
-| frames lost | 7,063 | 5,985 |
-| decidable points that fail | 611 | 0 |
-| undecidable points | 4,210 | 4,210 |
+| bits lost | 10,372 | 3,289 |
+| bits doubled | 16,892 | 3,227 |
+| frames lost | 25,447 | 3,995 |
+| required points that fail | 6,354 | 796 |
+| undecidable points | 11,586 | 11,586 |
 
-Every point that fails after the fix is undecidable, and every undecidable point fails. For late steps with jitter a few more frames are lost after the fix (357 against 341 at +1 %). In those points the earlier rule doubled one bit and lost another of the same value within one run, which left the frame intact by chance. The one-sample point that doubles a bit (+1 %, jitter, a step inside the 10-bit run of byte 00h) is delivered correctly because parity repair inverts the doubled 3:2 bit.
+The 796 required points that still fail, by cause (full sweep, commit 0cfdf05):
+
+| Cause | Points | Case of the specification |
+|---|---|---|
+| both readings of the ambiguous run hold | 427 | a late step with f > 0 in a run of ones, in a frame whose parity bit is 1 |
+| a bit of two samples | 240 | an early step with f < 0 that shortens a one-bit run below three samples |
+| neither | 129 | a late step with f > 0 in the run of zeros that ends with the parity bit (all 129 have a parity bit of 0 and the step on bits 5 to 11) |
+
+In the sweep every stepped frame is followed by the trailing frame, so a run of ones read one bit short always breaks its frame there. On an idle line after the frame it would not, and that case is not swept.
 
 ## Listed miss
 
-The requirement is not met for two-sample steps whose drift or jitter adds to the step. The full sweep's 4,210 failing points (3.9 %) are all undecidable and stay listed. `make -C tests/unit/link_receiver sweep-full` writes them to build/link_receiver/unit/sweep/full/misses.txt, one line a point.
-
-| Step | Offset | Jitter | Failing points |
-|---|---|---|---|
-| -2 | below 0 | none | 712 |
-| +2 | above 0 | none | 550 |
-| -2 | below 0 | ±0.3 | 1,015 |
-| -2 | 0 | ±0.3 | 205 |
-| -2 | above 0 | ±0.3 | 372 |
-| +2 | below 0 | ±0.3 | 268 |
-| +2 | 0 | ±0.3 | 152 |
-| +2 | above 0 | ±0.3 | 935 |
-| +1 | +1 % | ±0.3 | 1 |
+The requirement is still not met for a two-sample step without jitter in the three cases above, 796 of the 470,080 points (0.17 %, and 0.54 % of the 147,520 required points). `make -C tests/unit/link_receiver sweep-full` writes every failing point to build/link_receiver/unit/sweep/full/misses.txt, one line a point with its cause. The first needs the phase of the run's start edge to a twentieth of a sample, which the receiver does not track. The second needs a vote on two samples. The third needs a thirteenth bit after a frame whose stop bit is 0.
 
 ## Planted faults
 
-`make -C tests/unit/link_receiver planted` builds each fault into a copy of the RTL and requires the short case list or the short sweep to fail. All six were caught by the short cases. Run alone, the short sweep also failed on each of the four faults in the new rules, with 11 to 617 mismatching words.
+`make -C tests/unit/link_receiver planted` builds each fault into a copy of the RTL and requires the short case list or the short sweep to fail.
 
-| Fault | Change | Short cases failed |
-|---|---|---|
-| false_start | a false start resumes its search one position late | 1 of 11 |
-| stop_erratic | an erratic stop bit is counted after its frame | 3 of 11 |
-| short_bit | two edges three samples apart are erratic again | 3 of 11 |
-| sign_only | the centre moves by one sample per edge | 6 of 11 |
-| vote_unmoved | an early edge does not move the vote | 9 of 11 |
-| resume_centre | a frame end resumes its search at c + 1 | 2 of 11 |
+| Fault | Change |
+|---|---|
+| false_start | a false start resumes its search one position late |
+| stop_erratic | an erratic stop bit is counted after its frame |
+| short_bit | two edges three samples apart are erratic again |
+| sign_only | the centre moves by one sample per edge |
+| vote_unmoved | an early edge does not move the vote |
+| resume_centre | a frame end resumes its search at c + 1 |
+| settle_never | the deframer never takes the other reading |
+| late_unflagged | a late edge on the first bit of a word is not flagged |
+| twelve_bits | a frame with an early edge ends at bit 11 |
 
 ## Not checked
 
-Each point has one step, after a settled frame, and steps of three samples are not swept. Jitter is uniform. The top-level testbench's Gaussian jitter of 0.1 ns rms (0.04 samples) is smaller and was not swept separately. The reference model was not changed, so the top-level cases were not run against the new rule. They can disagree with the model wherever a step, an offset or noise meets the changed rule.
+Each point has one step, after a settled frame, and steps of three samples are not swept. Jitter is uniform. The top-level testbench's Gaussian jitter of 0.1 ns rms (0.04 samples) is smaller and was not swept separately. A run of ones read one bit short before an idle line is not swept. Settling gives a frame that fails a second reading, so noise passes as a frame more often: in the unit case random_sparse (a random line) the receiver delivered 995 frames against 755 with the previous rule. The top-level smoke and short cases were run against the reference model and pass, and the other top-level cases were not run.
