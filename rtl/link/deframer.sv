@@ -178,19 +178,19 @@ module deframer (
 
   always_comb begin
     logic [12:0] decided;
-    logic        bits_to_nine;
+    logic        parity_to_nine;
     decided      = {assembled_value, 1'b0};
-    bits_to_nine = ^assembled_value[9:1];
+    parity_to_nine = ^assembled_value[9:1];
     for (int j = 1; j <= 9; j++)
       if (assembled_longer)
         other_value[j] = 4'(j) >= assembled_run_end ? decided[j-1] : decided[j];
       else
         other_value[j] = 4'(j) + 4'd1 >= assembled_run_end ? decided[j+1] : decided[j];
     if (assembled_longer)
-      other_holds = assembled_value[10] & (bits_to_nine ^ assembled_run_value);
+      other_holds = assembled_value[10] & (parity_to_nine ^ assembled_run_value);
     else
       other_holds = assembled_value[12] &
-                    (bits_to_nine ^ assembled_value[10] ^ assembled_value[11] ^ assembled_run_value);
+                    (parity_to_nine ^ assembled_value[10] ^ assembled_value[11] ^ assembled_run_value);
     settle = assembled_single & ~(assembled_stop & ^assembled_value[10:1]) & other_holds;
   end
 

@@ -355,7 +355,7 @@ module phase_tracker (
   logic         late_next_frame, early_next_frame, follow_late_seen, follow_early_seen;
 
   always_comb begin
-    logic [2:0] selected_state, v, l, e;
+    logic [2:0] selected_state, values, late_edges, early_edges;
     logic [1:0] selected_taken;
     logic       second, third;
     logic       flagged_first, flagged_second, flagged_third, early_first, early_second, early_third;
@@ -363,32 +363,32 @@ module phase_tracker (
 
     selected_state = '0;
     selected_taken = '0;
-    v              = '0;
-    l              = '0;
-    e              = '0;
+    values         = '0;
+    late_edges     = '0;
+    early_edges    = '0;
     second_pick    = '0;
     third_pick     = '0;
     for (int q = 5; q <= 11; q++)
       if (centre[q]) begin
         selected_state = selected_state | carry_state[q];
         selected_taken = selected_taken | taken[q];
-        v[0]           = v[0] | here_value[q];
-        l[0]           = l[0] | here_late[q];
-        e[0]           = e[0] | here_early_two[q];
+        values[0]      = values[0] | here_value[q];
+        late_edges[0]  = late_edges[0] | here_late[q];
+        early_edges[0] = early_edges[0] | here_early_two[q];
         second_pick    = second_pick | second_at[q];
         third_pick     = third_pick | third_at[q];
       end
     for (int p = 8; p <= 14; p++)
       if (second_pick[p]) begin
-        v[1] = v[1] | here_value[p];
-        l[1] = l[1] | here_late[p];
-        e[1] = e[1] | here_early_two[p];
+        values[1]      = values[1] | here_value[p];
+        late_edges[1]  = late_edges[1] | here_late[p];
+        early_edges[1] = early_edges[1] | here_early_two[p];
       end
     for (int p = 11; p <= 14; p++)
       if (third_pick[p]) begin
-        v[2] = v[2] | here_value[p];
-        l[2] = l[2] | here_late[p];
-        e[2] = e[2] | here_early_two[p];
+        values[2]      = values[2] | here_value[p];
+        late_edges[2]  = late_edges[2] | here_late[p];
+        early_edges[2] = early_edges[2] | here_early_two[p];
       end
     second = selected_taken[1];
     third  = selected_taken == 2'd3;
@@ -396,36 +396,36 @@ module phase_tracker (
     // Each tracked bit ends its frame at bit 11, or at bit 12 after an early
     // edge. A last bit of 0 in a frame with an ambiguous run is the next
     // start bit, so tracking goes on with bit 1.
-    slot_late[0]  = l[0] & ~count[0] & ~count[12];
-    slot_early[0] = e[0] & ~count[0] & ~count[1] & ~count[12];
+    slot_late[0]  = late_edges[0] & ~count[0] & ~count[12];
+    slot_early[0] = early_edges[0] & ~count[0] & ~count[1] & ~count[12];
     early_first   = early_seen | slot_early[0];
     flagged_first = late_seen | slot_late[0] | early_first;
     last_first    = ~hunting & ((count[11] & ~early_first) | count[12]);
     slot_last[0]  = last_first;
-    slot_wrap[0]  = last_first & ~v[0] & flagged_first;
-    slot_end[0]   = ~hunting & ((count[0] & v[0]) | (last_first & (v[0] | ~flagged_first)));
+    slot_wrap[0]  = last_first & ~values[0] & flagged_first;
+    slot_end[0]   = ~hunting & ((count[0] & values[0]) | (last_first & (values[0] | ~flagged_first)));
 
     // second bit at count + 1, or at bit 1 after a wrap
     open_second    = ~hunting & second & ~slot_end[0];
-    slot_late[1]   = open_second & l[1] & (slot_wrap[0] | ~count[11] & ~count[12]);
-    slot_early[1]  = open_second & e[1] & ~slot_wrap[0] & ~count[0] & ~count[11] & ~count[12];
+    slot_late[1]   = open_second & late_edges[1] & (slot_wrap[0] | ~count[11] & ~count[12]);
+    slot_early[1]  = open_second & early_edges[1] & ~slot_wrap[0] & ~count[0] & ~count[11] & ~count[12];
     early_second   = early_first | slot_early[1];
     flagged_second = flagged_first | slot_late[1] | slot_early[1];
     last_second    = open_second & ~slot_wrap[0] & ((count[10] & ~early_second) | count[11]);
     slot_last[1]   = last_second;
-    slot_wrap[1]   = last_second & ~v[1] & flagged_second;
-    slot_end[1]    = last_second & (v[1] | ~flagged_second);
+    slot_wrap[1]   = last_second & ~values[1] & flagged_second;
+    slot_end[1]    = last_second & (values[1] | ~flagged_second);
 
     // third bit at count + 2, at bit 2 or at bit 1 after a wrap
     open_third     = third & open_second & ~slot_end[1];
-    slot_late[2]   = open_third & l[2] & (slot_wrap[0] | slot_wrap[1] | ~count[10] & ~count[11] & ~count[12]);
-    slot_early[2]  = open_third & e[2] & (slot_wrap[0] | ~slot_wrap[1] & ~count[10] & ~count[11] & ~count[12]);
+    slot_late[2]   = open_third & late_edges[2] & (slot_wrap[0] | slot_wrap[1] | ~count[10] & ~count[11] & ~count[12]);
+    slot_early[2]  = open_third & early_edges[2] & (slot_wrap[0] | ~slot_wrap[1] & ~count[10] & ~count[11] & ~count[12]);
     early_third    = early_second | slot_early[2];
     flagged_third  = flagged_second | slot_late[2] | slot_early[2];
     last_third     = open_third & ~slot_wrap[0] & ~slot_wrap[1] & ((count[9] & ~early_third) | count[10]);
     slot_last[2]   = last_third;
-    slot_wrap[2]   = last_third & ~v[2] & flagged_third;
-    slot_end[2]    = last_third & (v[2] | ~flagged_third);
+    slot_wrap[2]   = last_third & ~values[2] & flagged_third;
+    slot_end[2]    = last_third & (values[2] | ~flagged_third);
 
     // frame position and ambiguous runs after the word
     if (slot_wrap[0])

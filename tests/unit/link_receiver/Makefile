@@ -75,7 +75,7 @@ planted: $(SWEEP)
 	sed -i 's/(m == 2 ? moved\[0\] : m == 1 ? moved\[1\] : ~moved\[0\] \& ~moved\[1\])/(m == 0)/' $(PLANTED)/vote_unmoved/phase_tracker.sv
 	sed -i 's/(at\[p\] \& moved\[p\] == 2.d0)/at[p]/; s/(at\[p\] \& moved\[p\] == 2.d[12])/1'"'"'b0/' $(PLANTED)/resume_centre/phase_tracker.sv
 	sed -i 's/settle = assembled_single \& .*/settle = 1'"'"'b0;/' $(PLANTED)/settle_never/deframer.sv
-	sed -i 's/slot_late\[0\]  = l\[0\] \& .*/slot_late[0]  = 1'"'"'b0;/' $(PLANTED)/late_unflagged/phase_tracker.sv
+	sed -i 's/slot_late\[0\]  = late_edges\[0\] \& .*/slot_late[0]  = 1'"'"'b0;/' $(PLANTED)/late_unflagged/phase_tracker.sv
 	sed -i 's/last_first    = ~hunting \& .*/last_first    = ~hunting \& (count[11] | count[12]);/' $(PLANTED)/twelve_bits/phase_tracker.sv
 	for fault in $(FAULTS); do \
 	  if cmp -s $(PLANTED)/$$fault/phase_tracker.sv ../../../rtl/link/phase_tracker.sv && \

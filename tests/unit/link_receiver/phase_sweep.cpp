@@ -698,7 +698,7 @@ int main(int argc, char** argv) {
     if (mismatches != 0 || !same || !same_frames) failed = 1;
   }
 
-  // writing the line only needs the model to follow a rule
+  // writing the line only needs the model to follow the specified rule
   if (score_dir.empty() && !write_dir.empty()) return disagreements ? 1 : 0;
 
   int missed = 0;
