@@ -26,12 +26,20 @@ void Receiver::count_lock_error(int64_t sample) {
 // The frame's one ambiguous run may hold a bit more (a late edge ended it) or
 // a bit fewer (an early edge). That reading is taken when the frame as decided
 // fails and the other holds without repair.
-void Receiver::settle_frame(FrameRecord& frame, int runs, bool longer, int run_end) {
+void Receiver::settle_frame(FrameRecord& frame, int runs, bool longer, int run_end, bool stop_rises) {
   auto holds = [](unsigned bits) {
     unsigned ones = 0;
     for (int bit = 1; bit <= 10; ++bit) ones += (bits >> bit) & 1;
     return ((bits >> 11) & 1) && (ones & 1);
   };
+
+  // a stop bit of 0 whose last two samples rise ends a run of zeros read one bit long
+  if (runs == 0 && stop_rises && holds(frame.bits | (1u << 11))) {
+    frame.bits = uint16_t(frame.bits | (1u << 11));
+    frame.suspect = 0;
+    frame.settled = true;
+    return;
+  }
   if (runs != 1 || holds(frame.bits)) return;
   unsigned other = 0;
   for (int bit = 1; bit <= 11; ++bit) {
@@ -222,7 +230,8 @@ void Receiver::run(const std::vector<uint8_t>& samples) {
       centre += samples_per_bit + offset;
       if (index < 12 || (index == 12 && early_seen)) continue;
 
-      settle_frame(frame, runs, longer, run_end);
+      bool stop_rises = value == 0 && sample(vote + 1) == 1 && sample(vote + 2) == 1;
+      settle_frame(frame, runs, longer, run_end, index == 12 && !early_seen && stop_rises);
       finish_frame(frame);
 
       // a frame beyond those the checker received before the reset was lost on its way

@@ -65,7 +65,7 @@ class Receiver {
 
  private:
   void count_lock_error(int64_t sample);
-  void settle_frame(FrameRecord& frame, int runs, bool longer, int run_end);
+  void settle_frame(FrameRecord& frame, int runs, bool longer, int run_end, bool stop_rises);
   void finish_frame(FrameRecord& frame);
 
   bool cut_due(int64_t decision);

@@ -12,6 +12,7 @@ module deframer (
   input  logic [2:0]      bit_early,
   input  logic [2:0]      bit_last,
   input  logic [2:0]      bit_restart,
+  input  logic [2:0]      bit_rise,
   output logic            result_valid,
   output logic            frame_valid,
   output logic [7:0]      frame_byte,
@@ -40,7 +41,7 @@ module deframer (
   logic [1:0]  runs_next, ended_runs;
   logic        longer_next, ended_longer, run_value_next, ended_run_value, previous_next;
   logic [3:0]  run_end_next, ended_run_end;
-  logic        ended, stop;
+  logic        ended, stop, stop_rises;
   logic [1:0]  leading, trailing;
 
   always_comb begin
@@ -54,6 +55,7 @@ module deframer (
     previous_next = previous_value;
     ended         = 1'b0;
     stop          = 1'b0;
+    stop_rises    = 1'b0;
     ended_value   = frame_value;
     ended_suspect = frame_suspect;
     ended_erratic = frame_erratic;
@@ -97,6 +99,7 @@ module deframer (
         if (bit_last[i]) begin
           ended         = 1'b1;
           stop          = value_next[11];
+          stop_rises    = bit_rise[i];
           ended_value   = value_next;
           ended_suspect = suspect_next;
           ended_erratic = erratic_next;
@@ -140,7 +143,7 @@ module deframer (
   logic        assembled_valid, assembled_ended, assembled_stop, assembled_erratic;
   logic [12:1] assembled_value;
   logic [10:1] assembled_suspect;
-  logic        assembled_single, assembled_longer, assembled_run_value;
+  logic        assembled_single, assembled_longer, assembled_run_value, assembled_plain, assembled_rises;
   logic [3:0]  assembled_run_end;
   logic [1:0]  assembled_leading, assembled_trailing;
 
@@ -164,6 +167,8 @@ module deframer (
     assembled_value   <= ended_value;
     assembled_suspect <= ended_suspect;
     assembled_single  <= ended_runs == 2'd1;
+    assembled_plain   <= ended_runs == 2'd0;
+    assembled_rises   <= stop_rises;
     assembled_longer  <= ended_longer;
     assembled_run_end <= ended_run_end;
     assembled_run_value <= ended_run_value;
@@ -174,7 +179,7 @@ module deframer (
   // reading's parity differs from the decided one by the bit of the run
   // that is repeated or dropped.
   logic [9:1] other_value;
-  logic       other_holds, settle;
+  logic       other_holds, settle, settle_stop;
 
   always_comb begin
     logic [12:0] decided;
@@ -192,6 +197,10 @@ module deframer (
       other_holds = assembled_value[12] &
                     (parity_to_nine ^ assembled_value[10] ^ assembled_value[11] ^ assembled_run_value);
     settle = assembled_single & ~(assembled_stop & ^assembled_value[10:1]) & other_holds;
+
+    // A stop bit of 0 whose last two samples rise ends a run of zeros read
+    // one bit long, so the frame keeps its bits with a stop bit of 1.
+    settle_stop = assembled_plain & ~assembled_stop & assembled_rises & ^assembled_value[10:1];
   end
 
   // parity and repair
@@ -231,11 +240,12 @@ module deframer (
       judged_trailing <= '0;
     end else begin
       judged_valid    <= assembled_valid;
-      judged_framing  <= assembled_ended & ~settle & ~assembled_stop;
-      judged_good     <= assembled_ended & (settle | assembled_stop);
+      judged_framing  <= assembled_ended & ~settle & ~settle_stop & ~assembled_stop;
+      judged_good     <= assembled_ended & (settle | settle_stop | assembled_stop);
       judged_repaired <= assembled_ended & assembled_stop & repair;
       judged_parity   <= assembled_ended & ~settle & assembled_stop & ~parity_holds & ~single_suspect;
-      judged_clean    <= assembled_ended & (settle | assembled_stop & (parity_holds | single_suspect)) & ~assembled_erratic;
+      judged_clean    <= assembled_ended & (settle | settle_stop | assembled_stop & (parity_holds | single_suspect)) &
+                         ~assembled_erratic;
       judged_leading  <= assembled_leading;
       judged_trailing <= assembled_trailing;
     end

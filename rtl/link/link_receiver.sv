@@ -95,7 +95,7 @@ module link_receiver (
   logic            decision_valid;
   logic [2:0]      bit_valid, bit_value, bit_suspect, bit_erratic;
   logic [2:0][3:0] bit_index;
-  logic [2:0]      bit_late, bit_early, bit_last, bit_restart;
+  logic [2:0]      bit_late, bit_early, bit_last, bit_restart, bit_rise;
 
   phase_tracker tracker (
     .clock          (track_clock),
@@ -111,7 +111,8 @@ module link_receiver (
     .bit_late       (bit_late),
     .bit_early      (bit_early),
     .bit_last       (bit_last),
-    .bit_restart    (bit_restart)
+    .bit_restart    (bit_restart),
+    .bit_rise       (bit_rise)
   );
 
   // up to three erratic bits can be decided in one cycle, so the counter
@@ -135,6 +136,7 @@ module link_receiver (
     .bit_early          (bit_early),
     .bit_last           (bit_last),
     .bit_restart        (bit_restart),
+    .bit_rise           (bit_rise),
     .result_valid       (result_valid),
     .frame_valid        (frame_valid),
     .frame_byte         (frame_byte),

@@ -12,7 +12,8 @@ module phase_tracker (
   output logic [2:0]      bit_late,
   output logic [2:0]      bit_early,
   output logic [2:0]      bit_last,
-  output logic [2:0]      bit_restart
+  output logic [2:0]      bit_restart,
+  output logic [2:0]      bit_rise
 );
 
   // Window positions 0 to 6 hold the previous word's newest samples and 7 to
@@ -34,13 +35,13 @@ module phase_tracker (
   end
 
   // per-position edges, votes and advances
-  logic [14:5]      value_next, suspect_next, erratic_next, decidable_next, late_next;
+  logic [14:5]      value_next, suspect_next, erratic_next, decidable_next, late_next, rise_next;
   logic [14:5][1:0] early_next;
   logic [14:5][7:3] advance_next;
   logic [14:6]      falling_next;
 
   always_comb begin
-    logic [12:3] ones_vote, ones_suspect;
+    logic [12:3] ones_vote, ones_suspect, ones_rise;
     logic [4:0]  edges, moved;
     logic [2:0]  ones, total;
     logic        pair;
@@ -51,6 +52,7 @@ module phase_tracker (
     for (int v = 3; v <= 12; v++) begin
       ones = 3'(window[v-2]) + 3'(window[v-1]) + 3'(window[v]) + 3'(window[v+1]) + 3'(window[v+2]);
       ones_vote[v]    = ones >= 3'd3;
+      ones_rise[v]    = window[v+1] & window[v+2];
       ones_suspect[v] = ones == 3'd2 || ones == 3'd3;
     end
 
@@ -91,15 +93,17 @@ module phase_tracker (
 
       value_next[p]   = 1'b0;
       suspect_next[p] = 1'b0;
+      rise_next[p]    = 1'b0;
       for (int m = 0; m <= 2; m++)
         if (p - m >= 3 && p - m <= 12 && (m == 2 ? moved[0] : m == 1 ? moved[1] : ~moved[0] & ~moved[1])) begin
           value_next[p]   = ones_vote[p-m];
           suspect_next[p] = ones_suspect[p-m];
+          rise_next[p]    = ones_rise[p-m];
         end
     end
   end
 
-  logic [14:5]      value, suspect, erratic, decidable, late;
+  logic [14:5]      value, suspect, erratic, decidable, late, rise;
   logic [14:5][1:0] early;
   logic [14:5][7:3] advance;
   logic [14:6]      falling;
@@ -113,6 +117,7 @@ module phase_tracker (
       erratic     <= '0;
       decidable   <= '0;
       late        <= '0;
+      rise        <= '0;
       early       <= '0;
       advance     <= '0;
       falling     <= '0;
@@ -123,6 +128,7 @@ module phase_tracker (
       erratic     <= erratic_next;
       decidable   <= decidable_next;
       late        <= late_next;
+      rise        <= rise_next;
       early       <= early_next;
       advance     <= advance_next;
       falling     <= falling_next;
@@ -271,7 +277,7 @@ module phase_tracker (
     assign later_at[q] = later[3] | later[4] | later[5] | later[6] | later[7];
   end
 
-  logic [14:5]        here_value, here_suspect, here_erratic, here_late, here_early_two;
+  logic [14:5]        here_value, here_suspect, here_erratic, here_late, here_early_two, here_rise;
   logic [14:5][1:0]   here_early;
   logic [11:5][1:0]   taken;
   logic [11:5][2:0]   carry_state;
@@ -304,6 +310,7 @@ module phase_tracker (
     here_erratic  <= erratic;
     here_early    <= early;
     here_late     <= late;
+    here_rise     <= rise;
     here_early_two <= early_two;
     for (int q = 5; q <= 11; q++)
       taken[q] <= 2'd1 + 2'(|follow_at[q]) + 2'(|later_at[q]);
@@ -517,7 +524,7 @@ module phase_tracker (
   logic [3:0]  here_bit, second_tracked, third_tracked, first_searched, after_stop;
   logic [5:0]  second_searched;
   logic [2:0]  slot_valid, slot_value, slot_suspect, slot_erratic, slot_ambiguous_late, slot_ambiguous_early;
-  logic [2:0]  slot_judged, slot_restart;
+  logic [2:0]  slot_judged, slot_restart, slot_rise;
   logic [2:0][3:0] slot_index;
 
   always_comb begin
@@ -551,6 +558,13 @@ module phase_tracker (
     slot_ambiguous_early = '0;
     slot_judged          = '0;
     slot_restart         = '0;
+    slot_rise            = '0;
+    for (int q = 5; q <= 11; q++)
+      slot_rise[0] = slot_rise[0] | (centre[q] & here_rise[q]);
+    for (int p = 8; p <= 14; p++)
+      slot_rise[1] = slot_rise[1] | (second_pick[p] & here_rise[p]);
+    for (int p = 11; p <= 14; p++)
+      slot_rise[2] = slot_rise[2] | (third_pick[p] & here_rise[p]);
 
     if (hunting) begin
       {slot_valid[0], slot_value[0], slot_suspect[0], slot_erratic[0]} = first_searched;
@@ -611,6 +625,7 @@ module phase_tracker (
     bit_early   <= slot_ambiguous_early;
     bit_last    <= slot_judged;
     bit_restart <= slot_restart;
+    bit_rise    <= slot_rise;
   end
 
 endmodule

@@ -62,7 +62,7 @@ clean:
 # the short case list or the short phase step sweep fail.
 PLANTED := $(BUILD)/planted
 FAULTS  := false_start stop_erratic short_bit sign_only vote_unmoved resume_centre settle_never late_unflagged \
-           twelve_bits
+           twelve_bits stop_unrisen
 
 planted: $(SWEEP)
 	rm -rf $(PLANTED)
@@ -77,6 +77,7 @@ planted: $(SWEEP)
 	sed -i 's/settle = assembled_single \& .*/settle = 1'"'"'b0;/' $(PLANTED)/settle_never/deframer.sv
 	sed -i 's/slot_late\[0\]  = late_edges\[0\] \& .*/slot_late[0]  = 1'"'"'b0;/' $(PLANTED)/late_unflagged/phase_tracker.sv
 	sed -i 's/last_first    = ~hunting \& .*/last_first    = ~hunting \& (count[11] | count[12]);/' $(PLANTED)/twelve_bits/phase_tracker.sv
+	sed -i 's/settle_stop = assembled_plain \& .*/settle_stop = 1'"'"'b0;/' $(PLANTED)/stop_unrisen/deframer.sv
 	for fault in $(FAULTS); do \
 	  if cmp -s $(PLANTED)/$$fault/phase_tracker.sv ../../../rtl/link/phase_tracker.sv && \
 	     cmp -s $(PLANTED)/$$fault/deframer.sv ../../../rtl/link/deframer.sv; then \

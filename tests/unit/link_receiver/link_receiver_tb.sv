@@ -376,6 +376,12 @@ module link_receiver_tb;
                 other[j] = longer ? (j >= run_end ? decided[j-1] : decided[j]) : (j + 1 >= run_end ? decided[j+1] : decided[j]);
               holds  = frame_value[11] && ^frame_value[10:1];
               settle = !holds && runs == 1 && other[11] && ^other[10:1];
+
+              // a stop bit of 0 whose last two samples rise ends a run of zeros read one bit long
+              if (runs == 0 && !value && sample_at(vote + 1) && sample_at(vote + 2) && ^frame_value[10:1]) begin
+                settle = 1'b1;
+                other  = frame_value[11:1];
+              end
               stop_decided = 1;
               if (!settle && !frame_value[11]) begin
                 fr = 1'b1;

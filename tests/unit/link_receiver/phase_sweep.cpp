@@ -173,6 +173,7 @@ struct Decoder {
     int value = 0;
     bool suspect = false;
     bool erratic = false;
+    bool rises = false;
     int offset = 0;
     size_t place = 0;
   };
@@ -215,6 +216,7 @@ struct Decoder {
       for (int k = -2; k <= 2; ++k) ones += sample(bit.vote + k);
       bit.value = ones >= 3;
       bit.suspect = ones == 2 || ones == 3;
+      bit.rises = bit.value == 0 && sample(bit.vote + 1) == 1 && sample(bit.vote + 2) == 1;
       bit.place = bits.size();
       decisions.push_back({bit.vote, bit.value});
       bits.push_back({bit.vote, bit.value});
@@ -270,6 +272,15 @@ struct Decoder {
         for (int b = 1; b <= 11; ++b)
           other[b] = late ? frame[b >= at ? b - 1 : b] : frame[b >= at - 1 ? b + 1 : b];
         if (holds(chosen) && holds(other)) both_hold.push_back(frame[0].vote);
+      }
+      // A stop bit of 0 whose last two samples rise ends a run of zeros read
+      // one bit long, so the frame keeps bits 1 to 10 with a stop bit of 1.
+      std::vector<Bit> risen = chosen;
+      risen[11].value = 1;
+      if (settle && late + early == 0 && chosen[11].value == 0 && chosen[11].rises && holds(risen)) {
+        chosen = risen;
+        settled = true;
+        bits[frame[11].place] = {frame[11].vote + 2, 1};
       }
       if (!holds(chosen) && late + early == 1) {
         std::vector<Bit> other(frame.begin(), frame.begin() + 12);
