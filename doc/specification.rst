@@ -152,8 +152,13 @@ and the decided stop bit is the sent parity bit p, so the frame holds only
 when b = 1 and p = 1. With one bit b too few, the decided stop bit is the bit
 after the frame, and the frame holds only when b = 1 and that bit is 1 (an
 idle line). A run of zeros read wrongly therefore always fails, and the other
-reading is the sent frame, which holds. A step of two samples without jitter
-at any offset within ±1 % loses or doubles no bit, except in these cases:
+reading is the sent frame, which holds. A run of zeros that ends with the
+parity bit and is read one bit long puts bit 11 on its last zero, and the
+early edge that shows it lies before bit 12, which the frame does not decide.
+That edge falls right after the vote of bit 11, so the last two samples of the
+stop bit rise, and the frame is settled from them. A step of two samples
+without jitter at any offset within ±1 % loses or doubles no bit, except in
+these cases:
 
 * A run of ones read one bit long (a step of +2 with f > 0) in a frame whose
   parity bit is 1, and a run of ones read one bit short (a step of -2 with
@@ -162,10 +167,6 @@ at any offset within ±1 % loses or doubles no bit, except in these cases:
 * A step of -2 with f < 0 that shortens a one-bit run to 3 + 5 f samples. At
   a fraction of about 5 abs(f) of the start phases the bit spans two samples,
   its two edges are two samples apart, and the bit is lost.
-* A step of +2 with f > 0 in the run of zeros that ends with the parity bit.
-  Read one bit long, the run puts bit 11 on a zero, and its early edge comes
-  before bit 12, which the frame does not decide, so the frame has a framing
-  error.
 
 With no offset and no jitter, a two-sample step loses or doubles no bit. A
 step of three or more samples loses or doubles a bit at every start phase
@@ -181,9 +182,11 @@ read once more with the ambiguous run one bit longer (late edge) or shorter
 (early edge). For a late edge before bit p, bit p - 1 is repeated and bit 10
 becomes the stop bit. For an early edge before bit p, bit p - 1 is dropped
 and bit 12 becomes the stop bit. When that reading has a stop bit of 1 and
-its parity holds, it replaces the frame, with no repair. A frame whose stop bit
-is 0 is a framing error. It is discarded. Otherwise the frame's parity is
-checked over the data, flag and parity bits. When it
+its parity holds, it replaces the frame, with no repair. A frame with no late
+or early edge whose stop bit is 0 with samples s[v+1] and s[v+2] of 1, and
+whose parity holds, is delivered with a stop bit of 1 in the same way. A frame
+whose stop bit is 0 is a framing error. It is discarded. Otherwise the frame's
+parity is checked over the data, flag and parity bits. When it
 fails and exactly one of these ten bits is suspect, that bit is inverted and
 the frame is marked repaired. When it fails with no suspect bit or with two or
 more, the frame is delivered with its unrepaired parity error flag set.

@@ -24,20 +24,22 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json link_rec
 
 ### Settling an ambiguous run from the frame
 
-The tracker now flags late and early edges, decides a thirteenth bit after an early edge, and takes a last bit of 0 in such a frame as the next start bit. The deframer keeps bit 12 and the place and kind of the ambiguous run, and builds the other reading (runs/phase_steps.md). The receiver of commit b94ac26 was placed with `make ooc UNIT=link_receiver FREQ=66.7` on seeds 1 and 2 side by side, every clock at 66.7 MHz, with nextpnr-0.11.1 and Yosys 0.69. The receiver of commit 8cffd1e was placed the same way on seed 1 for comparison.
+The tracker now flags late and early edges, decides a thirteenth bit after an early edge, takes a last bit of 0 in such a frame as the next start bit, and reports whether the two samples after each vote are 1. The deframer keeps bit 12 and the place and kind of the ambiguous run, and builds the other reading (runs/phase_steps.md). The receiver of commit c51f8d7 was placed with `make ooc UNIT=link_receiver FREQ=66.7` on seeds 1 and 2 side by side, every clock at 66.7 MHz, with nextpnr-0.11.1 and Yosys 0.69. The receiver of commit 8cffd1e was placed the same way on seed 1 for comparison, and commit b94ac26, without the rule on a rising stop bit, on seeds 1 and 2.
 
 | Receiver | Seed | LUT4 | TRELLIS_COMB | Flip-flops | sample_clock | track_clock |
 |---|---|---|---|---|---|---|
 | 8cffd1e, before | 1 | 1,016 | 1,080 | 497 | 266.24 MHz | 107.47 MHz |
-| b94ac26, settling | 1 | 1,203 | 1,267 | 544 | 265.32 MHz | 72.38 MHz |
-| b94ac26, settling | 2 | 1,203 | 1,267 | 544 | 246.91 MHz | 75.00 MHz |
+| b94ac26 | 1 | 1,203 | 1,267 | 544 | 265.32 MHz | 72.38 MHz |
+| b94ac26 | 2 | 1,203 | 1,267 | 544 | 246.91 MHz | 75.00 MHz |
+| c51f8d7, settling | 1 | 1,237 | 1,301 | 569 | 238.95 MHz | 72.36 MHz |
+| c51f8d7, settling | 2 | 1,237 | 1,301 | 569 | 264.13 MHz | 71.43 MHz |
 
 ```
-Info: Max frequency for clock 'sample_clock': 265.32 MHz (PASS at 66.70 MHz)
-Info: Max frequency for clock  'track_clock': 72.38 MHz (PASS at 66.70 MHz)
+Info: Max frequency for clock 'sample_clock': 238.95 MHz (PASS at 66.70 MHz)
+Info: Max frequency for clock  'track_clock': 72.36 MHz (PASS at 66.70 MHz)
 ```
 
-Both seeds meet a third of margin on trk. The worst track_clock path of seed 1 (13.82 ns, 3.58 ns logic and 10.24 ns routing) runs from the tracker's frame state through the end and restart of the three bits of a word into the frame bit count, so the tracker's state loop is longer by the decisions on late and early edges. The settling adds 187 logic cells and 47 flip-flops per receiver, about 6,000 cells for 32 links. Two earlier versions were placed on the way. Working out the frame end for every pending centre before the selection reached 73.2 and 73.0 MHz on seeds 1 and 2 but took 1,730 LUT4 (1,794 TRELLIS_COMB). Selecting the centre first, with the later bits' values and edges registered for every centre, took 1,266 LUT4 (1,330 TRELLIS_COMB) at 70.81 MHz on seed 1. Reading those values from the position tables after the selection saved 63 LUT4 and 30 flip-flops.
+Both seeds meet a third of margin on trk, with 8 % and 7 % to spare, where the receiver before had 61 %. The worst track_clock path of seed 1 (13.82 ns, 3.58 ns logic and 10.24 ns routing) runs through the tracker's state loop, from the selection of the pending centre through the end and restart of the three bits of a word into the frame bit count, so the loop is longer by the decisions on late and early edges. The settling adds 221 logic cells and 72 flip-flops per receiver, about 7,100 cells for 32 links. Two earlier versions were placed on the way. Working out the frame end for every pending centre before the selection reached 73.2 and 73.0 MHz on seeds 1 and 2 but took 1,730 LUT4 (1,794 TRELLIS_COMB). Selecting the centre first, with the later bits' values and edges registered for every centre, took 1,266 LUT4 (1,330 TRELLIS_COMB) at 70.81 MHz on seed 1. Reading those values from the position tables after the selection saved 63 LUT4 and 30 flip-flops.
 
 ### Recentring tracker
 
@@ -79,10 +81,10 @@ The recentring tracker is 379 cells (47 %) larger than the search-chain tracker 
 
 ## Unit bench
 
-`make -C tests/unit/link_receiver test` runs 24 cases in Verilator and then the short phase step sweep (runs/phase_steps.md). Each case generates a line with frequency offset, phase steps, edge jitter, weak votes, wrong suspect bits, false starts and noise, feeds it through the real sample and track clocks, and compares every processed word against a golden decoder that follows the specification's algorithm sample by sample. On commit b94ac26 all 24 cases pass with no mismatching word, and the short sweep fails at its 17 listed required points (known issue 10) with no mismatching word. `make -C tests/unit/link_receiver test-icarus` passes its 11 short cases.
+`make -C tests/unit/link_receiver test` runs 24 cases in Verilator and then the short phase step sweep (runs/phase_steps.md). Each case generates a line with frequency offset, phase steps, edge jitter, weak votes, wrong suspect bits, false starts and noise, feeds it through the real sample and track clocks, and compares every processed word against a golden decoder that follows the specification's algorithm sample by sample. On commit c51f8d7 all 24 cases pass with no mismatching word, and the short sweep fails at its 16 listed required points (known issue 10) with no mismatching word. `make -C tests/unit/link_receiver test-icarus` passes its 11 short cases.
 
-`make planted` builds nine faulty copies and requires the short case list or the short sweep to fail on each. All nine were caught by the short cases (runs/phase_steps.md).
+`make planted` builds ten faulty copies and requires the short case list or the short sweep to fail on each (runs/phase_steps.md).
 
 ## Not met or not checked
 
-The per-link estimate of about 600 LUTs is not met. With the settling the receiver takes 1,267 TRELLIS_COMB, about 40,500 for 32 links, and the whole design was not synthesized or placed with it, so its fit and trk timing at full size are not known. The rest of this paragraph is the record of the recentring tracker. The receiver is 47 % larger than before. 1,181 TRELLIS_COMB per link gives about 37,800 for 32 links against 19,200, or 12,100 more than the search-chain tracker. Added to the 66,402 cells of run 5 this is about 78,500 cells, 94 % of the device. The whole design was not synthesized or placed with the new tracker, so its fit and the trk timing of run 5 were not rechecked. Hold time was not checked, since the out-of-context flow routes clocks on general routing. The unit was placed alone, so the placement of 16 receivers in one bank region was not checked. The reference model still follows the earlier rule, so the comparison of the receiver with the model was not run.
+The per-link estimate of about 600 LUTs is not met. With the settling the receiver takes 1,301 TRELLIS_COMB, about 41,600 for 32 links, and the whole design was not synthesized or placed with it, so its fit and trk timing at full size are not known. Added to the 75,137 cells of the release 1.2 placement, the 7,100 more would fill about 98 % of the device. The rest of this paragraph is the record of the recentring tracker. The receiver is 47 % larger than before. 1,181 TRELLIS_COMB per link gives about 37,800 for 32 links against 19,200, or 12,100 more than the search-chain tracker. Added to the 66,402 cells of run 5 this is about 78,500 cells, 94 % of the device. The whole design was not synthesized or placed with the new tracker, so its fit and the trk timing of run 5 were not rechecked. Hold time was not checked, since the out-of-context flow routes clocks on general routing. The unit was placed alone, so the placement of 16 receivers in one bank region was not checked. The reference model still follows the earlier rule, so the comparison of the receiver with the model was not run.

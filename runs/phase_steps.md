@@ -30,7 +30,7 @@ The receiver recentres on every edge with a nominal bit of five samples, so a ru
 
 ## Fix
 
-An edge two samples from the expected boundary (a late or an early edge) now marks the run before it as ambiguous, and a frame with an early edge is decided with a thirteenth bit. When the frame fails its stop bit or parity and has exactly one ambiguous run, the reading with that run one bit longer (late edge) or shorter (early edge) is delivered if its stop bit is 1 and its parity holds without repair. A run of zeros read wrongly always breaks the frame, and so does a run of ones unless the frame's parity bit is 1 (one bit too many) or idle follows the frame (one too few). A last bit of 0 in a frame with an ambiguous run is the next start bit, so the frame after a settled one is not lost. The specification's sections Phase tracking and voting and Phase steps and frequency offset define the rule on the sample stream and derive these cases.
+An edge two samples from the expected boundary (a late or an early edge) now marks the run before it as ambiguous, and a frame with an early edge is decided with a thirteenth bit. When the frame fails its stop bit or parity and has exactly one ambiguous run, the reading with that run one bit longer (late edge) or shorter (early edge) is delivered if its stop bit is 1 and its parity holds without repair. A run of zeros read wrongly always breaks the frame, and so does a run of ones unless the frame's parity bit is 1 (one bit too many) or idle follows the frame (one too few). A last bit of 0 in a frame with an ambiguous run is the next start bit, so the frame after a settled one is not lost. A run of zeros that ends with the parity bit and is read one bit long shows its early edge only after bit 11, so a stop bit of 0 whose last two samples are 1, in a frame without a late or early edge and with its parity holding, is taken as 1. The specification's sections Phase tracking and voting, Phase steps and frequency offset, and Deframing, repair and lock define the rule on the sample stream and derive these cases.
 
 ## Results
 
@@ -43,16 +43,16 @@ testbench: 0 mismatching words between receiver and golden decoder; golden decis
 6354 required or decidable points fail under the specified rule
 ```
 
-After is commit 0cfdf05. The receiver RTL, the golden decoder, the driver's decoder and the reference model agree on every decision and every frame:
+After is commit c51f8d7. The receiver RTL, the golden decoder, the driver's decoder and the reference model agree on every decision and every frame:
 
 ```
 470080 points, 136794080 samples; the reference model follows the specified rule
-testbench: 0 mismatching words between receiver and golden decoder; golden decisions equal this program's; receiver's 1408672 frames equal this program's
-  all                 470080  3289    3227    3995       11586    796
-796 required or decidable points fail under the specified rule
+testbench: 0 mismatching words between receiver and golden decoder; golden decisions equal this program's; receiver's 1409114 frames equal this program's
+  all                 470080  3289    2785    3553       11586    667
+667 required or decidable points fail under the specified rule
 ```
 
-The short sweep fails at 296 of 18,128 points before and at 17 after.
+The short sweep fails at 296 of 18,128 points before and at 16 after. Commit 0cfdf05, without the rule on a rising stop bit, failed at 796 and 17, and the 129 points of the full sweep that the rule mends were all late steps with f > 0 in the run of zeros that ends with the parity bit.
 
 No jitter (7,680 points a row, 40,000 random points). Rows that lose nothing before and after are left out: every step at zero offset, every early step with f > 0, every late step with f < 0, and every step of one sample.
 
@@ -62,11 +62,11 @@ No jitter (7,680 points a row, 40,000 random points). Rows that lose nothing bef
 | -2 | -0.5 % | 849 | 755 | 1,744 | 865 | 141 | 47 | 87 | 49 |
 | -2 | -0.1 % | 159 | 159 | 354 | 177 | 4 | 4 | 4 | 4 |
 | +2 | +0.1 % | 0 | 159 | 117 | 159 | 0 | 27 | 27 | 27 |
-| +2 | +0.5 % | 0 | 741 | 548 | 741 | 0 | 120 | 120 | 120 |
-| +2 | +1.0 % | 0 | 1,482 | 1,096 | 1,482 | 0 | 240 | 240 | 240 |
-| ±2 | random | 623 | 1,130 | 1,814 | 1,200 | 130 | 258 | 299 | 258 |
+| +2 | +0.5 % | 0 | 741 | 548 | 741 | 0 | 101 | 101 | 101 |
+| +2 | +1.0 % | 0 | 1,482 | 1,096 | 1,482 | 0 | 202 | 202 | 202 |
+| ±2 | random | 623 | 1,130 | 1,814 | 1,200 | 130 | 186 | 227 | 186 |
 
-Jitter ±0.3 samples (7,680 points a row). Every failing point here is undecidable, before and after (2,464 fail after), and steps of one sample lose nothing.
+Jitter ±0.3 samples (7,680 points a row). Every failing point here is undecidable, before and after (2,151 fail after), and steps of one sample lose nothing.
 
 | Step | Offset | Before: bits lost | Bits doubled | Frames lost | After: bits lost | Bits doubled | Frames lost | Undecidable points |
 |---|---|---|---|---|---|---|---|---|
@@ -77,35 +77,34 @@ Jitter ±0.3 samples (7,680 points a row). Every failing point here is undecidab
 | -2 | +0.1 % | 782 | 601 | 1,256 | 356 | 175 | 260 | 658 |
 | -2 | +0.5 % | 503 | 416 | 804 | 247 | 160 | 212 | 448 |
 | -2 | +1.0 % | 365 | 252 | 468 | 246 | 133 | 173 | 272 |
-| +2 | -1.0 % | 0 | 214 | 189 | 0 | 78 | 78 | 214 |
-| +2 | -0.5 % | 0 | 381 | 329 | 0 | 90 | 90 | 381 |
-| +2 | -0.1 % | 0 | 580 | 479 | 0 | 136 | 136 | 580 |
-| +2 | 0 % | 0 | 617 | 483 | 0 | 150 | 150 | 617 |
-| +2 | +0.1 % | 0 | 700 | 571 | 0 | 148 | 148 | 700 |
-| +2 | +0.5 % | 0 | 1,129 | 877 | 0 | 214 | 214 | 1,129 |
-| +2 | +1.0 % | 0 | 1,726 | 1,296 | 0 | 323 | 323 | 1,726 |
+| +2 | -1.0 % | 0 | 214 | 189 | 0 | 51 | 51 | 214 |
+| +2 | -0.5 % | 0 | 381 | 329 | 0 | 43 | 43 | 381 |
+| +2 | -0.1 % | 0 | 580 | 479 | 0 | 96 | 96 | 580 |
+| +2 | 0 % | 0 | 617 | 483 | 0 | 99 | 99 | 617 |
+| +2 | +0.1 % | 0 | 700 | 571 | 0 | 108 | 108 | 700 |
+| +2 | +0.5 % | 0 | 1,129 | 877 | 0 | 167 | 167 | 1,129 |
+| +2 | +1.0 % | 0 | 1,726 | 1,296 | 0 | 262 | 262 | 1,726 |
 
 | Totals | Before | After |
 |---|---|---|
 | bits lost | 10,372 | 3,289 |
-| bits doubled | 16,892 | 3,227 |
-| frames lost | 25,447 | 3,995 |
-| required points that fail | 6,354 | 796 |
+| bits doubled | 16,892 | 2,785 |
+| frames lost | 25,447 | 3,553 |
+| required points that fail | 6,354 | 667 |
 | undecidable points | 11,586 | 11,586 |
 
-The 796 required points that still fail, by cause (full sweep, commit 0cfdf05):
+The 667 required points that still fail, by cause (full sweep, commit c51f8d7):
 
 | Cause | Points | Case of the specification |
 |---|---|---|
-| both readings of the ambiguous run hold | 427 | a late step with f > 0 in a run of ones, in a frame whose parity bit is 1 |
-| a bit of two samples | 240 | an early step with f < 0 that shortens a one-bit run below three samples |
-| neither | 129 | a late step with f > 0 in the run of zeros that ends with the parity bit (all 129 have a parity bit of 0 and the step on bits 5 to 11) |
+| both readings of the ambiguous run hold | 427 | a late step with f > 0 in a run of ones, in a frame whose parity bit is 1 (all 427 are such) |
+| a bit of two samples | 240 | an early step with f < 0 that shortens a one-bit run below three samples (all 240 are early steps with f < 0) |
 
 In the sweep every stepped frame is followed by the trailing frame, so a run of ones read one bit short always breaks its frame there. On an idle line after the frame it would not, and that case is not swept.
 
 ## Listed miss
 
-The requirement is still not met for a two-sample step without jitter in the three cases above, 796 of the 470,080 points (0.17 %, and 0.54 % of the 147,520 required points). `make -C tests/unit/link_receiver sweep-full` writes every failing point to build/link_receiver/unit/sweep/full/misses.txt, one line a point with its cause. The first needs the phase of the run's start edge to a twentieth of a sample, which the receiver does not track. The second needs a vote on two samples. The third needs a thirteenth bit after a frame whose stop bit is 0.
+The requirement is still not met for a two-sample step without jitter in the two cases above, 667 of the 470,080 points (0.14 %, and 0.45 % of the 147,520 required points). `make -C tests/unit/link_receiver sweep-full` writes every failing point to build/link_receiver/unit/sweep/full/misses.txt, one line a point with its cause. The first needs the phase of the run's start edge to about a twentieth of a sample, because the two readings differ only in where the edges fall between sample instants, and the receiver does not track that phase. The second needs a bit to be decided from two samples with its edges two samples apart, which the vote of five samples cannot do.
 
 ## Planted faults
 
@@ -122,7 +121,8 @@ The requirement is still not met for a two-sample step without jitter in the thr
 | settle_never | the deframer never takes the other reading |
 | late_unflagged | a late edge on the first bit of a word is not flagged |
 | twelve_bits | a frame with an early edge ends at bit 11 |
+| stop_unrisen | a stop bit of 0 that rises is never taken as 1 |
 
 ## Not checked
 
-Each point has one step, after a settled frame, and steps of three samples are not swept. Jitter is uniform. The top-level testbench's Gaussian jitter of 0.1 ns rms (0.04 samples) is smaller and was not swept separately. A run of ones read one bit short before an idle line is not swept. Settling gives a frame that fails a second reading, so noise passes as a frame more often: in the unit case random_sparse (a random line) the receiver delivered 995 frames against 755 with the previous rule. The top-level smoke and short cases were run against the reference model and pass, and the other top-level cases were not run.
+Each point has one step, after a settled frame, and steps of three samples are not swept. Jitter is uniform. The top-level testbench's Gaussian jitter of 0.1 ns rms (0.04 samples) is smaller and was not swept separately. A run of ones read one bit short before an idle line is not swept. Settling gives a frame that fails a second reading, so noise passes as a frame more often: in the unit case random_sparse (a random line) the receiver delivered 1,006 frames against 755 with the previous rule. The top-level smoke and short cases were run against the reference model and pass, and the other top-level cases were not run.
