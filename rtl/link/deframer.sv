@@ -52,7 +52,7 @@ module deframer (
     longer_next   = frame_longer;
     run_end_next  = frame_run_end;
     run_value_next = frame_run_value;
-    previous_next = previous_value;
+    previous_next  = previous_value;
     ended         = 1'b0;
     stop          = 1'b0;
     stop_rises    = 1'b0;
@@ -60,8 +60,8 @@ module deframer (
     ended_suspect = frame_suspect;
     ended_erratic = frame_erratic;
     ended_runs    = frame_runs;
-    ended_longer  = frame_longer;
-    ended_run_end = frame_run_end;
+    ended_longer    = frame_longer;
+    ended_run_end   = frame_run_end;
     ended_run_value = frame_run_value;
     leading       = '0;
     trailing      = '0;
@@ -104,8 +104,8 @@ module deframer (
           ended_suspect = suspect_next;
           ended_erratic = erratic_next;
           ended_runs    = runs_next;
-          ended_longer  = longer_next;
-          ended_run_end = run_end_next;
+          ended_longer    = longer_next;
+          ended_run_end   = run_end_next;
           ended_run_value = run_value_next;
         end
 
@@ -123,18 +123,18 @@ module deframer (
       frame_value   <= '0;
       frame_suspect <= '0;
       frame_erratic <= 1'b0;
-      frame_runs    <= '0;
-      frame_longer  <= 1'b0;
-      frame_run_end <= '0;
+      frame_runs      <= '0;
+      frame_longer    <= 1'b0;
+      frame_run_end   <= '0;
       frame_run_value <= 1'b0;
       previous_value  <= 1'b0;
     end else if (decision_valid) begin
       frame_value   <= value_next;
       frame_suspect <= suspect_next;
       frame_erratic <= erratic_next;
-      frame_runs    <= runs_next;
-      frame_longer  <= longer_next;
-      frame_run_end <= run_end_next;
+      frame_runs      <= runs_next;
+      frame_longer    <= longer_next;
+      frame_run_end   <= run_end_next;
       frame_run_value <= run_value_next;
       previous_value  <= previous_next;
     end
@@ -166,11 +166,11 @@ module deframer (
     assembled_erratic <= ended_erratic;
     assembled_value   <= ended_value;
     assembled_suspect <= ended_suspect;
-    assembled_single  <= ended_runs == 2'd1;
-    assembled_plain   <= ended_runs == 2'd0;
-    assembled_rises   <= stop_rises;
-    assembled_longer  <= ended_longer;
-    assembled_run_end <= ended_run_end;
+    assembled_single    <= ended_runs == 2'd1;
+    assembled_plain     <= ended_runs == 2'd0;
+    assembled_rises     <= stop_rises;
+    assembled_longer    <= ended_longer;
+    assembled_run_end   <= ended_run_end;
     assembled_run_value <= ended_run_value;
   end
 
@@ -184,7 +184,7 @@ module deframer (
   always_comb begin
     logic [12:0] decided;
     logic        parity_to_nine;
-    decided      = {assembled_value, 1'b0};
+    decided        = {assembled_value, 1'b0};
     parity_to_nine = ^assembled_value[9:1];
     for (int j = 1; j <= 9; j++)
       if (assembled_longer)

@@ -108,20 +108,20 @@ The requirement is still not met for a two-sample step without jitter in the two
 
 ## Planted faults
 
-`make -C tests/unit/link_receiver planted` builds each fault into a copy of the RTL and requires the short case list or the short sweep to fail.
+`make -C tests/unit/link_receiver planted` builds each fault into a copy of the RTL and requires the short case list or the short sweep to fail. On commit c51f8d7 all ten were caught by the short cases.
 
-| Fault | Change |
-|---|---|
-| false_start | a false start resumes its search one position late |
-| stop_erratic | an erratic stop bit is counted after its frame |
-| short_bit | two edges three samples apart are erratic again |
-| sign_only | the centre moves by one sample per edge |
-| vote_unmoved | an early edge does not move the vote |
-| resume_centre | a frame end resumes its search at c + 1 |
-| settle_never | the deframer never takes the other reading |
-| late_unflagged | a late edge on the first bit of a word is not flagged |
-| twelve_bits | a frame with an early edge ends at bit 11 |
-| stop_unrisen | a stop bit of 0 that rises is never taken as 1 |
+| Fault | Change | Short cases failed |
+|---|---|---|
+| false_start | a false start resumes its search one position late | 1 of 11 |
+| stop_erratic | an erratic stop bit is counted after its frame | 3 of 11 |
+| short_bit | two edges three samples apart are erratic again | 3 of 11 |
+| sign_only | the centre moves by one sample per edge | 6 of 11 |
+| vote_unmoved | an early edge does not move the vote | 9 of 11 |
+| resume_centre | a frame end resumes its search at c + 1 | 2 of 11 |
+| settle_never | the deframer never takes the other reading | 5 of 11 |
+| late_unflagged | a late edge on the first bit of a word is not flagged | 3 of 11 |
+| twelve_bits | a frame with an early edge ends at bit 11 | 6 of 11 |
+| stop_unrisen | a stop bit of 0 that rises is never taken as 1 | 3 of 11 |
 
 ## Not checked
 
