@@ -13,7 +13,7 @@ The sweep decodes every phase step that the requirement "No bit is lost or doubl
 | random points | 40,000 steps of ±2 samples without jitter, each with a random start phase, offset within ±1 %, stepped bit, byte and flag | 2,000 |
 | points | 470,080 (136.8 M samples) | 18,128 (5.28 M samples) |
 
-A step of two samples without jitter must be decoded at every point, because the requirement bounds neither the step nor the offset within ±1 % (interface specification, Link inputs). These points are required. Every other point is decidable when every run of equal bits in its frames spans 5 n - 2 to 5 n + 2 samples (the run ending with a stop bit needs only the lower bound), and undecidable otherwise.
+A step of two samples without jitter must be decoded at every point, because the requirements put no bound on the size of a step and a front end may run at any offset within ±1 % (Concentrator interface, Link inputs). These points are required. Every other point is decidable when every run of equal bits in its frames spans 5 n - 2 to 5 n + 2 samples (the run ending with a stop bit needs only the lower bound), and undecidable otherwise.
 
 Each point is decoded three ways. The driver `tests/unit/link_receiver/phase_sweep.cpp` contains its own decoder of the specified algorithm and links the reference model's receiver (model/reference/receiver.cpp), which must give the same decisions and the same frames. The whole line is then fed through the receiver RTL in the unit testbench under Verilator, which compares the receiver word by word with its golden decoder. The driver checks that the golden decisions and the receiver's frames equal its own. A decision is credited to the run of equal bits that it voted for, and a frame settled from its stop bit and parity credits its repeated bit to the run and drops its removed one. A run with more decisions than bits has doubled bits, and a run passed with fewer has lost bits. A frame is lost when it is not delivered, in order, with its byte and flag and without a parity error. The check fails when any required or decidable point loses or doubles a bit or a frame, when the testbench fails or mismatches, when its decisions or frames differ from the driver's, or when the model follows another rule.
 
@@ -26,7 +26,7 @@ The driver prints a table per rule, and sorts each failing point by the first ma
 
 ## Cause
 
-The receiver recentres on every edge with a nominal bit of five samples, so a run of n bits is read by its length alone. A step of two samples plus the drift of a 1 % offset makes the run that holds the step 5 n - 3 to 5 n + 3 samples long. A run of 5 n + 2 samples is then n bits after a step of +2 or n + 1 bits after a step of -2 when the front end runs slow, and a run of 5 n + 3 samples is n + 1 bits after -2 or n bits after +2 when it runs fast. The receiver read the first as n and the second as n + 1 bits, so it lost a bit after an early step with a slow front end and doubled one after a late step with a fast front end. Since the step and the start phase decide which of the two applies, no rule on the run length alone can read both.
+The receiver recentred on every edge with a nominal bit of five samples, so it read a run of n bits by its length alone. A step of two samples plus the drift of a 1 % offset makes the run that holds the step 5 n - 3 to 5 n + 3 samples long. A run of 5 n + 2 samples is then n bits after a step of +2 or n + 1 bits after a step of -2 when the front end runs slow, and a run of 5 n + 3 samples is n + 1 bits after -2 or n bits after +2 when it runs fast. The receiver read the first as n and the second as n + 1 bits, so it lost a bit after an early step with a slow front end and doubled one after a late step with a fast front end. Since the step and the start phase decide which of the two applies, no rule on the run length alone can read both.
 
 ## Fix
 
