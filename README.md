@@ -306,14 +306,15 @@ the present checks.
     667 of the 147,520 such points of the phase step sweep (0.45 %): a late
     step with a fast front end in a run of ones of a frame whose parity bit
     is 1 (427), and an early step with a slow front end that leaves a
-    one-bit run two samples long (240). With jitter of ±0.3 samples, 2,151
-    of the 11,586 points where no group of five samples decides a run fail
-    (runs/phase_steps.md). The settling costs each receiver 221 logic cells
-    (1,301 against 1,080 out of context), about 7,100 for the 32 links, and
-    trk reaches 72.4 and 71.4 MHz alone against 107.5 MHz before. The
-    full-size image has not been synthesized or placed with it, and with the
-    release 1.2 placement's 75,137 cells it would fill about 98 % of the
-    device.
+    one-bit run two samples long (240). The short sweep fails at 16 of its
+    18,128 points, so `make unit-receiver` and with it `make test` fail.
+    With jitter of ±0.3 samples, 2,151 of the 11,586 points where no group
+    of five samples decides a run fail (runs/phase_steps.md). The settling
+    costs each receiver 221 logic cells (1,301 against 1,080 out of
+    context), about 7,100 for the 32 links, and trk reaches
+    72.4 and 71.4 MHz alone against 107.5 MHz before. The full-size image
+    has not been synthesized or placed with it, and with the release 1.2
+    placement's 75,137 cells it would fill about 98 % of the device.
 11. The logic estimates are exceeded: receiver 1,301 logic cells (600), checker 602
     (450), builder 7,152 LUT4 (3,500), Ethernet 5,667 (4,500), SDRAM 4,214
     (2,300), counters 5,813 (2,500). Estimates are neither padded nor cut.
