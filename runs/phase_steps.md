@@ -125,4 +125,4 @@ The requirement is still not met for a two-sample step without jitter in the two
 
 ## Not checked
 
-Each point has one step, after a settled frame, and steps of three samples are not swept. Jitter is uniform. The top-level testbench's Gaussian jitter of 0.1 ns rms (0.04 samples) is smaller and was not swept separately. A run of ones read one bit short before an idle line is not swept. Settling gives a frame that fails a second reading, so noise passes as a frame more often: in the unit case random_sparse (a random line) the receiver delivered 1,006 frames against 755 with the previous rule. The top-level smoke and short cases were run against the reference model and pass, and the other top-level cases were not run.
+Each point has one step, after a settled frame, and steps of three samples are not swept. Jitter is uniform. The top-level testbench's Gaussian jitter of 0.1 ns rms (0.04 samples) is smaller and was not swept separately. A run of ones read one bit short before an idle line is not swept. Settling gives a frame that fails a second reading, so noise passes as a frame more often: in the unit case random_sparse (a random line) the receiver delivered 1,006 frames against 755 with the previous rule. On the RTL of commit c51f8d7 every top-level case (`make -f tests/tb.mk tb-cases`, 87 of 87) and the long run (`make -f tests/tb.mk tb-long`, 3,338 s) pass against the reference model, whose receiver follows the same rule. The full-size image was not synthesized or placed.
