@@ -380,12 +380,9 @@ margin                                                 1.73 ns
 
 The margin is 0.69 samples. The frequency offset is the drift that the
 receiver follows between edges, and the 1 % is the figure that the
-specification's phase step arithmetic uses. A phase step of one sample fits
-within this budget with the jitter above. A step of two samples leaves no
-room for the offset, so the receiver settles the run that holds it from the
-frame's stop bit and parity (specification, Phase steps and frequency
-offset), and runs/phase_steps.md gives the points where that still loses or
-doubles a bit.
+specification's phase step arithmetic uses. A phase step
+is a special case that the specification treats, and runs/phase_steps.md
+gives the points where a two-sample step loses or doubles a bit.
 
 Skew between pairs does not enter the budget. No decision compares the
 samples of two links, and each receiver finds the phase of its own link at

@@ -63,8 +63,8 @@ points at the middle sample of the next bit to decide.
 
 In HUNT the receiver searches for a start edge, the first index n at or after
 the search start with s[n-1] = 1 and s[n] = 0. It then sets c = n + 2 and
-enters TRACK at bit 0 of a frame. After reset the search starts at the first
-sample, and samples before the first one count as 1 (idle).
+enters TRACK. After reset the search starts at the first sample, and samples
+before the first one count as 1 (idle).
 
 In TRACK each bit is handled in these steps:
 
@@ -79,19 +79,10 @@ In TRACK each bit is handled in these steps:
   decided as soon as s[v+2] has arrived. Its value is the majority of s[v-2]
   to s[v+2], and a 3-to-2 vote marks the bit suspect.
 * The next centre is c + 5 + e.
-* The bit is passed to the deframer. A bit 0 decided as 1 is a false start,
-  which is not counted, and the receiver enters HUNT with the search starting
-  at v + 1.
-
-An offset of e = +2 on bits 1 to 11 is a late edge, and e = -2 on bits 2 to
-11 is an early edge. Either one leaves the run of equal bits that it ends
-ambiguous (Phase steps and frequency offset). A frame with an early edge has
-a thirteenth bit, bit 12, and its last bit is bit 12. Otherwise its last bit
-is bit 11. After the last bit the frame is judged by the deframer. When that
-bit is 0 and the frame has a late or early edge, the bit is the start bit of
-the next frame, and tracking goes on with bit 1 at the next centre. In every
-other case the receiver enters HUNT with the search starting at v + 1 of the
-last bit.
+* The bit is passed to the deframer. When the deframer returns to idle,
+  after a stop bit, a framing error or a start bit decided as 1 (a false
+  start, which is not counted), the receiver enters HUNT with the search
+  starting at v + 1.
 
 A settled phase puts the bit boundary between s[c-3] and s[c-2], where e = 0.
 An edge at offset e moves the next centre by the whole offset, so every edge
@@ -118,75 +109,42 @@ edges that spans L samples is decoded as exactly n bits when::
    5 n - 2 <= L <= 5 n + 2
 
 A run that ends with a stop bit needs only the lower bound, because the search
-for the next start edge begins after the stop bit's vote. A run of 5 n + 2
-samples is read as n bits and ends with a late edge, and a run of 5 n + 3
-samples is read as n + 1 bits and ends with an early edge.
+for the next start edge begins after the stop bit's vote. A run outside these
+bounds is nearer in length to n - 1 or n + 1 bits of five samples, so no
+sample group can decide the bit, and a receiver that does not know of the step
+must lose or double one bit of that run.
 
 A front-end frequency offset f makes a bit 5 (1 + f) samples long. A phase
 step of k samples before the edge that ends a run of n bits, together with
 edge jitter that shifts the two edges of the run by j1 and j2 samples, gives
 the run a length of R = 5 n (1 + f) + k + j2 - j1 samples between the edges.
 L is R rounded up or down, depending on where the first edge falls between two
-sample instants. Every start phase is therefore decoded by the tracker alone
-when::
+sample instants. Every start phase is therefore decoded when::
 
    abs(5 n f + k + j2 - j1) <= 2
 
-The longest run in a frame is 10 bits (a start bit, the byte 00h and a flag of
-0), over which an offset of 1 % moves the phase by 0.5 samples. A step of one
-sample meets the bound for every run of a frame at every offset within ±1 %
-when the jitter adds at most 0.5 samples.
+Some start phases lose or double a bit when the left side exceeds 2. The
+longest run in a frame is 10 bits (a start bit, the byte 00h and a flag of 0),
+over which an offset of 1 % moves the phase by 0.5 samples.
 
-Without jitter and within ±1 %, a run that holds no step spans 5 n - 1 to
-5 n + 1 samples, and its closing edge has an offset of at most one. A step of
-two samples gives the one run that holds it 5 n - 3 to 5 n + 3 samples. A run
-of 5 n + 2 samples is then either n bits after a step of +2, or, when f < 0,
-n + 1 bits after a step of -2, at a fraction of about 5 (n + 1) abs(f) of the
-start phases. A run of 5 n + 3 samples is n + 1 bits after a step of -2 or,
-when f > 0, n bits after a step of +2, at a fraction of about 5 n f. Both
-readings give the same samples, so no edge tells them apart, and the run is
-settled from the frame (Deframing, repair and lock). A run read one bit long
-or short moves every later bit of the frame by one place. With one bit b too
-many before bit 11, the decided bits 1 to 10 hold the sent bits 1 to 9 and b,
-and the decided stop bit is the sent parity bit p, so the frame holds only
-when b = 1 and p = 1. With one bit b too few, the decided stop bit is the bit
-after the frame, and the frame holds only when b = 1 and that bit is 1 (an
-idle line). A run of zeros read wrongly therefore always fails, and the other
-reading is the sent frame, which holds. A run of zeros that ends with the
-parity bit and is read one bit long puts bit 11 on its last zero, and the
-early edge that shows it lies before bit 12, which the frame does not decide.
-That edge falls right after the vote of bit 11, so the last two samples of the
-stop bit rise, and the frame is settled from them. A step of two samples
-without jitter at any offset within ±1 % loses or doubles no bit, except in
-these cases:
-
-* A run of ones read one bit long (a step of +2 with f > 0) in a frame whose
-  parity bit is 1, and a run of ones read one bit short (a step of -2 with
-  f < 0) in a frame that is followed by idle. Both readings hold, and the
-  frame as decided is delivered.
-* A step of -2 with f < 0 that shortens a one-bit run to 3 + 5 f samples. At
-  a fraction of about 5 abs(f) of the start phases the bit spans two samples,
-  its two edges are two samples apart, and the bit is lost.
-
-With no offset and no jitter, a two-sample step loses or doubles no bit. A
-step of three or more samples loses or doubles a bit at every start phase
-unless the drift or the jitter over the run works against it.
+A step of one sample meets the bound for every run of a frame at every
+offset within ±1 % when the jitter adds at most 0.5 samples. A step of two
+samples meets it only when the drift over the run and the jitter do not add
+to the step. A late step (k = +2) can double a bit when the front end's bits
+are longer than five samples (f > 0), and an early step (k = -2) can lose one
+when they are shorter (f < 0). The start phases that fail then form a
+fraction of about 5 n abs(f) of all phases, which is half of them for the
+10-bit run at 1 %. With no offset and no jitter, a two-sample step loses or
+doubles no bit. A step of three or more samples loses or doubles a bit at
+every start phase unless the drift or the jitter over the run works against
+it.
 
 Deframing, repair and lock
 --------------------------
 
-The deframer collects the bits of a frame from its start bit to its last bit
-(Phase tracking and voting), and bit 11 is the stop bit. A frame with exactly
-one late or early edge that fails, with a stop bit of 0 or a parity error, is
-read once more with the ambiguous run one bit longer (late edge) or shorter
-(early edge). For a late edge before bit p, bit p - 1 is repeated and bit 10
-becomes the stop bit. For an early edge before bit p, bit p - 1 is dropped
-and bit 12 becomes the stop bit. When that reading has a stop bit of 1 and
-its parity holds, it replaces the frame, with no repair. A frame with no late
-or early edge whose stop bit is 0 with samples s[v+1] and s[v+2] of 1, and
-whose parity holds, is delivered with a stop bit of 1 in the same way. A frame
-whose stop bit is 0 is a framing error. It is discarded. Otherwise the frame's
-parity is checked over the data, flag and parity bits. When it
+The deframer collects 12 bits from a start bit. A frame whose stop bit is 0 is
+a framing error. It is discarded and the deframer returns to idle. Otherwise
+the frame's parity is checked over the data, flag and parity bits. When it
 fails and exactly one of these ten bits is suspect, that bit is inverted and
 the frame is marked repaired. When it fails with no suspect bit or with two or
 more, the frame is delivered with its unrepaired parity error flag set.

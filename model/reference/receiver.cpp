@@ -23,35 +23,6 @@ void Receiver::count_lock_error(int64_t sample) {
   }
 }
 
-// The frame's one ambiguous run may hold a bit more (a late edge ended it) or
-// a bit fewer (an early edge). That reading is taken when the frame as decided
-// fails and the other holds without repair.
-void Receiver::settle_frame(FrameRecord& frame, int runs, bool longer, int run_end, bool stop_rises) {
-  auto holds = [](unsigned bits) {
-    unsigned ones = 0;
-    for (int bit = 1; bit <= 10; ++bit) ones += (bits >> bit) & 1;
-    return ((bits >> 11) & 1) && (ones & 1);
-  };
-
-  // a stop bit of 0 whose last two samples rise ends a run of zeros read one bit long
-  if (runs == 0 && stop_rises && holds(frame.bits | (1u << 11))) {
-    frame.bits = uint16_t(frame.bits | (1u << 11));
-    frame.suspect = 0;
-    frame.settled = true;
-    return;
-  }
-  if (runs != 1 || holds(frame.bits)) return;
-  unsigned other = 0;
-  for (int bit = 1; bit <= 11; ++bit) {
-    int from = longer ? (bit >= run_end ? bit - 1 : bit) : (bit >= run_end - 1 ? bit + 1 : bit);
-    other |= ((frame.bits >> from) & 1u) << bit;
-  }
-  if (!holds(other)) return;
-  frame.bits = uint16_t(other);
-  frame.suspect = 0;
-  frame.settled = true;
-}
-
 void Receiver::finish_frame(FrameRecord& frame) {
   if (!((frame.bits >> 11) & 1)) {
     frame.framing = true;
@@ -162,11 +133,9 @@ void Receiver::run(const std::vector<uint8_t>& samples) {
     }
     int64_t centre = edge + 2;
 
-    // track one frame, and the next one too while a frame ends on its next start bit
+    // track one frame
     FrameRecord frame;
     int index = 0;
-    int runs = 0, run_end = 0;
-    bool longer = false, late_seen = false, early_seen = false;
     bool ended = false;
     while (centre < count) {
       int edges = 0;
@@ -213,56 +182,32 @@ void Receiver::run(const std::vector<uint8_t>& samples) {
         break;
       }
 
-      // an edge two samples from the boundary leaves the run before it ambiguous
-      bool late_edge = edges == 1 && offset == 2 && index >= 1 && index <= 11;
-      bool early_edge = (edges == 1 || bounded) && offset == -2 && index >= 2 && index <= 11;
-      if (late_edge || early_edge) {
-        ++runs;
-        longer = late_edge;
-        run_end = index;
-      }
-      late_seen = late_seen || late_edge;
-      early_seen = early_seen || early_edge;
-
       frame.bits |= uint16_t(value << index);
-      if (suspect && index <= 10) frame.suspect |= uint16_t(1u << index);
+      if (suspect) frame.suspect |= uint16_t(1u << index);
       ++index;
-      centre += samples_per_bit + offset;
-      if (index < 12 || (index == 12 && early_seen)) continue;
+      if (index == 12) {
+        finish_frame(frame);
 
-      bool stop_rises = value == 0 && sample(vote + 1) == 1 && sample(vote + 2) == 1;
-      settle_frame(frame, runs, longer, run_end, index == 12 && !early_seen && stop_rises);
-      finish_frame(frame);
-
-      // a frame beyond those the checker received before the reset was lost on its way
-      if (next_cut_ < cuts.size() && frame.delivered && delivered_ > cuts[next_cut_].frames) {
-        if (vote + 2 < cuts[next_cut_].asserted - cut_window)
-          problems.push_back("a frame decided at sample " + std::to_string(vote + 2) +
-                             " did not reach the checker before the reset at sample " +
-                             std::to_string(cuts[next_cut_].asserted));
-        ++frames_cut;
-        longest_cut = std::max(longest_cut, cuts[next_cut_].asserted - (vote + 2));
-        frames.back().delivered = false;
-        outputs.pop_back();
-        --delivered_;
-        cut_now(search, floor);
+        // a frame beyond those the checker received before the reset was lost on its way
+        if (next_cut_ < cuts.size() && frame.delivered && delivered_ > cuts[next_cut_].frames) {
+          if (vote + 2 < cuts[next_cut_].asserted - cut_window)
+            problems.push_back("a frame decided at sample " + std::to_string(vote + 2) +
+                               " did not reach the checker before the reset at sample " +
+                               std::to_string(cuts[next_cut_].asserted));
+          ++frames_cut;
+          longest_cut = std::max(longest_cut, cuts[next_cut_].asserted - (vote + 2));
+          frames.back().delivered = false;
+          outputs.pop_back();
+          --delivered_;
+          cut_now(search, floor);
+          ended = true;
+          break;
+        }
+        search = vote + 1;
         ended = true;
         break;
       }
-
-      // a last bit of 0 in a frame with an ambiguous run is the next start bit
-      if (value == 0 && (late_seen || early_seen)) {
-        frame = FrameRecord();
-        frame.sample = vote + 2;
-        if (erratic) frame.erratic = 1;
-        index = 1;
-        runs = 0;
-        late_seen = early_seen = false;
-        continue;
-      }
-      search = vote + 1;
-      ended = true;
-      break;
+      centre += samples_per_bit + offset;
     }
     if (!ended) break;
   }

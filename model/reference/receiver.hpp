@@ -18,7 +18,6 @@ struct FrameRecord {
   bool framing = false;
   bool repaired = false;
   bool parity_error = false;
-  bool settled = false;
   bool delivered = false;
 };
 
@@ -65,7 +64,6 @@ class Receiver {
 
  private:
   void count_lock_error(int64_t sample);
-  void settle_frame(FrameRecord& frame, int runs, bool longer, int run_end, bool stop_rises);
   void finish_frame(FrameRecord& frame);
 
   bool cut_due(int64_t decision);

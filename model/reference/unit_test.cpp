@@ -104,17 +104,16 @@ void test_two_sample_step() {
   expect(!late.frames.empty() && late.frames[0].suspect == 0x40 && late.counters.erratic == 0,
          "late step bit voted 3:2");
 
-  // bit 5 lasts three samples, and bit 6 is voted on its own samples from 48 to 52; the early edge decides a
-  // thirteenth bit, at whose decision the frame ends
+  // bit 5 lasts three samples, and bit 6 is voted on its own samples from 48 to 52
   lengths[5] = 3;
   Receiver early(4);
   early.run(lone_frame(0x50, false, lengths));
-  centres = {22, 27, 32, 37, 42, 47, 52, 55, 60, 65, 70, 75, 80};
-  std::vector<int64_t> votes = {22, 27, 32, 37, 42, 47, 50, 55, 60, 65, 70, 75, 80};
+  centres = {22, 27, 32, 37, 42, 47, 52, 55, 60, 65, 70, 75};
+  std::vector<int64_t> votes = {22, 27, 32, 37, 42, 47, 50, 55, 60, 65, 70, 75};
   expect(decoded(early, 0x50, false), "early step byte");
   expect(early.nominal_centres == centres, "early step centres", list(early.nominal_centres));
   expect(early.bit_centres == votes, "early step votes", list(early.bit_centres));
-  expect(!early.frames.empty() && early.frames[0].suspect == 0x20 && early.frames[0].sample == 82,
+  expect(!early.frames.empty() && early.frames[0].suspect == 0x20 && early.frames[0].sample == 77,
          "early step decision sample");
 
   // the 9-bit run of zeros after the step is two samples long or short, so the step must be taken up whole at
@@ -150,7 +149,7 @@ void test_bounded_bit() {
     receiver.run(lone_frame(0x50, false, lengths));
     std::string name = "bounded bit " + std::to_string(bounded.fifth) + " " + std::to_string(bounded.sixth);
     expect(decoded(receiver, 0x50, false) && receiver.counters.erratic == 0, name + " byte");
-    expect(receiver.bit_centres.size() == 13 && receiver.bit_centres[6] == bounded.vote &&
+    expect(receiver.bit_centres.size() == 12 && receiver.bit_centres[6] == bounded.vote &&
                receiver.nominal_centres[7] == bounded.next,
            name + " vote and next centre", list(receiver.bit_centres));
   }
@@ -163,20 +162,18 @@ void test_bounded_bit() {
   samples[52] = 0;
   Receiver third(4);
   third.run(samples);
-  expect(third.frames.size() == 1 && third.frames[0].erratic == 0x40 && third.bit_centres.size() == 13 &&
+  expect(third.frames.size() == 1 && third.frames[0].erratic == 0x40 && third.bit_centres.size() == 12 &&
              third.bit_centres[6] == 52 && third.nominal_centres[7] == 57,
          "three edges erratic", list(third.bit_centres));
 }
 
 void test_restart_after_stop() {
-  // The stop bit lasts three samples after a short parity bit, and the next start edge is the sample after its
-  // vote. A parity bit of three samples puts an early edge before the stop bit, so the tracker decides the next
-  // start bit as bit 12 at centre 80 and goes on from it.
+  // the stop bit lasts three samples after a short parity bit, and the next start edge is the sample after its vote
   struct Case {
     int parity;
     int64_t decision, centre;
   };
-  for (const Case& restart : {Case{4, 78, 79}, Case{3, 80, 80}}) {
+  for (const Case& restart : {Case{4, 78, 79}, Case{3, 77, 78}}) {
     std::vector<int> lengths = even_lengths();
     lengths[10] = restart.parity;
     lengths[11] = 3;

@@ -95,7 +95,6 @@ module link_receiver (
   logic            decision_valid;
   logic [2:0]      bit_valid, bit_value, bit_suspect, bit_erratic;
   logic [2:0][3:0] bit_index;
-  logic [2:0]      bit_late, bit_early, bit_last, bit_restart, bit_rise;
 
   phase_tracker tracker (
     .clock          (track_clock),
@@ -107,12 +106,7 @@ module link_receiver (
     .bit_value      (bit_value),
     .bit_suspect    (bit_suspect),
     .bit_erratic    (bit_erratic),
-    .bit_index      (bit_index),
-    .bit_late       (bit_late),
-    .bit_early      (bit_early),
-    .bit_last       (bit_last),
-    .bit_restart    (bit_restart),
-    .bit_rise       (bit_rise)
+    .bit_index      (bit_index)
   );
 
   // up to three erratic bits can be decided in one cycle, so the counter
@@ -132,11 +126,6 @@ module link_receiver (
     .bit_suspect        (bit_suspect),
     .bit_erratic        (bit_erratic),
     .bit_index          (bit_index),
-    .bit_late           (bit_late),
-    .bit_early          (bit_early),
-    .bit_last           (bit_last),
-    .bit_restart        (bit_restart),
-    .bit_rise           (bit_rise),
     .result_valid       (result_valid),
     .frame_valid        (frame_valid),
     .frame_byte         (frame_byte),

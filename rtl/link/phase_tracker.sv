@@ -8,12 +8,7 @@ module phase_tracker (
   output logic [2:0]      bit_value,
   output logic [2:0]      bit_suspect,
   output logic [2:0]      bit_erratic,
-  output logic [2:0][3:0] bit_index,
-  output logic [2:0]      bit_late,
-  output logic [2:0]      bit_early,
-  output logic [2:0]      bit_last,
-  output logic [2:0]      bit_restart,
-  output logic [2:0]      bit_rise
+  output logic [2:0][3:0] bit_index
 );
 
   // Window positions 0 to 6 hold the previous word's newest samples and 7 to
@@ -35,13 +30,13 @@ module phase_tracker (
   end
 
   // per-position edges, votes and advances
-  logic [14:5]      value_next, suspect_next, erratic_next, decidable_next, late_next, rise_next;
+  logic [14:5]      value_next, suspect_next, erratic_next, decidable_next;
   logic [14:5][1:0] early_next;
   logic [14:5][7:3] advance_next;
   logic [14:6]      falling_next;
 
   always_comb begin
-    logic [12:3] ones_vote, ones_suspect, ones_rise;
+    logic [12:3] ones_vote, ones_suspect;
     logic [4:0]  edges, moved;
     logic [2:0]  ones, total;
     logic        pair;
@@ -52,7 +47,6 @@ module phase_tracker (
     for (int v = 3; v <= 12; v++) begin
       ones = 3'(window[v-2]) + 3'(window[v-1]) + 3'(window[v]) + 3'(window[v+1]) + 3'(window[v+2]);
       ones_vote[v]    = ones >= 3'd3;
-      ones_rise[v]    = window[v+1] & window[v+2];
       ones_suspect[v] = ones == 3'd2 || ones == 3'd3;
     end
 
@@ -83,7 +77,6 @@ module phase_tracker (
       erratic_next[p] = total >= 3'd2 && !pair;
       advance_next[p] = moved;
       early_next[p]   = {moved[0], moved[1]};
-      late_next[p]    = moved[4];
       if (p == 13)
         decidable_next[p] = moved[0] | moved[1];
       else if (p == 14)
@@ -93,17 +86,15 @@ module phase_tracker (
 
       value_next[p]   = 1'b0;
       suspect_next[p] = 1'b0;
-      rise_next[p]    = 1'b0;
       for (int m = 0; m <= 2; m++)
         if (p - m >= 3 && p - m <= 12 && (m == 2 ? moved[0] : m == 1 ? moved[1] : ~moved[0] & ~moved[1])) begin
           value_next[p]   = ones_vote[p-m];
           suspect_next[p] = ones_suspect[p-m];
-          rise_next[p]    = ones_rise[p-m];
         end
     end
   end
 
-  logic [14:5]      value, suspect, erratic, decidable, late, rise;
+  logic [14:5]      value, suspect, erratic, decidable;
   logic [14:5][1:0] early;
   logic [14:5][7:3] advance;
   logic [14:6]      falling;
@@ -116,8 +107,6 @@ module phase_tracker (
       suspect     <= '0;
       erratic     <= '0;
       decidable   <= '0;
-      late        <= '0;
-      rise        <= '0;
       early       <= '0;
       advance     <= '0;
       falling     <= '0;
@@ -127,8 +116,6 @@ module phase_tracker (
       suspect     <= suspect_next;
       erratic     <= erratic_next;
       decidable   <= decidable_next;
-      late        <= late_next;
-      rise        <= rise_next;
       early       <= early_next;
       advance     <= advance_next;
       falling     <= falling_next;
@@ -152,7 +139,6 @@ module phase_tracker (
   logic [15:6]      hunt_second_suspect /* verilator split_var */;
   logic [15:6]      hunt_second_erratic /* verilator split_var */;
   logic [15:6]      hunt_second_data /* verilator split_var */;
-  logic [15:6]      hunt_second_late /* verilator split_var */;
   logic [15:6][2:0] hunt_state /* verilator split_var */;
   logic [15:6][1:0] hunt_code /* verilator split_var */;
 
@@ -161,27 +147,26 @@ module phase_tracker (
   assign {hunt_first_valid[15], hunt_first_value[15], hunt_first_suspect[15], hunt_first_erratic[15]} = '0;
   assign {hunt_second_valid[15], hunt_second_value[15], hunt_second_suspect[15], hunt_second_erratic[15]} = '0;
   assign hunt_second_data[15] = 1'b0;
-  assign hunt_second_late[15] = 1'b0;
 
   // the same results in plain arrays, for reads at computed positions
   logic [15:6][2:0] searched_state;
   logic [15:6][1:0] searched_code;
   logic [15:6][3:0] searched_first;
-  logic [15:6][5:0] searched_second;
+  logic [15:6][4:0] searched_second;
 
   for (genvar t = 15; t >= 6; t--) begin : searched
     assign searched_state[t]  = hunt_state[t];
     assign searched_code[t]   = hunt_code[t];
     assign searched_first[t]  = {hunt_first_valid[t], hunt_first_value[t], hunt_first_suspect[t], hunt_first_erratic[t]};
     assign searched_second[t] = {hunt_second_valid[t], hunt_second_value[t], hunt_second_suspect[t],
-                                 hunt_second_erratic[t], hunt_second_data[t], hunt_second_late[t]};
+                                 hunt_second_erratic[t], hunt_second_data[t]};
   end
 
   for (genvar t = 14; t >= 6; t--) begin : search
     logic [2:0] found_state;
     logic [1:0] found_code;
     logic [3:0] found_first, found_second;
-    logic       found_data, found_late;
+    logic       found_data;
 
     if (t + 2 > 12) begin : beyond
       assign found_state  = 3'(t - 10);
@@ -189,14 +174,12 @@ module phase_tracker (
       assign found_first  = '0;
       assign found_second = '0;
       assign found_data   = 1'b0;
-      assign found_late   = 1'b0;
     end else begin : decided
       // the start bit is never moved, so its first data bit is at t + 7
       localparam int DATA = t + 7;
 
       always_comb begin
         found_first = {1'b1, value[t+2], suspect[t+2], erratic[t+2]};
-        found_late  = 1'b0;
         if (value[t+2]) begin
           found_state  = hunt_state[t+3];
           found_code   = hunt_code[t+3];
@@ -211,7 +194,6 @@ module phase_tracker (
           found_second = {1'b1, value[DATA <= 14 ? DATA : 14], suspect[DATA <= 14 ? DATA : 14],
                           erratic[DATA <= 14 ? DATA : 14]};
           found_data   = 1'b1;
-          found_late   = late[DATA <= 14 ? DATA : 14];
         end else begin
           found_state  = 3'(DATA - 12);
           found_code   = 2'd1;
@@ -228,7 +210,6 @@ module phase_tracker (
     assign {hunt_second_valid[t], hunt_second_value[t], hunt_second_suspect[t], hunt_second_erratic[t]} = falling[t] ? found_second :
            {hunt_second_valid[t+1], hunt_second_value[t+1], hunt_second_suspect[t+1], hunt_second_erratic[t+1]};
     assign hunt_second_data[t] = falling[t] ? found_data : hunt_second_data[t+1];
-    assign hunt_second_late[t] = falling[t] ? found_late : hunt_second_late[t+1];
   end
 
   // Tracked paths from each pending centre: the positions of up to two more
@@ -277,7 +258,7 @@ module phase_tracker (
     assign later_at[q] = later[3] | later[4] | later[5] | later[6] | later[7];
   end
 
-  logic [14:5]        here_value, here_suspect, here_erratic, here_late, here_early_two, here_rise;
+  logic [14:5]        here_value, here_suspect, here_erratic;
   logic [14:5][1:0]   here_early;
   logic [11:5][1:0]   taken;
   logic [11:5][2:0]   carry_state;
@@ -286,16 +267,8 @@ module phase_tracker (
   logic [15:6][2:0]   search_state;
   logic [15:6][1:0]   search_code;
   logic [15:6][3:0]   search_first;
-  logic [15:6][5:0]   search_second;
-  logic [15:6]        search_data_late;
+  logic [15:6][4:0]   search_second;
   logic               path_valid;
-
-  // early edges of two samples, as a plain vector
-  logic [14:5] early_two;
-
-  for (genvar p = 5; p <= 14; p++) begin : two_early
-    assign early_two[p] = early[p][1];
-  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)
@@ -309,9 +282,6 @@ module phase_tracker (
     here_suspect  <= suspect;
     here_erratic  <= erratic;
     here_early    <= early;
-    here_late     <= late;
-    here_rise     <= rise;
-    here_early_two <= early_two;
     for (int q = 5; q <= 11; q++)
       taken[q] <= 2'd1 + 2'(|follow_at[q]) + 2'(|later_at[q]);
     carry_state   <= carry_next[11:5];
@@ -321,7 +291,6 @@ module phase_tracker (
     search_code   <= searched_code;
     search_first  <= searched_first;
     search_second <= searched_second;
-    search_data_late <= hunt_second_late;
   end
 
   // A frame that ends with the bit at p resumes its search after the vote,
@@ -337,138 +306,36 @@ module phase_tracker (
     end
   endfunction
 
-  function automatic logic [3:0] binary(logic [12:0] one_hot);
-    binary = '0;
-    for (int i = 0; i <= 12; i++)
-      if (one_hot[i])
-        binary = binary | 4'(i);
-  endfunction
-
   // state loop
   logic        hunting;
   logic [11:5] centre;
-  logic [12:0] count;
-  logic        late_seen, early_seen;
-
-  logic [2:0]   chosen_state;
-  logic [1:0]   chosen_code;
-  logic [2:0]   slot_last, slot_wrap, slot_end, slot_late, slot_early;
-  logic [14:5]  stop_here, stop_next, stop_last;
-  logic [14:8]  second_pick;
-  logic [14:11] third_pick;
-  logic [15:6]  resume_first, resume_second, resume_third, resume;
-  logic         ended, search_late;
-  logic [12:0]  count_next, follow_count;
-  logic         late_next_frame, early_next_frame, follow_late_seen, follow_early_seen;
+  logic [11:0] count;
+  logic [11:5] ended_first, ended_second, ended_third;
+  logic [14:5] stop_here, stop_next, stop_last;
+  logic [15:6] resume_first, resume_second, resume_third, resume;
+  logic [2:0]  chosen_state;
+  logic [1:0]  chosen_code, chosen_taken;
+  logic        ended;
+  logic [11:0] count_next;
 
   always_comb begin
-    logic [2:0] selected_state, values, late_edges, early_edges;
-    logic [1:0] selected_taken;
-    logic       second, third;
-    logic       flagged_first, flagged_second, flagged_third, early_first, early_second, early_third;
-    logic       last_first, last_second, last_third, open_second, open_third;
-
-    selected_state = '0;
-    selected_taken = '0;
-    values         = '0;
-    late_edges     = '0;
-    early_edges    = '0;
-    second_pick    = '0;
-    third_pick     = '0;
-    for (int q = 5; q <= 11; q++)
+    chosen_taken = '0;
+    chosen_state = '0;
+    stop_here    = '0;
+    stop_next    = '0;
+    stop_last    = '0;
+    for (int q = 5; q <= 11; q++) begin
+      ended_first[q]  = count[11] | (count[0] & here_value[q]);
+      ended_second[q] = count[10] & (taken[q] >= 2'd2);
+      ended_third[q]  = count[9] & (taken[q] == 2'd3);
+      stop_here[q]    = centre[q] & ended_first[q];
+      stop_next[14:8] = stop_next[14:8] | ({7{centre[q] & ~ended_first[q] & ended_second[q]}} & second_at[q]);
+      stop_last[14:11] = stop_last[14:11] | ({4{centre[q] & ~ended_first[q] & ended_third[q]}} & third_at[q]);
       if (centre[q]) begin
-        selected_state = selected_state | carry_state[q];
-        selected_taken = selected_taken | taken[q];
-        values[0]      = values[0] | here_value[q];
-        late_edges[0]  = late_edges[0] | here_late[q];
-        early_edges[0] = early_edges[0] | here_early_two[q];
-        second_pick    = second_pick | second_at[q];
-        third_pick     = third_pick | third_at[q];
+        chosen_state = chosen_state | carry_state[q];
+        chosen_taken = chosen_taken | taken[q];
       end
-    for (int p = 8; p <= 14; p++)
-      if (second_pick[p]) begin
-        values[1]      = values[1] | here_value[p];
-        late_edges[1]  = late_edges[1] | here_late[p];
-        early_edges[1] = early_edges[1] | here_early_two[p];
-      end
-    for (int p = 11; p <= 14; p++)
-      if (third_pick[p]) begin
-        values[2]      = values[2] | here_value[p];
-        late_edges[2]  = late_edges[2] | here_late[p];
-        early_edges[2] = early_edges[2] | here_early_two[p];
-      end
-    second = selected_taken[1];
-    third  = selected_taken == 2'd3;
-
-    // Each tracked bit ends its frame at bit 11, or at bit 12 after an early
-    // edge. A last bit of 0 in a frame with an ambiguous run is the next
-    // start bit, so tracking goes on with bit 1.
-    slot_late[0]  = late_edges[0] & ~count[0] & ~count[12];
-    slot_early[0] = early_edges[0] & ~count[0] & ~count[1] & ~count[12];
-    early_first   = early_seen | slot_early[0];
-    flagged_first = late_seen | slot_late[0] | early_first;
-    last_first    = ~hunting & ((count[11] & ~early_first) | count[12]);
-    slot_last[0]  = last_first;
-    slot_wrap[0]  = last_first & ~values[0] & flagged_first;
-    slot_end[0]   = ~hunting & ((count[0] & values[0]) | (last_first & (values[0] | ~flagged_first)));
-
-    // second bit at count + 1, or at bit 1 after a wrap
-    open_second    = ~hunting & second & ~slot_end[0];
-    slot_late[1]   = open_second & late_edges[1] & (slot_wrap[0] | ~count[11] & ~count[12]);
-    slot_early[1]  = open_second & early_edges[1] & ~slot_wrap[0] & ~count[0] & ~count[11] & ~count[12];
-    early_second   = early_first | slot_early[1];
-    flagged_second = flagged_first | slot_late[1] | slot_early[1];
-    last_second    = open_second & ~slot_wrap[0] & ((count[10] & ~early_second) | count[11]);
-    slot_last[1]   = last_second;
-    slot_wrap[1]   = last_second & ~values[1] & flagged_second;
-    slot_end[1]    = last_second & (values[1] | ~flagged_second);
-
-    // third bit at count + 2, at bit 2 or at bit 1 after a wrap
-    open_third     = third & open_second & ~slot_end[1];
-    slot_late[2]   = open_third & late_edges[2] & (slot_wrap[0] | slot_wrap[1] | ~count[10] & ~count[11] & ~count[12]);
-    slot_early[2]  = open_third & early_edges[2] & (slot_wrap[0] | ~slot_wrap[1] & ~count[10] & ~count[11] & ~count[12]);
-    early_third    = early_second | slot_early[2];
-    flagged_third  = flagged_second | slot_late[2] | slot_early[2];
-    last_third     = open_third & ~slot_wrap[0] & ~slot_wrap[1] & ((count[9] & ~early_third) | count[10]);
-    slot_last[2]   = last_third;
-    slot_wrap[2]   = last_third & ~values[2] & flagged_third;
-    slot_end[2]    = last_third & (values[2] | ~flagged_third);
-
-    // frame position and ambiguous runs after the word
-    if (slot_wrap[0])
-      follow_count = third ? 13'h0008 : second ? 13'h0004 : 13'h0002;
-    else if (slot_wrap[1])
-      follow_count = third ? 13'h0004 : 13'h0002;
-    else if (slot_wrap[2])
-      follow_count = 13'h0002;
-    else if (third)
-      follow_count = {count[9:0], 3'b000};
-    else if (second)
-      follow_count = {count[10:0], 2'b00};
-    else
-      follow_count = {count[11:0], 1'b0};
-
-    if (slot_wrap[0]) begin
-      follow_late_seen  = slot_late[1] | slot_late[2];
-      follow_early_seen = slot_early[2];
-    end else if (slot_wrap[1]) begin
-      follow_late_seen  = slot_late[2];
-      follow_early_seen = 1'b0;
-    end else if (slot_wrap[2]) begin
-      follow_late_seen  = 1'b0;
-      follow_early_seen = 1'b0;
-    end else begin
-      follow_late_seen  = late_seen | slot_late[0] | slot_late[1] | slot_late[2];
-      follow_early_seen = early_third;
     end
-
-    stop_here = '0;
-    for (int q = 5; q <= 11; q++)
-      stop_here[q] = centre[q] & slot_end[0];
-    stop_next        = '0;
-    stop_next[14:8]  = {7{slot_end[1]}} & second_pick;
-    stop_last        = '0;
-    stop_last[14:11] = {4{slot_end[2]}} & third_pick;
 
     resume_first  = resume_from(stop_here, here_early) | {8'd0, hunting, 1'b0};
     resume_second = resume_from(stop_next, here_early);
@@ -476,62 +343,71 @@ module phase_tracker (
     resume        = resume_first | resume_second | resume_third;
     ended         = |resume;
 
-    chosen_state = selected_state;
-    chosen_code  = '0;
-    search_late  = 1'b0;
+    chosen_code = '0;
     if (ended) begin
       chosen_state = '0;
       for (int t = 6; t <= 15; t++) begin
         chosen_state = chosen_state | ({3{resume[t]}} & search_state[t]);
         chosen_code  = chosen_code | ({2{resume[t]}} & search_code[t]);
-        search_late  = search_late | (resume[t] & search_data_late[t]);
       end
     end
 
-    if (!ended) begin
-      count_next       = follow_count;
-      late_next_frame  = follow_late_seen;
-      early_next_frame = follow_early_seen;
-    end else begin
-      case (chosen_code)
-        2'd0:    count_next = 13'h0001;
-        2'd1:    count_next = 13'h0002;
-        default: count_next = 13'h0004;
+    if (!ended)
+      case (chosen_taken)
+        2'd1:    count_next = {count[10:0], 1'b0};
+        2'd2:    count_next = {count[9:0], 2'b00};
+        default: count_next = {count[8:0], 3'b000};
       endcase
-      late_next_frame  = search_late & chosen_code == 2'd2;
-      early_next_frame = 1'b0;
-    end
+    else
+      case (chosen_code)
+        2'd0:    count_next = 12'h001;
+        2'd1:    count_next = 12'h002;
+        default: count_next = 12'h004;
+      endcase
   end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
-      hunting    <= 1'b1;
-      centre     <= '0;
-      count      <= 13'h0001;
-      late_seen  <= 1'b0;
-      early_seen <= 1'b0;
+      hunting <= 1'b1;
+      centre  <= '0;
+      count   <= 12'h001;
     end else if (path_valid) begin
       hunting <= chosen_state == 3'd0;
       for (int q = 5; q <= 11; q++)
         centre[q] <= chosen_state == 3'(q - 4);
-      count      <= count_next;
-      late_seen  <= late_next_frame;
-      early_seen <= early_next_frame;
+      count   <= count_next;
     end
   end
 
   // decided bits of this word
+  logic [3:0]  count_binary;
   logic [3:0]  here_bit, second_tracked, third_tracked, first_searched, after_stop;
-  logic [5:0]  second_searched;
-  logic [2:0]  slot_valid, slot_value, slot_suspect, slot_erratic, slot_ambiguous_late, slot_ambiguous_early;
-  logic [2:0]  slot_judged, slot_restart, slot_rise;
+  logic [4:0]  second_searched;
+  logic [14:8] second_pick;
+  logic [14:11] third_pick;
+  logic        stop_first, stop_second;
+  logic [2:0]  slot_valid, slot_value, slot_suspect, slot_erratic;
   logic [2:0][3:0] slot_index;
 
   always_comb begin
-    here_bit = '0;
+    count_binary = '0;
+    for (int i = 0; i < 12; i++)
+      if (count[i])
+        count_binary = 4'(i);
+
+    here_bit    = '0;
+    second_pick = '0;
+    third_pick  = '0;
+    stop_first  = 1'b0;
+    stop_second = 1'b0;
     for (int q = 5; q <= 11; q++)
-      if (centre[q])
-        here_bit = here_bit | {1'b1, here_value[q], here_suspect[q], here_erratic[q]};
+      if (centre[q]) begin
+        here_bit    = here_bit | {1'b1, here_value[q], here_suspect[q], here_erratic[q]};
+        second_pick = second_pick | second_at[q];
+        third_pick  = third_pick | third_at[q];
+        stop_first  = stop_first | ended_first[q];
+        stop_second = stop_second | ended_second[q];
+      end
 
     second_tracked = {|second_pick, 3'b000};
     for (int p = 8; p <= 14; p++)
@@ -545,62 +421,37 @@ module phase_tracker (
     after_stop      = '0;
     for (int t = 6; t <= 15; t++) begin
       first_searched  = first_searched | ({4{resume_first[t]}} & search_first[t]);
-      second_searched = second_searched | ({6{resume_first[t]}} & search_second[t]);
+      second_searched = second_searched | ({5{resume_first[t]}} & search_second[t]);
       after_stop      = after_stop | ({4{resume_second[t]}} & search_first[t]);
     end
 
-    slot_valid           = '0;
-    slot_value           = '0;
-    slot_suspect         = '0;
-    slot_erratic         = '0;
-    slot_index           = '0;
-    slot_ambiguous_late  = '0;
-    slot_ambiguous_early = '0;
-    slot_judged          = '0;
-    slot_restart         = '0;
-    slot_rise            = '0;
-    for (int q = 5; q <= 11; q++)
-      slot_rise[0] = slot_rise[0] | (centre[q] & here_rise[q]);
-    for (int p = 8; p <= 14; p++)
-      slot_rise[1] = slot_rise[1] | (second_pick[p] & here_rise[p]);
-    for (int p = 11; p <= 14; p++)
-      slot_rise[2] = slot_rise[2] | (third_pick[p] & here_rise[p]);
+    slot_valid   = '0;
+    slot_value   = '0;
+    slot_suspect = '0;
+    slot_erratic = '0;
+    slot_index   = '0;
 
     if (hunting) begin
       {slot_valid[0], slot_value[0], slot_suspect[0], slot_erratic[0]} = first_searched;
-      {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = second_searched[5:2];
-      slot_index[1]          = {3'd0, second_searched[1]};
-      slot_ambiguous_late[1] = second_searched[1] & second_searched[0];
+      {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = second_searched[4:1];
+      slot_index[1] = {3'd0, second_searched[0]};
     end else begin
       {slot_valid[0], slot_value[0], slot_suspect[0], slot_erratic[0]} = here_bit;
-      slot_index[0]           = binary(count);
-      slot_ambiguous_late[0]  = slot_late[0];
-      slot_ambiguous_early[0] = slot_early[0];
-      slot_judged[0]          = slot_last[0];
-      slot_restart[0]         = slot_wrap[0];
+      slot_index[0] = count_binary;
 
       // after a stop bit or a false start, the searched path follows
-      if (slot_end[0]) begin
+      if (stop_first) begin
         {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = first_searched;
-        {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = second_searched[5:2];
-        slot_index[2]          = {3'd0, second_searched[1]};
-        slot_ambiguous_late[2] = second_searched[1] & second_searched[0];
+        {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = second_searched[4:1];
+        slot_index[2] = {3'd0, second_searched[0]};
       end else begin
         {slot_valid[1], slot_value[1], slot_suspect[1], slot_erratic[1]} = second_tracked;
-        slot_index[1]           = slot_wrap[0] ? 4'd1 : binary(count) + 4'd1;
-        slot_ambiguous_late[1]  = slot_late[1];
-        slot_ambiguous_early[1] = slot_early[1];
-        slot_judged[1]          = slot_last[1];
-        slot_restart[1]         = slot_wrap[1];
-        if (slot_end[1]) begin
+        slot_index[1] = count_binary + 4'd1;
+        if (stop_second) begin
           {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = after_stop;
         end else begin
           {slot_valid[2], slot_value[2], slot_suspect[2], slot_erratic[2]} = third_tracked;
-          slot_index[2]           = slot_wrap[0] ? 4'd2 : slot_wrap[1] ? 4'd1 : binary(count) + 4'd2;
-          slot_ambiguous_late[2]  = slot_late[2];
-          slot_ambiguous_early[2] = slot_early[2];
-          slot_judged[2]          = slot_last[2];
-          slot_restart[2]         = slot_wrap[2];
+          slot_index[2] = count_binary + 4'd2;
         end
       end
     end
@@ -621,11 +472,6 @@ module phase_tracker (
     bit_suspect <= slot_suspect;
     bit_erratic <= slot_erratic;
     bit_index   <= slot_index;
-    bit_late    <= slot_ambiguous_late;
-    bit_early   <= slot_ambiguous_early;
-    bit_last    <= slot_judged;
-    bit_restart <= slot_restart;
-    bit_rise    <= slot_rise;
   end
 
 endmodule

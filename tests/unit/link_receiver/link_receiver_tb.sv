@@ -251,10 +251,7 @@ module link_receiver_tb;
     int        words, hunting, search, centre, index, level, ones, edge_count, edge_offset, earliest, next_centre, word;
     int        vote;
     bit        is_locked, value, marginal, wild, frame_wild;
-    bit [12:1] frame_value;
-    bit [10:1] frame_suspect;
-    bit        late_edge, early_edge, late_seen, early_seen, longer;
-    int        runs, run_end;
+    bit [10:1] frame_value, frame_suspect;
     bit        fv, fl, pe, rp, pa, fr, ul;
     bit [7:0]  by;
     int        er, decided, stop_decided;
@@ -269,11 +266,6 @@ module link_receiver_tb;
     frame_wild = 1'b0;
     frame_value = '0;
     frame_suspect = '0;
-    runs       = 0;
-    run_end    = 0;
-    longer     = 1'b0;
-    late_seen  = 1'b0;
-    early_seen = 1'b0;
 
     for (word = 0; word < words; word++) begin
       {fv, by, fl, pe, rp, pa, fr, ul} = '0;
@@ -336,9 +328,6 @@ module link_receiver_tb;
             end
           end
 
-          late_edge  = edge_count == 1 && edge_offset == 2 && index >= 1 && index <= 11;
-          early_edge = edge_count == 1 && edge_offset == -2 && index >= 2 && index <= 11;
-
           if (index == 0) begin
             if (stop_decided == 1) begin
               stop_start_words++;
@@ -349,92 +338,54 @@ module link_receiver_tb;
               search  = vote + 1;
             end else begin
               frame_wild = wild;
-              runs       = 0;
-              late_seen  = 1'b0;
-              early_seen = 1'b0;
               index  = 1;
               centre = next_centre;
             end
-          end else begin
-            frame_value[index] = value;
-            if (index <= 10)
-              frame_suspect[index] = marginal;
+          end else if (index <= 10) begin
+            frame_value[index]   = value;
+            frame_suspect[index] = marginal;
             frame_wild = frame_wild | wild;
-            if (late_edge || early_edge) begin
-              runs++;
-              longer  = late_edge;
-              run_end = index;
-            end
-            late_seen  = late_seen | late_edge;
-            early_seen = early_seen | early_edge;
-            if ((index == 11 && !early_seen) || index == 12) begin
-              bit [12:0] decided;
-              bit [11:1] other;
-              bit        holds, settle;
-              decided = {frame_value, 1'b0};
-              for (int j = 1; j <= 11; j++)
-                other[j] = longer ? (j >= run_end ? decided[j-1] : decided[j]) : (j + 1 >= run_end ? decided[j+1] : decided[j]);
-              holds  = frame_value[11] && ^frame_value[10:1];
-              settle = !holds && runs == 1 && other[11] && ^other[10:1];
-
-              // a stop bit of 0 whose last two samples rise ends a run of zeros read one bit long
-              if (runs == 0 && !value && sample_at(vote + 1) && sample_at(vote + 2) && ^frame_value[10:1]) begin
-                settle = 1'b1;
-                other  = frame_value[11:1];
-              end
-              stop_decided = 1;
-              if (!settle && !frame_value[11]) begin
-                fr = 1'b1;
-                level = (level < 15) ? level + 1 : 15;
-                if (is_locked && level >= lock_limit) begin
-                  is_locked = 1'b0;
-                  ul = 1'b1;
-                end
-              end else begin
-                bit [10:1] fixed;
-                bit        clean;
-                int        suspects;
-                fixed = frame_value[10:1];
-                suspects = $countones(frame_suspect);
-                if (settle) begin
-                  fixed = other[10:1];
-                end else if (!holds) begin
-                  if (suspects == 1) begin
-                    fixed = frame_value[10:1] ^ frame_suspect;
-                    rp = 1'b1;
-                  end else begin
-                    pa = 1'b1;
-                  end
-                end
-                clean = !pa && !frame_wild;
-                if (clean || is_locked) begin
-                  fv = 1'b1;
-                  by = fixed[8:1];
-                  fl = fixed[9];
-                  pe = pa;
-                end
-                if (clean) begin
-                  level = 0;
-                  is_locked = 1'b1;
-                end
-              end
-
-              // a last bit of 0 in a frame with an ambiguous run is the next start bit
-              if (!value && (late_seen || early_seen)) begin
-                frame_wild = wild;
-                runs       = 0;
-                late_seen  = 1'b0;
-                early_seen = 1'b0;
-                index      = 1;
-                centre     = next_centre;
-              end else begin
-                hunting = 1;
-                search  = vote + 1;
-                index   = 0;
+            index++;
+            centre = next_centre;
+          end else begin
+            frame_wild = frame_wild | wild;
+            hunting = 1;
+            search  = vote + 1;
+            index   = 0;
+            stop_decided = 1;
+            if (!value) begin
+              fr = 1'b1;
+              level = (level < 15) ? level + 1 : 15;
+              if (is_locked && level >= lock_limit) begin
+                is_locked = 1'b0;
+                ul = 1'b1;
               end
             end else begin
-              index++;
-              centre = next_centre;
+              bit [10:1] fixed;
+              bit        holds, clean;
+              int        suspects;
+              fixed = frame_value;
+              holds = ^frame_value;
+              suspects = $countones(frame_suspect);
+              if (!holds) begin
+                if (suspects == 1) begin
+                  fixed = frame_value ^ frame_suspect;
+                  rp = 1'b1;
+                end else begin
+                  pa = 1'b1;
+                end
+              end
+              clean = !pa && !frame_wild;
+              if (clean || is_locked) begin
+                fv = 1'b1;
+                by = fixed[8:1];
+                fl = fixed[9];
+                pe = pa;
+              end
+              if (clean) begin
+                level = 0;
+                is_locked = 1'b1;
+              end
             end
           end
         end

@@ -1,9 +1,10 @@
 #!/bin/sh
-# usage: run_sweep.sh short|full SWEEP SIMULATOR DIRECTORY
+# usage: run_sweep.sh short|full SWEEP SIMULATOR DIRECTORY [KNOWN]
 kind=$1
 sweep=$2
 simulator=$3
 directory=$4
+known=${5:+--known $5}
 mkdir -p "$directory" || exit 1
 rm -f "$directory/sweep.samples" "$directory/sweep.dump"
 
@@ -15,11 +16,11 @@ if [ $status -ne 0 ] || ! grep -q '^PASS' "$directory/bench.log"; then
   echo "FAIL phase step sweep: the testbench failed (status $status)"
   exit 1
 fi
-"$sweep" "$kind" --score "$directory" --misses "$directory/misses.txt" > "$directory/sweep.log"
+"$sweep" "$kind" --score "$directory" --misses "$directory/misses.txt" $known > "$directory/sweep.log"
 status=$?
-grep -E '^[0-9]+ points|^testbench|^error|^ +all|fail under' "$directory/sweep.log"
+grep -E '^[0-9]+ points|^testbench|^error|^ +all|fail under|listed in' "$directory/sweep.log"
 if [ $status -ne 0 ]; then
   echo "FAIL phase step sweep (see $directory/sweep.log)"
   exit 1
 fi
-echo "pass phase step sweep, $kind: $(wc -l < "$directory/misses.txt") undecidable points fail, listed in $directory/misses.txt"
+echo "pass phase step sweep, $kind: $(wc -l < "$directory/misses.txt") failing points written to $directory/misses.txt"

@@ -99,10 +99,7 @@ Other targets:
 
 Release 1.2 is commit 4cf4344, whose RTL is that of commit 083234a. The
 commits after it change the CI checks, add an opt-in flow step and records,
-and change the link receiver's phase tracker and deframer, which settle a run
-that a two-sample step leaves ambiguous (known issue 10). The figures of the
-receiver alone below come from that change, and no full-size run has been
-made with it. Every
+and leave the RTL and the default flow as they are. Every
 figure below that names no other run comes from one `make release` on a
 clean clone of it with an empty build folder and an empty HOME (runs/release.md,
 third run). Its place and route repeated run 23 of runs/place_and_route.md
@@ -115,7 +112,7 @@ each unit alone come from its own record in runs/.
 |---|---|---|---|
 | board map | frozen LPF, every port on its ball with its I/O standard, unchanged since release 1.0; `make ports-check` compares it with the synthesized ports | | |
 | clocks | four PLLs, two edge clocks with dividers, per-domain reset release after lock, phy_reset_n 10.5 ms after lock (doc/clocks_and_resets.rst) | | |
-| link receivers | 32 at full size; phase steps swept, an ambiguous run settled from the frame's stop bit and parity (runs/phase_steps.md) | trk 72.4 and 71.4 MHz, sclk 239 and 264 MHz on seeds 1 and 2 with every clock at 66.7 MHz (66.7), runs/link_receiver_ooc.md | 1,301 (600) |
+| link receivers | 32 at full size; phase steps swept (runs/phase_steps.md) | trk 104.7 to 106.9 MHz, sclk 255 to 268 MHz (66.7, 133) | 1,181 (600) |
 | link checkers | 32 with 1024 x 36 input FIFOs whose crossing is a request and acknowledge of the newest complete event end, resync cut word, room decided from two constant limits | trk 93.8 MHz, sys 178.6 MHz on seed 1 (66.7, 80), runs/link_checker_ooc.md | 602 (450) |
 | trigger decoder and FIFO | 256 entries, broadcast commands, event and bunch counters, command sample on the rising or falling machine clock edge (COMMAND_PHASE) | | |
 | event builder | read sides, merge arbiter, settings taken at each trigger pop, dropped event word, 8K-word fragment buffer with datagram handoff | sys 92.0 and 96.5 MHz, eth 146.9 and 148.1 MHz (80, 166), eth missed; unchanged in this release and not placed alone since release 1.1 (runs/event_builder_ooc.md) | 7,152 LUT4 (3,500) |
@@ -304,20 +301,10 @@ the present checks.
    register core's playback load is not played back. The model assumes that
    a resend arrives within 25 us and that a join adds at most 64
    datagrams.
-10. A two-sample phase step without jitter still loses or doubles a bit at
-    667 of the 147,520 such points of the phase step sweep (0.45 %): a late
-    step with a fast front end in a run of ones of a frame whose parity bit
-    is 1 (427), and an early step with a slow front end that leaves a
-    one-bit run two samples long (240). The short sweep fails at 16 of its
-    18,128 points, so `make unit-receiver` and with it `make test` fail.
-    With jitter of ±0.3 samples, 2,151 of the 11,586 points where no group
-    of five samples decides a run fail (runs/phase_steps.md). The settling
-    costs each receiver 221 logic cells (1,301 against 1,080 out of
-    context), about 7,100 for the 32 links, and trk reaches
-    72.4 and 71.4 MHz alone against 107.5 MHz before. The full-size image
-    has not been synthesized or placed with it, and with the release 1.2
-    placement's 75,137 cells it would fill about 98 % of the device.
-11. The logic estimates are exceeded: receiver 1,301 logic cells (600), checker 602
+10. A two-sample phase step loses or doubles a bit at 4,210 of the 107,520
+    points of the sweep (3.9 %), where drift or jitter adds to the step so
+    that no group of five samples decides the bit (runs/phase_steps.md).
+11. The logic estimates are exceeded: receiver 1,181 logic cells (600), checker 602
     (450), builder 7,152 LUT4 (3,500), Ethernet 5,667 (4,500), SDRAM 4,214
     (2,300), counters 5,813 (2,500). Estimates are neither padded nor cut.
 12. Resets: the first sdr cycle after a reset is shown only with an aperture

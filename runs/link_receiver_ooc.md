@@ -22,9 +22,9 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json link_rec
 
 ## Results
 
-### Settling an ambiguous run from the frame
+### Settling an ambiguous run from the frame, not kept
 
-The tracker now flags late and early edges, decides a thirteenth bit after an early edge, takes a last bit of 0 in such a frame as the next start bit, and reports whether the two samples after each vote are 1. The deframer keeps bit 12 and the place and kind of the ambiguous run, and builds the other reading (runs/phase_steps.md). The receiver of commit c51f8d7 was placed with `make ooc UNIT=link_receiver FREQ=66.7` on seeds 1 and 2 side by side, every clock at 66.7 MHz, with nextpnr-0.11.1 and Yosys 0.69. The receiver of commit 8cffd1e was placed the same way on seed 1 for comparison, and commit b94ac26, without the rule on a rising stop bit, on seeds 1 and 2.
+The settling receiver (runs/phase_steps.md), which was taken out again, flagged late and early edges, decides a thirteenth bit after an early edge, takes a last bit of 0 in such a frame as the next start bit, and reported whether the two samples after each vote were 1. The deframer kept bit 12 and the place and kind of the ambiguous run, and built the other reading. The receiver of commit c51f8d7 was placed with `make ooc UNIT=link_receiver FREQ=66.7` on seeds 1 and 2 side by side, every clock at 66.7 MHz, with nextpnr-0.11.1 and Yosys 0.69. The receiver of commit 8cffd1e was placed the same way on seed 1 for comparison, and commit b94ac26, without the rule on a rising stop bit, on seeds 1 and 2.
 
 | Receiver | Seed | LUT4 | TRELLIS_COMB | Flip-flops | sample_clock | track_clock |
 |---|---|---|---|---|---|---|
@@ -81,10 +81,10 @@ The recentring tracker is 379 cells (47 %) larger than the search-chain tracker 
 
 ## Unit bench
 
-`make -C tests/unit/link_receiver test` runs 24 cases in Verilator and then the short phase step sweep (runs/phase_steps.md). Each case generates a line with frequency offset, phase steps, edge jitter, weak votes, wrong suspect bits, false starts and noise, feeds it through the real sample and track clocks, and compares every processed word against a golden decoder that follows the specification's algorithm sample by sample. On commit c51f8d7 all 24 cases pass with no mismatching word, and the short sweep fails at its 16 listed required points (known issue 10) with no mismatching word. `make -C tests/unit/link_receiver test-icarus` passes its 11 short cases.
+`make -C tests/unit/link_receiver test` runs 24 cases in Verilator and then the short phase step sweep (runs/phase_steps.md). Each case generates a line with frequency offset, phase steps, edge jitter, weak votes, wrong suspect bits, false starts and noise, feeds it through the real sample and track clocks, and compares every processed word against a golden decoder that follows the specification's algorithm sample by sample. On commit c51f8d7 all 24 cases passed with no mismatching word, and the short sweep failed at 16 required points with no mismatching word. The receiver kept is that of release 1.2, whose short sweep fails at the 296 points listed in tests/unit/link_receiver/short_misses.txt. `make -C tests/unit/link_receiver test-icarus` passes its 11 short cases.
 
 `make planted` builds ten faulty copies and requires the short case list or the short sweep to fail on each (runs/phase_steps.md).
 
 ## Not met or not checked
 
-The per-link estimate of about 600 LUTs is not met. With the settling the receiver takes 1,301 TRELLIS_COMB, about 41,600 for 32 links, and the whole design was not synthesized or placed with it, so its fit and trk timing at full size are not known. Added to the 75,137 cells of the release 1.2 placement, the 7,100 more would fill about 98 % of the device. The rest of this paragraph is the record of the recentring tracker. The receiver is 47 % larger than before. 1,181 TRELLIS_COMB per link gives about 37,800 for 32 links against 19,200, or 12,100 more than the search-chain tracker. Added to the 66,402 cells of run 5 this is about 78,500 cells, 94 % of the device. The whole design was not synthesized or placed with the new tracker, so its fit and the trk timing of run 5 were not rechecked. Hold time was not checked, since the out-of-context flow routes clocks on general routing. The unit was placed alone, so the placement of 16 receivers in one bank region was not checked. The reference model still follows the earlier rule, so the comparison of the receiver with the model was not run.
+The per-link estimate of about 600 LUTs is not met. With the settling the receiver took 1,301 TRELLIS_COMB, about 41,600 for 32 links, and the whole image with it found no legal placement (runs/phase_steps.md), so it was not kept. The receiver is 47 % larger than before. 1,181 TRELLIS_COMB per link gives about 37,800 for 32 links against 19,200, or 12,100 more than the search-chain tracker. Added to the 66,402 cells of run 5 this is about 78,500 cells, 94 % of the device. The whole design was not synthesized or placed with the new tracker, so its fit and the trk timing of run 5 were not rechecked. Hold time was not checked, since the out-of-context flow routes clocks on general routing. The unit was placed alone, so the placement of 16 receivers in one bank region was not checked. The reference model still follows the earlier rule, so the comparison of the receiver with the model was not run.

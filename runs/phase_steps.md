@@ -22,15 +22,19 @@ make -C tests/unit/link_receiver sweep        # short sweep, also part of `make 
 make -C tests/unit/link_receiver sweep-full   # full sweep, outside CI, about 2 min
 ```
 
-The driver prints a table per rule, and sorts each failing point by the first matching cause: a frame of the point whose ambiguous run reads well both ways, a bit of the point that spans two samples or less, or neither.
-
 ## Cause
 
 The receiver recentred on every edge with a nominal bit of five samples, so it read a run of n bits by its length alone. A step of two samples plus the drift of a 1 % offset makes the run that holds the step 5 n - 3 to 5 n + 3 samples long. A run of 5 n + 2 samples is then n bits after a step of +2 or n + 1 bits after a step of -2 when the front end runs slow, and a run of 5 n + 3 samples is n + 1 bits after -2 or n bits after +2 when it runs fast. The receiver read the first as n and the second as n + 1 bits, so it lost a bit after an early step with a slow front end and doubled one after a late step with a fast front end. Since the step and the start phase decide which of the two applies, no rule on the run length alone can read both.
 
-## Fix
+## Settling from the frame, tried and not kept
 
-An edge two samples from the expected boundary (a late or an early edge) now marks the run before it as ambiguous, and a frame with an early edge is decided with a thirteenth bit. When the frame fails its stop bit or parity and has exactly one ambiguous run, the reading with that run one bit longer (late edge) or shorter (early edge) is delivered if its stop bit is 1 and its parity holds without repair. A run of zeros read wrongly always breaks the frame, and so does a run of ones unless the frame's parity bit is 1 (one bit too many) or idle follows the frame (one too few). A last bit of 0 in a frame with an ambiguous run is the next start bit, so the frame after a settled one is not lost. A run of zeros that ends with the parity bit and is read one bit long shows its early edge only after bit 11, so a stop bit of 0 whose last two samples are 1, in a frame without a late or early edge and with its parity holding, is taken as 1. The specification's sections Phase tracking and voting, Phase steps and frequency offset, and Deframing, repair and lock define the rule on the sample stream and derive these cases.
+An edge two samples from the expected boundary (a late or an early edge) marked the run before it as ambiguous, and a frame with an early edge was decided with a thirteenth bit. When the frame failed its stop bit or parity and had exactly one ambiguous run, the reading with that run one bit longer (late edge) or shorter (early edge) was delivered if its stop bit was 1 and its parity held without repair. A last bit of 0 in such a frame was taken as the next start bit, and a stop bit of 0 whose last two samples were 1, in a frame without a late or early edge and with its parity holding, was taken as 1. The receiver RTL, the reference model and the sweep's decoders followed this rule from commit d520119 to c51f8d7.
+
+The rule was taken out again (the receiver, the model, the bench and the specification are those of release 1.2, with the sweep of commit f04b880), for three reasons:
+
+* It left 667 required points failing (below).
+* Each receiver grew from 1,016 to 1,250 LUT4 and from 497 to 580 flip-flops (flow/synth.tcl on link_receiver alone), and the whole image with it and the FIFO changes of commit 0aff614 took 71,738 LUT4 and 45,713 flip-flops. nextpnr found no legal placement for its 90,523 cells on any of four seeds ("Unable to find legal placement for all cells").
+* trk alone fell from 107.5 MHz to 72.4 and 71.4 MHz on seeds 1 and 2 (runs/link_receiver_ooc.md), 7 to 8 % over the third of margin, where the full image keeps about two thirds of the figure alone.
 
 ## Results
 
@@ -43,7 +47,7 @@ testbench: 0 mismatching words between receiver and golden decoder; golden decis
 6354 required or decidable points fail under the specified rule
 ```
 
-After is commit c51f8d7. The receiver RTL, the golden decoder, the driver's decoder and the reference model agree on every decision and every frame:
+After is the settling receiver of commit c51f8d7, not kept. Its RTL, the golden decoder, the driver's decoder and the reference model agreed on every decision and every frame:
 
 ```
 470080 points, 136794080 samples; the reference model follows the specified rule
@@ -104,11 +108,11 @@ In the sweep every stepped frame is followed by the trailing frame, so a run of 
 
 ## Listed miss
 
-The requirement is still not met for a two-sample step without jitter in the two cases above, 667 of the 470,080 points (0.14 %, and 0.45 % of the 147,520 required points). `make -C tests/unit/link_receiver sweep-full` writes every failing point to build/link_receiver/unit/sweep/full/misses.txt, one line a point with its cause. The first needs the phase of the run's start edge to about a twentieth of a sample, because the two readings differ only in where the edges fall between sample instants, and the receiver does not track that phase. The second needs a bit to be decided from two samples with its edges two samples apart, which the vote of five samples cannot do.
+The requirement is not met for a two-sample step without jitter. The receiver of release 1.2 fails 6,354 of the 470,080 points of the full sweep and 296 of the 18,128 points of the short sweep (the Before column above), and the top-level case phase_step_two fails with 1,014 of 1,152 events intact (runs/testbench.md). The short sweep in `make unit-receiver` passes only while its failing points are exactly those listed in tests/unit/link_receiver/short_misses.txt, so any other failing point, or a listed point that passes, fails it. The settling receiver shows that the frame alone cannot settle every ambiguous run: a late step with f > 0 in a run of ones, in a frame whose parity bit is 1, reads well both ways and needs the phase of the run's start edge to about a twentieth of a sample, and an early step with f < 0 can leave a bit of two samples, which a vote of five samples cannot decide.
 
 ## Planted faults
 
-`make -C tests/unit/link_receiver planted` builds each fault into a copy of the RTL and requires the short case list or the short sweep to fail. On commit c51f8d7 all ten were caught by the short cases.
+`make -C tests/unit/link_receiver planted` builds each fault into a copy of the RTL and requires the short case list or the short sweep to fail. On the settling receiver of commit c51f8d7 the six below and four faults of the settling were all caught by the short cases; the counts are from that run.
 
 | Fault | Change | Short cases failed |
 |---|---|---|
@@ -118,11 +122,7 @@ The requirement is still not met for a two-sample step without jitter in the two
 | sign_only | the centre moves by one sample per edge | 6 of 11 |
 | vote_unmoved | an early edge does not move the vote | 9 of 11 |
 | resume_centre | a frame end resumes its search at c + 1 | 2 of 11 |
-| settle_never | the deframer never takes the other reading | 5 of 11 |
-| late_unflagged | a late edge on the first bit of a word is not flagged | 3 of 11 |
-| twelve_bits | a frame with an early edge ends at bit 11 | 6 of 11 |
-| stop_unrisen | a stop bit of 0 that rises is never taken as 1 | 3 of 11 |
 
 ## Not checked
 
-Each point has one step, after a settled frame, and steps of three samples are not swept. Jitter is uniform. The top-level testbench's Gaussian jitter of 0.1 ns rms (0.04 samples) is smaller and was not swept separately. A run of ones read one bit short before an idle line is not swept. Settling gives a frame that fails a second reading, so noise passes as a frame more often: in the unit case random_sparse (a random line) the receiver delivered 1,006 frames against 755 with the previous rule. On the RTL of commit c51f8d7 every top-level case (`make -f tests/tb.mk tb-cases`, 87 of 87) and the long run (`make -f tests/tb.mk tb-long`, 3,338 s) pass against the reference model, whose receiver follows the same rule. The full-size image was not synthesized or placed.
+Each point has one step, after a settled frame, and steps of three samples are not swept. Jitter is uniform. The top-level testbench's Gaussian jitter of 0.1 ns rms (0.04 samples) is smaller and was not swept separately. On the settling receiver every top-level case (87 of 87) and the long run passed against the reference model, whose receiver followed the same rule, and the unit case random_sparse (a random line) delivered 1,006 frames against 755 with the rule of release 1.2, because a second reading lets noise through as a frame more often.
