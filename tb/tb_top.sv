@@ -133,7 +133,7 @@ module tb_top;
   throttle_monitor throttle_timing (
     .clock(`TB_PORTS.system_clock), .system_reset(`TB_THROTTLE.system_reset),
     .occupancy(`TB_THROTTLE.trigger_count), .arrival_pointer(`TB_PORTS.trigger_fifo.write_pointer_sync),
-    .arrival_reset(`TB_PORTS.trigger_fifo.read_domain_reset), .link_count(`TB_THROTTLE.link_count),
+    .arrival_reset(!`TB_PORTS.trigger_fifo.read_ready), .link_count(`TB_THROTTLE.link_count),
     .link_blocked(`TB_THROTTLE.link_blocked), .flushing(`TB_PORTS.flush_in_progress || `TB_PORTS.flush_end),
     .register_request(`TB_PORTS.register_request), .register_write(`TB_PORTS.register_write),
     .register_address(`TB_PORTS.register_address), .register_write_data(`TB_PORTS.register_write_data),
@@ -344,13 +344,19 @@ module tb_top;
       restart_watching[link] = 1'b0;
     end
 
+    // the words written before the write side closes for the reset are emptied with it
     always @(posedge sample_clock)
-      if (restart_watching[link] && `TB_PORTS.links[link].receiver.sample_fifo.write_accept === 1'b1)
+      if (restart_watching[link] && `TB_PORTS.links[link].receiver.sample_fifo.write_ready !== 1'b1)
+        words.delete();
+      else if (restart_watching[link] && `TB_PORTS.links[link].receiver.sample_fifo.write_accept === 1'b1)
         words.push_back(longint'(($realtime - 40.0 - commands.start_time) / 2.5));
 
     always @(posedge track_clock) begin
       if (`TB_PORTS.links[link].receiver.frame_valid === 1'b1) frames_delivered[link]++;
-      if (restart_watching[link] && `TB_PORTS.links[link].receiver.read_valid === 1'b1) begin
+      // a word read in reset while the queue is empty was written before the write side closed, so it is not
+      // in the queue
+      if (restart_watching[link] && `TB_PORTS.links[link].receiver.read_valid === 1'b1 &&
+          !(`TB_PORTS.links[link].receiver.receiver_reset === 1'b1 && words.size() == 0)) begin
         if (words.size() == 0) begin
           restart_sample[link] = -2;
           restart_watching[link] = 1'b0;
@@ -1094,6 +1100,11 @@ module tb_top;
     wait (!host.busy);
     host.clear_operations();
     host.add_operation(OPERATION_WRITE, 8'd0, 16'h0046, {9'd0, aperture_address});
+
+    // A reset wanted in flight must meet the fetch for the new address, which starts only once the read-ahead
+    // has dropped half of the words it holds for the old one, so the address is read back before the reset.
+    if (want_inflight[domain_bit("sdr") - 2] && !sdr_reset_counts)
+      host.add_operation(OPERATION_READ, 8'd0, 16'h0046, 32'd0);
     if (sdr_reset_counts) begin
       host.add_operation(OPERATION_READ, 8'd0, 16'h0044, 32'd0);
       host.add_operation(OPERATION_READ, 8'd0, 16'h0045, 32'd0);

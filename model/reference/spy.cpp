@@ -27,10 +27,10 @@ constexpr double enable_slack = 2000.0;
 constexpr double reset_reach = 10000.0;
 
 // Words that a stalled writer holds when the spy fifo overflows: its first block, which leaves after 15 quiet sdr
-// cycles with 1 to 8 words, its entry register, the fifo output register and the 512 entries, less a word that
-// the tap can write into a full fifo.
-constexpr size_t overflow_low = 514;
-constexpr size_t overflow_high = 522;
+// cycles with 1 to 8 words, its entry register and the 512 entries of the fifo with its output register, less a
+// word that the tap can write into a full fifo.
+constexpr size_t overflow_low = 513;
+constexpr size_t overflow_high = 521;
 
 // A sys reset during a playback gives up the played datagram on the line, the one pending and the one shown to the
 // sender, with the rest of their fragments.

@@ -43,7 +43,8 @@ module event_builder
   input  logic               datagram_read,
   output logic [31:0]        word_data,
   output logic               word_valid,
-  input  logic               word_read
+  input  logic               word_read,
+  output logic               datagram_cut
 );
 
   localparam int GROUPS = LINKS / 8;
@@ -320,7 +321,7 @@ module event_builder
     .ethernet_clock(ethernet_clock), .ethernet_reset(ethernet_reset),
     .datagram_valid(datagram_valid), .datagram_words(datagram_words),
     .datagram_first(datagram_first), .datagram_last(datagram_last), .datagram_read(datagram_read),
-    .word_data(word_data), .word_valid(word_valid), .word_read(word_read));
+    .word_data(word_data), .word_valid(word_valid), .word_read(word_read), .read_cut(datagram_cut));
 
   // settings
   always_ff @(posedge system_clock or posedge system_reset) begin

@@ -22,23 +22,37 @@ module fragment_buffer
   input  logic        datagram_read,
   output logic [31:0] word_data,
   output logic        word_valid,
-  input  logic        word_read
+  input  logic        word_read,
+  output logic        read_cut
 );
 
   localparam int DEPTH = 1 << ADDRESS_BITS;
 
-  // shared reset
-  // either side's reset clears both sides, and neither side moves until it
-  // has seen the other side released
-  logic reset_any, write_side_reset, read_side_reset, write_ready, read_ready;
+  // side resets
+  // a side's own reset clears it at once and the other side's reset clears
+  // it on its own clock through the handshake; neither side moves until
+  // both are out of reset
+  logic write_side_reset, read_side_reset, write_ready, read_ready;
+  logic write_request, write_acknowledge, write_sees_held;
+  logic read_request, read_acknowledge, read_sees_held;
 
-  assign reset_any = system_reset | ethernet_reset;
+  assign write_side_reset = system_reset;
+  assign read_side_reset  = ethernet_reset;
 
-  reset_sync write_reset_sync (.clock(system_clock),   .reset_in(reset_any), .reset_out(write_side_reset));
-  reset_sync read_reset_sync  (.clock(ethernet_clock), .reset_in(reset_any), .reset_out(read_side_reset));
+  reset_handshake write_handshake (
+    .clock(system_clock), .reset(write_side_reset),
+    .partner_request(read_request), .partner_acknowledge(read_acknowledge),
+    .request(write_request), .acknowledge(write_acknowledge),
+    .partner_held(write_sees_held), .open(write_ready));
 
-  sync_bits write_sees_read (.clock(system_clock),   .reset(write_side_reset), .d(~read_side_reset),  .q(write_ready));
-  sync_bits read_sees_write (.clock(ethernet_clock), .reset(read_side_reset),  .d(~write_side_reset), .q(read_ready));
+  reset_handshake read_handshake (
+    .clock(ethernet_clock), .reset(read_side_reset),
+    .partner_request(write_request), .partner_acknowledge(write_acknowledge),
+    .request(read_request), .acknowledge(read_acknowledge),
+    .partner_held(read_sees_held), .open(read_ready));
+
+  // the eth side holds for a sys reset from the edge on which it closes
+  assign read_cut = read_acknowledge;
 
   // descriptors
   localparam int DESCRIPTORS = 1 << DESCRIPTOR_BITS;
@@ -58,18 +72,26 @@ module fragment_buffer
   end
 
   always_ff @(posedge system_clock or posedge write_side_reset) begin
-    if (write_side_reset) begin
+    if (write_side_reset)
       descriptor_write_pointer <= '0;
-      descriptor_write_gray    <= '0;
-    end else if (descriptor_write) begin
+    else if (!write_ready)
+      descriptor_write_pointer <= '0;
+    else if (descriptor_write)
       descriptor_write_pointer <= descriptor_write_pointer + 1'b1;
-      descriptor_write_gray    <= (descriptor_write_pointer + 1'b1) ^ ((descriptor_write_pointer + 1'b1) >> 1);
-    end
+  end
+
+  // published pointers keep their values through a reset of their own side
+  // until the other side is seen holding
+  always_ff @(posedge system_clock) begin
+    if (write_sees_held)
+      descriptor_write_gray <= '0;
+    else if (descriptor_write)
+      descriptor_write_gray <= (descriptor_write_pointer + 1'b1) ^ ((descriptor_write_pointer + 1'b1) >> 1);
   end
 
 `ifndef SYNTHESIS
   gray_step_check #(.WIDTH(DESCRIPTOR_BITS + 1)) descriptor_write_check (
-    .clock(system_clock), .reset(write_side_reset), .value(descriptor_write_gray));
+    .clock(system_clock), .reset(write_side_reset || write_sees_held), .value(descriptor_write_gray));
 `endif
 
   sync_bits #(.WIDTH(DESCRIPTOR_BITS + 1)) descriptor_read_to_write (
@@ -88,7 +110,7 @@ module fragment_buffer
 
 `ifndef SYNTHESIS
   gray_step_check #(.WIDTH(DESCRIPTOR_BITS + 1)) descriptor_read_check (
-    .clock(ethernet_clock), .reset(read_side_reset), .value(descriptor_read_gray));
+    .clock(ethernet_clock), .reset(read_side_reset || read_sees_held), .value(descriptor_read_gray));
 `endif
 
   // the decoded pointer is registered once more to keep the gray decode
@@ -105,14 +127,15 @@ module fragment_buffer
     if (read_side_reset) begin
       descriptor_written      <= '0;
       descriptor_read_pointer <= '0;
-      descriptor_read_gray    <= '0;
+      datagram_valid          <= 1'b0;
+    end else if (!read_ready) begin
+      descriptor_written      <= '0;
+      descriptor_read_pointer <= '0;
       datagram_valid          <= 1'b0;
     end else begin
       descriptor_written <= descriptor_written_next;
-      if (descriptor_fetch) begin
+      if (descriptor_fetch)
         descriptor_read_pointer <= descriptor_read_pointer + 1'b1;
-        descriptor_read_gray    <= (descriptor_read_pointer + 1'b1) ^ ((descriptor_read_pointer + 1'b1) >> 1);
-      end
       if (descriptor_fetch)
         datagram_valid <= 1'b1;
       else if (datagram_read)
@@ -142,6 +165,10 @@ module fragment_buffer
 
   always_ff @(posedge system_clock or posedge write_side_reset) begin
     if (write_side_reset) begin
+      write_pointer  <= '0;
+      datagram_count <= '0;
+      first_pending  <= 1'b1;
+    end else if (!write_ready) begin
       write_pointer  <= '0;
       datagram_count <= '0;
       first_pending  <= 1'b1;
@@ -212,7 +239,14 @@ module fragment_buffer
   always_ff @(posedge ethernet_clock or posedge read_side_reset) begin
     if (read_side_reset) begin
       read_pointer  <= '0;
-      read_gray     <= '0;
+      word_valid    <= 1'b0;
+      released      <= '0;
+      released_any  <= 1'b0;
+      fetched       <= 1'b0;
+      counted       <= 1'b0;
+      addition      <= '0;
+    end else if (!read_ready) begin
+      read_pointer  <= '0;
       word_valid    <= 1'b0;
       released      <= '0;
       released_any  <= 1'b0;
@@ -220,10 +254,8 @@ module fragment_buffer
       counted       <= 1'b0;
       addition      <= '0;
     end else begin
-      if (fetch) begin
+      if (fetch)
         read_pointer <= read_pointer + 1'b1;
-        read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
-      end
       if (fetched)
         word_valid <= 1'b1;
       else if (word_read)
@@ -243,9 +275,21 @@ module fragment_buffer
     end
   end
 
+  always_ff @(posedge ethernet_clock) begin
+    if (read_sees_held) begin
+      read_gray            <= '0;
+      descriptor_read_gray <= '0;
+    end else if (read_ready) begin
+      if (fetch)
+        read_gray <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
+      if (descriptor_fetch)
+        descriptor_read_gray <= (descriptor_read_pointer + 1'b1) ^ ((descriptor_read_pointer + 1'b1) >> 1);
+    end
+  end
+
 `ifndef SYNTHESIS
   gray_step_check #(.WIDTH(ADDRESS_BITS + 1)) read_gray_check (
-    .clock(ethernet_clock), .reset(read_side_reset), .value(read_gray));
+    .clock(ethernet_clock), .reset(read_side_reset || read_sees_held), .value(read_gray));
 `endif
 
 endmodule

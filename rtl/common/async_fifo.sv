@@ -21,29 +21,35 @@ module async_fifo #(
 
   localparam int DEPTH = 1 << ADDR_BITS;
 
-  // shared reset
-  // either side's reset clears both sides, and a side accepts transfers
-  // only once it sees the other side released as well
-  logic reset_any;
+  // side resets
+  // Each reset is released on its own side's clock. It clears its side at
+  // once, and a reset of the other side clears it on its own clock through
+  // the handshake. A side accepts transfers only while both sides are out of
+  // reset.
   logic write_domain_reset, read_domain_reset;
-  logic write_released_seen, read_released_seen;
+  logic write_request, write_acknowledge, write_sees_held;
+  logic read_request, read_acknowledge, read_sees_held;
 
-  assign reset_any = write_reset | read_reset;
+  assign write_domain_reset = write_reset;
+  assign read_domain_reset  = read_reset;
 
-  reset_sync write_reset_sync (.clock(write_clock), .reset_in(reset_any), .reset_out(write_domain_reset));
-  reset_sync read_reset_sync  (.clock(read_clock),  .reset_in(reset_any), .reset_out(read_domain_reset));
+  reset_handshake write_handshake (
+    .clock(write_clock), .reset(write_domain_reset),
+    .partner_request(read_request), .partner_acknowledge(read_acknowledge),
+    .request(write_request), .acknowledge(write_acknowledge),
+    .partner_held(write_sees_held), .open(write_ready));
 
-  sync_bits write_sees_read (.clock(write_clock), .reset(write_domain_reset), .d(~read_domain_reset),  .q(read_released_seen));
-  sync_bits read_sees_write (.clock(read_clock),  .reset(read_domain_reset),  .d(~write_domain_reset), .q(write_released_seen));
-
-  assign write_ready = read_released_seen;
-  assign read_ready  = write_released_seen;
+  reset_handshake read_handshake (
+    .clock(read_clock), .reset(read_domain_reset),
+    .partner_request(write_request), .partner_acknowledge(write_acknowledge),
+    .request(read_request), .acknowledge(read_acknowledge),
+    .partner_held(read_sees_held), .open(read_ready));
 
   // storage
   logic [WIDTH-1:0] memory [0:DEPTH-1];
 
-  logic [ADDR_BITS:0] write_pointer, write_gray, read_gray_sync, read_pointer_decoded, read_pointer_sync;
-  logic [ADDR_BITS:0] read_pointer, read_gray, write_gray_sync, write_pointer_decoded, write_pointer_sync;
+  logic [ADDR_BITS:0] write_pointer, write_gray, release_gray_sync, release_pointer_decoded, release_pointer_sync;
+  logic [ADDR_BITS:0] read_pointer, release_pointer, release_gray, write_gray_sync, write_pointer_decoded, write_pointer_sync;
 
   // write side
   logic write_accept;
@@ -56,37 +62,48 @@ module async_fifo #(
   end
 
   always_ff @(posedge write_clock or posedge write_domain_reset) begin
-    if (write_domain_reset) begin
+    if (write_domain_reset)
       write_pointer <= '0;
-      write_gray    <= '0;
-    end else if (write_accept) begin
+    else if (!write_ready)
+      write_pointer <= '0;
+    else if (write_accept)
       write_pointer <= write_pointer + 1'b1;
-      write_gray    <= (write_pointer + 1'b1) ^ ((write_pointer + 1'b1) >> 1);
-    end
+  end
+
+  // the published pointer keeps its value through a reset of this side
+  // until the read side is seen holding
+  always_ff @(posedge write_clock) begin
+    if (write_sees_held)
+      write_gray <= '0;
+    else if (write_accept)
+      write_gray <= (write_pointer + 1'b1) ^ ((write_pointer + 1'b1) >> 1);
   end
 
 `ifndef SYNTHESIS
   gray_step_check #(.WIDTH(ADDR_BITS + 1)) write_gray_check (
-    .clock(write_clock), .reset(write_domain_reset), .value(write_gray));
+    .clock(write_clock), .reset(write_domain_reset || write_sees_held), .value(write_gray));
 `endif
 
-  sync_bits #(.WIDTH(ADDR_BITS + 1)) read_pointer_to_write (
-    .clock(write_clock), .reset(write_domain_reset), .d(read_gray), .q(read_gray_sync));
+  sync_bits #(.WIDTH(ADDR_BITS + 1)) release_pointer_to_write (
+    .clock(write_clock), .reset(write_domain_reset), .d(release_gray), .q(release_gray_sync));
 
-  gray_to_binary #(.WIDTH(ADDR_BITS + 1)) read_gray_decode (.gray(read_gray_sync), .binary(read_pointer_decoded));
+  gray_to_binary #(.WIDTH(ADDR_BITS + 1)) release_gray_decode (.gray(release_gray_sync), .binary(release_pointer_decoded));
 
   // the decoded pointer is registered to keep the decode out of the
   // full and count paths; the extra cycle only delays freed space
   always_ff @(posedge write_clock or posedge write_domain_reset) begin
-    if (write_domain_reset) read_pointer_sync <= '0;
-    else                    read_pointer_sync <= read_pointer_decoded;
+    if (write_domain_reset) release_pointer_sync <= '0;
+    else if (!write_ready)  release_pointer_sync <= '0;
+    else                    release_pointer_sync <= release_pointer_decoded;
   end
 
-  assign write_count = write_pointer - read_pointer_sync;
+  // the count includes the word held in read_data, so the fifo holds
+  // exactly DEPTH entries
+  assign write_count = write_pointer - release_pointer_sync;
   assign write_full  = !write_ready || write_count[ADDR_BITS];
 
   // read side, first word fall through
-  logic fetch, stored_available;
+  logic fetch, stored_available, pop;
 
   sync_bits #(.WIDTH(ADDR_BITS + 1)) write_pointer_to_read (
     .clock(read_clock), .reset(read_domain_reset), .d(write_gray), .q(write_gray_sync));
@@ -95,11 +112,13 @@ module async_fifo #(
 
   always_ff @(posedge read_clock or posedge read_domain_reset) begin
     if (read_domain_reset) write_pointer_sync <= '0;
+    else if (!read_ready)  write_pointer_sync <= '0;
     else                   write_pointer_sync <= write_pointer_decoded;
   end
 
   assign stored_available = read_ready && (write_pointer_sync != read_pointer);
-  assign fetch = stored_available && (!read_valid || read_enable);
+  assign fetch   = stored_available && (!read_valid || read_enable);
+  assign pop     = read_valid && read_enable;
 
   always_ff @(posedge read_clock) begin
     if (fetch)
@@ -108,14 +127,18 @@ module async_fifo #(
 
   always_ff @(posedge read_clock or posedge read_domain_reset) begin
     if (read_domain_reset) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
-      read_valid   <= 1'b0;
+      read_pointer    <= '0;
+      release_pointer <= '0;
+      read_valid      <= 1'b0;
+    end else if (!read_ready) begin
+      read_pointer    <= '0;
+      release_pointer <= '0;
+      read_valid      <= 1'b0;
     end else begin
-      if (fetch) begin
+      if (fetch)
         read_pointer <= read_pointer + 1'b1;
-        read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
-      end
+      if (pop)
+        release_pointer <= release_pointer + 1'b1;
       if (fetch)
         read_valid <= 1'b1;
       else if (read_enable)
@@ -123,11 +146,18 @@ module async_fifo #(
     end
   end
 
+  always_ff @(posedge read_clock) begin
+    if (read_sees_held)
+      release_gray <= '0;
+    else if (pop && read_ready)
+      release_gray <= (release_pointer + 1'b1) ^ ((release_pointer + 1'b1) >> 1);
+  end
+
 `ifndef SYNTHESIS
-  gray_step_check #(.WIDTH(ADDR_BITS + 1)) read_gray_check (
-    .clock(read_clock), .reset(read_domain_reset), .value(read_gray));
+  gray_step_check #(.WIDTH(ADDR_BITS + 1)) release_gray_check (
+    .clock(read_clock), .reset(read_domain_reset || read_sees_held), .value(release_gray));
 `endif
 
-  assign read_count = (write_pointer_sync - read_pointer) + {{ADDR_BITS{1'b0}}, read_valid};
+  assign read_count = write_pointer_sync - release_pointer;
 
 endmodule

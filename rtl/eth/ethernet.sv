@@ -22,6 +22,7 @@ module ethernet (
   input  logic [31:0] word_data,
   input  logic        word_valid,
   output logic        word_read,
+  input  logic        builder_cut,
 
   input  logic        system_clock,
   input  logic        system_reset,
@@ -82,7 +83,7 @@ module ethernet (
   logic [4:0] receive_used;
   logic [8:0] receive_entry;
   logic [8:0] entry;
-  logic       entry_valid, entry_read, receive_open, receive_open_seen;
+  logic       entry_valid, entry_read, receive_open;
 
   reset_sync receive_reset_sync (
     .clock(rgmii_rxc), .reset_in(ethernet_reset || receive_reset_request), .reset_out(receive_reset));
@@ -109,10 +110,9 @@ module ethernet (
     .read_enable(entry_read), .read_data(entry), .read_valid(entry_valid), .read_count());
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // an rx reset clears the read side at once, so the parser drops the frame
-  // it holds while the reset is seen and reads again only after that
-  sync_bits receive_open_sync (.clock(ethernet_clock), .reset(ethernet_reset), .d(receive_open), .q(receive_open_seen));
-
+  // an rx reset closes the read side on eth a cycle before it is cleared,
+  // so the parser drops the frame it holds while the side is closed and
+  // reads again only after that
   logic        arp_request;
   logic [47:0] arp_mac;
   logic [31:0] arp_ip;
@@ -126,8 +126,8 @@ module ethernet (
 
   packet_receive parser (
     .ethernet_clock(ethernet_clock), .ethernet_reset(ethernet_reset),
-    .entry(entry), .entry_valid(entry_valid && receive_open_seen), .entry_read(entry_read),
-    .entry_cut(!receive_open_seen),
+    .entry(entry), .entry_valid(entry_valid && receive_open), .entry_read(entry_read),
+    .entry_cut(!receive_open),
     .device_mac(local_mac), .device_ip(local_ip), .device_port(local_port),
     .arp_request(arp_request), .arp_mac(arp_mac), .arp_ip(arp_ip),
     .acknowledge(acknowledge), .resend(resend), .number(number),
@@ -157,10 +157,12 @@ module ethernet (
   // select stage, resend window and data stream
   // a sys reset also resets the fragment buffer, which the sender must know
   // to cut the datagram it is taking from there
-  logic        buffer_reset, buffer_cut, data_missing, data_cut;
+  logic        buffer_cut, data_missing, data_cut;
 
-  reset_sync buffer_reset_sync (.clock(ethernet_clock), .reset_in(system_reset), .reset_out(buffer_reset));
-  sync_bits buffer_cut_sync (.clock(ethernet_clock), .reset(ethernet_reset), .d(buffer_reset), .q(buffer_cut));
+  always_ff @(posedge ethernet_clock or posedge ethernet_reset) begin
+    if (ethernet_reset) buffer_cut <= 1'b0;
+    else                buffer_cut <= builder_cut;
+  end
 
   logic        pending_valid, take, data_next, data_valid;
   logic [2:0]  pending_kind;

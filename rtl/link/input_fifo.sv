@@ -38,28 +38,34 @@ module input_fifo #(
   (* keep *) always_ff @(posedge read_clock)
     read_reset_stages <= {read_reset_stages[RESET_STAGES-2:0], read_reset};
 
-  // shared reset
-  // clear comes from a write side register, so it resets both sides like
-  // either domain reset and needs to be held for one write cycle only
-  logic reset_any;
+  // side resets
+  // clear comes from a write side register, so it acts like the write
+  // side's own reset and needs to be held for one write cycle only; each
+  // side reaches the other only through the handshake, on the other clock
   logic write_domain_reset, read_domain_reset;
-  logic read_released_seen, write_released_seen;
+  logic write_request, write_acknowledge, write_sees_held;
+  logic read_request, read_acknowledge, read_sees_held, read_ready;
 
-  assign reset_any = write_reset_stages[RESET_STAGES-1] | read_reset_stages[RESET_STAGES-1] | clear;
+  assign write_domain_reset = write_reset_stages[RESET_STAGES-1] | clear;
+  assign read_domain_reset  = read_reset_stages[RESET_STAGES-1];
 
-  reset_sync write_reset_sync (.clock(write_clock), .reset_in(reset_any), .reset_out(write_domain_reset));
-  reset_sync read_reset_sync  (.clock(read_clock),  .reset_in(reset_any), .reset_out(read_domain_reset));
+  reset_handshake write_handshake (
+    .clock(write_clock), .reset(write_domain_reset),
+    .partner_request(read_request), .partner_acknowledge(read_acknowledge),
+    .request(write_request), .acknowledge(write_acknowledge),
+    .partner_held(write_sees_held), .open(write_ready));
 
-  sync_bits write_sees_read (.clock(write_clock), .reset(write_domain_reset), .d(~read_domain_reset),  .q(read_released_seen));
-  sync_bits read_sees_write (.clock(read_clock),  .reset(read_domain_reset),  .d(~write_domain_reset), .q(write_released_seen));
-
-  assign write_ready = read_released_seen;
+  reset_handshake read_handshake (
+    .clock(read_clock), .reset(read_domain_reset),
+    .partner_request(write_request), .partner_acknowledge(write_acknowledge),
+    .request(read_request), .acknowledge(read_acknowledge),
+    .partner_held(read_sees_held), .open(read_ready));
 
   // storage
   logic [WIDTH-1:0] memory [0:DEPTH-1];
 
-  logic [ADDR_BITS:0] write_pointer, event_end, offered_end, read_gray_sync, read_pointer_sync;
-  logic [ADDR_BITS:0] read_pointer, read_gray, published_end;
+  logic [ADDR_BITS:0] write_pointer, event_end, offered_end, release_gray_sync, release_pointer_decoded, release_pointer_sync;
+  logic [ADDR_BITS:0] read_pointer, release_pointer, release_gray, published_end;
 
   // write side
   logic write_accept;
@@ -77,6 +83,9 @@ module input_fifo #(
     if (write_domain_reset) begin
       write_pointer <= '0;
       event_end     <= '0;
+    end else if (!write_ready) begin
+      write_pointer <= '0;
+      event_end     <= '0;
     end else if (write_accept) begin
       write_pointer <= write_pointer_next;
       if (write_data[LAST_BIT])
@@ -88,16 +97,18 @@ module input_fifo #(
   // The end of the newest complete event crosses as a binary word that is
   // held still from its request toggle until the acknowledge returns, so the
   // read side never takes a word in change and never sees part of an event.
+  // Both ends of it keep their values through a reset of their own side
+  // until the other side is seen holding.
   logic offer_request, offer_acknowledge_sync, offer_idle;
   logic take_request_sync, take_acknowledge;
 
   assign offer_idle = offer_request == offer_acknowledge_sync;
 
-  always_ff @(posedge write_clock or posedge write_domain_reset) begin
-    if (write_domain_reset) begin
+  always_ff @(posedge write_clock) begin
+    if (write_sees_held) begin
       offered_end   <= '0;
       offer_request <= 1'b0;
-    end else if (offer_idle && offered_end != event_end) begin
+    end else if (write_ready && offer_idle && offered_end != event_end) begin
       offered_end   <= event_end;
       offer_request <= !offer_request;
     end
@@ -110,6 +121,8 @@ module input_fifo #(
 
   always @(posedge write_clock or posedge write_domain_reset) begin
     if (write_domain_reset) begin
+      offer_idle_before <= 1'b1;
+    end else if (write_sees_held) begin
       offer_idle_before <= 1'b1;
     end else begin
       if (!offer_idle_before && offered_end != offered_end_before)
@@ -126,29 +139,48 @@ module input_fifo #(
   sync_bits acknowledge_to_write (
     .clock(write_clock), .reset(write_domain_reset), .d(take_acknowledge), .q(offer_acknowledge_sync));
 
-  always_ff @(posedge read_clock or posedge read_domain_reset) begin
-    if (read_domain_reset) begin
-      published_end    <= '0;
+  logic take;
+
+  assign take = read_ready && !read_sees_held && take_request_sync != take_acknowledge;
+
+  always_ff @(posedge read_clock) begin
+    if (read_sees_held)
       take_acknowledge <= 1'b0;
-    end else if (take_request_sync != take_acknowledge) begin
-      published_end    <= offered_end;
+    else if (take)
       take_acknowledge <= take_request_sync;
-    end
   end
 
-  // read pointer back to the write side, one gray step per read
-  sync_bits #(.WIDTH(ADDR_BITS + 1)) read_pointer_to_write (
-    .clock(write_clock), .reset(write_domain_reset), .d(read_gray), .q(read_gray_sync));
+  always_ff @(posedge read_clock or posedge read_domain_reset) begin
+    if (read_domain_reset)
+      published_end <= '0;
+    else if (!read_ready)
+      published_end <= '0;
+    else if (take)
+      published_end <= offered_end;
+  end
 
-  gray_to_binary #(.WIDTH(ADDR_BITS + 1)) read_gray_decode (.gray(read_gray_sync), .binary(read_pointer_sync));
+  // released entries back to the write side, one gray step per read; an
+  // entry stays counted until it leaves read_data, so the fifo holds exactly
+  // DEPTH entries
+  sync_bits #(.WIDTH(ADDR_BITS + 1)) release_pointer_to_write (
+    .clock(write_clock), .reset(write_domain_reset), .d(release_gray), .q(release_gray_sync));
 
-  assign write_count = write_pointer - read_pointer_sync;
+  gray_to_binary #(.WIDTH(ADDR_BITS + 1)) release_gray_decode (.gray(release_gray_sync), .binary(release_pointer_decoded));
+
+  always_ff @(posedge write_clock or posedge write_domain_reset) begin
+    if (write_domain_reset) release_pointer_sync <= '0;
+    else if (!write_ready)  release_pointer_sync <= '0;
+    else                    release_pointer_sync <= release_pointer_decoded;
+  end
+
+  assign write_count = write_pointer - release_pointer_sync;
 
   // read side, first word fall through
-  logic fetch, stored_available;
+  logic fetch, stored_available, pop;
 
-  assign stored_available = write_released_seen && (published_end != read_pointer);
-  assign fetch = stored_available && (!read_valid || read_enable);
+  assign stored_available = read_ready && (published_end != read_pointer);
+  assign fetch   = stored_available && (!read_valid || read_enable);
+  assign pop     = read_valid && read_enable;
 
   always_ff @(posedge read_clock) begin
     if (fetch)
@@ -157,14 +189,18 @@ module input_fifo #(
 
   always_ff @(posedge read_clock or posedge read_domain_reset) begin
     if (read_domain_reset) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
-      read_valid   <= 1'b0;
+      read_pointer    <= '0;
+      release_pointer <= '0;
+      read_valid      <= 1'b0;
+    end else if (!read_ready) begin
+      read_pointer    <= '0;
+      release_pointer <= '0;
+      read_valid      <= 1'b0;
     end else begin
-      if (fetch) begin
+      if (fetch)
         read_pointer <= read_pointer + 1'b1;
-        read_gray    <= (read_pointer + 1'b1) ^ ((read_pointer + 1'b1) >> 1);
-      end
+      if (pop)
+        release_pointer <= release_pointer + 1'b1;
       if (fetch)
         read_valid <= 1'b1;
       else if (read_enable)
@@ -172,11 +208,18 @@ module input_fifo #(
     end
   end
 
+  always_ff @(posedge read_clock) begin
+    if (read_sees_held)
+      release_gray <= '0;
+    else if (pop && read_ready)
+      release_gray <= (release_pointer + 1'b1) ^ ((release_pointer + 1'b1) >> 1);
+  end
+
 `ifndef SYNTHESIS
-  gray_step_check #(.WIDTH(ADDR_BITS + 1)) read_gray_check (
-    .clock(read_clock), .reset(read_domain_reset), .value(read_gray));
+  gray_step_check #(.WIDTH(ADDR_BITS + 1)) release_gray_check (
+    .clock(read_clock), .reset(read_domain_reset || read_sees_held), .value(release_gray));
 `endif
 
-  assign read_count = (published_end - read_pointer) + {{ADDR_BITS{1'b0}}, read_valid};
+  assign read_count = published_end - release_pointer;
 
 endmodule

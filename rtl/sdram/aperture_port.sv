@@ -1,7 +1,6 @@
 module aperture_port (
   input  logic         clock,
   input  logic         reset,
-  input  logic         clear,
 
   // commands from sys: a fetch start or a write, each with a new epoch
   input  logic         command_valid,
@@ -85,7 +84,7 @@ module aperture_port (
                          (bursts_in_flight == 2'd1 || spy_active);
   assign command_take  = command_valid && !access_request && !writing && bursts_in_flight == '0;
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       fetching         <= 1'b0;
       writing          <= 1'b0;
@@ -171,10 +170,9 @@ module aperture_port (
     end
   end
 
-  // The count is a source of the sys snapshot, so it is cleared on the clock
-  // and never by the asynchronous reset.
+  // count for the sys snapshot
   always_ff @(posedge clock) begin
-    if (clear)
+    if (reset)
       overwrites <= '0;
     else if (overwritten)
       overwrites <= overwrites + 1'b1;

@@ -26,31 +26,58 @@ module playback_buffer
   // words
   // the block ram stays on sdr, and a small fifo in distributed ram crosses
   // to eth, so that no block ram output has to meet the eth clock
-  logic        words_read_ready, store_read_ready;
+  logic        words_read_ready;
   logic        store_ready, store_full, store_valid, store_take;
-  logic [10:0] store_used, store_available;
+  logic [10:0] store_used;
   logic [31:0] store_word;
   logic        stage_valid, stage_push;
   logic [31:0] stage_word;
   logic        cross_ready, cross_full;
   logic [4:0]  cross_used, cross_available;
 
-  async_fifo #(.WIDTH(32), .ADDR_BITS(10)) store (
-    .write_clock  (sdram_clock),
-    .write_reset  (sdram_reset),
-    .write_ready  (store_ready),
-    .write_enable (write_enable),
-    .write_data   (write_word),
-    .write_full   (store_full),
-    .write_count  (store_used),
-    .read_clock   (sdram_clock),
-    .read_reset   (ethernet_reset),
-    .read_ready   (store_read_ready),
-    .read_enable  (store_take),
-    .read_data    (store_word),
-    .read_valid   (store_valid),
-    .read_count   (store_available)
-  );
+  // store, first word fall through on sdr alone
+  // an eth reset empties it as well, and reaches it through two flip-flops
+  logic        ethernet_reset_seen, store_clear, store_accept, store_fetch;
+  logic [10:0] store_write_pointer, store_read_pointer, store_release_pointer;
+  logic [31:0] store_memory [0:1023];
+
+  sync_bits #(.RESET_VALUE(1'b1)) ethernet_reset_sync (
+    .clock(sdram_clock), .reset(sdram_reset), .d(ethernet_reset), .q(ethernet_reset_seen));
+
+  assign store_clear  = sdram_reset || ethernet_reset_seen;
+  assign store_used   = store_write_pointer - store_release_pointer;
+  assign store_full   = store_used[10];
+  assign store_accept = write_enable && store_ready && !store_full;
+  assign store_fetch  = store_ready && store_write_pointer != store_read_pointer && (!store_valid || store_take);
+
+  always_ff @(posedge sdram_clock) begin
+    if (store_accept)
+      store_memory[store_write_pointer[9:0]] <= write_word;
+    if (store_fetch)
+      store_word <= store_memory[store_read_pointer[9:0]];
+  end
+
+  always_ff @(posedge sdram_clock) begin
+    if (store_clear) begin
+      store_ready           <= 1'b0;
+      store_write_pointer   <= '0;
+      store_read_pointer    <= '0;
+      store_release_pointer <= '0;
+      store_valid           <= 1'b0;
+    end else begin
+      store_ready <= 1'b1;
+      if (store_accept)
+        store_write_pointer <= store_write_pointer + 1'b1;
+      if (store_fetch)
+        store_read_pointer <= store_read_pointer + 1'b1;
+      if (store_valid && store_take)
+        store_release_pointer <= store_release_pointer + 1'b1;
+      if (store_fetch)
+        store_valid <= 1'b1;
+      else if (store_take)
+        store_valid <= 1'b0;
+    end
+  end
 
   assign stage_push = stage_valid && cross_ready && !cross_full;
   assign store_take = store_valid && (!stage_valid || stage_push);
@@ -147,7 +174,7 @@ module playback_buffer
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{store_available, cross_available, descriptors_available, store_read_ready};
+  assign unused = ^{cross_available, descriptors_available};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -1,7 +1,6 @@
 module playback_reader (
   input  logic        clock,
   input  logic        reset,
-  input  logic        clear,
 
   input  logic        enable,
   input  logic [22:0] region_start,
@@ -66,7 +65,7 @@ module playback_reader (
     match_next      <= word_address == address + 1'b1;
   end
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       taken_valid <= 1'b0;
       taken_done  <= 1'b0;
@@ -83,7 +82,7 @@ module playback_reader (
   // judged a cycle late; a burst asked for in that cycle is only read in vain
   logic fetch_inside, last_pass;
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       want_read    <= 1'b0;
       fetch_inside <= 1'b0;
@@ -100,21 +99,20 @@ module playback_reader (
   assign header         = read_word[31:24] == 8'he0;
   assign trailer        = read_word[31:28] == 4'hf;
 
-  // The count goes to sys in the count snapshot, so it is cleared on the
-  // clock and never by the asynchronous reset.
+  // count for the sys snapshot
   logic count_start, count_trailer;
 
   assign count_start   = state == IDLE && start_pending;
   assign count_trailer = state == PLAY && expected && !header_held && in_fragment && taken_trailer;
 
   always_ff @(posedge clock) begin
-    if (clear || count_start)
+    if (reset || count_start)
       fragments <= '0;
     else if (count_trailer)
       fragments <= fragments + 1'b1;
   end
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       state         <= IDLE;
       enable_before <= 1'b1;

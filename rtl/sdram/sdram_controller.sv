@@ -103,7 +103,7 @@ module sdram_controller #(
   logic [9:0] refresh_timer;
   logic       refresh_due, refresh_taken, initialized;
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       refresh_timer <= '0;
       refresh_due   <= 1'b0;
@@ -131,7 +131,7 @@ module sdram_controller #(
   assign capture_start = read_line[3 + active_delay];
   assign capture_busy  = read_line != '0 || capture_active || captured_training;
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       read_line         <= '0;
       line_playback     <= '0;
@@ -313,7 +313,7 @@ module sdram_controller #(
       burst_data <= {burst_data[31:0], burst_data[255:32]};
   end
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       state           <= POWER_WAIT;
       wait_count      <= '0;

@@ -18,6 +18,7 @@ module sdram_unit (
 
   input  logic        ethernet_clock,
   input  logic        ethernet_reset,
+  input  logic        builder_datagram_cut,
   input  logic        builder_datagram_valid,
   input  logic [8:0]  builder_datagram_words,
   input  logic        builder_datagram_first,
@@ -120,11 +121,16 @@ module sdram_unit (
   logic [31:0] spy_fragments, spy_fragments_copy, playback_fragments, playback_fragments_copy;
   logic [3:0]  overwrites, overwrites_copy;
 
-  // The snapshot sources are cleared on the sdr clock by the reset taken
-  // through two flip-flops, and the snapshot loads no copy while that clear
-  // is high. The handshake itself runs on through an sdr reset, so a copy is
-  // the old counts or the cleared ones and never a mixture.
+  // The sdr reset asserts at any time, so it enters the unit through two
+  // flip-flops, and every sdr register here is cleared from that copy on one
+  // edge. The snapshot sources and the logic that feeds them therefore change
+  // together, and the snapshot loads no copy while the clear is high. The
+  // handshake itself runs on through an sdr reset, so a copy is the old
+  // counts or the cleared ones and never a mixture. The copy is a register
+  // of sdr, so the cores that take an asynchronous reset take it as well.
+  // verilator lint_off SYNCASYNCNET
   logic sdram_clear;
+  // verilator lint_on SYNCASYNCNET
 
   sync_bits #(.RESET_VALUE(1'b1)) sdram_clear_sync (
     .clock(sdram_clock), .reset(sdram_power_reset), .d(sdram_reset), .q(sdram_clear));
@@ -164,12 +170,12 @@ module sdram_unit (
     .write_clock(system_clock), .write_reset(system_reset), .write_ready(command_ready),
     .write_enable(command_write_enable), .write_data(command_entry), .write_full(command_full),
     .write_count(command_count),
-    .read_clock(sdram_clock), .read_reset(sdram_reset), .read_ready(command_read_ready),
+    .read_clock(sdram_clock), .read_reset(sdram_clear), .read_ready(command_read_ready),
     .read_enable(command_take), .read_data(command_head), .read_valid(command_valid),
     .read_count(command_available));
 
   async_fifo #(.WIDTH(36), .ADDR_BITS(5)) ahead_fifo (
-    .write_clock(sdram_clock), .write_reset(sdram_reset), .write_ready(ahead_ready),
+    .write_clock(sdram_clock), .write_reset(sdram_clear), .write_ready(ahead_ready),
     .write_enable(ahead_write), .write_data(ahead_entry), .write_full(ahead_full),
     .write_count(ahead_used),
     .read_clock(system_clock), .read_reset(system_reset), .read_ready(ahead_sys_ready),
@@ -233,7 +239,7 @@ module sdram_unit (
   logic reader_waiting, reader_waiting_sdram;
 
   sync_bits reader_waiting_sync (
-    .clock(sdram_clock), .reset(sdram_reset), .d(reader_waiting), .q(reader_waiting_sdram));
+    .clock(sdram_clock), .reset(sdram_clear), .d(reader_waiting), .q(reader_waiting_sdram));
 
   always_ff @(posedge system_clock or posedge system_reset) begin
     if (system_reset) reader_waiting <= 1'b0;
@@ -359,7 +365,7 @@ module sdram_unit (
     .write_clock(system_clock), .write_reset(system_reset), .write_ready(spy_fifo_ready),
     .write_enable(spy_fifo_write), .write_data(spy_fifo_entry), .write_full(spy_fifo_full),
     .write_count(spy_fifo_used),
-    .read_clock(sdram_clock), .read_reset(sdram_reset), .read_ready(spy_fifo_read_ready),
+    .read_clock(sdram_clock), .read_reset(sdram_clear), .read_ready(spy_fifo_read_ready),
     .read_enable(spy_entry_read), .read_data(spy_fifo_head), .read_valid(spy_entry_valid),
     .read_count(spy_fifo_available));
 
@@ -372,19 +378,19 @@ module sdram_unit (
 
   // one copy per register keeps each agreement compare short
   sync_static #(.WIDTH(23)) spy_start_copy (
-    .clock(sdram_clock), .reset(sdram_reset), .d(spy_start), .q(spy_start_sdram));
+    .clock(sdram_clock), .reset(sdram_clear), .d(spy_start), .q(spy_start_sdram));
   sync_static #(.WIDTH(24), .RESET_VALUE(24'h800000)) spy_end_copy (
-    .clock(sdram_clock), .reset(sdram_reset), .d(spy_end), .q(spy_end_sdram));
+    .clock(sdram_clock), .reset(sdram_clear), .d(spy_end), .q(spy_end_sdram));
   sync_static #(.WIDTH(2)) spy_mode_copy (
-    .clock(sdram_clock), .reset(sdram_reset), .d(spy_mode), .q(spy_mode_sdram));
+    .clock(sdram_clock), .reset(sdram_clear), .d(spy_mode), .q(spy_mode_sdram));
   sync_static #(.WIDTH(23)) playback_start_copy (
-    .clock(sdram_clock), .reset(sdram_reset), .d(playback_start), .q(playback_start_sdram));
+    .clock(sdram_clock), .reset(sdram_clear), .d(playback_start), .q(playback_start_sdram));
   sync_static #(.WIDTH(24)) playback_end_copy (
-    .clock(sdram_clock), .reset(sdram_reset), .d(playback_end), .q(playback_end_sdram));
+    .clock(sdram_clock), .reset(sdram_clear), .d(playback_end), .q(playback_end_sdram));
   sync_static #(.WIDTH(24), .RESET_VALUE(24'd1000)) playback_period_copy (
-    .clock(sdram_clock), .reset(sdram_reset), .d(playback_period), .q(playback_period_sdram));
+    .clock(sdram_clock), .reset(sdram_clear), .d(playback_period), .q(playback_period_sdram));
   sync_static #(.WIDTH(16)) playback_repeat_copy (
-    .clock(sdram_clock), .reset(sdram_reset), .d(playback_repeat), .q(playback_repeat_sdram));
+    .clock(sdram_clock), .reset(sdram_clear), .d(playback_repeat), .q(playback_repeat_sdram));
 
   // the enable is held back until settings written just before it have
   // passed their own synchronizers, which take three cycles more
@@ -395,10 +401,10 @@ module sdram_unit (
   // enable held through an sdr reset is no new start. Playback then waits
   // for the enable to be cleared and set again.
   sync_bits #(.RESET_VALUE(1'b1)) playback_enable_sync (
-    .clock(sdram_clock), .reset(sdram_reset), .d(playback_enable), .q(playback_enable_synced));
+    .clock(sdram_clock), .reset(sdram_clear), .d(playback_enable), .q(playback_enable_synced));
 
-  always_ff @(posedge sdram_clock or posedge sdram_reset) begin
-    if (sdram_reset) playback_enable_delay <= '1;
+  always_ff @(posedge sdram_clock) begin
+    if (sdram_clear) playback_enable_delay <= '1;
     else             playback_enable_delay <= {playback_enable_delay[2:0], playback_enable_synced};
   end
 
@@ -418,8 +424,7 @@ module sdram_unit (
 
   spy_writer writer (
     .clock         (sdram_clock),
-    .reset         (sdram_reset),
-    .clear         (sdram_clear),
+    .reset         (sdram_clear),
     .spy_start     (spy_start_sdram),
     .spy_end       (spy_end_sdram),
     .spy_mode      (spy_mode_sdram),
@@ -441,8 +446,7 @@ module sdram_unit (
 
   aperture_port access (
     .clock           (sdram_clock),
-    .reset           (sdram_reset),
-    .clear           (sdram_clear),
+    .reset           (sdram_clear),
     .command_valid   (command_valid),
     .command_write   (command_head[59]),
     .command_address (command_head[58:36]),
@@ -476,8 +480,7 @@ module sdram_unit (
 
   playback_reader reader (
     .clock         (sdram_clock),
-    .reset         (sdram_reset),
-    .clear         (sdram_clear),
+    .reset         (sdram_clear),
     .enable        (playback_enable_sdram),
     .region_start  (playback_start_sdram),
     .region_end    (playback_end_sdram),
@@ -506,7 +509,7 @@ module sdram_unit (
 
   playback_buffer buffer (
     .sdram_clock      (sdram_clock),
-    .sdram_reset      (sdram_reset),
+    .sdram_reset      (sdram_clear),
     .write_enable     (buffer_write),
     .write_word       (buffer_word),
     .write_end        (buffer_end),
@@ -529,7 +532,7 @@ module sdram_unit (
   // selection on eth
   logic builder_reset, playback_wanted;
 
-  reset_sync builder_reset_sync (.clock(ethernet_clock), .reset_in(system_reset), .reset_out(builder_reset));
+  assign builder_reset = builder_datagram_cut;
   sync_bits playback_running_sync (.clock(ethernet_clock), .reset(ethernet_reset), .d(playback_running), .q(playback_wanted));
 
   datagram_select select (
@@ -573,7 +576,7 @@ module sdram_unit (
 
   sdram_controller controller (
     .clock             (sdram_clock),
-    .reset             (sdram_reset),
+    .reset             (sdram_clear),
     .power_reset       (sdram_power_reset),
     .ready             (ready),
     .spy_request       (spy_request),
@@ -628,12 +631,22 @@ module sdram_unit (
   );
 
   // status on sys
-  // the spy runs from its start until its last word is in the sdram; the
-  // writer's busy flag is set in the cycle it takes a word, so it is seen no
-  // later than the fifo count that drops with that word
+  // The spy runs from its start until its last word is in the sdram. The
+  // writer's busy flag is registered before it crosses, because its terms
+  // change on one edge at a flush and their OR can pass through low. The
+  // register is set on the edge on which the writer takes a word from the
+  // fifo, so sys sees it no later than the fifo count that drops with that
+  // word.
+  logic spy_busy_held;
+
+  always_ff @(posedge sdram_clock) begin
+    if (sdram_clear) spy_busy_held <= 1'b0;
+    else             spy_busy_held <= spy_busy || spy_entry_read;
+  end
+
   sync_bits #(.WIDTH(5)) status_sync (
     .clock(system_clock), .reset(system_reset),
-    .d({playback_running, spy_ring_full, spy_wrapped, spy_busy, ready}),
+    .d({playback_running, spy_ring_full, spy_wrapped, spy_busy_held, ready}),
     .q(sdram_status));
 
   assign status = {sdram_status[4], spy_overflow, sdram_status[2],

@@ -1,7 +1,6 @@
 module spy_writer (
   input  logic         clock,
   input  logic         reset,
-  input  logic         clear,
 
   input  logic [22:0]  spy_start,
   input  logic [23:0]  spy_end,
@@ -39,7 +38,7 @@ module spy_writer (
       {entry_restart, entry_word} <= fifo_entry;
   end
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset)
       entry_valid <= 1'b0;
     else if (fifo_read)
@@ -83,7 +82,7 @@ module spy_writer (
   assign entry_read = take;
   assign busy       = filling || burst_request || entry_valid;
 
-  always_ff @(posedge clock or posedge reset) begin
+  always_ff @(posedge clock) begin
     if (reset) begin
       pointer         <= '0;
       at_end          <= 1'b0;
@@ -150,12 +149,11 @@ module spy_writer (
     end
   end
 
-  // Written pointer and fragment count go to sys in the count snapshot, so
-  // they are cleared on the clock and never by the asynchronous reset. A word
-  // counts as written once its burst is granted, since the controller serves
-  // every later burst after it.
+  // written pointer and fragment count for the sys snapshot; a word counts
+  // as written once its burst is granted, since the controller serves every
+  // later burst after it
   always_ff @(posedge clock) begin
-    if (clear) begin
+    if (reset) begin
       written   <= '0;
       fragments <= '0;
     end else if (take && entry_restart) begin

@@ -268,7 +268,7 @@ module concentrator_top
   logic        builder_datagram_valid, builder_datagram_first, builder_datagram_last, builder_datagram_read;
   logic [8:0]  builder_datagram_words;
   logic [31:0] builder_word_data;
-  logic        builder_word_valid, builder_word_read;
+  logic        builder_word_valid, builder_word_read, builder_datagram_cut;
   logic        datagram_valid, datagram_first, datagram_last, datagram_read;
   logic [8:0]  datagram_words;
   logic [31:0] word_data;
@@ -310,7 +310,8 @@ module concentrator_top
     .datagram_read    (builder_datagram_read),
     .word_data        (builder_word_data),
     .word_valid       (builder_word_valid),
-    .word_read        (builder_word_read)
+    .word_read        (builder_word_read),
+    .datagram_cut     (builder_datagram_cut)
   );
 
   // phy reset, from power-on to 2^18 osc cycles after the local plls lock
@@ -356,6 +357,7 @@ module concentrator_top
     .word_data              (word_data),
     .word_valid             (word_valid),
     .word_read              (word_read),
+    .builder_cut            (builder_datagram_cut),
     .system_clock           (system_clock),
     .system_reset           (system_reset),
     .register_request       (register_request),
@@ -494,6 +496,7 @@ module concentrator_top
     .status                 (sdram_status),
     .ethernet_clock         (ethernet_clock),
     .ethernet_reset         (ethernet_reset),
+    .builder_datagram_cut   (builder_datagram_cut),
     .builder_datagram_valid (builder_datagram_valid),
     .builder_datagram_words (builder_datagram_words),
     .builder_datagram_first (builder_datagram_first),

@@ -2,7 +2,7 @@ ROOT  := ../../..
 BUILD := $(ROOT)/build/control
 
 RTL := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/control/register_map_pkg.sv \
-       $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv \
+       $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/reset_handshake.sv \
        $(ROOT)/rtl/common/static_hold_check.sv $(ROOT)/rtl/common/sync_static.sv \
        $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv $(ROOT)/rtl/common/async_fifo.sv \
        $(ROOT)/rtl/control/registers.sv $(ROOT)/rtl/control/throttle.sv \

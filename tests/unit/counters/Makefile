@@ -1,7 +1,7 @@
 ROOT  := ../../..
 BUILD := $(ROOT)/build/counters
 
-RTL := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv \
+RTL := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/reset_handshake.sv \
        $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv $(ROOT)/rtl/common/async_fifo.sv \
        $(ROOT)/rtl/counters/gray_precounter.sv $(ROOT)/rtl/counters/side_scanner.sv $(ROOT)/rtl/counters/counters.sv
 

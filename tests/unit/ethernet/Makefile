@@ -2,7 +2,7 @@ ROOT  := ../../..
 BUILD := $(ROOT)/build/ethernet
 
 RTL := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/control/register_map_pkg.sv $(ROOT)/rtl/eth/ethernet_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/static_hold_check.sv $(ROOT)/rtl/common/sync_static.sv \
-       $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv $(ROOT)/rtl/common/async_fifo.sv \
+       $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/reset_handshake.sv $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv $(ROOT)/rtl/common/async_fifo.sv \
        $(ROOT)/rtl/eth/snapshot_bridge.sv $(ROOT)/rtl/eth/commit_fifo.sv $(ROOT)/rtl/eth/mac_receive.sv \
        $(ROOT)/rtl/eth/mac_transmit.sv $(ROOT)/rtl/eth/packet_receive.sv $(ROOT)/rtl/eth/packet_transmit.sv \
        $(ROOT)/rtl/eth/register_bridge.sv $(ROOT)/rtl/eth/descriptor_table.sv $(ROOT)/rtl/eth/resend_ring.sv $(ROOT)/rtl/eth/datagram_sender.sv \

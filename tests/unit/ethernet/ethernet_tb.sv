@@ -74,6 +74,12 @@ module ethernet_tb;
   logic [15:0] session_count = '0, window_session;
   logic [31:0] sequence_start, window_base, window_next;
 
+  // the fragment buffer's cut reaches eth through two flip-flops
+  logic [1:0] builder_cut_stages = '0;
+
+  always @(posedge ethernet_clock)
+    builder_cut_stages <= {builder_cut_stages[0], system_reset};
+
   ethernet device (
     .ethernet_clock(ethernet_clock), .ethernet_clock_shifted(ethernet_clock_shifted), .ethernet_reset(ethernet_reset),
     .receive_reset_request(receive_reset_request),
@@ -83,6 +89,7 @@ module ethernet_tb;
     .datagram_valid(datagram_valid), .datagram_words(datagram_words), .datagram_first(datagram_first),
     .datagram_last(datagram_last), .datagram_read(datagram_read),
     .word_data(word_data), .word_valid(word_valid), .word_read(word_read),
+    .builder_cut(builder_cut_stages[1]),
     .system_clock(system_clock), .system_reset(system_reset),
     .register_request(register_request), .register_write(register_write), .register_address(register_address),
     .register_write_data(register_write_data), .register_length(register_length),

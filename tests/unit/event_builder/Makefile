@@ -1,7 +1,7 @@
 ROOT  := ../../..
 BUILD := $(ROOT)/build/event_builder
 
-RTL := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv \
+RTL := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/reset_handshake.sv \
        $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv \
        $(ROOT)/rtl/builder/fragment_buffer.sv $(ROOT)/rtl/builder/link_read_side.sv \
        $(ROOT)/rtl/builder/event_builder.sv

@@ -8,7 +8,7 @@ import sys
 here = pathlib.Path(__file__).resolve().parent
 root = here.parents[2]
 build = root / "build" / "event_builder" / "mutants"
-common = ["daq_pkg.sv", "sync_bits.sv", "reset_sync.sv", "gray_to_binary.sv", "gray_step_check.sv"]
+common = ["daq_pkg.sv", "sync_bits.sv", "reset_sync.sv", "reset_handshake.sv", "gray_to_binary.sv", "gray_step_check.sv"]
 builder = ["fragment_buffer.sv", "link_read_side.sv", "event_builder.sv"]
 
 rows = []

@@ -1,7 +1,7 @@
 ROOT  := ../../..
 BUILD := $(ROOT)/build/link_checker
 
-RTL := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv \
+RTL := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/reset_handshake.sv \
        $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv $(ROOT)/rtl/link/input_fifo.sv $(ROOT)/rtl/link/link_checker.sv
 
 .PHONY: test verilator icarus lint mutants ooc spread

@@ -94,13 +94,17 @@ module link_checker_tb;
   assign read_enable = reader_on && read_valid;
 
   // words and complete events written and not yet read; the count follows
-  // every word written, but a word is shown only once its event is complete
+  // every word written, but a word is shown only once its event is complete.
+  // A reset of the write side reaches the read side a few sys cycles later,
+  // and the read side is not checked against the counts in between.
   int held_words = 0, complete_events = 0;
+  bit discard_pending = 0;
 
   always @(posedge track_clock)
-    if (dut.fifo.reset_any || dut.fifo.write_domain_reset) begin
+    if (!dut.fifo.write_ready) begin
       held_words      = 0;
       complete_events = 0;
+      discard_pending = dut.fifo.read_ready;
     end else if (dut.fifo.write_accept) begin
       held_words++;
       if (dut.fifo_data[FLAG_LAST])
@@ -108,7 +112,9 @@ module link_checker_tb;
     end
 
   always @(posedge system_clock) begin
-    if (!dut.fifo.reset_any && !dut.fifo.read_domain_reset) begin
+    if (!dut.fifo.read_ready)
+      discard_pending = 0;
+    if (dut.fifo.read_ready && !discard_pending) begin
       if (boundary_check && read_count > held_words)
         fail($sformatf("read_count %0d, %0d words held", read_count, held_words));
       if (read_valid && complete_events <= 0)
@@ -439,13 +445,14 @@ module link_checker_tb;
       send_event(e, 19);
     end
 
-    // the first word waits in the read register, so 1007 entries count as
-    // used and 13 words of event 148 fit before the reserve is reached
+    // the word waiting in the read register counts as used as well, so
+    // 1008 entries are used and 12 words of event 148 fit before the
+    // reserve is reached
     expected.push_back(stored_header(148, 444));
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < 11; i++)
       expected.push_back(stored_data(measurement(148, i), 1'b0));
     expected.push_back(stored_error(ERR_FIFO_FULL, 0, 148));
-    expected.push_back(stored_truncated(148, 15, 1'b0, 1'b1));
+    expected.push_back(stored_truncated(148, 14, 1'b0, 1'b1));
     send_event(148, 19);
     send_event(149, 2);
     send_event(150, 2);
@@ -580,7 +587,7 @@ module link_checker_tb;
       begin
         read_release = 0;
         @(posedge system_clock);
-        while (!dut.fifo.write_released_seen) begin
+        while (!dut.fifo.read_ready) begin
           read_release++;
           @(posedge system_clock);
         end

@@ -2,7 +2,7 @@ ROOT  := ../../..
 BUILD := $(ROOT)/build/link_receiver/unit
 
 RTL := $(ROOT)/rtl/common/sync_bits.sv \
-       $(ROOT)/rtl/common/reset_sync.sv \
+       $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/reset_handshake.sv \
        $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv \
        $(ROOT)/rtl/common/async_fifo.sv \
        $(ROOT)/rtl/link/phase_tracker.sv \

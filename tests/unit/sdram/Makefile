@@ -3,7 +3,7 @@ BUILD := $(ROOT)/build/sdram
 
 COMMON := $(ROOT)/rtl/common/daq_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/common/sync_static.sv \
           $(ROOT)/rtl/common/static_hold_check.sv \
-          $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv $(ROOT)/rtl/common/async_fifo.sv \
+          $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/reset_handshake.sv $(ROOT)/rtl/common/gray_to_binary.sv $(ROOT)/rtl/common/gray_step_check.sv $(ROOT)/rtl/common/async_fifo.sv \
           $(ROOT)/rtl/eth/snapshot_bridge.sv
 UNIT   := $(sort $(filter %_pkg.sv,$(wildcard $(ROOT)/rtl/sdram/*.sv))) \
           $(sort $(filter-out %_pkg.sv,$(wildcard $(ROOT)/rtl/sdram/*.sv)))

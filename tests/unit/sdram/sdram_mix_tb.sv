@@ -56,7 +56,7 @@ module sdram_mix_tb;
     .register_request, .register_write, .register_address, .register_write_data, .register_length,
     .register_reply, .register_read_data, .status,
     .ethernet_clock, .ethernet_reset,
-    .builder_datagram_valid(1'b0), .builder_datagram_words(9'd0), .builder_datagram_first(1'b0),
+    .builder_datagram_cut(1'b0), .builder_datagram_valid(1'b0), .builder_datagram_words(9'd0), .builder_datagram_first(1'b0),
     .builder_datagram_last(1'b0), .builder_datagram_read(), .builder_word_data(32'd0), .builder_word_valid(1'b0),
     .builder_word_read(),
     .datagram_valid(), .datagram_words(), .datagram_first(), .datagram_last(), .datagram_read(1'b0),

@@ -81,7 +81,8 @@ module sdram_tb;
     .datagram_valid(builder_datagram_valid), .datagram_words(builder_datagram_words),
     .datagram_first(builder_datagram_first), .datagram_last(builder_datagram_last),
     .datagram_read(builder_datagram_read),
-    .word_data(builder_word_data), .word_valid(builder_word_valid), .word_read(builder_word_read)
+    .word_data(builder_word_data), .word_valid(builder_word_valid), .word_read(builder_word_read),
+    .read_cut(builder_datagram_cut)
   );
 
   sdram_unit dut (
@@ -90,7 +91,7 @@ module sdram_tb;
     .register_request, .register_write, .register_address, .register_write_data, .register_length,
     .register_reply, .register_read_data, .status,
     .ethernet_clock, .ethernet_reset,
-    .builder_datagram_valid, .builder_datagram_words, .builder_datagram_first, .builder_datagram_last,
+    .builder_datagram_cut, .builder_datagram_valid, .builder_datagram_words, .builder_datagram_first, .builder_datagram_last,
     .builder_datagram_read, .builder_word_data, .builder_word_valid, .builder_word_read,
     .datagram_valid, .datagram_words, .datagram_first, .datagram_last, .datagram_read,
     .word_data, .word_valid, .word_read,
