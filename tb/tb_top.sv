@@ -325,10 +325,11 @@ module tb_top;
     events_seen[31:16] = event_open[31:16];
   end
 
-  // Frames each receiver has handed to its checker, and the first sample it takes after a reset. The oldest
-  // sample of a word was taken 40 ns before the sclk edge that writes it, because the IDDRX2F and the
-  // gearbox each add a cycle.
+  // Frames each receiver has handed to its checker, also as of its last restart, and the first sample it takes
+  // after a reset. The oldest sample of a word was taken 40 ns before the sclk edge that writes it, because the
+  // IDDRX2F and the gearbox each add a cycle.
   longint frames_delivered [32];
+  longint frames_at_restart [32];
   longint restart_sample [32];
   bit     restart_watching [32];
 
@@ -383,6 +384,7 @@ module tb_top;
     end
 
     always @(posedge `TB_PORTS.links[link].receiver.receiver_reset) begin
+      frames_at_restart[link] = frames_delivered[link];
       sample_reset_met = (link < 16 ? `TB_CLOCKS.sample_reset_left : `TB_CLOCKS.sample_reset_right) === 1'b1;
       words.delete();
       restart_sample[link] = -1;
@@ -514,13 +516,6 @@ module tb_top;
     else
       system_inflight(domain, lines, met);
 `ifndef TB_NO_PROBES
-    if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r") begin
-      int first;
-
-      first = (domain == "sclk_l" || domain == "trk_l") ? 0 : 16;
-      for (int link = first; link < first + 16; link++)
-        lines = {lines, $sformatf("cut %s %0d %0d\n", domain, link, frames_delivered[link])};
-    end
     if (domain == "sys") lines = {lines, $sformatf("trailers sys %0d\n", trailers_now)};
 `endif
     reset_asserted[domain_bit(domain) - 2] = $realtime;
@@ -542,6 +537,19 @@ module tb_top;
     first = want_first[index];
     want_inflight[index] = 1'b0;
     want_first[index] = 1'b0;
+
+    // A sclk reset reaches the receivers through the sample FIFOs' handshake a few trk cycles after it rises,
+    // so each receiver's cut is the frames it had handed on when it restarted.
+`ifndef TB_NO_PROBES
+    if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r") begin
+      int first;
+
+      first = (domain == "sclk_l" || domain == "trk_l") ? 0 : 16;
+      for (int link = first; link < first + 16; link++)
+        inflight_lines[index] = {inflight_lines[index],
+                                 $sformatf("cut %s %0d %0d\n", domain, link, frames_at_restart[link])};
+    end
+`endif
     if (resets_file != 0) begin
       $fwrite(resets_file, "reset %s %0.3f %0.3f\n%s", domain, stream_time(reset_asserted[index]),
               stream_time(released), inflight_lines[index]);
@@ -966,7 +974,9 @@ module tb_top;
       if (`TB_SDRAM.access_grant === 1'b1 && `TB_SDRAM.access_write === 1'b0) aperture_reading = 1'b1;
       else if (`TB_SDRAM.read_valid === 1'b1 && `TB_SDRAM.read_for_playback === 1'b0 && `TB_SDRAM.read_index == 3'd7)
         aperture_reading = 1'b0;
-      aperture_burst_now = aperture_reading || (`TB_SDRAM.access_request === 1'b1 && `TB_SDRAM.access_write === 1'b0) ||
+      aperture_burst_now = aperture_reading || `TB_SDRAM.access.bursts_in_flight === 2'd1 ||
+                           `TB_SDRAM.access.bursts_in_flight === 2'd2 ||
+                           (`TB_SDRAM.access_request === 1'b1 && `TB_SDRAM.access_write === 1'b0) ||
                            (`TB_SDRAM.command_valid === 1'b1 && `TB_SDRAM.command_head[59] === 1'b0);
     end else begin
       aperture_reading = 1'b0;

@@ -29,10 +29,10 @@ module fragment_buffer
   localparam int DEPTH = 1 << ADDRESS_BITS;
 
   // side resets
-  // a side's own reset clears it at once and the other side's reset clears
-  // it on its own clock through the handshake; neither side moves until
-  // both are out of reset
-  logic write_side_reset, read_side_reset, write_ready, read_ready;
+  // A side is cleared on its own clock while it is closed, for its own
+  // reset or for one of the other side, which reaches it only through the
+  // handshake. Neither side moves until both are out of reset.
+  logic write_side_reset, read_side_reset, write_ready, read_ready, write_closed, read_closed;
   logic write_request, write_acknowledge, write_sees_held;
   logic read_request, read_acknowledge, read_sees_held;
 
@@ -43,13 +43,13 @@ module fragment_buffer
     .clock(system_clock), .reset(write_side_reset),
     .partner_request(read_request), .partner_acknowledge(read_acknowledge),
     .request(write_request), .acknowledge(write_acknowledge),
-    .partner_held(write_sees_held), .open(write_ready));
+    .partner_held(write_sees_held), .open(write_ready), .closed(write_closed));
 
   reset_handshake read_handshake (
     .clock(ethernet_clock), .reset(read_side_reset),
     .partner_request(write_request), .partner_acknowledge(write_acknowledge),
     .request(read_request), .acknowledge(read_acknowledge),
-    .partner_held(read_sees_held), .open(read_ready));
+    .partner_held(read_sees_held), .open(read_ready), .closed(read_closed));
 
   // the eth side holds for a sys reset from the edge on which it closes
   assign read_cut = read_acknowledge;
@@ -71,10 +71,8 @@ module fragment_buffer
       descriptor_memory[descriptor_write_pointer[DESCRIPTOR_BITS-1:0]] <= descriptor_in;
   end
 
-  always_ff @(posedge system_clock or posedge write_side_reset) begin
-    if (write_side_reset)
-      descriptor_write_pointer <= '0;
-    else if (!write_ready)
+  always_ff @(posedge system_clock) begin
+    if (write_closed)
       descriptor_write_pointer <= '0;
     else if (descriptor_write)
       descriptor_write_pointer <= descriptor_write_pointer + 1'b1;
@@ -123,12 +121,8 @@ module fragment_buffer
       descriptor_out <= descriptor_memory[descriptor_read_pointer[DESCRIPTOR_BITS-1:0]];
   end
 
-  always_ff @(posedge ethernet_clock or posedge read_side_reset) begin
-    if (read_side_reset) begin
-      descriptor_written      <= '0;
-      descriptor_read_pointer <= '0;
-      datagram_valid          <= 1'b0;
-    end else if (!read_ready) begin
+  always_ff @(posedge ethernet_clock) begin
+    if (read_closed) begin
       descriptor_written      <= '0;
       descriptor_read_pointer <= '0;
       datagram_valid          <= 1'b0;
@@ -163,12 +157,8 @@ module fragment_buffer
       memory[write_pointer[ADDRESS_BITS-1:0]] <= write_word;
   end
 
-  always_ff @(posedge system_clock or posedge write_side_reset) begin
-    if (write_side_reset) begin
-      write_pointer  <= '0;
-      datagram_count <= '0;
-      first_pending  <= 1'b1;
-    end else if (!write_ready) begin
+  always_ff @(posedge system_clock) begin
+    if (write_closed) begin
       write_pointer  <= '0;
       datagram_count <= '0;
       first_pending  <= 1'b1;
@@ -236,16 +226,8 @@ module fragment_buffer
       word_data <= fetched_word;
   end
 
-  always_ff @(posedge ethernet_clock or posedge read_side_reset) begin
-    if (read_side_reset) begin
-      read_pointer  <= '0;
-      word_valid    <= 1'b0;
-      released      <= '0;
-      released_any  <= 1'b0;
-      fetched       <= 1'b0;
-      counted       <= 1'b0;
-      addition      <= '0;
-    end else if (!read_ready) begin
+  always_ff @(posedge ethernet_clock) begin
+    if (read_closed) begin
       read_pointer  <= '0;
       word_valid    <= 1'b0;
       released      <= '0;

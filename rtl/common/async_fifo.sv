@@ -22,11 +22,12 @@ module async_fifo #(
   localparam int DEPTH = 1 << ADDR_BITS;
 
   // side resets
-  // Each reset is released on its own side's clock. It clears its side at
-  // once, and a reset of the other side clears it on its own clock through
-  // the handshake. A side accepts transfers only while both sides are out of
+  // Each reset is released on its own side's clock and closes its side at
+  // once. A side is cleared on its own clock while it is closed, for its own
+  // reset or for one of the other side, which reaches it only through the
+  // handshake. A side accepts transfers only while both sides are out of
   // reset.
-  logic write_domain_reset, read_domain_reset;
+  logic write_domain_reset, read_domain_reset, write_closed, read_closed;
   logic write_request, write_acknowledge, write_sees_held;
   logic read_request, read_acknowledge, read_sees_held;
 
@@ -37,13 +38,13 @@ module async_fifo #(
     .clock(write_clock), .reset(write_domain_reset),
     .partner_request(read_request), .partner_acknowledge(read_acknowledge),
     .request(write_request), .acknowledge(write_acknowledge),
-    .partner_held(write_sees_held), .open(write_ready));
+    .partner_held(write_sees_held), .open(write_ready), .closed(write_closed));
 
   reset_handshake read_handshake (
     .clock(read_clock), .reset(read_domain_reset),
     .partner_request(write_request), .partner_acknowledge(write_acknowledge),
     .request(read_request), .acknowledge(read_acknowledge),
-    .partner_held(read_sees_held), .open(read_ready));
+    .partner_held(read_sees_held), .open(read_ready), .closed(read_closed));
 
   // storage
   logic [WIDTH-1:0] memory [0:DEPTH-1];
@@ -61,10 +62,8 @@ module async_fifo #(
       memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
   end
 
-  always_ff @(posedge write_clock or posedge write_domain_reset) begin
-    if (write_domain_reset)
-      write_pointer <= '0;
-    else if (!write_ready)
+  always_ff @(posedge write_clock) begin
+    if (write_closed)
       write_pointer <= '0;
     else if (write_accept)
       write_pointer <= write_pointer + 1'b1;
@@ -91,10 +90,9 @@ module async_fifo #(
 
   // the decoded pointer is registered to keep the decode out of the
   // full and count paths; the extra cycle only delays freed space
-  always_ff @(posedge write_clock or posedge write_domain_reset) begin
-    if (write_domain_reset) release_pointer_sync <= '0;
-    else if (!write_ready)  release_pointer_sync <= '0;
-    else                    release_pointer_sync <= release_pointer_decoded;
+  always_ff @(posedge write_clock) begin
+    if (write_closed) release_pointer_sync <= '0;
+    else              release_pointer_sync <= release_pointer_decoded;
   end
 
   // the count includes the word held in read_data, so the fifo holds
@@ -110,10 +108,9 @@ module async_fifo #(
 
   gray_to_binary #(.WIDTH(ADDR_BITS + 1)) write_gray_decode (.gray(write_gray_sync), .binary(write_pointer_decoded));
 
-  always_ff @(posedge read_clock or posedge read_domain_reset) begin
-    if (read_domain_reset) write_pointer_sync <= '0;
-    else if (!read_ready)  write_pointer_sync <= '0;
-    else                   write_pointer_sync <= write_pointer_decoded;
+  always_ff @(posedge read_clock) begin
+    if (read_closed) write_pointer_sync <= '0;
+    else             write_pointer_sync <= write_pointer_decoded;
   end
 
   assign stored_available = read_ready && (write_pointer_sync != read_pointer);
@@ -125,12 +122,8 @@ module async_fifo #(
       read_data <= memory[read_pointer[ADDR_BITS-1:0]];
   end
 
-  always_ff @(posedge read_clock or posedge read_domain_reset) begin
-    if (read_domain_reset) begin
-      read_pointer    <= '0;
-      release_pointer <= '0;
-      read_valid      <= 1'b0;
-    end else if (!read_ready) begin
+  always_ff @(posedge read_clock) begin
+    if (read_closed) begin
       read_pointer    <= '0;
       release_pointer <= '0;
       read_valid      <= 1'b0;

@@ -6,7 +6,8 @@ module reset_handshake (
   output logic request,
   output logic acknowledge,
   output logic partner_held,
-  output logic open
+  output logic open,
+  output logic closed
 );
 
   // A reset of either side reaches the other only as a level through two
@@ -24,15 +25,19 @@ module reset_handshake (
 
   assign partner_held = partner_request_seen || partner_acknowledge_seen;
 
+  // closed is the inverse of open as a register of its own, so that it can
+  // drive the synchronous clear of the side's registers without a LUT
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
       request     <= 1'b1;
       acknowledge <= 1'b0;
       open        <= 1'b0;
+      closed      <= 1'b1;
     end else begin
       request     <= request && !partner_acknowledge_seen;
       acknowledge <= partner_request_seen;
       open        <= !request && !partner_held;
+      closed      <= request || partner_held;
     end
   end
 

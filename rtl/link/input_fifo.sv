@@ -39,10 +39,11 @@ module input_fifo #(
     read_reset_stages <= {read_reset_stages[RESET_STAGES-2:0], read_reset};
 
   // side resets
-  // clear comes from a write side register, so it acts like the write
-  // side's own reset and needs to be held for one write cycle only; each
-  // side reaches the other only through the handshake, on the other clock
-  logic write_domain_reset, read_domain_reset;
+  // Clear comes from a write side register, so it acts like the write
+  // side's own reset and needs to be held for one write cycle only. A side
+  // is cleared on its own clock while it is closed, and each side reaches
+  // the other only through the handshake, on the other clock.
+  logic write_domain_reset, read_domain_reset, write_closed, read_closed;
   logic write_request, write_acknowledge, write_sees_held;
   logic read_request, read_acknowledge, read_sees_held, read_ready;
 
@@ -53,13 +54,13 @@ module input_fifo #(
     .clock(write_clock), .reset(write_domain_reset),
     .partner_request(read_request), .partner_acknowledge(read_acknowledge),
     .request(write_request), .acknowledge(write_acknowledge),
-    .partner_held(write_sees_held), .open(write_ready));
+    .partner_held(write_sees_held), .open(write_ready), .closed(write_closed));
 
   reset_handshake read_handshake (
     .clock(read_clock), .reset(read_domain_reset),
     .partner_request(write_request), .partner_acknowledge(write_acknowledge),
     .request(read_request), .acknowledge(read_acknowledge),
-    .partner_held(read_sees_held), .open(read_ready));
+    .partner_held(read_sees_held), .open(read_ready), .closed(read_closed));
 
   // storage
   logic [WIDTH-1:0] memory [0:DEPTH-1];
@@ -79,11 +80,8 @@ module input_fifo #(
       memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
   end
 
-  always_ff @(posedge write_clock or posedge write_domain_reset) begin
-    if (write_domain_reset) begin
-      write_pointer <= '0;
-      event_end     <= '0;
-    end else if (!write_ready) begin
+  always_ff @(posedge write_clock) begin
+    if (write_closed) begin
       write_pointer <= '0;
       event_end     <= '0;
     end else if (write_accept) begin
@@ -150,10 +148,8 @@ module input_fifo #(
       take_acknowledge <= take_request_sync;
   end
 
-  always_ff @(posedge read_clock or posedge read_domain_reset) begin
-    if (read_domain_reset)
-      published_end <= '0;
-    else if (!read_ready)
+  always_ff @(posedge read_clock) begin
+    if (read_closed)
       published_end <= '0;
     else if (take)
       published_end <= offered_end;
@@ -167,10 +163,9 @@ module input_fifo #(
 
   gray_to_binary #(.WIDTH(ADDR_BITS + 1)) release_gray_decode (.gray(release_gray_sync), .binary(release_pointer_decoded));
 
-  always_ff @(posedge write_clock or posedge write_domain_reset) begin
-    if (write_domain_reset) release_pointer_sync <= '0;
-    else if (!write_ready)  release_pointer_sync <= '0;
-    else                    release_pointer_sync <= release_pointer_decoded;
+  always_ff @(posedge write_clock) begin
+    if (write_closed) release_pointer_sync <= '0;
+    else              release_pointer_sync <= release_pointer_decoded;
   end
 
   assign write_count = write_pointer - release_pointer_sync;
@@ -187,12 +182,8 @@ module input_fifo #(
       read_data <= memory[read_pointer[ADDR_BITS-1:0]];
   end
 
-  always_ff @(posedge read_clock or posedge read_domain_reset) begin
-    if (read_domain_reset) begin
-      read_pointer    <= '0;
-      release_pointer <= '0;
-      read_valid      <= 1'b0;
-    end else if (!read_ready) begin
+  always_ff @(posedge read_clock) begin
+    if (read_closed) begin
       read_pointer    <= '0;
       release_pointer <= '0;
       read_valid      <= 1'b0;
