@@ -1,7 +1,7 @@
 Clock crossings
 ===============
 
-Every signal that passes between clock domains goes through one of five
+Every signal that passes between clock domains goes through one of six
 synchronizers. The design has no other crossing.
 
 ==============  ================================================================
@@ -22,6 +22,9 @@ quasi-static    a register setting held for at least two cycles of the
                 flip-flops for the single bit of COMMAND_PHASE
 reset           an asynchronous assertion released through three flip-flops of
                 the destination clock (reset_sync)
+reset           a reset of one side of a dual-clock FIFO, passed to the other
+handshake       side as a request level through two flip-flops and answered by
+                an acknowledge level (reset_handshake)
 ==============  ================================================================
 
 Every multi-bit value that crosses on two-flop synchronizers is Gray coded
@@ -38,9 +41,10 @@ The SDRAM unit passes SPY_POINTER, SPY_FRAGMENTS, PLAYBACK_FRAGMENTS and the
 count of read-ahead restarts to sys in one handshake (snapshot_bridge), so a
 copy holds all four from one sdr cycle. Its request and acknowledge are reset
 only at power-on, and the held copy takes no reset, so the handshake runs on
-through an sdr reset. The four sources are cleared on the sdr clock by the
-sdr reset taken through two flip-flops, and no copy is loaded while that
-clear is high. `make unit-sdram` checks the elaborated unit for an
+through an sdr reset. The sdr reset enters the SDRAM unit through two
+flip-flops of sdr, and every sdr register of the unit, the four sources and
+the logic that feeds them included, is cleared from that copy on one edge.
+No copy is loaded while the copy of the reset is high. `make unit-sdram` checks the elaborated unit for an
 asynchronous reset on the sources and the held copy, and for the sdr reset
 on the handshake registers (tools/check_sync_sources.py).
 
@@ -62,22 +66,27 @@ crossing of the pair.
 =======  =======  ==============================================================
 From     To       Synchronizer and instances
 =======  =======  ==============================================================
-sclk_l   trk_l    Gray FIFO, sample FIFO of each left receiver
-sclk_r   trk_r    Gray FIFO, sample FIFO of each right receiver
+sclk_l   trk_l    Gray FIFO and reset handshake, sample FIFO of each left
+                  receiver
+sclk_r   trk_r    Gray FIFO and reset handshake, sample FIFO of each right
+                  receiver
 trk_l    sclk_l   Gray FIFO read pointers and reset handshake of the sample FIFOs
 trk_r    sclk_r   Gray FIFO read pointers and reset handshake of the sample FIFOs
 trk_l    sys      Gray FIFO counter record FIFO, handshake of the input FIFO
-                  event ends, two-flop lock and flush done status
+                  event ends, reset handshake of the input FIFOs, two-flop lock
+                  and flush done status
 trk_r    sys      Gray FIFO counter record FIFO, handshake of the input FIFO
-                  event ends, two-flop lock and flush done status
-sys      trk_l    Gray FIFO read pointers, input FIFO acknowledges, two-flop
-                  flush and clear requests, quasi-static LOCK_LIMIT and
-                  MAX_WORDS
-sys      trk_r    Gray FIFO read pointers, input FIFO acknowledges, two-flop
-                  flush and clear requests, quasi-static LOCK_LIMIT and
-                  MAX_WORDS
-mach     sys      Gray FIFO, trigger FIFO, two-flop command toggles and machine
-                  status, Gray pre-counters of the trigger counts
+                  event ends, reset handshake of the input FIFOs, two-flop lock
+                  and flush done status
+sys      trk_l    Gray FIFO read pointers, input FIFO acknowledges, reset
+                  handshake of the input FIFOs, two-flop flush and clear
+                  requests, quasi-static LOCK_LIMIT and MAX_WORDS
+sys      trk_r    Gray FIFO read pointers, input FIFO acknowledges, reset
+                  handshake of the input FIFOs, two-flop flush and clear
+                  requests, quasi-static LOCK_LIMIT and MAX_WORDS
+mach     sys      Gray FIFO and reset handshake, trigger FIFO, two-flop command
+                  toggles and machine status, Gray pre-counters of the trigger
+                  counts
 sys      mach     Gray FIFO read pointer of the trigger FIFO, reset handshake,
                   quasi-static COMMAND_PHASE
 mach     osc      two-flop watchdog toggle
@@ -91,25 +100,29 @@ osc      eth      reset
 osc      rx       reset
 osc      sdr      reset
 sys      osc      two-flop reset request toggles
-sys      eth      Gray FIFO, fragment buffer and reply FIFOs, handshake of the
-                  addresses and settings, two-flop running flag of the
-                  register bridge
-eth      sys      Gray FIFO, fragment buffer read side and request FIFO,
-                  handshake of the status counts, reset of the counters' view
+sys      eth      Gray FIFO and reset handshake, fragment buffer and reply FIFOs,
+                  handshake of the addresses and settings, two-flop running flag
+                  of the register bridge
+eth      sys      Gray FIFO and reset handshake, fragment buffer read side and
+                  request FIFO, handshake of the status counts, reset of the
+                  counters' view
 sys      eth      quasi-static session number and SEQUENCE_START, each read
                   only while eth is in reset and in the two cycles after it
 eth      sys      handshake of the window snapshot (session in use, base and
                   next), on the power-on resets of both sides
-eth      rx       reset, Gray FIFO read pointer of the receive FIFO
-rx       eth      Gray FIFO, receive FIFO, two-flop ready flag of its read
-                  side
-sys      sdr      Gray FIFO, spy FIFO and aperture command FIFO, two-flop
-                  playback enable, quasi-static spy and playback settings
-sdr      sys      Gray FIFO, read-ahead FIFO of the aperture, handshake of the
-                  capture counts and read-ahead restart count, two-flop status
-sdr      eth      Gray FIFO, playback FIFO and its descriptors, two-flop
-                  playback running
-eth      sdr      Gray FIFO read pointers of the playback FIFOs
+eth      rx       reset, Gray FIFO read pointer and reset handshake of the
+                  receive FIFO
+rx       eth      Gray FIFO and reset handshake, receive FIFO
+sys      sdr      Gray FIFO and reset handshake, spy FIFO and aperture command
+                  FIFO, two-flop playback enable, quasi-static spy and playback
+                  settings
+sdr      sys      Gray FIFO and reset handshake, read-ahead FIFO of the
+                  aperture, handshake of the capture counts and read-ahead
+                  restart count, two-flop status
+sdr      eth      Gray FIFO and reset handshake, playback FIFO and its
+                  descriptors, two-flop playback running
+eth      sdr      Gray FIFO read pointers and reset handshake of the playback
+                  FIFOs, two-flop eth reset of the playback store
 =======  =======  ==============================================================
 
 Quasi-static settings
@@ -197,6 +210,82 @@ different crossings, as triggers or broadcast frames that were never sent.
 A resync after the write clears what such crossings left in the trigger FIFO
 and the counters of the mach domain.
 
+Reset handshakes and reset copies
+---------------------------------
+
+A reset or a clear of one domain that must empty logic of another reaches it
+only through a synchronizer of the receiving clock. Every register there
+whose output other logic of that domain samples then changes on one edge of
+its own clock.
+
+Each side of a dual-clock FIFO has a reset_handshake. The side's own reset,
+which is released on the side's clock, sets the side's request and closes
+the side at once, and the side's registers are cleared on its own clock for
+as long as it is closed, through the flip-flops' synchronous clear.
+The other side sees the request through two flip-flops, closes its port,
+clears its pointers and its valid flag on its own clock, and raises its
+acknowledge. The request falls once the acknowledge is seen and the side's
+own reset has ended, and a side opens one cycle after it sees neither a
+request nor an acknowledge of the other side and has no request of its own
+out.
+Neither port therefore accepts a transfer until both sides have left reset.
+
+The registers that a side publishes (its Gray pointer, and in the input FIFO
+the offered event end with its request toggle or the acknowledge toggle) keep
+their values through the side's own reset and are cleared only while the
+other side is seen holding. The other side is therefore closed and cleared
+before they change, and it opens only after the acknowledge has fallen,
+which comes through two flip-flops after the cleared values have been
+driven. It never fetches, takes an event end or counts from a pointer that
+jumps. The pointer that returns to the write side counts the entries that
+have left the output register, so every FIFO holds exactly 2^ADDR_BITS
+entries, the word waiting in the output register included.
+
+=====================  ========  ====================================  ===============================
+Reset or clear         From      Cleared on the other clock            Through
+=====================  ========  ====================================  ===============================
+trk reset, resync      trk_l,    read side of each input FIFO (sys),   reset handshake
+clear of a checker     trk_r     which the builder's read sides, the
+                                 almost-full count, the occupancy and
+                                 its peak read
+sys reset              sys       write side of each input FIFO (trk)   reset handshake
+sclk reset, its first  sclk_l,   read side of the sample FIFOs (trk)   reset handshake
+four cycles            sclk_r
+trk reset, its first   trk_l,    write side of the sample FIFOs        reset handshake
+four cycles            trk_r     (sclk)
+mach reset, machine    mach      read side of the trigger FIFO (sys),  reset handshake, with the
+clock loss                       which the builder's trigger pop, the  request set while the machine
+                                 throttle and TRIGGER_PEAK read        clock is stopped
+trigger FIFO reset of  sys       write side of the trigger FIFO        reset handshake
+a resync, sys reset              (mach)
+sys reset              sys       read side of the fragment buffer      reset handshake, whose
+                                 (eth), the datagram selection and     acknowledge is the cut that the
+                                 the sender                            selection sees, and the sender
+                                                                       one cycle later
+eth reset              eth       write side of the fragment buffer     reset handshake
+                                 (sys)
+sys or eth reset       sys,      register request, reply and block     reset handshake
+                       eth       reply FIFOs
+rx or eth reset        rx,       receive FIFO, and the parser, which   reset handshake and the read
+                       eth       drops its frame while the read side   side's ready flag
+                                 is closed
+sys or sdr reset       sys,      spy FIFO, aperture command FIFO and   reset handshake
+                       sdr       read-ahead FIFO, whose word decides
+                                 the step of SDRAM_ADDRESS
+sdr or eth reset       sdr,      playback FIFO and descriptor FIFO     reset handshake
+                       eth
+eth reset              eth       playback store (sdr)                  two flip-flops of sdr, then a
+                                                                       clear on the clock
+sdr reset              osc       every sdr register of the SDRAM       two flip-flops of sdr, then a
+                                 unit, the sources of the capture      clear on the clock
+                                 counts and the logic that feeds
+                                 them included
+=====================  ========  ====================================  ===============================
+
+The counter record FIFOs between trk and sys take only the power-on resets of
+their two sides. The playback store has both sides on sdr and is a
+single-clock FIFO.
+
 Limits of the rules
 -------------------
 
@@ -229,18 +318,6 @@ value that the registers do not hold, or let a source reset reach the copy.
      - It cannot see a skew at or above the destination period, which
        would break the derivation above. The crossing bound of
        `make timing-check` excludes such a skew in the routed design.
-   * - handshake (snapshot_bridge): SDRAM capture counts to sys
-     - An sdr reset is asserted without regard to the sdr clock. The
-       sources are cleared two or three sdr edges later, but logic that
-       feeds them (the spy writer's pointer and the controller's grant) is
-       cleared at once, so a source register that is loaded on the edge
-       closest to the assertion can take a mixture of old and cleared
-       bits, for example the written pointer on a burst grant.
-     - A copy loaded on one of the next two edges can carry that mixture to
-       sys. The window is one sdr cycle at the assertion and needs a spy
-       burst grant, a counted trailer or a read-ahead restart in that
-       cycle. Clearing the logic that feeds the sources on the clock as
-       well would remove it. The two Ethernet bridges are not changed.
    * - handshake (snapshot_bridge): window snapshot to sys
      - An eth reset clears base and next asynchronously while the held
        copy may load, so a copy taken in the first cycles of the reset can

@@ -187,9 +187,13 @@ their crossing (ethernet.sv, on eth and sys) and the SDRAM unit's settings and
 training result (sdram_unit.sv, on sys and sdr). A register reset of one
 domain leaves all of them alone.
 
-The sender and the SDRAM unit's datagram selection also watch the sys reset
-on eth through a reset_sync (buffer_reset and builder_reset), because a sys
-reset clears the fragment buffer under them. Each link receiver restarts its
+The sender and the SDRAM unit's datagram selection take the sys reset from
+the fragment buffer's eth side, because a sys reset clears the buffer under
+them. The eth side's acknowledge of the sys side's reset request is the cut,
+raised on the edge on which that side closes. The SDRAM unit takes the sdr
+reset through two flip-flops of sdr (sdram_clear) and clears every sdr
+register of the unit from that copy, on the clock or, in the common cores,
+through their asynchronous reset from that register. Each link receiver restarts its
 phase tracker and deframer through a reset_sync on trk whenever its sample
 FIFO is not ready, so a sclk reset alone restarts the receiver as the
 specification requires.
@@ -254,16 +258,23 @@ in the specification (Resets) and, with its cost to a run, in the user guide.
 Dual-clock FIFO resets
 ----------------------
 
-Every dual-clock FIFO (async_fifo, input_fifo and the fragment buffer) ORs the
-resets of its two sides and passes the result through a reset_sync on each
-side. Each side then sees the other side's release through a two-flop
-synchronizer, and a port accepts a transfer only after that. A reset of
-either domain therefore empties the whole FIFO, and after the last reset ends
-a port opens within 3 cycles of the other side's clock and 2 of its own. The
-input FIFOs first register each domain reset twice in their own domain, next
-to the link, because one synchronizer drives all 32 of them. Their write port
-opens within 8 trk cycles and their read port within 8 sys cycles of the
-first edge after the reset (specification, Input FIFO).
+Every dual-clock FIFO (async_fifo, input_fifo and the fragment buffer) takes
+on each side a reset that is released on that side's clock, and the reset
+closes its side at once. The other side learns of it only through the reset
+handshake (clock crossings, Reset handshakes and reset copies) and closes a
+few cycles later. Each side's registers are cleared on its own clock while
+the side is closed. A reset of either domain therefore empties the whole FIFO,
+and no register of the other domain sees the clear arrive between its clock
+edges.
+
+The reset side sees the other side's acknowledge through two flip-flops
+again after its reset ends and then drops its request. The other side sees
+that after 2 or 3 cycles of its clock and opens a cycle later, and the reset
+side sees the acknowledge fall after 2 or 3 of its own cycles and opens a
+cycle later. The input FIFOs first register each domain reset twice in their
+own domain, next to the link, because one synchronizer drives all 32 of
+them. The opening times of their ports are given in the specification (Input
+FIFO).
 
 Ports on a divided clock
 ------------------------

@@ -406,12 +406,11 @@ resets (at least 50.5 ns from store to fetch).
        round, so a reset within the clear net's skew of a load edge gives a
        copy with some bits cleared (0x2FFFF8 read as 0x000FF8).
      - medium
-     - The spy pointer, the fragment counts and the restart count are
-       cleared on the sdr clock by the reset taken through two flip-flops,
-       no copy is loaded while that clear is high, and the handshake and
-       held copy are kept through an sdr reset. Logic that feeds the
-       sources still clears at once (doc/clock_crossings.rst, Limits of the
-       rules).
+     - The sdr reset enters the SDRAM unit through two flip-flops, and every
+       sdr register of the unit, the spy pointer, the fragment counts, the
+       restart count and the logic that feeds them included, is cleared from
+       that copy on one edge. No copy is loaded while that clear is high, and
+       the handshake and held copy are kept through an sdr reset.
      - `make unit-sdram` checks nine registers of the elaborated unit for
        asynchronous resets (tools/check_sync_sources.py), which fails on
        eight of them with the release 1.1 files; tests/unit/sdram, case

@@ -335,9 +335,11 @@ request bit, which reaches sys through two flip-flops. Sys then takes the
 held copy and toggles an acknowledge bit, which returns to trk through two
 flip-flops, and only then may the write side change the copy. The value
 therefore crosses while it is held still, and the read side, which reads up
-to the end it has taken, shows complete events only. The read pointer
-returns to the write side in Gray code through two flip-flops and steps once
-per word read.
+to the end it has taken, shows complete events only. The count of words
+that have left the read side's output register returns to the write side in
+Gray code through two flip-flops and steps once per word read. A word that
+waits in the output register therefore still takes an entry, and the FIFO
+holds exactly 1,024 words.
 
 An event can be read within one trk and three sys cycles (70 ns) of its last
 word when no handshake is in progress, and within one more round trip of
@@ -358,12 +360,16 @@ from the synchronizer across the device then ends on a register and has a
 cycle to itself, and the shared reset logic and the synchronizers behind it
 are reached from the local registers. The registers are set at
 configuration. A domain reset therefore reaches the FIFO two cycles of its
-domain after it is asserted, and only while that domain's clock runs. Neither
-port accepts a transfer until both sides have left reset, as for every
-dual-clock FIFO. The registers delay the release by two cycles of the reset's
-own domain. Counted from the first clock edge after the reset ends, the write
-port accepts words within 8 trk cycles and the read port within 8 sys
-cycles.
+domain after it is asserted, and only while that domain's clock runs. A
+reset of one side, or a resync clear from the checker, reaches the other
+side through the reset handshake (clock crossings, Reset handshakes and reset
+copies), which closes that side three or four of its own cycles later and
+clears it on the next edge.
+Neither port accepts a transfer until both sides have left reset, as for
+every dual-clock FIFO. In the link checker unit bench, counted from the first
+clock edge after the reset ends, the write port accepts words 9 or 10 trk
+cycles after a trk reset and the read port 9 or 10 sys cycles after a sys
+reset, as Verilator or Icarus orders the edges.
 
 Error, summary and warning words
 --------------------------------
@@ -1335,11 +1341,11 @@ it has 272 MB/s against the 240 MB/s at which the builder writes (see the
 figures below), so the FIFO overflows only before SDRAM_READY is set at
 power-on. A capture enabled then stops when the FIFO is full and sets
 SPY_OVERFLOW. The stalled writer holds its first block, which leaves after 15
-quiet sdr cycles with 1 to 8 words, one word in its entry register and one in
-the FIFO output register, and the FIFO holds 512 words. The tap registers its
-writes, so the word after the last one that found room can reach a full FIFO
-and is lost. The capture therefore keeps the first 514 to 522 words from
-SPY_START, which the writer writes once the SDRAM is ready.
+quiet sdr cycles with 1 to 8 words, and one word in its entry register, and
+the FIFO holds 512 words, the one in its output register included. The tap
+registers its writes, so the word after the last one that found room can
+reach a full FIFO and is lost. The capture therefore keeps the first 513 to
+521 words from SPY_START, which the writer writes once the SDRAM is ready.
 
 Aperture bursts to another row of the capture's bank slow the writer most.
 The spy goes first, but one aperture burst can be taken while the writer
@@ -1521,11 +1527,12 @@ the sender takes playback datagrams while it is set.
 A reset of sdr stops the spy and playback, and each starts again only when
 its enable is set again. A playback enable that stays set through the reset
 does not restart playback. The reset also sets SPY_POINTER, SPY_FRAGMENTS and
-PLAYBACK_FRAGMENTS to zero. These counts and the count of read-ahead restarts
-are cleared on the sdr clock, by the reset taken through two flip-flops, and
-the snapshot that carries them to sys runs on through the reset but loads no
-copy while they are cleared. A read during or after the reset therefore
-returns the value from before it or zero.
+PLAYBACK_FRAGMENTS to zero. The reset reaches the SDRAM unit through two
+flip-flops of sdr, and every sdr register of the unit is cleared from that
+copy on one edge, these counts, the count of read-ahead restarts and the
+logic that feeds them included. The snapshot that carries the counts to sys
+runs on through the reset but loads no copy while they are cleared. A read
+during or after the reset therefore returns the value from before it or zero.
 
 A reset of sys stops the spy as well. The words in the spy FIFO are lost and
 those that the writer has taken are written, so the capture ends at a word of
@@ -1649,10 +1656,12 @@ of sys, eth or rx written by register starts once no register reply is
 outstanding (interface specification, Register access), so the reply to the
 writing request has left the MAC and the host sees the write acknowledged.
 
-Every dual-clock FIFO passes a reset of either side to both sides, and neither
-port accepts a transfer until both sides have left reset. A FIFO therefore
-drops what it held when either of its domains is reset. Register requests that
-arrive while sys is in reset are dropped without a reply. A request in the
+A reset of either side of a dual-clock FIFO clears both sides. The other
+side closes three or four of its own cycles later through the reset
+handshake and is cleared on the next edge, and neither port accepts a
+transfer until both sides have left reset. A FIFO therefore drops what it
+held when either of its domains is reset. Register requests that arrive while
+sys is in reset are dropped without a reply. A request in the
 first cycle after a reset ends waits until the FIFO ports are ready and is
 then served.
 
@@ -1663,7 +1672,7 @@ ready. A request whose start has been held for 8 eth cycles of the sys reset
 as the unit sees it is dropped, without a reply or a count. In the unit
 testbench case "request at the end of a sys reset" every request whose header
 is checked from 7 eth cycles before the end of the reset onwards is served,
-with at most 6 entries held, and every earlier one is dropped. A request that
+with at most 7 entries held, and every earlier one is dropped. A request that
 outgrows the held entries loses words and is refused on sys by its word count.
 
 ==============  =========================================  ==========================================
@@ -1706,8 +1715,10 @@ sdr             SDRAM controller, spy writer, playback     spy and playback stop
 ==============  =========================================  ==========================================
 
 A datagram that the sender is taking from the fragment buffer when the buffer
-is reset is dropped without using a sequence number. The sender sees the sys
-reset through a synchronizer two or three eth cycles after the buffer empties.
+is reset is dropped without using a sequence number. The buffer's eth side
+closes three or four eth cycles after the sys reset rises and empties on the
+next edge. The datagram selection sees the cut on the edge on which the eth
+side closes, and the sender on the edge on which it empties.
 The datagram being sent then misses words, and a new datagram selected after
 it misses all of them. Every data frame that is pending or being sent when the
 sender sees the reset, resends included, goes out with a spoiled FCS, and no
@@ -1744,11 +1755,12 @@ Work in flight at a sclk, trk or mach reset
 The sample FIFO of each link takes only the first four cycles of a sclk or
 trk reset of its side. Its reset handshake is therefore over long before the
 domain is released, and the samples taken in the first sclk or trk cycle after
-the release reach the receiver. The receiver restarts with the reset, unlocked
-and hunting, and drops the frame it was receiving without a count. A frame
-that it had decided but not yet handed to the checker is lost as well. That
-can happen to a frame decided from samples taken less than 400 ns
-(160 samples) before the reset rose.
+the release reach the receiver. The receiver restarts with a trk reset, and
+with a sclk reset when the sample FIFO's read side closes three or four trk
+cycles later, unlocked and hunting. It drops the frame it was receiving
+without a count, and a frame that it had decided but not yet handed to the
+checker is lost as well. That can happen to a frame decided from samples
+taken less than 400 ns (160 samples) before the reset rose.
 
 A sclk reset holds the gearbox of the side. The IDDRX2F keeps sampling, and
 the gearbox's first word after the release pairs four idle samples with the
@@ -1772,8 +1784,9 @@ reset. The receiver leaves reset three trk cycles after the release and starts
 with the word that the FIFO holds then. Its first sample is the one taken
 60 ns (24 samples) before the release edge, and a start bit whose first sample
 falls in the first trk cycle after the release is received. The write port of
-the input FIFO takes words within 8 trk cycles of the release, before a frame
-from the restarted receiver can reach it.
+the input FIFO takes words 9 or 10 trk cycles after the release in the link
+checker unit bench, long before the first word from the restarted receiver,
+four frames or 600 ns, can reach it.
 
 A mach reset clears the trigger decoder, the event and bunch counters and the
 trigger FIFO. The command cell (IDDRX1F) takes no reset, so the first edge after
@@ -1782,11 +1795,12 @@ decoder ignores every crossing from the one that the first edge after the rise
 of the reset would present up to the one before the release, and a broadcast
 frame that the reset cuts is dropped without a command error. Triggers queued
 in the trigger FIFO are lost without a count. The write side of the trigger
-FIFO leaves its three-stage reset synchronizer three mach cycles after the
-release and sees the read side released through two more stages, so the FIFO
-takes writes from the sixth mach edge after the release. A trigger in one of
-the first four crossings from the release is decoded, advances the event
-counter and is counted as a lost trigger.
+FIFO leaves reset with the mach domain, sees the read side's acknowledge
+again through two flip-flops, drops its request and opens once the read side
+has dropped its acknowledge, so the FIFO takes writes from the eighth mach
+edge after the release in the mach reset cases. A trigger in one of the
+first six crossings from the release is decoded, advances the event counter
+and is counted as a lost trigger.
 
 Where the clock phases decide the outcome for the item that meets the reset,
 the testbench records which outcome occurred and the reference model checks

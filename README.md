@@ -97,7 +97,12 @@ Other targets:
 
 Release 1.2 is commit 4cf4344, whose RTL is that of commit 083234a. The
 commits after it change the CI checks, add an opt-in flow step and records,
-and leave the RTL and the default flow as they are. Every
+and leave the default flow as it is. They change the RTL only in the depth
+and the reset crossings of the dual-clock FIFOs, the SDRAM unit's reset and
+its status synchronizer (runs/reset_crossings.md). That RTL has passed the
+unit benches and the top-level reset cases, and the SDRAM unit, link checker
+and event builder have been placed alone, but it has not been placed and
+routed whole. Every
 figure below that names no other run comes from one `make release` on a
 clean clone of it with an empty build folder and an empty HOME (runs/release.md,
 third run). Its place and route repeated run 23 of runs/place_and_route.md
@@ -265,12 +270,13 @@ the present checks.
    sys) is shown only by the SDRAM unit bench. The top-level cases
    spy_turnover (seven turnovers of a 1,024-word ring read while it runs)
    and spy_reset_sdr_wait pass on release 1.1 as well as on this release.
-   The sdr reset still clears the logic that feeds the capture counts
-   asynchronously, so a count loaded on the edge nearest a reset assertion
-   can carry a mixture for one copy (doc/clock_crossings.rst, Limits of the
-   rules), and tools/check_sync_sources.py sees only resets wired straight
-   to a flip-flop. R5-5 cannot be shown in simulation, which has no skew on
-   the clear net.
+   R5-5 cannot be shown in simulation, which has no skew on the clear net.
+   Every domain reset still asserts without regard to its clock, and a
+   register that keeps its value through that reset (register values,
+   SDRAM_ADDRESS at a sys reset, the counters, their pre-counters and peaks,
+   the side scanners) can take a mixture of old and cleared bits on the edge
+   nearest the assertion. The reset crossing check of the elaborated design
+   reports 737 such pairs (runs/reset_crossings.md).
 6. The register bridge starts register accesses at least 7 sys cycles apart,
    so the write spacing of quasi-static settings never acts on requests from
    the network; quasi_static_twice passes on release 1.1 too, and the

@@ -1,0 +1,199 @@
+# Reset crossings, FIFO depths and synchronizer sources
+
+Runs on the RTL of this change against the release 1.2 RTL (commit 083234a,
+unchanged up to commit 8cffd1e), with the tools named below.
+
+## FIFO depth
+
+async_fifo and input_fifo are first-word-fall-through FIFOs. The write side
+declared them full when their memory of 2^ADDR_BITS entries was full, while
+the read side's output register held one entry more, so the trigger FIFO held
+257 triggers and each input FIFO 1,025 words. The pointer that returns to the
+write side now counts the words that have left the output register, so a word
+waiting there still takes an entry and every FIFO holds exactly 2^ADDR_BITS
+entries. The read count is the distance from that pointer to the write
+pointer, as before.
+
+A scratch bench outside the repository wrote into each FIFO with its read
+side stalled and counted the words accepted:
+
+| FIFO | Release 1.2 | After |
+|---|---|---|
+| async_fifo, ADDR_BITS 8 (trigger FIFO) | 257 | 256 |
+| input_fifo, ADDR_BITS 10 | 1,025 | 1,024 |
+
+The link checker unit bench's full-FIFO case expected 13 words of the cut
+event to fit, counting the word in the output register as free. It now
+expects 12 (1,008 entries used, reserve reached at 1,020), and its read count
+with the reader stalled is 1,022. The reference model already took the input
+FIFO as 1,024 entries with the waiting word included (model/reference,
+common.hpp and the occupancy check of reference.cpp), so model/reference/
+checker.cpp needs no change.
+
+## Reset crossings
+
+Each dual-clock FIFO ORed the resets of its two sides into a reset_sync per
+side, so a reset of one domain cleared the other side's read_valid, pointers
+and published event end at a time unrelated to that side's clock. Registers
+of the receiving domain outside that reset (the builder's read sides, the
+throttle, occupancy and peaks, SDRAM_ADDRESS) could take a mixture of old and
+cleared state on the next edge. The SDRAM unit's capture counts were cleared
+on the clock, but the logic that feeds them (the spy writer's pointer, the
+controller's grant) was cleared by the asynchronous sdr reset.
+
+Each FIFO side now has a reset_handshake (rtl/common/reset_handshake.sv). A
+side's own reset closes the side at once and raises its request. The other
+side sees the request through two flip-flops of its own clock, closes its
+port and acknowledges. Each side's registers are cleared on its own clock
+while it is closed, through the flip-flops' synchronous clear. A side's
+published registers (Gray pointer, offered end and its toggle, acknowledge
+toggle) keep their values through its own reset and are cleared only while
+the other side is seen holding, so no side acts on a pointer that jumps. The
+fragment buffer's eth side acknowledge is the cut that the datagram selection
+and the sender see. The SDRAM unit takes the sdr reset through two flip-flops
+of sdr and clears every sdr register from that copy. The playback store,
+whose two sides are both on sdr, is a single-clock FIFO, and the eth reset
+reaches it through two flip-flops of sdr.
+
+## Synchronizer sources
+
+The SDRAM status synchronizer took spy_writer's busy, an OR of three sdr
+flip-flops that can pass through low when the writer flushes a block. It now
+takes a register set on the edge on which the writer takes a word from the
+spy FIFO, so sys sees it no later than the FIFO count that drops with that
+word. The released flags of the FIFOs crossed as an inverted reset, the
+receive FIFO's ready flag was synchronized again on its own clock, and the
+sender's cut came from a reset_sync output sampled on eth. None of these is
+left.
+
+## Structural checks
+
+tools/check_crossings.py (the reset crossing and synchronizer source checks)
+was run on the flattened elaboration of both trees with the same clocks and
+domain resets:
+
+| Check | Release 1.2 | After |
+|---|---|---|
+| synchronizer sources | 4 violations | 0 |
+| reset crossings | 8,977 | 737 |
+| of which a reset of another domain reaches a FIFO side or a receiver restart | 6,904 | 0 |
+
+The 737 left are all of one kind: a register that keeps its value through a
+domain reset reads registers that the same domain reset clears at once, for
+example the register values and SDRAM_ADDRESS on sys, the side scanners on
+trk and the trigger pre-counters on mach. The domain resets assert through
+reset_sync without regard to their clock (clocks and resets), and this change
+leaves them as they are.
+
+## Tests
+
+`make lint` and `make lint-slang` pass. Unit benches, on this tree:
+
+| Bench | Result | Figures that moved |
+|---|---|---|
+| unit-checker | pass, under Verilator and Icarus | the write port opens 9 or 10 trk cycles after a trk reset and the read port 9 or 10 sys cycles after a sys reset (the specification gave 8 and 8); full FIFO read count 1,022 (1,023) |
+| unit-ethernet | 23 passed, 0 failed | request at the end of a sys reset: served from 7 eth cycles before the end on, as before, with at most 7 entries held (6); register read behind four block reads answered after 302.0 us, as before |
+| unit-sdram | 23 passed, 0 failed, and the asynchronous-reset check of the snapshot sources passes | |
+| unit-builder, unit-counters, unit-control, unit-trigger, unit-receiver | pass | |
+
+The depth check of the trigger decoder bench
+(tests/unit/trigger_decoder/trigger_fifo_depth_tb.sv, built with
+rtl/common/reset_handshake.sv added to its file list) passes on this tree:
+256 entries accepted, read_count 256, every entry read back in order.
+
+Top-level cases (`make -f tests/tb.mk tb-case` and `tb-cases`, three side by
+side on a machine shared with other runs). The first runs of the reset cases
+failed in the bench, not in the design:
+
+    tb: error at 2416.040 us: link 16 restarts on word 11111000, but the samples from 895069 are 00111111
+    problem: the receiver of link 0 restarts -32 samples from the release of the reset trk_l at crossing 32416, not -24
+    tb: error at 996.440 us: no restart of the receiver of link 0 seen after the sclk_l reset
+    tb: error at 492.730 us: the sdr reset at 490.140 us met too little in flight
+
+The bench queued the sample words written after a receiver restart began, on
+the assumption that the sample FIFO emptied at that moment. With the
+handshake the write side closes a few cycles after a trk reset and the read
+side a few cycles after a sclk reset, so the bench now empties its queue while
+the write side is closed and skips the words read in reset before any new
+word is queued. For the same reason a sclk reset reaches the receivers a few
+trk cycles after it rises, and reset_sclk_l_inflight showed a frame handed to
+the checker in that time:
+
+    mismatch at datagram 6 word 22 (log line 7, fragment 6)
+      expected a4500007 (error link 4 code 5 detail 0 event 7)
+      observed 4ad051ab (measurement)
+
+The bench now reports each receiver's cut as the frames it had handed on
+when it restarted. In reset_sdr_inflight the fetch for the new aperture
+address waits until the read-ahead has dropped half of its old words, which
+it now does one sys cycle later because the word in the output register
+counts, and the reset came one osc cycle earlier than on the release RTL, so
+the second and third resets met no burst. The bench now reads SDRAM_ADDRESS
+back before the reset write when the reset must meet a burst, and counts a
+burst in flight from the aperture port's own count, which a second burst of
+a pair had escaped (a probe of the aperture port in a scratch copy of the
+tree, 10 ns before the third reset):
+
+    dbg ap 490410.0 rst=0 fetching=1 cv=0 take=0 areq=0 aw=0 room=0 res=27 used=11 bif=2
+
+After the bench changes, the cases that they touch (every sclk, trk and sdr
+reset case, guide_resets, short and smoke, 18 cases) passed, and on the
+final RTL of this change the 35 cases smoke, short and every reset, resync
+and clock loss case passed (`tb-cases` with TB_PARALLEL=3, 2,504 s of wall
+time in all). The whole `tb-cases` (87 cases) was run once, before the
+synchronous clear of the last step: 84 passed, and the three that failed were
+reset_sdr_inflight, reset_sclk_l_inflight and reset_sclk_r_inflight, for the
+bench causes above. It was not run again on the final RTL.
+
+In reset_mach the trigger FIFO now takes writes from the eighth mach edge
+after the release (the sixth before), and spy_overflow keeps 515 words
+(SPY_POINTER 0x203), inside the 513 to 521 that the specification now gives
+for a 512-entry spy FIFO.
+
+## Out-of-context timing
+
+The units were placed alone with their own targets, seeds side by side,
+three at a time on a machine shared with other runs: `make ooc-sdram` with
+BUILD set per seed, `make ooc` in tests/unit/link_checker and
+tests/unit/event_builder, and the same nextpnr command with --seed 2 or 3 on
+the same netlist. "First" is this change with the clear of a closed side as
+a logic term, "final" with the synchronous clear. The release figures are
+those of runs/sdram_ooc.md (commit 7719159), runs/area.md (01e6d16, with the
+flow's target and the same clock file), runs/event_builder_ooc.md and
+runs/ethernet_ooc.md (6e6950a).
+
+| Unit, clock (target) | Release | First | Final |
+|---|---|---|---|
+| SDRAM unit, sdr (133 MHz), seeds 1, 2 | 140.73, 135.43 | 143.37, 139.14 | 136.99, 144.53 |
+| SDRAM unit, eth (166 MHz), seeds 1, 2 | 188.93, 195.24 | 169.98, 160.95 (missed) | 176.96, 171.50 |
+| SDRAM unit, sys (80 MHz), seeds 1, 2 | 134.99, 138.83 | 136.31, 135.89 | 134.54, 144.97 |
+| SDRAM unit, TRELLIS_COMB and TRELLIS_FF | 4,214, 3,740 | 4,381, 3,760 | 4,293, 3,770 |
+| link checker, trk (66.7 MHz), seeds 1, 2, 3 | 93.84 (seed 1) | 108.26, 113.60, 116.13 | |
+| link checker, sys (80 MHz), seeds 1, 2, 3 | 178.60 (seed 1) | 180.44, 175.50, 186.60 | |
+| event builder, sys (80 MHz), seeds 1, 2 | 91.98, 96.5 | 94.96, 99.10 | 100.92, 101.96 |
+| event builder, eth (166 MHz), seeds 1, 2 | 146.91, 148.1 (missed) | 136.37, 138.93 (missed) | 132.80, 146.61 (missed) |
+| Ethernet unit, eth (166 MHz), seed 1 | 168.6 | 154.80 (missed) | |
+
+    first, seed 2:  ERROR: Max frequency for clock 'ethernet_clock': 160.95 MHz (FAIL at 166.00 MHz)
+                    buffer.crossing read_pointer -> fetch -> read_pointer enable -> word register enable, 1.71 ns logic, 4.51 ns routing
+    final, seed 1:  Max frequency for clock 'ethernet_clock': 176.96 MHz (PASS at 166.00 MHz)
+    builder, final: ERROR: Max frequency for clock 'ethernet_clock': 132.80 MHz (FAIL at 166.00 MHz)
+                    buffer.memory DOB -> word_data, 5.05 ns logic, 2.48 ns routing
+
+The link checker and the Ethernet unit were placed only before the
+synchronous clear. The Ethernet unit's worst eth path is the parser's
+acknowledge decision from the sender's timer (README, known issue 1), not
+one of its FIFOs. The event builder's eth clock misses 166 MHz on the block
+RAM output of the fragment buffer into its word register (README, known
+issue 2), whose logic this change does not touch, and the routing part of
+that path varies with the placement. The SDRAM unit's eth clock keeps 6 %
+and 3 % over 166 MHz on the final RTL, against 14 % and 18 % on the release
+RTL.
+
+## Not done
+
+The domain resets still assert without regard to their clocks, and the 737
+pairs that the reset crossing check reports are left (README, known issue 5).
+The whole design was not synthesized, placed or routed with this change, the
+counters and receivers were not placed alone, and no seed beyond those in the
+table was run.
