@@ -100,7 +100,7 @@ commits after it change the CI checks, add an opt-in flow step and records,
 and leave the default flow as it is. They change the RTL only in the depth
 and the reset crossings of the dual-clock FIFOs, the SDRAM unit's reset and
 its status synchronizer (runs/reset_crossings.md). That RTL has passed the
-unit benches and the top-level reset cases, and the SDRAM unit, link checker
+unit benches and every case of `tb-cases`, and the SDRAM unit, link checker
 and event builder have been placed alone, but it has not been placed and
 routed whole. Every
 figure below that names no other run comes from one `make release` on a

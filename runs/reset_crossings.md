@@ -87,7 +87,10 @@ leaves them as they are.
 
 ## Tests
 
-`make lint` and `make lint-slang` pass. Unit benches, on this tree:
+`make lint`, `make lint-slang` and `make docs-check` pass, and so does
+`make -f tests/tb.mk tb-icarus`, the smoke case in four-state simulation,
+with no unknown control output. Unit benches, on the final RTL of this
+change:
 
 | Bench | Result | Figures that moved |
 |---|---|---|
@@ -140,10 +143,13 @@ After the bench changes, the cases that they touch (every sclk, trk and sdr
 reset case, guide_resets, short and smoke, 18 cases) passed, and on the
 final RTL of this change the 35 cases smoke, short and every reset, resync
 and clock loss case passed (`tb-cases` with TB_PARALLEL=3, 2,504 s of wall
-time in all). The whole `tb-cases` (87 cases) was run once, before the
-synchronous clear of the last step: 84 passed, and the three that failed were
-reset_sdr_inflight, reset_sclk_l_inflight and reset_sclk_r_inflight, for the
-bench causes above. It was not run again on the final RTL.
+time in all), and so did the other 52 cases of `tb-cases` (TB_PARALLEL=2),
+so all 87 cases pass on the final RTL. The whole `tb-cases` had been run
+once before, without the synchronous clear and the last bench changes: 84
+passed, and the three that failed were reset_sdr_inflight,
+reset_sclk_l_inflight and reset_sclk_r_inflight, for the bench causes above.
+The long run (`tb-long`), the netlist cases and the planted-fault lists of
+the unit benches (`make mutants`) were not run.
 
 In reset_mach the trigger FIFO now takes writes from the eighth mach edge
 after the release (the sixth before), and spy_overflow keeps 515 words
