@@ -133,7 +133,7 @@ module tb_top;
   throttle_monitor throttle_timing (
     .clock(`TB_PORTS.system_clock), .system_reset(`TB_THROTTLE.system_reset),
     .occupancy(`TB_THROTTLE.trigger_count), .arrival_pointer(`TB_PORTS.trigger_fifo.write_pointer_sync),
-    .arrival_reset(`TB_PORTS.trigger_fifo.read_domain_reset), .link_count(`TB_THROTTLE.link_count),
+    .arrival_reset(!`TB_PORTS.trigger_fifo.read_ready), .link_count(`TB_THROTTLE.link_count),
     .link_blocked(`TB_THROTTLE.link_blocked), .flushing(`TB_PORTS.flush_in_progress || `TB_PORTS.flush_end),
     .register_request(`TB_PORTS.register_request), .register_write(`TB_PORTS.register_write),
     .register_address(`TB_PORTS.register_address), .register_write_data(`TB_PORTS.register_write_data),
@@ -325,10 +325,11 @@ module tb_top;
     events_seen[31:16] = event_open[31:16];
   end
 
-  // Frames each receiver has handed to its checker, and the first sample it takes after a reset. The oldest
-  // sample of a word was taken 40 ns before the sclk edge that writes it, because the IDDRX2F and the
-  // gearbox each add a cycle.
+  // Frames each receiver has handed to its checker, also as of its last restart, and the first sample it takes
+  // after a reset. The oldest sample of a word was taken 40 ns before the sclk edge that writes it, because the
+  // IDDRX2F and the gearbox each add a cycle.
   longint frames_delivered [32];
+  longint frames_at_restart [32];
   longint restart_sample [32];
   bit     restart_watching [32];
 
@@ -344,13 +345,19 @@ module tb_top;
       restart_watching[link] = 1'b0;
     end
 
+    // the words written before the write side closes for the reset are emptied with it
     always @(posedge sample_clock)
-      if (restart_watching[link] && `TB_PORTS.links[link].receiver.sample_fifo.write_accept === 1'b1)
+      if (restart_watching[link] && `TB_PORTS.links[link].receiver.sample_fifo.write_ready !== 1'b1)
+        words.delete();
+      else if (restart_watching[link] && `TB_PORTS.links[link].receiver.sample_fifo.write_accept === 1'b1)
         words.push_back(longint'(($realtime - 40.0 - commands.start_time) / 2.5));
 
     always @(posedge track_clock) begin
       if (`TB_PORTS.links[link].receiver.frame_valid === 1'b1) frames_delivered[link]++;
-      if (restart_watching[link] && `TB_PORTS.links[link].receiver.read_valid === 1'b1) begin
+      // a word read in reset while the queue is empty was written before the write side closed, so it is not
+      // in the queue
+      if (restart_watching[link] && `TB_PORTS.links[link].receiver.read_valid === 1'b1 &&
+          !(`TB_PORTS.links[link].receiver.receiver_reset === 1'b1 && words.size() == 0)) begin
         if (words.size() == 0) begin
           restart_sample[link] = -2;
           restart_watching[link] = 1'b0;
@@ -377,6 +384,7 @@ module tb_top;
     end
 
     always @(posedge `TB_PORTS.links[link].receiver.receiver_reset) begin
+      frames_at_restart[link] = frames_delivered[link];
       sample_reset_met = (link < 16 ? `TB_CLOCKS.sample_reset_left : `TB_CLOCKS.sample_reset_right) === 1'b1;
       words.delete();
       restart_sample[link] = -1;
@@ -508,13 +516,6 @@ module tb_top;
     else
       system_inflight(domain, lines, met);
 `ifndef TB_NO_PROBES
-    if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r") begin
-      int first;
-
-      first = (domain == "sclk_l" || domain == "trk_l") ? 0 : 16;
-      for (int link = first; link < first + 16; link++)
-        lines = {lines, $sformatf("cut %s %0d %0d\n", domain, link, frames_delivered[link])};
-    end
     if (domain == "sys") lines = {lines, $sformatf("trailers sys %0d\n", trailers_now)};
 `endif
     reset_asserted[domain_bit(domain) - 2] = $realtime;
@@ -536,6 +537,19 @@ module tb_top;
     first = want_first[index];
     want_inflight[index] = 1'b0;
     want_first[index] = 1'b0;
+
+    // A sclk reset reaches the receivers through the sample FIFOs' handshake a few trk cycles after it rises,
+    // so each receiver's cut is the frames it had handed on when it restarted.
+`ifndef TB_NO_PROBES
+    if (domain == "sclk_l" || domain == "sclk_r" || domain == "trk_l" || domain == "trk_r") begin
+      int first;
+
+      first = (domain == "sclk_l" || domain == "trk_l") ? 0 : 16;
+      for (int link = first; link < first + 16; link++)
+        inflight_lines[index] = {inflight_lines[index],
+                                 $sformatf("cut %s %0d %0d\n", domain, link, frames_at_restart[link])};
+    end
+`endif
     if (resets_file != 0) begin
       $fwrite(resets_file, "reset %s %0.3f %0.3f\n%s", domain, stream_time(reset_asserted[index]),
               stream_time(released), inflight_lines[index]);
@@ -960,7 +974,9 @@ module tb_top;
       if (`TB_SDRAM.access_grant === 1'b1 && `TB_SDRAM.access_write === 1'b0) aperture_reading = 1'b1;
       else if (`TB_SDRAM.read_valid === 1'b1 && `TB_SDRAM.read_for_playback === 1'b0 && `TB_SDRAM.read_index == 3'd7)
         aperture_reading = 1'b0;
-      aperture_burst_now = aperture_reading || (`TB_SDRAM.access_request === 1'b1 && `TB_SDRAM.access_write === 1'b0) ||
+      aperture_burst_now = aperture_reading || `TB_SDRAM.access.bursts_in_flight === 2'd1 ||
+                           `TB_SDRAM.access.bursts_in_flight === 2'd2 ||
+                           (`TB_SDRAM.access_request === 1'b1 && `TB_SDRAM.access_write === 1'b0) ||
                            (`TB_SDRAM.command_valid === 1'b1 && `TB_SDRAM.command_head[59] === 1'b0);
     end else begin
       aperture_reading = 1'b0;
@@ -1094,6 +1110,11 @@ module tb_top;
     wait (!host.busy);
     host.clear_operations();
     host.add_operation(OPERATION_WRITE, 8'd0, 16'h0046, {9'd0, aperture_address});
+
+    // A reset wanted in flight must meet the fetch for the new address, which starts only once the read-ahead
+    // has dropped half of the words it holds for the old one, so the address is read back before the reset.
+    if (want_inflight[domain_bit("sdr") - 2] && !sdr_reset_counts)
+      host.add_operation(OPERATION_READ, 8'd0, 16'h0046, 32'd0);
     if (sdr_reset_counts) begin
       host.add_operation(OPERATION_READ, 8'd0, 16'h0044, 32'd0);
       host.add_operation(OPERATION_READ, 8'd0, 16'h0045, 32'd0);

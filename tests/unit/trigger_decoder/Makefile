@@ -22,7 +22,7 @@ icarus:
 	vvp -n $(BUILD)/trigger_decoder_tb.vvp
 
 # entries that the trigger FIFO's core holds with its read side stalled
-DEPTH_RTL := $(addprefix $(ROOT)/rtl/common/,reset_sync.sv sync_bits.sv gray_to_binary.sv gray_step_check.sv async_fifo.sv)
+DEPTH_RTL := $(addprefix $(ROOT)/rtl/common/,reset_sync.sv sync_bits.sv gray_to_binary.sv gray_step_check.sv reset_handshake.sv async_fifo.sv)
 
 depth:
 	mkdir -p $(BUILD)/depth
