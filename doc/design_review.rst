@@ -417,10 +417,12 @@ resets (at least 50.5 ns from store to fetch).
        "sdr resets during count snapshot reads" (16 resets at different
        phases, every read compared with the old value or zero);
        tests/cases/spy_reset_sdr_wait (SPY_POINTER and SPY_FRAGMENTS read in
-       one request before and after the reset bit of each sdr reset)
-     - fixed; the unit checks pass and fail on release 1.1, and the
-       top-level case passes on both, since simulation has no skew on the
-       clear net
+       one request before and after the reset bit of each sdr reset);
+       `make crossings-check` on the whole design, which fails on the
+       release 1.2 RTL at the registers that feed the sources
+     - fixed; the unit checks pass and fail on release 1.1, the crossing
+       check passes and fails on release 1.2, and the top-level case passes
+       on both, since simulation has no skew on the clear net
    * - R6-1
      - The far window of the SDRAM mix bench reads 21 rows behind the
        capture, where the bank map on word address bits 10-9 keeps the two

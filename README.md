@@ -97,14 +97,7 @@ Other targets:
 
 ## Status
 
-Release 1.2 is commit 4cf4344, whose RTL is that of commit 083234a. The
-commits after it change the CI checks, add an opt-in flow step and records,
-and leave the default flow as it is. They change the RTL only in the depth
-and the reset crossings of the dual-clock FIFOs, the SDRAM unit's reset and
-its status synchronizer (runs/reset_crossings.md). That RTL has passed the
-unit benches and every case of `tb-cases`, and the SDRAM unit, link checker
-and event builder have been placed alone, but it has not been placed and
-routed whole. Every
+Release 1.2 is commit 4cf4344, whose RTL is that of commit 083234a. Every
 figure below that names no other run comes from one `make release` on a
 clean clone of it with an empty build folder and an empty HOME (runs/release.md,
 third run). Its place and route repeated run 23 of runs/place_and_route.md
@@ -112,6 +105,25 @@ arc for arc, since the netlist was the same. Release 1.1 (commit 53e8622) and
 1.0 (commit 8e3383f), and the earlier release 1.2 runs on commits d47150d,
 a5b01b7 and 5fb5116, keep their records in runs/release.md. The figures of
 each unit alone come from its own record in runs/.
+
+The RTL after release 1.2 mends three of its faults and is not yet a
+release. The trigger FIFO and the input FIFOs held one entry more than their
+stated depth. A reset or clear from another domain reached the registers of
+a FIFO side, of the SDRAM unit and of logic kept across a domain reset at
+different times, so that logic could take a mixture of old and cleared state.
+SPY_RUNNING was synchronized from an OR of three sdr flip-flops. Every
+dual-clock FIFO now holds exactly its depth and clears each side on its own
+clock through a reset handshake, the domain resets of trk, sys, eth, rx and
+sdr assert on their own clock, the SDRAM unit clears every sdr register on
+one edge, and every synchronizer takes a register of its source clock
+(runs/reset_crossings.md, doc/clock_crossings.rst). `make crossings-check`
+in CI finds no reset crossing and no synchronizer source outside its two
+proved allowances. The fourth fault, a two-sample phase step that loses or
+doubles a bit, is not mended (known issue 10), so this RTL has not been laid
+out as a release. An earlier form of it, with the FIFO handshake of commit
+0aff614, met every clock, hold, crossing and pad budget on seeds 2 and 3,
+while seeds 1 and 4 stalled in their first routing pass as in known issue 1
+(run 28 of runs/place_and_route.md).
 
 | Part | State | Alone, against a third of margin | Logic cells (estimate) |
 |---|---|---|---|
@@ -272,7 +284,8 @@ the present checks.
    sys) is shown only by the SDRAM unit bench. The top-level cases
    spy_turnover (seven turnovers of a 1,024-word ring read while it runs)
    and spy_reset_sdr_wait pass on release 1.1 as well as on this release.
-   R5-5 cannot be shown in simulation, which has no skew on the clear net.
+   R5-5 cannot be shown in simulation, which has no skew on the clear net,
+   and is shown by `make crossings-check` on the elaborated design.
 6. The register bridge starts register accesses at least 7 sys cycles apart,
    so the write spacing of quasi-static settings never acts on requests from
    the network; quasi_static_twice passes on release 1.1 too, and the
@@ -301,9 +314,21 @@ the present checks.
    register core's playback load is not played back. The model assumes that
    a resend arrives within 25 us and that a join adds at most 64
    datagrams.
-10. A two-sample phase step loses or doubles a bit at 4,210 of the 107,520
-    points of the sweep (3.9 %), where drift or jitter adds to the step so
-    that no group of five samples decides the bit (runs/phase_steps.md).
+10. A two-sample phase step without jitter loses or doubles a bit, against
+    "No bit is lost or doubled across a phase step". The receiver reads a run
+    of equal bits by its length alone, and a step of two samples plus the
+    drift of an offset within ±1 % makes a run of n bits as long as n + 1
+    bits after the opposite step. The phase step sweep fails at 6,354 of its
+    470,080 points and at 296 of the 18,128 points of the short sweep, and
+    the short sweep in `make unit-receiver` passes only while exactly the
+    points of tests/unit/link_receiver/short_misses.txt fail. The case
+    phase_step_two, with the same steps at the top level, fails with 1,014
+    of 1,152 events intact. A receiver that settles an ambiguous run from the
+    frame's stop bit and parity (commit c51f8d7) left 667 points failing,
+    grew each receiver by 234 LUT4 and gave an image that nextpnr could not
+    place (run 27), so it was taken out again (runs/phase_steps.md). Telling
+    the remaining runs apart needs the edge phase to about a twentieth of a
+    sample, or a vote on a bit of two samples.
 11. The logic estimates are exceeded: receiver 1,181 logic cells (600), checker 602
     (450), builder 7,152 LUT4 (3,500), Ethernet 5,667 (4,500), SDRAM 4,214
     (2,300), counters 5,813 (2,500). Estimates are neither padded nor cut.
@@ -338,10 +363,9 @@ the present checks.
 20. The netlist fault's default net must be driven by a LUT4, so
     `gate-fault` stops, not passes, when resynthesis moves it. The netlist
     smoke case is not in CI, since its model takes about 27 min to build.
-21. `make crossings-check`, part of CI, fails on this RTL with 8,977 reset
-    crossings and 4 synchronizer sources (runs/reset_crossings.md). Among
-    them are the input FIFO read sides cleared by a trk reset or the
-    checker's clear while the builder, the throttle and the counters read
-    them, the trigger FIFO and the read-ahead FIFO read sides at a mach and
-    an sdr reset, the logic that feeds the capture counts at an sdr reset,
-    and the SDRAM status synchronizer fed by an OR of three sdr flip-flops.
+21. The RTL after release 1.2 (the FIFO depths, reset handshakes, domain
+    resets on their own clock and registered SPY_RUNNING source) has no
+    release layout, since the phase step fault is not yet mended and the
+    whole image is to be laid out once with all four. Run 28, on an earlier
+    form of it, placed 64,482 LUT4 and 43,409 flip-flops (61,947 and 41,629
+    in release 1.2) and met every clock on seeds 2 and 3 only.

@@ -1075,3 +1075,38 @@ cannot be met, so seed 1 was stopped before it finished, and these changes
 were not taken into the release. Seed 3 also misses sdr by 1.3 % on a path of
 the spy FIFO's read side, between its decoded write pointer and its
 synchronizer (7.80 ns of routing).
+
+## Run 27, the settling receiver with the FIFO handshake
+
+`make release-pnr RELEASE_SEED_MINUTES=150` ran on the receiver that
+settles an ambiguous run from the frame (commit c51f8d7), with the FIFO
+handshake of commit 0aff614 and the domain resets of commit 9e039e4.
+Synthesis gave 71,738 LUT4, 4,566 CCU2C, 45,713 flip-flops, 238 distributed
+RAM cells and 128 block RAMs, against 61,947 LUT4 and 41,629 flip-flops in
+release 1.2. Each receiver took 1,250 LUT4 and 580 flip-flops alone (1,016
+and 497 before).
+
+Packing gave 85,910 logic cells for the device's 83,640, and the static
+placer stopped on every seed:
+
+```
+Info: 	        TRELLIS_COMB:   85910/  83640   102%
+Info: Strict legalising 90523 cells...
+ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+```
+
+The receiver was taken out again (runs/phase_steps.md).
+
+## Run 28, the FIFO handshake and the domain resets on their own clock
+
+The same run on the receiver of release 1.2 with the FIFO handshake of
+commit 0aff614 and the domain resets of commit 9e039e4, which is the RTL
+after release 1.2 before the FIFO sides were moved to the flip-flops'
+synchronous clear (commit 856f0d0). Synthesis gave 64,482 LUT4, 4,561 CCU2C,
+43,409 flip-flops, 238 distributed RAM cells and 128 block RAMs, and
+packing 78,644 logic cells (94 %, against 75,137 in release 1.2).
+
+| Seed | Router time | eth | sys | sdr | trk_l, trk_r | Checks |
+|---|---|---|---|---|---|---|
+| 2 | 1,028 s | 135.7 (8.6 %) | 77.9 | 102.6 (2.6 %) | 72.3, 65.2 | timing and I/O checks passed |
+| 3 | 1,082 s | 141.8 (13.4 %) | 67.6 | 117.2 | 71.6, 66.3 | timing and I/O checks passed |
