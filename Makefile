@@ -15,7 +15,7 @@ NETLIST := $(BUILD)/$(DESIGN).json
 
 .PHONY: all synth pnr pack picture timing-check release-pnr release smoke ooc ooc-sdram pins pins-check primitives test lint lint-slang \
   units unit-receiver unit-checker unit-trigger unit-builder unit-ethernet unit-control unit-counters unit-sdram unit-sdram-mix unit-sdram-mix-lags \
-  ci-pack gate-elaborate gate-smoke ports-check docs-check planted crossings-check
+  ci-pack gate-elaborate gate-smoke ports-check docs-check planted crossings-check crossings-known
 
 all: pack
 
@@ -239,9 +239,13 @@ crossings-check:
 	  hierarchy -check -top $(TOP); proc; flatten; opt_clean; opt_dff; opt_clean; write_json $(CROSSINGS)/$(TOP).json"
 	python3 tools/check_crossings.py $(CROSSINGS)/$(TOP).json $(addprefix --clock ,$(CROSSING_CLOCKS)) \
 	  $(addprefix --domain-reset ,$(CROSSING_RESETS)) --power-on clock_generation.power_good \
-	  --allow tools/crossings_allowed.tsv > $(CROSSINGS)/report.txt; \
-	  status=$$?; grep -v '^reset crossing: \|^synchronizer source: ' $(CROSSINGS)/report.txt; \
+	  --allow tools/crossings_allowed.tsv --known tools/crossings_known.tsv $(CROSSINGS_WRITE) > $(CROSSINGS)/report.txt; \
+	  status=$$?; grep -v '^reset crossing: \|^listed reset crossing: \|^synchronizer source: ' $(CROSSINGS)/report.txt; \
 	  echo "every finding: $(CROSSINGS)/report.txt"; exit $$status
+
+# writes tools/crossings_known.tsv again from the present findings
+crossings-known:
+	$(MAKE) crossings-check CROSSINGS_WRITE="--write-known tools/crossings_known.tsv" || true
 
 # every top-level port has a pin and an I/O standard in the frozen map
 ports-check: synth

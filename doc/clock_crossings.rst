@@ -194,25 +194,28 @@ reader takes some of them, those that it misses, and a count for each pair
 of RTL modules. It fails on any violation that is not in
 tools/crossings_allowed.tsv, whose lines are ``reset``, register, reader and
 a written reason, separated by tabs. A ``*`` in a name stands for any text.
-An entry that matches nothing fails the check as well. The list holds two
-cases, each with its reason:
+An entry that matches nothing fails the check as well. The list holds one
+case: the receivers' sample_word reads the IDDRX2F of its link, which the
+side's divider reset clears. That reset rises only with the fall of the
+side's gearing ready or while it is low, which asserts the sample reset at
+once, and that clears sample_word until after the divider's release.
 
-* the mach pre-counters of the counters, which keep their counts across a
-  mach reset, read the trigger decoder and the trigger FIFO's write side.
-  The only clear that reaches those at once is the watchdog's machine clock
-  absence, raised after eight osc cycles without a machine clock edge, so no
-  edge of the pre-counters meets it.
-* the receivers' sample_word reads the IDDRX2F of its link, which the side's
-  divider reset clears. That reset rises only with the fall of the side's
-  gearing ready or while it is low, which asserts the sample reset at once,
-  and that clears sample_word until after the divider's release.
+Crossings that are found and not yet mended are listed in
+tools/crossings_known.tsv (``reset``, register and reader), which
+`make crossings-known` writes from the present findings. A listed crossing
+is printed but does not fail the check, a crossing that is not listed fails
+it, and so does a listed one that is no longer found. Every listed crossing
+is of one kind: a register that keeps its value through a domain reset
+(the register values, SDRAM_ADDRESS, the counters, their pre-counters and
+peaks, the side scanners) reads a register that the domain reset clears at
+once.
 
 The check also fails on a cell type that it does not know, a register on an
 unnamed clock, a named net that is missing, a combinational loop on a reset
 path and an elaboration that does not finish. Its own cases
 (tests/unit/crossings) run first: a good and a bad design for each rule, a
 power-on reset named and not named, an unknown cell, a missing clock, a
-missing netlist and the allow list.
+missing netlist, the allow list and the list of known crossings.
 
 The check follows assertions only. Releases pass through reset_sync and the
 two-flop synchronizers of the FIFO ports. It does not show that the logic at

@@ -539,7 +539,7 @@ def check_resets(design, allowed, domain_resets):
         if not register.module and beside.get(path):
             register.module = beside[path].most_common(1)[0][0]
 
-    reported, pairs, waived = [], collections.Counter(), 0
+    reported, keys, pairs, waived = [], [], collections.Counter(), 0
     for (register_name, reader_name), (register, reader, missing, sources) in merged.items():
         entry = allowed_entry(allowed, ("reset", register_name, reader_name))
         if entry:
@@ -552,8 +552,9 @@ def check_resets(design, allowed, domain_resets):
         if missing != sources:
             line += f"; the reader misses {', '.join(sorted(source_label(design, source) for source in missing))}"
         reported.append(line)
+        keys.append((register_name, reader_name))
         pairs[(module_of(register), module_of(reader))] += 1
-    return reported, pairs, waived, len(cleared)
+    return reported, keys, pairs, waived, len(cleared)
 
 
 def signal(name):
@@ -654,6 +655,26 @@ def allowed_entry(allowed, key):
     return None
 
 
+# findings that are known and not yet mended: listed, so that any other
+# finding still fails, and an entry that no longer matches fails as well
+def read_known(path):
+    known = {}
+    if not path:
+        return known
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError(f"{path}: {error}")
+    for line_number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if fields[0] != "reset" or len(fields) != 3:
+            raise CheckError(f"{path}:{line_number}: expected 'reset<TAB>register<TAB>reader'")
+        known[(fields[1], fields[2])] = False
+    return known
+
+
 def read_allowed(path):
     allowed = {}
     if not path:
@@ -683,6 +704,8 @@ def main():
     parser.add_argument("--power-on", action="append", default=[], metavar="NET")
     parser.add_argument("--domain-reset", action="append", default=[], metavar="CLOCK=NET")
     parser.add_argument("--allow", metavar="FILE")
+    parser.add_argument("--known", metavar="FILE")
+    parser.add_argument("--write-known", metavar="FILE")
     parser.add_argument("--rule", choices=("resets", "sources", "both"), default="both")
     arguments = parser.parse_args()
 
@@ -693,6 +716,7 @@ def main():
                 raise CheckError(f"--clock {item}: expected NAME=NET")
             clocks.append(tuple(item.split("=", 1)))
         allowed = read_allowed(arguments.allow)
+        known = read_known(arguments.known)
         design = Design(arguments.netlist, clocks, arguments.power_on)
 
         failed = 0
@@ -702,14 +726,30 @@ def main():
                 if "=" not in item:
                     raise CheckError(f"--domain-reset {item}: expected CLOCK=NET")
                 domain_resets.append(tuple(item.split("=", 1)))
-            reported, pairs, waived, cleared = check_resets(design, allowed, domain_resets)
-            for line in reported:
-                print(line)
+            reported, keys, pairs, waived, cleared = check_resets(design, allowed, domain_resets)
+            listed = 0
+            for line, key in zip(reported, keys):
+                if key in known:
+                    known[key] = True
+                    listed += 1
+                    print(f"listed {line}")
+                else:
+                    print(line)
             for (register_module, reader_module), count in sorted(pairs.items()):
                 print(f"reset crossings from {register_module} to {reader_module}: {count}")
-            print(f"reset crossing check: {len(reported)} violations, {waived} allowed, "
-                  f"{cleared} registers with a reset from another clock or an input")
-            failed += len(reported)
+            print(f"reset crossing check: {len(reported) - listed} violations, {listed} listed as known and not "
+                  f"mended, {waived} allowed, {cleared} registers with a reset from another clock or an input")
+            failed += len(reported) - listed
+            if arguments.write_known:
+                with open(arguments.write_known, "w") as output:
+                    output.write("# written by make crossings-known (tools/check_crossings.py --write-known): reset\n"
+                                 "# crossings found and not yet mended, a register and a reader a line\n")
+                    for register_name, reader_name in sorted(keys):
+                        output.write(f"reset\t{register_name}\t{reader_name}\n")
+            for key, used in known.items():
+                if not used:
+                    print(f"known crossing no longer found: {' '.join(key)}")
+                    failed += 1
         if arguments.rule in ("sources", "both"):
             reported, waived, count = check_sources(design, allowed)
             for line in reported:

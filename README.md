@@ -94,6 +94,7 @@ Other targets:
 | `make ooc UNIT=name FREQ=mhz`, `make ooc-sdram` | one unit out of context |
 | `make pins`, `make pins-check` | regenerate or check the LPF from its rules |
 | `make crossings-check` | the reset crossings and synchronizer sources of the flattened design (tools/check_crossings.py, doc/clock_crossings.rst), after the check's own cases in tests/unit/crossings, in CI |
+| `make crossings-known` | writes tools/crossings_known.tsv, the reset crossings found and not yet mended, from the present findings |
 
 ## Status
 
@@ -109,21 +110,22 @@ each unit alone come from its own record in runs/.
 The RTL after release 1.2 mends three of its faults and is not yet a
 release. The trigger FIFO and the input FIFOs held one entry more than their
 stated depth. A reset or clear from another domain reached the registers of
-a FIFO side, of the SDRAM unit and of logic kept across a domain reset at
-different times, so that logic could take a mixture of old and cleared state.
-SPY_RUNNING was synchronized from an OR of three sdr flip-flops. Every
-dual-clock FIFO now holds exactly its depth and clears each side on its own
-clock through a reset handshake, the domain resets of trk, sys, eth, rx and
-sdr assert on their own clock, the SDRAM unit clears every sdr register on
-one edge, and every synchronizer takes a register of its source clock
-(runs/reset_crossings.md, doc/clock_crossings.rst). `make crossings-check`
-in CI finds no reset crossing and no synchronizer source outside its two
-proved allowances. The fourth fault, a two-sample phase step that loses or
-doubles a bit, is not mended (known issue 10), so this RTL has not been laid
-out as a release. An earlier form of it, with the FIFO handshake of commit
-0aff614, met every clock, hold, crossing and pad budget on seeds 2 and 3,
-while seeds 1 and 4 stalled in their first routing pass as in known issue 1
-(run 28 of runs/place_and_route.md).
+a FIFO side and of the SDRAM unit at different times, so logic of the other
+domain could take a mixture of old and cleared state. SPY_RUNNING was
+synchronized from an OR of three sdr flip-flops. Every dual-clock FIFO now
+holds exactly its depth and clears each side on its own clock through a
+reset handshake, the SDRAM unit takes the sdr reset through two flip-flops
+and clears every sdr register on one edge, and every synchronizer takes a
+register of its source clock (runs/reset_crossings.md,
+doc/clock_crossings.rst). `make crossings-check` in CI finds no
+synchronizer source and no reset crossing of a FIFO side, and lists 705
+crossings of another kind that are not mended (known issue 21). The fourth
+fault, a two-sample phase step that loses or doubles a bit, is not mended
+(known issue 10), so this RTL has not been laid out as a release. An earlier
+form of it (run 28 of runs/place_and_route.md, the FIFO handshake of commit
+0aff614 with the domain resets on their own clocks that were taken out
+again) met every clock, hold, crossing and pad budget on seeds 2 and 3,
+while seeds 1 and 4 stalled in their first routing pass as in known issue 1.
 
 | Part | State | Alone, against a third of margin | Logic cells (estimate) |
 |---|---|---|---|
@@ -363,9 +365,19 @@ the present checks.
 20. The netlist fault's default net must be driven by a LUT4, so
     `gate-fault` stops, not passes, when resynthesis moves it. The netlist
     smoke case is not in CI, since its model takes about 27 min to build.
-21. The RTL after release 1.2 (the FIFO depths, reset handshakes, domain
-    resets on their own clock and registered SPY_RUNNING source) has no
-    release layout, since the phase step fault is not yet mended and the
-    whole image is to be laid out once with all four. Run 28, on an earlier
-    form of it, placed 64,482 LUT4 and 43,409 flip-flops (61,947 and 41,629
-    in release 1.2) and met every clock on seeds 2 and 3 only.
+21. The reset crossing check lists 705 crossings that are not mended
+    (tools/crossings_known.tsv): a register that keeps its value through a
+    domain reset (the register values and SDRAM_ADDRESS at a sys reset, the
+    counters, their pre-counters and peaks, the side scanners at a trk or
+    mach reset) reads a register that the domain reset clears at once, so it
+    can take a mixture of old and cleared bits on the edge nearest the
+    assertion. Asserting the domain resets on their own clocks (commits
+    bc834d2 to 2d4fde7) left none, but moved every reset against what the
+    testbench places and predicts, and six in-flight reset cases, the
+    control unit bench and the primitive models' reset checks failed with
+    it, so it was taken out again (runs/reset_crossings.md).
+22. The RTL after release 1.2 has no release layout, since the phase step
+    fault is not yet mended and the image is to be laid out once with all
+    four mends. Run 28, on an earlier form of it, placed 64,482 LUT4 and
+    43,409 flip-flops (61,947 and 41,629 in release 1.2) and met every clock
+    on seeds 2 and 3 only.

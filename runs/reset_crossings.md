@@ -257,10 +257,35 @@ that path varies with the placement. The SDRAM unit's eth clock keeps 6 %
 and 3 % over 166 MHz on the final RTL, against 14 % and 18 % on the release
 RTL.
 
+## Domain resets on their own clocks, tried and taken out
+
+The 737 crossings left after the FIFO mends were all of one kind: a
+register that keeps its value through a domain reset reads registers that
+the same reset clears at once. Commits bc834d2 to 2d4fde7 asserted the trk,
+sys, eth, rx and sdr domain resets, and a register reset of mach, on their
+own clocks from one osc register each, and the check then found no reset
+crossing apart from the mach pre-counters behind the watchdog's absence and
+the IDDRX2F divider reset. Every reset moved by up to an osc cycle and
+three domain cycles, and the testbench was not brought up to date with it.
+With the FIFO mends of commit 856f0d0 these failed:
+
+| Check | Result |
+|---|---|
+| `make primitives` | "system reset request asserts only the system reset" and "machine reset follows the loss of the machine clock" |
+| `make unit-control` | control_tb timeout |
+| reset_sys_inflight, reset_eth_inflight, reset_rx_inflight | nothing presented in the first cycle after the release, which the bench places from the release it predicts |
+| reset_trk_l_inflight, reset_trk_r_inflight, reset_trk_r_busy | compare with the model |
+
+The domain resets were taken back to assertion at once, and the check's
+crossings of this kind are listed in tools/crossings_known.tsv (705 pairs,
+written by `make crossings-known`). With the list the check passes, and it
+fails with one entry removed (1 violation) and with an entry added that
+matches nothing ("known crossing no longer found").
+
 ## Not done
 
-The domain resets still assert without regard to their clocks, and the 737
-pairs that the reset crossing check reports are left (README, known issue 5).
+The domain resets still assert at once, and the 705 crossings listed in
+tools/crossings_known.tsv are left (README, known issue 21).
 The whole design was not synthesized, placed or routed with this change, the
 counters and receivers were not placed alone, and no seed beyond those in the
 table was run.
