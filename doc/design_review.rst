@@ -7,8 +7,8 @@ the review of the rebuilt error and occupancy counters, R4-1 to R4-3 from the
 review of the throttle's consecutive-event rule, R5-1 to R5-5 from the
 review of the release 1.2 changes and R6-1 to R6-4 from the review of the
 shared sample FIFO pointers, the SDRAM bank map and the registered
-agreement of sync_static, each with its fix and the test or run that covers
-it. The last review found no fault in the shared pointers or in sync_static's
+agreement of sync_static, and R7-1 to R7-4 found in the release 1.2 image,
+each with its fix and the test or run that covers it. The last review found no fault in the shared pointers or in sync_static's
 use by its destinations, and checked the late store against the earliest
 fetch in a bench of the pointer block over 23 clock phases and single-domain
 resets (at least 50.5 ns from store to fetch).
@@ -467,6 +467,55 @@ resets (at least 50.5 ns from store to fetch).
      - low
      - The comment follows.
      - read from the RTL, not simulated at the limit
+     - fixed
+   * - R7-1
+     - 32 front ends within ±1 %, no jitter, measurement words 0x40rr00rr
+       and a step of +2 or -2 samples in 5 % of the frames: events reach
+       the fragments with lost or changed bits. A step of two samples plus
+       the drift over a run makes the run as long as one bit more or less
+       after the opposite step.
+     - high
+     - none kept; settling an ambiguous run from the frame's stop bit and
+       parity left 667 sweep points failing and made the image too large
+       to place (runs/phase_steps.md)
+     - phase step sweep (two-sample steps without jitter required, failing
+       points listed in tests/unit/link_receiver/short_misses.txt);
+       tests/cases/phase_step_two
+     - open
+   * - R7-2
+     - 270 triggers while the builder waits on link 0: OCCUPANCY and
+       TRIGGER_PEAK read 257 and TRIGGERS_LOST 12, since the output
+       register of the first-word-fall-through FIFO held one entry beyond
+       the 256 of its memory.
+     - medium
+     - The write side frees an entry only when it leaves the output
+       register, so every dual-clock FIFO holds exactly its depth.
+     - tests/cases/trigger_fifo_depth; the depth bench of `make
+       unit-trigger`
+     - fixed; both fail on release 1.2
+   * - R7-3
+     - A trk reset or a resync clear while the builder copies a trailer, or
+       an sdr reset during a block read: the other side of the FIFO was
+       cleared at once, and sys registers outside the reset took old or
+       cleared state according to their path delays.
+     - high
+     - A reset handshake in every dual-clock FIFO clears each side on its
+       own clock, and the SDRAM unit clears every sdr register on one edge
+       from the reset taken through two flip-flops.
+     - `make crossings-check` (reset crossings of the elaborated design),
+       which fails on release 1.2
+     - fixed for the FIFOs and the SDRAM unit; 705 crossings from domain
+       resets into registers kept across them are listed, not mended
+   * - R7-4
+     - A capture stopped with its last fragment inside a block of eight
+       words: SPY_RUNNING could read clear for one sys cycle before the
+       last block was written, since its sdr source was an OR of three
+       flip-flops that could glitch.
+     - medium
+     - The OR is registered on sdr, and every synchronizer takes a register
+       of its source clock.
+     - `make crossings-check` (synchronizer sources), which fails on
+       release 1.2
      - fixed
 
 Cases for the reset and readback rules
