@@ -124,8 +124,9 @@ fault, a two-sample phase step that loses or doubles a bit, is not mended
 (known issue 10), so this RTL has not been laid out as a release. An earlier
 form of it (run 28 of runs/place_and_route.md, the FIFO handshake of commit
 0aff614 with the domain resets on their own clocks that were taken out
-again) met every clock, hold, crossing and pad budget on seeds 2 and 3,
-while seeds 1 and 4 stalled in their first routing pass as in known issue 1.
+again) met every clock, hold, crossing and pad budget on seeds 1, 2 and 3,
+with eth at 13.8 % on seed 1, while seed 4 stalled in its first routing
+pass as in known issue 1.
 
 | Part | State | Alone, against a third of margin | Logic cells (estimate) |
 |---|---|---|---|
@@ -380,4 +381,4 @@ the present checks.
     fault is not yet mended and the image is to be laid out once with all
     four mends. Run 28, on an earlier form of it, placed 64,482 LUT4 and
     43,409 flip-flops (61,947 and 41,629 in release 1.2) and met every clock
-    on seeds 2 and 3 only.
+    on seeds 1, 2 and 3, with seed 4 stalled in routing.

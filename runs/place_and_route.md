@@ -1108,5 +1108,19 @@ packing 78,644 logic cells (94 %, against 75,137 in release 1.2).
 
 | Seed | Router time | eth | sys | sdr | trk_l, trk_r | Checks |
 |---|---|---|---|---|---|---|
+| 1 | 4,341 s | 142.2 (13.8 %) | 73.8 | 120.5 | 69.3, 60.9 | timing and I/O checks passed |
 | 2 | 1,028 s | 135.7 (8.6 %) | 77.9 | 102.6 (2.6 %) | 72.3, 65.2 | timing and I/O checks passed |
 | 3 | 1,082 s | 141.8 (13.4 %) | 67.6 | 117.2 | 71.6, 66.3 | timing and I/O checks passed |
+
+No seed has a hold violation, every crossing of doc/clock_crossings.rst is
+listed and within its bound, and every routed pad path is within its
+budget, so the rule of the committed seed and one other is met on this RTL.
+Seed 1's first routing pass slowed to batches of about 140 s per 1,000 arcs
+for most of an hour before it finished, and seed 4 was still in its first
+pass with batches of up to 600 s, the stall of run 24. The worst sdr path of
+seed 2 runs from the read-ahead FIFO's write pointer to the aperture's fetch
+decision (2.49 ns of logic, 7.25 ns of routing). The RTL that landed differs
+from this run's: the FIFO sides take the flip-flops' synchronous clear
+(commit 856f0d0) and the domain resets assert at once again, and it was not
+placed and routed.
+
