@@ -221,9 +221,13 @@ runs/cases_release_1_2.md for each case's record):
 | quasi_static_twice | MAX_WORDS and a spy setting written twice in one request, with the hold check at every quasi-static crossing | pass, also on release 1.1 (known issue 6) |
 | reset_sys_cut | a sys reset that cuts a fragment of 23 datagrams, and resends asked for during the reset recovered within 80 us | pass |
 | spy_reset_sdr_wait, spy_turnover | R5-3, R5-5: sdr resets while four block reads wait, then STATUS; a running capture read across seven turnovers of a 1,024-word ring | pass, also on release 1.1 (known issue 5) |
+| trigger_fifo_depth | 270 triggers while the builder waits on link 0: OCCUPANCY, TRIGGER_PEAK, TRIGGERS_LOST and the warning words during the wait | pass on the RTL after release 1.2 (256, 256, 13); fails on release 1.2 (257, 257, 12) |
+| phase_step_two | 32 links within ±1 %, no jitter, measurement words 0x40rr00rr, a step of ±2 samples in 5 % of the frames; every sent event checked word for word in its fragment (`compare --intact`) | fails on release 1.2 and after it, 1,014 of 1,152 events intact (known issue 10) |
 | long_run | 10,000 triggers at 100 kHz with rare errors of every kind, drifting clocks and phase steps (`tb-long`, not in `tb-cases`) | pass |
 
-All 87 cases of `tb-cases` passed in the release run, and line coverage
+On the RTL after release 1.2, 88 of the 89 cases of `tb-cases` pass and
+phase_step_two fails (known issue 10). All 87 cases of `tb-cases` passed in
+the release run, and line coverage
 over them is 96.9 % (1,364 of 1,408 points) against the 90 % of a release.
 The long run matched 10,000 datagrams, 492 counters and 579 register reads.
 The smoke case passes on the synthesized netlist and fails in compare with
@@ -239,8 +243,8 @@ took 24.8 min at the landing of commit 4cf4344. With the checks rearranged
 into more chains, a rehearsal on a clean clone with the same CI scripts
 passed (25 checks, every planted fault caught) in 32.8 min beside four
 place-and-route seeds and a testbench run; on commit 7805083, on an idle
-machine, it took 12.3 min (runs/ci.md). The 20-minute aim is not shown for
-the present checks.
+machine, it took 12.3 min (runs/ci.md). A rehearsal of the present checks on a
+clean clone, beside a run of every case, passed 26 of 26 in about 18 min.
 
 ## Known issues
 

@@ -268,3 +268,13 @@ the main line) with an empty HOME then passed with `25 passed, 0 failed` in
 The planted chain now sets the wall time: its clean copy waits for the
 synthesis chain, and the three control bench rows start only after it. The
 20-minute aim was not measured on an idle machine with these checks.
+
+## Rehearsal with the crossing check
+
+`bash .ci/run` on a clean clone of commit b58100c with an empty HOME, which
+adds `crossings-check` to the foreground and the depth bench to
+`unit-trigger`, ran from 06:29 to 06:47 UTC beside a run of every top-level
+case (eight at a time) and one place-and-route seed: 26 passed, 0 failed, in
+about 18 min. The longest rows were the planted chain (1,043 s), synth
+(629 s), tb-icarus (511 s), tb-smoke (230 s) and tb-short (223 s);
+crossings-check took 45 s.
