@@ -1116,8 +1116,9 @@ No seed has a hold violation, every crossing of doc/clock_crossings.rst is
 listed and within its bound, and every routed pad path is within its
 budget, so the rule of the committed seed and one other is met on this RTL.
 Seed 1's first routing pass slowed to batches of about 140 s per 1,000 arcs
-for most of an hour before it finished, and seed 4 was still in its first
-pass with batches of up to 600 s, the stall of run 24. The worst sdr path of
+for most of an hour before it finished, and seed 4 was stopped in its
+first pass with 71,232 arcs left after 4,708 s of routing and a last batch
+of 608 s, the stall of run 24. The worst sdr path of
 seed 2 runs from the read-ahead FIFO's write pointer to the aperture's fetch
 decision (2.49 ns of logic, 7.25 ns of routing). The RTL that landed differs
 from this run's: the FIFO sides take the flip-flops' synchronous clear
