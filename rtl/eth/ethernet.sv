@@ -85,7 +85,7 @@ module ethernet (
   logic [8:0] entry;
   logic       entry_valid, entry_read, receive_open;
 
-  reset_sync receive_reset_sync (
+  reset_sync #(.ASSERT_ON_CLOCK(1'b1)) receive_reset_sync (
     .clock(rgmii_rxc), .reset_in(ethernet_reset || receive_reset_request), .reset_out(receive_reset));
 
   always_ff @(posedge rgmii_rxc or posedge receive_reset) begin

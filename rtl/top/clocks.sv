@@ -8,6 +8,7 @@ module clocks (
   input  logic track_right_reset_request,
   input  logic system_reset_request,
   input  logic machine_reset_request,
+  input  logic machine_absent,
   input  logic ethernet_reset_request,
   input  logic sdram_reset_request,
 
@@ -181,6 +182,9 @@ module clocks (
   );
 
   // domain resets
+  // The sample clocks stop while their gearing starts, so their resets
+  // assert at once. Every other local domain runs whenever a reset is
+  // requested and takes its reset on its own clock.
   reset_sync sample_left_sync (
     .clock(sample_clock_left), .reset_in(!gearing_ready_left || sample_left_reset_request),
     .reset_out(sample_reset_left)
@@ -191,34 +195,43 @@ module clocks (
     .reset_out(sample_reset_right)
   );
 
-  reset_sync track_left_sync (
+  reset_sync #(.ASSERT_ON_CLOCK(1'b1)) track_left_sync (
     .clock(track_clock_left), .reset_in(!gearing_ready_left || track_left_reset_request),
     .reset_out(track_reset_left)
   );
 
-  reset_sync track_right_sync (
+  reset_sync #(.ASSERT_ON_CLOCK(1'b1)) track_right_sync (
     .clock(track_clock_right), .reset_in(!gearing_ready_right || track_right_reset_request),
     .reset_out(track_reset_right)
   );
 
-  reset_sync system_sync (
+  reset_sync #(.ASSERT_ON_CLOCK(1'b1)) system_sync (
     .clock(system_clock), .reset_in(!local_clocks_ready || system_reset_request),
     .reset_out(system_reset)
   );
 
-  reset_sync ethernet_sync (
+  reset_sync #(.ASSERT_ON_CLOCK(1'b1)) ethernet_sync (
     .clock(ethernet_clock), .reset_in(!local_clocks_ready || ethernet_reset_request),
     .reset_out(ethernet_reset)
   );
 
-  reset_sync sdram_sync (
+  reset_sync #(.ASSERT_ON_CLOCK(1'b1)) sdram_sync (
     .clock(sdram_clock), .reset_in(!local_clocks_ready || sdram_reset_request),
     .reset_out(sdram_reset)
   );
 
-  // machine lock is raw here; the watchdog on osc adds its own request
+  // A register request asserts on the machine clock like the other domains.
+  // Loss of the clock or of its pll lock asserts at once, because no edge
+  // may follow.
+  logic machine_request_clocked;
+
+  reset_sync #(.ASSERT_ON_CLOCK(1'b1)) machine_request_sync (
+    .clock(machine_clock), .reset_in(machine_reset_request), .reset_out(machine_request_clocked)
+  );
+
   reset_sync machine_sync (
-    .clock(machine_clock), .reset_in(!power_good || !machine_locked || machine_reset_request),
+    .clock(machine_clock),
+    .reset_in(!power_good || !machine_locked || machine_absent || machine_request_clocked),
     .reset_out(machine_reset)
   );
 
