@@ -154,7 +154,7 @@ clock has not started stays in reset. The two-flop sync_bits is used only
 for levels, never for a reset.
 
 The domain resets of trk, sys, eth, rx and sdr, and a register reset of
-mach, also assert on the third edge of their own clock after the input
+mach or a loss of its PLL lock, also assert on the third edge of their own clock after the input
 rises (ASSERT_ON_CLOCK). A reset that came from osc at once would reach the
 registers of the domain at different times, and logic that the reset does
 not clear (the register values, the counters, the snapshot copies) could
@@ -162,8 +162,8 @@ take a mixture of old and cleared state on the next edge. Each input is a
 single osc register, so the synchronizer never samples a glitch. The sample
 resets assert at once, because sclk stops while the gearing starts, and so
 does the mach reset when the watchdog finds the machine clock missing, since
-no edge follows it then. Every other reset_sync (the power-on resets of
-units and the resets inside the dual-clock FIFOs) asserts at once.
+no edge follows it then. Every other reset_sync, such as the power-on
+resets of units, asserts at once.
 
 ===================  =========  ==========================================  ==========================================
 Reset                Clock      Asserted by                                 Released
@@ -261,7 +261,7 @@ CONTROL bit   Domain                    Deferred      Reset synchronizer
 6             sys                       yes           system_sync
 7             mach                      no            machine_sync
 8             eth                       yes           ethernet_sync, which also resets rx
-9             rx                        yes           receive_reset_sync (rx only)
+9             rx                        yes           receive_request_sync (rx only)
 10            sdr                       no            sdram_sync
 ============  ========================  ============  ======================================
 
