@@ -377,10 +377,11 @@ clean clone, beside a run of every case, passed 26 of 26 in about 18 min.
     mach reset) reads a register that the domain reset clears at once, so it
     can take a mixture of old and cleared bits on the edge nearest the
     assertion. Asserting the domain resets on their own clocks (commits
-    bc834d2 to 2d4fde7) left none, but moved every reset against what the
-    testbench places and predicts, and six in-flight reset cases, the
-    control unit bench and the primitive models' reset checks failed with
-    it, so it was taken out again (runs/reset_crossings.md).
+    bc834d2 to 2d4fde7) left none. With the testbench brought up to date
+    for it (commit 8939940) every reset case passes except the three trk
+    in-flight cases, whose cut event's error word carries one word fewer
+    than the model predicts, so it was taken out again
+    (runs/reset_crossings.md).
 22. The RTL after release 1.2 has no release layout, since the phase step
     fault is not yet mended and the image is to be laid out once with all
     four mends. Run 28, on an earlier form of it, placed 64,482 LUT4 and

@@ -276,8 +276,21 @@ With the FIFO mends of commit 856f0d0 these failed:
 | reset_sys_inflight, reset_eth_inflight, reset_rx_inflight | nothing presented in the first cycle after the release, which the bench places from the release it predicts |
 | reset_trk_l_inflight, reset_trk_r_inflight, reset_trk_r_busy | compare with the model |
 
-The domain resets were taken back to assertion at once, and the check's
-crossings of this kind are listed in tools/crossings_known.tsv (705 pairs,
+Commit 8939940 then brought the testbench up to date: the bench predicts
+each release from the osc edge of the domain's request register, rx one edge
+later, a frame that the checker takes on the edge on which a trk reset rises
+counts as cut, the primitive models' test holds the sys request as the
+stretcher does and raises the watchdog's absence, and the control bench ORs
+the absence into its mach reset. The check then found no reset crossing
+outside the allow list, `make primitives`, `make unit-control` and every
+sys, eth, rx, sdr and trk reset case passed, except reset_trk_l_inflight,
+reset_trk_r_inflight and reset_trk_r_busy, whose cut event's error word
+carries one word fewer than the model predicts (detail 9 against 10). The
+full set of cases and CI were not run on it.
+
+The domain resets were taken back to assertion at once (commit 9b067f1
+keeps the merge of both on record), and the check's crossings of this kind
+are listed in tools/crossings_known.tsv (705 pairs,
 written by `make crossings-known`). With the list the check passes, and it
 fails with one entry removed (1 violation) and with an entry added that
 matches nothing ("known crossing no longer found").
