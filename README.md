@@ -226,7 +226,8 @@ runs/cases_release_1_2.md for each case's record):
 | long_run | 10,000 triggers at 100 kHz with rare errors of every kind, drifting clocks and phase steps (`tb-long`, not in `tb-cases`) | pass |
 
 On the RTL after release 1.2, 88 of the 89 cases of `tb-cases` pass and
-phase_step_two fails (known issue 10). All 87 cases of `tb-cases` passed in
+phase_step_two fails (known issue 10), and the long run (3,127 s) and the
+smoke case on the synthesized netlist pass (commit b58100c, the same RTL). All 87 cases of `tb-cases` passed in
 the release run, and line coverage
 over them is 96.9 % (1,364 of 1,408 points) against the 90 % of a release.
 The long run matched 10,000 datagrams, 492 counters and 579 register reads.
