@@ -148,10 +148,22 @@ Resets
 ------
 
 Every reset synchronizer is a reset_sync (rtl/common/reset_sync.sv), a chain
-of three flip-flops that starts at one at configuration, is set at once by
-its input and is released on the third rising edge of its own clock after the
-input falls. A domain whose clock has not started stays in reset. The
-two-flop sync_bits is used only for levels, never for a reset.
+of three flip-flops that starts at one at configuration and is released on
+the third rising edge of its own clock after the input falls. A domain whose
+clock has not started stays in reset. The two-flop sync_bits is used only
+for levels, never for a reset.
+
+The domain resets of trk, sys, eth, rx and sdr, and a register reset of
+mach or a loss of its PLL lock, also assert on the third edge of their own clock after the input
+rises (ASSERT_ON_CLOCK). A reset that came from osc at once would reach the
+registers of the domain at different times, and logic that the reset does
+not clear (the register values, the counters, the snapshot copies) could
+take a mixture of old and cleared state on the next edge. Each input is a
+single osc register, so the synchronizer never samples a glitch. The sample
+resets assert at once, because sclk stops while the gearing starts, and so
+does the mach reset when the watchdog finds the machine clock missing, since
+no edge follows it then. Every other reset_sync, such as the power-on
+resets of units, asserts at once.
 
 ===================  =========  ==========================================  ==========================================
 Reset                Clock      Asserted by                                 Released
@@ -167,10 +179,11 @@ sample_reset_l, _r   sclk       gearing not ready, or a register reset      3 sc
 track_reset_l, _r    trk        gearing not ready, or a register reset      3 trk cycles after both end
                                 of trk_l or trk_r
 system_reset         sys        local_clocks_ready low, or a register       3 sys cycles after both end
-                                reset of sys
-machine_reset        mach       power_good low, mach PLL unlocked, the      3 mach cycles after all end
-                                watchdog's machine clock missing, or a
-                                register reset of mach
+                                reset of sys, 3 sys cycles after it rises
+machine_reset        mach       power_good low or the watchdog's machine    3 mach cycles after all end
+                                clock missing, at once; mach PLL unlocked
+                                or a register reset of mach, 3 mach cycles
+                                after it rises
 ethernet_reset       eth        local_clocks_ready low, or a register       3 eth cycles after both end
                                 reset of eth
 receive_reset        rx         ethernet_reset, or a register reset of rx   3 rx cycles after both end, once the PHY
@@ -248,7 +261,7 @@ CONTROL bit   Domain                    Deferred      Reset synchronizer
 6             sys                       yes           system_sync
 7             mach                      no            machine_sync
 8             eth                       yes           ethernet_sync, which also resets rx
-9             rx                        yes           receive_reset_sync (rx only)
+9             rx                        yes           receive_request_sync (rx only)
 10            sdr                       no            sdram_sync
 ============  ========================  ============  ======================================
 

@@ -329,6 +329,7 @@ module tb_top;
   // after a reset. The oldest sample of a word was taken 40 ns before the sclk edge that writes it, because the
   // IDDRX2F and the gearbox each add a cycle.
   longint frames_delivered [32];
+  realtime frame_counted_at [32];
   longint frames_at_restart [32];
   longint restart_sample [32];
   bit     restart_watching [32];
@@ -353,7 +354,10 @@ module tb_top;
         words.push_back(longint'(($realtime - 40.0 - commands.start_time) / 2.5));
 
     always @(posedge track_clock) begin
-      if (`TB_PORTS.links[link].receiver.frame_valid === 1'b1) frames_delivered[link]++;
+      if (`TB_PORTS.links[link].receiver.frame_valid === 1'b1) begin
+        frames_delivered[link]++;
+        frame_counted_at[link] = $realtime;
+      end
       // a word read in reset while the queue is empty was written before the write side closed, so it is not
       // in the queue
       if (restart_watching[link] && `TB_PORTS.links[link].receiver.read_valid === 1'b1 &&
@@ -384,7 +388,8 @@ module tb_top;
     end
 
     always @(posedge `TB_PORTS.links[link].receiver.receiver_reset) begin
-      frames_at_restart[link] = frames_delivered[link];
+      // a trk reset rises on a trk edge and clears the frame that the checker takes on that edge
+      frames_at_restart[link] = frames_delivered[link] - longint'(frame_counted_at[link] == $realtime);
       sample_reset_met = (link < 16 ? `TB_CLOCKS.sample_reset_left : `TB_CLOCKS.sample_reset_right) === 1'b1;
       words.delete();
       restart_sample[link] = -1;
@@ -993,8 +998,26 @@ module tb_top;
     return candidate + (count - 1) * period;
   endfunction
 
-  // The request of a domain reset falls 65 osc cycles after the osc edge that raised it, 2.56 us after the
-  // reset rose. A three-stage synchronizer then lets the domain see its reset low at its fourth edge after that.
+  // the osc edge of each domain's request register, as the reset synchronizer samples it
+  realtime system_request_rose, ethernet_request_rose, sdram_request_rose, receive_request_rose;
+
+  always @(posedge `TB_CLOCKS.system_request)        system_request_rose = $realtime;
+  always @(posedge `TB_CLOCKS.ethernet_request)      ethernet_request_rose = $realtime;
+  always @(posedge `TB_CLOCKS.sdram_request)         sdram_request_rose = $realtime;
+  always @(posedge `TB_NETWORK.receive_reset_request) receive_request_rose = $realtime;
+
+  function automatic realtime request_rise(input string domain);
+    case (domain)
+      "sys": return system_request_rose;
+      "sdr": return sdram_request_rose;
+      "rx":  return receive_request_rose;
+      default: return ethernet_request_rose;
+    endcase
+  endfunction
+
+  // The request register of a domain reset falls 2.56 us after the osc edge that raised it. A three-stage
+  // synchronizer then lets the domain see its reset low at its fourth edge after that, and rx one edge later
+  // through the register that merges its two requests.
   function automatic realtime release_edge(input string domain, input realtime asserted);
     realtime request_end;
     realtime ethernet_release;
@@ -1003,10 +1026,10 @@ module tb_top;
     case (domain)
       "sys": return edge_after(system_edge, system_period, request_end, 4);
       "sdr": return edge_after(sdram_edge, sdram_period, request_end, 4);
-      "rx":  return edge_after(receive_edge, receive_period, request_end, 4);
+      "rx":  return edge_after(receive_edge, receive_period, request_end, 5);
       default: begin
         ethernet_release = edge_after(ethernet_edge, ethernet_period, request_end, 4);
-        return edge_after(receive_edge, receive_period, ethernet_release - ethernet_period, 4);
+        return edge_after(receive_edge, receive_period, ethernet_release - ethernet_period, 5);
       end
     endcase
   endfunction
@@ -1243,9 +1266,10 @@ module tb_top;
         #20000;
         host.read_register(16'h0003, status);
 `else
-        // the reset rises at the osc edge that raises its request
+        // the reset rises some cycles of its own clock after the osc edge
+        // that raises its request register
         wait_reset(domain, 1'b1, 100000.0, seen);
-        asserted = 20.0 + 40.0 * $floor(($realtime - 20.0) / 40.0 + 1.0e-6);
+        asserted = request_rise(domain);
         items = inflight_items(domain);
         if (!seen) error($sformatf("the %s reset did not start within 100 us of its write", domain));
         if (domain == "sys" && resend_in_sys_reset) begin

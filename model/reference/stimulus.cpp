@@ -671,9 +671,11 @@ int main(int argc, char** argv) {
     if (action.name == "mach") {
       put_trigger(scenario.commands, long(std::llround(match->released / match->period)));
 
-      // a bunch counter reset whose frame the reset cuts after its second bit
+      // a bunch counter reset whose frame the reset cuts after its third bit;
+      // the reset asserts on a machine clock edge, where the decoder has not
+      // yet taken that crossing's bit
       if (action.inflight) {
-        long start = long(std::floor(match->asserted / match->period)) - 2;
+        long start = long(std::floor(match->asserted / match->period)) - 3;
         for (long crossing = start - 1; crossing < start + 8; ++crossing)
           if (crossing < 0 || (size_t(crossing) < scenario.commands.broadcast.size() &&
                                !scenario.commands.broadcast[size_t(crossing)])) {

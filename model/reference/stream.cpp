@@ -65,7 +65,8 @@ StreamPlan plan_machine(const std::vector<HostAction>& actions, const std::vecto
     Window window;
 
     // A reset the testbench saw ignores the crossings from the one whose bits the first edge after its rise
-    // would take to the one before its release edge. A rise on an edge may or may not take the crossing before.
+    // would take to the one before its release edge. A register reset rises on an edge, after the edge has
+    // taken the crossing before.
     if (action.kind == "reset" && action.name == "mach" && index < matched.size() && matched[index] >= 0) {
       const ObservedReset& seen = observed[size_t(matched[index])];
       window = span("mach", seen.asserted, seen.asserted, seen.released - seen.asserted, seen.released - seen.asserted,
@@ -73,9 +74,9 @@ StreamPlan plan_machine(const std::vector<HostAction>& actions, const std::vecto
       window.observed = matched[index];
       plan.windows.push_back(window);
       MachineReset reset;
-      double rise = seen.asserted / machine_period;
+      double rise = seen.asserted / machine_period + 1e-6;
       reset.start_high = int64_t(std::floor(rise));
-      reset.start_low = rise == std::floor(rise) ? reset.start_high - 1 : reset.start_high;
+      reset.start_low = reset.start_high;
       int64_t release = std::llround(seen.released / machine_period);
       reset.end_low = release;
       reset.end_high = release - 1;

@@ -14,6 +14,7 @@ module reset_requests
   output logic track_right_reset_request,
   output logic system_reset_request,
   output logic machine_reset_request,
+  output logic machine_absent,
   output logic ethernet_reset_request,
   output logic receive_reset_request,
   output logic sdram_reset_request
@@ -58,7 +59,8 @@ module reset_requests
       track_left_reset_request   <= 1'b0;
       track_right_reset_request  <= 1'b0;
       system_reset_request       <= 1'b0;
-      machine_reset_request      <= 1'b1;
+      machine_reset_request      <= 1'b0;
+      machine_absent             <= 1'b1;
       ethernet_reset_request     <= 1'b0;
       receive_reset_request      <= 1'b0;
       sdram_reset_request        <= 1'b0;
@@ -68,7 +70,8 @@ module reset_requests
       track_left_reset_request   <= hold[DOMAIN_TRACK_LEFT];
       track_right_reset_request  <= hold[DOMAIN_TRACK_RIGHT];
       system_reset_request       <= hold[DOMAIN_SYSTEM];
-      machine_reset_request      <= hold[DOMAIN_MACHINE] || !machine_present;
+      machine_reset_request      <= hold[DOMAIN_MACHINE];
+      machine_absent             <= !machine_present;
       ethernet_reset_request     <= hold[DOMAIN_ETHERNET];
       receive_reset_request      <= hold[DOMAIN_RECEIVE];
       sdram_reset_request        <= hold[DOMAIN_SDRAM];

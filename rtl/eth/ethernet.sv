@@ -85,8 +85,24 @@ module ethernet (
   logic [8:0] entry;
   logic       entry_valid, entry_read, receive_open;
 
-  reset_sync receive_reset_sync (
-    .clock(rgmii_rxc), .reset_in(ethernet_reset || receive_reset_request), .reset_out(receive_reset));
+  // both requests come from other clocks and are taken on rxc, then merged
+  // in one register
+  logic receive_request_seen, receive_ethernet_seen;
+
+  reset_sync #(.ASSERT_ON_CLOCK(1'b1)) receive_request_sync (
+    .clock(rgmii_rxc), .reset_in(receive_reset_request), .reset_out(receive_request_seen));
+
+  reset_sync #(.ASSERT_ON_CLOCK(1'b1)) receive_ethernet_sync (
+    .clock(rgmii_rxc), .reset_in(ethernet_reset), .reset_out(receive_ethernet_seen));
+
+  /* verilator lint_off PROCASSINIT */
+  logic receive_reset_merged = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge rgmii_rxc)
+    receive_reset_merged <= receive_request_seen || receive_ethernet_seen;
+
+  assign receive_reset = receive_reset_merged;
 
   always_ff @(posedge rgmii_rxc or posedge receive_reset) begin
     if (receive_reset) receive_room <= 1'b0;

@@ -45,7 +45,7 @@ module concentrator_top
 
   logic reset_request_sample_left, reset_request_sample_right;
   logic reset_request_track_left, reset_request_track_right, reset_request_system;
-  logic reset_request_machine, reset_request_ethernet, reset_request_receive, reset_request_sdram;
+  logic reset_request_machine, machine_absent, reset_request_ethernet, reset_request_receive, reset_request_sdram;
 
   clocks clock_generation (
     .osc_25m                    (osc_25m),
@@ -56,6 +56,7 @@ module concentrator_top
     .track_right_reset_request  (reset_request_track_right),
     .system_reset_request       (reset_request_system),
     .machine_reset_request      (reset_request_machine),
+    .machine_absent             (machine_absent),
     .ethernet_reset_request     (reset_request_ethernet),
     .sdram_reset_request        (reset_request_sdram),
     .oscillator_clock           (oscillator_clock),
@@ -648,6 +649,7 @@ module concentrator_top
     .track_right_reset_request  (reset_request_track_right),
     .system_reset_request       (reset_request_system),
     .machine_reset_request      (reset_request_machine),
+    .machine_absent             (machine_absent),
     .ethernet_reset_request     (reset_request_ethernet),
     .receive_reset_request      (reset_request_receive),
     .sdram_reset_request        (reset_request_sdram)

@@ -30,12 +30,13 @@ module primitives_tb;
   logic ethernet_clock, ethernet_clock_shifted, ethernet_reset, sdram_clock, sdram_reset;
   logic local_clocks_ready;
   logic system_reset_request = 1'b0;
+  logic machine_absent = 1'b0;
 
   clocks clocks (
     .osc_25m, .machine_clock_in,
     .sample_left_reset_request(1'b0), .sample_right_reset_request(1'b0),
     .track_left_reset_request(1'b0), .track_right_reset_request(1'b0),
-    .system_reset_request, .machine_reset_request(1'b0),
+    .system_reset_request, .machine_reset_request(1'b0), .machine_absent,
     .ethernet_reset_request(1'b0), .sdram_reset_request(1'b0),
     .oscillator_clock, .oscillator_reset,
     .edge_clock_left, .edge_clock_right, .gearing_reset_left, .gearing_reset_right,
@@ -290,18 +291,21 @@ module primitives_tb;
     #1.0 check(buffer_pad === 1'b0 && buffer_out === 1'b0, "BB drives I with T low");
     check(netlist_pad === 1'b0 && netlist_out === 1'b0, "TRELLIS_IO drives I with T low");
 
-    // system reset alone
+    // system reset alone, held as the request stretcher holds it
     system_reset_request = 1'b1;
-    #1.0 check(system_reset && !ethernet_reset, "system reset request asserts only the system reset");
+    #200.0 check(system_reset && !ethernet_reset, "system reset request asserts only the system reset");
     system_reset_request = 1'b0;
     wait (!system_reset);
 
     // machine clock loss and relock
+    // the watchdog raises machine_absent after eight osc cycles without an edge
     machine_running = 1'b0;
+    #320.0 machine_absent = 1'b1;
     #200.0;
     check(!machine_locked && machine_reset, "machine reset follows the loss of the machine clock");
     check(!system_reset, "system domain runs on without the machine clock");
     machine_running = 1'b1;
+    #320.0 machine_absent = 1'b0;
     wait (!machine_reset);
     measure(MACH, 25.0, "mach after relock");
 

@@ -46,13 +46,13 @@ module control_tb;
   logic system_reset, machine_reset, track_reset_left, track_reset_right, sdram_reset;
   logic sample_left_reset_request, sample_right_reset_request;
   logic track_left_reset_request, track_right_reset_request;
-  logic system_reset_request, machine_reset_request;
+  logic system_reset_request, machine_reset_request, machine_absent;
   logic ethernet_reset_request, receive_reset_request, sdram_reset_request;
 
   reset_sync system_sync (.clock(system_clock), .reset_in(oscillator_reset || system_reset_request),
                           .reset_out(system_reset));
   reset_sync machine_sync (.clock(machine_clock),
-                           .reset_in(oscillator_reset || !machine_locked || machine_reset_request),
+                           .reset_in(oscillator_reset || !machine_locked || machine_reset_request || machine_absent),
                            .reset_out(machine_reset));
   reset_sync left_sync (.clock(track_clock_left), .reset_in(oscillator_reset || track_left_reset_request),
                         .reset_out(track_reset_left));
@@ -269,6 +269,7 @@ module control_tb;
     .track_left_reset_request(track_left_reset_request),
     .track_right_reset_request(track_right_reset_request),
     .system_reset_request(system_reset_request), .machine_reset_request(machine_reset_request),
+    .machine_absent(machine_absent),
     .ethernet_reset_request(ethernet_reset_request), .receive_reset_request(receive_reset_request),
     .sdram_reset_request(sdram_reset_request));
 
