@@ -200,15 +200,13 @@ side's divider reset clears. That reset rises only with the fall of the
 side's gearing ready or while it is low, which asserts the sample reset at
 once, and that clears sample_word until after the divider's release.
 
-Crossings that are found and not yet mended are listed in
+Crossings that are found and not yet mended would be listed in
 tools/crossings_known.tsv (``reset``, register and reader), which
 `make crossings-known` writes from the present findings. A listed crossing
 is printed but does not fail the check, a crossing that is not listed fails
-it, and so does a listed one that is no longer found. Every listed crossing
-is of one kind: a register that keeps its value through a domain reset
-(the register values, SDRAM_ADDRESS, the counters, their pre-counters and
-peaks, the side scanners) reads a register that the domain reset clears at
-once.
+it, and so does a listed one that is no longer found. The list is empty,
+since every domain reset that logic kept across it can see asserts on the
+domain's own clock (Clocks and resets, Resets).
 
 The check also fails on a cell type that it does not know, a register on an
 unnamed clock, a named net that is missing, a combinational loop on a reset

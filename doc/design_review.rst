@@ -504,8 +504,8 @@ resets (at least 50.5 ns from store to fetch).
        from the reset taken through two flip-flops.
      - `make crossings-check` (reset crossings of the elaborated design),
        which fails on release 1.2
-     - fixed for the FIFOs and the SDRAM unit; 705 crossings from domain
-       resets into registers kept across them are listed, not mended
+     - fixed; the domain resets also assert on their own clocks, so no
+       register kept across a reset reads one that it clears at once
    * - R7-4
      - A capture stopped with its last fragment inside a block of eight
        words: SPY_RUNNING could read clear for one sys cycle before the

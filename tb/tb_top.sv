@@ -388,8 +388,11 @@ module tb_top;
     end
 
     always @(posedge `TB_PORTS.links[link].receiver.receiver_reset) begin
-      // a trk reset rises on a trk edge and clears the frame that the checker takes on that edge
-      frames_at_restart[link] = frames_delivered[link] - longint'(frame_counted_at[link] == $realtime);
+      // A trk reset rises on a trk edge and clears the frame that the checker takes on that edge. A sclk reset
+      // leaves the checker running, so that frame stays.
+      frames_at_restart[link] = frames_delivered[link] -
+        longint'(frame_counted_at[link] == $realtime &&
+                 (link < 16 ? `TB_CLOCKS.track_reset_left : `TB_CLOCKS.track_reset_right) === 1'b1);
       sample_reset_met = (link < 16 ? `TB_CLOCKS.sample_reset_left : `TB_CLOCKS.sample_reset_right) === 1'b1;
       words.delete();
       restart_sample[link] = -1;

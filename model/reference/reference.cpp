@@ -353,6 +353,16 @@ int main(int argc, char** argv) {
           closed.flushed_after = !trigger_between;
           break;
         }
+      // The restarted receiver hands its first frame on a frame or more after the restart, when the checker has
+      // left the reset, so the checker takes every frame that it decodes.
+      bool observed_trk = window.observed >= 0 && (window.kind == "trk_l" || window.kind == "trk_r");
+      if (observed_trk) {
+        const ObservedReset& seen = observed_resets[size_t(window.observed)];
+        if (seen.restart.count(link) && seen.restart.at(link) >= 0) {
+          closed.end_low = double(seen.restart.at(link)) * sample_ns;
+          closed.end_high = closed.end_low;
+        }
+      }
       if (window.kind != "sclk_l" && window.kind != "sclk_r") checker.windows.push_back(closed);
 
       // A reset the testbench saw cuts the receiver after the frames the checker had taken, and it restarts at
