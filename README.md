@@ -117,14 +117,14 @@ holds exactly its depth and clears each side on its own clock through a
 reset handshake, the SDRAM unit takes the sdr reset through two flip-flops
 and clears every sdr register on one edge, and every synchronizer takes a
 register of its source clock (runs/reset_crossings.md,
-doc/clock_crossings.rst). `make crossings-check` in CI finds no
-synchronizer source and no reset crossing of a FIFO side, and lists 705
-crossings of another kind that are not mended (known issue 21). The fourth
+doc/clock_crossings.rst). The domain resets
+assert on their own clocks, so no register kept across a reset reads one
+that the reset clears at once, and `make crossings-check` in CI finds no
+reset crossing outside its written allowances and no synchronizer source. The fourth
 fault, a two-sample phase step that loses or doubles a bit, is not mended
 (known issue 10), so this RTL has not been laid out as a release. An earlier
 form of it (run 28 of runs/place_and_route.md, the FIFO handshake of commit
-0aff614 with the domain resets on their own clocks that were taken out
-again) met every clock, hold, crossing and pad budget on seeds 1, 2 and 3,
+0aff614 with the domain resets on their own clocks) met every clock, hold, crossing and pad budget on seeds 1, 2 and 3,
 with eth at 13.8 % on seed 1, while seed 4 stalled in its first routing
 pass as in known issue 1.
 
@@ -371,19 +371,7 @@ clean clone, beside a run of every case, passed 26 of 26 in about 18 min.
 20. The netlist fault's default net must be driven by a LUT4, so
     `gate-fault` stops, not passes, when resynthesis moves it. The netlist
     smoke case is not in CI, since its model takes about 27 min to build.
-21. The reset crossing check lists 705 crossings that are not mended
-    (tools/crossings_known.tsv): a register that keeps its value through a
-    domain reset (the register values and SDRAM_ADDRESS at a sys reset, the
-    counters, their pre-counters and peaks, the side scanners at a trk or
-    mach reset) reads a register that the domain reset clears at once, so it
-    can take a mixture of old and cleared bits on the edge nearest the
-    assertion. Asserting the domain resets on their own clocks (commits
-    bc834d2 to 2d4fde7) left none. With the testbench brought up to date
-    for it (commit 8939940) every reset case passes except the three trk
-    in-flight cases, whose cut event's error word carries one word fewer
-    than the model predicts, so it was taken out again
-    (runs/reset_crossings.md).
-22. The RTL after release 1.2 has no release layout, since the phase step
+21. The RTL after release 1.2 has no release layout, since the phase step
     fault is not yet mended and the image is to be laid out once with all
     four mends. Run 28, on an earlier form of it, placed 64,482 LUT4 and
     43,409 flip-flops (61,947 and 41,629 in release 1.2) and met every clock
