@@ -38,7 +38,7 @@ verilator: $(BUILD)/verilator/link_receiver_tb
 
 icarus: $(BUILD)/icarus/link_receiver_tb.vvp
 
-$(SWEEP): phase_sweep.cpp $(MODEL)/receiver.cpp $(MODEL)/common.cpp $(wildcard $(MODEL)/*.hpp)
+$(SWEEP): phase_sweep.cpp sweep_line.hpp $(MODEL)/receiver.cpp $(MODEL)/common.cpp $(wildcard $(MODEL)/*.hpp)
 	mkdir -p $(dir $@)
 	g++ -std=c++17 -O2 -Wall -Wextra -I$(MODEL) phase_sweep.cpp $(MODEL)/receiver.cpp $(MODEL)/common.cpp -o $@
 
