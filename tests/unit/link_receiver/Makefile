@@ -18,7 +18,7 @@ CASES := cases.txt
 MODEL := $(ROOT)/model/reference
 SWEEP := $(BUILD)/sweep/phase_sweep
 
-.PHONY: all lint verilator icarus test test-icarus sweep sweep-full short-misses planted ooc clean
+.PHONY: all lint verilator icarus test test-icarus sweep sweep-full short-misses study planted ooc clean
 
 all: lint test
 
@@ -62,6 +62,21 @@ short-misses: verilator $(SWEEP)
 
 sweep-full: verilator $(SWEEP)
 	./run_sweep.sh full $(SWEEP) $(BUILD)/verilator/link_receiver_tb $(BUILD)/sweep/full
+
+# Decoders that are given each point's offset, on the full sweep and on its
+# required points after 20 and 200 training frames. Outside CI.
+STUDY := $(BUILD)/study/tracker_study
+
+$(STUDY): tracker_study.cpp sweep_line.hpp
+	mkdir -p $(dir $@)
+	g++ -std=c++17 -O2 -Wall -Wextra -pthread tracker_study.cpp -o $@
+
+study: $(STUDY)
+	for training in 0 20 200; do \
+	  $(STUDY) full --training $$training --threads 4 > $(BUILD)/study/training_$$training.txt || \
+	    { tail -5 $(BUILD)/study/training_$$training.txt; exit 1; }; \
+	  grep -E '^[0-9]+ points|^ +all|reason|undecided required' $(BUILD)/study/training_$$training.txt; \
+	done
 
 test-icarus: icarus
 	./run_cases.sh "vvp -n $(BUILD)/icarus/link_receiver_tb.vvp" cases_short.txt $(BUILD)/icarus
