@@ -164,6 +164,7 @@ struct Tracking {
   std::vector<Reading> readings;
   int lost = 0;
   bool opened = false;
+  int64_t longest_open = 0;
 };
 
 // Every phase and step that agrees with every edge seen so far is kept,
@@ -174,6 +175,7 @@ Tracking track(const std::vector<Edge>& edges, double period, double jitter) {
   std::vector<Node> nodes;
   std::vector<int> committed;
   std::vector<Hypothesis> alive(1);
+  int64_t opened_at = -1;
   alive[0].low = edges[0].sample - 1 - jitter;
   alive[0].high = edges[0].sample + jitter;
   auto history = [&](int node) {
@@ -238,7 +240,15 @@ Tracking track(const std::vector<Edge>& edges, double period, double jitter) {
     }
     alive = next;
 
-    for (const Hypothesis& h : alive) tracking.opened = tracking.opened || h.index != alive[0].index;
+    // span from the edge that leaves two bit counts to the edge that leaves one
+    bool open = false;
+    for (const Hypothesis& h : alive) open = open || h.index != alive[0].index;
+    if (open && opened_at < 0) opened_at = edges[e].sample;
+    if (!open && opened_at >= 0) {
+      tracking.longest_open = std::max(tracking.longest_open, edges[e].sample - opened_at);
+      opened_at = -1;
+    }
+    tracking.opened = tracking.opened || open;
   }
 
   for (const Hypothesis& h : alive) {
@@ -357,6 +367,7 @@ struct Row {
   int confirmed = 0, predicted = 0, short_bits = 0;
   double margin = 1e9, width = 0;
   int smallest_ppm = 1 << 30, largest_ppm = -1;
+  int64_t longest_open = 0;
   int widths = 0;
   std::map<std::string, int> reasons;
   std::map<std::string, std::vector<std::string>> examples;
@@ -377,6 +388,7 @@ struct Row {
     predicted += other.predicted;
     short_bits += other.short_bits;
     smallest_ppm = std::min(smallest_ppm, other.smallest_ppm);
+    longest_open = std::max(longest_open, other.longest_open);
     largest_ppm = std::max(largest_ppm, other.largest_ppm);
     margin = std::min(margin, other.margin);
     width += other.width;
@@ -609,6 +621,7 @@ void study_point(Study& study, const Point& point) {
     if (!undecided && failed(score)) ++row.wrong;
     if (tracking.opened) ++row.open;
     if (tracking.opened && !undecided) ++row.settled;
+    if (point.required) row.longest_open = std::max(row.longest_open, tracking.longest_open);
     if (!truth_kept) ++row.truth_lost;
     if (tracking.lost) ++row.track_lost;
     if (margin.valid && point.required) {
@@ -710,6 +723,7 @@ void print_rows(const char* title, const std::map<Key, Row>& table, bool tracker
     std::printf("  reason: %d required points, %s\n", number, reason.c_str());
     for (auto& example : total.examples[reason]) std::printf("    %s\n", example.c_str());
   }
+  if (tracker) std::printf("  required points: longest span with two bit counts that later edges settled, %lld samples\n", (long long)total.longest_open);
   if (total.largest_ppm >= 0)
     std::printf("  undecided required points have |f| from %d to %d ppm\n", total.smallest_ppm, total.largest_ppm);
 }
