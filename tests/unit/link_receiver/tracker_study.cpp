@@ -656,8 +656,10 @@ void study_point(Study& study, const Point& point) {
           bits += tracking.readings[i].counts[e];
         if (i == true_reading) continue;
         char text[120];
-        std::snprintf(text, sizeof text, "undecided: another reading %+d bits, %zu frames against %zu",
-                      bits - true_bits, framed[i].frames.size(), framed[true_reading].frames.size());
+        std::snprintf(text, sizeof text, "undecided: another reading %+d bits, %zu frames against %zu, %s step, %s, parity bit %d",
+                      bits - true_bits, framed[i].frames.size(), framed[true_reading].frames.size(),
+                      point.size > 0 ? "late" : "early", held_level ? "run of ones" : "run of zeros",
+                      point.levels[size_t(runs[0].first + 10)]);
         note(row, text, point);
       }
       row.smallest_ppm = std::min(row.smallest_ppm, std::abs(point.ppm));
@@ -728,8 +730,31 @@ void print_rows(const char* title, const std::map<Key, Row>& table, bool tracker
     std::printf("  undecided required points have |f| from %d to %d ppm\n", total.smallest_ppm, total.largest_ppm);
 }
 
+// every reading the tracker leaves for one point, phases from the sample
+// instant before the true phase
+void show(const Samples& line, const Point& point) {
+  double period = 5.0 * (1.0 + point.ppm / 1.0e6);
+  int origin = 0;
+  while (point.levels[size_t(origin)] == 1) ++origin;
+  double truth = double(point.first) + point.bounds[size_t(origin)];
+  double base = std::floor(truth);
+  std::printf("step %+d ppm %d bit %d byte %02x flag %d, true phase %.4f\n", point.size, point.ppm, point.position,
+              point.byte, point.flag, truth - base);
+  std::vector<Edge> edges = find_edges(line, point.first, point.last);
+  Tracking tracking = track(edges, period, point.jitter / 100.0);
+  for (const Reading& reading : tracking.readings) {
+    Framed framed = deframe(reading_bits(edges, reading.counts, point.last, period));
+    std::printf("reading: phase %.3f..%.3f step %+d at bit %lld, counts", reading.low - base, reading.high - base,
+                reading.step, (long long)reading.step_index);
+    for (int count : reading.counts) std::printf(" %d", count);
+    std::printf("; frames");
+    for (auto& [byte, flag, error] : framed.frames) std::printf(" %02x/%d%s", byte, flag, error ? " (error)" : "");
+    std::printf("; same samples %d\n", reproduces(reading, edges, line, point.first, point.last, period) ? 1 : 0);
+  }
+}
+
 void usage() {
-  std::fprintf(stderr, "usage: tracker_study short|full [--training FRAMES] [--threads N]\n");
+  std::fprintf(stderr, "usage: tracker_study short|full [--training FRAMES] [--threads N] [--show POINT]\n");
   std::exit(2);
 }
 
@@ -740,17 +765,24 @@ int main(int argc, char** argv) {
   std::string kind = argv[1];
   if (kind != "short" && kind != "full") usage();
   int training = 0, threads = 4;
+  long shown = -1;
   for (int i = 2; i < argc; i += 2) {
     std::string option = argv[i];
     if (i + 1 >= argc) usage();
     if (option == "--training") training = std::atoi(argv[i + 1]);
     else if (option == "--threads") threads = std::max(1, std::atoi(argv[i + 1]));
+    else if (option == "--show") shown = std::atol(argv[i + 1]);
     else usage();
   }
 
   Sweep sweep = make_sweep(kind);
   Samples line(200, 1);
   std::vector<Point> points = make_points(sweep, line);
+  if (shown >= 0) {
+    if (size_t(shown) >= points.size()) usage();
+    show(line, points[size_t(shown)]);
+    return 0;
+  }
 
   // Training frames lengthen every line, so each required point is built
   // again on a line of its own and the others are dropped.
