@@ -126,3 +126,104 @@ The requirement is not met for a two-sample step without jitter. The receiver of
 ## Not checked
 
 Each point has one step, after a settled frame, and steps of three samples are not swept. Jitter is uniform. The top-level testbench's Gaussian jitter of 0.1 ns rms (0.04 samples) is smaller and was not swept separately. On the settling receiver every top-level case (87 of 87) and the long run passed against the reference model, whose receiver followed the same rule, and the unit case random_sparse (a random line) delivered 1,006 frames against 755 with the rule of release 1.2, because a second reading lets noise through as a frame more often.
+
+## Receivers given the offset
+
+`make -C tests/unit/link_receiver study` (outside CI, about a minute on four threads) decodes every point of the full sweep, with the sweep's own line builder and scoring, by decoders that are given the exact offset f of each point. A real receiver would have to estimate f, so their results bound what any frequency or phase tracker can reach on these samples. The figures below come from commit be22d0a.
+
+| Decoder | Rule |
+|---|---|
+| specified | the receiver of release 1.2, decoded point by point |
+| 1, frequency following | the specified receiver with bits of 5 (1 + f) samples, recentred on every edge, so a run of L samples is read as the count nearest to L / 5 (1 + f). An edge three samples late also moves the vote, which would otherwise take the bit before it. |
+| 2, frequency and phase following | keeps, for every step of -2 to +2 samples and every bit count, the interval of start phases that agrees with every quantized edge since the line began. A run is undecided when readings with different frames are left at the end of the line, and the reading nearest by length is then taken. Each bit takes the level of its run. |
+| 3, phase following and frame settling | as 2, but a reading whose frames fail a stop bit or parity is dropped while another reading is left |
+
+Decoded point by point, the specified receiver fails 6,354 points as the sweep does, with the same bits lost and doubled in every row. It counts 25,656 frames lost against 25,447 because every point then starts unlocked.
+
+Failing required points of the full sweep (no jitter, 7,680 points a row, 40,000 random points). Rows that fail with none of the decoders are left out.
+
+| Step | Offset | Specified | 1 | 2 | 3 |
+|---|---|---|---|---|---|
+| -2 | -1.0 % | 1,730 | 1,730 | 0 | 0 |
+| -2 | -0.5 % | 865 | 865 | 816 | 0 |
+| -2 | -0.1 % | 177 | 177 | 173 | 0 |
+| +2 | +0.1 % | 159 | 159 | 159 | 27 |
+| +2 | +0.5 % | 741 | 741 | 741 | 101 |
+| +2 | +1.0 % | 1,482 | 1,282 | 0 | 0 |
+| ±2 | random | 1,200 | 1,199 | 362 | 37 |
+| all | | 6,354 | 6,153 | 2,251 | 165 |
+
+With jitter, decoder 1 also fails one decidable point (+1, -1.0 %) and decoder 2 fails 28 (+2, -1.0 %). Decoder 3 fails no point with jitter.
+
+Frequency following mends only the long runs of a late step at +1 %. A step of two samples and the drift still carry a run of n bits past the midpoint between n and n + 1 bits of 5 (1 + f) samples, for example 5 n + 3 > 5.05 n + 2.525 for every n up to 9, and 240 points keep a bit of two samples, which no vote of five samples decides. Its failing points are 5,913 runs nearer in length to another count and those 240 short bits.
+
+Phase following decides every point at ±1 % and at zero offset. At ±1 % the phase interval kept before the step is narrower than the distance from the true phase to the nearest phase at which the run holding the step would read one bit more or less with all later edges (the margin). At zero offset every edge gives the same cell, so the two readings stay exactly one sample apart. At ±0.1 % and ±0.5 % the lead frame narrows the interval far less, and 18,011 required points, random points included, keep two readings. A bit of two samples has one reading only, so the second class left by the settling receiver is a limit of the vote and not of the samples.
+
+| Step | Offset | Mean phase interval before the step | Smallest margin | Undecided, 2 | Undecided, 3 |
+|---|---|---|---|---|---|
+| ±2 | ±1.0 % | 0.196 | 0.513 | 0 | 0 |
+| -2 | -0.5 % | 0.430 | 0.263 | 816 | 0 |
+| -2 | -0.1 % | 0.869 | 0.073 | 173 | 0 |
+| ±2 | 0 | 1.000 | 0.013 | 0 | 0 |
+| -2 | +0.1 % | 0.869 | 0.083 | 4,719 | 0 |
+| -2 | +0.5 % | 0.430 | 0.313 | 715 | 0 |
+| +2 | -0.5 % | 0.430 | 0.263 | 795 | 125 |
+| +2 | -0.1 % | 0.869 | 0.073 | 5,247 | 825 |
+| +2 | +0.1 % | 0.869 | 0.083 | 159 | 27 |
+| +2 | +0.5 % | 0.430 | 0.313 | 741 | 101 |
+| ±2 | random | 0.463 | 0.0013 | 4,646 | 443 |
+
+Intervals and margins are in samples. The margin of 0.0125 at zero offset is the distance of the sweep's nearest start phase from a sample instant. Later edges settled two bit counts within at most 114 samples of the edge that opened them.
+
+Frame settling drops every reading with one bit less, because that reading takes the trailing frame's start bit as its stop bit. It leaves 1,521 required points with two readings. In every one the other reading holds one more bit in the run of ones that holds the step, an early step in place of the late one, and an idle bit after the stepped frame. The reading nearest by length is wrong at 165 of them, all late steps with f > 0 in a run of ones in a frame whose parity bit is 1, which is the first class left by the settling receiver.
+
+### Whether the samples decide every required point
+
+They do not. For each of the 1,521 points there is a second line that the requirement covers as well (the same offset, one step of two samples, no jitter) and that gives exactly the same samples. The study builds that line from the other reading at the middle of its phase interval and compares it with the point's samples. All 1,521 compare equal, so every receiver, however it tracks, misreads one line of each pair. The sweep holds only one line of each pair, so a receiver that preferred frames back to back could pass the sweep but would misread the other lines. One pair from the full sweep (step +2 at bit 2, f = -0.1 %, byte 55h, flag 0), as printed by `tracker_study full --show 247122`:
+
+```
+step +2 ppm -1000 bit 2 byte 55 flag 0, true phase 0.1975
+reading: phase 0.065..0.075 step -2 at bit 15, counts 3 4 2 1 1 1 1 2 1 1 1 1 1 1 2 2 1 2 4 3 1; frames 3c/1 ab/0 c3/1; same samples 1
+reading: phase 0.175..1.000 step +2 at bit 14, counts 3 4 2 1 1 1 1 1 1 1 1 1 1 1 2 2 1 2 4 3 1; frames 3c/1 55/0 c3/1; same samples 1
+```
+
+The other reading's phases lie 0.12 samples below the true one, and its stepped frame carries ABh.
+
+The edge of bit i falls between samples q - 1 and q, so it confines the start phase p to q - 1 - 5 i (1 + f) < p <= q - 5 i (1 + f), a cell one sample wide that slides by 5 f from bit to bit. A late step of +2 in a run of n bits and an early step of -2 in a run of n + 1 bits place every later edge 5 (1 + f) - 4 = 1 + 5 f samples apart. Both readings therefore agree with every sample when l + u > 1 + 5 f, where l is the distance from the true phase down to the lower bound kept before the step and u the distance up to the upper bound kept from the edges after it. With f < 0 each later cell lies higher, so l + u is at least 1 unless the cells wrap past a whole sample between the two sets, and the condition holds at most start phases. With f > 0 it needs such a wrap between the last edge before the step and the first after it, which is rare. The other reading is a valid frame only when the extra bit is a one and the parity bit is 1. The stepped frame's parity bit is then the other frame's stop bit, its stop bit becomes an idle bit, and parity still holds because bits 1 to 9 of a frame whose parity bit is 1 hold an even number of ones.
+
+### Training lead
+
+The answer depends on how long the link has run before the step, because every bit slides the cells by 5 |f| and narrows the phase interval only once the line spans about 1 / (5 |f|) bits. A separate variant of the line (not part of the sweep) puts 20 or 200 frames of random bytes ahead of the lead frame and decodes the 147,520 required points.
+
+| Training frames | 0 | 20 | 200 |
+|---|---|---|---|
+| mean phase interval at ±0.1 % | 0.869 | 0.0117 | 0.0050 |
+| mean phase interval at ±1.0 % | 0.196 | 0.0500 | 0.0500 |
+| failing, decoder 2 | 2,251 | 7 | 0 |
+| failing, decoder 3 | 165 | 0 | 0 |
+| undecided, decoder 3 | 1,521 | 69 | 4 |
+| largest offset of an undecided point | 5,554 ppm | 653 ppm | 49 ppm |
+| longest span settled by later edges | 114 samples | 99 samples | 69 samples |
+
+With either lead the specified receiver still fails 6,354 points and decoder 1 fails 6,153. At the sweep's offsets the interval narrows no further than 5 |f| (0.005 samples at 0.1 %), and every undecided point after a lead is a random point of small offset, confirmed by its rebuilt line as above. A lead of N bits narrows the interval little while |f| is below about 1 / (5 N), which is 83 ppm for 200 frames. Because a late step with f < 0 reads both ways whenever the cells do not wrap over the line, every lead leaves some offsets within ±1 % undecided.
+
+A tracker decides a point when it knows the start phase to better than the point's margin. The smallest margin among the random points is 0.0013 samples, so the phase must be held to about 0.001 samples (10 fractional bits). The offset must then be known to about 0.001 / (5 × 2,400) = 1e-7 (0.1 ppm) over a lead of 200 frames, because an offset error e moves the phase by 5 N e over N bits.
+
+### Cost of such a tracker
+
+The following is an estimate from the structure below, not a synthesis run. The tracker advances a boundary accumulator by up to two bits a trk cycle, bounds the phase from up to three edges in the eight samples of a cycle, keeps one phase interval for each step of 0, ±1 and ±2 samples until later edges settle it, and holds a frame until then.
+
+| Part | Registers | LUT4 |
+|---|---|---|
+| boundary accumulator, 32 bits, two additions a cycle | 32 | 64 |
+| offset word, 24 bits, and its update from the phase error | 24 | 60 |
+| phase bounds of three edges, two 26-bit differences each | 0 | 160 |
+| five phase intervals, two 26-bit bounds each, compared and selected for three edges | 260 | 1,560 |
+| bit counts, settling and a held frame for two readings | 60 | 150 |
+| total per link | about 380 | about 2,000 |
+
+That is about twenty times the 100 LUT4 that a receiver may grow by, and 32 links would need about 64,000 LUT4. The three chained interval updates would also sit in one trk cycle of a feedback loop, which was not timed. Even this tracker leaves the undecided points above undecided.
+
+### Not checked
+
+The decoders are given f exactly and look ahead to the end of the line. A receiver that must estimate f has more readings to tell apart (another offset with another phase), and none was searched for. Points with jitter were decoded with the jitter bound known. No RTL, model or synthesis was run for these decoders. A line with an idle bit after the stepped frame, where an early step in a run of ones also reads well both ways, is not swept, and steps of three samples are not swept.
