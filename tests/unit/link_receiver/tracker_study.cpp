@@ -333,7 +333,7 @@ Framed deframe(const std::vector<Bit>& bits) {
   return framed;
 }
 
-// Samples of a reading taken as a line of its own, from its widest phase.
+// samples of a reading taken as a line of its own, from the middle of its phases
 bool reproduces(const Reading& reading, const std::vector<Edge>& edges, const Samples& line, int64_t first,
                 int64_t last, double period) {
   double phase = (reading.low + reading.high) / 2;
@@ -363,8 +363,8 @@ bool reproduces(const Reading& reading, const std::vector<Edge>& edges, const Sa
 
 struct Row {
   int points = 0, failing = 0, lost = 0, doubled = 0, frames = 0;
-  int undecided = 0, wrong = 0, open = 0, settled = 0, truth_lost = 0, track_lost = 0;
-  int confirmed = 0, predicted = 0, short_bits = 0;
+  int undecided = 0, wrong = 0, open = 0, settled = 0, track_lost = 0;
+  int confirmed = 0, predicted = 0;
   double margin = 1e9, width = 0;
   int smallest_ppm = 1 << 30, largest_ppm = -1;
   int64_t longest_open = 0;
@@ -382,11 +382,9 @@ struct Row {
     wrong += other.wrong;
     open += other.open;
     settled += other.settled;
-    truth_lost += other.truth_lost;
     track_lost += other.track_lost;
     confirmed += other.confirmed;
     predicted += other.predicted;
-    short_bits += other.short_bits;
     smallest_ppm = std::min(smallest_ppm, other.smallest_ppm);
     longest_open = std::max(longest_open, other.longest_open);
     largest_ppm = std::max(largest_ppm, other.largest_ppm);
@@ -537,7 +535,6 @@ void study_point(Study& study, const Point& point) {
   Score score = score_point(point, followed.decisions, followed.delivered);
   Row& row1 = tables[1][key];
   count(row1, point, score);
-  if (short_bit) ++row1.short_bits;
   if (failed(score) && point.required)
     note(row1,
          short_bit ? "a bit of fewer than three samples"
@@ -622,7 +619,6 @@ void study_point(Study& study, const Point& point) {
     if (tracking.opened) ++row.open;
     if (tracking.opened && !undecided) ++row.settled;
     if (point.required) row.longest_open = std::max(row.longest_open, tracking.longest_open);
-    if (!truth_kept) ++row.truth_lost;
     if (tracking.lost) ++row.track_lost;
     if (margin.valid && point.required) {
       row.margin = std::min(row.margin, margin.margin);
@@ -687,7 +683,7 @@ void print_rows(const char* title, const std::map<Key, Row>& table, bool tracker
   if (tracker)
     std::printf("%5s %7s %6s %7s %7s %5s %7s %6s %9s %6s %5s %7s %6s %9s %8s %9s %9s\n", "step", "offset", "jitter",
                 "points", "failing", "lost", "doubled", "frames", "undecided", "wrong", "open", "settled",
-                "lost", "confirmed", "predict", "margin", "width");
+                "track", "confirmed", "predict", "margin", "width");
   else
     std::printf("%5s %7s %6s %7s %7s %5s %7s %6s\n", "step", "offset", "jitter", "points", "failing", "lost",
                 "doubled", "frames");
@@ -811,7 +807,6 @@ int main(int argc, char** argv) {
     line.shrink_to_fit();
   }
 
-  std::vector<Study*> studies;
   std::mutex lock;
   Tables tables;
   std::vector<std::string> examples;

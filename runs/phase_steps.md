@@ -173,7 +173,7 @@ Phase following decides every point at ±1 % and at zero offset. At ±1 % the ph
 | +2 | +0.5 % | 0.430 | 0.313 | 741 | 101 |
 | ±2 | random | 0.463 | 0.0013 | 4,646 | 443 |
 
-Intervals and margins are in samples. The margin of 0.0125 at zero offset is the distance of the sweep's nearest start phase from a sample instant. Later edges settled two bit counts within at most 114 samples of the edge that opened them.
+Intervals and margins are in samples. The margin of 0.0125 at zero offset is the distance of the sweep's nearest start phase from a sample instant. Where the tracker left one reading it was the true one at every point of the sweep, with or without jitter. Later edges settled two bit counts within at most 114 samples of the edge that opened them.
 
 Frame settling drops every reading with one bit less, because that reading takes the trailing frame's start bit as its stop bit. It leaves 1,521 required points with two readings. In every one the other reading holds one more bit in the run of ones that holds the step, an early step in place of the late one, and an idle bit after the stepped frame. The reading nearest by length is wrong at 165 of them, all late steps with f > 0 in a run of ones in a frame whose parity bit is 1, which is the first class left by the settling receiver.
 
