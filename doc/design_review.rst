@@ -475,9 +475,10 @@ resets (at least 50.5 ns from store to fetch).
        the drift over a run makes the run as long as one bit more or less
        after the opposite step.
      - high
-     - none kept; settling an ambiguous run from the frame's stop bit and
-       parity left 667 sweep points failing and made the image too large
-       to place (runs/phase_steps.md)
+     - none; settling from the frame left 667 sweep points failing and
+       made the image too large to place, and decoders given the exact
+       offset and phase still fail 165, since 1,521 required points give
+       the same samples as another legal line (runs/phase_steps.md)
      - phase step sweep (two-sample steps without jitter required, failing
        points listed in tests/unit/link_receiver/short_misses.txt);
        tests/cases/phase_step_two

@@ -139,6 +139,18 @@ doubles no bit. A step of three or more samples loses or doubles a bit at
 every start phase unless the drift or the jitter over the run works against
 it.
 
+No receiver that sees only the samples can decode every two-sample step at
+every offset within ±1 %. A late step (+2) in a run of n ones and an early
+step (-2) in a run of n + 1 ones put every later edge 1 + 5 f samples apart,
+and where the edges before and after the step leave the start phase known to
+no better than that, both readings fit every sample. The second reading is
+a valid frame when the stepped frame's parity bit is 1, because its stop bit
+is then that parity bit and the first stop bit becomes an idle bit. The
+phase step study (runs/phase_steps.md, Receivers given the offset) builds
+the second line for each such point of the sweep and finds the same samples
+at 1,521 required points, so one line of each pair is misread whatever the
+tracking.
+
 Deframing, repair and lock
 --------------------------
 

@@ -331,12 +331,16 @@ clean clone, beside a run of every case, passed 26 of 26 in about 18 min.
     the short sweep in `make unit-receiver` passes only while exactly the
     points of tests/unit/link_receiver/short_misses.txt fail. The case
     phase_step_two, with the same steps at the top level, fails with 1,014
-    of 1,152 events intact. A receiver that settles an ambiguous run from the
-    frame's stop bit and parity (commit c51f8d7) left 667 points failing,
-    grew each receiver by 234 LUT4 and gave an image that nextpnr could not
-    place (run 27), so it was taken out again (runs/phase_steps.md). Telling
-    the remaining runs apart needs the edge phase to about a twentieth of a
-    sample, or a vote on a bit of two samples.
+    of 1,152 events intact. Three mends were tried (runs/phase_steps.md).
+    Settling an ambiguous run from the frame's stop bit and parity (commit
+    c51f8d7) left 667 points failing and gave an image that nextpnr could
+    not place (run 27). Decoders given the exact offset leave 6,153 points
+    failing when they follow the frequency, and 2,251 and 165 when they also
+    follow the start phase to any precision, without and with settling from
+    the frame. At 1,521 required points the samples are the same as those of
+    another line that the requirement covers as well (an early step in a run
+    one bit longer, then an idle bit), so no receiver can meet the
+    requirement for every two-sample step.
 11. The logic estimates are exceeded: receiver 1,181 logic cells (600), checker 602
     (450), builder 7,152 LUT4 (3,500), Ethernet 5,667 (4,500), SDRAM 4,214
     (2,300), counters 5,813 (2,500). Estimates are neither padded nor cut.
