@@ -91,6 +91,7 @@ module datagram_sender #(
   // arrives; the number settles well before its frame ends, and at most one
   // control message comes per frame, so base holds still meanwhile
   logic [31:0] number_offset;
+  logic [9:0]  number_offset_less_one;
   logic        offset_far, offset_zero;
   logic        ack_valid, request_valid;
   logic [31:0] ack_number, request_number;
@@ -103,6 +104,7 @@ module datagram_sender #(
   always_ff @(posedge ethernet_clock or posedge ethernet_reset) begin
     if (ethernet_reset) begin
       number_offset        <= '0;
+      number_offset_less_one <= '0;
       offset_far           <= 1'b0;
       offset_zero          <= 1'b0;
       ack_valid            <= 1'b0;
@@ -122,6 +124,7 @@ module datagram_sender #(
       request_inside_after <= 1'b0;
     end else begin
       number_offset   <= number - base;
+      number_offset_less_one <= number[9:0] + ~base[9:0];
       offset_far      <= number_offset[31:10] != '0;
       offset_zero     <= number_offset[9:0] == '0;
 
@@ -132,7 +135,7 @@ module datagram_sender #(
       ack_offset      <= number_offset[9:0];
       request_offset  <= number_offset[9:0];
 
-      ack_offset_less_one <= number_offset[9:0] - 10'd1;
+      ack_offset_less_one <= number_offset_less_one;
 
       // against next and next + 1
       // the pulse is folded in, so that acceptance is only a choice between
@@ -142,7 +145,8 @@ module datagram_sender #(
       // set by a rollback since the range was compared, so the flag for that
       // case is picked
       ack_inside          <= number_offset[9:0] <= outstanding;
-      ack_inside_after    <= {1'b0, number_offset[9:0]} <= {1'b0, outstanding} + 11'd1;
+      // offset <= outstanding + 1 without an adder ahead of the compare
+      ack_inside_after    <= number_offset[9:0] == '0 || number_offset_less_one <= outstanding;
       ack_inside_rollback <= number_offset[9:0] <= rollback_outstanding;
       rolled_back         <= rollback;
       ack_taken       <= acknowledge && !offset_far && !offset_zero &&
