@@ -1125,3 +1125,35 @@ from this run's: the FIFO sides take the flip-flops' synchronous clear
 (commit 856f0d0) and the domain resets assert at once again, and it was not
 placed and routed.
 
+
+## Run 29, the four mends, eth missed
+
+`make release` on a clean clone of commit 7812376, the RTL after release
+1.2 with the FIFO sides on the flip-flops' synchronous clear and the domain
+resets on their own clocks, with five seeds. Synthesis gave 62,168 LUT4,
+4,559 CCU2C, 43,563 flip-flops, 238 distributed RAM cells and 128 block
+RAMs, and packing 76,322 logic cells (91 %). Every seed placed within
+25 min and seeds 1, 3 and 4 routed within 20 min more, with no stall.
+
+Seeds 1 and 3 missed eth, at 110.5 and 119.5 MHz, and the worst eth path of
+seeds 1, 3 and 4 was the same: from the sender's outstanding count through
+the adder of outstanding + 1 and the compare of the acknowledgement's offset
+against it, into ack_inside_after (rtl/eth/datagram_sender.sv), ten LUT
+levels in two carry chains with hops of up to 1.6 ns between them (seed 1:
+2.75 ns of logic, 6.30 ns of routing). Seed 1's other clocks were met:
+
+```
+clock      MHz margin  logic  route
+eth      110.5 -11.6%   2.75   6.30
+sdr      102.0   2.0%   1.50   8.30
+sys       78.3  30.6%   4.43   8.34
+trk_l     71.4  42.7%   3.37  10.64
+trk_r     69.0  38.1%   3.71  10.78
+```
+
+The run was stopped with seeds 2 and 5 still routing, and its logs were
+not kept. The compare now takes the offset less one from its own 10-bit
+adder beside the offset, and the flag is the offset equal to zero or the
+offset less one not above outstanding, which is the same for every offset
+and count (an exhaustive check over 10 bits). The adder of
+ack_offset_less_one gave way to the same register.
