@@ -730,7 +730,7 @@ Defaults are set at power-on.
 Address        Name                Acc.  Default      Contents
 =============  ==================  ====  ===========  ===============================================
 0x0000         ID                  R     0x48444151   identification, "HDAQ" in ASCII
-0x0001         VERSION             R     0x00010002   release, major in 31-16, minor in 15-0
+0x0001         VERSION             R     0x00010003   release, major in 31-16, minor in 15-0
 0x0002         CONTROL             RW    0            see below
 0x0003         STATUS              R                  see below
 0x0004         LINK_LOCKED         R                  bit n set when link n is locked

@@ -54,7 +54,7 @@ Step    Action                                                      Done when
 1       Load the image. The local PLLs lock, and the local domains  the PHY reports its link
         leave reset within about 1 us of the lock. phy_reset_n
         releases the PHY 10.5 ms after the lock.
-2       Send an ARP request for DEVICE_IP (default 10.0.0.2) and    ID reads 0x48444151 and VERSION 0x00010002
+2       Send an ARP request for DEVICE_IP (default 10.0.0.2) and    ID reads 0x48444151 and VERSION 0x00010003
         read ID and VERSION.
 3       Write HOST_MAC_HIGH, HOST_MAC_LOW, HOST_IP and HOST_PORT.   the replies to the writes have come
         Data datagrams go to this host only.

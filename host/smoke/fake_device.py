@@ -30,7 +30,7 @@ device = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
 device.bind(("127.0.0.1", arguments.port))
 host = ("127.0.0.1", arguments.host_port)
 
-registers = {0x0000: 0x48444151, 0x0001: 0x00010002, 0x0003: 0x00002001, 0x0040: 0, 0x0041: 0x800000}
+registers = {0x0000: 0x48444151, 0x0001: 0x00010003, 0x0003: 0x00002001, 0x0040: 0, 0x0041: 0x800000}
 sdram = {}
 session = arguments.session
 base = next_number = arguments.start

@@ -165,7 +165,7 @@ class Sender {
     base_ = next_ = options.start;
     host_cursor_ = options.start;
     registers_[ID] = 0x48444151;
-    registers_[VERSION] = 0x00010002;
+    registers_[VERSION] = 0x00010003;
     registers_[RESEND_TIMEOUT] = 62500;
     registers_[SEQUENCE_START] = options.start;
     latency_bins_.assign(100000, 0);

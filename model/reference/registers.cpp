@@ -612,7 +612,7 @@ class Predictor {
 
     // identification
     if (address == 0x00) return "exact 48444151";
-    if (address == 0x01) return "exact 00010002";
+    if (address == 0x01) return "exact 00010003";
 
     // settings read back as last written, within their field
     uint32_t written = 0;

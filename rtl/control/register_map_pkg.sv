@@ -18,7 +18,7 @@ package register_map_pkg;
   localparam logic [15:0] REG_EVENT_NUMBER     = 16'h0038;
   localparam logic [15:0] REG_TRIGGER_PEAK     = 16'h0039;
 
-  localparam logic [31:0] VERSION_VALUE = 32'h00010002;
+  localparam logic [31:0] VERSION_VALUE = 32'h00010003;
 
   // CONTROL bits
   localparam int CONTROL_RESYNC           = 0;

@@ -93,7 +93,7 @@ constexpr std::uint16_t ERROR_COUNT_LAST = 0x11ff;
 
 inline constexpr RegisterInfo REGISTER_TABLE[] = {
     {"ID", 0x0000, 1, false, true, 0x48444151, 0xffffffff},
-    {"VERSION", 0x0001, 1, false, true, 0x00010002, 0xffffffff},
+    {"VERSION", 0x0001, 1, false, true, 0x00010003, 0xffffffff},
     {"CONTROL", 0x0002, 1, true, true, 0x00000000, 0xffffffff},
     {"STATUS", 0x0003, 1, false, false, 0x00000000, 0xffffffff},
     {"LINK_LOCKED", 0x0004, 1, false, false, 0x00000000, 0xffffffff},

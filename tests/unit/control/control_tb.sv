@@ -700,7 +700,7 @@ module control_tb;
     // registers
     begin_case("register defaults");
     expect_register(REG_ID, 32'h48444151);
-    expect_register(REG_VERSION, 32'h00010002);
+    expect_register(REG_VERSION, 32'h00010003);
     expect_register(REG_CONTROL, 32'h0);
     expect_register(REG_LINK_ENABLE, 32'hffffffff);
     expect_register(REG_LINK_TIMEOUT, 32'd780);

@@ -165,7 +165,7 @@ The register is sampled on sys at some instant between the request and the reply
 
 | Register | Rule |
 |---|---|
-| ID, VERSION | exact, 0x48444151 and 0x00010002 |
+| ID, VERSION | exact, 0x48444151 and 0x00010003 |
 | SESSION | from the eth resets that certainly started before the request to those that may have started by the reply |
 | WINDOW_BASE, WINDOW_NEXT | free, they follow the host's acknowledgements |
 | read-write settings (SEQUENCE_START among them), CONTROL bits 17 and 16 | exact, the last write before the read in the log, masked to the register's field, or the power-on value. FULL_EVENTS reads back bits 7 to 0 as written, also above 14. No reset of one domain changes them |
