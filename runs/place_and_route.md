@@ -1157,3 +1157,25 @@ adder beside the offset, and the flag is the offset equal to zero or the
 offset less one not above outstanding, which is the same for every offset
 and count (an exhaustive check over 10 bits). The adder of
 ack_offset_less_one gave way to the same register.
+
+## Run 30, release 1.3
+
+The release run of commit 7f6a553 (runs/release.md, Release 1.3), with the
+acknowledgement compare of run 29 shortened and VERSION 0x00010003.
+Synthesis gave 62,251 LUT4, 4,563 CCU2C and 43,573 flip-flops, and packing
+76,413 logic cells (91 %).
+
+| Seed | Router time | eth | sys | sdr | trk_l, trk_r | Checks |
+|---|---|---|---|---|---|---|
+| 1 | 2,412 s | 133.7 (7.0 %) | 80.2 | 108.2 (8.2 %) | 67.8, 58.4 | timing and I/O checks passed |
+| 2 | 2,201 s | 134.6 | 75.9 | 96.7, missed | 74.7, 65.9 | not reached |
+| 3 | 2,514 s | 136.0 (8.8 %) | 74.3 | 112.8 | 73.8, 67.0 | timing and I/O checks passed |
+| 4 | 1,273 s | 125.2 (0.2 %) | 72.4 | 123.5 | 76.2, 61.7 | timing and I/O checks passed |
+
+The acknowledgement compare left the worst eth paths: seed 1's runs from
+the fragment buffer's block RAM to its word register, 5.05 ns of logic
+and 2.43 ns of routing. Seed 2 missed sdr on a path from the controller's
+refresh_due to a pin command register, 8.22 of its 10.35 ns in routing.
+No seed stalled, and no seed's first routing pass had a batch over a few
+minutes. trk_r keeps 16.8 % on seed 1, on the right scanner of the error
+counters (13.42 ns of its 17.13 ns in routing).

@@ -515,3 +515,77 @@ the value of run 23.
 
 The loopback test ran beside the place and route of another branch and a
 testbench run, at a load average of about 11.
+
+
+# Release 1.3
+
+Release 1.3 mends three faults of the release 1.2 image and lays them out:
+the trigger FIFO and every other dual-clock FIFO hold exactly their stated
+depth, a reset or clear from another domain reaches the registers of a FIFO
+side, of the SDRAM unit and of every domain only on that domain's clock, and
+SPY_RUNNING is synchronized from an sdr register. The fourth fault, a
+two-sample phase step that loses or doubles a bit, is not mended (README,
+known issue 10). VERSION reads 0x00010003.
+
+`make release` was run on a clean clone of commit 7f6a553 with an empty
+build folder, from 11:09 UTC, with `RELEASE_SEED_MINUTES=120`. A
+continuous-integration rehearsal on another clean clone ran beside it from
+11:24 to 11:43 UTC.
+
+    commit 7f6a5536b6e0bc54581eb4c41d958a0591cce59a
+
+| Group | Result | Wall time |
+|---|---|---|
+| synthesis | passed: 62,251 LUT4, 4,563 CCU2C, 43,573 flip-flops, 238 TRELLIS_DPR16X4, 128 DP16KD | 563 s |
+| reference model and testbench models | built | 429 s |
+| place and route, seeds 1 to 4 | passed: seeds 1, 3 and 4 meet every clock with the timing and I/O checks passed, seed 2 misses sdr at 96.7 MHz | 3,690 s |
+| every top-level case but the long run, four at a time | 88 passed, 1 failed (phase_step_two, the listed miss) | 2,165 s |
+| line coverage over the same cases | 97.3 % (1,415 of 1,454 points), target 90 % | 2,932 s |
+| long run | passed: 10,000 datagrams, 10,000 fragments, 492 counters and 579 register reads matched | 3,752 s |
+| smoke case on the synthesized netlist, and with one inverted LUT4 | passed, and the fault on `links[3].check.entry_data[10]` caught | 2,896 s with both builds |
+| four-state smoke run under Icarus | passed | 679 s |
+| resend window models | every model passes and every broken variant fails as expected | 170 s |
+| SDRAM mix bench and its lags | failed: 76.8 % near and 70.2 % far pass, the lags of 4 and 20 rows miss at 67.7 and 68.4 % | 34 s |
+| host library, register header check, host unit tests | passed | 30 s |
+| loopback test, after the other groups | every fragment written once and in order in all four runs, the 0.4 ms bound missed in each | 164 s |
+
+The run took 4,479 s. `make release` ends with a failure because of the
+three groups that failed, each a listed miss (README known issues 3, 7 and
+10). Packing gave 76,413 logic cells of 83,640 (91 %). Every seed routed
+in its first pass without a stall, in 2,412, 2,201, 2,514 and 1,273 s of
+router time.
+
+| Clock | Target | Seed 1 | Seed 3 | Seed 4 | Seed 2 |
+|---|---|---|---|---|---|
+| sclk_l, sclk_r | 100 MHz | 132.0, 160.6 | 128.8, 167.9 | 160.4, 129.8 | 145.1, 128.8 |
+| trk_l, trk_r | 50 MHz | 67.8, 58.4 | 73.8, 67.0 | 76.2, 61.7 | 74.7, 65.9 |
+| sys | 60 MHz | 80.2 | 74.3 | 72.4 | 75.9 |
+| mach | 40 MHz | 114.2 | 139.7 | 128.0 | 137.1 |
+| eth | 125 MHz | 133.7 | 136.0 | 125.2 | 134.6 |
+| rx | 125 MHz | 192.0 | 219.2 | 209.5 | 210.9 |
+| osc | 25 MHz | 158.2 | 153.6 | 136.6 | 153.9 |
+| sdr | 100 MHz | 108.2 | 112.8 | 123.5 | 96.7 |
+
+Seeds 1, 3 and 4 report no hold violation, every crossing listed and within
+its bound, and every routed pad path within its budget, so the rule of the
+committed seed and one of three others is met. Seed 2's worst sdr path runs
+from the controller's refresh_due to a pin command register (2.12 ns of
+logic, 8.22 ns of routing), and its timing check was not reached. The worst
+eth path of seed 1 now runs from the fragment buffer's block RAM to the
+word register (5.05 ns of logic, 2.43 ns of routing), and seed 4 keeps
+0.2 % on eth. The bitstream of seed 1 packs with SHA-256
+
+    9eddb6d9e462af0facaa9239325d920cf25ecd76689f9c296138cd61ec3b3f81
+
+and runs/placement.png shows its placement.
+
+| Loopback run | Fragments written once and in order | Median acknowledgement latency, from the sender | Over 0.4 ms |
+|---|---|---|---|
+| average, 60 s | 6,000,000 of 6,000,000 | 79.5 us | 197 datagrams |
+| largest, 60 s | 3,985,530 of 3,985,530 | 72.5 us | 285 datagrams |
+| wrap, 20 s | 2,000,000 of 2,000,000 | 81.5 us | 20 datagrams |
+| join, 10 s | 1,000,000 of 1,000,000 | 79.5 us | 554 datagrams |
+
+The continuous-integration rehearsal on a clean clone of commit 7f6a553
+with an empty HOME passed 26 of 26 checks in 19 min. The release itself ran
+with the HOME of the machine.
