@@ -98,35 +98,27 @@ Other targets:
 
 ## Status
 
-Release 1.2 is commit 4cf4344, whose RTL is that of commit 083234a. Every
-figure below that names no other run comes from one `make release` on a
-clean clone of it with an empty build folder and an empty HOME (runs/release.md,
-third run). Its place and route repeated run 23 of runs/place_and_route.md
-arc for arc, since the netlist was the same. Release 1.1 (commit 53e8622) and
-1.0 (commit 8e3383f), and the earlier release 1.2 runs on commits d47150d,
-a5b01b7 and 5fb5116, keep their records in runs/release.md. The figures of
-each unit alone come from its own record in runs/.
+Release 1.3 is commit 7f6a553. Every figure below that names no other run
+comes from one `make release` on a clean clone of it with an empty build
+folder (runs/release.md, Release 1.3, and run 30 of
+runs/place_and_route.md). Releases 1.2 (commit 4cf4344), 1.1 (commit
+53e8622) and 1.0 (commit 8e3383f) keep their records in runs/release.md.
+The figures of each unit alone come from its own record in runs/.
 
-The RTL after release 1.2 mends three of its faults and is not yet a
-release. The trigger FIFO and the input FIFOs held one entry more than their
-stated depth. A reset or clear from another domain reached the registers of
-a FIFO side and of the SDRAM unit at different times, so logic of the other
-domain could take a mixture of old and cleared state. SPY_RUNNING was
-synchronized from an OR of three sdr flip-flops. Every dual-clock FIFO now
-holds exactly its depth and clears each side on its own clock through a
-reset handshake, the SDRAM unit takes the sdr reset through two flip-flops
-and clears every sdr register on one edge, and every synchronizer takes a
-register of its source clock (runs/reset_crossings.md,
-doc/clock_crossings.rst). The domain resets
-assert on their own clocks, so no register kept across a reset reads one
-that the reset clears at once, and `make crossings-check` in CI finds no
-reset crossing outside its written allowances and no synchronizer source. The fourth
-fault, a two-sample phase step that loses or doubles a bit, is not mended
-(known issue 10), so this RTL has not been laid out as a release. An earlier
-form of it (run 28 of runs/place_and_route.md, the FIFO handshake of commit
-0aff614 with the domain resets on their own clocks) met every clock, hold, crossing and pad budget on seeds 1, 2 and 3,
-with eth at 13.8 % on seed 1, while seed 4 stalled in its first routing
-pass as in known issue 1.
+Release 1.3 mends three faults of release 1.2. The trigger FIFO and the
+input FIFOs held one entry more than their stated depth. A reset or clear
+from another domain reached the registers of a FIFO side, of the SDRAM unit
+and of logic kept across a domain reset at different times, so logic could
+take a mixture of old and cleared state. SPY_RUNNING was synchronized from
+an OR of three sdr flip-flops. Every dual-clock FIFO now holds exactly its
+depth and clears each side on its own clock through a reset handshake, the
+SDRAM unit takes the sdr reset through two flip-flops, the domain resets
+assert on their own clocks, and every synchronizer takes a register of its
+source clock (runs/reset_crossings.md, doc/clock_crossings.rst).
+`make crossings-check` in CI finds no reset crossing outside its written
+allowances and no synchronizer source. The fourth fault, a two-sample phase
+step that loses or doubles a bit, is not mended (known issue 10). VERSION
+reads 0x00010003.
 
 | Part | State | Alone, against a third of margin | Logic cells (estimate) |
 |---|---|---|---|
@@ -145,38 +137,30 @@ pass as in known issue 1.
 | reference model and testbench | every delivered datagram with its session, error counter, global counter, peak, spy readback, playback spacing and every register read compared with the model; a DPI mode in which the host uses the product's cores | | |
 
 The release's place and route (four seeds side by side, `FLOORPLAN=rams`,
-router1 without `--tmg-ripup`, the same result as run 23 in
-runs/place_and_route.md)
-packed 75,137 logic cells of 83,640 (89.8 % in the placer's COMB group),
-and 128 of 208 block RAMs. Seed 1, the committed seed, routed in 65 min
-and seed 4 in 30 min, and both meet every clock with no hold violation,
-every clock crossing of doc/clock_crossings.rst listed and within its
-bound, and every routed pad path within its budget in doc/interface.rst,
-so the sign-off rule of the committed seed and one of three others is met.
-Seeds 2 and 3 were still in their first routing pass, slowed to batches of
-several hundred seconds per 1,000 arcs, when the release stopped them after
-180 min with 60,467 and 144,127 arcs left (known issue 1). The bitstream of
-seed 1 packs (SHA-256 in runs/release.md, third run), and
-runs/placement.png shows its placement by unit with the two block RAM
-regions.
+router1 without `--tmg-ripup`) packed 76,413 logic cells of 83,640 (91 %
+in the placer's COMB group) and 128 of 208 block RAMs. Every seed routed
+in its first pass without a stall, in 21 to 42 min. Seeds 1, 3 and 4 meet
+every clock with no hold violation, every clock crossing of
+doc/clock_crossings.rst listed and within its bound, and every routed pad
+path within its budget in doc/interface.rst, so the sign-off rule of the
+committed seed (1) and one of three others is met. Seed 2 misses sdr at
+96.7 MHz (known issue 1). The bitstream of seed 1 packs (SHA-256 in
+runs/release.md), and runs/placement.png shows its placement by unit with
+the two block RAM regions.
 
-| Clock | Target | Seed 1 | Seed 4 | Worst path of seed 1, logic and routing |
-|---|---|---|---|---|
-| sclk_l, sclk_r | 100 MHz | 162.0, 168.9 | 177.5, 170.7 | |
-| trk_l, trk_r | 50 MHz | 69.2, 66.1 | 71.3, 70.6 | |
-| sys | 60 MHz | 75.0 | 76.0 | register bridge address into the register file, 3.16 and 10.16 ns |
-| mach | 40 MHz | 94.2 | 103.5 | |
-| eth | 125 MHz | 131.2 (5.0 %) | 150.5 (20.4 %) | receive open flag through the parser's type decision, 1.71 and 5.91 ns, the parser spread between the pins and the sender |
-| rx | 125 MHz | 217.9 | 220.8 | |
-| osc | 25 MHz | 129.6 | 130.0 | |
-| sdr | 100 MHz | 113.9 (13.9 %) | 124.5 (24.5 %) | the playback buffer's store, 2.54 and 6.24 ns |
+| Clock | Target | Seed 1 | Seed 3 | Seed 4 | Worst path of seed 1, logic and routing |
+|---|---|---|---|---|---|
+| sclk_l, sclk_r | 100 MHz | 132.0, 160.6 | 128.8, 167.9 | 160.4, 129.8 | |
+| trk_l, trk_r | 50 MHz | 67.8, 58.4 | 73.8, 67.0 | 76.2, 61.7 | trk_r: the right scanner of the error counters, 3.71 and 13.42 ns |
+| sys | 60 MHz | 80.2 | 74.3 | 72.4 | register bridge address into the register file, 3.16 and 9.31 ns |
+| mach | 40 MHz | 114.2 | 139.7 | 128.0 | |
+| eth | 125 MHz | 133.7 (7.0 %) | 136.0 (8.8 %) | 125.2 (0.2 %) | fragment buffer block RAM to its word register, 5.05 and 2.43 ns |
+| rx | 125 MHz | 192.0 | 219.2 | 209.5 | |
+| osc | 25 MHz | 158.2 | 153.6 | 136.6 | |
+| sdr | 100 MHz | 108.2 (8.2 %) | 112.8 | 123.5 | the reader's header_held to buffer_end, 1.65 and 7.60 ns |
 
-With the shared sample FIFO pointers (run 22, commit 5fb5116) seed 4
-routed and missed eth at 114.5 MHz on a deep parser path, and seeds 1 to 3
-stalled in their first pass. On the first release 1.2 netlist (commit
-a5b01b7) seed 1 routed with eth at 8.6 %, and seeds 2 and 3 missed eth on
-the 48-bit agreement of the start and session setting (run 21), which the
-registered agreement of sync_static now removes.
+In run 29, on the same RTL before the acknowledgement compare was
+shortened, seeds 1 and 3 missed eth at 110.5 and 119.5 MHz on that compare.
 
 Top-level cases, every one compared with the reference model, with every
 register read compared with it (runs/release.md, runs/testbench.md and
@@ -221,51 +205,36 @@ runs/cases_release_1_2.md for each case's record):
 | quasi_static_twice | MAX_WORDS and a spy setting written twice in one request, with the hold check at every quasi-static crossing | pass, also on release 1.1 (known issue 6) |
 | reset_sys_cut | a sys reset that cuts a fragment of 23 datagrams, and resends asked for during the reset recovered within 80 us | pass |
 | spy_reset_sdr_wait, spy_turnover | R5-3, R5-5: sdr resets while four block reads wait, then STATUS; a running capture read across seven turnovers of a 1,024-word ring | pass, also on release 1.1 (known issue 5) |
-| trigger_fifo_depth | 270 triggers while the builder waits on link 0: OCCUPANCY, TRIGGER_PEAK, TRIGGERS_LOST and the warning words during the wait | pass on the RTL after release 1.2 (256, 256, 13); fails on release 1.2 (257, 257, 12) |
-| phase_step_two | 32 links within ±1 %, no jitter, measurement words 0x40rr00rr, a step of ±2 samples in 5 % of the frames; every sent event checked word for word in its fragment (`compare --intact`) | fails on release 1.2 and after it, 1,014 of 1,152 events intact (known issue 10) |
+| trigger_fifo_depth | 270 triggers while the builder waits on link 0: OCCUPANCY, TRIGGER_PEAK, TRIGGERS_LOST and the warning words during the wait | pass (256, 256, 13); fails on release 1.2 (257, 257, 12) |
+| phase_step_two | 32 links within ±1 %, no jitter, measurement words 0x40rr00rr, a step of ±2 samples in 5 % of the frames; every sent event checked word for word in its fragment (`compare --intact`) | fails, 1,014 of 1,152 events intact (known issue 10) |
 | long_run | 10,000 triggers at 100 kHz with rare errors of every kind, drifting clocks and phase steps (`tb-long`, not in `tb-cases`) | pass |
 
-On the RTL after release 1.2, 88 of the 89 cases of `tb-cases` pass and
-phase_step_two fails (known issue 10), and the long run (3,127 s) and the
-smoke case on the synthesized netlist pass (commit b58100c, the same RTL). All 87 cases of `tb-cases` passed in
-the release run, and line coverage
-over them is 96.9 % (1,364 of 1,408 points) against the 90 % of a release.
-The long run matched 10,000 datagrams, 492 counters and 579 register reads.
-The smoke case passes on the synthesized netlist and fails in compare with
-one LUT4 of it inverted (`links[3].check.entry_data[10]`). The four-state
-smoke run under Icarus passes. `make model` passes every model and fails
-every broken variant as expected. The SDRAM mix bench passes at 77.0 % near
-and 70.3 % far with no stale word, and its lags miss at 4, 9 and 20 rows
-(known issue 3). The host unit tests pass (31, 12 and 8 cases). The
-loopback test wrote every fragment exactly once and in order in its four
-runs and missed the 0.4 ms acknowledgement bound in each, beside other runs
-at a load average of about 11 (known issue 7). Continuous integration
-took 24.8 min at the landing of commit 4cf4344. With the checks rearranged
-into more chains, a rehearsal on a clean clone with the same CI scripts
-passed (25 checks, every planted fault caught) in 32.8 min beside four
-place-and-route seeds and a testbench run; on commit 7805083, on an idle
-machine, it took 12.3 min (runs/ci.md). A rehearsal of the present checks on a
-clean clone, beside a run of every case, passed 26 of 26 in about 18 min.
+In the release run 88 of the 89 cases of `tb-cases` pass and phase_step_two
+fails (known issue 10), and line coverage over them is 97.3 % (1,415 of
+1,454 points) against the 90 % of a release. The long run matched 10,000
+datagrams, 492 counters and 579 register reads. The smoke case passes on
+the synthesized netlist and fails in compare with one LUT4 of it inverted
+(`links[3].check.entry_data[10]`). The four-state smoke run under Icarus
+passes. `make model` passes every model and fails every broken variant as
+expected. The SDRAM mix bench passes at 76.8 % near and 70.2 % far, and
+its lags miss at 4 and 20 rows (known issue 3). The host unit tests pass.
+The loopback test wrote every fragment exactly once and in order in its
+four runs and missed the 0.4 ms acknowledgement bound in each (known issue
+7). A continuous-integration rehearsal on a clean clone of commit 7f6a553
+with an empty HOME passed 26 of 26 checks in 19 min beside the release run.
 
 ## Known issues
 
-1. Closure. The committed seed and seed 4 meet every clock (run 23 and the
-   release run), but eth keeps 5.0 % on seed 1, at the edge of the aim of
-   5 % on every seed, and seeds 2 and 3 stall in their first routing pass
-   (stopped after 180 min in the release run). The cause was found (run
-   24): router1 reroutes sys reset arcs again and again into the LSR lines
-   of distributed RAM tiles of the SDRAM unit's read-ahead FIFO, where the
-   placer has put sys flip-flops of the spy tap and the RAM's write enable
-   leaves one LSR line for their reset. With that FIFO in a block RAM every
-   seed finished its first pass with no batch over about a minute (run 26),
-   but three of the four seeds then missed eth on the packet parser's
-   acknowledge decision (107.6 to 123.6 MHz), so the change and the changes
-   placed with it (block reply buffer of 2,048 entries, SDRAM read chains,
-   the parser deciding from registered flags, run 25) are not part of this
-   release. A flow step that moves such flip-flops out of RAM tiles before
-   routing (`RAM_TILES=1`) also cured the stall but cost eth and sdr on the
-   moved flip-flops, and its present form with moves of at most four tiles
-   has not been routed, so it is off by default.
+1. Closure. Seeds 1, 3 and 4 of release 1.3 meet every clock, but seed 2
+   misses sdr at 96.7 MHz (refresh_due to a pin command register, 8.22 of
+   10.35 ns in routing) and seed 4 keeps only 0.2 % on eth, short of the
+   aim of 5 % on every seed. No seed stalled in routing in runs 29 and 30.
+   In release 1.2 seeds 2 and 3 stalled in their first routing pass, where
+   router1 rerouted sys reset arcs into the LSR lines of distributed RAM
+   tiles of the SDRAM unit's read-ahead FIFO (run 24). A flow step that
+   moves such flip-flops out of RAM tiles before routing (`RAM_TILES=1`)
+   is kept in the tree, off by default, since its present form has not been
+   routed.
 
 2. The Ethernet unit alone reaches eth 168.6 MHz on seed 1 and 160.4 MHz on
    seed 2 of commit 6e6950a against 166 MHz (seeds 3 and 4 not run). The
@@ -276,9 +245,10 @@ clean clone, beside a run of every case, passed 26 of 26 in about 18 min.
    (146.9 and 148.1 MHz, release 1.1), from a fragment buffer block RAM
    without output register.
 3. The SDRAM mix bench meets the specification's 70 % when the readback
-   trails the capture by 21 rows (77.0 % near, 70.3 % far on the current
-   bench) but not at lags where the two streams share a bank under the map
-   on word address bits 10-9: 68.0 % at 4 rows, 69.9 % at 9 and 68.3 % at 20
+   trails the capture by 21 rows (76.8 % near, 70.2 % far in the release
+   1.3 run) but not at lags where the two streams share a bank under the map
+   on word address bits 10-9: 67.7 % at 4 rows and 68.4 % at 20 (9 rows
+   passes at 70.1 %)
    (`make unit-sdram-mix-lags` fails, runs/sdram_efficiency.md, R6-1). Both
    rates hold 78.40 MB/s at every lag. The unit alone meets sdr on seeds 1
    and 2 (140.7 and 135.4 MHz), seed 2 with 1.8 % over the 133 MHz.
@@ -375,8 +345,3 @@ clean clone, beside a run of every case, passed 26 of 26 in about 18 min.
 20. The netlist fault's default net must be driven by a LUT4, so
     `gate-fault` stops, not passes, when resynthesis moves it. The netlist
     smoke case is not in CI, since its model takes about 27 min to build.
-21. The RTL after release 1.2 has no release layout, since the phase step
-    fault is not yet mended and the image is to be laid out once with all
-    four mends. Run 28, on an earlier form of it, placed 64,482 LUT4 and
-    43,409 flip-flops (61,947 and 41,629 in release 1.2) and met every clock
-    on seeds 1, 2 and 3, with seed 4 stalled in routing.
