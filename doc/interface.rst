@@ -885,8 +885,10 @@ Requests                        Outcome
 acknowledgement and resend      If the acknowledgement releases the datagram first, the
 request for one sequence        resend request is ignored and counted. If the resend
 number                          request comes first, the datagram is queued, and it is
-                                removed again if the acknowledgement arrives before its
-                                resend starts. A resend that has started is sent whole.
+                                removed again if the acknowledgement arrives before the
+                                frame ahead of it starts on the line, which is when the
+                                select stage takes the request. A resend that the select
+                                stage has taken is sent whole.
                                 The host discards a copy it already has. An
                                 acknowledgement carrying the requested number itself
                                 does not release that datagram, so both act.

@@ -1494,15 +1494,16 @@ SDRAM_READY is set again.
 Register access has the lowest priority, so it waits behind the spy and
 playback.
 
-The read-ahead holds words of at most the five blocks below its next fetch
+The read-ahead holds words of at most the four blocks below its next fetch
 block. A fetch is asked for while at most 23 words stand in the read-ahead
-FIFO, so three whole blocks can lie below the block asked for. The word that
-waits at the FIFO's sys output is no longer counted there, and the last word
-of a burst is counted neither in flight nor in the FIFO for one sdr cycle,
-so together they reach one word into a fourth block. A read-ahead started at
-the last word of a block therefore holds that word at sys and the four
-blocks after it. When the controller grants a spy burst to one of the five
-blocks, the read-ahead stops, and sys discards it and starts it again at
+FIFO, a count that includes the word waiting at the FIFO's sys output. The
+last word of a burst is counted neither in flight nor in the FIFO for one sdr
+cycle, so at most 24 words, three whole blocks, lie below the block asked
+for. A read-ahead started at the last word of a block with no other traffic
+therefore reads four bursts and holds that word at sys and the three blocks
+after it. The restart check covers the five blocks below the next fetch
+block. When the controller grants a spy burst to one of them, the read-ahead
+stops, and sys discards it and starts it again at
 SDRAM_ADDRESS, as it does after a write of SDRAM_ADDRESS. The distance from
 the spy's block to the next fetch block is taken in the cycle of the grant
 and compared in the cycle after it. A block asked for in the grant cycle is

@@ -48,11 +48,11 @@ module aperture_port (
   // Spy writes into the blocks that the read-ahead holds are counted, and sys
   // starts the read-ahead again on each count. The five blocks below
   // fetch_block cover every word of the epoch in flight, in the fifo and at
-  // its sys output: the room check lets 23 words stand in the fifo when a
-  // fetch is asked for, and the sys output word and a burst's last word,
-  // which is counted neither as in flight nor in the fifo for one cycle, add
-  // one each. The distance is taken in the grant cycle from the spy's held
-  // burst block and compared a cycle later.
+  // its sys output, which take at most four: the room check lets 23 words,
+  // the sys output word included, stand in the fifo when a fetch is asked
+  // for, and a burst's last word, which is counted neither as in flight nor
+  // in the fifo for one cycle, adds one. The distance is taken in the grant
+  // cycle from the spy's held burst block and compared a cycle later.
   logic [2:0]  held_blocks, check_held;
   logic        check_valid, overwritten;
   logic [19:0] check_distance;
