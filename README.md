@@ -101,7 +101,9 @@ Other targets:
 Release 1.3 is commit 7f6a553. Every figure below that names no other run
 comes from one `make release` on a clean clone of it with an empty build
 folder (runs/release.md, Release 1.3, and run 30 of
-runs/place_and_route.md). Releases 1.2 (commit 4cf4344), 1.1 (commit
+runs/place_and_route.md). Later commits change documents, records and
+one comment only, and synthesis of commit d0b80c2 gives a netlist that is
+byte for byte the release's. Releases 1.2 (commit 4cf4344), 1.1 (commit
 53e8622) and 1.0 (commit 8e3383f) keep their records in runs/release.md.
 The figures of each unit alone come from its own record in runs/.
 

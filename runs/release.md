@@ -589,3 +589,10 @@ and runs/placement.png shows its placement.
 The continuous-integration rehearsal on a clean clone of commit 7f6a553
 with an empty HOME passed 26 of 26 checks in 19 min. The release itself ran
 with the HOME of the machine.
+
+## Netlist after the documents change
+
+Commit d0b80c2 changes the wording of a comment in rtl/sdram/aperture_port.sv
+and no line count. `make synth` on it wrote a netlist that `cmp` finds
+identical to the release's (122,125,749 bytes), so place and route of the
+same seeds give the release's image. No place and route was run on it.
